@@ -111,25 +111,12 @@ module playback (
     reg  [1:0]       slot_bad       [0:SLOTS-1];
     reg  [1:0]       slot_erased    [0:SLOTS-1];
     reg  [SLOTS-1:0] slot_full;
-    reg  [15:0]      die_reading;
-    reg  [15:0]      die_busy;
 
     integer s;
 
-    always @(*) begin
-        die_reading = 16'd0;
-        for (s = 0; s < SLOTS; s = s + 1) begin
+    always @(*)
+        for (s = 0; s < SLOTS; s = s + 1)
             slot_full[s] = slot_received[s] == 4'hF;
-            if (slot_active[s])
-                die_reading[slot_die[s]] = 1'b1;
-        end
-    end
-
-    // Register the busy dies
-    // A new read waits at least three cycles after the last activation, so
-    // the extra cycle never lets two reads onto one die.
-    always @(posedge clk_core)
-        die_busy <= die_reading;
 
     // Reader states
     localparam IDLE     = 3'd0;
@@ -159,6 +146,7 @@ module playback (
     reg [3:0]  mapped_die;
     reg [10:0] mapped_block_pair;
     reg [8:0]  mapped_page;
+    reg        die_busy;
 
     wire start_command = command_valid && command_code == 8'd1;
     wire stop_command  = command_valid && command_code == 8'd2;
@@ -180,6 +168,29 @@ module playback (
     end
     wire       map_answer       = (state == MAP && map_ready && map_done) || (state == MAP_WAIT && map_done);
     wire       activate         = state == SUBMIT && sub_valid && sub_ready;
+
+    // Check the mapped die against the slots in flight
+    // The check sees the slots one cycle late. A new read waits at least
+    // three cycles after the last activation, so the lag never lets two
+    // reads onto one die.
+    wire [3:0] check_die = map_answer ? map_die : mapped_die;
+    reg        die_reading;
+    integer    d;
+
+    always @(*) begin
+        die_reading = 1'b0;
+        for (d = 0; d < SLOTS; d = d + 1)
+            if (slot_active[d] && slot_die[d] == check_die)
+                die_reading = 1'b1;
+    end
+
+    always @(posedge clk_core)
+        die_busy <= die_reading;
+
+    // Keep the unit of each slot in LUT RAM
+    always @(posedge clk_core)
+        if (activate)
+            slot_unit[next_slot] <= next_unit;
 
     assign command_ready = !rst_core;
 
@@ -268,7 +279,7 @@ module playback (
                 ISSUE:
                     if (stop_pending)
                         state <= DRAIN;
-                    else if (!die_busy[mapped_die]) begin
+                    else if (!die_busy) begin
                         sub_valid <= 1'b1;
                         sub_data  <= {READ_OP[2:0], mapped_die, 5'd8 + {2'd0, next_slot},
                                       mapped_block_pair, mapped_page, 3'd0, unit_first_frame, 2'b00,
@@ -346,13 +357,21 @@ module playback (
 
     // One frame buffer per slot
     // Each buffer is its own 512-word memory, so every slot maps onto one
-    // block RAM. Its output is registered once more before the slot mux,
-    // because the block RAM output without its register is slow.
+    // block RAM. Its output is registered once more, and that register is
+    // cleared unless its slot is the one being sent, so the slots are merged
+    // by an OR instead of a mux.
+    // A slot is never written while its frame is read out, and the first
+    // write after the last read comes two cycles later. The collision bypass
+    // that yosys would add is therefore left out (no_rw_check).
     wire [32*SLOTS-1:0] slot_read_data;
+    reg                 fetch_from_buffer;
+    reg                 fetch_monitor;
+    reg  [2:0]          fetch_source;
 
     genvar b;
     generate
         for (b = 0; b < SLOTS; b = b + 1) begin : assembly
+            (* no_rw_check *)
             reg [31:0] memory [0:511];
             reg [31:0] read_data;
             reg [31:0] read_hold;
@@ -361,7 +380,10 @@ module playback (
                 if (in_codeword && rd_valid && codeword_keep && codeword_slot == b)
                     memory[{codeword_quarter, codeword_word}] <= rd_data;
                 read_data <= memory[{half, data_word}];
-                read_hold <= read_data;
+                if (fetch_from_buffer && !fetch_monitor && fetch_source == b)
+                    read_hold <= read_data;
+                else
+                    read_hold <= 32'd0;
             end
 
             assign slot_read_data[32*b +: 32] = read_hold;
@@ -402,6 +424,9 @@ module playback (
     wire       send_finish;
 
     // Monitor capture
+    // Capture starts only once the buffer has been sent, so reads and
+    // writes never meet either.
+    (* no_rw_check *)
     reg [31:0] monitor_buffer [0:511];
     reg        monitor_capturing;
     reg        monitor_full;
@@ -448,7 +473,6 @@ module playback (
                     slot_completed[g] <= 1'b0;
                     slot_discard[g]   <= stop_pending;
                     slot_data_done[g] <= 1'b0;
-                    slot_unit[g]      <= next_unit;
                     slot_die[g]       <= sub_data[`SUB_DIE];
                     slot_frame[g]     <= unit_first_frame;
                     slot_last[g]      <= unit_last_frame;
@@ -598,16 +622,10 @@ module playback (
     reg        fetch_valid;
     reg        late_valid;
     reg [33:0] late_word;
-    reg        late_from_buffer;
-    reg        late_monitor;
-    reg [2:0]  late_source;
     reg [31:0] monitor_hold;
     reg        held_valid;
     reg [33:0] held_entry;
-    reg        fetch_from_buffer;
-    reg        fetch_monitor;
     reg [33:0] fetch_word;
-    reg [2:0]  fetch_source;
     reg [31:0] monitor_out;
 
     wire [8:0] word_in_half = send_word;
@@ -620,17 +638,27 @@ module playback (
     assign send_finish = issue && half && send_word == 9'd258;
 
     always @(posedge clk_core) begin
-        monitor_out  <= monitor_buffer[{half, data_word}];
-        monitor_hold <= monitor_out;
-        late_word        <= fetch_word;
-        late_from_buffer <= fetch_from_buffer;
-        late_monitor     <= fetch_monitor;
-        late_source      <= fetch_source;
+        monitor_out <= monitor_buffer[{half, data_word}];
+        if (fetch_from_buffer && fetch_monitor)
+            monitor_hold <= monitor_out;
+        else
+            monitor_hold <= 32'd0;
+        late_word <= fetch_word;
     end
 
-    wire [31:0] buffer_out = slot_read_data[32*late_source +: 32];
-    wire [31:0] fetch_data = late_from_buffer ? (late_monitor ? monitor_hold : buffer_out) : late_word[31:0];
-    wire        pop        = datagram_valid && datagram_ready;
+    // Merge the sources
+    // Only the source of the late word holds data, and a buffer word has
+    // zero in its own data field.
+    reg [31:0] fetch_data;
+    integer    m;
+
+    always @(*) begin
+        fetch_data = late_word[31:0] | monitor_hold;
+        for (m = 0; m < SLOTS; m = m + 1)
+            fetch_data = fetch_data | slot_read_data[32*m +: 32];
+    end
+
+    wire pop = datagram_valid && datagram_ready;
 
     assign datagram_valid = queue_count != 0;
     assign datagram_data  = queue[queue_head][31:0];
