@@ -20,9 +20,9 @@
 `define DESC_OWNER       49:48
 `define DESC_BLOCK_PAIR  47:37
 `define DESC_PAGE        36:28
-`define DESC_SLOT        27:25
-`define DESC_CW_FIRST    24:19
-`define DESC_CW_COUNT    18:12
+`define DESC_SLOT        27:24
+`define DESC_CW_FIRST    23:18
+`define DESC_CW_COUNT    17:11
 
 // Event kinds
 `define EVT_DATA_DONE       4'd1
@@ -45,9 +45,9 @@
 `define SUB_TAG          56:52
 `define SUB_BLOCK_PAIR   51:41
 `define SUB_PAGE         40:32
-`define SUB_SLOT         31:29
-`define SUB_CW_FIRST     28:23
-`define SUB_CW_COUNT     22:16
+`define SUB_SLOT         31:28
+`define SUB_CW_FIRST     27:22
+`define SUB_CW_COUNT     21:15
 
 // Completion status
 `define CPL_OK           3'd0

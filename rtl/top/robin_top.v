@@ -261,7 +261,7 @@ module robin_top (
     wire [31:0] journal_wr_data;
     wire [6:0]  journal_fill_count;
 
-    striper striper (
+    striper_v1 striper (
         .clk_core(clk_core), .rst_core(rst_core),
         .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
         .frame_first(frame_first), .frame_last(frame_last),
@@ -320,7 +320,7 @@ module robin_top (
     wire [103:0] ch_rd_addr;
     wire [255:0] ch_rd_data;
 
-    slot_pool slot_pool (
+    slot_pool_v1 slot_pool (
         .clk_core(clk_core), .rst_core(rst_core),
         .wr_en(pool_wr_en), .wr_slot(pool_wr_slot), .wr_addr(pool_wr_addr), .wr_data(pool_wr_data),
         .fill_set(pool_fill_set), .fill_slot(pool_fill_slot), .fill_count(pool_fill_count),

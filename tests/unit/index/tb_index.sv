@@ -1,6 +1,7 @@
 // Recording index testbench
 `timescale 1ns / 1ps
 `default_nettype none
+`include "robin_defs.vh"
 
 module tb_index #(
     parameter JOURNAL_PAGES = 512
@@ -187,8 +188,8 @@ module tb_index #(
         tag    = sub[56:52];
         pair   = sub[51:41];
         page   = sub[40:32];
-        first  = sub[28:23];
-        count  = sub[22:16];
+        first  = sub[`SUB_CW_FIRST];
+        count  = sub[`SUB_CW_COUNT];
         status = 3'd0;
         status_byte = 8'hE0;
         key = page_key(die, pair, page);
@@ -215,13 +216,13 @@ module tb_index #(
             1: begin
                 program_ops++;
                 if (die == 0)
-                    journal_slot_a = sub[31:29];
-                if (die == 13 && sub[31:29] == journal_slot_a)
+                    journal_slot_a = sub[`SUB_SLOT];
+                if (die == 13 && sub[`SUB_SLOT] == journal_slot_a)
                     shared_journal_slot++;
-                if (slot_fill[sub[31:29]] != 7'd64 || programmed.exists(key))
+                if (slot_fill[sub[`SUB_SLOT]] != 7'd64 || programmed.exists(key))
                     status = 3'd1;
                 for (int w = 0; w < 8192; w++)
-                    store[(key << 13) | w] = slot_memory[sub[31:29]][w];
+                    store[(key << 13) | w] = slot_memory[sub[`SUB_SLOT]][w];
                 programmed[key] = 1;
             end
             3: begin

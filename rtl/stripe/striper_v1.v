@@ -1,0 +1,422 @@
+// Unit striper, seven-slot form kept until the buffer pool is wired in
+
+`default_nettype none
+`include "robin_defs.vh"
+
+module striper_v1 (
+    input  wire        clk_core,
+    input  wire        rst_core,
+
+    input  wire        frame_valid,
+    output wire        frame_ready,
+    input  wire [31:0] frame_data,
+    input  wire        frame_first,
+    input  wire        frame_last,
+    input  wire        stop_request,
+
+    output wire        alloc_valid,
+    input  wire        alloc_ready,
+    input  wire [23:0] alloc_unit,
+    input  wire [3:0]  alloc_die,
+    input  wire [10:0] alloc_block_pair,
+    input  wire [8:0]  alloc_page,
+    input  wire        alloc_media_full,
+
+    output wire        wr_en,
+    output wire [2:0]  wr_slot,
+    output wire [12:0] wr_addr,
+    output wire [31:0] wr_data,
+    output reg         fill_set,
+    output reg  [2:0]  fill_slot,
+    output reg  [6:0]  fill_count,
+
+    output wire        sub_valid,
+    input  wire        sub_ready,
+    output reg  [63:0] sub_data,
+    input  wire        cpl_valid,
+    output wire        cpl_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0] cpl_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  wire        slot_free_valid,
+    input  wire [2:0]  slot_free_id,
+
+    input  wire        slot_request,
+    output reg         slot_grant,
+    output reg  [2:0]  slot_grant_id,
+    input  wire        slot_release,
+
+    output wire        unit_done_valid,
+    output reg  [23:0] unit_done_unit,
+    output reg  [2:0]  unit_done_status,
+
+    output reg  [2:0]  free_slots,
+    output reg  [2:0]  lowest_free_slots,
+
+    input  wire        reg_valid,
+    input  wire        reg_write,
+    input  wire [15:0] reg_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0] reg_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg         reg_ack,
+    output reg  [31:0] reg_rdata
+);
+
+    localparam [2:0] U_IDLE    = 3'd0;
+    localparam [2:0] U_ALLOC   = 3'd1;
+    localparam [2:0] U_FILL    = 3'd2;
+    localparam [2:0] U_PAD     = 3'd3;
+    localparam [2:0] U_DISCARD = 3'd4;
+    localparam [2:0] U_STOPPED = 3'd5;
+
+    localparam [3:0] PROGRAM   = `OP_PROGRAM;
+
+    // Hold handshakes low in reset
+    reg alloc_offer;
+    reg sub_offer;
+    reg done_offer;
+
+    assign alloc_valid     = alloc_offer && !rst_core;
+    assign sub_valid       = sub_offer && !rst_core;
+    assign unit_done_valid = done_offer && !rst_core;
+
+    reg [2:0]  unit_state;
+    reg [6:0]  slot_free_map;
+    reg [6:0]  slot_lent_map;
+    integer    lend;
+    reg [2:0]  slot;
+    reg [12:0] word_address;
+    reg [23:0] unit;
+    reg [3:0]  die;
+    reg [10:0] block_pair;
+    reg [8:0]  page;
+    reg        submit_pending;
+    reg        submitted;
+    reg        media_full;
+    reg        cut_pending;
+    reg [23:0] cut_unit;
+
+    // Lowest free slot
+    reg [2:0] free_pick;
+    reg       free_any;
+
+    always @* begin : lowest_slot
+        integer i;
+
+        free_pick = 3'd0;
+        free_any  = 1'b0;
+        for (i = 6; i >= 0; i = i - 1)
+            if (slot_free_map[i]) begin
+                free_pick = i[2:0];
+                free_any  = 1'b1;
+            end
+    end
+
+    // Tag bookkeeping, eight striper tags per die
+    reg [127:0] tag_busy;
+    reg [2:0]   tag_pick;
+    reg         tag_any;
+    reg  [7:0]  die_tags;
+
+    // Look up the die's tags a cycle early, which is safe because a unit's die is set long before its submission
+    always @(posedge clk_core)
+        die_tags <= tag_busy[8*die +: 8];
+
+    always @* begin : lowest_tag
+        integer i;
+
+        tag_pick = 3'd0;
+        tag_any  = 1'b0;
+        for (i = 7; i >= 0; i = i - 1)
+            if (!die_tags[i]) begin
+                tag_pick = i[2:0];
+                tag_any  = 1'b1;
+            end
+    end
+
+    // Frame words into the slot
+    wire filling  = unit_state == U_FILL;
+    wire padding  = unit_state == U_PAD;
+    wire pass     = filling && frame_valid;
+    wire write    = pass || padding;
+
+    // Drop stray words so a unit always starts on a frame
+    wire stray = unit_state == U_IDLE && !frame_first;
+
+    assign frame_ready = !rst_core && (filling || unit_state == U_DISCARD ||
+                                       unit_state == U_STOPPED || padding || stray);
+    assign wr_en   = write;
+    assign wr_slot = slot;
+    assign wr_addr = word_address;
+    assign wr_data = padding ? 32'd0 : frame_data;
+
+    wire codeword_done = write && word_address[6:0] == 7'd127;
+    wire claiming      = unit_state == U_IDLE && !stop_request && frame_valid && frame_first && !submit_pending;
+    wire unit_done     = write && word_address == 13'd8191;
+
+    // Tag to unit map
+    reg  [23:0] tag_unit [0:127];
+    reg  [23:0] done_unit_read;
+    reg         done_pending;
+    reg  [2:0]  done_status;
+    wire        take_completion = cpl_valid && cpl_ready;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0]  completion_tag   = cpl_data[`CPL_TAG];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [6:0]  completion_index = {cpl_data[`CPL_DIE], completion_tag[2:0]};
+
+    // Hold completions while a cut is reported, so the cut reaches the index within three cycles
+    assign cpl_ready = !rst_core && !cut_pending;
+
+    // Counters for the registers
+    reg [31:0] units_written;
+    reg [31:0] units_failed;
+    reg [31:0] slot_waits;
+    reg [31:0] frames_dropped;
+    reg        waiting_for_slot;
+
+    always @(posedge clk_core) begin
+        fill_set        <= 1'b0;
+        done_offer <= 1'b0;
+
+        if (rst_core) begin
+            unit_state       <= U_IDLE;
+            slot_free_map    <= 7'h7F;
+            slot_lent_map    <= 7'h00;
+            slot_grant       <= 1'b0;
+            slot_grant_id    <= 3'd0;
+            word_address     <= 13'd0;
+            alloc_offer      <= 1'b0;
+            sub_offer        <= 1'b0;
+            submit_pending   <= 1'b0;
+            submitted        <= 1'b0;
+            media_full       <= 1'b0;
+            cut_pending      <= 1'b0;
+            tag_busy         <= 128'd0;
+            done_pending     <= 1'b0;
+            units_written    <= 32'd0;
+            units_failed     <= 32'd0;
+            slot_waits       <= 32'd0;
+            frames_dropped   <= 32'd0;
+            waiting_for_slot <= 1'b0;
+        end else begin
+            case (unit_state)
+                U_IDLE:
+                    if (stop_request)
+                        unit_state <= U_STOPPED;
+                    else if (frame_valid && frame_first && !submit_pending) begin
+                        if (!free_any) begin
+                            if (!waiting_for_slot)
+                                slot_waits <= slot_waits + 32'd1;
+                            waiting_for_slot <= 1'b1;
+                        end else begin
+                            // Claim a slot and ask the index for a unit
+                            waiting_for_slot     <= 1'b0;
+                            slot                 <= free_pick;
+                            slot_free_map[free_pick] <= 1'b0;
+                            fill_set             <= 1'b1;
+                            fill_slot            <= free_pick;
+                            fill_count           <= 7'd0;
+                            alloc_offer          <= 1'b1;
+                            unit_state           <= U_ALLOC;
+                        end
+                    end
+
+                U_ALLOC:
+                    if (alloc_ready) begin
+                        alloc_offer <= 1'b0;
+                        if (alloc_media_full) begin
+                            media_full           <= 1'b1;
+                            slot_free_map[slot]  <= 1'b1;
+                            word_address         <= 13'd0;
+                            unit_state           <= U_DISCARD;
+                        end else if (stop_request) begin
+                            // Leave a unit granted after the stop unprogrammed and report it cut
+                            media_full          <= 1'b0;
+                            unit                <= alloc_unit;
+                            slot_free_map[slot] <= 1'b1;
+                            cut_pending         <= 1'b1;
+                            cut_unit            <= alloc_unit;
+                            unit_state          <= U_STOPPED;
+                        end else begin
+                            media_full   <= 1'b0;
+                            unit         <= alloc_unit;
+                            die          <= alloc_die;
+                            block_pair   <= alloc_block_pair;
+                            page         <= alloc_page;
+                            word_address <= 13'd0;
+                            submitted    <= 1'b0;
+                            unit_state   <= U_FILL;
+                        end
+                    end
+
+                U_FILL:
+                    // Fill the rest of the unit with zeros on stop, so its submitted program can finish
+                    if (stop_request && !unit_done) begin
+                        unit_state  <= U_PAD;
+                        cut_pending <= 1'b1;
+                        cut_unit    <= unit;
+                    end
+
+                U_DISCARD:
+                    // Drop a whole unit of frames, then ask the index again
+                    if (frame_valid) begin
+                        word_address <= word_address + 13'd1;
+                        if (frame_last)
+                            frames_dropped <= frames_dropped + 32'd1;
+                        if (word_address == 13'd8191)
+                            unit_state <= stop_request ? U_STOPPED : U_IDLE;
+                    end
+
+                U_STOPPED: begin
+                    if (frame_valid && frame_last)
+                        frames_dropped <= frames_dropped + 32'd1;
+                    if (!stop_request)
+                        unit_state <= U_IDLE;
+                end
+
+                default:
+                    if (frame_valid && frame_last)
+                        frames_dropped <= frames_dropped + 32'd1;
+            endcase
+
+            // Advance through the slot
+            if (write) begin
+                word_address <= word_address + 13'd1;
+                if (codeword_done) begin
+                    fill_set   <= 1'b1;
+                    fill_slot  <= slot;
+                    fill_count <= {1'b0, word_address[12:7]} + 7'd1;
+                end
+                if (codeword_done && !submitted) begin
+                    submit_pending <= 1'b1;
+                    submitted      <= 1'b1;
+                end
+                if (unit_done)
+                    unit_state <= stop_request ? U_STOPPED : U_IDLE;
+            end
+
+            // Submit the program once a tag is free on the die
+            if (submit_pending && !sub_offer && tag_any) begin
+                sub_offer                   <= 1'b1;
+                sub_data                    <= 64'd0;
+                sub_data[`SUB_OP]           <= PROGRAM[2:0];
+                sub_data[`SUB_DIE]          <= die;
+                sub_data[`SUB_TAG]          <= {2'b00, tag_pick};
+                sub_data[`SUB_BLOCK_PAIR]   <= block_pair;
+                sub_data[`SUB_PAGE]         <= page;
+                sub_data[`SUB_SLOT]         <= slot;
+                sub_data[`SUB_CW_FIRST]     <= 6'd0;
+                sub_data[`SUB_CW_COUNT]     <= 7'd64;
+                tag_busy[8*die + tag_pick]  <= 1'b1;
+                tag_unit[{die, tag_pick}]   <= unit;
+            end
+            if (sub_offer && sub_ready) begin
+                sub_offer      <= 1'b0;
+                submit_pending <= 1'b0;
+            end
+
+            // Lend a free slot to the index when no unit claims one this cycle
+            slot_grant <= 1'b0;
+            if (slot_request && !slot_grant && !slot_release && free_any && !claiming) begin
+                slot_grant               <= 1'b1;
+                slot_grant_id            <= free_pick;
+                slot_free_map[free_pick] <= 1'b0;
+                slot_lent_map[free_pick] <= 1'b1;
+            end
+
+            // Return a freed slot to the pool, a lent one too
+            // A journal page holds its two slots only until the engine has read them, because its
+            // completion can wait for the die's idle flush and the pool cannot lose two slots that long.
+            if (slot_free_valid) begin
+                slot_free_map[slot_free_id] <= 1'b1;
+                slot_lent_map[slot_free_id] <= 1'b0;
+            end
+
+            // Take every lent slot back at once
+            if (slot_release)
+                for (lend = 0; lend < 7; lend = lend + 1)
+                    if (slot_lent_map[lend]) begin
+                        slot_free_map[lend] <= 1'b1;
+                        slot_lent_map[lend] <= 1'b0;
+                    end
+
+            // Report each unit's outcome
+            done_pending <= take_completion;
+            done_status  <= cpl_data[`CPL_STATUS];
+            if (take_completion)
+                tag_busy[completion_index] <= 1'b0;
+            if (done_pending) begin
+                done_offer  <= 1'b1;
+                unit_done_unit   <= done_unit_read;
+                unit_done_status <= done_status;
+                if (done_status == `CPL_OK)
+                    units_written <= units_written + 32'd1;
+                else
+                    units_failed <= units_failed + 32'd1;
+            end else if (cut_pending) begin
+                // Report a unit cut short by the stop as aborted, ahead of its own completion
+                done_offer       <= 1'b1;
+                unit_done_unit   <= cut_unit;
+                unit_done_status <= `CPL_ABORTED;
+                cut_pending      <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk_core)
+        done_unit_read <= tag_unit[completion_index];
+
+    // Free slot counts
+    reg [2:0] free_count;
+
+    always @* begin : count_free
+        integer i;
+
+        free_count = 3'd0;
+        for (i = 0; i < 7; i = i + 1)
+            free_count = free_count + {2'b00, slot_free_map[i]};
+    end
+
+    wire lowest_reset = reg_valid && reg_write && reg_addr == 16'h0204;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            free_slots        <= 3'd7;
+            lowest_free_slots <= 3'd7;
+        end else begin
+            free_slots <= free_count;
+            if (lowest_reset)
+                lowest_free_slots <= free_count;
+            else if (free_count < lowest_free_slots)
+                lowest_free_slots <= free_count;
+        end
+    end
+
+    // Register block at 0200h
+    always @(posedge clk_core) begin
+        reg_ack   <= 1'b0;
+        reg_rdata <= 32'd0;
+        if (!rst_core && reg_valid && reg_addr[15:8] == 8'h02) begin
+            reg_ack <= 1'b1;
+            if (!reg_write)
+                case (reg_addr[7:0])
+                    8'h00:   reg_rdata <= {29'd0, free_slots};
+                    8'h04:   reg_rdata <= {29'd0, lowest_free_slots};
+                    8'h08:   reg_rdata <= units_written;
+                    8'h0C:   reg_rdata <= units_failed;
+                    8'h10:   reg_rdata <= slot_waits;
+                    8'h14:   reg_rdata <= frames_dropped;
+                    8'h18:   reg_rdata <= {8'd0, unit};
+                    8'h1C:   reg_rdata <= {15'd0, 1'b0, slot_free_map, 1'b0, slot,
+                                           submit_pending, media_full, unit_state};
+                    default: reg_rdata <= 32'd0;
+                endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire
