@@ -264,23 +264,33 @@ module eth_rx_mac (
                 else begin
                     good_count <= good_count + 1'b1;
                     if (take_pause && !pause_valid) begin
-                        pause_valid  <= 1'b1;
-                        pause_quanta <= word16;
-                        pause_count  <= pause_count + 1'b1;
+                        pause_valid <= 1'b1;
+                        pause_count <= pause_count + 1'b1;
                     end else if (take_arp && !message_valid) begin
                         message_valid <= 1'b1;
-                        message_data  <= {sender_mac, sender_ip};
                         arp_count     <= arp_count + 1'b1;
                     end else if (take_control && !control_valid) begin
                         control_valid <= 1'b1;
-                        control_data  <= {command_word[15:8], command_numbers[31:16],
-                                          command_first, command_count, command_numbers[15:0]};
                         control_count <= control_count + 1'b1;
                     end else
                         drop_count <= drop_count + 1'b1;
                 end
             end
         end
+    end
+
+    // Follow the fields while each queue is empty
+    // The data is loaded in every cycle without a request waiting, so the
+    // frame decision reaches only the valid flags and not the clock enables
+    // of the wide data registers.
+    always @(posedge clk) begin
+        if (!pause_valid)
+            pause_quanta <= word16;
+        if (!message_valid)
+            message_data <= {sender_mac, sender_ip};
+        if (!control_valid)
+            control_data <= {command_word[15:8], command_numbers[31:16],
+                             command_first, command_count, command_numbers[15:0]};
     end
 
     // Counter registers
