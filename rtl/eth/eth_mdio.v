@@ -25,7 +25,7 @@ module eth_mdio (
     reg        reading;
     reg [5:0]  phase;
     reg [5:0]  bit_index;
-    reg [63:0] shift;
+    reg [31:0] shift;
     wire       mdio_sampled;
 
     sync_bit mdio_sync (.clk(clk), .d(mdio_in), .q(mdio_sampled));
@@ -52,7 +52,7 @@ module eth_mdio (
                 reading   <= read;
                 phase     <= 6'd0;
                 bit_index <= 6'd0;
-                shift     <= {32'hFFFFFFFF, 2'b01, read ? 2'b10 : 2'b01, phy_address,
+                shift     <= {2'b01, read ? 2'b10 : 2'b01, phy_address,
                               register_address, read ? 2'b11 : 2'b10, write_data};
             end
         end else begin
@@ -60,10 +60,12 @@ module eth_mdio (
             mdc   <= (phase >= 6'd31) && (phase != 6'd63);
 
             // Launch each bit after the falling edge
+            // The 32 preamble ones come from the bit count, not the shift register.
             if (phase == 6'd0) begin
-                mdio_out <= shift[63];
+                mdio_out <= !bit_index[5] || shift[31];
                 mdio_oe  <= !(reading && bit_index >= 6'd46);
-                shift    <= {shift[62:0], 1'b0};
+                if (bit_index[5])
+                    shift <= {shift[30:0], 1'b0};
             end
 
             // Sample read data ahead of the rising edge
