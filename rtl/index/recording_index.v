@@ -489,7 +489,7 @@ module recording_index #(
             submission[`SUB_TAG]        = TAG_BASE + {2'd0, tag};
             submission[`SUB_BLOCK_PAIR] = block_pair;
             submission[`SUB_PAGE]       = page;
-            submission[`SUB_SLOT]       = slot;
+            submission[`SUB_SLOT]       = {1'b0, slot};
             submission[`SUB_CW_FIRST]   = 6'd0;
             submission[`SUB_CW_COUNT]   = count;
         end

@@ -270,6 +270,7 @@ module onfi_channel #(
     reg [10:0] block_pair[0:1];
     reg [8:0]  page      [0:1];
     reg [2:0]  slot      [0:1];
+    wire [3:0] desc_slot = desc_data[`DESC_SLOT];
     reg [5:0]  codeword  [0:1];
     reg [6:0]  left      [0:1];
     reg        plane     [0:1];
@@ -706,7 +707,7 @@ module onfi_channel #(
                 owner[desc_ce]      <= desc_data[`DESC_OWNER];
                 block_pair[desc_ce] <= desc_data[`DESC_BLOCK_PAIR];
                 page[desc_ce]       <= desc_data[`DESC_PAGE];
-                slot[desc_ce]       <= desc_data[`DESC_SLOT];
+                slot[desc_ce]       <= desc_slot[2:0];
                 bad[desc_ce]        <= 1'b0;
                 data_done[desc_ce]  <= 1'b0;
                 read_any[desc_ce]   <= 1'b0;

@@ -307,7 +307,7 @@ module striper_v1 (
                 sub_data[`SUB_TAG]          <= {2'b00, tag_pick};
                 sub_data[`SUB_BLOCK_PAIR]   <= block_pair;
                 sub_data[`SUB_PAGE]         <= page;
-                sub_data[`SUB_SLOT]         <= slot;
+                sub_data[`SUB_SLOT]         <= {1'b0, slot};
                 sub_data[`SUB_CW_FIRST]     <= 6'd0;
                 sub_data[`SUB_CW_COUNT]     <= 7'd64;
                 tag_busy[8*die + tag_pick]  <= 1'b1;

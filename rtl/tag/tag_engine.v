@@ -41,7 +41,7 @@ module tag_engine #(
     input  wire          dec_last,
 
     output reg           slot_free_valid,
-    output reg  [2:0]    slot_free_id,
+    output reg  [3:0]    slot_free_id,
     input  wire          pf_quiesce,
 
     input  wire          reg_valid,
@@ -151,13 +151,13 @@ module tag_engine #(
     // Tables
 
     // Contexts: op, block pair, page, slot, first codeword, codeword count
-    reg  [38:0] context_ram [0:511];
+    reg  [39:0] context_ram [0:511];
     reg  [8:0]  context_read_address;
-    reg  [38:0] context_read;
-    reg  [38:0] context_data;
+    reg  [39:0] context_read;
+    reg  [39:0] context_data;
     reg         context_write;
     reg  [8:0]  context_write_address;
-    reg  [38:0] context_write_data;
+    reg  [39:0] context_write_data;
 
     always @(posedge clk_core) begin
         if (context_write)
@@ -471,9 +471,9 @@ module tag_engine #(
     reg [4:0]  act_complete_tag;
     reg [10:0] act_complete_status;
     reg        act_slot_free;
-    reg [2:0]  act_slot;
+    reg [3:0]  act_slot;
     reg        act_context_write;
-    reg [38:0] act_context;
+    reg [39:0] act_context;
     reg        act_accept;
     reg        act_queue;
     reg [13:0] act_queue_entry;
@@ -490,10 +490,10 @@ module tag_engine #(
     wire [5:0] event_next   = job_word[`EVT_NEXT_CW];
     wire [2:0] sub_op       = job_word[`SUB_OP];
 
-    wire [2:0]  context_op    = context_data[38:36];
-    wire [10:0] context_pair  = context_data[35:25];
-    wire [8:0]  context_page  = context_data[24:16];
-    wire [2:0]  context_slot  = context_data[15:13];
+    wire [2:0]  context_op    = context_data[39:37];
+    wire [10:0] context_pair  = context_data[36:26];
+    wire [8:0]  context_page  = context_data[25:17];
+    wire [3:0]  context_slot  = context_data[16:13];
     wire [5:0]  context_first = context_data[12:7];
     wire [6:0]  context_cws   = context_data[6:0];
 
@@ -712,7 +712,7 @@ module tag_engine #(
                         act_push     <= 1'b1;
                         act_desc     <= {1'b0, issue_op, job_die[3], issue_tag, next_epoch, issue_tag[4:3],
                                          context_pair, context_page, context_slot, context_first,
-                                         issue_op == PROGRAM_OP ? 7'd64 : context_cws, 12'd0};
+                                         issue_op == PROGRAM_OP ? 7'd64 : context_cws, 11'd0};
                         if (issue_internal)
                             act_desc[`DESC_OWNER] <= 2'd0;
                         act_pop_program <= !issue_internal && snap_program_ready;

@@ -242,7 +242,7 @@ module robin_top (
     wire [23:0] unit_done_unit;
     wire [2:0]  unit_done_status;
     wire        slot_free_valid;
-    wire [2:0]  slot_free_id;
+    wire [3:0]  slot_free_id;
     wire        pool_wr_en, pool_fill_set;
     wire [2:0]  pool_wr_slot, pool_fill_slot;
     wire [12:0] pool_wr_addr;
@@ -274,7 +274,7 @@ module robin_top (
         .fill_set(striper_fill_set), .fill_slot(striper_fill_slot), .fill_count(striper_fill_count),
         .sub_valid(sub_valid[0]), .sub_ready(sub_ready[0]), .sub_data(sub_data[63:0]),
         .cpl_valid(cpl_valid[0]), .cpl_ready(cpl_ready[0]), .cpl_data(cpl_data[31:0]),
-        .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
+        .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id[2:0]),
         .slot_request(journal_slot_request), .slot_grant(journal_slot_grant),
         .slot_grant_id(journal_slot_grant_id), .slot_release(journal_slot_release),
         .unit_done_valid(unit_done_valid), .unit_done_unit(unit_done_unit),
