@@ -281,10 +281,15 @@ module playback (
                         state <= DRAIN;
                     else if (!die_busy) begin
                         sub_valid <= 1'b1;
-                        sub_data  <= {READ_OP[2:0], mapped_die, 5'd8 + {2'd0, next_slot},
-                                      mapped_block_pair, mapped_page, 3'd0, unit_first_frame, 2'b00,
-                                      unit_frames, 2'b00, 16'd0};
-                        state     <= SUBMIT;
+                        sub_data                  <= 64'd0;
+                        sub_data[`SUB_OP]         <= READ_OP[2:0];
+                        sub_data[`SUB_DIE]        <= mapped_die;
+                        sub_data[`SUB_TAG]        <= 5'd8 + {2'd0, next_slot};
+                        sub_data[`SUB_BLOCK_PAIR] <= mapped_block_pair;
+                        sub_data[`SUB_PAGE]       <= mapped_page;
+                        sub_data[`SUB_CW_FIRST]   <= {unit_first_frame, 2'b00};
+                        sub_data[`SUB_CW_COUNT]   <= {unit_frames, 2'b00};
+                        state                     <= SUBMIT;
                     end
 
                 SUBMIT:

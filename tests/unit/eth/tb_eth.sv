@@ -2,6 +2,8 @@
 
 `timescale 1ps/1ps
 
+`include "robin_defs.vh"
+
 module tb_eth;
 
     // Clocks, with the receive clock a little off the transmit clock

@@ -95,16 +95,16 @@
             sub_ready = ($urandom % 4) != 0;
             if (fire) begin
                 automatic read_record r;
-                automatic int first = data[28:23];
-                automatic int count = data[22:16];
-                automatic int die = data[60:57];
-                automatic int pair = data[51:41];
-                automatic int page = data[40:32];
+                automatic int first = data[`SUB_CW_FIRST];
+                automatic int count = data[`SUB_CW_COUNT];
+                automatic int die = data[`SUB_DIE];
+                automatic int pair = data[`SUB_BLOCK_PAIR];
+                automatic int page = data[`SUB_PAGE];
                 r.unit = ((pair - 4) * 512 + page) * 16 + die;
                 r.die = die;
-                r.tag = data[56:52];
+                r.tag = data[`SUB_TAG];
                 r.aborted = 0;
-                if (data[63:61] != 3'd3 || r.tag < 8 || r.tag > 15 || count == 0 || count % 4 != 0 ||
+                if (data[`SUB_OP] != 3'd3 || r.tag < 8 || r.tag > 15 || count == 0 || count % 4 != 0 ||
                     first % 4 != 0) begin
                     owner_errors++;
                     $display("  owner: bad submission %h", data);
