@@ -16,6 +16,10 @@ module index_ram #(
     output reg  [WIDTH-1:0]        b_rdata
 );
 
+    // Leave read and write collisions undefined, because yosys otherwise emulates read-before-write across
+    // the ports with a delayed write and a second copy of the bad-block table. The index never uses a word
+    // read in the cycle it is written, except in a read that races a table update, whose answer is stale anyway.
+    (* no_rw_check *)
     reg [WIDTH-1:0] memory [0:(1 << ADDRESS_BITS) - 1];
     reg [WIDTH-1:0] a_read;
     reg [WIDTH-1:0] b_read;

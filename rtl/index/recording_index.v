@@ -251,9 +251,16 @@ module recording_index #(
     endfunction
 
     // Write cursors per die
-    reg  [11:0] cursor_pair      [0:15];
-    reg  [19:0] cursor_start     [0:15];
-    reg  [9:0]  cursor_capacity  [0:15];
+    // The cursors are LUT RAM, which has no reset and one write port. A die's walked entries count once its
+    // walked bit is set, a capacity cut by a failure is kept apart until the next walk, and an exhausted bit
+    // stands for pair 800h, so every writer keeps its own port.
+    reg  [11:0] cursor_pair_memory     [0:15];
+    reg  [19:0] cursor_start_memory    [0:15];
+    reg  [9:0]  cursor_capacity_memory [0:15];
+    reg  [9:0]  failed_capacity_memory [0:15];
+    reg  [15:0] cursor_walked;
+    reg  [15:0] cursor_failed;
+    reg  [15:0] cursor_exhausted;
     reg  [15:0] cursor_truncated;
 
     wire [3:0]  next_die    = next_unit[3:0];
@@ -322,6 +329,46 @@ module recording_index #(
         .table_address(walk_table_address), .bad_word(bad_rdata_b),
         .list_address(walk_list_address), .list_word(list_rdata_b));
 
+    // Read the cursors of the next die, the reported die and the walked die
+    wire [3:0]  report_die = unit_done_unit[3:0];
+
+    wire [11:0] next_pair = cursor_exhausted[next_die] ? 12'h800 :
+                            cursor_walked[next_die]    ? cursor_pair_memory[next_die] : 12'hFFF;
+    wire [19:0] next_start = cursor_walked[next_die] ? cursor_start_memory[next_die] : 20'd0;
+    wire [9:0]  next_capacity = cursor_failed[next_die] ? failed_capacity_memory[next_die] :
+                                cursor_walked[next_die] ? cursor_capacity_memory[next_die] : 10'd0;
+
+    wire [11:0] report_pair = cursor_exhausted[report_die] ? 12'h800 :
+                              cursor_walked[report_die]    ? cursor_pair_memory[report_die] : 12'hFFF;
+    wire [19:0] report_start = cursor_walked[report_die] ? cursor_start_memory[report_die] : 20'd0;
+
+    wire [19:0] walked_start = cursor_walked[walk_die] ? cursor_start_memory[walk_die] : 20'd0;
+    wire [9:0]  walked_capacity = cursor_failed[walk_die] ? failed_capacity_memory[walk_die] :
+                                  cursor_walked[walk_die] ? cursor_capacity_memory[walk_die] : 10'd0;
+
+    // Move a cursor at the end of an allocation or rebuild walk
+    wire        cursor_move          = !rst_core && walk_done && walk_owner != OWNER_PLAYBACK;
+    wire [11:0] cursor_move_pair     = walk_beyond ? 12'h800 : {1'b0, walk_block_pair};
+    wire [19:0] cursor_move_start    = walk_owner == OWNER_ALLOC ? walked_start + {10'd0, walked_capacity}
+                                                                 : walk_pair_start;
+    wire [9:0]  cursor_move_capacity = walk_owner == OWNER_ALLOC ? 10'd512 : walk_capacity;
+
+    always @(posedge clk_core) begin
+        if (cursor_move) begin
+            cursor_pair_memory[walk_die]     <= cursor_move_pair;
+            cursor_start_memory[walk_die]    <= cursor_move_start;
+            cursor_capacity_memory[walk_die] <= cursor_move_capacity;
+        end
+    end
+
+    // Cut the capacity of a die whose current pair failed
+    wire        cursor_cut = !rst_core && done_valid && failed_in_pair;
+
+    always @(posedge clk_core) begin
+        if (cursor_cut)
+            failed_capacity_memory[done_die] <= failed_pair_capacity[9:0];
+    end
+
     // Main state
     reg  [5:0]  state;
     reg  [5:0]  return_state;
@@ -341,7 +388,8 @@ module recording_index #(
     reg         loop_loaded;
     reg  [3:0]  element_die;
     reg  [10:0] element_pair;
-    reg  [127:0] tag_busy;
+    reg  [7:0]  tag_rows [0:15];
+    reg  [15:0] tag_row_used;
     reg  [10:0] tag_pair [0:127];
     reg  [31:0] completion;
     reg  [10:0] completion_pair;
@@ -418,6 +466,23 @@ module recording_index #(
     wire [3:0]  cpl_die    = cpl_data[`CPL_DIE];
     wire [2:0]  cpl_tag    = cpl_data[25:23];
     wire [2:0]  cpl_status = cpl_data[`CPL_STATUS];
+
+    // Busy tags of the operation loop, one LUT RAM row per die
+    // A row counts only while its used bit is set, so clearing the used bits clears every row at once.
+    wire [7:0]  element_row     = tag_row_used[element_die] ? tag_rows[element_die] : 8'd0;
+    wire [7:0]  completion_row  = tag_row_used[cpl_die] ? tag_rows[cpl_die] : 8'd0;
+    wire        loop_completion = (state == M_LOOP_TOP || state == M_DRAIN) && cpl_valid && !cpl_ready;
+    wire        loop_issue      = state == M_LOOP_TOP && !loop_completion && !(journal_for_power && !sub_valid) &&
+                                  loop_loaded && !sub_valid && element_tag != 4'd8;
+    wire        tag_write       = !rst_core && (loop_completion || loop_issue);
+    wire [3:0]  tag_write_die   = loop_completion ? cpl_die : element_die;
+    wire [7:0]  tag_write_row   = loop_completion ? completion_row & ~(8'd1 << cpl_tag)
+                                                  : element_row | (8'd1 << element_tag[2:0]);
+
+    always @(posedge clk_core) begin
+        if (tag_write)
+            tag_rows[tag_write_die] <= tag_write_row;
+    end
 
     // Journal words waiting for the slot write port, which the striper's own words take first
     reg  [44:0] write_queue [0:7];
@@ -504,8 +569,6 @@ module recording_index #(
 
     assign map_ready = map_valid && !walk_busy && !walk_start && !alloc_walk_request && !main_walk_request;
 
-    integer d;
-
     always @(posedge clk_core) begin
         alloc_ready      <= 1'b0;
         open_ready       <= 1'b0;
@@ -561,7 +624,7 @@ module recording_index #(
             journal_for_command <= 1'b0;
             journal_serving_power    <= 1'b0;
             journal_request_previous <= 1'b0;
-            tag_busy            <= 128'd0;
+            tag_row_used        <= 16'd0;
             sub_valid           <= 1'b0;
             sub_data            <= 64'd0;
             slot_request        <= 1'b0;
@@ -584,6 +647,9 @@ module recording_index #(
             main_walk_request   <= 1'b0;
             walk_owner          <= OWNER_NONE;
             cursor_truncated    <= 16'd0;
+            cursor_walked       <= 16'd0;
+            cursor_failed       <= 16'd0;
+            cursor_exhausted    <= 16'd0;
             selected_age        <= 2'd0;
             done_valid          <= 1'b0;
             alloc_unit          <= 24'd0;
@@ -598,11 +664,6 @@ module recording_index #(
             map_page            <= 9'd0;
             map_gap             <= 1'b0;
             map_beyond          <= 1'b0;
-            for (d = 0; d < 16; d = d + 1) begin
-                cursor_pair[d]     <= 12'hFFF;
-                cursor_start[d]    <= 20'd0;
-                cursor_capacity[d] <= 10'd0;
-            end
         end else begin
 
             // Latch commands and journal requests
@@ -615,12 +676,14 @@ module recording_index #(
                 journal_for_power <= 1'b1;
 
             // Pick a free tag
-            element_tag <= free_tag(tag_busy[8*element_die +: 8]);
+            element_tag <= free_tag(element_row);
+            if (tag_write)
+                tag_row_used[tag_write_die] <= tag_write_row != 8'd0;
 
             // Select the cursors
-            selected_pair     <= cursor_pair[next_die];
-            selected_start    <= cursor_start[next_die];
-            selected_capacity <= cursor_capacity[next_die];
+            selected_pair     <= next_pair;
+            selected_start    <= next_start;
+            selected_capacity <= next_capacity;
             selected_room     <= next_local - selected_start;
             selected_used_up  <= next_local - selected_start >= {10'd0, selected_capacity};
             if (selected_age != 2'd3)
@@ -632,10 +695,10 @@ module recording_index #(
             done_valid  <= unit_done_valid && unit_done_status != `CPL_OK;
             done_unit   <= unit_done_unit;
             done_status <= unit_done_status;
-            done_pair   <= cursor_pair[unit_done_unit[3:0]];
-            done_start  <= cursor_start[unit_done_unit[3:0]];
-            failed_die_allocated <= allocated_on_die(next_unit, unit_done_unit[3:0]);
-            done_after_start     <= unit_done_unit[23:4] >= cursor_start[unit_done_unit[3:0]];
+            done_pair   <= report_pair;
+            done_start  <= report_start;
+            failed_die_allocated <= allocated_on_die(next_unit, report_die);
+            done_after_start     <= unit_done_unit[23:4] >= report_start;
 
             // Note a cursor change that lands while the outcome waits
             done_truncated  <= cursor_truncated[unit_done_unit[3:0]] ||
@@ -646,7 +709,7 @@ module recording_index #(
                                                done_unit};
                 if (failed_in_pair) begin
                     cursor_truncated[done_die] <= 1'b1;
-                    cursor_capacity[done_die]  <= failed_pair_capacity[9:0];
+                    cursor_failed[done_die]    <= 1'b1;
                 end
                 if (append_level != 5'd16) begin
                     append_write <= append_write + 4'd1;
@@ -734,11 +797,11 @@ module recording_index #(
                 walk_owner <= OWNER_NONE;
                 case (walk_owner)
                     OWNER_ALLOC: begin
-                        alloc_waiting                <= 1'b0;
-                        cursor_start[walk_die]       <= cursor_start[walk_die] + {10'd0, cursor_capacity[walk_die]};
-                        cursor_capacity[walk_die]    <= 10'd512;
-                        cursor_truncated[walk_die]   <= 1'b0;
-                        cursor_pair[walk_die]        <= walk_beyond ? 12'h800 : {1'b0, walk_block_pair};
+                        alloc_waiting              <= 1'b0;
+                        cursor_truncated[walk_die] <= 1'b0;
+                        cursor_walked[walk_die]    <= 1'b1;
+                        cursor_failed[walk_die]    <= 1'b0;
+                        cursor_exhausted[walk_die] <= 1'b0;
                     end
                     OWNER_PLAYBACK: begin
                         map_done       <= 1'b1;
@@ -749,10 +812,10 @@ module recording_index #(
                         map_beyond     <= walk_beyond;
                     end
                     default: begin
-                        cursor_pair[walk_die]      <= walk_beyond ? 12'h800 : {1'b0, walk_block_pair};
-                        cursor_start[walk_die]     <= walk_pair_start;
-                        cursor_capacity[walk_die]  <= walk_capacity;
                         cursor_truncated[walk_die] <= walk_capacity != 10'd512;
+                        cursor_walked[walk_die]    <= 1'b1;
+                        cursor_failed[walk_die]    <= 1'b0;
+                        cursor_exhausted[walk_die] <= 1'b0;
                     end
                 endcase
             end
@@ -770,7 +833,7 @@ module recording_index #(
                     if (selected_pair[10:0] == 11'd2047) begin
                         walk_start <= 1'b0;
                         alloc_waiting <= 1'b0;
-                        cursor_pair[next_die] <= 12'h800;
+                        cursor_exhausted[next_die] <= 1'b1;
                     end
                 end else if (main_walk_request) begin
                     main_walk_request <= 1'b0;
@@ -837,7 +900,7 @@ module recording_index #(
                         command_error   <= 1'b0;
                         case (command)
                             8'd1, 8'd2, 8'd3: begin
-                                tag_busy    <= 128'd0;
+                                tag_row_used <= 16'd0;
                                 loop_loaded <= 1'b0;
                                 if (current_valid) begin
                                     command_finish <= 1'b1;
@@ -943,11 +1006,10 @@ module recording_index #(
 
                 // Operation loop over dies and block pairs
                 M_LOOP_TOP: begin
-                    if (cpl_valid && !cpl_ready) begin
+                    if (loop_completion) begin
                         cpl_ready       <= 1'b1;
                         completion      <= cpl_data;
                         completion_pair <= tag_pair[{cpl_die, cpl_tag}];
-                        tag_busy[8*cpl_die + cpl_tag] <= 1'b0;
                         bad_address_a   <= {cpl_die, tag_pair[{cpl_die, cpl_tag}][10:5]};
                         state           <= M_CPL_WAIT;
                     end else if (journal_for_power && !sub_valid) begin
@@ -955,17 +1017,16 @@ module recording_index #(
                         loop_loaded   <= 1'b0;
                         state         <= M_DRAIN;
                     end else if (loop_loaded) begin
-                        if (!sub_valid && element_tag != 4'd8) begin
+                        if (loop_issue) begin
                             sub_valid <= 1'b1;
                             sub_data  <= submission(loop_kind == LOOP_MARKER ? SUB_CHECK_MARKER : SUB_ERASE,
                                                     element_die, element_tag[2:0], element_pair, 9'd0, 3'd0, 7'd0);
-                            tag_busy[8*element_die + element_tag] <= 1'b1;
                             tag_pair[{element_die, element_tag[2:0]}] <= element_pair;
                             loop_loaded <= 1'b0;
                             loop_index  <= loop_index + 16'd1;
                         end
                     end else if (loop_index == loop_end) begin
-                        if (tag_busy == 128'd0 && !sub_valid)
+                        if (tag_row_used == 16'd0 && !sub_valid)
                             state <= M_LOOP_END;
                     end else begin
                         if (loop_kind == LOOP_JOURNAL) begin
@@ -1021,10 +1082,9 @@ module recording_index #(
 
                 // Drain outstanding operations before giving up
                 M_DRAIN: begin
-                    if (cpl_valid && !cpl_ready) begin
+                    if (loop_completion) begin
                         cpl_ready <= 1'b1;
-                        tag_busy[8*cpl_die + cpl_tag] <= 1'b0;
-                    end else if (tag_busy == 128'd0 && !sub_valid) begin
+                    end else if (tag_row_used == 16'd0 && !sub_valid) begin
                         if (command_running) begin
                             journal_serving_power <= journal_for_power;
                             journal_for_power     <= 1'b0;
