@@ -182,13 +182,15 @@ module eth_rx_mac (
     reg        crc_good;
     reg        long_enough;
     reg        control_length;
-    reg        for_us;
+    reg        for_us_high;
+    reg        for_us_low;
     reg        broadcast;
     reg        pause_address;
     reg        arp_fields;
     reg        arp_target;
     reg        ipv4_fields;
-    reg        ipv4_target;
+    reg        ip_target;
+    reg        port_target;
     reg        command_fields;
     reg        frame_good;
     reg        is_pause;
@@ -205,7 +207,8 @@ module eth_rx_mac (
         crc_good       <= crc == CRC_RESIDUE && !errored;
         long_enough    <= index >= 11'd64;
         control_length <= index >= 11'd62;
-        for_us         <= configured && dest == local_mac;
+        for_us_high    <= configured && dest[47:24] == local_mac[47:24];
+        for_us_low     <= dest[23:0] == local_mac[23:0];
         broadcast      <= dest == 48'hFFFFFFFFFFFF;
         pause_address  <= dest == 48'h0180C2000001 && ether_type == 16'h8808 && word14 == 16'h0001;
         arp_fields     <= ether_type == 16'h0806 && word14 == 16'h0001 && word16 == 16'h0800 &&
@@ -213,14 +216,17 @@ module eth_rx_mac (
         arp_target     <= configured && target_ip == local_ip;
         ipv4_fields    <= ether_type == 16'h0800 && word14[15:8] == 8'h45 && word16 >= 16'd44 &&
                           (word20 & 16'h3FFF) == 16'h0000 && word22[7:0] == 8'd17;
-        ipv4_target    <= ip_dest == local_ip && udp_port == control_port;
+        ip_target      <= ip_dest == local_ip;
+        port_target    <= udp_port == control_port;
         command_fields <= command_word[31:16] == COMMAND_MAGIC &&
                           (command_word[15:8] == 8'd1 || command_word[15:8] == 8'd2);
 
+        // Join the split address compares in the second stage
         frame_good <= crc_good && long_enough;
-        is_pause   <= pause_address || (for_us && ether_type == 16'h8808 && word14 == 16'h0001);
-        is_arp     <= (for_us || broadcast) && arp_fields && arp_target;
-        is_control <= for_us && ipv4_fields && ip_good && ipv4_target && control_length && command_fields;
+        is_pause   <= pause_address || (for_us_high && for_us_low && ether_type == 16'h8808 && word14 == 16'h0001);
+        is_arp     <= ((for_us_high && for_us_low) || broadcast) && arp_fields && arp_target;
+        is_control <= for_us_high && for_us_low && ipv4_fields && ip_good && ip_target && port_target &&
+                      control_length && command_fields;
 
         take_pause   <= is_pause;
         take_arp     <= !is_pause && is_arp;
