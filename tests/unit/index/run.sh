@@ -24,7 +24,7 @@ python3 "$root/tests/unit/index/make_vectors.py" "$build" || fail "vector genera
 # Build the testbench
 echo "building index testbench"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module tb_index -GJOURNAL_PAGES=4 -I"$root/rtl/include" -Mdir "$build/obj" -o tb_index \
+    --top-module tb_index -GJOURNAL_PAGES=4 -I"$root/rtl/include" -I"$root/tests/unit/index" -Mdir "$build/obj" -o tb_index \
     "$root/rtl/index/index_ram.v" "$root/rtl/index/index_walker.v" "$root/rtl/index/recording_index.v" \
     "$root/tests/unit/index/tb_index.sv" \
     > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; fail "testbench build failed"; }
@@ -40,7 +40,7 @@ summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -1)
 # Build and run the reopen case, and add its counts to the summary
 echo "building reopen testbench"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module tb_index_reopen -I"$root/rtl/include" -Mdir "$build/reopen" -o tb_index_reopen \
+    --top-module tb_index_reopen -I"$root/rtl/include" -I"$root/tests/unit/index" -Mdir "$build/reopen" -o tb_index_reopen \
     "$root/rtl/index/index_ram.v" "$root/rtl/index/index_walker.v" "$root/rtl/index/recording_index.v" \
     "$root/tests/unit/index/tb_index_reopen.sv" \
     > "$build/reopen_build.log" 2>&1 || { tail -30 "$build/reopen_build.log"; fail "reopen testbench build failed"; }
@@ -55,7 +55,7 @@ summary="$(( $(echo "$summary" | awk '{print $1}') + $(echo "$reopen" | awk '{pr
 # Build and run the directed cases
 echo "building directed index testbench"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module tb_index_directed -I"$root/rtl/include" -Mdir "$build/directed" -o tb_index_directed \
+    --top-module tb_index_directed -I"$root/rtl/include" -I"$root/tests/unit/index" -Mdir "$build/directed" -o tb_index_directed \
     "$root/rtl/index/index_ram.v" "$root/rtl/index/index_walker.v" "$root/rtl/index/recording_index.v" \
     "$root/tests/unit/index/tb_index_directed.sv" \
     > "$build/directed_build.log" 2>&1 || { tail -30 "$build/directed_build.log"; fail "directed testbench build failed"; }

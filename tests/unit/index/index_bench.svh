@@ -1,0 +1,99 @@
+// Recording index testbench set-up
+
+    logic clk = 0, rst = 1;
+    always #5 clk = ~clk;
+
+    // Design under test
+    logic        alloc_valid = 0;
+    wire         alloc_ready, alloc_media_full;
+    wire [23:0]  alloc_unit;
+    wire [3:0]   alloc_die;
+    wire [10:0]  alloc_block_pair;
+    wire [8:0]   alloc_page;
+    logic        unit_done_valid = 0;
+    logic [23:0] unit_done_unit = 0;
+    logic [2:0]  unit_done_status = 0;
+    logic        open_valid = 0, close_valid = 0;
+    logic [47:0] open_time = 0, close_time = 0;
+    logic [1:0]  close_reason = 0;
+    logic [31:0] close_frames = 0;
+    wire         open_ready, open_media_full, close_ready;
+    wire [15:0]  open_number;
+    logic        map_valid = 0;
+    logic [23:0] map_unit = 0;
+    wire         map_ready, map_done, map_gap, map_beyond;
+    wire [3:0]   map_die;
+    wire [10:0]  map_block_pair;
+    wire [8:0]   map_page;
+    logic        rec_query_valid = 0;
+    logic [15:0] rec_query_number = 0;
+    wire         rec_answer_valid, rec_found;
+    wire [23:0]  rec_first_unit, rec_last_unit;
+    wire         sub_valid;
+    logic        sub_ready = 1;
+    wire [63:0]  sub_data;
+    logic        cpl_valid = 0;
+    wire         cpl_ready;
+    logic [31:0] cpl_data = 0;
+    logic        rd_valid = 0, rd_header = 0, rd_last = 0;
+    logic [31:0] rd_data = 0;
+    wire         rd_ready;
+    wire         slot_request, slot_release, slot_wr_en, slot_fill_set;
+    logic        slot_wr_ready = 1;
+    logic        slot_grant = 0;
+    logic [2:0]  slot_grant_id = 3'd5;
+    wire [2:0]   slot_wr_slot;
+    wire [12:0]  slot_wr_addr;
+    wire [31:0]  slot_wr_data;
+    wire [6:0]   slot_fill_count;
+    wire [2:0]   slot_fill_slot;
+    logic        command_valid = 0;
+    logic [7:0]  command_code = 0;
+    wire         command_finish, command_failed, media_full;
+    logic        journal_request = 0;
+    wire         journal_done;
+    logic        reg_valid = 0, reg_write = 0;
+    logic [15:0] reg_addr = 0;
+    logic [31:0] reg_wdata = 0;
+    wire         reg_ack;
+    wire [31:0]  reg_rdata;
+
+    recording_index #(.JOURNAL_PAGES(JOURNAL_PAGES)) index (
+        .clk_core(clk), .rst_core(rst),
+        .alloc_valid(alloc_valid), .alloc_ready(alloc_ready), .alloc_unit(alloc_unit), .alloc_die(alloc_die),
+        .alloc_block_pair(alloc_block_pair), .alloc_page(alloc_page), .alloc_media_full(alloc_media_full),
+        .unit_done_valid(unit_done_valid), .unit_done_unit(unit_done_unit), .unit_done_status(unit_done_status),
+        .open_valid(open_valid), .open_ready(open_ready), .open_time(open_time), .open_number(open_number),
+        .open_media_full(open_media_full), .close_valid(close_valid), .close_ready(close_ready),
+        .close_reason(close_reason), .close_time(close_time), .close_frames(close_frames),
+        .map_valid(map_valid), .map_ready(map_ready), .map_unit(map_unit), .map_done(map_done),
+        .map_die(map_die), .map_block_pair(map_block_pair), .map_page(map_page), .map_gap(map_gap),
+        .map_beyond(map_beyond),
+        .rec_query_valid(rec_query_valid), .rec_query_number(rec_query_number),
+        .rec_answer_valid(rec_answer_valid), .rec_first_unit(rec_first_unit), .rec_last_unit(rec_last_unit),
+        .rec_found(rec_found),
+        .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_data(sub_data),
+        .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_data(cpl_data),
+        .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data), .rd_header(rd_header), .rd_last(rd_last),
+        .slot_request(slot_request), .slot_grant(slot_grant), .slot_grant_id(slot_grant_id),
+        .slot_release(slot_release), .slot_wr_ready(slot_wr_ready), .slot_wr_en(slot_wr_en),
+        .slot_wr_slot(slot_wr_slot), .slot_wr_addr(slot_wr_addr), .slot_wr_data(slot_wr_data),
+        .slot_fill_set(slot_fill_set), .slot_fill_slot(slot_fill_slot), .slot_fill_count(slot_fill_count),
+        .command_valid(command_valid), .command_code(command_code), .command_finish(command_finish),
+        .command_failed(command_failed), .media_full(media_full),
+        .journal_request(journal_request), .journal_done(journal_done),
+        .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata));
+
+    // Results
+    integer passed = 0, failed = 0;
+
+    task automatic check(input string name, input bit ok);
+        if (ok) begin
+            passed++;
+            $display("  pass  %s", name);
+        end else begin
+            failed++;
+            $display("  FAIL  %s", name);
+        end
+    endtask
