@@ -346,11 +346,26 @@ module recording_index #(
     wire [9:0]  walked_capacity = cursor_failed[walk_die] ? failed_capacity_memory[walk_die] :
                                   cursor_walked[walk_die] ? cursor_capacity_memory[walk_die] : 10'd0;
 
+    // Cut the capacity of a die whose current pair failed
+    wire        cursor_cut = !rst_core && done_valid && failed_in_pair;
+
+    always @(posedge clk_core) begin
+        if (cursor_cut)
+            failed_capacity_memory[done_die] <= failed_pair_capacity[9:0];
+    end
+
+    // Sum the walked die's next start a cycle ahead, forwarding a cut of that die in the same cycle
+    // The walked die is set when a walk starts and holds for more than a cycle before the walk is done.
+    reg  [19:0] walked_next_start;
+
+    always @(posedge clk_core)
+        walked_next_start <= walked_start + {10'd0, cursor_cut && done_die == walk_die ? failed_pair_capacity[9:0]
+                                                                                       : walked_capacity};
+
     // Move a cursor at the end of an allocation or rebuild walk
     wire        cursor_move          = !rst_core && walk_done && walk_owner != OWNER_PLAYBACK;
     wire [11:0] cursor_move_pair     = walk_beyond ? 12'h800 : {1'b0, walk_block_pair};
-    wire [19:0] cursor_move_start    = walk_owner == OWNER_ALLOC ? walked_start + {10'd0, walked_capacity}
-                                                                 : walk_pair_start;
+    wire [19:0] cursor_move_start    = walk_owner == OWNER_ALLOC ? walked_next_start : walk_pair_start;
     wire [9:0]  cursor_move_capacity = walk_owner == OWNER_ALLOC ? 10'd512 : walk_capacity;
 
     always @(posedge clk_core) begin
@@ -359,14 +374,6 @@ module recording_index #(
             cursor_start_memory[walk_die]    <= cursor_move_start;
             cursor_capacity_memory[walk_die] <= cursor_move_capacity;
         end
-    end
-
-    // Cut the capacity of a die whose current pair failed
-    wire        cursor_cut = !rst_core && done_valid && failed_in_pair;
-
-    always @(posedge clk_core) begin
-        if (cursor_cut)
-            failed_capacity_memory[done_die] <= failed_pair_capacity[9:0];
     end
 
     // Main state
@@ -505,6 +512,10 @@ module recording_index #(
     wire [12:0] build_record = build_stage3 - 13'd8;
     wire [12:0] build_list   = build_stage3 - 13'd520;
 
+    // Share one word select between the journal build and the close store, which never run together
+    wire [2:0]  stored_index = state == M_CLOSE_WRITE ? step[2:0] : build_record[2:0];
+    wire [31:0] stored_word  = current_word(stored_index);
+
     always @* begin
         build_word = 32'd0;
         if (build_stage3 < 13'd8) begin
@@ -520,7 +531,7 @@ module recording_index #(
             if (build_record[11:3] < {2'd0, record_count})
                 build_word = record_rdata_a;
             else if (build_record[11:3] == {2'd0, record_count} && current_valid)
-                build_word = current_word(build_record[2:0]);
+                build_word = stored_word;
         end else if (build_stage3 < 13'd776) begin
             if (build_list[8:1] < defect_count)
                 build_word = list_rdata_a;
@@ -977,7 +988,7 @@ module recording_index #(
                 M_CLOSE_WRITE: begin
                     record_write     <= 1'b1;
                     record_address_a <= {record_count[5:0], step[2:0]};
-                    record_wdata     <= current_word(step[2:0]);
+                    record_wdata     <= stored_word;
                     step             <= step + 13'd1;
                     if (step[2:0] == 3'd7) begin
                         record_count  <= record_count + 7'd1;
