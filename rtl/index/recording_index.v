@@ -513,7 +513,8 @@ module recording_index #(
     wire [12:0] build_list   = build_stage3 - 13'd520;
 
     // Share one word select between the journal build and the close store, which never run together
-    wire [2:0]  stored_index = state == M_CLOSE_WRITE ? step[2:0] : build_record[2:0];
+    // The build stages are empty outside the build, so the select needs no state decode.
+    wire [2:0]  stored_index = build_valid[2] ? build_record[2:0] : step[2:0];
     wire [31:0] stored_word  = current_word(stored_index);
 
     always @* begin
