@@ -23,11 +23,12 @@ module striper (
     input  wire        alloc_media_full,
 
     output wire        wr_en,
-    output wire [2:0]  wr_slot,
+    input  wire        wr_ready,
+    output wire [3:0]  wr_slot,
     output wire [12:0] wr_addr,
     output wire [31:0] wr_data,
     output reg         fill_set,
-    output reg  [2:0]  fill_slot,
+    output reg  [3:0]  fill_slot,
     output reg  [6:0]  fill_count,
 
     output wire        sub_valid,
@@ -40,19 +41,27 @@ module striper (
     /* verilator lint_on UNUSEDSIGNAL */
 
     input  wire        slot_free_valid,
-    input  wire [2:0]  slot_free_id,
+    input  wire [3:0]  slot_free_id,
 
     input  wire        slot_request,
     output reg         slot_grant,
-    output reg  [2:0]  slot_grant_id,
+    output reg  [3:0]  slot_grant_id,
     input  wire        slot_release,
+
+    output reg         release_valid,
+    output reg  [3:0]  release_slot,
+    input  wire        release_done,
+    input  wire [3:0]  release_done_slot,
+    input  wire [8:0]  free_buffers,
+    input  wire        buffer_wait,
+    input  wire        return_stale,
 
     output wire        unit_done_valid,
     output reg  [23:0] unit_done_unit,
     output reg  [2:0]  unit_done_status,
 
-    output reg  [2:0]  free_slots,
-    output reg  [2:0]  lowest_free_slots,
+    output reg  [4:0]  free_slots,
+    output reg  [4:0]  lowest_free_slots,
 
     input  wire        reg_valid,
     input  wire        reg_write,
@@ -82,11 +91,13 @@ module striper (
     assign sub_valid       = sub_offer && !rst_core;
     assign unit_done_valid = done_offer && !rst_core;
 
+    localparam SLOTS = 16;
+
     reg [2:0]  unit_state;
-    reg [6:0]  slot_free_map;
-    reg [6:0]  slot_lent_map;
-    integer    lend;
-    reg [2:0]  slot;
+    reg [15:0] slot_free_map;
+    reg [15:0] slot_lent_map;
+    reg [15:0] release_queue;
+    reg [3:0]  slot;
     reg [12:0] word_address;
     reg [23:0] unit;
     reg [3:0]  die;
@@ -99,17 +110,17 @@ module striper (
     reg [23:0] cut_unit;
 
     // Lowest free slot
-    reg [2:0] free_pick;
+    reg [3:0] free_pick;
     reg       free_any;
 
     always @* begin : lowest_slot
         integer i;
 
-        free_pick = 3'd0;
+        free_pick = 4'd0;
         free_any  = 1'b0;
-        for (i = 6; i >= 0; i = i - 1)
+        for (i = SLOTS - 1; i >= 0; i = i - 1)
             if (slot_free_map[i]) begin
-                free_pick = i[2:0];
+                free_pick = i[3:0];
                 free_any  = 1'b1;
             end
     end
@@ -136,18 +147,18 @@ module striper (
             end
     end
 
-    // Frame words into the slot
+    // Frame words into the slot as the pool takes them
     wire filling  = unit_state == U_FILL;
     wire padding  = unit_state == U_PAD;
-    wire pass     = filling && frame_valid;
-    wire write    = pass || padding;
+    wire offer    = (filling && frame_valid) || padding;
+    wire write    = offer && wr_ready;
 
     // Drop stray words so a unit always starts on a frame
     wire stray = unit_state == U_IDLE && !frame_first;
 
-    assign frame_ready = !rst_core && (filling || unit_state == U_DISCARD ||
-                                       unit_state == U_STOPPED || padding || stray);
-    assign wr_en   = write;
+    assign frame_ready = !rst_core && ((filling && wr_ready) || unit_state == U_DISCARD ||
+                                       unit_state == U_STOPPED || stray);
+    assign wr_en   = offer;
     assign wr_slot = slot;
     assign wr_addr = word_address;
     assign wr_data = padding ? 32'd0 : frame_data;
@@ -175,7 +186,34 @@ module striper (
     reg [31:0] units_failed;
     reg [31:0] slot_waits;
     reg [31:0] frames_dropped;
+    reg [31:0] buffer_waits;
+    reg [31:0] pool_stale;
     reg        waiting_for_slot;
+
+    // Collect releases: the engine's freed slots, lent slots taken back and slots of dropped units
+    // A slot freed while its unit is still being written, as after an aborted program, is held back
+    // until the unit ends, because the pool must not be written after a release.
+    wire       discard = unit_state == U_ALLOC && alloc_ready && (alloc_media_full || stop_request);
+    wire [15:0] writing_slot = (unit_state == U_FILL || unit_state == U_PAD) ? (16'h0001 << slot) : 16'h0000;
+    reg [15:0] release_next;
+    reg [15:0] release_ready;
+    reg [3:0]  release_pick;
+
+    always @* begin : releases
+        integer i;
+
+        release_next = release_queue | (slot_release ? slot_lent_map : 16'h0000);
+        if (slot_free_valid)
+            release_next[slot_free_id] = 1'b1;
+        if (discard)
+            release_next[slot] = 1'b1;
+
+        release_ready = release_next & ~writing_slot;
+        release_pick  = 4'd0;
+        for (i = SLOTS - 1; i >= 0; i = i - 1)
+            if (release_ready[i])
+                release_pick = i[3:0];
+    end
 
     always @(posedge clk_core) begin
         fill_set        <= 1'b0;
@@ -183,10 +221,12 @@ module striper (
 
         if (rst_core) begin
             unit_state       <= U_IDLE;
-            slot_free_map    <= 7'h7F;
-            slot_lent_map    <= 7'h00;
+            slot_free_map    <= 16'hFFFF;
+            slot_lent_map    <= 16'h0000;
+            release_queue    <= 16'h0000;
+            release_valid    <= 1'b0;
             slot_grant       <= 1'b0;
-            slot_grant_id    <= 3'd0;
+            slot_grant_id    <= 4'd0;
             word_address     <= 13'd0;
             alloc_offer      <= 1'b0;
             sub_offer        <= 1'b0;
@@ -200,6 +240,8 @@ module striper (
             units_failed     <= 32'd0;
             slot_waits       <= 32'd0;
             frames_dropped   <= 32'd0;
+            buffer_waits     <= 32'd0;
+            pool_stale       <= 32'd0;
             waiting_for_slot <= 1'b0;
         end else begin
             case (unit_state)
@@ -229,14 +271,12 @@ module striper (
                         alloc_offer <= 1'b0;
                         if (alloc_media_full) begin
                             media_full           <= 1'b1;
-                            slot_free_map[slot]  <= 1'b1;
                             word_address         <= 13'd0;
                             unit_state           <= U_DISCARD;
                         end else if (stop_request) begin
                             // Leave a unit granted after the stop unprogrammed and report it cut
                             media_full          <= 1'b0;
                             unit                <= alloc_unit;
-                            slot_free_map[slot] <= 1'b1;
                             cut_pending         <= 1'b1;
                             cut_unit            <= alloc_unit;
                             unit_state          <= U_STOPPED;
@@ -327,21 +367,26 @@ module striper (
                 slot_lent_map[free_pick] <= 1'b1;
             end
 
-            // Return a freed slot to the pool, a lent one too
+            // Release a freed slot to the pool, a lent one too
             // A journal page holds its two slots only until the engine has read them, because its
             // completion can wait for the die's idle flush and the pool cannot lose two slots that long.
-            if (slot_free_valid) begin
-                slot_free_map[slot_free_id] <= 1'b1;
-                slot_lent_map[slot_free_id] <= 1'b0;
-            end
-
-            // Take every lent slot back at once
             if (slot_release)
-                for (lend = 0; lend < 7; lend = lend + 1)
-                    if (slot_lent_map[lend]) begin
-                        slot_free_map[lend] <= 1'b1;
-                        slot_lent_map[lend] <= 1'b0;
-                    end
+                slot_lent_map <= 16'h0000;
+            else if (slot_free_valid)
+                slot_lent_map[slot_free_id] <= 1'b0;
+
+            // Send one release a cycle, and free the slot once the pool has taken its buffers back
+            release_valid <= release_ready != 16'h0000;
+            release_slot  <= release_pick;
+            release_queue <= release_ready != 16'h0000 ? release_next & ~(16'h0001 << release_pick) : release_next;
+            if (release_done)
+                slot_free_map[release_done_slot] <= 1'b1;
+
+            // Count pool events
+            if (buffer_wait)
+                buffer_waits <= buffer_waits + 32'd1;
+            if (return_stale)
+                pool_stale <= pool_stale + 32'd1;
 
             // Report each unit's outcome
             done_pending <= take_completion;
@@ -370,22 +415,22 @@ module striper (
         done_unit_read <= tag_unit[completion_index];
 
     // Free slot counts
-    reg [2:0] free_count;
+    reg [4:0] free_count;
 
     always @* begin : count_free
         integer i;
 
-        free_count = 3'd0;
-        for (i = 0; i < 7; i = i + 1)
-            free_count = free_count + {2'b00, slot_free_map[i]};
+        free_count = 5'd0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            free_count = free_count + {4'd0, slot_free_map[i]};
     end
 
     wire lowest_reset = reg_valid && reg_write && reg_addr == 16'h0204;
 
     always @(posedge clk_core) begin
         if (rst_core) begin
-            free_slots        <= 3'd7;
-            lowest_free_slots <= 3'd7;
+            free_slots        <= 5'd16;
+            lowest_free_slots <= 5'd16;
         end else begin
             free_slots <= free_count;
             if (lowest_reset)
@@ -395,6 +440,17 @@ module striper (
         end
     end
 
+    // Lowest free buffer count
+    // The pool's count moves at most once a cycle and is compared in every cycle, so every low is caught.
+    reg  [8:0] lowest_free_buffers;
+    wire       lowest_buffers_reset = reg_valid && reg_write && reg_addr == 16'h0224;
+
+    always @(posedge clk_core)
+        if (rst_core)
+            lowest_free_buffers <= 9'd448;
+        else if (lowest_buffers_reset || free_buffers < lowest_free_buffers)
+            lowest_free_buffers <= free_buffers;
+
     // Register block at 0200h
     always @(posedge clk_core) begin
         reg_ack   <= 1'b0;
@@ -403,15 +459,18 @@ module striper (
             reg_ack <= 1'b1;
             if (!reg_write)
                 case (reg_addr[7:0])
-                    8'h00:   reg_rdata <= {29'd0, free_slots};
-                    8'h04:   reg_rdata <= {29'd0, lowest_free_slots};
+                    8'h00:   reg_rdata <= {27'd0, free_slots};
+                    8'h04:   reg_rdata <= {27'd0, lowest_free_slots};
                     8'h08:   reg_rdata <= units_written;
                     8'h0C:   reg_rdata <= units_failed;
                     8'h10:   reg_rdata <= slot_waits;
                     8'h14:   reg_rdata <= frames_dropped;
                     8'h18:   reg_rdata <= {8'd0, unit};
-                    8'h1C:   reg_rdata <= {15'd0, 1'b0, slot_free_map, 1'b0, slot,
-                                           submit_pending, media_full, unit_state};
+                    8'h1C:   reg_rdata <= {slot_free_map, 7'd0, slot, submit_pending, media_full, unit_state};
+                    8'h20:   reg_rdata <= {23'd0, free_buffers};
+                    8'h24:   reg_rdata <= {23'd0, lowest_free_buffers};
+                    8'h28:   reg_rdata <= buffer_waits;
+                    8'h2C:   reg_rdata <= pool_stale;
                     default: reg_rdata <= 32'd0;
                 endcase
         end

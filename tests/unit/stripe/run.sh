@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/unit/stripe"
+build="${STRIPE_BUILD:-$root/build/unit/stripe}"
+rtl="${STRIPE_RTL:-rtl/stripe}"
 mkdir -p "$build"
 cd "$root"
 
@@ -21,7 +22,7 @@ fi
 for top in slot_pool striper; do
     echo "lint $top"
     if verilator --lint-only -Wall -Wno-SYNCASYNCNET -Irtl/include --top-module "$top" \
-            rtl/stripe/*.v "${common[@]}" >"$build/lint_$top.log" 2>&1; then
+            "$rtl/striper.v" "$rtl/slot_pool.v" "${common[@]}" >"$build/lint_$top.log" 2>&1; then
         echo "CHECK PASS lint.$top"
         passed=$((passed + 1))
     else
@@ -59,7 +60,7 @@ run_bench() {
     failed=$((failed + bench_fail))
 }
 
-run_bench tb_stripe rtl/stripe/striper.v rtl/stripe/slot_pool.v "${common[@]}"
+run_bench tb_stripe "$rtl/striper.v" "$rtl/slot_pool.v" "${common[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
