@@ -356,6 +356,38 @@ Ports
 
 ``playback`` takes the core register bus, ``playback_enable`` and ``monitor_enable`` (``CONTROL`` bits 2 and 1), the index ports ``rec_query_*`` and ``map_*``, owner port 1 of the tag engine (``sub_*``, ``cpl_*``, ``rd_*``), the framer's ``frame_*`` stream as an observer, and the ``command_*``, ``datagram_*`` and ``tx_paused`` ports of ``eth_mac``.
 
+Storage
+-------
+
+Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes seven EBR. A buffer is never written in the cycle in which the same word is read, because a slot takes the codewords of its next frame only after its frame has been read out. Its output is registered once more in the fabric and cleared unless its slot is being sent, so the seven outputs are merged by an OR. Tables that are read by a single index at a time are held in LUT RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents
+     - Size
+     - Storage
+   * - frame assembly buffers, one per slot
+     - 512 × 32 each
+     - DP16KD
+   * - monitor buffer
+     - 512 × 32
+     - DP16KD
+   * - unit number of each slot
+     - 6 × 24
+     - LUT RAM
+   * - send queue
+     - 4 × 34
+     - LUT RAM
+   * - clock crossing FIFOs
+     - as under Clock crossings
+     - LUT RAM
+   * - transmit header
+     - 42 bytes
+     - shift register, loaded when a frame starts
+
+The rest of the slot state, the counters, the address registers and the received header fields are flip-flops, because many of them are compared or updated in the same cycle.
+
 Clock crossings
 ---------------
 
