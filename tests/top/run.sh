@@ -35,6 +35,7 @@ rate_frames=${TOP_RATE_FRAMES:-2048}
 rate_scenarios=(
     "rate_typical +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=0 +timeout_us=400000"
     "rate_maximum +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +timeout_us=400000"
+    "rate_random +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=2 +timeout_us=400000"
 )
 
 # Full runs outside CI
@@ -59,6 +60,12 @@ sources=(rtl/*/*.v sim/prims/*.v tests/models/nand_die.sv tests/models/qspi_host
          tests/top/tb_top.sv)
 flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN
        --timescale 1ns/1ps -Irtl/include --top-module tb_top -j "$jobs" ${TOP_VERILATOR_FLAGS:-})
+
+# Build the event trace in only on request, because it names signals deep inside the design
+if [ -n "${TOP_TRACE:-}" ]; then
+    sources+=(tests/top/trace_monitor.sv)
+    flags+=(-DTOP_TRACE)
+fi
 
 # Build the testbench once
 echo "top: building tb_top with Verilator"
@@ -111,7 +118,7 @@ run_scenario() {
             [ "$build_ok" = 1 ] || return 1
             local verdict=0
             timeout "${TOP_TIMEOUT:-10800}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $args \
-                > "$out/log.txt" 2>&1
+                ${TOP_PLUSARGS:-} > "$out/log.txt" 2>&1
             grep -q "tb_top: PASS" "$out/log.txt" || verdict=1
             python3 tests/top/check_run.py "$out" > "$out/check.txt" 2>&1 || verdict=1
             return $verdict
@@ -119,7 +126,7 @@ run_scenario() {
         *)
             [ "$build_ok" = 1 ] &&
             timeout "${TOP_TIMEOUT:-1500}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $args \
-                +verilator+coverage+file+"$out/coverage.dat" \
+                +verilator+coverage+file+"$out/coverage.dat" ${TOP_PLUSARGS:-} \
                 > "$out/log.txt" 2>&1 &&
             grep -q "tb_top: PASS" "$out/log.txt" &&
             python3 tests/top/check_run.py "$out" > "$out/check.txt" 2>&1

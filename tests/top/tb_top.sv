@@ -110,6 +110,11 @@ module tb_top;
                      .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd));
     power_fail_driver power (.power_fail_n(power_fail_n), .power_fail_done(power_fail_done), .nand_wp_n(nand_wp_n));
 
+`ifdef TOP_TRACE
+    // Event trace, written only with +trace=<file>
+    trace_monitor trace ();
+`endif
+
     // Oscillator with drift
     real oscillator_ppm = 20.0;
     real oscillator_drift = 0.0;
@@ -776,6 +781,7 @@ module tb_top;
             "power_fail": run_power_fail();
             "rate_typical": run_rate(frames_to_record, 0);
             "rate_maximum": run_rate(frames_to_record, 1);
+            "rate_random": run_rate(frames_to_record, 2);
             default: fail({"unknown scenario ", scenario});
         endcase
         finish_run();

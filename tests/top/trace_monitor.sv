@@ -1,0 +1,315 @@
+// Slot, die and bus trace
+
+`timescale 1ns / 1ps
+
+`include "robin_defs.vh"
+
+module trace_monitor;
+
+    // Die steps and bus scripts of the ONFI channel
+    localparam int ST_IDLE = 0, ST_P_OPEN = 1, ST_P_CW = 2, ST_P_TAIL = 3, ST_P_CLOSE = 4, ST_WAIT = 5,
+                   ST_R_PAGE = 6, ST_R_MARK = 7, ST_R_CW = 8, ST_R_DRAIN = 9, ST_E_0 = 10, ST_E_1 = 11,
+                   ST_RESET = 12, ST_T_START = 13, ST_T_SIG = 14, ST_T_PICK = 15, ST_C_BYTE = 16, ST_FINAL = 17;
+    localparam int SC_CW = 2, SC_TAIL = 3, SC_POLL = 6, SC_RDCW = 8;
+    localparam int EX_IDLE = 0;
+    localparam int ALIGNER_LOCKED = 10;
+
+    // Die classes, the wait classes followed by one entry per kind of bus holder
+    localparam int C_IDLE = 0, C_EVENT = 1, C_P_CMD = 2, C_P_DATA = 3, C_P_FILL = 4, C_P_DBSY = 5,
+                   C_P_RDY = 6, C_R_CMD = 7, C_R_DATA = 8, C_R_TR = 9, C_R_BUF = 10, C_R_DRAIN = 11,
+                   C_FLUSH = 12, C_ERASE = 13, C_RESET = 14, C_TRAIN = 15, C_P_TAIL = 16, C_P_WAIT = 20,
+                   C_R_WAIT = 24;
+
+    int    file = 0;
+    string path;
+
+    initial begin
+        if ($value$plusargs("trace=%s", path)) begin
+            file = $fopen(path, "w");
+            if (file == 0) $display("trace_monitor: cannot write %s", path);
+            else $display("trace_monitor: writing %s", path);
+        end
+    end
+
+    // Flush now and then, so a trace can be read while the run goes on
+    initial forever begin
+        #(100000.0);
+        if (file != 0) $fflush(file);
+    end
+
+    final if (file != 0) $fclose(file);
+
+    task automatic emit(string text);
+        $fwrite(file, "%0.1f %s\n", $realtime, text);
+    endtask
+
+    function automatic string op_name(int op);
+        case (op)
+            1: return "program";
+            2: return "flush";
+            3: return "read";
+            4: return "erase";
+            5: return "reset";
+            6: return "train";
+            7: return "check";
+            default: return $sformatf("op%0d", op);
+        endcase
+    endfunction
+
+    function automatic string kind_name(int kind);
+        case (kind)
+            1: return "data_done";
+            2: return "op_done";
+            3: return "preempted";
+            4: return "aborted";
+            default: return $sformatf("kind%0d", kind);
+        endcase
+    endfunction
+
+    function automatic string class_name(int value);
+        string holders [4] = '{"prog", "read", "poll", "cmd"};
+        case (value)
+            C_IDLE: return "idle";
+            C_EVENT: return "event";
+            C_P_CMD: return "p_cmd";
+            C_P_DATA: return "p_data";
+            C_P_TAIL: return "p_tail";
+            C_P_FILL: return "p_fill";
+            C_P_DBSY: return "p_dbsy";
+            C_P_RDY: return "p_rdy";
+            C_R_CMD: return "r_cmd";
+            C_R_DATA: return "r_data";
+            C_R_TR: return "r_tr";
+            C_R_BUF: return "r_buf";
+            C_R_DRAIN: return "r_drain";
+            C_FLUSH: return "flush";
+            C_ERASE: return "erase";
+            C_RESET: return "reset";
+            C_TRAIN: return "train";
+            default: return value >= C_R_WAIT ? {"r_wait_", holders[value - C_R_WAIT]}
+                                              : {"p_wait_", holders[value - C_P_WAIT]};
+        endcase
+    endfunction
+
+    function automatic int holder(int script);
+        case (script)
+            SC_CW, SC_TAIL: return 0;
+            SC_RDCW: return 1;
+            SC_POLL: return 2;
+            default: return 3;
+        endcase
+    endfunction
+
+    // Classify what a die is doing in this cycle
+    // A segment boundary leaves the bus idle for a few cycles. The class is kept through them,
+    // so that a run of codewords shows as one window instead of one line per codeword.
+    function automatic int classify(int step, int op, int after, bit own, bit other, int script,
+                                    bit want, int previous);
+        bit reading = op == `OP_READ || op == `OP_CHECK_MARKER;
+        case (step)
+            ST_IDLE: return C_IDLE;
+            ST_FINAL: return C_EVENT;
+            ST_R_DRAIN: return C_R_DRAIN;
+            ST_T_START, ST_T_SIG, ST_T_PICK: return C_TRAIN;
+            ST_RESET: return C_RESET;
+            ST_E_0, ST_E_1: return C_ERASE;
+            ST_WAIT: begin
+                if (after == ST_RESET) return C_RESET;
+                case (op)
+                    `OP_PROGRAM: return after == ST_P_OPEN ? C_P_DBSY : C_P_RDY;
+                    `OP_READ, `OP_CHECK_MARKER: return C_R_TR;
+                    `OP_FLUSH: return C_FLUSH;
+                    `OP_ERASE: return C_ERASE;
+                    default: return C_RESET;
+                endcase
+            end
+            default: ;
+        endcase
+        if (own) begin
+            if (reading) return script == SC_RDCW ? C_R_DATA : C_R_CMD;
+            return script == SC_CW ? C_P_DATA : script == SC_TAIL ? C_P_TAIL : C_P_CMD;
+        end
+        if (want) return other ? (reading ? C_R_WAIT : C_P_WAIT) + holder(script) : previous;
+        if (step == ST_P_CW) return C_P_FILL;
+        if (step == ST_R_CW) return C_R_BUF;
+        return previous;
+    endfunction
+
+    // Channels, dies and events
+    int die_class [16];
+    initial foreach (die_class[d]) die_class[d] = -1;
+
+    genvar c;
+    generate
+        for (c = 0; c < 8; c++) begin : channel
+            always @(posedge tb_top.dut.clk_flash) begin
+                if (file != 0 && !tb_top.dut.rst_flash) begin
+                    bit [63:0] desc;
+                    bit [31:0] event_word;
+
+                    // Descriptor taken by the channel
+                    if (tb_top.dut.onfi[c].channel_unit.accept_desc) begin
+                        desc = tb_top.dut.onfi[c].channel_unit.desc_data;
+                        emit($sformatf("take die=%0d op=%s tag=%0d epoch=%0d", 8 * desc[`DESC_CE] + c,
+                                       op_name(desc[`DESC_OP]), desc[`DESC_TAG], desc[`DESC_EPOCH]));
+                    end
+
+                    // Event sent to the engine
+                    if (tb_top.dut.onfi[c].channel_unit.evt_valid && tb_top.dut.onfi[c].channel_unit.evt_ready) begin
+                        event_word = tb_top.dut.onfi[c].channel_unit.evt_data;
+                        emit($sformatf("evt die=%0d kind=%s tag=%0d status=%02x next=%0d", 8 * event_word[`EVT_CE] + c,
+                                       kind_name(event_word[`EVT_KIND]), event_word[`EVT_TAG],
+                                       event_word[`EVT_STATUS], event_word[`EVT_NEXT_CW]));
+                    end
+
+                    // Class of each die at every change
+                    for (int e = 0; e < 2; e++) begin
+                        int value;
+                        bit busy, mine;
+                        busy = tb_top.dut.onfi[c].channel_unit.executor != EX_IDLE;
+                        mine = tb_top.dut.onfi[c].channel_unit.segment_die == e[0];
+                        value = classify(tb_top.dut.onfi[c].channel_unit.step[e], tb_top.dut.onfi[c].channel_unit.op[e],
+                                         tb_top.dut.onfi[c].channel_unit.after[e], busy && mine, busy && !mine,
+                                         tb_top.dut.onfi[c].channel_unit.segment_script,
+                                         tb_top.dut.onfi[c].channel_unit.want[e], die_class[8 * e + c]);
+                        if (value != die_class[8 * e + c]) begin
+                            die_class[8 * e + c] = value;
+                            emit($sformatf("state die=%0d class=%s", 8 * e + c, class_name(value)));
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Striper, engine and owners
+    bit        recording = 0;
+    bit        record_enable = 0;
+    int        free_logged = -1;
+    bit [15:0] preempt_logged = '0;
+
+    always @(posedge tb_top.dut.clk_core) begin
+        if (file != 0 && !tb_top.dut.rst_core) begin
+            bit [63:0] word;
+            bit [31:0] completion;
+
+            // Recording requests, opens and closes
+            if (tb_top.dut.recording != recording || tb_top.dut.record_enable != record_enable) begin
+                recording = tb_top.dut.recording;
+                record_enable = tb_top.dut.record_enable;
+                emit($sformatf("record state=%0d enable=%0d", recording, record_enable));
+            end
+
+            // Slot claims, waits and allocation
+            if (tb_top.dut.striper.claiming) begin
+                if (tb_top.dut.striper.free_any)
+                    emit($sformatf("claim slot=%0d", tb_top.dut.striper.free_pick));
+                else if (!tb_top.dut.striper.waiting_for_slot)
+                    emit("slot_wait");
+            end
+            if (tb_top.dut.striper.unit_state == 3'd1 && tb_top.dut.striper.alloc_ready)
+                emit($sformatf("alloc unit=%0d die=%0d slot=%0d pair=%0d page=%0d full=%0d",
+                               tb_top.dut.striper.alloc_unit, tb_top.dut.striper.alloc_die, tb_top.dut.striper.slot,
+                               tb_top.dut.striper.alloc_block_pair, tb_top.dut.striper.alloc_page,
+                               tb_top.dut.striper.alloc_media_full || tb_top.dut.striper.stop_request));
+            if (tb_top.dut.striper.write && tb_top.dut.striper.codeword_done && !tb_top.dut.striper.submitted)
+                emit($sformatf("first_cw unit=%0d slot=%0d", tb_top.dut.striper.unit, tb_top.dut.striper.slot));
+            if (tb_top.dut.striper.unit_done)
+                emit($sformatf("fill_end unit=%0d slot=%0d", tb_top.dut.striper.unit, tb_top.dut.striper.slot));
+
+            // Submissions of every owner
+            for (int owner = 0; owner < 4; owner++)
+                if (tb_top.dut.sub_valid[owner] && tb_top.dut.sub_ready[owner]) begin
+                    word = tb_top.dut.sub_data[64 * owner +: 64];
+                    emit($sformatf("submit owner=%0d op=%s die=%0d tag=%0d slot=%0d pair=%0d page=%0d first=%0d count=%0d unit=%0d",
+                                   owner, op_name(word[`SUB_OP]), word[`SUB_DIE], word[`SUB_TAG], word[`SUB_SLOT],
+                                   word[`SUB_BLOCK_PAIR], word[`SUB_PAGE], word[`SUB_CW_FIRST], word[`SUB_CW_COUNT],
+                                   owner == 0 ? int'(tb_top.dut.striper.unit) : -1));
+                end
+
+            // Descriptors pushed by the engine
+            for (int channel = 0; channel < 8; channel++)
+                if (tb_top.dut.tag_engine.desc_push[channel]) begin
+                    word = tb_top.dut.tag_engine.desc_word;
+                    emit($sformatf("desc die=%0d op=%s tag=%0d epoch=%0d slot=%0d first=%0d count=%0d",
+                                   8 * word[`DESC_CE] + channel, op_name(word[`DESC_OP]), word[`DESC_TAG],
+                                   word[`DESC_EPOCH], word[`DESC_SLOT], word[`DESC_CW_FIRST], word[`DESC_CW_COUNT]));
+                end
+
+            // Preempt levels
+            if (tb_top.dut.tag_engine.preempt_level != preempt_logged) begin
+                for (int die = 0; die < 16; die++)
+                    if (tb_top.dut.tag_engine.preempt_level[die] != preempt_logged[die])
+                        emit($sformatf("preempt die=%0d level=%0d", die, tb_top.dut.tag_engine.preempt_level[die]));
+                preempt_logged = tb_top.dut.tag_engine.preempt_level;
+            end
+
+            // Slot returns and completions
+            if (tb_top.dut.slot_free_valid)
+                emit($sformatf("slot_free slot=%0d", tb_top.dut.slot_free_id));
+            for (int owner = 0; owner < 4; owner++)
+                if (tb_top.dut.cpl_valid[owner] && tb_top.dut.cpl_ready[owner]) begin
+                    completion = tb_top.dut.cpl_data[32 * owner +: 32];
+                    emit($sformatf("cpl owner=%0d die=%0d tag=%0d status=%0d", owner, completion[`CPL_DIE],
+                                   completion[`CPL_TAG], completion[`CPL_STATUS]));
+                end
+
+            // Journal slot lends
+            if (tb_top.dut.striper.slot_grant)
+                emit($sformatf("lend slot=%0d", tb_top.dut.striper.slot_grant_id));
+            if (tb_top.dut.striper.slot_release)
+                emit($sformatf("lend_return map=%02x", tb_top.dut.striper.slot_lent_map));
+
+            // Free slots at every change
+            if (int'(tb_top.dut.striper.free_count) != free_logged) begin
+                free_logged = tb_top.dut.striper.free_count;
+                emit($sformatf("free count=%0d map=%02x", free_logged, tb_top.dut.striper.slot_free_map));
+            end
+
+            // Words taken with the gap flag while recording
+            if (tb_top.dut.stream_valid && tb_top.dut.stream_ready && tb_top.dut.stream_gap && tb_top.dut.recording)
+                emit("framer_gap");
+        end
+    end
+
+    // Ingest FIFO level and lost words
+    int lost_words = 0;
+    int level_step = -1;
+    int level_peak = 0;
+
+    always @(posedge tb_top.dut.clk_word) begin
+        if (file != 0 && !tb_top.dut.lvds_ingest.fifo.wr_hold) begin
+            int level;
+            bit data_word, lost;
+
+            // Assign after the declarations, because an initializer of a block variable runs only once
+            level = tb_top.dut.lvds_ingest.fifo.wr_used;
+            data_word = tb_top.dut.lvds_ingest.aligner.state == ALIGNER_LOCKED
+                        && tb_top.dut.lvds_ingest.aligner.line_valid
+                        && tb_top.dut.lvds_ingest.aligner.word_count != 0
+                        && tb_top.dut.lvds_ingest.aligner.data_block;
+            lost = data_word && tb_top.dut.lvds_ingest.aligner.fifo_valid && !tb_top.dut.lvds_ingest.aligner.fifo_ready;
+
+            // Log the level in steps of 64 words, and the peak of each rise once it falls back under 64
+            if (level / 64 != level_step) begin
+                level_step = level / 64;
+                emit($sformatf("fifo level=%0d", level));
+                if (level_step == 0 && level_peak != 0) begin
+                    emit($sformatf("fifo_peak level=%0d", level_peak));
+                    level_peak = 0;
+                end
+            end
+            if (level >= 64 && level > level_peak)
+                level_peak = level;
+
+            if (lost) begin
+                if (lost_words == 0) emit("lost_begin");
+                lost_words++;
+            end else if (data_word && lost_words != 0) begin
+                emit($sformatf("lost_end words=%0d", lost_words));
+                lost_words = 0;
+            end
+        end
+    end
+
+endmodule

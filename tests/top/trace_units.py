@@ -1,0 +1,629 @@
+#!/usr/bin/env python3
+# Slot holds and reads from a top-level trace
+
+import argparse
+import bisect
+import sys
+from collections import Counter, defaultdict
+
+# Fields of every event, in the order the monitor writes them
+EVENTS = {
+    "record": ("state", "enable"),
+    "claim": ("slot",),
+    "slot_wait": (),
+    "alloc": ("unit", "die", "slot", "pair", "page", "full"),
+    "first_cw": ("unit", "slot"),
+    "fill_end": ("unit", "slot"),
+    "submit": ("owner", "op", "die", "tag", "slot", "pair", "page", "first", "count", "unit"),
+    "desc": ("die", "op", "tag", "epoch", "slot", "first", "count"),
+    "take": ("die", "op", "tag", "epoch"),
+    "evt": ("die", "kind", "tag", "status", "next"),
+    "state": ("die", "class"),
+    "preempt": ("die", "level"),
+    "slot_free": ("slot",),
+    "cpl": ("owner", "die", "tag", "status"),
+    "lend": ("slot",),
+    "lend_return": ("map",),
+    "free": ("count", "map"),
+    "framer_gap": (),
+    "fifo": ("level",),
+    "fifo_peak": ("level",),
+    "lost_begin": (),
+    "lost_end": ("words",),
+}
+NEEDED = ("record", "claim", "alloc", "first_cw", "fill_end", "submit", "desc", "take", "evt", "state",
+          "slot_free", "free", "cpl")
+OPS = ("program", "flush", "read", "erase", "reset", "train", "check")
+KINDS = ("data_done", "op_done", "preempted", "aborted")
+HOLDERS = ("prog", "read", "poll", "cmd")
+CLASSES = (("idle", "event", "p_cmd", "p_data", "p_tail", "p_fill", "p_dbsy", "p_rdy", "r_cmd", "r_data",
+            "r_tr", "r_buf", "r_drain", "flush", "erase", "reset", "train")
+           + tuple("p_wait_" + h for h in HOLDERS) + tuple("r_wait_" + h for h in HOLDERS))
+TEXT_FIELDS = {"op": OPS, "kind": KINDS, "class": CLASSES}
+HEX_FIELDS = ("status", "map")
+
+# Causes of a slot hold, in report order, with their groups
+CAUSES = (
+    ("alloc", "filling", "claim to the index's unit answer"),
+    ("fill_first", "filling", "unit answer to the first codeword in the slot"),
+    ("submit", "descriptor", "first codeword to the engine taking the PROGRAM"),
+    ("engine", "descriptor", "die idle, descriptor not yet issued or taken, or event in flight"),
+    ("die_prev_unit", "die", "previous unit of the die still transferring"),
+    ("die_program", "die", "previous program of the die not yet at RDY (cache busy, previous array program)"),
+    ("die_read", "die", "read on the die, preempt low"),
+    ("preempt", "preemption", "read on the die with preempt high"),
+    ("die_flush", "die", "FLUSH on the die (waiting for ARDY)"),
+    ("die_other", "die", "erase, reset or training on the die"),
+    ("die_dbsy", "die", "tDBSY after 11h"),
+    ("fill_wait", "fill", "channel waiting for the slot to fill the next codeword"),
+    ("bus_program", "bus", "other die's program transfer on the bus"),
+    ("bus_read", "bus", "other die's read codeword on the bus"),
+    ("bus_poll", "bus", "other die's status poll on the bus"),
+    ("bus_command", "bus", "other die's command or address cycles on the bus"),
+    ("transfer", "transfer", "own codeword data on the bus"),
+    ("transfer_tail", "transfer", "own page tails on the bus"),
+    ("transfer_cmd", "transfer", "own 80h/81h, address, 11h on the bus"),
+)
+CAUSE_NAMES = tuple(name for name, _, _ in CAUSES)
+DERIVED_HOLD_US = 910.0
+POOL_SLOTS = 7
+
+
+class TraceError(Exception):
+    pass
+
+
+def parse(path, partial):
+    with open(path) as handle:
+        text = handle.read()
+    lines = text.split("\n")
+    if lines and lines[-1] == "":
+        lines.pop()
+    elif lines:
+        if not partial:
+            raise TraceError("%s:%d: last line is cut short (use --partial for a trace still being written)"
+                             % (path, len(lines)))
+        lines.pop()
+    events = []
+    last_time = 0.0
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        where = "%s:%d" % (path, number)
+        if len(words) < 2:
+            raise TraceError("%s: no event in '%s'" % (where, line))
+        try:
+            time = float(words[0])
+        except ValueError:
+            raise TraceError("%s: bad time '%s'" % (where, words[0]))
+        if time < last_time:
+            raise TraceError("%s: time %.1f goes back from %.1f" % (where, time, last_time))
+        last_time = time
+        name = words[1]
+        if name not in EVENTS:
+            raise TraceError("%s: unknown event '%s'" % (where, name))
+        fields = {}
+        for word in words[2:]:
+            key, equals, value = word.partition("=")
+            if not equals or key in fields:
+                raise TraceError("%s: bad field '%s'" % (where, word))
+            fields[key] = value
+        if tuple(fields) != EVENTS[name]:
+            raise TraceError("%s: %s needs fields %s, has %s" % (where, name, " ".join(EVENTS[name]), " ".join(fields)))
+        for key, value in fields.items():
+            try:
+                if key in TEXT_FIELDS:
+                    if value not in TEXT_FIELDS[key]:
+                        raise ValueError
+                elif key in HEX_FIELDS:
+                    fields[key] = int(value, 16)
+                else:
+                    fields[key] = int(value)
+            except ValueError:
+                raise TraceError("%s: bad value %s=%s" % (where, key, value))
+        events.append((time, name, fields))
+    seen = {name for _, name, _ in events}
+    missing = [name for name in NEEDED if name not in seen]
+    if missing:
+        raise TraceError("%s: no %s events, so the holds cannot be broken down" % (path, ", ".join(missing)))
+    return events
+
+
+class Unit:
+    def __init__(self, number, die, slot, claim, alloc):
+        self.number = number
+        self.die = die
+        self.slot = slot
+        self.claim = claim
+        self.alloc = alloc
+        self.first = self.fill_end = self.submit = self.desc = self.take = None
+        self.data_done = self.free = self.op_done = self.cpl = None
+        self.tag = None
+        self.phase = 0
+        self.causes = None
+        self.timeline = None
+
+
+class Read:
+    def __init__(self, owner, die, tag, submit, fields):
+        self.owner = owner
+        self.die = die
+        self.tag = tag
+        self.submit = submit
+        self.pair = fields["pair"]
+        self.page = fields["page"]
+        self.first = fields["first"]
+        self.count = fields["count"]
+        self.descs = []
+        self.takes = []
+        self.ends = []
+        self.preemptions = 0
+        self.op_done = None
+        self.cpl = None
+
+
+class Timeline:
+    """Value of one die's class or preempt level over time."""
+
+    def __init__(self, default):
+        self.default = default
+        self.times = []
+        self.values = []
+
+    def add(self, time, value):
+        self.times.append(time)
+        self.values.append(value)
+
+    def spans(self, start, end):
+        if end <= start:
+            return []
+        index = bisect.bisect_right(self.times, start) - 1
+        result = []
+        while True:
+            value = self.values[index] if index >= 0 else self.default
+            span_end = self.times[index + 1] if index + 1 < len(self.times) else float("inf")
+            begin = max(start, self.times[index]) if index >= 0 else start
+            finish = min(end, span_end)
+            if finish > begin:
+                result.append((begin, finish, value))
+            if span_end >= end:
+                return result
+            index += 1
+
+    def at(self, time):
+        index = bisect.bisect_right(self.times, time) - 1
+        return self.values[index] if index >= 0 else self.default
+
+
+class Trace:
+    def __init__(self, events):
+        self.events = events
+        self.end = events[-1][0]
+        self.units = {}
+        self.unit_order = []
+        self.reads = []
+        self.lends = []
+        self.dies = defaultdict(lambda: Timeline("idle"))
+        self.preempt = defaultdict(lambda: Timeline(0))
+        self.free = []
+        self.records = []
+        self.lost = []
+        self.gaps = []
+        self.slot_waits = []
+        self.fifo_peak = (0, 0.0)
+        self.warnings = Counter()
+        self.build()
+
+    def warn(self, text):
+        self.warnings[text] += 1
+
+    def build(self):
+        claim = None
+        recording = enabled = 0
+        holder = {}
+        active = {}
+        lost_start = None
+        for time, name, fields in self.events:
+            if name == "record":
+                if fields["state"] and not recording:
+                    self.records.append([time, None, None])
+                elif not fields["state"] and recording:
+                    self.records[-1][1] = time
+                if not fields["enable"] and self.records and self.records[-1][2] is None:
+                    self.records[-1][2] = time
+                recording = fields["state"]
+                enabled = fields["enable"]
+            elif name == "claim":
+                claim = (fields["slot"], time)
+            elif name == "slot_wait":
+                self.slot_waits.append(time)
+            elif name == "alloc":
+                if claim is None or claim[0] != fields["slot"]:
+                    self.warn("alloc without a claim of its slot")
+                    continue
+                if not fields["full"]:
+                    unit = Unit(fields["unit"], fields["die"], fields["slot"], claim[1], time)
+                    unit.phase = len(self.records)
+                    self.units[unit.number] = unit
+                    self.unit_order.append(unit)
+                    holder[unit.slot] = unit
+                claim = None
+            elif name == "first_cw":
+                unit = self.units.get(fields["unit"])
+                if unit is not None and unit.first is None:
+                    unit.first = time
+            elif name == "fill_end":
+                unit = self.units.get(fields["unit"])
+                if unit is not None:
+                    unit.fill_end = time
+            elif name == "submit":
+                key = (fields["die"], fields["tag"])
+                if fields["owner"] == 0 and fields["op"] == "program":
+                    unit = self.units.get(fields["unit"])
+                    if unit is None:
+                        self.warn("striper submission of an unknown unit")
+                        continue
+                    unit.submit = time
+                    unit.tag = fields["tag"]
+                    active[key] = unit
+                elif fields["op"] == "read":
+                    read = Read(fields["owner"], fields["die"], fields["tag"], time, fields)
+                    self.reads.append(read)
+                    active[key] = read
+                else:
+                    active[key] = None
+            elif name in ("desc", "take"):
+                item = active.get((fields["die"], fields["tag"]))
+                if fields["op"] == "program" and isinstance(item, Unit):
+                    if name == "desc" and item.desc is None:
+                        item.desc = time
+                    if name == "take" and item.take is None:
+                        item.take = time
+                elif fields["op"] == "read" and isinstance(item, Read):
+                    (item.descs if name == "desc" else item.takes).append(time)
+            elif name == "evt":
+                item = active.get((fields["die"], fields["tag"]))
+                if isinstance(item, Unit):
+                    if fields["kind"] == "data_done" and item.data_done is None:
+                        item.data_done = time
+                    elif fields["kind"] == "op_done" and item.op_done is None:
+                        item.op_done = time
+                elif isinstance(item, Read):
+                    if fields["kind"] == "preempted":
+                        item.preemptions += 1
+                        item.ends.append(time)
+                    elif fields["kind"] in ("op_done", "aborted"):
+                        item.op_done = time
+                        item.ends.append(time)
+            elif name == "state":
+                self.dies[fields["die"]].add(time, fields["class"])
+            elif name == "preempt":
+                self.preempt[fields["die"]].add(time, fields["level"])
+            elif name == "slot_free":
+                item = holder.pop(fields["slot"], None)
+                if isinstance(item, Unit):
+                    item.free = time
+                elif isinstance(item, list):
+                    item[1] = time
+                    item[2] = "freed by the engine"
+                else:
+                    self.warn("slot_free of a slot with no holder")
+            elif name == "cpl":
+                key = (fields["die"], fields["tag"])
+                item = active.pop(key, None)
+                if isinstance(item, (Unit, Read)):
+                    item.cpl = time
+            elif name == "lend":
+                lend = [time, None, None, fields["slot"]]
+                self.lends.append(lend)
+                holder[fields["slot"]] = lend
+            elif name == "lend_return":
+                for slot in range(POOL_SLOTS):
+                    if fields["map"] >> slot & 1 and isinstance(holder.get(slot), list):
+                        lend = holder.pop(slot)
+                        lend[1] = time
+                        lend[2] = "returned by the index"
+            elif name == "free":
+                self.free.append((time, fields["count"], fields["map"]))
+            elif name == "framer_gap":
+                self.gaps.append(time)
+            elif name in ("fifo", "fifo_peak"):
+                if fields["level"] > self.fifo_peak[0]:
+                    self.fifo_peak = (fields["level"], time)
+            elif name == "lost_begin":
+                lost_start = time
+                lost_enabled = enabled
+            elif name == "lost_end":
+                self.lost.append((lost_start, time, fields["words"], lost_enabled))
+                lost_start = None
+        if lost_start is not None:
+            self.lost.append((lost_start, None, None, lost_enabled))
+        self.holder_at_end = holder
+
+    # Hold segments of one unit, up to its free or to the end of the trace
+    def unit_timeline(self, unit):
+        if unit.timeline is not None:
+            return unit.timeline
+        end = unit.free if unit.free is not None else self.end
+        marks = [unit.claim, unit.alloc, unit.first, unit.submit, unit.take]
+        segments = []
+
+        def cut(begin, finish):
+            return max(begin, unit.claim), min(finish, end)
+
+        def add(begin, finish, cause):
+            begin, finish = cut(begin, finish)
+            if finish > begin:
+                segments.append((begin, finish, cause))
+
+        # Filling and the submission, each up to the next known mark
+        known = [mark if mark is not None else end for mark in marks] + [end]
+        add(known[0], known[1], "alloc")
+        add(known[1], known[2], "fill_first")
+        add(known[2], known[3], "submit")
+
+        # Descriptor wait, by what the die was doing
+        for begin, finish, value in self.dies[unit.die].spans(*cut(known[3], known[4])):
+            if value.startswith("r_"):
+                for piece_begin, piece_end, level in self.preempt[unit.die].spans(begin, finish):
+                    add(piece_begin, piece_end, "preempt" if level else "die_read")
+            else:
+                add(begin, finish, wait_cause(value))
+
+        # Own descriptor up to the slot's release
+        for begin, finish, value in self.dies[unit.die].spans(*cut(known[4], end)):
+            add(begin, finish, own_cause(value))
+        unit.timeline = segments
+        return segments
+
+    def unit_causes(self, unit):
+        if unit.causes is None:
+            unit.causes = Counter()
+            for begin, finish, cause in self.unit_timeline(unit):
+                unit.causes[cause] += finish - begin
+        return unit.causes
+
+    def cause_at(self, unit, time):
+        for begin, finish, cause in self.unit_timeline(unit):
+            if begin <= time < finish:
+                return cause
+        return "released"
+
+    def holders_at(self, time):
+        """Slots held at a time, by unit or lend."""
+        result = []
+        for unit in self.unit_order:
+            end = unit.free if unit.free is not None else float("inf")
+            if unit.claim <= time < end:
+                result.append(unit)
+        for lend in self.lends:
+            end = lend[1] if lend[1] is not None else float("inf")
+            if lend[0] <= time < end:
+                result.append(lend)
+        return result
+
+
+def wait_cause(value):
+    if value in ("idle", "event"):
+        return "engine"
+    if value == "p_rdy":
+        return "die_program"
+    if value.startswith("p_"):
+        return "die_prev_unit"
+    if value == "flush":
+        return "die_flush"
+    return "die_other"
+
+
+def own_cause(value):
+    table = {"p_data": "transfer", "p_tail": "transfer_tail", "p_cmd": "transfer_cmd", "p_fill": "fill_wait",
+             "p_dbsy": "die_dbsy", "p_rdy": "die_program", "p_wait_prog": "bus_program",
+             "p_wait_read": "bus_read", "p_wait_poll": "bus_poll", "p_wait_cmd": "bus_command",
+             "idle": "engine", "event": "engine", "flush": "die_flush"}
+    return table.get(value, "die_other")
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    if not ordered:
+        return 0.0
+    index = min(len(ordered) - 1, max(0, int(round(fraction * len(ordered) + 0.5)) - 1))
+    return ordered[index]
+
+
+def us(nanoseconds):
+    return nanoseconds / 1000.0
+
+
+def phase_name(phase):
+    return {1: "recording alone", 2: "recording with playback"}.get(phase, "recording %d" % phase)
+
+
+def describe_unit(trace, unit, time):
+    cause = trace.cause_at(unit, time)
+    die_class = trace.dies[unit.die].at(time)
+    return "unit %d die %d slot %d, claimed %.1f us before, %s (die %s)" % (
+        unit.number, unit.die, unit.slot, us(time - unit.claim), cause, die_class)
+
+
+def report(trace, args):
+    print("trace_units: %d events over %.3f ms, %d units, %d reads, %d journal lends"
+          % (len(trace.events), trace.end / 1e6, len(trace.unit_order), len(trace.reads), len(trace.lends)))
+    for text, count in sorted(trace.warnings.items()):
+        print("trace_units: warning: %s (%d times)" % (text, count))
+    done = [unit for unit in trace.unit_order if unit.free is not None]
+    open_units = [unit for unit in trace.unit_order if unit.free is None]
+    if open_units:
+        print("trace_units: %d units still hold their slots at the end of the trace" % len(open_units))
+
+    # Per unit
+    print()
+    print("(a) Slot hold per unit, us")
+    header = "%7s %3s %4s %5s %11s %8s  %s" % ("unit", "die", "slot", "rec", "claim_ms", "hold", "causes above 1 us")
+    print(header)
+    for unit in trace.unit_order:
+        causes = trace.unit_causes(unit)
+        hold = (unit.free if unit.free is not None else trace.end) - unit.claim
+        parts = " ".join("%s=%.1f" % (name, us(causes[name])) for name in CAUSE_NAMES if causes[name] >= 1000.0)
+        print("%7d %3d %4d %5d %11.4f %8.1f%s  %s" % (unit.number, unit.die, unit.slot, unit.phase, unit.claim / 1e6,
+                                                    us(hold), "" if unit.free is not None else "+", parts))
+
+    # Summary of causes, against the hold at which a unit keeps a slot through five arrivals
+    claims = [unit.claim for unit in trace.unit_order]
+    steps = sorted(later - earlier for earlier, later in zip(claims, claims[1:]))
+    interval = steps[len(steps) // 2] if steps else 0.0
+    phases = sorted({unit.phase for unit in done})
+    for phase in phases + [None]:
+        group = [unit for unit in done if phase is None or unit.phase == phase]
+        if not group:
+            continue
+        holds = [unit.free - unit.claim for unit in group]
+        total = sum(holds)
+        print()
+        title = "all units" if phase is None else phase_name(phase)
+        print("(b) Causes over %s: %d units, hold mean %.1f us, p99 %.1f us, max %.1f us, %d above %.0f us, "
+              "%d above five unit intervals (%.1f us)"
+              % (title, len(group), us(total / len(group)), us(percentile(holds, 0.99)), us(max(holds)),
+                 sum(hold > DERIVED_HOLD_US * 1000.0 for hold in holds), DERIVED_HOLD_US,
+                 sum(hold > 5 * interval for hold in holds), us(5 * interval)))
+        print("%-14s %-11s %9s %9s %9s %7s  %s" % ("cause", "group", "mean_us", "p99_us", "max_us", "share", "meaning"))
+        for name, group_name, meaning in CAUSES:
+            values = [trace.unit_causes(unit)[name] for unit in group]
+            if not any(values):
+                continue
+            print("%-14s %-11s %9.1f %9.1f %9.1f %6.1f%%  %s" % (
+                name, group_name, us(sum(values) / len(values)), us(percentile(values, 0.99)), us(max(values)),
+                100.0 * sum(values) / total, meaning))
+        groups = Counter()
+        for unit in group:
+            for name, group_name, _ in CAUSES:
+                groups[group_name] += trace.unit_causes(unit)[name]
+        print("groups: " + ", ".join("%s %.1f%%" % (name, 100.0 * value / total) for name, value in groups.most_common()))
+
+    # Longest holds
+    print()
+    print("(c) The %d longest holds" % args.longest)
+    ranked = sorted(trace.unit_order, key=lambda unit: -((unit.free or trace.end) - unit.claim))
+    for unit in ranked[:args.longest]:
+        causes = trace.unit_causes(unit)
+        hold = (unit.free or trace.end) - unit.claim
+        parts = ", ".join("%s %.1f" % (name, us(value)) for name, value in causes.most_common() if value >= 1000.0)
+        print("unit %d die %d slot %d rec %d claimed %.4f ms, hold %.1f us%s: %s" % (
+            unit.number, unit.die, unit.slot, unit.phase, unit.claim / 1e6, us(hold),
+            "" if unit.free is not None else " (still held)", parts))
+
+    # Reads
+    print()
+    print("(d) Reads, us (grant from submission, completion from OP_DONE)")
+    print("%5s %3s %3s %5s %4s %5s %11s %8s %7s %8s %8s %8s %5s %5s %5s %8s %8s" % (
+        "owner", "die", "tag", "pair", "page", "cws", "submit_ms", "grant", "tR", "bus", "bus_wait", "buf_wait",
+        "descs", "prmpt", "wins", "cpl_dly", "total"))
+    figures = defaultdict(list)
+    for read in trace.reads:
+        sums = Counter()
+        windows = 0
+        for index, begin in enumerate(read.takes):
+            finish = read.ends[index] if index < len(read.ends) else trace.end
+            previous = None
+            for span_begin, span_end, value in trace.dies[read.die].spans(begin, finish):
+                sums[value] += span_end - span_begin
+                if value == "r_data" and previous != "r_data":
+                    windows += 1
+                previous = value
+        grant = read.descs[0] - read.submit if read.descs else None
+        bus = sums["r_data"] + sums["r_cmd"]
+        bus_wait = sum(sums["r_wait_" + holder] for holder in HOLDERS)
+        completion = read.cpl - read.op_done if read.cpl is not None and read.op_done is not None else None
+        total = read.cpl - read.submit if read.cpl is not None else None
+        for key, value in (("grant", grant), ("tR", sums["r_tr"]), ("bus", bus), ("bus_wait", bus_wait),
+                           ("buf_wait", sums["r_buf"]), ("completion", completion), ("total", total),
+                           ("preemptions", read.preemptions * 1000.0), ("windows", windows * 1000.0)):
+            if value is not None:
+                figures[key].append(value)
+
+        def show(value):
+            return "%8.1f" % us(value) if value is not None else "%8s" % "-"
+        print("%5d %3d %3d %5d %4d %2d+%-2d %11.4f %s %7.1f %8.1f %8.1f %8.1f %5d %5d %5d %s %s" % (
+            read.owner, read.die, read.tag, read.pair, read.page, read.first, read.count, read.submit / 1e6,
+            show(grant), us(sums["r_tr"]), us(bus), us(bus_wait), us(sums["r_buf"]), len(read.descs),
+            read.preemptions, windows, show(completion), show(total)))
+    if trace.reads:
+        print("read summary over %d reads:" % len(trace.reads))
+        for key in ("grant", "tR", "bus", "bus_wait", "buf_wait", "completion", "total", "preemptions", "windows"):
+            values = figures[key]
+            if values:
+                print("  %-11s mean %9.1f  p99 %9.1f  max %9.1f" % (key, us(sum(values) / len(values)),
+                                                                   us(percentile(values, 0.99)), us(max(values))))
+
+    # Lowest free count
+    print()
+    lowest = min(count for _, count, _ in trace.free)
+    moments = [index for index, entry in enumerate(trace.free) if entry[1] == lowest]
+    durations = []
+    for index in moments:
+        finish = trace.free[index + 1][0] if index + 1 < len(trace.free) else trace.end
+        durations.append(finish - trace.free[index][0])
+    first_time = trace.free[moments[0]][0]
+    print("(e) Lowest free slot count %d, first at %.4f ms, reached %d times, %.1f us in all, longest %.1f us"
+          % (lowest, first_time / 1e6, len(moments), us(sum(durations)), us(max(durations))))
+    starts = [record[0] for record in trace.records] + [float("inf")]
+    for phase in range(1, len(trace.records) + 1):
+        window = [entry for entry in trace.free if starts[phase - 1] <= entry[0] < starts[phase]]
+        if window:
+            least = min(window, key=lambda entry: entry[1])
+            print("%s: lowest %d, first at %.4f ms" % (phase_name(phase), least[1], least[0] / 1e6))
+    for index in moments[:args.moments]:
+        time = trace.free[index][0]
+        print("at %.4f ms (map %02x):" % (time / 1e6, trace.free[index][2]))
+        for item in trace.holders_at(time):
+            if isinstance(item, Unit):
+                print("  " + describe_unit(trace, item, time))
+            else:
+                print("  slot %d lent to the index %.1f us before" % (item[3], us(time - item[0])))
+
+    # Lost words
+    print()
+    print("(f) Lost words: %d runs, %d words, %d of them while recording was enabled, %d framer gaps, %d slot waits"
+          % (len(trace.lost), sum(entry[2] or 0 for entry in trace.lost),
+             sum(entry[2] or 0 for entry in trace.lost if entry[3]), len(trace.gaps), len(trace.slot_waits)))
+    print("ingest FIFO peak %d words at %.4f ms, least room %d of 1024"
+          % (trace.fifo_peak[0], trace.fifo_peak[1] / 1e6, 1024 - trace.fifo_peak[0]))
+    for begin, finish, words, enabled in trace.lost:
+        index = bisect.bisect_right([entry[0] for entry in trace.free], begin) - 1
+        count = trace.free[index][1] if index >= 0 else POOL_SLOTS
+        waits = [time for time in trace.slot_waits if time <= begin]
+        print("lost from %.4f ms to %s, %s words, %s, free slots %d, last slot wait %s" % (
+            begin / 1e6, "%.4f ms" % (finish / 1e6) if finish is not None else "the end",
+            words if words is not None else "?",
+            "recording enabled" if enabled else "after the recording was disabled (closing, not data)", count,
+            "%.4f ms" % (waits[-1] / 1e6) if waits else "never"))
+        for item in trace.holders_at(begin):
+            if isinstance(item, Unit):
+                print("  " + describe_unit(trace, item, begin))
+            else:
+                print("  slot %d lent to the index %.1f us before" % (item[3], us(begin - item[0])))
+    for time in trace.gaps:
+        print("framer gap taken at %.4f ms" % (time / 1e6))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Break slot holds and reads of a trace down into their causes")
+    parser.add_argument("trace")
+    parser.add_argument("--partial", action="store_true", help="accept a trace still being written")
+    parser.add_argument("--longest", type=int, default=20)
+    parser.add_argument("--moments", type=int, default=3, help="lowest-count moments to detail")
+    args = parser.parse_args()
+    print("trace_units: reading %s" % args.trace, flush=True)
+    try:
+        events = parse(args.trace, args.partial)
+    except (OSError, TraceError) as error:
+        print("trace_units: ERROR %s" % error)
+        return 2
+    print("trace_units: %d events parsed" % len(events), flush=True)
+    report(Trace(events), args)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
