@@ -168,20 +168,47 @@ module slot_pool (
     reg  [6:0]  walk_end;
     reg  [3:0]  pending_pick;
 
+    // Hold the popped message with its slot decoded
+    reg         message_held;
+    reg  [15:0] message_one_hot;
+    reg  [3:0]  held_slot;
+    reg  [5:0]  held_codeword;
+    reg  [15:0] message_match;
+    wire        message_act = message_held && !map_write;
+
+    assign message_pop = message_valid && (!message_held || message_act);
+
+    always @(posedge clk_core) begin
+        if (rst_core)
+            message_held <= 1'b0;
+        else if (message_pop || message_act)
+            message_held <= message_pop;
+        if (message_pop) begin
+            message_one_hot <= 16'h0001 << message_slot;
+            held_slot       <= message_slot;
+            held_codeword   <= message_codeword;
+        end
+    end
+
     // Drop a message whose slot is not open or whose codeword is not the next to return.
     // A channel reads word 127 of a unit's last codeword at least 32 flash cycles before it
     // sends DATA_DONE, and the engine frees the slot only after that event has crossed its
-    // FIFO and run a seven-cycle job, so every good message is popped before the release.
-    assign      message_pop      = message_valid && !map_write;
-    wire        message_expected = slot_open[message_slot] &&
-                                   returned[message_slot] == {1'b0, message_codeword} &&
-                                   returned[message_slot] != allocated[message_slot];
-    wire        walk_turn        = walk_active && !map_write && !message_valid;
+    // FIFO and run a seven-cycle job, so every good message is taken before the release.
+    always @* begin : match
+        integer m;
+
+        for (m = 0; m < SLOTS; m = m + 1)
+            message_match[m] = message_one_hot[m] && slot_open[m] &&
+                               returned[m] == {1'b0, held_codeword} && returned[m] != allocated[m];
+    end
+
+    wire        message_expected = message_match != 16'd0;
+    wire        walk_turn        = walk_active && !map_write && !message_held;
     wire        walk_return      = walk_turn && walk_codeword != walk_end;
     wire        walk_finish      = walk_turn && walk_codeword == walk_end;
-    wire        lookup_issue     = (message_pop && message_expected) || walk_return;
+    wire        lookup_issue     = (message_act && message_expected) || walk_return;
 
-    assign lookup_address = message_valid ? {message_slot, message_codeword} : {walk_slot, walk_codeword[5:0]};
+    assign lookup_address = message_held ? {held_slot, held_codeword} : {walk_slot, walk_codeword[5:0]};
 
     always @* begin : lowest_pending
         integer s;
@@ -261,12 +288,11 @@ module slot_pool (
             free_buffers <= free_buffers + {8'd0, list_push} - {8'd0, take_buffer};
 
             // Return an early codeword
-            if (message_pop) begin
-                if (message_expected)
-                    returned[message_slot] <= returned[message_slot] + 7'd1;
-                else
-                    return_stale <= 1'b1;
-            end
+            for (s = 0; s < SLOTS; s = s + 1)
+                if (message_act && message_match[s])
+                    returned[s] <= returned[s] + 7'd1;
+            if (message_act && !message_expected)
+                return_stale <= 1'b1;
 
             // Queue releases and close the slot to messages
             if (release_valid) begin

@@ -109,21 +109,27 @@ module striper (
     reg        cut_pending;
     reg [23:0] cut_unit;
 
-    // Lowest free slot
+    // Lowest free slot, registered
+    // The pick is a cycle behind the map, so a claim or a grant marks it stale for one cycle.
+    reg [3:0] free_pick_next;
+    reg       free_any_next;
     reg [3:0] free_pick;
     reg       free_any;
+    reg       pick_fresh;
+    wire      slot_ready = free_any && pick_fresh;
 
     always @* begin : lowest_slot
         integer i;
 
-        free_pick = 4'd0;
-        free_any  = 1'b0;
+        free_pick_next = 4'd0;
+        free_any_next  = 1'b0;
         for (i = SLOTS - 1; i >= 0; i = i - 1)
             if (slot_free_map[i]) begin
-                free_pick = i[3:0];
-                free_any  = 1'b1;
+                free_pick_next = i[3:0];
+                free_any_next  = 1'b1;
             end
     end
+
 
     // Tag bookkeeping, eight striper tags per die
     reg [127:0] tag_busy;
@@ -135,16 +141,25 @@ module striper (
     always @(posedge clk_core)
         die_tags <= tag_busy[8*die +: 8];
 
+    // Register the lowest free tag too, because the next submission is at least a codeword away
+    reg [2:0] tag_pick_next;
+    reg       tag_any_next;
+
     always @* begin : lowest_tag
         integer i;
 
-        tag_pick = 3'd0;
-        tag_any  = 1'b0;
+        tag_pick_next = 3'd0;
+        tag_any_next  = 1'b0;
         for (i = 7; i >= 0; i = i - 1)
             if (!die_tags[i]) begin
-                tag_pick = i[2:0];
-                tag_any  = 1'b1;
+                tag_pick_next = i[2:0];
+                tag_any_next  = 1'b1;
             end
+    end
+
+    always @(posedge clk_core) begin
+        tag_pick <= tag_pick_next;
+        tag_any  <= tag_any_next;
     end
 
     // Frame words into the slot as the pool takes them
@@ -165,6 +180,16 @@ module striper (
 
     wire codeword_done = write && word_address[6:0] == 7'd127;
     wire claiming      = unit_state == U_IDLE && !stop_request && frame_valid && frame_first && !submit_pending;
+
+    // Claim or lend a slot
+    wire claim = claiming && slot_ready;
+    wire grant = slot_request && !slot_grant && !slot_release && slot_ready && !claiming;
+
+    always @(posedge clk_core) begin
+        free_pick  <= free_pick_next;
+        free_any   <= free_any_next;
+        pick_fresh <= !rst_core && !claim && !grant;
+    end
     wire unit_done     = write && word_address == 13'd8191;
 
     // Tag to unit map
@@ -249,10 +274,11 @@ module striper (
                     if (stop_request)
                         unit_state <= U_STOPPED;
                     else if (frame_valid && frame_first && !submit_pending) begin
-                        if (!free_any) begin
-                            if (!waiting_for_slot)
+                        if (!slot_ready) begin
+                            if (!free_any && !waiting_for_slot)
                                 slot_waits <= slot_waits + 32'd1;
-                            waiting_for_slot <= 1'b1;
+                            if (!free_any)
+                                waiting_for_slot <= 1'b1;
                         end else begin
                             // Claim a slot and ask the index for a unit
                             waiting_for_slot     <= 1'b0;
@@ -350,7 +376,7 @@ module striper (
                 sub_data[`SUB_SLOT]         <= slot;
                 sub_data[`SUB_CW_FIRST]     <= 6'd0;
                 sub_data[`SUB_CW_COUNT]     <= 7'd64;
-                tag_busy[8*die + tag_pick]  <= 1'b1;
+                tag_busy[{die, tag_pick}]   <= 1'b1;
                 tag_unit[{die, tag_pick}]   <= unit;
             end
             if (sub_offer && sub_ready) begin
@@ -360,7 +386,7 @@ module striper (
 
             // Lend a free slot to the index when no unit claims one this cycle
             slot_grant <= 1'b0;
-            if (slot_request && !slot_grant && !slot_release && free_any && !claiming) begin
+            if (grant) begin
                 slot_grant               <= 1'b1;
                 slot_grant_id            <= free_pick;
                 slot_free_map[free_pick] <= 1'b0;

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Striper and slot pool timing on their own
+# Striper and buffer pool timing on their own
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/stripe/ooc
+out=${STRIPE_OOC_BUILD:-build/stripe/ooc}
+seeds=${STRIPE_OOC_SEEDS:-1}
 mkdir -p "$out"
 export TMPDIR=/tmp
 status=0
-common="rtl/common/sync_bit.v rtl/common/sync_reset.v"
+common="rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v"
 
 # Core at 120 MHz, flash side at 107 MHz
 cat > "$out/clocks.py" <<'PY'
@@ -22,11 +23,26 @@ for top in striper slot_pool; do
         status=1
         continue
     fi
-    echo "stripe ooc: place and route of $top"
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json "$out/$top.json" \
-        --placer static --pre-pack "$out/clocks.py" --report "$out/$top.report.json" \
-        --log "$out/$top.nextpnr.log" > /dev/null 2>&1 || status=1
-    grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD|ERROR" "$out/$top.nextpnr.log" | tail -6
+
+    # Place and route each seed side by side
+    for seed in $seeds; do
+        echo "stripe ooc: place and route of $top, seed $seed"
+        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json "$out/$top.json" \
+            --placer static --seed "$seed" --pre-pack "$out/clocks.py" \
+            --report "$out/$top.seed$seed.report.json" \
+            --log "$out/$top.seed$seed.nextpnr.log" > /dev/null 2>&1 &
+    done
+    wait
+    for seed in $seeds; do
+        log="$out/$top.seed$seed.nextpnr.log"
+        if [ ! -s "$log" ] || ! grep -q "Max frequency" "$log"; then
+            echo "stripe ooc: $top seed $seed gave no timing report"
+            status=1
+            continue
+        fi
+        grep -q "FAIL at" "$log" && status=1
+        grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|ERROR" "$log" | tail -7 | sed "s/^/seed $seed: /"
+    done
 done
 
 echo "stripe ooc: exit $status"

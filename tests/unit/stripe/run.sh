@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="${STRIPE_BUILD:-$root/build/unit/stripe}"
 rtl="${STRIPE_RTL:-rtl/stripe}"
+bench_dir="${STRIPE_TB_DIR:-tests/unit/stripe}"
 mkdir -p "$build"
 cd "$root"
 
@@ -39,7 +40,7 @@ run_bench() {
     echo "build $bench"
     if ! TMPDIR=/tmp timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -Irtl/include --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \
-            "tests/unit/stripe/$bench.sv" "$@" >"$build/$bench.build.log" 2>&1; then
+            "$bench_dir/$bench.sv" "$@" >"$build/$bench.build.log" 2>&1; then
         tail -20 "$build/$bench.build.log"
         echo "CHECK FAIL $bench.build"
         failed=$((failed + 1))

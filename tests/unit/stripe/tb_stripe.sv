@@ -376,7 +376,7 @@ module tb_stripe;
                     owned_count--;
                 end
             end
-            if (pool.message_pop && pool.message_expected) early_returns++;
+            if (pool.message_act && pool.message_expected) early_returns++;
             if (pool.walk_return) walk_returns++;
             if (!pool.walk_active && pool.release_pending != 0 &&
                 pool.returned[pool.pending_pick] == 64 && pool.allocated[pool.pending_pick] == 64)
@@ -898,17 +898,22 @@ module tb_stripe;
 
         $display("stripe: %0d units allocated, %0d submitted, %0d read, %0d reads, %0d early returns, %0d walked back",
                  allocations, submissions, units_read, reads, early_returns, walk_returns);
+        report();
+        $finish;
+    end
+
+    task automatic report();
         foreach (check_names[i]) begin
             if (checks_failed.exists(check_names[i]))
                 $display("CHECK FAIL stripe.%s (%0d errors)", check_names[i], checks_failed[check_names[i]]);
             else
                 $display("CHECK PASS stripe.%s", check_names[i]);
         end
-        $finish;
-    end
+    endtask
 
     initial begin
-        #80ms;
+        #120ms;
+        report();
         $display("CHECK FAIL stripe.timeout");
         $finish;
     end
