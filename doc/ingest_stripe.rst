@@ -118,24 +118,121 @@ After a close caused by the link, words still queued from the old lock are dropp
 Slot pool
 ---------
 
-``slot_pool`` holds seven slots of 8,192 words, 16 EBR each (112 in all). The striper writes on the core clock, and the channels read on the flash clock.
+``slot_pool`` stores codewords, not whole units. It holds 448 buffers of 128 words (512 bytes) in seven banks of 64 buffers, each bank 8,192 words in 16 EBR (112 in all). A buffer id is nine bits, and bits 8:6 select the bank. A unit is written into one of 16 unit slots, and each slot keeps a map of its 64 codewords to buffer ids. The 16 maps share one EBR, which is written and looked up on the core clock and read on the flash clock. A free list of returned buffers takes one more EBR, so the pool uses 114.
 
-The fill count of each slot crosses to the flash side in Gray code. When ``fill_set`` raises a slot's count, the core-side copy steps towards the new value one codeword per cycle, so every change that the flash side samples differs in one bit. A count of zero is written at once, because the striper only writes zero to a slot that no channel owns. ``slot_fill_flash`` is registered after the synchronizers, so a new count is seen by the channels three or four flash cycles after it is written.
+The pool holds a buffer only from the first word of its codeword until a channel has read the last one. A unit used to hold a whole 32 KiB slot for the 0.91 ms of its transfer, although at 152 MB/s it was filled within 0.22 ms and emptied from the start of the transfer. The 448 buffers (224 KiB, the same EBR as the seven slots) are therefore shared by up to 16 units at a time.
 
-A channel read returns its word exactly three flash cycles after the request. The first cycle registers each slot's address (the OR of the addresses of the channels naming that slot), the second is the EBR read, and the third registers each channel's word. Two channels must never read one slot at the same time, because their addresses would be merged.
+Writing
+~~~~~~~
 
-A reset of either domain clears the fill counts on both sides, and they restart from zero once both domains are out of reset. Core-side writes are not blocked during a flash reset, so slot contents survive it.
+You write the words of a codeword in order, at ``wr_addr`` (bits 12:7 the codeword, bits 6:0 the word). A word is taken in a cycle where ``wr_en`` and ``wr_ready`` are both high. Word 0 of a codeword takes a buffer and writes the slot's map entry, and words 1 to 127 go to the slot's current buffer, which is held in a register per slot. ``wr_ready`` is low only at word 0, while no buffer is free, and during ``rst_core``. It does not depend on ``wr_en``.
+
+Buffers never used since the reset are handed out first, from a counter of 0 to 447, so the pool needs no initialization pass. Returned buffers go into the free list. One buffer is always kept ready, so a codeword can start in every cycle. ``buffer_wait`` pulses once for every codeword that has to wait for a buffer.
+
+``fill_set`` raises a slot's fill count (0 to 64), as before. The counts cross to the flash side in Gray code. When a count rises, the core-side copy steps towards the new value one codeword per cycle, so every change that the flash side samples differs in one bit. A count goes to zero at once on a ``fill_set`` of zero and at the end of a release, when no channel reads the slot. ``slot_fill_flash`` is registered after the synchronizers, so a new count is seen three or four flash cycles after it is written.
+
+Reading
+~~~~~~~
+
+Channel ``c`` may raise ``ch_rd_en[c]`` only in its turn, a cycle in which ``ch_rd_turn[c]`` is high. The turns go round the eight channels, one per flash cycle, so each channel reads at most one word per eight flash cycles (40 MB/s). That is the peak of its bus at one byte per two flash cycles. A request outside the turn is ignored and counted in ``turn_faults``, which should stay at zero.
+
+The word comes back on ``ch_rd_data`` exactly ``POOL_READ_LATENCY`` (6) flash cycles after the request. Since only one channel reads in a cycle, all channels share one pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flash cycle after the request
+     - Step
+   * - 1
+     - the request of the channel in its turn is registered
+   * - 2
+     - the slot's map EBR is read
+   * - 3
+     - the buffer id is registered and addresses the banks
+   * - 4
+     - the bank EBR are read
+   * - 5
+     - the bank selected by the buffer id is registered
+   * - 6
+     - the word is registered for its channel
+
+A channel waits at most seven cycles for its turn, so a request is answered within 13 cycles. A prefetch of four words covers 32 cycles of bus bytes and hides the wait. A channel can read only codewords that the fill count shows as written. Only one program may read a slot, and it reads each codeword once and in order, because reading the last word of a codeword returns its buffer.
+
+Return of buffers
+~~~~~~~~~~~~~~~~~
+
+Each time a channel reads word 127 of a codeword, the flash side sends the slot and codeword to the core through a 16-entry ``async_fifo``, in the cycle after the bank read of that word. The core looks up the codeword's buffer in the map, puts it in the free list and advances the slot's returned count. A message arrives at most once per 128 reads of a channel, eight in 1,024 flash cycles, and the core takes one in every cycle in which it does not write a map entry, so the FIFO never fills.
+
+A message is dropped, and ``return_stale`` pulses, when its slot is not open or its codeword is not the next one to return. That only happens through a design fault. Note that a channel reads the last word of a unit at least 32 flash cycles before it sends DATA_DONE, and the engine frees the slot only after that event has crossed its FIFO and run a seven-cycle job. The last message of a unit is therefore taken before the slot is released.
+
+``release_valid`` with ``release_slot`` ends a slot's use, whether the program read it all or it was aborted, discarded or lent and taken back. The pool returns every buffer of the slot from the returned count up to the count of buffers allocated, one per cycle, which includes a codeword written only in part. It then sets the slot's fill count to zero and pulses ``release_done`` with ``release_done_slot``. Releases are queued per slot, so a release can be given in every cycle. A slot must not be written after its release.
+
+``free_buffers`` counts the buffers not held by any slot (448 at rest). It changes by at most one a cycle in each direction.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+   * - ``wr_en``, ``wr_ready``, ``wr_slot``, ``wr_addr``, ``wr_data``
+     - in, out, in, in, in
+     - 1, 1, 4, 13, 32
+     - core
+   * - ``fill_set``, ``fill_slot``, ``fill_count``
+     - in
+     - 1, 4, 7
+     - core
+   * - ``release_valid``, ``release_slot``
+     - in
+     - 1, 4
+     - core
+   * - ``release_done``, ``release_done_slot``
+     - out
+     - 1, 4
+     - core
+   * - ``free_buffers``, ``buffer_wait``, ``return_stale``
+     - out
+     - 9, 1, 1
+     - core
+   * - ``slot_fill_flash``
+     - out
+     - 16 × 7, slot 0 in bits [6:0]
+     - flash
+   * - ``ch_rd_turn``, ``ch_rd_en``
+     - out, in
+     - 8, 8
+     - flash
+   * - ``ch_rd_slot``, ``ch_rd_addr``, ``ch_rd_data``
+     - in, in, out
+     - 8 × 4, 8 × 13, 8 × 32
+     - flash
+   * - ``turn_faults``
+     - out
+     - 16, saturating
+     - flash
+
+Resets
+~~~~~~
+
+``rst_core`` clears the allocation state, the maps' use and the fill counts, and ``wr_ready`` is high again in the first cycle after it. A flash reset leaves the allocation state, the fill counts and the write port alone, because the striper cannot see it, and a program submitted after it must still find its data. Either reset empties the return FIFO and shows zero fill counts on the flash side until both domains are out of reset. Return messages lost in this way are covered by the release, which starts from the returned count. Reads go on through both resets, and the turn restarts at channel 0 in the first cycle after ``rst_flash``.
 
 Striper
 -------
 
-For every unit the striper claims the lowest free slot, sets its fill count to zero and asks the index for a unit (``alloc_valid``). The index must present ``alloc_unit``, ``alloc_die``, ``alloc_block_pair``, ``alloc_page`` and ``alloc_media_full`` with ``alloc_ready``. The 8,192 words of the unit's 16 frames are then written to the slot, and the fill count rises by one after every 128 words.
+For every unit the striper claims the lowest free unit slot, sets its fill count to zero and asks the index for a unit (``alloc_valid``). A unit starts as soon as a slot is free, whatever the number of free buffers. The index must present ``alloc_unit``, ``alloc_die``, ``alloc_block_pair``, ``alloc_page`` and ``alloc_media_full`` with ``alloc_ready``. The 8,192 words of the unit's 16 frames are then written to the slot as the pool takes them, so ``frame_ready`` follows ``wr_ready``, and the fill count rises by one after every 128 words.
 
-When the first codeword is in, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. ``slot_free_valid`` returns a slot to the pool. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
+When the first codeword is in, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
 
-The index borrows two slots for each journal page through ``slot_request`` and ``slot_grant``. A borrowed slot returns to the pool when the tag engine frees it after the page transfer, as a unit's slot does, and ``slot_release`` returns any borrowed slot still held.
+The striper sends one release a cycle to the pool. Releases come from the engine (``slot_free_valid`` and ``slot_free_id``), from a unit dropped at allocation, and from ``slot_release``. A slot freed while its own unit is still being written, as after an aborted program, is released when the unit ends. The slot becomes free again on ``release_done``.
 
-``free_slots`` counts the free slots, and ``lowest_free_slots`` holds the smallest count seen since reset or since the register was last written.
+The index borrows two slots for each journal page through ``slot_request`` and ``slot_grant`` (``slot_grant_id``, four bits) and writes them through the pool's write port in the cycles that the striper leaves idle. A borrowed slot is released when the tag engine frees it after the page transfer, as a unit's slot is, and ``slot_release`` releases any borrowed slot still held.
+
+``free_slots`` counts the free unit slots (0 to 16), and ``lowest_free_slots`` holds the smallest count seen since reset or since the register was last written. LOWEST_FREE_BUFFERS is compared with ``free_buffers`` in every cycle, so it holds the exact low.
 
 .. list-table:: Special cases
    :header-rows: 1
@@ -145,13 +242,15 @@ The index borrows two slots for each journal page through ``slot_request`` and `
    * - ``alloc_media_full``
      - the slot is released, 16 frames are dropped and counted, and the next unit asks the index again
    * - ``stop_request`` during a unit
-     - the rest of the slot is written with zeros at one word per cycle, so the PROGRAM already submitted can finish, then the striper stops allocating. The unit is reported on ``unit_done_valid`` as ABORTED within three cycles of the stop, so that the index leaves it out of the recording. Its own completion is reported later as usual.
+     - the rest of the slot is written with zeros at up to one word per cycle, so the PROGRAM already submitted can finish, then the striper stops allocating. The unit is reported on ``unit_done_valid`` as ABORTED within three cycles of the stop, so that the index leaves it out of the recording. Its own completion is reported later as usual.
    * - ``stop_request`` while a unit is being allocated
      - the granted unit is not written or programmed, its slot is released, and it is reported as ABORTED in the same way
    * - ``stop_request`` between units
      - no further unit is started, and frames are dropped and counted
    * - words before a frame start
      - dropped, so a unit always begins on a frame
+   * - no free buffer at a codeword start
+     - the word waits with ``wr_ready`` low, and the frames wait in the framer and the ingest FIFO
 
 Registers
 ---------
@@ -212,7 +311,7 @@ Both blocks answer on the core register bus one cycle after ``reg_valid``, and o
    * - ``0200h``
      - FREE_SLOTS
      - RO
-     - free slots, 0 to 7
+     - free unit slots, 0 to 16
    * - ``0204h``
      - LOWEST_FREE_SLOTS
      - RW
@@ -240,12 +339,28 @@ Both blocks answer on the core register bus one cycle after ``reg_valid``, and o
    * - ``021Ch``
      - STRIPER_STATUS
      - RO
-     - bits 2:0 state, bit 3 media full, bit 4 submission pending, bits 7:5 slot, bits 15:9 free-slot map
+     - bits 2:0 state, bit 3 media full, bit 4 submission pending, bits 8:5 slot, bits 31:16 free-slot map
+   * - ``0220h``
+     - FREE_BUFFERS
+     - RO
+     - free codeword buffers, 0 to 448
+   * - ``0224h``
+     - LOWEST_FREE_BUFFERS
+     - RW
+     - fewest free buffers seen, exact to the cycle. A write restarts it from the current count.
+   * - ``0228h``
+     - BUFFER_WAITS
+     - RO
+     - codewords that had to wait for a free buffer
+   * - ``022Ch``
+     - POOL_STALE
+     - RO
+     - return messages dropped as stale, zero unless the design is at fault
 
 Resets
 ------
 
-``rst_word`` alone restarts the training and empties the ingest FIFO. ``link_locked`` falls at once, and the recording closes with padding. ``rst_core`` alone resets the framer, the striper and the core side of every crossing. Both sides of the ingest FIFO, the status bridge and the slot pool then stay not ready and not valid until both domains are out of reset, and their pointers and fill counts restart from zero. ``rst_flash`` alone clears the fill counts on both sides of the slot pool and leaves the slot contents alone.
+``rst_word`` alone restarts the training and empties the ingest FIFO. ``link_locked`` falls at once, and the recording closes with padding. ``rst_core`` alone resets the framer, the striper and the core side of every crossing. Both sides of the ingest FIFO and the status bridge then stay not ready and not valid until both domains are out of reset, and their pointers restart from zero. The slot pool returns every buffer and clears its fill counts. ``rst_flash`` alone leaves the slot pool's buffers, maps and fill counts alone, as section Slot pool describes.
 
 Tests
 -----
@@ -266,6 +381,6 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``
-     - submissions and tags, every word read back by channel models at three-cycle latency, fill counts against the core's own, slot reuse with the pool run dry, completions, media full, two slots lent to the index and freed by the engine, power fail in mid unit and during an allocation with the cut unit reported as ABORTED, a flash reset and a core reset, and the 0200h registers
+     - submissions and tags, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, and the 0200h registers
 
-``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, framer, striper and slot pool on their own.
+``tests/unit/stripe/faults.py`` plants 13 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the new striper registers, and passes only if every fault fails its check. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, framer, striper and slot pool on their own.

@@ -388,12 +388,12 @@ Striper
    * - ``0200h``
      - FREE_SLOTS
      - RO
-     - 7 (core)
-     - free slots now, bits 2:0
+     - 16 (core)
+     - free unit slots now, bits 4:0
    * - ``0204h``
      - LOWEST_FREE_SLOTS
      - RW
-     - 7 (core)
+     - 16 (core)
      - lowest free-slot count seen. Any write sets it to the count now.
    * - ``0208h``
      - UNITS_WRITTEN
@@ -424,7 +424,27 @@ Striper
      - STRIPER_STATE
      - RO
      - (core)
-     - bits 15:9 free-slot map, bits 7:5 slot being filled, bit 4 program submission pending, bit 3 media full, bits 2:0 state
+     - bits 31:16 free-slot map, bits 8:5 slot being filled, bit 4 program submission pending, bit 3 media full, bits 2:0 state
+   * - ``0220h``
+     - FREE_BUFFERS
+     - RO
+     - 448 (core)
+     - codeword buffers free now, bits 8:0
+   * - ``0224h``
+     - LOWEST_FREE_BUFFERS
+     - RW
+     - 448 (core)
+     - lowest free-buffer count, compared in every cycle. Any write sets it to the count now.
+   * - ``0228h``
+     - BUFFER_WAITS
+     - RO
+     - 0 (core)
+     - codewords that had to wait for a free buffer
+   * - ``022Ch``
+     - POOL_STALE
+     - RO
+     - 0 (core)
+     - buffer return messages dropped as stale. A nonzero value means a design fault.
 
 Tag engine
 ~~~~~~~~~~
@@ -906,8 +926,10 @@ The table gives the outcome wherever two requests can meet on one address or res
      - PLAYBACK_RECORDING, PLAYBACK_FIRST_FRAME and PLAYBACK_FRAME_COUNT are read only at a start, so a write takes effect at the next start. PLAYBACK_REQUEST is read for every datagram, so a write changes the request number of the datagrams that follow. A start while playback is busy is ignored, by register and by control datagram alike.
    * - An erase of a block pair that holds unread data
      - Reads of the pair submitted before the erase complete first and return the old data. Reads submitted after it return erased codewords, which playback sends as FFh frames with the erased flag. A bulk erase is refused while a recording is open, and you must stop playback before you start one.
+   * - Two channels reading the slot pool, or a channel reading while the core writes
+     - Each channel reads only in its own turn, one flash cycle in eight, so channel reads never meet. A channel reads only codewords that the fill count shows as written, and a codeword's buffer is reused only after a channel has read its last word or the slot has been released.
    * - The index and the striper both needing the slot pool's write port
-     - The index builds a journal page in slots that the striper lends it. The striper grants a free slot between two of its own units, never the one it is filling, and its own words have priority on the write port. The index writes in the cycles that the striper leaves idle, which at 152 MB/s of frames on a 360 MB/s path is more than half of them. A journal page takes two lent slots, one for each copy. Each returns to the pool when the engine frees it after its page transfer. READ_LIMIT does not count lent slots, so you should set it to 1 if journal pages are written while playback runs.
+     - The index builds a journal page in slots that the striper lends it. The striper grants a free slot between two of its own units, never the one it is filling, and its own words have priority on the write port. The index writes in the cycles that the striper leaves idle, which at 152 MB/s of frames on a 360 MB/s path is more than half of them. Both wait while the pool's ``wr_ready`` is low. A journal page takes two lent slots, one for each copy, and up to 128 of the 448 codeword buffers. Each slot returns to the pool when the engine frees it after its page transfer. READ_LIMIT does not count lent slots, so you should set it to 1 if journal pages are written while playback runs.
    * - A playback read and a program due on one die
      - The program wins. The engine raises ``preempt`` for the die, the channel stops the read at the next codeword boundary with READ_PREEMPTED and the first codeword not delivered, and the engine runs the program, flushes the die and reissues the rest of the read from that codeword. A read that is waiting for read buffer space ends at once, and its captured codewords leave later while the die programs. Playback accepts the codewords of a frame in any order.
    * - READs due on more dies than READ_LIMIT

@@ -86,7 +86,7 @@ Module map
    * - ``slot_pool``
      - ``rtl/stripe``
      - core, flash
-     - seven 32 KiB unit slots, fill levels, channel read ports
+     - 448 codeword buffers behind 16 unit slots, fill levels, early return, channel read turns
    * - ``striper``
      - ``rtl/stripe``
      - core
@@ -222,12 +222,12 @@ A recording is closed by ``record_enable`` falling, by ``link_locked`` falling, 
 Slot pool
 ~~~~~~~~~
 
-``slot_pool`` holds seven slots of 8,192 words. The core side has one write port (``wr_en``, ``wr_slot[2:0]``, ``wr_addr[12:0]``, ``wr_data[31:0]``) and reports codeword fill levels through ``fill_set`` (``fill_slot[2:0]``, ``fill_count[6:0]``, 0 to 64). The flash side gives each slot's fill count, synchronized, as ``slot_fill_flash[7*7-1:0]``. Each channel ``c`` reads through ``ch_rd_en[c]``, ``ch_rd_slot[3c+2:3c]`` and ``ch_rd_addr[13c+12:13c]``, and gets ``ch_rd_data[32c+31:32c]`` exactly ``POOL_READ_LATENCY`` (3) flash cycles later. Only the channel that owns a slot reads it. A slot's fill count is reset to zero when the striper reuses it.
+``slot_pool`` holds 448 codeword buffers of 512 bytes, mapped to the codewords of 16 unit slots. The core side has one write port (``wr_en``, ``wr_ready``, ``wr_slot[3:0]``, ``wr_addr[12:0]``, ``wr_data[31:0]``), and a word is taken when ``wr_en`` and ``wr_ready`` are high. ``wr_ready`` is low only at the first word of a codeword while no buffer is free. Codeword fill levels are set through ``fill_set`` (``fill_slot[3:0]``, ``fill_count[6:0]``, 0 to 64). ``release_valid`` with ``release_slot[3:0]`` ends a slot's use, and ``release_done`` with ``release_done_slot[3:0]`` says that its buffers are back and the slot can be reused. ``free_buffers[8:0]``, ``buffer_wait`` and ``return_stale`` feed the striper's registers. The flash side gives each slot's fill count, synchronized, as ``slot_fill_flash[16*7-1:0]``. Channel ``c`` may raise ``ch_rd_en[c]`` only while ``ch_rd_turn[c]`` is high, one flash cycle in eight, with ``ch_rd_slot[4c+3:4c]`` and ``ch_rd_addr[13c+12:13c]``, and gets ``ch_rd_data[32c+31:32c]`` exactly ``POOL_READ_LATENCY`` (6) flash cycles later. A request outside the turn is ignored and counted in ``turn_faults[15:0]``. A codeword's buffer is returned as soon as a channel has read its last word.
 
 Striper
 ~~~~~~~
 
-``striper`` takes the frame stream, asks the index for the next unit (``alloc_valid``, ``alloc_ready``, ``alloc_unit[23:0]``, ``alloc_die[3:0]``, ``alloc_block_pair[10:0]``, ``alloc_page[8:0]``, ``alloc_media_full``), fills a free slot, and submits a PROGRAM on owner port 0 as soon as the first codeword is in. It learns of freed slots from ``slot_free_valid``, ``slot_free_id[2:0]`` and of each unit's outcome from its completions, and reports each unit to the index (``unit_done_valid``, ``unit_done_unit``, ``unit_done_status``). It exports ``free_slots`` and ``lowest_free_slots`` for the registers.
+``striper`` takes the frame stream, asks the index for the next unit (``alloc_valid``, ``alloc_ready``, ``alloc_unit[23:0]``, ``alloc_die[3:0]``, ``alloc_block_pair[10:0]``, ``alloc_page[8:0]``, ``alloc_media_full``), fills a free slot as the pool's ``wr_ready`` allows, and submits a PROGRAM on owner port 0 as soon as the first codeword is in. It learns of freed slots from ``slot_free_valid``, ``slot_free_id[3:0]`` and of each unit's outcome from its completions, and reports each unit to the index (``unit_done_valid``, ``unit_done_unit``, ``unit_done_status``). It lends slots to the index (``slot_grant_id[3:0]``) and sends the pool one ``release_valid`` for each slot freed by the engine, dropped at allocation or taken back from the index. It exports ``free_slots[4:0]`` and ``lowest_free_slots[4:0]`` for the registers.
 
 Tag engine
 ----------
