@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*/*.v))
 LPF := constraints/robin_top.lpf
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test unit top mutation synth pack pnr seeds model pinplan release clean
+.PHONY: test lint model-test unit top mutation synth pack pnr seeds resources model pinplan release clean
 
 # CI set, with synthesis and packing beside the simulations
 test:
@@ -42,6 +42,9 @@ pnr: synth
 
 seeds: synth
 	flow/seeds.sh $(BUILD)/synth
+
+resources:
+	python3 flow/unit_resources.py $(BUILD)/resources
 
 model:
 	$(MAKE) -C model/murphi model
