@@ -556,6 +556,13 @@ def report(trace, args):
                 print("  %-11s mean %9.1f  p99 %9.1f  max %9.1f" % (key, us(sum(values) / len(values)),
                                                                    us(percentile(values, 0.99)), us(max(values))))
 
+    # Journal lends
+    print()
+    print("Journal lends: %d" % len(trace.lends))
+    for lent, back, how, slot in trace.lends:
+        print("slot %d lent at %.4f ms, %s" % (slot, lent / 1e6, "held %.1f us, %s" % (us(back - lent), how)
+                                                if back is not None else "still held at the end"))
+
     # Lowest free count
     print()
     lowest = min(count for _, count, _ in trace.free)
