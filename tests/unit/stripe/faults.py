@@ -24,7 +24,7 @@ FAULTS = [
      [("slot_pool.v", "message_push          <= bank_valid && bank_last;", "message_push          <= 1'b0;")]),
     ("no_wait_count", "pool_dry",
      [("slot_pool.v", "buffer_wait <= wr_en && word_first && !spare_valid && !waiting;", "buffer_wait <= 1'b0;")]),
-    ("lowest_off_by_one", "lowest_buffers",
+    ("lowest_sampled", "lowest_buffers",
      [("striper.v", "free_buffers < lowest_free_buffers", "free_buffers < lowest_free_buffers && reg_valid")]),
     ("release_skips_partial", "release_partial",
      [("slot_pool.v", "walk_end      <= allocated[pending_pick];", "walk_end      <= returned[pending_pick];")]),
