@@ -173,7 +173,11 @@ The allocation, outcome, open and close, map, lookup and owner ports are those o
 Resources and timing
 --------------------
 
-The three tables take eight EBR. The bad-block table is 1,024 words of 32 bits, and the lists and the recording table are 512 words each. Each has a second read port, for the walker or for register and lookup reads, and yosys builds a second copy of the table for it. Every table output has two registers, because the block RAM clock-to-output alone is half a core cycle. Placed and routed on its own, the index reaches 127 MHz against the 120 MHz target with 6,769 LUT, 2,841 flip-flops and 51 LUT RAM cells. That is well above the 1,800 LUT of the estimate.
+The three tables take six EBR. The bad-block table is 1,024 words of 32 bits, and the lists and the recording table are 512 words each. Each table has a second read port, for the walker or for register and lookup reads, and both ports of a table share one block RAM. A read on the second port in the cycle in which the first port writes the same word returns an undefined word. Only a map, register read or lookup that races a table update can do that, and its answer is stale in any case. Every table output has two registers, because the block RAM clock-to-output alone is half a core cycle.
+
+The write cursors of the 16 dies, the busy tags and block pairs of the operation loop, the queue of pending list appends and the journal word queue are held in LUT RAM. LUT RAM has no reset and one write port, so a flag per die marks the cursor entries written since the last reset, and a capacity cut by a failed unit is kept in its own array until the die's next walk.
+
+Synthesized on its own, the index takes 3,179 LUT4, 402 CCU2C, 2,028 flip-flops, 88 LUT RAM cells and six EBR. Placed and routed out of context against 120 MHz, it reaches 119.5 and 118.7 MHz on two seeds, so it misses that target by about 1 MHz. The slowest path runs from the build stage through the journal word select to the journal word queue. The unit is still well above the 1,800 LUT of the estimate.
 
 Limits
 ------
