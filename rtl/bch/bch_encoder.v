@@ -18,15 +18,17 @@ module bch_encoder (
         312'h30af2c15bfbf4f4d98695423aa5472a890fd92eb275b446535314720e6069c2e2f24776764d40b;
 
     reg [311:0] remainder;
-    reg         second_half;
-    reg         second_feedback;
+    reg         high_valid;
+    reg         low_valid;
+    reg  [3:0]  nibble;
     reg  [3:0]  low_nibble;
+    reg         feedback;
+    reg  [7:0]  parity_ahead;
 
-    // Ignore inputs during the second cycle. The channel writes at most one
-    // byte every two cycles, so it never offers one then.
-    wire        start = !busy && (data_valid || parity_shift);
-    wire [3:0]  nibble = second_half ? low_nibble : data_byte[7:4];
-    wire        feedback = second_half ? second_feedback : data_valid;
+    // Register every input ahead of the division, so the remainder sees
+    // only flip-flops. A byte takes two cycles, and the next one can be
+    // taken in the second.
+    wire        take = !high_valid && (data_valid || parity_shift);
 
     // Divide four bits at a time, or shift without feedback for parity output
     function [311:0] divide_nibble;
@@ -44,25 +46,38 @@ module bch_encoder (
         end
     endfunction
 
+    wire [311:0] after_high = divide_nibble(remainder, nibble, feedback);
+    wire [311:0] after_byte = divide_nibble(after_high, low_nibble, feedback);
+
     always @(posedge clk) begin
         if (reset || clear) begin
-            remainder   <= 312'd0;
-            second_half <= 1'b0;
+            remainder    <= 312'd0;
+            high_valid   <= 1'b0;
+            low_valid    <= 1'b0;
+            parity_ahead <= 8'd0;
         end else begin
-            if (start || second_half)
+            if (high_valid || low_valid)
                 remainder <= divide_nibble(remainder, nibble, feedback);
 
-            // Hold the low nibble for the second cycle
-            second_half <= start;
-            if (start) begin
-                low_nibble      <= data_valid ? data_byte[3:0] : 4'd0;
-                second_feedback <= data_valid;
+            // Work out the top byte one cycle early for the bus
+            if (high_valid)
+                parity_ahead <= after_byte[311:304];
+
+            // Queue the high nibble, then the low one
+            high_valid <= take;
+            low_valid  <= high_valid;
+            if (take) begin
+                nibble     <= data_byte[7:4];
+                low_nibble <= data_byte[3:0];
+                feedback   <= data_valid;
+            end else if (high_valid) begin
+                nibble <= low_nibble;
             end
         end
     end
 
-    assign busy        = second_half;
-    assign parity_byte = remainder[311:304];
+    assign busy        = high_valid;
+    assign parity_byte = parity_ahead;
 
 endmodule
 
