@@ -18,7 +18,7 @@ The unit boundaries, records and handshakes are fixed in Unit interfaces. What y
 Device budget
 -------------
 
-The LFE5U-85F has 83,640 LUTs, 208 DP16KD block RAMs (EBR, 18 Kbit each) and four PLLs. The recorder uses two PLLs and no multiplier. The table holds the estimates of the specification, and the EBR column splits them as the design does. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels together sit in the pool, and each channel keeps one EBR for its read buffer.
+The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 Kbit each) and four PLLs. The recorder uses two PLLs and no multiplier. The table holds the estimates of the specification, and the EBR column splits them as the design does. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels together sit in the pool, and each channel keeps one EBR for its read buffer.
 
 .. list-table::
    :header-rows: 1
@@ -96,46 +96,12 @@ The LFE5U-85F has 83,640 LUTs, 208 DP16KD block RAMs (EBR, 18 Kbit each) and fou
      - 154 (74 %)
      -
 
-These counts are estimates. A unit that needs more is built at its real size and the difference is recorded in its run record, and no unit is padded or cut to match the table. The recording index already takes eight EBR because each of its tables has a second read port (see Recording index, section Resources and timing).
+These counts are estimates. A unit that needs more is built at its real size and the difference is recorded in its run record, and no unit is padded or cut to match the table. The recording index needs more EBR than its estimate because each of its tables has a second read port (see Recording index, section Resources and timing).
 
 Latest measured whole design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole design has been placed and routed once, on the committed seed, as the run record First place and route of the whole recorder gives it. The netlist was synthesized from the working tree at commit 6aeaed5 while unit work was still landing, so the figures below belong to that tree. They are the latest measured result for the whole design, and every unit has changed since. The run did not report hold, and no other seed was run.
-
-.. list-table:: Use after place and route
-   :header-rows: 1
-
-   * - Resource
-     - Used
-     - Available
-     - Share
-   * - TRELLIS_COMB (LUT4, carry halves, LUT RAM)
-     - 71,653
-     - 83,640
-     - 86 %
-   * - TRELLIS_FF
-     - 33,907
-     - 83,640
-     - 41 %
-   * - DP16KD
-     - 151
-     - 208
-     - 73 %
-   * - MULT18X18D
-     - 2
-     - 156
-     - 1 %
-   * - TRELLIS_IO
-     - 163
-     - 365
-     - 45 %
-   * - EHXPLLL
-     - 2
-     - 4
-     - 50 %
-
-Synthesis of that tree gave 57,414 LUT4 and 4,142 CCU2C against the estimate of 44,500 LUTs. The tag engine alone took 16,349 LUT4 against its 4,500, and its variable index products mapped the two multipliers. The later engine has no variable product, and out of context it maps no MULT18X18D (see Tag engine out of context).
+Run ``make resources`` to measure the design against this table. It synthesizes each row out of context with the same ``synth_ecp5 -nowidelut`` as the whole design, scales one ONFI channel by eight, and sets the whole design beside the sum of the rows and against the device. A CCU2C counts as two LUTs, because it fills both LUT4 of a slice. The measured figures are kept in the run records (Unit resources against the estimates, and the place and route records of the whole recorder) and in robin-ssr, section Status, not in this chapter.
 
 Clocks
 ------
@@ -626,19 +592,27 @@ External interface timing
 Scheduling and recovery rules
 -----------------------------
 
-The rules below are what the throughput figures and the design review rely on. The tag engine implements the first two, the first in a simpler form, the index the third, the mgmt domain the fourth and sixth, and the engine and the channels the fifth.
+The rules below are what the throughput figures and the design review rely on. The tag engine and the channels implement the first two, the index the third, the mgmt domain the fourth and sixth, and the engine and the channels the fifth.
 
 Read admission
 ~~~~~~~~~~~~~~
 
-A die's reads run in the gap between the end of its program and the start of its next unit. At typical tPROG the gap holds a whole unit read, but at maximum tPROG a read makes the die's next unit late by up to 1.0 ms, and that unit keeps its slot for that much longer (see Throughput and buffering, section Stripe round). The engine therefore grants a read on a die only if, assuming maximum tPROG, at least five slots remain for punctual units after it counts every slot that dies made late by reads will hold, the read being granted included. Five is the four slots whose transfers are under way plus the one being filled. A slot lent to the index for a journal page counts as held, and so does the slot of the other die on the channel when the read's codewords will slow its transfer. A read that fails the test is deferred to the die's next gap. This answers the case where six reads on neighbouring dies at maximum tPROG would overflow the pool.
+A read runs only in a window of its die, as Throughput and buffering, section Read windows, derives. The engine keeps these rules:
 
-The engine applies the rule as a fixed bound. Five slots for punctual units leave two for late dies, so the engine defers a READ while READ_LIMIT dies (0314h, 2 after a core reset) have a READ on the bus. It does not count the two slots lent for a journal page or the slot of the other die on the channel. You should set READ_LIMIT to 1 while journal pages can be written during playback. The full-rate runs still lost stream words with the bound in place (see Throughput and buffering, section Measured rates).
+1. A FLUSH that ends a die's cache chain for a waiting READ is issued only if the predicted end of the die's array program (ASSUMED_TPROG after its last program OP_DONE), ASSUMED_TR and four codeword times fit before the window closes. Otherwise the READ waits, and the die keeps its cache chain.
+2. A READ is issued on an idle die with no program result pending, while fewer than READ_LIMIT dies read, and only if ASSUMED_TR and four codeword times fit before the window closes. The window closes READ_SLACK after the die's next unit is due, which is the striper's last PROGRAM plus one unit time (215 µs) for every die between.
+3. If a striper PROGRAM is already queued on the die and was accepted after the READ, the READ may still go first, if the PROGRAM has waited less than READ_SLACK minus ASSUMED_TR and four codeword times and the late budget allows one more late unit. The die's unit is then late.
+4. When a striper PROGRAM arrives for a die that is reading, the unit is late and ``preempt`` rises READ_SLACK after the PROGRAM's acceptance, if the late budget allows. Otherwise, and for every PROGRAM of the index or the host, ``preempt`` rises at once.
+5. The late budget is LATE_LIMIT units (2). Late units and journal slots lent to the index count against it. A unit stops being late when its PROGRAM is issued.
+
+A READ whose window does not come stays queued, and the playback slows. Recording never waits for a read beyond READ_SLACK and the codeword in progress.
 
 Read preemption
 ~~~~~~~~~~~~~~~
 
-Program data has priority. When a die's next PROGRAM is waiting and the die is running a READ, the engine raises ``preempt`` for that die. The channel stops the read at the next codeword boundary and returns READ_PREEMPTED with the first codeword not delivered, and the engine later reissues the rest of the read from that codeword. A read that the owner does not drain, for example during a long PAUSE from the ground station, must therefore never hold a die past its next unit. A read that waits for read buffer space ends at once, and READ_PREEMPTED does not wait for the buffer to drain. A reissued read that has captured no codeword still waits for buffer space, and a second preemption of it is not yet served (see Design review, DR-16).
+When ``preempt`` rises for a reading die, the channel stops the read at the next codeword boundary and returns READ_PREEMPTED with the first codeword not delivered, and the engine keeps the rest of the READ at the head of the die's queue. A read that waits for read buffer space, because its owner is not draining (for example during a long PAUSE from the ground station), ends at once, and so does a reissued read that has not yet captured a codeword. READ_PREEMPTED may therefore name the READ's own first codeword, and the READ then restarts unchanged. The delivered-codeword count survives every preemption, so the READ completes after exactly its original count.
+
+While ``pf_quiesce`` is high the engine issues no READ or ERASE, raises ``preempt`` for every die that is reading, and raises it for every die that is erasing, which the channel takes as an abort of the ERASE.
 
 Bulk erase
 ~~~~~~~~~~

@@ -47,42 +47,69 @@ Each die fills block pairs 4 to 2,047, and every pair holds 512 units of 32 KiB 
 Stripe round
 ------------
 
-Unit ``u`` goes to die ``u mod 16``, so every die takes one unit per stripe round of 16 units (512 KiB of frames). At 152.2 MB/s a unit arrives every 215 µs and a round takes 3.44 ms. A unit takes 64 × 551 bytes × 25 ns = 0.88 ms on the bus, or 0.91 ms with the command, column change and turnaround of each codeword.
+Unit ``u`` goes to die ``u mod 16``, so every die takes one unit per stripe round of 16 units (512 KiB of frames). At 152.2 MB/s a unit arrives every 215 µs and a round takes 3.44 ms. A unit takes 64 × 551 bytes × 25 ns = 0.88 ms on the bus, or 0.91 ms with the command, column change and turnaround of each codeword. The two dies of a channel take units eight apart, so their transfers start 1.72 ms apart and a channel carries program data 53 % of the time.
 
-With two-plane cache program a die needs the longer of its transfer and tPROG for each unit, because the next unit's data goes into the cache register while the previous one programs. A read ends the cache chain, so the die must finish its program, read the unit (tR and 0.88 ms of transfer) and then transfer its next unit before programming it.
+With two-plane cache program the next unit's data goes into the cache register while the previous unit programs, and the die needs the longer of its transfer and tPROG for each unit. Take ``A`` as the moment a die's unit becomes due, which is when its first codeword is in the pool and the striper submits the PROGRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tPROG
+     - Transfer
+     - Array program
+     - Array idle before the next unit is due
+   * - typical, 1.3 ms
+     - A to A + 0.91 ms
+     - A + 0.91 to A + 2.21 ms
+     - 1.23 ms
+   * - maximum, 2.6 ms
+     - A to A + 0.91 ms
+     - A + 0.91 to A + 3.51 ms
+     - none, the program ends 0.07 ms after the next unit is due
+
+Without cache program a die needs 2.6 + 0.91 = 3.51 ms per unit at maximum tPROG and falls behind every round, so cache program is required.
+
+A read needs the array and both registers of its die, so it cannot run while a program's data is going into the cache register. At typical tPROG a die can read in the 1.23 ms gap. At maximum tPROG it can read only by holding its next unit back in the pool, and the unit's transfer then starts late.
+
+Read windows
+------------
+
+A read runs only in a window of its die, and that is what keeps recording safe at every die timing. The window opens when the die's array is idle and closes READ_SLACK (700 µs) after the die's next unit becomes due. The engine predicts both ends without polling:
+
+- The array is idle at the latest ASSUMED_TPROG (2.6 ms) after the die's last program OP_DONE, because a cache program's OP_DONE comes when its program starts in the array.
+- Units arrive at most at the full link rate, so die ``d``'s next unit becomes due no earlier than ``k`` × 215 µs after the striper's last PROGRAM, where ``k`` is the distance from that unit's die to ``d`` in stripe order (1 to 16).
+
+A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes. Once running it is stopped at the first codeword boundary after the window closes, by ``preempt``, and resumed in a later window from the first codeword it did not deliver. A read therefore delays its die's next transfer by at most READ_SLACK plus one codeword. The limits that follow from this are:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Die time per unit
-     - Against the 3.44 ms round
-   * - typical tPROG, no read
-     - max(0.88, 1.3) = 1.3 ms
-     - 2.14 ms to spare
-   * - typical tPROG, one read
-     - 1.3 + 0.075 + 0.88 + 0.88 = 3.14 ms
-     - 0.30 ms to spare
-   * - maximum tPROG, no read
-     - max(0.88, 2.6) = 2.6 ms
-     - 0.84 ms to spare
-   * - maximum tPROG, one read
-     - 2.6 + 0.075 + 0.88 + 0.88 = 4.44 ms
-     - 1.0 ms late
-   * - maximum tPROG, no cache program
-     - 2.6 + 0.88 = 3.48 ms
-     - late every round
+     - Window
+     - Read per window
+   * - typical tPROG
+     - A + 2.21 ms to next A + 0.70 ms, 1.93 ms
+     - a whole unit (75 µs + 64 × 15 µs = 1.04 ms), even while the other die's transfer holds the bus for 0.42 ms
+   * - maximum tPROG
+     - next A + 0.07 ms to next A + 0.70 ms, 0.63 ms
+     - 37 codewords, the rest in a later window
 
-Cache program is therefore required. At typical tPROG a die can take one read per round without delaying its next unit. At maximum tPROG each read makes the die's next unit 1.0 ms late, and the unit holds its slot that much longer. Counted with the command overhead, the die is 1.05 ms late and the unit holds its slot until 1.95 ms after it became due.
+At maximum tPROG the late transfer ends by A + 0.70 + 0.015 + 0.91 = A + 1.63 ms, before the other die on the channel becomes due at A + 1.72 ms, so a read never delays the other die's transfer. The late unit's program then ends by A + 1.63 + 2.6 = next A + 0.79 ms, which is before the die's following unit finishes its transfer at next A + 0.91 ms, so the die recovers within one round. In that round its predicted window is closed, and a die reads at most every other round at maximum tPROG.
 
-Slot pool
----------
+Program data has priority on the bus. When one die of a channel has program data ready and the other is reading, the channel gives each codeword slot to the program, so a read never slows a transfer.
 
-The pool has seven slots of 32 KiB (112 EBR). A slot is taken when its unit starts to fill and freed when its transfer ends. The transfer starts as soon as the first codeword is in, and at 40 MB/s it is slower than the fill at 152 MB/s, so the slot is held for about one transfer time. A unit arrives every 215 µs and holds its slot for 0.91 ms, so 0.91 / 0.215 = 4.2 slots are busy on average. At each unit arrival the four previous units are still transferring and the new one takes a fifth slot. That leaves two slots, or 2.8 slots on average, about 600 µs of slip, for units that dies hold back.
+A due unit whose die is still reading is late. At most LATE_LIMIT units (2) may be late at once, and every journal slot lent to the index counts as one of them. When a striper PROGRAM arrives for a reading die and the budget is spent, or when an index or host PROGRAM arrives, ``preempt`` rises at once.
 
-At maximum tPROG, reads on six neighbouring dies overflow the pool. Take units ``n`` to ``n + 5`` on dies that each ran a read in their gap, so that each unit holds its slot until 1.88 ms after it became due (0.88 ms of transfer after 1.0 ms of lateness). When unit ``n + 7`` arrives, 7 × 215 µs = 1.51 ms after unit ``n``, the six late units and unit ``n + 6`` still hold all seven slots. The first slot frees at 1.88 ms, 0.37 ms later. In that time 0.37 ms × 152 MB/s = 57 KB of frames arrive, against an ingest FIFO of 4 KiB and a framer buffer of two frames (4 KiB). The stream would lose data, so the engine applies the read admission rule of the Recorder specification, section Scheduling and recovery rules, which keeps at least five slots for punctual units. The engine holds that rule as READ_LIMIT, at most two dies reading at once by default.
+Buffer pool
+-----------
 
-The full-rate runs measured less slip than this derivation gives. Recording alone, with no read, LOWEST_FREE_SLOTS fell to one at both tPROG corners instead of two, so units hold their slots longer than 0.91 ms (see Measured rates below).
+The pool holds 448 codeword buffers of 512 bytes (224 KiB, 112 EBR) and 16 unit slots. A buffer is taken when the first word of its codeword is written and returned as soon as a channel has read the codeword's last word, so a unit holds only the codewords that are in and not yet sent.
+
+A unit that starts its transfer as soon as its first codeword is in fills at 152 MB/s and drains at 36 MB/s. At the end of its fill (215 µs) it holds 32 × (1 − 0.215 / 0.91) = 24.4 KiB, and the three units before it hold 16.9, 9.3 and 1.8 KiB, 52.4 KiB in all. Rounded up to whole buffers per unit, with one buffer being written and one being read for each, that is at most 110 buffers.
+
+A late unit or a lent journal slot holds at most 64 buffers. With at most two of them, the pool needs at most 110 + 2 × 64 = 238 buffers, and at least 210 buffers (105 KiB, 0.69 ms of frames) stay free at every die timing. This is the margin the recorder is built to, and LOWEST_FREE_BUFFERS must not fall below 210 in a full-rate run. When the pool is empty, the striper waits at the first word of a codeword, the framer's two-frame buffer and the 27 µs ingest FIFO fill, and then the stream loses words.
+
+Ordinary delays of a transfer are covered by the margin. These are status polls between codewords, the wait of a cache program for its predecessor after a journal page on the same die (at most 0.07 ms at maximum tPROG), and the 0.09 ms between a late transfer and the other die's.
 
 BCH decoders
 ------------
@@ -94,67 +121,22 @@ A codeword takes 551 × 25 ns = 13.8 µs on the bus, the same time as one decode
 Playback rate
 -------------
 
-Playback keeps up to six unit reads in flight on different dies. A unit read waits for its die's gap, at most one round, so six reads give at least 6 × 32 KiB / 3.44 ms = 57 MB/s of frames (see Ethernet playback, section Link budget). The bus leaves 224 − 164 = 60 MB/s of reads, which is 56 MB/s of frames.
+Playback keeps up to eight unit reads in flight on different dies.
 
 .. list-table::
    :header-rows: 1
 
    * - Die timing
-     - Playback rate reached
+     - Playback rate
      - What limits it
    * - typical tPROG
-     - 40 MB/s of frames, the target, with room up to about 56 MB/s
-     - bus share and six reads in flight
+     - 40 MB/s of frames, with room up to about 56 MB/s
+     - the bus share left by programs, 224 − 164 = 60 MB/s of reads
    * - sustained maximum tPROG
-     - about 33 MB/s of frames
-     - read admission
+     - 38 MB/s of frames
+     - one window of 37 codewords every other round per die
 
-These are derived rates. The measured rates, which fall short of both, are given in Measured rates below.
-
-At typical tPROG every read fits in its die's gap and makes no unit of its own die late. The admission rule defers a read only when its codewords would slow the transfer of the other die on the channel for too long. Playback at 40 MB/s needs 40 MB/s / 32 KiB × 3.44 ms = 4.2 unit reads per round, one on about every fourth die, and costs recording nothing.
-
-At sustained maximum tPROG every read makes a unit late. Evenly spread reads could use the two spare slots for 2 reads per millisecond, 65 MB/s. Playback reads consecutive units, however, and consecutive units lie on neighbouring dies, so its reads bunch and the admission rule defers some of them. Applying the rule unit by unit to six reads of consecutive units in flight, each retired six unit arrivals after it is granted, gives 3.5 reads per round (33 MB/s of frames) when a late unit holds its slot for five more arrivals, as it does with the command overhead counted. Without the overhead it holds its slot for four more arrivals, and the rate is 4.4 reads per round (42 MB/s). The specification therefore states 33 MB/s at sustained maximum tPROG. Playback slows there and recording does not.
-
-Measured rates
---------------
-
-The top-level scenarios ``rate_typical`` and ``rate_maximum`` record at the full link rate of 150 MB/s with real die timings, while a playback at 40 MB/s of frames runs. Each was run once with 2,048 frames (8 stripe rounds) on the design before READ_LIMIT existed, and once with 1,024 frames on the design with READ_LIMIT, as the run record Full-rate recording with playback at real die timings gives them. Recording at 150 MB/s with 40 MB/s of playback is not sustained at either corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - tPROG
-     - Run
-     - Lowest free slots, alone / with playback
-     - Stream words lost
-     - Playback during recording
-     - Derived playback
-   * - 1.3 ms
-     - 2,048 frames, no READ_LIMIT
-     - 1 / 0
-     - 4,209 in 2 gaps
-     - 25.2 MB/s
-     - 40 MB/s
-   * - 2.6 ms
-     - 2,048 frames, no READ_LIMIT
-     - 1 / 0
-     - 9,156 in 4 gaps
-     - 0 MB/s
-     - 33 MB/s
-   * - 1.3 ms
-     - 1,024 frames, READ_LIMIT 2
-     - 1 / 0
-     - 4 framer gaps
-     - 13.3 MB/s
-     - 40 MB/s
-   * - 2.6 ms
-     - 1,024 frames, READ_LIMIT 2
-     - 1 / 0
-     - 4 framer gaps
-     - 0 MB/s
-     - 33 MB/s
-
-The derivation gives two free slots with no read, and the runs measured one at both corners. Units therefore hold their slots longer than the 0.91 ms transfer that section Slot pool assumes, and reads lower the pool further. After the second recording closed, the same playback ran at 38.0 MB/s at typical tPROG and 39.9 MB/s at maximum tPROG, so the flash side limits playback while recording runs. The reads were not traced, so it is not known how much of the loss each cause accounts for. The 1,024-frame runs stopped at the end of their second recording on a testbench fault since fixed, and their playback figure covers rounds 2 to 4. Each corner was run once, with one seed, and random tPROG was not run. The cause is open as Design review, DR-31.
+At typical tPROG every window holds a whole unit, so eight reads in flight give up to eight units per round, and the bus share sets the rate. At sustained maximum tPROG a unit read needs two windows two rounds apart, so eight reads in flight give 8 × 32 KiB / 6.88 ms = 38 MB/s. The two late units allowed at once give up to 2 × 3.44 / 0.70 = 9.8 windows per round, more than the four per round that this needs. Playback slows there and recording does not.
 
 Ethernet link
 -------------
