@@ -363,6 +363,7 @@ module onfi_channel #(
     reg [1:0]  prefetch_head;
     reg [1:0]  prefetch_tail;
     reg [2:0]  prefetch_count;
+    reg [2:0]  words_queued;
     reg [2:0]  return_pipe;
     reg [7:0]  words_requested;
     reg [1:0]  byte_select;
@@ -619,7 +620,7 @@ module onfi_channel #(
                             (step[1] == ST_E_0 || step[1] == ST_E_1 || step[1] == ST_WAIT) &&
                             !(segment_busy && segment_die) && !(grant && grant_die);
     wire       stop_at_commit = executor == EX_DRAIN && received == reads_issued && bus_idle &&
-                                segment_script == SC_RDCW && commit_left != 7'd0 && preempt[segment_die];
+                                segment_script == SC_RDCW && left[segment_die] != 7'd1 && preempt[segment_die];
     wire       train_start_die = step[0] == ST_T_START ? 1'b0 : 1'b1;
     wire       train_start = !train_lock && (step[0] == ST_T_START || step[1] == ST_T_START);
     // Sample times in taps, 250 to a phase at the nominal 25 ps step and
@@ -679,7 +680,6 @@ module onfi_channel #(
             if (reset) begin
                 program_codewords <= 32'd0;
                 read_codewords    <= 32'd0;
-                preemptions       <= 32'd0;
                 status_polls      <= 32'd0;
                 for (e = 0; e < 2; e = e + 1) begin
                     die_tap[e]      <= 7'd0;
@@ -782,6 +782,11 @@ module onfi_channel #(
                 end
             end
 
+            // Keep the byte under the marker
+            // It is taken while it waits at the head, since it cannot change before the bus takes it.
+            if (executor == EX_RUN && item_kind == IT_PROG && marker_byte && data_ready)
+                marker[segment_die] <= data_byte;
+
             // Step through the script
             if (executor == EX_RUN) begin
                 if (item_ready) begin
@@ -789,8 +794,6 @@ module onfi_channel #(
                 end else if (op_accept) begin
                     if (op_kind == KIND_READ || op_kind == KIND_STATUS)
                         reads_issued <= reads_issued + 11'd1;
-                    if (item_kind == IT_PROG && marker_byte)
-                        marker[segment_die] <= data_byte;
                     if (count == DATA_LAST)
                         in_data <= 1'b0;
                     if (count == item_last) begin
@@ -883,16 +886,16 @@ module onfi_channel #(
                         left[segment_die]     <= commit_left;
                         next_cw[segment_die]  <= commit_cw;
                         read_any[segment_die] <= 1'b1;
-                        if (commit_left == 7'd0) begin
+                        if (left[segment_die] == 7'd1) begin
                             step[segment_die] <= ST_R_DRAIN;
                         end else if (preempt[segment_die]) begin
                             final_kind[segment_die] <= `EVT_READ_PREEMPTED;
                             step[segment_die]       <= ST_FINAL;
-                        end else if (commit_cw[4:0] == 5'd0) begin
+                        end else if (segment_page_cw == 5'd31) begin
                             plane[segment_die] <= 1'b1;
                             step[segment_die]  <= ST_R_PAGE;
                         end else begin
-                            step[segment_die] <= commit_cw[4:0] == MARKER_CODEWORD ? ST_R_MARK : ST_R_CW;
+                            step[segment_die] <= segment_page_cw == MARKER_CODEWORD - 5'd1 ? ST_R_MARK : ST_R_CW;
                         end
                     end
                     SC_ERASE0, SC_ERASE1: begin
@@ -955,9 +958,6 @@ module onfi_channel #(
                     final_kind[e] <= `EVT_ABORTED;
                     step[e]       <= ST_RESET;
                 end
-
-            preemptions <= preemptions + {31'd0, stop_waiting[0]} + {31'd0, stop_waiting[1]} +
-                           {31'd0, stop_at_commit};
 
             // Take the training lock
             if (train_start) begin
@@ -1059,6 +1059,21 @@ module onfi_channel #(
         end
     endfunction
 
+    // Count stopped reads
+    // The stops are added one cycle late to keep the arbiter out of the 32-bit adder.
+    reg [1:0] stops;
+
+    always @(posedge clk_flash) begin
+        if (reset) begin
+            stops       <= 2'd0;
+            preemptions <= 32'd0;
+        end else begin
+            stops       <= abort_now ? 2'd0 :
+                           {1'b0, stop_waiting[0]} + {1'b0, stop_waiting[1]} + {1'b0, stop_at_commit};
+            preemptions <= preemptions + {30'd0, stops};
+        end
+    end
+
     // Track peer reset
     always @(posedge clk_flash)
         if (reset)
@@ -1069,9 +1084,7 @@ module onfi_channel #(
     // Prefetch program words from the slot
     wire pop_byte = op_accept && item_kind == IT_PROG && is_data_byte;
     wire pop_word = pop_byte && byte_select == 2'd3;
-    wire request = executor == EX_RUN && segment_script == SC_CW && words_requested != 8'd128 &&
-                   prefetch_count + {2'b00, return_pipe[0]} + {2'b00, return_pipe[1]} +
-                   {2'b00, return_pipe[2]} < 3'd4;
+    wire request = executor == EX_RUN && segment_script == SC_CW && !words_requested[7] && !words_queued[2];
 
     assign ch_rd_en   = request;
     assign ch_rd_slot = slot[segment_die];
@@ -1082,6 +1095,7 @@ module onfi_channel #(
             prefetch_head   <= 2'd0;
             prefetch_tail   <= 2'd0;
             prefetch_count  <= 3'd0;
+            words_queued    <= 3'd0;
             return_pipe     <= 3'd0;
             words_requested <= 8'd0;
             byte_select     <= 2'd0;
@@ -1098,6 +1112,7 @@ module onfi_channel #(
             if (pop_word)
                 prefetch_head <= prefetch_head + 2'd1;
             prefetch_count <= prefetch_count + {2'b00, return_pipe[2]} - {2'b00, pop_word};
+            words_queued   <= words_queued + {2'b00, request} - {2'b00, pop_word};
         end
     end
 
