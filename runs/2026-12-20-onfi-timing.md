@@ -12,7 +12,7 @@ The prefetch request summed `prefetch_count` and three `return_pipe` bits every 
 
 The reports then showed three more paths, fixed in turn:
 
-- The PREEMPTIONS counter added the two stop-waiting terms and the stop at commit, which depend on the arbiter's grant, in one 32-bit adder. The stops are now registered and added one cycle later, so the counter lags the stop by one flash cycle, well ahead of the READ_PREEMPTED event.
+- The PREEMPTIONS counter added the two stop-waiting terms and the stop at commit, which depend on the arbiter's grant, in one 32-bit adder. The stops are now registered and added one cycle later, so the counter moves one flash cycle later than before, in the cycle that READ_PREEMPTED appears at the earliest.
 - The end of a read codeword tested `left - 1` and `codeword + 1` through carry chains before choosing the die's next step. It now tests `left` against 1 and the segment's page codeword against 31 and 28.
 - The marker byte (byte 405 of codeword 29) was written to `marker` only when the bus took it, so the whole handshake drove the register's clock enable. It is now written while it waits at the head of the prefetch queue, where it cannot change before the bus takes it.
 
