@@ -63,12 +63,12 @@ def read_stat(path, top):
     for count, name in re.findall(r"^\s+(\d+)\s+(\$?[A-Za-z_][\w$]*)$", section.group(1), re.M):
         if name[0].isupper() or name.startswith("$"):
             cells[name] = int(count)
-    if sum(cells.values()) != int(total.group(1)):
-        raise Failure(f"{path}: cell lines of {top} add up to {sum(cells.values())}, "
-                      f"not the {total.group(1)} cells stated")
     for name in ("LUT4", "TRELLIS_FF"):
         if name not in cells:
             raise Failure(f"{path}: no {name} line for {top}")
+    if sum(cells.values()) != int(total.group(1)):
+        raise Failure(f"{path}: cell lines of {top} add up to {sum(cells.values())}, "
+                      f"not the {total.group(1)} cells stated")
     return cells
 
 
@@ -124,7 +124,9 @@ def synthesize_whole(out):
     run = subprocess.run(["flow/synth.sh", str(folder)], cwd=ROOT, capture_output=True, text=True)
     (out / "whole.out").write_text(run.stdout + run.stderr)
     if run.returncode != 0:
-        raise Failure(f"whole design: flow/synth.sh exited with {run.returncode} (output {out}/whole.out)")
+        errors = [line for line in (run.stdout + run.stderr).splitlines() if "ERROR" in line]
+        raise Failure(f"whole design: flow/synth.sh exited with {run.returncode}: "
+                      f"{errors[-1] if errors else 'no ERROR line'} (output {out}/whole.out)")
     for line in run.stdout.splitlines():
         if line.startswith("synth:"):
             say(f"whole design, {line}")
