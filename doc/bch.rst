@@ -1,7 +1,7 @@
 BCH encoder and decoder pool
 ============================
 
-Every codeword is protected by the binary BCH code of the Data formats chapter, section Codeword: 512 data bytes and 39 parity bytes over GF(2^13), correcting up to 24 bit errors. Each ONFI channel computes the parity inline with its own ``bch_encoder`` as it writes a page. On the read side, the eight channels share ``bch_decoder_pool``, which holds two decoders. Everything runs on the 80 MHz flash clock, and no multiplier block is used. Every field multiplier is an XOR network.
+Every codeword carries the BCH parity defined in Data formats, section Codeword. Each ONFI channel computes the parity inline with its own ``bch_encoder`` as it writes a page. On the read side, the eight channels share ``bch_decoder_pool``, which holds two decoders. Everything runs on the flash clock, and every field multiplier is an XOR network rather than a multiplier block.
 
 Encoder
 -------
@@ -54,16 +54,12 @@ A decoder is a pipeline of three long stages and a short output stage. Each stag
 
 The header can only be written once the search has counted its roots, so the data waits in the codeword buffer until then. That is why the output is a stage of its own. The codeword buffer and the correction buffer are one block RAM each (four slots of 128 words of 32 bits).
 
-The status fields of the header follow these rules, which match the reference model:
-
-- A codeword with at most 24 zero bits is erased. The data is returned as FFh, and the corrected field holds the number of zero bits.
-- Otherwise the codeword is uncorrectable when the locator's degree exceeds 24, when the search finds a different number of roots, or when the channel sent a codeword of other than 551 bytes. The data is returned as read, and the corrected field is zero.
-- Otherwise the corrected field holds the number of bits corrected, parity bits included.
+The status and corrected count in the header follow the decoder steps of Reference model, section Decoder behaviour. A codeword of other than 551 bytes is also reported uncorrectable, with its data as read and a corrected count of zero. The corrected count includes parity bits.
 
 Cycle counts
 ~~~~~~~~~~~~
 
-The counts below were measured in the unit testbench for one codeword, with no stall on the output.
+The stages take the cycle counts below for one codeword with no stall on the output, as the unit testbench shows them.
 
 .. list-table::
    :header-rows: 1
@@ -84,12 +80,7 @@ The counts below were measured in the unit testbench for one codeword, with no s
      - 130
      - one header word and 128 data words
 
-A codeword leaves the decoder about 1,900 cycles (24 µs) after its last byte went in, and up to about 2,000 cycles when the pool is fully loaded.
-
-Throughput
-~~~~~~~~~~
-
-The longest stage sets the rate. The syndrome stage needs 1,102 cycles for a codeword and the search 1,105, so a decoder takes a new codeword about every 1,106 cycles. At 80 MHz that is 72,300 codewords per second, or 37.0 MB/s of data for each decoder and 74 MB/s for the pool. The reads that playback needs come to 44 MB/s, so the pool has 68 % in hand. In the testbench, eight channels sending back to back got a codeword out of the pool every 550 cycles (74.5 MB/s).
+The longest stage sets the rate, so a decoder takes a new codeword about every 1,106 cycles. A codeword leaves the decoder about 1,900 cycles (24 µs) after its last byte went in, and up to about 2,000 cycles when the pool is fully loaded. The pool's rate against the playback reads is derived in Throughput and buffering, section BCH decoders.
 
 Decoder pool
 ------------
@@ -99,38 +90,7 @@ Decoder pool
 Resources and timing
 --------------------
 
-Each unit was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed on its own with ``nextpnr-ecp5 --out-of-context --placer static --freq 107``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - LUT4
-     - Flip-flops
-     - EBR
-     - Fmax (MHz)
-   * - ``bch_encoder``
-     - 366
-     - 318
-     - 0
-     - 264.6
-   * - ``bch_berlekamp`` (locator stage)
-     - 1,410
-     - 1,590
-     - 0
-     - 153.3
-   * - ``bch_decoder``
-     - 4,536
-     - 2,755
-     - 2
-     - 131.9
-   * - ``bch_decoder_pool``
-     - 9,081
-     - 5,550
-     - 4
-     - 121.1
-
-Of one decoder, the Chien search takes about 2,250 LUTs, the locator 1,410 and the syndromes 720. The pool's worst path runs from the grant registers through the round-robin choice. The locator's worst path is the 47-way syndrome selector.
+The area and out-of-context timing of the encoder, the locator, one decoder and the pool are kept in the run record BCH encoder and decoder timed on their own.
 
 Verification
 ------------
