@@ -30,7 +30,7 @@ The flow assumes a flash of 16 MiB (128 Mbit) with 64 KiB erase sectors and 256-
 
 The golden image and the jump lie in the upper half of the flash. You can therefore lock them with the flash's block-protect bits, which on the usual parts protect a power-of-two fraction from the top, and leave the recorder region writable.
 
-An uncompressed LFE5U-85F bitstream carries 13,294 frames of 145 bytes (142 data bytes, a CRC and one dummy byte), which is 1,927,630 bytes. Initial contents for all 208 block RAMs add at most 208 × 2,318 bytes, so the largest uncompressed bitstream is about 2.41 MB. That is 29 % of the recorder region and 29 % of the golden region, so both images fit uncompressed. The boot test's uncompressed bitstream, with no block RAM contents, is 1,927,725 bytes.
+An uncompressed LFE5U-85F bitstream carries 13,294 frames of 145 bytes (142 data bytes, a CRC and one dummy byte), which is 1,927,630 bytes. Initial contents for all 208 block RAMs add at most 208 × 2,318 bytes, so the largest uncompressed bitstream is about 2.41 MB. That is 29 % of the recorder region and 29 % of the golden region, so both images fit uncompressed.
 
 Jump frame
 ----------
@@ -118,7 +118,7 @@ The recorder load fails when, for example, the region is erased or a CRC check f
 Test
 ----
 
-``tests/unit/boot/run.sh`` builds two small designs from ``tests/cases/boot/`` for the LFE5U-85F-8BG381, packs the recorder stand-in uncompressed and the golden stand-in compressed, and builds the flash image. It then reads the image back and checks it, plants one fault for each check in a copy of the image and requires that check to fail, and checks the boot fields of each bitstream. It runs in about 30 seconds.
+``tests/unit/boot/run.sh`` builds two small designs from ``tests/cases/boot/`` for the LFE5U-85F-8BG381, packs the recorder stand-in uncompressed and the golden stand-in compressed, and builds the flash image. It then reads the image back and checks it, plants one fault for each check in a copy of the image and requires that check to fail, and checks the boot fields of each bitstream.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ The test also requires ``flow/flash_image.py`` to refuse the multi-boot golden b
 Sources and open points
 -----------------------
 
-The layout was meant to be taken from the ECP5 and ECP5-5G sysCONFIG Usage Guide. A search of the available reference material found the guide's title but not its dual-boot section, so no section of it is cited and the layout is not checked against it. The facts above come from these sources instead:
+As Recorder specification, section Boot, notes, the layout is not checked against the ECP5 and ECP5-5G sysCONFIG Usage Guide, whose dual-boot section was not found. The facts above come from these sources instead:
 
 - LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature (Lattice technical note), Introduction: the golden pattern is placed in sectors that the flash can lock. Its ECP5 layout sections were not available.
 - Lattice knowledge-base answer "ECP3: Is there a way to actively select the configuration bitstream the LatticeECP3 loads from the attached SPI memory?": a JUMP instruction is placed at ``FFFF00h``. This is stated for the LatticeECP3.
@@ -183,5 +183,4 @@ These points are not yet checked:
 - The ECP5 looks for the jump in the last page of the flash, at ``FFFF00h`` for a 128-Mbit part. This rests on the two secondary sources above.
 - A reconfiguration from an image without multi-boot starts at address 0.
 - The flow writes no FFh lead-in ahead of each bitstream, while ``ecpmulti`` writes 256 bytes of FFh there. Each bitstream's comment header already comes before its preamble.
-- The behaviour when both images fail is unknown.
 - No device has booted the image, and no fallback after a deliberately damaged recorder image has been seen.
