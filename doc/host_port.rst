@@ -3,14 +3,14 @@ Host port and register bus
 
 The management processor reaches every register of the recorder through one QSPI port. The host port (``host_port``) samples the QSPI pins with the 50 MHz mgmt clock, decodes each access and answers the mgmt registers itself. Every other access crosses into the core through one ``handshake_bridge``. There the register bus (``register_bus``) answers the global block, passes core addresses to the core units, and carries flash, eth_tx and eth_rx addresses over one more bridge each into their own domains. The reset controller (``clock_reset``) runs in the mgmt domain. It releases every domain after power-up, holds a domain in reset on request, and watches the forwarded clock and RXC.
 
-The command set, the nibble order and the status byte are defined in the unit interfaces chapter, section "Host protocol". This guide adds what you need to drive the port and read its answers correctly.
+The command set and the nibble order are defined in Unit interfaces, section Host protocol.
 
 Accesses
 --------
 
-The port runs in SPI mode 0 at up to 10 MHz. Because the pins are sampled, the port drives each output nibble about 60 ns after the rising edge on which you sampled the previous one, which leaves 40 ns of setup at 10 MHz.
+The port runs in SPI mode 0 at up to 10 MHz. Because the mgmt clock samples the pins, each output nibble follows the rising SCK edge by up to about 60 ns. The margins at the pins are derived in LVDS and QSPI timing budgets, section QSPI host port.
 
-A write is issued when its last data nibble is sampled. Its outcome appears in bit 1 of the next status byte. A read is issued when its last address nibble is sampled, and its answer must be back by the sixth dummy clock, when the port latches the status byte. At 10 MHz that gives the access 600 ns. The longest round trips measured in the testbench are 180 ns for a core register, 280 ns for a flash register and 240 ns for an Ethernet register, with units that answer within three cycles. A unit should therefore answer within 20 cycles of its own clock. A read that misses the deadline returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it. You can lower SCK when you read a slow unit.
+A write is issued when its last data nibble is sampled, and its outcome appears in bit 1 of the next status byte. A read is issued when its last address nibble is sampled, and its answer must be back by the sixth dummy clock, when the port latches the status byte. A unit that answers within about 20 cycles of its own clock fits that window at 10 MHz. A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit.
 
 .. list-table:: Status byte
    :header-rows: 1
@@ -149,14 +149,14 @@ Clocks and resets
    * - word
      - the forwarded-clock monitor reports the clock present
 
-The RXC monitor declares RXC stopped when its cycle count has not moved for 50 mgmt cycles (1 µs) and then asserts the eth_rx reset, so an eth_rx register access is dropped instead of waiting on a clock that does not run. At 10 Mb/s RXC still toggles every 400 ns, so a slow link is never taken for a stop.
+The RXC monitor stops and restarts the eth_rx domain as Recorder specification, section RXC monitor, states. At 10 Mb/s RXC still toggles every 400 ns, so a slow link is never taken for a stop.
 
 Forwarded-clock monitor
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A 4-bit Gray counter runs on the word clock without a reset, and the mgmt domain samples it through ``sync_bit`` per bit. Every window of 64 mgmt cycles (1.28 µs) should contain 96 word cycles at 75 MHz. The count can be wrong by one at each end of the window, and 1 % of clock tolerance is about one more, so the monitor declares the clock lost when a window holds fewer than 93 cycles. It also declares loss when the counter has not moved for 100 mgmt cycles (2 µs). An interruption of 149 bit-clock cycles (1 µs) removes 74 word cycles, at least 37 of them from one window, so it is always caught.
+A 4-bit Gray counter runs on the word clock without a reset, and the mgmt domain samples it through one ``sync_bit`` per bit. The monitor declares the clock lost on the two tests of Recorder specification, section Clock loss. The window limit of 93 word cycles, against 96 in a good window, allows for a count that is wrong by one at each end of the window and about one more for 1 % of clock tolerance.
 
-On a loss the word domain is held in reset and the loss count (CLOCK_STATUS bits 15:8) increments. The controller then restarts the edge clock path in this order: ``eclk_stop`` (ECLKSYNCB STOP) and ``clkdiv_reset`` (CLKDIVF RST) are both asserted for 16 mgmt cycles, ``clkdiv_reset`` is released while ECLKSYNCB still holds the edge clock, and ``eclk_stop`` is released 16 cycles later so the divider starts in phase. The word domain is released after four good windows in a row (5.1 µs). A short window during this check starts the sequence again without counting another loss.
+On a loss the word domain is held in reset and the loss count (CLOCK_STATUS bits 15:8) increments. The controller then restarts the edge clock path in this order: ``eclk_stop`` (ECLKSYNCB STOP) and ``clkdiv_reset`` (CLKDIVF RST) are both asserted for 16 mgmt cycles, ``clkdiv_reset`` is released while ECLKSYNCB still holds the edge clock, and ``eclk_stop`` is released 16 cycles later so the divider starts in phase. The word domain is released after four good windows in a row. A short window during this check starts the sequence again without counting another loss.
 
 Ports
 -----
@@ -314,4 +314,4 @@ Verification
    * - forwarded clock stopped for 3 µs, interrupted for 1 µs
      - the word domain is reset within 2.6 µs, released once the clock is back, and the loss count reads 1 and then 2
 
-The power-fail testbench is described in the power-fail guide. The word domain has no registers, so accesses into it are not tested. The restart sequence runs against the behavioural ECLKSYNCB and CLKDIVF models of the simulation primitives, so it shows the order of STOP and RST but not the hardware's own restart behaviour.
+The power-fail testbench is described in Power fail, section Verification. The word domain has no registers, so accesses into it are not tested. The restart sequence runs against the behavioural ECLKSYNCB and CLKDIVF models of the simulation primitives, so it shows the order of STOP and RST but not the hardware's own restart behaviour.
