@@ -1,12 +1,10 @@
 LVDS and QSPI timing budgets
 ============================
 
-This chapter gives the timing budgets of the two external interfaces that the ONFI and RGMII budgets do not cover. Figures marked *assumed* come from no data sheet of a part on the board and must be checked when the board exists. Nothing here is measured, and the out-of-context timing runs do not reach the I/O cells.
-
 LVDS lanes
 ----------
 
-Each lane carries 300 Mb/s, double data rate on the 150 MHz forwarded clock, so a unit interval (UI) lasts 3.33 ns. The forwarded clock drives the edge clock through ECLKSYNCB, and each lane passes a DELAYF and an IDDRX2F on that edge clock. The ingest trains each lane's DELAYF on the training pattern when it locks. It sweeps all 128 taps, scores each on the training words and sets the tap to the centre of the longest passing run. Bit slip and lane alignment then absorb whole bits and whole words of skew, so static skew between the lanes and the clock costs delay range and not eye width.
+Each lane carries 300 Mb/s, double data rate on the 150 MHz forwarded clock, so a unit interval (UI) lasts 3.33 ns. Each lane passes a DELAYF and an IDDRX2F on the edge clock. The ingest sets each lane's DELAYF to the centre of its eye when it trains (see Ingest, framer and striper, section LVDS ingest), and bit slip and lane alignment absorb whole bits and whole words of skew. Static skew between the lanes and the clock therefore costs delay range and not eye width.
 
 .. list-table:: Assumed figures
    :header-rows: 1
@@ -123,4 +121,9 @@ The budget at 10 MHz:
 
 The IO hold margin shrinks as the duty cycle moves away from 50 %, so you must keep each SCK phase at 45 ns or more at 10 MHz, or lower SCK.
 
-A read is issued when its last address nibble is taken, and the port latches the status byte on the sixth dummy clock, so the access has six SCK periods for its round trip. One mgmt cycle goes to registering the request and one to capturing the answer, which leaves 600 − 40 = 560 ns at 10 MHz. The two-flop synchronizers delay the issue and the latch by the same amount, so they cost nothing here. The host drives IO only up to the last address nibble, so the five dummy clocks before the port drives IO are the turnaround. The longest round trips measured in the host testbench are given in Host port and register bus, section Accesses. A unit that answers within about 20 cycles of its own clock fits the window, and a slower unit needs a lower SCK, because a read that misses the window returns status bit 0 clear.
+A read is issued when its last address nibble is taken, and the port latches the status byte on the sixth dummy clock, so the access has six SCK periods for its round trip. One mgmt cycle goes to registering the request and one to capturing the answer, which leaves 600 − 40 = 560 ns at 10 MHz. The two-flop synchronizers delay the issue and the latch by the same amount, so they cost nothing here. The host drives IO only up to the last address nibble, so the five dummy clocks before the port drives IO are the turnaround. What a read that misses the window returns is given in Host port and register bus, section Accesses.
+
+What is not covered
+-------------------
+
+Figures marked *assumed* come from no data sheet of a part on the board and must be checked when the board exists. Nothing here is measured, and the out-of-context timing runs do not reach the I/O cells.
