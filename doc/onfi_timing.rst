@@ -5,7 +5,7 @@ Each channel drives an ONFI asynchronous bus at 40 MT/s from the 80 MHz flash cl
 
 Read data is captured by an IDDRX1F behind a DELAYF on each DQ input. The IDDRX1F samples on both clock edges, so you get a sample every 6.25 ns. The sequencer picks one of eight sample phases (0 to 43.75 ns after RE_N falls) and one of 128 delay taps for each die, and training finds both.
 
-This page derives the margins. Figures marked *assumed* are not taken from a data sheet of the parts on the board and must be checked when the board exists. The die limits are those of ONFI timing mode 4 in the Open NAND Flash Interface Specification, section Timing Parameters.
+Figures marked *assumed* are not taken from a data sheet of the parts on the board and must be checked when the board exists. The die limits are those of ONFI timing mode 4 in the Open NAND Flash Interface Specification, section Timing Parameters.
 
 Assumed figures
 ---------------
@@ -185,35 +185,4 @@ Status polls and the single-byte reads of the marker column do not depend on tra
 What was checked
 ----------------
 
-The unit testbench runs the channel against the die model at four corners. The results are below, with the window in taps as the channel measured it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Die and board
-     - Window (taps)
-     - Phase and tap chosen
-     - Full pages read back
-   * - nominal
-     - tREA 20 ns, no trace delay
-     - 127
-     - 4, 64
-     - yes
-   * - early
-     - tREA 6 ns, no trace delay
-     - 799
-     - 3, 127
-     - yes
-   * - late
-     - tREA 20 ns, 3 ns of trace each way
-     - 127
-     - 5, 64
-     - yes
-   * - narrow
-     - tREA 20 ns, 1 ns of trace each way, window cut to 5 ns by the testbench
-     - 199
-     - 5, 127
-     - yes
-
-The die model checks every mode 4 limit above except tCCS and reports no violation. In the nominal and late corners the window reaches past the delay range on both sides of one phase, so the measured width is only the band. The narrow corner puts the window's centre in a gap between bands, which is the case that the nearest-point rule is for. None of the assumed figures has been measured, and the step of the DELAYF model is exactly the nominal 25 ps.
+The unit testbench runs the channel against the die model at the four read-timing corners listed in ONFI channel, section Testing. The narrow corner, with the window cut to 5 ns by the testbench, puts the window's centre in a gap between bands, which is the case that the nearest-point rule is for. The die model checks every mode 4 limit above except tCCS. None of the assumed figures has been measured, and the step of the DELAYF model is exactly the nominal 25 ps.
