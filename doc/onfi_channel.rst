@@ -53,17 +53,17 @@ After every segment the arbiter looks at what the two dies are ready for. A prog
 2. Otherwise a program codeword goes ahead of anything else.
 3. Otherwise the dies take turns.
 
-A read therefore never waits more than one codeword behind a program, and program data wins every other tie. A codeword on the bus takes 551 × 25 ns = 13.8 µs, plus about 0.4 µs of command, column change and turnaround.
+A read therefore never waits more than one codeword behind a program, and program data wins every other tie. Each codeword segment carries about 0.4 µs of command, column change and turnaround besides its data.
 
 Program data and the marker swap
 --------------------------------
 
-The channel reads the codeword's 128 words from its slot (word address 128 × codeword), four words ahead of the bus, and sends the bytes most significant first. Every data byte goes to the encoder. Column 16,384 (byte 405 of codeword 29 of each page) is written as FFh, and its data byte is kept. After codeword 31 of each page the tail is written, the kept byte at column 17,632 and FFh at columns 17,633 to 18,591. The bus never takes two bytes in consecutive flash cycles, which is what the encoder needs.
+The channel reads the codeword's 128 words from its slot (word address 128 × codeword), four words ahead of the bus, and sends the bytes most significant first. Every data byte goes to the encoder. The marker byte is written as FFh and kept, and after codeword 31 of each page the tail is written with the kept byte first, as Data formats, section Page, lays out. The bus never takes two bytes in consecutive flash cycles, which is what the encoder needs.
 
 Reads
 -----
 
-Before codeword 29 of a page the channel reads column 17,632 with a slow single-byte read and puts that byte back at offset 405 as the codeword enters the read buffer. The buffer is one EBR holding three codewords. Codewords leave it one byte per transfer on ``cw_*`` with ``cw_info`` set to bits 31:8 of the read header word (owner, die, tag, codeword, status fields zero). The die number is 8 × chip enable + channel.
+Before codeword 29 of a page the channel fetches the kept marker byte with a slow single-byte read and puts it back in place as the codeword enters the read buffer. The buffer is one EBR holding three codewords. Codewords leave it one byte per transfer on ``cw_*`` with ``cw_info`` set to bits 31:8 of the read header word (owner, die, tag, codeword, status fields zero). The die number is 8 × chip enable + channel.
 
 When ``preempt`` is high for the die at the end of a codeword, the read ends there. A read that is waiting for space in the read buffer ends as soon as ``preempt`` rises. In both cases the channel sends READ_PREEMPTED with the index of the first codeword not captured from the die, and the die takes its next descriptor. The event follows ``preempt`` by two flash cycles, or four if the other die has an event to send first, provided ``evt_ready`` is high.
 
@@ -79,9 +79,9 @@ While a die runs an ERASE, ``preempt`` for that die is an abort request, because
 Read capture and training
 -------------------------
 
-Every fast read is captured at the die's trained phase (0 to 7, in 6.25 ns steps after RE_N falls) with the DELAYF at the die's trained tap. The tap moves one step every five flash cycles towards the value of the die that owns the segment, and a fast read waits until it has arrived. Status polls and marker reads use a 50 ns RE_N pulse sampled at phase 6, so they work before training.
+Every fast read is captured at the die's trained phase with the DELAYF at the die's trained tap. The tap moves one step every five flash cycles towards the value of the die that owns the segment, and a fast read waits until it has arrived. Status polls and marker reads need no training (see ONFI bus timing budget, section Status and marker reads).
 
-TRAIN sweeps the taps from 0 to 127. At each tap it reads the ONFI signature (4Fh 4Eh 46h 49h) and scores all eight phases at once, because the capture keeps every sample. It then measures the passing window on one time axis and picks the reachable phase and tap nearest its centre, as the ONFI bus timing budget explains. Only one die trains at a time, and the choice takes 20 flash cycles after the sweep. Until its first training a die uses phase 4 and tap 0. You can also write a setting through the registers, which marks the die as trained.
+TRAIN reads the ONFI signature (4Fh 4Eh 46h 49h) at every tap from 0 to 127 and scores all eight phases at once, because the capture keeps every sample. The choice of phase and tap is described in ONFI bus timing budget, section Why training is needed. Only one die trains at a time, and the choice takes 20 flash cycles after the sweep. Until its first training a die uses phase 4 and tap 0. You can also write a setting through the registers, which marks the die as trained.
 
 Write protect
 -------------
@@ -91,7 +91,7 @@ Write protect
 Resets
 ------
 
-After ``rst_flash`` and on the rise of ``peer_reset`` the channel drops both descriptors without events and lets the bus cycle in flight finish. It then polls each die with 78h until ARDY, sends it FFh and polls it until RDY. The wait for ARDY lets a cache program that has already returned its OP_DONE finish in the array, because FFh would abort it and its page would be lost. The wait lasts at most tPROG (2.6 ms), or tBERS (10 ms) when the die is erasing. ``desc_ready`` stays low until both dies are ready and ``peer_reset`` is low, so the first descriptor you offer afterwards is taken on the first cycle that it is high. Trained settings and counters survive ``peer_reset`` but not ``rst_flash``. Codewords already in the read buffer still stream out, and a codeword half written to it is discarded.
+After ``rst_flash`` and on the rise of ``peer_reset`` the channel drops both descriptors without events and lets the bus cycle in flight finish. It then polls each die with 78h until ARDY, sends it FFh and polls it until RDY. The wait for ARDY lets a cache program that has already returned its OP_DONE finish in the array, because FFh would abort it and its page would be lost. The wait lasts at most tPROG, or tBERS when the die is erasing. ``desc_ready`` stays low until both dies are ready and ``peer_reset`` is low, so the first descriptor you offer afterwards is taken on the first cycle that it is high. Trained settings and counters survive ``peer_reset`` but not ``rst_flash``. Codewords already in the read buffer still stream out, and a codeword half written to it is discarded.
 
 Ports
 -----
