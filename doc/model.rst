@@ -81,14 +81,14 @@ Both steps can be undone, so a checker finds the stream position of any word fro
 Framer rules
 ------------
 
-``Framer`` cuts the stream into 2,016-byte payloads and numbers the frames of a recording from 0. A call to ``mark_gap`` sets the gap flag on the next frame that carries data, which is the frame holding the first bytes after the loss. When you close a recording with padding, a partial frame goes out short, fill frames complete the unit, and the final frame carries the last flag. If the recording already ends on a unit boundary, a whole unit of 16 fill frames is added, so that a frame can carry the last flag. Closing without padding (power fail) drops the partial frame, because its unit is never programmed. The time stamp of each frame comes from a function that you pass in, since it depends on RTL timing.
+``Framer`` cuts the stream into 2,016-byte payloads and numbers the frames of a recording from 0. A call to ``mark_gap`` sets the gap flag on the next frame that carries data, which is the frame holding the first bytes after the loss. A recording closes with or without padding as Data formats, section Decisions, gives it. The time stamp of each frame comes from a function that you pass in, since it depends on RTL timing.
 
 Unit allocation
 ---------------
 
-``WriteCursor`` allocates units in order and places each one where ``UnitMap`` will find it. When a program failure is reported with ``fail(unit)``, the unit enters the gap list. If its die is still filling the failed block pair, the pair enters the grown-defect list with the die's next unallocated die-local unit as the first that skips it, and the die moves to page 0 of its next good pair. Units that were allocated after the failed one but before the report keep their pages in the failed pair. If the die has already moved past the pair, only the gap is recorded, because an entry could not describe the pair's real capacity.
+``WriteCursor`` allocates units in order and places each one where ``UnitMap`` will find it. A program failure reported with ``fail(unit)`` enters the gap list and, while the die is still filling the failed pair, the grown-defect list, as Data formats, sections Unit and stripe map and Decisions, give it.
 
 Journal packing
 ---------------
 
-A grown-defect entry is packed as die (1 byte), a zero byte, block pair (2 bytes) and first skipping die-local unit (4 bytes). Bit position ``n`` of the bad-block table is bit ``7 − (n mod 8)`` of table byte ``n div 8``, so the table reads in the same bus order as a codeword. Entries past the counts are written as zero.
+``journal`` packs the grown-defect entries and the bad-block table as Data formats, section Decisions, gives them, and writes entries past the counts as zero.
