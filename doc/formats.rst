@@ -24,7 +24,7 @@ The sensor drives four lanes at 300 Mb/s (DDR on a 150 MHz forwarded clock). Lan
      - ``0Fh 0Fh 0Fh 0Fh``
      - eight distinct rotations, so one lane aligns on its own
 
-The source sends training blocks for at least 1 ms after its clock starts and whenever it has no data, and data blocks otherwise. The stream therefore carries 150 × 1,023 / 1,024 = 149.85 MB/s of sensor bytes. The receiver trains its delays and bit slip on training words, aligns lanes on the sync word, and afterwards checks the sync word of every block. Two missed sync words in a row end the lock. The receiver can relock on data blocks alone, by searching each lane's eight rotations for a sync byte repeating every 1,024 words, and keeps the last trained delay taps.
+The source sends training blocks for at least 1 ms after its clock starts and whenever it has no data, and data blocks otherwise. How the receiver trains, locks and relocks on these blocks is described in Ingest, framer and striper, section LVDS ingest.
 
 Frame
 -----
@@ -52,8 +52,6 @@ A frame is 2,048 bytes: a 32-byte header and 2,016 payload bytes (504 words).
      - zero
 
 A fill frame has length 0 and a zero payload. The gap flag is set on the first frame after stream bytes were lost inside a recording (ingest FIFO overflow). The last flag is set on the final frame of a recording, which can be a fill frame. Payload bytes past the length are zero. Every frame of a recording, fill frames included, takes the next sequence number.
-
-The time base counts 100 ns ticks, one tick every nine core cycles, and the host loads it through the registers.
 
 Codeword
 --------
@@ -156,8 +154,8 @@ The formats above left some points open. The reference model settled the points 
 - A grown-defect entry is eight bytes: die (1 byte), a zero byte, block pair (2 bytes) and the first die-local unit that skips the pair (4 bytes), big-endian.
 - The locator degree in the codeword rules is the length register L of the Berlekamp-Massey iteration.
 - A codeword with at most 24 zero bits reports its number of zero bits as its corrected count, and its data is returned as FFh.
-- When a recording is closed with padding and already ends on a unit boundary, a whole unit of 16 fill frames is added, so that a frame can carry the last flag. A recording closed by power fail is not padded with fill frames. The striper fills the rest of the open unit with zeros so that its submitted PROGRAM can finish, and the recording's last unit is the last whole unit before it, as Recording index, section Closing on power fail, gives it. The partial frame and the zero-filled unit are therefore not part of the recording.
-- After a program failure, the first skipping unit of the grown-defect entry is the die's next die-local unit not yet allocated. Units already allocated in the failed pair keep their pages. If the die has already moved past the failed pair when the failure is reported, only the gap is recorded.
+- When a recording is closed with padding and already ends on a unit boundary, a whole unit of 16 fill frames is added, so that a frame can carry the last flag. A recording closed by power fail is not padded with fill frames. Its partial frame and the unit that the striper fills with zeros are not part of the recording (see Recording index, section Closing on power fail).
+- After a program failure, the first skipping unit of the grown-defect entry is the die's next die-local unit not yet allocated. Units already allocated in the failed pair keep their pages. If the die has already moved past the failed pair when the failure is reported, only the gap is recorded, because an entry could not describe the pair's real capacity.
 - Byte 10 of a playback datagram, shown as zero in the datagram table, carries the frame index within the unit in bits 7:4, the erased flag of that half's codewords in bit 1 and the uncorrectable flag in bit 0, as the RTL writes it. Byte 11 stays zero, and a monitor datagram keeps byte 10 zero. The model still writes and expects zero in byte 10.
 
 Control datagram
