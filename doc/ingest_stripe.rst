@@ -1,7 +1,7 @@
 Ingest, framer and striper
 ==========================
 
-The recording path starts at the four LVDS lanes and ends in the slot pool, where the ONFI channels pick up each unit. ``lvds_ingest`` recovers link words on the word clock and hands the stream bytes to the core through its ingest FIFO. ``framer`` cuts the stream into time-stamped 2,048-byte frames and opens and closes recordings with the index. ``striper`` writes each unit of 16 frames into a free slot of ``slot_pool`` and submits its PROGRAM to the tag engine. This guide describes how these units behave and what you see in their registers.
+The recording path starts at the four LVDS lanes and ends in the slot pool, where the ONFI channels pick up each unit. ``lvds_ingest`` recovers link words on the word clock and hands the stream bytes to the core through its ingest FIFO. ``framer`` cuts the stream into time-stamped 2,048-byte frames and opens and closes recordings with the index. ``striper`` writes each unit of 16 frames into a free slot of ``slot_pool`` and submits its PROGRAM to the tag engine.
 
 LVDS ingest
 -----------
@@ -82,7 +82,7 @@ The core side follows the unit interface, with two added outputs.
 Ingest FIFO
 ~~~~~~~~~~~
 
-The FIFO is an ``async_fifo`` of 1,024 entries of 34 bits (two EBR). It covers 27 µs of link data while the framer or the striper stalls. When it is full, words are dropped and the next word written carries ``stream_gap``. A reset of either domain empties it, and the next word after the reset carries ``stream_gap`` too.
+The FIFO is an ``async_fifo`` of 1,024 entries of 34 bits (two EBR). When it is full, words are dropped and the next word written carries ``stream_gap``. A reset of either domain empties it, and the next word after the reset carries ``stream_gap`` too.
 
 Framer
 ------
@@ -120,7 +120,7 @@ Slot pool
 
 ``slot_pool`` stores codewords, not whole units. It holds 448 buffers of 128 words (512 bytes) in seven banks of 64 buffers, each bank 8,192 words in 16 EBR (112 in all). A buffer id is nine bits, and bits 8:6 select the bank. A unit is written into one of 16 unit slots, and each slot keeps a map of its 64 codewords to buffer ids. The 16 maps share one EBR, which is written and looked up on the core clock and read on the flash clock. A free list of returned buffers takes one more EBR, so the pool uses 114.
 
-The pool holds a buffer only from the first word of its codeword until a channel has read the last one. A unit used to hold a whole 32 KiB slot for the 0.91 ms of its transfer, although at 152 MB/s it was filled within 0.22 ms and emptied from the start of the transfer. The 448 buffers (224 KiB, the same EBR as the seven slots) are therefore shared by up to 16 units at a time.
+The pool holds a buffer only from the first word of its codeword until a channel has read the last one, so the 448 buffers are shared by up to 16 units at a time. The number of buffers is derived in Throughput and buffering, section Buffer pool.
 
 Writing
 ~~~~~~~
@@ -129,7 +129,7 @@ You write the words of a codeword in order, at ``wr_addr`` (bits 12:7 the codewo
 
 Buffers never used since the reset are handed out first, from a counter of 0 to 447, so the pool needs no initialization pass. Returned buffers go into the free list. One buffer is always kept ready, so a codeword can start in every cycle. ``buffer_wait`` pulses once for every codeword that has to wait for a buffer.
 
-``fill_set`` raises a slot's fill count (0 to 64), as before. The counts cross to the flash side in Gray code. When a count rises, the core-side copy steps towards the new value one codeword per cycle, so every change that the flash side samples differs in one bit. A count goes to zero at once on a ``fill_set`` of zero and at the end of a release, when no channel reads the slot. ``slot_fill_flash`` is registered after the synchronizers, so a new count is seen three or four flash cycles after it is written.
+``fill_set`` raises a slot's fill count (0 to 64). The counts cross to the flash side in Gray code. When a count rises, the core-side copy steps towards the new value one codeword per cycle, so every change that the flash side samples differs in one bit. A count goes to zero at once on a ``fill_set`` of zero and at the end of a release, when no channel reads the slot. ``slot_fill_flash`` is registered after the synchronizers, so a new count is seen three or four flash cycles after it is written.
 
 Reading
 ~~~~~~~
@@ -315,7 +315,7 @@ Both blocks answer on the core register bus one cycle after ``reg_valid``, and o
    * - ``0204h``
      - LOWEST_FREE_SLOTS
      - RW
-     - fewest free slots seen; a write restarts it from the current count
+     - fewest free slots seen. A write restarts it from the current count.
    * - ``0208h``
      - UNITS_WRITTEN
      - RO
@@ -347,7 +347,7 @@ Both blocks answer on the core register bus one cycle after ``reg_valid``, and o
    * - ``0224h``
      - LOWEST_FREE_BUFFERS
      - RW
-     - fewest free buffers seen, exact to the cycle. A write restarts it from the current count.
+     - fewest free buffers seen. A write restarts it from the current count.
    * - ``0228h``
      - BUFFER_WAITS
      - RO
@@ -360,7 +360,7 @@ Both blocks answer on the core register bus one cycle after ``reg_valid``, and o
 Resets
 ------
 
-``rst_word`` alone restarts the training and empties the ingest FIFO. ``link_locked`` falls at once, and the recording closes with padding. ``rst_core`` alone resets the framer, the striper and the core side of every crossing. Both sides of the ingest FIFO and the status bridge then stay not ready and not valid until both domains are out of reset, and their pointers restart from zero. The slot pool returns every buffer and clears its fill counts. ``rst_flash`` alone leaves the slot pool's buffers, maps and fill counts alone, as section Slot pool describes.
+``rst_word`` alone restarts the training and empties the ingest FIFO. ``link_locked`` falls at once, and the recording closes with padding. ``rst_core`` alone resets the framer, the striper and the core side of every crossing. The ingest FIFO and the status bridge recover as every two-sided crossing does (see Recorder specification, section Resets), and the slot pool as its own Resets section above describes.
 
 Tests
 -----
@@ -383,4 +383,4 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_stripe``
      - submissions and tags, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, and the 0200h registers
 
-``tests/unit/stripe/faults.py`` plants 13 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the new striper registers, and passes only if every fault fails its check. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, framer, striper and slot pool on their own.
+``tests/unit/stripe/faults.py`` plants 13 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, framer, striper and slot pool on their own.
