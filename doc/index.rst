@@ -177,7 +177,7 @@ The three tables take six EBR. The bad-block table is 1,024 words of 32 bits, an
 
 The write cursors of the 16 dies, the busy tags and block pairs of the operation loop, the queue of pending list appends and the journal word queue are held in LUT RAM. LUT RAM has no reset and one write port, so a flag per die marks the cursor entries written since the last reset, and a capacity cut by a failed unit is kept in its own array until the die's next walk.
 
-Synthesized on its own, the index takes 3,179 LUT4, 402 CCU2C, 2,028 flip-flops, 88 LUT RAM cells and six EBR. Placed and routed out of context against 120 MHz, it reaches 119.5 and 118.7 MHz on two seeds, so it misses that target by about 1 MHz. The slowest path runs from the build stage through the journal word select to the journal word queue. The unit is still well above the 1,800 LUT of the estimate.
+The area and out-of-context timing of the index are kept in the run record Recording index area.
 
 Limits
 ------
