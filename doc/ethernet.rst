@@ -8,27 +8,7 @@ Before you start playback, you must write the recorder's and the ground station'
 Datagrams
 ---------
 
-Every 2,048-byte frame leaves as two UDP datagrams from the recorder's address and control port to the ground station's address and destination port. Each datagram has a 12-byte datagram header and 1,024 bytes of the frame. The two halves of a frame are always sent back to back, and no other datagram comes between them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bytes
-     - Field
-   * - 0 to 1
-     - magic ``52h 50h`` ("RP")
-   * - 2
-     - type: 1 playback, 2 monitor
-   * - 3
-     - half: 0 for frame bytes 0 to 1,023, 1 for 1,024 to 2,047
-   * - 4 to 7
-     - unit number (playback) or zero (monitor)
-   * - 8 to 9
-     - request number (playback) or zero (monitor)
-   * - 10
-     - flags (playback) or zero (monitor): bit 0 uncorrectable codeword in this half, bit 1 erased codeword in this half, bits 7:4 frame index within the unit
-   * - 11
-     - zero
+Every 2,048-byte frame leaves as two UDP datagrams from the recorder's address and control port to the ground station's address and destination port. The datagram header and the playback flags in byte 10 are defined in Data formats, sections Datagrams and Decisions. The two halves of a frame are always sent back to back, and no other datagram comes between them. A monitor datagram carries zero in bytes 4 to 11.
 
 The frame's own header, in the first half, carries the recording and sequence number. The sequence number of a playback frame is also ``16 × (unit − first unit of the recording) + frame index``, so you can place a second half even when its first half was lost.
 
@@ -37,29 +17,7 @@ The IPv4 header has no options, the don't-fragment bit set, a time to live of 64
 Control datagrams
 -----------------
 
-You start and stop playback by sending a UDP datagram to the recorder's address and control port (``PORTS`` bits 15:0). The datagram's source port and address do not matter, and the playback datagrams still go to the destination in the registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bytes
-     - Field
-   * - 0 to 1
-     - magic ``52h 43h`` ("RC")
-   * - 2
-     - command: 1 start playback, 2 stop playback
-   * - 3
-     - zero
-   * - 4 to 5
-     - recording number
-   * - 6 to 7
-     - request number, returned in every datagram of the request
-   * - 8 to 11
-     - first frame
-   * - 12 to 15
-     - frame count, 0 for the rest of the recording
-
-A start loads ``PLAYBACK_RECORDING``, ``PLAYBACK_FIRST_FRAME``, ``PLAYBACK_FRAME_COUNT`` and ``PLAYBACK_REQUEST`` exactly as a register start does. A start that arrives while playback is busy is ignored, so you should send a stop and wait for the busy bit to clear first. Fields after byte 15 are ignored. Any other datagram, a frame with a bad FCS, and any frame for another address are dropped and counted.
+You start and stop playback by sending a control datagram, as Data formats, section Control datagram, defines it, to the recorder's address and control port (``PORTS`` bits 15:0). The playback datagrams still go to the destination in the registers. A start loads ``PLAYBACK_RECORDING``, ``PLAYBACK_FIRST_FRAME``, ``PLAYBACK_FRAME_COUNT`` and ``PLAYBACK_REQUEST`` exactly as a register start does. A start that arrives while playback is busy is ignored, so you should send a stop and wait for the busy bit to clear first.
 
 Playback
 --------
@@ -119,7 +77,7 @@ A PAUSE frame (MAC control opcode 0001h, to 01-80-C2-00-00-01 or to the recorder
 Resets
 ------
 
-Each domain of ``eth_mac`` has its own reset, and each has a register port of its own that answers in the first cycle after its reset ends.
+Each domain of ``eth_mac`` has its own reset, and each has a register port of its own that answers in the first cycle after its reset ends. What the other domains see is given in Recorder specification, section Resets. Within the unit, a reset does the following.
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +85,11 @@ Each domain of ``eth_mac`` has its own reset, and each has a register port of it
    * - Reset alone
      - Effect
    * - eth_tx
-     - The frame on the wire is cut short, so the ground station sees a bad FCS and drops it. The datagram FIFO from the core empties, and the MAC drops words until the next first word of a datagram, so playback goes on with the next whole datagram. The addresses, ports and PHY control keep their values, so the link stays up. The transmit counters and any pause in progress are cleared.
+     - The MAC drops words from the datagram FIFO until the next first word of a datagram. The transmit counters and any pause in progress are cleared.
    * - eth_rx
-     - The frame being received is dropped, and every receive counter is cleared. The MAC then waits for the line to go idle before it looks for a preamble, and it fetches the addresses again from the eth_tx side before it accepts any frame other than a PAUSE.
+     - The frame being received is dropped, and every receive counter is cleared. After the line has gone idle, the MAC accepts only PAUSE frames until it has fetched the addresses again from the eth_tx side.
    * - core
-     - ``playback`` and its slots restart idle, and the request in progress is lost. Read data and completions that arrive afterwards for a slot that is not in use are dropped. A datagram in the FIFO at that moment ends on the wire with a bad FCS.
+     - ``playback`` and its slots restart idle, and the request in progress is lost. Read data and completions that arrive afterwards for a slot that is not in use are dropped.
 
 Registers
 ---------
