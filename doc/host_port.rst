@@ -3,41 +3,19 @@ Host port and register bus
 
 The management processor reaches every register of the recorder through one QSPI port. The host port (``host_port``) samples the QSPI pins with the 50 MHz mgmt clock, decodes each access and answers the mgmt registers itself. Every other access crosses into the core through one ``handshake_bridge``. There the register bus (``register_bus``) answers the global block, passes core addresses to the core units, and carries flash, eth_tx and eth_rx addresses over one more bridge each into their own domains. The reset controller (``clock_reset``) runs in the mgmt domain. It releases every domain after power-up, holds a domain in reset on request, and watches the forwarded clock and RXC.
 
-The command set and the nibble order are defined in Unit interfaces, section Host protocol.
+The command set, the status byte and the points at which a write or a read is issued are defined in Interface, section Host protocol.
 
 Accesses
 --------
 
 The port runs in SPI mode 0 at up to 10 MHz. Because the mgmt clock samples the pins, each output nibble follows the rising SCK edge by up to about 60 ns. The margins at the pins are derived in LVDS and QSPI timing budgets, section QSPI host port.
 
-A write is issued when its last data nibble is sampled, and its outcome appears in bit 1 of the next status byte. A read is issued when its last address nibble is sampled, and its answer must be back by the sixth dummy clock, when the port latches the status byte. A unit that answers within about 20 cycles of its own clock fits that window at 10 MHz. A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit.
-
-.. list-table:: Status byte
-   :header-rows: 1
-
-   * - Bit
-     - After a read
-     - After a status command
-   * - 0
-     - the data that follows is valid
-     - 0
-   * - 1
-     - the access before this read was dropped
-     - the last access was dropped
-   * - 2
-     - the target domain of this read was in reset
-     - the target domain of the last access was in reset
-   * - 3
-     - an enabled interrupt is pending
-     - an enabled interrupt is pending
-   * - 7:4
-     - ``Ah``
-     - ``Ah``
+A read must be answered by the sixth dummy clock, when the port latches the status byte. A unit that answers within about 20 cycles of its own clock fits that window at 10 MHz. A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit.
 
 Dropped accesses
 ----------------
 
-QSPI has no wait state, so the port never holds you off. An access that cannot complete is dropped, and a dropped write is never executed later. The port drops an access in these cases:
+An access that cannot complete is dropped and never executed later. The port drops an access in these cases:
 
 .. list-table::
    :header-rows: 1
