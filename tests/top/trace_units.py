@@ -48,8 +48,8 @@ CAUSES = (
     ("fill_first", "filling", "unit answer to the first codeword in the slot"),
     ("submit", "descriptor", "first codeword to the engine taking the PROGRAM"),
     ("engine", "descriptor", "die idle, descriptor not yet issued or taken, or event in flight"),
-    ("die_prev_unit", "die", "previous unit of the die still transferring"),
-    ("die_program", "die", "previous program of the die not yet at RDY (cache busy, previous array program)"),
+    ("die_prev_unit", "die", "previous PROGRAM of the die (unit or journal page) still on its transfer"),
+    ("die_program", "die", "previous PROGRAM of the die not yet at RDY (cache busy, previous array program)"),
     ("die_read", "die", "read on the die, preempt low"),
     ("preempt", "preemption", "read on the die with preempt high"),
     ("die_flush", "die", "FLUSH on the die (waiting for ARDY)"),
@@ -204,6 +204,7 @@ class Trace:
         self.unit_order = []
         self.reads = []
         self.lends = []
+        self.journal_pages = []
         self.dies = defaultdict(lambda: Timeline("idle"))
         self.preempt = defaultdict(lambda: Timeline(0))
         self.free = []
@@ -267,6 +268,12 @@ class Trace:
                     unit.submit = time
                     unit.tag = fields["tag"]
                     active[key] = unit
+                elif fields["owner"] == 2 and fields["op"] == "program":
+                    page = Unit(-1, fields["die"], fields["slot"], time, time)
+                    page.first = page.submit = time
+                    page.tag = fields["tag"]
+                    self.journal_pages.append(page)
+                    active[key] = page
                 elif fields["op"] == "read":
                     read = Read(fields["owner"], fields["die"], fields["tag"], time, fields)
                     self.reads.append(read)
@@ -340,6 +347,15 @@ class Trace:
         if lost_start is not None:
             self.lost.append((lost_start, None, None, lost_enabled))
         self.holder_at_end = holder
+
+        # Give each journal page the lend of its slot, so its hold starts when the slot was lent
+        for lend in self.lends:
+            for page in self.journal_pages:
+                if page.slot == lend[3] and page.submit >= lend[0] and page.claim == page.submit:
+                    page.claim = page.alloc = lend[0]
+                    page.free = lend[1]
+                    lend.append(page)
+                    break
 
     # Hold segments of one unit, up to its free or to the end of the trace
     def unit_timeline(self, unit):
@@ -558,10 +574,17 @@ def report(trace, args):
 
     # Journal lends
     print()
-    print("Journal lends: %d" % len(trace.lends))
-    for lent, back, how, slot in trace.lends:
-        print("slot %d lent at %.4f ms, %s" % (slot, lent / 1e6, "held %.1f us, %s" % (us(back - lent), how)
-                                                if back is not None else "still held at the end"))
+    print("Journal lends: %d (build is the lend to the page's PROGRAM submission)" % len(trace.lends))
+    for lend in trace.lends:
+        lent, back, how, slot = lend[:4]
+        text = "slot %d lent at %.4f ms, %s" % (slot, lent / 1e6, "held %.1f us, %s" % (us(back - lent), how)
+                                                 if back is not None else "still held at the end")
+        if len(lend) > 4:
+            causes = trace.unit_causes(lend[4])
+            text += ", die %d: " % lend[4].die + ", ".join(
+                "%s %.1f" % ("build" if name == "fill_first" else name, us(value))
+                for name, value in causes.most_common() if value >= 1000.0)
+        print(text)
 
     # Lowest free count
     print()
