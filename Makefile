@@ -49,10 +49,14 @@ resources:
 model:
 	$(MAKE) -C model/murphi model
 
+# Full-rate recording with playback at real die timings, about an hour on five cores
+rate:
+	TOP_SET=rate TOP_BUILD=$(BUILD)/top-rate tests/top/run.sh
+
 pinplan:
 	python3 flow/pinplan.py
 
-release: test seeds model
+release: test seeds model rate
 	@echo "make release: full-size runs finished"
 
 clean:

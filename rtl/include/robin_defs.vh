@@ -91,8 +91,8 @@
 `define UNIT_WORDS       8192
 `define FRAME_WORDS      512
 `define FRAMES_PER_UNIT  16
-`define SLOT_COUNT       7
-`define POOL_READ_LATENCY 3
+`define SLOT_COUNT       16
+`define POOL_READ_LATENCY 6
 `define MARKER_COLUMN    16384
 `define MARKER_SWAP_COLUMN 17632
 `define PAGE_BYTES       18592

@@ -62,15 +62,15 @@ module recording_index #(
 
     output reg          slot_request,
     input  wire         slot_grant,
-    input  wire [2:0]   slot_grant_id,
+    input  wire [3:0]   slot_grant_id,
     output reg          slot_release,
     input  wire         slot_wr_ready,
     output wire         slot_wr_en,
-    output wire [2:0]   slot_wr_slot,
+    output wire [3:0]   slot_wr_slot,
     output wire [12:0]  slot_wr_addr,
     output wire [31:0]  slot_wr_data,
     output reg          slot_fill_set,
-    output reg  [2:0]   slot_fill_slot,
+    output reg  [3:0]   slot_fill_slot,
     output reg  [6:0]   slot_fill_count,
 
     input  wire         command_valid,
@@ -401,8 +401,8 @@ module recording_index #(
     reg  [31:0] completion;
     reg  [10:0] completion_pair;
     reg  [12:0] step;
-    reg  [2:0]  slot_id;
-    reg  [2:0]  slot_id_copy;
+    reg  [3:0]  slot_id;
+    reg  [3:0]  slot_id_copy;
     reg         slot_granted;
     reg         fill_copy_pending;
     reg  [6:0]  fill_copy_count;
@@ -557,7 +557,7 @@ module recording_index #(
         input [2:0]  tag;
         input [10:0] block_pair;
         input [8:0]  page;
-        input [2:0]  slot;
+        input [3:0]  slot;
         input [6:0]  count;
         begin
             submission                  = 64'd0;
@@ -566,7 +566,7 @@ module recording_index #(
             submission[`SUB_TAG]        = TAG_BASE + {2'd0, tag};
             submission[`SUB_BLOCK_PAIR] = block_pair;
             submission[`SUB_PAGE]       = page;
-            submission[`SUB_SLOT]       = {1'b0, slot};
+            submission[`SUB_SLOT]       = slot;
             submission[`SUB_CW_FIRST]   = 6'd0;
             submission[`SUB_CW_COUNT]   = count;
         end
@@ -640,13 +640,13 @@ module recording_index #(
             sub_valid           <= 1'b0;
             sub_data            <= 64'd0;
             slot_request        <= 1'b0;
-            slot_id             <= 3'd0;
-            slot_id_copy        <= 3'd0;
+            slot_id             <= 4'd0;
+            slot_id_copy        <= 4'd0;
             slot_granted        <= 1'b0;
             fill_copy_pending   <= 1'b0;
             fill_copy_count     <= 7'd0;
             write_copy          <= 1'b0;
-            slot_fill_slot      <= 3'd0;
+            slot_fill_slot      <= 4'd0;
             build_valid         <= 3'd0;
             write_head          <= 3'd0;
             write_tail          <= 3'd0;
@@ -1032,7 +1032,7 @@ module recording_index #(
                         if (loop_issue) begin
                             sub_valid <= 1'b1;
                             sub_data  <= submission(loop_kind == LOOP_MARKER ? SUB_CHECK_MARKER : SUB_ERASE,
-                                                    element_die, element_tag[2:0], element_pair, 9'd0, 3'd0, 7'd0);
+                                                    element_die, element_tag[2:0], element_pair, 9'd0, 4'd0, 7'd0);
                             tag_pair[{element_die, element_tag[2:0]}] <= element_pair;
                             loop_loaded <= 1'b0;
                             loop_index  <= loop_index + 16'd1;
@@ -1295,7 +1295,7 @@ module recording_index #(
                     state                 <= M_FINISH;
                 end else if (!sub_valid) begin
                     sub_valid      <= 1'b1;
-                    sub_data       <= submission(SUB_READ, load_die, 3'd0, {10'd0, scan_pair}, scan_page, 3'd0,
+                    sub_data       <= submission(SUB_READ, load_die, 3'd0, {10'd0, scan_pair}, scan_page, 4'd0,
                                                  load_full ? 7'd64 : 7'd1);
                     read_erased    <= 1'b0;
                     read_bad       <= 1'b0;

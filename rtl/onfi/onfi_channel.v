@@ -19,9 +19,10 @@ module onfi_channel #(
     input  wire [1:0]  preempt,
     input  wire        peer_reset,
 
-    input  wire [48:0] slot_fill_flash,
+    input  wire [111:0] slot_fill_flash,
+    input  wire        ch_rd_turn,
     output wire        ch_rd_en,
-    output wire [2:0]  ch_rd_slot,
+    output wire [3:0]  ch_rd_slot,
     output wire [12:0] ch_rd_addr,
     input  wire [31:0] ch_rd_data,
 
@@ -269,8 +270,7 @@ module onfi_channel #(
     reg [1:0]  owner     [0:1];
     reg [10:0] block_pair[0:1];
     reg [8:0]  page      [0:1];
-    reg [2:0]  slot      [0:1];
-    wire [3:0] desc_slot = desc_data[`DESC_SLOT];
+    reg [3:0]  slot      [0:1];
     reg [5:0]  codeword  [0:1];
     reg [6:0]  left      [0:1];
     reg        plane     [0:1];
@@ -364,7 +364,7 @@ module onfi_channel #(
     reg [1:0]  prefetch_tail;
     reg [2:0]  prefetch_count;
     reg [2:0]  words_queued;
-    reg [2:0]  return_pipe;
+    reg [5:0]  return_pipe;
     reg [7:0]  words_requested;
     reg [1:0]  byte_select;
 
@@ -492,11 +492,16 @@ module onfi_channel #(
     // Arbitrate between the dies at segment boundaries
     reg [1:0] want;
     reg [1:0] program_data;
+    reg [1:0] program_step;
+    reg [1:0] read_step;
     integer d;
 
     always @(*) begin
         for (d = 0; d < 2; d = d + 1) begin
             program_data[d] = step[d] == ST_P_CW;
+            program_step[d] = step[d] == ST_P_OPEN || step[d] == ST_P_CW || step[d] == ST_P_TAIL
+                              || step[d] == ST_P_CLOSE;
+            read_step[d]    = step[d] == ST_R_PAGE || step[d] == ST_R_MARK || step[d] == ST_R_CW;
             case (step[d])
                 ST_P_OPEN, ST_P_TAIL, ST_P_CLOSE, ST_R_PAGE, ST_R_MARK,
                 ST_E_0, ST_E_1, ST_RESET, ST_T_SIG, ST_C_BYTE:
@@ -517,16 +522,21 @@ module onfi_channel #(
     // cycle so that no request is granted from a step that just changed.
     reg [1:0] wanted;
     reg [1:0] program_wanted;
+    reg [1:0] program_over_read;
 
     always @(posedge clk_flash) begin
-        wanted         <= want;
-        program_wanted <= program_data;
+        wanted            <= want;
+        program_wanted    <= program_data;
+        program_over_read <= program_step & {read_step[0], read_step[1]};
     end
 
+    // A program's segments go ahead of the other die's read, so a read never slows a transfer
     reg grant_die;
     always @(*) begin
         if (wanted[0] && wanted[1]) begin
-            if (last_was_data)
+            if (program_over_read != 2'b00)
+                grant_die = program_over_read[1];
+            else if (last_was_data)
                 grant_die = !last_die;
             else if (program_wanted[0] != program_wanted[1])
                 grant_die = program_wanted[1];
@@ -707,7 +717,7 @@ module onfi_channel #(
                 owner[desc_ce]      <= desc_data[`DESC_OWNER];
                 block_pair[desc_ce] <= desc_data[`DESC_BLOCK_PAIR];
                 page[desc_ce]       <= desc_data[`DESC_PAGE];
-                slot[desc_ce]       <= desc_slot[2:0];
+                slot[desc_ce]       <= desc_data[`DESC_SLOT];
                 bad[desc_ce]        <= 1'b0;
                 data_done[desc_ce]  <= 1'b0;
                 read_any[desc_ce]   <= 1'b0;
@@ -1084,7 +1094,9 @@ module onfi_channel #(
     // Prefetch program words from the slot
     wire pop_byte = op_accept && item_kind == IT_PROG && is_data_byte;
     wire pop_word = pop_byte && byte_select == 2'd3;
-    wire request = executor == EX_RUN && segment_script == SC_CW && !words_requested[7] && !words_queued[2];
+    // Request only in the channel's turn at the pool, one word in eight cycles, which is the bus's peak rate
+    wire request = executor == EX_RUN && segment_script == SC_CW && !words_requested[7] && !words_queued[2]
+                   && ch_rd_turn;
 
     assign ch_rd_en   = request;
     assign ch_rd_slot = slot[segment_die];
@@ -1096,14 +1108,14 @@ module onfi_channel #(
             prefetch_tail   <= 2'd0;
             prefetch_count  <= 3'd0;
             words_queued    <= 3'd0;
-            return_pipe     <= 3'd0;
+            return_pipe     <= 6'd0;
             words_requested <= 8'd0;
             byte_select     <= 2'd0;
         end else begin
-            return_pipe <= {return_pipe[1:0], request};
+            return_pipe <= {return_pipe[4:0], request};
             if (request)
                 words_requested <= words_requested + 8'd1;
-            if (return_pipe[2]) begin
+            if (return_pipe[5]) begin
                 prefetch[prefetch_tail] <= ch_rd_data;
                 prefetch_tail           <= prefetch_tail + 2'd1;
             end
@@ -1111,7 +1123,7 @@ module onfi_channel #(
                 byte_select <= byte_select + 2'd1;
             if (pop_word)
                 prefetch_head <= prefetch_head + 2'd1;
-            prefetch_count <= prefetch_count + {2'b00, return_pipe[2]} - {2'b00, pop_word};
+            prefetch_count <= prefetch_count + {2'b00, return_pipe[5]} - {2'b00, pop_word};
             words_queued   <= words_queued + {2'b00, request} - {2'b00, pop_word};
         end
     end

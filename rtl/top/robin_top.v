@@ -244,24 +244,28 @@ module robin_top (
     wire        slot_free_valid;
     wire [3:0]  slot_free_id;
     wire        pool_wr_en, pool_fill_set;
-    wire [2:0]  pool_wr_slot, pool_fill_slot;
+    wire [3:0]  pool_wr_slot, pool_fill_slot;
     wire [12:0] pool_wr_addr;
     wire [31:0] pool_wr_data;
     wire [6:0]  pool_fill_count;
     wire        striper_wr_en, striper_fill_set;
-    wire [2:0]  striper_wr_slot, striper_fill_slot;
+    wire [3:0]  striper_wr_slot, striper_fill_slot;
     wire [12:0] striper_wr_addr;
     wire [31:0] striper_wr_data;
     wire [6:0]  striper_fill_count;
     wire        journal_slot_request, journal_slot_grant, journal_slot_release;
-    wire [2:0]  journal_slot_grant_id;
+    wire [3:0]  journal_slot_grant_id;
     wire        journal_wr_ready, journal_wr_en, journal_fill_set;
-    wire [2:0]  journal_wr_slot, journal_fill_slot;
+    wire [3:0]  journal_wr_slot, journal_fill_slot;
     wire [12:0] journal_wr_addr;
     wire [31:0] journal_wr_data;
     wire [6:0]  journal_fill_count;
+    wire        pool_wr_ready, pool_release_valid, pool_release_done;
+    wire [3:0]  pool_release_slot, pool_release_done_slot;
+    wire [8:0]  pool_free_buffers;
+    wire        pool_buffer_wait, pool_return_stale;
 
-    striper_v1 striper (
+    striper striper (
         .clk_core(clk_core), .rst_core(rst_core),
         .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
         .frame_first(frame_first), .frame_last(frame_last),
@@ -269,14 +273,17 @@ module robin_top (
         .alloc_valid(alloc_valid), .alloc_ready(alloc_ready), .alloc_unit(alloc_unit),
         .alloc_die(alloc_die), .alloc_block_pair(alloc_block_pair), .alloc_page(alloc_page),
         .alloc_media_full(alloc_media_full),
-        .wr_en(striper_wr_en), .wr_slot(striper_wr_slot), .wr_addr(striper_wr_addr),
+        .wr_en(striper_wr_en), .wr_ready(pool_wr_ready), .wr_slot(striper_wr_slot), .wr_addr(striper_wr_addr),
         .wr_data(striper_wr_data),
         .fill_set(striper_fill_set), .fill_slot(striper_fill_slot), .fill_count(striper_fill_count),
         .sub_valid(sub_valid[0]), .sub_ready(sub_ready[0]), .sub_data(sub_data[63:0]),
         .cpl_valid(cpl_valid[0]), .cpl_ready(cpl_ready[0]), .cpl_data(cpl_data[31:0]),
-        .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id[2:0]),
+        .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
         .slot_request(journal_slot_request), .slot_grant(journal_slot_grant),
         .slot_grant_id(journal_slot_grant_id), .slot_release(journal_slot_release),
+        .release_valid(pool_release_valid), .release_slot(pool_release_slot),
+        .release_done(pool_release_done), .release_done_slot(pool_release_done_slot),
+        .free_buffers(pool_free_buffers), .buffer_wait(pool_buffer_wait), .return_stale(pool_return_stale),
         .unit_done_valid(unit_done_valid), .unit_done_unit(unit_done_unit),
         .unit_done_status(unit_done_status),
         .free_slots(), .lowest_free_slots(),
@@ -286,7 +293,7 @@ module robin_top (
     assign rd_ready[0] = 1'b1;
 
     // Share the pool's write port, the striper first, the index's journal page in the gaps
-    assign journal_wr_ready = !striper_wr_en;
+    assign journal_wr_ready = pool_wr_ready && !striper_wr_en;
     assign pool_wr_en       = striper_wr_en | journal_wr_en;
     assign pool_wr_slot     = striper_wr_en ? striper_wr_slot : journal_wr_slot;
     assign pool_wr_addr     = striper_wr_en ? striper_wr_addr : journal_wr_addr;
@@ -294,7 +301,7 @@ module robin_top (
 
     // Share the fill-count port the same way, holding the index's update for a cycle if needed
     reg        journal_fill_held;
-    reg [2:0]  journal_fill_held_slot;
+    reg [3:0]  journal_fill_held_slot;
     reg [6:0]  journal_fill_held_count;
     always @(posedge clk_core) begin
         if (rst_core)
@@ -314,19 +321,25 @@ module robin_top (
     assign pool_fill_count = striper_fill_set ? striper_fill_count :
                              journal_fill_held ? journal_fill_held_count : journal_fill_count;
 
-    wire [48:0]  slot_fill_flash;
+    wire [111:0] slot_fill_flash;
+    wire [7:0]   ch_rd_turn;
     wire [7:0]   ch_rd_en;
-    wire [23:0]  ch_rd_slot;
+    wire [31:0]  ch_rd_slot;
     wire [103:0] ch_rd_addr;
     wire [255:0] ch_rd_data;
 
-    slot_pool_v1 slot_pool (
+    slot_pool slot_pool (
         .clk_core(clk_core), .rst_core(rst_core),
-        .wr_en(pool_wr_en), .wr_slot(pool_wr_slot), .wr_addr(pool_wr_addr), .wr_data(pool_wr_data),
+        .wr_en(pool_wr_en), .wr_ready(pool_wr_ready), .wr_slot(pool_wr_slot), .wr_addr(pool_wr_addr),
+        .wr_data(pool_wr_data),
         .fill_set(pool_fill_set), .fill_slot(pool_fill_slot), .fill_count(pool_fill_count),
+        .release_valid(pool_release_valid), .release_slot(pool_release_slot),
+        .release_done(pool_release_done), .release_done_slot(pool_release_done_slot),
+        .free_buffers(pool_free_buffers), .buffer_wait(pool_buffer_wait), .return_stale(pool_return_stale),
         .clk_flash(clk_flash), .rst_flash(rst_flash),
         .slot_fill_flash(slot_fill_flash),
-        .ch_rd_en(ch_rd_en), .ch_rd_slot(ch_rd_slot), .ch_rd_addr(ch_rd_addr), .ch_rd_data(ch_rd_data)
+        .ch_rd_turn(ch_rd_turn), .ch_rd_en(ch_rd_en), .ch_rd_slot(ch_rd_slot), .ch_rd_addr(ch_rd_addr),
+        .ch_rd_data(ch_rd_data), .turn_faults()
     );
 
     // Tag engine
@@ -402,7 +415,8 @@ module robin_top (
                 .evt_data(evt_data[32 * channel +: 32]),
                 .preempt(preempt[2 * channel +: 2]), .peer_reset(peer_reset[channel]),
                 .slot_fill_flash(slot_fill_flash),
-                .ch_rd_en(ch_rd_en[channel]), .ch_rd_slot(ch_rd_slot[3 * channel +: 3]),
+                .ch_rd_turn(ch_rd_turn[channel]), .ch_rd_en(ch_rd_en[channel]),
+                .ch_rd_slot(ch_rd_slot[4 * channel +: 4]),
                 .ch_rd_addr(ch_rd_addr[13 * channel +: 13]), .ch_rd_data(ch_rd_data[32 * channel +: 32]),
                 .cw_valid(cw_valid[channel]), .cw_ready(cw_ready[channel]),
                 .cw_data(cw_data[8 * channel +: 8]), .cw_first(cw_first[channel]),

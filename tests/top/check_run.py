@@ -16,7 +16,10 @@ FRAME_ORDER_LIMIT = 95
 FRAME_BYTES = 2048
 
 # Playback rate that a full-rate run must reach, by die timing corner, in MB/s of frames
-PLAYBACK_TARGET = {0: 40.0, 1: 33.0}
+PLAYBACK_TARGET = {0: 40.0, 1: 38.0, 2: 38.0}
+
+# Free codeword buffers that a full-rate run must keep, from Throughput and buffering, section Buffer pool
+BUFFER_MARGIN = 210
 RATE_TOLERANCE = 0.01
 
 
@@ -58,6 +61,7 @@ class Checker:
         self.rate = next((words for words in self.facts if words[0] == "rate"), None)
         self.rate_window = next((words for words in self.facts if words[0] == "rate_window"), None)
         self.slots = {words[1]: words for words in self.facts if words[0] == "slots"}
+        self.buffers = {words[1]: words for words in self.facts if words[0] == "buffers"}
         self.rounds = [words for words in self.facts if words[0] == "rate_round"]
 
     def read_dies(self):
@@ -397,7 +401,8 @@ class Checker:
         if self.rate is None:
             return
         corner = int(self.rate[2])
-        if self.rate_window is None or "playing" not in self.slots or not self.requests:
+        if self.rate_window is None or "playing" not in self.slots or "playing" not in self.buffers \
+                or not self.requests:
             self.error("rate run: window, slot counts or playback request missing from the facts")
             return
         start, end = int(self.rate_window[1]), int(self.rate_window[2])
@@ -440,6 +445,20 @@ class Checker:
             self.error("rate: playback reached %.2f MB/s, below %.1f MB/s" % (steady, target))
         if flagged or dropped or gaps:
             self.error("rate: the recording lost stream data")
+
+        # Buffer margin and stale returns
+        for phase in ("alone", "playing"):
+            if phase not in self.buffers:
+                continue
+            words = self.buffers[phase]
+            lowest, stale = int(words[3]), int(words[7])
+            self.note("rate: lowest free buffers %d %s, %s buffer waits, %d stale returns"
+                      % (lowest, "recording alone" if phase == "alone" else "with playback", words[5], stale))
+            if lowest < BUFFER_MARGIN:
+                self.error("rate: %d free buffers %s, below the margin of %d"
+                           % (lowest, "recording alone" if phase == "alone" else "with playback", BUFFER_MARGIN))
+            if stale:
+                self.error("rate: %d stale buffer returns" % stale)
 
     def run(self):
         self.read_facts()

@@ -29,6 +29,7 @@ scenarios=(
     "reset_eth_tx"
     "rxc_stop"
     "power_fail +frames=40"
+    "rate_short +frames=256 +die_time_scale=1.0 +die_timing_corner=1 +timeout_us=100000"
 )
 # Full-rate runs with real die timings, outside CI
 rate_frames=${TOP_RATE_FRAMES:-2048}
@@ -36,6 +37,8 @@ rate_scenarios=(
     "rate_typical +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=0 +timeout_us=400000"
     "rate_maximum +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +timeout_us=400000"
     "rate_random +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=2 +timeout_us=400000"
+    "rate_pause +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +pause_round=2 +pause_quanta=65535 +timeout_us=400000"
+    "rate_journal +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +journal_round=2 +timeout_us=400000"
 )
 
 # Full runs outside CI

@@ -22,6 +22,10 @@ module tb_top;
     localparam bit [15:0] LOWEST_FREE_SLOTS = 16'h0204;
     localparam bit [15:0] SLOT_WAITS = 16'h0210;
     localparam bit [15:0] FRAMES_DROPPED = 16'h0214;
+    localparam bit [15:0] FREE_BUFFERS = 16'h0220;
+    localparam bit [15:0] LOWEST_FREE_BUFFERS = 16'h0224;
+    localparam bit [15:0] BUFFER_WAITS = 16'h0228;
+    localparam bit [15:0] POOL_STALE = 16'h022c;
     localparam bit [15:0] NEXT_UNIT = 16'h0400;
     localparam bit [15:0] NEXT_RECORDING = 16'h0404;
     localparam bit [15:0] PLAYBACK_RECORDING = 16'h0500;
@@ -668,13 +672,22 @@ module tb_top;
     endtask
 
     // Full-rate recording while an earlier recording plays back at 40 MB/s
+    task automatic buffer_counters(output bit [31:0] lowest, output bit [31:0] waits, output bit [31:0] stale);
+        reg_read(LOWEST_FREE_BUFFERS, lowest);
+        reg_read(BUFFER_WAITS, waits);
+        reg_read(POOL_STALE, stale);
+    endtask
+
     task automatic run_rate(int frames, int corner);
-        int first, second, die_corner = 0;
+        int first, second, die_corner = 0, pause_round = 0, pause_quanta = 65535, journal_round = 0;
         real die_scale = 0.0;
-        bit [31:0] free, lowest, waits, dropped, gaps, status;
+        bit [31:0] free, lowest, waits, dropped, gaps, status, buffers_lowest, buffer_waits, stale;
         realtime window_start, window_end;
         void'($value$plusargs("die_time_scale=%f", die_scale));
         void'($value$plusargs("die_timing_corner=%d", die_corner));
+        void'($value$plusargs("pause_round=%d", pause_round));
+        void'($value$plusargs("pause_quanta=%d", pause_quanta));
+        void'($value$plusargs("journal_round=%d", journal_round));
         if (die_scale != 1.0 || die_corner != corner)
             fail($sformatf("rate run needs +die_time_scale=1.0 +die_timing_corner=%0d", corner));
         fact($sformatf("rate corner %0d frames %0d", corner, frames));
@@ -689,9 +702,14 @@ module tb_top;
         note($sformatf("recording alone: lowest free slots %0d, slot waits %0d, frames dropped %0d, framer gaps %0d",
                        lowest, waits, dropped, gaps));
         fact($sformatf("slots alone lowest %0d waits %0d dropped %0d gaps %0d", lowest, waits, dropped, gaps));
+        buffer_counters(buffers_lowest, buffer_waits, stale);
+        note($sformatf("recording alone: lowest free buffers %0d, buffer waits %0d, stale returns %0d",
+                       buffers_lowest, buffer_waits, stale));
+        fact($sformatf("buffers alone lowest %0d waits %0d stale %0d", buffers_lowest, buffer_waits, stale));
 
         // Record again with playback running, sampling the pool every stripe round
         reg_write(LOWEST_FREE_SLOTS, 0);
+        reg_write(LOWEST_FREE_BUFFERS, 0);
         fork
             play(first, 300000.0);
             begin
@@ -718,6 +736,17 @@ module tb_top;
                                    round, free, lowest, waits, dropped, gaps, status[31:8]));
                     fact($sformatf("rate_round %0d %0t free %0d lowest %0d waits %0d dropped %0d gaps %0d played %0d",
                                    round, $realtime, free, lowest, waits, dropped, gaps, status[31:8]));
+                    // Hold the playback for a PAUSE, or write a journal page, in the chosen round
+                    if (round == pause_round) begin
+                        note($sformatf("round %0d: PAUSE of %0d quanta from the peer", round, pause_quanta));
+                        fact($sformatf("rate_pause %0d %0t %0d", round, $realtime, pause_quanta));
+                        peer.send_pause(pause_quanta[15:0]);
+                    end
+                    if (round == journal_round) begin
+                        note($sformatf("round %0d: write journal command", round));
+                        fact($sformatf("rate_journal %0d %0t", round, $realtime));
+                        reg_write(COMMAND, 32'd4);
+                    end
                 end
                 window_end = $realtime;
                 reg_write(CONTROL, 32'h4);
@@ -729,6 +758,10 @@ module tb_top;
         note($sformatf("recording with playback: lowest free slots %0d, slot waits %0d, frames dropped %0d, framer gaps %0d",
                        lowest, waits, dropped, gaps));
         fact($sformatf("slots playing lowest %0d waits %0d dropped %0d gaps %0d", lowest, waits, dropped, gaps));
+        buffer_counters(buffers_lowest, buffer_waits, stale);
+        note($sformatf("recording with playback: lowest free buffers %0d, buffer waits %0d, stale returns %0d",
+                       buffers_lowest, buffer_waits, stale));
+        fact($sformatf("buffers playing lowest %0d waits %0d stale %0d", buffers_lowest, buffer_waits, stale));
         fact($sformatf("rate_window %0t %0t", window_start, window_end));
         if (dropped != 0) fail($sformatf("%0d frames dropped", dropped));
         if (gaps != 0) fail($sformatf("%0d stream gaps at the framer", gaps));
@@ -782,6 +815,9 @@ module tb_top;
             "rate_typical": run_rate(frames_to_record, 0);
             "rate_maximum": run_rate(frames_to_record, 1);
             "rate_random": run_rate(frames_to_record, 2);
+            "rate_pause": run_rate(frames_to_record, 1);
+            "rate_journal": run_rate(frames_to_record, 1);
+            "rate_short": run_rate(frames_to_record, 1);
             default: fail({"unknown scenario ", scenario});
         endcase
         finish_run();
