@@ -49,16 +49,19 @@ Sharing the bus
 
 After every segment the arbiter looks at what the two dies are ready for. A program codeword is ready once the slot's fill count exceeds its index, and a read codeword once the read buffer has a free slot. When both dies are ready, the rules are:
 
-1. After a data segment (a program or read codeword), the other die goes next.
-2. Otherwise a program codeword goes ahead of anything else.
-3. Otherwise the dies take turns.
+1. A die that is programming (its command, codeword, tail and confirm segments) goes ahead of the other die's read segments.
+2. Otherwise, after a data segment (a program or read codeword), the other die goes next.
+3. Otherwise a program codeword goes ahead of anything else.
+4. Otherwise the dies take turns.
 
-A read therefore never waits more than one codeword behind a program, and program data wins every other tie. Each codeword segment carries about 0.4 µs of command, column change and turnaround besides its data.
+A read therefore never slows a transfer, as Throughput and buffering, section Read windows, requires, and it waits while the other die has program data ready. Each codeword segment carries about 0.4 µs of command, column change and turnaround besides its data.
+
+The channel reads its program words from the buffer pool only in its own turn, one word in eight flash cycles, and gets each word six cycles later. That is the bus's peak rate of one byte in two cycles, and the four-word prefetch covers the wait.
 
 Program data and the marker swap
 --------------------------------
 
-The channel reads the codeword's 128 words from its slot (word address 128 × codeword), four words ahead of the bus, and sends the bytes most significant first. Every data byte goes to the encoder. The marker byte is written as FFh and kept, and after codeword 31 of each page the tail is written with the kept byte first, as Data formats, section Page, lays out. The bus never takes two bytes in consecutive flash cycles, which is what the encoder needs.
+The channel reads the codeword's 128 words from its slot (word address 128 × codeword), up to four words ahead of the bus, and sends the bytes most significant first. Every data byte goes to the encoder. The marker byte is written as FFh and kept, and after codeword 31 of each page the tail is written with the kept byte first, as Data formats, section Page, lays out. The bus never takes two bytes in consecutive flash cycles, which is what the encoder needs.
 
 Reads
 -----
@@ -69,7 +72,7 @@ When ``preempt`` is high for the die at the end of a codeword, the read ends the
 
 Codewords already in the buffer no longer depend on the die, because its page register is not read again for them. They leave later with their own ``cw_info``, so you can see them after READ_PREEMPTED, and a PROGRAM on the same die can run while they wait. Only fast read segments write to the buffer, so a program never touches them. A read that has captured its last codeword and waits for it to drain ends with OP_DONE as soon as ``preempt`` rises.
 
-At least one codeword is captured for each READ descriptor before ``preempt`` can end it, so a read reissued while ``preempt`` is still high makes progress once the buffer has room. A reissued read that finds the buffer full therefore waits for it even with ``preempt`` high.
+A read that has not yet captured a codeword also ends at once, and its READ_PREEMPTED names its own first codeword. The tag engine keeps such a READ at the head of its queue and issues it again in a later window, so a read never holds a die that a program needs, whether or not its owner drains.
 
 Aborting an erase
 -----------------
@@ -227,8 +230,8 @@ Testing
      - a read from codeword 28 with ``cw_ready`` held low waits with three codewords held, READ_PREEMPTED at codeword 31 within 75 ns of ``preempt``, a PROGRAM on the same die with both page images correct while the codewords wait, then codewords 28 to 30 with their ``cw_info`` once ``cw_ready`` returns
    * - preempt drain
      - a two-codeword read held in the buffer by ``cw_ready`` low, no OP_DONE until ``preempt`` rises, OP_DONE within 75 ns of it, and both codewords intact afterwards
-   * - interleave
-     - a read on die 0 during a program on die 1, the other die going next after every data segment, and both results correct
+   * - program priority
+     - a read on die 0 during a program on die 1 waits until the program's data is sent, and both results are correct
    * - two reads
      - reads on both dies at once through the shared buffer with a stalling consumer, one starting at codeword 28, each stream and its ``cw_info`` correct
    * - marker

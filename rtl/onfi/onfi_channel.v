@@ -282,7 +282,6 @@ module onfi_channel #(
     reg        bad       [0:1];
     reg        silent    [0:1];
     reg        data_done [0:1];
-    reg        read_any  [0:1];
     reg [3:0]  final_kind[0:1];
     reg [5:0]  next_cw   [0:1];
     reg [6:0]  die_tap   [0:1];
@@ -615,12 +614,12 @@ module onfi_channel #(
     wire [6:0] commit_left = left[segment_die] - 7'd1;
     wire       commit_ready = need_ardy[segment_die] ? segment_byte[`SR_ARDY] : segment_byte[`SR_RDY];
     wire [7:0] commit_bad = {7'd0, bad[segment_die] || segment_byte != 8'hFF};
-    // A read waiting for buffer space stops on preempt once it has captured a codeword
+    // A read waiting for buffer space stops on preempt, even before it has captured a codeword
     wire       segment_busy = executor != EX_IDLE;
     wire [1:0] stop_waiting;
-    assign stop_waiting[0] = step[0] == ST_R_CW && preempt[0] && read_any[0] && !buffer_free &&
+    assign stop_waiting[0] = step[0] == ST_R_CW && preempt[0] && !buffer_free &&
                              !(segment_busy && !segment_die) && !(grant && !grant_die);
-    assign stop_waiting[1] = step[1] == ST_R_CW && preempt[1] && read_any[1] && !buffer_free &&
+    assign stop_waiting[1] = step[1] == ST_R_CW && preempt[1] && !buffer_free &&
                              !(segment_busy && segment_die) && !(grant && grant_die);
     wire [1:0] abort_erase;
     assign abort_erase[0] = op[0] == `OP_ERASE && preempt[0] && !silent[0] &&
@@ -720,7 +719,6 @@ module onfi_channel #(
                 slot[desc_ce]       <= desc_data[`DESC_SLOT];
                 bad[desc_ce]        <= 1'b0;
                 data_done[desc_ce]  <= 1'b0;
-                read_any[desc_ce]   <= 1'b0;
                 rb_polled[desc_ce]  <= 1'b0;
                 poll_timer[desc_ce] <= 16'd0;
                 final_kind[desc_ce] <= `EVT_OP_DONE;
@@ -895,7 +893,6 @@ module onfi_channel #(
                         codeword[segment_die] <= commit_cw;
                         left[segment_die]     <= commit_left;
                         next_cw[segment_die]  <= commit_cw;
-                        read_any[segment_die] <= 1'b1;
                         if (left[segment_die] == 7'd1) begin
                             step[segment_die] <= ST_R_DRAIN;
                         end else if (preempt[segment_die]) begin

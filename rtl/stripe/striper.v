@@ -224,10 +224,24 @@ module striper (
     reg [15:0] release_ready;
     reg [3:0]  release_pick;
 
+    // Slots whose program has not yet been read, with the program's die and tag
+    // A flash reset aborts such a program without a slot_free, so its ABORTED completion releases the slot.
+    reg [15:0] slot_programmed;
+    reg [6:0]  slot_program_tag [0:15];
+    reg [15:0] slot_aborted;
+
+    always @* begin : aborted_slots
+        integer i;
+
+        for (i = 0; i < SLOTS; i = i + 1)
+            slot_aborted[i] = take_completion && cpl_data[`CPL_STATUS] == `CPL_ABORTED && slot_programmed[i]
+                              && slot_program_tag[i] == completion_index;
+    end
+
     always @* begin : releases
         integer i;
 
-        release_next = release_queue | (slot_release ? slot_lent_map : 16'h0000);
+        release_next = release_queue | slot_aborted | (slot_release ? slot_lent_map : 16'h0000);
         if (slot_free_valid)
             release_next[slot_free_id] = 1'b1;
         if (discard)
@@ -260,6 +274,7 @@ module striper (
             media_full       <= 1'b0;
             cut_pending      <= 1'b0;
             tag_busy         <= 128'd0;
+            slot_programmed  <= 16'h0000;
             done_pending     <= 1'b0;
             units_written    <= 32'd0;
             units_failed     <= 32'd0;
@@ -378,6 +393,7 @@ module striper (
                 sub_data[`SUB_CW_COUNT]     <= 7'd64;
                 tag_busy[{die, tag_pick}]   <= 1'b1;
                 tag_unit[{die, tag_pick}]   <= unit;
+                slot_program_tag[slot]      <= {die, tag_pick};
             end
             if (sub_offer && sub_ready) begin
                 sub_offer      <= 1'b0;
@@ -400,6 +416,9 @@ module striper (
                 slot_lent_map <= 16'h0000;
             else if (slot_free_valid)
                 slot_lent_map[slot_free_id] <= 1'b0;
+            slot_programmed <= (slot_programmed & ~slot_aborted
+                                & ~(slot_free_valid ? 16'h0001 << slot_free_id : 16'h0000))
+                               | (submit_pending && !sub_offer && tag_any ? 16'h0001 << slot : 16'h0000);
 
             // Send one release a cycle, and free the slot once the pool has taken its buffers back
             release_valid <= release_ready != 16'h0000;

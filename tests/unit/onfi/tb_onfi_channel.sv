@@ -35,18 +35,26 @@ module tb_onfi_channel;
     wire  [31:0] evt_data;
 
     // Slot pool
-    logic [31:0] slot_memory [0:6][0:8191];
-    logic [6:0]  fill [0:6];
-    wire  [48:0] slot_fill_flash = {fill[6], fill[5], fill[4], fill[3], fill[2], fill[1], fill[0]};
-    wire         ch_rd_en;
-    wire  [2:0]  ch_rd_slot;
-    wire  [12:0] ch_rd_addr;
-    logic [31:0] read_stage [0:2];
+    logic [31:0]  slot_memory [0:15][0:8191];
+    logic [6:0]   fill [0:15];
+    logic [111:0] slot_fill_flash;
+    wire          ch_rd_en;
+    wire  [3:0]   ch_rd_slot;
+    wire  [12:0]  ch_rd_addr;
+    logic [31:0]  read_stage [0:5];
+    logic [2:0]   turn_count = 3'd0;
+    wire          ch_rd_turn = turn_count == 3'd0;
+    int           turn_faults = 0;
 
+    always @(*)
+        for (int s = 0; s < 16; s++) slot_fill_flash[7 * s +: 7] = fill[s];
+
+    // Pool model: one turn in eight cycles and six cycles of latency, as the buffer pool has
     always @(posedge clk) begin
+        turn_count    <= turn_count + 3'd1;
         read_stage[0] <= ch_rd_en ? slot_memory[ch_rd_slot][ch_rd_addr] : 32'hDEADBEEF;
-        read_stage[1] <= read_stage[0];
-        read_stage[2] <= read_stage[1];
+        for (int i = 1; i < 6; i++) read_stage[i] <= read_stage[i - 1];
+        if (ch_rd_en && !ch_rd_turn) turn_faults <= turn_faults + 1;
     end
 
     // Codeword stream
@@ -124,7 +132,8 @@ module tb_onfi_channel;
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_data(evt_data),
         .preempt(preempt), .peer_reset(peer_reset),
         .slot_fill_flash(slot_fill_flash),
-        .ch_rd_en(ch_rd_en), .ch_rd_slot(ch_rd_slot), .ch_rd_addr(ch_rd_addr), .ch_rd_data(read_stage[2]),
+        .ch_rd_turn(ch_rd_turn), .ch_rd_en(ch_rd_en), .ch_rd_slot(ch_rd_slot), .ch_rd_addr(ch_rd_addr),
+        .ch_rd_data(read_stage[5]),
         .cw_valid(cw_valid), .cw_ready(cw_ready), .cw_data(cw_data),
         .cw_first(cw_first), .cw_last(cw_last), .cw_info(cw_info),
         .write_protect(write_protect),
@@ -279,7 +288,7 @@ module tb_onfi_channel;
     end
 
     task automatic send(input [3:0] op, input bit ce, input [4:0] tag, input [10:0] pair,
-                        input [8:0] page_index, input [2:0] slot_index, input [5:0] first, input [6:0] count);
+                        input [8:0] page_index, input [3:0] slot_index, input [5:0] first, input [6:0] count);
         logic [63:0] word = '0;
         int target;
         word[`DESC_OP] = op;
@@ -482,7 +491,7 @@ module tb_onfi_channel;
         int programmed_before;
         int sent_before;
         int sr1;
-        for (int s = 0; s < 7; s++) fill[s] = 7'd0;
+        for (int s = 0; s < 16; s++) fill[s] = 7'd0;
         load_cases();
         $display("tb_onfi_channel: corner %s", CORNER);
 
@@ -582,32 +591,31 @@ module tb_onfi_channel;
             check(stream_mismatches(0, 1'b0, 12, 0, 2) == 0 && codewords.size() == 0,
                   "preempt drain: both codewords arrive intact with their info");
 
-            // Interleave a read on die 0 with a program on die 1
-            $display("interleave: die 0 read and die 1 program together");
+            // A read on die 0 waits while the program on die 1 has data to send
+            $display("program priority: die 0 read during a die 1 program");
             alternation_errors = 0;
             data_grants = 0;
             codewords.delete();
             fill[3] = 7'd64;
             fork
-                send(`OP_PROGRAM, 1'b1, 5'd13, 11'd8, 9'd0, 3'd3, 6'd0, 7'd64);
+                send(`OP_PROGRAM, 1'b1, 5'd13, 11'd8, 9'd0, 4'd3, 6'd0, 7'd64);
                 begin
                     repeat (4000) @(posedge clk);
-                    send(`OP_READ, 1'b0, 5'd14, 11'd4, 9'd0, 3'd0, 6'd0, 7'd64);
+                    send(`OP_READ, 1'b0, 5'd14, 11'd4, 9'd0, 4'd0, 6'd0, 7'd64);
                 end
             join
             delivered = codewords_seen;
-            wait_event(`EVT_OP_DONE, 1'b0, 14, 3000.0, status_byte, next_cw, found);
-            check(found, "interleave: read completes");
             wait_event(`EVT_DATA_DONE, 1'b1, 13, 3000.0, status_byte, next_cw, found);
-            check(found && event_codewords - delivered >= 32,
-                  $sformatf("interleave: %0d read codewords arrived during the program transfer", event_codewords - delivered));
+            check(found && event_codewords - delivered <= 1,
+                  $sformatf("program priority: %0d read codewords arrived during the program transfer", event_codewords - delivered));
             wait_event(`EVT_OP_DONE, 1'b1, 13, 3000.0, status_byte, next_cw, found);
-            check(found, "interleave: program OP_DONE");
-            check(alternation_errors == 0 && data_grants >= 128,
-                  $sformatf("interleave: %0d data segments, %0d followed by the same die while the other waited", data_grants, alternation_errors));
-            check(stream_mismatches(0, 1'b0, 14, 0, 64) == 0, "interleave: read data matches");
-            flush(1'b1, 15, "interleave", sr);
-            check_pages(1'b1, 8, 0, 3, "interleave");
+            check(found, "program priority: program OP_DONE");
+            wait_event(`EVT_OP_DONE, 1'b0, 14, 3000.0, status_byte, next_cw, found);
+            check(found, "program priority: read completes after the transfer");
+            check(data_grants >= 128, $sformatf("program priority: %0d data segments", data_grants));
+            check(stream_mismatches(0, 1'b0, 14, 0, 64) == 0, "program priority: read data matches");
+            flush(1'b1, 15, "program priority", sr);
+            check_pages(1'b1, 8, 0, 3, "program priority");
 
             // Marker check on a good and a factory-bad block pair
             $display("marker: CHECK_MARKER on block pairs 4 and 10 of die 0");
@@ -767,7 +775,8 @@ module tb_onfi_channel;
             check_pages(1'b0, 12, 0, 0, "reset after RDY");
         end
 
-        // Protocol checks of both die models
+        // Pool turns and protocol checks of both die models
+        check(turn_faults == 0, $sformatf("pool: %0d reads outside the channel's turn", turn_faults));
         check(die0.protocol_errors == 0 && die1.protocol_errors == 0,
               $sformatf("bus: die models saw %0d and %0d protocol errors", die0.protocol_errors, die1.protocol_errors));
 

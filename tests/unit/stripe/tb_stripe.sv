@@ -260,7 +260,7 @@ module tb_stripe;
     end
 
     // Channels read in their turn and check every word
-    typedef struct { int unit; int slot; longint ready; bit aborted; } done_t;
+    typedef struct { int unit; int slot; longint ready; bit aborted; bit silent; } done_t;
     int       channel_rate = 70;
     int       data_done_gap = 32;
     int       units_read = 0, reads = 0, codewords_read = 0;
@@ -320,7 +320,7 @@ module tb_stripe;
                                 unit_read_whole[active[c].unit] = 1;
                             end
                             done_queue.push_back('{active[c].unit, active[c].slot, flash_cycle + data_done_gap,
-                                                   word_of[c] != 8192});
+                                                   word_of[c] != 8192, 0});
                         end
                     end
                 end
@@ -408,8 +408,11 @@ module tb_stripe;
                 done_t d;
                 d = done_queue.pop_front();
                 free_countdown = -1;
-                slot_free_valid <= 1;
-                slot_free_id <= d.slot;
+                // A program aborted by a flash reset gets no slot_free, only its ABORTED completion
+                if (!d.silent) begin
+                    slot_free_valid <= 1;
+                    slot_free_id <= d.slot;
+                end
                 if (d.unit >= 0) begin
                     pending_complete.push_back(d.unit);
                     if (d.aborted) expected_status[d.unit] = `CPL_ABORTED;
@@ -761,15 +764,15 @@ module tb_stripe;
         wait (dut.unit_state == 2 && dut.word_address > 300);
         @(negedge clk_flash);
         rst_flash = 1;
-        // The engine aborts every program in flight and frees its slot
+        // The engine aborts every program in flight, and the striper frees each slot on its completion
         foreach (active_valid[c]) begin
             if (active_valid[c])
-                done_queue.push_back('{active[c].unit, active[c].slot, flash_cycle + data_done_gap, 1});
+                done_queue.push_back('{active[c].unit, active[c].slot, flash_cycle + data_done_gap, 1, 1});
             active_valid[c] = 0;
             while (channel_queue[c].size() != 0) begin
                 program_t p;
                 p = channel_queue[c].pop_front();
-                done_queue.push_back('{p.unit, p.slot, flash_cycle + data_done_gap, 1});
+                done_queue.push_back('{p.unit, p.slot, flash_cycle + data_done_gap, 1, 1});
             end
         end
         repeat (3) @(negedge clk_flash);
