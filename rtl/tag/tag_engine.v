@@ -148,90 +148,70 @@ module tag_engine #(
     );
 
     // ------------------------------------------------------------------
-    // Tables
+    // Block RAM tables
 
     // Contexts: op, block pair, page, slot, first codeword, codeword count
-    reg  [39:0] context_ram [0:511];
     reg  [8:0]  context_read_address;
-    reg  [39:0] context_read;
+    wire [39:0] context_read;
     reg  [39:0] context_data;
     reg         context_write;
     reg  [8:0]  context_write_address;
     reg  [39:0] context_write_data;
 
-    always @(posedge clk_core) begin
-        if (context_write)
-            context_ram[context_write_address] <= context_write_data;
-        context_read <= context_ram[context_read_address];
+    tag_ram #(.WIDTH(40), .DEPTH_LOG2(9), .REGISTERED(1)) context_ram (
+        .clk(clk_core), .write(context_write), .write_address(context_write_address),
+        .write_data(context_write_data), .read_address(context_read_address), .read_data(context_read)
+    );
+
+    always @(posedge clk_core)
         context_data <= context_read;
-    end
 
     // Queues: entries of tag, stamp and op, by die and queue
-    reg  [13:0] queue_ram [0:1023];
     reg  [9:0]  queue_read_address;
-    reg  [13:0] queue_read;
+    wire [13:0] queue_read;
     reg         queue_write;
     reg  [9:0]  queue_write_address;
     reg  [13:0] queue_write_data;
 
-    always @(posedge clk_core) begin
-        if (queue_write)
-            queue_ram[queue_write_address] <= queue_write_data;
-        queue_read <= queue_ram[queue_read_address];
-    end
+    tag_ram #(.WIDTH(14), .DEPTH_LOG2(10), .REGISTERED(1)) queue_ram (
+        .clk(clk_core), .write(queue_write), .write_address(queue_write_address),
+        .write_data(queue_write_data), .read_address(queue_read_address), .read_data(queue_read)
+    );
 
     // Completion status and status byte
-    reg  [10:0] status_ram [0:511];
     reg  [8:0]  status_read_address;
-    reg  [10:0] status_read;
+    wire [10:0] status_read;
     reg         status_write;
     reg  [8:0]  status_write_address;
     reg  [10:0] status_write_data;
 
-    always @(posedge clk_core) begin
-        if (status_write)
-            status_ram[status_write_address] <= status_write_data;
-        status_read <= status_ram[status_read_address];
-    end
+    tag_ram #(.WIDTH(11), .DEPTH_LOG2(9), .REGISTERED(1)) status_ram (
+        .clk(clk_core), .write(status_write), .write_address(status_write_address),
+        .write_data(status_write_data), .read_address(status_read_address), .read_data(status_read)
+    );
 
-    // Busy tags, completion bitmap and aborted tags
-    reg [511:0] busy_mask;
-    reg [511:0] done_bitmap;
-    reg [511:0] abort_mask;
+    // ------------------------------------------------------------------
+    // Per-die flags in flip-flops, read by the request logic for every die in every cycle
 
-    // Per-die state
     reg [15:0] die_busy;
-    reg [63:0] die_op;
-    reg [127:0] die_tag;
-    reg [63:0] die_epoch;
-    reg [15:0] die_data_done;
+    reg [15:0] die_reading;
     reg [15:0] die_chain;
-    reg [127:0] die_chain_tag;
     reg [15:0] die_chain_index;
     reg [15:0] die_need_train;
     reg [15:0] die_need_reset;
-    reg [15:0] die_internal;
     reg [15:0] read_open;
-    reg [127:0] read_tag;
-    reg [127:0] read_count;
-    reg [127:0] read_total;
     reg [15:0] read_complete;
     reg [15:0] read_waiting;
-    reg [127:0] programs_submitted;
-    reg [127:0] programs_resolved;
-    reg [127:0] erases_submitted;
-    reg [127:0] erases_done;
     reg [31:0] idle_ticks;
+    reg [15:0] program_pending;
+    reg [15:0] program_gate;
+    reg [15:0] other_pending;
+    reg [15:0] other_gate;
+    reg [15:0] other_head_read;
+    reg [15:0] other_head_erase;
 
-    // Queue pointers and cached heads
-    reg [127:0] program_write_index;
-    reg [127:0] program_read_index;
-    reg [127:0] program_count;
-    reg [255:0] program_head;
-    reg [127:0] other_write_index;
-    reg [127:0] other_read_index;
-    reg [127:0] other_count;
-    reg [255:0] other_head;
+    // Delivered codewords of each die's open read, written by the job pipeline and the router
+    reg [127:0] read_count;
 
     // Engine flags
     reg        draining;
@@ -241,13 +221,23 @@ module tag_engine #(
     reg [IDLE_TICK_LOG2-1:0] tick_timer;
     reg        idle_tick;
 
+    // Die sweep after a reset: clears every die word after a core reset and aborts after a flash reset
+    reg        sweep_wanted;
+    reg        sweep_active;
+    reg        sweep_clear;
+    wire       sweep_step;
+    wire       engine_hold = rst_core || flash_reset_core || sweep_wanted || sweep_active;
+
+    // Die whose words the tables present: the job's die, or the sweep's
+    reg  [3:0] table_die;
+
     // Router count strobe
     reg        route_counted;
     reg [3:0]  route_die;
 
     // Completion port state used by the job pipeline
     reg [3:0]  reject_pending;
-    reg [63:0] reject_info;
+    reg [35:0] reject_info;
     reg        status_wait_done;
     reg [1:0]  status_done_owner;
 
@@ -262,6 +252,61 @@ module tag_engine #(
     reg [31:0] stale_count;
     reg [31:0] fail_count;
     reg [31:0] failc_count;
+
+    // ------------------------------------------------------------------
+    // Per-die words in LUT RAM, read at table_die and written at commit or by the sweep
+
+    wire [2:0]  state_op;
+    wire [4:0]  state_tag;
+    wire [3:0]  state_epoch;
+    wire        state_data_done;
+    wire        state_internal;
+    wire [4:0]  state_chain_tag;
+    wire [5:0]  state_programs_submitted;
+    wire [5:0]  state_programs_resolved;
+    wire [5:0]  state_erases_submitted;
+    wire [5:0]  state_erases_done;
+    wire [4:0]  state_program_write;
+    wire [4:0]  state_program_read;
+    wire [5:0]  state_program_count;
+    wire [4:0]  state_other_write;
+    wire [4:0]  state_other_read;
+    wire [5:0]  state_other_count;
+    wire [13:0] state_program_head;
+    wire [13:0] state_other_head;
+    wire [102:0] state_word;
+
+    // The fields of DIE_STATE come first
+    assign {state_other_head, state_program_head, state_other_read, state_other_write,
+            state_program_read, state_program_write, state_erases_done, state_erases_submitted,
+            state_programs_resolved, state_programs_submitted, state_chain_tag, state_internal, state_data_done,
+            state_other_count, state_program_count, state_epoch, state_tag, state_op} = state_word;
+
+    reg          state_write;
+    reg  [102:0] state_write_data;
+
+    // The second port is a copy for DIE_STATE on the register bus
+    wire [3:0]   reg_die = reg_addr[5:2];
+    wire [102:0] register_word;
+
+    tag_ram #(.WIDTH(103), .DEPTH_LOG2(4), .READ_PORTS(2)) state_ram (
+        .clk(clk_core), .write(state_write), .write_address(table_die), .write_data(state_write_data),
+        .read_address({reg_die, table_die}), .read_data({register_word, state_word})
+    );
+
+    // Tag and codeword count of each die's open read, for the job pipeline and the router
+    reg         read_table_write;
+    reg  [11:0] read_table_data;
+    wire [4:0]  table_read_tag;
+    wire [6:0]  table_read_total;
+    wire [4:0]  route_read_tag;
+    wire [6:0]  route_read_total;
+
+    tag_ram #(.WIDTH(12), .DEPTH_LOG2(4), .READ_PORTS(2)) read_table_ram (
+        .clk(clk_core), .write(read_table_write), .write_address(table_die), .write_data(read_table_data),
+        .read_address({route_die, table_die}),
+        .read_data({route_read_total, route_read_tag, table_read_total, table_read_tag})
+    );
 
     // ------------------------------------------------------------------
     // Readiness of each die
@@ -286,23 +331,20 @@ module tag_engine #(
     reg [15:0] issue_wanted;
     reg [15:0] done_wanted;
     integer d;
-    integer dr;
     integer di;
 
+    // The gates hold the ordering compares of each queue head, taken at the die's last commit
     always @(*) begin
         for (d = 0; d < 16; d = d + 1) begin
-            program_ready_now[d] = program_count[8 * d +: 6] != 6'd0
-                && passed(erases_submitted[8 * d +: 6], erases_done[8 * d +: 6], program_head[16 * d + 3 +: 6]);
+            program_ready_now[d] = program_pending[d] && program_gate[d];
             // A new READ also waits until the data of the previous one has all arrived
-            other_waiting[d] = other_count[8 * d +: 6] != 6'd0
-                && !(reads_full && other_head[16 * d +: 3] == READ_OP);
-            other_ready_now[d] = other_waiting[d] && !die_chain[d] && !read_waiting[d]
-                && passed(programs_submitted[8 * d +: 6], programs_resolved[8 * d +: 6], other_head[16 * d + 3 +: 6])
-                && !(pf_quiesce && other_head[16 * d +: 3] == ERASE_OP);
+            other_waiting[d] = other_pending[d] && !(reads_full && other_head_read[d]);
+            other_ready_now[d] = other_waiting[d] && !die_chain[d] && !read_waiting[d] && other_gate[d]
+                && !(pf_quiesce && other_head_erase[d]);
             // An index program is flushed as soon as no program follows it
             flush_wanted_now[d] = die_chain[d] && !program_ready_now[d]
                 && (other_waiting[d] || idle_ticks[2 * d +: 2] == 2'd2 || pf_quiesce
-                    || (die_chain_index[d] && program_count[8 * d +: 6] == 6'd0));
+                    || (die_chain_index[d] && !program_pending[d]));
         end
     end
 
@@ -334,8 +376,7 @@ module tag_engine #(
     always @(posedge clk_core) begin
         issue_request <= issue_wanted;
         done_request  <= done_wanted;
-        for (dr = 0; dr < 16; dr = dr + 1)
-            preempt_level[dr] <= die_busy[dr] && die_op[4 * dr +: 3] == READ_OP && program_ready[dr];
+        preempt_level <= die_reading & program_ready;
         if (rst_core || flash_reset_core) begin
             issue_request <= 16'd0;
             done_request  <= 16'd0;
@@ -393,18 +434,18 @@ module tag_engine #(
 
     reg  [3:0] submit_wanted;
     always @(*)
-        submit_wanted = sub_valid & {4{!flash_reset_core && !rst_core}} & ~reject_pending;
+        submit_wanted = sub_valid & {4{!engine_hold}} & ~reject_pending;
     wire [3:0] submit_pick = pick16({12'd0, submit_wanted}, {2'd0, last_owner});
 
     // Pick a request in the idle stage and take it in the start stage
-    wire idle_start = stage == ST_IDLE && !rst_core && !flash_reset_core;
+    wire idle_start  = stage == ST_IDLE && !engine_hold;
     wire pick_done   = idle_start && done_request != 16'd0;
     wire pick_event  = idle_start && !pick_done && event_request != 8'd0;
     wire pick_submit = idle_start && !pick_done && !pick_event && submit_wanted != 4'd0;
     wire pick_issue  = idle_start && !pick_done && !pick_event && !pick_submit && issue_request != 16'd0;
 
     reg  [2:0] event_channel;
-    wire start_live   = stage == ST_START && !rst_core && !flash_reset_core;
+    wire start_live   = stage == ST_START && !engine_hold;
     wire start_event  = start_live && job == JOB_EVENT;
     wire start_submit = start_live && job == JOB_SUBMIT;
 
@@ -534,6 +575,7 @@ module tag_engine #(
     endfunction
 
     // Table addresses, registered in the start stage, the program queue in the lookup stage and the other queue in the fetch stage
+    // An issue or read-done job has its die from the pick, so its die word is already read in the start stage.
     wire [31:0] start_event_word = event_word[{event_channel, 5'd0} +: 32];
     wire [63:0] start_sub_word   = sub_data[{job_owner, 6'd0} +: 64];
     wire [3:0]  start_die        = job == JOB_EVENT  ? {start_event_word[`EVT_CE], event_channel} :
@@ -544,16 +586,16 @@ module tag_engine #(
             case (job)
                 JOB_EVENT:     context_read_address <= {start_die, start_event_word[`EVT_TAG]};
                 JOB_SUBMIT:    context_read_address <= {start_die, start_sub_word[`SUB_TAG]};
-                JOB_READ_DONE: context_read_address <= {job_die, read_tag[{job_die, 3'd0} +: 5]};
+                JOB_READ_DONE: context_read_address <= {job_die, table_read_tag};
                 default:       context_read_address <= {job_die,
                                    die_need_reset[job_die] || die_need_train[job_die] ? 5'd0 :
-                                   program_ready[job_die]  ? program_head[{job_die, 4'd9} +: 5] :
-                                   other_ready[job_die]    ? other_head[{job_die, 4'd9} +: 5] :
-                                                             die_chain_tag[{job_die, 3'd0} +: 5]};
+                                   program_ready[job_die]  ? state_program_head[13:9] :
+                                   other_ready[job_die]    ? state_other_head[13:9] :
+                                                             state_chain_tag};
             endcase
         end
         if (stage == ST_LOOKUP)
-            queue_read_address <= {job_die, Q_PROGRAM, program_read_index[{job_die, 3'd0} +: 5] + 5'd1};
+            queue_read_address <= {job_die, Q_PROGRAM, state_program_read + 5'd1};
         if (stage == ST_FETCH)
             queue_read_address <= {job_die, Q_OTHER, snap_other_read + 5'd1};
     end
@@ -605,37 +647,37 @@ module tag_engine #(
                 end
             end
 
-            // Take the die's state and start the table reads
+            // Take the die's word and flags and start the table reads
             ST_LOOKUP: begin
                 snap_busy          <= die_busy[job_die];
-                snap_op            <= die_op[{job_die, 2'd0} +: 3];
-                snap_tag           <= die_tag[{job_die, 3'd0} +: 5];
-                snap_epoch         <= die_epoch[{job_die, 2'd0} +: 4];
-                snap_data_done     <= die_data_done[job_die];
+                snap_op            <= state_op;
+                snap_tag           <= state_tag;
+                snap_epoch         <= state_epoch;
+                snap_data_done     <= state_data_done;
                 snap_chain         <= die_chain[job_die];
-                snap_chain_tag     <= die_chain_tag[{job_die, 3'd0} +: 5];
+                snap_chain_tag     <= state_chain_tag;
                 snap_need_reset    <= die_need_reset[job_die];
                 snap_need_train    <= die_need_train[job_die];
-                snap_internal      <= die_internal[job_die];
+                snap_internal      <= state_internal;
                 snap_read_open     <= read_open[job_die];
-                snap_read_tag      <= read_tag[{job_die, 3'd0} +: 5];
+                snap_read_tag      <= table_read_tag;
                 snap_read_complete <= read_complete[job_die];
                 snap_program_ready <= program_ready[job_die];
                 snap_other_ready   <= other_ready[job_die];
                 snap_flush_wanted  <= flush_wanted[job_die];
-                snap_program_head  <= program_head[{job_die, 4'd0} +: 14];
-                snap_other_head    <= other_head[{job_die, 4'd0} +: 14];
-                snap_program_count <= program_count[{job_die, 3'd0} +: 6];
-                snap_other_count   <= other_count[{job_die, 3'd0} +: 6];
-                snap_program_read  <= program_read_index[{job_die, 3'd0} +: 5];
-                snap_other_read    <= other_read_index[{job_die, 3'd0} +: 5];
-                snap_program_write <= program_write_index[{job_die, 3'd0} +: 5];
-                snap_other_write   <= other_write_index[{job_die, 3'd0} +: 5];
-                snap_programs_submitted <= programs_submitted[{job_die, 3'd0} +: 6];
-                snap_erases_submitted   <= erases_submitted[{job_die, 3'd0} +: 6];
-                snap_programs_resolved  <= programs_resolved[{job_die, 3'd0} +: 6];
-                snap_erases_done        <= erases_done[{job_die, 3'd0} +: 6];
-                snap_busy_tag      <= busy_mask[{job_die, job_tag}];
+                snap_program_head  <= state_program_head;
+                snap_other_head    <= state_other_head;
+                snap_program_count <= state_program_count;
+                snap_other_count   <= state_other_count;
+                snap_program_read  <= state_program_read;
+                snap_other_read    <= state_other_read;
+                snap_program_write <= state_program_write;
+                snap_other_write   <= state_other_write;
+                snap_programs_submitted <= state_programs_submitted;
+                snap_erases_submitted   <= state_erases_submitted;
+                snap_programs_resolved  <= state_programs_resolved;
+                snap_erases_done        <= state_erases_done;
+                snap_busy_tag      <= busy_word[job_tag];
                 stage <= ST_FETCH;
             end
 
@@ -861,7 +903,7 @@ module tag_engine #(
             default: stage <= ST_IDLE;
         endcase
 
-        if (rst_core || flash_reset_core) begin
+        if (engine_hold) begin
             stage         <= ST_IDLE;
             context_write <= 1'b0;
             queue_write   <= 1'b0;
@@ -877,12 +919,11 @@ module tag_engine #(
 
     // Commit strobes for the shared state
     wire commit = stage == ST_COMMIT && !act_skip && !flash_reset_core && !rst_core;
-    wire [8:0] complete_index = {job_die, act_complete_tag};
     wire [8:0] accept_index   = {job_die, job_tag};
 
     // ------------------------------------------------------------------
-    // Per-die state
-    // Only the job pipeline writes the counters, so each write starts from the job's snapshot.
+    // Die word at commit
+    // Only the job pipeline writes a die's word outside the sweep, so each field starts from the job's snapshot.
 
     wire [13:0] prefetched = queue_read;
     reg  [13:0] prefetched_program;
@@ -891,11 +932,119 @@ module tag_engine #(
         if (stage == ST_DECIDE)
             prefetched_program <= queue_read;
 
+    wire accept_program = act_accept && act_queue == Q_PROGRAM;
+    wire accept_other   = act_accept && act_queue == Q_OTHER;
+    wire accept_erase   = accept_other && act_queue_entry[2:0] == ERASE_OP;
+
+    wire [2:0]  commit_op        = act_push ? act_new_op : snap_op;
+    wire [4:0]  commit_tag       = act_push ? act_new_tag : snap_tag;
+    wire [3:0]  commit_epoch     = act_push ? next_epoch : snap_epoch;
+    wire        commit_data_done = !act_push && (snap_data_done || act_data_done);
+    wire        commit_internal  = act_push ? issue_internal : snap_internal && !act_clear_reset && !act_clear_train;
+    wire [4:0]  commit_chain_tag = act_chain_set ? snap_tag : snap_chain_tag;
+
+    wire [5:0]  commit_programs_submitted = snap_programs_submitted + {5'd0, accept_program};
+    wire [5:0]  commit_programs_resolved  = snap_programs_resolved + {5'd0, act_resolve_program};
+    wire [5:0]  commit_erases_submitted   = snap_erases_submitted + {5'd0, accept_erase};
+    wire [5:0]  commit_erases_done        = snap_erases_done + {5'd0, act_erase_done};
+
+    // Submission joins the tail of its queue, and a pop loads the prefetched entry behind the head
+    wire [4:0]  commit_program_write = snap_program_write + {4'd0, accept_program};
+    wire [4:0]  commit_program_read  = snap_program_read + {4'd0, act_pop_program};
+    wire [5:0]  commit_program_count = accept_program  ? snap_program_count + 6'd1 :
+                                       act_pop_program ? snap_program_count - 6'd1 : snap_program_count;
+    wire [13:0] commit_program_head  = accept_program && snap_program_count == 6'd0 ? act_queue_entry :
+                                       act_pop_program ? prefetched_program : snap_program_head;
+    wire [4:0]  commit_other_write   = snap_other_write + {4'd0, accept_other};
+    wire [4:0]  commit_other_read    = snap_other_read + {4'd0, act_pop_other};
+    wire [5:0]  commit_other_count   = accept_other  ? snap_other_count + 6'd1 :
+                                       act_pop_other ? snap_other_count - 6'd1 : snap_other_count;
+    wire [13:0] commit_other_head    = accept_other && snap_other_count == 6'd0 ? act_queue_entry :
+                                       act_pop_other ? prefetched : snap_other_head;
+
+    wire [102:0] commit_word = {commit_other_head, commit_program_head, commit_other_read, commit_other_write,
+                                commit_program_read, commit_program_write, commit_erases_done, commit_erases_submitted,
+                                commit_programs_resolved, commit_programs_submitted, commit_chain_tag, commit_internal,
+                                commit_data_done, commit_other_count, commit_program_count, commit_epoch, commit_tag,
+                                commit_op};
+
+    // Flash reset: empty both queues, resolve all but the chained program and move the epoch on
+    wire [5:0]   abort_resolved = state_programs_submitted - {5'd0, die_chain[table_die]};
+    wire [102:0] abort_word = {state_other_head, state_program_head, 5'd0, 5'd0, 5'd0, 5'd0,
+                               state_erases_submitted, state_erases_submitted, abort_resolved, state_programs_submitted,
+                               state_chain_tag, 1'b0, 1'b0, 6'd0, 6'd0, state_epoch + 4'd1, state_tag, state_op};
+
+    // Write the word in the settle cycle, since the prefetched head comes straight from the queue RAM
+    reg          settle_write;
+    reg  [102:0] settle_word;
+
+    always @(posedge clk_core) begin
+        settle_write <= commit;
+        settle_word  <= commit_word;
+    end
+
+    always @(*) begin
+        state_write      = settle_write || sweep_step;
+        state_write_data = !sweep_active ? settle_word : sweep_clear ? 103'd0 : abort_word;
+        read_table_write = (commit && act_open_read) || (sweep_step && sweep_clear);
+        read_table_data  = sweep_active ? 12'd0 : {context_cws, act_new_tag};
+    end
+
+    // Take the queue flags and the ordering compares of the heads from the written word
+    wire [2:0]  settle_op;
+    wire [4:0]  settle_tag;
+    wire [3:0]  settle_epoch;
+    wire        settle_data_done;
+    wire        settle_internal;
+    wire [4:0]  settle_chain_tag;
+    wire [5:0]  settle_programs_submitted;
+    wire [5:0]  settle_programs_resolved;
+    wire [5:0]  settle_erases_submitted;
+    wire [5:0]  settle_erases_done;
+    wire [4:0]  settle_program_write;
+    wire [4:0]  settle_program_read;
+    wire [5:0]  settle_program_count;
+    wire [4:0]  settle_other_write;
+    wire [4:0]  settle_other_read;
+    wire [5:0]  settle_other_count;
+    wire [13:0] settle_program_head;
+    wire [13:0] settle_other_head;
+
+    assign {settle_other_head, settle_program_head, settle_other_read, settle_other_write,
+            settle_program_read, settle_program_write, settle_erases_done, settle_erases_submitted,
+            settle_programs_resolved, settle_programs_submitted, settle_chain_tag, settle_internal, settle_data_done,
+            settle_other_count, settle_program_count, settle_epoch, settle_tag, settle_op} = settle_word;
+
+    always @(posedge clk_core) begin
+        if (settle_write) begin
+            program_pending[table_die]  <= settle_program_count != 6'd0;
+            program_gate[table_die]     <= passed(settle_erases_submitted, settle_erases_done, settle_program_head[8:3]);
+            other_pending[table_die]    <= settle_other_count != 6'd0;
+            other_gate[table_die]       <= passed(settle_programs_submitted, settle_programs_resolved, settle_other_head[8:3]);
+            other_head_read[table_die]  <= settle_other_head[2:0] == READ_OP;
+            other_head_erase[table_die] <= settle_other_head[2:0] == ERASE_OP;
+        end
+        if (flash_reset_core) begin
+            program_pending <= 16'd0;
+            other_pending   <= 16'd0;
+        end
+        if (rst_core) begin
+            program_pending  <= 16'd0;
+            program_gate     <= 16'd0;
+            other_pending    <= 16'd0;
+            other_gate       <= 16'd0;
+            other_head_read  <= 16'd0;
+            other_head_erase <= 16'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Per-die flags
 
     always @(posedge clk_core) begin
         if (idle_tick) begin
             for (di = 0; di < 16; di = di + 1) begin
-                if (die_chain[di] && !die_busy[di] && !program_ready[di] && other_count[8 * di +: 6] == 6'd0) begin
+                if (die_chain[di] && !die_busy[di] && !program_ready[di] && !other_pending[di]) begin
                     if (idle_ticks[2 * di +: 2] != 2'd2)
                         idle_ticks[2 * di +: 2] <= idle_ticks[2 * di +: 2] + 2'd1;
                 end else begin
@@ -907,54 +1056,40 @@ module tag_engine #(
         // Count delivered codewords of the open read
         if (route_counted) begin
             read_count[{route_die, 3'd0} +: 7] <= read_count[{route_die, 3'd0} +: 7] + 7'd1;
-            if (read_count[{route_die, 3'd0} +: 7] + 7'd1 >= read_total[{route_die, 3'd0} +: 7])
+            if (read_count[{route_die, 3'd0} +: 7] + 7'd1 >= route_read_total)
                 read_complete[route_die] <= 1'b1;
         end
 
         if (commit) begin
             if (act_push) begin
                 die_busy[job_die]                <= 1'b1;
-                die_op[{job_die, 2'd0} +: 3]         <= act_new_op;
-                die_tag[{job_die, 3'd0} +: 5]        <= act_new_tag;
-                die_epoch[{job_die, 2'd0} +: 4]      <= snap_epoch + 4'd1;
-                die_data_done[job_die]           <= 1'b0;
-                die_internal[job_die]            <= issue_internal;
-                idle_ticks[{job_die, 1'd0} +: 2]     <= 2'd0;
+                die_reading[job_die]             <= act_new_op == READ_OP;
+                idle_ticks[{job_die, 1'd0} +: 2] <= 2'd0;
             end
-            if (act_clear_busy)
-                die_busy[job_die] <= 1'b0;
+            if (act_clear_busy) begin
+                die_busy[job_die]    <= 1'b0;
+                die_reading[job_die] <= 1'b0;
+            end
             // Train the die after its RESET, before any other descriptor
             if (act_clear_reset) begin
                 die_need_reset[job_die] <= 1'b0;
                 die_need_train[job_die] <= 1'b1;
-                die_internal[job_die]   <= 1'b0;
             end
-            if (act_clear_train) begin
+            if (act_clear_train)
                 die_need_train[job_die] <= 1'b0;
-                die_internal[job_die]   <= 1'b0;
-            end
-            if (act_data_done)
-                die_data_done[job_die] <= 1'b1;
             if (act_chain_set) begin
-                die_chain[job_die]              <= 1'b1;
-                die_chain_tag[{job_die, 3'd0} +: 5] <= snap_tag;
-                die_chain_index[job_die]        <= snap_tag[4:3] == `OWNER_INDEX;
+                die_chain[job_die]       <= 1'b1;
+                die_chain_index[job_die] <= snap_tag[4:3] == `OWNER_INDEX;
             end
             if (act_chain_clear)
                 die_chain[job_die] <= 1'b0;
-            if (act_resolve_program)
-                programs_resolved[{job_die, 3'd0} +: 6] <= snap_programs_resolved + 6'd1;
-            if (act_erase_done)
-                erases_done[{job_die, 3'd0} +: 6] <= snap_erases_done + 6'd1;
 
             // Open a read on its first issue, and keep its count across preemptions
             if (act_open_read) begin
-                read_open[job_die]           <= 1'b1;
-                read_tag[{job_die, 3'd0} +: 5]   <= act_new_tag;
-                read_count[{job_die, 3'd0} +: 7] <= 7'd0;
-                read_total[{job_die, 3'd0} +: 7] <= context_cws;
-                read_complete[job_die]       <= 1'b0;
-                read_waiting[job_die]        <= 1'b0;
+                read_open[job_die]                           <= 1'b1;
+                read_count[{job_die, 3'd0} +: 7]   <= 7'd0;
+                read_complete[job_die]                       <= 1'b0;
+                read_waiting[job_die]                        <= 1'b0;
             end
             if (act_wait_read)
                 read_waiting[job_die] <= 1'b1;
@@ -963,96 +1098,33 @@ module tag_engine #(
                 read_waiting[job_die]  <= 1'b0;
                 read_complete[job_die] <= 1'b0;
             end
-
-            // Submission joins the tail of its queue
-            if (act_accept) begin
-                if (act_queue == Q_PROGRAM) begin
-                    program_write_index[{job_die, 3'd0} +: 5] <= snap_program_write + 5'd1;
-                    program_count[{job_die, 3'd0} +: 6]       <= snap_program_count + 6'd1;
-                    if (snap_program_count == 6'd0)
-                        program_head[{job_die, 4'd0} +: 14] <= act_queue_entry;
-                    programs_submitted[{job_die, 3'd0} +: 6] <= snap_programs_submitted + 6'd1;
-                end else begin
-                    other_write_index[{job_die, 3'd0} +: 5] <= snap_other_write + 5'd1;
-                    other_count[{job_die, 3'd0} +: 6]       <= snap_other_count + 6'd1;
-                    if (snap_other_count == 6'd0)
-                        other_head[{job_die, 4'd0} +: 14] <= act_queue_entry;
-                    if (act_queue_entry[2:0] == ERASE_OP)
-                        erases_submitted[{job_die, 3'd0} +: 6] <= snap_erases_submitted + 6'd1;
-                end
-            end
-
-            // Pop a head and load the prefetched entry behind it
-            if (act_pop_program) begin
-                program_read_index[{job_die, 3'd0} +: 5] <= snap_program_read + 5'd1;
-                program_count[{job_die, 3'd0} +: 6]      <= snap_program_count - 6'd1;
-                program_head[{job_die, 4'd0} +: 14]     <= prefetched_program;
-            end
-            if (act_pop_other) begin
-                other_read_index[{job_die, 3'd0} +: 5] <= snap_other_read + 5'd1;
-                other_count[{job_die, 3'd0} +: 6]      <= snap_other_count - 6'd1;
-                other_head[{job_die, 4'd0} +: 14]     <= prefetched;
-            end
         end
 
-        // Flash reset aborts everything outstanding
-        if (flash_abort) begin
-            for (di = 0; di < 16; di = di + 1) begin
-                die_epoch[4 * di +: 4] <= die_epoch[4 * di +: 4] + 4'd1;
-                programs_resolved[8 * di +: 6] <= programs_submitted[8 * di +: 6] - {5'd0, die_chain[di]};
-                erases_done[8 * di +: 6]       <= erases_submitted[8 * di +: 6];
-            end
-        end
+        // Flash reset clears the flags here and the die words in the sweep
         // Keep each chained program, whose data is already in its die, for the FLUSH after the RESET
         if (flash_reset_core) begin
-            die_busy            <= 16'd0;
-            die_data_done       <= 16'd0;
-            die_need_reset      <= 16'hFFFF;
-            die_need_train      <= 16'd0;
-            die_internal        <= 16'd0;
-            read_open           <= 16'd0;
-            read_complete       <= 16'd0;
-            read_waiting        <= 16'd0;
-            idle_ticks          <= 32'd0;
-            program_write_index <= 128'd0;
-            program_read_index  <= 128'd0;
-            program_count       <= 128'd0;
-            other_write_index   <= 128'd0;
-            other_read_index    <= 128'd0;
-            other_count         <= 128'd0;
+            die_busy        <= 16'd0;
+            die_reading     <= 16'd0;
+            die_need_reset  <= 16'hFFFF;
+            die_need_train  <= 16'd0;
+            read_open       <= 16'd0;
+            read_complete   <= 16'd0;
+            read_waiting    <= 16'd0;
+            idle_ticks      <= 32'd0;
         end
 
         if (rst_core) begin
-            die_busy            <= 16'd0;
-            die_op              <= 64'd0;
-            die_tag             <= 128'd0;
-            die_epoch           <= 64'd0;
-            die_data_done       <= 16'd0;
-            die_chain           <= 16'd0;
-            die_chain_tag       <= 128'd0;
-            die_chain_index     <= 16'd0;
-            die_need_reset      <= 16'hFFFF;
-            die_need_train      <= 16'd0;
-            die_internal        <= 16'd0;
-            read_open           <= 16'd0;
-            read_tag            <= 128'd0;
-            read_count          <= 128'd0;
-            read_total          <= 128'd0;
-            read_complete       <= 16'd0;
-            read_waiting        <= 16'd0;
-            programs_submitted  <= 128'd0;
-            programs_resolved   <= 128'd0;
-            erases_submitted    <= 128'd0;
-            erases_done         <= 128'd0;
-            idle_ticks          <= 32'd0;
-            program_write_index <= 128'd0;
-            program_read_index  <= 128'd0;
-            program_count       <= 128'd0;
-            program_head        <= 256'd0;
-            other_write_index   <= 128'd0;
-            other_read_index    <= 128'd0;
-            other_count         <= 128'd0;
-            other_head          <= 256'd0;
+            die_busy         <= 16'd0;
+            die_reading      <= 16'd0;
+            die_chain        <= 16'd0;
+            die_chain_index  <= 16'd0;
+            die_need_reset   <= 16'hFFFF;
+            die_need_train   <= 16'd0;
+            read_open        <= 16'd0;
+            read_count       <= 128'd0;
+            read_complete    <= 16'd0;
+            read_waiting     <= 16'd0;
+            idle_ticks       <= 32'd0;
         end
     end
 
@@ -1096,31 +1168,151 @@ module tag_engine #(
     end
 
     // ------------------------------------------------------------------
+    // Die sweep
+
+    // Hold the sets of the last commit until written, so the sweep sees them
+    reg        pending_valid;
+    reg        pending_busy;
+    reg [3:0]  pending_die;
+    reg [4:0]  pending_tag;
+    wire [3:0] lane_set;
+    wire [3:0] lane_conflict;
+
+    always @(posedge clk_core) begin
+        if (lane_set != 4'd0)
+            pending_valid <= 1'b0;
+        if (commit && (act_complete || act_accept)) begin
+            pending_valid <= 1'b1;
+            pending_busy  <= act_accept;
+            pending_die   <= job_die;
+            pending_tag   <= act_accept ? job_tag : act_complete_tag;
+        end
+        if (rst_core)
+            pending_valid <= 1'b0;
+    end
+
+    // Step one die a cycle, and wait while an owner retires a tag of another die
+    assign sweep_step = sweep_active && !rst_core && lane_conflict == 4'd0;
+
+    always @(posedge clk_core) begin
+        if (pick_done)
+            table_die <= done_pick;
+        else if (pick_issue)
+            table_die <= issue_pick;
+        if (stage == ST_START)
+            table_die <= start_die;
+
+        if (sweep_wanted && !pending_valid) begin
+            sweep_wanted <= 1'b0;
+            sweep_active <= 1'b1;
+            sweep_clear  <= 1'b0;
+            table_die    <= 4'd0;
+        end
+        if (sweep_step) begin
+            table_die <= table_die + 4'd1;
+            if (table_die == 4'd15)
+                sweep_active <= 1'b0;
+        end
+
+        // A second flash reset starts the abort sweep again, but a clearing sweep covers it
+        if (flash_abort && !(sweep_active && sweep_clear)) begin
+            sweep_wanted <= 1'b1;
+            sweep_active <= 1'b0;
+        end
+        if (rst_core) begin
+            sweep_wanted <= 1'b0;
+            sweep_active <= 1'b1;
+            sweep_clear  <= 1'b1;
+            table_die    <= 4'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Busy, completion and abort words
+    // Each word holds one die's 32 tags as four owner lanes of 8 bits. Each lane is its own RAM with one write a
+    // cycle, because the four owners retire on different dies in the same cycle. A retire, the pending set and the
+    // sweep's step share a lane's write when they are on one die; otherwise the retire goes first.
+
+    reg  [35:0] cpl_index;
+    reg  [3:0]  cpl_state_present;
+    reg  [15:0] owner_die;
+    wire [3:0]  retire;
+    wire [31:0] busy_word;
+    wire [63:0] done_dies;
+    wire [31:0] done_search;
+    wire [31:0] abort_search;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : lane
+            wire [3:0] retire_die = cpl_index[9 * g + 5 +: 4];
+            wire [7:0] retire_bit = 8'd1 << cpl_index[9 * g +: 3];
+            assign retire[g] = cpl_state_present[g] && cpl_ready[g] && !reject_pending[g] && !rst_core;
+            assign lane_set[g] = pending_valid && pending_tag[4:3] == g && !sweep_active
+                                 && (!retire[g] || retire_die == pending_die);
+            assign lane_conflict[g] = retire[g] && retire_die != table_die;
+
+            wire [3:0] address = retire[g] ? retire_die : sweep_active ? table_die : pending_die;
+            wire       write   = retire[g] || sweep_step || lane_set[g];
+
+            wire [7:0] busy_old;
+            wire [7:0] done_old;
+            wire [7:0] abort_old;
+            wire [7:0] cleared    = retire[g] ? retire_bit : 8'd0;
+            wire [7:0] set_bit    = lane_set[g] ? 8'd1 << pending_tag[2:0] : 8'd0;
+            wire [7:0] chain_bit  = die_chain[table_die] && state_chain_tag[4:3] == g ? 8'd1 << state_chain_tag[2:0] : 8'd0;
+            wire       wipe       = sweep_step && sweep_clear;
+
+            // The abort set is taken from the busy tags whose bits are not yet set
+            wire [7:0] aborted    = sweep_step && !sweep_clear ? busy_old & ~done_old & ~chain_bit : 8'd0;
+            wire [7:0] busy_new   = wipe ? 8'd0 : (busy_old & ~cleared) | (pending_busy ? set_bit : 8'd0);
+            wire [7:0] done_new   = wipe ? 8'd0 : (done_old & ~cleared) | (pending_busy ? 8'd0 : set_bit) | aborted;
+            wire [7:0] abort_new  = wipe ? 8'd0 : (abort_old & ~cleared) | aborted;
+
+            tag_ram #(.WIDTH(8), .DEPTH_LOG2(4), .READ_PORTS(2)) busy_ram (
+                .clk(clk_core), .write(write), .write_address(address), .write_data(busy_new),
+                .read_address({table_die, address}), .read_data({busy_word[8 * g +: 8], busy_old})
+            );
+            tag_ram #(.WIDTH(8), .DEPTH_LOG2(4), .READ_PORTS(2)) done_ram (
+                .clk(clk_core), .write(write), .write_address(address), .write_data(done_new),
+                .read_address({owner_die[4 * g +: 4], address}), .read_data({done_search[8 * g +: 8], done_old})
+            );
+            tag_ram #(.WIDTH(8), .DEPTH_LOG2(4), .READ_PORTS(2)) abort_ram (
+                .clk(clk_core), .write(write), .write_address(address), .write_data(abort_new),
+                .read_address({owner_die[4 * g +: 4], address}), .read_data({abort_search[8 * g +: 8], abort_old})
+            );
+
+            // Dies with a completion for this owner
+            reg [15:0] dies;
+            always @(posedge clk_core) begin
+                if (write)
+                    dies[address] <= done_new != 8'd0;
+                if (rst_core)
+                    dies <= 16'd0;
+            end
+            assign done_dies[16 * g +: 16] = dies;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
     // Completion ports
 
     reg  [3:0]   cpl_state_select;
-    reg  [3:0]   cpl_state_present;
-    reg  [63:0]  cpl_index;
     reg  [127:0] cpl_word;
     reg  [3:0]   status_wait;
-    reg  [511:0] retire_mask;
     reg  [6:0]   found_index [0:3];
     reg  [3:0]   found_any;
     reg  [1:0]   status_grant;
     reg          status_granted;
     integer o;
     integer og;
-    integer orr;
     integer oc;
     integer os;
-    integer ks;
 
-    // Lowest done tag of each owner, found over four registered steps
-    reg  [63:0] die_has_done;
-    reg  [15:0] owner_die;
+    // Lowest done tag of each owner, found over three registered steps
+    wire        search_hold = rst_core || sweep_wanted || sweep_active;
+    reg  [3:0]  owner_die_valid;
     reg  [15:0] owner_tags_die;
     reg  [3:0]  owner_tags_valid;
-    reg  [3:0]  owner_die_valid;
     reg  [31:0] owner_tags;
     reg  [31:0] owner_aborts;
     reg  [27:0] candidate;
@@ -1138,29 +1330,26 @@ module tag_engine #(
         end
     endfunction
 
+    // A retire drops the steps that read the lane before its write
     always @(posedge clk_core) begin
         for (os = 0; os < 4; os = os + 1) begin
-            for (ks = 0; ks < 16; ks = ks + 1)
-                die_has_done[16 * os + ks] <= |done_bitmap[32 * ks + 8 * os +: 8];
-            owner_die[4 * os +: 4]  <= lowest16(die_has_done[16 * os +: 16]);
-            owner_die_valid[os]     <= die_has_done[16 * os +: 16] != 16'd0;
-            owner_tags[8 * os +: 8] <= done_bitmap[{owner_die[4 * os +: 4], os[1:0], 3'd0} +: 8];
-            owner_aborts[8 * os +: 8] <= abort_mask[{owner_die[4 * os +: 4], os[1:0], 3'd0} +: 8];
+            owner_die[4 * os +: 4]      <= lowest16(done_dies[16 * os +: 16]);
+            owner_die_valid[os]         <= done_dies[16 * os +: 16] != 16'd0 && !search_hold;
+            owner_tags[8 * os +: 8]     <= done_search[8 * os +: 8];
+            owner_aborts[8 * os +: 8]   <= abort_search[8 * os +: 8];
             owner_tags_die[4 * os +: 4] <= owner_die[4 * os +: 4];
-            owner_tags_valid[os]    <= owner_die_valid[os];
-            candidate_aborted[os] <= owner_aborts[{os[1:0], lowest8(owner_tags[8 * os +: 8])}];
-            candidate[7 * os +: 7]  <= {owner_tags_die[4 * os +: 4], lowest8(owner_tags[8 * os +: 8])};
-            candidate_valid[os]     <= owner_tags_valid[os] && owner_tags[8 * os +: 8] != 8'd0;
+            owner_tags_valid[os]        <= owner_die_valid[os] && !retire[os] && !search_hold;
+            candidate_aborted[os]       <= owner_aborts[{os[1:0], lowest8(owner_tags[8 * os +: 8])}];
+            candidate[7 * os +: 7]      <= {owner_tags_die[4 * os +: 4], lowest8(owner_tags[8 * os +: 8])};
+            candidate_valid[os]         <= owner_tags_valid[os] && owner_tags[8 * os +: 8] != 8'd0
+                                           && !retire[os] && !search_hold;
         end
     end
 
-    // The candidate can be up to three cycles old, so its bit is checked again
     always @(*) begin
         for (o = 0; o < 4; o = o + 1) begin
             found_index[o] = candidate[7 * o +: 7];
-            found_any[o]   = candidate_valid[o]
-                && done_bitmap[{candidate[7 * o + 3 +: 4], o[1:0], candidate[7 * o +: 3]}]
-                && !(cpl_state_present[o] && cpl_ready[o]);
+            found_any[o]   = candidate_valid[o] && !(cpl_state_present[o] && cpl_ready[o]);
         end
     end
 
@@ -1175,27 +1364,20 @@ module tag_engine #(
             end
     end
 
-    always @(*) begin
-        retire_mask = 512'd0;
-        for (orr = 0; orr < 4; orr = orr + 1)
-            if (cpl_state_present[orr] && cpl_ready[orr] && !reject_pending[orr])
-                retire_mask[{cpl_index[16 * orr +: 9]}] = 1'b1;
-    end
-
     assign cpl_valid = cpl_state_present | reject_pending;
 
     genvar oo;
     generate
         for (oo = 0; oo < 4; oo = oo + 1) begin : completion_out
             assign cpl_data[32 * oo +: 32] = reject_pending[oo]
-                ? {reject_info[16 * oo +: 9], `CPL_REJECTED, 8'd0, 12'd0}
+                ? {reject_info[9 * oo +: 9], `CPL_REJECTED, 8'd0, 12'd0}
                 : cpl_word[32 * oo +: 32];
         end
     endgenerate
 
     always @(posedge clk_core) begin
         if (status_granted)
-            status_read_address <= cpl_index[{status_grant, 4'd0} +: 9];
+            status_read_address <= cpl_index[9 * status_grant +: 9];
 
         for (oc = 0; oc < 4; oc = oc + 1) begin
             // Rejections go out ahead of completions
@@ -1207,7 +1389,7 @@ module tag_engine #(
                 cpl_state_select[oc]  <= 1'b0;
             end else if (!cpl_state_select[oc] && found_any[oc]) begin
                 cpl_state_select[oc] <= 1'b1;
-                cpl_index[16 * oc +: 9] <= {found_index[oc][6:3], oc[1:0], found_index[oc][2:0]};
+                cpl_index[9 * oc +: 9] <= {found_index[oc][6:3], oc[1:0], found_index[oc][2:0]};
                 cpl_aborted[oc] <= candidate_aborted[oc];
                 status_wait[oc] <= 1'b1;
             end
@@ -1221,13 +1403,13 @@ module tag_engine #(
             cpl_state_present[status_done_owner] <= 1'b1;
             cpl_word[{status_done_owner, 5'd0} +: 32] <=
                 cpl_aborted[status_done_owner]
-                ? {cpl_index[{status_done_owner, 4'd0} +: 9], `CPL_ABORTED, 8'd0, 12'd0}
-                : {cpl_index[{status_done_owner, 4'd0} +: 9], status_read, 12'd0};
+                ? {cpl_index[9 * status_done_owner +: 9], `CPL_ABORTED, 8'd0, 12'd0}
+                : {cpl_index[9 * status_done_owner +: 9], status_read, 12'd0};
         end
 
         if (commit && act_reject) begin
             reject_pending[job_owner] <= 1'b1;
-            reject_info[{job_owner, 4'd0} +: 9] <= accept_index;
+            reject_info[9 * job_owner +: 9] <= accept_index;
         end
 
         if (rst_core) begin
@@ -1249,60 +1431,6 @@ module tag_engine #(
         if (rst_core) begin
             status_pending   <= 1'b0;
             status_wait_done <= 1'b0;
-        end
-    end
-
-    // Bitmap, busy and abort masks: clear, then set, in one update
-    // Sets are applied a cycle after the commit to keep the 512-bit decode off the job path.
-    reg         pending_set;
-    reg  [8:0]  pending_set_index;
-    reg         pending_accept;
-    reg  [8:0]  pending_accept_index;
-    reg  [511:0] set_mask;
-    reg  [511:0] accept_mask;
-    reg  [511:0] abort_set;
-
-    always @(posedge clk_core) begin
-        pending_set          <= commit && act_complete;
-        pending_set_index    <= complete_index;
-        pending_accept       <= commit && act_accept;
-        pending_accept_index <= accept_index;
-        if (rst_core) begin
-            pending_set    <= 1'b0;
-            pending_accept <= 1'b0;
-        end
-    end
-
-    // Chained programs survive a flash reset
-    reg [511:0] chain_mask;
-    integer dc;
-
-    always @(*) begin
-        chain_mask = 512'd0;
-        for (dc = 0; dc < 16; dc = dc + 1)
-            if (die_chain[dc])
-                chain_mask[{dc[3:0], die_chain_tag[8 * dc +: 5]}] = 1'b1;
-    end
-
-    // A tag accepted in the abort cycle is aborted too, because its queue entry is gone
-    always @(*) begin
-        set_mask = 512'd0;
-        if (pending_set)
-            set_mask[pending_set_index] = 1'b1;
-        accept_mask = 512'd0;
-        if (pending_accept)
-            accept_mask[pending_accept_index] = 1'b1;
-        abort_set = flash_abort ? ((busy_mask | accept_mask) & ~done_bitmap & ~set_mask & ~chain_mask) : 512'd0;
-    end
-
-    always @(posedge clk_core) begin
-        done_bitmap <= (done_bitmap & ~retire_mask) | set_mask | abort_set;
-        abort_mask  <= (abort_mask & ~retire_mask) | abort_set;
-        busy_mask   <= (busy_mask & ~retire_mask) | accept_mask;
-        if (rst_core) begin
-            done_bitmap <= 512'd0;
-            abort_mask  <= 512'd0;
-            busy_mask   <= 512'd0;
         end
     end
 
@@ -1346,7 +1474,7 @@ module tag_engine #(
                     route_die   <= header_die;
                 end
             RT_DECIDE:
-                if (!draining && read_open[header_die] && read_tag[{header_die, 3'd0} +: 5] == header_tag)
+                if (!draining && read_open[route_die] && route_read_tag == header_tag)
                     route_state <= RT_FORWARD;
                 else
                     route_state <= RT_DROP;
@@ -1370,13 +1498,18 @@ module tag_engine #(
 
     wire        reg_mine = reg_valid && reg_addr[15:8] == 8'h03;
     reg  [31:0] die_word;
-    wire [3:0]  reg_die = reg_addr[5:2];
+    wire [2:0]  register_op;
+    wire [4:0]  register_tag;
+    wire [3:0]  register_epoch;
+    wire [5:0]  register_program_count;
+    wire [5:0]  register_other_count;
+
+    assign {register_other_count, register_program_count, register_epoch, register_tag, register_op} = register_word[23:0];
 
     always @(*) begin
-        die_word = {3'd0, other_count[{reg_die, 3'd0} +: 6], program_count[{reg_die, 3'd0} +: 6],
+        die_word = {3'd0, register_other_count, register_program_count,
                     preempt_level[reg_die], read_open[reg_die], die_need_reset[reg_die],
-                    die_chain[reg_die], die_epoch[{reg_die, 2'd0} +: 4], die_tag[{reg_die, 3'd0} +: 5],
-                    die_op[{reg_die, 2'd0} +: 3], die_busy[reg_die]};
+                    die_chain[reg_die], register_epoch, register_tag, register_op, die_busy[reg_die]};
     end
 
     always @(posedge clk_core) begin

@@ -769,13 +769,16 @@ module tb_tag_engine;
         submit(0, `OP_PROGRAM, 11, 0, 2, 0, 1);
         // An OP_DONE of an older epoch, sent while the program is on the bus
         cycles(20);
+        // Take the die's epoch from DIE_STATE
+        reg_read(16'h0340 + 16'd4 * 16'd11, value, acked);
+        if (!acked) fail("no DIE_STATE of die 11");
         fake = 64'd0;
         fake[`DESC_TAG] = 0;
-        fake[`DESC_EPOCH] = dut.die_epoch[4 * 11 +: 4] - 4'd1;
+        fake[`DESC_EPOCH] = value[12:9] - 4'd1;
         @(posedge clk_flash);
         event_queue[3].push_back(event_word(`EVT_OP_DONE, 11, fake, 8'h60, 0));
         fake[`DESC_TAG] = 5;
-        fake[`DESC_EPOCH] = dut.die_epoch[4 * 11 +: 4];
+        fake[`DESC_EPOCH] = value[12:9];
         event_queue[3].push_back(event_word(`EVT_DATA_DONE, 11, fake, 8'h00, 0));
         wait_idle();
         expect_status(11, 0, `CPL_OK);
