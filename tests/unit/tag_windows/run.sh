@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Tag engine read window tests
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+build=${TAG_WINDOWS_BUILD:-build/unit/tag_windows}
+engine=${TAG_ENGINE:-rtl/tag/tag_engine.v}
+mkdir -p "$build"
+passed=0
+failed=0
+
+if ! command -v verilator > /dev/null; then
+  echo "tag_windows: verilator not found"
+  echo "tag_windows: 0 passed, 1 failed"
+  exit 1
+fi
+
+# Build against the engine's defaults when it has no time base
+defines=""
+if ! sed -n '/^module tag_engine/,/);/p' "$engine" | grep -q "lent_units"; then
+  echo "tag_windows: $engine has no lent_units port, building without it at 90 cycles per microsecond"
+  defines="-DENGINE_WITHOUT_WINDOWS"
+fi
+
+echo "tag_windows: building the testbench"
+rtl="rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v $engine"
+for extra in rtl/tag/tag_ram.v rtl/tag/read_window.v; do
+  [ -e "$extra" ] && rtl="$rtl $extra"
+done
+if ! verilator --binary --timing -j 3 --output-split 5000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+     -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Irtl/include $defines \
+     $rtl tests/unit/tag_windows/tb_tag_windows.sv --top-module tb_tag_windows \
+     -Mdir "$build/obj" -o tb > "$build/build.log" 2>&1; then
+  grep -m5 "%Error" "$build/build.log"
+  echo "tag_windows: testbench did not build (see $build/build.log)"
+  echo "tag_windows: 0 passed, 1 failed"
+  exit 1
+fi
+
+tests="${TESTS:-window_arithmetic no_recording read_first read_first_program_older read_first_slack_short
+       read_first_late_limit read_first_lent_units late_preempt preempt_at_once preempt_no_budget resume quiesce
+       flash_reset core_reset}"
+
+for name in $tests; do
+  echo "tag_windows: running $name"
+  if timeout 600 "$build/obj/tb" +test="$name" > "$build/$name.log" 2>&1 \
+     && grep -q "^PASS $name" "$build/$name.log"; then
+    grep "^tag_windows: $name:" "$build/$name.log" | tail -3
+    passed=$((passed + 1))
+  else
+    grep -m8 "^FAIL\|%Error" "$build/$name.log"
+    echo "tag_windows: $name FAILED (see $build/$name.log)"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "tag_windows: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,1413 @@
+// Tag engine read window testbench
+
+`timescale 1ns / 1ps
+
+`include "robin_defs.vh"
+
+module tb_tag_windows;
+
+    // An engine without the time base runs at its own 90 cycles per microsecond
+`ifdef ENGINE_WITHOUT_WINDOWS
+    localparam int CYCLES_PER_US = 90;
+    localparam int IDLE_LOG2 = 21;
+`else
+    localparam int CYCLES_PER_US = 8;
+    localparam int IDLE_LOG2 = 17;
+`endif
+    localparam int UNIT_US = 215;
+    localparam int ACTIVE_US = 17 * UNIT_US;
+
+    // Register addresses
+    localparam logic [15:0] REG_STALE = 16'h0304, REG_READ_LIMIT = 16'h0314, REG_LATE_LIMIT = 16'h031C,
+                            REG_TPROG = 16'h0320, REG_TR = 16'h0324, REG_SLACK = 16'h0328,
+                            REG_LATE_UNITS = 16'h032C, REG_DEFERRED = 16'h0330, REG_DIE_STATE = 16'h0340;
+
+    // Clocks and resets
+    logic clk_core = 1'b0;
+    logic clk_flash = 1'b0;
+    logic rst_core = 1'b1;
+    logic rst_flash = 1'b1;
+
+    always #5.555 clk_core = ~clk_core;
+    always #6.25 clk_flash = ~clk_flash;
+
+    // Ports
+    logic [3:0]   sub_valid = 4'd0;
+    wire  [3:0]   sub_ready;
+    logic [255:0] sub_data = 256'd0;
+    wire  [3:0]   cpl_valid;
+    logic [3:0]   cpl_ready = 4'hF;
+    wire  [127:0] cpl_data;
+    wire  [3:0]   rd_valid;
+    logic [3:0]   rd_ready = 4'hF;
+    wire  [127:0] rd_data;
+    wire  [3:0]   rd_header, rd_last;
+    wire  [7:0]   desc_valid;
+    logic [7:0]   desc_ready;
+    wire  [511:0] desc_data;
+    logic [7:0]   evt_valid = 8'd0;
+    wire  [7:0]   evt_ready;
+    logic [255:0] evt_data = 256'd0;
+    wire  [15:0]  preempt;
+    wire  [7:0]   peer_reset;
+    logic         dec_valid = 1'b0;
+    wire          dec_ready;
+    logic [31:0]  dec_data = 32'd0;
+    logic         dec_header = 1'b0, dec_last = 1'b0;
+    wire          slot_free_valid;
+    wire  [3:0]   slot_free_id;
+    logic         pf_quiesce = 1'b0;
+    logic [1:0]   lent_units = 2'd0;
+    logic         reg_valid = 1'b0, reg_write = 1'b0;
+    logic [15:0]  reg_addr = 16'd0;
+    logic [31:0]  reg_wdata = 32'd0;
+    wire          reg_ack;
+    wire  [31:0]  reg_rdata;
+
+    tag_engine #(
+        .IDLE_TICK_LOG2(IDLE_LOG2), .DRAIN_LOG2(6)
+`ifndef ENGINE_WITHOUT_WINDOWS
+        , .CYCLES_PER_US(CYCLES_PER_US)
+`endif
+    ) dut (
+        .clk_core(clk_core), .rst_core(rst_core), .clk_flash(clk_flash), .rst_flash(rst_flash),
+        .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_data(sub_data),
+        .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_data(cpl_data),
+        .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
+        .rd_header(rd_header), .rd_last(rd_last),
+        .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_data(desc_data),
+        .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_data(evt_data),
+        .preempt(preempt), .peer_reset(peer_reset),
+        .dec_valid(dec_valid), .dec_ready(dec_ready), .dec_data(dec_data),
+        .dec_header(dec_header), .dec_last(dec_last),
+        .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
+        .pf_quiesce(pf_quiesce),
+`ifndef ENGINE_WITHOUT_WINDOWS
+        .lent_units(lent_units),
+`endif
+        .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack), .reg_rdata(reg_rdata)
+    );
+
+    // ------------------------------------------------------------------
+    // Checks and time
+
+    int     errors = 0;
+    string  test_name;
+    longint now = 0;
+
+    // Count core cycles through every reset, since only differences are compared
+    always @(posedge clk_core) now <= now + 1;
+
+    function automatic longint cyc(input real us);
+        return longint'(us * CYCLES_PER_US);
+    endfunction
+
+    function automatic real us_of(input longint cycles);
+        return real'(cycles) / CYCLES_PER_US;
+    endfunction
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 30) $display("FAIL %0.1f us: %s", us_of(now), message);
+    endtask
+
+    task automatic check(input bit condition, input string message);
+        if (!condition) fail(message);
+    endtask
+
+    task automatic note(input string message);
+        $display("tag_windows: %s: %0.1f us: %s", test_name, us_of(now), message);
+    endtask
+
+    task automatic cycles(input int n);
+        repeat (n) @(posedge clk_core);
+    endtask
+
+    task automatic wait_us(input real us);
+        cycles(int'(cyc(us)));
+    endtask
+
+    task automatic wait_until(input longint t);
+        while (now < t) @(posedge clk_core);
+    endtask
+
+    function automatic int preempt_bit(input int die);
+        return 2 * (die % 8) + die / 8;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Logs
+
+    typedef struct { longint t; int die; int op; int tag; int owner; int slot; int first; int count; } desc_t;
+    typedef struct { longint t; int die; int kind; int tag; int next; } evt_t;
+    typedef struct { longint t; int owner; int die; int tag; int status; } cpl_t;
+    typedef struct { longint t; int die; bit level; } edge_t;
+    typedef struct { longint t; int id; } free_t;
+
+    desc_t desc_log[$];
+    evt_t  evt_log[$];
+    cpl_t  cpl_log[$];
+    edge_t preempt_log[$];
+    free_t free_log[$];
+
+    // Outstanding submissions and the codewords each read has returned
+    bit outstanding[16][32];
+    int read_count[16][32];
+    int read_first[16][32];
+    int cw_seen[16][32][64];
+    int cw_total[16][32];
+    bit expect_reject = 1'b0;
+
+    function automatic int find_desc(input int die, input int op, input int tag, input int from);
+        for (int i = from; i < desc_log.size(); i++)
+            if (desc_log[i].die == die && (op < 0 || desc_log[i].op == op) && (tag < 0 || desc_log[i].tag == tag))
+                return i;
+        return -1;
+    endfunction
+
+    function automatic int count_desc(input int die, input int op, input int from);
+        int n = 0;
+        for (int i = from; i < desc_log.size(); i++)
+            if (desc_log[i].die == die && desc_log[i].op == op) n++;
+        return n;
+    endfunction
+
+    task automatic await_desc(input int die, input int op, input int tag, input int from, input real limit_us,
+                              output int index);
+        longint give_up = now + cyc(limit_us);
+        index = find_desc(die, op, tag, from);
+        while (index < 0 && now < give_up) begin
+            @(posedge clk_core);
+            index = find_desc(die, op, tag, from);
+        end
+    endtask
+
+    function automatic int find_evt(input int die, input int kind, input int from);
+        for (int i = from; i < evt_log.size(); i++)
+            if (evt_log[i].die == die && evt_log[i].kind == kind) return i;
+        return -1;
+    endfunction
+
+    task automatic await_evt(input int die, input int kind, input int from, input real limit_us, output int index);
+        longint give_up = now + cyc(limit_us);
+        index = find_evt(die, kind, from);
+        while (index < 0 && now < give_up) begin
+            @(posedge clk_core);
+            index = find_evt(die, kind, from);
+        end
+    endtask
+
+    function automatic int find_cpl(input int die, input int tag, input int from);
+        for (int i = from; i < cpl_log.size(); i++)
+            if (cpl_log[i].die == die && cpl_log[i].tag == tag) return i;
+        return -1;
+    endfunction
+
+    task automatic await_cpl(input int die, input int tag, input int from, input real limit_us, output int status);
+        longint give_up = now + cyc(limit_us);
+        int index = find_cpl(die, tag, from);
+        while (index < 0 && now < give_up) begin
+            @(posedge clk_core);
+            index = find_cpl(die, tag, from);
+        end
+        status = index < 0 ? -1 : cpl_log[index].status;
+    endtask
+
+    task automatic expect_cpl(input int die, input int tag, input int from, input int status, input real limit_us);
+        int got;
+        await_cpl(die, tag, from, limit_us, got);
+        if (got < 0) fail($sformatf("die %0d tag %0d has no completion", die, tag));
+        else if (got != status)
+            fail($sformatf("die %0d tag %0d completed with status %0d, expected %0d", die, tag, got, status));
+    endtask
+
+    function automatic longint preempt_rise(input int die, input longint after);
+        for (int i = 0; i < preempt_log.size(); i++)
+            if (preempt_log[i].die == die && preempt_log[i].level && preempt_log[i].t >= after) return preempt_log[i].t;
+        return -1;
+    endfunction
+
+    function automatic longint preempt_fall(input int die, input longint after);
+        for (int i = 0; i < preempt_log.size(); i++)
+            if (preempt_log[i].die == die && !preempt_log[i].level && preempt_log[i].t >= after) return preempt_log[i].t;
+        return -1;
+    endfunction
+
+    task automatic await_preempt(input int die, input bit level, input real limit_us, output longint t);
+        longint give_up = now + cyc(limit_us);
+        while (preempt[preempt_bit(die)] != level && now < give_up) @(posedge clk_core);
+        t = preempt[preempt_bit(die)] == level ? now : -1;
+    endtask
+
+    function automatic int frees_of(input int id, input longint after);
+        int n = 0;
+        foreach (free_log[i]) if (free_log[i].id == id && free_log[i].t >= after) n++;
+        return n;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Owners
+
+    always @(posedge clk_core) begin
+        for (int o = 0; o < 4; o++) begin
+            if (cpl_valid[o] && cpl_ready[o] && !rst_core) begin
+                automatic logic [31:0] c = cpl_data[32 * o +: 32];
+                automatic int die = c[`CPL_DIE];
+                automatic int tag = c[`CPL_TAG];
+                automatic int status = c[`CPL_STATUS];
+                cpl_log.push_back('{now, o, die, tag, status});
+                if (status == `CPL_REJECTED) begin
+                    if (!expect_reject) fail($sformatf("owner %0d: die %0d tag %0d rejected", o, die, tag));
+                end else begin
+                    if (!outstanding[die][tag])
+                        fail($sformatf("owner %0d: completion for die %0d tag %0d, which is not outstanding", o, die, tag));
+                    if (read_count[die][tag] > 0 && status == `CPL_OK) begin
+                        automatic int distinct = 0;
+                        for (int cw = read_first[die][tag]; cw < read_first[die][tag] + read_count[die][tag]; cw++)
+                            if (cw_seen[die][tag][cw] != 0) distinct++;
+                        if (distinct != read_count[die][tag] || cw_total[die][tag] != read_count[die][tag])
+                            fail($sformatf("read die %0d tag %0d completed after %0d codewords, %0d of its %0d",
+                                           die, tag, cw_total[die][tag], distinct, read_count[die][tag]));
+                    end
+                    outstanding[die][tag] = 1'b0;
+                end
+            end
+        end
+    end
+
+    logic [31:0] header_word[4];
+
+    always @(posedge clk_core) begin
+        for (int o = 0; o < 4; o++) begin
+            if (rd_valid[o] && rd_ready[o] && !rst_core) begin
+                if (rd_header[o]) begin
+                    header_word[o] = rd_data[32 * o +: 32];
+                    if (header_word[o][`RDH_OWNER] != o)
+                        fail($sformatf("owner %0d got a codeword of owner %0d", o, header_word[o][`RDH_OWNER]));
+                end else if (rd_last[o]) begin
+                    automatic int die = header_word[o][`RDH_DIE];
+                    automatic int tag = header_word[o][`RDH_TAG];
+                    automatic int cw = header_word[o][`RDH_CW];
+                    cw_seen[die][tag][cw]++;
+                    cw_total[die][tag]++;
+                    if (cw_seen[die][tag][cw] > 1)
+                        fail($sformatf("codeword %0d of die %0d tag %0d delivered twice", cw, die, tag));
+                    if (cw < read_first[die][tag] || cw >= read_first[die][tag] + read_count[die][tag])
+                        fail($sformatf("codeword %0d of die %0d tag %0d is outside its read", cw, die, tag));
+                end
+            end
+        end
+    end
+
+    // Slot releases and preempt edges
+    logic [15:0] preempt_seen = 16'd0;
+
+    always @(posedge clk_core) begin
+        if (slot_free_valid) free_log.push_back('{now, slot_free_id});
+        for (int d = 0; d < 16; d++)
+            if (preempt[preempt_bit(d)] != preempt_seen[d]) preempt_log.push_back('{now, d, preempt[preempt_bit(d)]});
+        for (int d = 0; d < 16; d++) preempt_seen[d] <= preempt[preempt_bit(d)];
+    end
+
+    function automatic logic [63:0] sub_word(input int op, input int die, input int tag, input int pair,
+                                               input int page, input int slot, input int first, input int count);
+        logic [63:0] w = 64'd0;
+        w[`SUB_OP] = op;
+        w[`SUB_DIE] = die;
+        w[`SUB_TAG] = tag;
+        w[`SUB_BLOCK_PAIR] = pair;
+        w[`SUB_PAGE] = page;
+        w[`SUB_SLOT] = slot;
+        w[`SUB_CW_FIRST] = first;
+        w[`SUB_CW_COUNT] = count;
+        return w;
+    endfunction
+
+    // Submit on an owner port and return the cycle of acceptance
+    task automatic submit(input int owner, input int op, input int die, input int tag, input int slot,
+                          input int first, input int count, output longint accepted);
+        int waited = 0;
+        @(negedge clk_core);
+        sub_data[64 * owner +: 64] = sub_word(op, die, tag, `FIRST_DATA_BLOCK_PAIR + tag, die, slot, first, count);
+        sub_valid[owner] = 1'b1;
+        #1;
+        while (!sub_ready[owner] && waited < 20000) begin
+            @(negedge clk_core);
+            #1;
+            waited++;
+        end
+        @(posedge clk_core);
+        accepted = now;
+        #1;
+        sub_valid[owner] = 1'b0;
+        if (waited >= 20000) begin
+            fail($sformatf("owner %0d: submission to die %0d never taken", owner, die));
+            accepted = -1;
+            return;
+        end
+        outstanding[die][tag] = 1'b1;
+        read_count[die][tag] = op == `OP_READ ? count : 0;
+        read_first[die][tag] = first;
+        cw_total[die][tag] = 0;
+        for (int i = 0; i < 64; i++) cw_seen[die][tag][i] = 0;
+    endtask
+
+    task automatic submit_program(input int owner, input int die, input int tag, input int slot, output longint accepted);
+        submit(owner, `OP_PROGRAM, die, tag, slot, 0, 64, accepted);
+    endtask
+
+    task automatic submit_read(input int die, input int tag, input int first, input int count, output longint accepted);
+        submit(1, `OP_READ, die, tag, 0, first, count, accepted);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Registers
+
+    task automatic reg_read(input logic [15:0] address, output logic [31:0] value, output bit acked);
+        @(posedge clk_core);
+        #1;
+        reg_valid = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = address;
+        @(posedge clk_core);
+        #1;
+        reg_valid = 1'b0;
+        acked = 1'b0;
+        value = 32'hDEAD_BEEF;
+        for (int i = 0; i < 3 && !acked; i++) begin
+            if (reg_ack) begin
+                acked = 1'b1;
+                value = reg_rdata;
+            end
+            @(posedge clk_core);
+            #1;
+        end
+    endtask
+
+    task automatic reg_store(input logic [15:0] address, input logic [31:0] value);
+        @(posedge clk_core);
+        #1;
+        reg_valid = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = address;
+        reg_wdata = value;
+        @(posedge clk_core);
+        #1;
+        reg_valid = 1'b0;
+        reg_write = 1'b0;
+        cycles(2);
+    endtask
+
+    function automatic string reg_name(input logic [15:0] address);
+        case (address)
+            REG_STALE:      return "STALE_EVENTS";
+            REG_LATE_LIMIT: return "LATE_LIMIT";
+            REG_TPROG:      return "ASSUMED_TPROG";
+            REG_TR:         return "ASSUMED_TR";
+            REG_SLACK:      return "READ_SLACK";
+            REG_LATE_UNITS: return "LATE_UNITS";
+            REG_DEFERRED:   return "READS_DEFERRED";
+            default:        return address >= REG_DIE_STATE ? $sformatf("DIE_STATE %0d", (address - REG_DIE_STATE) / 4)
+                                                             : $sformatf("%04h", address);
+        endcase
+    endfunction
+
+    // Read a register field and compare it
+    task automatic expect_reg(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value);
+        logic [31:0] got;
+        bit acked;
+        reg_read(address, got, acked);
+        if (!acked) fail($sformatf("%s did not answer", reg_name(address)));
+        else if ((got & mask) != value)
+            fail($sformatf("%s reads %08h under mask %08h, expected %08h", reg_name(address), got & mask, mask, value));
+    endtask
+
+    task automatic expect_deferred(input bit some);
+        logic [31:0] got;
+        bit acked;
+        reg_read(REG_DEFERRED, got, acked);
+        if (!acked) fail("READS_DEFERRED did not answer");
+        else if (some && got == 0) fail("READS_DEFERRED is 0 after a held read");
+        else if (!some && got != 0) fail($sformatf("READS_DEFERRED is %0d with no read held", got));
+        else note($sformatf("READS_DEFERRED %0d", got));
+    endtask
+
+    task automatic expect_late(input int die, input bit late);
+        expect_reg(REG_DIE_STATE + 16'(4 * die), 32'h2000_0000, late ? 32'h2000_0000 : 32'd0);
+    endtask
+
+    task automatic expect_late_units(input int late, input int lent);
+        expect_reg(REG_LATE_UNITS, 32'h77, 32'((lent << 4) | late));
+    endtask
+
+    task automatic setup(input int tprog, input int tr, input int slack);
+        reg_store(REG_TPROG, tprog);
+        reg_store(REG_TR, tr);
+        reg_store(REG_SLACK, slack);
+        reg_store(REG_READ_LIMIT, 8);
+        reg_store(REG_DEFERRED, 0);
+        reg_store(REG_STALE, 0);
+        note($sformatf("ASSUMED_TPROG %0d, ASSUMED_TR %0d, READ_SLACK %0d us", tprog, tr, slack));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Channel model
+
+    typedef struct {
+        bit          busy;
+        logic [63:0] desc;
+        int          phase;
+        longint      ends_at;
+        int          cw;
+        int          last;
+        int          captured;
+    } die_t;
+
+    die_t dies[16];
+    bit   hold_data[16];
+    bit   hold_done[16];
+    bit   early_preempt[16];
+    logic [31:0] event_queue[8][$];
+    logic [33:0] decoded_queue[$];
+    logic [15:0] die_busy_flag = 16'd0;
+    // A codeword every 20 us keeps up with the decoded stream at 8 cycles per microsecond
+    real  transfer_us = 10.0, done_us = 4.0, tr_us = 10.0, cw_us = 20.0, erase_us = 300.0, short_us = 2.0;
+    logic peer_seen = 1'b0;
+
+    function automatic logic [31:0] event_word(input int kind, input int die, input logic [63:0] desc,
+                                               input int status, input int next);
+        logic [31:0] e = 32'd0;
+        e[`EVT_KIND] = kind;
+        e[`EVT_CHANNEL] = die % 8;
+        e[`EVT_CE] = die / 8;
+        e[`EVT_TAG] = desc[`DESC_TAG];
+        e[`EVT_EPOCH] = desc[`DESC_EPOCH];
+        e[`EVT_STATUS] = status;
+        e[`EVT_NEXT_CW] = next;
+        return e;
+    endfunction
+
+    task automatic send(input int kind, input int die, input int status, input int next);
+        event_queue[die % 8].push_back(event_word(kind, die, dies[die].desc, status, next));
+    endtask
+
+    task automatic deliver(input int die);
+        logic [31:0] h = 32'd0;
+        h[`RDH_OWNER] = dies[die].desc[`DESC_OWNER];
+        h[`RDH_DIE] = die;
+        h[`RDH_TAG] = dies[die].desc[`DESC_TAG];
+        h[`RDH_CW] = dies[die].cw;
+        decoded_queue.push_back({2'b10, h});
+        for (int i = 0; i < 128; i++) decoded_queue.push_back({1'b0, i == 127, 32'h5A00_0000 | (die << 16) | i});
+    endtask
+
+    always @(*)
+        for (int c = 0; c < 8; c++)
+            desc_ready[c] = !rst_flash && !peer_reset[c] && !die_busy_flag[8 * desc_data[64 * c + 59] + c];
+
+    always @(posedge clk_flash) begin
+        peer_seen <= peer_reset[0];
+        if (rst_flash || (peer_reset[0] && !peer_seen)) begin
+            // Drop every descriptor without an event
+            for (int d = 0; d < 16; d++) dies[d].busy = 1'b0;
+            for (int c = 0; c < 8; c++) event_queue[c].delete();
+            decoded_queue.delete();
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                if (evt_valid[c] && evt_ready[c]) begin
+                    automatic logic [31:0] e = event_queue[c].pop_front();
+                    evt_log.push_back('{now, 8 * e[`EVT_CE] + c, e[`EVT_KIND], e[`EVT_TAG], e[`EVT_NEXT_CW]});
+                end
+                if (desc_valid[c] && desc_ready[c]) begin
+                    automatic logic [63:0] dsc = desc_data[64 * c +: 64];
+                    automatic int die = 8 * dsc[`DESC_CE] + c;
+                    desc_log.push_back('{now, die, dsc[`DESC_OP], dsc[`DESC_TAG], dsc[`DESC_OWNER], dsc[`DESC_SLOT],
+                                         dsc[`DESC_CW_FIRST], dsc[`DESC_CW_COUNT]});
+                    dies[die].busy = 1'b1;
+                    dies[die].desc = dsc;
+                    dies[die].phase = 0;
+                    dies[die].cw = dsc[`DESC_CW_FIRST];
+                    dies[die].last = dsc[`DESC_CW_FIRST] + dsc[`DESC_CW_COUNT] - 1;
+                    dies[die].captured = 0;
+                    case (dsc[`DESC_OP])
+                        `OP_PROGRAM: dies[die].ends_at = now + cyc(transfer_us);
+                        `OP_READ:    dies[die].ends_at = now + cyc(tr_us);
+                        `OP_ERASE:   dies[die].ends_at = now + cyc(erase_us);
+                        default:     dies[die].ends_at = now + cyc(short_us);
+                    endcase
+                end
+            end
+            if (dec_valid && dec_ready) void'(decoded_queue.pop_front());
+
+            for (int d = 0; d < 16; d++) begin
+                if (dies[d].busy) begin
+                    automatic bit stop = preempt[preempt_bit(d)];
+                    automatic bit due = now >= dies[d].ends_at;
+                    case (dies[d].desc[`DESC_OP])
+                        `OP_PROGRAM:
+                            if (dies[d].phase == 0 && due && !hold_data[d]) begin
+                                send(`EVT_DATA_DONE, d, 0, 0);
+                                dies[d].phase = 1;
+                                dies[d].ends_at = now + cyc(done_us);
+                            end else if (dies[d].phase == 1 && due && !hold_done[d]) begin
+                                send(`EVT_OP_DONE, d, 8'h40, 0);
+                                dies[d].busy = 1'b0;
+                            end
+                        `OP_READ:
+                            // Page read, then one codeword per step and a stop at each boundary
+                            if (dies[d].phase == 0 && stop && early_preempt[d]) begin
+                                send(`EVT_READ_PREEMPTED, d, 8'h60, dies[d].cw);
+                                dies[d].busy = 1'b0;
+                            end else if (dies[d].phase == 0 && due) begin
+                                dies[d].phase = 1;
+                                dies[d].ends_at = now + cyc(cw_us);
+                            end else if (dies[d].phase == 1 && due) begin
+                                deliver(d);
+                                dies[d].captured++;
+                                if (dies[d].cw == dies[d].last) begin
+                                    send(`EVT_OP_DONE, d, 8'h60, 0);
+                                    dies[d].busy = 1'b0;
+                                end else if (stop) begin
+                                    send(`EVT_READ_PREEMPTED, d, 8'h60, dies[d].cw + 1);
+                                    dies[d].busy = 1'b0;
+                                end else begin
+                                    dies[d].cw++;
+                                    dies[d].ends_at = now + cyc(cw_us);
+                                end
+                            end
+                        `OP_ERASE:
+                            if (stop) begin
+                                send(`EVT_ABORTED, d, 8'h60, 0);
+                                dies[d].busy = 1'b0;
+                            end else if (due) begin
+                                send(`EVT_OP_DONE, d, 8'h60, 0);
+                                dies[d].busy = 1'b0;
+                            end
+                        `OP_CHECK_MARKER:
+                            if (due && !hold_done[d]) begin
+                                send(`EVT_OP_DONE, d, 8'h60, 0);
+                                dies[d].busy = 1'b0;
+                            end
+                        default:
+                            if (due) begin
+                                send(`EVT_OP_DONE, d, dies[d].desc[`DESC_OP] == `OP_TRAIN ? 8'h05 : 8'h60, 0);
+                                dies[d].busy = 1'b0;
+                            end
+                    endcase
+                end
+            end
+        end
+
+        for (int c = 0; c < 8; c++) begin
+            evt_valid[c] <= event_queue[c].size() != 0;
+            evt_data[32 * c +: 32] <= event_queue[c].size() != 0 ? event_queue[c][0] : 32'd0;
+        end
+        dec_valid  <= decoded_queue.size() != 0;
+        dec_data   <= decoded_queue.size() != 0 ? decoded_queue[0][31:0] : 32'd0;
+        dec_last   <= decoded_queue.size() != 0 ? decoded_queue[0][32] : 1'b0;
+        dec_header <= decoded_queue.size() != 0 ? decoded_queue[0][33] : 1'b0;
+        for (int d = 0; d < 16; d++) die_busy_flag[d] <= dies[d].busy;
+    end
+
+    // ------------------------------------------------------------------
+    // Scenario helpers
+
+    // Wait for RESET and TRAIN on every die from a log position
+    task automatic await_training(input int from, input real limit_us);
+        longint give_up = now + cyc(limit_us);
+        int trained;
+        do begin
+            cycles(8);
+            trained = 0;
+            for (int d = 0; d < 16; d++) if (find_desc(d, `OP_TRAIN, -1, from) >= 0) trained++;
+        end while (trained < 16 && now < give_up);
+        check(trained == 16, $sformatf("%0d of 16 dies trained", trained));
+        for (int d = 0; d < 16; d++) begin
+            automatic int first = find_desc(d, -1, -1, from);
+            automatic int second = first < 0 ? -1 : find_desc(d, -1, -1, first + 1);
+            if (first < 0 || desc_log[first].op != `OP_RESET)
+                fail($sformatf("die %0d: first descriptor after the reset is not RESET", d));
+            else if (second < 0 || desc_log[second].op != `OP_TRAIN)
+                fail($sformatf("die %0d: second descriptor after the reset is not TRAIN", d));
+        end
+        wait_us(4);
+    endtask
+
+    // Check that a READ was issued, after a FLUSH when one is needed
+    task automatic expect_read_issued(input int die, input int tag, input int from, input real limit_us,
+                                      input bit flush_first, output longint issued);
+        int r;
+        await_desc(die, `OP_READ, tag, from, limit_us, r);
+        issued = r < 0 ? -1 : desc_log[r].t;
+        if (r < 0) fail($sformatf("die %0d: read tag %0d not issued within %0.0f us", die, tag, limit_us));
+        else begin
+            automatic int f = find_desc(die, `OP_FLUSH, -1, from);
+            if (flush_first && (f < 0 || f > r)) fail($sformatf("die %0d: read issued without a FLUSH before it", die));
+            if (flush_first) note($sformatf("die %0d read tag %0d issued after its FLUSH", die, tag));
+            else note($sformatf("die %0d read tag %0d issued", die, tag));
+        end
+    endtask
+
+    task automatic expect_read_held(input int die, input int from, input string why);
+        int r = find_desc(die, `OP_READ, -1, from);
+        int f = find_desc(die, `OP_FLUSH, -1, from);
+        if (r >= 0) fail($sformatf("die %0d: read issued at %0.1f us although %s", die, us_of(desc_log[r].t), why));
+        if (f >= 0) fail($sformatf("die %0d: FLUSH issued at %0.1f us although %s", die, us_of(desc_log[f].t), why));
+        if (r < 0 && f < 0) note($sformatf("die %0d read held back (%s)", die, why));
+    endtask
+
+    // Striper units die by die in stripe order
+    longint accept_time[16];
+    longint done_time[16];
+
+    task automatic record_units(input int first_die, input int units, input real spacing_us, input int tag);
+        longint start = now;
+        for (int u = 0; u < units; u++) begin
+            automatic int die = (first_die + u) % 16;
+            automatic int from = evt_log.size();
+            automatic int e;
+            wait_until(start + cyc(u * spacing_us));
+            submit_program(0, die, tag, die, accept_time[die]);
+            await_evt(die, `EVT_OP_DONE, from, 60, e);
+            done_time[die] = e < 0 ? -1 : evt_log[e].t;
+            check(e >= 0, $sformatf("die %0d: unit program has no OP_DONE", die));
+        end
+        note($sformatf("%0d units recorded from die %0d, %0.0f us apart", units, first_die, spacing_us));
+    endtask
+
+    // A die kept busy by a held CHECK_MARKER, with a READ and a striper PROGRAM queued behind it
+    task automatic blocked_die(input int die, input bit program_first, input int count, output longint program_at);
+        longint t;
+        int m = desc_log.size();
+        int index;
+        hold_done[die] = 1'b1;
+        submit(3, `OP_CHECK_MARKER, die, 24, 0, 0, 1, t);
+        await_desc(die, `OP_CHECK_MARKER, 24, m, 10, index);
+        check(index >= 0, $sformatf("die %0d: CHECK_MARKER not issued", die));
+        if (program_first) submit_program(0, die, 0, die, program_at);
+        submit_read(die, 8, 0, count, t);
+        if (!program_first) begin
+            wait_us(2);
+            submit_program(0, die, 0, die, program_at);
+        end
+    endtask
+
+    // Release the die and report which descriptor came first
+    task automatic release_die(input int die, output int first_op);
+        int m = desc_log.size();
+        int index;
+        hold_done[die] = 1'b0;
+        first_op = -1;
+        index = -1;
+        for (int n = 0; n < 30 && index < 0; n++) begin
+            await_desc(die, -1, -1, m, 1, index);
+            if (index >= 0 && desc_log[index].op == `OP_CHECK_MARKER) begin
+                m = index + 1;
+                index = -1;
+            end
+        end
+        if (index >= 0) first_op = desc_log[index].op;
+    endtask
+
+    // Wait ends_at a reading die has delivered a number of codewords
+    task automatic await_captured(input int die, input int codewords, input real limit_us);
+        longint give_up = now + cyc(limit_us);
+        while (dies[die].captured < codewords && now < give_up) @(posedge clk_core);
+    endtask
+
+    function automatic string op_name(input int op);
+        case (op)
+            `OP_PROGRAM: return "PROGRAM";
+            `OP_FLUSH:   return "FLUSH";
+            `OP_READ:    return "READ";
+            `OP_ERASE:   return "ERASE";
+            `OP_RESET:   return "RESET";
+            `OP_TRAIN:   return "TRAIN";
+            `OP_CHECK_MARKER: return "CHECK_MARKER";
+            -1:          return "nothing";
+            default:     return $sformatf("op %0d", op);
+        endcase
+    endfunction
+
+    task automatic expect_first(input int die, input int first_op, input int wanted);
+        if (first_op != wanted)
+            fail($sformatf("die %0d: %s issued first, expected %s", die, op_name(first_op), op_name(wanted)));
+        else note($sformatf("die %0d: %s issued first", die, op_name(first_op)));
+    endtask
+
+    // Check when preempt rose for a die against a window of microseconds
+    task automatic expect_preempt_between(input int die, input longint after, input real low_us, input real high_us);
+        longint t;
+        longint give_up = after + cyc(high_us);
+        t = preempt_rise(die, after);
+        while (t < 0 && now < give_up) begin
+            @(posedge clk_core);
+            t = preempt_rise(die, after);
+        end
+        if (t < 0) fail($sformatf("die %0d: preempt did not rise within %0.0f us", die, high_us));
+        else if (t < after + cyc(low_us) || t > give_up)
+            fail($sformatf("die %0d: preempt rose %0.1f us after its reference, expected %0.0f to %0.0f us",
+                           die, us_of(t - after), low_us, high_us));
+        else note($sformatf("die %0d: preempt rose %0.1f us after its reference", die, us_of(t - after)));
+    endtask
+
+    // Wait for a READ to complete with all of its codewords
+    task automatic expect_read_done(input int die, input int tag, input real limit_us);
+        int status;
+        await_cpl(die, tag, 0, limit_us, status);
+        if (status != `CPL_OK)
+            fail($sformatf("read die %0d tag %0d ended with %0d after %0d of %0d codewords", die, tag, status,
+                           cw_total[die][tag], read_count[die][tag]));
+        else note($sformatf("read die %0d tag %0d completed with %0d codewords", die, tag, cw_total[die][tag]));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Cases
+
+    // Rules 1 and 2 at the edges of their windows while units arrive
+    task automatic test_window_arithmetic();
+        localparam int TR = 20, SLACK = 100, NEED = TR + 60;
+        int m;
+        longint t, last, issued;
+        real limit[16];
+        int k[16];
+        int early_dies[2] = '{2, 8};
+        int late_dies[2] = '{3, 9};
+        setup(300, TR, SLACK);
+
+        // Record units on dies 10 to 1, slower than the link rate
+        record_units(10, 8, 230.0, 0);
+        last = accept_time[1];
+        for (int d = 0; d < 16; d++) k[d] = ((d - 1 - 1 + 32) % 16) + 1;
+        expect_reg(REG_DIE_STATE + 16'(4 * 12), 32'h2000, 32'h2000);
+
+        // Rule 1, a window that fits
+        wait_until(last + cyc(10));
+        m = desc_log.size();
+        submit_read(0, 8, 0, 2, t);
+        expect_read_issued(0, 8, m, 20, 1'b1, issued);
+
+        // Rule 1 at its limit on two dies whose limits differ by the spacing
+        for (int d = 0; d < 16; d++)
+            limit[d] = us_of(last) + k[d] * UNIT_US + SLACK - NEED - us_of(done_time[d]);
+        note($sformatf("ASSUMED_TPROG limits: die 12 %0.1f, die 15 %0.1f us", limit[12], limit[15]));
+        reg_store(REG_TPROG, int'(limit[15]) + 5);
+        reg_store(REG_DEFERRED, 0);
+        m = desc_log.size();
+        submit_read(15, 8, 0, 2, t);
+        submit_read(12, 8, 0, 2, t);
+        expect_read_issued(12, 8, m, 20, 1'b1, issued);
+        wait_us(100);
+        expect_read_held(15, m, "its FLUSH would end after the window");
+        expect_reg(REG_DIE_STATE + 16'(4 * 15), 32'h2000, 32'h2000);
+        expect_deferred(1'b1);
+        reg_store(REG_TPROG, int'(limit[15]) - 5);
+        expect_read_issued(15, 8, m, 10, 1'b1, issued);
+
+        // Rule 2 a few microseconds each side of the limit
+        for (int i = 0; i < 2; i++) begin
+            automatic int early = early_dies[i];
+            automatic int late = late_dies[i];
+            automatic longint edge_early = last + cyc(k[early] * UNIT_US + SLACK - NEED);
+            automatic longint edge_late = last + cyc(k[late] * UNIT_US + SLACK - NEED);
+            wait_until(edge_early - cyc(5));
+            m = desc_log.size();
+            submit_read(early, 8, 0, 2, t);
+            expect_read_issued(early, 8, m, 10, 1'b0, issued);
+            wait_until(edge_late + cyc(5));
+            reg_store(REG_DEFERRED, 0);
+            m = desc_log.size();
+            submit_read(late, 8, 0, 2, t);
+            wait_us(20);
+            expect_read_held(late, m, "its window has closed");
+            expect_deferred(1'b1);
+        end
+
+        // Held reads go when the recording is no longer active
+        wait_until(last + cyc(ACTIVE_US - 6));
+        foreach (late_dies[i]) expect_read_held(late_dies[i], 0, "the recording is still active");
+        m = desc_log.size();
+        wait_until(last + cyc(ACTIVE_US));
+        foreach (late_dies[i]) begin
+            expect_read_issued(late_dies[i], 8, m, 8, 1'b0, issued);
+            if (issued > 0)
+                note($sformatf("die %0d read issued %0.1f us after the recording's last unit", late_dies[i],
+                               us_of(issued - last)));
+        end
+        foreach (early_dies[i]) expect_read_done(early_dies[i], 8, 2000);
+        foreach (late_dies[i]) expect_read_done(late_dies[i], 8, 2000);
+        expect_read_done(0, 8, 2000);
+        expect_read_done(12, 8, 2000);
+        expect_read_done(15, 8, 2000);
+    endtask
+
+    // No recording: even a window that never fits is open
+    task automatic test_no_recording();
+        int m, e;
+        longint t, issued, unit_at;
+        setup(65535, 20, 0);
+
+        // Dies with and without a program result pending
+        m = evt_log.size();
+        submit_program(3, 3, 24, 1, t);
+        await_evt(3, `EVT_OP_DONE, m, 40, e);
+        m = desc_log.size();
+        submit_read(3, 8, 0, 2, t);
+        submit_read(4, 8, 0, 2, t);
+        submit_read(5, 8, 0, 2, t);
+        expect_read_issued(3, 8, m, 10, 1'b1, issued);
+        expect_read_issued(4, 8, m, 10, 1'b0, issued);
+        expect_read_issued(5, 8, m, 10, 1'b0, issued);
+        expect_deferred(1'b0);
+
+        // A striper unit long ago no longer closes a window
+        m = evt_log.size();
+        submit_program(0, 6, 0, 6, unit_at);
+        await_evt(6, `EVT_OP_DONE, m, 40, e);
+        wait_until(unit_at + cyc(100));
+        m = desc_log.size();
+        submit_read(6, 9, 0, 2, t);
+        wait_until(unit_at + cyc(ACTIVE_US - 6));
+        expect_read_held(6, m, "a recording is active and ASSUMED_TPROG is 65535 us");
+        reg_store(REG_DEFERRED, 0);
+        wait_until(unit_at + cyc(ACTIVE_US));
+        expect_read_issued(6, 9, m, 8, 1'b1, issued);
+        m = desc_log.size();
+        submit_read(7, 9, 0, 2, t);
+        submit_read(3, 9, 0, 2, t);
+        expect_read_issued(7, 9, m, 10, 1'b0, issued);
+        expect_read_issued(3, 9, m, 10, 1'b0, issued);
+        wait_us(20);
+        expect_deferred(1'b0);
+        expect_read_done(3, 8, 2000);
+        expect_read_done(6, 9, 2000);
+        expect_read_done(7, 9, 2000);
+    endtask
+
+    // Rule 3: a READ older than the striper PROGRAM goes first and makes the unit late
+    task automatic test_read_first();
+        localparam int SLACK = 200, NEED = 80;
+        longint program_at, issued, t;
+        int first_op, m, m_desc, e, p;
+        setup(300, 20, SLACK);
+        expect_reg(REG_LATE_LIMIT, 32'h3, 32'd2);
+        blocked_die(4, 1'b0, 24, program_at);
+        wait_until(program_at + cyc(SLACK - NEED - 5));
+        m = evt_log.size();
+        m_desc = desc_log.size();
+        release_die(4, first_op);
+        expect_first(4, first_op, `OP_READ);
+        wait_us(2);
+        expect_late(4, 1'b1);
+        expect_late_units(1, 0);
+        expect_preempt_between(4, program_at, SLACK - 5, SLACK + 5);
+        await_evt(4, `EVT_READ_PREEMPTED, m, 30, e);
+        check(e >= 0, "die 4: read not preempted");
+        if (e >= 0) begin
+            note($sformatf("read preempted at codeword %0d", evt_log[e].next));
+            t = preempt_fall(4, evt_log[e].t);
+            check(t >= 0 && t <= evt_log[e].t + cyc(4), "die 4: preempt did not fall after READ_PREEMPTED");
+            await_desc(4, `OP_PROGRAM, 0, m_desc, 10, p);
+            check(p >= 0, "die 4: PROGRAM not issued after READ_PREEMPTED");
+            if (p >= 0) begin
+                automatic int r0 = find_desc(4, `OP_READ, 8, m_desc);
+                automatic int r1 = find_desc(4, `OP_READ, 8, r0 + 1);
+                check(desc_log[p].t >= evt_log[e].t && (r1 < 0 || r1 > p),
+                      "die 4: PROGRAM not the next transfer after READ_PREEMPTED");
+            end
+        end
+        wait_us(3);
+        expect_late(4, 1'b0);
+        expect_late_units(0, 0);
+        expect_read_done(4, 8, 2000);
+    endtask
+
+    task automatic test_read_first_program_older();
+        longint program_at;
+        int first_op;
+        setup(300, 20, 200);
+        blocked_die(5, 1'b1, 8, program_at);
+        wait_until(program_at + cyc(40));
+        release_die(5, first_op);
+        expect_first(5, first_op, `OP_PROGRAM);
+        expect_late(5, 1'b0);
+        expect_late_units(0, 0);
+        expect_read_done(5, 8, 2000);
+    endtask
+
+    task automatic test_read_first_slack_short();
+        localparam int SLACK = 200, NEED = 80;
+        longint program_at;
+        int first_op;
+        setup(300, 20, SLACK);
+        blocked_die(6, 1'b0, 8, program_at);
+        wait_until(program_at + cyc(SLACK - NEED + 5));
+        release_die(6, first_op);
+        expect_first(6, first_op, `OP_PROGRAM);
+        expect_late(6, 1'b0);
+        expect_late_units(0, 0);
+        expect_read_done(6, 8, 2000);
+    endtask
+
+    // LATE_LIMIT 1 with one unit late already
+    task automatic test_read_first_late_limit();
+        localparam int SLACK = 200;
+        longint at7, at9;
+        int first_op;
+        setup(300, 20, SLACK);
+        reg_store(REG_LATE_LIMIT, 1);
+        blocked_die(7, 1'b0, 24, at7);
+        blocked_die(9, 1'b0, 24, at9);
+        wait_until(at7 + cyc(60));
+        release_die(7, first_op);
+        expect_first(7, first_op, `OP_READ);
+        wait_until(at9 + cyc(60));
+        expect_late_units(1, 0);
+        release_die(9, first_op);
+        expect_first(9, first_op, `OP_PROGRAM);
+        expect_late(9, 1'b0);
+        expect_preempt_between(7, at7, SLACK - 5, SLACK + 5);
+        expect_read_done(7, 8, 2000);
+        expect_read_done(9, 8, 2000);
+        expect_late_units(0, 0);
+    endtask
+
+    // Lent journal slots count against the budget
+    task automatic test_read_first_lent_units();
+        localparam int SLACK = 200;
+        longint at10, at11;
+        int first_op, p;
+        setup(300, 20, SLACK);
+        lent_units = 2'd2;
+        cycles(4);
+        expect_late_units(0, 2);
+        blocked_die(10, 1'b0, 8, at10);
+        wait_until(at10 + cyc(60));
+        release_die(10, first_op);
+        expect_first(10, first_op, `OP_PROGRAM);
+        expect_late(10, 1'b0);
+        lent_units = 2'd1;
+        blocked_die(11, 1'b0, 24, at11);
+        wait_until(at11 + cyc(60));
+        release_die(11, first_op);
+        expect_first(11, first_op, `OP_READ);
+        wait_us(2);
+        expect_late_units(1, 1);
+        expect_preempt_between(11, at11, SLACK - 5, SLACK + 5);
+        await_desc(11, `OP_PROGRAM, 0, 0, 40, p);
+        wait_us(3);
+        expect_late_units(0, 1);
+        expect_read_done(10, 8, 2000);
+        expect_read_done(11, 8, 2000);
+        lent_units = 2'd0;
+    endtask
+
+    // Rule 4: a striper PROGRAM for a reading die within the budget
+    task automatic test_late_preempt();
+        localparam int SLACK = 200;
+        longint t, issued, program_at;
+        int m, e, p, q;
+        setup(300, 20, SLACK);
+        m = desc_log.size();
+        submit_read(4, 8, 0, 40, t);
+        expect_read_issued(4, 8, m, 10, 1'b0, issued);
+        wait_us(50);
+        submit_program(0, 4, 0, 4, program_at);
+        wait_us(10);
+        expect_late(4, 1'b1);
+        expect_late_units(1, 0);
+        check(preempt_rise(4, issued) < 0, "die 4: preempt rose before the deadline");
+        m = evt_log.size();
+        expect_preempt_between(4, program_at, SLACK - 5, SLACK + 5);
+        await_evt(4, `EVT_READ_PREEMPTED, m, 30, e);
+        check(e >= 0, "die 4: read not preempted");
+        await_desc(4, `OP_PROGRAM, 0, 0, 20, p);
+        check(p >= 0, "die 4: PROGRAM not issued after the preemption");
+        if (p >= 0 && e >= 0) check(desc_log[p].t >= evt_log[e].t, "die 4: PROGRAM issued before READ_PREEMPTED");
+        wait_us(3);
+        expect_late(4, 1'b0);
+        expect_late_units(0, 0);
+        expect_read_done(4, 8, 2000);
+        q = p < 0 ? -1 : find_desc(4, `OP_READ, 8, p);
+        if (q >= 0 && e >= 0)
+            check(desc_log[q].first == evt_log[e].next && desc_log[q].count == 40 - evt_log[e].next,
+                  $sformatf("die 4: read reissued from codeword %0d count %0d after preemption at %0d",
+                            desc_log[q].first, desc_log[q].count, evt_log[e].next));
+    endtask
+
+    // Index and host PROGRAMs preempt at once
+    task automatic test_preempt_at_once();
+        longint t, issued, program_at;
+        int m;
+        int owners[2] = '{2, 3};
+        int dies_used[2] = '{5, 6};
+        setup(300, 20, 500);
+        foreach (owners[i]) begin
+            automatic int die = dies_used[i];
+            m = desc_log.size();
+            submit_read(die, 8, 0, 30, t);
+            expect_read_issued(die, 8, m, 10, 1'b0, issued);
+            wait_us(40);
+            submit_program(owners[i], die, 8 * owners[i], 3, program_at);
+            expect_preempt_between(die, program_at, 0, 6);
+            expect_late(die, 1'b0);
+            expect_late_units(0, 0);
+            expect_read_done(die, 8, 2000);
+        end
+    endtask
+
+    // A striper PROGRAM without budget preempts at once
+    task automatic test_preempt_no_budget();
+        localparam int SLACK = 300;
+        longint t, issued, program_at, at8;
+        int m;
+        setup(300, 20, SLACK);
+
+        // Budget taken by lent slots
+        lent_units = 2'd2;
+        m = desc_log.size();
+        submit_read(7, 8, 0, 30, t);
+        expect_read_issued(7, 8, m, 10, 1'b0, issued);
+        wait_us(40);
+        submit_program(0, 7, 0, 7, program_at);
+        expect_preempt_between(7, program_at, 0, 6);
+        expect_late(7, 1'b0);
+        expect_late_units(0, 2);
+        expect_read_done(7, 8, 2000);
+        lent_units = 2'd0;
+
+        // Budget taken by a late unit with LATE_LIMIT 1
+        reg_store(REG_LATE_LIMIT, 1);
+        m = desc_log.size();
+        submit_read(8, 8, 0, 50, t);
+        submit_read(9, 8, 0, 30, t);
+        expect_read_issued(8, 8, m, 10, 1'b0, issued);
+        expect_read_issued(9, 8, m, 10, 1'b0, issued);
+        wait_us(30);
+        submit_program(0, 8, 0, 8, at8);
+        wait_us(5);
+        expect_late(8, 1'b1);
+        submit_program(0, 9, 0, 9, program_at);
+        expect_preempt_between(9, program_at, 0, 6);
+        expect_late(9, 1'b0);
+        expect_late_units(1, 0);
+        expect_preempt_between(8, at8, SLACK - 5, SLACK + 5);
+        expect_read_done(8, 8, 2000);
+        expect_read_done(9, 8, 2000);
+        expect_late_units(0, 0);
+    endtask
+
+    // Rule 6: READ_PREEMPTED that names the READ's own first codeword
+    task automatic test_resume();
+        longint t, issued, program_at;
+        logic [31:0] stale;
+        bit acked;
+        int m, e, r;
+        setup(300, 20, 500);
+        tr_us = 30.0;
+        early_preempt[3] = 1'b1;
+
+        // Preempted before it captures a codeword
+        m = desc_log.size();
+        submit_read(3, 8, 2, 10, t);
+        expect_read_issued(3, 8, m, 10, 1'b0, issued);
+        m = evt_log.size();
+        submit_program(2, 3, 16, 1, program_at);
+        await_evt(3, `EVT_READ_PREEMPTED, m, 20, e);
+        check(e >= 0 && evt_log[e].next == 2, "die 3: first preemption did not name codeword 2");
+        r = desc_log.size();
+        await_desc(3, `OP_READ, 8, r, 200, r);
+        check(r >= 0, "die 3: read not reissued after a preemption that named its first codeword");
+        if (r >= 0) begin
+            check(desc_log[r].first == 2 && desc_log[r].count == 10,
+                  $sformatf("die 3: read reissued from %0d count %0d, expected 2 count 10",
+                            desc_log[r].first, desc_log[r].count));
+            note("read reissued unchanged");
+        end
+
+        // Preempted again after three codewords
+        early_preempt[3] = 1'b0;
+        await_captured(3, 3, 200);
+        m = evt_log.size();
+        submit_program(2, 3, 17, 2, program_at);
+        await_evt(3, `EVT_READ_PREEMPTED, m, 30, e);
+        check(e >= 0, "die 3: second preemption not seen");
+        if (e >= 0) note($sformatf("second preemption at codeword %0d", evt_log[e].next));
+
+        // A partial reissue stopped before its first codeword
+        early_preempt[3] = 1'b1;
+        r = desc_log.size();
+        await_desc(3, `OP_READ, 8, r, 200, r);
+        check(r >= 0, "die 3: read not reissued after the second preemption");
+        if (r >= 0 && e >= 0)
+            check(desc_log[r].first == evt_log[e].next && desc_log[r].count == 12 - evt_log[e].next,
+                  "die 3: partial reissue does not start at the first codeword not delivered");
+        m = evt_log.size();
+        submit_program(2, 3, 18, 3, program_at);
+        await_evt(3, `EVT_READ_PREEMPTED, m, 30, e);
+        early_preempt[3] = 1'b0;
+        expect_read_done(3, 8, 2000);
+        for (int cw = 2; cw < 12; cw++)
+            check(cw_seen[3][8][cw] == 1, $sformatf("die 3: codeword %0d delivered %0d times", cw, cw_seen[3][8][cw]));
+        reg_read(REG_STALE, stale, acked);
+        check(acked && stale == 0, $sformatf("STALE_EVENTS reads %0d", stale));
+        tr_us = 10.0;
+    endtask
+
+    // Rule 7: pf_quiesce stops reads and erases
+    task automatic test_quiesce();
+        longint t, issued, quiesce_at;
+        int m, e, index;
+        setup(300, 20, 500);
+        erase_us = 2000.0;
+        m = desc_log.size();
+        submit_read(2, 8, 0, 30, t);
+        submit(3, `OP_ERASE, 3, 24, 0, 0, 1, t);
+        expect_read_issued(2, 8, m, 10, 1'b0, issued);
+        await_desc(3, `OP_ERASE, 24, m, 5, index);
+        check(index >= 0, "die 3: ERASE not issued");
+
+        // An ERASE queued behind a held CHECK_MARKER
+        hold_done[7] = 1'b1;
+        submit(3, `OP_CHECK_MARKER, 7, 25, 0, 0, 1, t);
+        submit(2, `OP_ERASE, 7, 16, 0, 0, 1, t);
+        wait_us(30);
+
+        m = evt_log.size();
+        pf_quiesce = 1'b1;
+        quiesce_at = now;
+        note("pf_quiesce raised");
+        expect_preempt_between(2, quiesce_at, 0, 6);
+        expect_preempt_between(3, quiesce_at, 0, 6);
+        await_evt(2, `EVT_READ_PREEMPTED, m, 20, e);
+        check(e >= 0, "die 2: read not preempted");
+        expect_cpl(3, 24, 0, `CPL_ABORTED, 20);
+        wait_us(4);
+        check(!preempt[preempt_bit(2)] && !preempt[preempt_bit(3)], "preempt still high after the read and erase ended");
+        m = desc_log.size();
+        submit_read(6, 8, 0, 2, t);
+        hold_done[7] = 1'b0;
+        wait_us(200);
+        for (int d = 0; d < 16; d++)
+            if (find_desc(d, `OP_READ, -1, m) >= 0 || find_desc(d, `OP_ERASE, -1, m) >= 0)
+                fail($sformatf("die %0d: READ or ERASE issued under pf_quiesce", d));
+        note("no READ or ERASE issued under pf_quiesce");
+
+        pf_quiesce = 1'b0;
+        erase_us = 300.0;
+        expect_read_issued(6, 8, m, 10, 1'b0, issued);
+        await_desc(7, `OP_ERASE, 16, m, 20, index);
+        check(index >= 0, "die 7: ERASE not issued after pf_quiesce fell");
+        expect_read_done(2, 8, 2000);
+        expect_read_done(6, 8, 2000);
+        expect_cpl(7, 16, 0, `CPL_OK, 600);
+        expect_cpl(7, 25, 0, `CPL_OK, 10);
+    endtask
+
+    // A late die, a preempted read and programs at every stage, for both resets
+    longint late_program_at;
+
+    task automatic reset_scene();
+        longint t, issued;
+        int m, e, index;
+        setup(300, 20, 1000);
+
+        // Die 9: a unit in its cache chain
+        m = evt_log.size();
+        submit_program(0, 9, 0, 10, t);
+        await_evt(9, `EVT_OP_DONE, m, 40, e);
+
+        // Die 4: late with its READ running
+        m = desc_log.size();
+        submit_read(4, 8, 0, 60, t);
+        expect_read_issued(4, 8, m, 10, 1'b0, issued);
+        wait_us(20);
+        submit_program(0, 4, 0, 11, late_program_at);
+
+        // Die 5: READ preempted by an index PROGRAM that stays before DATA_DONE
+        m = desc_log.size();
+        submit_read(5, 8, 0, 30, t);
+        expect_read_issued(5, 8, m, 10, 1'b0, issued);
+        wait_us(30);
+        hold_data[5] = 1'b1;
+        m = evt_log.size();
+        submit_program(2, 5, 16, 12, t);
+        await_evt(5, `EVT_READ_PREEMPTED, m, 30, e);
+        check(e >= 0, "die 5: read not preempted");
+
+        // Die 6: one PROGRAM on the bus before DATA_DONE and one queued
+        hold_data[6] = 1'b1;
+        submit_program(0, 6, 0, 6, t);
+        submit_program(0, 6, 1, 9, t);
+
+        // Die 7: a PROGRAM after DATA_DONE
+        hold_done[7] = 1'b1;
+        m = evt_log.size();
+        submit_program(0, 7, 0, 7, t);
+        await_evt(7, `EVT_DATA_DONE, m, 30, e);
+        wait_us(10);
+
+        expect_late(4, 1'b1);
+        expect_late_units(1, 0);
+        check(frees_of(7, 0) == 1 && frees_of(10, 0) == 1, "slots 7 and 10 not released at DATA_DONE");
+        note("die 4 late, die 5 read preempted, dies 6 and 7 holding programs");
+    endtask
+
+    task automatic test_flash_reset();
+        longint reset_at;
+        int m, c;
+        int released[6] = '{6, 9, 11, 12, 7, 10};
+        reset_scene();
+
+        // Reset the flash domain alone
+        m = desc_log.size();
+        c = cpl_log.size();
+        reset_at = now;
+        rst_flash = 1'b1;
+        cycles(8);
+        rst_flash = 1'b0;
+        for (int d = 0; d < 16; d++) begin
+            hold_data[d] = 1'b0;
+            hold_done[d] = 1'b0;
+        end
+        note("flash reset");
+        await_training(m, 200);
+        wait_us(20);
+        expect_late(4, 1'b0);
+        expect_late_units(0, 0);
+        expect_cpl(4, 8, c, `CPL_ABORTED, 10);
+        expect_cpl(4, 0, c, `CPL_ABORTED, 10);
+        expect_cpl(5, 8, c, `CPL_ABORTED, 10);
+        expect_cpl(5, 16, c, `CPL_ABORTED, 10);
+        expect_cpl(6, 0, c, `CPL_ABORTED, 10);
+        expect_cpl(6, 1, c, `CPL_ABORTED, 10);
+        expect_cpl(7, 0, c, `CPL_ABORTED, 10);
+
+        // Slots released exactly once, none a second time
+        foreach (released[i]) begin
+            automatic int after = frees_of(released[i], reset_at);
+            automatic int total = frees_of(released[i], 0);
+            automatic int wanted = i < 4 ? 1 : 0;
+            check(after == wanted && total == 1,
+                  $sformatf("slot %0d released %0d times after the flash reset and %0d in all, expected %0d and 1",
+                            released[i], after, total, wanted));
+        end
+        note($sformatf("slot releases after the reset: %0d", free_log.size()));
+
+        // The old deadline raises no preempt
+        wait_until(late_program_at + cyc(1050));
+        check(preempt_rise(4, reset_at) < 0, "die 4: preempt rose after the flash reset");
+        begin
+            longint t, issued;
+            m = desc_log.size();
+            submit_read(4, 9, 0, 4, t);
+            submit_read(9, 8, 0, 4, t);
+            expect_read_issued(4, 9, m, 10, 1'b0, issued);
+            expect_read_issued(9, 8, m, 10, 1'b1, issued);
+            expect_cpl(9, 0, c, `CPL_OK, 10);
+            expect_read_done(4, 9, 2000);
+            expect_read_done(9, 8, 2000);
+        end
+    endtask
+
+    task automatic test_core_reset();
+        longint reset_at;
+        logic [31:0] value;
+        bit acked;
+        int m, c;
+        reset_scene();
+
+        // Reset the core domain alone
+        m = desc_log.size();
+        reset_at = now;
+        rst_core = 1'b1;
+        cycles(8);
+        for (int d = 0; d < 16; d++) begin
+            hold_data[d] = 1'b0;
+            hold_done[d] = 1'b0;
+            for (int t = 0; t < 32; t++) outstanding[d][t] = 1'b0;
+        end
+        c = cpl_log.size();
+        #3 rst_core = 1'b0;
+
+        // Access in the first cycle after the reset
+        reg_read(REG_LATE_UNITS, value, acked);
+        check(acked && value[2:0] == 0, $sformatf("LATE_UNITS right after the core reset: ack %0d value %08h", acked, value));
+        note("core reset");
+        expect_reg(REG_LATE_LIMIT, 32'h3, 32'd2);
+        expect_reg(REG_TPROG, 32'hFFFF, 32'd2600);
+        expect_reg(REG_TR, 32'hFFFF, 32'd75);
+        expect_reg(REG_SLACK, 32'hFFFF, 32'd700);
+        expect_reg(REG_DEFERRED, 32'hFFFF_FFFF, 32'd0);
+        await_training(m, 300);
+        expect_late(4, 1'b0);
+        expect_late_units(0, 0);
+        check(preempt == 16'd0, $sformatf("preempt %04h after the core reset", preempt));
+        wait_until(now + cyc(1100));
+        check(preempt_rise(4, reset_at + cyc(2)) < 0, "die 4: preempt rose after the core reset");
+        check(cpl_log.size() == c, $sformatf("%0d completions reported for work from before the core reset",
+                                             cpl_log.size() - c));
+
+        // New work on the dies that were late and preempted
+        setup(300, 20, 1000);
+        begin
+            longint t, issued;
+            m = desc_log.size();
+            submit_read(4, 8, 0, 4, t);
+            submit_read(5, 8, 0, 4, t);
+            expect_read_issued(4, 8, m, 10, 1'b0, issued);
+            expect_read_issued(5, 8, m, 10, 1'b0, issued);
+            expect_read_done(4, 8, 2000);
+            expect_read_done(5, 8, 2000);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run one case
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "window_arithmetic";
+        for (int d = 0; d < 16; d++) begin
+            hold_data[d] = 1'b0;
+            hold_done[d] = 1'b0;
+            early_preempt[d] = 1'b0;
+        end
+        cycles(10);
+        rst_flash = 1'b0;
+        #3 rst_core = 1'b0;
+        await_training(0, 200);
+        note($sformatf("%0d core cycles per microsecond", CYCLES_PER_US));
+        case (test_name)
+            "window_arithmetic":         test_window_arithmetic();
+            "no_recording":              test_no_recording();
+            "read_first":                test_read_first();
+            "read_first_program_older":  test_read_first_program_older();
+            "read_first_slack_short":    test_read_first_slack_short();
+            "read_first_late_limit":     test_read_first_late_limit();
+            "read_first_lent_units":     test_read_first_lent_units();
+            "late_preempt":              test_late_preempt();
+            "preempt_at_once":           test_preempt_at_once();
+            "preempt_no_budget":         test_preempt_no_budget();
+            "resume":                    test_resume();
+            "quiesce":                   test_quiesce();
+            "flash_reset":               test_flash_reset();
+            "core_reset":                test_core_reset();
+            default: fail({"unknown case ", test_name});
+        endcase
+        cycles(20);
+        note($sformatf("%0d errors", errors));
+        if (errors == 0) $display("PASS %s", test_name);
+        else $display("FAILED %s", test_name);
+        $finish;
+    end
+
+    // Stop a case that hangs
+    initial begin
+        #(20ms * CYCLES_PER_US / 90);
+        fail("watchdog");
+        $display("FAILED %s", test_name);
+        $finish;
+    end
+
+endmodule
