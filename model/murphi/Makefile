@@ -4,17 +4,25 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/tag/murphi
 RUMUR := rumur
 CC := cc
-THREADS := 6
+THREADS := 4
 LIMIT := 300
 
-# Message model sizes: one die with every op and both resets, then two dies
+# Message model sizes: one die with every op and both resets, one die under
+# power fail, two dies sharing one late unit and a lent slot, then two dies
 # sharing the channel with one reset each
-MESSAGE_MODELS := messages_one_die messages_core_reset messages_flash_reset
-messages_one_die_SIZE := -e 's/^  DIES: .*/  DIES: 1;/'
+MESSAGE_MODELS := messages_one_die messages_power_fail messages_windows messages_core_reset messages_flash_reset
+messages_one_die_SIZE := -e 's/^  DIES: .*/  DIES: 1;/' -e 's/^  POWER_FAILS: .*/  POWER_FAILS: 0;/' \
+  -e 's/^  LENT_MAX: .*/  LENT_MAX: 0;/' -e 's/^  LATE_LIMIT: .*/  LATE_LIMIT: 2;/'
+messages_power_fail_SIZE := -e 's/^  DIES: .*/  DIES: 1;/' -e 's/^  FLASH_RESETS: .*/  FLASH_RESETS: 0;/' \
+  -e 's/^  CORE_RESETS: .*/  CORE_RESETS: 0;/' -e 's/^  LENT_MAX: .*/  LENT_MAX: 0;/'
+messages_windows_SIZE := -e 's/^  ERASES0: .*/  ERASES0: 0;/' -e 's/^  FLASH_RESETS: .*/  FLASH_RESETS: 0;/' \
+  -e 's/^  CORE_RESETS: .*/  CORE_RESETS: 0;/' -e 's/^  POWER_FAILS: .*/  POWER_FAILS: 0;/'
 messages_core_reset_SIZE := -e 's/^  ERASES0: .*/  ERASES0: 0;/' -e 's/^  READS0: .*/  READS0: 1;/' \
-  -e 's/^  READS1: .*/  READS1: 0;/' -e 's/^  FLASH_RESETS: .*/  FLASH_RESETS: 0;/'
+  -e 's/^  READS1: .*/  READS1: 0;/' -e 's/^  FLASH_RESETS: .*/  FLASH_RESETS: 0;/' \
+  -e 's/^  POWER_FAILS: .*/  POWER_FAILS: 0;/' -e 's/^  LENT_MAX: .*/  LENT_MAX: 0;/'
 messages_flash_reset_SIZE := -e 's/^  ERASES0: .*/  ERASES0: 0;/' -e 's/^  READS0: .*/  READS0: 1;/' \
-  -e 's/^  READS1: .*/  READS1: 0;/' -e 's/^  CORE_RESETS: .*/  CORE_RESETS: 0;/'
+  -e 's/^  READS1: .*/  READS1: 0;/' -e 's/^  CORE_RESETS: .*/  CORE_RESETS: 0;/' \
+  -e 's/^  POWER_FAILS: .*/  POWER_FAILS: 0;/' -e 's/^  LENT_MAX: .*/  LENT_MAX: 0;/'
 
 MODELS := $(MESSAGE_MODELS) tag_cycles
 
@@ -49,3 +57,30 @@ $(BUILD)/%.ok: $(BUILD)/%
 
 clean:
 	rm -rf $(BUILD)
+
+# Planted faults: each copy must fail, or the check that should catch it is dead
+FAULTS := slot_twice slot_lost resume_dropped resume_ignored late_kept budget_ignored deadline_ignored
+slot_twice_SIZE := $(messages_one_die_SIZE) -e 's/c.op = PROGRAM & (c.state = QUEUED | !engine\[d\].data_done)/c.op = PROGRAM/'
+slot_lost_SIZE := $(messages_one_die_SIZE) -e 's/c.op = PROGRAM & (c.state = QUEUED | !engine\[d\].data_done)/c.op = PROGRAM \& c.state = ACTIVE \& !engine[d].data_done/'
+resume_dropped_SIZE := $(messages_power_fail_SIZE) -e 's/if e.next < engine\[d\].context\[t\].first then/if e.next <= engine[d].context[t].first then/'
+resume_ignored_SIZE := $(messages_power_fail_SIZE) -e 's/engine\[d\].context\[t\].first := e.next;/engine[d].context[t].first := 0;/'
+late_kept_SIZE := $(messages_one_die_SIZE) -e 's/^    end_late(d);$$//'
+budget_ignored_SIZE := $(messages_windows_SIZE) -e 's/!engine\[d\].late & late_count + lent < LATE_LIMIT$$/!engine[d].late/'
+deadline_ignored_SIZE := $(messages_one_die_SIZE) -e 's/(!engine\[d\].late | engine\[d\].expired)/true/'
+
+.PHONY: faults
+faults: $(addprefix $(BUILD)/fault_,$(addsuffix .caught,$(FAULTS)))
+
+$(BUILD)/fault_%.m: tag_messages.m
+	mkdir -p $(BUILD)
+	sed $($*_SIZE) $< > $@
+	@if cmp -s $< $@; then echo "fault $* not planted"; exit 1; fi
+
+$(BUILD)/fault_%.caught: $(BUILD)/fault_%
+	@echo "planting $*"
+	@rm -f $@
+	@timeout $(LIMIT) $< > $(BUILD)/fault_$*.log 2>&1; \
+	  if grep -q 'No error found' $(BUILD)/fault_$*.log; then echo "fault $*: not caught"; exit 1; fi; \
+	  if ! grep -q 'error trace for' $(BUILD)/fault_$*.log; then echo "fault $*: no result"; exit 1; fi
+	@grep -A2 'error trace for' $(BUILD)/fault_$*.log | tail -1 | sed 's/^[[:space:]]*/fault $*: caught by /'
+	@touch $@

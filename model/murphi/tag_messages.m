@@ -15,6 +15,9 @@ const
   DATAQ: 3;
   FLASH_RESETS: 1;
   CORE_RESETS: 1;
+  POWER_FAILS: 1;
+  LATE_LIMIT: 1;
+  LENT_MAX: 1;
 
 type
   die_t: 0..DIES-1;
@@ -30,7 +33,7 @@ type
   era_t: 0..2;
 
   op_t: enum { PROGRAM, FLUSH, READ, ERASE, RESET };
-  kind_t: enum { DATA_DONE, OP_DONE, PREEMPTED };
+  kind_t: enum { DATA_DONE, OP_DONE, PREEMPTED, ABORT_EVENT };
   result_t: enum { OK, FAIL, ABORTED };
   cell_kind_t: enum { ERASED, WRITTEN, GARBLED };
   context_state_t: enum { FREE, QUEUED, ACTIVE, CHAIN, WAITDATA, DONE };
@@ -96,6 +99,8 @@ type
     chain_tag: tag_t;
     need_reset: boolean;
     preempt: boolean;
+    late: boolean;
+    expired: boolean;
     read_open: boolean;
     read_tag: tag_t;
     program_queue: array[tag_t] of tag_t;
@@ -157,7 +162,11 @@ var
   flash_reset_pending: boolean;
   flash_resets_left: 0..1;
   core_resets_left: 0..1;
+  power_fails_left: 0..1;
   draining: boolean;
+  pf_quiesce: boolean;
+  late_count: 0..DIES;
+  lent: 0..LENT_MAX;
 
 -- Queue helpers
 
@@ -223,6 +232,37 @@ begin
   engine[d].epoch := (engine[d].epoch + 1) % EPOCHS;
 end;
 
+-- Release a PROGRAM's unit slot to the striper
+procedure release_slot(d: die_t; t: tag_t);
+begin
+  assert engine[d].context[t].op = PROGRAM "slot release for an op without a slot";
+  assert !engine[d].context[t].slot_freed "slot released twice";
+  engine[d].context[t].slot_freed := true;
+end;
+
+procedure make_late(d: die_t);
+begin
+  assert !engine[d].late "late die made late again";
+  assert late_count + lent < LATE_LIMIT "late unit beyond the budget";
+  engine[d].late := true;
+  engine[d].expired := false;
+  late_count := late_count + 1;
+end;
+
+procedure end_late(d: die_t);
+begin
+  if engine[d].late then
+    late_count := late_count - 1;
+  endif;
+  engine[d].late := false;
+  engine[d].expired := false;
+end;
+
+function reading(d: die_t): boolean;
+begin
+  return engine[d].busy & engine[d].active_op = READ;
+end;
+
 procedure issue(d: die_t; op: op_t; t: tag_t);
 var desc: descriptor_t;
 begin
@@ -269,9 +309,9 @@ begin
 end;
 
 -- Resolve the oldest program and release waiters
-procedure program_resolved(d: die_t; t: tag_t; fail: boolean);
+procedure program_ended(d: die_t; t: tag_t; r: result_t);
 begin
-  if fail then finish(d, t, FAIL); else finish(d, t, OK); endif;
+  finish(d, t, r);
   for i: tag_t do
     if i < engine[d].other_count then
       alias c: engine[d].context[engine[d].other_queue[i]] do
@@ -279,6 +319,11 @@ begin
       endalias;
     endif;
   endfor;
+end;
+
+procedure program_resolved(d: die_t; t: tag_t; fail: boolean);
+begin
+  if fail then program_ended(d, t, FAIL); else program_ended(d, t, OK); endif;
 end;
 
 procedure erase_resolved(d: die_t);
@@ -290,6 +335,30 @@ begin
       endalias;
     endif;
   endfor;
+end;
+
+-- A PROGRAM that waited for an aborted ERASE would write a pair of unknown state
+procedure abort_after_erase(d: die_t);
+var kept: tagcount_t;
+begin
+  kept := 0;
+  for i: tag_t do
+    if i < engine[d].program_count then
+      alias t: engine[d].program_queue[i] do
+        if engine[d].context[t].erases_ahead > 0 then
+          release_slot(d, t);
+          finish(d, t, ABORTED);
+        else
+          engine[d].program_queue[kept] := t;
+          kept := kept + 1;
+        endif;
+      endalias;
+    endif;
+  endfor;
+  for i: tag_t do
+    if i >= kept then undefine engine[d].program_queue[i]; endif;
+  endfor;
+  engine[d].program_count := kept;
 end;
 
 procedure pop_program_queue(d: die_t);
@@ -349,6 +418,15 @@ begin
        & engine[d].context[engine[d].other_queue[0]].programs_ahead = 0;
 end;
 
+-- A late die is preempted at its deadline, any other reading die as soon as a PROGRAM is ready
+function want_preempt(d: die_t): boolean;
+begin
+  return engine[d].busy
+       & ((engine[d].active_op = READ
+           & (pf_quiesce | (program_ready(d) & (!engine[d].late | engine[d].expired))))
+          | (engine[d].active_op = ERASE & pf_quiesce));
+end;
+
 procedure submit(d: die_t; t: tag_t; op: op_t; p: page_t; g: gen_t);
 begin
   alias c: engine[d].context[t] do
@@ -364,6 +442,10 @@ begin
       c.slot_freed := false;
       engine[d].program_queue[engine[d].program_count] := t;
       engine[d].program_count := engine[d].program_count + 1;
+      -- A PROGRAM held by an ERASE is not due, and a late die keeps its first deadline
+      if reading(d) & c.erases_ahead = 0 & !engine[d].late & late_count + lent < LATE_LIMIT then
+        make_late(d);
+      endif;
     else
       if op = READ then
         c.page := p;
@@ -381,9 +463,18 @@ end;
 -- Abort every outstanding op of a die
 procedure abort_die(d: die_t);
 begin
+  -- The OP_DONE of a PROGRAM on the bus can carry the chained program's FAILC, and the reset loses it
+  if engine[d].chain & engine[d].busy & engine[d].active_op = PROGRAM then
+    finish(d, engine[d].chain_tag, ABORTED);
+    engine[d].chain := false;
+    undefine engine[d].chain_tag;
+  endif;
   for t: tag_t do
     alias c: engine[d].context[t] do
-      if c.state = QUEUED | c.state = ACTIVE | c.state = CHAIN | c.state = WAITDATA then
+      if c.state = QUEUED | c.state = ACTIVE | c.state = WAITDATA then
+        if c.op = PROGRAM & (c.state = QUEUED | !engine[d].data_done) then
+          release_slot(d, t);
+        endif;
         finish(d, t, ABORTED);
       endif;
     endalias;
@@ -396,10 +487,9 @@ begin
   undefine engine[d].active_op;
   undefine engine[d].active_tag;
   engine[d].data_done := false;
-  engine[d].chain := false;
-  undefine engine[d].chain_tag;
   engine[d].need_reset := true;
   engine[d].preempt := false;
+  end_late(d);
   engine[d].read_open := false;
   undefine engine[d].read_tag;
 end;
@@ -453,6 +543,8 @@ begin
     engine[d].chain := false;
     engine[d].need_reset := false;
     engine[d].preempt := false;
+    engine[d].late := false;
+    engine[d].expired := false;
     engine[d].read_open := false;
     engine[d].program_count := 0;
     engine[d].other_count := 0;
@@ -491,7 +583,11 @@ begin
   flash_reset_pending := false;
   flash_resets_left := FLASH_RESETS;
   core_resets_left := CORE_RESETS;
+  power_fails_left := POWER_FAILS;
   draining := false;
+  pf_quiesce := false;
+  late_count := 0;
+  lent := 0;
 end;
 
 -- Owners
@@ -500,7 +596,7 @@ ruleset d: die_t; t: 0..1 do
   -- An owner does not build on an ERASE that it has not seen end after a flash reset
   rule "writer submits PROGRAM"
     !writer[d].dead & !writer[d].need_erase & writer[d].page < PAGES
-    & engine[d].context[t].state = FREE & !flash_reset_pending
+    & engine[d].context[t].state = FREE & !flash_reset_pending & !pf_quiesce
     & !(exists u: 0..1 do engine[d].context[u].state = DONE & engine[d].context[u].op = ERASE
           & engine[d].context[u].result = ABORTED endexists)
   ==>
@@ -514,7 +610,7 @@ ruleset d: die_t; t: 0..1 do
     !writer[d].dead & writer[d].erases_left > 0
     & (writer[d].page = PAGES | writer[d].need_erase)
     & writer[d].gen < GENS-1
-    & engine[d].context[t].state = FREE & !flash_reset_pending
+    & engine[d].context[t].state = FREE & !flash_reset_pending & !pf_quiesce
   ==>
   var unused: page_t;
   begin
@@ -531,8 +627,8 @@ ruleset d: die_t; t: 0..1 do
   ==>
   begin
     alias c: engine[d].context[t] do
-      if c.op = PROGRAM & c.result = OK then
-        assert c.slot_freed "program completed without DATA_DONE";
+      if c.op = PROGRAM then
+        assert c.slot_freed "PROGRAM ended without releasing its slot";
       endif;
       if c.op = ERASE & c.result = ABORTED then
         writer[d].dead := true;
@@ -603,12 +699,14 @@ ruleset d: die_t do
     t := engine[d].program_queue[0];
     pop_program_queue(d);
     engine[d].context[t].state := ACTIVE;
+    end_late(d);
     issue(d, PROGRAM, t);
   end;
 
+  -- The read window is a free choice of the checker, so a deferred READ is a rule not yet fired
   rule "engine issues READ or ERASE"
     !engine[d].need_reset & !engine[d].busy & !draining & !flash_reset_pending
-    & desc_count < DESCQ & !program_ready(d) & other_ready(d)
+    & desc_count < DESCQ & !program_ready(d) & other_ready(d) & !pf_quiesce
   ==>
   var t: tag_t;
   begin
@@ -623,6 +721,62 @@ ruleset d: die_t do
     endif;
   end;
 
+  -- Every PROGRAM still queued was accepted after the READ, because the READ's stamp has passed
+  rule "engine issues READ ahead of PROGRAM"
+    !engine[d].need_reset & !engine[d].busy & !draining & !flash_reset_pending
+    & desc_count < DESCQ & program_ready(d) & other_ready(d) & !pf_quiesce
+    & engine[d].context[engine[d].other_queue[0]].op = READ
+    & !engine[d].late & late_count + lent < LATE_LIMIT
+  ==>
+  var t: tag_t;
+  begin
+    t := engine[d].other_queue[0];
+    engine[d].context[t].state := ACTIVE;
+    engine[d].read_open := true;
+    engine[d].read_tag := t;
+    make_late(d);
+    issue(d, READ, t);
+  end;
+
+  -- Under pf_quiesce a queued ERASE would never be issued, so it and the PROGRAMs after it end at once
+  rule "engine ends queued ERASE under pf_quiesce"
+    pf_quiesce & !flash_reset_pending
+    & exists i: tag_t do i < engine[d].other_count
+        & engine[d].context[engine[d].other_queue[i]].op = ERASE
+        & engine[d].context[engine[d].other_queue[i]].state = QUEUED endexists
+  ==>
+  var kept: tagcount_t; found: boolean;
+  begin
+    kept := 0;
+    found := false;
+    for i: tag_t do
+      if i < engine[d].other_count then
+        alias t: engine[d].other_queue[i] do
+          if !found & engine[d].context[t].op = ERASE & engine[d].context[t].state = QUEUED then
+            found := true;
+            finish(d, t, ABORTED);
+          else
+            engine[d].other_queue[kept] := t;
+            kept := kept + 1;
+          endif;
+        endalias;
+      endif;
+    endfor;
+    for i: tag_t do
+      if i >= kept then undefine engine[d].other_queue[i]; endif;
+    endfor;
+    engine[d].other_count := kept;
+    abort_after_erase(d);
+    erase_resolved(d);
+  end;
+
+  rule "deadline of a late die passes"
+    engine[d].late & !engine[d].expired
+  ==>
+  begin
+    engine[d].expired := true;
+  end;
+
   -- A waiting read or erase, or an idle die, ends the cache chain
   rule "engine issues FLUSH"
     !engine[d].need_reset & !engine[d].busy & !draining & !flash_reset_pending
@@ -632,12 +786,11 @@ ruleset d: die_t do
     issue(d, FLUSH, engine[d].chain_tag);
   end;
 
-  rule "engine raises preempt"
-    engine[d].busy & engine[d].active_op = READ & !engine[d].preempt
-    & program_ready(d)
+  rule "engine sets preempt level"
+    engine[d].preempt != want_preempt(d)
   ==>
   begin
-    engine[d].preempt := true;
+    engine[d].preempt := want_preempt(d);
   end;
 endruleset;
 
@@ -668,8 +821,7 @@ begin
         if e.kind = DATA_DONE then
           if engine[d].data_done then error "second DATA_DONE"; endif;
           engine[d].data_done := true;
-          assert !engine[d].context[t].slot_freed "slot freed twice";
-          engine[d].context[t].slot_freed := true;
+          release_slot(d, t);
         elsif e.kind = OP_DONE then
           if !engine[d].data_done then error "PROGRAM OP_DONE before DATA_DONE"; endif;
           if engine[d].chain then
@@ -678,6 +830,11 @@ begin
           engine[d].chain := true;
           engine[d].chain_tag := t;
           engine[d].context[t].state := CHAIN;
+          engine[d].busy := false;
+        elsif e.kind = ABORT_EVENT then
+          if engine[d].data_done then error "PROGRAM ABORTED after DATA_DONE"; endif;
+          release_slot(d, t);
+          program_ended(d, t, ABORTED);
           engine[d].busy := false;
         else
           error "unexpected event for PROGRAM";
@@ -690,14 +847,21 @@ begin
         undefine engine[d].chain_tag;
         engine[d].busy := false;
       case ERASE:
-        if e.kind != OP_DONE then error "unexpected event for ERASE"; endif;
+        if e.kind != OP_DONE & e.kind != ABORT_EVENT then error "unexpected event for ERASE"; endif;
         pop_other_queue(d);
-        if e.fail then finish(d, t, FAIL); else finish(d, t, OK); endif;
+        if e.kind = ABORT_EVENT then
+          finish(d, t, ABORTED);
+          abort_after_erase(d);
+        elsif e.fail then
+          finish(d, t, FAIL);
+        else
+          finish(d, t, OK);
+        endif;
         erase_resolved(d);
         engine[d].busy := false;
       case READ:
         if e.kind = PREEMPTED then
-          if !(e.next > engine[d].context[t].first) then error "preempted read made no progress"; endif;
+          if e.next < engine[d].context[t].first then error "preempted read went back"; endif;
           engine[d].context[t].first := e.next;
           engine[d].context[t].state := QUEUED;
           engine[d].preempt := false;
@@ -723,6 +887,7 @@ begin
         undefine engine[d].active_op;
         undefine engine[d].active_tag;
         engine[d].data_done := false;
+        engine[d].preempt := false;
       endif;
     endif;
   endalias;
@@ -786,6 +951,28 @@ begin
   flash_reset_pending := false;
 end;
 
+rule "power fail quiesce rises"
+  power_fails_left > 0
+==>
+begin
+  power_fails_left := 0;
+  pf_quiesce := true;
+end;
+
+rule "striper lends a slot"
+  lent < LENT_MAX
+==>
+begin
+  lent := lent + 1;
+end;
+
+rule "lent slot returns"
+  lent > 0
+==>
+begin
+  lent := lent - 1;
+end;
+
 rule "core domain reset"
   core_resets_left > 0 & !flash_reset_pending
 ==>
@@ -800,6 +987,8 @@ begin
     engine[d].chain := false;
     engine[d].need_reset := true;
     engine[d].preempt := false;
+    engine[d].late := false;
+    engine[d].expired := false;
     engine[d].read_open := false;
     engine[d].program_count := 0;
     engine[d].other_count := 0;
@@ -819,6 +1008,8 @@ begin
   undefine event_queue;
   event_count := 0;
   draining := true;
+  late_count := 0;
+  lent := 0;
 end;
 
 -- The drain ends once no codeword from before the reset is left in the decoders
@@ -834,8 +1025,10 @@ end;
 -- Channel
 
 ruleset d: die_t do
+  -- The preempt crossing settles in two flash cycles, before the die's next descriptor can arrive
   rule "channel takes descriptor"
     desc_count > 0 & desc_queue[0].die = d & flash[d].step = IDLE
+    & flash[d].preempt_seen = engine[d].preempt
   ==>
   begin
     flash[d].current := desc_queue[0];
@@ -900,33 +1093,52 @@ ruleset d: die_t do
     channel_done(d);
   end;
 
+  -- The channel polls for ARDY before FFh, so a chained program finishes and keeps its result
   rule "channel ends reset"
-    flash[d].step = WAIT_RESET & event_count < EVENTQ
+    flash[d].step = WAIT_RESET & !flash[d].array_busy & event_count < EVENTQ
   ==>
   begin
-    if flash[d].array_busy then
-      if flash[d].array_op = PROGRAM then
-        flash[d].cells[flash[d].array_page].kind := GARBLED;
-        undefine flash[d].cells[flash[d].array_page].gen;
-      else
-        for p: page_t do
-          flash[d].cells[p].kind := GARBLED;
-          undefine flash[d].cells[p].gen;
-        endfor;
-      endif;
-      flash[d].array_busy := false;
-      undefine flash[d].array_op;
-      undefine flash[d].array_page;
-      undefine flash[d].array_gen;
-    endif;
-    flash[d].last_fail := false;
-    flash[d].failc := false;
     push_event(OP_DONE, d, false, false, 0);
     channel_done(d);
   end;
 
+  -- An aborted erase leaves the pair in an unknown state
+  rule "channel aborts erase"
+    flash[d].step = WAIT_ERASE & flash[d].preempt_seen & flash[d].array_busy & event_count < EVENTQ
+  ==>
+  begin
+    for p: page_t do
+      flash[d].cells[p].kind := GARBLED;
+      undefine flash[d].cells[p].gen;
+    endfor;
+    flash[d].array_busy := false;
+    undefine flash[d].array_op;
+    undefine flash[d].array_page;
+    undefine flash[d].array_gen;
+    push_event(ABORT_EVENT, d, false, false, 0);
+    channel_done(d);
+  end;
+
+  -- Write protect at power fail stops a PROGRAM before its data moves
+  rule "channel refuses program"
+    flash[d].step = TRANSFER & pf_quiesce & event_count < EVENTQ
+  ==>
+  begin
+    push_event(ABORT_EVENT, d, false, false, 0);
+    channel_done(d);
+  end;
+
+  -- A read waiting for buffer space stops at once, so it can stop before its first codeword
+  rule "channel stops read"
+    flash[d].step = READING & flash[d].preempt_seen & event_count < EVENTQ
+  ==>
+  begin
+    push_event(PREEMPTED, d, false, false, flash[d].cw);
+    channel_done(d);
+  end;
+
   rule "channel reads codeword"
-    flash[d].step = READING & data_count < DATAQ & event_count < EVENTQ
+    flash[d].step = READING & !flash[d].preempt_seen & data_count < DATAQ & event_count < EVENTQ
   ==>
   var x: data_t;
   begin
@@ -939,9 +1151,6 @@ ruleset d: die_t do
     data_count := data_count + 1;
     if flash[d].cw = CWS-1 then
       push_event(OP_DONE, d, false, false, 0);
-      channel_done(d);
-    elsif flash[d].preempt_seen then
-      push_event(PREEMPTED, d, false, false, flash[d].cw + 1);
       channel_done(d);
     else
       flash[d].cw := flash[d].cw + 1;
@@ -991,6 +1200,16 @@ endruleset;
 
 -- Properties
 
+function late_dies(): 0..DIES;
+var n: 0..DIES;
+begin
+  n := 0;
+  for d: die_t do
+    if engine[d].late then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 invariant "tag owned by one context"
   forall d: die_t do forall t: tag_t do
     engine[d].context[t].state = QUEUED ->
@@ -1014,10 +1233,24 @@ invariant "chain holds a program"
                         & engine[d].context[engine[d].chain_tag].op = PROGRAM)
   endforall;
 
+invariant "late count matches the late dies"
+  late_count = late_dies() & late_count <= LATE_LIMIT;
+
+invariant "late die keeps its read until the deadline"
+  forall d: die_t do
+    (engine[d].preempt & engine[d].late & !engine[d].expired) -> pf_quiesce
+  endforall;
+
+invariant "late die has its PROGRAM queued"
+  forall d: die_t do engine[d].late -> engine[d].program_count > 0 endforall;
+
+-- Under pf_quiesce every PROGRAM ends and READs and ERASEs may stay queued
 liveness "all work can finish"
   forall d: die_t do
-    !engine[d].busy & engine[d].program_count = 0 & engine[d].other_count = 0
-    & !engine[d].chain & !engine[d].need_reset
-    & forall t: tag_t do engine[d].context[t].state = FREE endforall
+    !engine[d].busy & engine[d].program_count = 0 & !engine[d].chain & !engine[d].need_reset
+    & (pf_quiesce
+       | (engine[d].other_count = 0
+          & forall t: tag_t do engine[d].context[t].state = FREE endforall))
+    & forall t: tag_t do engine[d].context[t].state = FREE | engine[d].context[t].state = QUEUED endforall
   endforall
   & !draining & !flash_reset_pending;
