@@ -494,11 +494,41 @@ The bit fields follow Tag engine, section Registers.
      - RW
      - 0 (core)
      - TRAINs issued by the engine after a RESET that ended with status bit 7 set. The die is used anyway. Any write clears it.
+   * - ``031Ch``
+     - LATE_LIMIT
+     - RW
+     - 2 (core)
+     - bits 1:0, the number of units that may wait for a read at once, slots lent for a journal page included. With 0 no READ goes ahead of a due unit, and a due unit preempts a read at once.
+   * - ``0320h``
+     - ASSUMED_TPROG
+     - RW
+     - 2600 (core)
+     - bits 15:0, the die's longest program time in µs, from which the engine predicts the end of a cache program. Set it from the data sheet of the part on the board.
+   * - ``0324h``
+     - ASSUMED_TR
+     - RW
+     - 75 (core)
+     - bits 15:0, the die's longest page read time in µs
+   * - ``0328h``
+     - READ_SLACK
+     - RW
+     - 700 (core)
+     - bits 15:0, how long in µs a due unit may wait for a read on its die. The buffer margin of Throughput and buffering, section Buffer pool, holds for 700 µs or less.
+   * - ``032Ch``
+     - LATE_UNITS
+     - RO
+     - 0 (core)
+     - bits 2:0 units waiting for a read now, bits 5:4 slots lent to the index now
+   * - ``0330h``
+     - READS_DEFERRED
+     - RW
+     - 0 (core)
+     - counts each time a die's READ, or the FLUSH before it, starts to wait for its window. Any write clears it.
    * - ``0340h`` to ``037Ch``
      - DIE_STATE
      - RO
      - 0 (core)
-     - die ``d`` at ``0340h + 4d``: bit 0 busy, bits 3:1 operation, bits 8:4 active tag, bits 12:9 epoch, bit 13 program result pending, bit 14 reset needed, bit 15 read open, bit 16 preempt raised, bits 22:17 program queue, bits 28:23 other queue
+     - die ``d`` at ``0340h + 4d``: bit 0 busy, bits 3:1 operation, bits 8:4 active tag, bits 12:9 epoch, bit 13 program result pending, bit 14 reset needed, bit 15 read open, bit 16 preempt raised, bits 22:17 program queue, bits 28:23 other queue, bit 29 the die's unit is waiting for its read
 
 Recording index
 ~~~~~~~~~~~~~~~

@@ -177,45 +177,7 @@ The word clock is the only divided clock. Every word-domain register and the wri
 
 Every pair of clocks is treated as asynchronous, core and flash included, although both come from PLL A.
 
-The latest whole-design place and route (see Device budget, section Latest measured whole design) fails two clocks. The core clock fails in the tag engine, whose completion search then covered 512 bits in one cycle. The flash clock fails in BCH decoder 0, whose stages were placed at opposite corners of the die.
-
-.. list-table:: Latest whole-design timing, seed 1
-   :header-rows: 1
-
-   * - Clock
-     - Target
-     - Achieved
-     - Result
-   * - core
-     - 90 MHz
-     - 38.1 MHz
-     - fails
-   * - flash
-     - 80 MHz
-     - 67.2 MHz
-     - fails
-   * - word
-     - 75 MHz
-     - 82.9 MHz
-     - met
-   * - bit
-     - 150 MHz
-     - no fabric paths
-     - IDDRX2F only
-   * - eth_rx
-     - 125 MHz
-     - 144.0 MHz
-     - met
-   * - eth_tx
-     - 125 MHz
-     - 129.8 MHz
-     - met
-   * - mgmt
-     - 50 MHz
-     - 101.4 MHz
-     - met
-
-Since that run the tag engine has been pipelined further. A job now takes seven core cycles (pick, start, lookup, fetch, decide, commit, settle) with one job in flight, which gives about 13 million jobs a second against well under a million events from the sixteen dies (see Tag engine, section How an operation runs). Out of context it reaches 110.05 MHz in its last recorded run, above the 90 MHz clock and below the 120 MHz target for a unit on its own (see Tag engine out of context). The whole design has not been placed and routed again.
+The whole-design timing of each place and route is in its run record under runs/, and the README gives the latest figures with the commit they come from.
 
 Pins and banks
 --------------
@@ -471,8 +433,13 @@ nextpnr does not honour ``set_false_path`` and does not time paths between unrel
      - 8.0 ns
    * - eth_rx
      - eth_tx
-     - ARP and PAUSE requests
-     - ``async_fifo``, 81 bits by 4
+     - ARP requests
+     - ``async_fifo``, 80 bits by 4
+     - 8.0 ns
+   * - eth_rx
+     - eth_tx
+     - PAUSE requests
+     - ``async_fifo``, 16 bits by 4
      - 8.0 ns
    * - eth_rx
      - core
@@ -543,7 +510,7 @@ Power fail, clock loss and boot
 Power fail
 ~~~~~~~~~~
 
-When ``power_fail_n`` falls, the recorder stops taking data, issues no new program except the index's, lets the programs in flight finish, writes the journal page to both copies at once, drives every WP_N low and raises ``power_fail_done``. An ERASE already on the bus runs to its end. The channel can abort an ERASE when ``preempt`` is raised for the die, but the engine does not yet raise it under ``pf_quiesce`` (see Tag engine, section Power fail). The sequence, its parameters and its worst-case timeline against the 10 ms of hold-up are derived in Power fail, sections Sequence and Timeline. The timeline assumes that the journal gets its two slots, one for each copy, at once. At power fail the striper fills the rest of its open unit with zeros and stops, so the unit's PROGRAM can finish and slots free within one unit transfer while dies 0 and 13 are still busy. The recording then ends at its last whole unit (see Recording index, section Closing on power fail). The engine flushes an index program as soon as its OP_DONE arrives with no program behind it, so the journal's result is known when its program ends and not at the idle flush.
+When ``power_fail_n`` falls, the recorder stops taking data, issues no new program except the index's, lets the programs in flight finish, writes the journal page to both copies at once, drives every WP_N low and raises ``power_fail_done``. Under ``pf_quiesce`` the engine raises ``preempt`` for every die that is reading or erasing, so reads end at a codeword boundary and an ERASE already on the bus is aborted (see Tag engine, section Power fail). The sequence, its parameters and its worst-case timeline against the 10 ms of hold-up are derived in Power fail, sections Sequence and Timeline. The timeline assumes that the journal gets its two slots, one for each copy, at once. At power fail the striper fills the rest of its open unit with zeros and stops, so the unit's PROGRAM can finish and slots free within one unit transfer while dies 0 and 13 are still busy. The recording then ends at its last whole unit (see Recording index, section Closing on power fail). The engine flushes an index program as soon as its OP_DONE arrives with no program behind it, so the journal's result is known when its program ends and not at the idle flush.
 
 Clock loss
 ~~~~~~~~~~

@@ -82,7 +82,7 @@ A RESET accepts only OP_DONE. After a core reset the epochs restart at 0, and th
 Preemption
 ----------
 
-When a PROGRAM is ready for a die that is running a READ, the engine raises ``preempt`` for the die. The channel stops at the next codeword boundary (after at least one codeword) and returns READ_PREEMPTED with the first codeword not read. The engine moves the context's first codeword to that index, shortens the count to match and leaves the READ at the head of the other queue. The PROGRAM then runs, the engine flushes the die, and the READ is reissued from the saved codeword. The delivered-codeword count of a read survives the preemption, so the read completes after exactly its original count of codewords.
+When a PROGRAM is ready for a die that is running a READ, the engine raises ``preempt`` for the die, at once or at the end of the read slack of a late unit (see Read windows below). The channel stops at the next codeword boundary, or at once if the read is waiting for buffer space, and returns READ_PREEMPTED with the first codeword not read. That can be the READ's own first codeword. The engine moves the context's first codeword to that index, shortens the count to match and leaves the READ at the head of the other queue. The PROGRAM then runs, and the READ is reissued from the saved codeword in a later window. The delivered-codeword count of a read survives every preemption, so the read completes after exactly its original count of codewords.
 
 If the READ reaches its last codeword before it sees ``preempt``, it ends with OP_DONE and the PROGRAM simply follows.
 
@@ -133,6 +133,8 @@ Flash reset
 
 The engine sees ``rst_flash`` through a synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception. Its data is already in the die, and the channel polls the die until the array is idle before it sends FFh, so the program is kept in the chain and the FLUSH after the RESET completes it with its real result. Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. While the synchronized reset is high the job pipeline stops and the owner ports take no submission. The descriptor, event and decoder FIFOs are held empty by their two-sided reset, so nothing from before the reset reaches either side. After the reset the first descriptor to every die is RESET and the second is TRAIN, and the owners' new work follows them.
 
+The engine frees no slot on a flash reset. A PROGRAM that the reset aborts before its DATA_DONE completes with ABORTED, and its owner releases the slot on that completion (the striper does so for its units, the index for its journal slots). A PROGRAM whose DATA_DONE was seen has had its slot freed already.
+
 An owner must not build on an ERASE that a flash reset aborted. The engine knows no dependencies between submissions, so a PROGRAM submitted after the reset to a block pair whose ERASE was aborted would run on a block of unknown state. The message model found this case, and the rule is the owner's.
 
 Core reset
@@ -140,12 +142,28 @@ Core reset
 
 A core reset clears the whole engine and every owner with it, so no completion is reported for the operations that were outstanding. ``peer_reset`` carries the reset to the channels, which drop their descriptors and reset their dies. Every die is then marked for RESET. The engine takes submissions as soon as it is out of reset, but issues only RESETs and TRAINs until every die has completed its RESET and a drain time of 2\ :sup:`13` core cycles (91 µs) has passed. The drain covers codewords from before the reset that are still in the decoders, which the router drops during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is a timing assumption on the decoder pool, and it is the only one in the engine.
 
-Read admission
---------------
+Read windows
+------------
 
-The engine applies the read admission rule of the Recorder specification, section Scheduling and recovery rules, as a fixed bound. Assuming maximum tPROG, a die that reads in its gap makes its next unit about 1.0 ms late, and that unit keeps its slot for as long. With at least five of the seven slots kept for punctual units, at most two dies can be late because of reads. The engine therefore defers a READ descriptor while READ_LIMIT dies (2 by default) already have a READ on the bus. A die counts as reading from the issue of its READ descriptor to the READ's OP_DONE, READ_PREEMPTED or ABORTED event. A deferred READ does not cause a FLUSH, so it does not end the die's cache chain.
+The engine keeps the rules of the Recorder specification, section Read admission, with the times derived in Throughput and buffering, section Read windows. It has its own microsecond time base (``CYCLES_PER_US`` core cycles a tick) and a window unit (``read_window``) that checks one die per core cycle. Each die's flags are therefore at most 16 cycles old.
 
-Note that the bound does not count a slot lent to the index for a journal page or the slot of the other die on the channel, which the rule also counts as held. If you lend journal slots while playback runs, set READ_LIMIT to 1.
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Taken at
+   * - due time of die ``d``
+     - the striper's last PROGRAM acceptance plus 215 µs for each die from that PROGRAM's die to ``d`` in stripe order (1 to 16)
+   * - end of the die's array program
+     - its last PROGRAM OP_DONE plus ASSUMED_TPROG
+   * - time a read needs to start
+     - ASSUMED_TR plus four codewords of 15 µs
+   * - late deadline
+     - the acceptance of the unit's PROGRAM plus READ_SLACK
+
+A recording counts as active for 17 unit times after the striper's last PROGRAM, and no window closes without one. A READ held back by its window does not cause a FLUSH, so the die keeps its cache chain, and READS_DEFERRED counts the hold. READ_LIMIT (2 by default) still bounds the dies reading at once, which keeps the two decoders fed without a third channel waiting on its read buffer.
+
+Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. It stops being late when its PROGRAM is issued, when an index or host PROGRAM arrives for it (which raises ``preempt`` at once), or on either reset.
 
 Training
 --------
@@ -155,9 +173,9 @@ After each RESET that the engine issues itself (after either reset), the die get
 Power fail
 ----------
 
-While ``pf_quiesce`` is high, the engine issues no ERASE, flushes every die with a pending program result, and rejects new ERASEs and new PROGRAMs of every owner but the index. PROGRAMs accepted before ``pf_quiesce`` rose still run, because their data is already in the slots and an index PROGRAM queued behind one of them on a journal die would otherwise wait for ever.
+While ``pf_quiesce`` is high, the engine issues no ERASE and no READ, flushes every die with a pending program result, and rejects new ERASEs and new PROGRAMs of every owner but the index. PROGRAMs accepted before ``pf_quiesce`` rose still run, because their data is already in the slots and an index PROGRAM queued behind one of them on a journal die would otherwise wait for ever.
 
-The unit interfaces also ask for a reset of dies that are erasing. A die that is erasing has its ERASE descriptor outstanding, and the channel takes one descriptor per die, so a RESET cannot reach it before the ERASE ends. The engine lets the ERASE finish, which takes up to tBERS (10 ms) and can exceed the power-fail budget if an ERASE is running on a journal die.
+It also raises ``preempt`` for every die that is reading or erasing. A read ends at its next codeword boundary. The channel takes ``preempt`` on an erasing die as an abort, resets the die and answers ABORTED, and the ERASE completes with status ABORTED. The die is ready again within its reset time, so an ERASE on a journal die no longer holds the journal page for up to tBERS.
 
 Ports
 -----
@@ -181,8 +199,12 @@ The owner, channel and decoder ports are those of the unit interfaces, with four
      - core reset synchronized to the flash clock, one bit per channel
    * - ``slot_free_valid``, ``slot_free_id``
      - out
-     - 1, 3
-     - a PROGRAM's slot has been read (DATA_DONE) or will never be read (ABORTED)
+     - 1, 4
+     - a PROGRAM's slot has been read (DATA_DONE) or will never be read (ABORTED event)
+   * - ``lent_units``
+     - in
+     - 2
+     - unit slots lent to the index now, each counted as a late unit, core clock
    * - ``pf_quiesce``
      - in
      - 1
@@ -203,11 +225,14 @@ Parameters
    * - ``DRAIN_LOG2``
      - 13
      - log2 of the drain time after a core reset, in core cycles
+   * - ``CYCLES_PER_US``
+     - 90
+     - core cycles in one tick of the microsecond time base
 
 Registers
 ---------
 
-The engine answers the core register bus at 0300h to 03FFh and nowhere else. Writing any value to a counter clears it. Writing READ_LIMIT sets it.
+The engine answers the core register bus at 0300h to 03FFh and nowhere else. Writing any value to a counter clears it. Writing READ_LIMIT, LATE_LIMIT or one of the assumed times sets it.
 
 .. list-table::
    :header-rows: 1
@@ -244,10 +269,34 @@ The engine answers the core register bus at 0300h to 03FFh and nowhere else. Wri
      - TRAIN_FAILED
      - RW
      - TRAINs that ended with status bit 7 set
+   * - ``031Ch``
+     - LATE_LIMIT
+     - RW
+     - bits 1:0, units that may be late at once, lent slots included, 2 after a core reset
+   * - ``0320h``
+     - ASSUMED_TPROG
+     - RW
+     - bits 15:0, µs, 2,600 after a core reset
+   * - ``0324h``
+     - ASSUMED_TR
+     - RW
+     - bits 15:0, µs, 75 after a core reset
+   * - ``0328h``
+     - READ_SLACK
+     - RW
+     - bits 15:0, µs, 700 after a core reset
+   * - ``032Ch``
+     - LATE_UNITS
+     - RO
+     - bits 2:0 late units now, bits 5:4 ``lent_units``
+   * - ``0330h``
+     - READS_DEFERRED
+     - RW
+     - READs (or their FLUSHes) held back by a closed window, counted once each time a die's READ starts to wait
    * - ``0340h`` to ``037Ch``
      - DIE_STATE
      - RO
-     - one word per die: bit 0 busy, bits 3:1 op, bits 8:4 tag, bits 12:9 epoch, bit 13 program result pending, bit 14 RESET needed, bit 15 read open, bit 16 preempt, bits 22:17 program queue, bits 28:23 other queue
+     - one word per die: bit 0 busy, bits 3:1 op, bits 8:4 tag, bits 12:9 epoch, bit 13 program result pending, bit 14 RESET needed, bit 15 read open, bit 16 preempt, bits 22:17 program queue, bits 28:23 other queue, bit 29 the die's unit is late
 
 Protocol models
 ---------------

@@ -47,7 +47,7 @@ Each die fills block pairs 4 to 2,047, and every pair holds 512 units of 32 KiB 
 Stripe round
 ------------
 
-Unit ``u`` goes to die ``u mod 16``, so every die takes one unit per stripe round of 16 units (512 KiB of frames). At 152.2 MB/s a unit arrives every 215 µs and a round takes 3.44 ms. A unit takes 64 × 551 bytes × 25 ns = 0.88 ms on the bus, or 0.91 ms with the command, column change and turnaround of each codeword. The two dies of a channel take units eight apart, so their transfers start 1.72 ms apart and a channel carries program data 53 % of the time.
+Unit ``u`` goes to die ``u mod 16``, so every die takes one unit per stripe round of 16 units (512 KiB of frames). At 152.2 MB/s a unit arrives every 215 µs and a round takes 3.44 ms. A unit takes 64 × 551 bytes × 25 ns = 0.88 ms on the bus, or 0.94 ms with the command, column change and turnaround of each codeword and the 960-byte tail of each page. The two dies of a channel take units eight apart, so their transfers start 1.72 ms apart and a channel carries program data 53 % of the time.
 
 With two-plane cache program the next unit's data goes into the cache register while the previous unit programs, and the die needs the longer of its transfer and tPROG for each unit. Take ``A`` as the moment a die's unit becomes due, which is when its first codeword is in the pool and the striper submits the PROGRAM.
 
@@ -59,17 +59,17 @@ With two-plane cache program the next unit's data goes into the cache register w
      - Array program
      - Array idle before the next unit is due
    * - typical, 1.3 ms
-     - A to A + 0.91 ms
-     - A + 0.91 to A + 2.21 ms
-     - 1.23 ms
+     - A to A + 0.94 ms
+     - A + 0.94 to A + 2.24 ms
+     - 1.20 ms
    * - maximum, 2.6 ms
-     - A to A + 0.91 ms
-     - A + 0.91 to A + 3.51 ms
-     - none, the program ends 0.07 ms after the next unit is due
+     - A to A + 0.94 ms
+     - A + 0.94 to A + 3.54 ms
+     - none, the program ends 0.10 ms after the next unit is due
 
-Without cache program a die needs 2.6 + 0.91 = 3.51 ms per unit at maximum tPROG and falls behind every round, so cache program is required.
+Without cache program a die needs 2.6 + 0.94 = 3.54 ms per unit at maximum tPROG and falls behind every round, so cache program is required.
 
-A read needs the array and both registers of its die, so it cannot run while a program's data is going into the cache register. At typical tPROG a die can read in the 1.23 ms gap. At maximum tPROG it can read only by holding its next unit back in the pool, and the unit's transfer then starts late.
+A read needs the array and both registers of its die, so it cannot run while a program's data is going into the cache register. At typical tPROG a die can read in the 1.20 ms gap. At maximum tPROG it can read only by holding its next unit back in the pool, and the unit's transfer then starts late.
 
 Read windows
 ------------
@@ -88,13 +88,13 @@ A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords 
      - Window
      - Read per window
    * - typical tPROG
-     - A + 2.21 ms to next A + 0.70 ms, 1.93 ms
+     - A + 2.24 ms to next A + 0.70 ms, 1.90 ms
      - a whole unit (75 µs + 64 × 15 µs = 1.04 ms), even while the other die's transfer holds the bus for 0.42 ms
    * - maximum tPROG
-     - next A + 0.07 ms to next A + 0.70 ms, 0.63 ms
-     - 37 codewords, the rest in a later window
+     - next A + 0.10 ms to next A + 0.70 ms, 0.60 ms
+     - 35 codewords, the rest in a later window
 
-At maximum tPROG the late transfer ends by A + 0.70 + 0.015 + 0.91 = A + 1.63 ms, before the other die on the channel becomes due at A + 1.72 ms, so a read never delays the other die's transfer. The late unit's program then ends by A + 1.63 + 2.6 = next A + 0.79 ms, which is before the die's following unit finishes its transfer at next A + 0.91 ms, so the die recovers within one round. In that round its predicted window is closed, and a die reads at most every other round at maximum tPROG.
+At maximum tPROG the late transfer ends by A + 0.70 + 0.015 + 0.94 = A + 1.66 ms, before the other die on the channel becomes due at A + 1.72 ms, so a read never delays the other die's transfer. The late unit's program then ends by A + 1.66 + 2.6 = next A + 0.82 ms, which is before the die's following unit finishes its transfer at next A + 0.94 ms, so the die recovers within one round. In that round its predicted window is closed, and a die reads at most every other round at maximum tPROG.
 
 Program data has priority on the bus. When one die of a channel has program data ready and the other is reading, the channel gives each codeword slot to the program, so a read never slows a transfer.
 
@@ -105,16 +105,16 @@ Buffer pool
 
 The pool holds 448 codeword buffers of 512 bytes (224 KiB, 112 EBR) and 16 unit slots. A buffer is taken when the first word of its codeword is written and returned as soon as a channel has read the codeword's last word, so a unit holds only the codewords that are in and not yet sent.
 
-A unit that starts its transfer as soon as its first codeword is in fills at 152 MB/s and drains at 36 MB/s. At the end of its fill (215 µs) it holds 32 × (1 − 0.215 / 0.91) = 24.4 KiB, and the three units before it hold 16.9, 9.3 and 1.8 KiB, 52.4 KiB in all. Rounded up to whole buffers per unit, with one buffer being written and one being read for each, that is at most 110 buffers.
+A unit that starts its transfer as soon as its first codeword is in fills at 152 MB/s and drains at 35 MB/s. At the end of its fill (215 µs) it holds 32 × (1 − 0.215 / 0.94) = 24.7 KiB, and the three units before it hold 17.4, 10.0 and 2.7 KiB, 54.8 KiB in all. Counted in whole buffers, with the codeword being written and each codeword being read still held, that is at most 114 buffers.
 
-A late unit or a lent journal slot holds at most 64 buffers. With at most two of them, the pool needs at most 110 + 2 × 64 = 238 buffers, and at least 210 buffers (105 KiB, 0.69 ms of frames) stay free at every die timing. This is the margin the recorder is built to, and LOWEST_FREE_BUFFERS must not fall below 210 in a full-rate run. When the pool is empty, the striper waits at the first word of a codeword, the framer's two-frame buffer and the 27 µs ingest FIFO fill, and then the stream loses words.
+A late unit or a lent journal slot holds at most 64 buffers. With at most two of them, the pool needs at most 114 + 2 × 64 = 242 buffers, and at least 206 buffers (103 KiB, 0.68 ms of frames) stay free at every die timing. This is the margin the recorder is built to, and LOWEST_FREE_BUFFERS must not fall below 206 in a full-rate run. When the pool is empty, the striper waits at the first word of a codeword, the framer's two-frame buffer and the 27 µs ingest FIFO fill, and then the stream loses words.
 
-Ordinary delays of a transfer are covered by the margin. These are status polls between codewords, the wait of a cache program for its predecessor after a journal page on the same die (at most 0.07 ms at maximum tPROG), and the 0.09 ms between a late transfer and the other die's.
+Ordinary delays of a transfer are covered by the margin. These are status polls between codewords, the wait of a cache program for its predecessor after a journal page on the same die (at most 0.10 ms at maximum tPROG), and the 0.06 ms between a late transfer and the other die's.
 
 BCH decoders
 ------------
 
-Each decoder is a three-stage pipeline. Its syndrome stage takes 4 bits per flash cycle and its Chien search 4 positions per cycle, so both take 4,408 / 4 = 1,102 cycles per codeword, and the error locator finishes within the same time. One decoder thus takes a codeword every 1,102 / 80 MHz = 13.8 µs, which is 512 bytes / 13.8 µs = 37 MB/s of data. The pair gives 74 MB/s against 40 MB/s of playback data, so it is busy 54 % of the time.
+Each decoder is a three-stage pipeline. Its syndrome stage takes 4 bits per flash cycle and its Chien search 4 positions per cycle, so each needs 4,408 / 4 = 1,102 cycles per codeword and a few more to hand over (1,106 in all), and the error locator finishes within the same time. One decoder thus takes a codeword every 1,106 / 80 MHz = 13.8 µs, which is 512 bytes / 13.8 µs = 37 MB/s of data. The pair gives 74 MB/s against 40 MB/s of playback data, so it is busy 54 % of the time.
 
 A codeword takes 551 × 25 ns = 13.8 µs on the bus, the same time as one decoder stage. Two channels reading at full bus speed therefore keep both decoders busy. The read of a third channel waits with its three-codeword read buffer full, and its bus goes to the programs of the other die.
 
@@ -134,7 +134,7 @@ Playback keeps up to eight unit reads in flight on different dies.
      - the bus share left by programs, 224 − 164 = 60 MB/s of reads
    * - sustained maximum tPROG
      - 38 MB/s of frames
-     - one window of 37 codewords every other round per die
+     - one window of 35 codewords every other round per die
 
 At typical tPROG every window holds a whole unit, so eight reads in flight give up to eight units per round, and the bus share sets the rate. At sustained maximum tPROG a unit read needs two windows two rounds apart, so eight reads in flight give 8 × 32 KiB / 6.88 ms = 38 MB/s. The two late units allowed at once give up to 2 × 3.44 / 0.70 = 9.8 windows per round, more than the four per round that this needs. Playback slows there and recording does not.
 

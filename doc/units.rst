@@ -227,7 +227,7 @@ Slot pool
 Striper
 ~~~~~~~
 
-``striper`` takes the frame stream, asks the index for the next unit (``alloc_valid``, ``alloc_ready``, ``alloc_unit[23:0]``, ``alloc_die[3:0]``, ``alloc_block_pair[10:0]``, ``alloc_page[8:0]``, ``alloc_media_full``), fills a free slot as the pool's ``wr_ready`` allows, and submits a PROGRAM on owner port 0 as soon as the first codeword is in. It learns of freed slots from ``slot_free_valid``, ``slot_free_id[3:0]`` and of each unit's outcome from its completions, and reports each unit to the index (``unit_done_valid``, ``unit_done_unit``, ``unit_done_status``). It lends slots to the index (``slot_grant_id[3:0]``) and sends the pool one ``release_valid`` for each slot freed by the engine, dropped at allocation or taken back from the index. It exports ``free_slots[4:0]`` and ``lowest_free_slots[4:0]`` for the registers.
+``striper`` takes the frame stream, asks the index for the next unit (``alloc_valid``, ``alloc_ready``, ``alloc_unit[23:0]``, ``alloc_die[3:0]``, ``alloc_block_pair[10:0]``, ``alloc_page[8:0]``, ``alloc_media_full``), fills a free slot as the pool's ``wr_ready`` allows, and submits a PROGRAM on owner port 0 as soon as the first codeword is in. It learns of freed slots from ``slot_free_valid``, ``slot_free_id[3:0]`` and of each unit's outcome from its completions, and reports each unit to the index (``unit_done_valid``, ``unit_done_unit``, ``unit_done_status``). It lends slots to the index (``slot_grant_id[3:0]``) and sends the pool one ``release_valid`` for each slot freed by the engine, dropped at allocation or taken back from the index. It exports ``free_slots[4:0]`` and ``lowest_free_slots[4:0]`` for the registers, and ``lent_units[1:0]``, the slots lent now, for the tag engine's late budget. A unit whose PROGRAM completes ABORTED before its ``slot_free`` has its slot released then.
 
 Tag engine
 ----------
@@ -536,7 +536,7 @@ The core register bus carries one access at a time: ``reg_valid`` (one cycle), `
 Power fail
 ----------
 
-``power_fail`` takes ``power_fail_core`` (synchronized) and drives ``pf_stop`` (framer ``stop_request``, striper stops allocating), ``pf_quiesce`` (engine issues no new PROGRAM or ERASE, flushes every die and resets erasing dies), ``journal_request``, ``write_protect`` and ``pf_done``. It returns ``pf_state`` for the registers.
+``power_fail`` takes ``power_fail_core`` (synchronized) and drives ``pf_stop`` (framer ``stop_request``, striper stops allocating), ``pf_quiesce`` (engine issues no new READ, PROGRAM or ERASE, flushes every die, ends reads and aborts erases), ``journal_request``, ``write_protect`` and ``pf_done``. It returns ``pf_state`` for the registers.
 
 Top-level ports
 ---------------

@@ -271,6 +271,7 @@ module onfi_channel #(
     reg [10:0] block_pair[0:1];
     reg [8:0]  page      [0:1];
     reg [3:0]  slot      [0:1];
+    wire [5:0] desc_first = desc_data[`DESC_CW_FIRST];
     reg [5:0]  codeword  [0:1];
     reg [6:0]  left      [0:1];
     reg        plane     [0:1];
@@ -743,7 +744,7 @@ module onfi_channel #(
                     `OP_READ: begin
                         codeword[desc_ce] <= desc_data[`DESC_CW_FIRST];
                         left[desc_ce]     <= desc_data[`DESC_CW_COUNT];
-                        plane[desc_ce]    <= desc_data[24];
+                        plane[desc_ce]    <= desc_first[5];
                         step[desc_ce]     <= ST_R_PAGE;
                     end
                     `OP_RESET:

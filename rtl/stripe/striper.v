@@ -44,6 +44,7 @@ module striper (
     input  wire [3:0]  slot_free_id,
 
     input  wire        slot_request,
+    input  wire        lend_ready,
     output reg         slot_grant,
     output reg  [3:0]  slot_grant_id,
     input  wire        slot_release,
@@ -60,6 +61,7 @@ module striper (
     output reg  [23:0] unit_done_unit,
     output reg  [2:0]  unit_done_status,
 
+    output reg  [1:0]  lent_units,
     output reg  [4:0]  free_slots,
     output reg  [4:0]  lowest_free_slots,
 
@@ -183,7 +185,8 @@ module striper (
 
     // Claim or lend a slot
     wire claim = claiming && slot_ready;
-    wire grant = slot_request && !slot_grant && !slot_release && slot_ready && !claiming;
+    // A lend also waits for the tag engine's late budget, because a lent slot counts as a late unit
+    wire grant = slot_request && lend_ready && !slot_grant && !slot_release && slot_ready && !claiming;
 
     always @(posedge clk_core) begin
         free_pick  <= free_pick_next;
@@ -461,14 +464,22 @@ module striper (
 
     // Free slot counts
     reg [4:0] free_count;
+    reg [4:0] lent_count;
 
     always @* begin : count_free
         integer i;
 
         free_count = 5'd0;
-        for (i = 0; i < SLOTS; i = i + 1)
+        lent_count = 5'd0;
+        for (i = 0; i < SLOTS; i = i + 1) begin
             free_count = free_count + {4'd0, slot_free_map[i]};
+            lent_count = lent_count + {4'd0, slot_lent_map[i]};
+        end
     end
+
+    // Tell the engine how many slots are lent, each of which counts as a late unit
+    always @(posedge clk_core)
+        lent_units <= rst_core ? 2'd0 : lent_count > 5'd3 ? 2'd3 : lent_count[1:0];
 
     wire lowest_reset = reg_valid && reg_write && reg_addr == 16'h0204;
 

@@ -141,7 +141,8 @@ module read_window #(
             read_fits        <= !read_margin[21];
             first_fits       <= !first_limit[21];
             check_expired    <= late[scan] && !past_deadline[19];
-            check_done_stale <= done_valid[scan] && since_done >= {4'd0, assumed_tprog};
+            // Keep a done time for the longest ASSUMED_TPROG that can be set, so a change of it still finds the time
+            check_done_stale <= done_valid[scan] && since_done[19:16] != 4'd0;
         end
     end
 
@@ -157,6 +158,11 @@ module read_window #(
             read_ok[check_die]      <= !check_active || read_fits;
             first_ok[check_die]     <= first_fits;
             late_expired[check_die] <= check_expired;
+            // Drop an expiry found before the die's late flag changed, so it never carries into a new late period
+            if (late_set)
+                late_expired[late_set_die] <= 1'b0;
+            if (late_clear)
+                late_expired[late_clear_die] <= 1'b0;
         end
     end
 
@@ -166,7 +172,8 @@ module read_window #(
             accept_time[striper_die] <= now;
         if (program_done)
             done_time[program_done_die] <= now;
-        if (late_set)
+        // A die that is late already keeps its first deadline
+        if (late_set && !late[late_set_die])
             deadline[late_set_die] <= (late_from_accept ? accept_time[late_set_die] : now) + {4'd0, read_slack};
     end
 

@@ -6,7 +6,8 @@
 
 module tag_engine #(
     parameter IDLE_TICK_LOG2 = 19,
-    parameter DRAIN_LOG2     = 13
+    parameter DRAIN_LOG2     = 13,
+    parameter CYCLES_PER_US  = 90
 ) (
     input  wire          clk_core,
     input  wire          rst_core,
@@ -42,6 +43,9 @@ module tag_engine #(
 
     output reg           slot_free_valid,
     output reg  [3:0]    slot_free_id,
+    input  wire [1:0]    lent_units,
+    input  wire          lend_wanted,
+    output wire          lend_ready,
     input  wire          pf_quiesce,
 
     input  wire          reg_valid,
@@ -209,6 +213,9 @@ module tag_engine #(
     reg [15:0] other_gate;
     reg [15:0] other_head_read;
     reg [15:0] other_head_erase;
+    reg [15:0] program_head_striper;
+    reg [15:0] program_single;
+    reg [15:0] die_erasing;
 
     // Delivered codewords of each die's open read, written by the job pipeline and the router
     reg [127:0] read_count;
@@ -245,6 +252,22 @@ module tag_engine #(
     reg [4:0]  reading_count;
     reg [4:0]  read_limit;
     wire       reads_full = reading_count >= read_limit;
+
+    // Read windows and late units
+    reg  [1:0]  late_limit;
+    reg  [15:0] assumed_tprog;
+    reg  [15:0] assumed_tr;
+    reg  [15:0] read_slack;
+    wire [15:0] window_flush_ok;
+    wire [15:0] window_read_ok;
+    wire [15:0] window_first_ok;
+    wire [15:0] late;
+    wire [15:0] late_expired;
+    wire [2:0]  late_count;
+    // A wanted lend holds back new late units, and a lend is granted only while no job can be deciding on stale counts
+    wire        late_budget = late_count + {1'b0, lent_units} + {2'b00, lend_wanted} < {1'b0, late_limit};
+    wire        lend_budget = late_count + {1'b0, lent_units} < {1'b0, late_limit};
+    reg  [31:0] deferred_count;
 
     // Counters
     reg [31:0] train_fail_count;
@@ -334,17 +357,32 @@ module tag_engine #(
     integer di;
 
     // The gates hold the ordering compares of each queue head, taken at the die's last commit
+    reg [15:0] program_due;
+    reg [15:0] other_ready_base;
+    reg [15:0] read_first_now;
+    reg [15:0] read_allowed;
+    reg [15:0] read_held;
+
     always @(*) begin
         for (d = 0; d < 16; d = d + 1) begin
-            program_ready_now[d] = program_pending[d] && program_gate[d];
+            program_due[d] = program_pending[d] && program_gate[d];
             // A new READ also waits until the data of the previous one has all arrived
             other_waiting[d] = other_pending[d] && !(reads_full && other_head_read[d]);
-            other_ready_now[d] = other_waiting[d] && !die_chain[d] && !read_waiting[d] && other_gate[d]
-                && !(pf_quiesce && other_head_erase[d]);
-            // An index program is flushed as soon as no program follows it
+            other_ready_base[d] = other_waiting[d] && !die_chain[d] && !read_waiting[d] && other_gate[d];
+            // A READ accepted before the die's only PROGRAM, a striper's, may go first and make its unit late
+            read_first_now[d] = !die_busy[d] && !late[d] && program_due[d] && program_head_striper[d] && program_single[d]
+                && other_ready_base[d] && other_head_read[d] && window_first_ok[d] && late_budget && !pf_quiesce;
+            read_allowed[d] = !pf_quiesce && (program_due[d] ? read_first_now[d] : window_read_ok[d]);
+            program_ready_now[d] = program_due[d] && !read_first_now[d];
+            other_ready_now[d] = other_ready_base[d] && (!other_head_read[d] || read_allowed[d]);
+            // An index program is flushed as soon as no program follows it, and a read's FLUSH waits for its window
             flush_wanted_now[d] = die_chain[d] && !program_ready_now[d]
-                && (other_waiting[d] || idle_ticks[2 * d +: 2] == 2'd2 || pf_quiesce
+                && ((other_waiting[d] && !(other_head_read[d] && !window_flush_ok[d]))
+                    || idle_ticks[2 * d +: 2] == 2'd2 || pf_quiesce
                     || (die_chain_index[d] && !program_pending[d]));
+            read_held[d] = !die_busy[d] && other_head_read[d] && !pf_quiesce
+                && ((other_ready_base[d] && !read_allowed[d] && !program_due[d])
+                    || (die_chain[d] && other_waiting[d] && !window_flush_ok[d] && !program_due[d]));
         end
     end
 
@@ -376,7 +414,8 @@ module tag_engine #(
     always @(posedge clk_core) begin
         issue_request <= issue_wanted;
         done_request  <= done_wanted;
-        preempt_level <= die_reading & program_ready;
+        preempt_level <= (die_reading & ((program_ready & ~late) | late_expired))
+                         | ({16{pf_quiesce}} & (die_reading | die_erasing));
         if (rst_core || flash_reset_core) begin
             issue_request <= 16'd0;
             done_request  <= 16'd0;
@@ -471,7 +510,11 @@ module tag_engine #(
     reg        snap_read_open;
     reg [4:0]  snap_read_tag;
     reg        snap_read_complete;
+    wire [31:0] busy_word;
     reg        snap_program_ready;
+    reg        snap_read_first;
+    reg        snap_reading;
+    reg        snap_late;
     reg        snap_other_ready;
     reg        snap_flush_wanted;
     reg [13:0] snap_program_head;
@@ -506,6 +549,9 @@ module tag_engine #(
     reg        act_resolve_program;
     reg        act_erase_done;
     reg        act_open_read;
+    reg        act_late_set;
+    reg        act_late_from_accept;
+    reg        act_late_clear;
     reg        act_close_read;
     reg        act_wait_read;
     reg        act_complete;
@@ -663,6 +709,9 @@ module tag_engine #(
                 snap_read_tag      <= table_read_tag;
                 snap_read_complete <= read_complete[job_die];
                 snap_program_ready <= program_ready[job_die];
+                snap_read_first    <= read_first_now[job_die];
+                snap_reading       <= die_reading[job_die];
+                snap_late          <= late[job_die];
                 snap_other_ready   <= other_ready[job_die];
                 snap_flush_wanted  <= flush_wanted[job_die];
                 snap_program_head  <= state_program_head;
@@ -706,6 +755,9 @@ module tag_engine #(
                 act_resolve_program <= 1'b0;
                 act_erase_done      <= 1'b0;
                 act_open_read       <= 1'b0;
+                act_late_set        <= 1'b0;
+                act_late_from_accept <= 1'b0;
+                act_late_clear      <= 1'b0;
                 act_close_read      <= 1'b0;
                 act_wait_read       <= 1'b0;
                 act_complete        <= 1'b0;
@@ -744,6 +796,12 @@ module tag_engine #(
                                                   job_word[`SUB_SLOT], job_word[`SUB_CW_FIRST],
                                                   job_word[`SUB_CW_COUNT]};
                             act_queue         <= sub_op == PROGRAM_OP ? Q_PROGRAM : Q_OTHER;
+                            // A striper unit due on a reading die waits out the read slack if the budget allows, any other program ends the read
+                            if (sub_op == PROGRAM_OP && job_owner == `OWNER_STRIPER && snap_reading && !snap_late && late_budget
+                                && snap_erases_submitted == snap_erases_done)
+                                act_late_set <= 1'b1;
+                            if (sub_op == PROGRAM_OP && job_owner != `OWNER_STRIPER && snap_late)
+                                act_late_clear <= 1'b1;
                             act_queue_entry   <= {job_tag,
                                                   sub_op == PROGRAM_OP ? snap_erases_submitted : snap_programs_submitted,
                                                   sub_op};
@@ -758,9 +816,23 @@ module tag_engine #(
                         if (issue_internal)
                             act_desc[`DESC_OWNER] <= 2'd0;
                         act_pop_program <= !issue_internal && snap_program_ready;
+                        act_late_clear  <= !issue_internal && issue_op == PROGRAM_OP;
+                        if (!issue_internal && issue_op == READ_OP && snap_read_first) begin
+                            act_late_set         <= 1'b1;
+                            act_late_from_accept <= 1'b1;
+                        end
                         act_open_read   <= !issue_internal && !snap_program_ready && snap_other_ready
                                            && snap_other_head[2:0] == READ_OP
                                            && !(snap_read_open && snap_read_tag == snap_other_head[13:9]);
+                        // Under pf_quiesce a queued ERASE ends ABORTED unissued, so the programs behind it can run
+                        if (issue_op == ERASE_OP && pf_quiesce && !issue_internal) begin
+                            act_push            <= 1'b0;
+                            act_pop_other       <= 1'b1;
+                            act_erase_done      <= 1'b1;
+                            act_complete        <= 1'b1;
+                            act_complete_tag    <= issue_tag;
+                            act_complete_status <= {`CPL_ABORTED, 8'd0};
+                        end
                     end
 
                     JOB_EVENT: begin
@@ -821,7 +893,7 @@ module tag_engine #(
                                 end
 
                                 READ_OP: begin
-                                    if (event_kind == `EVT_READ_PREEMPTED && event_next > context_first
+                                    if (event_kind == `EVT_READ_PREEMPTED && event_next >= context_first
                                         && {1'b0, event_next} < context_first + context_cws) begin
                                         act_clear_busy    <= 1'b1;
                                         act_context_write <= 1'b1;
@@ -1023,6 +1095,8 @@ module tag_engine #(
             other_gate[table_die]       <= passed(settle_programs_submitted, settle_programs_resolved, settle_other_head[8:3]);
             other_head_read[table_die]  <= settle_other_head[2:0] == READ_OP;
             other_head_erase[table_die] <= settle_other_head[2:0] == ERASE_OP;
+            program_head_striper[table_die] <= settle_program_head[13:12] == `OWNER_STRIPER;
+            program_single[table_die]   <= settle_program_count == 6'd1;
         end
         if (flash_reset_core) begin
             program_pending <= 16'd0;
@@ -1035,6 +1109,8 @@ module tag_engine #(
             other_gate       <= 16'd0;
             other_head_read  <= 16'd0;
             other_head_erase <= 16'd0;
+            program_head_striper <= 16'd0;
+            program_single   <= 16'd0;
         end
     end
 
@@ -1064,11 +1140,13 @@ module tag_engine #(
             if (act_push) begin
                 die_busy[job_die]                <= 1'b1;
                 die_reading[job_die]             <= act_new_op == READ_OP;
+                die_erasing[job_die]             <= act_new_op == ERASE_OP;
                 idle_ticks[{job_die, 1'd0} +: 2] <= 2'd0;
             end
             if (act_clear_busy) begin
                 die_busy[job_die]    <= 1'b0;
                 die_reading[job_die] <= 1'b0;
+                die_erasing[job_die] <= 1'b0;
             end
             // Train the die after its RESET, before any other descriptor
             if (act_clear_reset) begin
@@ -1105,6 +1183,7 @@ module tag_engine #(
         if (flash_reset_core) begin
             die_busy        <= 16'd0;
             die_reading     <= 16'd0;
+            die_erasing     <= 16'd0;
             die_need_reset  <= 16'hFFFF;
             die_need_train  <= 16'd0;
             read_open       <= 16'd0;
@@ -1116,6 +1195,7 @@ module tag_engine #(
         if (rst_core) begin
             die_busy         <= 16'd0;
             die_reading      <= 16'd0;
+            die_erasing      <= 16'd0;
             die_chain        <= 16'd0;
             die_chain_index  <= 16'd0;
             die_need_reset   <= 16'hFFFF;
@@ -1137,6 +1217,29 @@ module tag_engine #(
         if (rst_core || flash_reset_core)
             reading_count <= 5'd0;
     end
+
+    // Read windows, late units and their deadlines
+    read_window #(.CYCLES_PER_US(CYCLES_PER_US)) read_window (
+        .clk(clk_core), .reset(rst_core || flash_reset_core),
+        .assumed_tprog(assumed_tprog), .assumed_tr(assumed_tr), .read_slack(read_slack),
+        .striper_program(commit && act_accept && job == JOB_SUBMIT && job_owner == `OWNER_STRIPER
+                         && act_queue == Q_PROGRAM),
+        .striper_die(job_die),
+        .program_done(commit && act_chain_set), .program_done_die(job_die),
+        .late_set(commit && act_late_set), .late_from_accept(act_late_from_accept), .late_set_die(job_die),
+        .late_clear(commit && act_late_clear), .late_clear_die(job_die),
+        .flush_ok(window_flush_ok), .read_ok(window_read_ok), .first_ok(window_first_ok), .late(late),
+        .late_expired(late_expired), .late_count(late_count), .recording_active()
+    );
+
+    assign lend_ready = lend_budget && (stage == ST_IDLE || stage == ST_START || stage == ST_SETTLE);
+
+    // Count each die's new hold of a READ by its window
+    reg  [15:0] read_held_before;
+    wire        read_deferred = |(read_held & ~read_held_before);
+
+    always @(posedge clk_core)
+        read_held_before <= (rst_core || flash_reset_core) ? 16'd0 : read_held;
 
     // Slot release on DATA_DONE
     always @(posedge clk_core) begin
@@ -1237,7 +1340,6 @@ module tag_engine #(
     reg  [3:0]  cpl_state_present;
     reg  [15:0] owner_die;
     wire [3:0]  retire;
-    wire [31:0] busy_word;
     wire [63:0] done_dies;
     wire [31:0] done_search;
     wire [31:0] abort_search;
@@ -1507,7 +1609,7 @@ module tag_engine #(
     assign {register_other_count, register_program_count, register_epoch, register_tag, register_op} = register_word[23:0];
 
     always @(*) begin
-        die_word = {3'd0, register_other_count, register_program_count,
+        die_word = {2'd0, late[reg_die], register_other_count, register_program_count,
                     preempt_level[reg_die], read_open[reg_die], die_need_reset[reg_die],
                     die_chain[reg_die], register_epoch, register_tag, register_op, die_busy[reg_die]};
     end
@@ -1524,6 +1626,12 @@ module tag_engine #(
                 8'h10:      reg_rdata <= {29'd0, pf_quiesce, flash_reset_core, draining};
                 8'h14:      reg_rdata <= {27'd0, read_limit};
                 8'h18:      reg_rdata <= train_fail_count;
+                8'h1C:      reg_rdata <= {30'd0, late_limit};
+                8'h20:      reg_rdata <= {16'd0, assumed_tprog};
+                8'h24:      reg_rdata <= {16'd0, assumed_tr};
+                8'h28:      reg_rdata <= {16'd0, read_slack};
+                8'h2C:      reg_rdata <= {25'd0, 1'b0, lent_units, 1'b0, late_count};
+                8'h30:      reg_rdata <= deferred_count;
                 8'b01??_??00: reg_rdata <= die_word;
                 default:    reg_rdata <= 32'd0;
             endcase
@@ -1534,6 +1642,7 @@ module tag_engine #(
         if (commit && act_fail)   fail_count     <= fail_count + 1'b1;
         if (commit && act_failc)  failc_count    <= failc_count + 1'b1;
         if (commit && act_train_fail) train_fail_count <= train_fail_count + 1'b1;
+        if (read_deferred) deferred_count <= deferred_count + 1'b1;
 
         // Writing a counter clears it
         if (reg_mine && reg_write) begin
@@ -1544,6 +1653,11 @@ module tag_engine #(
                 8'h0C: failc_count    <= 32'd0;
                 8'h14: read_limit     <= reg_wdata[4:0];
                 8'h18: train_fail_count <= 32'd0;
+                8'h1C: late_limit     <= reg_wdata[1:0];
+                8'h20: assumed_tprog  <= reg_wdata[15:0];
+                8'h24: assumed_tr     <= reg_wdata[15:0];
+                8'h28: read_slack     <= reg_wdata[15:0];
+                8'h30: deferred_count <= 32'd0;
                 default: ;
             endcase
         end
@@ -1556,6 +1670,11 @@ module tag_engine #(
             failc_count    <= 32'd0;
             train_fail_count <= 32'd0;
             read_limit     <= 5'd2;
+            late_limit     <= 2'd2;
+            assumed_tprog  <= 16'd2600;
+            assumed_tr     <= 16'd75;
+            read_slack     <= 16'd700;
+            deferred_count <= 32'd0;
         end
     end
 

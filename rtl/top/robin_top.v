@@ -264,6 +264,8 @@ module robin_top (
     wire [3:0]  pool_release_slot, pool_release_done_slot;
     wire [8:0]  pool_free_buffers;
     wire        pool_buffer_wait, pool_return_stale;
+    wire [1:0]  lent_units;
+    wire        lend_ready;
 
     striper striper (
         .clk_core(clk_core), .rst_core(rst_core),
@@ -279,14 +281,14 @@ module robin_top (
         .sub_valid(sub_valid[0]), .sub_ready(sub_ready[0]), .sub_data(sub_data[63:0]),
         .cpl_valid(cpl_valid[0]), .cpl_ready(cpl_ready[0]), .cpl_data(cpl_data[31:0]),
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
-        .slot_request(journal_slot_request), .slot_grant(journal_slot_grant),
+        .slot_request(journal_slot_request), .lend_ready(lend_ready), .slot_grant(journal_slot_grant),
         .slot_grant_id(journal_slot_grant_id), .slot_release(journal_slot_release),
         .release_valid(pool_release_valid), .release_slot(pool_release_slot),
         .release_done(pool_release_done), .release_done_slot(pool_release_done_slot),
         .free_buffers(pool_free_buffers), .buffer_wait(pool_buffer_wait), .return_stale(pool_return_stale),
         .unit_done_valid(unit_done_valid), .unit_done_unit(unit_done_unit),
         .unit_done_status(unit_done_status),
-        .free_slots(), .lowest_free_slots(),
+        .lent_units(lent_units), .free_slots(), .lowest_free_slots(),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(unit_ack[2]), .reg_rdata(unit_rdata[95:64])
     );
@@ -363,6 +365,7 @@ module robin_top (
         .dec_valid(dec_valid), .dec_ready(dec_ready), .dec_data(dec_data),
         .dec_header(dec_header), .dec_last(dec_last),
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
+        .lent_units(lent_units), .lend_wanted(journal_slot_request), .lend_ready(lend_ready),
         .pf_quiesce(pf_quiesce),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(unit_ack[3]), .reg_rdata(unit_rdata[127:96])

@@ -35,7 +35,8 @@ run_corner() {
     local dir="$out/$name"
     echo "onfi: building corner $name (tREA $rea ns, board flight $board ns each way, window trimmed by $trim ns)"
     rm -rf "$dir"
-    if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    # Keep each function whole, because a split inside the long initial block loses a fork variable
+    if ! verilator --binary --timing -j 4 --output-split-cfuncs 0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Irtl/include --top-module tb_onfi_channel -Mdir "$dir" -o tb \
         -GREA_NS="$rea" -GBOARD_NS="$board" -GTRIM_NS="$trim" -GFULL="$full" -GCORNER="\"$name\"" -GCASES="\"$out/cases\"" \
         $sources > "$dir.build.log" 2>&1; then

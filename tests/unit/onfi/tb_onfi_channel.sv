@@ -719,6 +719,9 @@ module tb_onfi_channel;
             check(events.size() == 0, "flash reset: no event for the interrupted read");
             read_unit(1'b0, 27, 5, 0, 0, 28, 8, "flash reset");
 
+            // A read that starts in the odd block, as a resumed read does
+            read_unit(1'b0, 30, 5, 0, 0, 40, 6, "odd block start");
+
             // Both dies reading at once through the shared buffer
             $display("two reads: die 0 codewords 20 to 40 and die 1 codewords 28 to 35 together");
             codewords.delete();

@@ -103,7 +103,7 @@ module tb_stripe;
         .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_data(sub_data),
         .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_data(cpl_data),
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
-        .slot_request(slot_request), .slot_grant(slot_grant), .slot_grant_id(slot_grant_id),
+        .slot_request(slot_request), .lend_ready(1'b1), .slot_grant(slot_grant), .slot_grant_id(slot_grant_id),
         .slot_release(slot_release),
         .release_valid(release_valid), .release_slot(release_slot),
         .release_done(release_done), .release_done_slot(release_done_slot),

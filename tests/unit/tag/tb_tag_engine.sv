@@ -731,6 +731,8 @@ module tb_tag_engine;
         logic [31:0] value;
         bit acked;
         $display("tag: a due program preempts a read, which resumes at its codeword");
+        // With LATE_LIMIT 0 no unit may wait for the read, so the program preempts it at once
+        reg_store(16'h031C, 32'd0);
         submit(0, `OP_PROGRAM, 9, 0, 1, 0, 1);
         wait_idle();
         codeword_delay = 40;
@@ -743,6 +745,7 @@ module tb_tag_engine;
         expect_status(9, 1, `CPL_OK);
         if (ops[9][8].codewords_seen != 16) fail("preempted read lost codewords");
         if (preemptions == 0) fail("the read was never preempted");
+        reg_store(16'h031C, 32'd2);
     endtask
 
     task automatic test_erase_after_reads();

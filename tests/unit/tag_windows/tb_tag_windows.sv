@@ -906,7 +906,8 @@ module tb_tag_windows;
         check(e >= 0, "die 4: read not preempted");
         if (e >= 0) begin
             note($sformatf("read preempted at codeword %0d", evt_log[e].next));
-            t = preempt_fall(4, evt_log[e].t);
+            // The event reaches the engine through its FIFO and a job, about twenty core cycles, so wait for the fall
+            await_preempt(4, 1'b0, 4, t);
             check(t >= 0 && t <= evt_log[e].t + cyc(4), "die 4: preempt did not fall after READ_PREEMPTED");
             await_desc(4, `OP_PROGRAM, 0, m_desc, 10, p);
             check(p >= 0, "die 4: PROGRAM not issued after READ_PREEMPTED");
@@ -1076,6 +1077,9 @@ module tb_tag_windows;
         expect_late_units(0, 2);
         expect_read_done(7, 8, 2000);
         lent_units = 2'd0;
+
+        // Let the recording that die 7's unit opened end, so no window holds the reads below
+        wait_us(17 * 215 + 20);
 
         // Budget taken by a late unit with LATE_LIMIT 1
         reg_store(REG_LATE_LIMIT, 1);
@@ -1284,13 +1288,14 @@ module tb_tag_windows;
         expect_cpl(6, 1, c, `CPL_ABORTED, 10);
         expect_cpl(7, 0, c, `CPL_ABORTED, 10);
 
-        // Slots released exactly once, none a second time
+        // The engine releases no slot for the aborted programs, whose owner does so on their ABORTED completion
+        // (the striper's flash reset case in the stripe suite), and none a second time for those already read
         foreach (released[i]) begin
             automatic int after = frees_of(released[i], reset_at);
             automatic int total = frees_of(released[i], 0);
-            automatic int wanted = i < 4 ? 1 : 0;
-            check(after == wanted && total == 1,
-                  $sformatf("slot %0d released %0d times after the flash reset and %0d in all, expected %0d and 1",
+            automatic int wanted = i < 4 ? 0 : 1;
+            check(after == 0 && total == wanted,
+                  $sformatf("slot %0d released %0d times after the flash reset and %0d in all, expected 0 and %0d",
                             released[i], after, total, wanted));
         end
         note($sformatf("slot releases after the reset: %0d", free_log.size()));
