@@ -70,8 +70,8 @@ module playback (
     input  wire         tx_paused
 );
 
-    localparam SLOTS = 6;
-    localparam MONITOR = 3'd6;
+    localparam SLOTS = 8;
+    localparam [3:0] MONITOR = 4'd8;
     localparam [3:0] READ_OP = `OP_READ;
 
     // Wire bytes of one frame: two datagrams with preamble, headers, FCS and gap
@@ -292,10 +292,11 @@ module playback (
                         state                     <= SUBMIT;
                     end
 
+                // Take the slots in turn, wrapping after slot 7
                 SUBMIT:
                     if (sub_ready) begin
                         sub_valid <= 1'b0;
-                        next_slot <= (next_slot == SLOTS - 1) ? 3'd0 : next_slot + 1'b1;
+                        next_slot <= next_slot + 1'b1;
                         next_unit <= next_unit + 24'd1;
                         state     <= MAP;
                     end
@@ -341,7 +342,7 @@ module playback (
     wire [2:0] header_slot    = header_tag[2:0];
     wire [3:0] header_frame   = header_cw[5:2];
     wire [1:0] header_quarter = header_cw[1:0];
-    wire       header_known   = header_tag[4:3] == 2'b01 && header_slot < SLOTS && slot_active[header_slot];
+    wire       header_known   = header_tag[4:3] == 2'b01 && slot_active[header_slot];
     wire       header_current = header_frame == slot_frame[header_slot] && !slot_full[header_slot];
 
     // Hold a codeword of the next frame until the current one has gone out
@@ -370,8 +371,7 @@ module playback (
     // that yosys would add is therefore left out (no_rw_check).
     wire [32*SLOTS-1:0] slot_read_data;
     reg                 fetch_from_buffer;
-    reg                 fetch_monitor;
-    reg  [2:0]          fetch_source;
+    reg  [3:0]          fetch_source;
 
     genvar b;
     generate
@@ -385,7 +385,7 @@ module playback (
                 if (in_codeword && rd_valid && codeword_keep && codeword_slot == b)
                     memory[{codeword_quarter, codeword_word}] <= rd_data;
                 read_data <= memory[{half, data_word}];
-                if (fetch_from_buffer && !fetch_monitor && fetch_source == b)
+                if (fetch_from_buffer && fetch_source == b)
                     read_hold <= read_data;
                 else
                     read_hold <= 32'd0;
@@ -423,8 +423,8 @@ module playback (
     localparam SEND_BUSY = 1'b1;
 
     reg        send_state;
-    reg [2:0]  send_source;
-    reg [2:0]  send_pointer;
+    reg [3:0]  send_source;
+    reg [3:0]  send_pointer;
     reg [35:0] credit;
     wire       send_finish;
 
@@ -438,7 +438,7 @@ module playback (
     reg [8:0]  monitor_word;
     reg [15:0] monitor_phase;
 
-    wire [6:0] candidates;
+    wire [SLOTS:0] candidates;
     genvar g;
     generate
         for (g = 0; g < SLOTS; g = g + 1) begin : candidate
@@ -446,13 +446,12 @@ module playback (
                                    !(send_state == SEND_BUSY && send_source == g);
         end
     endgenerate
-    assign candidates[6] = monitor_full && !(send_state == SEND_BUSY && send_source == MONITOR);
+    assign candidates[MONITOR] = monitor_full && !(send_state == SEND_BUSY && send_source == MONITOR);
 
     // Per-slot bookkeeping
     wire [4:0] completion_tag   = cpl_data[`CPL_TAG];
     wire [2:0] completion_slot  = completion_tag[2:0];
-    wire       completion       = cpl_valid && cpl_ready && completion_tag[4:3] == 2'b01 &&
-                                  completion_slot < SLOTS;
+    wire       completion       = cpl_valid && cpl_ready && completion_tag[4:3] == 2'b01;
 
     assign cpl_ready = !rst_core && !in_codeword && !(rd_valid && !rd_ready) && !send_finish;
 
@@ -593,25 +592,25 @@ module playback (
     // The candidates are registered. A source that has just been sent is
     // still excluded in that cycle by the busy term, so it is never picked
     // twice.
-    reg [6:0] candidate_ready;
-    reg [2:0] choice;
-    reg       choice_found;
-    reg [3:0] position;
-    reg       charge;
-    integer   k;
+    reg [SLOTS:0] candidate_ready;
+    reg [3:0]     choice;
+    reg           choice_found;
+    reg [4:0]     position;
+    reg           charge;
+    integer       k;
 
     always @(posedge clk_core)
-        candidate_ready <= rst_core ? 7'd0 : candidates;
+        candidate_ready <= rst_core ? {(SLOTS + 1){1'b0}} : candidates;
 
     always @(*) begin
-        choice       = 3'd0;
+        choice       = 4'd0;
         choice_found = 1'b0;
-        for (k = 6; k >= 0; k = k - 1) begin
-            position = {1'b0, send_pointer} + k[3:0];
-            if (position >= 4'd7)
-                position = position - 4'd7;
-            if (candidate_ready[position[2:0]]) begin
-                choice       = position[2:0];
+        for (k = SLOTS; k >= 0; k = k - 1) begin
+            position = {1'b0, send_pointer} + k[4:0];
+            if (position > {1'b0, MONITOR})
+                position = position - {1'b0, MONITOR} - 5'd1;
+            if (candidate_ready[position[3:0]]) begin
+                choice       = position[3:0];
                 choice_found = 1'b1;
             end
         end
@@ -637,14 +636,15 @@ module playback (
     wire       issue        = send_state == SEND_BUSY &&
                               (queue_count + fetch_valid + late_valid + held_valid) < 3'd4;
     wire       from_monitor = send_source == MONITOR;
+    wire [2:0] send_slot    = send_source[2:0];
     wire [7:0] header_flags = from_monitor ? 8'd0 :
-                              {slot_frame[send_source], 2'b00, slot_erased[send_source][half], slot_bad[send_source][half]};
+                              {slot_frame[send_slot], 2'b00, slot_erased[send_slot][half], slot_bad[send_slot][half]};
 
     assign send_finish = issue && half && send_word == 9'd258;
 
     always @(posedge clk_core) begin
         monitor_out <= monitor_buffer[{half, data_word}];
-        if (fetch_from_buffer && fetch_monitor)
+        if (fetch_from_buffer && fetch_source == MONITOR)
             monitor_hold <= monitor_out;
         else
             monitor_hold <= 32'd0;
@@ -673,7 +673,7 @@ module playback (
     always @(posedge clk_core) begin
         if (rst_core) begin
             send_state   <= SEND_IDLE;
-            send_pointer <= 3'd0;
+            send_pointer <= 4'd0;
             credit       <= 36'd0;
             charge       <= 1'b0;
             fetch_valid  <= 1'b0;
@@ -703,7 +703,7 @@ module playback (
                 if (choice_found && credit_ok && !charge) begin
                     send_state   <= SEND_BUSY;
                     send_source  <= choice;
-                    send_pointer <= (choice == 3'd6) ? 3'd0 : choice + 1'b1;
+                    send_pointer <= (choice == MONITOR) ? 4'd0 : choice + 1'b1;
                     charge       <= 1'b1;
                 end
             end
@@ -717,11 +717,10 @@ module playback (
                 if (send_word >= 9'd3)
                     data_word <= data_word + 1'b1;
                 fetch_from_buffer <= word_in_half >= 9'd3;
-                fetch_monitor     <= from_monitor;
                 fetch_source      <= send_source;
                 case (word_in_half)
                     9'd0:    fetch_word <= {2'b10, 8'h52, 8'h50, from_monitor ? 8'd2 : 8'd1, 7'd0, half};
-                    9'd1:    fetch_word <= {2'b00, 8'd0, from_monitor ? 24'd0 : slot_unit[send_source]};
+                    9'd1:    fetch_word <= {2'b00, 8'd0, from_monitor ? 24'd0 : slot_unit[send_slot]};
                     9'd2:    fetch_word <= {2'b00, from_monitor ? 16'd0 : request_number, header_flags, 8'd0};
                     9'd258:  fetch_word <= {2'b01, 32'd0};
                     default: fetch_word <= 34'd0;

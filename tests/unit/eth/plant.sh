@@ -4,23 +4,26 @@
 set -u
 cd "$(dirname "$0")/../../.."
 root=$(pwd)
-out=$root/build/unit/eth/plant
+out=${ETH_PLANT_BUILD:-$root/build/unit/eth/plant}
 rm -rf "$out"
 mkdir -p "$out"
+
+# Give every copy its own build folder
+unset ETH_UNIT_BUILD
 
 bugs=(
     "rtl/eth/eth_tx_mac.v|s/crc <= 32'hFFFFFFFF;/crc <= 32'hFFFFFFFE;/"
     "rtl/eth/eth_tx_mac.v|s/{pause_quanta, 6'd0}/{4'd0, pause_quanta, 2'd0}/"
     "rtl/eth/eth_rx_mac.v|s/32'hDEBB20E3/32'hDEBB20E2/"
-    "rtl/eth/playback.v|s/slot_bad\[send_source\]\[half\]}/slot_bad[send_source][!half]}/"
+    "rtl/eth/playback.v|s/slot_bad\[send_slot\]\[half\]}/slot_bad[send_slot][!half]}/"
     "rtl/eth/eth_rx_mac.v|s/drop_count <= drop_count + 1'b1;/drop_count <= drop_count;/"
     "rtl/eth/eth_tx_mac.v|s/20'h0C939/20'h0C938/"
     "rtl/eth/playback.v|s/monitor_due \&\& !monitor_full;/monitor_due;/"
     "rtl/eth/eth_rx_mac.v|s/good_count      <= 32'd0;/good_count      <= good_count;/"
     "rtl/eth/eth_tx_mac.v|s/((state == IDLE \&\& dgram_valid \&\& !dgram_first) || word_taken)/(word_taken)/"
     "rtl/eth/playback.v|s/uncorrectable_count <= uncorrectable_count + 1'b1;/uncorrectable_count <= uncorrectable_count;/"
-    "rtl/eth/playback.v|s/next_slot <= (next_slot == SLOTS - 1) ? 3'd0 : next_slot + 1'b1;/next_slot <= next_slot;/"
-    "tests/unit/eth/tb_eth_cases.svh|s/disorder <= 95,/disorder <= 60,/"
+    "rtl/eth/playback.v|s/next_slot <= next_slot + 1'b1;/next_slot <= next_slot;/"
+    "tests/unit/eth/tb_eth_cases.svh|s/disorder <= 127,/disorder <= 60,/"
     "rtl/eth/playback.v|s/            sub_valid       <= 1'b0;//"
 )
 

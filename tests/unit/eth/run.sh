@@ -2,7 +2,7 @@
 # Ethernet MAC and playback unit test
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/unit/eth
+out=${ETH_UNIT_BUILD:-build/unit/eth}
 mkdir -p "$out"
 export TMPDIR=/tmp
 passed=0
@@ -58,7 +58,7 @@ else
 fi
 
 echo "eth: building the testbench with verilator"
-if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "${ETH_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
         -Irtl/include -Isim/prims -Itests/unit/eth \
         --top-module tb_eth -Mdir "$out/obj" -o tb_eth \
         tests/unit/eth/tb_eth.sv rtl/eth/*.v rtl/common/*.v \

@@ -198,8 +198,9 @@
         check(missing_frames(5, 300, 1) == 0, $sformatf("every frame delivered (%0d missing)", missing_frames(5, 300, 1)));
         check(!frame_seen.exists((GAP_UNIT - FIRST_UNIT) * 16), "gap unit skipped");
         disorder = playback_disorder(5, 300);
-        check(disorder <= 95, $sformatf("disorder %0d frames within the bound of 95", disorder));
-        check(most_in_flight == 6, $sformatf("six reads in flight at the peak, never more (%0d)", most_in_flight));
+        check(disorder <= 127, $sformatf("disorder %0d frames within the bound of 127", disorder));
+        check(most_in_flight == 8, $sformatf("eight reads in flight at the peak, never more (%0d)", most_in_flight));
+        check(tag_used.size() == 8, $sformatf("every tag from 8 to 15 used (%0d tags)", tag_used.size()));
         check(owner_errors == 0, "submissions well formed, one read per die");
         core_access(0, PLAYBACK_STATUS, 0, r);
         check(r[31:8] == arrivals.size(), $sformatf("PLAYBACK_STATUS frames sent (%0d)", r[31:8]));
@@ -290,6 +291,45 @@
         end
         monitor_enable = 0;
 
+        $display("eth: monitor alongside eight reads in flight");
+        begin
+            automatic int sent_before;
+            automatic int dropped_before;
+            automatic bit ordered = 1;
+            core_access(0, MONITOR_STATUS, 0, r);
+            sent_before = r[15:0];
+            dropped_before = r[31:16];
+            monitor_frames.delete();
+            monitor_errors = 0;
+            split_pairs = 0;
+            most_in_flight = 0;
+            playback_begin(16'h0045);
+            monitor_enable = 1;
+            core_access(1, MONITOR_DIVIDER, 4, r);
+            core_access(1, PLAYBACK_REQUEST, 16'h0045, r);
+            core_access(1, PLAYBACK_FIRST_FRAME, 64, r);
+            core_access(1, PLAYBACK_FRAME_COUNT, 160, r);
+            core_access(1, PLAYBACK_CONTROL, 1, r);
+            wait (arrivals.size() >= 4);
+            framer_run(40, 100);
+            wait_idle(5000, idle);
+            #60us;
+            check(idle && missing_frames(64, 160, 0) == 0 && header_errors == 0 && payload_errors == 0 &&
+                  duplicate_frames == 0, "playback frames intact beside the monitor");
+            check(most_in_flight == 8, $sformatf("eight reads in flight beside the monitor (%0d)", most_in_flight));
+            core_access(0, MONITOR_STATUS, 0, r);
+            check(r[15:0] - sent_before + r[31:16] - dropped_before == 10,
+                  $sformatf("monitor sent %0d and dropped %0d of 10 due frames", r[15:0] - sent_before, r[31:16] - dropped_before));
+            check(r[15:0] - sent_before >= 3 && monitor_frames.size() == r[15:0] - sent_before && monitor_errors == 0,
+                  $sformatf("monitor takes its turn among the slots (%0d frames)", monitor_frames.size()));
+            foreach (monitor_frames[i])
+                if (monitor_frames[i] % 4 != 0 || (i > 0 && monitor_frames[i] <= monitor_frames[i - 1]))
+                    ordered = 0;
+            check(ordered, "monitor sends every fourth frame in order");
+            check(split_pairs == 0, "no datagram comes between the two halves of a frame");
+            monitor_enable = 0;
+        end
+
         $display("eth: stop by control datagram");
         playback_begin(16'h0044);
         core_access(1, LINK_RATE, 31347, r);
@@ -310,6 +350,31 @@
         #2us;
         core_access(0, PLAYBACK_STATUS, 0, r);
         check(r[1:0] == 2'b10, "PLAYBACK_STATUS reports an unknown recording");
+
+        $display("eth: read data and a completion for tag 15 while idle");
+        begin
+            automatic logic [31:0] header = 0;
+            automatic logic [31:0] uncorrectable_before;
+            automatic logic [31:0] failures_before;
+            earlier = playback_datagrams;
+            core_access(0, UNCORRECTABLE, 0, uncorrectable_before);
+            core_access(0, 16'h0530, 0, failures_before);
+            header[31:30] = 2'd1;
+            header[29:26] = 4'd7;
+            header[25:21] = 5'd15;
+            header[14]    = 1'b1;
+            owner_word(header, 1, 0);
+            for (int w = 0; w < 128; w++)
+                owner_word(pattern(FIRST_UNIT, 0, w), 0, w == 127);
+            completions.push_back(15 | (7 << 8));
+            completion_status.push_back(2);
+            #20us;
+            check(completions.size() == 0 && playback_datagrams == earlier, "stray codeword and completion taken and dropped");
+            core_access(0, UNCORRECTABLE, 0, r);
+            check(r == uncorrectable_before, "stray uncorrectable codeword not counted");
+            core_access(0, 16'h0530, 0, r);
+            check(r == failures_before, "stray failed completion not counted");
+        end
 
         $display("eth: eth_rx reset alone in mid-frame");
         earlier = peer_arp_replies;

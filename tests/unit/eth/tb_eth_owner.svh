@@ -82,6 +82,7 @@
     int         completion_status[$];
     int         reads_submitted = 0;
     int         most_in_flight = 0;
+    bit         tag_used[int];
 
     initial begin
         bit fire;
@@ -128,6 +129,7 @@
                 end
                 reads.push_back(r);
                 reads_submitted++;
+                tag_used[r.tag] = 1;
                 if (reads.size() > most_in_flight)
                     most_in_flight = reads.size();
             end
@@ -251,6 +253,9 @@
     int          monitor_frames[$];
     int          monitor_errors = 0;
     int          monitor_pending = -1;
+    int          split_pairs = 0;
+    int          last_kind = 0;
+    int          last_half = 1;
 
     task automatic datagram_arrived(byte_queue payload);
         logic [7:0] kind = payload[2];
@@ -263,6 +268,13 @@
             $display("  check: bad datagram header %h %h %h", get32(payload, 0), get32(payload, 4), get32(payload, 8));
             return;
         end
+
+        // Note a second half that does not follow its own first half
+        if (half == 1 && !(last_kind == kind && last_half == 0))
+            split_pairs++;
+        last_kind = kind;
+        last_half = half;
+
         if (kind == 1) begin
             int index = flags[7:4];
             bit bad_expected = 0;
