@@ -424,7 +424,6 @@ module playback (
 
     reg        send_state;
     reg [3:0]  send_source;
-    reg [3:0]  send_pointer;
     reg [35:0] credit;
     wire       send_finish;
 
@@ -592,28 +591,32 @@ module playback (
     // The candidates are registered. A source that has just been sent is
     // still excluded in that cycle by the busy term, so it is never picked
     // twice.
+    // The rotation keeps a mask of the sources after the last one sent
+    // instead of a pointer, so the choice needs no modulo-9 adder. An empty
+    // mask starts the rotation again at slot 0.
     reg [SLOTS:0] candidate_ready;
+    reg [SLOTS:0] later_sources;
+    reg [SLOTS:0] eligible;
+    reg [SLOTS:0] eligible_below;
     reg [3:0]     choice;
-    reg           choice_found;
-    reg [4:0]     position;
     reg           charge;
     integer       k;
+
+    wire [SLOTS:0] later_ready  = candidate_ready & later_sources;
+    wire           choice_found = candidate_ready != 0;
 
     always @(posedge clk_core)
         candidate_ready <= rst_core ? {(SLOTS + 1){1'b0}} : candidates;
 
+    // Take the lowest ready source after the last one, else the lowest
     always @(*) begin
-        choice       = 4'd0;
-        choice_found = 1'b0;
-        for (k = SLOTS; k >= 0; k = k - 1) begin
-            position = {1'b0, send_pointer} + k[4:0];
-            if (position > {1'b0, MONITOR})
-                position = position - {1'b0, MONITOR} - 5'd1;
-            if (candidate_ready[position[3:0]]) begin
-                choice       = position[3:0];
-                choice_found = 1'b1;
-            end
-        end
+        eligible          = (later_ready != 0) ? later_ready : candidate_ready;
+        eligible_below[0] = 1'b0;
+        for (k = 1; k <= SLOTS; k = k + 1)
+            eligible_below[k] = eligible_below[k - 1] | eligible[k - 1];
+        choice = 4'd0;
+        for (k = 0; k <= SLOTS; k = k + 1)
+            choice = choice | ({4{eligible[k] && !eligible_below[k]}} & k[3:0]);
     end
 
     wire credit_ok = link_rate == 20'd0 || !credit[35];
@@ -672,18 +675,18 @@ module playback (
 
     always @(posedge clk_core) begin
         if (rst_core) begin
-            send_state   <= SEND_IDLE;
-            send_pointer <= 4'd0;
-            credit       <= 36'd0;
-            charge       <= 1'b0;
-            fetch_valid  <= 1'b0;
-            late_valid   <= 1'b0;
-            held_valid   <= 1'b0;
-            queue_head   <= 2'd0;
-            queue_tail   <= 2'd0;
-            queue_count  <= 3'd0;
-            frames_sent  <= 24'd0;
-            monitor_sent <= 16'd0;
+            send_state    <= SEND_IDLE;
+            later_sources <= {(SLOTS + 1){1'b0}};
+            credit        <= 36'd0;
+            charge        <= 1'b0;
+            fetch_valid   <= 1'b0;
+            late_valid    <= 1'b0;
+            held_valid    <= 1'b0;
+            queue_head    <= 2'd0;
+            queue_tail    <= 2'd0;
+            queue_count   <= 3'd0;
+            frames_sent   <= 24'd0;
+            monitor_sent  <= 16'd0;
         end else begin
             // Earn credit up to two frames, and pay for a frame the cycle after it starts
             charge <= 1'b0;
@@ -701,10 +704,10 @@ module playback (
                 half      <= 1'b0;
                 data_word <= 8'd0;
                 if (choice_found && credit_ok && !charge) begin
-                    send_state   <= SEND_BUSY;
-                    send_source  <= choice;
-                    send_pointer <= (choice == MONITOR) ? 4'd0 : choice + 1'b1;
-                    charge       <= 1'b1;
+                    send_state    <= SEND_BUSY;
+                    send_source   <= choice;
+                    later_sources <= eligible_below;
+                    charge        <= 1'b1;
                 end
             end
 

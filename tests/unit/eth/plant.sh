@@ -25,6 +25,7 @@ bugs=(
     "rtl/eth/playback.v|s/next_slot <= next_slot + 1'b1;/next_slot <= next_slot;/"
     "tests/unit/eth/tb_eth_cases.svh|s/disorder <= 127,/disorder <= 60,/"
     "rtl/eth/playback.v|s/            sub_valid       <= 1'b0;//"
+    "rtl/eth/playback.v|s/later_sources <= eligible_below;/later_sources <= {(SLOTS + 1){1'b0}};/"
 )
 
 # Run every copy in parallel

@@ -303,6 +303,7 @@
             monitor_errors = 0;
             split_pairs = 0;
             most_in_flight = 0;
+            longest_monitor_wait = 0;
             playback_begin(16'h0045);
             monitor_enable = 1;
             core_access(1, MONITOR_DIVIDER, 4, r);
@@ -326,6 +327,8 @@
                 if (monitor_frames[i] % 4 != 0 || (i > 0 && monitor_frames[i] <= monitor_frames[i - 1]))
                     ordered = 0;
             check(ordered, "monitor sends every fourth frame in order");
+            check(longest_monitor_wait >= 1 && longest_monitor_wait <= 9,
+                  $sformatf("a waiting monitor frame lets at most nine playback frames go first (%0d)", longest_monitor_wait));
             check(split_pairs == 0, "no datagram comes between the two halves of a frame");
             monitor_enable = 0;
         end

@@ -257,6 +257,19 @@
     int          last_kind = 0;
     int          last_half = 1;
 
+    // Count playback frames sent while a monitor frame waits
+    int monitor_wait = 0;
+    int longest_monitor_wait = 0;
+
+    always @(posedge clk_core)
+        if (!player.monitor_full)
+            monitor_wait <= 0;
+        else if (player.send_finish && player.send_source != 4'd8) begin
+            monitor_wait <= monitor_wait + 1;
+            if (monitor_wait + 1 > longest_monitor_wait)
+                longest_monitor_wait <= monitor_wait + 1;
+        end
+
     task automatic datagram_arrived(byte_queue payload);
         logic [7:0] kind = payload[2];
         logic [7:0] half = payload[3];
