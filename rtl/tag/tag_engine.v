@@ -225,6 +225,7 @@ module tag_engine #(
     reg        sweep_wanted;
     reg        sweep_active;
     reg        sweep_clear;
+    reg        sweep_phase;
     wire       sweep_step;
     wire       engine_hold = rst_core || flash_reset_core || sweep_wanted || sweep_active;
 
@@ -398,26 +399,49 @@ module tag_engine #(
     reg  [1:0]  last_owner;
 
     // Round-robin picks: the lowest request above the last one, else the lowest
+    // Both are written without adders, because a carry chain in the pick set the clock.
     function [3:0] lowest16;
         input [15:0] request;
-        reg   [15:0] single;
+        integer      i;
+        reg          found;
         begin
-            single = request & (~request + 16'd1);
-            lowest16 = {|single[15:8], |{single[15:12], single[7:4]},
-                        |{single[15:14], single[11:10], single[7:6], single[3:2]},
-                        |{single[15], single[13], single[11], single[9], single[7], single[5], single[3], single[1]}};
+            lowest16 = 4'd0;
+            found = 1'b0;
+            for (i = 0; i < 16; i = i + 1)
+                if (request[i] && !found) begin
+                    lowest16 = i[3:0];
+                    found = 1'b1;
+                end
+        end
+    endfunction
+
+    function [15:0] above16;
+        input [3:0] last;
+        integer     i;
+        begin
+            for (i = 0; i < 16; i = i + 1)
+                above16[i] = i > last;
         end
     endfunction
 
     function [3:0] pick16;
         input [15:0] request;
-        input [3:0]  last;
-        reg   [15:0] above;
+        input [15:0] above;
         begin
-            above = request & ~((16'd2 << last) - 16'd1);
-            pick16 = above != 16'd0 ? lowest16(above) : lowest16(request);
+            pick16 = (request & above) != 16'd0 ? lowest16(request & above) : lowest16(request);
         end
     endfunction
+
+    // Register the masks above the last picks, which change at most once a job
+    reg [15:0] channel_above;
+    reg [15:0] die_above;
+    reg [15:0] owner_above;
+
+    always @(posedge clk_core) begin
+        channel_above <= above16({1'b0, last_channel});
+        die_above     <= above16(last_die);
+        owner_above   <= above16({2'd0, last_owner});
+    end
 
     // Register the event requests like the others
     reg  [7:0] event_request;
@@ -428,14 +452,14 @@ module tag_engine #(
             event_request <= 8'd0;
     end
 
-    wire [3:0] event_pick  = pick16({8'd0, event_request}, {1'b0, last_channel});
-    wire [3:0] issue_pick  = pick16(issue_request, last_die);
-    wire [3:0] done_pick   = pick16(done_request, 4'd0);
+    wire [3:0] event_pick  = pick16({8'd0, event_request}, channel_above);
+    wire [3:0] issue_pick  = pick16(issue_request, die_above);
+    wire [3:0] done_pick   = pick16(done_request, 16'hFFFE);
 
     reg  [3:0] submit_wanted;
     always @(*)
         submit_wanted = sub_valid & {4{!engine_hold}} & ~reject_pending;
-    wire [3:0] submit_pick = pick16({12'd0, submit_wanted}, {2'd0, last_owner});
+    wire [3:0] submit_pick = pick16({12'd0, submit_wanted}, owner_above);
 
     // Pick a request in the idle stage and take it in the start stage
     wire idle_start  = stage == ST_IDLE && !engine_hold;
@@ -983,9 +1007,18 @@ module tag_engine #(
         settle_word  <= commit_word;
     end
 
+    // Read a die's word and chain in the sweep's first cycle and write them in its second
+    reg  [102:0] sweep_word;
+    reg  [31:0]  sweep_chain;
+
+    always @(posedge clk_core) begin
+        sweep_word  <= sweep_clear ? 103'd0 : abort_word;
+        sweep_chain <= die_chain[table_die] ? 32'd1 << state_chain_tag : 32'd0;
+    end
+
     always @(*) begin
         state_write      = settle_write || sweep_step;
-        state_write_data = !sweep_active ? settle_word : sweep_clear ? 103'd0 : abort_word;
+        state_write_data = sweep_active ? sweep_word : settle_word;
         read_table_write = (commit && act_open_read) || (sweep_step && sweep_clear);
         read_table_data  = sweep_active ? 12'd0 : {context_cws, act_new_tag};
     end
@@ -1041,6 +1074,19 @@ module tag_engine #(
     // ------------------------------------------------------------------
     // Per-die flags
 
+    // Take the router's next count a cycle ahead
+    // A read opened on the router's die in that cycle makes the count stale, and the codeword belongs to the
+    // closed read, so it is not counted.
+    reg [6:0] route_count_next;
+    reg       route_count_reached;
+    reg       route_count_stale;
+
+    always @(posedge clk_core) begin
+        route_count_next    <= read_count[{route_die, 3'd0} +: 7] + 7'd1;
+        route_count_reached <= read_count[{route_die, 3'd0} +: 7] + 7'd1 >= route_read_total;
+        route_count_stale   <= commit && act_open_read && job_die == route_die;
+    end
+
     always @(posedge clk_core) begin
         if (idle_tick) begin
             for (di = 0; di < 16; di = di + 1) begin
@@ -1054,9 +1100,9 @@ module tag_engine #(
         end
 
         // Count delivered codewords of the open read
-        if (route_counted) begin
-            read_count[{route_die, 3'd0} +: 7] <= read_count[{route_die, 3'd0} +: 7] + 7'd1;
-            if (read_count[{route_die, 3'd0} +: 7] + 7'd1 >= route_read_total)
+        if (route_counted && !route_count_stale) begin
+            read_count[{route_die, 3'd0} +: 7] <= route_count_next;
+            if (route_count_reached)
                 read_complete[route_die] <= 1'b1;
         end
 
@@ -1191,8 +1237,8 @@ module tag_engine #(
             pending_valid <= 1'b0;
     end
 
-    // Step one die a cycle, and wait while an owner retires a tag of another die
-    assign sweep_step = sweep_active && !rst_core && lane_conflict == 4'd0;
+    // Step one die every two cycles, and wait while an owner retires a tag of another die
+    assign sweep_step = sweep_active && sweep_phase && !rst_core && lane_conflict == 4'd0;
 
     always @(posedge clk_core) begin
         if (pick_done)
@@ -1206,10 +1252,14 @@ module tag_engine #(
             sweep_wanted <= 1'b0;
             sweep_active <= 1'b1;
             sweep_clear  <= 1'b0;
+            sweep_phase  <= 1'b0;
             table_die    <= 4'd0;
         end
+        if (sweep_active)
+            sweep_phase <= 1'b1;
         if (sweep_step) begin
-            table_die <= table_die + 4'd1;
+            sweep_phase <= 1'b0;
+            table_die   <= table_die + 4'd1;
             if (table_die == 4'd15)
                 sweep_active <= 1'b0;
         end
@@ -1223,6 +1273,7 @@ module tag_engine #(
             sweep_wanted <= 1'b0;
             sweep_active <= 1'b1;
             sweep_clear  <= 1'b1;
+            sweep_phase  <= 1'b0;
             table_die    <= 4'd0;
         end
     end
@@ -1259,7 +1310,7 @@ module tag_engine #(
             wire [7:0] abort_old;
             wire [7:0] cleared    = retire[g] ? retire_bit : 8'd0;
             wire [7:0] set_bit    = lane_set[g] ? 8'd1 << pending_tag[2:0] : 8'd0;
-            wire [7:0] chain_bit  = die_chain[table_die] && state_chain_tag[4:3] == g ? 8'd1 << state_chain_tag[2:0] : 8'd0;
+            wire [7:0] chain_bit  = sweep_chain[8 * g +: 8];
             wire       wipe       = sweep_step && sweep_clear;
 
             // The abort set is taken from the busy tags whose bits are not yet set
@@ -1281,13 +1332,21 @@ module tag_engine #(
                 .read_address({owner_die[4 * g +: 4], address}), .read_data({abort_search[8 * g +: 8], abort_old})
             );
 
-            // Dies with a completion for this owner
+            // Dies with a completion for this owner, a cycle behind the lane
+            reg        dies_write;
+            reg [3:0]  dies_address;
+            reg        dies_value;
             reg [15:0] dies;
             always @(posedge clk_core) begin
-                if (write)
-                    dies[address] <= done_new != 8'd0;
-                if (rst_core)
-                    dies <= 16'd0;
+                dies_write   <= write;
+                dies_address <= address;
+                dies_value   <= done_new != 8'd0;
+                if (dies_write)
+                    dies[dies_address] <= dies_value;
+                if (rst_core) begin
+                    dies_write <= 1'b0;
+                    dies       <= 16'd0;
+                end
             end
             assign done_dies[16 * g +: 16] = dies;
         end
@@ -1322,11 +1381,8 @@ module tag_engine #(
 
     function [2:0] lowest8;
         input [7:0] request;
-        reg   [7:0] single;
         begin
-            single = request & (~request + 8'd1);
-            lowest8 = {|single[7:4], |{single[7:6], single[3:2]},
-                       |{single[7], single[5], single[3], single[1]}};
+            lowest8 = lowest16({8'd0, request});
         end
     endfunction
 
