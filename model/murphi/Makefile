@@ -68,8 +68,17 @@ late_kept_SIZE := $(messages_one_die_SIZE) -e 's/^    end_late(d);$$//'
 budget_ignored_SIZE := $(messages_windows_SIZE) -e 's/!engine\[d\].late & late_count + lent < LATE_LIMIT$$/!engine[d].late/'
 deadline_ignored_SIZE := $(messages_one_die_SIZE) -e 's/(!engine\[d\].late | engine\[d\].expired)/true/'
 
+CYCLE_FAULTS := cycle_expired_kept cycle_resume_dropped
+cycle_expired_kept_SIZE := -e '/^procedure [a-z]*_late/,/^end;/{/late_expired := false;/d}'
+cycle_resume_dropped_SIZE := -e 's/assert e.next >= job_context.first/assert e.next > job_context.first/'
+
 .PHONY: faults
-faults: $(addprefix $(BUILD)/fault_,$(addsuffix .caught,$(FAULTS)))
+faults: $(addprefix $(BUILD)/fault_,$(addsuffix .caught,$(FAULTS) $(CYCLE_FAULTS)))
+
+$(addprefix $(BUILD)/fault_,$(addsuffix .m,$(CYCLE_FAULTS))): $(BUILD)/fault_%.m: tag_cycles.m
+	mkdir -p $(BUILD)
+	sed $($*_SIZE) $< > $@
+	@if cmp -s $< $@; then echo "fault $* not planted"; exit 1; fi
 
 $(BUILD)/fault_%.m: tag_messages.m
 	mkdir -p $(BUILD)

@@ -4,10 +4,12 @@ const
   TAGS: 2;
   CWS: 2;
   EPOCHS: 2;
-  PROGRAMS: 2;
+  PROGRAMS: 3;
   READS: 2;
   EVENTQ: 2;
   DATAQ: 2;
+  LATE_LIMIT: 1;
+  LENT_MAX: 1;
 
 type
   tag_t: 0..TAGS-1;
@@ -74,6 +76,13 @@ var
   programs_submitted: stamp_t;
   programs_resolved: stamp_t;
 
+  -- Late unit of the die and its deadline
+  die_late: boolean;
+  late_count: 0..1;
+  deadline_passed: boolean;
+  late_expired: boolean;
+  lent: 0..LENT_MAX;
+
   -- Job pipeline
   job: job_t;
   stage: stage_t;
@@ -81,6 +90,7 @@ var
   job_op: op_t;
   job_event: event_t;
   job_context: context_t;
+  job_late: boolean;
 
   -- Completion port of each owner (tag t belongs to owner t)
   select_valid: array[tag_t] of boolean;
@@ -156,6 +166,24 @@ begin
   event_count := event_count + 1;
 end;
 
+-- The late flag and count change in the commit edge, with the die's busy flags
+procedure set_late();
+begin
+  assert !die_late "late die made late again";
+  die_late := true;
+  late_count := late_count + 1;
+  deadline_passed := false;
+  late_expired := false;
+end;
+
+procedure clear_late();
+begin
+  if die_late then late_count := late_count - 1; endif;
+  die_late := false;
+  deadline_passed := false;
+  late_expired := false;
+end;
+
 procedure clear_job();
 begin
   job := NONE;
@@ -164,6 +192,7 @@ begin
   undefine job_op;
   undefine job_event;
   undefine job_context;
+  job_late := false;
 end;
 
 procedure complete(t: tag_t; r: result_t);
@@ -207,6 +236,11 @@ begin
   read_complete := false;
   programs_submitted := 0;
   programs_resolved := 0;
+  die_late := false;
+  late_count := 0;
+  deadline_passed := false;
+  late_expired := false;
+  lent := 0;
   clear_job();
   undefine desc;
   desc_valid := false;
@@ -227,7 +261,11 @@ end;
 -- One core clock. The parameters are this cycle's inputs: a submission from
 -- either owner, an accepted completion, a routed codeword and a flash reset
 -- edge. Every register takes its next value from this cycle's old values.
-ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
+-- The last four inputs are a lend (1) or return (2) of a journal slot, the
+-- deadline of the late die passing, the window scan reaching the die and the
+-- die's read-first window being open.
+ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
+        lend: 0..2; deadline: boolean; scan: boolean; window: boolean do
   rule "core clock"
     (submit = 0 | (stage = 0 & !flash_reset_sync & !reset_edge & !(read_waiting & read_complete)
                    & event_count = 0))
@@ -237,6 +275,10 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
     & (accept = 0 | present_valid[accept-1])
     & (!route | data_count > 0)
     & (!reset_edge | (resets_left > 0 & !flash_reset_sync))
+    & (lend = 0 | (lend = 1 & lent < LENT_MAX) | (lend = 2 & lent > 0))
+    & (!deadline | (die_late & !deadline_passed))
+    & (!scan | late_expired != (die_late & deadline_passed))
+    & (!window | (stage = 1 & job = ISSUE & program_ready() & other_ready() & !die_need_reset))
   ==>
   var
     next_bitmap: array[tag_t] of boolean;
@@ -249,6 +291,11 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
   begin
     -- The job stage sees the router's flag as it was before this edge
     old_read_complete := read_complete;
+
+    -- Window unit: deadline, scan and lent slots
+    if deadline then deadline_passed := true; endif;
+    if scan then late_expired := die_late & deadline_passed; endif;
+    if lend = 1 then lent := lent + 1; elsif lend = 2 then lent := lent - 1; endif;
 
     -- Owner retire and engine completion can meet on one bitmap word
     for u: tag_t do set_bitmap[u] := false; endfor;
@@ -327,6 +374,7 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
       read_count := 0;
       read_complete := false;
       programs_resolved := programs_submitted;
+      clear_late();
       clear_job();
       desc_valid := false;
       undefine desc;
@@ -370,6 +418,12 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
           if die_need_reset then
             job_op := RESET;
             job_tag := 0;
+          elsif window & !die_late & late_count + lent < LATE_LIMIT then
+            -- Read ahead of a PROGRAM accepted after it
+            job_op := READ;
+            job_tag := other_queue[0];
+            job_context := context_ram[job_tag];
+            job_late := true;
           elsif program_ready() then
             job_op := PROGRAM;
             job_tag := program_queue[0];
@@ -384,6 +438,10 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
         endif;
         stage := 2;
       case 2:
+        -- Decide whether a striper PROGRAM makes a reading die late
+        if job = SUBMIT & job_op = PROGRAM then
+          job_late := die_busy & die_op = READ & !die_late & late_count + lent < LATE_LIMIT;
+        endif;
         stage := 3;
       case 3:
         switch job
@@ -398,6 +456,7 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
             program_queue[program_count] := t;
             program_count := program_count + 1;
             programs_submitted := (programs_submitted + 1) % 8;
+            if job_late then set_late(); endif;
           else
             context_ram[t].first := 0;
             context_ram[t].stamp := programs_submitted;
@@ -416,7 +475,9 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
             die_op := job_op;
             die_tag := job_tag;
             die_data_done := false;
+            if job_late then set_late(); endif;
             if job_op = PROGRAM then
+              clear_late();
               if program_count > 1 then program_queue[0] := program_queue[1]; endif;
               undefine program_queue[program_count-1];
               program_count := program_count - 1;
@@ -467,6 +528,8 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
               die_busy := false;
             case READ:
               if e.kind = PREEMPTED then
+                -- A stop before the first codeword names the READ's own first codeword
+                assert e.next >= job_context.first "preempted read went back";
                 context_ram[die_tag].first := e.next;
                 die_preempt := false;
                 die_busy := false;
@@ -498,7 +561,7 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean do
 
     -- Preempt level
     if !reset_edge then
-      die_preempt := die_busy & die_op = READ & program_ready();
+      die_preempt := die_busy & die_op = READ & program_ready() & (!die_late | late_expired);
     endif;
 
     -- Owner submissions take effect at the port
@@ -555,19 +618,25 @@ ruleset fail: boolean do
   end;
 endruleset;
 
+-- A read waiting for buffer space stops at once, before its first codeword
+rule "channel stops read"
+  channel_step = READING & die_preempt & event_count < EVENTQ
+==>
+begin
+  push_event(PREEMPTED, false, channel_cw);
+  channel_step := IDLE;
+  undefine channel_desc;
+  undefine channel_cw;
+end;
+
 rule "channel reads codeword"
-  channel_step = READING & data_count < DATAQ & event_count < EVENTQ
+  channel_step = READING & !die_preempt & data_count < DATAQ & event_count < EVENTQ
 ==>
 begin
   data[data_count] := channel_desc.tag;
   data_count := data_count + 1;
   if channel_cw = CWS-1 then
     push_event(OP_DONE, false, 0);
-    channel_step := IDLE;
-    undefine channel_desc;
-    undefine channel_cw;
-  elsif die_preempt then
-    push_event(PREEMPTED, false, channel_cw + 1);
     channel_step := IDLE;
     undefine channel_desc;
     undefine channel_cw;
@@ -581,6 +650,12 @@ invariant "bitmap only on busy tags"
 
 invariant "owner waits while its tag is busy"
   forall t: tag_t do busy_mask[t] -> owner_waiting[t] endforall;
+
+invariant "late count matches the late flag"
+  late_count = (die_late ? 1 : 0) & late_count <= LATE_LIMIT;
+
+invariant "late die keeps its read until the deadline"
+  (die_preempt & die_late) -> deadline_passed;
 
 invariant "read count within the read"
   read_count <= CWS & (read_complete -> read_count = CWS);
