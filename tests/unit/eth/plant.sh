@@ -34,7 +34,7 @@ for i in "${!bugs[@]}"; do
     edit=${bugs[$i]#*|}
     copy=$out/bug$i
     mkdir -p "$copy"
-    tar cf - rtl sim tests/unit/eth | tar xf - -C "$copy"
+    tar cf - rtl sim flow/lint.vlt tests/unit/eth | tar xf - -C "$copy"
     sed -i "$edit" "$copy/$file"
     if cmp -s "$file" "$copy/$file"; then
         echo "bug$i did not apply: $edit" > "$copy/result"
