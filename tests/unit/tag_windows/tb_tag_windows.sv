@@ -1198,14 +1198,13 @@ module tb_tag_windows;
                 fail($sformatf("die %0d: READ or ERASE issued under pf_quiesce", d));
         note("no READ or ERASE issued under pf_quiesce");
 
+        // A queued ERASE ends ABORTED unissued under pf_quiesce, so programs behind it are not held for ever
+        expect_cpl(7, 16, 0, `CPL_ABORTED, 10);
         pf_quiesce = 1'b0;
         erase_us = 300.0;
         expect_read_issued(6, 8, m, 10, 1'b0, issued);
-        await_desc(7, `OP_ERASE, 16, m, 20, index);
-        check(index >= 0, "die 7: ERASE not issued after pf_quiesce fell");
         expect_read_done(2, 8, 2000);
         expect_read_done(6, 8, 2000);
-        expect_cpl(7, 16, 0, `CPL_OK, 600);
         expect_cpl(7, 25, 0, `CPL_OK, 10);
     endtask
 
