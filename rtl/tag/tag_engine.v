@@ -1483,8 +1483,10 @@ module tag_engine #(
 
     function [2:0] lowest8;
         input [7:0] request;
+        reg   [3:0] index;
         begin
-            lowest8 = lowest16({8'd0, request});
+            index   = lowest16({8'd0, request});
+            lowest8 = index[2:0];
         end
     endfunction
 
