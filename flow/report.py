@@ -143,6 +143,63 @@ def check_crossings(path, hierarchy_path):
     return failures
 
 
+def check_hold(path, log_path):
+    if not os.path.exists(path):
+        print("hold: hold.tsv missing, FAIL")
+        return 1
+    if not os.path.exists(log_path):
+        print("hold: nextpnr.log missing, FAIL")
+        return 1
+    failures = 0
+    worst = {}
+    counts = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "skipped" and len(fields) == 4:
+                print(f"hold: {fields[2]} skipped, {fields[1]} (such as {fields[3]})")
+                continue
+            if fields[0] != "endpoint" or len(fields) != 11:
+                print(f"hold: unparsed line {line!r}, FAIL")
+                return 1
+            _, net, edge, corner, slack, arrival, required, launch, capture, port, levels = fields
+            name = clock_name(net)
+            if name is None:
+                print(f"hold: unknown clock {net} at {capture}.{port}, FAIL")
+                failures += 1
+                continue
+            slack = float(slack)
+            counts[name] = counts.get(name, 0) + 1
+            if name not in worst or slack < worst[name][0]:
+                worst[name] = (slack, corner, launch, capture, port, int(levels))
+
+    # Print the worst arc of each clock
+    for name in TARGETS:
+        if name not in worst:
+            if name == "clk_bit":
+                print(f"hold {name}: no fabric paths (IDDRX2F gearing only), not timed")
+            else:
+                print(f"hold {name}: no register arcs in hold.tsv, FAIL")
+                failures += 1
+            continue
+        slack, corner, launch, capture, port, levels = worst[name]
+        verdict = "met" if slack >= 0 else "FAIL"
+        if slack < 0:
+            failures += 1
+        print(f"hold {name}: worst slack {slack / 1000:.3f} ns at the {corner} corner, {launch} -> {capture}.{port} "
+              f"(depth {levels}), {counts[name]} endpoints, {verdict}")
+
+    # Read nextpnr's own check, which prints only violations
+    with open(log_path) as handle:
+        text = handle.read()
+    found = re.findall(r"(\d+) Hold/min time violations", text)
+    violations = int(found[-1]) if found else 0
+    print(f"hold: nextpnr reports {violations} hold violations")
+    if violations:
+        failures += 1
+    return failures
+
+
 def check_pins(synth_json, lpf_path):
     with open(synth_json) as handle:
         netlist = json.load(handle)
@@ -241,6 +298,7 @@ def main():
     failures = check_clocks(report)
     failures += check_crossings(os.path.join(arguments.run, "crossings.tsv"),
                                 os.path.join(arguments.synth, "hierarchy.il"))
+    failures += check_hold(os.path.join(arguments.run, "hold.tsv"), os.path.join(arguments.run, "nextpnr.log"))
     failures += check_pins(os.path.join(arguments.synth, "robin_top.json"), arguments.lpf)
     failures += draw_placement(os.path.join(arguments.run, "placement.tsv"),
                                os.path.join(arguments.run, "placement.png"))
