@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*/*.v))
 LPF := constraints/robin_top.lpf
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test unit top mutation synth pack pnr seeds resources model pinplan release clean
+.PHONY: test lint model-test unit top mutation synth pack pnr seeds resources model pinplan netlist release clean
 
 # CI set, with synthesis and packing beside the simulations
 test:
@@ -49,10 +49,13 @@ resources:
 model:
 	$(MAKE) -C model/murphi model
 
+netlist: synth
+	tests/netlist/run.sh $(BUILD)/synth $(BUILD)/netlist
+
 pinplan:
 	python3 flow/pinplan.py
 
-release: test seeds model
+release: test seeds model netlist
 	@echo "make release: full-size runs finished"
 
 clean:

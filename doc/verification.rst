@@ -101,7 +101,9 @@ Running the tests
 
 ``tests/top/expected_misses.txt`` lists scenarios that fail because a part of the design is missing or wrong, one a line with its reason. A listed scenario that fails is reported as an expected miss and does not fail the run. A listed scenario that passes fails the run, so you must remove it from the list. Every other failure fails the run. The runner ends with ``N passed, N failed``, where expected misses count in neither, and exits non-zero on any failure. Set ``TOP_REUSE_BUILD=1`` to skip the build when the testbench binary is already there.
 
-``tests/top/coverage.sh`` builds the testbench with ``--coverage-line``, runs the same scenarios and reports the share of RTL lines hit, per file and in total. It does not fail on the figure.
+Line coverage is measured with Verilator's ``--coverage-line`` by ``tests/coverage/run.sh``. It copies the checkout into ``build/coverage/tree``, runs the top-level scenarios through ``tests/top/coverage.sh`` and every unit suite except ``boot`` through a wrapper that adds ``--coverage-line`` to each Verilator build, and merges only the scenarios and suites that passed. It reports every file of ``rtl/`` for the top-level scenarios, the unit suites and both together, and fails when the combined figure is below 90 %. A line that cannot be reached is listed in ``tests/coverage/exclusions.txt`` with its reason, and the report prints every excluded line. Runs in Icarus carry no coverage. ``tests/top/coverage.sh`` alone reports the top-level figure.
+
+``make netlist`` runs the smoke test on the synthesized netlist, ``tests/netlist/run.sh``. It keeps the JSON of ``flow/synth.sh`` when the inputs are unchanged, writes a Verilog netlist with yosys and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 and DP16KD) are simulated with the ECP5 models of the installed yosys, read from ``yosys-config --datdir`` at run time, and the PLLs, clock dividers, delay and DDR cells and pad buffers with the models in ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, and ``tests/netlist/expected_misses.txt`` lists the scenarios that are known to fail, as for the top-level runner. The build takes about 10 minutes after synthesis and the netlist runs at 2 to 3 µs of simulated time per second, so the test is part of ``make release`` and not of CI. To check that the test catches a bad netlist, you set ``NETLIST_PLANT`` to a regular expression, and the first LUT by name that drives a matching net is inverted.
 
 Results
 ~~~~~~~

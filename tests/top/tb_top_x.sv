@@ -16,7 +16,9 @@ module tb_top_x;
     wire [15:0] nand_ce_n;
     int         failures = 0;
     int         samples = 0;
+    int         dq_unknown = 0;
 
+    // Pull the bidirectional pins up, so an X on them means an unknown enable or driven value
     pullup (phy_mdio);
     genvar i;
     generate
@@ -43,22 +45,52 @@ module tb_top_x;
         .nand_re_n(nand_re_n), .nand_wp_n(nand_wp_n), .nand_ce_n(nand_ce_n), .nand_rb_n(nand_rb_n)
     );
 
+    // Take the DQ output enables from the tristate registers, since an X on nand_dq alone may be data
+    wire [63:0] dq_tristate;
+    genvar j;
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : dq_channel
+            for (j = 0; j < 8; j = j + 1) begin : dq_bit
+                assign dq_tristate[8 * i + j] = dut.onfi[i].channel_unit.pads.dq_pin[j].tristate;
+            end
+        end
+    endgenerate
+
     always #10.0 clk_50m = ~clk_50m;
     always #3.333 lvds_clk = ~lvds_clk;
     always #4.0 rgmii_rxc = ~rgmii_rxc;
 
-    // Every control output after reset
-    wire [95:0] controls = {host_irq_n, power_fail_done, led, rgmii_txc, rgmii_tx_ctl, rgmii_txd,
-                            phy_mdc, phy_reset_n, nand_cle, nand_ale, nand_we_n, nand_re_n, nand_wp_n,
-                            nand_ce_n, 27'd0};
+    // Report one output group that holds an X or Z
+    task automatic check_output(string name, logic [63:0] value, int width);
+        logic [63:0] mask = (width == 64) ? '1 : ((64'd1 << width) - 1);
+        if (^(value & mask) === 1'bx) begin
+            failures++;
+            if (failures <= 20)
+                $display("tb_top_x: unknown %s = %h at %0.3f us", name, value & mask, $realtime / 1000.0);
+        end
+    endtask
 
+    // Every output and bidirectional pin of robin_top
     task automatic check_controls();
         samples++;
-        if (^controls === 1'bx) begin
-            failures++;
-            if (failures <= 10)
-                $display("tb_top_x: unknown control output %b at %0t", controls, $realtime);
-        end
+        check_output("host_irq_n", host_irq_n, 1);
+        check_output("power_fail_done", power_fail_done, 1);
+        check_output("led", led, 4);
+        check_output("qspi_io", qspi_io, 4);
+        check_output("rgmii_txc", rgmii_txc, 1);
+        check_output("rgmii_tx_ctl", rgmii_tx_ctl, 1);
+        check_output("rgmii_txd", rgmii_txd, 4);
+        check_output("phy_mdc", phy_mdc, 1);
+        check_output("phy_mdio", phy_mdio, 1);
+        check_output("phy_reset_n", phy_reset_n, 1);
+        check_output("nand_cle", nand_cle, 8);
+        check_output("nand_ale", nand_ale, 8);
+        check_output("nand_we_n", nand_we_n, 8);
+        check_output("nand_re_n", nand_re_n, 8);
+        check_output("nand_wp_n", nand_wp_n, 8);
+        check_output("nand_ce_n", nand_ce_n, 16);
+        check_output("nand_dq output enables", dq_tristate, 64);
+        if (^nand_dq === 1'bx) dq_unknown++;
     endtask
 
     initial begin
@@ -67,15 +99,21 @@ module tb_top_x;
         board_reset_n = 1'b1;
         wait (dut.pll_a_locked === 1'b1 && dut.pll_b_locked === 1'b1);
         $display("tb_top_x: PLLs locked at %0.1f us", $realtime / 1000.0);
-        wait (dut.rst_core === 1'b0 && dut.rst_flash === 1'b0 && dut.rst_eth_tx === 1'b0);
-        $display("tb_top_x: core, flash and eth_tx out of reset at %0.1f us", $realtime / 1000.0);
+
+        // Wait for every domain to leave reset
+        wait (dut.rst_mgmt === 1'b0 && dut.rst_core === 1'b0 && dut.rst_flash === 1'b0 && dut.rst_eth_tx === 1'b0
+              && dut.rst_eth_rx === 1'b0 && dut.rst_word === 1'b0);
+        $display("tb_top_x: every domain out of reset at %0.1f us", $realtime / 1000.0);
+
+        // Sample on both edges of the 50 MHz clock for 80 us
         repeat (4000) begin
             @(posedge clk_50m);
             check_controls();
             @(negedge clk_50m);
             check_controls();
         end
-        $display("tb_top_x: %0d samples, %0d with an unknown control output", samples, failures);
+        $display("tb_top_x: %0d samples of 17 output groups, %0d unknown", samples, failures);
+        $display("tb_top_x: nand_dq data unknown in %0d samples while driven (data, not counted as a failure)", dq_unknown);
         if (failures == 0) $display("tb_top_x: PASS");
         else $display("tb_top_x: FAIL");
         $finish;

@@ -8,11 +8,11 @@ module tb_host;
     logic clk_mgmt = 0, clk_core = 0, clk_flash = 0, clk_eth_tx = 0, clk_eth_rx = 0;
     logic clk_bit = 0;
     wire  clk_edge, clk_word;
-    logic rxc_run = 1, bit_run = 1;
+    logic rxc_run = 1, bit_run = 1, flash_run = 1;
 
     always #10.0   clk_mgmt   = ~clk_mgmt;
     always #5.5555 clk_core   = ~clk_core;
-    always #6.25   clk_flash  = ~clk_flash;
+    always #6.25   clk_flash  = flash_run ? ~clk_flash : clk_flash;
     always #4.0    clk_eth_tx = ~clk_eth_tx;
     always #4.0    clk_eth_rx = rxc_run ? ~clk_eth_rx : clk_eth_rx;
     always #3.335  clk_bit    = bit_run ? ~clk_bit : clk_bit;
@@ -298,6 +298,7 @@ module tb_host;
     logic [7:0]  write_status;
     logic [31:0] data;
     logic [31:0] previous_value;
+    logic [31:0] untouched_value;
     integer      executed_count, dropped_count;
     integer      word_resets = 0;
     always @(posedge rst_word) word_resets++;
@@ -509,6 +510,47 @@ module tb_host;
         check($sformatf("flash read without ack not valid (status %02h)", status), status[0] == 0);
         #2000;
         expect_read("flash port free after timeout", 16'h1008, 32'h10000002);
+
+        // Flash clock stopped without its reset
+        $display("flash clock stopped without its reset");
+        qspi_read(16'h1014, status, previous_value);
+        qspi_read(16'h1018, status, untouched_value);
+        flash_run = 0;
+        qspi_write(16'h1014, 32'h57A11ED0);
+        #6000;
+        qspi_status(status);
+        check($sformatf("write to the stopped domain dropped by the host port timeout (status %02h)", status),
+              status == 8'hA2);
+        qspi_read(16'h0000, status, data);
+        check($sformatf("global read while the register bus waits on the stalled bridge not valid (status %02h)", status),
+              status[7:4] == 4'hA && !status[0] && data == 0);
+        #7000;
+        expect_read("port answers after the bridge timeout", 16'h0000, 32'h52535352);
+        qspi_read(16'h1008, status, data);
+        check($sformatf("read while the timed-out bridge drains not valid (status %02h)", status),
+              status[7:4] == 4'hA && !status[0] && !status[2]);
+        qspi_write(16'h1018, 32'hD0D0D0D0);
+        qspi_status(status);
+        check($sformatf("write while the timed-out bridge drains dropped (status %02h)", status), status == 8'hA2);
+        flash_run = 1;
+        #3000;
+        expect_read("stalled write executes when the clock returns", 16'h1014, 32'h57A11ED0);
+        expect_read("write dropped while draining never executed", 16'h1018, untouched_value);
+        expect_read("flash port free after the drain", 16'h1008, 32'h10000002);
+
+        // Unmapped mgmt and global addresses
+        $display("unmapped mgmt and global addresses");
+        expect_read("unmapped mgmt register", 16'h4008, 32'h0);
+        qspi_read(16'h0008, status, previous_value);
+        qspi_write(16'h0008, 32'h7);
+        qspi_write(16'h0000, 32'h0);
+        qspi_write(16'h0030, 32'h0);
+        qspi_status(status);
+        check($sformatf("write to an unmapped global address taken (status %02h)", status), status == 8'hA0);
+        expect_read("ID unchanged by a write", 16'h0000, 32'h52535352);
+        expect_read("CONTROL unchanged by writes elsewhere", 16'h0008, 32'h7);
+        expect_read("unmapped global address", 16'h0030, 32'h0);
+        qspi_write(16'h0008, previous_value);
 
         // Forwarded clock stopped for 3 us
         $display("forwarded clock stopped for 3 us");

@@ -364,6 +364,37 @@ module tb_framer;
         frame_words.delete();
         #5us;
 
+        $display("framer: power fail while padding");
+        record_enable = 1;
+        wait_open("power_fail");
+        #30us;
+        frame_ready_rate = 0;
+        record_enable = 0;
+        begin
+            int polls = 0;
+            do begin
+                read_register(16'h0108, value, acked);
+                polls++;
+            end while (value[6:4] != 3'd3 && polls < 2000);
+            if (value[6:4] != 3'd3) fail("power_fail", $sformatf("framer never padding, status %08h", value));
+        end
+        stop_request = 1;
+        frame_ready_rate = 80;
+        wait_close("power_fail", 200);
+        if (last_reason != 1) fail("power_fail", $sformatf("close reason %0d on power fail while padding", last_reason));
+        if (expected_sequence != last_close_frames) fail("power_fail", "close_frames does not match frames sent");
+        read_register(16'h0108, value, acked);
+        if (!acked || value[6:4] != 3'd7 || value[0])
+            fail("power_fail", $sformatf("status %08h while the stop is held", value));
+        stop_request = 0;
+        #1us;
+        read_register(16'h0108, value, acked);
+        if (!acked || value[6:4] != 3'd0) fail("power_fail", $sformatf("status %08h after the stop ends", value));
+        taken.delete();
+        expect_new_recording = 1;
+        frame_words.delete();
+        #5us;
+
         $display("framer: media full refuses the open");
         open_media_full = 1;
         record_enable = 1;
@@ -411,6 +442,16 @@ module tb_framer;
         if (!acked || value != 1) fail("registers", $sformatf("recordings %0d since reset", value));
         read_register(16'h0104, value, acked);
         if (!acked || value != 32'h0ABCDEF) fail("registers", "delay taps");
+        read_register(16'h0108, value, acked);
+        if (!acked || value != {open_number - 16'd1, 9'd0, 3'd0, 1'b0, 1'b0, 1'b1, 1'b0})
+            fail("registers", $sformatf("framer status %08h after the last close", value));
+        read_register(16'h0114, value, acked);
+        if (!acked || value != 0) fail("registers", $sformatf("gaps %0d since reset", value));
+        read_register(16'h0120, value, acked);
+        if (!acked || value != last_close_frames)
+            fail("registers", $sformatf("sequence %0d, last recording closed after %0d frames", value, last_close_frames));
+        read_register(16'h0124, value, acked);
+        if (!acked || value != 0) fail("registers", $sformatf("unmapped address in the block read %08h", value));
         read_register(16'h0200, value, acked);
         if (acked) fail("registers", "answered an address outside 0100h to 01FFh");
 

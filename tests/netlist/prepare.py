@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# Netlist preparation for simulation
+
+import argparse
+import collections
+import json
+import re
+import sys
+
+# Port names of the sim/prims pad buffers for each TRELLIS_IO direction
+PADS = {
+    "INPUT": ("IB", {"B": "I", "O": "O"}),
+    "OUTPUT": ("OB", {"I": "I", "B": "O"}),
+    "BIDIR": ("BB", {"I": "I", "T": "T", "O": "O", "B": "B"}),
+}
+DIRECTIONS = {"I": "input", "T": "input", "O": "output", "B": "inout"}
+
+
+def plant(module, net):
+    """Invert the INIT of the first LUT4, by name, that drives a net matching net."""
+    pattern = re.compile(net)
+    wanted = {}
+    for name, netname in module["netnames"].items():
+        if pattern.search(name):
+            for index, bit in enumerate(netname["bits"]):
+                wanted.setdefault(bit, f"{name}[{index}]")
+    for name in sorted(module["cells"]):
+        cell = module["cells"][name]
+        if cell["type"] != "LUT4" or cell["connections"]["Z"][0] not in wanted:
+            continue
+        init = cell["parameters"]["INIT"]
+        inverted = "".join("1" if digit == "0" else "0" for digit in init)
+        cell["parameters"]["INIT"] = inverted
+        print(f"prepare: planted fault, {name} drives {wanted[cell['connections']['Z'][0]]}, "
+              f"INIT {int(init, 2):04x} inverted to {int(inverted, 2):04x}")
+        return True
+    print(f"prepare: no LUT4 drives a net matching {net}")
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="yosys JSON netlist")
+    parser.add_argument("output", help="JSON netlist for simulation")
+    parser.add_argument("cells", help="cell types and counts, one a line")
+    parser.add_argument("--plant", help="invert the LUT that drives a net matching this regular expression")
+    parser.add_argument("--top", default="robin_top")
+    arguments = parser.parse_args()
+
+    with open(arguments.netlist) as handle:
+        design = json.load(handle)
+    module = design["modules"][arguments.top]
+
+    if arguments.plant and not plant(module, arguments.plant):
+        return 1
+
+    # Turn pad cells back into IB, OB and BB, because Verilator rejects the tristate model of TRELLIS_IO on top-level ports
+    for name, cell in module["cells"].items():
+        if cell["type"] != "TRELLIS_IO":
+            continue
+        direction = cell["parameters"].get("DIR", "INPUT")
+        if direction not in PADS:
+            print(f"prepare: {name} has pad direction {direction}")
+            return 1
+        kind, ports = PADS[direction]
+        extra = set(cell["connections"]) - set(ports)
+        if extra:
+            print(f"prepare: {name} ({direction}) uses ports {sorted(extra)} that {kind} lacks")
+            return 1
+        cell["type"] = kind
+        cell["connections"] = {ports[port]: bits for port, bits in cell["connections"].items()}
+        cell["port_directions"] = {port: DIRECTIONS[port] if kind != "OB" or port == "I" else "output"
+                                   for port in cell["connections"]}
+        cell["parameters"] = {}
+
+    counts = collections.Counter(cell["type"] for cell in module["cells"].values())
+
+    with open(arguments.cells, "w") as handle:
+        for kind, count in sorted(counts.items()):
+            handle.write(f"{kind} {count}\n")
+    with open(arguments.output, "w") as handle:
+        json.dump(design, handle)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

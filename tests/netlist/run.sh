@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# Top-level smoke test on the synthesized netlist
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+synth=${1:-build/synth}
+build=${2:-build/netlist}
+jobs=${NETLIST_JOBS:-4}
+mkdir -p "$build"
+export TMPDIR=${TMPDIR:-/tmp}
+
+finish() {
+    echo "netlist: $1"
+    echo "$2 passed, $3 failed"
+    exit "$([ "$3" -eq 0 ] && echo 0 || echo 1)"
+}
+
+for tool in yosys yosys-config verilator python3; do
+    command -v "$tool" > /dev/null || finish "$tool not found" 0 1
+done
+cells=$(yosys-config --datdir)/ecp5/cells_sim.v
+[ -f "$cells" ] || finish "no ECP5 cell models at $cells" 0 1
+
+# Synthesize, or keep the JSON when its inputs are unchanged
+started=$(date +%s)
+if [ -n "${NETLIST_JSON:-}" ]; then
+    json=$NETLIST_JSON
+    [ -f "$json" ] || finish "$json not found" 0 1
+    echo "netlist: taking $json as given, without checking that it is current"
+else
+    flow/synth.sh "$synth" | grep -E "^synth: (inputs|done|source)" || finish "synthesis failed" 0 1
+    json=$synth/robin_top.json
+fi
+
+# Map the pads for Verilator, and invert one LUT when asked, to show that the test catches a bad netlist
+echo "netlist: preparing $json for simulation"
+python3 tests/netlist/prepare.py "$json" "$build/prepared.json" "$build/cells.txt" ${NETLIST_PLANT:+--plant "$NETLIST_PLANT"} \
+    || finish "netlist preparation failed" 0 1
+
+# Write the simulation netlist, with the tristate buffers as expressions
+echo "netlist: writing $build/robin_top.v"
+yosys -q -l "$build/write.log" -p "read_json $build/prepared.json; delete t:\$scopeinfo; techmap -map +/simcells.v t:\$_TBUF_;
+    write_verilog -noattr $build/robin_top.v" > /dev/null 2>&1 || finish "write_verilog failed, see $build/write.log" 0 1
+
+# Take each cell type from the yosys models, else from sim/prims
+library=$(dirname "$cells")
+modelled=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$cells" "$library/common_sim.vh" "$library/ccu2c_sim.vh" | sort -u)
+mapfile -t types < <(awk '$1 !~ /^[$]/ {print $1}' "$build/cells.txt")
+[ ${#types[@]} -gt 0 ] || finish "no cell types found in $build/cells.txt" 0 1
+prims=()
+for type in "${types[@]}"; do
+    if grep -qx "$type" <<< "$modelled"; then
+        echo "netlist: $type ($(grep "^$type " "$build/cells.txt" | cut -d' ' -f2)) from $library"
+    elif [ -f "sim/prims/$type.v" ]; then
+        prims+=("sim/prims/$type.v")
+        echo "netlist: $type ($(grep "^$type " "$build/cells.txt" | cut -d' ' -f2)) from sim/prims"
+    else
+        finish "no simulation model for cell type $type" 0 1
+    fi
+done
+
+# Build the testbench around the netlist
+echo "netlist: building tb_top on the netlist with Verilator"
+sources=("$build/robin_top.v" "$cells" "${prims[@]}" tests/models/nand_die.sv tests/models/qspi_host.sv
+         tests/models/lvds_source.sv tests/models/rgmii_peer.sv tests/models/power_fail_driver.sv tests/top/tb_top.sv)
+build_start=$(date +%s)
+# Compile the C++ without optimization, because at -Os the netlist's 600 MB of C++ takes hours
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN --x-initial fast \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --timescale 1ns/1ps --top-module tb_top -j "$jobs" -Mdir "$build/obj" -o tb_top \
+    -DNO_INCLUDES -I"$library" "${sources[@]}" > "$build/build.log" 2>&1 || {
+    grep -m 20 "%Error" "$build/build.log"
+    finish "build failed, see $build/build.log" 0 1
+}
+echo "netlist: build done in $(( $(date +%s) - build_start )) s"
+
+# Run each scenario and check it against the reference model
+run_scenario() {
+    local entry=$1
+    local name=${entry%% *}
+    local arguments=${entry#"$name"}
+    local out=$build/run/$name
+    rm -rf "$out"
+    mkdir -p "$out"
+    echo "netlist: running $entry"
+    local start=$(date +%s)
+    timeout "${NETLIST_TIMEOUT:-3600}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $arguments > "$out/log.txt" 2>&1
+    echo "netlist: $name ended with exit $? after $(( $(date +%s) - start )) s"
+    grep -E "^tb_top: " "$out/log.txt" | tail -n 8 | sed 's/^/    /'
+    grep -q "^tb_top: PASS" "$out/log.txt" || return 1
+    python3 tests/top/check_run.py "$out" > "$out/check.txt" 2>&1 || { tail -n 4 "$out/check.txt"; return 1; }
+}
+
+# Tally against the list of expected misses
+passed=0
+failed=0
+missed=0
+IFS=';' read -ra scenarios <<< "${NETLIST_SCENARIOS:-configure;record_playback +frames=8}"
+for entry in "${scenarios[@]}"; do
+    name=${entry%% *}
+    reason=$(grep -E "^$name[[:space:]]" tests/netlist/expected_misses.txt 2>/dev/null | cut -d' ' -f2-)
+    if run_scenario "$entry"; then
+        if [ -n "$reason" ] && [ -z "${NETLIST_PLANT:-}" ]; then
+            echo "netlist: $name passed but is listed as a miss, remove it from tests/netlist/expected_misses.txt"
+            failed=$((failed + 1))
+        else
+            echo "netlist: $name passed on the netlist"
+            passed=$((passed + 1))
+        fi
+    elif [ -n "$reason" ] && [ -z "${NETLIST_PLANT:-}" ]; then
+        echo "netlist: $name expected miss ($reason)"
+        missed=$((missed + 1))
+    else
+        echo "netlist: $name FAILED on the netlist, see $build/run/$name/"
+        failed=$((failed + 1))
+    fi
+done
+echo "netlist: $(( $(date +%s) - started )) s in all, $missed expected misses"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
