@@ -230,7 +230,16 @@ module tag_engine #(
     wire       engine_hold = rst_core || flash_reset_core || sweep_wanted || sweep_active;
 
     // Die whose words the tables present: the job's die, or the sweep's
+    // The lanes take the sweep's die from their own copy, which keeps them off the wide fanout of table_die.
     reg  [3:0] table_die;
+    reg  [3:0] sweep_die;
+
+    // Owner lanes of the busy, completion and abort words
+    reg  [35:0] cpl_index;
+    reg  [3:0]  cpl_state_present;
+    reg  [15:0] owner_die;
+    wire [3:0]  retire;
+    wire [31:0] busy_word;
 
     // Router count strobe
     reg        route_counted;
@@ -255,7 +264,7 @@ module tag_engine #(
     reg [31:0] failc_count;
 
     // ------------------------------------------------------------------
-    // Per-die words in LUT RAM, read at table_die and written at commit or by the sweep
+    // Per-die words in LUT RAM, read at table_die and written in the settle cycle or by the sweep
 
     wire [2:0]  state_op;
     wire [4:0]  state_tag;
@@ -334,7 +343,7 @@ module tag_engine #(
     integer d;
     integer di;
 
-    // The gates hold the ordering compares of each queue head, taken at the die's last commit
+    // The gates hold the ordering compares of each queue head, written from the die's last word
     always @(*) begin
         for (d = 0; d < 16; d = d + 1) begin
             program_ready_now[d] = program_pending[d] && program_gate[d];
@@ -992,7 +1001,7 @@ module tag_engine #(
                                 commit_data_done, commit_other_count, commit_program_count, commit_epoch, commit_tag,
                                 commit_op};
 
-    // Flash reset: empty both queues, resolve all but the chained program and move the epoch on
+    // Empty both queues at a flash reset, resolve all but the chained program and move the epoch on
     wire [5:0]   abort_resolved = state_programs_submitted - {5'd0, die_chain[table_die]};
     wire [102:0] abort_word = {state_other_head, state_program_head, 5'd0, 5'd0, 5'd0, 5'd0,
                                state_erases_submitted, state_erases_submitted, abort_resolved, state_programs_submitted,
@@ -1254,12 +1263,14 @@ module tag_engine #(
             sweep_clear  <= 1'b0;
             sweep_phase  <= 1'b0;
             table_die    <= 4'd0;
+            sweep_die    <= 4'd0;
         end
         if (sweep_active)
             sweep_phase <= 1'b1;
         if (sweep_step) begin
             sweep_phase <= 1'b0;
             table_die   <= table_die + 4'd1;
+            sweep_die   <= sweep_die + 4'd1;
             if (table_die == 4'd15)
                 sweep_active <= 1'b0;
         end
@@ -1275,6 +1286,7 @@ module tag_engine #(
             sweep_clear  <= 1'b1;
             sweep_phase  <= 1'b0;
             table_die    <= 4'd0;
+            sweep_die    <= 4'd0;
         end
     end
 
@@ -1282,13 +1294,8 @@ module tag_engine #(
     // Busy, completion and abort words
     // Each word holds one die's 32 tags as four owner lanes of 8 bits. Each lane is its own RAM with one write a
     // cycle, because the four owners retire on different dies in the same cycle. A retire, the pending set and the
-    // sweep's step share a lane's write when they are on one die; otherwise the retire goes first.
+    // sweep's step share a lane's write when they are on one die, and otherwise the retire goes first.
 
-    reg  [35:0] cpl_index;
-    reg  [3:0]  cpl_state_present;
-    reg  [15:0] owner_die;
-    wire [3:0]  retire;
-    wire [31:0] busy_word;
     wire [63:0] done_dies;
     wire [31:0] done_search;
     wire [31:0] abort_search;
@@ -1300,9 +1307,9 @@ module tag_engine #(
             assign retire[g] = cpl_state_present[g] && cpl_ready[g] && !reject_pending[g] && !rst_core;
             assign lane_set[g] = pending_valid && pending_tag[4:3] == g && !sweep_active
                                  && (!retire[g] || retire_die == pending_die);
-            assign lane_conflict[g] = retire[g] && retire_die != table_die;
+            assign lane_conflict[g] = retire[g] && retire_die != sweep_die;
 
-            wire [3:0] address = retire[g] ? retire_die : sweep_active ? table_die : pending_die;
+            wire [3:0] address = retire[g] ? retire_die : sweep_active ? sweep_die : pending_die;
             wire       write   = retire[g] || sweep_step || lane_set[g];
 
             wire [7:0] busy_old;
@@ -1381,8 +1388,16 @@ module tag_engine #(
 
     function [2:0] lowest8;
         input [7:0] request;
+        integer     i;
+        reg         found;
         begin
-            lowest8 = lowest16({8'd0, request});
+            lowest8 = 3'd0;
+            found = 1'b0;
+            for (i = 0; i < 8; i = i + 1)
+                if (request[i] && !found) begin
+                    lowest8 = i[2:0];
+                    found = 1'b1;
+                end
         end
     endfunction
 

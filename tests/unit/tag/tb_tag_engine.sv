@@ -824,6 +824,73 @@ module tb_tag_engine;
         expect_status(13, 1, `CPL_OK);
     endtask
 
+    // Owner retire and the engine's set on one owner lane in the same cycle, on one die and on two,
+    // and a retire while the flash-reset sweep writes another die
+    int lane_merges = 0;
+    int lane_holds = 0;
+    int sweep_holds = 0;
+
+    always @(posedge clk_core) begin
+        if (dut.retire[0] && dut.lane_set[0]) lane_merges++;
+        if (dut.retire[0] && dut.pending_valid && dut.pending_tag[4:3] == 2'd0 && !dut.lane_set[0]
+            && !dut.sweep_active) lane_holds++;
+        if (dut.sweep_active && dut.sweep_phase && dut.lane_conflict != 4'd0) sweep_holds++;
+    end
+
+    // Retire the presented completion in the settle cycle of the next completion set on die
+    task automatic retire_at_set(input int die);
+        bit seen = 1'b0;
+        for (int n = 0; n < 20000 && !seen; n++) begin
+            @(negedge clk_core);
+            if (cpl_valid[0] && dut.commit && dut.act_complete && dut.job_die == die) seen = 1'b1;
+        end
+        if (!seen) fail($sformatf("no completion set on die %0d while a completion waited", die));
+        @(negedge clk_core);
+        cpl_ready[0] = 1'b1;
+        @(negedge clk_core);
+    endtask
+
+    task automatic test_lane_meet();
+        $display("tag: owner retire and engine set on one lane in one cycle, and a retire during the sweep");
+        cpl_ready[0] = 1'b0;
+        submit(0, `OP_PROGRAM, 13, 0, 1, 0, 1);
+        submit(0, `OP_PROGRAM, 13, 1, 1, 1, 2);
+        retire_at_set(13);
+        wait_idle();
+        expect_status(13, 0, `CPL_OK);
+        expect_status(13, 1, `CPL_OK);
+        if (lane_merges == 0) fail("retire and set never met on one die word");
+
+        cpl_ready[0] = 1'b0;
+        submit(0, `OP_PROGRAM, 12, 2, 1, 0, 1);
+        while (!cpl_valid[0]) cycles(1);
+        submit(0, `OP_PROGRAM, 11, 3, 1, 0, 2);
+        retire_at_set(11);
+        wait_idle();
+        expect_status(12, 2, `CPL_OK);
+        expect_status(11, 3, `CPL_OK);
+        if (lane_holds == 0) fail("a retire on another die never held the set");
+
+        cpl_ready[0] = 1'b0;
+        array_delay = 300;
+        submit(0, `OP_PROGRAM, 12, 4, 2, 0, 1);
+        while (!cpl_valid[0]) cycles(1);
+        submit(0, `OP_PROGRAM, 3, 5, 2, 0, 2);
+        cycles(40);
+        rst_flash = 1'b1;
+        while (!(dut.sweep_active && dut.sweep_phase && dut.table_die == 4'd2)) @(negedge clk_core);
+        cpl_ready[0] = 1'b1;
+        cycles(6);
+        rst_flash = 1'b0;
+        wait_idle();
+        array_delay = 60;
+        expect_status(12, 4, `CPL_OK);
+        if (ops[3][5].status != `CPL_OK && ops[3][5].status != `CPL_ABORTED)
+            fail($sformatf("die 3 program ended with status %0d after the flash reset", ops[3][5].status));
+        if (sweep_holds == 0) fail("a retire during the sweep never held it");
+        $display("tag: lane_meet: %0d merged, %0d held sets, %0d sweep holds", lane_merges, lane_holds, sweep_holds);
+    endtask
+
     task automatic test_reject();
         logic [31:0] value;
         bit acked;
@@ -1105,6 +1172,7 @@ module tb_tag_engine;
             "stale_event":           test_stale_event();
             "event_race":            test_event_race();
             "bitmap_word":           test_bitmap_word();
+            "lane_meet":             test_lane_meet();
             "reject":                test_reject();
             "registers":             test_registers();
             "flash_reset":           test_flash_reset();
