@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*/*.v))
 LPF := constraints/robin_top.lpf
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test unit top mutation synth pack pnr seeds resources model pinplan release clean
+.PHONY: test lint model-test unit top mutation synth pack pnr seeds resources model pinplan netlist rate release clean
 
 # CI set, with synthesis and packing beside the simulations
 test:
@@ -53,10 +53,13 @@ model:
 rate:
 	TOP_SET=rate TOP_BUILD=$(BUILD)/top-rate tests/top/run.sh
 
+netlist: synth
+	tests/netlist/run.sh $(BUILD)/synth $(BUILD)/netlist
+
 pinplan:
 	python3 flow/pinplan.py
 
-release: test seeds model rate
+release: test seeds model rate netlist
 	@echo "make release: full-size runs finished"
 
 clean:
