@@ -163,7 +163,9 @@ The engine keeps the rules of the Recorder specification, section Read admission
 
 A recording counts as active for 17 unit times after the striper's last PROGRAM, and no window closes without one. A READ held back by its window does not cause a FLUSH, so the die keeps its cache chain, and READS_DEFERRED counts the hold. READ_LIMIT (2 by default) still bounds the dies reading at once, which keeps the two decoders fed without a third channel waiting on its read buffer.
 
-Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. It stops being late when its PROGRAM is issued, when an index or host PROGRAM arrives for it (which raises ``preempt`` at once), or on either reset.
+Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads, every ERASE accepted before that PROGRAM has ended, and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. A die that is late already keeps its first deadline. It stops being late when its PROGRAM is issued, when an index or host PROGRAM arrives for it (which raises ``preempt`` at once), or on either reset.
+
+A lent slot counts as a late unit, so the striper lends a slot only while ``lend_ready`` is high: LATE_UNITS plus ``lent_units`` is below LATE_LIMIT and no job is between its lookup and commit stages, where a late decision could still be taken on the old counts. While the striper's lend request (``lend_wanted``) is up, no new unit becomes late unless the budget also has room for the lend. The message model found both races.
 
 Training
 --------
@@ -175,7 +177,7 @@ Power fail
 
 While ``pf_quiesce`` is high, the engine issues no ERASE and no READ, flushes every die with a pending program result, and rejects new ERASEs and new PROGRAMs of every owner but the index. PROGRAMs accepted before ``pf_quiesce`` rose still run, because their data is already in the slots and an index PROGRAM queued behind one of them on a journal die would otherwise wait for ever.
 
-It also raises ``preempt`` for every die that is reading or erasing. A read ends at its next codeword boundary. The channel takes ``preempt`` on an erasing die as an abort, resets the die and answers ABORTED, and the ERASE completes with status ABORTED. The die is ready again within its reset time, so an ERASE on a journal die no longer holds the journal page for up to tBERS.
+It also raises ``preempt`` for every die that is reading or erasing. A read ends at its next codeword boundary. The channel takes ``preempt`` on an erasing die as an abort, resets the die and answers ABORTED, and the ERASE completes with status ABORTED. The die is ready again within its reset time, so an ERASE on a journal die no longer holds the journal page for up to tBERS. An ERASE still queued completes ABORTED without being issued, because the programs behind it, the index's journal page among them, would otherwise wait for it for ever (the message model found this). An owner must not program a block pair whose ERASE ended ABORTED.
 
 Ports
 -----
@@ -205,6 +207,10 @@ The owner, channel and decoder ports are those of the unit interfaces, with four
      - in
      - 2
      - unit slots lent to the index now, each counted as a late unit, core clock
+   * - ``lend_wanted``, ``lend_ready``
+     - in, out
+     - 1, 1
+     - the striper wants to lend a slot, and may lend it now, core clock
    * - ``pf_quiesce``
      - in
      - 1

@@ -19,7 +19,7 @@ done
 for index in 0 1 2 3; do
   seed=$((index + 1))
   echo "seeds: seed $seed exit ${results[$index]}"
-  grep -E "^(clock|crossings|pins)" "build/pnr-seed$seed.out" || true
+  grep -E "^(clock|hold|crossings|pins)" "build/pnr-seed$seed.out" || true
 done
 [ "${results[0]}" -eq 0 ] || { echo "seeds: committed seed fails"; exit 1; }
 [ "${results[1]}" -eq 0 ] || [ "${results[2]}" -eq 0 ] || [ "${results[3]}" -eq 0 ] || { echo "seeds: no other seed passes"; exit 1; }
