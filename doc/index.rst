@@ -62,7 +62,7 @@ Commands 1 to 3 fail while a recording is open. An unknown code fails at once.
 Journal
 -------
 
-A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. The last program of a die completes only at the tag engine's idle flush, up to 12 ms later, so a recording that closes while the journal waits for its results is stored in the table at once and the next recording can open. The striper takes each of the two slots back as soon as the tag engine frees it after the page transfer, because the pool cannot run short of two slots for that long while a recording runs. ``slot_release`` then returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal, and it is then erased on both dies to become the new spare. A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
+A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. The last program of a die completes only at the tag engine's idle flush, up to 12 ms later, so a recording that closes while the journal waits for its results is stored in the table at once and the next recording can open. The striper takes each of the two slots back as soon as the tag engine frees it after the page transfer, because the pool cannot run short of two slots for that long while a recording runs. ``slot_release`` then returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings). While a recording is open the erase waits for such a write. An ERASE keeps dies 0 and 13 busy for up to tBERS, and the recording's units on those dies would wait behind it far longer than the margin of the buffer pool allows (Throughput and buffering, section Buffer pool), so the stream would lose words. A recording that opens while the erase runs is not held back, so its first units on dies 0 and 13 still wait behind the ERASE for up to tBERS. A power fail during the erase makes the power-fail journal wait for the ERASE to end, also up to tBERS, and the tag engine shortens that wait by aborting the ERASE (Tag engine, section Power fail). A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
 
 A ``journal_request`` from the power-fail sequencer is served as soon as the index is idle, and ``journal_done`` pulses when both programs have completed. A format, bulk erase or load in progress is abandoned instead, with ``journal_done`` and no write, because the tables are incomplete at that point.
 
@@ -187,7 +187,8 @@ These cases are handled as stated and are not covered by the testbench:
 - A gap or grown defect beyond the list sizes is lost and sets the matching flag, and playback then reads the lost unit.
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
-- A power fail during the erase of the old journal pair abandons the erase. The pair stays marked for erasure and is erased after the next journal write.
+- A power fail during the erase of the old journal pair abandons the erase. The pair stays marked for erasure and is erased after a later journal write with no recording open.
+- The spare must be erased before the active pair fills. If every write of a pair completes with a recording open (512 COMMAND 4 writes in one long recording, for example), the next switch lands on the pair that was never erased. Its writes fail with the journal-failed flag, and the next write with no recording open erases the other pair, which holds the newest pages.
 
 Verification
 ------------
@@ -215,6 +216,8 @@ Verification
      - every good data pair erased once (32,693), grown defects folded into the bad-block table, the tables cleared, and the map equal to the model's after the erase
    * - journal pair switch
      - with four pages to a pair, the full pair is kept until a page is written in the other pair and is then erased on both dies, and a reload finds the newest page in either state
+   * - spare erase with a recording open
+     - after a switch, two pages written with a recording open leave the old pair whole. Its erase on both dies follows the close journal, and after a second switch it follows the first COMMAND 4 after a power-fail close. A reload then finds the newest page.
 
 ``tests/unit/index/tb_index_reopen.sv`` closes a recording on clock loss, holds back the results of the journal page that follows, and checks that two more recordings open within a few cycles and that a second journal page follows once the results arrive.
 

@@ -73,6 +73,16 @@ module tb_index #(
     int cycle = 0;
     always @(posedge clk) cycle <= cycle + 1;
 
+    // Journal erases and program times
+    typedef struct {
+        int served;
+        int die;
+        int pair;
+    } erase_t;
+
+    erase_t journal_erases [$];
+    int     program_cycle [int];
+
     always @(posedge clk) begin
         sub_ready <= ($urandom_range(0, 3) != 0);
         if (sub_valid && sub_ready) begin
@@ -109,6 +119,7 @@ module tb_index #(
             end
             4: begin
                 if ((die == 0 || die == 13) && pair < 2) begin
+                    journal_erases.push_back('{cycle, die, pair});
                     for (int p = 0; p < 512; p++)
                         programmed.delete(page_key(die, pair, p));
                 end else if (erase_counting) begin
@@ -128,6 +139,7 @@ module tb_index #(
                 for (int w = 0; w < 8192; w++)
                     store[(key << 13) | w] = slot_memory[sub[`SUB_SLOT]][w];
                 programmed[key] = 1;
+                program_cycle[key] = cycle;
             end
             3: begin
                 if (die == 13)
@@ -219,6 +231,59 @@ module tb_index #(
         beyond = map_beyond;
     endtask
 
+    task automatic open_recording(output bit opened);
+        @(posedge clk);
+        open_valid <= 1;
+        open_time  <= 48'h000100000000;
+        @(posedge clk);
+        while (!open_ready) @(posedge clk);
+        open_valid <= 0;
+        opened = !open_media_full;
+    endtask
+
+    task automatic close_recording(input [1:0] reason);
+        @(posedge clk);
+        close_valid  <= 1;
+        close_reason <= reason;
+        close_time   <= 48'h000200000000;
+        close_frames <= 0;
+        @(posedge clk);
+        while (!close_ready) @(posedge clk);
+        close_valid <= 0;
+    endtask
+
+    // Count the journal erases of one pair since a mark
+    function automatic int erases_since(input int mark, input int pair);
+        int total = 0;
+        for (int i = mark; i < journal_erases.size(); i++)
+            total += journal_erases[i].pair == pair;
+        return total;
+    endfunction
+
+    function automatic int erases_after(input int mark, input int pair, input int die, input int after);
+        int total = 0;
+        for (int i = mark; i < journal_erases.size(); i++)
+            total += journal_erases[i].pair == pair && journal_erases[i].die == die && journal_erases[i].served > after;
+        return total;
+    endfunction
+
+    function automatic int pages_held(input int pair);
+        int total = 0;
+        for (int p = 0; p < 4; p++)
+            total += programmed.exists(page_key(0, pair, p)) + programmed.exists(page_key(13, pair, p));
+        return total;
+    endfunction
+
+    // Wait for both erases of a pair, or give up
+    task automatic wait_erased(input int mark, input int pair);
+        int waited = 0;
+        while (erases_since(mark, pair) < 2 && waited < 200000) begin
+            @(posedge clk);
+            waited++;
+        end
+        repeat (200) @(posedge clk);
+    endtask
+
     task automatic wait_programmed(input int page);
         int waited = 0;
         while (!(programmed.exists(page_key(0, 0, page)) && programmed.exists(page_key(13, 0, page)))
@@ -241,6 +306,9 @@ module tb_index #(
     int          map_units [$];
     int          map_expected [$];
     string       vectors;
+    bit          opened;
+    int          mark, command_errors, written;
+    logic [31:0] expected_sequence;
 
     initial begin
         $display("recording index testbench");
@@ -483,6 +551,88 @@ module tb_index #(
         run_command(8'd3, failed_flag);
         read_register(16'h0424, value);
         check($sformatf("reload finds the newest page in pair 1 (sequence %0d)", value), !failed_flag && value == 5);
+
+        // Switch pairs, then write the first pages of the new pair while a recording is open
+        $display("spare erase held while a recording is open");
+        check("case needs four pages to a pair", JOURNAL_PAGES == 4);
+        command_errors = 0;
+        for (int i = 0; i < 3; i++) begin
+            run_command(8'd4, failed_flag);
+            command_errors += failed_flag;
+        end
+        read_register(16'h0428, value);
+        check($sformatf("pages 1 to 3 fill pair 1, next write goes to pair 0 (%08h)", value),
+              command_errors == 0 && value == 32'h00000000);
+        open_recording(opened);
+        check("recording opened after the switch", opened);
+        mark = journal_erases.size();
+        run_command(8'd4, failed_flag);
+        command_errors += failed_flag;
+        run_command(8'd4, failed_flag);
+        command_errors += failed_flag;
+        repeat (20000) @(posedge clk);
+        read_register(16'h042C, value);
+        check($sformatf("pages 0 and 1 of pair 0 written with the recording open (flags %08h)", value),
+              command_errors == 0 && value[6] && programmed.exists(page_key(0, 0, 1)) &&
+              programmed.exists(page_key(13, 0, 1)));
+        check($sformatf("no erase of pair 1 while the recording is open (%0d erases, %0d pages held)",
+                        erases_since(mark, 1), pages_held(1)),
+              erases_since(mark, 1) == 0 && pages_held(1) == 8);
+
+        // Close, and expect the erase after the close journal
+        close_recording(2'd0);
+        wait_programmed(2);
+        wait_erased(mark, 1);
+        written = program_cycle[page_key(0, 0, 2)] > program_cycle[page_key(13, 0, 2)] ?
+                  program_cycle[page_key(0, 0, 2)] : program_cycle[page_key(13, 0, 2)];
+        check($sformatf("close journal on page 2, then pair 1 erased on dies 0 and 13 (%0d and %0d of %0d erases)",
+                        erases_after(mark, 1, 0, written), erases_after(mark, 1, 13, written),
+                        journal_erases.size() - mark),
+              journal_erases.size() - mark == 2 && erases_after(mark, 1, 0, written) == 1 &&
+              erases_after(mark, 1, 13, written) == 1 && pages_held(1) == 0);
+
+        // Switch again, and hold the erase through a power-fail close
+        mark = journal_erases.size();
+        run_command(8'd4, failed_flag);
+        command_errors = failed_flag;
+        read_register(16'h0428, value);
+        check($sformatf("page 3 fills pair 0, next write goes to pair 1 (%08h)", value),
+              command_errors == 0 && value == 32'h00010000);
+        open_recording(opened);
+        run_command(8'd4, failed_flag);
+        command_errors += failed_flag;
+        repeat (20000) @(posedge clk);
+        check($sformatf("page 0 of the erased pair 1 written with a recording open (%0d erases of pair 0)",
+                        erases_since(mark, 0)),
+              opened && command_errors == 0 && programmed.exists(page_key(0, 1, 0)) &&
+              programmed.exists(page_key(13, 1, 0)) && erases_since(mark, 0) == 0 && pages_held(0) == 8);
+        close_recording(2'd1);
+        repeat (20000) @(posedge clk);
+        check($sformatf("power-fail close writes no journal and erases nothing (%0d erases)",
+                        journal_erases.size() - mark),
+              journal_erases.size() == mark && !programmed.exists(page_key(0, 1, 1)));
+        run_command(8'd4, failed_flag);
+        wait_erased(mark, 0);
+        written = program_cycle[page_key(0, 1, 1)] > program_cycle[page_key(13, 1, 1)] ?
+                  program_cycle[page_key(0, 1, 1)] : program_cycle[page_key(13, 1, 1)];
+        check($sformatf("write journal with no recording open, then pair 0 erased on dies 0 and 13 (%0d and %0d of %0d)",
+                        erases_after(mark, 0, 0, written), erases_after(mark, 0, 13, written),
+                        journal_erases.size() - mark),
+              !failed_flag && journal_erases.size() - mark == 2 && erases_after(mark, 0, 0, written) == 1 &&
+              erases_after(mark, 0, 13, written) == 1 && pages_held(0) == 0);
+
+        // Reload and find the newest page
+        read_register(16'h0424, expected_sequence);
+        rst = 1;
+        repeat (10) @(posedge clk);
+        rst = 0;
+        repeat (200) @(posedge clk);
+        run_command(8'd3, failed_flag);
+        read_register(16'h0424, value);
+        check($sformatf("reload finds the newest page (sequence %0d, expected %0d)", value, expected_sequence),
+              !failed_flag && value == expected_sequence && value == 14);
+        read_register(16'h0428, value);
+        check($sformatf("journal position after the reload (%08h)", value), value == 32'h00010002);
 
         check($sformatf("every slot granted was released (%0d, %0d)", grants, releases), grants == 2 * releases);
 
