@@ -58,6 +58,8 @@ module tb_tag_windows;
     wire  [3:0]   slot_free_id;
     logic         pf_quiesce = 1'b0;
     logic [1:0]   lent_units = 2'd0;
+    logic         lend_wanted = 1'b0;
+    wire          lend_ready;
     logic         reg_valid = 1'b0, reg_write = 1'b0;
     logic [15:0]  reg_addr = 16'd0;
     logic [31:0]  reg_wdata = 32'd0;
@@ -85,9 +87,16 @@ module tb_tag_windows;
 `ifndef ENGINE_WITHOUT_WINDOWS
         .lent_units(lent_units),
 `endif
+`ifndef ENGINE_WITHOUT_LEND
+        .lend_wanted(lend_wanted), .lend_ready(lend_ready),
+`endif
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata)
     );
+
+`ifdef ENGINE_WITHOUT_LEND
+    assign lend_ready = 1'b0;
+`endif
 
     // ------------------------------------------------------------------
     // Checks and time
@@ -308,6 +317,24 @@ module tb_tag_windows;
         for (int d = 0; d < 16; d++)
             if (preempt[preempt_bit(d)] != preempt_seen[d]) preempt_log.push_back('{now, d, preempt[preempt_bit(d)]});
         for (int d = 0; d < 16; d++) preempt_seen[d] <= preempt[preempt_bit(d)];
+    end
+
+    // Take a lend as the striper does, in a cycle where lend_ready answers lend_wanted
+    // The request falls after that edge and lent_units counts the slot a cycle later, the latest the striper allows.
+    bit     auto_lend = 1'b0;
+    int     lends_taken = 0;
+    longint lend_taken_at[$];
+
+    always @(negedge clk_core) begin
+        #2;
+        if (auto_lend && lend_wanted && lend_ready) begin
+            @(posedge clk_core);
+            lend_taken_at.push_back(now);
+            #1 lend_wanted = 1'b0;
+            lends_taken++;
+            @(posedge clk_core);
+            #1 lent_units = lent_units + 2'd1;
+        end
     end
 
     function automatic logic [63:0] sub_word(input int op, input int die, input int tag, input int pair,
@@ -1368,6 +1395,504 @@ module tb_tag_windows;
     endtask
 
     // ------------------------------------------------------------------
+    // Cases from the protocol models' counterexamples
+
+    // An ERASE aborted under pf_quiesce leaves the PROGRAM behind it to run
+    task automatic test_pf_erase_abort_program();
+        longint t, quiesce_at, program_at;
+        int m, me, c, index, p, a, f;
+        setup(300, 20, 500);
+        erase_us = 2000.0;
+        m = desc_log.size();
+        c = cpl_log.size();
+        submit(3, `OP_ERASE, 3, 24, 0, 0, 1, t);
+        submit_program(0, 3, 0, 5, program_at);
+        await_desc(3, `OP_ERASE, 24, m, 10, index);
+        check(index >= 0, "die 3: ERASE not issued");
+        wait_us(20);
+        check(find_desc(3, `OP_PROGRAM, -1, m) < 0, "die 3: PROGRAM issued while its ERASE runs");
+
+        // Abort the ERASE on the bus
+        me = evt_log.size();
+        pf_quiesce = 1'b1;
+        quiesce_at = now;
+        note("pf_quiesce raised with the ERASE on the bus");
+        expect_preempt_between(3, quiesce_at, 0, 3);
+        expect_cpl(3, 24, c, `CPL_ABORTED, 20);
+        a = find_evt(3, `EVT_ABORTED, me);
+        check(a >= 0, "die 3: the channel sent no ABORTED");
+
+        // The PROGRAM runs and is flushed under pf_quiesce
+        await_desc(3, `OP_PROGRAM, 0, m, 50, p);
+        check(p >= 0, "die 3: PROGRAM behind the aborted ERASE not issued");
+        if (p >= 0 && a >= 0) begin
+            check(desc_log[p].t > evt_log[a].t, "die 3: PROGRAM issued before the ERASE ended");
+            note($sformatf("PROGRAM issued %0.1f us after the ERASE's ABORTED", us_of(desc_log[p].t - evt_log[a].t)));
+        end
+        expect_cpl(3, 0, c, `CPL_OK, 100);
+        f = p < 0 ? -1 : find_desc(3, `OP_FLUSH, -1, p);
+        check(f >= 0, "die 3: no FLUSH for the PROGRAM under pf_quiesce");
+        check(frees_of(5, 0) == 1, $sformatf("slot 5 released %0d times, expected once", frees_of(5, 0)));
+        note("PROGRAM behind the aborted ERASE completed OK");
+        pf_quiesce = 1'b0;
+        erase_us = 300.0;
+    endtask
+
+    // A lend waits while the late budget is spent and goes when the late die's PROGRAM issues
+    task automatic test_late_then_lend();
+        localparam int SLACK = 200;
+        longint at2, at3, t, issued, granted_at;
+        int first_op, m, p;
+`ifdef ENGINE_WITHOUT_LEND
+        fail("the engine has no lend_wanted and lend_ready ports");
+`endif
+        setup(300, 20, SLACK);
+        reg_store(REG_LATE_LIMIT, 1);
+        blocked_die(2, 1'b0, 24, at2);
+        wait_until(at2 + cyc(60));
+        m = desc_log.size();
+        release_die(2, first_op);
+        expect_first(2, first_op, `OP_READ);
+        submit_read(3, 8, 0, 60, t);
+        expect_read_issued(3, 8, m, 10, 1'b0, issued);
+        expect_late(2, 1'b1);
+        expect_late_units(1, 0);
+
+        // Ask for a lend with the budget spent
+        auto_lend = 1'b1;
+        @(negedge clk_core);
+        lend_wanted = 1'b1;
+        note("lend wanted with one unit late and LATE_LIMIT 1");
+        await_desc(2, `OP_PROGRAM, 0, m, SLACK + 40, p);
+        check(p >= 0, "die 2: late PROGRAM not issued");
+        if (p >= 0) begin
+            wait_until(desc_log[p].t + cyc(2));
+            granted_at = lend_taken_at.size() == 0 ? -1 : lend_taken_at[0];
+            if (granted_at < 0) fail("lend not taken after the late die's PROGRAM issued");
+            else if (granted_at < desc_log[p].t - cyc(1))
+                fail($sformatf("lend taken %0.1f us before the late die's PROGRAM issued",
+                               us_of(desc_log[p].t - granted_at)));
+            else note($sformatf("lend taken %0d core cycles before the PROGRAM descriptor reached the channel",
+                                int'(desc_log[p].t - granted_at)));
+        end
+        check(preempt_rise(2, at2) >= at2 + cyc(SLACK - 5), "die 2: preempt rose before its deadline");
+        wait_us(2);
+        check(lends_taken == 1 && lent_units == 2'd1, $sformatf("%0d lends taken, lent_units %0d", lends_taken, lent_units));
+        expect_late(2, 1'b0);
+        expect_late_units(0, 1);
+        check(!lend_ready, "lend ready with the lent slot filling the budget");
+
+        // With the budget lent, a striper PROGRAM for a reading die preempts at once
+        submit_program(0, 3, 0, 3, at3);
+        expect_preempt_between(3, at3, 0, 3);
+        expect_late(3, 1'b0);
+        expect_late_units(0, 1);
+        expect_read_done(2, 8, 2000);
+        expect_read_done(3, 8, 2000);
+        auto_lend = 1'b0;
+        lent_units = 2'd0;
+    endtask
+
+    // A wanted lend holds back a new late unit by either rule
+    task automatic test_lend_holds_late();
+        localparam int SLACK = 400;
+        longint t, issued, at4, at5, at6, at7;
+        int m, first_op;
+`ifdef ENGINE_WITHOUT_LEND
+        fail("the engine has no lend_wanted and lend_ready ports");
+`endif
+        setup(300, 20, SLACK);
+        expect_reg(REG_LATE_LIMIT, 32'h3, 32'd2);
+        m = desc_log.size();
+        submit_read(4, 8, 0, 60, t);
+        submit_read(5, 8, 0, 60, t);
+        submit_read(7, 8, 0, 60, t);
+        expect_read_issued(4, 8, m, 10, 1'b0, issued);
+        expect_read_issued(5, 8, m, 10, 1'b0, issued);
+        expect_read_issued(7, 8, m, 10, 1'b0, issued);
+        wait_us(20);
+        submit_program(0, 4, 0, 4, at4);
+        wait_us(3);
+        expect_late(4, 1'b1);
+        expect_late_units(1, 0);
+
+        // A lend wanted but not yet taken
+        @(negedge clk_core);
+        lend_wanted = 1'b1;
+        cycles(2);
+        check(lend_ready, "lend not ready with one unit late and LATE_LIMIT 2");
+        note("lend wanted and not taken, one unit late");
+
+        // Rule 4 held back
+        submit_program(0, 5, 0, 5, at5);
+        expect_preempt_between(5, at5, 0, 3);
+        expect_late(5, 1'b0);
+
+        // Rule 3 held back
+        blocked_die(6, 1'b0, 8, at6);
+        wait_until(at6 + cyc(60));
+        release_die(6, first_op);
+        expect_first(6, first_op, `OP_PROGRAM);
+        expect_late(6, 1'b0);
+        expect_late_units(1, 0);
+
+        // Without the lend a new unit becomes late again
+        @(negedge clk_core);
+        lend_wanted = 1'b0;
+        submit_program(0, 7, 0, 7, at7);
+        wait_us(3);
+        expect_late(7, 1'b1);
+        expect_late_units(2, 0);
+        check(preempt_rise(7, at7) < 0, "die 7: preempt rose at once with budget left");
+        expect_preempt_between(4, at4, SLACK - 5, SLACK + 5);
+        expect_preempt_between(7, at7, SLACK - 5, SLACK + 5);
+        expect_read_done(4, 8, 3000);
+        expect_read_done(5, 8, 3000);
+        expect_read_done(6, 8, 3000);
+        expect_read_done(7, 8, 3000);
+        expect_late_units(0, 0);
+    endtask
+
+    // A lend asked for in every cycle of a late decision's job never joins the late unit beyond the budget
+    task automatic test_lend_race();
+        localparam int SLACK = 100;
+        longint t, issued, accepted;
+        int m, p, lent_seen, late_seen;
+        logic [31:0] units;
+        bit acked;
+`ifdef ENGINE_WITHOUT_LEND
+        fail("the engine has no lend_wanted and lend_ready ports");
+`endif
+        setup(300, 20, SLACK);
+        reg_store(REG_LATE_LIMIT, 1);
+        auto_lend = 1'b1;
+        lent_seen = 0;
+        late_seen = 0;
+
+        // Dies in falling stripe order, so every READ's window stays open
+        for (int offset = 0; offset < 7; offset++) begin
+            automatic int die = 14 - offset;
+            m = desc_log.size();
+            submit_read(die, 8, 0, 10, t);
+            expect_read_issued(die, 8, m, 10, 1'b0, issued);
+            wait_us(10);
+
+            // Raise the request a number of cycles into the submission's job
+            fork
+                submit_program(0, die, 0, die, accepted);
+                begin
+                    @(negedge clk_core);
+                    #1;
+                    while (!sub_ready[0]) begin
+                        @(negedge clk_core);
+                        #1;
+                    end
+                    repeat (offset) @(negedge clk_core);
+                    #1 lend_wanted = 1'b1;
+                end
+            join
+            wait_us(5);
+            reg_read(REG_LATE_UNITS, units, acked);
+            check(acked && units[2:0] + units[5:4] <= 1,
+                  $sformatf("offset %0d: %0d late and %0d lent with LATE_LIMIT 1", offset, units[2:0], units[5:4]));
+            if (units[5:4] != 0) lent_seen++;
+            if (units[2:0] != 0) late_seen++;
+            note($sformatf("lend asked %0d cycles into the job: %0d late, %0d lent", offset, units[2:0], units[5:4]));
+
+            // Return the lend once the unit is no longer late
+            await_desc(die, `OP_PROGRAM, 0, m, SLACK + 40, p);
+            check(p >= 0, $sformatf("die %0d: PROGRAM not issued", die));
+            wait_us(3);
+            if (lend_wanted) begin
+                check(lend_ready, "lend not ready once the late PROGRAM issued");
+                wait_us(1);
+            end
+            lend_wanted = 1'b0;
+            lent_units = 2'd0;
+            wait_us(2);
+        end
+        check(lent_seen > 0 && late_seen > 0, $sformatf("the sweep saw %0d lends first and %0d late units first",
+                                                        lent_seen, late_seen));
+        for (int offset = 0; offset < 7; offset++) expect_read_done(14 - offset, 8, 3000);
+        auto_lend = 1'b0;
+    endtask
+
+    // A PROGRAM behind an ERASE does not make its reading die late
+    task automatic test_late_behind_erase();
+        localparam int SLACK = 200;
+        longint t, issued, program_at;
+        int m, c, r, e, p;
+        setup(300, 20, SLACK);
+        m = desc_log.size();
+        c = cpl_log.size();
+        submit_read(5, 8, 0, 20, t);
+        expect_read_issued(5, 8, m, 10, 1'b0, issued);
+        submit(3, `OP_ERASE, 5, 24, 0, 0, 1, t);
+        submit_program(0, 5, 0, 5, program_at);
+        wait_us(3);
+        expect_late(5, 1'b0);
+        expect_late_units(0, 0);
+        note("READ on the bus, ERASE and PROGRAM queued");
+        expect_read_done(5, 8, 1000);
+        check(preempt_rise(5, issued) < 0, "die 5: preempt rose during its READ");
+        expect_cpl(5, 24, c, `CPL_OK, 400);
+        r = find_desc(5, `OP_READ, 8, m);
+        e = find_desc(5, `OP_ERASE, 24, m);
+        await_desc(5, `OP_PROGRAM, 0, m, 40, p);
+        check(r >= 0 && e > r && p > e, $sformatf("die 5: descriptors READ %0d, ERASE %0d, PROGRAM %0d out of order",
+                                                  r, e, p));
+        wait_us(20);
+        check(frees_of(5, 0) == 1, "slot 5 not released at the PROGRAM's DATA_DONE");
+        note("READ, ERASE and PROGRAM ran in order");
+    endtask
+
+    // A flash reset with a PROGRAM on the bus behind a chained one
+    task automatic test_flash_reset_chain_busy();
+        longint t, reset_at, issued;
+        int m, me, e, c, f;
+        setup(300, 20, 500);
+        me = evt_log.size();
+        submit_program(0, 1, 0, 3, t);
+        await_evt(1, `EVT_OP_DONE, me, 40, e);
+        check(e >= 0, "die 1: PROGRAM A has no OP_DONE");
+
+        // PROGRAM B past its DATA_DONE, its OP_DONE held
+        hold_done[1] = 1'b1;
+        me = evt_log.size();
+        submit_program(0, 1, 1, 4, t);
+        await_evt(1, `EVT_DATA_DONE, me, 40, e);
+        check(e >= 0, "die 1: PROGRAM B has no DATA_DONE");
+        wait_us(5);
+        check(frees_of(4, 0) == 1, "slot 4 not released at B's DATA_DONE");
+
+        m = desc_log.size();
+        c = cpl_log.size();
+        reset_at = now;
+        rst_flash = 1'b1;
+        cycles(8);
+        rst_flash = 1'b0;
+        hold_done[1] = 1'b0;
+        note("flash reset with A chained and B on the bus");
+        await_training(m, 200);
+
+        // A READ behind the chain would bring a FLUSH for A
+        submit_read(1, 8, 0, 2, t);
+        wait_us(100);
+        expect_cpl(1, 0, c, `CPL_ABORTED, 10);
+        expect_cpl(1, 1, c, `CPL_ABORTED, 10);
+        check(frees_of(4, reset_at) == 0, "slot 4 released again after the flash reset");
+        f = find_desc(1, `OP_FLUSH, -1, m);
+        if (f >= 0) fail($sformatf("die 1: FLUSH at %0.1f us resolved A from B's status", us_of(desc_log[f].t)));
+        expect_read_done(1, 8, 2000);
+    endtask
+
+    // Under pf_quiesce a queued ERASE ends unissued and both PROGRAMs behind it run
+    task automatic test_pf_queued_erase();
+        longint t, striper_at, index_at;
+        int m, c, index, p0, p1, f;
+        setup(300, 20, 500);
+        m = desc_log.size();
+        c = cpl_log.size();
+        hold_done[0] = 1'b1;
+        submit(3, `OP_CHECK_MARKER, 0, 24, 0, 0, 1, t);
+        await_desc(0, `OP_CHECK_MARKER, 24, m, 10, index);
+        check(index >= 0, "die 0: CHECK_MARKER not issued");
+        submit(3, `OP_ERASE, 0, 25, 0, 0, 1, t);
+        submit_program(0, 0, 0, 5, striper_at);
+        submit_program(2, 0, 16, 6, index_at);
+
+        // Quiesce while the die is still busy
+        pf_quiesce = 1'b1;
+        note("pf_quiesce raised with ERASE, striper and index PROGRAMs queued");
+        wait_us(10);
+        hold_done[0] = 1'b0;
+        expect_cpl(0, 24, c, `CPL_OK, 20);
+        expect_cpl(0, 25, c, `CPL_ABORTED, 20);
+        await_desc(0, `OP_PROGRAM, 0, m, 40, p0);
+        await_desc(0, `OP_PROGRAM, 16, m, 60, p1);
+        check(p0 >= 0 && p1 > p0, "die 0: striper and index PROGRAMs not issued in order");
+        expect_cpl(0, 0, c, `CPL_OK, 100);
+        expect_cpl(0, 16, c, `CPL_OK, 100);
+        f = p1 < 0 ? -1 : find_desc(0, `OP_FLUSH, -1, p1);
+        check(f >= 0, "die 0: index PROGRAM not flushed");
+        check(find_desc(0, `OP_ERASE, -1, m) < 0, "die 0: ERASE issued under pf_quiesce");
+        check(frees_of(5, 0) == 1 && frees_of(6, 0) == 1,
+              $sformatf("slots 5 and 6 released %0d and %0d times", frees_of(5, 0), frees_of(6, 0)));
+        note("ERASE aborted unissued, both PROGRAMs completed");
+        pf_quiesce = 1'b0;
+    endtask
+
+    // A late die whose READ stops before its first codeword issues its PROGRAM next
+    task automatic test_late_no_second_read();
+        localparam int SLACK = 200;
+        longint program_at;
+        int first_op, m, me, r, e, n;
+        setup(300, 20, SLACK);
+        expect_reg(REG_LATE_LIMIT, 32'h3, 32'd2);
+        tr_us = 1000.0;
+        early_preempt[4] = 1'b1;
+        blocked_die(4, 1'b0, 8, program_at);
+        wait_until(program_at + cyc(60));
+        m = desc_log.size();
+        me = evt_log.size();
+        release_die(4, first_op);
+        expect_first(4, first_op, `OP_READ);
+        r = find_desc(4, `OP_READ, 8, m);
+        wait_us(2);
+        expect_late(4, 1'b1);
+        expect_late_units(1, 0);
+
+        // Widen the slack after the die became late, so the window still fits when the READ stops and only the
+        // late flag holds the READ back
+        reg_store(REG_SLACK, 2000);
+        expect_late_units(1, 0);
+        expect_preempt_between(4, program_at, SLACK - 5, SLACK + 5);
+        await_evt(4, `EVT_READ_PREEMPTED, me, 30, e);
+        check(e >= 0 && evt_log[e].next == 0, "die 4: READ not stopped before its first codeword");
+        await_desc(4, -1, -1, r + 1, 20, n);
+        if (n < 0) fail("die 4: nothing issued after the READ stopped");
+        else if (desc_log[n].op != `OP_PROGRAM)
+            fail($sformatf("die 4: %s issued after the READ stopped, expected the PROGRAM", op_name(desc_log[n].op)));
+        else note("PROGRAM issued next");
+        early_preempt[4] = 1'b0;
+        tr_us = 10.0;
+        wait_us(3);
+        expect_late(4, 1'b0);
+        expect_late_units(0, 0);
+        expect_read_done(4, 8, 2000);
+    endtask
+
+    // A second striper PROGRAM for a late reading die leaves the first deadline
+    task automatic test_late_keeps_deadline();
+        localparam int SLACK = 300;
+        longint t, issued, first_at, second_at;
+        int m, p;
+        setup(300, 20, SLACK);
+        m = desc_log.size();
+        submit_read(4, 8, 0, 40, t);
+        expect_read_issued(4, 8, m, 10, 1'b0, issued);
+        wait_us(20);
+        submit_program(0, 4, 0, 4, first_at);
+        wait_us(100);
+        submit_program(0, 4, 1, 5, second_at);
+        wait_us(3);
+        expect_late(4, 1'b1);
+        expect_late_units(1, 0);
+        expect_preempt_between(4, first_at, SLACK - 5, SLACK + 5);
+        await_desc(4, `OP_PROGRAM, 1, m, 60, p);
+        check(p >= 0, "die 4: second PROGRAM not issued");
+        wait_us(3);
+        expect_late_units(0, 0);
+        expect_read_done(4, 8, 2000);
+    endtask
+
+    // A READ going ahead of a PROGRAM raises no preempt before the deadline
+    task automatic test_read_first_no_pulse();
+        localparam int SLACK = 200;
+        int read_dies[4] = '{7, 15, 6, 14};
+        longint program_at, released;
+        int first_op, p, m;
+        setup(300, 20, SLACK);
+        foreach (read_dies[i]) begin
+            automatic int die = read_dies[i];
+            blocked_die(die, 1'b0, 24, program_at);
+            wait_until(program_at + cyc(60));
+            released = now;
+            m = desc_log.size();
+            release_die(die, first_op);
+            expect_first(die, first_op, `OP_READ);
+            wait_until(program_at + cyc(SLACK - 5));
+            check(preempt_rise(die, released) < 0,
+                  $sformatf("die %0d: preempt rose %0.3f us after the READ went first", die,
+                            us_of(preempt_rise(die, released) - released)));
+            expect_preempt_between(die, program_at, SLACK - 5, SLACK + 5);
+            await_desc(die, `OP_PROGRAM, 0, m, 40, p);
+            check(p >= 0, $sformatf("die %0d: PROGRAM not issued", die));
+        end
+        foreach (read_dies[i]) expect_read_done(read_dies[i], 8, 2000);
+    endtask
+
+    // An expiry from the die's earlier late period raises no preempt in the next one
+    task automatic test_late_again();
+        localparam int SLACK = 200;
+        longint t, issued, first_at, second_at;
+        int m, me, e, p, f, r;
+        setup(300, 20, SLACK);
+        m = desc_log.size();
+        submit_read(4, 8, 0, 40, t);
+        expect_read_issued(4, 8, m, 10, 1'b0, issued);
+        wait_us(20);
+        submit_program(0, 4, 0, 4, first_at);
+        wait_us(3);
+        expect_late(4, 1'b1);
+        me = evt_log.size();
+        expect_preempt_between(4, first_at, SLACK - 5, SLACK + 5);
+
+        // Answer every step at once from here on
+        transfer_us = 0.0;
+        done_us = 0.0;
+        short_us = 0.0;
+        await_evt(4, `EVT_READ_PREEMPTED, me, 30, e);
+        check(e >= 0, "die 4: READ not preempted");
+        await_desc(4, `OP_PROGRAM, 0, m, 20, p);
+        check(p >= 0, "die 4: PROGRAM not issued");
+        await_desc(4, `OP_FLUSH, -1, p < 0 ? m : p, 20, f);
+        check(f >= 0, "die 4: no FLUSH before the READ");
+        await_desc(4, `OP_READ, 8, f < 0 ? m : f, 20, r);
+        check(r >= 0, "die 4: READ not reissued");
+        submit_program(0, 4, 1, 5, second_at);
+        if (p >= 0)
+            note($sformatf("second PROGRAM accepted %0d core cycles after the first PROGRAM's descriptor",
+                           int'(second_at - desc_log[p].t)));
+        transfer_us = 10.0;
+        done_us = 4.0;
+        short_us = 2.0;
+        wait_us(3);
+        expect_late(4, 1'b1);
+        expect_late_units(1, 0);
+        if (f >= 0) begin
+            automatic longint rise;
+            wait_until(second_at + cyc(SLACK - 5));
+            rise = preempt_rise(4, desc_log[f].t);
+            if (rise >= 0 && rise < second_at + cyc(SLACK - 5))
+                fail($sformatf("die 4: preempt rose %0.1f us after the second PROGRAM, before its deadline",
+                               us_of(rise - second_at)));
+        end
+        expect_preempt_between(4, second_at, SLACK - 5, SLACK + 5);
+        expect_read_done(4, 8, 2000);
+        expect_late_units(0, 0);
+    endtask
+
+    // An index PROGRAM then a striper PROGRAM for one reading die
+    task automatic test_index_then_striper();
+        localparam int SLACK = 400;
+        longint t, issued, index_at, striper_at, fall;
+        int m, me, e, p;
+        setup(300, 20, SLACK);
+        cw_us = 40.0;
+        m = desc_log.size();
+        submit_read(6, 8, 0, 20, t);
+        expect_read_issued(6, 8, m, 10, 1'b0, issued);
+        wait_us(25);
+        me = evt_log.size();
+        submit_program(2, 6, 16, 6, index_at);
+        expect_preempt_between(6, index_at, 0, 3);
+        submit_program(0, 6, 0, 7, striper_at);
+        note("index PROGRAM, then a striper PROGRAM, for the reading die");
+        await_evt(6, `EVT_READ_PREEMPTED, me, 100, e);
+        fall = preempt_fall(6, index_at);
+        if (fall >= 0 && (e < 0 || fall < evt_log[e].t))
+            fail($sformatf("die 6: preempt fell %0.1f us after the index PROGRAM while the READ still ran",
+                           us_of(fall - index_at)));
+        if (e < 0) fail("die 6: READ not preempted within 100 us of the index PROGRAM");
+        await_desc(6, `OP_PROGRAM, 16, m, SLACK + 100, p);
+        if (p >= 0) note($sformatf("index PROGRAM issued %0.1f us after its acceptance", us_of(desc_log[p].t - index_at)));
+        cw_us = 20.0;
+        expect_read_done(6, 8, 3000);
+        expect_late_units(0, 0);
+    endtask
+
+    // ------------------------------------------------------------------
     // Run one case
 
     initial begin
@@ -1397,6 +1922,18 @@ module tb_tag_windows;
             "quiesce":                   test_quiesce();
             "flash_reset":               test_flash_reset();
             "core_reset":                test_core_reset();
+            "pf_erase_abort_program":    test_pf_erase_abort_program();
+            "late_then_lend":            test_late_then_lend();
+            "lend_holds_late":           test_lend_holds_late();
+            "lend_race":                 test_lend_race();
+            "late_behind_erase":         test_late_behind_erase();
+            "flash_reset_chain_busy":    test_flash_reset_chain_busy();
+            "pf_queued_erase":           test_pf_queued_erase();
+            "late_no_second_read":       test_late_no_second_read();
+            "late_keeps_deadline":       test_late_keeps_deadline();
+            "read_first_no_pulse":       test_read_first_no_pulse();
+            "late_again":                test_late_again();
+            "index_then_striper":        test_index_then_striper();
             default: fail({"unknown case ", test_name});
         endcase
         cycles(20);
