@@ -1251,7 +1251,8 @@ module recording_index #(
                 end
 
                 // Move to the spare pair when the active one is full, then erase the old one
-                // Keep the full pair until a page is written in the new one, then erase it as the spare
+                // Keep the full pair until a page is written in the new one, then erase it as the spare.
+                // Erase only with no recording open, because the units of dies 0 and 13 would wait up to tBERS behind it.
                 M_JOURNAL_NEXT: begin
                     journal_page <= journal_page + 9'd1;
                     state        <= M_FINISH;
@@ -1259,7 +1260,7 @@ module recording_index #(
                         journal_pair <= !journal_pair;
                         journal_page <= 9'd0;
                         spare_dirty  <= 1'b1;
-                    end else if (spare_dirty) begin
+                    end else if (spare_dirty && !current_open) begin
                         erase_pair   <= !journal_pair;
                         erase_failed <= 1'b0;
                         loop_kind    <= LOOP_JOURNAL;
