@@ -264,7 +264,7 @@ module tag_engine #(
     wire       reads_full = reading_count >= read_limit;
 
     // Read windows and late units
-    reg  [1:0]  late_limit;
+    reg  [2:0]  late_limit;
     reg  [15:0] assumed_tprog;
     reg  [15:0] assumed_tr;
     reg  [15:0] read_slack;
@@ -275,8 +275,9 @@ module tag_engine #(
     wire [15:0] late_expired;
     wire [2:0]  late_count;
     // A wanted lend holds back new late units, and a lend is granted only while no job can be deciding on stale counts
-    wire        late_budget = late_count + {1'b0, lent_units} + {2'b00, lend_wanted} < {1'b0, late_limit};
-    wire        lend_budget = late_count + {1'b0, lent_units} < {1'b0, late_limit};
+    wire [3:0]  late_used = {1'b0, late_count} + {2'b00, lent_units};
+    wire        late_budget = late_used + {3'b000, lend_wanted} < {1'b0, late_limit};
+    wire        lend_budget = late_used < {1'b0, late_limit};
     reg  [31:0] deferred_count;
 
     // Counters
@@ -832,7 +833,7 @@ module tag_engine #(
                             if (sub_op == PROGRAM_OP && job_owner == `OWNER_STRIPER && snap_reading && !snap_late && late_budget
                                 && snap_erases_submitted == snap_erases_done)
                                 act_late_set <= 1'b1;
-                            if (sub_op == PROGRAM_OP && job_owner != `OWNER_STRIPER && snap_late)
+                            if (sub_op == PROGRAM_OP && job_owner != `OWNER_STRIPER && snap_late && snap_reading)
                                 act_late_clear <= 1'b1;
                             act_queue_entry   <= {job_tag,
                                                   sub_op == PROGRAM_OP ? snap_erases_submitted : snap_programs_submitted,
@@ -848,7 +849,6 @@ module tag_engine #(
                         if (issue_internal)
                             act_desc[`DESC_OWNER] <= 2'd0;
                         act_pop_program <= !issue_internal && snap_program_ready;
-                        act_late_clear  <= !issue_internal && issue_op == PROGRAM_OP;
                         if (!issue_internal && issue_op == READ_OP && snap_read_first) begin
                             act_late_set         <= 1'b1;
                             act_late_from_accept <= 1'b1;
@@ -884,9 +884,11 @@ module tag_engine #(
                                 end
 
                                 PROGRAM_OP: begin
+                                    // A late unit stays counted until its last codeword has left the pool
                                     if (event_kind == `EVT_DATA_DONE && !snap_data_done) begin
-                                        act_data_done <= 1'b1;
-                                        act_slot_free <= 1'b1;
+                                        act_data_done  <= 1'b1;
+                                        act_slot_free  <= 1'b1;
+                                        act_late_clear <= snap_late;
                                     end else if (event_kind == `EVT_OP_DONE && snap_data_done) begin
                                         // FAILC belongs to the program already in the chain
                                         act_clear_busy <= 1'b1;
@@ -902,6 +904,7 @@ module tag_engine #(
                                         // The slot was never read, so it is freed here
                                         act_clear_busy      <= 1'b1;
                                         act_slot_free       <= 1'b1;
+                                        act_late_clear      <= snap_late;
                                         act_resolve_program <= 1'b1;
                                         act_complete        <= 1'b1;
                                         act_complete_status <= {`CPL_ABORTED, event_status};
@@ -1697,7 +1700,7 @@ module tag_engine #(
                 8'h10:      reg_rdata <= {29'd0, pf_quiesce, flash_reset_core, draining};
                 8'h14:      reg_rdata <= {27'd0, read_limit};
                 8'h18:      reg_rdata <= train_fail_count;
-                8'h1C:      reg_rdata <= {30'd0, late_limit};
+                8'h1C:      reg_rdata <= {29'd0, late_limit};
                 8'h20:      reg_rdata <= {16'd0, assumed_tprog};
                 8'h24:      reg_rdata <= {16'd0, assumed_tr};
                 8'h28:      reg_rdata <= {16'd0, read_slack};
@@ -1724,7 +1727,7 @@ module tag_engine #(
                 8'h0C: failc_count    <= 32'd0;
                 8'h14: read_limit     <= reg_wdata[4:0];
                 8'h18: train_fail_count <= 32'd0;
-                8'h1C: late_limit     <= reg_wdata[1:0];
+                8'h1C: late_limit     <= reg_wdata[2:0];
                 8'h20: assumed_tprog  <= reg_wdata[15:0];
                 8'h24: assumed_tr     <= reg_wdata[15:0];
                 8'h28: read_slack     <= reg_wdata[15:0];
@@ -1741,7 +1744,7 @@ module tag_engine #(
             failc_count    <= 32'd0;
             train_fail_count <= 32'd0;
             read_limit     <= 5'd2;
-            late_limit     <= 2'd2;
+            late_limit     <= 3'd4;
             assumed_tprog  <= 16'd2600;
             assumed_tr     <= 16'd75;
             read_slack     <= 16'd700;

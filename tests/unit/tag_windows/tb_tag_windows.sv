@@ -945,6 +945,14 @@ module tb_tag_windows;
                       "die 4: PROGRAM not the next transfer after READ_PREEMPTED");
             end
         end
+        // The unit stays late until its last codeword has left the pool, at its DATA_DONE
+        wait_us(3);
+        expect_late(4, 1'b1);
+        begin
+            int data_done;
+            await_evt(4, `EVT_DATA_DONE, e < 0 ? 0 : e, 1000, data_done);
+            check(data_done >= 0, "die 4: no DATA_DONE for the late unit");
+        end
         wait_us(3);
         expect_late(4, 1'b0);
         expect_late_units(0, 0);
@@ -1053,6 +1061,12 @@ module tb_tag_windows;
         await_desc(4, `OP_PROGRAM, 0, 0, 20, p);
         check(p >= 0, "die 4: PROGRAM not issued after the preemption");
         if (p >= 0 && e >= 0) check(desc_log[p].t >= evt_log[e].t, "die 4: PROGRAM issued before READ_PREEMPTED");
+        // The unit stays late until its DATA_DONE
+        begin
+            int data_done;
+            await_evt(4, `EVT_DATA_DONE, e < 0 ? 0 : e, 1000, data_done);
+            check(data_done >= 0, "die 4: no DATA_DONE for the late unit");
+        end
         wait_us(3);
         expect_late(4, 1'b0);
         expect_late_units(0, 0);
