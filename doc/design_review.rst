@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, followed by the fix taken and the test or run that covers it. A test named without a mark exists in the repository, and its result is reported by its own suite, not here. Top-level scenarios are those of ``tests/top/run.sh``. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
+Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-45 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-3
      - At maximum tPROG a die's cache chain leaves it no idle time. A read that cut into the chain cost 4.44 ms per round against 3.44 ms and stalled the stream.
      - high
-     - A die reads only between the end of its program and its next unit, ending its cache chain at most once per unit. Recording has priority and the slot pool absorbs the slip. The playback rate reached at sustained maximum tPROG is stated in Throughput and buffering, section Playback rate.
-     - Top-level scenario ``rate_maximum``, which fails. No playback frame left during the 27.55 ms recording (0 MB/s against the 33 MB/s expected), and the recording lost stream words in rounds 1, 6 and 8, so recording did not keep its priority. The 1,024-frame rerun with READ_LIMIT also played no frame. See DR-31.
+     - A die reads only in a window that the engine predicts from its last program and its next unit, and a due unit waits for a read for at most READ_SLACK (700 µs), with at most LATE_LIMIT (4) units late at once (Throughput and buffering, section Read windows). The playback rate reached at sustained maximum tPROG is stated in Throughput and buffering, section Playback rate.
+     - ``tests/unit/tag_windows``, cases ``window_arithmetic``, ``read_first`` and ``late_preempt``. Top-level scenarios ``rate_maximum`` and ``rate_random`` (``make rate``) and ``rate_short`` in the CI set. See DR-31.
    * - DR-4
      - A program failure is reported 1.3 to 2.6 ms after its unit left the buffer, so the unit cannot be retried. Marking its block pair bad in a table from which playback computes addresses moved up to 511 earlier units to wrong addresses.
      - high
@@ -63,12 +63,12 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - The ground station sends a PAUSE of 65,535 quanta, which holds the link for 33.6 ms. Playback stops accepting read data, and a read on a die whose next unit is due would hold that die for up to ten stripe rounds.
      - high
      - When a program waits for a die that is reading, the engine raises ``preempt``. The channel stops the read at the next codeword boundary, and the engine later reissues it from the first codeword not delivered.
-     - ``tests/unit/onfi``, case "preempt" (with read buffer space free). ``tests/unit/tag``, case "a due program preempts a read, which resumes at its codeword". ``tests/unit/eth``, case "control datagram starts playback, PAUSE mid-stream" (owner side only). Top-level scenario ``pause``, which pauses playback after recording has ended, so no program is due. A PAUSE of 65,535 quanta during recording at maximum tPROG (planned, not yet run). See DR-16.
+     - ``tests/unit/onfi``, case "preempt". ``tests/unit/tag``, case "a due program preempts a read, which resumes at its codeword". ``tests/unit/tag_windows``, cases ``late_preempt``, ``preempt_at_once`` and ``resume``. ``tests/unit/eth``, case "control datagram starts playback, PAUSE mid-stream" (owner side only). Top-level scenario ``pause`` and, with recording at maximum tPROG, ``rate_pause`` (``make rate``).
    * - DR-11
      - At maximum tPROG, reads on six neighbouring dies each make a unit 1.0 ms late. When the seventh unit after the first arrives, all seven slots are held, and the first frees 0.37 ms later, while 57 KB of frames arrive against a 4 KiB ingest FIFO and a two-frame framer buffer.
      - high
-     - Read admission: the engine grants a read only if, at maximum tPROG, at least five slots remain for punctual units after counting every slot that late dies will hold. Otherwise the read waits for the die's next gap. Playback then reaches about 33 MB/s at sustained maximum tPROG. The engine implements it in a simpler form: a READ is deferred while READ_LIMIT dies (0314h, default 2) have a READ on the bus. Slots lent for a journal page and the slot of the other die on the channel are not counted.
-     - ``tests/unit/tag``, case ``read_limit`` (reads on six dies, at most READ_LIMIT reading at once, checked at 2 and 3). It does not check the lowest free-slot count. Top-level scenarios ``rate_typical`` and ``rate_maximum`` were rerun with READ_LIMIT for 1,024 frames, and both lost stream words (4 framer gaps each) and LOWEST_FREE_SLOTS fell to 0. The rerun stopped at the end of its second recording on a testbench fault that has since been fixed, and the full 2,048-frame runs predate READ_LIMIT. See DR-31.
+     - Replaced by the codeword buffer pool and the read windows. A unit holds only the codewords that are in and not yet sent, and at most LATE_LIMIT units, lent journal slots included, wait for reads at once, so the pool needs at most 370 of its 448 buffers for reads and journal slots (Throughput and buffering, section Buffer pool). READ_LIMIT stays as a bound on dies reading at once.
+     - ``tests/unit/stripe`` (early return, pool run dry, lowest free buffers at the exact moment). ``tests/unit/tag_windows``, cases ``read_first_late_limit``, ``read_first_lent_units`` and ``preempt_no_budget``. Top-level scenarios ``rate_typical``, ``rate_maximum``, ``rate_random`` and ``rate_journal`` check LOWEST_FREE_BUFFERS against 78. See DR-31.
    * - DR-12
      - Erasing the media in bulk before every recording destroyed every earlier recording, including those not yet played back.
      - high
@@ -92,8 +92,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-16
      - The channel checks ``preempt`` only after it has read a codeword, and it sends READ_PREEMPTED only when the die's codewords have left the read buffer. During the PAUSE of DR-10 the buffer is full and cannot drain, so the read never ends and the die misses its units for 33.6 ms.
      - high
-     - Fixed in the channel: a read that waits for buffer space ends as soon as ``preempt`` rises, READ_PREEMPTED is sent without waiting for the buffer to drain, and the captured codewords leave later under their own tag while the die programs. A reissued read that has captured no codeword still waits for buffer space, and the engine accepts READ_PREEMPTED only with progress, so a second preemption during the same pause is still not served.
-     - ``tests/unit/onfi``, case "preempt full". The second preemption of a reissued read and a PAUSE of 65,535 quanta during recording (planned, not yet run).
+     - Fixed in the channel and the engine: a read that waits for buffer space ends as soon as ``preempt`` rises, whether or not it has captured a codeword, READ_PREEMPTED is sent without waiting for the buffer to drain, and the engine accepts READ_PREEMPTED that names the READ's own first codeword and reissues the READ unchanged in a later window.
+     - ``tests/unit/onfi``, case "preempt full". ``tests/unit/tag_windows``, case ``resume`` (a second preemption of a reissued read that captured nothing). Top-level scenario ``rate_pause`` (``make rate``).
    * - DR-17
      - After journal page 511 the index switched pairs and erased pairs 0 and 1 on both journal dies, because the erase loop took both pairs whenever it had four elements. The erase destroyed the page just written, so a reset before the next journal write found no journal on either die.
      - high
@@ -157,8 +157,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-29
      - Power fails while an ERASE runs on die 0 or 13, for example the erase of a full journal pair after a pair switch. The channel takes one descriptor per die, so no RESET reaches the erasing die, and the journal program waits for the ERASE to end. With tBERS of 10 ms the journal misses the 10 ms hold-up, against the 0.5 ms erase reset that the power-fail timeline assumes.
      - high
-     - Done in the channel: it takes ``preempt`` during an ERASE as an abort request, sends FFh to the die and reports ABORTED (ONFI channel, section Aborting an erase). Still open in the tag engine, which does not raise ``preempt`` for a die running an ERASE while ``pf_quiesce`` is high. Proposed: raise it for every such die.
-     - ``tests/unit/onfi``, case "erase abort". Top-level scenario ``power_fail`` at the moment of a journal pair erase (planned, not yet run).
+     - Fixed. The channel takes ``preempt`` during an ERASE as an abort request, sends FFh and reports ABORTED (ONFI channel, section Aborting an erase), and under ``pf_quiesce`` the engine raises ``preempt`` for every erasing die and completes a queued ERASE ABORTED without issuing it.
+     - ``tests/unit/onfi``, case "erase abort". ``tests/unit/tag_windows``, case ``quiesce``. Top-level scenario ``power_fail`` at the moment of a journal pair erase (planned, not yet run).
    * - DR-30
      - A flash reset during a format or a bulk erase ends up to eight outstanding CHECK_MARKER or ERASE operations per die with ABORTED, and the index marks each such pair bad as if it had failed. Up to 128 good pairs, 2 GiB of media, are retired until the next format.
      - low
@@ -167,10 +167,75 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-31
      - Recording at 150 MB/s with 40 MB/s of playback at real die timings, 2,048 frames. At typical tPROG the recording lost 4,209 stream words in two gaps and playback reached 25.2 MB/s. At maximum tPROG it lost 9,156 words in four gaps and no playback frame left during the recording. Recording alone, before playback started, the pool already fell to one free slot at both corners.
      - high
-     - None yet. As far as the run record shows, units hold their slots longer than the 0.91 ms transfer that Throughput and buffering, section Slot pool, assumes, and reads lower the pool further. The reads were not traced, so the share of each cause is not known. READ_LIMIT did not remove the loss in a 1,024-frame rerun.
-     - Top-level scenarios ``rate_typical`` and ``rate_maximum`` (``TOP_SET=rate``), which fail. Neither has yet passed.
+     - Traced (Full-rate runs traced by unit and read): the holds came from journal lends, bus sharing with the other die's reads and FLUSHes for waiting reads at long tPROG (DR-33 to DR-36). The architecture changed to the codeword buffer pool and read windows, with the margin derived in Throughput and buffering, section Buffer pool.
+     - Top-level scenarios ``rate_typical``, ``rate_maximum``, ``rate_random``, ``rate_pause`` and ``rate_journal`` (``make rate``), 2,048 frames each, and ``rate_short`` (256 frames at maximum tPROG) in the CI set. Their results are in the run record of the full-rate runs on the buffer pool.
    * - DR-32
      - ``reset_word`` holds the word domain in reset eight times during a playback and a recording. In the CI set run of the rate record, its second recording broke at frame 100 and skipped 1,583 words. The same failure appears when the RTL with READ_LIMIT is run with the testbench, checker and die model from before the rate scenarios, so it comes from the RTL.
      - medium
-     - None yet. The cause has not been traced. ``tests/top/expected_misses.txt`` does not list the scenario.
-     - Top-level scenario ``reset_word``, which fails.
+     - The loss was the slot pool's, as in DR-31, and it is gone with the buffer pool. ``tests/top/expected_misses.txt`` no longer lists the scenario.
+     - Top-level scenario ``reset_word``.
+   * - DR-33
+     - The unit transfer of 0.91 ms left out the two 960-byte page tails. The trace measured 938.6 µs with no other traffic, so every derived hold was 48 µs short.
+     - low
+     - Throughput and buffering uses 0.94 ms for a unit's transfer.
+     - The traced full-rate runs (Full-rate runs traced by unit and read).
+   * - DR-34
+     - The journal page written at every recording close borrowed two 32 KiB slots for 1.5 to 3.0 ms, including the wait for a FLUSH on die 0. With four units transferring and one filling, the pool reached 0 free slots 56 µs after the close and the next recording lost 629 words.
+     - high
+     - A lent slot holds only the codewords written into it, counts as a late unit against LATE_LIMIT, and is lent only while the late budget has room (``lend_ready``), and a wanted lend holds back new late units. The message model found the race between a lend and a late decision (its case M2).
+     - ``tests/unit/stripe``, journal lend case. ``tests/unit/tag_windows``, cases ``read_first_lent_units`` and the lend budget case. Top-level scenario ``rate_journal`` (``make rate``).
+   * - DR-35
+     - The channel alternated codeword segments between a read on one die and a program on the other, so a read stretched the other die's unit transfer by up to about 400 µs.
+     - high
+     - A die's program segments go ahead of the other die's read segments (ONFI channel, section Sharing the bus).
+     - ``tests/unit/onfi``, case "program priority".
+   * - DR-36
+     - At maximum tPROG a READ waiting on a die made the engine FLUSH the die after every program. The FLUSH held the die until its array program ended, the next unit waited behind it for up to 1.96 ms, and that unit then went ahead of the READ, so the cycle repeated: 41 FLUSHes and no READ in a 27.55 ms recording.
+     - high
+     - A FLUSH for a READ is issued only if the READ's window will still be open when the array program ends, and a READ may go ahead of a due striper unit within READ_SLACK and the late budget (Recorder specification, section Read admission).
+     - ``tests/unit/tag_windows``, cases ``window_arithmetic`` and ``read_first``. Top-level scenario ``rate_maximum`` (``make rate``).
+   * - DR-37
+     - After the descriptor's slot field grew to four bits, the channel still took the plane of a READ from fixed bit 24, which is now the slot's low bit. A read that starts or resumes in the odd block read the even block, so playback during recording sent wrong frames and frames out of place.
+     - high
+     - The channel takes the plane from the first-codeword field through its macro, and no record field is read at a fixed bit in the RTL.
+     - ``tests/unit/onfi``, case "odd block start". Top-level scenario ``rate_short``.
+   * - DR-38
+     - A flash reset aborts every PROGRAM not yet read without a ``slot_free``, so the slots of those units, and with the buffer pool their buffers, were never returned.
+     - high
+     - The striper keeps the die and tag of each slot's program until its ``slot_free``, and an ABORTED completion without one releases the slot. The engine frees no slot on a flash reset.
+     - ``tests/unit/stripe``, flash reset case. ``tests/unit/tag_windows``, case ``flash_reset``.
+   * - DR-39
+     - Under ``pf_quiesce`` a queued ERASE was never issued, so the PROGRAMs queued behind it, the index's journal page among them, waited for ever (message model, case M5).
+     - high
+     - A queued ERASE completes ABORTED without being issued. The message model also found that a PROGRAM behind an aborted ERASE runs on a block pair of unknown state (its case M1). The RTL leaves that to the owner, as after a flash reset, because the index writes its power-fail journal to its active pair and never to a pair being erased. The model's own decision for M1 aborts that PROGRAM, and the model was not rerun with the owner's rule.
+     - ``tests/unit/tag_windows``, case ``quiesce`` and the counterexample cases.
+   * - DR-40
+     - A flash reset while the next PROGRAM's OP_DONE is still in the event FIFO loses the FAILC that the OP_DONE carries for the chained program, which the engine keeps across the reset (message model, case M4).
+     - medium
+     - None yet. The model's decision, to end the chained program ABORTED when a PROGRAM was outstanding at the reset, is not in the RTL.
+     - ``tests/unit/tag_windows``, counterexample case M4, which fails and is listed as a miss.
+   * - DR-41
+     - A journal page during recording at maximum tPROG delays the striper's unit on the same die, which waits behind the journal's transfer for up to 0.9 ms, and the copy's transfer shares its channel with the other die's unit. Neither unit counts as late, so the pool bound of 370 buffers does not cover them, and with both copies and the budget full a worst case reaches about 434 of 448 buffers.
+     - medium
+     - None yet. Proposed: issue an index PROGRAM only into a gap of its die and channel, as a read is windowed, or enlarge the pool. The full-rate run ``rate_journal`` measures the real case.
+     - Top-level scenario ``rate_journal`` (``make rate``).
+   * - DR-42
+     - The late budget was released when a late unit's PROGRAM was issued, although the unit still held up to 64 buffers for its 0.94 ms transfer. With a journal page borrowed as soon as the budget freed, a pool of 316 buffers was reached against the stated 242.
+     - high
+     - A late unit counts until its DATA_DONE or ABORTED. That holds a budget place for up to 1.66 ms, so LATE_LIMIT became 4, and the bound and margin were derived again (370 buffers, 78 free).
+     - ``tests/unit/tag_windows``, cases ``read_first`` and ``late_preempt`` (late until DATA_DONE). Top-level full-rate scenarios (``make rate``).
+   * - DR-43
+     - An ERASE of the spare journal pair on dies 0 and 13 during a recording holds the units of those dies for up to tBERS (10 ms), about 490 buffers against 448, and the stream loses words.
+     - high
+     - The index erases the spare pair only with no recording open, at a later journal write. A recording that opens while that erase runs waits for it.
+     - ``tests/unit/index``, case for the deferred spare erase.
+   * - DR-44
+     - A flash-only reset at maximum tPROG: each channel waits until both dies' arrays are idle before it resets them, which takes 0.9 to 2.6 ms, and up to about 5.2 ms on the journal channels with a journal page cached. The pool reaches about 385 buffers, and more than 448 in the journal case.
+     - medium
+     - None yet. Proposed: poll and reset each die by itself as soon as its own array is idle. A flash-only reset is a fault case, and units are lost while it lasts.
+     - Top-level scenario ``reset_flash`` (short, at scaled die timings). Not run at maximum tPROG.
+   * - DR-45
+     - Smaller cases of the read-window review: units come faster than the link rate when the framer pads a unit, a READ stalled for read-buffer space still makes its unit late for no progress, a READ admitted shortly before its due with the budget spent is preempted in its page read, and a power fail during or just after a core-only reset is not covered (the sequencer is reset, WP_N is not held, and an index not yet loaded would journal empty tables).
+     - low
+     - None yet, each left as the review gives it. The predicted windows err on the safe side for a padded unit, because the late deadline still bounds the wait.
+     - None.

@@ -497,8 +497,8 @@ The bit fields follow Tag engine, section Registers.
    * - ``031Ch``
      - LATE_LIMIT
      - RW
-     - 2 (core)
-     - bits 1:0, the number of units that may wait for a read at once, slots lent for a journal page included. With 0 no READ goes ahead of a due unit, and a due unit preempts a read at once.
+     - 4 (core)
+     - bits 2:0, the number of units that may be late because of reads at once, slots lent for a journal page included. A late unit counts until its last codeword has left the pool. With 0 no READ goes ahead of a due unit, and a due unit preempts a read at once.
    * - ``0320h``
      - ASSUMED_TPROG
      - RW

@@ -7,7 +7,7 @@ Data moves through the units in this order:
 
 1. ``lvds_ingest`` captures the lanes on the bit and word clocks, aligns them and hands 32-bit words to the core through the ingest FIFO.
 2. ``framer`` builds frames and stamps them from the 10 MHz time base.
-3. ``striper`` asks ``recording_index`` for the next unit, fills one of the seven 32 KiB slots of ``slot_pool`` and submits a PROGRAM to ``tag_engine``.
+3. ``striper`` asks ``recording_index`` for the next unit, writes it codeword by codeword into buffers of ``slot_pool`` under one of its 16 unit slots, and submits a PROGRAM to ``tag_engine``.
 4. ``tag_engine`` queues the operations of every die, issues descriptors to the eight ``onfi_channel`` instances and routes completions and read data back to their owners.
 5. Each channel reads its unit straight from the slot through its BCH encoder onto the bus. Read data goes through the channel's read buffer to ``bch_decoder_pool`` and back through the engine.
 6. ``playback`` reads units for the ground station and ``eth_mac`` sends each frame as two UDP datagrams.
@@ -383,12 +383,17 @@ nextpnr does not honour ``set_false_path`` and does not time paths between unrel
      - 13.3 ns
    * - core
      - flash
-     - slot fill counts, seven of 7 bits
+     - slot fill counts, sixteen of 7 bits
      - Gray code, one step per cycle, ``sync_bit`` each
      - 12.5 ns
+   * - flash
+     - core
+     - codewords read, for early buffer return
+     - ``async_fifo``, 10 bits by 16
+     - 11.1 ns
    * - core
      - flash
-     - slot data
+     - slot data and codeword map
      - dual-clock EBR, read only after its fill count has crossed
      - 12.5 ns
    * - core, flash
@@ -570,7 +575,7 @@ A read runs only in a window of its die, as Throughput and buffering, section Re
 2. A READ is issued on an idle die with no program result pending, while fewer than READ_LIMIT dies read, and only if ASSUMED_TR and four codeword times fit before the window closes. The window closes READ_SLACK after the die's next unit is due, which is the striper's last PROGRAM plus one unit time (215 µs) for every die between.
 3. If a striper PROGRAM is already queued on the die and was accepted after the READ, the READ may still go first, if the PROGRAM has waited less than READ_SLACK minus ASSUMED_TR and four codeword times and the late budget allows one more late unit. The die's unit is then late.
 4. When a striper PROGRAM arrives for a die that is reading, and every ERASE accepted before it has ended, the unit is late and ``preempt`` rises READ_SLACK after the PROGRAM's acceptance, if the late budget allows. Otherwise, and for every PROGRAM of the index or the host, ``preempt`` rises at once. A die that is late already keeps its first deadline.
-5. The late budget is LATE_LIMIT units (2). Late units and journal slots lent to the index count against it. A lend waits until the budget has room for it, and while a lend waits no new unit becomes late. A unit stops being late when its PROGRAM is issued.
+5. The late budget is LATE_LIMIT units (4). Late units and journal slots lent to the index count against it until their last codeword has left the pool. A lend waits until the budget has room for it, and while a lend waits no new unit becomes late.
 
 A READ whose window does not come stays queued, and the playback slows. Recording never waits for a read beyond READ_SLACK and the codeword in progress.
 

@@ -163,7 +163,7 @@ The engine keeps the rules of the Recorder specification, section Read admission
 
 A recording counts as active for 17 unit times after the striper's last PROGRAM, and no window closes without one. A READ held back by its window does not cause a FLUSH, so the die keeps its cache chain, and READS_DEFERRED counts the hold. READ_LIMIT (2 by default) still bounds the dies reading at once, which keeps the two decoders fed without a third channel waiting on its read buffer.
 
-Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads, every ERASE accepted before that PROGRAM has ended, and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. A die that is late already keeps its first deadline. It stops being late when its PROGRAM is issued, when an index or host PROGRAM arrives for it (which raises ``preempt`` at once), or on either reset.
+Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads, every ERASE accepted before that PROGRAM has ended, and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. A die that is late already keeps its first deadline. It stops being late when its PROGRAM's DATA_DONE (or ABORTED) arrives, because until then the unit's codewords are still in the pool, when an index or host PROGRAM arrives for it while it still reads (which raises ``preempt`` at once), or on either reset.
 
 A lent slot counts as a late unit, so the striper lends a slot only while ``lend_ready`` is high: LATE_UNITS plus ``lent_units`` is below LATE_LIMIT and no job is between its lookup and commit stages, where a late decision could still be taken on the old counts. While the striper's lend request (``lend_wanted``) is up, no new unit becomes late unless the budget also has room for the lend. The message model found both races.
 
@@ -278,7 +278,7 @@ The engine answers the core register bus at 0300h to 03FFh and nowhere else. Wri
    * - ``031Ch``
      - LATE_LIMIT
      - RW
-     - bits 1:0, units that may be late at once, lent slots included, 2 after a core reset
+     - bits 2:0, units that may be late at once, lent slots included, 4 after a core reset
    * - ``0320h``
      - ASSUMED_TPROG
      - RW

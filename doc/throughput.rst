@@ -98,7 +98,7 @@ At maximum tPROG the late transfer ends by A + 0.70 + 0.015 + 0.94 = A + 1.66 ms
 
 Program data has priority on the bus. When one die of a channel has program data ready and the other is reading, the channel gives each codeword slot to the program, so a read never slows a transfer.
 
-A due unit whose die is still reading is late. At most LATE_LIMIT units (2) may be late at once, and every journal slot lent to the index counts as one of them. When a striper PROGRAM arrives for a reading die and the budget is spent, or when an index or host PROGRAM arrives, ``preempt`` rises at once.
+A due unit whose die is still reading is late, and it stays late until its last codeword has left the pool. At most LATE_LIMIT units (4) may be late at once, and every journal slot lent to the index counts as one of them. When a striper PROGRAM arrives for a reading die and the budget is spent, or when an index or host PROGRAM arrives, ``preempt`` rises at once.
 
 Buffer pool
 -----------
@@ -107,7 +107,7 @@ The pool holds 448 codeword buffers of 512 bytes (224 KiB, 112 EBR) and 16 unit 
 
 A unit that starts its transfer as soon as its first codeword is in fills at 152 MB/s and drains at 35 MB/s. At the end of its fill (215 µs) it holds 32 × (1 − 0.215 / 0.94) = 24.7 KiB, and the three units before it hold 17.4, 10.0 and 2.7 KiB, 54.8 KiB in all. Counted in whole buffers, with the codeword being written and each codeword being read still held, that is at most 114 buffers.
 
-A late unit or a lent journal slot holds at most 64 buffers. With at most two of them, the pool needs at most 114 + 2 × 64 = 242 buffers, and at least 206 buffers (103 KiB, 0.68 ms of frames) stay free at every die timing. This is the margin the recorder is built to, and LOWEST_FREE_BUFFERS must not fall below 206 in a full-rate run. When the pool is empty, the striper waits at the first word of a codeword, the framer's two-frame buffer and the 27 µs ingest FIFO fill, and then the stream loses words.
+A late unit or a lent journal slot holds at most 64 buffers until its last codeword is read, and that is how long it counts as late. With at most four of them, the pool needs at most 114 + 4 × 64 = 370 buffers, and at least 78 buffers (39 KiB, 0.26 ms of frames) stay free. This is the margin the recorder is built to, and LOWEST_FREE_BUFFERS must not fall below 78 in a full-rate run. A journal page can also delay the striper's unit on its own die by up to one transfer, and stretch the transfer of the other die on its channel, which this bound does not count (see Design review, DR-41). When the pool is empty, the striper waits at the first word of a codeword, the framer's two-frame buffer and the 27 µs ingest FIFO fill, and then the stream loses words.
 
 Ordinary delays of a transfer are covered by the margin. These are status polls between codewords, the wait of a cache program for its predecessor after a journal page on the same die (at most 0.10 ms at maximum tPROG), and the 0.06 ms between a late transfer and the other die's.
 
@@ -136,7 +136,7 @@ Playback keeps up to eight unit reads in flight on different dies.
      - 38 MB/s of frames
      - one window of 35 codewords every other round per die
 
-At typical tPROG every window holds a whole unit, so eight reads in flight give up to eight units per round, and the bus share sets the rate. At sustained maximum tPROG a unit read needs two windows two rounds apart, so eight reads in flight give 8 × 32 KiB / 6.88 ms = 38 MB/s. The two late units allowed at once give up to 2 × 3.44 / 0.70 = 9.8 windows per round, more than the four per round that this needs. Playback slows there and recording does not.
+At typical tPROG every window holds a whole unit, so eight reads in flight give up to eight units per round, and the bus share sets the rate. At sustained maximum tPROG a unit read needs two windows two rounds apart, so eight reads in flight give 8 × 32 KiB / 6.88 ms = 38 MB/s. Each die then reads in every other round, eight windows a round for eight reads in flight. A late unit holds its place in the budget for up to 0.70 + 0.015 + 0.94 = 1.66 ms, so the four late units allowed at once give 4 × 3.44 / 1.66 = 8.3 windows a round, just enough. Playback slows there and recording does not.
 
 Ethernet link
 -------------

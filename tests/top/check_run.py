@@ -19,7 +19,7 @@ FRAME_BYTES = 2048
 PLAYBACK_TARGET = {0: 40.0, 1: 38.0, 2: 38.0}
 
 # Free codeword buffers that a full-rate run must keep, from Throughput and buffering, section Buffer pool
-BUFFER_MARGIN = 206
+BUFFER_MARGIN = 78
 RATE_TOLERANCE = 0.01
 
 
