@@ -26,6 +26,7 @@ module read_window #(
     input  wire [3:0]  late_clear_die,
 
     output reg  [15:0] flush_ok,
+    output reg  [15:0] flush_first_ok,
     output reg  [15:0] read_ok,
     output reg  [15:0] first_ok,
     output reg  [15:0] late,
@@ -110,7 +111,14 @@ module read_window #(
     wire        done_pending = done_valid[scan] && idle_relative > now_relative;
     wire signed [21:0] first_limit = $signed({6'd0, read_slack}) - $signed({2'b00, need})
                                      - $signed({{2{since_accept[19]}}, since_accept});
-    wire signed [21:0] flush_margin = limit - (done_pending ? idle_relative : now_relative);
+    // An early FLUSH must end, and its read start, before the next unit is due, so it never holds that unit
+    wire signed [21:0] flush_margin = $signed({2'b00, due_offset(distance)}) - $signed({2'b00, need})
+                                      - (done_pending ? idle_relative : now_relative);
+    // A FLUSH for a read ahead of a due unit must end, and its read start, within the slack after that unit's acceptance
+    wire [19:0] idle_since_accept = done_time[scan] + {4'd0, assumed_tprog} - accept_time[scan];
+    wire signed [21:0] flush_first_limit = $signed({6'd0, read_slack}) - $signed({2'b00, need})
+                                           - (done_pending ? $signed({{2{idle_since_accept[19]}}, idle_since_accept})
+                                                           : $signed({{2{since_accept[19]}}, since_accept}));
     wire signed [21:0] read_margin = limit - now_relative;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -118,6 +126,7 @@ module read_window #(
     reg  [3:0]  check_die;
     reg         check_active;
     reg         flush_fits;
+    reg         flush_first_fits;
     reg         read_fits;
     reg         first_fits;
     reg         check_expired;
@@ -129,6 +138,7 @@ module read_window #(
             check_die        <= 4'd0;
             check_active     <= 1'b0;
             flush_fits       <= 1'b0;
+            flush_first_fits <= 1'b0;
             read_fits        <= 1'b0;
             first_fits       <= 1'b0;
             check_expired    <= 1'b0;
@@ -138,6 +148,7 @@ module read_window #(
             check_die        <= scan;
             check_active     <= recording_active;
             flush_fits       <= !flush_margin[21];
+            flush_first_fits <= !flush_first_limit[21];
             read_fits        <= !read_margin[21];
             first_fits       <= !first_limit[21];
             check_expired    <= late[scan] && !past_deadline[19];
@@ -150,11 +161,13 @@ module read_window #(
     always @(posedge clk) begin
         if (reset) begin
             flush_ok     <= 16'hffff;
+            flush_first_ok <= 16'd0;
             read_ok      <= 16'hffff;
             first_ok     <= 16'd0;
             late_expired <= 16'd0;
         end else begin
             flush_ok[check_die]     <= !check_active || flush_fits;
+            flush_first_ok[check_die] <= flush_first_fits;
             read_ok[check_die]      <= !check_active || read_fits;
             first_ok[check_die]     <= first_fits;
             late_expired[check_die] <= check_expired;

@@ -269,6 +269,9 @@ module tag_engine #(
     reg  [15:0] assumed_tr;
     reg  [15:0] read_slack;
     wire [15:0] window_flush_ok;
+    wire [15:0] window_flush_first_ok;
+    reg  [15:0] read_gate_after_flush;
+    reg  [15:0] late_read_pending;
     wire [15:0] window_read_ok;
     wire [15:0] window_first_ok;
     wire [15:0] late;
@@ -373,6 +376,7 @@ module tag_engine #(
     reg [15:0] read_first_now;
     reg [15:0] read_allowed;
     reg [15:0] read_held;
+    reg [15:0] flush_first_now;
 
     always @(*) begin
         for (d = 0; d < 16; d = d + 1) begin
@@ -380,15 +384,21 @@ module tag_engine #(
             // A new READ also waits until the data of the previous one has all arrived
             other_waiting[d] = other_pending[d] && !(reads_full && other_head_read[d]);
             other_ready_base[d] = other_waiting[d] && !die_chain[d] && !read_waiting[d] && other_gate[d];
-            // A READ accepted before the die's only PROGRAM, a striper's, may go first and make its unit late
-            read_first_now[d] = !die_busy[d] && !late[d] && program_due[d] && program_head_striper[d] && program_single[d]
-                && other_ready_base[d] && other_head_read[d] && window_first_ok[d] && late_budget && !pf_quiesce;
+            // A READ accepted before the die's only PROGRAM, a striper's, may go first and make its unit late,
+            // and so may the READ whose FLUSH was issued ahead of that PROGRAM, until the unit's deadline
+            read_first_now[d] = !die_busy[d] && program_due[d] && other_ready_base[d] && other_head_read[d] && !pf_quiesce
+                && ((late_read_pending[d] && late[d] && !late_expired[d])
+                    || (!late[d] && program_head_striper[d] && program_single[d] && window_first_ok[d] && late_budget));
+            // The FLUSH that ends the cache chain for such a READ is issued once the unit is due, within the same budget
+            flush_first_now[d] = !die_busy[d] && die_chain[d] && program_due[d] && other_waiting[d] && other_head_read[d]
+                && read_gate_after_flush[d] && !late[d] && program_head_striper[d] && program_single[d]
+                && window_flush_first_ok[d] && late_budget && !pf_quiesce;
             read_allowed[d] = !pf_quiesce && (program_due[d] ? read_first_now[d] : window_read_ok[d]);
-            program_ready_now[d] = program_due[d] && !read_first_now[d];
+            program_ready_now[d] = program_due[d] && !read_first_now[d] && !flush_first_now[d];
             other_ready_now[d] = other_ready_base[d] && (!other_head_read[d] || read_allowed[d]);
             // An index program is flushed as soon as no program follows it, and a read's FLUSH waits for its window
             flush_wanted_now[d] = die_chain[d] && !program_ready_now[d]
-                && ((other_waiting[d] && !(other_head_read[d] && !window_flush_ok[d]))
+                && ((other_waiting[d] && !(other_head_read[d] && !window_flush_ok[d] && !flush_first_now[d]))
                     || idle_ticks[2 * d +: 2] == 2'd2 || pf_quiesce
                     || (die_chain_index[d] && !program_pending[d]));
             read_held[d] = !die_busy[d] && other_head_read[d] && !pf_quiesce
@@ -546,6 +556,7 @@ module tag_engine #(
     reg        snap_read_complete;
     reg        snap_program_ready;
     reg        snap_read_first;
+    reg        snap_flush_first;
     reg        snap_reading;
     reg        snap_late;
     reg        snap_other_ready;
@@ -743,6 +754,7 @@ module tag_engine #(
                 snap_read_complete <= read_complete[job_die];
                 snap_program_ready <= program_ready[job_die];
                 snap_read_first    <= read_first_now[job_die];
+                snap_flush_first   <= flush_first_now[job_die];
                 snap_reading       <= die_reading[job_die];
                 snap_late          <= late[job_die];
                 snap_other_ready   <= other_ready[job_die];
@@ -831,7 +843,7 @@ module tag_engine #(
                             act_queue         <= sub_op == PROGRAM_OP ? Q_PROGRAM : Q_OTHER;
                             // A striper unit due on a reading die waits out the read slack if the budget allows, any other program ends the read
                             if (sub_op == PROGRAM_OP && job_owner == `OWNER_STRIPER && snap_reading && !snap_late && late_budget
-                                && snap_erases_submitted == snap_erases_done)
+                                && snap_erases_submitted == snap_erases_done && snap_program_count == 6'd0)
                                 act_late_set <= 1'b1;
                             if (sub_op == PROGRAM_OP && job_owner != `OWNER_STRIPER && snap_late && snap_reading)
                                 act_late_clear <= 1'b1;
@@ -849,7 +861,8 @@ module tag_engine #(
                         if (issue_internal)
                             act_desc[`DESC_OWNER] <= 2'd0;
                         act_pop_program <= !issue_internal && snap_program_ready;
-                        if (!issue_internal && issue_op == READ_OP && snap_read_first) begin
+                        if (!issue_internal && (issue_op == READ_OP && snap_read_first
+                                                || issue_op == FLUSH_OP && snap_flush_first)) begin
                             act_late_set         <= 1'b1;
                             act_late_from_accept <= 1'b1;
                         end
@@ -1140,6 +1153,9 @@ module tag_engine #(
             other_head_read[table_die]  <= settle_other_head[2:0] == READ_OP;
             other_head_erase[table_die] <= settle_other_head[2:0] == ERASE_OP;
             program_head_striper[table_die] <= settle_program_head[13:12] == `OWNER_STRIPER;
+            // The READ's ordering compare once the chained program is resolved by a FLUSH
+            read_gate_after_flush[table_die] <= passed(settle_programs_submitted, settle_programs_resolved + 6'd1,
+                                                       settle_other_head[8:3]);
             program_single[table_die]   <= settle_program_count == 6'd1;
         end
         if (flash_reset_core) begin
@@ -1155,6 +1171,7 @@ module tag_engine #(
             other_head_erase <= 16'd0;
             program_head_striper <= 16'd0;
             program_single   <= 16'd0;
+            read_gate_after_flush <= 16'd0;
         end
     end
 
@@ -1197,6 +1214,8 @@ module tag_engine #(
             if (act_push) begin
                 die_busy[job_die]                <= 1'b1;
                 die_reading[job_die]             <= act_new_op == READ_OP;
+                // A FLUSH issued for a read ahead of a due unit leaves that read to go next
+                late_read_pending[job_die]       <= act_new_op == FLUSH_OP && act_late_set;
                 die_erasing[job_die]             <= act_new_op == ERASE_OP;
                 idle_ticks[{job_die, 1'd0} +: 2] <= 2'd0;
             end
@@ -1241,6 +1260,7 @@ module tag_engine #(
             die_busy        <= 16'd0;
             die_reading     <= 16'd0;
             die_erasing     <= 16'd0;
+            late_read_pending <= 16'd0;
             die_need_reset  <= 16'hFFFF;
             die_need_train  <= 16'd0;
             read_open       <= 16'd0;
@@ -1253,6 +1273,7 @@ module tag_engine #(
             die_busy         <= 16'd0;
             die_reading      <= 16'd0;
             die_erasing      <= 16'd0;
+            late_read_pending <= 16'd0;
             die_chain        <= 16'd0;
             die_chain_index  <= 16'd0;
             die_need_reset   <= 16'hFFFF;
@@ -1285,7 +1306,7 @@ module tag_engine #(
         .program_done(commit && act_chain_set), .program_done_die(job_die),
         .late_set(commit && act_late_set), .late_from_accept(act_late_from_accept), .late_set_die(job_die),
         .late_clear(commit && act_late_clear), .late_clear_die(job_die),
-        .flush_ok(window_flush_ok), .read_ok(window_read_ok), .first_ok(window_first_ok), .late(late),
+        .flush_ok(window_flush_ok), .flush_first_ok(window_flush_first_ok), .read_ok(window_read_ok), .first_ok(window_first_ok), .late(late),
         .late_expired(late_expired), .late_count(late_count), .recording_active()
     );
 
