@@ -526,7 +526,7 @@ Index
 Playback and Ethernet
 ---------------------
 
-``playback`` runs in the core. It takes a request from the registers or from a control datagram (recording number, first frame, frame count), maps units through the index, keeps up to six unit reads in flight on different dies through owner port 1, and hands each complete frame to ``eth_mac`` as a datagram request. It also taps every Nth frame of the framer's output for the monitor. ``eth_mac`` sends each 2,048-byte frame as two UDP datagrams and gives back ``tx_paused`` and control datagrams.
+``playback`` runs in the core. It takes a request from the registers or from a control datagram (recording number, first frame, frame count), maps units through the index, keeps up to eight unit reads in flight on different dies through owner port 1, and hands each complete frame to ``eth_mac`` as a datagram request. It also taps every Nth frame of the framer's output for the monitor. ``eth_mac`` sends each 2,048-byte frame as two UDP datagrams and gives back ``tx_paused`` and control datagrams.
 
 Register bus
 ------------

@@ -420,12 +420,12 @@ class Checker:
         self.note("rate: corner %d, window %.3f ms, %d frames played, %.2f MB/s of frames"
                   % (corner, seconds * 1e3, count, rate))
         steady = rate
-        if self.rounds:
+        if len(self.rounds) >= 3:
             count, seconds, steady = rate_between(int(self.rounds[0][2]), end)
             self.note("rate: after the first stripe round %.3f ms, %d frames played, %.2f MB/s of frames against %.1f"
                       % (seconds * 1e3, count, steady, target))
         else:
-            self.note("rate: window shorter than one stripe round, whole window taken against %.1f" % target)
+            self.note("rate: window shorter than three stripe rounds, whole window taken against %.1f" % target)
         for words in self.rounds:
             self.note("rate: round %s at %.3f ms, free slots %s, lowest %s, slot waits %s, framer gaps %s, frames played %s"
                       % (words[1], int(words[2]) * 1e-9, words[4], words[6], words[8], words[12], words[14]))

@@ -29,7 +29,7 @@ scenarios=(
     "reset_eth_tx"
     "rxc_stop"
     "power_fail +frames=40"
-    "rate_short +frames=256 +die_time_scale=1.0 +die_timing_corner=1 +timeout_us=100000"
+    "rate_short +frames=768 +die_time_scale=1.0 +die_timing_corner=0 +timeout_us=150000"
 )
 # Full-rate runs with real die timings, outside CI
 rate_frames=${TOP_RATE_FRAMES:-2048}

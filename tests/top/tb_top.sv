@@ -817,7 +817,7 @@ module tb_top;
             "rate_random": run_rate(frames_to_record, 2);
             "rate_pause": run_rate(frames_to_record, 1);
             "rate_journal": run_rate(frames_to_record, 1);
-            "rate_short": run_rate(frames_to_record, 1);
+            "rate_short": run_rate(frames_to_record, 0);
             default: fail({"unknown scenario ", scenario});
         endcase
         finish_run();
