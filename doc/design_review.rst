@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, followed by the fix taken and the test or run that covers it. A test named without a mark exists in the repository, and its result is reported by its own suite, not here. Top-level scenarios are those of ``tests/top/run.sh``. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-45 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
+Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-46 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +239,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - low
      - None yet, each left as the review gives it. The predicted windows err on the safe side for a padded unit, because the late deadline still bounds the wait.
      - None.
+   * - DR-46
+     - With ASSUMED_TPROG at the maximum, a read runs only in the window that opens when its die's next unit is due (35 to 40 codewords), and at sustained maximum tPROG only in every other round. Playback then reaches about 25 MB/s at maximum tPROG against the 33 MB/s this design stated before, and its margin over 40 MB/s at typical tPROG is one window a round.
+     - high
+     - None yet. Proposed: a FLUSH issued at the typical program time that the channel ends without a result when the die's unit becomes due, so a typical die's idle time is used, and sixteen reads in flight at maximum tPROG.
+     - Top-level scenarios ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``).

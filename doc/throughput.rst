@@ -79,7 +79,7 @@ A read runs only in a window of its die, and that is what keeps recording safe a
 - The array is idle at the latest ASSUMED_TPROG (2.6 ms) after the die's last program OP_DONE, because a cache program's OP_DONE comes when its program starts in the array.
 - Units arrive at most at the full link rate, so die ``d``'s next unit becomes due no earlier than ``k`` × 215 µs after the striper's last PROGRAM, where ``k`` is the distance from that unit's die to ``d`` in stripe order (1 to 16).
 
-A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes. Once running it is stopped at the first codeword boundary after the window closes, by ``preempt``, and resumed in a later window from the first codeword it did not deliver. A read therefore delays its die's next transfer by at most READ_SLACK plus one codeword. The limits that follow from this are:
+A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes. The FLUSH that ends a die's cache chain for a read is issued ahead of the unit's due time only if the array program's predicted end and the read's start come before that due time, so that such a FLUSH never holds the unit. Otherwise it is issued once the unit is due, when the read goes ahead of it, within the read slack and the late budget. Once running it is stopped at the first codeword boundary after the window closes, by ``preempt``, and resumed in a later window from the first codeword it did not deliver. A read therefore delays its die's next transfer by at most READ_SLACK plus one codeword. The limits that follow from this are:
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +88,8 @@ A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords 
      - Window
      - Read per window
    * - typical tPROG
-     - A + 2.24 ms to next A + 0.70 ms, 1.90 ms
-     - a whole unit (75 µs + 64 × 15 µs = 1.04 ms), even while the other die's transfer holds the bus for 0.42 ms
+     - next A to next A + 0.70 ms, 0.70 ms, because with ASSUMED_TPROG at the maximum the engine does not see the array idle from A + 2.24 ms
+     - about 38 codewords
    * - maximum tPROG
      - next A + 0.10 ms to next A + 0.70 ms, 0.60 ms
      - 35 codewords, the rest in a later window
@@ -121,22 +121,22 @@ A codeword takes 551 × 25 ns = 13.8 µs on the bus, the same time as one decode
 Playback rate
 -------------
 
-Playback keeps up to eight unit reads in flight on different dies.
+Playback keeps up to eight unit reads in flight on different dies. With ASSUMED_TPROG at the die's maximum, the engine cannot see a typical die's early idle time, so a read runs in the window that opens when the die's next unit is due: the FLUSH ends the cache chain, the read goes ahead of the unit and the unit is late for up to READ_SLACK.
 
 .. list-table::
    :header-rows: 1
 
    * - Die timing
+     - Window per die
      - Playback rate
-     - What limits it
    * - typical tPROG
-     - 40 MB/s of frames, with room up to about 56 MB/s
-     - the bus share left by programs, 224 − 164 = 60 MB/s of reads
+     - about 38 codewords in every round
+     - about 45 MB/s of frames, four late units at a time giving 4 × 3.44 / 1.66 = 8.3 windows a round
    * - sustained maximum tPROG
-     - 38 MB/s of frames
-     - one window of 35 codewords every other round per die
+     - 35 codewords in every other round
+     - about 25 MB/s of frames, a unit read taking about three rounds from its request
 
-At typical tPROG every window holds a whole unit, so eight reads in flight give up to eight units per round, and the bus share sets the rate. At sustained maximum tPROG a unit read needs two windows two rounds apart, so eight reads in flight give 8 × 32 KiB / 6.88 ms = 38 MB/s. Each die then reads in every other round, eight windows a round for eight reads in flight. A late unit holds its place in the budget for up to 0.70 + 0.015 + 0.94 = 1.66 ms, so the four late units allowed at once give 4 × 3.44 / 1.66 = 8.3 windows a round, just enough. Playback slows there and recording does not.
+The figure at typical tPROG is above the 40 MB/s that the specification asks, but only by the margin of one window a round. The figure at sustained maximum tPROG is below the 33 MB/s that this chapter stated before the read windows. The first window of a read comes within a round, the die recovers in the round after its window, and a unit needs two windows, so eight reads in flight give about 8 × 32 KiB / (3 × 3.44 ms) = 25 MB/s. Recording keeps its rate at every die timing, and playback is what slows. Both rates are open items (Design review, DR-46), with their measured values in the run record of the full-rate runs.
 
 Ethernet link
 -------------
