@@ -107,4 +107,4 @@ The test was seen to fail on a bad netlist. With `NETLIST_PLANT='^host_port\.iss
 
 The DQ data itself is unknown in 15 samples at about 12.9 and 13.3 us, while the channels drive it after the flash reset. This is counted and printed but does not fail the check, because DQ is data, not a control output.
 
-At commit 379b9aa the RTL does not elaborate in Icarus (`busy_word[job_tag]` in `rtl/tag/tag_engine.v` is used before its declaration), so `icarus_reset` fails there whatever the testbench checks.
+At commit 379b9aa the RTL did not elaborate in Icarus (`busy_word[job_tag]` in `rtl/tag/tag_engine.v` was used before its declaration), so `icarus_reset` failed there whatever the testbench checked. At 03d1fd1 it elaborates again, and the check passes with 0 unknown outputs in 8,000 samples.
