@@ -1,16 +1,16 @@
 Tag engine
 ==========
 
-``tag_engine`` queues the program, read and erase operations of four owners for the sixteen dies, hands them to the eight ONFI channels one descriptor per die at a time, and reconciles the channels' events into completions. It holds 512 contexts (16 dies × 32 tags) in block RAM, a busy mask, a 512-bit completion bitmap and the state of each die. It also carries the decoder output to the core and routes every codeword to the owner named in its header.
+``tag_engine`` queues the program, read and erase operations of four owners for the sixteen dies, hands them to the eight ONFI channels one descriptor per die at a time, and reconciles the channels' events into completions. It holds 512 contexts (16 dies × 32 tags) in block RAM, the busy, completion and abort sets as one 32-bit word per die, and the state of each die as one word per die. It also carries the decoder output to the core and routes every codeword to the owner named in its header.
 
-The RTL is ``rtl/tag/tag_engine.v``. The protocol was checked in two Murphi models before the RTL was written, and ``make model`` in ``model/murphi`` runs them again.
+The RTL is ``rtl/tag/tag_engine.v``, with its RAMs in ``rtl/tag/tag_ram.v``. The protocol was checked in two Murphi models before the RTL was written, and ``make model`` in ``model/murphi`` runs them again.
 
 How an operation runs
 ---------------------
 
 You submit an operation on your owner port with a tag from your own range (owner ``o`` uses tags ``8o`` to ``8o+7`` on every die). The engine writes the submission into the tag's context, marks the tag busy and appends it to one of two queues of the die: PROGRAMs go to the program queue, and every other op goes to the other queue. Each queue is kept in acceptance order.
 
-A single job pipeline does all the work. In every job it takes one request, reads the die's state and the context it needs, decides, and writes everything back. A job takes seven core cycles (pick, start, lookup, fetch, decide, commit, settle) and only one job is in flight, so a table write is always visible to the next job and no bypass is needed. The pick stage chooses among registered requests, and the start stage pops the event or takes the submission and registers the table addresses. The completion bitmap and busy mask take their set one cycle after the commit, in the settle cycle, which is still before the next job looks them up. At 90 MHz the engine handles about 13 million jobs a second, while the sixteen dies produce well under a million events a second. The requests are served in this order:
+A single job pipeline does all the work. In every job it takes one request, reads the die's state and the context it needs, decides, and writes everything back. A job takes seven core cycles (pick, start, lookup, fetch, decide, commit, settle) and only one job is in flight, so a table write is always visible to the next job and no bypass is needed. The pick stage chooses among registered requests, and the start stage pops the event or takes the submission and registers the table addresses. The lookup stage reads the die's word, and the settle cycle writes it back. The completion bitmap and busy set also take their set in the settle cycle, which is still before the next job looks them up. At 90 MHz the engine handles about 13 million jobs a second, while the sixteen dies produce well under a million events a second. The requests are served in this order:
 
 1. a read whose data has all arrived after its OP_DONE,
 2. an event from a channel (round robin over the channels),
@@ -93,10 +93,56 @@ The decoder stream reaches the core through the engine's own FIFO. Each codeword
 
 The channel sends OP_DONE when the last codeword has left its read buffer, which can be before the decoder has delivered it. The engine counts the codewords delivered for each open read and completes the READ only when all have been accepted by the owner. If OP_DONE comes first, the READ waits, and a later job completes it when the count is reached. Your read data therefore always arrives before the completion of its READ.
 
+Storage
+-------
+
+Every table is addressed by die, because a job touches one die. The 32 tags of a die form one word of each set, and each set is kept as four 8-bit lanes, one per owner, each with its own write port. An owner's retire therefore needs no port of another owner, and the four owners can retire on four dies in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Memory
+     - Words
+     - Read by
+     - Written by
+   * - contexts
+     - block RAM
+     - 512 × 40
+     - the job
+     - the job at commit
+   * - queues
+     - block RAM
+     - 1,024 × 14
+     - the job
+     - the job at commit
+   * - status
+     - block RAM
+     - 512 × 11
+     - the owner ports
+     - the job at commit
+   * - die word (epoch, op and tag on the bus, chain tag, queue pointers, counts and heads, order counters)
+     - LUT RAM
+     - 16 × 103
+     - the job, DIE_STATE
+     - the job in the settle cycle, the sweep
+   * - open read (tag, codeword count)
+     - LUT RAM
+     - 16 × 12
+     - the job, the read router
+     - the job at commit
+   * - busy, completion and abort sets
+     - LUT RAM, a lane per owner
+     - 16 × 8 for each owner and set
+     - the job (busy), the owner ports (completion, abort)
+     - the retire, the settle-cycle set, the sweep
+
+The flags that the request logic reads for all 16 dies in every cycle stay in flip-flops: descriptor outstanding, reading, RESET and TRAIN needed, chain and index chain, read open, waiting and complete, the idle ticks, and for each queue whether it is empty and whether its head has passed its ordering stamp. The job writes the ordering results from the word it writes back, so the request logic compares no counters. The router's delivered-codeword counts also stay in flip-flops, because the job clears them and the router increments them. After either reset a sweep rewrites the die words and the sets one die at a time, as described under Resets.
+
 Completion bitmap
 -----------------
 
-A completion sets the tag's bit in the bitmap and writes its status to a status RAM. Each owner port finds its lowest set bit, reads the status and presents the completion record. When you accept it, the tag's bitmap and busy bits clear in the same cycle, and you can submit the tag again from the next cycle.
+A completion sets the tag's bit in the bitmap and writes its status to a status RAM. Each owner port keeps one flip-flop per die that says whether the die's lane holds a completion. It takes the lowest such die, reads the lane, takes its lowest set bit, reads the status and presents the completion record. When you accept it, the tag's bitmap and busy bits clear in the same cycle, and you can submit the tag again from the next cycle. The search drops what it read from the lane before the retire was written, so it finds the owner's next completion three cycles after a retire at the earliest.
 
 A rejection does not touch the bitmap, because the rejected tag can still be busy with an earlier operation. It is held in a register of the owner port and presented ahead of any completion, and the port accepts no further submission from you until you have taken it. A submission is rejected when its tag is busy, when the tag belongs to another owner, when its op is 0 or FLUSH, or under ``pf_quiesce`` when it is an ERASE or a PROGRAM of an owner other than the index.
 
@@ -121,9 +167,9 @@ When requests meet
    * - A status event and the start of the die's next operation
      - Only one descriptor per die is outstanding, so the event belongs to the current one or is stale. Events wait in the channel's FIFO while a job runs.
    * - An owner retire and an engine completion on one bitmap word in one cycle
-     - Both take effect. The bitmap is updated as one word, clear mask first and set mask second. The cycle model found that a separate write of the word from the completion side loses the retire or the set.
-   * - An owner retire in the cycle of a flash reset
-     - The retired tag is not aborted again, because the abort set is taken from the busy tags whose bits are not yet set.
+     - Both take effect. The owner's lane is written once, clear first and set second. The cycle model found that a separate write of the word from the completion side loses the retire or the set. If the retire is on another die of the same lane, the retire is written first and the set one cycle later, still before the next job's lookup.
+   * - An owner retire in the cycle of a flash reset or during its sweep
+     - The retired tag is not aborted again, because the abort set is taken from the busy tags whose bits are not yet set. A retire on the die that the sweep is writing is merged into the same lane write, and a retire on another die holds the sweep for that cycle.
 
 Resets
 ------
@@ -131,14 +177,14 @@ Resets
 Flash reset
 ~~~~~~~~~~~
 
-The engine sees ``rst_flash`` through a synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception. Its data is already in the die, and the channel polls the die until the array is idle before it sends FFh, so the program is kept in the chain and the FLUSH after the RESET completes it with its real result. Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. While the synchronized reset is high the job pipeline stops and the owner ports take no submission. The descriptor, event and decoder FIFOs are held empty by their two-sided reset, so nothing from before the reset reaches either side. After the reset the first descriptor to every die is RESET and the second is TRAIN, and the owners' new work follows them.
+The engine sees ``rst_flash`` through a synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception. Its data is already in the die, and the channel polls the die until the array is idle before it sends FFh, so the program is kept in the chain and the FLUSH after the RESET completes it with its real result. Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. The die words and the abort set are rewritten in a sweep of two core cycles per die, 32 cycles in all, and the sweep starts once the settle-cycle set of the last job is written. While the synchronized reset is high and until the sweep ends, the job pipeline stops, the owner ports take no submission and the completion search presents nothing new. The descriptor, event and decoder FIFOs are held empty by their two-sided reset, so nothing from before the reset reaches either side. After the reset the first descriptor to every die is RESET and the second is TRAIN, and the owners' new work follows them.
 
 An owner must not build on an ERASE that a flash reset aborted. The engine knows no dependencies between submissions, so a PROGRAM submitted after the reset to a block pair whose ERASE was aborted would run on a block of unknown state. The message model found this case, and the rule is the owner's.
 
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the whole engine and every owner with it, so no completion is reported for the operations that were outstanding. ``peer_reset`` carries the reset to the channels, which drop their descriptors and reset their dies. Every die is then marked for RESET. The engine takes submissions as soon as it is out of reset, but issues only RESETs and TRAINs until every die has completed its RESET and a drain time of 2\ :sup:`13` core cycles (91 µs) has passed. The drain covers codewords from before the reset that are still in the decoders, which the router drops during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is a timing assumption on the decoder pool, and it is the only one in the engine.
+A core reset clears the whole engine and every owner with it, so no completion is reported for the operations that were outstanding. ``peer_reset`` carries the reset to the channels, which drop their descriptors and reset their dies. Every die is then marked for RESET. The sweep clears every die word and set in the 32 core cycles after the reset ends. The engine takes submissions as soon as the sweep ends, but issues only RESETs and TRAINs until every die has completed its RESET and a drain time of 2\ :sup:`13` core cycles (91 µs) has passed. The drain covers codewords from before the reset that are still in the decoders, which the router drops during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is a timing assumption on the decoder pool, and it is the only one in the engine.
 
 Read admission
 --------------
@@ -254,4 +300,4 @@ Protocol models
 
 The message model has two owners, one channel with two dies, and three tags on each die. One owner programs two pages of a block, erases it and programs them again, and the other reads pages whose programs it has seen submitted. The flash side models the cache register and array, program failures, READ_PREEMPTED and a flash reset and a core reset. It checks that each tag has one owner, that every read returns its program's data or a reported gap, that the die receives RESET first after every reset, that no event from before a reset completes an owner operation, and that every state can still reach the idle state.
 
-The cycle model follows the job pipeline stage by stage (it has no separate fetch stage and sets the bitmap in the commit cycle), with the context and status RAMs, the queues, the busy mask, the completion bitmap, the owner ports, the read router and the flash-reset abort, at one die, one program tag and one read tag. The run record of the models gives their sizes and what each leaves out. The counterexamples they found are directed tests in ``tests/unit/tag``. The models were not run again after four later changes: the chained program that survives a flash reset, the early flush of an index program, READ_LIMIT and the TRAIN after a RESET. Those are covered only by the directed tests ``flash_reset_chain``, ``index_flush``, ``read_limit`` and ``train``.
+The cycle model follows the job pipeline stage by stage (it has no separate fetch stage and sets the bitmap in the commit cycle), with the context and status RAMs, the queues, the busy mask, the completion bitmap, the owner ports, the read router and the flash-reset abort, at one die, one program tag and one read tag. The run record of the models gives their sizes and what each leaves out. The counterexamples they found are directed tests in ``tests/unit/tag``. The models were not run again after five later changes: the chained program that survives a flash reset, the early flush of an index program, READ_LIMIT, the TRAIN after a RESET, and the per-die RAM words with their owner lanes and reset sweep. The first four are covered only by the directed tests ``flash_reset_chain``, ``index_flush``, ``read_limit`` and ``train``, and the storage change by the whole unit suite, ``bitmap_word`` and ``flash_reset`` in particular.
