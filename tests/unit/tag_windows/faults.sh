@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-root=build/unit/tag_windows_faults
+root=${TAG_WINDOWS_FAULTS_BUILD:-build/unit/tag_windows_faults}
 mkdir -p "$root"
 caught=0
 missed=0
@@ -51,11 +51,11 @@ plant erase_abort_not_ended pf_erase_abort_program \
 
 # Lend granted without counting the late units
 plant lend_ignores_late late_then_lend \
-  's/wire        lend_budget = late_count \+ /wire        lend_budget = /' ""
+  's/wire        lend_budget = late_used </wire        lend_budget = {2\x27b00, lent_units} </' ""
 
 # Wanted lend left out of the late budget
 plant late_ignores_lend lend_holds_late \
-  's/ \+ \{2.b00, lend_wanted\}//' ""
+  's/ \+ \{3.b000, lend_wanted\}//' ""
 
 # Lend granted while a job is between its lookup and commit
 plant lend_during_job lend_race \
@@ -63,7 +63,7 @@ plant lend_during_job lend_race \
 
 # Rule 4 applied to a PROGRAM still waiting for an ERASE
 plant late_behind_erase late_behind_erase \
-  's/late_budget\n\s*&& snap_erases_submitted == snap_erases_done\)/late_budget)/' ""
+  's/late_budget\n(\s*)&& snap_erases_submitted == snap_erases_done &&/late_budget\n$1&&/' ""
 
 # Queued ERASE issued under pf_quiesce
 plant queued_erase_issued pf_queued_erase \
@@ -71,10 +71,11 @@ plant queued_erase_issued pf_queued_erase \
 
 # Rule 3 applied to a die that is late already
 plant late_reads_again late_no_second_read \
-  's/read_first_now\[d\] = !die_busy\[d\] && !late\[d\] &&/read_first_now[d] = !die_busy[d] &&/' ""
+  's/\|\| \(!late\[d\] && program_head_striper\[d\] && program_single\[d\] && window_first_ok/|| (program_head_striper[d] \&\& program_single[d] \&\& window_first_ok/' ""
 
 # A second striper PROGRAM re-arms the deadline of a late die, in both places that guard it
-plant deadline_rearmed late_keeps_deadline \
+# Rule 4 no longer reaches a die with a PROGRAM queued, so only the READ after a FLUSH at the due time re-arms it.
+plant deadline_rearmed flush_at_due \
   's/snap_reading && !snap_late && late_budget/snap_reading && late_budget/' \
   's/if \(late_set && !late\[late_set_die\]\)\n(\s*)deadline/if (late_set)\n$1deadline/'
 
@@ -85,6 +86,30 @@ plant late_flag_delayed read_first_no_pulse \
 # Expiry kept after the late flag falls, until the die is late again
 plant expiry_outlives_late late_again "" \
   's/\n\s*if \(late_clear\)\n\s*late_expired\[late_clear_die\] <= 1.b0;//; s/late_expired\[check_die\] <= check_expired;/if (check_expired || late[check_die]) late_expired[check_die] <= check_expired;/'
+
+# Early FLUSH for a READ allowed into READ_SLACK again
+plant early_flush_slack early_flush_due "" \
+  's/(wire signed \[21:0\] flush_margin = \$signed\(\{2.b00, due_offset\(distance\)\}\))/$1 + \$signed({6\x27d0, read_slack})/'
+
+# FLUSH at the due time without the READ_SLACK limit
+plant due_flush_unbounded flush_at_due "" \
+  's/flush_first_ok\[check_die\] <= flush_first_fits;/flush_first_ok[check_die] <= 1\x27b1;/'
+
+# Unit not made late by the FLUSH at its due time
+plant due_flush_not_late flush_at_due \
+  's/\n\s*\|\| issue_op == FLUSH_OP && snap_flush_first\)\) begin/)) begin/' ""
+
+# READ after that FLUSH let go past the unit's deadline
+plant read_after_deadline flush_at_due \
+  's/\(late_read_pending\[d\] && late\[d\] && !late_expired\[d\]\)/(late_read_pending[d] \&\& late[d])/' ""
+
+# Late unit released when its PROGRAM issues, not at its DATA_DONE
+plant late_until_issue read_first \
+  's/(act_pop_program <= !issue_internal && snap_program_ready;)/$1\n                        act_late_clear  <= !issue_internal \&\& issue_op == PROGRAM_OP;/' ""
+
+# Rule 4 applied with another PROGRAM already queued
+plant late_behind_program index_then_striper \
+  's/ && snap_program_count == 6.d0\)/)/' ""
 
 echo "tag_windows faults: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -816,8 +816,9 @@ module tb_tag_windows;
         expect_read_issued(0, 8, m, 20, 1'b1, issued);
 
         // Rule 1 at its limit on two dies whose limits differ by the spacing
+        // The limit leaves out READ_SLACK, so 5 us past it is still well inside the slack.
         for (int d = 0; d < 16; d++)
-            limit[d] = us_of(last) + k[d] * UNIT_US + SLACK - NEED - us_of(done_time[d]);
+            limit[d] = us_of(last) + k[d] * UNIT_US - NEED - us_of(done_time[d]);
         note($sformatf("ASSUMED_TPROG limits: die 12 %0.1f, die 15 %0.1f us", limit[12], limit[15]));
         reg_store(REG_TPROG, int'(limit[15]) + 5);
         reg_store(REG_DEFERRED, 0);
@@ -826,7 +827,7 @@ module tb_tag_windows;
         submit_read(12, 8, 0, 2, t);
         expect_read_issued(12, 8, m, 20, 1'b1, issued);
         wait_us(100);
-        expect_read_held(15, m, "its FLUSH would end after the window");
+        expect_read_held(15, m, "its FLUSH and read start would end after the unit is due");
         expect_reg(REG_DIE_STATE + 16'(4 * 15), 32'h2000, 32'h2000);
         expect_deferred(1'b1);
         reg_store(REG_TPROG, int'(limit[15]) - 5);
@@ -918,7 +919,7 @@ module tb_tag_windows;
         longint program_at, issued, t;
         int first_op, m, m_desc, e, p;
         setup(300, 20, SLACK);
-        expect_reg(REG_LATE_LIMIT, 32'h3, 32'd2);
+        expect_reg(REG_LATE_LIMIT, 32'h7, 32'd4);
         blocked_die(4, 1'b0, 24, program_at);
         wait_until(program_at + cyc(SLACK - NEED - 5));
         m = evt_log.size();
@@ -1010,30 +1011,39 @@ module tb_tag_windows;
     endtask
 
     // Lent journal slots count against the budget
+    // LATE_LIMIT is set to 3, because lent_units alone cannot reach the default of 4.
     task automatic test_read_first_lent_units();
         localparam int SLACK = 200;
         longint at10, at11;
-        int first_op, p;
+        int first_op, p, data_done;
         setup(300, 20, SLACK);
-        lent_units = 2'd2;
+        reg_store(REG_LATE_LIMIT, 3);
+        lent_units = 2'd3;
         cycles(4);
-        expect_late_units(0, 2);
+        expect_late_units(0, 3);
         blocked_die(10, 1'b0, 8, at10);
         wait_until(at10 + cyc(60));
         release_die(10, first_op);
         expect_first(10, first_op, `OP_PROGRAM);
         expect_late(10, 1'b0);
-        lent_units = 2'd1;
+        lent_units = 2'd2;
         blocked_die(11, 1'b0, 24, at11);
         wait_until(at11 + cyc(60));
         release_die(11, first_op);
         expect_first(11, first_op, `OP_READ);
         wait_us(2);
-        expect_late_units(1, 1);
+        expect_late_units(1, 2);
         expect_preempt_between(11, at11, SLACK - 5, SLACK + 5);
         await_desc(11, `OP_PROGRAM, 0, 0, 40, p);
+        check(p >= 0, "die 11: PROGRAM not issued after the deadline");
+
+        // Check the unit still counts until its DATA_DONE
         wait_us(3);
-        expect_late_units(0, 1);
+        expect_late_units(1, 2);
+        await_evt(11, `EVT_DATA_DONE, 0, 100, data_done);
+        check(data_done >= 0, "die 11: no DATA_DONE for the late unit");
+        wait_us(3);
+        expect_late_units(0, 2);
         expect_read_done(10, 8, 2000);
         expect_read_done(11, 8, 2000);
         lent_units = 2'd0;
@@ -1106,8 +1116,9 @@ module tb_tag_windows;
         int m;
         setup(300, 20, SLACK);
 
-        // Budget taken by lent slots
-        lent_units = 2'd2;
+        // Budget taken by lent slots, with LATE_LIMIT 3 since at most three slots are lent
+        reg_store(REG_LATE_LIMIT, 3);
+        lent_units = 2'd3;
         m = desc_log.size();
         submit_read(7, 8, 0, 30, t);
         expect_read_issued(7, 8, m, 10, 1'b0, issued);
@@ -1115,7 +1126,7 @@ module tb_tag_windows;
         submit_program(0, 7, 0, 7, program_at);
         expect_preempt_between(7, program_at, 0, 6);
         expect_late(7, 1'b0);
-        expect_late_units(0, 2);
+        expect_late_units(0, 3);
         expect_read_done(7, 8, 2000);
         lent_units = 2'd0;
 
@@ -1363,6 +1374,10 @@ module tb_tag_windows;
         int m, c;
         reset_scene();
 
+        // Check LATE_LIMIT keeps bits 2:0 only, so the reset below must bring back 4
+        reg_store(REG_LATE_LIMIT, 32'hF);
+        expect_reg(REG_LATE_LIMIT, 32'hFFFF_FFFF, 32'd7);
+
         // Reset the core domain alone
         m = desc_log.size();
         reset_at = now;
@@ -1380,7 +1395,7 @@ module tb_tag_windows;
         reg_read(REG_LATE_UNITS, value, acked);
         check(acked && value[2:0] == 0, $sformatf("LATE_UNITS right after the core reset: ack %0d value %08h", acked, value));
         note("core reset");
-        expect_reg(REG_LATE_LIMIT, 32'h3, 32'd2);
+        expect_reg(REG_LATE_LIMIT, 32'h7, 32'd4);
         expect_reg(REG_TPROG, 32'hFFFF, 32'd2600);
         expect_reg(REG_TR, 32'hFFFF, 32'd75);
         expect_reg(REG_SLACK, 32'hFFFF, 32'd700);
@@ -1452,11 +1467,11 @@ module tb_tag_windows;
         erase_us = 300.0;
     endtask
 
-    // A lend waits while the late budget is spent and goes when the late die's PROGRAM issues
+    // A lend waits while the late budget is spent and goes when the late unit's DATA_DONE arrives
     task automatic test_late_then_lend();
         localparam int SLACK = 200;
         longint at2, at3, t, issued, granted_at;
-        int first_op, m, p;
+        int first_op, m, me, p, data_done;
 `ifdef ENGINE_WITHOUT_LEND
         fail("the engine has no lend_wanted and lend_ready ports");
 `endif
@@ -1477,17 +1492,20 @@ module tb_tag_windows;
         @(negedge clk_core);
         lend_wanted = 1'b1;
         note("lend wanted with one unit late and LATE_LIMIT 1");
+        me = evt_log.size();
         await_desc(2, `OP_PROGRAM, 0, m, SLACK + 40, p);
         check(p >= 0, "die 2: late PROGRAM not issued");
-        if (p >= 0) begin
-            wait_until(desc_log[p].t + cyc(2));
+        await_evt(2, `EVT_DATA_DONE, me, 100, data_done);
+        check(data_done >= 0, "die 2: no DATA_DONE for the late PROGRAM");
+        if (data_done >= 0) begin
+            wait_until(evt_log[data_done].t + cyc(4));
             granted_at = lend_taken_at.size() == 0 ? -1 : lend_taken_at[0];
-            if (granted_at < 0) fail("lend not taken after the late die's PROGRAM issued");
-            else if (granted_at < desc_log[p].t - cyc(1))
-                fail($sformatf("lend taken %0.1f us before the late die's PROGRAM issued",
-                               us_of(desc_log[p].t - granted_at)));
-            else note($sformatf("lend taken %0d core cycles before the PROGRAM descriptor reached the channel",
-                                int'(desc_log[p].t - granted_at)));
+            if (granted_at < 0) fail("lend not taken within 4 us of the late unit's DATA_DONE");
+            else if (granted_at <= evt_log[data_done].t)
+                fail($sformatf("lend taken %0.1f us before the late unit's DATA_DONE",
+                               us_of(evt_log[data_done].t - granted_at)));
+            else note($sformatf("lend taken %0d core cycles after the late unit's DATA_DONE",
+                                int'(granted_at - evt_log[data_done].t)));
         end
         check(preempt_rise(2, at2) >= at2 + cyc(SLACK - 5), "die 2: preempt rose before its deadline");
         wait_us(2);
@@ -1516,7 +1534,8 @@ module tb_tag_windows;
         fail("the engine has no lend_wanted and lend_ready ports");
 `endif
         setup(300, 20, SLACK);
-        expect_reg(REG_LATE_LIMIT, 32'h3, 32'd2);
+        expect_reg(REG_LATE_LIMIT, 32'h7, 32'd4);
+        lent_units = 2'd2;
         m = desc_log.size();
         submit_read(4, 8, 0, 60, t);
         submit_read(5, 8, 0, 60, t);
@@ -1528,14 +1547,14 @@ module tb_tag_windows;
         submit_program(0, 4, 0, 4, at4);
         wait_us(3);
         expect_late(4, 1'b1);
-        expect_late_units(1, 0);
+        expect_late_units(1, 2);
 
         // A lend wanted but not yet taken
         @(negedge clk_core);
         lend_wanted = 1'b1;
         cycles(2);
-        check(lend_ready, "lend not ready with one unit late and LATE_LIMIT 2");
-        note("lend wanted and not taken, one unit late");
+        check(lend_ready, "lend not ready with one unit late, two lent and LATE_LIMIT 4");
+        note("lend wanted and not taken, one unit late and two lent");
 
         // Rule 4 held back
         submit_program(0, 5, 0, 5, at5);
@@ -1548,7 +1567,7 @@ module tb_tag_windows;
         release_die(6, first_op);
         expect_first(6, first_op, `OP_PROGRAM);
         expect_late(6, 1'b0);
-        expect_late_units(1, 0);
+        expect_late_units(1, 2);
 
         // Without the lend a new unit becomes late again
         @(negedge clk_core);
@@ -1556,7 +1575,7 @@ module tb_tag_windows;
         submit_program(0, 7, 0, 7, at7);
         wait_us(3);
         expect_late(7, 1'b1);
-        expect_late_units(2, 0);
+        expect_late_units(2, 2);
         check(preempt_rise(7, at7) < 0, "die 7: preempt rose at once with budget left");
         expect_preempt_between(4, at4, SLACK - 5, SLACK + 5);
         expect_preempt_between(7, at7, SLACK - 5, SLACK + 5);
@@ -1564,14 +1583,15 @@ module tb_tag_windows;
         expect_read_done(5, 8, 3000);
         expect_read_done(6, 8, 3000);
         expect_read_done(7, 8, 3000);
-        expect_late_units(0, 0);
+        expect_late_units(0, 2);
+        lent_units = 2'd0;
     endtask
 
     // A lend asked for in every cycle of a late decision's job never joins the late unit beyond the budget
     task automatic test_lend_race();
         localparam int SLACK = 100;
         longint t, issued, accepted;
-        int m, p, lent_seen, late_seen;
+        int m, p, data_done, lent_seen, late_seen;
         logic [31:0] units;
         bit acked;
 `ifdef ENGINE_WITHOUT_LEND
@@ -1613,9 +1633,11 @@ module tb_tag_windows;
             if (units[2:0] != 0) late_seen++;
             note($sformatf("lend asked %0d cycles into the job: %0d late, %0d lent", offset, units[2:0], units[5:4]));
 
-            // Return the lend once the unit is no longer late
+            // Return the lend once the unit is no longer late, after its DATA_DONE
             await_desc(die, `OP_PROGRAM, 0, m, SLACK + 40, p);
             check(p >= 0, $sformatf("die %0d: PROGRAM not issued", die));
+            await_evt(die, `EVT_DATA_DONE, 0, 100, data_done);
+            check(data_done >= 0, $sformatf("die %0d: no DATA_DONE for the PROGRAM", die));
             wait_us(3);
             if (lend_wanted) begin
                 check(lend_ready, "lend not ready once the late PROGRAM issued");
@@ -1742,7 +1764,7 @@ module tb_tag_windows;
         longint program_at;
         int first_op, m, me, r, e, n;
         setup(300, 20, SLACK);
-        expect_reg(REG_LATE_LIMIT, 32'h3, 32'd2);
+        expect_reg(REG_LATE_LIMIT, 32'h7, 32'd4);
         tr_us = 1000.0;
         early_preempt[4] = 1'b1;
         blocked_die(4, 1'b0, 8, program_at);
@@ -1770,6 +1792,12 @@ module tb_tag_windows;
         else note("PROGRAM issued next");
         early_preempt[4] = 1'b0;
         tr_us = 10.0;
+
+        // Check the unit stays late until its DATA_DONE
+        wait_us(3);
+        expect_late(4, 1'b1);
+        await_evt(4, `EVT_DATA_DONE, me, 100, e);
+        check(e >= 0, "die 4: no DATA_DONE for the late unit");
         wait_us(3);
         expect_late(4, 1'b0);
         expect_late_units(0, 0);
@@ -1907,6 +1935,187 @@ module tb_tag_windows;
     endtask
 
     // ------------------------------------------------------------------
+    // Cases for the FLUSH of a READ held behind a cache chain
+
+    // Queue a READ behind the die's cache chain, with the die's unit due one unit time after the previous die's
+    // ASSUMED_TPROG is set so that the predicted end of the die's array program falls array_us after that due time.
+    task automatic chained_read_scene(input int die, input real array_us, input int count,
+                                      output longint due, output int from_desc);
+        int previous = (die + 15) % 16;
+        longint t, pdone;
+        int m, e;
+        m = evt_log.size();
+        submit_program(0, die, 0, die, t);
+        await_evt(die, `EVT_OP_DONE, m, 60, e);
+        check(e >= 0, $sformatf("die %0d: first unit has no OP_DONE", die));
+        pdone = e < 0 ? now : evt_log[e].t;
+        wait_us(10);
+        submit_program(0, previous, 0, previous, t);
+        due = t + cyc(UNIT_US);
+        reg_store(REG_TPROG, int'(us_of(due - pdone) + array_us));
+        reg_store(REG_DEFERRED, 0);
+        from_desc = desc_log.size();
+        submit_read(die, 8, 0, count, t);
+        note($sformatf("die %0d: READ queued with ASSUMED_TPROG %0d, array end at %0.0f us from the due time", die,
+                       int'(us_of(due - pdone) + array_us), array_us));
+    endtask
+
+    // Let a held READ go after the case and wait for all of its codewords
+    task automatic finish_read(input int die);
+        short_us = 2.0;
+        reg_store(REG_TPROG, 300);
+        expect_read_done(die, 8, 3000);
+        wait_us(60);
+        expect_late_units(0, 0);
+    endtask
+
+    // Rule 1 against the due time without the slack, 5 us each side
+    task automatic test_early_flush_due();
+        localparam int NEED = 75 + 60;
+        longint due, accepted, t;
+        int from_desc, f, r;
+        setup(2600, 75, 700);
+
+        // Array end 5 us inside the limit, so the FLUSH goes at once and the READ starts before the unit is due
+        short_us = 60.0;
+        chained_read_scene(4, -(NEED + 5), 8, due, from_desc);
+        await_desc(4, `OP_FLUSH, -1, from_desc, 10, f);
+        check(f >= 0, "die 4: no FLUSH for a READ whose window ends before the unit is due");
+        await_desc(4, `OP_READ, 8, from_desc, 150, r);
+        check(r >= 0 && r > f, "die 4: READ not issued after its early FLUSH");
+        if (r >= 0) begin
+            check(desc_log[r].t < due, $sformatf("die 4: READ issued %0.1f us after its unit was due",
+                                                 us_of(desc_log[r].t - due)));
+            note($sformatf("die 4: READ issued %0.1f us before the unit is due", us_of(due - desc_log[r].t)));
+        end
+        expect_deferred(1'b0);
+        wait_until(due);
+        submit_program(0, 4, 1, 5, accepted);
+        finish_read(4);
+
+        // Array end 5 us past the limit, which is still inside READ_SLACK
+        short_us = 2.0;
+        chained_read_scene(7, 5 - NEED, 8, due, from_desc);
+        wait_until(due - cyc(10));
+        expect_read_held(7, from_desc, "its FLUSH and read start would end 5 us after the unit is due");
+        expect_deferred(1'b1);
+        wait_until(due);
+        submit_program(0, 7, 1, 8, accepted);
+        await_desc(7, -1, -1, from_desc, 10, f);
+        if (f < 0) fail("die 7: nothing issued when its unit arrived");
+        else if (desc_log[f].op != `OP_FLUSH)
+            fail($sformatf("die 7: %s issued when its unit arrived, expected the FLUSH", op_name(desc_log[f].op)));
+        else note($sformatf("die 7: FLUSH issued %0.1f us after the unit's acceptance", us_of(desc_log[f].t - accepted)));
+        finish_read(7);
+    endtask
+
+    // One unit arriving at its due time for a die whose READ waits behind the cache chain
+    task automatic due_flush_run(input int die, input real array_us, input real flush_us, input bit flush_wanted,
+                                 input bit read_wanted, input real second_us = -1);
+        localparam int SLACK = 700;
+        longint due, accepted, second_at, rise;
+        int from_desc, me, f, n, p, e, data_done;
+        chained_read_scene(die, array_us, 40, due, from_desc);
+        wait_until(due - cyc(10));
+        expect_read_held(die, from_desc, "its window closes before the array program ends");
+        expect_deferred(1'b1);
+        expect_late(die, 1'b0);
+
+        // Unit at its due time, with the FLUSH lasting until the array program ends
+        short_us = flush_us;
+        me = evt_log.size();
+        wait_until(due);
+        submit_program(0, die, 1, die + 1, accepted);
+        await_desc(die, -1, -1, from_desc, 10, f);
+        if (f < 0) begin
+            fail($sformatf("die %0d: nothing issued when its unit arrived", die));
+            finish_read(die);
+            return;
+        end
+        if (!flush_wanted) begin
+            if (desc_log[f].op != `OP_PROGRAM || desc_log[f].tag != 1)
+                fail($sformatf("die %0d: %s issued when its unit arrived, expected the PROGRAM", die,
+                               op_name(desc_log[f].op)));
+            else note($sformatf("die %0d: PROGRAM issued first", die));
+            wait_us(2);
+            expect_late(die, 1'b0);
+            expect_late_units(0, 0);
+            finish_read(die);
+            return;
+        end
+        if (desc_log[f].op != `OP_FLUSH) begin
+            fail($sformatf("die %0d: %s issued when its unit arrived, expected the FLUSH", die, op_name(desc_log[f].op)));
+            finish_read(die);
+            return;
+        end
+        note($sformatf("die %0d: FLUSH issued %0.1f us after the unit's acceptance", die, us_of(desc_log[f].t - accepted)));
+
+        // Late from the FLUSH's issue
+        wait_us(2);
+        expect_late(die, 1'b1);
+        expect_late_units(1, 0);
+
+        // Accept the die's next unit while the FLUSH runs, which must not move the deadline
+        if (second_us >= 0) begin
+            wait_until(accepted + cyc(second_us));
+            submit_program(0, die, 2, die + 2, second_at);
+        end
+
+        // The READ goes next if the FLUSH ends before the deadline, and the PROGRAM goes next if it does not
+        await_desc(die, -1, -1, f + 1, flush_us + 20, n);
+        if (n < 0) fail($sformatf("die %0d: nothing issued after the FLUSH", die));
+        else if (read_wanted) begin
+            if (desc_log[n].op != `OP_READ)
+                fail($sformatf("die %0d: %s issued after the FLUSH, expected the READ", die, op_name(desc_log[n].op)));
+            else note($sformatf("die %0d: READ issued %0.1f us after the unit's acceptance", die,
+                                us_of(desc_log[n].t - accepted)));
+            wait_until(accepted + cyc(SLACK - 5));
+            rise = preempt_rise(die, accepted);
+            check(rise < 0, $sformatf("die %0d: preempt rose %0.1f us after the unit's acceptance", die,
+                                      us_of(rise - accepted)));
+            expect_preempt_between(die, accepted, SLACK - 5, SLACK + 5);
+            await_evt(die, `EVT_READ_PREEMPTED, me, 40, e);
+            check(e >= 0, $sformatf("die %0d: READ not preempted at the deadline", die));
+            await_desc(die, -1, -1, n + 1, 20, p);
+            check(p >= 0 && desc_log[p].op == `OP_PROGRAM && desc_log[p].tag == 1,
+                  $sformatf("die %0d: PROGRAM not the next descriptor after READ_PREEMPTED", die));
+        end else begin
+            p = n;
+            if (desc_log[n].op != `OP_PROGRAM)
+                fail($sformatf("die %0d: %s issued after a FLUSH that ended past the deadline, expected the PROGRAM",
+                               die, op_name(desc_log[n].op)));
+            else note($sformatf("die %0d: PROGRAM issued %0.1f us after the deadline", die,
+                                us_of(desc_log[n].t - accepted) - SLACK));
+            check(preempt_rise(die, accepted) < 0, $sformatf("die %0d: preempt rose with no READ running", die));
+        end
+
+        // Late until the unit's DATA_DONE
+        wait_us(3);
+        expect_late(die, 1'b1);
+        await_evt(die, `EVT_DATA_DONE, me, 100, data_done);
+        check(data_done >= 0, $sformatf("die %0d: no DATA_DONE for the late unit", die));
+        wait_us(3);
+        expect_late(die, 1'b0);
+        finish_read(die);
+    endtask
+
+    // FLUSH at the due time: a maximum-tPROG window, the READ_SLACK limit either side and a FLUSH ending late
+    task automatic test_flush_at_due();
+        localparam int SLACK = 700, NEED = 75 + 60;
+        setup(2600, 75, SLACK);
+        note("array program ending 100 us after the unit is due");
+        due_flush_run(4, 100, 100, 1'b1, 1'b1);
+        note("read start 5 us past READ_SLACK");
+        due_flush_run(7, SLACK - NEED + 5, 2, 1'b0, 1'b0);
+        note("read start 5 us inside READ_SLACK");
+        due_flush_run(10, SLACK - NEED - 5, SLACK - NEED - 5, 1'b1, 1'b1);
+        note("FLUSH ending 40 us past the deadline");
+        due_flush_run(13, 100, SLACK + 40, 1'b1, 1'b0);
+        note("next unit accepted 50 us into the FLUSH");
+        due_flush_run(1, 100, 100, 1'b1, 1'b1, 50);
+    endtask
+
+    // ------------------------------------------------------------------
     // Run one case
 
     initial begin
@@ -1948,6 +2157,8 @@ module tb_tag_windows;
             "read_first_no_pulse":       test_read_first_no_pulse();
             "late_again":                test_late_again();
             "index_then_striper":        test_index_then_striper();
+            "early_flush_due":           test_early_flush_due();
+            "flush_at_due":              test_flush_at_due();
             default: fail({"unknown case ", test_name});
         endcase
         cycles(20);
