@@ -1,4 +1,4 @@
-// Slot, die and bus trace
+// Unit, buffer, die and bus trace
 
 `timescale 1ns / 1ps
 
@@ -186,7 +186,12 @@ module trace_monitor;
     bit        recording = 0;
     bit        record_enable = 0;
     int        free_logged = -1;
+    int        buffers_logged = -1;
+    int        buffers_lowest = 1 << 30;
+    real       buffer_wait_start = -1;
     bit [15:0] preempt_logged = '0;
+    bit [15:0] late_logged = '0;
+    bit [15:0] expired_logged = '0;
 
     always @(posedge tb_top.dut.clk_core) begin
         if (file != 0 && !tb_top.dut.rst_core) begin
@@ -200,11 +205,11 @@ module trace_monitor;
                 emit($sformatf("record state=%0d enable=%0d", recording, record_enable));
             end
 
-            // Slot claims, waits and allocation
+            // Unit slot claims, waits and allocation
             if (tb_top.dut.striper.claiming) begin
-                if (tb_top.dut.striper.free_any)
+                if (tb_top.dut.striper.claim)
                     emit($sformatf("claim slot=%0d", tb_top.dut.striper.free_pick));
-                else if (!tb_top.dut.striper.waiting_for_slot)
+                else if (!tb_top.dut.striper.free_any && !tb_top.dut.striper.waiting_for_slot)
                     emit("slot_wait");
             end
             if (tb_top.dut.striper.unit_state == 3'd1 && tb_top.dut.striper.alloc_ready)
@@ -217,6 +222,20 @@ module trace_monitor;
             if (tb_top.dut.striper.unit_done)
                 emit($sformatf("fill_end unit=%0d slot=%0d", tb_top.dut.striper.unit, tb_top.dut.striper.slot));
 
+            // Striper held for a buffer at the start of a codeword
+            if (tb_top.dut.striper.wr_en && !tb_top.dut.pool_wr_ready && tb_top.dut.striper.word_address[6:0] == 7'd0
+                && !tb_top.dut.rst_core) begin
+                if (buffer_wait_start < 0) begin
+                    buffer_wait_start = $realtime;
+                    emit($sformatf("buffer_wait unit=%0d slot=%0d codeword=%0d free=%0d", tb_top.dut.striper.unit,
+                                   tb_top.dut.striper.slot, tb_top.dut.striper.word_address[12:7],
+                                   tb_top.dut.slot_pool.free_buffers));
+                end
+            end else if (buffer_wait_start >= 0) begin
+                emit($sformatf("buffer_wait_end time=%0.1f", $realtime - buffer_wait_start));
+                buffer_wait_start = -1;
+            end
+
             // Submissions of every owner
             for (int owner = 0; owner < 4; owner++)
                 if (tb_top.dut.sub_valid[owner] && tb_top.dut.sub_ready[owner]) begin
@@ -227,14 +246,29 @@ module trace_monitor;
                                    owner == 0 ? int'(tb_top.dut.striper.unit) : -1));
                 end
 
-            // Descriptors pushed by the engine
-            for (int channel = 0; channel < 8; channel++)
-                if (tb_top.dut.tag_engine.desc_push[channel]) begin
-                    word = tb_top.dut.tag_engine.desc_word;
-                    emit($sformatf("desc die=%0d op=%s tag=%0d epoch=%0d slot=%0d first=%0d count=%0d",
-                                   8 * word[`DESC_CE] + channel, op_name(word[`DESC_OP]), word[`DESC_TAG],
-                                   word[`DESC_EPOCH], word[`DESC_SLOT], word[`DESC_CW_FIRST], word[`DESC_CW_COUNT]));
+            // Descriptors pushed by the engine, with whether each was issued ahead of a due unit
+            if (tb_top.dut.tag_engine.commit && tb_top.dut.tag_engine.act_push) begin
+                word = tb_top.dut.tag_engine.act_desc;
+                emit($sformatf("desc die=%0d op=%s tag=%0d epoch=%0d slot=%0d first=%0d count=%0d ahead=%0d",
+                               tb_top.dut.tag_engine.job_die, op_name(word[`DESC_OP]), word[`DESC_TAG],
+                               word[`DESC_EPOCH], word[`DESC_SLOT], word[`DESC_CW_FIRST], word[`DESC_CW_COUNT],
+                               tb_top.dut.tag_engine.act_late_set));
+            end
+
+            // Late units, with the time left to each deadline
+            if (tb_top.dut.tag_engine.late != late_logged || tb_top.dut.tag_engine.late_expired != expired_logged) begin
+                for (int die = 0; die < 16; die++) begin
+                    if (tb_top.dut.tag_engine.late[die] != late_logged[die])
+                        emit($sformatf("late die=%0d level=%0d left=%0d count=%0d", die, tb_top.dut.tag_engine.late[die],
+                                       int'(tb_top.dut.tag_engine.read_window.deadline[die])
+                                       - int'(tb_top.dut.tag_engine.read_window.now),
+                                       tb_top.dut.tag_engine.late_count));
+                    if (tb_top.dut.tag_engine.late_expired[die] && !expired_logged[die])
+                        emit($sformatf("late_expired die=%0d", die));
                 end
+                late_logged = tb_top.dut.tag_engine.late;
+                expired_logged = tb_top.dut.tag_engine.late_expired;
+            end
 
             // Preempt levels
             if (tb_top.dut.tag_engine.preempt_level != preempt_logged) begin
@@ -244,9 +278,13 @@ module trace_monitor;
                 preempt_logged = tb_top.dut.tag_engine.preempt_level;
             end
 
-            // Slot returns and completions
+            // Slot frees by the engine, releases to the pool and their ends
             if (tb_top.dut.slot_free_valid)
                 emit($sformatf("slot_free slot=%0d", tb_top.dut.slot_free_id));
+            if (tb_top.dut.pool_release_valid)
+                emit($sformatf("release slot=%0d", tb_top.dut.pool_release_slot));
+            if (tb_top.dut.pool_release_done)
+                emit($sformatf("release_done slot=%0d", tb_top.dut.pool_release_done_slot));
             for (int owner = 0; owner < 4; owner++)
                 if (tb_top.dut.cpl_valid[owner] && tb_top.dut.cpl_ready[owner]) begin
                     completion = tb_top.dut.cpl_data[32 * owner +: 32];
@@ -258,12 +296,22 @@ module trace_monitor;
             if (tb_top.dut.striper.slot_grant)
                 emit($sformatf("lend slot=%0d", tb_top.dut.striper.slot_grant_id));
             if (tb_top.dut.striper.slot_release)
-                emit($sformatf("lend_return map=%02x", tb_top.dut.striper.slot_lent_map));
+                emit($sformatf("lend_return map=%04x", tb_top.dut.striper.slot_lent_map));
 
-            // Free slots at every change
+            // Free unit slots at every change
             if (int'(tb_top.dut.striper.free_count) != free_logged) begin
                 free_logged = tb_top.dut.striper.free_count;
-                emit($sformatf("free count=%0d map=%02x", free_logged, tb_top.dut.striper.slot_free_map));
+                emit($sformatf("free count=%0d map=%04x", free_logged, tb_top.dut.striper.slot_free_map));
+            end
+
+            // Free codeword buffers at every change, with each new minimum
+            if (int'(tb_top.dut.slot_pool.free_buffers) != buffers_logged) begin
+                buffers_logged = tb_top.dut.slot_pool.free_buffers;
+                emit($sformatf("buffers count=%0d", buffers_logged));
+                if (buffers_logged < buffers_lowest) begin
+                    buffers_lowest = buffers_logged;
+                    emit($sformatf("buffers_low count=%0d", buffers_lowest));
+                end
             end
 
             // Words taken with the gap flag while recording
