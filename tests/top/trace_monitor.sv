@@ -135,6 +135,17 @@ module trace_monitor;
         return previous;
     endfunction
 
+    // Buffers held by each slot, as slot:count pairs
+    function automatic string held_list();
+        string text = "";
+        for (int s = 0; s < 16; s++) begin
+            int held = int'(tb_top.dut.slot_pool.allocated[s]) - int'(tb_top.dut.slot_pool.returned[s]);
+            if (held != 0)
+                text = {text, text == "" ? "" : ",", $sformatf("%0d:%0d", s, held)};
+        end
+        return text == "" ? "none" : text;
+    endfunction
+
     // Channels, dies and events
     int die_class [16];
     initial foreach (die_class[d]) die_class[d] = -1;
@@ -311,6 +322,7 @@ module trace_monitor;
                 if (buffers_logged < buffers_lowest) begin
                     buffers_lowest = buffers_logged;
                     emit($sformatf("buffers_low count=%0d", buffers_lowest));
+                    emit($sformatf("buffers_held slots=%s", held_list()));
                 end
             end
 
