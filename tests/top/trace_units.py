@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Slot holds and reads from a top-level trace
+# Unit delays, slot holds, buffers and reads from a top-level trace
 
 import argparse
 import bisect
@@ -15,12 +15,21 @@ EVENTS = {
     "first_cw": ("unit", "slot"),
     "fill_end": ("unit", "slot"),
     "submit": ("owner", "op", "die", "tag", "slot", "pair", "page", "first", "count", "unit"),
-    "desc": ("die", "op", "tag", "epoch", "slot", "first", "count"),
+    "desc": ("die", "op", "tag", "epoch", "slot", "first", "count", "ahead"),
     "take": ("die", "op", "tag", "epoch"),
     "evt": ("die", "kind", "tag", "status", "next"),
     "state": ("die", "class"),
     "preempt": ("die", "level"),
     "slot_free": ("slot",),
+    "release": ("slot",),
+    "release_done": ("slot",),
+    "buffers": ("count",),
+    "buffers_low": ("count",),
+    "buffers_held": ("slots",),
+    "buffer_wait": ("unit", "slot", "codeword", "free"),
+    "buffer_wait_end": ("time",),
+    "late": ("die", "level", "left", "count"),
+    "late_expired": ("die",),
     "cpl": ("owner", "die", "tag", "status"),
     "lend": ("slot",),
     "lend_return": ("map",),
@@ -32,7 +41,7 @@ EVENTS = {
     "lost_end": ("words",),
 }
 NEEDED = ("record", "claim", "alloc", "first_cw", "fill_end", "submit", "desc", "take", "evt", "state",
-          "slot_free", "free", "cpl")
+          "slot_free", "free", "cpl", "buffers", "buffers_low", "buffers_held")
 OPS = ("program", "flush", "read", "erase", "reset", "train", "check")
 KINDS = ("data_done", "op_done", "preempted", "aborted")
 HOLDERS = ("prog", "read", "poll", "cmd")
@@ -41,6 +50,8 @@ CLASSES = (("idle", "event", "p_cmd", "p_data", "p_tail", "p_fill", "p_dbsy", "p
            + tuple("p_wait_" + h for h in HOLDERS) + tuple("r_wait_" + h for h in HOLDERS))
 TEXT_FIELDS = {"op": OPS, "kind": KINDS, "class": CLASSES}
 HEX_FIELDS = ("status", "map")
+FLOAT_FIELDS = ("time",)
+LIST_FIELDS = ("slots",)
 
 # Causes of a slot hold, in report order, with their groups
 CAUSES = (
@@ -66,7 +77,29 @@ CAUSES = (
 )
 CAUSE_NAMES = tuple(name for name, _, _ in CAUSES)
 DERIVED_HOLD_US = 910.0
-POOL_SLOTS = 7
+POOL_SLOTS = 16
+POOL_BUFFERS = 448
+ROUND_UNITS = 16
+
+# Causes of a unit's delay from its due time (first codeword in) to its transfer start and end
+DELAYS = (
+    ("engine", "die idle, the unit's PROGRAM not yet issued or taken"),
+    ("flush_ahead", "FLUSH issued for a read ahead of the due unit"),
+    ("flush", "other FLUSH on the die"),
+    ("read_first", "read on the die issued ahead of the due unit"),
+    ("read", "other read on the die"),
+    ("prev_transfer", "die's previous PROGRAM still on its transfer"),
+    ("prev_array", "die's previous PROGRAM in the array or cache register (not at RDY)"),
+    ("dbsy", "tDBSY after 11h"),
+    ("other_op", "erase, reset or training on the die"),
+    ("bus_program", "other die's program transfer on the bus"),
+    ("bus_read", "other die's read on the bus"),
+    ("bus_poll", "other die's status polls on the bus"),
+    ("bus_command", "other die's commands on the bus"),
+    ("fill_wait", "channel waiting for the next codeword in the pool"),
+    ("own", "own commands, data and page tails"),
+)
+DELAY_NAMES = tuple(name for name, _ in DELAYS)
 
 
 class TraceError(Exception):
@@ -118,6 +151,13 @@ def parse(path, partial):
                         raise ValueError
                 elif key in HEX_FIELDS:
                     fields[key] = int(value, 16)
+                elif key in FLOAT_FIELDS:
+                    fields[key] = float(value)
+                elif key in LIST_FIELDS:
+                    fields[key] = [] if value == "none" else [
+                        tuple(int(part) for part in pair.split(":", 1)) for pair in value.split(",")]
+                    if any(len(pair) != 2 for pair in fields[key]):
+                        raise ValueError
                 else:
                     fields[key] = int(value)
             except ValueError:
@@ -139,7 +179,9 @@ class Unit:
         self.alloc = alloc
         self.first = self.fill_end = self.submit = self.desc = self.take = None
         self.data_done = self.free = self.op_done = self.cpl = None
+        self.release_done = None
         self.tag = None
+        self.order = None
         self.phase = 0
         self.causes = None
         self.timeline = None
@@ -159,6 +201,7 @@ class Read:
         self.takes = []
         self.ends = []
         self.preemptions = 0
+        self.ahead = False
         self.op_done = None
         self.cpl = None
 
@@ -212,6 +255,12 @@ class Trace:
         self.lost = []
         self.gaps = []
         self.slot_waits = []
+        self.flushes = defaultdict(list)
+        self.lates = defaultdict(list)
+        self.expired = []
+        self.buffers = []
+        self.buffer_lows = []
+        self.buffer_waits = []
         self.fifo_peak = (0, 0.0)
         self.warnings = Counter()
         self.build()
@@ -225,6 +274,9 @@ class Trace:
         holder = {}
         active = {}
         lost_start = None
+        released = {}
+        flush_open = {}
+        wait_start = None
         for time, name, fields in self.events:
             if name == "record":
                 if fields["state"] and not recording:
@@ -280,8 +332,20 @@ class Trace:
                     active[key] = read
                 else:
                     active[key] = None
+            elif name in ("desc", "take") and fields["op"] == "flush":
+                die = fields["die"]
+                if name == "desc":
+                    flush_open[die] = {"desc": time, "ahead": fields["ahead"], "tag": fields["tag"],
+                                       "take": None, "end": None}
+                    self.flushes[die].append(flush_open[die])
+                elif die in flush_open and flush_open[die]["take"] is None:
+                    flush_open[die]["take"] = time
+                else:
+                    self.warn("FLUSH taken without its descriptor")
             elif name in ("desc", "take"):
                 item = active.get((fields["die"], fields["tag"]))
+                if name == "desc" and fields["op"] == "read" and isinstance(item, Read) and fields["ahead"]:
+                    item.ahead = True
                 if fields["op"] == "program" and isinstance(item, Unit):
                     if name == "desc" and item.desc is None:
                         item.desc = time
@@ -290,6 +354,11 @@ class Trace:
                 elif fields["op"] == "read" and isinstance(item, Read):
                     (item.descs if name == "desc" else item.takes).append(time)
             elif name == "evt":
+                flush = flush_open.get(fields["die"])
+                if (flush is not None and flush["take"] is not None and flush["tag"] == fields["tag"]
+                        and fields["kind"] in ("op_done", "aborted")):
+                    flush["end"] = time
+                    del flush_open[fields["die"]]
                 item = active.get((fields["die"], fields["tag"]))
                 if isinstance(item, Unit):
                     if fields["kind"] == "data_done" and item.data_done is None:
@@ -311,6 +380,7 @@ class Trace:
                 item = holder.pop(fields["slot"], None)
                 if isinstance(item, Unit):
                     item.free = time
+                    released[fields["slot"]] = item
                 elif isinstance(item, list):
                     item[1] = time
                     item[2] = "freed by the engine"
@@ -333,6 +403,36 @@ class Trace:
                         lend[2] = "returned by the index"
             elif name == "free":
                 self.free.append((time, fields["count"], fields["map"]))
+            elif name == "release_done":
+                item = released.pop(fields["slot"], None)
+                if item is not None:
+                    item.release_done = time
+            elif name == "buffers":
+                self.buffers.append((time, fields["count"]))
+            elif name == "buffers_low":
+                self.buffer_lows.append([time, fields["count"], None])
+            elif name == "buffers_held":
+                if self.buffer_lows and self.buffer_lows[-1][0] == time:
+                    held = {}
+                    for slot, count in fields["slots"]:
+                        owner = holder.get(slot, released.get(slot))
+                        held[slot] = (count, owner)
+                    self.buffer_lows[-1][2] = held
+            elif name == "buffer_wait":
+                wait_start = (time, fields)
+            elif name == "buffer_wait_end":
+                if wait_start is not None:
+                    self.buffer_waits.append((wait_start[0], fields["time"], wait_start[1]))
+                wait_start = None
+            elif name == "late":
+                if fields["level"]:
+                    self.lates[fields["die"]].append([time, None, fields["left"], False])
+                elif self.lates[fields["die"]] and self.lates[fields["die"]][-1][1] is None:
+                    self.lates[fields["die"]][-1][1] = time
+            elif name == "late_expired":
+                self.expired.append((time, fields["die"]))
+                if self.lates[fields["die"]]:
+                    self.lates[fields["die"]][-1][3] = True
             elif name == "framer_gap":
                 self.gaps.append(time)
             elif name in ("fifo", "fifo_peak"):
@@ -347,6 +447,10 @@ class Trace:
         if lost_start is not None:
             self.lost.append((lost_start, None, None, lost_enabled))
         self.holder_at_end = holder
+        counts = Counter()
+        for unit in self.unit_order:
+            unit.order = counts[unit.phase]
+            counts[unit.phase] += 1
 
         # Give each journal page the lend of its slot, so its hold starts when the slot was lent
         for lend in self.lends:
@@ -392,6 +496,78 @@ class Trace:
             add(begin, finish, own_cause(value))
         unit.timeline = segments
         return segments
+
+    # FLUSH and read holding a die at a time
+    def flush_at(self, die, time):
+        for flush in self.flushes[die]:
+            begin = flush["take"] if flush["take"] is not None else flush["desc"]
+            if begin <= time < (flush["end"] if flush["end"] is not None else float("inf")):
+                return flush
+        return None
+
+    def read_at(self, die, time):
+        for read in self.reads:
+            if read.die != die:
+                continue
+            for index, begin in enumerate(read.takes):
+                finish = read.ends[index] if index < len(read.ends) else float("inf")
+                if begin <= time < finish:
+                    return read
+        return None
+
+    def transfer_start(self, unit):
+        if unit.take is None:
+            return None
+        finish = unit.data_done if unit.data_done is not None else self.end
+        for begin, _, value in self.dies[unit.die].spans(unit.take, finish):
+            if value in ("p_cmd", "p_data", "p_tail"):
+                return begin
+        return None
+
+    # Delay segments of one unit from its due time to its DATA_DONE
+    def delay_timeline(self, unit):
+        if unit.first is None:
+            return []
+        end = unit.data_done if unit.data_done is not None else self.end
+        take = min(unit.take, end) if unit.take is not None else end
+        segments = []
+        for begin, finish, value in self.dies[unit.die].spans(unit.first, take):
+            segments.append((begin, finish, self.die_delay(unit.die, begin, value, False)))
+        for begin, finish, value in self.dies[unit.die].spans(take, end):
+            segments.append((begin, finish, self.die_delay(unit.die, begin, value, True)))
+        return segments
+
+    def die_delay(self, die, time, value, own):
+        if value in ("idle", "event"):
+            return "engine"
+        if value == "flush":
+            flush = self.flush_at(die, time)
+            return "flush_ahead" if flush is not None and flush["ahead"] else "flush"
+        if value.startswith("r_"):
+            read = self.read_at(die, time)
+            return "read_first" if read is not None and read.ahead else "read"
+        if value == "p_rdy":
+            return "prev_array"
+        if value == "p_dbsy":
+            return "dbsy"
+        if value.startswith("p_"):
+            if not own:
+                return "prev_transfer"
+            return {"p_fill": "fill_wait", "p_wait_prog": "bus_program", "p_wait_read": "bus_read",
+                    "p_wait_poll": "bus_poll", "p_wait_cmd": "bus_command"}.get(value, "own")
+        return "other_op"
+
+    def unit_delays(self, unit):
+        """Delay to the transfer start and to DATA_DONE, with the causes of each part."""
+        start = self.transfer_start(unit)
+        before = Counter()
+        during = Counter()
+        for begin, finish, cause in self.delay_timeline(unit):
+            if start is None or begin < start:
+                before[cause] += min(finish, start if start is not None else finish) - begin
+            if start is not None and finish > start:
+                during[cause] += finish - max(begin, start)
+        return start, before, during
 
     def unit_causes(self, unit):
         if unit.causes is None:
@@ -595,7 +771,7 @@ def report(trace, args):
         finish = trace.free[index + 1][0] if index + 1 < len(trace.free) else trace.end
         durations.append(finish - trace.free[index][0])
     first_time = trace.free[moments[0]][0]
-    print("(e) Lowest free slot count %d, first at %.4f ms, reached %d times, %.1f us in all, longest %.1f us"
+    print("(e) Lowest free unit slot count %d, first at %.4f ms, reached %d times, %.1f us in all, longest %.1f us"
           % (lowest, first_time / 1e6, len(moments), us(sum(durations)), us(max(durations))))
     starts = [record[0] for record in trace.records] + [float("inf")]
     for phase in range(1, len(trace.records) + 1):
@@ -637,12 +813,144 @@ def report(trace, args):
         print("framer gap taken at %.4f ms" % (time / 1e6))
 
 
+def round_of(unit):
+    return unit.order // ROUND_UNITS
+
+
+def delay_report(trace, args):
+    # Per unit, from the due time
+    print()
+    print("(g) Delay from the due time (first codeword in) to the transfer start and to DATA_DONE, us")
+    print("%7s %3s %4s %3s %5s %11s %8s %8s  %s" % ("unit", "die", "slot", "rec", "round", "due_ms", "to_start",
+                                                  "to_done", "causes to the start | causes during the transfer"))
+    rounds = defaultdict(list)
+    for unit in trace.unit_order:
+        if unit.first is None:
+            continue
+        start, before, during = trace.unit_delays(unit)
+        end = unit.data_done
+        rounds[(unit.phase, round_of(unit))].append((unit, start, before, during))
+        parts = " ".join("%s=%.1f" % (name, us(before[name])) for name in DELAY_NAMES if before[name] >= 1000.0)
+        parts += " | " + " ".join("%s=%.1f" % (name, us(during[name])) for name in DELAY_NAMES
+                                  if during[name] >= 1000.0 and name != "own")
+        print("%7d %3d %4d %3d %5d %11.4f %8s %8s  %s" % (
+            unit.number, unit.die, unit.slot, unit.phase, round_of(unit), unit.first / 1e6,
+            "%.1f" % us(start - unit.first) if start is not None else "-",
+            "%.1f" % us(end - unit.first) if end is not None else "%.1f+" % us(trace.end - unit.first), parts))
+
+    # Per round, to see whether the waits grow
+    print()
+    print("(h) Per round of %d units: delay to the transfer start and to DATA_DONE (mean / max, us), and the "
+          "summed causes of the wait before the start and of the stretch of the transfer (us)" % ROUND_UNITS)
+    for key in sorted(rounds):
+        group = rounds[key]
+        starts = [us((start if start is not None else trace.end) - unit.first) for unit, start, _, _ in group]
+        dones = [us((unit.data_done if unit.data_done is not None else trace.end) - unit.first)
+                 for unit, _, _, _ in group]
+        open_count = sum(unit.data_done is None for unit, _, _, _ in group)
+        before = Counter()
+        during = Counter()
+        for _, _, unit_before, unit_during in group:
+            before.update(unit_before)
+            during.update(unit_during)
+        first_due = min(unit.first for unit, _, _, _ in group)
+        print("rec %d round %d (%d units from %.3f ms%s): to start %.1f / %.1f, to done %.1f / %.1f" % (
+            key[0], key[1], len(group), first_due / 1e6, ", %d not done" % open_count if open_count else "",
+            sum(starts) / len(starts), max(starts), sum(dones) / len(dones), max(dones)))
+        print("    before start: " + ", ".join("%s %.1f" % (name, us(before[name])) for name in DELAY_NAMES
+                                             if before[name] >= 1000.0))
+        print("    stretch:      " + ", ".join("%s %.1f" % (name, us(during[name])) for name in DELAY_NAMES
+                                             if during[name] >= 1000.0 and name != "own"))
+    print("causes: " + "; ".join("%s = %s" % (name, meaning) for name, meaning in DELAYS))
+
+    # FLUSHes and late periods per die
+    print()
+    print("(i) FLUSHes and late periods per die")
+    for die in sorted(set(trace.flushes) | set(trace.lates)):
+        flushes = trace.flushes[die]
+        ahead = [flush for flush in flushes if flush["ahead"]]
+
+        def length(flush):
+            begin = flush["take"] if flush["take"] is not None else flush["desc"]
+            return (flush["end"] if flush["end"] is not None else trace.end) - begin
+        lates = trace.lates[die]
+        late_time = sum((late[1] if late[1] is not None else trace.end) - late[0] for late in lates)
+        print("die %2d: %d FLUSHes (%.1f us), %d ahead of a due unit (%.1f us, longest %.1f); "
+              "late %d times (%.1f us), %d expired, deadline left at set %s us" % (
+                  die, len(flushes), us(sum(length(flush) for flush in flushes)), len(ahead),
+                  us(sum(length(flush) for flush in ahead)), us(max([length(flush) for flush in ahead] or [0])),
+                  len(lates), us(late_time), sum(late[3] for late in lates),
+                  ",".join(str(late[2]) for late in lates[:6]) + (",..." if len(lates) > 6 else "")))
+    if args.flushes:
+        for die in sorted(trace.flushes):
+            for flush in trace.flushes[die]:
+                print("  die %d FLUSH tag %d desc %.4f ms take %s end %s ahead %d" % (
+                    die, flush["tag"], flush["desc"] / 1e6,
+                    "%.4f" % (flush["take"] / 1e6) if flush["take"] is not None else "-",
+                    "%.4f" % (flush["end"] / 1e6) if flush["end"] is not None else "-", flush["ahead"]))
+
+
+def buffer_report(trace, args):
+    print()
+    if not trace.buffers:
+        print("(j) No buffer counts in the trace")
+        return
+    lowest = min(count for _, count in trace.buffers)
+    first = next(time for time, count in trace.buffers if count == lowest)
+    print("(j) Free codeword buffers: lowest %d of %d at %.4f ms, %d striper buffer waits (%.1f us in all)" % (
+        lowest, POOL_BUFFERS, first / 1e6, len(trace.buffer_waits),
+        us(sum(length for _, length, _ in trace.buffer_waits))))
+
+    # Count and free slots over the rounds, by the due time of each round's first unit
+    starts = sorted({(unit.phase, round_of(unit)): unit.first for unit in reversed(trace.unit_order)
+                     if unit.first is not None}.items())
+    times = [time for time, _ in trace.buffers]
+    slot_times = [entry[0] for entry in trace.free]
+    for index, (key, begin) in enumerate(starts):
+        finish = starts[index + 1][1] if index + 1 < len(starts) else trace.end
+        low = bisect.bisect_left(times, begin)
+        high = bisect.bisect_left(times, finish)
+        window = trace.buffers[low:high]
+        previous = trace.buffers[low - 1][1] if low > 0 else POOL_BUFFERS
+        least = min([count for _, count in window] + [previous])
+        slot_index = bisect.bisect_right(slot_times, begin) - 1
+        slot_window = [entry[1] for entry in trace.free[slot_index + 1:bisect.bisect_left(slot_times, finish)]]
+        slot_least = min(slot_window + ([trace.free[slot_index][1]] if slot_index >= 0 else [POOL_SLOTS]))
+        waits = [wait for wait in trace.buffer_waits if begin <= wait[0] < finish]
+        gaps = sum(begin <= time < finish for time in trace.gaps)
+        lost = sum(entry[2] or 0 for entry in trace.lost if begin <= entry[0] < finish)
+        print("rec %d round %d from %.3f ms: buffers at start %d, lowest %d; free slots lowest %d; "
+              "buffer waits %d (%.1f us); framer gaps %d; lost words %d" % (
+                  key[0], key[1], begin / 1e6, previous, least, slot_least, len(waits),
+                  us(sum(length for _, length, _ in waits)), gaps, lost))
+
+    # Holders at the last new low
+    for time, count, held in trace.buffer_lows[-args.moments:]:
+        print("at %.4f ms, %d free:" % (time / 1e6, count))
+        for slot, (number, owner) in sorted((held or {}).items(), key=lambda item: -item[1][0]):
+            if isinstance(owner, Unit):
+                start = trace.transfer_start(owner)
+                state = trace.dies[owner.die].at(time)
+                print("  slot %2d holds %2d buffers: unit %d die %d rec %d round %d, due %.1f us before, %s, die %s" % (
+                    slot, number, owner.number, owner.die, owner.phase, round_of(owner),
+                    us(time - owner.first) if owner.first is not None else 0.0,
+                    "transfer started %.1f us after due" % us(start - owner.first)
+                    if start is not None and start <= time else "transfer not started",
+                    state))
+            elif isinstance(owner, list):
+                print("  slot %2d holds %2d buffers: lent to the index %.1f us before" % (
+                    slot, number, us(time - owner[0])))
+            else:
+                print("  slot %2d holds %2d buffers: owner unknown" % (slot, number))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Break slot holds and reads of a trace down into their causes")
     parser.add_argument("trace")
     parser.add_argument("--partial", action="store_true", help="accept a trace still being written")
     parser.add_argument("--longest", type=int, default=20)
     parser.add_argument("--moments", type=int, default=3, help="lowest-count moments to detail")
+    parser.add_argument("--flushes", action="store_true", help="list every FLUSH")
     args = parser.parse_args()
     print("trace_units: reading %s" % args.trace, flush=True)
     try:
@@ -651,7 +959,10 @@ def main():
         print("trace_units: ERROR %s" % error)
         return 2
     print("trace_units: %d events parsed" % len(events), flush=True)
-    report(Trace(events), args)
+    trace = Trace(events)
+    report(trace, args)
+    delay_report(trace, args)
+    buffer_report(trace, args)
     return 0
 
 
