@@ -17,7 +17,7 @@ ROBIN_PNR_OUT="$out" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$in/robin_top.json" --lpf constraints/robin_top.lpf \
   --placer static --seed "$seed" \
   --report "$out/report.json" --textcfg "$out/robin_top.config" \
-  --post-route flow/post_route.py --log "$out/nextpnr.log" >/dev/null 2>&1
+  --post-route flow/post_route.py --log "$out/nextpnr.log" >/dev/null 2>"$out/nextpnr.err"
 status=$?
 echo "$(( $(date +%s) - start ))" > "$out/seconds"
 echo "pnr: nextpnr exit $status after $(cat "$out/seconds") s"

@@ -279,7 +279,11 @@ module tag_engine #(
     wire [2:0]  late_count;
     // A wanted lend holds back new late units, and a lend is granted only while no job can be deciding on stale counts
     wire [3:0]  late_used = {1'b0, late_count} + {2'b00, lent_units};
-    wire        late_budget = late_used + {3'b000, lend_wanted} < {1'b0, late_limit};
+    // Registered, since jobs are seven cycles apart and a late decision takes a cycle to reach the count
+    reg         late_budget;
+
+    always @(posedge clk_core)
+        late_budget <= late_used + {3'b000, lend_wanted} < {1'b0, late_limit};
     wire        lend_budget = late_used < {1'b0, late_limit};
     reg  [31:0] deferred_count;
 
@@ -1314,10 +1318,14 @@ module tag_engine #(
 
     // Count each die's new hold of a READ by its window
     reg  [15:0] read_held_before;
-    wire        read_deferred = |(read_held & ~read_held_before);
+    reg  [15:0] read_held_now;
+    reg         read_deferred;
 
-    always @(posedge clk_core)
-        read_held_before <= (rst_core || flash_reset_core) ? 16'd0 : read_held;
+    always @(posedge clk_core) begin
+        read_held_now    <= (rst_core || flash_reset_core) ? 16'd0 : read_held;
+        read_held_before <= read_held_now;
+        read_deferred    <= |(read_held_now & ~read_held_before);
+    end
 
     // Slot release on DATA_DONE
     always @(posedge clk_core) begin

@@ -679,7 +679,7 @@ module tb_top;
     endtask
 
     task automatic run_rate(int frames, int corner);
-        int first, second, die_corner = 0, pause_round = 0, pause_quanta = 65535, journal_round = 0;
+        int first, second, die_corner = 0, pause_round = 0, pause_quanta = 65535, journal_round = 0, late_limit = 4;
         real die_scale = 0.0;
         bit [31:0] free, lowest, waits, dropped, gaps, status, buffers_lowest, buffer_waits, stale;
         realtime window_start, window_end;
@@ -688,6 +688,10 @@ module tb_top;
         void'($value$plusargs("pause_round=%d", pause_round));
         void'($value$plusargs("pause_quanta=%d", pause_quanta));
         void'($value$plusargs("journal_round=%d", journal_round));
+        if ($value$plusargs("late_limit=%d", late_limit)) begin
+            reg_write(16'h031C, late_limit);
+            note($sformatf("LATE_LIMIT set to %0d", late_limit));
+        end
         if (die_scale != 1.0 || die_corner != corner)
             fail($sformatf("rate run needs +die_time_scale=1.0 +die_timing_corner=%0d", corner));
         fact($sformatf("rate corner %0d frames %0d", corner, frames));
