@@ -203,6 +203,10 @@ module trace_monitor;
     bit [15:0] preempt_logged = '0;
     bit [15:0] late_logged = '0;
     bit [15:0] expired_logged = '0;
+    bit [15:0] flush_ok_logged = '0;
+    bit [15:0] flush_first_logged = '0;
+    bit [15:0] read_ok_logged = '0;
+    bit [15:0] first_ok_logged = '0;
 
     always @(posedge tb_top.dut.clk_core) begin
         if (file != 0 && !tb_top.dut.rst_core) begin
@@ -264,6 +268,27 @@ module trace_monitor;
                                tb_top.dut.tag_engine.job_die, op_name(word[`DESC_OP]), word[`DESC_TAG],
                                word[`DESC_EPOCH], word[`DESC_SLOT], word[`DESC_CW_FIRST], word[`DESC_CW_COUNT],
                                tb_top.dut.tag_engine.act_late_set));
+            end
+
+            // Read window flags of each die at every change
+            if (tb_top.dut.tag_engine.window_flush_ok != flush_ok_logged
+                || tb_top.dut.tag_engine.window_flush_first_ok != flush_first_logged
+                || tb_top.dut.tag_engine.window_read_ok != read_ok_logged
+                || tb_top.dut.tag_engine.window_first_ok != first_ok_logged) begin
+                for (int die = 0; die < 16; die++)
+                    if (tb_top.dut.tag_engine.window_flush_ok[die] != flush_ok_logged[die]
+                        || tb_top.dut.tag_engine.window_flush_first_ok[die] != flush_first_logged[die]
+                        || tb_top.dut.tag_engine.window_read_ok[die] != read_ok_logged[die]
+                        || tb_top.dut.tag_engine.window_first_ok[die] != first_ok_logged[die])
+                        emit($sformatf("window die=%0d flush=%0d flush_first=%0d read=%0d first=%0d", die,
+                                       tb_top.dut.tag_engine.window_flush_ok[die],
+                                       tb_top.dut.tag_engine.window_flush_first_ok[die],
+                                       tb_top.dut.tag_engine.window_read_ok[die],
+                                       tb_top.dut.tag_engine.window_first_ok[die]));
+                flush_ok_logged = tb_top.dut.tag_engine.window_flush_ok;
+                flush_first_logged = tb_top.dut.tag_engine.window_flush_first_ok;
+                read_ok_logged = tb_top.dut.tag_engine.window_read_ok;
+                first_ok_logged = tb_top.dut.tag_engine.window_first_ok;
             end
 
             // Late units, with the time left to each deadline

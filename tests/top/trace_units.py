@@ -30,6 +30,7 @@ EVENTS = {
     "buffer_wait_end": ("time",),
     "late": ("die", "level", "left", "count"),
     "late_expired": ("die",),
+    "window": ("die", "flush", "flush_first", "read", "first"),
     "cpl": ("owner", "die", "tag", "status"),
     "lend": ("slot",),
     "lend_return": ("map",),
@@ -258,6 +259,7 @@ class Trace:
         self.flushes = defaultdict(list)
         self.lates = defaultdict(list)
         self.expired = []
+        self.windows = defaultdict(list)
         self.buffers = []
         self.buffer_lows = []
         self.buffer_waits = []
@@ -429,6 +431,8 @@ class Trace:
                     self.lates[fields["die"]].append([time, None, fields["left"], False])
                 elif self.lates[fields["die"]] and self.lates[fields["die"]][-1][1] is None:
                     self.lates[fields["die"]][-1][1] = time
+            elif name == "window":
+                self.windows[fields["die"]].append((time, fields))
             elif name == "late_expired":
                 self.expired.append((time, fields["die"]))
                 if self.lates[fields["die"]]:
@@ -881,13 +885,40 @@ def delay_report(trace, args):
                   us(sum(length(flush) for flush in ahead)), us(max([length(flush) for flush in ahead] or [0])),
                   len(lates), us(late_time), sum(late[3] for late in lates),
                   ",".join(str(late[2]) for late in lates[:6]) + (",..." if len(lates) > 6 else "")))
+    # Window flag each FLUSH was issued on, and how soon after the issue it fell
+    stale = 0
+    checked = 0
+    for die in sorted(trace.flushes):
+        times = [time for time, _ in trace.windows[die]]
+        for flush in trace.flushes[die]:
+            key = "flush_first" if flush["ahead"] else "flush"
+            index = bisect.bisect_right(times, flush["desc"]) - 1
+            flag = trace.windows[die][index][1][key] if index >= 0 else None
+            fell = None
+            for time, fields in trace.windows[die][index + 1:]:
+                if not fields[key]:
+                    fell = time
+                    break
+            flush["flag"] = flag
+            flush["fell"] = fell
+            if flag is not None:
+                checked += 1
+                if flag and fell is not None and fell - flush["desc"] < args.stale * 1000.0:
+                    stale += 1
+    if any(trace.windows.values()):
+        print("%d of %d FLUSHes were issued on a window flag that fell within %.1f us after the issue"
+              % (stale, checked, args.stale))
+    else:
+        print("no window events, so the flags behind the FLUSHes are not checked")
     if args.flushes:
         for die in sorted(trace.flushes):
             for flush in trace.flushes[die]:
-                print("  die %d FLUSH tag %d desc %.4f ms take %s end %s ahead %d" % (
+                print("  die %d FLUSH tag %d desc %.4f ms take %s end %s ahead %d, flag %s, fell %s" % (
                     die, flush["tag"], flush["desc"] / 1e6,
                     "%.4f" % (flush["take"] / 1e6) if flush["take"] is not None else "-",
-                    "%.4f" % (flush["end"] / 1e6) if flush["end"] is not None else "-", flush["ahead"]))
+                    "%.4f" % (flush["end"] / 1e6) if flush["end"] is not None else "-", flush["ahead"],
+                    flush.get("flag", "-"),
+                    "%.2f us after" % us(flush["fell"] - flush["desc"]) if flush.get("fell") is not None else "-"))
 
 
 def buffer_report(trace, args):
@@ -951,6 +982,8 @@ def main():
     parser.add_argument("--longest", type=int, default=20)
     parser.add_argument("--moments", type=int, default=3, help="lowest-count moments to detail")
     parser.add_argument("--flushes", action="store_true", help="list every FLUSH")
+    parser.add_argument("--stale", type=float, default=2.0,
+                        help="a window flag falling this many us after a FLUSH counts as stale at the issue")
     args = parser.parse_args()
     print("trace_units: reading %s" % args.trace, flush=True)
     try:
