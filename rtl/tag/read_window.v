@@ -158,6 +158,23 @@ module read_window #(
     end
 
     // Stage 2: the flags
+    // A die's flags are held low from its program's OP_DONE or acceptance until a scan that began after the new
+    // time has written them, because a job decides within a few cycles and a scan takes sixteen.
+    reg [1:0] stale [0:15];
+    wire      check_stale = stale[check_die] != 2'd0;
+
+    always @(posedge clk) begin : staleness
+        integer i;
+
+        for (i = 0; i < 16; i = i + 1)
+            if (reset)
+                stale[i] <= 2'd0;
+            else if ((program_done && program_done_die == i[3:0]) || (striper_program && striper_die == i[3:0]))
+                stale[i] <= 2'd1;
+            else if (check_die == i[3:0] && stale[i] != 2'd0)
+                stale[i] <= stale[i] - 2'd1;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             flush_ok     <= 16'hffff;
@@ -166,16 +183,26 @@ module read_window #(
             first_ok     <= 16'd0;
             late_expired <= 16'd0;
         end else begin
-            flush_ok[check_die]     <= !check_active || flush_fits;
-            flush_first_ok[check_die] <= flush_first_fits;
+            flush_ok[check_die]     <= (!check_active || flush_fits) && !check_stale;
+            flush_first_ok[check_die] <= flush_first_fits && !check_stale;
             read_ok[check_die]      <= !check_active || read_fits;
-            first_ok[check_die]     <= first_fits;
+            first_ok[check_die]     <= first_fits && !check_stale;
             late_expired[check_die] <= check_expired;
             // Drop an expiry found before the die's late flag changed, so it never carries into a new late period
             if (late_set)
                 late_expired[late_set_die] <= 1'b0;
             if (late_clear)
                 late_expired[late_clear_die] <= 1'b0;
+            // Drop the flags of a die whose times have just changed
+            if (program_done) begin
+                flush_ok[program_done_die]       <= 1'b0;
+                flush_first_ok[program_done_die] <= 1'b0;
+            end
+            if (striper_program) begin
+                flush_ok[striper_die]       <= 1'b0;
+                flush_first_ok[striper_die] <= 1'b0;
+                first_ok[striper_die]       <= 1'b0;
+            end
         end
     end
 

@@ -413,14 +413,21 @@ module tag_engine #(
 
     // Register the readiness of each die
     // A job sees it two cycles after its commit, so an issue request can be one job stale and the decide stage checks it again.
+    reg [15:0] read_first;
+    reg [15:0] flush_first;
+
     always @(posedge clk_core) begin
         program_ready <= program_ready_now;
         other_ready   <= other_ready_now;
         flush_wanted  <= flush_wanted_now;
+        read_first    <= read_first_now;
+        flush_first   <= flush_first_now;
         if (rst_core || flash_reset_core) begin
             program_ready <= 16'd0;
             other_ready   <= 16'd0;
             flush_wanted  <= 16'd0;
+            read_first    <= 16'd0;
+            flush_first   <= 16'd0;
         end
     end
 
@@ -560,6 +567,11 @@ module tag_engine #(
     reg        snap_read_complete;
     reg        snap_program_ready;
     reg        snap_read_first;
+    reg        start_program_ready;
+    reg        start_other_ready;
+    reg        start_flush_wanted;
+    reg        start_read_first;
+    reg        start_flush_first;
     reg        snap_flush_first;
     reg        snap_reading;
     reg        snap_late;
@@ -728,6 +740,13 @@ module tag_engine #(
             ST_START: begin
                 stage <= ST_LOOKUP;
 
+                // Take an issue job's choice in the cycle its context address is chosen, since the window flags move
+                start_program_ready <= program_ready[job_die];
+                start_other_ready   <= other_ready[job_die];
+                start_flush_wanted  <= flush_wanted[job_die];
+                start_read_first    <= read_first[job_die];
+                start_flush_first   <= flush_first[job_die];
+
                 // Drop the pick if the FIFO was emptied by its reset since
                 if (job == JOB_EVENT && !event_present[event_channel])
                     stage <= ST_IDLE;
@@ -756,13 +775,13 @@ module tag_engine #(
                 snap_read_open     <= read_open[job_die];
                 snap_read_tag      <= table_read_tag;
                 snap_read_complete <= read_complete[job_die];
-                snap_program_ready <= program_ready[job_die];
-                snap_read_first    <= read_first_now[job_die];
-                snap_flush_first   <= flush_first_now[job_die];
+                snap_program_ready <= job == JOB_ISSUE ? start_program_ready : program_ready[job_die];
+                snap_read_first    <= job == JOB_ISSUE ? start_read_first : read_first[job_die];
+                snap_flush_first   <= job == JOB_ISSUE ? start_flush_first : flush_first[job_die];
                 snap_reading       <= die_reading[job_die];
                 snap_late          <= late[job_die];
-                snap_other_ready   <= other_ready[job_die];
-                snap_flush_wanted  <= flush_wanted[job_die];
+                snap_other_ready   <= job == JOB_ISSUE ? start_other_ready : other_ready[job_die];
+                snap_flush_wanted  <= job == JOB_ISSUE ? start_flush_wanted : flush_wanted[job_die];
                 snap_program_head  <= state_program_head;
                 snap_other_head    <= state_other_head;
                 snap_program_count <= state_program_count;

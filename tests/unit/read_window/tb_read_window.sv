@@ -10,7 +10,7 @@ module tb_read_window;
     logic [15:0] tprog = 16'd100, tr = 16'd10, slack = 16'd50;
     logic        striper_program = 0, program_done = 0, late_set = 0, late_from_accept = 0, late_clear = 0;
     logic [3:0]  striper_die = 0, program_done_die = 0, late_set_die = 0, late_clear_die = 0;
-    wire  [15:0] flush_ok, read_ok, first_ok, late, late_expired;
+    wire  [15:0] flush_ok, flush_first_ok, read_ok, first_ok, late, late_expired;
     wire  [2:0]  late_count;
     wire         recording_active;
 
@@ -21,7 +21,7 @@ module tb_read_window;
         .program_done(program_done), .program_done_die(program_done_die),
         .late_set(late_set), .late_from_accept(late_from_accept), .late_set_die(late_set_die),
         .late_clear(late_clear), .late_clear_die(late_clear_die),
-        .flush_ok(flush_ok), .read_ok(read_ok), .first_ok(first_ok), .late(late),
+        .flush_ok(flush_ok), .flush_first_ok(flush_first_ok), .read_ok(read_ok), .first_ok(first_ok), .late(late),
         .late_expired(late_expired), .late_count(late_count), .recording_active(recording_active)
     );
 
@@ -78,7 +78,11 @@ module tb_read_window;
         // Flush window from the predicted end of the array program
         $display("read_window: flush window");
         pulse_striper(4'd3);
+        settle();
         pulse_done(4'd4);
+        check(!flush_ok[4] && !flush_first_ok[4], "flush flags dropped in the cycle after a program done");
+        repeat (12) @(posedge clk);
+        check(!flush_ok[4], "flush flags held low until a scan after the program done");
         settle();
         check(flush_ok[4], "flush fits with the array idle 100 us after the program done");
         wait_us(90);
