@@ -571,10 +571,10 @@ Read admission
 
 A read runs only in a window of its die, as Throughput and buffering, section Read windows, derives. The engine keeps these rules:
 
-1. A FLUSH that ends a die's cache chain for a waiting READ is issued only if the predicted end of the die's array program (ASSUMED_TPROG after its last program OP_DONE), ASSUMED_TR and four codeword times fit before the window closes. Otherwise the READ waits, and the die keeps its cache chain.
+1. A FLUSH that ends a die's cache chain for a waiting READ is issued ahead of the die's next unit only if the predicted end of the die's array program (ASSUMED_TPROG after its last program OP_DONE), ASSUMED_TR and four codeword times all come before that unit is due. Once the unit is due and is the die's only queued PROGRAM, a striper's accepted after the READ, the FLUSH is issued if the same times fit within READ_SLACK of the unit's acceptance and the late budget allows; the unit is then late from that FLUSH, and the READ goes ahead of it. Otherwise the READ waits, and the die keeps its cache chain.
 2. A READ is issued on an idle die with no program result pending, while fewer than READ_LIMIT dies read, and only if ASSUMED_TR and four codeword times fit before the window closes. The window closes READ_SLACK after the die's next unit is due, which is the striper's last PROGRAM plus one unit time (215 µs) for every die between.
 3. If a striper PROGRAM is already queued on the die and was accepted after the READ, the READ may still go first, if the PROGRAM has waited less than READ_SLACK minus ASSUMED_TR and four codeword times and the late budget allows one more late unit. The die's unit is then late.
-4. When a striper PROGRAM arrives for a die that is reading, and every ERASE accepted before it has ended, the unit is late and ``preempt`` rises READ_SLACK after the PROGRAM's acceptance, if the late budget allows. Otherwise, and for every PROGRAM of the index or the host, ``preempt`` rises at once. A die that is late already keeps its first deadline.
+4. When a striper PROGRAM arrives for a die that is reading, no other PROGRAM is queued on the die, and every ERASE accepted before it has ended, the unit is late and ``preempt`` rises READ_SLACK after the PROGRAM's acceptance, if the late budget allows. Otherwise, and for every PROGRAM of the index or the host, ``preempt`` rises at once. A die that is late already keeps its first deadline.
 5. The late budget is LATE_LIMIT units (4). Late units and journal slots lent to the index count against it until their last codeword has left the pool. A lend waits until the budget has room for it, and while a lend waits no new unit becomes late.
 
 A READ whose window does not come stays queued, and the playback slows. Recording never waits for a read beyond READ_SLACK and the codeword in progress.

@@ -207,6 +207,8 @@ The engine keeps the rules of the Recorder specification, section Read admission
    * - late deadline
      - the acceptance of the unit's PROGRAM plus READ_SLACK
 
+A FLUSH for a waiting READ goes ahead of the die's next unit only if the array's predicted end and the read's start come before that unit is due. Otherwise it waits for the unit to become due and is issued then, within READ_SLACK of the unit's acceptance and the late budget, and the unit is late from that FLUSH (DIE_STATE bit 29). A die's window flags are held low from its program's OP_DONE or acceptance until a scan that started after it has written them, because a job decides within a few cycles and the trace of a full-rate run showed FLUSHes taken on a flag that still held the previous program's time. An issue job also takes its choice in the cycle it chooses the context to read, because the flags can move between that cycle and its lookup.
+
 A recording counts as active for 17 unit times after the striper's last PROGRAM, and no window closes without one. A READ held back by its window does not cause a FLUSH, so the die keeps its cache chain, and READS_DEFERRED counts the hold. READ_LIMIT (2 by default) still bounds the dies reading at once, which keeps the two decoders fed without a third channel waiting on its read buffer.
 
 Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads, every ERASE accepted before that PROGRAM has ended, and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. A die that is late already keeps its first deadline. It stops being late when its PROGRAM's DATA_DONE (or ABORTED) arrives, because until then the unit's codewords are still in the pool, when an index or host PROGRAM arrives for it while it still reads (which raises ``preempt`` at once), or on either reset.
