@@ -31,6 +31,7 @@ module read_window #(
     output reg  [15:0] first_ok,
     output reg  [15:0] late,
     output reg  [15:0] late_expired,
+    output reg  [15:0] pending,
     output reg  [2:0]  late_count,
     output reg         recording_active
 );
@@ -160,8 +161,9 @@ module read_window #(
     // Stage 2: the flags
     // A die's flags are held low from its program's OP_DONE or acceptance until a scan that began after the new
     // time has written them, because a job decides within a few cycles and a scan takes sixteen.
+    // The first write after the new times can still come from a scan that began before them, so it is dropped too
     reg [1:0] stale [0:15];
-    wire      check_stale = stale[check_die] != 2'd0;
+    wire      check_stale = stale[check_die] == 2'd2;
 
     always @(posedge clk) begin : staleness
         integer i;
@@ -170,9 +172,16 @@ module read_window #(
             if (reset)
                 stale[i] <= 2'd0;
             else if ((program_done && program_done_die == i[3:0]) || (striper_program && striper_die == i[3:0]))
-                stale[i] <= 2'd1;
+                stale[i] <= 2'd2;
             else if (check_die == i[3:0] && stale[i] != 2'd0)
                 stale[i] <= stale[i] - 2'd1;
+    end
+
+    always @(*) begin : pending_flags
+        integer i;
+
+        for (i = 0; i < 16; i = i + 1)
+            pending[i] = stale[i] != 2'd0;
     end
 
     always @(posedge clk) begin

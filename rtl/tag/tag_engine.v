@@ -270,6 +270,7 @@ module tag_engine #(
     reg  [15:0] read_slack;
     wire [15:0] window_flush_ok;
     wire [15:0] window_flush_first_ok;
+    wire [15:0] window_pending;
     reg  [15:0] read_gate_after_flush;
     reg  [15:0] late_read_pending;
     wire [15:0] window_read_ok;
@@ -398,14 +399,16 @@ module tag_engine #(
                 && read_gate_after_flush[d] && !late[d] && program_head_striper[d] && program_single[d]
                 && window_flush_first_ok[d] && late_budget && !pf_quiesce;
             read_allowed[d] = !pf_quiesce && (program_due[d] ? read_first_now[d] : window_read_ok[d]);
-            program_ready_now[d] = program_due[d] && !read_first_now[d] && !flush_first_now[d];
+            // A due PROGRAM waits while its die's window flags are being scanned again, if a READ waits behind it
+            program_ready_now[d] = program_due[d] && !read_first_now[d] && !flush_first_now[d]
+                && !(window_pending[d] && !die_busy[d] && other_waiting[d] && other_head_read[d]);
             other_ready_now[d] = other_ready_base[d] && (!other_head_read[d] || read_allowed[d]);
             // An index program is flushed as soon as no program follows it, and a read's FLUSH waits for its window
             flush_wanted_now[d] = die_chain[d] && !program_ready_now[d]
                 && ((other_waiting[d] && !(other_head_read[d] && !window_flush_ok[d] && !flush_first_now[d]))
                     || idle_ticks[2 * d +: 2] == 2'd2 || pf_quiesce
                     || (die_chain_index[d] && !program_pending[d]));
-            read_held[d] = !die_busy[d] && other_head_read[d] && !pf_quiesce
+            read_held[d] = !die_busy[d] && other_head_read[d] && !pf_quiesce && !window_pending[d]
                 && ((other_ready_base[d] && !read_allowed[d] && !program_due[d])
                     || (die_chain[d] && other_waiting[d] && !window_flush_ok[d] && !program_due[d]));
         end
@@ -1330,7 +1333,7 @@ module tag_engine #(
         .late_set(commit && act_late_set), .late_from_accept(act_late_from_accept), .late_set_die(job_die),
         .late_clear(commit && act_late_clear), .late_clear_die(job_die),
         .flush_ok(window_flush_ok), .flush_first_ok(window_flush_first_ok), .read_ok(window_read_ok), .first_ok(window_first_ok), .late(late),
-        .late_expired(late_expired), .late_count(late_count), .recording_active()
+        .late_expired(late_expired), .pending(window_pending), .late_count(late_count), .recording_active()
     );
 
     assign lend_ready = lend_budget && (stage == ST_IDLE || stage == ST_START || stage == ST_SETTLE);
