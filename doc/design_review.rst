@@ -63,7 +63,7 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - The ground station sends a PAUSE of 65,535 quanta, which holds the link for 33.6 ms. Playback stops accepting read data, and a read on a die whose next unit is due would hold that die for up to ten stripe rounds.
      - high
      - When a program waits for a die that is reading, the engine raises ``preempt``. The channel stops the read at the next codeword boundary, and the engine later reissues it from the first codeword not delivered.
-     - ``tests/unit/onfi``, case "preempt". ``tests/unit/tag``, case "a due program preempts a read, which resumes at its codeword". ``tests/unit/tag_windows``, cases ``late_preempt``, ``preempt_at_once`` and ``resume``. ``tests/unit/eth``, case "control datagram starts playback, PAUSE mid-stream" (owner side only). Top-level scenario ``pause`` and, with recording at maximum tPROG, ``rate_pause`` (``make rate``).
+     - ``tests/unit/onfi``, case "preempt". ``tests/unit/tag``, case "a due program preempts a read, which resumes at its codeword". ``tests/unit/tag_windows``, cases ``late_preempt``, ``preempt_at_once`` and ``resume``. ``tests/unit/eth``, case "control datagram starts playback, PAUSE mid-stream" (owner side only). Top-level scenario ``pause`` and, with recording at maximum tPROG, ``rate_pause`` (``make rate``), which fails: 81 framer gaps at 7615a39 (see DR-45).
    * - DR-11
      - At maximum tPROG, reads on six neighbouring dies each make a unit 1.0 ms late. When the seventh unit after the first arrives, all seven slots are held, and the first frees 0.37 ms later, while 57 KB of frames arrive against a 4 KiB ingest FIFO and a two-frame framer buffer.
      - high

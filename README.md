@@ -55,36 +55,39 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not yet closed. The recorder is built at full width and records and plays back end to end in the top-level testbench, but the whole design does not yet meet its core and flash clocks, is well over its LUT estimate, and does not sustain full-rate recording while playing back. The figures below come from the runs named with them. Test results are from commits 3ebcf6e and 20095fa (the CI run), and the whole-design place and route from commits 78aca7e (best) and 3ebcf6e (latest).
+The first release is not closed, so no release is tagged. The recorder now keeps its buffers at codeword grain and schedules reads into windows of each die, and it records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs. It does not yet reach its playback rates while recording, it loses stream words when a PAUSE holds the playback at maximum tPROG, and the whole design does not meet its core, flash and eth_tx clocks. Test results below are from commit 7615a39 (CI set, 1,590 s, `7 passed, 0 failed`, run on an export of that commit while other runs shared the machine), and the full-rate runs from the same commit. The whole-design place and route is from 4f355ca, an earlier commit with the same units except the tag engine's last two fixes.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, 66 passed; decoder rates in `runs/2026-12-20-bch-ber.md` |
-| Tag-engine protocol model-checked before its RTL | `make model`, both Murphi models without error, `runs/2026-12-20-murphi.md` |
-| Every unit with its own self-checking suite | `tests/run_units.sh`, 632 passed, 0 failed |
-| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail and a four-state run | `tests/top/run.sh`, 18 of 19 scenarios pass, one expected miss |
-| Every port has its pin, bank and I/O standard, each flash channel in one bank | `flow/pinplan.py`, `flow/check_lpf.sh`, `flow/report.py` |
-| Whole design placed and routed three times, every crossing within one period of the faster clock and each from or into a synchronizer or crossing | `runs/2026-12-20-pnr-first`, `-second`, `-third` |
-| CI set green on a clean clone with an empty HOME, in 1,014 s | `.ci/run` at 20095fa |
-| Configuration flash image with the recorder at 0 and the golden image at 800000h, read back and checked | `tests/unit/boot` |
-| Planted faults caught by the checks (one shown equivalent by proof) | `tests/mutation/table.tsv`, `tests/mutation/prove_equivalent.sh` |
+| Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, 66 passed |
+| Tag-engine protocol model-checked, including read windows, late units, resumed reads and power-fail aborts | `make model`, six models pass, `runs/2026-12-20-murphi-windows.md`; counterexamples are cases of `tests/unit/tag_windows` |
+| Every unit with its own self-checking suite | `tests/run_units.sh`, 726 passed, 0 failed, one listed miss (`flash_reset_chain_busy`, DR-40) |
+| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, a four-state run and a short full-rate run | `tests/top/run.sh`, 19 of 20 scenarios pass and `rate_short` is a listed miss on its playback rate; `reset_word` now passes |
+| No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG and with a journal page, and at least 131 codeword buffers free against the derived margin of 78 | `make rate` at 7615a39, `runs/2026-12-20-rate-pool.md` |
+| LUT4 count after synthesis | 44,571 LUT4 and 4,302 CCU2C at 4f355ca (56,233 and 4,334 before), 71 % of the device's logic cells placed |
+| Flash, word, eth_rx and mgmt clocks in the whole design | flash 85.2 MHz on the first route of the new design (b35bc80); word, eth_rx and mgmt met on every route (`runs/2026-12-20-pnr-fourth`) |
+| Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 7,114 crossing arcs, 0 failures (`runs/2026-12-20-pnr-fourth`) |
+| Planted faults caught by the checks | `tests/mutation/table.tsv`: M2, M3 and M5 caught, M1 shown equivalent, M4 retired because its line now appears three times |
+| Line coverage | 95.3 % over the top-level scenarios and unit suites together, 85.6 % from the top level alone (`runs/2026-12-20-coverage.md`, measured before the last RTL changes) |
+| Configuration flash image with dual boot | `tests/unit/boot` |
 
 ### Open
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Core clock in the whole design | 83.6 MHz against 90 MHz at best (`runs/2026-12-20-pnr-second`), 73.1 MHz in the latest run (`runs/2026-12-20-pnr-third`) | tag engine job pipeline, three quarters routing; the engine reached 110.1 MHz alone against its 120 MHz target after that netlist (`runs/2026-12-20-tag-ooc.md`) |
-| Flash clock in the whole design | 76.4 MHz against 80 MHz in the latest run (`runs/2026-12-20-pnr-third`), 74.4 MHz in the second | ONFI channel input register into the inline encoder, mostly routing in an 84 % full device |
-| eth_rx clock in the whole design | 120.1 MHz against 125 MHz in the latest run, met in the two before | receive parser register, routing congestion of the full device |
-| LUT use | 56,233 LUT4 and 4,334 CCU2C after synthesis at 3ebcf6e, 70,461 logic cells placed at 78aca7e, against about 44,500 | tag engine 18,494 cells against 4,500, index 7,075 against 1,800, Ethernet and playback about 5,450 against 3,000 |
-| Full-rate recording with 40 MB/s of playback | words lost at typical and maximum tPROG, playback 25.2 and 0 MB/s (`runs/2026-12-20-rate.md`) | slots held longer than derived and reads lowering the pool further; `reset_word` shows the same loss in the CI set |
-| Line coverage by the CI set | 82.5 % against 90 % | one run of `tests/top/coverage.sh`, before the last RTL changes |
-| Hold timing and three more seeds | not run | the seed runs follow timing closure |
-| Smoke test on the synthesized netlist | not built | |
-| Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not found, see the boot chapter |
-| Second preemption of a reissued read, erase abort under power fail from the engine, periodic retraining | not built | the channel side of the erase abort is in |
+| Core clock in the whole design | 69.7 MHz on the first route (b35bc80), 56.0 and 59.4 MHz on seeds 3 and 2 of 4f355ca, against 90 MHz | a path from the decoded-codeword FIFO through the playback's header decode and ready back into the engine's completion lanes, across the device; the units meet it alone |
+| Flash and eth_tx clocks | flash 65.4 and 67.6 MHz, eth_tx 100.3 and 122.1 MHz on seeds 3 and 2 of 4f355ca | the BCH decoder's error-locator loop, and a reset synchronizer; flash met at 85.2 MHz on the first route |
+| Hold timing | not judged on the whole design | the hold script stops on the LVDS edge clock, whose dedicated routing has no pips in nextpnr's map (`runs/2026-12-20-pnr-fourth`); judged out of context on one channel only (`runs/2026-12-20-hold.md`) |
+| Playback while recording | 22.1 MB/s at typical tPROG against 40 MB/s, 14.3 and 18.4 MB/s at maximum and random tPROG against 38 MB/s (`runs/2026-12-20-rate-pool.md`) | a read runs only in the window that opens when its die's unit is due (DR-46) |
+| PAUSE of 65,535 quanta at maximum tPROG | 81 framer gaps by round 8 (`rate_pause`, `runs/2026-12-20-rate-pool.md`) | a read that waits for buffer space during the PAUSE still makes its unit late (DR-45); the cause is not yet traced |
+| Buffer bound with a journal page | not covered by the 370-buffer bound | a journal copy delays the units on its die and channel (DR-41) |
+| LUT equivalents | 53,175 (LUT4 plus two for each CCU2C) against about 44,500 | `make resources` gives the units' figures; not rerun on the final commit |
+| Smoke test on the synthesized netlist | `configure` passes, `record_playback` fails (the link does not lock) | listed in `tests/netlist/expected_misses.txt`, cause not found |
+| Index journal | a pair that fills within one recording is switched to unerased | DR-43, listed, not fixed |
+| Flash-only reset at maximum tPROG | pool can overflow | DR-44, not run |
+| Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not found |
 | AES-256-XTS engine (second release) | not started | |
 
 Each open item is also a row of the review table where it is a fault, with the test or run that shows it.
