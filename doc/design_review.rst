@@ -23,7 +23,7 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - A unit of 64 codewords lives on one die, so an in-order reorder window of 16 codewords sat on one channel. One channel gives at most 37.2 MB/s and about 19 MB/s while recording, so playback reached about 24 MB/s. In-order buffering of three units would have needed 48 more EBR.
      - high
      - Playback keeps up to eight unit reads in flight on different dies (six when this row was written) and sends frames out of order, each with its unit and frame index. Ethernet playback, section Playback, bounds the lead at 127 frames.
-     - ``tests/unit/eth``, which measures the largest lead on every request against the bound. Top-level scenario ``rate_typical`` (40 MB/s of playback while recording at 150 MB/s), which fails. Playback reached 25.2 MB/s during the recording, and the largest lead was 85 frames against the bound of 95. A 1,024-frame rerun with READ_LIMIT reached 13.3 MB/s. See DR-31.
+     - ``tests/unit/eth``, which measures the largest lead on every request against the bound. Top-level scenario ``rate_typical`` (40 MB/s of playback while recording at 150 MB/s), which fails on its rate. At 7615a39 playback reached 22.1 MB/s during the recording, and the largest lead was 127 frames against the bound of 127. See DR-31 and DR-46.
    * - DR-3
      - At maximum tPROG a die's cache chain leaves it no idle time. A read that cut into the chain cost 4.44 ms per round against 3.44 ms and stalled the stream.
      - high
