@@ -55,7 +55,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The recorder now keeps its buffers at codeword grain and schedules reads into windows of each die, and it records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs. It does not yet reach its playback rates while recording, it loses stream words when a PAUSE holds the playback at maximum tPROG, and the whole design does not meet its core, flash and eth_tx clocks. Test results below are from commit 7615a39 (CI set, 1,590 s, `7 passed, 0 failed`, run on an export of that commit while other runs shared the machine), and the full-rate runs from the same commit. The whole-design place and route is from 4f355ca, an earlier commit with the same units except the tag engine's last two fixes.
+The first release is not closed, so no release is tagged. The recorder now keeps its buffers at codeword grain and schedules reads into windows of each die, and it records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs. It does not yet reach its playback rates while recording, it loses stream words when a PAUSE holds the playback at maximum tPROG, and the whole design does not meet its core, flash and eth_tx clocks. Test results below are from commit 7615a39 and the full-rate runs from the same commit. `.ci/run` passed on a clean clone of c5630f6 (the same RTL and tests) with an empty HOME in 1,704 s, `7 passed, 0 failed`, above the twenty-minute aim because the short full-rate case `rate_short` takes about 700 s of the top-level stage. The whole-design place and route is from 4f355ca, an earlier commit with the same units except the tag engine's last two fixes.
 
 ### Met
 
