@@ -125,17 +125,7 @@ for name, net in ctx.nets:
                 skip("clock pin on an undriven net, taken as ideal", user.cell.name)
         continue
     users[name] = []
-    # An edge clock reaches only I/O gearing through dedicated paths that have no pips, so it has no fabric arc
-    fabric = [user for user in net.users
-              if user.cell is not None and user.cell.type in ("TRELLIS_FF", "TRELLIS_COMB", "DP16KD")]
-    try:
-        routed = route_delays(net)
-    except RuntimeError:
-        if fabric:
-            raise
-        skip("net on dedicated routing without fabric users, not timed", name)
-        continue
-    for user, delays in routed:
+    for user, delays in route_delays(net):
         users[name].append((user.cell.name, user.port, delays))
         if user.port in ("CLK", "WCK", "CLKA", "CLKB"):
             clock_pins[(user.cell.name, user.port)] = delays
