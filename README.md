@@ -55,7 +55,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The recorder now keeps its buffers at codeword grain and schedules reads into windows of each die, and it records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs. It does not yet reach its playback rates while recording, it loses stream words when a PAUSE holds the playback at maximum tPROG, and the whole design does not meet its core, flash and eth_tx clocks. Test results below are from commit 7615a39 and the full-rate runs from the same commit. `.ci/run` passed on a clean clone of c5630f6 (the same RTL and tests) with an empty HOME in 1,704 s, `7 passed, 0 failed`, above the twenty-minute aim because the short full-rate case `rate_short` takes about 700 s of the top-level stage. The whole-design place and route is from 4f355ca, an earlier commit with the same units except the tag engine's last two fixes.
+The first release is not closed, so no release is tagged. The recorder now keeps its buffers at codeword grain and schedules reads into windows of each die, and it records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs. It does not yet reach its playback rates while recording, it loses stream words when a PAUSE holds the playback at maximum tPROG, and the whole design does not meet its core clock. Test results below are from commit 7615a39 and the full-rate runs from the same commit. `.ci/run` passed on a clean clone of c5630f6 (the same RTL and tests) with an empty HOME in 1,704 s, `7 passed, 0 failed`, above the twenty-minute aim because the short full-rate case `rate_short` takes about 700 s of the top-level stage. The whole-design place and route of the same RTL is from c1d6a66 (seed 2), with earlier routes in the same record.
 
 ### Met
 
@@ -67,7 +67,7 @@ The first release is not closed, so no release is tagged. The recorder now keeps
 | Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, a four-state run and a short full-rate run | `tests/top/run.sh`, 19 of 20 scenarios pass and `rate_short` is a listed miss on its playback rate; `reset_word` now passes |
 | No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG and with a journal page, and at least 131 codeword buffers free against the derived margin of 78 | `make rate` at 7615a39, `runs/2026-12-20-rate-pool.md` |
 | LUT4 count after synthesis | 44,571 LUT4 and 4,302 CCU2C at 4f355ca (56,233 and 4,334 before), 71 % of the device's logic cells placed |
-| Flash, word, eth_rx and mgmt clocks in the whole design | flash 85.2 MHz on the first route of the new design (b35bc80); word, eth_rx and mgmt met on every route (`runs/2026-12-20-pnr-fourth`) |
+| Every clock but the core in the whole design | seed 2 of the final RTL (c1d6a66): word 90.7, flash 82.6, eth_rx 173.8, eth_tx 143.4, mgmt 117.2 MHz (`runs/2026-12-20-pnr-fourth`) |
 | Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 7,114 crossing arcs, 0 failures (`runs/2026-12-20-pnr-fourth`) |
 | Planted faults caught by the checks | `tests/mutation/table.tsv`: M2, M3 and M5 caught, M1 shown equivalent, M4 retired because its line now appears three times |
 | Line coverage | 95.3 % over the top-level scenarios and unit suites together, 85.6 % from the top level alone (`runs/2026-12-20-coverage.md`, measured before the last RTL changes) |
@@ -77,8 +77,8 @@ The first release is not closed, so no release is tagged. The recorder now keeps
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Core clock in the whole design | 69.7 MHz on the first route (b35bc80), 56.0 and 59.4 MHz on seeds 3 and 2 of 4f355ca, against 90 MHz | a path from the decoded-codeword FIFO through the playback's header decode and ready back into the engine's completion lanes, across the device; the units meet it alone |
-| Flash and eth_tx clocks | flash 65.4 and 67.6 MHz, eth_tx 100.3 and 122.1 MHz on seeds 3 and 2 of 4f355ca | the BCH decoder's error-locator loop, and a reset synchronizer; flash met at 85.2 MHz on the first route |
+| Core clock in the whole design | 62.6 MHz on seed 2 of the final RTL (c1d6a66), 69.7 MHz on the first route (b35bc80), against 90 MHz | a path from the decoded-codeword FIFO through the playback's header decode and ready back into the engine's completion lanes, across the device; the units meet it alone |
+| Flash and eth_tx clocks on other seeds | met on seed 2 of the final RTL (82.6 and 143.4 MHz); flash 65.4 and 67.6 MHz, eth_tx 100.3 and 122.1 MHz on seeds 3 and 2 of 4f355ca | the BCH decoder's error-locator loop and a reset synchronizer set those seeds' paths; only one seed of the final RTL was routed |
 | Hold timing | not judged on the whole design | the hold script stops on the LVDS edge clock, whose dedicated routing has no pips in nextpnr's map (`runs/2026-12-20-pnr-fourth`); judged out of context on one channel only (`runs/2026-12-20-hold.md`) |
 | Playback while recording | 22.1 MB/s at typical tPROG against 40 MB/s, 14.3 and 18.4 MB/s at maximum and random tPROG against 38 MB/s (`runs/2026-12-20-rate-pool.md`) | a read runs only in the window that opens when its die's unit is due (DR-46) |
 | PAUSE of 65,535 quanta at maximum tPROG | 81 framer gaps by round 8 (`rate_pause`, `runs/2026-12-20-rate-pool.md`) | a read that waits for buffer space during the PAUSE still makes its unit late (DR-45); the cause is not yet traced |
