@@ -124,7 +124,7 @@ The CI set was last run at commit 3ebcf6e, with 18 scenarios passing and one exp
 
 The rate set was run once, with 2,048 frames, on the design as committed before the read limit of the tag engine was added. Both scenarios fail. The recording lost stream words at both corners (2 gaps at typical tPROG, 4 at maximum), LOWEST_FREE_SLOTS reached 0 during playback and 1 without it, and playback during the recording reached 25.2 MB/s at typical tPROG and 0 MB/s at maximum. The largest lead was 85 and 92 frames. The runs took 27 and 37 minutes.
 
-The scenarios take about 11 minutes of wall time on 14 parallel jobs, set by ``record_playback`` and ``program_fail``, plus about 3 minutes to build. Line coverage of the RTL by the CI set was 82.5 % (3,858 of 4,677 lines) in one run of ``tests/top/coverage.sh``, against 90 % at release.
+The scenarios take about 11 minutes of wall time on 14 parallel jobs, set by ``record_playback`` and ``program_fail``, plus about 3 minutes to build. The measured line coverage is in the run record Line coverage, netlist smoke test and four-state check, and in the README.
 
 NAND die model
 --------------

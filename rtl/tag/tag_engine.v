@@ -1544,16 +1544,10 @@ module tag_engine #(
 
     function [2:0] lowest8;
         input [7:0] request;
-        integer     i;
-        reg         found;
+        reg   [3:0] index;
         begin
-            lowest8 = 3'd0;
-            found = 1'b0;
-            for (i = 0; i < 8; i = i + 1)
-                if (request[i] && !found) begin
-                    lowest8 = i[2:0];
-                    found = 1'b1;
-                end
+            index   = lowest16({8'd0, request});
+            lowest8 = index[2:0];
         end
     endfunction
 
