@@ -55,7 +55,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The recorder now keeps its buffers at codeword grain and schedules reads into windows of each die, and it records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs. It does not yet reach its playback rates while recording, it loses stream words when a PAUSE holds the playback at maximum tPROG, and the whole design does not meet its core clock. Test results below are from commit 7615a39 and the full-rate runs from the same commit. `.ci/run` passed on a clean clone of c5630f6 (the same RTL and tests) with an empty HOME in 1,704 s, `7 passed, 0 failed`, above the twenty-minute aim because the short full-rate case `rate_short` takes about 700 s of the top-level stage. The whole-design place and route of the same RTL is from c1d6a66 (seed 2), with earlier routes in the same record.
+The first release is not closed, so no release is tagged. The recorder now keeps its buffers at codeword grain and schedules reads into windows of each die, and it records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs. It does not yet reach its playback rates while recording, it loses stream words when a PAUSE holds the playback at maximum tPROG, and the whole design does not meet its core clock. Test results below are from commit 7615a39 and the full-rate runs from the same commit. `.ci/run` passed on a clean clone of c5630f6 (the same RTL and tests) with an empty HOME in 1,704 s, `7 passed, 0 failed`, above the twenty-minute aim because the short full-rate case `rate_short` takes about 700 s of the top-level stage. Commit 8f92687 since then lets the engine's 8-bit encoder call its 16-bit one; lint, the tag suites and `record_playback`, `reset_flash` and `icarus_reset` were rerun on it and pass, and the full CI set was not. The whole-design place and route of the same RTL is from c1d6a66 (seed 2), with earlier routes in the same record.
 
 ### Met
 
