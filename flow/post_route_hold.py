@@ -66,7 +66,8 @@ def wire_delays(net, wires, cache, wire):
     while cursor not in cache:
         entry = wires.get(cursor)
         if entry is None:
-            raise RuntimeError(f"hold: wire {cursor} of net {net.name} is not routed")
+            raise RuntimeError(f"hold: wire {cursor} of net {net.name} "
+                               f"(driven by {net.driver.cell.type}) is not routed")
         if entry.pip is None:
             cache[cursor] = (0, 0)
             break
@@ -79,6 +80,9 @@ def wire_delays(net, wires, cache, wire):
     return cache[wire]
 
 
+EDGE_CLOCK_DRIVERS = ("ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS")
+
+
 def route_delays(net):
     # Give each user of a routed net its delay at both corners
     wires = map_items(net.wires)
@@ -89,6 +93,10 @@ def route_delays(net):
         if user.cell is None or user.cell.bel is None:
             continue
         wire = ctx.getBelPinWire(user.cell.bel, user.port)
+        # Leave out edge clock pins, which take dedicated routing with no pips in the map
+        if wire not in wires and net.driver.cell.type in EDGE_CLOCK_DRIVERS:
+            skip(f"{net.driver.cell.type} output on dedicated routing, not a fabric arc", user.cell.name)
+            continue
         delays = wire_delays(net, wires, cache, wire)
         # Check the slow sum against nextpnr's own figure, which is zero on the global network
         if not on_global and abs(delays[1] - ctx.getNetinfoRouteDelay(net, user)) > 1:
