@@ -244,3 +244,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - high
      - None yet. Proposed: a FLUSH issued at the typical program time that the channel ends without a result when the die's unit becomes due, so a typical die's idle time is used, and sixteen reads in flight at maximum tPROG.
      - Top-level scenarios ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``).
+   * - DR-47
+     - A power fail at the full link rate and maximum tPROG wrote a journal that still showed the recording open (no end time, no frame count, no power-fail flag). The framer's close waits for the striper to pad its open unit with zeros, up to 91 µs and longer with the pool short of buffers, and the journal was requested after a fixed 20 µs.
+     - high
+     - The sequencer requests the journal 32 cycles after the framer's close, no earlier than 20 µs and no later than 0.5 ms after the input fell.
+     - ``tests/unit/host``, power-fail cases with the close after 150 µs and never. Top-level scenario ``rate_power_fail`` (``make rate``).

@@ -9,7 +9,7 @@ Sequence
 The input reaches the sequencer as ``power_fail_core``, the active-high ``power_fail_n`` after a ``sync_bit`` into the core. The sequencer acts in four steps:
 
 1. In the first cycle it raises ``pf_stop`` and ``pf_quiesce``. The framer stops at once without padding and the striper allocates no unit. The tag engine issues no new PROGRAM or ERASE from the striper, lets the programs it has already issued finish, flushes every die and resets every die that is erasing.
-2. After 20 µs it raises ``journal_request``. The delay lets the framer deliver the close of the open recording, so the journal marks the recording closed by power fail. The index builds the journal page and programs it on dies 0 and 13 at once. Each program queues behind the programs already in flight on its die.
+2. It raises ``journal_request`` once the framer has closed the open recording and 32 cycles have passed, so the index has stored the entry and the journal marks the recording closed by power fail. The close waits for the striper to fill its open unit with zeros, which takes up to 91 µs and longer when the pool is short of buffers. The request comes no earlier than 20 µs and no later than 0.5 ms after the input fell, closed or not. The index builds the journal page and programs it on dies 0 and 13 at once. Each program queues behind the programs already in flight on its die.
 3. It drives ``write_protect`` when ``journal_done`` has arrived and at least 5.4 ms have passed since the input fell. If the journal has not been written by 9.5 ms, it drives ``write_protect`` anyway and sets ``pf_state`` bit 7.
 4. After 1 µs more, so that WP_N has reached every channel through its synchronizer, it raises ``pf_done``.
 
@@ -57,7 +57,7 @@ The budget uses the maximum die timings of Recorder specification, section NAND 
      - 0.001 ms
      - 8.70 ms
 
-The journal page is built into its slot in 8,192 core cycles (91 µs), or about twice that when the striper takes half of the write port, while dies 0 and 13 are still busy, so it adds nothing to the path. An erase reset on another die ends within 0.5 ms and runs in parallel. The worst case is therefore 8.70 ms, 1.30 ms inside the 10 ms hold-up. The 5.4 ms floor on ``write_protect`` covers the 5.2 ms of a cache pair on a die that holds no journal, with 0.2 ms for the final status polls. The 9.5 ms deadline leaves 0.5 ms for WP_N and ``pf_done`` if a journal program never completes.
+The journal page is built into its slot in 8,192 core cycles (91 µs), or about twice that when the striper takes half of the write port, while dies 0 and 13 are still busy, so it adds nothing to the path. The same holds for the wait for the framer's close, at most 0.5 ms. An erase reset on another die ends within 0.5 ms and runs in parallel. The worst case is therefore 8.70 ms, 1.30 ms inside the 10 ms hold-up. The 5.4 ms floor on ``write_protect`` covers the 5.2 ms of a cache pair on a die that holds no journal, with 0.2 ms for the final status polls. The 9.5 ms deadline leaves 0.5 ms for WP_N and ``pf_done`` if a journal program never completes.
 
 Parameters
 ----------
@@ -71,6 +71,12 @@ Parameters
    * - ``JOURNAL_DELAY_CYCLES``
      - 1,800
      - 20 µs
+   * - ``CLOSE_LIMIT_CYCLES``
+     - 45,000
+     - 0.5 ms
+   * - ``CLOSE_SETTLE_CYCLES``
+     - 32
+     - 0.36 µs
    * - ``QUIESCE_CYCLES``
      - 486,000
      - 5.4 ms
@@ -84,4 +90,4 @@ Parameters
 Verification
 ------------
 
-The power-fail testbench in ``tests/unit/host`` drives the input and answers ``journal_done`` at 3 ms, at 8.7 ms and never. It checks that stop and quiesce follow within three cycles, that the journal is requested at 20 µs, that WP_N is never driven before 5.4 ms nor before the journal is written, and that ``pf_done`` rises before 10 ms. The tag engine and index side of the sequence (flush, erase reset, two journal programs) is not covered by this testbench and belongs to the top-level power-fail case.
+The power-fail testbench in ``tests/unit/host`` drives the input and answers ``journal_done`` at 3 ms, at 8.7 ms and never, and closes the recording at once, after 150 µs and never. It checks that stop and quiesce follow within three cycles, that the journal is requested at 20 µs, 32 cycles after a later close or at 0.5 ms, that WP_N is never driven before 5.4 ms nor before the journal is written, and that ``pf_done`` rises before 10 ms. The tag engine and index side of the sequence (flush, erase reset, two journal programs) is not covered by this testbench and belongs to the top-level power-fail case.

@@ -3,6 +3,8 @@
 
 module power_fail #(
     parameter JOURNAL_DELAY_CYCLES = 1800,
+    parameter CLOSE_LIMIT_CYCLES   = 45000,
+    parameter CLOSE_SETTLE_CYCLES  = 32,
     parameter QUIESCE_CYCLES       = 486000,
     parameter DEADLINE_CYCLES      = 855000,
     parameter PROTECT_CYCLES       = 90
@@ -11,6 +13,7 @@ module power_fail #(
     input  wire       rst_core,
     input  wire       power_fail_core,
     input  wire       journal_done,
+    input  wire       recording,
 
     output reg        pf_stop,
     output reg        pf_quiesce,
@@ -31,6 +34,16 @@ module power_fail #(
     reg [19:0] elapsed;
     reg        journal_written;
     reg        journal_late;
+    reg [5:0]  closed_cycles;
+    wire       closed = closed_cycles == CLOSE_SETTLE_CYCLES;
+
+    // Count the cycles since the framer's close, so the index has stored the closed entry
+    always @(posedge clk_core) begin
+        if (rst_core || recording)
+            closed_cycles <= 6'd0;
+        else if (!closed)
+            closed_cycles <= closed_cycles + 6'd1;
+    end
 
     assign pf_state  = {journal_late, journal_written, 3'd0, state};
     assign pf_active = state != STATE_IDLE;
@@ -63,8 +76,9 @@ module power_fail #(
                     pf_quiesce <= 1'b1;
                 end
 
-                // Give the framer time to close the recording before the journal is built
-                STATE_STOP: if (elapsed == JOURNAL_DELAY_CYCLES) begin
+                // Build the journal once the framer has closed the recording, which waits for the striper's
+                // zero padding of its open unit, or at the close limit if the close never comes
+                STATE_STOP: if ((elapsed >= JOURNAL_DELAY_CYCLES && closed) || elapsed == CLOSE_LIMIT_CYCLES) begin
                     state           <= STATE_JOURNAL;
                     journal_request <= 1'b1;
                 end

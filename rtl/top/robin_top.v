@@ -564,7 +564,7 @@ module robin_top (
         .clk_core(clk_core), .rst_core(rst_core),
         .power_fail_core(power_fail_core),
         .pf_stop(pf_stop), .pf_quiesce(pf_quiesce),
-        .journal_request(journal_request), .journal_done(journal_done),
+        .journal_request(journal_request), .journal_done(journal_done), .recording(recording),
         .write_protect(write_protect), .pf_done(power_fail_done),
         .pf_active(power_fail_active), .pf_state()
     );

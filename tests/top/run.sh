@@ -39,6 +39,7 @@ rate_scenarios=(
     "rate_random +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=2 +timeout_us=400000"
     "rate_pause +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +pause_round=2 +pause_quanta=65535 +timeout_us=400000"
     "rate_journal +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +journal_round=2 +timeout_us=400000"
+    "rate_power_fail +frames=600 +die_time_scale=1.0 +die_timing_corner=1 +pf_program_start +timeout_us=100000"
 )
 
 # Full runs outside CI

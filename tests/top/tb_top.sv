@@ -646,12 +646,24 @@ module tb_top;
         wait_register(STATUS, 32'h1, 32'h1, 500.0, "recording open");
         #(frames_to_record * FRAME_NS);
 
-        // Fail while a program is in flight on a journal die
-        fork
-            wait (bus[0].die0.array_kind == 2 || bus[5].die1.array_kind == 2);
-            #(500000.0);
-        join_any
-        disable fork;
+        // Fail while a program is in flight on a journal die, or with +pf_program_start as die 0 starts one
+        if ($test$plusargs("pf_program_start")) begin
+            fork
+                begin
+                    wait (bus[0].die0.array_kind != 2);
+                    wait (bus[0].die0.array_kind == 2);
+                end
+                #(5000000.0);
+            join_any
+            disable fork;
+            if (bus[0].die0.array_kind != 2) fail("die 0 started no program within 5 ms");
+        end else begin
+            fork
+                wait (bus[0].die0.array_kind == 2 || bus[5].die1.array_kind == 2);
+                #(500000.0);
+            join_any
+            disable fork;
+        end
         note($sformatf("die 0 array %0d, die 13 array %0d at power fail", bus[0].die0.array_kind, bus[5].die1.array_kind));
         power.power_fail(ok);
         if (!power.done) fail("power_fail_done not raised within 10 ms");
@@ -816,6 +828,7 @@ module tb_top;
             "reset_eth_tx": run_reset(4, "eth_tx");
             "rxc_stop": run_rxc_stop();
             "power_fail": run_power_fail();
+            "rate_power_fail": run_power_fail();
             "rate_typical": run_rate(frames_to_record, 0);
             "rate_maximum": run_rate(frames_to_record, 1);
             "rate_random": run_rate(frames_to_record, 2);

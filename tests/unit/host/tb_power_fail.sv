@@ -4,7 +4,7 @@
 
 module tb_power_fail;
 
-    logic clk_core = 0, rst_core = 1, power_fail_core = 0, journal_done = 0;
+    logic clk_core = 0, rst_core = 1, power_fail_core = 0, journal_done = 0, recording = 0;
     always #5.5555 clk_core = ~clk_core;
 
     wire pf_stop, pf_quiesce, journal_request, write_protect, pf_done;
@@ -12,7 +12,7 @@ module tb_power_fail;
 
     power_fail sequencer (
         .clk_core(clk_core), .rst_core(rst_core), .power_fail_core(power_fail_core),
-        .journal_done(journal_done), .pf_stop(pf_stop), .pf_quiesce(pf_quiesce),
+        .journal_done(journal_done), .recording(recording), .pf_stop(pf_stop), .pf_quiesce(pf_quiesce),
         .journal_request(journal_request), .write_protect(write_protect), .pf_done(pf_done),
         .pf_state(pf_state));
 
@@ -28,8 +28,9 @@ module tb_power_fail;
         end
     endtask
 
-    // Journal answer time in microseconds, negative for never
-    task automatic run_case(input real journal_us);
+    // Journal answer time and the framer's close in microseconds, negative for never
+    task automatic run_case(input real journal_us, input real close_us = 0.0);
+        real request_low, request_high;
         realtime start, stop_time, request_time, protect_time, done_time;
         rst_core = 1;
         repeat (4) @(posedge clk_core);
@@ -37,11 +38,18 @@ module tb_power_fail;
         repeat (10) @(posedge clk_core);
         check("idle before power fail", !pf_stop && !write_protect && !pf_done && pf_state == 8'd0);
 
-        // Drop the supply
+        // Drop the supply with a recording open
+        recording = 1;
         @(negedge clk_core);
         start = $realtime;
         power_fail_core = 1;
         fork
+            begin
+                if (close_us >= 0) begin
+                    #(close_us * 1000.0);
+                    recording = 0;
+                end
+            end
             begin
                 wait (pf_stop && pf_quiesce);
                 stop_time = $realtime - start;
@@ -70,7 +78,11 @@ module tb_power_fail;
                  journal_us, stop_time / 1000.0, request_time / 1000.0, protect_time / 1000.0,
                  done_time / 1000.0);
         check("stop and quiesce within 3 core cycles", stop_time < 34.0);
-        check("journal requested after the framer delay", request_time > 19900.0 && request_time < 20100.0);
+        // Expect the request at 20 us, 32 cycles after the close, or at the 500 us close limit
+        request_low = close_us < 0 ? 500000.0 : (close_us * 1000.0 + 32 * 11.111 > 20000.0 ? close_us * 1000.0 + 32 * 11.111 : 20000.0);
+        request_high = request_low + 100.0;
+        check($sformatf("journal requested at %0.1f us", request_low / 1000.0),
+              request_time > request_low - 100.0 && request_time < request_high);
         check("write protect not before programs in flight end", protect_time >= 5400000.0);
         check("write protect not before the journal is written",
               journal_us < 0 || protect_time >= journal_us * 1000.0);
@@ -86,6 +98,10 @@ module tb_power_fail;
         run_case(8700.0);
         $display("journal never written");
         run_case(-1.0);
+        $display("recording closed after the striper's padding, 150 us");
+        run_case(3000.0, 150.0);
+        $display("recording never closed");
+        run_case(3000.0, -1.0);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
