@@ -80,7 +80,7 @@ def wire_delays(net, wires, cache, wire):
     return cache[wire]
 
 
-EDGE_CLOCK_DRIVERS = ("ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS")
+EDGE_CLOCK_DRIVERS = ("ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS")
 
 
 def route_delays(net):
@@ -92,11 +92,11 @@ def route_delays(net):
     for user in net.users:
         if user.cell is None or user.cell.bel is None:
             continue
-        wire = ctx.getBelPinWire(user.cell.bel, user.port)
         # Leave out edge clock pins, which take dedicated routing with no pips in the map
-        if wire not in wires and net.driver.cell.type in EDGE_CLOCK_DRIVERS:
+        if net.driver.cell.type in EDGE_CLOCK_DRIVERS:
             skip(f"{net.driver.cell.type} output on dedicated routing, not a fabric arc", user.cell.name)
             continue
+        wire = ctx.getBelPinWire(user.cell.bel, user.port)
         delays = wire_delays(net, wires, cache, wire)
         # Check the slow sum against nextpnr's own figure, which is zero on the global network
         if not on_global and abs(delays[1] - ctx.getNetinfoRouteDelay(net, user)) > 1:
