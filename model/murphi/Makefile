@@ -59,7 +59,8 @@ clean:
 	rm -rf $(BUILD)
 
 # Planted faults: each copy must fail, or the check that should catch it is dead
-FAULTS := slot_twice slot_lost resume_dropped resume_ignored late_kept budget_ignored deadline_ignored
+FAULTS := slot_twice slot_lost resume_dropped resume_ignored late_kept budget_ignored deadline_ignored \
+  flush_stop_resolves flush_stop_any
 slot_twice_SIZE := $(messages_one_die_SIZE) -e 's/c.op = PROGRAM & (c.state = QUEUED | !engine\[d\].data_done)/c.op = PROGRAM/'
 slot_lost_SIZE := $(messages_one_die_SIZE) -e 's/c.op = PROGRAM & (c.state = QUEUED | !engine\[d\].data_done)/c.op = PROGRAM \& c.state = ACTIVE \& !engine[d].data_done/'
 resume_dropped_SIZE := $(messages_power_fail_SIZE) -e 's/if e.next < engine\[d\].context\[t\].first then/if e.next <= engine[d].context[t].first then/'
@@ -67,10 +68,14 @@ resume_ignored_SIZE := $(messages_power_fail_SIZE) -e 's/engine\[d\].context\[t\
 late_kept_SIZE := $(messages_one_die_SIZE) -e 's/^    end_late(d);$$//'
 budget_ignored_SIZE := $(messages_windows_SIZE) -e 's/!engine\[d\].late & late_count + lent < LATE_LIMIT$$/!engine[d].late/'
 deadline_ignored_SIZE := $(messages_one_die_SIZE) -e 's/(!engine\[d\].late | engine\[d\].expired)/true/'
+flush_stop_resolves_SIZE := $(messages_one_die_SIZE) \
+  -e 's/-- Stopped by preempt: the chained program stays pending/program_resolved(d, engine[d].chain_tag, false); engine[d].chain := false;/'
+flush_stop_any_SIZE := $(messages_one_die_SIZE) -e 's/(engine\[d\].active_op = FLUSH \& engine\[d\].flush_read \& !pf_quiesce/(engine[d].active_op = FLUSH \& !pf_quiesce/'
 
-CYCLE_FAULTS := cycle_expired_kept cycle_resume_dropped
+CYCLE_FAULTS := cycle_expired_kept cycle_resume_dropped cycle_flush_stop_any
 cycle_expired_kept_SIZE := -e '/^procedure [a-z]*_late/,/^end;/{/late_expired := false;/d}'
 cycle_resume_dropped_SIZE := -e 's/assert e.next >= job_context.first/assert e.next > job_context.first/'
+cycle_flush_stop_any_SIZE := -e 's/die_preempt := die_busy \& (die_op = READ | (die_op = FLUSH \& die_flush_read))/die_preempt := die_busy \& (die_op = READ | die_op = FLUSH)/'
 
 .PHONY: faults
 faults: $(addprefix $(BUILD)/fault_,$(addsuffix .caught,$(FAULTS) $(CYCLE_FAULTS)))

@@ -20,7 +20,7 @@ type
   stamp_t: 0..7;
 
   op_t: enum { PROGRAM, FLUSH, READ, RESET };
-  kind_t: enum { DATA_DONE, OP_DONE, PREEMPTED };
+  kind_t: enum { DATA_DONE, OP_DONE, PREEMPTED, ABORTED };
   result_t: enum { OK, FAIL };
   job_t: enum { NONE, SUBMIT, EVENT, ISSUE, READ_DONE };
   stage_t: 0..3;
@@ -69,6 +69,8 @@ var
   die_chain_tag: tag_t;
   die_need_reset: boolean;
   die_preempt: boolean;
+  die_flush_read: boolean;
+  read_next: boolean;
   read_open: boolean;
   read_waiting: boolean;
   read_count: cwcount_t;
@@ -91,6 +93,7 @@ var
   job_event: event_t;
   job_context: context_t;
   job_late: boolean;
+  job_flush_read: boolean;
 
   -- Completion port of each owner (tag t belongs to owner t)
   select_valid: array[tag_t] of boolean;
@@ -193,6 +196,7 @@ begin
   undefine job_event;
   undefine job_context;
   job_late := false;
+  job_flush_read := false;
 end;
 
 procedure complete(t: tag_t; r: result_t);
@@ -230,6 +234,8 @@ begin
   undefine die_chain_tag;
   die_need_reset := true;
   die_preempt := false;
+  die_flush_read := false;
+  read_next := false;
   read_open := false;
   read_waiting := false;
   read_count := 0;
@@ -369,6 +375,8 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
       undefine die_chain_tag;
       die_need_reset := true;
       die_preempt := false;
+      die_flush_read := false;
+      read_next := false;
       read_open := false;
       read_waiting := false;
       read_count := 0;
@@ -424,6 +432,11 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
             job_tag := other_queue[0];
             job_context := context_ram[job_tag];
             job_late := true;
+          elsif die_late & read_next & !late_expired & program_ready() & other_ready() then
+            -- The READ whose FLUSH ended before the deadline goes ahead of the late unit
+            job_op := READ;
+            job_tag := other_queue[0];
+            job_context := context_ram[job_tag];
           elsif program_ready() then
             job_op := PROGRAM;
             job_tag := program_queue[0];
@@ -434,13 +447,15 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
           else
             job_op := FLUSH;
             job_tag := die_chain_tag;
+            job_flush_read := other_count > 0;
           endif;
         endif;
         stage := 2;
       case 2:
         -- Decide whether a striper PROGRAM makes a reading die late
         if job = SUBMIT & job_op = PROGRAM then
-          job_late := die_busy & die_op = READ & !die_late & late_count + lent < LATE_LIMIT;
+          job_late := die_busy & (die_op = READ | (die_op = FLUSH & die_flush_read))
+                      & !die_late & late_count + lent < LATE_LIMIT;
         endif;
         stage := 3;
       case 3:
@@ -456,7 +471,10 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
             program_queue[program_count] := t;
             program_count := program_count + 1;
             programs_submitted := (programs_submitted + 1) % 8;
-            if job_late then set_late(); endif;
+            if job_late then
+              set_late();
+              if die_op = FLUSH then read_next := true; endif;
+            endif;
           else
             context_ram[t].first := 0;
             context_ram[t].stamp := programs_submitted;
@@ -475,6 +493,8 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
             die_op := job_op;
             die_tag := job_tag;
             die_data_done := false;
+            die_flush_read := job_op = FLUSH & job_flush_read;
+            read_next := false;
             if job_late then set_late(); endif;
             if job_op = PROGRAM then
               clear_late();
@@ -520,12 +540,19 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
                 error "unexpected event for PROGRAM";
               endif;
             case FLUSH:
-              assert e.kind = OP_DONE & die_chain "unexpected event for FLUSH";
-              if e.fail then complete(die_chain_tag, FAIL); else complete(die_chain_tag, OK); endif;
-              programs_resolved := (programs_resolved + 1) % 8;
-              die_chain := false;
-              undefine die_chain_tag;
-              die_busy := false;
+              assert die_chain "FLUSH without a chained program";
+              if e.kind = ABORTED then
+                -- Stopped by preempt, so the chained program stays pending
+                assert die_flush_read "FLUSH stopped that was not for a read";
+                die_busy := false;
+              else
+                assert e.kind = OP_DONE "unexpected event for FLUSH";
+                if e.fail then complete(die_chain_tag, FAIL); else complete(die_chain_tag, OK); endif;
+                programs_resolved := (programs_resolved + 1) % 8;
+                die_chain := false;
+                undefine die_chain_tag;
+                die_busy := false;
+              endif;
             case READ:
               if e.kind = PREEMPTED then
                 -- A stop before the first codeword names the READ's own first codeword
@@ -552,7 +579,12 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
                 error "unexpected event for READ";
               endif;
             endswitch;
-            if !die_busy then undefine die_op; undefine die_tag; die_data_done := false; endif;
+            if !die_busy then
+              undefine die_op;
+              undefine die_tag;
+              die_data_done := false;
+              die_flush_read := false;
+            endif;
           endif;
         endswitch;
         clear_job();
@@ -561,7 +593,8 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
 
     -- Preempt level
     if !reset_edge then
-      die_preempt := die_busy & die_op = READ & program_ready() & (!die_late | late_expired);
+      die_preempt := die_busy & (die_op = READ | (die_op = FLUSH & die_flush_read))
+                     & program_ready() & (!die_late | late_expired);
     endif;
 
     -- Owner submissions take effect at the port
@@ -618,6 +651,16 @@ ruleset fail: boolean do
   end;
 endruleset;
 
+-- A FLUSH stops between its polls and leaves the die as it was
+rule "channel stops flush"
+  channel_step = WAIT_DONE & channel_desc.op = FLUSH & die_preempt & event_count < EVENTQ
+==>
+begin
+  push_event(ABORTED, false, 0);
+  channel_step := IDLE;
+  undefine channel_desc;
+end;
+
 -- A read waiting for buffer space stops at once, before its first codeword
 rule "channel stops read"
   channel_step = READING & die_preempt & event_count < EVENTQ
@@ -656,6 +699,9 @@ invariant "late count matches the late flag"
 
 invariant "late die keeps its read until the deadline"
   (die_preempt & die_late) -> deadline_passed;
+
+invariant "only a FLUSH for a read is stopped"
+  die_flush_read -> (die_busy & die_op = FLUSH & die_chain);
 
 invariant "read count within the read"
   read_count <= CWS & (read_complete -> read_count = CWS);

@@ -101,6 +101,8 @@ type
     preempt: boolean;
     late: boolean;
     expired: boolean;
+    flush_read: boolean;
+    read_next: boolean;
     read_open: boolean;
     read_tag: tag_t;
     program_queue: array[tag_t] of tag_t;
@@ -263,6 +265,16 @@ begin
   return engine[d].busy & engine[d].active_op = READ;
 end;
 
+function flushing_for_read(d: die_t): boolean;
+begin
+  return engine[d].busy & engine[d].active_op = FLUSH & engine[d].flush_read;
+end;
+
+function read_waits(d: die_t): boolean;
+begin
+  return engine[d].other_count > 0 & engine[d].context[engine[d].other_queue[0]].op = READ;
+end;
+
 procedure issue(d: die_t; op: op_t; t: tag_t);
 var desc: descriptor_t;
 begin
@@ -287,6 +299,9 @@ begin
   engine[d].active_op := op;
   engine[d].active_tag := t;
   engine[d].data_done := false;
+  -- A FLUSH that ends the chain for a waiting READ may be stopped by preempt
+  engine[d].flush_read := op = FLUSH & read_waits(d) & !pf_quiesce;
+  engine[d].read_next := false;
 end;
 
 procedure finish(d: die_t; t: tag_t; r: result_t);
@@ -424,7 +439,9 @@ begin
   return engine[d].busy
        & ((engine[d].active_op = READ
            & (pf_quiesce | (program_ready(d) & (!engine[d].late | engine[d].expired))))
-          | (engine[d].active_op = ERASE & pf_quiesce));
+          | (engine[d].active_op = ERASE & pf_quiesce)
+          | (engine[d].active_op = FLUSH & engine[d].flush_read & !pf_quiesce
+             & program_ready(d) & (!engine[d].late | engine[d].expired)));
 end;
 
 procedure submit(d: die_t; t: tag_t; op: op_t; p: page_t; g: gen_t);
@@ -443,8 +460,11 @@ begin
       engine[d].program_queue[engine[d].program_count] := t;
       engine[d].program_count := engine[d].program_count + 1;
       -- A PROGRAM held by an ERASE is not due, and a late die keeps its first deadline
-      if reading(d) & c.erases_ahead = 0 & !engine[d].late & late_count + lent < LATE_LIMIT then
+      if (reading(d) | flushing_for_read(d)) & c.erases_ahead = 0 & !engine[d].late
+         & late_count + lent < LATE_LIMIT then
         make_late(d);
+        -- The READ goes first if the FLUSH ends before the deadline
+        if flushing_for_read(d) then engine[d].read_next := true; endif;
       endif;
     else
       if op = READ then
@@ -489,6 +509,8 @@ begin
   engine[d].data_done := false;
   engine[d].need_reset := true;
   engine[d].preempt := false;
+  engine[d].flush_read := false;
+  engine[d].read_next := false;
   end_late(d);
   engine[d].read_open := false;
   undefine engine[d].read_tag;
@@ -545,6 +567,8 @@ begin
     engine[d].preempt := false;
     engine[d].late := false;
     engine[d].expired := false;
+    engine[d].flush_read := false;
+    engine[d].read_next := false;
     engine[d].read_open := false;
     engine[d].program_count := 0;
     engine[d].other_count := 0;
@@ -770,6 +794,35 @@ ruleset d: die_t do
     erase_resolved(d);
   end;
 
+  -- The READ whose FLUSH ended before its unit's deadline goes ahead of that unit
+  rule "engine issues READ ahead of late PROGRAM"
+    !engine[d].need_reset & !engine[d].busy & !draining & !flash_reset_pending
+    & desc_count < DESCQ & program_ready(d) & other_ready(d) & !pf_quiesce
+    & engine[d].context[engine[d].other_queue[0]].op = READ
+    & engine[d].late & !engine[d].expired & engine[d].read_next
+  ==>
+  var t: tag_t;
+  begin
+    t := engine[d].other_queue[0];
+    engine[d].context[t].state := ACTIVE;
+    engine[d].read_open := true;
+    engine[d].read_tag := t;
+    issue(d, READ, t);
+  end;
+
+  -- The FLUSH at the due time: the only queued PROGRAM was accepted after the READ, which waits only on the chain
+  rule "engine issues FLUSH ahead of PROGRAM"
+    !engine[d].need_reset & !engine[d].busy & !draining & !flash_reset_pending
+    & desc_count < DESCQ & engine[d].chain & program_ready(d) & engine[d].program_count = 1
+    & read_waits(d) & engine[d].context[engine[d].other_queue[0]].programs_ahead <= 1 & !pf_quiesce
+    & !engine[d].late & late_count + lent < LATE_LIMIT
+  ==>
+  begin
+    make_late(d);
+    issue(d, FLUSH, engine[d].chain_tag);
+    engine[d].read_next := true;
+  end;
+
   rule "deadline of a late die passes"
     engine[d].late & !engine[d].expired
   ==>
@@ -840,12 +893,19 @@ begin
           error "unexpected event for PROGRAM";
         endif;
       case FLUSH:
-        if e.kind != OP_DONE then error "unexpected event for FLUSH"; endif;
         assert engine[d].chain "FLUSH without a program";
-        program_resolved(d, engine[d].chain_tag, e.fail);
-        engine[d].chain := false;
-        undefine engine[d].chain_tag;
-        engine[d].busy := false;
+        if e.kind = ABORT_EVENT then
+          -- Stopped by preempt: the chained program stays pending
+          if !engine[d].flush_read then error "FLUSH stopped that was not for a read"; endif;
+          engine[d].busy := false;
+        elsif e.kind = OP_DONE then
+          program_resolved(d, engine[d].chain_tag, e.fail);
+          engine[d].chain := false;
+          undefine engine[d].chain_tag;
+          engine[d].busy := false;
+        else
+          error "unexpected event for FLUSH";
+        endif;
       case ERASE:
         if e.kind != OP_DONE & e.kind != ABORT_EVENT then error "unexpected event for ERASE"; endif;
         pop_other_queue(d);
@@ -888,6 +948,7 @@ begin
         undefine engine[d].active_tag;
         engine[d].data_done := false;
         engine[d].preempt := false;
+        engine[d].flush_read := false;
       endif;
     endif;
   endalias;
@@ -989,6 +1050,8 @@ begin
     engine[d].preempt := false;
     engine[d].late := false;
     engine[d].expired := false;
+    engine[d].flush_read := false;
+    engine[d].read_next := false;
     engine[d].read_open := false;
     engine[d].program_count := 0;
     engine[d].other_count := 0;
@@ -1082,6 +1145,15 @@ ruleset d: die_t do
   ==>
   begin
     push_event(OP_DONE, d, flash[d].last_fail, false, 0);
+    channel_done(d);
+  end;
+
+  -- A FLUSH only polls, so a stop leaves the die and its array program as they were
+  rule "channel stops flush"
+    flash[d].step = WAIT_FLUSH & flash[d].preempt_seen & event_count < EVENTQ
+  ==>
+  begin
+    push_event(ABORT_EVENT, d, false, false, 0);
     channel_done(d);
   end;
 
@@ -1239,6 +1311,11 @@ invariant "late count matches the late dies"
 invariant "late die keeps its read until the deadline"
   forall d: die_t do
     (engine[d].preempt & engine[d].late & !engine[d].expired) -> pf_quiesce
+  endforall;
+
+invariant "only a FLUSH for a read is stopped"
+  forall d: die_t do
+    engine[d].flush_read -> (engine[d].busy & engine[d].active_op = FLUSH & engine[d].chain)
   endforall;
 
 invariant "late die has its PROGRAM queued"

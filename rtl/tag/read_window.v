@@ -11,6 +11,7 @@ module read_window #(
     input  wire        reset,
 
     input  wire [15:0] assumed_tprog,
+    input  wire [15:0] assumed_tprog_typical,
     input  wire [15:0] assumed_tr,
     input  wire [15:0] read_slack,
 
@@ -115,6 +116,12 @@ module read_window #(
     // An early FLUSH must end, and its read start, before the next unit is due, so it never holds that unit
     wire signed [21:0] flush_margin = $signed({2'b00, due_offset(distance)}) - $signed({2'b00, need})
                                       - (done_pending ? idle_relative : now_relative);
+    // It also goes once the typical program time has passed, if the read can still start before the unit is due.
+    // It can then run on at a longer tPROG, which is why the channel ends it on preempt.
+    wire [19:0] typical_since_last = done_time[scan] + {4'd0, assumed_tprog_typical} - last_time;
+    wire signed [21:0] typical_relative = $signed({{2{typical_since_last[19]}}, typical_since_last});
+    wire        typical_pending = done_valid[scan] && typical_relative > now_relative;
+    wire signed [21:0] start_margin = $signed({2'b00, due_offset(distance)}) - $signed({2'b00, need}) - now_relative;
     // A FLUSH for a read ahead of a due unit must end, and its read start, within the slack after that unit's acceptance
     wire [19:0] idle_since_accept = done_time[scan] + {4'd0, assumed_tprog} - accept_time[scan];
     wire signed [21:0] flush_first_limit = $signed({6'd0, read_slack}) - $signed({2'b00, need})
@@ -148,7 +155,7 @@ module read_window #(
             scan             <= scan + 4'd1;
             check_die        <= scan;
             check_active     <= recording_active;
-            flush_fits       <= !flush_margin[21];
+            flush_fits       <= !flush_margin[21] || (!start_margin[21] && !typical_pending);
             flush_first_fits <= !flush_first_limit[21];
             read_fits        <= !read_margin[21];
             first_fits       <= !first_limit[21];

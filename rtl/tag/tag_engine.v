@@ -216,6 +216,7 @@ module tag_engine #(
     reg [15:0] program_head_striper;
     reg [15:0] program_single;
     reg [15:0] die_erasing;
+    reg [15:0] die_flush_read;
 
     // Delivered codewords of each die's open read, written by the job pipeline and the router
     reg [127:0] read_count;
@@ -266,6 +267,7 @@ module tag_engine #(
     // Read windows and late units
     reg  [2:0]  late_limit;
     reg  [15:0] assumed_tprog;
+    reg  [15:0] assumed_tprog_typical;
     reg  [15:0] assumed_tr;
     reg  [15:0] read_slack;
     wire [15:0] window_flush_ok;
@@ -382,6 +384,7 @@ module tag_engine #(
     reg [15:0] read_allowed;
     reg [15:0] read_held;
     reg [15:0] flush_first_now;
+    reg [15:0] flush_read_now;
 
     always @(*) begin
         for (d = 0; d < 16; d = d + 1) begin
@@ -408,6 +411,8 @@ module tag_engine #(
                 && ((other_waiting[d] && !(other_head_read[d] && !window_flush_ok[d] && !flush_first_now[d]))
                     || idle_ticks[2 * d +: 2] == 2'd2 || pf_quiesce
                     || (die_chain_index[d] && !program_pending[d]));
+            // A FLUSH that ends a chain for a READ can be stopped by preempt, except under pf_quiesce or for a journal page
+            flush_read_now[d] = other_waiting[d] && other_head_read[d] && !pf_quiesce && !die_chain_index[d];
             read_held[d] = !die_busy[d] && other_head_read[d] && !pf_quiesce && !window_pending[d]
                 && ((other_ready_base[d] && !read_allowed[d] && !program_due[d])
                     || (die_chain[d] && other_waiting[d] && !window_flush_ok[d] && !program_due[d]));
@@ -418,8 +423,10 @@ module tag_engine #(
     // A job sees it two cycles after its commit, so an issue request can be one job stale and the decide stage checks it again.
     reg [15:0] read_first;
     reg [15:0] flush_first;
+    reg [15:0] flush_read;
 
     always @(posedge clk_core) begin
+        flush_read    <= flush_read_now;
         program_ready <= program_ready_now;
         other_ready   <= other_ready_now;
         flush_wanted  <= flush_wanted_now;
@@ -449,7 +456,8 @@ module tag_engine #(
     always @(posedge clk_core) begin
         issue_request <= issue_wanted;
         done_request  <= done_wanted;
-        preempt_level <= (die_reading & ((program_ready & ~late) | late_expired))
+        // A FLUSH for a read is stopped like the read itself
+        preempt_level <= ((die_reading | (die_flush_read & ~{16{pf_quiesce}})) & ((program_ready & ~late) | late_expired))
                          | ({16{pf_quiesce}} & (die_reading | die_erasing));
         if (rst_core || flash_reset_core) begin
             issue_request <= 16'd0;
@@ -575,7 +583,10 @@ module tag_engine #(
     reg        start_flush_wanted;
     reg        start_read_first;
     reg        start_flush_first;
+    reg        start_flush_read;
     reg        snap_flush_first;
+    reg        snap_flush_read;
+    reg        snap_flushing;
     reg        snap_reading;
     reg        snap_late;
     reg        snap_other_ready;
@@ -749,6 +760,7 @@ module tag_engine #(
                 start_flush_wanted  <= flush_wanted[job_die];
                 start_read_first    <= read_first[job_die];
                 start_flush_first   <= flush_first[job_die];
+                start_flush_read    <= flush_read[job_die];
 
                 // Drop the pick if the FIFO was emptied by its reset since
                 if (job == JOB_EVENT && !event_present[event_channel])
@@ -781,6 +793,8 @@ module tag_engine #(
                 snap_program_ready <= job == JOB_ISSUE ? start_program_ready : program_ready[job_die];
                 snap_read_first    <= job == JOB_ISSUE ? start_read_first : read_first[job_die];
                 snap_flush_first   <= job == JOB_ISSUE ? start_flush_first : flush_first[job_die];
+                snap_flush_read    <= start_flush_read;
+                snap_flushing      <= die_flush_read[job_die];
                 snap_reading       <= die_reading[job_die];
                 snap_late          <= late[job_die];
                 snap_other_ready   <= job == JOB_ISSUE ? start_other_ready : other_ready[job_die];
@@ -868,10 +882,12 @@ module tag_engine #(
                                                   job_word[`SUB_CW_COUNT]};
                             act_queue         <= sub_op == PROGRAM_OP ? Q_PROGRAM : Q_OTHER;
                             // A striper unit due on a reading die waits out the read slack if the budget allows, any other program ends the read
-                            if (sub_op == PROGRAM_OP && job_owner == `OWNER_STRIPER && snap_reading && !snap_late && late_budget
+                            if (sub_op == PROGRAM_OP && job_owner == `OWNER_STRIPER && (snap_reading || snap_flushing)
+                                && !snap_late && late_budget
                                 && snap_erases_submitted == snap_erases_done && snap_program_count == 6'd0)
                                 act_late_set <= 1'b1;
-                            if (sub_op == PROGRAM_OP && job_owner != `OWNER_STRIPER && snap_late && snap_reading)
+                            if (sub_op == PROGRAM_OP && job_owner != `OWNER_STRIPER && snap_late
+                                && (snap_reading || snap_flushing))
                                 act_late_clear <= 1'b1;
                             act_queue_entry   <= {job_tag,
                                                   sub_op == PROGRAM_OP ? snap_erases_submitted : snap_programs_submitted,
@@ -953,7 +969,10 @@ module tag_engine #(
                                 end
 
                                 FLUSH_OP: begin
-                                    if (event_kind == `EVT_OP_DONE && snap_chain) begin
+                                    // A FLUSH stopped by preempt leaves the chain as it was
+                                    if (event_kind == `EVT_ABORTED && snap_chain) begin
+                                        act_clear_busy <= 1'b1;
+                                    end else if (event_kind == `EVT_OP_DONE && snap_chain) begin
                                         act_clear_busy      <= 1'b1;
                                         act_chain_clear     <= 1'b1;
                                         act_resolve_program <= 1'b1;
@@ -1242,6 +1261,7 @@ module tag_engine #(
                 die_reading[job_die]             <= act_new_op == READ_OP;
                 // A FLUSH issued for a read ahead of a due unit leaves that read to go next
                 late_read_pending[job_die]       <= act_new_op == FLUSH_OP && act_late_set;
+                die_flush_read[job_die]          <= act_new_op == FLUSH_OP && snap_flush_read;
                 die_erasing[job_die]             <= act_new_op == ERASE_OP;
                 idle_ticks[{job_die, 1'd0} +: 2] <= 2'd0;
             end
@@ -1249,7 +1269,11 @@ module tag_engine #(
                 die_busy[job_die]    <= 1'b0;
                 die_reading[job_die] <= 1'b0;
                 die_erasing[job_die] <= 1'b0;
+                die_flush_read[job_die] <= 1'b0;
             end
+            // A unit due while its die flushes for a read lets that read go first when the FLUSH ends in time
+            if (job == JOB_SUBMIT && act_late_set && snap_flushing)
+                late_read_pending[job_die] <= 1'b1;
             // Train the die after its RESET, before any other descriptor
             if (act_clear_reset) begin
                 die_need_reset[job_die] <= 1'b0;
@@ -1286,6 +1310,7 @@ module tag_engine #(
             die_busy        <= 16'd0;
             die_reading     <= 16'd0;
             die_erasing     <= 16'd0;
+            die_flush_read  <= 16'd0;
             late_read_pending <= 16'd0;
             die_need_reset  <= 16'hFFFF;
             die_need_train  <= 16'd0;
@@ -1299,6 +1324,7 @@ module tag_engine #(
             die_busy         <= 16'd0;
             die_reading      <= 16'd0;
             die_erasing      <= 16'd0;
+            die_flush_read   <= 16'd0;
             late_read_pending <= 16'd0;
             die_chain        <= 16'd0;
             die_chain_index  <= 16'd0;
@@ -1325,7 +1351,8 @@ module tag_engine #(
     // Read windows, late units and their deadlines
     read_window #(.CYCLES_PER_US(CYCLES_PER_US)) read_window (
         .clk(clk_core), .reset(rst_core || flash_reset_core),
-        .assumed_tprog(assumed_tprog), .assumed_tr(assumed_tr), .read_slack(read_slack),
+        .assumed_tprog(assumed_tprog), .assumed_tprog_typical(assumed_tprog_typical), .assumed_tr(assumed_tr),
+        .read_slack(read_slack),
         .striper_program(commit && act_accept && job == JOB_SUBMIT && job_owner == `OWNER_STRIPER
                          && act_queue == Q_PROGRAM),
         .striper_die(job_die),
@@ -1751,6 +1778,7 @@ module tag_engine #(
                 8'h28:      reg_rdata <= {16'd0, read_slack};
                 8'h2C:      reg_rdata <= {25'd0, 1'b0, lent_units, 1'b0, late_count};
                 8'h30:      reg_rdata <= deferred_count;
+                8'h34:      reg_rdata <= {16'd0, assumed_tprog_typical};
                 8'b01??_??00: reg_rdata <= die_word;
                 default:    reg_rdata <= 32'd0;
             endcase
@@ -1777,6 +1805,7 @@ module tag_engine #(
                 8'h24: assumed_tr     <= reg_wdata[15:0];
                 8'h28: read_slack     <= reg_wdata[15:0];
                 8'h30: deferred_count <= 32'd0;
+                8'h34: assumed_tprog_typical <= reg_wdata[15:0];
                 default: ;
             endcase
         end
@@ -1791,6 +1820,7 @@ module tag_engine #(
             read_limit     <= 5'd2;
             late_limit     <= 3'd4;
             assumed_tprog  <= 16'd2600;
+            assumed_tprog_typical <= 16'd1300;
             assumed_tr     <= 16'd75;
             read_slack     <= 16'd700;
             deferred_count <= 32'd0;

@@ -208,6 +208,56 @@ module trace_monitor;
     bit [15:0] read_ok_logged = '0;
     bit [15:0] first_ok_logged = '0;
 
+    int        hold_logged [16];
+    bit [7:0]  slots_logged = '0;
+    bit        owner_stall_logged = 0;
+    int        link_logged = -1;
+    initial foreach (hold_logged[d]) hold_logged[d] = -1;
+
+    // Reasons in the order the engine's issue logic applies them
+    localparam int H_NONE = 0, H_READING = 1, H_BUSY = 2, H_QUIESCE = 3, H_ORDER = 4, H_WAITING = 5,
+                   H_LIMIT = 6, H_DUE = 7, H_CHAIN_WINDOW = 8, H_CHAIN = 9, H_WINDOW = 10, H_READY = 11,
+                   H_FLUSH_DUE = 12;
+
+    function automatic string hold_name(int value);
+        string names [13] = '{"none", "reading", "busy", "quiesce", "order", "waiting", "limit", "due",
+                              "chain_window", "chain", "window", "ready", "flush_due"};
+        return names[value];
+    endfunction
+
+    function automatic int read_hold_reason(int die);
+        if (!(tb_top.dut.tag_engine.other_pending[die] && tb_top.dut.tag_engine.other_head_read[die])) return H_NONE;
+        if (tb_top.dut.tag_engine.die_reading[die]) return H_READING;
+        if (tb_top.dut.tag_engine.die_busy[die]) return H_BUSY;
+        if (tb_top.dut.tag_engine.pf_quiesce) return H_QUIESCE;
+        if (tb_top.dut.tag_engine.read_waiting[die]) return H_WAITING;
+        if (tb_top.dut.tag_engine.reads_full) return H_LIMIT;
+        if (tb_top.dut.tag_engine.die_chain[die]) begin
+            if (tb_top.dut.tag_engine.flush_first_now[die]) return H_FLUSH_DUE;
+            if (tb_top.dut.tag_engine.program_due[die]) return H_DUE;
+            if (!tb_top.dut.tag_engine.flush_wanted_now[die]) return H_CHAIN_WINDOW;
+            return H_CHAIN;
+        end
+        if (!tb_top.dut.tag_engine.other_gate[die]) return H_ORDER;
+        if (tb_top.dut.tag_engine.program_due[die] && !tb_top.dut.tag_engine.read_first_now[die]) return H_DUE;
+        if (!tb_top.dut.tag_engine.read_allowed[die]) return H_WINDOW;
+        return H_READY;
+    endfunction
+
+    // Link of the playback: sending, waiting for credit, or idle with no frame ready below or at the credit cap
+    function automatic int link_state();
+        if (tb_top.dut.playback.state == 3'd0) return 0;
+        if (tb_top.dut.playback.send_state) return 1;
+        if (tb_top.dut.playback.choice_found) return 2;
+        if (tb_top.dut.playback.credit >= tb_top.dut.playback.CREDIT_CAP && !tb_top.dut.playback.credit[35]) return 4;
+        return 3;
+    endfunction
+
+    function automatic string link_name(int value);
+        string names [5] = '{"off", "send", "credit", "starved", "starved_cap"};
+        return names[value];
+    endfunction
+
     always @(posedge tb_top.dut.clk_core) begin
         if (file != 0 && !tb_top.dut.rst_core) begin
             bit [63:0] word;
@@ -349,6 +399,30 @@ module trace_monitor;
                     emit($sformatf("buffers_low count=%0d", buffers_lowest));
                     emit($sformatf("buffers_held slots=%s", held_list()));
                 end
+            end
+
+            // Why the READ at the head of each die's other queue is not on the bus
+            for (int die = 0; die < 16; die++) begin
+                int why;
+                why = read_hold_reason(die);
+                if (why != hold_logged[die]) begin
+                    hold_logged[die] = why;
+                    emit($sformatf("hold die=%0d why=%s", die, hold_name(why)));
+                end
+            end
+
+            // Playback slots, owner back-pressure on the read path, and the link starved of frames
+            if (tb_top.dut.playback.slot_active != slots_logged) begin
+                slots_logged = tb_top.dut.playback.slot_active;
+                emit($sformatf("pb_slots count=%0d", $countones(slots_logged)));
+            end
+            if ((tb_top.dut.tag_engine.rd_valid[1] && !tb_top.dut.tag_engine.rd_ready[1]) != owner_stall_logged) begin
+                owner_stall_logged = tb_top.dut.tag_engine.rd_valid[1] && !tb_top.dut.tag_engine.rd_ready[1];
+                emit($sformatf("owner_stall level=%0d", owner_stall_logged));
+            end
+            if (link_state() != link_logged) begin
+                link_logged = link_state();
+                emit($sformatf("link mode=%s", link_name(link_logged)));
             end
 
             // Words taken with the gap flag while recording

@@ -40,6 +40,10 @@ EVENTS = {
     "fifo_peak": ("level",),
     "lost_begin": (),
     "lost_end": ("words",),
+    "hold": ("die", "why"),
+    "pb_slots": ("count",),
+    "owner_stall": ("level",),
+    "link": ("mode",),
 }
 NEEDED = ("record", "claim", "alloc", "first_cw", "fill_end", "submit", "desc", "take", "evt", "state",
           "slot_free", "free", "cpl", "buffers", "buffers_low", "buffers_held")
@@ -49,7 +53,10 @@ HOLDERS = ("prog", "read", "poll", "cmd")
 CLASSES = (("idle", "event", "p_cmd", "p_data", "p_tail", "p_fill", "p_dbsy", "p_rdy", "r_cmd", "r_data",
             "r_tr", "r_buf", "r_drain", "flush", "erase", "reset", "train")
            + tuple("p_wait_" + h for h in HOLDERS) + tuple("r_wait_" + h for h in HOLDERS))
-TEXT_FIELDS = {"op": OPS, "kind": KINDS, "class": CLASSES}
+HOLDS = ("none", "reading", "busy", "quiesce", "order", "waiting", "limit", "due", "chain_window", "chain",
+         "window", "ready", "flush_due")
+LINKS = ("off", "send", "credit", "starved", "starved_cap")
+TEXT_FIELDS = {"op": OPS, "kind": KINDS, "class": CLASSES, "why": HOLDS, "mode": LINKS}
 HEX_FIELDS = ("status", "map")
 FLOAT_FIELDS = ("time",)
 LIST_FIELDS = ("slots",)
@@ -264,6 +271,10 @@ class Trace:
         self.buffer_lows = []
         self.buffer_waits = []
         self.fifo_peak = (0, 0.0)
+        self.holds = defaultdict(lambda: Timeline("none"))
+        self.owner_stall = Timeline(0)
+        self.link = Timeline("off")
+        self.playback_slots = Timeline(0)
         self.warnings = Counter()
         self.build()
 
@@ -378,6 +389,14 @@ class Trace:
                 self.dies[fields["die"]].add(time, fields["class"])
             elif name == "preempt":
                 self.preempt[fields["die"]].add(time, fields["level"])
+            elif name == "hold":
+                self.holds[fields["die"]].add(time, fields["why"])
+            elif name == "owner_stall":
+                self.owner_stall.add(time, fields["level"])
+            elif name == "link":
+                self.link.add(time, fields["mode"])
+            elif name == "pb_slots":
+                self.playback_slots.add(time, fields["count"])
             elif name == "slot_free":
                 item = holder.pop(fields["slot"], None)
                 if isinstance(item, Unit):
@@ -975,6 +994,147 @@ def buffer_report(trace, args):
                 print("  slot %2d holds %2d buffers: owner unknown" % (slot, number))
 
 
+# Causes of a playback read's time from its submission to its completion
+READ_CAUSES = (
+    ("hold_busy", "die busy with a program or an erase"),
+    ("hold_flush", "die busy with a FLUSH"),
+    ("hold_order", "an earlier PROGRAM of the die not yet resolved"),
+    ("hold_waiting", "the previous read's data not all delivered"),
+    ("hold_limit", "READ_LIMIT dies already reading"),
+    ("hold_due", "the die's due PROGRAM goes first"),
+    ("hold_chain_window", "cache chain kept, its FLUSH held by the window"),
+    ("hold_chain", "FLUSH wanted, not yet issued"),
+    ("hold_flush_due", "FLUSH at the due time wanted, not yet issued"),
+    ("hold_window", "read window closed"),
+    ("hold_ready", "ready, job not yet issued"),
+    ("hold_other", "queued behind another op, or power fail"),
+    ("descriptor", "descriptor issued, not yet taken"),
+    ("tr", "page reads (tR) and their polls"),
+    ("bus", "own commands and codewords on the bus"),
+    ("bus_wait", "waiting for the other die's bus segments"),
+    ("buffer_owner", "read buffer full while the owner holds rd_ready low"),
+    ("buffer_decoder", "read buffer full, owner ready (decoders busy)"),
+    ("drain", "last codeword captured, buffer draining"),
+    ("event", "event on its way"),
+    ("completion", "OP_DONE or READ_PREEMPTED to the next descriptor or the completion"),
+)
+READ_CAUSE_NAMES = tuple(name for name, _ in READ_CAUSES)
+
+
+def read_breakdown(trace, read):
+    """Time of one READ from its submission to its completion, by cause."""
+    end = read.cpl if read.cpl is not None else trace.end
+    causes = Counter()
+    marks = []
+    for index, desc in enumerate(read.descs):
+        take = read.takes[index] if index < len(read.takes) else None
+        finish = read.ends[index] if index < len(read.ends) else None
+        marks.append((desc, take, finish))
+    cursor = read.submit
+    for desc, take, finish in marks + [(end, None, None)]:
+        # Held before this descriptor
+        for begin, stop, why in trace.holds[read.die].spans(cursor, min(desc, end)):
+            if why == "busy":
+                value = trace.dies[read.die].at(begin)
+                causes["hold_flush" if value == "flush" else "hold_busy"] += stop - begin
+            elif "hold_" + why in READ_CAUSE_NAMES:
+                causes["hold_" + why] += stop - begin
+            elif why == "none" and cursor > read.submit:
+                causes["completion"] += stop - begin
+            else:
+                causes["hold_other"] += stop - begin
+        if desc >= end:
+            break
+        taken = take if take is not None else end
+        causes["descriptor"] += min(taken, end) - desc
+        if take is None:
+            break
+        stop_at = min(finish if finish is not None else end, end)
+        for begin, stop, value in trace.dies[read.die].spans(take, stop_at):
+            if value == "r_tr":
+                causes["tr"] += stop - begin
+            elif value in ("r_data", "r_cmd"):
+                causes["bus"] += stop - begin
+            elif value.startswith("r_wait_"):
+                causes["bus_wait"] += stop - begin
+            elif value == "r_buf":
+                for piece_begin, piece_end, level in trace.owner_stall.spans(begin, stop):
+                    causes["buffer_owner" if level else "buffer_decoder"] += piece_end - piece_begin
+            elif value == "r_drain":
+                causes["drain"] += stop - begin
+            else:
+                causes["event"] += stop - begin
+        cursor = stop_at
+    return causes
+
+
+def playback_report(trace, args):
+    print()
+    reads = [read for read in trace.reads if read.owner == 1]
+    if not trace.link.times:
+        print("(k) No link events in the trace, so the playback is not broken down")
+        return
+    start = next((time for time, mode in zip(trace.link.times, trace.link.values) if mode != "off"), None)
+    finish = max(time for time, mode in zip(trace.link.times, trace.link.values) if mode != "off")
+    finish = trace.end if trace.link.at(trace.end) != "off" else next(
+        (time for time, mode in zip(trace.link.times, trace.link.values) if time > start and mode == "off"), trace.end)
+    during = [record for record in trace.records if record[1] is not None and record[0] < finish]
+    windows = [("whole playback", start, finish)]
+    if len(trace.records) >= 2:
+        second = trace.records[1]
+        windows.append(("during the second recording", max(start, second[0]),
+                        min(finish, second[1] if second[1] is not None else trace.end)))
+    print("(k) Playback link and reads")
+    for title, begin, stop in windows:
+        if stop <= begin:
+            continue
+        link = Counter()
+        for piece_begin, piece_end, mode in trace.link.spans(begin, stop):
+            link[mode] += piece_end - piece_begin
+        slots = Counter()
+        for piece_begin, piece_end, count in trace.playback_slots.spans(begin, stop):
+            slots[count] += piece_end - piece_begin
+        stall = sum(piece_end - piece_begin for piece_begin, piece_end, level in trace.owner_stall.spans(begin, stop)
+                    if level)
+        length = stop - begin
+        print("%s, %.3f to %.3f ms: link " % (title, begin / 1e6, stop / 1e6) + ", ".join(
+            "%s %.1f%%" % (mode, 100.0 * link[mode] / length) for mode in LINKS if link[mode]))
+        print("  playback slots in flight: " + ", ".join(
+            "%d for %.1f%%" % (count, 100.0 * slots[count] / length) for count in sorted(slots)))
+        print("  owner holds rd_ready low with a codeword waiting %.1f%% of the time" % (100.0 * stall / length))
+        reading = Counter()
+        for die in range(16):
+            for piece_begin, piece_end, why in trace.holds[die].spans(begin, stop):
+                reading[why] += piece_end - piece_begin
+        print("  dies with a READ at the head of the queue, summed over dies (die-ms): " + ", ".join(
+            "%s %.2f" % (why, reading[why] / 1e6) for why in HOLDS if why != "none" and reading[why]))
+    # Reads submitted before the last recording closed, and all of them
+    closed = max([record[1] if record[1] is not None else trace.end for record in trace.records] or [trace.end])
+    groups = [("submitted before the last recording closed", [read for read in reads if read.submit < closed]),
+              ("all", reads)]
+    for title, group in groups:
+        if not group:
+            continue
+        print()
+        print("Playback reads from submission to completion, %s: %d reads (%d not complete), us per read"
+              % (title, len(group), sum(read.cpl is None for read in group)))
+        totals = Counter()
+        per_read = []
+        for read in group:
+            causes = read_breakdown(trace, read)
+            per_read.append(causes)
+            totals.update(causes)
+        overall = sum(totals.values())
+        print("%-18s %9s %9s %7s  %s" % ("cause", "mean_us", "max_us", "share", "meaning"))
+        for name, meaning in READ_CAUSES:
+            values = [causes[name] for causes in per_read]
+            if not any(values):
+                continue
+            print("%-18s %9.1f %9.1f %6.1f%%  %s" % (name, us(sum(values) / len(values)), us(max(values)),
+                                                     100.0 * totals[name] / overall if overall else 0.0, meaning))
+        print("%-18s %9.1f" % ("total", us(overall / len(group))))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Break slot holds and reads of a trace down into their causes")
     parser.add_argument("trace")
@@ -996,6 +1156,7 @@ def main():
     report(trace, args)
     delay_report(trace, args)
     buffer_report(trace, args)
+    playback_report(trace, args)
     return 0
 
 

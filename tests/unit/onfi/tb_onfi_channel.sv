@@ -651,6 +651,29 @@ module tb_onfi_channel;
             check(die0.page_programmed(14, 0) && die0.page_programmed(15, 0), "erase abort: the erase did not complete");
             flush(1'b0, 14, "erase abort", sr);
 
+            // Stop a FLUSH with preempt while the array still programs, then continue the cache chain
+            $display("flush preempt: die 1 FLUSH stopped during the array program, then a second cache program");
+            resets1 = die1.resets;
+            program_unit(1'b1, 25, 10, 0, 1, 1, "flush preempt first", sr);
+            send(`OP_FLUSH, 1'b1, 5'd26, 11'd0, 9'd0, 3'd0, 6'd0, 7'd0);
+            repeat (240) @(posedge clk);
+            check(!die1.ardy && dut.step[1] == 5'd5, "flush preempt: the FLUSH polls while the array programs");
+            @(negedge clk) preempt[1] = 1'b1;
+            preempt_time = $realtime;
+            wait_event(`EVT_ABORTED, 1'b1, 26, 20.0, status_byte, next_cw, found);
+            @(negedge clk) preempt[1] = 1'b0;
+            check(found && event_time - preempt_time <= 1000.0,
+                  found ? $sformatf("flush preempt: ABORTED %0.1f ns after preempt, bound 1000 ns", event_time - preempt_time)
+                        : "flush preempt: ABORTED within 20 us of preempt");
+            check(found && !die1.ardy, "flush preempt: the FLUSH ended before ARDY");
+            check(die1.resets == resets1, "flush preempt: no FFh sent to the die");
+            program_unit(1'b1, 27, 10, 1, 2, 2, "flush preempt second", sr);
+            check(!sr[`SR_FAILC], $sformatf("flush preempt: RDY status %02xh shows the first program passed", sr));
+            flush(1'b1, 28, "flush preempt", sr);
+            check(!sr[`SR_FAIL], "flush preempt: FLUSH shows the second program passed");
+            check_pages(1'b1, 10, 0, 1, "flush preempt first");
+            check_pages(1'b1, 10, 1, 2, "flush preempt second");
+
             // Write protect
             $display("protect: PROGRAM and ERASE under write protect");
             programs1 = die1.programs;

@@ -7,7 +7,7 @@ module tb_read_window;
     logic clk = 0, reset = 1;
     always #5 clk = ~clk;
 
-    logic [15:0] tprog = 16'd100, tr = 16'd10, slack = 16'd50;
+    logic [15:0] tprog = 16'd100, typical = 16'd1000, tr = 16'd10, slack = 16'd50;
     logic        striper_program = 0, program_done = 0, late_set = 0, late_from_accept = 0, late_clear = 0;
     logic [3:0]  striper_die = 0, program_done_die = 0, late_set_die = 0, late_clear_die = 0;
     wire  [15:0] flush_ok, flush_first_ok, read_ok, first_ok, late, late_expired;
@@ -16,7 +16,7 @@ module tb_read_window;
 
     read_window #(.CYCLES_PER_US(4)) dut (
         .clk(clk), .reset(reset),
-        .assumed_tprog(tprog), .assumed_tr(tr), .read_slack(slack),
+        .assumed_tprog(tprog), .assumed_tprog_typical(typical), .assumed_tr(tr), .read_slack(slack),
         .striper_program(striper_program), .striper_die(striper_die),
         .program_done(program_done), .program_done_die(program_done_die),
         .late_set(late_set), .late_from_accept(late_from_accept), .late_set_die(late_set_die),
@@ -92,6 +92,25 @@ module tb_read_window;
         wait_us(110);
         settle();
         check(!read_ok[4], "read window of die 4 has closed by now");
+
+        // Early flush at the typical end while the read can still start before the unit is due (145 us)
+        $display("read_window: flush at the typical program time");
+        tprog = 16'd300;
+        typical = 16'd60;
+        pulse_striper(4'd3);
+        settle();
+        pulse_done(4'd4);
+        wait_us(40);
+        settle();
+        check(!flush_ok[4], "flush waits for the typical end 60 us after the program done");
+        wait_us(25);
+        settle();
+        check(flush_ok[4], "flush goes once the typical end has passed");
+        wait_us(60);
+        settle();
+        check(!flush_ok[4], "flush does not go once the read cannot start before the unit is due");
+        tprog = 16'd100;
+        typical = 16'd1000;
 
         // A read ahead of a queued program, and the late deadline
         $display("read_window: read first and late deadline");

@@ -20,7 +20,8 @@ module tb_tag_windows;
     // Register addresses
     localparam logic [15:0] REG_STALE = 16'h0304, REG_READ_LIMIT = 16'h0314, REG_LATE_LIMIT = 16'h031C,
                             REG_TPROG = 16'h0320, REG_TR = 16'h0324, REG_SLACK = 16'h0328,
-                            REG_LATE_UNITS = 16'h032C, REG_DEFERRED = 16'h0330, REG_DIE_STATE = 16'h0340;
+                            REG_LATE_UNITS = 16'h032C, REG_DEFERRED = 16'h0330, REG_TYPICAL = 16'h0334,
+                            REG_DIE_STATE = 16'h0340;
 
     // Clocks and resets
     logic clk_core = 1'b0;
@@ -468,8 +469,10 @@ module tb_tag_windows;
         expect_reg(REG_LATE_UNITS, 32'h77, 32'((lent << 4) | late));
     endtask
 
+    // The typical program time is set to the longest, which leaves rule 1 to the predicted end of the array program
     task automatic setup(input int tprog, input int tr, input int slack);
         reg_store(REG_TPROG, tprog);
+        reg_store(REG_TYPICAL, tprog);
         reg_store(REG_TR, tr);
         reg_store(REG_SLACK, slack);
         reg_store(REG_READ_LIMIT, 8);
@@ -495,6 +498,7 @@ module tb_tag_windows;
     bit   hold_data[16];
     bit   hold_done[16];
     bit   early_preempt[16];
+    int   flush_stops[16];
     logic [31:0] event_queue[8][$];
     logic [33:0] decoded_queue[$];
     logic [15:0] die_busy_flag = 16'd0;
@@ -606,6 +610,16 @@ module tb_tag_windows;
                         `OP_ERASE:
                             if (stop) begin
                                 send(`EVT_ABORTED, d, 8'h60, 0);
+                                dies[d].busy = 1'b0;
+                            end else if (due) begin
+                                send(`EVT_OP_DONE, d, 8'h60, 0);
+                                dies[d].busy = 1'b0;
+                            end
+                        // A FLUSH ends with ABORTED on preempt, before or after its array time
+                        `OP_FLUSH:
+                            if (stop) begin
+                                send(`EVT_ABORTED, d, 8'h40, 0);
+                                flush_stops[d]++;
                                 dies[d].busy = 1'b0;
                             end else if (due) begin
                                 send(`EVT_OP_DONE, d, 8'h60, 0);
@@ -821,6 +835,7 @@ module tb_tag_windows;
             limit[d] = us_of(last) + k[d] * UNIT_US - NEED - us_of(done_time[d]);
         note($sformatf("ASSUMED_TPROG limits: die 12 %0.1f, die 15 %0.1f us", limit[12], limit[15]));
         reg_store(REG_TPROG, int'(limit[15]) + 5);
+        reg_store(REG_TYPICAL, int'(limit[15]) + 5);
         reg_store(REG_DEFERRED, 0);
         m = desc_log.size();
         submit_read(15, 8, 0, 2, t);
@@ -831,6 +846,7 @@ module tb_tag_windows;
         expect_reg(REG_DIE_STATE + 16'(4 * 15), 32'h2000, 32'h2000);
         expect_deferred(1'b1);
         reg_store(REG_TPROG, int'(limit[15]) - 5);
+        reg_store(REG_TYPICAL, int'(limit[15]) - 5);
         expect_read_issued(15, 8, m, 10, 1'b1, issued);
 
         // Rule 2 a few microseconds each side of the limit
@@ -2080,13 +2096,18 @@ module tb_tag_windows;
             check(p >= 0 && desc_log[p].op == `OP_PROGRAM && desc_log[p].tag == 1,
                   $sformatf("die %0d: PROGRAM not the next descriptor after READ_PREEMPTED", die));
         end else begin
+            // The deadline stops the FLUSH, so the unit waits no longer than READ_SLACK
             p = n;
+            expect_preempt_between(die, accepted, SLACK - 5, SLACK + 5);
+            check(flush_stops[die] == 1, $sformatf("die %0d: FLUSH not ended by preempt at the deadline", die));
             if (desc_log[n].op != `OP_PROGRAM)
-                fail($sformatf("die %0d: %s issued after a FLUSH that ended past the deadline, expected the PROGRAM",
+                fail($sformatf("die %0d: %s issued after a FLUSH stopped at the deadline, expected the PROGRAM",
                                die, op_name(desc_log[n].op)));
+            else if (desc_log[n].t > accepted + cyc(SLACK + 10))
+                fail($sformatf("die %0d: PROGRAM issued %0.1f us after the deadline", die,
+                               us_of(desc_log[n].t - accepted) - SLACK));
             else note($sformatf("die %0d: PROGRAM issued %0.1f us after the deadline", die,
                                 us_of(desc_log[n].t - accepted) - SLACK));
-            check(preempt_rise(die, accepted) < 0, $sformatf("die %0d: preempt rose with no READ running", die));
         end
 
         // Late until the unit's DATA_DONE
@@ -2115,6 +2136,203 @@ module tb_tag_windows;
         due_flush_run(1, 100, 100, 1'b1, 1'b1, 50);
     endtask
 
+    // A READ behind the cache chain at maximum ASSUMED_TPROG, with ASSUMED_TPROG_TYPICAL putting the typical end of
+    // the array program lead_us plus the read's start before the die's unit is due
+    longint typical_end;
+
+    task automatic typical_read_scene(input int die, input real lead_us, input int count,
+                                      output longint due, output int from_desc);
+        localparam int NEED = 75 + 60;
+        int previous = (die + 15) % 16;
+        longint t, pdone;
+        int m, e, typical;
+        m = evt_log.size();
+        submit_program(0, die, 0, die, t);
+        await_evt(die, `EVT_OP_DONE, m, 60, e);
+        check(e >= 0, $sformatf("die %0d: first unit has no OP_DONE", die));
+        pdone = e < 0 ? now : evt_log[e].t;
+        wait_us(10);
+        submit_program(0, previous, 0, previous, t);
+        due = t + cyc(UNIT_US);
+        typical = int'(us_of(due - pdone) - NEED - lead_us);
+        typical_end = pdone + cyc(typical);
+        reg_store(REG_TPROG, 2600);
+        reg_store(REG_TYPICAL, typical);
+        from_desc = desc_log.size();
+        submit_read(die, 8, 0, count, t);
+        note($sformatf("die %0d: READ queued with ASSUMED_TPROG_TYPICAL %0d, typical end %0.0f us before the due time",
+                       die, typical, us_of(due - typical_end)));
+    endtask
+
+    // Wait for the scene's FLUSH and check that it went at the typical end
+    task automatic expect_typical_flush(input int die, input longint due, input int from_desc, output int f);
+        await_desc(die, `OP_FLUSH, -1, from_desc, us_of(due - now) + 20, f);
+        if (f < 0) fail($sformatf("die %0d: no FLUSH for the waiting READ", die));
+        else if (desc_log[f].t < typical_end - cyc(1) || desc_log[f].t > typical_end + cyc(6))
+            fail($sformatf("die %0d: FLUSH issued %0.1f us after the typical end, expected 0 to 6 us", die,
+                           us_of(desc_log[f].t - typical_end)));
+        else note($sformatf("die %0d: FLUSH issued %0.1f us after the typical end, %0.1f us before the due time", die,
+                            us_of(desc_log[f].t - typical_end), us_of(due - desc_log[f].t)));
+    endtask
+
+    task automatic finish_typical(input int die);
+        reg_store(REG_TYPICAL, 1300);
+        finish_read(die);
+    endtask
+
+    // The FLUSH ends at ARDY in the typical gap and the READ starts before the unit is due
+    task automatic test_early_flush_typical();
+        longint due, accepted;
+        int from_desc, f, r;
+        setup(2600, 75, 700);
+        short_us = 2.0;
+        typical_read_scene(4, 40, 8, due, from_desc);
+        expect_typical_flush(4, due, from_desc, f);
+        await_desc(4, `OP_READ, 8, from_desc, us_of(due - now) + 20, r);
+        check(r >= 0 && r > f, "die 4: READ not issued after its FLUSH");
+        if (r >= 0)
+            check(desc_log[r].t < due, $sformatf("die 4: READ issued %0.1f us after its unit was due",
+                                                 us_of(desc_log[r].t - due)));
+        check(flush_stops[4] == 0, "die 4: FLUSH stopped although no unit was due");
+        wait_until(due);
+        submit_program(0, 4, 1, 5, accepted);
+        finish_typical(4);
+    endtask
+
+    // At maximum tPROG the early FLUSH runs past the due time, the unit is late and the READ still goes first
+    task automatic test_early_flush_late();
+        localparam int SLACK = 700;
+        longint due, accepted, rise;
+        int from_desc, f, n, e, p, me, data_done;
+        setup(2600, 75, SLACK);
+        typical_read_scene(7, 40, 40, due, from_desc);
+        short_us = 40 + 135 + 100;
+        expect_typical_flush(7, due, from_desc, f);
+        me = evt_log.size();
+        wait_until(due);
+        submit_program(0, 7, 1, 8, accepted);
+        wait_us(3);
+        expect_late(7, 1'b1);
+        expect_late_units(1, 0);
+        await_desc(7, -1, -1, f + 1, 150, n);
+        if (n < 0) fail("die 7: nothing issued after the FLUSH");
+        else if (desc_log[n].op != `OP_READ)
+            fail($sformatf("die 7: %s issued after the FLUSH, expected the READ", op_name(desc_log[n].op)));
+        else note($sformatf("die 7: READ issued %0.1f us after the unit's acceptance", us_of(desc_log[n].t - accepted)));
+        check(flush_stops[7] == 0, "die 7: FLUSH stopped within the read slack");
+        check(find_cpl(7, 0, 0) >= 0, "die 7: FLUSH did not complete the chained unit");
+        wait_until(accepted + cyc(SLACK - 5));
+        rise = preempt_rise(7, accepted);
+        check(rise < 0, $sformatf("die 7: preempt rose %0.1f us after the unit's acceptance", us_of(rise - accepted)));
+        expect_preempt_between(7, accepted, SLACK - 5, SLACK + 5);
+        await_evt(7, `EVT_READ_PREEMPTED, me, 40, e);
+        check(e >= 0, "die 7: READ not preempted at the deadline");
+        await_desc(7, -1, -1, n + 1, 20, p);
+        check(p >= 0 && desc_log[p].op == `OP_PROGRAM && desc_log[p].tag == 1,
+              "die 7: PROGRAM not the next descriptor after READ_PREEMPTED");
+        await_evt(7, `EVT_DATA_DONE, me, 100, data_done);
+        check(data_done >= 0, "die 7: no DATA_DONE for the late unit");
+        wait_us(3);
+        expect_late(7, 1'b0);
+        finish_typical(7);
+    endtask
+
+    // With the late budget spent, the unit stops the early FLUSH at once and the chain goes on with the unit
+    task automatic test_early_flush_preempt();
+        longint due, accepted, rise, t;
+        int from_desc, f, n, me, c, e, k;
+        logic [31:0] stale;
+        bit acked;
+        setup(2600, 75, 700);
+        reg_store(REG_LATE_LIMIT, 1);
+        lent_units = 2'd1;
+        typical_read_scene(10, 40, 8, due, from_desc);
+        short_us = 500;
+        expect_typical_flush(10, due, from_desc, f);
+        me = evt_log.size();
+        c = cpl_log.size();
+        wait_until(due);
+        submit_program(0, 10, 1, 11, accepted);
+        expect_preempt_between(10, accepted, 0, 6);
+        await_evt(10, `EVT_ABORTED, me, 20, e);
+        check(e >= 0 && flush_stops[10] == 1, "die 10: FLUSH not ended by preempt");
+        await_desc(10, -1, -1, f + 1, 20, n);
+        if (n < 0 || desc_log[n].op != `OP_PROGRAM || desc_log[n].tag != 1)
+            fail("die 10: the unit's PROGRAM is not the next descriptor after the stopped FLUSH");
+        else note($sformatf("die 10: PROGRAM issued %0.1f us after the unit's acceptance", us_of(desc_log[n].t - accepted)));
+        expect_late(10, 1'b0);
+        expect_late_units(0, 1);
+
+        // The chained unit stays pending until the next PROGRAM's OP_DONE carries its result
+        await_evt(10, `EVT_OP_DONE, e + 1, 60, k);
+        check(k >= 0, "die 10: the unit's PROGRAM has no OP_DONE");
+        if (k >= 0) begin
+            automatic int early = find_cpl(10, 0, c);
+            check(early < 0 || cpl_log[early].t > evt_log[k].t, "die 10: chained unit completed by the stopped FLUSH");
+        end
+        expect_cpl(10, 0, c, `CPL_OK, 20);
+        reg_read(REG_STALE, stale, acked);
+        check(acked && stale == 0, $sformatf("die 10: %0d stale events", stale));
+        lent_units = 2'd0;
+        reg_store(REG_LATE_LIMIT, 4);
+        finish_typical(10);
+    endtask
+
+    // Under pf_quiesce an early FLUSH runs to its end and gives the chained unit its result before the index page
+    task automatic test_early_flush_quiesce();
+        longint due, accepted, rise;
+        int from_desc, f, n, me, c, k;
+        setup(2600, 75, 700);
+        typical_read_scene(13, 40, 8, due, from_desc);
+        short_us = 300;
+        expect_typical_flush(13, due, from_desc, f);
+        wait_us(10);
+        c = cpl_log.size();
+        pf_quiesce = 1'b1;
+        submit_program(2, 13, 16, 14, accepted);
+        await_desc(13, -1, -1, f + 1, 400, n);
+        rise = preempt_rise(13, accepted);
+        check(rise < 0, $sformatf("die 13: preempt rose %0.1f us after the index PROGRAM under pf_quiesce",
+                                  us_of(rise - accepted)));
+        check(flush_stops[13] == 0, "die 13: FLUSH stopped under pf_quiesce");
+        k = find_cpl(13, 0, c);
+        check(k >= 0, "die 13: FLUSH did not complete the chained unit");
+        if (n < 0 || desc_log[n].op != `OP_PROGRAM || desc_log[n].tag != 16)
+            fail("die 13: the index PROGRAM is not the next descriptor after the FLUSH");
+        else if (k >= 0) check(cpl_log[k].t <= desc_log[n].t, "die 13: index PROGRAM issued before the chained result");
+        expect_cpl(13, 16, c, `CPL_OK, 400);
+        pf_quiesce = 1'b0;
+        finish_typical(13);
+    endtask
+
+    // A flash reset during an early FLUSH keeps the chained unit, whose FLUSH after the RESET gives its result
+    task automatic test_early_flush_reset();
+        longint due, t, issued;
+        int from_desc, f, m, c;
+        setup(2600, 75, 700);
+        typical_read_scene(2, 40, 8, due, from_desc);
+        short_us = 400;
+        expect_typical_flush(2, due, from_desc, f);
+        wait_us(10);
+        m = desc_log.size();
+        c = cpl_log.size();
+        rst_flash = 1'b1;
+        cycles(8);
+        rst_flash = 1'b0;
+        short_us = 2.0;
+        note("flash reset during the FLUSH");
+        await_training(m, 200);
+        expect_cpl(2, 8, c, `CPL_ABORTED, 10);
+        check(find_cpl(2, 0, c) < 0, "die 2: chained unit completed by the flash reset");
+        reg_store(REG_TYPICAL, 1300);
+        reg_store(REG_TPROG, 300);
+        m = desc_log.size();
+        submit_read(2, 9, 0, 4, t);
+        expect_read_issued(2, 9, m, 4000, 1'b1, issued);
+        expect_cpl(2, 0, c, `CPL_OK, 10);
+        expect_read_done(2, 9, 2000);
+    endtask
+
     // ------------------------------------------------------------------
     // Run one case
 
@@ -2124,6 +2342,7 @@ module tb_tag_windows;
             hold_data[d] = 1'b0;
             hold_done[d] = 1'b0;
             early_preempt[d] = 1'b0;
+            flush_stops[d] = 0;
         end
         cycles(10);
         rst_flash = 1'b0;
@@ -2159,6 +2378,11 @@ module tb_tag_windows;
             "index_then_striper":        test_index_then_striper();
             "early_flush_due":           test_early_flush_due();
             "flush_at_due":              test_flush_at_due();
+            "early_flush_typical":       test_early_flush_typical();
+            "early_flush_late":          test_early_flush_late();
+            "early_flush_preempt":       test_early_flush_preempt();
+            "early_flush_quiesce":       test_early_flush_quiesce();
+            "early_flush_reset":         test_early_flush_reset();
             default: fail({"unknown case ", test_name});
         endcase
         cycles(20);
