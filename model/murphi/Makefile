@@ -24,7 +24,11 @@ messages_flash_reset_SIZE := -e 's/^  ERASES0: .*/  ERASES0: 0;/' -e 's/^  READS
   -e 's/^  READS1: .*/  READS1: 0;/' -e 's/^  CORE_RESETS: .*/  CORE_RESETS: 0;/' \
   -e 's/^  POWER_FAILS: .*/  POWER_FAILS: 0;/' -e 's/^  LENT_MAX: .*/  LENT_MAX: 0;/'
 
-MODELS := $(MESSAGE_MODELS) tag_cycles
+# Cycle model sizes: one program tag, and two program tags so that a PROGRAM can arrive while a FLUSH runs
+tag_cycles_flush_SIZE := -e 's/^  TAGS: .*/  TAGS: 3;/' -e 's/^  PROGRAMS: .*/  PROGRAMS: 2;/' \
+  -e 's/^  READS: .*/  READS: 1;/' -e 's/^  LENT_MAX: .*/  LENT_MAX: 0;/'
+
+MODELS := $(MESSAGE_MODELS) tag_cycles tag_cycles_flush
 
 .PHONY: model clean
 model: $(addprefix $(BUILD)/,$(addsuffix .ok,$(MODELS)))
@@ -36,6 +40,10 @@ $(BUILD)/%.m: tag_messages.m
 $(BUILD)/tag_cycles.m: tag_cycles.m
 	mkdir -p $(BUILD)
 	cp $< $@
+
+$(BUILD)/tag_cycles_flush.m: tag_cycles.m
+	mkdir -p $(BUILD)
+	sed $(tag_cycles_flush_SIZE) $< > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --deadlock-detection off --threads $(THREADS) --output $@ $<
@@ -75,7 +83,7 @@ flush_stop_any_SIZE := $(messages_one_die_SIZE) -e 's/(engine\[d\].active_op = F
 CYCLE_FAULTS := cycle_expired_kept cycle_resume_dropped cycle_flush_stop_any
 cycle_expired_kept_SIZE := -e '/^procedure [a-z]*_late/,/^end;/{/late_expired := false;/d}'
 cycle_resume_dropped_SIZE := -e 's/assert e.next >= job_context.first/assert e.next > job_context.first/'
-cycle_flush_stop_any_SIZE := -e 's/die_preempt := die_busy \& (die_op = READ | (die_op = FLUSH \& die_flush_read))/die_preempt := die_busy \& (die_op = READ | die_op = FLUSH)/'
+cycle_flush_stop_any_SIZE := $(tag_cycles_flush_SIZE) -e 's/die_preempt := die_busy \& (die_op = READ | (die_op = FLUSH \& die_flush_read))/die_preempt := die_busy \& (die_op = READ | die_op = FLUSH)/'
 
 .PHONY: faults
 faults: $(addprefix $(BUILD)/fault_,$(addsuffix .caught,$(FAULTS) $(CYCLE_FAULTS)))

@@ -265,17 +265,17 @@ begin
 end;
 
 -- One core clock. The parameters are this cycle's inputs: a submission from
--- either owner, an accepted completion, a routed codeword and a flash reset
+-- an owner (tag 1 reads, every other tag programs), an accepted completion, a routed codeword and a flash reset
 -- edge. Every register takes its next value from this cycle's old values.
 -- The last four inputs are a lend (1) or return (2) of a journal slot, the
 -- deadline of the late die passing, the window scan reaching the die and the
 -- die's read-first window being open.
-ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
+ruleset submit: 0..TAGS; accept: 0..TAGS; route: boolean; reset_edge: boolean;
         lend: 0..2; deadline: boolean; scan: boolean; window: boolean do
   rule "core clock"
     (submit = 0 | (stage = 0 & !flash_reset_sync & !reset_edge & !(read_waiting & read_complete)
                    & event_count = 0))
-    & (submit = 0 | (submit = 1 & programs_left > 0 & !owner_waiting[0] & !busy_mask[0])
+    & (submit = 0 | (submit != 2 & programs_left > 0 & !owner_waiting[submit-1] & !busy_mask[submit-1])
                 | (submit = 2 & reads_left > 0 & !owner_waiting[1] & !busy_mask[1]
                    & programs_left < PROGRAMS))
     & (accept = 0 | present_valid[accept-1])
@@ -410,7 +410,7 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
         elsif submit > 0 then
           started := SUBMIT;
           job_tag := submit - 1;
-          if submit = 1 then job_op := PROGRAM; else job_op := READ; endif;
+          if submit != 2 then job_op := PROGRAM; else job_op := READ; endif;
         elsif issue_wanted() then
           started := ISSUE;
         endif;
@@ -498,7 +498,9 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
             if job_late then set_late(); endif;
             if job_op = PROGRAM then
               clear_late();
-              if program_count > 1 then program_queue[0] := program_queue[1]; endif;
+              for i: 0..TAGS-2 do
+                if i + 1 < program_count then program_queue[i] := program_queue[i+1]; endif;
+              endfor;
               undefine program_queue[program_count-1];
               program_count := program_count - 1;
             endif;
@@ -601,7 +603,7 @@ ruleset submit: 0..2; accept: 0..2; route: boolean; reset_edge: boolean;
     if submit > 0 then
       t := submit - 1;
       owner_waiting[t] := true;
-      if submit = 1 then
+      if submit != 2 then
         owner_op[t] := PROGRAM;
         programs_left := programs_left - 1;
       else

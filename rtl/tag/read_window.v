@@ -83,54 +83,110 @@ module read_window #(
     // Scan one die per cycle
     reg  [3:0]  scan;
     wire [3:0]  distance = scan - last_die - 4'd1;
-    wire [19:0] need = {4'd0, assumed_tr} + 4 * CODEWORD_TIME_US;
 
-    // Offset of the die's next due time from the last striper program, built from shifts of the unit time
+    // Offset of the die's next due time from the last striper program, one to sixteen unit times, as a table
     function [19:0] due_offset;
         input [3:0] ahead_minus_one;
-        reg   [4:0] units;
         begin
-            units      = {1'b0, ahead_minus_one} + 5'd1;
-            due_offset = 20'd0;
-            if (units[0]) due_offset = due_offset + UNIT_TIME_US;
-            if (units[1]) due_offset = due_offset + (UNIT_TIME_US << 1);
-            if (units[2]) due_offset = due_offset + (UNIT_TIME_US << 2);
-            if (units[3]) due_offset = due_offset + (UNIT_TIME_US << 3);
-            if (units[4]) due_offset = due_offset + (UNIT_TIME_US << 4);
+            case (ahead_minus_one)
+                4'd0:    due_offset = UNIT_TIME_US;
+                4'd1:    due_offset = 2 * UNIT_TIME_US;
+                4'd2:    due_offset = 3 * UNIT_TIME_US;
+                4'd3:    due_offset = 4 * UNIT_TIME_US;
+                4'd4:    due_offset = 5 * UNIT_TIME_US;
+                4'd5:    due_offset = 6 * UNIT_TIME_US;
+                4'd6:    due_offset = 7 * UNIT_TIME_US;
+                4'd7:    due_offset = 8 * UNIT_TIME_US;
+                4'd8:    due_offset = 9 * UNIT_TIME_US;
+                4'd9:    due_offset = 10 * UNIT_TIME_US;
+                4'd10:   due_offset = 11 * UNIT_TIME_US;
+                4'd11:   due_offset = 12 * UNIT_TIME_US;
+                4'd12:   due_offset = 13 * UNIT_TIME_US;
+                4'd13:   due_offset = 14 * UNIT_TIME_US;
+                4'd14:   due_offset = 15 * UNIT_TIME_US;
+                default: due_offset = 16 * UNIT_TIME_US;
+            endcase
         end
     endfunction
 
-    // Times relative to the last striper program or to now, as signed values
+    function signed [21:0] widen;
+        input [19:0] value;
+        begin
+            widen = $signed({{2{value[19]}}, value});
+        end
+    endfunction
+
+    // Time a read needs to start, and the slack left after it, from the registers
+    reg  [19:0] need;
+    reg  signed [21:0] slack_need;
+
+    always @(posedge clk) begin
+        need       <= {4'd0, assumed_tr} + 4 * CODEWORD_TIME_US;
+        slack_need <= $signed({6'd0, read_slack}) - $signed({6'd0, assumed_tr}) - 4 * CODEWORD_TIME_US;
+    end
+
+    // Stage 1: the scanned die's times, relative to the last striper program or to now
+    wire [19:0] due_need = due_offset(distance) - need;
     wire [19:0] idle_since_last = done_time[scan] + {4'd0, assumed_tprog} - last_time;
-    wire [19:0] since_accept = now - accept_time[scan];
-    wire [19:0] since_done = now - done_time[scan];
+    wire [19:0] typical_since_last = done_time[scan] + {4'd0, assumed_tprog_typical} - last_time;
+    wire [19:0] idle_since_accept = done_time[scan] + {4'd0, assumed_tprog} - accept_time[scan];
+
+    reg  [3:0]  sample_die;
+    reg         sample_active;
+    reg         sample_done_valid;
+    reg         sample_late;
+    reg  signed [21:0] sample_due_need;
+    reg  signed [21:0] sample_limit;
+    reg  signed [21:0] sample_now;
+    reg  signed [21:0] sample_idle;
+    reg  signed [21:0] sample_typical;
+    reg  signed [21:0] sample_accept;
+    reg  signed [21:0] sample_idle_accept;
+    reg  [19:0] sample_since_done;
+    reg  [19:0] sample_past_deadline;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            scan          <= 4'd0;
+            sample_die    <= 4'd0;
+            sample_active <= 1'b0;
+            sample_late   <= 1'b0;
+        end else begin
+            scan                 <= scan + 4'd1;
+            sample_die           <= scan;
+            sample_active        <= recording_active;
+            sample_done_valid    <= done_valid[scan];
+            sample_late          <= late[scan];
+            sample_due_need      <= widen(due_need);
+            sample_limit         <= widen(due_need) + $signed({6'd0, read_slack});
+            sample_now           <= widen(since_last);
+            sample_idle          <= widen(idle_since_last);
+            sample_typical       <= widen(typical_since_last);
+            sample_accept        <= widen(now - accept_time[scan]);
+            sample_idle_accept   <= widen(idle_since_accept);
+            sample_since_done    <= now - done_time[scan];
+            sample_past_deadline <= now - deadline[scan];
+        end
+    end
+
+    // Stage 2: whether each read fits, from margins that are negative when it does not
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [19:0] past_deadline = now - deadline[scan];
-    wire signed [21:0] limit = $signed({2'b00, due_offset(distance)}) + $signed({6'd0, read_slack})
-                               - $signed({2'b00, need});
-    wire signed [21:0] now_relative = $signed({{2{since_last[19]}}, since_last});
-    wire signed [21:0] idle_relative = $signed({{2{idle_since_last[19]}}, idle_since_last});
-    wire        done_pending = done_valid[scan] && idle_relative > now_relative;
-    wire signed [21:0] first_limit = $signed({6'd0, read_slack}) - $signed({2'b00, need})
-                                     - $signed({{2{since_accept[19]}}, since_accept});
+    wire        done_pending = sample_done_valid && sample_idle > sample_now;
+    wire        typical_pending = sample_done_valid && sample_typical > sample_now;
+    wire signed [21:0] read_margin = sample_limit - sample_now;
+    wire signed [21:0] first_limit = slack_need - sample_accept;
     // An early FLUSH must end, and its read start, before the next unit is due, so it never holds that unit
-    wire signed [21:0] flush_margin = $signed({2'b00, due_offset(distance)}) - $signed({2'b00, need})
-                                      - (done_pending ? idle_relative : now_relative);
+    // Both margins are formed before the choice, which keeps the compare and the subtraction side by side.
+    wire signed [21:0] flush_margin_idle = sample_due_need - sample_idle;
     // It also goes once the typical program time has passed, if the read can still start before the unit is due.
     // It can then run on at a longer tPROG, which is why the channel ends it on preempt.
-    wire [19:0] typical_since_last = done_time[scan] + {4'd0, assumed_tprog_typical} - last_time;
-    wire signed [21:0] typical_relative = $signed({{2{typical_since_last[19]}}, typical_since_last});
-    wire        typical_pending = done_valid[scan] && typical_relative > now_relative;
-    wire signed [21:0] start_margin = $signed({2'b00, due_offset(distance)}) - $signed({2'b00, need}) - now_relative;
+    wire signed [21:0] start_margin = sample_due_need - sample_now;
+    wire        flush_late = done_pending ? flush_margin_idle[21] : start_margin[21];
     // A FLUSH for a read ahead of a due unit must end, and its read start, within the slack after that unit's acceptance
-    wire [19:0] idle_since_accept = done_time[scan] + {4'd0, assumed_tprog} - accept_time[scan];
-    wire signed [21:0] flush_first_limit = $signed({6'd0, read_slack}) - $signed({2'b00, need})
-                                           - (done_pending ? $signed({{2{idle_since_accept[19]}}, idle_since_accept})
-                                                           : $signed({{2{since_accept[19]}}, since_accept}));
-    wire signed [21:0] read_margin = limit - now_relative;
+    wire signed [21:0] flush_first_idle = slack_need - sample_idle_accept;
+    wire        flush_first_late = done_pending ? flush_first_idle[21] : first_limit[21];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Stage 1: whether each read fits, from margins that are negative when it does not
     reg  [3:0]  check_die;
     reg         check_active;
     reg         flush_fits;
@@ -142,7 +198,6 @@ module read_window #(
 
     always @(posedge clk) begin
         if (reset) begin
-            scan             <= 4'd0;
             check_die        <= 4'd0;
             check_active     <= 1'b0;
             flush_fits       <= 1'b0;
@@ -152,20 +207,22 @@ module read_window #(
             check_expired    <= 1'b0;
             check_done_stale <= 1'b0;
         end else begin
-            scan             <= scan + 4'd1;
-            check_die        <= scan;
-            check_active     <= recording_active;
-            flush_fits       <= !flush_margin[21] || (!start_margin[21] && !typical_pending);
-            flush_first_fits <= !flush_first_limit[21];
+            check_die        <= sample_die;
+            check_active     <= sample_active;
+            flush_fits       <= !flush_late || (!start_margin[21] && !typical_pending);
+            flush_first_fits <= !flush_first_late;
             read_fits        <= !read_margin[21];
             first_fits       <= !first_limit[21];
-            check_expired    <= late[scan] && !past_deadline[19];
+            // Drop an expiry read before the die's late flag changed
+            check_expired    <= sample_late && !sample_past_deadline[19]
+                                && !(late_set && late_set_die == sample_die)
+                                && !(late_clear && late_clear_die == sample_die);
             // Keep a done time for the longest ASSUMED_TPROG that can be set, so a change of it still finds the time
-            check_done_stale <= done_valid[scan] && since_done[19:16] != 4'd0;
+            check_done_stale <= sample_done_valid && sample_since_done[19:16] != 4'd0;
         end
     end
 
-    // Stage 2: the flags
+    // Stage 3: the flags
     // A die's flags are held low from its program's OP_DONE or acceptance until a scan that began after the new
     // time has written them, because a job decides within a few cycles and a scan takes sixteen.
     // The first write after the new times can still come from a scan that began before them, so it is dropped too
@@ -237,7 +294,8 @@ module read_window #(
         if (reset) begin
             done_valid <= 16'd0;
         end else begin
-            if (check_done_stale)
+            // A program done since the sample keeps its new time
+            if (check_done_stale && !check_stale)
                 done_valid[check_die] <= 1'b0;
             if (program_done)
                 done_valid[program_done_die] <= 1'b1;

@@ -1817,7 +1817,7 @@ module tag_engine #(
             fail_count     <= 32'd0;
             failc_count    <= 32'd0;
             train_fail_count <= 32'd0;
-            read_limit     <= 5'd2;
+            read_limit     <= 5'd4;
             late_limit     <= 3'd4;
             assumed_tprog  <= 16'd2600;
             assumed_tprog_typical <= 16'd1300;
