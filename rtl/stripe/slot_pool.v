@@ -122,7 +122,9 @@ module slot_pool (
     wire        from_list   = need_spare && !fresh_left && list_ready;
     wire [8:0]  list_read_next = list_read_pointer + {8'd0, from_list};
 
-    assign wr_ready = !rst_core && (spare_valid || !word_first);
+    // Take ready from the spare register alone, so the writer's address never reaches it.
+    // A codeword can then wait in its middle too, but only while no buffer is free.
+    assign wr_ready = !rst_core && spare_valid;
 
     always @(posedge clk_core) begin
         if (list_push)
@@ -271,8 +273,8 @@ module slot_pool (
                 slot_open[wr_slot]         <= 1'b1;
             end
 
-            // Count a codeword held up for a buffer once
-            buffer_wait <= wr_en && word_first && !spare_valid && !waiting;
+            // Count a write held up for a buffer once
+            buffer_wait <= wr_en && !spare_valid && !waiting;
 
             // Refill the spare, fresh buffers first
             if (need_spare) begin
@@ -322,7 +324,7 @@ module slot_pool (
 
     // Note a codeword already counted as waiting
     always @(posedge clk_core)
-        waiting <= !rst_core && wr_en && word_first && !spare_valid;
+        waiting <= !rst_core && wr_en && !spare_valid;
 
     // Fill counts in Gray code
     // Each count walks towards its target one step per cycle, so the Gray

@@ -208,13 +208,16 @@ module robin_top (
     wire [31:0] close_frames;
     wire        pf_stop, pf_quiesce, journal_request, journal_done, write_protect;
 
+    wire        framer_valid, framer_ready, framer_first, framer_last;
+    wire [31:0] framer_data;
+
     framer framer (
         .clk_core(clk_core), .rst_core(rst_core),
         .stream_valid(stream_valid), .stream_ready(stream_ready), .stream_data(stream_data),
         .stream_start(stream_start), .stream_gap(stream_gap),
         .link_locked(link_locked), .lock_lost(lock_lost),
-        .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
-        .frame_first(frame_first), .frame_last(frame_last),
+        .frame_valid(framer_valid), .frame_ready(framer_ready), .frame_data(framer_data),
+        .frame_first(framer_first), .frame_last(framer_last),
         .time_load(time_load), .time_load_value(time_load_value), .time_now(time_now),
         .record_enable(record_enable), .stop_request(pf_stop),
         .open_valid(open_valid), .open_ready(open_ready), .open_time(open_time),
@@ -225,6 +228,17 @@ module robin_top (
         .ingest_status(ingest_status), .ingest_delay_taps(ingest_delay_taps),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(unit_ack[1]), .reg_rdata(unit_rdata[63:32])
+    );
+
+    // Register the frame stream between the framer and the striper
+    // The framer's ready drives its buffer's read address, and the striper's ready
+    // follows the pool, so the slice keeps that loop inside the framer.
+    skid_buffer #(.WIDTH(34)) frame_slice (
+        .clk(clk_core), .reset(rst_core),
+        .in_valid(framer_valid), .in_ready(framer_ready),
+        .in_data({framer_first, framer_last, framer_data}),
+        .out_valid(frame_valid), .out_ready(frame_ready),
+        .out_data({frame_first, frame_last, frame_data})
     );
 
     // Tag-engine owner ports
@@ -344,6 +358,30 @@ module robin_top (
         .ch_rd_data(ch_rd_data), .turn_faults()
     );
 
+    // Register the playback's read data and completions
+    // The playback decodes each header before it takes a word and holds its
+    // completions behind the read data, so both of its readies depend on the
+    // engine's outputs. The slices keep those paths away from the engine.
+    wire        playback_rd_valid, playback_rd_ready, playback_rd_header, playback_rd_last;
+    wire [31:0] playback_rd_data;
+    wire        playback_cpl_valid, playback_cpl_ready;
+    wire [31:0] playback_cpl_data;
+
+    skid_buffer #(.WIDTH(34)) playback_read_slice (
+        .clk(clk_core), .reset(rst_core),
+        .in_valid(rd_valid[1]), .in_ready(rd_ready[1]),
+        .in_data({rd_header[1], rd_last[1], rd_data[63:32]}),
+        .out_valid(playback_rd_valid), .out_ready(playback_rd_ready),
+        .out_data({playback_rd_header, playback_rd_last, playback_rd_data})
+    );
+
+    skid_buffer #(.WIDTH(32)) playback_completion_slice (
+        .clk(clk_core), .reset(rst_core),
+        .in_valid(cpl_valid[1]), .in_ready(cpl_ready[1]), .in_data(cpl_data[63:32]),
+        .out_valid(playback_cpl_valid), .out_ready(playback_cpl_ready),
+        .out_data(playback_cpl_data)
+    );
+
     // Tag engine
     wire [7:0]   desc_valid, desc_ready, evt_valid, evt_ready;
     wire [511:0] desc_data;
@@ -459,6 +497,16 @@ module robin_top (
     wire [15:0] rec_query_number;
     wire [23:0] rec_first_unit, rec_last_unit;
 
+    // Register the playback's unit map requests
+    wire        playback_map_valid, playback_map_ready;
+    wire [23:0] playback_map_unit;
+
+    skid_buffer #(.WIDTH(24)) map_slice (
+        .clk(clk_core), .reset(rst_core),
+        .in_valid(playback_map_valid), .in_ready(playback_map_ready), .in_data(playback_map_unit),
+        .out_valid(map_valid), .out_ready(map_ready), .out_data(map_unit)
+    );
+
     recording_index recording_index (
         .clk_core(clk_core), .rst_core(rst_core),
         .alloc_valid(alloc_valid), .alloc_ready(alloc_ready), .alloc_unit(alloc_unit),
@@ -512,13 +560,13 @@ module robin_top (
         .rec_query_valid(rec_query_valid), .rec_query_number(rec_query_number),
         .rec_answer_valid(rec_answer_valid), .rec_first_unit(rec_first_unit),
         .rec_last_unit(rec_last_unit), .rec_found(rec_found),
-        .map_valid(map_valid), .map_ready(map_ready), .map_unit(map_unit),
+        .map_valid(playback_map_valid), .map_ready(playback_map_ready), .map_unit(playback_map_unit),
         .map_done(map_done), .map_die(map_die), .map_block_pair(map_block_pair),
         .map_page(map_page), .map_gap(map_gap), .map_beyond(map_beyond),
         .sub_valid(sub_valid[1]), .sub_ready(sub_ready[1]), .sub_data(sub_data[127:64]),
-        .cpl_valid(cpl_valid[1]), .cpl_ready(cpl_ready[1]), .cpl_data(cpl_data[63:32]),
-        .rd_valid(rd_valid[1]), .rd_ready(rd_ready[1]), .rd_data(rd_data[63:32]),
-        .rd_header(rd_header[1]), .rd_last(rd_last[1]),
+        .cpl_valid(playback_cpl_valid), .cpl_ready(playback_cpl_ready), .cpl_data(playback_cpl_data),
+        .rd_valid(playback_rd_valid), .rd_ready(playback_rd_ready), .rd_data(playback_rd_data),
+        .rd_header(playback_rd_header), .rd_last(playback_rd_last),
         .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
         .frame_first(frame_first), .frame_last(frame_last),
         .command_valid(eth_command_valid), .command_ready(eth_command_ready),
