@@ -53,6 +53,8 @@ Clock and reset names
      - ``rst_mgmt``
      - 50 MHz
 
+``robin_top`` gives every unit on the core and flash clocks its own copy of ``rst_core`` and ``rst_flash``. Each copy is a flip-flop set asynchronously by the synchronizer's output and cleared on the next edge, so a unit enters reset with the domain and leaves it one cycle after the synchronizer releases, on the same edge as every other unit of its domain. The host port's view of the core and flash resets follows the synchronizers, so it still releases after every copy.
+
 Module map
 ----------
 
@@ -227,7 +229,7 @@ Slot pool
 Register slices
 ~~~~~~~~~~~~~~~
 
-Four streams pass through a ``skid_buffer`` in ``robin_top``, so that neither their valid nor their ready runs combinationally from one unit through another. Each slice adds one ``clk_core`` cycle of latency, holds two words and passes one word per cycle.
+Five streams pass through a ``skid_buffer`` in ``robin_top``, so that neither their valid nor their ready runs combinationally from one unit through another. Each slice adds one ``clk_core`` cycle of latency, holds two words and passes one word per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +242,10 @@ Four streams pass through a ``skid_buffer`` in ``robin_top``, so that neither th
      - ``framer``
      - ``striper`` and the playback's monitor tap
      - ``frame_data``, ``frame_first``, ``frame_last``
+   * - ``playback_submission_slice``
+     - ``playback``
+     - tag engine, owner 1 submissions
+     - ``sub_data``
    * - ``playback_read_slice``
      - tag engine, owner 1 read data
      - ``playback``

@@ -100,6 +100,42 @@ module robin_top (
         .mgmt_reg_rdata(mgmt_reg_rdata)
     );
 
+    // Give every unit its own copy of the core and flash resets
+    // The copies are one stage after the synchronizers, set asynchronously, so every unit
+    // still enters reset at once and leaves it on the same edge. Keep stops yosys from
+    // merging them, because one shared copy lets it share reset-gated logic between far units.
+    wire [15:0] core_reset;
+    wire [12:0] flash_reset;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 16; copy = copy + 1) begin : core_reset_tree
+            reg hold;
+
+            (* keep *)
+            always @(posedge clk_core or posedge rst_core)
+                if (rst_core)
+                    hold <= 1'b1;
+                else
+                    hold <= 1'b0;
+
+            assign core_reset[copy] = hold;
+        end
+
+        for (copy = 0; copy < 13; copy = copy + 1) begin : flash_reset_tree
+            reg hold;
+
+            (* keep *)
+            always @(posedge clk_flash or posedge rst_flash)
+                if (rst_flash)
+                    hold <= 1'b1;
+                else
+                    hold <= 1'b0;
+
+            assign flash_reset[copy] = hold;
+        end
+    endgenerate
+
     // Host port
     wire [3:0]  qspi_io_out;
     wire        qspi_io_oe;
@@ -119,7 +155,7 @@ module robin_top (
         .mgmt_reg_valid(mgmt_reg_valid), .mgmt_reg_write(mgmt_reg_write),
         .mgmt_reg_addr(mgmt_reg_addr), .mgmt_reg_wdata(mgmt_reg_wdata),
         .mgmt_reg_rdata(mgmt_reg_rdata),
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[0]),
         .bus_valid(bus_valid), .bus_ready(bus_ready), .bus_write(bus_write),
         .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rsp_valid(bus_rsp_valid), .bus_rsp_dropped(bus_rsp_dropped),
@@ -153,14 +189,14 @@ module robin_top (
     wire [7:0]  interrupt_sources;
 
     register_bus register_bus (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[1]),
         .bus_valid(bus_valid), .bus_ready(bus_ready), .bus_write(bus_write),
         .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_rsp_valid(bus_rsp_valid), .bus_rsp_dropped(bus_rsp_dropped),
         .bus_rsp_rdata(bus_rsp_rdata), .bus_rsp_in_reset(bus_rsp_in_reset),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .unit_ack(unit_ack), .unit_rdata(unit_rdata),
-        .clk_flash(clk_flash), .rst_flash(rst_flash),
+        .clk_flash(clk_flash), .rst_flash(flash_reset[0]),
         .flash_reg_valid(flash_reg_valid), .flash_reg_write(flash_reg_write),
         .flash_reg_addr(flash_reg_addr), .flash_reg_wdata(flash_reg_wdata),
         .flash_reg_ack(flash_reg_ack), .flash_reg_rdata(flash_reg_rdata),
@@ -189,7 +225,7 @@ module robin_top (
 
     lvds_ingest lvds_ingest (
         .lvds_data(lvds_data), .clk_bit(clk_bit), .clk_word(clk_word), .rst_word(rst_word),
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[2]),
         .stream_valid(stream_valid), .stream_ready(stream_ready), .stream_data(stream_data),
         .stream_start(stream_start), .stream_gap(stream_gap),
         .link_locked(link_locked), .lock_lost(lock_lost),
@@ -212,7 +248,7 @@ module robin_top (
     wire [31:0] framer_data;
 
     framer framer (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[3]),
         .stream_valid(stream_valid), .stream_ready(stream_ready), .stream_data(stream_data),
         .stream_start(stream_start), .stream_gap(stream_gap),
         .link_locked(link_locked), .lock_lost(lock_lost),
@@ -234,7 +270,7 @@ module robin_top (
     // The framer's ready drives its buffer's read address, and the striper's ready
     // follows the pool, so the slice keeps that loop inside the framer.
     skid_buffer #(.WIDTH(34)) frame_slice (
-        .clk(clk_core), .reset(rst_core),
+        .clk(clk_core), .reset(core_reset[4]),
         .in_valid(framer_valid), .in_ready(framer_ready),
         .in_data({framer_first, framer_last, framer_data}),
         .out_valid(frame_valid), .out_ready(frame_ready),
@@ -282,7 +318,7 @@ module robin_top (
     wire        lend_ready;
 
     striper striper (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[5]),
         .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
         .frame_first(frame_first), .frame_last(frame_last),
         .stop_request(pf_stop),
@@ -320,7 +356,7 @@ module robin_top (
     reg [3:0]  journal_fill_held_slot;
     reg [6:0]  journal_fill_held_count;
     always @(posedge clk_core) begin
-        if (rst_core)
+        if (core_reset[6])
             journal_fill_held <= 1'b0;
         else if (journal_fill_set && striper_fill_set)
             journal_fill_held <= 1'b1;
@@ -345,30 +381,33 @@ module robin_top (
     wire [255:0] ch_rd_data;
 
     slot_pool slot_pool (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[6]),
         .wr_en(pool_wr_en), .wr_ready(pool_wr_ready), .wr_slot(pool_wr_slot), .wr_addr(pool_wr_addr),
         .wr_data(pool_wr_data),
         .fill_set(pool_fill_set), .fill_slot(pool_fill_slot), .fill_count(pool_fill_count),
         .release_valid(pool_release_valid), .release_slot(pool_release_slot),
         .release_done(pool_release_done), .release_done_slot(pool_release_done_slot),
         .free_buffers(pool_free_buffers), .buffer_wait(pool_buffer_wait), .return_stale(pool_return_stale),
-        .clk_flash(clk_flash), .rst_flash(rst_flash),
+        .clk_flash(clk_flash), .rst_flash(flash_reset[1]),
         .slot_fill_flash(slot_fill_flash),
         .ch_rd_turn(ch_rd_turn), .ch_rd_en(ch_rd_en), .ch_rd_slot(ch_rd_slot), .ch_rd_addr(ch_rd_addr),
         .ch_rd_data(ch_rd_data), .turn_faults()
     );
 
-    // Register the playback's read data and completions
+    // Register the playback's submissions, read data and completions
     // The playback decodes each header before it takes a word and holds its
     // completions behind the read data, so both of its readies depend on the
-    // engine's outputs. The slices keep those paths away from the engine.
+    // engine's outputs, and the engine's submission ready reaches deep into the
+    // playback's slot logic. The slices keep those paths away from the engine.
     wire        playback_rd_valid, playback_rd_ready, playback_rd_header, playback_rd_last;
     wire [31:0] playback_rd_data;
     wire        playback_cpl_valid, playback_cpl_ready;
     wire [31:0] playback_cpl_data;
+    wire        playback_sub_valid, playback_sub_ready;
+    wire [63:0] playback_sub_data;
 
     skid_buffer #(.WIDTH(34)) playback_read_slice (
-        .clk(clk_core), .reset(rst_core),
+        .clk(clk_core), .reset(core_reset[7]),
         .in_valid(rd_valid[1]), .in_ready(rd_ready[1]),
         .in_data({rd_header[1], rd_last[1], rd_data[63:32]}),
         .out_valid(playback_rd_valid), .out_ready(playback_rd_ready),
@@ -376,10 +415,16 @@ module robin_top (
     );
 
     skid_buffer #(.WIDTH(32)) playback_completion_slice (
-        .clk(clk_core), .reset(rst_core),
+        .clk(clk_core), .reset(core_reset[8]),
         .in_valid(cpl_valid[1]), .in_ready(cpl_ready[1]), .in_data(cpl_data[63:32]),
         .out_valid(playback_cpl_valid), .out_ready(playback_cpl_ready),
         .out_data(playback_cpl_data)
+    );
+
+    skid_buffer #(.WIDTH(64)) playback_submission_slice (
+        .clk(clk_core), .reset(core_reset[15]),
+        .in_valid(playback_sub_valid), .in_ready(playback_sub_ready), .in_data(playback_sub_data),
+        .out_valid(sub_valid[1]), .out_ready(sub_ready[1]), .out_data(sub_data[127:64])
     );
 
     // Tag engine
@@ -392,7 +437,7 @@ module robin_top (
     wire [31:0]  dec_data;
 
     tag_engine tag_engine (
-        .clk_core(clk_core), .rst_core(rst_core), .clk_flash(clk_flash), .rst_flash(rst_flash),
+        .clk_core(clk_core), .rst_core(core_reset[9]), .clk_flash(clk_flash), .rst_flash(flash_reset[2]),
         .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_data(sub_data),
         .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_data(cpl_data),
         .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
@@ -425,7 +470,7 @@ module robin_top (
     wire [7:0]   cfg_wait_adl, cfg_wait_whr, cfg_wait_ccs, cfg_wait_wb, cfg_wait_rhw, cfg_train_min;
 
     flash_registers flash_registers (
-        .clk_flash(clk_flash), .rst_flash(rst_flash),
+        .clk_flash(clk_flash), .rst_flash(flash_reset[3]),
         .reg_valid(flash_reg_valid), .reg_write(flash_reg_write), .reg_addr(flash_reg_addr),
         .reg_wdata(flash_reg_wdata), .reg_ack(flash_reg_ack), .reg_rdata(flash_reg_rdata),
         .channel_reg_valid(channel_reg_valid), .channel_reg_write(channel_reg_write),
@@ -449,7 +494,7 @@ module robin_top (
     generate
         for (channel = 0; channel < 8; channel = channel + 1) begin : onfi
             onfi_channel #(.CHANNEL(channel)) channel_unit (
-                .clk_flash(clk_flash), .rst_flash(rst_flash),
+                .clk_flash(clk_flash), .rst_flash(flash_reset[4 + channel]),
                 .desc_valid(desc_valid[channel]), .desc_ready(desc_ready[channel]),
                 .desc_data(desc_data[64 * channel +: 64]),
                 .evt_valid(evt_valid[channel]), .evt_ready(evt_ready[channel]),
@@ -480,7 +525,7 @@ module robin_top (
 
     // BCH decoders
     bch_decoder_pool bch_decoder_pool (
-        .clk_flash(clk_flash), .rst_flash(rst_flash),
+        .clk_flash(clk_flash), .rst_flash(flash_reset[12]),
         .cw_valid(cw_valid), .cw_ready(cw_ready), .cw_data(cw_data),
         .cw_first(cw_first), .cw_last(cw_last), .cw_info(cw_info),
         .dec_valid(dec_valid), .dec_ready(dec_ready), .dec_data(dec_data),
@@ -502,13 +547,13 @@ module robin_top (
     wire [23:0] playback_map_unit;
 
     skid_buffer #(.WIDTH(24)) map_slice (
-        .clk(clk_core), .reset(rst_core),
+        .clk(clk_core), .reset(core_reset[10]),
         .in_valid(playback_map_valid), .in_ready(playback_map_ready), .in_data(playback_map_unit),
         .out_valid(map_valid), .out_ready(map_ready), .out_data(map_unit)
     );
 
     recording_index recording_index (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[11]),
         .alloc_valid(alloc_valid), .alloc_ready(alloc_ready), .alloc_unit(alloc_unit),
         .alloc_die(alloc_die), .alloc_block_pair(alloc_block_pair), .alloc_page(alloc_page),
         .alloc_media_full(alloc_media_full),
@@ -553,7 +598,7 @@ module robin_top (
     wire        phy_mdio_out, phy_mdio_oe;
 
     playback playback (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[12]),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(unit_ack[5]), .reg_rdata(unit_rdata[191:160]),
         .playback_enable(playback_enable), .monitor_enable(monitor_enable),
@@ -563,7 +608,7 @@ module robin_top (
         .map_valid(playback_map_valid), .map_ready(playback_map_ready), .map_unit(playback_map_unit),
         .map_done(map_done), .map_die(map_die), .map_block_pair(map_block_pair),
         .map_page(map_page), .map_gap(map_gap), .map_beyond(map_beyond),
-        .sub_valid(sub_valid[1]), .sub_ready(sub_ready[1]), .sub_data(sub_data[127:64]),
+        .sub_valid(playback_sub_valid), .sub_ready(playback_sub_ready), .sub_data(playback_sub_data),
         .cpl_valid(playback_cpl_valid), .cpl_ready(playback_cpl_ready), .cpl_data(playback_cpl_data),
         .rd_valid(playback_rd_valid), .rd_ready(playback_rd_ready), .rd_data(playback_rd_data),
         .rd_header(playback_rd_header), .rd_last(playback_rd_last),
@@ -581,7 +626,7 @@ module robin_top (
     assign phy_mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;
 
     eth_mac eth_mac (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[13]),
         .clk_eth_tx(clk_eth_tx), .rst_eth_tx(rst_eth_tx),
         .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx),
         .tx_reg_valid(eth_tx_reg_valid), .tx_reg_write(eth_tx_reg_write),
@@ -609,7 +654,7 @@ module robin_top (
     sync_bit power_fail_sync (.clk(clk_core), .d(~power_fail_n), .q(power_fail_core));
 
     power_fail power_fail (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(core_reset[14]),
         .power_fail_core(power_fail_core),
         .pf_stop(pf_stop), .pf_quiesce(pf_quiesce),
         .journal_request(journal_request), .journal_done(journal_done),
