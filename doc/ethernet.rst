@@ -1,7 +1,7 @@
 Ethernet playback
 =================
 
-The recorder plays back earlier recordings, and a sample of the live stream, over its gigabit RGMII port as UDP datagrams to one ground station. Two modules do this. ``playback`` runs in the core domain. It looks up the recording, keeps up to eight unit reads in flight on owner port 1 of the tag engine, assembles each frame as its codewords arrive, and queues two datagrams per frame for the MAC. ``eth_mac`` runs in three domains. Its eth_tx side adds the Ethernet, IPv4 and UDP headers, the FCS and the gap, and answers ARP. Its eth_rx side checks every arriving frame, obeys PAUSE, passes control datagrams to ``playback``, and drops and counts everything else. It also drives the PHY's MDIO and reset pins.
+The recorder plays back earlier recordings, and a sample of the live stream, over its gigabit RGMII port as UDP datagrams to one ground station. Two modules do this. ``playback`` runs in the core domain. It looks up the recording, keeps up to sixteen unit reads in flight on owner port 1 of the tag engine, assembles each frame as its codewords arrive, and queues two datagrams per frame for the MAC. ``eth_mac`` runs in three domains. Its eth_tx side adds the Ethernet, IPv4 and UDP headers, the FCS and the gap, and answers ARP. Its eth_rx side checks every arriving frame, obeys PAUSE, passes control datagrams to ``playback``, and drops and counts everything else. It also drives the PHY's MDIO and reset pins.
 
 Before you start playback, you must write the recorder's and the ground station's addresses and the ports (``2000h`` to ``2018h``), take the PHY out of reset and set its RGMII clock delays over MDIO. The RGMII timing budget gives the delays that the port expects.
 
@@ -22,21 +22,23 @@ You start and stop playback by sending a control datagram, as Data formats, sect
 Playback
 --------
 
-A request names a recording, a first frame and a frame count. ``playback`` asks the index for the recording's first and last unit and clips the request to them. Frame ``f`` lives in unit ``first unit + f div 16`` at frame index ``f mod 16``, and it takes codewords ``4 × index`` to ``4 × index + 3`` of that unit. For each unit in turn, the index maps the unit to a die, block pair and page. A gap unit is skipped and its frames are counted in ``SKIPPED_FRAMES``. A unit beyond the written media ends the request with bit 2 of ``PLAYBACK_STATUS`` set. Every other unit gets one READ submission on owner port 1 for just the codewords of the requested frames, with tag ``8 + slot``.
+A request names a recording, a first frame and a frame count. ``playback`` asks the index for the recording's first and last unit and clips the request to them. Frame ``f`` lives in unit ``first unit + f div 16`` at frame index ``f mod 16``, and it takes codewords ``4 × index`` to ``4 × index + 3`` of that unit. For each unit in turn, the index maps the unit to a die, block pair and page. A gap unit is skipped and its frames are counted in ``SKIPPED_FRAMES``. A unit beyond the written media ends the request with bit 2 of ``PLAYBACK_STATUS`` set. Every other unit gets one READ submission on owner port 1 for just the codewords of the requested frames, with tag ``8 + (slot mod 8)``.
 
-There are eight slots, each with a 2 KiB frame assembly buffer, and units take the slots in turn. A unit waits for its slot and for its die to have no other read of this port in flight. The codewords of a frame can arrive in any order. As soon as all four are in, the frame is queued for sending, and the slot takes the codewords of its next frame only after both datagrams have been read out. While a slot waits for that, ``rd_ready`` is low for codewords of its next frame. A PAUSE or a slow link therefore stops the read data at the owner port and never stops a die, because the tag engine and the channel preempt a read when a program is due.
+There are sixteen slots, each with a 2 KiB frame assembly buffer, and units take the slots in turn. A unit waits for its slot and for its die to have no other read of this port in flight, so every slot in flight reads a die of its own. Slots ``s`` and ``s + 8`` therefore share a tag, and a codeword or completion is matched to its slot by both its die and its tag. The codewords of a frame can arrive in any order. As soon as all four are in, the frame is queued for sending, and the slot takes the codewords of its next frame only after both datagrams have been read out. While a slot waits for that, ``rd_ready`` is low for codewords of its next frame. A PAUSE or a slow link therefore stops the read data at the owner port and never stops a die, because the tag engine and the channel preempt a read when a program is due.
 
-A completion retires its slot once every frame of the read has been sent. Frames that a failed or aborted read did not deliver are counted in ``LOST_FRAMES`` and the read in ``READ_FAILURES``. A codeword marked uncorrectable is sent as read, with bit 0 of byte 10 set in the datagram that holds it, and counted in ``UNCORRECTABLE``.
+Because a held codeword stops the decoder stream of every owner, ``playback`` tells the engine which of its reads would be held (``read_room``). Bit ``d`` is low while the slot reading die ``d`` holds a whole frame that has not gone out, or while the link is paused, and high for a die that has no read of this port. Every header is checked in the cycle it arrives and taken at the earliest in the next, so the port holds each header for one cycle. The bit is registered one cycle behind the slot state, and a header that is held longer because its slot's frame is full shows in its die's bit from the third cycle of the hold. The engine can use it to issue no READ, and no FLUSH for one, on a die whose bit is low, so that a read does not take a window, or make a unit late, while its owner cannot take its data.
+
+``playback`` takes a completion only while no read data is offered and no codeword is in progress, and a completion retires its slot once every frame of the read has been sent. Frames that a failed or aborted read did not deliver are counted in ``LOST_FRAMES`` and the read in ``READ_FAILURES``. A codeword marked uncorrectable is sent as read, with bit 0 of byte 10 set in the datagram that holds it, and counted in ``UNCORRECTABLE``.
 
 Frame order
 ~~~~~~~~~~~
 
-Frames leave in the order in which they complete, not in sequence order. Because the slots are used in turn, unit ``n + 8`` of a request cannot start before unit ``n`` has retired, so at most eight consecutive non-gap units are in flight. A frame can therefore leave at most 8 × 16 − 1 = 127 frames ahead of the earliest frame of the request that has not yet arrived. Gap units are not counted, because no datagram carries their frames. A reorder window of 128 frames (256 KiB) at the ground station is enough to restore sequence order. The testbench measures the largest lead on its longest request and fails above 127.
+Frames leave in the order in which they complete, not in sequence order. Because the slots are used in turn, unit ``n + 16`` of a request cannot start before unit ``n`` has retired, so at most sixteen consecutive non-gap units are in flight. A frame can therefore leave at most 16 × 16 − 1 = 255 frames ahead of the earliest frame of the request that has not yet arrived (FRAME_ORDER_LIMIT). Gap units are not counted, because no datagram carries their frames. A reorder window of 256 frames (512 KiB) at the ground station is enough to restore sequence order. The unit testbench and the top-level checker measure the largest lead of every request and fail above 255.
 
 Monitor
 -------
 
-With ``CONTROL`` bit 1 set and ``MONITOR_DIVIDER`` at N (1 or more), the monitor copies every Nth frame that the framer hands to the striper into its own 2 KiB buffer, without ever holding ``frame_ready``. When the buffer still holds the previous monitor frame, the due frame is dropped and counted. Monitor frames share the link with playback frames. The sender takes the eight slots and the monitor in turn, one frame each, so a monitor frame that is ready waits for at most eight playback frames besides the one on the wire.
+With ``CONTROL`` bit 1 set and ``MONITOR_DIVIDER`` at N (1 or more), the monitor copies every Nth frame that the framer hands to the striper into its own 2 KiB buffer, without ever holding ``frame_ready``. When the buffer still holds the previous monitor frame, the due frame is dropped and counted. Monitor frames share the link with playback frames. The sender takes the sixteen slots and the monitor in turn, one frame each, so a monitor frame that is ready waits for at most sixteen playback frames besides the one on the wire.
 
 Link budget
 -----------
@@ -65,7 +67,7 @@ Each datagram takes 1,102 bytes of wire time: 8 bytes of preamble, 14 of Etherne
    * - Monitor at N = 8 (74,330 live frames per second)
      - 9,291 frames per second, 20.5 MB/s on the wire
 
-The number of slots is set by sustained maximum tPROG, where a unit read takes two read windows two stripe rounds apart. Eight reads in flight then give 8 × 32 KiB / 6.88 ms = 38 MB/s of frames, and six would give only 28.6 MB/s. Throughput and buffering, section Playback rate, gives the rate at each die timing and what limits it.
+The number of slots is set by sustained maximum tPROG. There a die reads at most every other stripe round, in a window of about 35 codewords, so a unit read needs two windows and takes about three rounds. With eight slots only the eight dies of the units in flight had a read waiting, and no read ran at all for more than half of the recording. Sixteen slots put a read on every die, so that each round's windows can be used. Because the slots are taken in turn, one slow read (for example on a die that a journal page has put behind) still holds back every unit after it. Throughput and buffering, section Playback rate, gives the rate at each die timing and what limits it.
 
 The rate limiter is a token bucket that both sources share. Every core cycle adds ``LINK_RATE`` / 65,536 bytes of credit up to 4,408 bytes, and a frame may start when the credit is not negative, which takes 2,204 bytes. For a rate of R MB/s of frames, you write ``LINK_RATE`` = R × 10⁶ × 2,204 / 2,048 / (90 × 10⁶) × 65,536. A value of 0 turns the limiter off.
 
@@ -312,12 +314,26 @@ Ports
      - eth_tx
      - PHY management
 
-``playback`` takes the core register bus, ``playback_enable`` and ``monitor_enable`` (``CONTROL`` bits 2 and 1), the index ports ``rec_query_*`` and ``map_*``, owner port 1 of the tag engine (``sub_*``, ``cpl_*``, ``rd_*``), the framer's ``frame_*`` stream as an observer, and the ``command_*``, ``datagram_*`` and ``tx_paused`` ports of ``eth_mac``.
+``playback`` takes the core register bus, ``playback_enable`` and ``monitor_enable`` (``CONTROL`` bits 2 and 1), the index ports ``rec_query_*`` and ``map_*``, owner port 1 of the tag engine (``sub_*``, ``cpl_*``, ``rd_*``), the framer's ``frame_*`` stream as an observer, and the ``command_*``, ``datagram_*`` and ``tx_paused`` ports of ``eth_mac``. It gives the tag engine one port of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Meaning
+   * - ``read_room``
+     - out
+     - 16
+     - core
+     - bit ``d`` low while the read of owner port 1 on die ``d`` would hold ``rd_ready`` low at its next codeword (its slot holds a whole frame not yet sent, or the link is paused), high for a die without such a read, registered one cycle behind the slot state, 0 while ``rst_core`` is high
 
 Storage
 -------
 
-Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes nine EBR. A buffer is never written in the cycle in which the same word is read, because a slot takes the codewords of its next frame only after its frame has been read out. Its output is registered once more in the fabric and cleared unless its slot is being sent, so the nine outputs are merged by an OR. Tables that are read by a single index at a time are held in LUT RAM.
+Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes seventeen EBR. A buffer is never written in the cycle in which the same word is read, because a slot takes the codewords of its next frame only after its frame has been read out. Its output is registered once more in the fabric and cleared unless its slot is being sent, so the seventeen outputs are merged by an OR. Tables that are read by a single index at a time are held in LUT RAM.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +348,7 @@ Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playb
      - 512 × 32
      - DP16KD
    * - unit number of each slot
-     - 8 × 24
+     - 16 × 24
      - LUT RAM
    * - send queue
      - 4 × 34

@@ -46,6 +46,7 @@ module playback (
     input  wire [31:0]  rd_data,
     input  wire         rd_header,
     input  wire         rd_last,
+    output reg  [15:0]  read_room,
 
     input  wire         frame_valid,
     input  wire         frame_ready,
@@ -70,8 +71,8 @@ module playback (
     input  wire         tx_paused
 );
 
-    localparam SLOTS = 8;
-    localparam [3:0] MONITOR = 4'd8;
+    localparam SLOTS = 16;
+    localparam [4:0] MONITOR = 5'd16;
     localparam [3:0] READ_OP = `OP_READ;
 
     // Wire bytes of one frame: two datagrams with preamble, headers, FCS and gap
@@ -130,7 +131,7 @@ module playback (
 
     reg [2:0]  state;
     reg [1:0]  plan_step;
-    reg [2:0]  next_slot;
+    reg [3:0]  next_slot;
     reg [23:0] first_unit;
     reg [23:0] next_unit;
     reg [23:0] end_unit;
@@ -170,22 +171,26 @@ module playback (
     wire       activate         = state == SUBMIT && sub_valid && sub_ready;
 
     // Check the mapped die against the slots in flight
-    // The check sees the slots one cycle late. A new read waits at least
-    // three cycles after the last activation, so the lag never lets two
-    // reads onto one die.
+    // The dies in use are registered before the check, so the check sees
+    // the slots two cycles late. A map answer comes at least two cycles
+    // after the last activation, so the lag never lets two reads onto one
+    // die.
     wire [3:0] check_die = map_answer ? map_die : mapped_die;
-    reg        die_reading;
+    reg [15:0] dies_reading;
+    reg [15:0] dies_taken;
     integer    d;
 
     always @(*) begin
-        die_reading = 1'b0;
+        dies_reading = 16'd0;
         for (d = 0; d < SLOTS; d = d + 1)
-            if (slot_active[d] && slot_die[d] == check_die)
-                die_reading = 1'b1;
+            if (slot_active[d])
+                dies_reading[slot_die[d]] = 1'b1;
     end
 
-    always @(posedge clk_core)
-        die_busy <= die_reading;
+    always @(posedge clk_core) begin
+        dies_taken <= dies_reading;
+        die_busy   <= dies_taken[check_die];
+    end
 
     // Keep the unit of each slot in LUT RAM
     always @(posedge clk_core)
@@ -200,7 +205,7 @@ module playback (
             rec_query_valid <= 1'b0;
             map_valid       <= 1'b0;
             sub_valid       <= 1'b0;
-            next_slot       <= 3'd0;
+            next_slot       <= 4'd0;
             stop_pending    <= 1'b0;
             not_found       <= 1'b0;
             media_end       <= 1'b0;
@@ -284,7 +289,7 @@ module playback (
                         sub_data                  <= 64'd0;
                         sub_data[`SUB_OP]         <= READ_OP[2:0];
                         sub_data[`SUB_DIE]        <= mapped_die;
-                        sub_data[`SUB_TAG]        <= 5'd8 + {2'd0, next_slot};
+                        sub_data[`SUB_TAG]        <= {2'b01, next_slot[2:0]};
                         sub_data[`SUB_BLOCK_PAIR] <= mapped_block_pair;
                         sub_data[`SUB_PAGE]       <= mapped_page;
                         sub_data[`SUB_CW_FIRST]   <= {unit_first_frame, 2'b00};
@@ -292,7 +297,7 @@ module playback (
                         state                     <= SUBMIT;
                     end
 
-                // Take the slots in turn, wrapping after slot 7
+                // Take the slots in turn, wrapping after slot 15
                 SUBMIT:
                     if (sub_ready) begin
                         sub_valid <= 1'b0;
@@ -333,27 +338,60 @@ module playback (
     // Read data into the assembly buffers
     reg        in_codeword;
     reg        codeword_keep;
-    reg [2:0]  codeword_slot;
+    reg [3:0]  codeword_slot;
     reg [1:0]  codeword_quarter;
     reg [6:0]  codeword_word;
 
+    wire [3:0] header_die     = rd_data[`RDH_DIE];
     wire [4:0] header_tag     = rd_data[`RDH_TAG];
     wire [5:0] header_cw      = rd_data[`RDH_CW];
-    wire [2:0] header_slot    = header_tag[2:0];
     wire [3:0] header_frame   = header_cw[5:2];
     wire [1:0] header_quarter = header_cw[1:0];
-    wire       header_known   = header_tag[4:3] == 2'b01 && slot_active[header_slot];
-    wire       header_current = header_frame == slot_frame[header_slot] && !slot_full[header_slot];
+
+    // Find the slot of a codeword by its die and tag
+    // Slots s and s + 8 share tag 8 + s mod 8, which is safe because every
+    // slot in flight reads a die of its own.
+    reg [SLOTS-1:0] header_match;
+    reg [SLOTS-1:0] header_wait_slot;
+    reg [SLOTS-1:0] header_store_slot;
+    reg [3:0]       header_slot;
+    integer         h;
+
+    always @(*) begin
+        header_slot = 4'd0;
+        for (h = 0; h < SLOTS; h = h + 1) begin
+            header_match[h] = header_tag == {2'b01, h[2:0]} && slot_active[h] && slot_die[h] == header_die;
+            header_wait_slot[h] = header_match[h] && !slot_discard[h] &&
+                                  (header_frame > slot_frame[h] || (header_frame == slot_frame[h] && slot_full[h]));
+            header_store_slot[h] = header_match[h] && !slot_discard[h] && header_frame == slot_frame[h] &&
+                                   !slot_full[h] && !slot_received[h][header_quarter];
+            header_slot = header_slot | ({4{header_match[h]}} & h[3:0]);
+        end
+    end
+
+    // Check a header in the cycle it arrives and take it in a later one
+    // The match over sixteen slots is too long a path into rd_ready, so the
+    // decision is registered and a header waits one cycle. The check is made
+    // again in every cycle that the header waits. Nothing that it rests on
+    // can change in between, because a completion is taken only while no
+    // read data is offered and a slot is sent only once its frame is full.
+    reg             header_checked;
+    reg             header_wait_held;
+    reg [SLOTS-1:0] header_store_held;
+    reg [3:0]       header_slot_held;
+
+    wire header_offered = !in_codeword && rd_valid && rd_header;
+    wire header_take    = header_offered && header_checked && !header_wait_held;
+
+    always @(posedge clk_core) begin
+        header_checked    <= !rst_core && header_offered && !header_take;
+        header_wait_held  <= header_wait_slot != 0;
+        header_store_held <= header_store_slot;
+        header_slot_held  <= header_slot;
+    end
 
     // Hold a codeword of the next frame until the current one has gone out
-    wire header_wait   = header_known && !slot_discard[header_slot] &&
-                         (header_frame > slot_frame[header_slot] ||
-                          (header_frame == slot_frame[header_slot] && slot_full[header_slot]));
-    wire header_store  = header_known && !slot_discard[header_slot] && header_current &&
-                         !slot_received[header_slot][header_quarter];
-    wire header_accept = !rd_header || !header_wait;
-
-    assign rd_ready = !rst_core && (in_codeword || header_accept);
+    assign rd_ready = !rst_core && (in_codeword || !rd_header || (header_checked && !header_wait_held));
 
     wire codeword_done = in_codeword && rd_valid && rd_last;
 
@@ -371,7 +409,7 @@ module playback (
     // that yosys would add is therefore left out (no_rw_check).
     wire [32*SLOTS-1:0] slot_read_data;
     reg                 fetch_from_buffer;
-    reg  [3:0]          fetch_source;
+    reg  [4:0]          fetch_source;
 
     genvar b;
     generate
@@ -395,27 +433,34 @@ module playback (
         end
     endgenerate
 
+    // Count an uncorrectable codeword a cycle after its header
+    reg uncorrectable_now;
+
     always @(posedge clk_core) begin
+        uncorrectable_now <= 1'b0;
         if (rst_core) begin
             in_codeword         <= 1'b0;
             uncorrectable_count <= 32'd0;
-        end else if (in_codeword) begin
-            if (rd_valid) begin
-                codeword_word <= codeword_word + 1'b1;
-                if (rd_last)
-                    in_codeword <= 1'b0;
+        end else begin
+            if (in_codeword) begin
+                if (rd_valid) begin
+                    codeword_word <= codeword_word + 1'b1;
+                    if (rd_last)
+                        in_codeword <= 1'b0;
+                end
+            end else if (header_take) begin
+                in_codeword       <= 1'b1;
+                codeword_keep     <= header_store_held != 0;
+                codeword_slot     <= header_slot_held;
+                codeword_quarter  <= header_quarter;
+                codeword_word     <= 7'd0;
+                uncorrectable_now <= header_store_held != 0 && rd_data[`RDH_UNCORRECTABLE];
             end
-        end else if (rd_valid && rd_header && header_accept) begin
-            in_codeword      <= 1'b1;
-            codeword_keep    <= header_store;
-            codeword_slot    <= header_slot;
-            codeword_quarter <= header_quarter;
-            codeword_word    <= 7'd0;
-            if (header_store && rd_data[`RDH_UNCORRECTABLE])
+            if (state == IDLE && start_request)
+                uncorrectable_count <= 32'd0;
+            else if (uncorrectable_now)
                 uncorrectable_count <= uncorrectable_count + 1'b1;
         end
-        if (state == IDLE && start_request)
-            uncorrectable_count <= 32'd0;
     end
 
     // Sender
@@ -423,7 +468,7 @@ module playback (
     localparam SEND_BUSY = 1'b1;
 
     reg        send_state;
-    reg [3:0]  send_source;
+    reg [4:0]  send_source;
     reg [35:0] credit;
     wire       send_finish;
 
@@ -448,16 +493,29 @@ module playback (
     assign candidates[MONITOR] = monitor_full && !(send_state == SEND_BUSY && send_source == MONITOR);
 
     // Per-slot bookkeeping
-    wire [4:0] completion_tag   = cpl_data[`CPL_TAG];
-    wire [2:0] completion_slot  = completion_tag[2:0];
-    wire       completion       = cpl_valid && cpl_ready && completion_tag[4:3] == 2'b01;
+    wire [3:0] completion_die = cpl_data[`CPL_DIE];
+    wire [4:0] completion_tag = cpl_data[`CPL_TAG];
+    reg  [SLOTS-1:0] completion_match;
+    integer          p;
 
-    assign cpl_ready = !rst_core && !in_codeword && !(rd_valid && !rd_ready) && !send_finish;
+    // Find the slot of a completion as for a codeword
+    always @(*)
+        for (p = 0; p < SLOTS; p = p + 1)
+            completion_match[p] = completion_tag == {2'b01, p[2:0]} && slot_active[p] &&
+                                  slot_die[p] == completion_die;
+
+    wire completion = cpl_valid && cpl_ready && completion_match != 0;
+
+    // Take a completion only between codewords
+    // It waits while any read data is offered, not only while a header is
+    // held, so that rd_ready and its slot match stay off this path. The
+    // engine leaves at least two cycles between codewords.
+    assign cpl_ready = !rst_core && !in_codeword && !rd_valid && !send_finish;
 
     generate
         for (g = 0; g < SLOTS; g = g + 1) begin : slot
             wire sent      = send_finish && send_source == g;
-            wire completes = completion && completion_slot == g;
+            wire completes = cpl_valid && cpl_ready && completion_match[g];
             wire drop      = slot_discard[g] && slot_full[g];
 
             always @(posedge clk_core) begin
@@ -487,7 +545,7 @@ module playback (
                         slot_discard[g] <= 1'b1;
 
                     // Note the codeword and its flags
-                    if (!in_codeword && rd_valid && rd_header && header_store && header_slot == g) begin
+                    if (header_take && header_store_held[g]) begin
                         slot_bad[g][header_quarter[1]]    <= slot_bad[g][header_quarter[1]] | rd_data[`RDH_UNCORRECTABLE];
                         slot_erased[g][header_quarter[1]] <= slot_erased[g][header_quarter[1]] | rd_data[`RDH_ERASED];
                     end
@@ -521,20 +579,49 @@ module playback (
         end
     endgenerate
 
+    // Show the engine which reads would hold the port
+    // A die's bit is low while its slot holds a whole frame that has not gone
+    // out, or the link is paused, because the next codeword of that read
+    // would then hold rd_ready low and stall every owner behind it. A die
+    // without a read of this port keeps its bit high.
+    reg [15:0] room_now;
+    integer    r;
+
+    always @(*) begin
+        room_now = 16'hFFFF;
+        for (r = 0; r < SLOTS; r = r + 1)
+            if (slot_active[r] && !slot_discard[r] && (slot_full[r] || tx_paused))
+                room_now[slot_die[r]] = 1'b0;
+    end
+
+    always @(posedge clk_core)
+        read_room <= rst_core ? 16'd0 : room_now;
+
     // Count failed reads and lost frames
-    wire [3:0] completion_frame = slot_frame[completion_slot];
-    wire [3:0] completion_last  = slot_last[completion_slot];
-    wire [4:0] completion_lost  = slot_data_done[completion_slot] ? 5'd0 :
-                                  slot_full[completion_slot] ? {1'b0, completion_last - completion_frame} :
-                                  {1'b0, completion_last - completion_frame} + 5'd1;
+    // Every slot works out its own count and the completion's match picks
+    // one by an AND-OR, because a slot mux after the die compare was the
+    // longest path.
+    reg [4:0] completion_lost;
+    reg [4:0] slot_lost;
+    integer   c;
+
+    always @(*) begin
+        completion_lost = 5'd0;
+        for (c = 0; c < SLOTS; c = c + 1) begin
+            slot_lost = slot_data_done[c] ? 5'd0 :
+                        slot_full[c] ? {1'b0, slot_last[c] - slot_frame[c]} :
+                        {1'b0, slot_last[c] - slot_frame[c]} + 5'd1;
+            completion_lost = completion_lost | ({5{completion_match[c]}} & slot_lost);
+        end
+    end
 
     // Add them up a cycle later
     reg [4:0] lost_now;
     reg       failed_now;
 
     always @(posedge clk_core) begin
-        lost_now   <= (completion && slot_active[completion_slot]) ? completion_lost : 5'd0;
-        failed_now <= completion && slot_active[completion_slot] && cpl_data[`CPL_STATUS] != `CPL_OK;
+        lost_now   <= completion ? completion_lost : 5'd0;
+        failed_now <= completion && cpl_data[`CPL_STATUS] != `CPL_OK;
         if (rst_core || (state == IDLE && start_request)) begin
             lost_frames   <= 32'd0;
             read_failures <= 32'd0;
@@ -592,13 +679,13 @@ module playback (
     // still excluded in that cycle by the busy term, so it is never picked
     // twice.
     // The rotation keeps a mask of the sources after the last one sent
-    // instead of a pointer, so the choice needs no modulo-9 adder. An empty
+    // instead of a pointer, so the choice needs no modulo-17 adder. An empty
     // mask starts the rotation again at slot 0.
     reg [SLOTS:0] candidate_ready;
     reg [SLOTS:0] later_sources;
     reg [SLOTS:0] eligible;
     reg [SLOTS:0] eligible_below;
-    reg [3:0]     choice;
+    reg [4:0]     choice;
     reg           charge;
     integer       k;
 
@@ -614,9 +701,9 @@ module playback (
         eligible_below[0] = 1'b0;
         for (k = 1; k <= SLOTS; k = k + 1)
             eligible_below[k] = eligible_below[k - 1] | eligible[k - 1];
-        choice = 4'd0;
+        choice = 5'd0;
         for (k = 0; k <= SLOTS; k = k + 1)
-            choice = choice | ({4{eligible[k] && !eligible_below[k]}} & k[3:0]);
+            choice = choice | ({5{eligible[k] && !eligible_below[k]}} & k[4:0]);
     end
 
     wire credit_ok = link_rate == 20'd0 || !credit[35];
@@ -639,7 +726,7 @@ module playback (
     wire       issue        = send_state == SEND_BUSY &&
                               (queue_count + fetch_valid + late_valid + held_valid) < 3'd4;
     wire       from_monitor = send_source == MONITOR;
-    wire [2:0] send_slot    = send_source[2:0];
+    wire [3:0] send_slot    = send_source[3:0];
     wire [7:0] header_flags = from_monitor ? 8'd0 :
                               {slot_frame[send_slot], 2'b00, slot_erased[send_slot][half], slot_bad[send_slot][half]};
 

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from robin_model import bch, frame, journal, page, stream, stripe  # noqa: E402
 
 TICKS_PER_FRAME = 2016 / 149.85 * 10.0
-FRAME_ORDER_LIMIT = 127
+FRAME_ORDER_LIMIT = 255
 FRAME_BYTES = 2048
 
 # Playback rate that a full-rate run must reach, by die timing corner, in MB/s of frames

@@ -88,6 +88,7 @@ module tb_eth;
     wire         rd_ready;
     logic [31:0] rd_data = 0;
     logic        rd_header = 0, rd_last = 0;
+    wire  [15:0] read_room;
     logic        frame_valid = 0, frame_ready = 0, frame_first = 0, frame_last = 0;
     logic [31:0] frame_data = 0;
 
@@ -125,7 +126,7 @@ module tb_eth;
         .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_data(sub_data),
         .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_data(cpl_data),
         .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
-        .rd_header(rd_header), .rd_last(rd_last),
+        .rd_header(rd_header), .rd_last(rd_last), .read_room(read_room),
         .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
         .frame_first(frame_first), .frame_last(frame_last),
         .command_valid(command_valid), .command_ready(command_ready), .command_code(command_code),

@@ -180,6 +180,14 @@
         #20us;
         core_access(0, PLAYBACK_STATUS, 0, r);
         check(r[3] == 1, "PLAYBACK_STATUS shows the link paused");
+        begin
+            automatic logic [15:0] reading = 0;
+            foreach (reads[i])
+                reading[reads[i].die] = 1;
+            check(reading != 0 && (read_room & reading) == 0 && read_room != 0,
+                  $sformatf("read_room low for every die with a read in flight while paused, high for others (%h, reading %h)",
+                            read_room, reading));
+        end
         wait_idle(20000, idle);
         check(idle, "playback finished");
         held = 1;
@@ -198,9 +206,13 @@
         check(missing_frames(5, 300, 1) == 0, $sformatf("every frame delivered (%0d missing)", missing_frames(5, 300, 1)));
         check(!frame_seen.exists((GAP_UNIT - FIRST_UNIT) * 16), "gap unit skipped");
         disorder = playback_disorder(5, 300);
-        check(disorder <= 127, $sformatf("disorder %0d frames within the bound of 127", disorder));
-        check(most_in_flight == 8, $sformatf("eight reads in flight at the peak, never more (%0d)", most_in_flight));
+        check(disorder <= 255, $sformatf("disorder %0d frames within the bound of 255", disorder));
+        check(most_in_flight > 8 && most_in_flight <= 16,
+              $sformatf("more than eight reads in flight at the peak, never more than sixteen (%0d)", most_in_flight));
         check(tag_used.size() == 8, $sformatf("every tag from 8 to 15 used (%0d tags)", tag_used.size()));
+        check(read_room == 16'hFFFF, $sformatf("read_room high for every die once idle (%h)", read_room));
+        check(headers_held > 0 && room_errors == 0,
+              $sformatf("read_room low for the die of every header held three cycles (%0d cycles, %0d errors)", headers_held, room_errors));
         check(owner_errors == 0, "submissions well formed, one read per die");
         core_access(0, PLAYBACK_STATUS, 0, r);
         check(r[31:8] == arrivals.size(), $sformatf("PLAYBACK_STATUS frames sent (%0d)", r[31:8]));
@@ -291,7 +303,7 @@
         end
         monitor_enable = 0;
 
-        $display("eth: monitor alongside eight reads in flight");
+        $display("eth: monitor alongside sixteen reads in flight");
         begin
             automatic int sent_before;
             automatic int dropped_before;
@@ -309,15 +321,16 @@
             core_access(1, MONITOR_DIVIDER, 4, r);
             core_access(1, PLAYBACK_REQUEST, 16'h0045, r);
             core_access(1, PLAYBACK_FIRST_FRAME, 64, r);
-            core_access(1, PLAYBACK_FRAME_COUNT, 160, r);
+            core_access(1, PLAYBACK_FRAME_COUNT, 272, r);
             core_access(1, PLAYBACK_CONTROL, 1, r);
             wait (arrivals.size() >= 4);
             framer_run(40, 100);
-            wait_idle(5000, idle);
+            wait_idle(10000, idle);
             #60us;
-            check(idle && missing_frames(64, 160, 0) == 0 && header_errors == 0 && payload_errors == 0 &&
-                  duplicate_frames == 0, "playback frames intact beside the monitor");
-            check(most_in_flight == 8, $sformatf("eight reads in flight beside the monitor (%0d)", most_in_flight));
+            check(idle && missing_frames(64, 272, 0) == 0 && header_errors == 0 && payload_errors == 0 &&
+                  duplicate_frames == 0, $sformatf("playback frames intact beside the monitor (idle %0d, %0d missing, %0d/%0d/%0d errors)",
+                  idle, missing_frames(64, 272, 0), header_errors, payload_errors, duplicate_frames));
+            check(most_in_flight == 16, $sformatf("sixteen reads in flight beside the monitor (%0d)", most_in_flight));
             core_access(0, MONITOR_STATUS, 0, r);
             check(r[15:0] - sent_before + r[31:16] - dropped_before == 10,
                   $sformatf("monitor sent %0d and dropped %0d of 10 due frames", r[15:0] - sent_before, r[31:16] - dropped_before));
@@ -326,9 +339,9 @@
             foreach (monitor_frames[i])
                 if (monitor_frames[i] % 4 != 0 || (i > 0 && monitor_frames[i] <= monitor_frames[i - 1]))
                     ordered = 0;
-            check(ordered, "monitor sends every fourth frame in order");
-            check(longest_monitor_wait >= 1 && longest_monitor_wait <= 9,
-                  $sformatf("a waiting monitor frame lets at most nine playback frames go first (%0d)", longest_monitor_wait));
+            check(ordered, $sformatf("monitor sends every fourth frame in order (%p)", monitor_frames));
+            check(longest_monitor_wait >= 1 && longest_monitor_wait <= 17,
+                  $sformatf("a waiting monitor frame lets at most seventeen playback frames go first (%0d)", longest_monitor_wait));
             check(split_pairs == 0, "no datagram comes between the two halves of a frame");
             monitor_enable = 0;
         end

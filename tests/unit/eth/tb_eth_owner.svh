@@ -111,9 +111,9 @@
                     $display("  owner: bad submission %h", data);
                 end
                 foreach (reads[i])
-                    if (reads[i].die == die || reads[i].tag == r.tag) begin
+                    if (reads[i].die == die) begin
                         owner_errors++;
-                        $display("  owner: die %0d or tag %0d already reading", die, r.tag);
+                        $display("  owner: die %0d already reading", die);
                     end
                 for (int f = first; f < first + count; f += 4) begin
                     automatic int group[4] = '{f, f + 1, f + 2, f + 3};
@@ -132,6 +132,29 @@
                 tag_used[r.tag] = 1;
                 if (reads.size() > most_in_flight)
                     most_in_flight = reads.size();
+            end
+        end
+    end
+
+    // Check that a header held for a full slot shows as a die without room
+    // A header waits one cycle for its check, and a wait decided on a slot
+    // that is sent in that cycle lasts one cycle more, so the third cycle of
+    // a hold is the first that must show in read_room.
+    int room_errors = 0;
+    int headers_held = 0;
+    int held_cycles = 0;
+
+    always @(negedge clk_core) begin
+        if (rd_valid && rd_header && !rd_ready)
+            held_cycles++;
+        else
+            held_cycles = 0;
+        if (held_cycles >= 3) begin
+            headers_held++;
+            if (read_room[rd_data[29:26]]) begin
+                if (room_errors < 3)
+                    $display("  owner: header of die %0d held while read_room is high at %0t", rd_data[29:26], $time);
+                room_errors++;
             end
         end
     end
@@ -215,6 +238,9 @@
 
     // Live frames for the monitor
     task automatic framer_run(int frames, int ready_percent);
+        // Start just after a clock edge, so the first word is not taken twice
+        @(posedge clk_core);
+        #1;
         for (int n = 0; n < frames; n++)
             for (int w = 0; w < 512; w++) begin
                 frame_valid = 1;
@@ -264,7 +290,7 @@
     always @(posedge clk_core)
         if (!player.monitor_full)
             monitor_wait <= 0;
-        else if (player.send_finish && player.send_source != 4'd8) begin
+        else if (player.send_finish && player.send_source != 5'd16) begin
             monitor_wait <= monitor_wait + 1;
             if (monitor_wait + 1 > longest_monitor_wait)
                 longest_monitor_wait <= monitor_wait + 1;
