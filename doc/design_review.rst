@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, followed by the fix taken and the test or run that covers it. A test named without a mark exists in the repository, and its result is reported by its own suite, not here. Top-level scenarios are those of ``tests/top/run.sh``. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-46 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
+Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-46 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. Row DR-47 comes from the trace of the full-rate run with a PAUSE. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-2
      - A unit of 64 codewords lives on one die, so an in-order reorder window of 16 codewords sat on one channel. One channel gives at most 37.2 MB/s and about 19 MB/s while recording, so playback reached about 24 MB/s. In-order buffering of three units would have needed 48 more EBR.
      - high
-     - Playback keeps up to eight unit reads in flight on different dies (six when this row was written) and sends frames out of order, each with its unit and frame index. Ethernet playback, section Playback, bounds the lead at 127 frames.
+     - Playback keeps up to sixteen unit reads in flight on different dies (six when this row was written, then eight) and sends frames out of order, each with its unit and frame index. Ethernet playback, section Frame order, bounds the lead at 255 frames.
      - ``tests/unit/eth``, which measures the largest lead on every request against the bound. Top-level scenario ``rate_typical`` (40 MB/s of playback while recording at 150 MB/s), which fails on its rate. At 7615a39 playback reached 22.1 MB/s during the recording, and the largest lead was 127 frames against the bound of 127. See DR-31 and DR-46.
    * - DR-3
      - At maximum tPROG a die's cache chain leaves it no idle time. A read that cut into the chain cost 4.44 ms per round against 3.44 ms and stalled the stream.
@@ -244,3 +244,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - high
      - None yet. Proposed: a FLUSH issued at the typical program time that the channel ends without a result when the die's unit becomes due, so a typical die's idle time is used, and sixteen reads in flight at maximum tPROG.
      - Top-level scenarios ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``).
+   * - DR-47
+     - A READ resumed from codeword ``k`` > 0 that is preempted while it waits for read buffer space, before it has captured a codeword, returns READ_PREEMPTED naming codeword 0, because the channel clears its next-codeword register when it takes any descriptor. The engine drops an event below the context's first codeword as stale, so the die keeps its descriptor outstanding for ever. It issues no more PROGRAMs, its units stay in the pool, and it still counts against READ_LIMIT. In ``rate_pause`` at 7615a39 with 2,048 frames, dies 7 and 1 stopped at 23.60 and 25.75 ms during the PAUSE. Their six units held 384 of the 448 buffers, the pool was empty at 32.22 ms, and the framer counted 81 gaps by round 8. The two stuck dies filled READ_LIMIT, so no other die read again, and playback sent no frame after 49.85 ms.
+     - high
+     - None yet. Proposed: the channel loads the next-codeword register from the descriptor's first codeword when it takes a READ, and the engine restarts a READ whose READ_PREEMPTED names a codeword outside its range instead of dropping the event. The run record Playback at maximum tPROG and the loss under a PAUSE gives a trial of the channel change together with a ``read_room`` hold in the engine.
+     - Top-level scenario ``rate_pause`` (``make rate``). A unit case in ``tests/unit/onfi`` for a resumed read preempted while it waits for buffer space is *planned, not yet run*.
