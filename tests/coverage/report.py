@@ -103,6 +103,13 @@ def main():
     if len(groups) > 1:
         groups.append(("all", combined))
 
+    # Find RTL files that no run measured, because their lines would drop out of the total
+    sources = sorted(str(path.relative_to(root)) for path in root.glob("rtl/*/*.v"))
+    if not sources:
+        print(f"coverage: no RTL file under {root / 'rtl'}")
+        return 1
+    unmeasured = [name for name in sources if not any(key[0] == name for key in combined)]
+
     # Apply the exclusions
     excluded, stale = read_exclusions(arguments.exclusions, root)
     names = sorted({name for name, _ in combined} | {name for name, _ in excluded})
@@ -144,6 +151,11 @@ def main():
 
     # Judge the combined figure against the release target
     _, covered, lines = totals[-1]
+    for name in unmeasured:
+        print(f"coverage: {name} has no coverage data in any run")
+    if unmeasured:
+        print(f"coverage: FAIL, {len(unmeasured)} of {len(sources)} RTL files have no figure")
+        return 1
     if stale:
         print(f"coverage: FAIL, {len(stale)} stale exclusions")
         return 1

@@ -4,34 +4,38 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=$root/build/coverage
+build=${COVERAGE_BUILD:-$root/build/coverage}
 set=${COVERAGE_SET:-all}
-export COVERAGE_JOBS=${COVERAGE_JOBS:-4}
+export COVERAGE_JOBS=${COVERAGE_JOBS:-2}
 mkdir -p "$build"
+started=$(date +%s)
+problems=()
 
 for tool in verilator verilator_coverage python3 git; do
     command -v "$tool" > /dev/null || { echo "coverage: $tool not found"; exit 1; }
 done
-echo "coverage: $(verilator --version), line coverage (--coverage-line)"
+echo "coverage: $(verilator --version), line coverage (--coverage-line), $COVERAGE_JOBS jobs"
 
 # Copy the checkout, because the unit suites write into build/unit of their own tree
 tree=$build/tree
-echo "coverage: copying the checkout at $(git describe --always --dirty) into $tree"
+source=$(git describe --always --dirty)
+echo "coverage: copying the checkout at $source into $tree"
 rm -rf "$tree"
 mkdir -p "$tree"
 git ls-files -z --cached --others --exclude-standard | grep -zv '^build' | tar --null -T - -cf - | tar -xf - -C "$tree"
-git describe --always --dirty > "$build/source.txt"
+echo "$source" > "$build/source.txt"
 groups=()
 
 # Run the top-level scenarios
 if [ "$set" = all ] || [ "$set" = top ]; then
-    COVERAGE_TOP_BUILD=$build/top TOP_JOBS=$COVERAGE_JOBS "$tree/tests/top/coverage.sh" > "$build/top.log" 2>&1
-    grep -E "^top: |^coverage: (top|merging|no |verilator)|did not pass" "$build/top.log"
+    COVERAGE_TOP_BUILD=$build/top COVERAGE_TOP_REPORT=0 TOP_JOBS=$COVERAGE_JOBS "$tree/tests/top/coverage.sh" > "$build/top.log" 2>&1
+    status=$?
+    grep -E "^top: |^coverage: " "$build/top.log"
+    [ "$status" -eq 0 ] || problems+=("the top-level run failed (exit $status), see $build/top.log")
     if [ -s "$build/top/coverage.info" ]; then
         groups+=("top=$build/top/coverage.info")
     else
-        echo "coverage: the top-level run gave no coverage, see $build/top.log"
-        exit 1
+        problems+=("the top-level run gave no coverage")
     fi
 fi
 
@@ -58,29 +62,32 @@ if [ "$set" = all ] || [ "$set" = units ]; then
         line=$(grep -E '^[A-Za-z_]*:? ?[0-9]+ passed, [0-9]+ failed' "$build/units/$name.log" | tail -1)
         echo "coverage: unit suite $name: ${line:-no result line} (exit $status, $(( $(date +%s) - start )) s)"
         if [ "$status" -ne 0 ] || [ -z "$line" ]; then
-            echo "coverage: unit suite $name did not pass, its coverage is left out"
+            problems+=("unit suite $name did not pass, its coverage is left out")
             continue
         fi
         if [ -f "$build/units/$name/uninstrumented.txt" ]; then
             echo "coverage: unit suite $name has $(wc -l < "$build/units/$name/uninstrumented.txt") builds without coverage, see $build/units/$name/uninstrumented.txt"
         fi
         mapfile -t files < <(find "$build/units/$name" -name '*.dat' -size +0)
-        [ ${#files[@]} -gt 0 ] || echo "coverage: unit suite $name wrote no coverage data"
+        if [ ${#files[@]} -eq 0 ]; then
+            problems+=("unit suite $name wrote no coverage data")
+            continue
+        fi
         data+=("${files[@]}")
     done
-    if [ ${#data[@]} -eq 0 ]; then
-        echo "coverage: no unit coverage data was written"
-        exit 1
+    if [ ${#data[@]} -gt 0 ] && tests/coverage/merge.sh "$build/units.info" "${data[@]}"; then
+        groups+=("units=$build/units.info")
+    else
+        problems+=("no unit coverage could be merged")
     fi
-    echo "coverage: merging ${#data[@]} unit runs"
-    verilator_coverage --write-info "$build/units.info" "${data[@]}" > "$build/units_merge.log" 2>&1 || {
-        echo "coverage: verilator_coverage failed, see $build/units_merge.log"
-        exit 1
-    }
-    groups+=("units=$build/units.info")
 fi
 
 # Report per file and in total
 python3 tests/coverage/report.py --root "$tree" --exclusions tests/coverage/exclusions.txt \
     --markdown "$build/table.md" "${groups[@]}" | tee "$build/report.txt"
-exit "${PIPESTATUS[0]}"
+[ "${PIPESTATUS[0]}" -eq 0 ] || problems+=("the report failed")
+
+# Fail on any run that could not be counted, even when the figure is met
+echo "coverage: $(( $(date +%s) - started )) s in all, source $source"
+for problem in "${problems[@]}"; do echo "coverage: FAIL, $problem"; done
+[ ${#problems[@]} -eq 0 ]

@@ -6,12 +6,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${COVERAGE_TOP_BUILD:-build/coverage/top}
 mkdir -p "$build"
-command -v verilator_coverage > /dev/null || { echo "coverage: verilator_coverage not found"; exit 1; }
 
 # Run the CI set with line coverage
 echo "coverage: running the top-level scenarios with Verilator --coverage-line"
 rm -rf "$build/run"
-TOP_BUILD=$build TOP_JOBS=${TOP_JOBS:-4} TOP_VERILATOR_FLAGS="--coverage-line" tests/top/run.sh "$@" | tee "$build/run.log"
+TOP_BUILD=$build TOP_JOBS=${TOP_JOBS:-2} TOP_VERILATOR_FLAGS="--coverage-line" tests/top/run.sh "$@" | tee "$build/run.log"
 status=${PIPESTATUS[0]}
 [ "$status" -eq 0 ] || echo "coverage: the top-level run failed (exit $status)"
 
@@ -23,17 +22,18 @@ for folder in "$build"/run/*/; do
         echo "coverage: $name did not pass, its coverage is left out"
     elif [ -s "$folder/coverage.dat" ]; then
         data+=("$folder/coverage.dat")
+    else
+        echo "coverage: $name passed but wrote no coverage (not built by Verilator)"
     fi
 done
 if [ ${#data[@]} -eq 0 ]; then
     echo "coverage: no coverage data was written"
     exit 1
 fi
-echo "coverage: merging ${#data[@]} scenarios"
-verilator_coverage --write-info "$build/coverage.info" "${data[@]}" > "$build/merge.log" 2>&1 || {
-    echo "coverage: verilator_coverage failed, see $build/merge.log"
-    exit 1
-}
+tests/coverage/merge.sh "$build/coverage.info" "${data[@]}" || exit 1
 
-# Report per file against the exclusions
-python3 tests/coverage/report.py --exclusions tests/coverage/exclusions.txt top="$build/coverage.info"
+# Report per file against the exclusions, unless the caller reports the groups together
+if [ "${COVERAGE_TOP_REPORT:-1}" = 1 ]; then
+    python3 tests/coverage/report.py --exclusions tests/coverage/exclusions.txt top="$build/coverage.info" || exit 1
+fi
+exit "$status"
