@@ -3,42 +3,79 @@
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
-mkdir -p "$build"
+logs=$build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 started=$(date +%s)
 
-# Start synthesis and packing beside the simulations, since yosys uses one core
-echo "ci: synthesis and packing started in the background"
-( flow/synth.sh "$build/synth" && flow/pack.sh "$build/synth" "$build/pack" ) > "$build/implementation.log" 2>&1 &
-implementation=$!
+# Share the cores out
+# Synthesis and the mutation copies take one core each and the unit suites a few. The top-level
+# testbench gets the rest, because its build and rate_short set the wall time together with
+# synthesis, and the unit suites end about when the top-level build does.
+cores=${CI_JOBS:-$(nproc)}
+unit_jobs=$(( cores >= 12 ? 3 : (cores >= 6 ? 2 : 1) ))
+top_jobs=$(( cores - unit_jobs - 1 > 1 ? cores - unit_jobs - 1 : 1 ))
+echo "ci: $cores cores, $top_jobs for the top level, $unit_jobs for the unit suites"
 
-# Run each check stage and keep its verdict
-stages=("pins:flow/check_lpf.sh" "lint:flow/lint.sh" "model:model/run_tests.sh" "units:tests/run_units.sh"
-        "top:tests/top/run.sh" "mutation:tests/mutation/mutate.py run")
+# Run stages one after another, stopping at the first that fails
+# Each stage writes its own log and verdict, and prints its lines with its name in front.
+run_chain() {
+    local entry name command begin status
+    for entry in "$@"; do
+        name=${entry%%:*}
+        command=${entry#*:}
+        begin=$(date +%s)
+        echo "ci: stage $name started ($command)"
+        timeout "${CI_STAGE_TIMEOUT:-3600}" bash -c "$command" < /dev/null 2>&1 \
+            | tee "$logs/$name.log" | sed -u "s/^/$name | /"
+        status=${PIPESTATUS[0]}
+        echo "$status $(( $(date +%s) - begin ))" > "$logs/$name.result"
+        if [ "$status" -eq 0 ]; then
+            echo "ci: stage $name passed after $(( $(date +%s) - begin )) s"
+        else
+            echo "ci: stage $name FAILED (exit $status) after $(( $(date +%s) - begin )) s, see $logs/$name.log"
+            return 1
+        fi
+    done
+}
+
+# Start synthesis first, because it runs longest on one core
+stages=(synth pack top units mutation pins lint model)
+run_chain "synth:flow/synth.sh $build/synth" "pack:flow/pack.sh $build/synth $build/pack" &
+
+# Start the top-level testbench, whose runner starts rate_short first
+run_chain "top:TOP_BUILD=$build/top TOP_JOBS=$top_jobs tests/top/run.sh" &
+
+# Start the unit suites, the planted faults and the short checks beside it
+run_chain "units:UNIT_JOBS=$unit_jobs tests/run_units.sh" &
+run_chain "mutation:tests/mutation/mutate.py run" &
+run_chain "pins:flow/check_lpf.sh" &
+run_chain "lint:flow/lint.sh" &
+run_chain "model:model/run_tests.sh" &
+wait
+
+# Collect the verdicts, counting a stage that never ran as failed
 passed=0
 failed=0
-verdicts=()
-for entry in "${stages[@]}"; do
-  name=${entry%%:*}
-  command=${entry#*:}
-  echo "ci: stage $name ($command)"
-  stage_start=$(date +%s)
-  if $command; then
-    passed=$((passed + 1)); verdicts+=("$name passed in $(( $(date +%s) - stage_start )) s")
-  else
-    failed=$((failed + 1)); verdicts+=("$name FAILED in $(( $(date +%s) - stage_start )) s")
-  fi
+for name in "${stages[@]}"; do
+    if [ -f "$logs/$name.result" ]; then
+        read -r status seconds < "$logs/$name.result"
+    else
+        status=none
+        seconds=0
+    fi
+    summary=$(grep -E "[0-9]+ passed, [0-9]+ failed" "$logs/$name.log" 2>/dev/null | tail -1)
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s (${summary:-no count printed})"
+    elif [ "$status" = none ]; then
+        failed=$((failed + 1))
+        echo "ci: $name FAILED, not run because an earlier stage of its chain failed"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED in $seconds s (exit $status, ${summary:-no count printed})"
+    fi
 done
-
-# Collect synthesis and packing
-echo "ci: waiting for synthesis and packing"
-if wait "$implementation"; then
-  passed=$((passed + 1)); verdicts+=("synthesis and packing passed")
-else
-  failed=$((failed + 1)); verdicts+=("synthesis and packing FAILED")
-fi
-cat "$build/implementation.log"
-
-for verdict in "${verdicts[@]}"; do echo "ci: $verdict"; done
 echo "ci: $(( $(date +%s) - started )) s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

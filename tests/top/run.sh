@@ -121,7 +121,7 @@ run_scenario() {
             [ "$build_ok" = 1 ] || return 1
             local verdict=0
             timeout "${TOP_TIMEOUT:-10800}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $args \
-                ${TOP_PLUSARGS:-} > "$out/log.txt" 2>&1
+                +verilator+coverage+file+"$out/coverage.dat" ${TOP_PLUSARGS:-} > "$out/log.txt" 2>&1
             grep -q "tb_top: PASS" "$out/log.txt" || verdict=1
             python3 tests/top/check_run.py "$out" > "$out/check.txt" 2>&1 || verdict=1
             return $verdict
@@ -139,10 +139,20 @@ run_scenario() {
 export -f run_scenario
 export build build_ok
 
+# Start the longest scenarios first: the full-rate runs, then by frame count, then in list order
+dispatch_order() {
+    local entry frames
+    for entry in "$@"; do
+        frames=$(grep -oE '[+]frames=[0-9]+' <<< "$entry" | cut -d= -f2)
+        case "$entry" in rate_*) frames=$(( ${frames:-0} + 1000000 )) ;; esac
+        printf '%s\t%s\n' "${frames:-0}" "$entry"
+    done | sort -s -t $'\t' -k1,1nr | cut -f2-
+}
+
 # Run the scenarios in parallel, reporting each as it ends
-echo "top: running ${#scenarios[@]} scenarios"
+echo "top: running ${#scenarios[@]} scenarios, $jobs at a time, starting with $(dispatch_order "${scenarios[@]}" | head -1 | cut -d' ' -f1)"
 start=$(date +%s)
-printf '%s\n' "${scenarios[@]}" | xargs -P "$jobs" -I{} bash -c '
+dispatch_order "${scenarios[@]}" | xargs -P "$jobs" -I{} bash -c '
     entry="{}"; name=${entry%% *}
     begin=$(date +%s)
     if run_scenario "$entry"; then result=pass; else result=fail; fi
