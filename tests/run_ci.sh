@@ -17,6 +17,15 @@ unit_jobs=$(( cores >= 12 ? 3 : (cores >= 6 ? 2 : 1) ))
 top_jobs=$(( cores - unit_jobs - 1 > 1 ? cores - unit_jobs - 1 : 1 ))
 echo "ci: $cores cores, $top_jobs for the top level, $unit_jobs for the unit suites"
 
+# Take the stages named on the command line, or all of them
+all_stages=(synth pack top units mutation pins lint model)
+stages=("${all_stages[@]}")
+[ $# -eq 0 ] || stages=("$@")
+for name in "${stages[@]}"; do
+    [[ " ${all_stages[*]} " == *" $name "* ]] || { echo "ci: no stage $name, the stages are ${all_stages[*]}"; exit 1; }
+done
+[[ " ${stages[*]} " == *" pack "* && " ${stages[*]} " != *" synth "* ]] && stages=(synth "${stages[@]}")
+
 # Run stages one after another, stopping at the first that fails
 # Each stage writes its own log and verdict, and prints its lines with its name in front.
 run_chain() {
@@ -24,6 +33,7 @@ run_chain() {
     for entry in "$@"; do
         name=${entry%%:*}
         command=${entry#*:}
+        [[ " ${stages[*]} " == *" $name "* ]] || continue
         begin=$(date +%s)
         echo "ci: stage $name started ($command)"
         timeout "${CI_STAGE_TIMEOUT:-3600}" bash -c "$command" < /dev/null 2>&1 \
@@ -40,7 +50,6 @@ run_chain() {
 }
 
 # Start synthesis first, because it runs longest on one core
-stages=(synth pack top units mutation pins lint model)
 run_chain "synth:flow/synth.sh $build/synth" "pack:flow/pack.sh $build/synth $build/pack" &
 
 # Start the top-level testbench, whose runner starts rate_short first
