@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*/*.v))
 LPF := constraints/robin_top.lpf
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test unit top mutation synth pack pnr seeds resources model pinplan netlist rate release clean
+.PHONY: test lint model-test unit top mutation synth pack pnr seeds resources model pinplan netlist rate coverage release clean
 
 # CI set, with synthesis and packing beside the simulations
 test:
@@ -56,10 +56,14 @@ rate:
 netlist: synth
 	tests/netlist/run.sh $(BUILD)/synth $(BUILD)/netlist
 
+# Line coverage of the RTL by the top-level scenarios and the unit suites
+coverage:
+	COVERAGE_BUILD=$(abspath $(BUILD))/coverage tests/coverage/run.sh
+
 pinplan:
 	python3 flow/pinplan.py
 
-release: test seeds model rate netlist
+release: test seeds model rate netlist coverage
 	@echo "make release: full-size runs finished"
 
 clean:

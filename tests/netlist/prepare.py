@@ -15,6 +15,18 @@ PADS = {
 }
 DIRECTIONS = {"I": "input", "T": "input", "O": "output", "B": "inout"}
 
+# Block RAM settings that sim/prims/DP16KD.v models
+RAM_CHOICES = {
+    "REGMODE_A": {"NOREG"}, "REGMODE_B": {"NOREG"},
+    "RESETMODE": {"SYNC", "ASYNC"}, "ASYNC_RESET_RELEASE": {"SYNC", "ASYNC"},
+    "CSDECODE_A": {"0b000"}, "CSDECODE_B": {"0b000"},
+    "WRITEMODE_A": {"NORMAL", "WRITETHROUGH", "READBEFOREWRITE"},
+    "WRITEMODE_B": {"NORMAL", "WRITETHROUGH", "READBEFOREWRITE"},
+    "CLKAMUX": {"CLKA", "INV"}, "CLKBMUX": {"CLKB", "INV"},
+    "GSR": {"ENABLED", "DISABLED", "AUTO"},
+}
+RAM_WIDTHS = {1, 2, 4, 9, 18, 36}
+
 
 def plant(module, net):
     """Invert the INIT of the first LUT4, by name, that drives a net matching net."""
@@ -38,6 +50,29 @@ def plant(module, net):
     return False
 
 
+def check_ram(name, cell):
+    """Return why the block RAM model cannot stand for this cell, or None."""
+    parameters = {key: value.strip() for key, value in cell["parameters"].items()}
+    widths = set()
+    for port in "AB":
+        text = parameters.pop(f"DATA_WIDTH_{port}", "10010")
+        widths.add(int(text, 2) if set(text) <= {"0", "1"} else -1)
+    if len(widths) != 1 or not widths <= RAM_WIDTHS:
+        return f"port widths {sorted(widths)}, only equal widths of {sorted(RAM_WIDTHS)} are modelled"
+    width = widths.pop()
+    for key, value in parameters.items():
+        if key.startswith("INITVAL_"):
+            if width < 9 and set(value) - {"0"}:
+                return f"initial contents at width {width}, whose bit order is not modelled"
+        elif key not in RAM_CHOICES:
+            return f"parameter {key} is not modelled"
+        elif value not in RAM_CHOICES[key]:
+            return f"{key} {value} is not modelled"
+    if width == 36 and cell["connections"].get("WEB") != ["0"]:
+        return "port B writes in the 36-bit mode"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="yosys JSON netlist")
@@ -53,6 +88,14 @@ def main():
 
     if arguments.plant and not plant(module, arguments.plant):
         return 1
+
+    # Check every block RAM against what its model covers
+    for name, cell in module["cells"].items():
+        if cell["type"] == "DP16KD":
+            reason = check_ram(name, cell)
+            if reason:
+                print(f"prepare: {name}: {reason}")
+                return 1
 
     # Turn pad cells back into IB, OB and BB, because Verilator rejects the tristate model of TRELLIS_IO on top-level ports
     for name, cell in module["cells"].items():

@@ -43,22 +43,52 @@ echo "netlist: writing $build/robin_top.v"
 yosys -q -l "$build/write.log" -p "read_json $build/prepared.json; delete t:\$scopeinfo; techmap -map +/simcells.v t:\$_TBUF_;
     write_verilog -noattr $build/robin_top.v" > /dev/null 2>&1 || finish "write_verilog failed, see $build/write.log" 0 1
 
-# Take each cell type from the yosys models, else from sim/prims
+# Take each cell type from sim/prims, else from the yosys models
 library=$(dirname "$cells")
-modelled=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$cells" "$library/common_sim.vh" "$library/ccu2c_sim.vh" | sort -u)
+library_files=("$cells" "$library/common_sim.vh" "$library/ccu2c_sim.vh")
+modelled=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "${library_files[@]}" | sort -u)
 mapfile -t types < <(awk '$1 !~ /^[$]/ {print $1}' "$build/cells.txt")
 [ ${#types[@]} -gt 0 ] || finish "no cell types found in $build/cells.txt" 0 1
 prims=()
+replaced=()
 for type in "${types[@]}"; do
-    if grep -qx "$type" <<< "$modelled"; then
-        echo "netlist: $type ($(grep "^$type " "$build/cells.txt" | cut -d' ' -f2)) from $library"
-    elif [ -f "sim/prims/$type.v" ]; then
+    count=$(grep "^$type " "$build/cells.txt" | cut -d' ' -f2)
+    if [ -f "sim/prims/$type.v" ]; then
         prims+=("sim/prims/$type.v")
-        echo "netlist: $type ($(grep "^$type " "$build/cells.txt" | cut -d' ' -f2)) from sim/prims"
+        if grep -qx "$type" <<< "$modelled"; then
+            grep -q "^module $type[ (]" "$cells" || finish "$type is modelled in an include of $cells and cannot be replaced" 0 1
+            replaced+=("$type")
+        fi
+        echo "netlist: $type ($count) from sim/prims"
+    elif grep -qx "$type" <<< "$modelled"; then
+        # Refuse a library model without behaviour, because its outputs would float at 0
+        body=$(awk -v type="$type" '$0 ~ "^module " type "[ (]" {inside = 1} inside {print} inside && /^endmodule/ {exit}' "${library_files[@]}")
+        grep -qE '\b(always|assign)\b' <<< "$body" || finish "the yosys model of $type has no behaviour and sim/prims has none" 0 1
+        echo "netlist: $type ($count) from $library"
     else
         finish "no simulation model for cell type $type" 0 1
     fi
 done
+
+# Leave the replaced modules out of the yosys cell models, in a copy under the build folder
+if [ ${#replaced[@]} -gt 0 ]; then
+    echo "netlist: leaving ${replaced[*]} out of $cells"
+    awk -v names=" ${replaced[*]} " '
+        /^module / { name = $2; sub(/[ (].*/, "", name); skip = index(names, " " name " ") > 0 }
+        !skip { print }
+        skip && /^endmodule/ { skip = 0 }' "$cells" > "$build/cells_sim.v"
+    cells=$build/cells_sim.v
+fi
+
+# Check the block RAM model on its own before trusting it with the netlist
+if [ -f sim/prims/DP16KD.v ] && grep -q "^DP16KD " "$build/cells.txt"; then
+    echo "netlist: checking sim/prims/DP16KD.v at every width"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_dp16kd \
+        -Mdir "$build/dp16kd" -o tb_dp16kd tests/netlist/tb_dp16kd.sv sim/prims/DP16KD.v > "$build/dp16kd.log" 2>&1 &&
+        timeout 300 "$build/dp16kd/tb_dp16kd" >> "$build/dp16kd.log" 2>&1
+    grep "^tb_dp16kd: " "$build/dp16kd.log" | tail -3 | sed 's/^/    /'
+    grep -q "^tb_dp16kd: PASS" "$build/dp16kd.log" || finish "the block RAM model failed its check, see $build/dp16kd.log" 0 1
+fi
 
 # Build the testbench around the netlist
 echo "netlist: building tb_top on the netlist with Verilator"
