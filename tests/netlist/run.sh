@@ -92,18 +92,22 @@ fi
 
 # Build the testbench around the netlist
 echo "netlist: building tb_top on the netlist with Verilator"
-sources=("$build/robin_top.v" "$cells" "${prims[@]}" tests/models/nand_die.sv tests/models/qspi_host.sv
-         tests/models/lvds_source.sv tests/models/rgmii_peer.sv tests/models/power_fail_driver.sv tests/top/tb_top.sv)
-build_start=$(date +%s)
-# Compile the C++ without optimization, because at -Os the netlist's 600 MB of C++ takes hours
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN --x-initial fast \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    --timescale 1ns/1ps --top-module tb_top -j "$jobs" -Mdir "$build/obj" -o tb_top \
-    -DNO_INCLUDES -I"$library" "${sources[@]}" > "$build/build.log" 2>&1 || {
-    grep -m 20 "%Error" "$build/build.log"
-    finish "build failed, see $build/build.log" 0 1
-}
-echo "netlist: build done in $(( $(date +%s) - build_start )) s"
+if [ -n "${NETLIST_REUSE_BUILD:-}" ] && [ -x "$build/obj/tb_top" ] && [ "$build/obj/tb_top" -nt "$json" ]; then
+        echo "netlist: reusing $build/obj/tb_top, which is newer than $json"
+else
+    sources=("$build/robin_top.v" "$cells" "${prims[@]}" tests/models/nand_die.sv tests/models/qspi_host.sv
+             tests/models/lvds_source.sv tests/models/rgmii_peer.sv tests/models/power_fail_driver.sv tests/top/tb_top.sv)
+    build_start=$(date +%s)
+    # Compile the C++ without optimization, because at -Os the netlist's 600 MB of C++ takes hours
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN --x-initial fast \
+        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        --timescale 1ns/1ps --top-module tb_top -j "$jobs" -Mdir "$build/obj" -o tb_top \
+        -DNO_INCLUDES -I"$library" "${sources[@]}" > "$build/build.log" 2>&1 || {
+        grep -m 20 "%Error" "$build/build.log"
+        finish "build failed, see $build/build.log" 0 1
+    }
+    echo "netlist: build done in $(( $(date +%s) - build_start )) s"
+fi
 
 # Run each scenario and check it against the reference model
 run_scenario() {
