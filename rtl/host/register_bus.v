@@ -281,7 +281,7 @@ module register_bus #(
             time_load     <= 1'b0;
 
             // Collect interrupt sources
-            interrupt_status  <= interrupt_status | interrupt_sources | {7'd0, command_busy && command_finish};
+            interrupt_status  <= interrupt_status | interrupt_sources;
             interrupt_pending <= |(interrupt_status & interrupt_enable);
 
             // Track the running command

@@ -202,6 +202,8 @@ module recording_index #(
     reg         table_full;
     reg         journal_failed;
     reg         load_failed;
+    reg         index_loaded;
+    reg         load_blank;
 
     // Current recording
     reg         current_valid;
@@ -620,6 +622,8 @@ module recording_index #(
             table_full          <= 1'b0;
             journal_failed      <= 1'b0;
             load_failed         <= 1'b0;
+            index_loaded        <= 1'b0;
+            load_blank          <= 1'b0;
             media_full          <= 1'b0;
             current_valid       <= 1'b0;
             current_open        <= 1'b0;
@@ -743,9 +747,10 @@ module recording_index #(
             end
 
             // Recording open
+            // Refuse it until the tables are known, because after a reset the next unit is 0 and its pages may hold data
             if (open_valid && !open_ready && !current_valid && !alloc_blocked) begin
                 open_ready <= 1'b1;
-                if (media_full || record_count == 7'd64) begin
+                if (media_full || record_count == 7'd64 || !index_loaded) begin
                     open_media_full <= 1'b1;
                     table_full      <= record_count == 7'd64;
                 end else begin
@@ -900,6 +905,10 @@ module recording_index #(
                     end else if (current_valid && !current_open) begin
                         if (close_settle == 5'd0)
                             state <= M_CLOSE_WRITE;
+                    end else if (journal_for_power && !index_loaded) begin
+                        // Write no journal from empty tables, which would hide the newest page on flash
+                        journal_for_power <= 1'b0;
+                        journal_done      <= 1'b1;
                     end else if (journal_for_power || journal_pending) begin
                         journal_pending       <= 1'b0;
                         journal_for_command   <= 1'b0;
@@ -919,10 +928,13 @@ module recording_index #(
                                     command_failed <= 1'b1;
                                 end else if (command == 8'd2) begin
                                     command_running <= 1'b1;
+                                    index_loaded    <= 1'b0;
                                     step            <= 13'd0;
                                     state           <= M_GROWN_READ;
                                 end else if (command == 8'd3) begin
                                     command_running <= 1'b1;
+                                    index_loaded    <= 1'b0;
+                                    load_blank      <= 1'b1;
                                     load_die        <= JOURNAL_DIE_A;
                                     best_found      <= 1'b0;
                                     scan_pair       <= 1'b0;
@@ -932,10 +944,14 @@ module recording_index #(
                                     state           <= M_SCAN_ISSUE;
                                 end else begin
                                     command_running <= 1'b1;
+                                    index_loaded    <= 1'b0;
                                     state           <= M_CLEAR;
                                 end
                             end
-                            8'd4: begin
+                            8'd4: if (!index_loaded) begin
+                                command_finish <= 1'b1;
+                                command_failed <= 1'b1;
+                            end else begin
                                 journal_for_command   <= 1'b1;
                                 journal_serving_power <= journal_for_power;
                                 journal_for_power     <= 1'b0;
@@ -1126,6 +1142,8 @@ module recording_index #(
 
                 // Start from empty tables
                 M_RESET_STATE: begin
+                    if (command_running)
+                        index_loaded <= 1'b1;
                     begin
                         next_unit       <= 24'd0;
                         record_count    <= 7'd0;
@@ -1252,7 +1270,8 @@ module recording_index #(
 
                 // Move to the spare pair when the active one is full, then erase the old one
                 // Keep the full pair until a page is written in the new one, then erase it as the spare.
-                // Erase only with no recording open, because the units of dies 0 and 13 would wait up to tBERS behind it.
+                // Erase only with no recording open, because the units of dies 0 and 13 would wait up to tBERS behind it,
+                // and never for a power-fail journal, because the engine refuses every ERASE until power returns.
                 M_JOURNAL_NEXT: begin
                     journal_page <= journal_page + 9'd1;
                     state        <= M_FINISH;
@@ -1260,7 +1279,7 @@ module recording_index #(
                         journal_pair <= !journal_pair;
                         journal_page <= 9'd0;
                         spare_dirty  <= 1'b1;
-                    end else if (spare_dirty && !current_open) begin
+                    end else if (spare_dirty && !current_open && !journal_serving_power) begin
                         erase_pair   <= !journal_pair;
                         erase_failed <= 1'b0;
                         loop_kind    <= LOOP_JOURNAL;
@@ -1358,6 +1377,8 @@ module recording_index #(
 
                 M_SCAN_NEXT: begin
                     state <= M_SCAN_ISSUE;
+                    if (!read_erased || read_bad)
+                        load_blank <= 1'b0;
                     if (scan_page == 9'd0 && !read_erased)
                         pair_used[scan_pair] <= 1'b1;
                     if (!read_erased && !read_bad && read_magic &&
@@ -1391,8 +1412,10 @@ module recording_index #(
                         pair_used <= 2'b00;
                         state     <= M_SCAN_ISSUE;
                     end else begin
+                        // Both copies read erased on every page tried, so the media were never formatted
                         load_failed   <= 1'b1;
                         command_error <= 1'b1;
+                        index_loaded  <= load_blank;
                         state         <= M_FINISH;
                     end
                 end
@@ -1409,6 +1432,7 @@ module recording_index #(
                         end
                     end else begin
                         load_failed      <= 1'b0;
+                        index_loaded     <= 1'b1;
                         next_unit        <= loaded_next_unit;
                         next_recording   <= loaded_next_recording;
                         base_number      <= loaded_next_recording - {8'd0, loaded_records};
@@ -1528,7 +1552,7 @@ module recording_index #(
                         8'h20: reg_rdata <= {7'd0, gap_count, defect_count, 1'b0, record_count};
                         8'h24: reg_rdata <= journal_sequence;
                         8'h28: reg_rdata <= {15'd0, journal_pair, 7'd0, journal_page};
-                        8'h2C: reg_rdata <= {25'd0, current_open, load_failed, journal_failed, table_full,
+                        8'h2C: reg_rdata <= {24'd0, index_loaded, current_open, load_failed, journal_failed, table_full,
                                              defect_overflow, gap_overflow, media_full};
                         8'h30: reg_rdata <= {16'd0, bad_pairs};
                         default: reg_rdata <= 32'd0;

@@ -36,6 +36,7 @@ class Checker:
         self.played_times = {}
         self.leads = {}
         self.gap_flags = {}
+        self.request_sequences = {}
 
     def error(self, message):
         if len(self.errors) < 40:
@@ -57,6 +58,7 @@ class Checker:
         self.requests = [words for words in self.facts if words[0] == "played"]
         self.power_fail = any(words[0] == "power_fail_recording" for words in self.facts)
         self.complete_last = any(words[0] == "complete_last" for words in self.facts)
+        self.complete_all = any(words[0] == "complete_all" for words in self.facts)
         self.cut_frames = sum(int(words[1]) for words in self.facts if words[0] == "cut_frames")
         self.rate = next((words for words in self.facts if words[0] == "rate"), None)
         self.rate_window = next((words for words in self.facts if words[0] == "rate_window"), None)
@@ -292,6 +294,7 @@ class Checker:
             if flagged and uncorrectable_count == 0:
                 self.error("request %d: UNCORRECTABLE is 0 with %d frames flagged" % (request, flagged))
             self.request_frames = (number, sequences, skipped, lost)
+            self.request_sequences[request] = (number, sequences)
 
     # Every frame against the model framer
     def check_recordings(self):
@@ -395,6 +398,19 @@ class Checker:
             known = [s for (r, s) in self.frames if r == number]
             if sorted(sequences) != sorted(known):
                 self.error("final playback of recording %d is not complete" % number)
+
+        # Every request must return every frame of its recording that is on flash
+        if self.complete_all:
+            if not self.requests:
+                self.error("no playback request to check for completeness")
+            for request, (number, sequences) in sorted(self.request_sequences.items()):
+                known = sorted(s for (r, s) in self.frames if r == number)
+                if sorted(sequences) != known:
+                    missing = sorted(set(known) - set(sequences))
+                    self.error("request %d returned %d of the %d frames of recording %d (first missing %s)"
+                               % (request, len(sequences), len(known), number, missing[:4]))
+                else:
+                    self.note("request %d returned all %d frames of recording %d" % (request, len(known), number))
 
     # Full-rate run: playback rate in the recording window, slots and disorder
     def check_rate(self):

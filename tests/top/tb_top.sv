@@ -17,6 +17,8 @@ module tb_top;
     localparam bit [15:0] TIME_LOAD_HIGH = 16'h0018;
     localparam bit [15:0] TIME_LOAD_LOW = 16'h001c;
     localparam bit [15:0] TIME_NOW_HIGH = 16'h0020;
+    localparam bit [15:0] INTERRUPT_STATUS = 16'h0028;
+    localparam bit [15:0] INTERRUPT_ENABLE = 16'h002c;
     localparam bit [15:0] FRAMER_GAPS = 16'h0114;
     localparam bit [15:0] FREE_SLOTS = 16'h0200;
     localparam bit [15:0] LOWEST_FREE_SLOTS = 16'h0204;
@@ -28,6 +30,8 @@ module tb_top;
     localparam bit [15:0] POOL_STALE = 16'h022c;
     localparam bit [15:0] NEXT_UNIT = 16'h0400;
     localparam bit [15:0] NEXT_RECORDING = 16'h0404;
+    localparam bit [15:0] INDEX_FLAGS = 16'h042c;
+    localparam bit [15:0] BAD_PAIRS = 16'h0430;
     localparam bit [15:0] PLAYBACK_RECORDING = 16'h0500;
     localparam bit [15:0] PLAYBACK_FIRST_FRAME = 16'h0504;
     localparam bit [15:0] PLAYBACK_FRAME_COUNT = 16'h0508;
@@ -227,6 +231,14 @@ module tb_top;
         reg_write(TIME_LOAD_LOW, 32'h4567_0000);
         reg_read(TIME_NOW_HIGH, data);
         if (data[15:0] != 16'h0123) fail($sformatf("time base high word %08x after load", data));
+
+        // Load the index, which finds blank journal pairs on new dies and then lets a recording open
+        note("load index");
+        reg_write(COMMAND, 3);
+        #(5000.0);
+        wait_register(COMMAND_RESULT, 32'h1, 32'h1, 5000.0, "load index done");
+        reg_read(INDEX_FLAGS, data);
+        if (!data[7]) fail($sformatf("INDEX_FLAGS %08x after the load of blank dies", data));
     endtask
 
     task automatic start_link();
@@ -281,6 +293,10 @@ module tb_top;
         endcase
     endfunction
 
+    // Pair that a scenario has had marked bad, which its die skips
+    int skipped_die = -1;
+    int skipped_pair = -1;
+
     task automatic wait_units_on_flash(real timeout_us);
         bit [31:0] next_unit;
         int missing;
@@ -290,7 +306,10 @@ module tb_top;
             missing = 0;
             for (int unit = 0; unit < next_unit && unit < 4096; unit++) begin
                 int local_unit = unit / 16;
-                int block = 2 * (4 + local_unit / 512);
+                int pair = 4 + local_unit / 512;
+                int block;
+                if (unit % 16 == skipped_die && pair >= skipped_pair) pair++;
+                block = 2 * pair;
                 if (!page_on_die(unit % 16, block, local_unit % 512) || !page_on_die(unit % 16, block + 1, local_unit % 512))
                     missing++;
             end
@@ -299,6 +318,46 @@ module tb_top;
         end while ($realtime - start < timeout_us * 1000.0);
         note($sformatf("%0d units allocated, %0d not on flash", next_unit, missing));
         wait_flash_idle(50.0);
+    endtask
+
+    function automatic int die_erases(int die);
+        case (die)
+            0: die_erases = bus[0].die0.erases;
+            1: die_erases = bus[1].die0.erases;
+            2: die_erases = bus[2].die0.erases;
+            3: die_erases = bus[3].die0.erases;
+            4: die_erases = bus[4].die0.erases;
+            5: die_erases = bus[5].die0.erases;
+            6: die_erases = bus[6].die0.erases;
+            7: die_erases = bus[7].die0.erases;
+            8: die_erases = bus[0].die1.erases;
+            9: die_erases = bus[1].die1.erases;
+            10: die_erases = bus[2].die1.erases;
+            11: die_erases = bus[3].die1.erases;
+            12: die_erases = bus[4].die1.erases;
+            13: die_erases = bus[5].die1.erases;
+            14: die_erases = bus[6].die1.erases;
+            default: die_erases = bus[7].die1.erases;
+        endcase
+    endfunction
+
+    task automatic set_die_time_scale(real scale);
+        bus[0].die0.time_scale = scale;
+        bus[1].die0.time_scale = scale;
+        bus[2].die0.time_scale = scale;
+        bus[3].die0.time_scale = scale;
+        bus[4].die0.time_scale = scale;
+        bus[5].die0.time_scale = scale;
+        bus[6].die0.time_scale = scale;
+        bus[7].die0.time_scale = scale;
+        bus[0].die1.time_scale = scale;
+        bus[1].die1.time_scale = scale;
+        bus[2].die1.time_scale = scale;
+        bus[3].die1.time_scale = scale;
+        bus[4].die1.time_scale = scale;
+        bus[5].die1.time_scale = scale;
+        bus[6].die1.time_scale = scale;
+        bus[7].die1.time_scale = scale;
     endtask
 
     function automatic bit all_dies_idle();
@@ -566,6 +625,7 @@ module tb_top;
 
     task automatic run_second_recording();
         int first, second;
+        fact("complete_all");
         start_link();
         record(32, first);
         wait_units_on_flash(2000.0);
@@ -671,6 +731,86 @@ module tb_top;
         fact($sformatf("power_fail %0.1f", (power.done_time - power.fail_time) / 1000.0));
         fact("power_fail_recording");
         wait_flash_idle(20.0);
+    endtask
+
+    // Bulk erase in which one pair fails to erase, then a recording that must skip it
+    task automatic run_erase_fail();
+        int number, total;
+        real saved_scale = bus[0].die0.time_scale;
+        realtime start;
+        bus[2].die0.fail_erase(2 * 4);
+        skipped_die = 2;
+        skipped_pair = 4;
+        fact("bad 2 4");
+
+        // Erase every data pair with tBERS cut a hundredfold, because 2,044 erases a die would take 78 ms at the
+        // usual scale, and restore the scale before the journal page that follows the erases is programmed
+        note("bulk erase with the erase of die 2 pair 4 failing");
+        set_die_time_scale(saved_scale / 100.0);
+        reg_write(COMMAND, 2);
+        start = $realtime;
+        do begin
+            #(2000.0);
+            total = 0;
+            for (int die = 0; die < 16; die++) total += die_erases(die);
+        end while (total < 16 * 2044 && $realtime - start < 20.0e6);
+        set_die_time_scale(saved_scale);
+        note($sformatf("%0d erases, die 2 took %0d", total, die_erases(2)));
+        if (total != 16 * 2044) fail($sformatf("%0d erases in the bulk erase, expected %0d", total, 16 * 2044));
+        wait_register(COMMAND_RESULT, 32'h1, 32'h1, 5000.0, "bulk erase done");
+        expect_read(COMMAND_RESULT, 32'h0000_0201, "bulk erase result");
+        expect_read(BAD_PAIRS, 1, "BAD_PAIRS after one failed erase");
+        expect_read(NEXT_UNIT, 0, "NEXT_UNIT after the bulk erase");
+
+        // Record past die 2's first unit and play it back around the bad pair
+        start_link();
+        record(frames_to_record, number);
+        wait_units_on_flash(2000.0);
+        if (bus[2].die0.page_programmed(8, 0) || bus[2].die0.page_programmed(9, 0))
+            fail("die 2 programmed in pair 4, whose erase failed");
+        if (!bus[2].die0.page_programmed(10, 0)) fail("die 2 has no unit in pair 5");
+        play(number, 20000.0);
+        fact("complete_all");
+    endtask
+
+    // Interrupt bits of a command end and a recording close, and host_irq_n
+    task automatic expect_interrupts(bit [1:0] expected, bit irq_low, string what);
+        bit [31:0] data;
+        bit [7:0] status;
+        #(2000.0);
+        reg_read(INTERRUPT_STATUS, data);
+        if (data[7:0] != {6'd0, expected}) fail($sformatf("%s: INTERRUPT_STATUS %02x, expected %02x", what, data[7:0], expected));
+        if (host_irq_n !== !irq_low) fail($sformatf("%s: host_irq_n %b", what, host_irq_n));
+        host.status(status);
+        if (status[3] !== irq_low) fail($sformatf("%s: status byte %02x", what, status));
+        note($sformatf("%s: INTERRUPT_STATUS %02x, host_irq_n %b", what, data[7:0], host_irq_n));
+    endtask
+
+    task automatic run_interrupts();
+        int number;
+        start_link();
+        reg_write(INTERRUPT_STATUS, 32'hff);
+        reg_write(INTERRUPT_ENABLE, 32'h3);
+        expect_interrupts(2'b00, 0, "nothing pending");
+
+        // Command end sets bit 1 only
+        run_command(4, "write journal");
+        expect_interrupts(2'b10, 1, "after a command");
+        reg_write(INTERRUPT_STATUS, 32'h2);
+        expect_interrupts(2'b00, 0, "command end cleared");
+
+        // Recording close sets bit 0 only, and its journal ends no command
+        record(frames_to_record, number);
+        wait_units_on_flash(2000.0);
+        expect_interrupts(2'b01, 1, "after a recording close");
+
+        // Masked close leaves host_irq_n high, and a command end then pulls it low
+        reg_write(INTERRUPT_ENABLE, 32'h2);
+        expect_interrupts(2'b01, 0, "close masked");
+        run_command(4, "write journal");
+        expect_interrupts(2'b11, 1, "command end beside a masked close");
+        reg_write(INTERRUPT_STATUS, 32'h3);
+        expect_interrupts(2'b00, 0, "both cleared");
     endtask
 
     // Slot pool and ingest counters
@@ -828,6 +968,8 @@ module tb_top;
             "reset_eth_tx": run_reset(4, "eth_tx");
             "rxc_stop": run_rxc_stop();
             "power_fail": run_power_fail();
+            "erase_fail": run_erase_fail();
+            "interrupts": run_interrupts();
             "rate_power_fail": run_power_fail();
             "rate_typical": run_rate(frames_to_record, 0);
             "rate_maximum": run_rate(frames_to_record, 1);

@@ -349,6 +349,7 @@ module tb_host;
         @(posedge clk_core) command_finish = 1;
         @(posedge clk_core) command_finish = 0;
         expect_read("COMMAND_RESULT", 16'h0014, 32'h0301);
+        expect_read("command end sets no interrupt bit beside its source", 16'h0028, 32'h0);
         fork
             begin
                 qspi_write(16'h0018, 32'h0000BEEF);

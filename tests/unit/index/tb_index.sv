@@ -57,8 +57,12 @@ module tb_index #(
     bit          programmed [int];
     bit          factory_bad [int];
     integer      erase_ops = 0, erase_errors = 0, program_ops = 0, marker_ops = 0, die13_reads = 0;
-    bit          corrupt_die0 = 0;
+    bit          corrupt_die0 = 0, corrupt_die13 = 0;
     bit          erase_counting = 0;
+
+    // Engine under power fail, which rejects every ERASE
+    bit          quiesce = 0;
+    integer      quiesce_erases = 0;
 
     function automatic int page_key(input int die, input int pair, input int page);
         return (die << 20) | (pair << 9) | page;
@@ -67,6 +71,7 @@ module tb_index #(
     typedef struct {
         logic [63:0] sub;
         int          ready_at;
+        bit          rejected;
     } operation_t;
 
     operation_t operations [$];
@@ -89,11 +94,13 @@ module tb_index #(
             operation_t operation;
             operation.sub      = sub_data;
             operation.ready_at = cycle + $urandom_range(2, 20);
+            operation.rejected = quiesce && sub_data[63:61] == 3'd4;
+            quiesce_erases    += operation.rejected;
             operations.push_back(operation);
         end
     end
 
-    task automatic serve(input logic [63:0] sub);
+    task automatic serve(input logic [63:0] sub, input bit rejected);
         int op, die, tag, pair, page, first, count, key;
         logic [7:0] status_byte;
         logic [2:0] status;
@@ -107,6 +114,8 @@ module tb_index #(
         status = 3'd0;
         status_byte = 8'hE0;
         key = page_key(die, pair, page);
+        if (rejected)
+            op = 0;
         case (op)
             7: begin
                 marker_ops++;
@@ -148,7 +157,8 @@ module tb_index #(
                     @(posedge clk);
                     rd_valid  <= 1;
                     rd_header <= 1;
-                    rd_data   <= {2'd2, die[3:0], tag[4:0], c[5:0], corrupt_die0 && die == 0 && count > 1,
+                    rd_data   <= {2'd2, die[3:0], tag[4:0], c[5:0],
+                                  (corrupt_die0 && die == 0 || corrupt_die13 && die == 13) && count > 1,
                                   !programmed.exists(key), 5'd0, 8'd0};
                     for (int w = 0; w < 128; w++) begin
                         @(posedge clk);
@@ -165,7 +175,7 @@ module tb_index #(
         endcase
         @(posedge clk);
         cpl_valid <= 1;
-        cpl_data  <= {die[3:0], tag[4:0], status, status_byte, 12'd0};
+        cpl_data  <= {die[3:0], tag[4:0], rejected ? 3'd4 : status, status_byte, 12'd0};
         @(posedge clk);
         while (!cpl_ready) @(posedge clk);
         cpl_valid <= 0;
@@ -177,7 +187,7 @@ module tb_index #(
             if (operations.size() != 0 && operations[0].ready_at <= cycle) begin
                 operation_t operation;
                 operation = operations.pop_front();
-                serve(operation.sub);
+                serve(operation.sub, operation.rejected);
             end
         end
     end
@@ -306,7 +316,7 @@ module tb_index #(
     int          map_units [$];
     int          map_expected [$];
     string       vectors;
-    bit          opened;
+    bit          opened, done_seen;
     int          mark, command_errors, written;
     logic [31:0] expected_sequence;
 
@@ -336,6 +346,34 @@ module tb_index #(
             factory_bad[(a << 12) | b] = 1;
             code = $fscanf(file, "%s", kind);
         end
+
+        // Open, write a journal and fail power before the tables are known
+        $display("opening a recording straight after reset");
+        open_recording(opened);
+        read_register(16'h042C, value);
+        check($sformatf("open refused before any format, bulk erase or load (flags %08h)", value),
+              !opened && !value[7] && !value[3] && !value[6]);
+        run_command(8'd4, failed_flag);
+        check("write journal fails before the tables are known", failed_flag);
+        journal_request <= 1;
+        count = 0;
+        while (!journal_done && count < 10000) begin
+            @(posedge clk);
+            count++;
+        end
+        done_seen = journal_done;
+        journal_request <= 0;
+        repeat (200) @(posedge clk);
+        check($sformatf("power-fail request answered without a journal (%0d cycles, %0d programs)", count,
+                        program_ops),
+              done_seen && program_ops == 0);
+
+        // Load blank media, which has no journal on either copy
+        run_command(8'd3, failed_flag);
+        read_register(16'h042C, value);
+        check($sformatf("load of blank media fails but lets a recording open (flags %08h)", value),
+              failed_flag && value[5] && value[7]);
+        die13_reads = 0;
 
         // Format
         $display("format");
@@ -481,7 +519,29 @@ module tb_index #(
         read_register(16'h0400, value);
         check($sformatf("load falls back to the die 13 copy (%0d reads)", die13_reads),
               !failed_flag && value == 16984 && die13_reads > 0);
+
+        // Fail the load on both copies, and expect recordings refused until a load succeeds
+        corrupt_die13 = 1;
+        rst = 1;
+        repeat (10) @(posedge clk);
+        rst = 0;
+        repeat (200) @(posedge clk);
+        open_recording(opened);
+        check("open refused straight after a reset", !opened);
+        run_command(8'd3, failed_flag);
+        read_register(16'h042C, value);
+        open_recording(opened);
+        check($sformatf("failed load keeps the open refused (flags %08h)", value),
+              failed_flag && value[5] && !value[7] && !opened);
         corrupt_die0 = 0;
+        corrupt_die13 = 0;
+        rst = 1;
+        repeat (10) @(posedge clk);
+        rst = 0;
+        repeat (200) @(posedge clk);
+        run_command(8'd3, failed_flag);
+        read_register(16'h042C, value);
+        check($sformatf("load after the copies read clean (flags %08h)", value), !failed_flag && value[7] && !value[5]);
 
         // Power-fail journal
         $display("power-fail journal");
@@ -633,6 +693,58 @@ module tb_index #(
               !failed_flag && value == expected_sequence && value == 14);
         read_register(16'h0428, value);
         check($sformatf("journal position after the reload (%08h)", value), value == 32'h00010002);
+
+        // Fill pair 1, then serve a power fail whose journal is the first page of pair 0
+        $display("power-fail journal as the first page of a pair");
+        command_errors = 0;
+        for (int i = 0; i < 2; i++) begin
+            run_command(8'd4, failed_flag);
+            command_errors += failed_flag;
+        end
+        read_register(16'h0428, value);
+        check($sformatf("pages 2 and 3 fill pair 1, next write goes to pair 0 (%08h)", value),
+              command_errors == 0 && value == 32'h00000000);
+        open_recording(opened);
+        close_recording(2'd1);
+        repeat (2000) @(posedge clk);
+        mark = journal_erases.size();
+        quiesce = 1;
+        journal_request <= 1;
+        count = 0;
+        while (!journal_done && count < 200000) begin
+            @(posedge clk);
+            count++;
+        end
+        done_seen = journal_done;
+        journal_request <= 0;
+        repeat (200) @(posedge clk);
+        quiesce = 0;
+        check($sformatf("journal_done after the power-fail journal (%0d cycles)", count),
+              opened && done_seen && programmed.exists(page_key(0, 0, 0)) && programmed.exists(page_key(13, 0, 0)));
+        check($sformatf("no ERASE submitted while serving the power fail (%0d rejected, %0d pages of pair 1 held)",
+                        quiesce_erases, pages_held(1)),
+              quiesce_erases == 0 && journal_erases.size() == mark && pages_held(1) == 8);
+
+        // Erase the full pair after the next journal with no recording open
+        run_command(8'd4, failed_flag);
+        wait_erased(mark, 1);
+        written = program_cycle[page_key(0, 0, 1)] > program_cycle[page_key(13, 0, 1)] ?
+                  program_cycle[page_key(0, 0, 1)] : program_cycle[page_key(13, 0, 1)];
+        check($sformatf("next write journal, then pair 1 erased on dies 0 and 13 (%0d and %0d of %0d)",
+                        erases_after(mark, 1, 0, written), erases_after(mark, 1, 13, written),
+                        journal_erases.size() - mark),
+              !failed_flag && journal_erases.size() - mark == 2 && erases_after(mark, 1, 0, written) == 1 &&
+              erases_after(mark, 1, 13, written) == 1 && pages_held(1) == 0);
+        read_register(16'h0424, expected_sequence);
+        rst = 1;
+        repeat (10) @(posedge clk);
+        rst = 0;
+        repeat (200) @(posedge clk);
+        run_command(8'd3, failed_flag);
+        read_register(16'h0424, value);
+        check($sformatf("reload finds the page after the power-fail journal (sequence %0d, expected %0d)", value,
+                        expected_sequence),
+              !failed_flag && value == expected_sequence && value == 18);
 
         check($sformatf("every slot granted was released (%0d, %0d)", grants, releases), grants == 2 * releases);
 

@@ -159,6 +159,16 @@ module tb_index_directed #(
         rst = 0;
         repeat (400) @(posedge clk);
 
+        // Format, because the index refuses a recording until its tables are known
+        $display("format");
+        @(posedge clk);
+        command_valid <= 1;
+        command_code  <= 8'd1;
+        @(posedge clk);
+        command_valid <= 0;
+        while (!command_finish) @(posedge clk);
+        check("format completes", !command_failed);
+
         // Allocate into the second pair of every die while playback maps units
         $display("allocation beside the unit map");
         errors = 0;

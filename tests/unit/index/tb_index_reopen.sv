@@ -95,6 +95,20 @@ module tb_index_reopen #(
         rst <= 0;
         repeat (2000) @(posedge clk);
 
+        $display("tb_index_reopen: format with every result released");
+        release_results = 1;
+        @(posedge clk);
+        command_valid <= 1;
+        command_code  <= 8'd1;
+        @(posedge clk);
+        command_valid <= 0;
+        while (!command_finish) @(posedge clk);
+        check("format completes", !command_failed);
+        while (pending.size() != 0) @(posedge clk);
+        repeat (100) @(posedge clk);
+        release_results = 0;
+        programs = 0;
+
         $display("tb_index_reopen: first recording, closed by the link");
         open_recording(1000, taken, first);
         check("first open taken", taken);
