@@ -33,7 +33,7 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - A program failure is reported 1.3 to 2.6 ms after its unit left the buffer, so the unit cannot be retried. Marking its block pair bad in a table from which playback computes addresses moved up to 511 earlier units to wrong addresses.
      - high
      - The index keeps a grown-defect list of (die, block pair, first die-local unit that skips it) and a gap list, writes both in the journal, and playback applies them. Erase failures during a bulk erase mark table bits before any recording.
-     - ``tests/unit/index``, cases "recording with failures", "unit map" and "bulk erase", against the reference model. Top-level scenario ``program_fail``. An erase failure during a bulk erase at the top level (planned, not yet run).
+     - ``tests/unit/index``, cases "recording with failures", "unit map" and "bulk erase", against the reference model. Top-level scenario ``program_fail``. Top-level scenario ``erase_fail``, a bulk erase with tBERS cut a hundredfold in which the erase of die 2, pair 4 fails: the dies take 32,704 erases, one for each data pair, BAD_PAIRS reads 1, the 48 frames recorded next put die 2's unit in pair 5 and nothing in pair 4, and the playback returns every frame. With the marking of a failed erase taken out of the index, die 2's unit lands in pair 4 and the scenario fails.
    * - DR-5
      - Both index copies were on dies 0 and 8, which share channel 0. A fault on channel 0 lost both, and the two writes shared one bus, so the power-fail path took 9.6 ms of the 10 ms.
      - medium
@@ -73,7 +73,7 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - Erasing the media in bulk before every recording destroyed every earlier recording, including those not yet played back.
      - high
      - Bulk erase is an explicit host command (COMMAND 2) and never part of starting a recording. A new recording starts at the next erased unit.
-     - ``tests/unit/index``, case "bulk erase". Top-level case recording twice and playing back both recordings (planned, not yet run).
+     - ``tests/unit/index``, case "bulk erase". Top-level scenario ``second_recording``, which records 32 and then 260 frame times as two recordings and plays both back. The checker decodes both recordings from the die dump taken at the end against the model, so the second overwrote nothing of the first, and it requires each request to return every frame of its recording.
    * - DR-13
      - A forwarded-clock dropout of 0.99 µs is 149 bit-clock cycles, 298 bits per lane, and moves the word boundary by two bits. A monitor that waits 2 µs for a stopped clock never sees it, and the stream goes on misaligned.
      - high
@@ -97,8 +97,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-17
      - After journal page 511 the index switched pairs and erased pairs 0 and 1 on both journal dies, because the erase loop took both pairs whenever it had four elements. The erase destroyed the page just written, so a reset before the next journal write found no journal on either die.
      - high
-     - Fixed in the RTL: the full pair is kept until a page has landed in the spare pair, and only that pair is then erased. One case remains. When the power-fail journal is the first page in the spare pair, the index submits the erase of the full pair before it raises ``journal_done``. The engine takes only index programs during a power fail, so ``journal_done`` never comes and the sequencer protects the flash at its 9.5 ms deadline with the missed-deadline flag set. The journal itself is safe. Proposed: leave that erase to the next journal write when serving a power fail.
-     - ``tests/unit/index``, case "journal pair switch" (four pages to a pair). Power-fail journal as the first page of a pair (planned, not yet run).
+     - Fixed in the RTL: the full pair is kept until a page has landed in the spare pair, and only that pair is then erased. When the power-fail journal was the first page in the spare pair, the index still submitted the erase of the full pair before it raised ``journal_done``. The tag engine rejects every ERASE under ``pf_quiesce``, so the erase failed and ``journal_done`` followed about 32 cycles later, with the pair left marked for erasure. An engine that held the ERASE instead would never have let ``journal_done`` come. The index now never erases for the power-fail journal, and the next journal write with no recording open erases the pair.
+     - ``tests/unit/index``, cases "journal pair switch" (four pages to a pair) and "power-fail journal as the first page of a pair", whose stand-in rejects every ERASE while the request is served. That case fails on the RTL before the fix with two ERASEs submitted.
    * - DR-18
      - The index's slot request, grant and write ports were not connected at the top level, and the striper had no way to lend a slot. The first journal write, after the first close, waited for a grant for ever. The index then served no command, stored no gap and no later recording entry, never opened a third recording and never wrote the power-fail journal, so the sequencer protected the flash at 9.5 ms without it.
      - high
@@ -107,8 +107,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-19
      - After a reset of the core alone the index starts empty, with the next unit at 0. If you set CONTROL bit 0 before loading the index, the new recording programs pages that already hold data.
      - medium
-     - Proposed: the index refuses to open a recording until a format, bulk erase or load has completed since its reset. Until then you must load the index (COMMAND 3) first.
-     - Index case opening a recording straight after reset (planned, not yet run).
+     - Fixed in the RTL: the index answers an open with ``open_media_full``, which the framer shows as an open refused, until a format, bulk erase or load has completed since its reset, and INDEX_FLAGS bit 7 shows when one has. A load that reads both journal copies erased, as on new media, also counts, although it reports the load failed. Any other failed load clears the bit. While it is clear, COMMAND 4 fails and a power-fail request gets ``journal_done`` with no write, so empty tables never reach the journal. Every top-level scenario loads the index at bring-up.
+     - ``tests/unit/index``, case "opening a recording straight after reset" (open refused, COMMAND 4 failed, power-fail request answered with no program, then a load of blank media lets a recording open), which fails on the RTL before the fix, and case "load index" (an open refused after a reset and after a load that fails on both copies). Every top-level scenario.
    * - DR-20
      - A dropout too short for the window count, such as the 40 ns case, moves the word boundary at once, but the sync check sees it only at the next block start. Up to 1,023 link words (4 KiB) reach the recording misaligned and without the gap flag.
      - medium
@@ -117,8 +117,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-21
      - INTERRUPT_STATUS bit 0 is set both by a recording close and by the end of a command, and bit 1 repeats the end of a command, so the host cannot tell a close from a command end.
      - low
-     - Proposed: give the recording close a bit of its own. Interface, section Global, states the bits as they are.
-     - ``tests/unit/host``, case "interrupt raised once enabled", which drives a stand-in source on bit 2 only. Close and command-end interrupts at the top level (planned, not yet run).
+     - Fixed in the RTL: the register bus no longer adds the end of a command to bit 0, so bit 0 is set only by a recording close and bit 1 only by the end of a command (Interface, section Global). The order of the sources at the top level is unchanged.
+     - ``tests/unit/host``, cases "interrupt raised once enabled" and "command end sets no interrupt bit beside its source", which fails on the RTL before the fix. Top-level scenario ``interrupts``: a COMMAND 4 sets bit 1 alone, a recording close sets bit 0 alone, ``host_irq_n`` and bit 3 of the status byte follow INTERRUPT_ENABLE, and writing 1 clears each bit.
    * - DR-22
      - Playback datagrams carry the frame index and the erased and uncorrectable flags in byte 10, as Ethernet playback defines, while the datagram table of Data formats shows byte 10 as zero and the reference model's datagram parser rejects a datagram with byte 10 set. A check that uses that parser fails every playback frame after the first of each unit. The top-level checker decodes byte 10 itself and follows the RTL.
      - low

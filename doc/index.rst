@@ -6,12 +6,14 @@ The recording index (``recording_index``) runs in the core domain and knows wher
 Starting up
 -----------
 
-After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. Before you record, you should either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
+After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
+
+Until a format, bulk erase or load has completed since the reset, the index refuses every recording and INDEX_FLAGS bit 7 is clear, because a recording from unit 0 would program pages that already hold data. A load that fails still sets the bit if it read both journal copies erased on every page it tried, which is what new media show. Any other failed load leaves the bit clear. While the bit is clear, COMMAND 4 fails and a power-fail request is answered without a journal, so empty tables never replace the newest page on flash.
 
 Recording
 ---------
 
-When the framer asks to open a recording, the index gives it the next recording number and notes the next unit and the start time. It refuses with ``open_media_full`` when the media are full or the table holds 64 recordings. An open request waits while a command runs or while the entry of the previous recording is still being stored.
+When the framer asks to open a recording, the index gives it the next recording number and notes the next unit and the start time. It refuses with ``open_media_full`` when the media are full, when the table holds 64 recordings, or when the index has not been loaded since its reset. An open request waits while a command runs or while the entry of the previous recording is still being stored.
 
 Each allocation gives the striper unit ``u``, its die ``u mod 16``, and the die's current block pair and page. A die fills its pairs from pair 4 upward in page order and skips every pair that the bad-block table marks. When a die's pair is used up, the index walks to its next good pair, which usually costs a few cycles. Allocation answers ``alloc_media_full`` once a die has no pair left or the 24-bit unit counter is exhausted, and the flag then stays set until a format, bulk erase or load.
 
@@ -52,19 +54,19 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
    * - 3
      - load index
-     - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It writes no journal.
+     - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It writes no journal. It fails if neither die holds a valid page.
    * - 4
      - write journal
-     - Writes the journal now.
+     - Writes the journal now. Fails until a format, bulk erase or load has completed since the reset.
 
 Commands 1 to 3 fail while a recording is open. An unknown code fails at once.
 
 Journal
 -------
 
-A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. The last program of a die completes only at the tag engine's idle flush, up to 12 ms later, so a recording that closes while the journal waits for its results is stored in the table at once and the next recording can open. The striper takes each of the two slots back as soon as the tag engine frees it after the page transfer, because the pool cannot run short of two slots for that long while a recording runs. ``slot_release`` then returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings). While a recording is open the erase waits for such a write. An ERASE keeps dies 0 and 13 busy for up to tBERS, and the recording's units on those dies would wait behind it far longer than the margin of the buffer pool allows (Throughput and buffering, section Buffer pool), so the stream would lose words. A recording that opens while the erase runs is not held back, so its first units on dies 0 and 13 still wait behind the ERASE for up to tBERS. A power fail during the erase makes the power-fail journal wait for the ERASE to end, also up to tBERS, and the tag engine shortens that wait by aborting the ERASE (Tag engine, section Power fail). A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
+A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. The last program of a die completes only at the tag engine's idle flush, up to 12 ms later, so a recording that closes while the journal waits for its results is stored in the table at once and the next recording can open. The striper takes each of the two slots back as soon as the tag engine frees it after the page transfer, because the pool cannot run short of two slots for that long while a recording runs. ``slot_release`` then returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write. An ERASE keeps dies 0 and 13 busy for up to tBERS, and the recording's units on those dies would wait behind it far longer than the margin of the buffer pool allows (Throughput and buffering, section Buffer pool), so the stream would lose words. A recording that opens while the erase runs is not held back, so its first units on dies 0 and 13 still wait behind the ERASE for up to tBERS. A power fail during the erase makes the power-fail journal wait for the ERASE to end, also up to tBERS, and the tag engine shortens that wait by aborting the ERASE (Tag engine, section Power fail). A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
 
-A ``journal_request`` from the power-fail sequencer is served as soon as the index is idle, and ``journal_done`` pulses when both programs have completed. A format, bulk erase or load in progress is abandoned instead, with ``journal_done`` and no write, because the tables are incomplete at that point.
+A ``journal_request`` from the power-fail sequencer is served as soon as the index is idle, and ``journal_done`` pulses when both programs have completed. If that page is the first of the spare pair, the full pair stays marked for erasure and the next journal write with no recording open erases it. A format, bulk erase or load in progress is abandoned instead, with ``journal_done`` and no write, because the tables are incomplete at that point. An index that has not been loaded since its reset also answers with ``journal_done`` and no write.
 
 Registers
 ---------
@@ -119,7 +121,7 @@ Registers
    * - ``042Ch``
      - INDEX_FLAGS
      - RO
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded
    * - ``0430h``
      - BAD_PAIRS
      - RO
@@ -200,6 +202,8 @@ Verification
 
    * - Case
      - What is checked
+   * - opening a recording straight after reset
+     - before any command an open is refused with INDEX_FLAGS bit 7 clear, COMMAND 4 fails and a power-fail request gets ``journal_done`` with no program. A load of blank media then fails but sets bit 7.
    * - format
      - 32,768 CHECK_MARKER operations, ten factory-marked pairs found (by status bit 0 and by MARKED_BAD), journal page 0 written on both dies
    * - recording with failures
@@ -209,7 +213,7 @@ Verification
    * - unit map
      - every allocated unit and five far units (pair 199, last pairs, beyond) mapped as the model maps them
    * - load index
-     - registers and every seventh map equal after a reset and reload, and again when the die 0 copy reads as uncorrectable
+     - registers and every seventh map equal after a reset and reload, and again when the die 0 copy reads as uncorrectable. With both copies uncorrectable the load fails and an open stays refused, and after a reset an open is refused until the next load.
    * - power-fail journal
      - a request writes page 2 on both copies and returns ``journal_done``
    * - bulk erase
@@ -218,10 +222,12 @@ Verification
      - with four pages to a pair, the full pair is kept until a page is written in the other pair and is then erased on both dies, and a reload finds the newest page in either state
    * - spare erase with a recording open
      - after a switch, two pages written with a recording open leave the old pair whole. Its erase on both dies follows the close journal, and after a second switch it follows the first COMMAND 4 after a power-fail close. A reload then finds the newest page.
+   * - power-fail journal as the first page of a pair
+     - the stand-in rejects every ERASE while the request is served, as the tag engine does under ``pf_quiesce``. The journal lands on page 0 of the spare pair on both dies, ``journal_done`` follows with no ERASE submitted and the full pair kept, the next COMMAND 4 erases that pair on both dies, and a reload finds the newest page.
 
-``tests/unit/index/tb_index_reopen.sv`` closes a recording on clock loss, holds back the results of the journal page that follows, and checks that two more recordings open within a few cycles and that a second journal page follows once the results arrive.
+``tests/unit/index/tb_index_reopen.sv`` formats the media, closes a recording on clock loss, holds back the results of the journal page that follows, and checks that two more recordings open within a few cycles and that a second journal page follows once the results arrive.
 
-``tests/unit/index/tb_index_directed.sv`` runs on clean media with stand-ins that complete every operation and grant every slot.
+``tests/unit/index/tb_index_directed.sv`` formats clean media and then runs with stand-ins that complete every operation and grant every slot.
 
 .. list-table::
    :header-rows: 1

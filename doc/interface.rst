@@ -318,7 +318,7 @@ Global
      - INTERRUPT_STATUS
      - RW1C
      - 0 (core)
-     - bit 0 recording closed or command finished, bit 1 command finished, bit 2 power fail active, bit 3 lane lock lost without a clock stop. Writing 1 clears a bit, and an event in the same cycle sets it again. Bit 2 cannot be cleared from the power fail until the core is reset, because the sequence is never undone.
+     - bit 0 recording closed, bit 1 command finished, bit 2 power fail active, bit 3 lane lock lost without a clock stop. A recording close sets only bit 0, and the journal written after it ends no command. Writing 1 clears a bit, and an event in the same cycle sets it again. Bit 2 cannot be cleared from the power fail until the core is reset, because the sequence is never undone.
    * - ``002Ch``
      - INTERRUPT_ENABLE
      - RW
@@ -348,7 +348,7 @@ Every register in this block is read-only, and a write is acknowledged and ignor
    * - ``0108h``
      - FRAMER_STATUS
      - 0 (core)
-     - bits 31:16 recording number, bits 6:4 framer state, bit 3 open refused (media full or recording table full), bit 2 waiting for a stream start, bit 1 link locked, bit 0 recording
+     - bits 31:16 recording number, bits 6:4 framer state, bit 3 open refused (media full, recording table full or index not loaded), bit 2 waiting for a stream start, bit 1 link locked, bit 0 recording
    * - ``010Ch``
      - FRAMES
      - 0 (core)
@@ -595,7 +595,7 @@ Recording index
      - INDEX_FLAGS
      - RO
      - 0 (core)
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded. Bit 7 is set once a format, bulk erase or load has completed since the reset, and a load that reads both journal copies erased also sets it. While bit 7 is clear, a recording is refused and COMMAND 4 fails.
    * - ``0430h``
      - BAD_PAIRS
      - RO
