@@ -133,6 +133,8 @@ seed 4: Info: Max frequency for clock 'clk_core': 125.22 MHz (PASS at 120.00 MHz
 | `rate_maximum`, 1,024 frames, sixteen slots | 29.76 | 255 | 177 | none |
 | `rate_maximum`, 2,048 frames, 7615a39 (record of the buffer-pool runs) | 14.28 | 127 | 182 | none |
 | `rate_maximum`, 2,048 frames, final RTL | 22.69 | 255 | 180 | none |
+| `rate_typical`, 2,048 frames, 7615a39 (record of the buffer-pool runs) | 22.1 | 127 | 182 | none |
+| `rate_typical`, 2,048 frames, final RTL | 30.34 | 250 | 145 | none |
 | `rate_pause`, 2,048 frames, e9ab818 | stopped | | 0 | 81 framer gaps by round 8, two dies hung |
 
 The bar at maximum tPROG is the 33 MB/s that the throughput chapter derived before the read windows. It is not met. In the 2,048-frame run the first sixteen reads were submitted at 9.10 ms. The read of die 0, the first unit of the request, waited 15.8 ms for its first window (the journal page of the first recording's close had put die 0 behind again) and took 23.3 ms, and the read of die 13 took 25.7 ms. Because the slots are taken in turn, the seventeenth read was submitted only at 32.39 ms, and in rounds 5 to 7 only the last reads ran:
@@ -150,6 +152,6 @@ Rounds 3 and 4, with every die holding a read, reached 48 and 56 frames (28.6 an
 ## Not run or not checked
 
 - Each run was made once, with one seed. The 1,024-frame runs have a recording window of four rounds, of which the first is start-up.
-- `rate_typical`, `rate_random` and `rate_journal` were not run with sixteen slots. Of the CI set, `record_playback`, `pause`, `record_while_playing`, `second_recording` and `bit_errors` were run on the final RTL and pass; `program_fail` and `reset_core` had not finished when this record was written, and the rest of the set was not run.
+- `rate_random` and `rate_journal` were not run with sixteen slots, nor `rate_pause` on the committed RTL, which keeps the engine and channel of DR-47. `rate_typical` falls short of its 40 MB/s too. Its lowest free buffer count fell from 182 to 145, still above the margin of 78. Of the CI set, `record_playback`, `pause`, `record_while_playing`, `second_recording`, `bit_errors`, `program_fail` and `reset_core` were run on the final RTL and pass (7 of 7). The rest of the set was not run.
 - The engine-side trial ran on the 16-slot RTL before its timing changes, and its `read_room` gating holds every READ of owner 1, not only those of the die's slot.
 - The trace monitor's classes are sampled at the clock edge, as the record of the traced runs says. `trace_playback.py` gives a die's state priority over the READ's hold flags, so a READ queued behind a program is charged to the program even when its window is also closed.
