@@ -153,6 +153,6 @@ Rounds 3 and 4, with every die holding a read, reached 48 and 56 frames (28.6 an
 
 - The 1,024-frame `rate_pause` run lost its log and facts when a second run was started into the same folder, so only its traces were used. It was stopped at its hang, as the 2,048-frame run was.
 - Each run was made once, with one seed. The 1,024-frame runs have a recording window of four rounds, of which the first is start-up.
-- `rate_random` and `rate_journal` were not run with sixteen slots, nor `rate_pause` on the committed RTL, which keeps the engine and channel of DR-47. `rate_typical` falls short of its 40 MB/s too. Its lowest free buffer count fell from 182 to 145, still above the margin of 78. Of the CI set, `record_playback`, `pause`, `record_while_playing`, `second_recording`, `bit_errors`, `program_fail` and `reset_core` were run on the final RTL and pass (7 of 7). The rest of the set was not run.
+- `rate_random` and `rate_journal` were not run with sixteen slots, nor `rate_pause` on the committed RTL, which keeps the engine and channel of DR-48. `rate_typical` falls short of its 40 MB/s too. Its lowest free buffer count fell from 182 to 145, still above the margin of 78. Of the CI set, `record_playback`, `pause`, `record_while_playing`, `second_recording`, `bit_errors`, `program_fail` and `reset_core` were run on the final RTL and pass (7 of 7). The rest of the set was not run.
 - The engine-side trial ran on the 16-slot RTL before its timing changes, and its `read_room` gating holds every READ of owner 1, not only those of the die's slot.
 - The trace monitor's classes are sampled at the clock edge, as the record of the traced runs says. `trace_playback.py` gives a die's state priority over the READ's hold flags, so a READ queued behind a program is charged to the program even when its window is also closed.
