@@ -69,7 +69,7 @@ flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTI
 
 # Build the event trace in only on request, because it names signals deep inside the design
 if [ -n "${TOP_TRACE:-}" ]; then
-    sources+=(tests/top/trace_monitor.sv)
+    sources+=(tests/top/trace_monitor.sv tests/top/trace_playback.sv)
     flags+=(-DTOP_TRACE)
 fi
 
