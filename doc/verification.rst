@@ -93,38 +93,53 @@ You select a scenario with ``+scenario=NAME`` and an output folder with ``+out=D
      - pulls ``power_fail_n`` low while a cache program runs on die 0, and expects ``power_fail_done`` with every WP_N low within 10 ms and a journal page on dies 0 and 13 with the recording closed by power fail
    * - ``rate_typical``, ``rate_maximum``
      - with unscaled die timings at typical or maximum tPROG, records 0.28 times the frame count plus 48 frames, then plays that recording back with ``LINK_RATE`` at 31,347 (40 MB/s of frames) while a second recording of the full frame count runs. The pool counters are read every stripe round. The run fails on a dropped frame, a framer gap, a frame with the gap flag, a lead above 95 frames, or a playback rate in the second recording's window more than 1 % below 40 MB/s (typical) or 33 MB/s (maximum). Rate set only
+   * - ``rate_short``
+     - the run of ``rate_typical`` with 768 frames, in the CI set
 
 Running the tests
 -----------------
 
-``tests/top/run.sh`` builds the testbench once into ``build/top/obj``, runs every scenario in parallel into ``build/top/run/NAME/`` and prints each result as it ends. You can name scenarios on the command line to run only those, and ``TOP_SET=full`` adds the scenarios that are too long for CI. ``TOP_SET=rate`` runs only ``rate_typical`` and ``rate_maximum`` with ``TOP_RATE_FRAMES`` frames (2,048 by default, eight stripe rounds) and a wall-time limit of three hours. You should give it its own build folder, for example ``TOP_BUILD=build/top-rate TOP_SET=rate tests/top/run.sh``, and expect about half an hour. A scenario passes when the testbench prints its pass line and the checker passes.
+``tests/top/run.sh`` builds the testbench once into ``build/top/obj``, runs the scenarios in parallel into ``build/top/run/NAME/`` and prints each result as it ends. ``TOP_JOBS`` sets how many run at once (14 by default). The longest start first: the full-rate runs, then the others by their frame count, so ``rate_short`` begins as soon as the testbench is built. You can name scenarios on the command line to run only those, and ``TOP_SET=full`` adds the scenarios that are too long for CI. ``TOP_SET=rate`` runs only ``rate_typical`` and ``rate_maximum`` with ``TOP_RATE_FRAMES`` frames (2,048 by default, eight stripe rounds) and a wall-time limit of three hours. You should give it its own build folder, for example ``TOP_BUILD=build/top-rate TOP_SET=rate tests/top/run.sh``, and expect about half an hour. A scenario passes when the testbench prints its pass line and the checker passes.
 
 ``tests/top/expected_misses.txt`` lists scenarios that fail because a part of the design is missing or wrong, one a line with its reason. A listed scenario that fails is reported as an expected miss and does not fail the run. A listed scenario that passes fails the run, so you must remove it from the list. Every other failure fails the run. The runner ends with ``N passed, N failed``, where expected misses count in neither, and exits non-zero on any failure. Set ``TOP_REUSE_BUILD=1`` to skip the build when the testbench binary is already there.
 
-Line coverage is measured with Verilator's ``--coverage-line`` by ``tests/coverage/run.sh``. It copies the checkout into ``build/coverage/tree``, runs the top-level scenarios through ``tests/top/coverage.sh`` and every unit suite except ``boot`` through a wrapper that adds ``--coverage-line`` to each Verilator build, and merges only the scenarios and suites that passed. It reports every file of ``rtl/`` for the top-level scenarios, the unit suites and both together, and fails when the combined figure is below 90 %. A line that cannot be reached is listed in ``tests/coverage/exclusions.txt`` with its reason, and the report prints every excluded line. Runs in Icarus carry no coverage. ``tests/top/coverage.sh`` alone reports the top-level figure.
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
 
-``make netlist`` runs the smoke test on the synthesized netlist, ``tests/netlist/run.sh``. It keeps the JSON of ``flow/synth.sh`` when the inputs are unchanged, writes a Verilog netlist with yosys and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 and DP16KD) are simulated with the ECP5 models of the installed yosys, read from ``yosys-config --datdir`` at run time, and the PLLs, clock dividers, delay and DDR cells and pad buffers with the models in ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, and ``tests/netlist/expected_misses.txt`` lists the scenarios that are known to fail, as for the top-level runner. The build takes about 10 minutes after synthesis and the netlist runs at 2 to 3 µs of simulated time per second, so the test is part of ``make release`` and not of CI. To check that the test catches a bad netlist, you set ``NETLIST_PLANT`` to a regular expression, and the first LUT by name that drives a matching net is inverted.
+``make test`` runs ``tests/run_ci.sh``, which ``.ci/run`` calls after it has installed the tools. The script starts every stage at once, each with its own log in ``build/ci/``: synthesis followed by packing, the top-level testbench, the unit suites, the planted faults, the pin plan check, lint and the model tests. Synthesis runs on one core for about 15 minutes, and the top-level build followed by ``rate_short`` takes about as long, so these two set the wall time. The cores are shared out from ``CI_JOBS``, which is the number of cores by default: three go to the unit suites and the top-level testbench takes the rest less one. Every line a stage prints carries its name in front, and each stage reports its verdict as it ends. The run closes with one line for each stage and ``N passed, N failed``, and it exits non-zero when any stage fails. Packing counts as failed when synthesis fails, because it is not run. You can name stages on the command line to run only those, for example ``tests/run_ci.sh lint units``.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` measures the line coverage of the RTL by the CI set with Verilator's ``--coverage-line`` (``tests/coverage/run.sh``). It copies the checkout into ``build/coverage/tree``, runs the top-level scenarios through ``tests/top/coverage.sh`` and every unit suite except ``boot`` through a wrapper that adds ``--coverage-line`` to each Verilator build. Only scenarios and suites that passed are counted, and both sets are merged by ``tests/coverage/merge.sh``. ``tests/coverage/report.py`` then reports every file of ``rtl/`` for the top-level scenarios, the unit suites and both together. A line counts when it holds at least one coverage point and is covered when any of them was hit. The run fails when the combined figure is below 90 %, when an RTL file has no coverage data, when a unit suite or the top-level run fails, or when an exclusion matches no line. A line that cannot be reached is listed in ``tests/coverage/exclusions.txt`` with its reason, and the report prints every excluded line. Runs in Icarus carry no coverage. ``COVERAGE_JOBS`` sets the number of parallel jobs (2 by default), and ``tests/top/coverage.sh`` alone reports the top-level figure.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist`` runs the smoke test on the synthesized netlist, ``tests/netlist/run.sh``. It keeps the JSON of ``flow/synth.sh`` when the inputs are unchanged, writes a Verilog netlist with yosys and builds ``tb_top`` around it in Verilator. Each cell type is simulated with its model in ``sim/prims`` when there is one, and otherwise with the ECP5 model of the installed yosys, read from ``yosys-config --datdir`` at run time. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) come from yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers from ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, and ``tests/netlist/expected_misses.txt`` lists the scenarios that are known to fail, as for the top-level runner. The build takes about 14 minutes on one core after synthesis, and the netlist runs at 2 to 3 µs of simulated time per second, so the test is part of ``make release`` and not of CI. Set ``NETLIST_REUSE_BUILD=1`` to run the scenarios again on a build that is newer than the JSON. To check that the test catches a bad netlist, you set ``NETLIST_PLANT`` to a regular expression, and the first LUT by name that drives a matching net is inverted.
+
+The yosys model of DP16KD declares the ports and parameters but has no behaviour, so its outputs stay at 0. The test therefore takes ``sim/prims/DP16KD.v``, leaves the yosys module out of a copy of the cell models in the build folder, and refuses any yosys model that has no ``always`` or ``assign``. The DP16KD model covers equal widths on both ports (1, 2, 4, 9, 18 and the 36-bit mode that writes on port A and reads on port B), byte enables, the three write modes, both reset modes and initial contents at widths of 9 and more. ``tests/netlist/prepare.py`` refuses a netlist that needs anything else, such as an output register or chip-select decoding, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array before the netlist is built. When one port reads the word that the other writes at the same edge, the model returns the old word, as the RTL does. The device leaves that collision undefined, so the smoke test cannot show it.
 
 Results
 ~~~~~~~
 
-The CI set was last run at commit 3ebcf6e, with 18 scenarios passing and one expected miss. Design faults are listed in ``tests/top/expected_misses.txt`` with the scenario that shows each one.
+The CI set was last run with ``.ci/run`` on a clean clone of commit b3b197d, with 19 scenarios passing and one expected miss. Design faults are listed in ``tests/top/expected_misses.txt`` with the scenario that shows each one.
 
 .. list-table::
    :header-rows: 1
 
    * - Scenario
      - Result
-   * - ``die_model``, ``pll_model``, ``icarus_reset``, ``configure``, ``record_playback``, ``second_recording``, ``record_while_playing``, ``pause``, ``bit_errors``, ``program_fail``, ``clock_dropout``, ``drift``, ``reset_core``, ``reset_flash``, ``reset_eth_rx``, ``reset_eth_tx``, ``rxc_stop``, ``power_fail``
+   * - ``die_model``, ``pll_model``, ``icarus_reset``, ``configure``, ``record_playback``, ``second_recording``, ``record_while_playing``, ``pause``, ``bit_errors``, ``program_fail``, ``clock_dropout``, ``drift``, ``reset_word``, ``reset_core``, ``reset_flash``, ``reset_eth_rx``, ``reset_eth_tx``, ``rxc_stop``, ``power_fail``
      - pass
-   * - ``reset_word``
-     - expected miss: the recording opened after the reset loses 1,583 stream words at frame 100 while playback reads run and the previous journal holds two lent slots
+   * - ``rate_short``
+     - expected miss: playback reaches about 20 MB/s of frames against 40 MB/s, because a read runs only in the window that opens when its die's next unit is due
    * - ``format``
      - not run to completion (full set only)
 
 The rate set was run once, with 2,048 frames, on the design as committed before the read limit of the tag engine was added. Both scenarios fail. The recording lost stream words at both corners (2 gaps at typical tPROG, 4 at maximum), LOWEST_FREE_SLOTS reached 0 during playback and 1 without it, and playback during the recording reached 25.2 MB/s at typical tPROG and 0 MB/s at maximum. The largest lead was 85 and 92 frames. The runs took 27 and 37 minutes.
 
-The scenarios take about 11 minutes of wall time on 14 parallel jobs, set by ``record_playback`` and ``program_fail``, plus about 3 minutes to build. The measured line coverage is in the run record Line coverage, netlist smoke test and four-state check, and in the README.
+``rate_short`` is the longest scenario of the CI set, at 676 s with line coverage on a machine shared with other work, and the other scenarios end well before it on ten parallel jobs. The CI wall time and the time of each stage are in the run record CI wall time, and the measured line coverage is in the run record Line coverage of the final RTL and in the README.
 
 NAND die model
 --------------

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 TARGET = 90.0
+PROCEDURAL = re.compile(r"^\s*(always\w*|initial)\b|\b(function|task)\b", re.MULTILINE)
 
 
 def read_info(path):
@@ -104,11 +105,21 @@ def main():
         groups.append(("all", combined))
 
     # Find RTL files that no run measured, because their lines would drop out of the total
+    # Verilator puts line coverage points only in procedural code, so a file of instances and
+    # continuous assignments alone has none and is only named.
     sources = sorted(str(path.relative_to(root)) for path in root.glob("rtl/*/*.v"))
     if not sources:
         print(f"coverage: no RTL file under {root / 'rtl'}")
         return 1
-    unmeasured = [name for name in sources if not any(key[0] == name for key in combined)]
+    measured = {key[0] for key in combined}
+    unmeasured = []
+    for name in sources:
+        if name in measured:
+            continue
+        if PROCEDURAL.search(re.sub(r"//.*", "", (root / name).read_text())):
+            unmeasured.append(name)
+        else:
+            print(f"coverage: {name} holds no procedural code, so it has no line coverage points")
 
     # Apply the exclusions
     excluded, stale = read_exclusions(arguments.exclusions, root)

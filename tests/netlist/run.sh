@@ -93,7 +93,7 @@ fi
 # Build the testbench around the netlist
 echo "netlist: building tb_top on the netlist with Verilator"
 if [ -n "${NETLIST_REUSE_BUILD:-}" ] && [ -x "$build/obj/tb_top" ] && [ "$build/obj/tb_top" -nt "$json" ]; then
-        echo "netlist: reusing $build/obj/tb_top, which is newer than $json"
+    echo "netlist: reusing $build/obj/tb_top, which is newer than $json"
 else
     sources=("$build/robin_top.v" "$cells" "${prims[@]}" tests/models/nand_die.sv tests/models/qspi_host.sv
              tests/models/lvds_source.sv tests/models/rgmii_peer.sv tests/models/power_fail_driver.sv tests/top/tb_top.sv)

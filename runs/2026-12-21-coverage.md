@@ -1,0 +1,89 @@
+# Line coverage of the final RTL
+
+Tool: Verilator 5.046 with `--coverage-line`. The runs of each set are merged by `tests/coverage/merge.sh` (`verilator_coverage --write-info`) and counted per source line by `tests/coverage/report.py`. A line counts when it holds at least one coverage point and is covered when any point on it was hit. The command was `COVERAGE_JOBS=1 tests/coverage/run.sh` on a copy of c2b30ca, whose RTL is that of e9ab818 and b3b197d. It took 7,650 s on one job, 5,481 s of it for the top-level scenarios.
+
+Only runs that passed are merged. Left out are `rate_short` (an expected miss on its playback rate), the runs in Icarus (`icarus_reset` and the four-state checks of the framer and Ethernet suites), the `boot` suite, which builds no RTL, and the `onfi` and `stripe` suites, which failed in this run (see below).
+
+| Set | 2026-12-20, before the last RTL changes | This run |
+|---|---:|---:|
+| Top-level scenarios | 85.6 % (4,153 of 4,853) | 86.1 % (4,511 of 5,239) |
+| Unit suites | 95.4 % (4,570 of 4,792) | 96.4 % (3,861 of 4,007), without onfi and stripe |
+| Both | 95.3 % (4,627 of 4,853) | 94.9 % (4,973 of 5,239) |
+
+The target of 90 % is met by the top-level scenarios and the unit suites together. The top-level scenarios alone reach 86.1 %. The RTL grew by 386 counted lines, mostly in `slot_pool.v` (57 to 188), `striper.v` (196 to 245), `tag_engine.v` (673 to 748) and the new `read_window.v` (114).
+
+| File | Lines | top | units | all |
+|---|---:|---:|---:|---:|
+| rtl/bch/bch_berlekamp.v | 128 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/bch/bch_chien.v | 48 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/bch/bch_decoder.v | 60 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/bch/bch_decoder_pool.v | 26 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/bch/bch_encoder.v | 27 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/bch/bch_gf_constant_multiplier.v | 5 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/bch/bch_syndrome.v | 44 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/common/async_fifo.v | 27 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/common/handshake_bridge.v | 55 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/common/sync_bit.v | 5 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/common/sync_reset.v | 7 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/eth/eth_crc32.v | 4 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/eth/eth_mdio.v | 34 | 41.2 % | 100.0 % | 100.0 % |
+| rtl/eth/eth_rgmii_rx.v | 4 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/eth/eth_rgmii_tx.v | 4 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/eth/eth_rx_mac.v | 155 | 92.3 % | 97.4 % | 97.4 % |
+| rtl/eth/eth_tx_mac.v | 188 | 91.0 % | 94.7 % | 95.7 % |
+| rtl/eth/playback.v | 361 | 88.4 % | 97.8 % | 97.8 % |
+| rtl/host/clock_reset.v | 118 | 99.2 % | 100.0 % | 100.0 % |
+| rtl/host/host_port.v | 128 | 89.8 % | 100.0 % | 100.0 % |
+| rtl/host/power_fail.v | 35 | 100.0 % | 97.1 % | 100.0 % |
+| rtl/host/register_bus.v | 135 | 90.4 % | 100.0 % | 100.0 % |
+| rtl/host/register_domain_port.v | 30 | 90.0 % | 100.0 % | 100.0 % |
+| rtl/index/index_ram.v | 8 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/index/index_walker.v | 115 | 57.4 % | 100.0 % | 100.0 % |
+| rtl/index/recording_index.v | 875 | 69.1 % | 91.4 % | 91.7 % |
+| rtl/ingest/framer.v | 187 | 84.0 % | 100.0 % | 100.0 % |
+| rtl/ingest/ingest_aligner.v | 315 | 90.8 % | 98.4 % | 98.7 % |
+| rtl/ingest/lvds_ingest.v | 12 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/onfi/onfi_bus.v | 88 | 100.0 % | - | 100.0 % |
+| rtl/onfi/onfi_channel.v | 582 | 89.5 % | - | 89.5 % |
+| rtl/onfi/onfi_pads.v | 8 | 100.0 % | - | 100.0 % |
+| rtl/onfi/onfi_read_buffer.v | 60 | 100.0 % | - | 100.0 % |
+| rtl/stripe/slot_pool.v | 188 | 98.9 % | - | 98.9 % |
+| rtl/stripe/striper.v | 245 | 81.2 % | - | 81.2 % |
+| rtl/tag/read_window.v | 114 | 99.1 % | 99.1 % | 99.1 % |
+| rtl/tag/tag_engine.v | 748 | 86.9 % | 94.4 % | 94.9 % |
+| rtl/tag/tag_ram.v | 5 | 100.0 % | 100.0 % | 100.0 % |
+| rtl/top/flash_registers.v | 42 | 54.8 % | - | 54.8 % |
+| rtl/top/robin_top.v | 19 | 89.5 % | - | 89.5 % |
+| Total | 5,239 | 86.1 % (4,511 of 5,239) | 96.4 % (3,861 of 4,007) | 94.9 % (4,973 of 5,239) |
+
+Because the `onfi` and `stripe` suites were left out, the six files of those units are measured by the top-level scenarios alone. `striper.v` at 81.2 % and `onfi_channel.v` at 89.5 % are the lowest after `flash_registers.v` (54.8 %), which no unit suite builds and no top-level scenario writes. `eth_mac.v` holds only instances and continuous assignments, which carry no line coverage points in Verilator, so it has no figure.
+
+Exclusions, 31 lines with coverage points, all in `tests/coverage/exclusions.txt`:
+
+| File | Lines | Reason |
+|---|---|---|
+| rtl/bch/bch_gf_constant_multiplier.v | 13 to 55 (29 lines with points) | constant functions that only build MATRIX at elaboration |
+| rtl/ingest/ingest_aligner.v | 577, 578 | recovery for state codes 12 to 15, which no transition writes |
+
+## What failed
+
+The run ended in a failure although the figure meets the target:
+
+    coverage: all: 4973 of 5239 RTL lines covered, 94.9 %
+    coverage: FAIL, 1 of 41 RTL files have no figure
+    coverage: FAIL, unit suite onfi did not pass, its coverage is left out
+    coverage: FAIL, unit suite stripe did not pass, its coverage is left out
+
+`eth_mac.v` had no figure because it has no coverage points. The report now names a file without procedural code instead of failing on it, and still fails on any other file without data (seen on a set of runs with `bch_berlekamp.v` taken out). The report was run again on the same data with that change and gave the figures above and `coverage: PASS, 94.9 %`.
+
+Two unit suites fail only when they are built with `--coverage-line`. The stripe suite fails `fill_counts` (`slot 14 never reached 64 at 19564000 ns`) and the onfi suite fails one check of its `nominal` corner (`two reads: die 1 codewords match from codeword 28, marker restored`). Built without coverage in the same copy, the stripe suite passes 23 of 23, and both suites passed in the CI run of b3b197d. The instrumented build changes the order in which Verilator evaluates something those benches depend on, which suggests a race between a testbench and the design at a clock edge. The cause was not traced. Until it is, `make coverage` fails on this tree, which is the intended verdict for a suite that does not pass.
+
+## Checks seen to fail
+
+The report failed on a set of runs 80 % covered, on a set without one RTL file and on a missing lcov file. `merge.sh` failed on a missing and on an empty data file.
+
+## Not run or not counted
+
+- The coverage of `onfi` and `stripe` from their own suites, as above.
+- `rate_short` ran with coverage for 679 s and was left out as an expected miss.
+- The whole command was not run again after the report change. Only the report step was repeated on the same data.
