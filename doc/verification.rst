@@ -139,7 +139,7 @@ The CI set was last run with ``.ci/run`` on a clean clone of commit b3b197d, wit
 
 The rate set was run once, with 2,048 frames, on the design as committed before the read limit of the tag engine was added. Both scenarios fail. The recording lost stream words at both corners (2 gaps at typical tPROG, 4 at maximum), LOWEST_FREE_SLOTS reached 0 during playback and 1 without it, and playback during the recording reached 25.2 MB/s at typical tPROG and 0 MB/s at maximum. The largest lead was 85 and 92 frames. The runs took 27 and 37 minutes.
 
-``rate_short`` is the longest scenario of the CI set, at 676 s with line coverage on a machine shared with other work, and the other scenarios end well before it on ten parallel jobs. The CI wall time and the time of each stage are in the run record CI wall time, and the measured line coverage is in the run record Line coverage of the final RTL and in the README.
+``rate_short`` is the longest scenario of the CI set, at 676 s with line coverage on a machine shared with other work, and the other scenarios end well before it on ten parallel jobs. The CI wall time and the time of each stage are in the run record CI wall time, and the measured line coverage and the netlist results are in the run record Line coverage and netlist smoke test of the final RTL.
 
 NAND die model
 --------------

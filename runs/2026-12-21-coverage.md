@@ -1,4 +1,6 @@
-# Line coverage of the final RTL
+# Line coverage and netlist smoke test of the final RTL
+
+## Line coverage
 
 Tool: Verilator 5.046 with `--coverage-line`. The runs of each set are merged by `tests/coverage/merge.sh` (`verilator_coverage --write-info`) and counted per source line by `tests/coverage/report.py`. A line counts when it holds at least one coverage point and is covered when any point on it was hit. The command was `COVERAGE_JOBS=1 tests/coverage/run.sh` on a copy of c2b30ca, whose RTL is that of e9ab818 and b3b197d. It took 7,650 s on one job, 5,481 s of it for the top-level scenarios.
 
@@ -65,7 +67,7 @@ Exclusions, 31 lines with coverage points, all in `tests/coverage/exclusions.txt
 | rtl/bch/bch_gf_constant_multiplier.v | 13 to 55 (29 lines with points) | constant functions that only build MATRIX at elaboration |
 | rtl/ingest/ingest_aligner.v | 577, 578 | recovery for state codes 12 to 15, which no transition writes |
 
-## What failed
+### What failed
 
 The run ended in a failure although the figure meets the target:
 
@@ -78,12 +80,45 @@ The run ended in a failure although the figure meets the target:
 
 Two unit suites fail only when they are built with `--coverage-line`. The stripe suite fails `fill_counts` (`slot 14 never reached 64 at 19564000 ns`) and the onfi suite fails one check of its `nominal` corner (`two reads: die 1 codewords match from codeword 28, marker restored`). Built without coverage in the same copy, the stripe suite passes 23 of 23, and both suites passed in the CI run of b3b197d. The instrumented build changes the order in which Verilator evaluates something those benches depend on, which suggests a race between a testbench and the design at a clock edge. The cause was not traced. Until it is, `make coverage` fails on this tree, which is the intended verdict for a suite that does not pass.
 
-## Checks seen to fail
+### Checks seen to fail
 
 The report failed on a set of runs 80 % covered, on a set without one RTL file and on a missing lcov file. `merge.sh` failed on a missing and on an empty data file.
 
-## Not run or not counted
+### Not run or not counted
 
 - The coverage of `onfi` and `stripe` from their own suites, as above.
 - `rate_short` ran with coverage for 679 s and was left out as an expected miss.
 - The whole command was not run again after the report change. Only the report step was repeated on the same data.
+
+## Netlist smoke test
+
+On the netlist, `configure` passed but the forwarded-clock link of `record_playback` never locked. The cause was the simulation model of the block RAM, not the netlist. The DP16KD module in the cell models of the installed yosys (`cells_sim.v` of Yosys 0.69) declares the ports and parameters and has no behaviour, so the outputs of all 154 block RAMs stayed at 0. The ingest aligner keeps its relock tables (`counts`, 1,024 words of 16 bits for each lane) in block RAM, and the ingest FIFO and every buffer of the data path sit there too. Which of them first stopped the lock was not traced, because the run passes once the RAMs work.
+
+`sim/prims/DP16KD.v` now models the block RAM, and `tests/netlist/run.sh` takes a cell model from `sim/prims` ahead of yosys, leaving the yosys module out of a copy of `cells_sim.v` in the build folder. The netlist uses four settings, all modelled: 112 RAMs at width 2, 10 at width 9 and 16 at width 18, each with READBEFOREWRITE on both ports, and 16 in the 36-bit mode that writes on port A and reads on port B. All use the asynchronous reset mode, no output register and no chip-select decoding.
+
+Synthesis of c2b30ca (RTL of e9ab818) took 894 s, with 44,629 LUT4, 32,929 TRELLIS_FF and 154 DP16KD. The build took 827 s on one job.
+
+| Scenario | Simulated | Wall time | Before | After |
+|---|---:|---:|---|---|
+| configure | 106 us | 52 s | pass | pass |
+| record_playback +frames=8 | 3.6 ms | 1,866 s | fail, link never locked, listed miss | pass |
+
+    tb_top: record 8 frames as recording 0 at 673.5 us
+    tb_top: request 1 sent 16 frames, 0 uncorrectable, 0 lost, 0 skipped at 3587.9 us
+    tb_top: PASS record_playback
+    check_run: recording 0: 16 frames checked, 0 wrong, 0 missing, stream from word 18754
+    netlist: record_playback passed but is listed as a miss, remove it from tests/netlist/expected_misses.txt
+
+That run ended `1 passed, 1 failed` only because `record_playback` was still listed as a miss. The listing was removed.
+
+### Checks seen to fail
+
+- `tests/netlist/tb_dp16kd.sv` checks the model against an array at every width with random traffic. It failed on two planted model faults, an inverted byte enable at width 18 (4,497 failures) and the low word of the 36-bit mode read from the high one (2,401 failures).
+- `tests/netlist/prepare.py` refused the netlist with REGMODE_B set to OUTREG on one RAM: `prepare: bch_decoder_pool.decoder[0].unit.data_memory.0.0: REGMODE_B OUTREG is not modelled`.
+- With `sim/prims/DP16KD.v` removed from a clone, the test stopped with `netlist: the yosys model of DP16KD has no behaviour and sim/prims has none`.
+- The planted LUT fault of `NETLIST_PLANT` was not repeated on this netlist.
+
+### Not checked
+
+- The model returns the old word when one port reads the word that the other writes at the same edge, as the RTL does. The device leaves that collision undefined, so the netlist test cannot show a design that depends on it.
+- The bit order of the model is checked only for itself and through the netlist run, which shows that the way yosys wires the four settings above agrees with it. Different widths on the two ports and initial contents below width 9 are refused rather than modelled.
