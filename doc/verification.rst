@@ -111,12 +111,12 @@ Continuous integration
 Line coverage
 ~~~~~~~~~~~~~
 
-``make coverage`` measures the line coverage of the RTL by the CI set with Verilator's ``--coverage-line`` (``tests/coverage/run.sh``). It copies the checkout into ``build/coverage/tree``, runs the top-level scenarios through ``tests/top/coverage.sh`` and every unit suite except ``boot`` through a wrapper that adds ``--coverage-line`` to each Verilator build. Only scenarios and suites that passed are counted, and both sets are merged by ``tests/coverage/merge.sh``. ``tests/coverage/report.py`` then reports every file of ``rtl/`` for the top-level scenarios, the unit suites and both together. A line counts when it holds at least one coverage point and is covered when any of them was hit. The run fails when the combined figure is below 90 %, when an RTL file has no coverage data, when a unit suite or the top-level run fails, or when an exclusion matches no line. A line that cannot be reached is listed in ``tests/coverage/exclusions.txt`` with its reason, and the report prints every excluded line. Runs in Icarus carry no coverage. ``COVERAGE_JOBS`` sets the number of parallel jobs (2 by default), and ``tests/top/coverage.sh`` alone reports the top-level figure.
+``make coverage`` measures the line coverage of the RTL by the CI set with Verilator's ``--coverage-line`` (``tests/coverage/run.sh``). It copies the checkout into ``build/coverage/tree``, runs the top-level scenarios through ``tests/top/coverage.sh`` and every unit suite except ``boot`` through a wrapper that adds ``--coverage-line`` to each Verilator build. Only scenarios and suites that passed are counted, and both sets are merged by ``tests/coverage/merge.sh``. ``tests/coverage/report.py`` then reports every file of ``rtl/`` for the top-level scenarios, the unit suites and both together. A line counts when it holds at least one coverage point and is covered when any of them was hit. The run fails when the combined figure is below 90 %, when an RTL file with procedural code has no coverage data, when a unit suite or the top-level run fails, or when an exclusion matches no line. A line that cannot be reached is listed in ``tests/coverage/exclusions.txt`` with its reason, and the report prints every excluded line. Runs in Icarus carry no coverage. ``COVERAGE_JOBS`` sets the number of parallel jobs (2 by default), and ``tests/top/coverage.sh`` alone reports the top-level figure.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``make netlist`` runs the smoke test on the synthesized netlist, ``tests/netlist/run.sh``. It keeps the JSON of ``flow/synth.sh`` when the inputs are unchanged, writes a Verilog netlist with yosys and builds ``tb_top`` around it in Verilator. Each cell type is simulated with its model in ``sim/prims`` when there is one, and otherwise with the ECP5 model of the installed yosys, read from ``yosys-config --datdir`` at run time. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) come from yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers from ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, and ``tests/netlist/expected_misses.txt`` lists the scenarios that are known to fail, as for the top-level runner. The build takes about 14 minutes on one core after synthesis, and the netlist runs at 2 to 3 µs of simulated time per second, so the test is part of ``make release`` and not of CI. Set ``NETLIST_REUSE_BUILD=1`` to run the scenarios again on a build that is newer than the JSON. To check that the test catches a bad netlist, you set ``NETLIST_PLANT`` to a regular expression, and the first LUT by name that drives a matching net is inverted.
+``make netlist`` runs the smoke test on the synthesized netlist, ``tests/netlist/run.sh``. It keeps the JSON of ``flow/synth.sh`` when the inputs are unchanged, writes a Verilog netlist with yosys and builds ``tb_top`` around it in Verilator. Each cell type is simulated with its model in ``sim/prims`` when there is one, and otherwise with the ECP5 model of the installed yosys, read from ``yosys-config --datdir`` at run time. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) come from yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers from ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, and ``tests/netlist/expected_misses.txt`` lists the scenarios that are known to fail, as for the top-level runner. The build takes about 14 minutes on one core after synthesis, and the netlist runs at about 2 µs of simulated time per second, so the test is part of ``make release`` and not of CI. Set ``NETLIST_REUSE_BUILD=1`` to run the scenarios again on a build that is newer than the JSON. To check that the test catches a bad netlist, you set ``NETLIST_PLANT`` to a regular expression, and the first LUT by name that drives a matching net is inverted.
 
 The yosys model of DP16KD declares the ports and parameters but has no behaviour, so its outputs stay at 0. The test therefore takes ``sim/prims/DP16KD.v``, leaves the yosys module out of a copy of the cell models in the build folder, and refuses any yosys model that has no ``always`` or ``assign``. The DP16KD model covers equal widths on both ports (1, 2, 4, 9, 18 and the 36-bit mode that writes on port A and reads on port B), byte enables, the three write modes, both reset modes and initial contents at widths of 9 and more. ``tests/netlist/prepare.py`` refuses a netlist that needs anything else, such as an output register or chip-select decoding, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array before the netlist is built. When one port reads the word that the other writes at the same edge, the model returns the old word, as the RTL does. The device leaves that collision undefined, so the smoke test cannot show it.
 

@@ -109,7 +109,11 @@ Synthesis of c2b30ca (RTL of e9ab818) took 894 s, with 44,629 LUT4, 32,929 TRELL
     check_run: recording 0: 16 frames checked, 0 wrong, 0 missing, stream from word 18754
     netlist: record_playback passed but is listed as a miss, remove it from tests/netlist/expected_misses.txt
 
-That run ended `1 passed, 1 failed` only because `record_playback` was still listed as a miss. The listing was removed.
+That run ended `1 passed, 1 failed` only because `record_playback` was still listed as a miss. The listing was removed, and both scenarios were run again on the same build at b3b197d with `NETLIST_REUSE_BUILD=1`:
+
+    netlist: record_playback passed on the netlist
+    netlist: 1825 s in all, 0 expected misses
+    2 passed, 0 failed
 
 ### Checks seen to fail
 
