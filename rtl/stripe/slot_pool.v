@@ -118,7 +118,7 @@ module slot_pool (
     wire        take_word   = wr_en && wr_ready;
     wire        take_buffer = take_word && word_first;
     wire        fresh_left  = fresh != BUFFERS[8:0];
-    wire        need_spare  = !spare_valid || take_buffer;
+    wire        need_spare  = !spare_valid;
     wire        from_list   = need_spare && !fresh_left && list_ready;
     wire [8:0]  list_read_next = list_read_pointer + {8'd0, from_list};
 
@@ -141,6 +141,12 @@ module slot_pool (
 
     wire [8:0]  write_buffer = word_first ? spare : current_buffer[wr_slot];
     reg         waiting;
+
+    // Count a new codeword a cycle after its first word
+    // The writer's slot arrives late from the striper, so only the buffer register
+    // is written in the cycle of the word. Nothing reads the count that soon after.
+    reg         buffer_taken;
+    reg  [3:0]  taken_slot;
 
     // Early-return messages from the flash side
     wire        message_valid;
@@ -236,6 +242,8 @@ module slot_pool (
 
         map_write    <= 1'b0;
         bank_write   <= 7'd0;
+        buffer_taken <= take_buffer;
+        taken_slot   <= wr_slot;
         release_done <= 1'b0;
         buffer_wait  <= 1'b0;
         return_stale <= 1'b0;
@@ -269,15 +277,21 @@ module slot_pool (
                 map_write_address          <= {wr_slot, wr_addr[12:7]};
                 map_write_buffer           <= spare;
                 current_buffer[wr_slot]    <= spare;
-                allocated[wr_slot]         <= allocated[wr_slot] + 7'd1;
-                slot_open[wr_slot]         <= 1'b1;
+            end
+            if (buffer_taken) begin
+                allocated[taken_slot] <= allocated[taken_slot] + 7'd1;
+                slot_open[taken_slot] <= 1'b1;
             end
 
             // Count a write held up for a buffer once
             buffer_wait <= wr_en && !spare_valid && !waiting;
 
-            // Refill the spare, fresh buffers first
-            if (need_spare) begin
+            // Refill the spare in the cycle after it is taken, fresh buffers first
+            // The refill waits a cycle, so the free list's read address never depends on
+            // the writer, and wr_ready is low for that one cycle per codeword.
+            if (take_buffer)
+                spare_valid <= 1'b0;
+            else if (need_spare) begin
                 spare_valid <= fresh_left || list_ready;
                 spare       <= fresh_left ? fresh : list_head;
             end
