@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -17,7 +18,6 @@ PRIMITIVES = {"DP16KD", "IDDRX1F", "IDDRX2F", "ODDRX1F", "EHXPLLL", "CLKDIVF", "
 SEQUENTIAL_PREFIXES = ("$_DFF_", "$_DFFE_", "$_SDFF_", "$_SDFFE_", "$_SDFFCE_", "$_ALDFF_",
                        "$_ALDFFE_", "$_DFFSR_", "$_DFFSRE_", "$_SR_")
 IGNORED_CELLS = {"$scopeinfo", "$print", "$check", "$assert", "$assume", "$cover"}
-CLOCK_PINS = {"C", "CLK"}
 
 
 def fail(message):
@@ -26,6 +26,8 @@ def fail(message):
 
 
 def run_yosys(rtl, out):
+    if shutil.which("yosys") is None:
+        fail("yosys not found")
     sources = sorted(glob.glob(os.path.join(rtl, "*", "*.v")))
     if not sources:
         fail(f"no sources under {rtl}")
@@ -98,18 +100,12 @@ def summarize(name, module, summaries):
     # Find, for every output bit of a module, the input bits it depends on without a register between
     inputs, outputs = port_bits(module)
     driver_edges = {}
-    clock_bits = set()
     for cell_name, cell in module["cells"].items():
         cell_type = cell["type"]
         arcs = cell_arcs(cell_type, cell, summaries)
         if arcs is None:
             fail(f"{name}: cell {cell_name} of unknown type {cell_type}")
         connections = cell["connections"]
-        if cell_type.startswith(SEQUENTIAL_PREFIXES) or cell_type == "$mem_v2":
-            for pin in ("C", "CLK", "RD_CLK", "WR_CLK"):
-                for bit in connections.get(pin, []):
-                    if isinstance(bit, int):
-                        clock_bits.add(bit)
         for (pin, index), targets in arcs.items():
             source = bit_of(connections, pin, index)
             if not isinstance(source, int):
@@ -118,9 +114,7 @@ def summarize(name, module, summaries):
                 target = bit_of(connections, target_pin, target_index)
                 if isinstance(target, int):
                     driver_edges.setdefault(target, set()).add(source)
-    input_index = {}
-    for bit, entries in inputs.items():
-        input_index[bit] = entries[0][2]
+    input_index = set(inputs)
     depends = {}
     visiting = set()
 
@@ -162,7 +156,7 @@ def summarize(name, module, summaries):
                 key = (input_entry[0], input_entry[1])
                 for output_entry in entries:
                     arcs.setdefault(key, []).append((output_entry[0], output_entry[1]))
-    return {"arcs": arcs, "clock_bits": clock_bits}
+    return {"arcs": arcs}
 
 
 def order_modules(modules):

@@ -25,7 +25,7 @@ log="$out/skid_buffer.nextpnr.log"
 grep -q "Max frequency" "$log" 2>/dev/null || { echo "common ooc: no timing report"; exit 1; }
 grep -E "TRELLIS_COMB:|TRELLIS_FF:" "$log" | tail -2
 grep "Max frequency for" "$log" | tail -1
-if grep -q "FAIL at" "$log"; then
+if ! grep -q "Routing complete" "$log" || sed -n '/Routing complete/,$p' "$log" | grep -q "FAIL at"; then
     echo "common ooc: FAIL"
     exit 1
 fi

@@ -40,7 +40,9 @@ for top in striper slot_pool; do
             status=1
             continue
         fi
-        grep -q "FAIL at" "$log" && status=1
+        # Judge the routed figures only, not the estimate after placement
+        grep -q "Routing complete" "$log" || status=1
+        sed -n '/Routing complete/,$p' "$log" | grep -q "FAIL at" && status=1
         grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD|ERROR" "$log" | tail -7 | sed "s/^/seed $seed: /"
     done
 done

@@ -777,7 +777,11 @@ module tb_stripe;
         end
         repeat (3) @(negedge clk_flash);
         if (slot_fill_flash != 0) fail("flash_reset", "fill counts shown in a flash reset");
-        if (!pool_wr_ready && dut.word_address[6:0] != 0) fail("flash_reset", "write port held in a flash reset");
+        // Allow the one cycle in which the pool refills its spare
+        if (!pool_wr_ready && dut.word_address[6:0] != 0) begin
+            @(negedge clk_core);
+            if (!pool_wr_ready && dut.word_address[6:0] != 0) fail("flash_reset", "write port held in a flash reset");
+        end
         begin
             int unit;
             longint base;
