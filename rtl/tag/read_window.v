@@ -30,6 +30,7 @@ module read_window #(
     output reg  [15:0] flush_first_ok,
     output reg  [15:0] read_ok,
     output reg  [15:0] first_ok,
+    output reg  [15:0] hold_ok,
     output reg  [15:0] late,
     output reg  [15:0] late_expired,
     output reg  [15:0] pending,
@@ -130,6 +131,7 @@ module read_window #(
     wire [19:0] idle_since_last = done_time[scan] + {4'd0, assumed_tprog} - last_time;
     wire [19:0] typical_since_last = done_time[scan] + {4'd0, assumed_tprog_typical} - last_time;
     wire [19:0] idle_since_accept = done_time[scan] + {4'd0, assumed_tprog} - accept_time[scan];
+    wire [19:0] idle_from_now = done_time[scan] + {4'd0, assumed_tprog} - now;
 
     reg  [3:0]  sample_die;
     reg         sample_active;
@@ -142,6 +144,7 @@ module read_window #(
     reg  signed [21:0] sample_typical;
     reg  signed [21:0] sample_accept;
     reg  signed [21:0] sample_idle_accept;
+    reg  signed [21:0] sample_idle_now;
     reg  [19:0] sample_since_done;
     reg  [19:0] sample_past_deadline;
 
@@ -164,6 +167,7 @@ module read_window #(
             sample_typical       <= widen(typical_since_last);
             sample_accept        <= widen(now - accept_time[scan]);
             sample_idle_accept   <= widen(idle_since_accept);
+            sample_idle_now      <= widen(idle_from_now);
             sample_since_done    <= now - done_time[scan];
             sample_past_deadline <= now - deadline[scan];
         end
@@ -185,6 +189,10 @@ module read_window #(
     // A FLUSH for a read ahead of a due unit must end, and its read start, within the slack after that unit's acceptance
     wire signed [21:0] flush_first_idle = slack_need - sample_idle_accept;
     wire        flush_first_late = done_pending ? flush_first_idle[21] : first_limit[21];
+    // A unit due now may wait for the die's FLUSH only if the array program's predicted end and the read's start
+    // come within READ_SLACK, since the FLUSH cannot end before the array does
+    wire signed [21:0] hold_limit = slack_need - sample_idle_now;
+    wire        hold_fits = !sample_done_valid || sample_idle_now[21] || !hold_limit[21];
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg  [3:0]  check_die;
@@ -193,6 +201,7 @@ module read_window #(
     reg         flush_first_fits;
     reg         read_fits;
     reg         first_fits;
+    reg         hold_fit;
     reg         check_expired;
     reg         check_done_stale;
 
@@ -204,6 +213,7 @@ module read_window #(
             flush_first_fits <= 1'b0;
             read_fits        <= 1'b0;
             first_fits       <= 1'b0;
+            hold_fit         <= 1'b0;
             check_expired    <= 1'b0;
             check_done_stale <= 1'b0;
         end else begin
@@ -213,6 +223,7 @@ module read_window #(
             flush_first_fits <= !flush_first_late;
             read_fits        <= !read_margin[21];
             first_fits       <= !first_limit[21];
+            hold_fit         <= hold_fits;
             // Drop an expiry read before the die's late flag changed
             check_expired    <= sample_late && !sample_past_deadline[19]
                                 && !(late_set && late_set_die == sample_die)
@@ -254,12 +265,14 @@ module read_window #(
             flush_first_ok <= 16'd0;
             read_ok      <= 16'hffff;
             first_ok     <= 16'd0;
+            hold_ok      <= 16'd0;
             late_expired <= 16'd0;
         end else begin
             flush_ok[check_die]     <= (!check_active || flush_fits) && !check_stale;
             flush_first_ok[check_die] <= flush_first_fits && !check_stale;
             read_ok[check_die]      <= !check_active || read_fits;
             first_ok[check_die]     <= first_fits && !check_stale;
+            hold_ok[check_die]      <= hold_fit && !check_stale;
             late_expired[check_die] <= check_expired;
             // Drop an expiry found before the die's late flag changed, so it never carries into a new late period
             if (late_set)
@@ -270,6 +283,7 @@ module read_window #(
             if (program_done) begin
                 flush_ok[program_done_die]       <= 1'b0;
                 flush_first_ok[program_done_die] <= 1'b0;
+                hold_ok[program_done_die]        <= 1'b0;
             end
             if (striper_program) begin
                 flush_ok[striper_die]       <= 1'b0;

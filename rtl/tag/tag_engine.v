@@ -272,6 +272,7 @@ module tag_engine #(
     reg  [15:0] read_slack;
     wire [15:0] window_flush_ok;
     wire [15:0] window_flush_first_ok;
+    wire [15:0] window_hold_ok;
     wire [15:0] window_pending;
     reg  [15:0] read_gate_after_flush;
     reg  [15:0] late_read_pending;
@@ -587,6 +588,7 @@ module tag_engine #(
     reg        snap_flush_first;
     reg        snap_flush_read;
     reg        snap_flushing;
+    reg        snap_hold_ok;
     reg        snap_reading;
     reg        snap_late;
     reg        snap_other_ready;
@@ -795,6 +797,7 @@ module tag_engine #(
                 snap_flush_first   <= job == JOB_ISSUE ? start_flush_first : flush_first[job_die];
                 snap_flush_read    <= start_flush_read;
                 snap_flushing      <= die_flush_read[job_die];
+                snap_hold_ok       <= window_hold_ok[job_die];
                 snap_reading       <= die_reading[job_die];
                 snap_late          <= late[job_die];
                 snap_other_ready   <= job == JOB_ISSUE ? start_other_ready : other_ready[job_die];
@@ -882,7 +885,8 @@ module tag_engine #(
                                                   job_word[`SUB_CW_COUNT]};
                             act_queue         <= sub_op == PROGRAM_OP ? Q_PROGRAM : Q_OTHER;
                             // A striper unit due on a reading die waits out the read slack if the budget allows, any other program ends the read
-                            if (sub_op == PROGRAM_OP && job_owner == `OWNER_STRIPER && (snap_reading || snap_flushing)
+                            if (sub_op == PROGRAM_OP && job_owner == `OWNER_STRIPER
+                                && (snap_reading || (snap_flushing && snap_hold_ok))
                                 && !snap_late && late_budget
                                 && snap_erases_submitted == snap_erases_done && snap_program_count == 6'd0)
                                 act_late_set <= 1'b1;
@@ -1359,7 +1363,8 @@ module tag_engine #(
         .program_done(commit && act_chain_set), .program_done_die(job_die),
         .late_set(commit && act_late_set), .late_from_accept(act_late_from_accept), .late_set_die(job_die),
         .late_clear(commit && act_late_clear), .late_clear_die(job_die),
-        .flush_ok(window_flush_ok), .flush_first_ok(window_flush_first_ok), .read_ok(window_read_ok), .first_ok(window_first_ok), .late(late),
+        .flush_ok(window_flush_ok), .flush_first_ok(window_flush_first_ok), .read_ok(window_read_ok), .first_ok(window_first_ok),
+        .hold_ok(window_hold_ok), .late(late),
         .late_expired(late_expired), .pending(window_pending), .late_count(late_count), .recording_active()
     );
 

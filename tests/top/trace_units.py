@@ -1035,8 +1035,8 @@ def read_breakdown(trace, read):
         # Held before this descriptor
         for begin, stop, why in trace.holds[read.die].spans(cursor, min(desc, end)):
             if why == "busy":
-                value = trace.dies[read.die].at(begin)
-                causes["hold_flush" if value == "flush" else "hold_busy"] += stop - begin
+                for piece_begin, piece_end, value in trace.dies[read.die].spans(begin, stop):
+                    causes["hold_flush" if value == "flush" else "hold_busy"] += piece_end - piece_begin
             elif "hold_" + why in READ_CAUSE_NAMES:
                 causes["hold_" + why] += stop - begin
             elif why == "none" and cursor > read.submit:

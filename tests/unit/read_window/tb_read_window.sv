@@ -10,7 +10,7 @@ module tb_read_window;
     logic [15:0] tprog = 16'd100, typical = 16'd1000, tr = 16'd10, slack = 16'd50;
     logic        striper_program = 0, program_done = 0, late_set = 0, late_from_accept = 0, late_clear = 0;
     logic [3:0]  striper_die = 0, program_done_die = 0, late_set_die = 0, late_clear_die = 0;
-    wire  [15:0] flush_ok, flush_first_ok, read_ok, first_ok, late, late_expired;
+    wire  [15:0] flush_ok, flush_first_ok, read_ok, first_ok, hold_ok, late, late_expired;
     wire  [2:0]  late_count;
     wire         recording_active;
 
@@ -21,7 +21,8 @@ module tb_read_window;
         .program_done(program_done), .program_done_die(program_done_die),
         .late_set(late_set), .late_from_accept(late_from_accept), .late_set_die(late_set_die),
         .late_clear(late_clear), .late_clear_die(late_clear_die),
-        .flush_ok(flush_ok), .flush_first_ok(flush_first_ok), .read_ok(read_ok), .first_ok(first_ok), .late(late),
+        .flush_ok(flush_ok), .flush_first_ok(flush_first_ok), .read_ok(read_ok), .first_ok(first_ok),
+        .hold_ok(hold_ok), .late(late),
         .late_expired(late_expired), .late_count(late_count), .recording_active(recording_active)
     );
 
@@ -109,6 +110,12 @@ module tb_read_window;
         wait_us(60);
         settle();
         check(!flush_ok[4], "flush does not go once the read cannot start before the unit is due");
+
+        // A due unit may wait for the FLUSH once the array's end and the read's start are within the slack (320 us)
+        check(!hold_ok[4], "no hold while the array's end is more than the slack away");
+        wait_us(205);
+        settle();
+        check(hold_ok[4], "hold once the array's end and the read's start are within the slack");
         tprog = 16'd100;
         typical = 16'd1000;
 

@@ -2136,11 +2136,11 @@ module tb_tag_windows;
         due_flush_run(1, 100, 100, 1'b1, 1'b1, 50);
     endtask
 
-    // A READ behind the cache chain at maximum ASSUMED_TPROG, with ASSUMED_TPROG_TYPICAL putting the typical end of
-    // the array program lead_us plus the read's start before the die's unit is due
+    // A READ behind the cache chain, with ASSUMED_TPROG_TYPICAL putting the typical end of the array program lead_us
+    // plus the read's start before the die's unit is due, and ASSUMED_TPROG its predicted end array_us after it
     longint typical_end;
 
-    task automatic typical_read_scene(input int die, input real lead_us, input int count,
+    task automatic typical_read_scene(input int die, input real lead_us, input real array_us, input int count,
                                       output longint due, output int from_desc);
         localparam int NEED = 75 + 60;
         int previous = (die + 15) % 16;
@@ -2156,7 +2156,7 @@ module tb_tag_windows;
         due = t + cyc(UNIT_US);
         typical = int'(us_of(due - pdone) - NEED - lead_us);
         typical_end = pdone + cyc(typical);
-        reg_store(REG_TPROG, 2600);
+        reg_store(REG_TPROG, int'(us_of(due - pdone) + array_us));
         reg_store(REG_TYPICAL, typical);
         from_desc = desc_log.size();
         submit_read(die, 8, 0, count, t);
@@ -2186,7 +2186,7 @@ module tb_tag_windows;
         int from_desc, f, r;
         setup(2600, 75, 700);
         short_us = 2.0;
-        typical_read_scene(4, 40, 8, due, from_desc);
+        typical_read_scene(4, 40, 2000, 8, due, from_desc);
         expect_typical_flush(4, due, from_desc, f);
         await_desc(4, `OP_READ, 8, from_desc, us_of(due - now) + 20, r);
         check(r >= 0 && r > f, "die 4: READ not issued after its FLUSH");
@@ -2205,7 +2205,7 @@ module tb_tag_windows;
         longint due, accepted, rise;
         int from_desc, f, n, e, p, me, data_done;
         setup(2600, 75, SLACK);
-        typical_read_scene(7, 40, 40, due, from_desc);
+        typical_read_scene(7, 40, 100, 40, due, from_desc);
         short_us = 40 + 135 + 100;
         expect_typical_flush(7, due, from_desc, f);
         me = evt_log.size();
@@ -2246,7 +2246,7 @@ module tb_tag_windows;
         setup(2600, 75, 700);
         reg_store(REG_LATE_LIMIT, 1);
         lent_units = 2'd1;
-        typical_read_scene(10, 40, 8, due, from_desc);
+        typical_read_scene(10, 40, 2000, 8, due, from_desc);
         short_us = 500;
         expect_typical_flush(10, due, from_desc, f);
         me = evt_log.size();
@@ -2283,7 +2283,7 @@ module tb_tag_windows;
         longint due, accepted, rise;
         int from_desc, f, n, me, c, k;
         setup(2600, 75, 700);
-        typical_read_scene(13, 40, 8, due, from_desc);
+        typical_read_scene(13, 40, 2000, 8, due, from_desc);
         short_us = 300;
         expect_typical_flush(13, due, from_desc, f);
         wait_us(10);
@@ -2310,7 +2310,7 @@ module tb_tag_windows;
         longint due, t, issued;
         int from_desc, f, m, c;
         setup(2600, 75, 700);
-        typical_read_scene(2, 40, 8, due, from_desc);
+        typical_read_scene(2, 40, 2000, 8, due, from_desc);
         short_us = 400;
         expect_typical_flush(2, due, from_desc, f);
         wait_us(10);
@@ -2331,6 +2331,48 @@ module tb_tag_windows;
         expect_read_issued(2, 9, m, 4000, 1'b1, issued);
         expect_cpl(2, 0, c, `CPL_OK, 10);
         expect_read_done(2, 9, 2000);
+    endtask
+
+    // A unit that becomes due during an early FLUSH waits for it only if the array's predicted end and the read's
+    // start come within READ_SLACK, 5 us each side
+    task automatic test_early_flush_hold();
+        localparam int SLACK = 700, NEED = 75 + 60;
+        longint due, accepted, rise;
+        int from_desc, f, n, me, e;
+        setup(2600, 75, SLACK);
+
+        // Past the slack: the FLUSH stops at once and the unit is not late
+        typical_read_scene(5, 40, SLACK - NEED + 5, 8, due, from_desc);
+        short_us = 2000;
+        expect_typical_flush(5, due, from_desc, f);
+        me = evt_log.size();
+        wait_until(due);
+        submit_program(0, 5, 1, 6, accepted);
+        expect_preempt_between(5, accepted, 0, 6);
+        await_evt(5, `EVT_ABORTED, me, 20, e);
+        check(e >= 0 && flush_stops[5] == 1, "die 5: FLUSH not ended at once by the unit");
+        await_desc(5, -1, -1, f + 1, 20, n);
+        check(n >= 0 && desc_log[n].op == `OP_PROGRAM && desc_log[n].tag == 1,
+              "die 5: the unit's PROGRAM is not the next descriptor after the stopped FLUSH");
+        expect_late(5, 1'b0);
+        expect_late_units(0, 0);
+        finish_typical(5);
+
+        // Within the slack: the unit is late and waits for the FLUSH
+        typical_read_scene(11, 40, SLACK - NEED - 5, 8, due, from_desc);
+        short_us = 40 + NEED + SLACK - NEED - 5;
+        expect_typical_flush(11, due, from_desc, f);
+        wait_until(due);
+        submit_program(0, 11, 1, 12, accepted);
+        wait_us(3);
+        expect_late(11, 1'b1);
+        await_desc(11, -1, -1, f + 1, SLACK + 20, n);
+        rise = preempt_rise(11, accepted);
+        check(rise < 0 || rise >= accepted + cyc(SLACK - 5),
+              $sformatf("die 11: preempt rose %0.1f us after the unit's acceptance", us_of(rise - accepted)));
+        check(n >= 0 && desc_log[n].op == `OP_READ, "die 11: the READ did not follow its FLUSH ahead of the late unit");
+        check(flush_stops[11] == 0, "die 11: FLUSH stopped within the read slack");
+        finish_typical(11);
     endtask
 
     // ------------------------------------------------------------------
@@ -2383,6 +2425,7 @@ module tb_tag_windows;
             "early_flush_preempt":       test_early_flush_preempt();
             "early_flush_quiesce":       test_early_flush_quiesce();
             "early_flush_reset":         test_early_flush_reset();
+            "early_flush_hold":          test_early_flush_hold();
             default: fail({"unknown case ", test_name});
         endcase
         cycles(20);
