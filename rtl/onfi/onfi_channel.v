@@ -729,7 +729,8 @@ module onfi_channel #(
                 rb_polled[desc_ce]  <= 1'b0;
                 poll_timer[desc_ce] <= 16'd0;
                 final_kind[desc_ce] <= `EVT_OP_DONE;
-                next_cw[desc_ce]    <= 6'd0;
+                // Start a READ's next codeword at its first, so a preemption before any capture names it
+                next_cw[desc_ce]    <= desc_op == `OP_READ ? desc_first : 6'd0;
                 case (desc_op)
                     `OP_PROGRAM, `OP_ERASE: begin
                         codeword[desc_ce] <= 6'd0;

@@ -44,6 +44,7 @@ module tag_engine #(
     output reg           slot_free_valid,
     output reg  [3:0]    slot_free_id,
     input  wire [1:0]    lent_units,
+    input  wire [15:0]   read_room,
     input  wire          lend_wanted,
     output wire          lend_ready,
     input  wire          pf_quiesce,
@@ -217,6 +218,7 @@ module tag_engine #(
     reg [15:0] program_single;
     reg [15:0] die_erasing;
     reg [15:0] die_flush_read;
+    reg [15:0] other_head_playback;
 
     // Delivered codewords of each die's open read, written by the job pipeline and the router
     reg [127:0] read_count;
@@ -391,7 +393,9 @@ module tag_engine #(
         for (d = 0; d < 16; d = d + 1) begin
             program_due[d] = program_pending[d] && program_gate[d];
             // A new READ also waits until the data of the previous one has all arrived
-            other_waiting[d] = other_pending[d] && !(reads_full && other_head_read[d]);
+            // A playback READ, and its FLUSH, also wait while the playback has no room for the die's codewords
+            other_waiting[d] = other_pending[d] && !(reads_full && other_head_read[d])
+                && !(other_head_playback[d] && !read_room[d]);
             other_ready_base[d] = other_waiting[d] && !die_chain[d] && !read_waiting[d] && other_gate[d];
             // A READ accepted before the die's only PROGRAM, a striper's, may go first and make its unit late,
             // and so may the READ whose FLUSH was issued ahead of that PROGRAM, until the unit's deadline
@@ -1200,6 +1204,7 @@ module tag_engine #(
             other_pending[table_die]    <= settle_other_count != 6'd0;
             other_gate[table_die]       <= passed(settle_programs_submitted, settle_programs_resolved, settle_other_head[8:3]);
             other_head_read[table_die]  <= settle_other_head[2:0] == READ_OP;
+            other_head_playback[table_die] <= settle_other_head[2:0] == READ_OP && settle_other_head[13:12] == `OWNER_PLAYBACK;
             other_head_erase[table_die] <= settle_other_head[2:0] == ERASE_OP;
             program_head_striper[table_die] <= settle_program_head[13:12] == `OWNER_STRIPER;
             // The READ's ordering compare once the chained program is resolved by a FLUSH
@@ -1435,7 +1440,8 @@ module tag_engine #(
     end
 
     // Step one die every two cycles, and wait while an owner retires a tag of another die
-    assign sweep_step = sweep_active && sweep_phase && !rst_core && lane_conflict == 4'd0;
+    // The reset block below overrides a step taken in the first reset cycle, so rst_core is left out of this enable
+    assign sweep_step = sweep_active && sweep_phase && lane_conflict == 4'd0;
 
     always @(posedge clk_core) begin
         if (pick_done)

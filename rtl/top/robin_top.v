@@ -315,6 +315,7 @@ module robin_top (
     wire [8:0]  pool_free_buffers;
     wire        pool_buffer_wait, pool_return_stale;
     wire [1:0]  lent_units;
+    wire [15:0] read_room;
     wire        lend_ready;
 
     striper striper (
@@ -449,6 +450,7 @@ module robin_top (
         .dec_header(dec_header), .dec_last(dec_last),
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
         .lent_units(lent_units), .lend_wanted(journal_slot_request), .lend_ready(lend_ready),
+        .read_room(read_room),
         .pf_quiesce(pf_quiesce),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(unit_ack[3]), .reg_rdata(unit_rdata[127:96])
@@ -620,7 +622,7 @@ module robin_top (
         .command_request(eth_command_request),
         .datagram_valid(datagram_valid), .datagram_ready(datagram_ready),
         .datagram_data(datagram_data), .datagram_first(datagram_first),
-        .datagram_last(datagram_last), .tx_paused(tx_paused)
+        .datagram_last(datagram_last), .tx_paused(tx_paused), .read_room(read_room)
     );
 
     assign phy_mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;

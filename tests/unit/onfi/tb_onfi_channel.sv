@@ -565,6 +565,15 @@ module tb_onfi_channel;
             check(!sr[`SR_FAIL], "preempt full: FLUSH shows the program passed");
             check_pages(1'b0, 7, 0, 1, "preempt full");
             check(codewords.size() == 0 && dut.held_ce0 == 2'd3, "preempt full: the three codewords still held after the program");
+
+            // Resume from codeword 31 while the buffer is still full, and preempt before any capture
+            send(`OP_READ, 1'b0, 5'd13, 11'd4, 9'd0, 3'd0, 6'd31, 7'd5);
+            repeat (2000) @(posedge clk);
+            check(dut.step[0] == 5'd8, "preempt resumed: the resumed read waits for buffer space");
+            @(negedge clk) preempt[0] = 1'b1;
+            wait_event(`EVT_READ_PREEMPTED, 1'b0, 13, 100.0, status_byte, next_cw, found);
+            @(negedge clk) preempt[0] = 1'b0;
+            check(found && next_cw == 31, $sformatf("preempt resumed: READ_PREEMPTED names codeword %0d, its first", next_cw));
             hold_stream = 1'b0;
             wait (dut.held_ce0 == 2'd0 && !cw_valid);
             repeat (4) @(posedge clk);

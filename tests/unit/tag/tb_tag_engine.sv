@@ -59,7 +59,7 @@ module tb_tag_engine;
         .dec_valid(dec_valid), .dec_ready(dec_ready), .dec_data(dec_data),
         .dec_header(dec_header), .dec_last(dec_last),
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
-        .pf_quiesce(pf_quiesce),
+        .pf_quiesce(pf_quiesce), .read_room(16'hFFFF),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata)
     );

@@ -23,6 +23,10 @@ if ! sed -n '/^module tag_engine/,/);/p' "$engine" | grep -q "lent_units"; then
   echo "tag_windows: $engine has no lent_units port, building without it at 90 cycles per microsecond"
   defines="-DENGINE_WITHOUT_WINDOWS"
 fi
+if ! sed -n '/^module tag_engine/,/);/p' "$engine" | grep -q "read_room"; then
+  echo "tag_windows: $engine has no read_room port, the read_room case will fail"
+  defines="$defines -DENGINE_WITHOUT_ROOM"
+fi
 if ! sed -n '/^module tag_engine/,/);/p' "$engine" | grep -q "lend_wanted"; then
   echo "tag_windows: $engine has no lend_wanted port, the lend cases will fail"
   defines="$defines -DENGINE_WITHOUT_LEND"
@@ -48,7 +52,7 @@ tests="${TESTS:-window_arithmetic no_recording read_first read_first_program_old
        flash_reset core_reset pf_erase_abort_program late_then_lend lend_holds_late lend_race late_behind_erase
        flash_reset_chain_busy pf_queued_erase late_no_second_read late_keeps_deadline read_first_no_pulse
        late_again index_then_striper early_flush_due flush_at_due early_flush_typical early_flush_late
-       early_flush_preempt early_flush_quiesce early_flush_reset early_flush_hold}"
+       early_flush_preempt early_flush_quiesce early_flush_reset early_flush_hold read_room}"
 
 # Known miss: the engine keeps a chained program across a flash reset even with a later PROGRAM on the bus
 known_misses="${KNOWN_MISSES-flash_reset_chain_busy}"

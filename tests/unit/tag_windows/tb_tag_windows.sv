@@ -59,6 +59,7 @@ module tb_tag_windows;
     wire  [3:0]   slot_free_id;
     logic         pf_quiesce = 1'b0;
     logic [1:0]   lent_units = 2'd0;
+    logic [15:0]  read_room = 16'hFFFF;
     logic         lend_wanted = 1'b0;
     wire          lend_ready;
     logic         reg_valid = 1'b0, reg_write = 1'b0;
@@ -90,6 +91,9 @@ module tb_tag_windows;
 `endif
 `ifndef ENGINE_WITHOUT_LEND
         .lend_wanted(lend_wanted), .lend_ready(lend_ready),
+`endif
+`ifndef ENGINE_WITHOUT_ROOM
+        .read_room(read_room),
 `endif
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata)
@@ -927,6 +931,39 @@ module tb_tag_windows;
         expect_read_done(3, 8, 2000);
         expect_read_done(6, 9, 2000);
         expect_read_done(7, 9, 2000);
+    endtask
+
+    // A playback READ, and the FLUSH for it, wait while the playback has no room for the die's codewords
+    task automatic test_read_room();
+        int m, e;
+        longint t, issued;
+        setup(65535, 20, 0);
+        read_room = 16'h0000;
+
+        // Die 3 with a program result pending, die 4 idle, and a host READ on die 5
+        m = evt_log.size();
+        submit_program(3, 3, 24, 1, t);
+        await_evt(3, `EVT_OP_DONE, m, 40, e);
+        m = desc_log.size();
+        submit_read(3, 8, 0, 2, t);
+        submit_read(4, 8, 0, 2, t);
+        submit(3, `OP_READ, 5, 25, 0, 0, 2, t);
+        expect_read_issued(5, 25, m, 10, 1'b0, issued);
+        wait_us(50);
+        expect_read_held(3, m, "the playback has no room for die 3");
+        expect_read_held(4, m, "the playback has no room for die 4");
+
+        // Room for die 4, then for die 3
+        read_room[4] = 1'b1;
+        expect_read_issued(4, 8, m, 10, 1'b0, issued);
+        wait_us(20);
+        expect_read_held(3, m, "the playback still has no room for die 3");
+        read_room[3] = 1'b1;
+        expect_read_issued(3, 8, m, 10, 1'b1, issued);
+        expect_read_done(3, 8, 2000);
+        expect_read_done(4, 8, 2000);
+        expect_read_done(5, 25, 2000);
+        read_room = 16'hFFFF;
     endtask
 
     // Rule 3: a READ older than the striper PROGRAM goes first and makes the unit late
@@ -2426,6 +2463,7 @@ module tb_tag_windows;
             "early_flush_quiesce":       test_early_flush_quiesce();
             "early_flush_reset":         test_early_flush_reset();
             "early_flush_hold":          test_early_flush_hold();
+            "read_room":                 test_read_room();
             default: fail({"unknown case ", test_name});
         endcase
         cycles(20);
