@@ -242,5 +242,10 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-46
      - With ASSUMED_TPROG at the maximum, a read runs only in the window that opens when its die's next unit is due (35 to 40 codewords), and at sustained maximum tPROG only in every other round. Playback then reaches about 25 MB/s at maximum tPROG against the 33 MB/s this design stated before, and its margin over 40 MB/s at typical tPROG is one window a round.
      - high
-     - None yet. Proposed: a FLUSH issued at the typical program time that the channel ends without a result when the die's unit becomes due, so a typical die's idle time is used, and sixteen reads in flight at maximum tPROG.
-     - Top-level scenarios ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``).
+     - A FLUSH for a waiting READ is also issued ASSUMED_TPROG_TYPICAL (1,300 µs) after the die's program OP_DONE, if the read can still start before the unit is due, and ``preempt`` ends such a FLUSH with ABORTED and no result, so the chain stays as it was (Recorder specification, Read admission rule 1 and Read preemption). At typical tPROG the read then runs in the 1.20 ms gap before the unit is due. A unit that becomes due during the FLUSH at a longer tPROG waits for it, late, only if the array program's predicted end and the read's start fit within READ_SLACK, and otherwise stops it at once. Without that check the full-rate run at maximum tPROG played 0.34 MB/s, every unit waiting out READ_SLACK for a FLUSH that could not end in time. READ_LIMIT became 4 after reset, because two reads that yield their channel to program data fell below 40 MB/s. The window at maximum tPROG is unchanged, and sixteen reads in flight would need a change of playback, which was not made. The remaining miss at typical tPROG is on the owner side (DR-47).
+     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Top-level scenarios ``rate_short`` (a listed miss) and ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``). At ff8c349 playback reached 27.9, 13.3 and 24.1 MB/s at typical, maximum and random tPROG, against 22.1, 14.3 and 18.4 MB/s at 7615a39, with no stream word lost and at least 168 buffers free, and ``rate_short`` reached 34.5 MB/s.
+   * - DR-47
+     - With the FLUSH at the typical program time and READ_LIMIT 4, the traced ``rate_short`` still played 34.5 MB/s against 40 MB/s at typical tPROG. During the recording the link had no frame ready 42 % of the time, while playback held ``rd_ready`` low with a codeword waiting 39 % of the time. Playback keeps one frame per slot, so a codeword of a slot's next frame waits until the current frame has gone out, and the engine's router holds every codeword of every read behind it. Playback also reuses its slots in turn, so for a quarter of the recording only six reads were in flight while two slots waited for the oldest read.
+     - high
+     - None yet, the change is in playback. Proposed: let playback take any free slot, and either give each slot room for more than one frame or have playback show the engine which slots have room, so that the router passes a codeword only to a slot that can take it.
+     - Top-level scenarios ``rate_short`` (a listed miss) and ``rate_typical``, both failing on their rate.

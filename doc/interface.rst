@@ -487,7 +487,7 @@ The bit fields follow Tag engine, section Registers.
    * - ``0314h``
      - READ_LIMIT
      - RW
-     - 2 (core)
+     - 4 (core)
      - bits 4:0, the number of dies that may have a READ on the bus at once. A READ for another die is deferred until one of them ends its read, and the deferral does not end that die's cache chain. A write applies to READs not yet issued. With 0 no READ is issued.
    * - ``0318h``
      - TRAIN_FAILED
@@ -524,6 +524,11 @@ The bit fields follow Tag engine, section Registers.
      - RW
      - 0 (core)
      - counts each time a die's READ, or the FLUSH before it, starts to wait for its window. Any write clears it.
+   * - ``0334h``
+     - ASSUMED_TPROG_TYPICAL
+     - RW
+     - 1300 (core)
+     - bits 15:0, the die's typical program time in µs. A FLUSH for a waiting READ is issued this long after the die's last program OP_DONE, and ``preempt`` ends it without a result if the die's unit becomes due first. Set it to ASSUMED_TPROG to issue such a FLUSH only when the longest program time fits.
    * - ``0340h`` to ``037Ch``
      - DIE_STATE
      - RO
@@ -961,7 +966,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - The index and the striper both needing the slot pool's write port
      - The index builds a journal page in slots that the striper lends it. The striper grants a free slot between two of its own units, never the one it is filling, and its own words have priority on the write port. The index writes in the cycles that the striper leaves idle, which at 152 MB/s of frames on a 360 MB/s path is more than half of them. Both wait while the pool's ``wr_ready`` is low. A journal page takes two lent slots, one for each copy, and up to 128 of the 448 codeword buffers. Each slot returns to the pool when the engine frees it after its page transfer. Each lent slot counts against LATE_LIMIT, and the striper lends a slot only while the tag engine's ``lend_ready`` shows room in that budget.
    * - A playback read and a program due on one die
-     - The program wins within READ_SLACK. A striper unit that becomes due while its die reads, with room in the late budget, waits up to READ_SLACK after its acceptance; otherwise, and for an index or host program, ``preempt`` rises at once. The channel stops the read at the next codeword boundary with READ_PREEMPTED and the first codeword not delivered, the engine runs the program, and the rest of the read is reissued from that codeword in a later window of the die. A read that is waiting for read buffer space ends at once, even before its first codeword, and its captured codewords leave later while the die programs. Playback accepts the codewords of a frame in any order.
+     - The program wins within READ_SLACK. A striper unit that becomes due while its die reads, with room in the late budget, waits up to READ_SLACK after its acceptance; otherwise, and for an index or host program, ``preempt`` rises at once. The channel stops the read at the next codeword boundary with READ_PREEMPTED and the first codeword not delivered, the engine runs the program, and the rest of the read is reissued from that codeword in a later window of the die. A read that is waiting for read buffer space ends at once, even before its first codeword, and its captured codewords leave later while the die programs. A FLUSH that the engine issued for the read, at the typical program time, is treated the same way when the die's array program is predicted to end and the read to start within READ_SLACK, and is ended at once otherwise. ``preempt`` ends it with ABORTED and leaves the die's program result pending. Playback accepts the codewords of a frame in any order.
    * - READs due on more dies than READ_LIMIT
      - The READs beyond the limit wait at the head of their dies' queues, and programs on those dies go on. Which deferred die reads next is free.
    * - A write to INTERRUPT_STATUS and an interrupt event on the same bit in one cycle

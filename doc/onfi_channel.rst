@@ -21,7 +21,7 @@ Each die has a context that holds its descriptor and the step it has reached. A 
      - DATA_DONE after the tail of plane 1, then OP_DONE with the status byte
    * - FLUSH
      - poll 78h until ARDY
-     - OP_DONE
+     - OP_DONE, or ABORTED when ``preempt`` rises
    * - READ
      - for each plane touched, 00h, address, 30h, poll until RDY, then 05h, column, E0h and 551 bytes for each codeword
      - OP_DONE once every codeword has left the read buffer, or READ_PREEMPTED
@@ -74,10 +74,15 @@ Codewords already in the buffer no longer depend on the die, because its page re
 
 A read that has not yet captured a codeword also ends at once, and its READ_PREEMPTED names its own first codeword. The tag engine keeps such a READ at the head of its queue and issues it again in a later window, so a read never holds a die that a program needs, whether or not its owner drains.
 
+Stopping a FLUSH
+----------------
+
+``preempt`` on a die that runs a FLUSH ends the FLUSH between two status polls. The channel answers ABORTED with the last status byte read, which carries no program result, and takes the die's next descriptor. Nothing is sent to the die, so its array program and cache register are left as they were, and the next cache program's RDY status still carries FAILC of the program in the array. ABORTED follows ``preempt`` within one status poll, about 1 µs, and a FLUSH that reaches ARDY first ends with OP_DONE as usual.
+
 Aborting an erase
 -----------------
 
-While a die runs an ERASE, ``preempt`` for that die is an abort request, because the port list has no separate abort input. The channel lets a command segment already on the bus finish, sends FFh to the die, polls it until RDY and answers with ABORTED and the last status byte. FFh follows ``preempt`` within one command segment or status poll, about 1 µs, and the die is ready again after its reset time, up to 500 µs during an erase. The blocks of an aborted pair are in an unknown state, so they must be erased again before any program. The tag engine raises ``preempt`` for reads only, so the two uses of the level never meet.
+While a die runs an ERASE, ``preempt`` for that die is an abort request, because the port list has no separate abort input. The channel lets a command segment already on the bus finish, sends FFh to the die, polls it until RDY and answers with ABORTED and the last status byte. FFh follows ``preempt`` within one command segment or status poll, about 1 µs, and the die is ready again after its reset time, up to 500 µs during an erase. The blocks of an aborted pair are in an unknown state, so they must be erased again before any program. The tag engine raises ``preempt`` only for reads, for FLUSHes issued for a read and, under ``pf_quiesce``, for erases, so each use of the level meets its own op.
 
 Read capture and training
 -------------------------
@@ -196,7 +201,7 @@ Channel c sits at flash address 1000h + 100h × c.
    * - 18h
      - PREEMPTIONS
      - RO
-     - reads stopped by ``preempt``
+     - reads stopped by ``preempt`` (a stopped FLUSH is not counted)
    * - 1Ch
      - STATUS_POLLS
      - RO
@@ -240,6 +245,8 @@ Testing
      - OP_DONE with ARDY and both blocks erased
    * - erase abort
      - ``preempt`` during an ERASE, FFh to the die within 1 µs, ABORTED with RDY, the pair not erased, and a FLUSH afterwards completing
+   * - flush preempt
+     - ``preempt`` during a FLUSH while the array still programs, ABORTED within 1 µs before ARDY and no FFh, then a second cache program whose RDY status shows the first passed, a FLUSH, and both page pairs byte for byte
    * - write protect
      - WP_N low, PROGRAM and ERASE answered ABORTED with status 60h, nothing sent to the die
    * - peer reset

@@ -571,10 +571,10 @@ Read admission
 
 A read runs only in a window of its die, as Throughput and buffering, section Read windows, derives. The engine keeps these rules:
 
-1. A FLUSH that ends a die's cache chain for a waiting READ is issued ahead of the die's next unit only if the predicted end of the die's array program (ASSUMED_TPROG after its last program OP_DONE), ASSUMED_TR and four codeword times all come before that unit is due. Once the unit is due and is the die's only queued PROGRAM, a striper's accepted after the READ, the FLUSH is issued if the same times fit within READ_SLACK of the unit's acceptance and the late budget allows; the unit is then late from that FLUSH, and the READ goes ahead of it. Otherwise the READ waits, and the die keeps its cache chain.
+1. A FLUSH that ends a die's cache chain for a waiting READ is issued ahead of the die's next unit if ASSUMED_TR and four codeword times still fit before that unit is due, counted from the later of two times: now, or the predicted end of the die's array program (ASSUMED_TPROG after its last program OP_DONE). It is also issued once ASSUMED_TPROG_TYPICAL has passed since that OP_DONE, if the same times fit from now. Such a FLUSH can still be running when the unit becomes due, and rule 4 then applies to it as to a read. Once the unit is due and is the die's only queued PROGRAM, a striper's accepted after the READ, the FLUSH is issued if ASSUMED_TPROG, ASSUMED_TR and four codeword times fit within READ_SLACK of the unit's acceptance and the late budget allows. The unit is then late from that FLUSH, and the READ goes ahead of it. Otherwise the READ waits, and the die keeps its cache chain.
 2. A READ is issued on an idle die with no program result pending, while fewer than READ_LIMIT dies read, and only if ASSUMED_TR and four codeword times fit before the window closes. The window closes READ_SLACK after the die's next unit is due, which is the striper's last PROGRAM plus one unit time (215 µs) for every die between.
 3. If a striper PROGRAM is already queued on the die and was accepted after the READ, the READ may still go first, if the PROGRAM has waited less than READ_SLACK minus ASSUMED_TR and four codeword times and the late budget allows one more late unit. The die's unit is then late.
-4. When a striper PROGRAM arrives for a die that is reading, no other PROGRAM is queued on the die, and every ERASE accepted before it has ended, the unit is late and ``preempt`` rises READ_SLACK after the PROGRAM's acceptance, if the late budget allows. Otherwise, and for every PROGRAM of the index or the host, ``preempt`` rises at once. A die that is late already keeps its first deadline.
+4. When a striper PROGRAM arrives for a die that is reading, no other PROGRAM is queued on the die, and every ERASE accepted before it has ended, the unit is late and ``preempt`` rises READ_SLACK after the PROGRAM's acceptance, if the late budget allows. The same holds for a die that runs a FLUSH for a READ, if the predicted end of its array program, ASSUMED_TR and four codeword times also come within READ_SLACK of the acceptance, because a FLUSH that cannot end in time would make the unit late for no read. A READ whose FLUSH ends before that deadline goes ahead of the unit. Otherwise, and for every PROGRAM of the index or the host, ``preempt`` rises at once. A die that is late already keeps its first deadline.
 5. The late budget is LATE_LIMIT units (4). Late units and journal slots lent to the index count against it until their last codeword has left the pool. A lend waits until the budget has room for it, and while a lend waits no new unit becomes late.
 
 A READ whose window does not come stays queued, and the playback slows. Recording never waits for a read beyond READ_SLACK and the codeword in progress.
@@ -583,6 +583,8 @@ Read preemption
 ~~~~~~~~~~~~~~~
 
 When ``preempt`` rises for a reading die, the channel stops the read at the next codeword boundary and returns READ_PREEMPTED with the first codeword not delivered, and the engine keeps the rest of the READ at the head of the die's queue. A read that waits for read buffer space, because its owner is not draining (for example during a long PAUSE from the ground station), ends at once, and so does a reissued read that has not yet captured a codeword. READ_PREEMPTED may therefore name the READ's own first codeword, and the READ then restarts unchanged. The delivered-codeword count survives every preemption, so the READ completes after exactly its original count.
+
+A FLUSH issued for a READ is preempted by the same rules. It only polls 78h, so the channel ends it between two polls and answers ABORTED, and the die is left as it was. The engine keeps the die's cache chain with its program result pending, as before the FLUSH, and the due PROGRAM runs next as a cache program whose OP_DONE carries that result. A FLUSH issued under ``pf_quiesce``, or one that ends the chain of an index program, is never preempted, and ``preempt`` stays low for a FLUSH while ``pf_quiesce`` is high.
 
 While ``pf_quiesce`` is high the engine issues no READ or ERASE, raises ``preempt`` for every die that is reading, and raises it for every die that is erasing, which the channel takes as an abort of the ERASE. A queued ERASE completes ABORTED without being issued, so the programs queued behind it, the index's journal page among them, can run. An owner must not program a block pair whose ERASE ended ABORTED, as after a flash reset.
 

@@ -61,6 +61,7 @@ Every PROGRAM ends in a cache program (15h), and the channel returns OP_DONE at 
 
 - At a PROGRAM's OP_DONE, the program already in the chain completes with FAIL if FAILC is set and OK otherwise, and the new program takes its place.
 - At a FLUSH's OP_DONE, the program in the chain completes with FAIL if SR[0] is set.
+- A FLUSH that the channel ends with ABORTED, after ``preempt``, leaves the chain as it was.
 - FAILC at the OP_DONE of a program with an empty chain belongs to a program that was already resolved, and the engine ignores it.
 
 The slot of a PROGRAM is released on ``slot_free_valid`` at its DATA_DONE, long before its result is known. A PROGRAM that the channel answers with ABORTED (write protect) never read its slot, so the slot is released then.
@@ -85,6 +86,8 @@ Preemption
 When a PROGRAM is ready for a die that is running a READ, the engine raises ``preempt`` for the die, at once or at the end of the read slack of a late unit (see Read windows below). The channel stops at the next codeword boundary, or at once if the read is waiting for buffer space, and returns READ_PREEMPTED with the first codeword not read. That can be the READ's own first codeword. The engine moves the context's first codeword to that index, shortens the count to match and leaves the READ at the head of the other queue. The PROGRAM then runs, and the READ is reissued from the saved codeword in a later window. The delivered-codeword count of a read survives every preemption, so the read completes after exactly its original count of codewords.
 
 If the READ reaches its last codeword before it sees ``preempt``, it ends with OP_DONE and the PROGRAM simply follows.
+
+A FLUSH issued for a waiting READ is preempted by the same rules, since it can be issued on the typical program time and then run on at a longer one. The channel ends it with ABORTED. The engine then only clears the die's busy flag, so the program stays in the chain with its result pending, and the PROGRAM runs next as the following cache program, whose OP_DONE resolves the chained program through FAILC. A FLUSH that ends with OP_DONE after its unit became due leaves the READ to go ahead of that unit until the deadline. FLUSHes for an index program's chain, for an idle die without a waiting READ or under ``pf_quiesce`` are not preempted, and ``pf_quiesce`` holds ``preempt`` low for a FLUSH that is already running.
 
 Read data
 ---------
@@ -191,7 +194,7 @@ A core reset clears the whole engine and every owner with it, so no completion i
 Read windows
 ------------
 
-The engine keeps the rules of the Recorder specification, section Read admission, with the times derived in Throughput and buffering, section Read windows. It has its own microsecond time base (``CYCLES_PER_US`` core cycles a tick) and a window unit (``read_window``) that checks one die per core cycle. Each die's flags are therefore at most 16 cycles old.
+The engine keeps the rules of the Recorder specification, section Read admission, with the times derived in Throughput and buffering, section Read windows. It has its own microsecond time base (``CYCLES_PER_US`` core cycles a tick) and a window unit (``read_window``) that checks one die per core cycle. A die's times pass two registered stages before its flags are written, so each die's flags are at most 18 cycles old.
 
 .. list-table::
    :header-rows: 1
@@ -202,16 +205,18 @@ The engine keeps the rules of the Recorder specification, section Read admission
      - the striper's last PROGRAM acceptance plus 215 µs for each die from that PROGRAM's die to ``d`` in stripe order (1 to 16)
    * - end of the die's array program
      - its last PROGRAM OP_DONE plus ASSUMED_TPROG
+   * - typical end of the die's array program
+     - its last PROGRAM OP_DONE plus ASSUMED_TPROG_TYPICAL
    * - time a read needs to start
      - ASSUMED_TR plus four codewords of 15 µs
    * - late deadline
      - the acceptance of the unit's PROGRAM plus READ_SLACK
 
-A FLUSH for a waiting READ goes ahead of the die's next unit only if the array's predicted end and the read's start come before that unit is due. Otherwise it waits for the unit to become due and is issued then, within READ_SLACK of the unit's acceptance and the late budget, and the unit is late from that FLUSH (DIE_STATE bit 29). A die's window flags are held low from its program's OP_DONE or acceptance until a scan that started after it has written them, because a job decides within a few cycles and the trace of a full-rate run showed FLUSHes taken on a flag that still held the previous program's time. An issue job also takes its choice in the cycle it chooses the context to read, because the flags can move between that cycle and its lookup.
+A FLUSH for a waiting READ goes ahead of the die's next unit at once if the array's predicted end and the read's start come before that unit is due. It also goes once the typical end has passed, if the read can still start before the unit is due. At typical tPROG the FLUSH then ends at its first poll and the READ runs in the die's idle time before the unit. At a longer tPROG the FLUSH polls until ARDY, and if the unit becomes due first it is made late or preempts the FLUSH, as it would a read. It is made late only if the array's predicted end and the read's start come within READ_SLACK of its acceptance (the window unit's ``hold_ok`` flag). The full-rate run at maximum tPROG showed why. Without that check a FLUSH issued at the typical time ran into the due time, the unit waited the whole READ_SLACK for it, the deadline stopped the FLUSH before ARDY, and the same came again in the next round, so the READ never started and playback fell to 0.3 MB/s. Otherwise the FLUSH waits for the unit to become due and is issued then, within READ_SLACK of the unit's acceptance and the late budget, and the unit is late from that FLUSH (DIE_STATE bit 29). A die's window flags are held low from its program's OP_DONE or acceptance until a scan that started after it has written them, because a job decides within a few cycles and the trace of a full-rate run showed FLUSHes taken on a flag that still held the previous program's time. An issue job also takes its choice in the cycle it chooses the context to read, because the flags can move between that cycle and its lookup.
 
-A recording counts as active for 17 unit times after the striper's last PROGRAM, and no window closes without one. A READ held back by its window does not cause a FLUSH, so the die keeps its cache chain, and READS_DEFERRED counts the hold. READ_LIMIT (2 by default) still bounds the dies reading at once, which keeps the two decoders fed without a third channel waiting on its read buffer.
+A recording counts as active for 17 unit times after the striper's last PROGRAM, and no window closes without one. A READ held back by its window does not cause a FLUSH, so the die keeps its cache chain, and READS_DEFERRED counts the hold. READ_LIMIT (4 by default) bounds the dies reading at once. A read gives every codeword slot of its channel to the other die's program transfer while that has data, so two reads alone deliver less than the 40 MB/s of playback, and the traced ``rate_short`` showed reads waiting for a READ_LIMIT of 2 for 38 % of their time once the FLUSH went at the typical program time. With four, a reading die whose channel is taken by a program leaves the decoders to the others. A read that waits for read buffer space holds no bus, and a due unit ends it at once.
 
-Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads, every ERASE accepted before that PROGRAM has ended, and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. A die that is late already keeps its first deadline. It stops being late when its PROGRAM's DATA_DONE (or ABORTED) arrives, because until then the unit's codewords are still in the pool, when an index or host PROGRAM arrives for it while it still reads (which raises ``preempt`` at once), or on either reset.
+Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads, or runs a FLUSH for a READ that can end in time, every ERASE accepted before that PROGRAM has ended, and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. A die that is late already keeps its first deadline. It stops being late when its PROGRAM's DATA_DONE (or ABORTED) arrives, because until then the unit's codewords are still in the pool, when an index or host PROGRAM arrives for it while it still reads (which raises ``preempt`` at once), or on either reset.
 
 A lent slot counts as a late unit, so the striper lends a slot only while ``lend_ready`` is high: LATE_UNITS plus ``lent_units`` is below LATE_LIMIT and no job is between its lookup and commit stages, where a late decision could still be taken on the old counts. While the striper's lend request (``lend_wanted``) is up, no new unit becomes late unless the budget also has room for the lend. The message model found both races.
 
@@ -318,7 +323,7 @@ The engine answers the core register bus at 0300h to 03FFh and nowhere else. Wri
    * - ``0314h``
      - READ_LIMIT
      - RW
-     - bits 4:0, dies that may read at once, 2 after a core reset
+     - bits 4:0, dies that may read at once, 4 after a core reset
    * - ``0318h``
      - TRAIN_FAILED
      - RW
@@ -347,6 +352,10 @@ The engine answers the core register bus at 0300h to 03FFh and nowhere else. Wri
      - READS_DEFERRED
      - RW
      - READs (or their FLUSHes) held back by a closed window, counted once each time a die's READ starts to wait
+   * - ``0334h``
+     - ASSUMED_TPROG_TYPICAL
+     - RW
+     - bits 15:0, µs, 1,300 after a core reset
    * - ``0340h`` to ``037Ch``
      - DIE_STATE
      - RO
@@ -355,6 +364,6 @@ The engine answers the core register bus at 0300h to 03FFh and nowhere else. Wri
 Protocol models
 ---------------
 
-The message model has two owners, one channel with two dies, and three tags on each die. One owner programs two pages of a block, erases it and programs them again, and the other reads pages whose programs it has seen submitted. The flash side models the cache register and array, program failures, READ_PREEMPTED and a flash reset and a core reset. It checks that each tag has one owner, that every read returns its program's data or a reported gap, that the die receives RESET first after every reset, that no event from before a reset completes an owner operation, and that every state can still reach the idle state.
+The message model has two owners, one channel with two dies, and three tags on each die. One owner programs two pages of a block, erases it and programs them again, and the other reads pages whose programs it has seen submitted. The flash side models the cache register and array, program failures, READ_PREEMPTED, a FLUSH ended by ``preempt`` and a flash reset and a core reset. It checks that each tag has one owner, that every read returns its program's data or a reported gap, that the die receives RESET first after every reset, that no event from before a reset completes an owner operation, and that every state can still reach the idle state.
 
-The cycle model follows the job pipeline stage by stage (it has no separate fetch stage and sets the bitmap in the commit cycle), with the context and status RAMs, the queues, the busy mask, the completion bitmap, the owner ports, the read router and the flash-reset abort, at one die, one program tag and one read tag. The run record of the models gives their sizes and what each leaves out. The counterexamples they found are directed tests in ``tests/unit/tag``. The models were not run again after five later changes: the chained program that survives a flash reset, the early flush of an index program, READ_LIMIT, the TRAIN after a RESET, and the per-die RAM words with their owner lanes and reset sweep. The first four are covered only by the directed tests ``flash_reset_chain``, ``index_flush``, ``read_limit`` and ``train``, and the storage change by the whole unit suite, ``bitmap_word`` and ``flash_reset`` in particular.
+The cycle model follows the job pipeline stage by stage (it has no separate fetch stage and sets the bitmap in the commit cycle), with the context and status RAMs, the queues, the busy mask, the completion bitmap, the owner ports, the read router and the flash-reset abort, at one die, one program tag and one read tag, and in a second size with two program tags, so that a PROGRAM can arrive while a FLUSH for a read runs. The run record of the models gives their sizes and what each leaves out. The counterexamples they found are directed tests in ``tests/unit/tag``. The models were not run again after five later changes: the chained program that survives a flash reset, the early flush of an index program, READ_LIMIT, the TRAIN after a RESET, and the per-die RAM words with their owner lanes and reset sweep. The first four are covered only by the directed tests ``flash_reset_chain``, ``index_flush``, ``read_limit`` and ``train``, and the storage change by the whole unit suite, ``bitmap_word`` and ``flash_reset`` in particular.

@@ -76,10 +76,10 @@ Read windows
 
 A read runs only in a window of its die, and that is what keeps recording safe at every die timing. The window opens when the die's array is idle and closes READ_SLACK (700 µs) after the die's next unit becomes due. The engine predicts both ends without polling:
 
-- The array is idle at the latest ASSUMED_TPROG (2.6 ms) after the die's last program OP_DONE, because a cache program's OP_DONE comes when its program starts in the array.
+- The array is idle at the latest ASSUMED_TPROG (2.6 ms) after the die's last program OP_DONE, because a cache program's OP_DONE comes when its program starts in the array. At typical tPROG it is idle ASSUMED_TPROG_TYPICAL (1.3 ms) after that OP_DONE.
 - Units arrive at most at the full link rate, so die ``d``'s next unit becomes due no earlier than ``k`` × 215 µs after the striper's last PROGRAM, where ``k`` is the distance from that unit's die to ``d`` in stripe order (1 to 16).
 
-A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes. The FLUSH that ends a die's cache chain for a read is issued ahead of the unit's due time only if the array program's predicted end and the read's start come before that due time, so that such a FLUSH never holds the unit. Otherwise it is issued once the unit is due, when the read goes ahead of it, within the read slack and the late budget. Once running it is stopped at the first codeword boundary after the window closes, by ``preempt``, and resumed in a later window from the first codeword it did not deliver. A read therefore delays its die's next transfer by at most READ_SLACK plus one codeword. The limits that follow from this are:
+A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes. The FLUSH that ends a die's cache chain for a read is issued ahead of the unit's due time at the typical end of the array program, A + 2.24 ms, as long as the read's start still comes before that due time. At typical tPROG it finds the array idle within a few polls. At a longer tPROG it polls until ARDY. A unit that becomes due meanwhile waits for it, late, only if the array program's predicted end (ASSUMED_TPROG) and the read's start come within the read slack and the budget allows. Otherwise ``preempt`` ends the FLUSH at once, without a result and without touching the die. Such a FLUSH therefore never holds the unit beyond the read slack. A read still waiting when its unit is due gets its FLUSH then, within the read slack and the late budget. Once running, a read is stopped at the first codeword boundary after the window closes, by ``preempt``, and resumed in a later window from the first codeword it did not deliver. A read therefore delays its die's next transfer by at most READ_SLACK plus one codeword. The limits that follow from this are:
 
 .. list-table::
    :header-rows: 1
@@ -88,13 +88,13 @@ A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords 
      - Window
      - Read per window
    * - typical tPROG
-     - next A to next A + 0.70 ms, 0.70 ms, because with ASSUMED_TPROG at the maximum the engine does not see the array idle from A + 2.24 ms
-     - about 38 codewords
+     - A + 2.24 ms to next A + 0.70 ms, 1.90 ms, of which 1.20 ms before the unit is due
+     - a whole unit (64 codewords take 0.89 ms on the bus and two page reads 0.15 ms)
    * - maximum tPROG
      - next A + 0.10 ms to next A + 0.70 ms, 0.60 ms
      - 35 codewords, the rest in a later window
 
-At maximum tPROG the late transfer ends by A + 0.70 + 0.015 + 0.94 = A + 1.66 ms, before the other die on the channel becomes due at A + 1.72 ms, so a read never delays the other die's transfer. The late unit's program then ends by A + 1.66 + 2.6 = next A + 0.82 ms, which is before the die's following unit finishes its transfer at next A + 0.94 ms, so the die recovers within one round. In that round its predicted window is closed, and a die reads at most every other round at maximum tPROG.
+At maximum tPROG the late transfer ends by A + 0.70 + 0.015 + 0.94 = A + 1.66 ms, before the other die on the channel becomes due at A + 1.72 ms, so a read never delays the other die's transfer. The late unit's program then ends by A + 1.66 + 2.6 = next A + 0.82 ms, which is before the die's following unit finishes its transfer at next A + 0.94 ms, so the die recovers within one round. In that round its predicted window is closed, a FLUSH issued at the typical time is stopped when the unit arrives, and a die reads at most every other round at maximum tPROG.
 
 Program data has priority on the bus. When one die of a channel has program data ready and the other is reading, the channel gives each codeword slot to the program, so a read never slows a transfer.
 
@@ -121,22 +121,24 @@ A codeword takes 551 × 25 ns = 13.8 µs on the bus, the same time as one decode
 Playback rate
 -------------
 
-Playback keeps up to eight unit reads in flight on different dies. With ASSUMED_TPROG at the die's maximum, the engine cannot see a typical die's early idle time, so a read runs in the window that opens when the die's next unit is due: the FLUSH ends the cache chain, the read goes ahead of the unit and the unit is late for up to READ_SLACK.
+Playback keeps up to eight unit reads in flight on different dies, each into a slot of one frame. At typical tPROG the FLUSH goes at the typical end of the die's array program, so a read starts at A + 2.24 ms with 1.20 ms before its unit is due and READ_SLACK after it. A unit read needs 64 × 13.8 µs = 0.89 ms on the bus and two page reads of 75 µs, 1.04 ms in all. The other die of the channel becomes due 1.72 ms after this one and transfers its unit until A + 2.66 ms, and program data takes every codeword slot, so the read runs from A + 2.66 ms and ends by the next A + 0.26 ms, within the read slack.
 
 .. list-table::
    :header-rows: 1
 
    * - Die timing
      - Window per die
-     - Playback rate
+     - Limit set by the engine
    * - typical tPROG
-     - about 38 codewords in every round
-     - about 45 MB/s of frames, four late units at a time giving 4 × 3.44 / 1.66 = 8.3 windows a round
+     - a whole unit in every round
+     - READ_LIMIT (4) reads at once, 4 × 32 KiB / 1.46 ms = 90 MB/s, above the decoders' 74 MB/s of data
    * - sustained maximum tPROG
      - 35 codewords in every other round
      - about 25 MB/s of frames, a unit read taking about three rounds from its request
 
-The figure at typical tPROG is above the 40 MB/s that the specification asks, but only by the margin of one window a round. The figure at sustained maximum tPROG is below the 33 MB/s that this chapter stated before the read windows. The first window of a read comes within a round, the die recovers in the round after its window, and a unit needs two windows, so eight reads in flight give about 8 × 32 KiB / (3 × 3.44 ms) = 25 MB/s. Recording keeps its rate at every die timing, and playback is what slows. Both rates are open items (Design review, DR-46), with their measured values in the run record of the full-rate runs.
+At typical tPROG the engine no longer holds playback below 40 MB/s. Each die offers a whole unit per round, 16 × 32 KiB / 3.44 ms = 152 MB/s, and the decoders and the link are the tighter limits. The rate then depends on how fast the owner takes the codewords. Playback keeps one frame per slot and reuses its slots in turn, and the engine's router holds every codeword behind one whose frame the owner cannot take yet. This owner side is the open limit at typical tPROG (Design review, DR-47).
+
+At sustained maximum tPROG the FLUSH polls from A + 2.24 ms until the array program ends 0.10 ms after the unit is due, so the window and the figure are as before. The first window of a read comes within a round, the die recovers in the round after its window, and a unit needs two windows, so eight reads in flight give about 8 × 32 KiB / (3 × 3.44 ms) = 25 MB/s, below the 33 MB/s that this chapter stated before the read windows. Recording keeps its rate at every die timing, and playback is what slows. The measured rates are in the run record of the playback rate during recording, and the rate at maximum tPROG stays an open item (Design review, DR-46).
 
 Ethernet link
 -------------
