@@ -9,10 +9,10 @@ Both models were extended before the engine took the rule: a FLUSH issued for a 
 | messages_windows | two dies, no erase or reset, LATE_LIMIT 1, one lent slot | 5,726,590 | 28,888,086 | 242 s | 4 | no error found |
 | messages_core_reset | two dies, one read, core reset | 665,918 | 2,717,465 | 25 s | 4 | no error found |
 | messages_flash_reset | two dies, one read, flash reset | 6,020,085 | 23,679,229 | 242 s | 4 | no error found |
-| tag_cycles | job pipeline, one die, one program tag, three programs, two reads | 223,147 | 1,050,898 | 78 s | 4 | no error found |
+| tag_cycles | job pipeline, one die, one program tag, three programs, two reads | 223,147 | 1,050,898 | 85 s | 4 | no error found |
 | tag_cycles_flush (new) | job pipeline, one die, two program tags, two programs, one read, no lent slot | 91,015 | 248,649 | 120 s | 2 | no error found |
 
-The first run used two threads, and messages_windows then stopped at the 300 s limit while it proved liveness. With four threads it took 242 s against 175 s before this change, so messages_windows and messages_flash_reset are now the two models nearest the limit.
+The tag_cycles row is its run with the final model, after the second program tag was added to the code. The first run used two threads, and messages_windows then stopped at the 300 s limit while it proved liveness. With four threads it took 242 s against 175 s before this change, so messages_windows and messages_flash_reset are now the two models nearest the limit.
 
 ```
 checking messages_windows
@@ -46,7 +46,7 @@ None. The models were written from the rule above and passed on their first run 
 
 ## Planted faults
 
-`make faults` now plants twelve faults. The three new ones were run and caught:
+`make faults` now plants twelve faults, and all twelve were run again with the final models and caught. The three new ones:
 
 | Fault | Model size | Caught by |
 |---|---|---|
@@ -54,7 +54,7 @@ None. The models were written from the rule above and passed on their first run 
 | `preempt` for every FLUSH, not only those for a read | messages_one_die | FLUSH stopped that was not for a read |
 | `preempt` for every FLUSH, in the job pipeline | tag_cycles_flush | FLUSH stopped that was not for a read |
 
-The nine faults of the earlier record were not run again.
+The nine faults of the earlier record were caught by the same checks as there.
 
 ## Cut down and not covered
 
