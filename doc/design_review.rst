@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, followed by the fix taken and the test or run that covers it. A test named without a mark exists in the repository, and its result is reported by its own suite, not here. Top-level scenarios are those of ``tests/top/run.sh``. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-46 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. Row DR-47 comes from the power-fail run at maximum die timings, and row DR-48 from the trace of the full-rate run with a PAUSE. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
+Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-46 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. Row DR-47 comes from the power-fail run at maximum die timings, row DR-48 from the trace of the full-rate run with a PAUSE, and row DR-49 from the trace of the short full-rate run with the FLUSH at the typical program time. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +242,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-46
      - With ASSUMED_TPROG at the maximum, a read runs only in the window that opens when its die's next unit is due (35 to 40 codewords), and at sustained maximum tPROG only in every other round. Playback then reaches about 25 MB/s at maximum tPROG against the 33 MB/s this design stated before, and its margin over 40 MB/s at typical tPROG is one window a round.
      - high
-     - None yet. Proposed: a FLUSH issued at the typical program time that the channel ends without a result when the die's unit becomes due, so a typical die's idle time is used, and sixteen reads in flight at maximum tPROG.
-     - Top-level scenarios ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``).
+     - A FLUSH for a waiting READ is also issued ASSUMED_TPROG_TYPICAL (1,300 µs) after the die's program OP_DONE, if the read can still start before the unit is due, and ``preempt`` ends such a FLUSH with ABORTED and no result, so the chain stays as it was (Recorder specification, Read admission rule 1 and Read preemption). At typical tPROG the read then runs in the 1.20 ms gap before the unit is due. A unit that becomes due during the FLUSH at a longer tPROG waits for it, late, only if the array program's predicted end and the read's start fit within READ_SLACK, and otherwise stops it at once. Without that check the full-rate run at maximum tPROG played 0.34 MB/s, every unit waiting out READ_SLACK for a FLUSH that could not end in time. READ_LIMIT became 4 after reset, because two reads that yield their channel to program data fell below 40 MB/s. The window at maximum tPROG is unchanged, and sixteen reads in flight would need a change of playback, which was not made. The remaining miss at typical tPROG is on the owner side (DR-47).
+     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Top-level scenarios ``rate_short`` (a listed miss) and ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``). At ff8c349 playback reached 27.9, 13.3 and 24.1 MB/s at typical, maximum and random tPROG, against 22.1, 14.3 and 18.4 MB/s at 7615a39, with no stream word lost and at least 168 buffers free, and ``rate_short`` reached 34.5 MB/s.
    * - DR-47
      - A power fail at the full link rate and maximum tPROG wrote a journal that still showed the recording open (no end time, no frame count, no power-fail flag). The framer's close waits for the striper to pad its open unit with zeros, up to 91 µs and longer with the pool short of buffers, and the journal was requested after a fixed 20 µs.
      - high
@@ -252,5 +252,10 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-48
      - A READ resumed from codeword ``k`` > 0 that is preempted while it waits for read buffer space, before it has captured a codeword, returns READ_PREEMPTED naming codeword 0, because the channel clears its next-codeword register when it takes any descriptor. The engine drops an event below the context's first codeword as stale, so the die keeps its descriptor outstanding for ever. It issues no more PROGRAMs, its units stay in the pool, and it still counts against READ_LIMIT. In ``rate_pause`` at 7615a39 with 2,048 frames, dies 7 and 1 stopped at 23.60 and 25.75 ms during the PAUSE. Their six units held 384 of the 448 buffers, the pool was empty at 32.22 ms, and the framer counted 81 gaps by round 8. The two stuck dies filled READ_LIMIT, so no other die read again, and playback sent no frame after 49.85 ms.
      - high
-     - None yet. Proposed: the channel loads the next-codeword register from the descriptor's first codeword when it takes a READ, and the engine restarts a READ whose READ_PREEMPTED names a codeword outside its range instead of dropping the event. The run record Playback at maximum tPROG and the loss under a PAUSE gives a trial of the channel change together with a ``read_room`` hold in the engine.
-     - Top-level scenario ``rate_pause`` (``make rate``). A unit case in ``tests/unit/onfi`` for a resumed read preempted while it waits for buffer space is *planned, not yet run*.
+     - The channel starts a READ's next codeword at its first when it takes the descriptor, so a READ preempted before any capture names its own first codeword and restarts unchanged. Playback also shows the engine, per die, whether it has room for the die's codewords (``read_room``), and the engine issues no playback READ, and no FLUSH for one, while that room is missing, so a PAUSE makes no unit late for nothing (DR-45).
+     - ``tests/unit/onfi``, case "preempt resumed". ``tests/unit/tag_windows``, case ``read_room``. Top-level scenario ``rate_pause`` (``make rate``).
+   * - DR-49
+     - With the FLUSH at the typical program time and READ_LIMIT 4, the traced ``rate_short`` still played 34.5 MB/s against 40 MB/s at typical tPROG. During the recording the link had no frame ready 42 % of the time, while playback held ``rd_ready`` low with a codeword waiting 39 % of the time. Playback keeps one frame per slot, so a codeword of a slot's next frame waits until the current frame has gone out, and the engine's router holds every codeword of every read behind it. Playback also reuses its slots in turn, so for a quarter of the recording only six reads were in flight while two slots waited for the oldest read.
+     - high
+     - None yet, the change is in playback. Proposed: let playback take any free slot, and either give each slot room for more than one frame or have playback show the engine which slots have room, so that the router passes a codeword only to a slot that can take it.
+     - Top-level scenarios ``rate_short`` (a listed miss) and ``rate_typical``, both failing on their rate.
