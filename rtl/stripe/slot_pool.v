@@ -118,6 +118,7 @@ module slot_pool (
     wire        take_word   = wr_en && wr_ready;
     wire        take_buffer = take_word && word_first;
     wire        fresh_left  = fresh != BUFFERS[8:0];
+    wire        buffer_free = fresh_left || list_ready;
     wire        need_spare  = !spare_valid;
     wire        from_list   = need_spare && !fresh_left && list_ready;
     wire [8:0]  list_read_next = list_read_pointer + {8'd0, from_list};
@@ -283,8 +284,8 @@ module slot_pool (
                 slot_open[taken_slot] <= 1'b1;
             end
 
-            // Count a write held up for a buffer once
-            buffer_wait <= wr_en && !spare_valid && !waiting;
+            // Count a write held up for a buffer once, but not the refill cycle
+            buffer_wait <= wr_en && !spare_valid && !buffer_free && !waiting;
 
             // Refill the spare in the cycle after it is taken, fresh buffers first
             // The refill waits a cycle, so the free list's read address never depends on
@@ -292,7 +293,7 @@ module slot_pool (
             if (take_buffer)
                 spare_valid <= 1'b0;
             else if (need_spare) begin
-                spare_valid <= fresh_left || list_ready;
+                spare_valid <= buffer_free;
                 spare       <= fresh_left ? fresh : list_head;
             end
             if (need_spare && fresh_left)
@@ -338,7 +339,7 @@ module slot_pool (
 
     // Note a codeword already counted as waiting
     always @(posedge clk_core)
-        waiting <= !rst_core && wr_en && !spare_valid;
+        waiting <= !rst_core && wr_en && !spare_valid && !buffer_free;
 
     // Fill counts in Gray code
     // Each count walks towards its target one step per cycle, so the Gray
