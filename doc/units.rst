@@ -77,6 +77,10 @@ Module map
      - ``rtl/common``
      - two
      - synchronizers and crossings
+   * - ``skid_buffer``
+     - ``rtl/common``
+     - one
+     - register slice of a stream
    * - ``lvds_ingest``
      - ``rtl/ingest``
      - word, core
