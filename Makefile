@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*/*.v))
 LPF := constraints/robin_top.lpf
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test unit top mutation synth pack pnr seeds resources model pinplan netlist rate coverage release clean
+.PHONY: test lint paths model-test unit top mutation synth pack pnr seeds resources model pinplan netlist rate coverage release clean
 
 # CI set, with synthesis and packing beside the simulations
 test:
@@ -17,6 +17,10 @@ test:
 lint:
 	flow/check_lpf.sh
 	flow/lint.sh
+
+# Combinational chains through the units against the known list
+paths:
+	python3 flow/unit_paths.py
 
 model-test:
 	model/run_tests.sh

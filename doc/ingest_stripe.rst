@@ -125,9 +125,9 @@ The pool holds a buffer only from the first word of its codeword until a channel
 Writing
 ~~~~~~~
 
-You write the words of a codeword in order, at ``wr_addr`` (bits 12:7 the codeword, bits 6:0 the word). A word is taken in a cycle where ``wr_en`` and ``wr_ready`` are both high. Word 0 of a codeword takes a buffer and writes the slot's map entry, and words 1 to 127 go to the slot's current buffer, which is held in a register per slot. ``wr_ready`` is low only at word 0, while no buffer is free, and during ``rst_core``. It does not depend on ``wr_en``.
+You write the words of a codeword in order, at ``wr_addr`` (bits 12:7 the codeword, bits 6:0 the word). A word is taken in a cycle where ``wr_en`` and ``wr_ready`` are both high. Word 0 of a codeword takes a buffer and writes the slot's map entry, and words 1 to 127 go to the slot's current buffer, which is held in a register per slot. ``wr_ready`` comes from the pool's spare-buffer register alone, so it does not depend on ``wr_en`` or the address. It is low for one cycle after each word 0, while the spare is refilled, while no buffer is free, and during ``rst_core``. A wait can therefore fall inside a codeword when the pool is empty.
 
-Buffers never used since the reset are handed out first, from a counter of 0 to 447, so the pool needs no initialization pass. Returned buffers go into the free list. One buffer is always kept ready, so a codeword can start in every cycle. ``buffer_wait`` pulses once for every codeword that has to wait for a buffer.
+Buffers never used since the reset are handed out first, from a counter of 0 to 447, so the pool needs no initialization pass. Returned buffers go into the free list. One buffer is kept ready in the spare register and refilled in the cycle after it is taken. ``buffer_wait`` pulses once for every codeword that has to wait for a buffer.
 
 ``fill_set`` raises a slot's fill count (0 to 64). The counts cross to the flash side in Gray code. When a count rises, the core-side copy steps towards the new value one codeword per cycle, so every change that the flash side samples differs in one bit. A count goes to zero at once on a ``fill_set`` of zero and at the end of a release, when no channel reads the slot. ``slot_fill_flash`` is registered after the synchronizers, so a new count is seen three or four flash cycles after it is written.
 

@@ -18,7 +18,7 @@ top_jobs=$(( cores - unit_jobs - 1 > 1 ? cores - unit_jobs - 1 : 1 ))
 echo "ci: $cores cores, $top_jobs for the top level, $unit_jobs for the unit suites"
 
 # Take the stages named on the command line, or all of them
-all_stages=(synth pack top units mutation pins lint model)
+all_stages=(synth pack top units mutation pins lint paths model)
 stages=("${all_stages[@]}")
 [ $# -eq 0 ] || stages=("$@")
 for name in "${stages[@]}"; do
@@ -60,6 +60,7 @@ run_chain "units:UNIT_JOBS=$unit_jobs tests/run_units.sh" &
 run_chain "mutation:tests/mutation/mutate.py run" &
 run_chain "pins:flow/check_lpf.sh" &
 run_chain "lint:flow/lint.sh" &
+run_chain "paths:python3 flow/unit_paths.py" &
 run_chain "model:model/run_tests.sh" &
 wait
 
