@@ -629,12 +629,16 @@ module onfi_channel #(
     assign abort_erase[1] = op[1] == `OP_ERASE && preempt[1] && !silent[1] &&
                             (step[1] == ST_E_0 || step[1] == ST_E_1 || step[1] == ST_WAIT) &&
                             !(segment_busy && segment_die) && !(grant && grant_die);
-    // A FLUSH only polls 78h, so preempt can end it between polls and the die is left as it was
+    // A FLUSH only polls 78h, so preempt can end it between polls and the die is left as it was.
+    // It stops only in a cycle without a poll request, because the registered request would
+    // otherwise be granted a cycle later from the final step, whose script is FFh.
     wire [1:0] stop_flush;
     assign stop_flush[0] = op[0] == `OP_FLUSH && preempt[0] && !silent[0] && step[0] == ST_WAIT
-                           && after[0] == ST_FINAL && !(segment_busy && !segment_die) && !(grant && !grant_die);
+                           && after[0] == ST_FINAL && !want[0] && !(segment_busy && !segment_die)
+                           && !(grant && !grant_die);
     assign stop_flush[1] = op[1] == `OP_FLUSH && preempt[1] && !silent[1] && step[1] == ST_WAIT
-                           && after[1] == ST_FINAL && !(segment_busy && segment_die) && !(grant && grant_die);
+                           && after[1] == ST_FINAL && !want[1] && !(segment_busy && segment_die)
+                           && !(grant && grant_die);
     wire       stop_at_commit = executor == EX_DRAIN && received == reads_issued && bus_idle &&
                                 segment_script == SC_RDCW && left[segment_die] != 7'd1 && preempt[segment_die];
     wire       train_start_die = step[0] == ST_T_START ? 1'b0 : 1'b1;

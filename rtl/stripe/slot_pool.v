@@ -302,7 +302,8 @@ module slot_pool (
             list_write_seen    <= list_write_pointer;
             if (list_push)
                 list_write_pointer <= list_write_pointer + 9'd1;
-            free_buffers <= free_buffers + {8'd0, list_push} - {8'd0, take_buffer};
+            // Count a taken buffer a cycle late, so the writer's strobe never reaches the counter
+            free_buffers <= free_buffers + {8'd0, list_push} - {8'd0, buffer_taken};
 
             // Return an early codeword
             for (s = 0; s < SLOTS; s = s + 1)

@@ -676,12 +676,36 @@ module tb_onfi_channel;
                         : "flush preempt: ABORTED within 20 us of preempt");
             check(found && !die1.ardy, "flush preempt: the FLUSH ended before ARDY");
             check(die1.resets == resets1, "flush preempt: no FFh sent to the die");
+
             program_unit(1'b1, 27, 10, 1, 2, 2, "flush preempt second", sr);
             check(!sr[`SR_FAILC], $sformatf("flush preempt: RDY status %02xh shows the first program passed", sr));
             flush(1'b1, 28, "flush preempt", sr);
             check(!sr[`SR_FAIL], "flush preempt: FLUSH shows the second program passed");
             check_pages(1'b1, 10, 0, 1, "flush preempt first");
             check_pages(1'b1, 10, 1, 2, "flush preempt second");
+
+            // Stop FLUSHes at every cycle of the poll interval while a full-length program runs
+            begin
+                int stopped = 0;
+                resets1 = die1.resets;
+                die1.time_scale = 1.0;
+                program_unit(1'b1, 29, 11, 0, 1, 3, "flush preempt sweep", sr);
+                die1.time_scale = SCALE;
+                for (int offset = 0; offset < 80 && !die1.ardy; offset++) begin
+                    send(`OP_FLUSH, 1'b1, 5'd26, 11'd0, 9'd0, 3'd0, 6'd0, 7'd0);
+                    repeat (20 + offset) @(posedge clk);
+                    @(negedge clk) preempt[1] = 1'b1;
+                    wait_event(`EVT_ABORTED, 1'b1, 26, 20.0, status_byte, next_cw, found);
+                    @(negedge clk) preempt[1] = 1'b0;
+                    if (found) stopped++;
+                    else break;
+                end
+                check(stopped == 80 && die1.resets == resets1,
+                      $sformatf("flush preempt sweep: %0d of 80 FLUSHes stopped across the poll interval, %0d FFh sent",
+                                stopped, die1.resets - resets1));
+                flush(1'b1, 30, "flush preempt sweep", sr);
+                check(!sr[`SR_FAIL], "flush preempt sweep: FLUSH shows the program passed");
+            end
 
             // Write protect
             $display("protect: PROGRAM and ERASE under write protect");
