@@ -21,6 +21,7 @@ PLAYBACK_TARGET = {0: 40.0, 1: 38.0, 2: 38.0}
 # Free codeword buffers that a full-rate run must keep, from Throughput and buffering, section Buffer pool
 BUFFER_MARGIN = 78
 RATE_TOLERANCE = 0.01
+RATE_LOSS_ONLY = ("rate_pause", "rate_journal")
 
 
 class Checker:
@@ -61,6 +62,7 @@ class Checker:
         self.complete_all = any(words[0] == "complete_all" for words in self.facts)
         self.cut_frames = sum(int(words[1]) for words in self.facts if words[0] == "cut_frames")
         self.rate = next((words for words in self.facts if words[0] == "rate"), None)
+        self.scenario = next((words[1] for words in self.facts if words[0] == "scenario"), "")
         self.rate_window = next((words for words in self.facts if words[0] == "rate_window"), None)
         self.slots = {words[1]: words for words in self.facts if words[0] == "slots"}
         self.buffers = {words[1]: words for words in self.facts if words[0] == "buffers"}
@@ -457,7 +459,10 @@ class Checker:
         self.note("rate: %d frames with the gap flag, %d frames dropped, %d framer gaps"
                   % (flagged, dropped, gaps))
         self.note("rate: largest lead %d against %d" % (self.leads.get(request, -1), FRAME_ORDER_LIMIT))
-        if steady < target * (1.0 - RATE_TOLERANCE):
+        # A PAUSE or a journal page stops or slows the playback on purpose, so those runs are judged on loss only
+        if self.scenario in RATE_LOSS_ONLY:
+            self.note("rate: %s is judged on loss and margin only, its playback rate is not a bar" % self.scenario)
+        elif steady < target * (1.0 - RATE_TOLERANCE):
             self.error("rate: playback reached %.2f MB/s, below %.1f MB/s" % (steady, target))
         if flagged or dropped or gaps:
             self.error("rate: the recording lost stream data")
