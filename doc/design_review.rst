@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, followed by the fix taken and the test or run that covers it. A test named without a mark exists in the repository, and its result is reported by its own suite, not here. Top-level scenarios are those of ``tests/top/run.sh``. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-46 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. Row DR-47 comes from the power-fail run at maximum die timings, row DR-48 from the trace of the full-rate run with a PAUSE, and row DR-49 from the trace of the short full-rate run with the FLUSH at the typical program time. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
+Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-10 to DR-15 come from a second pass over the architecture as changed, and rows DR-16 to DR-30 were found while the specification was written against the RTL. Rows DR-31 and DR-32 come from the full-rate runs and the CI set run recorded in Full-rate recording with playback at real die timings. Rows DR-33 to DR-46 come from the traced full-rate runs, the message model of the read windows, a review of the read-window design by a reviewer who had only the requirements and the specification, and the top-level runs on the new design. Row DR-47 comes from the power-fail run at maximum die timings, row DR-48 from the trace of the full-rate run with a PAUSE, row DR-49 from the trace of the short full-rate run with the FLUSH at the typical program time, and row DR-50 from the full-rate run at maximum tPROG on the merged design. A rate run named with its result below was run as that record gives it, and the result is stated because no suite reports it.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - high
      - None yet, the change is in playback. Proposed: let playback take any free slot, and either give each slot room for more than one frame or have playback show the engine which slots have room, so that the router passes a codeword only to a slot that can take it.
      - Top-level scenarios ``rate_short`` (a listed miss) and ``rate_typical``, both failing on their rate.
+   * - DR-50
+     - A FLUSH stopped by ``preempt`` in the cycle in which its die's poll request rose sent FFh to the die. The channel registers the dies' bus requests, so the request was granted a cycle later from the FLUSH's final step, whose script is the reset. The FFh aborted the program in the die's array, and ``rate_maximum`` lost two units (frames of recording 1 missing on flash, dies 1 and 2 with one reset more than the others).
+     - high
+     - The channel stops a FLUSH only in a cycle without a poll request from its die.
+     - ``tests/unit/onfi``, case "flush preempt sweep" (80 FLUSHes stopped at successive cycles during a full-length program; on the old channel one FFh was sent). Top-level scenario ``rate_maximum`` (``make rate``).

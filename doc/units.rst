@@ -336,7 +336,7 @@ Operations
    * - FLUSH
      - 2
      - poll 78h until ARDY
-     - OP_DONE; SR[0] is the result of the die's last program
+     - OP_DONE, in which SR[0] is the result of the die's last program, or ABORTED without a result when ``preempt`` rises
    * - READ
      - 3
      - per plane touched: 00h, address, 30h, poll until RDY, then 05h, column, E0h and 551 bytes per codeword
@@ -567,7 +567,7 @@ Index
 Playback and Ethernet
 ---------------------
 
-``playback`` runs in the core. It takes a request from the registers or from a control datagram (recording number, first frame, frame count), maps units through the index, keeps up to eight unit reads in flight on different dies through owner port 1, and hands each complete frame to ``eth_mac`` as a datagram request. It also taps every Nth frame of the framer's output for the monitor. ``eth_mac`` sends each 2,048-byte frame as two UDP datagrams and gives back ``tx_paused`` and control datagrams.
+``playback`` runs in the core. It takes a request from the registers or from a control datagram (recording number, first frame, frame count), maps units through the index, keeps up to sixteen unit reads in flight, one on each die, through owner port 1, and hands each complete frame to ``eth_mac`` as a datagram request. It also taps every Nth frame of the framer's output for the monitor. ``eth_mac`` sends each 2,048-byte frame as two UDP datagrams and gives back ``tx_paused`` and control datagrams.
 
 Register bus
 ------------

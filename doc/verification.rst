@@ -45,7 +45,7 @@ The models do this:
 At the end of a scenario the testbench writes ``facts.txt`` (recordings, requests and their counters, injected faults), ``datagrams.txt``, ``source.txt`` and a dump of every die. ``tests/top/check_run.py`` then checks the run against the reference model in ``model/``:
 
 - Every programmed page pair is split into codewords, decoded, re-encoded and laid out again, and the result must equal the stored images byte for byte (parity, marker swap and FFh tail). The page's place must match the stripe map, with the scenario's bad pairs and grown defects applied, and pairs 0 to 3 may hold only journal pages on dies 0 and 13.
-- The datagrams are paired into frames, and each frame's unit and index must match its sequence number. A request must deliver as many frames as it counts, each once, and no frame may lead the earliest missing one by more than 95 frames.
+- The datagrams are paired into frames, and each frame's unit and index must match its sequence number. A request must deliver as many frames as it counts, each once, and no frame may lead the earliest missing one by more than 255 frames.
 - For each recording the model's framer is run on the test stream from the recording's first word, with the time stamps taken from the frames, and every frame found on flash or in playback must equal the model's frame in every byte. Consecutive time stamps must be 134.5 ticks per frame apart within 10 %. A break in the stream positions is an error, because no scenario overflows the ingest FIFO on purpose. The framer is restarted with a gap at each break, so that the frames after it are still compared.
 - After a power fail the recording ends at the last unit that the journal names. A unit programmed past it was cut short by the power fail and is not compared.
 
