@@ -237,13 +237,13 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-45
      - Smaller cases of the read-window review: units come faster than the link rate when the framer pads a unit, a READ stalled for read-buffer space still makes its unit late for no progress, a READ admitted shortly before its due with the budget spent is preempted in its page read, and a power fail during or just after a core-only reset is not covered (the sequencer is reset, WP_N is not held, and an index not yet loaded would journal empty tables).
      - low
-     - None yet, each left as the review gives it. The predicted windows err on the safe side for a padded unit, because the late deadline still bounds the wait.
-     - None.
+     - A playback READ, and the FLUSH for it, now waits while playback has no room for the die's codewords (``read_room``, DR-48), so a PAUSE no longer makes units late for nothing. An index that has not been loaded or formatted since its reset writes no power-fail journal (DR-19). The other cases are left as the review gives them. The predicted windows err on the safe side for a padded unit, because the late deadline still bounds the wait, and a READ admitted shortly before its due time with the budget spent is still preempted in its page read.
+     - ``tests/unit/tag_windows``, case ``read_room``. ``tests/unit/index``, case "opening a recording straight after reset" (the power-fail request answered without a journal). Top-level scenario ``rate_pause`` (``make rate``).
    * - DR-46
      - With ASSUMED_TPROG at the maximum, a read runs only in the window that opens when its die's next unit is due (35 to 40 codewords), and at sustained maximum tPROG only in every other round. Playback then reaches about 25 MB/s at maximum tPROG against the 33 MB/s this design stated before, and its margin over 40 MB/s at typical tPROG is one window a round.
      - high
-     - A FLUSH for a waiting READ is also issued ASSUMED_TPROG_TYPICAL (1,300 µs) after the die's program OP_DONE, if the read can still start before the unit is due, and ``preempt`` ends such a FLUSH with ABORTED and no result, so the chain stays as it was (Recorder specification, Read admission rule 1 and Read preemption). At typical tPROG the read then runs in the 1.20 ms gap before the unit is due. A unit that becomes due during the FLUSH at a longer tPROG waits for it, late, only if the array program's predicted end and the read's start fit within READ_SLACK, and otherwise stops it at once. Without that check the full-rate run at maximum tPROG played 0.34 MB/s, every unit waiting out READ_SLACK for a FLUSH that could not end in time. READ_LIMIT became 4 after reset, because two reads that yield their channel to program data fell below 40 MB/s. The window at maximum tPROG is unchanged, and sixteen reads in flight would need a change of playback, which was not made. The remaining miss at typical tPROG is on the owner side (DR-47).
-     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Top-level scenarios ``rate_short`` (a listed miss) and ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``). At ff8c349 playback reached 27.9, 13.3 and 24.1 MB/s at typical, maximum and random tPROG, against 22.1, 14.3 and 18.4 MB/s at 7615a39, with no stream word lost and at least 168 buffers free, and ``rate_short`` reached 34.5 MB/s.
+     - A FLUSH for a waiting READ is also issued ASSUMED_TPROG_TYPICAL (1,300 µs) after the die's program OP_DONE, if the read can still start before the unit is due, and ``preempt`` ends such a FLUSH with ABORTED and no result, so the chain stays as it was (Recorder specification, Read admission rule 1 and Read preemption). At typical tPROG the read then runs in the 1.20 ms gap before the unit is due. A unit that becomes due during the FLUSH at a longer tPROG waits for it, late, only if the array program's predicted end and the read's start fit within READ_SLACK, and otherwise stops it at once. Without that check the full-rate run at maximum tPROG played 0.34 MB/s, every unit waiting out READ_SLACK for a FLUSH that could not end in time. READ_LIMIT became 4 after reset, because two reads that yield their channel to program data fell below 40 MB/s. Playback now keeps sixteen reads in flight (DR-49). The window at maximum tPROG is unchanged, and there playback stays at about 22 MB/s against 38 MB/s, because its slots are taken in turn and a die that is behind holds every later slot. That rate stays open.
+     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Top-level scenario ``rate_short``, and ``rate_typical``, ``rate_maximum`` and ``rate_random`` (``make rate``). At 82fd516 playback reached 39.7, 22.3 and 35.3 MB/s at typical, maximum and random tPROG, against 22.1, 14.3 and 18.4 MB/s at 7615a39, with no stream word lost and at least 138 buffers free. ``rate_maximum`` and ``rate_random`` fail on their rate.
    * - DR-47
      - A power fail at the full link rate and maximum tPROG wrote a journal that still showed the recording open (no end time, no frame count, no power-fail flag). The framer's close waits for the striper to pad its open unit with zeros, up to 91 µs and longer with the pool short of buffers, and the journal was requested after a fixed 20 µs.
      - high
@@ -257,8 +257,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-49
      - With the FLUSH at the typical program time and READ_LIMIT 4, the traced ``rate_short`` still played 34.5 MB/s against 40 MB/s at typical tPROG. During the recording the link had no frame ready 42 % of the time, while playback held ``rd_ready`` low with a codeword waiting 39 % of the time. Playback keeps one frame per slot, so a codeword of a slot's next frame waits until the current frame has gone out, and the engine's router holds every codeword of every read behind it. Playback also reuses its slots in turn, so for a quarter of the recording only six reads were in flight while two slots waited for the oldest read.
      - high
-     - None yet, the change is in playback. Proposed: let playback take any free slot, and either give each slot room for more than one frame or have playback show the engine which slots have room, so that the router passes a codeword only to a slot that can take it.
-     - Top-level scenarios ``rate_short`` (a listed miss) and ``rate_typical``, both failing on their rate.
+     - Playback keeps sixteen slots, one read on every die, and shows the engine per die whether it can take the die's next codeword (``read_room``), so the engine issues no READ that would hold the router. ``rate_short`` and ``rate_typical`` then reach 39.6 and 39.7 MB/s, the link's request of 40 MB/s within the checker's 1 %. A slot with room for two frames was tried and gave no gain, so it was not merged. Taking any free slot, which the rate at maximum tPROG needs (DR-46), would need a larger reorder window at the ground station and was not tried.
+     - ``tests/unit/eth``, cases with sixteen reads in flight and the ``read_room`` checks. Top-level scenarios ``rate_short`` and ``rate_typical`` (``make rate``).
    * - DR-50
      - A FLUSH stopped by ``preempt`` in the cycle in which its die's poll request rose sent FFh to the die. The channel registers the dies' bus requests, so the request was granted a cycle later from the FLUSH's final step, whose script is the reset. The FFh aborted the program in the die's array, and ``rate_maximum`` lost two units (frames of recording 1 missing on flash, dies 1 and 2 with one reset more than the others).
      - high

@@ -121,24 +121,22 @@ A codeword takes 551 × 25 ns = 13.8 µs on the bus, the same time as one decode
 Playback rate
 -------------
 
-Playback keeps up to eight unit reads in flight on different dies, each into a slot of one frame. At typical tPROG the FLUSH goes at the typical end of the die's array program, so a read starts at A + 2.24 ms with 1.20 ms before its unit is due and READ_SLACK after it. A unit read needs 64 × 13.8 µs = 0.89 ms on the bus and two page reads of 75 µs, 1.04 ms in all. The other die of the channel becomes due 1.72 ms after this one and transfers its unit until A + 2.66 ms, and program data takes every codeword slot, so the read runs from A + 2.66 ms and ends by the next A + 0.26 ms, within the read slack.
+Playback keeps up to sixteen unit reads in flight, one on each die, each into a slot of one frame. It shows the engine for every die whether it can take that die's next codeword (``read_room``), and the engine issues no playback READ, and no FLUSH for one, while it cannot. At typical tPROG the FLUSH goes at the typical end of the die's array program, so a read starts at A + 2.24 ms with 1.20 ms before its unit is due and READ_SLACK after it. A unit read needs 64 × 13.8 µs = 0.89 ms on the bus and two page reads of 75 µs, 1.04 ms in all. The other die of the channel becomes due 1.72 ms after this one and transfers its unit until A + 2.66 ms, and program data takes every codeword slot, so the read runs from A + 2.66 ms and ends by the next A + 0.26 ms, within the read slack.
 
 .. list-table::
    :header-rows: 1
 
    * - Die timing
      - Window per die
-     - Limit set by the engine
+     - Limit
    * - typical tPROG
      - a whole unit in every round
-     - READ_LIMIT (4) reads at once, 4 × 32 KiB / 1.46 ms = 90 MB/s, above the decoders' 74 MB/s of data
+     - READ_LIMIT (4) reads at once, 4 × 32 KiB / 1.46 ms = 90 MB/s, above the decoders' 74 MB/s of data, so the 40 MB/s of the link's request sets the rate
    * - sustained maximum tPROG
      - 35 codewords in every other round
-     - about 25 MB/s of frames, a unit read taking about three rounds from its request
+     - the late budget, about 8.3 windows a round, and the slots, which are taken in turn
 
-At typical tPROG the engine no longer holds playback below 40 MB/s. Each die offers a whole unit per round, 16 × 32 KiB / 3.44 ms = 152 MB/s, and the decoders and the link are the tighter limits. The rate then depends on how fast the owner takes the codewords. Playback keeps one frame per slot and reuses its slots in turn, and the engine's router holds every codeword behind one whose frame the owner cannot take yet. This owner side is the open limit at typical tPROG (Design review, DR-49).
-
-At sustained maximum tPROG the FLUSH polls from A + 2.24 ms until the array program ends 0.10 ms after the unit is due, so the window and the figure are as before. The first window of a read comes within a round, the die recovers in the round after its window, and a unit needs two windows, so eight reads in flight give about 8 × 32 KiB / (3 × 3.44 ms) = 25 MB/s, below the 33 MB/s that this chapter stated before the read windows. Recording keeps its rate at every die timing, and playback is what slows. The measured rates are in the run record of the playback rate during recording, and the rate at maximum tPROG stays an open item (Design review, DR-46).
+At sustained maximum tPROG the FLUSH polls from A + 2.24 ms until the array program ends 0.10 ms after the unit is due, so a die reads only in the window after its unit is due and only in every other round. With a read waiting on every die, eight windows of 35 codewords a round would give 8 × 35 × 512 bytes / 3.44 ms = 41.7 MB/s of data, and LATE_LIMIT (4) allows about 4 × 3.44 / 1.66 = 8.3 late units a round, so neither limit is below 38 MB/s. Playback takes its slots in turn, however, so a unit whose die is behind (for example behind a journal page) holds every later slot until its own read ends, and the measured rate stays below the figure. Recording keeps its rate at every die timing, and playback is what slows. The measured rates are in the run record of the final full-rate runs, and the rate at maximum tPROG is an open item (Design review, DR-46).
 
 Ethernet link
 -------------

@@ -32,6 +32,25 @@ The run does not show the aim of 20 minutes. The two long paths came out even (1
 
 Synthesis cannot be shortened from the CI script, and it spends a quarter of its time in one pass (yosys: `Time spent: 25% 1x memory_libmap (251 sec), 11% 38x opt_clean (112 sec)`). The top-level path is the build (56 s of verilation, then C++) followed by `rate_short`, which runs on one thread.
 
+## The run of the merged design
+
+`.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, with the chain check as a ninth stage and the default share of 15 cores. Synthesis and four nextpnr runs of the same commit and six full-rate simulations shared the machine, and the load average was about 19.
+
+    ci: synth passed in 1207 s (no count printed)
+    ci: pack passed in 16 s (pack: 1 passed, 0 failed)
+    ci: top passed in 1047 s (22 passed, 0 failed)
+    ci: units passed in 487 s (798 passed, 0 failed)
+    ci: mutation passed in 205 s (3 passed, 0 failed)
+    ci: pins passed in 0 s (pins: 1 passed, 0 failed)
+    ci: lint passed in 13 s (lint: 1 passed, 0 failed)
+    ci: paths passed in 223 s (no count printed)
+    ci: model passed in 3 s (66 passed, 0 failed)
+    ci: 1223 s in all
+    9 passed, 0 failed
+    ci: finished in 1224 s
+
+Synthesis set the wall time again (1,207 s), and the top level took 1,047 s for 22 scenarios with `rate_short` first.
+
 ## A failing stage
 
 A planted fault was run through the same script on a clone with an undeclared net added to `rtl/common/sync_bit.v`, with only the pins, lint and model stages named. Lint failed and the run failed, while the other two stages passed and reported their own verdicts. The plant lived only in that clone.
