@@ -38,7 +38,7 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - Both index copies were on dies 0 and 8, which share channel 0. A fault on channel 0 lost both, and the two writes shared one bus, so the power-fail path took 9.6 ms of the 10 ms.
      - medium
      - The copies moved to dies 0 and 13, on channels 0 and 5 in banks 1 and 3, and are written in parallel. Each copy keeps a spare erased journal pair.
-     - ``tests/unit/host``, power-fail testbench (sequencer only). Top-level scenario ``power_fail``. The worst moment at maximum die timings (planned, not yet run).
+     - ``tests/unit/host``, power-fail testbench (sequencer only). Top-level scenario ``power_fail``, and ``rate_power_fail`` (``make rate``), which drops the supply as die 0 starts a program at maximum die timings and finishes in 6.14 ms.
    * - DR-6
      - ``ecppack --bootaddr`` only sets the address of the next reconfiguration. With the golden image at 0 and the recorder at its own address, every power-up ran the golden image, or a failed recorder image looped through the golden image's jump.
      - high
