@@ -38,7 +38,7 @@ The tools are Yosys 0.69, nextpnr-ecp5 0.11 with Project Trellis, Verilator 5, I
 make test
 ```
 
-It lints the RTL, runs the model's unit tests, the unit testbenches and the top-level testbench, synthesizes the whole design with `synth_ecp5` and packs it for the device with `nextpnr-ecp5 --pack-only`. Keep `build/` as a link to a folder outside the checkout, for example `ln -s /var/cache/robin-ssr/build build`.
+It runs its stages side by side, each with its own log and verdict: synthesis of the whole design with `synth_ecp5` and packing with `nextpnr-ecp5 --pack-only`, the top-level testbench (longest scenario first), the unit testbenches, the planted faults, the pin check, lint, the check of combinational chains through the units (`flow/unit_paths.py`) and the model's unit tests. Keep `build/` as a link to a folder outside the checkout, for example `ln -s /var/cache/robin-ssr/build build`.
 
 The full-size runs are outside CI:
 
@@ -46,48 +46,53 @@ The full-size runs are outside CI:
 |---|---|
 | `make pnr SEED=1` | place and route with the committed seed, judge every clock, hold, crossing and pin, draw the placement |
 | `make seeds` | the committed seed and three others side by side |
-| `make rate` | the full-rate runs: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page |
+| `make rate` | the full-rate runs: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page, and a power fail at maximum die timings |
 | `make netlist` | the top-level smoke test on the synthesized netlist |
+| `make coverage` | line coverage of the RTL by the top-level scenarios and the unit suites |
+| `make paths` | the combinational chains through the units against their known list |
 | `make resources` | each unit synthesized alone against its estimate, and the whole design against the device |
 | `make model` | the Murphi models of the tag-engine protocol |
 | `make pinplan` | regenerate the LPF and the pin table from the Trellis database |
-| `make release` | CI, seeds, models, full-rate runs and the netlist test |
+| `make release` | CI, seeds, models, full-rate runs, the netlist test and coverage |
 
 ## Status
 
-The first release is not closed, so no release is tagged. The recorder now keeps its buffers at codeword grain and schedules reads into windows of each die, and it records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs. It does not yet reach its playback rates while recording, it loses stream words when a PAUSE holds the playback at maximum tPROG, and the whole design does not meet its core clock. Test results below are from commit 7615a39 and the full-rate runs from the same commit. `.ci/run` passed on a clean clone of c5630f6 (the same RTL and tests) with an empty HOME in 1,704 s, `7 passed, 0 failed`, above the twenty-minute aim because the short full-rate case `rate_short` takes about 700 s of the top-level stage. Commit 8f92687 since then lets the engine's 8-bit encoder call its 16-bit one; lint, the tag suites and `record_playback`, `reset_flash` and `icarus_reset` were rerun on it and pass, and the full CI set was not. The whole-design place and route of the same RTL is from c1d6a66 (seed 2), with earlier routes in the same record.
+The first release is not closed, so no release is tagged. The recorder keeps its buffers at codeword grain, schedules reads into windows of each die, and records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. Playback reaches the requested 40 MB/s at typical tPROG but not its rate at maximum and random tPROG. The whole design met every clock, setup and hold, on its committed seed, and each of the three other seeds missed the core or an Ethernet clock. The code and test figures below are from commit 82fd516 unless a row names another commit; later commits change documents, run records and the checker's judgement of the PAUSE and journal runs. `.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, `9 passed, 0 failed`, on a machine loaded with other runs (synthesis alone took 1,207 s of it).
 
 ### Met
 
 | Item | Evidence |
 |---|---|
 | Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, 66 passed |
-| Tag-engine protocol model-checked, including read windows, late units, resumed reads and power-fail aborts | `make model`, six models pass, `runs/2026-12-20-murphi-windows.md`; counterexamples are cases of `tests/unit/tag_windows` |
-| Every unit with its own self-checking suite | `tests/run_units.sh`, 726 passed, 0 failed, one listed miss (`flash_reset_chain_busy`, DR-40) |
-| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, a four-state run and a short full-rate run | `tests/top/run.sh`, 19 of 20 scenarios pass and `rate_short` is a listed miss on its playback rate; `reset_word` now passes |
-| No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG and with a journal page, and at least 131 codeword buffers free against the derived margin of 78 | `make rate` at 7615a39, `runs/2026-12-20-rate-pool.md` |
-| LUT4 count after synthesis | 44,571 LUT4 and 4,302 CCU2C at 4f355ca (56,233 and 4,334 before), 71 % of the device's logic cells placed |
-| Every clock but the core in the whole design | seed 2 of the final RTL (c1d6a66): word 90.7, flash 82.6, eth_rx 173.8, eth_tx 143.4, mgmt 117.2 MHz (`runs/2026-12-20-pnr-fourth`) |
-| Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 7,114 crossing arcs, 0 failures (`runs/2026-12-20-pnr-fourth`) |
-| Planted faults caught by the checks | `tests/mutation/table.tsv`: M2, M3 and M5 caught, M1 shown equivalent, M4 retired because its line now appears three times |
-| Line coverage | 95.3 % over the top-level scenarios and unit suites together, 85.6 % from the top level alone (`runs/2026-12-20-coverage.md`, measured before the last RTL changes) |
+| Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model`, every model finishes without error and twelve planted faults are caught (`runs/2026-12-21-murphi-flush.md`) |
+| Every unit with its own self-checking suite | `tests/run_units.sh`, 798 passed, 0 failed, one listed miss (`flash_reset_chain_busy`, DR-40) |
+| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure in a bulk erase, interrupts, a four-state run and a short full-rate run | `tests/top/run.sh`, 22 of 22 scenarios pass, `rate_short` among them, no expected miss |
+| No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 138 codeword buffers free against the derived margin of 78 | `make rate` at 82fd516, `runs/2026-12-21-rate-final.md` |
+| Playback of 40 MB/s while recording at typical tPROG | 39.69 MB/s from the end of the first stripe round (`rate_typical`) and 39.63 MB/s (`rate_short`), the link's request within the checker's 1 % (`runs/2026-12-21-rate-final.md`) |
+| Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail`, done 6.14 ms after the input fell, journal closing the recording (`runs/2026-12-21-power-fail-maximum.md`, and again at 82fd516) |
+| Every clock, setup and hold, in the whole design on the committed seed | 82fd516, seed 1: core 93.6, flash 85.8, word 103.0, eth_rx 135.0, eth_tx 129.7, mgmt 113.9 MHz, hold met on every clock with 0.357 ns at the fast corner, 75 % of the logic cells (`runs/2026-12-21-pnr-sixth`) |
+| Hold timing on the whole design | every clock of every seed routed of 9701735, dd5ddf3 and 82fd516, worst slack 0.301 ns (`runs/2026-12-21-pnr-sixth`) |
+| Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 7,109 crossing arcs, 0 failures, on every seed of 82fd516 (`runs/2026-12-21-pnr-sixth`) |
+| Every combinational chain through the units listed with a decision | `flow/unit_paths.py` in CI, 72 chains, none unknown (`runs/2026-12-21-pnr-fifth`) |
+| Smoke test on the synthesized netlist | `configure` and `record_playback` pass with the project's own DP16KD model, because the yosys model has no behaviour (`runs/2026-12-21-coverage.md`, on the RTL of e9ab818; not rerun on 82fd516) |
+| Planted faults caught by the checks | `tests/mutation/table.tsv`: M2, M3 and M5 caught, M1 shown equivalent, M4 retired |
 | Configuration flash image with dual boot | `tests/unit/boot` |
 
 ### Open
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Core clock in the whole design | 62.6 MHz on seed 2 of the final RTL (c1d6a66), 69.7 MHz on the first route (b35bc80), against 90 MHz | a path from the decoded-codeword FIFO through the playback's header decode and ready back into the engine's completion lanes, across the device; the units meet it alone |
-| Flash and eth_tx clocks on other seeds | met on seed 2 of the final RTL (82.6 and 143.4 MHz); flash 65.4 and 67.6 MHz, eth_tx 100.3 and 122.1 MHz on seeds 3 and 2 of 4f355ca | the BCH decoder's error-locator loop and a reset synchronizer set those seeds' paths; only one seed of the final RTL was routed |
-| Hold timing | not judged on the whole design | the hold script stops on the LVDS edge clock, whose dedicated routing has no pips in nextpnr's map (`runs/2026-12-20-pnr-fourth`); judged out of context on one channel only (`runs/2026-12-20-hold.md`) |
-| Playback while recording | 22.1 MB/s at typical tPROG against 40 MB/s, 14.3 and 18.4 MB/s at maximum and random tPROG against 38 MB/s (`runs/2026-12-20-rate-pool.md`) | a read runs only in the window that opens when its die's unit is due (DR-46) |
-| PAUSE of 65,535 quanta at maximum tPROG | 81 framer gaps by round 8 (`rate_pause`, `runs/2026-12-20-rate-pool.md`) | a read that waits for buffer space during the PAUSE still makes its unit late (DR-45); the cause is not yet traced |
-| Buffer bound with a journal page | not covered by the 370-buffer bound | a journal copy delays the units on its die and channel (DR-41) |
-| LUT equivalents | 53,175 (LUT4 plus two for each CCU2C) against about 44,500 | `make resources` gives the units' figures; not rerun on the final commit |
-| Smoke test on the synthesized netlist | `configure` passes, `record_playback` fails (the link does not lock) | listed in `tests/netlist/expected_misses.txt`, cause not found |
+| Every clock on a second seed | 82fd516: seed 2 core 68.1 MHz, seed 3 eth_rx 123.9 and eth_tx 117.1 MHz, seed 4 core 85.2 MHz; dd5ddf3 met every clock on seed 2 only | the placer pulls parts of a unit across the device at 75 % fill: the playback's monitor tap of the frame handshake, `pf_stop` into the engine, the receive MAC and the eth_tx register port (`runs/2026-12-21-pnr-sixth`) |
+| Playback while recording at maximum and random tPROG | 22.3 and 35.3 MB/s against 38 MB/s, the rate this design derived with eight reads (33 MB/s before the read windows) | a die reads only in every other round at maximum tPROG, and playback takes its slots in turn, so a die that is behind holds every later slot (DR-46) |
+| Line coverage of the final RTL | 96.6 % over the top-level scenarios and unit suites, 89.0 % from the top level alone, at 82fd516's RTL (`runs/2026-12-21-coverage.md`) | `make coverage` ends with FAIL: the `onfi` suite fails one check only when built with coverage, so its data is left out; the cause is not traced |
+| Buffer bound with a journal page | not covered by the 370-buffer bound; 150 buffers free at the lowest in `rate_journal` | a journal copy delays the units on its die and channel (DR-41) |
+| LUT equivalents | 46,931 LUT4 and 4,463 CCU2C at 82fd516, about 55,900 LUT equivalents against about 44,500, 162 DP16KD | `make resources` gives the units' figures; not rerun on 82fd516 (last `runs/2026-12-20-resources.md`) |
+| Flash reset with a PROGRAM's OP_DONE still queued | the FAILC of the chained program is lost | DR-40, listed miss `flash_reset_chain_busy` |
 | Index journal | a pair that fills within one recording is switched to unerased | DR-43, listed, not fixed |
 | Flash-only reset at maximum tPROG | pool can overflow | DR-44, not run |
-| Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not found |
+| Review-table cases still planned | DR-6, DR-18, DR-20, DR-22 to DR-25 and DR-27 to DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
+| Boot layout against the sysCONFIG usage guide | not checked | the guide was not available |
+| CI wall time | 1,224 s on a loaded machine, above the twenty-minute aim by 24 s | synthesis sets the floor; the same kind of run took 892 s at a lower load on 2026-12-20 |
 | AES-256-XTS engine (second release) | not started | |
 
-Each open item is also a row of the review table where it is a fault, with the test or run that shows it.
+Each open item that is a fault is also a row of the review table, with the test or run that shows it.

@@ -1,4 +1,4 @@
-# Line coverage and netlist smoke test of the final RTL
+# Line coverage and netlist smoke test
 
 ## Line coverage
 
@@ -126,3 +126,34 @@ That run ended `1 passed, 1 failed` only because `record_playback` was still lis
 
 - The model returns the old word when one port reads the word that the other writes at the same edge, as the RTL does. The device leaves that collision undefined, so the netlist test cannot show a design that depends on it.
 - The bit order of the model is checked only for itself and through the netlist run, which shows that the way yosys wires the four settings above agrees with it. Different widths on the two ports and initial contents below width 9 are refused rather than modelled.
+
+## Run on the RTL of 82fd516
+
+`COVERAGE_JOBS=8 tests/coverage/run.sh` (`make coverage`) was run on a clean clone of 794f88f, whose RTL is that of 82fd516, in 2,362 s. The 19 top-level scenarios that pass in Verilator were merged, `rate_short` among them now that it passes, and every unit suite but `onfi`. The command ended with FAIL, because `onfi` failed one check with coverage built in, as in the run above: "two reads: die 1 codewords match from codeword 28" in its nominal corner (170 passed, 1 failed). The same suite passes without coverage in the CI run of 82fd516 (798 unit checks, 0 failed). The cause was not traced. `stripe`, which failed with coverage in the run above, passed (23 of 23).
+
+```
+coverage: top: 4794 of 5385 RTL lines covered, 89.0 %
+coverage: units: 4434 of 4574 RTL lines covered, 96.9 %
+coverage: all: 5201 of 5385 RTL lines covered, 96.6 %
+coverage: FAIL, unit suite onfi did not pass, its coverage is left out
+```
+
+The 31 excluded lines are those of the run above, with the same reasons (`tests/coverage/exclusions.txt`). The units with the most new code:
+
+| File | Lines | top | units | all |
+|---|---:|---:|---:|---:|
+| rtl/eth/playback.v | 392 | 91.3% | 98.5% | 98.5% |
+| rtl/index/index_ram.v | 8 | 100.0% | 100.0% | 100.0% |
+| rtl/index/index_walker.v | 115 | 60.0% | 100.0% | 100.0% |
+| rtl/index/recording_index.v | 893 | 77.4% | 93.4% | 94.1% |
+| rtl/onfi/onfi_bus.v | 88 | 100.0% | - | 100.0% |
+| rtl/onfi/onfi_channel.v | 586 | 93.2% | - | 93.2% |
+| rtl/onfi/onfi_pads.v | 8 | 100.0% | - | 100.0% |
+| rtl/onfi/onfi_read_buffer.v | 60 | 100.0% | - | 100.0% |
+| rtl/stripe/slot_pool.v | 193 | 99.0% | 100.0% | 100.0% |
+| rtl/stripe/striper.v | 245 | 86.1% | 95.5% | 95.9% |
+| rtl/tag/read_window.v | 157 | 99.4% | 99.4% | 99.4% |
+| rtl/tag/tag_engine.v | 767 | 89.3% | 94.4% | 94.9% |
+| rtl/tag/tag_ram.v | 5 | 100.0% | 100.0% | 100.0% |
+
+The ONFI channel's figure (93.2 %) comes from the top-level scenarios alone, because its own suite's coverage was left out. The CI set reaches 96.6 % of the RTL lines with that suite missing, and the top level alone 89.0 %.
