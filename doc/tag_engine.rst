@@ -264,6 +264,10 @@ The owner, channel and decoder ports are those of the unit interfaces, with four
      - in, out
      - 1, 1
      - the striper wants to lend a slot, and may lend it now, core clock
+   * - ``read_room``
+     - in
+     - 16
+     - bit ``d`` high when the playback can take die ``d``'s next codeword; a playback READ of the die, and the FLUSH for it, is not issued while it is low, core clock
    * - ``pf_quiesce``
      - in
      - 1
