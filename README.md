@@ -74,7 +74,7 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 | Hold timing on the whole design | every clock of every seed routed of 9701735, dd5ddf3 and 82fd516, worst slack 0.301 ns (`runs/2026-12-21-pnr-sixth`) |
 | Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 7,109 crossing arcs, 0 failures, on every seed of 82fd516 (`runs/2026-12-21-pnr-sixth`) |
 | Every combinational chain through the units listed with a decision | `flow/unit_paths.py` in CI, 72 chains, none unknown (`runs/2026-12-21-pnr-fifth`) |
-| Smoke test on the synthesized netlist | `configure` and `record_playback` pass with the project's own DP16KD model, because the yosys model has no behaviour (`runs/2026-12-21-coverage.md`, on the RTL of e9ab818; not rerun on 82fd516) |
+| Smoke test on the synthesized netlist | `configure` and `record_playback` pass with the project's own DP16KD model, because the yosys model has no behaviour (`runs/2026-12-21-coverage.md`); `make netlist` on the netlist of 82fd516: 2 passed, 0 failed in 2,424 s |
 | Planted faults caught by the checks | `tests/mutation/table.tsv`: M2, M3 and M5 caught, M1 shown equivalent, M4 retired |
 | Configuration flash image with dual boot | `tests/unit/boot` |
 

@@ -157,3 +157,13 @@ The 31 excluded lines are those of the run above, with the same reasons (`tests/
 | rtl/tag/tag_ram.v | 5 | 100.0% | 100.0% | 100.0% |
 
 The ONFI channel's figure (93.2 %) comes from the top-level scenarios alone, because its own suite's coverage was left out. The CI set reaches 96.6 % of the RTL lines with that suite missing, and the top level alone 89.0 %.
+
+## Netlist smoke test of 82fd516
+
+`tests/netlist/run.sh` was run on the synthesized netlist of 82fd516 (the export that was also placed and routed). The DP16KD model check passed at every width, and both scenarios passed, `2 passed, 0 failed` in 2,424 s.
+
+```
+netlist: configure passed on the netlist
+    tb_top: request 1 sent 16 frames, 0 uncorrectable, 0 lost, 0 skipped at 3958.3 us
+netlist: record_playback passed on the netlist
+```
