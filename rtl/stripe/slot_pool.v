@@ -119,6 +119,7 @@ module slot_pool (
     wire        take_buffer = take_word && word_first;
     wire        fresh_left  = fresh != BUFFERS[8:0];
     wire        buffer_free = fresh_left || list_ready;
+    wire        buffer_short = wr_en && !spare_valid && !buffer_free;
     wire        need_spare  = !spare_valid;
     wire        from_list   = need_spare && !fresh_left && list_ready;
     wire [8:0]  list_read_next = list_read_pointer + {8'd0, from_list};
@@ -285,7 +286,7 @@ module slot_pool (
             end
 
             // Count a write held up for a buffer once, but not the refill cycle
-            buffer_wait <= wr_en && !spare_valid && !buffer_free && !waiting;
+            buffer_wait <= buffer_short && !waiting;
 
             // Refill the spare in the cycle after it is taken, fresh buffers first
             // The refill waits a cycle, so the free list's read address never depends on
@@ -340,7 +341,7 @@ module slot_pool (
 
     // Note a codeword already counted as waiting
     always @(posedge clk_core)
-        waiting <= !rst_core && wr_en && !spare_valid && !buffer_free;
+        waiting <= !rst_core && buffer_short;
 
     // Fill counts in Gray code
     // Each count walks towards its target one step per cycle, so the Gray
