@@ -57,7 +57,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The recorder keeps its buffers at codeword grain, schedules reads into windows of each die, and records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. Playback reaches the requested 40 MB/s at typical tPROG but not its rate at maximum and random tPROG. The whole design met every clock, setup and hold, on its committed seed, and each of the three other seeds missed the core or an Ethernet clock. The code and test figures below are from commit 82fd516 unless a row names another commit; later commits change documents, run records and the checker's judgement of the PAUSE and journal runs. `.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, `9 passed, 0 failed`, on a machine loaded with other runs (synthesis alone took 1,207 s of it).
+The first release is not closed, so no release is tagged. The recorder keeps its buffers at codeword grain, schedules reads into windows of each die, and records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. Playback reaches the requested 40 MB/s at typical tPROG but not its rate at maximum and random tPROG. The whole design met every clock, setup and hold, on its committed seed, and each of the three other seeds missed the core or an Ethernet clock. The code and test figures below are from commit 82fd516 unless a row names another commit; later commits change documents, run records and the checker's judgement of the PAUSE and journal runs, and 4a50d03 names one pool expression once (lint, the stripe suite, `record_playback`, `pause` and the chain check were rerun on it and pass; CI and place and route were not). `.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, `9 passed, 0 failed`, on a machine loaded with other runs (synthesis alone took 1,207 s of it).
 
 ### Met
 
