@@ -53,6 +53,30 @@ module eth_mac (
     output wire         phy_reset_n
 );
 
+    // Register both register ports next to their MACs
+    // The ports sit with the register bus across the device, and their address
+    // decode is several levels deep, so each access arrives a cycle later.
+    reg         tx_port_valid, tx_port_write;
+    reg  [15:0] tx_port_addr;
+    reg  [31:0] tx_port_wdata;
+    reg         rx_port_valid, rx_port_write;
+    reg  [15:0] rx_port_addr;
+    reg  [31:0] rx_port_wdata;
+
+    always @(posedge clk_eth_tx) begin
+        tx_port_valid <= tx_reg_valid && !rst_eth_tx;
+        tx_port_write <= tx_reg_write;
+        tx_port_addr  <= tx_reg_addr;
+        tx_port_wdata <= tx_reg_wdata;
+    end
+
+    always @(posedge clk_eth_rx) begin
+        rx_port_valid <= rx_reg_valid && !rst_eth_rx;
+        rx_port_write <= rx_reg_write;
+        rx_port_addr  <= rx_reg_addr;
+        rx_port_wdata <= rx_reg_wdata;
+    end
+
     // Datagram words from the core
     wire        tx_word_valid;
     wire        tx_word_ready;
@@ -143,8 +167,8 @@ module eth_mac (
 
     eth_tx_mac transmit (
         .clk(clk_eth_tx), .reset(rst_eth_tx),
-        .reg_valid(tx_reg_valid), .reg_write(tx_reg_write), .reg_addr(tx_reg_addr),
-        .reg_wdata(tx_reg_wdata), .reg_ack(tx_reg_ack), .reg_rdata(tx_reg_rdata),
+        .reg_valid(tx_port_valid), .reg_write(tx_port_write), .reg_addr(tx_port_addr),
+        .reg_wdata(tx_port_wdata), .reg_ack(tx_reg_ack), .reg_rdata(tx_reg_rdata),
         .dgram_valid(tx_word_valid), .dgram_ready(tx_word_ready), .dgram_data(tx_word[31:0]),
         .dgram_first(tx_word[33]), .dgram_last(tx_word[32]),
         .message_valid(tx_message_valid), .message_ready(tx_message_ready), .message_data(tx_message),
@@ -174,8 +198,8 @@ module eth_mac (
 
     eth_rx_mac receive (
         .clk(clk_eth_rx), .reset(rst_eth_rx),
-        .reg_valid(rx_reg_valid), .reg_write(rx_reg_write), .reg_addr(rx_reg_addr),
-        .reg_wdata(rx_reg_wdata), .reg_ack(rx_reg_ack), .reg_rdata(rx_reg_rdata),
+        .reg_valid(rx_port_valid), .reg_write(rx_port_write), .reg_addr(rx_port_addr),
+        .reg_wdata(rx_port_wdata), .reg_ack(rx_reg_ack), .reg_rdata(rx_reg_rdata),
         .rx_byte(rx_byte), .rx_dv(rx_dv), .rx_er(rx_er),
         .config_request(config_request), .config_answer(config_answer),
         .config_data(config_answer_data),

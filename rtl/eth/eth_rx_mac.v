@@ -243,18 +243,19 @@ module eth_rx_mac (
     reg [31:0] arp_count;
     reg [31:0] pause_count;
     reg [31:0] drop_count;
+    reg        count_good, count_fcs_error, count_control, count_arp, count_pause, count_drop;
 
     always @(posedge clk) begin
         if (reset) begin
             message_valid   <= 1'b0;
             pause_valid     <= 1'b0;
             control_valid   <= 1'b0;
-            good_count      <= 32'd0;
-            fcs_error_count <= 32'd0;
-            control_count   <= 32'd0;
-            arp_count       <= 32'd0;
-            pause_count     <= 32'd0;
-            drop_count      <= 32'd0;
+            count_good      <= 1'b0;
+            count_fcs_error <= 1'b0;
+            count_control   <= 1'b0;
+            count_arp       <= 1'b0;
+            count_pause     <= 1'b0;
+            count_drop      <= 1'b0;
         end else begin
             if (message_ready)
                 message_valid <= 1'b0;
@@ -264,24 +265,45 @@ module eth_rx_mac (
                 control_valid <= 1'b0;
 
             // Pass on what the frame asks for, or drop it
-            if (frame_decide) begin
-                if (!frame_good)
-                    fcs_error_count <= fcs_error_count + 1'b1;
-                else begin
-                    good_count <= good_count + 1'b1;
-                    if (take_pause && !pause_valid) begin
-                        pause_valid <= 1'b1;
-                        pause_count <= pause_count + 1'b1;
-                    end else if (take_arp && !message_valid) begin
-                        message_valid <= 1'b1;
-                        arp_count     <= arp_count + 1'b1;
-                    end else if (take_control && !control_valid) begin
-                        control_valid <= 1'b1;
-                        control_count <= control_count + 1'b1;
-                    end else
-                        drop_count <= drop_count + 1'b1;
-                end
+            count_good      <= frame_decide && frame_good;
+            count_fcs_error <= frame_decide && !frame_good;
+            count_pause     <= 1'b0;
+            count_arp       <= 1'b0;
+            count_control   <= 1'b0;
+            count_drop      <= 1'b0;
+            if (frame_decide && frame_good) begin
+                if (take_pause && !pause_valid) begin
+                    pause_valid <= 1'b1;
+                    count_pause <= 1'b1;
+                end else if (take_arp && !message_valid) begin
+                    message_valid <= 1'b1;
+                    count_arp     <= 1'b1;
+                end else if (take_control && !control_valid) begin
+                    control_valid <= 1'b1;
+                    count_control <= 1'b1;
+                end else
+                    count_drop <= 1'b1;
             end
+        end
+    end
+
+    // Count the decisions a cycle later
+    // The frame decision then reaches six flags instead of six 32-bit counters.
+    always @(posedge clk) begin
+        if (reset) begin
+            good_count      <= 32'd0;
+            fcs_error_count <= 32'd0;
+            control_count   <= 32'd0;
+            arp_count       <= 32'd0;
+            pause_count     <= 32'd0;
+            drop_count      <= 32'd0;
+        end else begin
+            good_count      <= good_count + {31'd0, count_good};
+            fcs_error_count <= fcs_error_count + {31'd0, count_fcs_error};
+            control_count   <= control_count + {31'd0, count_control};
+            arp_count       <= arp_count + {31'd0, count_arp};
+            pause_count     <= pause_count + {31'd0, count_pause};
+            drop_count      <= drop_count + {31'd0, count_drop};
         end
     end
 

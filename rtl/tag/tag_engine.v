@@ -389,6 +389,14 @@ module tag_engine #(
     reg [15:0] flush_first_now;
     reg [15:0] flush_read_now;
 
+    // Copy pf_quiesce next to the scheduling choices
+    // The sequencer sits across the device, and a READ chosen in the first cycle of a
+    // power fail is preempted a cycle later like one chosen just before it.
+    reg quiesce_local;
+
+    always @(posedge clk_core)
+        quiesce_local <= pf_quiesce && !rst_core;
+
     always @(*) begin
         for (d = 0; d < 16; d = d + 1) begin
             program_due[d] = program_pending[d] && program_gate[d];
@@ -399,14 +407,14 @@ module tag_engine #(
             other_ready_base[d] = other_waiting[d] && !die_chain[d] && !read_waiting[d] && other_gate[d];
             // A READ accepted before the die's only PROGRAM, a striper's, may go first and make its unit late,
             // and so may the READ whose FLUSH was issued ahead of that PROGRAM, until the unit's deadline
-            read_first_now[d] = !die_busy[d] && program_due[d] && other_ready_base[d] && other_head_read[d] && !pf_quiesce
+            read_first_now[d] = !die_busy[d] && program_due[d] && other_ready_base[d] && other_head_read[d] && !quiesce_local
                 && ((late_read_pending[d] && late[d] && !late_expired[d])
                     || (!late[d] && program_head_striper[d] && program_single[d] && window_first_ok[d] && late_budget));
             // The FLUSH that ends the cache chain for such a READ is issued once the unit is due, within the same budget
             flush_first_now[d] = !die_busy[d] && die_chain[d] && program_due[d] && other_waiting[d] && other_head_read[d]
                 && read_gate_after_flush[d] && !late[d] && program_head_striper[d] && program_single[d]
-                && window_flush_first_ok[d] && late_budget && !pf_quiesce;
-            read_allowed[d] = !pf_quiesce && (program_due[d] ? read_first_now[d] : window_read_ok[d]);
+                && window_flush_first_ok[d] && late_budget && !quiesce_local;
+            read_allowed[d] = !quiesce_local && (program_due[d] ? read_first_now[d] : window_read_ok[d]);
             // A due PROGRAM waits while its die's window flags are being scanned again, if a READ waits behind it
             program_ready_now[d] = program_due[d] && !read_first_now[d] && !flush_first_now[d]
                 && !(window_pending[d] && !die_busy[d] && other_waiting[d] && other_head_read[d]);
@@ -414,11 +422,11 @@ module tag_engine #(
             // An index program is flushed as soon as no program follows it, and a read's FLUSH waits for its window
             flush_wanted_now[d] = die_chain[d] && !program_ready_now[d]
                 && ((other_waiting[d] && !(other_head_read[d] && !window_flush_ok[d] && !flush_first_now[d]))
-                    || idle_ticks[2 * d +: 2] == 2'd2 || pf_quiesce
+                    || idle_ticks[2 * d +: 2] == 2'd2 || quiesce_local
                     || (die_chain_index[d] && !program_pending[d]));
             // A FLUSH that ends a chain for a READ can be stopped by preempt, except under pf_quiesce or for a journal page
-            flush_read_now[d] = other_waiting[d] && other_head_read[d] && !pf_quiesce && !die_chain_index[d];
-            read_held[d] = !die_busy[d] && other_head_read[d] && !pf_quiesce && !window_pending[d]
+            flush_read_now[d] = other_waiting[d] && other_head_read[d] && !quiesce_local && !die_chain_index[d];
+            read_held[d] = !die_busy[d] && other_head_read[d] && !quiesce_local && !window_pending[d]
                 && ((other_ready_base[d] && !read_allowed[d] && !program_due[d])
                     || (die_chain[d] && other_waiting[d] && !window_flush_ok[d] && !program_due[d]));
         end
@@ -462,8 +470,8 @@ module tag_engine #(
         issue_request <= issue_wanted;
         done_request  <= done_wanted;
         // A FLUSH for a read is stopped like the read itself
-        preempt_level <= ((die_reading | (die_flush_read & ~{16{pf_quiesce}})) & ((program_ready & ~late) | late_expired))
-                         | ({16{pf_quiesce}} & (die_reading | die_erasing));
+        preempt_level <= ((die_reading | (die_flush_read & ~{16{quiesce_local}})) & ((program_ready & ~late) | late_expired))
+                         | ({16{quiesce_local}} & (die_reading | die_erasing));
         if (rst_core || flash_reset_core) begin
             issue_request <= 16'd0;
             done_request  <= 16'd0;

@@ -100,41 +100,15 @@ module robin_top (
         .mgmt_reg_rdata(mgmt_reg_rdata)
     );
 
-    // Give every unit its own copy of the core and flash resets
-    // The copies are one stage after the synchronizers, set asynchronously, so every unit
-    // still enters reset at once and leaves it on the same edge. Keep stops yosys from
-    // merging them, because one shared copy lets it share reset-gated logic between far units.
+    // Give every unit its own copy of its domain's reset
     wire [15:0] core_reset;
     wire [12:0] flash_reset;
+    wire [1:0]  eth_tx_reset, eth_rx_reset;
 
-    genvar copy;
-    generate
-        for (copy = 0; copy < 16; copy = copy + 1) begin : core_reset_tree
-            reg hold;
-
-            (* keep *)
-            always @(posedge clk_core or posedge rst_core)
-                if (rst_core)
-                    hold <= 1'b1;
-                else
-                    hold <= 1'b0;
-
-            assign core_reset[copy] = hold;
-        end
-
-        for (copy = 0; copy < 13; copy = copy + 1) begin : flash_reset_tree
-            reg hold;
-
-            (* keep *)
-            always @(posedge clk_flash or posedge rst_flash)
-                if (rst_flash)
-                    hold <= 1'b1;
-                else
-                    hold <= 1'b0;
-
-            assign flash_reset[copy] = hold;
-        end
-    endgenerate
+    reset_copies #(.COPIES(16)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
+    reset_copies #(.COPIES(13)) flash_reset_tree (.clk(clk_flash), .reset_in(rst_flash), .reset_out(flash_reset));
+    reset_copies #(.COPIES(2)) eth_tx_reset_tree (.clk(clk_eth_tx), .reset_in(rst_eth_tx), .reset_out(eth_tx_reset));
+    reset_copies #(.COPIES(2)) eth_rx_reset_tree (.clk(clk_eth_rx), .reset_in(rst_eth_rx), .reset_out(eth_rx_reset));
 
     // Host port
     wire [3:0]  qspi_io_out;
@@ -200,11 +174,11 @@ module robin_top (
         .flash_reg_valid(flash_reg_valid), .flash_reg_write(flash_reg_write),
         .flash_reg_addr(flash_reg_addr), .flash_reg_wdata(flash_reg_wdata),
         .flash_reg_ack(flash_reg_ack), .flash_reg_rdata(flash_reg_rdata),
-        .clk_eth_tx(clk_eth_tx), .rst_eth_tx(rst_eth_tx),
+        .clk_eth_tx(clk_eth_tx), .rst_eth_tx(eth_tx_reset[0]),
         .eth_tx_reg_valid(eth_tx_reg_valid), .eth_tx_reg_write(eth_tx_reg_write),
         .eth_tx_reg_addr(eth_tx_reg_addr), .eth_tx_reg_wdata(eth_tx_reg_wdata),
         .eth_tx_reg_ack(eth_tx_reg_ack), .eth_tx_reg_rdata(eth_tx_reg_rdata),
-        .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx),
+        .clk_eth_rx(clk_eth_rx), .rst_eth_rx(eth_rx_reset[0]),
         .eth_rx_reg_valid(eth_rx_reg_valid), .eth_rx_reg_write(eth_rx_reg_write),
         .eth_rx_reg_addr(eth_rx_reg_addr), .eth_rx_reg_wdata(eth_rx_reg_wdata),
         .eth_rx_reg_ack(eth_rx_reg_ack), .eth_rx_reg_rdata(eth_rx_reg_rdata),
@@ -589,6 +563,19 @@ module robin_top (
         .reg_ack(unit_ack[4]), .reg_rdata(unit_rdata[159:128])
     );
 
+    // Copy the taken frame words for the monitor
+    // The playback's monitor only watches words the striper takes, so it sees them a cycle
+    // late and the striper's ready no longer reaches its capture logic.
+    reg         monitor_taken, monitor_first, monitor_last;
+    reg  [31:0] monitor_data;
+
+    always @(posedge clk_core) begin
+        monitor_taken <= frame_valid && frame_ready && !core_reset[12];
+        monitor_first <= frame_first;
+        monitor_last  <= frame_last;
+        monitor_data  <= frame_data;
+    end
+
     // Playback and Ethernet
     wire        datagram_valid, datagram_ready, datagram_first, datagram_last;
     wire [31:0] datagram_data;
@@ -614,8 +601,8 @@ module robin_top (
         .cpl_valid(playback_cpl_valid), .cpl_ready(playback_cpl_ready), .cpl_data(playback_cpl_data),
         .rd_valid(playback_rd_valid), .rd_ready(playback_rd_ready), .rd_data(playback_rd_data),
         .rd_header(playback_rd_header), .rd_last(playback_rd_last),
-        .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
-        .frame_first(frame_first), .frame_last(frame_last),
+        .frame_valid(monitor_taken), .frame_ready(1'b1), .frame_data(monitor_data),
+        .frame_first(monitor_first), .frame_last(monitor_last),
         .command_valid(eth_command_valid), .command_ready(eth_command_ready),
         .command_code(eth_command_code), .command_recording(eth_command_recording),
         .command_first_frame(eth_command_first_frame), .command_frame_count(eth_command_frame_count),
@@ -629,8 +616,8 @@ module robin_top (
 
     eth_mac eth_mac (
         .clk_core(clk_core), .rst_core(core_reset[13]),
-        .clk_eth_tx(clk_eth_tx), .rst_eth_tx(rst_eth_tx),
-        .clk_eth_rx(clk_eth_rx), .rst_eth_rx(rst_eth_rx),
+        .clk_eth_tx(clk_eth_tx), .rst_eth_tx(eth_tx_reset[1]),
+        .clk_eth_rx(clk_eth_rx), .rst_eth_rx(eth_rx_reset[1]),
         .tx_reg_valid(eth_tx_reg_valid), .tx_reg_write(eth_tx_reg_write),
         .tx_reg_addr(eth_tx_reg_addr), .tx_reg_wdata(eth_tx_reg_wdata),
         .tx_reg_ack(eth_tx_reg_ack), .tx_reg_rdata(eth_tx_reg_rdata),
