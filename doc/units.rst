@@ -1,14 +1,14 @@
 Unit interfaces
 ===============
 
-This chapter fixes the boundaries between the recorder's units: the module names, their ports, the handshakes between them and the packed records that cross clock domains. Each unit is built and tested against this chapter alone, so a change here must be made before the RTL on either side changes.
+This chapter fixes the boundaries between the recorder's units: the module names, their ports, the handshakes between them and the packed records that cross clock domains. What you see at the top-level ports and registers is specified in Interface. A boundary is changed here before the RTL on either side changes.
 
 Conventions
 -----------
 
 The RTL is Verilog-2005 with ``default_nettype none``. There is one module per file, and the file carries the module's name. Every unit lives in its own folder under ``rtl/``, and shared pieces live in ``rtl/common/``. Packed records are defined once, in ``rtl/include/robin_defs.vh``, and every unit takes its field positions from there.
 
-Every clock domain has its own active-high reset, asserted asynchronously and released synchronously by the reset controller. Inside a module the reset is used synchronously. A module on two clocks takes both resets.
+Every clock domain has its own active-high reset (Recorder specification, section Resets). Inside a module the reset is used synchronously, and a module on two clocks takes both resets.
 
 A stream is a ``*_valid``, ``*_ready`` and payload group. A transfer happens on a rising edge where both are high. The payload must stay stable while valid is high and ready is low. A port whose logic is in reset holds its ready and valid low.
 
@@ -17,41 +17,7 @@ A 32-bit data word carries four stream bytes, the first byte in bits [31:24]. Al
 Clock and reset names
 ---------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Domain
-     - Clock
-     - Reset
-     - Frequency
-   * - bit
-     - ``clk_bit``
-     - (none, IDDRX2F gearing only)
-     - 150 MHz
-   * - word
-     - ``clk_word``
-     - ``rst_word``
-     - 75 MHz
-   * - core
-     - ``clk_core``
-     - ``rst_core``
-     - 90 MHz
-   * - flash
-     - ``clk_flash``
-     - ``rst_flash``
-     - 80 MHz
-   * - eth_rx
-     - ``clk_eth_rx``
-     - ``rst_eth_rx``
-     - 125 MHz
-   * - eth_tx
-     - ``clk_eth_tx``
-     - ``rst_eth_tx``
-     - 125 MHz
-   * - mgmt
-     - ``clk_mgmt``
-     - ``rst_mgmt``
-     - 50 MHz
+Each domain of Recorder specification, section Clocks, has a clock ``clk_<domain>`` and a reset ``rst_<domain>``, for example ``clk_eth_rx`` and ``rst_eth_rx``. The bit domain has no reset.
 
 ``robin_top`` gives every unit on the core and flash clocks its own copy of ``rst_core`` and ``rst_flash``. Each copy is a flip-flop set asynchronously by the synchronizer's output and cleared on the next edge, so a unit enters reset with the domain and leaves it one cycle after the synchronizer releases, on the same edge as every other unit of its domain. The host port's view of the core and flash resets follows the synchronizers, so it still releases after every copy.
 
@@ -141,13 +107,15 @@ Module map
 Shared crossings
 ----------------
 
-``sync_bit #(STAGES=2)``: ``clk``, ``d``, ``q``. Two flops, the first named ``*_meta`` so that the flow finds it.
+The behaviour of each structure, its reset included, is given in Recorder specification, sections Clock crossings and Resets.
 
-``sync_reset``: ``clk``, ``reset_in`` (asynchronous, active high), ``reset_out``. Asserts at once and releases after two ``clk`` edges.
+``sync_bit #(STAGES=2)``: ``clk``, ``d``, ``q``.
 
-``async_fifo #(WIDTH, DEPTH_LOG2)``: write side ``wr_clk``, ``wr_reset``, ``wr_valid``, ``wr_ready``, ``wr_data``; read side ``rd_clk``, ``rd_reset``, ``rd_valid``, ``rd_ready``, ``rd_data`` (first-word fall-through); ``wr_level`` and ``rd_level`` in entries. Pointers cross in Gray code through ``sync_bit`` pairs. A reset of either side holds the write side not ready and the read side not valid until both sides are out of reset, and both pointers then restart from zero. A reset of one side alone never leaves the other side with stale pointers.
+``sync_reset``: ``clk``, ``reset_in`` (asynchronous, active high), ``reset_out``.
 
-``handshake_bridge #(REQ_WIDTH, RSP_WIDTH)``: source side ``src_clk``, ``src_reset``, ``src_valid``, ``src_ready``, ``src_data``, ``src_rsp_valid``, ``src_rsp_data``, ``src_dropped``; destination side ``dst_clk``, ``dst_reset``, ``dst_valid``, ``dst_ready``, ``dst_data``, ``dst_rsp_valid``, ``dst_rsp_data``. A four-phase toggle handshake carries one request and its response. A reset of either side clears both ends, and an access in flight at that moment ends on the source side with ``src_dropped`` instead of a response.
+``async_fifo #(WIDTH, DEPTH_LOG2)``: write side ``wr_clk``, ``wr_reset``, ``wr_valid``, ``wr_ready``, ``wr_data``; read side ``rd_clk``, ``rd_reset``, ``rd_valid``, ``rd_ready``, ``rd_data`` (first-word fall-through); ``wr_level`` and ``rd_level`` in entries.
+
+``handshake_bridge #(REQ_WIDTH, RSP_WIDTH)``: source side ``src_clk``, ``src_reset``, ``src_valid``, ``src_ready``, ``src_data``, ``src_rsp_valid``, ``src_rsp_data``, ``src_dropped``; destination side ``dst_clk``, ``dst_reset``, ``dst_valid``, ``dst_ready``, ``dst_data``, ``dst_rsp_valid``, ``dst_rsp_data``. An access in flight when either side is reset ends on the source side with ``src_dropped`` instead of a response.
 
 Recording path
 --------------
@@ -223,12 +191,12 @@ Framer
      - out
      - a recording is open
 
-A recording is closed by ``record_enable`` falling, by ``link_locked`` falling, by ``lock_lost`` or by ``stop_request``. Except on ``stop_request``, the framer pads the open unit (16 frames) with fill frames, sets the last flag on the final frame and then raises ``close_valid``.
+The causes of a close and the padding that goes with each are given in Ingest, framer and striper, section Framer.
 
 Slot pool
 ~~~~~~~~~
 
-``slot_pool`` holds 448 codeword buffers of 512 bytes, mapped to the codewords of 16 unit slots. The core side has one write port (``wr_en``, ``wr_ready``, ``wr_slot[3:0]``, ``wr_addr[12:0]``, ``wr_data[31:0]``), and a word is taken when ``wr_en`` and ``wr_ready`` are high. ``wr_ready`` comes from the pool's spare-buffer register alone. It is low for one cycle after the first word of every codeword, while the spare is refilled, and while no buffer is free, at any word of a codeword. Codeword fill levels are set through ``fill_set`` (``fill_slot[3:0]``, ``fill_count[6:0]``, 0 to 64). ``release_valid`` with ``release_slot[3:0]`` ends a slot's use, and ``release_done`` with ``release_done_slot[3:0]`` says that its buffers are back and the slot can be reused. ``free_buffers[8:0]``, ``buffer_wait`` and ``return_stale`` feed the striper's registers. The flash side gives each slot's fill count, synchronized, as ``slot_fill_flash[16*7-1:0]``. Channel ``c`` may raise ``ch_rd_en[c]`` only while ``ch_rd_turn[c]`` is high, one flash cycle in eight, with ``ch_rd_slot[4c+3:4c]`` and ``ch_rd_addr[13c+12:13c]``, and gets ``ch_rd_data[32c+31:32c]`` exactly ``POOL_READ_LATENCY`` (6) flash cycles later. A request outside the turn is ignored and counted in ``turn_faults[15:0]``. A codeword's buffer is returned as soon as a channel has read its last word.
+``slot_pool`` holds the codeword buffers of the 16 unit slots. Its ports and its write, read and return rules are given in Ingest, framer and striper, section Slot pool.
 
 Register slices
 ~~~~~~~~~~~~~~~
@@ -358,9 +326,7 @@ Operations
      - page read of page 0 of both blocks, marker byte at column 16,384
      - OP_DONE; status bit 0 set if either block is marked bad
 
-A program with cache (15h) returns at RDY, when the die has taken the data into its array. SR[1] (FAILC) at that point is the result of the previous program on the die, and the engine charges it to that program's tag. The result of a die's last program is known only after the next PROGRAM or a FLUSH, so a program's completion waits for one of them. The engine issues a FLUSH before any READ or ERASE on a die, at the close of a recording and on power fail.
-
-When ``preempt`` is set for a die whose READ is running, the channel stops at the next codeword boundary and returns READ_PREEMPTED with the index of the first codeword not delivered. The engine sets ``preempt`` when a PROGRAM is waiting for a die that is reading, and later reissues the rest of the read.
+How the engine resolves program results from FAILC and FLUSH is given in Tag engine, section Program results and FAILC, and how ``preempt`` ends a read in Recorder specification, section Read preemption.
 
 Packed records
 ~~~~~~~~~~~~~~
@@ -482,7 +448,7 @@ The field positions are in ``rtl/include/robin_defs.vh``.
 ONFI channel
 ------------
 
-``onfi_channel #(CHANNEL)`` runs on ``clk_flash`` and ``rst_flash``. Besides the descriptor, event, preempt and slot-pool ports above, it has:
+``onfi_channel #(CHANNEL)`` runs on ``clk_flash`` and ``rst_flash``. Besides the descriptor, event and preempt ports above and the read ports of the slot pool, it has:
 
 .. list-table::
    :header-rows: 1
@@ -567,260 +533,14 @@ Index
 Playback and Ethernet
 ---------------------
 
-``playback`` runs in the core. It takes a request from the registers or from a control datagram (recording number, first frame, frame count), maps units through the index, keeps up to sixteen unit reads in flight, one on each die, through owner port 1, and hands each complete frame to ``eth_mac`` as a datagram request. It also taps every Nth frame of the framer's output for the monitor. ``eth_mac`` sends each 2,048-byte frame as two UDP datagrams and gives back ``tx_paused`` and control datagrams.
+The ports of ``playback`` and ``eth_mac`` are given in Ethernet playback, section Ports.
 
 Register bus
 ------------
 
-The core register bus carries one access at a time: ``reg_valid`` (one cycle), ``reg_write``, ``reg_addr[15:0]`` (byte address, 32-bit aligned), ``reg_wdata[31:0]``; every block answers with ``reg_ack`` (one cycle) and ``reg_rdata``. ``register_bus`` decodes bits [15:12]: 0 core, 1 flash, 2 eth_tx, 3 eth_rx. The mgmt block (4) is answered by the host port itself. Within the core space, bits [11:8] select the unit: 0 global, 1 ingest and framer, 2 striper, 3 tag engine, 4 index, 5 playback and monitor, 6 AES keys (write-only, reserved in the first release).
+The core register bus carries one access at a time on ``reg_valid`` (one cycle), ``reg_write``, ``reg_addr[15:0]`` (byte address, 32-bit aligned) and ``reg_wdata[31:0]``. Every block answers with ``reg_ack`` (one cycle) and ``reg_rdata``. ``register_bus`` splits the address space as Interface, section Register map, gives it, and the host port answers the mgmt block itself.
 
 Power fail
 ----------
 
-``power_fail`` takes ``power_fail_core`` (synchronized) and drives ``pf_stop`` (framer ``stop_request``, striper stops allocating), ``pf_quiesce`` (engine issues no new READ, PROGRAM or ERASE, flushes every die, ends reads and aborts erases), ``journal_request``, ``write_protect`` and ``pf_done``. It returns ``pf_state`` for the registers.
-
-Top-level ports
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Bank
-     - Meaning
-   * - ``clk_50m``
-     - in
-     - 1
-     - 0
-     - 50 MHz oscillator, mgmt clock and PLL reference
-   * - ``board_reset_n``
-     - in
-     - 1
-     - 0
-     - reset of the whole recorder from the management processor
-   * - ``qspi_sck``, ``qspi_cs_n``
-     - in
-     - 1
-     - 0
-     - host port clock and select
-   * - ``qspi_io``
-     - inout
-     - 4
-     - 0
-     - host port data
-   * - ``host_irq_n``
-     - out
-     - 1
-     - 0
-     - interrupt, active low
-   * - ``power_fail_n``
-     - in
-     - 1
-     - 0
-     - power-fail warning, active low
-   * - ``power_fail_done``
-     - out
-     - 1
-     - 0
-     - index written, flash protected
-   * - ``led``
-     - out
-     - 4
-     - 0
-     - status LEDs
-   * - ``lvds_clk``
-     - in
-     - 1
-     - 6
-     - forwarded clock, LVDS pair (P pin named)
-   * - ``lvds_data``
-     - in
-     - 4
-     - 6
-     - lanes, LVDS pairs
-   * - ``rgmii_rxc``, ``rgmii_rx_ctl``
-     - in
-     - 1
-     - 6
-     - RGMII receive
-   * - ``rgmii_rxd``
-     - in
-     - 4
-     - 6
-     - RGMII receive data
-   * - ``rgmii_txc``, ``rgmii_tx_ctl``
-     - out
-     - 1
-     - 6
-     - RGMII transmit
-   * - ``rgmii_txd``
-     - out
-     - 4
-     - 6
-     - RGMII transmit data
-   * - ``phy_mdc``, ``phy_reset_n``
-     - out
-     - 1
-     - 6
-     - PHY management
-   * - ``phy_mdio``
-     - inout
-     - 1
-     - 6
-     - PHY management data
-   * - ``nand_dq``
-     - inout
-     - 64
-     - 1, 2, 3, 7
-     - channel ``c`` on bits [8c+7:8c]
-   * - ``nand_cle``, ``nand_ale``, ``nand_we_n``, ``nand_re_n``, ``nand_wp_n``
-     - out
-     - 8
-     - 1, 2, 3, 7
-     - bit ``c`` for channel ``c``
-   * - ``nand_ce_n``
-     - out
-     - 16
-     - 1, 2, 3, 7
-     - bit ``2c + e`` for chip enable ``e`` of channel ``c``
-   * - ``nand_rb_n``
-     - in
-     - 8
-     - 1, 2, 3, 7
-     - bit ``c`` for channel ``c``
-
-Channels 0 and 1 are in bank 1, 2 and 3 in bank 2, 4 and 5 in bank 3, and 6 and 7 in bank 7.
-
-Host protocol
--------------
-
-The QSPI port runs in SPI mode 0 with every phase on all four lines, high nibble first, ``qspi_io[3]`` carrying the most significant bit of each nibble. SCK is at most 10 MHz because the mgmt clock samples it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Access
-     - Host sends
-     - Recorder returns
-   * - write
-     - ``02h``, address (16 bits), data (32 bits)
-     - nothing; the outcome is in the next status byte
-   * - read
-     - ``0Bh``, address (16 bits), six dummy clocks
-     - status byte, then data (32 bits)
-   * - status
-     - ``05h``, six dummy clocks
-     - status byte
-
-The write is issued when its last nibble has been sampled. The status byte has bit 0 set when the read data is valid, bit 1 set when the previous access was dropped, bit 2 set when the target domain is in reset, bit 3 set when an interrupt is pending, and bits 7:4 fixed at ``Ah``.
-
-Register map, first cut
------------------------
-
-Each unit owns its own block and documents its registers in the interface document. These addresses are fixed now because the testbench uses them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - ``0000h``
-     - ID
-     - RO
-     - ``52535352h`` ("RSSR")
-   * - ``0008h``
-     - CONTROL
-     - RW
-     - bit 0 record enable, bit 1 monitor enable, bit 2 playback enable
-   * - ``000Ch``
-     - STATUS
-     - RO
-     - bit 0 recording, bit 1 link locked, bit 2 media full, bit 3 power fail active, bit 4 command busy
-   * - ``0010h``
-     - COMMAND
-     - WO
-     - 1 format (marker scan, bad-block table, journal erase), 2 bulk erase, 3 load index, 4 write journal
-   * - ``0014h``
-     - COMMAND_RESULT
-     - RO
-     - bit 0 done, bit 1 failed, bits 15:8 last command
-   * - ``0018h``, ``001Ch``
-     - TIME_LOAD_HIGH, TIME_LOAD_LOW
-     - WO
-     - time base bits 47:32 and 31:0; writing the low word loads both
-   * - ``0020h``, ``0024h``
-     - TIME_NOW_HIGH, TIME_NOW_LOW
-     - RO
-     - time base; reading the high word latches the low word
-   * - ``0400h``
-     - NEXT_UNIT
-     - RO
-     - next unit to be allocated
-   * - ``0404h``
-     - NEXT_RECORDING
-     - RO
-     - number the next recording will get
-   * - ``0408h``
-     - RECORDING_SELECT
-     - RW
-     - recording table entry shown at ``0410h`` to ``041Ch``
-   * - ``0410h`` to ``041Ch``
-     - RECORDING_ENTRY
-     - RO
-     - number and flags, first unit, last unit, frame count
-   * - ``0500h``
-     - PLAYBACK_RECORDING
-     - RW
-     - recording number to play
-   * - ``0504h``
-     - PLAYBACK_FIRST_FRAME
-     - RW
-     - first frame
-   * - ``0508h``
-     - PLAYBACK_FRAME_COUNT
-     - RW
-     - frames to play, 0 for all
-   * - ``050Ch``
-     - PLAYBACK_CONTROL
-     - WO
-     - 1 start, 2 stop
-   * - ``0510h``
-     - PLAYBACK_STATUS
-     - RO
-     - bit 0 busy, bits 31:8 frames sent
-   * - ``0514h``
-     - MONITOR_DIVIDER
-     - RW
-     - monitor sends every Nth frame
-   * - ``2000h``, ``2004h``
-     - LOCAL_MAC_HIGH, LOCAL_MAC_LOW
-     - RW
-     - recorder MAC address bits 47:32, 31:0
-   * - ``2008h``
-     - LOCAL_IP
-     - RW
-     - recorder IPv4 address
-   * - ``200Ch``, ``2010h``
-     - DEST_MAC_HIGH, DEST_MAC_LOW
-     - RW
-     - ground station MAC address
-   * - ``2014h``
-     - DEST_IP
-     - RW
-     - ground station IPv4 address
-   * - ``2018h``
-     - PORTS
-     - RW
-     - bits 31:16 destination UDP port, bits 15:0 source and control UDP port
-   * - ``4000h``
-     - RESET_HOLD
-     - RW
-     - bit per domain held in reset: 0 word, 1 core, 2 flash, 3 eth_rx, 4 eth_tx
-   * - ``4004h``
-     - CLOCK_STATUS
-     - RO
-     - bit 0 PLL A locked, bit 1 PLL B locked, bit 2 forwarded clock present, bit 3 RXC present, bits 15:8 forwarded-clock loss count
+``power_fail`` takes ``power_fail_core`` (synchronized) and drives ``pf_stop`` (framer ``stop_request``, and the striper stops allocating), ``pf_quiesce`` (tag engine), ``journal_request`` (index), ``write_protect`` (every channel) and ``pf_done``. It returns ``journal_done`` from the index and gives ``pf_state`` to the registers. What each step does is given in Power fail, section Sequence.
