@@ -18,7 +18,7 @@ The unit boundaries, records and handshakes are fixed in Unit interfaces. What y
 Device budget
 -------------
 
-The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 Kbit each) and four PLLs. The recorder uses two PLLs and no multiplier. The table holds the estimates of the specification, and the EBR column splits them as the design does. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels together sit in the pool, and each channel keeps one EBR for its read buffer.
+The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 Kbit each) and four PLLs. The recorder uses two PLLs and no multiplier. The table holds the estimates of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -26,82 +26,67 @@ The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 K
    * - Unit
      - Count
      - LUTs
-     - EBR (estimate)
-     - EBR (design split)
+     - EBR
      - Clocks
    * - LVDS ingest, deskew, framing, time stamps
      - 1
      - 2,500
-     - 8
      - 8
      - word, core
    * - Elastic stream buffer and striper
      - 1
      - 1,500
      - 48
-     - 112
      - core, flash
    * - ONFI channel, page buffer, BCH encoder
      - 8
      - 20,800
      - 72
-     - 8
      - flash
    * - Tag engine and completion bitmap
      - 1
      - 4,500
-     - 8
      - 8
      - core, flash
    * - BCH decoder
      - 2
      - 9,000
      - 4
-     - 4
      - flash
    * - Recording index and bad-block table
      - 1
      - 1,800
-     - 6
      - 6
      - core
    * - Gigabit MAC, playback and monitor framing
      - 1
      - 3,000
      - 8
-     - 8
      - eth_rx, eth_tx, core
    * - Register bus, host port, power-fail sequencer
      - 1
      - 1,400
-     - 0
      - 0
      - mgmt, core
    * - First release
      -
      - 44,500 (53 %)
      - 154 (74 %)
-     - 154 (74 %)
      -
    * - AES-256-XTS engine (second release)
      - 1
      - 10,000
-     - 0
      - 0
      - core
    * - Second release
      -
      - 54,500 (65 %)
      - 154 (74 %)
-     - 154 (74 %)
      -
 
-These counts are estimates. A unit that needs more is built at its real size and the difference is recorded in its run record, and no unit is padded or cut to match the table. The recording index needs more EBR than its estimate because each of its tables has a second read port (see Recording index, section Resources and timing).
+These counts are estimates. A unit that needs more is built at its real size and the difference is recorded in its run record, and no unit is padded or cut to match the table. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels together sit in the pool, and each channel keeps one EBR for its read buffer.
 
-Latest measured whole design
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Run ``make resources`` to measure the design against this table. It synthesizes each row out of context with the same ``synth_ecp5 -nowidelut`` as the whole design, scales one ONFI channel by eight, and sets the whole design beside the sum of the rows and against the device. A CCU2C counts as two LUTs, because it fills both LUT4 of a slice. The measured figures are kept in the run records (Unit resources against the estimates, and the place and route records of the whole recorder) and in robin-ssr, section Status, not in this chapter.
+You measure the design against this table with ``make resources``. It synthesizes each row out of context with the same ``synth_ecp5 -nowidelut`` as the whole design, scales one ONFI channel by eight, and sets the whole design beside the sum of the rows and against the device. A CCU2C counts as two LUTs, because it fills both LUT4 of a slice. The measured resources and the timing of every place and route are kept in their run records and in robin-ssr, section Status.
 
 Clocks
 ------
@@ -169,15 +154,13 @@ The mgmt clock comes straight from the oscillator because the reset controller a
      - 625 MHz
      - CLKOP_DIV 5 (125 MHz)
 
-PLL A divides the 50 MHz reference by 5 and multiplies by 9 in the CLKOP feedback loop, so CLKOP runs at 90 MHz and the VCO at 8 × 90 = 720 MHz. CLKOS divides the same VCO by 9 for 80 MHz. PLL B makes 125 MHz from a 625 MHz VCO. Every CPHASE is its divider less one, so no output is shifted.
+Every CPHASE is its divider less one, so no output is shifted.
 
-The forwarded clock enters on a clock-capable pair and drives the edge clock through ECLKSYNCB. CLKDIVF divides the edge clock by 2 for the word clock, so IDDRX2F delivers four bits per lane per word cycle, 16 bits in all. The mgmt domain controls both primitives. It stops the edge clock with ECLKSYNCB STOP and holds CLKDIVF in reset while the forwarded clock is absent, and it restarts them in the order given in Host port and register bus, section Forwarded-clock monitor.
+IDDRX2F delivers four bits per lane in every word cycle. While the forwarded clock is absent, the mgmt domain stops the edge clock with ECLKSYNCB STOP and holds CLKDIVF in reset, and it restarts both in the order given in Host port and register bus, section Forwarded-clock monitor.
 
 The word clock is the only divided clock. Every word-domain register and the write side of the ingest FIFO take ``clk_word`` itself at their boundary, and only IDDRX2F sees both the bit and the word clock.
 
 Every pair of clocks is treated as asynchronous, core and flash included, although both come from PLL A.
-
-The whole-design timing of each place and route is in its run record under runs/, and the README gives the latest figures with the commit they come from.
 
 Pins and banks
 --------------
@@ -258,11 +241,11 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at mid-range taps. A new recording opens on the next stream start while CONTROL bit 0 is set.
    * - core
      - Framer, time base, striper, tag engine contexts and completion bitmap, index tables, playback, register bus and every core register, power-fail sequencer.
-     - No completion is reported for the operations that were outstanding, because their owners are reset too. Each channel drops its descriptors without events, lets the bus cycle in flight end, waits until each die's array is idle, sends FFh to both dies and refuses descriptors until both are ready. The slot pool, the ingest FIFO and the Ethernet FIFOs empty on both sides. A datagram in flight ends on the wire with a bad FCS.
-     - The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again. Core registers return to their reset values. Registers in the other domains keep theirs.
+     - No completion is reported for the operations that were outstanding, because their owners are reset too. Each channel drops its descriptors without events and resets both dies (ONFI channel, section Resets). The slot pool, the ingest FIFO and the Ethernet FIFOs empty on both sides. A datagram in flight ends on the wire with a bad FCS.
+     - The engine issues only RESETs and TRAINs until every die has completed its RESET and a drain of 91 µs has passed (Tag engine, section Resets). The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again. Core registers return to their reset values. Registers in the other domains keep theirs.
    * - flash
      - Channels, trained delay taps and phases, flash timing registers, decoders, read buffers and the flash side of the engine.
-     - The engine completes every operation outstanding on any channel with status ABORTED to its owner and frees its slot. The program in a die's cache chain is kept, and the FLUSH after the RESET completes it with its real result. The striper reports each aborted unit, and the index puts it in the gap list. Each channel waits until each die's array is idle before it sends FFh to both dies and takes a descriptor, so FFh never cuts short a program that has already returned its OP_DONE.
+     - The engine completes every operation outstanding on any channel with status ABORTED to its owner and frees its slot. The program in a die's cache chain is kept, and the FLUSH after the RESET completes it with its real result. The striper reports each aborted unit, and the index puts it in the gap list. Each channel waits until each die's array is idle before it sends FFh, so FFh never cuts short a program that has already returned its OP_DONE.
      - Every die is reset, and the engine trains it before any other descriptor, because the trained taps and phases are lost. Recording goes on with the next unit and the gap is recorded.
    * - eth_rx
      - Receive MAC, its counters and its copy of the addresses.
@@ -277,7 +260,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - Every other domain is reset too, because the reset controller requests all of them while it is in reset.
      - ``board_reset_n`` releases the mgmt domain, and each domain follows as its clock becomes good.
 
-The host port sees each domain's reset through a view that asserts with the request and releases three mgmt cycles after the domain's own reset has released. An access in the first cycles after a release is therefore either dropped with status bit 2 set or executed exactly once, never held and executed later. The core-only and flash-only aborts are described in section Scheduling and recovery rules below.
+A host access in the first cycles after a domain's release is either dropped with status bit 2 set or executed exactly once (Host port and register bus, section Dropped accesses).
 
 .. _spec-crossings:
 
@@ -404,12 +387,17 @@ nextpnr does not honour ``set_false_path`` and does not time paths between unrel
    * - core
      - flash
      - descriptors, one FIFO per channel
-     - ``async_fifo``
+     - ``async_fifo``, 64 bits by 4
      - 12.5 ns
    * - flash
      - core
-     - events, one FIFO per channel, and decoded read data
-     - ``async_fifo``
+     - events, one FIFO per channel
+     - ``async_fifo``, 32 bits by 4
+     - 12.5 ns
+   * - flash
+     - core
+     - decoded read data
+     - ``async_fifo``, 34 bits by 16
      - 12.5 ns
    * - core
      - flash
@@ -472,12 +460,10 @@ nextpnr does not honour ``set_false_path`` and does not time paths between unrel
      - two flip-flops in ``onfi_channel``
      - none (pin)
 
-The rows for descriptors, events, decoded data, ``preempt``, ``peer_reset`` and the engine's view of the flash reset belong to the tag engine. They are taken from its RTL, with descriptor and event FIFOs of four entries and a decoded-data FIFO of 16 entries of 34 bits.
-
 Data formats
 ------------
 
-The link, frame, codeword, page, stripe map, journal and datagram formats are defined in Data formats. The points that the reference model had to settle are listed there in section Decisions.
+The link, frame, codeword, page, stripe map, journal and datagram formats are defined in Data formats.
 
 NAND die
 --------
@@ -515,7 +501,7 @@ Power fail, clock loss and boot
 Power fail
 ~~~~~~~~~~
 
-When ``power_fail_n`` falls, the recorder stops taking data, issues no new program except the index's, lets the programs in flight finish, writes the journal page to both copies at once, drives every WP_N low and raises ``power_fail_done``. Under ``pf_quiesce`` the engine raises ``preempt`` for every die that is reading or erasing, so reads end at a codeword boundary and an ERASE already on the bus is aborted (see Tag engine, section Power fail). The sequence, its parameters and its worst-case timeline against the 10 ms of hold-up are derived in Power fail, sections Sequence and Timeline. The timeline assumes that the journal gets its two slots, one for each copy, at once. At power fail the striper fills the rest of its open unit with zeros and stops, so the unit's PROGRAM can finish and slots free within one unit transfer while dies 0 and 13 are still busy. The recording then ends at its last whole unit (see Recording index, section Closing on power fail). The engine flushes an index program as soon as its OP_DONE arrives with no program behind it, so the journal's result is known when its program ends and not at the idle flush.
+When ``power_fail_n`` falls, the recorder stops taking data, issues no new program except the index's, lets the programs in flight finish, writes the journal page to both copies at once, drives every WP_N low and raises ``power_fail_done``, all within the 10 ms of hold-up. The sequence and its worst-case timeline are derived in Power fail, sections Sequence and Timeline. The timeline assumes that the journal gets its two slots, one for each copy, at once. What the tag engine does meanwhile is given in Tag engine, section Power fail, and how the open recording ends in Recording index, section Closing on power fail.
 
 Clock loss
 ~~~~~~~~~~
@@ -527,16 +513,19 @@ The mgmt domain watches the word clock through its Gray count. It declares the f
 
 The second test catches a dropout that is too short for the first. A dropout of 0.99 µs is 149 bit-clock cycles, or 298 bits per lane, so the word boundary moves by two bits while the clock is back within 2 µs. It removes 74 word cycles, at least 37 of them from one window.
 
-On a loss the word domain is held in reset, and the core sees ``link_locked`` fall. The framer pads the open unit with fill frames, sets the last flag and closes the recording as closed by clock loss, and the index writes the journal. While the clock is lost, the mgmt domain keeps restarting ECLKSYNCB and CLKDIVF and counts the word cycles after each restart. Once four windows in a row are good (5.1 µs), it releases the word domain, and a new recording opens once the lanes are aligned. No other domain is reset.
+On a loss the word domain is held in reset, which closes the open recording as the word row of the reset table above describes. While the clock is lost, the mgmt domain keeps restarting ECLKSYNCB and CLKDIVF and counts the word cycles after each restart. Once four windows in a row are good (5.1 µs), it releases the word domain, and a new recording opens once the lanes are aligned. No other domain is reset.
 
-The ingest also checks the sync word at the start of every block of 1,024 link words. A block whose sync word is missing is dropped and the next frame carries the gap flag. A second miss in a row ends the lock, which closes the recording in the same way. This catches a slip of the word boundary that leaves the clock count within its window.
+The ingest also ends the lock after two missed sync words in a row (Ingest, framer and striper, section LVDS ingest). That closes the recording in the same way and catches a slip of the word boundary that leaves the clock count within its window.
+
+RXC monitor
+~~~~~~~~~~~
+
+The mgmt domain counts RXC through its Gray count. When the count has not moved for 50 mgmt cycles (1 µs), it asserts the eth_rx reset, so a register access to the eth_rx block is dropped at once instead of waiting on a clock that does not run. The reset is released as Host port and register bus, section Clocks and resets, gives.
 
 Boot
 ~~~~
 
-At power-up the device loads from address 0 of the configuration flash. ``ecppack --bootaddr`` only sets the address that the device loads from at its next reconfiguration, so it cannot by itself give a golden image with fallback, and neither image is packed with it. The configuration flash therefore uses the ECP5 dual-boot layout. The recorder image sits at address 0 and is rewritten by every update. The golden image sits at a fixed upper address that no update touches. The flow writes a jump to the golden image in the last page of the flash, where the configuration logic looks after a failed load. The addresses, the jump frame, the image builder and its test are given in Configuration flash and boot.
-
-The layout was to be taken from the ECP5 and ECP5-5G sysCONFIG Usage Guide. A search of the available reference material did not find the guide's dual-boot section, so no section of it is cited, and the layout is not yet checked against it. No device has booted the image.
+At power-up the device loads the recorder image from address 0 of the configuration flash, which every update rewrites. The golden image sits at a fixed upper address that no update touches, and the flow writes a jump to it in the last page of the flash, where the configuration logic looks after a failed load. ``ecppack --bootaddr`` only sets the address of the next reconfiguration, so it cannot give a golden image with fallback, and neither image is packed with it. The layout, the jump frame, the image builder and its test, and the points not yet checked are given in Configuration flash and boot.
 
 External interface timing
 -------------------------
@@ -564,7 +553,7 @@ External interface timing
 Scheduling and recovery rules
 -----------------------------
 
-The rules below are what the throughput figures and the design review rely on. The tag engine and the channels implement the first two, the index the third, the mgmt domain the fourth and sixth, and the engine and the channels the fifth.
+The throughput figures and the design review rely on the rules below, which the tag engine and the channels keep.
 
 Read admission
 ~~~~~~~~~~~~~~
@@ -586,25 +575,3 @@ Read preemption
 When ``preempt`` rises for a reading die, the channel stops the read at the next codeword boundary and returns READ_PREEMPTED with the first codeword not delivered, and the engine keeps the rest of the READ at the head of the die's queue. A read that waits for read buffer space, because its owner is not draining (for example during a long PAUSE from the ground station), ends at once, and so does a reissued read that has not yet captured a codeword. READ_PREEMPTED may therefore name the READ's own first codeword, and the READ then restarts unchanged. The delivered-codeword count survives every preemption, so the READ completes after exactly its original count.
 
 A FLUSH issued for a READ is preempted by the same rules. It only polls 78h, so the channel ends it between two polls and answers ABORTED, and the die is left as it was. The engine keeps the die's cache chain with its program result pending, as before the FLUSH, and the due PROGRAM runs next as a cache program whose OP_DONE carries that result. A FLUSH issued under ``pf_quiesce``, or one that ends the chain of an index program, is never preempted, and ``preempt`` stays low for a FLUSH while ``pf_quiesce`` is high.
-
-While ``pf_quiesce`` is high the engine issues no READ or ERASE, raises ``preempt`` for every die that is reading, and raises it for every die that is erasing, which the channel takes as an abort of the ERASE. A queued ERASE completes ABORTED without being issued, so the programs queued behind it, the index's journal page among them, can run. An owner must not program a block pair whose ERASE ended ABORTED, as after a flash reset.
-
-Bulk erase
-~~~~~~~~~~
-
-Bulk erase is an explicit host command (COMMAND 2) and never part of starting a recording. It is refused while a recording is open. A new recording starts at the next erased unit after the last one, and recording stops with media full when no erased unit is left.
-
-Short forwarded-clock dropout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A dropout that removes more than a few word cycles from a 1.28 µs window is a clock loss (see Clock loss above), even when the clock is back before the 2 µs stop test would fire. A shorter slip of the word boundary is caught by the sync-word check. Either way the open recording is closed and a new one opens after realignment.
-
-Aborts on a core-only or flash-only reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A reset of the core or the flash domain alone ends every outstanding operation on both sides, and every die is reset before it takes new work. On a flash reset the engine completes every busy operation with status ABORTED, except the program in each die's cache chain, which the FLUSH after the RESET completes. It empties the queues of every die, moves every die's epoch on and sends RESET and then TRAIN as the first two descriptors to each die. An owner must not build on an ERASE that a flash reset aborted. On a core reset the engine and every owner are reset together, so no completion is reported. Each channel drops its descriptors without events and resets both dies with FFh, and the engine issues only RESETs and TRAINs until every die has completed its RESET and a drain of 91 µs has passed, which clears codewords from before the reset out of the decoders. In both cases no status or event from before the reset can complete an operation issued after it. The details are in Tag engine, section Resets.
-
-RXC monitor
-~~~~~~~~~~~
-
-The mgmt domain counts RXC through its Gray count. When the count has not moved for 50 mgmt cycles (1 µs), it asserts the eth_rx reset, so a register access to the eth_rx block is dropped at once instead of waiting on a clock that does not run. The reset is released after RXC has run for 255 mgmt cycles (5.1 µs).
