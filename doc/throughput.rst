@@ -1,7 +1,7 @@
 Throughput and buffering
 ========================
 
-This chapter derives the rates, the bus load and the buffer sizes that the recorder is built to. Every figure rests on the assumed die timings of the Recorder specification, section NAND die, and on 32 KiB units of 64 codewords.
+The recorder's rates, bus load and buffer sizes rest on the assumed die timings of Recorder specification, section NAND die, and on 32 KiB units of 64 codewords.
 
 Stream rates
 ------------
@@ -33,7 +33,7 @@ The LVDS link carries 4 lanes × 300 Mb/s = 150 MB/s. Word 0 of every block of 1
      - 8 × 40 MB/s × 0.7
      - 224 MB/s
 
-The write figure is rounded up from the full 150 MB/s (150 × 2,048 / 2,016 × 551 / 512 = 164 MB/s), and the read figure counts the 40 MB/s of playback as sensor bytes. Counted as frame bytes, as the Ethernet playback chapter does, the reads are 43.0 MB/s. The load of 208 MB/s leaves 16 MB/s of the 224 MB/s.
+The write figure is rounded up from the full 150 MB/s (150 × 2,048 / 2,016 × 551 / 512 = 164 MB/s), and the read figure counts the 40 MB/s of playback as sensor bytes. The load of 208 MB/s leaves 16 MB/s of the 224 MB/s.
 
 The specification gives about 214 MB/s of writes and reads. It takes parity as a full eighth, so 150 × 9/8 = 168.75 MB/s of writes and 40 × 9/8 = 45 MB/s of reads. The recorder's parity is 39/512 = 7.6 % and its frame headers add 1.6 %, together 9.3 % instead of 12.5 %, which gives the lower figure. Both figures are under the external limit of 224 MB/s, which is kept.
 
@@ -79,7 +79,7 @@ A read runs only in a window of its die, and that is what keeps recording safe a
 - The array is idle at the latest ASSUMED_TPROG (2.6 ms) after the die's last program OP_DONE, because a cache program's OP_DONE comes when its program starts in the array. At typical tPROG it is idle ASSUMED_TPROG_TYPICAL (1.3 ms) after that OP_DONE.
 - Units arrive at most at the full link rate, so die ``d``'s next unit becomes due no earlier than ``k`` × 215 µs after the striper's last PROGRAM, where ``k`` is the distance from that unit's die to ``d`` in stripe order (1 to 16).
 
-A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes. The FLUSH that ends a die's cache chain for a read is issued ahead of the unit's due time at the typical end of the array program, A + 2.24 ms, as long as the read's start still comes before that due time. At typical tPROG it finds the array idle within a few polls. At a longer tPROG it polls until ARDY. A unit that becomes due meanwhile waits for it, late, only if the array program's predicted end (ASSUMED_TPROG) and the read's start come within the read slack and the budget allows. Otherwise ``preempt`` ends the FLUSH at once, without a result and without touching the die. Such a FLUSH therefore never holds the unit beyond the read slack. A read still waiting when its unit is due gets its FLUSH then, within the read slack and the late budget. Once running, a read is stopped at the first codeword boundary after the window closes, by ``preempt``, and resumed in a later window from the first codeword it did not deliver. A read therefore delays its die's next transfer by at most READ_SLACK plus one codeword. The limits that follow from this are:
+A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes, and ``preempt`` stops it at the first codeword boundary after the window closes (Recorder specification, sections Read admission and Read preemption). It resumes in a later window from the first codeword it did not deliver, so a read delays its die's next transfer by at most READ_SLACK plus one codeword. The FLUSH that ends the die's cache chain for a read goes at the typical end of the array program, A + 2.24 ms, and at typical tPROG it finds the array idle within a few polls. The windows are:
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ At maximum tPROG the late transfer ends by A + 0.70 + 0.015 + 0.94 = A + 1.66 ms
 
 Program data has priority on the bus. When one die of a channel has program data ready and the other is reading, the channel gives each codeword slot to the program, so a read never slows a transfer.
 
-A due unit whose die is still reading is late, and it stays late until its last codeword has left the pool. At most LATE_LIMIT units (4) may be late at once, and every journal slot lent to the index counts as one of them. When a striper PROGRAM arrives for a reading die and the budget is spent, or when an index or host PROGRAM arrives, ``preempt`` rises at once.
+A due unit whose die is still reading is late until its last codeword has left the pool, and at most LATE_LIMIT units (4), lent journal slots included, are late at once (Recorder specification, section Read admission, rule 5).
 
 Buffer pool
 -----------
@@ -114,14 +114,14 @@ Ordinary delays of a transfer are covered by the margin. These are status polls 
 BCH decoders
 ------------
 
-Each decoder is a three-stage pipeline. Its syndrome stage takes 4 bits per flash cycle and its Chien search 4 positions per cycle, so each needs 4,408 / 4 = 1,102 cycles per codeword and a few more to hand over (1,106 in all), and the error locator finishes within the same time. One decoder thus takes a codeword every 1,106 / 80 MHz = 13.8 µs, which is 512 bytes / 13.8 µs = 37 MB/s of data. The pair gives 74 MB/s against 40 MB/s of playback data, so it is busy 54 % of the time.
+A decoder takes a codeword about every 1,106 flash cycles (BCH encoder and decoder pool, section Cycle counts), which is 13.8 µs and 512 bytes / 13.8 µs = 37 MB/s of data. The pair gives 74 MB/s against 40 MB/s of playback data, so it is busy 54 % of the time.
 
 A codeword takes 551 × 25 ns = 13.8 µs on the bus, the same time as one decoder stage. Two channels reading at full bus speed therefore keep both decoders busy. The read of a third channel waits with its three-codeword read buffer full, and its bus goes to the programs of the other die.
 
 Playback rate
 -------------
 
-Playback keeps up to sixteen unit reads in flight, one on each die, each into a slot of one frame. It shows the engine for every die whether it can take that die's next codeword (``read_room``), and the engine issues no playback READ, and no FLUSH for one, while it cannot. At typical tPROG the FLUSH goes at the typical end of the die's array program, so a read starts at A + 2.24 ms with 1.20 ms before its unit is due and READ_SLACK after it. A unit read needs 64 × 13.8 µs = 0.89 ms on the bus and two page reads of 75 µs, 1.04 ms in all. The other die of the channel becomes due 1.72 ms after this one and transfers its unit until A + 2.66 ms, and program data takes every codeword slot, so the read runs from A + 2.66 ms and ends by the next A + 0.26 ms, within the read slack.
+Playback keeps up to sixteen unit reads in flight, one on each die, each into a slot of one frame. At typical tPROG the FLUSH goes at the typical end of the die's array program, so a read starts at A + 2.24 ms with 1.20 ms before its unit is due and READ_SLACK after it. A unit read needs 64 × 13.8 µs = 0.89 ms on the bus and two page reads of 75 µs, 1.04 ms in all. The other die of the channel becomes due 1.72 ms after this one and transfers its unit until A + 2.66 ms, and program data takes every codeword slot, so the read runs from A + 2.66 ms and ends by the next A + 0.26 ms, within the read slack.
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +136,4 @@ Playback keeps up to sixteen unit reads in flight, one on each die, each into a 
      - 35 codewords in every other round
      - the late budget, about 8.3 windows a round, and the slots, which are taken in turn
 
-At sustained maximum tPROG the FLUSH polls from A + 2.24 ms until the array program ends 0.10 ms after the unit is due, so a die reads only in the window after its unit is due and only in every other round. With a read waiting on every die, eight windows of 35 codewords a round would give 8 × 35 × 512 bytes / 3.44 ms = 41.7 MB/s of data, and LATE_LIMIT (4) allows about 4 × 3.44 / 1.66 = 8.3 late units a round, so neither limit is below 38 MB/s. Playback takes its slots in turn, however, so a unit whose die is behind (for example behind a journal page) holds every later slot until its own read ends, and the measured rate stays below the figure. Recording keeps its rate at every die timing, and playback is what slows. The measured rates are in the run record of the final full-rate runs, and the rate at maximum tPROG is an open item (Design review, DR-46).
-
-Ethernet link
--------------
-
-Each frame leaves as two datagrams of 12 + 1,024 bytes with UDP, IPv4 and Ethernet overhead. The wire cost per frame, the ceiling of 116.2 MB/s of frames and the load at 40 MB/s are derived in Ethernet playback, section Link budget.
+At sustained maximum tPROG the FLUSH polls from A + 2.24 ms until the array program ends 0.10 ms after the unit is due, so a die reads only in the window after its unit is due and only in every other round. With a read waiting on every die, eight windows of 35 codewords a round would give 8 × 35 × 512 bytes / 3.44 ms = 41.7 MB/s of data, and LATE_LIMIT (4) allows about 4 × 3.44 / 1.66 = 8.3 late units a round, so neither limit is below 38 MB/s. Playback takes its slots in turn, however, so a unit whose die is behind (for example behind a journal page) holds every later slot until its own read ends, and the rate falls below that figure (Design review, DR-46). Recording keeps its rate at every die timing, and playback is what slows. The Ethernet link's own ceiling is derived in Ethernet playback, section Link budget.
