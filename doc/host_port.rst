@@ -8,9 +8,7 @@ The command set, the status byte and the points at which a write or a read is is
 Accesses
 --------
 
-The port runs in SPI mode 0 at up to 10 MHz. Because the mgmt clock samples the pins, each output nibble follows the rising SCK edge by up to about 60 ns. The margins at the pins are derived in LVDS and QSPI timing budgets, section QSPI host port.
-
-A read must be answered by the sixth dummy clock, when the port latches the status byte. A unit that answers within about 20 cycles of its own clock fits that window at 10 MHz. A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit.
+Because the mgmt clock samples the pins, each output nibble follows the rising SCK edge by up to about 60 ns (LVDS and QSPI timing budgets, section QSPI host port). A unit that answers within about 20 cycles of its own clock meets the read deadline of Interface, section Host protocol, at 10 MHz. A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit.
 
 Dropped accesses
 ----------------
@@ -52,66 +50,12 @@ Note that a remote bridge that timed out stays busy until its access drains or i
 Register map
 ------------
 
-The global block (``0000h`` to ``00FFh``) is answered by the register bus. The mgmt block (``4000h`` to ``4FFFh``) is answered by the host port from the reset controller. An address in ``5000h`` to ``FFFFh`` reads as zero and ignores writes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - ``0000h``
-     - ID
-     - RO
-     - ``52535352h``
-   * - ``0008h``
-     - CONTROL
-     - RW
-     - bit 0 record enable, bit 1 monitor enable, bit 2 playback enable
-   * - ``000Ch``
-     - STATUS
-     - RO
-     - bit 0 recording, bit 1 link locked, bit 2 media full, bit 3 power fail active, bit 4 command busy
-   * - ``0010h``
-     - COMMAND
-     - WO
-     - command code, ignored while a command is busy
-   * - ``0014h``
-     - COMMAND_RESULT
-     - RO
-     - bit 0 done, bit 1 failed, bits 15:8 last command
-   * - ``0018h``, ``001Ch``
-     - TIME_LOAD_HIGH, TIME_LOAD_LOW
-     - WO
-     - time base bits 47:32 and 31:0, loaded when the low word is written
-   * - ``0020h``, ``0024h``
-     - TIME_NOW_HIGH, TIME_NOW_LOW
-     - RO
-     - time base, the low word latched when the high word is read
-   * - ``0028h``
-     - INTERRUPT_STATUS
-     - RW1C
-     - bit 0 command done, bits 7:1 from ``interrupt_sources``
-   * - ``002Ch``
-     - INTERRUPT_ENABLE
-     - RW
-     - one enable per status bit, all clear after reset
-   * - ``4000h``
-     - RESET_HOLD
-     - RW
-     - bit per domain held in reset: 0 word, 1 core, 2 flash, 3 eth_rx, 4 eth_tx
-   * - ``4004h``
-     - CLOCK_STATUS
-     - RO
-     - bit 0 PLL A locked, bit 1 PLL B locked, bit 2 forwarded clock present, bit 3 RXC present, bits 15:8 forwarded-clock loss count
-
-``host_irq_n`` is low while any bit is set in both INTERRUPT_STATUS and INTERRUPT_ENABLE.
+The register bus answers the global block itself (Interface, section Global), and the host port answers the mgmt block from the reset controller (Interface, section Clocks and resets). ``host_irq_n`` is low while any bit is set in both INTERRUPT_STATUS and INTERRUPT_ENABLE.
 
 Clocks and resets
 -----------------
 
-``board_reset_n`` resets the mgmt domain through ``sync_reset`` and, through it, every other domain. Each domain reset is requested from a mgmt register, asserted asynchronously in its domain and released by a ``sync_reset`` in that domain. A domain leaves reset when the condition below holds and its RESET_HOLD bit is clear.
+``board_reset_n`` resets the mgmt domain through ``sync_reset`` and, through it, every other domain. A domain leaves reset when the condition below holds and its RESET_HOLD bit is clear.
 
 .. list-table::
    :header-rows: 1
@@ -127,14 +71,14 @@ Clocks and resets
    * - word
      - the forwarded-clock monitor reports the clock present
 
-The RXC monitor stops and restarts the eth_rx domain as Recorder specification, section RXC monitor, states. At 10 Mb/s RXC still toggles every 400 ns, so a slow link is never taken for a stop.
+The RXC monitor asserts the eth_rx reset as Recorder specification, section RXC monitor, states. At 10 Mb/s RXC still toggles every 400 ns, so a slow link is never taken for a stop.
 
 Forwarded-clock monitor
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A 4-bit Gray counter runs on the word clock without a reset, and the mgmt domain samples it through one ``sync_bit`` per bit. The monitor declares the clock lost on the two tests of Recorder specification, section Clock loss. The window limit of 93 word cycles, against 96 in a good window, allows for a count that is wrong by one at each end of the window and about one more for 1 % of clock tolerance.
 
-On a loss the word domain is held in reset and the loss count (CLOCK_STATUS bits 15:8) increments. The controller then restarts the edge clock path in this order: ``eclk_stop`` (ECLKSYNCB STOP) and ``clkdiv_reset`` (CLKDIVF RST) are both asserted for 16 mgmt cycles, ``clkdiv_reset`` is released while ECLKSYNCB still holds the edge clock, and ``eclk_stop`` is released 16 cycles later so the divider starts in phase. The word domain is released after four good windows in a row. A short window during this check starts the sequence again without counting another loss.
+On a loss the word domain is held in reset and the loss count (CLOCK_STATUS bits 15:8) increments. The controller then restarts the edge clock path in this order: ``eclk_stop`` (ECLKSYNCB STOP) and ``clkdiv_reset`` (CLKDIVF RST) are both asserted for 16 mgmt cycles, ``clkdiv_reset`` is released while ECLKSYNCB still holds the edge clock, and ``eclk_stop`` is released 16 cycles later so the divider starts in phase. The word domain is released as Recorder specification, section Clock loss, gives, and a short window during that check starts the sequence again without counting another loss.
 
 Ports
 -----
