@@ -26,7 +26,7 @@ A request names a recording, a first frame and a frame count. ``playback`` asks 
 
 There are sixteen slots, each with a 2 KiB frame assembly buffer, and units take the slots in turn. A unit waits for its slot and for its die to have no other read of this port in flight, so every slot in flight reads a die of its own. Slots ``s`` and ``s + 8`` therefore share a tag, and a codeword or completion is matched to its slot by both its die and its tag. The codewords of a frame can arrive in any order. As soon as all four are in, the frame is queued for sending, and the slot takes the codewords of its next frame only after both datagrams have been read out. While a slot waits for that, ``rd_ready`` is low for codewords of its next frame. A PAUSE or a slow link therefore stops the read data at the owner port and never stops a die, because the tag engine and the channel preempt a read when a program is due.
 
-Because a held codeword stops the decoder stream of every owner, ``playback`` tells the engine which of its reads would be held (``read_room``). Bit ``d`` is low while the slot reading die ``d`` holds a whole frame that has not gone out, or while the link is paused, and high for a die that has no read of this port. Every header is checked in the cycle it arrives and taken at the earliest in the next, so the port holds each header for one cycle. The bit is registered one cycle behind the slot state, and a header that is held longer because its slot's frame is full shows in its die's bit from the third cycle of the hold. The engine can use it to issue no READ, and no FLUSH for one, on a die whose bit is low, so that a read does not take a window, or make a unit late, while its owner cannot take its data.
+Because a held codeword stops the decoder stream of every owner, ``playback`` tells the engine which of its reads would be held (``read_room``). Bit ``d`` is low while the slot reading die ``d`` holds a whole frame that has not gone out, or while the link is paused, and high for a die that has no read of this port. Every header is checked in the cycle it arrives and taken at the earliest in the next, so the port holds each header for one cycle. The bit is registered one cycle behind the slot state, and a header that is held longer because its slot's frame is full shows in its die's bit from the third cycle of the hold. The engine uses it as Recorder specification, section Read admission, rule 6, states.
 
 ``playback`` takes a completion only while no read data is offered and no codeword is in progress, and a completion retires its slot once every frame of the read has been sent. Frames that a failed or aborted read did not deliver are counted in ``LOST_FRAMES`` and the read in ``READ_FAILURES``. A codeword marked uncorrectable is sent as read, with bit 0 of byte 10 set in the datagram that holds it, and counted in ``UNCORRECTABLE``.
 
@@ -58,8 +58,6 @@ Each datagram takes 1,102 bytes of wire time: 8 bytes of preamble, 14 of Etherne
      - 43.0 MB/s, 34 % of the link
    * - Unit reads
      - 1,221 per second
-   * - Flash reads, parity included
-     - 43.0 MB/s
    * - Frame time on the wire
      - 17.6 µs
    * - ``LINK_RATE`` for this rate
@@ -67,7 +65,7 @@ Each datagram takes 1,102 bytes of wire time: 8 bytes of preamble, 14 of Etherne
    * - Monitor at N = 8 (74,330 live frames per second)
      - 9,291 frames per second, 20.5 MB/s on the wire
 
-The number of slots is set by sustained maximum tPROG. There a die reads at most every other stripe round, in a window of about 35 codewords, so a unit read needs two windows and takes about three rounds. With eight slots only the eight dies of the units in flight had a read waiting, and no read ran at all for more than half of the recording. Sixteen slots put a read on every die, so that each round's windows can be used. Because the slots are taken in turn, one slow read (for example on a die that a journal page has put behind) still holds back every unit after it. Throughput and buffering, section Playback rate, gives the rate at each die timing and what limits it.
+Playback has sixteen slots so that every die can have a read waiting. At sustained maximum tPROG a die reads at most every other stripe round, in a window of about 35 codewords, so a unit read needs two windows and takes about three rounds, and fewer slots would leave windows unused. Throughput and buffering, section Playback rate, gives the rate at each die timing and what limits it.
 
 The rate limiter is a token bucket that both sources share. Every core cycle adds ``LINK_RATE`` / 65,536 bytes of credit up to 4,408 bytes, and a frame may start when the credit is not negative, which takes 2,204 bytes. For a rate of R MB/s of frames, you write ``LINK_RATE`` = R × 10⁶ × 2,204 / 2,048 / (90 × 10⁶) × 65,536. A value of 0 turns the limiter off.
 
@@ -79,176 +77,12 @@ A PAUSE frame (MAC control opcode 0001h, to 01-80-C2-00-00-01 or to the recorder
 Resets
 ------
 
-Each domain of ``eth_mac`` has its own reset, and each has a register port of its own that answers in the first cycle after its reset ends. What the other domains see is given in Recorder specification, section Resets. Within the unit, a reset does the following.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset alone
-     - Effect
-   * - eth_tx
-     - The MAC drops words from the datagram FIFO until the next first word of a datagram. The transmit counters and any pause in progress are cleared.
-   * - eth_rx
-     - The frame being received is dropped, and every receive counter is cleared. After the line has gone idle, the MAC accepts only PAUSE frames until it has fetched the addresses again from the eth_tx side.
-   * - core
-     - ``playback`` and its slots restart idle, and the request in progress is lost. Read data and completions that arrive afterwards for a slot that is not in use are dropped.
+What the other domains see of each reset is given in Recorder specification, section Resets. Each domain of ``eth_mac`` has its own register port, which answers in the first cycle after its reset ends. After an eth_tx reset the MAC drops words from the datagram FIFO until the next first word of a datagram. After an eth_rx reset it waits for an idle line and then accepts only PAUSE frames until it has fetched the addresses again from the eth_tx side. After a core reset ``playback`` restarts idle with its request lost, and it drops read data and completions that arrive for a slot not in use.
 
 Registers
 ---------
 
-Playback and monitor registers sit in the core register space. Any address from ``0500h`` to ``05FFh`` that is not listed reads as zero.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - ``0500h``
-     - PLAYBACK_RECORDING
-     - RW
-     - bits 15:0 recording number
-   * - ``0504h``
-     - PLAYBACK_FIRST_FRAME
-     - RW
-     - first frame
-   * - ``0508h``
-     - PLAYBACK_FRAME_COUNT
-     - RW
-     - frames to play, 0 for all
-   * - ``050Ch``
-     - PLAYBACK_CONTROL
-     - WO
-     - 1 start, 2 stop
-   * - ``0510h``
-     - PLAYBACK_STATUS
-     - RO
-     - bit 0 busy, bit 1 recording not found, bit 2 end of media reached, bit 3 link paused, bits 31:8 frames sent
-   * - ``0514h``
-     - MONITOR_DIVIDER
-     - RW
-     - bits 15:0 N, 0 for no monitor
-   * - ``0518h``
-     - PLAYBACK_REQUEST
-     - RW
-     - bits 15:0 request number
-   * - ``051Ch``
-     - LINK_RATE
-     - RW
-     - bits 19:0 credit per core cycle in 1/65,536 bytes, 0 for no limit
-   * - ``0520h``
-     - UNCORRECTABLE
-     - RO
-     - uncorrectable codewords in this request
-   * - ``0524h``
-     - LOST_FRAMES
-     - RO
-     - frames that failed reads did not deliver in this request
-   * - ``0528h``
-     - SKIPPED_FRAMES
-     - RO
-     - frames of gap units in this request
-   * - ``052Ch``
-     - MONITOR_STATUS
-     - RO
-     - bits 15:0 monitor frames sent, bits 31:16 monitor frames dropped
-   * - ``0530h``
-     - READ_FAILURES
-     - RO
-     - completions other than OK in this request
-
-A start clears the frames-sent count and the four request counters. Playback also stops when ``CONTROL`` bit 2 is cleared, and it starts only while that bit is set.
-
-The transmit registers answer on the eth_tx register port.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - ``2000h``, ``2004h``
-     - LOCAL_MAC_HIGH, LOCAL_MAC_LOW
-     - RW
-     - recorder MAC address bits 47:32 and 31:0
-   * - ``2008h``
-     - LOCAL_IP
-     - RW
-     - recorder IPv4 address
-   * - ``200Ch``, ``2010h``
-     - DEST_MAC_HIGH, DEST_MAC_LOW
-     - RW
-     - ground station MAC address
-   * - ``2014h``
-     - DEST_IP
-     - RW
-     - ground station IPv4 address
-   * - ``2018h``
-     - PORTS
-     - RW
-     - bits 31:16 destination UDP port, bits 15:0 source and control UDP port
-   * - ``201Ch``
-     - PHY_CONTROL
-     - RW
-     - bit 0 holds the PHY in reset (``phy_reset_n`` low)
-   * - ``2020h``
-     - MDIO_COMMAND
-     - WO
-     - bit 26 read, bits 25:21 PHY address, bits 20:16 register, bits 15:0 write data; ignored while busy
-   * - ``2024h``
-     - MDIO_STATUS
-     - RO
-     - bit 31 busy, bits 15:0 data of the last read
-   * - ``2028h``
-     - TX_DATAGRAMS
-     - RO
-     - datagrams sent whole
-   * - ``202Ch``
-     - TX_ARP_REPLIES
-     - RO
-     - ARP replies sent
-   * - ``2030h``
-     - TX_ABORTS
-     - RO
-     - datagrams cut short by an underrun or a malformed word sequence
-   * - ``2034h``
-     - TX_STATUS
-     - RO
-     - bit 0 paused
-
-The registers from ``2000h`` to ``201Ch`` are zero after configuration and keep their values through a reset of the eth_tx domain. An MDIO transaction takes 64 MDC periods (32.8 µs), and you should poll ``MDIO_STATUS`` bit 31 before you read the data or start the next one.
-
-The receive counters answer on the eth_rx register port. They count up from zero after a reset of the eth_rx domain and ignore writes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Meaning
-   * - ``3000h``
-     - RX_FRAMES
-     - frames with a good FCS and at least 64 bytes
-   * - ``3004h``
-     - RX_FCS_ERRORS
-     - frames with a bad FCS, a receive error or fewer than 64 bytes
-   * - ``3008h``
-     - RX_CONTROL_DATAGRAMS
-     - control datagrams passed to ``playback``
-   * - ``300Ch``
-     - RX_ARP_REQUESTS
-     - ARP requests for the recorder's address that were answered
-   * - ``3010h``
-     - RX_PAUSE_FRAMES
-     - PAUSE frames obeyed
-   * - ``3014h``
-     - RX_DROPPED
-     - good frames dropped, including any that arrived while the queue for the same action was full
-   * - ``3018h``
-     - RX_STATUS
-     - bit 0 addresses received from the eth_tx side
+The registers are given in Interface, sections Playback and monitor, Ethernet transmit and Ethernet receive. TX_ABORTS counts datagrams cut short by an underrun or by a malformed word sequence. RX_DROPPED also counts good frames that arrived while the queue for the same action was full. An MDIO transaction takes 64 MDC periods (32.8 µs), and you should poll MDIO_STATUS bit 31 before you read the data or start the next one.
 
 Ports
 -----
@@ -354,52 +188,13 @@ Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playb
      - 4 × 34
      - LUT RAM
    * - clock crossing FIFOs
-     - as under Clock crossings
+     - as in Recorder specification, section Clock crossings
      - LUT RAM
    * - transmit header
      - 42 bytes
      - shift register, loaded when a frame starts
 
 The rest of the slot state, the counters, the address registers and the received header fields are flip-flops, because many of them are compared or updated in the same cycle.
-
-Clock crossings
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Crossing
-     - From
-     - To
-     - Kind
-   * - datagram words
-     - core
-     - eth_tx
-     - ``async_fifo``, 34 bits, 16 entries
-   * - ARP requests
-     - eth_rx
-     - eth_tx
-     - ``async_fifo``, 80 bits, 4 entries
-   * - PAUSE times
-     - eth_rx
-     - eth_tx
-     - ``async_fifo``, 16 bits, 4 entries
-   * - control datagrams
-     - eth_rx
-     - core
-     - ``async_fifo``, 104 bits, 4 entries
-   * - addresses and control port
-     - eth_tx
-     - eth_rx
-     - ``handshake_bridge`` answer, 96 bits, fetched again continuously
-   * - PAUSE hold
-     - eth_tx
-     - core
-     - ``sync_bit``
-   * - MDIO input
-     - pad
-     - eth_tx
-     - ``sync_bit``
 
 Limits
 ------
