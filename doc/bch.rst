@@ -59,7 +59,7 @@ The status and corrected count in the header follow the decoder steps of Referen
 Cycle counts
 ~~~~~~~~~~~~
 
-The stages take the cycle counts below for one codeword with no stall on the output, as the unit testbench shows them.
+The stages take these cycle counts for one codeword when the output does not stall.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +86,6 @@ Decoder pool
 ------------
 
 ``bch_decoder_pool`` has the ports listed in the Unit interfaces chapter, section BCH decoder pool, on ``clk_flash`` and ``rst_flash``. A decoder whose syndrome stage is free is granted the next channel, in round-robin order, that presents the first byte of a codeword. The grant holds until the byte marked last has been taken. Codewords leave the pool in the order in which they were granted, so the codewords of one channel stay in order. While ``rst_flash`` is high, ``cw_ready`` and ``dec_valid`` are low. A reset drops every codeword in the pool, and a channel must then send its current codeword again from the first byte.
-
-Resources and timing
---------------------
-
-The area and out-of-context timing of the encoder, the locator, one decoder and the pool are kept in the run record BCH encoder and decoder timed on their own.
 
 Verification
 ------------
