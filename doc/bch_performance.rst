@@ -1,7 +1,7 @@
 BCH performance
 ===============
 
-Every 512-byte sector is stored as one 4,408-bit codeword that corrects up to 24 bit errors. A codeword fails when it holds more than 24 errors, and the decoder then reports it uncorrectable and returns the data as read. With independent bit errors at raw bit-error rate p, the codeword failure rate is the binomial tail
+A codeword of 4,408 bits (Data formats, section Codeword) fails when it holds more than 24 bit errors. With independent bit errors at raw bit-error rate p, the codeword failure rate is the binomial tail
 
 .. math::
 
