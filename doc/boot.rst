@@ -30,7 +30,7 @@ The flow assumes a flash of 16 MiB (128 Mbit) with 64 KiB erase sectors and 256-
 
 The golden image and the jump lie in the upper half of the flash. You can therefore lock them with the flash's block-protect bits, which on the usual parts protect a power-of-two fraction from the top, and leave the recorder region writable.
 
-An uncompressed LFE5U-85F bitstream carries 13,294 frames of 145 bytes (142 data bytes, a CRC and one dummy byte), which is 1,927,630 bytes. Initial contents for all 208 block RAMs add at most 208 × 2,318 bytes, so the largest uncompressed bitstream is about 2.41 MB. That is 29 % of the recorder region and 29 % of the golden region, so both images fit uncompressed.
+An uncompressed LFE5U-85F bitstream carries 13,294 frames of 145 bytes (142 data bytes, a CRC and one dummy byte), which is 1,927,630 bytes. Initial contents for all 208 block RAMs add at most 208 × 2,318 bytes, so the largest uncompressed bitstream is about 2.41 MB. That is 29 % of either region, so both images fit uncompressed.
 
 Jump frame
 ----------
@@ -171,7 +171,7 @@ The test also requires ``flow/flash_image.py`` to refuse the multi-boot golden b
 Sources and open points
 -----------------------
 
-As Recorder specification, section Boot, notes, the layout is not checked against the ECP5 and ECP5-5G sysCONFIG Usage Guide, whose dual-boot section was not found. The facts above come from these sources instead:
+The layout is not checked against the ECP5 and ECP5-5G sysCONFIG Usage Guide, because its dual-boot section was not found in the available material. The facts above come from these sources instead:
 
 - LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature (Lattice technical note), Introduction: the golden pattern is placed in sectors that the flash can lock. Its ECP5 layout sections were not available.
 - Lattice knowledge-base answer "ECP3: Is there a way to actively select the configuration bitstream the LatticeECP3 loads from the attached SPI memory?": a JUMP instruction is placed at ``FFFF00h``. This is stated for the LatticeECP3.
