@@ -121,7 +121,7 @@ The budget at 10 MHz:
 
 The IO hold margin shrinks as the duty cycle moves away from 50 %, so you must keep each SCK phase at 45 ns or more at 10 MHz, or lower SCK.
 
-A read is issued when its last address nibble is taken, and the port latches the status byte on the sixth dummy clock, so the access has six SCK periods for its round trip. One mgmt cycle goes to registering the request and one to capturing the answer, which leaves 600 − 40 = 560 ns at 10 MHz. The two-flop synchronizers delay the issue and the latch by the same amount, so they cost nothing here. The host drives IO only up to the last address nibble, so the five dummy clocks before the port drives IO are the turnaround. What a read that misses the window returns is given in Host port and register bus, section Accesses.
+A read has six SCK periods for its round trip, from its last address nibble to the sixth dummy clock (Interface, section Host protocol). One mgmt cycle goes to registering the request and one to capturing the answer, which leaves 600 − 40 = 560 ns at 10 MHz. The two-flop synchronizers delay the issue and the latch by the same amount, so they cost nothing here. The host drives IO only up to the last address nibble, so the five dummy clocks before the port drives IO are the turnaround. What a read that misses the window returns is given in Host port and register bus, section Accesses.
 
 What is not covered
 -------------------
