@@ -123,43 +123,7 @@ Recording path
 LVDS ingest
 ~~~~~~~~~~~
 
-``lvds_ingest`` takes the four lane pads, ``clk_bit`` (ECLK), ``clk_word`` (SCLK) and ``rst_word``, and writes aligned link data into its ingest FIFO. Its core side is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Meaning
-   * - ``clk_core``, ``rst_core``
-     - in
-     - 1
-     - read side of the ingest FIFO
-   * - ``stream_valid``, ``stream_ready``
-     - out, in
-     - 1
-     - stream handshake
-   * - ``stream_data``
-     - out
-     - 32
-     - four stream bytes
-   * - ``stream_start``
-     - out
-     - 1
-     - first word after a (re)alignment
-   * - ``link_locked``
-     - out
-     - 1
-     - lanes aligned, synchronized to core
-   * - ``lock_lost``
-     - out
-     - 1
-     - one-cycle core pulse when lock is lost without a clock stop
-   * - ``status``
-     - out
-     - 32
-     - delay taps, slips, lane offsets, sync errors, for the registers
+``lvds_ingest`` takes the four lane pads, ``clk_bit`` (ECLK), ``clk_word`` (SCLK) and ``rst_word``, and writes aligned link data into its ingest FIFO. Its core-side ports are given in Ingest, framer and striper, section Core-side ports.
 
 Framer
 ~~~~~~
