@@ -50,7 +50,7 @@ Assumed figures
 Write cycles
 ------------
 
-A write cycle is one flash cycle with WE_N low and one with WE_N high. The die latches DQ, CLE and ALE on the rising edge of WE_N. Skew and DCD are taken from each setup and hold figure.
+The die latches DQ, CLE and ALE on the rising edge of WE_N. Skew and DCD are taken from each setup and hold figure.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ A delay of d moves the effective sample point d earlier. The DELAYF covers 3.175
 
 Training sweeps all 128 taps and scores all eight phases on each signature read. It places every passing sample on one time axis, counting 250 taps to a phase at the nominal step, and takes the earliest and latest passing times as the window. It then picks the reachable sample point nearest the window's centre, so a window whose centre falls in a gap is served by the nearer band edge. At least ``cfg_train_min`` taps of window must pass, or the training fails and the die keeps its old setting. If the real step differs from 25 ps by 20 %, the estimate of the centre moves by at most 20 % of the 3.175 ns band, about 0.6 ns.
 
-The drift allowance assumes that each die is retrained before its window moves by 0.5 ns. One training takes about 45 µs of bus time in simulation, so retraining every die once a second costs less than 0.01 % of the bus.
+The drift allowance assumes that each die is retrained before its window moves by 0.5 ns. One training takes about 45 µs of bus time in simulation, so retraining every die once a second costs less than 0.01 % of the bus. The RTL trains a die only after each RESET, so that periodic retraining is not built and the drift allowance does not yet hold over a long recording (Design review, DR-27).
 
 Status and marker reads
 -----------------------
