@@ -507,4 +507,4 @@ The core register bus carries one access at a time on ``reg_valid`` (one cycle),
 Power fail
 ----------
 
-``power_fail`` takes ``power_fail_core`` (synchronized) and drives ``pf_stop`` (framer ``stop_request``, and the striper stops allocating), ``pf_quiesce`` (tag engine), ``journal_request`` (index), ``write_protect`` (every channel) and ``pf_done``. It returns ``journal_done`` from the index and gives ``pf_state`` to the registers. What each step does is given in Power fail, section Sequence.
+``power_fail`` takes ``power_fail_core`` (synchronized) and drives ``pf_stop`` (framer ``stop_request``, and the striper stops allocating), ``pf_quiesce`` (tag engine), ``journal_request`` (index), ``write_protect`` (every channel) and ``pf_done``. It also takes ``journal_done`` from the index and gives ``pf_state`` to the registers. What each step does is given in Power fail, section Sequence.
