@@ -16,8 +16,9 @@ module reset_copies #(
     genvar copy;
     generate
         for (copy = 0; copy < COPIES; copy = copy + 1) begin : tree
-            (* keep *) reg hold;
+            reg hold;
 
+            (* keep *)
             always @(posedge clk or posedge reset_in)
                 if (reset_in)
                     hold <= 1'b1;

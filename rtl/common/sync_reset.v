@@ -11,6 +11,10 @@ module sync_reset (
     reg reset_meta;
     reg reset_hold;
 
+    // Keep every synchronizer its own
+    // Without keep, yosys merges the synchronizers of FIFOs that share their
+    // resets, and one flip-flop then resets FIFOs across the device.
+    (* keep *)
     always @(posedge clk or posedge reset_in) begin
         if (reset_in) begin
             reset_meta <= 1'b1;
