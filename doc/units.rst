@@ -19,7 +19,7 @@ Clock and reset names
 
 Each domain of Recorder specification, section Clocks, has a clock ``clk_<domain>`` and a reset ``rst_<domain>``, for example ``clk_eth_rx`` and ``rst_eth_rx``. The bit domain has no reset.
 
-``robin_top`` gives every unit on the core and flash clocks its own copy of ``rst_core`` and ``rst_flash``. Each copy is a flip-flop set asynchronously by the synchronizer's output and cleared on the next edge, so a unit enters reset with the domain and leaves it one cycle after the synchronizer releases, on the same edge as every other unit of its domain. The host port's view of the core and flash resets follows the synchronizers, so it still releases after every copy.
+``robin_top`` gives every unit on the core and flash clocks its own copy of ``rst_core`` and ``rst_flash``, and the register bus and the MAC their own copies of ``rst_eth_tx`` and ``rst_eth_rx`` (``reset_copies``). Each copy is a flip-flop set asynchronously by the synchronizer's output and cleared on the next edge, so a unit enters reset with the domain and leaves it one cycle after the synchronizer releases, on the same edge as every other unit of its domain. The host port's view of the core and flash resets follows the synchronizers, so it still releases after every copy.
 
 Module map
 ----------
@@ -176,7 +176,7 @@ Five streams pass through a ``skid_buffer`` in ``robin_top``, so that neither th
      - Payload
    * - ``frame_slice``
      - ``framer``
-     - ``striper`` and the playback's monitor tap
+     - ``striper``
      - ``frame_data``, ``frame_first``, ``frame_last``
    * - ``playback_submission_slice``
      - ``playback``
@@ -194,6 +194,8 @@ Five streams pass through a ``skid_buffer`` in ``robin_top``, so that neither th
      - ``playback``
      - ``recording_index``
      - ``map_unit``
+
+The playback's monitor sees the words that the striper takes one cycle late, from registers in ``robin_top``, so the striper's ready reaches no logic of the playback. The MAC registers the address, data and strobe of both of its register ports in its own clock before decoding them, so each access is acknowledged one cycle later than the MAC alone would.
 
 ``skid_buffer #(WIDTH)`` has ``clk``, ``reset``, ``in_valid``, ``in_ready``, ``in_data`` and ``out_valid``, ``out_ready``, ``out_data``. Its ready and its valid each come from a flip-flop, gated low while ``reset`` is asserted. Because the engine counts a codeword as delivered when the slice takes it, a completion can reach the playback while the last words of the read are still in the read slice. The playback holds ``cpl_ready`` low during a codeword and while read data waits, so it still sees the read data first.
 
