@@ -13,12 +13,12 @@ Data moves through the units in this order:
 6. ``playback`` reads units for the ground station and ``eth_mac`` sends each frame as two UDP datagrams.
 7. ``host_port`` and ``register_bus`` carry register accesses, ``clock_reset`` owns every reset, and ``power_fail`` closes down the flash when the supply fails.
 
-The unit boundaries, records and handshakes are fixed in Unit interfaces. What you see at the ports and registers is specified in Interface. Throughput and buffer sizes are derived in Throughput and buffering.
+The unit boundaries and records are fixed in Unit interfaces, the formats on the link, the flash and the Ethernet port in Data formats, and what you see at the ports and registers in Interface. Throughput and buffer sizes are derived in Throughput and buffering.
 
 Device budget
 -------------
 
-The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 Kbit each) and four PLLs. The recorder uses two PLLs and no multiplier. The table holds the estimates of the specification.
+The LFE5U-85F has 83,640 LUT4, 208 DP16KD block RAMs (EBR) and four PLLs. The recorder uses two PLLs and no multiplier. The table holds the estimates of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +84,9 @@ The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 K
      - 154 (74 %)
      -
 
-These counts are estimates. A unit that needs more is built at its real size and the difference is recorded in its run record, and no unit is padded or cut to match the table. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels together sit in the pool, and each channel keeps one EBR for its read buffer.
+A unit that needs more than its estimate is built at its real size, and no unit is padded or cut to match the table. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels sit in the pool, and each channel keeps one EBR for its read buffer.
 
-You measure the design against this table with ``make resources``. It synthesizes each row out of context with the same ``synth_ecp5 -nowidelut`` as the whole design, scales one ONFI channel by eight, and sets the whole design beside the sum of the rows and against the device. A CCU2C counts as two LUTs, because it fills both LUT4 of a slice. The measured resources and the timing of every place and route are kept in their run records and in robin-ssr, section Status.
+``make resources`` synthesizes each row out of context with the same ``synth_ecp5 -nowidelut`` as the whole design, scales one ONFI channel by eight, and sets the whole design beside the sum of the rows. A CCU2C counts as two LUTs, because it fills both LUT4 of a slice. The measured figures are in the run records and in robin-ssr, section Status.
 
 Clocks
 ------
@@ -105,15 +105,15 @@ Clocks
    * - word (``clk_word``)
      - 75 MHz
      - CLKDIVF dividing the bit clock by 2
-     - lane capture, delay training, bit slip, lane alignment, ingest FIFO write side
+     - lane capture and alignment, ingest FIFO write side
    * - core (``clk_core``)
      - 90 MHz
      - PLL A, CLKOP
-     - framer, time base, striper, slot pool write side, tag engine, index, playback, register bus, power fail
+     - framer, striper, slot pool write side, tag engine, index, playback, register bus, power fail
    * - flash (``clk_flash``)
      - 80 MHz
      - PLL A, CLKOS
-     - ONFI channels, BCH encoders and decoders, slot pool read side
+     - ONFI channels, BCH, slot pool read side
    * - eth_rx (``clk_eth_rx``)
      - 125 MHz
      - PHY RXC on the bank 6 pin PCLKT6_1
@@ -124,7 +124,7 @@ Clocks
      - MAC transmit, RGMII transmit, MDIO
    * - mgmt (``clk_mgmt``)
      - 50 MHz
-     - oscillator on ULC_GPLL1T_IN (pin A6, bank 0), also the reference of both PLLs
+     - oscillator on pin A6 (ULC_GPLL1T_IN), reference of both PLLs
      - QSPI host port, reset controller, clock monitors
 
 The mgmt clock comes straight from the oscillator because the reset controller and the clock monitors must run before either PLL locks.
@@ -156,24 +156,22 @@ The mgmt clock comes straight from the oscillator because the reset controller a
 
 Every CPHASE is its divider less one, so no output is shifted.
 
-IDDRX2F delivers four bits per lane in every word cycle. While the forwarded clock is absent, the mgmt domain stops the edge clock with ECLKSYNCB STOP and holds CLKDIVF in reset, and it restarts both in the order given in Host port and register bus, section Forwarded-clock monitor.
-
-The word clock is the only divided clock. Every word-domain register and the write side of the ingest FIFO take ``clk_word`` itself at their boundary, and only IDDRX2F sees both the bit and the word clock.
+IDDRX2F delivers four bits per lane in every word cycle. The word clock is the only divided clock. Every word-domain register and the write side of the ingest FIFO take ``clk_word`` itself at their boundary, and only IDDRX2F sees both the bit and the word clock.
 
 Every pair of clocks is treated as asynchronous, core and flash included, although both come from PLL A.
 
 Pins and banks
 --------------
 
-The board fixes the banks. The flash channels run at the flash I/O voltage of 1.8 V, so they share no bank with the LVDS lanes on the left side or with the 3.3 V management pins. You can check the rules below against the generated table.
+The flash channels run at 1.8 V, so they share no bank with the LVDS lanes on the left side or with the 3.3 V management pins.
 
-- Bank 0 (top left, 3.3 V) holds the oscillator, the QSPI port, the interrupt, the power-fail input and output, the board reset and the status LEDs.
-- Banks 1, 2, 3 and 7 (1.8 V) hold two flash channels each, channels 0 and 1 in bank 1, 2 and 3 in bank 2, 4 and 5 in bank 3, and 6 and 7 in bank 7.
+- Bank 0 (3.3 V) holds the oscillator, the QSPI port, the interrupt, the power-fail input and output, the board reset and the status LEDs.
+- Banks 1, 2, 3 and 7 (1.8 V) hold channels 0 and 1, 2 and 3, 4 and 5, and 6 and 7.
 - Every channel keeps its 16 pins in one bank: DQ[7:0], CLE, ALE, WE_N, RE_N, WP_N, CE_N[1:0] and one RB_N wired-OR between its two dies.
 - Bank 6 (left lower, 2.5 V) holds the forwarded clock and the four lanes as LVDS pairs with 100 Ω termination, the RGMII port with RXC on a PCLK pin, MDC, MDIO and the PHY reset.
 - Bank 8 holds the configuration flash and nothing else.
 
-The design has 163 single-pin ports on 168 of the package's 205 user pins, because the forwarded clock and the four lanes each take the complement pin of their pair. The flash takes 128 pins, LVDS 10, Ethernet and its management 15 (12 RGMII, MDC, MDIO and the PHY reset) and bank 0 another 15. The specification's count of 14 for Ethernet leaves out the PHY reset.
+The design uses 168 of the package's 205 user pins: 128 for the flash, 10 for LVDS, 15 for Ethernet (12 RGMII, MDC, MDIO and the PHY reset) and 15 in bank 0. The specification's count of 14 for Ethernet leaves out the PHY reset.
 
 .. list-table:: Pins by bank
    :header-rows: 1
@@ -215,18 +213,18 @@ The design has 163 single-pin ports on 168 of the package's 205 user pins, becau
      - 168
      - 205
 
-The flash banks have four spare pins among them, so no flash signal can be added without moving a channel. The pinout is frozen at the first release, and the second release moves no pin and no channel.
+The flash banks have four spare pins among them, so no flash signal can be added without moving a channel. The pinout is frozen at the first release.
 
-The table below is generated by ``flow/pinplan.py`` from the Trellis database and is not edited by hand. ``make pinplan`` regenerates it together with ``constraints/robin_top.lpf``, and the generator stops with an error if a pin is used twice, a port lands outside its bank or a channel spans two banks.
+The table below is generated by ``flow/pinplan.py`` from the Trellis database. ``make pinplan`` regenerates it together with ``constraints/robin_top.lpf``, and the generator stops with an error if a pin is used twice, a port lands outside its bank or a channel spans two banks.
 
 .. include:: generated/pinout.rst
 
 Resets
 ------
 
-Each domain has its own active-high reset, asserted asynchronously and released by a ``sync_reset`` in its own clock. The reset controller in the mgmt domain requests each one. A domain leaves reset when its clock source is good and its RESET_HOLD bit is clear (see Host port and register bus, section Clocks and resets).
+Each domain has its own active-high reset, asserted asynchronously and released by a ``sync_reset`` in its own clock. The reset controller in the mgmt domain releases a domain when its clock source is good and its RESET_HOLD bit is clear (Host port and register bus, section Clocks and resets).
 
-No port accepts a transfer while the logic behind it is in reset. Every ``*_ready`` and ``*_valid`` of a unit in reset is held low, and the host port drops a register access to a domain in reset. Every dual-clock FIFO, every bridge and the slot pool have a two-sided reset. A reset of either side holds the write side not ready and the read side not valid until both sides are out of reset, and both sides then restart from empty. A reset of one side alone never leaves the other side with a stale pointer.
+No port accepts a transfer while the logic behind it is in reset. Every ``*_ready`` and ``*_valid`` of a unit in reset is held low, and the host port drops a register access to a domain in reset. Every dual-clock FIFO, every bridge and the slot pool have a two-sided reset. A reset of either side holds the write side not ready and the read side not valid until both sides are out of reset, and both sides then restart from empty.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -236,31 +234,31 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - What the other domains see
      - How it recovers
    * - bit and word
-     - Lane training, bit slip, lane alignment and the write side of the ingest FIFO. The bit domain has no reset of its own. The mgmt domain stops ECLKSYNCB and holds CLKDIVF in reset whenever the word reset comes from a lost clock.
-     - The ingest FIFO empties on both sides and its unread words are lost. ``link_locked`` falls in the core, and the framer pads the open unit with fill frames and closes the recording as closed by clock loss. The index writes the journal.
+     - Lane training, bit slip, lane alignment and the write side of the ingest FIFO. The bit domain has no reset of its own, and after a lost clock ECLKSYNCB and CLKDIVF are held as well.
+     - The ingest FIFO empties on both sides and its unread words are lost. ``link_locked`` falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
      - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at mid-range taps. A new recording opens on the next stream start while CONTROL bit 0 is set.
    * - core
-     - Framer, time base, striper, tag engine contexts and completion bitmap, index tables, playback, register bus and every core register, power-fail sequencer.
+     - Every core unit and core register.
      - No completion is reported for the operations that were outstanding, because their owners are reset too. Each channel drops its descriptors without events and resets both dies (ONFI channel, section Resets). The slot pool, the ingest FIFO and the Ethernet FIFOs empty on both sides. A datagram in flight ends on the wire with a bad FCS.
-     - The engine issues only RESETs and TRAINs until every die has completed its RESET and a drain of 91 µs has passed (Tag engine, section Resets). The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again. Core registers return to their reset values. Registers in the other domains keep theirs.
+     - The engine resets and trains every die before other work (Tag engine, section Core reset). The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again. Registers in the other domains keep their values.
    * - flash
-     - Channels, trained delay taps and phases, flash timing registers, decoders, read buffers and the flash side of the engine.
-     - The engine completes every operation outstanding on any channel with status ABORTED to its owner and frees its slot. The program in a die's cache chain is kept, and the FLUSH after the RESET completes it with its real result. The striper reports each aborted unit, and the index puts it in the gap list. Each channel waits until each die's array is idle before it sends FFh, so FFh never cuts short a program that has already returned its OP_DONE.
-     - Every die is reset, and the engine trains it before any other descriptor, because the trained taps and phases are lost. Recording goes on with the next unit and the gap is recorded.
+     - Channels with their trained taps and phases, flash timing registers, decoders and the flash side of the engine.
+     - The engine completes every outstanding operation with status ABORTED, except the program in a die's cache chain (Tag engine, section Flash reset). The striper reports each aborted unit, and the index puts it in the gap list.
+     - Every die is reset and trained again, because the trained taps and phases are lost. Recording goes on with the next unit and the gap is recorded.
    * - eth_rx
      - Receive MAC, its counters and its copy of the addresses.
-     - The message and command FIFOs empty. PAUSE, ARP and control datagrams are not seen during the reset. Transmission goes on.
-     - The MAC waits for an idle line, fetches the addresses again from the eth_tx side and then accepts frames.
+     - The receive FIFOs empty, and PAUSE, ARP and control datagrams are not seen. Transmission goes on.
+     - The MAC waits for an idle line and fetches the addresses again from the eth_tx side (Ethernet playback, section Resets).
    * - eth_tx
      - Transmit MAC, pause timer, MDIO transfer, transmit counters.
-     - The frame on the wire is cut short and the ground station drops it. The datagram FIFO empties on both sides, and playback goes on with the next whole datagram. ``tx_paused`` falls.
+     - The frame on the wire is cut short, the datagram FIFO empties, and playback goes on with the next whole datagram. ``tx_paused`` falls.
      - The addresses, ports and PHY control keep their values, so the link stays up.
    * - mgmt
      - Host port, reset controller, clock monitors, RESET_HOLD.
-     - Every other domain is reset too, because the reset controller requests all of them while it is in reset.
+     - Every other domain is reset too.
      - ``board_reset_n`` releases the mgmt domain, and each domain follows as its clock becomes good.
 
-A host access in the first cycles after a domain's release is either dropped with status bit 2 set or executed exactly once (Host port and register bus, section Dropped accesses).
+A host access in the first cycles after a domain's release is either dropped or executed once (Host port and register bus, section Dropped accesses).
 
 .. _spec-crossings:
 
@@ -274,7 +272,7 @@ Every signal that crosses between clocks goes through one of four structures:
 - ``handshake_bridge``: a four-phase request and acknowledge, each level through ``sync_bit``, with the request and response data held still while it crosses.
 - ``async_fifo``: Gray-coded pointers through ``sync_bit`` on every bit, with a two-sided reset.
 
-nextpnr does not honour ``set_false_path`` and does not time paths between unrelated clocks. ``flow/report.py`` therefore reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it does not end in one of the crossing structures above, or when its routed delay exceeds one period of the faster of its two clocks. The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle, so the receiver never samples a word that is half old and half new.
+nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it does not end in one of the structures above, or when its routed delay exceeds one period of the faster of its two clocks. The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle.
 
 .. list-table::
    :header-rows: 1
@@ -460,15 +458,10 @@ nextpnr does not honour ``set_false_path`` and does not time paths between unrel
      - two flip-flops in ``onfi_channel``
      - none (pin)
 
-Data formats
-------------
-
-The link, frame, codeword, page, stripe map, journal and datagram formats are defined in Data formats.
-
 NAND die
 --------
 
-The die model and every throughput figure use the values below. Every one of them is assumed, because no part has been chosen, and each must be checked against the data sheet of the part on the board.
+The die model and every throughput figure use the values below. Every one is assumed, because no part has been chosen, and must be checked against the data sheet of the part on the board.
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +494,7 @@ Power fail, clock loss and boot
 Power fail
 ~~~~~~~~~~
 
-When ``power_fail_n`` falls, the recorder stops taking data, issues no new program except the index's, lets the programs in flight finish, writes the journal page to both copies at once, drives every WP_N low and raises ``power_fail_done``, all within the 10 ms of hold-up. The sequence and its worst-case timeline are derived in Power fail, sections Sequence and Timeline. The timeline assumes that the journal gets its two slots, one for each copy, at once. What the tag engine does meanwhile is given in Tag engine, section Power fail, and how the open recording ends in Recording index, section Closing on power fail.
+When ``power_fail_n`` falls, the recorder finishes the programs in flight, writes the journal to both copies, drives every WP_N low and raises ``power_fail_done`` within the 10 ms of hold-up. The sequence and its timeline are in Power fail, the engine's part in Tag engine, section Power fail, and the end of the open recording in Recording index, section Closing on power fail.
 
 Clock loss
 ~~~~~~~~~~
@@ -513,19 +506,19 @@ The mgmt domain watches the word clock through its Gray count. It declares the f
 
 The second test catches a dropout that is too short for the first. A dropout of 0.99 µs is 149 bit-clock cycles, or 298 bits per lane, so the word boundary moves by two bits while the clock is back within 2 µs. It removes 74 word cycles, at least 37 of them from one window.
 
-On a loss the word domain is held in reset, which closes the open recording as the word row of the reset table above describes. While the clock is lost, the mgmt domain keeps restarting ECLKSYNCB and CLKDIVF and counts the word cycles after each restart. Once four windows in a row are good (5.1 µs), it releases the word domain, and a new recording opens once the lanes are aligned. No other domain is reset.
+On a loss the word domain is held in reset, which closes the open recording as the reset table above describes. While the clock is lost, the mgmt domain keeps restarting ECLKSYNCB and CLKDIVF (Host port and register bus, section Forwarded-clock monitor) and counts the word cycles after each restart. Once four windows in a row are good (5.1 µs), it releases the word domain, and a new recording opens once the lanes are aligned. No other domain is reset.
 
-The ingest also ends the lock after two missed sync words in a row (Ingest, framer and striper, section LVDS ingest). That closes the recording in the same way and catches a slip of the word boundary that leaves the clock count within its window.
+The ingest also ends the lock after two missed sync words in a row (Ingest, framer and striper, section LVDS ingest), which catches a slip of the word boundary that leaves the clock count within its window.
 
 RXC monitor
 ~~~~~~~~~~~
 
-The mgmt domain counts RXC through its Gray count. When the count has not moved for 50 mgmt cycles (1 µs), it asserts the eth_rx reset, so a register access to the eth_rx block is dropped at once instead of waiting on a clock that does not run. The reset is released as Host port and register bus, section Clocks and resets, gives.
+When the Gray count of RXC has not moved for 50 mgmt cycles (1 µs), the mgmt domain asserts the eth_rx reset, so a register access to the eth_rx block is dropped at once instead of waiting on a stopped clock. The release is given in Host port and register bus, section Clocks and resets.
 
 Boot
 ~~~~
 
-At power-up the device loads the recorder image from address 0 of the configuration flash, which every update rewrites. The golden image sits at a fixed upper address that no update touches, and the flow writes a jump to it in the last page of the flash, where the configuration logic looks after a failed load. ``ecppack --bootaddr`` only sets the address of the next reconfiguration, so it cannot give a golden image with fallback, and neither image is packed with it. The layout, the jump frame, the image builder and its test, and the points not yet checked are given in Configuration flash and boot.
+The device loads the recorder image from address 0 of the configuration flash and falls back to a golden image through a jump in the last page. The layout and its open points are in Configuration flash and boot.
 
 External interface timing
 -------------------------
@@ -553,7 +546,7 @@ External interface timing
 Scheduling and recovery rules
 -----------------------------
 
-The throughput figures and the design review rely on the rules below, which the tag engine and the channels keep.
+The throughput figures rely on the rules below, which the tag engine and the channels keep.
 
 Read admission
 ~~~~~~~~~~~~~~
@@ -572,6 +565,6 @@ A READ whose window does not come stays queued, and the playback slows. Recordin
 Read preemption
 ~~~~~~~~~~~~~~~
 
-When ``preempt`` rises for a reading die, the channel stops the read at the next codeword boundary and returns READ_PREEMPTED with the first codeword not delivered, and the engine keeps the rest of the READ at the head of the die's queue. A read that waits for read buffer space, because its owner is not draining (for example during a long PAUSE from the ground station), ends at once, and so does a reissued read that has not yet captured a codeword. READ_PREEMPTED may therefore name the READ's own first codeword, and the READ then restarts unchanged. The delivered-codeword count survives every preemption, so the READ completes after exactly its original count.
+When ``preempt`` rises for a reading die, the channel stops the read at the next codeword boundary, or at once if the read waits for read buffer space or has not yet captured a codeword, and returns READ_PREEMPTED with the first codeword not delivered (ONFI channel, section Reads). The engine keeps the rest of the READ at the head of the die's queue, and the READ completes after exactly its original count of codewords.
 
-A FLUSH issued for a READ is preempted by the same rules. It only polls 78h, so the channel ends it between two polls and answers ABORTED, and the die is left as it was. The engine keeps the die's cache chain with its program result pending, as before the FLUSH, and the due PROGRAM runs next as a cache program whose OP_DONE carries that result. A FLUSH issued under ``pf_quiesce``, or one that ends the chain of an index program, is never preempted, and ``preempt`` stays low for a FLUSH while ``pf_quiesce`` is high.
+A FLUSH issued for a READ is preempted by the same rules. The channel ends it between two polls with ABORTED, the die keeps its cache chain with the program result pending, and the due PROGRAM runs next as a cache program whose OP_DONE carries that result. A FLUSH issued under ``pf_quiesce``, or one that ends the chain of an index program, is never preempted.
