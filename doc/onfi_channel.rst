@@ -10,37 +10,14 @@ How a descriptor runs
 
 Each die has a context that holds its descriptor and the step it has reached. A step is either a bus segment or a wait that needs no bus (a poll interval, a drain of the read buffer, an event waiting to be sent). A segment is a short script of bus cycles: a command with its address, one codeword of program data, one codeword of read data, or one status poll. Segments are never split, so the two dies share the bus at codeword granularity with CE_N don't-care.
 
-.. list-table::
-   :header-rows: 1
+The channel runs the bus sequences of Unit interfaces, section Operations, with these additions:
 
-   * - Op
-     - Bus sequence
-     - Events
-   * - PROGRAM
-     - 80h, address, 32 codewords, tail, 11h, poll until RDY, 81h, address, 32 codewords, tail, 15h, poll until RDY
-     - DATA_DONE after the tail of plane 1, then OP_DONE with the status byte
-   * - FLUSH
-     - poll 78h until ARDY
-     - OP_DONE, or ABORTED when ``preempt`` rises
-   * - READ
-     - for each plane touched, 00h, address, 30h, poll until RDY, then 05h, column, E0h and 551 bytes for each codeword
-     - OP_DONE once every codeword has left the read buffer, or READ_PREEMPTED
-   * - ERASE
-     - 60h, row, D1h, poll until RDY, 60h, row, D0h, poll until ARDY
-     - OP_DONE, or ABORTED when ``preempt`` rises
-   * - RESET
-     - FFh, poll until RDY
-     - OP_DONE
-   * - TRAIN
-     - 90h 20h and four signature reads, at each of the 128 taps
-     - OP_DONE, status byte holds the tap, bit 7 set on failure
-   * - CHECK_MARKER
-     - for each block of the pair, 00h, address of page 0, 30h, poll until RDY, 05h 16,384 E0h and one byte
-     - OP_DONE, status bit 0 set if either block is marked bad
+- PROGRAM writes the page tail after each plane's 32 codewords, ignores the first codeword and count fields, and sends DATA_DONE after the tail of plane 1.
+- ERASE polls until RDY after D1h, because a die is busy for tDBSY there and refuses the second 60h. ``preempt`` aborts it (see Aborting an erase).
+- TRAIN makes four signature reads at each of the 128 taps.
+- CHECK_MARKER reads one byte with 05h, column 16,384 and E0h after each page read.
 
-PROGRAM always writes the whole unit, codewords 0 to 31 to the even block and 32 to 63 to the odd block, and ignores the first codeword and count fields. Each die is a target of its own, so a status poll is 78h with the row of the operation, and the row address selects no other LUN.
-
-The poll after D1h is not in the operation table of the unit interfaces. A die is busy for tDBSY after D1h and refuses the second 60h until then, so the channel waits for RDY there.
+Each die is a target of its own, so a status poll is 78h with the row of the operation.
 
 A die that is waiting polls when its interval (``cfg_poll_interval``) runs out. It also polls straight away, once, when RB_N is high, which on the wired-OR line means that both dies are ready. An OP_DONE carries the last status byte read, so the engine sees FAILC of the previous cache program at RDY and FAIL of the last program after a FLUSH.
 
@@ -54,57 +31,55 @@ After every segment the arbiter looks at what the two dies are ready for. A prog
 3. Otherwise a program codeword goes ahead of anything else.
 4. Otherwise the dies take turns.
 
-A read therefore never slows a transfer, as Throughput and buffering, section Read windows, requires, and it waits while the other die has program data ready. Each codeword segment carries about 0.4 µs of command, column change and turnaround besides its data.
+A read therefore never slows a transfer. Each codeword segment carries about 0.4 µs of command, column change and turnaround besides its data.
 
-The channel reads its program words from the buffer pool only in its own turn, one word in eight flash cycles, and gets each word six cycles later. That is the bus's peak rate of one byte in two cycles, and the four-word prefetch covers the wait.
+The channel reads its program words from the buffer pool only in its own turn, one word in eight flash cycles, and gets each word six cycles later. That matches the bus's peak rate of one byte in two cycles, and the four-word prefetch covers the wait.
 
 Program data and the marker swap
 --------------------------------
 
-The channel reads the codeword's 128 words from its slot (word address 128 × codeword), up to four words ahead of the bus, and sends the bytes most significant first. Every data byte goes to the encoder. The marker byte is written as FFh and kept, and after codeword 31 of each page the tail is written with the kept byte first, as Data formats, section Page, lays out. The bus never takes two bytes in consecutive flash cycles, which is what the encoder needs.
+The channel reads the codeword's 128 words from its slot (word address 128 × codeword) and sends the bytes most significant first, every data byte through the encoder. The marker byte is written as FFh and kept, and after codeword 31 of each page the tail is written with the kept byte first, as Data formats, section Page, lays out.
 
 Reads
 -----
 
 Before codeword 29 of a page the channel fetches the kept marker byte with a slow single-byte read and puts it back in place as the codeword enters the read buffer. The buffer is one EBR holding three codewords. Codewords leave it one byte per transfer on ``cw_*`` with ``cw_info`` set to bits 31:8 of the read header word (owner, die, tag, codeword, status fields zero). The die number is 8 × chip enable + channel.
 
-When ``preempt`` is high for the die at the end of a codeword, the read ends there. A read that is waiting for space in the read buffer ends as soon as ``preempt`` rises. In both cases the channel sends READ_PREEMPTED with the index of the first codeword not captured from the die, and the die takes its next descriptor. The event follows ``preempt`` by two flash cycles, or four if the other die has an event to send first, provided ``evt_ready`` is high.
+When ``preempt`` is high for the die at the end of a codeword, the read ends there. A read that is waiting for space in the read buffer, or has not yet captured a codeword, ends as soon as ``preempt`` rises. The channel sends READ_PREEMPTED with the index of the first codeword not captured, which can be the READ's own first codeword, and the die takes its next descriptor. The event follows ``preempt`` by two flash cycles, or four if the other die has an event to send first, provided ``evt_ready`` is high.
 
-Codewords already in the buffer no longer depend on the die, because its page register is not read again for them. They leave later with their own ``cw_info``, so you can see them after READ_PREEMPTED, and a PROGRAM on the same die can run while they wait. Only fast read segments write to the buffer, so a program never touches them. A read that has captured its last codeword and waits for it to drain ends with OP_DONE as soon as ``preempt`` rises.
-
-A read that has not yet captured a codeword also ends at once, and its READ_PREEMPTED names its own first codeword. The tag engine keeps such a READ at the head of its queue and issues it again in a later window, so a read never holds a die that a program needs, whether or not its owner drains.
+Codewords already in the buffer no longer depend on the die. They leave later with their own ``cw_info``, so you can see them after READ_PREEMPTED, and a PROGRAM on the same die can run while they wait. A read that has captured its last codeword and waits for it to drain ends with OP_DONE as soon as ``preempt`` rises.
 
 Stopping a FLUSH
 ----------------
 
-``preempt`` on a die that runs a FLUSH ends the FLUSH between two status polls. The channel answers ABORTED with the last status byte read, which carries no program result, and takes the die's next descriptor. Nothing is sent to the die, so its array program and cache register are left as they were, and the next cache program's RDY status still carries FAILC of the program in the array. ABORTED follows ``preempt`` within one status poll, about 1 µs, and a FLUSH that reaches ARDY first ends with OP_DONE as usual.
+``preempt`` on a die that runs a FLUSH ends the FLUSH between two status polls with ABORTED and the last status byte read, which carries no program result. Nothing is sent to the die, so the next cache program's RDY status still carries FAILC of the program in the array. ABORTED follows ``preempt`` within one status poll, about 1 µs, and a FLUSH that reaches ARDY first ends with OP_DONE.
 
 Aborting an erase
 -----------------
 
-While a die runs an ERASE, ``preempt`` for that die is an abort request, because the port list has no separate abort input. The channel lets a command segment already on the bus finish, sends FFh to the die, polls it until RDY and answers with ABORTED and the last status byte. FFh follows ``preempt`` within one command segment or status poll, about 1 µs, and the die is ready again after its reset time, up to 500 µs during an erase. The blocks of an aborted pair are in an unknown state, so they must be erased again before any program. The tag engine raises ``preempt`` only for reads, for FLUSHes issued for a read and, under ``pf_quiesce``, for erases, so each use of the level meets its own op.
+While a die runs an ERASE, ``preempt`` for that die is an abort request, because the channel has no separate abort input. The channel lets a segment already on the bus finish, sends FFh to the die, polls it until RDY and answers ABORTED with the last status byte. FFh follows ``preempt`` within about 1 µs, and the die is ready again after its reset time, up to 500 µs during an erase. The blocks of an aborted pair must be erased again before any program. The tag engine raises ``preempt`` for an erase only under ``pf_quiesce``.
 
 Read capture and training
 -------------------------
 
 Every fast read is captured at the die's trained phase with the DELAYF at the die's trained tap. The tap moves one step every five flash cycles towards the value of the die that owns the segment, and a fast read waits until it has arrived. Status polls and marker reads need no training (see ONFI bus timing budget, section Status and marker reads).
 
-TRAIN reads the ONFI signature (4Fh 4Eh 46h 49h) at every tap from 0 to 127 and scores all eight phases at once, because the capture keeps every sample. The choice of phase and tap is described in ONFI bus timing budget, section Why training is needed. Only one die trains at a time, and the choice takes 20 flash cycles after the sweep. Until its first training a die uses phase 4 and tap 0. You can also write a setting through the registers, which marks the die as trained.
+TRAIN reads the ONFI signature at every tap and scores all eight phases at once, because the capture keeps every sample. The choice of phase and tap is described in ONFI bus timing budget, section Why training is needed. Only one die trains at a time, and the choice takes 20 flash cycles after the sweep. Until its first training a die uses phase 4 and tap 0. A setting written through the registers marks the die as trained.
 
 Write protect
 -------------
 
-``write_protect`` drives WP_N low. The pin changes only between bus cycles, and no write cycle follows within 112.5 ns (tWW). A PROGRAM or ERASE that arrives while ``write_protect`` is high never reaches the bus. It is answered with one ABORTED event whose status byte is 60h (RDY and ARDY set, WP_N clear), and there is no DATA_DONE. ABORTED was chosen over OP_DONE with FAIL because FAIL at a cache program's RDY would be charged to the previous program. Other ops run as usual, since a protected die still reads, polls and resets.
+``write_protect`` drives WP_N low. The pin changes only between bus cycles, and no write cycle follows within tWW. A PROGRAM or ERASE that arrives while ``write_protect`` is high never reaches the bus. It is answered with one ABORTED event with status byte 60h (RDY and ARDY set, WP_N clear) and no DATA_DONE, because FAIL at a cache program's RDY would be charged to the previous program. Other ops run as usual.
 
 Resets
 ------
 
-After ``rst_flash`` and on the rise of ``peer_reset`` the channel drops both descriptors without events and lets the bus cycle in flight finish. It then polls each die with 78h until ARDY, sends it FFh and polls it until RDY. The wait for ARDY lets a cache program that has already returned its OP_DONE finish in the array, because FFh would abort it and its page would be lost. The wait lasts at most tPROG, or tBERS when the die is erasing. ``desc_ready`` stays low until both dies are ready and ``peer_reset`` is low, so the first descriptor you offer afterwards is taken on the first cycle that it is high. Trained settings and counters survive ``peer_reset`` but not ``rst_flash``. Codewords already in the read buffer still stream out, and a codeword half written to it is discarded.
+After ``rst_flash`` and on the rise of ``peer_reset`` the channel drops both descriptors without events and lets the bus cycle in flight finish. It then polls each die with 78h until ARDY, sends it FFh and polls it until RDY. The wait for ARDY, at most tPROG or tBERS, lets a cache program that has already returned its OP_DONE finish, because FFh would abort it. ``desc_ready`` stays low until both dies are ready and ``peer_reset`` is low, and the first descriptor offered is then taken in the first cycle. Trained settings and counters survive ``peer_reset`` but not ``rst_flash``. Codewords already in the read buffer still stream out, and a codeword half written to it is discarded.
 
 Ports
 -----
 
-The descriptor, event, preempt, slot-pool, codeword and pad ports are those of the unit interfaces. The ports below are the channel's own.
+The descriptor, event, preempt, slot-pool, codeword and pad ports are those of the unit interfaces. The ports below are the channel's own, and the settings of the ``cfg_*`` inputs are derived in ONFI bus timing budget, section Waits between phases.
 
 .. list-table::
    :header-rows: 1
@@ -124,27 +99,27 @@ The descriptor, event, preempt, slot-pool, codeword and pad ports are those of t
    * - ``cfg_wait_adl``
      - in
      - 8
-     - wait after a program address, 6 for tADL
+     - wait after a program address (tADL)
    * - ``cfg_wait_whr``
      - in
      - 8
-     - wait before the first read after a command, 7 for tWHR
+     - wait before the first read after a command (tWHR)
    * - ``cfg_wait_ccs``
      - in
      - 8
-     - wait after E0h, 16 for an assumed tCCS of 200 ns
+     - wait after E0h (tCCS)
    * - ``cfg_wait_wb``
      - in
      - 8
-     - wait after a confirm command before a poll, 8 for tWB
+     - wait after a confirm command before a poll (tWB)
    * - ``cfg_wait_rhw``
      - in
      - 8
-     - wait from a read to the next write cycle, 8 for tRHW
+     - wait from a read to the next write cycle (tRHW)
    * - ``cfg_train_min``
      - in
      - 8
-     - taps that must pass for training to succeed, 16
+     - taps that must pass for training to succeed
    * - ``reg_valid``, ``reg_write``
      - in
      - 1
