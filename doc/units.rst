@@ -1,25 +1,23 @@
 Unit interfaces
 ===============
 
-This chapter fixes the boundaries between the recorder's units: the module names, their ports, the handshakes between them and the packed records that cross clock domains. What you see at the top-level ports and registers is specified in Interface. A boundary is changed here before the RTL on either side changes.
+The recorder's units meet at the modules, ports, handshakes and packed records below. A boundary is changed here before the RTL on either side changes.
 
 Conventions
 -----------
 
 The RTL is Verilog-2005 with ``default_nettype none``. There is one module per file, and the file carries the module's name. Every unit lives in its own folder under ``rtl/``, and shared pieces live in ``rtl/common/``. Packed records are defined once, in ``rtl/include/robin_defs.vh``, and every unit takes its field positions from there.
 
-Every clock domain has its own active-high reset (Recorder specification, section Resets). Inside a module the reset is used synchronously, and a module on two clocks takes both resets.
+Inside a module the domain's reset is used synchronously, and a module on two clocks takes both resets.
 
-A stream is a ``*_valid``, ``*_ready`` and payload group. A transfer happens on a rising edge where both are high. The payload must stay stable while valid is high and ready is low. A port whose logic is in reset holds its ready and valid low.
-
-A 32-bit data word carries four stream bytes, the first byte in bits [31:24]. All multi-byte fields in the recorder's formats are big-endian.
+A stream is a ``*_valid``, ``*_ready`` and payload group, and a transfer happens on a rising edge where both are high. The payload must stay stable while valid is high and ready is low. Byte order follows Data formats.
 
 Clock and reset names
 ---------------------
 
 Each domain of Recorder specification, section Clocks, has a clock ``clk_<domain>`` and a reset ``rst_<domain>``, for example ``clk_eth_rx`` and ``rst_eth_rx``. The bit domain has no reset.
 
-``robin_top`` gives every unit on the core and flash clocks its own copy of ``rst_core`` and ``rst_flash``, and the register bus and the MAC their own copies of ``rst_eth_tx`` and ``rst_eth_rx`` (``reset_copies``). Each copy is a flip-flop set asynchronously by the synchronizer's output and cleared on the next edge, so a unit enters reset with the domain and leaves it one cycle after the synchronizer releases, on the same edge as every other unit of its domain. The host port's view of the core and flash resets follows the synchronizers, so it still releases after every copy.
+``robin_top`` gives every unit on the core and flash clocks its own copy of ``rst_core`` and ``rst_flash``, and the register bus and the MAC their own copies of ``rst_eth_tx`` and ``rst_eth_rx`` (``reset_copies``). Each copy is a flip-flop set asynchronously by the synchronizer's output and cleared on the next edge, so every unit of a domain leaves reset on the same edge, one cycle after the synchronizer. The host port's view of the core and flash resets follows the synchronizers, so it still releases after every copy.
 
 Module map
 ----------
@@ -197,7 +195,7 @@ Five streams pass through a ``skid_buffer`` in ``robin_top``, so that neither th
 
 The playback's monitor sees the words that the striper takes one cycle late, from registers in ``robin_top``, so the striper's ready reaches no logic of the playback. The MAC registers the address, data and strobe of both of its register ports in its own clock before decoding them, so each access is acknowledged one cycle later than the MAC alone would.
 
-``skid_buffer #(WIDTH)`` has ``clk``, ``reset``, ``in_valid``, ``in_ready``, ``in_data`` and ``out_valid``, ``out_ready``, ``out_data``. Its ready and its valid each come from a flip-flop, gated low while ``reset`` is asserted. Because the engine counts a codeword as delivered when the slice takes it, a completion can reach the playback while the last words of the read are still in the read slice. The playback holds ``cpl_ready`` low during a codeword and while read data waits, so it still sees the read data first.
+``skid_buffer #(WIDTH)`` has ``clk``, ``reset``, ``in_valid``, ``in_ready``, ``in_data`` and ``out_valid``, ``out_ready``, ``out_data``. Its ready and valid each come from a flip-flop, gated low during ``reset``. Because the engine counts a codeword as delivered when the slice takes it, a completion can reach the playback before the last words of the read. The playback therefore holds ``cpl_ready`` low during a codeword and while read data waits.
 
 Striper
 ~~~~~~~
