@@ -1,7 +1,7 @@
 Throughput and buffering
 ========================
 
-The recorder's rates, bus load and buffer sizes rest on the assumed die timings of Recorder specification, section NAND die, and on 32 KiB units of 64 codewords.
+The rates, bus load and buffer sizes below rest on the assumed die timings of Recorder specification, section NAND die, and on 32 KiB units of 64 codewords.
 
 Stream rates
 ------------
@@ -79,7 +79,7 @@ A read runs only in a window of its die, and that is what keeps recording safe a
 - The array is idle at the latest ASSUMED_TPROG (2.6 ms) after the die's last program OP_DONE, because a cache program's OP_DONE comes when its program starts in the array. At typical tPROG it is idle ASSUMED_TPROG_TYPICAL (1.3 ms) after that OP_DONE.
 - Units arrive at most at the full link rate, so die ``d``'s next unit becomes due no earlier than ``k`` × 215 µs after the striper's last PROGRAM, where ``k`` is the distance from that unit's die to ``d`` in stripe order (1 to 16).
 
-A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes, and ``preempt`` stops it at the first codeword boundary after the window closes (Recorder specification, sections Read admission and Read preemption). It resumes in a later window from the first codeword it did not deliver, so a read delays its die's next transfer by at most READ_SLACK plus one codeword. The FLUSH that ends the die's cache chain for a read goes at the typical end of the array program, A + 2.24 ms, and at typical tPROG it finds the array idle within a few polls. The windows are:
+A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords (60 µs) fit before the window closes, and ``preempt`` stops it at the first codeword boundary after that (Recorder specification, sections Read admission and Read preemption). It resumes in a later window, so a read delays its die's next transfer by at most READ_SLACK plus one codeword. The FLUSH that ends the die's cache chain for a read goes at the typical end of the array program, A + 2.24 ms, and at typical tPROG it finds the array idle within a few polls. The windows are:
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,7 @@ A read is started only if its page read (ASSUMED_TR, 75 µs) and four codewords 
 
 At maximum tPROG the late transfer ends by A + 0.70 + 0.015 + 0.94 = A + 1.66 ms, before the other die on the channel becomes due at A + 1.72 ms, so a read never delays the other die's transfer. The late unit's program then ends by A + 1.66 + 2.6 = next A + 0.82 ms, which is before the die's following unit finishes its transfer at next A + 0.94 ms, so the die recovers within one round. In that round its predicted window is closed, a FLUSH issued at the typical time is stopped when the unit arrives, and a die reads at most every other round at maximum tPROG.
 
-Program data has priority on the bus. When one die of a channel has program data ready and the other is reading, the channel gives each codeword slot to the program, so a read never slows a transfer.
-
-A due unit whose die is still reading is late until its last codeword has left the pool, and at most LATE_LIMIT units (4), lent journal slots included, are late at once (Recorder specification, section Read admission, rule 5).
+Program data has priority on the bus (ONFI channel, section Sharing the bus), so a read never slows a transfer. A due unit whose die is still reading is late, and at most LATE_LIMIT units are late at once (Recorder specification, section Read admission).
 
 Buffer pool
 -----------
@@ -121,7 +119,7 @@ A codeword takes 551 × 25 ns = 13.8 µs on the bus, the same time as one decode
 Playback rate
 -------------
 
-Playback keeps up to sixteen unit reads in flight, one on each die, each into a slot of one frame. At typical tPROG the FLUSH goes at the typical end of the die's array program, so a read starts at A + 2.24 ms with 1.20 ms before its unit is due and READ_SLACK after it. A unit read needs 64 × 13.8 µs = 0.89 ms on the bus and two page reads of 75 µs, 1.04 ms in all. The other die of the channel becomes due 1.72 ms after this one and transfers its unit until A + 2.66 ms, and program data takes every codeword slot, so the read runs from A + 2.66 ms and ends by the next A + 0.26 ms, within the read slack.
+Playback keeps up to sixteen unit reads in flight, one on each die. At typical tPROG a read can start at A + 2.24 ms and needs 1.04 ms. The other die of the channel transfers its unit until A + 2.66 ms and takes every codeword slot, so the read runs from A + 2.66 ms and ends by the next A + 0.26 ms, within the read slack.
 
 .. list-table::
    :header-rows: 1
@@ -136,4 +134,4 @@ Playback keeps up to sixteen unit reads in flight, one on each die, each into a 
      - 35 codewords in every other round
      - the late budget, about 8.3 windows a round, and the slots, which are taken in turn
 
-At sustained maximum tPROG the FLUSH polls from A + 2.24 ms until the array program ends 0.10 ms after the unit is due, so a die reads only in the window after its unit is due and only in every other round. With a read waiting on every die, eight windows of 35 codewords a round would give 8 × 35 × 512 bytes / 3.44 ms = 41.7 MB/s of data, and LATE_LIMIT (4) allows about 4 × 3.44 / 1.66 = 8.3 late units a round, so neither limit is below 38 MB/s. Playback takes its slots in turn, however, so a unit whose die is behind (for example behind a journal page) holds every later slot until its own read ends, and the rate falls below that figure (Design review, DR-46). Recording keeps its rate at every die timing, and playback is what slows. The Ethernet link's own ceiling is derived in Ethernet playback, section Link budget.
+At sustained maximum tPROG a die reads only in the window after its unit is due and only in every other round (section Read windows). With a read waiting on every die, eight windows of 35 codewords a round would give 8 × 35 × 512 bytes / 3.44 ms = 41.7 MB/s of data, and LATE_LIMIT (4) allows about 4 × 3.44 / 1.66 = 8.3 late units a round, so neither limit is below 38 MB/s. Playback takes its slots in turn, however, so a unit whose die is behind (for example behind a journal page) holds every later slot until its own read ends, and the rate falls below that figure (Design review, DR-46). Recording keeps its rate at every die timing, and playback is what slows. The Ethernet link's own ceiling is derived in Ethernet playback, section Link budget.
