@@ -17,7 +17,7 @@ The IPv4 header has no options, the don't-fragment bit set, a time to live of 64
 Control datagrams
 -----------------
 
-You start and stop playback by sending a control datagram, as Data formats, section Control datagram, defines it, to the recorder's address and control port (``PORTS`` bits 15:0). The playback datagrams still go to the destination in the registers. A start loads ``PLAYBACK_RECORDING``, ``PLAYBACK_FIRST_FRAME``, ``PLAYBACK_FRAME_COUNT`` and ``PLAYBACK_REQUEST`` exactly as a register start does. A start that arrives while playback is busy is ignored, so you should send a stop and wait for the busy bit to clear first.
+You can start and stop playback with a control datagram (Data formats, section Control datagram) to the recorder's address and control port. It loads the playback registers as a register start does, and the playback datagrams still go to the destination in the registers. A start while playback is busy is ignored, so you should send a stop and wait for the busy bit to clear first.
 
 Playback
 --------
@@ -26,7 +26,7 @@ A request names a recording, a first frame and a frame count. ``playback`` asks 
 
 There are sixteen slots, each with a 2 KiB frame assembly buffer, and units take the slots in turn. A unit waits for its slot and for its die to have no other read of this port in flight, so every slot in flight reads a die of its own. Slots ``s`` and ``s + 8`` therefore share a tag, and a codeword or completion is matched to its slot by both its die and its tag. The codewords of a frame can arrive in any order. As soon as all four are in, the frame is queued for sending, and the slot takes the codewords of its next frame only after both datagrams have been read out. While a slot waits for that, ``rd_ready`` is low for codewords of its next frame. A PAUSE or a slow link therefore stops the read data at the owner port and never stops a die, because the tag engine and the channel preempt a read when a program is due.
 
-Because a held codeword stops the decoder stream of every owner, ``playback`` tells the engine which of its reads would be held (``read_room``). Bit ``d`` is low while the slot reading die ``d`` holds a whole frame that has not gone out, or while the link is paused, and high for a die that has no read of this port. Every header is checked in the cycle it arrives and taken at the earliest in the next, so the port holds each header for one cycle. The bit is registered one cycle behind the slot state, and a header that is held longer because its slot's frame is full shows in its die's bit from the third cycle of the hold. The engine uses it as Recorder specification, section Read admission, rule 6, states.
+Because a held codeword stops the decoder stream of every owner, ``playback`` tells the engine which of its reads would be held (``read_room``, Recorder specification, section Read admission). Every header is checked in the cycle it arrives and taken at the earliest in the next, so the port holds each header for one cycle. The bit is registered one cycle behind the slot state, so a header that is held longer because its slot's frame is full shows in its die's bit from the third cycle of the hold.
 
 ``playback`` takes a completion only while no read data is offered and no codeword is in progress, and a completion retires its slot once every frame of the read has been sent. Frames that a failed or aborted read did not deliver are counted in ``LOST_FRAMES`` and the read in ``READ_FAILURES``. A codeword marked uncorrectable is sent as read, with bit 0 of byte 10 set in the datagram that holds it, and counted in ``UNCORRECTABLE``.
 
@@ -65,7 +65,7 @@ Each datagram takes 1,102 bytes of wire time: 8 bytes of preamble, 14 of Etherne
    * - Monitor at N = 8 (74,330 live frames per second)
      - 9,291 frames per second, 20.5 MB/s on the wire
 
-Playback has sixteen slots so that every die can have a read waiting. At sustained maximum tPROG a die reads at most every other stripe round, in a window of about 35 codewords, so a unit read needs two windows and takes about three rounds, and fewer slots would leave windows unused. Throughput and buffering, section Playback rate, gives the rate at each die timing and what limits it.
+Playback has sixteen slots so that every die can have a read waiting, because at sustained maximum tPROG a unit read needs two windows and takes about three rounds. Throughput and buffering, section Playback rate, gives the rate at each die timing.
 
 The rate limiter is a token bucket that both sources share. Every core cycle adds ``LINK_RATE`` / 65,536 bytes of credit up to 4,408 bytes, and a frame may start when the credit is not negative, which takes 2,204 bytes. For a rate of R MB/s of frames, you write ``LINK_RATE`` = R × 10⁶ × 2,204 / 2,048 / (90 × 10⁶) × 65,536. A value of 0 turns the limiter off.
 
@@ -82,12 +82,12 @@ What the other domains see of each reset is given in Recorder specification, sec
 Registers
 ---------
 
-The registers are given in Interface, sections Playback and monitor, Ethernet transmit and Ethernet receive. TX_ABORTS counts datagrams cut short by an underrun or by a malformed word sequence. RX_DROPPED also counts good frames that arrived while the queue for the same action was full. An MDIO transaction takes 64 MDC periods (32.8 µs), and you should poll MDIO_STATUS bit 31 before you read the data or start the next one.
+The registers are given in Interface, sections Playback and monitor, Ethernet transmit and Ethernet receive. TX_ABORTS counts datagrams cut short by an underrun or by a malformed word sequence. RX_DROPPED also counts good frames that arrived while the queue for their action was full. An MDIO transaction takes 64 MDC periods (32.8 µs), so you should poll MDIO_STATUS bit 31 before you read the data or start the next one.
 
 Ports
 -----
 
-``eth_mac`` has three groups of ports besides its clocks and resets. The pads connect straight to the top-level ports of the same name, except that ``clk_eth_rx`` is the RXC pin through its primary clock and ``phy_mdio`` needs a BB at the top level.
+Besides its clocks and resets, ``eth_mac`` has the ports below. The pads connect straight to the top-level ports of the same name, except that ``clk_eth_rx`` is the RXC pin through its primary clock and ``phy_mdio`` needs a BB at the top level.
 
 .. list-table::
    :header-rows: 1
@@ -162,12 +162,12 @@ Ports
      - out
      - 16
      - core
-     - bit ``d`` low while the read of owner port 1 on die ``d`` would hold ``rd_ready`` low at its next codeword (its slot holds a whole frame not yet sent, or the link is paused), high for a die without such a read, registered one cycle behind the slot state, 0 while ``rst_core`` is high
+     - bit ``d`` low while the read of owner port 1 on die ``d`` would hold ``rd_ready`` low at its next codeword (its slot holds a whole frame not yet sent, or the link is paused), high for a die without such a read, 0 while ``rst_core`` is high
 
 Storage
 -------
 
-Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes seventeen EBR. A buffer is never written in the cycle in which the same word is read, because a slot takes the codewords of its next frame only after its frame has been read out. Its output is registered once more in the fabric and cleared unless its slot is being sent, so the seventeen outputs are merged by an OR. Tables that are read by a single index at a time are held in LUT RAM.
+Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes seventeen EBR. A buffer is never written in the cycle in which the same word is read, because a slot takes its next frame only after its frame has been read out. Each output is registered once more and cleared unless its slot is being sent, so the seventeen outputs are merged by an OR.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playb
      - 42 bytes
      - shift register, loaded when a frame starts
 
-The rest of the slot state, the counters, the address registers and the received header fields are flip-flops, because many of them are compared or updated in the same cycle.
+The rest of the slot state, the counters, the address registers and the received header fields are flip-flops.
 
 Limits
 ------
