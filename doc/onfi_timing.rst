@@ -5,7 +5,7 @@ Each channel drives an ONFI asynchronous bus at 40 MT/s from the 80 MHz flash cl
 
 Read data is captured by an IDDRX1F behind a DELAYF on each DQ input. The IDDRX1F samples on both clock edges, so you get a sample every 6.25 ns. The sequencer picks one of eight sample phases (0 to 43.75 ns after RE_N falls) and one of 128 delay taps for each die, and training finds both.
 
-Figures marked *assumed* are not taken from a data sheet of the parts on the board and must be checked when the board exists. The die limits are those of ONFI timing mode 4 in the Open NAND Flash Interface Specification, section Timing Parameters.
+Figures marked *assumed* come from no data sheet of a part on the board and must be checked when the board exists. The die limits are those of ONFI timing mode 4 in the Open NAND Flash Interface Specification, section Timing Parameters.
 
 Assumed figures
 ---------------
@@ -92,7 +92,7 @@ The die latches DQ, CLE and ALE on the rising edge of WE_N. Skew and DCD are tak
      - 37.5 ns less 0.5 ns
      - 17 ns
 
-The sequencer changes CE_N one idle flash cycle before the first strobe of the new die, which gives tCS. Note that tWC and the matching tRC are met only on average. A 40 MT/s bus in mode 4 has no room for clock jitter, and a cycle that is 0.2 ns short is within what the assumed jitter allows. You can slow the bus only by changing the design, because the strobe width is one flash cycle.
+The sequencer changes CE_N one idle flash cycle before the first strobe of the new die, which gives tCS. Note that tWC and tRC are met only on average, because a 40 MT/s bus in mode 4 has no room for clock jitter. The bus can be slowed only by changing the design, because the strobe width is one flash cycle.
 
 Waits between phases
 --------------------
@@ -146,7 +146,7 @@ The flash clock edge that launches RE_N low is time 0. The window reaches the ID
 
     start = tCO + 2 × board + tREA + tIN, end = 12.5 ns + tCO + 2 × board + tRHOH + tIN.
 
-Both ends move together with tCO, board and tIN, so for one die on one board at one moment the width stays 7.5 ns. The capture uses part of it:
+Both ends move together with tCO, board and tIN, so for one die at one moment the width stays 7.5 ns. The capture uses part of it:
 
 .. list-table::
    :header-rows: 1
@@ -169,20 +169,20 @@ Both ends move together with tCO, board and tIN, so for one die on one board at 
 Why training is needed
 ----------------------
 
-The position of the window is far less certain than its width. With the assumed figures, the start lies between 4.0 + 0.6 + 12 + 1.0 = 17.6 ns and 6.0 + 2.0 + 20 + 1.5 = 29.5 ns, a spread of 11.9 ns. That is more than twice the usable window and wider than the 6.25 ns between IDDRX1F samples, so no fixed sample point works for every die and board. The sequencer therefore trains each die on its own.
+With the assumed figures, the start of the window lies between 4.0 + 0.6 + 12 + 1.0 = 17.6 ns and 6.0 + 2.0 + 20 + 1.5 = 29.5 ns. That spread of 11.9 ns is more than twice the usable window and wider than the 6.25 ns between IDDRX1F samples, so no fixed sample point works for every die and board, and each die is trained on its own.
 
 A delay of d moves the effective sample point d earlier. The DELAYF covers 3.175 ns, which is less than the 6.25 ns between samples, so the reachable sample points form bands 3.175 ns wide with gaps of 3.075 ns. A usable window of 5 ns always contains part of a band. In the worst case the gap sits in the middle of the window, and the best point is then (5.0 − 3.075) / 2 = 0.96 ns from the nearer edge.
 
 Training sweeps all 128 taps and scores all eight phases on each signature read. It places every passing sample on one time axis, counting 250 taps to a phase at the nominal step, and takes the earliest and latest passing times as the window. It then picks the reachable sample point nearest the window's centre, so a window whose centre falls in a gap is served by the nearer band edge. At least ``cfg_train_min`` taps of window must pass, or the training fails and the die keeps its old setting. If the real step differs from 25 ps by 20 %, the estimate of the centre moves by at most 20 % of the 3.175 ns band, about 0.6 ns.
 
-The drift allowance assumes that each die is retrained before its window moves by 0.5 ns. One training takes about 45 µs of bus time in simulation, so retraining every die once a second costs less than 0.01 % of the bus. The RTL trains a die only after each RESET, so that periodic retraining is not built and the drift allowance does not yet hold over a long recording (Design review, DR-27).
+The drift allowance assumes that each die is retrained before its window moves by 0.5 ns. A training is 128 passes of 90h, 20h and four signature reads, each about 0.4 µs with its waits, so retraining both dies of a channel once a second would take about 0.01 % of the bus. The RTL trains a die only after each RESET, so the drift allowance does not yet hold over a long recording (Design review, DR-27).
 
 Status and marker reads
 -----------------------
 
-Status polls and the single-byte reads of the marker column do not depend on training. They hold RE_N low for 50 ns and sample at phase 6, 37.5 ns after the launch edge. The latest start of the window is 29.5 ns, and a full tap of delay moves the sample to 34.3 ns, which leaves 4.8 ns of setup. The byte is held until at least 50 + 4.0 + 15 = 69 ns, so hold is not at risk. This lets the channel reset and poll its dies before any training has run.
+Status polls and the single-byte reads of the marker column do not depend on training, so the channel can reset and poll its dies before any training. They hold RE_N low for 50 ns and sample at phase 6, 37.5 ns after the launch edge. The latest start of the window is 29.5 ns, and a full tap of delay moves the sample to 34.3 ns, which leaves 4.8 ns of setup. The byte is held until at least 50 + 4.0 + 15 = 69 ns.
 
-What was checked
-----------------
+What is not covered
+-------------------
 
-The unit testbench runs the channel against the die model at the four read-timing corners listed in ONFI channel, section Testing. The narrow corner, with the window cut to 5 ns by the testbench, puts the window's centre in a gap between bands, which is the case that the nearest-point rule is for. The die model checks every mode 4 limit above except tCCS. None of the assumed figures has been measured, and the step of the DELAYF model is exactly the nominal 25 ps.
+The read-timing corners of ONFI channel, section Testing, include a window cut to 5 ns with its centre in a gap between bands. The die model checks every mode 4 limit above except tCCS. None of the assumed figures has been measured, and the DELAYF model steps by exactly the nominal 25 ps.
