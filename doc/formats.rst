@@ -6,7 +6,7 @@ These formats are shared by the RTL, the reference model in ``model/`` and the t
 LVDS link
 ---------
 
-The sensor drives four lanes at 300 Mb/s (DDR on a 150 MHz forwarded clock). Lane ``L`` carries byte ``L`` of each 32-bit link word, most significant bit first. The link is organized in blocks of 1,024 link words. Word 0 of every block is a sync word, and words 1 to 1,023 are either stream data or training words.
+Lane ``L`` carries byte ``L`` of each 32-bit link word, most significant bit first. The link is organized in blocks of 1,024 link words. Word 0 of every block is a sync word, and words 1 to 1,023 are either stream data or training words.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ A codeword is 512 data bytes and 39 parity bytes of a binary BCH code over GF(2^
 - The generator g(x) is the least common multiple of the minimal polynomials of α^1 to α^48, of degree 312.
 - The 4,408 bits are taken in bus order: byte 0 first, and within a byte bit 7 first. Bit ``i`` in that order is the coefficient of x^(4407 − i).
 - The data bits are the coefficients of x^4407 down to x^312. The parity is the remainder of the data polynomial divided by g(x), and its coefficient of x^311 is bit 7 of parity byte 0.
-- The decoder reports an uncorrectable codeword when the locator's degree exceeds 24 or the Chien search finds fewer roots than the degree, and then returns the data as read. A codeword with at most 24 zero bits is reported as erased and returned as all FFh.
+- The decoder's status and corrected count for each codeword follow Reference model, section Decoder behaviour.
 
 Page
 ----
@@ -123,7 +123,7 @@ A recording table entry holds the recording number (2), flags (2: bit 0 closed, 
 Datagrams
 ---------
 
-Playback and monitor data leave as UDP datagrams to the destination set in the registers. Each 2,048-byte frame is sent as two datagrams, each with a 12-byte datagram header and 1,024 bytes of the frame.
+Each 2,048-byte frame of playback or monitor data is sent as two UDP datagrams, each with a 12-byte datagram header and 1,024 bytes of the frame.
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +143,13 @@ Playback and monitor data leave as UDP datagrams to the destination set in the r
    * - 10 to 11
      - zero
 
-Control datagrams arrive on the recorder's control port (a register). Command 1 starts playback (recording number, first frame, frame count, request number), command 2 stops it. Every other datagram to the recorder's address is dropped and counted.
-
 Decisions
 ---------
 
-The formats above left some points open. The reference model settled the points listed here, and the RTL follows the model, except for byte 10 of a playback datagram, which the RTL settled. The control datagram layout below is taken from the Ethernet RTL.
+The reference model settled the points below, and the RTL follows it, except for byte 10 of a playback datagram, which the RTL settled. The control datagram layout is taken from the Ethernet RTL.
 
 - The bad-block table is stored in bus order. Bit position ``n`` (``2048·d + b`` for block pair ``b`` of die ``d``) is bit ``7 − (n mod 8)`` of table byte ``n div 8``, and 1 marks the pair bad.
 - A grown-defect entry is eight bytes: die (1 byte), a zero byte, block pair (2 bytes) and the first die-local unit that skips the pair (4 bytes), big-endian.
-- The locator degree in the codeword rules is the length register L of the Berlekamp-Massey iteration.
-- A codeword with at most 24 zero bits reports its number of zero bits as its corrected count, and its data is returned as FFh.
 - When a recording is closed with padding and already ends on a unit boundary, a whole unit of 16 fill frames is added, so that a frame can carry the last flag. A recording closed by power fail is not padded with fill frames. Its partial frame and the unit that the striper fills with zeros are not part of the recording (see Recording index, section Closing on power fail).
 - After a program failure, the first skipping unit of the grown-defect entry is the die's next die-local unit not yet allocated. Units already allocated in the failed pair keep their pages. If the die has already moved past the failed pair when the failure is reported, only the gap is recorded, because an entry could not describe the pair's real capacity.
 - Byte 10 of a playback datagram, shown as zero in the datagram table, carries the frame index within the unit in bits 7:4, the erased flag of that half's codewords in bit 1 and the uncorrectable flag in bit 0, as the RTL writes it. Byte 11 stays zero, and a monitor datagram keeps byte 10 zero. The model still writes and expects zero in byte 10.
@@ -183,4 +179,4 @@ A control datagram is a UDP datagram to the recorder's MAC address, IPv4 address
    * - 12 to 15
      - frame count, 0 for the rest of the recording
 
-Bytes after 15 are ignored, and a stop ignores bytes 4 to 15. The recorder takes the datagram only from a frame with a good FCS and at least 64 bytes, addressed to its own MAC address, with an IPv4 header of 20 bytes whose checksum is good, a total length of at least 44, no fragmentation and protocol 17. It does not check the UDP checksum or the source. Every other frame is dropped and counted.
+Bytes after 15 are ignored, and a stop ignores bytes 4 to 15. The recorder takes the datagram only from a frame with a good FCS and at least 64 bytes, addressed to its own MAC address, with a 20-byte IPv4 header whose checksum is good, a total length of at least 44, no fragmentation and protocol 17. It does not check the UDP checksum or the source. Every other frame is dropped and counted.
