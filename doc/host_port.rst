@@ -8,7 +8,7 @@ The command set, the status byte and the points at which a write or a read is is
 Accesses
 --------
 
-Because the mgmt clock samples the pins, each output nibble follows the rising SCK edge by up to about 60 ns (LVDS and QSPI timing budgets, section QSPI host port). A unit that answers within about 20 cycles of its own clock meets the read deadline of Interface, section Host protocol, at 10 MHz. A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit.
+A unit that answers within about 20 cycles of its own clock meets the read deadline of Interface, section Host protocol, at 10 MHz (LVDS and QSPI timing budgets, section QSPI host port). A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit.
 
 Dropped accesses
 ----------------
@@ -43,19 +43,19 @@ An access that cannot complete is dropped and never executed later. The port dro
      - host port, which then resets its bridge
      - 0
 
-The reset controller gives the host port a view of each domain that asserts at once with the reset request and releases three mgmt cycles after the domain's own reset has released, one cycle later than the bridge sees it. An access issued in the first cycles after a reset ends is therefore either dropped with bit 2 set or executed normally.
+The reset controller gives the host port a view of each domain that asserts with the reset request and releases three mgmt cycles after the domain's own reset, one cycle later than the bridge sees it. An access issued in the first cycles after a reset ends is therefore either dropped with bit 2 set or executed normally.
 
-Note that a remote bridge that timed out stays busy until its access drains or its domain is reset, and every access to that domain is dropped meanwhile. The remote timeout fires only when a remote clock stops without its reset, which the reset controller prevents for every domain. If it happened all the same, the stalled write would execute when the clock came back.
+Note that a remote bridge that timed out stays busy until its access drains or its domain is reset, and every access to that domain is dropped meanwhile. The remote timeout fires only when a remote clock stops without its reset, which the reset controller prevents. If it happened all the same, the stalled write would execute when the clock came back.
 
 Register map
 ------------
 
-The register bus answers the global block itself (Interface, section Global), and the host port answers the mgmt block from the reset controller (Interface, section Clocks and resets). ``host_irq_n`` is low while any bit is set in both INTERRUPT_STATUS and INTERRUPT_ENABLE.
+The register bus answers the global block itself (Interface, section Global), and the host port answers the mgmt block from the reset controller (Interface, section Clocks and resets).
 
 Clocks and resets
 -----------------
 
-``board_reset_n`` resets the mgmt domain through ``sync_reset`` and, through it, every other domain. A domain leaves reset when the condition below holds and its RESET_HOLD bit is clear.
+``board_reset_n`` resets the mgmt domain and, through it, every other domain. A domain leaves reset when the condition below holds and its RESET_HOLD bit is clear.
 
 .. list-table::
    :header-rows: 1
@@ -71,12 +71,12 @@ Clocks and resets
    * - word
      - the forwarded-clock monitor reports the clock present
 
-The RXC monitor asserts the eth_rx reset as Recorder specification, section RXC monitor, states. At 10 Mb/s RXC still toggles every 400 ns, so a slow link is never taken for a stop.
+The RXC monitor is described in Recorder specification, section RXC monitor. At 10 Mb/s RXC still toggles every 400 ns, so a slow link is not taken for a stop.
 
 Forwarded-clock monitor
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A 4-bit Gray counter runs on the word clock without a reset, and the mgmt domain samples it through one ``sync_bit`` per bit. The monitor declares the clock lost on the two tests of Recorder specification, section Clock loss. The window limit of 93 word cycles, against 96 in a good window, allows for a count that is wrong by one at each end of the window and about one more for 1 % of clock tolerance.
+A 4-bit Gray counter runs on the word clock without a reset, and the mgmt domain samples it through one ``sync_bit`` per bit. The monitor applies the two tests of Recorder specification, section Clock loss. Its window limit of 93 word cycles, against 96 in a good window, allows for a count that is wrong by one at each end and about one more for 1 % of clock tolerance.
 
 On a loss the word domain is held in reset and the loss count (CLOCK_STATUS bits 15:8) increments. The controller then restarts the edge clock path in this order: ``eclk_stop`` (ECLKSYNCB STOP) and ``clkdiv_reset`` (CLKDIVF RST) are both asserted for 16 mgmt cycles, ``clkdiv_reset`` is released while ECLKSYNCB still holds the edge clock, and ``eclk_stop`` is released 16 cycles later so the divider starts in phase. The word domain is released as Recorder specification, section Clock loss, gives, and a short window during that check starts the sequence again without counting another loss.
 
@@ -236,4 +236,4 @@ Verification
    * - forwarded clock stopped for 3 µs, interrupted for 1 µs
      - the word domain is reset within 2.6 µs, released once the clock is back, and the loss count reads 1 and then 2
 
-The power-fail testbench is described in Power fail, section Verification. The word domain has no registers, so accesses into it are not tested. The restart sequence runs against the behavioural ECLKSYNCB and CLKDIVF models of the simulation primitives, so it shows the order of STOP and RST but not the hardware's own restart behaviour.
+The power-fail testbench is described in Power fail, section Verification. The word domain has no registers, so accesses into it are not tested. The restart sequence runs against behavioural ECLKSYNCB and CLKDIVF models, so it shows the order of STOP and RST but not the hardware's restart behaviour.
