@@ -6,7 +6,7 @@ The configuration flash on bank 8 holds two complete bitstreams and a jump. At p
 Layout
 ------
 
-The flow assumes a flash of 16 MiB (128 Mbit) with 64 KiB erase sectors and 256-byte pages, because no part has been chosen yet. This size keeps every address within the 24 bits that the jump carries, and it is the size for which the sources agree on the place of the jump.
+The flow assumes a flash of 16 MiB (128 Mbit) with 64 KiB erase sectors and 256-byte pages, because no part has been chosen. This size keeps every address within the 24 bits that the jump carries, and the sources agree on the place of the jump for it.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The flow assumes a flash of 16 MiB (128 Mbit) with 64 KiB erase sectors and 256-
      - 255
      - FFh, except the 58-byte jump frame at ``FFFF00h`` (the last page)
 
-The golden image and the jump lie in the upper half of the flash. You can therefore lock them with the flash's block-protect bits, which on the usual parts protect a power-of-two fraction from the top, and leave the recorder region writable.
+The golden image and the jump lie in the upper half, so you can lock them with the flash's block-protect bits and leave the recorder region writable.
 
 An uncompressed LFE5U-85F bitstream carries 13,294 frames of 145 bytes (142 data bytes, a CRC and one dummy byte), which is 1,927,630 bytes. Initial contents for all 208 block RAMs add at most 208 × 2,318 bytes, so the largest uncompressed bitstream is about 2.41 MB. That is 29 % of either region, so both images fit uncompressed.
 
@@ -77,7 +77,7 @@ You pack the recorder and the golden design with ``ecppack`` as usual, without `
 
    python3 flow/flash_image.py --recorder recorder.bit --golden golden.bit --output flash.bin
 
-The output is the whole 16 MiB flash, with FFh wherever nothing is placed, and the script prints the sectors that each image occupies. Each bitstream is placed byte for byte, its comment header included, because the configuration logic searches for the preamble. The script refuses a bitstream that has no preamble, whose IDCODE is not that of the LFE5U-85F (``41113043h``), that is packed with multi-boot enabled, or that overflows its region. It then writes no output.
+The output is the whole 16 MiB flash, FFh wherever nothing is placed, and the script prints the sectors that each image occupies. Each bitstream is placed byte for byte, its comment header included, because the configuration logic searches for the preamble. The script writes nothing and fails on a bitstream that has no preamble, whose IDCODE is not that of the LFE5U-85F (``41113043h``), that is packed with multi-boot enabled, or that overflows its region.
 
 The installed ``ecppack`` offers these options that touch booting:
 
@@ -103,12 +103,12 @@ The installed ``ecppack`` offers these options that touch booting:
      - enables background reconfiguration
      - not used
 
-Neither image carries a next boot address, so a reconfiguration through PROGRAMN or a refresh starts at address 0 as a power-up does. After an update, such a reconfiguration runs the new recorder image even when the golden image is the one running.
+``--bootaddr`` only sets the address of the next reconfiguration, so it cannot give fallback. Neither image carries a next boot address, so a reconfiguration through PROGRAMN or a refresh starts at address 0 as a power-up does, and after an update it runs the new recorder image even from the golden one.
 
 Updating the recorder
 ---------------------
 
-An update erases the sectors that the new recorder bitstream needs, from sector 0 upward, and programs the bitstream at ``000000h``. The largest bitstream needs 37 sectors. An update must never erase or program sector 128 or above. If power fails in mid-update, the recorder region holds a partial bitstream whose CRC check fails, and the next power-up falls back to the golden image. You can then repeat the update from the golden image.
+An update erases the sectors that the new recorder bitstream needs, from sector 0 upward (37 for the largest bitstream), and programs the bitstream at ``000000h``. An update must never erase or program sector 128 or above. If power fails in mid-update, the partial bitstream fails its CRC check, the next power-up falls back to the golden image, and you can repeat the update from there.
 
 Failed load
 -----------
@@ -118,7 +118,7 @@ The recorder load fails when, for example, the region is erased or a CRC check f
 Test
 ----
 
-``tests/unit/boot/run.sh`` builds two small designs from ``tests/cases/boot/`` for the LFE5U-85F-8BG381, packs the recorder stand-in uncompressed and the golden stand-in compressed, and builds the flash image. It then reads the image back and checks it, plants one fault for each check in a copy of the image and requires that check to fail, and checks the boot fields of each bitstream.
+``tests/unit/boot/run.sh`` builds two small designs from ``tests/cases/boot/``, packs the recorder stand-in uncompressed and the golden stand-in compressed, and builds the flash image. It checks the image and the boot fields of each bitstream, and plants one fault for each check in a copy, which that check must fail.
 
 .. list-table::
    :header-rows: 1
