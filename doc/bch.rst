@@ -1,7 +1,7 @@
 BCH encoder and decoder pool
 ============================
 
-Every codeword carries the BCH parity defined in Data formats, section Codeword. Each ONFI channel computes the parity inline with its own ``bch_encoder`` as it writes a page. On the read side, the eight channels share ``bch_decoder_pool``, which holds two decoders. Everything runs on the flash clock, and every field multiplier is an XOR network rather than a multiplier block.
+Each ONFI channel computes the parity of Data formats, section Codeword, inline with its own ``bch_encoder`` as it writes a page. On the read side, the eight channels share ``bch_decoder_pool``, which holds two decoders. Everything runs on the flash clock, and every field multiplier is an XOR network.
 
 Encoder
 -------
@@ -40,7 +40,7 @@ The encoder divides the data polynomial by g(x) in a 312-bit remainder register,
      - 8
      - the next parity byte, bit 7 the highest coefficient, valid while ``busy`` is low
 
-You must not assert ``data_valid`` or ``parity_shift`` while ``busy`` is high, because the encoder ignores them then. At the channel's bus rate of one byte every two cycles this never happens.
+The encoder ignores ``data_valid`` and ``parity_shift`` while ``busy`` is high, which the channel's bus rate of one byte every two cycles never causes.
 
 Decoder
 -------
@@ -52,9 +52,9 @@ A decoder is a pipeline of three long stages and a short output stage. Each stag
 3. The search stage is a Chien search over all 4,408 positions, four per cycle, in bus order. For each data word it writes a 32-bit mask of the positions found into the correction buffer, and it counts every root, parity included.
 4. The output stage sends the read header word and then the 128 data words, with the mask applied when the codeword is correctable. It reads both buffers one word per cycle into a four-entry queue, so the output stream can stall at any point.
 
-The header can only be written once the search has counted its roots, so the data waits in the codeword buffer until then. That is why the output is a stage of its own. The codeword buffer and the correction buffer are one block RAM each (four slots of 128 words of 32 bits).
+The header can only be written once the search has counted its roots, which is why the output is a stage of its own. The codeword buffer and the correction buffer are one block RAM each (four slots of 128 words of 32 bits).
 
-The status and corrected count in the header follow the decoder steps of Reference model, section Decoder behaviour. A codeword of other than 551 bytes is also reported uncorrectable, with its data as read and a corrected count of zero. The corrected count includes parity bits.
+The status and corrected count in the header follow Reference model, section Decoder behaviour, and the count includes parity bits. A codeword of other than 551 bytes is reported uncorrectable, with its data as read and a count of zero.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -80,12 +80,12 @@ The stages take these cycle counts for one codeword when the output does not sta
      - 130
      - one header word and 128 data words
 
-The longest stage sets the rate, so a decoder takes a new codeword about every 1,106 cycles. A codeword leaves the decoder about 1,900 cycles (24 µs) after its last byte went in, and up to about 2,000 cycles when the pool is fully loaded. The pool's rate against the playback reads is derived in Throughput and buffering, section BCH decoders.
+The longest stage sets the rate, so a decoder takes a new codeword about every 1,106 cycles. A codeword leaves the decoder about 1,900 cycles (24 µs) after its last byte went in, and up to about 2,000 cycles when the pool is fully loaded. The pool's rate against playback is derived in Throughput and buffering, section BCH decoders.
 
 Decoder pool
 ------------
 
-``bch_decoder_pool`` has the ports listed in the Unit interfaces chapter, section BCH decoder pool, on ``clk_flash`` and ``rst_flash``. A decoder whose syndrome stage is free is granted the next channel, in round-robin order, that presents the first byte of a codeword. The grant holds until the byte marked last has been taken. Codewords leave the pool in the order in which they were granted, so the codewords of one channel stay in order. While ``rst_flash`` is high, ``cw_ready`` and ``dec_valid`` are low. A reset drops every codeword in the pool, and a channel must then send its current codeword again from the first byte.
+``bch_decoder_pool`` has the ports of Unit interfaces, section BCH decoder pool. A decoder whose syndrome stage is free is granted the next channel, in round-robin order, that presents the first byte of a codeword, until the byte marked last has been taken. Codewords leave the pool in the order in which they were granted, so the codewords of one channel stay in order. While ``rst_flash`` is high, ``cw_ready`` and ``dec_valid`` are low. A reset drops every codeword in the pool, and a channel must then send its current codeword again from the first byte.
 
 Verification
 ------------
