@@ -37,7 +37,7 @@ The recorder is rated for a codeword failure rate of 1e-15. Solving the tail for
 Measured rates
 --------------
 
-Where the failure rate reaches about 1e-3, the sweep measures it by decoding random error patterns with the model's decoder, and it counts every miscorrection. The measured rates, their intervals and the comparison with the tail are kept in the run record BCH decoder error rates against raw bit-error rate.
+Where the failure rate reaches about 1e-3, the sweep measures it by decoding random error patterns with the model's decoder and counts every miscorrection. The results are in the run record BCH decoder error rates against raw bit-error rate.
 
 Miscorrection
 -------------
@@ -47,6 +47,6 @@ A codeword with more than 24 errors is miscorrected only when its syndromes happ
 Running the sweep
 -----------------
 
-You run the sweep with ``python3 model/ber_sweep.py --seed 20261220 --workers 12``. It prints its progress and the tables, and exits non-zero if any codeword with 24 or fewer errors is not corrected. It takes about 125 CPU-minutes, so it is run outside CI. ``--scale 0.01`` gives a quick check of the script at a hundredth of the sample counts.
+You run the sweep with ``python3 model/ber_sweep.py --seed 20261220 --workers 12``. It prints its progress and the tables, and exits non-zero if any codeword with 24 or fewer errors is not corrected. It takes about two CPU-hours, so it is run outside CI, and ``--scale 0.01`` checks the script at a hundredth of the sample counts.
 
 These figures assume that bit errors are independent, so data-dependent errors are not covered. The sweep applies error patterns to the all-zero codeword, which leaves out the erased check.
