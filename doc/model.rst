@@ -1,7 +1,7 @@
 Reference model
 ===============
 
-The reference model is a Python package in ``model/robin_model`` that computes every recorder format bit for bit as the Data formats chapter defines it. It needs Python 3.11 and NumPy and nothing else. The RTL unit tests read vectors that the model writes, and the top-level testbench can import the package directly to predict what the recorder writes to flash and sends on Ethernet.
+The reference model is a Python package in ``model/robin_model`` that computes every format of Data formats bit for bit. It needs Python 3.11 and NumPy. The RTL unit tests read vectors that the model writes, and the top-level checker imports the package to predict what the recorder writes to flash and sends on Ethernet.
 
 Modules
 -------
@@ -47,12 +47,12 @@ Every function takes and returns ``bytes`` in bus order. ``bch.decode`` returns 
 Running the tests
 -----------------
 
-You run the model's unit tests with ``model/run_tests.sh`` (or ``make model-test``). The script prints one line per test as it runs, ends with a line of the form ``N passed, N failed`` and exits non-zero on any failure, error or skipped test. The suite takes a few seconds. It checks g(x) independently (it divides x^8191 − 1, has α^1 to α^48 as roots and gives zero syndromes on every encoded word), compares the encoder with plain polynomial long division and the locator with a textbook Berlekamp-Massey that uses field inversion, and checks that the committed vectors equal what the generator writes now.
+You run the model's unit tests with ``model/run_tests.sh`` (or ``make model-test``). The script prints one line per test, ends with ``N passed, N failed`` and exits non-zero on any failure, error or skipped test. It checks g(x) independently (it divides x^8191 − 1, has α^1 to α^48 as roots and gives zero syndromes on every encoded word), compares the encoder with plain polynomial long division and the locator with a textbook Berlekamp-Massey that uses field inversion, and checks that the committed vectors equal what the generator writes now.
 
 Regenerating vectors
 --------------------
 
-You regenerate the RTL test vectors with ``python3 model/gen_vectors.py``. It writes every file under ``tests/cases`` from fixed seeds, so the output only changes when the model changes. Commit the vectors together with the model change, because the vector check in the unit tests fails while they differ. The Test vectors document in ``tests/cases`` gives the format of each file.
+``python3 model/gen_vectors.py`` writes every file under ``tests/cases`` from fixed seeds, so its output changes only with the model. Commit the vectors together with the model change, because the vector check fails while they differ. The Test vectors document in ``tests/cases`` gives the format of each file.
 
 Decoder behaviour
 -----------------
@@ -76,7 +76,7 @@ The test stream is a sequence of 32-bit words, sent with the first byte in bits 
    m = ((i + s) mod 2^32) × 9E3779B1h mod 2^32
    w = m XOR (m >> 16)
 
-Both steps can be undone, so a checker finds the stream position of any word from the word alone: ``m = w XOR (w >> 16)``, ``i = (m × 0E8B2F51h − s) mod 2^32``, where 0E8B2F51h is the inverse of 9E3779B1h modulo 2^32. Positions count modulo 2^32, which is 16 GiB of stream. Link data blocks carry 1,023 words and frames 504 words, so stream words never straddle a block or frame boundary. ``stream.check_stream`` returns the first position of a run of frame payload and every place where a word does not follow its predecessor, which is how a checker finds where a recording started and where stream bytes were lost.
+Both steps can be undone, so a checker finds the stream position of any word from the word alone: ``m = w XOR (w >> 16)``, ``i = (m × 0E8B2F51h − s) mod 2^32``, where 0E8B2F51h is the inverse of 9E3779B1h modulo 2^32. Positions count modulo 2^32, which is 16 GiB of stream. ``stream.check_stream`` returns the first position of a run of frame payload and every place where a word does not follow its predecessor, which shows where a recording started and where stream bytes were lost.
 
 Framer rules
 ------------
