@@ -1,12 +1,12 @@
 Power fail
 ==========
 
-The power-fail sequencer (``power_fail``) runs in the core domain. When the board pulls ``power_fail_n`` low, the hold-up capacitors keep the recorder alive for 10 ms, and in that time the sequencer must leave every die idle, write the index journal to both copies and drive every WP_N low. It then raises ``power_fail_done``. You see its progress in STATUS bit 3 and in ``pf_state``.
+The power-fail sequencer (``power_fail``) runs in the core domain. When the board pulls ``power_fail_n`` low, the hold-up capacitors keep the recorder alive for 10 ms, and in that time the sequencer must leave every die idle, write the index journal to both copies and drive every WP_N low before it raises ``power_fail_done``. STATUS bit 3 and ``pf_state`` show its progress.
 
 Sequence
 --------
 
-The input reaches the sequencer as ``power_fail_core``, the active-high ``power_fail_n`` after a ``sync_bit`` into the core. The sequencer acts in four steps:
+The sequencer takes ``power_fail_core``, the inverted ``power_fail_n`` after a ``sync_bit``, and acts in four steps:
 
 1. In the first cycle it raises ``pf_stop`` and ``pf_quiesce``. The framer stops at once without padding and the striper allocates no unit. The tag engine issues no new PROGRAM or ERASE from the striper, lets the programs it has already issued finish, flushes every die and resets every die that is erasing.
 2. It raises ``journal_request`` once the framer has closed the open recording and 32 cycles have passed, so the index has stored the entry and the journal marks the recording closed by power fail. The close waits for the striper to fill its open unit with zeros, which takes up to 91 µs and longer when the pool is short of buffers. The request comes no earlier than 20 µs and no later than 0.5 ms after the input fell, closed or not. The index builds the journal page and programs it on dies 0 and 13 at once. Each program queues behind the programs already in flight on its die.
@@ -57,7 +57,7 @@ The budget uses the maximum die timings of Recorder specification, section NAND 
      - 0.001 ms
      - 8.70 ms
 
-The journal page is built into its slot in 8,192 core cycles (91 µs), or about twice that when the striper takes half of the write port, while dies 0 and 13 are still busy, so it adds nothing to the path. The same holds for the wait for the framer's close, at most 0.5 ms. An erase reset on another die ends within 0.5 ms and runs in parallel. The worst case is therefore 8.70 ms, 1.30 ms inside the 10 ms hold-up. The 5.4 ms floor on ``write_protect`` covers the 5.2 ms of a cache pair on a die that holds no journal, with 0.2 ms for the final status polls. The 9.5 ms deadline leaves 0.5 ms for WP_N and ``pf_done`` if a journal program never completes.
+The journal page is built in 8,192 core cycles (91 µs), or about twice that when the striper takes half of the write port, while dies 0 and 13 are still busy, so it adds nothing to the path, and neither does the wait of at most 0.5 ms for the framer's close. An erase reset on another die ends within 0.5 ms in parallel. The worst case is therefore 8.70 ms, 1.30 ms inside the 10 ms hold-up. The timeline assumes that the journal gets its two slots at once. The 5.4 ms floor on ``write_protect`` covers the 5.2 ms of a cache pair on a die that holds no journal, with 0.2 ms for the final status polls. The 9.5 ms deadline leaves 0.5 ms for WP_N and ``pf_done`` if a journal program never completes.
 
 Parameters
 ----------
