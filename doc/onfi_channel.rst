@@ -1,7 +1,7 @@
 ONFI channel
 ============
 
-``onfi_channel`` drives one 8-bit ONFI asynchronous bus with two dies on the 80 MHz flash clock. It takes one descriptor at a time for each die from the tag engine, runs it on the bus, and answers with events. Program data comes straight from the die's slot in the slot pool through the inline BCH encoder. Read data goes through a three-codeword read buffer to the decoder pool. The channel instantiates its own pad cells and trains its read capture for each die.
+``onfi_channel`` drives one 8-bit ONFI asynchronous bus with two dies on the 80 MHz flash clock. It takes one descriptor at a time for each die from the tag engine, runs it on the bus, and answers with events. Program data comes straight from the die's slot in the slot pool through the inline BCH encoder. Read data goes through a three-codeword read buffer to the decoder pool, captured at a setting trained for each die.
 
 The RTL is in ``rtl/onfi``: ``onfi_channel`` (descriptors, die contexts, bus scripts, events, registers), ``onfi_bus`` (bus cycles and read capture), ``onfi_read_buffer`` and ``onfi_pads``. The bus timing and its margins are in the ONFI bus timing budget.
 
@@ -185,7 +185,7 @@ Channel c sits at flash address 1000h + 100h × c.
 Testing
 -------
 
-``tests/unit/onfi/run.sh`` builds the testbench with Verilator for four read-timing corners and runs each against two instances of the project's NAND die model. Expected page images and codewords come from the reference model. It uses ``rtl/bch/bch_encoder.v`` when that file exists, and a behavioural encoder in the test folder otherwise.
+``tests/unit/onfi/run.sh`` builds the testbench with Verilator for four read-timing corners and runs each against two instances of the NAND die model, with page images and codewords from the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ Testing
    * - reset
      - FFh reaches both dies, no descriptor is taken until they are ready
    * - train
-     - a working tap and phase at tREA 20 ns, at tREA 6 ns, at tREA 20 ns with 3 ns of trace each way, and with the window cut to 5 ns, each followed by a full unit programmed and read back
+     - a working tap and phase at tREA 20 ns, at tREA 6 ns, at tREA 20 ns with 3 ns of trace each way, and with the window cut to 5 ns, each followed by a unit programmed and read back
    * - program
      - DATA_DONE then OP_DONE, and both page images byte for byte, marker swap, tail and parity included
    * - read
@@ -205,15 +205,15 @@ Testing
    * - cache FAILC
      - the second program's RDY status carries FAILC of the failed first one, and FLUSH shows the second passed
    * - preempt
-     - READ_PREEMPTED with the next codeword, exactly the codewords before it delivered once the buffer drains, and the rest read by a second READ
+     - READ_PREEMPTED with the next codeword, the codewords before it delivered once, and the rest read by a second READ
    * - preempt full
-     - a read from codeword 28 with ``cw_ready`` held low waits with three codewords held, READ_PREEMPTED at codeword 31 within 75 ns of ``preempt``, a PROGRAM on the same die with both page images correct while the codewords wait, then codewords 28 to 30 with their ``cw_info`` once ``cw_ready`` returns
+     - a read from codeword 28 stalled by ``cw_ready`` with three codewords held, READ_PREEMPTED at codeword 31 within 75 ns of ``preempt``, a PROGRAM on the same die while the codewords wait, then codewords 28 to 30 with their ``cw_info``
    * - preempt drain
-     - a two-codeword read held in the buffer by ``cw_ready`` low, no OP_DONE until ``preempt`` rises, OP_DONE within 75 ns of it, and both codewords intact afterwards
+     - a two-codeword read held in the buffer by ``cw_ready``, OP_DONE only within 75 ns of ``preempt``, and both codewords intact afterwards
    * - program priority
-     - a read on die 0 during a program on die 1 waits until the program's data is sent, and both results are correct
+     - a read on die 0 waits until the program data of die 1 is sent
    * - two reads
-     - reads on both dies at once through the shared buffer with a stalling consumer, one starting at codeword 28, each stream and its ``cw_info`` correct
+     - reads on both dies through the shared buffer with a stalling consumer, one from codeword 28
    * - marker
      - CHECK_MARKER reads a programmed pair as good and a factory-marked pair as bad
    * - erase
@@ -221,13 +221,13 @@ Testing
    * - erase abort
      - ``preempt`` during an ERASE, FFh to the die within 1 µs, ABORTED with RDY, the pair not erased, and a FLUSH afterwards completing
    * - flush preempt
-     - ``preempt`` during a FLUSH while the array still programs, ABORTED within 1 µs before ARDY and no FFh, then a second cache program whose RDY status shows the first passed, a FLUSH, and both page pairs byte for byte
+     - ``preempt`` during a FLUSH while the array programs, ABORTED within 1 µs and no FFh, then a cache program whose RDY status shows the first passed, a FLUSH, and both page pairs byte for byte
    * - write protect
      - WP_N low, PROGRAM and ERASE answered ABORTED with status 60h, nothing sent to the die
    * - peer reset
-     - a program stopped at codeword 10 or later, FFh to both dies, no event, descriptors refused until the reset falls, and the first descriptor afterwards completing
+     - a program stopped at codeword 10 or later, FFh to both dies, no event, descriptors refused until the reset falls, and the next descriptor completing
    * - flash reset
-     - every port idle during ``rst_flash`` in the middle of a read, FFh to both dies, no event for the read, and a descriptor offered through the reset running first afterwards
+     - every port idle during ``rst_flash`` in mid-read, FFh to both dies, no event for the read, and a descriptor offered through the reset running first
    * - reset after RDY
      - ``rst_flash`` right after a program's OP_DONE while the array is still busy, FFh held back until ARDY, and both pages programmed
    * - registers
