@@ -4,7 +4,7 @@ LVDS and QSPI timing budgets
 LVDS lanes
 ----------
 
-Each lane carries 300 Mb/s, double data rate on the 150 MHz forwarded clock, so a unit interval (UI) lasts 3.33 ns. Each lane passes a DELAYF and an IDDRX2F on the edge clock. The ingest sets each lane's DELAYF to the centre of its eye when it trains (see Ingest, framer and striper, section LVDS ingest), and bit slip and lane alignment absorb whole bits and whole words of skew. Static skew between the lanes and the clock therefore costs delay range and not eye width.
+Each lane carries 300 Mb/s on the 150 MHz forwarded clock, so a unit interval (UI) lasts 3.33 ns. Each lane passes a DELAYF and an IDDRX2F on the edge clock. Training sets each lane's DELAYF to the centre of its eye (Ingest, framer and striper, section LVDS ingest), and bit slip and lane alignment absorb whole bits and words of skew, so static skew costs delay range and not eye width.
 
 .. list-table:: Assumed figures
    :header-rows: 1
@@ -40,7 +40,7 @@ Each lane carries 300 Mb/s, double data rate on the 150 MHz forwarded clock, so 
      - ±0.10 ns
      - assumed
 
-The static skews are absorbed by training, since each lane has its own tap. Everything that moves after training, or that training cannot see, comes off the eye:
+Everything that moves after training, or that training cannot see, comes off the eye:
 
 .. list-table:: Eye at the IDDRX2F
    :header-rows: 1
@@ -66,12 +66,12 @@ The static skews are absorbed by training, since each lane has its own tap. Ever
    * - Eye left
      - 1.65, or 0.83 on each side of the sample point
 
-The DELAYF covers 3.175 ns of the 3.33 ns UI, so 0.16 ns of phase is reached by no tap. When the eye centre falls there, the nearest tap lies 0.08 ns off centre, and the smaller side keeps 0.75 ns. Training does not repeat while a lane stays locked, so both drift allowances must hold for a whole recording. A relock without training blocks keeps the last trained taps. A lock on data blocks alone after a reset of the word domain uses tap 64 with no eye search, and this budget does not cover it.
+The DELAYF covers 3.175 ns of the 3.33 ns UI, so 0.16 ns of phase is reached by no tap. When the eye centre falls there, the nearest tap lies 0.08 ns off centre, and the smaller side keeps 0.75 ns. Training does not repeat while a lane stays locked, so both drift allowances must hold for a whole recording. A relock without training blocks keeps the last trained taps, but a lock on data blocks alone after a reset of the word domain uses tap 64 with no eye search, which this budget does not cover.
 
 QSPI host port
 --------------
 
-The host drives SCK at up to 10 MHz in SPI mode 0, and the 50 MHz mgmt clock samples SCK, CS_N and IO[3:0] through a two-flop ``sync_bit`` each. An SCK period of 100 ns therefore holds five mgmt samples. The port sees a rising edge when the synchronized SCK is high and was low one cycle before, 40 to 60 ns after the edge at the pin, and it takes the IO nibble that passed through its synchronizers on the same mgmt edge.
+The 50 MHz mgmt clock samples SCK, CS_N and IO[3:0] through a two-flop ``sync_bit`` each, five samples in an SCK period at 10 MHz. The port sees a rising edge 40 to 60 ns after the edge at the pin, when the synchronized SCK is high and was low one cycle before, and it takes the IO nibble that passed through its synchronizers on the same mgmt edge.
 
 .. list-table:: Assumed figures
    :header-rows: 1
@@ -119,9 +119,9 @@ The budget at 10 MHz:
      - 50 ns assumed minimum against 40 ns
      - 10 ns
 
-The IO hold margin shrinks as the duty cycle moves away from 50 %, so you must keep each SCK phase at 45 ns or more at 10 MHz, or lower SCK.
+The IO hold margin shrinks as the duty cycle moves away from 50 %, which sets the limit of 45 ns for each SCK phase at 10 MHz.
 
-A read has six SCK periods for its round trip, from its last address nibble to the sixth dummy clock (Interface, section Host protocol). One mgmt cycle goes to registering the request and one to capturing the answer, which leaves 600 − 40 = 560 ns at 10 MHz. The two-flop synchronizers delay the issue and the latch by the same amount, so they cost nothing here. The host drives IO only up to the last address nibble, so the five dummy clocks before the port drives IO are the turnaround. What a read that misses the window returns is given in Host port and register bus, section Accesses.
+A read has six SCK periods for its round trip, from its last address nibble to the sixth dummy clock (Interface, section Host protocol). One mgmt cycle goes to registering the request and one to capturing the answer, which leaves 600 − 40 = 560 ns at 10 MHz. The synchronizers delay the issue and the latch alike, so they cost nothing here. The five dummy clocks before the port drives IO are the turnaround. A read that misses the window is handled as Host port and register bus, section Accesses, gives.
 
 What is not covered
 -------------------
