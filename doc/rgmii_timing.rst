@@ -3,7 +3,7 @@ RGMII timing budget
 
 The Ethernet port runs RGMII at 125 MHz, so each data nibble is valid for half a clock period, 4.0 ns. The PHY inserts the clock delays in both directions, and you set them over MDIO before the link is used. The recorder therefore sends TXC edge-aligned with TXD and TX_CTL, and it receives RXD and RX_CTL centred on RXC.
 
-Every transmit output leaves through an ODDRX1F clocked by the eth_tx clock from PLL B. TXC leaves through the same cell type with its inputs tied to 1 and 0, so it has no skew of its own beyond the pin-to-pin spread of the bank. Every receive input passes a DELAYG in SCLK_CENTERED mode and an IDDRX1F clocked by RXC, which enters on a bank 6 PCLK pin and reaches the I/O cells through a primary clock. The DELAYG holds back the data by the insertion delay of that clock tree. Without it, the sample point moves later by the insertion delay and runs into the next nibble, because the PHY leaves only about 1.2 ns of hold.
+Every transmit output leaves through an ODDRX1F on the eth_tx clock. TXC leaves through the same cell type with its inputs tied to 1 and 0, so it has no skew of its own beyond the pin-to-pin spread of the bank. Every receive input passes a DELAYG in SCLK_CENTERED mode and an IDDRX1F clocked by RXC, which reaches the I/O cells from its PCLK pin through a primary clock. The DELAYG holds the data back by the insertion delay of that clock, without which the sample point would run into the next nibble.
 
 The RGMII limits are from the Reduced Gigabit Media Independent Interface specification, version 2.0, section on timing with internal delay.
 
@@ -59,7 +59,7 @@ Data changes at the TXC edge, give or take the output skew. The PHY samples on T
      - (4.0 − 0.20 − 0.30 − 0.06) − 2.4 − 0.8
      - +0.24 ns
 
-Both margins are small, so you should check the PHY's delay setting against its data sheet and adjust it over MDIO if either side is short.
+Both margins are small, so you should check the PHY's delay setting against its data sheet and adjust it over MDIO if needed.
 
 Receive
 -------
@@ -90,4 +90,4 @@ MDC is the eth_tx clock divided by 64 (1.95 MHz, 512 ns period), under the 2.5 M
 What is not covered
 -------------------
 
-Figures marked *assumed* are not taken from a data sheet of a part on the board and must be checked when the board exists. Nothing here is measured. The pad, clock tree and DELAYG figures come from neither a routed design nor a board, and the out-of-context timing run does not reach the I/O cells. The top-level run must report the RXC insertion delay, and the board must be checked with the PHY's own delay figures.
+Figures marked *assumed* come from no data sheet of a part on the board and must be checked when the board exists. Nothing here is measured, and the out-of-context timing run does not reach the I/O cells. The top-level run must report the RXC insertion delay, and the board must be checked with the PHY's own delay figures.
