@@ -148,7 +148,7 @@ Ports
    * - ``dq``
      - inout
      - 8
-     - data bus, driven by the die only while its ``ce_n`` is low and a read cycle has selected an output
+     - data bus, driven only while ``ce_n`` is low and a read cycle has selected an output
    * - ``cle``, ``ale``
      - in
      - 1
@@ -189,7 +189,7 @@ Parameters
      - factor on every array time
    * - ``TIMING_CORNER``
      - 0
-     - 0 typical array times, 1 maximum, 2 uniformly random between them for every operation
+     - array times: 0 typical, 1 maximum, 2 uniformly random between them
    * - ``T_READ_NS``
      - 75,000
      - tR (maximum, also used as typical)
@@ -204,13 +204,13 @@ Parameters
      - busy time after 11h and D1h
    * - ``T_CBSY_NS``
      - 3,000
-     - busy time after 15h once the array has taken the data
+     - busy time after 15h
    * - ``T_RESET_NS``, ``T_RESET_PROGRAM_NS``, ``T_RESET_ERASE_NS``
      - 5,000, 10,000, 500,000
      - busy time after FFh when idle or reading, programming, erasing
    * - ``T_WB_NS``
      - 100
-     - a status command this soon after a confirm command is flagged
+     - shortest time from a confirm to a status command
    * - ``T_REA_NS``
      - 20
      - RE_N falling to data valid (tREA)
@@ -219,10 +219,10 @@ Parameters
      - RE_N rising to data invalid (tRHOH)
    * - ``T_BOARD_NS``
      - 0
-     - round-trip board delay added to every output time
+     - round-trip board delay
    * - ``BAD_BLOCK_COUNT``, ``BAD_BLOCKS``
      - 0, 0
-     - factory bad blocks, up to 16 block numbers of 16 bits, entry ``i`` in bits ``[16i+15:16i]``
+     - up to 16 factory bad blocks, entry ``i`` in bits ``[16i+15:16i]``
    * - ``CHECK_TIMING``
      - 1
      - check the timing-mode 4 minimums
@@ -275,7 +275,7 @@ The model reports every violation with ``$error``, which stops a Verilator run u
 Injection and inspection
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-You call these tasks and functions through the die instance (for example ``tb_top.channel[3].die1.fail_program(40, 7)``).
+You call these through the die instance (for example ``tb_top.bus[3].die1.fail_program(40, 7)``).
 
 .. list-table::
    :header-rows: 1
