@@ -8,7 +8,7 @@ Sequence
 
 The sequencer takes ``power_fail_core``, the inverted ``power_fail_n`` after a ``sync_bit``, and acts in four steps:
 
-1. In the first cycle it raises ``pf_stop`` and ``pf_quiesce``. The framer stops at once without padding and the striper allocates no unit. The tag engine issues no new PROGRAM or ERASE from the striper, lets the programs it has already issued finish, flushes every die and resets every die that is erasing.
+1. In the first cycle it raises ``pf_stop`` and ``pf_quiesce``. The framer stops at once without padding, the striper allocates no unit, and the tag engine lets the programs it has accepted finish and quiesces as Tag engine, section Power fail, gives.
 2. It raises ``journal_request`` once the framer has closed the open recording and 32 cycles have passed, so the index has stored the entry and the journal marks the recording closed by power fail. The close waits for the striper to fill its open unit with zeros, which takes up to 91 µs and longer when the pool is short of buffers. The request comes no earlier than 20 µs and no later than 0.5 ms after the input fell, closed or not. The index builds the journal page and programs it on dies 0 and 13 at once. Each program queues behind the programs already in flight on its die.
 3. It drives ``write_protect`` when ``journal_done`` has arrived and at least 5.4 ms have passed since the input fell. If the journal has not been written by 9.5 ms, it drives ``write_protect`` anyway and sets ``pf_state`` bit 7.
 4. After 1 µs more, so that WP_N has reached every channel through its synchronizer, it raises ``pf_done``.
