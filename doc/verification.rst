@@ -243,23 +243,23 @@ Commands
    * - Command
      - Behaviour
    * - 00h, 5 addresses, 30h
-     - page read into the plane's page register, busy for tR
+     - page read, busy for tR
    * - 00h alone
      - return to data output after a status read
    * - 05h, 2 columns, E0h
      - change read column in the last plane read
    * - 80h, 5 addresses, data, 11h
-     - load plane data and queue it for a two-plane program, busy for ``T_DBSY_NS``
+     - first plane of a two-plane program, busy for ``T_DBSY_NS``
    * - 81h, 5 addresses, data, 10h or 15h
-     - second plane of a two-plane program; 10h programs, 15h programs with cache
+     - second plane of a two-plane program, 15h with cache
    * - 80h, 5 addresses, data, 10h or 15h
      - single-plane program or cache program
    * - 60h, 3 rows, D1h, 60h, 3 rows, D0h
-     - two-plane erase (60h, 3 rows, D0h erases one block)
+     - two-plane erase, or one block without the D1h part
    * - 70h; 78h, 3 rows
-     - status read; the byte is live and follows RDY and ARDY
+     - status read, live while it is read
    * - 90h, 20h
-     - ONFI signature, the bytes 4Fh 4Eh 46h 49h repeated for as long as you read
+     - ONFI signature, repeated for as long as you read
    * - 90h, 00h
      - five identifier bytes
    * - FFh
