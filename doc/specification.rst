@@ -272,7 +272,7 @@ Every signal that crosses between clocks goes through one of four structures:
 - ``handshake_bridge``: a four-phase request and acknowledge, each level through ``sync_bit``, with the request and response data held still while it crosses.
 - ``async_fifo``: Gray-coded pointers through ``sync_bit`` on every bit, with a two-sided reset.
 
-nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it does not end in one of the structures above, or when its routed delay exceeds one period of the faster of its two clocks. The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle.
+nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it does not end in one of the structures above, or when its routed delay exceeds one period of the faster of its two clocks (11.1 ns between core and flash, for example). The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle. Inputs from pins and PLL lock outputs have no bound, and ``eclk_stop`` and ``clkdiv_reset`` are not data paths.
 
 .. list-table::
    :header-rows: 1
@@ -281,182 +281,146 @@ nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` read
      - To
      - Signal
      - Structure
-     - Bound
    * - pins
      - mgmt
      - ``board_reset_n``
      - ``sync_reset``
-     - none (pin)
    * - pins
      - mgmt
      - ``qspi_sck``, ``qspi_cs_n``, ``qspi_io[3:0]``
      - ``sync_bit`` each
-     - none (pin)
    * - PLLs
      - mgmt
      - ``pll_a_locked``, ``pll_b_locked``
      - ``sync_bit`` each
-     - none (PLL output)
    * - word
      - mgmt
      - 4-bit Gray count of word cycles
      - ``sync_bit`` each
-     - 13.3 ns
    * - eth_rx
      - mgmt
      - 4-bit Gray count of RXC cycles
      - ``sync_bit`` each
-     - 8.0 ns
    * - mgmt
      - word, core, flash, eth_rx, eth_tx
      - reset requests
      - ``sync_reset`` in each domain
-     - one period of the faster clock
    * - word, core, flash, eth_rx, eth_tx
      - mgmt
      - domain resets (reset view)
      - ``sync_bit``, three stages
-     - one period of the faster clock
    * - mgmt
      - bit, word
      - ``eclk_stop``, ``clkdiv_reset``
      - ECLKSYNCB STOP and CLKDIVF RST, sequenced 16 mgmt cycles apart
-     - not a data path
    * - mgmt
      - core
      - host register access and its answer
      - ``handshake_bridge``
-     - 11.1 ns
    * - core
      - mgmt
      - ``interrupt_pending``
      - ``sync_bit``
-     - 11.1 ns
    * - core
      - flash, eth_tx, eth_rx
      - register access and its answer
      - ``handshake_bridge`` each
-     - 11.1, 8.0, 8.0 ns
    * - flash, eth_tx, eth_rx
      - core
      - remote reset view
      - ``sync_reset`` each
-     - 11.1, 8.0, 8.0 ns
    * - word
      - core
      - link words with start and gap flags
      - ``async_fifo``, 34 bits by 1,024
-     - 13.3 ns
    * - word
      - core
      - ``locked``, lock-lost toggle
      - ``sync_bit`` each
-     - 13.3 ns
    * - word
      - core
      - ingest status snapshot
      - ``handshake_bridge``
-     - 13.3 ns
    * - word, core
      - core, word
      - ingest FIFO hold
      - ``sync_reset`` on each side
-     - 13.3 ns
    * - core
      - flash
      - slot fill counts, sixteen of 7 bits
      - Gray code, one step per cycle, ``sync_bit`` each
-     - 12.5 ns
    * - flash
      - core
      - codewords read, for early buffer return
      - ``async_fifo``, 10 bits by 16
-     - 11.1 ns
    * - core
      - flash
      - slot data and codeword map
      - dual-clock EBR, read only after its fill count has crossed
-     - 12.5 ns
    * - core, flash
      - flash, core
      - slot pool hold
      - ``sync_reset`` on each side
-     - 12.5 ns
    * - core
      - flash
      - descriptors, one FIFO per channel
      - ``async_fifo``, 64 bits by 4
-     - 12.5 ns
    * - flash
      - core
      - events, one FIFO per channel
      - ``async_fifo``, 32 bits by 4
-     - 12.5 ns
    * - flash
      - core
      - decoded read data
      - ``async_fifo``, 34 bits by 16
-     - 12.5 ns
    * - core
      - flash
      - ``preempt[15:0]``, and the core reset as ``peer_reset``
      - ``sync_bit`` each
-     - 12.5 ns
    * - flash
      - core
      - the flash reset, for the engine's abort
      - ``sync_bit``
-     - 12.5 ns
    * - core
      - flash
      - ``write_protect``
      - ``sync_bit``
-     - 12.5 ns
    * - pin
      - core
      - ``power_fail_n``
      - ``sync_bit``
-     - none (pin)
    * - core
      - eth_tx
      - datagram words
      - ``async_fifo``, 34 bits by 16
-     - 8.0 ns
    * - eth_rx
      - eth_tx
      - ARP requests
      - ``async_fifo``, 80 bits by 4
-     - 8.0 ns
    * - eth_rx
      - eth_tx
      - PAUSE requests
      - ``async_fifo``, 16 bits by 4
-     - 8.0 ns
    * - eth_rx
      - core
      - control datagrams
      - ``async_fifo``, 104 bits by 4
-     - 8.0 ns
    * - eth_tx
      - eth_rx
      - addresses and control port
      - ``handshake_bridge``
-     - 8.0 ns
    * - eth_tx
      - core
      - ``paused``
      - ``sync_bit``
-     - 8.0 ns
    * - pin
      - eth_tx
      - MDIO input
      - ``sync_bit``
-     - none (pin)
    * - pin
      - flash
      - RB_N of each channel
      - two flip-flops in ``onfi_channel``
-     - none (pin)
 
 NAND die
 --------
