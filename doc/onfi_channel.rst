@@ -33,7 +33,7 @@ After every segment the arbiter looks at what the two dies are ready for. A prog
 
 A read therefore never slows a transfer. Each codeword segment carries about 0.4 µs of command, column change and turnaround besides its data.
 
-The channel reads its program words from the buffer pool only in its own turn, one word in eight flash cycles, and gets each word six cycles later. That matches the bus's peak rate of one byte in two cycles, and the four-word prefetch covers the wait.
+Program words come from the buffer pool in the channel's own read turn (Ingest, framer and striper, section Reading), four words ahead of the bus.
 
 Program data and the marker swap
 --------------------------------
