@@ -101,7 +101,7 @@ Program data has priority on the bus (ONFI channel, section Sharing the bus), so
 Buffer pool
 -----------
 
-The pool holds 448 codeword buffers of 512 bytes (224 KiB, 112 EBR) and 16 unit slots. A buffer is taken when the first word of its codeword is written and returned as soon as a channel has read the codeword's last word, so a unit holds only the codewords that are in and not yet sent.
+The pool holds 448 codeword buffers of 512 bytes (224 KiB, 112 EBR) behind 16 unit slots, and a unit holds only the codewords that are in and not yet sent (Ingest, framer and striper, section Slot pool).
 
 A unit that starts its transfer as soon as its first codeword is in fills at 152 MB/s and drains at 35 MB/s. At the end of its fill (215 µs) it holds 32 × (1 − 0.215 / 0.94) = 24.7 KiB, and the three units before it hold 17.4, 10.0 and 2.7 KiB, 54.8 KiB in all. Counted in whole buffers, with the codeword being written and each codeword being read still held, that is at most 114 buffers.
 
