@@ -6,7 +6,7 @@ The recorder is verified at the top level by a self-checking testbench that runs
 Top-level testbench
 -------------------
 
-``tests/top/tb_top.sv`` instantiates ``robin_top`` with these models around it.
+``tests/top/tb_top.sv`` places these models around ``robin_top``.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ Netlist smoke test
 
 ``make netlist`` (``tests/netlist/run.sh``) writes a Verilog netlist from the JSON of ``flow/synth.sh`` and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) take the ECP5 models of the installed yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers take ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, with ``tests/netlist/expected_misses.txt`` as for the top-level runner. It is part of ``make release`` and not of CI, because the netlist simulates too slowly. ``NETLIST_REUSE_BUILD=1`` reruns on an existing build, and ``NETLIST_PLANT`` set to a regular expression inverts the first LUT that drives a matching net, to show that the test catches a bad netlist.
 
-The yosys model of DP16KD has no behaviour, so the test uses ``sim/prims/DP16KD.v`` and refuses any yosys model without an ``always`` or ``assign``. That model covers equal widths on both ports (1, 2, 4, 9, 18, and 36 bits written on port A and read on port B), byte enables, the three write modes, both reset modes and initial contents at widths of 9 and more. ``tests/netlist/prepare.py`` refuses a netlist that needs anything else, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array first. A read of the word that the other port writes at the same edge returns the old word, as the RTL expects. The device leaves that collision undefined, so the smoke test cannot show it.
+The yosys model of DP16KD has no behaviour, so the test uses ``sim/prims/DP16KD.v`` and refuses any yosys model without an ``always`` or ``assign``. ``tests/netlist/prepare.py`` refuses a netlist that needs a DP16KD feature that this model lacks, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array first. The model returns the old word when one port reads the word that the other writes at the same edge, as the RTL expects, while the device leaves that collision undefined, so the smoke test cannot show it.
 
 The results of each set are recorded in robin-ssr, section Status, and in the run records under ``runs/``.
 
