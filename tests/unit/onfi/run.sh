@@ -12,14 +12,10 @@ fail() { echo "onfi: $1"; failed=$((failed + 1)); }
 for tool in verilator python3; do
     command -v "$tool" >/dev/null || { fail "$tool not found"; echo "$passed passed, $failed failed"; exit 1; }
 done
-for file in tests/models/nand_die.sv tests/cases/bch/generator.txt; do
+encoder=rtl/bch/bch_encoder.v
+for file in tests/models/nand_die.sv tests/cases/bch/generator.txt "$encoder"; do
     [ -f "$file" ] || { fail "$file missing"; echo "$passed passed, $failed failed"; exit 1; }
 done
-
-# Use the real encoder once it exists
-encoder=rtl/bch/bch_encoder.v
-[ -f "$encoder" ] || encoder=tests/unit/onfi/bch_encoder_model.sv
-echo "onfi: encoder from $encoder"
 
 # Build the expected pages from the reference model
 echo "onfi: expected pages from the reference model"
