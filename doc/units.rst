@@ -193,7 +193,7 @@ Five streams pass through a ``skid_buffer`` in ``robin_top``, so that neither th
      - ``recording_index``
      - ``map_unit``
 
-The playback's monitor sees the words that the striper takes one cycle late, from registers in ``robin_top``, so the striper's ready reaches no logic of the playback. The MAC registers the address, data and strobe of both of its register ports in its own clock before decoding them, so each access is acknowledged one cycle later than the MAC alone would.
+The framer takes the ingest stream through a ``skid_buffer`` of its own (``stream_slice``), because its decision to take or drop a word reads the word's start flag, which comes straight from the ingest FIFO's block RAM. The playback's monitor sees the words that the striper takes one cycle late, from registers in ``robin_top``, so the striper's ready reaches no logic of the playback. The striper takes ``pf_stop`` through a register of its own, a cycle after the framer. The MAC registers the address, data and strobe of both of its register ports in its own clock before decoding them, so each access is acknowledged one cycle later than the MAC alone would.
 
 ``skid_buffer #(WIDTH)`` has ``clk``, ``reset``, ``in_valid``, ``in_ready``, ``in_data`` and ``out_valid``, ``out_ready``, ``out_data``. Its ready and valid each come from a flip-flop, gated low during ``reset``. Because the engine counts a codeword as delivered when the slice takes it, a completion can reach the playback before the last words of the read. The playback therefore holds ``cpl_ready`` low during a codeword and while read data waits.
 

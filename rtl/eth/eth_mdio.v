@@ -46,14 +46,12 @@ module eth_mdio (
             mdc     <= 1'b0;
             mdio_oe <= 1'b0;
 
-            // Build the frame
+            // Start the frame
             if (start) begin
                 active    <= 1'b1;
                 reading   <= read;
                 phase     <= 6'd0;
                 bit_index <= 6'd0;
-                shift     <= {2'b01, read ? 2'b10 : 2'b01, phy_address,
-                              register_address, read ? 2'b11 : 2'b10, write_data};
             end
         end else begin
             phase <= phase + 1'b1;
@@ -64,8 +62,6 @@ module eth_mdio (
             if (phase == 6'd0) begin
                 mdio_out <= !bit_index[5] || shift[31];
                 mdio_oe  <= !(reading && bit_index >= 6'd46);
-                if (bit_index[5])
-                    shift <= {shift[30:0], 1'b0};
             end
 
             // Sample read data ahead of the rising edge
@@ -78,6 +74,17 @@ module eth_mdio (
                     active <= 1'b0;
             end
         end
+    end
+
+    // Load and shift the frame bits
+    // The shift register has no reset, so the reset does not reach its enable
+    // across the device. Its content matters only while active.
+    always @(posedge clk) begin
+        if (!active && start)
+            shift <= {2'b01, read ? 2'b10 : 2'b01, phy_address,
+                      register_address, read ? 2'b11 : 2'b10, write_data};
+        else if (active && phase == 6'd0 && bit_index[5])
+            shift <= {shift[30:0], 1'b0};
     end
 
 endmodule

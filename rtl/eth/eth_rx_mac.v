@@ -91,6 +91,8 @@ module eth_rx_mac (
     reg [31:0] command_first;
     reg [31:0] command_count;
 
+    reg [15:0] at_field;
+
     wire [47:0] recent = {history, rx_byte};
     wire        taking = state == FRAME && rx_dv;
 
@@ -102,6 +104,7 @@ module eth_rx_mac (
             state     <= WAIT_IDLE;
             frame_end <= 1'b0;
             index     <= 11'd0;
+            at_field  <= 16'd0;
             crc       <= 32'hFFFFFFFF;
             errored   <= 1'b0;
             ip_sum    <= 20'd0;
@@ -131,6 +134,7 @@ module eth_rx_mac (
             // Keep the totals of the last frame until the next one starts
             if (state != FRAME && rx_dv && rx_byte == 8'hD5) begin
                 index   <= 11'd0;
+                at_field <= 16'd0;
                 crc     <= 32'hFFFFFFFF;
                 errored <= 1'b0;
                 ip_sum  <= 20'd0;
@@ -139,6 +143,24 @@ module eth_rx_mac (
                 errored <= errored | rx_er;
                 if (index != 11'h7FF)
                     index <= index + 1'b1;
+
+                // Decode the next field position a byte ahead
+                at_field[0]  <= index == 11'd4;
+                at_field[1]  <= index == 11'd12;
+                at_field[2]  <= index == 11'd14;
+                at_field[3]  <= index == 11'd16;
+                at_field[4]  <= index == 11'd18;
+                at_field[5]  <= index == 11'd20;
+                at_field[6]  <= index == 11'd22;
+                at_field[7]  <= index == 11'd26;
+                at_field[8]  <= index == 11'd30;
+                at_field[9]  <= index == 11'd32;
+                at_field[10] <= index == 11'd36;
+                at_field[11] <= index == 11'd40;
+                at_field[12] <= index == 11'd44;
+                at_field[13] <= index == 11'd48;
+                at_field[14] <= index == 11'd52;
+                at_field[15] <= index == 11'd56;
 
                 // Add up the IPv4 header words
                 if (index >= 11'd15 && index <= 11'd33 && index[0])
@@ -151,25 +173,22 @@ module eth_rx_mac (
     always @(posedge clk) begin
         if (taking) begin
             history <= recent[39:0];
-            case (index)
-                11'd5:  dest            <= recent;
-                11'd13: ether_type      <= recent[15:0];
-                11'd15: word14          <= recent[15:0];
-                11'd17: word16          <= recent[15:0];
-                11'd19: word18          <= recent[15:0];
-                11'd21: word20          <= recent[15:0];
-                11'd23: word22          <= recent[15:0];
-                11'd27: sender_mac      <= recent;
-                11'd31: sender_ip       <= recent[31:0];
-                11'd33: ip_dest         <= recent[31:0];
-                11'd37: udp_port        <= recent[15:0];
-                11'd41: target_ip       <= recent[31:0];
-                11'd45: command_word    <= recent[31:0];
-                11'd49: command_numbers <= recent[31:0];
-                11'd53: command_first   <= recent[31:0];
-                11'd57: command_count   <= recent[31:0];
-                default: ;
-            endcase
+            if (at_field[0])  dest            <= recent;
+            if (at_field[1])  ether_type      <= recent[15:0];
+            if (at_field[2])  word14          <= recent[15:0];
+            if (at_field[3])  word16          <= recent[15:0];
+            if (at_field[4])  word18          <= recent[15:0];
+            if (at_field[5])  word20          <= recent[15:0];
+            if (at_field[6])  word22          <= recent[15:0];
+            if (at_field[7])  sender_mac      <= recent;
+            if (at_field[8])  sender_ip       <= recent[31:0];
+            if (at_field[9])  ip_dest         <= recent[31:0];
+            if (at_field[10]) udp_port        <= recent[15:0];
+            if (at_field[11]) target_ip       <= recent[31:0];
+            if (at_field[12]) command_word    <= recent[31:0];
+            if (at_field[13]) command_numbers <= recent[31:0];
+            if (at_field[14]) command_first   <= recent[31:0];
+            if (at_field[15]) command_count   <= recent[31:0];
         end
     end
 

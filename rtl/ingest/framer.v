@@ -118,6 +118,28 @@ module framer (
     reg        stale;
     reg        refused;
 
+    // Register the ingest stream
+    // The ingest FIFO's block RAM output feeds the start-of-block test, so a
+    // ready computed from it straight into the FIFO's read address misses 90 MHz.
+    wire        word_valid;
+    wire        word_ready;
+    wire [31:0] word_data;
+    wire        word_start;
+    wire        word_gap;
+
+    skid_buffer #(
+        .WIDTH(34)
+    ) stream_slice (
+        .clk(clk_core),
+        .reset(rst_core),
+        .in_valid(stream_valid),
+        .in_ready(stream_ready),
+        .in_data({stream_gap, stream_start, stream_data}),
+        .out_valid(word_valid),
+        .out_ready(word_ready),
+        .out_data({word_gap, word_start, word_data})
+    );
+
     // Completed frame for the emitter
     reg        complete;
     reg [8:0]  complete_words;
@@ -128,16 +150,16 @@ module framer (
     wire want_open       = record_enable && link_locked && !stop_request;
 
     // Take stream words while filling, and drop them while idle
-    wire idle_discard = write_state == W_IDLE && (!want_open || (stale && !stream_start));
+    wire idle_discard = write_state == W_IDLE && (!want_open || (stale && !word_start));
     wire fill_accept  = write_state == W_FILL && !closing_trigger && !half_full[fill_half] && !complete;
 
-    assign stream_ready = !rst_core && (idle_discard || fill_accept);
+    assign word_ready = idle_discard || fill_accept;
 
-    wire take_word = stream_valid && fill_accept;
+    wire take_word = word_valid && fill_accept;
 
     always @(posedge clk_core)
         if (take_word)
-            buffer[{fill_half, fill_words + HEADER_WORDS}] <= stream_data;
+            buffer[{fill_half, fill_words + HEADER_WORDS}] <= word_data;
 
     // Emitter state
     reg        emit_half;
@@ -190,9 +212,9 @@ module framer (
             case (write_state)
                 W_IDLE: begin
                     lost_latched <= 1'b0;
-                    if (stream_valid && stream_start)
+                    if (word_valid && word_start)
                         stale <= 1'b0;
-                    if (want_open && !(stale && !(stream_valid && stream_start))) begin
+                    if (want_open && !(stale && !(word_valid && word_start))) begin
                         open_offer  <= 1'b1;
                         open_time   <= time_now;
                         write_state <= W_OPEN;
@@ -240,7 +262,7 @@ module framer (
                     end else if (take_word) begin
                         if (fill_words == 9'd0)
                             fill_time <= time_now;
-                        if (stream_gap) begin
+                        if (word_gap) begin
                             fill_gap   <= 1'b1;
                             gap_events <= gap_events + 32'd1;
                         end
@@ -248,7 +270,7 @@ module framer (
                         if (fill_words == PAYLOAD_WORDS - 9'd1) begin
                             complete       <= 1'b1;
                             complete_words <= PAYLOAD_WORDS;
-                            complete_flags <= {1'b0, fill_gap || stream_gap, 1'b0};
+                            complete_flags <= {1'b0, fill_gap || word_gap, 1'b0};
                             complete_time  <= fill_time;
                         end
                     end

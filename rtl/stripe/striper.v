@@ -84,6 +84,14 @@ module striper (
 
     localparam [3:0] PROGRAM   = `OP_PROGRAM;
 
+    // Register the power-fail stop beside the striper
+    // pf_stop comes from the sequencer beside the host port, on the far side of
+    // the device. The stop is asynchronous to the stream, so a cycle later is safe.
+    reg stop_held;
+
+    always @(posedge clk_core)
+        stop_held <= stop_request;
+
     // Hold handshakes low in reset
     reg alloc_offer;
     reg sub_offer;
@@ -181,7 +189,7 @@ module striper (
     assign wr_data = padding ? 32'd0 : frame_data;
 
     wire codeword_done = write && word_address[6:0] == 7'd127;
-    wire claiming      = unit_state == U_IDLE && !stop_request && frame_valid && frame_first && !submit_pending;
+    wire claiming      = unit_state == U_IDLE && !stop_held && frame_valid && frame_first && !submit_pending;
 
     // Claim or lend a slot
     wire claim = claiming && slot_ready;
@@ -221,7 +229,7 @@ module striper (
     // Collect releases: the engine's freed slots, lent slots taken back and slots of dropped units
     // A slot freed while its unit is still being written, as after an aborted program, is held back
     // until the unit ends, because the pool must not be written after a release.
-    wire       discard = unit_state == U_ALLOC && alloc_ready && (alloc_media_full || stop_request);
+    wire       discard = unit_state == U_ALLOC && alloc_ready && (alloc_media_full || stop_held);
     wire [15:0] writing_slot = (unit_state == U_FILL || unit_state == U_PAD) ? (16'h0001 << slot) : 16'h0000;
     reg [15:0] release_next;
     reg [15:0] release_ready;
@@ -289,7 +297,7 @@ module striper (
         end else begin
             case (unit_state)
                 U_IDLE:
-                    if (stop_request)
+                    if (stop_held)
                         unit_state <= U_STOPPED;
                     else if (frame_valid && frame_first && !submit_pending) begin
                         if (!slot_ready) begin
@@ -317,7 +325,7 @@ module striper (
                             media_full           <= 1'b1;
                             word_address         <= 13'd0;
                             unit_state           <= U_DISCARD;
-                        end else if (stop_request) begin
+                        end else if (stop_held) begin
                             // Leave a unit granted after the stop unprogrammed and report it cut
                             media_full          <= 1'b0;
                             unit                <= alloc_unit;
@@ -338,7 +346,7 @@ module striper (
 
                 U_FILL:
                     // Fill the rest of the unit with zeros on stop, so its submitted program can finish
-                    if (stop_request && !unit_done) begin
+                    if (stop_held && !unit_done) begin
                         unit_state  <= U_PAD;
                         cut_pending <= 1'b1;
                         cut_unit    <= unit;
@@ -351,13 +359,13 @@ module striper (
                         if (frame_last)
                             frames_dropped <= frames_dropped + 32'd1;
                         if (word_address == 13'd8191)
-                            unit_state <= stop_request ? U_STOPPED : U_IDLE;
+                            unit_state <= stop_held ? U_STOPPED : U_IDLE;
                     end
 
                 U_STOPPED: begin
                     if (frame_valid && frame_last)
                         frames_dropped <= frames_dropped + 32'd1;
-                    if (!stop_request)
+                    if (!stop_held)
                         unit_state <= U_IDLE;
                 end
 
@@ -379,7 +387,7 @@ module striper (
                     submitted      <= 1'b1;
                 end
                 if (unit_done)
-                    unit_state <= stop_request ? U_STOPPED : U_IDLE;
+                    unit_state <= stop_held ? U_STOPPED : U_IDLE;
             end
 
             // Submit the program once a tag is free on the die

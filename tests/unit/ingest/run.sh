@@ -9,7 +9,7 @@ cd "$root"
 
 passed=0
 failed=0
-common=(rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/handshake_bridge.v)
+common=(rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/handshake_bridge.v rtl/common/skid_buffer.v)
 prims=(sim/prims/DELAYF.v sim/prims/IDDRX2F.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v)
 
 if ! command -v verilator >/dev/null; then
@@ -67,7 +67,7 @@ if ! command -v iverilog >/dev/null; then
     echo "CHECK FAIL framer.four_state (iverilog not found)"
     failed=$((failed + 1))
 elif ! iverilog -g2012 -I rtl/include -s tb_framer_x -o "$build/tb_framer_x" tests/unit/ingest/tb_framer_x.v \
-        rtl/ingest/framer.v >"$build/tb_framer_x.build.log" 2>&1; then
+        rtl/ingest/framer.v rtl/common/skid_buffer.v >"$build/tb_framer_x.build.log" 2>&1; then
     sed -n 1,10p "$build/tb_framer_x.build.log"
     echo "CHECK FAIL framer.four_state (Icarus elaboration)"
     failed=$((failed + 1))
@@ -82,7 +82,7 @@ else
     fi
 fi
 
-run_bench tb_framer rtl/ingest/framer.v
+run_bench tb_framer rtl/ingest/framer.v rtl/common/skid_buffer.v
 run_bench tb_lvds_ingest rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v "${common[@]}" "${prims[@]}"
 
 echo "$passed passed, $failed failed"

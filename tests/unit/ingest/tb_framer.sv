@@ -89,10 +89,8 @@ module tb_framer;
     always @(posedge clk_core) begin
         if (rst_core && stream_ready) fail("reset", "stream_ready high in reset");
         if (stream_valid && stream_ready) begin
-            if (recording) begin
-                taken.push_back('{stream_data, stream_gap, time_now});
+            if (recording)
                 words_taken++;
-            end
             if (stream_start) next_start = 0;
             if (stream_gap) next_gap = 0;
             stream_valid <= 0;
@@ -106,6 +104,11 @@ module tb_framer;
             stream_gap   <= next_gap;
         end
     end
+
+    // Record the words the framer takes from its input register
+    always @(posedge clk_core)
+        if (dut.word_valid && dut.word_ready && recording)
+            taken.push_back('{dut.word_data, dut.word_gap, time_now});
 
     // Index model
     int opens = 0, closes = 0;

@@ -821,7 +821,8 @@ module tb_stripe;
         stop_request = 1;
         frame_rate = 0;
         expected_status[next_unit - 1] = `CPL_ABORTED;
-        @(negedge clk_core);
+        // The striper registers the stop, so padding starts in the second cycle
+        repeat (2) @(negedge clk_core);
         if (dut.unit_state != 3) fail("power_fail", "open unit not padded on stop");
         zero_from[next_unit - 1] = dut.word_address;
         expect_cut(next_unit - 1);
