@@ -112,19 +112,66 @@ module tb_onfi_channel;
     end
 
     // Delay the resolved driver on each side, since Verilator has no delayed tristate
-    assign #(BOARD_NS) fpga_drives_late = !dut.pads.dq_pin[0].tristate;
-    assign #(BOARD_NS) fpga_value_late  = dut.pads.dq_register;
-    assign #(BOARD_NS) die_drives_late  = die0.dq_drive || die1.dq_drive;
-    assign #(BOARD_NS) die_value_late   = die_value;
+    // Wire a zero flight time straight through. Verilator can leave the pad net one event
+    // behind a zero-delay assignment, so the die's byte would reach the IDDR at the next clock edge.
+    generate
+        if (BOARD_NS > 0.0) begin : flight
+            assign #(BOARD_NS) fpga_drives_late = !dut.pads.dq_pin[0].tristate;
+            assign #(BOARD_NS) fpga_value_late  = dut.pads.dq_register;
+            assign #(BOARD_NS) die_drives_late  = die0.dq_drive || die1.dq_drive;
+            assign #(BOARD_NS) die_value_late   = die_value;
 
-    assign #(BOARD_NS) die_cle  = nand_cle;
-    assign #(BOARD_NS) die_ale  = nand_ale;
-    assign #(BOARD_NS) die_we_n = nand_we_n;
-    assign #(BOARD_NS) die_re_n = nand_re_n;
-    assign #(BOARD_NS) die_wp_n = nand_wp_n;
-    assign #(BOARD_NS) die_ce_n = nand_ce_n;
+            assign #(BOARD_NS) die_cle  = nand_cle;
+            assign #(BOARD_NS) die_ale  = nand_ale;
+            assign #(BOARD_NS) die_we_n = nand_we_n;
+            assign #(BOARD_NS) die_re_n = nand_re_n;
+            assign #(BOARD_NS) die_wp_n = nand_wp_n;
+            assign #(BOARD_NS) die_ce_n = nand_ce_n;
+        end else begin : direct
+            assign fpga_drives_late = !dut.pads.dq_pin[0].tristate;
+            assign fpga_value_late  = dut.pads.dq_register;
+            assign die_drives_late  = die0.dq_drive || die1.dq_drive;
+            assign die_value_late   = die_value;
+
+            assign die_cle  = nand_cle;
+            assign die_ale  = nand_ale;
+            assign die_we_n = nand_we_n;
+            assign die_re_n = nand_re_n;
+            assign die_wp_n = nand_wp_n;
+            assign die_ce_n = nand_ce_n;
+        end
+    endgenerate
     assign die_dq  = fpga_drives_late ? fpga_value_late : 8'bz;
     assign nand_dq = die_drives_late ? die_value_late : 8'bz;
+
+    // Count pad net changes that trail their driver, since the die would then be sampled late
+    // A change is suspect when no driver changed in its time step, and the step may still bring one.
+    wire     fpga_drives_now = !dut.pads.dq_pin[0].tristate;
+    wire     die_drives_now = die0.dq_drive || die1.dq_drive;
+    realtime die_side_changed = 0;
+    realtime fpga_side_changed = 0;
+    realtime suspect_nand = -1;
+    realtime suspect_die = -1;
+    int      late_pad_changes = 0;
+
+    initial forever begin
+        @(die_drives_late or die_value_late or fpga_drives_now);
+        die_side_changed = $realtime;
+        if (suspect_nand == $realtime) suspect_nand = -1;
+    end
+    initial forever begin
+        @(fpga_drives_late or fpga_value_late or die_drives_now);
+        fpga_side_changed = $realtime;
+        if (suspect_die == $realtime) suspect_die = -1;
+    end
+    always @(nand_dq) begin
+        if (suspect_nand >= 0 && suspect_nand < $realtime) late_pad_changes++;
+        suspect_nand = die_drives_late && !fpga_drives_now && $realtime != die_side_changed ? $realtime : -1;
+    end
+    always @(die_dq) begin
+        if (suspect_die >= 0 && suspect_die < $realtime) late_pad_changes++;
+        suspect_die = fpga_drives_late && !die_drives_now && $realtime != fpga_side_changed ? $realtime : -1;
+    end
 
     onfi_channel #(.CHANNEL(CHANNEL)) dut (
         .clk_flash(clk), .rst_flash(rst),
@@ -225,8 +272,13 @@ module tb_onfi_channel;
     bit stall_stream = 1'b0;
     bit hold_stream = 1'b0;
 
-    always @(negedge clk)
-        cw_ready <= hold_stream ? 1'b0 : stall_stream ? ($urandom % 4 != 0) : 1'b1;
+    // Stall the stream from a fixed LFSR, so that every build sees the same pattern
+    logic [15:0] stall_lfsr = 16'hACE1;
+
+    always @(negedge clk) begin
+        stall_lfsr <= {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
+        cw_ready   <= hold_stream ? 1'b0 : stall_stream ? stall_lfsr[1:0] != 2'b00 : 1'b1;
+    end
 
     always @(posedge clk)
         if (cw_valid && cw_ready) begin
@@ -773,7 +825,12 @@ module tb_onfi_channel;
             wait_event(`EVT_OP_DONE, 1'b0, 26, 2000.0, status_byte, next_cw, found);
             check(found && !status_byte[7], "flash reset: descriptor offered through the reset runs first afterwards");
             check(events.size() == 0, "flash reset: no event for the interrupted read");
+            check(!status[5] && status[27:25] == 3'd4 && status[24:18] == 7'd0,
+                  "flash reset: die 1 back to phase 4 and tap 0, untrained");
             read_unit(1'b0, 27, 5, 0, 0, 28, 8, "flash reset");
+
+            // Train die 1 again before it reads, because the reset dropped its setting
+            train(1'b1, 31);
 
             // A read that starts in the odd block, as a resumed read does
             read_unit(1'b0, 30, 5, 0, 0, 40, 6, "odd block start");
@@ -834,8 +891,12 @@ module tb_onfi_channel;
             check_pages(1'b0, 12, 0, 0, "reset after RDY");
         end
 
-        // Pool turns and protocol checks of both die models
+        // Pool turns, board nets and protocol checks of both die models
         check(turn_faults == 0, $sformatf("pool: %0d reads outside the channel's turn", turn_faults));
+        if (suspect_nand >= 0 && suspect_nand < $realtime) late_pad_changes++;
+        if (suspect_die >= 0 && suspect_die < $realtime) late_pad_changes++;
+        check(late_pad_changes == 0,
+              $sformatf("board: %0d pad net changes trailed their driver", late_pad_changes));
         check(die0.protocol_errors == 0 && die1.protocol_errors == 0,
               $sformatf("bus: die models saw %0d and %0d protocol errors", die0.protocol_errors, die1.protocol_errors));
 
