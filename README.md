@@ -74,6 +74,7 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 | Hold timing on the whole design | every clock of every seed routed of 9701735, dd5ddf3 and 82fd516, worst slack 0.301 ns (`runs/2026-12-21-pnr-sixth`) |
 | Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 7,109 crossing arcs, 0 failures, on every seed of 82fd516 (`runs/2026-12-21-pnr-sixth`) |
 | Every combinational chain through the units listed with a decision | `flow/unit_paths.py` in CI, 72 chains, none unknown (`runs/2026-12-21-pnr-fifth`) |
+| Line coverage of the RTL by the CI set, at least 90 % | 97.1 % (5,258 of 5,415 lines) over the top-level scenarios and unit suites, 89.1 % from the top level alone, with Verilator 5.046 `--coverage-line` and 31 lines excluded in `tests/coverage/exclusions.txt`; `make coverage` passed on 717b784, RTL of bc88447, in 3,556 s on 4 jobs (`runs/2026-12-21-coverage.md`) |
 | Smoke test on the synthesized netlist | `configure` and `record_playback` pass with the project's own DP16KD model, because the yosys model has no behaviour (`runs/2026-12-21-coverage.md`); `make netlist` on the netlist of 82fd516: 2 passed, 0 failed in 2,424 s |
 | Planted faults caught by the checks | `tests/mutation/table.tsv`: M2, M3 and M5 caught, M1 shown equivalent, M4 retired |
 | Configuration flash image with dual boot | `tests/unit/boot` |
@@ -84,7 +85,6 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 |---|---|---|
 | Every clock on a second seed | 82fd516: seed 2 core 68.1 MHz, seed 3 eth_rx 123.9 and eth_tx 117.1 MHz, seed 4 core 85.2 MHz; dd5ddf3 met every clock on seed 2 only | the placer pulls parts of a unit across the device at 75 % fill: the playback's monitor tap of the frame handshake, `pf_stop` into the engine, the receive MAC and the eth_tx register port (`runs/2026-12-21-pnr-sixth`) |
 | Playback while recording at maximum and random tPROG | 22.3 and 35.3 MB/s against 38 MB/s, the rate this design derived with eight reads (33 MB/s before the read windows) | a die reads only in every other round at maximum tPROG, and playback takes its slots in turn, so a die that is behind holds every later slot (DR-46) |
-| Line coverage of the final RTL | 96.6 % over the top-level scenarios and unit suites, 89.0 % from the top level alone, at 82fd516's RTL (`runs/2026-12-21-coverage.md`) | `make coverage` ends with FAIL: the `onfi` suite fails one check only when built with coverage, so its data is left out; the cause is not traced |
 | Buffer bound with a journal page | not covered by the 370-buffer bound; 150 buffers free at the lowest in `rate_journal` | a journal copy delays the units on its die and channel (DR-41) |
 | LUT equivalents | 46,931 LUT4 and 4,463 CCU2C at 82fd516, about 55,900 LUT equivalents against about 44,500, 162 DP16KD | `make resources` gives the units' figures; not rerun on 82fd516 (last `runs/2026-12-20-resources.md`) |
 | Flash reset with a PROGRAM's OP_DONE still queued | the FAILC of the chained program is lost | DR-40, listed miss `flash_reset_chain_busy` |

@@ -167,3 +167,45 @@ netlist: configure passed on the netlist
     tb_top: request 1 sent 16 frames, 0 uncorrectable, 0 lost, 0 skipped at 3958.3 us
 netlist: record_playback passed on the netlist
 ```
+
+## Run on the RTL of bc88447
+
+`COVERAGE_JOBS=4 make coverage` passed on 717b784, whose RTL is that of bc88447 (reset copies, the engine's local quiesce and the Ethernet register slices). It took 3,556 s, 1,672 s of it for the 22 top-level scenarios. Every scenario and every unit suite passed, `onfi` included, and the 19 scenarios built by Verilator and all 86 unit runs were merged. Left out are `die_model`, `icarus_reset` and `pll_model`, which Verilator does not build, and the `boot` suite, which builds no RTL. No build fell back to one without coverage.
+
+```
+coverage: unit suite onfi: 177 passed, 0 failed (exit 0, 153 s)
+coverage: top: 4825 of 5415 RTL lines covered, 89.1 %
+coverage: units: 5190 of 5345 RTL lines covered, 97.1 %
+coverage: all: 5258 of 5415 RTL lines covered, 97.1 %
+coverage: PASS, 97.1 % meets the release target of 90 %
+```
+
+The excluded lines are the same 31 with the same reasons: 29 in the constant functions of `bch_gf_constant_multiplier.v` and lines 577 and 578 of `ingest_aligner.v`.
+
+### Cause of the ONFI failure
+
+The nominal and early corners have no board flight, and the testbench delayed the pad nets through `assign #(BOARD_NS)` with a delay of 0. In the build with `--coverage-line`, Verilator updated `nand_dq` one scheduler event after the die model drove it, so each byte reached the IDDRX1F at the next clock edge. Training then chose phase 5 on both dies instead of phase 4. The flash reset returns die 1 to phase 4 and tap 0, and the testbench did not train die 1 again, so die 1 read the two-reads case at a phase the late net did not suit and failed `two reads: die 1 codewords match from codeword 28`. The RTL did what the specification says, because a flash reset drops the trained settings and the engine trains every die before its next read (Recorder specification, section Resets).
+
+The testbench (289ecf8) now wires a zero flight directly, trains die 1 after the flash reset as the engine would, and checks that the reset left die 1 at phase 4 and tap 0 untrained. A new board check counts pad net changes that trail their driver. The stall pattern of the codeword stream comes from an LFSR instead of `$urandom`, whose stream differed between the two builds.
+
+The suite was run on 717b784 without coverage as well (`tests/unit/onfi/run.sh`, 177 passed, 0 failed, 108 s). The four corner logs of the two builds are the same line for line apart from Verilator's closing statistics. The testbench before the change (e37a9e2) was run without coverage on the same RTL. Its 171 checks all pass under the same names in the new testbench, which adds six (the untrained die 1 after the flash reset, its training, and the board check in each corner). Training picks the same tap and phase in every corner before and after.
+
+| Figure | RTL of 82fd516 | RTL of bc88447 |
+|---|---:|---:|
+| `make coverage` | FAIL | PASS |
+| `onfi` suite with coverage | 170 passed, 1 failed | 177 passed, 0 failed |
+| Top-level scenarios | 89.0 % (4,794 of 5,385) | 89.1 % (4,825 of 5,415) |
+| Unit suites | 96.9 % (4,434 of 4,574), without `onfi` | 97.1 % (5,190 of 5,345) |
+| Both | 96.6 % (5,201 of 5,385) | 97.1 % (5,258 of 5,415) |
+| `onfi_channel.v` | 93.2 %, top level alone | 97.8 % |
+| Wall time | 2,362 s on 8 jobs | 3,556 s on 4 jobs |
+
+### Checks seen to fail
+
+The new testbench was built with `--coverage-line` and the delayed assignments forced back in for the nominal corner. Both dies trained to phase 5, and the board check failed: `FAIL: board: 274388 pad net changes trailed their driver` (128 passed, 1 failed).
+
+### Not run or not checked
+
+- Why Verilator delays a zero-delay continuous assignment by one event only with coverage built in was not reduced to a small case. No other testbench in the project uses a delayed continuous assignment.
+- The old testbench was not run again with coverage in this session; its failure is the one in the two runs above.
+- `make test` and the netlist smoke test were not run on bc88447.
