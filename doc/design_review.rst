@@ -212,8 +212,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-40
      - A flash reset while the next PROGRAM's OP_DONE is still in the event FIFO loses the FAILC that the OP_DONE carries for the chained program, which the engine keeps across the reset (message model, case M4).
      - medium
-     - None yet. The model's decision, to end the chained program ABORTED when a PROGRAM was outstanding at the reset, is not in the RTL.
-     - ``tests/unit/tag_windows``, counterexample case M4, which fails and is listed as a miss.
+     - Fixed as the model decides. At the reset the engine also ends the chained program ABORTED on every die whose outstanding descriptor is a PROGRAM (Tag engine, section Flash reset). That program's page can still be written, and its unit then becomes a gap. In ``reset_flash`` a later PROGRAM of die 0 is outstanding at the reset, so the first recording loses a written unit, and the scenario fails and is listed as an expected miss. Reporting the status that the channel reads at ARDY before its FFh would resolve the chained program with its real FAILC instead. A chain that is kept has the same weakness, because its FLUSH reads the status after FFh, which the die model clears.
+     - ``tests/unit/tag_windows``, counterexample case M4 (``flash_reset_chain_busy``), which fails with the engine before the fix (A completes OK from a FLUSH that reads B's status) and passes with it.
    * - DR-41
      - A journal page during recording at maximum tPROG delays the striper's unit on the same die, which waits behind the journal's transfer for up to 0.9 ms, and the copy's transfer shares its channel with the other die's unit. Neither unit counts as late, so the pool bound of 370 buffers does not cover them, and with both copies and the budget full a worst case reaches about 434 of 448 buffers.
      - medium

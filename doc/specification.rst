@@ -245,7 +245,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - The engine issues only RESETs and TRAINs until every die has completed its RESET and a drain of 91 µs has passed (Tag engine, section Resets). The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again. Core registers return to their reset values. Registers in the other domains keep theirs.
    * - flash
      - Channels, trained delay taps and phases, flash timing registers, decoders, read buffers and the flash side of the engine.
-     - The engine completes every operation outstanding on any channel with status ABORTED to its owner and frees its slot. The program in a die's cache chain is kept, and the FLUSH after the RESET completes it with its real result. The striper reports each aborted unit, and the index puts it in the gap list. Each channel waits until each die's array is idle before it sends FFh, so FFh never cuts short a program that has already returned its OP_DONE.
+     - The engine completes every operation outstanding on any channel with status ABORTED to its owner and frees its slot. The program in a die's cache chain is kept, and the FLUSH after the RESET completes it, unless a later PROGRAM of that die was outstanding, in which case the chained program is aborted too (Tag engine, section Flash reset). The striper reports each aborted unit, and the index puts it in the gap list. Each channel waits until each die's array is idle before it sends FFh, so FFh never cuts short a program that has already returned its OP_DONE.
      - Every die is reset, and the engine trains it before any other descriptor, because the trained taps and phases are lost. Recording goes on with the next unit and the gap is recorded.
    * - eth_rx
      - Receive MAC, its counters and its copy of the addresses.

@@ -180,7 +180,11 @@ Resets
 Flash reset
 ~~~~~~~~~~~
 
-The engine sees ``rst_flash`` through a synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception. Its data is already in the die, and the channel polls the die until the array is idle before it sends FFh, so the program is kept in the chain and the FLUSH after the RESET completes it with its real result. Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. The die words and the abort set are rewritten in a sweep of two core cycles per die, 32 cycles in all, and the sweep starts once the settle-cycle set of the last job is written. While the synchronized reset is high and until the sweep ends, the job pipeline stops, the owner ports take no submission and the completion search presents nothing new. The descriptor, event and decoder FIFOs are held empty by their two-sided reset, so nothing from before the reset reaches either side. After the reset the first descriptor to every die is RESET and the second is TRAIN, and the owners' new work follows them.
+The engine sees ``rst_flash`` through a synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception. Its data is already in the die, and the channel polls the die until the array is idle before it sends FFh, so the program is kept in the chain and the FLUSH after the RESET completes it. Note that this FLUSH reads the status after FFh, which gives the program's real result only on a die that keeps FAIL across a reset. The die model clears FAIL and FAILC on FFh, so in simulation a kept program always completes as passed.
+
+The chain is kept only if no later PROGRAM of the die was outstanding at the reset. That PROGRAM's OP_DONE carries the chained program's FAILC and can be lost in the event FIFO, and a FLUSH after the RESET would report the later program's status. The engine therefore takes, in the reset's first cycle, every die whose outstanding descriptor is a PROGRAM, clears its chain in the next cycle, and the sweep ends the chained program with ABORTED. Its owner sees ABORTED even when the page was written, so a striper unit goes into the gap list. The message model found this case (its case M4).
+
+Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. The die words and the abort set are rewritten in a sweep of two core cycles per die, 32 cycles in all, and the sweep starts once the settle-cycle set of the last job is written. While the synchronized reset is high and until the sweep ends, the job pipeline stops, the owner ports take no submission and the completion search presents nothing new. The descriptor, event and decoder FIFOs are held empty by their two-sided reset, so nothing from before the reset reaches either side. After the reset the first descriptor to every die is RESET and the second is TRAIN, and the owners' new work follows them.
 
 The engine frees no slot on a flash reset. A PROGRAM that the reset aborts before its DATA_DONE completes with ABORTED, and its owner releases the slot on that completion (the striper does so for its units, the index for its journal slots). A PROGRAM whose DATA_DONE was seen has had its slot freed already.
 

@@ -217,6 +217,8 @@ module tag_engine #(
     reg [15:0] program_head_striper;
     reg [15:0] program_single;
     reg [15:0] die_erasing;
+    reg [15:0] die_programming;
+    reg [15:0] chain_drop;
     reg [15:0] die_flush_read;
     reg [15:0] other_head_playback;
 
@@ -1280,12 +1282,14 @@ module tag_engine #(
                 late_read_pending[job_die]       <= act_new_op == FLUSH_OP && act_late_set;
                 die_flush_read[job_die]          <= act_new_op == FLUSH_OP && snap_flush_read;
                 die_erasing[job_die]             <= act_new_op == ERASE_OP;
+                die_programming[job_die]         <= act_new_op == PROGRAM_OP;
                 idle_ticks[{job_die, 1'd0} +: 2] <= 2'd0;
             end
             if (act_clear_busy) begin
                 die_busy[job_die]    <= 1'b0;
                 die_reading[job_die] <= 1'b0;
                 die_erasing[job_die] <= 1'b0;
+                die_programming[job_die] <= 1'b0;
                 die_flush_read[job_die] <= 1'b0;
             end
             // A unit due while its die flushes for a read lets that read go first when the FLUSH ends in time
@@ -1327,6 +1331,7 @@ module tag_engine #(
             die_busy        <= 16'd0;
             die_reading     <= 16'd0;
             die_erasing     <= 16'd0;
+            die_programming <= 16'd0;
             die_flush_read  <= 16'd0;
             late_read_pending <= 16'd0;
             die_need_reset  <= 16'hFFFF;
@@ -1337,10 +1342,16 @@ module tag_engine #(
             idle_ticks      <= 32'd0;
         end
 
+        // End the chain of a die whose next PROGRAM was on the bus at the reset
+        for (di = 0; di < 16; di = di + 1)
+            if (chain_drop[di])
+                die_chain[di] <= 1'b0;
+
         if (rst_core) begin
             die_busy         <= 16'd0;
             die_reading      <= 16'd0;
             die_erasing      <= 16'd0;
+            die_programming  <= 16'd0;
             die_flush_read   <= 16'd0;
             late_read_pending <= 16'd0;
             die_chain        <= 16'd0;
@@ -1354,6 +1365,12 @@ module tag_engine #(
             idle_ticks       <= 32'd0;
         end
     end
+
+    // Take the chains to end in the reset's first cycle and clear them in the next, before the sweep reads them
+    // The PROGRAM on the bus carries the chained program's FAILC in an OP_DONE that the event FIFO loses, and the
+    // FLUSH after the RESET would read the later program's status, so the sweep aborts the chained program too.
+    always @(posedge clk_core)
+        chain_drop <= flash_abort ? die_busy & die_programming : 16'd0;
 
     // Count the dies that are reading
     always @(posedge clk_core) begin

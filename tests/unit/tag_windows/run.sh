@@ -54,8 +54,8 @@ tests="${TESTS:-window_arithmetic no_recording read_first read_first_program_old
        late_again index_then_striper early_flush_due flush_at_due early_flush_typical early_flush_late
        early_flush_preempt early_flush_quiesce early_flush_reset early_flush_hold read_room}"
 
-# Known miss: the engine keeps a chained program across a flash reset even with a later PROGRAM on the bus
-known_misses="${KNOWN_MISSES-flash_reset_chain_busy}"
+# Known misses, none at present
+known_misses="${KNOWN_MISSES-}"
 missed_names=""
 
 for name in $tests; do

@@ -87,7 +87,7 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 | Line coverage of the final RTL | 96.6 % over the top-level scenarios and unit suites, 89.0 % from the top level alone, at 82fd516's RTL (`runs/2026-12-21-coverage.md`) | `make coverage` ends with FAIL: the `onfi` suite fails one check only when built with coverage, so its data is left out; the cause is not traced |
 | Buffer bound with a journal page | not covered by the 370-buffer bound; 150 buffers free at the lowest in `rate_journal` | a journal copy delays the units on its die and channel (DR-41) |
 | LUT equivalents | 46,931 LUT4 and 4,463 CCU2C at 82fd516, about 55,900 LUT equivalents against about 44,500, 162 DP16KD | `make resources` gives the units' figures; not rerun on 82fd516 (last `runs/2026-12-20-resources.md`) |
-| Flash reset with a PROGRAM's OP_DONE still queued | the FAILC of the chained program is lost | DR-40, listed miss `flash_reset_chain_busy` |
+| Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss | DR-40; the channel does not report the status it reads before its FFh |
 | Index journal | a pair that fills within one recording is switched to unerased | DR-43, listed, not fixed |
 | Flash-only reset at maximum tPROG | pool can overflow | DR-44, not run |
 | Review-table cases still planned | DR-6, DR-18, DR-20, DR-22 to DR-25 and DR-27 to DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
