@@ -255,6 +255,8 @@ Testing
      - every port idle during ``rst_flash`` in the middle of a read, FFh to both dies, no event for the read, and a descriptor offered through the reset running first afterwards
    * - reset after RDY
      - ``rst_flash`` right after a program's OP_DONE while the array is still busy, FFh held back until ARDY, and both pages programmed
+   * - reset per die
+     - ``rst_flash`` while die 0's array programs and die 1 is idle, with the engine's RESETs offered at once. Die 1's RESET must complete while die 0 still programs, and each die must get one FFh. Both checks are listed misses, because the channel resets its dies together and sends its own FFh before the RESETs. The suite reports them as known misses and fails if either passes
    * - registers
      - a written tap and phase read back and shown in STATUS
    * - bus

@@ -7,6 +7,7 @@ mkdir -p "$out"
 
 passed=0
 failed=0
+missed=0
 fail() { echo "onfi: $1"; failed=$((failed + 1)); }
 
 for tool in verilator python3; do
@@ -46,15 +47,16 @@ run_corner() {
     echo "onfi: running corner $name"
     timeout 1200 "$dir/tb" > "$dir.log" 2>&1
     local status=$?
-    grep -E "^(  (pass|FAIL)|[a-z ]+:|  die|  window)" "$dir.log" | grep -v "event kind" | sed "s/^/[$name] /"
+    grep -E "^(  (pass|FAIL|miss)|[a-z ]+:|  die|  window)" "$dir.log" | grep -v "event kind" | sed "s/^/[$name] /"
     local line
-    line=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$dir.log" | tail -1)
+    line=$(grep -E "^[0-9]+ passed, [0-9]+ failed, [0-9]+ known misses$" "$dir.log" | tail -1)
     if [ -z "$line" ]; then
         fail "corner $name ended without a result (exit $status)"
         return
     fi
     passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
     failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+    missed=$((missed + $(echo "$line" | cut -d' ' -f5)))
     [ $status -eq 0 ] || fail "corner $name exited with $status"
 }
 
@@ -63,5 +65,5 @@ run_corner early 6.0 0.0 0.0 0
 run_corner late 20.0 3.0 0.0 0
 run_corner narrow 20.0 1.0 2.5 0
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed known misses"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

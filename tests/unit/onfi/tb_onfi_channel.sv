@@ -162,6 +162,7 @@ module tb_onfi_channel;
     // Results
     int passed = 0;
     int failed = 0;
+    int missed = 0;
 
     task automatic check(bit condition, string name);
         if (condition) begin
@@ -170,6 +171,17 @@ module tb_onfi_channel;
         end else begin
             failed++;
             $display("  FAIL: %s", name);
+        end
+    endtask
+
+    // Check of a listed miss, which fails the suite once it passes so the list is kept up to date
+    task automatic check_miss(bit condition, string name, string reason);
+        if (condition) begin
+            failed++;
+            $display("  FAIL: %s passes but is listed as a known miss (%s)", name, reason);
+        end else begin
+            missed++;
+            $display("  miss: %s, a known miss (%s)", name, reason);
         end
     endtask
 
@@ -832,6 +844,32 @@ module tb_onfi_channel;
             check(die0.resets == resets0 + 1, "reset after RDY: FFh issued to die 0 once the array is idle");
             check(die0.page_programmed(24, 0) && die0.page_programmed(25, 0), "reset after RDY: both pages programmed");
             check_pages(1'b0, 12, 0, 0, "reset after RDY");
+
+            // Flash reset with die 0's array busy and die 1 idle, RESETs offered die 0 first as the engine does
+            $display("reset per die: channel reset while die 0 programs its array and die 1 is idle");
+            resets0 = die0.resets;
+            resets1 = die1.resets;
+            program_unit(1'b0, 13, 14, 0, 0, 0, "reset per die", sr);
+            @(negedge clk) rst = 1'b1;
+            check(!die0.ardy && die1.ardy, "reset per die: die 0's array busy and die 1 idle as the reset starts");
+            repeat (10) @(negedge clk);
+            rst = 1'b0;
+            fork
+                begin
+                    send(`OP_RESET, 1'b0, 5'd14, 11'd0, 9'd0, 3'd0, 6'd0, 7'd0);
+                    send(`OP_RESET, 1'b1, 5'd15, 11'd0, 9'd0, 3'd0, 6'd0, 7'd0);
+                end
+            join_none
+            wait_event(`EVT_OP_DONE, 1'b1, 15, 200.0, status_byte, next_cw, found);
+            check_miss(found && !die0.ardy, "reset per die: die 1's RESET completes while die 0's array still programs",
+                       "the channel resets its dies together");
+            wait_event(`EVT_OP_DONE, 1'b0, 14, 200.0, status_byte, next_cw, found);
+            check(found && die0.ardy && status_byte[`SR_RDY], "reset per die: die 0's RESET completes once its array is idle");
+            check_miss(die0.resets == resets0 + 1 && die1.resets == resets1 + 1,
+                       $sformatf("reset per die: one FFh to each die, the RESETs taken into the recovery (%0d and %0d)",
+                                 die0.resets - resets0, die1.resets - resets1),
+                       "the channel resets its dies together");
+            check_pages(1'b0, 14, 0, 0, "reset per die");
         end
 
         // Pool turns and protocol checks of both die models
@@ -839,7 +877,7 @@ module tb_onfi_channel;
         check(die0.protocol_errors == 0 && die1.protocol_errors == 0,
               $sformatf("bus: die models saw %0d and %0d protocol errors", die0.protocol_errors, die1.protocol_errors));
 
-        $display("%0d passed, %0d failed", passed, failed);
+        $display("%0d passed, %0d failed, %0d known misses", passed, failed, missed);
         $finish;
     end
 
@@ -848,7 +886,7 @@ module tb_onfi_channel;
         #(60ms);
         $display("  FAIL: time-out");
         failed++;
-        $display("%0d passed, %0d failed", passed, failed);
+        $display("%0d passed, %0d failed, %0d known misses", passed, failed, missed);
         $finish;
     end
 
