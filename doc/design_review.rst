@@ -148,7 +148,7 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - No unit submits TRAIN. The striper, playback and index never do, and the host diagnostics owner is tied idle at the top level. Every die therefore reads at the default phase 4 and tap 0 after power-up and after each flash reset, and the retraining once a second that the ONFI bus timing budget assumes for drift never happens. On a board where that default misses the read window, every playback read and every index load fails.
      - high
      - Fixed in the RTL for resets: the tag engine issues a TRAIN to every die after each RESET it sends, before any other descriptor, and counts failed trainings in TRAIN_FAILED (0318h). The retraining of one die at a time once a second in its program gap is still not in the RTL.
-     - ``tests/unit/tag``, case ``train``. Top-level case with die models at the late end of tREA and board delay, reading after power-up and after a flash reset (planned, not yet run).
+     - ``tests/unit/tag``, case ``train``. Top-level scenario ``read_late``, with every die at tREA 20 ns and 9.5 ns of further delay (data at the capture 29.5 ns after RE_N falls, the late end of the ONFI bus timing budget). Every die trains to phase 6 and tap 127 after power-up and again after a flash reset, TRAIN_FAILED stays 0, and the index load and both playbacks return every frame. With the engine's TRAIN after a RESET taken out, the scenario fails: the index load at bring-up never completes and every die stays at phase 4 and tap 0.
    * - DR-28
      - The core side of the slot pool clears its fill counts in a reset of either domain, and the striper sets a slot's count only when one of its codewords completes. A flash reset held longer than the rest of a unit's fill, for example through RESET_HOLD during recording, leaves that unit's count at zero. Its PROGRAM, held back by the engine during the reset, is taken afterwards, and the channel waits for data that never shows, so the die takes no further unit.
      - high
@@ -158,7 +158,7 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
      - Power fails while an ERASE runs on die 0 or 13, for example the erase of a full journal pair after a pair switch. The channel takes one descriptor per die, so no RESET reaches the erasing die, and the journal program waits for the ERASE to end. With tBERS of 10 ms the journal misses the 10 ms hold-up, against the 0.5 ms erase reset that the power-fail timeline assumes.
      - high
      - Fixed. The channel takes ``preempt`` during an ERASE as an abort request, sends FFh and reports ABORTED (ONFI channel, section Aborting an erase), and under ``pf_quiesce`` the engine raises ``preempt`` for every erasing die and completes a queued ERASE ABORTED without issuing it.
-     - ``tests/unit/onfi``, case "erase abort". ``tests/unit/tag_windows``, case ``quiesce``. Top-level scenario ``power_fail`` at the moment of a journal pair erase (planned, not yet run).
+     - ``tests/unit/onfi``, case "erase abort". ``tests/unit/tag_windows``, case ``quiesce``. Top-level scenario ``power_fail_erase``, in which the power fails 50 µs into the erase of the full journal pair on dies 0 and 13 at maximum die timings: ``power_fail_done`` rose 5.40 ms after the input fell with every WP_N low, and the power-fail journal page is the newest on both dies. With the engine's ``preempt`` of erasing dies under ``pf_quiesce`` taken out, the scenario fails, with ``power_fail_done`` only at the sequencer's deadline 9.50 ms after the input fell.
    * - DR-30
      - A flash reset during a format or a bulk erase ends up to eight outstanding CHECK_MARKER or ERASE operations per die with ABORTED, and the index marks each such pair bad as if it had failed. Up to 128 good pairs, 2 GiB of media, are retired until the next format.
      - low
@@ -232,8 +232,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-44
      - A flash-only reset at maximum tPROG: each channel waits until both dies' arrays are idle before it resets them, which takes 0.9 to 2.6 ms, and up to about 5.2 ms on the journal channels with a journal page cached. The pool reaches about 385 buffers, and more than 448 in the journal case.
      - medium
-     - None yet. Proposed: poll and reset each die by itself as soon as its own array is idle. A flash-only reset is a fault case, and units are lost while it lasts.
-     - Top-level scenario ``reset_flash`` (short, at scaled die timings). Not run at maximum tPROG.
+     - None yet, and the row stays open. Proposed: poll and reset each die by itself as soon as its own array is idle. A flash-only reset is a fault case, and units are lost while it lasts.
+     - Top-level scenario ``reset_flash`` (short, at scaled die timings). Top-level scenario ``rate_reset_flash`` (1,024 frames at maximum tPROG, the flash domain held in reset for 2 µs in the second stripe round): the pool had 81 of its 448 buffers free at the lowest after the reset, so 367 were in use against 110 before it, no frame was dropped, the framer saw no gap, and units 28 to 32 were lost to the reset. The journal case was not run. ``tests/unit/onfi``, case "reset per die", which fails and is listed as a miss until the channel resets its dies one by one.
    * - DR-45
      - Smaller cases of the read-window review: units come faster than the link rate when the framer pads a unit, a READ stalled for read-buffer space still makes its unit late for no progress, a READ admitted shortly before its due with the budget spent is preempted in its page read, and a power fail during or just after a core-only reset is not covered (the sequencer is reset, WP_N is not held, and an index not yet loaded would journal empty tables).
      - low

@@ -91,10 +91,16 @@ You select a scenario with ``+scenario=NAME`` and an output folder with ``+out=D
      - stops RXC for 5 µs during an eth_rx register read, six times at different points, and checks that the port answers afterwards
    * - ``power_fail``
      - pulls ``power_fail_n`` low while a cache program runs on die 0, and expects ``power_fail_done`` with every WP_N low within 10 ms and a journal page on dies 0 and 13 with the recording closed by power fail
+   * - ``power_fail_erase``
+     - moves the journal to the last page of its pair, closes a recording so that the journal switches to the spare pair, then writes the journal at maximum die timings, which erases the full pair on dies 0 and 13. ``power_fail_n`` falls 50 µs into that erase (``+pf_erase_delay_us``). The run expects ``power_fail_done`` with every WP_N low before the sequencer's 9.5 ms deadline, and the journal page at the position read at the start of the erase, as the newest page on both dies
+   * - ``read_late``
+     - runs every die at tREA 20 ns with 9.5 ns of output, board and input delay (RE_N falling to data at the capture 29.5 ns, the late end of the ONFI read timing budget). It checks that every channel has trained both dies away from the default sample point, with no failed training, then records and plays back, and does the same again after a flash reset
    * - ``rate_typical``, ``rate_maximum``
      - with unscaled die timings at typical or maximum tPROG, records 0.28 times the frame count plus 48 frames, then plays that recording back with ``LINK_RATE`` at 31,347 (40 MB/s of frames) while a second recording of the full frame count runs. The pool counters are read every stripe round. The run fails on a dropped frame, a framer gap, a frame with the gap flag, a lead above 95 frames, or a playback rate in the second recording's window more than 1 % below 40 MB/s (typical) or 33 MB/s (maximum). Rate set only
    * - ``rate_short``
      - the run of ``rate_typical`` with 768 frames, in the CI set
+   * - ``rate_reset_flash``
+     - records 1,024 frames at maximum tPROG and holds the flash domain alone in reset for 2 µs in the second stripe round. The run reports the lowest free-buffer count before and after the reset, and fails on a dropped frame or a framer gap. The units that the reset aborts are missing from flash and are allowed. Rate set only
 
 Running the tests
 -----------------
@@ -238,7 +244,7 @@ The array times default to the assumed part's figures. ``TIME_SCALE`` multiplies
      - 1
      - check the timing-mode 4 minimums
 
-A byte read out is valid on ``dq`` from tREA after RE_N falls until tRHOH after RE_N rises or tRLOH (5 ns) after the next fall, whichever is later, each plus ``T_BOARD_NS``. Outside that window the model drives the inverted byte in Verilator and X in a four-state simulator, so a controller that samples outside the window reads wrong data. To test the read capture at the ends of its budget, you set ``T_REA_NS``, ``T_RHOH_NS`` and ``T_BOARD_NS`` per die.
+A byte read out is valid on ``dq`` from tREA after RE_N falls until tRHOH after RE_N rises or tRLOH (5 ns) after the next fall, whichever is later, each plus ``T_BOARD_NS``. Outside that window the model drives the inverted byte in Verilator and X in a four-state simulator, so a controller that samples outside the window reads wrong data. To test the read capture at the ends of its budget, you set ``T_REA_NS``, ``T_RHOH_NS`` and ``T_BOARD_NS`` per die, or ``+die_trea_ns`` and ``+die_board_ns`` for every die of a run. The model takes each byte at tREA and then delays it by ``T_BOARD_NS``, so a byte whose total delay is longer than tRC (25 ns) still appears after the next fall of RE_N.
 
 Organization and addressing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

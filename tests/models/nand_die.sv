@@ -157,6 +157,14 @@ module nand_die #(
         void'($value$plusargs("die_timing_corner=%d", timing_corner));
     end
 
+    // Output timing, overridable per run for every die at once
+    real t_rea_ns = T_REA_NS;
+    real t_board_ns = T_BOARD_NS;
+    initial begin
+        void'($value$plusargs("die_trea_ns=%f", t_rea_ns));
+        void'($value$plusargs("die_board_ns=%f", t_board_ns));
+    end
+
     function automatic real scaled(real nanoseconds);
         scaled = nanoseconds * time_scale;
     endfunction
@@ -747,7 +755,7 @@ module nand_die #(
     // Output byte window
     task automatic drive_byte(bit [7:0] value);
         int generation;
-        realtime invalid_at = $realtime + T_RLOH + T_BOARD_NS;
+        realtime invalid_at = $realtime + T_RLOH + t_board_ns;
         if (hold_until > invalid_at) invalid_at = hold_until;
         output_generation++;
         generation = output_generation;
@@ -760,12 +768,18 @@ module nand_die #(
                     dq_out = ~dq_out;
                 end
             end
+            // Decide at the die and carry the byte over the board afterwards, because a total delay above tRC
+            // shows the byte after the next RE_N fall, which must not cancel it
             begin
-                #(T_REA_NS + T_BOARD_NS);
+                #(t_rea_ns);
                 if (generation == output_generation) begin
-                    dq_out = value;
-                    byte_valid = 1;
-                    shown_generation = generation;
+                    // Skip a zero delay, which Verilator resumes only at a later time step
+                    if (t_board_ns > 0.0) #(t_board_ns);
+                    if (shown_generation < generation) begin
+                        dq_out = value;
+                        byte_valid = 1;
+                        shown_generation = generation;
+                    end
                 end
             end
         join_none
@@ -773,10 +787,10 @@ module nand_die #(
 
     task automatic end_hold();
         int generation = output_generation;
-        hold_until = $realtime + T_RHOH_NS + T_BOARD_NS;
+        hold_until = $realtime + T_RHOH_NS + t_board_ns;
         fork
             begin
-                #(T_RHOH_NS + T_BOARD_NS);
+                #(T_RHOH_NS + t_board_ns);
                 if (generation == output_generation && shown_generation == generation) begin
                     byte_valid = 0;
                     dq_out = ~dq_out;
@@ -818,7 +832,7 @@ module nand_die #(
         int generation = output_generation;
         fork
             begin
-                #(T_COH + T_BOARD_NS);
+                #(T_COH + t_board_ns);
                 if (ce_n && generation == output_generation) dq_drive = 0;
             end
         join_none

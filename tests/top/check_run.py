@@ -58,6 +58,9 @@ class Checker:
         self.program_failures = [tuple(int(word) for word in words[1:4]) for words in self.facts if words[0] == "program_fail"]
         self.requests = [words for words in self.facts if words[0] == "played"]
         self.power_fail = any(words[0] == "power_fail_recording" for words in self.facts)
+        self.reset_units = next((int(words[1]) for words in self.facts if words[0] == "flash_reset_units"), 0)
+        self.power_fail_journal = next((tuple(int(word) for word in words[1:3]) for words in self.facts
+                                        if words[0] == "power_fail_journal"), None)
         self.complete_last = any(words[0] == "complete_last" for words in self.facts)
         self.complete_all = any(words[0] == "complete_all" for words in self.facts)
         self.cut_frames = sum(int(words[1]) for words in self.facts if words[0] == "cut_frames")
@@ -180,6 +183,8 @@ class Checker:
             return
         self.journals = getattr(self, "journals", [])
         self.journals.append((die, entry))
+        self.journal_places = getattr(self, "journal_places", {})
+        self.journal_places[(die, block_pair, page_index)] = entry
 
     # Frames from flash or playback
     def take_frame(self, raw, unit, slot, source):
@@ -372,7 +377,12 @@ class Checker:
             missing = [s for s in range(last + 1) if s not in parsed]
             self.note("recording %d: %d frames checked, %d wrong, %d missing, stream from word %d"
                       % (number, len(parsed), wrong, len(missing), first_position))
-            if missing and not self.gap_units:
+            # A flash-only reset aborts the units on the bus and in the queues, so their frames may be missing
+            lost_units = sorted({sequence // frame.FRAMES_PER_UNIT for sequence in missing})
+            if missing and self.reset_units and len(lost_units) <= self.reset_units:
+                self.note("recording %d: units %s lost to the flash reset, %d allowed"
+                          % (number, lost_units, self.reset_units))
+            elif missing and not self.gap_units:
                 self.error("recording %d: frames %s missing" % (number, missing[:8]))
 
     def describe(self, expected, found):
@@ -395,6 +405,22 @@ class Checker:
                 closed = [r for r in entry.recordings if r.flags & journal.CLOSED_BY_POWER_FAIL]
                 if not closed:
                     self.error("power fail: journal on die %d has no recording closed by power fail" % die)
+        # A power fail with no recording open must still leave a new journal page, the newest, on both copies
+        if self.power_fail_journal is not None:
+            block_pair, page_index = self.power_fail_journal
+            places = getattr(self, "journal_places", {})
+            for die in stripe.JOURNAL_DIES:
+                entry = places.get((die, block_pair, page_index))
+                if entry is None:
+                    self.error("power fail: no journal page on die %d pair %d page %d" % (die, block_pair, page_index))
+                    continue
+                newest = max(other.sequence for (other_die, _, _), other in places.items() if other_die == die)
+                if entry.sequence != newest:
+                    self.error("power fail: journal on die %d pair %d page %d has sequence %d, not the newest %d"
+                               % (die, block_pair, page_index, entry.sequence, newest))
+                else:
+                    self.note("power fail: journal sequence %d on die %d pair %d page %d"
+                              % (entry.sequence, die, block_pair, page_index))
         if self.complete_last and self.requests:
             number, sequences, skipped, lost = self.request_frames
             known = [s for (r, s) in self.frames if r == number]

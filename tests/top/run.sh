@@ -31,6 +31,8 @@ scenarios=(
     "power_fail +frames=40"
     "erase_fail +frames=40"
     "interrupts +frames=20"
+    "read_late +frames=40 +die_trea_ns=20 +die_board_ns=9.5"
+    "power_fail_erase +frames=20 +pf_erase_delay_us=50"
     "rate_short +frames=768 +die_time_scale=1.0 +die_timing_corner=0 +timeout_us=150000"
 )
 # Full-rate runs with real die timings, outside CI
@@ -42,6 +44,7 @@ rate_scenarios=(
     "rate_pause +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +pause_round=2 +pause_quanta=65535 +timeout_us=400000"
     "rate_journal +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +journal_round=2 +timeout_us=400000"
     "rate_power_fail +frames=600 +die_time_scale=1.0 +die_timing_corner=1 +pf_program_start +timeout_us=100000"
+    "rate_reset_flash +frames=1024 +die_time_scale=1.0 +die_timing_corner=1 +reset_round=2 +timeout_us=100000"
 )
 
 # Full runs outside CI

@@ -813,6 +813,162 @@ module tb_top;
         expect_interrupts(2'b00, 0, "both cleared");
     endtask
 
+    // Read capture at the late end of the bus budget, and power fail during a journal pair erase
+
+    localparam bit [15:0] TRAIN_FAILED = 16'h0318;
+    localparam bit [15:0] JOURNAL_POSITION = 16'h0428;
+
+    task automatic set_die_timing_corner(int corner);
+        bus[0].die0.timing_corner = corner;
+        bus[1].die0.timing_corner = corner;
+        bus[2].die0.timing_corner = corner;
+        bus[3].die0.timing_corner = corner;
+        bus[4].die0.timing_corner = corner;
+        bus[5].die0.timing_corner = corner;
+        bus[6].die0.timing_corner = corner;
+        bus[7].die0.timing_corner = corner;
+        bus[0].die1.timing_corner = corner;
+        bus[1].die1.timing_corner = corner;
+        bus[2].die1.timing_corner = corner;
+        bus[3].die1.timing_corner = corner;
+        bus[4].die1.timing_corner = corner;
+        bus[5].die1.timing_corner = corner;
+        bus[6].die1.timing_corner = corner;
+        bus[7].die1.timing_corner = corner;
+    endtask
+
+    // Check that every die of every channel is trained away from the default sample point
+    task automatic expect_trained(string when);
+        bit [31:0] status, window;
+        for (int channel = 0; channel < 8; channel++) begin
+            wait_register(16'h1000 + 16'h0100 * channel, 32'h30, 32'h30, 2000.0, $sformatf("channel %0d trained %s", channel, when));
+            reg_read(16'h1000 + 16'h0100 * channel, status);
+            reg_read(16'h100c + 16'h0100 * channel, window);
+            note($sformatf("channel %0d %s: die 0 phase %0d tap %0d, die 1 phase %0d tap %0d, last window %0d taps, phases %08b",
+                           channel, when, status[17:15], status[14:8], status[27:25], status[24:18], window[10:0], window[23:16]));
+            if (status[7:6] != 2'b00) fail($sformatf("channel %0d training failed %s (STATUS %08x)", channel, when, status));
+            if ({status[17:15], status[14:8]} == {3'd4, 7'd0} || {status[27:25], status[24:18]} == {3'd4, 7'd0})
+                fail($sformatf("channel %0d %s still samples at phase 4 tap 0 (STATUS %08x)", channel, when, status));
+        end
+        expect_read(TRAIN_FAILED, 32'h0, {"TRAIN_FAILED ", when});
+    endtask
+
+    task automatic run_read_late();
+        int number;
+        if (bus[6].die0.t_rea_ns < 20.0 || bus[6].die0.t_board_ns < 9.5)
+            fail($sformatf("read_late needs +die_trea_ns=20 +die_board_ns=9.5, dies have %0.1f and %0.1f ns",
+                           bus[6].die0.t_rea_ns, bus[6].die0.t_board_ns));
+        note($sformatf("dies at tREA %0.1f ns with %0.1f ns of board and pad delay", bus[6].die0.t_rea_ns, bus[6].die0.t_board_ns));
+        fact("complete_all");
+
+        // Read after power-up, the index load of bring-up included
+        expect_trained("after power-up");
+        start_link();
+        record(frames_to_record, number);
+        wait_units_on_flash(2000.0);
+        play(number, 20000.0);
+
+        // Read again after a flash reset, which clears every die's training
+        note("flash reset");
+        reg_write(RESET_HOLD, 32'h4);
+        #(5000.0);
+        reg_write(RESET_HOLD, 32'h0);
+        #(5000.0);
+        expect_trained("after the flash reset");
+        run_command(3, "load index");
+        play(number, 20000.0);
+    endtask
+
+    task automatic run_power_fail_erase();
+        int number;
+        bit ok;
+        bit [31:0] data;
+        real delay_us = 0.0;
+        realtime erase_start;
+        void'($value$plusargs("pf_erase_delay_us=%f", delay_us));
+        start_link();
+
+        // Start the journal on the last page of its pair, because 511 journal writes would take most of a second
+        dut.recording_index.journal_page = 9'd511;
+        expect_read(JOURNAL_POSITION, 32'h0000_01ff, "journal position moved to page 511");
+
+        // Close a recording, whose journal fills the pair and moves the next page to the spare pair
+        record(frames_to_record, number);
+        wait_units_on_flash(2000.0);
+        wait_register(JOURNAL_POSITION, 32'h0001_01ff, 32'h0001_0000, 2000.0, "journal switched to the spare pair");
+
+        // Run the journal write that erases the full pair at maximum die timings, so the ERASE lasts tBERS of 10 ms
+        set_die_time_scale(1.0);
+        set_die_timing_corner(1);
+        note("write journal at maximum die timings");
+        reg_write(COMMAND, 32'd4);
+        fork
+            wait (bus[0].die0.array_kind == 3);
+            #(10000000.0);
+        join_any
+        disable fork;
+        if (bus[0].die0.array_kind != 3) fail("die 0 started no erase within 10 ms of the journal write");
+        erase_start = $realtime;
+        reg_read(JOURNAL_POSITION, data);
+        fact($sformatf("power_fail_journal %0d %0d", data[16], data[8:0]));
+        if ($realtime < erase_start + delay_us * 1000.0) #(erase_start + delay_us * 1000.0 - $realtime);
+        note($sformatf("die 0 array %0d, die 13 array %0d, %0.1f us into the erase at power fail",
+                       bus[0].die0.array_kind, bus[5].die1.array_kind, ($realtime - erase_start) / 1000.0));
+        power.power_fail(ok);
+        if (!power.done) fail("power_fail_done not raised within 10 ms");
+        if (!power.protected_at_done) fail($sformatf("WP_N %02x at power_fail_done", nand_wp_n));
+        if (power.done_time - power.fail_time >= 9.5e6) fail("power_fail_done only at the sequencer's 9.5 ms deadline");
+        fact($sformatf("power_fail %0.1f", (power.done_time - power.fail_time) / 1000.0));
+        wait_flash_idle(20.0);
+    endtask
+
+    // Flash-only reset during a full-rate recording at maximum tPROG, measured on the pool and the framer
+    task automatic run_rate_reset_flash(int frames);
+        int number, die_corner = 0, reset_round = 2;
+        real die_scale = 0.0;
+        bit [31:0] data, free, lowest, waits, dropped, gaps, buffers_lowest, buffer_waits, stale;
+        realtime start, reset_at;
+        void'($value$plusargs("die_time_scale=%f", die_scale));
+        void'($value$plusargs("die_timing_corner=%d", die_corner));
+        void'($value$plusargs("reset_round=%d", reset_round));
+        if (die_scale != 1.0 || die_corner != 1) fail("rate_reset_flash needs +die_time_scale=1.0 +die_timing_corner=1");
+        start_link();
+        reg_read(NEXT_RECORDING, data);
+        number = data[15:0];
+        note($sformatf("record %0d frames as recording %0d with a flash reset in round %0d", frames, number, reset_round));
+        fact("flash_reset_units 16");
+        reg_write(CONTROL, 32'h5);
+        wait_register(STATUS, 32'h1, 32'h1, 500.0, "recording open");
+        start = $realtime;
+
+        // Take the steady state, then reset the flash domain alone
+        #(reset_round * ROUND_NS);
+        pool_counters(free, lowest, waits, dropped, gaps);
+        buffer_counters(buffers_lowest, buffer_waits, stale);
+        note($sformatf("before the reset: lowest free buffers %0d, frames dropped %0d, framer gaps %0d", buffers_lowest, dropped, gaps));
+        fact($sformatf("reset_flash before lowest %0d dropped %0d gaps %0d", buffers_lowest, dropped, gaps));
+        reg_write(LOWEST_FREE_BUFFERS, 0);
+        reset_at = $realtime;
+        reg_write(RESET_HOLD, 32'h4);
+        #(2000.0);
+        reg_write(RESET_HOLD, 32'h0);
+
+        // Record on to the end, then read what the reset cost
+        #(start + frames * FRAME_NS - $realtime);
+        pool_counters(free, lowest, waits, dropped, gaps);
+        buffer_counters(buffers_lowest, buffer_waits, stale);
+        reg_write(CONTROL, 32'h4);
+        wait_register(STATUS, 32'h1, 32'h0, 2000.0, "recording closed");
+        note($sformatf("after the reset at %0.1f us: lowest free buffers %0d, buffer waits %0d, frames dropped %0d, framer gaps %0d",
+                       reset_at / 1000.0, buffers_lowest, buffer_waits, dropped, gaps));
+        fact($sformatf("reset_flash after lowest %0d waits %0d dropped %0d gaps %0d", buffers_lowest, buffer_waits, dropped, gaps));
+        if (dropped != 0) fail($sformatf("%0d frames dropped", dropped));
+        if (gaps != 0) fail($sformatf("%0d stream gaps at the framer", gaps));
+
+        // Units that the reset aborted never reach flash, so wait only for the dies to go quiet
+        wait_flash_idle(50.0);
+    endtask
+
     // Slot pool and ingest counters
     task automatic pool_counters(output bit [31:0] free, output bit [31:0] lowest, output bit [31:0] waits,
                                  output bit [31:0] dropped, output bit [31:0] gaps);
@@ -970,6 +1126,9 @@ module tb_top;
             "power_fail": run_power_fail();
             "erase_fail": run_erase_fail();
             "interrupts": run_interrupts();
+            "read_late": run_read_late();
+            "power_fail_erase": run_power_fail_erase();
+            "rate_reset_flash": run_rate_reset_flash(frames_to_record);
             "rate_power_fail": run_power_fail();
             "rate_typical": run_rate(frames_to_record, 0);
             "rate_maximum": run_rate(frames_to_record, 1);

@@ -57,7 +57,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The recorder keeps its buffers at codeword grain, schedules reads into windows of each die, and records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. Playback reaches the requested 40 MB/s at typical tPROG but not its rate at maximum and random tPROG. The whole design met every clock, setup and hold, on its committed seed, and each of the three other seeds missed the core or an Ethernet clock. The code and test figures below are from commit 82fd516 unless a row names another commit; later commits change documents, run records and the checker's judgement of the PAUSE and journal runs, and 4a50d03 names one pool expression once (lint, the stripe suite, `record_playback`, `pause` and the chain check were rerun on it and pass; CI and place and route were not). `.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, `9 passed, 0 failed`, on a machine loaded with other runs (synthesis alone took 1,207 s of it).
+The first release is not closed, so no release is tagged. The recorder keeps its buffers at codeword grain, schedules reads into windows of each die, and records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. Playback reaches the requested 40 MB/s at typical tPROG but not its rate at maximum and random tPROG. The whole design met every clock, setup and hold, on its committed seed, and each of the three other seeds missed the core or an Ethernet clock. The code and test figures below are from commit 82fd516 unless a row names another commit; later commits change documents, run records and the checker's judgement of the PAUSE and journal runs, and 4a50d03 names one pool expression once (lint, the stripe suite, `record_playback`, `pause` and the chain check were rerun on it and pass; CI and place and route were not). The commits after it end a chained program ABORTED at a flash reset when a later PROGRAM is outstanding (DR-40) and add the top-level scenarios `read_late`, `power_fail_erase` and `rate_reset_flash`. `make test` passed on them with 6 cores, `9 passed, 0 failed` in 2,383 s: 23 top-level scenarios pass and `reset_flash` is an expected miss (DR-40), and the unit suites give 805 passed, 0 failed, with two known misses in `onfi` (DR-44). Place and route of the whole design was not run on them. `.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, `9 passed, 0 failed`, on a machine loaded with other runs (synthesis alone took 1,207 s of it).
 
 ### Met
 
@@ -89,8 +89,8 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 | LUT equivalents | 46,931 LUT4 and 4,463 CCU2C at 82fd516, about 55,900 LUT equivalents against about 44,500, 162 DP16KD | `make resources` gives the units' figures; not rerun on 82fd516 (last `runs/2026-12-20-resources.md`) |
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss | DR-40; the channel does not report the status it reads before its FFh |
 | Index journal | a pair that fills within one recording is switched to unerased | DR-43, listed, not fixed |
-| Flash-only reset at maximum tPROG | pool can overflow | DR-44, not run |
-| Review-table cases still planned | DR-6, DR-18, DR-20, DR-22 to DR-25 and DR-27 to DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
+| Flash-only reset at maximum tPROG | `rate_reset_flash`: 367 of 448 buffers in use at the peak, no frame dropped, five units lost; the journal case not run | DR-44, the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` |
+| Review-table cases still planned | DR-6, DR-18, DR-20, DR-22 to DR-25, DR-28 and DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide was not available |
 | CI wall time | 1,224 s on a loaded machine, above the twenty-minute aim by 24 s | synthesis sets the floor; the same kind of run took 892 s at a lower load on 2026-12-20 |
 | AES-256-XTS engine (second release) | not started | |
