@@ -243,7 +243,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - The engine resets and trains every die before other work (Tag engine, section Core reset). The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again. Registers in the other domains keep their values.
    * - flash
      - Channels with their trained taps and phases, flash timing registers, decoders and the flash side of the engine.
-     - The engine completes every outstanding operation with status ABORTED, except the program in a die's cache chain (Tag engine, section Flash reset). The striper reports each aborted unit, and the index puts it in the gap list.
+     - The engine completes every outstanding operation with status ABORTED, except the program in a die's cache chain, which the FLUSH after the RESET completes unless a later PROGRAM of that die was outstanding (Tag engine, section Flash reset). The striper reports each aborted unit, and the index puts it in the gap list.
      - Every die is reset and trained again, because the trained taps and phases are lost. Recording goes on with the next unit and the gap is recorded.
    * - eth_rx
      - Receive MAC, its counters and its copy of the addresses.
