@@ -102,8 +102,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-18
      - The index's slot request, grant and write ports were not connected at the top level, and the striper had no way to lend a slot. The first journal write, after the first close, waited for a grant for ever. The index then served no command, stored no gap and no later recording entry, never opened a third recording and never wrote the power-fail journal, so the sequencer protected the flash at 9.5 ms without it.
      - high
-     - Fixed in the RTL: the striper lends a free slot on request, and the top level gives the striper the pool's write port first and the index the cycles between, as Interface, section When requests meet, states. A lent slot returns to the pool when the engine frees it after the page transfer, as a unit's slot does, instead of when the index releases it after both journal programs complete. READ_LIMIT does not count lent slots (DR-11).
-     - ``tests/unit/stripe``, case ``lent_slots`` (two slots lent for a journal page come back when the engine frees them). Top-level scenarios ``power_fail`` and ``record_while_playing``. Lending while the striper is filling a unit (planned, not yet run).
+     - Fixed in the RTL: the striper lends a free slot on request, and the top level gives the striper the pool's write port first and the index the cycles between, as Interface, section When requests meet, states. A lent slot returns to the pool when the engine frees it after the page transfer, as a unit's slot does, instead of when the index releases it after both journal programs complete. READ_LIMIT does not count lent slots (DR-11). Lending while the striper fills a unit then showed that the top level shared the pool's fill-count port through a one-cycle hold. The index sets its two copies' counts in consecutive cycles, so when the striper set a count in the cycle of the first copy's, the second copy's count of 64 was lost and its PROGRAM waited for data for ever. The pool now takes the counts of lent slots on a port of their own (``lent_fill_set``).
+     - ``tests/unit/stripe``, case ``lent_slots`` (two slots lent for a journal page come back when the engine frees them), case ``lend_while_filling`` (a journal page lent and written while the striper fills four units, with both copies' counts set in the cycle of a striper count and the next), which fails on the pool before the fix with the top level's shared port rebuilt in the testbench (the second copy's count stays at 0), and check ``slot_claims`` (no slot is claimed or lent while in use). Top-level scenarios ``power_fail`` and ``record_while_playing``.
    * - DR-19
      - After a reset of the core alone the index starts empty, with the next unit at 0. If you set CONTROL bit 0 before loading the index, the new recording programs pages that already hold data.
      - medium
@@ -152,8 +152,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-28
      - The core side of the slot pool clears its fill counts in a reset of either domain, and the striper sets a slot's count only when one of its codewords completes. A flash reset held longer than the rest of a unit's fill, for example through RESET_HOLD during recording, leaves that unit's count at zero. Its PROGRAM, held back by the engine during the reset, is taken afterwards, and the channel waits for data that never shows, so the die takes no further unit.
      - high
-     - Proposed: a flash-only reset clears only the flash side's view, and the core keeps its counts, which stay still during the hold and so cross cleanly after it. Not yet in the RTL.
-     - Stripe case with a flash reset held across the end of a unit's fill while its submission waits (planned, not yet run).
+     - Fixed in the RTL when the slot pool moved to codeword buffers: a flash-only reset shows zero counts on the flash side while it lasts, and the core keeps its counts, which cross again after it.
+     - ``tests/unit/stripe``, case ``flash_reset_fill`` (a flash reset from the first codeword of a unit until after its fill has ended, with its PROGRAM held back, after which the unit must be read whole), which fails when the fault ``fill_cleared_in_flash_reset`` of ``tests/unit/stripe/faults.py`` clears the core's counts in a flash reset, as the pool did before the fix. Top-level scenario ``reset_flash``.
    * - DR-29
      - Power fails while an ERASE runs on die 0 or 13, for example the erase of a full journal pair after a pair switch. The channel takes one descriptor per die, so no RESET reaches the erasing die, and the journal program waits for the ERASE to end. With tBERS of 10 ms the journal misses the 10 ms hold-up, against the 0.5 ms erase reset that the power-fail timeline assumes.
      - high

@@ -129,7 +129,7 @@ You write the words of a codeword in order, at ``wr_addr`` (bits 12:7 the codewo
 
 Buffers never used since the reset are handed out first, from a counter of 0 to 447, so the pool needs no initialization pass. Returned buffers go into the free list. One buffer is kept ready in the spare register and refilled in the cycle after it is taken. ``buffer_wait`` pulses once for every codeword that has to wait for a buffer.
 
-``fill_set`` raises a slot's fill count (0 to 64). The counts cross to the flash side in Gray code. When a count rises, the core-side copy steps towards the new value one codeword per cycle, so every change that the flash side samples differs in one bit. A count goes to zero at once on a ``fill_set`` of zero and at the end of a release, when no channel reads the slot. ``slot_fill_flash`` is registered after the synchronizers, so a new count is seen three or four flash cycles after it is written.
+``fill_set`` raises a slot's fill count (0 to 64), and ``lent_fill_set`` does the same for a slot lent to the index. The index sets its two copies in consecutive cycles, so it has its own port to avoid losing a copy's count when the striper sets one in the same cycle. The counts cross to the flash side in Gray code. When a count rises, the core-side copy steps towards the new value one codeword per cycle, so every change that the flash side samples differs in one bit. A count goes to zero at once on a ``fill_set`` of zero and at the end of a release, when no channel reads the slot. ``slot_fill_flash`` is registered after the synchronizers, so a new count is seen three or four flash cycles after it is written.
 
 Reading
 ~~~~~~~
@@ -187,6 +187,10 @@ Ports
      - in
      - 1, 4, 7
      - core
+   * - ``lent_fill_set``, ``lent_fill_slot``, ``lent_fill_count``
+     - in
+     - 1, 4, 7
+     - core
    * - ``release_valid``, ``release_slot``
      - in
      - 1, 4
@@ -230,7 +234,7 @@ When the first codeword is in, a PROGRAM is submitted on owner port 0 with the l
 
 The striper sends one release a cycle to the pool. Releases come from the engine (``slot_free_valid`` and ``slot_free_id``), from a unit dropped at allocation, and from ``slot_release``. A slot freed while its own unit is still being written, as after an aborted program, is released when the unit ends. The slot becomes free again on ``release_done``.
 
-The index borrows two slots for each journal page through ``slot_request`` and ``slot_grant`` (``slot_grant_id``, four bits) and writes them through the pool's write port in the cycles that the striper leaves idle. A borrowed slot is released when the tag engine frees it after the page transfer, as a unit's slot is, and ``slot_release`` releases any borrowed slot still held.
+The index borrows two slots for each journal page through ``slot_request`` and ``slot_grant`` (``slot_grant_id``, four bits) and writes them through the pool's write port in the cycles that the striper leaves idle. It sets their fill counts through the pool's ``lent_fill_set`` port. A borrowed slot is released when the tag engine frees it after the page transfer, as a unit's slot is, and ``slot_release`` releases any borrowed slot still held.
 
 ``free_slots`` counts the free unit slots (0 to 16), and ``lowest_free_slots`` holds the smallest count seen since reset or since the register was last written. LOWEST_FREE_BUFFERS is compared with ``free_buffers`` in every cycle, so it holds the exact low.
 
@@ -381,6 +385,6 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``
-     - submissions and tags, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, and the 0200h registers
+     - submissions and tags, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
 
-``tests/unit/stripe/faults.py`` plants 13 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, framer, striper and slot pool on their own, and their figures are kept in the run record Ingest, framer, striper and slot pool timed on their own.
+``tests/unit/stripe/faults.py`` plants 16 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, framer, striper and slot pool on their own, and their figures are kept in the run record Ingest, framer, striper and slot pool timed on their own.

@@ -964,7 +964,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Two channels reading the slot pool, or a channel reading while the core writes
      - Each channel reads only in its own turn, one flash cycle in eight, so channel reads never meet. A channel reads only codewords that the fill count shows as written, and a codeword's buffer is reused only after a channel has read its last word or the slot has been released.
    * - The index and the striper both needing the slot pool's write port
-     - The index builds a journal page in slots that the striper lends it. The striper grants a free slot between two of its own units, never the one it is filling, and its own words have priority on the write port. The index writes in the cycles that the striper leaves idle, which at 152 MB/s of frames on a 357 MB/s path (the pool takes 128 words in 129 core cycles) is more than half of them. Both wait while the pool's ``wr_ready`` is low. A journal page takes two lent slots, one for each copy, and up to 128 of the 448 codeword buffers. Each slot returns to the pool when the engine frees it after its page transfer. Each lent slot counts against LATE_LIMIT, and the striper lends a slot only while the tag engine's ``lend_ready`` shows room in that budget.
+     - The index builds a journal page in slots that the striper lends it. The striper grants a free slot between two of its own units, never the one it is filling, and its own words have priority on the write port. The index writes in the cycles that the striper leaves idle, which at 152 MB/s of frames on a 357 MB/s path (the pool takes 128 words in 129 core cycles) is more than half of them. Both wait while the pool's ``wr_ready`` is low. A journal page takes two lent slots, one for each copy, and up to 128 of the 448 codeword buffers. Each slot returns to the pool when the engine frees it after its page transfer. Each lent slot counts against LATE_LIMIT, and the striper lends a slot only while the tag engine's ``lend_ready`` shows room in that budget. The index sets the fill counts of lent slots through a separate pool port, so its counts and the striper's can fall in the same cycle and both take effect.
    * - A playback read and a program due on one die
      - The program wins within READ_SLACK. A striper unit that becomes due while its die reads, with room in the late budget, waits up to READ_SLACK after its acceptance; otherwise, and for an index or host program, ``preempt`` rises at once. The channel stops the read at the next codeword boundary with READ_PREEMPTED and the first codeword not delivered, the engine runs the program, and the rest of the read is reissued from that codeword in a later window of the die. A read that is waiting for read buffer space ends at once, even before its first codeword, and its captured codewords leave later while the die programs. A FLUSH that the engine issued for the read, at the typical program time, is treated the same way when the die's array program is predicted to end and the read to start within READ_SLACK, and is ended at once otherwise. ``preempt`` ends it with ABORTED and leaves the die's program result pending. Playback accepts the codewords of a frame in any order.
    * - READs due on more dies than READ_LIMIT

@@ -228,7 +228,7 @@ A recording is closed by ``record_enable`` falling, by ``link_locked`` falling, 
 Slot pool
 ~~~~~~~~~
 
-``slot_pool`` holds 448 codeword buffers of 512 bytes, mapped to the codewords of 16 unit slots. The core side has one write port (``wr_en``, ``wr_ready``, ``wr_slot[3:0]``, ``wr_addr[12:0]``, ``wr_data[31:0]``), and a word is taken when ``wr_en`` and ``wr_ready`` are high. ``wr_ready`` comes from the pool's spare-buffer register alone. It is low for one cycle after the first word of every codeword, while the spare is refilled, and while no buffer is free, at any word of a codeword. Codeword fill levels are set through ``fill_set`` (``fill_slot[3:0]``, ``fill_count[6:0]``, 0 to 64). ``release_valid`` with ``release_slot[3:0]`` ends a slot's use, and ``release_done`` with ``release_done_slot[3:0]`` says that its buffers are back and the slot can be reused. ``free_buffers[8:0]``, ``buffer_wait`` and ``return_stale`` feed the striper's registers. The flash side gives each slot's fill count, synchronized, as ``slot_fill_flash[16*7-1:0]``. Channel ``c`` may raise ``ch_rd_en[c]`` only while ``ch_rd_turn[c]`` is high, one flash cycle in eight, with ``ch_rd_slot[4c+3:4c]`` and ``ch_rd_addr[13c+12:13c]``, and gets ``ch_rd_data[32c+31:32c]`` exactly ``POOL_READ_LATENCY`` (6) flash cycles later. A request outside the turn is ignored and counted in ``turn_faults[15:0]``. A codeword's buffer is returned as soon as a channel has read its last word.
+``slot_pool`` holds 448 codeword buffers of 512 bytes, mapped to the codewords of 16 unit slots. The core side has one write port (``wr_en``, ``wr_ready``, ``wr_slot[3:0]``, ``wr_addr[12:0]``, ``wr_data[31:0]``), and a word is taken when ``wr_en`` and ``wr_ready`` are high. ``wr_ready`` comes from the pool's spare-buffer register alone. It is low for one cycle after the first word of every codeword, while the spare is refilled, and while no buffer is free, at any word of a codeword. Codeword fill levels are set through ``fill_set`` (``fill_slot[3:0]``, ``fill_count[6:0]``, 0 to 64) for the striper's units and through ``lent_fill_set`` (``lent_fill_slot[3:0]``, ``lent_fill_count[6:0]``) for slots lent to the index. The two ports may be used in the same cycle. ``release_valid`` with ``release_slot[3:0]`` ends a slot's use, and ``release_done`` with ``release_done_slot[3:0]`` says that its buffers are back and the slot can be reused. ``free_buffers[8:0]``, ``buffer_wait`` and ``return_stale`` feed the striper's registers. The flash side gives each slot's fill count, synchronized, as ``slot_fill_flash[16*7-1:0]``. Channel ``c`` may raise ``ch_rd_en[c]`` only while ``ch_rd_turn[c]`` is high, one flash cycle in eight, with ``ch_rd_slot[4c+3:4c]`` and ``ch_rd_addr[13c+12:13c]``, and gets ``ch_rd_data[32c+31:32c]`` exactly ``POOL_READ_LATENCY`` (6) flash cycles later. A request outside the turn is ignored and counted in ``turn_faults[15:0]``. A codeword's buffer is returned as soon as a channel has read its last word.
 
 Register slices
 ~~~~~~~~~~~~~~~

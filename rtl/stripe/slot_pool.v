@@ -13,6 +13,9 @@ module slot_pool (
     input  wire         fill_set,
     input  wire [3:0]   fill_slot,
     input  wire [6:0]   fill_count,
+    input  wire         lent_fill_set,
+    input  wire [3:0]   lent_fill_slot,
+    input  wire [6:0]   lent_fill_count,
     input  wire         release_valid,
     input  wire [3:0]   release_slot,
     output reg          release_done,
@@ -348,6 +351,8 @@ module slot_pool (
     // value crossing to the flash side never changes more than one bit. A
     // count goes to zero at once only for a slot that no channel reads, that
     // is on a fill_set of zero at a claim and at the end of a release.
+    // Lent slots have their own port, because the index sets both copies in
+    // consecutive cycles and a shared port lost one when the striper's set met the first.
     reg  [111:0] fill_target;
     reg  [111:0] fill_now;
     reg  [111:0] fill_gray;
@@ -371,6 +376,7 @@ module slot_pool (
         end else begin
             for (s = 0; s < SLOTS; s = s + 1) begin
                 if ((fill_set && fill_slot == s[3:0] && fill_count == 7'd0) ||
+                    (lent_fill_set && lent_fill_slot == s[3:0] && lent_fill_count == 7'd0) ||
                     (walk_finish && walk_slot == s[3:0])) begin
                     fill_target[7*s +: 7] <= 7'd0;
                     fill_now[7*s +: 7]    <= 7'd0;
@@ -378,6 +384,8 @@ module slot_pool (
                 end else begin
                     if (fill_set && fill_slot == s[3:0])
                         fill_target[7*s +: 7] <= fill_count;
+                    else if (lent_fill_set && lent_fill_slot == s[3:0])
+                        fill_target[7*s +: 7] <= lent_fill_count;
                     if (fill_now[7*s +: 7] < fill_target[7*s +: 7]) begin
                         fill_now[7*s +: 7]  <= fill_step[7*s +: 7];
                         fill_gray[7*s +: 7] <= fill_step[7*s +: 7] ^ (fill_step[7*s +: 7] >> 1);

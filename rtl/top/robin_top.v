@@ -293,11 +293,10 @@ module robin_top (
     wire [2:0]  unit_done_status;
     wire        slot_free_valid;
     wire [3:0]  slot_free_id;
-    wire        pool_wr_en, pool_fill_set;
-    wire [3:0]  pool_wr_slot, pool_fill_slot;
+    wire        pool_wr_en;
+    wire [3:0]  pool_wr_slot;
     wire [12:0] pool_wr_addr;
     wire [31:0] pool_wr_data;
-    wire [6:0]  pool_fill_count;
     wire        striper_wr_en, striper_fill_set;
     wire [3:0]  striper_wr_slot, striper_fill_slot;
     wire [12:0] striper_wr_addr;
@@ -352,28 +351,6 @@ module robin_top (
     assign pool_wr_addr     = striper_wr_en ? striper_wr_addr : journal_wr_addr;
     assign pool_wr_data     = striper_wr_en ? striper_wr_data : journal_wr_data;
 
-    // Share the fill-count port the same way, holding the index's update for a cycle if needed
-    reg        journal_fill_held;
-    reg [3:0]  journal_fill_held_slot;
-    reg [6:0]  journal_fill_held_count;
-    always @(posedge clk_core) begin
-        if (core_reset[6])
-            journal_fill_held <= 1'b0;
-        else if (journal_fill_set && striper_fill_set)
-            journal_fill_held <= 1'b1;
-        else if (!striper_fill_set)
-            journal_fill_held <= 1'b0;
-        if (journal_fill_set) begin
-            journal_fill_held_slot  <= journal_fill_slot;
-            journal_fill_held_count <= journal_fill_count;
-        end
-    end
-    assign pool_fill_set   = striper_fill_set | journal_fill_set | journal_fill_held;
-    assign pool_fill_slot  = striper_fill_set ? striper_fill_slot :
-                             journal_fill_held ? journal_fill_held_slot : journal_fill_slot;
-    assign pool_fill_count = striper_fill_set ? striper_fill_count :
-                             journal_fill_held ? journal_fill_held_count : journal_fill_count;
-
     wire [111:0] slot_fill_flash;
     wire [7:0]   ch_rd_turn;
     wire [7:0]   ch_rd_en;
@@ -385,7 +362,8 @@ module robin_top (
         .clk_core(clk_core), .rst_core(core_reset[6]),
         .wr_en(pool_wr_en), .wr_ready(pool_wr_ready), .wr_slot(pool_wr_slot), .wr_addr(pool_wr_addr),
         .wr_data(pool_wr_data),
-        .fill_set(pool_fill_set), .fill_slot(pool_fill_slot), .fill_count(pool_fill_count),
+        .fill_set(striper_fill_set), .fill_slot(striper_fill_slot), .fill_count(striper_fill_count),
+        .lent_fill_set(journal_fill_set), .lent_fill_slot(journal_fill_slot), .lent_fill_count(journal_fill_count),
         .release_valid(pool_release_valid), .release_slot(pool_release_slot),
         .release_done(pool_release_done), .release_done_slot(pool_release_done_slot),
         .free_buffers(pool_free_buffers), .buffer_wait(pool_buffer_wait), .return_stale(pool_return_stale),

@@ -23,7 +23,7 @@ FAULTS = [
     ("no_early_return", "early_return",
      [("slot_pool.v", "message_push          <= bank_valid && bank_last;", "message_push          <= 1'b0;")]),
     ("no_wait_count", "pool_dry",
-     [("slot_pool.v", "buffer_wait <= wr_en && word_first && !spare_valid && !waiting;", "buffer_wait <= 1'b0;")]),
+     [("slot_pool.v", "buffer_wait <= buffer_short && !waiting;", "buffer_wait <= 1'b0;")]),
     ("lowest_sampled", "lowest_buffers",
      [("striper.v", "free_buffers < lowest_free_buffers", "free_buffers < lowest_free_buffers && reg_valid")]),
     ("release_skips_partial", "release_partial",
@@ -40,8 +40,15 @@ FAULTS = [
     ("free_count_kept", "core_reset",
      [("slot_pool.v", "            free_buffers       <= BUFFERS[8:0];\n", "")]),
     ("lent_kept", "lent_slots",
-     [("striper.v", "release_next = release_queue | (slot_release ? slot_lent_map : 16'h0000);",
-       "release_next = release_queue;")]),
+     [("striper.v", "release_next = release_queue | slot_aborted | (slot_release ? slot_lent_map : 16'h0000);",
+       "release_next = release_queue | slot_aborted;")]),
+    ("fill_cleared_in_flash_reset", "flash_reset_fill",
+     [("slot_pool.v", "if (rst_core) begin\n            fill_target", "if (rst_core || rst_flash) begin\n            fill_target")]),
+    ("lent_fill_yields", "lend_while_filling",
+     [("slot_pool.v", "else if (lent_fill_set && lent_fill_slot", "else if (lent_fill_set && !fill_set && lent_fill_slot")]),
+    ("claimed_slot_kept_free", "slot_claims",
+     [("striper.v", "slot_free_map[free_pick] <= 1'b0;\n                            fill_set",
+       "fill_set")]),
 ]
 
 

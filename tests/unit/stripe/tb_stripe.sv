@@ -66,11 +66,13 @@ module tb_stripe;
     wire  [3:0]  slot_grant_id;
 
     // Pool core side
-    wire         pool_wr_en, pool_wr_ready, pool_fill_set;
-    wire  [3:0]  pool_wr_slot, pool_fill_slot;
+    logic        journal_fill_set = 0;
+    logic [3:0]  journal_fill_slot = 0;
+    logic [6:0]  journal_fill_count = 0;
+    wire         pool_wr_en, pool_wr_ready;
+    wire  [3:0]  pool_wr_slot;
     wire  [12:0] pool_wr_addr;
     wire  [31:0] pool_wr_data;
-    wire  [6:0]  pool_fill_count;
     wire         release_valid, release_done, buffer_wait, return_stale;
     wire  [3:0]  release_slot, release_done_slot;
     wire  [8:0]  free_buffers;
@@ -119,7 +121,8 @@ module tb_stripe;
         .clk_core(clk_core), .rst_core(rst_core),
         .wr_en(pool_wr_en), .wr_ready(pool_wr_ready), .wr_slot(pool_wr_slot), .wr_addr(pool_wr_addr),
         .wr_data(pool_wr_data),
-        .fill_set(pool_fill_set), .fill_slot(pool_fill_slot), .fill_count(pool_fill_count),
+        .fill_set(striper_fill_set), .fill_slot(striper_fill_slot), .fill_count(striper_fill_count),
+        .lent_fill_set(journal_fill_set), .lent_fill_slot(journal_fill_slot), .lent_fill_count(journal_fill_count),
         .release_valid(release_valid), .release_slot(release_slot),
         .release_done(release_done), .release_done_slot(release_done_slot),
         .free_buffers(free_buffers), .buffer_wait(buffer_wait), .return_stale(return_stale),
@@ -154,9 +157,6 @@ module tb_stripe;
     logic        journal_offer = 0;
     logic [3:0]  journal_slot [2];
     int          journal_words = 0, journal_index = 0, journal_copy = 0;
-    logic        journal_fill_set = 0;
-    logic [3:0]  journal_fill_slot = 0;
-    logic [6:0]  journal_fill_count = 0;
 
     wire journal_take = journal_offer && !striper_wr_en && pool_wr_ready;
 
@@ -164,9 +164,6 @@ module tb_stripe;
     assign pool_wr_slot = striper_wr_en ? striper_wr_slot : journal_slot[journal_copy];
     assign pool_wr_addr = striper_wr_en ? striper_wr_addr : 13'(journal_index);
     assign pool_wr_data = striper_wr_en ? striper_wr_data : journal_word(journal_copy, journal_index);
-    assign pool_fill_set   = striper_fill_set | journal_fill_set;
-    assign pool_fill_slot  = striper_fill_set ? striper_fill_slot : journal_fill_slot;
-    assign pool_fill_count = striper_fill_set ? striper_fill_count : journal_fill_count;
 
     always @(posedge clk_core) begin
         if (journal_take) begin
@@ -233,9 +230,10 @@ module tb_stripe;
     int       submissions = 0;
     int       tag_of_unit [int];
     int       abort_next = -1;
+    bit       engine_hold = 0;
 
     always @(posedge clk_core) begin
-        sub_ready <= $urandom_range(0, 3) != 0;
+        sub_ready <= !engine_hold && $urandom_range(0, 3) != 0;
         if (sub_valid && sub_ready) begin
             int unit, die, tag, slot;
             die  = sub_data[`SUB_DIE];
@@ -384,6 +382,27 @@ module tb_stripe;
         end
         if (free_buffers < lowest_seen) lowest_seen = free_buffers;
         if (free_buffers > 448) fail("buffer_ownership", $sformatf("free buffers %0d", free_buffers));
+    end
+
+    // Slots in use, from the claims, grants and finished releases seen here
+    bit  slot_busy [16];
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            foreach (slot_busy[s]) slot_busy[s] = 0;
+        end else begin
+            if (release_done) slot_busy[release_done_slot] = 0;
+            if (striper_fill_set && striper_fill_count == 0) begin
+                if (slot_busy[striper_fill_slot])
+                    fail("slot_claims", $sformatf("slot %0d claimed while in use", striper_fill_slot));
+                slot_busy[striper_fill_slot] = 1;
+            end
+            if (slot_grant) begin
+                if (slot_busy[slot_grant_id])
+                    fail("slot_claims", $sformatf("slot %0d lent while in use", slot_grant_id));
+                slot_busy[slot_grant_id] = 1;
+            end
+        end
     end
 
     // Engine model: free each slot after DATA_DONE has crossed and its job has run
@@ -548,7 +567,6 @@ module tb_stripe;
 
     task automatic set_journal_fill(input int copy, input int count);
         @(negedge clk_core);
-        while (striper_fill_set) @(negedge clk_core);
         journal_fill_set = 1;
         journal_fill_slot = journal_slot[copy];
         journal_fill_count = count;
@@ -586,7 +604,8 @@ module tb_stripe;
         check_names = '{"submission", "read_data", "fill_counts", "buffer_ownership", "early_return", "pool_dry",
                         "lowest_buffers", "release_partial", "ordering", "stale", "read_turn", "unit_done",
                         "slot_counts", "throughput", "media_full", "lent_slots", "power_fail", "cut_report",
-                        "flash_reset", "core_reset", "registers"};
+                        "flash_reset", "flash_reset_fill", "lend_while_filling", "slot_claims",
+                        "core_reset", "registers"};
 
         repeat (4) @(negedge clk_core);
         rst_core = 0;
@@ -692,6 +711,34 @@ module tb_stripe;
         run_until_idle(4000);
         if (dut.slot_lent_map != 0) fail("lent_slots", "lent slots still marked after the engine freed them");
         check_idle_pool("lent_slots");
+
+        $display("stripe: journal page lent while the striper fills units, counts set in the striper's cycle");
+        frame_rate = 40;
+        frame_limit += 4 * 16;
+        wait (dut.unit_state == 2 && dut.word_address > 1000);
+        borrow_journal_slots();
+        write_journal(8192);
+        if (dut.unit_state != 2) fail("lend_while_filling", "striper no longer filling when the page was written");
+        // Set both copies in the cycle of a striper count and the one after, as the index does
+        do @(negedge clk_core); while (!striper_fill_set);
+        journal_fill_set = 1;
+        journal_fill_slot = journal_slot[0];
+        journal_fill_count = 64;
+        @(negedge clk_core);
+        journal_fill_slot = journal_slot[1];
+        @(negedge clk_core);
+        journal_fill_set = 0;
+        repeat (70) @(negedge clk_core);
+        for (int k = 0; k < 2; k++)
+            if (pool.fill_now[7 * journal_slot[k] +: 7] != 64)
+                fail("lend_while_filling", $sformatf("copy %0d in slot %0d has fill %0d", k, journal_slot[k],
+                                                     pool.fill_now[7 * journal_slot[k] +: 7]));
+        channel_queue[2].push_back('{-1, journal_slot[0], 0, 0, -1});
+        channel_queue[5].push_back('{-1, journal_slot[1], 0, 1, -1});
+        run_until_idle(6000);
+        if (dut.slot_lent_map != 0) fail("lend_while_filling", "lent slots still marked after the engine freed them");
+        check_idle_pool("lend_while_filling");
+        frame_rate = 60;
 
         $display("stripe: half-written journal slots taken back by slot_release");
         borrow_journal_slots();
@@ -810,6 +857,35 @@ module tb_stripe;
         frame_limit += 16;
         run_until_idle(6000);
         check_idle_pool("flash_reset");
+
+        $display("stripe: flash reset held across the end of a unit's fill while its submission waits");
+        begin
+            int unit, slot;
+            engine_hold = 1;
+            frame_limit += 16;
+            wait (dut.unit_state == 2);
+            @(negedge clk_flash);
+            rst_flash = 1;
+            unit = dut.unit;
+            slot = dut.slot;
+            if (dut.word_address >= 128) fail("flash_reset_fill", "reset came after the first codeword");
+            wait (dut.unit_state == 0);
+            repeat (200) @(negedge clk_core);
+            if (!dut.submit_pending) fail("flash_reset_fill", "no submission waiting at the end of the fill");
+            if (pool.fill_now[7*slot +: 7] != 64)
+                fail("flash_reset_fill", $sformatf("core holds fill %0d for the filled slot", pool.fill_now[7*slot +: 7]));
+            @(negedge clk_flash);
+            rst_flash = 0;
+            repeat (10) @(negedge clk_flash);
+            if (slot_fill_flash[7*slot +: 7] != 64)
+                fail("flash_reset_fill", $sformatf("flash side shows fill %0d after the reset", slot_fill_flash[7*slot +: 7]));
+            engine_hold = 0;
+            wait (!dut.submit_pending);
+            @(negedge clk_core);
+            run_until_idle(4000);
+            if (!unit_read_whole.exists(unit)) fail("flash_reset_fill", $sformatf("unit %0d not read whole", unit));
+            check_idle_pool("flash_reset_fill");
+        end
 
         $display("stripe: power fail pads the open unit with zeros");
         read_register(16'h0214, dropped_before, acked);
