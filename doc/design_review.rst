@@ -112,8 +112,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-20
      - A dropout too short for the window count, such as the 40 ns case, moves the word boundary at once, but the sync check sees it only at the next block start. Up to 1,023 link words (4 KiB) reach the recording misaligned and without the gap flag.
      - medium
-     - Proposed: release a block to the core only after the sync word of the next block has checked, which needs a two-block ingest FIFO (8 KiB, within the ingest's EBR estimate). Not yet in the RTL.
-     - ``tests/unit/ingest`` tolerates these words today and counts them. A check that none reaches the core (planned, not yet run).
+     - Fixed in the RTL: the word domain holds each block in ``ingest_hold`` (1,024 words, two EBR) until the sync word after it has checked, and a missed sync word drops the held block together with the block that it starts. A start flag in a dropped block moves to the next word taken. The hold passes words on at the link's pace, because the framer stamps frames as their words leave the ingest FIFO and a whole block passed on at the word clock rate would stamp two frames of a block about 67 ticks apart instead of 134.5. The recording path gains one block time (27.3 µs) of latency, a clock loss now also loses the block in the hold, and the ingest uses 10 EBR against its estimate of 8.
+     - ``tests/unit/ingest``, case ``dropout_aligned`` (a 40 ns dropout that loses 5 bits in the middle of a block, after which no word outside the source's stream may reach the core), which fails on the RTL before the fix with 510 misaligned words, case ``missed_sync_start`` (one damaged sync word after the first block of a relock, after which the start flag must still arrive once), and check ``stream_pace``. Top-level scenario ``clock_dropout``.
    * - DR-21
      - INTERRUPT_STATUS bit 0 is set both by a recording close and by the end of a command, and bit 1 repeats the end of a command, so the host cannot tell a close from a command end.
      - low

@@ -1,7 +1,7 @@
 Ingest, framer and striper
 ==========================
 
-The recording path starts at the four LVDS lanes and ends in the slot pool, where the ONFI channels pick up each unit. ``lvds_ingest`` recovers link words on the word clock and hands the stream bytes to the core through its ingest FIFO. ``framer`` cuts the stream into time-stamped 2,048-byte frames and opens and closes recordings with the index. ``striper`` writes each unit of 16 frames into a free slot of ``slot_pool`` and submits its PROGRAM to the tag engine.
+The recording path starts at the four LVDS lanes and ends in the slot pool, where the ONFI channels pick up each unit. ``lvds_ingest`` recovers link words on the word clock, holds each block until the next sync word has checked and hands the stream bytes to the core through its ingest FIFO. ``framer`` cuts the stream into time-stamped 2,048-byte frames and opens and closes recordings with the index. ``striper`` writes each unit of 16 frames into a free slot of ``slot_pool`` and submits its PROGRAM to the tag engine.
 
 LVDS ingest
 -----------
@@ -15,12 +15,9 @@ After ``rst_word`` the aligner trains on the link's training blocks in four step
 3. Lane alignment records where each lane sees the B8h sync byte. A lane that sees it earlier is delayed by up to three words, so that all four lanes present the sync word together.
 4. Lock is declared when the aligned word equals a training or data sync word.
 
-The sweep takes about 250 µs, well inside the 1 ms of training that the source sends after its clock starts. In lock, the aligner expects a sync word every 1,024 words. The 1,023 words after a data sync (47474747h) are written to the ingest FIFO, and training blocks are discarded. A block whose sync word is missing is dropped whole, because its word boundary is suspect, and the next word written carries the gap flag. A second missed sync word in a row ends the lock.
+The sweep takes about 250 µs, well inside the 1 ms of training that the source sends after its clock starts. In lock, the aligner expects a sync word every 1,024 words. The 1,023 words after a data sync (47474747h) are written to the block hold, and training blocks are discarded. A block is released to the ingest FIFO only when the sync word after it has checked, because a slip of the word boundary inside a block shows only at the next sync word. A missed sync word therefore drops the held block together with the block that it starts, and the next word written carries the gap flag. A second missed sync word in a row ends the lock.
 
 After a lock loss the delay taps are kept and the aligner relocks on the data alone. A table per lane (1,024 positions by eight rotations, one EBR) counts how many blocks in a row showed 47h or B8h at each position and rotation. A position that repeats for three blocks is a candidate, and when all four lanes have a candidate within three words of each other, the lanes are deskewed and the next sync word is verified. A relock therefore takes about four blocks (110 µs) after the loss is detected. If the sweep finds no eye, the taps are set to 64 and the relock search runs instead, and a relock search that finds nothing for 32 blocks starts the training again.
-
-.. note::
-   Data words forwarded between a shift of the word boundary and the loss of lock (at most two blocks) are recorded as they are. The ingest cannot tell them from good data.
 
 Core-side ports
 ~~~~~~~~~~~~~~~
@@ -45,7 +42,7 @@ The core side follows the unit interface, with two added outputs.
    * - ``stream_gap``
      - out
      - 1
-     - words were lost just before this one (FIFO overrun, dropped block or FIFO reset)
+     - words were lost just before this one (hold overrun, dropped block or reset)
    * - ``link_locked``
      - out
      - 1
@@ -79,10 +76,16 @@ The core side follows the unit interface, with two added outputs.
    * - 3:0
      - aligner state: 0 to 3 delay sweep, 4 and 5 setting the taps, 6 bit slip, 7 lane alignment, 8 deskew, 9 verify, 10 locked, 11 relock search
 
-Ingest FIFO
-~~~~~~~~~~~
+Block hold and ingest FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The FIFO is an ``async_fifo`` of 1,024 entries of 34 bits (two EBR). When it is full, words are dropped and the next word written carries ``stream_gap``. A reset of either domain empties it, and the next word after the reset carries ``stream_gap`` too.
+``ingest_hold`` keeps up to 1,024 words of 34 bits (two EBR) on the word clock. It has a write pointer, a commit pointer and a read pointer. The aligner moves the commit pointer to the write pointer at every good sync word, and a missed sync word sets the write pointer back to the commit pointer. A start flag that is discarded this way is carried to the next word taken. In normal operation the hold carries about one block, the committed one draining while the next one arrives.
+
+Committed words move into the ingest FIFO one every second word cycle, which is the link's pace, while the FIFO holds fewer than 1,016 words. While the hold holds 1,018 words or more, they move at one per cycle. This happens for a few words at each block boundary and after a stall. The framer stamps a frame when its first payload word leaves the FIFO. Because the words leave at the pace at which they arrived, one block time (27.3 µs) later, the stamps stay 134.5 ticks a frame apart. A whole block released at the word clock rate would reach the framer twice as fast, and two frames of one block would be stamped about 67 ticks apart.
+
+The FIFO is an ``async_fifo`` of 1,024 entries of 34 bits (two EBR). When the hold is full, the word is dropped and the next word taken carries ``stream_gap``. Words are then refused until 16 entries of the hold are free, so one overrun gives one gap. Because the hold is nearly full in normal operation, a stalled core loses words after about 1,020 words (27 µs of the link), the depth of the FIFO, as it did before the hold was added. The overflow case of the ingest testbench dropped its first word 27.32 µs after the stall began (run record Ingest block hold, timed and counted on its own). A reset of either domain empties the hold and the FIFO, and the next word after the reset carries ``stream_gap``.
+
+The ingest uses 10 EBR against the estimate of 8: four for the relock tables, two for the hold, two for the FIFO and two for the framer buffer. The figures are kept in the run record Ingest block hold, timed and counted on its own.
 
 Framer
 ------
@@ -364,7 +367,7 @@ Both blocks answer on the core register bus one cycle after ``reg_valid``, and o
 Resets
 ------
 
-``rst_word`` alone restarts the training and empties the ingest FIFO. ``link_locked`` falls at once, and the recording closes with padding. ``rst_core`` alone resets the framer, the striper and the core side of every crossing. The ingest FIFO and the status bridge recover as every two-sided crossing does (see Recorder specification, section Resets), and the slot pool as its own Resets section above describes.
+``rst_word`` alone restarts the training and empties the block hold and the ingest FIFO. The block in the hold is lost even though it arrived before the reset, because the sync word that would release it never checks. ``link_locked`` falls at once, and the recording closes with padding. ``rst_core`` alone resets the framer, the striper and the core side of every crossing. The ingest FIFO and the status bridge recover as every two-sided crossing does (see Recorder specification, section Resets), and the slot pool as its own Resets section above describes.
 
 Tests
 -----
@@ -379,7 +382,7 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_sync``, ``tb_async_fifo``, ``tb_handshake_bridge``
      - synchronizer latency, data order under random stalls on drifting clocks, each side reset alone in mid traffic, a stopped write clock, and the first access after every reset
    * - ``tb_lvds_ingest``
-     - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a core reset, a clock stop with retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
+     - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
    * - ``tb_framer``
      - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, media full, a core reset and the 0100h registers
    * - ``tb_framer_x``
@@ -387,4 +390,4 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_stripe``
      - submissions and tags, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
 
-``tests/unit/stripe/faults.py`` plants 16 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, framer, striper and slot pool on their own, and their figures are kept in the run record Ingest, framer, striper and slot pool timed on their own.
+``tests/unit/stripe/faults.py`` plants 16 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, and Ingest block hold, timed and counted on its own.

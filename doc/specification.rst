@@ -33,7 +33,7 @@ The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 K
      - 1
      - 2,500
      - 8
-     - 8
+     - 10
      - word, core
    * - Elastic stream buffer and striper
      - 1
@@ -81,7 +81,7 @@ The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 K
      -
      - 44,500 (53 %)
      - 154 (74 %)
-     - 154 (74 %)
+     - 156 (75 %)
      -
    * - AES-256-XTS engine (second release)
      - 1
@@ -93,10 +93,10 @@ The LFE5U-85F has 83,640 LUT4 in 41,820 slices, 208 DP16KD block RAMs (EBR, 18 K
      -
      - 54,500 (65 %)
      - 154 (74 %)
-     - 154 (74 %)
+     - 156 (75 %)
      -
 
-These counts are estimates. A unit that needs more is built at its real size and the difference is recorded in its run record, and no unit is padded or cut to match the table. The recording index needs more EBR than its estimate because each of its tables has a second read port (see Recording index, section Resources and timing).
+These counts are estimates. A unit that needs more is built at its real size and the difference is recorded in its run record, and no unit is padded or cut to match the table. The recording index needs more EBR than its estimate because each of its tables has a second read port (see Recording index, section Resources and timing). The ingest needs two more for the block hold that keeps each block until the sync word after it has checked (see Ingest, framer and striper, section Block hold and ingest FIFO).
 
 Latest measured whole design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +254,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - How it recovers
    * - bit and word
      - Lane training, bit slip, lane alignment and the write side of the ingest FIFO. The bit domain has no reset of its own. The mgmt domain stops ECLKSYNCB and holds CLKDIVF in reset whenever the word reset comes from a lost clock.
-     - The ingest FIFO empties on both sides and its unread words are lost. ``link_locked`` falls in the core, and the framer pads the open unit with fill frames and closes the recording as closed by clock loss. The index writes the journal.
+     - The block hold and the ingest FIFO empty, and their unread words are lost. ``link_locked`` falls in the core, and the framer pads the open unit with fill frames and closes the recording as closed by clock loss. The index writes the journal.
      - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at mid-range taps. A new recording opens on the next stream start while CONTROL bit 0 is set.
    * - core
      - Framer, time base, striper, tag engine contexts and completion bitmap, index tables, playback, register bus and every core register, power-fail sequencer.
@@ -529,7 +529,7 @@ The second test catches a dropout that is too short for the first. A dropout of 
 
 On a loss the word domain is held in reset, and the core sees ``link_locked`` fall. The framer pads the open unit with fill frames, sets the last flag and closes the recording as closed by clock loss, and the index writes the journal. While the clock is lost, the mgmt domain keeps restarting ECLKSYNCB and CLKDIVF and counts the word cycles after each restart. Once four windows in a row are good (5.1 µs), it releases the word domain, and a new recording opens once the lanes are aligned. No other domain is reset.
 
-The ingest also checks the sync word at the start of every block of 1,024 link words. A block whose sync word is missing is dropped and the next frame carries the gap flag. A second miss in a row ends the lock, which closes the recording in the same way. This catches a slip of the word boundary that leaves the clock count within its window.
+The ingest also checks the sync word at the start of every block of 1,024 link words, and passes a block on only after the sync word after it has checked. A missing sync word drops the block before it and the block that it starts, and the next frame carries the gap flag. A second miss in a row ends the lock, which closes the recording in the same way. This catches a slip of the word boundary that leaves the clock count within its window.
 
 Boot
 ~~~~

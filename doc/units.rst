@@ -84,7 +84,7 @@ Module map
    * - ``lvds_ingest``
      - ``rtl/ingest``
      - word, core
-     - IDDRX2F and DELAYF lanes, delay training, bit slip, lane alignment, ingest FIFO
+     - IDDRX2F and DELAYF lanes, delay training, bit slip, lane alignment, block hold, ingest FIFO
    * - ``framer``
      - ``rtl/ingest``
      - core
@@ -155,7 +155,7 @@ Recording path
 LVDS ingest
 ~~~~~~~~~~~
 
-``lvds_ingest`` takes the four lane pads, ``clk_bit`` (ECLK), ``clk_word`` (SCLK) and ``rst_word``, and writes aligned link data into its ingest FIFO. Its core side is:
+``lvds_ingest`` takes the four lane pads, ``clk_bit`` (ECLK), ``clk_word`` (SCLK) and ``rst_word``. It holds each block of aligned link words until the sync word after it has checked, and then passes the block into its ingest FIFO at the link's pace. Its core side is:
 
 .. list-table::
    :header-rows: 1

@@ -15,10 +15,11 @@ module ingest_aligner #(
     output reg  [3:0]  tap_load,
     output reg  [3:0]  tap_move,
 
-    output reg         fifo_valid,
-    input  wire        fifo_ready,
+    output reg         block_write,
+    output reg  [33:0] block_data,
+    output reg         block_commit,
+    output reg         block_discard,
     input  wire        fifo_flush,
-    output reg  [33:0] fifo_data,
 
     output wire        locked,
     output reg         lost_toggle,
@@ -344,9 +345,11 @@ module ingest_aligner #(
     always @(posedge clk_word) begin : sequencer
         integer i;
 
-        tap_load   <= 4'd0;
-        tap_move   <= 4'd0;
-        fifo_valid <= fifo_valid && !fifo_ready;
+        tap_load      <= 4'd0;
+        tap_move      <= 4'd0;
+        block_write   <= 1'b0;
+        block_commit  <= 1'b0;
+        block_discard <= 1'b0;
 
         if (rst_word) begin
             state          <= S_SWEEP_LOAD;
@@ -357,7 +360,6 @@ module ingest_aligner #(
             tap_now        <= 28'd0;
             tap_goal       <= 28'd0;
             lost_toggle    <= 1'b0;
-            fifo_valid     <= 1'b0;
             sync_errors    <= 8'd0;
             move_phase     <= 2'd0;
             start_pending  <= 1'b0;
@@ -527,12 +529,15 @@ module ingest_aligner #(
                         word_count <= word_count + 10'd1;
                         if (word_count == 10'd0) begin
                             if (aligned_data_sync || aligned_training_sync) begin
-                                data_block  <= aligned_data_sync;
-                                missed_once <= 1'b0;
+                                // Release the block before this sync word, now that its boundary has held
+                                block_commit <= 1'b1;
+                                data_block   <= aligned_data_sync;
+                                missed_once  <= 1'b0;
                             end else begin
-                                // Drop a block whose sync word is missing, because its boundary is suspect
-                                data_block  <= 1'b0;
-                                gap_pending <= 1'b1;
+                                // Drop this block and the held one, because the boundary may have moved in either
+                                block_discard <= 1'b1;
+                                data_block    <= 1'b0;
+                                gap_pending   <= 1'b1;
                                 if (sync_errors != 8'hFF)
                                     sync_errors <= sync_errors + 8'd1;
                                 if (missed_once) begin
@@ -545,15 +550,10 @@ module ingest_aligner #(
                                 missed_once <= 1'b1;
                             end
                         end else if (data_block) begin
-                            if (fifo_valid && !fifo_ready) begin
-                                // Overrun: the word is lost and the next one carries the gap
-                                gap_pending <= 1'b1;
-                            end else begin
-                                fifo_valid    <= 1'b1;
-                                fifo_data     <= {gap_pending, start_pending, aligned};
-                                start_pending <= 1'b0;
-                                gap_pending   <= 1'b0;
-                            end
+                            block_write   <= 1'b1;
+                            block_data    <= {gap_pending, start_pending, aligned};
+                            start_pending <= 1'b0;
+                            gap_pending   <= 1'b0;
                         end
                     end
 
@@ -580,7 +580,7 @@ module ingest_aligner #(
 
             // Drop words while the FIFO is flushed, and flag the next one
             if (fifo_flush) begin
-                fifo_valid <= 1'b0;
+                block_write <= 1'b0;
                 if (state == S_LOCKED)
                     gap_pending <= 1'b1;
             end

@@ -68,9 +68,10 @@ module lvds_ingest #(
     );
 
     // Word-domain training and alignment
-    wire        fifo_valid;
-    wire        fifo_ready;
-    wire [33:0] fifo_data;
+    wire        block_write;
+    wire [33:0] block_data;
+    wire        block_commit;
+    wire        block_discard;
     wire        word_locked;
     wire        lost_toggle;
     wire [31:0] status_word;
@@ -84,14 +85,32 @@ module lvds_ingest #(
         .nibbles(nibbles),
         .tap_load(tap_load),
         .tap_move(tap_move),
-        .fifo_valid(fifo_valid),
-        .fifo_ready(fifo_ready),
+        .block_write(block_write),
+        .block_data(block_data),
+        .block_commit(block_commit),
+        .block_discard(block_discard),
         .fifo_flush(fifo_flush),
-        .fifo_data(fifo_data),
         .locked(word_locked),
         .lost_toggle(lost_toggle),
         .status_word(status_word),
         .delay_taps(taps_word)
+    );
+
+    // Hold each block until the next sync word has checked
+    wire        fifo_valid;
+    wire [33:0] fifo_data;
+    wire [10:0] fifo_level;
+
+    ingest_hold hold (
+        .clk_word(clk_word),
+        .flush(fifo_flush),
+        .word_write(block_write),
+        .word_data(block_data),
+        .block_commit(block_commit),
+        .block_discard(block_discard),
+        .fifo_valid(fifo_valid),
+        .fifo_data(fifo_data),
+        .fifo_level(fifo_level)
     );
 
     // Ingest FIFO
@@ -104,9 +123,9 @@ module lvds_ingest #(
         .wr_clk(clk_word),
         .wr_reset(rst_word),
         .wr_valid(fifo_valid),
-        .wr_ready(fifo_ready),
+        .wr_ready(),
         .wr_data(fifo_data),
-        .wr_level(),
+        .wr_level(fifo_level),
         .rd_clk(clk_core),
         .rd_reset(rst_core),
         .rd_valid(stream_valid),

@@ -7,8 +7,8 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 status=0
 
-# Word-domain aligner at 100 MHz, framer at 120 MHz
-for pair in ingest_aligner:100 framer:120; do
+# Word-domain aligner and block hold at 100 MHz, framer at 120 MHz
+for pair in ingest_aligner:100 ingest_hold:100 framer:120; do
     top=${pair%%:*}
     freq=${pair##*:}
     echo "ingest ooc: synthesis of $top"

@@ -19,7 +19,7 @@ if ! command -v verilator >/dev/null; then
 fi
 
 # Lint the modules
-for top in ingest_aligner lvds_ingest framer; do
+for top in ingest_aligner ingest_hold lvds_ingest framer; do
     echo "lint $top"
     if verilator --lint-only -Wall -Wno-SYNCASYNCNET -Wno-PINCONNECTEMPTY -Irtl/include --top-module "$top" \
             rtl/ingest/*.v "${common[@]}" -y sim/prims -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-PROCASSINIT \
@@ -83,7 +83,8 @@ else
 fi
 
 run_bench tb_framer rtl/ingest/framer.v
-run_bench tb_lvds_ingest rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v "${common[@]}" "${prims[@]}"
+run_bench tb_lvds_ingest rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v rtl/ingest/ingest_hold.v \
+    "${common[@]}" "${prims[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -18,6 +18,7 @@ module lane_source (
     longint  edges = 0;
     longint  training_from = 0;
     longint  training_until = 37 * 1024;
+    longint  bad_sync_block = -1;
     event    edge_event;
 
     // Data word of block b, word i, and the reverse map for the checker
@@ -51,7 +52,7 @@ module lane_source (
         if (w >= training_from && w < training_until)
             value = index == 0 ? 32'hB8B8B8B8 : 32'h0F0F0F0F;
         else if (index == 0)
-            value = 32'h47474747;
+            value = block == bad_sync_block ? 32'h47474707 : 32'h47474747;
         else begin
             value = data_word(block, index);
             word_home[value] = w;
@@ -152,6 +153,7 @@ module tb_lvds_ingest;
     // Stream checker
     longint previous = -1;
     bit     tolerate_garbage = 0;
+    bit     strict_dropout = 0;
     int     words = 0, starts = 0, gaps = 0, garbage = 0, lock_losses = 0;
     bit     expect_start = 1;
     int     stall_percent = 10;
@@ -165,7 +167,9 @@ module tb_lvds_ingest;
                 tolerate_garbage = 0;
             end
             if (!source.word_home.exists(stream_data)) begin
-                if (!tolerate_garbage)
+                if (strict_dropout)
+                    fail("dropout_aligned", $sformatf("misaligned word %08h reached the core", stream_data));
+                else if (!tolerate_garbage)
                     fail("stream_words", $sformatf("unknown word %08h", stream_data));
                 garbage++;
             end else begin
@@ -193,6 +197,19 @@ module tb_lvds_ingest;
         stream_ready <= $urandom_range(0, 99) >= stall_percent;
     end
 
+    // Most words taken in any 10 us, at the link's pace about 374
+    int  pace_words = 0, pace_most = 0;
+    bit  pace_watch = 0;
+
+    always @(posedge clk_core)
+        if (pace_watch && stream_valid && stream_ready) pace_words++;
+
+    always begin
+        #10us;
+        if (pace_watch && pace_words > pace_most) pace_most = pace_words;
+        pace_words = 0;
+    end
+
     task automatic wait_lock(input string name, input int microseconds);
         int waited;
         waited = 0;
@@ -205,9 +222,10 @@ module tb_lvds_ingest;
     endtask
 
     initial begin
-        int losses_before, starts_before, gaps_before;
+        int losses_before, starts_before, gaps_before, garbage_before, sync_errors_before;
         check_names = '{"training_lock", "stream_words", "stream_order", "stream_start", "overflow_gap",
-                        "dropout_relock", "byte_shift_relock", "clock_stop", "core_reset", "data_only_relock", "status"};
+                        "dropout_relock", "byte_shift_relock", "dropout_aligned", "missed_sync_start", "stream_pace", "clock_stop", "core_reset",
+                        "data_only_relock", "status"};
 
         $display("ingest: reset, training blocks with lane skew and drift");
         source.ppm = 80.0;
@@ -225,7 +243,13 @@ module tb_lvds_ingest;
         join_any
         disable fork;
         if (words == 0) fail("stream_words", "no data words within 1 ms of lock");
-        #600us;
+        #100us;
+        pace_watch = 1;
+        #400us;
+        pace_watch = 0;
+        if (pace_most > 400) fail("stream_pace", $sformatf("%0d words taken in 10 us", pace_most));
+        $display("ingest: at most %0d words taken in 10 us", pace_most);
+        #100us;
         if (words < 20000) fail("stream_words", $sformatf("only %0d words in 600 us of data", words));
         if (status[31:24] != 0) fail("status", $sformatf("%0d sync errors before any fault", status[31:24]));
         if (status[3:0] != 4'd10) fail("status", "status does not show the locked state");
@@ -235,7 +259,7 @@ module tb_lvds_ingest;
         $display("ingest: ingest FIFO overflow");
         gaps_before = gaps;
         stall_percent = 100;
-        #45us;
+        #80us;
         stall_percent = 10;
         #100us;
         if (gaps != gaps_before + 1) fail("overflow_gap", $sformatf("%0d gap words after one overflow", gaps - gaps_before));
@@ -262,6 +286,38 @@ module tb_lvds_ingest;
         if (lock_losses != losses_before + 1) fail("byte_shift_relock", $sformatf("%0d lock_lost pulses", lock_losses - losses_before));
         if (!link_locked) fail("byte_shift_relock", "lock not regained");
         if (starts != starts_before + 1) fail("byte_shift_relock", "stream did not restart with a start flag");
+
+        $display("ingest: 40 ns clock dropout in mid block, no misaligned word reaches the core");
+        #100us;
+        losses_before = lock_losses;
+        starts_before = starts;
+        garbage_before = garbage;
+        strict_dropout = 1;
+        wait (dut.aligner.state == 4'd10 && dut.aligner.word_count == 10'd512);
+        source.dropout(40.0, 5);
+        #300us;
+        strict_dropout = 0;
+        if (lock_losses != losses_before + 1) fail("dropout_aligned", $sformatf("%0d lock_lost pulses", lock_losses - losses_before));
+        if (!link_locked) fail("dropout_aligned", "lock not regained");
+        if (starts != starts_before + 1) fail("dropout_aligned", "stream did not restart with a start flag");
+        $display("ingest: %0d misaligned words reached the core", garbage - garbage_before);
+
+        $display("ingest: damaged sync word after the first block of a relock");
+        losses_before = lock_losses;
+        starts_before = starts;
+        tolerate_garbage = 1;
+        wait (dut.aligner.state == 4'd10 && dut.aligner.word_count == 10'd512);
+        source.dropout(40.0, 5);
+        wait (lock_losses == losses_before + 1);
+        wait (dut.aligner.state == 4'd10);
+        source.bad_sync_block = source.edges / 8 / 1024 + 1;
+        sync_errors_before = dut.aligner.sync_errors;
+        #300us;
+        if (dut.aligner.sync_errors != sync_errors_before + 1)
+            fail("missed_sync_start", $sformatf("%0d sync errors", dut.aligner.sync_errors - sync_errors_before));
+        if (lock_losses != losses_before + 1) fail("missed_sync_start", "one damaged sync word ended the lock");
+        if (starts != starts_before + 1)
+            fail("missed_sync_start", $sformatf("%0d start flags after the relock", starts - starts_before));
 
         $display("ingest: core reset alone in mid traffic");
         gaps_before = gaps;

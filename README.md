@@ -90,7 +90,7 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 | Flash reset with a PROGRAM's OP_DONE still queued | the FAILC of the chained program is lost | DR-40, listed miss `flash_reset_chain_busy` |
 | Index journal | a pair that fills within one recording is switched to unerased | DR-43, listed, not fixed |
 | Flash-only reset at maximum tPROG | pool can overflow | DR-44, not run |
-| Review-table cases still planned | DR-6, DR-18, DR-20, DR-22 to DR-25 and DR-27 to DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
+| Review-table cases still planned | DR-6, DR-22 to DR-25, DR-27, DR-29 and DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide was not available |
 | CI wall time | 1,224 s on a loaded machine, above the twenty-minute aim by 24 s | synthesis sets the floor; the same kind of run took 892 s at a lower load on 2026-12-20 |
 | AES-256-XTS engine (second release) | not started | |
