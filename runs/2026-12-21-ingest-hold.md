@@ -42,3 +42,12 @@ Synthesis of the whole `lvds_ingest` with `synth_ecp5 -nowidelut`, before and af
 With the framer's two the ingest uses 10 EBR against the estimate of 8.
 
 Not checked: `lvds_ingest` itself was not placed, for the reason given in the run record Ingest, framer, striper and slot pool timed on their own, so the path from the hold into the ingest FIFO was not timed. The full design was not placed and routed with the hold. One seed was used, and hold was not reported on its own.
+
+The CI set (`make test` with `CI_JOBS=4`, reusing the top-level testbench built from the same tree through `TOP_REUSE_BUILD`) passed on 3cc8711 in 2,585 s, the top level on two cores setting the time:
+
+```
+ci: top passed in 2585 s (22 passed, 0 failed)
+ci: units passed in 547 s (805 passed, 0 failed)
+ci: synth passed in 1301 s (no count printed)
+9 passed, 0 failed
+```
