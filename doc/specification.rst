@@ -84,7 +84,7 @@ The LFE5U-85F has 83,640 LUT4, 208 DP16KD block RAMs (EBR) and four PLLs. The re
      - 154 (74 %)
      -
 
-A unit that needs more than its estimate is built at its real size, and no unit is padded or cut to match the table. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels sit in the pool, and each channel keeps one EBR for its read buffer.
+A unit that needs more than its estimate is built at its real size, and no unit is padded or cut to match the table. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels sit in the pool, and each channel keeps one EBR for its read buffer. The recording index needs more EBR than its estimate because each of its tables has a second read port (Recording index, section Resources and timing). The ingest needs two more for the block hold (Ingest, framer and striper, section Block hold and ingest FIFO).
 
 ``make resources`` synthesizes each row out of context with the same ``synth_ecp5 -nowidelut`` as the whole design, scales one ONFI channel by eight, and sets the whole design beside the sum of the rows. A CCU2C counts as two LUTs, because it fills both LUT4 of a slice. The measured figures are in the run records and in robin-ssr, section Status.
 
@@ -234,8 +234,8 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - What the other domains see
      - How it recovers
    * - bit and word
-     - Lane training, bit slip, lane alignment and the write side of the ingest FIFO. The bit domain has no reset of its own, and after a lost clock ECLKSYNCB and CLKDIVF are held as well.
-     - The ingest FIFO empties on both sides and its unread words are lost. ``link_locked`` falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
+     - Lane training, bit slip, lane alignment, the block hold and the write side of the ingest FIFO. The bit domain has no reset of its own, and after a lost clock ECLKSYNCB and CLKDIVF are held as well.
+     - The block hold and the ingest FIFO empty, and their unread words are lost. ``link_locked`` falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
      - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at mid-range taps. A new recording opens on the next stream start while CONTROL bit 0 is set.
    * - core
      - Every core unit and core register.
@@ -472,7 +472,7 @@ The second test catches a dropout that is too short for the first. A dropout of 
 
 On a loss the word domain is held in reset, which closes the open recording as the reset table above describes. While the clock is lost, the mgmt domain keeps restarting ECLKSYNCB and CLKDIVF (Host port and register bus, section Forwarded-clock monitor) and counts the word cycles after each restart. Once four windows in a row are good (5.1 µs), it releases the word domain, and a new recording opens once the lanes are aligned. No other domain is reset.
 
-The ingest also ends the lock after two missed sync words in a row (Ingest, framer and striper, section LVDS ingest), which catches a slip of the word boundary that leaves the clock count within its window.
+The ingest also checks the sync word at the start of every block of 1,024 link words, and passes a block on only after the sync word after it has checked. A missing sync word drops the block before it and the block that it starts, and the next frame carries the gap flag. A second miss in a row ends the lock, which closes the recording in the same way. This catches a slip of the word boundary that leaves the clock count within its window.
 
 RXC monitor
 ~~~~~~~~~~~

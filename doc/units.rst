@@ -48,7 +48,7 @@ Module map
    * - ``lvds_ingest``
      - ``rtl/ingest``
      - word, core
-     - IDDRX2F and DELAYF lanes, delay training, bit slip, lane alignment, ingest FIFO
+     - IDDRX2F and DELAYF lanes, delay training, bit slip, lane alignment, block hold, ingest FIFO
    * - ``framer``
      - ``rtl/ingest``
      - core
@@ -121,7 +121,7 @@ Recording path
 LVDS ingest
 ~~~~~~~~~~~
 
-``lvds_ingest`` takes the four lane pads, ``clk_bit`` (ECLK), ``clk_word`` (SCLK) and ``rst_word``, and writes aligned link data into its ingest FIFO. Its core-side ports are given in Ingest, framer and striper, section Core-side ports.
+``lvds_ingest`` takes the four lane pads, ``clk_bit`` (ECLK), ``clk_word`` (SCLK) and ``rst_word``. It holds each block of aligned link words until the sync word after it has checked, and then passes the block into its ingest FIFO at the link's pace. Its core-side ports are given in Ingest, framer and striper, section Core-side ports.
 
 Framer
 ~~~~~~

@@ -90,7 +90,7 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss | DR-40; the channel does not report the status it reads before its FFh |
 | Index journal | a pair that fills within one recording is switched to unerased | DR-43, listed, not fixed |
 | Flash-only reset at maximum tPROG | `rate_reset_flash`: 367 of 448 buffers in use at the peak, no frame dropped, five units lost; the journal case not run | DR-44, the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` |
-| Review-table cases still planned | DR-6, DR-18, DR-20, DR-22 to DR-25, DR-28 and DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
+| Review-table cases still planned | DR-6, DR-22 to DR-25 and DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide was not available |
 | CI wall time | 1,224 s on a loaded machine, above the twenty-minute aim by 24 s | synthesis sets the floor; the same kind of run took 892 s at a lower load on 2026-12-20 |
 | AES-256-XTS engine (second release) | not started | |
