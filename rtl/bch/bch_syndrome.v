@@ -29,7 +29,8 @@ module bch_syndrome (
     localparam CODEWORD_BYTES = 551;
     localparam DATA_BYTES     = 512;
 
-    reg  [7:0]  held_byte;
+    reg  [3:0]  nibble;
+    reg  [3:0]  low_nibble;
     reg  [1:0]  pending;
     reg  [9:0]  byte_count;
     reg         last_seen;
@@ -38,7 +39,6 @@ module bch_syndrome (
     assign in_ready = !reset && !result_valid && !last_seen && (pending != 2'd2);
 
     wire        accept = in_valid && in_ready;
-    wire [3:0]  nibble = (pending == 2'd2) ? held_byte[7:4] : held_byte[3:0];
     wire        step = (pending != 2'd0);
 
     // Count zero bits of the nibble
@@ -88,8 +88,10 @@ module bch_syndrome (
             result_slot         <= 2'd0;
         end else begin
             // Take a byte and split it into two nibbles
+            // The nibble in work comes from a register, because it fans out to every syndrome
             if (accept) begin
-                held_byte  <= in_data;
+                nibble     <= in_data[7:4];
+                low_nibble <= in_data[3:0];
                 pending    <= 2'd2;
                 byte_count <= byte_count + 10'd1;
                 word_shift <= {word_shift[15:0], in_data};
@@ -107,6 +109,7 @@ module bch_syndrome (
                     buffer_data    <= {word_shift, in_data};
                 end
             end else if (step) begin
+                nibble  <= low_nibble;
                 pending <= pending - 2'd1;
             end
 

@@ -77,13 +77,18 @@ module eth_mdio (
     end
 
     // Load and shift the frame bits
-    // The shift register has no reset, so the reset does not reach its enable
-    // across the device. Its content matters only while active.
+    // The shift register sits beside the register port that feeds it, far from
+    // the MDIO pins, so its enable comes from registers only and not from the reset.
+    // Its content matters only while active.
+    reg shift_due;
+
     always @(posedge clk) begin
+        shift_due <= active && phase == 6'd63;
+
         if (!active && start)
             shift <= {2'b01, read ? 2'b10 : 2'b01, phy_address,
                       register_address, read ? 2'b11 : 2'b10, write_data};
-        else if (active && phase == 6'd0 && bit_index[5])
+        else if (shift_due && bit_index[5])
             shift <= {shift[30:0], 1'b0};
     end
 

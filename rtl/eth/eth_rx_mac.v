@@ -59,6 +59,23 @@ module eth_rx_mac (
         end
     end
 
+    // Register the received byte and its start-of-frame test
+    // The start of frame clears the frame counters across the whole MAC, so the
+    // byte compare sits ahead of this register.
+    reg [7:0] byte_in;
+    reg       dv_in;
+    reg       er_in;
+    reg       sfd_in;
+    reg       preamble_in;
+
+    always @(posedge clk) begin
+        byte_in     <= rx_byte;
+        dv_in       <= rx_dv;
+        er_in       <= rx_er;
+        sfd_in      <= rx_byte == 8'hD5;
+        preamble_in <= rx_byte == 8'h55;
+    end
+
     // Frame states
     localparam WAIT_IDLE = 2'd0;
     localparam IDLE      = 2'd1;
@@ -93,10 +110,10 @@ module eth_rx_mac (
 
     reg [15:0] at_field;
 
-    wire [47:0] recent = {history, rx_byte};
-    wire        taking = state == FRAME && rx_dv;
+    wire [47:0] recent = {history, byte_in};
+    wire        taking = state == FRAME && dv_in;
 
-    eth_crc32 crc_step (.crc_in(crc), .data(rx_byte), .crc_out(crc_next));
+    eth_crc32 crc_step (.crc_in(crc), .data(byte_in), .crc_out(crc_next));
 
     // Collect the frame
     always @(posedge clk) begin
@@ -112,27 +129,27 @@ module eth_rx_mac (
             frame_end <= 1'b0;
             case (state)
                 WAIT_IDLE:
-                    if (!rx_dv)
+                    if (!dv_in)
                         state <= IDLE;
                 IDLE:
-                    if (rx_dv)
-                        state <= (rx_byte == 8'hD5) ? FRAME : PREAMBLE;
+                    if (dv_in)
+                        state <= sfd_in ? FRAME : PREAMBLE;
                 PREAMBLE:
-                    if (!rx_dv)
+                    if (!dv_in)
                         state <= IDLE;
-                    else if (rx_byte == 8'hD5)
+                    else if (sfd_in)
                         state <= FRAME;
-                    else if (rx_byte != 8'h55)
+                    else if (!preamble_in)
                         state <= WAIT_IDLE;
                 default:
-                    if (!rx_dv) begin
+                    if (!dv_in) begin
                         state     <= IDLE;
                         frame_end <= 1'b1;
                     end
             endcase
 
             // Keep the totals of the last frame until the next one starts
-            if (state != FRAME && rx_dv && rx_byte == 8'hD5) begin
+            if (state != FRAME && dv_in && sfd_in) begin
                 index   <= 11'd0;
                 at_field <= 16'd0;
                 crc     <= 32'hFFFFFFFF;
@@ -140,7 +157,7 @@ module eth_rx_mac (
                 ip_sum  <= 20'd0;
             end else if (taking) begin
                 crc     <= crc_next;
-                errored <= errored | rx_er;
+                errored <= errored | er_in;
                 if (index != 11'h7FF)
                     index <= index + 1'b1;
 

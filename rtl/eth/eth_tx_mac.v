@@ -162,6 +162,8 @@ module eth_tx_mac (
     reg [19:0]  checksum;
     reg [21:0]  pause_count;
     reg         pause_active;
+    reg         count_datagram;
+    reg         count_abort;
 
     wire start_arp        = state == IDLE && !pause_active && message_valid;
     wire start_datagram   = state == IDLE && !pause_active && !start_arp && dgram_valid && dgram_first;
@@ -198,8 +200,19 @@ module eth_tx_mac (
             datagram_count <= 32'd0;
             arp_count      <= 32'd0;
             abort_count    <= 32'd0;
+            count_datagram <= 1'b0;
+            count_abort    <= 1'b0;
             aborted        <= 1'b0;
         end else begin
+            // Count a sent or cut datagram a cycle after its decision
+            // The decision reads the datagram FIFO's valid, which comes from the pointer sync.
+            count_datagram <= 1'b0;
+            count_abort    <= 1'b0;
+            if (count_datagram)
+                datagram_count <= datagram_count + 1'b1;
+            if (count_abort)
+                abort_count <= abort_count + 1'b1;
+
             // Run the pause timer in 512-bit-time quanta
             if (pause_valid) begin
                 pause_count  <= {pause_quanta, 6'd0};
@@ -287,7 +300,7 @@ module eth_tx_mac (
                     lane <= lane + 1'b1;
                     if (word_missing) begin
                         aborted     <= 1'b1;
-                        abort_count <= abort_count + 1'b1;
+                        count_abort <= 1'b1;
                         state       <= FCS;
                         count       <= 6'd0;
                     end else if (lane == 2'd3) begin
@@ -297,7 +310,7 @@ module eth_tx_mac (
                         if (at_last_word) begin
                             state          <= FCS;
                             count          <= 6'd0;
-                            datagram_count <= datagram_count + 1'b1;
+                            count_datagram <= 1'b1;
                         end
                     end
                 end
