@@ -140,7 +140,9 @@ Playback and monitor data leave as UDP datagrams to the destination set in the r
      - unit number
    * - 8 to 9
      - request number (playback) or zero
-   * - 10 to 11
+   * - 10
+     - playback flags (see Decisions), zero in a monitor datagram
+   * - 11
      - zero
 
 Control datagrams arrive on the recorder's control port (a register). Command 1 starts playback (recording number, first frame, frame count, request number), command 2 stops it. Every other datagram to the recorder's address is dropped and counted.
@@ -156,7 +158,7 @@ The formats above left some points open. The reference model settled the points 
 - A codeword with at most 24 zero bits reports its number of zero bits as its corrected count, and its data is returned as FFh.
 - When a recording is closed with padding and already ends on a unit boundary, a whole unit of 16 fill frames is added, so that a frame can carry the last flag. A recording closed by power fail is not padded with fill frames. Its partial frame and the unit that the striper fills with zeros are not part of the recording (see Recording index, section Closing on power fail).
 - After a program failure, the first skipping unit of the grown-defect entry is the die's next die-local unit not yet allocated. Units already allocated in the failed pair keep their pages. If the die has already moved past the failed pair when the failure is reported, only the gap is recorded, because an entry could not describe the pair's real capacity.
-- Byte 10 of a playback datagram, shown as zero in the datagram table, carries the frame index within the unit in bits 7:4, the erased flag of that half's codewords in bit 1 and the uncorrectable flag in bit 0, as the RTL writes it. Byte 11 stays zero, and a monitor datagram keeps byte 10 zero. The model still writes and expects zero in byte 10.
+- Byte 10 of a playback datagram carries the frame index within the unit in bits 7:4, the erased flag of that half's codewords in bit 1 and the uncorrectable flag in bit 0, as the RTL writes it. Bits 3:2 and byte 11 stay zero, and a monitor datagram keeps byte 10 zero. The model writes and parses byte 10 the same way, and its parser refuses a datagram with a reserved bit set.
 
 Control datagram
 ~~~~~~~~~~~~~~~~

@@ -34,8 +34,8 @@ Modules
      - ``locate``, ``BadBlockTable``, ``UnitMap``, ``WriteCursor``
      - unit to die, channel and chip enable, the playback unit map, and the write-side allocation
    * - ``playback``
-     - ``datagrams``, ``parse_datagram``, ``frame_place``, ``frame_codewords``
-     - the two datagram payloads of a frame, and where a frame sits in its unit
+     - ``datagrams``, ``parse_datagram``, ``Datagram``, ``frame_place``, ``frame_codewords``
+     - the two datagram payloads of a frame with the frame index and flags of byte 10, their parser, and where a frame sits in its unit
    * - ``journal``
      - ``Journal``, ``Recording``, ``build``, ``parse``
      - the index journal page

@@ -1,5 +1,7 @@
 # Playback datagrams
 
+from collections import namedtuple
+
 from . import frame as frame_format
 
 MAGIC = b"RP"
@@ -9,33 +11,51 @@ TYPE_PLAYBACK = 1
 TYPE_MONITOR = 2
 CODEWORDS_PER_FRAME = 4
 
+# Byte 10 of a playback datagram
+FLAG_UNCORRECTABLE = 0x01
+FLAG_ERASED = 0x02
+FLAG_RESERVED = 0x0C
 
-def datagrams(frame_bytes, unit, kind=TYPE_PLAYBACK, request=0):
-    """The two UDP payloads that carry one frame."""
+Datagram = namedtuple("Datagram", "kind half unit request data frame_index erased uncorrectable")
+
+
+def datagrams(frame_bytes, unit, kind=TYPE_PLAYBACK, request=0, frame_index=0,
+              erased=(False, False), uncorrectable=(False, False)):
+    """The two UDP payloads that carry one frame, with byte 10 as the RTL writes it."""
     if len(frame_bytes) != frame_format.FRAME_BYTES:
         raise ValueError("frame must be %d bytes" % frame_format.FRAME_BYTES)
     if kind not in (TYPE_PLAYBACK, TYPE_MONITOR):
         raise ValueError("unknown datagram type %d" % kind)
+    if not 0 <= frame_index < frame_format.FRAMES_PER_UNIT:
+        raise ValueError("frame index %d outside the unit" % frame_index)
     if kind == TYPE_MONITOR:
         request = 0
     payloads = []
     for half in (0, 1):
+        flags = 0
+        if kind == TYPE_PLAYBACK:
+            flags = (frame_index << 4) | (FLAG_ERASED if erased[half] else 0) | \
+                    (FLAG_UNCORRECTABLE if uncorrectable[half] else 0)
         header = (MAGIC + bytes([kind, half]) + (unit & 0xFFFFFFFF).to_bytes(4, "big")
-                  + (request & 0xFFFF).to_bytes(2, "big") + bytes(2))
+                  + (request & 0xFFFF).to_bytes(2, "big") + bytes([flags, 0]))
         payloads.append(header + bytes(frame_bytes[half * HALF_BYTES:(half + 1) * HALF_BYTES]))
     return payloads
 
 
 def parse_datagram(payload):
-    """Return (type, half, unit, request, 1,024 frame bytes)."""
+    """Return a Datagram: type, half, unit, request, 1,024 frame bytes and the byte 10 fields."""
     if len(payload) != HEADER_BYTES + HALF_BYTES:
         raise ValueError("datagram payload must be %d bytes" % (HEADER_BYTES + HALF_BYTES))
     if payload[0:2] != MAGIC or payload[2] not in (TYPE_PLAYBACK, TYPE_MONITOR) or payload[3] > 1:
         raise ValueError("bad datagram header %s" % payload[:4].hex())
-    if any(payload[10:12]):
-        raise ValueError("reserved datagram bytes are not zero")
-    return (payload[2], payload[3], int.from_bytes(payload[4:8], "big"),
-            int.from_bytes(payload[8:10], "big"), bytes(payload[HEADER_BYTES:]))
+    flags = payload[10]
+    if payload[11] != 0 or flags & FLAG_RESERVED:
+        raise ValueError("reserved datagram bits are not zero")
+    if payload[2] == TYPE_MONITOR and flags != 0:
+        raise ValueError("monitor datagram with byte 10 set")
+    return Datagram(payload[2], payload[3], int.from_bytes(payload[4:8], "big"),
+                    int.from_bytes(payload[8:10], "big"), bytes(payload[HEADER_BYTES:]),
+                    flags >> 4, bool(flags & FLAG_ERASED), bool(flags & FLAG_UNCORRECTABLE))
 
 
 def frame_place(first_unit, sequence):

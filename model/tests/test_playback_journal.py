@@ -19,6 +19,41 @@ class DatagramTest(unittest.TestCase):
         payload = playback.datagrams(data, 5, playback.TYPE_MONITOR, 99)[0]
         self.assertEqual(playback.parse_datagram(payload)[:4], (2, 0, 5, 0))
 
+    def test_byte_10_flags(self):
+        data = frame.Frame(1, 2, 3, bytes(range(256)) * 7).pack()
+        first, second = playback.datagrams(data, 0x40, playback.TYPE_PLAYBACK, 7, frame_index=9,
+                                           erased=(False, True), uncorrectable=(True, False))
+        self.assertEqual((first[10], first[11], second[10], second[11]), (0x91, 0, 0x92, 0))
+        parsed = playback.parse_datagram(second)
+        self.assertEqual((parsed.frame_index, parsed.erased, parsed.uncorrectable), (9, True, False))
+        self.assertEqual(parsed.data, data[1024:])
+
+    def test_parse_rtl_header(self):
+        # Second half of frame 10 of unit 2,049, request 3, with an uncorrectable codeword
+        payload = bytes.fromhex("5250" "01" "01" "00000801" "0003" "a1" "00") + bytes(1024)
+        parsed = playback.parse_datagram(payload)
+        self.assertEqual(parsed[:4], (1, 1, 2049, 3))
+        self.assertEqual((parsed.frame_index, parsed.erased, parsed.uncorrectable), (10, False, True))
+
+    def test_parse_rejects_reserved_bits(self):
+        good = bytearray(playback.datagrams(frame.fill_frame(1, 2, 3).pack(), 5, playback.TYPE_PLAYBACK, 1,
+                                            frame_index=15)[0])
+        self.assertEqual(playback.parse_datagram(bytes(good)).frame_index, 15)
+        for index, value in ((10, good[10] | 0x04), (10, good[10] | 0x08), (11, 0x01)):
+            damaged = bytearray(good)
+            damaged[index] = value
+            with self.assertRaises(ValueError):
+                playback.parse_datagram(bytes(damaged))
+        monitor = bytearray(playback.datagrams(frame.fill_frame(1, 2, 3).pack(), 5, playback.TYPE_MONITOR)[1])
+        monitor[10] = 0x10
+        with self.assertRaises(ValueError):
+            playback.parse_datagram(bytes(monitor))
+
+    def test_monitor_ignores_flags(self):
+        data = frame.fill_frame(1, 2, 3).pack()
+        payloads = playback.datagrams(data, 5, playback.TYPE_MONITOR, 0, frame_index=4, uncorrectable=(True, True))
+        self.assertEqual((payloads[0][10], payloads[1][10]), (0, 0))
+
     def test_frame_place(self):
         self.assertEqual(playback.frame_place(100, 0), (100, 0))
         self.assertEqual(playback.frame_place(100, 35), (102, 3))

@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from robin_model import bch, frame, journal, page, stream, stripe  # noqa: E402
+from robin_model import bch, frame, journal, page, playback, stream, stripe  # noqa: E402
 
 TICKS_PER_FRAME = 2016 / 149.85 * 10.0
 FRAME_ORDER_LIMIT = 255
@@ -213,30 +213,30 @@ class Checker:
         orphans = 0
         for words in lines:
             payload = bytes.fromhex(words[2])
-            if len(payload) != 12 + 1024 or payload[0:2] != b"RP" or payload[11] != 0:
-                self.error("malformed datagram header %s" % payload[:12].hex())
+            try:
+                datagram = playback.parse_datagram(payload)
+            except ValueError as problem:
+                self.error("malformed datagram header %s (%s)" % (payload[:12].hex(), problem))
                 continue
-            kind, half = payload[2], payload[3]
-            unit = int.from_bytes(payload[4:8], "big")
-            request = int.from_bytes(payload[8:10], "big")
-            flags = payload[10]
-            if kind != 1:
-                self.error("datagram of type %d" % kind)
+            unit, request = datagram.unit, datagram.request
+            if datagram.kind != playback.TYPE_PLAYBACK:
+                self.error("datagram of type %d" % datagram.kind)
                 continue
-            if half == 0:
+            if datagram.half == 0:
                 if pending is not None:
                     orphans += 1
-                    self.note("first half of unit %d not followed by its second half" % pending[1])
-                pending = (request, unit, flags, payload[12:])
+                    self.note("first half of unit %d not followed by its second half" % pending.unit)
+                pending = datagram
                 continue
-            if pending is None or pending[0] != request or pending[1] != unit or (pending[2] >> 4) != (flags >> 4):
+            if pending is None or pending.request != request or pending.unit != unit or \
+                    pending.frame_index != datagram.frame_index:
                 orphans += 1
                 self.note("second half of unit %d request %d without its first half" % (unit, request))
                 pending = None
                 continue
-            raw = pending[3] + payload[12:]
-            uncorrectable = bool((pending[2] | flags) & 1)
-            self.played.setdefault(request, []).append((unit, flags >> 4, raw, uncorrectable))
+            raw = pending.data + datagram.data
+            uncorrectable = pending.uncorrectable or datagram.uncorrectable
+            self.played.setdefault(request, []).append((unit, datagram.frame_index, raw, uncorrectable))
             self.played_times.setdefault(request, []).append(int(words[1]))
             pending = None
         if pending is not None:
