@@ -122,23 +122,23 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-22
      - Playback datagrams carry the frame index and the erased and uncorrectable flags in byte 10, as Ethernet playback defines, while the datagram table of Data formats shows byte 10 as zero and the reference model's datagram parser rejects a datagram with byte 10 set. A check that uses that parser fails every playback frame after the first of each unit. The top-level checker decodes byte 10 itself and follows the RTL.
      - low
-     - Data formats, section Decisions, adopts byte 10 as the RTL writes it. The model's ``datagrams`` and ``parse_datagram`` must follow.
-     - Top-level scenario ``record_playback`` through ``tests/top/check_run.py``. The model's own test (planned, not yet run).
+     - Data formats, section Decisions, adopts byte 10 as the RTL writes it, and the model follows: ``datagrams`` writes the frame index and each half's erased and uncorrectable flags (zero in a monitor datagram), and ``parse_datagram`` returns them and refuses a datagram with a reserved bit set. The top-level checker parses every datagram with the model.
+     - ``model/run_tests.sh``, cases ``test_byte_10_flags``, ``test_parse_rtl_header``, ``test_parse_rejects_reserved_bits`` and ``test_monitor_ignores_flags``, which fail on the model before the fix. Top-level scenario ``record_playback`` through ``tests/top/check_run.py``.
    * - DR-23
      - TRAIN_MIN resets to 3 while the ONFI channel chapter gives 16, so a die whose passing window is three taps (75 ps) counts as trained.
      - low
      - Fixed in the RTL: TRAIN_MIN resets to 16 in the flash bus timing registers.
-     - ``tests/unit/onfi``, corner ``narrow``, which drives the channel with TRAIN_MIN at 16 but does not read the register. A read of TRAIN_MIN after a flash reset (planned, not yet run).
+     - ``tests/unit/onfi``, corner ``narrow``, which drives the channel with TRAIN_MIN at 16 but does not read the register. Top-level scenario ``flash_timing_reset``, which reads the seven flash bus timing registers at their reset values after power-up, writes TRAIN_MIN and POLL_INTERVAL, and reads all seven at their reset values again after a flash reset held through RESET_HOLD. With TRAIN_MIN reset to 3, as before the fix, it fails. Interface gave WAIT_CCS a reset value of 24, against 16 in the RTL and in the ONFI channel chapter. It now gives 16, which the scenario reads.
    * - DR-24
      - PLAYBACK_FIRST_FRAME, PLAYBACK_FRAME_COUNT and PLAYBACK_REQUEST have no reset. A register start before they are written plays an undefined range, and a four-state run shows unknowns on their reads.
      - low
-     - Proposed: reset them to 0. Interface tells you to write them before the first start.
-     - Four-state run after reset (planned, not yet run).
+     - Fixed in the RTL: the three registers reset to 0 with the core, as Interface now gives them.
+     - Top-level scenario ``icarus_reset``, which also checks the three registers for unknown bits after reset. With their resets taken out, all three read as unknown and the run fails.
    * - DR-25
      - A bulk erase is refused only while a recording is open. If playback is running, its later reads return erased codewords and it sends frames of FFh.
      - low
-     - Proposed: refuse COMMAND 2 while playback is busy. Interface tells you to stop playback first.
-     - Index and playback case (planned, not yet run).
+     - Fixed in the RTL: COMMAND 2 fails at once while CONTROL bit 2 (playback enable) is set, which the index sees one cycle late. The playback has no busy output at the top level, and it starts only while the bit is set, so the enable stands for busy. A playback that still drains its reads after the bit falls is not harmed, because an ERASE runs after every READ accepted before it. While a format, bulk erase or load runs, the index answers every recording lookup as not found, so a playback started during a bulk erase ends at once (Interface, section When requests meet).
+     - ``tests/unit/index``, case "bulk erase with playback enabled" and the lookup during case "bulk erase". With the refusal taken out of the index, the first fails and the bulk erase runs. With the lookup rule taken out, the lookup during the erase answers found and the case fails. Top-level scenario ``bulk_erase_playing``: COMMAND 2 written while a recording plays back finishes at once with the failed bit, no die is erased, and the playback returns every frame. With the refusal taken out it fails. A playback started during a bulk erase is covered by the unit case only. A COMMAND 2 written just after bit 2 falls, while a READ of the stopping playback still waits for the engine's acceptance, is not run.
    * - DR-26
      - The index programs both journal copies from one slot, on dies 0 and 13 at once. Channels 0 and 5 then read that slot in the same cycles, and the slot pool merges the word addresses of channels that name one slot by OR, so both copies are written with words from the wrong addresses.
      - high
@@ -162,8 +162,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-30
      - A flash reset during a format or a bulk erase ends up to eight outstanding CHECK_MARKER or ERASE operations per die with ABORTED, and the index marks each such pair bad as if it had failed. Up to 128 good pairs, 2 GiB of media, are retired until the next format.
      - low
-     - Proposed: the index treats ABORTED as a reason to repeat the operation, not as a failure. Marking the pairs bad is safe, because no unit is then programmed on a pair whose erase was aborted.
-     - Index case with an abort during a bulk erase (planned, not yet run).
+     - Fixed in the RTL: an ABORTED CHECK_MARKER or ERASE moves the index's loop back to its pair, which is repeated together with every pair issued after it, and BAD_PAIRS counts a pair once. The journal pair erases are repeated in the same way. No unit is programmed on a pair whose erase was aborted, because the pair is erased again before the command ends.
+     - ``tests/unit/index``, case "bulk erase", in which a flash reset at the 3,000th erase ends it and every operation queued behind it ABORTED, every good pair must end erased and BAD_PAIRS must not change. With the fix taken out of the index, 34 aborted pairs are marked bad, BAD_PAIRS reads 34 and the case fails two checks. An abort during a format or of a journal pair erase, and a flash reset during a bulk erase at the top level, are not run.
    * - DR-31
      - Recording at 150 MB/s with 40 MB/s of playback at real die timings, 2,048 frames. At typical tPROG the recording lost 4,209 stream words in two gaps and playback reached 25.2 MB/s. At maximum tPROG it lost 9,156 words in four gaps and no playback frame left during the recording. Recording alone, before playback started, the pool already fell to one free slot at both corners.
      - high
@@ -227,8 +227,8 @@ Rows DR-1 to DR-9 changed the architecture before any RTL was written. Rows DR-1
    * - DR-43
      - An ERASE of the spare journal pair on dies 0 and 13 during a recording holds the units of those dies for up to tBERS (10 ms), about 490 buffers against 448, and the stream loses words.
      - high
-     - The index erases the spare pair only with no recording open, at a later journal write. A recording that opens while that erase runs waits for it.
-     - ``tests/unit/index``, case for the deferred spare erase.
+     - The index erases the spare pair only with no recording open, at a later journal write. While the spare still holds pages, the last page of the active pair is kept for the power-fail journal. Another journal write that would take it erases the spare first if no recording is open, and is refused with INDEX_FLAGS bit 8 while one is open, so a pair that fills during one recording never switches to an unerased pair (Recording index, section Journal). A close journal refused this way leaves its recording on flash only with a later page, at the latest the power-fail journal's. A recording that opens while a spare erase runs is not held back, and its first units on dies 0 and 13 wait behind the ERASE for up to tBERS. That case stays open.
+     - ``tests/unit/index``, cases "spare erase with a recording open" and "journal pair filled with a recording open". With the kept page taken out of the index, the second case fails six checks. A recording opened during a spare erase, and a failed erase of the spare, are not run.
    * - DR-44
      - A flash-only reset at maximum tPROG: each channel waits until both dies' arrays are idle before it resets them, which takes 0.9 to 2.6 ms, and up to about 5.2 ms on the journal channels with a journal page cached. The pool reaches about 385 buffers, and more than 448 in the journal case.
      - medium

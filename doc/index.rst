@@ -48,10 +48,10 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - What the index does
    * - 1
      - format
-     - Clears the bad-block table and runs CHECK_MARKER on every pair of every die, with up to eight in flight per die. A pair is marked bad when the status byte has bit 0 set, the completion says MARKED_BAD, or the operation fails. It then erases pairs 0 and 1 on dies 0 and 13, clears every table, restarts the recording numbers and the journal sequence, and writes journal page 0.
+     - Clears the bad-block table and runs CHECK_MARKER on every pair of every die, with up to eight in flight per die. A pair is marked bad when the status byte has bit 0 set, the completion says MARKED_BAD, or the operation fails, and an operation that ends ABORTED is repeated. It then erases pairs 0 and 1 on dies 0 and 13, clears every table, restarts the recording numbers and the journal sequence, and writes journal page 0.
    * - 2
      - bulk erase
-     - Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
+     - Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
    * - 3
      - load index
      - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It writes no journal. It fails if neither die holds a valid page.
@@ -59,12 +59,18 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - write journal
      - Writes the journal now. Fails until a format, bulk erase or load has completed since the reset.
 
-Commands 1 to 3 fail while a recording is open. An unknown code fails at once.
+Commands 1 to 3 fail while a recording is open, and COMMAND 2 also fails while playback is enabled (``playback_enable``, CONTROL bit 2), because the playback's later reads would return erased pages. While a format, bulk erase or load runs, every recording lookup answers not found, so a playback started meanwhile ends at once. An unknown code fails at once.
+
+A flash reset ends every outstanding CHECK_MARKER and ERASE with ABORTED, up to eight on each die, and a power fail does the same to ERASEs. ABORTED says nothing about the pair, so the index does not mark it. It moves its loop back to the aborted pair and repeats that pair and every pair issued after it, which can erase a pair twice. A pair is counted in BAD_PAIRS only once. The journal pair erases of a format, a load or a journal write are repeated in the same way. Under a power fail, a format or bulk erase is abandoned at the journal request in any case.
 
 Journal
 -------
 
-A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. The last program of a die completes only at the tag engine's idle flush, up to 12 ms later, so a recording that closes while the journal waits for its results is stored in the table at once and the next recording can open. The striper takes each of the two slots back as soon as the tag engine frees it after the page transfer, because the pool cannot run short of two slots for that long while a recording runs. ``slot_release`` then returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write. An ERASE keeps dies 0 and 13 busy for up to tBERS, and the recording's units on those dies would wait behind it far longer than the margin of the buffer pool allows (Throughput and buffering, section Buffer pool), so the stream would lose words. A recording that opens while the erase runs is not held back, so its first units on dies 0 and 13 still wait behind the ERASE for up to tBERS. A power fail during the erase makes the power-fail journal wait for the ERASE to end, also up to tBERS, and the tag engine shortens that wait by aborting the ERASE (Tag engine, section Power fail). A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
+A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. The last program of a die completes only at the tag engine's idle flush, up to 12 ms later, so a recording that closes while the journal waits for its results is stored in the table at once and the next recording can open. The striper takes each of the two slots back as soon as the tag engine frees it after the page transfer, because the pool cannot run short of two slots for that long while a recording runs. ``slot_release`` then returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write. An ERASE keeps dies 0 and 13 busy for up to tBERS, and the recording's units on those dies would wait behind it far longer than the margin of the buffer pool allows (Throughput and buffering, section Buffer pool), so the stream would lose words. A recording that opens while the erase runs is not held back, so its first units on dies 0 and 13 still wait behind the ERASE for up to tBERS. A power fail during the erase makes the power-fail journal wait for the ERASE to end, also up to tBERS, and the tag engine shortens that wait by aborting the ERASE (Tag engine, section Power fail). A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write.
+
+While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, and then writes the page and switches to the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set until the next page is written. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
+
+The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
 
 A ``journal_request`` from the power-fail sequencer is served as soon as the index is idle, and ``journal_done`` pulses when both programs have completed. If that page is the first of the spare pair, the full pair stays marked for erasure and the next journal write with no recording open erases it. A format, bulk erase or load in progress is abandoned instead, with ``journal_done`` and no write, because the tables are incomplete at that point. An index that has not been loaded since its reset also answers with ``journal_done`` and no write.
 
@@ -121,7 +127,7 @@ Registers
    * - ``042Ch``
      - INDEX_FLAGS
      - RO
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held
    * - ``0430h``
      - BAD_PAIRS
      - RO
@@ -167,6 +173,10 @@ The allocation, outcome, open and close, map, lookup and owner ports are those o
      - out
      - 1
      - STATUS bit 2
+   * - ``playback_enable``
+     - in
+     - 1
+     - CONTROL bit 2, one cycle late. COMMAND 2 fails while it is high.
    * - ``reg_*``
      - in, out
      -
@@ -190,7 +200,8 @@ These cases are handled as stated and are not covered by the testbench:
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
 - A power fail during the erase of the old journal pair abandons the erase. The pair stays marked for erasure and is erased after a later journal write with no recording open.
-- The spare must be erased before the active pair fills. If every write of a pair completes with a recording open (512 COMMAND 4 writes in one long recording, for example), the next switch lands on the pair that was never erased. Its writes fail with the journal-failed flag, and the next write with no recording open erases the other pair, which holds the newest pages.
+- If an erase of the spare fails, the spare stays marked. At the kept page every journal write but the power-fail journal is then refused, and only a command (COMMAND 1 to 4) clears the failure and lets its own journal write try the erase again. A close journal never retries it.
+- A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and the power-fail sequence requests one journal and is never undone without a core reset, so a second request does not come before a reset.
 
 Verification
 ------------
@@ -216,14 +227,18 @@ Verification
      - registers and every seventh map equal after a reset and reload, and again when the die 0 copy reads as uncorrectable. With both copies uncorrectable the load fails and an open stays refused, and after a reset an open is refused until the next load.
    * - power-fail journal
      - a request writes page 2 on both copies and returns ``journal_done``
+   * - bulk erase with playback enabled
+     - COMMAND 2 fails at once, and no erase is submitted
    * - bulk erase
-     - every good data pair erased once (32,693), grown defects folded into the bad-block table, the tables cleared, and the map equal to the model's after the erase
+     - a flash reset at the 3,000th erase ends it and every operation queued behind it ABORTED. Every good data pair is erased (32,693), the aborted ones again, BAD_PAIRS is unchanged, a lookup during the erase answers not found, grown defects are folded into the bad-block table, the tables are cleared, and the map equals the model's after the erase
    * - journal pair switch
      - with four pages to a pair, the full pair is kept until a page is written in the other pair and is then erased on both dies, and a reload finds the newest page in either state
    * - spare erase with a recording open
      - after a switch, two pages written with a recording open leave the old pair whole. Its erase on both dies follows the close journal, and after a second switch it follows the first COMMAND 4 after a power-fail close. A reload then finds the newest page.
    * - power-fail journal as the first page of a pair
      - the stand-in rejects every ERASE while the request is served, as the tag engine does under ``pf_quiesce``. The journal lands on page 0 of the spare pair on both dies, ``journal_done`` follows with no ERASE submitted and the full pair kept, the next COMMAND 4 erases that pair on both dies, and a reload finds the newest page.
+   * - journal pair filled with a recording open
+     - pages written with a recording open fill one pair and reach the last page of the next, while the first pair is kept. COMMAND 4 is then refused with INDEX_FLAGS bit 8, and a power-fail journal takes the kept page with no ERASE. The next COMMAND 4 with no recording open erases the spare before it writes its page 0, and a reload finds that page. Filled again with a recording open, the close journal erases the spare before it takes the kept page.
 
 ``tests/unit/index/tb_index_reopen.sv`` formats the media, closes a recording on clock loss, holds back the results of the journal page that follows, and checks that two more recordings open within a few cycles and that a second journal page follows once the results arrive.
 

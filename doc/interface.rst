@@ -288,7 +288,7 @@ Global
      - COMMAND
      - WO
      - (core)
-     - 1 format, 2 bulk erase, 3 load index, 4 write journal. A write starts the command and sets STATUS bit 4. A write while a command is busy is ignored and is not reported as dropped.
+     - 1 format, 2 bulk erase, 3 load index, 4 write journal. A write starts the command and sets STATUS bit 4. A write while a command is busy is ignored and is not reported as dropped. A refused command finishes at once with COMMAND_RESULT bit 1 set and submits no flash operation: COMMAND 1 to 3 while a recording is open, COMMAND 2 also while CONTROL bit 2 is set, COMMAND 4 while INDEX_FLAGS bit 7 is clear, COMMAND 4 while a recording is open and the last journal page is kept (INDEX_FLAGS bit 8), and any other code.
    * - ``0014h``
      - COMMAND_RESULT
      - RO
@@ -600,7 +600,7 @@ Recording index
      - INDEX_FLAGS
      - RO
      - 0 (core)
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded. Bit 7 is set once a format, bulk erase or load has completed since the reset, and a load that reads both journal copies erased also sets it. While bit 7 is clear, a recording is refused and COMMAND 4 fails.
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held. Bit 7 is set once a format, bulk erase or load has completed since the reset, and a load that reads both journal copies erased also sets it. While bit 7 is clear, a recording is refused and COMMAND 4 fails. Bit 8 is set when a journal write was refused because the last page of the active journal pair is kept for the power-fail journal (Recording index, section Journal), and it is cleared by the next journal page written.
    * - ``0430h``
      - BAD_PAIRS
      - RO
@@ -628,13 +628,13 @@ Playback and monitor
    * - ``0504h``
      - PLAYBACK_FIRST_FRAME
      - RW
-     - none
-     - first frame. The register has no reset, so you must write it before the first start.
+     - 0 (core)
+     - first frame
    * - ``0508h``
      - PLAYBACK_FRAME_COUNT
      - RW
-     - none
-     - frames to play, 0 for the rest of the recording. No reset, as above.
+     - 0 (core)
+     - frames to play, 0 for the rest of the recording
    * - ``050Ch``
      - PLAYBACK_CONTROL
      - WO
@@ -653,8 +653,8 @@ Playback and monitor
    * - ``0518h``
      - PLAYBACK_REQUEST
      - RW
-     - none
-     - bits 15:0 request number sent in every playback datagram. No reset, as above.
+     - 0 (core)
+     - bits 15:0 request number sent in every playback datagram
    * - ``051Ch``
      - LINK_RATE
      - RW
@@ -778,7 +778,7 @@ These registers are counted in flash cycles of 12.5 ns and feed every channel at
    * - ``180Ch``
      - WAIT_CCS
      - RW
-     - 24
+     - 16
      - bits 7:0 wait after E0h (tCCS)
    * - ``1810h``
      - WAIT_WB
@@ -956,11 +956,11 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A status event and the start of a new operation on the same die
      - Every descriptor carries the die's epoch, which moves on with each new operation. An event whose epoch or tag does not match the die's active operation is dropped and counted in STALE_EVENTS, so a poll issued before an operation started can never complete it. FAILC at the RDY of a cache program is charged to the previous program's tag.
    * - A register write during recording
-     - CONTROL bit 0 falling closes the recording after padding the open unit. TIME_LOAD_LOW loads the time base at once, so the next frame's time stamp can jump. MONITOR_DIVIDER takes effect at the next frame, LINK_RATE in the next core cycle. COMMAND 1 to 3 finish at once with the failed bit set while a recording is open, and COMMAND 4 writes the journal in a lent slot. The flash bus timing registers and a channel's TRAINING registers act on the next wait or read they govern, so you should write them only while the flash is idle. The Ethernet addresses are used from the next datagram, and the receive side picks them up within a few cycles.
+     - CONTROL bit 0 falling closes the recording after padding the open unit. TIME_LOAD_LOW loads the time base at once, so the next frame's time stamp can jump. MONITOR_DIVIDER takes effect at the next frame, LINK_RATE in the next core cycle. COMMAND 1 to 3 finish at once with the failed bit set while a recording is open, and COMMAND 4 writes the journal in a lent slot. COMMAND 4 also fails at once when the last page of the active journal pair is kept for the power-fail journal, and INDEX_FLAGS bit 8 is then set. The flash bus timing registers and a channel's TRAINING registers act on the next wait or read they govern, so you should write them only while the flash is idle. The Ethernet addresses are used from the next datagram, and the receive side picks them up within a few cycles.
    * - A register write during playback
      - PLAYBACK_RECORDING, PLAYBACK_FIRST_FRAME and PLAYBACK_FRAME_COUNT are read only at a start, so a write takes effect at the next start. PLAYBACK_REQUEST is read for every datagram, so a write changes the request number of the datagrams that follow. A start while playback is busy is ignored, by register and by control datagram alike.
    * - An erase of a block pair that holds unread data
-     - Reads of the pair submitted before the erase complete first and return the old data. Reads submitted after it return erased codewords, which playback sends as FFh frames with the erased flag. A bulk erase is refused while a recording is open, and you must stop playback before you start one.
+     - Reads of the pair submitted before the erase complete first and return the old data. Reads submitted after it return erased codewords, which playback sends as FFh frames with the erased flag. COMMAND 2 therefore finishes at once with the failed bit set while a recording is open or CONTROL bit 2 (playback enable) is set, so you clear bit 2 before a bulk erase. A playback that is still draining its reads when bit 2 falls is not harmed, because its reads were submitted before the erase. While a format, bulk erase or load runs, the index answers every recording lookup as not found, so a playback started during it ends at once with PLAYBACK_STATUS bit 1 set.
    * - Two channels reading the slot pool, or a channel reading while the core writes
      - Each channel reads only in its own turn, one flash cycle in eight, so channel reads never meet. A channel reads only codewords that the fill count shows as written, and a codeword's buffer is reused only after a channel has read its last word or the slot has been released.
    * - The index and the striper both needing the slot pool's write port

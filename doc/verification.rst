@@ -64,7 +64,7 @@ You select a scenario with ``+scenario=NAME`` and an output folder with ``+out=D
    * - ``pll_model``
      - the PLL model against its divider settings at 0 and ±100 ppm
    * - ``icarus_reset``
-     - a four-state run in Icarus (``tests/top/tb_top_x.sv``) that samples every control output for 80 µs after reset and fails on any X or Z
+     - a four-state run in Icarus (``tests/top/tb_top_x.sv``) that samples every control output for 80 µs after reset and fails on any X or Z, and then checks PLAYBACK_FIRST_FRAME, PLAYBACK_FRAME_COUNT and PLAYBACK_REQUEST for unknown bits
    * - ``configure``
      - status byte, CONTROL and RESET_HOLD read back, CLOCK_STATUS, an ARP request answered
    * - ``record_playback``
@@ -91,6 +91,10 @@ You select a scenario with ``+scenario=NAME`` and an output folder with ``+out=D
      - stops RXC for 5 µs during an eth_rx register read, six times at different points, and checks that the port answers afterwards
    * - ``power_fail``
      - pulls ``power_fail_n`` low while a cache program runs on die 0, and expects ``power_fail_done`` with every WP_N low within 10 ms and a journal page on dies 0 and 13 with the recording closed by power fail
+   * - ``flash_timing_reset``
+     - reads the seven flash bus timing registers at their reset values, writes TRAIN_MIN and POLL_INTERVAL, holds the flash domain in reset through RESET_HOLD and reads all seven at their reset values again
+   * - ``bulk_erase_playing``
+     - records 40 frame times and plays them back, writes COMMAND 2 while the playback is busy, and expects the command to fail at once with no die erased and every frame played back
    * - ``rate_typical``, ``rate_maximum``
      - with unscaled die timings at typical or maximum tPROG, records 0.28 times the frame count plus 48 frames, then plays that recording back with ``LINK_RATE`` at 31,347 (40 MB/s of frames) while a second recording of the full frame count runs. The pool counters are read every stripe round. The run fails on a dropped frame, a framer gap, a frame with the gap flag, a lead above 95 frames, or a playback rate in the second recording's window more than 1 % below 40 MB/s (typical) or 33 MB/s (maximum). Rate set only
    * - ``rate_short``

@@ -849,6 +849,9 @@ module playback (
             register_start      <= 1'b0;
             register_stop       <= 1'b0;
             request_recording   <= 16'd0;
+            request_first_frame <= 32'd0;
+            request_frame_count <= 32'd0;
+            request_number      <= 16'd0;
             monitor_divider     <= 16'd0;
             link_rate           <= 20'd0;
         end else begin

@@ -82,6 +82,8 @@ module recording_index #(
     input  wire         journal_request,
     output reg          journal_done,
 
+    input  wire         playback_enable,
+
     input  wire         reg_valid,
     input  wire         reg_write,
     input  wire [15:0]  reg_addr,
@@ -146,7 +148,8 @@ module recording_index #(
         M_DRAIN         = 6'd29,
         M_LOOP_SETTLE   = 6'd30,
         M_CPL_SETTLE    = 6'd31,
-        M_GROWN_SETTLE  = 6'd32;
+        M_GROWN_SETTLE  = 6'd32,
+        M_JOURNAL_START = 6'd33;
 
     // Tables
     reg         bad_write;
@@ -193,6 +196,8 @@ module recording_index #(
     reg         journal_pair;
     reg  [8:0]  journal_page;
     reg         spare_dirty;
+    reg         active_full;
+    reg         journal_held;
     reg         erase_pair;
     reg         erase_failed;
     reg  [1:0]  pair_used;
@@ -217,6 +222,7 @@ module recording_index #(
     reg  [31:0] current_frames;
 
     wire [23:0] last_allocated = next_unit - 24'd1;
+    wire        journal_kept   = active_full || (spare_dirty && journal_page == LAST_JOURNAL_PAGE);
 
     // Last unit reported aborted while it was the last allocated unit
     reg         cut_valid;
@@ -470,6 +476,8 @@ module recording_index #(
     wire [31:0] element_bit_mask = 32'h1 << element_bit;
     wire [4:0]  completion_bit   = 5'd31 - completion_pair[4:0];
     wire [31:0] completion_mask  = 32'h1 << completion_bit;
+    wire [15:0] completion_index = {1'b0, completion_pair, completion[`CPL_DIE]};
+    wire        completion_marked = (bad_rdata_a & completion_mask) != 32'd0;
 
     // Completion fields
     wire [3:0]  cpl_die    = cpl_data[`CPL_DIE];
@@ -613,6 +621,8 @@ module recording_index #(
             journal_pair        <= 1'b0;
             journal_page        <= 9'd0;
             spare_dirty         <= 1'b0;
+            active_full         <= 1'b0;
+            journal_held        <= 1'b0;
             erase_pair          <= 1'b0;
             erase_failed        <= 1'b0;
             pair_used           <= 2'b00;
@@ -914,16 +924,17 @@ module recording_index #(
                         journal_for_command   <= 1'b0;
                         journal_serving_power <= journal_for_power;
                         journal_for_power     <= 1'b0;
-                        state                 <= M_SLOT_WAIT;
-                        slot_request          <= 1'b1;
+                        state                 <= M_JOURNAL_START;
                     end else if (command_pending) begin
                         command_pending <= 1'b0;
                         command_error   <= 1'b0;
+                        erase_failed    <= 1'b0;
                         case (command)
                             8'd1, 8'd2, 8'd3: begin
                                 tag_row_used <= 16'd0;
                                 loop_loaded <= 1'b0;
-                                if (current_valid) begin
+                                // Refuse a bulk erase while playback is enabled, because its reads would return erased pages
+                                if (current_valid || (command == 8'd2 && playback_enable)) begin
                                     command_finish <= 1'b1;
                                     command_failed <= 1'b1;
                                 end else if (command == 8'd2) begin
@@ -955,8 +966,7 @@ module recording_index #(
                                 journal_for_command   <= 1'b1;
                                 journal_serving_power <= journal_for_power;
                                 journal_for_power     <= 1'b0;
-                                state               <= M_SLOT_WAIT;
-                                slot_request        <= 1'b1;
+                                state                 <= M_JOURNAL_START;
                             end
                             default: begin
                                 command_finish <= 1'b1;
@@ -1088,19 +1098,27 @@ module recording_index #(
                 M_CPL_SETTLE: state <= M_CPL_WRITE;
 
                 // Mark a pair bad from its completion
+                // A flash reset aborts good pairs too, so an aborted operation moves the loop back to it, and the
+                // operations issued after it are repeated. A repeat counts a pair once.
                 M_CPL_WRITE: begin
                     state <= M_LOOP_TOP;
-                    if (loop_kind == LOOP_MARKER) begin
+                    if (completion[22:20] == `CPL_ABORTED) begin
+                        loop_loaded <= 1'b0;
+                        if (loop_kind == LOOP_JOURNAL)
+                            loop_index <= 16'd0;
+                        else if (completion_index < loop_index)
+                            loop_index <= completion_index;
+                    end else if (loop_kind == LOOP_MARKER) begin
                         if (completion[22:20] != `CPL_OK || completion[12]) begin
                             bad_write <= 1'b1;
                             bad_wdata <= bad_rdata_a | completion_mask;
-                            bad_pairs <= bad_pairs + 16'd1;
+                            bad_pairs <= bad_pairs + {15'd0, !completion_marked};
                         end
                     end else if (completion[22:20] != `CPL_OK) begin
                         if (loop_kind == LOOP_ERASE) begin
                             bad_write <= 1'b1;
                             bad_wdata <= bad_rdata_a | completion_mask;
-                            bad_pairs <= bad_pairs + 16'd1;
+                            bad_pairs <= bad_pairs + {15'd0, !completion_marked};
                         end else begin
                             command_error <= command_running;
                             erase_failed  <= 1'b1;
@@ -1134,8 +1152,14 @@ module recording_index #(
                     end else if (loop_kind == LOOP_ERASE) begin
                         state <= M_RESET_STATE;
                     end else begin
-                        if (loop_end == 16'd2 && !erase_failed && erase_pair != journal_pair)
-                            spare_dirty <= 1'b0;
+                        if (loop_end == 16'd2 && !erase_failed && erase_pair != journal_pair) begin
+                            spare_dirty <= active_full;
+                            if (active_full) begin
+                                journal_pair <= erase_pair;
+                                journal_page <= 9'd0;
+                                active_full  <= 1'b0;
+                            end
+                        end
                         state <= return_state;
                     end
                 end
@@ -1161,6 +1185,7 @@ module recording_index #(
                             journal_pair     <= 1'b0;
                             journal_page     <= 9'd0;
                             spare_dirty      <= 1'b0;
+                            active_full      <= 1'b0;
                         end
                     end
                     rebuild_die <= 4'd0;
@@ -1178,13 +1203,34 @@ module recording_index #(
                     if (rebuild_die == 4'd15) begin
                         if (command_running && command != 8'd3) begin
                             journal_for_command <= 1'b1;
-                            slot_request        <= 1'b1;
-                            state               <= M_SLOT_WAIT;
+                            state               <= M_JOURNAL_START;
                         end else begin
                             state <= command_running ? M_FINISH : M_IDLE;
                         end
                     end else begin
                         state <= M_REBUILD;
+                    end
+                end
+
+                // Keep the last page of the active pair for the power-fail journal while the spare holds pages
+                // A power-fail journal cannot wait for an ERASE, so any other write erases the spare first when no
+                // recording is open, and is refused while one is open.
+                M_JOURNAL_START: begin
+                    if (!journal_kept || (journal_serving_power && !active_full)) begin
+                        slot_request <= 1'b1;
+                        state        <= M_SLOT_WAIT;
+                    end else if (!journal_serving_power && !current_open && !erase_failed) begin
+                        erase_pair   <= !journal_pair;
+                        loop_kind    <= LOOP_JOURNAL;
+                        loop_index   <= 16'd0;
+                        loop_end     <= 16'd2;
+                        loop_loaded  <= 1'b0;
+                        return_state <= M_JOURNAL_START;
+                        state        <= M_LOOP_TOP;
+                    end else begin
+                        journal_held  <= 1'b1;
+                        command_error <= 1'b1;
+                        state         <= M_FINISH;
                     end
                 end
 
@@ -1272,10 +1318,15 @@ module recording_index #(
                 // Keep the full pair until a page is written in the new one, then erase it as the spare.
                 // Erase only with no recording open, because the units of dies 0 and 13 would wait up to tBERS behind it,
                 // and never for a power-fail journal, because the engine refuses every ERASE until power returns.
+                // A pair filled while the spare still holds pages stays active until the spare is erased.
                 M_JOURNAL_NEXT: begin
                     journal_page <= journal_page + 9'd1;
+                    journal_held <= 1'b0;
                     state        <= M_FINISH;
-                    if (journal_page == LAST_JOURNAL_PAGE) begin
+                    if (journal_page == LAST_JOURNAL_PAGE && spare_dirty) begin
+                        journal_page <= journal_page;
+                        active_full  <= 1'b1;
+                    end else if (journal_page == LAST_JOURNAL_PAGE) begin
                         journal_pair <= !journal_pair;
                         journal_page <= 9'd0;
                         spare_dirty  <= 1'b1;
@@ -1440,6 +1491,7 @@ module recording_index #(
                         defect_count     <= loaded_defects;
                         gap_count        <= loaded_gaps[8:0];
                         journal_sequence <= best_sequence;
+                        active_full      <= 1'b0;
                         media_full       <= 1'b0;
                         rebuild_die      <= 4'd0;
                         state            <= M_REBUILD;
@@ -1552,7 +1604,7 @@ module recording_index #(
                         8'h20: reg_rdata <= {7'd0, gap_count, defect_count, 1'b0, record_count};
                         8'h24: reg_rdata <= journal_sequence;
                         8'h28: reg_rdata <= {15'd0, journal_pair, 7'd0, journal_page};
-                        8'h2C: reg_rdata <= {24'd0, index_loaded, current_open, load_failed, journal_failed, table_full,
+                        8'h2C: reg_rdata <= {23'd0, journal_held, index_loaded, current_open, load_failed, journal_failed, table_full,
                                              defect_overflow, gap_overflow, media_full};
                         8'h30: reg_rdata <= {16'd0, bad_pairs};
                         default: reg_rdata <= 32'd0;
@@ -1591,7 +1643,7 @@ module recording_index #(
                         query_active     <= 1'b0;
                         rec_answer_valid <= 1'b1;
                         rec_last_unit    <= record_rdata_b[23:0];
-                        rec_found        <= query_index < {9'd0, record_count};
+                        rec_found        <= query_index < {9'd0, record_count} && !command_running;
                         if (query_index == {9'd0, record_count} && current_valid) begin
                             rec_found      <= 1'b1;
                             rec_first_unit <= current_first;

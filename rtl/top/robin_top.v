@@ -554,6 +554,9 @@ module robin_top (
         .out_valid(map_valid), .out_ready(map_ready), .out_data(map_unit)
     );
 
+    reg index_playback_enable;
+    always @(posedge clk_core) index_playback_enable <= playback_enable;
+
     recording_index recording_index (
         .clk_core(clk_core), .rst_core(core_reset[11]),
         .alloc_valid(alloc_valid), .alloc_ready(alloc_ready), .alloc_unit(alloc_unit),
@@ -584,7 +587,7 @@ module robin_top (
         .command_valid(command_valid), .command_code(command_code),
         .command_finish(command_finish), .command_failed(command_failed),
         .media_full(media_full),
-        .journal_request(journal_request), .journal_done(journal_done),
+        .journal_request(journal_request), .journal_done(journal_done), .playback_enable(index_playback_enable),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(unit_ack[4]), .reg_rdata(unit_rdata[159:128])
     );

@@ -31,6 +31,8 @@ scenarios=(
     "power_fail +frames=40"
     "erase_fail +frames=40"
     "interrupts +frames=20"
+    "flash_timing_reset"
+    "bulk_erase_playing +frames=40"
     "rate_short +frames=768 +die_time_scale=1.0 +die_timing_corner=0 +timeout_us=150000"
 )
 # Full-rate runs with real die timings, outside CI

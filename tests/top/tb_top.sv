@@ -924,6 +924,56 @@ module tb_top;
         wait_units_on_flash(20000.0);
     endtask
 
+    // Flash bus timing registers read back at their reset values after a flash reset
+    task automatic run_flash_timing_reset();
+        bit [15:0] addresses [7] = '{16'h1800, 16'h1804, 16'h1808, 16'h180c, 16'h1810, 16'h1814, 16'h1818};
+        bit [31:0] reset_values [7] = '{80, 6, 7, 16, 8, 8, 16};
+        string     names [7] = '{"POLL_INTERVAL", "WAIT_ADL", "WAIT_WHR", "WAIT_CCS", "WAIT_WB", "WAIT_RHW", "TRAIN_MIN"};
+        for (int i = 0; i < 7; i++)
+            expect_read(addresses[i], reset_values[i], {names[i], " after power-up"});
+        reg_write(16'h1818, 32'd5);
+        reg_write(16'h1800, 32'd200);
+        expect_read(16'h1818, 32'd5, "TRAIN_MIN written");
+        note("hold the flash domain in reset");
+        reg_write(RESET_HOLD, 32'h4);
+        #(2000.0);
+        if (dut.rst_flash !== 1'b1) fail("flash domain not in reset under RESET_HOLD");
+        reg_write(RESET_HOLD, 32'h0);
+        wait (dut.rst_flash === 1'b0);
+        note("flash reset released");
+        for (int i = 0; i < 7; i++)
+            expect_read(addresses[i], reset_values[i], {names[i], " after a flash reset"});
+    endtask
+
+    // Bulk erase refused while playback is enabled, and the playback unharmed
+    task automatic run_bulk_erase_playing();
+        int number, erases_before = 0, erases_after = 0;
+        bit [31:0] data;
+        fact("complete_all");
+        start_link();
+        record(frames_to_record, number);
+        wait_units_on_flash(2000.0);
+        for (int die = 0; die < 16; die++) erases_before += die_erases(die);
+        reg_read(CONTROL, data);
+        if (!data[2]) fail($sformatf("CONTROL %08x has playback disabled", data));
+        fork
+            play(number, 20000.0);
+            begin
+                wait_register(PLAYBACK_STATUS, 32'h1, 32'h1, 200.0, "playback busy");
+                note("bulk erase during playback");
+                reg_write(COMMAND, 2);
+                #(5000.0);
+                // Allow for the close journal ahead of the command, whose programs end at the engine's idle flush
+                wait_register(COMMAND_RESULT, 32'h1, 32'h1, 20000.0, "bulk erase refused");
+                expect_read(COMMAND_RESULT, 32'h0000_0203, "bulk erase result with playback enabled");
+            end
+        join
+        for (int die = 0; die < 16; die++) erases_after += die_erases(die);
+        note($sformatf("%0d erases during the case", erases_after - erases_before));
+        if (erases_after != erases_before) fail($sformatf("%0d erases while playback was enabled", erases_after - erases_before));
+        expect_read(NEXT_RECORDING, number + 1, "NEXT_RECORDING after the refused erase");
+    endtask
+
     // Main
     initial begin
         real timeout_us = 200000.0;
@@ -977,6 +1027,8 @@ module tb_top;
             "rate_pause": run_rate(frames_to_record, 1);
             "rate_journal": run_rate(frames_to_record, 1);
             "rate_short": run_rate(frames_to_record, 0);
+            "flash_timing_reset": run_flash_timing_reset();
+            "bulk_erase_playing": run_bulk_erase_playing();
             default: fail({"unknown scenario ", scenario});
         endcase
         finish_run();

@@ -113,6 +113,13 @@ module tb_top_x;
             check_controls();
         end
         $display("tb_top_x: %0d samples of 17 output groups, %0d unknown", samples, failures);
+
+        // Check the playback request registers, which a start before any register write would use
+        check_output("PLAYBACK_FIRST_FRAME", dut.playback.request_first_frame, 32);
+        check_output("PLAYBACK_FRAME_COUNT", dut.playback.request_frame_count, 32);
+        check_output("PLAYBACK_REQUEST", dut.playback.request_number, 16);
+        $display("tb_top_x: playback request registers %h %h %h after reset", dut.playback.request_first_frame,
+                 dut.playback.request_frame_count, dut.playback.request_number);
         $display("tb_top_x: nand_dq data unknown in %0d samples while driven (data, not counted as a failure)", dq_unknown);
         if (failures == 0) $display("tb_top_x: PASS");
         else $display("tb_top_x: FAIL");

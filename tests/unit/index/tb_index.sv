@@ -64,6 +64,10 @@ module tb_index #(
     bit          quiesce = 0;
     integer      quiesce_erases = 0;
 
+    // Flash reset at one data erase, which ends that erase and every operation queued behind it ABORTED
+    integer      abort_at_erase = -1, erases_seen = 0, abort_left = 0, aborted_erases = 0;
+    bit          erased_pairs [int];
+
     function automatic int page_key(input int die, input int pair, input int page);
         return (die << 20) | (pair << 9) | page;
     endfunction
@@ -93,14 +97,15 @@ module tb_index #(
         if (sub_valid && sub_ready) begin
             operation_t operation;
             operation.sub      = sub_data;
-            operation.ready_at = cycle + $urandom_range(2, 20);
+            // Keep data erases in flight for a while, so a flash reset finds many of them queued
+            operation.ready_at = cycle + (erase_counting && sub_data[63:61] == 3'd4 ? 300 : $urandom_range(2, 20));
             operation.rejected = quiesce && sub_data[63:61] == 3'd4;
             quiesce_erases    += operation.rejected;
             operations.push_back(operation);
         end
     end
 
-    task automatic serve(input logic [63:0] sub, input bit rejected);
+    task automatic serve(input logic [63:0] sub, input bit rejected, input bit aborted);
         int op, die, tag, pair, page, first, count, key;
         logic [7:0] status_byte;
         logic [2:0] status;
@@ -114,7 +119,9 @@ module tb_index #(
         status = 3'd0;
         status_byte = 8'hE0;
         key = page_key(die, pair, page);
-        if (rejected)
+        if (aborted && op == 4 && erase_counting)
+            aborted_erases++;
+        if (rejected || aborted)
             op = 0;
         case (op)
             7: begin
@@ -132,9 +139,17 @@ module tb_index #(
                     for (int p = 0; p < 512; p++)
                         programmed.delete(page_key(die, pair, p));
                 end else if (erase_counting) begin
-                    erase_ops++;
-                    if (pair < 4 || factory_bad.exists((die << 12) | pair))
-                        erase_errors++;
+                    erases_seen++;
+                    if (erases_seen == abort_at_erase) begin
+                        abort_left = operations.size();
+                        aborted    = 1;
+                        aborted_erases++;
+                    end else begin
+                        erase_ops++;
+                        erased_pairs[(die << 12) | pair] = 1;
+                        if (pair < 4 || factory_bad.exists((die << 12) | pair))
+                            erase_errors++;
+                    end
                 end
             end
             1: begin
@@ -175,7 +190,7 @@ module tb_index #(
         endcase
         @(posedge clk);
         cpl_valid <= 1;
-        cpl_data  <= {die[3:0], tag[4:0], rejected ? 3'd4 : status, status_byte, 12'd0};
+        cpl_data  <= {die[3:0], tag[4:0], rejected ? 3'd4 : aborted ? 3'd2 : status, status_byte, 12'd0};
         @(posedge clk);
         while (!cpl_ready) @(posedge clk);
         cpl_valid <= 0;
@@ -184,10 +199,14 @@ module tb_index #(
     initial begin
         forever begin
             @(posedge clk);
-            if (operations.size() != 0 && operations[0].ready_at <= cycle) begin
+            if (operations.size() != 0 && (operations[0].ready_at <= cycle || abort_left != 0)) begin
                 operation_t operation;
+                bit         aborting;
                 operation = operations.pop_front();
-                serve(operation.sub, operation.rejected);
+                aborting  = abort_left != 0;
+                if (aborting)
+                    abort_left--;
+                serve(operation.sub, operation.rejected, aborting);
             end
         end
     end
@@ -241,6 +260,16 @@ module tb_index #(
         beyond = map_beyond;
     endtask
 
+    task automatic lookup(input [15:0] number, output bit found);
+        @(posedge clk);
+        rec_query_valid  <= 1;
+        rec_query_number <= number;
+        @(posedge clk);
+        while (!rec_answer_valid) @(posedge clk);
+        rec_query_valid <= 0;
+        found = rec_found;
+    endtask
+
     task automatic open_recording(output bit opened);
         @(posedge clk);
         open_valid <= 1;
@@ -277,6 +306,14 @@ module tb_index #(
         return total;
     endfunction
 
+    function automatic int last_erase(input int mark, input int pair);
+        int latest = 0;
+        for (int i = mark; i < journal_erases.size(); i++)
+            if (journal_erases[i].pair == pair && journal_erases[i].served > latest)
+                latest = journal_erases[i].served;
+        return latest;
+    endfunction
+
     function automatic int pages_held(input int pair);
         int total = 0;
         for (int p = 0; p < 4; p++)
@@ -292,6 +329,15 @@ module tb_index #(
             waited++;
         end
         repeat (200) @(posedge clk);
+    endtask
+
+    task automatic wait_programmed_at(input int pair, input int page);
+        int waited = 0;
+        while (!(programmed.exists(page_key(0, pair, page)) && programmed.exists(page_key(13, pair, page)))
+               && waited < 2000000) begin
+            @(posedge clk);
+            waited++;
+        end
     endtask
 
     task automatic wait_programmed(input int page);
@@ -317,8 +363,9 @@ module tb_index #(
     int          map_expected [$];
     string       vectors;
     bit          opened, done_seen;
-    int          mark, command_errors, written;
-    logic [31:0] expected_sequence;
+    int          mark, command_errors, written, erased_at;
+    logic [31:0] expected_sequence, bad_before, unit_before;
+    bit          found_before, found_during;
 
     initial begin
         $display("recording index testbench");
@@ -553,16 +600,42 @@ module tb_index #(
               programmed.exists(page_key(0, 0, 2)) && programmed.exists(page_key(13, 0, 2)) &&
               store[(page_key(0, 0, 2) << 13) | 1] == 3);
 
-        // Bulk erase
-        $display("bulk erase");
+        // Bulk erase refused while playback is enabled
+        $display("bulk erase with playback enabled");
         code = $fscanf(file, "%s", kind);
         code = $fscanf(file, "%d", a);
-        erase_counting = 1;
+        read_register(16'h0400, unit_before);
+        erase_counting  = 1;
+        playback_enable <= 1;
         run_command(8'd2, failed_flag);
+        repeat (2000) @(posedge clk);
+        read_register(16'h0400, value);
+        check($sformatf("COMMAND 2 fails at once with playback enabled (%0d erases, NEXT_UNIT %0d)", erases_seen, value),
+              failed_flag && erases_seen == 0 && value == unit_before);
+        playback_enable <= 0;
+
+        // Bulk erase with a flash reset in the middle, and a lookup while it runs
+        $display("bulk erase with a flash reset at erase 3000");
+        read_register(16'h0430, bad_before);
+        lookup(0, found_before);
+        abort_at_erase = 3000;
+        fork
+            run_command(8'd2, failed_flag);
+            begin
+                while (erases_seen < 1000) @(posedge clk);
+                lookup(0, found_during);
+            end
+        join
         erase_counting = 0;
+        check($sformatf("lookup answers not found while the bulk erase runs (found before %0d, during %0d)",
+                        found_before, found_during), found_before && !found_during);
         check("bulk erase completes", !failed_flag);
-        check($sformatf("every good data pair erased once (%0d, expected %0d)", erase_ops, a),
-              erase_ops == a && erase_errors == 0);
+        read_register(16'h0430, value);
+        check($sformatf("every good data pair erased (%0d pairs, expected %0d, %0d erases, %0d aborted and repeated)",
+                        erased_pairs.size(), a, erase_ops, aborted_erases),
+              erased_pairs.size() == a && erase_errors == 0 && aborted_erases > 1);
+        check($sformatf("no pair marked bad by the aborted erases (BAD_PAIRS %0d, %0d before)", value, bad_before),
+              value == bad_before);
         read_register(16'h0400, value);
         check($sformatf("NEXT_UNIT cleared (%0d)", value), value == 0);
         read_register(16'h0420, value);
@@ -745,6 +818,93 @@ module tb_index #(
         check($sformatf("reload finds the page after the power-fail journal (sequence %0d, expected %0d)", value,
                         expected_sequence),
               !failed_flag && value == expected_sequence && value == 18);
+
+        // Fill a pair while recordings stay open, so the spare is never erased before the switch
+        $display("journal pair filled with a recording open");
+        read_register(16'h0428, value);
+        check($sformatf("journal position before the case (%08h)", value), value == 32'h00000002);
+        open_recording(opened);
+        mark = journal_erases.size();
+        command_errors = 0;
+        for (int i = 0; i < 5; i++) begin
+            run_command(8'd4, failed_flag);
+            command_errors += failed_flag;
+        end
+        read_register(16'h0428, value);
+        check($sformatf("pages 2 and 3 of pair 0 and 0 to 2 of pair 1 written with the recording open (%08h, %0d pages of pair 0 held)",
+                        value, pages_held(0)),
+              opened && command_errors == 0 && value == 32'h00010003 && pages_held(0) == 8 &&
+              journal_erases.size() == mark);
+        run_command(8'd4, failed_flag);
+        repeat (2000) @(posedge clk);
+        read_register(16'h042C, value);
+        check($sformatf("write journal refused at the last page while the spare holds pages (flags %08h)", value),
+              failed_flag && value[8] && !value[4] && !programmed.exists(page_key(0, 1, 3)) &&
+              journal_erases.size() == mark);
+
+        // Power fail takes the kept page
+        close_recording(2'd1);
+        repeat (2000) @(posedge clk);
+        quiesce = 1;
+        journal_request <= 1;
+        count = 0;
+        while (!journal_done && count < 200000) begin
+            @(posedge clk);
+            count++;
+        end
+        done_seen = journal_done;
+        journal_request <= 0;
+        repeat (200) @(posedge clk);
+        quiesce = 0;
+        read_register(16'h042C, value);
+        check($sformatf("power-fail journal on the kept page 3 of pair 1, no ERASE (flags %08h, %0d rejected)", value,
+                        quiesce_erases),
+              done_seen && programmed.exists(page_key(0, 1, 3)) && programmed.exists(page_key(13, 1, 3)) &&
+              !value[4] && !value[8] && quiesce_erases == 0 && journal_erases.size() == mark);
+
+        // The next write with no recording open erases the spare first and moves to it, then erases the full pair
+        run_command(8'd4, failed_flag);
+        erased_at = last_erase(mark, 0);
+        written = programmed.exists(page_key(0, 0, 0)) && programmed.exists(page_key(13, 0, 0)) ?
+                  program_cycle[page_key(0, 0, 0)] : 0;
+        read_register(16'h0428, value);
+        check($sformatf("write journal erases pair 0 on both dies, writes its page 0, then erases pair 1 (%0d and %0d erases, position %08h)",
+                        erases_since(mark, 0), erases_since(mark, 1), value),
+              !failed_flag && erases_since(mark, 0) == 2 && erases_since(mark, 1) == 2 &&
+              journal_erases.size() - mark == 4 && written > erased_at && erases_after(mark, 1, 0, written) == 1 &&
+              erases_after(mark, 1, 13, written) == 1 && value == 32'h00000001 && pages_held(1) == 0);
+        read_register(16'h0424, expected_sequence);
+        rst = 1;
+        repeat (10) @(posedge clk);
+        rst = 0;
+        repeat (200) @(posedge clk);
+        run_command(8'd3, failed_flag);
+        read_register(16'h0424, value);
+        check($sformatf("reload finds the page written after the pair filled (sequence %0d, expected %0d)", value,
+                        expected_sequence), !failed_flag && value == expected_sequence);
+
+        // Reach the last page again with a recording open, then close it: the close journal erases the spare first
+        command_errors = 0;
+        open_recording(opened);
+        mark = journal_erases.size();
+        for (int i = 0; i < 6; i++) begin
+            run_command(8'd4, failed_flag);
+            command_errors += failed_flag;
+        end
+        read_register(16'h0428, value);
+        check($sformatf("pair 0 filled and pair 1 up to its last page with a recording open (%08h)", value),
+              opened && command_errors == 0 && value == 32'h00010003 && journal_erases.size() == mark);
+        close_recording(2'd0);
+        wait_programmed_at(1, 3);
+        repeat (2000) @(posedge clk);
+        erased_at = last_erase(mark, 0);
+        written = programmed.exists(page_key(0, 1, 3)) && programmed.exists(page_key(13, 1, 3)) ?
+                  program_cycle[page_key(0, 1, 3)] : 0;
+        read_register(16'h0428, value);
+        check($sformatf("close journal erases pair 0, then takes the last page of pair 1 (%0d erases, position %08h)",
+                        erases_since(mark, 0), value),
+              erases_since(mark, 0) == 2 && journal_erases.size() - mark == 2 && written > erased_at &&
+              value == 32'h00000000 && pages_held(0) == 0);
 
         check($sformatf("every slot granted was released (%0d, %0d)", grants, releases), grants == 2 * releases);
 

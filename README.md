@@ -88,9 +88,10 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 | Buffer bound with a journal page | not covered by the 370-buffer bound; 150 buffers free at the lowest in `rate_journal` | a journal copy delays the units on its die and channel (DR-41) |
 | LUT equivalents | 46,931 LUT4 and 4,463 CCU2C at 82fd516, about 55,900 LUT equivalents against about 44,500, 162 DP16KD | `make resources` gives the units' figures; not rerun on 82fd516 (last `runs/2026-12-20-resources.md`) |
 | Flash reset with a PROGRAM's OP_DONE still queued | the FAILC of the chained program is lost | DR-40, listed miss `flash_reset_chain_busy` |
-| Index journal | a pair that fills within one recording is switched to unerased | DR-43, listed, not fixed |
+| Index journal | a recording that opens while the spare journal pair is erased waits behind the ERASE on dies 0 and 13 for up to tBERS | DR-43; a pair that fills within one recording no longer switches to an unerased pair, and journal writes other than the power-fail journal are refused at its last page while a recording is open, so a close journal refused there reaches flash only with a later page |
 | Flash-only reset at maximum tPROG | pool can overflow | DR-44, not run |
-| Review-table cases still planned | DR-6, DR-18, DR-20, DR-22 to DR-25 and DR-27 to DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
+| Recording index out of context | 112.8 MHz on seed 1 against the 120 MHz of `tests/unit/index/ooc.sh`, 114.1 MHz before the DR-25, DR-30 and DR-43 fixes | the journal word build sets it; the whole design was not placed and routed after these fixes (`runs/2026-12-21-index-review-rows.md`) |
+| Review-table cases still planned | DR-6, DR-18, DR-20 and DR-27 to DR-29 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide was not available |
 | CI wall time | 1,224 s on a loaded machine, above the twenty-minute aim by 24 s | synthesis sets the floor; the same kind of run took 892 s at a lower load on 2026-12-20 |
 | AES-256-XTS engine (second release) | not started | |
