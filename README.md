@@ -57,16 +57,16 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The recorder keeps its buffers at codeword grain, schedules reads into windows of each die, and records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. Playback reaches the requested 40 MB/s at typical tPROG but not its rate at maximum and random tPROG. The whole design met every clock, setup and hold, on its committed seed, and each of the three other seeds missed the core or an Ethernet clock. The code and test figures below are from commit 82fd516 unless a row names another commit; later commits change documents, run records and the checker's judgement of the PAUSE and journal runs, and 4a50d03 names one pool expression once (lint, the stripe suite, `record_playback`, `pause` and the chain check were rerun on it and pass; CI and place and route were not). `.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, `9 passed, 0 failed`, on a machine loaded with other runs (synthesis alone took 1,207 s of it).
+The first release is not closed, so no release is tagged. The recorder keeps its buffers at codeword grain, schedules reads into windows of each die, and records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. Playback reaches the requested 40 MB/s at typical tPROG but not its rate at maximum and random tPROG. The whole design met every clock, setup and hold, on its committed seed, and each of the three other seeds missed the core or an Ethernet clock. The code and test figures below are from commit 82fd516 unless a row names another commit; later commits change documents, run records and the checker's judgement of the PAUSE and journal runs, and 4a50d03 names one pool expression once (lint, the stripe suite, `record_playback`, `pause` and the chain check were rerun on it and pass; CI and place and route were not). f1671ca fixes DR-23 to DR-25, DR-30 and DR-43 in the index, the playback's register resets and the top level. On its tree `make test` with `CI_JOBS=3` passed eight of its nine stages, and stopped the top level at the one-hour stage limit after 10 of its 24 scenarios had passed one at a time. The top-level stage run again on its own, three scenarios at a time, passed all 24 in 1,588 s (`tests/run_ci.sh top` with the testbench of that run reused). Place and route, the rate runs, coverage and the netlist test were not rerun on f1671ca. `.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, `9 passed, 0 failed`, on a machine loaded with other runs (synthesis alone took 1,207 s of it).
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, 66 passed |
+| Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, 70 passed at f1671ca |
 | Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model`, every model finishes without error and twelve planted faults are caught (`runs/2026-12-21-murphi-flush.md`) |
-| Every unit with its own self-checking suite | `tests/run_units.sh`, 798 passed, 0 failed, one listed miss (`flash_reset_chain_busy`, DR-40) |
-| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure in a bulk erase, interrupts, a four-state run and a short full-rate run | `tests/top/run.sh`, 22 of 22 scenarios pass, `rate_short` among them, no expected miss |
+| Every unit with its own self-checking suite | `tests/run_units.sh`, 809 passed, 0 failed, one listed miss (`flash_reset_chain_busy`, DR-40), at f1671ca |
+| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure in a bulk erase, interrupts, a four-state run and a short full-rate run | `tests/top/run.sh`, 24 of 24 scenarios pass at f1671ca, `rate_short` among them, no expected miss |
 | No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 138 codeword buffers free against the derived margin of 78 | `make rate` at 82fd516, `runs/2026-12-21-rate-final.md` |
 | Playback of 40 MB/s while recording at typical tPROG | 39.69 MB/s from the end of the first stripe round (`rate_typical`) and 39.63 MB/s (`rate_short`), the link's request within the checker's 1 % (`runs/2026-12-21-rate-final.md`) |
 | Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail`, done 6.14 ms after the input fell, journal closing the recording (`runs/2026-12-21-power-fail-maximum.md`, and again at 82fd516) |
