@@ -64,7 +64,7 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``pll_model``
      - the PLL model against its divider settings at 0 and ±100 ppm
    * - ``icarus_reset``
-     - a four-state run in Icarus (``tests/top/tb_top_x.sv``) that samples every control output for 80 µs after reset and fails on any X or Z
+     - a four-state run in Icarus (``tests/top/tb_top_x.sv``) that samples every control output for 80 µs after reset and fails on any X or Z, and then checks PLAYBACK_FIRST_FRAME, PLAYBACK_FRAME_COUNT and PLAYBACK_REQUEST for unknown bits
    * - ``configure``
      - status byte, CONTROL and RESET_HOLD read back, CLOCK_STATUS, an ARP request answered
    * - ``record_playback``
@@ -95,102 +95,149 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
      - stops RXC for 5 µs during an eth_rx register read, six times at different points, and checks that the port answers afterwards
    * - ``power_fail``
      - pulls ``power_fail_n`` low while a cache program runs on die 0, and expects ``power_fail_done`` with every WP_N low within 10 ms and a journal page on dies 0 and 13 with the recording closed by power fail
+   * - ``power_fail_erase``
+     - moves the journal to the last page of its pair, closes a recording so that the journal switches to the spare pair, then writes the journal at maximum die timings, which erases the full pair on dies 0 and 13. ``power_fail_n`` falls 50 µs into that erase (``+pf_erase_delay_us``). The run expects ``power_fail_done`` with every WP_N low before the sequencer's 9.5 ms deadline, and the journal page at the position read at the start of the erase, as the newest page on both dies
+   * - ``read_late``
+     - runs every die at tREA 20 ns with 9.5 ns of output, board and input delay (RE_N falling to data at the capture 29.5 ns, the late end of the ONFI read timing budget). It checks that every channel has trained both dies away from the default sample point, with no failed training, then records and plays back, and does the same again after a flash reset
+   * - ``flash_timing_reset``
+     - reads the seven flash bus timing registers at their reset values, writes TRAIN_MIN and POLL_INTERVAL, holds the flash domain in reset through RESET_HOLD and reads all seven at their reset values again
+   * - ``bulk_erase_playing``
+     - records 40 frame times and plays them back, writes COMMAND 2 while the playback is busy, and expects the command to fail at once with no die erased and every frame played back
+   * - ``rate_typical``, ``rate_maximum``, ``rate_random``
+     - with unscaled die timings at typical, maximum or randomly drawn tPROG, records 0.28 times the frame count plus 48 frames, then plays that recording back with ``LINK_RATE`` at 31,347 (40 MB/s of frames) while a second recording of the full frame count runs, reading the pool counters every stripe round. The run fails on lost stream data (a dropped frame, a framer gap or a frame with the gap flag), on LOWEST_FREE_BUFFERS below 78, or on a playback rate from the end of the first stripe round more than 1 % below 40 MB/s (typical) or 38 MB/s (maximum and random). Rate set only
+   * - ``rate_pause``, ``rate_journal``
+     - the run of ``rate_maximum`` with a PAUSE of 65,535 quanta, or a journal write (COMMAND 4), in the second stripe round, judged on lost data and the buffer margin only. Rate set only
+   * - ``rate_power_fail``
+     - the ``power_fail`` check at maximum die timings after 600 frames, with the input falling as die 0 starts a program. Rate set only
+   * - ``rate_short``
+     - the run of ``rate_typical`` with 768 frames, in the CI set
+   * - ``rate_reset_flash``
+     - records 1,024 frames at maximum tPROG and holds the flash domain alone in reset for 2 µs in the second stripe round. The run reports the lowest free-buffer count before and after the reset, and fails on a dropped frame or a framer gap. The units that the reset aborts are missing from flash and are allowed. Rate set only
 
-The recorder is verified at the top level by a self-checking testbench that runs ``robin_top`` in Verilator with a behavioural model on every port. The testbench records what the recorder sends and writes to the dies, and the reference model in ``model/`` decides whether each byte is right.
+Running the tests
+-----------------
 
-Top-level testbench
--------------------
+``tests/top/run.sh`` builds the testbench once into ``build/top/obj``, runs the scenarios in parallel into ``build/top/run/NAME/`` and prints each result as it ends. ``TOP_JOBS`` sets how many run at once (14 by default), and the longest start first. You can name scenarios on the command line, ``TOP_SET=full`` adds ``format``, and ``TOP_SET=rate`` runs only the rate set with ``TOP_RATE_FRAMES`` frames (2,048 by default, eight stripe rounds). Give the rate set its own build folder, for example ``TOP_BUILD=build/top-rate TOP_SET=rate tests/top/run.sh``. ``TOP_REUSE_BUILD=1`` skips the build when the binary is there. A scenario passes when the testbench prints its pass line and the checker passes.
 
-``tests/top/tb_top.sv`` places these models around ``robin_top``.
+``tests/top/expected_misses.txt`` lists scenarios that fail because of a known design fault, one a line with its reason. A listed scenario that fails is reported as an expected miss, and a listed scenario that passes fails the run, so you must remove it from the list. The runner ends with ``N passed, N failed``, in which expected misses count in neither, and exits non-zero on any failure.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make test`` runs ``tests/run_ci.sh``, which ``.ci/run`` calls after it has installed the tools. The script starts every stage at once, each with its own log in ``build/ci/``: synthesis followed by packing, the top-level testbench, the unit suites, the planted faults, the pin plan check, lint, the unit chain check and the model tests. The cores come from ``CI_JOBS`` (all by default): up to three go to the unit suites, and the top-level testbench takes the rest less one. Each line a stage prints carries its name, and the run closes with one verdict line per stage and ``N passed, N failed``. It exits non-zero when any stage fails, and packing counts as failed when synthesis fails. You can name stages to run only those, for example ``tests/run_ci.sh lint units``.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` (``tests/coverage/run.sh``) measures the line coverage of the RTL by the CI set with Verilator's ``--coverage-line``. It runs the top-level scenarios through ``tests/top/coverage.sh`` and every unit suite except ``boot`` in a copy of the checkout, counts only scenarios and suites that passed, merges the data and reports every file of ``rtl/`` for the top level, the unit suites and both together. A line counts when it holds a coverage point and is covered when any of its points was hit. The run fails when the combined figure is below 90 %, when an RTL file with procedural code has no data, when a suite or the top-level run fails, or when an exclusion in ``tests/coverage/exclusions.txt`` matches no line. Every excluded line is printed with its reason. ``COVERAGE_JOBS`` sets the parallel jobs (2 by default).
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist`` (``tests/netlist/run.sh``) writes a Verilog netlist from the JSON of ``flow/synth.sh`` and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) take the ECP5 models of the installed yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers take ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, with ``tests/netlist/expected_misses.txt`` as for the top-level runner. It is part of ``make release`` and not of CI, because the netlist simulates too slowly. ``NETLIST_REUSE_BUILD=1`` reruns on an existing build, and ``NETLIST_PLANT`` set to a regular expression inverts the first LUT that drives a matching net, to show that the test catches a bad netlist.
+
+The yosys model of DP16KD has no behaviour, so the test uses ``sim/prims/DP16KD.v`` and refuses any yosys model without an ``always`` or ``assign``. ``tests/netlist/prepare.py`` refuses a netlist that needs a DP16KD feature that this model lacks, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array first. The model returns the old word when one port reads the word that the other writes at the same edge, as the RTL expects, while the device leaves that collision undefined, so the smoke test cannot show it.
+
+The results of each set are recorded in robin-ssr, section Status, and in the run records under ``runs/``.
+
+NAND die model
+--------------
+
+``tests/models/nand_die.sv`` models one die of the part assumed in Recorder specification, section NAND die. It stores only the programmed pages, so a fresh die reads FFh except on its factory bad-block markers. You instantiate two dies per channel, share every pin except ``ce_n`` and tie their ``rb_n`` outputs together on a pulled-up net.
+
+Ports
+~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Model
-     - File
-     - Ports
-   * - NAND die, two per channel
-     - ``tests/models/nand_die.sv``
-     - ``nand_*`` of one channel, die ``c + 8e`` on ``nand_ce_n[2c + e]``
-   * - LVDS source
-     - ``tests/models/lvds_source.sv``
-     - ``lvds_clk``, ``lvds_data``
-   * - RGMII peer
-     - ``tests/models/rgmii_peer.sv``
-     - ``rgmii_*``
-   * - QSPI host
-     - ``tests/models/qspi_host.sv``
-     - ``qspi_sck``, ``qspi_cs_n``, ``qspi_io``
-   * - Power-fail driver
-     - ``tests/models/power_fail_driver.sv``
-     - ``power_fail_n``, ``power_fail_done``, ``nand_wp_n``
-   * - PLL
-     - ``sim/prims/EHXPLLL.v``
-     - inside ``robin_top``
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``dq``
+     - inout
+     - 8
+     - data bus, driven only while ``ce_n`` is low and a read cycle has selected an output
+   * - ``cle``, ``ale``
+     - in
+     - 1
+     - command and address latch enables
+   * - ``ce_n``
+     - in
+     - 1
+     - chip enable, active low
+   * - ``we_n``, ``re_n``
+     - in
+     - 1
+     - write and read strobes
+   * - ``wp_n``
+     - in
+     - 1
+     - write protect, active low
+   * - ``rb_n``
+     - out
+     - 1
+     - ready/busy, open drain (drives 0 or z)
 
-The 50 MHz oscillator lives in the testbench, and the PLL model measures every reference period, so the core, flash and eth_tx clocks follow the oscillator's drift. The bit and word clocks come from the LVDS source and RXC from the RGMII peer, each with its own offset and drift. By default the oscillator is 20 ppm fast, the LVDS source 30 ppm fast and RXC 20 ppm slow. The dies run at typical times with every array time scaled by 0.01. Channel 3 has the earliest read data (tREA 16 ns, 0.2 ns board delay) and channel 6 the latest (tREA 20 ns, 1.5 ns).
+Parameters
+~~~~~~~~~~
 
-The models behave as follows:
-
-- The LVDS source sends training blocks and then data blocks of the test stream of Reference model, section Test stream. You can skew each lane by whole bits (``skew_bits``), set a frequency offset and a drift in ppm per millisecond, and stop the clock with ``pause_clock``, after which the source trains again. It sends 4 training blocks after each start instead of the link's 1 ms, to keep runs short.
-- The RGMII peer checks every frame the recorder sends (preamble, FCS, gap, addresses, IPv4 header and checksum, identification, TTL, DF, UDP ports, length, zero checksum and ARP replies) and writes every UDP payload to ``datagrams.txt``. It sends ARP requests, PAUSE frames and control datagrams, and ``stop_rxc`` stops RXC.
-- The QSPI host runs at 10 MHz in SPI mode 0 with ``write``, ``read`` and ``status`` tasks, and serializes calls from concurrent processes.
-- The power-fail driver pulls ``power_fail_n`` low, waits up to 10 ms for ``power_fail_done`` and records the time taken and whether every ``nand_wp_n`` was low at that moment.
-
-At the end of a scenario the testbench writes ``facts.txt`` (recordings, requests, counters, injected faults), ``datagrams.txt``, ``source.txt`` and a dump of every die. ``tests/top/check_run.py`` then checks the run against the reference model:
-
-- Every programmed page pair is decoded, re-encoded and laid out again, and must equal the stored images byte for byte (parity, marker swap and FFh tail). Its place must match the stripe map with the scenario's bad pairs and grown defects, and pairs 0 to 3 may hold only journal pages on dies 0 and 13.
-- The datagrams are paired into frames, and each frame's unit and index must match its sequence number. A request must deliver each of its frames once, and no frame may lead the earliest missing one by more than 255 frames.
-- For each recording the model's framer is run on the test stream from the recording's first word, and every frame found on flash or in playback must equal the model's frame. Consecutive time stamps must be 134.5 ticks per frame apart within 10 %. A break in the stream positions is an error, and the framer restarts with a gap there so that later frames are still compared.
-- After a power fail the recording ends at the last unit that the journal names, and a unit programmed past it is not compared.
-
-Scenarios
-~~~~~~~~~
-
-You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`` and the recording length in frame times with ``+frames=N``. Every scenario first resets the board, checks the ID register and the PLL lock, and writes the Ethernet addresses, ports and time base.
+``TIME_SCALE`` multiplies every array time (tR, tPROG, tBERS, reset and plane busy times), so a short test keeps their ratios. Interface times are not scaled.
 
 .. list-table::
    :header-rows: 1
 
-   * - Scenario
-     - What it does
-   * - ``die_model``
-     - the die model self-test
-   * - ``pll_model``
-     - the PLL model against its divider settings at 0 and ±100 ppm
-   * - ``icarus_reset``
-     - a four-state run in Icarus (``tests/top/tb_top_x.sv``) that samples every control output for 80 µs after reset and fails on any X or Z
-   * - ``configure``
-     - status byte, CONTROL and RESET_HOLD read back, CLOCK_STATUS, an ARP request answered
-   * - ``record_playback``
-     - records 260 frame times (17 units, so dies 0 and 1 take two units each) and plays the recording back
-   * - ``format``
-     - marks two factory bad blocks, formats, then records and plays back (full set only, because of its 32,768 marker checks)
-   * - ``pause``
-     - plays back while the peer sends four PAUSE frames and ARP requests, then a zero pause
-   * - ``bit_errors``
-     - plays back with 12 and 24 bit errors in every codeword of two dies and 30 on a third, whose frames must all be flagged uncorrectable
-   * - ``program_fail``
-     - fails the program of die 2, pair 4, page 1 during a 17-unit recording, then plays back every unit before and after the gap
-   * - ``erase_fail``
-     - a bulk erase with tBERS cut a hundredfold in which the erase of die 2, pair 4 fails, then a recording that must skip that pair and play back whole
-   * - ``interrupts``
-     - INTERRUPT_STATUS, INTERRUPT_ENABLE, ``host_irq_n`` and status bit 3 after a command end and a recording close, each masked and cleared
-   * - ``clock_dropout``
-     - stops the forwarded clock for 1 µs and later for 3 µs while recording, expects three recordings and plays each back
-   * - ``drift``
-     - oscillator, LVDS and RXC start at ±100 ppm and drift by up to 60 ppm per millisecond
-   * - ``second_recording``
-     - records 32 frame times and then 260 more as a second recording, and plays both back
-   * - ``record_while_playing``
-     - plays back a 32-frame recording while a 300-frame recording runs, then plays the second one back
-   * - ``reset_word``, ``reset_core``, ``reset_flash``, ``reset_eth_rx``, ``reset_eth_tx``
-     - once the first recording is on flash, holds one domain in reset through RESET_HOLD during a playback and a recording, eight times, and reads a register of that domain 0 to 280 ns after each release. Valid read data must be right, and a write during an eth_tx reset must be reported dropped and never execute. The first recording must then play back complete. For the core reset the journal is written before (COMMAND 4) and loaded after (COMMAND 3). The peer accepts at most one frame with a bad FCS for each eth_tx or core reset.
-   * - ``rxc_stop``
-     - stops RXC for 5 µs during an eth_rx register read, six times at different points, and checks that the port answers afterwards
-   * - ``power_fail``
-     - pulls ``power_fail_n`` low while a cache program runs on die 0, and expects ``power_fail_done`` with every WP_N low within 10 ms and a journal page on dies 0 and 13 with the recording closed by power fail
-A byte read out is valid on ``dq`` from tREA after RE_N falls until tRHOH after RE_N rises or tRLOH (5 ns) after the next fall, whichever is later, each plus ``T_BOARD_NS``. Outside that window the model drives the inverted byte in Verilator and X in a four-state simulator, so a capture outside the window reads wrong data. To test the read capture at the ends of its budget, you set ``T_REA_NS``, ``T_RHOH_NS`` and ``T_BOARD_NS`` per die, or ``+die_trea_ns`` and ``+die_board_ns`` for every die of a run. A byte whose total delay is longer than tRC (25 ns) still appears after the next fall of RE_N.
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``DIE``
+     - 0
+     - die number, used in messages
+   * - ``TIME_SCALE``
+     - 1.0
+     - factor on every array time
+   * - ``TIMING_CORNER``
+     - 0
+     - array times: 0 typical, 1 maximum, 2 uniformly random between them
+   * - ``T_READ_NS``
+     - 75,000
+     - tR (maximum, also used as typical)
+   * - ``T_PROG_NS``, ``T_PROG_MAX_NS``
+     - 1,300,000, 2,600,000
+     - tPROG typical and maximum
+   * - ``T_ERASE_NS``, ``T_ERASE_MAX_NS``
+     - 3,800,000, 10,000,000
+     - tBERS typical and maximum
+   * - ``T_DBSY_NS``
+     - 500
+     - busy time after 11h and D1h
+   * - ``T_CBSY_NS``
+     - 3,000
+     - busy time after 15h
+   * - ``T_RESET_NS``, ``T_RESET_PROGRAM_NS``, ``T_RESET_ERASE_NS``
+     - 5,000, 10,000, 500,000
+     - busy time after FFh when idle or reading, programming, erasing
+   * - ``T_WB_NS``
+     - 100
+     - shortest time from a confirm to a status command
+   * - ``T_REA_NS``
+     - 20
+     - RE_N falling to data valid (tREA)
+   * - ``T_RHOH_NS``
+     - 15
+     - RE_N rising to data invalid (tRHOH)
+   * - ``T_BOARD_NS``
+     - 0
+     - round-trip board delay
+   * - ``BAD_BLOCK_COUNT``, ``BAD_BLOCKS``
+     - 0, 0
+     - up to 16 factory bad blocks, entry ``i`` in bits ``[16i+15:16i]``
+   * - ``CHECK_TIMING``
+     - 1
+     - check the timing-mode 4 minimums
+
+A byte read out is valid on ``dq`` from tREA after RE_N falls until tRHOH after RE_N rises or tRLOH (5 ns) after the next fall, whichever is later, each plus ``T_BOARD_NS``. Outside that window the model drives the inverted byte in Verilator and X in a four-state simulator, so a controller that samples outside the window reads wrong data. To test the read capture at the ends of its budget, you set ``T_REA_NS``, ``T_RHOH_NS`` and ``T_BOARD_NS`` per die, or ``+die_trea_ns`` and ``+die_board_ns`` for every die of a run. A byte whose total delay is longer than tRC (25 ns) still appears after the next fall of RE_N.
 
 Organization and addressing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

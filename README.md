@@ -63,10 +63,10 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 
 | Item | Evidence |
 |---|---|
-| Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, 66 passed |
+| Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, 70 passed at f1671ca |
 | Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model`, every model finishes without error and twelve planted faults are caught (`runs/2026-12-21-murphi-flush.md`) |
-| Every unit with its own self-checking suite | `tests/run_units.sh`, 798 passed, 0 failed, one listed miss (`flash_reset_chain_busy`, DR-40) |
-| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure in a bulk erase, interrupts, a four-state run and a short full-rate run | `tests/top/run.sh`, 22 of 22 scenarios pass, `rate_short` among them, no expected miss |
+| Every unit with its own self-checking suite | `tests/run_units.sh`, 809 passed, 0 failed, one listed miss (`flash_reset_chain_busy`, DR-40), at f1671ca |
+| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure in a bulk erase, interrupts, a four-state run and a short full-rate run | `tests/top/run.sh`, 24 of 24 scenarios pass at f1671ca, `rate_short` among them, no expected miss |
 | No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 138 codeword buffers free against the derived margin of 78 | `make rate` at 82fd516, `runs/2026-12-21-rate-final.md` |
 | Playback of 40 MB/s while recording at typical tPROG | 39.69 MB/s from the end of the first stripe round (`rate_typical`) and 39.63 MB/s (`rate_short`), the link's request within the checker's 1 % (`runs/2026-12-21-rate-final.md`) |
 | Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail`, done 6.14 ms after the input fell, journal closing the recording (`runs/2026-12-21-power-fail-maximum.md`, and again at 82fd516) |
@@ -88,9 +88,10 @@ The first release is not closed, so no release is tagged. The recorder keeps its
 | Buffer bound with a journal page | not covered by the 370-buffer bound; 150 buffers free at the lowest in `rate_journal` | a journal copy delays the units on its die and channel (DR-41) |
 | LUT equivalents | 46,931 LUT4 and 4,463 CCU2C at 82fd516, about 55,900 LUT equivalents against about 44,500, 162 DP16KD | `make resources` gives the units' figures; not rerun on 82fd516 (last `runs/2026-12-20-resources.md`) |
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss | DR-40; the channel does not report the status it reads before its FFh |
-| Index journal | a pair that fills within one recording is switched to unerased | DR-43, listed, not fixed |
+| Index journal | a recording that opens while the spare journal pair is erased waits behind the ERASE on dies 0 and 13 for up to tBERS | DR-43; a pair that fills within one recording no longer switches to an unerased pair, and journal writes other than the power-fail journal are refused at its last page while a recording is open, so a close journal refused there reaches flash only with a later page |
 | Flash-only reset at maximum tPROG | `rate_reset_flash`: 367 of 448 buffers in use at the peak, no frame dropped, five units lost; the journal case not run | DR-44, the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` |
-| Review-table cases still planned | DR-6, DR-22 to DR-25 and DR-30 each name a test or run marked planned | not built; DR-6 asks for a boot on a device, which this project has no access to |
+| Recording index out of context | 112.8 MHz on seed 1 against the 120 MHz of `tests/unit/index/ooc.sh`, 114.1 MHz before the DR-25, DR-30 and DR-43 fixes | the journal word build sets it; the whole design was not placed and routed after these fixes (`runs/2026-12-21-index-review-rows.md`) |
+| Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide was not available |
 | CI wall time | 1,224 s on a loaded machine, above the twenty-minute aim by 24 s | synthesis sets the floor; the same kind of run took 892 s at a lower load on 2026-12-20 |
 | AES-256-XTS engine (second release) | not started | |
