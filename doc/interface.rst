@@ -1,12 +1,12 @@
 Interface
 =========
 
-This document specifies what you see at the recorder's pins and registers, fully enough to verify the recorder from outside. The sensor stream enters on the LVDS lanes, the recorded data goes to sixteen NAND dies on eight ONFI channels, the ground station receives datagrams on the RGMII port, and the management processor controls everything through the QSPI host port. The data formats on the link, the flash and the Ethernet port are defined in Data formats, and the timing of each interface in the budgets listed in the Recorder specification, section External interface timing.
+This document specifies what you see at the recorder's pins and registers, fully enough to verify the recorder from outside. The data formats are defined in Data formats, and the timing of each interface in the budgets listed in Recorder specification, section External interface timing.
 
 Ports
 -----
 
-Every port has its pin and I/O standard in the generated pin plan (Recorder specification, section Pins and banks). An LVDS port names the positive pin of its pair.
+Every port has its pin and I/O standard in the generated pin plan, and its bank is given in Recorder specification, section Pins and banks. An LVDS port names the positive pin of its pair.
 
 .. list-table::
    :header-rows: 1
@@ -14,143 +14,118 @@ Every port has its pin and I/O standard in the generated pin plan (Recorder spec
    * - Port
      - Dir
      - Width
-     - Bank
      - I/O standard
      - Function
    * - ``clk_50m``
      - in
      - 1
-     - 0
      - LVCMOS33
      - 50 MHz oscillator, mgmt clock and reference of both PLLs
    * - ``board_reset_n``
      - in
      - 1
-     - 0
      - LVCMOS33, pull-up
      - resets the whole recorder while low
    * - ``qspi_sck``
      - in
      - 1
-     - 0
      - LVCMOS33
      - host port clock, 10 MHz at most
    * - ``qspi_cs_n``
      - in
      - 1
-     - 0
      - LVCMOS33, pull-up
      - host port select, active low
    * - ``qspi_io``
      - inout
      - 4
-     - 0
      - LVCMOS33, pull-up
      - host port data, ``qspi_io[3]`` the most significant bit of each nibble
    * - ``host_irq_n``
      - out
      - 1
-     - 0
      - LVCMOS33, 8 mA
      - low while an enabled interrupt is pending
    * - ``power_fail_n``
      - in
      - 1
-     - 0
      - LVCMOS33, pull-up
      - power-fail warning from the hold-up supply, active low
    * - ``power_fail_done``
      - out
      - 1
-     - 0
      - LVCMOS33, 8 mA
      - high once the journal is written and every WP_N is low
    * - ``led``
      - out
      - 4
-     - 0
      - LVCMOS33, 8 mA
      - on while set: bit 0 recording, bit 1 link locked, bit 2 media full, bit 3 power fail active
    * - ``lvds_clk``
      - in
      - 1 pair
-     - 6
      - LVDS, 100 Ω
      - forwarded clock, 150 MHz
    * - ``lvds_data``
      - in
      - 4 pairs
-     - 6
      - LVDS, 100 Ω
      - lanes 0 to 3, 300 Mb/s each
    * - ``rgmii_rxc``
      - in
      - 1
-     - 6
      - LVCMOS25
      - receive clock from the PHY, 125 MHz, on a PCLK pin
    * - ``rgmii_rx_ctl``, ``rgmii_rxd``
      - in
      - 1, 4
-     - 6
      - LVCMOS25
      - receive control and data, centred on RXC by the PHY
    * - ``rgmii_txc``
      - out
      - 1
-     - 6
      - LVCMOS25, fast slew
      - transmit clock, 125 MHz, edge-aligned with the data
    * - ``rgmii_tx_ctl``, ``rgmii_txd``
      - out
      - 1, 4
-     - 6
      - LVCMOS25, fast slew
      - transmit control and data
    * - ``phy_mdc``
      - out
      - 1
-     - 6
      - LVCMOS25
      - MDIO clock, 1.95 MHz
    * - ``phy_mdio``
      - inout
      - 1
-     - 6
      - LVCMOS25, pull-up
      - MDIO data
    * - ``phy_reset_n``
      - out
      - 1
-     - 6
      - LVCMOS25
      - PHY reset, low while PHY_CONTROL bit 0 is set
    * - ``nand_dq``
      - inout
      - 64
-     - 1, 2, 3, 7
      - LVCMOS18, fast slew
      - channel ``c`` on bits ``8c + 7`` to ``8c``
    * - ``nand_cle``, ``nand_ale``, ``nand_we_n``, ``nand_re_n``, ``nand_wp_n``
      - out
      - 8 each
-     - 1, 2, 3, 7
      - LVCMOS18, fast slew
      - bit ``c`` for channel ``c``
    * - ``nand_ce_n``
      - out
      - 16
-     - 1, 2, 3, 7
      - LVCMOS18, fast slew
      - bit ``2c + e`` for chip enable ``e`` of channel ``c``, die ``8e + c``
    * - ``nand_rb_n``
      - in
      - 8
-     - 1, 2, 3, 7
      - LVCMOS18, pull-up
      - bit ``c`` for channel ``c``, wired-OR of its two dies
-
-Channels 0 and 1 are in bank 1, 2 and 3 in bank 2, 4 and 5 in bank 3, and 6 and 7 in bank 7.
 
 Host protocol
 -------------
@@ -197,7 +172,7 @@ A write is issued when its last data nibble is taken, so a frame that ends early
      - ``Ah``
      - ``Ah``
 
-QSPI has no wait state, so the port never holds you off. An access that cannot complete is dropped, and a dropped write is never executed later. The port drops an access when its target domain or the core is in reset, when the previous access is still in flight, when a reset clears a bridge that holds it, and when its unit does not answer in time (64 cycles of the unit's clock, 1,023 core cycles for a bridge, 250 mgmt cycles for the whole access). Invalid read data is returned as zero. The causes and where each is detected are listed in Host port and register bus, section Dropped accesses.
+QSPI has no wait state, so an access that cannot complete is dropped, a dropped write is never executed later, and invalid read data is returned as zero. The causes and their timeouts are listed in Host port and register bus, section Dropped accesses.
 
 Register map
 ------------
@@ -449,8 +424,6 @@ Striper
 Tag engine
 ~~~~~~~~~~
 
-The bit fields follow Tag engine, section Registers.
-
 .. list-table::
    :header-rows: 1
 
@@ -488,7 +461,7 @@ The bit fields follow Tag engine, section Registers.
      - READ_LIMIT
      - RW
      - 4 (core)
-     - bits 4:0, the number of dies that may have a READ on the bus at once. A READ for another die is deferred until one of them ends its read, and the deferral does not end that die's cache chain. A write applies to READs not yet issued. With 0 no READ is issued.
+     - bits 4:0, the number of dies that may have a READ on the bus at once. A READ for another die is deferred without ending that die's cache chain. A write applies to READs not yet issued, and with 0 no READ is issued.
    * - ``0318h``
      - TRAIN_FAILED
      - RW
@@ -528,7 +501,7 @@ The bit fields follow Tag engine, section Registers.
      - ASSUMED_TPROG_TYPICAL
      - RW
      - 1300 (core)
-     - bits 15:0, the die's typical program time in µs. A FLUSH for a waiting READ is issued this long after the die's last program OP_DONE, and ``preempt`` ends it without a result if the die's unit becomes due first. Set it to ASSUMED_TPROG to issue such a FLUSH only when the longest program time fits.
+     - bits 15:0, the die's typical program time in µs, after which a FLUSH for a waiting READ may be issued. Set it to ASSUMED_TPROG to issue such a FLUSH only when the longest program time fits.
    * - ``0340h`` to ``037Ch``
      - DIE_STATE
      - RO
@@ -562,25 +535,25 @@ Recording index
      - 0 (core)
      - table entry (0 to 63) shown at ``0410h`` to ``041Ch``
    * - ``0410h``
-     - ENTRY_NUMBER_FLAGS
+     - RECORDING_ENTRY
      - RO
      - (core)
-     - bits 31:16 number, bits 15:0 flags (bit 0 closed, bit 1 by power fail, bit 2 by clock loss)
+     - word 0, bits 31:16 number, bits 15:0 flags (bit 0 closed, bit 1 by power fail, bit 2 by clock loss)
    * - ``0414h``
-     - ENTRY_FIRST_UNIT
+     - RECORDING_ENTRY
      - RO
      - (core)
-     - first unit
+     - word 1, first unit
    * - ``0418h``
-     - ENTRY_LAST_UNIT
+     - RECORDING_ENTRY
      - RO
      - (core)
-     - last unit, the last allocated unit while the recording is open
+     - word 2, last unit, the last allocated unit while the recording is open
    * - ``041Ch``
-     - ENTRY_FRAMES
+     - RECORDING_ENTRY
      - RO
      - (core)
-     - frame count, 0 while the recording is open
+     - word 3, frame count, 0 while the recording is open
    * - ``0420h``
      - COUNTS
      - RO
@@ -600,7 +573,7 @@ Recording index
      - INDEX_FLAGS
      - RO
      - 0 (core)
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held. Bit 7 is set once a format, bulk erase or load has completed since the reset, and a load that reads both journal copies erased also sets it. While bit 7 is clear, a recording is refused and COMMAND 4 fails. Bit 8 is set when a journal write was refused because the last page of the active journal pair is kept for the power-fail journal (Recording index, section Journal), and it is cleared by the next journal page written.
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused and COMMAND 4 fails. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written.
    * - ``0430h``
      - BAD_PAIRS
      - RO
@@ -691,7 +664,7 @@ A start clears the request counters. A start by control datagram loads PLAYBACK_
 AES keys
 ~~~~~~~~
 
-The block at ``0600h`` to ``06FFh`` is reserved for the AES-256-XTS keys of the second release. It is write-only and never returns key material. In the first release no unit answers it, so every access is dropped after the 64-cycle unit timeout and a read returns status bit 0 clear. In the second release a key write is taken and a read returns zero.
+The block at ``0600h`` to ``06FFh`` is reserved for the AES-256-XTS keys of the second release, which are write-only and read as zero. In the first release no unit answers it, so every access is dropped after the 64-cycle unit timeout.
 
 ONFI channels
 ~~~~~~~~~~~~~
@@ -715,7 +688,7 @@ Channel ``c`` sits at ``1000h + 100h × c``. Every register resets with the flas
      - TRAINING_DIE0
      - RW
      - tap 0, phase 4
-     - bits 6:0 tap, bits 10:8 phase, bit 16 trained, bit 17 failed. A write sets the tap and phase at once and marks the die trained.
+     - tap, phase and training flags of die 0. A write sets the tap and phase at once and marks the die trained.
    * - ``08h``
      - TRAINING_DIE1
      - RW
@@ -725,7 +698,7 @@ Channel ``c`` sits at ``1000h + 100h × c``. Every register resets with the flas
      - TRAINING_WINDOW
      - RO
      - 0
-     - bits 10:0 width of the passing window in taps over all phases, bits 23:16 phases with at least one passing tap, from the last training
+     - passing window of the last training
    * - ``10h``
      - PROGRAM_CODEWORDS
      - RO
@@ -947,26 +920,32 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Outcome
    * - Operations of two owners on one die
      - The engine keeps one order per die. Programs go in page order, a read of a unit waits for the program of that unit, and an erase waits for every read of its block that was submitted before it. Apart from these rules the order between owners is free. Operations on different dies complete in any order.
+   * - Submissions of two owners in one cycle
+     - One is accepted and the other is taken by a later job, so the order of acceptance is the order between them.
+   * - A submission to a busy tag
+     - The submission is rejected and counted in REJECTED, and the busy operation goes on.
    * - A read of a unit whose program is in flight
-     - The read waits until the program has completed, which on a cache-programmed die includes the FLUSH that the engine issues before any read. It then returns the programmed data. If the program failed, the read returns what the die holds, with the uncorrectable flag on each codeword that does not decode, and the unit enters the gap list when the striper reports the failure.
+     - The read waits until the program has completed, including the FLUSH that the engine issues before any read, and returns the programmed data. If the program failed, the read returns what the die holds, with the uncorrectable flag on each codeword that does not decode, and the unit enters the gap list.
    * - An owner's retire and an engine completion on one completion-bitmap word in one cycle
      - Both take effect. The retire clears its bit and the completion sets its own, and neither overwrites the other. A retire and a completion of the same tag never meet, because a tag is retired only after its completion has been accepted.
+   * - An owner's retire in the cycle of a flash reset or during the engine's reset sweep
+     - The retire takes effect, and the retired tag gets no ABORTED completion.
    * - A host access to a domain in reset
      - The access is dropped, status bit 2 is set in the status byte that follows, and a dropped write never executes later. In the first cycles after the reset ends, the access is either dropped with bit 2 set or executed exactly once, and which of the two happens is free.
    * - A status event and the start of a new operation on the same die
      - Every descriptor carries the die's epoch, which moves on with each new operation. An event whose epoch or tag does not match the die's active operation is dropped and counted in STALE_EVENTS, so a poll issued before an operation started can never complete it. FAILC at the RDY of a cache program is charged to the previous program's tag.
    * - A register write during recording
-     - CONTROL bit 0 falling closes the recording after padding the open unit. TIME_LOAD_LOW loads the time base at once, so the next frame's time stamp can jump. MONITOR_DIVIDER takes effect at the next frame, LINK_RATE in the next core cycle. COMMAND 1 to 3 finish at once with the failed bit set while a recording is open, and COMMAND 4 writes the journal in a lent slot. COMMAND 4 also fails at once when the last page of the active journal pair is kept for the power-fail journal, and INDEX_FLAGS bit 8 is then set. The flash bus timing registers and a channel's TRAINING registers act on the next wait or read they govern, so you should write them only while the flash is idle. The Ethernet addresses are used from the next datagram, and the receive side picks them up within a few cycles.
+     - CONTROL bit 0 falling closes the recording after padding the open unit. TIME_LOAD_LOW loads the time base at once, so the next frame's time stamp can jump. MONITOR_DIVIDER takes effect at the next frame, LINK_RATE in the next core cycle. COMMAND 4 writes the journal in lent slots, and COMMAND 1 to 3 are refused as the COMMAND register states. The flash bus timing registers and a channel's TRAINING registers act on the next wait or read they govern, so you should write them only while the flash is idle. The Ethernet addresses are used from the next datagram, and the receive side picks them up within a few cycles.
    * - A register write during playback
      - PLAYBACK_RECORDING, PLAYBACK_FIRST_FRAME and PLAYBACK_FRAME_COUNT are read only at a start, so a write takes effect at the next start. PLAYBACK_REQUEST is read for every datagram, so a write changes the request number of the datagrams that follow. A start while playback is busy is ignored, by register and by control datagram alike.
    * - An erase of a block pair that holds unread data
-     - Reads of the pair submitted before the erase complete first and return the old data. Reads submitted after it return erased codewords, which playback sends as FFh frames with the erased flag. COMMAND 2 therefore finishes at once with the failed bit set while a recording is open or CONTROL bit 2 (playback enable) is set, so you clear bit 2 before a bulk erase. A playback that is still draining its reads when bit 2 falls is not harmed, because its reads were submitted before the erase. While a format, bulk erase or load runs, the index answers every recording lookup as not found, so a playback started during it ends at once with PLAYBACK_STATUS bit 1 set.
+     - Reads of the pair submitted before the erase complete first and return the old data. Reads submitted after it return erased codewords, which playback sends as FFh frames with the erased flag. For this reason COMMAND 2 is refused while CONTROL bit 2 is set, so you clear bit 2 before a bulk erase. A playback still draining its reads when bit 2 falls is not harmed, because its reads were submitted before the erase. While a format, bulk erase or load runs, every recording lookup answers not found, so a playback started during it ends at once with PLAYBACK_STATUS bit 1 set.
    * - Two channels reading the slot pool, or a channel reading while the core writes
      - Each channel reads only in its own turn, one flash cycle in eight, so channel reads never meet. A channel reads only codewords that the fill count shows as written, and a codeword's buffer is reused only after a channel has read its last word or the slot has been released.
    * - The index and the striper both needing the slot pool's write port
-     - The index builds a journal page in slots that the striper lends it. The striper grants a free slot between two of its own units, never the one it is filling, and its own words have priority on the write port. The index writes in the cycles that the striper leaves idle, which at 152 MB/s of frames on a 357 MB/s path (the pool takes 128 words in 129 core cycles) is more than half of them. Both wait while the pool's ``wr_ready`` is low. A journal page takes two lent slots, one for each copy, and up to 128 of the 448 codeword buffers. Each slot returns to the pool when the engine frees it after its page transfer. Each lent slot counts against LATE_LIMIT, and the striper lends a slot only while the tag engine's ``lend_ready`` shows room in that budget. The index sets the fill counts of lent slots through a separate pool port, so its counts and the striper's can fall in the same cycle and both take effect.
+     - The index builds a journal page in two slots that the striper lends it, one for each copy, which take up to 128 of the 448 codeword buffers. The striper grants a free slot between two of its own units, never the one it is filling, and its own words have priority on the write port. The index writes in the cycles that the striper leaves idle, more than half of them at the full stream rate, and both wait while the pool's ``wr_ready`` is low. Each lent slot counts against LATE_LIMIT and is lent only while the tag engine's ``lend_ready`` is high, and it returns to the pool when the engine frees it after its page transfer. The index sets the fill counts of lent slots through a separate pool port, so its counts and the striper's can change in the same cycle and both take effect.
    * - A playback read and a program due on one die
-     - The program wins within READ_SLACK. A striper unit that becomes due while its die reads, with room in the late budget, waits up to READ_SLACK after its acceptance; otherwise, and for an index or host program, ``preempt`` rises at once. The channel stops the read at the next codeword boundary with READ_PREEMPTED and the first codeword not delivered, the engine runs the program, and the rest of the read is reissued from that codeword in a later window of the die. A read that is waiting for read buffer space ends at once, even before its first codeword, and its captured codewords leave later while the die programs. A FLUSH that the engine issued for the read, at the typical program time, is treated the same way when the die's array program is predicted to end and the read to start within READ_SLACK, and is ended at once otherwise. ``preempt`` ends it with ABORTED and leaves the die's program result pending. Playback accepts the codewords of a frame in any order.
+     - The program wins within READ_SLACK of its acceptance, by the rules of Recorder specification, sections Read admission and Read preemption. The channel stops the read at the next codeword boundary, or at once while the read waits for read buffer space, and the rest of the read is reissued from the first codeword not delivered in a later window of the die. A FLUSH issued for the read is stopped by the same rules with ABORTED, and the die's program result stays pending. Playback accepts the codewords of a frame in any order.
    * - READs due on more dies than READ_LIMIT
      - The READs beyond the limit wait at the head of their dies' queues, and programs on those dies go on. Which deferred die reads next is free.
    * - A write to INTERRUPT_STATUS and an interrupt event on the same bit in one cycle
