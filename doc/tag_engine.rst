@@ -3,14 +3,14 @@ Tag engine
 
 ``tag_engine`` queues the program, read and erase operations of four owners for the sixteen dies, hands them to the eight ONFI channels one descriptor per die at a time, and reconciles the channels' events into completions. It holds 512 contexts (16 dies × 32 tags) in block RAM, the busy, completion and abort sets as one 32-bit word per die, and the state of each die as one word per die. It also carries the decoder output to the core and routes every codeword to the owner named in its header.
 
-The RTL is ``rtl/tag/tag_engine.v``, with its RAMs in ``rtl/tag/tag_ram.v``. The protocol was checked in two Murphi models before the RTL was written, and ``make model`` in ``model/murphi`` runs them again.
+The RTL is ``rtl/tag/tag_engine.v``, with its RAMs in ``rtl/tag/tag_ram.v``. The protocol was checked in two Murphi models before the RTL was written (see Protocol models).
 
 How an operation runs
 ---------------------
 
 You submit an operation on your owner port with a tag from your own range (owner ``o`` uses tags ``8o`` to ``8o+7`` on every die). The engine writes the submission into the tag's context, marks the tag busy and appends it to one of two queues of the die: PROGRAMs go to the program queue, and every other op goes to the other queue. Each queue is kept in acceptance order.
 
-A single job pipeline does all the work. In every job it takes one request, reads the die's state and the context it needs, decides, and writes everything back. A job takes seven core cycles (pick, start, lookup, fetch, decide, commit, settle) and only one job is in flight, so a table write is always visible to the next job and no bypass is needed. The pick stage chooses among registered requests, and the start stage pops the event or takes the submission and registers the table addresses. The lookup stage reads the die's word, and the settle cycle writes it back. The completion bitmap and busy set also take their set in the settle cycle, which is still before the next job looks them up. At 90 MHz the engine handles about 13 million jobs a second, while the sixteen dies produce well under a million events a second. The requests are served in this order:
+A single job pipeline does all the work. In every job it takes one request, reads the die's state and the context it needs, decides, and writes everything back. A job takes seven core cycles (pick, start, lookup, fetch, decide, commit, settle) and only one job is in flight, so a table write is always visible to the next job and no bypass is needed. The pick stage chooses among registered requests, and the start stage pops the event or takes the submission and registers the table addresses. The lookup stage reads the die's word, and the settle cycle writes it back. The completion bitmap and busy set also take their set in the settle cycle, which is still before the next job looks them up. The engine handles about 13 million jobs a second, far above the events of sixteen dies. The requests are served in this order:
 
 1. a read whose data has all arrived after its OP_DONE,
 2. an event from a channel (round robin over the channels),
@@ -78,16 +78,14 @@ Epochs and stale events
 
 Each die has a 4-bit epoch that advances with every descriptor. An event is stale when the die has no descriptor outstanding or its tag or epoch differ from the outstanding one. A stale event is dropped and counted in STALE_EVENTS. An event with the right tag and epoch but a kind that the op does not expect (a second DATA_DONE, an OP_DONE before DATA_DONE) is dropped and counted the same way.
 
-A RESET accepts only OP_DONE. After a core reset the epochs restart at 0, and the channel's last event from before the reset can carry the same tag and epoch as the engine's first RESET. The message model showed this case. If that event is a DATA_DONE it is now dropped. If it is an OP_DONE, the RESET completes early and the die's next descriptor can be queued behind the RESET in the channel's FIFO. That is harmless because the channel takes one descriptor per die at a time, so the RESET still runs first and its own OP_DONE is later dropped as stale. No owner operation can be completed by an event from before a reset, because every owner operation is issued after the RESET with a later epoch.
+A RESET accepts only OP_DONE. After a core reset the epochs restart at 0, so the channel's last event from before the reset can carry the same tag and epoch as the engine's first RESET (the message model showed this). A DATA_DONE of that kind is dropped. An OP_DONE completes the RESET early, which is harmless because the channel takes one descriptor per die at a time, so the RESET still runs first and its own OP_DONE is dropped as stale. No owner operation can be completed by an event from before a reset, because each is issued after the RESET with a later epoch.
 
 Preemption
 ----------
 
-When a PROGRAM is ready for a die that is running a READ, the engine raises ``preempt`` for the die, at once or at the end of the read slack of a late unit (see Read windows below). The channel stops at the next codeword boundary, or at once if the read is waiting for buffer space, and returns READ_PREEMPTED with the first codeword not read. That can be the READ's own first codeword. The engine moves the context's first codeword to that index, shortens the count to match and leaves the READ at the head of the other queue. The PROGRAM then runs, and the READ is reissued from the saved codeword in a later window. The delivered-codeword count of a read survives every preemption, so the read completes after exactly its original count of codewords.
+When a PROGRAM is ready for a die that is running a READ, the engine raises ``preempt`` for the die, at once or at the end of the read slack of a late unit (see Read windows). On READ_PREEMPTED the engine moves the context's first codeword to the one the channel reports, shortens the count to match and leaves the READ at the head of the other queue, so the READ is reissued from there in a later window. The delivered-codeword count survives every preemption, so the read completes after exactly its original count. A READ that reaches its last codeword first ends with OP_DONE, and the PROGRAM follows. The channel side is described in ONFI channel, section Reads.
 
-If the READ reaches its last codeword before it sees ``preempt``, it ends with OP_DONE and the PROGRAM simply follows.
-
-A FLUSH issued for a waiting READ is preempted by the same rules, since it can be issued on the typical program time and then run on at a longer one. The channel ends it with ABORTED. The engine then only clears the die's busy flag, so the program stays in the chain with its result pending, and the PROGRAM runs next as the following cache program, whose OP_DONE resolves the chained program through FAILC. A FLUSH that ends with OP_DONE after its unit became due leaves the READ to go ahead of that unit until the deadline. FLUSHes for an index program's chain, for an idle die without a waiting READ or under ``pf_quiesce`` are not preempted, and ``pf_quiesce`` holds ``preempt`` low for a FLUSH that is already running.
+A FLUSH issued for a waiting READ is preempted by the same rules, because it can be issued at the typical program time and run on at a longer one. When the channel ends it with ABORTED, the engine only clears the die's busy flag. The program stays in the chain with its result pending, and the PROGRAM that runs next resolves it through FAILC. A FLUSH that ends with OP_DONE after its unit became due leaves the READ to go ahead of that unit until the deadline. FLUSHes for an index program's chain, for an idle die without a waiting READ or under ``pf_quiesce`` are never preempted, and ``pf_quiesce`` holds ``preempt`` low for a FLUSH that is already running.
 
 Read data
 ---------
@@ -140,39 +138,16 @@ Every table is addressed by die, because a job touches one die. The 32 tags of a
      - the job (busy), the owner ports (completion, abort)
      - the retire, the settle-cycle set, the sweep
 
-The flags that the request logic reads for all 16 dies in every cycle stay in flip-flops: descriptor outstanding, reading, RESET and TRAIN needed, chain and index chain, read open, waiting and complete, the idle ticks, and for each queue whether it is empty and whether its head has passed its ordering stamp. The job writes the ordering results from the word it writes back, so the request logic compares no counters. The router's delivered-codeword counts also stay in flip-flops, because the job clears them and the router increments them. After either reset a sweep rewrites the die words and the sets one die at a time, as described under Resets.
+The flags that the request logic reads for all 16 dies in every cycle stay in flip-flops, among them the queue-empty and ordering-stamp results, which the job writes from the word it writes back, so the request logic compares no counters. The router's delivered-codeword counts also stay in flip-flops, because the job clears them and the router increments them.
 
 Completion bitmap
 -----------------
 
 A completion sets the tag's bit in the bitmap and writes its status to a status RAM. Each owner port keeps one flip-flop per die that says whether the die's lane holds a completion. It takes the lowest such die, reads the lane, takes its lowest set bit, reads the status and presents the completion record. When you accept it, the tag's bitmap and busy bits clear in the same cycle, and you can submit the tag again from the next cycle. The search drops what it read from the lane before the retire was written, so it finds the owner's next completion three cycles after a retire at the earliest.
 
+A retire and a completion on one lane word in one cycle are merged into one write, clear first and set second, because the cycle model found that a separate write from the completion side loses one of them. A retire on another die of the same lane is written first and the set one cycle later, still before the next job's lookup. During a flash-reset sweep, a retire on the die being swept is merged into the sweep's lane write, and a retire on another die holds the sweep for that cycle. The abort set is taken from the busy tags whose completion bits are clear, so a retired tag is not aborted again. The outcomes that you see are given in Interface, section When requests meet.
+
 A rejection does not touch the bitmap, because the rejected tag can still be busy with an earlier operation. It is held in a register of the owner port and presented ahead of any completion, and the port accepts no further submission from you until you have taken it. A submission is rejected when its tag is busy, when the tag belongs to another owner, when its op is 0 or FLUSH, or under ``pf_quiesce`` when it is an ERASE or a PROGRAM of an owner other than the index.
-
-When requests meet
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Meeting
-     - Outcome
-   * - Two owners submit in the same cycle
-     - One is accepted, the other keeps ``sub_valid`` high and is taken by a later job. The order between owners is the order of acceptance.
-   * - Two owners have work on one die
-     - Each queue keeps acceptance order, and the ordering rules above decide which transfer runs next. A PROGRAM is always ahead of a READ or ERASE that is ready at the same time.
-   * - A READ of a unit whose PROGRAM is in flight
-     - The READ waits until the PROGRAM is resolved and the die is flushed, then returns the programmed data. If the PROGRAM failed, the codewords come back uncorrectable or erased, and you have already seen the PROGRAM's FAIL completion on the striper's port.
-   * - An ERASE of a block pair with reads pending
-     - The ERASE waits for every READ accepted before it. A READ accepted after the ERASE runs after it.
-   * - A submission to a busy tag
-     - REJECTED, counted, and the busy operation goes on.
-   * - A status event and the start of the die's next operation
-     - Only one descriptor per die is outstanding, so the event belongs to the current one or is stale. Events wait in the channel's FIFO while a job runs.
-   * - An owner retire and an engine completion on one bitmap word in one cycle
-     - Both take effect. The owner's lane is written once, clear first and set second. The cycle model found that a separate write of the word from the completion side loses the retire or the set. If the retire is on another die of the same lane, the retire is written first and the set one cycle later, still before the next job's lookup.
-   * - An owner retire in the cycle of a flash reset or during its sweep
-     - The retired tag is not aborted again, because the abort set is taken from the busy tags whose bits are not yet set. A retire on the die that the sweep is writing is merged into the same lane write, and a retire on another die holds the sweep for that cycle.
 
 Resets
 ------
@@ -180,25 +155,25 @@ Resets
 Flash reset
 ~~~~~~~~~~~
 
-The engine sees ``rst_flash`` through a synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception. Its data is already in the die, and the channel polls the die until the array is idle before it sends FFh, so the program is kept in the chain and the FLUSH after the RESET completes it. Note that this FLUSH reads the status after FFh, which gives the program's real result only on a die that keeps FAIL across a reset. The die model clears FAIL and FAILC on FFh, so in simulation a kept program always completes as passed.
+The engine sees ``rst_flash`` through a synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception, because its data is already in the die and the channel lets the array finish before it resets the die (ONFI channel, section Resets). The program is kept in the chain and the FLUSH after the RESET completes it. Note that this FLUSH gives the program's real result only on a die that keeps FAIL across a reset. The die model clears FAIL and FAILC on FFh, so in simulation a kept program always passes.
 
-The chain is kept only if no later PROGRAM of the die was outstanding at the reset. That PROGRAM's OP_DONE carries the chained program's FAILC and can be lost in the event FIFO, and a FLUSH after the RESET would report the later program's status. The engine therefore takes, in the reset's first cycle, every die whose outstanding descriptor is a PROGRAM, clears its chain in the next cycle, and the sweep ends the chained program with ABORTED. Its owner sees ABORTED even when the page was written, so a striper unit goes into the gap list. The message model found this case (its case M4).
+The chain is kept only if no later PROGRAM of the die was outstanding at the reset, because that PROGRAM's OP_DONE carries the chained program's FAILC and can be lost in the event FIFO. The engine takes, in the reset's first cycle, every die whose outstanding descriptor is a PROGRAM, clears its chain in the next cycle, and the sweep ends the chained program with ABORTED. Its owner sees ABORTED even when the page was written, so a striper unit goes into the gap list. The message model found this case (its case M4).
 
-Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. The die words and the abort set are rewritten in a sweep of two core cycles per die, 32 cycles in all, and the sweep starts once the settle-cycle set of the last job is written. While the synchronized reset is high and until the sweep ends, the job pipeline stops, the owner ports take no submission and the completion search presents nothing new. The descriptor, event and decoder FIFOs are held empty by their two-sided reset, so nothing from before the reset reaches either side. After the reset the first descriptor to every die is RESET and the second is TRAIN, and the owners' new work follows them.
+Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. The die words and the abort set are rewritten in a sweep of two core cycles per die, 32 cycles in all, which starts once the settle-cycle set of the last job is written. While the synchronized reset is high and until the sweep ends, the job pipeline stops, the owner ports take no submission and the completion search presents nothing new. The descriptor, event and decoder FIFOs are held empty by their two-sided reset. After the reset every die gets RESET and then TRAIN before the owners' new work.
 
-The engine frees no slot on a flash reset. A PROGRAM that the reset aborts before its DATA_DONE completes with ABORTED, and its owner releases the slot on that completion (the striper does so for its units, the index for its journal slots). A PROGRAM whose DATA_DONE was seen has had its slot freed already.
+The engine frees no slot on a flash reset. A PROGRAM aborted before its DATA_DONE completes with ABORTED, and its owner releases the slot on that completion. A PROGRAM whose DATA_DONE was seen has had its slot freed already.
 
-An owner must not build on an ERASE that a flash reset aborted. The engine knows no dependencies between submissions, so a PROGRAM submitted after the reset to a block pair whose ERASE was aborted would run on a block of unknown state. The message model found this case, and the rule is the owner's.
+An owner must not build on an ERASE that a flash reset aborted. The engine knows no dependencies between submissions, so a PROGRAM submitted after the reset to that block pair would run on a block of unknown state. The message model found this case, and the rule is the owner's.
 
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the whole engine and every owner with it, so no completion is reported for the operations that were outstanding. ``peer_reset`` carries the reset to the channels, which drop their descriptors and reset their dies. Every die is then marked for RESET. The sweep clears every die word and set in the 32 core cycles after the reset ends. The engine takes submissions as soon as the sweep ends, but issues only RESETs and TRAINs until every die has completed its RESET and a drain time of 2\ :sup:`13` core cycles (91 µs) has passed. The drain covers codewords from before the reset that are still in the decoders, which the router drops during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is a timing assumption on the decoder pool, and it is the only one in the engine.
+A core reset clears the whole engine and every owner with it, so no completion is reported for the operations that were outstanding. ``peer_reset`` carries the reset to the channels, which drop their descriptors and reset their dies. Every die is then marked for RESET, and the sweep clears every die word and set in the 32 core cycles after the reset ends. The engine takes submissions as soon as the sweep ends, but issues only RESETs and TRAINs until every die has completed its RESET and a drain time of 2\ :sup:`13` core cycles (91 µs) has passed. The router drops every codeword during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is the engine's only timing assumption on another unit.
 
 Read windows
 ------------
 
-The engine keeps the rules of the Recorder specification, section Read admission, with the times derived in Throughput and buffering, section Read windows. It has its own microsecond time base (``CYCLES_PER_US`` core cycles a tick) and a window unit (``read_window``) that checks one die per core cycle. A die's times pass two registered stages before its flags are written, so each die's flags are at most 18 cycles old.
+The engine keeps the rules of Recorder specification, section Read admission, with the times derived in Throughput and buffering, section Read windows. It has its own microsecond time base (``CYCLES_PER_US`` core cycles a tick) and a window unit (``read_window``) that checks one die per core cycle. A die's times pass two registered stages before its flags are written, so each die's flags are at most 18 cycles old.
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +191,13 @@ The engine keeps the rules of the Recorder specification, section Read admission
    * - late deadline
      - the acceptance of the unit's PROGRAM plus READ_SLACK
 
-A FLUSH for a waiting READ goes ahead of the die's next unit at once if the array's predicted end and the read's start come before that unit is due. It also goes once the typical end has passed, if the read can still start before the unit is due. At typical tPROG the FLUSH then ends at its first poll and the READ runs in the die's idle time before the unit. At a longer tPROG the FLUSH polls until ARDY, and if the unit becomes due first it is made late or preempts the FLUSH, as it would a read. It is made late only if the array's predicted end and the read's start come within READ_SLACK of its acceptance (the window unit's ``hold_ok`` flag). The full-rate run at maximum tPROG showed why. Without that check a FLUSH issued at the typical time ran into the due time, the unit waited the whole READ_SLACK for it, the deadline stopped the FLUSH before ARDY, and the same came again in the next round, so the READ never started and playback fell to 0.3 MB/s. Otherwise the FLUSH waits for the unit to become due and is issued then, within READ_SLACK of the unit's acceptance and the late budget, and the unit is late from that FLUSH (DIE_STATE bit 29). A die's window flags are held low from its program's OP_DONE or acceptance until a scan that started after it has written them, because a job decides within a few cycles and the trace of a full-rate run showed FLUSHes taken on a flag that still held the previous program's time. An issue job also takes its choice in the cycle it chooses the context to read, because the flags can move between that cycle and its lookup.
+The window unit's ``hold_ok`` flag says that the array's predicted end and the read's start come within READ_SLACK of the unit's acceptance. A due unit is made late for a running FLUSH only with this flag. Without it, a FLUSH issued at the typical time at maximum tPROG ran into the due time in every round, was stopped at the deadline before ARDY, and the READ never started.
 
-A recording counts as active for 17 unit times after the striper's last PROGRAM, and no window closes without one. A READ held back by its window does not cause a FLUSH, so the die keeps its cache chain, and READS_DEFERRED counts the hold. READ_LIMIT (4 by default) bounds the dies reading at once. A read gives every codeword slot of its channel to the other die's program transfer while that has data, so two reads alone deliver less than the 40 MB/s of playback, and the traced ``rate_short`` showed reads waiting for a READ_LIMIT of 2 for 38 % of their time once the FLUSH went at the typical program time. With four, a reading die whose channel is taken by a program leaves the decoders to the others. A read that waits for read buffer space holds no bus, and a due unit ends it at once.
+A die's window flags are held low from its program's OP_DONE or acceptance until a scan that started after that event has written them, to avoid a FLUSH taken on a flag that still holds the previous program's time. An issue job also takes its choice in the cycle in which it chooses the context to read, because the flags can move before its lookup. A recording counts as active for 17 unit times after the striper's last PROGRAM, and no window closes without one. A READ held back by its window causes no FLUSH, so the die keeps its cache chain, and READS_DEFERRED counts the hold.
 
-Late units are counted in ``read_window``. A die becomes late when its READ goes ahead of its striper PROGRAM, or when a striper PROGRAM is accepted for it while it reads, or runs a FLUSH for a READ that can end in time, every ERASE accepted before that PROGRAM has ended, and LATE_UNITS plus ``lent_units`` is below LATE_LIMIT. A die that is late already keeps its first deadline. It stops being late when its PROGRAM's DATA_DONE (or ABORTED) arrives, because until then the unit's codewords are still in the pool, when an index or host PROGRAM arrives for it while it still reads (which raises ``preempt`` at once), or on either reset.
+A read gives every codeword slot of its channel to the other die's program transfer while that has data, so READ_LIMIT is 4 by default, enough that a die whose channel is taken leaves the decoders to the other readers. The traced run that set it is kept in the run record Playback rate during recording at typical tPROG.
 
-A lent slot counts as a late unit, so the striper lends a slot only while ``lend_ready`` is high: LATE_UNITS plus ``lent_units`` is below LATE_LIMIT and no job is between its lookup and commit stages, where a late decision could still be taken on the old counts. While the striper's lend request (``lend_wanted``) is up, no new unit becomes late unless the budget also has room for the lend. The message model found both races.
+Late units are counted in ``read_window``. A die becomes late under the rules of Recorder specification, section Read admission. It stops being late when its PROGRAM's DATA_DONE (or ABORTED) arrives, because until then the unit's codewords are still in the pool, when an index or host PROGRAM arrives for it while it still reads (which raises ``preempt`` at once), or on either reset. ``lend_ready`` is high while LATE_UNITS plus ``lent_units`` is below LATE_LIMIT and no job is between its lookup and commit stages, where a late decision could still be taken on the old counts. While ``lend_wanted`` is up, no new unit becomes late unless the budget also has room for the lend. The message model found both races.
 
 Training
 --------
@@ -232,9 +207,9 @@ After each RESET that the engine issues itself (after either reset), the die get
 Power fail
 ----------
 
-While ``pf_quiesce`` is high, the engine issues no ERASE and no READ, flushes every die with a pending program result, and rejects new ERASEs and new PROGRAMs of every owner but the index. PROGRAMs accepted before ``pf_quiesce`` rose still run, because their data is already in the slots and an index PROGRAM queued behind one of them on a journal die would otherwise wait for ever.
+While ``pf_quiesce`` is high, the engine issues no ERASE and no READ, flushes every die with a pending program result, and rejects new ERASEs and new PROGRAMs of every owner but the index. PROGRAMs accepted before ``pf_quiesce`` rose still run, because their data is already in the slots and an index PROGRAM queued behind one of them would otherwise wait for ever.
 
-It also raises ``preempt`` for every die that is reading or erasing. A read ends at its next codeword boundary. The channel takes ``preempt`` on an erasing die as an abort, resets the die and answers ABORTED, and the ERASE completes with status ABORTED. The die is ready again within its reset time, so an ERASE on a journal die no longer holds the journal page for up to tBERS. An ERASE still queued completes ABORTED without being issued, because the programs behind it, the index's journal page among them, would otherwise wait for it for ever (the message model found this). An owner must not program a block pair whose ERASE ended ABORTED.
+It also raises ``preempt`` for every die that is reading or erasing. A read ends at its next codeword boundary, and an erase is aborted by the channel (ONFI channel, section Aborting an erase) and completes with ABORTED, so a journal die is free again within its reset time instead of tBERS. An ERASE still queued completes ABORTED without being issued, because the programs behind it, the journal page among them, would otherwise wait for it for ever (the message model found this). An owner must not program a block pair whose ERASE ended ABORTED.
 
 Ports
 -----
@@ -299,79 +274,14 @@ Parameters
 Registers
 ---------
 
-The engine answers the core register bus at 0300h to 03FFh and nowhere else. Writing any value to a counter clears it. Writing READ_LIMIT, LATE_LIMIT or one of the assumed times sets it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - ``0300h``
-     - REJECTED
-     - RW
-     - rejected submissions
-   * - ``0304h``
-     - STALE_EVENTS
-     - RW
-     - dropped events
-   * - ``0308h``
-     - FAILED
-     - RW
-     - FAIL results of FLUSHes and ERASEs
-   * - ``030Ch``
-     - FAILC
-     - RW
-     - FAILC results charged to a previous program
-   * - ``0310h``
-     - ENGINE_STATUS
-     - RO
-     - bit 0 draining, bit 1 flash reset seen, bit 2 ``pf_quiesce``
-   * - ``0314h``
-     - READ_LIMIT
-     - RW
-     - bits 4:0, dies that may read at once, 4 after a core reset
-   * - ``0318h``
-     - TRAIN_FAILED
-     - RW
-     - TRAINs that ended with status bit 7 set
-   * - ``031Ch``
-     - LATE_LIMIT
-     - RW
-     - bits 2:0, units that may be late at once, lent slots included, 4 after a core reset
-   * - ``0320h``
-     - ASSUMED_TPROG
-     - RW
-     - bits 15:0, µs, 2,600 after a core reset
-   * - ``0324h``
-     - ASSUMED_TR
-     - RW
-     - bits 15:0, µs, 75 after a core reset
-   * - ``0328h``
-     - READ_SLACK
-     - RW
-     - bits 15:0, µs, 700 after a core reset
-   * - ``032Ch``
-     - LATE_UNITS
-     - RO
-     - bits 2:0 late units now, bits 5:4 ``lent_units``
-   * - ``0330h``
-     - READS_DEFERRED
-     - RW
-     - READs (or their FLUSHes) held back by a closed window, counted once each time a die's READ starts to wait
-   * - ``0334h``
-     - ASSUMED_TPROG_TYPICAL
-     - RW
-     - bits 15:0, µs, 1,300 after a core reset
-   * - ``0340h`` to ``037Ch``
-     - DIE_STATE
-     - RO
-     - one word per die: bit 0 busy, bits 3:1 op, bits 8:4 tag, bits 12:9 epoch, bit 13 program result pending, bit 14 RESET needed, bit 15 read open, bit 16 preempt, bits 22:17 program queue, bits 28:23 other queue, bit 29 the die's unit is late
+The engine answers the core register bus at 0300h to 03FFh and nowhere else. Its registers are given in Interface, section Tag engine.
 
 Protocol models
 ---------------
 
-The message model has two owners, one channel with two dies, and three tags on each die. One owner programs two pages of a block, erases it and programs them again, and the other reads pages whose programs it has seen submitted. The flash side models the cache register and array, program failures, READ_PREEMPTED, a FLUSH ended by ``preempt`` and a flash reset and a core reset. It checks that each tag has one owner, that every read returns its program's data or a reported gap, that the die receives RESET first after every reset, that no event from before a reset completes an owner operation, and that every state can still reach the idle state.
+The message model has two owners, one channel with two dies, and three tags on each die. One owner programs two pages of a block, erases it and programs them again, and the other reads pages whose programs it has seen submitted. The flash side models the cache register and array, program failures, READ_PREEMPTED, a FLUSH ended by ``preempt``, a flash reset and a core reset. It checks that each tag has one owner, that every read returns its program's data or a reported gap, that the die receives RESET first after every reset, that no event from before a reset completes an owner operation, and that every state can still reach the idle state.
 
-The cycle model follows the job pipeline stage by stage (it has no separate fetch stage and sets the bitmap in the commit cycle), with the context and status RAMs, the queues, the busy mask, the completion bitmap, the owner ports, the read router and the flash-reset abort, at one die, one program tag and one read tag, and in a second size with two program tags, so that a PROGRAM can arrive while a FLUSH for a read runs. The run record of the models gives their sizes and what each leaves out. The counterexamples they found are directed tests in ``tests/unit/tag``. The models were not run again after five later changes: the chained program that survives a flash reset, the early flush of an index program, READ_LIMIT, the TRAIN after a RESET, and the per-die RAM words with their owner lanes and reset sweep. The first four are covered only by the directed tests ``flash_reset_chain``, ``index_flush``, ``read_limit`` and ``train``, and the storage change by the whole unit suite, ``bitmap_word`` and ``flash_reset`` in particular.
+The cycle model follows the job pipeline stage by stage, with the context and status RAMs, the queues, the busy mask, the completion bitmap, the owner ports, the read router and the flash-reset abort, at one die with one program tag and one read tag, and again with two program tags, so that a PROGRAM can arrive while a FLUSH for a read runs. It has no separate fetch stage and sets the bitmap in the commit cycle. ``make model`` runs both, and the run record of the models gives their sizes and what each leaves out. Each counterexample is a directed test in ``tests/unit/tag``.
+
+The models were not run again after five later changes: the chained program that survives a flash reset, the early flush of an index program, READ_LIMIT, the TRAIN after a RESET, and the per-die RAM words with their owner lanes and reset sweep. The first four are covered only by the directed tests ``flash_reset_chain``, ``index_flush``, ``read_limit`` and ``train``, and the storage change by the whole unit suite, ``bitmap_word`` and ``flash_reset`` in particular.
+
