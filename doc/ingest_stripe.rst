@@ -54,45 +54,31 @@ The core side follows the unit interface, with two added outputs.
    * - ``status``
      - out
      - 32
-     - see the status word below
+     - INGEST_STATUS fields
    * - ``delay_taps``
      - out
      - 28
      - seven bits per lane, lane 0 in bits [6:0]
 
-``lock_lost`` does not pulse when the word clock stops, because the aligner is then held in reset and its lock ends with ``link_locked`` falling. The status word and the taps cross to the core through a ``handshake_bridge`` that refreshes them continuously.
-
-.. list-table:: Status word
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 31:24
-     - missed sync words since ``rst_word``, saturating at 255
-   * - 23:16
-     - lane delays in words, two bits per lane, lane 0 in bits [17:16]
-   * - 15:4
-     - lane rotations, three bits per lane, lane 0 in bits [6:4]
-   * - 3:0
-     - aligner state: 0 to 3 delay sweep, 4 and 5 setting the taps, 6 bit slip, 7 lane alignment, 8 deskew, 9 verify, 10 locked, 11 relock search
+``lock_lost`` does not pulse when the word clock stops, because the aligner is then held in reset and its lock ends with ``link_locked`` falling. The status word and the taps cross to the core through a ``handshake_bridge`` that refreshes them continuously, and their fields are those of INGEST_STATUS and DELAY_TAPS in Interface, section Ingest and framer.
 
 Block hold and ingest FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ingest_hold`` keeps up to 1,024 words of 34 bits (two EBR) on the word clock. It has a write pointer, a commit pointer and a read pointer. The aligner moves the commit pointer to the write pointer at every good sync word, and a missed sync word sets the write pointer back to the commit pointer. A start flag that is discarded this way is carried to the next word taken. In normal operation the hold carries about one block, the committed one draining while the next one arrives.
 
-Committed words move into the ingest FIFO one every second word cycle, which is the link's pace, while the FIFO holds fewer than 1,016 words. While the hold holds 1,018 words or more, they move at one per cycle. This happens for a few words at each block boundary and after a stall. The framer stamps a frame when its first payload word leaves the FIFO. Because the words leave at the pace at which they arrived, one block time (27.3 µs) later, the stamps stay 134.5 ticks a frame apart. A whole block released at the word clock rate would reach the framer twice as fast, and two frames of one block would be stamped about 67 ticks apart.
+Committed words move into the ingest FIFO one every second word cycle, which is the link's pace, while the FIFO holds fewer than 1,016 words. While the hold holds 1,018 words or more, they move at one per cycle. This happens for a few words at each block boundary and after a stall. Because the words leave at the pace at which they arrived, one block time (27.3 µs) later, the framer's time stamps stay 134.5 ticks a frame apart.
 
-The FIFO is an ``async_fifo`` of 1,024 entries of 34 bits (two EBR). When the hold is full, the word is dropped and the next word taken carries ``stream_gap``. Words are then refused until 16 entries of the hold are free, so one overrun gives one gap. Because the hold is nearly full in normal operation, a stalled core loses words after about 1,020 words (27 µs of the link), the depth of the FIFO, as it did before the hold was added. The overflow case of the ingest testbench dropped its first word 27.32 µs after the stall began (run record Ingest block hold, timed and counted on its own). A reset of either domain empties the hold and the FIFO, and the next word after the reset carries ``stream_gap``.
+The FIFO is an ``async_fifo`` of 1,024 entries of 34 bits (two EBR). When the hold is full, the word is dropped and the next word taken carries ``stream_gap``. Words are then refused until 16 entries of the hold are free, so one overrun gives one gap. A stalled core therefore loses words after about 1,020 words (27 µs of the link), the depth of the FIFO, as it did before the hold was added. The overflow case of the ingest testbench measures this, and its figure is kept in the run record Ingest block hold, timed and counted on its own. A reset of either domain empties the hold and the FIFO, and the next word after the reset carries ``stream_gap``.
 
-The ingest uses 10 EBR against the estimate of 8: four for the relock tables, two for the hold, two for the FIFO and two for the framer buffer. The figures are kept in the run record Ingest block hold, timed and counted on its own.
+The ingest uses 10 EBR against the estimate of 8: four for the relock tables, two for the hold, two for the FIFO and two for the framer buffer.
 
 Framer
 ------
 
 The framer runs on the core clock. Its time base counts 100 ns ticks, one every nine core cycles, and ``time_load`` loads ``time_load_value`` and restarts the count of nine.
 
-A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high. The index must therefore present its answer together with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls. While no recording is open, stream words are read and discarded.
+A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls. While no recording is open, stream words are read and discarded.
 
 Frames are built in a buffer of two frames (two EBR), so the payload length and the time stamp of the first payload word are known before the header is sent. Each frame goes out as 512 words with ``frame_first`` on the sync word and ``frame_last`` on the last payload word. A frame carries the gap flag when any of its words arrived with ``stream_gap``.
 
@@ -114,7 +100,7 @@ A recording closes for one of these reasons, reported on ``close_reason``:
      - ``link_locked`` fell or ``lock_lost`` pulsed
      - yes
 
-With padding, a partial frame goes out with its real length, fill frames complete the unit of 16 frames, and the last frame carries the last flag. A recording that ends on a unit boundary gets a whole unit of fill frames, so that a frame can carry the last flag. On ``stop_request`` the partial frame is dropped, frames already complete are still sent, and no frame carries the last flag. ``close_valid`` is raised after the final frame has left, with ``close_frames`` counting every frame of the recording. After a power-fail close the framer waits for ``stop_request`` to fall.
+With padding, the partial frame and the fill frames follow Data formats, sections Frame and Decisions. On ``stop_request`` the partial frame is dropped, frames already complete are still sent, and no frame carries the last flag. ``close_valid`` is raised after the final frame has left, with ``close_frames`` counting every frame of the recording. After a power-fail close the framer waits for ``stop_request`` to fall.
 
 After a close caused by the link, words still queued from the old lock are dropped until a word with ``stream_start`` arrives, so a new recording never starts on stale data.
 
@@ -237,9 +223,7 @@ When the first codeword is in, a PROGRAM is submitted on owner port 0 with the l
 
 The striper sends one release a cycle to the pool. Releases come from the engine (``slot_free_valid`` and ``slot_free_id``), from a unit dropped at allocation, and from ``slot_release``. A slot freed while its own unit is still being written, as after an aborted program, is released when the unit ends. The slot becomes free again on ``release_done``.
 
-The index borrows two slots for each journal page through ``slot_request`` and ``slot_grant`` (``slot_grant_id``, four bits) and writes them through the pool's write port in the cycles that the striper leaves idle. It sets their fill counts through the pool's ``lent_fill_set`` port. A borrowed slot is released when the tag engine frees it after the page transfer, as a unit's slot is, and ``slot_release`` releases any borrowed slot still held.
-
-``free_slots`` counts the free unit slots (0 to 16), and ``lowest_free_slots`` holds the smallest count seen since reset or since the register was last written. LOWEST_FREE_BUFFERS is compared with ``free_buffers`` in every cycle, so it holds the exact low.
+The index borrows two slots for each journal page through ``slot_request`` and ``slot_grant`` (``slot_grant_id``, four bits), as Interface, section When requests meet, describes. A borrowed slot is released when the tag engine frees it after the page transfer, as a unit's slot is, and ``slot_release`` releases any borrowed slot still held.
 
 .. list-table:: Special cases
    :header-rows: 1
@@ -262,107 +246,7 @@ The index borrows two slots for each journal page through ``slot_request`` and `
 Registers
 ---------
 
-Both blocks answer on the core register bus one cycle after ``reg_valid``, and only for their own addresses. Writes to read-only registers are acknowledged and ignored.
-
-.. list-table:: Ingest and framer (0100h to 01FFh)
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - ``0100h``
-     - INGEST_STATUS
-     - RO
-     - ingest status word
-   * - ``0104h``
-     - INGEST_TAPS
-     - RO
-     - delay taps, seven bits per lane
-   * - ``0108h``
-     - FRAMER_STATUS
-     - RO
-     - bit 0 recording, bit 1 link locked, bit 2 waiting for a stream start, bit 3 open refused, bits 6:4 framer state, bits 31:16 recording number
-   * - ``010Ch``
-     - FRAMES
-     - RO
-     - frames sent since reset
-   * - ``0110h``
-     - FILL_FRAMES
-     - RO
-     - fill frames sent since reset
-   * - ``0114h``
-     - GAPS
-     - RO
-     - words taken with ``stream_gap`` while recording
-   * - ``0118h``
-     - LOCK_LOSSES
-     - RO
-     - ``lock_lost`` pulses
-   * - ``011Ch``
-     - RECORDINGS
-     - RO
-     - recordings opened
-   * - ``0120h``
-     - SEQUENCE
-     - RO
-     - sequence number of the next frame
-
-.. list-table:: Striper (0200h to 02FFh)
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - ``0200h``
-     - FREE_SLOTS
-     - RO
-     - free unit slots, 0 to 16
-   * - ``0204h``
-     - LOWEST_FREE_SLOTS
-     - RW
-     - fewest free slots seen. A write restarts it from the current count.
-   * - ``0208h``
-     - UNITS_WRITTEN
-     - RO
-     - units completed with status OK
-   * - ``020Ch``
-     - UNITS_FAILED
-     - RO
-     - units completed with any other status
-   * - ``0210h``
-     - SLOT_WAITS
-     - RO
-     - units that had to wait for a free slot (the pool ran dry)
-   * - ``0214h``
-     - FRAMES_DROPPED
-     - RO
-     - frames dropped for media full or power fail
-   * - ``0218h``
-     - CURRENT_UNIT
-     - RO
-     - unit being filled
-   * - ``021Ch``
-     - STRIPER_STATUS
-     - RO
-     - bits 2:0 state, bit 3 media full, bit 4 submission pending, bits 8:5 slot, bits 31:16 free-slot map
-   * - ``0220h``
-     - FREE_BUFFERS
-     - RO
-     - free codeword buffers, 0 to 448
-   * - ``0224h``
-     - LOWEST_FREE_BUFFERS
-     - RW
-     - fewest free buffers seen. A write restarts it from the current count.
-   * - ``0228h``
-     - BUFFER_WAITS
-     - RO
-     - codewords that had to wait for a free buffer
-   * - ``022Ch``
-     - POOL_STALE
-     - RO
-     - return messages dropped as stale, zero unless the design is at fault
+Both blocks answer on the core register bus one cycle after ``reg_valid``, and only for their own addresses. Their registers are given in Interface, sections Ingest and framer and Striper.
 
 Resets
 ------

@@ -315,7 +315,9 @@ Every register in this block is read-only, and a write is acknowledged and ignor
    * - ``0100h``
      - INGEST_STATUS
      - 0 (core or word)
-     - bits 31:24 sync words missed, bits 23:16 lane delays in words (2 bits per lane), bits 15:4 lane bit rotations (3 bits per lane), bits 3:0 aligner state (10 locked). A snapshot from the word domain, refreshed continuously.
+     - bits 31:24 sync words missed since ``rst_word`` (saturating at 255), bits 23:16 lane delays in words (2 bits per lane), bits 15:4 lane bit rotations (3 bits per lane), bits 3:0 aligner state, lane 0 in the lowest bits of each field. A snapshot from the word domain, refreshed continuously.
+
+       Aligner states: 0 to 3 delay sweep, 4 and 5 setting the taps, 6 bit slip, 7 lane alignment, 8 deskew, 9 verify, 10 locked, 11 relock search.
    * - ``0104h``
      - DELAY_TAPS
      - 0 (core or word)
