@@ -1,7 +1,7 @@
 Recording index
 ===============
 
-The recording index (``recording_index``) runs in the core domain and knows where every unit of every recording lies. It holds the recording table (64 entries), the bad-block table (one bit per block pair, 32,768 bits), the grown-defect list (128 entries), the gap list (256 entries) and a write cursor for each die. It hands out units to the striper, maps units to flash addresses for playback, and keeps all of this on flash as a journal page on dies 0 and 13. It reaches the flash only through owner port 2 of the tag engine, with tags 16 to 23 on every die. The unit map and the journal page are defined in the data formats chapter, sections "Unit and stripe map" and "Index journal page".
+The recording index (``recording_index``) runs in the core domain and knows where every unit of every recording lies. It holds the recording table (64 entries), the bad-block table (one bit per block pair, 32,768 bits), the grown-defect list (128 entries), the gap list (256 entries) and a write cursor for each die. It hands out units to the striper, maps units to flash addresses for playback, and keeps all of this on flash as a journal page on dies 0 and 13. It reaches the flash only through owner port 2 of the tag engine, with tags 16 to 23 on every die. The unit map and the journal page are defined in Data formats, sections Unit and stripe map and Index journal page.
 
 Starting up
 -----------
@@ -15,16 +15,16 @@ Recording
 
 When the framer asks to open a recording, the index gives it the next recording number and notes the next unit and the start time. It refuses with ``open_media_full`` when the media are full, when the table holds 64 recordings, or when the index has not been loaded since its reset. An open request waits while a command runs or while the entry of the previous recording is still being stored.
 
-Each allocation gives the striper unit ``u``, its die ``u mod 16``, and the die's current block pair and page. A die fills its pairs from pair 4 upward in page order and skips every pair that the bad-block table marks. When a die's pair is used up, the index walks to its next good pair, which usually costs a few cycles. Allocation answers ``alloc_media_full`` once a die has no pair left or the 24-bit unit counter is exhausted, and the flag then stays set until a format, bulk erase or load.
+Each allocation gives the striper unit ``u``, its die and the die's current block pair and page, as the stripe map places them. When a die's pair is used up, the index walks to its next good pair, which usually costs a few cycles. Allocation answers ``alloc_media_full`` once a die has no pair left or the 24-bit unit counter is exhausted, and the flag then stays set until a format, bulk erase or load.
 
-The striper reports the outcome of every unit. A FAIL puts the unit in the gap list. If the unit lies in its die's current pair and that pair has no grown defect yet, the pair also enters the grown-defect list as (die, pair, first skipping unit), where the first skipping unit is the die's next unallocated die-local unit. The die then moves to its next good pair at its next allocation. Units that were allocated in the pair before the failure keep their pages. Any other status that is not OK (ABORTED, REJECTED, MARKED_BAD) puts the unit in the gap list only.
+The striper reports the outcome of every unit. A FAIL puts the unit in the gap list and its pair in the grown-defect list by the rules of Data formats, section Decisions, once per pair, and the die moves to its next good pair at its next allocation. Any other status that is not OK (ABORTED, REJECTED, MARKED_BAD) puts the unit in the gap list only.
 
 When the framer closes the recording, the index completes its entry (last unit, end time, frame count, flags) and writes the journal. A close caused by power fail is the exception, because the power-fail sequencer requests that journal itself.
 
 Closing on power fail
 ~~~~~~~~~~~~~~~~~~~~~
 
-A recording closed by power fail names only units that hold 16 frames. The striper pads the unit it is filling at the stop with zeros, so that the PROGRAM it has already submitted can finish, and reports that unit as ABORTED within three cycles of the stop. A unit granted to the striper after the stop is not programmed and is reported the same way. When the ABORTED report names the last allocated unit, and that unit is the recording's last unit at a power-fail close, the entry's last unit is the unit before it. The report can follow the close by up to three cycles, so the index stores a closed entry no earlier than 16 cycles after the close. The frame count of a power-fail entry is capped at 16 frames for every unit named, because frames still draining from the framer at the stop are dropped by the striper. The cut unit also enters the gap list, like any ABORTED unit.
+A recording closed by power fail names only units that hold 16 frames. The striper reports the unit it pads with zeros at the stop, and a unit granted after the stop, as ABORTED within three cycles of the stop (Ingest, framer and striper, section Striper). When that report names the recording's last unit at a power-fail close, the entry's last unit is the unit before it. The report can follow the close by up to three cycles, so the index stores a closed entry no earlier than 16 cycles after the close. The frame count of a power-fail entry is capped at 16 frames for every unit named, because frames still draining from the framer at the stop are dropped by the striper. The cut unit also enters the gap list, like any ABORTED unit.
 
 For example, a recording that starts at unit 400 and is stopped while unit 404 holds 12 frames is stored with last unit 403 and 64 frames. A stop between two units leaves every allocated unit named. A recording stopped inside its first unit names no unit, and its last unit is one below its first.
 
@@ -33,7 +33,7 @@ A whole unit has normally had its PROGRAM accepted long before the stop, and the
 Unit map
 --------
 
-Playback asks for unit ``u`` on ``map_*`` and gets the die, block pair and page, with ``map_gap`` for a unit in the gap list and ``map_beyond`` for a unit past the last good pair. The walker follows the numbered procedure of the stripe map exactly. It reads the bad-block table 32 pairs at a time and takes one pair per cycle. It follows the die's grown defects through the list, in which each die's entries appear in pair order because a die's cursor only moves forward. A map takes at most about 3,600 cycles (40 µs) for a unit at the far end of the media with full lists, and a playback read of one unit takes 820 µs at 40 MB/s. The striper's pair changes have priority over playback on the walker, so an allocation waits at most for one map. A waiting walk starts in the cycle in which the previous walk reports done, and the index applies the finished walk's result before it records the new walk's owner. A map that waited behind a pair change therefore gets its answer and never moves a write cursor.
+Playback asks for unit ``u`` on ``map_*`` and gets the die, block pair and page, with ``map_gap`` for a unit in the gap list and ``map_beyond`` for a unit past the last good pair. The walker follows the procedure of the stripe map. It reads the bad-block table 32 pairs at a time and takes one pair per cycle. It follows the die's grown defects through the list, in which each die's entries appear in pair order because a die's cursor only moves forward. A map takes at most about 3,600 cycles (40 µs) for a unit at the far end of the media with full lists, and a playback read of one unit takes 820 µs at 40 MB/s. The striper's pair changes have priority over playback on the walker, so an allocation waits at most for one map. A waiting walk starts in the cycle in which the previous walk reports done, and the index applies the finished walk's result before it records the new walk's owner. A map that waited behind a pair change therefore gets its answer and never moves a write cursor.
 
 Commands
 --------
@@ -59,14 +59,14 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - write journal
      - Writes the journal now. Fails until a format, bulk erase or load has completed since the reset.
 
-Commands 1 to 3 fail while a recording is open, and COMMAND 2 also fails while playback is enabled (``playback_enable``, CONTROL bit 2), because the playback's later reads would return erased pages. While a format, bulk erase or load runs, every recording lookup answers not found, so a playback started meanwhile ends at once. An unknown code fails at once.
+When a command is refused, and what a lookup answers while a command runs, is given in Interface, sections Global and When requests meet.
 
 A flash reset ends every outstanding CHECK_MARKER and ERASE with ABORTED, up to eight on each die, and a power fail does the same to ERASEs. ABORTED says nothing about the pair, so the index does not mark it. It moves its loop back to the aborted pair and repeats that pair and every pair issued after it, which can erase a pair twice. A pair is counted in BAD_PAIRS only once. The journal pair erases of a format, a load or a journal write are repeated in the same way. Under a power fail, a format or bulk erase is abandoned at the journal request in any case.
 
 Journal
 -------
 
-A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. The last program of a die completes only at the tag engine's idle flush, up to 12 ms later, so a recording that closes while the journal waits for its results is stored in the table at once and the next recording can open. The striper takes each of the two slots back as soon as the tag engine frees it after the page transfer, because the pool cannot run short of two slots for that long while a recording runs. ``slot_release`` then returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write. An ERASE keeps dies 0 and 13 busy for up to tBERS, and the recording's units on those dies would wait behind it far longer than the margin of the buffer pool allows (Throughput and buffering, section Buffer pool), so the stream would lose words. A recording that opens while the erase runs is not held back, so its first units on dies 0 and 13 still wait behind the ERASE for up to tBERS. A power fail during the erase makes the power-fail journal wait for the ERASE to end, also up to tBERS, and the tag engine shortens that wait by aborting the ERASE (Tag engine, section Power fail). A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write.
+A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. Each program's result arrives with the FLUSH that the tag engine issues as soon as no PROGRAM follows the page on its die (Tag engine, section Idle flush). A recording that closes while the journal waits for its results is stored in the table at once, and the next recording can open. The striper takes each slot back as soon as the tag engine frees it after the page transfer, so ``slot_release`` returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write, because an ERASE keeps dies 0 and 13 busy for up to tBERS, far longer than the margin of Throughput and buffering, section Buffer pool. A recording that opens while the erase runs is not held back, so its first units on dies 0 and 13 still wait behind the ERASE. A power fail during the erase aborts it (Tag engine, section Power fail). A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write.
 
 While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, and then writes the page and switches to the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set until the next page is written. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
 
@@ -77,61 +77,7 @@ A ``journal_request`` from the power-fail sequencer is served as soon as the ind
 Registers
 ---------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - ``0400h``
-     - NEXT_UNIT
-     - RO
-     - next unit to be allocated
-   * - ``0404h``
-     - NEXT_RECORDING
-     - RO
-     - number the next recording will get
-   * - ``0408h``
-     - RECORDING_SELECT
-     - RW
-     - table entry shown at ``0410h`` to ``041Ch`` (0 to 63)
-   * - ``0410h``
-     - RECORDING_ENTRY
-     - RO
-     - bits 31:16 number, bits 15:0 flags (bit 0 closed, bit 1 by power fail, bit 2 by clock loss)
-   * - ``0414h``
-     - RECORDING_ENTRY
-     - RO
-     - first unit
-   * - ``0418h``
-     - RECORDING_ENTRY
-     - RO
-     - last unit, the last allocated unit while the recording is open
-   * - ``041Ch``
-     - RECORDING_ENTRY
-     - RO
-     - frame count
-   * - ``0420h``
-     - COUNTS
-     - RO
-     - bits 24:16 gaps, bits 15:8 grown defects, bits 6:0 recordings stored
-   * - ``0424h``
-     - JOURNAL_SEQUENCE
-     - RO
-     - sequence number of the last journal written or loaded
-   * - ``0428h``
-     - JOURNAL_POSITION
-     - RO
-     - bit 16 active pair, bits 8:0 next page
-   * - ``042Ch``
-     - INDEX_FLAGS
-     - RO
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held
-   * - ``0430h``
-     - BAD_PAIRS
-     - RO
-     - pairs marked bad by the last format and by failed erases since
+The index answers the core register bus at 0400h to 04FFh. Its registers are given in Interface, section Recording index.
 
 Ports
 -----
@@ -147,7 +93,7 @@ The allocation, outcome, open and close, map, lookup and owner ports are those o
      - Meaning
    * - ``slot_request``, ``slot_grant``, ``slot_grant_id``
      - out, in, in
-     - 1, 1, 3
+     - 1, 1, 4
      - the index needs a free slot for a journal page. ``slot_grant`` is a one-cycle pulse with the slot number.
    * - ``slot_release``
      - out
@@ -159,12 +105,12 @@ The allocation, outcome, open and close, map, lookup and owner ports are those o
      - the slot pool write port is free in this cycle (the striper is not writing)
    * - ``slot_wr_en``, ``slot_wr_slot``, ``slot_wr_addr``, ``slot_wr_data``
      - out
-     - 1, 3, 13, 32
+     - 1, 4, 13, 32
      - slot pool write port. ``slot_wr_en`` is high only while ``slot_wr_ready`` is high.
-   * - ``slot_fill_set``, ``slot_fill_count``
+   * - ``slot_fill_set``, ``slot_fill_slot``, ``slot_fill_count``
      - out
-     - 1, 7
-     - fill count of the granted slot
+     - 1, 4, 7
+     - fill count of a granted slot, to the pool's ``lent_fill_*`` port
    * - ``command_valid``, ``command_code``, ``command_finish``, ``command_failed``
      - in, in, out, out
      - 1, 8, 1, 1
@@ -199,9 +145,9 @@ These cases are handled as stated and are not covered by the testbench:
 - A gap or grown defect beyond the list sizes is lost and sets the matching flag, and playback then reads the lost unit.
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
-- A power fail during the erase of the old journal pair abandons the erase. The pair stays marked for erasure and is erased after a later journal write with no recording open.
-- If an erase of the spare fails, the spare stays marked. At the kept page every journal write but the power-fail journal is then refused, and only a command (COMMAND 1 to 4) clears the failure and lets its own journal write try the erase again. A close journal never retries it.
-- A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and the power-fail sequence requests one journal and is never undone without a core reset, so a second request does not come before a reset.
+- A power fail during the erase of the old journal pair abandons the erase, and the pair stays marked for erasure.
+- If an erase of the spare fails, the spare stays marked, and only a command (COMMAND 1 to 4) clears the failure and lets its own journal write try the erase again.
+- A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 
 Verification
 ------------
