@@ -10,7 +10,7 @@ How an operation runs
 
 You submit an operation on your owner port with a tag from your own range (owner ``o`` uses tags ``8o`` to ``8o+7`` on every die). The engine writes the submission into the tag's context, marks the tag busy and appends it to one of two queues of the die: PROGRAMs go to the program queue, and every other op goes to the other queue. Each queue is kept in acceptance order.
 
-A single job pipeline does all the work. In every job it takes one request, reads the die's state and the context it needs, decides, and writes everything back. A job takes seven core cycles (pick, start, lookup, fetch, decide, commit, settle) and only one job is in flight, so a table write is always visible to the next job and no bypass is needed. The pick stage chooses among registered requests, and the start stage pops the event or takes the submission and registers the table addresses. The lookup stage reads the die's word, and the settle cycle writes it back. The completion bitmap and busy set also take their set in the settle cycle, which is still before the next job looks them up. The engine handles about 13 million jobs a second, far above the events of sixteen dies. The requests are served in this order:
+A single job pipeline does all the work. Each job takes one request, reads the die's word and the context it needs, decides, and writes everything back. A job takes seven core cycles (pick, start, lookup, fetch, decide, commit, settle) and only one job is in flight, so every table write, the settle-cycle write of the die word and of the bitmap and busy sets included, is visible to the next job without a bypass. The requests are served in this order:
 
 1. a read whose data has all arrived after its OP_DONE,
 2. an event from a channel (round robin over the channels),
@@ -25,9 +25,7 @@ When a die is idle, the engine chooses its next transfer like this:
 4. The head of the other queue, if every PROGRAM accepted before it has been resolved, no program result is still pending and, for a READ, fewer than READ_LIMIT dies are reading.
 5. FLUSH, if a program result is pending and a read or erase waits, or the pending result is an index program's and no PROGRAM is queued behind it, or the die has been idle for two idle ticks, or ``pf_quiesce`` is high.
 
-The readiness of each die is registered, so an issue request can be one job out of date. The decide stage checks the die again and drops the job when nothing is ready.
-
-A descriptor carries the tag, the die's next epoch and the context fields. The channel answers with events, and the engine accepts an event only if the die has a descriptor outstanding with the same tag and epoch.
+The readiness of each die is registered, so an issue request can be one job out of date, and the decide stage drops the job when nothing is ready. A descriptor carries the tag, the die's next epoch and the context fields.
 
 Ordering rules
 --------------
@@ -69,14 +67,14 @@ The slot of a PROGRAM is released on ``slot_free_valid`` at its DATA_DONE, long 
 Idle flush
 ~~~~~~~~~~
 
-An index PROGRAM (owner 2) is flushed as soon as its OP_DONE arrives with no PROGRAM queued behind it, so the journal's result is known within the FLUSH's poll rather than at the idle flush. The journal would otherwise wait up to 11.7 ms plus tPROG, which is more than the power-fail budget.
+An index PROGRAM (owner 2) is flushed as soon as no PROGRAM is queued behind it, because the idle flush would leave the journal's result pending for up to 11.7 ms plus tPROG, more than the power-fail budget.
 
 A die whose only work is a pending program result gets a FLUSH after it has been idle for two ticks of the idle timer (2\ :sup:`19` core cycles, 5.8 ms, by default). The striper's next unit for a die arrives within 2.6 ms of the previous program's RDY, so the flush never breaks a cache chain while recording runs, and the last unit of a recording completes at most 11.7 ms plus tPROG after its RDY.
 
 Epochs and stale events
 -----------------------
 
-Each die has a 4-bit epoch that advances with every descriptor. An event is stale when the die has no descriptor outstanding or its tag or epoch differ from the outstanding one. A stale event is dropped and counted in STALE_EVENTS. An event with the right tag and epoch but a kind that the op does not expect (a second DATA_DONE, an OP_DONE before DATA_DONE) is dropped and counted the same way.
+Each die has a 4-bit epoch that advances with every descriptor. An event is stale, and is dropped and counted in STALE_EVENTS, when the die has no descriptor outstanding, when its tag or epoch differ from the outstanding one, or when its kind is one the op does not expect (a second DATA_DONE, an OP_DONE before DATA_DONE).
 
 A RESET accepts only OP_DONE. After a core reset the epochs restart at 0, so the channel's last event from before the reset can carry the same tag and epoch as the engine's first RESET (the message model showed this). A DATA_DONE of that kind is dropped. An OP_DONE completes the RESET early, which is harmless because the channel takes one descriptor per die at a time, so the RESET still runs first and its own OP_DONE is dropped as stale. No owner operation can be completed by an event from before a reset, because each is issued after the RESET with a later epoch.
 
@@ -92,7 +90,7 @@ Read data
 
 The decoder stream reaches the core through the engine's own FIFO. Each codeword (one header word and 128 data words) is forwarded to the owner named in its header when the header's die has a READ open with the header's tag. Every other codeword is dropped, and so is every codeword while the engine drains after a core reset.
 
-The channel sends OP_DONE when the last codeword has left its read buffer, which can be before the decoder has delivered it. The engine counts the codewords delivered for each open read and completes the READ only when all have been accepted by the owner. If OP_DONE comes first, the READ waits, and a later job completes it when the count is reached. Your read data therefore always arrives before the completion of its READ.
+The channel sends OP_DONE when the last codeword has left its read buffer, which can be before the decoder has delivered it. The engine counts the codewords delivered for each open read and completes the READ only when the owner has accepted all of them, so your read data always arrives before the completion of its READ.
 
 Storage
 -------
