@@ -8,7 +8,7 @@ Starting up
 
 After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
 
-Until a format, bulk erase or load has completed since the reset, the index refuses every recording and INDEX_FLAGS bit 7 is clear, because a recording from unit 0 would program pages that already hold data. A load that fails still sets the bit if it read both journal copies erased on every page it tried, which is what new media show. Any other failed load leaves the bit clear. While the bit is clear, COMMAND 4 fails and a power-fail request is answered without a journal, so empty tables never replace the newest page on flash.
+Until INDEX_FLAGS bit 7 is set (Interface, section Recording index), the index refuses every recording, because a recording from unit 0 would program pages that already hold data. A failed load sets the bit only if it read both journal copies erased on every page it tried, which is what new media show. While the bit is clear, COMMAND 4 fails and a power-fail request is answered without a journal, so empty tables never replace the newest page on flash.
 
 Recording
 ---------
