@@ -472,7 +472,7 @@ The second test catches a dropout that is too short for the first. A dropout of 
 
 On a loss the word domain is held in reset, which closes the open recording as the reset table above describes. While the clock is lost, the mgmt domain keeps restarting ECLKSYNCB and CLKDIVF (Host port and register bus, section Forwarded-clock monitor) and counts the word cycles after each restart. Once four windows in a row are good (5.1 µs), it releases the word domain, and a new recording opens once the lanes are aligned. No other domain is reset.
 
-The ingest also checks the sync word at the start of every block of 1,024 link words, and passes a block on only after the sync word after it has checked. A missing sync word drops the block before it and the block that it starts, and the next frame carries the gap flag. A second miss in a row ends the lock, which closes the recording in the same way. This catches a slip of the word boundary that leaves the clock count within its window.
+The ingest also checks the sync word of every block of 1,024 link words and drops a block whose boundary slipped (Ingest, framer and striper, section LVDS ingest). A second miss in a row ends the lock, which closes the recording in the same way. This catches a slip of the word boundary that leaves the clock count within its window.
 
 RXC monitor
 ~~~~~~~~~~~
@@ -529,6 +529,6 @@ A READ whose window does not come stays queued, and the playback slows. Recordin
 Read preemption
 ~~~~~~~~~~~~~~~
 
-When ``preempt`` rises for a reading die, the channel stops the read at the next codeword boundary, or at once if the read waits for read buffer space or has not yet captured a codeword, and returns READ_PREEMPTED with the first codeword not delivered (ONFI channel, section Reads). The engine keeps the rest of the READ at the head of the die's queue, and the READ completes after exactly its original count of codewords.
+When ``preempt`` rises for a reading die, the channel stops the read and returns READ_PREEMPTED with the first codeword not delivered (ONFI channel, section Reads). The engine keeps the rest of the READ at the head of the die's queue, and the READ completes after exactly its original count of codewords.
 
-A FLUSH issued for a READ is preempted by the same rules. The channel ends it between two polls with ABORTED, the die keeps its cache chain with the program result pending, and the due PROGRAM runs next as a cache program whose OP_DONE carries that result. A FLUSH issued under ``pf_quiesce``, or one that ends the chain of an index program, is never preempted.
+A FLUSH issued for a READ is preempted by the same rules (ONFI channel, section Stopping a FLUSH). The die keeps its cache chain with the program result pending, and the due PROGRAM runs next as a cache program whose OP_DONE carries that result. A FLUSH issued under ``pf_quiesce``, or one that ends the chain of an index program, is never preempted.
