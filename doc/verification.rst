@@ -96,9 +96,9 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``power_fail``
      - pulls ``power_fail_n`` low while a cache program runs on die 0, and expects ``power_fail_done`` with every WP_N low within 10 ms and a journal page on dies 0 and 13 with the recording closed by power fail
    * - ``power_fail_erase``
-     - moves the journal to the last page of its pair, closes a recording so that the journal switches to the spare pair, then writes the journal at maximum die timings, which erases the full pair on dies 0 and 13. ``power_fail_n`` falls 50 µs into that erase (``+pf_erase_delay_us``). The run expects ``power_fail_done`` with every WP_N low before the sequencer's 9.5 ms deadline, and the journal page at the position read at the start of the erase, as the newest page on both dies
+     - fills the journal pair, closes a recording so that the journal switches to the spare pair and erases the full pair on dies 0 and 13 at maximum die timings, and pulls ``power_fail_n`` low 50 µs into that erase (``+pf_erase_delay_us``). It expects ``power_fail_done`` with every WP_N low before the sequencer's 9.5 ms deadline, and the power-fail journal at the position read when the erase starts, as the newest page on both dies
    * - ``read_late``
-     - runs every die at tREA 20 ns with 9.5 ns of output, board and input delay (RE_N falling to data at the capture 29.5 ns, the late end of the ONFI read timing budget). It checks that every channel has trained both dies away from the default sample point, with no failed training, then records and plays back, and does the same again after a flash reset
+     - runs every die at tREA 20 ns with 9.5 ns of further delay (29.5 ns from RE_N falling to the capture, the late end of the ONFI bus timing budget). It checks that every die has trained away from the default sample point with no failed training, then records and plays back, and does the same again after a flash reset
    * - ``flash_timing_reset``
      - reads the seven flash bus timing registers at their reset values, writes TRAIN_MIN and POLL_INTERVAL, holds the flash domain in reset through RESET_HOLD and reads all seven at their reset values again
    * - ``bulk_erase_playing``
@@ -112,7 +112,7 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``rate_short``
      - the run of ``rate_typical`` with 768 frames, in the CI set
    * - ``rate_reset_flash``
-     - records 1,024 frames at maximum tPROG and holds the flash domain alone in reset for 2 µs in the second stripe round. The run reports the lowest free-buffer count before and after the reset, and fails on a dropped frame or a framer gap. The units that the reset aborts are missing from flash and are allowed. Rate set only
+     - records 1,024 frames at maximum tPROG and holds the flash domain alone in reset for 2 µs in the second stripe round. It reports the lowest free-buffer count before and after the reset and fails on a dropped frame or a framer gap, while units that the reset aborts may be missing from flash. Rate set only
 
 Running the tests
 -----------------
