@@ -208,10 +208,14 @@ Testing
      - READ_PREEMPTED with the next codeword, the codewords before it delivered once, and the rest read by a second READ
    * - preempt full
      - a read from codeword 28 stalled by ``cw_ready`` with three codewords held, READ_PREEMPTED at codeword 31 within 75 ns of ``preempt``, a PROGRAM on the same die while the codewords wait, then codewords 28 to 30 with their ``cw_info``
+   * - preempt resumed
+     - a READ resumed at codeword 31 with the buffer full and preempted before any capture names codeword 31
    * - preempt drain
      - a two-codeword read held in the buffer by ``cw_ready``, OP_DONE only within 75 ns of ``preempt``, and both codewords intact afterwards
    * - program priority
      - a read on die 0 waits until the program data of die 1 is sent
+   * - odd block start
+     - a read from codeword 40, in the odd block, against the encoded unit
    * - two reads
      - reads on both dies through the shared buffer with a stalling consumer, one from codeword 28
    * - marker
@@ -222,6 +226,8 @@ Testing
      - ``preempt`` during an ERASE, FFh to the die within 1 µs, ABORTED with RDY, the pair not erased, and a FLUSH afterwards completing
    * - flush preempt
      - ``preempt`` during a FLUSH while the array programs, ABORTED within 1 µs and no FFh, then a cache program whose RDY status shows the first passed, a FLUSH, and both page pairs byte for byte
+   * - flush preempt sweep
+     - FLUSHes stopped at 80 successive cycles during one full-length program, each ABORTED, no FFh sent, and the program passing
    * - write protect
      - WP_N low, PROGRAM and ERASE answered ABORTED with status 60h, nothing sent to the die
    * - peer reset
@@ -231,7 +237,7 @@ Testing
    * - reset after RDY
      - ``rst_flash`` right after a program's OP_DONE while the array is still busy, FFh held back until ARDY, and both pages programmed
    * - reset per die
-     - ``rst_flash`` while die 0's array programs and die 1 is idle, with the engine's RESETs offered at once. Die 1's RESET must complete while die 0 still programs, and each die must get one FFh. Both checks are listed misses, because the channel resets its dies together and sends its own FFh before the RESETs. The suite reports them as known misses and fails if either passes
+     - ``rst_flash`` while die 0's array programs and die 1 is idle, with the engine's RESETs offered at once. Die 1's RESET must complete while die 0 still programs, and each die must get one FFh. Both checks are listed misses, because the channel resets its dies together and sends its own FFh before the RESETs, and the suite fails if either passes
    * - registers
      - a written tap and phase read back and shown in STATUS
    * - bus
