@@ -103,7 +103,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - The index's slot request, grant and write ports were not connected at the top level, so the first journal write waited for a grant for ever and the index never wrote the power-fail journal. Once lending worked, the pool's shared fill-count port lost the second copy's count when the striper set a count in the same cycle, and that PROGRAM waited for data for ever.
      - high
      - Fixed in the RTL. The striper lends a free slot on request, the write port is shared as Interface, section When requests meet, gives it, and lent slots set their counts on a port of their own (Ingest, framer and striper, section Writing).
-     - ``tests/unit/stripe``, cases ``lent_slots`` and ``lend_while_filling``, which fails on the pool before the fix with the shared port rebuilt in the testbench, and check ``slot_claims``. Top-level scenarios ``power_fail`` and ``record_while_playing``.
+     - ``tests/unit/stripe``, checks ``lent_slots``, ``slot_claims`` and ``lend_while_filling``, the last of which fails on the pool before the fix with the shared port rebuilt in the testbench. Top-level scenarios ``power_fail`` and ``record_while_playing``.
    * - DR-19
      - After a reset of the core alone the index starts empty, with the next unit at 0. If you set CONTROL bit 0 before loading the index, the new recording programs pages that already hold data.
      - medium
@@ -153,7 +153,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - The core side of the slot pool clears its fill counts in a reset of either domain, and the striper sets a slot's count only when one of its codewords completes. A flash reset held longer than the rest of a unit's fill leaves that unit's count at zero, and its PROGRAM, taken after the reset, waits for data that never shows.
      - high
      - Fixed in the RTL when the slot pool moved to codeword buffers (Ingest, framer and striper, section Slot pool).
-     - ``tests/unit/stripe``, case ``flash_reset_fill``, which fails under the fault ``fill_cleared_in_flash_reset`` of ``tests/unit/stripe/faults.py``. Top-level scenario ``reset_flash``.
+     - ``tests/unit/stripe``, check ``flash_reset_fill``, which fails under the fault ``fill_cleared_in_flash_reset`` of ``tests/unit/stripe/faults.py``. Top-level scenario ``reset_flash``.
    * - DR-29
      - Power fails while an ERASE runs on die 0 or 13, for example the erase of a full journal pair after a pair switch. No RESET reaches the erasing die, and the journal program waits for the ERASE. With tBERS of 10 ms the journal misses the 10 ms hold-up, against the 0.5 ms erase reset that the power-fail timeline assumes.
      - high
@@ -183,7 +183,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - The journal page written at every recording close borrowed two 32 KiB slots for 1.5 to 3.0 ms, including the wait for a FLUSH on die 0. With four units transferring and one filling, the pool ran out of slots just after the close and the next recording lost words.
      - high
      - A lent slot holds only the codewords written into it and counts against the late budget (Recorder specification, section Read admission, rule 5). The message model found the race between a lend and a late decision (its case M2).
-     - ``tests/unit/stripe``, journal lend case. ``tests/unit/tag_windows``, cases ``read_first_lent_units`` and the lend budget case. Top-level scenario ``rate_journal``.
+     - ``tests/unit/stripe``, check ``lent_slots``. ``tests/unit/tag_windows``, cases ``read_first_lent_units``, ``late_then_lend``, ``lend_holds_late`` and ``lend_race``. Top-level scenario ``rate_journal``.
    * - DR-35
      - The channel alternated codeword segments between a read on one die and a program on the other, so a read stretched the other die's unit transfer by up to about 400 µs.
      - high
@@ -203,12 +203,12 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - A flash reset aborts every PROGRAM not yet read without a ``slot_free``, so the slots of those units, and with the buffer pool their buffers, were never returned.
      - high
      - An ABORTED completion without a ``slot_free`` releases the unit's slot (Unit interfaces, section Striper). The engine frees no slot on a flash reset.
-     - ``tests/unit/stripe``, flash reset case. ``tests/unit/tag_windows``, case ``flash_reset``.
+     - ``tests/unit/stripe``, check ``flash_reset``. ``tests/unit/tag_windows``, case ``flash_reset``.
    * - DR-39
      - Under ``pf_quiesce`` a queued ERASE was never issued, so the PROGRAMs queued behind it, the index's journal page among them, waited for ever (message model, case M5).
      - high
      - A queued ERASE completes ABORTED without being issued. The message model also found that a PROGRAM behind an aborted ERASE runs on a block pair of unknown state (its case M1). The RTL leaves that to the owner, because the index never writes its power-fail journal to a pair being erased. The model's own decision for M1 aborts that PROGRAM, and the model was not rerun with the owner's rule.
-     - ``tests/unit/tag_windows``, case ``quiesce`` and the counterexample cases.
+     - ``tests/unit/tag_windows``, cases ``quiesce``, ``pf_queued_erase`` and ``pf_erase_abort_program``.
    * - DR-40
      - A flash reset while the next PROGRAM's OP_DONE is still in the event FIFO loses the FAILC that the OP_DONE carries for the chained program, which the engine keeps across the reset (message model, case M4).
      - medium
@@ -228,7 +228,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - An ERASE of the spare journal pair on dies 0 and 13 during a recording holds the units of those dies for up to tBERS (10 ms), about 490 buffers against 448, and the stream loses words.
      - high
      - The index erases the spare pair only with no recording open and keeps the last page of the active pair for the power-fail journal (Recording index, section Journal). A close journal refused at that page reaches flash only with a later page. A recording that opens while a spare erase runs is not held back, and its first units on dies 0 and 13 wait behind the ERASE for up to tBERS. That case stays open.
-     - ``tests/unit/index``, cases "spare erase with a recording open" and "journal pair filled with a recording open", the second of which fails with the kept page taken out. A recording opened during a spare erase, and a failed erase of the spare, are not run.
+     - ``tests/unit/index``, cases "spare erase held while a recording is open" and "journal pair filled with a recording open", the second of which fails with the kept page taken out. A recording opened during a spare erase, and a failed erase of the spare, are not run.
    * - DR-44
      - At maximum tPROG a flash-only reset makes each channel wait until both dies' arrays are idle before it resets them, 0.9 to 2.6 ms, and up to about 5.2 ms on the journal channels with a journal page cached. The pool reaches about 385 buffers, and more than 448 in the journal case.
      - medium
