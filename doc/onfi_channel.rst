@@ -52,7 +52,7 @@ Codewords already in the buffer no longer depend on the die. They leave later wi
 Stopping a FLUSH
 ----------------
 
-``preempt`` on a die that runs a FLUSH ends the FLUSH between two status polls with ABORTED and the last status byte read, which carries no program result. Nothing is sent to the die, so the next cache program's RDY status still carries FAILC of the program in the array. ABORTED follows ``preempt`` within one status poll, about 1 µs, and a FLUSH that reaches ARDY first ends with OP_DONE.
+``preempt`` on a die that runs a FLUSH ends the FLUSH between two status polls with ABORTED and the last status byte read, which carries no program result. Nothing is sent to the die, so the next cache program's RDY status still carries FAILC of the program in the array. ABORTED follows ``preempt`` within one status poll, about 1 µs, and a FLUSH that reaches ARDY first ends with OP_DONE. The channel stops a FLUSH only in a cycle in which the die raises no poll request, because the bus grants a registered request a cycle later, and a grant from the FLUSH's final step would send FFh and abort the program in the array.
 
 Aborting an erase
 -----------------
