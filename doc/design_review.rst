@@ -32,7 +32,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
    * - DR-4
      - A program failure is reported 1.3 to 2.6 ms after its unit left the buffer, so the unit cannot be retried. Marking its block pair bad in a table from which playback computes addresses moved up to 511 earlier units to wrong addresses.
      - high
-     - The index keeps a grown-defect list and a gap list, writes both in the journal, and playback applies them (Recording index, section Unit map). Erase failures during a bulk erase mark table bits before any recording.
+     - The index keeps a grown-defect list and a gap list, writes both in the journal, and playback applies them (Data formats, section Unit and stripe map). Erase failures during a bulk erase mark table bits before any recording.
      - ``tests/unit/index``, cases "recording with failures", "unit map" and "bulk erase", against the reference model. Top-level scenarios ``program_fail`` and ``erase_fail``. ``erase_fail`` fails with the marking of a failed erase taken out of the index.
    * - DR-5
      - Both index copies were on dies 0 and 8, which share channel 0. A fault on channel 0 lost both, and the two writes shared one bus, so the power-fail path took 9.6 ms of the 10 ms.
