@@ -102,7 +102,7 @@ else
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN --x-initial fast \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         --timescale 1ns/1ps --top-module tb_top -j "$jobs" -Mdir "$build/obj" -o tb_top \
-        -DNO_INCLUDES -I"$library" "${sources[@]}" > "$build/build.log" 2>&1 || {
+        -DNO_INCLUDES -DNETLIST -I"$library" "${sources[@]}" > "$build/build.log" 2>&1 || {
         grep -m 20 "%Error" "$build/build.log"
         finish "build failed, see $build/build.log" 0 1
     }

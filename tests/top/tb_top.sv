@@ -889,7 +889,11 @@ module tb_top;
         start_link();
 
         // Start the journal on the last page of its pair, because 511 journal writes would take most of a second
+`ifdef NETLIST
+        fail("power_fail_erase sets the index's journal page by name, which the netlist does not keep");
+`else
         dut.recording_index.journal_page = 9'd511;
+`endif
         expect_read(JOURNAL_POSITION, 32'h0000_01ff, "journal position moved to page 511");
 
         // Close a recording, whose journal fills the pair and moves the next page to the spare pair
