@@ -1,0 +1,54 @@
+# Full-rate runs of the release candidate
+
+`make rate` (the seven full-rate scenarios side by side: 2,048 frames at 150 MB/s with 40 MB/s of playback requested at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page at maximum tPROG, a power fail and a flash-only reset at maximum die timings) was run as `TOP_SET=rate TOP_JOBS=7 tests/top/run.sh` in a clean `git clone` of 15ccc90, whose RTL is that of the release candidate 8d1dcea. The scenarios took 2,245 s, the longest being `rate_pause`. The same runs on 82fd516 are in the run record Full-rate runs of the merged design.
+
+## Results
+
+| Scenario | 82fd516 | 8d1dcea | Bar |
+|---|---|---|---|
+| `rate_typical` | no loss, 39.69 MB/s, 166 buffers free at the lowest, passes | no loss, 39.43 MB/s, 165 free | 40 MB/s within 1 %: missed |
+| `rate_maximum` | no loss, 22.27 MB/s, 171 free | no loss, 22.27 MB/s, 171 free | 38 MB/s within 1 %: missed |
+| `rate_random` | no loss, 35.27 MB/s, 138 free | no loss, 31.19 MB/s, 138 free | 38 MB/s within 1 %: missed |
+| `rate_pause` | no loss, 179 free, passes | no loss, 178 free, passes | loss and margin only |
+| `rate_journal` | no loss, 150 free, passes | no loss, 149 free, passes | loss and margin only |
+| `rate_power_fail` | done after 6.14 ms, passes | done after 6.14 ms (`power_fail_driver: done 1 after 6142.5 us`), journal closing the recording at unit 51, passes | 10 ms |
+| `rate_reset_flash` | not in the set | units 28 to 31 lost to the flash reset, 16 allowed, 0 frames dropped, 0 framer gaps, 16 buffers free at the lowest after the reset, passes | the units the reset may lose |
+
+Every scenario but `rate_reset_flash`, whose flash reset is a fault case, lost no stream word: 0 frames with the gap flag, 0 frames dropped and 0 framer gaps, every frame on flash equal to the model, every played frame equal to its flash frame, and at least 138 codeword buffers free against the margin of 78. The largest playback lead was 251, 255 and 254 frames at typical, maximum and random tPROG against the bound of 255. The runner ended with `4 passed, 3 failed`, the three being the playback rate of `rate_typical`, `rate_maximum` and `rate_random`.
+
+```
+8d1dcea, rate_typical
+check_run: rate: corner 0, window 27.553 ms, 528 frames played, 39.25 MB/s of frames
+check_run: rate: after the first stripe round 24.098 ms, 464 frames played, 39.43 MB/s of frames against 40.0
+check_run: rate: 0 frames with the gap flag, 0 frames dropped, 0 framer gaps
+check_run: ERROR rate: playback reached 39.43 MB/s, below 40.0 MB/s
+check_run: rate: lowest free buffers 165 with playback, 0 buffer waits, 0 stale returns
+8d1dcea, rate_random
+check_run: rate: after the first stripe round 24.098 ms, 367 frames played, 31.19 MB/s of frames against 38.0
+check_run: ERROR rate: playback reached 31.19 MB/s, below 38.0 MB/s
+```
+
+## Which change moved the playback rate
+
+`rate_typical` was run alone (`tests/top/run.sh rate_typical`) on a clean clone of each commit that changed the RTL after 82fd516. Then `rate_typical` and `rate_random` were run on 19a7be5 with the ingest's files (`rtl/ingest/`) taken back to those of f02d5bb, which removes the block hold of Design review, DR-20, and keeps the pool's port for lent slots (DR-18), the other RTL change of that merge.
+
+| Commit | RTL change | `rate_typical` | `rate_random` | Stream start of recording 1 |
+|---|---|---|---|---|
+| 82fd516 | | 39.69 MB/s (earlier record) | 35.27 MB/s (earlier record) | word 335827 |
+| 7d2c552 | register slices of the sixth run | 39.69 MB/s | | word 335827 |
+| 5e13237 | fixes of the seventh run | 39.69 MB/s | | word 335827 |
+| f02d5bb | chain abort at a flash reset (DR-40) | 39.69 MB/s | | word 335827 |
+| 19a7be5 | block hold (DR-20), lent-slot fill port (DR-18) | 39.43 MB/s | 31.19 MB/s | word 334810 |
+| 19a7be5 without the block hold | lent-slot fill port only | 39.69 MB/s | 35.27 MB/s | word 335827 |
+| de7639f | fixes of the eighth run | 39.43 MB/s | | |
+| 8d1dcea | review rows DR-23 to DR-25, DR-30, DR-43 | 39.43 MB/s | 31.19 MB/s | word 334810 |
+
+The block hold alone moved both rates. It delays every link block by a block time, so each recording starts 1,017 link words (about 27 µs) earlier in the source's stream than before, and the stripe rounds fall at a different phase of the test stream. At typical tPROG the first seven rounds played the same frames in both runs (268 after round 4, 468 and 469 after round 7), and the loss of three frames is in the last round before the recording ends (60 frames against 62). The rounds after the first carry 66 to 69 frames against the 68.2 that 40 MB/s gives, so the run has no margin, and a shift of the phase alone decides whether the run passes within the checker's 1 %. At random tPROG the same shift cost 48 frames (415 to 367), which shows how strongly the rate there depends on which dies are behind when playback takes its slots in turn (DR-46).
+
+No change was made for this result. Moving the stream's phase back, or changing the window the checker measures, would tune the design to one test stream and would not give the playback a margin. The remedy that DR-46 names, taking any free playback slot instead of the next in turn, needs a larger reorder window at the ground station and was not built.
+
+## Not run or not checked
+
+- Each scenario was run once per commit, with one source offset and one playback start. The sensitivity to the phase was seen on this one shift; other offsets were not tried.
+- `rate_maximum` was not run on the bisection commits; it gave 22.27 MB/s on both 82fd516 and 8d1dcea.
+- `rate_reset_flash` loses units by the rule of DR-40 and passes on the number it may lose; the top-level `reset_flash` is an expected miss for the same reason. Its lowest free buffer count after the reset, 16 of 448, was not compared with an earlier run of the same commit; the checker does not judge it against a bound.
