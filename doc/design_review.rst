@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, the fix taken and the test or run that covers it. The rule that a fix introduces is stated once, in the section that the row names. A test named without a mark exists in the repository, and its own suite reports its result. Top-level scenarios are described in Verification, section Scenarios, and the figures of a full-rate run (``make rate``) are in the run record that the row names. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-15 come from the architecture before and after its first change, DR-16 to DR-30 from writing the specification against the RTL, and DR-31 to DR-50 from the full-rate runs and their traces, the message model of the read windows, a review of the read-window design from the requirements and the specification alone, and the top-level runs of the changed design.
+Rows DR-1 to DR-15 come from the architecture before and after its first change, DR-16 to DR-30 from writing the specification against the RTL, DR-31 to DR-50 from the full-rate runs and their traces, the message model of the read windows, a review of the read-window design from the requirements and the specification alone and the top-level runs of the changed design, and DR-51 from the full-rate runs of the release candidate.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - A unit of 64 codewords lives on one die, so an in-order reorder window of 16 codewords sat on one channel. One channel gives at most 37.2 MB/s and about 19 MB/s while recording, so playback reached about 24 MB/s. In-order buffering of three units would have needed 48 more EBR.
      - high
      - Playback keeps unit reads in flight on different dies and sends frames out of order, each with its unit and frame index, within the lead bound of Ethernet playback, section Frame order.
-     - ``tests/unit/eth``, which checks the largest lead on every request against the bound. Top-level scenario ``rate_typical``, whose rate is in the run record Full-rate runs of the merged design. See DR-46.
+     - ``tests/unit/eth``, which checks the largest lead on every request against the bound. Top-level scenario ``rate_typical``, whose rate is in the run records Full-rate runs of the merged design and Full-rate runs of the release candidate. See DR-46.
    * - DR-3
      - At maximum tPROG a die's cache chain leaves it no idle time. A read that cut into the chain cost 4.44 ms per round against 3.44 ms and stalled the stream.
      - high
@@ -243,7 +243,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - With ASSUMED_TPROG at the maximum, a read runs only in the window that opens when its die's next unit is due, and at sustained maximum tPROG only in every other round. Playback falls well short of 40 MB/s there, and its margin at typical tPROG is one window a round.
      - high
      - A FLUSH for a waiting READ is also issued ASSUMED_TPROG_TYPICAL after the die's program OP_DONE, and ``preempt`` can end it (Recorder specification, Read admission rule 1 and section Read preemption). READ_LIMIT became 4 after reset, and playback keeps sixteen reads in flight (DR-49). The window at maximum tPROG is unchanged, and the playback rate there and at random tPROG stays open (Throughput and buffering, section Playback rate).
-     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Top-level scenarios ``rate_short``, ``rate_typical``, ``rate_maximum`` and ``rate_random``, the last two failing on their rate, with figures in the run records Playback at maximum tPROG and the loss under a PAUSE, and Full-rate runs of the merged design.
+     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Top-level scenarios ``rate_short``, ``rate_typical``, ``rate_maximum`` and ``rate_random``, the last two failing on their rate, with figures in the run records Playback at maximum tPROG and the loss under a PAUSE, Full-rate runs of the merged design, and Full-rate runs of the release candidate. ``rate_typical`` has no margin at the checker's tolerance: a shift of the stream's phase by the block hold of DR-20 took it below, and the limiter's credit of DR-51 brought it back.
    * - DR-47
      - A power fail at the full link rate and maximum tPROG wrote a journal that still showed the recording open, because the journal was requested after a fixed 20 µs while the framer's close waits for the striper to pad its open unit, 91 µs or longer.
      - high
@@ -264,3 +264,8 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - high
      - The channel stops a FLUSH only in a cycle without a poll request from its die (ONFI channel, section Stopping a FLUSH).
      - ``tests/unit/onfi``, case "flush preempt sweep", which sends one FFh on the old channel. Top-level scenario ``rate_maximum``.
+   * - DR-51
+     - At typical tPROG ``rate_typical`` played 39.43 MB/s after the ingest's block hold (DR-20) moved the stream's phase against the stripe rounds, below the 1 % that the checker allows under the 40 MB/s asked for. The rate limiter held at most two frames of credit, so a unit read that came late behind a die's program left the link idle, and the time lost was never made up: two waits of 190 and 487 µs cost six frames of credit in the run.
+     - medium
+     - The limiter's credit holds sixteen frames, one unit (Ethernet playback, section Link budget), so the frames of a late read go out back to back until the lost time is made up. No run of frames holds more than seventeen frames beyond the rate asked for.
+     - ``tests/unit/eth``, case "rate limiter makes up a late unit", which holds every read for 2 ms and fails on the limiter of two frames (3 frames faster than the pace against at least 8) and on one of 32 frames (33 over the pace against 17). Top-level scenarios ``rate_short`` and ``rate_typical``, in the run record Full-rate runs of the release candidate.

@@ -254,6 +254,44 @@
             check(rate > 38.0 && rate < 42.0, $sformatf("paced at %0.1f MB/s of frames", rate));
         end
 
+        $display("eth: rate limiter makes up a late unit");
+        long_stalls = 0;
+        playback_begin(16'h0046);
+        core_access(1, LINK_RATE, 31347, r);
+        core_access(1, PLAYBACK_REQUEST, 16'h0046, r);
+        core_access(1, PLAYBACK_RECORDING, RECORDING, r);
+        core_access(1, PLAYBACK_FIRST_FRAME, 0, r);
+        core_access(1, PLAYBACK_FRAME_COUNT, 160, r);
+        core_access(1, PLAYBACK_CONTROL, 1, r);
+        wait (arrivals.size() >= 40);
+        read_hold_cycles = 180000;
+        wait_idle(20000, idle);
+        check(idle && missing_frames(0, 160, 0) == 0 && header_errors == 0 && payload_errors == 0,
+              "160 frames with every read held back for 2 ms");
+        begin
+            // A frame may start while the credit is not negative, and the credit
+            // holds at most sixteen frames, so frames i to j fit in 17 plus their time at 40 MB/s
+            automatic real pace = 2048.0 / 40.0015e6 * 1.0e12;
+            automatic int worst_excess = -1000;
+            automatic int stall = 0;
+            automatic int fast = 0;
+            for (int i = 0; i < arrival_times.size(); i++)
+                for (int j = i + 1; j < arrival_times.size(); j++) begin
+                    automatic int excess = (j - i + 1) - $rtoi((arrival_times[j] - arrival_times[i]) / pace);
+                    if (excess > worst_excess)
+                        worst_excess = excess;
+                end
+            check(worst_excess <= 17, $sformatf("no run of frames beyond sixteen frames of credit (%0d over the pace)", worst_excess));
+            for (int i = 1; i < arrival_times.size(); i++)
+                if (arrival_times[i] - arrival_times[i - 1] > arrival_times[stall + 1] - arrival_times[stall])
+                    stall = i - 1;
+            check((arrival_times[stall + 1] - arrival_times[stall]) > 500us,
+                  $sformatf("the held reads stop the frames (longest gap %0t)", arrival_times[stall + 1] - arrival_times[stall]));
+            for (int i = stall + 2; i < arrival_times.size() && arrival_times[i] - arrival_times[i - 1] < 0.75 * pace; i++)
+                fast++;
+            check(fast >= 8, $sformatf("the frames after the gap go out faster than the pace to make it up (%0d)", fast));
+        end
+
         $display("eth: eth_tx reset alone in mid-frame");
         long_stalls = 1;
         playback_begin(16'h0043);

@@ -10,6 +10,7 @@
     bit abort_armed = 0;
     int owner_errors = 0;
     int long_stalls = 1;
+    int read_hold_cycles = 0;
 
     function automatic logic [31:0] pattern(int unit, int codeword, int word);
         return {unit[11:0], codeword[5:0], word[6:0], 7'h5A};
@@ -187,6 +188,12 @@
             if (long_stalls != 0 && $urandom % 400 == 0) begin
                 repeat (300) @(posedge clk_core);
                 #1;
+            end
+            // Hold every read back once, as a die that is behind does
+            if (read_hold_cycles != 0) begin
+                repeat (read_hold_cycles) @(posedge clk_core);
+                #1;
+                read_hold_cycles = 0;
             end
             if (reads.size() != 0) begin
                 automatic int pick = $urandom % reads.size();
