@@ -45,7 +45,7 @@ pnr: synth
 	flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr-seed$(SEED) $(SEED)
 
 seeds: synth
-	flow/seeds.sh $(BUILD)/synth
+	flow/seeds.sh $(BUILD)/synth $(BUILD)
 
 resources:
 	python3 flow/unit_resources.py $(BUILD)/resources
