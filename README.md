@@ -46,12 +46,13 @@ The full-size runs are outside CI:
 |---|---|
 | `make pnr SEED=1` | place and route with the committed seed, judge every clock, hold, crossing and pin, draw the placement |
 | `make seeds` | the committed seed and three others side by side |
-| `make rate` | the full-rate runs: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page, and a power fail at maximum die timings |
+| `make rate` | the full-rate runs: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page, and a power fail and a flash-only reset at maximum die timings |
 | `make netlist` | the top-level smoke test on the synthesized netlist |
 | `make coverage` | line coverage of the RTL by the top-level scenarios and the unit suites |
 | `make paths` | the combinational chains through the units against their known list |
 | `make resources` | each unit synthesized alone against its estimate, and the whole design against the device |
-| `make model` | the Murphi models of the tag-engine protocol |
+| `make model` | the Murphi models of the tag-engine protocol, with rumur (Debian package `rumur`), which CI does not install |
+| `python3 tests/unit/stripe/faults.py` | the sixteen planted faults of the striper and slot-pool checks, each of which must fail its check |
 | `make pinplan` | regenerate the LPF and the pin table from the Trellis database |
 | `make release` | CI, seeds, models, full-rate runs, the netlist test and coverage |
 

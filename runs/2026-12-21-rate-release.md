@@ -45,7 +45,11 @@ check_run: ERROR rate: playback reached 31.19 MB/s, below 38.0 MB/s
 
 The block hold alone moved both rates. It delays every link block by a block time, so each recording starts 1,017 link words (about 27 µs) earlier in the source's stream than before, and the stripe rounds fall at a different phase of the test stream. At typical tPROG the first seven rounds played the same frames in both runs (268 after round 4, 468 and 469 after round 7), and the loss of three frames is in the last round before the recording ends (60 frames against 62). The rounds after the first carry 66 to 69 frames against the 68.2 that 40 MB/s gives, so the run has no margin, and a shift of the phase alone decides whether the run passes within the checker's 1 %. At random tPROG the same shift cost 48 frames (415 to 367), which shows how strongly the rate there depends on which dies are behind when playback takes its slots in turn (DR-46).
 
-No change was made for this result. Moving the stream's phase back, or changing the window the checker measures, would tune the design to one test stream and would not give the playback a margin. The remedy that DR-46 names, taking any free playback slot instead of the next in turn, needs a larger reorder window at the ground station and was not built.
+## The rate limiter's credit
+
+The frame start times of the played frames (`datagrams.txt` of each run) show where the typical run lost its frames. Between the end of the first stripe round and the end of the window, 8d1dcea's `rate_typical` has two waits longer than 80 µs between frames, of 190 µs at 23.6 ms and 487 µs at 34.2 ms; every other frame left at the limiter's pace of 51.2 µs. A token bucket fed from those start times loses 6.2 frames of credit at the limiter's cap of two frames (4,408 bytes) and none at a cap of eight. At f02d5bb the waits were 117 and 440 µs and cost 4.0 frames. The time that a late unit read leaves the link idle was therefore never made up, because the credit stopped growing after two frames, and the run's pass or miss turned on how long its two waits were. At random and maximum tPROG the same count gives 105 and 208 frames of credit lost at two frames and still 91 and 194 at sixteen, so there the reads themselves set the rate.
+
+The limiter now holds sixteen frames of credit, one unit's frames (Design review, DR-51), commit cf2785a. Its runs are in the section below. Moving the stream's phase back, or changing the window the checker measures, was not done, because it would tune the design to one test stream. The remedy that DR-46 names for maximum and random tPROG, taking any free playback slot instead of the next in turn, needs a larger reorder window at the ground station and was not built.
 
 ## Not run or not checked
 
