@@ -58,43 +58,42 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The recorder keeps its buffers at codeword grain, schedules reads into windows of each die, and records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. Playback reaches the requested 40 MB/s at typical tPROG but not its rate at maximum and random tPROG. The whole design met every clock, setup and hold, on its committed seed, and each of the three other seeds missed the core or an Ethernet clock. The code and test figures below are from commit 82fd516 unless a row names another commit; later commits change documents, run records and the checker's judgement of the PAUSE and journal runs, and 4a50d03 names one pool expression once (lint, the stripe suite, `record_playback`, `pause` and the chain check were rerun on it and pass; CI and place and route were not). The commits after it end a chained program ABORTED at a flash reset when a later PROGRAM is outstanding (DR-40) and add the top-level scenarios `read_late`, `power_fail_erase` and `rate_reset_flash`. `make test` passed on them with 6 cores, `9 passed, 0 failed` in 2,383 s: 23 top-level scenarios pass and `reset_flash` is an expected miss (DR-40), and the unit suites give 805 passed, 0 failed, with two known misses in `onfi` (DR-44). Place and route of the whole design was not run on them. `.ci/run` passed on a clean clone of 82fd516 with an empty HOME in 1,224 s, `9 passed, 0 failed`, on a machine loaded with other runs (synthesis alone took 1,207 s of it).
+The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records and the build folder of `flow/seeds.sh`, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. PNR_SUMMARY Playback misses its rate at maximum and random tPROG: 22.27 and 35.44 MB/s against 38 MB/s. CI_SUMMARY
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, 70 passed at f1671ca |
-| Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model`, every model finishes without error and twelve planted faults are caught (`runs/2026-12-21-murphi-flush.md`) |
-| Every unit with its own self-checking suite | `tests/run_units.sh`, 809 passed, 0 failed, one listed miss (`flash_reset_chain_busy`, DR-40), at f1671ca |
-| Top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure in a bulk erase, interrupts, a four-state run and a short full-rate run | `tests/top/run.sh`, 24 of 24 scenarios pass at f1671ca, `rate_short` among them, no expected miss |
-| No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 138 codeword buffers free against the derived margin of 78 | `make rate` at 82fd516, `runs/2026-12-21-rate-final.md` |
-| Playback of 40 MB/s while recording at typical tPROG | 39.69 MB/s from the end of the first stripe round (`rate_typical`) and 39.63 MB/s (`rate_short`), the link's request within the checker's 1 % (`runs/2026-12-21-rate-final.md`) |
-| Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail`, done 6.14 ms after the input fell, journal closing the recording (`runs/2026-12-21-power-fail-maximum.md`, and again at 82fd516) |
-| Every clock, setup and hold, in the whole design on the committed seed | 82fd516, seed 1: core 93.6, flash 85.8, word 103.0, eth_rx 135.0, eth_tx 129.7, mgmt 113.9 MHz, hold met on every clock with 0.357 ns at the fast corner, 75 % of the logic cells (`runs/2026-12-21-pnr-sixth`) |
-| Hold timing on the whole design | every clock of every seed routed of 9701735, dd5ddf3 and 82fd516, worst slack 0.301 ns (`runs/2026-12-21-pnr-sixth`) |
-| Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 7,109 crossing arcs, 0 failures, on every seed of 82fd516 (`runs/2026-12-21-pnr-sixth`) |
-| Every combinational chain through the units listed with a decision | `flow/unit_paths.py` in CI, 72 chains, none unknown (`runs/2026-12-21-pnr-fifth`) |
-| Line coverage of the RTL by the CI set, at least 90 % | 97.1 % (5,258 of 5,415 lines) over the top-level scenarios and unit suites, 89.1 % from the top level alone, with Verilator 5.046 `--coverage-line` and 31 lines excluded in `tests/coverage/exclusions.txt`; `make coverage` passed on 717b784, RTL of bc88447, in 3,556 s on 4 jobs (`runs/2026-12-21-coverage.md`) |
-| Smoke test on the synthesized netlist | `configure` and `record_playback` pass with the project's own DP16KD model, because the yosys model has no behaviour (`runs/2026-12-21-coverage.md`); `make netlist` on the netlist of 82fd516: 2 passed, 0 failed in 2,424 s |
-| Planted faults caught by the checks | `tests/mutation/table.tsv`: M2, M3 and M5 caught, M1 shown equivalent, M4 retired |
+PNR_MET_ROWS
+| Every combinational chain through the units listed with a decision | `flow/unit_paths.py`, the `paths` stage of CI (CI row) |
+| Each unit's resources beside its estimate, and the room left for AES | `make resources` on cf2785a: whole design 47,387 LUT4, 4,502 CCU2C, 164 DP16KD, 56,391 LUT equivalents; 62,984 of 83,640 logic cells after packing (75 %), about 87 % with the 10,000 LUTs of AES at their estimate; tag engine 6,779 and index 4,092 LUT equivalents (`runs/2026-12-21-resources.md`) |
+| Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, the `model` stage of CI (CI row) |
+| Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model` on 15ccc90 (the models do not depend on the RTL): all seven models finish without an error (`runs/2026-12-21-netlist-model-release.md`); the twelve planted faults were last run in `runs/2026-12-21-murphi-flush.md` on the same models |
+| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): CI_COUNTS |
+| No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 149 codeword buffers free against the derived margin of 78 | `make rate` on cf2785a (`runs/2026-12-21-rate-release.md`) |
+| Playback of 40 MB/s while recording at typical tPROG | 39.60 MB/s from the end of the first stripe round (`rate_typical`), exactly the 1 % below the request that the checker allows, and 39.89 MB/s (`rate_short`); 39.43 MB/s, a miss, before the limiter's credit of DR-51 (8d1dcea) (`runs/2026-12-21-rate-release.md`) |
+| Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail` on cf2785a: done 6.14 ms after the input fell, the journal closing the recording (`runs/2026-12-21-rate-release.md`) |
+| Line coverage of the RTL by the CI set, at least 90 % | COV_ROW |
+| Smoke test on the synthesized netlist | NETLIST_ROW |
+| Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`: 16 of 16 faults caught on 15ccc90, whose striper and pool are those of cf2785a |
 | Configuration flash image with dual boot | `tests/unit/boot` |
 
 ### Open
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Every clock on a second seed | 82fd516: seed 2 core 68.1 MHz, seed 3 eth_rx 123.9 and eth_tx 117.1 MHz, seed 4 core 85.2 MHz; dd5ddf3 met every clock on seed 2 only | the placer pulls parts of a unit across the device at 75 % fill: the playback's monitor tap of the frame handshake, `pf_stop` into the engine, the receive MAC and the eth_tx register port (`runs/2026-12-21-pnr-sixth`) |
-| Playback while recording at maximum and random tPROG | 22.3 and 35.3 MB/s against 38 MB/s, the rate this design derived with eight reads (33 MB/s before the read windows) | a die reads only in every other round at maximum tPROG, and playback takes its slots in turn, so a die that is behind holds every later slot (DR-46) |
-| Buffer bound with a journal page | not covered by the 370-buffer bound; 150 buffers free at the lowest in `rate_journal` | a journal copy delays the units on its die and channel (DR-41) |
-| LUT equivalents | 46,931 LUT4 and 4,463 CCU2C at 82fd516, about 55,900 LUT equivalents against about 44,500, 162 DP16KD | `make resources` gives the units' figures; not rerun on 82fd516 (last `runs/2026-12-20-resources.md`) |
-| Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss | DR-40; the channel does not report the status it reads before its FFh |
-| Index journal | a recording that opens while the spare journal pair is erased waits behind the ERASE on dies 0 and 13 for up to tBERS | DR-43; a pair that fills within one recording no longer switches to an unerased pair, and journal writes other than the power-fail journal are refused at its last page while a recording is open, so a close journal refused there reaches flash only with a later page |
-| Flash-only reset at maximum tPROG | `rate_reset_flash`: 367 of 448 buffers in use at the peak, no frame dropped, five units lost; the journal case not run | DR-44, the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` |
-| Recording index out of context | 112.8 MHz on seed 1 against the 120 MHz of `tests/unit/index/ooc.sh`, 114.1 MHz before the DR-25, DR-30 and DR-43 fixes | the journal word build sets it; the whole design was not placed and routed after these fixes (`runs/2026-12-21-index-review-rows.md`) |
+| Margin of the typical playback rate | 39.60 MB/s against the 39.6 MB/s that the checker's 1 % allows (`rate_typical` on cf2785a) | a late unit read behind a program leaves the link idle for up to 1.2 ms, more than the sixteen frames of credit cover, and a shift of the stream's phase alone moved the run from 39.69 to 39.43 MB/s before the credit change (`runs/2026-12-21-rate-release.md`; DR-46, DR-51) |
+| Playback while recording at maximum and random tPROG | 22.27 and 35.44 MB/s against 38 MB/s (`rate_maximum`, `rate_random` on cf2785a) | a die reads only in every other round at maximum tPROG, and playback takes its slots in turn, so a die that is behind holds every later slot (DR-46); taking any free slot needs a larger reorder window at the ground station and was not built |
+PNR_OPEN_ROWS
+| LUT equivalents against the estimate | 56,391 against about 44,500 (`runs/2026-12-21-resources.md`) | the tag engine (6,779 against 4,500), the index (4,092 against 1,800), the Ethernet row (6,372 against 3,000) and the striper with the pool (3,849 against 1,500) are over their estimates; 164 DP16KD against 154 |
+| Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss; `rate_reset_flash` lost units 28 to 31 of the 16 it may lose, with 16 codeword buffers free at the lowest | DR-40; the channel does not report the status it reads before its FFh |
+| Flash-only reset per die | the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` | DR-44, not built |
+| Index journal | a recording that opens while the spare journal pair is erased waits behind the ERASE on dies 0 and 13 for up to tBERS; a close journal refused at the kept last page reaches flash only with a later page | DR-43; a recording opened during a spare erase and a failed spare erase are not run |
+| Recording index out of context | 112.8 MHz on seed 1 against the 120 MHz of `tests/unit/index/ooc.sh` | the journal word build sets it; the whole design meets its 90 MHz core clock (`runs/2026-12-21-index-review-rows.md`) |
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
-| Boot layout against the sysCONFIG usage guide | not checked | the guide was not available |
-| CI wall time | 1,224 s on a loaded machine, above the twenty-minute aim by 24 s | synthesis sets the floor; the same kind of run took 892 s at a lower load on 2026-12-20 |
+| Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
+| Weaknesses found in review and not yet tested | the ingest hold loses its held block (up to 1,023 words) at a clock loss; a repeated ABORTED can erase a journal pair twice; a failed spare erase refuses journal writes until a command retries; the index's entry register was read as taking four cycles where three are documented | listed from reading the RTL and the test reports; none has a failing test yet |
+| Checks outside CI | `tests/unit/stripe/faults.py` is run by hand, not by `make test`; no check of the documents' cross-references is committed | |
 | AES-256-XTS engine (second release) | not started | |
 
 Each open item that is a fault is also a row of the review table, with the test or run that shows it.

@@ -1,6 +1,6 @@
 # Netlist smoke test and protocol models of the release candidate
 
-Both were run in a clean `git clone` of 15ccc90, whose RTL is that of the release candidate 8d1dcea.
+Both were run in a clean `git clone` of 15ccc90, whose RTL is that of the earlier candidate 8d1dcea.
 
 ## Netlist smoke test
 
