@@ -1,5 +1,7 @@
 # Line coverage of the release candidate
 
+The run was made on two candidates: on a clone of 15ccc90, whose RTL is that of 8d1dcea, and on a clone of the release candidate cf2785a, which changes only the playback limiter's credit and adds a case to the eth suite. Both gave the same figures to the line, and the table below holds for both. On cf2785a `make coverage BUILD=b COVERAGE_JOBS=4` took 2,942 s, 1,410 s of it for the top-level scenarios, and the eth suite passed 82 checks against 78; every other suite gave the counts below. The text below describes the run on 15ccc90.
+
 Tool: Verilator 5.046 with `--coverage-line`, merged with `verilator_coverage --write-info` and counted per source line by `tests/coverage/report.py`, as in the run record Line coverage and netlist smoke test, whose runs on the RTL of 82fd516 and bc88447 the first two columns below come from. The command was `make coverage BUILD=b COVERAGE_JOBS=4` in a clean `git clone` of 15ccc90, whose RTL is that of the earlier candidate 8d1dcea. It took 3,256 s, 1,729 s of it for the 26 top-level scenarios. The machine was running seven full-rate scenarios, five more and a synthesis beside it.
 
 Only runs that passed are merged. Left out are `reset_flash`, an expected miss (Design review, DR-40), and the runs that Verilator does not build with coverage: `die_model`, `pll_model` and `icarus_reset`, which the run reported as passed without coverage. The `boot` suite builds no RTL. Every other unit suite passed: bch 11, common 28, eth 78, host 266, index 83, ingest 31, onfi 183 with its 2 known misses (DR-44), read_window 22, stripe 26, tag 22 and tag_windows 35.
