@@ -1,6 +1,6 @@
 # Netlist smoke test and protocol models of the release candidate
 
-Both were run in a clean `git clone` of 15ccc90, whose RTL is that of the earlier candidate 8d1dcea.
+Both were run in a clean `git clone` of 15ccc90, whose RTL is that of the earlier candidate 8d1dcea, and the netlist smoke test again on the release candidate cf2785a (section On cf2785a).
 
 ## Netlist smoke test
 
@@ -18,6 +18,19 @@ netlist: 2995 s in all, 0 expected misses
 ```
 
 The netlist has no timing, so the test shows the synthesized logic and the RAM inference, not timing. `record_playback` runs with 8 frames on the netlist instead of the 260 of the CI set.
+
+## On cf2785a
+
+`make synth BUILD=b` (723 s) and `make netlist BUILD=b` in a clean `git clone` of cf2785a, whose netlist has 47,387 LUT4, 4,502 CCU2C, 34,577 TRELLIS_FF and 164 DP16KD. The DP16KD model check passed at every width, the testbench built on the netlist in 501 s, and both scenarios passed, `2 passed, 0 failed` in 3,108 s.
+
+```
+netlist: configure ended with exit 0 after 249 s
+netlist: configure passed on the netlist
+netlist: record_playback ended with exit 0 after 2327 s
+    tb_top: request 1 sent 16 frames, 0 uncorrectable, 0 lost, 0 skipped at 3973.2 us
+netlist: record_playback passed on the netlist
+2 passed, 0 failed
+```
 
 ## Protocol models
 
