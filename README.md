@@ -58,7 +58,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records and the build folder of `flow/seeds.sh`, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 22.27 and 35.44 MB/s against 38 MB/s. CI_SUMMARY
+The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records and the build folder of `flow/seeds.sh`, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 27.11 and 35.44 MB/s against 38 MB/s. `.ci/run` passed on a clean clone of 86e4c4f (RTL of cf2785a) with an empty HOME in 984 s, `9 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met; each of its parts was run on its own from a clean clone of cf2785a, as the rows below name, except `make model`, which was run on 15ccc90.
 
 ### Met
 
@@ -66,11 +66,12 @@ The first release is not closed, so no release is tagged. The release candidate 
 |---|---|
 | Every clock, setup and hold, on the committed seed and on one of the three others | cf2785a, `flow/seeds.sh`: seed 1 core 93.8, flash 85.9, word 99.0, eth_rx 169.7, eth_tx 126.9, mgmt 106.5 MHz; seed 4 also meets every clock (core 94.9 MHz); hold met on every clock of every seed with 0.357 ns or more at the fast corner; 75 % of the logic cells (`runs/2026-12-21-pnr-tenth`) |
 | Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 163 ports placed and 7,179 crossing arcs with 0 failures on every seed of cf2785a (`runs/2026-12-21-pnr-tenth`) |
+| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 86e4c4f (RTL of cf2785a): `9 passed, 0 failed` in 984 s, within the twenty-minute aim; synthesis 966 s, top level 955 s, units 404 s, mutation 141 s, chain check 154 s, model 70 passed |
 | Every combinational chain through the units listed with a decision | `flow/unit_paths.py`, the `paths` stage of CI (CI row) |
 | Each unit's resources beside its estimate, and the room left for AES | `make resources` on cf2785a: whole design 47,387 LUT4, 4,502 CCU2C, 164 DP16KD, 56,391 LUT equivalents; 62,984 of 83,640 logic cells after packing (75 %), about 87 % with the 10,000 LUTs of AES at their estimate; tag engine 6,779 and index 4,092 LUT equivalents (`runs/2026-12-21-resources.md`) |
 | Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, the `model` stage of CI (CI row) |
 | Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model` on 15ccc90 (the models do not depend on the RTL): all seven models finish without an error (`runs/2026-12-21-netlist-model-release.md`); the twelve planted faults were last run in `runs/2026-12-21-murphi-flush.md` on the same models |
-| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): CI_COUNTS |
+| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): the unit suites give 833 passed, 0 failed, with two known misses in `onfi` (DR-44); the top level 25 passed and `reset_flash` an expected miss (DR-40) |
 | No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 152 codeword buffers free against the derived margin of 78 | `make rate` on cf2785a (`runs/2026-12-21-rate-release.md`) |
 | Playback of 40 MB/s while recording at typical tPROG | 39.60 MB/s from the end of the first stripe round (`rate_typical`), exactly the 1 % below the request that the checker allows, and 39.89 MB/s (`rate_short`); 39.43 MB/s, a miss, before the limiter's credit of DR-51 (8d1dcea) (`runs/2026-12-21-rate-release.md`) |
 | Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail` on cf2785a: done 6.14 ms after the input fell, the journal closing the recording (`runs/2026-12-21-rate-release.md`) |
@@ -84,8 +85,8 @@ The first release is not closed, so no release is tagged. The release candidate 
 | Item | Figure | Cause or state |
 |---|---|---|
 | Margin of the typical playback rate | 39.60 MB/s against the 39.6 MB/s that the checker's 1 % allows (`rate_typical` on cf2785a) | a late unit read behind a program leaves the link idle for up to 1.2 ms, more than the sixteen frames of credit cover, and a shift of the stream's phase alone moved the run from 39.69 to 39.43 MB/s before the credit change (`runs/2026-12-21-rate-release.md`; DR-46, DR-51) |
-| Playback while recording at maximum and random tPROG | 22.27 and 35.44 MB/s against 38 MB/s (`rate_maximum`, `rate_random` on cf2785a) | a die reads only in every other round at maximum tPROG, and playback takes its slots in turn, so a die that is behind holds every later slot (DR-46); taking any free slot needs a larger reorder window at the ground station and was not built |
-| Every clock on seeds 2 and 3 | cf2785a: seed 2 core 87.2 MHz, seed 3 core 76.2 MHz; on 8d1dcea seed 3 met every clock and seed 2 missed the core at 79.4 MHz | the index's reset-gated completion ready through the engine's sweep and the striper's completion take into the engine's lane RAMs, about 85 % routing; a register on that handshake would cut it and was not built (`runs/2026-12-21-pnr-tenth`, `runs/2026-12-21-pnr-ninth`) |
+| Playback while recording at maximum and random tPROG | 27.11 and 35.44 MB/s against 38 MB/s (`rate_maximum`, `rate_random` on cf2785a; 22.27 and 31.19 MB/s on 8d1dcea) | a die reads only in every other round at maximum tPROG, and playback takes its slots in turn, so a die that is behind holds every later slot (DR-46); taking any free slot needs a larger reorder window at the ground station and was not built |
+| Every clock on seeds 2 and 3 | cf2785a: seed 2 core 87.2 MHz, seed 3 core 76.2 MHz; on 8d1dcea seed 3 met every clock and seed 2 missed the core at 79.4 MHz | the index's reset-gated completion ready through the engine's sweep and the striper's completion take into the engine's lane RAMs, 81 to 85 % of the delay in routing; a register on that handshake would cut it and was not built (`runs/2026-12-21-pnr-tenth`, `runs/2026-12-21-pnr-ninth`) |
 | LUT equivalents against the estimate | 56,391 against about 44,500 (`runs/2026-12-21-resources.md`) | the tag engine (6,779 against 4,500), the index (4,092 against 1,800), the Ethernet row (6,372 against 3,000) and the striper with the pool (3,849 against 1,500) are over their estimates; 164 DP16KD against 154 |
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss; `rate_reset_flash` lost units 28 to 31 of the 16 it may lose, with 16 codeword buffers free at the lowest | DR-40; the channel does not report the status it reads before its FFh |
 | Flash-only reset per die | the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` | DR-44, not built |
