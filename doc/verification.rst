@@ -124,7 +124,7 @@ Running the tests
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make test`` runs ``tests/run_ci.sh``, which ``.ci/run`` calls after it has installed the tools. The script starts every stage at once, each with its own log in ``build/ci/``: synthesis followed by packing, the top-level testbench, the unit suites, the planted faults, the pin plan check, lint, the unit chain check and the model tests. The cores come from ``CI_JOBS`` (all by default): up to three go to the unit suites, and the top-level testbench takes the rest less one. Each line a stage prints carries its name, and the run closes with one verdict line per stage and ``N passed, N failed``. It exits non-zero when any stage fails, and packing counts as failed when synthesis fails. You can name stages to run only those, for example ``tests/run_ci.sh lint units``.
+``make test`` runs ``tests/run_ci.sh``, which ``.ci/run`` calls after it has installed the tools. The script starts every stage at once, each with its own log in ``build/ci/``: synthesis followed by packing, the top-level testbench, the unit suites followed by the striper's planted faults, the mutation faults, the pin plan check, lint, the unit chain check and the model tests. The cores come from ``CI_JOBS`` (all by default): up to three go to the unit suites, and the top-level testbench takes the rest less one. Each line a stage prints carries its name, and the run closes with one verdict line per stage and ``N passed, N failed``. It exits non-zero when any stage fails, and packing counts as failed when synthesis fails. You can name stages to run only those, for example ``tests/run_ci.sh lint units``.
 
 Line coverage
 ~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ top_jobs=$(( cores - unit_jobs - 1 > 1 ? cores - unit_jobs - 1 : 1 ))
 echo "ci: $cores cores, $top_jobs for the top level, $unit_jobs for the unit suites"
 
 # Take the stages named on the command line, or all of them
-all_stages=(synth pack top units mutation pins lint paths model)
+all_stages=(synth pack top units faults mutation pins lint paths model)
 stages=("${all_stages[@]}")
 [ $# -eq 0 ] || stages=("$@")
 for name in "${stages[@]}"; do
@@ -55,8 +55,9 @@ run_chain "synth:flow/synth.sh $build/synth" "pack:flow/pack.sh $build/synth $bu
 # Start the top-level testbench, whose runner starts rate_short first
 run_chain "top:TOP_BUILD=$build/top TOP_JOBS=$top_jobs tests/top/run.sh" &
 
-# Start the unit suites, the planted faults and the short checks beside it
-run_chain "units:UNIT_JOBS=$unit_jobs tests/run_units.sh" &
+# Start the unit suites and then the striper's planted faults, the mutation faults and the short checks beside them
+run_chain "units:UNIT_JOBS=$unit_jobs tests/run_units.sh" \
+    "faults:STRIPE_FAULT_BUILD=$build/unit/stripe_faults STRIPE_FAULT_JOBS=$unit_jobs python3 tests/unit/stripe/faults.py" &
 run_chain "mutation:tests/mutation/mutate.py run" &
 run_chain "pins:flow/check_lpf.sh" &
 run_chain "lint:flow/lint.sh" &

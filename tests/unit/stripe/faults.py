@@ -87,14 +87,23 @@ def run(fault):
 
 
 def main():
+    # STRIPE_FAULTS names a subset to plant, for trying one fault alone
+    chosen = [name for name in os.environ.get("STRIPE_FAULTS", "").split(",") if name]
+    faults = [fault for fault in FAULTS if not chosen or fault[0] in chosen]
+    unknown = sorted(set(chosen) - {fault[0] for fault in FAULTS})
+    if unknown or not faults:
+        print(f"faults: no planted fault named {' '.join(unknown) or 'in STRIPE_FAULTS'}")
+        print("0 passed, 1 failed")
+        return 1
     BUILD.mkdir(parents=True, exist_ok=True)
-    print(f"faults: {len(FAULTS)} planted faults, {JOBS} at a time, in {BUILD}", flush=True)
+    print(f"faults: {len(faults)} planted faults, {JOBS} at a time, in {BUILD}", flush=True)
     missed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
-        for name, check, verdict, note in pool.map(run, FAULTS):
+        for name, check, verdict, note in pool.map(run, faults):
             print(f"CHECK {verdict} fault.{name} ({check}): {note}", flush=True)
             missed += verdict != "PASS"
-    print(f"{len(FAULTS) - missed} caught, {missed} missed")
+    print(f"{len(faults) - missed} caught, {missed} missed")
+    print(f"{len(faults) - missed} passed, {missed} failed")
     return 1 if missed else 0
 
 

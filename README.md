@@ -38,7 +38,7 @@ The tools are Yosys 0.69, nextpnr-ecp5 0.11 with Project Trellis, Verilator 5, I
 make test
 ```
 
-It runs its stages side by side, each with its own log and verdict: synthesis of the whole design with `synth_ecp5` and packing with `nextpnr-ecp5 --pack-only`, the top-level testbench (longest scenario first), the unit testbenches, the planted faults, the pin check, lint, the check of combinational chains through the units (`flow/unit_paths.py`) and the model's unit tests. Keep `build/` as a link to a folder outside the checkout, for example `ln -s /var/cache/robin-ssr/build build`.
+It runs its stages side by side, each with its own log and verdict: synthesis of the whole design with `synth_ecp5` and packing with `nextpnr-ecp5 --pack-only`, the top-level testbench (longest scenario first), the unit testbenches followed by the striper's planted faults (`tests/unit/stripe/faults.py`), the mutation faults, the pin check, lint, the check of combinational chains through the units (`flow/unit_paths.py`) and the model's unit tests. Keep `build/` as a link to a folder outside the checkout, for example `ln -s /var/cache/robin-ssr/build build`.
 
 The full-size runs are outside CI:
 
@@ -52,7 +52,6 @@ The full-size runs are outside CI:
 | `make paths` | the combinational chains through the units against their known list |
 | `make resources` | each unit synthesized alone against its estimate, and the whole design against the device |
 | `make model` | the Murphi models of the tag-engine protocol, with rumur (Debian package `rumur`), which CI does not install |
-| `python3 tests/unit/stripe/faults.py` | the sixteen planted faults of the striper and slot-pool checks, each of which must fail its check |
 | `make pinplan` | regenerate the LPF and the pin table from the Trellis database |
 | `make release` | CI, seeds, models, full-rate runs, the netlist test and coverage |
 
@@ -95,7 +94,7 @@ The first release is not closed, so no release is tagged. The release candidate 
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
 | Weaknesses found in review and not yet tested | the ingest hold loses its held block (up to 1,023 words) at a clock loss; a repeated ABORTED can erase a journal pair twice; a failed spare erase refuses journal writes until a command retries; the index's entry register was read as taking four cycles where three are documented | listed from reading the RTL and the test reports; none has a failing test yet |
-| Checks outside CI | `tests/unit/stripe/faults.py` is run by hand, not by `make test`; no check of the documents' cross-references is committed | |
+| Documents' cross-references | no check of them is committed | |
 | AES-256-XTS engine (second release) | not started | |
 
 Each open item that is a fault is also a row of the review table, with the test or run that shows it.
