@@ -57,7 +57,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records and the build folder of `flow/seeds.sh`, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 27.11 and 35.44 MB/s against 38 MB/s. `.ci/run` passed on a clean clone of 86e4c4f (RTL of cf2785a) with an empty HOME in 984 s, `9 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met; each of its parts was run on its own from a clean clone of cf2785a, as the rows below name, except `make model`, which was run on 15ccc90.
+The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records, the build folder of `flow/seeds.sh` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 27.11 and 35.44 MB/s against 38 MB/s. `.ci/run` passed on a clean clone of 3ead1c1 (RTL of cf2785a) with an empty HOME in 1,010 s, `10 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met; each of its parts was run on its own from a clean clone of cf2785a, as the rows below name, except `make model`, which was run on 15ccc90.
 
 ### Met
 
@@ -65,7 +65,7 @@ The first release is not closed, so no release is tagged. The release candidate 
 |---|---|
 | Every clock, setup and hold, on the committed seed and on one of the three others | cf2785a, `flow/seeds.sh`: seed 1 core 93.8, flash 85.9, word 99.0, eth_rx 169.7, eth_tx 126.9, mgmt 106.5 MHz; seed 4 also meets every clock (core 94.9 MHz); hold met on every clock of every seed with 0.357 ns or more at the fast corner; 75 % of the logic cells (`runs/2026-12-21-pnr-tenth`) |
 | Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 163 ports placed and 7,179 crossing arcs with 0 failures on every seed of cf2785a (`runs/2026-12-21-pnr-tenth`) |
-| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 86e4c4f (RTL of cf2785a): `9 passed, 0 failed` in 984 s, within the twenty-minute aim; synthesis 966 s, top level 955 s, units 404 s, mutation 141 s, chain check 154 s, model 70 passed |
+| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 3ead1c1 (RTL of cf2785a): `10 passed, 0 failed` in 1,010 s, within the twenty-minute aim; synthesis 983 s, top level 1,009 s, units 387 s and then the striper's planted faults 485 s (16 of 16 caught), mutation 146 s, chain check 160 s, model 70 passed; 86e4c4f, before the faults stage, took 984 s |
 | Every combinational chain through the units listed with a decision | `flow/unit_paths.py`, the `paths` stage of CI (CI row) |
 | Each unit's resources beside its estimate, and the room left for AES | `make resources` on cf2785a: whole design 47,387 LUT4, 4,502 CCU2C, 164 DP16KD, 56,391 LUT equivalents; 62,984 of 83,640 logic cells after packing (75 %), about 87 % with the 10,000 LUTs of AES at their estimate; tag engine 6,779 and index 4,092 LUT equivalents (`runs/2026-12-21-resources.md`) |
 | Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, the `model` stage of CI (CI row) |
@@ -76,7 +76,7 @@ The first release is not closed, so no release is tagged. The release candidate 
 | Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail` on cf2785a: done 6.14 ms after the input fell, the journal closing the recording (`runs/2026-12-21-rate-release.md`) |
 | Line coverage of the RTL by the CI set, at least 90 % | 97.6 % (5,397 of 5,532 lines) over the top-level scenarios and unit suites, 89.5 % from the top level alone, with Verilator 5.046 `--coverage-line` and 31 lines excluded in `tests/coverage/exclusions.txt`, each with its reason; `make coverage` passed on cf2785a in 2,942 s on 4 jobs (`runs/2026-12-21-coverage-release.md`) |
 | Smoke test on the synthesized netlist | `make netlist` on cf2785a: `configure` and `record_playback` pass on the netlist with the project's own DP16KD model, `2 passed, 0 failed` in 3,108 s (`runs/2026-12-21-netlist-model-release.md`) |
-| Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`: 16 of 16 faults caught on 15ccc90, whose striper and pool are those of cf2785a |
+| Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`, the `faults` stage of CI: 16 of 16 faults caught (CI row) |
 | Configuration flash image with dual boot | `tests/unit/boot` |
 
 ### Open
