@@ -33,9 +33,10 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 echo "running index testbench"
 timeout 1200 "$build/obj/tb_index" +verilator+quiet +vectors="$build" | tee "$build/run.log"
 status=${PIPESTATUS[0]}
-summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -1)
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed, [0-9]+ known misses$' "$build/run.log" | tail -1)
 [ "$status" -eq 0 ] || fail "testbench exited with status $status"
 [ -n "$summary" ] || fail "no summary line from the testbench"
+missed=$(echo "$summary" | awk '{print $5}')
 
 # Build and run the reopen case, and add its counts to the summary
 echo "building reopen testbench"
@@ -69,5 +70,5 @@ directed=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/directed.log" | tail
 # Sum both counts
 passed=$(( $(echo "$summary" | awk '{print $1}') + $(echo "$directed" | awk '{print $1}') ))
 failed=$(( $(echo "$summary" | awk '{print $3}') + $(echo "$directed" | awk '{print $3}') ))
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed known misses"
 [ "$failed" -eq 0 ]

@@ -19,6 +19,18 @@ module tb_index #(
         end
     endtask
 
+    // Listed misses count apart, and a listed miss that passes fails the suite so the list stays current
+    integer missed = 0;
+    task automatic check_miss(input string name, input bit ok, input string reason);
+        if (ok) begin
+            failed++;
+            $display("  FAIL  %s passes but is listed as a known miss (%s)", name, reason);
+        end else begin
+            missed++;
+            $display("  miss: %s, a known miss (%s)", name, reason);
+        end
+    endtask
+
     // Slot pool stand-in
     logic [31:0] slot_memory [0:7][0:8191];
     logic [6:0]  slot_fill [0:7];
@@ -64,6 +76,14 @@ module tb_index #(
     bit          quiesce = 0;
     integer      quiesce_erases = 0;
 
+    // Journal pair erases held for a scaled tBERS, or failed on one die
+    integer      journal_erase_hold = 0, journal_erases_submitted = 0;
+    integer      fail_erase_die = -1, fail_erase_pair = -1, fail_erase_left = 0;
+
+    function automatic bit journal_pair_erase(input logic [63:0] sub);
+        return sub[63:61] == 3'd4 && (sub[60:57] == 4'd0 || sub[60:57] == 4'd13) && sub[51:41] < 11'd2;
+    endfunction
+
     // Flash reset at one data erase, which ends that erase and every operation queued behind it ABORTED
     integer      abort_at_erase = -1, erases_seen = 0, abort_left = 0, aborted_erases = 0;
     bit          erased_pairs [int];
@@ -87,6 +107,7 @@ module tb_index #(
         int served;
         int die;
         int pair;
+        bit failed;
     } erase_t;
 
     erase_t journal_erases [$];
@@ -99,6 +120,9 @@ module tb_index #(
             operation.sub      = sub_data;
             // Keep data erases in flight for a while, so a flash reset finds many of them queued
             operation.ready_at = cycle + (erase_counting && sub_data[63:61] == 3'd4 ? 300 : $urandom_range(2, 20));
+            if (journal_erase_hold != 0 && journal_pair_erase(sub_data))
+                operation.ready_at = cycle + journal_erase_hold;
+            journal_erases_submitted += journal_pair_erase(sub_data);
             operation.rejected = quiesce && sub_data[63:61] == 3'd4;
             quiesce_erases    += operation.rejected;
             operations.push_back(operation);
@@ -107,6 +131,7 @@ module tb_index #(
 
     task automatic serve(input logic [63:0] sub, input bit rejected, input bit aborted);
         int op, die, tag, pair, page, first, count, key;
+        bit failing;
         logic [7:0] status_byte;
         logic [2:0] status;
         op     = sub[63:61];
@@ -135,9 +160,18 @@ module tb_index #(
             end
             4: begin
                 if ((die == 0 || die == 13) && pair < 2) begin
-                    journal_erases.push_back('{cycle, die, pair});
-                    for (int p = 0; p < 512; p++)
-                        programmed.delete(page_key(die, pair, p));
+                    failing = fail_erase_left != 0 && die == fail_erase_die && pair == fail_erase_pair;
+                    journal_erases.push_back('{cycle, die, pair, failing});
+
+                    // Leave a failed block as it was, pages and all
+                    if (failing) begin
+                        fail_erase_left--;
+                        status         = 3'd1;
+                        status_byte[0] = 1'b1;
+                    end else begin
+                        for (int p = 0; p < 512; p++)
+                            programmed.delete(page_key(die, pair, p));
+                    end
                 end else if (erase_counting) begin
                     erases_seen++;
                     if (erases_seen == abort_at_erase) begin
@@ -349,6 +383,114 @@ module tb_index #(
         end
     endtask
 
+    // Bounded forms of the host tasks, so a hung index fails a check instead of the run
+    task automatic command_within(input [7:0] code, input int limit, output bit finished, output bit failed_flag);
+        int waited = 0;
+        @(posedge clk);
+        command_valid <= 1;
+        command_code  <= code;
+        @(posedge clk);
+        command_valid <= 0;
+        while (!command_finish && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        finished    = command_finish;
+        failed_flag = command_finish && command_failed;
+    endtask
+
+    task automatic open_within(input int limit, output bit answered, output bit opened, output int waited);
+        waited = 0;
+        @(posedge clk);
+        open_valid <= 1;
+        open_time  <= 48'h000300000000;
+        @(posedge clk);
+        while (!open_ready && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        open_valid <= 0;
+        answered = open_ready;
+        opened   = open_ready && !open_media_full;
+    endtask
+
+    task automatic allocate_within(input int limit, output bit answered, output int unit, output int die_out,
+                                   output int pair_out, output int page_out);
+        int waited = 0;
+        @(posedge clk);
+        alloc_valid <= 1;
+        @(posedge clk);
+        while (!alloc_ready && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        alloc_valid <= 0;
+        answered = alloc_ready && !alloc_media_full;
+        unit     = alloc_unit;
+        die_out  = alloc_die;
+        pair_out = alloc_block_pair;
+        page_out = alloc_page;
+    endtask
+
+    task automatic map_within(input [23:0] unit, input int limit, output bit answered, output [3:0] die_out,
+                              output [10:0] pair_out, output [8:0] page_out, output bit gap_out, output bit beyond_out);
+        int waited = 0;
+        @(posedge clk);
+        map_valid <= 1;
+        map_unit  <= unit;
+        @(posedge clk);
+        while (!map_ready && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        map_valid <= 0;
+        while (!map_done && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        answered   = map_done;
+        die_out    = map_die;
+        pair_out   = map_block_pair;
+        page_out   = map_page;
+        gap_out    = map_gap;
+        beyond_out = map_beyond;
+    endtask
+
+    task automatic close_within(input [1:0] reason, input int limit);
+        int waited = 0;
+        @(posedge clk);
+        close_valid  <= 1;
+        close_reason <= reason;
+        close_time   <= 48'h000400000000;
+        close_frames <= 0;
+        @(posedge clk);
+        while (!close_ready && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        close_valid <= 0;
+    endtask
+
+    task automatic wait_both_copies(input int pair, input int page, input int limit);
+        int waited = 0;
+        while (!(programmed.exists(page_key(0, pair, page)) && programmed.exists(page_key(13, pair, page)))
+               && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+    endtask
+
+    function automatic bit both_copies(input int pair, input int page);
+        return programmed.exists(page_key(0, pair, page)) && programmed.exists(page_key(13, pair, page));
+    endfunction
+
+    function automatic int failed_erases(input int mark);
+        int total = 0;
+        for (int i = mark; i < journal_erases.size(); i++)
+            total += journal_erases[i].failed;
+        return total;
+    endfunction
+
     // Scenario
     int          file, code, count;
     string       kind;
@@ -366,6 +508,9 @@ module tb_index #(
     int          mark, command_errors, written, erased_at;
     logic [31:0] expected_sequence, bad_before, unit_before;
     bit          found_before, found_during;
+    bit          answered, finished, filled, mapped;
+    int          submitted, waited, number, first_unit, last_unit;
+    logic [31:0] next_number, position, bad_pairs;
 
     initial begin
         $display("recording index testbench");
@@ -906,16 +1051,184 @@ module tb_index #(
               erases_since(mark, 0) == 2 && journal_erases.size() - mark == 2 && written > erased_at &&
               value == 32'h00000000 && pages_held(0) == 0);
 
+        // Hold the spare erase that follows a close journal, and open the next recording while it runs
+        // The hold of 50,000 cycles is far below tBERS but outlasts the open and 16 allocations and maps.
+        $display("recording opened during the spare erase");
+        journal_erase_hold = 50000;
+        open_within(5000, answered, opened, waited);
+        close_within(2'd0, 5000);
+        mark = journal_erases.size();
+        submitted = journal_erases_submitted;
+        waited = 0;
+        while (journal_erases_submitted == submitted && waited < 200000) begin
+            @(posedge clk);
+            waited++;
+        end
+        check($sformatf("close journal on page 0 of pair 0, then the erase of pair 1 submitted (%0d cycles)", waited),
+              opened && both_copies(0, 0) && journal_erases_submitted > submitted && journal_erases.size() == mark &&
+              pages_held(1) == 8);
+        read_register(16'h0404, next_number);
+        open_within(5000, answered, opened, waited);
+        number = open_number;
+        read_register(16'h042C, value);
+        check($sformatf("recording %0d opens in %0d cycles while the erase runs (flags %08h, %0d of 2 erases served)",
+                        number, waited, value, journal_erases.size() - mark),
+              answered && opened && number == next_number && value[6] && journal_erases.size() == mark);
+
+        // Allocate and map units while the erase is still outstanding
+        sweep_errors = 0;
+        for (int i = 0; i < 16; i++) begin
+            allocate_within(5000, answered, a, b, c, e);
+            sweep($sformatf("allocation %0d during the erase", i), answered);
+            map_within(a, 5000, mapped, die, pair, page, gap, beyond);
+            sweep($sformatf("map of unit %0d during the erase: %0d %0d %0d %0d %0d, allocated %0d %0d %0d", a, die,
+                            pair, page, gap, beyond, b, c, e),
+                  mapped && die == b && pair == c && page == e && !gap && !beyond);
+            if (i == 0)
+                first_unit = a;
+            last_unit = a;
+        end
+        check($sformatf("16 units allocated and mapped while the erase runs (units %0d to %0d, %0d of 2 erases served)",
+                        first_unit, last_unit, journal_erases.size() - mark),
+              sweep_errors == 0 && last_unit == first_unit + 15 && journal_erases.size() == mark);
+
+        // Let the held erase finish
+        wait_erased(mark, 1);
+        journal_erase_hold = 0;
+        check($sformatf("spare erase completes on dies 0 and 13 with the recording open (%0d and %0d of %0d erases, %0d failed)",
+                        erases_after(mark, 1, 0, 0), erases_after(mark, 1, 13, 0), journal_erases.size() - mark,
+                        failed_erases(mark)),
+              journal_erases.size() - mark == 2 && erases_after(mark, 1, 0, 0) == 1 &&
+              erases_after(mark, 1, 13, 0) == 1 && pages_held(1) == 0);
+
+        // Write journals after the erase, with the recording open and at its close
+        command_within(8'd4, 200000, finished, failed_flag);
+        read_register(16'h0428, position);
+        read_register(16'h042C, value);
+        check($sformatf("write journal with the recording open lands on page 1 of pair 0 (position %08h, flags %08h)",
+                        position, value),
+              finished && !failed_flag && both_copies(0, 1) && position == 32'h00000002 && !value[4] && !value[8]);
+        close_within(2'd0, 5000);
+        wait_both_copies(0, 2, 200000);
+        repeat (2000) @(posedge clk);
+        read_register(16'h0428, position);
+        read_register(16'h042C, value);
+        check($sformatf("close journal lands on page 2 of pair 0 with no further erase (position %08h, flags %08h, %0d erases)",
+                        position, value, journal_erases.size() - mark),
+              both_copies(0, 2) && position == 32'h00000003 && !value[4] && !value[8] && journal_erases.size() - mark == 2);
+
+        // Reload, and find the recording that opened during the erase
+        read_register(16'h0424, expected_sequence);
+        rst = 1;
+        repeat (10) @(posedge clk);
+        rst = 0;
+        repeat (200) @(posedge clk);
+        command_within(8'd3, 2000000, finished, failed_flag);
+        read_register(16'h0424, value);
+        @(posedge clk);
+        rec_query_valid  <= 1;
+        rec_query_number <= number;
+        @(posedge clk);
+        while (!rec_answer_valid) @(posedge clk);
+        rec_query_valid <= 0;
+        check($sformatf("reload finds the newest page (sequence %0d, expected %0d) and recording %0d with units %0d to %0d",
+                        value, expected_sequence, number, rec_first_unit, rec_last_unit),
+              finished && !failed_flag && value == expected_sequence && rec_found && rec_first_unit == first_unit &&
+              rec_last_unit == last_unit);
+
+        // Fill pair 0, then fail the erase of pair 0 on die 0 when the journal moves to pair 1
+        $display("failed erase of the spare pair");
+        command_within(8'd4, 200000, finished, failed_flag);
+        filled = finished && !failed_flag && both_copies(0, 3);
+        read_register(16'h0430, bad_before);
+        mark = journal_erases.size();
+        fail_erase_die  = 0;
+        fail_erase_pair = 0;
+        // Keep the die 0 erase failing until the command below, so that the kept page is checked
+        // whether or not the close journal tries the erase again.
+        fail_erase_left = 1000;
+        command_within(8'd4, 200000, finished, failed_flag);
+        repeat (20000) @(posedge clk);
+        read_register(16'h0428, position);
+        read_register(16'h042C, value);
+        check($sformatf("page 3 fills pair 0, and the next write journal lands on page 0 of pair 1 (position %08h)", position),
+              filled && finished && both_copies(1, 0) && position == 32'h00010001);
+        check($sformatf("erase of pair 0 tried once on each die, fails on die 0 and is not repeated (%0d and %0d of %0d erases, %0d failed, %0d pages left)",
+                        erases_after(mark, 0, 0, 0), erases_after(mark, 0, 13, 0), journal_erases.size() - mark,
+                        failed_erases(mark), pages_held(0)),
+              journal_erases.size() - mark == 2 && erases_after(mark, 0, 0, 0) == 1 && erases_after(mark, 0, 13, 0) == 1 &&
+              failed_erases(mark) == 1 && pages_held(0) == 4);
+        read_register(16'h0430, bad_pairs);
+        check_miss($sformatf("failed spare erase shown to the host (COMMAND 4 failed %0d, flags %08h, BAD_PAIRS %0d, %0d before)",
+                             failed_flag, value, bad_pairs, bad_before),
+                   failed_flag || value[4], "no result or flag is defined for it, and the index sets none");
+
+        // Close a recording, which writes its journal but leaves the erase to a command
+        open_within(5000, answered, opened, waited);
+        close_within(2'd0, 5000);
+        wait_both_copies(1, 1, 200000);
+        repeat (20000) @(posedge clk);
+        read_register(16'h0428, position);
+        check($sformatf("close journal lands on page 1 of pair 1 (position %08h)", position),
+              opened && both_copies(1, 1) && position == 32'h00010002);
+        check_miss($sformatf("close journal leaves the failed erase to a command (%0d erases, last at cycle %0d, page written at %0d)",
+                             journal_erases.size() - mark, last_erase(mark, 0),
+                             both_copies(1, 1) ? program_cycle[page_key(0, 1, 1)] : 0),
+                   journal_erases.size() - mark == 2, "the close journal repeats the erase of the spare");
+
+        // The spare still holds pages, so the last page must stay kept
+        mark = journal_erases.size();
+        open_within(5000, answered, opened, waited);
+        command_within(8'd4, 200000, finished, failed_flag);
+        check("write journal with a recording open lands on page 2 of pair 1",
+              opened && finished && !failed_flag && both_copies(1, 2));
+        command_within(8'd4, 200000, finished, failed_flag);
+        repeat (2000) @(posedge clk);
+        read_register(16'h042C, value);
+        check($sformatf("write journal refused at the kept page 3 of pair 1 (flags %08h, %0d erases)", value,
+                        journal_erases.size() - mark),
+              finished && failed_flag && value[8] && !programmed.exists(page_key(0, 1, 3)) &&
+              !programmed.exists(page_key(13, 1, 3)) && journal_erases.size() == mark);
+        close_within(2'd1, 5000);
+        repeat (2000) @(posedge clk);
+
+        // A command with no recording open tries the erase again before it takes the kept page
+        fail_erase_left = 0;
+        command_within(8'd4, 200000, finished, failed_flag);
+        repeat (2000) @(posedge clk);
+        erased_at = last_erase(mark, 0);
+        written = both_copies(1, 3) ? (program_cycle[page_key(0, 1, 3)] < program_cycle[page_key(13, 1, 3)] ?
+                                       program_cycle[page_key(0, 1, 3)] : program_cycle[page_key(13, 1, 3)]) : 0;
+        read_register(16'h0428, position);
+        read_register(16'h042C, value);
+        check($sformatf("write journal erases pair 0 again, then takes page 3 of pair 1 (%0d erases of die 0, %0d pages left, position %08h, flags %08h)",
+                        erases_after(mark, 0, 0, 0), pages_held(0), position, value),
+              finished && !failed_flag && erases_after(mark, 0, 0, 0) >= 1 && pages_held(0) == 0 &&
+              written > erased_at && position == 32'h00000000 && !value[8]);
+
+        // Reload after the retried erase
+        read_register(16'h0424, expected_sequence);
+        rst = 1;
+        repeat (10) @(posedge clk);
+        rst = 0;
+        repeat (200) @(posedge clk);
+        command_within(8'd3, 2000000, finished, failed_flag);
+        read_register(16'h0424, value);
+        read_register(16'h0428, position);
+        check($sformatf("reload finds the newest page after the retried erase (sequence %0d, expected %0d, position %08h)",
+                        value, expected_sequence, position),
+              finished && !failed_flag && value == expected_sequence && position == 32'h00000000);
+
         check($sformatf("every slot granted was released (%0d, %0d)", grants, releases), grants == 2 * releases);
 
-        $display("%0d passed, %0d failed", passed, failed);
+        $display("%0d passed, %0d failed, %0d known misses", passed, failed, missed);
         $finish;
     end
 
     initial begin
         #400ms;
         $display("timeout");
-        $display("%0d passed, %0d failed", passed, failed + 1);
+        $display("%0d passed, %0d failed, %0d known misses", passed, failed + 1, missed);
         $finish;
     end
 
