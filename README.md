@@ -57,7 +57,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records, the build folder of `flow/seeds.sh` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 27.11 and 35.44 MB/s against 38 MB/s. `.ci/run` passed on a clean clone of 3ead1c1 (RTL of cf2785a) with an empty HOME in 1,010 s, `10 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met; each of its parts was run on its own from a clean clone of cf2785a, as the rows below name, except `make model`, which was run on 15ccc90.
+The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records, tests, the build folder of `flow/seeds.sh` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 27.11 and 35.44 MB/s against 38 MB/s. `.ci/run` passed on a clean clone of 623b204 (RTL of cf2785a) with an empty HOME in 925 s, `10 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met; each of its parts was run on its own from a clean clone of cf2785a, as the rows below name, except `make model`, which was run on 15ccc90.
 
 ### Met
 
@@ -65,16 +65,16 @@ The first release is not closed, so no release is tagged. The release candidate 
 |---|---|
 | Every clock, setup and hold, on the committed seed and on one of the three others | cf2785a, `flow/seeds.sh`: seed 1 core 93.8, flash 85.9, word 99.0, eth_rx 169.7, eth_tx 126.9, mgmt 106.5 MHz; seed 4 also meets every clock (core 94.9 MHz); hold met on every clock of every seed with 0.357 ns or more at the fast corner; 75 % of the logic cells (`runs/2026-12-21-pnr-tenth`) |
 | Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 163 ports placed and 7,179 crossing arcs with 0 failures on every seed of cf2785a (`runs/2026-12-21-pnr-tenth`) |
-| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 3ead1c1 (RTL of cf2785a): `10 passed, 0 failed` in 1,010 s, within the twenty-minute aim; synthesis 983 s, top level 1,009 s, units 387 s and then the striper's planted faults 485 s (16 of 16 caught), mutation 146 s, chain check 160 s, model 70 passed; 86e4c4f, before the faults stage, took 984 s |
+| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 623b204 (RTL of cf2785a): `10 passed, 0 failed` in 925 s, within the twenty-minute aim; synthesis 824 s, top level 924 s, units 327 s and then the striper's planted faults 423 s (16 of 16 caught), mutation 113 s, chain check 119 s, model 70 passed; 3ead1c1, before the index suite's two new cases, took 1,010 s |
 | Every combinational chain through the units listed with a decision | `flow/unit_paths.py`, the `paths` stage of CI (CI row) |
 | Each unit's resources beside its estimate, and the room left for AES | `make resources` on cf2785a: whole design 47,387 LUT4, 4,502 CCU2C, 164 DP16KD, 56,391 LUT equivalents; 62,984 of 83,640 logic cells after packing (75 %), about 87 % with the 10,000 LUTs of AES at their estimate; tag engine 6,779 and index 4,092 LUT equivalents (`runs/2026-12-21-resources.md`) |
 | Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, the `model` stage of CI (CI row) |
 | Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model` on 15ccc90 (the models do not depend on the RTL): all seven models finish without an error (`runs/2026-12-21-netlist-model-release.md`); the twelve planted faults were last run in `runs/2026-12-21-murphi-flush.md` on the same models |
-| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): the unit suites give 833 passed, 0 failed, with two known misses in `onfi` (DR-44); the top level 25 passed and `reset_flash` an expected miss (DR-40) |
+| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): the unit suites give 847 passed, 0 failed, with two known misses in `onfi` (DR-44) and two in `index` (DR-43); the top level 25 passed and `reset_flash` an expected miss (DR-40) |
 | No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 152 codeword buffers free against the derived margin of 78 | `make rate` on cf2785a (`runs/2026-12-21-rate-release.md`) |
 | Playback of 40 MB/s while recording at typical tPROG | 39.60 MB/s from the end of the first stripe round (`rate_typical`), exactly the 1 % below the request that the checker allows, and 39.89 MB/s (`rate_short`); 39.43 MB/s, a miss, before the limiter's credit of DR-51 (8d1dcea) (`runs/2026-12-21-rate-release.md`) |
 | Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail` on cf2785a: done 6.14 ms after the input fell, the journal closing the recording (`runs/2026-12-21-rate-release.md`) |
-| Line coverage of the RTL by the CI set, at least 90 % | 97.6 % (5,397 of 5,532 lines) over the top-level scenarios and unit suites, 89.5 % from the top level alone, with Verilator 5.046 `--coverage-line` and 31 lines excluded in `tests/coverage/exclusions.txt`, each with its reason; `make coverage` passed on cf2785a in 2,942 s on 4 jobs (`runs/2026-12-21-coverage-release.md`) |
+| Line coverage of the RTL by the CI set, at least 90 % | 97.6 % (5,397 of 5,532 lines) over the top-level scenarios and unit suites, 89.5 % from the top level alone, with Verilator 5.046 `--coverage-line` and 31 lines excluded in `tests/coverage/exclusions.txt`, each with its reason; `make coverage` passed on cf2785a in 2,942 s on 4 jobs (`runs/2026-12-21-coverage-release.md`), before the index suite's two spare-erase cases were added |
 | Smoke test on the synthesized netlist | `make netlist` on cf2785a: `configure` and `record_playback` pass on the netlist with the project's own DP16KD model, `2 passed, 0 failed` in 3,108 s (`runs/2026-12-21-netlist-model-release.md`) |
 | Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`, the `faults` stage of CI: 16 of 16 faults caught (CI row) |
 | Configuration flash image with dual boot | `tests/unit/boot` |
@@ -89,11 +89,11 @@ The first release is not closed, so no release is tagged. The release candidate 
 | LUT equivalents against the estimate | 56,391 against about 44,500 (`runs/2026-12-21-resources.md`) | the tag engine (6,779 against 4,500), the index (4,092 against 1,800), the Ethernet row (6,372 against 3,000) and the striper with the pool (3,849 against 1,500) are over their estimates; 164 DP16KD against 154 |
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss; `rate_reset_flash` lost units 28 to 31 of the 16 it may lose, with 16 codeword buffers free at the lowest | DR-40; the channel does not report the status it reads before its FFh |
 | Flash-only reset per die | the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` | DR-44, not built |
-| Index journal | a recording that opens while the spare journal pair is erased waits behind the ERASE on dies 0 and 13 for up to tBERS; a close journal refused at the kept last page reaches flash only with a later page | DR-43; a recording opened during a spare erase and a failed spare erase are not run |
+| Index journal | a recording that opens while the spare journal pair is erased waits behind the ERASE on dies 0 and 13 for up to tBERS; a close journal refused at the kept last page reaches flash only with a later page; a failed ERASE of the spare is reported by no command result or INDEX_FLAGS bit, and a close journal repeats it where only a command should | DR-43; `tests/unit/index` runs a recording opened during the spare erase (the index side passes, the units' wait behind the ERASE is not run) and a failed spare erase, whose two checks on reporting and on the retry are known misses |
 | Recording index out of context | 112.8 MHz on seed 1 against the 120 MHz of `tests/unit/index/ooc.sh` | the journal word build sets it; the whole design meets its 90 MHz core clock (`runs/2026-12-21-index-review-rows.md`) |
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
-| Weaknesses found in review and not yet tested | the ingest hold loses its held block (up to 1,023 words) at a clock loss; a repeated ABORTED can erase a journal pair twice; a failed spare erase refuses journal writes until a command retries; the index's entry register was read as taking four cycles where three are documented | listed from reading the RTL and the test reports; none has a failing test yet |
+| Weaknesses found in review and not yet tested | the ingest hold loses its held block (up to 1,023 words) at a clock loss; a repeated ABORTED can erase a journal pair twice; the index's entry register was read as taking four cycles where three are documented | listed from reading the RTL and the test reports; none has a failing test yet |
 | Documents' cross-references | no check of them is committed | |
 | AES-256-XTS engine (second release) | not started | |
 
