@@ -365,22 +365,25 @@ module tb_index #(
         repeat (200) @(posedge clk);
     endtask
 
-    task automatic wait_programmed_at(input int pair, input int page);
+    // Wait for a journal page on both dies, or give up
+    function automatic bit both_copies(input int pair, input int page);
+        return programmed.exists(page_key(0, pair, page)) && programmed.exists(page_key(13, pair, page));
+    endfunction
+
+    task automatic wait_both_copies(input int pair, input int page, input int limit);
         int waited = 0;
-        while (!(programmed.exists(page_key(0, pair, page)) && programmed.exists(page_key(13, pair, page)))
-               && waited < 2000000) begin
+        while (!both_copies(pair, page) && waited < limit) begin
             @(posedge clk);
             waited++;
         end
     endtask
 
+    task automatic wait_programmed_at(input int pair, input int page);
+        wait_both_copies(pair, page, 2000000);
+    endtask
+
     task automatic wait_programmed(input int page);
-        int waited = 0;
-        while (!(programmed.exists(page_key(0, 0, page)) && programmed.exists(page_key(13, 0, page)))
-               && waited < 2000000) begin
-            @(posedge clk);
-            waited++;
-        end
+        wait_both_copies(0, page, 2000000);
     endtask
 
     // Bounded forms of the host tasks, so a hung index fails a check instead of the run
@@ -471,19 +474,6 @@ module tb_index #(
         close_valid <= 0;
     endtask
 
-    task automatic wait_both_copies(input int pair, input int page, input int limit);
-        int waited = 0;
-        while (!(programmed.exists(page_key(0, pair, page)) && programmed.exists(page_key(13, pair, page)))
-               && waited < limit) begin
-            @(posedge clk);
-            waited++;
-        end
-    endtask
-
-    function automatic bit both_copies(input int pair, input int page);
-        return programmed.exists(page_key(0, pair, page)) && programmed.exists(page_key(13, pair, page));
-    endfunction
-
     function automatic int failed_erases(input int mark);
         int total = 0;
         for (int i = mark; i < journal_erases.size(); i++)
@@ -508,7 +498,7 @@ module tb_index #(
     int          mark, command_errors, written, erased_at;
     logic [31:0] expected_sequence, bad_before, unit_before;
     bit          found_before, found_during;
-    bit          answered, finished, filled, mapped;
+    bit          answered, finished, filled, mapped, found_reloaded;
     int          submitted, waited, number, first_unit, last_unit;
     logic [31:0] next_number, position, bad_pairs;
 
@@ -1125,15 +1115,10 @@ module tb_index #(
         repeat (200) @(posedge clk);
         command_within(8'd3, 2000000, finished, failed_flag);
         read_register(16'h0424, value);
-        @(posedge clk);
-        rec_query_valid  <= 1;
-        rec_query_number <= number;
-        @(posedge clk);
-        while (!rec_answer_valid) @(posedge clk);
-        rec_query_valid <= 0;
+        lookup(number, found_reloaded);
         check($sformatf("reload finds the newest page (sequence %0d, expected %0d) and recording %0d with units %0d to %0d",
                         value, expected_sequence, number, rec_first_unit, rec_last_unit),
-              finished && !failed_flag && value == expected_sequence && rec_found && rec_first_unit == first_unit &&
+              finished && !failed_flag && value == expected_sequence && found_reloaded && rec_first_unit == first_unit &&
               rec_last_unit == last_unit);
 
         // Fill pair 0, then fail the erase of pair 0 on die 0 when the journal moves to pair 1
