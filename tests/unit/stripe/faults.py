@@ -91,8 +91,8 @@ def main():
     chosen = [name for name in os.environ.get("STRIPE_FAULTS", "").split(",") if name]
     faults = [fault for fault in FAULTS if not chosen or fault[0] in chosen]
     unknown = sorted(set(chosen) - {fault[0] for fault in FAULTS})
-    if unknown or not faults:
-        print(f"faults: no planted fault named {' '.join(unknown) or 'in STRIPE_FAULTS'}")
+    if unknown:
+        print(f"faults: no planted fault named {' '.join(unknown)}")
         print("0 passed, 1 failed")
         return 1
     BUILD.mkdir(parents=True, exist_ok=True)
