@@ -57,7 +57,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records, tests, the build folder of `flow/seeds.sh` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 27.11 and 35.44 MB/s against 38 MB/s. `.ci/run` passed on a clean clone of 623b204 (RTL of cf2785a) with an empty HOME in 925 s, `10 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met; each of its parts was run on its own from a clean clone of cf2785a, as the rows below name, except `make model`, which was run on 15ccc90.
+The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records, tests, the build folder of `flow/seeds.sh` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 27.11 and 35.44 MB/s against 38 MB/s. `.ci/run` passed on a clean clone of 982dfd8 (RTL of cf2785a) with an empty HOME in 936 s, `10 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met; each of its parts was run on its own from a clean clone of cf2785a, as the rows below name, except `make model`, which was run on 15ccc90.
 
 ### Met
 
@@ -65,7 +65,7 @@ The first release is not closed, so no release is tagged. The release candidate 
 |---|---|
 | Every clock, setup and hold, on the committed seed and on one of the three others | cf2785a, `flow/seeds.sh`: seed 1 core 93.8, flash 85.9, word 99.0, eth_rx 169.7, eth_tx 126.9, mgmt 106.5 MHz; seed 4 also meets every clock (core 94.9 MHz); hold met on every clock of every seed with 0.357 ns or more at the fast corner; 75 % of the logic cells (`runs/2026-12-21-pnr-tenth`) |
 | Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 163 ports placed and 7,179 crossing arcs with 0 failures on every seed of cf2785a (`runs/2026-12-21-pnr-tenth`) |
-| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 623b204 (RTL of cf2785a): `10 passed, 0 failed` in 925 s, within the twenty-minute aim; synthesis 824 s, top level 924 s, units 327 s and then the striper's planted faults 423 s (16 of 16 caught), mutation 113 s, chain check 119 s, model 70 passed; 3ead1c1, before the index suite's two new cases, took 1,010 s |
+| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 982dfd8 (RTL of cf2785a): `10 passed, 0 failed` in 936 s, within the twenty-minute aim; synthesis 892 s, top level 935 s, units 350 s (847 passed) and then the striper's planted faults 451 s (16 of 16 caught), mutation 121 s, chain check 124 s, model 70 passed; 623b204 took 925 s and 3ead1c1, before the index suite's two new cases, 1,010 s |
 | Every combinational chain through the units listed with a decision | `flow/unit_paths.py`, the `paths` stage of CI (CI row) |
 | Each unit's resources beside its estimate, and the room left for AES | `make resources` on cf2785a: whole design 47,387 LUT4, 4,502 CCU2C, 164 DP16KD, 56,391 LUT equivalents; 62,984 of 83,640 logic cells after packing (75 %), about 87 % with the 10,000 LUTs of AES at their estimate; tag engine 6,779 and index 4,092 LUT equivalents (`runs/2026-12-21-resources.md`) |
 | Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, the `model` stage of CI (CI row) |
