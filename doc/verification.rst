@@ -124,7 +124,36 @@ Running the tests
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make test`` runs ``tests/run_ci.sh``, which ``.ci/run`` calls after it has installed the tools. The script starts every stage at once, each with its own log in ``build/ci/``: synthesis followed by packing, the top-level testbench, the unit suites followed by the striper's planted faults, the mutation faults, the pin plan check, lint, the unit chain check and the model tests. The cores come from ``CI_JOBS`` (all by default): up to three go to the unit suites, and the top-level testbench takes the rest less one. Each line a stage prints carries its name, and the run closes with one verdict line per stage and ``N passed, N failed``. It exits non-zero when any stage fails, and packing counts as failed when synthesis fails. You can name stages to run only those, for example ``tests/run_ci.sh lint units``.
+``make test`` runs ``tests/run_ci.sh``, which ``.ci/run`` calls after it has installed the tools. The script starts every stage at once, each with its own log in ``build/ci/``: synthesis followed by packing, the top-level testbench, the unit suites followed by the striper's planted faults, the mutation faults, the pin plan check, lint, the unit chain check, the model tests and the cross-reference check. The cores come from ``CI_JOBS`` (all by default): up to three go to the unit suites, and the top-level testbench takes the rest less one. Each line a stage prints carries its name, and the run closes with one verdict line per stage and ``N passed, N failed``. It exits non-zero when any stage fails, and packing counts as failed when synthesis fails. You can name stages to run only those, for example ``tests/run_ci.sh lint units``.
+
+Cross-references
+~~~~~~~~~~~~~~~~
+
+The ``xref`` stage runs ``tests/xref/run.sh``, which runs ``flow/check_xref.py`` first on the planted case in ``tests/cases/xref`` and then on the documents of the checkout: every ``doc/*.rst``, the README and the run records. A citation passes when its target exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Citation
+     - Passes when
+   * - document, for example Interface, section Global
+     - the title is the first heading of a document, or a short form in the alias table of the script
+   * - section, for example Recording index, section Journal
+     - the section is a heading of that document. A section named without a title belongs to the document cited last in the same sentence, or else to the citing document.
+   * - rule, for example Recorder specification, section Read admission, rule 5
+     - the section has at least that many numbered rules. A bare rule number belongs to the rules cited last in the same document.
+   * - review row, for example DR-46
+     - the row is in Design review
+   * - path, for example ``tests/unit/index``
+     - the file or folder exists in the checkout. Paths under ``build/`` are outputs and are not checked.
+   * - top-level scenario, for example ``rate_typical``
+     - the scenario is in ``tests/top/run.sh``. A quoted name is taken as a scenario when it follows the word scenario, starts with ``rate_`` or equals a scenario name.
+   * - test case, for example ``tests/unit/index``, case "failed erase of the spare pair"
+     - a source under the cited test folder contains the name. Any other quoted phrase must be a heading or appear in a string of the test or model sources, where a number may stand for a format field.
+   * - run record, for example the run record Full-rate runs of the release candidate
+     - the title is the first heading of a file in ``runs/``
+
+A citation that matches no rule fails unless ``flow/xref_allow.tsv`` lists it with a reason. The list holds the outside documents, whose sections are not checked, the ASCII spellings of magic bytes, and the run records that cite a section which has since moved. An entry that no citation uses fails too, so you remove the entry when you fix its citation. The planted case holds a broken section citation, a rule beyond its section, a missing path, a missing review row and one broken citation of every other kind, and the stage fails unless the check reports exactly the failures in ``tests/cases/xref/expected.txt``. ``python3 flow/check_xref.py --verbose`` prints every reference that passes.
 
 Line coverage
 ~~~~~~~~~~~~~

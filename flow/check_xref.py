@@ -24,7 +24,9 @@ PATH = re.compile(r"(?<![\w./$-])(?:%s)/[\w./<>*-]*" % "|".join(re.escape(r) for
 
 ITEM = r'(?:"[^"]+"|``[^`]+``|`[^`]+`)'
 SEPARATOR = re.compile(r", and |, | and | or ")
-CONNECTIVES = {"and", "as", "at", "by", "for", "from", "in", "of", "on", "that", "to", "which", "with"}
+# Words that make "the ... document" a description and not a short title
+FILLER = {"and", "as", "at", "by", "citing", "each", "earlier", "every", "first", "for", "from", "in", "last",
+          "later", "next", "of", "on", "other", "own", "same", "that", "this", "to", "which", "whole", "with"}
 CODE = re.compile(r"``[^`]+``|`[^`]+`")
 UNDERLINE = re.compile(r"([=\-~^*#\"+])\1+$")
 
@@ -326,7 +328,7 @@ class Checker:
         known = {title.lower() for title in self.titles}
         for match in re.finditer(r"\b[Tt]he ((?:[\w-]+ ){1,4}?)(chapter|guide|document)\b", plain):
             name = match.group(1).strip()
-            if set(name.split()) & CONNECTIVES or plain.startswith(", section", match.end()):
+            if set(name.split()) & FILLER or plain.startswith(", section", match.end()):
                 continue
             if name.lower() in known:
                 self.result(document, line, "document", f"the {name} {match.group(2)}", True)
