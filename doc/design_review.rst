@@ -267,5 +267,5 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
    * - DR-51
      - At typical tPROG ``rate_typical`` played 39.43 MB/s after the ingest's block hold (DR-20) moved the stream's phase against the stripe rounds, below the 1 % that the checker allows under the 40 MB/s asked for. The rate limiter held at most two frames of credit, so a unit read that came late behind a die's program left the link idle, and the time lost was never made up: two waits of 190 and 487 µs cost six frames of credit in the run.
      - medium
-     - The limiter's credit holds sixteen frames, one unit (Ethernet playback, section Link budget), so the frames of a late read go out back to back until the lost time is made up. No run of frames holds more than seventeen frames beyond the rate asked for.
-     - ``tests/unit/eth``, case "rate limiter makes up a late unit", which holds every read for 2 ms and fails on the limiter of two frames (3 frames faster than the pace against at least 8) and on one of 32 frames (33 over the pace against 17). Top-level scenarios ``rate_short`` and ``rate_typical``, in the run record Full-rate runs of the release candidate.
+     - The limiter's credit holds thirty-two frames, two units, which cover a read's wait behind one program at typical tPROG (Ethernet playback, section Link budget), so the frames of a late read go out back to back until the lost time is made up. No run of frames holds more than 33 frames beyond the rate asked for. A credit of one unit, the first fix, left ``rate_typical`` with no margin and ``rate_random`` below its rate.
+     - ``tests/unit/eth``, case "rate limiter makes up a late unit", which holds every read for 2 ms and fails on the limiter of two frames (3 frames faster than the pace against at least 8) and on one of 64 frames (40 over the pace against 33). Top-level scenarios ``rate_short``, ``rate_typical`` and ``rate_random``, in the run records Full-rate runs of the release candidate and Rate limiter credit of two units.

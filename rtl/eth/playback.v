@@ -77,9 +77,9 @@ module playback (
 
     // Wire bytes of one frame: two datagrams with preamble, headers, FCS and gap
     localparam [35:0] FRAME_COST = 36'd2204 << 16;
-    // Credit for one unit of sixteen frames, so that a unit read that
-    // arrives late can still go out at the average rate asked for
-    localparam [35:0] CREDIT_CAP = 36'd35264 << 16;
+    // Credit for two units of sixteen frames, so that a unit read that
+    // arrives up to 1.6 ms late can still go out at the average rate asked for
+    localparam [35:0] CREDIT_CAP = 36'd70528 << 16;
 
     // Request registers
     reg [15:0] request_recording;
@@ -777,7 +777,7 @@ module playback (
             frames_sent   <= 24'd0;
             monitor_sent  <= 16'd0;
         end else begin
-            // Earn credit up to sixteen frames, and pay for a frame the cycle after it starts
+            // Earn credit up to thirty-two frames, and pay for a frame the cycle after it starts
             charge <= 1'b0;
             if (link_rate == 20'd0)
                 credit <= 36'd0;

@@ -270,7 +270,7 @@
               "160 frames with every read held back for 2 ms");
         begin
             // A frame may start while the credit is not negative, and the credit
-            // holds at most sixteen frames, so frames i to j fit in 17 plus their time at 40 MB/s
+            // holds at most thirty-two frames, so frames i to j fit in 33 plus their time at 40 MB/s
             automatic real pace = 2048.0 / 40.0015e6 * 1.0e12;
             automatic int worst_excess = -1000;
             automatic int stall = 0;
@@ -281,7 +281,7 @@
                     if (excess > worst_excess)
                         worst_excess = excess;
                 end
-            check(worst_excess <= 17, $sformatf("no run of frames beyond sixteen frames of credit (%0d over the pace)", worst_excess));
+            check(worst_excess <= 33, $sformatf("no run of frames beyond thirty-two frames of credit (%0d over the pace)", worst_excess));
             for (int i = 1; i < arrival_times.size(); i++)
                 if (arrival_times[i] - arrival_times[i - 1] > arrival_times[stall + 1] - arrival_times[stall])
                     stall = i - 1;
