@@ -19,7 +19,7 @@ The committed change differs from the 32-frame copy only in two comments.
 
 | Credit | `rate_typical` | `rate_maximum` | `rate_random` | Lowest free buffers (typical, maximum, random) | `tests/unit/eth` |
 |---|---|---|---|---|---|
-| 16 frames, cf2785a (run record Full-rate runs of the release candidate) | 39.60 | 27.11 | 35.44 | | 82 passed |
+| 16 frames, cf2785a (run record Full-rate runs of the release candidate) | 39.60 | 27.11 | 35.44 | | not run here |
 | 32 frames, committed | 39.69 | 27.11 | 40.20 | 171, 178, 150 | 82 passed, 0 failed |
 | 64 frames, not committed | 42.15 | 27.11 | 41.98 | 171, 178, 150 | 80 passed, 2 failed |
 | 2 frames, not committed | | | | | 81 passed, 1 failed |
