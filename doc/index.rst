@@ -13,7 +13,7 @@ Until INDEX_FLAGS bit 7 is set (Interface, section Recording index), the index r
 Recording
 ---------
 
-When the framer asks to open a recording, the index gives it the next recording number and notes the next unit and the start time. It refuses with ``open_media_full`` when the media are full, when the table holds 64 recordings, or when the index has not been loaded since its reset. An open request waits while a command runs or while the entry of the previous recording is still being stored.
+When the framer asks to open a recording, the index gives it the next recording number and notes the next unit and the start time. It refuses with ``open_media_full`` when the media are full, when the table holds 64 recordings, or when the index has not been loaded since its reset. An open request waits while a command runs, while the entry of the previous recording is still being stored, or while the spare journal pair is being erased (section Journal).
 
 Each allocation gives the striper unit ``u``, its die and the die's current block pair and page, as the stripe map places them. When a die's pair is used up, the index walks to its next good pair, which usually costs a few cycles. Allocation answers ``alloc_media_full`` once a die has no pair left or the 24-bit unit counter is exhausted, and the flag then stays set until a format, bulk erase or load.
 
@@ -66,9 +66,13 @@ A flash reset ends every outstanding CHECK_MARKER and ERASE with ABORTED, up to 
 Journal
 -------
 
-A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. Each program's result arrives with the FLUSH that the tag engine issues as soon as no PROGRAM follows the page on its die (Tag engine, section Idle flush). A recording that closes while the journal waits for its results is stored in the table at once, and the next recording can open. The striper takes each slot back as soon as the tag engine frees it after the page transfer, so ``slot_release`` returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write, because an ERASE keeps dies 0 and 13 busy for up to tBERS, far longer than the margin of Throughput and buffering, section Buffer pool. A recording that opens while the erase runs is not held back, so its first units on dies 0 and 13 still wait behind the ERASE. A power fail during the erase aborts it (Tag engine, section Power fail). A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. If an erase of the spare fails, the spare stays marked, and only a command (COMMAND 1 to 4) clears the failure and lets its own journal write try the erase again.
+A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. Each program's result arrives with the FLUSH that the tag engine issues as soon as no PROGRAM follows the page on its die (Tag engine, section Idle flush). A recording that closes while the journal waits for its results is stored in the table at once, and the next recording can open. The striper takes each slot back as soon as the tag engine frees it after the page transfer, so ``slot_release`` returns only a slot that the engine never freed, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write, because an ERASE keeps dies 0 and 13 busy for up to tBERS, far longer than the margin of Throughput and buffering, section Buffer pool. A power fail during the erase aborts it (Tag engine, section Power fail).
+
+A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. If an ERASE of a journal pair fails, the spare stays marked, INDEX_FLAGS bit 9 is set and a command that asked for the write fails. A close journal never repeats a failed erase. Only the journal write of a command (COMMAND 1 to 4) tries it again, and bit 9 is cleared when that erase starts.
 
 While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, and then writes the page and switches to the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set until the next page is written. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
+
+An open request that arrives while the spare is being erased is answered only when the ERASE has completed on both dies, so no unit of the new recording waits behind it. The recording therefore starts up to tBERS (10 ms) late. The framer discards the stream words of that wait, as it does while no recording is open, so the first frame holds no stale word and no gap flag. The entry keeps the time of the request as its start time, and its first frame is stamped later by the time of the wait.
 
 The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
 

@@ -78,7 +78,7 @@ Framer
 
 The framer runs on the core clock. Its time base counts 100 ns ticks, one every nine core cycles, and ``time_load`` loads ``time_load_value`` and restarts the count of nine.
 
-A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls. While no recording is open, stream words are read and discarded.
+A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls. While no recording is open, and while an open waits for its answer, stream words are read and discarded. The index can hold an open for up to tBERS (Recording index, section Journal), far longer than the ingest FIFO lasts, so a stall would only fill the first frame with stale words and a gap.
 
 Frames are built in a buffer of two frames (two EBR), so the payload length and the time stamp of the first payload word are known before the header is sent. Each frame goes out as 512 words with ``frame_first`` on the sync word and ``frame_last`` on the last payload word. A frame carries the gap flag when any of its words arrived with ``stream_gap``.
 

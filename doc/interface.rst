@@ -575,7 +575,7 @@ Recording index
      - INDEX_FLAGS
      - RO
      - 0 (core)
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused and COMMAND 4 fails. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written.
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused and COMMAND 4 fails. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when the journal write of a later command starts that erase again, because a close journal never repeats it.
    * - ``0430h``
      - BAD_PAIRS
      - RO
@@ -936,6 +936,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The access is dropped, status bit 2 is set in the status byte that follows, and a dropped write never executes later. In the first cycles after the reset ends, the access is either dropped with bit 2 set or executed exactly once, and which of the two happens is free.
    * - A status event and the start of a new operation on the same die
      - Every descriptor carries the die's epoch, which moves on with each new operation. An event whose epoch or tag does not match the die's active operation is dropped and counted in STALE_EVENTS, so a poll issued before an operation started can never complete it. FAILC at the RDY of a cache program is charged to the previous program's tag.
+   * - A recording open and the erase of the spare journal pair
+     - The open is answered only when the ERASE has completed on dies 0 and 13, so the recording starts up to tBERS (10 ms) late and none of its units waits behind the ERASE. The framer discards the stream words that arrive before the answer, and the entry's start time is the time of the request.
    * - A register write during recording
      - CONTROL bit 0 falling closes the recording after padding the open unit. TIME_LOAD_LOW loads the time base at once, so the next frame's time stamp can jump. MONITOR_DIVIDER takes effect at the next frame, LINK_RATE in the next core cycle. COMMAND 4 writes the journal in lent slots, and COMMAND 1 to 3 are refused as the COMMAND register states. The flash bus timing registers and a channel's TRAINING registers act on the next wait or read they govern, so you should write them only while the flash is idle. The Ethernet addresses are used from the next datagram, and the receive side picks them up within a few cycles.
    * - A register write during playback
