@@ -155,7 +155,7 @@ These cases are handled as stated and are not covered by the testbench:
 Verification
 ------------
 
-``tests/unit/index/run.sh`` writes its vectors with the reference model (``model/robin_model/stripe.py`` and ``journal.py``) and runs the testbench against a stand-in for owner port 2 that keeps the journal pages and answers CHECK_MARKER, ERASE, PROGRAM and READ. A check that the RTL is known to miss is listed with its reason. It prints as a known miss and is counted apart, so the suite still passes, but a listed miss that passes fails the suite.
+``tests/unit/index/run.sh`` writes its vectors with the reference model (``model/robin_model/stripe.py`` and ``journal.py``) and runs the testbench against a stand-in for owner port 2 that keeps the journal pages and answers CHECK_MARKER, ERASE, PROGRAM and READ. A check that the RTL is known to miss is listed with its reason. It prints as a known miss and is counted apart, so the suite still passes, but a listed miss that passes fails the suite. No check is listed at present.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +189,9 @@ Verification
    * - journal pair filled with a recording open
      - pages written with a recording open fill one pair and reach the last page of the next, while the first pair is kept. COMMAND 4 is then refused with INDEX_FLAGS bit 8, and a power-fail journal takes the kept page with no ERASE. The next COMMAND 4 with no recording open erases the spare before it writes its page 0, and a reload finds that page. Filled again with a recording open, the close journal erases the spare before it takes the kept page.
    * - recording opened during the spare erase
-     - the stand-in holds the ERASE of the full pair that follows a close journal for 50,000 cycles. The next recording opens within 5,000 cycles while it runs, and 16 units are allocated and each mapped to its allocation before it ends. The ERASE then completes once on each die, a COMMAND 4 with the recording open and the close journal land on the next two pages with no further ERASE, and a reload finds the newest page and the recording's units.
+     - the stand-in holds the ERASE of the full pair that follows a close journal for 50,000 cycles, and the next open is requested while it runs. The open is answered within 100 cycles after both ERASEs have completed and not before, and none of the 16 units then allocated, each mapped to its allocation, goes to die 0 or 13 before that. The ERASE completes once on each die, a COMMAND 4 with the recording open and the close journal land on the next two pages with no further ERASE, and a reload finds the newest page and the recording's units.
    * - failed erase of the spare pair
-     - the ERASE of the full pair fails on die 0 after COMMAND 4 has written page 0 of the other pair, and keeps failing until the retry by command. The same write does not repeat the ERASE, a close journal and a COMMAND 4 with a recording open still land, and the last page stays kept. The next COMMAND 4 with no recording open erases the pair again before it takes that page, and a reload finds the newest page. Two checks are known misses. No command result or INDEX_FLAGS bit reports the failed ERASE, although you need it to know that the journal has no clean spare, and the close journal repeats the ERASE, which the rule in section Journal leaves to a command.
+     - the ERASE of the full pair fails on die 0 after COMMAND 4 has written page 0 of the other pair, and keeps failing until the retry by command. The same write does not repeat the ERASE, a close journal and a COMMAND 4 with a recording open still land, and the last page stays kept. The next COMMAND 4 with no recording open erases the pair again before it takes that page, and a reload finds the newest page. The COMMAND 4 whose ERASE failed reports failure, INDEX_FLAGS bit 9 stays set until the retry starts, and the close journal in between submits no ERASE.
 
 ``tests/unit/index/tb_index_reopen.sv`` formats the media, closes a recording on clock loss, holds back the results of the journal page that follows, and checks that two more recordings open within a few cycles and that a second journal page follows once the results arrive.
 

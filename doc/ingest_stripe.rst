@@ -268,7 +268,7 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_lvds_ingest``
      - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
    * - ``tb_framer``
-     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, media full, a core reset and the 0100h registers
+     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, media full, a core reset and the 0100h registers
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``

@@ -200,6 +200,7 @@ module recording_index #(
     reg         journal_held;
     reg         erase_pair;
     reg         erase_failed;
+    reg         spare_erasing;
     reg  [1:0]  pair_used;
     reg  [15:0] bad_pairs;
     reg         gap_overflow;
@@ -589,6 +590,11 @@ module recording_index #(
     wire        rebuilding    = state == M_RESET_STATE || state == M_REBUILD || state == M_REBUILD_WAIT;
     wire        alloc_blocked = command_running || rebuilding;
 
+    // Hold an open while the spare journal pair is erased, and in the cycle that decides on that erase
+    // The ERASE keeps dies 0 and 13 busy for up to tBERS, longer than the buffer pool lasts, so the
+    // recording starts late rather than losing its first units.
+    wire        open_held = spare_erasing || state == M_JOURNAL_START || state == M_JOURNAL_NEXT;
+
     assign map_ready = map_valid && !walk_busy && !walk_start && !alloc_walk_request && !main_walk_request;
 
     always @(posedge clk_core) begin
@@ -625,6 +631,7 @@ module recording_index #(
             journal_held        <= 1'b0;
             erase_pair          <= 1'b0;
             erase_failed        <= 1'b0;
+            spare_erasing       <= 1'b0;
             pair_used           <= 2'b00;
             bad_pairs           <= 16'd0;
             gap_overflow        <= 1'b0;
@@ -758,7 +765,7 @@ module recording_index #(
 
             // Recording open
             // Refuse it until the tables are known, because after a reset the next unit is 0 and its pages may hold data
-            if (open_valid && !open_ready && !current_valid && !alloc_blocked) begin
+            if (open_valid && !open_ready && !current_valid && !alloc_blocked && !open_held) begin
                 open_ready <= 1'b1;
                 if (media_full || record_count == 7'd64 || !index_loaded) begin
                     open_media_full <= 1'b1;
@@ -928,7 +935,6 @@ module recording_index #(
                     end else if (command_pending) begin
                         command_pending <= 1'b0;
                         command_error   <= 1'b0;
-                        erase_failed    <= 1'b0;
                         case (command)
                             8'd1, 8'd2, 8'd3: begin
                                 tag_row_used <= 16'd0;
@@ -1120,7 +1126,7 @@ module recording_index #(
                             bad_wdata <= bad_rdata_a | completion_mask;
                             bad_pairs <= bad_pairs + {15'd0, !completion_marked};
                         end else begin
-                            command_error <= command_running;
+                            command_error <= command_running || journal_for_command;
                             erase_failed  <= 1'b1;
                         end
                     end
@@ -1131,6 +1137,7 @@ module recording_index #(
                     if (loop_completion) begin
                         cpl_ready <= 1'b1;
                     end else if (tag_row_used == 16'd0 && !sub_valid) begin
+                        spare_erasing <= 1'b0;
                         if (command_running) begin
                             journal_serving_power <= journal_for_power;
                             journal_for_power     <= 1'b0;
@@ -1144,6 +1151,7 @@ module recording_index #(
                 M_LOOP_END: begin
                     loop_loaded <= 1'b0;
                     if (loop_kind == LOOP_MARKER) begin
+                        erase_failed <= 1'b0;
                         loop_kind    <= LOOP_JOURNAL;
                         loop_index   <= 16'd0;
                         loop_end     <= 16'd4;
@@ -1152,6 +1160,7 @@ module recording_index #(
                     end else if (loop_kind == LOOP_ERASE) begin
                         state <= M_RESET_STATE;
                     end else begin
+                        spare_erasing <= 1'b0;
                         if (loop_end == 16'd2 && !erase_failed && erase_pair != journal_pair) begin
                             spare_dirty <= active_full;
                             if (active_full) begin
@@ -1219,14 +1228,16 @@ module recording_index #(
                     if (!journal_kept || (journal_serving_power && !active_full)) begin
                         slot_request <= 1'b1;
                         state        <= M_SLOT_WAIT;
-                    end else if (!journal_serving_power && !current_open && !erase_failed) begin
-                        erase_pair   <= !journal_pair;
-                        loop_kind    <= LOOP_JOURNAL;
-                        loop_index   <= 16'd0;
-                        loop_end     <= 16'd2;
-                        loop_loaded  <= 1'b0;
-                        return_state <= M_JOURNAL_START;
-                        state        <= M_LOOP_TOP;
+                    end else if (!journal_serving_power && !current_open && (!erase_failed || journal_for_command)) begin
+                        erase_pair    <= !journal_pair;
+                        erase_failed  <= 1'b0;
+                        spare_erasing <= 1'b1;
+                        loop_kind     <= LOOP_JOURNAL;
+                        loop_index    <= 16'd0;
+                        loop_end      <= 16'd2;
+                        loop_loaded   <= 1'b0;
+                        return_state  <= M_JOURNAL_START;
+                        state         <= M_LOOP_TOP;
                     end else begin
                         journal_held  <= 1'b1;
                         command_error <= 1'b1;
@@ -1330,15 +1341,17 @@ module recording_index #(
                         journal_pair <= !journal_pair;
                         journal_page <= 9'd0;
                         spare_dirty  <= 1'b1;
-                    end else if (spare_dirty && !current_open && !journal_serving_power) begin
-                        erase_pair   <= !journal_pair;
-                        erase_failed <= 1'b0;
-                        loop_kind    <= LOOP_JOURNAL;
-                        loop_index   <= 16'd0;
-                        loop_end     <= 16'd2;
-                        loop_loaded  <= 1'b0;
-                        return_state <= M_FINISH;
-                        state        <= M_LOOP_TOP;
+                    end else if (spare_dirty && !current_open && !journal_serving_power &&
+                                 (!erase_failed || journal_for_command)) begin
+                        erase_pair    <= !journal_pair;
+                        erase_failed  <= 1'b0;
+                        spare_erasing <= 1'b1;
+                        loop_kind     <= LOOP_JOURNAL;
+                        loop_index    <= 16'd0;
+                        loop_end      <= 16'd2;
+                        loop_loaded   <= 1'b0;
+                        return_state  <= M_FINISH;
+                        state         <= M_LOOP_TOP;
                     end
                 end
 
@@ -1604,7 +1617,7 @@ module recording_index #(
                         8'h20: reg_rdata <= {7'd0, gap_count, defect_count, 1'b0, record_count};
                         8'h24: reg_rdata <= journal_sequence;
                         8'h28: reg_rdata <= {15'd0, journal_pair, 7'd0, journal_page};
-                        8'h2C: reg_rdata <= {23'd0, journal_held, index_loaded, current_open, load_failed, journal_failed, table_full,
+                        8'h2C: reg_rdata <= {22'd0, erase_failed, journal_held, index_loaded, current_open, load_failed, journal_failed, table_full,
                                              defect_overflow, gap_overflow, media_full};
                         8'h30: reg_rdata <= {16'd0, bad_pairs};
                         default: reg_rdata <= 32'd0;

@@ -149,8 +149,9 @@ module framer (
     wire closing_trigger = !record_enable || !link_locked || lost_latched || stop_request;
     wire want_open       = record_enable && link_locked && !stop_request;
 
-    // Take stream words while filling, and drop them while idle
-    wire idle_discard = write_state == W_IDLE && (!want_open || (stale && !word_start));
+    // Take stream words while filling, and drop them while idle or waiting for an open
+    // The index can hold an open for up to tBERS, so a stall there would only overflow the ingest FIFO.
+    wire idle_discard = write_state == W_OPEN || (write_state == W_IDLE && (!want_open || (stale && !word_start)));
     wire fill_accept  = write_state == W_FILL && !closing_trigger && !half_full[fill_half] && !complete;
 
     assign word_ready = idle_discard || fill_accept;

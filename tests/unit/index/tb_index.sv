@@ -108,6 +108,7 @@ module tb_index #(
         int die;
         int pair;
         bit failed;
+        int completed;
     } erase_t;
 
     erase_t journal_erases [$];
@@ -131,6 +132,7 @@ module tb_index #(
 
     task automatic serve(input logic [63:0] sub, input bit rejected, input bit aborted);
         int op, die, tag, pair, page, first, count, key;
+        int erase_entry;
         bit failing;
         logic [7:0] status_byte;
         logic [2:0] status;
@@ -144,6 +146,7 @@ module tb_index #(
         status = 3'd0;
         status_byte = 8'hE0;
         key = page_key(die, pair, page);
+        erase_entry = -1;
         if (aborted && op == 4 && erase_counting)
             aborted_erases++;
         if (rejected || aborted)
@@ -161,7 +164,8 @@ module tb_index #(
             4: begin
                 if ((die == 0 || die == 13) && pair < 2) begin
                     failing = fail_erase_left != 0 && die == fail_erase_die && pair == fail_erase_pair;
-                    journal_erases.push_back('{cycle, die, pair, failing});
+                    erase_entry = journal_erases.size();
+                    journal_erases.push_back('{cycle, die, pair, failing, 0});
 
                     // Leave a failed block as it was, pages and all
                     if (failing) begin
@@ -228,6 +232,8 @@ module tb_index #(
         @(posedge clk);
         while (!cpl_ready) @(posedge clk);
         cpl_valid <= 0;
+        if (erase_entry >= 0)
+            journal_erases[erase_entry].completed = cycle;
     endtask
 
     initial begin
@@ -345,6 +351,18 @@ module tb_index #(
         for (int i = mark; i < journal_erases.size(); i++)
             if (journal_erases[i].pair == pair && journal_erases[i].served > latest)
                 latest = journal_erases[i].served;
+        return latest;
+    endfunction
+
+    function automatic int erases_completed(input int mark, input int pair);
+        int latest = 0;
+        for (int i = mark; i < journal_erases.size(); i++)
+            if (journal_erases[i].pair == pair) begin
+                if (journal_erases[i].completed == 0)
+                    return 0;
+                if (journal_erases[i].completed > latest)
+                    latest = journal_erases[i].completed;
+            end
         return latest;
     endfunction
 
@@ -499,7 +517,7 @@ module tb_index #(
     logic [31:0] expected_sequence, bad_before, unit_before;
     bit          found_before, found_during;
     bit          answered, finished, filled, mapped, found_reloaded;
-    int          submitted, waited, number, first_unit, last_unit;
+    int          submitted, waited, number, first_unit, last_unit, opened_at, early;
     logic [31:0] next_number, position, bad_pairs;
 
     initial begin
@@ -1041,8 +1059,8 @@ module tb_index #(
               erases_since(mark, 0) == 2 && journal_erases.size() - mark == 2 && written > erased_at &&
               value == 32'h00000000 && pages_held(0) == 0);
 
-        // Hold the spare erase that follows a close journal, and open the next recording while it runs
-        // The hold of 50,000 cycles is far below tBERS but outlasts the open and 16 allocations and maps.
+        // Hold the spare erase that follows a close journal, and ask for the next recording while it runs
+        // The hold of 50,000 cycles is far below tBERS but far above the few cycles of an open.
         $display("recording opened during the spare erase");
         journal_erase_hold = 50000;
         open_within(5000, answered, opened, waited);
@@ -1057,35 +1075,43 @@ module tb_index #(
         check($sformatf("close journal on page 0 of pair 0, then the erase of pair 1 submitted (%0d cycles)", waited),
               opened && both_copies(0, 0) && journal_erases_submitted > submitted && journal_erases.size() == mark &&
               pages_held(1) == 8);
-        read_register(16'h0404, next_number);
-        open_within(5000, answered, opened, waited);
-        number = open_number;
-        read_register(16'h042C, value);
-        check($sformatf("recording %0d opens in %0d cycles while the erase runs (flags %08h, %0d of 2 erases served)",
-                        number, waited, value, journal_erases.size() - mark),
-              answered && opened && number == next_number && value[6] && journal_erases.size() == mark);
 
-        // Allocate and map units while the erase is still outstanding
+        // Expect the answer only once both erases have completed
+        read_register(16'h0404, next_number);
+        open_within(200000, answered, opened, waited);
+        opened_at = cycle;
+        number = open_number;
+        erased_at = erases_completed(mark, 1);
+        read_register(16'h042C, value);
+        check($sformatf("open of recording %0d answered %0d cycles after both erases of pair 1 completed, not before (waited %0d, %0d erases, flags %08h)",
+                        number, opened_at - erased_at, waited, journal_erases.size() - mark, value),
+              answered && opened && number == next_number && value[6] && erases_since(mark, 1) == 2 &&
+              erased_at != 0 && opened_at > erased_at && opened_at - erased_at < 100);
+
+        // Allocate as the striper would after the answer, and expect no unit on dies 0 and 13 before the erases ended
         sweep_errors = 0;
+        early = 0;
         for (int i = 0; i < 16; i++) begin
             allocate_within(5000, answered, a, b, c, e);
-            sweep($sformatf("allocation %0d during the erase", i), answered);
+            sweep($sformatf("allocation %0d after the open", i), answered);
+            if ((b == 0 || b == 13) && (erased_at == 0 || cycle <= erased_at))
+                early++;
             map_within(a, 5000, mapped, die, pair, page, gap, beyond);
-            sweep($sformatf("map of unit %0d during the erase: %0d %0d %0d %0d %0d, allocated %0d %0d %0d", a, die,
+            sweep($sformatf("map of unit %0d after the open: %0d %0d %0d %0d %0d, allocated %0d %0d %0d", a, die,
                             pair, page, gap, beyond, b, c, e),
                   mapped && die == b && pair == c && page == e && !gap && !beyond);
             if (i == 0)
                 first_unit = a;
             last_unit = a;
         end
-        check($sformatf("16 units allocated and mapped while the erase runs (units %0d to %0d, %0d of 2 erases served)",
-                        first_unit, last_unit, journal_erases.size() - mark),
-              sweep_errors == 0 && last_unit == first_unit + 15 && journal_erases.size() == mark);
+        check($sformatf("16 units allocated and mapped, none on die 0 or 13 before the erases completed (units %0d to %0d, %0d early)",
+                        first_unit, last_unit, early),
+              sweep_errors == 0 && last_unit == first_unit + 15 && early == 0);
 
-        // Let the held erase finish
+        // Check the erase itself
         wait_erased(mark, 1);
         journal_erase_hold = 0;
-        check($sformatf("spare erase completes on dies 0 and 13 with the recording open (%0d and %0d of %0d erases, %0d failed)",
+        check($sformatf("spare erase completes once on dies 0 and 13 (%0d and %0d of %0d erases, %0d failed)",
                         erases_after(mark, 1, 0, 0), erases_after(mark, 1, 13, 0), journal_erases.size() - mark,
                         failed_erases(mark)),
               journal_erases.size() - mark == 2 && erases_after(mark, 1, 0, 0) == 1 &&
@@ -1144,9 +1170,10 @@ module tb_index #(
               journal_erases.size() - mark == 2 && erases_after(mark, 0, 0, 0) == 1 && erases_after(mark, 0, 13, 0) == 1 &&
               failed_erases(mark) == 1 && pages_held(0) == 4);
         read_register(16'h0430, bad_pairs);
-        check_miss($sformatf("failed spare erase shown to the host (COMMAND 4 failed %0d, flags %08h, BAD_PAIRS %0d, %0d before)",
-                             failed_flag, value, bad_pairs, bad_before),
-                   failed_flag || value[4], "no result or flag is defined for it, and the index sets none");
+        check($sformatf("failed spare erase shown to the host (COMMAND 4 failed %0d, flags %08h, BAD_PAIRS %0d, %0d before)",
+                        failed_flag, value, bad_pairs, bad_before),
+              failed_flag || value[4]);
+        check($sformatf("INDEX_FLAGS bit 9 set by the failed erase (flags %08h)", value), value[9]);
 
         // Close a recording, which writes its journal but leaves the erase to a command
         open_within(5000, answered, opened, waited);
@@ -1156,10 +1183,10 @@ module tb_index #(
         read_register(16'h0428, position);
         check($sformatf("close journal lands on page 1 of pair 1 (position %08h)", position),
               opened && both_copies(1, 1) && position == 32'h00010002);
-        check_miss($sformatf("close journal leaves the failed erase to a command (%0d erases, last at cycle %0d, page written at %0d)",
-                             journal_erases.size() - mark, last_erase(mark, 0),
-                             both_copies(1, 1) ? program_cycle[page_key(0, 1, 1)] : 0),
-                   journal_erases.size() - mark == 2, "the close journal repeats the erase of the spare");
+        check($sformatf("close journal leaves the failed erase to a command (%0d erases, last at cycle %0d, page written at %0d)",
+                        journal_erases.size() - mark, last_erase(mark, 0),
+                        both_copies(1, 1) ? program_cycle[page_key(0, 1, 1)] : 0),
+              journal_erases.size() - mark == 2);
 
         // The spare still holds pages, so the last page must stay kept
         mark = journal_erases.size();
@@ -1190,6 +1217,7 @@ module tb_index #(
                         erases_after(mark, 0, 0, 0), pages_held(0), position, value),
               finished && !failed_flag && erases_after(mark, 0, 0, 0) >= 1 && pages_held(0) == 0 &&
               written > erased_at && position == 32'h00000000 && !value[8]);
+        check($sformatf("INDEX_FLAGS bit 9 cleared by the retried erase (flags %08h)", value), !value[9]);
 
         // Reload after the retried erase
         read_register(16'h0424, expected_sequence);

@@ -85,12 +85,15 @@ module tb_framer;
     typedef struct { logic [31:0] word; bit gap; logic [47:0] stamp; } taken_t;
     taken_t taken[$];
     int words_taken = 0;
+    int held_words = 0;
 
     always @(posedge clk_core) begin
         if (rst_core && stream_ready) fail("reset", "stream_ready high in reset");
         if (stream_valid && stream_ready) begin
             if (recording)
                 words_taken++;
+            if (open_valid)
+                held_words++;
             if (stream_start) next_start = 0;
             if (stream_gap) next_gap = 0;
             stream_valid <= 0;
@@ -112,11 +115,12 @@ module tb_framer;
 
     // Index model
     int opens = 0, closes = 0;
+    bit hold_open = 0;
     logic [1:0] last_reason;
     int last_close_frames;
 
     always @(posedge clk_core) begin
-        open_ready  <= open_valid && !open_ready && $urandom_range(0, 3) == 0;
+        open_ready  <= open_valid && !open_ready && !hold_open && $urandom_range(0, 3) == 0;
         close_ready <= close_valid && !close_ready && $urandom_range(0, 3) == 0;
         if (open_valid && open_ready) begin
             opens++;
@@ -277,7 +281,7 @@ module tb_framer;
         bit acked;
         int frames_before, frames_at_reset, fill_at_reset;
         check_names = '{"time_base", "header", "payload", "time_stamp", "gap_flag", "fill_padding",
-                        "open_close", "stale_words", "power_fail", "media_full", "reset", "registers"};
+                        "open_close", "stale_words", "power_fail", "held_open", "media_full", "reset", "registers"};
 
         repeat (4) @(posedge clk_core);
         rst_core <= 0;
@@ -397,6 +401,20 @@ module tb_framer;
         expect_new_recording = 1;
         frame_words.delete();
         #5us;
+
+        // Hold the open far longer than a FIFO of stream words lasts, as the index does during a journal erase
+        $display("framer: open held by the index, stream words read and discarded meanwhile");
+        hold_open = 1;
+        held_words = 0;
+        record_enable = 1;
+        #30us;
+        if (recording) fail("held_open", "recording before the open was answered");
+        if (held_words < 500) fail("held_open", $sformatf("%0d stream words read in 30 us of a held open", held_words));
+        hold_open = 0;
+        wait_open("held_open");
+        #40us;
+        record_enable = 0;
+        wait_close("held_open", 1000);
 
         $display("framer: media full refuses the open");
         open_media_full = 1;
