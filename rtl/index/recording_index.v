@@ -420,7 +420,7 @@ module recording_index #(
     reg  [12:0] build_stage1;
     reg  [12:0] build_stage2;
     reg  [12:0] build_stage3;
-    reg  [2:0]  build_valid;
+    reg  [3:0]  build_valid;
     reg  [1:0]  program_pending;
     reg  [3:0]  rebuild_die;
 
@@ -507,7 +507,8 @@ module recording_index #(
     reg  [2:0]  write_head;
     reg  [2:0]  write_tail;
     reg  [3:0]  write_level;
-    wire [3:0]  build_in_flight = {3'd0, build_valid[0]} + {3'd0, build_valid[1]} + {3'd0, build_valid[2]};
+    wire [3:0]  build_in_flight = {3'd0, build_valid[0]} + {3'd0, build_valid[1]} + {3'd0, build_valid[2]} +
+                                  {3'd0, build_valid[3]};
     wire        build_credit    = write_level + build_in_flight < 4'd8;
     wire [44:0] write_entry     = write_queue[write_head];
 
@@ -518,42 +519,61 @@ module recording_index #(
     assign slot_wr_addr = write_entry[44:32];
     assign slot_wr_data = write_entry[31:0];
 
-    // Journal word for the build address three cycles back
-    reg  [31:0] build_word;
-    wire [12:0] build_record = build_stage3 - 13'd8;
-    wire [12:0] build_list   = build_stage3 - 13'd520;
+    // Decode the page region a stage ahead of the table outputs
+    // The counts and the sequence number hold still while a page is built, so the early decode sees the
+    // values that the word select used to see, and only the open recording's word is taken late.
+    wire [12:0] region_record = build_stage2 - 13'd8;
+    wire [12:0] region_list   = build_stage2 - 13'd520;
+    reg         select_header;
+    reg         select_record;
+    reg         select_open;
+    reg         select_list;
+    reg         select_bad;
+    reg  [31:0] sequence_next;
+
+    always @(posedge clk_core) begin
+        sequence_next  <= journal_sequence + 32'd1;
+        select_header  <= build_stage2 < 13'd8;
+        select_record  <= build_stage2 >= 13'd8 && build_stage2 < 13'd520 &&
+                          region_record[11:3] < {2'd0, record_count};
+        select_open    <= build_stage2 >= 13'd8 && build_stage2 < 13'd520 &&
+                          region_record[11:3] == {2'd0, record_count};
+        select_list    <= (build_stage2 >= 13'd520 && build_stage2 < 13'd776 && region_list[8:1] < defect_count) ||
+                          (build_stage2 >= 13'd776 && build_stage2 < 13'd1032 &&
+                           (region_list[7:0] < gap_count[7:0] || gap_count[8]));
+        select_bad     <= build_stage2 >= 13'd1032 && build_stage2 < 13'd2056;
+    end
 
     // Share one word select between the journal build and the close store, which never run together
     // The build stages are empty outside the build, so the select needs no state decode.
-    wire [2:0]  stored_index = build_valid[2] ? build_record[2:0] : step[2:0];
+    wire [2:0]  stored_index = build_valid[2] ? build_stage3[2:0] : step[2:0];
     wire [31:0] stored_word  = current_word(stored_index);
 
+    // Journal word for the build address three cycles back
+    reg  [31:0] header_word;
+    reg  [31:0] build_word;
+
     always @* begin
-        build_word = 32'd0;
-        if (build_stage3 < 13'd8) begin
-            case (build_stage3[2:0])
-                3'd0: build_word = JOURNAL_MAGIC;
-                3'd1: build_word = journal_sequence + 32'd1;
-                3'd2: build_word = {8'd0, next_unit};
-                3'd3: build_word = {next_recording, {1'b0, record_count} + {7'd0, current_valid}, defect_count};
-                3'd4: build_word = {7'd0, gap_count, 16'd0};
-                default: build_word = 32'd0;
-            endcase
-        end else if (build_stage3 < 13'd520) begin
-            if (build_record[11:3] < {2'd0, record_count})
-                build_word = record_rdata_a;
-            else if (build_record[11:3] == {2'd0, record_count} && current_valid)
-                build_word = stored_word;
-        end else if (build_stage3 < 13'd776) begin
-            if (build_list[8:1] < defect_count)
-                build_word = list_rdata_a;
-        end else if (build_stage3 < 13'd1032) begin
-            if (build_list[7:0] < gap_count[7:0] || gap_count[8])
-                build_word = list_rdata_a;
-        end else if (build_stage3 < 13'd2056) begin
-            build_word = bad_rdata_a;
-        end
+        case (build_stage3[2:0])
+            3'd0:    header_word = JOURNAL_MAGIC;
+            3'd1:    header_word = sequence_next;
+            3'd2:    header_word = {8'd0, next_unit};
+            3'd3:    header_word = {next_recording, {1'b0, record_count} + {7'd0, current_valid}, defect_count};
+            3'd4:    header_word = {7'd0, gap_count, 16'd0};
+            default: header_word = 32'd0;
+        endcase
+        build_word = (select_header ? header_word : 32'd0) |
+                     (select_record ? record_rdata_a : 32'd0) |
+                     (select_open && current_valid ? stored_word : 32'd0) |
+                     (select_list ? list_rdata_a : 32'd0) |
+                     (select_bad ? bad_rdata_a : 32'd0);
     end
+
+    // Register the word before the queue, because the LUT RAM write data is a long route from the select
+    reg  [44:0] built_entry;
+
+    always @(posedge clk_core)
+        built_entry <= {build_stage3, build_word};
 
     // Load word placement
     wire [12:0] load_address = {read_codeword, read_word};
@@ -668,7 +688,7 @@ module recording_index #(
             fill_copy_count     <= 7'd0;
             write_copy          <= 1'b0;
             slot_fill_slot      <= 4'd0;
-            build_valid         <= 3'd0;
+            build_valid         <= 4'd0;
             write_head          <= 3'd0;
             write_tail          <= 3'd0;
             write_level         <= 4'd0;
@@ -891,11 +911,11 @@ module recording_index #(
             end
 
             // Queue built words and hand them to the slot pool
-            if (build_valid[2])
-                write_queue[write_tail] <= {build_stage3, build_word};
-            write_tail  <= write_tail + {2'd0, build_valid[2]};
+            if (build_valid[3])
+                write_queue[write_tail] <= built_entry;
+            write_tail  <= write_tail + {2'd0, build_valid[3]};
             write_head  <= write_head + {2'd0, write_pop};
-            write_level <= write_level + {3'd0, build_valid[2]} - {3'd0, write_pop};
+            write_level <= write_level + {3'd0, build_valid[3]} - {3'd0, write_pop};
             if (slot_wr_en)
                 write_copy <= !write_copy;
 
@@ -1260,7 +1280,7 @@ module recording_index #(
                     fill_copy_count   <= 7'd0;
                     write_copy        <= 1'b0;
                     build_address     <= 13'd0;
-                    build_valid       <= 3'd0;
+                    build_valid       <= 4'd0;
                     state             <= M_BUILD;
                 end
 
@@ -1271,12 +1291,12 @@ module recording_index #(
                     build_stage1     <= build_address;
                     build_stage2     <= build_stage1;
                     build_stage3     <= build_stage2;
-                    build_valid      <= {build_valid[1:0], state == M_BUILD && build_credit};
+                    build_valid      <= {build_valid[2:0], state == M_BUILD && build_credit};
                     if (state == M_BUILD && build_credit) begin
                         build_address <= build_address + 13'd1;
                         if (build_address == 13'd8191)
                             state <= M_BUILD_DRAIN;
-                    end else if (state == M_BUILD_DRAIN && build_valid == 3'b000 && write_level == 4'd0) begin
+                    end else if (state == M_BUILD_DRAIN && build_valid == 4'b0000 && write_level == 4'd0) begin
                         slot_fill_set     <= 1'b1;
                         slot_fill_slot    <= slot_id;
                         slot_fill_count   <= 7'd64;
