@@ -192,6 +192,8 @@ Verification
      - the stand-in holds the ERASE of the full pair that follows a close journal for 50,000 cycles, and the next open is requested while it runs. The open is answered within 100 cycles after both ERASEs have completed and not before, and none of the 16 units then allocated, each mapped to its allocation, goes to die 0 or 13 before that. The ERASE completes once on each die, a COMMAND 4 with the recording open and the close journal land on the next two pages with no further ERASE, and a reload finds the newest page and the recording's units.
    * - failed erase of the spare pair
      - the ERASE of the full pair fails on die 0 after COMMAND 4 has written page 0 of the other pair, and keeps failing until the retry by command. The same write does not repeat the ERASE, a close journal and a COMMAND 4 with a recording open still land, and the last page stays kept. The next COMMAND 4 with no recording open erases the pair again before it takes that page, and a reload finds the newest page. The COMMAND 4 whose ERASE failed reports failure, INDEX_FLAGS bit 9 stays set until the retry starts, and the close journal in between submits no ERASE.
+   * - entry read timing
+     - with no lookup in progress, a read of RECORDING_ENTRY is answered four cycles after a read of NEXT_UNIT
 
 ``tests/unit/index/tb_index_reopen.sv`` formats the media, closes a recording on clock loss, holds back the results of the journal page that follows, and checks that two more recordings open within a few cycles and that a second journal page follows once the results arrive.
 

@@ -582,7 +582,7 @@ Recording index
      - 0 (core)
      - pairs marked bad by the last format and by failed erases since
 
-An entry read waits for a recording lookup by playback that is in progress and then takes three cycles.
+An entry read waits for a recording lookup by playback that is in progress, and it is then answered four cycles later than a read of any other index register.
 
 Playback and monitor
 ~~~~~~~~~~~~~~~~~~~~

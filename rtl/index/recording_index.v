@@ -1645,7 +1645,8 @@ module recording_index #(
                 end
             end
 
-            // Entry reads wait for a lookup in progress, then take two cycles
+            // Entry reads wait for a lookup in progress, then take four cycles for the address, both table
+            // registers and the read data
             if (register_pending && (read_phase != 3'd0 || !query_active)) begin
                 read_phase <= read_phase + 3'd1;
                 if (read_phase == 3'd0)

@@ -273,6 +273,20 @@ module tb_index #(
         value = reg_rdata;
     endtask
 
+    task automatic timed_read(input [15:0] address, output int cycles);
+        @(posedge clk);
+        reg_valid <= 1;
+        reg_write <= 0;
+        reg_addr  <= address;
+        @(posedge clk);
+        reg_valid <= 0;
+        cycles = 1;
+        while (!reg_ack && cycles < 100) begin
+            @(posedge clk);
+            cycles++;
+        end
+    endtask
+
     task automatic write_register(input [15:0] address, input [31:0] value);
         @(posedge clk);
         reg_valid <= 1;
@@ -518,6 +532,7 @@ module tb_index #(
     bit          found_before, found_during;
     bit          answered, finished, filled, mapped, found_reloaded;
     int          submitted, waited, number, first_unit, last_unit, opened_at, early;
+    int          plain_cycles, entry_cycles;
     logic [31:0] next_number, position, bad_pairs;
 
     initial begin
@@ -1231,6 +1246,12 @@ module tb_index #(
         check($sformatf("reload finds the newest page after the retried erase (sequence %0d, expected %0d, position %08h)",
                         value, expected_sequence, position),
               finished && !failed_flag && value == expected_sequence && position == 32'h00000000);
+
+        // Time an entry read against a plain register read, with no lookup in progress
+        timed_read(16'h0400, plain_cycles);
+        timed_read(16'h0410, entry_cycles);
+        check($sformatf("entry read answered four cycles after a plain read (%0d and %0d cycles)", entry_cycles,
+                        plain_cycles), entry_cycles == plain_cycles + 4);
 
         check($sformatf("every slot granted was released (%0d, %0d)", grants, releases), grants == 2 * releases);
 
