@@ -575,7 +575,7 @@ Recording index
      - INDEX_FLAGS
      - RO
      - 0 (core)
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused and COMMAND 4 fails. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when the journal write of a later command starts that erase again, because a close journal never repeats it.
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused and COMMAND 4 fails. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when a later command (COMMAND 1 to 4) starts an erase of a journal pair, because a close journal never repeats a failed erase.
    * - ``0430h``
      - BAD_PAIRS
      - RO
