@@ -78,7 +78,7 @@ Framer
 
 The framer runs on the core clock. Its time base counts 100 ns ticks, one every nine core cycles, and ``time_load`` loads ``time_load_value`` and restarts the count of nine.
 
-A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls. While no recording is open, stream words are read and discarded.
+A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls. While no recording is open, and while an open waits for its answer, stream words are read and discarded. The index can hold an open for up to tBERS (Recording index, section Journal), far longer than the ingest FIFO lasts, so a stall would only fill the first frame with stale words and a gap.
 
 Frames are built in a buffer of two frames (two EBR), so the payload length and the time stamp of the first payload word are known before the header is sent. Each frame goes out as 512 words with ``frame_first`` on the sync word and ``frame_last`` on the last payload word. A frame carries the gap flag when any of its words arrived with ``stream_gap``.
 
@@ -268,7 +268,7 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_lvds_ingest``
      - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
    * - ``tb_framer``
-     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, media full, a core reset and the 0100h registers
+     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, media full, a core reset and the 0100h registers
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``

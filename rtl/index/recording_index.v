@@ -200,6 +200,7 @@ module recording_index #(
     reg         journal_held;
     reg         erase_pair;
     reg         erase_failed;
+    reg         spare_erasing;
     reg  [1:0]  pair_used;
     reg  [15:0] bad_pairs;
     reg         gap_overflow;
@@ -419,7 +420,7 @@ module recording_index #(
     reg  [12:0] build_stage1;
     reg  [12:0] build_stage2;
     reg  [12:0] build_stage3;
-    reg  [2:0]  build_valid;
+    reg  [3:0]  build_valid;
     reg  [1:0]  program_pending;
     reg  [3:0]  rebuild_die;
 
@@ -506,7 +507,8 @@ module recording_index #(
     reg  [2:0]  write_head;
     reg  [2:0]  write_tail;
     reg  [3:0]  write_level;
-    wire [3:0]  build_in_flight = {3'd0, build_valid[0]} + {3'd0, build_valid[1]} + {3'd0, build_valid[2]};
+    wire [3:0]  build_in_flight = {3'd0, build_valid[0]} + {3'd0, build_valid[1]} + {3'd0, build_valid[2]} +
+                                  {3'd0, build_valid[3]};
     wire        build_credit    = write_level + build_in_flight < 4'd8;
     wire [44:0] write_entry     = write_queue[write_head];
 
@@ -517,42 +519,61 @@ module recording_index #(
     assign slot_wr_addr = write_entry[44:32];
     assign slot_wr_data = write_entry[31:0];
 
-    // Journal word for the build address three cycles back
-    reg  [31:0] build_word;
-    wire [12:0] build_record = build_stage3 - 13'd8;
-    wire [12:0] build_list   = build_stage3 - 13'd520;
+    // Decode the page region a stage ahead of the table outputs
+    // The counts and the sequence number hold still while a page is built, so the early decode sees the
+    // values that the word select used to see, and only the open recording's word is taken late.
+    wire [12:0] region_record = build_stage2 - 13'd8;
+    wire [12:0] region_list   = build_stage2 - 13'd520;
+    reg         select_header;
+    reg         select_record;
+    reg         select_open;
+    reg         select_list;
+    reg         select_bad;
+    reg  [31:0] sequence_next;
+
+    always @(posedge clk_core) begin
+        sequence_next  <= journal_sequence + 32'd1;
+        select_header  <= build_stage2 < 13'd8;
+        select_record  <= build_stage2 >= 13'd8 && build_stage2 < 13'd520 &&
+                          region_record[11:3] < {2'd0, record_count};
+        select_open    <= build_stage2 >= 13'd8 && build_stage2 < 13'd520 &&
+                          region_record[11:3] == {2'd0, record_count};
+        select_list    <= (build_stage2 >= 13'd520 && build_stage2 < 13'd776 && region_list[8:1] < defect_count) ||
+                          (build_stage2 >= 13'd776 && build_stage2 < 13'd1032 &&
+                           (region_list[7:0] < gap_count[7:0] || gap_count[8]));
+        select_bad     <= build_stage2 >= 13'd1032 && build_stage2 < 13'd2056;
+    end
 
     // Share one word select between the journal build and the close store, which never run together
     // The build stages are empty outside the build, so the select needs no state decode.
-    wire [2:0]  stored_index = build_valid[2] ? build_record[2:0] : step[2:0];
+    wire [2:0]  stored_index = build_valid[2] ? build_stage3[2:0] : step[2:0];
     wire [31:0] stored_word  = current_word(stored_index);
 
+    // Journal word for the build address three cycles back
+    reg  [31:0] header_word;
+    reg  [31:0] build_word;
+
     always @* begin
-        build_word = 32'd0;
-        if (build_stage3 < 13'd8) begin
-            case (build_stage3[2:0])
-                3'd0: build_word = JOURNAL_MAGIC;
-                3'd1: build_word = journal_sequence + 32'd1;
-                3'd2: build_word = {8'd0, next_unit};
-                3'd3: build_word = {next_recording, {1'b0, record_count} + {7'd0, current_valid}, defect_count};
-                3'd4: build_word = {7'd0, gap_count, 16'd0};
-                default: build_word = 32'd0;
-            endcase
-        end else if (build_stage3 < 13'd520) begin
-            if (build_record[11:3] < {2'd0, record_count})
-                build_word = record_rdata_a;
-            else if (build_record[11:3] == {2'd0, record_count} && current_valid)
-                build_word = stored_word;
-        end else if (build_stage3 < 13'd776) begin
-            if (build_list[8:1] < defect_count)
-                build_word = list_rdata_a;
-        end else if (build_stage3 < 13'd1032) begin
-            if (build_list[7:0] < gap_count[7:0] || gap_count[8])
-                build_word = list_rdata_a;
-        end else if (build_stage3 < 13'd2056) begin
-            build_word = bad_rdata_a;
-        end
+        case (build_stage3[2:0])
+            3'd0:    header_word = JOURNAL_MAGIC;
+            3'd1:    header_word = sequence_next;
+            3'd2:    header_word = {8'd0, next_unit};
+            3'd3:    header_word = {next_recording, {1'b0, record_count} + {7'd0, current_valid}, defect_count};
+            3'd4:    header_word = {7'd0, gap_count, 16'd0};
+            default: header_word = 32'd0;
+        endcase
+        build_word = (select_header ? header_word : 32'd0) |
+                     (select_record ? record_rdata_a : 32'd0) |
+                     (select_open && current_valid ? stored_word : 32'd0) |
+                     (select_list ? list_rdata_a : 32'd0) |
+                     (select_bad ? bad_rdata_a : 32'd0);
     end
+
+    // Register the word before the queue, because the LUT RAM write data is a long route from the select
+    reg  [44:0] built_entry;
+
+    always @(posedge clk_core)
+        built_entry <= {build_stage3, build_word};
 
     // Load word placement
     wire [12:0] load_address = {read_codeword, read_word};
@@ -588,6 +609,11 @@ module recording_index #(
     reg         main_walk_request;
     wire        rebuilding    = state == M_RESET_STATE || state == M_REBUILD || state == M_REBUILD_WAIT;
     wire        alloc_blocked = command_running || rebuilding;
+
+    // Hold an open while the spare journal pair is erased, and in the cycle that decides on that erase
+    // The ERASE keeps dies 0 and 13 busy for up to tBERS, longer than the buffer pool lasts, so the
+    // recording starts late rather than losing its first units.
+    wire        open_held = spare_erasing || state == M_JOURNAL_START || state == M_JOURNAL_NEXT;
 
     assign map_ready = map_valid && !walk_busy && !walk_start && !alloc_walk_request && !main_walk_request;
 
@@ -625,6 +651,7 @@ module recording_index #(
             journal_held        <= 1'b0;
             erase_pair          <= 1'b0;
             erase_failed        <= 1'b0;
+            spare_erasing       <= 1'b0;
             pair_used           <= 2'b00;
             bad_pairs           <= 16'd0;
             gap_overflow        <= 1'b0;
@@ -661,7 +688,7 @@ module recording_index #(
             fill_copy_count     <= 7'd0;
             write_copy          <= 1'b0;
             slot_fill_slot      <= 4'd0;
-            build_valid         <= 3'd0;
+            build_valid         <= 4'd0;
             write_head          <= 3'd0;
             write_tail          <= 3'd0;
             write_level         <= 4'd0;
@@ -758,7 +785,7 @@ module recording_index #(
 
             // Recording open
             // Refuse it until the tables are known, because after a reset the next unit is 0 and its pages may hold data
-            if (open_valid && !open_ready && !current_valid && !alloc_blocked) begin
+            if (open_valid && !open_ready && !current_valid && !alloc_blocked && !open_held) begin
                 open_ready <= 1'b1;
                 if (media_full || record_count == 7'd64 || !index_loaded) begin
                     open_media_full <= 1'b1;
@@ -884,11 +911,11 @@ module recording_index #(
             end
 
             // Queue built words and hand them to the slot pool
-            if (build_valid[2])
-                write_queue[write_tail] <= {build_stage3, build_word};
-            write_tail  <= write_tail + {2'd0, build_valid[2]};
+            if (build_valid[3])
+                write_queue[write_tail] <= built_entry;
+            write_tail  <= write_tail + {2'd0, build_valid[3]};
             write_head  <= write_head + {2'd0, write_pop};
-            write_level <= write_level + {3'd0, build_valid[2]} - {3'd0, write_pop};
+            write_level <= write_level + {3'd0, build_valid[3]} - {3'd0, write_pop};
             if (slot_wr_en)
                 write_copy <= !write_copy;
 
@@ -928,7 +955,6 @@ module recording_index #(
                     end else if (command_pending) begin
                         command_pending <= 1'b0;
                         command_error   <= 1'b0;
-                        erase_failed    <= 1'b0;
                         case (command)
                             8'd1, 8'd2, 8'd3: begin
                                 tag_row_used <= 16'd0;
@@ -1120,7 +1146,7 @@ module recording_index #(
                             bad_wdata <= bad_rdata_a | completion_mask;
                             bad_pairs <= bad_pairs + {15'd0, !completion_marked};
                         end else begin
-                            command_error <= command_running;
+                            command_error <= command_running || journal_for_command;
                             erase_failed  <= 1'b1;
                         end
                     end
@@ -1131,6 +1157,7 @@ module recording_index #(
                     if (loop_completion) begin
                         cpl_ready <= 1'b1;
                     end else if (tag_row_used == 16'd0 && !sub_valid) begin
+                        spare_erasing <= 1'b0;
                         if (command_running) begin
                             journal_serving_power <= journal_for_power;
                             journal_for_power     <= 1'b0;
@@ -1144,6 +1171,7 @@ module recording_index #(
                 M_LOOP_END: begin
                     loop_loaded <= 1'b0;
                     if (loop_kind == LOOP_MARKER) begin
+                        erase_failed <= 1'b0;
                         loop_kind    <= LOOP_JOURNAL;
                         loop_index   <= 16'd0;
                         loop_end     <= 16'd4;
@@ -1152,6 +1180,7 @@ module recording_index #(
                     end else if (loop_kind == LOOP_ERASE) begin
                         state <= M_RESET_STATE;
                     end else begin
+                        spare_erasing <= 1'b0;
                         if (loop_end == 16'd2 && !erase_failed && erase_pair != journal_pair) begin
                             spare_dirty <= active_full;
                             if (active_full) begin
@@ -1219,14 +1248,16 @@ module recording_index #(
                     if (!journal_kept || (journal_serving_power && !active_full)) begin
                         slot_request <= 1'b1;
                         state        <= M_SLOT_WAIT;
-                    end else if (!journal_serving_power && !current_open && !erase_failed) begin
-                        erase_pair   <= !journal_pair;
-                        loop_kind    <= LOOP_JOURNAL;
-                        loop_index   <= 16'd0;
-                        loop_end     <= 16'd2;
-                        loop_loaded  <= 1'b0;
-                        return_state <= M_JOURNAL_START;
-                        state        <= M_LOOP_TOP;
+                    end else if (!journal_serving_power && !current_open && (!erase_failed || journal_for_command)) begin
+                        erase_pair    <= !journal_pair;
+                        erase_failed  <= 1'b0;
+                        spare_erasing <= 1'b1;
+                        loop_kind     <= LOOP_JOURNAL;
+                        loop_index    <= 16'd0;
+                        loop_end      <= 16'd2;
+                        loop_loaded   <= 1'b0;
+                        return_state  <= M_JOURNAL_START;
+                        state         <= M_LOOP_TOP;
                     end else begin
                         journal_held  <= 1'b1;
                         command_error <= 1'b1;
@@ -1249,7 +1280,7 @@ module recording_index #(
                     fill_copy_count   <= 7'd0;
                     write_copy        <= 1'b0;
                     build_address     <= 13'd0;
-                    build_valid       <= 3'd0;
+                    build_valid       <= 4'd0;
                     state             <= M_BUILD;
                 end
 
@@ -1260,12 +1291,12 @@ module recording_index #(
                     build_stage1     <= build_address;
                     build_stage2     <= build_stage1;
                     build_stage3     <= build_stage2;
-                    build_valid      <= {build_valid[1:0], state == M_BUILD && build_credit};
+                    build_valid      <= {build_valid[2:0], state == M_BUILD && build_credit};
                     if (state == M_BUILD && build_credit) begin
                         build_address <= build_address + 13'd1;
                         if (build_address == 13'd8191)
                             state <= M_BUILD_DRAIN;
-                    end else if (state == M_BUILD_DRAIN && build_valid == 3'b000 && write_level == 4'd0) begin
+                    end else if (state == M_BUILD_DRAIN && build_valid == 4'b0000 && write_level == 4'd0) begin
                         slot_fill_set     <= 1'b1;
                         slot_fill_slot    <= slot_id;
                         slot_fill_count   <= 7'd64;
@@ -1330,15 +1361,17 @@ module recording_index #(
                         journal_pair <= !journal_pair;
                         journal_page <= 9'd0;
                         spare_dirty  <= 1'b1;
-                    end else if (spare_dirty && !current_open && !journal_serving_power) begin
-                        erase_pair   <= !journal_pair;
-                        erase_failed <= 1'b0;
-                        loop_kind    <= LOOP_JOURNAL;
-                        loop_index   <= 16'd0;
-                        loop_end     <= 16'd2;
-                        loop_loaded  <= 1'b0;
-                        return_state <= M_FINISH;
-                        state        <= M_LOOP_TOP;
+                    end else if (spare_dirty && !current_open && !journal_serving_power &&
+                                 (!erase_failed || journal_for_command)) begin
+                        erase_pair    <= !journal_pair;
+                        erase_failed  <= 1'b0;
+                        spare_erasing <= 1'b1;
+                        loop_kind     <= LOOP_JOURNAL;
+                        loop_index    <= 16'd0;
+                        loop_end      <= 16'd2;
+                        loop_loaded   <= 1'b0;
+                        return_state  <= M_FINISH;
+                        state         <= M_LOOP_TOP;
                     end
                 end
 
@@ -1604,7 +1637,7 @@ module recording_index #(
                         8'h20: reg_rdata <= {7'd0, gap_count, defect_count, 1'b0, record_count};
                         8'h24: reg_rdata <= journal_sequence;
                         8'h28: reg_rdata <= {15'd0, journal_pair, 7'd0, journal_page};
-                        8'h2C: reg_rdata <= {23'd0, journal_held, index_loaded, current_open, load_failed, journal_failed, table_full,
+                        8'h2C: reg_rdata <= {22'd0, erase_failed, journal_held, index_loaded, current_open, load_failed, journal_failed, table_full,
                                              defect_overflow, gap_overflow, media_full};
                         8'h30: reg_rdata <= {16'd0, bad_pairs};
                         default: reg_rdata <= 32'd0;
@@ -1612,7 +1645,8 @@ module recording_index #(
                 end
             end
 
-            // Entry reads wait for a lookup in progress, then take two cycles
+            // Entry reads wait for a lookup in progress, then take four cycles for the address, both table
+            // registers and the read data
             if (register_pending && (read_phase != 3'd0 || !query_active)) begin
                 read_phase <= read_phase + 3'd1;
                 if (read_phase == 3'd0)
