@@ -3,7 +3,8 @@
 `default_nettype none
 
 module skid_buffer #(
-    parameter WIDTH = 32
+    parameter WIDTH      = 32,
+    parameter GATE_READY = 1
 ) (
     input  wire             clk,
     input  wire             reset,
@@ -23,7 +24,15 @@ module skid_buffer #(
     reg [WIDTH-1:0] skid_word;
 
     // Drive both handshakes from flip-flops, low in reset
-    assign in_ready  = !reset && !skid_full;
+    // Without GATE_READY, in_ready is the flip-flop alone and stays high in reset. Use that only where the
+    // unit that feeds the slice resets on the same edge, since a word taken in its first reset cycle is dropped.
+    generate
+        if (GATE_READY) begin : gated
+            assign in_ready = !reset && !skid_full;
+        end else begin : ungated
+            assign in_ready = !skid_full;
+        end
+    endgenerate
     assign out_valid = !reset && out_full;
     assign out_data  = out_word;
 

@@ -1101,7 +1101,10 @@ module tag_engine #(
     end
 
     // Commit strobes for the shared state
-    wire commit = stage == ST_COMMIT && !act_skip && !flash_reset_core && !rst_core;
+    // The read table takes its strobe without rst_core, since the clearing sweep overwrites a write made in the
+    // first reset cycle.
+    wire commit_table = stage == ST_COMMIT && !act_skip && !flash_reset_core;
+    wire commit       = commit_table && !rst_core;
     wire [8:0] accept_index   = {job_die, job_tag};
 
     // ------------------------------------------------------------------
@@ -1178,7 +1181,7 @@ module tag_engine #(
     always @(*) begin
         state_write      = settle_write || sweep_step;
         state_write_data = sweep_active ? sweep_word : settle_word;
-        read_table_write = (commit && act_open_read) || (sweep_step && sweep_clear);
+        read_table_write = (commit_table && act_open_read) || (sweep_step && sweep_clear);
         read_table_data  = sweep_active ? 12'd0 : {context_cws, act_new_tag};
     end
 
@@ -1514,6 +1517,8 @@ module tag_engine #(
     // Each word holds one die's 32 tags as four owner lanes of 8 bits. Each lane is its own RAM with one write a
     // cycle, because the four owners retire on different dies in the same cycle. A retire, the pending set and the
     // sweep's step share a lane's write when they are on one die, and otherwise the retire goes first.
+    // A retire is not gated by rst_core, which would put the far reset copy in front of the lane writes. A retire
+    // in the first reset cycle writes a word that the clearing sweep then writes to zero.
 
     wire [63:0] done_dies;
     wire [31:0] done_search;
@@ -1523,7 +1528,7 @@ module tag_engine #(
         for (g = 0; g < 4; g = g + 1) begin : lane
             wire [3:0] retire_die = cpl_index[9 * g + 5 +: 4];
             wire [7:0] retire_bit = 8'd1 << cpl_index[9 * g +: 3];
-            assign retire[g] = cpl_state_present[g] && cpl_ready[g] && !reject_pending[g] && !rst_core;
+            assign retire[g] = cpl_state_present[g] && cpl_ready[g] && !reject_pending[g];
             assign lane_set[g] = pending_valid && pending_tag[4:3] == g && !sweep_active
                                  && (!retire[g] || retire_die == pending_die);
             assign lane_conflict[g] = retire[g] && retire_die != sweep_die;

@@ -101,11 +101,11 @@ module robin_top (
     );
 
     // Give every unit its own copy of its domain's reset
-    wire [15:0] core_reset;
+    wire [17:0] core_reset;
     wire [12:0] flash_reset;
     wire [1:0]  eth_tx_reset, eth_rx_reset;
 
-    reset_copies #(.COPIES(16)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
+    reset_copies #(.COPIES(18)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
     reset_copies #(.COPIES(13)) flash_reset_tree (.clk(clk_flash), .reset_in(rst_flash), .reset_out(flash_reset));
     reset_copies #(.COPIES(2)) eth_tx_reset_tree (.clk(clk_eth_tx), .reset_in(rst_eth_tx), .reset_out(eth_tx_reset));
     reset_copies #(.COPIES(2)) eth_rx_reset_tree (.clk(clk_eth_rx), .reset_in(rst_eth_rx), .reset_out(eth_rx_reset));
@@ -291,6 +291,27 @@ module robin_top (
     wire [15:0] read_room;
     wire        lend_ready;
 
+    // Register the completions of the striper and the index
+    // The engine's retire takes the owner's ready straight into the lane RAM address and write, so each
+    // slice gives it a ready from a flip-flop. That ready stays high in reset, which is harmless because the
+    // engine and the slices reset on the same edge and both drop a completion taken in the first reset cycle.
+    wire        striper_cpl_valid, striper_cpl_ready;
+    wire [31:0] striper_cpl_data;
+    wire        index_cpl_valid, index_cpl_ready;
+    wire [31:0] index_cpl_data;
+
+    skid_buffer #(.WIDTH(32), .GATE_READY(0)) striper_completion_slice (
+        .clk(clk_core), .reset(core_reset[16]),
+        .in_valid(cpl_valid[0]), .in_ready(cpl_ready[0]), .in_data(cpl_data[31:0]),
+        .out_valid(striper_cpl_valid), .out_ready(striper_cpl_ready), .out_data(striper_cpl_data)
+    );
+
+    skid_buffer #(.WIDTH(32), .GATE_READY(0)) index_completion_slice (
+        .clk(clk_core), .reset(core_reset[17]),
+        .in_valid(cpl_valid[2]), .in_ready(cpl_ready[2]), .in_data(cpl_data[95:64]),
+        .out_valid(index_cpl_valid), .out_ready(index_cpl_ready), .out_data(index_cpl_data)
+    );
+
     striper striper (
         .clk_core(clk_core), .rst_core(core_reset[5]),
         .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_data(frame_data),
@@ -303,7 +324,7 @@ module robin_top (
         .wr_data(striper_wr_data),
         .fill_set(striper_fill_set), .fill_slot(striper_fill_slot), .fill_count(striper_fill_count),
         .sub_valid(sub_valid[0]), .sub_ready(sub_ready[0]), .sub_data(sub_data[63:0]),
-        .cpl_valid(cpl_valid[0]), .cpl_ready(cpl_ready[0]), .cpl_data(cpl_data[31:0]),
+        .cpl_valid(striper_cpl_valid), .cpl_ready(striper_cpl_ready), .cpl_data(striper_cpl_data),
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
         .slot_request(journal_slot_request), .lend_ready(lend_ready), .slot_grant(journal_slot_grant),
         .slot_grant_id(journal_slot_grant_id), .slot_release(journal_slot_release),
@@ -367,7 +388,8 @@ module robin_top (
         .out_data({playback_rd_header, playback_rd_last, playback_rd_data})
     );
 
-    skid_buffer #(.WIDTH(32)) playback_completion_slice (
+    // Give the engine an ungated ready here too, as for the striper and the index
+    skid_buffer #(.WIDTH(32), .GATE_READY(0)) playback_completion_slice (
         .clk(clk_core), .reset(core_reset[8]),
         .in_valid(cpl_valid[1]), .in_ready(cpl_ready[1]), .in_data(cpl_data[63:32]),
         .out_valid(playback_cpl_valid), .out_ready(playback_cpl_ready),
@@ -533,7 +555,7 @@ module robin_top (
         .slot_fill_set(journal_fill_set), .slot_fill_slot(journal_fill_slot),
         .slot_fill_count(journal_fill_count),
         .sub_valid(sub_valid[2]), .sub_ready(sub_ready[2]), .sub_data(sub_data[191:128]),
-        .cpl_valid(cpl_valid[2]), .cpl_ready(cpl_ready[2]), .cpl_data(cpl_data[95:64]),
+        .cpl_valid(index_cpl_valid), .cpl_ready(index_cpl_ready), .cpl_data(index_cpl_data),
         .rd_valid(rd_valid[2]), .rd_ready(rd_ready[2]), .rd_data(rd_data[95:64]),
         .rd_header(rd_header[2]), .rd_last(rd_last[2]),
         .command_valid(command_valid), .command_code(command_code),
