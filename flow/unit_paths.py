@@ -96,7 +96,22 @@ def cell_arcs(cell_type, cell, summaries):
     return None
 
 
-def summarize(name, module, summaries):
+def module_base(name):
+    # Give a module's own name, without the parameters yosys adds to it
+    return name.split("\\")[1] if name.startswith("$paramod") else name
+
+
+def cell_sinks(cell_type, cell, summaries, memory_name):
+    # Give the input pins of one cell that write a watched memory, mapped to the memory's module
+    if cell_type in summaries:
+        return summaries[cell_type]["sinks"]
+    if cell_type == "$mem_v2" and memory_name:
+        return {(pin, index): {memory_name} for pin in ("WR_EN", "WR_ADDR", "WR_DATA")
+                for index in range(len(cell["connections"].get(pin, [])))}
+    return {}
+
+
+def summarize(name, module, summaries, watched):
     # Find, for every output bit of a module, the input bits it depends on without a register between
     inputs, outputs = port_bits(module)
     driver_edges = {}
@@ -114,6 +129,13 @@ def summarize(name, module, summaries):
                 target = bit_of(connections, target_pin, target_index)
                 if isinstance(target, int):
                     driver_edges.setdefault(target, set()).add(source)
+    sink_bits = {}
+    memory_name = module_base(name) if module_base(name) in watched else None
+    for cell in module["cells"].values():
+        for (pin, index), memories in cell_sinks(cell["type"], cell, summaries, memory_name).items():
+            bit = bit_of(cell["connections"], pin, index)
+            if isinstance(bit, int):
+                sink_bits.setdefault(bit, set()).update(memories)
     input_index = set(inputs)
     depends = {}
     visiting = set()
@@ -156,7 +178,14 @@ def summarize(name, module, summaries):
                 key = (input_entry[0], input_entry[1])
                 for output_entry in entries:
                     arcs.setdefault(key, []).append((output_entry[0], output_entry[1]))
-    return {"arcs": arcs}
+
+    # Keep the inputs that reach a memory write without a register between
+    sinks = {}
+    for bit, memories in sink_bits.items():
+        for source in resolve(bit):
+            for entry in inputs[source]:
+                sinks.setdefault((entry[0], entry[1]), set()).update(memories)
+    return {"arcs": arcs, "sinks": sinks}
 
 
 def order_modules(modules):
@@ -188,11 +217,19 @@ def top_chains(top, summaries):
     for port in top["ports"].values():
         top_port_bits.update(bit for bit in port["bits"] if isinstance(bit, int))
     instance_module = {}
+    memory_inputs = {}
+    reset_copies = set()
     for cell_name, cell in top["cells"].items():
         cell_type = cell["type"]
         connections = cell["connections"]
+        if module_base(cell_type) == "reset_copies":
+            reset_copies.update(bit for bit in connections["reset_out"] if isinstance(bit, int))
         if cell_type in summaries:
             instance_module[cell_name] = cell_type
+            for (pin, index), memories in summaries[cell_type]["sinks"].items():
+                bit = bit_of(connections, pin, index)
+                if isinstance(bit, int):
+                    memory_inputs.setdefault(bit, set()).update((cell_name, pin, memory) for memory in memories)
             for (pin, index), targets in summaries[cell_type]["arcs"].items():
                 source = bit_of(connections, pin, index)
                 if not isinstance(source, int) or source in top_port_bits:
@@ -238,6 +275,12 @@ def top_chains(top, summaries):
         for bit in reach_cache[target]:
             for _, following in starts.get(bit, ()):
                 successors.setdefault(label, set()).add(following)
+            successors.setdefault(label, set()).update(memory_inputs.get(bit, ()))
+
+    # Start a chain at every watched memory write that a reset copy reaches without a register
+    for bit in reset_copies:
+        for reached in reach(bit):
+            labels.update(memory_inputs.get(reached, ()))
     return labels, successors, instance_module
 
 
@@ -246,7 +289,7 @@ def enumerate_chains(labels, successors, limit):
     predecessors = {label: set() for label in labels}
     for label, following in successors.items():
         for item in following:
-            predecessors[item].add(label)
+            predecessors.setdefault(item, set()).add(label)
     chains = []
 
     def walk(path):
@@ -294,6 +337,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "unit_paths"))
     parser.add_argument("--known", default=os.path.join(ROOT, "flow", "unit_paths.tsv"))
     parser.add_argument("--json", help="reuse a netlist written by an earlier run")
+    parser.add_argument("--watch", nargs="*", default=["tag_ram"],
+                        help="modules whose memory writes end a chain, by default the tag engine's RAMs")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     if not os.path.exists(arguments.known):
@@ -312,7 +357,7 @@ def main():
     for name in order_modules(modules):
         if name == "robin_top":
             continue
-        summaries[name] = summarize(name, modules[name], summaries)
+        summaries[name] = summarize(name, modules[name], summaries, set(arguments.watch))
 
     # List each instance's arcs by port
     labels, successors, instance_module = top_chains(modules["robin_top"], summaries)
