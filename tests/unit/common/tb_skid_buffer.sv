@@ -19,6 +19,18 @@ module tb_skid_buffer;
         .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data)
     );
 
+    // Slice with an ungated ready, held full by a sink that never takes
+    logic        ungated_valid = 0;
+    logic [15:0] ungated_data = 16'h0000;
+    wire         ungated_in_ready, ungated_out_valid;
+    wire  [15:0] ungated_out_data;
+
+    skid_buffer #(.WIDTH(16), .GATE_READY(0)) ungated (
+        .clk(clk), .reset(reset),
+        .in_valid(ungated_valid), .in_ready(ungated_in_ready), .in_data(ungated_data),
+        .out_valid(ungated_out_valid), .out_ready(1'b0), .out_data(ungated_out_data)
+    );
+
     always #5 clk = ~clk;
 
     int checks_failed[string];
@@ -123,7 +135,29 @@ module tb_skid_buffer;
         #1;
         if (out_valid) fail("reset", "word kept across reset");
 
-        names = '{"reset", "rate", "order", "stable", "count"};
+        $display("skid: word taken by the ungated slice in the first reset cycle");
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        ungated_valid = 1;
+        ungated_data = 16'h1111;
+        @(negedge clk);
+        ungated_data = 16'h2222;
+        reset = 1;
+        #1;
+        if (!ungated_in_ready) fail("first_cycle", "ungated ready low in the first reset cycle");
+        @(negedge clk);
+        ungated_valid = 0;
+        if (!ungated_in_ready) fail("first_cycle", "ungated ready low during reset");
+        if (ungated_out_valid) fail("first_cycle", "output valid during reset");
+        @(negedge clk);
+        reset = 0;
+        repeat (4) begin
+            @(negedge clk);
+            if (ungated_out_valid) fail("first_cycle", $sformatf("word %0h kept across reset", ungated_out_data));
+            if (!ungated_in_ready) fail("first_cycle", "ungated ready low after reset");
+        end
+
+        names = '{"reset", "rate", "order", "stable", "count", "first_cycle"};
         foreach (names[i])
             if (checks_failed.exists(names[i])) $display("CHECK FAIL %s", names[i]);
             else $display("CHECK PASS %s", names[i]);

@@ -1104,6 +1104,66 @@ module tb_tag_engine;
         expect_status(2, 13, `CPL_OK);
     endtask
 
+    // Check that every lane word of every die is zero in both read copies
+    task automatic expect_lanes_clear(input string when);
+        for (int d = 0; d < 16; d++) begin
+            if (dut.lane[0].busy_ram.copy[0].memory[d] != 0 || dut.lane[0].done_ram.copy[0].memory[d] != 0
+                || dut.lane[0].abort_ram.copy[0].memory[d] != 0 || dut.lane[0].done_ram.copy[1].memory[d] != 0
+                || dut.lane[1].busy_ram.copy[0].memory[d] != 0 || dut.lane[1].done_ram.copy[0].memory[d] != 0
+                || dut.lane[1].abort_ram.copy[0].memory[d] != 0 || dut.lane[1].done_ram.copy[1].memory[d] != 0
+                || dut.lane[2].busy_ram.copy[0].memory[d] != 0 || dut.lane[2].done_ram.copy[0].memory[d] != 0
+                || dut.lane[2].abort_ram.copy[0].memory[d] != 0 || dut.lane[2].done_ram.copy[1].memory[d] != 0
+                || dut.lane[3].busy_ram.copy[0].memory[d] != 0 || dut.lane[3].done_ram.copy[0].memory[d] != 0
+                || dut.lane[3].abort_ram.copy[0].memory[d] != 0 || dut.lane[3].done_ram.copy[1].memory[d] != 0
+                || dut.read_table_ram.copy[0].memory[d] != 0)
+                fail($sformatf("die %0d has lane or read table bits %s", d, when));
+        end
+    endtask
+
+    // A completion taken in the first cycle of a core reset, with a second one waiting behind it
+    task automatic test_first_cycle_retire();
+        int delivered;
+        $display("tag: completion taken in the first cycle of a core reset");
+
+        // Hold owner 0's completions until both programs of die 3 are done
+        cpl_ready[0] = 1'b0;
+        submit(0, `OP_PROGRAM, 3, 0, 1, 0, 1);
+        submit(0, `OP_PROGRAM, 3, 1, 1, 1, 2);
+        do cycles(1); while (!cpl_valid[0]);
+        cycles(3000);
+        if (dut.lane[0].done_ram.copy[0].memory[3] != 8'h03)
+            fail($sformatf("die 3 done bits %02h before the reset, expected 03",
+                           dut.lane[0].done_ram.copy[0].memory[3]));
+
+        // Raise the reset and the owner's ready together, so the engine hands over tag 0 at the reset's first edge
+        @(negedge clk_core);
+        rst_core = 1'b1;
+        cpl_ready[0] = 1'b1;
+        #1;
+        if (!(cpl_valid[0] && cpl_ready[0] && dut.retire[0]))
+            fail("no completion handed over in the first reset cycle");
+        cycles(8);
+        for (int d = 0; d < 16; d++) for (int t = 0; t < 32; t++) ops[d][t] = '{default: 0};
+        erase_all_used();
+        delivered = completions[0];
+        #3 rst_core = 1'b0;
+
+        // Expect no completion after the reset and clear lanes once the sweep has run
+        cycles(200);
+        if (cpl_valid != 4'd0) fail("completion offered after the reset");
+        if (completions[0] != delivered) fail("completion delivered after the reset");
+        expect_lanes_clear("after the reset's sweep");
+
+        // Take both tags again on the same die
+        submit(0, `OP_PROGRAM, 3, 0, 1, 0, 1);
+        submit(0, `OP_PROGRAM, 3, 1, 1, 1, 2);
+        wait_idle();
+        expect_status(3, 0, `CPL_OK);
+        expect_status(3, 1, `CPL_OK);
+        if (completions[0] != delivered + 2)
+            fail($sformatf("%0d completions after the reset, expected 2", completions[0] - delivered));
+    endtask
+
     task automatic test_quiesce();
         $display("tag: power-fail quiesce flushes dies and takes only index programs");
         array_delay = 200;
@@ -1184,6 +1244,7 @@ module tb_tag_engine;
             "read_limit":            test_read_limit();
             "train":                 test_train();
             "core_reset":            test_core_reset();
+            "first_cycle_retire":    test_first_cycle_retire();
             "quiesce":               test_quiesce();
             "random":                test_random();
             default: fail({"unknown test ", test_name});
