@@ -126,6 +126,8 @@ Continuous integration
 
 ``make test`` runs ``tests/run_ci.sh``, which ``.ci/run`` calls after it has installed the tools. The script starts every stage at once, each with its own log in ``build/ci/``: synthesis followed by packing, the top-level testbench, the unit suites followed by the striper's planted faults, the mutation faults, the pin plan check, lint, the unit chain check and the model tests. The cores come from ``CI_JOBS`` (all by default): up to three go to the unit suites, and the top-level testbench takes the rest less one. Each line a stage prints carries its name, and the run closes with one verdict line per stage and ``N passed, N failed``. It exits non-zero when any stage fails, and packing counts as failed when synthesis fails. You can name stages to run only those, for example ``tests/run_ci.sh lint units``.
 
+The unit chain check (``flow/unit_paths.py``) follows every combinational arc through the units of ``robin_top`` and fails on a chain that ``flow/unit_paths.tsv`` does not list with a decision. A chain ends in a unit, or in a write of one of the tag engine's RAMs (``tag_ram``). A reset copy that reaches such a write without a register also counts as a chain, because a far reset copy in front of the lane RAMs missed the core clock on seeds 2 and 3 of the run record Tenth place and route, on the release candidate cf2785a.
+
 Line coverage
 ~~~~~~~~~~~~~
 
