@@ -155,6 +155,8 @@ The ``xref`` stage runs ``tests/xref/run.sh``, which runs ``flow/check_xref.py``
 
 A citation that matches no rule fails unless ``flow/xref_allow.tsv`` lists it with a reason. The list holds the outside documents, whose sections are not checked, the ASCII spellings of magic bytes, and the run records that cite a section which has since moved. An entry that no citation uses fails too, so you remove the entry when you fix its citation. The planted case holds a broken section citation, a rule beyond its section, a missing path, a missing review row and one broken citation of every other kind, and the stage fails unless the check reports exactly the failures in ``tests/cases/xref/expected.txt``. ``python3 flow/check_xref.py --verbose`` prints every reference that passes.
 
+The unit chain check (``flow/unit_paths.py``) follows every combinational arc through the units of ``robin_top`` and fails on a chain that ``flow/unit_paths.tsv`` does not list with a decision. A chain ends in a unit, or in a write of one of the tag engine's RAMs (``tag_ram``). A reset copy that reaches such a write without a register also counts as a chain, because a far reset copy in front of the lane RAMs missed the core clock on seeds 2 and 3 of the run record Tenth place and route, on the release candidate cf2785a.
+
 Line coverage
 ~~~~~~~~~~~~~
 
