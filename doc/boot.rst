@@ -171,10 +171,10 @@ The test also requires ``flow/flash_image.py`` to refuse the multi-boot golden b
 Sources and open points
 -----------------------
 
-The layout is not checked against the ECP5 and ECP5-5G sysCONFIG Usage Guide, because its dual-boot section was not found in the available material. The facts above come from these sources instead:
+The layout is not checked against the ECP5 sysCONFIG usage guide, because its dual-boot section was not found in the available material. The facts above come from these sources instead:
 
-- LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature (Lattice technical note), Introduction: the golden pattern is placed in sectors that the flash can lock. Its ECP5 layout sections were not available.
-- Lattice knowledge-base answer "ECP3: Is there a way to actively select the configuration bitstream the LatticeECP3 loads from the attached SPI memory?": a JUMP instruction is placed at ``FFFF00h``. This is stated for the LatticeECP3.
+- The Lattice technical note on the dual boot and multiple boot feature, Introduction: the golden pattern is placed in sectors that the flash can lock. Its ECP5 layout sections were not available.
+- A Lattice knowledge-base answer on selecting the configuration bitstream from the attached SPI flash: a JUMP instruction is placed at ``FFFF00h``. The answer is stated for an earlier device family, not for the ECP5.
 - Project Trellis documentation, Bitstream format, sections Basic Structure, Control Commands and Device-Specific Information: the preamble, the command format and the IDCODE.
 - The installed Project Trellis tools (version 1.4-12): the jump frame that ``ecpmulti --golden`` writes at the flash size less 256 bytes, which the test compares byte for byte, and the BOOTADDR word and multi-boot flag that ``ecppack --bootaddr`` sets, as read back with ``ecpunpack``.
 
