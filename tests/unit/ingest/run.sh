@@ -85,6 +85,8 @@ fi
 run_bench tb_framer rtl/ingest/framer.v rtl/common/skid_buffer.v
 run_bench tb_lvds_ingest rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v rtl/ingest/ingest_hold.v \
     "${common[@]}" "${prims[@]}"
+run_bench tb_ingest_loss tests/unit/ingest/tb_lvds_ingest.sv rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v \
+    rtl/ingest/ingest_hold.v rtl/ingest/framer.v "${common[@]}" "${prims[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
