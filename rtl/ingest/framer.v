@@ -126,14 +126,22 @@ module framer (
     wire [31:0] word_data;
     wire        word_start;
     wire        word_gap;
+    wire        slice_ready;
+
+    // Take no new word into a recording once the link is down
+    // The words already in the slice arrived before link_locked fell, so the
+    // recording takes them before it closes.
+    wire intake_open = link_locked || write_state != W_FILL;
+
+    assign stream_ready = slice_ready && intake_open;
 
     skid_buffer #(
         .WIDTH(34)
     ) stream_slice (
         .clk(clk_core),
         .reset(rst_core),
-        .in_valid(stream_valid),
-        .in_ready(stream_ready),
+        .in_valid(stream_valid && intake_open),
+        .in_ready(slice_ready),
         .in_data({stream_gap, stream_start, stream_data}),
         .out_valid(word_valid),
         .out_ready(word_ready),
@@ -146,7 +154,7 @@ module framer (
     reg [2:0]  complete_flags;
     reg [47:0] complete_time;
 
-    wire closing_trigger = !record_enable || !link_locked || lost_latched || stop_request;
+    wire closing_trigger = !record_enable || (!link_locked && !word_valid) || lost_latched || stop_request;
     wire want_open       = record_enable && link_locked && !stop_request;
 
     // Take stream words while filling, and drop them while idle

@@ -58,14 +58,8 @@ module lvds_ingest #(
         end
     endgenerate
 
-    // Word-domain view of the FIFO's two-sided reset
-    wire fifo_flush;
-
-    sync_reset word_hold_sync (
-        .clk(clk_word),
-        .reset_in(rst_word | rst_core),
-        .reset_out(fifo_flush)
-    );
+    // Word side of the hold stopped or cleared
+    wire hold_stopped;
 
     // Word-domain training and alignment
     wire        block_write;
@@ -89,49 +83,32 @@ module lvds_ingest #(
         .block_data(block_data),
         .block_commit(block_commit),
         .block_discard(block_discard),
-        .fifo_flush(fifo_flush),
+        .fifo_flush(hold_stopped),
         .locked(word_locked),
         .lost_toggle(lost_toggle),
         .status_word(status_word),
         .delay_taps(taps_word)
     );
 
-    // Hold each block until the next sync word has checked
-    wire        fifo_valid;
-    wire [33:0] fifo_data;
-    wire [10:0] fifo_level;
+    // Hold each block until the next sync word has checked, and cross it to the core
+    wire [33:0] stream_word;
+    wire        core_locked;
 
     ingest_hold hold (
         .clk_word(clk_word),
-        .flush(fifo_flush),
+        .rst_word(rst_word),
         .word_write(block_write),
         .word_data(block_data),
         .block_commit(block_commit),
         .block_discard(block_discard),
-        .fifo_valid(fifo_valid),
-        .fifo_data(fifo_data),
-        .fifo_level(fifo_level)
-    );
-
-    // Ingest FIFO
-    wire [33:0] stream_word;
-
-    async_fifo #(
-        .WIDTH(34),
-        .DEPTH_LOG2(10)
-    ) fifo (
-        .wr_clk(clk_word),
-        .wr_reset(rst_word),
-        .wr_valid(fifo_valid),
-        .wr_ready(),
-        .wr_data(fifo_data),
-        .wr_level(fifo_level),
-        .rd_clk(clk_core),
-        .rd_reset(rst_core),
-        .rd_valid(stream_valid),
-        .rd_ready(stream_ready),
-        .rd_data(stream_word),
-        .rd_level()
+        .word_stopped(hold_stopped),
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .core_locked(core_locked),
+        .stream_valid(stream_valid),
+        .stream_ready(stream_ready),
+        .stream_data(stream_word),
+        .link_up(link_locked)
     );
 
     assign stream_data  = stream_word[31:0];
@@ -155,7 +132,7 @@ module lvds_ingest #(
     sync_bit locked_sync (.clk(clk_core), .d(word_locked), .q(locked_at_core));
     sync_bit lost_sync   (.clk(clk_core), .d(lost_toggle), .q(lost_at_core));
 
-    assign link_locked = locked_at_core && !core_hold;
+    assign core_locked = locked_at_core && !core_hold;
 
     // Track the toggle through resets so a cleared toggle never reads as a loss
     always @(posedge clk_core) begin

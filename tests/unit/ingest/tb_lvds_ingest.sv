@@ -222,7 +222,8 @@ module tb_lvds_ingest;
     endtask
 
     initial begin
-        int losses_before, starts_before, gaps_before, garbage_before, sync_errors_before;
+        int losses_before, starts_before, gaps_before, garbage_before, sync_errors_before, words_at_down;
+        time reset_at;
         check_names = '{"training_lock", "stream_words", "stream_order", "stream_start", "overflow_gap",
                         "dropout_relock", "byte_shift_relock", "dropout_aligned", "missed_sync_start", "stream_pace", "clock_stop", "core_reset",
                         "data_only_relock", "status"};
@@ -336,8 +337,17 @@ module tb_lvds_ingest;
         #3us;
         rst_word = 1;
         clkdiv_reset = 1;
-        #1;
-        if (link_locked) fail("clock_stop", "link_locked still high with the word domain in reset");
+        reset_at = $time;
+        fork
+            wait (!link_locked);
+            #60us;
+        join_any
+        disable fork;
+        if (link_locked) fail("clock_stop", "link_locked still high 60 us after the word reset");
+        else $display("ingest: held words drained, link down at %0d ns, word reset at %0d ns", $time / 1000, reset_at / 1000);
+        words_at_down = words;
+        #20us;
+        if (words != words_at_down) fail("clock_stop", $sformatf("%0d words after the link went down", words - words_at_down));
         tolerate_garbage = 1;
         expect_start = 1;
         source.restart_training(37);
