@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, the fix taken and the test or run that covers it. The rule that a fix introduces is stated once, in the section that the row names. A test named without a mark exists in the repository, and its own suite reports its result. Top-level scenarios are described in Verification, section Scenarios, and the figures of a full-rate run (``make rate``) are in the run record that the row names. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-15 come from the architecture before and after its first change, DR-16 to DR-30 from writing the specification against the RTL, DR-31 to DR-50 from the full-rate runs and their traces, the message model of the read windows, a review of the read-window design from the requirements and the specification alone and the top-level runs of the changed design, and DR-51 from the full-rate runs of the release candidate.
+Rows DR-1 to DR-15 come from the architecture before and after its first change, DR-16 to DR-30 from writing the specification against the RTL, DR-31 to DR-50 from the full-rate runs and their traces, the message model of the read windows, a review of the read-window design from the requirements and the specification alone and the top-level runs of the changed design, DR-51 from the full-rate runs of the release candidate, and DR-52 from reading the ingest RTL against the requirement on clock loss.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
    * - DR-20
      - A dropout too short for the window count, such as the 40 ns case, moves the word boundary at once, but the sync check sees it only at the next block start. Up to 1,023 link words (4 KiB) reach the recording misaligned and without the gap flag.
      - medium
-     - Fixed in the RTL. The word domain holds each block until the sync word after it has checked and drops it on a miss (Ingest, framer and striper, section Block hold and ingest FIFO). The hold costs a block time of latency and two EBR, and a clock loss also loses the block in it.
+     - Fixed in the RTL. The word domain holds each block until the sync word after it has checked and drops it on a miss (Ingest, framer and striper, section Block hold and ingest FIFO). The hold costs a block time of latency and two EBR. A clock loss lost the block in it until DR-52.
      - ``tests/unit/ingest``, case ``dropout_aligned``, which fails on the RTL before the fix, case ``missed_sync_start`` and check ``stream_pace``. Top-level scenario ``clock_dropout``.
    * - DR-21
      - INTERRUPT_STATUS bit 0 is set both by a recording close and by the end of a command, and bit 1 repeats the end of a command, so the host cannot tell a close from a command end.
@@ -269,3 +269,8 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - medium
      - The limiter's credit holds sixteen frames, one unit (Ethernet playback, section Link budget), so the frames of a late read go out back to back until the lost time is made up. No run of frames holds more than seventeen frames beyond the rate asked for.
      - ``tests/unit/eth``, case "rate limiter makes up a late unit", which holds every read for 2 ms and fails on the limiter of two frames (3 frames faster than the pace against at least 8) and on one of 32 frames (33 over the pace against 17). Top-level scenarios ``rate_short`` and ``rate_typical``, in the run record Full-rate runs of the release candidate.
+   * - DR-52
+     - A loss of the forwarded clock with a block in the hold lost that block, up to 1,023 words, together with the words waiting in the ingest FIFO, because the word reset emptied both and the sync word that would have released the block never came. A clock stop at word 600 of a block ended the closing recording 1,017 words short of the last word received, and a 1 µs dropout followed by the word reset ended it 963 words short.
+     - medium
+     - The hold and the ingest FIFO share one dual-clock buffer. After a word reset its core side reads every word up to the first stall of the word clock since the last released block, at the link's pace and before ``link_locked`` falls, and the framer takes the words in its input register before a link close (Ingest, framer and striper, section Clock loss). A dropout shorter than about 30 ns followed by a stop in the same block sets no stall, so the words between the two are recorded unchecked.
+     - ``tests/unit/ingest``, testbench ``tb_ingest_loss``, cases ``stop_words`` and ``dropout_words``, which fail on the RTL before the fix, and case ``clock_stop`` of ``tb_lvds_ingest``. Top-level scenario ``clock_dropout``.

@@ -46,7 +46,7 @@ The core side follows the unit interface, with two added outputs.
    * - ``link_locked``
      - out
      - 1
-     - aligner locked, synchronized to the core, low while either domain is in reset
+     - aligner locked, synchronized to the core, low during a core reset and after a word reset once the held words are out
    * - ``lock_lost``
      - out
      - 1
@@ -65,13 +65,22 @@ The core side follows the unit interface, with two added outputs.
 Block hold and ingest FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ingest_hold`` keeps up to 1,024 words of 34 bits (two EBR) on the word clock. It has a write pointer, a commit pointer and a read pointer. The aligner moves the commit pointer to the write pointer at every good sync word, and a missed sync word sets the write pointer back to the commit pointer. A start flag that is discarded this way is carried to the next word taken. In normal operation the hold carries about one block, the committed one draining while the next one arrives.
+``ingest_hold`` keeps the block hold and the ingest FIFO in one buffer of 2,048 words of 34 bits (four EBR), written on the word clock and read on the core clock. The word side has a write pointer, a commit pointer and a release pointer, and the core side has the read pointer. The aligner moves the commit pointer to the write pointer at every good sync word, and a missed sync word sets the write pointer back to the commit pointer. A start flag that is discarded this way is carried to the next word taken. The words from the release pointer to the write pointer form the hold, which takes up to 1,024 words, and the words from the read pointer to the release pointer form the FIFO. In normal operation the hold carries about one block, the committed one draining while the next one arrives.
 
-Committed words move into the ingest FIFO one every second word cycle, which is the link's pace, while the FIFO holds fewer than 1,016 words. While the hold holds 1,018 words or more, they move at one per cycle. This happens for a few words at each block boundary and after a stall. Because the words leave at the pace at which they arrived, one block time (27.3 µs) later, the framer's time stamps stay 134.5 ticks a frame apart.
+Committed words are released one every second word cycle, which is the link's pace, while the FIFO holds fewer than 1,016 words. While the hold holds 1,018 words or more, they are released at one per cycle. This happens for a few words at each block boundary and after a stall. Because the words leave at the pace at which they arrived, one block time (27.3 µs) later, the framer's time stamps stay 134.5 ticks a frame apart. The release pointer crosses to the core in Gray code through ``sync_bit``, and the read pointer crosses back in the same way, as in an ``async_fifo``.
 
-The FIFO is an ``async_fifo`` of 1,024 entries of 34 bits (two EBR). When the hold is full, the word is dropped and the next word taken carries ``stream_gap``. Words are then refused until 16 entries of the hold are free, so one overrun gives one gap. A stalled core therefore loses words after about 1,020 words (27 µs of the link), the depth of the FIFO, as it did before the hold was added. The overflow case of the ingest testbench measures this, and its figure is kept in the run record Ingest block hold, timed and counted on its own. A reset of either domain empties the hold and the FIFO, and the next word after the reset carries ``stream_gap``.
+When the hold is full, the word is dropped and the next word taken carries ``stream_gap``. Words are then refused until 16 entries of the hold are free, so one overrun gives one gap. A stalled core therefore loses words after about 1,020 words (27 µs of the link), the depth of the FIFO, as it did before the hold was added. The overflow case of the ingest testbench measures this, and its figure is kept in the run record Ingest block hold, timed and counted on its own. A core reset empties the hold and the FIFO, and the next word after the reset carries ``stream_gap``.
 
-The ingest uses 10 EBR against the estimate of 8: four for the relock tables, two for the hold, two for the FIFO and two for the framer buffer.
+The ingest uses 10 EBR against the estimate of 8: four for the relock tables, four for the hold and FIFO and two for the framer buffer.
+
+Clock loss
+~~~~~~~~~~
+
+The word clock stops at a clock loss, so the words still in the buffer are moved by the core side. The core watches a toggle of the word clock through a ``sync_bit`` and also receives the write pointer in Gray code. When the toggle has been still for three core cycles (33 ns), the core marks the write pointer as the stop. It keeps the first stop since the block before it was released, because the word boundary may have moved there, and drops the mark once the release pointer passes it. The write pointer is read only in such a still period, because a discarded block moves it back by many steps at once.
+
+When ``rst_word`` is asserted, the word side stops taking and releasing words and stays stopped until the core clears it. Eight core cycles later the core reads every word up to the stop, or up to the write pointer if no stop is marked, at the link's pace of 5 words in 12 core cycles, with ``link_locked`` still high. It then lowers ``link_locked``, clears the word side asynchronously and restarts both sides from empty once ``rst_word`` has ended. The drain holds at most 2,048 words and takes at most 55 µs while the framer takes every word.
+
+The recording that closes therefore holds every word received before the stop. After a dropout that moves the word boundary, as in the 1 µs case of Recorder specification, section Clock loss, it ends at the dropout. A block that a missed sync word dropped before the reset stays lost. A dropout that leaves the toggle still for fewer than three core cycles (shorter than about 30 ns) sets no stop, so if the clock stops later in the same block, the words between the two are recorded unchecked.
 
 Framer
 ------
@@ -102,7 +111,7 @@ A recording closes for one of these reasons, reported on ``close_reason``:
 
 With padding, the partial frame and the fill frames follow Data formats, sections Frame and Decisions. On ``stop_request`` the partial frame is dropped, frames already complete are still sent, and no frame carries the last flag. ``close_valid`` is raised after the final frame has left, with ``close_frames`` counting every frame of the recording. After a power-fail close the framer waits for ``stop_request`` to fall.
 
-After a close caused by the link, words still queued from the old lock are dropped until a word with ``stream_start`` arrives, so a new recording never starts on stale data.
+A close caused by ``link_locked`` first takes the words already in the framer's input register, and no new word is taken once ``link_locked`` is low. After a close caused by the link, words still queued from the old lock are dropped until a word with ``stream_start`` arrives, so a new recording never starts on stale data.
 
 Slot pool
 ---------
@@ -251,7 +260,7 @@ Both blocks answer on the core register bus one cycle after ``reg_valid``, and o
 Resets
 ------
 
-``rst_word`` alone restarts the training and empties the block hold and the ingest FIFO. The block in the hold is lost even though it arrived before the reset, because the sync word that would release it never checks. ``link_locked`` falls at once, and the recording closes with padding. ``rst_core`` alone resets the framer, the striper and the core side of every crossing. The ingest FIFO and the status bridge recover as every two-sided crossing does (see Recorder specification, section Resets), and the slot pool as its own Resets section above describes.
+``rst_word`` alone restarts the training. The core reads the words received before the stop out of the hold and the FIFO, as section Clock loss describes, then ``link_locked`` falls, the recording closes with padding and both sides restart from empty. ``rst_core`` alone resets the framer, the striper and the core side of every crossing. The ingest FIFO and the status bridge recover as every two-sided crossing does (see Recorder specification, section Resets), and the slot pool as its own Resets section above describes.
 
 Tests
 -----
@@ -266,7 +275,9 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_sync``, ``tb_async_fifo``, ``tb_handshake_bridge``
      - synchronizer latency, data order under random stalls on drifting clocks, each side reset alone in mid traffic, a stopped write clock, and the first access after every reset
    * - ``tb_lvds_ingest``
-     - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
+     - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with the held words drained within 60 µs and none after ``link_locked`` falls, retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
+   * - ``tb_ingest_loss``
+     - ``lvds_ingest`` and ``framer`` together: a clock stop at word 600 of a held block and a 1 µs dropout that moves the word boundary, each followed by ``rst_word``. Each recording closes with reason 2 and ends exactly at the last word written before the fault, in order and with no misaligned word, and a new recording opens after retraining
    * - ``tb_framer``
      - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, media full, a core reset and the 0100h registers
    * - ``tb_framer_x``

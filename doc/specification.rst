@@ -235,7 +235,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - How it recovers
    * - bit and word
      - Lane training, bit slip, lane alignment, the block hold and the write side of the ingest FIFO. The bit domain has no reset of its own, and after a lost clock ECLKSYNCB and CLKDIVF are held as well.
-     - The block hold and the ingest FIFO empty, and their unread words are lost. ``link_locked`` falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
+     - The core reads the words received before the clock stopped out of the block hold and the ingest FIFO (Ingest, framer and striper, section Clock loss). ``link_locked`` then falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
      - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at mid-range taps. A new recording opens on the next stream start while CONTROL bit 0 is set.
    * - core
      - Every core unit and core register.
@@ -265,7 +265,7 @@ A host access in the first cycles after a domain's release is either dropped or 
 Clock crossings
 ---------------
 
-Every signal that crosses between clocks goes through one of four structures:
+Every signal that crosses between clocks goes through one of four structures, or through ``ingest_hold`` or the slot pool, which are built from them around a dual-clock EBR:
 
 - ``sync_bit``: two flip-flops on a single bit, the first named ``*_meta``. The host port's reset view uses three.
 - ``sync_reset``: asynchronous assertion and release after two edges of the receiving clock.
@@ -332,7 +332,11 @@ nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` read
    * - word
      - core
      - link words with start and gap flags
-     - ``async_fifo``, 34 bits by 1,024
+     - ``ingest_hold``, a dual-clock EBR of 34 bits by 2,048 with Gray-coded pointers through ``sync_bit`` on every bit, as in ``async_fifo``
+   * - word
+     - core
+     - ``ingest_hold`` write pointer and word-clock toggle, read only after the toggle has been still for three core cycles
+     - ``sync_bit`` each
    * - word
      - core
      - ``locked``, lock-lost toggle
@@ -343,7 +347,7 @@ nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` read
      - ``handshake_bridge``
    * - word, core
      - core, word
-     - ingest FIFO hold
+     - ``ingest_hold`` clear request and word reset view
      - ``sync_reset`` on each side
    * - core
      - flash

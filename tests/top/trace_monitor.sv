@@ -437,17 +437,17 @@ module trace_monitor;
     int level_peak = 0;
 
     always @(posedge tb_top.dut.clk_word) begin
-        if (file != 0 && !tb_top.dut.lvds_ingest.fifo.wr_hold) begin
+        if (file != 0 && !tb_top.dut.lvds_ingest.hold.word_stopped) begin
             int level;
             bit data_word, lost;
 
             // Assign after the declarations, because an initializer of a block variable runs only once
-            level = tb_top.dut.lvds_ingest.fifo.wr_used;
+            level = tb_top.dut.lvds_ingest.hold.queued;
             data_word = tb_top.dut.lvds_ingest.aligner.state == ALIGNER_LOCKED
                         && tb_top.dut.lvds_ingest.aligner.line_valid
                         && tb_top.dut.lvds_ingest.aligner.word_count != 0
                         && tb_top.dut.lvds_ingest.aligner.data_block;
-            lost = data_word && tb_top.dut.lvds_ingest.aligner.fifo_valid && !tb_top.dut.lvds_ingest.aligner.fifo_ready;
+            lost = tb_top.dut.lvds_ingest.hold.word_write && !tb_top.dut.lvds_ingest.hold.take;
 
             // Log the level in steps of 64 words, and the peak of each rise once it falls back under 64
             if (level / 64 != level_step) begin
