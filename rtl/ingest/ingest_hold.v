@@ -203,7 +203,8 @@ module ingest_hold (
     wire beat_still = beat_at_core == beat_seen;
     wire stall      = beat_still && still == 2'd2;
 
-    assign stream_valid = !rst_core && (state == C_RUN   ? released != read_pointer :
+    // Compare the pointers in Gray code to keep the binary conversion out of the read address
+    assign stream_valid = !rst_core && (state == C_RUN   ? release_gray_at_core != read_gray :
                                         state == C_DRAIN ? read_pointer != limit && pace_credit : 1'b0);
 
     assign link_up = state == C_RUN ? run_link : drain_link;

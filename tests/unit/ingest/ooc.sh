@@ -22,7 +22,7 @@ PY
 for top in ingest_aligner ingest_hold framer; do
     echo "ingest ooc: synthesis of $top"
     if ! yosys -q -l "$out/$top.synth.log" -p "read_verilog -I rtl/include rtl/ingest/$top.v \
-            rtl/common/sync_bit.v rtl/common/sync_reset.v; \
+            rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/skid_buffer.v; \
             synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/$top.stat.txt stat"; then
         echo "ingest ooc: synthesis of $top failed"
         status=1
