@@ -16,7 +16,7 @@ module ingest_hold (
     input  wire        core_locked,
     output wire        stream_valid,
     input  wire        stream_ready,
-    output reg  [33:0] stream_data,
+    output wire [33:0] stream_data,
     output wire        link_up
 );
 
@@ -24,8 +24,6 @@ module ingest_hold (
     localparam [1:0] C_SETTLE = 2'd1;
     localparam [1:0] C_DRAIN  = 2'd2;
     localparam [1:0] C_CLEAR  = 2'd3;
-
-    reg [33:0] words [0:2047];
 
     function [11:0] to_gray;
         input [11:0] value;
@@ -88,10 +86,6 @@ module ingest_hold (
 
     wire [11:0] write_next   = block_discard ? commit_pointer : write_pointer + {11'd0, take};
     wire [11:0] release_next = release_pointer + {11'd0, release_word};
-
-    always @(posedge clk_word)
-        if (take)
-            words[write_pointer[10:0]] <= {word_data[33] | gap_next, word_data[32] | start_next, word_data[31:0]};
 
     always @(posedge clk_word or posedge word_clear) begin
         if (word_clear) begin
@@ -213,8 +207,15 @@ module ingest_hold (
     wire [11:0] read_next = read_pointer + {11'd0, pop};
 
     // Read ahead so the head word is on stream_data
-    always @(posedge clk_core)
-        stream_data <= words[read_next[10:0]];
+    dual_clock_ram #(.WIDTH(34), .DEPTH_LOG2(11)) buffer (
+        .write_clk(clk_word),
+        .write(take),
+        .write_address(write_pointer[10:0]),
+        .write_data({word_data[33] | gap_next, word_data[32] | start_next, word_data[31:0]}),
+        .read_clk(clk_core),
+        .read_address(read_next[10:0]),
+        .read_data(stream_data)
+    );
 
     always @(posedge clk_core) begin
         if (rst_core) begin

@@ -9,7 +9,8 @@ cd "$root"
 
 passed=0
 failed=0
-common=(rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/handshake_bridge.v rtl/common/skid_buffer.v)
+common=(rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/handshake_bridge.v rtl/common/skid_buffer.v
+        rtl/common/dual_clock_ram.v)
 prims=(sim/prims/DELAYF.v sim/prims/IDDRX2F.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v)
 
 if ! command -v verilator >/dev/null; then
