@@ -197,14 +197,21 @@ module ingest_hold (
     wire beat_still = beat_at_core == beat_seen;
     wire stall      = beat_still && still == 2'd2;
 
+    // Compare the read pointer with the limit before the pop is known
+    // Pick the drain's end from both compares by the pop, because comparing
+    // read_next puts the increment behind the pop on the path into the enables.
+    wire at_limit   = read_pointer == limit;
+    wire last_word  = read_pointer + 12'd1 == limit;
+
     // Compare the pointers in Gray code to keep the binary conversion out of the read address
     assign stream_valid = !rst_core && (state == C_RUN   ? release_gray_at_core != read_gray :
-                                        state == C_DRAIN ? read_pointer != limit && pace_credit : 1'b0);
+                                        state == C_DRAIN ? !at_limit && pace_credit : 1'b0);
 
     assign link_up = state == C_RUN ? run_link : drain_link;
 
-    wire        pop       = stream_valid && stream_ready;
-    wire [11:0] read_next = read_pointer + {11'd0, pop};
+    wire        pop        = stream_valid && stream_ready;
+    wire [11:0] read_next  = read_pointer + {11'd0, pop};
+    wire        drain_done = pop ? last_word : at_limit;
 
     // Read ahead so the head word is on stream_data
     dual_clock_ram #(.WIDTH(34), .DEPTH_LOG2(11)) buffer (
@@ -281,7 +288,7 @@ module ingest_hold (
                 end
 
                 C_DRAIN:
-                    if (read_next == limit) begin
+                    if (drain_done) begin
                         drain_link    <= 1'b0;
                         settle        <= 3'd0;
                         clear_request <= 1'b1;
