@@ -272,5 +272,5 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
    * - DR-52
      - A loss of the forwarded clock with a block in the hold lost that block, up to 1,023 words, together with the words waiting in the ingest FIFO, because the word reset emptied both and the sync word that would have released the block never came. A clock stop at word 600 of a block ended the closing recording 1,017 words short of the last word received, and a 1 µs dropout followed by the word reset ended it 963 words short.
      - medium
-     - The hold and the ingest FIFO share one dual-clock buffer. After a word reset its core side reads every word up to the first stall of the word clock since the last released block, at the link's pace and before ``link_locked`` falls, and the framer takes the words in its input register before a link close (Ingest, framer and striper, section Clock loss). A dropout shorter than about 30 ns followed by a stop in the same block sets no stall, so the words between the two are recorded unchecked.
-     - ``tests/unit/ingest``, testbench ``tb_ingest_loss``, cases ``stop_words`` and ``dropout_words``, which fail on the RTL before the fix, and case ``clock_stop`` of ``tb_lvds_ingest``. Top-level scenario ``clock_dropout``.
+     - The hold and the ingest FIFO share one dual-clock buffer. After a word reset its core side reads every word up to the first stall of the word clock since the last released block, at the link's pace and before ``link_locked`` falls, and the framer takes the words in its input register before a link close (Ingest, framer and striper, section Clock loss). A dropout shorter than about 30 ns followed by a stop in the same block sets no stall, so the words between the two are recorded unchecked. The buffer is a ``dual_clock_ram`` of its own, and the routed crossing check accepts that module rather than the whole hold (Recorder specification, section Clock crossings).
+     - ``tests/unit/ingest``, testbench ``tb_ingest_loss``, cases ``stop_words`` and ``dropout_words``, which fail on the RTL before the fix, and case ``clock_stop`` of ``tb_lvds_ingest``. Top-level scenario ``clock_dropout``. ``tests/unit/ingest/ooc.sh`` on seeds 1 and 2, in the run record Ingest clock loss, drain and crossing, which also shows the crossing check failing on a hold that reads the write pointer without its synchronizer.

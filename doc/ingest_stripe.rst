@@ -65,7 +65,7 @@ The core side follows the unit interface, with two added outputs.
 Block hold and ingest FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ingest_hold`` keeps the block hold and the ingest FIFO in one buffer of 2,048 words of 34 bits (four EBR), written on the word clock and read on the core clock. The word side has a write pointer, a commit pointer and a release pointer, and the core side has the read pointer. The aligner moves the commit pointer to the write pointer at every good sync word, and a missed sync word sets the write pointer back to the commit pointer. A start flag that is discarded this way is carried to the next word taken. The words from the release pointer to the write pointer form the hold, which takes up to 1,024 words, and the words from the read pointer to the release pointer form the FIFO. In normal operation the hold carries about one block, the committed one draining while the next one arrives.
+``ingest_hold`` keeps the block hold and the ingest FIFO in one buffer of 2,048 words of 34 bits (four EBR), written on the word clock and read on the core clock. The buffer is a ``dual_clock_ram``, which holds nothing but the array and its registered read, so the routed crossing check can accept it alone while every other crossing of the hold must pass through a ``sync_bit`` or ``sync_reset``. The word side has a write pointer, a commit pointer and a release pointer, and the core side has the read pointer. The aligner moves the commit pointer to the write pointer at every good sync word, and a missed sync word sets the write pointer back to the commit pointer. A start flag that is discarded this way is carried to the next word taken. The words from the release pointer to the write pointer form the hold, which takes up to 1,024 words, and the words from the read pointer to the release pointer form the FIFO. In normal operation the hold carries about one block, the committed one draining while the next one arrives.
 
 Committed words are released one every second word cycle, which is the link's pace, while the FIFO holds fewer than 1,016 words. While the hold holds 1,018 words or more, they are released at one per cycle. This happens for a few words at each block boundary and after a stall. Because the words leave at the pace at which they arrived, one block time (27.3 µs) later, the framer's time stamps stay 134.5 ticks a frame apart. The release pointer crosses to the core in Gray code through ``sync_bit``, and the read pointer crosses back in the same way, as in an ``async_fifo``.
 
@@ -79,6 +79,8 @@ Clock loss
 The word clock stops at a clock loss, so the words still in the buffer are moved by the core side. The core watches a toggle of the word clock through a ``sync_bit`` and also receives the write pointer in Gray code. When the toggle has been still for three core cycles (33 ns), the core marks the write pointer as the stop. It keeps the first stop since the block before it was released, because the word boundary may have moved there, and drops the mark once the release pointer passes it. The write pointer is read only in such a still period, because a discarded block moves it back by many steps at once.
 
 When ``rst_word`` is asserted, the word side stops taking and releasing words and stays stopped until the core clears it. Eight core cycles later the core reads every word up to the stop, or up to the write pointer if no stop is marked, at the link's pace of 5 words in 12 core cycles, with ``link_locked`` still high. It then lowers ``link_locked``, clears the word side asynchronously and restarts both sides from empty once ``rst_word`` has ended. The drain holds at most 2,048 words and takes at most 55 µs while the framer takes every word.
+
+The end of the drain is found by comparing the read pointer with the limit both as it is and one word ahead, and the read of a word picks between the two. Comparing the incremented pointer instead would put the increment and the compare behind the read on one path into the clock enables of the core side, which misses the 120 MHz that ``tests/unit/ingest/ooc.sh`` asks of the core clock. The figures are kept in the run record Ingest clock loss, drain and crossing.
 
 The recording that closes therefore holds every word received before the stop. After a dropout that moves the word boundary, as in the 1 µs case of Recorder specification, section Clock loss, it ends at the dropout. A block that a missed sync word dropped before the reset stays lost. A dropout that leaves the toggle still for fewer than three core cycles (shorter than about 30 ns) sets no stop, so if the clock stops later in the same block, the words between the two are recorded unchecked.
 
@@ -285,4 +287,4 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_stripe``
      - submissions and tags, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
 
-``tests/unit/stripe/faults.py`` plants 16 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. CI runs it after the unit suites, and ``STRIPE_FAULTS`` names a subset to plant. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, and Ingest block hold, timed and counted on its own.
+``tests/unit/stripe/faults.py`` plants 16 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. CI runs it after the unit suites, and ``STRIPE_FAULTS`` names a subset to plant. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, Ingest block hold, timed and counted on its own, and Ingest clock loss, drain and crossing. The ingest script routes seeds 1 and 2 side by side, and ``INGEST_OOC_SEEDS`` names others.

@@ -265,14 +265,14 @@ A host access in the first cycles after a domain's release is either dropped or 
 Clock crossings
 ---------------
 
-Every signal that crosses between clocks goes through one of four structures, or through ``ingest_hold`` or the slot pool, which are built from them around a dual-clock EBR:
+Every signal that crosses between clocks goes through one of four structures, or through the slot pool or the ``dual_clock_ram`` of ``ingest_hold``, which are dual-clock EBR with their pointers crossed by the structures below:
 
 - ``sync_bit``: two flip-flops on a single bit, the first named ``*_meta``. The host port's reset view uses three.
 - ``sync_reset``: asynchronous assertion and release after two edges of the receiving clock.
 - ``handshake_bridge``: a four-phase request and acknowledge, each level through ``sync_bit``, with the request and response data held still while it crosses.
 - ``async_fifo``: Gray-coded pointers through ``sync_bit`` on every bit, with a two-sided reset.
 
-nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it does not end in one of the structures above, or when its routed delay exceeds one period of the faster of its two clocks (11.1 ns between core and flash, for example). The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle. Inputs from pins and PLL lock outputs have no bound, and ``eclk_stop`` and ``clkdiv_reset`` are not data paths.
+nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it neither starts nor ends in one of the structures above, the slot pool or ``dual_clock_ram``, or when its routed delay exceeds one period of the faster of its two clocks (11.1 ns between core and flash, for example). The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle. Inputs from pins and PLL lock outputs have no bound, and ``eclk_stop`` and ``clkdiv_reset`` are not data paths.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +332,7 @@ nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` read
    * - word
      - core
      - link words with start and gap flags
-     - ``ingest_hold``, a dual-clock EBR of 34 bits by 2,048 with Gray-coded pointers through ``sync_bit`` on every bit, as in ``async_fifo``
+     - ``dual_clock_ram`` in ``ingest_hold``, 34 bits by 2,048, with Gray-coded pointers through ``sync_bit`` on every bit, as in ``async_fifo``
    * - word
      - core
      - ``ingest_hold`` write pointer and word-clock toggle, read only after the toggle has been still for three core cycles
