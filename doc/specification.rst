@@ -235,7 +235,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - How it recovers
    * - bit and word
      - Lane training, bit slip, lane alignment, the block hold and the write side of the ingest FIFO. The bit domain has no reset of its own, and after a lost clock ECLKSYNCB and CLKDIVF are held as well.
-     - The block hold and the ingest FIFO empty, and their unread words are lost. ``link_locked`` falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
+     - The core reads the words received before the clock stopped out of the block hold and the ingest FIFO (Ingest, framer and striper, section Clock loss). ``link_locked`` then falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
      - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at mid-range taps. A new recording opens on the next stream start while CONTROL bit 0 is set.
    * - core
      - Every core unit and core register.
@@ -265,14 +265,14 @@ A host access in the first cycles after a domain's release is either dropped or 
 Clock crossings
 ---------------
 
-Every signal that crosses between clocks goes through one of four structures:
+Every signal that crosses between clocks goes through one of four structures, or through the slot pool or the ``dual_clock_ram`` of ``ingest_hold``, which are dual-clock EBR with their pointers crossed by the structures below:
 
 - ``sync_bit``: two flip-flops on a single bit, the first named ``*_meta``. The host port's reset view uses three.
 - ``sync_reset``: asynchronous assertion and release after two edges of the receiving clock.
 - ``handshake_bridge``: a four-phase request and acknowledge, each level through ``sync_bit``, with the request and response data held still while it crosses.
 - ``async_fifo``: Gray-coded pointers through ``sync_bit`` on every bit, with a two-sided reset.
 
-nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it does not end in one of the structures above, or when its routed delay exceeds one period of the faster of its two clocks (11.1 ns between core and flash, for example). The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle. Inputs from pins and PLL lock outputs have no bound, and ``eclk_stop`` and ``clkdiv_reset`` are not data paths.
+nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it neither starts nor ends in one of the structures above, the slot pool or ``dual_clock_ram``, or when its routed delay exceeds one period of the faster of its two clocks (11.1 ns between core and flash, for example). The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle. Inputs from pins and PLL lock outputs have no bound, and ``eclk_stop`` and ``clkdiv_reset`` are not data paths.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +332,11 @@ nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` read
    * - word
      - core
      - link words with start and gap flags
-     - ``async_fifo``, 34 bits by 1,024
+     - ``dual_clock_ram`` in ``ingest_hold``, 34 bits by 2,048, with Gray-coded pointers through ``sync_bit`` on every bit, as in ``async_fifo``
+   * - word
+     - core
+     - ``ingest_hold`` write pointer and word-clock toggle, read only after the toggle has been still for three core cycles
+     - ``sync_bit`` each
    * - word
      - core
      - ``locked``, lock-lost toggle
@@ -343,7 +347,7 @@ nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` read
      - ``handshake_bridge``
    * - word, core
      - core, word
-     - ingest FIFO hold
+     - ``ingest_hold`` clear request and word reset view
      - ``sync_reset`` on each side
    * - core
      - flash

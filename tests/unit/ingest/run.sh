@@ -9,7 +9,8 @@ cd "$root"
 
 passed=0
 failed=0
-common=(rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/handshake_bridge.v rtl/common/skid_buffer.v)
+common=(rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/handshake_bridge.v rtl/common/skid_buffer.v
+        rtl/common/dual_clock_ram.v)
 prims=(sim/prims/DELAYF.v sim/prims/IDDRX2F.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v)
 
 if ! command -v verilator >/dev/null; then
@@ -85,6 +86,8 @@ fi
 run_bench tb_framer rtl/ingest/framer.v rtl/common/skid_buffer.v
 run_bench tb_lvds_ingest rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v rtl/ingest/ingest_hold.v \
     "${common[@]}" "${prims[@]}"
+run_bench tb_ingest_loss tests/unit/ingest/tb_lvds_ingest.sv rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v \
+    rtl/ingest/ingest_hold.v rtl/ingest/framer.v "${common[@]}" "${prims[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
