@@ -581,6 +581,37 @@ module recording_index #(
     wire [12:0] load_list    = load_address - 13'd520;
     wire [12:0] load_bad     = load_address - 13'd1032;
 
+    // Page region of a load word, bad-block table above lists
+    function [1:0] page_region;
+        input [12:0] address;
+        page_region = {address >= 13'd1032 && address < 13'd2056, address >= 13'd520 && address < 13'd1032};
+    endfunction
+
+    // Write the bad-block table and the lists from flags set a cycle ahead
+    // The flags stand for the main state and its conditions, so the write enables need no state decode. The
+    // write data count only in a write cycle, so they load in every cycle and take no enable.
+    reg         clear_pass;
+    reg  [2:0]  append_phase;
+    reg         mark_pending;
+    reg         fold_pending;
+    reg         load_pass;
+    reg  [1:0]  load_region;
+    wire        load_word        = load_pass && rd_valid && !rd_header;
+    wire        completion_marks = completion[22:20] != `CPL_ABORTED &&
+                                   (loop_kind == LOOP_MARKER ? completion[22:20] != `CPL_OK || completion[12]
+                                                             : loop_kind == LOOP_ERASE && completion[22:20] != `CPL_OK);
+
+    always @(posedge clk_core) begin
+        bad_write  <= !rst_core && (clear_pass || mark_pending || fold_pending || (load_word && load_region[1]));
+        bad_wdata  <= load_pass ? rd_data : clear_pass ? 32'd0 : bad_rdata_a | completion_mask;
+        list_write <= !rst_core && ((append_phase[0] && gap_count != 9'd256) || append_phase[1] || append_phase[2] ||
+                                    (load_word && load_region[0]));
+        list_wdata <= load_pass       ? rd_data :
+                      append_phase[0] ? {8'd0, append_entry[23:0]} :
+                      append_phase[1] ? {4'd0, append_entry[58:55], 8'd0, 5'd0, append_entry[54:44]} :
+                                        {12'd0, append_entry[43:24]};
+    end
+
     // Submission record
     function [63:0] submission;
         input [2:0]  op;
@@ -627,14 +658,17 @@ module recording_index #(
         slot_fill_set    <= 1'b0;
         command_finish   <= 1'b0;
         journal_done     <= 1'b0;
-        bad_write        <= 1'b0;
-        list_write       <= 1'b0;
         record_write     <= 1'b0;
         walk_start       <= 1'b0;
 
         if (rst_core) begin
             state               <= M_RESET_STATE;
             return_state        <= M_IDLE;
+            clear_pass          <= 1'b0;
+            append_phase        <= 3'd0;
+            mark_pending        <= 1'b0;
+            fold_pending        <= 1'b0;
+            load_pass           <= 1'b0;
             close_resume        <= 1'b0;
             step                <= 13'd0;
             next_unit           <= 24'd0;
@@ -718,6 +752,10 @@ module recording_index #(
             map_gap             <= 1'b0;
             map_beyond          <= 1'b0;
         end else begin
+
+            // Decode the merged table writes of the next cycle
+            mark_pending <= state == M_CPL_SETTLE && completion_marks;
+            fold_pending <= state == M_GROWN_WRITE && step[12:10] == 3'b110;
 
             // Latch commands and journal requests
             if (command_valid) begin
@@ -938,6 +976,7 @@ module recording_index #(
                         append_entry <= append_queue[append_read];
                         append_read  <= append_read + 4'd1;
                         append_level <= append_level - 5'd1 + ((done_valid && append_level != 5'd16) ? 5'd1 : 5'd0);
+                        append_phase <= 3'b001;
                         state        <= M_APPEND;
                     end else if (current_valid && !current_open) begin
                         if (close_settle == 5'd0)
@@ -982,6 +1021,7 @@ module recording_index #(
                                 end else begin
                                     command_running <= 1'b1;
                                     index_loaded    <= 1'b0;
+                                    clear_pass      <= 1'b1;
                                     state           <= M_CLEAR;
                                 end
                             end
@@ -1004,33 +1044,29 @@ module recording_index #(
 
                 // Append a gap and a grown defect
                 M_APPEND: begin
-                    step <= step + 13'd1;
+                    step         <= step + 13'd1;
+                    append_phase <= {append_phase[1:0], 1'b0};
                     case (step[2:0])
                         3'd0: begin
                             if (gap_count != 9'd256) begin
-                                list_write     <= 1'b1;
                                 list_address_a <= 9'd256 + gap_count;
-                                list_wdata     <= {8'd0, append_entry[23:0]};
                                 gap_count      <= gap_count + 9'd1;
                             end else begin
                                 gap_overflow <= 1'b1;
                             end
-                            if (!append_entry[59])
-                                state <= M_IDLE;
-                            else if (defect_count == 8'd128) begin
+                            if (!append_entry[59]) begin
+                                append_phase <= 3'b000;
+                                state        <= M_IDLE;
+                            end else if (defect_count == 8'd128) begin
                                 defect_overflow <= 1'b1;
+                                append_phase    <= 3'b000;
                                 state           <= M_IDLE;
                             end
                         end
-                        3'd1: begin
-                            list_write     <= 1'b1;
+                        3'd1:
                             list_address_a <= {defect_count, 1'b0};
-                            list_wdata     <= {4'd0, append_entry[58:55], 8'd0, 5'd0, append_entry[54:44]};
-                        end
                         default: begin
-                            list_write     <= 1'b1;
                             list_address_a <= {defect_count, 1'b1};
-                            list_wdata     <= {12'd0, append_entry[43:24]};
                             defect_count   <= defect_count + 8'd1;
                             state          <= M_IDLE;
                         end
@@ -1055,9 +1091,8 @@ module recording_index #(
                 M_CLEAR: begin
                     step          <= step + 13'd1;
                     bad_address_a <= step[9:0];
-                    bad_wdata     <= 32'd0;
-                    bad_write     <= 1'b1;
                     if (step == 13'd1023) begin
+                        clear_pass  <= 1'b0;
                         step        <= 13'd0;
                         loop_loaded <= 1'b0;
                         bad_pairs   <= 16'd0;
@@ -1135,15 +1170,10 @@ module recording_index #(
                         else if (completion_index < loop_index)
                             loop_index <= completion_index;
                     end else if (loop_kind == LOOP_MARKER) begin
-                        if (completion[22:20] != `CPL_OK || completion[12]) begin
-                            bad_write <= 1'b1;
-                            bad_wdata <= bad_rdata_a | completion_mask;
+                        if (completion[22:20] != `CPL_OK || completion[12])
                             bad_pairs <= bad_pairs + {15'd0, !completion_marked};
-                        end
                     end else if (completion[22:20] != `CPL_OK) begin
                         if (loop_kind == LOOP_ERASE) begin
-                            bad_write <= 1'b1;
-                            bad_wdata <= bad_rdata_a | completion_mask;
                             bad_pairs <= bad_pairs + {15'd0, !completion_marked};
                         end else begin
                             command_error <= command_running || journal_for_command;
@@ -1405,6 +1435,7 @@ module recording_index #(
                     read_bad       <= 1'b0;
                     read_magic     <= 1'b0;
                     read_completed <= 1'b0;
+                    load_pass      <= load_full;
                     state          <= M_SCAN_WAIT;
                 end
 
@@ -1412,12 +1443,14 @@ module recording_index #(
                     if (rd_valid && rd_header) begin
                         read_codeword <= rd_data[`RDH_CW];
                         read_word     <= 7'd0;
+                        load_region   <= page_region({rd_data[`RDH_CW], 7'd0});
                         if (rd_data[`RDH_ERASED])
                             read_erased <= 1'b1;
                         if (rd_data[`RDH_UNCORRECTABLE])
                             read_bad <= 1'b1;
                     end else if (rd_valid) begin
-                        read_word <= read_word + 7'd1;
+                        read_word   <= read_word + 7'd1;
+                        load_region <= page_region({read_codeword, read_word + 7'd1});
                         if (load_address == 13'd0)
                             read_magic <= rd_data == JOURNAL_MAGIC;
                         if (load_address == 13'd1)
@@ -1437,16 +1470,10 @@ module recording_index #(
                                 record_address_a <= load_record[8:0];
                                 record_wdata     <= rd_data;
                             end
-                            if (load_address >= 13'd520 && load_address < 13'd1032) begin
-                                list_write     <= 1'b1;
+                            if (load_address >= 13'd520 && load_address < 13'd1032)
                                 list_address_a <= load_list[8:0];
-                                list_wdata     <= rd_data;
-                            end
-                            if (load_address >= 13'd1032 && load_address < 13'd2056) begin
-                                bad_write     <= 1'b1;
+                            if (load_address >= 13'd1032 && load_address < 13'd2056)
                                 bad_address_a <= load_bad[9:0];
-                                bad_wdata     <= rd_data;
-                            end
                         end
                     end
                     if (cpl_valid && !cpl_ready) begin
@@ -1455,8 +1482,10 @@ module recording_index #(
                         if (cpl_status != `CPL_OK)
                             read_bad <= 1'b1;
                     end
-                    if (read_completed)
-                        state <= load_full ? M_LOAD_CHECK : M_SCAN_NEXT;
+                    if (read_completed) begin
+                        load_pass <= 1'b0;
+                        state     <= load_full ? M_LOAD_CHECK : M_SCAN_NEXT;
+                    end
                 end
 
                 M_SCAN_NEXT: begin
@@ -1579,8 +1608,6 @@ module recording_index #(
                     end else if (step[10] == 1'b0) begin
                         step[10] <= 1'b1;
                     end else begin
-                        bad_write <= 1'b1;
-                        bad_wdata <= bad_rdata_a | completion_mask;
                         step      <= {5'd0, step[7:0] + 8'd1};
                         state     <= M_GROWN_READ;
                     end
