@@ -592,6 +592,7 @@ module recording_index #(
     // write data count only in a write cycle, so they load in every cycle and take no enable.
     reg         clear_pass;
     reg  [2:0]  append_phase;
+    reg         append_gap;
     reg         mark_pending;
     reg         fold_pending;
     reg         load_pass;
@@ -604,7 +605,7 @@ module recording_index #(
     always @(posedge clk_core) begin
         bad_write  <= !rst_core && (clear_pass || mark_pending || fold_pending || (load_word && load_region[1]));
         bad_wdata  <= load_pass ? rd_data : clear_pass ? 32'd0 : bad_rdata_a | completion_mask;
-        list_write <= !rst_core && ((append_phase[0] && gap_count != 9'd256) || append_phase[1] || append_phase[2] ||
+        list_write <= !rst_core && ((append_phase[0] && append_gap) || append_phase[1] || append_phase[2] ||
                                     (load_word && load_region[0]));
         list_wdata <= load_pass       ? rd_data :
                       append_phase[0] ? {8'd0, append_entry[23:0]} :
@@ -976,7 +977,9 @@ module recording_index #(
                         append_entry <= append_queue[append_read];
                         append_read  <= append_read + 4'd1;
                         append_level <= append_level - 5'd1 + ((done_valid && append_level != 5'd16) ? 5'd1 : 5'd0);
+                        // Note the room in the gap list here, because only the append itself moves the count
                         append_phase <= 3'b001;
+                        append_gap   <= gap_count != 9'd256;
                         state        <= M_APPEND;
                     end else if (current_valid && !current_open) begin
                         if (close_settle == 5'd0)
