@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, the fix taken and the test or run that covers it. The rule that a fix introduces is stated once, in the section that the row names. A test named without a mark exists in the repository, and its own suite reports its result. Top-level scenarios are described in Verification, section Scenarios, and the figures of a full-rate run (``make rate``) are in the run record that the row names. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-15 come from the architecture before and after its first change, DR-16 to DR-30 from writing the specification against the RTL, DR-31 to DR-50 from the full-rate runs and their traces, the message model of the read windows, a review of the read-window design from the requirements and the specification alone and the top-level runs of the changed design, and DR-51 from the full-rate runs of the release candidate.
+Rows DR-1 to DR-15 come from the architecture before and after its first change, DR-16 to DR-30 from writing the specification against the RTL, DR-31 to DR-50 from the full-rate runs and their traces, the message model of the read windows, a review of the read-window design from the requirements and the specification alone and the top-level runs of the changed design, DR-51 from the full-rate runs of the release candidate, and DR-52 from a place and route of the whole design.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +269,8 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - medium
      - The limiter's credit holds thirty-two frames, two units, which cover a read's wait behind one program at typical tPROG (Ethernet playback, section Link budget), so the frames of a late read go out back to back until the lost time is made up. No run of frames holds more than 33 frames beyond the rate asked for. A credit of one unit, the first fix, left ``rate_typical`` with no margin and ``rate_random`` below its rate.
      - ``tests/unit/eth``, case "rate limiter makes up a late unit", which holds every read for 2 ms and fails on the limiter of two frames (3 frames faster than the pace against at least 8) and on one of 64 frames (40 over the pace against 33). Top-level scenarios ``rate_short``, ``rate_typical`` and ``rate_random``, in the run records Full-rate runs of the release candidate and Rate limiter credit of two units.
+   * - DR-52
+     - On one seed of a place and route of the whole design, the core clock missed 90 MHz at 89.4 MHz. The worst path ran from the index's main state through the decode of the state and its conditions into the clock enable of ``bad_wdata``, 8 LUT levels with 2.19 ns of logic and 8.99 ns of routing. The same decode limited the index out of context to 118.4 and 116.0 MHz on seeds 1 and 2.
+     - medium
+     - The bad-block table and the lists take their write enables from flags that the main state sets a cycle ahead, and their write data load in every cycle without an enable (Recording index, section Resources and timing). Every write lands in the same cycle with the same address and data as before. The enable of ``bad_wdata`` is gone, its data take 4 LUT levels and ``bad_write`` 3, against 9 and 8, and ``list_write`` takes 2 against 6. Out of context the index reaches 120.4 MHz on seed 1 and 111.0 MHz on seed 2, where the open and close decode into ``current_end`` is now the worst path with 77 % of its delay in routing.
+     - ``tests/unit/index``. ``tests/unit/index/ooc.sh``. The place and route of the whole design with the change is *planned, not yet run*.
