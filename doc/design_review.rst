@@ -3,7 +3,7 @@ Design review
 
 The architecture was worked through with concrete cases at its rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row below is a fault shown with its failing case, the fix taken and the test or run that covers it. The rule that a fix introduces is stated once, in the section that the row names. A test named without a mark exists in the repository, and its own suite reports its result. Top-level scenarios are described in Verification, section Scenarios, and the figures of a full-rate run (``make rate``) are in the run record that the row names. A test or run marked *planned, not yet run* does not exist yet or has not been run.
 
-Rows DR-1 to DR-15 come from the architecture before and after its first change, DR-16 to DR-30 from writing the specification against the RTL, DR-31 to DR-50 from the full-rate runs and their traces, the message model of the read windows, a review of the read-window design from the requirements and the specification alone and the top-level runs of the changed design, DR-51 from the full-rate runs of the release candidate, and DR-52 from reading the ingest RTL against the requirement on clock loss.
+Rows DR-1 to DR-15 come from the architecture before and after its first change, DR-16 to DR-30 from writing the specification against the RTL, DR-31 to DR-50 from the full-rate runs and their traces, the message model of the read windows, a review of the read-window design from the requirements and the specification alone and the top-level runs of the changed design, DR-51 from the full-rate runs of the release candidate, DR-52 from reading the ingest RTL against the requirement on clock loss, and DR-53 from a place and route of the whole design.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +274,8 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
      - medium
      - The hold and the ingest FIFO share one dual-clock buffer. After a word reset its core side reads every word up to the first stall of the word clock since the last released block, at the link's pace and before ``link_locked`` falls, and the framer takes the words in its input register before a link close (Ingest, framer and striper, section Clock loss). A dropout shorter than about 30 ns followed by a stop in the same block sets no stall, so the words between the two are recorded unchecked. The buffer is a ``dual_clock_ram`` of its own, and the routed crossing check accepts that module rather than the whole hold (Recorder specification, section Clock crossings).
      - ``tests/unit/ingest``, testbench ``tb_ingest_loss``, cases ``stop_words`` and ``dropout_words``, which fail on the RTL before the fix, and case ``clock_stop`` of ``tb_lvds_ingest``. Top-level scenario ``clock_dropout``. ``tests/unit/ingest/ooc.sh`` on seeds 1 and 2, in the run record Ingest clock loss, drain and crossing, which also shows the crossing check failing on a hold that reads the write pointer without its synchronizer.
+   * - DR-53
+     - On seed 4 of the run record Eleventh place and route, on the rate limiter of two units, the core clock missed 90 MHz at 89.4 MHz. The worst path ran from the index's main state through the decode of the state and its conditions into the clock enable of ``bad_wdata``, 8 LUT levels with 2.19 ns of logic and 8.99 ns of routing. The same decode limited the index out of context to 118.4 and 116.0 MHz on seeds 1 and 2.
+     - medium
+     - The bad-block table and the lists take their write enables from flags that the main state sets a cycle ahead, and their write data load in every cycle without an enable (Recording index, section Resources and timing). Every write lands in the same cycle with the same address and data as before. The enable of ``bad_wdata`` is gone, its data take 4 LUT levels and ``bad_write`` 3, against 9 and 8, and ``list_write`` takes 2 against 6. Out of context the index reaches 120.4 MHz on seed 1 and 111.0 MHz on seed 2, where the open and close decode into ``current_end`` is now the worst path with 77 % of its delay in routing.
+     - ``tests/unit/index``. ``tests/unit/index/ooc.sh``. The place and route of the whole design with the change is *planned, not yet run*.
