@@ -10,7 +10,7 @@ module tag_engine #(
     parameter CYCLES_PER_US  = 90
 ) (
     input  wire          clk_core,
-    input  wire          rst_core,
+    input  wire [4:0]    rst_core_copies,
     input  wire          clk_flash,
     input  wire          rst_flash,
 
@@ -93,17 +93,50 @@ module tag_engine #(
     localparam Q_OTHER   = 1'b1;
 
     // ------------------------------------------------------------------
+    // Reset copies
+
+    // Name the core reset copy of each group
+    // robin_top takes every copy from its core tree, so all of them leave reset on one edge.
+    wire rst_core      = rst_core_copies[0];
+    wire rst_owners    = rst_core_copies[1];
+    wire rst_window    = rst_core_copies[2];
+    wire rst_crossings = rst_core_copies[3];
+    wire rst_registers = rst_core_copies[4];
+
+    // Copy the synchronized flash reset for the pipeline, the window unit and the router
+    // Each copy registers the synchronizer's output, so every copy changes on one edge, one core cycle after
+    // the synchronizer. Keep stops yosys from merging them back into one far register.
+    wire       flash_reset_synced;
+    wire [2:0] flash_reset_copies;
+
+    sync_bit flash_reset_sync (.clk(clk_core), .d(rst_flash), .q(flash_reset_synced));
+
+    genvar g;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : flash_reset_copy
+            reg hold;
+
+            (* keep *)
+            always @(posedge clk_core)
+                hold <= flash_reset_synced;
+
+            assign flash_reset_copies[g] = hold;
+        end
+    endgenerate
+
+    wire flash_reset_core   = flash_reset_copies[0];
+    wire flash_reset_window = flash_reset_copies[1];
+    wire flash_reset_router = flash_reset_copies[2];
+
+    // ------------------------------------------------------------------
     // Crossings
 
-    wire flash_reset_core;
-    sync_bit flash_reset_sync (.clk(clk_core), .d(rst_flash), .q(flash_reset_core));
-
     wire core_reset_flash;
-    sync_bit core_reset_sync (.clk(clk_flash), .d(rst_core), .q(core_reset_flash));
+    sync_bit core_reset_sync (.clk(clk_flash), .d(rst_crossings), .q(core_reset_flash));
     assign peer_reset = {8{core_reset_flash}};
 
     reg  [15:0] preempt_level;
-    genvar g;
+
     generate
         // Bit 2c + e of the port is chip enable e of channel c, which is die 8e + c
         for (g = 0; g < 16; g = g + 1) begin : preempt_cross
@@ -122,7 +155,7 @@ module tag_engine #(
     generate
         for (g = 0; g < 8; g = g + 1) begin : channel_fifo
             async_fifo #(.WIDTH(64), .DEPTH_LOG2(2)) desc_fifo (
-                .wr_clk(clk_core), .wr_reset(rst_core),
+                .wr_clk(clk_core), .wr_reset(rst_crossings),
                 .wr_valid(desc_push[g]), .wr_ready(desc_room[g]), .wr_data(desc_word), .wr_level(),
                 .rd_clk(clk_flash), .rd_reset(rst_flash),
                 .rd_valid(desc_valid[g]), .rd_ready(desc_ready[g]), .rd_data(desc_data[64 * g +: 64]),
@@ -132,7 +165,7 @@ module tag_engine #(
                 .wr_clk(clk_flash), .wr_reset(rst_flash),
                 .wr_valid(evt_valid[g]), .wr_ready(evt_ready[g]), .wr_data(evt_data[32 * g +: 32]),
                 .wr_level(),
-                .rd_clk(clk_core), .rd_reset(rst_core),
+                .rd_clk(clk_core), .rd_reset(rst_crossings),
                 .rd_valid(event_present[g]), .rd_ready(event_pop[g]), .rd_data(event_word[32 * g +: 32]),
                 .rd_level()
             );
@@ -148,7 +181,7 @@ module tag_engine #(
         .wr_clk(clk_flash), .wr_reset(rst_flash),
         .wr_valid(dec_valid), .wr_ready(dec_ready), .wr_data({dec_header, dec_last, dec_data}),
         .wr_level(),
-        .rd_clk(clk_core), .rd_reset(rst_core),
+        .rd_clk(clk_core), .rd_reset(rst_crossings),
         .rd_valid(decoded_valid), .rd_ready(decoded_pop), .rd_data(decoded_word), .rd_level()
     );
 
@@ -1387,7 +1420,7 @@ module tag_engine #(
 
     // Read windows, late units and their deadlines
     read_window #(.CYCLES_PER_US(CYCLES_PER_US)) read_window (
-        .clk(clk_core), .reset(rst_core || flash_reset_core),
+        .clk(clk_core), .reset(rst_window || flash_reset_window),
         .assumed_tprog(assumed_tprog), .assumed_tprog_typical(assumed_tprog_typical), .assumed_tr(assumed_tr),
         .read_slack(read_slack),
         .striper_program(commit && act_accept && job == JOB_SUBMIT && job_owner == `OWNER_STRIPER
@@ -1463,7 +1496,7 @@ module tag_engine #(
             pending_die   <= job_die;
             pending_tag   <= act_accept ? job_tag : act_complete_tag;
         end
-        if (rst_core)
+        if (rst_owners)
             pending_valid <= 1'b0;
     end
 
@@ -1517,7 +1550,7 @@ module tag_engine #(
     // Each word holds one die's 32 tags as four owner lanes of 8 bits. Each lane is its own RAM with one write a
     // cycle, because the four owners retire on different dies in the same cycle. A retire, the pending set and the
     // sweep's step share a lane's write when they are on one die, and otherwise the retire goes first.
-    // A retire is not gated by rst_core, which would put the far reset copy in front of the lane writes. A retire
+    // A retire is not gated by the reset, which would put a reset copy in front of the lane writes. A retire
     // in the first reset cycle writes a word that the clearing sweep then writes to zero.
 
     wire [63:0] done_dies;
@@ -1574,7 +1607,7 @@ module tag_engine #(
                 dies_value   <= done_new != 8'd0;
                 if (dies_write)
                     dies[dies_address] <= dies_value;
-                if (rst_core) begin
+                if (rst_owners) begin
                     dies_write <= 1'b0;
                     dies       <= 16'd0;
                 end
@@ -1599,7 +1632,7 @@ module tag_engine #(
     integer os;
 
     // Lowest done tag of each owner, found over three registered steps
-    wire        search_hold = rst_core || sweep_wanted || sweep_active;
+    wire        search_hold = rst_owners || sweep_wanted || sweep_active;
     reg  [3:0]  owner_die_valid;
     reg  [15:0] owner_tags_die;
     reg  [3:0]  owner_tags_valid;
@@ -1701,7 +1734,7 @@ module tag_engine #(
             reject_info[9 * job_owner +: 9] <= accept_index;
         end
 
-        if (rst_core) begin
+        if (rst_owners) begin
             reject_pending    <= 4'd0;
             cpl_state_select  <= 4'd0;
             cpl_state_present <= 4'd0;
@@ -1717,7 +1750,7 @@ module tag_engine #(
         status_pending_owner <= status_grant;
         status_wait_done     <= status_pending;
         status_done_owner    <= status_pending_owner;
-        if (rst_core) begin
+        if (rst_owners) begin
             status_pending   <= 1'b0;
             status_wait_done <= 1'b0;
         end
@@ -1776,7 +1809,7 @@ module tag_engine #(
                 if (decoded_valid && route_last)
                     route_state <= RT_HEADER;
         endcase
-        if (rst_core || flash_reset_core) begin
+        if (rst_crossings || flash_reset_router) begin
             route_state   <= RT_HEADER;
             route_counted <= 1'b0;
         end
@@ -1851,7 +1884,7 @@ module tag_engine #(
             endcase
         end
 
-        if (rst_core) begin
+        if (rst_registers) begin
             reg_ack        <= 1'b0;
             rejected_count <= 32'd0;
             stale_count    <= 32'd0;
