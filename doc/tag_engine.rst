@@ -168,7 +168,7 @@ Core reset
 
 A core reset clears the whole engine and every owner with it, so no completion is reported for the operations that were outstanding. ``peer_reset`` carries the reset to the channels, which drop their descriptors and reset their dies. Every die is then marked for RESET, and the sweep clears every die word and set in the 32 core cycles after the reset ends. The engine takes submissions as soon as the sweep ends, but issues only RESETs and TRAINs until every die has completed its RESET and a drain time of 2\ :sup:`13` core cycles (91 µs) has passed. The router drops every codeword during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is the engine's only timing assumption on another unit.
 
-The engine takes five copies of the core reset from the top-level tree (``rst_core_copies``), one each for the job pipeline with the die flags, the owner lanes with the completion ports, the window unit, the FIFOs with the read router, and the registers. Every copy leaves reset on the same edge, so the engine behaves as with one reset, while each copy is placed near its own group instead of far from most of the engine.
+The engine takes five copies of the core reset from the top-level tree (``rst_core_copies``, see Ports), one for each group of its registers. Every copy leaves reset on the same edge, so the engine behaves as with one reset, while each copy is placed near its own group instead of far from most of the engine.
 
 A retire is not gated by the reset, so an owner can take a completion in the first cycle of a core reset. That retire clears the tag's bits in one lane word, and the sweep then writes the word to zero, so the handover has no effect. The owners take their completions through register slices whose ready comes straight from a flip-flop (Unit interfaces, section Register slices), and the retire that picks the lane RAM address and write therefore depends only on flip-flops next to the engine. The unit test ``first_cycle_retire`` hands over a completion in the first reset cycle with a second one waiting behind it. It checks that no completion follows the reset, that every lane and read-table word is zero after the sweep and that both tags can be submitted again.
 
@@ -225,6 +225,10 @@ The owner, channel and decoder ports are those of the unit interfaces, with four
      - Dir
      - Width
      - Meaning
+   * - ``rst_core_copies``
+     - in
+     - 5
+     - copies of ``rst_core`` for the job pipeline and die flags (bit 0), the owner lanes and completion ports (1), the window unit (2), the FIFOs and read router (3) and the registers (4)
    * - ``preempt``
      - out
      - 16

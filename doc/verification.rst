@@ -157,6 +157,8 @@ A citation that matches no rule fails unless ``flow/xref_allow.tsv`` lists it wi
 
 The unit chain check (``flow/unit_paths.py``) follows every combinational arc through the units of ``robin_top`` and fails on a chain that ``flow/unit_paths.tsv`` does not list with a decision. A chain ends in a unit, or in a write of one of the tag engine's RAMs (``tag_ram``). A reset copy that reaches such a write without a register also counts as a chain, because a far reset copy in front of the lane RAMs missed the core clock on seeds 2 and 3 of the run record Tenth place and route, on the release candidate cf2785a.
 
+The tag engine's out-of-context script (``tests/unit/tag/ooc.sh``) counts the sinks of each core reset copy in the synthesized engine and fails when one copy drives more than half of them, because such a copy again spans most of the engine. It is run by hand, outside CI.
+
 Line coverage
 ~~~~~~~~~~~~~
 

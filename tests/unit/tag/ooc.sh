@@ -21,6 +21,34 @@ yosys -q -l "$out/synth.log" -p "read_verilog -I $sources/include $files; \
     || { echo "tag ooc: synthesis failed"; exit 1; }
 grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$" "$out/stat.txt"
 
+# Count the sinks of each core reset copy, and fail when one copy drives more than half of them
+# A copy with most of the engine's reset sinks spans the device again, and nextpnr places it far from most of them.
+python3 - "$out/tag_engine.json" <<'PY' || status=1
+import json, sys
+module = json.load(open(sys.argv[1]))["modules"]["tag_engine"]
+copies = {}
+for name, port in module["ports"].items():
+    if name.startswith("rst_core"):
+        for index, bit in enumerate(port["bits"]):
+            copies[bit] = f"{name}[{index}]"
+if not copies:
+    print("tag ooc: no core reset port found")
+    sys.exit(1)
+sinks = dict.fromkeys(copies, 0)
+for cell in module["cells"].values():
+    for pin, bits in cell["connections"].items():
+        if cell["port_directions"].get(pin) == "input":
+            for bit in bits:
+                if bit in sinks:
+                    sinks[bit] += 1
+total = sum(sinks.values())
+for bit, count in sinks.items():
+    print(f"tag ooc: {copies[bit]} drives {count} of {total} core reset sinks")
+if max(sinks.values()) * 2 > total:
+    print("tag ooc: one core reset copy drives more than half of the engine's reset sinks")
+    sys.exit(1)
+PY
+
 # Core clock a third over its 90 MHz, the flash side a third over its 80 MHz
 cat > "$out/clocks.py" <<'PY'
 ctx.addClock("clk_core", 120)
