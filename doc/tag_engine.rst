@@ -153,7 +153,7 @@ Resets
 Flash reset
 ~~~~~~~~~~~
 
-The engine sees ``rst_flash`` through a synchronizer and three registered copies of its output, for the job pipeline, the window unit and the read router, so the flash reset reaches the engine one core cycle after the synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception, because its data is already in the die and the channel lets the array finish before it resets the die (ONFI channel, section Resets). The program is kept in the chain and the FLUSH after the RESET completes it. Note that this FLUSH gives the program's real result only on a die that keeps FAIL across a reset. The die model clears FAIL and FAILC on FFh, so in simulation a kept program always passes.
+The engine sees ``rst_flash`` through a synchronizer and four registered copies of its output, for the job hold, the window unit, the read router and the die flags, so the flash reset reaches the engine one core cycle after the synchronizer. On its rising edge every operation that is busy and not yet complete ends with status ABORTED, whether it was queued or on the bus. The program in a die's cache chain is the exception, because its data is already in the die and the channel lets the array finish before it resets the die (ONFI channel, section Resets). The program is kept in the chain and the FLUSH after the RESET completes it. Note that this FLUSH gives the program's real result only on a die that keeps FAIL across a reset. The die model clears FAIL and FAILC on FFh, so in simulation a kept program always passes.
 
 The chain is kept only if no later PROGRAM of the die was outstanding at the reset, because that PROGRAM's OP_DONE carries the chained program's FAILC and can be lost in the event FIFO. The engine takes, in the reset's first cycle, every die whose outstanding descriptor is a PROGRAM, clears its chain in the next cycle, and the sweep ends the chained program with ABORTED. Its owner sees ABORTED even when the page was written, so a striper unit goes into the gap list. The message model found this case (its case M4).
 
@@ -168,7 +168,7 @@ Core reset
 
 A core reset clears the whole engine and every owner with it, so no completion is reported for the operations that were outstanding. ``peer_reset`` carries the reset to the channels, which drop their descriptors and reset their dies. Every die is then marked for RESET, and the sweep clears every die word and set in the 32 core cycles after the reset ends. The engine takes submissions as soon as the sweep ends, but issues only RESETs and TRAINs until every die has completed its RESET and a drain time of 2\ :sup:`13` core cycles (91 µs) has passed. The router drops every codeword during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is the engine's only timing assumption on another unit.
 
-The engine takes five copies of the core reset from the top-level tree (``rst_core_copies``, see Ports), one for each group of its registers. Every copy leaves reset on the same edge, so the engine behaves as with one reset, while each copy is placed near its own group instead of far from most of the engine.
+The engine takes six copies of the core reset from the top-level tree (``rst_core_copies``). One is kept for the job hold and the commit strobe, which gate the request picks combinationally, and each of the others resets one group of registers (see Ports). Every copy leaves reset on the same edge, so the engine behaves as with one reset, while each copy is placed near its own group instead of far from most of the engine.
 
 A retire is not gated by the reset, so an owner can take a completion in the first cycle of a core reset. That retire clears the tag's bits in one lane word, and the sweep then writes the word to zero, so the handover has no effect. The owners take their completions through register slices whose ready comes straight from a flip-flop (Unit interfaces, section Register slices), and the retire that picks the lane RAM address and write therefore depends only on flip-flops next to the engine. The unit test ``first_cycle_retire`` hands over a completion in the first reset cycle with a second one waiting behind it. It checks that no completion follows the reset, that every lane and read-table word is zero after the sweep and that both tags can be submitted again.
 
@@ -227,8 +227,8 @@ The owner, channel and decoder ports are those of the unit interfaces, with four
      - Meaning
    * - ``rst_core_copies``
      - in
-     - 5
-     - copies of ``rst_core`` for the job pipeline and die flags (bit 0), the owner lanes and completion ports (1), the window unit (2), the FIFOs and read router (3) and the registers (4)
+     - 6
+     - copies of ``rst_core`` for the job hold and commit strobe (bit 0), the owner lanes and completion ports (1), the window unit (2), the FIFOs and read router (3), the registers (4) and the die flags, sweep and drain (5)
    * - ``preempt``
      - out
      - 16

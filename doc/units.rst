@@ -17,7 +17,7 @@ Clock and reset names
 
 Each domain of Recorder specification, section Clocks, has a clock ``clk_<domain>`` and a reset ``rst_<domain>``, for example ``clk_eth_rx`` and ``rst_eth_rx``. The bit domain has no reset.
 
-``robin_top`` gives every unit on the core and flash clocks its own copy of ``rst_core`` and ``rst_flash``, and the register bus and the MAC their own copies of ``rst_eth_tx`` and ``rst_eth_rx`` (``reset_copies``). Each copy is a flip-flop set asynchronously by the synchronizer's output and cleared on the next edge, so every unit of a domain leaves reset on the same edge, one cycle after the synchronizer. The tag engine takes five core copies, because the sinks of a single copy spread over the device (Tag engine, section Core reset). The host port's view of the core and flash resets follows the synchronizers, so it still releases after every copy.
+``robin_top`` gives every unit on the core and flash clocks its own copy of ``rst_core`` and ``rst_flash``, and the register bus and the MAC their own copies of ``rst_eth_tx`` and ``rst_eth_rx`` (``reset_copies``). Each copy is a flip-flop set asynchronously by the synchronizer's output and cleared on the next edge, so every unit of a domain leaves reset on the same edge, one cycle after the synchronizer. The tag engine takes six core copies, because the sinks of a single copy spread over the device (Tag engine, section Core reset). The host port's view of the core and flash resets follows the synchronizers, so it still releases after every copy.
 
 Module map
 ----------

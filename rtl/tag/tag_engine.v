@@ -10,7 +10,7 @@ module tag_engine #(
     parameter CYCLES_PER_US  = 90
 ) (
     input  wire          clk_core,
-    input  wire [4:0]    rst_core_copies,
+    input  wire [5:0]    rst_core_copies,
     input  wire          clk_flash,
     input  wire          rst_flash,
 
@@ -96,24 +96,26 @@ module tag_engine #(
     // Reset copies
 
     // Name the core reset copy of each group
-    // robin_top takes every copy from its core tree, so all of them leave reset on one edge.
+    // robin_top takes every copy from its core tree, so all of them leave reset on one edge. The job hold and
+    // the commit strobe have a copy of their own, because they gate the request picks combinationally.
     wire rst_core      = rst_core_copies[0];
     wire rst_owners    = rst_core_copies[1];
     wire rst_window    = rst_core_copies[2];
     wire rst_crossings = rst_core_copies[3];
     wire rst_registers = rst_core_copies[4];
+    wire rst_dies      = rst_core_copies[5];
 
-    // Copy the synchronized flash reset for the pipeline, the window unit and the router
+    // Copy the synchronized flash reset for the job hold, the window unit, the router and the die flags
     // Each copy registers the synchronizer's output, so every copy changes on one edge, one core cycle after
     // the synchronizer. Keep stops yosys from merging them back into one far register.
     wire       flash_reset_synced;
-    wire [2:0] flash_reset_copies;
+    wire [3:0] flash_reset_copies;
 
     sync_bit flash_reset_sync (.clk(clk_core), .d(rst_flash), .q(flash_reset_synced));
 
     genvar g;
     generate
-        for (g = 0; g < 3; g = g + 1) begin : flash_reset_copy
+        for (g = 0; g < 4; g = g + 1) begin : flash_reset_copy
             reg hold;
 
             (* keep *)
@@ -127,6 +129,7 @@ module tag_engine #(
     wire flash_reset_core   = flash_reset_copies[0];
     wire flash_reset_window = flash_reset_copies[1];
     wire flash_reset_router = flash_reset_copies[2];
+    wire flash_reset_dies   = flash_reset_copies[3];
 
     // ------------------------------------------------------------------
     // Crossings
@@ -480,7 +483,7 @@ module tag_engine #(
         flush_wanted  <= flush_wanted_now;
         read_first    <= read_first_now;
         flush_first   <= flush_first_now;
-        if (rst_core || flash_reset_core) begin
+        if (rst_dies || flash_reset_dies) begin
             program_ready <= 16'd0;
             other_ready   <= 16'd0;
             flush_wanted  <= 16'd0;
@@ -507,7 +510,7 @@ module tag_engine #(
         // A FLUSH for a read is stopped like the read itself
         preempt_level <= ((die_reading | (die_flush_read & ~{16{quiesce_local}})) & ((program_ready & ~late) | late_expired))
                          | ({16{quiesce_local}} & (die_reading | die_erasing));
-        if (rst_core || flash_reset_core) begin
+        if (rst_dies || flash_reset_dies) begin
             issue_request <= 16'd0;
             done_request  <= 16'd0;
             preempt_level <= 16'd0;
@@ -577,7 +580,7 @@ module tag_engine #(
 
     always @(posedge clk_core) begin
         event_request <= event_present & ~event_pop;
-        if (rst_core || flash_reset_core)
+        if (rst_dies || flash_reset_dies)
             event_request <= 8'd0;
     end
 
@@ -1258,11 +1261,11 @@ module tag_engine #(
                                                        settle_other_head[8:3]);
             program_single[table_die]   <= settle_program_count == 6'd1;
         end
-        if (flash_reset_core) begin
+        if (flash_reset_dies) begin
             program_pending <= 16'd0;
             other_pending   <= 16'd0;
         end
-        if (rst_core) begin
+        if (rst_dies) begin
             program_pending  <= 16'd0;
             program_gate     <= 16'd0;
             other_pending    <= 16'd0;
@@ -1363,7 +1366,7 @@ module tag_engine #(
 
         // Flash reset clears the flags here and the die words in the sweep
         // Keep each chained program, whose data is already in its die, for the FLUSH after the RESET
-        if (flash_reset_core) begin
+        if (flash_reset_dies) begin
             die_busy        <= 16'd0;
             die_reading     <= 16'd0;
             die_erasing     <= 16'd0;
@@ -1383,7 +1386,7 @@ module tag_engine #(
             if (chain_drop[di])
                 die_chain[di] <= 1'b0;
 
-        if (rst_core) begin
+        if (rst_dies) begin
             die_busy         <= 16'd0;
             die_reading      <= 16'd0;
             die_erasing      <= 16'd0;
@@ -1414,7 +1417,7 @@ module tag_engine #(
             reading_count <= reading_count + 5'd1;
         if (commit && act_clear_busy && snap_op == READ_OP)
             reading_count <= reading_count - 5'd1;
-        if (rst_core || flash_reset_core)
+        if (rst_dies || flash_reset_dies)
             reading_count <= 5'd0;
     end
 
@@ -1442,7 +1445,7 @@ module tag_engine #(
     reg         read_deferred;
 
     always @(posedge clk_core) begin
-        read_held_now    <= (rst_core || flash_reset_core) ? 16'd0 : read_held;
+        read_held_now    <= (rst_dies || flash_reset_dies) ? 16'd0 : read_held;
         read_held_before <= read_held_now;
         read_deferred    <= |(read_held_now & ~read_held_before);
     end
@@ -1451,7 +1454,7 @@ module tag_engine #(
     always @(posedge clk_core) begin
         slot_free_valid <= commit && act_slot_free;
         slot_free_id    <= act_slot;
-        if (rst_core)
+        if (rst_dies)
             slot_free_valid <= 1'b0;
     end
 
@@ -1467,7 +1470,7 @@ module tag_engine #(
         if (drain_timer[DRAIN_LOG2])
             draining <= 1'b0;
 
-        if (rst_core) begin
+        if (rst_dies) begin
             flash_reset_seen <= 1'b0;
             tick_timer       <= {IDLE_TICK_LOG2{1'b0}};
             idle_tick        <= 1'b0;
@@ -1501,7 +1504,7 @@ module tag_engine #(
     end
 
     // Step one die every two cycles, and wait while an owner retires a tag of another die
-    // The reset block below overrides a step taken in the first reset cycle, so rst_core is left out of this enable
+    // The reset block below overrides a step taken in the first reset cycle, so the reset is left out of this enable
     assign sweep_step = sweep_active && sweep_phase && lane_conflict == 4'd0;
 
     always @(posedge clk_core) begin
@@ -1535,7 +1538,7 @@ module tag_engine #(
             sweep_wanted <= 1'b1;
             sweep_active <= 1'b0;
         end
-        if (rst_core) begin
+        if (rst_dies) begin
             sweep_wanted <= 1'b0;
             sweep_active <= 1'b1;
             sweep_clear  <= 1'b1;
@@ -1843,7 +1846,7 @@ module tag_engine #(
                 8'h04:      reg_rdata <= stale_count;
                 8'h08:      reg_rdata <= fail_count;
                 8'h0C:      reg_rdata <= failc_count;
-                8'h10:      reg_rdata <= {29'd0, pf_quiesce, flash_reset_core, draining};
+                8'h10:      reg_rdata <= {29'd0, pf_quiesce, flash_reset_dies, draining};
                 8'h14:      reg_rdata <= {27'd0, read_limit};
                 8'h18:      reg_rdata <= train_fail_count;
                 8'h1C:      reg_rdata <= {29'd0, late_limit};

@@ -101,13 +101,13 @@ module robin_top (
     );
 
     // Give every unit its own copy of its domain's reset
-    // The tag engine takes five core copies (9 and 18 to 21), one for each group of its registers, because the
+    // The tag engine takes six core copies (9 and 18 to 22), one for each group of its registers, because the
     // sinks of a single copy spread over the device.
-    wire [21:0] core_reset;
+    wire [22:0] core_reset;
     wire [12:0] flash_reset;
     wire [1:0]  eth_tx_reset, eth_rx_reset;
 
-    reset_copies #(.COPIES(22)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
+    reset_copies #(.COPIES(23)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
     reset_copies #(.COPIES(13)) flash_reset_tree (.clk(clk_flash), .reset_in(rst_flash), .reset_out(flash_reset));
     reset_copies #(.COPIES(2)) eth_tx_reset_tree (.clk(clk_eth_tx), .reset_in(rst_eth_tx), .reset_out(eth_tx_reset));
     reset_copies #(.COPIES(2)) eth_rx_reset_tree (.clk(clk_eth_rx), .reset_in(rst_eth_rx), .reset_out(eth_rx_reset));
@@ -414,7 +414,7 @@ module robin_top (
     wire [31:0]  dec_data;
 
     tag_engine tag_engine (
-        .clk_core(clk_core), .rst_core_copies({core_reset[21:18], core_reset[9]}),
+        .clk_core(clk_core), .rst_core_copies({core_reset[22:18], core_reset[9]}),
         .clk_flash(clk_flash), .rst_flash(flash_reset[2]),
         .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_data(sub_data),
         .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_data(cpl_data),

@@ -74,7 +74,7 @@ module tb_tag_windows;
         , .CYCLES_PER_US(CYCLES_PER_US)
 `endif
     ) dut (
-        .clk_core(clk_core), .rst_core_copies({5{rst_core}}), .clk_flash(clk_flash), .rst_flash(rst_flash),
+        .clk_core(clk_core), .rst_core_copies({6{rst_core}}), .clk_flash(clk_flash), .rst_flash(rst_flash),
         .sub_valid(sub_valid), .sub_ready(sub_ready), .sub_data(sub_data),
         .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_data(cpl_data),
         .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
