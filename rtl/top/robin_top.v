@@ -103,11 +103,11 @@ module robin_top (
     // Give every unit its own copy of its domain's reset
     // The tag engine takes six core copies (9 and 18 to 22), one for each group of its registers, because the
     // sinks of a single copy spread over the device.
-    wire [22:0] core_reset;
+    wire [23:0] core_reset;
     wire [12:0] flash_reset;
     wire [1:0]  eth_tx_reset, eth_rx_reset;
 
-    reset_copies #(.COPIES(23)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
+    reset_copies #(.COPIES(24)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
     reset_copies #(.COPIES(13)) flash_reset_tree (.clk(clk_flash), .reset_in(rst_flash), .reset_out(flash_reset));
     reset_copies #(.COPIES(2)) eth_tx_reset_tree (.clk(clk_eth_tx), .reset_in(rst_eth_tx), .reset_out(eth_tx_reset));
     reset_copies #(.COPIES(2)) eth_rx_reset_tree (.clk(clk_eth_rx), .reset_in(rst_eth_rx), .reset_out(eth_rx_reset));
@@ -302,9 +302,20 @@ module robin_top (
     wire        index_cpl_valid, index_cpl_ready;
     wire [31:0] index_cpl_data;
 
+    wire        striper_cpl_far_valid, striper_cpl_far_ready;
+    wire [31:0] striper_cpl_far_data;
+
     skid_buffer #(.WIDTH(32), .GATE_READY(0)) striper_completion_slice (
         .clk(clk_core), .reset(core_reset[16]),
         .in_valid(cpl_valid[0]), .in_ready(cpl_ready[0]), .in_data(cpl_data[31:0]),
+        .out_valid(striper_cpl_far_valid), .out_ready(striper_cpl_far_ready), .out_data(striper_cpl_far_data)
+    );
+
+    // Register the striper's completions a second time beside the striper
+    // Its release pick is deep, and a single slice placed beside the engine left the route across the device in front of it.
+    skid_buffer #(.WIDTH(32)) striper_completion_near_slice (
+        .clk(clk_core), .reset(core_reset[23]),
+        .in_valid(striper_cpl_far_valid), .in_ready(striper_cpl_far_ready), .in_data(striper_cpl_far_data),
         .out_valid(striper_cpl_valid), .out_ready(striper_cpl_ready), .out_data(striper_cpl_data)
     );
 
