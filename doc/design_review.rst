@@ -227,7 +227,7 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
    * - DR-43
      - An ERASE of the spare journal pair on dies 0 and 13 during a recording holds the units of those dies for up to tBERS (10 ms), about 490 buffers against 448, and the stream loses words.
      - high
-     - The index erases the spare pair only with no recording open and keeps the last page of the active pair for the power-fail journal (Recording index, section Journal). A close journal refused at that page reaches flash only with a later page. An open that arrives while the spare is erased is answered only when the ERASE has completed on both dies, so the recording starts up to tBERS late and none of its units waits behind the ERASE. The framer discards the stream words of that wait instead of stalling the ingest FIFO. A failed ERASE of a journal pair sets INDEX_FLAGS bit 9 and fails the command that asked for the write, and only a later command repeats it.
+     - The index erases the spare pair only with no recording open and keeps the last page of the active pair for the power-fail journal (Recording index, section Journal). A close journal refused at that page reaches flash only with a later page. An open that arrives while the spare is erased is answered only when the ERASE has completed on both dies, so the recording starts up to tBERS late and none of its units waits behind the ERASE. The framer discards the stream words of that wait instead of stalling the ingest FIFO. A failed ERASE of a journal pair sets INDEX_FLAGS bit 9 and fails the command that asked for the write, and only a later command repeats it. Two cases of the held open stay open and untested: a host stop during the wait still gives a recording of one unit of fill frames once the open is answered, and a power fail during the wait opens an empty recording that the power-fail journal then closes.
      - ``tests/unit/index``, cases "spare erase held while a recording is open" and "journal pair filled with a recording open", the second of which fails with the kept page taken out. ``tests/unit/index``, case "recording opened during the spare erase", in which the open and the allocations after it fail with the index before the hold. It allocates as the striper would and runs no striper or PROGRAM. ``tests/unit/index``, case "failed erase of the spare pair", whose checks of the result, bit 9 and the close journal fail with the index before the fix. ``tests/unit/ingest``, ``tb_framer`` case of an open held for 30 µs, which fails with the framer that stalled the stream.
    * - DR-44
      - At maximum tPROG a flash-only reset makes each channel wait until both dies' arrays are idle before it resets them, 0.9 to 2.6 ms, and up to about 5.2 ms on the journal channels with a journal page cached. The pool reaches about 385 buffers, and more than 448 in the journal case.
