@@ -46,6 +46,14 @@ def in_crossing(cell, instances):
     parts = cell.split(".")
     return any(".".join(parts[:length]) in instances for length in range(1, len(parts)))
 
+
+def crossing_cell(cell, source_file, instances):
+    # Judge a cell by the RTL file that defined it, and by its name only when a tool library
+    # defined it, because a flip-flop can take its name from a synchronizer port net beside it.
+    if source_file and "/share/yosys/" not in source_file:
+        return any(source_file.endswith(f"/{name}.v") for name in CROSSING_MODULES)
+    return in_crossing(cell, instances)
+
 UNIT_COLOURS = {"tag_engine": (230, 25, 75), "bch_decoder_pool": (255, 225, 25),
                 "recording_index": (240, 50, 230), "slot_pool": (245, 130, 48),
                 "striper": (170, 110, 40), "framer": (250, 190, 212), "lvds_ingest": (220, 190, 255),
@@ -128,10 +136,8 @@ def check_crossings(path, hierarchy_path):
                 failures += 1
             # Accept an arc that ends in a synchronizer or crossing, or that leaves a crossing's
             # hold register, since a handshake holds that data stable until it is taken
-            receiver_crossing = in_crossing(receiver, instances) or any(
-                receiver_file.endswith(f"/{name}.v") for name in CROSSING_MODULES)
-            driver_crossing = in_crossing(driver, instances) or any(
-                driver_file.endswith(f"/{name}.v") for name in CROSSING_MODULES)
+            receiver_crossing = crossing_cell(receiver, receiver_file, instances)
+            driver_crossing = crossing_cell(driver, driver_file, instances)
             if not receiver_crossing and not driver_crossing:
                 print(f"crossings: {driver} -> {receiver} ({kind}) is neither from nor into "
                       f"a synchronizer or crossing, FAIL")
