@@ -242,8 +242,8 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
    * - DR-46
      - With ASSUMED_TPROG at the maximum, a read runs only in the window that opens when its die's next unit is due, and at sustained maximum tPROG only in every other round. Playback falls well short of 40 MB/s there, and its margin at typical tPROG is one window a round.
      - high
-     - A FLUSH for a waiting READ is also issued ASSUMED_TPROG_TYPICAL after the die's program OP_DONE, and ``preempt`` can end it (Recorder specification, Read admission rule 1 and section Read preemption). READ_LIMIT became 4 after reset, and playback keeps sixteen reads in flight (DR-49). The window at maximum tPROG is unchanged, and the playback rate there and at random tPROG stays open (Throughput and buffering, section Playback rate).
-     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Top-level scenarios ``rate_short``, ``rate_typical``, ``rate_maximum`` and ``rate_random``, the last two failing on their rate, with figures in the run records Playback at maximum tPROG and the loss under a PAUSE, Full-rate runs of the merged design, and Full-rate runs of the release candidate. ``rate_typical`` has no margin at the checker's tolerance: a shift of the stream's phase by the block hold of DR-20 took it below, and the limiter's credit of DR-51 brought it back.
+     - A FLUSH for a waiting READ is also issued ASSUMED_TPROG_TYPICAL after the die's program OP_DONE, and ``preempt`` can end it (Recorder specification, Read admission rule 1 and section Read preemption). READ_LIMIT became 4 after reset, and playback keeps sixteen reads in flight (DR-49). The window at maximum tPROG is unchanged. The limiter's credit of two units (DR-51) brought the rate at random tPROG above its bar, and the rate at maximum tPROG stays open (Throughput and buffering, section Playback rate).
+     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Top-level scenarios ``rate_short``, ``rate_typical``, ``rate_maximum`` and ``rate_random``, ``rate_maximum`` failing on its rate, with figures in the run records Playback at maximum tPROG and the loss under a PAUSE, Full-rate runs of the merged design, Full-rate runs of the release candidate, Rate limiter credit of two units and Release runs of e1d0c1f. ``rate_typical`` keeps one frame of margin at the checker's tolerance: a shift of the stream's phase by the block hold of DR-20 took it below, and the limiter's credit of DR-51 brought it back.
    * - DR-47
      - A power fail at the full link rate and maximum tPROG wrote a journal that still showed the recording open, because the journal was requested after a fixed 20 µs while the framer's close waits for the striper to pad its open unit, 91 µs or longer.
      - high
@@ -277,5 +277,5 @@ Rows DR-1 to DR-15 come from the architecture before and after its first change,
    * - DR-53
      - On seed 4 of the run record Eleventh place and route, on the rate limiter of two units, the core clock missed 90 MHz at 89.4 MHz. The worst path ran from the index's main state through the decode of the state and its conditions into the clock enable of ``bad_wdata``, 8 LUT levels with 2.19 ns of logic and 8.99 ns of routing. The same decode limited the index out of context to 118.4 and 116.0 MHz on seeds 1 and 2.
      - medium
-     - The bad-block table and the lists take their write enables from flags that the main state sets a cycle ahead, and their write data load in every cycle without an enable (Recording index, section Resources and timing). Every write lands in the same cycle with the same address and data as before. The enable of ``bad_wdata`` is gone, its data take 4 LUT levels and ``bad_write`` 3, against 9 and 8, and ``list_write`` takes 2 against 6. Out of context the index reaches 120.4 MHz on seed 1 and 111.0 MHz on seed 2, where the open and close decode into ``current_end`` is now the worst path with 77 % of its delay in routing.
-     - ``tests/unit/index``. ``tests/unit/index/ooc.sh``. The place and route of the whole design with the change is *planned, not yet run*.
+     - The bad-block table and the lists take their write enables from flags that the main state sets a cycle ahead, and their write data load in every cycle without an enable (Recording index, section Resources and timing). Every write lands in the same cycle with the same address and data as before. The enable of ``bad_wdata`` is gone, its data take 4 LUT levels and ``bad_write`` 3, against 9 and 8, and ``list_write`` takes 2 against 6. Out of context the index still falls short of 120 MHz on other decodes of the main state, and the figures are in the README's Open table.
+     - ``tests/unit/index``. ``tests/unit/index/ooc.sh``. The run record Thirteenth place and route, on the release candidate e1d0c1f, in which the decode into ``bad_wdata`` is on the worst core path of no seed.

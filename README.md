@@ -57,44 +57,49 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The release candidate is commit cf2785a. The commits after it change documents, run records, tests, the build folder of `flow/seeds.sh` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of cf2785a unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings, and plays back at the requested 40 MB/s at typical tPROG, at the edge of the checker's 1 % tolerance. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum and random tPROG: 27.11 and 35.44 MB/s against 38 MB/s. `.ci/run` passed on a clean clone of 982dfd8 (RTL of cf2785a) with an empty HOME in 936 s, `10 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met; each of its parts was run on its own from a clean clone of cf2785a, as the rows below name, except `make model`, which was run on 15ccc90.
+The first release is not closed, so no release is tagged. The release candidate is commit e1d0c1f. The commits after it change documents, run records, the crossing rule of `flow/report.py` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of e1d0c1f unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. It plays back at the requested 40 MB/s at typical tPROG, within the checker's 1 % tolerance by one frame, and above its 38 MB/s at random tPROG. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum tPROG, 27.11 MB/s against 38 MB/s, after five changes that each raised it or the rates beside it (section Open). `.ci/run` passed on a clean clone of 96e7999 (RTL of e1d0c1f) with an empty HOME in 684 s, `12 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met. Each of its parts was run on its own from a clean clone, as the rows below name.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| Every clock, setup and hold, on the committed seed and on one of the three others | cf2785a, `flow/seeds.sh`: seed 1 core 93.8, flash 85.9, word 99.0, eth_rx 169.7, eth_tx 126.9, mgmt 106.5 MHz; seed 4 also meets every clock (core 94.9 MHz); hold met on every clock of every seed with 0.357 ns or more at the fast corner; 75 % of the logic cells (`runs/2026-12-21-pnr-tenth`) |
-| Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 163 ports placed and 7,179 crossing arcs with 0 failures on every seed of cf2785a (`runs/2026-12-21-pnr-tenth`) |
-| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 982dfd8 (RTL of cf2785a): `10 passed, 0 failed` in 936 s, within the twenty-minute aim; synthesis 892 s, top level 935 s, units 350 s (847 passed) and then the striper's planted faults 451 s (16 of 16 caught), mutation 121 s, chain check 124 s, model 70 passed; 623b204 took 925 s and 3ead1c1, before the index suite's two new cases, 1,010 s |
-| Every combinational chain through the units listed with a decision | `flow/unit_paths.py`, the `paths` stage of CI (CI row) |
-| Each unit's resources beside its estimate, and the room left for AES | `make resources` on cf2785a: whole design 47,387 LUT4, 4,502 CCU2C, 164 DP16KD, 56,391 LUT equivalents; 62,984 of 83,640 logic cells after packing (75 %), about 87 % with the 10,000 LUTs of AES at their estimate; tag engine 6,779 and index 4,092 LUT equivalents (`runs/2026-12-21-resources.md`) |
+| Every clock, setup and hold, on the committed seed and on one of the three others | e1d0c1f, `flow/seeds.sh`: seed 1 core 92.4, flash 91.4, word 97.0, eth_rx 142.1, eth_tx 130.1, mgmt 116.7 MHz; seed 3 also meets every clock (core 95.0 MHz); hold met on every clock of every seed with 0.357 ns or more at the fast corner; 63,031 of 83,640 logic cells (75 %) (`runs/2026-12-21-pnr-thirteenth`) |
+| Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 163 ports placed and 6,979 crossing arcs with 0 failures on every seed of e1d0c1f, also under the file-based crossing rule of c7313c0 (`runs/2026-12-21-pnr-thirteenth`) |
+| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 96e7999 (RTL of e1d0c1f): `12 passed, 0 failed` in 684 s, within the twenty-minute aim; synthesis 586 s, top level 684 s, units 256 s (863 passed) and then the striper's planted faults 324 s (16 of 16 caught), mutation 80 s, chain check 82 s, model 70 passed, `xref` and `report` 2 passed each (`runs/2026-12-21-release-e1d0c1f.md`) |
+| Every combinational chain through the units listed with a decision | `flow/unit_paths.py`, the `paths` stage of CI: 73 chains, 0 unknown, including chains into the tag engine's RAM writes and from a reset copy into them (CI row) |
+| Each unit's resources beside its estimate, and the room left for AES | `make resources` on e1d0c1f: whole design 47,482 LUT4, 4,536 CCU2C, 165 DP16KD, 56,554 LUT equivalents; 63,031 of 83,640 logic cells after packing (75.4 %), 87.3 % with the 10,000 LUTs of AES at their estimate (`runs/2026-12-21-release-e1d0c1f.md`) |
 | Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, the `model` stage of CI (CI row) |
-| Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model` on 15ccc90 (the models do not depend on the RTL): all seven models finish without an error (`runs/2026-12-21-netlist-model-release.md`); the twelve planted faults were last run in `runs/2026-12-21-murphi-flush.md` on the same models |
-| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): the unit suites give 847 passed, 0 failed, with two known misses in `onfi` (DR-44) and two in `index` (DR-43); the top level 25 passed and `reset_flash` an expected miss (DR-40) |
-| No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 152 codeword buffers free against the derived margin of 78 | `make rate` on cf2785a (`runs/2026-12-21-rate-release.md`) |
-| Playback of 40 MB/s while recording at typical tPROG | 39.60 MB/s from the end of the first stripe round (`rate_typical`), exactly the 1 % below the request that the checker allows, and 39.89 MB/s (`rate_short`); 39.43 MB/s, a miss, before the limiter's credit of DR-51 (8d1dcea) (`runs/2026-12-21-rate-release.md`) |
-| Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail` on cf2785a: done 6.14 ms after the input fell, the journal closing the recording (`runs/2026-12-21-rate-release.md`) |
-| Line coverage of the RTL by the CI set, at least 90 % | 97.6 % (5,397 of 5,532 lines) over the top-level scenarios and unit suites, 89.5 % from the top level alone, with Verilator 5.046 `--coverage-line` and 31 lines excluded in `tests/coverage/exclusions.txt`, each with its reason; `make coverage` passed on cf2785a in 2,942 s on 4 jobs (`runs/2026-12-21-coverage-release.md`), before the index suite's two spare-erase cases were added |
-| Smoke test on the synthesized netlist | `make netlist` on cf2785a: `configure` and `record_playback` pass on the netlist with the project's own DP16KD model, `2 passed, 0 failed` in 3,108 s (`runs/2026-12-21-netlist-model-release.md`) |
-| Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`, the `faults` stage of CI: 16 of 16 faults caught (CI row) |
+| Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model` on 96e7999 (the models do not read the RTL): all seven models finish without an error (`runs/2026-12-21-release-e1d0c1f.md`); the twelve planted faults were last run in `runs/2026-12-21-murphi-flush.md` on the same models |
+| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): the unit suites give 863 passed, 0 failed, with two known misses in `onfi` (DR-44); the top level 25 passed and `reset_flash` an expected miss (DR-40) |
+| No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 150 codeword buffers free against the derived margin of 78 | `make rate` on e1d0c1f (`runs/2026-12-21-release-e1d0c1f.md`) |
+| Playback of 40 MB/s while recording at typical tPROG | 39.69 MB/s from the end of the first stripe round (`rate_typical`), one frame above the 1 % below the request that the checker allows (`runs/2026-12-21-release-e1d0c1f.md`) |
+| Playback while recording at random tPROG | 40.20 MB/s against 38 MB/s (`rate_random`); 35.44 MB/s before the limiter's credit of two units (`runs/2026-12-21-rate-credit.md`) |
+| Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail` on e1d0c1f: done 6.14 ms after the input fell, the journal closing the recording (`runs/2026-12-21-release-e1d0c1f.md`) |
+| Every word received before a loss of the forwarded clock is in the recording that closes | `tests/unit/ingest`, `tb_ingest_loss`, which ended 1,017 and 963 words short before the drain of DR-52; top-level scenario `clock_dropout` (`runs/2026-12-21-ingest-clock-loss.md`) |
+| A recording opened while the spare journal pair is erased loses no unit, and a failed spare erase is reported | `tests/unit/index`, 102 passed, 0 failed, 0 known misses; INDEX_FLAGS bit 9 and the command result (DR-43) |
+| Line coverage of the RTL by the CI set, at least 90 % | 97.6 % (5,489 of 5,622 lines) over the top-level scenarios and unit suites, 89.8 % from the top level alone, with Verilator 5.046 `--coverage-line` and 31 lines excluded in `tests/coverage/exclusions.txt`, each with its reason; `make coverage` passed on e1d0c1f in 2,167 s on 4 jobs (`runs/2026-12-21-release-e1d0c1f.md`) |
+| Smoke test on the synthesized netlist | `make netlist`'s command on the synthesis of e1d0c1f: `configure` and `record_playback` pass on the netlist with the project's own DP16KD model, `2 passed, 0 failed` in 1,739 s (`runs/2026-12-21-release-e1d0c1f.md`) |
+| Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`, the `faults` stage of CI: 16 of 16 faults caught; the `xref` and `report` stages each fail on their planted cases as expected (CI row) |
+| Documents' cross-references | `flow/check_xref.py`, the `xref` stage of CI: every cited title, section, rule, review row, path, scenario, test case and run record exists (CI row) |
 | Configuration flash image with dual boot | `tests/unit/boot` |
 
 ### Open
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Margin of the typical playback rate | 39.60 MB/s against the 39.6 MB/s that the checker's 1 % allows (`rate_typical` on cf2785a) | a late unit read behind a program leaves the link idle for up to 1.2 ms, more than the sixteen frames of credit cover, and a shift of the stream's phase alone moved the run from 39.69 to 39.43 MB/s before the credit change (`runs/2026-12-21-rate-release.md`; DR-46, DR-51) |
-| Playback while recording at maximum and random tPROG | 27.11 and 35.44 MB/s against 38 MB/s (`rate_maximum`, `rate_random` on cf2785a; 22.27 and 31.19 MB/s on 8d1dcea) | a die reads only in every other round at maximum tPROG, and playback takes its slots in turn, so a die that is behind holds every later slot (DR-46); taking any free slot needs a larger reorder window at the ground station and was not built |
-| Every clock on seeds 2 and 3 | cf2785a: seed 2 core 87.2 MHz, seed 3 core 76.2 MHz; on 8d1dcea seed 3 met every clock and seed 2 missed the core at 79.4 MHz | the index's reset-gated completion ready through the engine's sweep and the striper's completion take into the engine's lane RAMs, 81 to 85 % of the delay in routing; a register on that handshake would cut it and was not built (`runs/2026-12-21-pnr-tenth`, `runs/2026-12-21-pnr-ninth`) |
-| LUT equivalents against the estimate | 56,391 against about 44,500 (`runs/2026-12-21-resources.md`) | the tag engine (6,779 against 4,500), the index (4,092 against 1,800), the Ethernet row (6,372 against 3,000) and the striper with the pool (3,849 against 1,500) are over their estimates; 164 DP16KD against 154 |
+| Playback while recording at maximum tPROG | 27.11 MB/s against 38 MB/s (`rate_maximum` on e1d0c1f) | a die reads only in every other round at maximum tPROG, and playback issues its unit reads in order, so a die that is behind holds every later read (DR-46). Eight slots, sixteen slots with `read_room`, the FLUSH at the typical program time with READ_LIMIT 4, and the limiter's credit of one and then two units each raised the playback rate here or beside it, from 14.28 MB/s on 7615a39 (`runs/2026-12-21-rate-maximum.md`), and the target is still missed. Reading ahead past a die that is behind needs a lead bound of more than 255 frames, a larger reorder window at the ground station, and was not built |
+| Margin of the typical playback rate | 39.69 MB/s against the 39.6 MB/s that the checker's 1 % allows, one frame (`rate_typical` on e1d0c1f) | over the 24 ms window the limiter's credit of 32 frames moves the measured rate by up to 2.7 MB/s, so the phase of the stream against the stripe rounds sets the margin (DR-51) |
+| Every clock on seeds 2 and 4 | e1d0c1f: seed 2 core 84.8 MHz, seed 4 flash 79.7 MHz (`runs/2026-12-21-pnr-thirteenth`) | seed 2 placed the index's completion slice away from the engine's lane, so the retire still crosses the device; seed 4 misses by 0.04 ns on a flash channel's ready-busy poll decode. Seed 1 had met every clock on cf2785a and missed the core at 79.4 MHz on 2bdf86e, one constant later, so the core's margin depends on the placement a seed finds (`runs/2026-12-21-pnr-eleventh`, `runs/2026-12-21-pnr-twelfth`) |
+| LUT equivalents against the estimate | 56,554 against about 44,500, and 165 DP16KD against 154 (`runs/2026-12-21-release-e1d0c1f.md`) | the tag engine, the index, the Ethernet row and the striper with the pool are over their estimates |
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss; `rate_reset_flash` lost units 28 to 31 of the 16 it may lose, with 16 codeword buffers free at the lowest | DR-40; the channel does not report the status it reads before its FFh |
 | Flash-only reset per die | the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` | DR-44, not built |
-| Index journal | a recording that opens while the spare journal pair is erased waits behind the ERASE on dies 0 and 13 for up to tBERS; a close journal refused at the kept last page reaches flash only with a later page; a failed ERASE of the spare is reported by no command result or INDEX_FLAGS bit, and a close journal repeats it where only a command should | DR-43; `tests/unit/index` runs a recording opened during the spare erase (the index side passes, the units' wait behind the ERASE is not run) and a failed spare erase, whose two checks on reporting and on the retry are known misses |
-| Recording index out of context | 112.8 MHz on seed 1 against the 120 MHz of `tests/unit/index/ooc.sh` | the journal word build sets it; the whole design meets its 90 MHz core clock (`runs/2026-12-21-index-review-rows.md`) |
+| Index journal | a close journal refused at the kept last page reaches flash only with a later page; a host stop while an open is held behind the spare erase still gives a recording of one unit of fill frames, and a power fail then opens an empty recording that the power-fail journal closes | DR-43; the two held-open cases are not tested, and the unit testbench checks the held open by its allocations, with no striper or PROGRAM |
+| Recording index out of context | 120.4, 111.0, 117.0 and 117.2 MHz on seeds 1 to 4 against the 120 MHz of `tests/unit/index/ooc.sh`, on the index RTL of e1d0c1f | other decodes of the main state set it, the open and close decode into `current_end` and the completion mask into `bad_pairs`; the whole design meets its 90 MHz core clock on seeds 1 and 3 (DR-53) |
+| Completion slices beside the tag engine | their `in_ready` stays high in reset, an exception to the rule that a unit in reset holds its ready and valid low | the engine and the slices reset on the same edge and both drop a completion handed over in the first reset cycle; `tests/unit/tag`, case `first_cycle_retire`, checks the engine (Recorder specification, section Resets). The slice is checked in `tests/unit/common`, case `first_cycle` |
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
-| Weaknesses found in review and not yet tested | the ingest hold loses its held block (up to 1,023 words) at a clock loss; a repeated ABORTED can erase a journal pair twice; the index's entry register was read as taking four cycles where three are documented | listed from reading the RTL and the test reports; none has a failing test yet |
-| Documents' cross-references | no check of them is committed | |
+| Weaknesses found in review and not yet tested | a repeated ABORTED can erase a journal pair twice; a dropout shorter than about 30 ns followed by a stop in the same block leaves the words between them unchecked; a block dropped for a missed sync word before the word reset stays lost; a framer stall of more than about 250 µs during the drain can drop the next lock's first block; the index's new write flags were checked in lockstep against the old index in a run that is not committed, with no proof of equivalence | listed from reading the RTL and the test reports; none has a failing test yet |
+| Weaknesses of the checks | the mid-traffic reset check of `tests/unit/common` passed on a slice that keeps a word through reset, which only the `first_cycle` check caught; `tests/unit/common` does not build `dual_clock_ram`, so a planted fault there would have no suite; the tag engine's reset sink count is checked out of context only; `tests/top/trace_monitor.sv` was not built after the ingest change; the cross-reference check reads a path that follows a case name and "and" as a second case name, and matches a short case name anywhere in its test folder | |
 | AES-256-XTS engine (second release) | not started | |
 
 Each open item that is a fault is also a row of the review table, with the test or run that shows it.
