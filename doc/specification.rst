@@ -86,7 +86,7 @@ The LFE5U-85F has 83,640 LUT4, 208 DP16KD block RAMs (EBR) and four PLLs. The re
 
 A unit that needs more than its estimate is built at its real size, and no unit is padded or cut to match the table. The channels' write buffers live in the slot pool, so 112 of the 120 EBR that the estimate gives the elastic buffer and the channels sit in the pool, and each channel keeps one EBR for its read buffer. The recording index needs more EBR than its estimate because each of its tables has a second read port (Recording index, section Resources and timing). The ingest needs two more for the block hold (Ingest, framer and striper, section Block hold and ingest FIFO).
 
-``make resources`` synthesizes each row out of context with the same ``synth_ecp5 -nowidelut`` as the whole design, scales one ONFI channel by eight, and sets the whole design beside the sum of the rows. A CCU2C counts as two LUTs, because it fills both LUT4 of a slice. The measured figures are in the run records and in robin-ssr, section Status. At the release candidate the whole design takes 56,391 LUT equivalents and 164 EBR, and after packing 62,984 of the 83,640 logic cells (75 %). The second release's 10,000 LUTs of AES would bring the logic cells to about 87 % and leave about 10,650 free, with the EBR unchanged at 79 % (run record Unit resources of the release candidate).
+``make resources`` synthesizes each row out of context with the same ``synth_ecp5 -nowidelut`` as the whole design, scales one ONFI channel by eight, and sets the whole design beside the sum of the rows. A CCU2C counts as two LUTs, because it fills both LUT4 of a slice. The measured figures are in the run records and in robin-ssr, section Status. At the release candidate e1d0c1f the whole design takes 56,554 LUT equivalents and 165 EBR, and after packing 63,031 of the 83,640 logic cells (75 %). The second release's 10,000 LUTs of AES would bring the logic cells to about 87 % and leave about 10,600 free, with the EBR unchanged at 79 % (run record Release runs of e1d0c1f).
 
 Clocks
 ------
