@@ -19,17 +19,8 @@ module tb_index #(
         end
     endtask
 
-    // Listed misses count apart, and a listed miss that passes fails the suite so the list stays current
+    // Known misses, none listed at present
     integer missed = 0;
-    task automatic check_miss(input string name, input bit ok, input string reason);
-        if (ok) begin
-            failed++;
-            $display("  FAIL  %s passes but is listed as a known miss (%s)", name, reason);
-        end else begin
-            missed++;
-            $display("  miss: %s, a known miss (%s)", name, reason);
-        end
-    endtask
 
     // Slot pool stand-in
     logic [31:0] slot_memory [0:7][0:8191];
