@@ -276,6 +276,8 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
      - What it checks
    * - ``tb_sync``, ``tb_async_fifo``, ``tb_handshake_bridge``
      - synchronizer latency, data order under random stalls on drifting clocks, each side reset alone in mid traffic, a stopped write clock, and the first access after every reset
+   * - ``tb_dual_clock_ram``
+     - every address of the hold's RAM written on one clock and read on an unrelated one, a low write strobe that keeps the old word, and read data that changes only at a read clock edge
    * - ``tb_lvds_ingest``
      - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with the held words drained within 60 µs and none after ``link_locked`` falls, retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
    * - ``tb_ingest_loss``
