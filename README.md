@@ -99,7 +99,7 @@ The first release is not closed, so no release is tagged. The release candidate 
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
 | Weaknesses found in review and not yet tested | a repeated ABORTED can erase a journal pair twice; a dropout shorter than about 30 ns followed by a stop in the same block leaves the words between them unchecked; a block dropped for a missed sync word before the word reset stays lost; a framer stall of more than about 250 µs during the drain can drop the next lock's first block; the index's new write flags were checked in lockstep against the old index in a run that is not committed, with no proof of equivalence | listed from reading the RTL and the test reports; none has a failing test yet |
-| Weaknesses of the checks | the mid-traffic reset check of `tests/unit/common` passed on a slice that keeps a word through reset, which only the `first_cycle` check caught; the tag engine's reset sink count is checked out of context only; `tests/top/trace_monitor.sv` was not built after the ingest change; the cross-reference check reads a path that follows a case name and the word and as a second case name, and matches a short case name anywhere in its test folder | |
+| Weaknesses of the checks | the mid-traffic reset check of `tests/unit/common` passed on a slice that keeps a word through reset, which only the `first_cycle` check caught; the tag engine's reset sink count is checked out of context only; `tests/top/trace_monitor.sv` elaborates with the design of e1d0c1f under Verilator's lint, but no traced run was made after the ingest change; the cross-reference check reads a path that follows a case name and the word and as a second case name, and matches a short case name anywhere in its test folder | |
 | AES-256-XTS engine (second release) | not started | |
 
 Each open item that is a fault is also a row of the review table, with the test or run that shows it.
