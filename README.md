@@ -94,7 +94,7 @@ The first release is not closed, so no release is tagged. The release candidate 
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses one unit of its first recording this way and is an expected miss; `rate_reset_flash` lost units 28 to 31 of the 16 it may lose, with 16 codeword buffers free at the lowest | DR-40; the channel does not report the status it reads before its FFh |
 | Flash-only reset per die | the channel resets its dies together; listed miss "reset per die" in `tests/unit/onfi` | DR-44, not built |
 | Index journal | a close journal refused at the kept last page reaches flash only with a later page; a host stop while an open is held behind the spare erase still gives a recording of one unit of fill frames, and a power fail then opens an empty recording that the power-fail journal closes | DR-43; the two held-open cases are not tested, and the unit testbench checks the held open by its allocations, with no striper or PROGRAM |
-| Recording index out of context | 120.4, 111.0, 117.0 and 117.2 MHz on seeds 1 to 4 against the 120 MHz of `tests/unit/index/ooc.sh`, on the index RTL of e1d0c1f | other decodes of the main state set it, the open and close decode into `current_end` and the completion mask into `bad_pairs`; the whole design meets its 90 MHz core clock on seeds 1 and 3 (DR-53) |
+| Recording index out of context | 120.4, 111.0, 117.0 and 117.2 MHz on seeds 1 to 4 against the 120 MHz of `tests/unit/index/ooc.sh`, on the index RTL of e1d0c1f (`runs/2026-12-21-index-write-decode.md`) | other decodes of the main state set it, the open and close decode into `current_end` and the completion mask into `bad_pairs`; the whole design meets its 90 MHz core clock on seeds 1 and 3 (DR-53) |
 | Completion slices beside the tag engine | their `in_ready` stays high in reset, an exception to the rule that a unit in reset holds its ready and valid low | the engine and the slices reset on the same edge and both drop a completion handed over in the first reset cycle; `tests/unit/tag`, case `first_cycle_retire`, checks the engine (Recorder specification, section Resets). The slice is checked in `tests/unit/common`, case `first_cycle` |
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
