@@ -57,7 +57,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The release candidate is commit e1d0c1f. The commits after it change documents, run records, the crossing rule of `flow/report.py` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of e1d0c1f unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. It plays back at the requested 40 MB/s at typical tPROG, within the checker's 1 % tolerance by one frame, and above its 38 MB/s at random tPROG. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum tPROG, 27.11 MB/s against 38 MB/s, after five changes that each raised it or the rates beside it (section Open). `.ci/run` passed on a clean clone of 96e7999 (RTL of e1d0c1f) with an empty HOME in 684 s, `12 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met. Each of its parts was run on its own from a clean clone, as the rows below name.
+The first release is not closed, so no release is tagged. The release candidate is commit e1d0c1f. The commits after it change documents, run records, the crossing rule of `flow/report.py` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of e1d0c1f unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. It plays back at the requested 40 MB/s at typical tPROG, within the checker's 1 % tolerance by one frame, and above its 38 MB/s at random tPROG. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum tPROG, 27.11 MB/s against 38 MB/s, after five changes that each raised it or the rates beside it (section Open). `.ci/run` passed on a clean clone of c9be679 (RTL of e1d0c1f) with an empty HOME in 620 s, `12 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met. Each of its parts was run on its own from a clean clone, as the rows below name.
 
 ### Met
 
@@ -65,12 +65,12 @@ The first release is not closed, so no release is tagged. The release candidate 
 |---|---|
 | Every clock, setup and hold, on the committed seed and on one of the three others | e1d0c1f, `flow/seeds.sh`: seed 1 core 92.4, flash 91.4, word 97.0, eth_rx 142.1, eth_tx 130.1, mgmt 116.7 MHz; seed 3 also meets every clock (core 95.0 MHz); hold met on every clock of every seed with 0.357 ns or more at the fast corner; 63,031 of 83,640 logic cells (75 %) (`runs/2026-12-21-pnr-thirteenth`) |
 | Every port has its pin, bank and I/O standard; every crossing bounded and synchronized | `flow/pinplan.py`, `flow/check_lpf.sh`; 163 ports placed and 6,979 crossing arcs with 0 failures on every seed of e1d0c1f, also under the file-based crossing rule of c7313c0 (`runs/2026-12-21-pnr-thirteenth`) |
-| Continuous integration on a clean clone | `.ci/run` with an empty HOME on 96e7999 (RTL of e1d0c1f): `12 passed, 0 failed` in 684 s, within the twenty-minute aim; synthesis 586 s, top level 684 s, units 256 s (863 passed) and then the striper's planted faults 324 s (16 of 16 caught), mutation 80 s, chain check 82 s, model 70 passed, `xref` and `report` 2 passed each (`runs/2026-12-21-release-e1d0c1f.md`) |
+| Continuous integration on a clean clone | `.ci/run` with an empty HOME on c9be679 (RTL of e1d0c1f): `12 passed, 0 failed` in 620 s, within the twenty-minute aim; synthesis 549 s, top level 620 s, units 254 s (867 passed) and then the striper's planted faults 261 s (16 of 16 caught), mutation 92 s, chain check 81 s, model 70 passed, `xref` and `report` 2 passed each; 96e7999 took 684 s (`runs/2026-12-21-release-e1d0c1f.md`) |
 | Every combinational chain through the units listed with a decision | `flow/unit_paths.py`, the `paths` stage of CI: 73 chains, 0 unknown, including chains into the tag engine's RAM writes and from a reset copy into them (CI row) |
 | Each unit's resources beside its estimate, and the room left for AES | `make resources` on e1d0c1f: whole design 47,482 LUT4, 4,536 CCU2C, 165 DP16KD, 56,554 LUT equivalents; 63,031 of 83,640 logic cells after packing (75.4 %), 87.3 % with the 10,000 LUTs of AES at their estimate (`runs/2026-12-21-release-e1d0c1f.md`) |
 | Bit-exact model of the BCH code, frame, link, page, stripe map, journal and datagrams | `model/run_tests.sh`, the `model` stage of CI (CI row) |
 | Tag-engine protocol model-checked, including read windows, late units, resumed reads, the FLUSH that `preempt` ends and power-fail aborts | `make model` on 96e7999 (the models do not read the RTL): all seven models finish without an error (`runs/2026-12-21-release-e1d0c1f.md`); the twelve planted faults were last run in `runs/2026-12-21-murphi-flush.md` on the same models |
-| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): the unit suites give 863 passed, 0 failed, with two known misses in `onfi` (DR-44); the top level 25 passed and `reset_flash` an expected miss (DR-40) |
+| Every unit with its own self-checking suite, and the top-level testbench against the model, with stalls, bit errors, drifting clocks, a reset of each domain alone, clock loss, power fail, an erase failure, interrupts, a four-state Icarus run with no unknown control output after reset, and a short full-rate run | `make test` (CI row): the unit suites give 867 passed, 0 failed, with two known misses in `onfi` (DR-44); the top level 25 passed and `reset_flash` an expected miss (DR-40) |
 | No stream word lost at the full link rate with 40 MB/s of playback requested, at typical, maximum and random tPROG, with a PAUSE of 65,535 quanta and with a journal page, and at least 150 codeword buffers free against the derived margin of 78 | `make rate` on e1d0c1f (`runs/2026-12-21-release-e1d0c1f.md`) |
 | Playback of 40 MB/s while recording at typical tPROG | 39.69 MB/s from the end of the first stripe round (`rate_typical`), one frame above the 1 % below the request that the checker allows (`runs/2026-12-21-release-e1d0c1f.md`) |
 | Playback while recording at random tPROG | 40.20 MB/s against 38 MB/s (`rate_random`); 35.44 MB/s before the limiter's credit of two units (`runs/2026-12-21-rate-credit.md`) |

@@ -69,7 +69,7 @@ netlist: record_playback passed on the netlist
 
 ## Continuous integration
 
-`env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin ./.ci/run` on a clean clone of 96e7999 passed with `12 passed, 0 failed` in 684 s. Synthesis took 586 s, the top level 684 s with 25 passed and `reset_flash` the expected miss, the unit suites 256 s with 863 passed, 0 failed and two known misses in `onfi`, the striper's planted faults 324 s with 16 of 16 caught, mutation 80 s, the chain check 82 s, the model 70 passed, and the `xref` and `report` stages 2 passed each. `rate_short` played 39.89 MB/s after the first stripe round.
+`env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin ./.ci/run` on a clean clone of 96e7999 passed with `12 passed, 0 failed` in 684 s. Synthesis took 586 s, the top level 684 s with 25 passed and `reset_flash` the expected miss, the unit suites 256 s with 863 passed, 0 failed and two known misses in `onfi`, the striper's planted faults 324 s with 16 of 16 caught, mutation 80 s, the chain check 82 s, the model 70 passed, and the `xref` and `report` stages 2 passed each. `rate_short` played 39.89 MB/s after the first stripe round. The same command on a clean clone of c9be679, which adds the common suite's test of `dual_clock_ram` and documents, passed with `12 passed, 0 failed` in 620 s, the unit suites giving 867 passed, 0 failed.
 
 ## Not run or not checked
 
