@@ -57,7 +57,7 @@ The full-size runs are outside CI:
 
 ## Status
 
-The first release is not closed, so no release is tagged. The release candidate is commit e1d0c1f. The commits after it change documents, run records, the crossing rule of `flow/report.py` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of e1d0c1f unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. It plays back at the requested 40 MB/s at typical tPROG, within the checker's 1 % tolerance by one frame, and above its 38 MB/s at random tPROG. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum tPROG, 27.11 MB/s against 38 MB/s, after five changes that each raised it or the rates beside it (section Open). `.ci/run` passed on a clean clone of c9be679 (RTL of e1d0c1f) with an empty HOME in 620 s, `12 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met. Each of its parts was run on its own from a clean clone, as the rows below name.
+The first release is not closed, so no release is tagged. The release candidate is commit e1d0c1f. The commits after it change documents, run records, testbenches, the crossing rule of `flow/report.py` and the CI stages, not the RTL, and every figure below comes from a run on the RTL of e1d0c1f unless its row names another commit. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. It plays back at the requested 40 MB/s at typical tPROG, within the checker's 1 % tolerance by one frame, and above its 38 MB/s at random tPROG. It meets every clock, setup and hold, on the committed seed and on one of the three other seeds, which is the bar of two seeds of four. Playback misses its rate at maximum tPROG, 27.11 MB/s against 38 MB/s, after five changes that each raised it or the rates beside it (section Open). `.ci/run` passed on a clean clone of c9be679 (RTL of e1d0c1f) with an empty HOME in 620 s, `12 passed, 0 failed`. `make release` was not run as one command, because its bars are not all met. Each of its parts was run on its own from a clean clone, as the rows below name.
 
 ### Met
 
