@@ -253,18 +253,8 @@ module tb_index #(
         failed_flag = command_failed;
     endtask
 
-    task automatic read_register(input [15:0] address, output [31:0] value);
-        @(posedge clk);
-        reg_valid <= 1;
-        reg_write <= 0;
-        reg_addr  <= address;
-        @(posedge clk);
-        reg_valid <= 0;
-        while (!reg_ack) @(posedge clk);
-        value = reg_rdata;
-    endtask
-
-    task automatic timed_read(input [15:0] address, output int cycles);
+    // Read a register and count the cycles to its acknowledge, waiting at most limit cycles (0 for no limit)
+    task automatic register_read(input [15:0] address, input int limit, output [31:0] value, output int cycles);
         @(posedge clk);
         reg_valid <= 1;
         reg_write <= 0;
@@ -272,10 +262,21 @@ module tb_index #(
         @(posedge clk);
         reg_valid <= 0;
         cycles = 1;
-        while (!reg_ack && cycles < 100) begin
+        while (!reg_ack && (limit == 0 || cycles < limit)) begin
             @(posedge clk);
             cycles++;
         end
+        value = reg_rdata;
+    endtask
+
+    task automatic read_register(input [15:0] address, output [31:0] value);
+        int cycles;
+        register_read(address, 0, value, cycles);
+    endtask
+
+    task automatic timed_read(input [15:0] address, output int cycles);
+        logic [31:0] value;
+        register_read(address, 100, value, cycles);
     endtask
 
     task automatic write_register(input [15:0] address, input [31:0] value);
