@@ -56,6 +56,17 @@ module tb_top_x;
         end
     endgenerate
 
+    // Controls and status words of the AES engine and the decryptor, which reach no pin before a key load
+    wire [13:0] engine_controls = {dut.xts_engine.in_ready, dut.xts_engine.out_valid, dut.xts_engine.out_first,
+                                   dut.xts_engine.out_last, dut.xts_engine.encrypt_on, dut.xts_engine.key_valid,
+                                   dut.xts_engine.key_busy, dut.xts_engine.key_unused,
+                                   dut.xts_engine.media_register_written, dut.xts_engine.media_register_write,
+                                   dut.xts_engine.tweak_ready, dut.xts_engine.tweak_done,
+                                   dut.xts_engine.round_key_write, dut.xts_engine.reg_ack};
+    wire [34:0] decryptor_controls = {dut.xts_decryptor.tweak_valid, dut.xts_decryptor.buffer_read,
+                                      dut.xts_decryptor.buffer_write, dut.xts_decryptor.queued_slots,
+                                      dut.xts_decryptor.dropped_slots};
+
     always #10.0 clk_50m = ~clk_50m;
     always #3.333 lvds_clk = ~lvds_clk;
     always #4.0 rgmii_rxc = ~rgmii_rxc;
@@ -90,6 +101,12 @@ module tb_top_x;
         check_output("nand_wp_n", nand_wp_n, 8);
         check_output("nand_ce_n", nand_ce_n, 16);
         check_output("nand_dq output enables", dq_tristate, 64);
+        check_output("xts_engine controls", engine_controls, 14);
+        check_output("xts_engine check_value", dut.xts_engine.check_value, 32);
+        check_output("xts_engine media_register", dut.xts_engine.media_register, 32);
+        check_output("xts_decryptor controls", decryptor_controls, 35);
+        check_output("xts_decryptor frames_decrypted", dut.xts_decryptor.frames_decrypted, 32);
+        check_output("xts_decryptor frames_dropped", dut.xts_decryptor.frames_dropped, 32);
         if (^nand_dq === 1'bx) dq_unknown++;
     endtask
 
@@ -112,7 +129,7 @@ module tb_top_x;
             @(negedge clk_50m);
             check_controls();
         end
-        $display("tb_top_x: %0d samples of 17 output groups, %0d unknown", samples, failures);
+        $display("tb_top_x: %0d samples of 23 output groups, %0d unknown", samples, failures);
 
         // Check the playback request registers, which a start before any register write would use
         check_output("PLAYBACK_FIRST_FRAME", dut.playback.request_first_frame, 32);
