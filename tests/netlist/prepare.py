@@ -73,12 +73,73 @@ def check_ram(name, cell):
     return None
 
 
+def read_table(path):
+    """Return the 9-bit words of a $readmemh table file."""
+    words = []
+    for line in open(path):
+        text = line.split("//")[0].strip()
+        if text:
+            words.append(int(text, 16))
+    return words
+
+
+def initial_words(cell):
+    """Return the 2,048 words of 9 bits that the INITVAL parameters of a block RAM hold.
+
+    Each INITVAL holds 16 words of 18 bits, one in every 20 bits, and a 9-bit port reads the low half of
+    word a / 2 at even addresses a and the high half at odd ones, as sim/prims/DP16KD.v does.
+    """
+    contents = 0
+    for index in range(64):
+        text = cell["parameters"].get("INITVAL_%02X" % index, "0")
+        contents |= int(text, 2) << (320 * index)
+    if not contents:
+        return None
+    wide = [(contents >> (20 * index)) & 0x3FFFF for index in range(1024)]
+    return [(wide[address >> 1] >> (9 if address & 1 else 0)) & 0x1FF for address in range(2048)]
+
+
+def check_tables(module, tables):
+    """Match every block RAM with initial contents to one table and check the count of each."""
+    expected = {}
+    for entry in tables:
+        path, _, count = entry.partition("=")
+        expected[path] = (read_table(path), int(count))
+    found = collections.Counter()
+    problems = 0
+    for name in sorted(module["cells"]):
+        cell = module["cells"][name]
+        if cell["type"] != "DP16KD":
+            continue
+        words = initial_words(cell)
+        if words is None:
+            continue
+        if int(cell["parameters"].get("DATA_WIDTH_A", "10010"), 2) != 9:
+            print(f"prepare: {name} holds initial contents at a width other than 9, which no table describes")
+            problems += 1
+            continue
+        match = next((path for path, (table, _) in expected.items()
+                      if words[:len(table)] == table and not any(words[len(table):])), None)
+        if match is None:
+            print(f"prepare: {name} holds initial contents that match no table")
+            problems += 1
+        else:
+            found[match] += 1
+    for path, (table, count) in expected.items():
+        print(f"prepare: {found[path]} DP16KD hold the {len(table)} words of {path}, {count} expected")
+        if found[path] != count:
+            problems += 1
+    return problems == 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="yosys JSON netlist")
     parser.add_argument("output", help="JSON netlist for simulation")
     parser.add_argument("cells", help="cell types and counts, one a line")
     parser.add_argument("--plant", help="invert the LUT that drives a net matching this regular expression")
+    parser.add_argument("--table", action="append", default=[],
+                        help="FILE=COUNT, a table that exactly COUNT block RAMs must hold as initial contents")
     parser.add_argument("--top", default="robin_top")
     arguments = parser.parse_args()
 
@@ -96,6 +157,10 @@ def main():
             if reason:
                 print(f"prepare: {name}: {reason}")
                 return 1
+
+    # Check the initial contents of the block RAMs against the table files
+    if arguments.table and not check_tables(module, arguments.table):
+        return 1
 
     # Turn pad cells back into IB, OB and BB, because Verilator rejects the tristate model of TRELLIS_IO on top-level ports
     for name, cell in module["cells"].items():

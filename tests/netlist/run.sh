@@ -34,8 +34,10 @@ else
 fi
 
 # Map the pads for Verilator, and invert one LUT when asked, to show that the test catches a bad netlist
+# The S-box block RAMs must hold their tables, 8 in each forward round unit and 8 in the inverse unit.
 echo "netlist: preparing $json for simulation"
 python3 tests/netlist/prepare.py "$json" "$build/prepared.json" "$build/cells.txt" ${NETLIST_PLANT:+--plant "$NETLIST_PLANT"} \
+    --table rtl/crypt/aes_sbox.hex=16 --table rtl/crypt/aes_inverse_sbox.hex=8 \
     || finish "netlist preparation failed" 0 1
 
 # Write the simulation netlist, with the tristate buffers as expressions
