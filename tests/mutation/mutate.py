@@ -40,6 +40,7 @@ SUITES = {
     "rtl/eth": "tests/unit/eth/run.sh",
     "rtl/host": "tests/unit/host/run.sh",
     "rtl/index": "tests/unit/index/run.sh",
+    "rtl/crypt": "tests/unit/crypt/run.sh",
     "rtl/top": "tests/top/run.sh",
     "constraints": "flow/check_lpf.sh",
 }
@@ -114,7 +115,10 @@ def draw(arguments):
     files = sorted(os.path.relpath(os.path.join(folder, name), ROOT)
                    for folder, _, names in os.walk(os.path.join(ROOT, "rtl"))
                    for name in names if name.endswith(".v"))
-    files = [f for f in files if not f.startswith("rtl/top/")]
+    # Draw only from files that some operator changes, because a draw on any other file used to add no row
+    files = [f for f in files if not f.startswith("rtl/top/") and f.startswith(arguments.under) and candidates(f)]
+    if not files:
+        sys.exit(f"mutation: no RTL file under {arguments.under} that an operator changes")
     wanted = [("rtl", arguments.rtl), ("lpf", arguments.lpf)]
     next_id = len(rows) + 1
     for kind, count in wanted:
@@ -122,8 +126,6 @@ def draw(arguments):
         for _ in range(count):
             path = generator.choice(pool)
             choices = candidates(path)
-            if not choices:
-                continue
             number, operator, text = generator.choice(choices)
             rows.append({"id": f"M{next_id}", "file": path, "line": str(number), "operator": operator,
                          "original": text.strip(), "mutated": apply_operator(operator, text).strip(),
@@ -218,6 +220,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, default=20261220)
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--lpf", type=int, default=1)
+    draw_parser.add_argument("--under", default="rtl/", help="draw the RTL faults only from files under this folder")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--timeout", type=int, default=1500)
     arguments = parser.parse_args()
