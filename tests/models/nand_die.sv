@@ -231,6 +231,15 @@ module nand_die #(
         peek = store.exists(row) ? store[row][column_index] : 8'hff;
     endfunction
 
+    // Put a page image from a hex file, one byte a line, into the array as if it were programmed
+    page_t loaded;
+
+    task automatic load_page(string path, int block, int page);
+        loaded = blank;
+        $readmemh(path, loaded);
+        store[block * PAGES_PER_BLOCK + page] = loaded;
+    endtask
+
     task automatic dump_pages(string path);
         int file = $fopen(path, "w");
         if (file == 0) begin

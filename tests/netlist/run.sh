@@ -119,7 +119,6 @@ run_scenario() {
     local out=$build/run/$name
     rm -rf "$out"
     mkdir -p "$out"
-    echo "netlist: running $entry"
     local start=$(date +%s)
     timeout "${NETLIST_TIMEOUT:-3600}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $arguments > "$out/log.txt" 2>&1
     echo "netlist: $name ended with exit $? after $(( $(date +%s) - start )) s"
@@ -128,16 +127,29 @@ run_scenario() {
     python3 tests/top/check_run.py "$out" > "$out/check.txt" 2>&1 || { tail -n 4 "$out/check.txt"; return 1; }
 }
 
+# Run the scenarios side by side, because each takes most of an hour on the netlist
+IFS=';' read -ra scenarios <<< "${NETLIST_SCENARIOS:-configure;record_playback +frames=8;encrypted_load +frames=8}"
+parallel=${NETLIST_PARALLEL:-${#scenarios[@]}}
+echo "netlist: running ${#scenarios[@]} scenarios, $parallel at a time"
+for entry in "${scenarios[@]}"; do
+    name=${entry%% *}
+    while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do wait -n; done
+    mkdir -p "$build/run"
+    rm -f "$build/run/$name.status"
+    echo "netlist: running $entry"
+    ( run_scenario "$entry" > "$build/run/$name.txt" 2>&1; echo $? > "$build/run/$name.status"; cat "$build/run/$name.txt" ) &
+done
+wait
+
 # Tally against the list of known misses
 passed=0
 failed=0
 missed=0
-IFS=';' read -ra scenarios <<< "${NETLIST_SCENARIOS:-configure;record_playback +frames=8}"
 for entry in "${scenarios[@]}"; do
     name=${entry%% *}
     listed=0
     [ -z "${NETLIST_PLANT:-}" ] && python3 tests/known_misses.py listed netlist "$name" && listed=1
-    if run_scenario "$entry"; then
+    if [ "$(cat "$build/run/$name.status" 2>/dev/null)" = 0 ]; then
         if [ "$listed" = 1 ]; then
             echo "netlist: $name passed but is listed as a miss, remove it from tests/known_misses.tsv"
             failed=$((failed + 1))

@@ -41,6 +41,7 @@ scenarios=(
     "encrypted_reset +frames=64"
     "encrypted_refused +frames=40"
     "encrypted_leak +sweep_first=0600 +sweep_last=06fc"
+    "encrypted_load +frames=16"
     "rate_short +frames=768 +die_time_scale=1.0 +die_timing_corner=0 +timeout_us=150000"
 )
 # Full-rate runs with real die timings, outside CI

@@ -1669,6 +1669,41 @@ module tb_top;
         fact("complete_all");
     endtask
 
+    // Media that an earlier format left at a generation, with its journal page put on dies 0 and 13 before the
+    // reset, so the bring-up load takes the page and an encrypted recording needs no format
+    localparam int LOADED_GENERATION = 6;
+
+    task automatic preload_journal();
+        string folder = {out_dir, "/journal"};
+        note($sformatf("put a journal page of generation %0d on dies 0 and 13", LOADED_GENERATION));
+        if ($system($sformatf("python3 tests/top/journal_image.py %s --generation %0d --media %08x", folder,
+                              LOADED_GENERATION, TEST_MEDIA_NUMBER)) != 0) begin
+            fail("tests/top/journal_image.py wrote no journal page");
+            return;
+        end
+        bus[0].die0.load_page({folder, "/journal_plane0.hex"}, 0, 0);
+        bus[0].die0.load_page({folder, "/journal_plane1.hex"}, 1, 0);
+        bus[5].die1.load_page({folder, "/journal_plane0.hex"}, 0, 0);
+        bus[5].die1.load_page({folder, "/journal_plane1.hex"}, 1, 0);
+    endtask
+
+    // Encrypted recording and playback after the load of the preloaded page
+    task automatic run_encrypted_load();
+        int number;
+        bit [31:0] data;
+        reg_read(KEY_STATUS, data);
+        if (!data[3]) fail($sformatf("KEY_STATUS %08x holds no generation after the load of the preloaded page", data));
+        expect_read(MEDIA_GENERATION, LOADED_GENERATION + 1, "MEDIA_GENERATION after the load");
+        fact("encrypted_only");
+        fact($sformatf("media_number %08x", TEST_MEDIA_NUMBER));
+        load_keys();
+        set_encryption_mode(2'b01);
+        start_link();
+        record(frames_to_record, number);
+        wait_units_on_flash(2000.0);
+        play(number, 20000.0);
+    endtask
+
     // Main
     initial begin
         real timeout_us = 200000.0;
@@ -1694,6 +1729,7 @@ module tb_top;
             end
         join_none
 
+        if (scenario == "encrypted_load") preload_journal();
         bring_up();
         case (scenario)
             "configure": run_configure();
@@ -1732,6 +1768,7 @@ module tb_top;
             "encrypted": run_encrypted();
             "encrypted_reset": run_encrypted_reset();
             "encrypted_refused": run_encrypted_refused();
+            "encrypted_load": run_encrypted_load();
             "encrypted_leak": begin
                 load_keys();
                 sweep_registers();
