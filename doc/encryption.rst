@@ -326,7 +326,9 @@ Ports
 Verification
 ------------
 
-The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, with the cases ``registers`` and ``core_reset`` of ``tb_xts_engine`` as listed misses (Design review, X-21 and X-22), ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset`` and ``encrypted_refused`` and records ``rate_short`` encrypted, with ``encrypted_reset`` and ``encrypted_refused`` listed misses (Design review, DR-58 and DR-59). The full-rate runs with encryption, the netlist test and coverage with the engine are not run yet, and a check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
+The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, with the cases ``registers`` and ``core_reset`` of ``tb_xts_engine`` as listed misses (Design review, X-21 and X-22), ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset``, ``encrypted_refused`` and ``encrypted_load`` and records ``rate_short`` encrypted, with ``encrypted_reset`` and ``encrypted_refused`` listed misses (Design review, DR-58 and DR-59).
+
+The release checks include the engine, as the run record Verification of the second release gives for the RTL of 464adfa. Line coverage counts ``rtl/crypt`` with the other units, and that run gave 98.8 % of its 768 lines and 97.9 % of the whole RTL. The netlist test runs ``encrypted_load`` beside ``configure`` and ``record_playback`` and first checks that 16 DP16KD of the netlist hold the forward table and 8 the inverse one. The four-state run ``icarus_reset`` samples the controls and status words of ``xts_engine`` and ``xts_decryptor``. The planted fault M6 of ``tests/mutation/table.tsv`` lies in ``rtl/crypt/xts_core.v`` and is checked by the ``crypt`` suite. The full-rate runs with encryption are not run yet, and a check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
 
 .. list-table:: Unit suite of the engine
    :header-rows: 1
@@ -352,7 +354,7 @@ The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` r
    * - playback start
      - a KEY_COMMAND 1 with another pair staged, a KEY_COMMAND 2 and a change of bit 0, each swept over every cycle from 5 before to 20 after a start, by register and by control datagram. Each trial must refuse the command with cause 2 or give the start's check the new key state, and every datagram must equal the model's plaintext.
    * - resets
-     - a core reset in mid-load and mid-frame, and KEY_COMMAND 1 swept over cycles 0 to 40 after the release, where KEY_STATUS bit 1 must read clear and bits 11:8 must read 4. A four-state run in Icarus with no unknown control output after reset.
+     - a core reset in mid-load and mid-frame, and KEY_COMMAND 1 swept over cycles 0 to 40 after the release, where KEY_STATUS bit 1 must read clear and bits 11:8 must read 4. The four-state run after reset is the top-level scenario ``icarus_reset``.
    * - reset hold
      - the core reset held for 10,000 core cycles after keys were loaded. Every entry of the three copies and every stage word must read zero from 32 cycles after the reset's start until the release.
    * - power fail

@@ -68,7 +68,7 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``pll_model``
      - the PLL model against its divider settings at 0 and ±100 ppm
    * - ``icarus_reset``
-     - a four-state run in Icarus (``tests/top/tb_top_x.sv``) that samples every control output for 80 µs after reset and fails on any X or Z, and then checks PLAYBACK_FIRST_FRAME, PLAYBACK_FRAME_COUNT and PLAYBACK_REQUEST for unknown bits
+     - a four-state run in Icarus (``tests/top/tb_top_x.sv``) that samples every control output for 80 µs after reset and fails on any X or Z, and then checks PLAYBACK_FIRST_FRAME, PLAYBACK_FRAME_COUNT and PLAYBACK_REQUEST for unknown bits. The samples include the valid, ready, request and status outputs of ``xts_engine`` and ``xts_decryptor``, with KEY_CHECK, MEDIA_NUMBER and the two decryptor counters, because none of them reaches a pin before a key load
    * - ``configure``
      - status byte, CONTROL and RESET_HOLD read back, CLOCK_STATUS, an ARP request answered
    * - ``record_playback``
@@ -127,6 +127,8 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
      - loads the keys and sets ENCRYPTION_MODE bit 0 on media that hold no generation, so an open is refused with cause 10 and FRAMER_STATUS bit 3. With the record enable still set for 40 µs, it clears bit 0, then drops the enable and sets it again at once, records 40 frame times in clear with the keys loaded and plays them back as recorded. GAPS must not rise during the recording. The scenario fails while the framer leaves the stream unread during a refused open (known miss)
    * - ``encrypted_leak``
      - the secrecy check on a copy of the design in ``build/top/leak``, which ``tests/cases/secrecy/key_leak.sed`` changes so that K1 word 3 reads at ``0668h`` and K2 word 5, rotated left by one byte, at ``066Ch``. It loads the keys and reads ``0600h`` to ``06FCh``, and it passes only when the checker fails with exactly the lines of ``tests/cases/secrecy/expected.txt``
+   * - ``encrypted_load``
+     - puts a journal page of generation 6 under the media number of ``encrypted`` on dies 0 and 13 before the board reset, built by the reference model (``tests/top/journal_image.py``). The bring-up load must take it, with MEDIA_GENERATION 7 and KEY_STATUS bit 3 set. It then loads the keys of ``encrypted``, sets ENCRYPTION_MODE bit 0, records and plays back. It is the encrypted scenario of the netlist test because it needs no format. The format's 32,768 marker checks take 11.3 ms of simulated time in ``encrypted``, which at the netlist's speed in ``record_playback`` (3.97 ms in 2,144 s) is an estimated 6,000 s
    * - ``rate_reset_flash``
      - records 1,024 frames at maximum tPROG and holds the flash domain alone in reset for 2 µs in the second stripe round. It reports the lowest free-buffer count before and after the reset and fails on a dropped frame or a framer gap, while units that the reset aborts may be missing from flash. Rate set only
 
@@ -141,6 +143,11 @@ Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make test`` runs ``tests/run_ci.sh``, which ``.ci/run`` calls after it has installed the tools. The script starts every stage at once, each with its own log in ``build/ci/``: synthesis followed by packing, the top-level testbench, the unit suites followed by the striper's planted faults, the mutation faults, the pin plan check, lint, the unit chain check, the model tests and the cross-reference check. The cores come from ``CI_JOBS`` (all by default): up to three go to the unit suites, and the top-level testbench takes the rest less one. Each line a stage prints carries its name, and the run closes with one verdict line per stage and ``N passed, N failed``. It exits non-zero when any stage fails, and packing counts as failed when synthesis fails. You can name stages to run only those, for example ``tests/run_ci.sh lint units``.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``tests/mutation/mutate.py draw`` picks a line of an RTL file outside ``rtl/top``, or of the constraints, that one of its fixed operators changes, and adds the row to ``tests/mutation/table.tsv``. You commit the table before any run. ``--under rtl/crypt/`` limits the draw to the files of one folder, and files that no operator changes are never drawn. ``make mutation`` (``mutate.py run``, the ``mutation`` stage of CI) plants each active row in a copy of the checkout and runs the check of its folder, which is the unit suite for RTL (``tests/unit/crypt`` for ``rtl/crypt``) and ``flow/check_lpf.sh`` for the constraints. The run fails when a check passes with its fault planted or takes more than 1,500 s, and when fewer than three rows are active or none of them is in the constraints. A row that is shown to be equivalent stays in the table as ``equivalent`` and another is drawn, and a row whose line has gone is marked ``gone``.
 
 Cross-references
 ~~~~~~~~~~~~~~~~
@@ -180,12 +187,14 @@ Line coverage
 
 ``make coverage`` (``tests/coverage/run.sh``) measures the line coverage of the RTL by the CI set with Verilator's ``--coverage-line``. It runs the top-level scenarios through ``tests/top/coverage.sh`` and every unit suite except ``boot`` in a copy of the checkout, counts only scenarios and suites that passed, merges the data and reports every file of ``rtl/`` for the top level, the unit suites and both together. A line counts when it holds a coverage point and is covered when any of its points was hit. The run fails when the combined figure is below 90 %, when an RTL file with procedural code has no data, when a suite or the top-level run fails, or when an exclusion in ``tests/coverage/exclusions.txt`` matches no line. Every excluded line is printed with its reason. ``COVERAGE_JOBS`` sets the parallel jobs (2 by default).
 
+The AES engine is counted like every other unit. The ``crypt`` suite writes one data file for each run of its three testbenches, and the encrypted scenarios that pass (``encrypted``, ``rate_short`` and ``encrypted_load``) write theirs like any other scenario. Three runs carry no coverage. ``encrypted_leak`` runs a copy of the design built without it, and ``encrypted_reset`` and ``encrypted_refused`` are left out while they are listed misses. A unit suite is merged whole once it passes, so the runs of its listed misses and the ``crypt`` suite's run of its planted secrecy copy are merged too. The planted copy of ``xts_engine.v`` lies outside ``rtl/``, so only its runs of the other engine files count.
+
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``make netlist`` (``tests/netlist/run.sh``) writes a Verilog netlist from the JSON of ``flow/synth.sh`` and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) take the ECP5 models of the installed yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers take ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, with the known misses of ``tests/known_misses.tsv`` as for the top-level runner. It is part of ``make release`` and not of CI, because the netlist simulates too slowly. ``NETLIST_REUSE_BUILD=1`` reruns on an existing build, and ``NETLIST_PLANT`` set to a regular expression inverts the first LUT that drives a matching net, to show that the test catches a bad netlist.
+``make netlist`` (``tests/netlist/run.sh``) writes a Verilog netlist from the JSON of ``flow/synth.sh`` and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) take the ECP5 models of the installed yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers take ``sim/prims``. The test runs ``configure``, ``record_playback`` with 8 frames and ``encrypted_load`` with 8 frames side by side, with the known misses of ``tests/known_misses.tsv`` as for the top-level runner. ``NETLIST_PARALLEL`` limits how many run at once (all by default), and ``NETLIST_TIMEOUT`` is each scenario's limit (3,600 s by default). The test is part of ``make release`` and not of CI, because the netlist simulates too slowly. ``NETLIST_REUSE_BUILD=1`` reruns on an existing build, and ``NETLIST_PLANT`` set to a regular expression inverts the first LUT that drives a matching net, to show that the test catches a bad netlist.
 
-The yosys model of DP16KD has no behaviour, so the test uses ``sim/prims/DP16KD.v`` and refuses any yosys model without an ``always`` or ``assign``. ``tests/netlist/prepare.py`` refuses a netlist that needs a DP16KD feature that this model lacks, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array first. The model returns the old word when one port reads the word that the other writes at the same edge, as the RTL expects, while the device leaves that collision undefined, so the smoke test cannot show it.
+The yosys model of DP16KD has no behaviour, so the test uses ``sim/prims/DP16KD.v`` and refuses any yosys model without an ``always`` or ``assign``. ``tests/netlist/prepare.py`` refuses a netlist that needs a DP16KD feature that this model lacks, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array first. The S-boxes of the AES engine are the only block RAMs with initial contents. The preparation decodes the INITVAL parameters of every DP16KD as the model reads them (16 words of 18 bits in each INITVAL, one every 20 bits, and at width 9 the even word in the low half) and fails unless exactly 16 hold ``rtl/crypt/aes_sbox.hex`` and 8 hold ``rtl/crypt/aes_inverse_sbox.hex``, each with zeros above the table. The model check reads a width-9 RAM with a known pattern in its INITVAL parameters back on both ports. The model returns the old word when one port reads the word that the other writes at the same edge, as the RTL expects, while the device leaves that collision undefined, so the smoke test cannot show it.
 
 The results of each set are recorded in robin-ssr, section Status, and in the run records under ``runs/``.
 
