@@ -55,7 +55,7 @@ prepare: 8 DP16KD hold the 256 words of rtl/crypt/aes_inverse_sbox.hex, 8 expect
 
 The encrypted scenario of the netlist test is the new `encrypted_load`. The scenario `encrypted` formats blank media first, and its format took 11.3 ms of simulated time in the coverage run, which at the netlist's speed in `record_playback` of release 1.0 (3.97 ms in 2,144 s) would be about 6,000 s. `encrypted_load` puts a journal page of generation 6 under media number 13579BDFh, built by the reference model, on dies 0 and 13 before the board reset. The bring-up load takes it, and the scenario loads the keys, records and plays back encrypted. It passed on the RTL in 94 s (`TOP_JOBS=1 tests/top/run.sh encrypted_load`), with 16 frames on flash against the model's ciphertext and 16 decrypted.
 
-The test bench on the netlist built in 612 s with one job. The three scenarios ran two at a time.
+The testbench on the netlist built in 612 s with one job, and the three scenarios ran two at a time.
 
 ```
 netlist: configure ended with exit 0 after 141 s
