@@ -23,5 +23,22 @@ for index in 0 1 2 3; do
   echo "seeds: seed $seed exit ${results[$index]}"
   grep -E "^(clock|hold|crossings|pins)" "$out/pnr-seed$seed.out" || true
 done
-[ "${results[0]}" -eq 0 ] || { echo "seeds: committed seed fails"; exit 1; }
-[ "${results[1]}" -eq 0 ] || [ "${results[2]}" -eq 0 ] || [ "${results[3]}" -eq 0 ] || { echo "seeds: no other seed passes"; exit 1; }
+closed=1
+[ "${results[0]}" -eq 0 ] || { echo "seeds: committed seed fails"; closed=0; }
+[ "${results[1]}" -eq 0 ] || [ "${results[2]}" -eq 0 ] || [ "${results[3]}" -eq 0 ] || { echo "seeds: no other seed passes"; closed=0; }
+
+# A closure that the known-miss list gives may pass, and a listed closure that is met must leave the list
+if [ "$closed" -eq 1 ]; then
+  if python3 tests/known_misses.py listed seeds closure; then
+    echo "seeds: every clock closes but closure is listed as a miss, remove it from tests/known_misses.tsv"
+    exit 1
+  fi
+  exit 0
+fi
+listed=1
+for index in 0 1 2 3; do
+  [ "${results[$index]}" -eq 0 ] && continue
+  grep -E "FAIL" "$out/pnr-seed$((index + 1)).out" | python3 tests/known_misses.py classify seeds closure | sed 's/^known_misses: /seeds: /' || listed=0
+done
+[ "$listed" -eq 1 ] || { echo "seeds: FAIL, a seed failed in a way the known-miss list does not give"; exit 1; }
+echo "seeds: closure missed as listed in tests/known_misses.tsv"

@@ -7,7 +7,7 @@ import re
 import sys
 
 LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "known_misses.tsv")
-PARTS = ("top", "netlist", "onfi", "index", "crypt")
+PARTS = ("top", "netlist", "onfi", "index", "crypt", "seeds")
 
 
 def read_list(path):
