@@ -1310,7 +1310,9 @@ module tag_engine #(
 
         // Count delivered codewords of the open read
         if (route_counted && !route_count_stale) begin
-            read_count[{route_die, 3'd0} +: 7] <= route_count_next;
+            for (di = 0; di < 16; di = di + 1)
+                if (route_die == di[3:0])
+                    read_count[8 * di +: 7] <= route_count_next;
             if (route_count_reached)
                 read_complete[route_die] <= 1'b1;
         end
@@ -1324,7 +1326,9 @@ module tag_engine #(
                 die_flush_read[job_die]          <= act_new_op == FLUSH_OP && snap_flush_read;
                 die_erasing[job_die]             <= act_new_op == ERASE_OP;
                 die_programming[job_die]         <= act_new_op == PROGRAM_OP;
-                idle_ticks[{job_die, 1'd0} +: 2] <= 2'd0;
+                for (di = 0; di < 16; di = di + 1)
+                    if (job_die == di[3:0])
+                        idle_ticks[2 * di +: 2] <= 2'd0;
             end
             if (act_clear_busy) begin
                 die_busy[job_die]    <= 1'b0;
@@ -1353,7 +1357,9 @@ module tag_engine #(
             // Open a read on its first issue, and keep its count across preemptions
             if (act_open_read) begin
                 read_open[job_die]                           <= 1'b1;
-                read_count[{job_die, 3'd0} +: 7]   <= 7'd0;
+                for (di = 0; di < 16; di = di + 1)
+                    if (job_die == di[3:0])
+                        read_count[8 * di +: 7] <= 7'd0;
                 read_complete[job_die]                       <= 1'b0;
                 read_waiting[job_die]                        <= 1'b0;
             end
@@ -1725,19 +1731,22 @@ module tag_engine #(
                 status_wait[oc] <= 1'b0;
         end
 
-        // Status data arrives two cycles after the grant
-        if (status_wait_done) begin
-            cpl_state_present[status_done_owner] <= 1'b1;
-            cpl_word[{status_done_owner, 5'd0} +: 32] <=
-                cpl_aborted[status_done_owner]
-                ? {cpl_index[9 * status_done_owner +: 9], `CPL_ABORTED, 8'd0, 12'd0}
-                : {cpl_index[9 * status_done_owner +: 9], status_read, 12'd0};
-        end
+        // Take the status data two cycles after the grant
+        // Each owner's word is written from its own index, so no part-select moves with the owner number.
+        for (oc = 0; oc < 4; oc = oc + 1)
+            if (status_wait_done && status_done_owner == oc[1:0]) begin
+                cpl_state_present[oc] <= 1'b1;
+                cpl_word[32 * oc +: 32] <= cpl_aborted[oc]
+                    ? {cpl_index[9 * oc +: 9], `CPL_ABORTED, 8'd0, 12'd0}
+                    : {cpl_index[9 * oc +: 9], status_read, 12'd0};
+            end
 
-        if (commit && act_reject) begin
-            reject_pending[job_owner] <= 1'b1;
-            reject_info[9 * job_owner +: 9] <= accept_index;
-        end
+        // Hold a rejection for its owner
+        for (oc = 0; oc < 4; oc = oc + 1)
+            if (commit && act_reject && job_owner == oc[1:0]) begin
+                reject_pending[oc] <= 1'b1;
+                reject_info[9 * oc +: 9] <= accept_index;
+            end
 
         if (rst_owners) begin
             reject_pending    <= 4'd0;
