@@ -20,6 +20,9 @@ module tag_ram #(
     genvar p;
     generate
         for (p = 0; p < READ_PORTS; p = p + 1) begin : copy
+            // Leave a read and a write of one word in one cycle undefined, which saves the bypass yosys builds
+            // around a block RAM. The engine never uses a word read in the cycle it is written.
+            (* no_rw_check *)
             reg [WIDTH-1:0] memory [0:(1 << DEPTH_LOG2)-1];
 
             always @(posedge clk)

@@ -271,6 +271,22 @@ module tb_tag_engine;
             if (!dut.act_stale) fail("a RESET took the late DATA_DONE of an older op");
         end
 
+    // Check that no block RAM word is written in the cycle its read is used
+    // The RAMs leave such a collision undefined, so a read that meets its own write would return either word.
+    always @(posedge clk_core) begin
+        bit collide;
+        collide = 1'b0;
+        if (dut.stage == 3'd1 && dut.context_write && dut.context_write_address == dut.context_read_address)
+            collide = 1'b1;
+        if ((dut.stage == 3'd5 || dut.stage == 3'd2) && dut.queue_write
+            && dut.queue_write_address == dut.queue_read_address)
+            collide = 1'b1;
+        if (dut.status_pending && dut.status_write && dut.status_write_address == dut.status_read_address)
+            collide = 1'b1;
+        if (collide && !rst_core)
+            fail("a block RAM word was read in the cycle it was written");
+    end
+
     // Report each rejection as the engine decides it
     always @(posedge clk_core)
         if (dut.commit && dut.act_reject)
