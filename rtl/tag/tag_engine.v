@@ -148,6 +148,7 @@ module tag_engine #(
     endgenerate
 
     // Descriptor and event FIFOs
+    // The event FIFOs keep neither the channel field nor bit 0, since each FIFO belongs to one channel.
     reg  [7:0]   desc_push;
     reg  [63:0]  desc_word;
     wire [7:0]   desc_room;
@@ -157,6 +158,8 @@ module tag_engine #(
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : channel_fifo
+            wire [27:0] event_kept;
+
             async_fifo #(.WIDTH(64), .DEPTH_LOG2(2)) desc_fifo (
                 .wr_clk(clk_core), .wr_reset(rst_crossings),
                 .wr_valid(desc_push[g]), .wr_ready(desc_room[g]), .wr_data(desc_word), .wr_level(),
@@ -164,14 +167,16 @@ module tag_engine #(
                 .rd_valid(desc_valid[g]), .rd_ready(desc_ready[g]), .rd_data(desc_data[64 * g +: 64]),
                 .rd_level()
             );
-            async_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) event_fifo (
+            async_fifo #(.WIDTH(28), .DEPTH_LOG2(2)) event_fifo (
                 .wr_clk(clk_flash), .wr_reset(rst_flash),
-                .wr_valid(evt_valid[g]), .wr_ready(evt_ready[g]), .wr_data(evt_data[32 * g +: 32]),
-                .wr_level(),
+                .wr_valid(evt_valid[g]), .wr_ready(evt_ready[g]),
+                .wr_data({evt_data[32 * g + 28 +: 4], evt_data[32 * g + 1 +: 24]}), .wr_level(),
                 .rd_clk(clk_core), .rd_reset(rst_crossings),
-                .rd_valid(event_present[g]), .rd_ready(event_pop[g]), .rd_data(event_word[32 * g +: 32]),
+                .rd_valid(event_present[g]), .rd_ready(event_pop[g]), .rd_data(event_kept),
                 .rd_level()
             );
+
+            assign event_word[32 * g +: 32] = {event_kept[27:24], g[2:0], event_kept[23:0], 1'b0};
         end
     endgenerate
 
