@@ -297,12 +297,13 @@ What a host access sees in the first cycles after a domain's release is given in
 Clock crossings
 ---------------
 
-Every signal that crosses between clocks goes through one of four structures, or through the slot pool or the ``dual_clock_ram`` of ``ingest_hold``, which are dual-clock EBR with their pointers crossed by the structures below:
+Every signal that crosses between clocks goes through one of five structures, or through the slot pool or the ``dual_clock_ram`` of ``ingest_hold``, which are dual-clock EBR with their pointers crossed by the structures below:
 
 - ``sync_bit``: two flip-flops on a single bit, the first named ``*_meta``. The host port's reset view uses three.
 - ``sync_reset``: asynchronous assertion and release after two edges of the receiving clock.
 - ``handshake_bridge``: a four-phase request and acknowledge, each level through ``sync_bit``, with the request and response data held still while it crosses.
 - ``async_fifo``: Gray-coded pointers through ``sync_bit`` on every bit, with a two-sided reset.
+- ``fifo_bank``: eight FIFOs of two entries in one LUT RAM, with the pointers and reset of ``async_fifo`` for each, and a register for each head, which is loaded only after its pointer has crossed.
 
 nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it neither starts nor ends in one of the structures above, the slot pool or ``dual_clock_ram``, or when its routed delay exceeds one period of the faster of its two clocks (11.1 ns between core and flash, for example). The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle. A cell counts as part of a structure when the RTL file that defined it is that structure's own, and by its instance name only when synthesis took it from a library map such as the LUT RAM's, because a flip-flop elsewhere can take its name from a synchronizer's port net. The ``report`` stage of CI runs the check on the planted cases in ``tests/cases/crossings`` and fails unless the renamed flip-flop, a library cell outside every structure and an arc over its bound are each reported. Inputs from pins and PLL lock outputs have no bound, and ``eclk_stop`` and ``clkdiv_reset`` are not data paths.
 
@@ -400,11 +401,11 @@ nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` read
    * - core
      - flash
      - descriptors, one FIFO per channel
-     - ``async_fifo``, 64 bits by 4
+     - ``fifo_bank``, 50 bits by 2 for each channel
    * - flash
      - core
      - events, one FIFO per channel
-     - ``async_fifo``, 32 bits by 4
+     - ``async_fifo``, 28 bits by 4
    * - flash
      - core
      - decoded read data

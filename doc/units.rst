@@ -37,7 +37,7 @@ Module map
      - ``rtl/host``
      - mgmt
      - reset controller, forwarded-clock and RXC monitors, power-up sequence
-   * - ``sync_bit``, ``sync_reset``, ``async_fifo``, ``handshake_bridge``
+   * - ``sync_bit``, ``sync_reset``, ``async_fifo``, ``fifo_bank``, ``handshake_bridge``
      - ``rtl/common``
      - two
      - synchronizers and crossings
@@ -112,6 +112,8 @@ The behaviour of each structure, its reset included, is given in Recorder specif
 ``sync_reset``: ``clk``, ``reset_in`` (asynchronous, active high), ``reset_out``.
 
 ``async_fifo #(WIDTH, DEPTH_LOG2)``: write side ``wr_clk``, ``wr_reset``, ``wr_valid``, ``wr_ready``, ``wr_data``; read side ``rd_clk``, ``rd_reset``, ``rd_valid``, ``rd_ready``, ``rd_data`` (first-word fall-through); ``wr_level`` and ``rd_level`` in entries.
+
+``fifo_bank #(WIDTH)``: eight dual-clock FIFOs of two entries each in one LUT RAM. Write side ``wr_clk``, ``wr_reset``, ``wr_valid``, ``wr_channel``, ``wr_ready[7:0]``, ``wr_data``, one channel written at a time. Read side ``rd_clk``, ``rd_reset``, ``rd_valid[7:0]``, ``rd_ready[7:0]``, ``rd_data`` (eight words). The pointers cross as in ``async_fifo``, with the same two-sided reset. Each channel's head is loaded into a register of its own from the shared read port, one channel a cycle, so ``rd_valid`` rises one read cycle after the entry's pointer has crossed (more when several channels wait), and falls for at least one cycle after each pop.
 
 ``handshake_bridge #(REQ_WIDTH, RSP_WIDTH)``: source side ``src_clk``, ``src_reset``, ``src_valid``, ``src_ready``, ``src_data``, ``src_rsp_valid``, ``src_rsp_data``, ``src_dropped``; destination side ``dst_clk``, ``dst_reset``, ``dst_valid``, ``dst_ready``, ``dst_data``, ``dst_rsp_valid``, ``dst_rsp_data``. An access in flight when either side is reset ends on the source side with ``src_dropped`` instead of a response.
 
@@ -255,7 +257,7 @@ Accepting a completion retires the tag and clears its bit in the completion bitm
 Channel ports
 ~~~~~~~~~~~~~
 
-The engine owns a descriptor FIFO (core to flash) and an event FIFO (flash to core) for each channel. On the flash side each channel sees ``desc_valid``, ``desc_ready``, ``desc_data[63:0]`` and ``evt_valid``, ``evt_ready``, ``evt_data[31:0]``, and a per-die ``preempt[1:0]`` level, synchronized to flash. A channel holds at most one descriptor per die, and the engine issues the next descriptor for a die only after the previous one's OP_DONE, READ_PREEMPTED or ABORTED event.
+The engine owns a descriptor FIFO (core to flash, two entries) and an event FIFO (flash to core, four entries) for each channel. On the flash side each channel sees ``desc_valid``, ``desc_ready``, ``desc_data[63:0]`` and ``evt_valid``, ``evt_ready``, ``evt_data[31:0]``, and a per-die ``preempt[1:0]`` level, synchronized to flash. A channel holds at most one descriptor per die, and the engine issues the next descriptor for a die only after the previous one's OP_DONE, READ_PREEMPTED or ABORTED event.
 
 The engine also takes the decoder pool's flash-side output stream (``dec_valid``, ``dec_ready``, ``dec_data[31:0]``, ``dec_header``, ``dec_last``), carries it to the core through its own FIFO and routes each codeword to the owner named in its header.
 

@@ -11,7 +11,8 @@ import zlib
 
 TARGETS = {"clk_bit": 150.0, "clk_word": 75.0, "clk_core": 90.0, "clk_flash": 80.0,
            "clk_eth_rx": 125.0, "clk_eth_tx": 125.0, "clk_mgmt": 50.0}
-CROSSING_MODULES = ("async_fifo", "handshake_bridge", "sync_bit", "sync_reset", "slot_pool", "dual_clock_ram")
+CROSSING_MODULES = ("async_fifo", "fifo_bank", "handshake_bridge", "sync_bit", "sync_reset", "slot_pool",
+                    "dual_clock_ram")
 
 
 def crossing_instances(hierarchy_path):

@@ -147,26 +147,36 @@ module tag_engine #(
         end
     endgenerate
 
-    // Descriptor and event FIFOs
-    // The event FIFOs keep neither the channel field nor bit 0, since each FIFO belongs to one channel.
-    reg  [7:0]   desc_push;
-    reg  [63:0]  desc_word;
+    // Descriptor FIFOs, two entries for each channel in one bank
+    // A channel holds one descriptor per die, so two entries are enough. The bank keeps the descriptor without
+    // its constant bits and the owner, which is always the tag's top two bits.
+    wire         desc_push;
+    wire [2:0]   desc_channel;
+    wire [63:0]  desc_word;
     wire [7:0]   desc_room;
+    wire [399:0] desc_stored;
+
+    fifo_bank #(.WIDTH(50)) desc_bank (
+        .wr_clk(clk_core), .wr_reset(rst_crossings),
+        .wr_valid(desc_push), .wr_channel(desc_channel), .wr_ready(desc_room),
+        .wr_data({desc_word[62:50], desc_word[47:11]}),
+        .rd_clk(clk_flash), .rd_reset(rst_flash),
+        .rd_valid(desc_valid), .rd_ready(desc_ready), .rd_data(desc_stored)
+    );
+
+    // Event FIFOs
+    // They keep neither the channel field nor bit 0, since each FIFO belongs to one channel.
     wire [7:0]   event_present;
     reg  [7:0]   event_pop;
     wire [255:0] event_word;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : channel_fifo
+            wire [49:0] stored = desc_stored[50 * g +: 50];
             wire [27:0] event_kept;
 
-            async_fifo #(.WIDTH(64), .DEPTH_LOG2(2)) desc_fifo (
-                .wr_clk(clk_core), .wr_reset(rst_crossings),
-                .wr_valid(desc_push[g]), .wr_ready(desc_room[g]), .wr_data(desc_word), .wr_level(),
-                .rd_clk(clk_flash), .rd_reset(rst_flash),
-                .rd_valid(desc_valid[g]), .rd_ready(desc_ready[g]), .rd_data(desc_data[64 * g +: 64]),
-                .rd_level()
-            );
+            assign desc_data[64 * g +: 64] = {1'b0, stored[49:37], stored[45:44], stored[36:0], 11'd0};
+
             async_fifo #(.WIDTH(28), .DEPTH_LOG2(2)) event_fifo (
                 .wr_clk(clk_flash), .wr_reset(rst_flash),
                 .wr_valid(evt_valid[g]), .wr_ready(evt_ready[g]),
@@ -783,7 +793,6 @@ module tag_engine #(
         context_write  <= 1'b0;
         queue_write    <= 1'b0;
         status_write   <= 1'b0;
-        desc_push      <= 8'd0;
 
         case (stage)
             ST_IDLE: begin
@@ -961,8 +970,6 @@ module tag_engine #(
                         act_desc     <= {1'b0, issue_op, job_die[3], issue_tag, next_epoch, issue_tag[4:3],
                                          context_pair, context_page, context_slot, context_first,
                                          issue_op == PROGRAM_OP ? 7'd64 : context_cws, 11'd0};
-                        if (issue_internal)
-                            act_desc[`DESC_OWNER] <= 2'd0;
                         act_pop_program <= !issue_internal && snap_program_ready;
                         if (!issue_internal && (issue_op == READ_OP && snap_read_first
                                                 || issue_op == FLUSH_OP && snap_flush_first)) begin
@@ -1102,10 +1109,6 @@ module tag_engine #(
             // Write back, unless the push finds the FIFO full
             ST_COMMIT: begin
                 if (!act_skip) begin
-                    if (act_push) begin
-                        desc_push[job_die[2:0]] <= 1'b1;
-                        desc_word <= act_desc;
-                    end
                     if (act_context_write) begin
                         context_write         <= 1'b1;
                         context_write_address <= {job_die, job == JOB_SUBMIT ? job_tag : snap_tag};
@@ -1134,7 +1137,6 @@ module tag_engine #(
             context_write <= 1'b0;
             queue_write   <= 1'b0;
             status_write  <= 1'b0;
-            desc_push     <= 8'd0;
         end
         if (rst_core) begin
             last_channel <= 3'd0;
@@ -1142,6 +1144,11 @@ module tag_engine #(
             last_owner   <= 2'd0;
         end
     end
+
+    // Push the descriptor in the commit cycle itself
+    assign desc_push    = stage == ST_COMMIT && !act_skip && act_push && !engine_hold;
+    assign desc_channel = job_die[2:0];
+    assign desc_word    = act_desc;
 
     // Commit strobes for the shared state
     // The read table takes its strobe without rst_core, since the clearing sweep overwrites a write made in the

@@ -10,7 +10,7 @@ cd "$root"
 passed=0
 failed=0
 sources=(rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/handshake_bridge.v
-         rtl/common/skid_buffer.v rtl/common/dual_clock_ram.v)
+         rtl/common/skid_buffer.v rtl/common/dual_clock_ram.v rtl/common/fifo_bank.v)
 
 for tool in verilator; do
     if ! command -v "$tool" >/dev/null; then
@@ -21,7 +21,7 @@ for tool in verilator; do
 done
 
 # Lint the modules
-for top in sync_bit sync_reset async_fifo handshake_bridge skid_buffer dual_clock_ram; do
+for top in sync_bit sync_reset async_fifo handshake_bridge skid_buffer dual_clock_ram fifo_bank; do
     echo "lint $top"
     if verilator --lint-only -Wall -Wno-SYNCASYNCNET --top-module "$top" "${sources[@]}" >"$build/lint_$top.log" 2>&1; then
         echo "CHECK PASS lint.$top"
@@ -34,7 +34,7 @@ for top in sync_bit sync_reset async_fifo handshake_bridge skid_buffer dual_cloc
 done
 
 # Build and run each testbench
-for bench in tb_sync tb_async_fifo tb_handshake_bridge tb_skid_buffer tb_dual_clock_ram; do
+for bench in tb_sync tb_async_fifo tb_handshake_bridge tb_skid_buffer tb_dual_clock_ram tb_fifo_bank; do
     echo "build $bench"
     if ! TMPDIR=/tmp timeout 600 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
             --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \

@@ -14,7 +14,7 @@ command -v nextpnr-ecp5 >/dev/null || { echo "tag ooc: nextpnr-ecp5 not found"; 
 
 # Synthesize the engine with its RAMs, windows, FIFOs and synchronizers
 echo "tag ooc: synthesis of tag_engine from $sources"
-files="$sources/common/sync_bit.v $sources/common/sync_reset.v $sources/common/async_fifo.v $sources/tag/tag_ram.v"
+files="$sources/common/sync_bit.v $sources/common/sync_reset.v $sources/common/async_fifo.v $sources/common/fifo_bank.v $sources/tag/tag_ram.v"
 files="$files $sources/tag/read_window.v $sources/tag/tag_engine.v"
 yosys -q -l "$out/synth.log" -p "read_verilog -I $sources/include $files; \
     synth_ecp5 -nowidelut -top tag_engine -json $out/tag_engine.json; tee -o $out/stat.txt stat" \

@@ -15,7 +15,7 @@ if ! command -v verilator > /dev/null; then
 fi
 
 echo "tag: building the testbench"
-rtl="rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/tag/tag_ram.v rtl/tag/read_window.v rtl/tag/tag_engine.v"
+rtl="rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/fifo_bank.v rtl/tag/tag_ram.v rtl/tag/read_window.v rtl/tag/tag_engine.v"
 if ! verilator --binary --timing -j 8 --output-split 5000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Irtl/include \
      $rtl tests/unit/tag/tb_tag_engine.sv --top-module tb_tag_engine \
      -Mdir "$build/obj" -o tb > "$build/build.log" 2>&1; then

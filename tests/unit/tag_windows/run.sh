@@ -33,7 +33,7 @@ if ! sed -n '/^module tag_engine/,/);/p' "$engine" | grep -q "lend_wanted"; then
 fi
 
 echo "tag_windows: building the testbench"
-rtl="rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v $engine"
+rtl="rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/async_fifo.v rtl/common/fifo_bank.v $engine"
 for extra in rtl/tag/tag_ram.v $window; do
   [ -e "$extra" ] && rtl="$rtl $extra"
 done
