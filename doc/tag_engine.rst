@@ -27,7 +27,7 @@ When a die is idle, the engine chooses its next transfer like this:
 
 The readiness of each die is registered, so an issue request can be one job out of date, and the decide stage drops the job when nothing is ready. A descriptor carries the tag, the die's next epoch and the context fields.
 
-The descriptor is written into the channel's FIFO in the commit cycle itself. The descriptor FIFOs of the eight channels share one ``fifo_bank`` of two entries per channel, which is enough because a channel holds one descriptor per die. Each channel's head is loaded into its own register from the bank's one read port, so ``desc_valid`` rises one flash cycle after the descriptor's pointer has crossed, or up to seven cycles later when other channels wait for the read port too, and it falls for at least one cycle after each accepted descriptor. A third descriptor for one channel can only follow a stale OP_DONE that ended a RESET early after a core reset (section Epochs and stale events), and that issue job waits until the channel has room.
+The descriptor is written into the channel's FIFO in the commit cycle itself. The descriptor FIFOs of the eight channels share one ``fifo_bank`` of two entries per channel, which is enough because a channel holds one descriptor per die. Each channel's head is loaded into its own register from the bank's one read port, so ``desc_valid`` rises one flash cycle after the descriptor's pointer has crossed, or a few cycles later when other channels wait for the read port too, and it falls for at least one cycle after each accepted descriptor. A third descriptor for one channel can only follow a stale OP_DONE that ended a RESET early after a core reset (section Epochs and stale events), and that issue job waits until the channel has room.
 
 Ordering rules
 --------------
