@@ -30,7 +30,7 @@ The engine's row falls from 6,790 to 6,424 LUT equivalents (LUT4 plus twice CCU2
 
 ## Tests
 
-`tests/unit/tag` passes 23 of 23, `tests/unit/tag_windows` 35 of 35 and `tests/unit/read_window` 22 of 22 on the last commit. With the bank pushing in the settle cycle, as the FIFOs did, `random` failed with three operations of die 11 never completed. A trace showed the die with a chained program and a READ at the head of its other queue, and `window_flush_ok` low from the program's OP_DONE at 12.7 µs to the end of the test at 2.24 ms, so the FLUSH before the READ was never issued. The bank's FIFO pointers and data were correct throughout. The traffic of `random` depends on port timing through its `$urandom` calls, so the later `desc_valid` gave it another sequence, and the push in the commit cycle gives one on which it passes again. Whether a READ should wait that long behind a window was not settled here, and the sensitivity of `random` to port timing stays open.
+`tests/unit/tag` passes 23 of 23, `tests/unit/tag_windows` 35 of 35 and `tests/unit/read_window` 22 of 22 on the last commit. With the bank pushing in the settle cycle, as the FIFOs did, `random` failed with three operations of die 11 never completed. A trace showed the die with a chained program and a READ at the head of its other queue, and `window_flush_ok` low from the program's OP_DONE at 12.7 µs to the end of the test at 2.24 ms, so the FLUSH before the READ was never issued. The bank's FIFO pointers and data were correct throughout. The traffic of `random` depends on port timing through its `$urandom` calls, so the later `desc_valid` gave it another sequence, and the push in the commit cycle gives one on which it passes again. The engine of 464adfa with nothing changed but its descriptor push delayed by one core cycle fails `random` with the same three lines, so the failure does not come from the bank. Whether a READ should wait that long behind a window was not settled here, and the sensitivity of `random` to port timing stays open.
 
 `tests/unit/common` passes 40 of 40 with the new bench. `tb_fifo_bank` runs random traffic on eight channels with drifting clocks and resets each side alone in mid traffic. It was seen to fail with three planted faults in a copy of the bank: the head read from the other entry (data_integrity), a channel never full (depth, data_integrity, no_lost_entries), and the head flag not cleared by the hold (reset_holds_ports and four others). The block RAM check of `tb_tag_engine` was seen to fail in `basic` with the status write left high after its cycle.
 
