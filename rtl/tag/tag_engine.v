@@ -147,31 +147,46 @@ module tag_engine #(
         end
     endgenerate
 
-    // Descriptor and event FIFOs
-    reg  [7:0]   desc_push;
-    reg  [63:0]  desc_word;
+    // Descriptor FIFOs, two entries for each channel in one bank
+    // A channel holds one descriptor per die, so two entries are enough. The bank keeps the descriptor without
+    // its constant bits and the owner, which is always the tag's top two bits.
+    wire         desc_push;
+    wire [2:0]   desc_channel;
+    wire [63:0]  desc_word;
     wire [7:0]   desc_room;
+    wire [399:0] desc_stored;
+
+    fifo_bank #(.WIDTH(50)) desc_bank (
+        .wr_clk(clk_core), .wr_reset(rst_crossings),
+        .wr_valid(desc_push), .wr_channel(desc_channel), .wr_ready(desc_room),
+        .wr_data({desc_word[62:50], desc_word[47:11]}),
+        .rd_clk(clk_flash), .rd_reset(rst_flash),
+        .rd_valid(desc_valid), .rd_ready(desc_ready), .rd_data(desc_stored)
+    );
+
+    // Event FIFOs
+    // They keep neither the channel field nor bit 0, since each FIFO belongs to one channel.
     wire [7:0]   event_present;
     reg  [7:0]   event_pop;
     wire [255:0] event_word;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : channel_fifo
-            async_fifo #(.WIDTH(64), .DEPTH_LOG2(2)) desc_fifo (
-                .wr_clk(clk_core), .wr_reset(rst_crossings),
-                .wr_valid(desc_push[g]), .wr_ready(desc_room[g]), .wr_data(desc_word), .wr_level(),
-                .rd_clk(clk_flash), .rd_reset(rst_flash),
-                .rd_valid(desc_valid[g]), .rd_ready(desc_ready[g]), .rd_data(desc_data[64 * g +: 64]),
-                .rd_level()
-            );
-            async_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) event_fifo (
+            wire [49:0] stored = desc_stored[50 * g +: 50];
+            wire [27:0] event_kept;
+
+            assign desc_data[64 * g +: 64] = {1'b0, stored[49:37], stored[45:44], stored[36:0], 11'd0};
+
+            async_fifo #(.WIDTH(28), .DEPTH_LOG2(2)) event_fifo (
                 .wr_clk(clk_flash), .wr_reset(rst_flash),
-                .wr_valid(evt_valid[g]), .wr_ready(evt_ready[g]), .wr_data(evt_data[32 * g +: 32]),
-                .wr_level(),
+                .wr_valid(evt_valid[g]), .wr_ready(evt_ready[g]),
+                .wr_data({evt_data[32 * g + 28 +: 4], evt_data[32 * g + 1 +: 24]}), .wr_level(),
                 .rd_clk(clk_core), .rd_reset(rst_crossings),
-                .rd_valid(event_present[g]), .rd_ready(event_pop[g]), .rd_data(event_word[32 * g +: 32]),
+                .rd_valid(event_present[g]), .rd_ready(event_pop[g]), .rd_data(event_kept),
                 .rd_level()
             );
+
+            assign event_word[32 * g +: 32] = {event_kept[27:24], g[2:0], event_kept[23:0], 1'b0};
         end
     endgenerate
 
@@ -778,7 +793,6 @@ module tag_engine #(
         context_write  <= 1'b0;
         queue_write    <= 1'b0;
         status_write   <= 1'b0;
-        desc_push      <= 8'd0;
 
         case (stage)
             ST_IDLE: begin
@@ -956,8 +970,6 @@ module tag_engine #(
                         act_desc     <= {1'b0, issue_op, job_die[3], issue_tag, next_epoch, issue_tag[4:3],
                                          context_pair, context_page, context_slot, context_first,
                                          issue_op == PROGRAM_OP ? 7'd64 : context_cws, 11'd0};
-                        if (issue_internal)
-                            act_desc[`DESC_OWNER] <= 2'd0;
                         act_pop_program <= !issue_internal && snap_program_ready;
                         if (!issue_internal && (issue_op == READ_OP && snap_read_first
                                                 || issue_op == FLUSH_OP && snap_flush_first)) begin
@@ -1097,10 +1109,6 @@ module tag_engine #(
             // Write back, unless the push finds the FIFO full
             ST_COMMIT: begin
                 if (!act_skip) begin
-                    if (act_push) begin
-                        desc_push[job_die[2:0]] <= 1'b1;
-                        desc_word <= act_desc;
-                    end
                     if (act_context_write) begin
                         context_write         <= 1'b1;
                         context_write_address <= {job_die, job == JOB_SUBMIT ? job_tag : snap_tag};
@@ -1129,7 +1137,6 @@ module tag_engine #(
             context_write <= 1'b0;
             queue_write   <= 1'b0;
             status_write  <= 1'b0;
-            desc_push     <= 8'd0;
         end
         if (rst_core) begin
             last_channel <= 3'd0;
@@ -1137,6 +1144,11 @@ module tag_engine #(
             last_owner   <= 2'd0;
         end
     end
+
+    // Push the descriptor in the commit cycle itself
+    assign desc_push    = stage == ST_COMMIT && !act_skip && act_push && !engine_hold;
+    assign desc_channel = job_die[2:0];
+    assign desc_word    = act_desc;
 
     // Commit strobes for the shared state
     // The read table takes its strobe without rst_core, since the clearing sweep overwrites a write made in the
@@ -1310,7 +1322,9 @@ module tag_engine #(
 
         // Count delivered codewords of the open read
         if (route_counted && !route_count_stale) begin
-            read_count[{route_die, 3'd0} +: 7] <= route_count_next;
+            for (di = 0; di < 16; di = di + 1)
+                if (route_die == di[3:0])
+                    read_count[8 * di +: 7] <= route_count_next;
             if (route_count_reached)
                 read_complete[route_die] <= 1'b1;
         end
@@ -1324,7 +1338,9 @@ module tag_engine #(
                 die_flush_read[job_die]          <= act_new_op == FLUSH_OP && snap_flush_read;
                 die_erasing[job_die]             <= act_new_op == ERASE_OP;
                 die_programming[job_die]         <= act_new_op == PROGRAM_OP;
-                idle_ticks[{job_die, 1'd0} +: 2] <= 2'd0;
+                for (di = 0; di < 16; di = di + 1)
+                    if (job_die == di[3:0])
+                        idle_ticks[2 * di +: 2] <= 2'd0;
             end
             if (act_clear_busy) begin
                 die_busy[job_die]    <= 1'b0;
@@ -1353,7 +1369,9 @@ module tag_engine #(
             // Open a read on its first issue, and keep its count across preemptions
             if (act_open_read) begin
                 read_open[job_die]                           <= 1'b1;
-                read_count[{job_die, 3'd0} +: 7]   <= 7'd0;
+                for (di = 0; di < 16; di = di + 1)
+                    if (job_die == di[3:0])
+                        read_count[8 * di +: 7] <= 7'd0;
                 read_complete[job_die]                       <= 1'b0;
                 read_waiting[job_die]                        <= 1'b0;
             end
@@ -1725,19 +1743,22 @@ module tag_engine #(
                 status_wait[oc] <= 1'b0;
         end
 
-        // Status data arrives two cycles after the grant
-        if (status_wait_done) begin
-            cpl_state_present[status_done_owner] <= 1'b1;
-            cpl_word[{status_done_owner, 5'd0} +: 32] <=
-                cpl_aborted[status_done_owner]
-                ? {cpl_index[9 * status_done_owner +: 9], `CPL_ABORTED, 8'd0, 12'd0}
-                : {cpl_index[9 * status_done_owner +: 9], status_read, 12'd0};
-        end
+        // Take the status data two cycles after the grant
+        // Each owner's word is written from its own index, so no part-select moves with the owner number.
+        for (oc = 0; oc < 4; oc = oc + 1)
+            if (status_wait_done && status_done_owner == oc[1:0]) begin
+                cpl_state_present[oc] <= 1'b1;
+                cpl_word[32 * oc +: 32] <= cpl_aborted[oc]
+                    ? {cpl_index[9 * oc +: 9], `CPL_ABORTED, 8'd0, 12'd0}
+                    : {cpl_index[9 * oc +: 9], status_read, 12'd0};
+            end
 
-        if (commit && act_reject) begin
-            reject_pending[job_owner] <= 1'b1;
-            reject_info[9 * job_owner +: 9] <= accept_index;
-        end
+        // Hold a rejection for its owner
+        for (oc = 0; oc < 4; oc = oc + 1)
+            if (commit && act_reject && job_owner == oc[1:0]) begin
+                reject_pending[oc] <= 1'b1;
+                reject_info[9 * oc +: 9] <= accept_index;
+            end
 
         if (rst_owners) begin
             reject_pending    <= 4'd0;
