@@ -157,9 +157,12 @@ module framer (
     wire closing_trigger = !record_enable || (!link_locked && !word_valid) || lost_latched || stop_request;
     wire want_open       = record_enable && link_locked && !stop_request;
 
-    // Take stream words while filling, and drop them while idle or waiting for an open
-    // The index can hold an open for up to tBERS, so a stall there would only overflow the ingest FIFO.
-    wire idle_discard = write_state == W_OPEN || (write_state == W_IDLE && (!want_open || (stale && !word_start)));
+    // Take stream words while filling, and drop them in every other state
+    // An open can wait for up to tBERS, a refused open for the record enable to fall and a close for
+    // up to 18 frames to leave, each longer than the ingest FIFO lasts, so a stall would only hand
+    // the next recording a stale backlog and a gap. Idle holds only the word that an open starts on.
+    wire open_hold    = write_state == W_IDLE && want_open && !(stale && !word_start);
+    wire idle_discard = write_state != W_FILL && !open_hold;
     wire fill_accept  = write_state == W_FILL && !closing_trigger && !half_full[fill_half] && !complete;
 
     assign word_ready = idle_discard || fill_accept;
@@ -218,11 +221,13 @@ module framer (
                 lock_losses  <= lock_losses + 32'd1;
             end
 
+            // Clear the stale mark at the first start word, also when it is dropped during a close
+            if (write_state != W_FILL && word_valid && word_start)
+                stale <= 1'b0;
+
             case (write_state)
                 W_IDLE: begin
                     lost_latched <= 1'b0;
-                    if (word_valid && word_start)
-                        stale <= 1'b0;
                     if (want_open && !(stale && !(word_valid && word_start))) begin
                         open_offer  <= 1'b1;
                         open_time   <= time_now;

@@ -86,6 +86,20 @@ module tb_framer;
     taken_t taken[$];
     int words_taken = 0;
     int held_words = 0;
+    int refused_words = 0;
+    bit count_refused = 0;
+
+    // Paced source: words arrive at the link's pace, 5 in 12 core cycles, into a FIFO as deep as the
+    // ingest FIFO. A word that finds it full is lost, and the next word that gets in carries the gap flag.
+    localparam int PACED_DEPTH = 1020;
+    typedef struct { logic [31:0] word; bit start; bit gap; } arrival_t;
+    bit          paced = 0;
+    arrival_t    paced_fifo[$];
+    int          paced_phase = 0;
+    int          paced_lost = 0;
+    bit          paced_gap = 0;
+    logic [31:0] paced_count = 32'h8000_0000;
+    realtime     arrival_time[logic [31:0]];
 
     always @(posedge clk_core) begin
         if (rst_core && stream_ready) fail("reset", "stream_ready high in reset");
@@ -94,24 +108,60 @@ module tb_framer;
                 words_taken++;
             if (open_valid)
                 held_words++;
-            if (stream_start) next_start = 0;
-            if (stream_gap) next_gap = 0;
-            stream_valid <= 0;
-            stream_data <= stream_data + 1 + skip_words;
-            skip_words = 0;
+            if (count_refused)
+                refused_words++;
+            if (paced && paced_fifo.size() != 0)
+                void'(paced_fifo.pop_front());
+            else begin
+                if (stream_start) next_start = 0;
+                if (stream_gap) next_gap = 0;
+                stream_valid <= 0;
+                stream_data <= stream_data + 1 + skip_words;
+                skip_words = 0;
+            end
         end
-        if ((!stream_valid || stream_ready) && $urandom_range(0, 99) < source_rate &&
-            (source_limit < 0 || words_taken < source_limit || !recording)) begin
+        if (paced) begin
+            paced_phase += 5;
+            if (paced_phase >= 12) begin
+                paced_phase -= 12;
+                if (paced_fifo.size() < PACED_DEPTH) begin
+                    paced_fifo.push_back('{paced_count, next_start, paced_gap});
+                    arrival_time[paced_count] = $realtime;
+                    next_start = 0;
+                    paced_gap = 0;
+                end else begin
+                    paced_lost++;
+                    paced_gap = 1;
+                end
+                paced_count++;
+            end
+            stream_valid <= paced_fifo.size() != 0;
+            if (paced_fifo.size() != 0) begin
+                stream_data  <= paced_fifo[0].word;
+                stream_start <= paced_fifo[0].start;
+                stream_gap   <= paced_fifo[0].gap;
+            end
+        end else if ((!stream_valid || stream_ready) && $urandom_range(0, 99) < source_rate &&
+                     (source_limit < 0 || words_taken < source_limit || !recording)) begin
             stream_valid <= 1;
             stream_start <= next_start;
             stream_gap   <= next_gap;
         end
     end
 
-    // Record the words the framer takes from its input register
+    // Record the words the framer writes into a frame
+    // Note the age of the first word of each recording at its open, for the paced source
+    realtime opened_at = 0;
+    realtime first_word_age = 0;
+    bit      first_word_due = 0;
+
     always @(posedge clk_core)
-        if (dut.word_valid && dut.word_ready && recording)
+        if (dut.word_valid && dut.fill_accept) begin
             taken.push_back('{dut.word_data, dut.word_gap, time_now});
+            if (first_word_due && arrival_time.exists(dut.word_data))
+                first_word_age = opened_at - arrival_time[dut.word_data];
+            first_word_due = 0;
+        end
 
     // Index model
     int opens = 0, closes = 0;
@@ -126,8 +176,11 @@ module tb_framer;
             opens++;
             if (open_time > time_now) fail("open_close", "open time in the future");
         end
-        if (open_valid && open_ready && !open_media_full)
+        if (open_valid && open_ready && !open_media_full) begin
             open_number <= open_number + 1;
+            opened_at = $realtime;
+            first_word_due = 1;
+        end
         if (close_valid && close_ready) begin
             closes++;
             last_reason = close_reason;
@@ -265,9 +318,11 @@ module tb_framer;
     endtask
 
     task automatic wait_open(input string name);
-        int count_before;
+        wait_open_after(name, opens);
+    endtask
+
+    task automatic wait_open_after(input string name, input int count_before);
         int waited;
-        count_before = opens;
         waited = 0;
         while (opens == count_before && waited < 1000) begin
             #100;
@@ -276,13 +331,25 @@ module tb_framer;
         if (opens == count_before) fail(name, "recording not opened");
     endtask
 
+    // Check a recording of the paced source: no word lost at the FIFO, no gap frame, and a first word
+    // that arrived at most 1 us before the open was answered
+    task automatic check_paced_recording(input string name, input int gap_before);
+        if (paced_lost != 0) fail(name, $sformatf("%0d stream words lost at the full ingest FIFO", paced_lost));
+        if (gap_frames != gap_before) fail(name, $sformatf("%0d frames with the gap flag", gap_frames - gap_before));
+        if (first_word_age < -1.0e8)
+            fail(name, "recording took no word");
+        else if (first_word_age > 1000.0)
+            fail(name, $sformatf("first word of the recording arrived %0.1f us before its open", first_word_age / 1000.0));
+        $display("- %s: %0d words lost, first word %0.2f us before the open", name, paced_lost, first_word_age / 1000.0);
+    endtask
+
     initial begin
         logic [31:0] value;
         bit acked;
-        int frames_before, frames_at_reset, fill_at_reset, fill_before, closes_before;
+        int frames_before, frames_at_reset, fill_at_reset, fill_before, closes_before, gap_before, opens_before;
         check_names = '{"time_base", "header", "payload", "time_stamp", "gap_flag", "fill_padding",
                         "open_close", "stale_words", "power_fail", "held_open", "empty_close", "withdrawn_open",
-                        "media_full", "reset", "registers"};
+                        "media_full", "refused_stream", "closing_stream", "reset", "registers"};
 
         repeat (4) @(posedge clk_core);
         rst_core <= 0;
@@ -518,6 +585,88 @@ module tb_framer;
         if (recording) fail("media_full", "recording after a media-full refusal");
         record_enable = 0;
         open_media_full = 0;
+        #5us;
+
+        // Hold a refused open for longer than the ingest FIFO lasts (1,020 words at 5 in 12 cycles, 27.2 us),
+        // then open again 2 us after the record enable falls, well before an idle framer would have
+        // emptied a full FIFO
+        $display("framer: refused open, stream read and discarded until the record enable falls");
+        paced = 1;
+        #5us;
+        paced_lost = 0;
+        refused_words = 0;
+        gap_before = gap_frames;
+        first_word_age = -1.0e9;
+        open_media_full = 1;
+        record_enable = 1;
+        wait_open("refused_stream");
+        count_refused = 1;
+        #40us;
+        count_refused = 0;
+        if (recording) fail("refused_stream", "recording after a refused open");
+        if (refused_words < 1000)
+            fail("refused_stream", $sformatf("%0d stream words read in 40 us of a refused open", refused_words));
+        record_enable = 0;
+        open_media_full = 0;
+        #2us;
+        record_enable = 1;
+        wait_open("refused_stream");
+        #40us;
+        record_enable = 0;
+        wait_close("refused_stream", 1000);
+        check_paced_recording("refused_stream", gap_before);
+
+        // Close with a partial frame and 13 fill frames at a slow sink, which holds the close for
+        // about 100 us, and set the record enable again 2 us into it
+        $display("framer: host close padded at a slow sink, next recording opened during the close");
+        paced_lost = 0;
+        gap_before = gap_frames;
+        record_enable = 1;
+        wait_open("closing_stream");
+        #30us;
+        frame_ready_rate = 60;
+        record_enable = 0;
+        opens_before = opens;
+        first_word_age = -1.0e9;
+        #2us;
+        if (dut.write_state != 3'd3) fail("closing_stream", "framer not padding 2 us after the record enable fell");
+        record_enable = 1;
+        wait_close("closing_stream", 1000);
+        frame_ready_rate = 80;
+        wait_open_after("closing_stream", opens_before);
+        #40us;
+        record_enable = 0;
+        wait_close("closing_stream", 1000);
+        check_paced_recording("closing_stream", gap_before);
+
+        // Lose the lock, and relock 20 us into the padding of the close, so the start word arrives
+        // while the framer pads
+        $display("framer: lock loss padded at a slow sink, relock during the close");
+        paced_lost = 0;
+        gap_before = gap_frames;
+        record_enable = 1;
+        wait_open("closing_stream");
+        #30us;
+        frame_ready_rate = 60;
+        @(negedge clk_core);
+        lock_lost = 1;
+        @(negedge clk_core);
+        lock_lost = 0;
+        opens_before = opens;
+        first_word_age = -1.0e9;
+        #20us;
+        if (dut.write_state != 3'd3) fail("closing_stream", "framer not padding 20 us after the lock loss");
+        next_start = 1;
+        wait_close("closing_stream", 1000);
+        if (last_reason != 2) fail("closing_stream", $sformatf("close reason %0d after lock loss", last_reason));
+        frame_ready_rate = 80;
+        wait_open_after("closing_stream", opens_before);
+        #40us;
+        record_enable = 0;
+        wait_close("closing_stream", 1000);
+        check_paced_recording("closing_stream", gap_before);
+        paced = 0;
+        paced_fifo.delete();
         #5us;
 
         $display("framer: core reset in mid recording, register read in the first cycle after");
