@@ -309,8 +309,13 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-59
      - While a refused open waited for the record enable to fall, the framer read no stream word, so the ingest FIFO overflowed, and a recording opened a few microseconds after the fall took the stale backlog and then skipped the words that the overflow lost (``encrypted_refused``). The first release behaves the same after a refusal for full media.
      - medium
-     - None yet. The framer should discard stream words while a refused open waits, as it does while an open waits for its answer.
-     - Scenario ``encrypted_refused``, a listed miss in ``tests/known_misses.tsv``.
+     - The framer discards stream words in every state but filling, a refused open's wait included (Ingest, framer and striper, section Framer).
+     - Scenario ``encrypted_refused``. ``tests/unit/ingest``, ``tb_framer`` case ``refused_stream``, which fails on the framer of 464adfa with 2,639 words lost and a first word 37.2 µs older than its open.
+   * - DR-60
+     - A close held the framer while its last frames left, up to 18 frames (103 µs in clear mode, 185 µs encrypted), and the framer read no stream word meanwhile. The ingest FIFO overflowed after 27.2 µs, so a recording opened when the record enable was set again during the close, or when the link relocked during it, began with stale words and a gap (``tb_framer`` on the framer of 464adfa: 5,591 and 5,818 words lost, first words 117 and 108 µs older than their opens). The first release behaves the same.
+     - medium
+     - The stream is discarded during the close too, and a start word dropped there ends the wait for a start word after a link close (Ingest, framer and striper, section Close).
+     - ``tests/unit/ingest``, ``tb_framer`` case ``closing_stream``, with a host close and a lock loss, each padded at a slow sink.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

@@ -89,7 +89,9 @@ Framer
 
 The framer runs on the core clock. Its time base counts 100 ns ticks, one every nine core cycles, and ``time_load`` loads ``time_load_value`` and restarts the count of nine.
 
-A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls. While no recording is open, and while an open waits for its answer, stream words are read and discarded. The index can hold an open for up to tBERS (Recording index, section Journal), far longer than the ingest FIFO lasts, so a stall would only fill the first frame with stale words and a gap.
+A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls.
+
+The framer takes stream words only while a recording fills. In every other state it reads and discards them: while no recording is open, while an open waits for its answer, while a refused open waits for ``record_enable`` to fall, while a closing recording pads and drains its last frames, and after a power-fail close. Each of these waits can outlast the ingest FIFO, which holds 1,020 words, or 27.2 µs of stream at 5 words in 12 core cycles. The index can hold an open for up to tBERS (Recording index, section Journal), and a close holds the framer for as long as its last frames take to leave, as derived below. A stall there would let the FIFO overflow, and a recording opened soon after would begin with words older than its open and then skip the words that the overflow lost. Note that a recording therefore holds only words that arrive after its open is answered.
 
 The wait can outlast the reason for the open. When the answer arrives after ``record_enable`` has fallen, after the link lost lock or after ``stop_request`` rose, the framer closes the recording at once with a frame count of zero, so it emits no frame and no fill frame. A ``stop_request`` that rises while the open waits withdraws the request instead, because the index answers no open during a power fail. A recording that closes before its first stream word was taken also closes with no frame. The index stores no entry for such a recording (Recording index, section Recording), and ``RECORDINGS`` does not count an open that was closed at its answer.
 
@@ -115,7 +117,27 @@ A recording closes for one of these reasons, reported on ``close_reason``:
 
 With padding, the partial frame and the fill frames follow Data formats, sections Frame and Decisions. On ``stop_request`` the partial frame is dropped, frames already complete are still sent, and no frame carries the last flag. ``close_valid`` is raised after the final frame has left, with ``close_frames`` counting every frame of the recording. After a power-fail close the framer waits for ``stop_request`` to fall.
 
-A close caused by ``link_locked`` first takes the words already in the framer's input register, and no new word is taken once ``link_locked`` is low. After a close caused by the link, words still queued from the old lock are dropped until a word with ``stream_start`` arrives, so a new recording never starts on stale data.
+A close caused by ``link_locked`` first takes the words already in the framer's input register, and no new word is taken once ``link_locked`` is low. After a close caused by the link, words still queued from the old lock are dropped until a word with ``stream_start`` arrives, so a new recording never starts on stale data. The start word can arrive while the close still pads. It is then dropped with the words around it, and the next recording opens on the first word after the close.
+
+Close
+~~~~~
+
+A close holds the framer from the cycle of its cause until ``close_ready``, and the index answers a close at once. At the cause, the emitter can still hold one frame, or two when the cause falls just after a frame was completed. The partial frame and the fill frames that follow make up the rest of the unit, at most 16 frames. Up to 18 frames therefore leave after the cause, each as fast as the stream beyond the framer takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path beyond the framer
+     - Cycles per frame
+     - 18 frames
+   * - Clear mode, the pool taking a word per cycle but the one after each codeword start
+     - 512 × 129 / 128 = 516
+     - 9,288 cycles (103.2 µs)
+   * - Encrypted, frames back to back (AES-256-XTS engine, section Rate and buffering)
+     - 924
+     - 16,632 cycles (184.8 µs)
+
+An allocation that waits for a unit map adds about 40 µs to either figure. Every close with more than a few fill frames outlasts the 27.2 µs of the ingest FIFO, which is why the stream is discarded during the close. The closing recording loses nothing this way, because it has taken every word up to its cause. A recording opened after the close, because ``record_enable`` was set again during it or because the link relocked during it (about 110 µs after a lock loss), starts on fresh words. ``tb_framer`` case ``closing_stream`` shows both, and with the framer of 464adfa, which did not discard the stream there, its source lost 5,591 and 5,818 words and the next recordings began with words 117 and 108 µs older than their opens.
 
 Slot pool
 ---------
@@ -285,7 +307,7 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_ingest_loss``
      - ``lvds_ingest`` and ``framer`` together: a clock stop at word 600 of a held block and a 1 µs dropout that moves the word boundary, each followed by ``rst_word``. Each recording closes with reason 2 and ends exactly at the last word written before the fault, in order and with no misaligned word, and a new recording opens after retraining
    * - ``tb_framer``
-     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell or after a lock loss and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a core reset and the 0100h registers
+     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell or after a lock loss and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a refused open held for 40 µs and a host close and a lock loss each padded at a slow sink with the next recording opened during the close (a source that paces words into a 1,020-word FIFO, with no word lost, no gap frame and the next recording's first word at most 1 µs older than its open), a core reset and the 0100h registers
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``

@@ -84,6 +84,7 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`, the `faults` stage of CI: 16 of 16 faults caught; the `xref` and `report` stages each fail on their planted cases as expected (CI row) |
 | Documents' cross-references | `flow/check_xref.py`, the `xref` stage of CI: every cited title, section, rule, review row, path, scenario, test case and run record exists (CI row) |
 | Configuration flash image with dual boot | `tests/unit/boot` |
+| No stale word or gap at the start of a recording opened soon after a refused open or during a padded close | the framer discards the stream in every state but filling (DR-59, DR-60); scenario `encrypted_refused` passes; `tests/unit/ingest`, `tb_framer` cases `refused_stream` and `closing_stream`, which fail on the framer of 464adfa (2,639, 5,591 and 5,818 words lost at a paced 1,020-word FIFO) |
 
 ### Open
 
@@ -98,7 +99,6 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Index journal | a close journal refused at the kept last page reaches flash only with a later page | DR-43 |
 | Bad-block table after a core reset | a core reset keeps the bad-block table of the page loaded before it, and a load that fails on blank media does not clear it, so the next journal page carries those bad pairs; found by `tb_index_crypt` after the release and present in 1.0 | DR-57, a listed miss of `tests/unit/index` in `tests/known_misses.tsv`; not fixed |
 | Next unit after a core reset | a load after a core reset that cut a recording takes NEXT_UNIT from the last journal page, below the units the cut recording programmed, so the next recording would program pages that are not erased; found by the scenario `encrypted_reset` after the release and present in 1.0 | DR-58, a listed miss in `tests/known_misses.tsv`; not fixed |
-| Stream after a refused open | while a refused open waits for the record enable to fall the framer reads no stream word, so the ingest FIFO overflows and a recording opened just after takes stale words and skips the lost ones; found by the scenario `encrypted_refused` after the release and present in 1.0 after a refusal for full media | DR-59, a listed miss in `tests/known_misses.tsv`; not fixed |
 | Recording index out of context | 107.6 and 107.8 MHz on seeds 1 and 2 on the index RTL of 5a91637 (`runs/2026-12-22-aes-ooc.md`), and 120.4, 111.0, 117.0 and 117.2 MHz on seeds 1 to 4 on that of e1d0c1f, against the 120 MHz of `tests/unit/index/ooc.sh` (`runs/2026-12-21-index-write-decode.md`) | other decodes of the main state set it, the open and close decode into `current_end` and the completion mask into `bad_pairs`; the whole design meets its 90 MHz core clock on seeds 1 and 3 (DR-53) |
 | Completion slices beside the tag engine | their `in_ready` stays high in reset, an exception to the rule that a unit in reset holds its ready and valid low | the engine and the slices reset on the same edge and both drop a completion handed over in the first reset cycle; `tests/unit/tag`, case `first_cycle_retire`, checks the engine (Recorder specification, section Resets). The slice is checked in `tests/unit/common`, case `first_cycle` |
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
