@@ -138,9 +138,13 @@ module slot_pool (
     end
 
     // Per-slot state
+    // The codeword counts sit in LUT RAM, which a reset or a release cannot clear, so a
+    // count reads as zero until its live bit shows that the slot has counted since.
     reg  [8:0]  current_buffer [0:SLOTS-1];
     reg  [6:0]  allocated [0:SLOTS-1];
     reg  [6:0]  returned [0:SLOTS-1];
+    reg  [15:0] allocated_live;
+    reg  [15:0] returned_live;
     reg  [15:0] slot_open;
     reg  [15:0] release_pending;
 
@@ -183,10 +187,8 @@ module slot_pool (
 
     // Hold the popped message with its slot decoded
     reg         message_held;
-    reg  [15:0] message_one_hot;
     reg  [3:0]  held_slot;
     reg  [5:0]  held_codeword;
-    reg  [15:0] message_match;
     wire        message_act = message_held && !map_write;
 
     assign message_pop = message_valid && (!message_held || message_act);
@@ -197,7 +199,6 @@ module slot_pool (
         else if (message_pop || message_act)
             message_held <= message_pop;
         if (message_pop) begin
-            message_one_hot <= 16'h0001 << message_slot;
             held_slot       <= message_slot;
             held_codeword   <= message_codeword;
         end
@@ -207,15 +208,10 @@ module slot_pool (
     // A channel reads word 127 of a unit's last codeword at least 32 flash cycles before it
     // sends DATA_DONE, and the engine frees the slot only after that event has crossed its
     // FIFO and run a seven-cycle job, so every good message is taken before the release.
-    always @* begin : match
-        integer m;
-
-        for (m = 0; m < SLOTS; m = m + 1)
-            message_match[m] = message_one_hot[m] && slot_open[m] &&
-                               returned[m] == {1'b0, held_codeword} && returned[m] != allocated[m];
-    end
-
-    wire        message_expected = message_match != 16'd0;
+    wire [6:0]  held_allocated   = allocated_live[held_slot] ? allocated[held_slot] : 7'd0;
+    wire [6:0]  held_returned    = returned_live[held_slot] ? returned[held_slot] : 7'd0;
+    wire        message_expected = slot_open[held_slot] && held_returned == {1'b0, held_codeword} &&
+                                   held_returned != held_allocated;
     wire        walk_turn        = walk_active && !map_write && !message_held;
     wire        walk_return      = walk_turn && walk_codeword != walk_end;
     wire        walk_finish      = walk_turn && walk_codeword == walk_end;
@@ -232,6 +228,19 @@ module slot_pool (
                 pending_pick = s[3:0];
     end
 
+    // Read the counts where they change and where a walk starts
+    wire [6:0]  taken_allocated = allocated_live[taken_slot] ? allocated[taken_slot] : 7'd0;
+    wire [6:0]  pick_allocated  = allocated_live[pending_pick] ? allocated[pending_pick] : 7'd0;
+    wire [6:0]  pick_returned   = returned_live[pending_pick] ? returned[pending_pick] : 7'd0;
+
+    // Count a taken buffer and a returned one
+    always @(posedge clk_core) begin
+        if (buffer_taken && !rst_core)
+            allocated[taken_slot] <= taken_allocated + 7'd1;
+        if (message_act && message_expected && !rst_core)
+            returned[held_slot] <= held_returned + 7'd1;
+    end
+
     // Look up the returned buffer, then push it
     reg         lookup_done;
 
@@ -242,9 +251,7 @@ module slot_pool (
     end
 
     // Core-side bookkeeping
-    always @(posedge clk_core) begin : bookkeeping
-        integer s;
-
+    always @(posedge clk_core) begin
         map_write    <= 1'b0;
         bank_write   <= 7'd0;
         buffer_taken <= take_buffer;
@@ -264,10 +271,8 @@ module slot_pool (
             release_pending    <= 16'd0;
             walk_active        <= 1'b0;
             free_buffers       <= BUFFERS[8:0];
-            for (s = 0; s < SLOTS; s = s + 1) begin
-                allocated[s] <= 7'd0;
-                returned[s]  <= 7'd0;
-            end
+            allocated_live     <= 16'd0;
+            returned_live      <= 16'd0;
         end else begin
             // Write the word
             if (take_word) begin
@@ -284,8 +289,8 @@ module slot_pool (
                 current_buffer[wr_slot]    <= spare;
             end
             if (buffer_taken) begin
-                allocated[taken_slot] <= allocated[taken_slot] + 7'd1;
-                slot_open[taken_slot] <= 1'b1;
+                allocated_live[taken_slot] <= 1'b1;
+                slot_open[taken_slot]      <= 1'b1;
             end
 
             // Count a write held up for a buffer once, but not the refill cycle
@@ -310,9 +315,8 @@ module slot_pool (
             free_buffers <= free_buffers + {8'd0, list_push} - {8'd0, buffer_taken};
 
             // Return an early codeword
-            for (s = 0; s < SLOTS; s = s + 1)
-                if (message_act && message_match[s])
-                    returned[s] <= returned[s] + 7'd1;
+            if (message_act && message_expected)
+                returned_live[held_slot] <= 1'b1;
             if (message_act && !message_expected)
                 return_stale <= 1'b1;
 
@@ -326,16 +330,16 @@ module slot_pool (
             if (!walk_active && release_pending != 16'd0) begin
                 walk_active   <= 1'b1;
                 walk_slot     <= pending_pick;
-                walk_codeword <= returned[pending_pick];
-                walk_end      <= allocated[pending_pick];
+                walk_codeword <= pick_returned;
+                walk_end      <= pick_allocated;
             end
             if (walk_return)
                 walk_codeword <= walk_codeword + 7'd1;
             if (walk_finish) begin
                 walk_active                 <= 1'b0;
                 release_pending[walk_slot]  <= 1'b0;
-                allocated[walk_slot]        <= 7'd0;
-                returned[walk_slot]         <= 7'd0;
+                allocated_live[walk_slot]   <= 1'b0;
+                returned_live[walk_slot]    <= 1'b0;
                 release_done                <= 1'b1;
                 release_done_slot           <= walk_slot;
             end

@@ -139,7 +139,8 @@ module trace_monitor;
     function automatic string held_list();
         string text = "";
         for (int s = 0; s < 16; s++) begin
-            int held = int'(tb_top.dut.slot_pool.allocated[s]) - int'(tb_top.dut.slot_pool.returned[s]);
+            int held = (tb_top.dut.slot_pool.allocated_live[s] ? int'(tb_top.dut.slot_pool.allocated[s]) : 0) -
+                       (tb_top.dut.slot_pool.returned_live[s] ? int'(tb_top.dut.slot_pool.returned[s]) : 0);
             if (held != 0)
                 text = {text, text == "" ? "" : ",", $sformatf("%0d:%0d", s, held)};
         end

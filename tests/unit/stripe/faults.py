@@ -27,7 +27,7 @@ FAULTS = [
     ("lowest_sampled", "lowest_buffers",
      [("striper.v", "free_buffers < lowest_free_buffers", "free_buffers < lowest_free_buffers && reg_valid")]),
     ("release_skips_partial", "release_partial",
-     [("slot_pool.v", "walk_end      <= allocated[pending_pick];", "walk_end      <= returned[pending_pick];")]),
+     [("slot_pool.v", "walk_end      <= pick_allocated;", "walk_end      <= pick_returned;")]),
     ("early_data_done", "ordering",
      [("tb_stripe.sv", "int       data_done_gap = 32;", "int       data_done_gap = -40;"),
       ("tb_stripe.sv", "free_countdown = 10 + $urandom_range(0, engine_slack);", "free_countdown = 0;")]),

@@ -140,6 +140,15 @@ module tb_stripe;
         checks_failed[name]++;
     endtask
 
+    // Read a slot's codeword counts as the pool sees them, zero until the slot counts again
+    function automatic int pool_allocated(input int slot);
+        return pool.allocated_live[slot] ? int'(pool.allocated[slot]) : 0;
+    endfunction
+
+    function automatic int pool_returned(input int slot);
+        return pool.returned_live[slot] ? int'(pool.returned[slot]) : 0;
+    endfunction
+
     function automatic logic [31:0] stream_word(longint index);
         logic [31:0] x;
         x = index[31:0];
@@ -377,7 +386,7 @@ module tb_stripe;
             if (pool.message_act && pool.message_expected) early_returns++;
             if (pool.walk_return) walk_returns++;
             if (!pool.walk_active && pool.release_pending != 0 &&
-                pool.returned[pool.pending_pick] == 64 && pool.allocated[pool.pending_pick] == 64)
+                pool.pick_returned == 64 && pool.pick_allocated == 64)
                 full_walks++;
         end
         if (free_buffers < lowest_seen) lowest_seen = free_buffers;
@@ -744,7 +753,7 @@ module tb_stripe;
         borrow_journal_slots();
         write_journal(300);
         @(negedge clk_core);
-        if (pool.allocated[journal_slot[0]] != 3 || pool.allocated[journal_slot[1]] != 3)
+        if (pool_allocated(journal_slot[0]) != 3 || pool_allocated(journal_slot[1]) != 3)
             fail("release_partial", "three buffers not allocated to each lent slot");
         walks_before = walk_returns;
         slot_release = 1;
@@ -779,7 +788,7 @@ module tb_stripe;
         repeat (20) @(negedge clk_core);
         read_register(16'h022C, value, acked);
         if (value != 2) fail("stale", $sformatf("%0d stale messages counted, 2 sent", value));
-        if (pool.returned[journal_slot[0]] != 0) fail("stale", "a stale message moved the returned count");
+        if (pool_returned(journal_slot[0]) != 0) fail("stale", "a stale message moved the returned count");
         slot_release = 1;
         @(negedge clk_core);
         slot_release = 0;
