@@ -174,9 +174,9 @@ The word comes back on ``ch_rd_data`` exactly ``POOL_READ_LATENCY`` (6) flash cy
    * - 3
      - the buffer id is registered and addresses the banks
    * - 4
-     - the bank EBR are read
+     - the bank EBR are read, and every bank but the one that the buffer id selects resets its output to zero
    * - 5
-     - the bank selected by the buffer id is registered
+     - the OR of the seven bank outputs is registered
    * - 6
      - the word is registered for its channel
 

@@ -40,7 +40,7 @@ module slot_pool (
     localparam BANKS    = 7;
     localparam BUFFERS  = 448;
 
-    // Request to data: request register, map read, buffer register, bank read, bank mux, channel register
+    // Request to data: request register, map read, buffer register, bank read, bank merge, channel register
     /* verilator lint_off UNUSEDPARAM */
     localparam POOL_READ_LATENCY = 6;
     /* verilator lint_on UNUSEDPARAM */
@@ -61,6 +61,7 @@ module slot_pool (
     reg  [12:0] bank_write_address;
     reg  [31:0] bank_write_data;
     reg  [12:0] bank_read_address;
+    reg  [2:0]  bank_select;
     wire [31:0] bank_word [0:BANKS-1];
 
     genvar bank;
@@ -73,8 +74,12 @@ module slot_pool (
                 if (bank_write[bank])
                     words[bank_write_address] <= bank_write_data;
 
+            // Clear the read register of every bank but the selected one, so the banks merge in an OR
             always @(posedge clk_flash)
-                read_word <= words[bank_read_address];
+                if (bank_select != bank)
+                    read_word <= 32'd0;
+                else
+                    read_word <= words[bank_read_address];
 
             assign bank_word[bank] = read_word;
         end
@@ -463,13 +468,22 @@ module slot_pool (
     reg [7:0]  bank_turn;
     reg [9:0]  bank_slot_codeword;
     reg        bank_last;
-    reg [2:0]  bank_select;
     reg        select_valid;
     reg [7:0]  select_turn;
-    reg [2:0]  select_bank;
     reg        mux_valid;
     reg [7:0]  mux_turn;
     reg [31:0] mux_word;
+
+    // Merge the banks, of which only the selected one reads out
+    reg [31:0] merged_word;
+
+    always @* begin : merge
+        integer m;
+
+        merged_word = 32'd0;
+        for (m = 0; m < BANKS; m = m + 1)
+            merged_word = merged_word | bank_word[m];
+    end
 
     always @(posedge clk_flash) begin
         request_valid         <= (ch_rd_en & turn) != 8'd0;
@@ -492,11 +506,10 @@ module slot_pool (
 
         select_valid          <= bank_valid;
         select_turn           <= bank_turn;
-        select_bank           <= bank_select;
 
         mux_valid             <= select_valid;
         mux_turn              <= select_turn;
-        mux_word              <= select_bank < BANKS ? bank_word[select_bank] : 32'd0;
+        mux_word              <= merged_word;
 
         // Return a codeword once its last word has been read
         message_push          <= bank_valid && bank_last;
