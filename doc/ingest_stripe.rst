@@ -254,7 +254,7 @@ Striper
 
 For every unit the striper claims the lowest free unit slot, sets its fill count to zero and asks the index for a unit (``alloc_valid``). A unit starts as soon as a slot is free, whatever the number of free buffers. The index must present ``alloc_unit``, ``alloc_die``, ``alloc_block_pair``, ``alloc_page`` and ``alloc_media_full`` with ``alloc_ready``. The 8,192 words of the unit's 16 frames are then written to the slot as the pool takes them, so ``frame_ready`` follows ``wr_ready``, and the fill count rises by one after every 128 words.
 
-When the first codeword is in, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
+When the first codeword is in, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. The busy tags of each die are kept in LUT RAM as the XOR of a word that submissions toggle and a word that completions toggle, so a submission and a completion on different dies both take effect in the same cycle. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
 
 The striper sends one release a cycle to the pool. Releases come from the engine (``slot_free_valid`` and ``slot_free_id``), from a unit dropped at allocation, and from ``slot_release``. A slot freed while its own unit is still being written, as after an aborted program, is released when the unit ends. The slot becomes free again on ``release_done``.
 
@@ -311,6 +311,6 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``
-     - submissions and tags, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
+     - submissions and tags, 40 units whose completions are held so that every die takes two or three tags in order, then freed in random order with each die starting again at tag 0, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
 
-``tests/unit/stripe/faults.py`` plants 16 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. CI runs it after the unit suites, and ``STRIPE_FAULTS`` names a subset to plant. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, Ingest block hold, timed and counted on its own, and Ingest clock loss, drain and crossing. The ingest script routes seeds 1 and 2 side by side, and ``INGEST_OOC_SEEDS`` names others.
+``tests/unit/stripe/faults.py`` plants 17 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper's tags and registers, and passes only if every fault fails its check. CI runs it after the unit suites, and ``STRIPE_FAULTS`` names a subset to plant. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, Ingest block hold, timed and counted on its own, and Ingest clock loss, drain and crossing. The ingest script routes seeds 1 and 2 side by side, and ``INGEST_OOC_SEEDS`` names others.

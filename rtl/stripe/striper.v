@@ -142,14 +142,24 @@ module striper (
 
 
     // Tag bookkeeping, eight striper tags per die
-    reg [127:0] tag_busy;
-    reg [2:0]   tag_pick;
+    // A die's busy tags are the XOR of two LUT RAM words, one toggled by submissions and one by
+    // completions, because the two can change different dies in one cycle. A word reads as zero
+    // until its die is written after a reset, which its live bit records.
+    reg  [7:0]  tag_claimed [0:15];
+    reg  [7:0]  tag_freed [0:15];
+    reg  [15:0] claimed_live;
+    reg  [15:0] freed_live;
+    reg  [2:0]  tag_pick;
     reg         tag_any;
     reg  [7:0]  die_tags;
 
+    wire [7:0]  die_claimed = claimed_live[die] ? tag_claimed[die] : 8'd0;
+    wire [7:0]  die_freed   = freed_live[die] ? tag_freed[die] : 8'd0;
+    wire [7:0]  die_busy    = die_claimed ^ die_freed;
+
     // Look up the die's tags a cycle early, which is safe because a unit's die is set long before its submission
     always @(posedge clk_core)
-        die_tags <= tag_busy[8*die +: 8];
+        die_tags <= die_busy;
 
     // Register the lowest free tag too, because the next submission is at least a codeword away
     reg [2:0] tag_pick_next;
@@ -216,6 +226,35 @@ module striper (
 
     // Hold completions while a cut is reported, so the cut reaches the index within three cycles
     assign cpl_ready = !rst_core && !cut_pending;
+
+    // Mark a submitted tag busy and a completed one free
+    // A completion of the tag being claimed in the same cycle leaves it free.
+    wire [3:0]  completion_die = cpl_data[`CPL_DIE];
+    wire [7:0]  done_claimed   = claimed_live[completion_die] ? tag_claimed[completion_die] : 8'd0;
+    wire [7:0]  done_freed     = freed_live[completion_die] ? tag_freed[completion_die] : 8'd0;
+    wire [7:0]  done_busy      = done_claimed ^ done_freed;
+    wire        tag_claim      = submit_pending && !sub_offer && tag_any && !rst_core;
+    wire        claim_toggle   = tag_claim && !die_busy[tag_pick];
+    wire        free_toggle    = take_completion &&
+                                 (done_busy[completion_tag[2:0]] || (tag_claim && {die, tag_pick} == completion_index));
+
+    always @(posedge clk_core) begin
+        if (claim_toggle)
+            tag_claimed[die] <= die_claimed ^ (8'h01 << tag_pick);
+        if (free_toggle)
+            tag_freed[completion_die] <= done_freed ^ (8'h01 << completion_tag[2:0]);
+    end
+
+    always @(posedge clk_core)
+        if (rst_core) begin
+            claimed_live <= 16'd0;
+            freed_live   <= 16'd0;
+        end else begin
+            if (claim_toggle)
+                claimed_live[die] <= 1'b1;
+            if (free_toggle)
+                freed_live[completion_die] <= 1'b1;
+        end
 
     // Counters for the registers
     reg [31:0] units_written;
@@ -284,7 +323,6 @@ module striper (
             submitted        <= 1'b0;
             media_full       <= 1'b0;
             cut_pending      <= 1'b0;
-            tag_busy         <= 128'd0;
             slot_programmed  <= 16'h0000;
             done_pending     <= 1'b0;
             units_written    <= 32'd0;
@@ -402,7 +440,6 @@ module striper (
                 sub_data[`SUB_SLOT]         <= slot;
                 sub_data[`SUB_CW_FIRST]     <= 6'd0;
                 sub_data[`SUB_CW_COUNT]     <= 7'd64;
-                tag_busy[{die, tag_pick}]   <= 1'b1;
                 tag_unit[{die, tag_pick}]   <= unit;
                 slot_program_tag[slot]      <= {die, tag_pick};
             end
@@ -447,8 +484,6 @@ module striper (
             // Report each unit's outcome
             done_pending <= take_completion;
             done_status  <= cpl_data[`CPL_STATUS];
-            if (take_completion)
-                tag_busy[completion_index] <= 1'b0;
             if (done_pending) begin
                 done_offer  <= 1'b1;
                 unit_done_unit   <= done_unit_read;

@@ -254,6 +254,14 @@ module tb_stripe;
             if (sub_data[`SUB_OP] != 3'd1) fail("submission", "op is not PROGRAM");
             if (tag > 7) fail("submission", $sformatf("tag %0d outside owner 0's range", tag));
             if (tag_busy[die][tag]) fail("submission", $sformatf("tag %0d still busy on die %0d", tag, die));
+            if (completion_hold) begin
+                int busy;
+                busy = 0;
+                for (int t = 0; t < 8; t++) busy += tag_busy[die][t];
+                if (tag != busy)
+                    fail("tags", $sformatf("tag %0d on die %0d with tags 0 to %0d busy and no completion since",
+                                           tag, die, busy - 1));
+            end
             if (sub_data[`SUB_BLOCK_PAIR] != 4 + (unit / 16) / 512 || sub_data[`SUB_PAGE] != (unit / 16) % 512)
                 fail("submission", "block pair or page does not match the allocation");
             if (sub_data[`SUB_CW_FIRST] != 0 || sub_data[`SUB_CW_COUNT] != 64 || sub_data[14:0] != 0)
@@ -416,6 +424,7 @@ module tb_stripe;
 
     // Engine model: free each slot after DATA_DONE has crossed and its job has run
     int  pending_complete[$];
+    bit  completion_hold = 0;
     int  expected_status [int];
     int  completions = 0, failures_sent = 0, unit_dones = 0, unit_fails = 0;
     int  engine_slack = 20;
@@ -449,11 +458,15 @@ module tb_stripe;
                 free_countdown--;
         end
         if (!cpl_valid || cpl_ready) begin
-            if (pending_complete.size() != 0 && $urandom_range(0, 30) == 0) begin
+            if (pending_complete.size() != 0 && !completion_hold && $urandom_range(0, 30) == 0) begin
                 int unit;
                 bit bad;
                 int status;
-                unit = pending_complete.pop_front();
+                int pick;
+                // Complete in random order, as dies do
+                pick = $urandom_range(0, pending_complete.size() - 1);
+                unit = pending_complete[pick];
+                pending_complete.delete(pick);
                 bad = $urandom_range(0, 9) == 0;
                 status = expected_status.exists(unit) && expected_status[unit] == `CPL_ABORTED ? `CPL_ABORTED :
                          bad ? `CPL_FAIL : `CPL_OK;
@@ -614,7 +627,7 @@ module tb_stripe;
                         "lowest_buffers", "release_partial", "ordering", "stale", "read_turn", "unit_done",
                         "slot_counts", "throughput", "media_full", "lent_slots", "power_fail", "cut_report",
                         "flash_reset", "flash_reset_fill", "lend_while_filling", "slot_claims",
-                        "core_reset", "registers"};
+                        "core_reset", "registers", "tags"};
 
         repeat (4) @(negedge clk_core);
         rst_core = 0;
@@ -630,6 +643,30 @@ module tb_stripe;
         if (walk_returns != 0) fail("early_return", $sformatf("%0d buffers left for the release", walk_returns));
         if (full_walks != 32) fail("early_return", $sformatf("%0d of 32 releases found every codeword back", full_walks));
         check_idle_pool("buffer_ownership");
+
+        // Hold the completions of 40 units, so every die takes two or three tags in order, then return them
+        // in random order and check that each die starts again at tag 0
+        $display("stripe: tags held by waiting completions, then freed in random order");
+        begin
+            int submitted_before;
+            submitted_before = submissions;
+            completion_hold = 1;
+            frame_limit += 40 * 16;
+            for (int waited = 0; waited < 10000 && submissions < submitted_before + 40; waited++) #1us;
+            if (submissions != submitted_before + 40)
+                fail("tags", $sformatf("%0d of 40 units submitted with completions held", submissions - submitted_before));
+            wait (pending_complete.size() == 40 || submissions != submitted_before + 40);
+            completion_hold = 0;
+            run_until_idle(10000);
+            submitted_before = submissions;
+            completion_hold = 1;
+            frame_limit += 16 * 16;
+            for (int waited = 0; waited < 10000 && submissions < submitted_before + 16; waited++) #1us;
+            wait (pending_complete.size() == 16 || submissions != submitted_before + 16);
+            completion_hold = 0;
+            run_until_idle(10000);
+        end
+        check_idle_pool("tags");
 
         $display("stripe: DATA_DONE at the earliest, 32 flash cycles after the last word");
         engine_slack = 0;
