@@ -259,8 +259,8 @@ module tb_stripe;
                 busy = 0;
                 for (int t = 0; t < 8; t++) busy += tag_busy[die][t];
                 if (tag != busy)
-                    fail("tags", $sformatf("tag %0d on die %0d with tags 0 to %0d busy and no completion since",
-                                           tag, die, busy - 1));
+                    fail("tags", $sformatf("tag %0d on die %0d, expected %0d while completions are held",
+                                           tag, die, busy));
             end
             if (sub_data[`SUB_BLOCK_PAIR] != 4 + (unit / 16) / 512 || sub_data[`SUB_PAGE] != (unit / 16) % 512)
                 fail("submission", "block pair or page does not match the allocation");
