@@ -89,7 +89,9 @@ Framer
 
 The framer runs on the core clock. Its time base counts 100 ns ticks, one every nine core cycles, and ``time_load`` loads ``time_load_value`` and restarts the count of nine.
 
-A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls. While no recording is open, and while an open waits for its answer, stream words are read and discarded. The index can hold an open for up to tBERS (Recording index, section Journal), far longer than the ingest FIFO lasts, so a stall would only fill the first frame with stale words and a gap.
+A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls.
+
+The framer takes stream words only while a recording fills. In every other state it reads and discards them: while no recording is open, while an open waits for its answer, while a refused open waits for ``record_enable`` to fall, while a closing recording pads and drains its last frames, and after a power-fail close. Each of these waits can outlast the ingest FIFO, which holds 1,020 words, or 27.2 µs of stream at 5 words in 12 core cycles. The index can hold an open for up to tBERS (Recording index, section Journal), and a close holds the framer for as long as its last frames take to leave, as derived below. A stall there would let the FIFO overflow, and a recording opened soon after would begin with words older than its open and then skip the words that the overflow lost. Note that a recording therefore holds only words that arrive after its open is answered.
 
 The wait can outlast the reason for the open. When the answer arrives after ``record_enable`` has fallen, after the link lost lock or after ``stop_request`` rose, the framer closes the recording at once with a frame count of zero, so it emits no frame and no fill frame. A ``stop_request`` that rises while the open waits withdraws the request instead, because the index answers no open during a power fail. A recording that closes before its first stream word was taken also closes with no frame. The index stores no entry for such a recording (Recording index, section Recording), and ``RECORDINGS`` does not count an open that was closed at its answer.
 
@@ -115,7 +117,27 @@ A recording closes for one of these reasons, reported on ``close_reason``:
 
 With padding, the partial frame and the fill frames follow Data formats, sections Frame and Decisions. On ``stop_request`` the partial frame is dropped, frames already complete are still sent, and no frame carries the last flag. ``close_valid`` is raised after the final frame has left, with ``close_frames`` counting every frame of the recording. After a power-fail close the framer waits for ``stop_request`` to fall.
 
-A close caused by ``link_locked`` first takes the words already in the framer's input register, and no new word is taken once ``link_locked`` is low. After a close caused by the link, words still queued from the old lock are dropped until a word with ``stream_start`` arrives, so a new recording never starts on stale data.
+A close caused by ``link_locked`` first takes the words already in the framer's input register, and no new word is taken once ``link_locked`` is low. After a close caused by the link, words still queued from the old lock are dropped until a word with ``stream_start`` arrives, so a new recording never starts on stale data. The start word can arrive while the close still pads. It is then dropped with the words around it, and the next recording opens on the first word after the close.
+
+Close
+~~~~~
+
+A close holds the framer from the cycle of its cause until ``close_ready``, and the index answers a close at once. At the cause, the emitter can still hold one frame, or two when the cause falls just after a frame was completed. The partial frame and the fill frames that follow make up the rest of the unit, at most 16 frames. Up to 18 frames therefore leave after the cause, each as fast as the stream beyond the framer takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path beyond the framer
+     - Cycles per frame
+     - 18 frames
+   * - Clear mode, the pool taking a word per cycle but the one after each codeword start
+     - 512 × 129 / 128 = 516
+     - 9,288 cycles (103.2 µs)
+   * - Encrypted, frames back to back (AES-256-XTS engine, section Rate and buffering)
+     - 924
+     - 16,632 cycles (184.8 µs)
+
+An allocation that waits for a unit map adds about 40 µs to either figure. Every close with more than a few fill frames outlasts the 27.2 µs of the ingest FIFO, which is why the stream is discarded during the close. The closing recording loses nothing this way, because it has taken every word up to its cause. A recording opened after the close, because ``record_enable`` was set again during it or because the link relocked during it (about 110 µs after a lock loss), starts on fresh words. ``tb_framer`` case ``closing_stream`` shows both, and with the framer of 464adfa, which did not discard the stream there, its source lost 5,591 and 5,818 words and the next recordings began with words 117 and 108 µs older than their opens.
 
 Slot pool
 ---------
@@ -152,9 +174,9 @@ The word comes back on ``ch_rd_data`` exactly ``POOL_READ_LATENCY`` (6) flash cy
    * - 3
      - the buffer id is registered and addresses the banks
    * - 4
-     - the bank EBR are read
+     - the bank EBR are read, and every bank but the one that the buffer id selects resets its output to zero
    * - 5
-     - the bank selected by the buffer id is registered
+     - the OR of the seven bank outputs is registered
    * - 6
      - the word is registered for its channel
 
@@ -232,7 +254,7 @@ Striper
 
 For every unit the striper claims the lowest free unit slot, sets its fill count to zero and asks the index for a unit (``alloc_valid``). A unit starts as soon as a slot is free, whatever the number of free buffers. The index must present ``alloc_unit``, ``alloc_die``, ``alloc_block_pair``, ``alloc_page`` and ``alloc_media_full`` with ``alloc_ready``. The 8,192 words of the unit's 16 frames are then written to the slot as the pool takes them, so ``frame_ready`` follows ``wr_ready``, and the fill count rises by one after every 128 words.
 
-When the first codeword is in, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
+When the first codeword is in, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. The busy tags of each die are kept in LUT RAM as the XOR of a word that submissions toggle and a word that completions toggle, so a submission and a completion on different dies both take effect in the same cycle. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
 
 The striper sends one release a cycle to the pool. Releases come from the engine (``slot_free_valid`` and ``slot_free_id``), from a unit dropped at allocation, and from ``slot_release``. A slot freed while its own unit is still being written, as after an aborted program, is released when the unit ends. The slot becomes free again on ``release_done``.
 
@@ -285,10 +307,10 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_ingest_loss``
      - ``lvds_ingest`` and ``framer`` together: a clock stop at word 600 of a held block and a 1 µs dropout that moves the word boundary, each followed by ``rst_word``. Each recording closes with reason 2 and ends exactly at the last word written before the fault, in order and with no misaligned word, and a new recording opens after retraining
    * - ``tb_framer``
-     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell or after a lock loss and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a core reset and the 0100h registers
+     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell or after a lock loss and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a refused open held for 40 µs and a host close and a lock loss each padded at a slow sink with the next recording opened during the close (a source that paces words into a 1,020-word FIFO, with no word lost, no gap frame and the next recording's first word at most 1 µs older than its open), a core reset and the 0100h registers
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``
-     - submissions and tags, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
+     - submissions and tags, 40 units whose completions are held so that every die takes two or three tags in order, then freed in random order with each die starting again at tag 0, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
 
-``tests/unit/stripe/faults.py`` plants 16 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper registers, and passes only if every fault fails its check. CI runs it after the unit suites, and ``STRIPE_FAULTS`` names a subset to plant. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, Ingest block hold, timed and counted on its own, and Ingest clock loss, drain and crossing. The ingest script routes seeds 1 and 2 side by side, and ``INGEST_OOC_SEEDS`` names others.
+``tests/unit/stripe/faults.py`` plants 17 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper's tags and registers, and passes only if every fault fails its check. CI runs it after the unit suites, and ``STRIPE_FAULTS`` names a subset to plant. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, Ingest block hold, timed and counted on its own, and Ingest clock loss, drain and crossing. The ingest script routes seeds 1 and 2 side by side, and ``INGEST_OOC_SEEDS`` names others.
