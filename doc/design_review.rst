@@ -414,10 +414,10 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - X-21
      - The engine's unit suite, written from the chapter's port table, expected one ``media_register_written`` pulse for each MEDIA_NUMBER write and saw the signal stay high for 20 cycles over two writes (``tests/unit/crypt``, ``tb_xts_engine`` case ``registers``).
      - low
-     - None yet. The engine keeps ``media_register_written`` as a level and gives the pulse on ``media_register_write``, which the index uses, so the port table or the engine must change to agree.
-     - ``tests/unit/crypt``, ``tb_xts_engine`` case ``registers``, a listed miss in ``tests/known_misses.tsv``.
+     - The port table stands. ``media_register_written`` is now the one-cycle pulse and ``media_register_write`` is gone. The index already keeps its own mark of a write since its reset, which is the core reset that clears MEDIA_NUMBER, so the level added nothing (AES-256-XTS engine, section Ports).
+     - ``tests/unit/crypt``, ``tb_xts_engine`` case ``registers``. The index suite ``tests/unit/index`` gives the pulse from its stand-in for the engine.
    * - X-22
      - A KEY_COMMAND 1 in the first 32 cycles after a core reset ends is refused with cause 5 (KEY_STATUS 00000502), because the engine runs its round-key clear again after the release, where the chapter clears the keys during the reset and expects cause 4 (``tests/unit/crypt``, ``tb_xts_engine`` case ``core_reset``).
      - low
-     - None yet. The keys are cleared during the reset (X-9), and the second clear only delays the first load.
-     - ``tests/unit/crypt``, ``tb_xts_engine`` case ``core_reset``, a listed miss in ``tests/known_misses.tsv``.
+     - The chapter stands. The engine leaves a core reset idle, and the datapath sweeps the round keys only while the reset is held and after a zeroize or power-fail clear, so a load right after the release is refused with cause 4 (AES-256-XTS engine, section Resets).
+     - ``tests/unit/crypt``, ``tb_xts_engine`` cases ``core_reset`` and ``reset_hold``, and ``tb_xts_core`` case ``clear``.

@@ -282,10 +282,10 @@ Ports
      - in
      - 1
      - ENCRYPTION_MODE bit 1 from the host port through a ``sync_bit``
-   * - ``encrypt_on``, ``key_valid``, ``check_value``
+   * - ``encrypt_on``, ``key_valid``, ``key_busy``, ``check_value``
      - out
-     - 1, 1, 32
-     - key state for the index's open decisions and the recording's entry
+     - 1, 1, 1, 32
+     - key state for the index's open decisions, the start checks of playback and the recording's entry, with ``key_busy`` as KEY_STATUS bit 1
    * - ``media_register``, ``media_register_written``
      - out
      - 32, 1
@@ -312,8 +312,12 @@ Ports
      - the tweak, with a one-cycle ``tweak_done``
    * - ``round_key_write``, ``round_key_address``, ``round_key_data``
      - out
-     - 1, 5, 128
+     - 1, 4, 128
      - writes of the decryptor's copy of K1's round keys
+   * - ``frames_decrypted``, ``frames_dropped``
+     - in
+     - 32, 32
+     - the decryptor's counters, read as DECRYPTED_FRAMES and DECRYPTION_DROPPED
    * - ``pf_stop``, ``framer_closed``
      - in
      - 1
@@ -326,7 +330,7 @@ Ports
 Verification
 ------------
 
-The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, with the cases ``registers`` and ``core_reset`` of ``tb_xts_engine`` as listed misses (Design review, X-21 and X-22), ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset`` and ``encrypted_refused`` and records ``rate_short`` encrypted, with ``encrypted_reset`` and ``encrypted_refused`` listed misses (Design review, DR-58 and DR-59). The full-rate runs with encryption, the netlist test and coverage with the engine are not run yet, and a check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
+The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset`` and ``encrypted_refused`` and records ``rate_short`` encrypted, with ``encrypted_reset`` and ``encrypted_refused`` listed misses (Design review, DR-58 and DR-59). The full-rate runs with encryption, the netlist test and coverage with the engine are not run yet, and a check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
 
 .. list-table:: Unit suite of the engine
    :header-rows: 1

@@ -702,7 +702,7 @@ Key byte ``4i`` to ``4i + 3`` goes to word ``i`` of its stage with byte ``4i`` i
      - KEY_STATUS
      - RO
      - 0 (core)
-     - bit 0 key valid, bit 1 busy (a load, zeroize or change of ENCRYPTION_MODE bit 0 that was taken and has not ended, or the 32-cycle clear of the round keys after a zeroize or a power fail), bit 2 media marked encrypted, bit 3 the index holds a generation, bits 11:8 cause of the last refusal (table below, 0 for none)
+     - bit 0 key valid, bit 1 busy (a load, zeroize or change of ENCRYPTION_MODE bit 0 that was taken and has not ended, or the 32-cycle clear of the round keys after a zeroize or a power fail), bit 2 media marked encrypted, bit 3 the index holds a generation, bit 4 the valid keys have encrypted no frame since their load, bits 11:8 cause of the last refusal (table below, 0 for none)
    * - ``064Ch``
      - KEY_CHECK
      - RO

@@ -83,9 +83,12 @@ module xts_core (
     wire clear_now = clear || rst;
     wire clearing  = clear_now || sweeping;
 
+    // Sweep 32 entries after a clear, but none after rst, which clears for as long as it is held
     always @(posedge clk) begin
         clear_address <= clear_address + 5'd1;
-        if (clear_now) begin
+        if (rst) begin
+            sweeping <= 1'b0;
+        end else if (clear) begin
             clear_remaining <= 6'd32;
             sweeping        <= 1'b1;
         end else if (sweeping) begin

@@ -21,7 +21,6 @@ module xts_engine (
     output wire         encrypt_on,
     output wire         key_valid,
     output wire         key_busy,
-    output wire         key_unused,
     output wire [31:0]  check_value,
 
     input  wire [15:0]  generation,
@@ -30,7 +29,6 @@ module xts_engine (
     input  wire         media_marked,
     output reg  [31:0]  media_register,
     output reg          media_register_written,
-    output reg          media_register_write,
 
     input  wire         recording_busy,
     input  wire         playback_busy,
@@ -47,8 +45,8 @@ module xts_engine (
     output wire         round_key_write,
     output wire [3:0]   round_key_address,
     output wire [127:0] round_key_data,
-    input  wire         frame_decrypted,
-    input  wire         frame_dropped,
+    input  wire [31:0]  frames_decrypted,
+    input  wire [31:0]  frames_dropped,
 
     input  wire         pf_stop,
     input  wire         framer_closed,
@@ -156,16 +154,16 @@ module xts_engine (
     reg  [15:0]  stage_written;
     reg  [3:0]   cause;
     reg  [31:0]  refusals;
-    reg  [31:0]  decrypted_frames;
-    reg  [31:0]  dropped_frames;
 
     wire busy = state != S_IDLE && state != S_PF_WAIT && state != S_PF_DONE;
 
     assign encrypt_on  = mode_on;
     assign key_valid   = keys_loaded && core_key_valid;
     assign key_busy    = busy;
-    assign key_unused  = unused && key_valid;
     assign check_value = key_valid ? core_check_value : 32'd0;
+
+    // KEY_STATUS bit 4, the loaded keys have not yet encrypted a frame
+    wire key_unused = unused && key_valid;
 
     // The engine is drained when no word is inside it or offered to it
     wire drained = engine_empty && !in_valid && !core_busy;
@@ -273,11 +271,12 @@ module xts_engine (
     always @(posedge clk_core) begin
         core_load <= 1'b0;
 
+        // The core clears the round keys while rst_core is held, so no clear follows the release
         if (rst_core) begin
-            state           <= S_CLEAR;
+            state           <= S_IDLE;
             clear_count     <= 5'd0;
             clear_for_power <= 1'b0;
-            core_clear      <= 1'b1;
+            core_clear      <= 1'b0;
             power_failed    <= 1'b0;
             keys_loaded     <= 1'b0;
             unused          <= 1'b0;
@@ -405,8 +404,6 @@ module xts_engine (
             cause            <= 4'd0;
             refusals_pending <= 3'd0;
             refusals         <= 32'd0;
-            decrypted_frames <= 32'd0;
-            dropped_frames   <= 32'd0;
         end else begin
             if (write_taken && (load_request || zeroize_request))
                 cause <= 4'd0;
@@ -420,25 +417,16 @@ module xts_engine (
                 cause <= playback_refusal_cause;
             refusals_pending <= refusal_count;
             refusals         <= refusals + {29'd0, refusals_pending};
-
-            if (frame_decrypted)
-                decrypted_frames <= decrypted_frames + 32'd1;
-            if (frame_dropped)
-                dropped_frames <= dropped_frames + 32'd1;
         end
     end
 
-    // Hold the host's media number
+    // Hold the host's media number, with a pulse for each write
     always @(posedge clk_core) begin
-        media_register_write <= 1'b0;
-        if (rst_core) begin
-            media_register         <= 32'd0;
-            media_register_written <= 1'b0;
-        end else if (media_write) begin
-            media_register         <= reg_wdata;
-            media_register_written <= 1'b1;
-            media_register_write   <= 1'b1;
-        end
+        media_register_written <= media_write;
+        if (rst_core)
+            media_register <= 32'd0;
+        else if (media_write)
+            media_register <= reg_wdata;
     end
 
     // Answer reads, never from a stage or a copy
@@ -454,8 +442,8 @@ module xts_engine (
                 ADDRESS_KEY_CHECK:          reg_rdata <= check_value;
                 ADDRESS_MEDIA_GENERATION:   reg_rdata <= generation_held ? {16'd0, generation} : 32'd0;
                 ADDRESS_ENCRYPTED_FRAMES:   reg_rdata <= frames_encrypted;
-                ADDRESS_DECRYPTED_FRAMES:   reg_rdata <= decrypted_frames;
-                ADDRESS_DECRYPTION_DROPPED: reg_rdata <= dropped_frames;
+                ADDRESS_DECRYPTED_FRAMES:   reg_rdata <= frames_decrypted;
+                ADDRESS_DECRYPTION_DROPPED: reg_rdata <= frames_dropped;
                 ADDRESS_KEY_REFUSALS:       reg_rdata <= refusals;
                 ADDRESS_MEDIA_NUMBER:       reg_rdata <= media_register;
                 default:                    reg_rdata <= 32'd0;

@@ -94,7 +94,6 @@ module recording_index #(
     input  wire [31:0]  check_value,
     input  wire [31:0]  media_register,
     input  wire         media_register_written,
-    input  wire         media_register_write,
     output reg          index_refusal_valid,
     output reg  [3:0]   index_refusal_cause,
 
@@ -915,7 +914,7 @@ module recording_index #(
             fold_pending <= state == M_GROWN_WRITE && step[12:10] == 3'b110;
 
             // Note a write of MEDIA_NUMBER since the reset
-            if (media_register_write)
+            if (media_register_written)
                 media_written <= 1'b1;
 
             // Mark the media once encryption is required
@@ -1198,8 +1197,7 @@ module recording_index #(
 
                                     // Take the media number for a format or bulk erase in the cycle it starts
                                     command_number         <= media_register;
-                                    command_number_written <= (media_written || media_register_write) &&
-                                                              media_register_written;
+                                    command_number_written <= media_written || media_register_written;
                                     number_seen            <= 1'b0;
 
                                     // A load holds no generation until its page is written

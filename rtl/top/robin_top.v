@@ -259,9 +259,9 @@ module robin_top (
     );
 
     // Encrypt the frame stream on its way to the striper
-    wire        encrypt_on, key_valid, key_busy, key_unused;
+    wire        encrypt_on, key_valid, key_busy;
     wire [31:0] key_check_value, media_register;
-    wire        media_register_written, media_register_write;
+    wire        media_register_written;
     wire        crypt_tweak_ready, crypt_tweak_done, round_key_write;
     wire [127:0] crypt_tweak_value, round_key_data;
     wire [3:0]  round_key_address;
@@ -281,7 +281,6 @@ module robin_top (
     wire [8:0]  decrypt_read_address, decrypt_write_address;
     wire        decrypt_tweak_valid;
     wire [127:0] decrypt_tweak_number;
-    reg decrypted_last, dropped_last;
 
     xts_engine xts_engine (
         .clk_core(clk_core), .rst_core(core_reset[24]),
@@ -290,19 +289,18 @@ module robin_top (
         .out_valid(frame_valid), .out_ready(frame_ready), .out_data(frame_data),
         .out_first(frame_first), .out_last(frame_last),
         .required(encryption_required),
-        .encrypt_on(encrypt_on), .key_valid(key_valid), .key_busy(key_busy), .key_unused(key_unused),
+        .encrypt_on(encrypt_on), .key_valid(key_valid), .key_busy(key_busy),
         .check_value(key_check_value),
         .generation(media_generation), .generation_held(generation_held), .media_number(media_number),
         .media_marked(media_marked),
         .media_register(media_register), .media_register_written(media_register_written),
-        .media_register_write(media_register_write),
         .recording_busy(recording_busy), .playback_busy(playback_busy),
         .index_refusal_valid(index_refusal_valid), .index_refusal_cause(index_refusal_cause),
         .playback_refusal_valid(playback_refusal_valid), .playback_refusal_cause(playback_refusal_cause),
         .tweak_valid(decrypt_tweak_valid), .tweak_ready(crypt_tweak_ready), .tweak_number(decrypt_tweak_number),
         .tweak_done(crypt_tweak_done), .tweak_value(crypt_tweak_value),
         .round_key_write(round_key_write), .round_key_address(round_key_address), .round_key_data(round_key_data),
-        .frame_decrypted(decrypted_frames[0] != decrypted_last), .frame_dropped(dropped_frames[0] != dropped_last),
+        .frames_decrypted(decrypted_frames), .frames_dropped(dropped_frames),
         .pf_stop(pf_stop), .framer_closed(framer_closed),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(unit_ack[6]), .reg_rdata(unit_rdata[223:192])
@@ -635,7 +633,7 @@ module robin_top (
         .journal_request(journal_request), .journal_done(journal_done), .playback_enable(index_playback_enable),
         .encrypt_on(encrypt_on), .key_valid(key_valid), .key_busy(key_busy), .required(encryption_required),
         .check_value(key_check_value), .media_register(media_register),
-        .media_register_written(media_register_written), .media_register_write(media_register_write),
+        .media_register_written(media_register_written),
         .index_refusal_valid(index_refusal_valid), .index_refusal_cause(index_refusal_cause),
         .generation(media_generation), .generation_held(generation_held), .media_number(media_number),
         .media_marked(media_marked), .recording_busy(recording_busy), .framer_closed(framer_closed),
@@ -724,12 +722,6 @@ module robin_top (
         .queued_slots(decrypt_queued), .dropped_slots(decrypt_dropped),
         .frames_decrypted(decrypted_frames), .frames_dropped(dropped_frames)
     );
-
-    // Pulse the engine's counters from the decryptor's, which step by one at most per cycle
-    always @(posedge clk_core) begin
-        decrypted_last <= decrypted_frames[0];
-        dropped_last   <= dropped_frames[0];
-    end
 
     assign phy_mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=${1:-build/crypt-ooc}
 sources=${CRYPT_RTL:-rtl/crypt}
 seeds=${CRYPT_SEEDS:-"1 2"}
-tops=${CRYPT_TOPS:-"aes_round xts_core aes_inverse_round xts_decryptor"}
+tops=${CRYPT_TOPS:-"aes_round xts_core xts_engine aes_inverse_round xts_decryptor"}
 mkdir -p "$out"
 export TMPDIR=/tmp
 status=0
@@ -29,6 +29,7 @@ for top in $tops; do
     case $top in
         aes_round) tables=8 ;;
         xts_core) tables=16; files="$files $sources/aes_key_expander.v $sources/xts_core.v" ;;
+        xts_engine) tables=16; files="$files $sources/aes_key_expander.v $sources/xts_core.v $sources/xts_engine.v" ;;
         aes_inverse_round) tables=8; table=INVERSE_SBOX; files="$sources/aes_table.v $sources/aes_inverse_round.v" ;;
         xts_decryptor) tables=8; table=INVERSE_SBOX; files="$sources/aes_table.v $sources/aes_inverse_round.v $sources/xts_decryptor.v" ;;
         *) echo "crypt ooc: no table count for $top"; status=1; continue ;;

@@ -71,6 +71,8 @@ module tb_xts_engine;
     logic         framer_closed = 1'b0;
     logic         frame_decrypted = 1'b0;
     logic         frame_dropped = 1'b0;
+    logic [31:0]  frames_decrypted = '0;
+    logic [31:0]  frames_dropped = '0;
     logic         reg_valid = 1'b0;
     logic         reg_write = 1'b0;
     logic [15:0]  reg_addr = '0;
@@ -120,6 +122,10 @@ module tb_xts_engine;
 `ifdef XTS_ENGINE_PORT_frame_decrypted
         .frame_decrypted        (frame_decrypted),
         .frame_dropped          (frame_dropped),
+`endif
+`ifdef XTS_ENGINE_PORT_frames_decrypted
+        .frames_decrypted       (frames_decrypted),
+        .frames_dropped         (frames_dropped),
 `endif
         .tweak_valid            (tweak_valid),
         .tweak_ready            (tweak_ready),
@@ -1007,6 +1013,32 @@ module tb_xts_engine;
         if (value !== 5) fail($sformatf("DECRYPTED_FRAMES %0d, expected 5", value));
         read_register(DECRYPTION_DROPPED, value);
         if (value !== 3) fail($sformatf("DECRYPTION_DROPPED %0d, expected 3", value));
+`endif
+`ifdef XTS_ENGINE_PORT_frames_decrypted
+        note("decrypted and dropped frame counts read from the decryptor's counters");
+        repeat (5) begin
+            frames_decrypted = frames_decrypted + 1;
+            @(negedge clk);
+        end
+        repeat (3) begin
+            frames_dropped = frames_dropped + 1;
+            @(negedge clk);
+        end
+        read_register(DECRYPTED_FRAMES, value);
+        if (value !== 5) fail($sformatf("DECRYPTED_FRAMES %0d, expected 5", value));
+        read_register(DECRYPTION_DROPPED, value);
+        if (value !== 3) fail($sformatf("DECRYPTION_DROPPED %0d, expected 3", value));
+        frames_decrypted = 32'hA5C3_9E17;
+        frames_dropped = 32'h5A3C_61E8;
+        read_register(DECRYPTED_FRAMES, value);
+        if (value !== 32'hA5C3_9E17) fail($sformatf("DECRYPTED_FRAMES %08h, expected A5C39E17", value));
+        read_register(DECRYPTION_DROPPED, value);
+        if (value !== 32'h5A3C_61E8) fail($sformatf("DECRYPTION_DROPPED %08h, expected 5A3C61E8", value));
+`endif
+`ifndef XTS_ENGINE_PORT_frame_decrypted
+`ifndef XTS_ENGINE_PORT_frames_decrypted
+        fail("the engine has no port for the decryptor's frame counts");
+`endif
 `endif
     endtask
 

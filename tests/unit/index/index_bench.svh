@@ -64,20 +64,16 @@
     logic        encrypt_on = 0, key_valid = 0, key_busy = 0, required = 0;
     logic [31:0] check_value = 0;
 
-    // MEDIA_NUMBER of xts_engine, which forgets its write at a core reset
+    // MEDIA_NUMBER of xts_engine, with a one-cycle pulse for each write
     logic [31:0] media_register = 0, media_write_value = 0;
-    logic        media_register_written = 0, media_register_write = 0, media_write_request = 0;
+    logic        media_register_written = 0, media_write_request = 0;
 
     always @(posedge clk) begin
-        media_register_write <= 0;
-        if (rst) begin
-            media_register         <= 0;
-            media_register_written <= 0;
-        end else if (media_write_request) begin
-            media_register         <= media_write_value;
-            media_register_written <= 1;
-            media_register_write   <= 1;
-        end
+        media_register_written <= !rst && media_write_request;
+        if (rst)
+            media_register <= 0;
+        else if (media_write_request)
+            media_register <= media_write_value;
     end
 
     // Index outputs of the second release
@@ -114,7 +110,7 @@
 `ifdef INDEX_SECOND_RELEASE
         .encrypt_on(encrypt_on), .key_valid(key_valid), .key_busy(key_busy), .check_value(check_value),
         .required(required), .media_register(media_register), .media_register_written(media_register_written),
-        .media_register_write(media_register_write), .index_refusal_valid(index_refusal_valid),
+        .index_refusal_valid(index_refusal_valid),
         .index_refusal_cause(index_refusal_cause), .generation(generation), .generation_held(generation_held),
         .media_number(media_number), .media_marked(media_marked), .recording_busy(recording_busy),
         .framer_closed(framer_closed), .rec_encrypted(rec_encrypted), .rec_check_value(rec_check_value),

@@ -28,7 +28,7 @@ echo "index sources from $rtl"
 # Connect the second release's ports in every testbench when the index has all of them
 missing=""
 for port in encrypt_on key_valid key_busy check_value required media_register media_register_written \
-        media_register_write index_refusal_valid index_refusal_cause generation generation_held media_number \
+        index_refusal_valid index_refusal_cause generation generation_held media_number \
         media_marked recording_busy framer_closed rec_encrypted rec_check_value; do
     grep -Eq "^[[:space:]]*(input|output)[[:space:]].*\b$port\b" "$rtl/recording_index.v" || missing="$missing $port"
 done
