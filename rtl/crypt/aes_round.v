@@ -22,6 +22,8 @@ module aes_round #(
     output reg                  out_valid,
     output reg  [127:0]         out_block,
     output reg  [TAG_WIDTH-1:0] out_tag,
+    output wire                 next_valid,
+    output wire [TAG_WIDTH-1:0] next_tag,
 
     output wire [31:0]          lookup_data
 );
@@ -74,6 +76,10 @@ module aes_round #(
     reg [127:0]         round_key;
 
     assign issue_free = !continuing;
+
+    // Announce the block that leaves next cycle, for decisions that must not wait for out_valid
+    assign next_valid = finishing;
+    assign next_tag   = b_tag;
 
     wire [127:0] substituted;
     wire [127:0] next_state = continuing ? (mix_columns(substituted) ^ round_key) : issue_state;

@@ -212,7 +212,7 @@ module xts_core (
     reg  [5:0]   output_read;
     reg  [5:0]   output_level;
     reg  [2:0]   check_step;
-    wire         data_result;
+    reg          data_result;
     wire         stage_free;
     wire         result_valid;
     wire [2:0]   result_kind;
@@ -409,6 +409,9 @@ module xts_core (
 
     // Round units
     wire [1:0]   unit_valid;
+    wire [1:0]   unit_next;
+    wire [7:0]   unit_next_tag0;
+    wire [7:0]   unit_next_tag1;
     wire [127:0] unit_block0;
     wire [127:0] unit_block1;
     wire [7:0]   unit_tag0;
@@ -420,6 +423,7 @@ module xts_core (
         .issue_state(staged_state), .issue_valid(staged_issue && !staged_unit), .issue_key(staged_key),
         .issue_tag(staged_tag), .issue_free(unit_free[0]),
         .out_valid(unit_valid[0]), .out_block(unit_block0), .out_tag(unit_tag0),
+        .next_valid(unit_next[0]), .next_tag(unit_next_tag0),
         .lookup_data(lookup_data)
     );
 
@@ -429,6 +433,7 @@ module xts_core (
         .issue_state(staged_state), .issue_valid(staged_issue && staged_unit), .issue_key(staged_key),
         .issue_tag(staged_tag), .issue_free(unit_free[1]),
         .out_valid(unit_valid[1]), .out_block(unit_block1), .out_tag(unit_tag1),
+        .next_valid(unit_next[1]), .next_tag(unit_next_tag1),
         .lookup_data()
     );
 
@@ -441,7 +446,12 @@ module xts_core (
 
     assign result_valid = unit_valid[0] || unit_valid[1];
     assign result_kind  = result_tag[7:5];
-    assign data_result  = result_valid && result_kind == KIND_DATA;
+
+    // Register the data result flag from the units' announcements, because it stops the header words and
+    // feeds the FIFO levels. It equals result_valid with result_kind KIND_DATA.
+    always @(posedge clk)
+        data_result <= !rst && ((unit_next[0] && unit_next_tag0[7:5] == KIND_DATA) ||
+                                (unit_next[1] && unit_next_tag1[7:5] == KIND_DATA));
 
     wire [127:0] sealed = result_block ^ head_tweak;
 

@@ -166,7 +166,13 @@ module xts_engine (
     wire key_unused = unused && key_valid;
 
     // The engine is drained when no word is inside it or offered to it
-    wire drained = engine_empty && !in_valid && !core_busy;
+    // The empty flags are taken a cycle late, which is safe because only an offered word, still seen at once,
+    // can fill the engine or start the core again while it waits.
+    reg  drained_before;
+    wire drained = drained_before && !in_valid;
+
+    always @(posedge clk_core)
+        drained_before <= engine_empty && !in_valid && !core_busy;
 
     // Decode the register access
     wire        block_access = !rst_core && reg_valid && reg_addr[15:8] == 8'h06;
@@ -209,6 +215,9 @@ module xts_engine (
 
     wire write_taken = (stage_write || command_write || mode_change) && write_cause == 4'd0;
 
+    // Take a stage write on the two causes that can refuse it, which keeps the full decode off the stage enables
+    wire stage_taken = stage_write && !power_failed && !pf_stop && !busy;
+
     // A load refused for any cause but busy still clears the stages
     wire clear_stages = (load_request && write_cause != CAUSE_BUSY) || (zeroize_request && write_taken);
 
@@ -222,49 +231,57 @@ module xts_engine (
             words_equal[i] <= key1_copy[32 * i +: 32] == key2_copy[32 * i +: 32];
 
     // Hold the key stages, word 0 in the top bits
-    wire clear_stage_words = rst_core || clear_stages || (state == S_PF_WAIT && drained && framer_closed);
+    // The clear of all sixteen words is registered to keep its decode off their 528 resets. A write in the
+    // cycle after the request still wins, as it would after an immediate clear.
+    reg clear_words;
+
+    always @(posedge clk_core)
+        clear_words <= rst_core || clear_stages || (state == S_PF_WAIT && drained && framer_closed);
 
     genvar word;
     generate
         for (word = 0; word < 16; word = word + 1) begin : stage
-            wire take = stage_write && write_taken && offset[5:2] == word;
+            wire take = stage_taken && offset[5:2] == word;
 
             always @(posedge clk_core)
-                if (clear_stage_words) begin
-                    stage_written[word] <= 1'b0;
-                end else if (take) begin
+                if (take)
                     stage_written[word] <= 1'b1;
-                end
+                else if (clear_words)
+                    stage_written[word] <= 1'b0;
 
             if (word < 8) begin : first
                 always @(posedge clk_core)
-                    if (clear_stage_words)
-                        key1_stage[255 - 32 * word -: 32] <= 32'd0;
-                    else if (take)
+                    if (take)
                         key1_stage[255 - 32 * word -: 32] <= reg_wdata;
+                    else if (clear_words)
+                        key1_stage[255 - 32 * word -: 32] <= 32'd0;
             end else begin : second
                 always @(posedge clk_core)
-                    if (clear_stage_words)
-                        key2_stage[255 - 32 * (word - 8) -: 32] <= 32'd0;
-                    else if (take)
+                    if (take)
                         key2_stage[255 - 32 * (word - 8) -: 32] <= reg_wdata;
+                    else if (clear_words)
+                        key2_stage[255 - 32 * (word - 8) -: 32] <= 32'd0;
             end
         end
     endgenerate
 
     // Copy the stages for a taken load, and drop the copy once the core has sampled it
+    // The drop is registered like the stage clear, and a load taken in that cycle keeps its copy.
     wire copy_take = state == S_IDLE && load_request && write_taken;
-    wire copy_drop = rst_core || state == S_LOAD_START || (state == S_LOAD_WAIT && pf_stop) ||
+    reg  drop_pair;
+
+    always @(posedge clk_core)
+        drop_pair <= rst_core || state == S_LOAD_START || (state == S_LOAD_WAIT && pf_stop) ||
                      (state == S_LOAD_CHECK && pf_stop) ||
                      (state == S_LOAD_JUDGE && (pf_stop || load_cause != 4'd0));
 
     always @(posedge clk_core)
-        if (copy_drop) begin
-            key1_copy <= 256'd0;
-            key2_copy <= 256'd0;
-        end else if (copy_take) begin
+        if (copy_take) begin
             key1_copy <= key1_stage;
             key2_copy <= key2_stage;
+        end else if (drop_pair) begin
+            key1_copy <= 256'd0;
+            key2_copy <= 256'd0;
         end
 
     // Sequence the key commands and the clears
