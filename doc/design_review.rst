@@ -349,7 +349,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - X-8
      - A load waited behind the last frame of a closed recording with KEY_STATUS bit 1 set, and the host repeated the write. The repeat was refused with cause 5 and, because every load command cleared the stages, zeroed all sixteen words. The first load then expanded K1 = K2 = 0, a public pair, and reported it valid. A repeat inside the 512-cycle expansion still gave K2 = 0.
      - high
-     - A load that is taken copies the stages with their written marks into the expander's own register and clears them, and causes 3 and 4 are judged on that copy. A command refused with cause 5 leaves the stages alone (AES-256-XTS engine, section Round units, and Interface, section AES keys).
+     - A load that is taken copies the stages with their written marks into the expander's own register and clears them, and causes 3 and 4 are judged on that copy. A command refused with cause 5 leaves the stages alone (AES-256-XTS engine, section Round keys, and Interface, section AES keys).
      - The repeated-load case of the engine's unit suite, with the second command 20, 200 and 2,000 cycles after the first and inside the expansion (*planned, not yet run*).
    * - X-9
      - The round keys are in LUT RAM, which has no reset, and were cleared only in the 32 cycles after a core reset's release. Round keys 0 and 1 of AES-256 are the key itself, so K1 and K2 stayed in the copies for as long as RESET_HOLD bit 1 was held or PLL A was unlocked.

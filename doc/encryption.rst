@@ -164,27 +164,52 @@ At each frame the engine takes the recording number and sequence number from hea
 
 The inverse unit in ``xts_decryptor`` has the same two stages and two blocks with the straight inverse cipher: InvShiftRows, InvSubBytes from an inverse table in eight more EBR, the round key XOR and InvMixColumns, with K1's round keys in reverse order from K14 to K0. Its logic stage holds InvMixColumns, the longest path of the engine. If its out-of-context run misses 120 MHz, a third stage with three blocks interleaved keeps 14 cycles per block.
 
-A load that is taken copies the sixteen stage words, with their written marks, into the key expander's own register and clears the stages in the same cycle. Causes 3 and 4 are checked on that copy, so a later write or command cannot change the pair being loaded. The expander computes the 15 round keys of K1 and then of K2 with the AES-256 key schedule, one word at a time, and clears its copy when it has finished. It takes its SubWord lookups from four ports of the first forward unit's tables, which is possible because a load starts only when the engine holds no word of a frame and playback is not busy. It writes each round key to one copy for each forward unit (K1 at entries 0 to 14, K2 at 16 to 30) and one copy in the decryptor (K1 only), in LUT RAM 128 bits wide. LUT RAM has no reset, so a zeroize and a power fail write zeros over all 32 entries of every copy in 32 cycles with KEY_STATUS bit 1 set, and a core reset clears them as section Resets gives. KEY_STATUS bit 0 falls at the start of every clear, and no round unit reads a copy until a load has written it.
-
 .. list-table:: Resources, estimated
    :header-rows: 1
 
    * - Part
      - EBR
      - LUTs
-   * - two forward round units
+   * - two forward round units, S-box tables
      - 16
+     -
+   * - two forward round units, round keys (section Round keys)
+     - 8
      -
    * - inverse round unit
      - 8
      -
    * - engine in all
-     - 24
+     - 32
      - about 4,000 to 5,000, against the specification's 10,000
 
-With the 165 EBR of the release candidate e1d0c1f the design comes to 189 of 208 (91 %), and its 63,031 logic cells to about 68,000 of 83,640 (81 %) (Recorder specification, section Device budget). The 52 S-boxes (32 forward, 16 inverse and the expander's four) would take about 130 LUT4 each in logic, about 6,800 in all, and bring the engine to about 11,500 LUTs and the design to about 89 % of the logic cells, well above the 75 % at which the core clock met on two seeds of four. That is why the tables are in block RAM.
+With the 165 EBR of the release candidate e1d0c1f the design comes to 197 of 208 (95 %), and its 63,031 logic cells to about 68,000 of 83,640 (81 %) (Recorder specification, section Device budget). The 52 S-boxes (32 forward, 16 inverse and the expander's four) would take about 130 LUT4 each in logic, about 6,800 in all, and bring the engine to about 11,500 LUTs and the design to about 89 % of the logic cells, well above the 75 % at which the core clock met on two seeds of four. That is why the tables are in block RAM.
 
 The first release already takes 56,554 LUT equivalents against its 44,500. With the engine at 4,000 to 5,000, the second release comes to 60,554 to 61,554 against the specification's 54,500, which is 6,054 to 7,054 over. The design is neither padded nor cut to meet that figure. These figures are estimates from this arithmetic, and no run has made them.
+
+Round keys
+----------
+
+A load that is taken copies the sixteen stage words, with their written marks, into the key expander's own register and clears the stages in the same cycle. Causes 3 and 4 are checked on that copy, so a later write or command cannot change the pair being loaded. The expander computes the 15 round keys of K1 and then of K2 with the AES-256 key schedule, one word at a time, and clears its copy when it has finished. It takes its SubWord lookups from four ports of the first forward unit's tables, which is possible because a load starts only when the engine holds no word of a frame and playback is not busy.
+
+The expander writes each round key to one copy in each forward unit and one copy in the decryptor:
+
+.. list-table:: Round-key copies
+   :header-rows: 1
+
+   * - Copy
+     - Entries
+     - Memory
+   * - each forward unit
+     - K1 at 0 to 14, K2 at 16 to 30
+     - four DP16KD, each 512 × 36 with one write and one read port
+   * - ``xts_decryptor``
+     - K1 at 0 to 14 of 16
+     - LUT RAM 128 bits wide, 32 TRELLIS_DPR16X4
+
+A forward unit reads its copy one cycle ahead, at the round that the block entering the table address register will have, and holds the key in a register for one more cycle before the XOR. The block RAM's slow output therefore never reaches the round logic, and the unit still uses one key per cycle. The read is held in any cycle with a write, because writes come only during a load or a clear, when no block needs a key. The forward copies were LUT RAM before, 128 TRELLIS_DPR16X4 that pack into about six logic cells each. The decryptor's copy stays in LUT RAM, because block RAM for it would take four more EBR.
+
+Neither block RAM nor LUT RAM has a reset, so a zeroize and a power fail write zeros over all 32 entries of every copy in 32 cycles with KEY_STATUS bit 1 set, and a core reset clears them as section Resets gives. KEY_STATUS bit 0 falls at the start of every clear, and no round unit reads a copy until a load has written it.
 
 Playback
 --------
@@ -232,7 +257,7 @@ Every part of the engine is in the core domain, except ENCRYPTION_MODE bit 1 in 
      - Not affected.
      - Not affected. The decrypted frames in the datagram FIFO are lost, and playback goes on with the next whole datagram.
 
-The stages and the round-key copies are LUT RAM, which has no reset. While ``rst_core`` is high, the engine writes zero to one entry of every copy and one stage word in each cycle, at the address of a 5-bit counter that runs freely and that the core reset does not reset (its initial value is 0 from the bitstream). All 32 entries of every copy are therefore zero within 32 core cycles of the reset's start, and they stay zero for as long as the reset is held. The clear needs the core clock, so while that clock is stopped, as while PLL A is unlocked, the keys stay in the LUT RAM until it runs again.
+The round-key copies are block RAM and LUT RAM, which have no reset. While ``rst_core`` is high, the engine writes zero to one entry of every copy in each cycle, at the address of a 5-bit counter that runs freely and that the core reset does not reset (its initial value is 0 from the bitstream). All 32 entries of every copy are therefore zero within 32 core cycles of the reset's start, and they stay zero for as long as the reset is held. The stages and the expander's copy are registers, which are zero from the second cycle of the reset. The clear needs the core clock, so while that clock is stopped, as while PLL A is unlocked, the keys stay in the RAMs until it runs again.
 
 A core reset lasts longer than the clear. A release by RESET_HOLD needs a second host write, which takes at least 14 SCK periods (1.4 µs, 126 core cycles), and a release after a board reset or a loss of PLL A waits until PLL A has been locked for 256 mgmt cycles (5.1 µs), with the core clock running (Host port and register bus, section Clocks and resets). KEY_STATUS bit 1 is therefore clear at the release, and no clear runs after it. A key write in the first cycles after the release is dropped with status bit 2 or executed once (Host port and register bus, section Dropped accesses). A load executed then is refused with cause 4 at once, because the reset has cleared the stages.
 

@@ -55,13 +55,6 @@ module aes_round #(
         end
     endfunction
 
-    // Round keys, K1 at entries 0 to 14 and K2 at 16 to 30
-    reg [127:0] key_memory [0:31];
-
-    always @(posedge clk)
-        if (key_write)
-            key_memory[key_address] <= key_data;
-
     // Track the block at the table address (a) and the one at the table output (b)
     // The two blocks swap places every cycle, so each takes the tables on alternate cycles.
     reg                 a_valid;
@@ -80,6 +73,24 @@ module aes_round #(
     // Announce the block that leaves next cycle, for decisions that must not wait for out_valid
     assign next_valid = finishing;
     assign next_tag   = b_tag;
+
+    // Round keys in block RAM, K1 at entries 0 to 14 and K2 at 16 to 30
+    // Reads pause while a write is taken, which happens only while no block needs a key, so the block RAM
+    // needs no logic for a read and a write of one entry in the same cycle.
+    (* ram_style = "block" *)
+    reg [127:0] key_memory [0:31];
+    reg [127:0] key_read;
+
+    always @(posedge clk)
+        if (key_write)
+            key_memory[key_address] <= key_data;
+
+    // Read the key of the block entering the table address register, which is in round_key when it reaches the output
+    wire [4:0] read_address = continuing ? {b_key, b_round + 4'd1} : {issue_key, 4'd1};
+
+    always @(posedge clk)
+        if (!key_write)
+            key_read <= key_memory[read_address];
 
     wire [127:0] substituted;
     wire [127:0] next_state = continuing ? (mix_columns(substituted) ^ round_key) : issue_state;
@@ -114,8 +125,8 @@ module aes_round #(
         b_key   <= a_key;
         b_tag   <= a_tag;
 
-        // Read the key of the round that reaches the table output next cycle
-        round_key <= key_memory[{a_key, a_round}];
+        // Hold the key of the round that reaches the table output next cycle
+        round_key <= key_read;
 
         // Leave MixColumns out of the last round
         if (finishing) begin

@@ -24,14 +24,15 @@ for top in $tops; do
     build="$out/$top"
     mkdir -p "$build"
     # Read each top's own files, so a missing one fails its top
+    # Each forward unit holds its round keys in four DP16KD as well
     table=SBOX
     files="$sources/aes_table.v $sources/aes_round.v"
     case $top in
-        aes_round) tables=8 ;;
-        xts_core) tables=16; files="$files $sources/aes_key_expander.v $sources/xts_core.v" ;;
-        xts_engine) tables=16; files="$files $sources/aes_key_expander.v $sources/xts_core.v $sources/xts_engine.v" ;;
-        aes_inverse_round) tables=8; table=INVERSE_SBOX; files="$sources/aes_table.v $sources/aes_inverse_round.v" ;;
-        xts_decryptor) tables=8; table=INVERSE_SBOX; files="$sources/aes_table.v $sources/aes_inverse_round.v $sources/xts_decryptor.v" ;;
+        aes_round) tables=8; keys=4 ;;
+        xts_core) tables=16; keys=8; files="$files $sources/aes_key_expander.v $sources/xts_core.v" ;;
+        xts_engine) tables=16; keys=8; files="$files $sources/aes_key_expander.v $sources/xts_core.v $sources/xts_engine.v" ;;
+        aes_inverse_round) tables=8; keys=0; table=INVERSE_SBOX; files="$sources/aes_table.v $sources/aes_inverse_round.v" ;;
+        xts_decryptor) tables=8; keys=0; table=INVERSE_SBOX; files="$sources/aes_table.v $sources/aes_inverse_round.v $sources/xts_decryptor.v" ;;
         *) echo "crypt ooc: no table count for $top"; status=1; continue ;;
     esac
 
@@ -45,17 +46,19 @@ for top in $tops; do
     fi
     grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$" "$build/stat.txt"
 
-    # Check that every S-box became one DP16KD holding the model's table
+    # Check that every S-box became one DP16KD holding the model's table, and every other DP16KD holds round keys
     mapped=$(grep -c 'sbox.memory via \$__DP16KD_' "$build/synth.log")
     echo "crypt ooc: $top maps $mapped S-box memories to DP16KD, $tables expected"
     [ "$mapped" -eq "$tables" ] || status=1
-    python3 - "$build/$top.json" "$top" "$tables" "$table" <<'PY' || status=1
+    python3 - "$build/$top.json" "$top" "$tables" "$table" "$keys" <<'PY' || status=1
 import json, sys
 sys.path.insert(0, "model")
 from robin_model import aes
-netlist, top, expected, table = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
-cells = json.load(open(netlist))["modules"][top]["cells"].values()
-blocks = [cell["parameters"] for cell in cells if cell["type"] == "DP16KD"]
+netlist, top, expected, table, keys = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4], int(sys.argv[5])
+cells = json.load(open(netlist))["modules"][top]["cells"]
+key_blocks = [name for name, cell in cells.items() if cell["type"] == "DP16KD" and "key_memory" in name]
+blocks = [cell["parameters"] for name, cell in cells.items() if cell["type"] == "DP16KD" and name not in key_blocks]
+print("crypt ooc: %s has %d DP16KD of round keys, %d expected" % (top, len(key_blocks), keys))
 good = 0
 for parameters in blocks:
     # Read the lowest 256 words back, two 9-bit words in each 20 bits of an INITVAL, lowest bits first
@@ -69,7 +72,7 @@ for parameters in blocks:
     if words == getattr(aes, table) and width == (9, 9):
         good += 1
 print("crypt ooc: %s has %d DP16KD, %d of them 2,048 x 9 on both ports with %s" % (top, len(blocks), good, table))
-sys.exit(0 if len(blocks) == expected and good == expected else 1)
+sys.exit(0 if len(blocks) == expected and good == expected and len(key_blocks) == keys else 1)
 PY
 
     # Place and route each seed, side by side
