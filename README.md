@@ -105,8 +105,8 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
 | Weaknesses found in review and not yet tested | a dropout shorter than about 30 ns followed by a stop in the same block leaves the words between them unchecked; a block dropped for a missed sync word before the word reset stays lost; a framer stall of more than about 250 µs during the drain can drop the next lock's first block; the index's new write flags were checked in lockstep against the old index in a run that is not committed, with no proof of equivalence; a journal pair erase that ends ABORTED again on its repeat, and the load's journal erase, are not tested | listed from reading the RTL and the test reports; none has a failing test yet |
 | Weaknesses of the checks | the top-level and netlist runners of the release commit fec6509 counted any failing scenario as a known miss, because they piped the classifier into `sed`; the release run's counts show that no other scenario failed, and 0a43444 fixed the runners; the mid-traffic reset check of `tests/unit/common` passed on a slice that keeps a word through reset, which only the `first_cycle` check caught; the tag engine's reset sink count is checked out of context only; `tests/top/trace_monitor.sv` elaborates with the design of e1d0c1f under Verilator's lint, but no traced run was made after the ingest change; the cross-reference check reads a path that follows a case name and the word and as a second case name, and matches a short case name anywhere in its test folder | |
-| AES-256-XTS engine (second release), built and in the design | `xts_core` (two forward round units with their S-boxes in 16 DP16KD, the key expander, 889 cycles a frame, 207.3 MB/s of frames), `xts_engine` (the 0600h block, keys, modes, refusals, power fail), `xts_decryptor` beside playback (1,764 cycles a frame, 104.5 MB/s) and the index's media generation, media number, media mark and two-copy journal search; `tests/unit/crypt` 35 passed with 2 listed misses (X-21, X-22), `tests/unit/index` 251 passed with 1 listed miss (DR-57), `model/run_tests.sh` with FIPS 197, IEEE Std 1619 and python3-cryptography; the release 1.0 scenarios pass with the engine in clear mode | the review's rows X-1 to X-20 are in the review table; every unit but `xts_engine` with its datapath (102.45 and 107.02 MHz) meets 120 MHz out of context on two seeds (`runs/2026-12-22-aes-ooc.md`) |
-| Second release resources | `make resources` on 7ab73f7: the engine's row 6,087 LUT equivalents and 24 DP16KD against its estimate of 10,000; the whole design 63,575 LUT equivalents against 54,500 (+9,075) and 189 DP16KD against 154; 72,082 of 83,640 logic cells after packing (86.2 %) (`runs/2026-12-22-second-release-resources.md`) | release 1.0 was already 12,229 over its 44,500; neither padded nor cut |
+| AES-256-XTS engine (second release), built and in the design | `xts_core` (two forward round units with their S-boxes in 16 DP16KD and their round keys in 8, the key expander, 889 cycles a frame, 207.3 MB/s of frames), `xts_engine` (the 0600h block, keys, modes, refusals, power fail), `xts_decryptor` beside playback (1,764 cycles a frame, 104.5 MB/s) and the index's media generation, media number, media mark and two-copy journal search; `tests/unit/crypt` 37 passed, `tests/unit/index` 251 passed with 1 listed miss (DR-57), `model/run_tests.sh` with FIPS 197, IEEE Std 1619 and python3-cryptography; the release 1.0 scenarios pass with the engine in clear mode | the review's rows X-1 to X-22 are in the review table; every unit, `xts_engine` with its datapath included (137.34 and 134.19 MHz), meets 120 MHz out of context on two seeds (`runs/2026-12-22-aes-engine-timing-keys.md`) |
+| Second release resources | `make resources` on 7ab73f7: the engine's row 6,087 LUT equivalents and 24 DP16KD against its estimate of 10,000; the whole design 63,575 LUT equivalents against 54,500 (+9,075) and 189 DP16KD against 154; 72,082 of 83,640 logic cells after packing (86.2 %) (`runs/2026-12-22-second-release-resources.md`); with the forward round keys in 8 DP16KD on 51b0a3e, 53,735 LUT4, 197 DP16KD and 70,958 logic cells (84.8 %) (`runs/2026-12-22-aes-engine-timing-keys.md`) | release 1.0 was already 12,229 over its 44,500; neither padded nor cut |
 | Second release closure | 54,070 LUT4, 189 DP16KD, 72,059 of 83,640 logic cells (86 %); placer estimates of 64.3 MHz core and 62.8 MHz flash, and routing stopped after about 40 minutes with 54,763 overused wires (`runs/2026-12-22-second-release-first-pnr`) | the engine, decryptor and index logic add 6,433 LUT4 to release 1.0, whose 56,729 LUT equivalents were already over the 54,500 estimate; area recovery in the units furthest over their estimates and placement regions are not started |
 | Second release tests and runs still to do | `make rate` with encryption (the CI set has the scenarios `encrypted`, `encrypted_leak`, `encrypted_reset` and `encrypted_refused`, and `rate_short` records encrypted), the netlist test with an encrypted record, coverage with the engine in, a planted fault in the engine drawn by the mutation script, the four-state run with the engine's outputs | not built or not run; `v2.0` is not tagged |
 
