@@ -56,7 +56,7 @@ The other units of the suite on 51b0a3e, seeds 1 and 2:
 | `aes_inverse_round` | 172.38 | 170.24 | 831 | 0 | 283 | 0 | 8 |
 | `xts_decryptor` | 154.68 | 143.84 | 1,613 | 54 | 1,532 | 76 | 8 |
 
-The datapath still sends back-to-back frames in 889 cycles on average and 892 at most (`tests/unit/crypt`, case `rate` of `tb_xts_core`), within the 924 of AES-256-XTS engine, section Rate and buffering. The changes add no cycle to a frame. A load, zeroize or mode change starts at most one cycle later. `tests/unit/crypt` passed 37 checks with no listed miss on 51b0a3e, and `model/run_tests.sh` 126. The top-level scenarios `encrypted`, `encrypted_leak`, `rate_short` and `record_playback` passed on it (`TOP_JOBS=2 tests/top/run.sh` with these and the two below), and `encrypted_reset` and `encrypted_refused` failed only with their listed lines (DR-58 and DR-59).
+The datapath still sends back-to-back frames in 889 cycles on average and 892 at most (`tests/unit/crypt`, case `rate` of `tb_xts_core`), within the 924 of AES-256-XTS engine, section Rate and buffering. The changes add no cycle to a frame. A load, zeroize or mode change starts at most one cycle later. `tests/unit/crypt` passed 37 checks with no listed miss on 51b0a3e, and `model/run_tests.sh` 126. The top-level scenarios `encrypted`, `encrypted_leak`, `rate_short` and `record_playback` passed on it (`TOP_JOBS=2 tests/top/run.sh` with these and the two below), and `encrypted_reset` and `encrypted_refused` failed only with their listed lines (DR-58 and DR-59). The whole CI set of `tests/top/run.sh` (`TOP_JOBS=3`, 32 scenarios) then gave 29 passed, 0 failed and the three listed misses DR-40, DR-58 and DR-59.
 
 The whole design, synthesized with `flow/synth.sh` and packed with `flow/pack.sh` on 464adfa and on 51b0a3e:
 
