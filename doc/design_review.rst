@@ -354,7 +354,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - X-8
      - A load waited behind the last frame of a closed recording with KEY_STATUS bit 1 set, and the host repeated the write. The repeat was refused with cause 5 and, because every load command cleared the stages, zeroed all sixteen words. The first load then expanded K1 = K2 = 0, a public pair, and reported it valid. A repeat inside the 512-cycle expansion still gave K2 = 0.
      - high
-     - A load that is taken copies the stages with their written marks into the expander's own register and clears them, and causes 3 and 4 are judged on that copy. A command refused with cause 5 leaves the stages alone (AES-256-XTS engine, section Round units, and Interface, section AES keys).
+     - A load that is taken copies the stages with their written marks into the expander's own register and clears them, and causes 3 and 4 are judged on that copy. A command refused with cause 5 leaves the stages alone (AES-256-XTS engine, section Round keys, and Interface, section AES keys).
      - The repeated-load case of the engine's unit suite, with the second command 20, 200 and 2,000 cycles after the first and inside the expansion (*planned, not yet run*).
    * - X-9
      - The round keys are in LUT RAM, which has no reset, and were cleared only in the 32 cycles after a core reset's release. Round keys 0 and 1 of AES-256 are the key itself, so K1 and K2 stayed in the copies for as long as RESET_HOLD bit 1 was held or PLL A was unlocked.
@@ -419,10 +419,10 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - X-21
      - The engine's unit suite, written from the chapter's port table, expected one ``media_register_written`` pulse for each MEDIA_NUMBER write and saw the signal stay high for 20 cycles over two writes (``tests/unit/crypt``, ``tb_xts_engine`` case ``registers``).
      - low
-     - None yet. The engine keeps ``media_register_written`` as a level and gives the pulse on ``media_register_write``, which the index uses, so the port table or the engine must change to agree.
-     - ``tests/unit/crypt``, ``tb_xts_engine`` case ``registers``, a listed miss in ``tests/known_misses.tsv``.
+     - The port table stands. ``media_register_written`` is now the one-cycle pulse and ``media_register_write`` is gone. The index already keeps its own mark of a write since its reset, which is the core reset that clears MEDIA_NUMBER, so the level added nothing (AES-256-XTS engine, section Ports).
+     - ``tests/unit/crypt``, ``tb_xts_engine`` case ``registers``. The index suite ``tests/unit/index`` gives the pulse from its stand-in for the engine.
    * - X-22
      - A KEY_COMMAND 1 in the first 32 cycles after a core reset ends is refused with cause 5 (KEY_STATUS 00000502), because the engine runs its round-key clear again after the release, where the chapter clears the keys during the reset and expects cause 4 (``tests/unit/crypt``, ``tb_xts_engine`` case ``core_reset``).
      - low
-     - None yet. The keys are cleared during the reset (X-9), and the second clear only delays the first load.
-     - ``tests/unit/crypt``, ``tb_xts_engine`` case ``core_reset``, a listed miss in ``tests/known_misses.tsv``.
+     - The chapter stands. The engine leaves a core reset idle, and the datapath sweeps the round keys only while the reset is held and after a zeroize or power-fail clear, so a load right after the release is refused with cause 4 (AES-256-XTS engine, section Resets).
+     - ``tests/unit/crypt``, ``tb_xts_engine`` cases ``core_reset`` and ``reset_hold``, and ``tb_xts_core`` case ``clear``.

@@ -21,7 +21,6 @@ module xts_engine (
     output wire         encrypt_on,
     output wire         key_valid,
     output wire         key_busy,
-    output wire         key_unused,
     output wire [31:0]  check_value,
 
     input  wire [15:0]  generation,
@@ -30,7 +29,6 @@ module xts_engine (
     input  wire         media_marked,
     output reg  [31:0]  media_register,
     output reg          media_register_written,
-    output reg          media_register_write,
 
     input  wire         recording_busy,
     input  wire         playback_busy,
@@ -47,8 +45,8 @@ module xts_engine (
     output wire         round_key_write,
     output wire [3:0]   round_key_address,
     output wire [127:0] round_key_data,
-    input  wire         frame_decrypted,
-    input  wire         frame_dropped,
+    input  wire [31:0]  frames_decrypted,
+    input  wire [31:0]  frames_dropped,
 
     input  wire         pf_stop,
     input  wire         framer_closed,
@@ -156,19 +154,25 @@ module xts_engine (
     reg  [15:0]  stage_written;
     reg  [3:0]   cause;
     reg  [31:0]  refusals;
-    reg  [31:0]  decrypted_frames;
-    reg  [31:0]  dropped_frames;
 
     wire busy = state != S_IDLE && state != S_PF_WAIT && state != S_PF_DONE;
 
     assign encrypt_on  = mode_on;
     assign key_valid   = keys_loaded && core_key_valid;
     assign key_busy    = busy;
-    assign key_unused  = unused && key_valid;
     assign check_value = key_valid ? core_check_value : 32'd0;
 
+    // KEY_STATUS bit 4, the loaded keys have not yet encrypted a frame
+    wire key_unused = unused && key_valid;
+
     // The engine is drained when no word is inside it or offered to it
-    wire drained = engine_empty && !in_valid && !core_busy;
+    // The empty flags are taken a cycle late, which is safe because only an offered word, still seen at once,
+    // can fill the engine or start the core again while it waits.
+    reg  drained_before;
+    wire drained = drained_before && !in_valid;
+
+    always @(posedge clk_core)
+        drained_before <= engine_empty && !in_valid && !core_busy;
 
     // Decode the register access
     wire        block_access = !rst_core && reg_valid && reg_addr[15:8] == 8'h06;
@@ -211,6 +215,9 @@ module xts_engine (
 
     wire write_taken = (stage_write || command_write || mode_change) && write_cause == 4'd0;
 
+    // Take a stage write on the two causes that can refuse it, which keeps the full decode off the stage enables
+    wire stage_taken = stage_write && !power_failed && !pf_stop && !busy;
+
     // A load refused for any cause but busy still clears the stages
     wire clear_stages = (load_request && write_cause != CAUSE_BUSY) || (zeroize_request && write_taken);
 
@@ -224,60 +231,69 @@ module xts_engine (
             words_equal[i] <= key1_copy[32 * i +: 32] == key2_copy[32 * i +: 32];
 
     // Hold the key stages, word 0 in the top bits
-    wire clear_stage_words = rst_core || clear_stages || (state == S_PF_WAIT && drained && framer_closed);
+    // The clear of all sixteen words is registered to keep its decode off their 528 resets. A write in the
+    // cycle after the request still wins, as it would after an immediate clear.
+    reg clear_words;
+
+    always @(posedge clk_core)
+        clear_words <= rst_core || clear_stages || (state == S_PF_WAIT && drained && framer_closed);
 
     genvar word;
     generate
         for (word = 0; word < 16; word = word + 1) begin : stage
-            wire take = stage_write && write_taken && offset[5:2] == word;
+            wire take = stage_taken && offset[5:2] == word;
 
             always @(posedge clk_core)
-                if (clear_stage_words) begin
-                    stage_written[word] <= 1'b0;
-                end else if (take) begin
+                if (take)
                     stage_written[word] <= 1'b1;
-                end
+                else if (clear_words)
+                    stage_written[word] <= 1'b0;
 
             if (word < 8) begin : first
                 always @(posedge clk_core)
-                    if (clear_stage_words)
-                        key1_stage[255 - 32 * word -: 32] <= 32'd0;
-                    else if (take)
+                    if (take)
                         key1_stage[255 - 32 * word -: 32] <= reg_wdata;
+                    else if (clear_words)
+                        key1_stage[255 - 32 * word -: 32] <= 32'd0;
             end else begin : second
                 always @(posedge clk_core)
-                    if (clear_stage_words)
-                        key2_stage[255 - 32 * (word - 8) -: 32] <= 32'd0;
-                    else if (take)
+                    if (take)
                         key2_stage[255 - 32 * (word - 8) -: 32] <= reg_wdata;
+                    else if (clear_words)
+                        key2_stage[255 - 32 * (word - 8) -: 32] <= 32'd0;
             end
         end
     endgenerate
 
     // Copy the stages for a taken load, and drop the copy once the core has sampled it
+    // The drop is registered like the stage clear, and a load taken in that cycle keeps its copy.
     wire copy_take = state == S_IDLE && load_request && write_taken;
-    wire copy_drop = rst_core || state == S_LOAD_START || (state == S_LOAD_WAIT && pf_stop) ||
+    reg  drop_pair;
+
+    always @(posedge clk_core)
+        drop_pair <= rst_core || state == S_LOAD_START || (state == S_LOAD_WAIT && pf_stop) ||
                      (state == S_LOAD_CHECK && pf_stop) ||
                      (state == S_LOAD_JUDGE && (pf_stop || load_cause != 4'd0));
 
     always @(posedge clk_core)
-        if (copy_drop) begin
-            key1_copy <= 256'd0;
-            key2_copy <= 256'd0;
-        end else if (copy_take) begin
+        if (copy_take) begin
             key1_copy <= key1_stage;
             key2_copy <= key2_stage;
+        end else if (drop_pair) begin
+            key1_copy <= 256'd0;
+            key2_copy <= 256'd0;
         end
 
     // Sequence the key commands and the clears
     always @(posedge clk_core) begin
         core_load <= 1'b0;
 
+        // The core clears the round keys while rst_core is held, so no clear follows the release
         if (rst_core) begin
-            state           <= S_CLEAR;
+            state           <= S_IDLE;
             clear_count     <= 5'd0;
             clear_for_power <= 1'b0;
-            core_clear      <= 1'b1;
+            core_clear      <= 1'b0;
             power_failed    <= 1'b0;
             keys_loaded     <= 1'b0;
             unused          <= 1'b0;
@@ -405,8 +421,6 @@ module xts_engine (
             cause            <= 4'd0;
             refusals_pending <= 3'd0;
             refusals         <= 32'd0;
-            decrypted_frames <= 32'd0;
-            dropped_frames   <= 32'd0;
         end else begin
             if (write_taken && (load_request || zeroize_request))
                 cause <= 4'd0;
@@ -420,25 +434,16 @@ module xts_engine (
                 cause <= playback_refusal_cause;
             refusals_pending <= refusal_count;
             refusals         <= refusals + {29'd0, refusals_pending};
-
-            if (frame_decrypted)
-                decrypted_frames <= decrypted_frames + 32'd1;
-            if (frame_dropped)
-                dropped_frames <= dropped_frames + 32'd1;
         end
     end
 
-    // Hold the host's media number
+    // Hold the host's media number, with a pulse for each write
     always @(posedge clk_core) begin
-        media_register_write <= 1'b0;
-        if (rst_core) begin
-            media_register         <= 32'd0;
-            media_register_written <= 1'b0;
-        end else if (media_write) begin
-            media_register         <= reg_wdata;
-            media_register_written <= 1'b1;
-            media_register_write   <= 1'b1;
-        end
+        media_register_written <= media_write;
+        if (rst_core)
+            media_register <= 32'd0;
+        else if (media_write)
+            media_register <= reg_wdata;
     end
 
     // Answer reads, never from a stage or a copy
@@ -454,8 +459,8 @@ module xts_engine (
                 ADDRESS_KEY_CHECK:          reg_rdata <= check_value;
                 ADDRESS_MEDIA_GENERATION:   reg_rdata <= generation_held ? {16'd0, generation} : 32'd0;
                 ADDRESS_ENCRYPTED_FRAMES:   reg_rdata <= frames_encrypted;
-                ADDRESS_DECRYPTED_FRAMES:   reg_rdata <= decrypted_frames;
-                ADDRESS_DECRYPTION_DROPPED: reg_rdata <= dropped_frames;
+                ADDRESS_DECRYPTED_FRAMES:   reg_rdata <= frames_decrypted;
+                ADDRESS_DECRYPTION_DROPPED: reg_rdata <= frames_dropped;
                 ADDRESS_KEY_REFUSALS:       reg_rdata <= refusals;
                 ADDRESS_MEDIA_NUMBER:       reg_rdata <= media_register;
                 default:                    reg_rdata <= 32'd0;
