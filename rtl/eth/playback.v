@@ -114,6 +114,36 @@ module playback (
     // arrives up to 1.6 ms late can still go out at the average rate asked for
     localparam [35:0] CREDIT_CAP = 36'd70528 << 16;
 
+    // Count frames from first to last
+    // The sum is written out bit by bit so that yosys builds it from LUTs,
+    // because nextpnr adds two feed cells to every carry chain and a short
+    // chain costs more than the logic. Without wrap the difference stays
+    // four bits wide.
+    function [4:0] frame_span;
+        input [3:0] last;
+        input [3:0] first;
+        input       add_one;
+        input       wrap;
+        reg   [4:0] difference;
+        reg         borrow;
+        reg         carry;
+        integer     i;
+        begin
+            borrow = 1'b0;
+            for (i = 0; i < 4; i = i + 1) begin
+                difference[i] = last[i] ^ first[i] ^ borrow;
+                borrow        = (!last[i] && first[i]) || (!(last[i] ^ first[i]) && borrow);
+            end
+            difference[4] = wrap && borrow;
+
+            carry = add_one;
+            for (i = 0; i < 5; i = i + 1) begin
+                frame_span[i] = difference[i] ^ carry;
+                carry         = difference[i] && carry;
+            end
+        end
+    endfunction
+
     // Request registers
     reg [15:0] request_recording;
     reg [31:0] request_first_frame;
@@ -212,7 +242,7 @@ module playback (
     always @(posedge clk_core) begin
         unit_first_frame <= first_in_unit;
         unit_last_frame  <= last_in_unit;
-        unit_frames      <= {1'b0, last_in_unit} - {1'b0, first_in_unit} + 5'd1;
+        unit_frames      <= frame_span(last_in_unit, first_in_unit, 1'b1, 1'b1);
     end
     wire       map_answer       = (state == MAP && map_ready && map_done) || (state == MAP_WAIT && map_done);
     wire       activate         = state == SUBMIT && sub_valid && sub_ready;
@@ -742,9 +772,7 @@ module playback (
     always @(*) begin
         completion_lost = 5'd0;
         for (c = 0; c < SLOTS; c = c + 1) begin
-            slot_lost = slot_data_done[c] ? 5'd0 :
-                        slot_full[c] ? {1'b0, slot_last[c] - slot_frame[c]} :
-                        {1'b0, slot_last[c] - slot_frame[c]} + 5'd1;
+            slot_lost = slot_data_done[c] ? 5'd0 : frame_span(slot_last[c], slot_frame[c], !slot_full[c], 1'b0);
             completion_lost = completion_lost | ({5{completion_match[c]}} & slot_lost);
         end
     end
