@@ -172,6 +172,7 @@ module playback (
 
     // Slot state
     reg  [SLOTS-1:0] slot_active;
+    reg  [16*SLOTS-1:0] slot_dies;  // die one-hot, zero while free
     reg  [SLOTS-1:0] slot_completed;
     reg  [SLOTS-1:0] slot_discard;
     reg  [SLOTS-1:0] slot_data_done;
@@ -252,7 +253,8 @@ module playback (
     // the slots two cycles late. A map answer comes at least two cycles
     // after the last activation, so the lag never lets two reads onto one
     // die.
-    wire [3:0] check_die = map_answer ? map_die : mapped_die;
+    wire [3:0]  check_die  = map_answer ? map_die : mapped_die;
+    wire [15:0] submit_die = 16'd1 << sub_data[`SUB_DIE];
     reg [15:0] dies_reading;
     reg [15:0] dies_taken;
     integer    d;
@@ -260,8 +262,7 @@ module playback (
     always @(*) begin
         dies_reading = 16'd0;
         for (d = 0; d < SLOTS; d = d + 1)
-            if (slot_active[d])
-                dies_reading[slot_die[d]] = 1'b1;
+            dies_reading = dies_reading | slot_dies[16*d +: 16];
     end
 
     always @(posedge clk_core) begin
@@ -671,6 +672,16 @@ module playback (
             wire sent      = send_finish && send_source == g;
             wire completes = cpl_valid && cpl_ready && completion_match[g];
             wire drop      = (slot_discard[g] && slot_full[g]) || decrypt_dropped[g];
+            wire taken     = activate && next_slot == g;
+
+            // Track the die of the slot
+            // The clear repeats the retirement below as a plain reset, so the
+            // sixteen flip-flops need no logic of their own.
+            always @(posedge clk_core)
+                if (rst_core || (slot_completed[g] && slot_data_done[g] && !taken))
+                    slot_dies[16*g +: 16] <= 16'd0;
+                else if (taken)
+                    slot_dies[16*g +: 16] <= submit_die;
 
             always @(posedge clk_core) begin
                 if (rst_core) begin
@@ -754,8 +765,8 @@ module playback (
     always @(*) begin
         room_now = 16'hFFFF;
         for (r = 0; r < SLOTS; r = r + 1)
-            if (slot_active[r] && !slot_discard[r] && (slot_full[r] || tx_paused))
-                room_now[slot_die[r]] = 1'b0;
+            if (!slot_discard[r] && (slot_full[r] || tx_paused))
+                room_now = room_now & ~slot_dies[16*r +: 16];
     end
 
     always @(posedge clk_core)
