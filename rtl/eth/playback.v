@@ -773,27 +773,42 @@ module playback (
         read_room <= rst_core ? 16'd0 : room_now;
 
     // Count failed reads and lost frames
-    // Every slot works out its own count and the completion's match picks
-    // one by an AND-OR, because a slot mux after the die compare was the
-    // longest path.
-    reg [4:0] completion_lost;
-    reg [4:0] slot_lost;
+    // The completion's match picks its slot's frame range by an AND-OR, and
+    // the difference is taken from the registered pick in the next cycle,
+    // because a slot mux after the die compare was the longest path.
+    reg [3:0] completion_last;
+    reg [3:0] completion_frame;
+    reg       completion_full;
+    reg       completion_done;
     integer   c;
 
     always @(*) begin
-        completion_lost = 5'd0;
+        completion_last  = 4'd0;
+        completion_frame = 4'd0;
+        completion_full  = 1'b0;
+        completion_done  = 1'b0;
         for (c = 0; c < SLOTS; c = c + 1) begin
-            slot_lost = slot_data_done[c] ? 5'd0 : frame_span(slot_last[c], slot_frame[c], !slot_full[c], 1'b0);
-            completion_lost = completion_lost | ({5{completion_match[c]}} & slot_lost);
+            completion_last  = completion_last  | ({4{completion_match[c]}} & slot_last[c]);
+            completion_frame = completion_frame | ({4{completion_match[c]}} & slot_frame[c]);
+            completion_full  = completion_full  | (completion_match[c] && slot_full[c]);
+            completion_done  = completion_done  | (completion_match[c] && slot_data_done[c]);
         end
     end
 
     // Add them up a cycle later
-    reg [4:0] lost_now;
+    reg [3:0] lost_last;
+    reg [3:0] lost_frame;
+    reg       lost_full;
+    reg       lost_owed;
     reg       failed_now;
 
+    wire [4:0] lost_now = lost_owed ? frame_span(lost_last, lost_frame, !lost_full, 1'b0) : 5'd0;
+
     always @(posedge clk_core) begin
-        lost_now   <= completion ? completion_lost : 5'd0;
+        lost_last  <= completion_last;
+        lost_frame <= completion_frame;
+        lost_full  <= completion_full;
+        lost_owed  <= completion && !completion_done;
         failed_now <= completion && cpl_data[`CPL_STATUS] != `CPL_OK;
         if (rst_core || (state == IDLE && start_request)) begin
             lost_frames   <= 32'd0;
