@@ -190,9 +190,9 @@ Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playb
    * - clock crossing FIFOs
      - as in Recorder specification, section Clock crossings
      - LUT RAM
-   * - transmit header
-     - 42 bytes
-     - shift register, loaded when a frame starts
+   * - transmit header fields
+     - 34 bytes
+     - flip-flops copied when a frame starts, each header byte picked by its position, the local addresses and the ARP request rotated past the output
 
 The rest of the slot state, the counters, the address registers and the received header fields are flip-flops.
 

@@ -49,6 +49,12 @@ module eth_tx_mac (
     localparam IP_TOTAL      = 16'd1064;
     localparam UDP_TOTAL     = 16'd1044;
 
+    // Constant bytes of the two headers, zero where a field goes
+    localparam [335:0] UDP_HEADER = {96'd0, 16'h0800, 8'h45, 8'h00, IP_TOTAL, 16'd0, 16'h4000,
+                                     8'd64, 8'd17, 16'd0, 64'd0, 32'd0, UDP_TOTAL, 16'h0000};
+    localparam [335:0] ARP_HEADER = {96'd0, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
+                                     48'd0, 32'd0, 80'd0};
+
     // Address registers
     // These keep their contents through a reset of this domain, so playback
     // resumes to the same destination. They are zero after configuration.
@@ -104,22 +110,26 @@ module eth_tx_mac (
                 mdio_register   <= reg_wdata[20:16];
                 mdio_write_data <= reg_wdata[15:0];
             end
-            case (reg_addr[11:0])
-                12'h000: reg_rdata <= {16'd0, local_mac[47:32]};
-                12'h004: reg_rdata <= local_mac[31:0];
-                12'h008: reg_rdata <= local_ip;
-                12'h00C: reg_rdata <= {16'd0, dest_mac[47:32]};
-                12'h010: reg_rdata <= dest_mac[31:0];
-                12'h014: reg_rdata <= dest_ip;
-                12'h018: reg_rdata <= ports;
-                12'h01C: reg_rdata <= {31'd0, phy_hold};
-                12'h024: reg_rdata <= {mdio_busy | mdio_start, 15'd0, mdio_read_data};
-                12'h028: reg_rdata <= datagram_count;
-                12'h02C: reg_rdata <= arp_count;
-                12'h030: reg_rdata <= abort_count;
-                12'h034: reg_rdata <= {31'd0, paused};
-                default: reg_rdata <= 32'd0;
-            endcase
+            // Decode the word offset alone, because every register sits in the first 64 bytes
+            if (reg_addr[11:6] != 6'd0 || reg_addr[1:0] != 2'd0)
+                reg_rdata <= 32'd0;
+            else
+                case (reg_addr[5:2])
+                    4'h0:    reg_rdata <= {16'd0, local_mac[47:32]};
+                    4'h1:    reg_rdata <= local_mac[31:0];
+                    4'h2:    reg_rdata <= local_ip;
+                    4'h3:    reg_rdata <= {16'd0, dest_mac[47:32]};
+                    4'h4:    reg_rdata <= dest_mac[31:0];
+                    4'h5:    reg_rdata <= dest_ip;
+                    4'h6:    reg_rdata <= ports;
+                    4'h7:    reg_rdata <= {31'd0, phy_hold};
+                    4'h9:    reg_rdata <= {mdio_busy | mdio_start, 15'd0, mdio_read_data};
+                    4'hA:    reg_rdata <= datagram_count;
+                    4'hB:    reg_rdata <= arp_count;
+                    4'hC:    reg_rdata <= abort_count;
+                    4'hD:    reg_rdata <= {31'd0, paused};
+                    default: reg_rdata <= 32'd0;
+                endcase
         end
     end
 
@@ -157,7 +167,14 @@ module eth_tx_mac (
     reg         sending_arp;
     reg         arp_take;
     reg         aborted;
-    reg [335:0] header;
+    reg [47:0]  copy_dest_mac;
+    reg [31:0]  copy_dest_ip;
+    reg [31:0]  copy_ports;
+    reg [47:0]  mac_shift;
+    reg [31:0]  ip_shift;
+    reg [79:0]  request_shift;
+    reg [41:0]  udp_at;
+    reg [41:0]  arp_at;
     reg [15:0]  identification;
     reg [19:0]  checksum;
     reg [21:0]  pause_count;
@@ -176,12 +193,79 @@ module eth_tx_mac (
     assign pause_ready   = !reset;
     assign dgram_ready   = !reset && ((state == IDLE && dgram_valid && !dgram_first) || word_taken);
 
+    // Pick the header byte at the current position
+    // The addresses are copied when a frame is loaded, and each header byte
+    // is picked from the copies by a one-hot position, one for each frame
+    // type. The local MAC and IP addresses and the ARP request are rotated
+    // past the output instead, because each of them goes out in more than
+    // one place.
+    wire mac_turn     = (|udp_at[11:6]) || (|arp_at[11:6]) || (|arp_at[27:22]);
+    wire ip_turn      = (|udp_at[29:26]) || (|arp_at[31:28]);
+    wire request_out  = (|arp_at[5:0]) || (|arp_at[41:32]);
+    wire request_turn = request_out || (|arp_at[9:6]);
+    reg  [7:0] header_byte;
+    integer    k;
+
+    always @(*) begin
+        header_byte = ({8{mac_turn}} & mac_shift[47:40]) |
+                      ({8{ip_turn}} & ip_shift[31:24]) |
+                      ({8{request_out}} & request_shift[79:72]) |
+                      ({8{udp_at[18]}} & identification[15:8]) |
+                      ({8{udp_at[19]}} & identification[7:0]) |
+                      ({8{udp_at[24]}} & ~checksum[15:8]) |
+                      ({8{udp_at[25]}} & ~checksum[7:0]);
+        for (k = 0; k < 42; k = k + 1)
+            header_byte = header_byte | ({8{udp_at[k]}} & UDP_HEADER[335 - 8*k -: 8]) |
+                                        ({8{arp_at[k]}} & ARP_HEADER[335 - 8*k -: 8]);
+        for (k = 0; k < 6; k = k + 1)
+            header_byte = header_byte | ({8{udp_at[k]}} & copy_dest_mac[47 - 8*k -: 8]);
+        for (k = 0; k < 4; k = k + 1)
+            header_byte = header_byte | ({8{udp_at[30 + k]}} & copy_dest_ip[31 - 8*k -: 8]) |
+                                        ({8{udp_at[34 + k]}} & copy_ports[31 - 8*k -: 8]);
+    end
+
+    // Add up the IPv4 header words on one adder
+    // The constant, the identification and the four address words go in
+    // over five preamble cycles, and two more fold the carries back in.
+    reg  [19:0] checksum_addend;
+    reg  [15:0] checksum_word;
+    wire        checksum_fold = count[2] && (count[1] || count[0]);
+    wire [19:0] checksum_base = count == 6'd0 ? 20'h0C939 :
+                                checksum_fold ? {4'd0, checksum[15:0]} : checksum;
+    wire [19:0] checksum_sum  = checksum_base + checksum_addend;
+
+    always @(*) begin
+        case (count[2:0])
+            3'd0:    checksum_word = identification;
+            3'd1:    checksum_word = ip_shift[31:16];
+            3'd2:    checksum_word = ip_shift[15:0];
+            3'd3:    checksum_word = copy_dest_ip[31:16];
+            default: checksum_word = copy_dest_ip[15:0];
+        endcase
+        checksum_addend = checksum_fold ? {16'd0, checksum[19:16]} : {4'd0, checksum_word};
+    end
+
+    // Step the header positions
+    // Both chains shift in every cycle, and the one of the frame type starts
+    // with the last preamble byte, so bit k is set in the kth header cycle.
+    wire header_start = state == PREAMBLE && count_last;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            udp_at <= 42'd0;
+            arp_at <= 42'd0;
+        end else begin
+            udp_at <= {udp_at[40:0], header_start && !sending_arp};
+            arp_at <= {arp_at[40:0], header_start && sending_arp};
+        end
+    end
+
     // Pick the next byte
     reg [7:0] next_byte;
     always @(*) begin
         case (state)
             PREAMBLE: next_byte = count_last ? 8'hD5 : 8'h55;
-            HEADER:   next_byte = header[335:328];
+            HEADER:   next_byte = header_byte;
             PAYLOAD:  next_byte = dgram_data[31 - 8 * lane -: 8];
             default:  next_byte = 8'h00;
         endcase
@@ -238,50 +322,44 @@ module eth_tx_mac (
                     end
                 end
 
-                // Take a snapshot of the addresses into the header
+                // Take a snapshot of the addresses for the header
                 LOAD: begin
-                    state   <= PREAMBLE;
-                    count   <= 6'd0;
-                    aborted <= 1'b0;
-                    if (sending_arp) begin
+                    state         <= PREAMBLE;
+                    count         <= 6'd0;
+                    aborted       <= 1'b0;
+                    copy_dest_mac <= dest_mac;
+                    copy_dest_ip  <= dest_ip;
+                    copy_ports    <= {ports[15:0], ports[31:16]};
+                    mac_shift     <= local_mac;
+                    ip_shift      <= local_ip;
+                    request_shift <= message_data;
+                    if (sending_arp)
                         arp_count <= arp_count + 1'b1;
-                        header    <= {message_data[79:32], local_mac, 16'h0806,
-                                      16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
-                                      local_mac, local_ip, message_data[79:0]};
-                    end else begin
-                        identification <= identification + 1'b1;
-                        header         <= {dest_mac, local_mac, 16'h0800,
-                                           8'h45, 8'h00, IP_TOTAL, identification, 16'h4000,
-                                           8'd64, 8'd17, 16'h0000, local_ip, dest_ip,
-                                           ports[15:0], ports[31:16], UDP_TOTAL, 16'h0000};
-                    end
                 end
 
                 // Add up the IPv4 header while the preamble goes out
                 PREAMBLE: begin
                     count      <= count + 1'b1;
                     count_last <= count == 6'd6;
-                    case (count)
-                        6'd0: checksum <= 20'h0C939 + {4'd0, header[335-18*8 -: 16]};
-                        6'd1: checksum <= checksum + {4'd0, header[335-26*8 -: 16]};
-                        6'd2: checksum <= checksum + {4'd0, header[335-28*8 -: 16]};
-                        6'd3: checksum <= checksum + {4'd0, header[335-30*8 -: 16]};
-                        6'd4: checksum <= checksum + {4'd0, header[335-32*8 -: 16]};
-                        6'd5: checksum <= {4'd0, checksum[15:0]} + {16'd0, checksum[19:16]};
-                        6'd6: checksum <= {4'd0, checksum[15:0]} + {16'd0, checksum[19:16]};
-                        default: ;
-                    endcase
+                    if (!count_last)
+                        checksum <= checksum_sum;
                     if (count_last) begin
-                        if (!sending_arp)
-                            header[335-24*8 -: 16] <= ~checksum[15:0];
                         state      <= HEADER;
                         count      <= 6'd0;
                         count_last <= 1'b0;
                     end
                 end
 
+                // Count the identification once it has gone out
                 HEADER: begin
-                    header     <= {header[327:0], 8'h00};
+                    if (mac_turn)
+                        mac_shift <= {mac_shift[39:0], mac_shift[47:40]};
+                    if (ip_turn)
+                        ip_shift <= {ip_shift[23:0], ip_shift[31:24]};
+                    if (request_turn)
+                        request_shift <= {request_shift[71:0], request_shift[79:72]};
+                    if (udp_at[19])
+                        identification <= identification + 1'b1;
                     count      <= count + 1'b1;
                     count_last <= count == 6'd40;
                     if (count_last) begin
