@@ -364,16 +364,20 @@ module eth_rx_mac (
             reg_rdata <= 32'd0;
         end else begin
             reg_ack <= reg_valid;
-            case (reg_addr[11:0])
-                12'h000: reg_rdata <= good_count;
-                12'h004: reg_rdata <= fcs_error_count;
-                12'h008: reg_rdata <= control_count;
-                12'h00C: reg_rdata <= arp_count;
-                12'h010: reg_rdata <= pause_count;
-                12'h014: reg_rdata <= drop_count;
-                12'h018: reg_rdata <= {31'd0, configured};
-                default: reg_rdata <= 32'd0;
-            endcase
+            // Decode the word offset alone, because every register sits in the first 32 bytes
+            if (reg_addr[11:5] != 7'd0 || reg_addr[1:0] != 2'd0)
+                reg_rdata <= 32'd0;
+            else
+                case (reg_addr[4:2])
+                    3'd0:    reg_rdata <= good_count;
+                    3'd1:    reg_rdata <= fcs_error_count;
+                    3'd2:    reg_rdata <= control_count;
+                    3'd3:    reg_rdata <= arp_count;
+                    3'd4:    reg_rdata <= pause_count;
+                    3'd5:    reg_rdata <= drop_count;
+                    3'd6:    reg_rdata <= {31'd0, configured};
+                    default: reg_rdata <= 32'd0;
+                endcase
         end
     end
 

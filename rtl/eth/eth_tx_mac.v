@@ -226,29 +226,35 @@ module eth_tx_mac (
 
     // Add up the IPv4 header words on one adder
     // The constant, the identification and the four address words go in
-    // over five preamble cycles, and two more fold the carries back in.
-    reg  [19:0] checksum_addend;
-    reg  [15:0] checksum_word;
-    wire        checksum_fold = count[2] && (count[1] || count[0]);
-    wire [19:0] checksum_base = count == 6'd0 ? 20'h0C939 :
+    // over five preamble cycles, and two more fold the carries back in. A
+    // one-hot step started by LOAD picks the words, so no count decode lies
+    // ahead of the adder.
+    reg  [6:0]  checksum_at;
+    wire        checksum_fold = checksum_at[5] || checksum_at[6];
+    wire [15:0] checksum_word = ({16{checksum_at[0]}} & identification) |
+                                ({16{checksum_at[1]}} & ip_shift[31:16]) |
+                                ({16{checksum_at[2]}} & ip_shift[15:0]) |
+                                ({16{checksum_at[3]}} & copy_dest_ip[31:16]) |
+                                ({16{checksum_at[4]}} & copy_dest_ip[15:0]);
+    wire [19:0] checksum_base = checksum_at[0] ? 20'h0C939 :
                                 checksum_fold ? {4'd0, checksum[15:0]} : checksum;
-    wire [19:0] checksum_sum  = checksum_base + checksum_addend;
+    wire [19:0] checksum_sum  = checksum_base + (checksum_fold ? {16'd0, checksum[19:16]} : {4'd0, checksum_word});
 
-    always @(*) begin
-        case (count[2:0])
-            3'd0:    checksum_word = identification;
-            3'd1:    checksum_word = ip_shift[31:16];
-            3'd2:    checksum_word = ip_shift[15:0];
-            3'd3:    checksum_word = copy_dest_ip[31:16];
-            default: checksum_word = copy_dest_ip[15:0];
-        endcase
-        checksum_addend = checksum_fold ? {16'd0, checksum[19:16]} : {4'd0, checksum_word};
+    always @(posedge clk) begin
+        checksum_at <= reset ? 7'd0 : {checksum_at[5:0], state == LOAD};
+        if (checksum_at != 7'd0)
+            checksum <= checksum_sum;
     end
 
     // Step the header positions
     // Both chains shift in every cycle, and the one of the frame type starts
-    // with the last preamble byte, so bit k is set in the kth header cycle.
-    wire header_start = state == PREAMBLE && count_last;
+    // with the second-last preamble byte, so bit k is set one cycle ahead of
+    // the kth header cycle and the picked byte is registered in header_out.
+    wire header_start = state == PREAMBLE && count == 6'd6;
+    reg  [7:0] header_out;
+
+    always @(posedge clk)
+        header_out <= header_byte;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -265,7 +271,7 @@ module eth_tx_mac (
     always @(*) begin
         case (state)
             PREAMBLE: next_byte = count_last ? 8'hD5 : 8'h55;
-            HEADER:   next_byte = header_byte;
+            HEADER:   next_byte = header_out;
             PAYLOAD:  next_byte = dgram_data[31 - 8 * lane -: 8];
             default:  next_byte = 8'h00;
         endcase
@@ -337,12 +343,10 @@ module eth_tx_mac (
                         arp_count <= arp_count + 1'b1;
                 end
 
-                // Add up the IPv4 header while the preamble goes out
+                // Send the preamble while the checksum adds up
                 PREAMBLE: begin
                     count      <= count + 1'b1;
                     count_last <= count == 6'd6;
-                    if (!count_last)
-                        checksum <= checksum_sum;
                     if (count_last) begin
                         state      <= HEADER;
                         count      <= 6'd0;
@@ -350,16 +354,7 @@ module eth_tx_mac (
                     end
                 end
 
-                // Count the identification once it has gone out
                 HEADER: begin
-                    if (mac_turn)
-                        mac_shift <= {mac_shift[39:0], mac_shift[47:40]};
-                    if (ip_turn)
-                        ip_shift <= {ip_shift[23:0], ip_shift[31:24]};
-                    if (request_turn)
-                        request_shift <= {request_shift[71:0], request_shift[79:72]};
-                    if (udp_at[19])
-                        identification <= identification + 1'b1;
                     count      <= count + 1'b1;
                     count_last <= count == 6'd40;
                     if (count_last) begin
@@ -420,6 +415,16 @@ module eth_tx_mac (
                         state <= IDLE;
                 end
             endcase
+
+            // Rotate the fields past the output and count the identification once it has gone out
+            if (mac_turn)
+                mac_shift <= {mac_shift[39:0], mac_shift[47:40]};
+            if (ip_turn)
+                ip_shift <= {ip_shift[23:0], ip_shift[31:24]};
+            if (request_turn)
+                request_shift <= {request_shift[71:0], request_shift[79:72]};
+            if (udp_at[19])
+                identification <= identification + 1'b1;
         end
     end
 

@@ -890,8 +890,9 @@ module playback (
         for (k = 1; k <= SLOTS; k = k + 1)
             eligible_below[k] = eligible_below[k - 1] | eligible[k - 1];
         choice = 5'd0;
-        for (k = 0; k <= SLOTS; k = k + 1)
-            choice = choice | ({5{eligible[k] && !eligible_below[k]}} & k[4:0]);
+        for (k = SLOTS; k >= 0; k = k - 1)
+            if (eligible[k])
+                choice = k[4:0];
     end
 
     wire credit_ok = link_rate == 20'd0 || !credit[35];
@@ -1072,21 +1073,25 @@ module playback (
                     default: ;
                 endcase
             end
-            case (reg_addr[7:0])
-                8'h00: reg_rdata <= {16'd0, request_recording};
-                8'h04: reg_rdata <= request_first_frame;
-                8'h08: reg_rdata <= request_frame_count;
-                8'h10: reg_rdata <= {frames_sent, 3'd0, key_refused, tx_paused, media_end, not_found, state != IDLE};
-                8'h14: reg_rdata <= {16'd0, monitor_divider};
-                8'h18: reg_rdata <= {16'd0, request_number};
-                8'h1C: reg_rdata <= {12'd0, link_rate};
-                8'h20: reg_rdata <= uncorrectable_count;
-                8'h24: reg_rdata <= lost_frames;
-                8'h28: reg_rdata <= skipped_frames;
-                8'h2C: reg_rdata <= {monitor_dropped, monitor_sent};
-                8'h30: reg_rdata <= read_failures;
-                default: reg_rdata <= 32'd0;
-            endcase
+            // Decode the word offset alone, because every register sits in the first 64 bytes
+            if (reg_addr[7:6] != 2'd0 || reg_addr[1:0] != 2'd0)
+                reg_rdata <= 32'd0;
+            else
+                case (reg_addr[5:2])
+                    4'h0:    reg_rdata <= {16'd0, request_recording};
+                    4'h1:    reg_rdata <= request_first_frame;
+                    4'h2:    reg_rdata <= request_frame_count;
+                    4'h4:    reg_rdata <= {frames_sent, 3'd0, key_refused, tx_paused, media_end, not_found, state != IDLE};
+                    4'h5:    reg_rdata <= {16'd0, monitor_divider};
+                    4'h6:    reg_rdata <= {16'd0, request_number};
+                    4'h7:    reg_rdata <= {12'd0, link_rate};
+                    4'h8:    reg_rdata <= uncorrectable_count;
+                    4'h9:    reg_rdata <= lost_frames;
+                    4'hA:    reg_rdata <= skipped_frames;
+                    4'hB:    reg_rdata <= {monitor_dropped, monitor_sent};
+                    4'hC:    reg_rdata <= read_failures;
+                    default: reg_rdata <= 32'd0;
+                endcase
         end
     end
 
