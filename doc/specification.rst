@@ -279,7 +279,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - Every die is reset and trained again, because the trained taps and phases are lost. Recording goes on with the next unit and the gap is recorded.
    * - eth_rx
      - Receive MAC, its counters and its copy of the addresses.
-     - The receive FIFOs empty, and PAUSE, ARP and control datagrams are not seen. Transmission goes on.
+     - The receive FIFOs and the control datagram bridge empty, and PAUSE, ARP and control datagrams are not seen. Transmission goes on.
      - The MAC waits for an idle line and fetches the addresses again from the eth_tx side (Ethernet playback, section Resets).
    * - eth_tx
      - Transmit MAC, pause timer, MDIO transfer, transmit counters.
@@ -440,7 +440,7 @@ nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` read
    * - eth_rx
      - core
      - control datagrams
-     - ``async_fifo``, 104 bits by 4
+     - ``handshake_bridge``, 104 bits
    * - eth_tx
      - eth_rx
      - addresses and control port

@@ -123,16 +123,21 @@ module eth_mac (
     );
 
     // Control datagrams from receive to core
+    // A bridge holds one datagram, which is enough because playback takes a
+    // command in every cycle outside its reset and the round trip of about
+    // fifteen eth_rx cycles is shorter than the shortest frame.
     wire         rx_command_valid;
     wire         rx_command_ready;
     wire [103:0] rx_command;
     wire [103:0] core_command;
 
-    async_fifo #(.WIDTH(104), .DEPTH_LOG2(2)) command_fifo (
-        .wr_clk(clk_eth_rx), .wr_reset(rst_eth_rx),
-        .wr_valid(rx_command_valid), .wr_ready(rx_command_ready), .wr_data(rx_command), .wr_level(),
-        .rd_clk(clk_core), .rd_reset(rst_core),
-        .rd_valid(command_valid), .rd_ready(command_ready), .rd_data(core_command), .rd_level()
+    handshake_bridge #(.REQ_WIDTH(104), .RSP_WIDTH(1)) command_bridge (
+        .src_clk(clk_eth_rx), .src_reset(rst_eth_rx),
+        .src_valid(rx_command_valid), .src_ready(rx_command_ready), .src_data(rx_command),
+        .src_rsp_valid(), .src_rsp_data(), .src_dropped(),
+        .dst_clk(clk_core), .dst_reset(rst_core),
+        .dst_valid(command_valid), .dst_ready(command_ready), .dst_data(core_command),
+        .dst_rsp_valid(1'b1), .dst_rsp_data(1'b0)
     );
 
     assign {command_code, command_recording, command_first_frame,
