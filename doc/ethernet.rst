@@ -167,7 +167,7 @@ Besides its clocks and resets, ``eth_mac`` has the ports below. The pads connect
 Storage
 -------
 
-Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes seventeen EBR. A buffer is never written in the cycle in which the same word is read, because a slot takes its next frame only after its frame has been read out. Each output is registered once more and cleared unless its slot is being sent, so the seventeen outputs are merged by an OR.
+Slots ``2k`` and ``2k + 1`` share a 1,024 × 32 memory of two EBR, with the low bit of the slot as the top address bit, and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes seventeen EBR. A buffer word is never written in the cycle in which it is read, because a slot takes its next frame only after its frame has been read out. Each memory output is registered once more and cleared unless one of its slots is being sent or read by the decryptor, so the nine outputs are merged by an OR.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +175,9 @@ Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playb
    * - Contents
      - Size
      - Storage
-   * - frame assembly buffers, one per slot
-     - 512 × 32 each
-     - DP16KD
+   * - frame assembly buffers, two slots per memory
+     - 1,024 × 32 each, eight memories
+     - DP16KD, two per memory
    * - monitor buffer
      - 512 × 32
      - DP16KD

@@ -499,25 +499,28 @@ module playback (
     reg [8:0]  send_word;
     reg        half;
     reg [7:0]  data_word;
+    reg [4:0]  send_source;
 
     // One frame buffer per slot
-    // Each buffer is its own 512-word memory, so every slot maps onto one
-    // block RAM. Its output is registered once more, and that register is
-    // cleared unless its slot is the one being sent or read by the
-    // decryptor, so the slots are merged by an OR instead of a mux.
+    // Two slots share a 1,024-word memory, with the low bit of the slot as
+    // the top address bit, so every pair maps onto two block RAMs. The
+    // output is registered once more, and that register is cleared unless
+    // one of its slots is being sent or read by the decryptor, so the eight
+    // pairs are merged by an OR instead of a mux.
     // A slot is never written while its frame is read out, and the first
     // write after the last read comes two cycles later. The decryptor reads
     // and writes only the slot it decrypts, never one word in the same cycle.
-    // The collision bypass that yosys would add is therefore left out
-    // (no_rw_check).
-    wire [32*SLOTS-1:0] slot_read_data;
-    reg                 fetch_from_buffer;
-    reg  [4:0]          fetch_source;
-    reg                 decrypt_fetch;
-    reg  [3:0]          decrypt_fetch_slot;
+    // The other slot of a pair lies at another address. The collision
+    // bypass that yosys would add is therefore left out (no_rw_check).
+    wire [32*SLOTS/2-1:0] slot_read_data;
+    reg                   fetch_from_buffer;
+    reg  [4:0]            fetch_source;
+    reg                   decrypt_fetch;
+    reg  [3:0]            decrypt_fetch_slot;
 
     // Share the read address with the decryptor, which takes the cycles it asks for
-    wire [8:0] buffer_read_address = decrypt_read ? decrypt_read_address : {half, data_word};
+    wire [9:0] buffer_read_address = decrypt_read ? {decrypt_read_slot[0], decrypt_read_address} :
+                                                    {send_source[0], half, data_word};
 
     always @(posedge clk_core) begin
         decrypt_fetch      <= !rst_core && decrypt_read;
@@ -527,24 +530,25 @@ module playback (
     // Give the write port to the decryptor in every cycle without a codeword word
     wire        codeword_word_now    = in_codeword && rd_valid;
     wire        codeword_write       = codeword_word_now && codeword_keep;
-    wire [8:0]  buffer_write_address = codeword_word_now ? {codeword_quarter, codeword_word} : decrypt_write_address;
+    wire [9:0]  buffer_write_address = codeword_word_now ? {codeword_slot[0], codeword_quarter, codeword_word} :
+                                                           {decrypt_write_slot[0], decrypt_write_address};
     wire [31:0] buffer_write_data    = codeword_word_now ? rd_data : decrypt_write_data;
 
     assign decrypt_write_ready = !rst_core && !codeword_word_now;
 
     genvar b;
     generate
-        for (b = 0; b < SLOTS; b = b + 1) begin : assembly
+        for (b = 0; b < SLOTS / 2; b = b + 1) begin : assembly
             (* no_rw_check *)
-            reg [31:0] memory [0:511];
+            reg [31:0] memory [0:1023];
             reg [31:0] read_data;
             reg [31:0] read_hold;
 
             always @(posedge clk_core) begin
-                if ((codeword_write && codeword_slot == b) || (decrypt_write && decrypt_write_slot == b))
+                if ((codeword_write && codeword_slot[3:1] == b) || (decrypt_write && decrypt_write_slot[3:1] == b))
                     memory[buffer_write_address] <= buffer_write_data;
                 read_data <= memory[buffer_read_address];
-                if ((fetch_from_buffer && fetch_source == b) || (decrypt_fetch && decrypt_fetch_slot == b))
+                if ((fetch_from_buffer && fetch_source[4:1] == b) || (decrypt_fetch && decrypt_fetch_slot[3:1] == b))
                     read_hold <= read_data;
                 else
                     read_hold <= 32'd0;
@@ -622,7 +626,6 @@ module playback (
     localparam SEND_BUSY = 1'b1;
 
     reg        send_state;
-    reg [4:0]  send_source;
     reg [35:0] credit;
     wire       send_finish;
 
@@ -938,7 +941,7 @@ module playback (
 
     always @(*) begin
         fetch_data = late_word[31:0] | monitor_hold;
-        for (m = 0; m < SLOTS; m = m + 1)
+        for (m = 0; m < SLOTS / 2; m = m + 1)
             fetch_data = fetch_data | slot_read_data[32*m +: 32];
     end
 
