@@ -84,6 +84,8 @@ Registers
 
 The registers are given in Interface, sections Playback and monitor, Ethernet transmit and Ethernet receive. An MDIO transaction takes 64 MDC periods (32.8 µs), so you should poll MDIO_STATUS bit 31 before you read the data or start the next one.
 
+The six receive counters sit in LUT RAM and share one adder. A frame's count can be read from the fourth eth_rx cycle after its decision and the second count of the same frame from the fifth, and every register read in between delays them by a cycle. A read before then returns the count without the frame.
+
 Ports
 -----
 
@@ -186,6 +188,9 @@ Slots ``2k`` and ``2k + 1`` share a 1,024 × 32 memory of two EBR, with the low 
      - LUT RAM
    * - send queue
      - 4 × 34
+     - LUT RAM
+   * - receive counters
+     - 8 × 32
      - LUT RAM
    * - clock crossing FIFOs
      - as in Recorder specification, section Clock crossings

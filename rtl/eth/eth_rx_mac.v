@@ -273,12 +273,6 @@ module eth_rx_mac (
 
     wire frame_decide = frame_end_delay[4];
 
-    reg [31:0] good_count;
-    reg [31:0] fcs_error_count;
-    reg [31:0] control_count;
-    reg [31:0] arp_count;
-    reg [31:0] pause_count;
-    reg [31:0] drop_count;
     reg        count_good, count_fcs_error, count_control, count_arp, count_pause, count_drop;
 
     always @(posedge clk) begin
@@ -323,23 +317,49 @@ module eth_rx_mac (
         end
     end
 
-    // Count the decisions a cycle later
-    // The frame decision then reaches six flags instead of six 32-bit counters.
+    // Count the decisions in LUT RAM
+    // The six counters share one adder. A decision marks its counter as
+    // pending, and the lowest pending counter is read in a cycle without a
+    // register read and written back incremented in the next, so a count
+    // can be read four or five cycles after its decision. A reset marks
+    // every counter as zero instead of clearing the memory.
+    reg  [31:0] counter_memory [0:7];
+    reg  [5:0]  counter_pending;
+    reg  [7:0]  counter_zero;
+    reg  [2:0]  counter_next;
+    reg         counter_write;
+    reg  [2:0]  counter_slot;
+    reg  [31:0] counter_read;
+    integer     n;
+
+    wire [5:0]  counted = {count_drop, count_pause, count_arp, count_control, count_fcs_error, count_good};
+    wire        counter_step  = !reg_valid && counter_pending != 6'd0;
+    wire [2:0]  counter_index = reg_valid ? reg_addr[4:2] : counter_next;
+    wire [31:0] counter_value = counter_zero[counter_index] ? 32'd0 : counter_memory[counter_index];
+
+    // Take the lowest pending counter
+    always @(*) begin
+        counter_next = 3'd0;
+        for (n = 5; n >= 0; n = n - 1)
+            if (counter_pending[n])
+                counter_next = n[2:0];
+    end
+
     always @(posedge clk) begin
+        if (counter_write)
+            counter_memory[counter_slot] <= counter_read + 1'b1;
+        counter_slot <= counter_next;
+        counter_read <= counter_value;
+
         if (reset) begin
-            good_count      <= 32'd0;
-            fcs_error_count <= 32'd0;
-            control_count   <= 32'd0;
-            arp_count       <= 32'd0;
-            pause_count     <= 32'd0;
-            drop_count      <= 32'd0;
+            counter_pending <= 6'd0;
+            counter_zero    <= 8'hFF;
+            counter_write   <= 1'b0;
         end else begin
-            good_count      <= good_count + {31'd0, count_good};
-            fcs_error_count <= fcs_error_count + {31'd0, count_fcs_error};
-            control_count   <= control_count + {31'd0, count_control};
-            arp_count       <= arp_count + {31'd0, count_arp};
-            pause_count     <= pause_count + {31'd0, count_pause};
-            drop_count      <= drop_count + {31'd0, count_drop};
+            counter_pending <= (counter_pending & ~({5'd0, counter_step} << counter_next)) | counted;
+            counter_write   <= counter_step;
+            if (counter_write)
+                counter_zero[counter_slot] <= 1'b0;
         end
     end
 
@@ -364,20 +384,15 @@ module eth_rx_mac (
             reg_rdata <= 32'd0;
         end else begin
             reg_ack <= reg_valid;
-            // Decode the word offset alone, because every register sits in the first 32 bytes
-            if (reg_addr[11:5] != 7'd0 || reg_addr[1:0] != 2'd0)
-                reg_rdata <= 32'd0;
-            else
-                case (reg_addr[4:2])
-                    3'd0:    reg_rdata <= good_count;
-                    3'd1:    reg_rdata <= fcs_error_count;
-                    3'd2:    reg_rdata <= control_count;
-                    3'd3:    reg_rdata <= arp_count;
-                    3'd4:    reg_rdata <= pause_count;
-                    3'd5:    reg_rdata <= drop_count;
-                    3'd6:    reg_rdata <= {31'd0, configured};
-                    default: reg_rdata <= 32'd0;
-                endcase
+            // Read the counters through the memory's port, which a read takes from the adder
+            if (reg_valid) begin
+                if (reg_addr[11:5] != 7'd0 || reg_addr[1:0] != 2'd0 || reg_addr[4:2] == 3'd7)
+                    reg_rdata <= 32'd0;
+                else if (reg_addr[4:2] == 3'd6)
+                    reg_rdata <= {31'd0, configured};
+                else
+                    reg_rdata <= counter_value;
+            end
         end
     end
 
