@@ -195,11 +195,14 @@ Slots ``2k`` and ``2k + 1`` share a 1,024 × 32 memory of two EBR, with the low 
    * - clock crossing FIFOs
      - as in Recorder specification, section Clock crossings
      - LUT RAM
+   * - control datagram bridge
+     - 104 bits
+     - flip-flops
    * - transmit header fields
      - 34 bytes
      - flip-flops copied when a frame starts, each header byte picked by its position, the local addresses and the ARP request rotated past the output
 
-The rest of the slot state, the counters, the address registers and the received header fields are flip-flops.
+The rest of the slot state, the other counters, the address registers and the received header fields are flip-flops.
 
 Limits
 ------
