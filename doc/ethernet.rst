@@ -84,6 +84,8 @@ Registers
 
 The registers are given in Interface, sections Playback and monitor, Ethernet transmit and Ethernet receive. An MDIO transaction takes 64 MDC periods (32.8 µs), so you should poll MDIO_STATUS bit 31 before you read the data or start the next one.
 
+The six receive counters sit in LUT RAM and share one adder. A frame's count can be read from the fourth eth_rx cycle after its decision and the second count of the same frame from the fifth, and every register read in between delays them by a cycle. A read before then returns the count without the frame.
+
 Ports
 -----
 
@@ -167,7 +169,7 @@ Besides its clocks and resets, ``eth_mac`` has the ports below. The pads connect
 Storage
 -------
 
-Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes seventeen EBR. A buffer is never written in the cycle in which the same word is read, because a slot takes its next frame only after its frame has been read out. Each output is registered once more and cleared unless its slot is being sent, so the seventeen outputs are merged by an OR.
+Slots ``2k`` and ``2k + 1`` share a 1,024 × 32 memory of two EBR, with the low bit of the slot as the top address bit, and the monitor buffer is a 512 × 32 block RAM, so ``playback`` takes seventeen EBR. A buffer word is never written in the cycle in which it is read, because a slot takes its next frame only after its frame has been read out. Each memory output is registered once more and cleared unless one of its slots is being sent or read by the decryptor, so the nine outputs are merged by an OR.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +177,9 @@ Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playb
    * - Contents
      - Size
      - Storage
-   * - frame assembly buffers, one per slot
-     - 512 × 32 each
-     - DP16KD
+   * - frame assembly buffers, two slots per memory
+     - 1,024 × 32 each, eight memories
+     - DP16KD, two per memory
    * - monitor buffer
      - 512 × 32
      - DP16KD
@@ -187,14 +189,20 @@ Each assembly buffer and the monitor buffer is a 512 × 32 block RAM, so ``playb
    * - send queue
      - 4 × 34
      - LUT RAM
+   * - receive counters
+     - 8 × 32
+     - LUT RAM
    * - clock crossing FIFOs
      - as in Recorder specification, section Clock crossings
      - LUT RAM
-   * - transmit header
-     - 42 bytes
-     - shift register, loaded when a frame starts
+   * - control datagram bridge
+     - 104 bits
+     - flip-flops
+   * - transmit header fields
+     - 34 bytes
+     - flip-flops copied when a frame starts, each header byte picked by its position, the local addresses and the ARP request rotated past the output
 
-The rest of the slot state, the counters, the address registers and the received header fields are flip-flops.
+The rest of the slot state, the other counters, the address registers and the received header fields are flip-flops.
 
 Limits
 ------

@@ -114,6 +114,36 @@ module playback (
     // arrives up to 1.6 ms late can still go out at the average rate asked for
     localparam [35:0] CREDIT_CAP = 36'd70528 << 16;
 
+    // Count frames from first to last
+    // The sum is written out bit by bit so that yosys builds it from LUTs,
+    // because nextpnr adds two feed cells to every carry chain and a short
+    // chain costs more than the logic. Without wrap the difference stays
+    // four bits wide.
+    function [4:0] frame_span;
+        input [3:0] last;
+        input [3:0] first;
+        input       add_one;
+        input       wrap;
+        reg   [4:0] difference;
+        reg         borrow;
+        reg         carry;
+        integer     i;
+        begin
+            borrow = 1'b0;
+            for (i = 0; i < 4; i = i + 1) begin
+                difference[i] = last[i] ^ first[i] ^ borrow;
+                borrow        = (!last[i] && first[i]) || (!(last[i] ^ first[i]) && borrow);
+            end
+            difference[4] = wrap && borrow;
+
+            carry = add_one;
+            for (i = 0; i < 5; i = i + 1) begin
+                frame_span[i] = difference[i] ^ carry;
+                carry         = difference[i] && carry;
+            end
+        end
+    endfunction
+
     // Request registers
     reg [15:0] request_recording;
     reg [31:0] request_first_frame;
@@ -142,6 +172,7 @@ module playback (
 
     // Slot state
     reg  [SLOTS-1:0] slot_active;
+    reg  [16*SLOTS-1:0] slot_dies;  // die one-hot, zero while free
     reg  [SLOTS-1:0] slot_completed;
     reg  [SLOTS-1:0] slot_discard;
     reg  [SLOTS-1:0] slot_data_done;
@@ -212,7 +243,7 @@ module playback (
     always @(posedge clk_core) begin
         unit_first_frame <= first_in_unit;
         unit_last_frame  <= last_in_unit;
-        unit_frames      <= {1'b0, last_in_unit} - {1'b0, first_in_unit} + 5'd1;
+        unit_frames      <= frame_span(last_in_unit, first_in_unit, 1'b1, 1'b1);
     end
     wire       map_answer       = (state == MAP && map_ready && map_done) || (state == MAP_WAIT && map_done);
     wire       activate         = state == SUBMIT && sub_valid && sub_ready;
@@ -222,7 +253,8 @@ module playback (
     // the slots two cycles late. A map answer comes at least two cycles
     // after the last activation, so the lag never lets two reads onto one
     // die.
-    wire [3:0] check_die = map_answer ? map_die : mapped_die;
+    wire [3:0]  check_die  = map_answer ? map_die : mapped_die;
+    wire [15:0] submit_die = 16'd1 << sub_data[`SUB_DIE];
     reg [15:0] dies_reading;
     reg [15:0] dies_taken;
     integer    d;
@@ -230,8 +262,7 @@ module playback (
     always @(*) begin
         dies_reading = 16'd0;
         for (d = 0; d < SLOTS; d = d + 1)
-            if (slot_active[d])
-                dies_reading[slot_die[d]] = 1'b1;
+            dies_reading = dies_reading | slot_dies[16*d +: 16];
     end
 
     always @(posedge clk_core) begin
@@ -468,25 +499,28 @@ module playback (
     reg [8:0]  send_word;
     reg        half;
     reg [7:0]  data_word;
+    reg [4:0]  send_source;
 
     // One frame buffer per slot
-    // Each buffer is its own 512-word memory, so every slot maps onto one
-    // block RAM. Its output is registered once more, and that register is
-    // cleared unless its slot is the one being sent or read by the
-    // decryptor, so the slots are merged by an OR instead of a mux.
+    // Two slots share a 1,024-word memory, with the low bit of the slot as
+    // the top address bit, so every pair maps onto two block RAMs. The
+    // output is registered once more, and that register is cleared unless
+    // one of its slots is being sent or read by the decryptor, so the eight
+    // pairs are merged by an OR instead of a mux.
     // A slot is never written while its frame is read out, and the first
     // write after the last read comes two cycles later. The decryptor reads
     // and writes only the slot it decrypts, never one word in the same cycle.
-    // The collision bypass that yosys would add is therefore left out
-    // (no_rw_check).
-    wire [32*SLOTS-1:0] slot_read_data;
-    reg                 fetch_from_buffer;
-    reg  [4:0]          fetch_source;
-    reg                 decrypt_fetch;
-    reg  [3:0]          decrypt_fetch_slot;
+    // The other slot of a pair lies at another address. The collision
+    // bypass that yosys would add is therefore left out (no_rw_check).
+    wire [32*SLOTS/2-1:0] slot_read_data;
+    reg                   fetch_from_buffer;
+    reg  [4:0]            fetch_source;
+    reg                   decrypt_fetch;
+    reg  [3:0]            decrypt_fetch_slot;
 
     // Share the read address with the decryptor, which takes the cycles it asks for
-    wire [8:0] buffer_read_address = decrypt_read ? decrypt_read_address : {half, data_word};
+    wire [9:0] buffer_read_address = decrypt_read ? {decrypt_read_slot[0], decrypt_read_address} :
+                                                    {send_source[0], half, data_word};
 
     always @(posedge clk_core) begin
         decrypt_fetch      <= !rst_core && decrypt_read;
@@ -496,24 +530,25 @@ module playback (
     // Give the write port to the decryptor in every cycle without a codeword word
     wire        codeword_word_now    = in_codeword && rd_valid;
     wire        codeword_write       = codeword_word_now && codeword_keep;
-    wire [8:0]  buffer_write_address = codeword_word_now ? {codeword_quarter, codeword_word} : decrypt_write_address;
+    wire [9:0]  buffer_write_address = codeword_word_now ? {codeword_slot[0], codeword_quarter, codeword_word} :
+                                                           {decrypt_write_slot[0], decrypt_write_address};
     wire [31:0] buffer_write_data    = codeword_word_now ? rd_data : decrypt_write_data;
 
     assign decrypt_write_ready = !rst_core && !codeword_word_now;
 
     genvar b;
     generate
-        for (b = 0; b < SLOTS; b = b + 1) begin : assembly
+        for (b = 0; b < SLOTS / 2; b = b + 1) begin : assembly
             (* no_rw_check *)
-            reg [31:0] memory [0:511];
+            reg [31:0] memory [0:1023];
             reg [31:0] read_data;
             reg [31:0] read_hold;
 
             always @(posedge clk_core) begin
-                if ((codeword_write && codeword_slot == b) || (decrypt_write && decrypt_write_slot == b))
+                if ((codeword_write && codeword_slot[3:1] == b) || (decrypt_write && decrypt_write_slot[3:1] == b))
                     memory[buffer_write_address] <= buffer_write_data;
                 read_data <= memory[buffer_read_address];
-                if ((fetch_from_buffer && fetch_source == b) || (decrypt_fetch && decrypt_fetch_slot == b))
+                if ((fetch_from_buffer && fetch_source[4:1] == b) || (decrypt_fetch && decrypt_fetch_slot[3:1] == b))
                     read_hold <= read_data;
                 else
                     read_hold <= 32'd0;
@@ -591,7 +626,6 @@ module playback (
     localparam SEND_BUSY = 1'b1;
 
     reg        send_state;
-    reg [4:0]  send_source;
     reg [35:0] credit;
     wire       send_finish;
 
@@ -641,6 +675,16 @@ module playback (
             wire sent      = send_finish && send_source == g;
             wire completes = cpl_valid && cpl_ready && completion_match[g];
             wire drop      = (slot_discard[g] && slot_full[g]) || decrypt_dropped[g];
+            wire taken     = activate && next_slot == g;
+
+            // Track the die of the slot
+            // The clear repeats the retirement below as a plain reset, so the
+            // sixteen flip-flops need no logic of their own.
+            always @(posedge clk_core)
+                if (rst_core || (slot_completed[g] && slot_data_done[g] && !taken))
+                    slot_dies[16*g +: 16] <= 16'd0;
+                else if (taken)
+                    slot_dies[16*g +: 16] <= submit_die;
 
             always @(posedge clk_core) begin
                 if (rst_core) begin
@@ -724,37 +768,50 @@ module playback (
     always @(*) begin
         room_now = 16'hFFFF;
         for (r = 0; r < SLOTS; r = r + 1)
-            if (slot_active[r] && !slot_discard[r] && (slot_full[r] || tx_paused))
-                room_now[slot_die[r]] = 1'b0;
+            if (!slot_discard[r] && (slot_full[r] || tx_paused))
+                room_now = room_now & ~slot_dies[16*r +: 16];
     end
 
     always @(posedge clk_core)
         read_room <= rst_core ? 16'd0 : room_now;
 
     // Count failed reads and lost frames
-    // Every slot works out its own count and the completion's match picks
-    // one by an AND-OR, because a slot mux after the die compare was the
-    // longest path.
-    reg [4:0] completion_lost;
-    reg [4:0] slot_lost;
+    // The completion's match picks its slot's frame range by an AND-OR, and
+    // the difference is taken from the registered pick in the next cycle,
+    // because a slot mux after the die compare was the longest path.
+    reg [3:0] completion_last;
+    reg [3:0] completion_frame;
+    reg       completion_full;
+    reg       completion_done;
     integer   c;
 
     always @(*) begin
-        completion_lost = 5'd0;
+        completion_last  = 4'd0;
+        completion_frame = 4'd0;
+        completion_full  = 1'b0;
+        completion_done  = 1'b0;
         for (c = 0; c < SLOTS; c = c + 1) begin
-            slot_lost = slot_data_done[c] ? 5'd0 :
-                        slot_full[c] ? {1'b0, slot_last[c] - slot_frame[c]} :
-                        {1'b0, slot_last[c] - slot_frame[c]} + 5'd1;
-            completion_lost = completion_lost | ({5{completion_match[c]}} & slot_lost);
+            completion_last  = completion_last  | ({4{completion_match[c]}} & slot_last[c]);
+            completion_frame = completion_frame | ({4{completion_match[c]}} & slot_frame[c]);
+            completion_full  = completion_full  | (completion_match[c] && slot_full[c]);
+            completion_done  = completion_done  | (completion_match[c] && slot_data_done[c]);
         end
     end
 
     // Add them up a cycle later
-    reg [4:0] lost_now;
+    reg [3:0] lost_last;
+    reg [3:0] lost_frame;
+    reg       lost_full;
+    reg       lost_owed;
     reg       failed_now;
 
+    wire [4:0] lost_now = lost_owed ? frame_span(lost_last, lost_frame, !lost_full, 1'b0) : 5'd0;
+
     always @(posedge clk_core) begin
-        lost_now   <= completion ? completion_lost : 5'd0;
+        lost_last  <= completion_last;
+        lost_frame <= completion_frame;
+        lost_full  <= completion_full;
+        lost_owed  <= completion && !completion_done;
         failed_now <= completion && cpl_data[`CPL_STATUS] != `CPL_OK;
         if (rst_core || (state == IDLE && start_request)) begin
             lost_frames   <= 32'd0;
@@ -836,8 +893,9 @@ module playback (
         for (k = 1; k <= SLOTS; k = k + 1)
             eligible_below[k] = eligible_below[k - 1] | eligible[k - 1];
         choice = 5'd0;
-        for (k = 0; k <= SLOTS; k = k + 1)
-            choice = choice | ({5{eligible[k] && !eligible_below[k]}} & k[4:0]);
+        for (k = SLOTS; k >= 0; k = k - 1)
+            if (eligible[k])
+                choice = k[4:0];
     end
 
     wire credit_ok = link_rate == 20'd0 || !credit[35];
@@ -883,7 +941,7 @@ module playback (
 
     always @(*) begin
         fetch_data = late_word[31:0] | monitor_hold;
-        for (m = 0; m < SLOTS; m = m + 1)
+        for (m = 0; m < SLOTS / 2; m = m + 1)
             fetch_data = fetch_data | slot_read_data[32*m +: 32];
     end
 
@@ -1018,21 +1076,25 @@ module playback (
                     default: ;
                 endcase
             end
-            case (reg_addr[7:0])
-                8'h00: reg_rdata <= {16'd0, request_recording};
-                8'h04: reg_rdata <= request_first_frame;
-                8'h08: reg_rdata <= request_frame_count;
-                8'h10: reg_rdata <= {frames_sent, 3'd0, key_refused, tx_paused, media_end, not_found, state != IDLE};
-                8'h14: reg_rdata <= {16'd0, monitor_divider};
-                8'h18: reg_rdata <= {16'd0, request_number};
-                8'h1C: reg_rdata <= {12'd0, link_rate};
-                8'h20: reg_rdata <= uncorrectable_count;
-                8'h24: reg_rdata <= lost_frames;
-                8'h28: reg_rdata <= skipped_frames;
-                8'h2C: reg_rdata <= {monitor_dropped, monitor_sent};
-                8'h30: reg_rdata <= read_failures;
-                default: reg_rdata <= 32'd0;
-            endcase
+            // Decode the word offset alone, because every register sits in the first 64 bytes
+            if (reg_addr[7:6] != 2'd0 || reg_addr[1:0] != 2'd0)
+                reg_rdata <= 32'd0;
+            else
+                case (reg_addr[5:2])
+                    4'h0:    reg_rdata <= {16'd0, request_recording};
+                    4'h1:    reg_rdata <= request_first_frame;
+                    4'h2:    reg_rdata <= request_frame_count;
+                    4'h4:    reg_rdata <= {frames_sent, 3'd0, key_refused, tx_paused, media_end, not_found, state != IDLE};
+                    4'h5:    reg_rdata <= {16'd0, monitor_divider};
+                    4'h6:    reg_rdata <= {16'd0, request_number};
+                    4'h7:    reg_rdata <= {12'd0, link_rate};
+                    4'h8:    reg_rdata <= uncorrectable_count;
+                    4'h9:    reg_rdata <= lost_frames;
+                    4'hA:    reg_rdata <= skipped_frames;
+                    4'hB:    reg_rdata <= {monitor_dropped, monitor_sent};
+                    4'hC:    reg_rdata <= read_failures;
+                    default: reg_rdata <= 32'd0;
+                endcase
         end
     end
 
