@@ -299,18 +299,18 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-57
      - A core reset left the bad-block table of the page loaded before it, and a load that then failed on blank media did not clear it, so the next journal page carried bad pairs (2, 10) and (5, 700) of the old media (``tb_index_crypt``, words 1160 and 1161 of the close journal). The first release behaves the same.
      - low
-     - None yet. A load that fails should clear the tables as a format does.
-     - ``tests/unit/index``, ``tb_index_crypt`` case "close journal without a generation", a listed miss in ``tests/known_misses.tsv``.
+     - The index clears the bad-block table after every core reset, and a load that fails before it takes a page clears the tables and restarts the recording numbers and the journal as a format does (Recording index, sections Starting up and Failed load).
+     - ``tests/unit/index``, ``tb_index_crypt`` cases "close journal without a generation" and "failed load after a load", which fail on 464adfa with 1 and 2 failed checks.
    * - DR-58
      - After a core reset cut a recording, the load took NEXT_UNIT from the last journal page, which lay below the units that the cut recording had programmed, so the next recording would program pages that are not erased (``encrypted_reset``: NEXT_UNIT after the load below the cut recording's units on flash). The first release behaves the same.
      - high
-     - None yet. The load must place the next unit past every programmed page it finds, as the two-copy search does for journal pages.
-     - Scenario ``encrypted_reset``, a listed miss in ``tests/known_misses.tsv``.
+     - The load probes the units past its page's next unit, reading codeword 0 of each, until 128 erased units in a row, and places the next unit one past the last programmed unit (Recording index, section Load after a cut recording).
+     - Scenario ``encrypted_reset``, which failed on 464adfa with NEXT_UNIT on the cut recording's units and now passes its own checks, and stays a listed miss for DR-59. ``tests/unit/index``, ``tb_index_crypt`` case "units past the journal after a core reset", which fails on 464adfa with 4 failed checks.
    * - DR-59
      - While a refused open waited for the record enable to fall, the framer read no stream word, so the ingest FIFO overflowed, and a recording opened a few microseconds after the fall took the stale backlog and then skipped the words that the overflow lost (``encrypted_refused``). The first release behaves the same after a refusal for full media.
      - medium
      - None yet. The framer should discard stream words while a refused open waits, as it does while an open waits for its answer.
-     - Scenario ``encrypted_refused``, a listed miss in ``tests/known_misses.tsv``.
+     - Scenarios ``encrypted_refused`` and ``encrypted_reset`` (three opens refused after its load), listed misses in ``tests/known_misses.tsv``.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

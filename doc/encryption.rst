@@ -326,7 +326,7 @@ Ports
 Verification
 ------------
 
-The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, with the cases ``registers`` and ``core_reset`` of ``tb_xts_engine`` as listed misses (Design review, X-21 and X-22), ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset`` and ``encrypted_refused`` and records ``rate_short`` encrypted, with ``encrypted_reset`` and ``encrypted_refused`` listed misses (Design review, DR-58 and DR-59). The full-rate runs with encryption, the netlist test and coverage with the engine are not run yet, and a check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
+The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, with the cases ``registers`` and ``core_reset`` of ``tb_xts_engine`` as listed misses (Design review, X-21 and X-22), ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset`` and ``encrypted_refused`` and records ``rate_short`` encrypted, with ``encrypted_reset`` and ``encrypted_refused`` listed misses (Design review, DR-59). The full-rate runs with encryption, the netlist test and coverage with the engine are not run yet, and a check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
 
 .. list-table:: Unit suite of the engine
    :header-rows: 1

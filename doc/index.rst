@@ -6,7 +6,7 @@ The recording index (``recording_index``) runs in the core domain and knows wher
 Starting up
 -----------
 
-After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
+After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. The bad-block table is block RAM, which keeps its contents through a reset, so the index clears it in the 1,024 cycles after a core reset, and a command or journal request waits for the clear. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
 
 Until INDEX_FLAGS bit 7 is set (Interface, section Recording index), the index refuses every recording, because a recording from unit 0 would program pages that already hold data. A failed load sets the bit only if it read both journal copies erased on every page it tried, which is what new media show. While the bit is clear, a power-fail request is also answered without a journal, so empty tables never replace the newest page on flash.
 
@@ -54,10 +54,24 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
    * - 3
      - load index
-     - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It writes no journal. It fails if neither die holds a valid page.
+     - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It writes no journal. It fails if neither die holds a valid page, and a failed load clears the tables (section Failed load).
    * - 4
      - write journal
      - Writes the journal now.
+
+Load after a cut recording
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. NEXT_UNIT therefore lies past every page that the cut recording programmed, and the next recording programs only erased pages. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
+
+Units reach flash out of order, so an erased unit can lie below a programmed one. The probe ends after 128 erased units in a row (``PROBE_RUN``), at the first unit past the end of the media, or at unit FFFFFFh. At any moment at most 48 allocated units are not yet on flash: 16 in the unit slots of the pool, and two on each of the 16 dies (one in the array program that a reset cuts and one in the cache register). A core reset can leave 48 such units erased, and a flash reset just before it can leave another 48 as gaps next to them, so a run of erased units below a programmed unit is at most 96 long.
+
+The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. NEXT_UNIT shows the unit being probed while the load runs.
+
+Failed load
+~~~~~~~~~~~
+
+A load that fails before it takes a page (no valid page on either die, both copies uncorrectable, or a generation past FFFFh) leaves the index as a core reset does. It clears the bad-block table in 1,024 cycles, empties the other tables, sets the next unit to 0, restarts the recording numbers and the journal at page 0 of pair 0, and holds no generation and media number 0. A failed load of blank media then sets INDEX_FLAGS bit 7, and the next journal page lists nothing from media loaded earlier. A load whose own page reaches neither copy keeps the tables it loaded and holds no generation (AES-256-XTS engine, section Data unit numbers).
 
 When a command is refused, and what a lookup answers while a command runs, is given in Interface, sections Global and When requests meet.
 
@@ -152,6 +166,8 @@ These cases are handled as stated and are not covered by the testbench:
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
 - A power fail during the erase of the old journal pair abandons the erase, and the pair stays marked for erasure.
+- A grown defect or gap of the cut recording is not known to the load after a core reset. The probe maps the cut recording's units without it, and the next recording on that die can program a pair that failed, which fails again and is then listed.
+- A power fail during the probe of a load abandons the load once the probe's reads in flight have completed, with ``journal_done`` and no write.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 
 Verification
@@ -236,3 +252,17 @@ Verification
      - an ABORTED report of an earlier unit leaves the last unit named, and 49 frames are capped at 48
    * - host close with the last unit aborted
      - the last unit stays named, because only a power-fail close leaves it out
+
+``tests/unit/index/tb_index_crypt.sv`` runs the index cases of AES-256-XTS engine, section Verification, against a stand-in that keeps every programmed page, data pages included, and reads an unprogrammed page as erased. It also runs these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - close journal without a generation
+     - after a core reset and a failed load of blank media, the close journal of an empty recording equals the model's empty page on both copies, with none of the bad pairs of the page loaded before the reset
+   * - failed load after a load
+     - a load of a page with bad pairs (2, 10) and (5, 700), then a failed load of blank media with no core reset between them. NEXT_UNIT and BAD_PAIRS read 0, and the page of the next COMMAND 4 equals the model's empty page on both copies.
+   * - units past the journal after a core reset
+     - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the probe must read exactly 168 data pages (the 40 units and a run of 128), and the next recording's first unit must land on an erased page.

@@ -272,7 +272,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
    * - core
      - Every core unit and core register.
      - No completion is reported for the operations that were outstanding, because their owners are reset too. Each channel drops its descriptors without events and resets both dies (ONFI channel, section Resets). The slot pool, the ingest FIFO and the Ethernet FIFOs empty on both sides. A datagram in flight ends on the wire with a bad FCS.
-     - The engine resets and trains every die before other work (Tag engine, section Core reset). The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again. Registers in the other domains keep their values.
+     - The engine resets and trains every die before other work (Tag engine, section Core reset). The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again, and the load places the next unit past every unit of the lost recording that reached flash (Recording index, section Load after a cut recording). Registers in the other domains keep their values.
    * - flash
      - Channels with their trained taps and phases, flash timing registers, decoders and the flash side of the engine.
      - The engine completes every outstanding operation with status ABORTED, apart from the program in a die's cache chain (Tag engine, section Flash reset). The striper reports each aborted unit, and the index puts it in the gap list.

@@ -122,7 +122,7 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``encrypted``
      - loads a key pair of distinct patterns (word ``i`` of K1 is ``6B31A510h + i`` and of K2 ``6B325A20h + i``) and then reads every address from ``0000h`` to ``FFFCh`` while the rest of the scenario runs. It writes MEDIA_NUMBER, formats the blank media, sets ENCRYPTION_MODE bit 0 and records 88 frame times with the clocks of ``drift``. It plays the recording back with 24 bit errors in every codeword of die 1, 12 on die 4 and 30 on die 3, whose frames the decryptor must drop, and two PAUSE frames
    * - ``encrypted_reset``
-     - sets ENCRYPTION_MODE bits 0 and 1 after the format and key load of ``encrypted``, records 32 frame times, writes the journal (COMMAND 4) and holds the core in reset (RESET_HOLD bit 1) in a second recording once two of its units are on flash. After the load (COMMAND 3) MEDIA_GENERATION must be one higher, and an open must be refused with FRAMER_STATUS bit 3 and cause 8 before the keys are loaded again, after bit 0 was refused with cause 7, and with the keys loaded and bit 0 clear. With bit 0 set, a third recording follows, and the first and third play back whole. The cut recording's frames on flash are checked against the model and their data unit numbers collected. The scenario fails, and leaves out the third recording, when NEXT_UNIT after the load names a unit that the cut recording has programmed
+     - sets ENCRYPTION_MODE bits 0 and 1 after the format and key load of ``encrypted``, records 32 frame times, writes the journal (COMMAND 4) and holds the core in reset (RESET_HOLD bit 1) in a second recording once two of its units are on flash. After the load (COMMAND 3) MEDIA_GENERATION must be one higher, and an open must be refused with FRAMER_STATUS bit 3 and cause 8 before the keys are loaded again, after bit 0 was refused with cause 7, and with the keys loaded and bit 0 clear. With bit 0 set, a third recording follows, and the first and third play back whole. The cut recording's frames on flash are checked against the model and their data unit numbers collected. The scenario fails, and leaves out the third recording, when NEXT_UNIT after the load names a unit that the cut recording has programmed. The third recording's stream breaks after the refused opens (known miss, DR-59)
    * - ``encrypted_refused``
      - loads the keys and sets ENCRYPTION_MODE bit 0 on media that hold no generation, so an open is refused with cause 10 and FRAMER_STATUS bit 3. With the record enable still set for 40 µs, it clears bit 0, then drops the enable and sets it again at once, records 40 frame times in clear with the keys loaded and plays them back as recorded. GAPS must not rise during the recording. The scenario fails while the framer leaves the stream unread during a refused open (known miss)
    * - ``encrypted_leak``

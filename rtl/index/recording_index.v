@@ -179,7 +179,13 @@ module recording_index #(
         M_JOURNAL_START = 6'd33,
         M_GENERATION_WAIT = 6'd34,
         M_GENERATION    = 6'd35,
-        M_SCAN_END      = 6'd36;
+        M_SCAN_END      = 6'd36,
+        M_PROBE         = 6'd25,
+        M_PROBE_WALK    = 6'd37,
+        M_PROBE_READ    = 6'd38;
+
+    // Erased units after the last programmed one that end the load's probe
+    localparam [7:0] PROBE_RUN = 8'd128;
 
     // Tables
     reg         bad_write;
@@ -242,6 +248,12 @@ module recording_index #(
     reg         load_failed;
     reg         index_loaded;
     reg         load_blank;
+    reg         clear_only;
+    reg  [7:0]  probe_run;
+    reg  [10:0] probe_pair;
+    reg  [8:0]  probe_page;
+    reg         probe_stop;
+    reg  [15:0] probe_busy;
 
     // Current recording
     reg         current_valid;
@@ -598,6 +610,19 @@ module recording_index #(
     wire [2:0]  cpl_tag    = cpl_data[25:23];
     wire [2:0]  cpl_status = cpl_data[`CPL_STATUS];
 
+    // Load probe
+    wire [3:0]  header_die     = rd_data[`RDH_DIE];
+    wire [3:0]  header_offset  = next_unit[3:0] - header_die - 4'd1;
+    wire [3:0]  cpl_offset     = next_unit[3:0] - cpl_die - 4'd1;
+    wire        probing        = state == M_PROBE || state == M_PROBE_WALK || state == M_PROBE_READ;
+    wire        probe_done     = probe_stop || probe_run == PROBE_RUN || next_unit == 24'hFFFFFF;
+    wire        header_hit     = probing && rd_valid && rd_header && (!rd_data[`RDH_ERASED] || rd_data[`RDH_UNCORRECTABLE]) &&
+                                 {4'd0, header_offset} < probe_run;
+    wire        cpl_hit        = probing && cpl_valid && !cpl_ready && cpl_status != `CPL_OK && {4'd0, cpl_offset} < probe_run;
+    wire [7:0]  probe_run_cut  = header_hit && (!cpl_hit || header_offset < cpl_offset) ? {4'd0, header_offset} :
+                                 cpl_hit ? {4'd0, cpl_offset} : probe_run;
+    wire        probe_issue    = state == M_PROBE_READ && !sub_valid;
+
     // Busy tags of the operation loop, one LUT RAM row per die
     // A row counts only while its used bit is set, so clearing the used bits clears every row at once.
     wire [7:0]  element_row     = tag_row_used[element_die] ? tag_rows[element_die] : 8'd0;
@@ -755,7 +780,7 @@ module recording_index #(
     reg         alloc_waiting;
     reg         main_walk_request;
     wire        rebuilding    = state == M_RESET_STATE || state == M_REBUILD || state == M_REBUILD_WAIT;
-    wire        alloc_blocked = command_running || rebuilding;
+    wire        alloc_blocked = command_running || rebuilding || clear_only;
 
     // Hold an open while the spare journal pair is erased, and in the cycle that decides on that erase
     // The ERASE keeps dies 0 and 13 busy for up to tBERS, longer than the buffer pool lasts, so the
@@ -800,9 +825,10 @@ module recording_index #(
         index_refusal_valid <= 1'b0;
 
         if (rst_core) begin
-            state               <= M_RESET_STATE;
+            state               <= M_CLEAR;
             return_state        <= M_IDLE;
-            clear_pass          <= 1'b0;
+            clear_pass          <= 1'b1;
+            clear_only          <= 1'b1;
             append_phase        <= 3'd0;
             mark_pending        <= 1'b0;
             fold_pending        <= 1'b0;
@@ -1145,6 +1171,17 @@ module recording_index #(
             if (sub_valid && sub_ready)
                 sub_valid <= 1'b0;
 
+            // Take the probe's reads in any order, one per die
+            // Count an unreadable page or a failed read as programmed, because a program cut by the reset can leave
+            // one. Only a die's latest probed unit is in flight, so the die gives how many units were probed after it,
+            // and the run of units since the last programmed one drops to that count.
+            if (probing && cpl_valid && !cpl_ready) begin
+                cpl_ready           <= 1'b1;
+                probe_busy[cpl_die] <= 1'b0;
+            end
+            if (probing)
+                probe_run <= probe_run_cut + {7'd0, probe_issue};
+
             case (state)
                 M_IDLE: begin
                     step <= 13'd0;
@@ -1291,7 +1328,7 @@ module recording_index #(
                         loop_kind   <= LOOP_MARKER;
                         loop_index  <= 16'd0;
                         loop_end    <= 16'd32768;
-                        state       <= M_LOOP_TOP;
+                        state       <= clear_only ? M_RESET_STATE : M_LOOP_TOP;
                     end
                 end
 
@@ -1428,7 +1465,7 @@ module recording_index #(
 
                 // Start from empty tables
                 M_RESET_STATE: begin
-                    if (command_running)
+                    if (command_running && !clear_only)
                         index_loaded <= 1'b1;
                     begin
                         next_unit       <= 24'd0;
@@ -1440,7 +1477,12 @@ module recording_index #(
                         table_full      <= 1'b0;
                         media_full      <= 1'b0;
                         base_number     <= next_recording;
-                        if (command == 8'd1) begin
+                        if (clear_only) begin
+                            generation   <= 16'd0;
+                            media_number <= 32'd0;
+                            media_marked <= required;
+                        end
+                        if (command == 8'd1 || clear_only) begin
                             next_recording   <= 16'd0;
                             base_number      <= 16'd0;
                             journal_sequence <= 32'd0;
@@ -1463,7 +1505,8 @@ module recording_index #(
                 M_REBUILD_WAIT: if (walk_done && walk_owner == OWNER_MAIN) begin
                     rebuild_die <= rebuild_die + 4'd1;
                     if (rebuild_die == 4'd15) begin
-                        if (command_running) begin
+                        clear_only <= 1'b0;
+                        if (command_running && !clear_only) begin
                             journal_for_command <= 1'b1;
                             state               <= M_JOURNAL_START;
                         end else begin
@@ -1752,6 +1795,41 @@ module recording_index #(
 
                 M_SCAN_END: state <= M_LOAD_ISSUE;
 
+                // Probe the units past the loaded page's next unit and place the next unit after the last one programmed
+                // Units reach flash out of order, so the probe ends only after PROBE_RUN erased units in a row or at
+                // the media end. It keeps one read in flight on each die, and a power fail waits for them to end.
+                M_PROBE: if (probe_busy == 16'd0 && journal_for_power) begin
+                    command_error         <= 1'b1;
+                    journal_serving_power <= 1'b1;
+                    journal_for_power     <= 1'b0;
+                    state                 <= M_FINISH;
+                end else if (probe_busy == 16'd0 && probe_done) begin
+                    next_unit    <= next_unit - {16'd0, probe_run};
+                    index_loaded <= 1'b1;
+                    rebuild_die  <= 4'd0;
+                    state        <= M_REBUILD;
+                end else if (!probe_done && !journal_for_power && !probe_busy[next_unit[3:0]]) begin
+                    rebuild_die       <= next_unit[3:0];
+                    main_walk_request <= 1'b1;
+                    state             <= M_PROBE_WALK;
+                end
+
+                M_PROBE_WALK: if (walk_done && walk_owner == OWNER_MAIN) begin
+                    probe_pair <= walk_block_pair;
+                    probe_page <= walk_page;
+                    probe_stop <= walk_beyond;
+                    state      <= walk_beyond ? M_PROBE : M_PROBE_READ;
+                end
+
+                // Read codeword 0 of the unit's page, whose erased flag tells whether it was programmed
+                M_PROBE_READ: if (!sub_valid) begin
+                    sub_valid <= 1'b1;
+                    sub_data  <= submission(SUB_READ, next_unit[3:0], 3'd0, probe_pair, probe_page, 4'd0, 7'd1);
+                    probe_busy[next_unit[3:0]] <= 1'b1;
+                    next_unit <= next_unit + 24'd1;
+                    state     <= M_PROBE;
+                end
+
                 // Place the load's own page after every programmed page of either die
                 // A full pair continues in the other pair where that one holds only unreadable pages, and
                 // otherwise at page 0 of the other pair, which is erased first if it holds pages.
@@ -1794,7 +1872,10 @@ module recording_index #(
                         load_failed   <= 1'b1;
                         command_error <= 1'b1;
                         index_loaded  <= load_blank;
-                        state         <= M_FINISH;
+                        clear_pass    <= 1'b1;
+                        clear_only    <= 1'b1;
+                        step          <= 13'd0;
+                        state         <= M_CLEAR;
                     end
                 end
 
@@ -1806,7 +1887,10 @@ module recording_index #(
                         end else begin
                             load_failed   <= 1'b1;
                             command_error <= 1'b1;
-                            state         <= M_FINISH;
+                            clear_pass    <= 1'b1;
+                            clear_only    <= 1'b1;
+                            step          <= 13'd0;
+                            state         <= M_CLEAR;
                         end
                     end else if (raised_generation[16]) begin
                         // Fail a load past generation FFFFh, because only a format or bulk erase can change the number
@@ -1814,12 +1898,17 @@ module recording_index #(
                         command_error       <= 1'b1;
                         index_refusal_valid <= 1'b1;
                         index_refusal_cause <= CAUSE_GENERATION;
-                        state               <= M_FINISH;
+                        clear_pass          <= 1'b1;
+                        clear_only          <= 1'b1;
+                        step                <= 13'd0;
+                        state               <= M_CLEAR;
                     end else begin
                         generation_pending <= 1'b1;
                         load_failed      <= 1'b0;
-                        index_loaded     <= 1'b1;
                         next_unit        <= loaded_next_unit;
+                        probe_run        <= 8'd0;
+                        probe_stop       <= 1'b0;
+                        probe_busy       <= 16'd0;
                         next_recording   <= loaded_next_recording;
                         base_number      <= loaded_next_recording - {8'd0, loaded_records};
                         record_count     <= loaded_records[6:0];
@@ -1831,8 +1920,7 @@ module recording_index #(
                         media_marked     <= best_mark || required;
                         active_full      <= 1'b0;
                         media_full       <= 1'b0;
-                        rebuild_die      <= 4'd0;
-                        state            <= M_REBUILD;
+                        state            <= M_PROBE;
                         journal_pair     <= load_pair;
                         journal_page     <= load_page;
                         spare_dirty      <= load_spare_dirty;
@@ -1844,7 +1932,7 @@ module recording_index #(
                             loop_index     <= 16'd0;
                             loop_end       <= 16'd2;
                             loop_loaded    <= 1'b0;
-                            return_state   <= M_REBUILD;
+                            return_state   <= M_PROBE;
                             state          <= M_LOOP_TOP;
                         end
                     end

@@ -60,7 +60,7 @@ module tb_index_crypt #(
     bit          programmed [int];
     bit          unreadable [int];
     bit          fail_die0 = 0, fail_die13 = 0;
-    int          programs = 0, erases = 0, markers = 0;
+    int          programs = 0, erases = 0, markers = 0, data_reads = 0;
     int          program_done [int];
 
     typedef struct {
@@ -106,6 +106,7 @@ module tb_index_crypt #(
                         unreadable.delete(page_key(sub_data[`SUB_DIE], sub_data[`SUB_BLOCK_PAIR], p));
                     end
                 end
+                3'd3: if (sub_data[`SUB_BLOCK_PAIR] >= `FIRST_DATA_BLOCK_PAIR) data_reads++;
                 3'd7: markers++;
                 default: ;
             endcase
@@ -515,6 +516,8 @@ module tb_index_crypt #(
     int          done_die0, done_die13, page, first_unit, last_unit;
     logic [31:0] value, sequence_before;
     answer_t     answer;
+    int          reads_before, cut_first, hole_first;
+    bit          erased_next;
 
     initial begin
         $display("recording index under encryption");
@@ -910,6 +913,67 @@ module tb_index_crypt #(
                         failed_flag, generation, newest_page(0), newest_page(13)),
               finished && !failed_flag && generation_held === 1'b1 && generation === 16'd4 &&
               header_is(0, 3, 16'd4, 1, MEDIA_FIRST) && header_is(13, 3, 16'd4, 1, MEDIA_FIRST));
+
+        // Failed load of blank media straight after a load, with no core reset between them
+        $display("failed load after a load");
+        fit_blank_media;
+        place_page("first_newer", 0);
+        core_reset;
+        command_within(8'd3, 2000000, finished, failed_flag);
+        check($sformatf("load of the page with bad pairs (2, 10) and (5, 700) succeeds (finished %0d, failed %0d)",
+                        finished, failed_flag),
+              finished && !failed_flag);
+        fit_blank_media;
+        command_within(8'd3, 2000000, finished, failed_flag);
+        read_register(16'h0400, value);
+        check($sformatf("failed load of blank media clears the tables (failed %0d, NEXT_UNIT %0d)", failed_flag, value),
+              finished && failed_flag && value == 0);
+        read_register(16'h0430, value);
+        check($sformatf("failed load of blank media clears BAD_PAIRS (%0d)", value), value == 0);
+        command_within(8'd4, 2000000, finished, failed_flag);
+        check($sformatf("COMMAND 4 after the failed load finishes (finished %0d, failed %0d)", finished, failed_flag),
+              finished && !failed_flag);
+        check_page("journal after a failed load of blank media", "no_generation", 0);
+
+        // Units that a core reset cut off after the last journal page, with four still in flight
+        $display("units past the journal after a core reset");
+        fit_blank_media;
+        place_page("format", 0);
+        core_reset;
+        command_within(8'd3, 2000000, finished, failed_flag);
+        set_keys(0, 0, 32'd0);
+        open_within(OPEN_C, 5000, answered, opened, number, busy);
+        check($sformatf("recording opened after the load (answered %0d, taken %0d)", answered, opened),
+              answered && opened);
+        hole_first = 30;
+        cut_first = -1;
+        for (int i = 0; i < 40; i++) begin
+            allocate(unit);
+            if (i == 0)
+                cut_first = unit;
+            if (unit >= 0 && (i < hole_first || i >= hole_first + 4))
+                programmed[page_key(alloc_die, alloc_block_pair, alloc_page)] = 1;
+        end
+        core_reset;
+        reads_before = data_reads;
+        command_within(8'd3, 2000000, finished, failed_flag);
+        read_register(16'h0400, value);
+        check($sformatf("load after the cut places NEXT_UNIT past every programmed unit (failed %0d, NEXT_UNIT %0d, expected %0d)",
+                        failed_flag, value, cut_first + 40),
+              finished && !failed_flag && cut_first >= 0 && value == cut_first + 40);
+        check($sformatf("probe reads the 40 units and the 128 erased units after them (%0d reads)",
+                        data_reads - reads_before),
+              data_reads - reads_before == 168);
+        page = newest_page(0);
+        check($sformatf("load's page gives next unit %0d (page %0d, word 2 %0d)", cut_first + 40, page,
+                        page_word(0, page, 2)),
+              page_word(0, page, 2) === cut_first + 40 && page_word(13, page, 2) === cut_first + 40);
+        open_within(OPEN_C, 5000, answered, opened, number, busy);
+        allocate(unit);
+        erased_next = !programmed.exists(page_key(alloc_die, alloc_block_pair, alloc_page));
+        check($sformatf("next recording starts on an erased page at unit %0d (erased %0d)", unit, erased_next),
+              opened && unit == cut_first + 40 && erased_next);
+        close_within(2'd0, CLOSE_C, 16, 5000, answered);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -84,6 +84,7 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`, the `faults` stage of CI: 16 of 16 faults caught; the `xref` and `report` stages each fail on their planted cases as expected (CI row) |
 | Documents' cross-references | `flow/check_xref.py`, the `xref` stage of CI: every cited title, section, rule, review row, path, scenario, test case and run record exists (CI row) |
 | Configuration flash image with dual boot | `tests/unit/boot` |
+| Next unit and bad-block table after a core reset (DR-57, DR-58, present in 1.0) | the load probes the units past its page and places NEXT_UNIT after the last one programmed, and a core reset or a failed load clears the bad-block table; `tests/unit/index` cases "units past the journal after a core reset", "failed load after a load" and "close journal without a generation" fail on 464adfa and pass; scenario `encrypted_reset` passes its own checks and stays a listed miss for the stream break of DR-59 |
 
 ### Open
 
@@ -96,16 +97,14 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses 16 of the 32 frames of its first recording this way and is a listed miss in `tests/known_misses.tsv`; `rate_reset_flash` lost units 28 to 31 of the 16 it may lose on fec6509, with 16 codeword buffers free at the lowest | DR-40; the channel does not report the status it reads before its FFh |
 | Flash-only reset per die | the channel resets its dies together; listed miss "reset per die" of `tests/unit/onfi` in `tests/known_misses.tsv` | DR-44, not built |
 | Index journal | a close journal refused at the kept last page reaches flash only with a later page | DR-43 |
-| Bad-block table after a core reset | a core reset keeps the bad-block table of the page loaded before it, and a load that fails on blank media does not clear it, so the next journal page carries those bad pairs; found by `tb_index_crypt` after the release and present in 1.0 | DR-57, a listed miss of `tests/unit/index` in `tests/known_misses.tsv`; not fixed |
-| Next unit after a core reset | a load after a core reset that cut a recording takes NEXT_UNIT from the last journal page, below the units the cut recording programmed, so the next recording would program pages that are not erased; found by the scenario `encrypted_reset` after the release and present in 1.0 | DR-58, a listed miss in `tests/known_misses.tsv`; not fixed |
-| Stream after a refused open | while a refused open waits for the record enable to fall the framer reads no stream word, so the ingest FIFO overflows and a recording opened just after takes stale words and skips the lost ones; found by the scenario `encrypted_refused` after the release and present in 1.0 after a refusal for full media | DR-59, a listed miss in `tests/known_misses.tsv`; not fixed |
+| Stream after a refused open | while a refused open waits for the record enable to fall the framer reads no stream word, so the ingest FIFO overflows and a recording opened just after takes stale words and skips the lost ones; found by the scenario `encrypted_refused` after the release and present in 1.0 after a refusal for full media; `encrypted_reset` shows it too after its three refused opens | DR-59, `encrypted_refused` and `encrypted_reset` listed misses in `tests/known_misses.tsv`; not fixed |
 | Recording index out of context | 107.6 and 107.8 MHz on seeds 1 and 2 on the index RTL of 5a91637 (`runs/2026-12-22-aes-ooc.md`), and 120.4, 111.0, 117.0 and 117.2 MHz on seeds 1 to 4 on that of e1d0c1f, against the 120 MHz of `tests/unit/index/ooc.sh` (`runs/2026-12-21-index-write-decode.md`) | other decodes of the main state set it, the open and close decode into `current_end` and the completion mask into `bad_pairs`; the whole design meets its 90 MHz core clock on seeds 1 and 3 (DR-53) |
 | Completion slices beside the tag engine | their `in_ready` stays high in reset, an exception to the rule that a unit in reset holds its ready and valid low | the engine and the slices reset on the same edge and both drop a completion handed over in the first reset cycle; `tests/unit/tag`, case `first_cycle_retire`, checks the engine (Recorder specification, section Resets). The slice is checked in `tests/unit/common`, case `first_cycle` |
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
 | Weaknesses found in review and not yet tested | a dropout shorter than about 30 ns followed by a stop in the same block leaves the words between them unchecked; a block dropped for a missed sync word before the word reset stays lost; a framer stall of more than about 250 µs during the drain can drop the next lock's first block; the index's new write flags were checked in lockstep against the old index in a run that is not committed, with no proof of equivalence; a journal pair erase that ends ABORTED again on its repeat, and the load's journal erase, are not tested | listed from reading the RTL and the test reports; none has a failing test yet |
 | Weaknesses of the checks | the top-level and netlist runners of the release commit fec6509 counted any failing scenario as a known miss, because they piped the classifier into `sed`; the release run's counts show that no other scenario failed, and 0a43444 fixed the runners; the mid-traffic reset check of `tests/unit/common` passed on a slice that keeps a word through reset, which only the `first_cycle` check caught; the tag engine's reset sink count is checked out of context only; `tests/top/trace_monitor.sv` elaborates with the design of e1d0c1f under Verilator's lint, but no traced run was made after the ingest change; the cross-reference check reads a path that follows a case name and the word and as a second case name, and matches a short case name anywhere in its test folder | |
-| AES-256-XTS engine (second release), built and in the design | `xts_core` (two forward round units with their S-boxes in 16 DP16KD, the key expander, 889 cycles a frame, 207.3 MB/s of frames), `xts_engine` (the 0600h block, keys, modes, refusals, power fail), `xts_decryptor` beside playback (1,764 cycles a frame, 104.5 MB/s) and the index's media generation, media number, media mark and two-copy journal search; `tests/unit/crypt` 35 passed with 2 listed misses (X-21, X-22), `tests/unit/index` 251 passed with 1 listed miss (DR-57), `model/run_tests.sh` with FIPS 197, IEEE Std 1619 and python3-cryptography; the release 1.0 scenarios pass with the engine in clear mode | the review's rows X-1 to X-20 are in the review table; every unit but `xts_engine` with its datapath (102.45 and 107.02 MHz) meets 120 MHz out of context on two seeds (`runs/2026-12-22-aes-ooc.md`) |
+| AES-256-XTS engine (second release), built and in the design | `xts_core` (two forward round units with their S-boxes in 16 DP16KD, the key expander, 889 cycles a frame, 207.3 MB/s of frames), `xts_engine` (the 0600h block, keys, modes, refusals, power fail), `xts_decryptor` beside playback (1,764 cycles a frame, 104.5 MB/s) and the index's media generation, media number, media mark and two-copy journal search; `tests/unit/crypt` 35 passed with 2 listed misses (X-21, X-22), `tests/unit/index` 262 passed with no listed miss, `model/run_tests.sh` with FIPS 197, IEEE Std 1619 and python3-cryptography; the release 1.0 scenarios pass with the engine in clear mode | the review's rows X-1 to X-20 are in the review table; every unit but `xts_engine` with its datapath (102.45 and 107.02 MHz) meets 120 MHz out of context on two seeds (`runs/2026-12-22-aes-ooc.md`) |
 | Second release resources | `make resources` on 7ab73f7: the engine's row 6,087 LUT equivalents and 24 DP16KD against its estimate of 10,000; the whole design 63,575 LUT equivalents against 54,500 (+9,075) and 189 DP16KD against 154; 72,082 of 83,640 logic cells after packing (86.2 %) (`runs/2026-12-22-second-release-resources.md`) | release 1.0 was already 12,229 over its 44,500; neither padded nor cut |
 | Second release closure | 54,070 LUT4, 189 DP16KD, 72,059 of 83,640 logic cells (86 %); placer estimates of 64.3 MHz core and 62.8 MHz flash, and routing stopped after about 40 minutes with 54,763 overused wires (`runs/2026-12-22-second-release-first-pnr`) | the engine, decryptor and index logic add 6,433 LUT4 to release 1.0, whose 56,729 LUT equivalents were already over the 54,500 estimate; area recovery in the units furthest over their estimates and placement regions are not started |
 | Second release tests and runs still to do | `make rate` with encryption (the CI set has the scenarios `encrypted`, `encrypted_leak`, `encrypted_reset` and `encrypted_refused`, and `rate_short` records encrypted), the netlist test with an encrypted record, coverage with the engine in, a planted fault in the engine drawn by the mutation script, the four-state run with the engine's outputs | not built or not run; `v2.0` is not tagged |
