@@ -149,11 +149,11 @@ The allocation, outcome, open and close, map, lookup and owner ports are those o
 Resources and timing
 --------------------
 
-The three tables take six EBR. The bad-block table is 1,024 words of 32 bits, and the lists and the recording table are 512 words each. Each table has a second read port, for the walker or for register and lookup reads, and both ports of a table share one block RAM. A read on the second port in the cycle in which the first port writes the same word returns an undefined word. Only a map, register read or lookup that races a table update can do that, and its answer is stale in any case. Every table output has two registers, because the block RAM clock-to-output alone is half a core cycle.
+The three tables take six EBR. The bad-block table and the recording table are 1,024 words of 32 bits, and the lists are 512 words. The recording table takes words 0 to 511, and words 512 to 639 hold the block pair of each busy tag of the operation loop, at ``512 + 8 × die + tag``, because the two EBR hold 1,024 words in any case. A completion of the loop reads its block pair there in three cycles before it reads the bad-block table. Each table has a second read port, for the walker or for register and lookup reads, and both ports of a table share one block RAM. A read on the second port in the cycle in which the first port writes the same word returns an undefined word. Only a map, register read or lookup that races a table update can do that, and its answer is stale in any case. Every table output has two registers, because the block RAM clock-to-output alone is half a core cycle.
 
 The bad-block table and the lists take their write enables from flags that the main state sets a cycle ahead, so their write port needs no decode of the state. Their write data are loaded in every cycle, because only a write cycle uses them.
 
-The write cursors of the 16 dies, the busy tags and block pairs of the operation loop, the queue of pending list appends and the journal word queue are held in LUT RAM. LUT RAM has no reset and one write port, so a flag per die marks the cursor entries written since the last reset, and a capacity cut by a failed unit is kept in its own array until the die's next walk.
+The write cursors of the 16 dies, the busy tags of the operation loop, the queue of pending list appends and the journal word queue are held in LUT RAM. The journal word queue holds only the words, and the page address is counted at its output, because the build queues the words in address order. LUT RAM has no reset and one write port, so a flag per die marks the cursor entries written since the last reset, and a capacity cut by a failed unit is kept in its own array until the die's next walk.
 
 The area and out-of-context timing of the index are kept in the run record Recording index area.
 

@@ -182,7 +182,10 @@ module recording_index #(
         M_SCAN_END      = 6'd36,
         M_PROBE         = 6'd25,
         M_PROBE_WALK    = 6'd37,
-        M_PROBE_READ    = 6'd38;
+        M_PROBE_READ    = 6'd38,
+        M_TAG_WAIT      = 6'd39,
+        M_TAG_SETTLE    = 6'd40,
+        M_TAG_READ      = 6'd41;
 
     // Erased units after the last programmed one that end the load's probe
     localparam [7:0] PROBE_RUN = 8'd128;
@@ -203,7 +206,7 @@ module recording_index #(
     wire [31:0] list_rdata_b;
 
     reg         record_write;
-    reg  [8:0]  record_address_a;
+    reg  [9:0]  record_address_a;
     reg  [31:0] record_wdata;
     wire [31:0] record_rdata_a;
     reg  [8:0]  record_address_b;
@@ -217,9 +220,10 @@ module recording_index #(
         .clk(clk_core), .a_write(list_write), .a_address(list_address_a), .a_wdata(list_wdata),
         .a_rdata(list_rdata_a), .b_address(walk_list_address), .b_rdata(list_rdata_b));
 
-    index_ram #(.WIDTH(32), .ADDRESS_BITS(9)) records (
+    // Keep the block pairs of the operation loop's busy tags above the recording table, in words 512 to 639
+    index_ram #(.WIDTH(32), .ADDRESS_BITS(10)) records (
         .clk(clk_core), .a_write(record_write), .a_address(record_address_a), .a_wdata(record_wdata),
-        .a_rdata(record_rdata_a), .b_address(record_address_b), .b_rdata(record_rdata_b));
+        .a_rdata(record_rdata_a), .b_address({1'b0, record_address_b}), .b_rdata(record_rdata_b));
 
     // Index state
     reg  [23:0] next_unit;
@@ -451,7 +455,6 @@ module recording_index #(
     reg  [10:0] element_pair;
     reg  [7:0]  tag_rows [0:15];
     reg  [15:0] tag_row_used;
-    reg  [10:0] tag_pair [0:127];
     reg  [31:0] completion;
     reg  [10:0] completion_pair;
     reg  [12:0] step;
@@ -641,21 +644,23 @@ module recording_index #(
     end
 
     // Journal words waiting for the slot write port, which the striper's own words take first
-    reg  [44:0] write_queue [0:7];
+    reg  [31:0] write_queue [0:7];
+    reg  [12:0] write_address;
     reg  [2:0]  write_head;
     reg  [2:0]  write_tail;
     reg  [3:0]  write_level;
     wire [3:0]  build_in_flight = {3'd0, build_valid[0]} + {3'd0, build_valid[1]} + {3'd0, build_valid[2]} +
                                   {3'd0, build_valid[3]};
     wire        build_credit    = write_level + build_in_flight < 4'd8;
-    wire [44:0] write_entry     = write_queue[write_head];
+    wire [31:0] write_entry     = write_queue[write_head];
 
     // Write each journal word to both slots, one per copy, so the two programs never share a slot
     assign slot_wr_en   = write_level != 4'd0 && slot_wr_ready;
     assign slot_wr_slot = write_copy ? slot_id_copy : slot_id;
     wire   write_pop    = slot_wr_en && write_copy;
-    assign slot_wr_addr = write_entry[44:32];
-    assign slot_wr_data = write_entry[31:0];
+    // Count the page address at the queue output, because the build queues its words in address order
+    assign slot_wr_addr = write_address;
+    assign slot_wr_data = write_entry;
 
     // Decode the page region a stage ahead of the table outputs
     // The counts and the sequence number hold still while a page is built, so the early decode sees the
@@ -710,10 +715,10 @@ module recording_index #(
     end
 
     // Register the word before the queue, because the LUT RAM write data is a long route from the select
-    reg  [44:0] built_entry;
+    reg  [31:0] built_entry;
 
     always @(posedge clk_core)
-        built_entry <= {build_stage3, build_word};
+        built_entry <= build_word;
 
     // Load word placement
     wire [12:0] load_address = {read_codeword, read_word};
@@ -1158,6 +1163,8 @@ module recording_index #(
             write_level <= write_level + {3'd0, build_valid[3]} - {3'd0, write_pop};
             if (slot_wr_en)
                 write_copy <= !write_copy;
+            if (write_pop)
+                write_address <= write_address + 13'd1;
 
             // Set the second copy's fill count a cycle after the first
             if (fill_copy_pending) begin
@@ -1301,7 +1308,7 @@ module recording_index #(
                 // The drop waits for this state, because a journal build in progress may have counted the entry.
                 M_CLOSE_WRITE: begin
                     record_write     <= !current_empty;
-                    record_address_a <= {record_count[5:0], step[2:0]};
+                    record_address_a <= {1'b0, record_count[5:0], step[2:0]};
                     record_wdata     <= stored_word;
                     step             <= step + 13'd1;
                     if (step[2:0] == 3'd7) begin
@@ -1337,9 +1344,8 @@ module recording_index #(
                     if (loop_completion) begin
                         cpl_ready       <= 1'b1;
                         completion      <= cpl_data;
-                        completion_pair <= tag_pair[{cpl_die, cpl_tag}];
-                        bad_address_a   <= {cpl_die, tag_pair[{cpl_die, cpl_tag}][10:5]};
-                        state           <= M_CPL_WAIT;
+                        record_address_a <= {3'b100, cpl_die, cpl_tag};
+                        state            <= M_TAG_WAIT;
                     end else if (journal_for_power && !sub_valid) begin
                         command_error <= command_running;
                         loop_loaded   <= 1'b0;
@@ -1349,7 +1355,9 @@ module recording_index #(
                             sub_valid <= 1'b1;
                             sub_data  <= submission(loop_kind == LOOP_MARKER ? SUB_CHECK_MARKER : SUB_ERASE,
                                                     element_die, element_tag[2:0], element_pair, 9'd0, 4'd0, 7'd0);
-                            tag_pair[{element_die, element_tag[2:0]}] <= element_pair;
+                            record_write     <= 1'b1;
+                            record_address_a <= {3'b100, element_die, element_tag[2:0]};
+                            record_wdata     <= {21'd0, element_pair};
                             loop_loaded <= 1'b0;
                             loop_index  <= loop_index + 16'd1;
                         end
@@ -1388,6 +1396,17 @@ module recording_index #(
                     end else begin
                         loop_loaded <= 1'b1;
                     end
+                end
+
+                // Read the completed tag's block pair, then its word of the bad-block table
+                M_TAG_WAIT: state <= M_TAG_SETTLE;
+
+                M_TAG_SETTLE: state <= M_TAG_READ;
+
+                M_TAG_READ: begin
+                    completion_pair <= record_rdata_a[10:0];
+                    bad_address_a   <= {completion[`CPL_DIE], record_rdata_a[10:5]};
+                    state           <= M_CPL_WAIT;
                 end
 
                 M_CPL_WAIT: state <= M_CPL_SETTLE;
@@ -1559,12 +1578,13 @@ module recording_index #(
                     fill_copy_count   <= 7'd0;
                     write_copy        <= 1'b0;
                     build_address     <= 13'd0;
+                    write_address     <= 13'd0;
                     build_valid       <= 4'd0;
                     state             <= M_BUILD;
                 end
 
                 M_BUILD, M_BUILD_DRAIN: begin
-                    record_address_a <= build_address[8:0] - 9'd8;
+                    record_address_a <= {1'b0, build_address[8:0] - 9'd8};
                     list_address_a   <= build_address[8:0] - 9'd8;
                     bad_address_a    <= build_address[9:0] - 10'd8;
                     build_stage1     <= build_address;
@@ -1736,7 +1756,7 @@ module recording_index #(
                                 loaded_gaps <= rd_data[31:16];
                             if (load_address >= 13'd8 && load_address < 13'd520) begin
                                 record_write     <= 1'b1;
-                                record_address_a <= load_record[8:0];
+                                record_address_a <= {1'b0, load_record[8:0]};
                                 record_wdata     <= rd_data;
                             end
                             if (load_address >= 13'd520 && load_address < 13'd1032)
