@@ -155,7 +155,7 @@ The bad-block table and the lists take their write enables from flags that the m
 
 The write cursors of the 16 dies, the busy tags of the operation loop, the queue of pending list appends and the journal word queue are held in LUT RAM. The journal word queue holds only the words, and the page address is counted at its output, because the build queues the words in address order. LUT RAM has no reset and one write port, so a flag per die marks the cursor entries written since the last reset, and a capacity cut by a failed unit is kept in its own array until the die's next walk.
 
-The area and out-of-context timing of the index are kept in the run record Recording index area.
+The area and out-of-context timing of the index are kept in the run records Recording index area and Recording index probe and area.
 
 Limits
 ------
@@ -166,7 +166,7 @@ These cases are handled as stated and are not covered by the testbench:
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
 - A power fail during the erase of the old journal pair abandons the erase, and the pair stays marked for erasure.
-- A grown defect or gap of the cut recording is not known to the load after a core reset. The probe maps the cut recording's units without it, and the next recording on that die can program a pair that failed, which fails again and is then listed.
+- A grown defect or gap of the cut recording is not known to the load after a core reset. The probe maps the cut recording's units without it. The next recording on that die can then program the pair that failed, which fails again, and the die moves to its next pair, whose first pages the cut recording may already hold. Such a program hits a page that is not erased, which the index cannot detect.
 - A power fail during the probe of a load abandons the load once the probe's reads in flight have completed, with ``journal_done`` and no write.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 

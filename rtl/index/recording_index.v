@@ -555,12 +555,14 @@ module recording_index #(
     // Judge each scanned page a cycle ahead of its use, because its status and fields hold from the
     // completion on and the scan takes one page at a time
     reg         read_valid;
+    reg         read_current;
     reg         read_newest;
     reg         first_grows;
     reg         second_grows;
 
     always @(posedge clk_core) begin
         read_valid    <= !read_erased && !read_bad && read_magic;
+        read_current  <= !read_erased && !read_bad && read_magic && read_sequence == best_sequence;
         read_newest   <= !read_erased && !read_bad && read_magic && (!best_found || read_sequence >= best_sequence);
         first_grows   <= !read_erased && !scan_pair && scan_extent > first_extent;
         second_grows  <= !read_erased && scan_pair && scan_extent > second_extent;
@@ -573,11 +575,11 @@ module recording_index #(
     end
 
     // Pending list appends
-    reg  [59:0] append_queue [0:15];
+    reg  [55:0] append_queue [0:15];
     reg  [3:0]  append_write;
     reg  [3:0]  append_read;
     reg  [4:0]  append_level;
-    reg  [59:0] append_entry;
+    reg  [55:0] append_entry;
     wire        append_empty = append_level == 5'd0;
 
     // Free tag of a die
@@ -665,8 +667,9 @@ module recording_index #(
     // Decode the page region a stage ahead of the table outputs
     // The counts and the sequence number hold still while a page is built, so the early decode sees the
     // values that the word select used to see, and only the open recording's word is taken late.
+    // Take the regions from the bits of the address less 8, where the header wraps to the top and the records,
+    // lists and bad-block table start at 0, 512 and 1,024, so no region needs a compare of its own
     wire [12:0] region_record = build_stage2 - 13'd8;
-    wire [12:0] region_list   = build_stage2 - 13'd520;
     reg         select_header;
     reg         select_record;
     reg         select_open;
@@ -676,15 +679,12 @@ module recording_index #(
 
     always @(posedge clk_core) begin
         sequence_next  <= journal_sequence + 32'd1;
-        select_header  <= build_stage2 < 13'd8;
-        select_record  <= build_stage2 >= 13'd8 && build_stage2 < 13'd520 &&
-                          region_record[11:3] < {2'd0, record_count};
-        select_open    <= build_stage2 >= 13'd8 && build_stage2 < 13'd520 &&
-                          region_record[11:3] == {2'd0, record_count};
-        select_list    <= (build_stage2 >= 13'd520 && build_stage2 < 13'd776 && region_list[8:1] < defect_count) ||
-                          (build_stage2 >= 13'd776 && build_stage2 < 13'd1032 &&
-                           (region_list[7:0] < gap_count[7:0] || gap_count[8]));
-        select_bad     <= build_stage2 >= 13'd1032 && build_stage2 < 13'd2056;
+        select_header  <= &region_record[12:3];
+        select_record  <= region_record[12:9] == 4'd0 && region_record[11:3] < {2'd0, record_count};
+        select_open    <= region_record[12:9] == 4'd0 && region_record[11:3] == {2'd0, record_count};
+        select_list    <= (region_record[12:8] == 5'b00010 && region_record[8:1] < defect_count) ||
+                          (region_record[12:8] == 5'b00011 && (region_record[7:0] < gap_count[7:0] || gap_count[8]));
+        select_bad     <= region_record[12:10] == 3'b001;
     end
 
     // Share one word select between the journal build and the close store, which never run together
@@ -723,13 +723,20 @@ module recording_index #(
     // Load word placement
     wire [12:0] load_address = {read_codeword, read_word};
     wire [12:0] load_record  = load_address - 13'd8;
-    wire [12:0] load_list    = load_address - 13'd520;
-    wire [12:0] load_bad     = load_address - 13'd1032;
 
-    // Page region of a load word, bad-block table above lists
+    // Page region of a load word by codeword and word, bad-block table above lists
+    // The lists start at word 8 of codeword 4 and the bad-block table at word 8 of codeword 8.
     function [1:0] page_region;
-        input [12:0] address;
-        page_region = {address >= 13'd1032 && address < 13'd2056, address >= 13'd520 && address < 13'd1032};
+        input [5:0] codeword;
+        input [6:0] word;
+        reg         past_header;
+        begin
+            past_header = word[6:3] != 4'd0;
+            page_region = {(codeword == 6'd8 && past_header) || (codeword[5:3] == 3'b001 && codeword[2:0] != 3'd0) ||
+                           (codeword == 6'd16 && !past_header),
+                           (codeword == 6'd4 && past_header) || (codeword[5:2] == 4'b0001 && codeword[1:0] != 2'd0) ||
+                           (codeword == 6'd8 && !past_header)};
+        end
     endfunction
 
     // Write the bad-block table and the lists from flags set a cycle ahead
@@ -754,7 +761,7 @@ module recording_index #(
                                     (load_word && load_region[0]));
         list_wdata <= load_pass       ? rd_data :
                       append_phase[0] ? {8'd0, append_entry[23:0]} :
-                      append_phase[1] ? {4'd0, append_entry[58:55], 8'd0, 5'd0, append_entry[54:44]} :
+                      append_phase[1] ? {4'd0, append_entry[3:0], 8'd0, 5'd0, append_entry[54:44]} :
                                         {12'd0, append_entry[43:24]};
     end
 
@@ -992,7 +999,7 @@ module recording_index #(
                                (done_valid && failed_in_pair && done_die == unit_done_unit[3:0]);
             done_pair_moved <= walk_done && walk_owner != OWNER_PLAYBACK && walk_die == unit_done_unit[3:0];
             if (done_valid) begin
-                append_queue[append_write] <= {failed_in_pair, done_die, done_pair[10:0], failed_die_allocated,
+                append_queue[append_write] <= {failed_in_pair, done_pair[10:0], failed_die_allocated,
                                                done_unit};
                 if (failed_in_pair) begin
                     cursor_truncated[done_die] <= 1'b1;
@@ -1285,7 +1292,7 @@ module recording_index #(
                             end else begin
                                 gap_overflow <= 1'b1;
                             end
-                            if (!append_entry[59]) begin
+                            if (!append_entry[55]) begin
                                 append_phase <= 3'b000;
                                 state        <= M_IDLE;
                             end else if (defect_count == 8'd128) begin
@@ -1724,14 +1731,14 @@ module recording_index #(
                     if (rd_valid && rd_header) begin
                         read_codeword <= rd_data[`RDH_CW];
                         read_word     <= 7'd0;
-                        load_region   <= page_region({rd_data[`RDH_CW], 7'd0});
+                        load_region   <= page_region(rd_data[`RDH_CW], 7'd0);
                         if (rd_data[`RDH_ERASED])
                             read_erased <= 1'b1;
                         if (rd_data[`RDH_UNCORRECTABLE])
                             read_bad <= 1'b1;
                     end else if (rd_valid) begin
                         read_word   <= read_word + 7'd1;
-                        load_region <= page_region({read_codeword, read_word + 7'd1});
+                        load_region <= page_region(read_codeword, read_word + 7'd1);
                         if (load_address == 13'd0)
                             read_magic <= rd_data == JOURNAL_MAGIC_FIRST || rd_data == JOURNAL_MAGIC_SECOND;
                         if (load_address == 13'd1)
@@ -1754,15 +1761,15 @@ module recording_index #(
                             end
                             if (load_address == 13'd4)
                                 loaded_gaps <= rd_data[31:16];
-                            if (load_address >= 13'd8 && load_address < 13'd520) begin
+                            if (load_record[12:9] == 4'd0) begin
                                 record_write     <= 1'b1;
                                 record_address_a <= {1'b0, load_record[8:0]};
                                 record_wdata     <= rd_data;
                             end
-                            if (load_address >= 13'd520 && load_address < 13'd1032)
-                                list_address_a <= load_list[8:0];
-                            if (load_address >= 13'd1032 && load_address < 13'd2056)
-                                bad_address_a <= load_bad[9:0];
+                            if (load_record[12:9] == 4'b0001)
+                                list_address_a <= load_record[8:0];
+                            if (load_record[12:10] == 3'b001)
+                                bad_address_a <= load_record[9:0];
                         end
                     end
                     if (cpl_valid && !cpl_ready) begin
@@ -1900,7 +1907,7 @@ module recording_index #(
                 end
 
                 M_LOAD_CHECK: begin
-                    if (read_bad || read_erased || !read_magic || read_sequence != best_sequence) begin
+                    if (!read_current) begin
                         if (load_die == JOURNAL_DIE_A) begin
                             load_die <= JOURNAL_DIE_B;
                             state    <= M_SCAN_ISSUE;

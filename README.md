@@ -98,7 +98,7 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Flash-only reset per die | the channel resets its dies together; listed miss "reset per die" of `tests/unit/onfi` in `tests/known_misses.tsv` | DR-44, not built |
 | Index journal | a close journal refused at the kept last page reaches flash only with a later page | DR-43 |
 | Stream after a refused open | while a refused open waits for the record enable to fall the framer reads no stream word, so the ingest FIFO overflows and a recording opened just after takes stale words and skips the lost ones; found by the scenario `encrypted_refused` after the release and present in 1.0 after a refusal for full media; `encrypted_reset` shows it too after its three refused opens | DR-59, `encrypted_refused` and `encrypted_reset` listed misses in `tests/known_misses.tsv`; not fixed |
-| Recording index out of context | 107.6 and 107.8 MHz on seeds 1 and 2 on the index RTL of 5a91637 (`runs/2026-12-22-aes-ooc.md`), and 120.4, 111.0, 117.0 and 117.2 MHz on seeds 1 to 4 on that of e1d0c1f, against the 120 MHz of `tests/unit/index/ooc.sh` (`runs/2026-12-21-index-write-decode.md`) | other decodes of the main state set it, the open and close decode into `current_end` and the completion mask into `bad_pairs`; the whole design meets its 90 MHz core clock on seeds 1 and 3 (DR-53) |
+| Recording index out of context | 118.26 and 111.53 MHz on seeds 1 and 2 with the load probe of DR-58, against 108.40 and 109.42 MHz on 464adfa and the 120 MHz of `tests/unit/index/ooc.sh`, and 5,465 TRELLIS_COMB against 5,524 (`runs/2026-12-22-index-probe-area.md`); 107.6 and 107.8 MHz on seeds 1 and 2 on the index RTL of 5a91637 (`runs/2026-12-22-aes-ooc.md`), and 120.4, 111.0, 117.0 and 117.2 MHz on seeds 1 to 4 on that of e1d0c1f (`runs/2026-12-21-index-write-decode.md`) | other decodes of the main state set it, the open and close decode into `current_end` and the completion mask into `bad_pairs`; the whole design meets its 90 MHz core clock on seeds 1 and 3 (DR-53) |
 | Completion slices beside the tag engine | their `in_ready` stays high in reset, an exception to the rule that a unit in reset holds its ready and valid low | the engine and the slices reset on the same edge and both drop a completion handed over in the first reset cycle; `tests/unit/tag`, case `first_cycle_retire`, checks the engine (Recorder specification, section Resets). The slice is checked in `tests/unit/common`, case `first_cycle` |
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
