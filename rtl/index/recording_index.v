@@ -178,7 +178,16 @@ module recording_index #(
         M_JOURNAL_START = 6'd33,
         M_GENERATION_WAIT = 6'd34,
         M_GENERATION    = 6'd35,
-        M_SCAN_END      = 6'd36;
+        M_SCAN_END      = 6'd36,
+        M_PROBE         = 6'd25,
+        M_PROBE_WALK    = 6'd37,
+        M_PROBE_READ    = 6'd38,
+        M_TAG_WAIT      = 6'd39,
+        M_TAG_SETTLE    = 6'd40,
+        M_TAG_READ      = 6'd41;
+
+    // Erased units after the last programmed one that end the load's probe
+    localparam [7:0] PROBE_RUN = 8'd128;
 
     // Tables
     reg         bad_write;
@@ -196,7 +205,7 @@ module recording_index #(
     wire [31:0] list_rdata_b;
 
     reg         record_write;
-    reg  [8:0]  record_address_a;
+    reg  [9:0]  record_address_a;
     reg  [31:0] record_wdata;
     wire [31:0] record_rdata_a;
     reg  [8:0]  record_address_b;
@@ -210,9 +219,10 @@ module recording_index #(
         .clk(clk_core), .a_write(list_write), .a_address(list_address_a), .a_wdata(list_wdata),
         .a_rdata(list_rdata_a), .b_address(walk_list_address), .b_rdata(list_rdata_b));
 
-    index_ram #(.WIDTH(32), .ADDRESS_BITS(9)) records (
+    // Keep the block pairs of the operation loop's busy tags above the recording table, in words 512 to 639
+    index_ram #(.WIDTH(32), .ADDRESS_BITS(10)) records (
         .clk(clk_core), .a_write(record_write), .a_address(record_address_a), .a_wdata(record_wdata),
-        .a_rdata(record_rdata_a), .b_address(record_address_b), .b_rdata(record_rdata_b));
+        .a_rdata(record_rdata_a), .b_address({1'b0, record_address_b}), .b_rdata(record_rdata_b));
 
     // Index state
     reg  [23:0] next_unit;
@@ -241,6 +251,12 @@ module recording_index #(
     reg         load_failed;
     reg         index_loaded;
     reg         load_blank;
+    reg         clear_only;
+    reg  [7:0]  probe_run;
+    reg  [10:0] probe_pair;
+    reg  [8:0]  probe_page;
+    reg         probe_stop;
+    reg  [15:0] probe_busy;
 
     // Current recording
     reg         current_valid;
@@ -438,7 +454,6 @@ module recording_index #(
     reg  [10:0] element_pair;
     reg  [7:0]  tag_rows [0:15];
     reg  [15:0] tag_row_used;
-    reg  [10:0] tag_pair [0:127];
     reg  [31:0] completion;
     reg  [10:0] completion_pair;
     reg  [12:0] step;
@@ -539,12 +554,14 @@ module recording_index #(
     // Judge each scanned page a cycle ahead of its use, because its status and fields hold from the
     // completion on and the scan takes one page at a time
     reg         read_valid;
+    reg         read_current;
     reg         read_newest;
     reg         first_grows;
     reg         second_grows;
 
     always @(posedge clk_core) begin
         read_valid    <= !read_erased && !read_bad && read_magic;
+        read_current  <= !read_erased && !read_bad && read_magic && read_sequence == best_sequence;
         read_newest   <= !read_erased && !read_bad && read_magic && (!best_found || read_sequence >= best_sequence);
         first_grows   <= !read_erased && !scan_pair && scan_extent > first_extent;
         second_grows  <= !read_erased && scan_pair && scan_extent > second_extent;
@@ -557,11 +574,11 @@ module recording_index #(
     end
 
     // Pending list appends
-    reg  [59:0] append_queue [0:15];
+    reg  [55:0] append_queue [0:15];
     reg  [3:0]  append_write;
     reg  [3:0]  append_read;
     reg  [4:0]  append_level;
-    reg  [59:0] append_entry;
+    reg  [55:0] append_entry;
     wire        append_empty = append_level == 5'd0;
 
     // Free tag of a die
@@ -597,6 +614,19 @@ module recording_index #(
     wire [2:0]  cpl_tag    = cpl_data[25:23];
     wire [2:0]  cpl_status = cpl_data[`CPL_STATUS];
 
+    // Load probe
+    wire [3:0]  header_die     = rd_data[`RDH_DIE];
+    wire [3:0]  header_offset  = next_unit[3:0] - header_die - 4'd1;
+    wire [3:0]  cpl_offset     = next_unit[3:0] - cpl_die - 4'd1;
+    wire        probing        = state == M_PROBE || state == M_PROBE_WALK || state == M_PROBE_READ;
+    wire        probe_done     = probe_stop || probe_run == PROBE_RUN || next_unit == 24'hFFFFFF;
+    wire        header_hit     = probing && rd_valid && rd_header && (!rd_data[`RDH_ERASED] || rd_data[`RDH_UNCORRECTABLE]) &&
+                                 {4'd0, header_offset} < probe_run;
+    wire        cpl_hit        = probing && cpl_valid && !cpl_ready && cpl_status != `CPL_OK && {4'd0, cpl_offset} < probe_run;
+    wire [7:0]  probe_run_cut  = header_hit && (!cpl_hit || header_offset < cpl_offset) ? {4'd0, header_offset} :
+                                 cpl_hit ? {4'd0, cpl_offset} : probe_run;
+    wire        probe_issue    = state == M_PROBE_READ && !sub_valid;
+
     // Busy tags of the operation loop, one LUT RAM row per die
     // A row counts only while its used bit is set, so clearing the used bits clears every row at once.
     wire [7:0]  element_row     = tag_row_used[element_die] ? tag_rows[element_die] : 8'd0;
@@ -615,27 +645,30 @@ module recording_index #(
     end
 
     // Journal words waiting for the slot write port, which the striper's own words take first
-    reg  [44:0] write_queue [0:7];
+    reg  [31:0] write_queue [0:7];
+    reg  [12:0] write_address;
     reg  [2:0]  write_head;
     reg  [2:0]  write_tail;
     reg  [3:0]  write_level;
     wire [3:0]  build_in_flight = {3'd0, build_valid[0]} + {3'd0, build_valid[1]} + {3'd0, build_valid[2]} +
                                   {3'd0, build_valid[3]};
     wire        build_credit    = write_level + build_in_flight < 4'd8;
-    wire [44:0] write_entry     = write_queue[write_head];
+    wire [31:0] write_entry     = write_queue[write_head];
 
     // Write each journal word to both slots, one per copy, so the two programs never share a slot
     assign slot_wr_en   = write_level != 4'd0 && slot_wr_ready;
     assign slot_wr_slot = write_copy ? slot_id_copy : slot_id;
     wire   write_pop    = slot_wr_en && write_copy;
-    assign slot_wr_addr = write_entry[44:32];
-    assign slot_wr_data = write_entry[31:0];
+    // Count the page address at the queue output, because the build queues its words in address order
+    assign slot_wr_addr = write_address;
+    assign slot_wr_data = write_entry;
 
     // Decode the page region a stage ahead of the table outputs
     // The counts and the sequence number hold still while a page is built, so the early decode sees the
     // values that the word select used to see, and only the open recording's word is taken late.
+    // Take the regions from the bits of the address less 8, where the header wraps to the top and the records,
+    // lists and bad-block table start at 0, 512 and 1,024, so no region needs a compare of its own
     wire [12:0] region_record = build_stage2 - 13'd8;
-    wire [12:0] region_list   = build_stage2 - 13'd520;
     reg         select_header;
     reg         select_record;
     reg         select_open;
@@ -645,15 +678,12 @@ module recording_index #(
 
     always @(posedge clk_core) begin
         sequence_next  <= journal_sequence + 32'd1;
-        select_header  <= build_stage2 < 13'd8;
-        select_record  <= build_stage2 >= 13'd8 && build_stage2 < 13'd520 &&
-                          region_record[11:3] < {2'd0, record_count};
-        select_open    <= build_stage2 >= 13'd8 && build_stage2 < 13'd520 &&
-                          region_record[11:3] == {2'd0, record_count};
-        select_list    <= (build_stage2 >= 13'd520 && build_stage2 < 13'd776 && region_list[8:1] < defect_count) ||
-                          (build_stage2 >= 13'd776 && build_stage2 < 13'd1032 &&
-                           (region_list[7:0] < gap_count[7:0] || gap_count[8]));
-        select_bad     <= build_stage2 >= 13'd1032 && build_stage2 < 13'd2056;
+        select_header  <= &region_record[12:3];
+        select_record  <= region_record[12:9] == 4'd0 && region_record[11:3] < {2'd0, record_count};
+        select_open    <= region_record[12:9] == 4'd0 && region_record[11:3] == {2'd0, record_count};
+        select_list    <= (region_record[12:8] == 5'b00010 && region_record[8:1] < defect_count) ||
+                          (region_record[12:8] == 5'b00011 && (region_record[7:0] < gap_count[7:0] || gap_count[8]));
+        select_bad     <= region_record[12:10] == 3'b001;
     end
 
     // Share one word select between the journal build and the close store, which never run together
@@ -684,21 +714,28 @@ module recording_index #(
     end
 
     // Register the word before the queue, because the LUT RAM write data is a long route from the select
-    reg  [44:0] built_entry;
+    reg  [31:0] built_entry;
 
     always @(posedge clk_core)
-        built_entry <= {build_stage3, build_word};
+        built_entry <= build_word;
 
     // Load word placement
     wire [12:0] load_address = {read_codeword, read_word};
     wire [12:0] load_record  = load_address - 13'd8;
-    wire [12:0] load_list    = load_address - 13'd520;
-    wire [12:0] load_bad     = load_address - 13'd1032;
 
-    // Page region of a load word, bad-block table above lists
+    // Page region of a load word by codeword and word, bad-block table above lists
+    // The lists start at word 8 of codeword 4 and the bad-block table at word 8 of codeword 8.
     function [1:0] page_region;
-        input [12:0] address;
-        page_region = {address >= 13'd1032 && address < 13'd2056, address >= 13'd520 && address < 13'd1032};
+        input [5:0] codeword;
+        input [6:0] word;
+        reg         past_header;
+        begin
+            past_header = word[6:3] != 4'd0;
+            page_region = {(codeword == 6'd8 && past_header) || (codeword[5:3] == 3'b001 && codeword[2:0] != 3'd0) ||
+                           (codeword == 6'd16 && !past_header),
+                           (codeword == 6'd4 && past_header) || (codeword[5:2] == 4'b0001 && codeword[1:0] != 2'd0) ||
+                           (codeword == 6'd8 && !past_header)};
+        end
     endfunction
 
     // Write the bad-block table and the lists from flags set a cycle ahead
@@ -723,7 +760,7 @@ module recording_index #(
                                     (load_word && load_region[0]));
         list_wdata <= load_pass       ? rd_data :
                       append_phase[0] ? {8'd0, append_entry[23:0]} :
-                      append_phase[1] ? {4'd0, append_entry[58:55], 8'd0, 5'd0, append_entry[54:44]} :
+                      append_phase[1] ? {4'd0, append_entry[3:0], 8'd0, 5'd0, append_entry[54:44]} :
                                         {12'd0, append_entry[43:24]};
     end
 
@@ -754,7 +791,7 @@ module recording_index #(
     reg         alloc_waiting;
     reg         main_walk_request;
     wire        rebuilding    = state == M_RESET_STATE || state == M_REBUILD || state == M_REBUILD_WAIT;
-    wire        alloc_blocked = command_running || rebuilding;
+    wire        alloc_blocked = command_running || rebuilding || clear_only;
 
     // Hold an open while the spare journal pair is erased, and in the cycle that decides on that erase
     // The ERASE keeps dies 0 and 13 busy for up to tBERS, longer than the buffer pool lasts, so the
@@ -799,9 +836,10 @@ module recording_index #(
         index_refusal_valid <= 1'b0;
 
         if (rst_core) begin
-            state               <= M_RESET_STATE;
+            state               <= M_CLEAR;
             return_state        <= M_IDLE;
-            clear_pass          <= 1'b0;
+            clear_pass          <= 1'b1;
+            clear_only          <= 1'b1;
             append_phase        <= 3'd0;
             mark_pending        <= 1'b0;
             fold_pending        <= 1'b0;
@@ -960,7 +998,7 @@ module recording_index #(
                                (done_valid && failed_in_pair && done_die == unit_done_unit[3:0]);
             done_pair_moved <= walk_done && walk_owner != OWNER_PLAYBACK && walk_die == unit_done_unit[3:0];
             if (done_valid) begin
-                append_queue[append_write] <= {failed_in_pair, done_die, done_pair[10:0], failed_die_allocated,
+                append_queue[append_write] <= {failed_in_pair, done_pair[10:0], failed_die_allocated,
                                                done_unit};
                 if (failed_in_pair) begin
                     cursor_truncated[done_die] <= 1'b1;
@@ -1131,6 +1169,8 @@ module recording_index #(
             write_level <= write_level + {3'd0, build_valid[3]} - {3'd0, write_pop};
             if (slot_wr_en)
                 write_copy <= !write_copy;
+            if (write_pop)
+                write_address <= write_address + 13'd1;
 
             // Set the second copy's fill count a cycle after the first
             if (fill_copy_pending) begin
@@ -1143,6 +1183,17 @@ module recording_index #(
             // Take completions wherever the main state allows
             if (sub_valid && sub_ready)
                 sub_valid <= 1'b0;
+
+            // Take the probe's reads in any order, one per die
+            // Count an unreadable page or a failed read as programmed, because a program cut by the reset can leave
+            // one. Only a die's latest probed unit is in flight, so the die gives how many units were probed after it,
+            // and the run of units since the last programmed one drops to that count.
+            if (probing && cpl_valid && !cpl_ready) begin
+                cpl_ready           <= 1'b1;
+                probe_busy[cpl_die] <= 1'b0;
+            end
+            if (probing)
+                probe_run <= probe_run_cut + {7'd0, probe_issue};
 
             case (state)
                 M_IDLE: begin
@@ -1239,7 +1290,7 @@ module recording_index #(
                             end else begin
                                 gap_overflow <= 1'b1;
                             end
-                            if (!append_entry[59]) begin
+                            if (!append_entry[55]) begin
                                 append_phase <= 3'b000;
                                 state        <= M_IDLE;
                             end else if (defect_count == 8'd128) begin
@@ -1262,7 +1313,7 @@ module recording_index #(
                 // The drop waits for this state, because a journal build in progress may have counted the entry.
                 M_CLOSE_WRITE: begin
                     record_write     <= !current_empty;
-                    record_address_a <= {record_count[5:0], step[2:0]};
+                    record_address_a <= {1'b0, record_count[5:0], step[2:0]};
                     record_wdata     <= stored_word;
                     step             <= step + 13'd1;
                     if (step[2:0] == 3'd7) begin
@@ -1289,7 +1340,7 @@ module recording_index #(
                         loop_kind   <= LOOP_MARKER;
                         loop_index  <= 16'd0;
                         loop_end    <= 16'd32768;
-                        state       <= M_LOOP_TOP;
+                        state       <= clear_only ? M_RESET_STATE : M_LOOP_TOP;
                     end
                 end
 
@@ -1298,9 +1349,8 @@ module recording_index #(
                     if (loop_completion) begin
                         cpl_ready       <= 1'b1;
                         completion      <= cpl_data;
-                        completion_pair <= tag_pair[{cpl_die, cpl_tag}];
-                        bad_address_a   <= {cpl_die, tag_pair[{cpl_die, cpl_tag}][10:5]};
-                        state           <= M_CPL_WAIT;
+                        record_address_a <= {3'b100, cpl_die, cpl_tag};
+                        state            <= M_TAG_WAIT;
                     end else if (journal_for_power && !sub_valid) begin
                         command_error <= command_running;
                         loop_loaded   <= 1'b0;
@@ -1310,7 +1360,9 @@ module recording_index #(
                             sub_valid <= 1'b1;
                             sub_data  <= submission(loop_kind == LOOP_MARKER ? SUB_CHECK_MARKER : SUB_ERASE,
                                                     element_die, element_tag[2:0], element_pair, 9'd0, 4'd0, 7'd0);
-                            tag_pair[{element_die, element_tag[2:0]}] <= element_pair;
+                            record_write     <= 1'b1;
+                            record_address_a <= {3'b100, element_die, element_tag[2:0]};
+                            record_wdata     <= {21'd0, element_pair};
                             loop_loaded <= 1'b0;
                             loop_index  <= loop_index + 16'd1;
                         end
@@ -1349,6 +1401,17 @@ module recording_index #(
                     end else begin
                         loop_loaded <= 1'b1;
                     end
+                end
+
+                // Read the completed tag's block pair, then its word of the bad-block table
+                M_TAG_WAIT: state <= M_TAG_SETTLE;
+
+                M_TAG_SETTLE: state <= M_TAG_READ;
+
+                M_TAG_READ: begin
+                    completion_pair <= record_rdata_a[10:0];
+                    bad_address_a   <= {completion[`CPL_DIE], record_rdata_a[10:5]};
+                    state           <= M_CPL_WAIT;
                 end
 
                 M_CPL_WAIT: state <= M_CPL_SETTLE;
@@ -1426,7 +1489,7 @@ module recording_index #(
 
                 // Start from empty tables
                 M_RESET_STATE: begin
-                    if (command_running)
+                    if (command_running && !clear_only)
                         index_loaded <= 1'b1;
                     begin
                         next_unit       <= 24'd0;
@@ -1438,7 +1501,12 @@ module recording_index #(
                         table_full      <= 1'b0;
                         media_full      <= 1'b0;
                         base_number     <= next_recording;
-                        if (command == 8'd1) begin
+                        if (clear_only) begin
+                            generation   <= 16'd0;
+                            media_number <= 32'd0;
+                            media_marked <= required;
+                        end
+                        if (command == 8'd1 || clear_only) begin
                             next_recording   <= 16'd0;
                             base_number      <= 16'd0;
                             journal_sequence <= 32'd0;
@@ -1461,7 +1529,8 @@ module recording_index #(
                 M_REBUILD_WAIT: if (walk_done && walk_owner == OWNER_MAIN) begin
                     rebuild_die <= rebuild_die + 4'd1;
                     if (rebuild_die == 4'd15) begin
-                        if (command_running) begin
+                        clear_only <= 1'b0;
+                        if (command_running && !clear_only) begin
                             journal_for_command <= 1'b1;
                             state               <= M_JOURNAL_START;
                         end else begin
@@ -1514,12 +1583,13 @@ module recording_index #(
                     fill_copy_count   <= 7'd0;
                     write_copy        <= 1'b0;
                     build_address     <= 13'd0;
+                    write_address     <= 13'd0;
                     build_valid       <= 4'd0;
                     state             <= M_BUILD;
                 end
 
                 M_BUILD, M_BUILD_DRAIN: begin
-                    record_address_a <= build_address[8:0] - 9'd8;
+                    record_address_a <= {1'b0, build_address[8:0] - 9'd8};
                     list_address_a   <= build_address[8:0] - 9'd8;
                     bad_address_a    <= build_address[9:0] - 10'd8;
                     build_stage1     <= build_address;
@@ -1659,14 +1729,14 @@ module recording_index #(
                     if (rd_valid && rd_header) begin
                         read_codeword <= rd_data[`RDH_CW];
                         read_word     <= 7'd0;
-                        load_region   <= page_region({rd_data[`RDH_CW], 7'd0});
+                        load_region   <= page_region(rd_data[`RDH_CW], 7'd0);
                         if (rd_data[`RDH_ERASED])
                             read_erased <= 1'b1;
                         if (rd_data[`RDH_UNCORRECTABLE])
                             read_bad <= 1'b1;
                     end else if (rd_valid) begin
                         read_word   <= read_word + 7'd1;
-                        load_region <= page_region({read_codeword, read_word + 7'd1});
+                        load_region <= page_region(read_codeword, read_word + 7'd1);
                         if (load_address == 13'd0)
                             read_magic <= rd_data == JOURNAL_MAGIC_FIRST || rd_data == JOURNAL_MAGIC_SECOND;
                         if (load_address == 13'd1)
@@ -1689,15 +1759,15 @@ module recording_index #(
                             end
                             if (load_address == 13'd4)
                                 loaded_gaps <= rd_data[31:16];
-                            if (load_address >= 13'd8 && load_address < 13'd520) begin
+                            if (load_record[12:9] == 4'd0) begin
                                 record_write     <= 1'b1;
-                                record_address_a <= load_record[8:0];
+                                record_address_a <= {1'b0, load_record[8:0]};
                                 record_wdata     <= rd_data;
                             end
-                            if (load_address >= 13'd520 && load_address < 13'd1032)
-                                list_address_a <= load_list[8:0];
-                            if (load_address >= 13'd1032 && load_address < 13'd2056)
-                                bad_address_a <= load_bad[9:0];
+                            if (load_record[12:9] == 4'b0001)
+                                list_address_a <= load_record[8:0];
+                            if (load_record[12:10] == 3'b001)
+                                bad_address_a <= load_record[9:0];
                         end
                     end
                     if (cpl_valid && !cpl_ready) begin
@@ -1750,6 +1820,41 @@ module recording_index #(
 
                 M_SCAN_END: state <= M_LOAD_ISSUE;
 
+                // Probe the units past the loaded page's next unit and place the next unit after the last one programmed
+                // Units reach flash out of order, so the probe ends only after PROBE_RUN erased units in a row or at
+                // the media end. It keeps one read in flight on each die, and a power fail waits for them to end.
+                M_PROBE: if (probe_busy == 16'd0 && journal_for_power) begin
+                    command_error         <= 1'b1;
+                    journal_serving_power <= 1'b1;
+                    journal_for_power     <= 1'b0;
+                    state                 <= M_FINISH;
+                end else if (probe_busy == 16'd0 && probe_done) begin
+                    next_unit    <= next_unit - {16'd0, probe_run};
+                    index_loaded <= 1'b1;
+                    rebuild_die  <= 4'd0;
+                    state        <= M_REBUILD;
+                end else if (!probe_done && !journal_for_power && !probe_busy[next_unit[3:0]]) begin
+                    rebuild_die       <= next_unit[3:0];
+                    main_walk_request <= 1'b1;
+                    state             <= M_PROBE_WALK;
+                end
+
+                M_PROBE_WALK: if (walk_done && walk_owner == OWNER_MAIN) begin
+                    probe_pair <= walk_block_pair;
+                    probe_page <= walk_page;
+                    probe_stop <= walk_beyond;
+                    state      <= walk_beyond ? M_PROBE : M_PROBE_READ;
+                end
+
+                // Read codeword 0 of the unit's page, whose erased flag tells whether it was programmed
+                M_PROBE_READ: if (!sub_valid) begin
+                    sub_valid <= 1'b1;
+                    sub_data  <= submission(SUB_READ, next_unit[3:0], 3'd0, probe_pair, probe_page, 4'd0, 7'd1);
+                    probe_busy[next_unit[3:0]] <= 1'b1;
+                    next_unit <= next_unit + 24'd1;
+                    state     <= M_PROBE;
+                end
+
                 // Place the load's own page after every programmed page of either die
                 // A full pair continues in the other pair where that one holds only unreadable pages, and
                 // otherwise at page 0 of the other pair, which is erased first if it holds pages.
@@ -1792,19 +1897,25 @@ module recording_index #(
                         load_failed   <= 1'b1;
                         command_error <= 1'b1;
                         index_loaded  <= load_blank;
-                        state         <= M_FINISH;
+                        clear_pass    <= 1'b1;
+                        clear_only    <= 1'b1;
+                        step          <= 13'd0;
+                        state         <= M_CLEAR;
                     end
                 end
 
                 M_LOAD_CHECK: begin
-                    if (read_bad || read_erased || !read_magic || read_sequence != best_sequence) begin
+                    if (!read_current) begin
                         if (load_die == JOURNAL_DIE_A) begin
                             load_die <= JOURNAL_DIE_B;
                             state    <= M_SCAN_ISSUE;
                         end else begin
                             load_failed   <= 1'b1;
                             command_error <= 1'b1;
-                            state         <= M_FINISH;
+                            clear_pass    <= 1'b1;
+                            clear_only    <= 1'b1;
+                            step          <= 13'd0;
+                            state         <= M_CLEAR;
                         end
                     end else if (raised_generation[16]) begin
                         // Fail a load past generation FFFFh, because only a format or bulk erase can change the number
@@ -1812,12 +1923,17 @@ module recording_index #(
                         command_error       <= 1'b1;
                         index_refusal_valid <= 1'b1;
                         index_refusal_cause <= CAUSE_GENERATION;
-                        state               <= M_FINISH;
+                        clear_pass          <= 1'b1;
+                        clear_only          <= 1'b1;
+                        step                <= 13'd0;
+                        state               <= M_CLEAR;
                     end else begin
                         generation_pending <= 1'b1;
                         load_failed      <= 1'b0;
-                        index_loaded     <= 1'b1;
                         next_unit        <= loaded_next_unit;
+                        probe_run        <= 8'd0;
+                        probe_stop       <= 1'b0;
+                        probe_busy       <= 16'd0;
                         next_recording   <= loaded_next_recording;
                         base_number      <= loaded_next_recording - {8'd0, loaded_records};
                         record_count     <= loaded_records[6:0];
@@ -1829,8 +1945,7 @@ module recording_index #(
                         media_marked     <= best_mark || required;
                         active_full      <= 1'b0;
                         media_full       <= 1'b0;
-                        rebuild_die      <= 4'd0;
-                        state            <= M_REBUILD;
+                        state            <= M_PROBE;
                         journal_pair     <= load_pair;
                         journal_page     <= load_page;
                         spare_dirty      <= load_spare_dirty;
@@ -1842,7 +1957,7 @@ module recording_index #(
                             loop_index     <= 16'd0;
                             loop_end       <= 16'd2;
                             loop_loaded    <= 1'b0;
-                            return_state   <= M_REBUILD;
+                            return_state   <= M_PROBE;
                             state          <= M_LOOP_TOP;
                         end
                     end
