@@ -25,6 +25,12 @@ yosys -q -l "$out/synth.log" -p "read_verilog -I rtl/include rtl/onfi/onfi_chann
     synth_ecp5 -nowidelut -top onfi_channel_ooc -json $out/onfi_channel_ooc.json; \
     tee -o $out/stat.txt stat" || { echo "onfi ooc: synthesis failed"; exit 1; }
 
+# Fail on a harness that leaves a channel port open or cuts its width
+if grep -E "Resizing cell port|used but has no driver" "$out/synth.log"; then
+    echo "onfi ooc: the harness does not match the channel's ports"
+    exit 1
+fi
+
 echo "onfi ooc: place and route at 107 MHz, seed ${1:-1}"
 seed=${1:-1}
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json "$out/onfi_channel_ooc.json" --seed "$seed" \
