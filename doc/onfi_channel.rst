@@ -64,7 +64,7 @@ Read capture and training
 
 Every fast read is captured at the die's trained phase with the DELAYF at the die's trained tap. The tap moves one step every five flash cycles towards the value of the die that owns the segment, and a fast read waits until it has arrived. Status polls and marker reads need no training (see ONFI bus timing budget, section Status and marker reads).
 
-TRAIN reads the ONFI signature at every tap and scores all eight phases at once, because the capture keeps every sample. The choice of phase and tap is described in ONFI bus timing budget, section Why training is needed. Only one die trains at a time, and the choice takes 20 flash cycles after the sweep. Until its first training a die uses phase 4 and tap 0. A setting written through the registers marks the die as trained.
+TRAIN reads the ONFI signature at every tap and scores all eight phases at once, because the capture keeps every sample. The choice of phase and tap is described in ONFI bus timing budget, section Why training is needed. The reachable times of the eight phases do not overlap, so the sweep keeps only the lowest passing phase with its last passing tap and the highest with its first, which give the earliest and latest passing times. Only one die trains at a time, and the choice takes 20 flash cycles after the sweep. Until its first training a die uses phase 4 and tap 0. A setting written through the registers marks the die as trained.
 
 Write protect
 -------------

@@ -311,14 +311,12 @@ module onfi_channel #(
     reg        train_die;
     reg [6:0]  sweep_tap;
     reg        phase_passed [0:7];
-    reg [6:0]  first_pass   [0:7];
-    reg [6:0]  last_pass    [0:7];
-    reg [4:0]  pick_index;
-    reg [10:0] pick_base;
     reg        any_pass;
-    reg [10:0] earliest;
-    reg [10:0] latest;
-    reg [10:0] best_distance;
+    reg [2:0]  low_phase;
+    reg [6:0]  low_tap;
+    reg [2:0]  high_phase;
+    reg [6:0]  high_tap;
+    reg [4:0]  pick_index;
     reg [2:0]  best_phase;
     reg [6:0]  best_tap;
     reg [10:0] window_taps;
@@ -643,29 +641,64 @@ module onfi_channel #(
                                 segment_script == SC_RDCW && left[segment_die] != 7'd1 && preempt[segment_die];
     wire       train_start_die = step[0] == ST_T_START ? 1'b0 : 1'b1;
     wire       train_start = !train_lock && (step[0] == ST_T_START || step[1] == ST_T_START);
-    // Sample times in taps, 250 to a phase at the nominal 25 ps step and
-    // offset by 128 so that every reachable time is positive.
-    localparam [10:0] PHASE_TAPS = 11'd250;
-    localparam [10:0] TIME_OFFSET = 11'd128;
+    // Lowest and highest phase passing at this tap
+    reg [2:0] pass_low;
+    reg [2:0] pass_high;
+    integer   q;
+    always @(*) begin
+        pass_low  = 3'd0;
+        pass_high = 3'd0;
+        for (q = 7; q >= 0; q = q - 1)
+            if (pass_mask[q])
+                pass_low = q[2:0];
+        for (q = 0; q < 8; q = q + 1)
+            if (pass_mask[q])
+                pass_high = q[2:0];
+    end
 
-    reg  [10:0] centre;
-    reg  signed [12:0] centre_offset;
-    reg  [2:0]  offset_phase;
-    reg         offset_valid;
+    // Place the window and its centre on the time axis
+    // Phase p at tap t samples at 1 + 250 p + (127 - t) taps. The phases' ranges do not overlap,
+    // so the earliest pass is the lowest phase at its last tap and the latest pass the highest
+    // phase at its first tap. These registers run freely and settle in the first cycles of the
+    // pick, while the sweep results stay still.
+    function [10:0] phase_span;
+        input [2:0] phases;
+        phase_span = {phases, 7'd0} + {1'b0, phases, 6'd0} + {2'b00, phases, 5'd0} + {3'd0, phases, 4'd0} +
+                     {4'd0, phases, 3'd0} + {6'd0, phases, 1'b0};
+    endfunction
 
-    reg         load_passed;
-    reg  [6:0]  load_first;
-    reg  [6:0]  load_last;
-    reg  [10:0] load_base;
+    reg  [7:0]  tap_sum;
+    reg  [3:0]  phase_sum;
+    reg  [7:0]  tap_spread;
+    reg  [2:0]  phase_spread;
+    reg  [7:0]  centre_rest;
+    reg  [2:0]  centre_phase;
+    reg  [10:0] window;
 
-    wire [2:0]  pick_phase = pick_index[2:0];
-    wire [10:0] pass_earliest = load_base - {4'd0, load_last};
-    wire [10:0] pass_latest = load_base - {4'd0, load_first};
-    wire [11:0] centre_sum = {1'b0, earliest} + {1'b0, latest};
-    wire [10:0] centre_distance = centre_offset < 0 ? -centre_offset[10:0] :
-                                  centre_offset > 127 ? centre_offset[10:0] - 11'd127 : 11'd0;
-    wire [6:0]  centre_tap = centre_offset < 0 ? 7'd0 :
-                             centre_offset > 127 ? 7'd127 : centre_offset[6:0];
+    always @(posedge clk_flash) begin
+        tap_sum      <= {1'b0, ~low_tap} + {1'b0, ~high_tap};
+        phase_sum    <= {1'b0, low_phase} + {1'b0, high_phase};
+        tap_spread   <= {1'b0, low_tap} - {1'b0, high_tap};
+        phase_spread <= high_phase - low_phase;
+
+        // Split the centre into a phase and the taps past that phase's earliest time
+        centre_rest  <= {1'b0, tap_sum[7:1]} + (phase_sum[0] ? 8'd125 : 8'd0);
+        centre_phase <= phase_sum[3:1];
+        window       <= phase_span(phase_spread) + {{3{tap_spread[7]}}, tap_spread};
+
+        // Take the nearest reachable point, the nearer band edge when the centre is in a gap
+        if (!centre_rest[7]) begin
+            best_phase <= centre_phase;
+            best_tap   <= ~centre_rest[6:0];
+        end else if (centre_rest <= 8'd188) begin
+            best_phase <= centre_phase;
+            best_tap   <= 7'd0;
+        end else begin
+            best_phase <= centre_phase + 3'd1;
+            best_tap   <= centre_rest < 8'd250 ? 7'd127 : 7'd127 - centre_rest[6:0] + 7'd122;
+        end
+    end
+
     integer    e;
     integer    k;
 
@@ -927,19 +960,24 @@ module onfi_channel #(
                     end
                     SC_TRAIN: begin
                         for (k = 0; k < 8; k = k + 1)
-                            if (pass_mask[k]) begin
-                                if (!phase_passed[k])
-                                    first_pass[k] <= sweep_tap;
-                                last_pass[k]    <= sweep_tap;
+                            if (pass_mask[k])
                                 phase_passed[k] <= 1'b1;
+
+                        // Keep the lowest passing phase at its last tap and the highest at its first
+                        if (pass_mask != 8'd0) begin
+                            any_pass <= 1'b1;
+                            if (!any_pass || pass_low <= low_phase) begin
+                                low_phase <= pass_low;
+                                low_tap   <= sweep_tap;
                             end
+                            if (!any_pass || pass_high > high_phase) begin
+                                high_phase <= pass_high;
+                                high_tap   <= sweep_tap;
+                            end
+                        end
+
                         if (sweep_tap == 7'd127) begin
                             pick_index        <= 5'd0;
-                            pick_base         <= TIME_OFFSET;
-                            any_pass          <= 1'b0;
-                            load_passed       <= 1'b0;
-                            offset_valid      <= 1'b0;
-                            best_distance     <= 11'h7FF;
                             step[segment_die] <= ST_T_PICK;
                         end else begin
                             sweep_tap         <= sweep_tap + 7'd1;
@@ -990,49 +1028,23 @@ module onfi_channel #(
                 train_lock <= 1'b1;
                 train_die  <= train_start_die;
                 sweep_tap  <= 7'd0;
+                any_pass   <= 1'b0;
                 for (k = 0; k < 8; k = k + 1)
                     phase_passed[k] <= 1'b0;
                 step[train_start_die] <= ST_T_SIG;
             end
 
-            // Measure the passing window over all phases, then take the
-            // reachable sample point nearest its centre
+            // Publish the passed phases one a cycle, then wait out the pick
             if (step[train_die] == ST_T_PICK && train_lock) begin
                 if (pick_index != 5'd19) begin
                     pick_index <= pick_index + 5'd1;
-                    pick_base  <= pick_index == 5'd9 ? TIME_OFFSET : pick_base + PHASE_TAPS;
-
-                    // Find the earliest and latest passing sample times
-                    load_passed <= pick_index < 5'd8 && phase_passed[pick_phase];
-                    load_first  <= first_pass[pick_phase];
-                    load_last   <= last_pass[pick_phase];
-                    load_base   <= pick_base;
                     if (pick_index < 5'd8)
-                        passed_mask[pick_phase] <= phase_passed[pick_phase];
-                    if (load_passed) begin
-                        any_pass <= 1'b1;
-                        if (!any_pass || pass_earliest < earliest)
-                            earliest <= pass_earliest;
-                        if (!any_pass || pass_latest > latest)
-                            latest <= pass_latest;
-                    end
-                    if (pick_index == 5'd9)
-                        centre <= centre_sum[11:1];
-
-                    // Offset of each phase from the centre, then its distance
-                    offset_valid  <= pick_index >= 5'd10 && pick_index <= 5'd17;
-                    offset_phase  <= pick_phase - 3'd2;
-                    centre_offset <= $signed({2'b00, pick_base}) - $signed({2'b00, centre});
-                    if (offset_valid && centre_distance < best_distance) begin
-                        best_distance <= centre_distance;
-                        best_phase    <= offset_phase;
-                        best_tap      <= centre_tap;
-                    end
+                        passed_mask[pick_index[2:0]] <= phase_passed[pick_index[2:0]];
                 end else begin
                     train_lock      <= 1'b0;
                     step[train_die] <= ST_FINAL;
-                    window_taps     <= any_pass ? latest - earliest : 11'd0;
-                    if (any_pass && latest - earliest >= {3'd0, cfg_train_min}) begin
+                    window_taps     <= any_pass ? window : 11'd0;
+                    if (any_pass && window >= {3'd0, cfg_train_min}) begin
                         die_phase[train_die]    <= best_phase;
                         die_tap[train_die]      <= best_tap;
                         trained[train_die]      <= 1'b1;
