@@ -266,6 +266,8 @@ module onfi_channel #(
     reg [4:0]  after     [0:1];
     reg [3:0]  op        [0:1];
     reg [4:0]  tag       [0:1];
+    // Keep the epochs in flip-flops, since a LUT RAM costs more for two entries
+    (* ram_style = "logic" *)
     reg [3:0]  epoch     [0:1];
     reg [1:0]  owner     [0:1];
     reg [10:0] block_pair[0:1];
@@ -699,6 +701,12 @@ module onfi_channel #(
         end
     end
 
+    // Pick the next event, DATA_DONE first
+    wire       event_done = data_done[0] || data_done[1];
+    wire       event_pending = event_done || step[0] == ST_FINAL || step[1] == ST_FINAL;
+    wire       event_die = event_done ? !data_done[0] : step[0] != ST_FINAL;
+    wire [3:0] event_kind = event_done ? `EVT_DATA_DONE : final_kind[event_die];
+
     integer    e;
     integer    k;
 
@@ -1059,17 +1067,13 @@ module onfi_channel #(
 
             // Send events, DATA_DONE ahead of the final event of its die
             if (!evt_valid || evt_ready) begin
-                evt_valid <= 1'b0;
-                if (data_done[0] || data_done[1]) begin
-                    evt_valid <= 1'b1;
-                    evt_data  <= event_word(data_done[0] ? 1'b0 : 1'b1, `EVT_DATA_DONE);
-                    data_done[data_done[0] ? 1'b0 : 1'b1] <= 1'b0;
-                end else if (step[0] == ST_FINAL || step[1] == ST_FINAL) begin
-                    evt_valid <= 1'b1;
-                    evt_data  <= event_word(step[0] == ST_FINAL ? 1'b0 : 1'b1,
-                                            final_kind[step[0] == ST_FINAL ? 1'b0 : 1'b1]);
-                    step[step[0] == ST_FINAL ? 1'b0 : 1'b1] <= ST_IDLE;
-                end
+                evt_valid <= event_pending;
+                if (event_pending)
+                    evt_data <= event_word(event_die, event_kind);
+                if (event_done)
+                    data_done[event_die] <= 1'b0;
+                else if (event_pending)
+                    step[event_die] <= ST_IDLE;
             end
 
             // Register writes to the trained settings
