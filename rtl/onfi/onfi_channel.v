@@ -588,8 +588,11 @@ module onfi_channel #(
     wire       reading_codeword = executor != EX_IDLE && segment_script == SC_RDCW;
     wire       substitute = segment_page_cw == MARKER_CODEWORD && received == MARKER_OFFSET;
     wire [7:0] buffer_byte = substitute ? marker[segment_die] : capture_byte;
-    wire [23:0] buffer_info = {owner[segment_die], segment_die, CHANNEL[2:0], tag[segment_die],
-                               codeword[segment_die], 7'd0};
+    // Keep only the fields that vary in the buffer, and add the channel and zero status on the way out
+    wire [13:0] buffer_info = {owner[segment_die], segment_die, tag[segment_die], codeword[segment_die]};
+    wire [13:0] held_info;
+
+    assign cw_info = {held_info[13:11], CHANNEL[2:0], held_info[10:0], 7'd0};
 
     // Compare every sample phase against the signature
     reg [7:0] phase_pass;
@@ -1187,7 +1190,7 @@ module onfi_channel #(
         .cw_data(cw_data),
         .cw_first(cw_first),
         .cw_last(cw_last),
-        .cw_info(cw_info),
+        .cw_info(held_info),
         .held_ce0(held_ce0),
         .held_ce1(held_ce1)
     );

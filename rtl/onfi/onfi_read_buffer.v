@@ -8,7 +8,7 @@ module onfi_read_buffer (
 
     output wire        write_free,
     input  wire        write_start,
-    input  wire [23:0] write_info,
+    input  wire [13:0] write_info,
     input  wire        write_ce,
     input  wire        write_valid,
     input  wire [7:0]  write_byte,
@@ -20,7 +20,7 @@ module onfi_read_buffer (
     output wire [7:0]  cw_data,
     output reg         cw_first,
     output reg         cw_last,
-    output wire [23:0] cw_info,
+    output wire [13:0] cw_info,
 
     output wire [1:0]  held_ce0,
     output wire [1:0]  held_ce1
@@ -30,7 +30,7 @@ module onfi_read_buffer (
 
     reg [7:0]  memory [0:2047];
     reg [7:0]  read_data;
-    reg [23:0] info [0:2];
+    reg [13:0] info [0:2];
     reg        owner_ce [0:2];
 
     reg [1:0]  write_slot;
