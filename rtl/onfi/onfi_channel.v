@@ -299,7 +299,7 @@ module onfi_channel #(
     reg [3:0]  item_index;
     reg [10:0] count;
     reg [10:0] received;
-    reg [10:0] reads_issued;
+    reg [3:0]  reads_pending;
     reg [20:0] segment_row;
     reg [14:0] segment_col;
     reg [4:0]  segment_page_cw;
@@ -642,7 +642,7 @@ module onfi_channel #(
     assign stop_flush[1] = op[1] == `OP_FLUSH && preempt[1] && !silent[1] && step[1] == ST_WAIT
                            && after[1] == ST_FINAL && !want[1] && !(segment_busy && segment_die)
                            && !(grant && grant_die);
-    wire       stop_at_commit = executor == EX_DRAIN && received == reads_issued && bus_idle &&
+    wire       stop_at_commit = executor == EX_DRAIN && reads_pending == 4'd0 && bus_idle &&
                                 segment_script == SC_RDCW && left[segment_die] != 7'd1 && preempt[segment_die];
     wire       train_start_die = step[0] == ST_T_START ? 1'b0 : 1'b1;
     wire       train_start = !train_lock && (step[0] == ST_T_START || step[1] == ST_T_START);
@@ -709,6 +709,10 @@ module onfi_channel #(
     wire       event_pending = event_done || step[0] == ST_FINAL || step[1] == ST_FINAL;
     wire       event_die = event_done ? !data_done[0] : step[0] != ST_FINAL;
     wire [3:0] event_kind = event_done ? `EVT_DATA_DONE : final_kind[event_die];
+
+    wire       read_issue = executor == EX_RUN && !item_ready && op_accept &&
+                            (op_kind == KIND_READ || op_kind == KIND_STATUS);
+    wire       read_arrival = capture_valid && executor != EX_IDLE;
 
     integer    e;
     integer    k;
@@ -832,7 +836,7 @@ module onfi_channel #(
                 in_data         <= 1'b1;
                 count           <= 11'd0;
                 received        <= 11'd0;
-                reads_issued    <= 11'd0;
+                reads_pending   <= 4'd0;
                 pass_mask       <= 8'hFF;
                 last_die        <= grant_die;
                 last_was_data   <= grant_script == SC_CW || grant_script == SC_RDCW;
@@ -856,8 +860,6 @@ module onfi_channel #(
                 if (item_ready) begin
                     executor <= EX_DRAIN;
                 end else if (op_accept) begin
-                    if (op_kind == KIND_READ || op_kind == KIND_STATUS)
-                        reads_issued <= reads_issued + 11'd1;
                     if (count == DATA_LAST)
                         in_data <= 1'b0;
                     if (count == item_last) begin
@@ -871,8 +873,13 @@ module onfi_channel #(
                 end
             end
 
+            // Count reads in flight
+            // At most five are in flight, because a read takes two cycles and its byte arrives eight cycles after it.
+            if (read_issue != read_arrival)
+                reads_pending <= read_issue ? reads_pending + 4'd1 : reads_pending - 4'd1;
+
             // Collect read bytes
-            if (capture_valid && executor != EX_IDLE) begin
+            if (read_arrival) begin
                 received <= received + 11'd1;
                 if (segment_script == SC_TRAIN)
                     pass_mask <= pass_now;
@@ -884,7 +891,7 @@ module onfi_channel #(
             if (executor == EX_SETTLE)
                 executor <= EX_IDLE;
 
-            if (executor == EX_DRAIN && received == reads_issued && bus_idle) begin
+            if (executor == EX_DRAIN && reads_pending == 4'd0 && bus_idle) begin
                 executor <= EX_SETTLE;
                 case (segment_script)
                     SC_OPEN0, SC_OPEN1:
