@@ -121,7 +121,7 @@ Channel ``c`` answers the flash register bus at ``1000h + 100h × c``. Its regis
 Testing
 -------
 
-``tests/unit/onfi/run.sh`` builds the testbench with Verilator for four read-timing corners and runs each against two instances of the NAND die model, with page images and codewords from the reference model.
+``tests/unit/onfi/run.sh`` builds the testbench with Verilator for four read-timing corners and runs each against two instances of the NAND die model, with page images and codewords from the reference model. A second testbench, ``tb_training_pick``, drives the sweep result registers directly and checks the training pick on its own.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,8 @@ Testing
      - FFh reaches both dies, no descriptor is taken until they are ready
    * - train
      - a working tap and phase at tREA 20 ns, at tREA 6 ns, at tREA 20 ns with 3 ns of trace each way, and with the window cut to 5 ns, each followed by a unit programmed and read back
+   * - training pick
+     - for each of the 524,800 pairs of lowest and highest passing phase and tap, the window and the phase and tap nearest the window's centre, against a search over all eight phases
    * - program
      - DATA_DONE then OP_DONE, and both page images byte for byte, marker swap, tail and parity included
    * - read

@@ -69,6 +69,28 @@ run_corner early 6.0 0.0 0.0 0
 run_corner late 20.0 3.0 0.0 0
 run_corner narrow 20.0 1.0 2.5 0
 
+# Check the training pick against every lowest and highest passing phase and tap
+pick="$out/pick"
+echo "onfi: building the training pick check"
+rm -rf "$pick"
+if verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Irtl/include \
+    --top-module tb_training_pick -Mdir "$pick" -o tb rtl/onfi/onfi_channel.v rtl/onfi/onfi_bus.v rtl/onfi/onfi_pads.v \
+    rtl/onfi/onfi_read_buffer.v "$encoder" sim/prims/BB.v sim/prims/DELAYF.v sim/prims/IDDRX1F.v sim/prims/OB.v \
+    sim/prims/IB.v sim/prims/OFS1P3BX.v tests/unit/onfi/tb_training_pick.sv > "$pick.build.log" 2>&1; then
+    echo "onfi: running the training pick check"
+    timeout 600 "$pick/tb" > "$pick.log" 2>&1
+    grep -E "^(  (pass|FAIL)|pick:)" "$pick.log"
+    line=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$pick.log" | tail -1)
+    if [ -z "$line" ]; then
+        fail "training pick check ended without a result"
+    else
+        passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+        failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+    fi
+else
+    fail "training pick check did not build (see $pick.build.log)"
+fi
+
 # Keep the list honest: a listed miss that no longer fails must leave it
 if [ "$missed" -eq 0 ] && python3 tests/known_misses.py listed onfi "reset per die"; then
     fail "reset per die is listed in tests/known_misses.tsv but did not fail"
