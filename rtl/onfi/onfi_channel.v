@@ -266,13 +266,15 @@ module onfi_channel #(
     reg [4:0]  after     [0:1];
     reg [3:0]  op        [0:1];
     reg [4:0]  tag       [0:1];
-    // Keep the epochs in flip-flops, since a LUT RAM costs more for two entries
+    // Keep the epochs and slots in flip-flops, since a LUT RAM costs more for two entries
     (* ram_style = "logic" *)
     reg [3:0]  epoch     [0:1];
     reg [1:0]  owner     [0:1];
     reg [10:0] block_pair[0:1];
     reg [8:0]  page      [0:1];
+    (* ram_style = "logic" *)
     reg [3:0]  slot      [0:1];
+    reg [15:0] slot_select [0:1];
     wire [5:0] desc_first = desc_data[`DESC_CW_FIRST];
     reg [5:0]  codeword  [0:1];
     reg [6:0]  left      [0:1];
@@ -489,6 +491,16 @@ module onfi_channel #(
                             item_kind == IT_READ ? CODEWORD_LAST :
                             item_kind == IT_SIG  ? 11'd3 : 11'd0;
 
+    // Select each die's slot fill through its one-hot slot
+    reg [6:0] slot_fill [0:1];
+    integer f, s;
+    always @(*)
+        for (f = 0; f < 2; f = f + 1) begin
+            slot_fill[f] = 7'd0;
+            for (s = 0; s < 16; s = s + 1)
+                slot_fill[f] = slot_fill[f] | (slot_fill_flash[7 * s +: 7] & {7{slot_select[f][s]}});
+        end
+
     // Arbitrate between the dies at segment boundaries
     reg [1:0] want;
     reg [1:0] program_data;
@@ -507,7 +519,7 @@ module onfi_channel #(
                 ST_E_0, ST_E_1, ST_RESET, ST_T_SIG, ST_C_BYTE:
                     want[d] = 1'b1;
                 ST_P_CW:
-                    want[d] = slot_fill_flash[7 * slot[d] +: 7] > {1'b0, codeword[d]};
+                    want[d] = slot_fill[d] > {1'b0, codeword[d]};
                 ST_R_CW:
                     want[d] = buffer_free;
                 ST_WAIT:
@@ -776,6 +788,7 @@ module onfi_channel #(
                 block_pair[desc_ce] <= desc_data[`DESC_BLOCK_PAIR];
                 page[desc_ce]       <= desc_data[`DESC_PAGE];
                 slot[desc_ce]       <= desc_data[`DESC_SLOT];
+                slot_select[desc_ce] <= 16'd1 << desc_data[`DESC_SLOT];
                 bad[desc_ce]        <= 1'b0;
                 data_done[desc_ce]  <= 1'b0;
                 rb_polled[desc_ce]  <= 1'b0;
