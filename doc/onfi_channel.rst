@@ -43,7 +43,7 @@ The channel reads the codeword's 128 words from its slot (word address 128 × co
 Reads
 -----
 
-Before codeword 29 of a page the channel fetches the kept marker byte with a slow single-byte read and puts it back in place as the codeword enters the read buffer. The buffer is one EBR holding three codewords. Codewords leave it one byte per transfer on ``cw_*`` with ``cw_info`` set to bits 31:8 of the read header word (owner, die, tag, codeword, status fields zero). The die number is 8 × chip enable + channel.
+Before codeword 29 of a page the channel fetches the kept marker byte with a slow single-byte read and puts it back in place as the codeword enters the read buffer. The buffer is one EBR holding three codewords. Codewords leave it one byte per transfer on ``cw_*`` with ``cw_info`` set to bits 31:8 of the read header word (owner, die, tag, codeword, status fields zero). The die number is 8 × chip enable + channel. The buffer keeps only the owner, chip enable, tag and codeword fields of ``cw_info``, so ``cw_info`` is defined only while ``cw_valid`` is high.
 
 When ``preempt`` is high for the die at the end of a codeword, the read ends there. A read that is waiting for space in the read buffer, or has not yet captured a codeword, ends as soon as ``preempt`` rises. The channel sends READ_PREEMPTED with the index of the first codeword not captured, which can be the READ's own first codeword, and the die takes its next descriptor. The event follows ``preempt`` by two flash cycles, or four if the other die has an event to send first, provided ``evt_ready`` is high.
 
