@@ -1,6 +1,6 @@
 # ONFI channel area
 
-The eight ONFI channels were the largest row of the second release's resource table, 18,232 LUT4, 2,040 CCU2C and 112 TRELLIS_DPR16X4 for eight copies, so every cell saved in one channel is saved eight times. This run found where the cells of one channel sit, made six changes that keep the channel's behaviour at its ports, and measured each one. No function was removed, and the pads, the I/O registers and the bus timing are as they were.
+The eight ONFI channels were the largest row of the second release's resource table, 18,232 LUT4, 2,040 CCU2C and 112 TRELLIS_DPR16X4 for eight copies, so every cell saved in one channel is saved eight times. This run found where the cells of one channel sit, made five changes that keep the channel's behaviour at its ports, and measured each one. No function was removed, and the pads, the I/O registers and the bus timing are as they were.
 
 ## Where the cells were
 
