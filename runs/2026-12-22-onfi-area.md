@@ -84,6 +84,13 @@ top: 996 s for the scenarios, 1 known misses
 
 `flow/lint.sh`, `python3 flow/unit_paths.py` (93 chains, 0 unknown) and `python3 flow/check_xref.py` pass.
 
+The whole top-level CI set then ran on the same build with `TOP_JOBS=3 TOP_REUSE_BUILD=1 tests/top/run.sh` beside other runs. 29 passed, and `reset_flash`, `encrypted_reset` and `encrypted_refused` failed only with their listed lines (DR-40, DR-58, DR-59).
+
+```
+top: 2120 s for the scenarios, 3 known misses
+29 passed, 0 failed
+```
+
 ## Not checked
 
-The whole design was neither synthesized nor placed with these changes, so the saving in packed cells of the whole design is inferred from the unit figures above. Hold was not reported separately. Seeds 3 and 4 were run only where stated. The rest of the top-level CI set was not part of this record.
+The whole design was neither synthesized nor placed with these changes, so the saving in packed cells of the whole design is inferred from the unit figures above. Hold was not reported separately. Seeds 3 and 4 were run only where stated.
