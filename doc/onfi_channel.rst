@@ -43,7 +43,7 @@ The channel reads the codeword's 128 words from its slot (word address 128 × co
 Reads
 -----
 
-Before codeword 29 of a page the channel fetches the kept marker byte with a slow single-byte read and puts it back in place as the codeword enters the read buffer. The buffer is one EBR holding three codewords. Codewords leave it one byte per transfer on ``cw_*`` with ``cw_info`` set to bits 31:8 of the read header word (owner, die, tag, codeword, status fields zero). The die number is 8 × chip enable + channel.
+Before codeword 29 of a page the channel fetches the kept marker byte with a slow single-byte read and puts it back in place as the codeword enters the read buffer. The buffer is one EBR holding three codewords. Codewords leave it one byte per transfer on ``cw_*`` with ``cw_info`` set to bits 31:8 of the read header word (owner, die, tag, codeword, status fields zero). The die number is 8 × chip enable + channel. The buffer keeps only the owner, chip enable, tag and codeword fields of ``cw_info``, so ``cw_info`` is defined only while ``cw_valid`` is high.
 
 When ``preempt`` is high for the die at the end of a codeword, the read ends there. A read that is waiting for space in the read buffer, or has not yet captured a codeword, ends as soon as ``preempt`` rises. The channel sends READ_PREEMPTED with the index of the first codeword not captured, which can be the READ's own first codeword, and the die takes its next descriptor. The event follows ``preempt`` by two flash cycles, or four if the other die has an event to send first, provided ``evt_ready`` is high.
 
@@ -64,7 +64,7 @@ Read capture and training
 
 Every fast read is captured at the die's trained phase with the DELAYF at the die's trained tap. The tap moves one step every five flash cycles towards the value of the die that owns the segment, and a fast read waits until it has arrived. Status polls and marker reads need no training (see ONFI bus timing budget, section Status and marker reads).
 
-TRAIN reads the ONFI signature at every tap and scores all eight phases at once, because the capture keeps every sample. The choice of phase and tap is described in ONFI bus timing budget, section Why training is needed. Only one die trains at a time, and the choice takes 20 flash cycles after the sweep. Until its first training a die uses phase 4 and tap 0. A setting written through the registers marks the die as trained.
+TRAIN reads the ONFI signature at every tap and scores all eight phases at once, because the capture keeps every sample. The choice of phase and tap is described in ONFI bus timing budget, section Why training is needed. The reachable times of the eight phases do not overlap, so the sweep keeps only the lowest passing phase with its last passing tap and the highest with its first, which give the earliest and latest passing times. Only one die trains at a time, and the choice takes 20 flash cycles after the sweep. Until its first training a die uses phase 4 and tap 0. A setting written through the registers marks the die as trained.
 
 Write protect
 -------------
@@ -121,7 +121,7 @@ Channel ``c`` answers the flash register bus at ``1000h + 100h × c``. Its regis
 Testing
 -------
 
-``tests/unit/onfi/run.sh`` builds the testbench with Verilator for four read-timing corners and runs each against two instances of the NAND die model, with page images and codewords from the reference model.
+``tests/unit/onfi/run.sh`` builds the testbench with Verilator for four read-timing corners and runs each against two instances of the NAND die model, with page images and codewords from the reference model. A second testbench, ``tb_training_pick``, drives the sweep result registers directly and checks the training pick on its own.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,8 @@ Testing
      - FFh reaches both dies, no descriptor is taken until they are ready
    * - train
      - a working tap and phase at tREA 20 ns, at tREA 6 ns, at tREA 20 ns with 3 ns of trace each way, and with the window cut to 5 ns, each followed by a unit programmed and read back
+   * - training pick
+     - for each of the 524,800 pairs of lowest and highest passing phase and tap, the window and the phase and tap nearest the window's centre, against a search over all eight phases
    * - program
      - DATA_DONE then OP_DONE, and both page images byte for byte, marker swap, tail and parity included
    * - read

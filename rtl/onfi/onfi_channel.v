@@ -266,11 +266,15 @@ module onfi_channel #(
     reg [4:0]  after     [0:1];
     reg [3:0]  op        [0:1];
     reg [4:0]  tag       [0:1];
+    // Keep the epochs and slots in flip-flops, since a LUT RAM costs more for two entries
+    (* ram_style = "logic" *)
     reg [3:0]  epoch     [0:1];
     reg [1:0]  owner     [0:1];
     reg [10:0] block_pair[0:1];
     reg [8:0]  page      [0:1];
+    (* ram_style = "logic" *)
     reg [3:0]  slot      [0:1];
+    reg [15:0] slot_select [0:1];
     wire [5:0] desc_first = desc_data[`DESC_CW_FIRST];
     reg [5:0]  codeword  [0:1];
     reg [6:0]  left      [0:1];
@@ -297,7 +301,7 @@ module onfi_channel #(
     reg [3:0]  item_index;
     reg [10:0] count;
     reg [10:0] received;
-    reg [10:0] reads_issued;
+    reg [3:0]  reads_pending;
     reg [20:0] segment_row;
     reg [14:0] segment_col;
     reg [4:0]  segment_page_cw;
@@ -311,14 +315,12 @@ module onfi_channel #(
     reg        train_die;
     reg [6:0]  sweep_tap;
     reg        phase_passed [0:7];
-    reg [6:0]  first_pass   [0:7];
-    reg [6:0]  last_pass    [0:7];
-    reg [4:0]  pick_index;
-    reg [10:0] pick_base;
     reg        any_pass;
-    reg [10:0] earliest;
-    reg [10:0] latest;
-    reg [10:0] best_distance;
+    reg [2:0]  low_phase;
+    reg [6:0]  low_tap;
+    reg [2:0]  high_phase;
+    reg [6:0]  high_tap;
+    reg [4:0]  pick_index;
     reg [2:0]  best_phase;
     reg [6:0]  best_tap;
     reg [10:0] window_taps;
@@ -489,6 +491,16 @@ module onfi_channel #(
                             item_kind == IT_READ ? CODEWORD_LAST :
                             item_kind == IT_SIG  ? 11'd3 : 11'd0;
 
+    // Select each die's slot fill through its one-hot slot
+    reg [6:0] slot_fill [0:1];
+    integer f, s;
+    always @(*)
+        for (f = 0; f < 2; f = f + 1) begin
+            slot_fill[f] = 7'd0;
+            for (s = 0; s < 16; s = s + 1)
+                slot_fill[f] = slot_fill[f] | (slot_fill_flash[7 * s +: 7] & {7{slot_select[f][s]}});
+        end
+
     // Arbitrate between the dies at segment boundaries
     reg [1:0] want;
     reg [1:0] program_data;
@@ -507,7 +519,7 @@ module onfi_channel #(
                 ST_E_0, ST_E_1, ST_RESET, ST_T_SIG, ST_C_BYTE:
                     want[d] = 1'b1;
                 ST_P_CW:
-                    want[d] = slot_fill_flash[7 * slot[d] +: 7] > {1'b0, codeword[d]};
+                    want[d] = slot_fill[d] > {1'b0, codeword[d]};
                 ST_R_CW:
                     want[d] = buffer_free;
                 ST_WAIT:
@@ -588,8 +600,11 @@ module onfi_channel #(
     wire       reading_codeword = executor != EX_IDLE && segment_script == SC_RDCW;
     wire       substitute = segment_page_cw == MARKER_CODEWORD && received == MARKER_OFFSET;
     wire [7:0] buffer_byte = substitute ? marker[segment_die] : capture_byte;
-    wire [23:0] buffer_info = {owner[segment_die], segment_die, CHANNEL[2:0], tag[segment_die],
-                               codeword[segment_die], 7'd0};
+    // Keep only the fields that vary in the buffer, and add the channel and zero status on the way out
+    wire [13:0] buffer_info = {owner[segment_die], segment_die, tag[segment_die], codeword[segment_die]};
+    wire [13:0] held_info;
+
+    assign cw_info = {held_info[13:11], CHANNEL[2:0], held_info[10:0], 7'd0};
 
     // Compare every sample phase against the signature
     reg [7:0] phase_pass;
@@ -639,33 +654,78 @@ module onfi_channel #(
     assign stop_flush[1] = op[1] == `OP_FLUSH && preempt[1] && !silent[1] && step[1] == ST_WAIT
                            && after[1] == ST_FINAL && !want[1] && !(segment_busy && segment_die)
                            && !(grant && grant_die);
-    wire       stop_at_commit = executor == EX_DRAIN && received == reads_issued && bus_idle &&
+    wire       stop_at_commit = executor == EX_DRAIN && reads_pending == 4'd0 && bus_idle &&
                                 segment_script == SC_RDCW && left[segment_die] != 7'd1 && preempt[segment_die];
     wire       train_start_die = step[0] == ST_T_START ? 1'b0 : 1'b1;
     wire       train_start = !train_lock && (step[0] == ST_T_START || step[1] == ST_T_START);
-    // Sample times in taps, 250 to a phase at the nominal 25 ps step and
-    // offset by 128 so that every reachable time is positive.
-    localparam [10:0] PHASE_TAPS = 11'd250;
-    localparam [10:0] TIME_OFFSET = 11'd128;
+    // Lowest and highest phase passing at this tap
+    reg [2:0] pass_low;
+    reg [2:0] pass_high;
+    integer   q;
+    always @(*) begin
+        pass_low  = 3'd0;
+        pass_high = 3'd0;
+        for (q = 7; q >= 0; q = q - 1)
+            if (pass_mask[q])
+                pass_low = q[2:0];
+        for (q = 0; q < 8; q = q + 1)
+            if (pass_mask[q])
+                pass_high = q[2:0];
+    end
 
-    reg  [10:0] centre;
-    reg  signed [12:0] centre_offset;
-    reg  [2:0]  offset_phase;
-    reg         offset_valid;
+    // Place the window and its centre on the time axis
+    // Phase p at tap t samples at 1 + 250 p + (127 - t) taps. The phases' ranges do not overlap,
+    // so the earliest pass is the lowest phase at its last tap and the latest pass the highest
+    // phase at its first tap. These registers run freely and settle in the first cycles of the
+    // pick, while the sweep results stay still.
+    function [10:0] phase_span;
+        input [2:0] phases;
+        phase_span = {phases, 7'd0} + {1'b0, phases, 6'd0} + {2'b00, phases, 5'd0} + {3'd0, phases, 4'd0} +
+                     {4'd0, phases, 3'd0} + {6'd0, phases, 1'b0};
+    endfunction
 
-    reg         load_passed;
-    reg  [6:0]  load_first;
-    reg  [6:0]  load_last;
-    reg  [10:0] load_base;
+    reg  [7:0]  tap_sum;
+    reg  [3:0]  phase_sum;
+    reg  [7:0]  tap_spread;
+    reg  [2:0]  phase_spread;
+    reg  [7:0]  centre_rest;
+    reg  [2:0]  centre_phase;
+    reg  [10:0] window;
 
-    wire [2:0]  pick_phase = pick_index[2:0];
-    wire [10:0] pass_earliest = load_base - {4'd0, load_last};
-    wire [10:0] pass_latest = load_base - {4'd0, load_first};
-    wire [11:0] centre_sum = {1'b0, earliest} + {1'b0, latest};
-    wire [10:0] centre_distance = centre_offset < 0 ? -centre_offset[10:0] :
-                                  centre_offset > 127 ? centre_offset[10:0] - 11'd127 : 11'd0;
-    wire [6:0]  centre_tap = centre_offset < 0 ? 7'd0 :
-                             centre_offset > 127 ? 7'd127 : centre_offset[6:0];
+    always @(posedge clk_flash) begin
+        tap_sum      <= {1'b0, ~low_tap} + {1'b0, ~high_tap};
+        phase_sum    <= {1'b0, low_phase} + {1'b0, high_phase};
+        tap_spread   <= {1'b0, low_tap} - {1'b0, high_tap};
+        phase_spread <= high_phase - low_phase;
+
+        // Split the centre into a phase and the taps past that phase's earliest time
+        centre_rest  <= {1'b0, tap_sum[7:1]} + (phase_sum[0] ? 8'd125 : 8'd0);
+        centre_phase <= phase_sum[3:1];
+        window       <= phase_span(phase_spread) + {{3{tap_spread[7]}}, tap_spread};
+
+        // Take the nearest reachable point, the nearer band edge when the centre is in a gap
+        if (!centre_rest[7]) begin
+            best_phase <= centre_phase;
+            best_tap   <= ~centre_rest[6:0];
+        end else if (centre_rest <= 8'd188) begin
+            best_phase <= centre_phase;
+            best_tap   <= 7'd0;
+        end else begin
+            best_phase <= centre_phase + 3'd1;
+            best_tap   <= centre_rest < 8'd250 ? 7'd127 : 7'd127 - centre_rest[6:0] + 7'd122;
+        end
+    end
+
+    // Pick the next event, DATA_DONE first
+    wire       event_done = data_done[0] || data_done[1];
+    wire       event_pending = event_done || step[0] == ST_FINAL || step[1] == ST_FINAL;
+    wire       event_die = event_done ? !data_done[0] : step[0] != ST_FINAL;
+    wire [3:0] event_kind = event_done ? `EVT_DATA_DONE : final_kind[event_die];
+
+    wire       read_issue = executor == EX_RUN && !item_ready && op_accept &&
+                            (op_kind == KIND_READ || op_kind == KIND_STATUS);
+    wire       read_arrival = capture_valid && executor != EX_IDLE;
+
     integer    e;
     integer    k;
 
@@ -728,6 +788,7 @@ module onfi_channel #(
                 block_pair[desc_ce] <= desc_data[`DESC_BLOCK_PAIR];
                 page[desc_ce]       <= desc_data[`DESC_PAGE];
                 slot[desc_ce]       <= desc_data[`DESC_SLOT];
+                slot_select[desc_ce] <= 16'd1 << desc_data[`DESC_SLOT];
                 bad[desc_ce]        <= 1'b0;
                 data_done[desc_ce]  <= 1'b0;
                 rb_polled[desc_ce]  <= 1'b0;
@@ -788,7 +849,7 @@ module onfi_channel #(
                 in_data         <= 1'b1;
                 count           <= 11'd0;
                 received        <= 11'd0;
-                reads_issued    <= 11'd0;
+                reads_pending   <= 4'd0;
                 pass_mask       <= 8'hFF;
                 last_die        <= grant_die;
                 last_was_data   <= grant_script == SC_CW || grant_script == SC_RDCW;
@@ -812,8 +873,6 @@ module onfi_channel #(
                 if (item_ready) begin
                     executor <= EX_DRAIN;
                 end else if (op_accept) begin
-                    if (op_kind == KIND_READ || op_kind == KIND_STATUS)
-                        reads_issued <= reads_issued + 11'd1;
                     if (count == DATA_LAST)
                         in_data <= 1'b0;
                     if (count == item_last) begin
@@ -827,8 +886,13 @@ module onfi_channel #(
                 end
             end
 
+            // Count reads in flight
+            // At most five are in flight, because a read takes two cycles and its byte arrives eight cycles after it.
+            if (read_issue != read_arrival)
+                reads_pending <= read_issue ? reads_pending + 4'd1 : reads_pending - 4'd1;
+
             // Collect read bytes
-            if (capture_valid && executor != EX_IDLE) begin
+            if (read_arrival) begin
                 received <= received + 11'd1;
                 if (segment_script == SC_TRAIN)
                     pass_mask <= pass_now;
@@ -840,7 +904,7 @@ module onfi_channel #(
             if (executor == EX_SETTLE)
                 executor <= EX_IDLE;
 
-            if (executor == EX_DRAIN && received == reads_issued && bus_idle) begin
+            if (executor == EX_DRAIN && reads_pending == 4'd0 && bus_idle) begin
                 executor <= EX_SETTLE;
                 case (segment_script)
                     SC_OPEN0, SC_OPEN1:
@@ -927,19 +991,24 @@ module onfi_channel #(
                     end
                     SC_TRAIN: begin
                         for (k = 0; k < 8; k = k + 1)
-                            if (pass_mask[k]) begin
-                                if (!phase_passed[k])
-                                    first_pass[k] <= sweep_tap;
-                                last_pass[k]    <= sweep_tap;
+                            if (pass_mask[k])
                                 phase_passed[k] <= 1'b1;
+
+                        // Keep the lowest passing phase at its last tap and the highest at its first
+                        if (pass_mask != 8'd0) begin
+                            any_pass <= 1'b1;
+                            if (!any_pass || pass_low <= low_phase) begin
+                                low_phase <= pass_low;
+                                low_tap   <= sweep_tap;
                             end
+                            if (!any_pass || pass_high > high_phase) begin
+                                high_phase <= pass_high;
+                                high_tap   <= sweep_tap;
+                            end
+                        end
+
                         if (sweep_tap == 7'd127) begin
                             pick_index        <= 5'd0;
-                            pick_base         <= TIME_OFFSET;
-                            any_pass          <= 1'b0;
-                            load_passed       <= 1'b0;
-                            offset_valid      <= 1'b0;
-                            best_distance     <= 11'h7FF;
                             step[segment_die] <= ST_T_PICK;
                         end else begin
                             sweep_tap         <= sweep_tap + 7'd1;
@@ -990,49 +1059,23 @@ module onfi_channel #(
                 train_lock <= 1'b1;
                 train_die  <= train_start_die;
                 sweep_tap  <= 7'd0;
+                any_pass   <= 1'b0;
                 for (k = 0; k < 8; k = k + 1)
                     phase_passed[k] <= 1'b0;
                 step[train_start_die] <= ST_T_SIG;
             end
 
-            // Measure the passing window over all phases, then take the
-            // reachable sample point nearest its centre
+            // Publish the passed phases one a cycle, then wait out the pick
             if (step[train_die] == ST_T_PICK && train_lock) begin
                 if (pick_index != 5'd19) begin
                     pick_index <= pick_index + 5'd1;
-                    pick_base  <= pick_index == 5'd9 ? TIME_OFFSET : pick_base + PHASE_TAPS;
-
-                    // Find the earliest and latest passing sample times
-                    load_passed <= pick_index < 5'd8 && phase_passed[pick_phase];
-                    load_first  <= first_pass[pick_phase];
-                    load_last   <= last_pass[pick_phase];
-                    load_base   <= pick_base;
                     if (pick_index < 5'd8)
-                        passed_mask[pick_phase] <= phase_passed[pick_phase];
-                    if (load_passed) begin
-                        any_pass <= 1'b1;
-                        if (!any_pass || pass_earliest < earliest)
-                            earliest <= pass_earliest;
-                        if (!any_pass || pass_latest > latest)
-                            latest <= pass_latest;
-                    end
-                    if (pick_index == 5'd9)
-                        centre <= centre_sum[11:1];
-
-                    // Offset of each phase from the centre, then its distance
-                    offset_valid  <= pick_index >= 5'd10 && pick_index <= 5'd17;
-                    offset_phase  <= pick_phase - 3'd2;
-                    centre_offset <= $signed({2'b00, pick_base}) - $signed({2'b00, centre});
-                    if (offset_valid && centre_distance < best_distance) begin
-                        best_distance <= centre_distance;
-                        best_phase    <= offset_phase;
-                        best_tap      <= centre_tap;
-                    end
+                        passed_mask[pick_index[2:0]] <= phase_passed[pick_index[2:0]];
                 end else begin
                     train_lock      <= 1'b0;
                     step[train_die] <= ST_FINAL;
-                    window_taps     <= any_pass ? latest - earliest : 11'd0;
-                    if (any_pass && latest - earliest >= {3'd0, cfg_train_min}) begin
+                    window_taps     <= any_pass ? window : 11'd0;
+                    if (any_pass && window >= {3'd0, cfg_train_min}) begin
                         die_phase[train_die]    <= best_phase;
                         die_tap[train_die]      <= best_tap;
                         trained[train_die]      <= 1'b1;
@@ -1047,17 +1090,13 @@ module onfi_channel #(
 
             // Send events, DATA_DONE ahead of the final event of its die
             if (!evt_valid || evt_ready) begin
-                evt_valid <= 1'b0;
-                if (data_done[0] || data_done[1]) begin
-                    evt_valid <= 1'b1;
-                    evt_data  <= event_word(data_done[0] ? 1'b0 : 1'b1, `EVT_DATA_DONE);
-                    data_done[data_done[0] ? 1'b0 : 1'b1] <= 1'b0;
-                end else if (step[0] == ST_FINAL || step[1] == ST_FINAL) begin
-                    evt_valid <= 1'b1;
-                    evt_data  <= event_word(step[0] == ST_FINAL ? 1'b0 : 1'b1,
-                                            final_kind[step[0] == ST_FINAL ? 1'b0 : 1'b1]);
-                    step[step[0] == ST_FINAL ? 1'b0 : 1'b1] <= ST_IDLE;
-                end
+                evt_valid <= event_pending;
+                if (event_pending)
+                    evt_data <= event_word(event_die, event_kind);
+                if (event_done)
+                    data_done[event_die] <= 1'b0;
+                else if (event_pending)
+                    step[event_die] <= ST_IDLE;
             end
 
             // Register writes to the trained settings
@@ -1171,7 +1210,7 @@ module onfi_channel #(
         .cw_data(cw_data),
         .cw_first(cw_first),
         .cw_last(cw_last),
-        .cw_info(cw_info),
+        .cw_info(held_info),
         .held_ce0(held_ce0),
         .held_ce1(held_ce1)
     );
