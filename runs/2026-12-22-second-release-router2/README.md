@@ -28,3 +28,15 @@ The heatmap of the ninth iteration (19,144 overused wires) places the congestion
 | y 88-94 | 401 | 968 | 527 | 456 | 256 | 266 | 343 | 106 | 110 | 514 |
 
 Columns 80 to 127 stay below 320 in every row. Changing the router does not cure a fill of 86 % with this much wiring-dense logic in one corner, so the next steps are to take cells out of the units over their estimates and the engine's round-key LUT RAM, and then to give the engine, the decryptor and the decoders regions apart from each other.
+
+## Other placers, regions and wide LUTs on the same netlist
+
+Three more runs on the netlist of 464adfa tried to spread the wiring-dense units apart before any area was recovered, each on seed 1 with router2.
+
+| Run | Result |
+|---|---|
+| heap placer, no regions | placed in 463 s; router2 overuse fell to 14,357 at iteration 11 and rose to 17,496 by iteration 16, stopped |
+| static placer, `xts_engine` in x 70 to 110, y 36 to 72 and `xts_decryptor` in x 36 to 72, y 0 to 30 (`flow/regions.py`, 9,793 and 3,779 cells) | the static placer's spreading ran to iteration 703 with 10.6 % of the logic cells still overlapping and its strict legaliser ran for more than 40 minutes without finishing, stopped |
+| heap placer with the same regions | `ERROR: Unable to find legal placement for cell 'xts_decryptor.tweak_offer_LUT4_B_Z_LUT4_D'` after 17,166,418 attempts |
+
+At 86 % fill a region leaves too little room for the cells that other units already put there, so regions were set aside until the fill falls. Synthesis without `-nowidelut` gave 54,740 LUT4, 4,940 PFUMX and 72,727 packed logic cells, 645 more than with it, so `-nowidelut` stays.
