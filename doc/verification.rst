@@ -112,13 +112,17 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``bulk_erase_playing``
      - records 40 frame times and plays them back, writes COMMAND 2 while the playback is busy, and expects the command to fail at once with no die erased and every frame played back
    * - ``rate_typical``, ``rate_maximum``, ``rate_random``
-     - with unscaled die timings at typical, maximum or randomly drawn tPROG, records 0.28 times the frame count plus 48 frames, then plays that recording back with ``LINK_RATE`` set for 40 MB/s of frames (Ethernet playback, section Link budget) while a second recording of the full frame count runs, reading the pool counters every stripe round. The run fails on lost stream data (a dropped frame, a framer gap or a frame with the gap flag), on LOWEST_FREE_BUFFERS below the margin of Throughput and buffering, section Buffer pool, or on a playback rate from the end of the first stripe round more than 1 % below 40 MB/s (typical) or 38 MB/s (maximum and random). Rate set only
+     - with unscaled die timings at typical, maximum or randomly drawn tPROG, formats the media under a media number with the dies scaled down for the marker checks, loads the keys and sets ENCRYPTION_MODE bit 0, so every recording of the run is encrypted. It records 0.28 times the frame count plus 48 frames, then plays that recording back with ``LINK_RATE`` set for 40 MB/s of frames (Ethernet playback, section Link budget) while a second recording of the full frame count runs, reading the pool counters every stripe round. The run fails on lost stream data (a dropped frame, a framer gap or a frame with the gap flag), on LOWEST_FREE_BUFFERS below the margin of Throughput and buffering, section Buffer pool, or on a playback rate from the end of the first stripe round more than 1 % below 40 MB/s (typical) or 38 MB/s (maximum and random). Rate set only
    * - ``rate_pause``, ``rate_journal``
      - the run of ``rate_maximum`` with a PAUSE of 65,535 quanta, or a journal write (COMMAND 4), in the second stripe round, judged on lost data and the buffer margin only. Rate set only
+   * - ``rate_hold_3600``, ``rate_hold_3950``
+     - the run of ``rate_maximum``, in which the index does not see the striper's request for every fourth unit from the second stripe round on until 3,600 or 3,950 core cycles after the last word of the unit before it (``+allocation_hold``). The testbench forces ``alloc_valid`` low at the index for the hold and notes the cycles from that word to the grant. The run fails when no allocation was held or one was granted early, and is judged on lost data and the buffer margin only. Rate set only
    * - ``rate_power_fail``
-     - the ``power_fail`` check at maximum die timings after 600 frames, with the input falling as die 0 starts a program. Rate set only
+     - with the dies at maximum timings and encryption on as in ``rate_typical``, records 0.36 times the frame count plus 48 frames and starts its playback at 40 MB/s. A second recording of the full frame count runs during the playback, and ``power_fail_n`` then falls as die 0 starts a program. Besides the ``power_fail`` check, every frame sent must equal the model's plaintext and DECRYPTED_FRAMES must count the frames sent. DECRYPTION_DROPPED may count at most 16 frames, one for each playback slot, and PLAYBACK_STATUS and both counters must stay unchanged from 0.1 ms to 1.1 ms after ``power_fail_done``. Rate set only
+   * - ``rate_clock_loss``
+     - with the dies at maximum timings and encryption on, records the frame count, stops the forwarded clock for 3 µs, records 128 frames of the next recording, drops the clock for 1 µs and closes the third recording from the host after 128 more. At each loss the testbench notes the last stream word that the word side wrote into the block hold, and the recording that the loss closes must end with exactly that word, with no frame carrying the gap flag. The frames from 64 before the end of the first recording and the whole second recording are played back. LOWEST_FREE_BUFFERS must stay at the margin or above, with no frame dropped and no framer gap. Rate set only
    * - ``rate_short``
-     - the run of ``rate_typical`` with 768 frames, in the CI set. The media are formatted under a media number with the dies scaled down for the marker checks, the keys are loaded and both recordings are encrypted, so their frames on flash are also checked against the model's ciphertext. The bars are those of ``rate_typical``
+     - the run of ``rate_typical`` with 768 frames, in the CI set. The bars are those of ``rate_typical``
    * - ``encrypted``
      - loads a key pair of distinct patterns (word ``i`` of K1 is ``6B31A510h + i`` and of K2 ``6B325A20h + i``) and then reads every address from ``0000h`` to ``FFFCh`` while the rest of the scenario runs. It writes MEDIA_NUMBER, formats the blank media, sets ENCRYPTION_MODE bit 0 and records 88 frame times with the clocks of ``drift``. It plays the recording back with 24 bit errors in every codeword of die 1, 12 on die 4 and 30 on die 3, whose frames the decryptor must drop, and two PAUSE frames
    * - ``encrypted_reset``
@@ -128,12 +132,12 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``encrypted_leak``
      - the secrecy check on a copy of the design in ``build/top/leak``, which ``tests/cases/secrecy/key_leak.sed`` changes so that K1 word 3 reads at ``0668h`` and K2 word 5, rotated left by one byte, at ``066Ch``. It loads the keys and reads ``0600h`` to ``06FCh``, and it passes only when the checker fails with exactly the lines of ``tests/cases/secrecy/expected.txt``
    * - ``rate_reset_flash``
-     - records 1,024 frames at maximum tPROG and holds the flash domain alone in reset for 2 µs in the second stripe round. It reports the lowest free-buffer count before and after the reset and fails on a dropped frame or a framer gap, while units that the reset aborts may be missing from flash. Rate set only
+     - records the frame count encrypted at maximum tPROG and holds the flash domain alone in reset for 2 µs in the second stripe round. It reports the lowest free-buffer count before and after the reset and fails on a dropped frame or a framer gap, while units that the reset aborts may be missing from flash. Rate set only
 
 Running the tests
 -----------------
 
-``tests/top/run.sh`` builds the testbench once into ``build/top/obj``, runs the scenarios in parallel into ``build/top/run/NAME/`` and prints each result as it ends. ``TOP_JOBS`` sets how many run at once (14 by default), and the longest start first. You can name scenarios on the command line, ``TOP_SET=full`` adds ``format``, and ``TOP_SET=rate`` runs only the rate set with ``TOP_RATE_FRAMES`` frames (2,048 by default, eight stripe rounds). Give the rate set its own build folder, for example ``TOP_BUILD=build/top-rate TOP_SET=rate tests/top/run.sh``. ``TOP_REUSE_BUILD=1`` skips the build when the binary is there. When ``encrypted_leak`` is selected, the runner builds its copy of the design beside the testbench, with two jobs, and the scenario waits for that build. A scenario passes when the testbench prints its pass line and the checker passes.
+``tests/top/run.sh`` builds the testbench once into ``build/top/obj``, runs the scenarios in parallel into ``build/top/run/NAME/`` and prints each result as it ends. ``TOP_JOBS`` sets how many run at once (14 by default), and the longest start first. You can name scenarios on the command line, ``TOP_SET=full`` adds ``format``, and ``TOP_SET=rate`` runs only the rate set with ``TOP_RATE_FRAMES`` frames (2,048 by default, eight stripe rounds). The rate set records encrypted only. The first release's figures in clear are those of the run record Release runs of 1.0, and you get them again from a checkout of ``v1.0``. Give the rate set its own build folder, for example ``TOP_BUILD=build/top-rate TOP_SET=rate tests/top/run.sh``. ``TOP_REUSE_BUILD=1`` skips the build when the binary is there. When ``encrypted_leak`` is selected, the runner builds its copy of the design beside the testbench, with two jobs, and the scenario waits for that build. A scenario passes when the testbench prints its pass line and the checker passes.
 
 ``tests/known_misses.tsv`` is the one list of known misses. Each row names a part (``top``, ``netlist``, ``onfi``, ``index`` or ``crypt``), a scenario or check, its review-table row, a pattern and the reason. A listed scenario that fails counts as a known miss only when every failure line it prints matches the pattern, so a listed scenario that fails in another way fails the run, and a listed scenario that passes fails the run too, so you must remove it from the list. ``tests/known_misses.py`` applies the list for the top-level and netlist runners and the ONFI, index and AES engine suites, and ``tests/misses/run.sh``, the ``misses`` stage of CI, checks it on planted lists. The runner ends with ``N passed, N failed``, in which known misses count in neither, and exits non-zero on any failure.
 

@@ -21,7 +21,10 @@ PLAYBACK_TARGET = {0: 40.0, 1: 38.0, 2: 38.0}
 # Free codeword buffers that a full-rate run must keep, from Throughput and buffering, section Buffer pool
 BUFFER_MARGIN = 78
 RATE_TOLERANCE = 0.01
-RATE_LOSS_ONLY = ("rate_pause", "rate_journal")
+RATE_LOSS_ONLY = ("rate_pause", "rate_journal", "rate_hold_3600", "rate_hold_3950")
+
+# Frames that a power fail can drop in the decryptor, one for each playback slot
+PLAYBACK_SLOTS = 16
 
 # Scenarios that read the register space after the key load, the one that must read all of it, and the core
 # range that answers no access
@@ -92,6 +95,17 @@ class Checker:
         self.decryption = {int(words[2]): (int(words[4]), int(words[6]))
                            for words in self.facts if words[0] == "decryption"}
         self.check_value = xts.check_value(*self.keys) if self.keys else None
+
+        # Partial requests, a playback cut by the power fail, clock losses and held allocations
+        self.played_ranges = {int(words[1]): (int(words[3]), int(words[5]))
+                              for words in self.facts if words[0] == "played_range"}
+        self.power_fail_requests = {int(words[1]): int(words[3])
+                                    for words in self.facts if words[0] == "power_fail_playback"}
+        self.power_fail_at = next((int(words[1]) for words in self.facts if words[0] == "power_fail_at"), None)
+        self.clock_losses = {int(words[1]): int(words[3], 16) for words in self.facts if words[0] == "clock_loss"}
+        self.clock_loss_buffers = next((words for words in self.facts if words[0] == "clock_loss_buffers"), None)
+        self.hold_asked = next((int(words[1]) for words in self.facts if words[0] == "allocation_hold_asked"), None)
+        self.holds = [(int(words[1]), int(words[3])) for words in self.facts if words[0] == "allocation_hold"]
 
     def read_dies(self):
         for path in sorted(glob.glob(os.path.join(self.out_dir, "die_*.txt"))):
@@ -372,12 +386,27 @@ class Checker:
             decrypted, dropped = self.decryption[request]
             generation = self.generations.get(number, 0)
             on_flash = {s: unit for (r, g, s), (_, unit) in self.sealed.items() if (r, g) == (number, generation)}
+            if request in self.played_ranges:
+                first, count = self.played_ranges[request]
+                on_flash = {s: unit for s, unit in on_flash.items() if s >= first and (count == 0 or s < first + count)}
             unreadable = {s for s, unit in on_flash.items() if self.read_errors.get(stripe.unit_die(unit), 0) > bch.T}
             returned = set(self.request_sequences.get(request, (number, []))[1])
             self.note("request %d: %d frames of recording %d on flash, %d on unreadable dies, %d decrypted, %d dropped"
                       % (request, len(on_flash), number, len(unreadable), decrypted, dropped))
             if decrypted != sent:
                 self.error("request %d: DECRYPTED_FRAMES counted %d, playback sent %d" % (request, decrypted, sent))
+
+            # A power fail stops the decryptor, which drops the frames assembled in the slots, and the reads stop
+            if request in self.power_fail_requests:
+                if returned - set(on_flash):
+                    self.error("request %d: %d frames sent that are not on flash"
+                               % (request, len(returned - set(on_flash))))
+                if dropped > PLAYBACK_SLOTS:
+                    self.error("request %d: DECRYPTION_DROPPED counted %d at the power fail, more than the %d slots hold"
+                               % (request, dropped, PLAYBACK_SLOTS))
+                self.note("request %d: power fail in the playback, %d frames sent, %d dropped, %d not read"
+                          % (request, len(returned), dropped, len(set(on_flash) - returned) - dropped))
+                continue
             if dropped != len(unreadable):
                 self.error("request %d: DECRYPTION_DROPPED counted %d, %d frames have an uncorrectable codeword 0"
                            % (request, dropped, len(unreadable)))
@@ -476,6 +505,23 @@ class Checker:
             if breaks or self.gap_flags[(number, generation)]:
                 self.note("recording %d: %d stream breaks, %d frames with the gap flag"
                           % (number, len(breaks), self.gap_flags[(number, generation)]))
+
+            # A recording closed by a clock loss ends at the last word received before it
+            if number in self.clock_losses:
+                received = stream.word_position(self.clock_losses[number])
+                closed_at = stream.word_position(int.from_bytes(data[-4:], "big"))
+                if closed_at != received:
+                    short = (received - closed_at) & 0xFFFFFFFF
+                    self.error("recording %d: closed at stream word %d, the last word received before the clock loss "
+                               "is %d (%s %d words)" % (number, closed_at, received,
+                                                        "short by" if short < 1 << 31 else "beyond it by",
+                                                        short if short < 1 << 31 else (1 << 32) - short))
+                else:
+                    self.note("recording %d: closed at stream word %d, the last word received before the clock loss"
+                              % (number, closed_at))
+                if self.gap_flags[(number, generation)]:
+                    self.error("recording %d: %d frames with the gap flag before the clock loss"
+                               % (number, self.gap_flags[(number, generation)]))
             missing = [s for s in range(last + 1) if s not in parsed]
             self.note("recording %d: %d frames checked, %d wrong, %d missing, stream from word %d"
                       % (number, len(parsed), wrong, len(missing), first_position))
@@ -589,10 +635,15 @@ class Checker:
             copies = {die for die, _ in getattr(self, "journals", [])}
             if copies != set(stripe.JOURNAL_DIES):
                 self.error("power fail: journal found on dies %s" % sorted(copies))
+            # Earlier pages, such as a format's or a close journal's, come before the power-fail page
+            newest = {}
             for die, entry in getattr(self, "journals", []):
+                if die not in newest or entry.sequence > newest[die].sequence:
+                    newest[die] = entry
+            for die, entry in sorted(newest.items()):
                 closed = [r for r in entry.recordings if r.flags & journal.CLOSED_BY_POWER_FAIL]
                 if not closed:
-                    self.error("power fail: journal on die %d has no recording closed by power fail" % die)
+                    self.error("power fail: newest journal page on die %d has no recording closed by power fail" % die)
         # A power fail with no recording open must still leave a new journal page, the newest, on both copies
         if self.power_fail_journal is not None:
             block_pair, page_index = self.power_fail_journal
@@ -639,6 +690,36 @@ class Checker:
                                % (request, len(sequences), len(known), number, missing[:4]))
                 else:
                     self.note("request %d returned all %d frames of recording %d" % (request, len(known), number))
+
+    # Playback before a power fail, losses at a clock loss and the held allocations
+    def check_full_rate_cases(self):
+        for request, start in sorted(self.power_fail_requests.items()):
+            if self.power_fail_at is None:
+                self.error("request %d: power-fail playback without the time of the power fail" % request)
+                continue
+            times = [time for time in self.played_times.get(request, []) if start <= time <= self.power_fail_at]
+            seconds = (self.power_fail_at - start) * 1e-12
+            self.note("request %d: %d frames played in the %.3f ms before the power fail, %.2f MB/s of frames"
+                      % (request, len(times), seconds * 1e3, len(times) * FRAME_BYTES / seconds / 1e6 if seconds else 0))
+        if self.clock_losses:
+            if self.clock_loss_buffers is None:
+                self.error("clock loss: pool counters missing from the facts")
+            else:
+                lowest, dropped, gaps = (int(self.clock_loss_buffers[index]) for index in (2, 4, 6))
+                self.note("clock loss: lowest free buffers %d, %d frames dropped, %d framer gaps" % (lowest, dropped, gaps))
+                if lowest < BUFFER_MARGIN:
+                    self.error("clock loss: %d free buffers, below the margin of %d" % (lowest, BUFFER_MARGIN))
+                if dropped or gaps:
+                    self.error("clock loss: the recording lost stream data")
+        if self.hold_asked is not None:
+            if not self.holds:
+                self.error("allocation hold of %d cycles asked, but no allocation was held" % self.hold_asked)
+            else:
+                cycles = [waited for _, waited in self.holds]
+                self.note("allocation hold: %d units granted %d to %d core cycles after the last word of the unit "
+                          "before them" % (len(cycles), min(cycles), max(cycles)))
+                if min(cycles) < self.hold_asked:
+                    self.error("allocation hold: a unit granted after %d cycles, %d asked" % (min(cycles), self.hold_asked))
 
     # Full-rate run: playback rate in the recording window, slots and disorder
     def check_rate(self):
@@ -718,6 +799,7 @@ class Checker:
         self.check_keys()
         self.check_secrecy()
         self.check_scenario()
+        self.check_full_rate_cases()
         self.check_rate()
         if self.errors:
             print("check_run: FAIL with %d errors" % len(self.errors))

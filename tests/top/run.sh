@@ -43,7 +43,7 @@ scenarios=(
     "encrypted_leak +sweep_first=0600 +sweep_last=06fc"
     "rate_short +frames=768 +die_time_scale=1.0 +die_timing_corner=0 +timeout_us=150000"
 )
-# Full-rate runs with real die timings, outside CI
+# Full-rate runs with real die timings and every recording encrypted, outside CI
 rate_frames=${TOP_RATE_FRAMES:-2048}
 rate_scenarios=(
     "rate_typical +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=0 +timeout_us=400000"
@@ -51,8 +51,11 @@ rate_scenarios=(
     "rate_random +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=2 +timeout_us=400000"
     "rate_pause +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +pause_round=2 +pause_quanta=65535 +timeout_us=400000"
     "rate_journal +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +journal_round=2 +timeout_us=400000"
-    "rate_power_fail +frames=600 +die_time_scale=1.0 +die_timing_corner=1 +pf_program_start +timeout_us=100000"
-    "rate_reset_flash +frames=1024 +die_time_scale=1.0 +die_timing_corner=1 +reset_round=2 +timeout_us=100000"
+    "rate_power_fail +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +pf_program_start +timeout_us=400000"
+    "rate_reset_flash +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +reset_round=2 +timeout_us=400000"
+    "rate_clock_loss +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +timeout_us=400000"
+    "rate_hold_3600 +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +allocation_hold=3600 +timeout_us=400000"
+    "rate_hold_3950 +frames=$rate_frames +die_time_scale=1.0 +die_timing_corner=1 +allocation_hold=3950 +timeout_us=400000"
 )
 
 # Full runs outside CI

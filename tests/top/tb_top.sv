@@ -397,6 +397,11 @@ module tb_top;
 
     // Play a recording back and note its counters
     task automatic play(int number, real timeout_us);
+        play_range(number, 0, 0, timeout_us);
+    endtask
+
+    // Play count frames from first, or to the end when count is 0
+    task automatic play_range(int number, int first, int count, real timeout_us);
         bit [31:0] status, uncorrectable, lost, skipped;
         bit [31:0] decrypted_before, dropped_before, decrypted, dropped;
         int request = request_number++;
@@ -405,9 +410,13 @@ module tb_top;
             reg_read(DECRYPTION_DROPPED, dropped_before);
         end
         note($sformatf("play back recording %0d as request %0d", number, request));
+        if (first != 0 || count != 0) begin
+            note($sformatf("request %0d asks for %0d frames from frame %0d", request, count, first));
+            fact($sformatf("played_range %0d first %0d count %0d", request, first, count));
+        end
         reg_write(PLAYBACK_RECORDING, number);
-        reg_write(PLAYBACK_FIRST_FRAME, 0);
-        reg_write(PLAYBACK_FRAME_COUNT, 0);
+        reg_write(PLAYBACK_FIRST_FRAME, first);
+        reg_write(PLAYBACK_FRAME_COUNT, count);
         reg_write(PLAYBACK_REQUEST, request);
         reg_write(PLAYBACK_CONTROL, 1);
         #(2000.0);
@@ -732,6 +741,23 @@ module tb_top;
         expect_read(RX_STATUS, 32'h1, "RX_STATUS after RXC returns");
     endtask
 
+    // Wait for at most 5 ms until die 0 starts a program in its array
+    task automatic wait_program_start();
+        fork
+            begin
+                fork
+                    begin
+                        wait (bus[0].die0.array_kind != 2);
+                        wait (bus[0].die0.array_kind == 2);
+                    end
+                    #(5000000.0);
+                join_any
+                disable fork;
+            end
+        join
+        if (bus[0].die0.array_kind != 2) fail("die 0 started no program within 5 ms");
+    endtask
+
     task automatic run_power_fail();
         int number;
         bit ok;
@@ -746,15 +772,7 @@ module tb_top;
 
         // Fail while a program is in flight on a journal die, or with +pf_program_start as die 0 starts one
         if ($test$plusargs("pf_program_start")) begin
-            fork
-                begin
-                    wait (bus[0].die0.array_kind != 2);
-                    wait (bus[0].die0.array_kind == 2);
-                end
-                #(5000000.0);
-            join_any
-            disable fork;
-            if (bus[0].die0.array_kind != 2) fail("die 0 started no program within 5 ms");
+            wait_program_start();
         end else begin
             fork
                 wait (bus[0].die0.array_kind == 2 || bus[5].die1.array_kind == 2);
@@ -1196,6 +1214,7 @@ module tb_top;
         void'($value$plusargs("die_timing_corner=%d", die_corner));
         void'($value$plusargs("reset_round=%d", reset_round));
         if (die_scale != 1.0 || die_corner != 1) fail("rate_reset_flash needs +die_time_scale=1.0 +die_timing_corner=1");
+        prepare_encryption(2'b01);
         start_link();
         reg_read(NEXT_RECORDING, data);
         number = data[15:0];
@@ -1233,6 +1252,153 @@ module tb_top;
         wait_flash_idle(50.0);
     endtask
 
+    // Power fail as die 0 starts a program, at maximum die timings in an encrypted full-rate recording, while an
+    // earlier recording plays back at 40 MB/s
+    task automatic run_rate_power_fail(int frames);
+        int first, second, request, die_corner = 0;
+        real die_scale = 0.0;
+        bit ok;
+        bit [31:0] data, status, uncorrectable, lost, skipped, decrypted_before, dropped_before, decrypted, dropped;
+        bit [31:0] status_later, decrypted_later, dropped_later;
+        void'($value$plusargs("die_time_scale=%f", die_scale));
+        void'($value$plusargs("die_timing_corner=%d", die_corner));
+        if (die_scale != 1.0 || die_corner != 1) fail("rate_power_fail needs +die_time_scale=1.0 +die_timing_corner=1");
+        prepare_encryption(2'b01);
+        start_link();
+        reg_write(LINK_RATE, 32'd31347);
+
+        // Record the playback source, long enough to outlast the recording and the wait for a program start
+        record(frames * 36 / 100 + 48, first);
+
+        // Start the playback and leave it running
+        reg_read(DECRYPTED_FRAMES, decrypted_before);
+        reg_read(DECRYPTION_DROPPED, dropped_before);
+        request = request_number++;
+        note($sformatf("play back recording %0d as request %0d at 40 MB/s", first, request));
+        reg_write(PLAYBACK_RECORDING, first);
+        reg_write(PLAYBACK_FIRST_FRAME, 0);
+        reg_write(PLAYBACK_FRAME_COUNT, 0);
+        reg_write(PLAYBACK_REQUEST, request);
+        reg_write(PLAYBACK_CONTROL, 1);
+        fact($sformatf("power_fail_playback %0d start %0t", request, $realtime));
+
+        // Record at the full rate during the playback, then fail as die 0 starts a program
+        reg_read(NEXT_RECORDING, data);
+        second = data[15:0];
+        reg_read(MEDIA_GENERATION, data);
+        fact($sformatf("recording %0d", second));
+        fact($sformatf("recording_generation %0d %0d", second, data[15:0]));
+        note($sformatf("record %0d frames as recording %0d during playback", frames, second));
+        reg_write(CONTROL, 32'h5);
+        wait_register(STATUS, 32'h1, 32'h1, 500.0, "recording open");
+        #(frames * FRAME_NS);
+        wait_program_start();
+        note($sformatf("die 0 array %0d, die 13 array %0d at power fail", bus[0].die0.array_kind, bus[5].die1.array_kind));
+        fact($sformatf("power_fail_at %0t", $realtime));
+        power.power_fail(ok);
+        if (!power.done) fail("power_fail_done not raised within 10 ms");
+        if (!power.protected_at_done) fail($sformatf("WP_N %02x at power_fail_done", nand_wp_n));
+        fact($sformatf("power_fail %0.1f", (power.done_time - power.fail_time) / 1000.0));
+        fact("power_fail_recording");
+
+        // Read what the playback sent and dropped, and expect no change a millisecond later
+        #(100000.0);
+        reg_read(PLAYBACK_STATUS, status);
+        reg_read(UNCORRECTABLE, uncorrectable);
+        reg_read(LOST_FRAMES, lost);
+        reg_read(SKIPPED_FRAMES, skipped);
+        reg_read(DECRYPTED_FRAMES, decrypted);
+        reg_read(DECRYPTION_DROPPED, dropped);
+        note($sformatf("request %0d sent %0d frames, %0d uncorrectable, %0d lost, %0d skipped, %0d decrypted, %0d dropped",
+                       request, status[31:8], uncorrectable, lost, skipped, decrypted - decrypted_before,
+                       dropped - dropped_before));
+        fact($sformatf("played %0d request %0d frames %0d uncorrectable %0d lost %0d skipped %0d",
+                       first, request, status[31:8], uncorrectable, lost, skipped));
+        fact($sformatf("decryption request %0d decrypted %0d dropped %0d", request, decrypted - decrypted_before,
+                       dropped - dropped_before));
+        #(1000000.0);
+        reg_read(PLAYBACK_STATUS, status_later);
+        reg_read(DECRYPTED_FRAMES, decrypted_later);
+        reg_read(DECRYPTION_DROPPED, dropped_later);
+        if (status_later[31:8] != status[31:8] || decrypted_later != decrypted || dropped_later != dropped)
+            fail($sformatf("playback moved after the power fail: %0d frames sent, %0d decrypted, %0d dropped, 1 ms before %0d, %0d, %0d",
+                           status_later[31:8], decrypted_later, dropped_later, status[31:8], decrypted, dropped));
+        wait_flash_idle(20.0);
+    endtask
+
+    // Last stream word that the word side wrote into the block hold, followed on every change of the write, because
+    // a stopped word clock gives no later edge to sample it on
+    bit [31:0] last_link_word;
+`ifndef NETLIST
+    always @(dut.lvds_ingest.block_write, dut.lvds_ingest.block_data)
+        if (dut.lvds_ingest.block_write) last_link_word = dut.lvds_ingest.block_data[31:0];
+`endif
+
+    // Stop the forwarded clock and note the last stream word received before the stop
+    task automatic lose_clock(real stop_ns, int number);
+`ifdef NETLIST
+        fail("the clock loss reads the block hold's write by name, which the netlist does not keep");
+`endif
+        note($sformatf("forwarded clock stops for %0.1f us in recording %0d", stop_ns / 1000.0, number));
+        fork
+            source.pause_clock(stop_ns);
+        join_none
+        #(stop_ns / 2.0);
+        note($sformatf("last stream word before the stop %08x", last_link_word));
+        fact($sformatf("clock_loss %0d word %08x", number, last_link_word));
+        wait_register(STATUS, 32'h1, 32'h0, 200.0, "recording closed by the clock loss");
+    endtask
+
+    // Encrypted full-rate recording at maximum tPROG, closed by a forwarded clock stop and then by a dropout
+    task automatic run_rate_clock_loss(int frames);
+        int first, die_corner = 0;
+        real die_scale = 0.0;
+        bit [31:0] data, generation, buffers_lowest, buffer_waits, stale, free, lowest, waits, dropped, gaps;
+        void'($value$plusargs("die_time_scale=%f", die_scale));
+        void'($value$plusargs("die_timing_corner=%d", die_corner));
+        if (die_scale != 1.0 || die_corner != 1) fail("rate_clock_loss needs +die_time_scale=1.0 +die_timing_corner=1");
+        prepare_encryption(2'b01);
+        start_link();
+        reg_read(NEXT_RECORDING, data);
+        first = data[15:0];
+        reg_write(LOWEST_FREE_BUFFERS, 0);
+
+        // Record at the full rate, then stop the clock for 3 us
+        note($sformatf("record %0d frames as recording %0d, then lose the forwarded clock", frames, first));
+        reg_write(CONTROL, 32'h5);
+        wait_register(STATUS, 32'h1, 32'h1, 500.0, "recording open");
+        #(frames * FRAME_NS);
+        lose_clock(3000.0, first);
+
+        // Record on after the relock, then a 1 us dropout
+        wait_register(STATUS, 32'h3, 32'h3, 3000.0, "new recording after the stop");
+        #(128 * FRAME_NS);
+        lose_clock(1000.0, first + 1);
+
+        // Close the third recording from the host
+        wait_register(STATUS, 32'h3, 32'h3, 3000.0, "new recording after the dropout");
+        #(128 * FRAME_NS);
+        reg_write(CONTROL, 32'h4);
+        wait_register(STATUS, 32'h1, 32'h0, 2000.0, "recording closed");
+        reg_read(NEXT_RECORDING, data);
+        if (data[15:0] - first != 3) fail($sformatf("expected 3 recordings, got %0d", data[15:0] - first));
+        reg_read(MEDIA_GENERATION, generation);
+        for (int number = first; number < first + 3; number++) begin
+            fact($sformatf("recording %0d", number));
+            fact($sformatf("recording_generation %0d %0d", number, generation[15:0]));
+        end
+        pool_counters(free, lowest, waits, dropped, gaps);
+        buffer_counters(buffers_lowest, buffer_waits, stale);
+        note($sformatf("lowest free buffers %0d, buffer waits %0d, frames dropped %0d, framer gaps %0d",
+                       buffers_lowest, buffer_waits, dropped, gaps));
+        fact($sformatf("clock_loss_buffers lowest %0d dropped %0d gaps %0d", buffers_lowest, dropped, gaps));
+        wait_units_on_flash(20000.0);
+
+        // Play the frames before the stop and the whole recording that the dropout closed
+        play_range(first, frames - 64, 0, 100000.0);
+        play(first + 1, 100000.0);
+    endtask
+
     // Slot pool and ingest counters
     task automatic pool_counters(output bit [31:0] free, output bit [31:0] lowest, output bit [31:0] waits,
                                  output bit [31:0] dropped, output bit [31:0] gaps);
@@ -1250,8 +1416,63 @@ module tb_top;
         reg_read(POOL_STALE, stale);
     endtask
 
+    // Allocations held back from the index, while holding is set
+    bit holding = 0;
+    int holds_made = 0;
+
+    // Keep the striper's request for every fourth unit from the index until a number of core cycles after the last
+    // word of the unit before it, and note the cycles from that word to the grant. Only the index's view of
+    // alloc_valid is forced, because the striper waits on alloc_ready alone.
+    task automatic hold_allocations(int cycles);
+        int units = 0, frames_in_unit, waited;
+        bit granted_early;
+`ifdef NETLIST
+        fail("the allocation hold forces alloc_valid by name, which the netlist does not keep");
+`else
+        while (holding) begin
+            @(posedge dut.clk_core);
+            if (!dut.alloc_ready) continue;
+            units++;
+            if (units % 4 != 0) continue;
+
+            // Count the sixteen frames of the unit just granted, holding the next request back
+            force dut.alloc_valid = 1'b0;
+            frames_in_unit = 0;
+            granted_early = 0;
+            while (frames_in_unit < 16) begin
+                @(posedge dut.clk_core);
+                if (dut.frame_valid && dut.frame_ready && dut.frame_last) frames_in_unit++;
+                if (dut.alloc_ready) granted_early = 1;
+            end
+
+            // Release the request after the hold, then wait for the grant
+            repeat (cycles) begin
+                @(posedge dut.clk_core);
+                if (dut.alloc_ready) granted_early = 1;
+            end
+            release dut.alloc_valid;
+            if (granted_early) fail("a unit was granted while its request was held back");
+            waited = cycles;
+            while (holding) begin
+                @(posedge dut.clk_core);
+                waited++;
+                if (dut.alloc_ready) break;
+            end
+            if (!dut.alloc_ready) break;
+            units++;
+            holds_made++;
+            fact($sformatf("allocation_hold %0d cycles %0d", dut.alloc_unit, waited));
+            if (holds_made <= 3 || holds_made % 8 == 0)
+                note($sformatf("unit %0d granted %0d core cycles after the last word of the unit before it",
+                               dut.alloc_unit, waited));
+        end
+        release dut.alloc_valid;
+`endif
+    endtask
+
     task automatic run_rate(int frames, int corner);
         int first, second, die_corner = 0, pause_round = 0, pause_quanta = 65535, journal_round = 0, late_limit = 4;
+        int allocation_hold = 0;
         real die_scale = 0.0;
         bit [31:0] free, lowest, waits, dropped, gaps, status, buffers_lowest, buffer_waits, stale;
         realtime window_start, window_end;
@@ -1260,6 +1481,7 @@ module tb_top;
         void'($value$plusargs("pause_round=%d", pause_round));
         void'($value$plusargs("pause_quanta=%d", pause_quanta));
         void'($value$plusargs("journal_round=%d", journal_round));
+        void'($value$plusargs("allocation_hold=%d", allocation_hold));
         if ($value$plusargs("late_limit=%d", late_limit)) begin
             reg_write(16'h031C, late_limit);
             note($sformatf("LATE_LIMIT set to %0d", late_limit));
@@ -1267,7 +1489,7 @@ module tb_top;
         if (die_scale != 1.0 || die_corner != corner)
             fail($sformatf("rate run needs +die_time_scale=1.0 +die_timing_corner=%0d", corner));
         fact($sformatf("rate corner %0d frames %0d", corner, frames));
-        if (scenario == "rate_short") prepare_encryption(2'b01);
+        prepare_encryption(2'b01);
         start_link();
 
         // Limit the link to 40 MB/s of frames
@@ -1299,6 +1521,22 @@ module tb_top;
                 wait_register(STATUS, 32'h1, 32'h1, 500.0, "recording open");
                 window_start = $realtime;
                 end_time = window_start + frames * FRAME_NS;
+
+                // Start the allocation holds once the first stripe round has passed
+                if (allocation_hold > 0) begin
+                    fact($sformatf("allocation_hold_asked %0d", allocation_hold));
+                    holding = 1;
+                    fork
+                        begin
+                            #(ROUND_NS);
+                            if (holding) begin
+                                note($sformatf("hold every fourth allocation until %0d core cycles after its unit's last word",
+                                               allocation_hold));
+                                hold_allocations(allocation_hold);
+                            end
+                        end
+                    join_none
+                end
                 next_sample = window_start + ROUND_NS;
                 // Compare with a 1 ns margin, because a delay rounded to the 1 ps precision can fall short and repeat as #0 forever
                 while ($realtime < end_time - 1.0) begin
@@ -1326,6 +1564,7 @@ module tb_top;
                     end
                 end
                 window_end = $realtime;
+                holding = 0;
                 reg_write(CONTROL, 32'h4);
                 wait_register(STATUS, 32'h1, 32'h0, 2000.0, "recording closed");
                 fact($sformatf("recording %0d", second));
@@ -1340,6 +1579,10 @@ module tb_top;
                        buffers_lowest, buffer_waits, stale));
         fact($sformatf("buffers playing lowest %0d waits %0d stale %0d", buffers_lowest, buffer_waits, stale));
         fact($sformatf("rate_window %0t %0t", window_start, window_end));
+        if (allocation_hold > 0) begin
+            note($sformatf("%0d allocations held", holds_made));
+            if (holds_made == 0) fail("no allocation was held");
+        end
         if (dropped != 0) fail($sformatf("%0d frames dropped", dropped));
         if (gaps != 0) fail($sformatf("%0d stream gaps at the framer", gaps));
         wait_units_on_flash(20000.0);
@@ -1720,7 +1963,10 @@ module tb_top;
             "held_open_stop": run_held_open_stop();
             "held_open_power_fail": run_held_open_power_fail();
             "rate_reset_flash": run_rate_reset_flash(frames_to_record);
-            "rate_power_fail": run_power_fail();
+            "rate_power_fail": run_rate_power_fail(frames_to_record);
+            "rate_clock_loss": run_rate_clock_loss(frames_to_record);
+            "rate_hold_3600": run_rate(frames_to_record, 1);
+            "rate_hold_3950": run_rate(frames_to_record, 1);
             "rate_typical": run_rate(frames_to_record, 0);
             "rate_maximum": run_rate(frames_to_record, 1);
             "rate_random": run_rate(frames_to_record, 2);
