@@ -18,6 +18,9 @@ FRAME_BYTES = 2048
 # Playback rate that a full-rate run must reach, by die timing corner, in MB/s of frames
 PLAYBACK_TARGET = {0: 40.0, 1: 38.0, 2: 38.0}
 
+# Rate below which the second release plays slower than release 1.0 did, from the run record Release runs of 1.0
+RELEASE_FLOOR = {1: 27.11}
+
 # Free codeword buffers that a full-rate run must keep, from Throughput and buffering, section Buffer pool
 BUFFER_MARGIN = 78
 RATE_TOLERANCE = 0.01
@@ -339,7 +342,7 @@ class Checker:
                     self.error("request %d: %d frames counted as sent, %d received" % (request, sent, len(received)))
             sequences = []
             seen = set()
-            earliest_missing = 0
+            earliest_missing = self.played_ranges.get(request, (0, 0))[0]
             flagged = 0
             lead = 0
             for unit, slot, raw, uncorrectable in received:
@@ -429,9 +432,12 @@ class Checker:
                     self.error("recording %d: no frame found on flash or in playback" % number)
                 continue
 
-            # A recording that a core reset cut has no end, and its units in flight at the reset can be missing
+            # A recording that a core reset cut has no end, and its units in flight at the reset can be missing. After a
+            # power fail only the recordings that the journal closes by power fail lack an end, if it names any.
             cut = (number, generation) in self.cut_recordings
-            ended = not self.power_fail and not cut
+            closed_by_power_fail = {entry.number for _, page_entry in getattr(self, "journals", [])
+                                    for entry in page_entry.recordings if entry.flags & journal.CLOSED_BY_POWER_FAIL}
+            ended = not cut and not (self.power_fail and (number in closed_by_power_fail or not closed_by_power_fail))
             parsed = {s: frame.parse(raw) for s, raw in frames.items()}
             data_frames = [s for s in sorted(parsed) if parsed[s].payload]
             if not data_frames:
@@ -771,6 +777,9 @@ class Checker:
             self.note("rate: %s is judged on loss and margin only, its playback rate is not a bar" % self.scenario)
         elif steady < target * (1.0 - RATE_TOLERANCE):
             self.error("rate: playback reached %.2f MB/s, below %.1f MB/s" % (steady, target))
+        if self.scenario not in RATE_LOSS_ONLY and corner in RELEASE_FLOOR and steady < RELEASE_FLOOR[corner]:
+            self.error("rate: playback reached %.2f MB/s, below the %.2f MB/s of release 1.0"
+                       % (steady, RELEASE_FLOOR[corner]))
         if flagged or dropped or gaps:
             self.error("rate: the recording lost stream data")
 

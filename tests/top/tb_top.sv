@@ -1326,11 +1326,11 @@ module tb_top;
         wait_flash_idle(20.0);
     endtask
 
-    // Last stream word that the word side wrote into the block hold, followed on every change of the write, because
-    // a stopped word clock gives no later edge to sample it on
+    // Last stream word that the word side wrote into the block hold. A word still on block_data when the word clock
+    // stops was never written, so only the edge that writes it counts.
     bit [31:0] last_link_word;
 `ifndef NETLIST
-    always @(dut.lvds_ingest.block_write, dut.lvds_ingest.block_data)
+    always @(posedge dut.clk_word)
         if (dut.lvds_ingest.block_write) last_link_word = dut.lvds_ingest.block_data[31:0];
 `endif
 
