@@ -245,7 +245,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - With ASSUMED_TPROG at the maximum a die reads only in the window after its unit is due, at sustained maximum tPROG in every other round, so ``rate_maximum`` plays 27.11 MB/s against 38 MB/s, and at typical tPROG the margin is one window a round.
      - high
      - An early FLUSH ASSUMED_TPROG_TYPICAL after the program OP_DONE, which ``preempt`` can end (Recorder specification, section Read admission, rule 1, and section Read preemption), READ_LIMIT 4, DR-49 and DR-51. The maximum case stays open (Throughput and buffering, section Playback rate).
-     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Scenarios ``rate_short``, ``rate_typical``, ``rate_maximum`` (failing on its rate) and ``rate_random``, in the run records Playback at maximum tPROG and the loss under a PAUSE, Full-rate runs of the merged design, Full-rate runs of the release candidate, Rate limiter credit of two units and Release runs of e1d0c1f.
+     - ``tests/unit/tag_windows``, cases ``early_flush_typical``, ``early_flush_late``, ``early_flush_preempt``, ``early_flush_quiesce``, ``early_flush_reset``, ``early_flush_hold`` and ``flush_at_due``. ``tests/unit/read_window``. ``tests/unit/onfi``, case "flush preempt". The message model and the cycle model's ``tag_cycles_flush`` size (``make model``). Scenarios ``rate_short``, ``rate_typical``, ``rate_maximum`` (failing on its rate) and ``rate_random``, in the run records Playback at maximum tPROG and the loss under a PAUSE, Full-rate runs of the merged design, Full-rate runs of the release candidate, Rate limiter credit of two units, Release runs of e1d0c1f and Full-rate runs with encryption.
    * - DR-47
      - At full rate and maximum tPROG a power-fail journal after a fixed 20 µs showed the recording open, because the close waits 91 µs or more for the striper's padding.
      - high
@@ -311,6 +311,16 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - medium
      - None yet. The framer should discard stream words while a refused open waits, as it does while an open waits for its answer.
      - Scenario ``encrypted_refused``, a listed miss in ``tests/known_misses.tsv``.
+   * - DR-60
+     - With every recording encrypted, ``rate_maximum`` played 22.44 MB/s from the end of the first stripe round (264 frames in 24.098 ms), below the 27.11 MB/s (319 frames) of release 1.0, with no stream word lost and 166 codeword buffers free at the lowest. The rate is below the first release's as well as below the 38 MB/s of DR-46.
+     - medium
+     - None yet. The cause is not established, and the same RTL was not run at maximum tPROG with encryption off.
+     - Scenario ``rate_maximum``, a listed miss with DR-46 in ``tests/known_misses.tsv``, in the run record Full-rate runs with encryption.
+   * - DR-61
+     - With the engine in the path, ``rate_hold_3600`` kept every fourth allocation from the index until 3,601 core cycles (40.0 µs) after the last word of the unit before it, at the full stream rate and maximum tPROG. Each of the 27 held allocations lost 197 to 200 stream words, and ``rate_hold_3950`` lost 343 to 347 words at each of its 27 holds of 3,951 cycles. Both losses fit a stream that tolerates about 3,125 cycles (34.7 µs), against the 43.8 µs of AES-256-XTS engine, section Rate and buffering, so an allocation that waits for one map (Recording index, section Unit map) loses words.
+     - high
+     - None yet. The cause is not established, and the holds were not run with encryption off.
+     - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, listed misses in ``tests/known_misses.tsv``, in the run record Full-rate runs with encryption.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high
@@ -325,7 +335,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - A power fail cleared the keys while codewords of a played frame could still be in a channel's read buffer and the decoders, for about 41 µs after the stop. A decryptor still running would have decrypted such a frame under cleared keys and sent noise as plaintext under a good header.
      - high
      - The decryptor stops in the first cycle of ``pf_stop`` and drops and counts every frame not yet decrypted, and the keys clear only after the framer's close with the engine empty. A frame is queued only after its decryption has ended under a valid key (AES-256-XTS engine, section Power fail).
-     - The power-fail case of the engine's unit suite, and the top-level power fail during a playback at 40 MB/s at maximum die timings (*planned, not yet run*).
+     - The power-fail case of the engine's unit suite. Scenario ``rate_power_fail``, a power fail during a playback at 40 MB/s at maximum die timings, in the run record Full-rate runs with encryption.
    * - X-4
      - A check value computed from K1 alone passed a key pair whose K2 differed from the recording's. Playback then decrypted every block under wrong tweaks and sent noise as plaintext with no flag.
      - high
@@ -405,7 +415,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - The engine takes up to 924 of every 1,211 cycles to draw a frame, so when the striper stops at an allocation after the last word of a unit, the framer's filling half already holds 924/1,211 of a frame. The room is 16.6 µs in the framer and 27.2 µs in the ingest FIFO, 43.8 µs in all, against 48.4 µs in the first release and the 53.8 µs that the chapter implied. An allocation that waits about 44 µs, for a far-end map of about 3,600 cycles and then a pair walk of 360, loses stream words with the engine and not without it.
      - low
      - The margin is stated as 43.8 µs, against the longest wait of an allocation for one map, 40 µs (Recording index, section Unit map), and the framer keeps two frame buffers (AES-256-XTS engine, section Rate and buffering). The case of a map followed by a long pair walk is not answered and is left to the rate runs.
-     - Full-rate runs with an allocation held for 3,600 and for 3,950 cycles after the last word of a unit, the second of which gives the measured tolerance (*planned, not yet run*).
+     - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, both losing stream words at every held allocation (DR-61), in the run record Full-rate runs with encryption.
    * - X-20
      - The chapter set the engine's 4,000 to 5,000 LUTs beside its row of 10,000 but never the whole image beside the 54,500 of the requirements. By its own figures the second release comes to 60,554 to 61,554 LUT equivalents, 6,054 to 7,054 over.
      - low

@@ -326,7 +326,7 @@ Ports
 Verification
 ------------
 
-The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, with the cases ``registers`` and ``core_reset`` of ``tb_xts_engine`` as listed misses (Design review, X-21 and X-22), ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset`` and ``encrypted_refused`` and records ``rate_short`` encrypted, with ``encrypted_reset`` and ``encrypted_refused`` listed misses (Design review, DR-58 and DR-59). The full-rate runs with encryption, the netlist test and coverage with the engine are not run yet, and a check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
+The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, with the cases ``registers`` and ``core_reset`` of ``tb_xts_engine`` as listed misses (Design review, X-21 and X-22), ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset`` and ``encrypted_refused`` and records ``rate_short`` encrypted, with ``encrypted_reset`` and ``encrypted_refused`` listed misses (Design review, DR-58 and DR-59). ``make rate`` records every full-rate run encrypted (run record Full-rate runs with encryption), with ``rate_maximum``, ``rate_hold_3600`` and ``rate_hold_3950`` as listed misses (Design review, DR-46, DR-60 and DR-61). The netlist test and coverage with the engine are not run yet, and a check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
 
 .. list-table:: Unit suite of the engine
    :header-rows: 1
@@ -391,11 +391,11 @@ The top-level testbench gets encrypted scenarios that check the following, each 
 - A recording, a core reset, a load and a second recording. No data unit number appears twice on flash. A format after a core reset raises the generation, and a format with both journal copies unreadable is refused until a new media number is written.
 - Encryption required, keys loaded, a core reset and a load. Every open is refused until the keys are loaded again, and no frame in clear reaches flash.
 - RESET_HOLD bit 1 set during an encrypted recording and held for 10,000 core cycles. Before the release, the testbench reads every entry of the three copies and fails on any bit that is not zero.
-- A power fail during a playback at 40 MB/s at maximum die timings. Every sent frame equals the model's plaintext, DECRYPTION_DROPPED counts the rest, and ``power_fail_done`` rises within 10 ms.
+- A power fail during a playback at 40 MB/s at maximum die timings, run as ``rate_power_fail``. Every sent frame equals the model's plaintext, DECRYPTED_FRAMES counts the frames sent, DECRYPTION_DROPPED counts at most one frame for each of the 16 playback slots, and ``power_fail_done`` rises within 10 ms.
 - A key pair that differs in K2 alone. The playback is refused with cause 9.
 - A recording in clear played back while keys are loaded. It plays as recorded.
 - An encrypted open at recording number FFFFh, which is answered, and a write of bit 0 in the cycle of an open, which is refused with cause 1, both judged against the refusal table of Interface, section AES keys.
 - Two clock dropouts within one close journal's program time, then a core reset and a load. No data unit number of the frames before the reset is used again after it.
 - A reset of each domain alone during an encrypted recording and playback, with an access in the first cycle after each reset, and a clock dropout in which each recording ends at the last word received.
 
-The full-rate runs of ``make rate`` are repeated with encryption on and judged on the bars of the first release's rate set (Verification, section Scenarios): no stream word lost, LOWEST_FREE_BUFFERS at 78 or more, the playback rates and the power fail within 10 ms. Two more runs hold an allocation after the last word of a unit, for 3,600 cycles and for 3,950 cycles. GAPS must stay at 0 in the first, and the second, which is above the 43.8 µs margin by the arithmetic of section Rate and buffering, gives the longest hold measured without a gap in its run record. Each round unit is placed and routed alone at 120 MHz, and the second release is placed and routed on four seeds. ``make resources`` sets the engine beside its estimate and the whole design beside the specification's 54,500 LUTs, and reports a listed miss while the design is above it.
+The full-rate runs of ``make rate`` format the media under a media number, load the keys and set ENCRYPTION_MODE bit 0 before their first recording, so every frame of the set is encrypted on flash and decrypted in playback. They are judged on the bars of the first release's rate set (Verification, section Scenarios): no stream word lost, LOWEST_FREE_BUFFERS at 78 or more, the playback rates and the power fail within 10 ms. At maximum tPROG the playback must also reach the 27.11 MB/s of release 1.0. ``rate_power_fail`` fails the power during a playback at 40 MB/s and checks the frames sent and DECRYPTION_DROPPED, and ``rate_clock_loss`` checks that each recording that a forwarded-clock loss closes ends with the last word received. ``rate_hold_3600`` and ``rate_hold_3950`` hold every fourth allocation until 3,600 and 3,950 cycles after the last word of a unit. GAPS should stay at 0 in the first, and the second is above the 43.8 µs margin by the arithmetic of section Rate and buffering. Both lose words at every hold (Design review, DR-61). Each round unit is placed and routed alone at 120 MHz, and the second release is placed and routed on four seeds. ``make resources`` sets the engine beside its estimate and the whole design beside the specification's 54,500 LUTs, and reports a listed miss while the design is above it.
