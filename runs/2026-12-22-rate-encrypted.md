@@ -67,6 +67,10 @@ Both hold runs keep the striper's request for every fourth unit from the index, 
 
 The 350 cycles between the two runs cost 146 more words, which is the stream's 0.416 words per core cycle. Both fit a stream that tolerates about 3,125 cycles (34.7 µs), where AES-256-XTS engine, section Rate and buffering, gives 43.8 µs and Recording index, section Unit map, allows an allocation up to 40 µs for one map. The loss hardly depends on where in the frame the hold starts. Both runs are listed misses under DR-61.
 
+## The CI set on the changed testbench
+
+The CI set ran once on the testbench of 8ce3188 with `TOP_BUILD=build/top-rate-b TOP_REUSE_BUILD=1 TOP_JOBS=3 tests/top/run.sh`, in 2,157 s. It ended with `29 passed, 0 failed` and the three listed misses `reset_flash`, `encrypted_reset` and `encrypted_refused`, each on its listed lines. `rate_short` played 41.97 MB/s with 174 buffers free at the lowest.
+
 ## Not run or not checked
 
 - The set was not run as one `make rate` from a clean clone, and `rate_clock_loss` ran on a later testbench than the other nine.
