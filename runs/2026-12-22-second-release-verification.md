@@ -40,7 +40,7 @@ coverage: PASS, 97.9 % meets the release target of 90 %
 
 The unit column counts only the files that a unit suite builds. Nine lines of `rtl/crypt` were never hit: the recovery branch for unused state codes of `aes_key_expander.v` (lines 128 and 129), three lines of the decryptor's drain of a refused or live request (lines 442, 451 and 452 of `xts_decryptor.v`), and the moves of `xts_engine.v` to S_PF_WAIT when `pf_stop` arrives while a load or a zeroize waits (lines 323, 324, 347 and 348).
 
-A unit suite is merged whole once it passes, so the `crypt` runs of the listed misses `engine.registers` and `engine.core_reset` count, and so does the run of the planted secrecy copy on the other engine files (its own `xts_engine.v` lies under `build/` and is not counted). Merging every unit file but the planted copy's gave the same figures to the line. `encrypted_load` was added after 464adfa and is not in this run.
+A unit suite is merged whole once it passes, so the `crypt` runs of `tb_xts_engine` cases `registers` and `core_reset`, listed misses on 464adfa, count, and so does the run of the planted secrecy copy on the other engine files (its own `xts_engine.v` lies under `build/` and is not counted). Merging every unit file but the planted copy's gave the same figures to the line. `encrypted_load` was added after 464adfa and is not in this run.
 
 ## Netlist smoke test
 
