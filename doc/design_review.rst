@@ -305,7 +305,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - After a core reset cut a recording, the load took NEXT_UNIT from the last journal page, which lay below the units that the cut recording had programmed, so the next recording would program pages that are not erased (``encrypted_reset``: NEXT_UNIT after the load below the cut recording's units on flash). The first release behaves the same.
      - high
      - The load probes the units past its page's next unit, reading codeword 0 of each, until 128 erased units in a row, and places the next unit one past the last programmed unit (Recording index, section Load after a cut recording).
-     - Scenario ``encrypted_reset``, which failed on 464adfa with NEXT_UNIT on the cut recording's units and now passes its own checks, and stays a listed miss for DR-59. ``tests/unit/index``, ``tb_index_crypt`` case "units past the journal after a core reset", which fails on 464adfa with 4 failed checks.
+     - Scenario ``encrypted_reset``, which failed on 464adfa with NEXT_UNIT on the cut recording's units and passes on f9807a7 with the framer change of DR-59. ``tests/unit/index``, ``tb_index_crypt`` case "units past the journal after a core reset", which fails on 464adfa with 4 failed checks.
    * - DR-59
      - While a refused open waited for the record enable to fall, the framer read no stream word, so the ingest FIFO overflowed, and a recording opened a few microseconds after the fall took the stale backlog and then skipped the words that the overflow lost (``encrypted_refused``). The first release behaves the same after a refusal for full media.
      - medium

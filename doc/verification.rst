@@ -191,7 +191,7 @@ Line coverage
 
 ``make coverage`` (``tests/coverage/run.sh``) measures the line coverage of the RTL by the CI set with Verilator's ``--coverage-line``. It runs the top-level scenarios through ``tests/top/coverage.sh`` and every unit suite except ``boot`` in a copy of the checkout, counts only scenarios and suites that passed, merges the data and reports every file of ``rtl/`` for the top level, the unit suites and both together. A line counts when it holds a coverage point and is covered when any of its points was hit. The run fails when the combined figure is below 90 %, when an RTL file with procedural code has no data, when a suite or the top-level run fails, or when an exclusion in ``tests/coverage/exclusions.txt`` matches no line. Every excluded line is printed with its reason. ``COVERAGE_JOBS`` sets the parallel jobs (2 by default).
 
-The AES engine is counted like every other unit. The ``crypt`` suite writes one data file for each run of its three testbenches, and the encrypted scenarios that pass (``encrypted``, ``rate_short`` and ``encrypted_load``) write theirs like any other scenario. Three runs carry no coverage. ``encrypted_leak`` runs a copy of the design built without it, and ``encrypted_reset`` and ``encrypted_refused`` are left out while they are listed misses. A unit suite is merged whole once it passes, so the runs of its listed misses and the ``crypt`` suite's run of its planted secrecy copy are merged too. The planted copy of ``xts_engine.v`` lies outside ``rtl/``, so only its runs of the other engine files count.
+The AES engine is counted like every other unit. The ``crypt`` suite writes one data file for each run of its three testbenches, and the encrypted scenarios (``encrypted``, ``encrypted_reset``, ``encrypted_refused``, ``encrypted_load`` and ``rate_short``) write theirs like any other scenario. ``encrypted_leak`` carries no coverage, because it runs a copy of the design built without it. A unit suite is merged whole once it passes, so the runs of its listed misses and the ``crypt`` suite's run of its planted secrecy copy are merged too. The planted copy of ``xts_engine.v`` lies outside ``rtl/``, so only its runs of the other engine files count.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
