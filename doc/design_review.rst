@@ -425,7 +425,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - The chapter set the engine's 4,000 to 5,000 LUTs beside its row of 10,000 but never the whole image beside the 54,500 of the requirements. By its own figures the second release comes to 60,554 to 61,554 LUT equivalents, 6,054 to 7,054 over.
      - low
      - The total is stated against 54,500, with the first release's 56,554 against 44,500 as the cause, and the design is neither padded nor cut to meet it (AES-256-XTS engine, section Round units).
-     - ``make resources``, setting the whole design beside 54,500 and reporting a listed miss while it is above (*planned, not yet run*).
+     - ``make resources`` sets the whole design beside 54,500 with the difference and the first release's share of it (run record Resources of the second release). It reports the figure and does not fail on it, because the figure is an estimate.
    * - X-21
      - The engine's unit suite, written from the chapter's port table, expected one ``media_register_written`` pulse for each MEDIA_NUMBER write and saw the signal stay high for 20 cycles over two writes (``tests/unit/crypt``, ``tb_xts_engine`` case ``registers``).
      - low
@@ -436,3 +436,8 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - low
      - The chapter stands. The engine leaves a core reset idle, and the datapath sweeps the round keys only while the reset is held and after a zeroize or power-fail clear, so a load right after the release is refused with cause 4 (AES-256-XTS engine, section Resets).
      - ``tests/unit/crypt``, ``tb_xts_engine`` cases ``core_reset`` and ``reset_hold``, and ``tb_xts_core`` case ``clear``.
+   * - X-23
+     - The second release did not route. On 464adfa it packed into 72,082 of 83,640 logic cells (86.2 %), and neither router1 nor router2 finished on any seed. With the area of seven units recovered it packs into 65,818 cells (78.7 %) on f9807a7, and router2 still diverged after its tenth iteration on every placement tried. The rows of block RAM at y 22 and 46 hold the slot pool, so the placer puts the engine's 24 DP16KD and the decryptor's 8 in the bottom row at y 82, and the engine's S-box, MixColumns and round logic lands beside the BCH decoders' Galois-field logic, where router2's heatmaps put 60 % of the overuse (run records Second release with router2, and where it congests, on 464adfa, and Closure attempts of the second release).
+     - high
+     - Area recovered in the tag engine, index, Ethernet row, striper and pool, ONFI channels and engine, the forward round keys moved into block RAM, router2, the heap placer and placement regions for the engine, the decryptor, the decoders and the block RAM rows tried. None routed, and the closure stays a listed miss with its best figures.
+     - ``make seeds``, whose closure is listed in ``tests/known_misses.tsv`` under the part ``seeds``.

@@ -21,6 +21,7 @@ UNITS = [
     ("Register bus and host port", ["register_bus", "host_port", "flash_registers"]),
     ("Power fail and clock and reset controller", ["power_fail", "clock_reset", "power_fail_sync"]),
     ("AES-256-XTS engine", ["xts_engine"]),
+    ("AES-256-XTS decryptor", ["xts_decryptor"]),
 ]
 COLUMNS = 126
 ROWS = 95

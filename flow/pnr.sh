@@ -13,7 +13,7 @@ command -v nextpnr-ecp5 >/dev/null || { echo "pnr: nextpnr-ecp5 not found"; exit
 # Place and route with the committed seed
 echo "pnr: seed $seed into $out, netlist from $(cat "$in/source.txt" 2>/dev/null || echo 'an unrecorded tree')"
 start=$(date +%s)
-rm -f "$out/report.json"
+rm -f "$out/report.json" "$out/placement.tsv"
 limit=${PNR_LIMIT:-4800}
 
 # Placement regions only when a region table is named
@@ -26,7 +26,7 @@ ROBIN_PNR_OUT="$out" timeout "$limit" nextpnr-ecp5 --85k --package CABGA381 --sp
   --json "$in/robin_top.json" --lpf constraints/robin_top.lpf \
   --placer static --router "${PNR_ROUTER:-router1}" --seed "$seed" "${regions[@]}" \
   --report "$out/report.json" --textcfg "$out/robin_top.config" \
-  --post-route flow/post_route.py --log "$out/nextpnr.log" >/dev/null 2>"$out/nextpnr.err"
+  --pre-route flow/pre_route.py --post-route flow/post_route.py --log "$out/nextpnr.log" >/dev/null 2>"$out/nextpnr.err"
 status=$?
 echo "$(( $(date +%s) - start ))" > "$out/seconds"
 echo "pnr: nextpnr exit $status after $(cat "$out/seconds") s"

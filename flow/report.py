@@ -58,7 +58,8 @@ def crossing_cell(cell, source_file, instances):
 UNIT_COLOURS = {"tag_engine": (230, 25, 75), "bch_decoder_pool": (255, 225, 25),
                 "recording_index": (240, 50, 230), "slot_pool": (245, 130, 48),
                 "striper": (170, 110, 40), "framer": (250, 190, 212), "lvds_ingest": (220, 190, 255),
-                "playback": (70, 240, 240), "eth_mac": (0, 128, 128), "onfi": (60, 180, 75)}
+                "playback": (70, 240, 240), "eth_mac": (0, 128, 128), "onfi": (60, 180, 75),
+                "xts_engine": (0, 130, 200), "xts_decryptor": (145, 30, 180)}
 OTHER_COLOUR = (128, 128, 128)
 CHANNEL_COLOURS = [(0, 100, 0), (60, 180, 75), (170, 255, 100), (128, 128, 0),
                    (170, 255, 195), (0, 60, 140), (100, 150, 255), (210, 245, 60)]
@@ -323,6 +324,10 @@ def main():
 
     report_path = os.path.join(arguments.run, "report.json")
     if not os.path.exists(report_path):
+        # Draw the placement of a run that stopped while routing before failing it
+        placement_path = os.path.join(arguments.run, "placement.tsv")
+        if os.path.exists(placement_path):
+            draw_placement(placement_path, os.path.join(arguments.run, "placement.png"))
         print("report: report.json missing, FAIL")
         return 1
     with open(report_path) as handle:
