@@ -326,13 +326,13 @@ The field positions are in ``rtl/include/robin_defs.vh``.
      - block pair
    * - 36:28
      - page
-   * - 27:25
+   * - 27:24
      - slot
-   * - 24:19
+   * - 23:18
      - first codeword
-   * - 18:12
+   * - 17:11
      - codeword count (1 to 64)
-   * - 11:0
+   * - 10:0
      - zero
 
 .. list-table:: Event (32 bits)

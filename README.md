@@ -1,6 +1,6 @@
 # robin-ssr
 
-robin-ssr is the FPGA image of an eight-channel NAND solid-state recorder for flight-test instrumentation, written in Verilog for an ECP5 LFE5U-85F-8BG381 with a 90 MHz core clock. It frames and time-stamps a 150 MB/s sensor stream arriving on four LVDS lanes, protects every 512-byte codeword with a BCH code (t = 24), and stripes the result over sixteen NAND dies on eight ONFI channels. A gigabit RGMII port plays earlier recordings back at up to 40 MB/s while recording goes on, and the board's management processor controls the recorder through a QSPI register port.
+robin-ssr is the FPGA image of an eight-channel NAND solid-state recorder for flight-test instrumentation, written in Verilog for an ECP5 LFE5U-85F-8BG381 with a 90 MHz core clock. It frames and time-stamps a 150 MB/s sensor stream arriving on four LVDS lanes, protects every 512-byte codeword with a BCH code (t = 24), and stripes the result over sixteen NAND dies on eight ONFI channels. A gigabit RGMII port plays earlier recordings back at up to 40 MB/s while recording goes on, and the board's management processor controls the recorder through a QSPI register port. The second release adds AES-256 in XTS mode on the recording path, so the flash holds only ciphertext, and decrypts during playback.
 
 ## Documents
 
@@ -45,9 +45,9 @@ The full-size runs are outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr SEED=1` | place and route with the committed seed, judge every clock, hold, crossing and pin, draw the placement |
+| `make pnr SEED=1` | place and route with the committed seed, judge every clock, hold, crossing and pin, draw the placement; the run stops at `PNR_LIMIT` seconds (4,800 unless set), `PNR_ROUTER` picks the router and `ROBIN_REGIONS` names a region table for `flow/regions.py` |
 | `make seeds` | the committed seed and three others side by side |
-| `make rate` | the full-rate runs: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page, and a power fail and a flash-only reset at maximum die timings |
+| `make rate` | the full-rate runs, every one encrypted: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page, a power fail during playback, a flash-only reset and a loss of the forwarded clock at maximum die timings, and allocations held for 3,600 and 3,950 core cycles |
 | `make netlist` | the top-level smoke test on the synthesized netlist |
 | `make coverage` | line coverage of the RTL by the top-level scenarios and the unit suites |
 | `make paths` | the combinational chains through the units against their known list |
