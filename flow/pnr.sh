@@ -31,8 +31,9 @@ status=$?
 echo "$(( $(date +%s) - start ))" > "$out/seconds"
 echo "pnr: nextpnr exit $status after $(cat "$out/seconds") s"
 
-# Report a run stopped at the limit with the router's last count of overused wires
-if [ "$status" -eq 124 ]; then
+# Report a run stopped at the limit with the router's last count of overused wires.
+# Judge the stop by the time as well, because nextpnr can end with its own status under timeout.
+if [ "$status" -eq 124 ] || [ "$(cat "$out/seconds")" -ge "$limit" ]; then
   overused=$(grep -oE "overused=[0-9]+|\|\s+[0-9]+\|\s+[0-9.]+\s+[0-9.]+\|$" "$out/nextpnr.log" | tail -1 | grep -oE "[0-9]+" | head -1)
   if [ -n "$overused" ]; then
     echo "pnr: FAIL, stopped at the limit of $limit s while routing, $overused wires overused"
