@@ -57,10 +57,10 @@ module tb_top_x;
     endgenerate
 
     // Controls and status words of the AES engine and the decryptor, which reach no pin before a key load
-    wire [13:0] engine_controls = {dut.xts_engine.in_ready, dut.xts_engine.out_valid, dut.xts_engine.out_first,
+    wire [12:0] engine_controls = {dut.xts_engine.in_ready, dut.xts_engine.out_valid, dut.xts_engine.out_first,
                                    dut.xts_engine.out_last, dut.xts_engine.encrypt_on, dut.xts_engine.key_valid,
                                    dut.xts_engine.key_busy, dut.xts_engine.key_unused,
-                                   dut.xts_engine.media_register_written, dut.xts_engine.media_register_write,
+                                   dut.xts_engine.media_register_written,
                                    dut.xts_engine.tweak_ready, dut.xts_engine.tweak_done,
                                    dut.xts_engine.round_key_write, dut.xts_engine.reg_ack};
     wire [34:0] decryptor_controls = {dut.xts_decryptor.tweak_valid, dut.xts_decryptor.buffer_read,
@@ -101,7 +101,7 @@ module tb_top_x;
         check_output("nand_wp_n", nand_wp_n, 8);
         check_output("nand_ce_n", nand_ce_n, 16);
         check_output("nand_dq output enables", dq_tristate, 64);
-        check_output("xts_engine controls", engine_controls, 14);
+        check_output("xts_engine controls", engine_controls, 13);
         check_output("xts_engine check_value", dut.xts_engine.check_value, 32);
         check_output("xts_engine media_register", dut.xts_engine.media_register, 32);
         check_output("xts_decryptor controls", decryptor_controls, 35);

@@ -98,7 +98,7 @@ The copies are deleted after each row, so which four cases failed was not kept.
 
 ## Four-state run
 
-`tests/top/tb_top_x.sv` now samples 14 controls of `xts_engine` (in_ready, out_valid, out_first, out_last, encrypt_on, key_valid, key_busy, key_unused, media_register_written, media_register_write, tweak_ready, tweak_done, round_key_write and reg_ack), its check_value and media_register, 35 control bits of `xts_decryptor` (tweak_valid, buffer_read, buffer_write, queued_slots and dropped_slots) and its two frame counters, beside the pins it sampled before. The engine has no interrupt line of its own, and `host_irq_n` was already sampled.
+`tests/top/tb_top_x.sv` now samples 14 controls of `xts_engine` (in_ready, out_valid, out_first, out_last, encrypt_on, key_valid, key_busy, key_unused, media_register_written, media_register_write, tweak_ready, tweak_done, round_key_write and reg_ack), its check_value and media_register, 35 control bits of `xts_decryptor` (tweak_valid, buffer_read, buffer_write, queued_slots and dropped_slots) and its two frame counters, beside the pins it sampled before. The engine has no interrupt line of its own, and `host_irq_n` was already sampled. The change that settled X-21 removed `media_register_write`, and the merged design failed `icarus_reset` at elaboration in the CI part of the release run on 44c196b; the four-state run samples the remaining 13 controls of `xts_engine` from the commit after it, and passes again.
 
 ```
 tb_top_x: every domain out of reset at 10.3 us

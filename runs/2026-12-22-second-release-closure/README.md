@@ -17,8 +17,8 @@ After the router2 runs on 464adfa (run record Second release with router2, and w
 | f9807a7, 1, router2 | 58.3, 49.9 MHz | overuse 14,458 at iteration 10, 23,504 at 18, stopped |
 | f9807a7, 1, router2, decoders in x 66 to 125 and y 64 to 94, engine in x 18 to 64 and y 58 to 94, decryptor in x 0 to 30 and y 46 to 94 | 64.1, 67.6 MHz | overuse 19,624 at iteration 8, 27,039 at 17, stopped |
 | f9807a7, 1, router2, slot pool block RAM in the rows at y 22 and 70 and the right of 82, engine block RAM in the row at y 46 | 49.1, 67.0 MHz | overuse 24,134 at iteration 7, 25,153 at 9, stopped |
-| f9807a7, 1, router1 | 58.3, 49.9 MHz | 55,285 arcs left after 2,132 s of routing |
-| f9807a7, 2, router1 | 53.4, 60.9 MHz | 38,283 arcs left after 2,245 s of routing |
+| f9807a7, 1, router1 | 58.3, 49.9 MHz | 55,285 arcs left after 2,132 s of routing and 26,873 after 4,631 s, stopped at the limit of 5,400 s |
+| f9807a7, 2, router1 | 53.4, 60.9 MHz | 38,283 arcs left after 2,245 s of routing and 8,490 after 4,765 s, stopped at the limit of 5,400 s |
 
 The placer's estimates mean little here. The netlist of v1.0 placed on seed 1 in the same way gives 67.1 MHz core and 50.8 MHz flash before routing, and it met 91.8 and 81.0 MHz after it (run record Release runs of 1.0). What decides closure is whether the router finishes.
 
@@ -28,4 +28,4 @@ Router2 on every placement falls to a least overuse near its tenth iteration and
 
 ## Not done
 
-Router1 was left running on seeds 1 and 2; a run that finishes is recorded in the release record of the second release. No run split the slot pool across rows by bank, moved the decoders' block RAM, or tried the decryptor's round keys in block RAM (4 DP16KD, about 190 logic cells).
+Router1 kept converging where router2 did not: on seed 2 the arcs left fell by about a fifth every 200 s of routing, from 38,283 to 8,490, when the limit stopped it. Both runs ended with status 126 from nextpnr under `timeout` and printed no stop line, which `flow/pnr.sh` now gives by the elapsed time. A router1 run without a limit may finish, and how far from 90 and 80 MHz it would land is not known. No run split the slot pool across rows by bank, moved the decoders' block RAM, or tried the decryptor's round keys in block RAM (4 DP16KD, about 190 logic cells).
