@@ -326,6 +326,21 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - high
      - None yet. The cause is not established, and the holds were not run with encryption off.
      - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, listed misses in ``tests/known_misses.tsv``, in the run record Full-rate runs with encryption.
+   * - DR-63
+     - With every recording encrypted, ``rate_random`` played 37.05 MB/s from the end of the first stripe round (436 frames in 24.098 ms) on 44c196b, below its 38 MB/s, where the same scenario played 40.96 MB/s on 464adfa. No stream word was lost. The commits between them changed playback (die masks, slot pairs sharing an assembly memory), the tag engine (one descriptor store for the eight channels) and the slot pool, each with its unit suite passing.
+     - medium
+     - None yet. The cause is not established, and no run of ``rate_random`` was made on each change alone.
+     - Scenario ``rate_random``, a listed miss in ``tests/known_misses.tsv``, in the run record Release runs of the second release.
+   * - DR-64
+     - On seed 4 of 44c196b, 122 arcs from ``eth_mac.command_bridge.request_data``, the handshake bridge that carries control datagrams from eth_rx to core, reach the enables of ``xts_engine.key1_copy`` and ``key2_copy`` through playback's start logic in 8.04 to 8.31 ns, over the bound of one eth_rx period (8 ns). The same cone is the worst core path, 11.76 ns from the register bus address.
+     - medium
+     - None yet. The engine's mode and clear terms should take playback's start and the register decode from registers.
+     - ``make seeds``, the crossing check of seed 4, in the run record Release runs of the second release.
+   * - DR-65
+     - On seed 4 of 44c196b the crossing check failed 8 arcs from the LUT RAM of the tag engine's shared descriptor store (``tag_engine.desc_bank``) into the ONFI channels, because it does not count that store as a crossing structure, so their delay is not bounded by the check.
+     - low
+     - None yet. The check must know the store, or the store must register its read on the flash side.
+     - ``make seeds``, the crossing check of seed 4, in the run record Release runs of the second release.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high
@@ -437,7 +452,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - The chapter stands. The engine leaves a core reset idle, and the datapath sweeps the round keys only while the reset is held and after a zeroize or power-fail clear, so a load right after the release is refused with cause 4 (AES-256-XTS engine, section Resets).
      - ``tests/unit/crypt``, ``tb_xts_engine`` cases ``core_reset`` and ``reset_hold``, and ``tb_xts_core`` case ``clear``.
    * - X-23
-     - The second release did not route. On 464adfa it packed into 72,082 of 83,640 logic cells (86.2 %), and neither router1 nor router2 finished on any seed. With the area of seven units recovered it packs into 65,818 cells (78.7 %) on f9807a7, and router2 still diverged after its tenth iteration on every placement tried. The rows of block RAM at y 22 and 46 hold the slot pool, so the placer puts the engine's 24 DP16KD and the decryptor's 8 in the bottom row at y 82, and the engine's S-box, MixColumns and round logic lands beside the BCH decoders' Galois-field logic, where router2's heatmaps put 60 % of the overuse (run records Second release with router2, and where it congests, on 464adfa, and Closure attempts of the second release).
+     - The second release did not route. On 464adfa it packed into 72,082 of 83,640 logic cells (86.2 %), and neither router1 nor router2 finished on any seed. With the area of seven units recovered it packs into 65,818 cells (78.7 %) on f9807a7, router2 still diverged after its tenth iteration on every placement tried, and router1 routed seed 4 of 44c196b in 2,063 s at 85.1 MHz core, while seeds 1 to 3 stopped at the limit. The rows of block RAM at y 22 and 46 hold the slot pool, so the placer puts the engine's 24 DP16KD and the decryptor's 8 in the bottom row at y 82, and the engine's S-box, MixColumns and round logic lands beside the BCH decoders' Galois-field logic, where router2's heatmaps put 60 % of the overuse (run records Second release with router2, and where it congests, on 464adfa, and Closure attempts of the second release).
      - high
      - Area recovered in the tag engine, index, Ethernet row, striper and pool, ONFI channels and engine, the forward round keys moved into block RAM, router2, the heap placer and placement regions for the engine, the decryptor, the decoders and the block RAM rows tried. None routed, and the closure stays a listed miss with its best figures.
      - ``make seeds``, whose closure is listed in ``tests/known_misses.tsv`` under the part ``seeds``.

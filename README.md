@@ -58,9 +58,50 @@ The full-size runs are outside CI:
 
 ## Status
 
-Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean clone of it with an empty HOME, every part with its verdict and the listed misses of `tests/known_misses.tsv` (`runs/2026-12-22-release-1.0.md`), and every figure below comes from that run unless its row names another. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. It plays back at the requested 40 MB/s at typical tPROG, within the checker's 1 % tolerance by one frame, and above its 38 MB/s at random tPROG. It meets every clock, setup and hold, on all four seeds. Playback misses its rate at maximum tPROG, 27.11 MB/s against 38 MB/s, after five changes that each raised it or the rates beside it, and that miss is listed with its cause (section Open). The commits after the release add the second release's work, which is described in the last rows of section Open.
+### Second release
 
-### Met
+`make release` ran on a clean clone of 44c196b with an empty HOME (`runs/2026-12-22-release-2.0`), and every figure in the two tables below comes from that run unless its row names another. The run did not pass, so `v2.0` is not tagged: its CI part failed on a four-state testbench that still named a removed port, fixed in f340d82, whose `.ci/run` on a clean clone passed; `rate_random` fell below 38 MB/s; and the one seed that routed misses the core clock and fails 130 crossing arcs. The engine encrypts every frame at the full stream rate, the flash holds only ciphertext, playback decrypts, and no key bit reaches a readable register, the journal, the flash or a datagram. The encrypted full-rate runs lose no stream word outside the allocation holds and play back at 40 MB/s at typical tPROG.
+
+#### Met
+
+| Item | Evidence |
+|---|---|
+| AES-256-XTS on the recording path at the full rate | `xts_core` with two forward round units, their S-boxes in 16 DP16KD and their round keys in 8, takes 889 cycles a frame on average and 892 at most (207.3 MB/s of frames against 152.2 MB/s); `xts_decryptor` beside playback takes 1,764 cycles a frame (104.5 MB/s); `tests/unit/crypt` 37 passed with no listed miss (CI row); the model checks FIPS 197, IEEE Std 1619 and python3-cryptography (`model/run_tests.sh`, CI row) |
+| Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 137.34 and 134.19 MHz, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
+| Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
+| Continuous integration on a clean clone | `.ci/run` on a clean clone of f340d82 with an empty HOME: `13 passed, 0 failed` in 2,511 s beside the release parts, over the twenty-minute aim; in the release run on 44c196b the top level failed `icarus_reset` at elaboration, and units gave 1,077 passed, striper faults 17 of 17, mutation 4 passed, model 126 passed (`runs/2026-12-22-release-2.0`) |
+| Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 44c196b, 2,048 frames or more each: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 151 codeword buffers free against the derived 78 |
+| Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical`) |
+| Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail`: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
+| A loss of the forwarded clock closes an encrypted recording with every word received | `rate_clock_loss`: both recordings close at their last received word, 1,051,325 and 1,135,885 |
+| Line coverage with the engine in, at least 90 % | 98.0 % (6,647 of 6,786 lines), 92.3 % from the top level, with `rtl/crypt` counted (`make coverage` in the release run on 44c196b, whose part failed only on `icarus_reset`) |
+| Netlist smoke test with an encrypted record and playback | `make netlist` on 44c196b: `configure`, `record_playback` and `encrypted_load` pass on the netlist in 3,064 s, with the forward and inverse S-box contents checked in 24 DP16KD |
+| Planted fault in the engine | M6 in `rtl/crypt/xts_core.v`, drawn by `tests/mutation/mutate.py`, caught by the `crypt` suite in the `mutation` stage of CI (CI row) |
+| Four-state run with the engine's outputs known after reset | `icarus_reset` samples 23 output groups, among them the controls and status words of `xts_engine` and `xts_decryptor`, and fails with the reset of `media_register_written` removed (`runs/2026-12-22-second-release-verification.md`, CI row) |
+| No pin, bank or I/O standard moved | the `pins` stage of CI compares the LPF and the pin table with `tests/cases/pins/release-1.0.tsv`, taken from `v1.0`, and fails on a moved pin; 163 ports (CI row) |
+| Resources beside the estimates | `make resources` on 44c196b: the engine's row 5,814 LUT equivalents and 32 DP16KD against its estimate of 10,000; the whole design 51,067 LUT4, 4,078 CCU2C, 59,223 LUT equivalents against 54,500 (+4,723, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 65,818 of 83,640 logic cells after packing (78.7 %) |
+| Faults of release 1.0 fixed | DR-57 (bad-block table after a core reset), DR-58 (next unit after a core reset, by a probe of the units past the loaded page), DR-59 and DR-60 (the framer discards the stream while a refused open waits and while a close pads); each with a unit case that fails on 464adfa, and `encrypted_reset` and `encrypted_refused` pass (CI row) |
+| Area recovered without removing a function | tag engine 8,918 to 7,854 packed logic cells out of context (`runs/2026-12-22-tag-area-second.md`), Ethernet row 7,582 to 6,081 (`runs/2026-12-22-eth-area-second.md`), striper and pool 4,215 to 3,130 (`runs/2026-12-22-stripe-area.md`), ONFI channels 22,312 to 20,648 LUT equivalents for eight (`runs/2026-12-22-onfi-area.md`), engine 5,869 to 4,793 (`runs/2026-12-22-aes-engine-timing-keys.md`); the whole design from 72,082 to 65,818 packed logic cells (`runs/2026-12-22-second-release-closure`) |
+
+#### Open
+
+| Item | Figure | Cause or state |
+|---|---|---|
+| Closure of the second release | seed 4 of 44c196b routed in 2,063 s with core 85.1 MHz against 90, flash 88.0, word 103.5, eth_rx 125.8, eth_tx 136.7 and mgmt 111.8 MHz, hold met, 163 ports, and 130 of 37,416 crossing arcs over their bound (DR-64, DR-65); seeds 1 to 3 stopped at the limit of 4,800 s with 32,069, 23,079 and 96,656 overused wires | X-23, a listed miss of the seeds part. Area recovery, the forward round keys in block RAM, router2, the heap placer and placement regions (`flow/regions.py`) for the engine, decryptor, decoders and block RAM rows were tried (`runs/2026-12-22-second-release-router2`, `runs/2026-12-22-second-release-closure`), and only router1 on seed 4 finished. The worst core path runs from the register bus address through the engine's mode and clear terms to its key copies. The rows of block RAM at y 22 and 46 hold the slot pool, so the engine's block RAM takes the bottom row beside the decoders, where the router congests |
+| Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s and against release 1.0's 27.11 MB/s (`rate_maximum`) | DR-46 and DR-61, listed misses; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
+| Playback at random tPROG, encrypted | 37.05 MB/s against 38 MB/s (`rate_random` on 44c196b), where 464adfa gave 40.96 MB/s (`runs/2026-12-22-rate-encrypted.md`) | DR-63, now a listed miss; the area changes to playback, the tag engine and the slot pool came between, and which one lowered it was not found |
+| Crossing arcs of the routed seed | 122 arcs from the eth_rx command bridge into the engine's key copies at up to 8.31 ns against 8 ns, and 8 arcs from the tag engine's descriptor store that the check does not know | DR-64 and DR-65, not fixed |
+| Margin of an allocation held after the last word of a unit | `rate_hold_3600` loses 197 to 200 stream words at each of its 27 holds and `rate_hold_3950` 343 to 347, so the stream tolerates about 3,125 core cycles (34.7 µs) against the 43.8 µs of AES-256-XTS engine, section Rate and buffering (`runs/2026-12-22-rate-encrypted.md`) | DR-62, listed misses; cause not established, and the holds were not run in clear |
+| Recording index out of context | 118.26 and 111.53 MHz on seeds 1 and 2 against 120 MHz (`runs/2026-12-22-index-probe-area.md`) | the main state's open decode into `current_check` (DR-53) |
+| Striper out of context | 119.05 MHz on seed 1 against 120 MHz (`runs/2026-12-22-stripe-area.md`) | the aborted-slot compare into `release_queue` and the free-slot count into `lowest_free_slots`, both older than the area changes |
+| Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
+| Weaknesses found and not yet tested | a grown defect of a cut recording is unknown to the load, so that die's next recording can reprogram the failed pair (Recording index, section Limits); the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat | listed from the unit work of the second release and its runs |
+
+### Release 1.0
+
+Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean clone of it with an empty HOME, every part with its verdict and the listed misses of `tests/known_misses.tsv` (`runs/2026-12-22-release-1.0.md`), and every figure below comes from that run unless its row names another. The recorder records at the full rate without losing a stream word at typical, maximum and random tPROG while playback runs, with a PAUSE from the ground station, with a journal page and through a power fail at maximum die timings. It plays back at the requested 40 MB/s at typical tPROG, within the checker's 1 % tolerance by one frame, and above its 38 MB/s at random tPROG. It meets every clock, setup and hold, on all four seeds. Playback misses its rate at maximum tPROG, 27.11 MB/s against 38 MB/s, after five changes that each raised it or the rates beside it, and that miss is listed with its cause (section Open). The faults of release 1.0 that the second release fixed are in its table above.
+
+#### Met
 
 | Item | Evidence |
 |---|---|
@@ -84,9 +125,8 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Planted faults caught by the checks | `tests/mutation/table.tsv`, the `mutation` stage of CI: M2, M3 and M5 caught, M1 shown equivalent, M4 retired; `tests/unit/stripe/faults.py`, the `faults` stage of CI: 16 of 16 faults caught; the `xref` and `report` stages each fail on their planted cases as expected (CI row) |
 | Documents' cross-references | `flow/check_xref.py`, the `xref` stage of CI: every cited title, section, rule, review row, path, scenario, test case and run record exists (CI row) |
 | Configuration flash image with dual boot | `tests/unit/boot` |
-| No stale word or gap at the start of a recording opened soon after a refused open or during a padded close | the framer discards the stream in every state but filling (DR-59, DR-60); scenario `encrypted_refused` passes; `tests/unit/ingest`, `tb_framer` cases `refused_stream` and `closing_stream`, which fail on the framer of 464adfa (2,639, 5,591 and 5,818 words lost at a paced 1,020-word FIFO) |
 
-### Open
+#### Open
 
 | Item | Figure | Cause or state |
 |---|---|---|
@@ -97,17 +137,10 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Flash reset with a later PROGRAM outstanding | the chained program ends ABORTED as the message model decides, so a written unit can become a gap; `reset_flash` loses 16 of the 32 frames of its first recording this way and is a listed miss in `tests/known_misses.tsv`; `rate_reset_flash` lost units 28 to 31 of the 16 it may lose on fec6509, with 16 codeword buffers free at the lowest | DR-40; the channel does not report the status it reads before its FFh |
 | Flash-only reset per die | the channel resets its dies together; listed miss "reset per die" of `tests/unit/onfi` in `tests/known_misses.tsv` | DR-44, not built |
 | Index journal | a close journal refused at the kept last page reaches flash only with a later page | DR-43 |
-| Bad-block table after a core reset | a core reset keeps the bad-block table of the page loaded before it, and a load that fails on blank media does not clear it, so the next journal page carries those bad pairs; found by `tb_index_crypt` after the release and present in 1.0 | DR-57, a listed miss of `tests/unit/index` in `tests/known_misses.tsv`; not fixed |
-| Next unit after a core reset | a load after a core reset that cut a recording takes NEXT_UNIT from the last journal page, below the units the cut recording programmed, so the next recording would program pages that are not erased; found by the scenario `encrypted_reset` after the release and present in 1.0 | DR-58, a listed miss in `tests/known_misses.tsv`; not fixed |
-| Recording index out of context | 107.6 and 107.8 MHz on seeds 1 and 2 on the index RTL of 5a91637 (`runs/2026-12-22-aes-ooc.md`), and 120.4, 111.0, 117.0 and 117.2 MHz on seeds 1 to 4 on that of e1d0c1f, against the 120 MHz of `tests/unit/index/ooc.sh` (`runs/2026-12-21-index-write-decode.md`) | other decodes of the main state set it, the open and close decode into `current_end` and the completion mask into `bad_pairs`; the whole design meets its 90 MHz core clock on seeds 1 and 3 (DR-53) |
 | Completion slices beside the tag engine | their `in_ready` stays high in reset, an exception to the rule that a unit in reset holds its ready and valid low | the engine and the slices reset on the same edge and both drop a completion handed over in the first reset cycle; `tests/unit/tag`, case `first_cycle_retire`, checks the engine (Recorder specification, section Resets). The slice is checked in `tests/unit/common`, case `first_cycle` |
 | Review-table cases still planned | DR-6 names a boot on a device | not built; this project has no access to a device |
 | Boot layout against the sysCONFIG usage guide | not checked | the guide's dual-boot section was not in the available material |
 | Weaknesses found in review and not yet tested | a dropout shorter than about 30 ns followed by a stop in the same block leaves the words between them unchecked; a block dropped for a missed sync word before the word reset stays lost; a framer stall of more than about 250 µs during the drain can drop the next lock's first block; the index's new write flags were checked in lockstep against the old index in a run that is not committed, with no proof of equivalence; a journal pair erase that ends ABORTED again on its repeat, and the load's journal erase, are not tested | listed from reading the RTL and the test reports; none has a failing test yet |
 | Weaknesses of the checks | the top-level and netlist runners of the release commit fec6509 counted any failing scenario as a known miss, because they piped the classifier into `sed`; the release run's counts show that no other scenario failed, and 0a43444 fixed the runners; the mid-traffic reset check of `tests/unit/common` passed on a slice that keeps a word through reset, which only the `first_cycle` check caught; the tag engine's reset sink count is checked out of context only; `tests/top/trace_monitor.sv` elaborates with the design of e1d0c1f under Verilator's lint, but no traced run was made after the ingest change; the cross-reference check reads a path that follows a case name and the word and as a second case name, and matches a short case name anywhere in its test folder | |
-| AES-256-XTS engine (second release), built and in the design | `xts_core` (two forward round units with their S-boxes in 16 DP16KD and their round keys in 8, the key expander, 889 cycles a frame, 207.3 MB/s of frames), `xts_engine` (the 0600h block, keys, modes, refusals, power fail), `xts_decryptor` beside playback (1,764 cycles a frame, 104.5 MB/s) and the index's media generation, media number, media mark and two-copy journal search; `tests/unit/crypt` 37 passed, `tests/unit/index` 251 passed with 1 listed miss (DR-57), `model/run_tests.sh` with FIPS 197, IEEE Std 1619 and python3-cryptography; the release 1.0 scenarios pass with the engine in clear mode | the review's rows X-1 to X-22 are in the review table; every unit, `xts_engine` with its datapath included (137.34 and 134.19 MHz), meets 120 MHz out of context on two seeds (`runs/2026-12-22-aes-engine-timing-keys.md`) |
-| Second release resources | `make resources` on 7ab73f7: the engine's row 6,087 LUT equivalents and 24 DP16KD against its estimate of 10,000; the whole design 63,575 LUT equivalents against 54,500 (+9,075) and 189 DP16KD against 154; 72,082 of 83,640 logic cells after packing (86.2 %) (`runs/2026-12-22-second-release-resources.md`); with the forward round keys in 8 DP16KD on 51b0a3e, 53,735 LUT4, 197 DP16KD and 70,958 logic cells (84.8 %) (`runs/2026-12-22-aes-engine-timing-keys.md`) | release 1.0 was already 12,229 over its 44,500; neither padded nor cut |
-| Second release closure | 54,070 LUT4, 189 DP16KD, 72,059 of 83,640 logic cells (86 %); placer estimates of 64.3 MHz core and 62.8 MHz flash, and routing stopped after about 40 minutes with 54,763 overused wires (`runs/2026-12-22-second-release-first-pnr`) | the engine, decryptor and index logic add 6,433 LUT4 to release 1.0, whose 56,729 LUT equivalents were already over the 54,500 estimate; area recovery in the units furthest over their estimates and placement regions are not started |
-| Second release tests and runs still to do | `make rate` with encryption (the CI set has the scenarios `encrypted`, `encrypted_leak`, `encrypted_reset` and `encrypted_refused`, and `rate_short` records encrypted), the netlist test with an encrypted record, coverage with the engine in, a planted fault in the engine drawn by the mutation script, the four-state run with the engine's outputs | not built or not run; `v2.0` is not tagged |
 
 Each open item that is a fault is also a row of the review table, with the test or run that shows it.

@@ -28,4 +28,4 @@ Router2 on every placement falls to a least overuse near its tenth iteration and
 
 ## Not done
 
-Router1 kept converging where router2 did not: on seed 2 the arcs left fell by about a fifth every 200 s of routing, from 38,283 to 8,490, when the limit stopped it. Both runs ended with status 126 from nextpnr under `timeout` and printed no stop line, which `flow/pnr.sh` now gives by the elapsed time. A router1 run without a limit may finish, and how far from 90 and 80 MHz it would land is not known. No run split the slot pool across rows by bank, moved the decoders' block RAM, or tried the decryptor's round keys in block RAM (4 DP16KD, about 190 logic cells).
+Router1 kept converging where router2 did not: on seed 2 the arcs left fell by about a fifth every 200 s of routing, from 38,283 to 8,490, when the limit stopped it. Both runs ended with status 126 from nextpnr under `timeout` and printed no stop line, which `flow/pnr.sh` now gives by the elapsed time. In the release run on 44c196b router1 routed seed 4 in 2,063 s at 85.1 MHz core and 88.0 MHz flash (run record Release runs of the second release). No run split the slot pool across rows by bank, moved the decoders' block RAM, or tried the decryptor's round keys in block RAM (4 DP16KD, about 190 logic cells).
