@@ -1,4 +1,4 @@
-# Post-route dump of placement and clock crossings
+# Post-route dump of clock crossings
 import os
 
 out = os.environ["ROBIN_PNR_OUT"]
@@ -27,14 +27,6 @@ def clock_of(cell):
         return ports["CLK"].net.name
     return None
 
-
-# Write every placed cell with its location
-with open(os.path.join(out, "placement.tsv"), "w") as handle:
-    for name, cell in ctx.cells:
-        if cell.bel is None:
-            continue
-        location = ctx.getBelLocation(cell.bel)
-        handle.write(f"{name}\t{cell.type}\t{location.x}\t{location.y}\n")
 
 def attributes_of(cell):
     return {name: str(value) for name, value in map_items(cell.attrs).items()}

@@ -1,4 +1,4 @@
-# Pre-route dump of placement, so a run stopped while routing still has its picture
+# Pre-route dump of placement, which routing leaves unchanged, so a run stopped while routing still has its picture
 import os
 
 out = os.environ["ROBIN_PNR_OUT"]
