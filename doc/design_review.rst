@@ -339,8 +339,8 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-65
      - On seed 4 of 44c196b the crossing check failed 8 arcs from the LUT RAM of the tag engine's shared descriptor store (``tag_engine.desc_bank``) into the ONFI channels, because it does not count that store as a crossing structure, so their delay is not bounded by the check.
      - low
-     - None yet. The check must know the store, or the store must register its read on the flash side.
-     - ``make seeds``, the crossing check of seed 4, in the run record Release runs of the second release.
+     - The check took a module's name from the last backslash field of its RTLIL name, which for a parameterized module such as ``$paramod\fifo_bank\WIDTH=...`` is the parameter, so no ``fifo_bank`` instance was listed. It now takes the field after the first backslash and keeps each variant under its full name. The check run again on the crossing list of seed 4 of 44c196b gives 122 failures, all of them the arcs of DR-64.
+     - ``tests/report/run.sh``: ``good.tsv`` holds an arc from a parameterized ``fifo_bank``'s LUT RAM into a flip-flop outside every crossing, which gave one failure before the change and none after.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

@@ -17,30 +17,38 @@ CROSSING_MODULES = ("async_fifo", "fifo_bank", "handshake_bridge", "sync_bit", "
 
 def crossing_instances(hierarchy_path):
     # List every instance path whose module is a synchronizer or crossing
+    # Keep each module under its full RTLIL name, so that the variants of a parameterized module stay
+    # apart, and judge a cell by the module name alone, which follows $paramod and its hash if present.
     modules = {}
     current = None
     with open(hierarchy_path) as handle:
         for line in handle:
             words = line.split()
             if line.startswith("module "):
-                current = words[1].split("\\")[-1]
+                current = words[1]
                 modules[current] = []
             elif line.startswith("  cell ") and current is not None:
-                modules[current].append((words[1].split("\\")[-1], words[2].lstrip("\\")))
-    if "robin_top" not in modules:
+                modules[current].append((words[1], words[2].lstrip("\\")))
+    if "\\robin_top" not in modules:
         return None
     found = set()
 
     def visit(module, prefix):
         for kind, name in modules.get(module, []):
             path = f"{prefix}{name}"
-            if kind in CROSSING_MODULES:
+            if module_name(kind) in CROSSING_MODULES:
                 found.add(path)
             if kind in modules:
                 visit(kind, path + ".")
 
-    visit("robin_top", "")
+    visit("\\robin_top", "")
     return found
+
+
+def module_name(word):
+    # \name, $paramod\name\PARAM=value or $paramod$hash\name give name
+    parts = word.split("\\")
+    return parts[1] if len(parts) > 1 else word
 
 
 def in_crossing(cell, instances):
