@@ -334,8 +334,8 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-64
      - On seed 4 of 44c196b, 122 arcs from ``eth_mac.command_bridge.request_data``, the handshake bridge that carries control datagrams from eth_rx to core, reach the enables of ``xts_engine.key1_copy`` and ``key2_copy`` through playback's start logic in 8.04 to 8.31 ns, over the bound of one eth_rx period (8 ns). The same cone is the worst core path, 11.76 ns from the register bus address.
      - medium
-     - None yet. The engine's mode and clear terms should take playback's start and the register decode from registers.
-     - ``make seeds``, the crossing check of seed 4, in the run record Release runs of the second release.
+     - ``playback`` now acts on a start or stop datagram a cycle after the bridge passes it on, from two flags and the request registers, so the bridge's hold register reaches only those. The engine judges each register write a cycle late from its own registers, against the recording and playback state that it registered in the write's cycle, counts a waiting key command or mode write in ``key_busy`` and KEY_STATUS bit 1, and copies the stages from a registered enable one cycle after a load is taken.
+     - ``tests/unit/crypt``: the sweep of a load from 5 cycles before to 20 after a playback start in ``refuse_playback`` failed with the judgement moved a cycle and no registered busy (a load one cycle before the start was refused), and passes with it. ``make seeds`` for the routed arcs.
    * - DR-65
      - On seed 4 of 44c196b the crossing check failed 8 arcs from the LUT RAM of the tag engine's shared descriptor store (``tag_engine.desc_bank``) into the ONFI channels, because it does not count that store as a crossing structure, so their delay is not bounded by the check.
      - low

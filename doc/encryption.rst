@@ -190,7 +190,7 @@ The first release already takes 56,554 LUT equivalents against its 44,500. With 
 Round keys
 ----------
 
-A load that is taken copies the sixteen stage words, with their written marks, into the key expander's own register and clears the stages in the same cycle. Causes 3 and 4 are checked on that copy, so a later write or command cannot change the pair being loaded. The expander computes the 15 round keys of K1 and then of K2 with the AES-256 key schedule, one word at a time, and clears its copy when it has finished. It takes its SubWord lookups from four ports of the first forward unit's tables, which is possible because a load starts only when the engine holds no word of a frame and playback is not busy.
+The engine takes each register write into its own registers and judges it in the next cycle, against the recording and playback state of the write's cycle, so the register bus decode and the cross-domain start of a playback datagram stay off the 512 enables of the key copy. KEY_STATUS bit 1 and ``key_busy`` are set in the judging cycle for a key command or mode write, so no open and no playback key check is taken in between, and the register that held the written word is cleared in the cycle after. A load that is taken copies the sixteen stage words, with their written marks, into the key expander's own register in the next cycle and clears the stages at the same edge. Causes 3 and 4 are checked on that copy, so a later write or command cannot change the pair being loaded. The expander computes the 15 round keys of K1 and then of K2 with the AES-256 key schedule, one word at a time, and clears its copy when it has finished. It takes its SubWord lookups from four ports of the first forward unit's tables, which is possible because a load starts only when the engine holds no word of a frame and playback is not busy.
 
 The expander writes each round key to one copy in each forward unit and one copy in the decryptor:
 

@@ -17,7 +17,7 @@ The recorder never fragments and never accepts fragments.
 Control datagrams
 -----------------
 
-You can start and stop playback with a control datagram (Data formats, section Control datagram) to the recorder's address and control port. It loads the playback registers as a register start does, and the playback datagrams still go to the destination in the registers. To replace a running request, you send a stop and wait for the busy bit to clear before the start.
+You can start and stop playback with a control datagram (Data formats, section Control datagram) to the recorder's address and control port. It loads the playback registers as a register start does, and the start or stop takes effect in the core cycle after the bridge passes it on, as a register command does. A start datagram that meets a register start already waiting, or a busy playback, is ignored. The playback datagrams still go to the destination in the registers. To replace a running request, you send a stop and wait for the busy bit to clear before the start.
 
 Playback
 --------

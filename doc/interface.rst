@@ -692,7 +692,7 @@ Key byte ``4i`` to ``4i + 3`` goes to word ``i`` of its stage with byte ``4i`` i
      - KEY_COMMAND
      - WO
      - (core)
-     - bits 1:0 = 1 load, 2 zeroize. A load or zeroize that is taken sets KEY_STATUS bit 1 and clears bits 11:8. A load copies the sixteen stage words with their written marks into the key expander and clears the stages in the cycle in which it is taken, and causes 3 and 4 are judged on that copy. A load that passes them waits until the engine holds no word of a frame, then clears KEY_STATUS bit 0, expands K1 and K2, computes the key check value and sets bit 0 within 512 core cycles. A zeroize waits in the same way and then clears the keys, the stages, KEY_CHECK and the round keys within 64 core cycles.
+     - bits 1:0 = 1 load, 2 zeroize. The engine judges a write to the 0600h block in the core cycle after it, against the recording and playback state of the write's own cycle, and KEY_STATUS bit 1 is set from that cycle for a write to KEY_COMMAND or ENCRYPTION_MODE. A load or zeroize that is taken keeps bit 1 set and clears bits 11:8. A load copies the sixteen stage words with their written marks into the key expander and clears the stages in the next cycle, and causes 3 and 4 are judged on that copy. A load that passes them waits until the engine holds no word of a frame, then clears KEY_STATUS bit 0, expands K1 and K2, computes the key check value and sets bit 0 within 512 core cycles. A zeroize waits in the same way and then clears the keys, the stages, KEY_CHECK and the round keys within 64 core cycles.
    * - ``0644h``
      - ENCRYPTION_MODE
      - RW

@@ -91,6 +91,7 @@ module xts_engine (
     localparam [3:0] S_CLEAR      = 4'd8;
     localparam [3:0] S_PF_WAIT    = 4'd9;
     localparam [3:0] S_PF_DONE    = 4'd10;
+    localparam [3:0] S_LOAD_COPY  = 4'd11;
 
     // Datapath
     reg          core_clear;
@@ -159,7 +160,6 @@ module xts_engine (
 
     assign encrypt_on  = mode_on;
     assign key_valid   = keys_loaded && core_key_valid;
-    assign key_busy    = busy;
     assign check_value = key_valid ? core_check_value : 32'd0;
 
     // KEY_STATUS bit 4, the loaded keys have not yet encrypted a frame
@@ -176,20 +176,43 @@ module xts_engine (
 
     // Decode the register access
     wire        block_access = !rst_core && reg_valid && reg_addr[15:8] == 8'h06;
-    wire        block_write  = block_access && reg_write;
-    wire [7:0]  offset       = reg_addr[7:0];
+
+    // Take each write a cycle late from registers, so that the bus decode stays off the judgement and the
+    // 512 key copy enables. The held word is cleared in the next cycle, because it can be a key word.
+    // A write is judged against the recording and playback state of its own cycle, and a key command or mode
+    // write counts as key_busy while it waits, so that no open or key check is taken in between.
+    reg         block_write_held;
+    reg  [7:0]  offset;
+    reg  [31:0] write_data;
+    reg         command_waiting;
+    reg         recording_at_write;
+    reg         playback_at_write;
+
+    always @(posedge clk_core) begin
+        block_write_held   <= block_access && reg_write;
+        offset             <= reg_addr[7:0];
+        write_data         <= block_access && reg_write ? reg_wdata : 32'd0;
+        command_waiting    <= block_access && reg_write && (reg_addr[7:0] == ADDRESS_KEY_COMMAND ||
+                                                            reg_addr[7:0] == ADDRESS_ENCRYPTION_MODE);
+        recording_at_write <= recording_busy;
+        playback_at_write  <= playback_busy;
+    end
+
+    assign key_busy = busy || command_waiting;
+
+    wire        block_write  = block_write_held && !rst_core;
     wire        stage_write  = block_write && !offset[6] && offset[1:0] == 2'd0;
     wire        command_write = block_write && offset == ADDRESS_KEY_COMMAND;
     wire        mode_write    = block_write && offset == ADDRESS_ENCRYPTION_MODE;
     wire        media_write   = block_write && offset == ADDRESS_MEDIA_NUMBER;
 
-    wire        load_request    = command_write && reg_wdata[1:0] == 2'd1;
-    wire        zeroize_request = command_write && reg_wdata[1:0] == 2'd2;
-    wire        mode_change     = mode_write && reg_wdata[0] != mode_on;
+    wire        load_request    = command_write && write_data[1:0] == 2'd1;
+    wire        zeroize_request = command_write && write_data[1:0] == 2'd2;
+    wire        mode_change     = mode_write && write_data[0] != mode_on;
 
     // The write that sets bit 1 counts as required already, because the host
     // port sets the bit when it issues the write and its sync may still lag.
-    wire        required_now = required || (mode_write && reg_wdata[1]);
+    wire        required_now = required || (mode_write && write_data[1]);
 
     // Judge a key write, the first cause that applies wins
     reg  [3:0]  write_cause;
@@ -202,13 +225,13 @@ module xts_engine (
                 write_cause = CAUSE_BUSY;
             else if (command_write && !load_request && !zeroize_request)
                 write_cause = CAUSE_BAD_COMMAND;
-            else if (!stage_write && recording_busy)
+            else if (!stage_write && recording_at_write)
                 write_cause = CAUSE_RECORDING;
-            else if (!stage_write && playback_busy)
+            else if (!stage_write && playback_at_write)
                 write_cause = CAUSE_PLAYBACK;
-            else if (mode_change && reg_wdata[0] && !key_valid)
+            else if (mode_change && write_data[0] && !key_valid)
                 write_cause = CAUSE_NO_KEY;
-            else if (mode_change && !reg_wdata[0] && required_now)
+            else if (mode_change && !write_data[0] && required_now)
                 write_cause = CAUSE_REQUIRED;
         end
     end
@@ -252,13 +275,13 @@ module xts_engine (
             if (word < 8) begin : first
                 always @(posedge clk_core)
                     if (take)
-                        key1_stage[255 - 32 * word -: 32] <= reg_wdata;
+                        key1_stage[255 - 32 * word -: 32] <= write_data;
                     else if (clear_words)
                         key1_stage[255 - 32 * word -: 32] <= 32'd0;
             end else begin : second
                 always @(posedge clk_core)
                     if (take)
-                        key2_stage[255 - 32 * (word - 8) -: 32] <= reg_wdata;
+                        key2_stage[255 - 32 * (word - 8) -: 32] <= write_data;
                     else if (clear_words)
                         key2_stage[255 - 32 * (word - 8) -: 32] <= 32'd0;
             end
@@ -266,13 +289,17 @@ module xts_engine (
     endgenerate
 
     // Copy the stages for a taken load, and drop the copy once the core has sampled it
-    // The drop is registered like the stage clear, and a load taken in that cycle keeps its copy.
-    wire copy_take = state == S_IDLE && load_request && write_taken;
+    // The copy and the drop are registered like the stage clear. The stages are cleared at the same edge as
+    // the copy, which still takes their old words.
+    reg  copy_take;
     reg  drop_pair;
 
     always @(posedge clk_core)
+        copy_take <= state == S_IDLE && load_request && write_taken;
+
+    always @(posedge clk_core)
         drop_pair <= rst_core || state == S_LOAD_START || (state == S_LOAD_WAIT && pf_stop) ||
-                     (state == S_LOAD_CHECK && pf_stop) ||
+                     ((state == S_LOAD_COPY || state == S_LOAD_CHECK) && pf_stop) ||
                      (state == S_LOAD_JUDGE && (pf_stop || load_cause != 4'd0));
 
     always @(posedge clk_core)
@@ -313,14 +340,18 @@ module xts_engine (
                     if (pf_stop || power_failed) begin
                         state <= S_PF_WAIT;
                     end else if (load_request && write_taken) begin
-                        state         <= S_LOAD_CHECK;
+                        state         <= S_LOAD_COPY;
                         copy_complete <= &stage_written;
                     end else if (zeroize_request && write_taken) begin
                         state <= S_ZERO_WAIT;
                     end else if (mode_change && write_taken) begin
                         state     <= S_MODE_WAIT;
-                        mode_next <= reg_wdata[0];
+                        mode_next <= write_data[0];
                     end
+                end
+
+                S_LOAD_COPY: begin
+                    state <= pf_stop ? S_PF_WAIT : S_LOAD_CHECK;
                 end
 
                 S_LOAD_CHECK: begin
@@ -443,17 +474,17 @@ module xts_engine (
         if (rst_core)
             media_register <= 32'd0;
         else if (media_write)
-            media_register <= reg_wdata;
+            media_register <= write_data;
     end
 
     // Answer reads, never from a stage or a copy
-    wire [31:0] key_status = {20'd0, cause, 3'd0, key_unused, generation_held, media_marked, busy, key_valid};
+    wire [31:0] key_status = {20'd0, cause, 3'd0, key_unused, generation_held, media_marked, key_busy, key_valid};
 
     always @(posedge clk_core) begin
         reg_ack   <= block_access;
         reg_rdata <= 32'd0;
         if (block_access && !reg_write)
-            case (offset)
+            case (reg_addr[7:0])
                 ADDRESS_ENCRYPTION_MODE:    reg_rdata <= {30'd0, required, mode_on};
                 ADDRESS_KEY_STATUS:         reg_rdata <= key_status;
                 ADDRESS_KEY_CHECK:          reg_rdata <= check_value;

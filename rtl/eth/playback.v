@@ -153,6 +153,8 @@ module playback (
     reg [19:0] link_rate;
     reg        register_start;
     reg        register_stop;
+    reg        datagram_start;
+    reg        datagram_stop;
 
     reg        not_found;
     reg        media_end;
@@ -224,10 +226,11 @@ module playback (
     reg [8:0]  mapped_page;
     reg        die_busy;
 
+    // Act on a control datagram a cycle after taking it, like a register command, so that the bridge's
+    // eth_rx hold register reaches only these flags and the request registers.
     wire start_command = command_valid && command_code == 8'd1;
-    wire stop_command  = command_valid && command_code == 8'd2;
-    wire start_request = playback_enable && (register_start || start_command);
-    wire stop_request  = register_stop || stop_command || !playback_enable;
+    wire start_request = playback_enable && (register_start || datagram_start);
+    wire stop_request  = register_stop || datagram_stop || !playback_enable;
 
     // Count a start as busy from its own cycle, so that no key command meets its check
     assign playback_busy = state != IDLE || start_request;
@@ -298,7 +301,7 @@ module playback (
                 IDLE: begin
                     stop_pending <= 1'b0;
                     if (start_request) begin
-                        rec_query_number <= start_command ? command_recording : request_recording;
+                        rec_query_number <= request_recording;
                         rec_query_valid  <= 1'b1;
                         not_found       <= 1'b0;
                         media_end       <= 1'b0;
@@ -1045,6 +1048,8 @@ module playback (
             reg_rdata           <= 32'd0;
             register_start      <= 1'b0;
             register_stop       <= 1'b0;
+            datagram_start      <= 1'b0;
+            datagram_stop       <= 1'b0;
             request_recording   <= 16'd0;
             request_first_frame <= 32'd0;
             request_frame_count <= 32'd0;
@@ -1055,12 +1060,16 @@ module playback (
             reg_ack        <= reg_valid && reg_addr[15:8] == 8'h05;
             register_start <= 1'b0;
             register_stop  <= 1'b0;
+            datagram_start <= 1'b0;
+            datagram_stop  <= command_valid && command_code == 8'd2;
+
             // Load the registers from a control datagram
-            if (state == IDLE && start_request && start_command) begin
+            if (start_command && playback_enable && state == IDLE && !register_start && !datagram_start) begin
                 request_recording   <= command_recording;
                 request_first_frame <= command_first_frame;
                 request_frame_count <= command_frame_count;
                 request_number      <= command_request;
+                datagram_start      <= 1'b1;
             end else if (reg_valid && reg_write && reg_addr[15:8] == 8'h05) begin
                 case (reg_addr[7:0])
                     8'h00: request_recording <= reg_wdata[15:0];

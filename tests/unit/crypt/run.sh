@@ -162,7 +162,7 @@ else
     folder="$build/engine"
     mkdir -p "$folder"
     describe xts_engine.v
-    key_memory_task xts_engine "$folder/engine_key_memories.svh" --registers "stage|copy" \
+    key_memory_task xts_engine "$folder/engine_key_memories.svh" --registers "stage|copy|write_data" \
         --ports "$folder/engine_ports.svh" "${engine_sources[@]}"
     [ -f "$folder/engine_ports.svh" ] || : > "$folder/engine_ports.svh"
     if build_bench engine tb_xts_engine "$folder" "${engine_sources[@]}" "$here/tb_xts_engine.sv"; then
