@@ -327,10 +327,10 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - None yet. The cause is not established, and the holds were not run with encryption off.
      - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, listed misses in ``tests/known_misses.tsv``, in the run record Full-rate runs with encryption.
    * - DR-63
-     - With every recording encrypted, ``rate_random`` played 37.05 MB/s from the end of the first stripe round (436 frames in 24.098 ms) on 44c196b, below its 38 MB/s, where the same scenario played 40.96 MB/s on 464adfa. No stream word was lost. The commits between them changed playback (die masks, slot pairs sharing an assembly memory), the tag engine (one descriptor store for the eight channels) and the slot pool, each with its unit suite passing.
+     - With every recording encrypted, ``rate_random`` played 37.05 MB/s from the end of the first stripe round (436 frames in 24.098 ms) on 44c196b, below its 38 MB/s, where the same scenario played 40.96 MB/s on 464adfa. No stream word was lost. Without a seed and with seeds 1 to 7 of the simulator's random stream, from which the die models draw their times, each RTL played below the bar in five of eight runs, from 30.26 MB/s (mean 36.65 MB/s) on 464adfa and from 30.94 MB/s (mean 36.76 MB/s) on 44c196b. In every such run but one, the read of the played recording's first unit, on die 0, left its last frames for the die's next read window 5.4 to 6.2 ms later, and because the slots are taken in turn the link idled for 1.5 to 5.6 ms.
      - medium
-     - None yet. The cause is not established, and no run of ``rate_random`` was made on each change alone.
-     - Scenario ``rate_random``, a listed miss in ``tests/known_misses.tsv``, in the run record Release runs of the second release.
+     - None. The fall is not caused by one change. On the RTL of each merge between the two commits the whole fall came at 5c98345 (36.20 MB/s), whose later ``desc_valid`` moves every die operation and with it every later draw of the die times. The three merges after it left every datagram unchanged, and e67619f moved the figure to the 37.05 MB/s that 4cf3cf4 kept. Seed for seed, 44c196b plays 0.11 MB/s more than 464adfa on average. The cause is that of DR-46 at random tPROG, and taking any free slot would break the bound of Ethernet playback, section Frame order.
+     - Scenario ``rate_random``, a listed miss in ``tests/known_misses.tsv``, in the run records Playback at random tPROG by commit and seed and Release runs of the second release.
    * - DR-64
      - On seed 4 of 44c196b, 122 arcs from ``eth_mac.command_bridge.request_data``, the handshake bridge that carries control datagrams from eth_rx to core, reach the enables of ``xts_engine.key1_copy`` and ``key2_copy`` through playback's start logic in 8.04 to 8.31 ns, over the bound of one eth_rx period (8 ns). The same cone is the worst core path, 11.76 ns from the register bus address.
      - medium
