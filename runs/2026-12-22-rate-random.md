@@ -22,10 +22,10 @@ The seeded runs started the binary of that build with the plusargs of `rate_rand
 | 64b17d7 | AES engine | 426 | 36.20 MB/s |
 | abd1118 | playback and MAC | 426 | 36.20 MB/s |
 | e67619f | recording index | 436 | 37.05 MB/s |
-| a2424d9 (4cf3cf4, ONFI channel) | | 436 | 37.05 MB/s |
+| 44c196b (4cf3cf4, ONFI channel), not run again | | 436 | 37.05 MB/s |
 | a2424d9 on the testbench of 14be2ed | | 436 | 37.05 MB/s |
 
-464adfa on the testbench of 15a0fad gave the 40.96 MB/s of the run record Full-rate runs with encryption, and a2424d9 on either testbench gave the 37.05 MB/s of the run record Release runs of the second release, so the testbench changes of 15a0fad play no part. The runs of 5c98345, fbc382b, 64b17d7 and abd1118 wrote the same `datagrams.txt`, every time stamp included, so the framer, engine and playback merges did not move one datagram in this scenario. e67619f and a2424d9 wrote the same file as each other, so the ONFI merge did not either.
+464adfa on the testbench of 15a0fad gave the 40.96 MB/s of the run record Full-rate runs with encryption, and the RTL of a2424d9 on the testbench of 14be2ed gave the 37.05 MB/s that 44c196b gave in the run record Release runs of the second release, so the testbench changes of 15a0fad play no part. The row of 44c196b is that release run. a2424d9 was not run without a seed on its own testbench, because its RTL and testbench are those of 44c196b. The runs of 5c98345, fbc382b, 64b17d7 and abd1118 wrote the same `datagrams.txt`, every time stamp included, so the framer, engine and playback merges did not move one datagram in this scenario. e67619f, the release run of 44c196b and a2424d9 on the testbench of 14be2ed wrote the same file, so the ONFI merge did not move one either.
 
 ## By seed
 
