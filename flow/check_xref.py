@@ -394,18 +394,30 @@ class Checker:
                 continue
             if not rest[:1].isupper():
                 continue
+            # After "run records" a capital after the separator starts another title, which must exist
+            plural = anchor.group(0).startswith("run records")
+            found = 0
             while True:
                 title = match_heading(plain, position, self.run_titles)
                 if title is None:
-                    cited_as = re.split(r"[.;:()]", plain[position:])[0].strip()
+                    cited_as = re.split(r"[.;:()]| and ", plain[position:])[0].strip()
                     self.result(document, line, "run", cited_as, False, "no run record has this title")
                     break
                 self.result(document, line, "run", title, True)
+                found += 1
                 position += len(title)
                 separator = SEPARATOR.match(plain, position)
-                if not separator or match_heading(plain, separator.end(), self.run_titles) is None:
+                if not separator:
+                    break
+                if match_heading(plain, separator.end(), self.run_titles) is None:
+                    if plural and plain[separator.end():separator.end() + 1].isupper():
+                        position = separator.end()
+                        continue
                     break
                 position = separator.end()
+            if plural and found == 1 and title is not None:
+                self.result(document, line, "run", plain[anchor.start():position].strip(), False,
+                            "plural names one run record")
 
     def check_rows(self, document, line, plain):
         for row in re.findall(r"\bDR-\d+\b", plain):
