@@ -294,7 +294,7 @@ You keep the keys outside the recorder and load them for each flight. Playing ba
 Ports
 -----
 
-``xts_engine`` takes the frame stream from ``frame_slice`` and gives it to ``striper`` with the same signals as the framer (Unit interfaces, section Framer). The monitor copies the words that the engine takes, so it still sees the plaintext. Its other ports are these:
+``xts_engine`` takes the frame stream from ``frame_slice`` and gives it through ``cipher_slice`` to ``striper`` with the same signals as the framer (Unit interfaces, section Framer). The monitor copies the words that the engine takes, so it still sees the plaintext. Its other ports are these:
 
 .. list-table::
    :header-rows: 1

@@ -165,7 +165,7 @@ Slot pool
 Register slices
 ~~~~~~~~~~~~~~~
 
-Seven streams pass through a ``skid_buffer`` in ``robin_top``, and the striper's completions through two, so that neither their valid nor their ready runs combinationally from one unit through another. Each slice adds one ``clk_core`` cycle of latency, holds two words and passes one word per cycle.
+Eight streams pass through a ``skid_buffer`` in ``robin_top``, and the striper's completions through two, so that neither their valid nor their ready runs combinationally from one unit through another. Each slice adds one ``clk_core`` cycle of latency, holds two words and passes one word per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +176,10 @@ Seven streams pass through a ``skid_buffer`` in ``robin_top``, and the striper's
      - Payload
    * - ``frame_slice``
      - ``framer``
+     - ``xts_engine``
+     - ``frame_data``, ``frame_first``, ``frame_last``
+   * - ``cipher_slice``
+     - ``xts_engine``
      - ``striper``
      - ``frame_data``, ``frame_first``, ``frame_last``
    * - ``striper_completion_slice``, ``striper_completion_near_slice``

@@ -322,8 +322,11 @@ module eth_rx_mac (
     // pending, and the lowest pending counter is read in a cycle without a
     // register read and written back incremented in the next, so a count
     // can be read four or five cycles after its decision. A reset marks
-    // every counter as zero instead of clearing the memory.
+    // every counter as zero instead of clearing the memory. Register reads
+    // take a second copy of the memory, so the pick of the pending counter
+    // stays off the read data.
     reg  [31:0] counter_memory [0:7];
+    reg  [31:0] counter_copy [0:7];
     reg  [5:0]  counter_pending;
     reg  [7:0]  counter_zero;
     reg  [2:0]  counter_next;
@@ -334,8 +337,8 @@ module eth_rx_mac (
 
     wire [5:0]  counted = {count_drop, count_pause, count_arp, count_control, count_fcs_error, count_good};
     wire        counter_step  = !reg_valid && counter_pending != 6'd0;
-    wire [2:0]  counter_index = reg_valid ? reg_addr[4:2] : counter_next;
-    wire [31:0] counter_value = counter_zero[counter_index] ? 32'd0 : counter_memory[counter_index];
+    wire [31:0] counter_value = counter_zero[counter_next] ? 32'd0 : counter_memory[counter_next];
+    wire [31:0] counter_shown = counter_zero[reg_addr[4:2]] ? 32'd0 : counter_copy[reg_addr[4:2]];
 
     // Take the lowest pending counter
     always @(*) begin
@@ -346,8 +349,10 @@ module eth_rx_mac (
     end
 
     always @(posedge clk) begin
-        if (counter_write)
+        if (counter_write) begin
             counter_memory[counter_slot] <= counter_read + 1'b1;
+            counter_copy[counter_slot]   <= counter_read + 1'b1;
+        end
         counter_slot <= counter_next;
         counter_read <= counter_value;
 
@@ -384,14 +389,13 @@ module eth_rx_mac (
             reg_rdata <= 32'd0;
         end else begin
             reg_ack <= reg_valid;
-            // Read the counters through the memory's port, which a read takes from the adder
             if (reg_valid) begin
                 if (reg_addr[11:5] != 7'd0 || reg_addr[1:0] != 2'd0 || reg_addr[4:2] == 3'd7)
                     reg_rdata <= 32'd0;
                 else if (reg_addr[4:2] == 3'd6)
                     reg_rdata <= {31'd0, configured};
                 else
-                    reg_rdata <= counter_value;
+                    reg_rdata <= counter_shown;
             end
         end
     end

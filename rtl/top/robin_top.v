@@ -103,11 +103,11 @@ module robin_top (
     // Give every unit its own copy of its domain's reset
     // The tag engine takes six core copies (9 and 18 to 22), one for each group of its registers, because the
     // sinks of a single copy spread over the device.
-    wire [24:0] core_reset;
+    wire [25:0] core_reset;
     wire [12:0] flash_reset;
     wire [1:0]  eth_tx_reset, eth_rx_reset;
 
-    reset_copies #(.COPIES(25)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
+    reset_copies #(.COPIES(26)) core_reset_tree (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset));
     reset_copies #(.COPIES(13)) flash_reset_tree (.clk(clk_flash), .reset_in(rst_flash), .reset_out(flash_reset));
     reset_copies #(.COPIES(2)) eth_tx_reset_tree (.clk(clk_eth_tx), .reset_in(rst_eth_tx), .reset_out(eth_tx_reset));
     reset_copies #(.COPIES(2)) eth_rx_reset_tree (.clk(clk_eth_rx), .reset_in(rst_eth_rx), .reset_out(eth_rx_reset));
@@ -260,6 +260,8 @@ module robin_top (
 
     // Encrypt the frame stream on its way to the striper
     wire        encrypt_on, key_valid, key_busy;
+    wire        cipher_valid, cipher_ready, cipher_first, cipher_last;
+    wire [31:0] cipher_data;
     wire [31:0] key_check_value, media_register;
     wire        media_register_written;
     wire        crypt_tweak_ready, crypt_tweak_done, round_key_write;
@@ -286,8 +288,8 @@ module robin_top (
         .clk_core(clk_core), .rst_core(core_reset[24]),
         .in_valid(clear_valid), .in_ready(clear_ready), .in_data(clear_data),
         .in_first(clear_first), .in_last(clear_last),
-        .out_valid(frame_valid), .out_ready(frame_ready), .out_data(frame_data),
-        .out_first(frame_first), .out_last(frame_last),
+        .out_valid(cipher_valid), .out_ready(cipher_ready), .out_data(cipher_data),
+        .out_first(cipher_first), .out_last(cipher_last),
         .required(encryption_required),
         .encrypt_on(encrypt_on), .key_valid(key_valid), .key_busy(key_busy),
         .check_value(key_check_value),
@@ -376,6 +378,17 @@ module robin_top (
         .clk(clk_core), .reset(core_reset[17]),
         .in_valid(cpl_valid[2]), .in_ready(cpl_ready[2]), .in_data(cpl_data[95:64]),
         .out_valid(index_cpl_valid), .out_ready(index_cpl_ready), .out_data(index_cpl_data)
+    );
+
+    // Register the frame stream between the engine and the striper
+    // The striper's claim and lend decisions follow the offered frame in the same cycle, and the engine sits
+    // far from the striper and the index, so the slice keeps that cone inside the striper.
+    skid_buffer #(.WIDTH(34)) cipher_slice (
+        .clk(clk_core), .reset(core_reset[25]),
+        .in_valid(cipher_valid), .in_ready(cipher_ready),
+        .in_data({cipher_first, cipher_last, cipher_data}),
+        .out_valid(frame_valid), .out_ready(frame_ready),
+        .out_data({frame_first, frame_last, frame_data})
     );
 
     striper striper (
