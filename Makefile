@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-SEED ?= 1
+SEED ?= 4
 TOP := robin_top
 RTL := $(sort $(wildcard rtl/*/*.v))
 LPF := constraints/robin_top.lpf

@@ -20,7 +20,7 @@ UNITS = [
     ("Ethernet MAC", ["eth_mac"]),
     ("Register bus and host port", ["register_bus", "host_port", "flash_registers"]),
     ("Power fail and clock and reset controller", ["power_fail", "clock_reset", "power_fail_sync"]),
-    ("AES-256-XTS engine", ["xts_engine"]),
+    ("AES-256-XTS engine", ["xts_engine", "cipher_slice"]),
     ("AES-256-XTS decryptor", ["xts_decryptor"]),
 ]
 COLUMNS = 126

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 in=${1:-build/synth}
 out=${2:-build}
+committed=4
 mkdir -p "$out" || { echo "seeds: cannot make $out"; exit 1; }
 
 pids=()
@@ -24,8 +25,13 @@ for index in 0 1 2 3; do
   grep -E "^(clock|hold|crossings|pins)" "$out/pnr-seed$seed.out" || true
 done
 closed=1
-[ "${results[0]}" -eq 0 ] || { echo "seeds: committed seed fails"; closed=0; }
-[ "${results[1]}" -eq 0 ] || [ "${results[2]}" -eq 0 ] || [ "${results[3]}" -eq 0 ] || { echo "seeds: no other seed passes"; closed=0; }
+others=0
+for index in 0 1 2 3; do
+  [ "$((index + 1))" -eq "$committed" ] && continue
+  [ "${results[$index]}" -eq 0 ] && others=$((others + 1))
+done
+[ "${results[$((committed - 1))]}" -eq 0 ] || { echo "seeds: committed seed $committed fails"; closed=0; }
+[ "$others" -gt 0 ] || { echo "seeds: no other seed passes"; closed=0; }
 
 # A closure that the known-miss list gives may pass, and a listed closure that is met must leave the list
 if [ "$closed" -eq 1 ]; then

@@ -45,7 +45,7 @@ The full-size runs are outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr SEED=1` | place and route with the committed seed, judge every clock, hold, crossing and pin, draw the placement; the run stops at `PNR_LIMIT` seconds (4,800 unless set), `PNR_ROUTER` picks the router and `ROBIN_REGIONS` names a region table for `flow/regions.py` |
+| `make pnr SEED=4` | place and route with the committed seed, judge every clock, hold, crossing and pin, draw the placement; the run stops at `PNR_LIMIT` seconds (4,800 unless set), `PNR_ROUTER` picks the router and `ROBIN_REGIONS` names a region table for `flow/regions.py` |
 | `make seeds` | the committed seed and three others side by side |
 | `make rate` | the full-rate runs, every one encrypted: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page, a power fail during playback, a flash-only reset and a loss of the forwarded clock at maximum die timings, and allocations held for 3,600 and 3,950 core cycles |
 | `make netlist` | the top-level smoke test on the synthesized netlist |
