@@ -19,13 +19,15 @@ Each change removed the worst path of a failed seed of the netlist before it. A 
 | A, 3 | 3,100 s | 92.3 | 83.1 | 127.8 | 145.2 | 109.9 | 113.4 | PASS |
 | A, 4 | 2,290 s | 82.7 | 86.7 | 123.4 | 142.8 | 99.4 | 108.8 | FAIL |
 | B, 1 | 2,494 s | 80.0 | 81.3 | 166.8 | 152.6 | 99.8 | 103.6 | FAIL |
+| B, 2 | stopped at the limit of 4,800 s with 5,492 overused wires | | | | | | | not routed |
 | B, 3 | 1,858 s | 89.1 | 71.5 | 154.8 | 138.7 | 96.8 | 104.3 | FAIL |
 | B, 4 | 2,127 s | 94.0 | 86.2 | 139.1 | 130.5 | 84.4 | 93.7 | PASS |
 | C, 1 | 2,045 s | 82.9 | 63.4 | 184.8 | 149.0 | 93.3 | 103.9 | FAIL |
 | C, 2 | 2,061 s | 76.9 | 69.4 | 131.6 | 129.1 | 97.2 | 94.3 | FAIL |
+| C, 3 | stopped at about 2,300 s with about 84,000 overused wires, after C was dropped | | | | | | | not routed |
 | C, 4 | 2,091 s | 77.9 | 69.5 | 179.4 | 148.1 | 87.0 | 96.5 | FAIL |
 
-Frequencies are in MHz against 90 (core), 80 (flash), 125 (eth_rx and eth_tx), 75 (word) and 50 (mgmt). Every routed seed met hold on every clock, placed 163 ports and failed no crossing arc (8,908 arcs on A, 8,904 on B). Seed 2 of A was stopped by hand to free its core. Seed 2 of B and seed 3 of C were still routing when this record was written, and their outcome is added below.
+Frequencies are in MHz against 90 (core), 80 (flash), 125 (eth_rx and eth_tx), 75 (word) and 50 (mgmt). Every routed seed met hold on every clock, placed 163 ports and failed no crossing arc (8,908 arcs on A, 8,904 on B). Seed 2 of A and seed 3 of C were stopped by hand to free their cores.
 
 ```
 A seed 3  report: PASS (0 failures)   crossings: 8908 arcs, 0 failures
@@ -52,4 +54,4 @@ The picture is seed 4 of B, the placement of the Recorder specification, section
 
 ## Not checked
 
-The candidates were judged on one router run each, and two seeds of four, the committed one and one other, are the bar. No candidate has two passing seeds among those that finished. The merged register of C was found in its timing report and not checked in the netlists of A or B.
+The candidates were judged on one router run each, and two seeds of four, the committed one and one other, are the bar. No candidate has two passing seeds, so closure stays the listed miss X-23 for B. The merged register of C was found in its timing report and not checked in the netlists of A or B.
