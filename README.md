@@ -60,26 +60,27 @@ The full-size runs are outside CI:
 
 ### Second release
 
-`make release` ran on a clean clone of 44c196b with an empty HOME (`runs/2026-12-22-release-2.0`), and every figure in the two tables below comes from that run unless its row names another. The run did not pass, so `v2.0` is not tagged: its CI part failed on a four-state testbench that still named a removed port, fixed in f340d82, whose `.ci/run` on a clean clone passed; `rate_random` fell below 38 MB/s; and the one seed that routed misses the core clock and fails 130 crossing arcs. The engine encrypts every frame at the full stream rate, the flash holds only ciphertext, playback decrypts, and no key bit reaches a readable register, the journal, the flash or a datagram. The encrypted full-rate runs lose no stream word outside the allocation holds and play back at 40 MB/s at typical tPROG.
+Release 2.0 is commit 849ad29, tagged `v2.0`. `make release` passed on a clean clone of it with an empty HOME, `7 passed, 0 failed, 74 listed misses` in 7,713 s, every failure matching its row of `tests/known_misses.tsv` (`runs/2026-12-23-release-2.0`), and every figure in the two tables below comes from that run unless its row names another. The engine encrypts every frame at the full stream rate, the flash holds only ciphertext, playback decrypts, and no key bit reaches a readable register, the journal, the flash or a datagram. The encrypted full-rate runs lose no stream word outside the allocation holds and play back at 40 MB/s at typical tPROG. The committed seed meets every clock, setup and hold, but no other seed does, so the closure is a listed miss.
 
 #### Met
 
 | Item | Evidence |
 |---|---|
 | AES-256-XTS on the recording path at the full rate | `xts_core` with two forward round units, their S-boxes in 16 DP16KD and their round keys in 8, takes 889 cycles a frame on average and 892 at most (207.3 MB/s of frames against 152.2 MB/s); `xts_decryptor` beside playback takes 1,764 cycles a frame (104.5 MB/s); `tests/unit/crypt` 37 passed with no listed miss (CI row); the model checks FIPS 197, IEEE Std 1619 and python3-cryptography (`model/run_tests.sh`, CI row) |
-| Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 137.34 and 134.19 MHz, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
+| Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
-| Continuous integration on a clean clone | `.ci/run` on a clean clone of f340d82 with an empty HOME: `13 passed, 0 failed` in 2,511 s beside the release parts, over the twenty-minute aim; in the release run on 44c196b the top level failed `icarus_reset` at elaboration, and units gave 1,077 passed, striper faults 17 of 17, mutation 4 passed, model 126 passed (`runs/2026-12-22-release-2.0`) |
-| Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 44c196b, 2,048 frames or more each: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 151 codeword buffers free against the derived 78 |
+| Continuous integration on a clean clone | the CI part of `make release` on 849ad29 with an empty HOME: `13 passed, 0 failed` in 2,052 s, over the twenty-minute aim; top level 32 passed with `reset_flash` its listed miss, units 1,077 passed with the two listed misses of `tests/unit/onfi`, striper faults 17 of 17, mutation 4 passed, model 126 passed |
+| The committed seed meets every clock, setup and hold, and every crossing is listed, synchronized and bounded | seed 4 of 849ad29: core 94.0, flash 86.2, eth_rx 139.1, eth_tx 130.5, word 84.4 and mgmt 93.7 MHz, hold met with 0.357 ns or more at the fast corner, 8,904 crossing arcs with 0 failures, 163 ports; the crossing check now lists the parameterized `fifo_bank` (DR-65) and the datagram bridge and register decode no longer reach the engine's key copies (DR-64) |
+| Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 849ad29, 2,048 frames or more each: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 140 codeword buffers free against the derived 78 |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical`) |
 | Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail`: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
 | A loss of the forwarded clock closes an encrypted recording with every word received | `rate_clock_loss`: both recordings close at their last received word, 1,051,325 and 1,135,885 |
-| Line coverage with the engine in, at least 90 % | 98.0 % (6,647 of 6,786 lines), 92.3 % from the top level, with `rtl/crypt` counted (`make coverage` in the release run on 44c196b, whose part failed only on `icarus_reset`) |
-| Netlist smoke test with an encrypted record and playback | `make netlist` on 44c196b: `configure`, `record_playback` and `encrypted_load` pass on the netlist in 3,064 s, with the forward and inverse S-box contents checked in 24 DP16KD |
+| Line coverage with the engine in, at least 90 % | 98.0 % (6,664 of 6,803 lines), 92.3 % from the top level and 97.3 % from the unit suites, with `rtl/crypt` counted |
+| Netlist smoke test with an encrypted record and playback | `make netlist` on 849ad29: `configure`, `record_playback` and `encrypted_load` pass on the netlist in 3,000 s, with the forward and inverse S-box contents checked in 24 DP16KD |
 | Planted fault in the engine | M6 in `rtl/crypt/xts_core.v`, drawn by `tests/mutation/mutate.py`, caught by the `crypt` suite in the `mutation` stage of CI (CI row) |
 | Four-state run with the engine's outputs known after reset | `icarus_reset` samples 23 output groups, among them the controls and status words of `xts_engine` and `xts_decryptor`, and fails with the reset of `media_register_written` removed (`runs/2026-12-22-second-release-verification.md`, CI row) |
 | No pin, bank or I/O standard moved | the `pins` stage of CI compares the LPF and the pin table with `tests/cases/pins/release-1.0.tsv`, taken from `v1.0`, and fails on a moved pin; 163 ports (CI row) |
-| Resources beside the estimates | `make resources` on 44c196b: the engine's row 5,814 LUT equivalents and 32 DP16KD against its estimate of 10,000; the whole design 51,067 LUT4, 4,078 CCU2C, 59,223 LUT equivalents against 54,500 (+4,723, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 65,818 of 83,640 logic cells after packing (78.7 %) |
+| Resources beside the estimates | `make resources` on 849ad29: the engine's row 5,848 LUT equivalents and 32 DP16KD against its estimate of 10,000; the whole design 51,060 LUT4, 4,078 CCU2C, 59,216 LUT equivalents against 54,500 (+4,716, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 65,857 of 83,640 logic cells after packing (78.7 %) |
 | Faults of release 1.0 fixed | DR-57 (bad-block table after a core reset), DR-58 (next unit after a core reset, by a probe of the units past the loaded page), DR-59 and DR-60 (the framer discards the stream while a refused open waits and while a close pads); each with a unit case that fails on 464adfa, and `encrypted_reset` and `encrypted_refused` pass (CI row) |
 | Area recovered without removing a function | tag engine 8,918 to 7,854 packed logic cells out of context (`runs/2026-12-22-tag-area-second.md`), Ethernet row 7,582 to 6,081 (`runs/2026-12-22-eth-area-second.md`), striper and pool 4,215 to 3,130 (`runs/2026-12-22-stripe-area.md`), ONFI channels 22,312 to 20,648 LUT equivalents for eight (`runs/2026-12-22-onfi-area.md`), engine 5,869 to 4,793 (`runs/2026-12-22-aes-engine-timing-keys.md`); the whole design from 72,082 to 65,818 packed logic cells (`runs/2026-12-22-second-release-closure`) |
 
@@ -87,15 +88,15 @@ The full-size runs are outside CI:
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Closure of the second release | seed 4 of 44c196b routed in 2,063 s with core 85.1 MHz against 90, flash 88.0, word 103.5, eth_rx 125.8, eth_tx 136.7 and mgmt 111.8 MHz, hold met, 163 ports, and 130 of 37,416 crossing arcs over their bound (DR-64, DR-65); seeds 1 to 3 stopped at the limit of 4,800 s with 32,069, 23,079 and 96,656 overused wires | X-23, a listed miss of the seeds part. Area recovery, the forward round keys in block RAM, router2, the heap placer and placement regions (`flow/regions.py`) for the engine, decryptor, decoders and block RAM rows were tried (`runs/2026-12-22-second-release-router2`, `runs/2026-12-22-second-release-closure`), and only router1 on seed 4 finished. The worst core path runs from the register bus address through the engine's mode and clear terms to its key copies. The rows of block RAM at y 22 and 46 hold the slot pool, so the engine's block RAM takes the bottom row beside the decoders, where the router congests |
-| Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s and against release 1.0's 27.11 MB/s (`rate_maximum`) | DR-46 and DR-61, listed misses; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
-| Playback at random tPROG, encrypted | 37.05 MB/s against 38 MB/s (`rate_random` on 44c196b), where 464adfa gave 40.96 MB/s (`runs/2026-12-22-rate-encrypted.md`) | DR-63, now a listed miss; the area changes to playback, the tag engine and the slot pool came between, and which one lowered it was not found |
-| Crossing arcs of the routed seed | 122 arcs from the eth_rx command bridge into the engine's key copies at up to 8.31 ns against 8 ns, and 8 arcs from the tag engine's descriptor store that the check does not know | DR-64 and DR-65, not fixed |
+| Closure of the second release on two seeds | seed 4 meets every clock; seed 1 misses the core at 80.0 MHz, seed 3 the core at 89.1 and the flash at 71.5 MHz, and seed 2 stopped at the limit of 4,800 s with 7,267 overused wires (`runs/2026-12-23-release-2.0`) | X-23, a listed miss of the seeds part. Area recovery, the forward round keys in block RAM, router2, the heap placer and placement regions were tried (`runs/2026-12-22-second-release-router2`, `runs/2026-12-22-second-release-closure`), then three netlists that each cut the worst paths of the one before (`runs/2026-12-22-second-release-candidates`). Each netlist routes one seed of four that meets every clock, and the failed seeds lose their time on long wires between units that the placer put far apart. Seed 4 of debc182's netlist is committed |
+| Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s and against release 1.0's 27.11 MB/s (`rate_maximum` on 849ad29) | DR-46 and DR-61, listed misses; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
+| Playback at random tPROG, encrypted | 37.05 MB/s against 38 MB/s (`rate_random` on 849ad29) | DR-63, a listed miss. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
+| Continuous integration time | 2,052 s on 849ad29 against the twenty-minute aim | the top-level stage runs 33 scenarios and sets the time of the part |
 | Margin of an allocation held after the last word of a unit | `rate_hold_3600` loses 197 to 200 stream words at each of its 27 holds and `rate_hold_3950` 343 to 347, so the stream tolerates about 3,125 core cycles (34.7 µs) against the 43.8 µs of AES-256-XTS engine, section Rate and buffering (`runs/2026-12-22-rate-encrypted.md`) | DR-62, listed misses; cause not established, and the holds were not run in clear |
 | Recording index out of context | 118.26 and 111.53 MHz on seeds 1 and 2 against 120 MHz (`runs/2026-12-22-index-probe-area.md`) | the main state's open decode into `current_check` (DR-53) |
 | Striper out of context | 119.05 MHz on seed 1 against 120 MHz (`runs/2026-12-22-stripe-area.md`) | the aborted-slot compare into `release_queue` and the free-slot count into `lowest_free_slots`, both older than the area changes |
 | Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
-| Weaknesses found and not yet tested | a grown defect of a cut recording is unknown to the load, so that die's next recording can reprogram the failed pair (Recording index, section Limits); the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat | listed from the unit work of the second release and its runs |
+| Weaknesses found and not yet tested | a grown defect of a cut recording is unknown to the load, so that die's next recording can reprogram the failed pair (Recording index, section Limits); the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat | listed from the unit work of the second release and its runs |
 
 ### Release 1.0
 
