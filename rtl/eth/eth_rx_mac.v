@@ -339,6 +339,7 @@ module eth_rx_mac (
     wire        counter_step  = !reg_valid && counter_pending != 6'd0;
     wire [31:0] counter_value = counter_zero[counter_next] ? 32'd0 : counter_memory[counter_next];
     wire [31:0] counter_shown = counter_zero[reg_addr[4:2]] ? 32'd0 : counter_copy[reg_addr[4:2]];
+    wire [31:0] counter_sum   = counter_read + 1'b1;
 
     // Take the lowest pending counter
     always @(*) begin
@@ -350,8 +351,8 @@ module eth_rx_mac (
 
     always @(posedge clk) begin
         if (counter_write) begin
-            counter_memory[counter_slot] <= counter_read + 1'b1;
-            counter_copy[counter_slot]   <= counter_read + 1'b1;
+            counter_memory[counter_slot] <= counter_sum;
+            counter_copy[counter_slot]   <= counter_sum;
         end
         counter_slot <= counter_next;
         counter_read <= counter_value;

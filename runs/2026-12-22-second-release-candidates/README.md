@@ -46,7 +46,7 @@ Every failed path is short in logic and long in wire, 9.3 to 12.5 ns of routing 
 - B, seed 3: core from `pf_stop` into the engine's stage clear, with 4.43 ns from the power-fail sequencer at (10,9) to the engine at (53,65). Flash through decoder 0's syndrome stage, which the placer spread from (79,54) to (9,85) and back to (66,57).
 - C, seeds 1, 2 and 4: flash from decoder 0's locator pointer into its syndrome read, 10.4 to 12.0 ns of routing, and the core on three different paths. On seed 4 the core path starts at `tag_engine.register_offset` and ends at the engine's `copy_complete`, because synthesis merged the tag engine's held register offset with the engine's own, which hold the same bits, into one register for both units.
 
-A and B keep their changes, and B is the candidate for the release, with seed 4 committed because it meets every clock. C made every seed worse on the flash clock, and its merged offset register joins two units that sit far apart, so it was not taken. The committed seed was seed 1 up to this record, and `flow/seeds.sh` now names the committed seed in one place.
+A and B keep their changes, and B is the candidate for the release, with seed 4 committed because it meets every clock. C made every seed worse on the flash clock, and its merged offset register joins two units that sit far apart, so it was not taken. The committed seed was seed 1 up to this record. `flow/seeds.sh` now keeps it in one variable, and the seed defaults of `flow/pnr.sh` and the Makefile's `SEED` are set to the same value by hand.
 
 ![Placement of seed 4 of debc182](placement.png)
 
