@@ -763,8 +763,9 @@ module robin_top (
     );
 
     // Power fail
-    wire power_fail_core;
-    sync_bit power_fail_sync (.clk(clk_core), .d(~power_fail_n), .q(power_fail_core));
+    wire power_fail_n_core;
+    wire power_fail_core = ~power_fail_n_core;
+    sync_bit power_fail_sync (.clk(clk_core), .d(power_fail_n), .q(power_fail_n_core));
 
     power_fail power_fail (
         .clk_core(clk_core), .rst_core(core_reset[14]),
