@@ -8,7 +8,7 @@ Before you start playback, you must write the recorder's and the ground station'
 Datagrams
 ---------
 
-Every frame leaves as the two datagrams of Data formats, sections Datagrams and Decisions. The two halves of a frame are always sent back to back, and no other datagram comes between them.
+Every frame leaves as the two datagrams of Data formats, sections Datagrams and Decisions. The two halves of a frame are always sent back to back, and no other datagram comes between them. An ARP reply can leave between them.
 
 The frame's own header, in the first half, carries the recording and sequence number. The sequence number of a playback frame is also ``16 × (unit − first unit of the recording) + frame index``, so you can place a second half even when its first half was lost.
 
@@ -22,7 +22,7 @@ You can start and stop playback with a control datagram (Data formats, section C
 Playback
 --------
 
-A request names a recording, a first frame and a frame count. ``playback`` asks the index for the recording's first and last unit and clips the request to them. Frame ``f`` lives in unit ``first unit + f div 16`` at frame index ``f mod 16``, and it takes codewords ``4 × index`` to ``4 × index + 3`` of that unit. For each unit in turn, the index maps the unit to a die, block pair and page. A gap unit is skipped and its frames are counted in ``SKIPPED_FRAMES``. A unit beyond the written media ends the request with bit 2 of ``PLAYBACK_STATUS`` set. Every other unit gets one READ submission on owner port 1 for just the codewords of the requested frames, with tag ``8 + (slot mod 8)``.
+A request names a recording, a first frame and a frame count. ``playback`` asks the index for the recording's first and last unit and clips the request to them. A request for the open recording plays the units allocated when it starts. Frame ``f`` lives in unit ``first unit + f div 16`` at frame index ``f mod 16``, and it takes codewords ``4 × index`` to ``4 × index + 3`` of that unit. For each unit in turn, the index maps the unit to a die, block pair and page. A gap unit is skipped and its frames are counted in ``SKIPPED_FRAMES``. A unit beyond the written media ends the request with bit 2 of ``PLAYBACK_STATUS`` set. Every other unit gets one READ submission on owner port 1 for just the codewords of the requested frames, with tag ``8 + (slot mod 8)``.
 
 There are sixteen slots, each with a 2 KiB frame assembly buffer, and units take the slots in turn. A unit waits for its slot and for its die to have no other read of this port in flight, so every slot in flight reads a die of its own. Slots ``s`` and ``s + 8`` therefore share a tag, and a codeword or completion is matched to its slot by both its die and its tag. The codewords of a frame can arrive in any order. As soon as all four are in, the frame is queued for sending, and the slot takes the codewords of its next frame only after both datagrams have been read out. While a slot waits for that, ``rd_ready`` is low for codewords of its next frame. A PAUSE or a slow link therefore stops the read data at the owner port and never stops a die, because the tag engine and the channel preempt a read when a program is due.
 

@@ -183,4 +183,4 @@ A control datagram is a UDP datagram to the recorder's MAC address, IPv4 address
    * - 12 to 15
      - frame count, 0 for the rest of the recording
 
-Bytes after 15 are ignored, and a stop ignores bytes 4 to 15. The recorder takes the datagram only from a frame with a good FCS and at least 64 bytes, addressed to its own MAC address, with a 20-byte IPv4 header whose checksum is good, a total length of at least 44, no fragmentation and protocol 17. It does not check the UDP checksum or the source. Every other frame is dropped and counted.
+Bytes after 15 are ignored, and a stop ignores bytes 4 to 15. The recorder takes the datagram only from a frame with a good FCS and at least 64 bytes, addressed to its own MAC address, with a 20-byte IPv4 header whose checksum is good, a total length of at least 44, no fragmentation, protocol 17 and a command byte of 1 or 2. It does not check the UDP checksum or the source. Every other frame is dropped and counted.

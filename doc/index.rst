@@ -13,7 +13,7 @@ Until INDEX_FLAGS bit 7 is set (Interface, section Recording index), the index r
 Recording
 ---------
 
-When the framer asks to open a recording, the index gives it the next recording number and notes the next unit and the start time. It refuses with ``open_media_full`` when the media are full, when the table holds 64 recordings, or when the index has not been loaded since its reset. An open request waits while a command runs, while the entry of the previous recording is still being stored, or while the spare journal pair is being erased (section Journal). It is never answered while ``stop_request`` is high, because the power-fail journal that follows must not find a recording that opened after the stop.
+When the framer asks to open a recording, the index gives it the next recording number and notes the next unit and the start time. It refuses with ``open_media_full`` when the media are full, when the table holds 64 recordings, or when the index has not been loaded since its reset. An open request waits while a format, bulk erase or load runs (COMMAND 1 to 3), while the entry of the previous recording is still being stored, or while the spare journal pair is being erased (section Journal). It is never answered while ``stop_request`` is high, because the power-fail journal that follows must not find a recording that opened after the stop.
 
 Each allocation gives the striper unit ``u``, its die and the die's current block pair and page, as the stripe map places them. When a die's pair is used up, the index walks to its next good pair, which usually costs a few cycles. Allocation answers ``alloc_media_full`` once a die has no pair left or the 24-bit unit counter is exhausted, and the flag then stays set until a format, bulk erase or load.
 
@@ -27,6 +27,8 @@ Closing on power fail
 A recording closed by power fail names only units that hold 16 frames. The striper reports the unit it pads with zeros at the stop, and a unit granted after the stop, as ABORTED within three cycles of the stop (Ingest, framer and striper, section Striper). When that report names the recording's last unit at a power-fail close, the entry's last unit is the unit before it. The report can follow the close by up to three cycles, so the index stores a closed entry no earlier than 16 cycles after the close. The frame count of a power-fail entry is capped at 16 frames for every unit named, because frames still draining from the framer at the stop are dropped by the striper. The cut unit also enters the gap list, like any ABORTED unit.
 
 For example, a recording that starts at unit 400 and is stopped while unit 404 holds 12 frames is stored with last unit 403 and 64 frames. A stop between two units leaves every allocated unit named. A recording stopped inside its first unit names no unit, and its last unit is one below its first.
+
+A power fail while the framer still pads a host close makes it a power-fail close under the rules above. Once the framer has built its last pad frame, the close stays a host close, and a padded unit that the stop cuts enters the gap list and stays named in the entry.
 
 A whole unit has normally had its PROGRAM accepted long before the stop, and the tag engine still runs every PROGRAM it accepted before ``pf_quiesce`` rose. A whole unit whose submission is still waiting for a free tag at that moment is rejected by the engine and enters the gap list, but it stays named. No test covers that case.
 

@@ -82,14 +82,14 @@ When ``rst_word`` is asserted, the word side stops taking and releasing words an
 
 The end of the drain is found by comparing the read pointer with the limit both as it is and one word ahead, and the read of a word picks between the two. Comparing the incremented pointer instead would put the increment and the compare behind the read on one path into the clock enables of the core side, which misses the 120 MHz that ``tests/unit/ingest/ooc.sh`` asks of the core clock. The figures are kept in the run record Ingest clock loss, drain and crossing.
 
-The recording that closes therefore holds every word received before the stop. After a dropout that moves the word boundary, as in the 1 µs case of Recorder specification, section Clock loss, it ends at the dropout. A block that a missed sync word dropped before the reset stays lost. A dropout that leaves the toggle still for fewer than three core cycles (shorter than about 30 ns) sets no stop, so if the clock stops later in the same block, the words between the two are recorded unchecked.
+The recording that closes therefore holds every word that reached the block hold before the stop. The last words still in the lane capture and alignment, at most four, are lost, because they cannot move on without the word clock. After a dropout that moves the word boundary, as in the 1 µs case of Recorder specification, section Clock loss, it ends at the dropout. A block that a missed sync word dropped before the reset stays lost. A dropout that leaves the toggle still for fewer than three core cycles (shorter than about 30 ns) sets no stop, so if the clock stops later in the same block, the words between the two are recorded unchecked.
 
 Framer
 ------
 
 The framer runs on the core clock. Its time base counts 100 ns ticks, one every nine core cycles, and ``time_load`` loads ``time_load_value`` and restarts the count of nine.
 
-A recording opens when ``record_enable`` and ``link_locked`` are high. The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls.
+A recording opens when ``record_enable`` and ``link_locked`` are high, which is at the lock, on training blocks too. After a close caused by the link, the next open waits instead for the first data word of the new lock (``stream_start``). The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls.
 
 The framer takes stream words only while a recording fills. In every other state it reads and discards them: while no recording is open, while an open waits for its answer, while a refused open waits for ``record_enable`` to fall, while a closing recording pads and drains its last frames, and after a power-fail close. Each of these waits can outlast the ingest FIFO, which holds 1,020 words, or 27.2 µs of stream at 5 words in 12 core cycles. The index can hold an open for up to tBERS (Recording index, section Journal), and a close holds the framer for as long as its last frames take to leave, as derived below. A stall there would let the FIFO overflow, and a recording opened soon after would begin with words older than its open and then skip the words that the overflow lost. Note that a recording therefore holds only words that arrive after its open is answered.
 

@@ -177,7 +177,7 @@ QSPI has no wait state, so an access that cannot complete is dropped, a dropped 
 Register map
 ------------
 
-The address space is split by bits 15:12 into domains, and the core space by bits 11:8 into units. An address in a unit's block that the tables do not list reads as zero and ignores writes. Every counter is 32 bits wide and wraps.
+The address space is split by bits 15:12 into domains, and the core space by bits 11:8 into units. An address in a unit's block that the tables do not list reads as zero and ignores writes. Bits that a register's row does not list are reserved. You write them as zero, and their read value is undefined. A write-only register (WO) reads as zero. Every counter is 32 bits wide and wraps.
 
 .. list-table:: Address space
    :header-rows: 1
@@ -293,7 +293,7 @@ Global
      - INTERRUPT_STATUS
      - RW1C
      - 0 (core)
-     - bit 0 recording closed, bit 1 command finished, bit 2 power fail active, bit 3 lane lock lost without a clock stop. A recording close sets only bit 0, and the journal written after it ends no command. Writing 1 clears a bit. Bit 2 cannot be cleared from the power fail until the core is reset, because the sequence is never undone.
+     - bit 0 recording closed, bit 1 command finished, bit 2 power fail active, bit 3 lane lock lost on missed sync words (a clock loss or word reset does not set it). A recording close sets only bit 0, and the journal written after it ends no command. Writing 1 clears a bit. Bit 2 cannot be cleared from the power fail until the core is reset, because the sequence is never undone.
    * - ``002Ch``
      - INTERRUPT_ENABLE
      - RW
@@ -341,7 +341,7 @@ Every register in this block is read-only, and a write is acknowledged and ignor
    * - ``0118h``
      - LOCK_LOSSES
      - 0 (core)
-     - losses of lane lock without a clock stop
+     - losses of lane lock on missed sync words. A clock loss or word reset is not counted.
    * - ``011Ch``
      - RECORDINGS
      - 0 (core)
@@ -555,7 +555,7 @@ Recording index
      - RECORDING_ENTRY
      - RO
      - (core)
-     - word 3, frame count, 0 while the recording is open
+     - word 3, frame count, 0 while the recording is open. Frames dropped for media full are counted, and playback clips a request to the entry's units.
    * - ``0420h``
      - COUNTS
      - RO
@@ -575,7 +575,7 @@ Recording index
      - INDEX_FLAGS
      - RO
      - 0 (core)
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when a later command (COMMAND 1 to 4) starts an erase of a journal pair.
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when a later command (COMMAND 1 to 4) starts an erase of a journal pair. A command that fails this way holds no generation, even when its page reached both copies.
    * - ``0430h``
      - BAD_PAIRS
      - RO

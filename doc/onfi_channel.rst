@@ -14,7 +14,7 @@ The channel runs the bus sequences of Unit interfaces, section Operations, with 
 
 - PROGRAM writes the page tail after each plane's 32 codewords, ignores the first codeword and count fields, and sends DATA_DONE after the tail of plane 1.
 - ERASE polls until RDY after D1h, because a die is busy for tDBSY there and refuses the second 60h. ``preempt`` aborts it (see Aborting an erase).
-- TRAIN makes four signature reads at each of the 128 taps.
+- TRAIN reads the four bytes of the ONFI signature once at each of the 128 taps.
 - CHECK_MARKER reads one byte with 05h, column 16,384 and E0h after each page read.
 
 Each die is a target of its own, so a status poll is 78h with the row of the operation.

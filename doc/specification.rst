@@ -268,7 +268,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - How it recovers
    * - bit and word
      - Lane training, bit slip, lane alignment, the block hold and the write side of the ingest FIFO. The bit domain has no reset of its own, and after a lost clock ECLKSYNCB and CLKDIVF are held as well.
-     - The core reads the words received before the clock stopped out of the block hold and the ingest FIFO (Ingest, framer and striper, section Clock loss). ``link_locked`` then falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
+     - Every word that reached the block hold before the clock stopped is read out of the hold and the ingest FIFO by the core (Ingest, framer and striper, section Clock loss). ``link_locked`` then falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
      - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at mid-range taps. A new recording opens on the next stream start while CONTROL bit 0 is set.
    * - core
      - Every core unit and core register.
@@ -276,7 +276,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
      - The engine resets and trains every die before other work (Tag engine, section Core reset). The open recording is not closed and its units after the last journal are lost. The index starts empty, so you must load it (COMMAND 3) before you record again, and the load places the next unit past every unit of the lost recording that reached flash (Recording index, section Load after a cut recording). Registers in the other domains keep their values.
    * - flash
      - Channels with their trained taps and phases, flash timing registers, decoders and the flash side of the engine.
-     - The engine completes every outstanding operation with status ABORTED, apart from the program in a die's cache chain (Tag engine, section Flash reset). The striper reports each aborted unit, and the index puts it in the gap list.
+     - The engine completes every outstanding operation with status ABORTED, apart from the program in a die's cache chain (Tag engine, section Flash reset). The striper reports each aborted unit, and the index puts it in the gap list when it is next idle, after any journal page in progress, so a playback started before that reads the unit.
      - Every die is reset and trained again, because the trained taps and phases are lost. Recording goes on with the next unit and the gap is recorded.
    * - eth_rx
      - Receive MAC, its counters and its copy of the addresses.

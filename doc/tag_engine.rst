@@ -168,7 +168,7 @@ An owner must not build on an ERASE that a flash reset aborted. The engine knows
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the whole engine and every owner with it (Recorder specification, section Resets). ``peer_reset`` carries the reset to the channels (ONFI channel, section Resets). Every die is then marked for RESET, and the sweep clears every die word and set in the 32 core cycles after the reset ends. The engine takes submissions as soon as the sweep ends, but issues only RESETs and TRAINs until every die has completed its RESET and a drain time of 2\ :sup:`13` core cycles (91 µs) has passed. The router drops every codeword during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is the engine's only timing assumption on another unit.
+A core reset clears the whole engine and every owner with it (Recorder specification, section Resets). ``peer_reset`` carries the reset to the channels (ONFI channel, section Resets). Every die is then marked for RESET, and the sweep clears every die word and set in the 32 core cycles after the reset ends. The engine takes submissions as soon as the sweep ends, but issues only RESETs and TRAINs until every die has completed its RESET and then 2\ :sup:`13` core cycles in which no die is busy (91 µs) have passed. The router drops every codeword during the drain. The decoder pool holds at most six codewords once every channel has sent its RESET's OP_DONE, and each needs at most three stages of 1,102 flash cycles (41 µs), so the drain is about twice the worst case. This is the engine's only timing assumption on another unit.
 
 The engine takes six copies of the core reset from the top-level tree (``rst_core_copies``). One is kept for the job hold and the commit strobe, which gate the request picks combinationally, and each of the others resets one group of registers (see Ports). Every copy leaves reset on the same edge, so the engine behaves as with one reset, while each copy is placed near its own group instead of far from most of the engine.
 

@@ -74,7 +74,7 @@ Release 2.0 is commit 849ad29, tagged `v2.0`. `make release` passed on a clean c
 | Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 849ad29, 2,048 frames or more each: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 140 codeword buffers free against the derived 78 |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical`) |
 | Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail`: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
-| A loss of the forwarded clock closes an encrypted recording with every word received | `rate_clock_loss`: both recordings close at their last received word, 1,051,325 and 1,135,885 |
+| A loss of the forwarded clock closes an encrypted recording with every word that reached the block hold | `rate_clock_loss`: both recordings close at the last word that reached the block hold, 1,051,325 and 1,135,885 |
 | Line coverage with the engine in, at least 90 % | 98.0 % (6,664 of 6,803 lines), 92.3 % from the top level and 97.3 % from the unit suites, with `rtl/crypt` counted |
 | Netlist smoke test with an encrypted record and playback | `make netlist` on 849ad29: `configure`, `record_playback` and `encrypted_load` pass on the netlist in 3,000 s, with the forward and inverse S-box contents checked in 24 DP16KD |
 | Planted fault in the engine | M6 in `rtl/crypt/xts_core.v`, drawn by `tests/mutation/mutate.py`, caught by the `crypt` suite in the `mutation` stage of CI (CI row) |
@@ -118,7 +118,7 @@ Release 1.0 is commit fec6509, tagged `v1.0`. `make release` passed on a clean c
 | Playback of 40 MB/s while recording at typical tPROG | 39.69 MB/s from the end of the first stripe round (`rate_typical`), one frame above the 1 % below the request that the checker allows (`runs/2026-12-22-release-1.0.md`) |
 | Playback while recording at random tPROG | 40.20 MB/s against 38 MB/s (`rate_random`); 35.44 MB/s before the limiter's credit of two units (`runs/2026-12-21-rate-credit.md`) |
 | Power fail at the worst moment at maximum die timings stops within 10 ms | `rate_power_fail` on fec6509: done 6.14 ms after the input fell, the journal closing the recording (`runs/2026-12-22-release-1.0.md`) |
-| Every word received before a loss of the forwarded clock is in the recording that closes | `tests/unit/ingest`, `tb_ingest_loss`, which ended 1,017 and 963 words short before the drain of DR-52; top-level scenario `clock_dropout` (`runs/2026-12-21-ingest-clock-loss.md`) |
+| Every word that reached the block hold before a loss of the forwarded clock is in the recording that closes, and at most four words still in the lane capture are lost | `tests/unit/ingest`, `tb_ingest_loss`, which ended 1,017 and 963 words short before the drain of DR-52; top-level scenario `clock_dropout` (`runs/2026-12-21-ingest-clock-loss.md`) |
 | A recording opened while the spare journal pair is erased loses no unit, and a failed spare erase is reported | `tests/unit/index`, 149 passed, 0 failed on 5a91637; INDEX_FLAGS bit 9 and the command result (DR-43) |
 | A host stop or a power fail while an open is held behind the spare erase leaves no recording, and an aborted journal erase is repeated on its own die only | scenarios `held_open_stop` and `held_open_power_fail`, which fail on e1d0c1f with 5 and 4 failures; `tests/unit/index` cases of `tb_index_stop` and the aborted journal erases, and `tests/unit/ingest` cases `empty_close` and `withdrawn_open`, each failing on e1d0c1f (DR-54 to DR-56) |
 | Line coverage of the RTL by the CI set, at least 90 % | 97.7 % (5,515 of 5,646 lines) over the top-level scenarios and unit suites, 90.3 % from the top level alone, with Verilator 5.046 `--coverage-line` and the exclusions of `tests/coverage/exclusions.txt`, each with its reason; `make coverage` in `make release` on fec6509 in 3,934 s (`runs/2026-12-22-release-1.0.md`) |
