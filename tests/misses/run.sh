@@ -41,6 +41,31 @@ expect 2 "a review row without its prefix refused" python3 tests/known_misses.py
 expect 2 "a pattern that does not compile refused" python3 tests/known_misses.py --list $cases/bad_pattern.tsv show
 expect 2 "a missing list refused" python3 tests/known_misses.py --list $cases/absent.tsv show
 
+echo "known misses: figures of the committed list"
+list=tests/known_misses.tsv
+maximum_38="check_run: ERROR rate: playback reached %s MB/s, below 38.0 MB/s\\n"
+maximum_floor="check_run: ERROR rate: playback reached %s MB/s, below the 27.11 MB/s of release 1.0\\n"
+expect 0 "rate_maximum at its recorded 22.52 MB/s" \
+    classify $list rate_maximum "$(printf "$maximum_38$maximum_floor" 22.52 22.52)"
+expect 1 "rate_maximum at 5.00 MB/s" \
+    classify $list rate_maximum "$(printf "$maximum_38$maximum_floor" 5.00 5.00)"
+expect 1 "rate_maximum at 22.29 MB/s against release 1.0 alone" \
+    classify $list rate_maximum "$(printf "$maximum_38$maximum_floor" 22.52 22.29)"
+expect 1 "rate_maximum above release 1.0, so its row must leave" \
+    classify $list rate_maximum "$(printf "$maximum_38" 30.00)"
+expect 0 "rate_random at its lowest seeded 30.26 MB/s" \
+    classify $list rate_random "$(printf "$maximum_38" 30.26)"
+expect 1 "rate_random at 29.99 MB/s" classify $list rate_random "$(printf "$maximum_38" 29.99)"
+expect 1 "rate_random at 3.10 MB/s" classify $list rate_random "$(printf "$maximum_38" 3.10)"
+hold="tb_top: FAIL %s stream gaps at the framer at 912000\\ncheck_run: ERROR recording 0: stream breaks at byte 4032 (frame 2), skips %s words\\ncheck_run: ERROR rate: the recording lost stream data\\n"
+expect 0 "rate_hold_3600 with 27 gaps of 202 words" classify $list rate_hold_3600 "$(printf "$hold" 27 202)"
+expect 1 "rate_hold_3600 with a gap of 203 words" classify $list rate_hold_3600 "$(printf "$hold" 27 203)"
+expect 1 "rate_hold_3600 with 28 gaps" classify $list rate_hold_3600 "$(printf "$hold" 28 200)"
+expect 0 "rate_hold_3950 with 27 gaps of 350 words" classify $list rate_hold_3950 "$(printf "$hold" 27 350)"
+expect 1 "rate_hold_3950 with a gap of 351 words" classify $list rate_hold_3950 "$(printf "$hold" 27 351)"
+expect 1 "rate_hold_3950 with a repeat of 300 words" \
+    classify $list rate_hold_3950 "$(printf "$hold" 27 350 | sed 's/skips/repeats/')"
+
 echo "known misses: the committed list"
 expect 0 "tests/known_misses.tsv parses" python3 tests/known_misses.py show
 rows=$(python3 tests/known_misses.py show 2>/dev/null | wc -l)
