@@ -300,13 +300,15 @@ Clock crossings
 
 Every signal that crosses between clocks goes through one of five structures, or through the slot pool or the ``dual_clock_ram`` of ``ingest_hold``, which are dual-clock EBR with their pointers crossed by the structures below:
 
-- ``sync_bit``: two flip-flops on a single bit, the first named ``*_meta``. The host port's reset view uses three.
+- ``sync_bit``: two flip-flops on a single bit, the first named ``*_meta`` and fed straight from a flip-flop of the sending domain, a pin or a PLL lock output. The host port's reset view uses three.
 - ``sync_reset``: asynchronous assertion and release after two edges of the receiving clock.
 - ``handshake_bridge``: a four-phase request and acknowledge, each level through ``sync_bit``, with the request and response data held still while it crosses.
 - ``async_fifo``: Gray-coded pointers through ``sync_bit`` on every bit, with a two-sided reset.
 - ``fifo_bank``: eight FIFOs of two entries in one LUT RAM, with the pointers and reset of ``async_fifo`` for each, and a register for each head, which is loaded only after its pointer has crossed.
 
-nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it neither starts nor ends in one of the structures above, the slot pool or ``dual_clock_ram``, or when its routed delay exceeds one period of the faster of its two clocks (11.1 ns between core and flash, for example). The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle. A cell counts as part of a structure when the RTL file that defined it is that structure's own, and by its instance name only when synthesis took it from a library map such as the LUT RAM's, because a flip-flop elsewhere can take its name from a synchronizer's port net. The ``report`` stage of CI runs the check on the planted cases in ``tests/cases/crossings`` and fails unless the renamed flip-flop, a library cell outside every structure and an arc over its bound are each reported. Inputs from pins and PLL lock outputs have no bound, and ``eclk_stop`` and ``clkdiv_reset`` are not data paths.
+nextpnr does not time paths between unrelated clocks, so ``flow/report.py`` reads every routed arc between flip-flops on different clocks from the post-route netlist. An arc fails when it neither starts nor ends in one of the structures above, the slot pool or ``dual_clock_ram``, when it reaches the first flip-flop of a ``sync_bit`` through logic or from a LUT RAM, or when its routed delay exceeds one period of the faster of its two clocks (11.1 ns between core and flash, for example). Logic ahead of a synchronizer can pass a glitch of its inputs, such as a state decode caught between two codes, into the receiving domain. The bound keeps the skew across a Gray pointer or a bridge's data word below one receiving cycle. A cell counts as part of a structure when the RTL file that defined it is that structure's own, and by its instance name only when synthesis took it from a library map such as the LUT RAM's, because a flip-flop elsewhere can take its name from a synchronizer's port net. The ``report`` stage of CI runs the check on the planted cases in ``tests/cases/crossings`` and fails unless the renamed flip-flop, a library cell outside every structure, an arc over its bound and the two arcs into a synchronizer through logic and from a LUT RAM are each reported.
+
+Because the routed check comes late, ``flow/check_syncs.py`` applies the synchronizer rule to the synthesized netlist in the ``syncs`` stage of CI. It finds each ``sync_bit`` instance from the netlist's scope cells and fails every first flip-flop whose input is driven by logic, naming the flip-flops and pins behind that logic. A ``sync_reset`` is not judged, because its input asserts the reset asynchronously and is the OR of the resets it combines. The ``report`` stage also synthesizes ``tests/cases/crossings/syncs.v`` and fails unless the check passes its good module and reports both synchronizers of its bad one, one fed from a decode of a two-bit state and one from an inverted pin. Inputs from pins and PLL lock outputs have no bound, and ``eclk_stop`` and ``clkdiv_reset`` are not data paths.
 
 .. list-table::
    :header-rows: 1

@@ -146,6 +146,13 @@ def check_crossings(path, hierarchy_path):
             if delay > bound:
                 print(f"crossings: {driver} -> {receiver} {delay / 1000:.2f} ns over {bound / 1000:.2f} ns, FAIL")
                 failures += 1
+            # Take a synchronizer's first flip-flop only straight from a flip-flop, because logic
+            # ahead of it can pass a glitch of its inputs into the receiving domain
+            if receiver_file.endswith("/sync_bit.v") and (kind != "direct" or "lutrams_map" in driver_file):
+                print(f"crossings: {driver} -> {receiver} ({kind}) reaches a synchronizer through logic or a RAM, FAIL")
+                failures += 1
+                continue
+
             # Accept an arc that ends in a synchronizer or crossing, or that leaves a crossing's
             # hold register, since a handshake holds that data stable until it is taken
             receiver_crossing = crossing_cell(receiver, receiver_file, instances)

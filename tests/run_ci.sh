@@ -18,13 +18,13 @@ top_jobs=$(( cores - unit_jobs - 1 > 1 ? cores - unit_jobs - 1 : 1 ))
 echo "ci: $cores cores, $top_jobs for the top level, $unit_jobs for the unit suites"
 
 # Take the stages named on the command line, or all of them
-all_stages=(synth pack top units faults mutation pins lint paths model xref report misses)
+all_stages=(synth pack syncs top units faults mutation pins lint paths model xref report misses)
 stages=("${all_stages[@]}")
 [ $# -eq 0 ] || stages=("$@")
 for name in "${stages[@]}"; do
     [[ " ${all_stages[*]} " == *" $name "* ]] || { echo "ci: no stage $name, the stages are ${all_stages[*]}"; exit 1; }
 done
-[[ " ${stages[*]} " == *" pack "* && " ${stages[*]} " != *" synth "* ]] && stages=(synth "${stages[@]}")
+[[ " ${stages[*]} " =~ " "(pack|syncs)" " && " ${stages[*]} " != *" synth "* ]] && stages=(synth "${stages[@]}")
 
 # Run stages one after another, stopping at the first that fails
 # Each stage writes its own log and verdict, and prints its lines with its name in front.
@@ -49,8 +49,13 @@ run_chain() {
     done
 }
 
-# Start synthesis first, because it runs longest on one core
-run_chain "synth:flow/synth.sh $build/synth" "pack:flow/pack.sh $build/synth $build/pack" &
+# Start synthesis first, because it runs longest on one core, then packing and the synchronizer inputs beside it
+{
+    run_chain "synth:flow/synth.sh $build/synth" || exit 1
+    run_chain "pack:flow/pack.sh $build/synth $build/pack" &
+    run_chain "syncs:python3 flow/check_syncs.py $build/synth/robin_top.json" &
+    wait
+} &
 
 # Start the top-level testbench, whose runner starts rate_short first
 run_chain "top:TOP_BUILD=$build/top TOP_JOBS=$top_jobs tests/top/run.sh" &

@@ -20,6 +20,33 @@ judge() {
 }
 
 judge good 0
-judge bad 3
+judge bad 5
+
+# Synthesize the planted synchronizer inputs and compare the check's verdict with the expected one
+netlist() {
+    local top=$1 expected=$2 folder got
+    folder=$(mktemp -d)
+    if ! yosys -q -p "read_verilog rtl/common/sync_bit.v $cases/syncs.v; synth_ecp5 -nowidelut -top $top -json $folder/$top.json" \
+            > "$folder/yosys.log" 2>&1; then
+        echo "report: FAIL $top does not synthesize"
+        cat "$folder/yosys.log"
+        failed=$((failed + 1))
+        rm -rf "$folder"
+        return
+    fi
+    python3 flow/check_syncs.py "$folder/$top.json" | tee "$folder/check.txt"
+    got=$(grep -oE "^[0-9]+ passed, [0-9]+ failed$" "$folder/check.txt" | grep -oE "[0-9]+ failed" | grep -oE "[0-9]+")
+    if [ "$got" = "$expected" ]; then
+        echo "report: $top gives $got synchronizers fed through logic, as expected"
+        passed=$((passed + 1))
+    else
+        echo "report: FAIL $top gives ${got:-no count of} synchronizers fed through logic, $expected expected"
+        failed=$((failed + 1))
+    fi
+    rm -rf "$folder"
+}
+
+netlist syncs_good 0
+netlist syncs_bad 2
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
