@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-SEED ?= 4
+SEED ?= $(shell cat flow/committed_seed)
 TOP := robin_top
 RTL := $(sort $(wildcard rtl/*/*.v))
 LPF := constraints/robin_top.lpf

@@ -141,7 +141,7 @@ Running the tests
 
 ``tests/top/run.sh`` builds the testbench once into ``build/top/obj``, runs the scenarios in parallel into ``build/top/run/NAME/`` and prints each result as it ends. ``TOP_JOBS`` sets how many run at once (14 by default), and the longest start first. You can name scenarios on the command line, ``TOP_SET=full`` adds ``format``, and ``TOP_SET=rate`` runs only the rate set with ``TOP_RATE_FRAMES`` frames (2,048 by default, eight stripe rounds). The rate set records encrypted only. The first release's figures in clear are those of the run record Release runs of 1.0, and you get them again from a checkout of ``v1.0``. Give the rate set its own build folder, for example ``TOP_BUILD=build/top-rate TOP_SET=rate tests/top/run.sh``. ``TOP_REUSE_BUILD=1`` skips the build when the binary is there. When ``encrypted_leak`` is selected, the runner builds its copy of the design beside the testbench, with two jobs, and the scenario waits for that build. A scenario passes when the testbench prints its pass line and the checker passes.
 
-``tests/known_misses.tsv`` is the one list of known misses. Each row names a part (``top``, ``netlist``, ``onfi``, ``index``, ``crypt`` or ``seeds``), a scenario or check, its review-table row, a pattern and the reason. A check can have several rows, one for each miss it shows. A listed scenario that fails counts as a known miss only when every failure line it prints matches the pattern of one of its rows and every row matches at least one line. A number in a pattern can be bounded by the figure that its row records, written ``{>=22.30}`` or ``{<=202}``, and a line whose number lies beyond the bound fails. A listed scenario that fails in another way or at a worse figure therefore fails the run, and a listed scenario that passes, or a row that no longer meets a failure line, fails the run too, so you must remove the row from the list. ``tests/known_misses.py`` applies the list for the top-level and netlist runners and the ONFI, index and AES engine suites, and ``tests/misses/run.sh``, the ``misses`` stage of CI, checks it on planted lists. The runner ends with ``N passed, N failed``, in which known misses count in neither, and exits non-zero on any failure.
+``tests/known_misses.tsv`` is the one list of known misses. Each row names a part (``top``, ``netlist``, ``onfi``, ``index``, ``crypt`` or ``seeds``), a scenario or check, its review-table row, a pattern and the reason. A check can have several rows, one for each miss it shows. A listed scenario that fails counts as a known miss only when every failure line it prints matches the pattern of one of its rows and every row matches at least one line. A number in a pattern can be bounded by the figure that its row records, written ``{>=22.30}`` or ``{<=202}``, and a line whose number lies beyond the bound fails. A listed scenario that fails in another way or at a worse figure therefore fails the run, and a listed scenario that passes, or a row that no longer meets a failure line, fails the run too, so you must remove the row from the list. ``tests/known_misses.py`` applies the list for the top-level and netlist runners and the ONFI, index and AES engine suites, and ``tests/misses/run.sh``, the ``misses`` stage of CI, checks it on planted lists and figures, and runs ``flow/seeds.sh`` on planted cases with a stand-in for place and route. The runner ends with ``N passed, N failed``, in which known misses count in neither, and exits non-zero on any failure.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 in=${1:-build/synth}
 out=${2:-build/pnr}
-seed=${3:-4}
+seed=${3:-$(cat flow/committed_seed)}
 mkdir -p "$out"
 
 command -v nextpnr-ecp5 >/dev/null || { echo "pnr: nextpnr-ecp5 not found"; exit 1; }

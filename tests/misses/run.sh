@@ -66,6 +66,29 @@ expect 1 "rate_hold_3950 with a gap of 351 words" classify $list rate_hold_3950 
 expect 1 "rate_hold_3950 with a repeat of 300 words" \
     classify $list rate_hold_3950 "$(printf "$hold" 27 350 | sed 's/skips/repeats/')"
 
+echo "known misses: seeds part with a stubbed place and route"
+stub=$(mktemp -d)
+mkdir -p "$stub/flow" "$stub/tests"
+cp flow/seeds.sh flow/committed_seed "$stub/flow/"
+cp tests/known_misses.py tests/known_misses.tsv "$stub/tests/"
+cp $cases/pnr_stub.sh "$stub/flow/pnr.sh"
+
+# Run the seeds part on one planted case and keep its lines
+seeds_case() {
+    SEEDS_CASE=$1 "$stub/flow/seeds.sh" "$stub/synth" "$stub/$1" > "$stub/$1.log" 2>&1
+}
+expect 1 "every seed stopped at the limit" seeds_case limit
+expect 1 "every seed at 71 MHz core" seeds_case slow
+expect 0 "the committed seed passes and the others miss as listed" seeds_case listed
+expect 1 "every seed passes while closure is listed" seeds_case closed
+expect 1 "the committed seed misses hold" seeds_case committed_hold
+expect 1 "the committed seed exits 0 with no report verdict" seeds_case committed_silent
+expect 1 "another seed fails a crossing, which the list does not give" seeds_case unlisted
+for name in limit slow listed closed committed_hold committed_silent unlisted; do
+    grep -E "^seeds: (FAIL|closure|every|committed seed [0-9]+ and)" "$stub/$name.log" | sed "s/^/    $name: /"
+done
+rm -rf "$stub"
+
 echo "known misses: the committed list"
 expect 0 "tests/known_misses.tsv parses" python3 tests/known_misses.py show
 rows=$(python3 tests/known_misses.py show 2>/dev/null | wc -l)
