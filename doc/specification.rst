@@ -564,7 +564,7 @@ A read runs only in a window of its die, as Throughput and buffering, section Re
 2. A READ is issued on an idle die with no program result pending, while fewer than READ_LIMIT dies read, and only if ASSUMED_TR and four codeword times fit before the window closes. The window closes READ_SLACK after the die's next unit is due.
 3. If a striper PROGRAM is already queued on the die and was accepted after the READ, the READ may still go first, if the PROGRAM has waited less than READ_SLACK minus ASSUMED_TR and four codeword times and the late budget allows one more late unit. The die's unit is then late.
 4. When a striper PROGRAM arrives for a die that is reading, no other PROGRAM is queued on the die, and every ERASE accepted before it has ended, the unit is late and ``preempt`` rises READ_SLACK after the PROGRAM's acceptance, if the late budget allows. The same holds for a die that runs a FLUSH for a READ, if the predicted end of its array program, ASSUMED_TR and four codeword times also come within READ_SLACK of the acceptance, because a FLUSH that cannot end in time would make the unit late for no read. A READ whose FLUSH ends before that deadline goes ahead of the unit. Otherwise, and for every PROGRAM of the index or the host, ``preempt`` rises at once. A die that is late already keeps its first deadline.
-5. The late budget is LATE_LIMIT units (4). Late units and journal slots lent to the index count against it until their last codeword has left the pool. A lend waits until the budget has room for it, and while a lend waits no new unit becomes late.
+5. The late budget is LATE_LIMIT units (4). Late units and journal slots lent to the index count against it until their last codeword has left the pool. A lend waits until the budget has room for it, and while a lend waits no new unit becomes late. A journal page needs two lent slots, so below a LATE_LIMIT of 2 a lend is also granted while no unit is late and fewer than two slots are lent. At every setting, no more than LATE_LIMIT units are late because of reads.
 6. A playback READ, and the FLUSH for it, is not issued while the playback has no room for the die's next codeword (``read_room``), so a PAUSE from the ground station makes no unit late.
 
 A READ whose window does not come stays queued, and the playback slows. Recording never waits for a read beyond READ_SLACK and the codeword in progress.

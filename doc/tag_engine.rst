@@ -201,7 +201,7 @@ A die's window flags are held low from its program's OP_DONE or acceptance until
 
 A read gives every codeword slot of its channel to the other die's program transfer while that has data, so READ_LIMIT is 4 by default, enough that a die whose channel is taken leaves the decoders to the other readers. The traced run that set it is kept in the run record Playback rate during recording at typical tPROG.
 
-Late units are counted in ``read_window``. A die becomes late under the rules of Recorder specification, section Read admission. It stops being late when its PROGRAM's DATA_DONE (or ABORTED) arrives, because until then the unit's codewords are still in the pool, when an index or host PROGRAM arrives for it while it still reads, or on either reset. ``lend_ready`` is high while LATE_UNITS plus ``lent_units`` is below LATE_LIMIT and no job is between its lookup and commit stages, where a late decision could still be taken on the old counts. While ``lend_wanted`` is up, no new unit becomes late unless the budget also has room for the lend. The message model found both races.
+Late units are counted in ``read_window``. A die becomes late under the rules of Recorder specification, section Read admission. It stops being late when its PROGRAM's DATA_DONE (or ABORTED) arrives, because until then the unit's codewords are still in the pool, when an index or host PROGRAM arrives for it while it still reads, or on either reset. ``lend_ready`` is high while LATE_UNITS plus ``lent_units`` is below LATE_LIMIT, or while no unit is late and fewer than two slots are lent, and no job is between its lookup and commit stages, where a late decision could still be taken on the old counts. The second condition matters only at LATE_LIMIT 0 and 1, where it lets a journal page take its two slots. While ``lend_wanted`` is up, no new unit becomes late unless the budget also has room for the lend. The message model found both races.
 
 Training
 --------

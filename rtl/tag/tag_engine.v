@@ -343,7 +343,8 @@ module tag_engine #(
 
     always @(posedge clk_core)
         late_budget <= late_used + {3'b000, lend_wanted} < {1'b0, late_limit};
-    wire        lend_budget = late_used < {1'b0, late_limit};
+    // Below a LATE_LIMIT of 2 the two slots of a journal page are still lent, one at a time, while no unit is late
+    wire        lend_budget = late_used < {1'b0, late_limit} || (late_count == 3'd0 && !lent_units[1]);
     reg  [31:0] deferred_count;
 
     // Counters

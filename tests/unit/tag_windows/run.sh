@@ -49,7 +49,7 @@ fi
 
 tests="${TESTS:-window_arithmetic no_recording read_first read_first_program_older read_first_slack_short
        read_first_late_limit read_first_lent_units late_preempt preempt_at_once preempt_no_budget resume quiesce
-       flash_reset core_reset pf_erase_abort_program late_then_lend lend_holds_late lend_race late_behind_erase
+       flash_reset core_reset pf_erase_abort_program late_then_lend lend_holds_late lend_race lend_low_limit late_behind_erase
        flash_reset_chain_busy pf_queued_erase late_no_second_read late_keeps_deadline read_first_no_pulse
        late_again index_then_striper early_flush_due flush_at_due early_flush_typical early_flush_late
        early_flush_preempt early_flush_quiesce early_flush_reset early_flush_hold read_room}"

@@ -1565,7 +1565,7 @@ module tb_tag_windows;
         check(lends_taken == 1 && lent_units == 2'd1, $sformatf("%0d lends taken, lent_units %0d", lends_taken, lent_units));
         expect_late(2, 1'b0);
         expect_late_units(0, 1);
-        check(!lend_ready, "lend ready with the lent slot filling the budget");
+        check(lend_ready, "lend not ready for the second slot of a journal page with LATE_LIMIT 1");
 
         // With the budget lent, a striper PROGRAM for a reading die preempts at once
         submit_program(0, 3, 0, 3, at3);
@@ -1704,6 +1704,58 @@ module tb_tag_windows;
                                                         lent_seen, late_seen));
         for (int offset = 0; offset < 7; offset++) expect_read_done(14 - offset, 8, 3000);
         auto_lend = 1'b0;
+    endtask
+
+    // A journal page gets its two lent slots at LATE_LIMIT 0 and 1, and reads keep the limit
+    task automatic test_lend_low_limit();
+        localparam int SLACK = 200;
+        longint t, issued, program_at;
+        int m;
+`ifdef ENGINE_WITHOUT_LEND
+        fail("the engine has no lend_wanted and lend_ready ports");
+`endif
+        setup(300, 20, SLACK);
+        for (int limit = 0; limit < 2; limit++) begin
+            automatic int die = 7 - limit;
+            reg_store(REG_LATE_LIMIT, limit);
+            lends_taken = 0;
+            auto_lend = 1'b1;
+
+            // Ask for both slots of a journal page, one after the other
+            for (int slot = 1; slot <= 2; slot++) begin
+                @(negedge clk_core);
+                lend_wanted = 1'b1;
+                wait_us(3);
+                check(lends_taken == slot, $sformatf("LATE_LIMIT %0d: %0d of %0d journal slots lent after 3 us",
+                                                     limit, lends_taken, slot));
+                note($sformatf("LATE_LIMIT %0d: journal slot %0d asked, %0d lent", limit, slot, lends_taken));
+            end
+            @(negedge clk_core);
+            lend_wanted = 1'b0;
+            expect_late_units(0, lends_taken);
+
+            // Check that a third slot waits beyond the two of a page
+            @(negedge clk_core);
+            lend_wanted = 1'b1;
+            wait_us(3);
+            check(lends_taken <= 2, $sformatf("LATE_LIMIT %0d: a third slot lent", limit));
+            @(negedge clk_core);
+            lend_wanted = 1'b0;
+            auto_lend = 1'b0;
+
+            // Check that a striper PROGRAM for a reading die still preempts at once
+            m = desc_log.size();
+            submit_read(die, 8, 0, 30, t);
+            expect_read_issued(die, 8, m, 10, 1'b0, issued);
+            wait_us(40);
+            submit_program(0, die, 0, die, program_at);
+            expect_preempt_between(die, program_at, 0, 6);
+            expect_late(die, 1'b0);
+            expect_late_units(0, lends_taken);
+            expect_read_done(die, 8, 2000);
+            lent_units = 2'd0;
+            wait_us(2);
+        end
     endtask
 
     // A PROGRAM behind an ERASE does not make its reading die late
@@ -2447,6 +2499,7 @@ module tb_tag_windows;
             "late_then_lend":            test_late_then_lend();
             "lend_holds_late":           test_lend_holds_late();
             "lend_race":                 test_lend_race();
+            "lend_low_limit":            test_lend_low_limit();
             "late_behind_erase":         test_late_behind_erase();
             "flash_reset_chain_busy":    test_flash_reset_chain_busy();
             "pf_queued_erase":           test_pf_queued_erase();
