@@ -92,6 +92,8 @@ Read data
 
 The decoder stream reaches the core through the engine's own FIFO. Each codeword (one header word and 128 data words) is forwarded to the owner named in its header when the header's die has a READ open with the header's tag. Every other codeword is dropped, and so is every codeword while the engine drains after a core reset.
 
+A flash reset empties the decoder FIFO, so it can cut a codeword that an owner has begun to take. The router then pads that codeword with zero words up to its 128th data word and sets ``rd_last`` on the final one, so the owner always sees a whole codeword. A padded codeword is not counted as delivered, and its READ ends ABORTED. A codeword whose header the owner has not yet taken is dropped instead.
+
 The channel sends OP_DONE when the last codeword has left its read buffer, which can be before the decoder has delivered it. The engine counts the codewords delivered for each open read and completes the READ only when the owner port has passed all of them on, so read data leaves the engine before the completion of its READ. A register slice behind the port can still deliver the completion first (Unit interfaces, section Register slices).
 
 Storage
@@ -159,7 +161,9 @@ The engine sees ``rst_flash`` through a synchronizer and four registered copies 
 
 The chain is kept only if no later PROGRAM of the die was outstanding at the reset, because that PROGRAM's OP_DONE carries the chained program's FAILC and can be lost in the event FIFO. The engine takes, in the reset's first cycle, every die whose outstanding descriptor is a PROGRAM, clears its chain in the next cycle, and the sweep ends the chained program with ABORTED. Its owner sees ABORTED even when the page was written, so a striper unit goes into the gap list. The message model found this case (its case M4).
 
-Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. The die words and the abort set are rewritten in a sweep of two core cycles per die, 32 cycles in all, which starts once the settle-cycle set of the last job is written. While the synchronized reset is high and until the sweep ends, the job pipeline stops, the owner ports take no submission and the completion search presents nothing new. The descriptor, event and decoder FIFOs are held empty by their two-sided reset.
+Both queues of every die are emptied, every die's epoch advances and every die is marked for RESET. The die words and the abort set are rewritten in a sweep of two core cycles per die, 32 cycles in all. The sweep starts once the settle-cycle set of the last job is written and the router has padded the codeword it was passing (section Read data), so read data still leaves the engine before the ABORTED completion of its READ.
+
+The reset stops every job that has not handed over a submission. A submission job whose ``sub_ready`` came before the reset reached the engine runs on to its settle cycle, and the sweep waits for it. The submission is then busy and queued when the abort set is taken, so it ends ABORTED like every other outstanding operation, whichever owner made it. This needs the synchronized reset to last at least as long as the rest of the job (five core cycles), which a reset through RESET_HOLD always does. While the synchronized reset is high and until the sweep ends, the job pipeline stops, the owner ports take no submission and the completion search presents nothing new. The descriptor, event and decoder FIFOs are held empty by their two-sided reset.
 
 The engine frees no slot on a flash reset. A PROGRAM aborted before its DATA_DONE completes with ABORTED, and its owner releases the slot on that completion. A PROGRAM whose DATA_DONE was seen has had its slot freed already.
 

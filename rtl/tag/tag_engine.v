@@ -292,6 +292,11 @@ module tag_engine #(
     wire       sweep_step;
     wire       engine_hold = rst_core || flash_reset_core || sweep_wanted || sweep_active;
 
+    // A submission handed over before the flash reset reached the engine runs to its settle cycle, and the
+    // sweep waits for it, so that the submission is queued and then aborted like every other busy op.
+    reg        submit_taken;
+    wire       job_hold = rst_core || (engine_hold && !submit_taken);
+
     // Die whose words the tables present: the job's die, or the sweep's
     // The lanes take the sweep's die from their own copy, which keeps them off the wide fanout of table_die.
     reg  [3:0] table_die;
@@ -304,9 +309,10 @@ module tag_engine #(
     wire [3:0]  retire;
     wire [31:0] busy_word;
 
-    // Router count strobe
+    // Router count strobe, and the padding of a codeword cut by a flash reset
     reg        route_counted;
     reg [3:0]  route_die;
+    reg        route_padding;
 
     // Completion port state used by the job pipeline
     reg [3:0]  reject_pending;
@@ -624,6 +630,13 @@ module tag_engine #(
     wire start_submit = start_live && job == JOB_SUBMIT;
 
     assign sub_ready = start_submit ? (4'd1 << job_owner) : 4'd0;
+
+    always @(posedge clk_core) begin
+        if (start_submit)
+            submit_taken <= 1'b1;
+        if (stage == ST_SETTLE || rst_core)
+            submit_taken <= 1'b0;
+    end
 
     always @(*) begin
         event_pop = 8'd0;
@@ -1133,7 +1146,7 @@ module tag_engine #(
             default: stage <= ST_IDLE;
         endcase
 
-        if (engine_hold) begin
+        if (job_hold) begin
             stage         <= ST_IDLE;
             context_write <= 1'b0;
             queue_write   <= 1'b0;
@@ -1154,7 +1167,7 @@ module tag_engine #(
     // Commit strobes for the shared state
     // The read table takes its strobe without rst_core, since the clearing sweep overwrites a write made in the
     // first reset cycle.
-    wire commit_table = stage == ST_COMMIT && !act_skip && !flash_reset_core;
+    wire commit_table = stage == ST_COMMIT && !act_skip && (!flash_reset_core || submit_taken);
     wire commit       = commit_table && !rst_core;
     wire [8:0] accept_index   = {job_die, job_tag};
 
@@ -1536,7 +1549,8 @@ module tag_engine #(
         if (stage == ST_START)
             table_die <= start_die;
 
-        if (sweep_wanted && !pending_valid) begin
+        // Start after a padded codeword, so that read data still goes out ahead of its READ's completion
+        if (sweep_wanted && !pending_valid && !submit_taken && !route_padding) begin
             sweep_wanted <= 1'b0;
             sweep_active <= 1'b1;
             sweep_clear  <= 1'b0;
@@ -1793,23 +1807,27 @@ module tag_engine #(
 
     reg  [1:0] route_state;
     reg  [1:0] route_owner;
+    reg  [7:0] route_words;
+    reg        route_pad_last;
     wire [31:0] route_word  = decoded_word[31:0];
     wire        route_last  = decoded_word[32];
     wire        route_head  = decoded_word[33];
     wire [3:0]  header_die  = route_word[`RDH_DIE];
     wire [4:0]  header_tag  = route_word[`RDH_TAG];
 
-    wire forwarding = route_state == RT_FORWARD;
+    wire forwarding = route_state == RT_FORWARD && !route_padding;
+    wire route_taken = route_state == RT_FORWARD && rd_ready[route_owner] && (route_padding || decoded_valid);
+    wire route_end   = route_padding ? route_pad_last : route_last;
     assign decoded_pop = decoded_valid && (route_state == RT_DROP
                          || (forwarding && rd_ready[route_owner])
                          || (route_state == RT_HEADER && !route_head));
 
     generate
         for (oo = 0; oo < 4; oo = oo + 1) begin : read_out
-            assign rd_valid[oo]             = forwarding && decoded_valid && route_owner == oo;
-            assign rd_data[32 * oo +: 32]   = route_word;
-            assign rd_header[oo]            = route_head;
-            assign rd_last[oo]              = route_last;
+            assign rd_valid[oo]             = (route_padding || (forwarding && decoded_valid)) && route_owner == oo;
+            assign rd_data[32 * oo +: 32]   = route_padding ? 32'd0 : route_word;
+            assign rd_header[oo]            = route_head && !route_padding;
+            assign rd_last[oo]              = route_end;
         end
     endgenerate
 
@@ -1822,22 +1840,41 @@ module tag_engine #(
                     route_owner <= route_word[`RDH_OWNER];
                     route_die   <= header_die;
                 end
-            RT_DECIDE:
+            RT_DECIDE: begin
+                route_words    <= 8'd0;
+                route_pad_last <= 1'b0;
                 if (!draining && read_open[route_die] && route_read_tag == header_tag)
                     route_state <= RT_FORWARD;
                 else
                     route_state <= RT_DROP;
+            end
             RT_FORWARD:
-                if (decoded_valid && rd_ready[route_owner] && route_last) begin
-                    route_state   <= RT_HEADER;
-                    route_counted <= 1'b1;
+                if (route_taken) begin
+                    route_words    <= route_words + 8'd1;
+                    route_pad_last <= route_words == 8'd127;
+                    if (route_end) begin
+                        route_state   <= RT_HEADER;
+                        route_padding <= 1'b0;
+                        route_counted <= !route_padding;
+                    end
                 end
             default:
                 if (decoded_valid && route_last)
                     route_state <= RT_HEADER;
         endcase
-        if (rst_crossings || flash_reset_router) begin
+
+        // Pad a codeword that its owner has begun to take up to its 128th word and rd_last
+        // The rest of it is lost with the decoder FIFO, and an owner waits in the codeword for rd_last.
+        if (flash_reset_router) begin
+            route_counted <= 1'b0;
+            if (route_state != RT_FORWARD || route_words == 8'd0)
+                route_state <= RT_HEADER;
+            else if (!(route_taken && route_end))
+                route_padding <= 1'b1;
+        end
+        if (rst_crossings) begin
             route_state   <= RT_HEADER;
+            route_padding <= 1'b0;
             route_counted <= 1'b0;
         end
     end

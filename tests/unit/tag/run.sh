@@ -26,7 +26,7 @@ if ! verilator --binary --timing -j 8 --output-split 5000 -MAKEFLAGS "OPT_FAST=-
 fi
 
 tests="${TESTS:-basic failc flush_fail read_in_flight read_after_later_program two_owners_one_die preempt
-       erase_after_reads stale_event event_race bitmap_word lane_meet reject registers flash_reset flash_reset_chain index_flush read_limit train core_reset
+       erase_after_reads stale_event event_race bitmap_word lane_meet reject registers flash_reset flash_reset_chain flash_reset_codeword flash_reset_submit index_flush read_limit train core_reset
        first_cycle_retire quiesce random}"
 
 for name in $tests; do

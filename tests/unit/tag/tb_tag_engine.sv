@@ -218,24 +218,37 @@ module tb_tag_engine;
     end
 
     // Read data: header, then 128 words
+    // A codeword that a flash reset meets is still owed its 128 words and rd_last, but its data is not checked.
     int         word_index[4];
     logic [31:0] header_word[4];
+    bit         in_codeword[4];
+    bit         codeword_cut[4];
+    int         codewords_cut = 0;
 
     always @(posedge clk_core) begin
         for (int o = 0; o < 4; o++) begin
+            if (rst_core) in_codeword[o] = 1'b0;
+            if (in_codeword[o] && (rst_flash || dut.flash_reset_router)) codeword_cut[o] = 1'b1;
             if (rd_valid[o] && rd_ready[o] && !rst_core) begin
                 automatic logic [31:0] w = rd_data[32 * o +: 32];
                 if (rd_header[o]) begin
+                    if (in_codeword[o])
+                        fail($sformatf("owner %0d: header after %0d words of a codeword that had no rd_last",
+                                       o, word_index[o]));
                     header_word[o] = w;
                     word_index[o] = 0;
+                    in_codeword[o] = 1'b1;
+                    codeword_cut[o] = 1'b0;
                     if (w[`RDH_OWNER] != o)
                         fail($sformatf("owner %0d got a codeword for owner %0d", o, w[`RDH_OWNER]));
+                end else if (!in_codeword[o]) begin
+                    fail($sformatf("owner %0d: data word %08h outside a codeword", o, w));
                 end else begin
                     automatic int die = header_word[o][`RDH_DIE];
                     automatic int tag = header_word[o][`RDH_TAG];
                     automatic int cw = header_word[o][`RDH_CW];
                     automatic int stamp = ops[die][tag].expected_stamp;
-                    if (!header_word[o][`RDH_UNCORRECTABLE] && !header_word[o][`RDH_ERASED]
+                    if (!header_word[o][`RDH_UNCORRECTABLE] && !header_word[o][`RDH_ERASED] && !codeword_cut[o]
                         && stamp != 0 && stamp != -1 && w != (stamp ^ (cw << 8) ^ word_index[o]))
                         fail($sformatf("read die %0d tag %0d codeword %0d word %0d: data %08h is not its program's",
                                        die, tag, cw, word_index[o], w));
@@ -251,6 +264,12 @@ module tb_tag_engine;
                             if (header_word[o][`RDH_ERASED] && stamp != 0)
                                 fail($sformatf("read die %0d tag %0d returned erased data after a program", die, tag));
                         end
+                    end
+                    if (rd_last[o] != (word_index[o] == 127))
+                        fail($sformatf("owner %0d: rd_last %0d on data word %0d", o, rd_last[o], word_index[o]));
+                    if (rd_last[o]) begin
+                        in_codeword[o] = 1'b0;
+                        if (codeword_cut[o]) codewords_cut++;
                     end
                     word_index[o]++;
                 end
@@ -994,6 +1013,94 @@ module tb_tag_engine;
         expect_status(3, 8, `CPL_OK);
     endtask
 
+    // Flash reset while a codeword passes to its owner, with the owner stalling
+    task automatic test_flash_reset_codeword();
+        int cut_before = codewords_cut;
+        $display("tag: flash reset while codewords pass to playback and index");
+        for (int round = 0; round < 4; round++) begin
+            automatic int owner = 1 + round % 2;
+            automatic int die = 2 + round;
+            automatic int tag = 8 * owner + round;
+            submit(owner, `OP_READ, die, tag, 1, 0, 0, 0, 8);
+            while (!(in_codeword[owner] && word_index[owner] >= 20 + 25 * round)) cycles(1);
+            $display("tag: resetting the flash at word %0d of a codeword for owner %0d", word_index[owner], owner);
+            rst_flash = 1'b1;
+            // Stall the owner in odd rounds while the codeword ends
+            fork
+                begin
+                    cycles(6);
+                    rst_flash = 1'b0;
+                end
+                if (round % 2 == 1)
+                    for (int i = 0; i < 200; i++) begin
+                        rd_ready[owner] = $urandom % 3 != 0;
+                        cycles(1);
+                    end
+            join
+            rd_ready[owner] = 1'b1;
+            wait_idle(20000);
+            expect_status(die, tag, `CPL_ABORTED);
+            if (in_codeword[owner])
+                fail($sformatf("owner %0d left in a codeword after %0d words", owner, word_index[owner]));
+        end
+        if (codewords_cut - cut_before != 4)
+            fail($sformatf("%0d of 4 codewords cut by the flash reset ended with rd_last", codewords_cut - cut_before));
+
+        // Check that reads after the reset deliver whole codewords with their data
+        submit(0, `OP_PROGRAM, 6, 0, 3, 0, 1);
+        wait_idle(20000);
+        submit(1, `OP_READ, 6, 9, 3, 0, 0, 0, 4);
+        submit(2, `OP_READ, 6, 17, 3, 0, 0, 4, 4);
+        wait_idle(20000);
+        expect_status(6, 9, `CPL_OK);
+        expect_status(6, 17, `CPL_OK);
+        for (int o = 0; o < 4; o++)
+            if (in_codeword[o]) fail($sformatf("owner %0d left in a codeword at the end", o));
+        $display("tag: flash_reset_codeword: %0d cut codewords ended with rd_last", codewords_cut - cut_before);
+    endtask
+
+    // A submission taken in each cycle around a flash reset ends, run or aborted
+    // The synchronizer and its copy put the reset three core cycles after rst_flash, and a job takes seven.
+    task automatic test_flash_reset_submit();
+        int owners[3] = '{2, 0, 1};
+        int kinds[3] = '{`OP_CHECK_MARKER, `OP_PROGRAM, `OP_READ};
+        int outcomes[4];
+        $display("tag: submissions taken in the cycles before a flash reset");
+        array_delay = 100;
+        for (int i = 0; i < 4; i++) outcomes[i] = 0;
+        foreach (owners[k]) begin
+            for (int offset = 0; offset < 12; offset++) begin
+                automatic int die = (5 * offset + k) % 16;
+                automatic int tag = 8 * owners[k] + offset % 8;
+                if (kinds[k] == `OP_PROGRAM) begin
+                    content[die][4][offset % 8] = 0;
+                    last_program_stamp[die][4][offset % 8] = 0;
+                end
+                fork
+                    submit(owners[k], kinds[k], die, tag, 4, offset % 8, offset % 7, 0, 2);
+                    begin
+                        repeat (offset) @(posedge clk_core);
+                        #2 rst_flash = 1'b1;
+                        cycles(6);
+                        rst_flash = 1'b0;
+                    end
+                join
+                wait_idle(20000);
+                if (!ops[die][tag].completed)
+                    fail($sformatf("op %0d of owner %0d on die %0d tag %0d, reset %0d cycles into its submission, has no completion",
+                                   kinds[k], owners[k], die, tag, offset));
+                else begin
+                    outcomes[ops[die][tag].status]++;
+                    $display("tag: op %0d of owner %0d, reset %0d cycles in: status %0d", kinds[k], owners[k], offset,
+                             ops[die][tag].status);
+                end
+            end
+        end
+        array_delay = 60;
+        $display("tag: flash_reset_submit: %0d ok, %0d aborted", outcomes[`CPL_OK], outcomes[`CPL_ABORTED]);
+        if (outcomes[`CPL_ABORTED] == 0) fail("no submission met the reset");
+    endtask
+
     // An index program is flushed at its OP_DONE instead of at the idle flush
     task automatic test_index_flush();
         int waited = 0;
@@ -1256,6 +1363,8 @@ module tb_tag_engine;
             "registers":             test_registers();
             "flash_reset":           test_flash_reset();
             "flash_reset_chain":     test_flash_reset_chain();
+            "flash_reset_codeword":  test_flash_reset_codeword();
+            "flash_reset_submit":    test_flash_reset_submit();
             "index_flush":           test_index_flush();
             "read_limit":            test_read_limit();
             "train":                 test_train();
