@@ -266,3 +266,5 @@ Verification
      - a load of a page with bad pairs (2, 10) and (5, 700), then a failed load of blank media with no core reset between them. NEXT_UNIT and BAD_PAIRS read 0, and the page of the next COMMAND 4 equals the model's empty page on both copies.
    * - units past the journal after a core reset
      - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the probe must read exactly 168 data pages (the 40 units and a run of 128), and the next recording's first unit must land on an erased page.
+   * - journal page without a generation under the required bit
+     - a failed load of blank media with ``required`` high, then COMMAND 4. Page 0 carries the magic RSJN on both copies with bytes 16 to 31 zero, so neither the media mark nor a generation or media number appears on it.

@@ -695,15 +695,17 @@ module recording_index #(
     reg  [31:0] header_word;
     reg  [31:0] build_word;
 
+    wire        page_generation = generation_held || generation_pending;
+
     always @* begin
         case (build_stage3[2:0])
-            3'd0:    header_word = generation_held || generation_pending ? JOURNAL_MAGIC_SECOND : JOURNAL_MAGIC_FIRST;
+            3'd0:    header_word = page_generation ? JOURNAL_MAGIC_SECOND : JOURNAL_MAGIC_FIRST;
             3'd1:    header_word = sequence_next;
             3'd2:    header_word = {8'd0, next_unit};
             3'd3:    header_word = {next_recording, {1'b0, record_count} + {7'd0, current_valid}, defect_count};
-            3'd4:    header_word = {7'd0, gap_count, generation};
-            3'd5:    header_word = {7'd0, media_marked, media_number[31:8]};
-            3'd6:    header_word = {media_number[7:0], 24'd0};
+            3'd4:    header_word = {7'd0, gap_count, page_generation ? generation : 16'd0};
+            3'd5:    header_word = page_generation ? {7'd0, media_marked, media_number[31:8]} : 32'd0;
+            3'd6:    header_word = {page_generation ? media_number[7:0] : 8'd0, 24'd0};
             default: header_word = 32'd0;
         endcase
         build_word = (select_header ? header_word : 32'd0) |

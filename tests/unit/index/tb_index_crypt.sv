@@ -975,6 +975,22 @@ module tb_index_crypt #(
               opened && unit == cut_first + 40 && erased_next);
         close_within(2'd0, CLOSE_C, 16, 5000, answered);
 
+        // Journal of blank media loaded with encryption required
+        $display("journal page without a generation under the required bit");
+        fit_blank_media;
+        core_reset;
+        required <= 1;
+        command_within(8'd3, 2000000, finished, failed_flag);
+        command_within(8'd4, 2000000, finished, failed_flag);
+        required <= 0;
+        check($sformatf("COMMAND 4 after a load of blank media with the required bit writes magic RSJN with bytes 18 to 31 zero (finished %0d, failed %0d, words 4 to 7 %08h %08h %08h %08h)",
+                        finished, failed_flag, page_word(0, 0, 4), page_word(0, 0, 5), page_word(0, 0, 6),
+                        page_word(0, 0, 7)),
+              finished && !failed_flag && page_word(0, 0, 0) === 32'h52534A4E && page_word(13, 0, 0) === 32'h52534A4E &&
+              page_word(0, 0, 4) === 32'd0 && page_word(0, 0, 5) === 32'd0 && page_word(0, 0, 6) === 32'd0 &&
+              page_word(0, 0, 7) === 32'd0 && page_word(13, 0, 4) === 32'd0 && page_word(13, 0, 5) === 32'd0 &&
+              page_word(13, 0, 6) === 32'd0 && page_word(13, 0, 7) === 32'd0);
+
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
