@@ -82,7 +82,7 @@ Journal
 
 A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. Each program's result arrives with the FLUSH that the tag engine issues as soon as no PROGRAM follows the page on its die (Tag engine, section Idle flush). A recording that closes while the journal waits for its results is stored in the table at once, and the next recording can open. ``slot_release`` returns only a slot that the tag engine never freed after its page transfer, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write, because an ERASE keeps dies 0 and 13 busy for up to tBERS, far longer than the margin of Throughput and buffering, section Buffer pool. A power fail during the erase aborts it (Tag engine, section Power fail).
 
-A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. If an ERASE of a journal pair fails, the spare stays marked and INDEX_FLAGS bit 9 is set (Interface, section Recording index). A close journal never repeats a failed erase, and only the journal write of a command (COMMAND 1 to 4) tries it again.
+A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. If an ERASE of a journal pair fails, the spare stays marked and INDEX_FLAGS bit 9 is set (Interface, section Recording index). This includes the erase of pair 1 in a format, which writes its page 0 to pair 0 and leaves the retry to the next command. A close journal never repeats a failed erase, and only the journal write of a command (COMMAND 1 to 4) tries it again.
 
 While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, and then writes the page and switches to the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
 
@@ -216,6 +216,8 @@ Verification
      - the stand-in ends the spare erase ABORTED on die 13 after a pair switch, and later on die 0 while the die 13 ERASE is held for 3,000 cycles. Only the aborted ERASE is submitted again, and only after the other one has completed. Each pair is then erased once on each die, the next pages land on both copies, and a reload finds the newest page.
    * - aborted journal erase in a format
      - a second format in which the ERASE of pair 0 on die 13 ends ABORTED. Only that ERASE is submitted again, after the other three have completed, journal page 0 lands on both dies, and a reload finds it.
+   * - failed spare erase in a format
+     - a third format in which the ERASE of pair 1 on die 0 fails. The format writes page 0 on both dies and fails with INDEX_FLAGS bit 9 set. The next COMMAND 4 writes page 1, erases pair 1 once on each die and clears bit 9.
 
 ``tests/unit/index/tb_index_reopen.sv`` formats the media, closes a recording on clock loss, holds back the results of the journal page that follows, and checks that two more recordings open within a few cycles and that a second journal page follows once the results arrive.
 

@@ -239,6 +239,7 @@ module recording_index #(
     reg         journal_held;
     reg         erase_pair;
     reg         erase_failed;
+    reg         format_spare_failed;
     reg         spare_erasing;
     reg  [3:0]  journal_erased;
     reg         current_empty;
@@ -862,6 +863,7 @@ module recording_index #(
             journal_held        <= 1'b0;
             erase_pair          <= 1'b0;
             erase_failed        <= 1'b0;
+            format_spare_failed <= 1'b0;
             spare_erasing       <= 1'b0;
             journal_erased      <= 4'd0;
             current_empty       <= 1'b0;
@@ -1443,6 +1445,8 @@ module recording_index #(
                         end else if (completion[22:20] != `CPL_OK) begin
                             command_error <= command_running || journal_for_command;
                             erase_failed  <= 1'b1;
+                            if (journal_element[1])
+                                format_spare_failed <= 1'b1;
                         end
                     end
                 end
@@ -1467,6 +1471,7 @@ module recording_index #(
                     loop_loaded <= 1'b0;
                     if (loop_kind == LOOP_MARKER) begin
                         erase_failed <= 1'b0;
+                        format_spare_failed <= 1'b0;
                         loop_kind    <= LOOP_JOURNAL;
                         journal_erased <= 4'd0;
                         loop_index   <= 16'd0;
@@ -1514,8 +1519,10 @@ module recording_index #(
                             journal_sequence <= 32'd0;
                             journal_pair     <= 1'b0;
                             journal_page     <= 9'd0;
-                            spare_dirty      <= 1'b0;
                             active_full      <= 1'b0;
+
+                            // Keep a spare whose format erase failed marked, so a command erases it again
+                            spare_dirty      <= format_spare_failed && !clear_only;
                         end
                     end
                     rebuild_die <= 4'd0;
@@ -1660,6 +1667,7 @@ module recording_index #(
                 // Erase only with no recording open, because the units of dies 0 and 13 would wait up to tBERS behind it,
                 // and never for a power-fail journal, because the engine refuses every ERASE until power returns.
                 // A pair filled while the spare still holds pages stays active until the spare is erased.
+                // A format leaves the spare erase that failed in its own loop to the next command.
                 M_JOURNAL_NEXT: begin
                     journal_page <= journal_page + 9'd1;
                     journal_held <= 1'b0;
@@ -1672,7 +1680,7 @@ module recording_index #(
                         journal_page <= 9'd0;
                         spare_dirty  <= 1'b1;
                     end else if (spare_dirty && !current_open && !journal_serving_power &&
-                                 (!erase_failed || journal_for_command)) begin
+                                 (!erase_failed || (journal_for_command && !format_spare_failed))) begin
                         erase_pair    <= !journal_pair;
                         erase_failed  <= 1'b0;
                         spare_erasing <= 1'b1;
@@ -1688,6 +1696,7 @@ module recording_index #(
 
                 M_FINISH: begin
                     state           <= M_IDLE;
+                    format_spare_failed <= 1'b0;
                     step            <= 13'd0;
                     command_running <= 1'b0;
                     generation_pending <= 1'b0;

@@ -1453,6 +1453,31 @@ module tb_index #(
                         value, expected_sequence, position),
               finished && !failed_flag && value == expected_sequence + 1 && value == 2 && position == 32'h00000002);
 
+        // Format once more with the ERASE of pair 1 failing on die 0, then retry it by command
+        $display("failed spare erase in a format");
+        mark            = journal_erases.size();
+        fail_erase_die  = 0;
+        fail_erase_pair = 1;
+        fail_erase_left = 1000;
+        command_within(8'd1, 4000000, finished, failed_flag);
+        repeat (5000) @(posedge clk);
+        fail_erase_left = 0;
+        read_register(16'h042C, value);
+        read_register(16'h0428, position);
+        check($sformatf("format with a failed spare erase writes page 0 and fails with INDEX_FLAGS bit 9 (finished %0d, failed %0d, flags %08h, position %08h, %0d failed erases)",
+                        finished, failed_flag, value, position, failed_erases(mark)),
+              finished && failed_flag && value[9] && both_copies(0, 0) && position == 32'h00000001 &&
+              failed_erases(mark) == 1);
+        mark = journal_erases.size();
+        command_within(8'd4, 200000, finished, failed_flag);
+        repeat (5000) @(posedge clk);
+        read_register(16'h042C, value);
+        check($sformatf("next COMMAND 4 writes page 1 and erases pair 1 again on both dies (finished %0d, failed %0d, %0d and %0d erases of pair 1, %0d pages left)",
+                        finished, failed_flag, erases_after(mark, 1, 0, 0), erases_after(mark, 1, 13, 0), pages_held(1)),
+              finished && both_copies(0, 1) && erases_after(mark, 1, 0, 0) == 1 &&
+              erases_after(mark, 1, 13, 0) == 1 && pages_held(1) == 0);
+        check($sformatf("INDEX_FLAGS bit 9 cleared by the retried format erase (flags %08h)", value), !value[9]);
+
         check($sformatf("every slot granted was released (%0d, %0d)", grants, releases), grants == 2 * releases);
 
         $display("%0d passed, %0d failed, %0d known misses", passed, failed, missed);
