@@ -90,7 +90,7 @@ An open request that arrives while the spare is being erased is answered as Inte
 
 The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
 
-A ``journal_request`` from the power-fail sequencer is served as soon as the index is idle, and ``journal_done`` pulses when both programs have completed. If that page is the first of the spare pair, the full pair stays marked for erasure and the next journal write with no recording open erases it. A format, bulk erase or load in progress is abandoned instead, with ``journal_done`` and no write, because the tables are incomplete at that point.
+A ``journal_request`` from the power-fail sequencer is served as soon as the index is idle, and ``journal_done`` pulses when both programs have completed. If that page is the first of the spare pair, the full pair stays marked for erasure and the next journal write with no recording open erases it. A format, bulk erase or load in progress is abandoned instead, with ``journal_done`` and no write, because the tables are incomplete at that point. A load is abandoned at once, also while a read of a journal page or of the probe is outstanding, because the tag engine issues no READ under ``pf_quiesce`` and such a read never completes. The search reads use tag 1 and the journal programs tag 0, so a read left in the engine never holds the tag of a journal page that follows.
 
 Registers
 ---------
@@ -167,7 +167,6 @@ These cases are handled as stated and are not covered by the testbench:
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
 - A power fail during the erase of the old journal pair abandons the erase, and the pair stays marked for erasure.
 - A grown defect or gap of the cut recording is not known to the load after a core reset. The probe maps the cut recording's units without it. The next recording on that die can then program the pair that failed, which fails again, and the die moves to its next pair, whose first pages the cut recording may already hold. Such a program hits a page that is not erased, which the index cannot detect.
-- A power fail during the probe of a load abandons the load once the probe's reads in flight have completed, with ``journal_done`` and no write.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 
 Verification
@@ -268,5 +267,9 @@ Verification
      - a load of a page with bad pairs (2, 10) and (5, 700), then a failed load of blank media with no core reset between them. NEXT_UNIT and BAD_PAIRS read 0, and the page of the next COMMAND 4 equals the model's empty page on both copies.
    * - units past the journal after a core reset
      - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the probe must read exactly 168 data pages (the 40 units and a run of 128), and the next recording's first unit must land on an erased page.
+   * - power fail during the load probe
+     - the same cut recording, and a power-fail request after the probe's 20th read, from which on the stand-in drops every READ as the tag engine leaves them under ``pf_quiesce``. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
+   * - power fail during the journal page reads of a load
+     - the stand-in drops every READ, and a power-fail request follows 200 cycles after the first READ of COMMAND 3. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - journal page without a generation under the required bit
      - a failed load of blank media with ``required`` high, then COMMAND 4. Page 0 carries the magic RSJN on both copies with bytes 16 to 31 zero, so neither the media mark nor a generation or media number appears on it.

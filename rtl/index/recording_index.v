@@ -1638,12 +1638,15 @@ module recording_index #(
                 M_PROGRAM_WAIT: begin
                     if (cpl_valid && !cpl_ready) begin
                         cpl_ready <= 1'b1;
-                        if (cpl_die == JOURNAL_DIE_A)
+
+                        // Drop the late completion of a search read that a power fail cut
+                        if (cpl_tag == 3'd0 && cpl_die == JOURNAL_DIE_A)
                             program_pending[0] <= 1'b0;
-                        else
+                        else if (cpl_tag == 3'd0)
                             program_pending[1] <= 1'b0;
+
                         // Fail a format, bulk erase or load only when neither copy was written
-                        if (cpl_status != `CPL_OK) begin
+                        if (cpl_tag == 3'd0 && cpl_status != `CPL_OK) begin
                             journal_failed <= 1'b1;
                             copy_failed    <= 1'b1;
                             if (!command_running || copy_failed)
@@ -1725,8 +1728,9 @@ module recording_index #(
                         journal_for_power     <= 1'b0;
                     end
                 end else if (!sub_valid) begin
+                    // Read on tag 1, so a read left in the engine by a power fail never holds the journal's tag
                     sub_valid      <= 1'b1;
-                    sub_data       <= submission(SUB_READ, load_die, 3'd0, {10'd0, scan_pair}, scan_page, 4'd0,
+                    sub_data       <= submission(SUB_READ, load_die, 3'd1, {10'd0, scan_pair}, scan_page, 4'd0,
                                                  load_full ? 7'd64 : 7'd1);
                     read_erased    <= 1'b0;
                     read_bad       <= 1'b0;
@@ -1736,7 +1740,16 @@ module recording_index #(
                     state          <= M_SCAN_WAIT;
                 end
 
-                M_SCAN_WAIT: begin
+                // Abandon the search at a power fail, because the engine issues no READ under pf_quiesce
+                M_SCAN_WAIT: if (journal_for_power) begin
+                    command_error <= 1'b1;
+                    load_pass     <= 1'b0;
+                    state         <= M_FINISH;
+                    if (!scan_for_generation) begin
+                        journal_serving_power <= 1'b1;
+                        journal_for_power     <= 1'b0;
+                    end
+                end else begin
                     if (rd_valid && rd_header) begin
                         read_codeword <= rd_data[`RDH_CW];
                         read_word     <= 7'd0;
@@ -1833,8 +1846,9 @@ module recording_index #(
 
                 // Probe the units past the loaded page's next unit and place the next unit after the last one programmed
                 // Units reach flash out of order, so the probe ends only after PROBE_RUN erased units in a row or at
-                // the media end. It keeps one read in flight on each die, and a power fail waits for them to end.
-                M_PROBE: if (probe_busy == 16'd0 && journal_for_power) begin
+                // the media end. It keeps one read in flight on each die, and a power fail ends it at once, because
+                // the engine issues no READ under pf_quiesce.
+                M_PROBE: if (journal_for_power) begin
                     command_error         <= 1'b1;
                     journal_serving_power <= 1'b1;
                     journal_for_power     <= 1'b0;

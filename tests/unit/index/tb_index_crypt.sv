@@ -60,7 +60,8 @@ module tb_index_crypt #(
     bit          programmed [int];
     bit          unreadable [int];
     bit          fail_die0 = 0, fail_die13 = 0;
-    int          programs = 0, erases = 0, markers = 0, data_reads = 0;
+    bit          reads_held = 0;
+    int          programs = 0, erases = 0, markers = 0, data_reads = 0, journal_reads = 0;
     int          program_done [int];
 
     typedef struct {
@@ -106,7 +107,7 @@ module tb_index_crypt #(
                         unreadable.delete(page_key(sub_data[`SUB_DIE], sub_data[`SUB_BLOCK_PAIR], p));
                     end
                 end
-                3'd3: if (sub_data[`SUB_BLOCK_PAIR] >= `FIRST_DATA_BLOCK_PAIR) data_reads++;
+                3'd3: if (sub_data[`SUB_BLOCK_PAIR] >= `FIRST_DATA_BLOCK_PAIR) data_reads++; else journal_reads++;
                 3'd7: markers++;
                 default: ;
             endcase
@@ -122,6 +123,10 @@ module tb_index_crypt #(
             bit          written, bad;
             operation = pending.pop_front();
             sub = operation.sub;
+
+            // Drop a READ while reads are held, as the tag engine issues none under pf_quiesce
+            if (reads_held && sub[`SUB_OP] == 3'd3)
+                continue;
             key = page_key(sub[`SUB_DIE], sub[`SUB_BLOCK_PAIR], sub[`SUB_PAGE]);
             written = programmed.exists(key);
             bad = unreadable.exists(key);
@@ -409,6 +414,19 @@ module tb_index_crypt #(
         answer.check_value = rec_check_value;
     endtask
 
+    // Raise journal_request and wait for journal_done, giving the cycles waited or -1
+    task automatic power_journal_within(input int limit, output int waited);
+        waited = 0;
+        @(posedge clk);
+        journal_request <= 1;
+        while (!journal_done && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!journal_done)
+            waited = -1;
+    endtask
+
     // Reset the core domain, which also clears the key state of xts_engine but not the required bit
     task automatic core_reset;
         rst = 1;
@@ -517,7 +535,8 @@ module tb_index_crypt #(
     logic [31:0] value, sequence_before;
     answer_t     answer;
     int          reads_before, cut_first, hole_first;
-    bit          erased_next;
+    bit          erased_next, done_seen, command_seen;
+    int          done_after;
 
     initial begin
         $display("recording index under encryption");
@@ -974,6 +993,63 @@ module tb_index_crypt #(
         check($sformatf("next recording starts on an erased page at unit %0d (erased %0d)", unit, erased_next),
               opened && unit == cut_first + 40 && erased_next);
         close_within(2'd0, CLOSE_C, 16, 5000, answered);
+
+        // Power fail while the load probes the units past its page, with the probe's reads left unissued
+        $display("power fail during the load probe");
+        fit_blank_media;
+        place_page("format", 0);
+        core_reset;
+        command_within(8'd3, 2000000, finished, failed_flag);
+        open_within(OPEN_C, 5000, answered, opened, number, busy);
+        for (int i = 0; i < 40; i++) begin
+            allocate(unit);
+            if (unit >= 0)
+                programmed[page_key(alloc_die, alloc_block_pair, alloc_page)] = 1;
+        end
+        core_reset;
+        reads_before   = data_reads;
+        programs_before = programs;
+        fork
+            command_within(8'd3, 200000, command_seen, failed_flag);
+            begin
+                while (data_reads - reads_before < 20) @(posedge clk);
+                reads_held = 1;
+                power_journal_within(20000, done_after);
+            end
+        join
+        check($sformatf("power fail during the probe gives journal_done with no program (after %0d cycles, %0d probe reads, %0d programs)",
+                        done_after, data_reads - reads_before, programs - programs_before),
+              done_after >= 0 && programs == programs_before);
+        check($sformatf("load cut by the power fail ends failed (finished %0d, failed %0d)", command_seen, failed_flag),
+              command_seen && failed_flag);
+        journal_request <= 0;
+        reads_held = 0;
+        pending.delete();
+
+        // Power fail while the load reads the journal pages
+        $display("power fail during the journal page reads of a load");
+        fit_blank_media;
+        place_page("format", 0);
+        core_reset;
+        programs_before = programs;
+        reads_before    = journal_reads;
+        reads_held = 1;
+        fork
+            command_within(8'd3, 200000, command_seen, failed_flag);
+            begin
+                while (journal_reads == reads_before) @(posedge clk);
+                repeat (200) @(posedge clk);
+                power_journal_within(20000, done_after);
+            end
+        join
+        check($sformatf("power fail during the page reads gives journal_done with no program (after %0d cycles, %0d programs)",
+                        done_after, programs - programs_before),
+              done_after >= 0 && programs == programs_before);
+        check($sformatf("load cut in its page reads ends failed (finished %0d, failed %0d)", command_seen, failed_flag),
+              command_seen && failed_flag);
+        journal_request <= 0;
+        reads_held = 0;
+        pending.delete();
 
         // Journal of blank media loaded with encryption required
         $display("journal page without a generation under the required bit");
