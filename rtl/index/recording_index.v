@@ -239,6 +239,7 @@ module recording_index #(
     reg         journal_held;
     reg         erase_pair;
     reg         erase_failed;
+    reg         format_spare_failed;
     reg         spare_erasing;
     reg  [3:0]  journal_erased;
     reg         current_empty;
@@ -695,15 +696,17 @@ module recording_index #(
     reg  [31:0] header_word;
     reg  [31:0] build_word;
 
+    wire        page_generation = generation_held || generation_pending;
+
     always @* begin
         case (build_stage3[2:0])
-            3'd0:    header_word = generation_held || generation_pending ? JOURNAL_MAGIC_SECOND : JOURNAL_MAGIC_FIRST;
+            3'd0:    header_word = page_generation ? JOURNAL_MAGIC_SECOND : JOURNAL_MAGIC_FIRST;
             3'd1:    header_word = sequence_next;
             3'd2:    header_word = {8'd0, next_unit};
             3'd3:    header_word = {next_recording, {1'b0, record_count} + {7'd0, current_valid}, defect_count};
-            3'd4:    header_word = {7'd0, gap_count, generation};
-            3'd5:    header_word = {7'd0, media_marked, media_number[31:8]};
-            3'd6:    header_word = {media_number[7:0], 24'd0};
+            3'd4:    header_word = {7'd0, gap_count, page_generation ? generation : 16'd0};
+            3'd5:    header_word = page_generation ? {7'd0, media_marked, media_number[31:8]} : 32'd0;
+            3'd6:    header_word = {page_generation ? media_number[7:0] : 8'd0, 24'd0};
             default: header_word = 32'd0;
         endcase
         build_word = (select_header ? header_word : 32'd0) |
@@ -860,6 +863,7 @@ module recording_index #(
             journal_held        <= 1'b0;
             erase_pair          <= 1'b0;
             erase_failed        <= 1'b0;
+            format_spare_failed <= 1'b0;
             spare_erasing       <= 1'b0;
             journal_erased      <= 4'd0;
             current_empty       <= 1'b0;
@@ -1441,6 +1445,8 @@ module recording_index #(
                         end else if (completion[22:20] != `CPL_OK) begin
                             command_error <= command_running || journal_for_command;
                             erase_failed  <= 1'b1;
+                            if (journal_element[1])
+                                format_spare_failed <= 1'b1;
                         end
                     end
                 end
@@ -1465,6 +1471,7 @@ module recording_index #(
                     loop_loaded <= 1'b0;
                     if (loop_kind == LOOP_MARKER) begin
                         erase_failed <= 1'b0;
+                        format_spare_failed <= 1'b0;
                         loop_kind    <= LOOP_JOURNAL;
                         journal_erased <= 4'd0;
                         loop_index   <= 16'd0;
@@ -1512,8 +1519,10 @@ module recording_index #(
                             journal_sequence <= 32'd0;
                             journal_pair     <= 1'b0;
                             journal_page     <= 9'd0;
-                            spare_dirty      <= 1'b0;
                             active_full      <= 1'b0;
+
+                            // Keep a spare whose format erase failed marked, so a command erases it again
+                            spare_dirty      <= format_spare_failed && !clear_only;
                         end
                     end
                     rebuild_die <= 4'd0;
@@ -1629,12 +1638,15 @@ module recording_index #(
                 M_PROGRAM_WAIT: begin
                     if (cpl_valid && !cpl_ready) begin
                         cpl_ready <= 1'b1;
-                        if (cpl_die == JOURNAL_DIE_A)
+
+                        // Drop the late completion of a search read that a power fail cut
+                        if (cpl_tag == 3'd0 && cpl_die == JOURNAL_DIE_A)
                             program_pending[0] <= 1'b0;
-                        else
+                        else if (cpl_tag == 3'd0)
                             program_pending[1] <= 1'b0;
+
                         // Fail a format, bulk erase or load only when neither copy was written
-                        if (cpl_status != `CPL_OK) begin
+                        if (cpl_tag == 3'd0 && cpl_status != `CPL_OK) begin
                             journal_failed <= 1'b1;
                             copy_failed    <= 1'b1;
                             if (!command_running || copy_failed)
@@ -1658,6 +1670,7 @@ module recording_index #(
                 // Erase only with no recording open, because the units of dies 0 and 13 would wait up to tBERS behind it,
                 // and never for a power-fail journal, because the engine refuses every ERASE until power returns.
                 // A pair filled while the spare still holds pages stays active until the spare is erased.
+                // A format leaves the spare erase that failed in its own loop to the next command.
                 M_JOURNAL_NEXT: begin
                     journal_page <= journal_page + 9'd1;
                     journal_held <= 1'b0;
@@ -1670,7 +1683,7 @@ module recording_index #(
                         journal_page <= 9'd0;
                         spare_dirty  <= 1'b1;
                     end else if (spare_dirty && !current_open && !journal_serving_power &&
-                                 (!erase_failed || journal_for_command)) begin
+                                 (!erase_failed || (journal_for_command && !format_spare_failed))) begin
                         erase_pair    <= !journal_pair;
                         erase_failed  <= 1'b0;
                         spare_erasing <= 1'b1;
@@ -1686,6 +1699,7 @@ module recording_index #(
 
                 M_FINISH: begin
                     state           <= M_IDLE;
+                    format_spare_failed <= 1'b0;
                     step            <= 13'd0;
                     command_running <= 1'b0;
                     generation_pending <= 1'b0;
@@ -1714,8 +1728,9 @@ module recording_index #(
                         journal_for_power     <= 1'b0;
                     end
                 end else if (!sub_valid) begin
+                    // Read on tag 1, so a read left in the engine by a power fail never holds the journal's tag
                     sub_valid      <= 1'b1;
-                    sub_data       <= submission(SUB_READ, load_die, 3'd0, {10'd0, scan_pair}, scan_page, 4'd0,
+                    sub_data       <= submission(SUB_READ, load_die, 3'd1, {10'd0, scan_pair}, scan_page, 4'd0,
                                                  load_full ? 7'd64 : 7'd1);
                     read_erased    <= 1'b0;
                     read_bad       <= 1'b0;
@@ -1725,7 +1740,16 @@ module recording_index #(
                     state          <= M_SCAN_WAIT;
                 end
 
-                M_SCAN_WAIT: begin
+                // Abandon the search at a power fail, because the engine issues no READ under pf_quiesce
+                M_SCAN_WAIT: if (journal_for_power) begin
+                    command_error <= 1'b1;
+                    load_pass     <= 1'b0;
+                    state         <= M_FINISH;
+                    if (!scan_for_generation) begin
+                        journal_serving_power <= 1'b1;
+                        journal_for_power     <= 1'b0;
+                    end
+                end else begin
                     if (rd_valid && rd_header) begin
                         read_codeword <= rd_data[`RDH_CW];
                         read_word     <= 7'd0;
@@ -1822,8 +1846,9 @@ module recording_index #(
 
                 // Probe the units past the loaded page's next unit and place the next unit after the last one programmed
                 // Units reach flash out of order, so the probe ends only after PROBE_RUN erased units in a row or at
-                // the media end. It keeps one read in flight on each die, and a power fail waits for them to end.
-                M_PROBE: if (probe_busy == 16'd0 && journal_for_power) begin
+                // the media end. It keeps one read in flight on each die, and a power fail ends it at once, because
+                // the engine issues no READ under pf_quiesce.
+                M_PROBE: if (journal_for_power) begin
                     command_error         <= 1'b1;
                     journal_serving_power <= 1'b1;
                     journal_for_power     <= 1'b0;
