@@ -60,7 +60,7 @@ The core side follows the unit interface, with two added outputs.
      - 28
      - seven bits per lane, lane 0 in bits [6:0]
 
-``lock_lost`` does not pulse when the word clock stops, because the aligner is then held in reset and its lock ends with ``link_locked`` falling. The status word and the taps cross to the core through a ``handshake_bridge`` that refreshes them continuously, and their fields are those of INGEST_STATUS and DELAY_TAPS in Interface, section Ingest and framer.
+``lock_lost`` does not pulse when the word clock stops, because the aligner is then held in reset and its lock ends with ``link_locked`` falling. Every ``sync_bit`` and ``sync_reset`` of the ingest takes its input straight from a flip-flop of the sending domain, so the lock flag is registered after the state decode and each reset is synchronized on its own before the two are combined. The status word and the taps cross to the core through a ``handshake_bridge`` that refreshes them continuously, and their fields are those of INGEST_STATUS and DELAY_TAPS in Interface, section Ingest and framer.
 
 Block hold and ingest FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,6 +306,8 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
      - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with the held words drained within 60 µs and none after ``link_locked`` falls, retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
    * - ``tb_ingest_loss``
      - ``lvds_ingest`` and ``framer`` together: a clock stop at word 600 of a held block and a 1 µs dropout that moves the word boundary, each followed by ``rst_word``. Each recording closes with reason 2 and ends exactly at the last word written before the fault, in order and with no misaligned word, and a new recording opens after retraining
+   * - ``sync_inputs.py``
+     - ``lvds_ingest`` elaborated by Yosys, and every ``sync_bit`` and ``sync_reset`` input driven by a flip-flop or a port of the unit
    * - ``tb_framer``
      - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell or after a lock loss and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a refused open held for 40 µs and a host close and a lock loss each padded at a slow sink with the next recording opened during the close (a source that paces words into a 1,020-word FIFO, with no word lost, no gap frame and the next recording's first word at most 1 µs older than its open), a core reset and the 0100h registers
    * - ``tb_framer_x``

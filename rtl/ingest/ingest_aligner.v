@@ -21,7 +21,7 @@ module ingest_aligner #(
     output reg         block_discard,
     input  wire        fifo_flush,
 
-    output wire        locked,
+    output reg         locked,
     output reg         lost_toggle,
     output wire [31:0] status_word,
     output wire [27:0] delay_taps
@@ -266,9 +266,12 @@ module ingest_aligner #(
     reg        gap_pending;
     reg [7:0]  sync_errors;
 
-    assign locked      = state == S_LOCKED;
     assign delay_taps  = tap_now;
     assign status_word = {sync_errors, lane_delay, rotation, state};
+
+    // Register the lock flag, because it crosses to the core
+    always @(posedge clk_word)
+        locked <= !rst_word && state == S_LOCKED;
 
     // Score one tap on the training pattern
     task score_word;

@@ -42,11 +42,12 @@ module ingest_hold (
 
     // Clear the word side on the core's request
     // The clear is asynchronous so that a stopped word clock still gets its
-    // pointers cleared before the core reads them again.
+    // pointers cleared before the core reads them again. A core reset raises
+    // the request a cycle later.
     reg  clear_request;
     wire word_clear;
 
-    sync_reset word_clear_sync (.clk(clk_word), .reset_in(clear_request | rst_core), .reset_out(word_clear));
+    sync_reset word_clear_sync (.clk(clk_word), .reset_in(clear_request), .reset_out(word_clear));
 
     // Word side
     reg [11:0] write_pointer;

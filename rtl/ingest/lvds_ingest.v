@@ -116,13 +116,13 @@ module lvds_ingest #(
     assign stream_gap   = stream_word[33];
 
     // Hold the core view while either domain is in reset
-    wire core_hold;
+    wire word_hold;
+    wire core_reset_hold;
 
-    sync_reset core_hold_sync (
-        .clk(clk_core),
-        .reset_in(rst_word | rst_core),
-        .reset_out(core_hold)
-    );
+    sync_reset word_hold_sync (.clk(clk_core), .reset_in(rst_word), .reset_out(word_hold));
+    sync_reset core_hold_sync (.clk(clk_core), .reset_in(rst_core), .reset_out(core_reset_hold));
+
+    wire core_hold = word_hold | core_reset_hold;
 
     // Lock state into the core
     wire locked_at_core;

@@ -34,6 +34,14 @@ for top in ingest_aligner ingest_hold lvds_ingest framer; do
     fi
 done
 
+# Check that every synchronizer takes its input from a flip-flop
+echo "synchronizer inputs"
+if python3 tests/unit/ingest/sync_inputs.py; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
+
 # Build and run each testbench
 run_bench() {
     local bench=$1
