@@ -13,11 +13,11 @@ After ``rst_word`` the aligner trains on the link's training blocks in four step
 1. Every lane's delay is swept over all 128 taps. At each tap the lane is watched for 64 words after 8 settling words, and the tap counts as good when every word matched the 0Fh training byte at one rotation, with at most one miss (the training sync word). The delay is then set to the centre of the longest run of good taps at one rotation. A run shorter than 16 taps on any lane counts as no eye.
 2. Bit slip sets each lane's rotation to the one at which it reads 0Fh.
 3. Lane alignment records where each lane sees the B8h sync byte. A lane that sees it earlier is delayed by up to three words, so that all four lanes present the sync word together.
-4. Lock is declared when the aligned word equals a training or data sync word.
+4. Lock is declared when the aligned word at the block boundary that lane alignment found equals a training or data sync word.
 
 The sweep takes about 250 µs, inside the training that the source sends after its clock starts (Data formats, section LVDS link). In lock, the aligner expects a sync word every 1,024 words. The 1,023 words after a data sync are written to the block hold, and training blocks are discarded. A block is released to the ingest FIFO only when the sync word after it has checked, because a slip of the word boundary inside a block shows only at the next sync word. A missed sync word therefore drops the held block together with the block that it starts, and the next word written carries the gap flag. A second missed sync word in a row ends the lock.
 
-After a lock loss the delay taps are kept and the aligner relocks on the data alone. A table per lane (1,024 positions by eight rotations, one EBR) counts how many blocks in a row showed 47h or B8h at each position and rotation. A position that repeats for three blocks is a candidate, and when all four lanes have a candidate within three words of each other, the lanes are deskewed and the next sync word is verified. A relock therefore takes about four blocks (110 µs) after the loss is detected. If the sweep finds no eye, the taps are set to 64 and the relock search runs instead, and a relock search that finds nothing for 32 blocks starts the training again.
+After a lock loss the delay taps are kept and the aligner relocks on the data alone. A table per lane (1,024 positions by eight rotations, one EBR) counts how many blocks in a row showed 47h or B8h at each position and rotation. A position that repeats for three blocks is a candidate, and when all four lanes have a candidate within three words of each other, the lanes are deskewed and the word at the candidate's next block boundary is verified. Only that word is compared, because any stream word can equal a sync word. When it is not a sync word, the search goes on. A relock therefore takes about four blocks (110 µs) after the loss is detected. If the sweep finds no eye, the taps are set to 64 and the relock search runs instead, and a relock search that finds nothing for 32 blocks starts the training again.
 
 Core-side ports
 ~~~~~~~~~~~~~~~
@@ -306,6 +306,8 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
      - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with the held words drained within 60 µs and none after ``link_locked`` falls, retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
    * - ``tb_ingest_loss``
      - ``lvds_ingest`` and ``framer`` together: a clock stop at word 600 of a held block and a 1 µs dropout that moves the word boundary, each followed by ``rst_word``. Each recording closes with reason 2 and ends exactly at the last word written before the fault, in order and with no misaligned word, and a new recording opens after retraining
+   * - ``tb_ingest_relock``
+     - one stream word in 192 equal to the data sync word through a lock and a relock after a 5-bit dropout (one lock loss, one start flag)
    * - ``sync_inputs.py``
      - ``lvds_ingest`` elaborated by Yosys, and every ``sync_bit`` and ``sync_reset`` input driven by a flip-flop or a port of the unit
    * - ``tb_framer``

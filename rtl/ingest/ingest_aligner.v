@@ -85,6 +85,8 @@ module ingest_aligner #(
     reg  [127:0] delay_line;
     reg         line_valid;
     reg  [9:0]  line_position;
+    reg  [9:0]  sync_position;
+    reg         line_boundary;
     reg  [31:0] rotated;
 
     always @* begin : rotate
@@ -101,6 +103,7 @@ module ingest_aligner #(
         line_valid <= snapshot_valid;
         if (snapshot_valid) begin
             line_position <= snapshot_position;
+            line_boundary <= snapshot_position == sync_position;
             for (l = 0; l < 4; l = l + 1) begin
                 selected_training_sync[l] <= rotated[8*l +: 8] == TRAINING_SYNC;
                 delay_line[32*l +: 32] <= {delay_line[32*l +: 24], rotated[8*l +: 8]};
@@ -505,6 +508,7 @@ module ingest_aligner #(
                     if (long_count == 16'd6) begin
                         for (i = 0; i < 4; i = i + 1)
                             lane_delay[2*i +: 2] <= lag[i][1:0];
+                        sync_position <= lane_position[9:0] + latest;
                         long_count <= 16'd0;
                         hit_age    <= 12'hFFF;
                         state      <= offset_ok ? S_VERIFY : S_RELOCK;
@@ -512,18 +516,21 @@ module ingest_aligner #(
                 end
 
                 S_VERIFY:
+                    // Check only the word at the next block boundary, because a stream word can equal a sync word
                     if (line_valid) begin
                         long_count <= long_count + 16'd1;
-                        if (long_count >= 16'd6 && (aligned_data_sync || aligned_training_sync)) begin
-                            word_count    <= 10'd1;
-                            data_block    <= aligned_data_sync;
-                            missed_once   <= 1'b0;
-                            start_pending <= 1'b1;
-                            gap_pending   <= 1'b0;
-                            state         <= S_LOCKED;
-                        end else if (long_count == 16'd1100) begin
-                            hit_age <= 12'hFFF;
-                            state   <= S_RELOCK;
+                        if (long_count >= 16'd6 && line_boundary) begin
+                            if (aligned_data_sync || aligned_training_sync) begin
+                                word_count    <= 10'd1;
+                                data_block    <= aligned_data_sync;
+                                missed_once   <= 1'b0;
+                                start_pending <= 1'b1;
+                                gap_pending   <= 1'b0;
+                                state         <= S_LOCKED;
+                            end else begin
+                                hit_age <= 12'hFFF;
+                                state   <= S_RELOCK;
+                            end
                         end
                     end
 

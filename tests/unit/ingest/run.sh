@@ -96,6 +96,8 @@ run_bench tb_lvds_ingest rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v rt
     "${common[@]}" "${prims[@]}"
 run_bench tb_ingest_loss tests/unit/ingest/tb_lvds_ingest.sv rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v \
     rtl/ingest/ingest_hold.v rtl/ingest/framer.v "${common[@]}" "${prims[@]}"
+run_bench tb_ingest_relock tests/unit/ingest/tb_lvds_ingest.sv rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v \
+    rtl/ingest/ingest_hold.v "${common[@]}" "${prims[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

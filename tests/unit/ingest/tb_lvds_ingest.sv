@@ -19,6 +19,7 @@ module lane_source (
     longint  training_from = 0;
     longint  training_until = 37 * 1024;
     longint  bad_sync_block = -1;
+    int      sync_like_period = 0;
     event    edge_event;
 
     // Data word of block b, word i, and the reverse map for the checker
@@ -55,7 +56,11 @@ module lane_source (
             value = block == bad_sync_block ? 32'h47474707 : 32'h47474747;
         else begin
             value = data_word(block, index);
-            word_home[value] = w;
+            // Replace some stream words with the data sync word
+            if (sync_like_period != 0 && value % sync_like_period == 0)
+                value = 32'h47474747;
+            else
+                word_home[value] = w;
         end
         word_cache[w] = value;
         return value;
