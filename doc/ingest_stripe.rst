@@ -17,7 +17,7 @@ After ``rst_word`` the aligner trains on the link's training blocks in four step
 
 The sweep takes about 250 µs, inside the training that the source sends after its clock starts (Data formats, section LVDS link). In lock, the aligner expects a sync word every 1,024 words. The 1,023 words after a data sync are written to the block hold, and training blocks are discarded. A block is released to the ingest FIFO only when the sync word after it has checked, because a slip of the word boundary inside a block shows only at the next sync word. A missed sync word therefore drops the held block together with the block that it starts, and the next word written carries the gap flag. A second missed sync word in a row ends the lock.
 
-After a lock loss the delay taps are kept and the aligner relocks on the data alone. A table per lane (1,024 positions by eight rotations, one EBR) counts how many blocks in a row showed 47h or B8h at each position and rotation. A position that repeats for three blocks is a candidate, and when all four lanes have a candidate within three words of each other, the lanes are deskewed and the word at the candidate's next block boundary is verified. Only that word is compared, because any stream word can equal a sync word. When it is not a sync word, the search goes on. A relock therefore takes about four blocks (110 µs) after the loss is detected. If the sweep finds no eye, the taps are set to 64 and the relock search runs instead, and a relock search that finds nothing for 32 blocks starts the training again.
+After a lock loss the delay taps are kept and the aligner relocks on the data alone. A table per lane (1,024 positions by eight rotations, one EBR) counts how many blocks in a row showed 47h or B8h at each position and rotation. A position that repeats for three blocks is a candidate, and when all four lanes have a candidate within three words of each other, the lanes are deskewed and the word at the candidate's next block boundary is verified. Only that word is compared, because any stream word can equal a sync word. When it is not a sync word, the search goes on. A relock therefore takes about four blocks (110 µs) after the loss is detected. If the sweep finds no eye, the taps are set to the last trained ones and the relock search runs instead, and a relock search that finds nothing for 32 blocks starts the training again. A word reset keeps the last trained taps, and before the first training they are 64 on every lane.
 
 Core-side ports
 ~~~~~~~~~~~~~~~
@@ -303,11 +303,11 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_dual_clock_ram``
      - every address of the hold's RAM written on one clock and read on an unrelated one, a low write strobe that keeps the old word, and read data that changes only at a read clock edge
    * - ``tb_lvds_ingest``
-     - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with the held words drained within 60 µs and none after ``link_locked`` falls, retraining, and a word reset on data blocks alone (no eye, relock at tap 64)
+     - training with lane skew of 0, 3, 8 and 11 bits, 0.25 ns of jitter and 80 ppm of drift, every stream word against the source, an overrun gap, two clock dropouts that shift the word boundary by 5 and 8 bits, a 40 ns dropout in mid block after which no misaligned word reaches the core, a damaged sync word after the first block of a relock (one start flag, no lock loss), the stream's pace at the core (at most 400 words in any 10 µs), a core reset, a clock stop with the held words drained within 60 µs and none after ``link_locked`` falls, retraining, and a word reset on data blocks alone (no eye, relock at the last trained taps)
    * - ``tb_ingest_loss``
      - ``lvds_ingest`` and ``framer`` together: a clock stop at word 600 of a held block and a 1 µs dropout that moves the word boundary, each followed by ``rst_word``. Each recording closes with reason 2 and ends exactly at the last word written before the fault, in order and with no misaligned word, and a new recording opens after retraining
    * - ``tb_ingest_relock``
-     - one stream word in 192 equal to the data sync word through a lock and a relock after a 5-bit dropout (one lock loss, one start flag)
+     - every lane's data changing 1.65 to 1.85 ns after the clock edge, where tap 64 samples on the edge: one stream word in 192 equal to the data sync word through a lock and a relock after a 5-bit dropout (one lock loss, one start flag), then a 0.99 µs clock dropout with data blocks going on and a word reset, after which the lanes relock at the trained taps within 1.5 ms
    * - ``sync_inputs.py``
      - ``lvds_ingest`` elaborated by Yosys, and every ``sync_bit`` and ``sync_reset`` input driven by a flip-flop or a port of the unit
    * - ``tb_framer``

@@ -66,7 +66,7 @@ Everything that moves after training, or that training cannot see, comes off the
    * - Eye left
      - 1.65, or 0.83 on each side of the sample point
 
-The DELAYF covers 3.175 ns of the 3.33 ns UI, so 0.16 ns of phase is reached by no tap. When the eye centre falls there, the nearest tap lies 0.08 ns off centre, and the smaller side keeps 0.75 ns. Training does not repeat while a lane stays locked, so both drift allowances must hold for a whole recording. A relock without training blocks keeps the last trained taps, but a lock on data blocks alone after a reset of the word domain uses tap 64 with no eye search, which this budget does not cover.
+The DELAYF covers 3.175 ns of the 3.33 ns UI, so 0.16 ns of phase is reached by no tap. When the eye centre falls there, the nearest tap lies 0.08 ns off centre, and the smaller side keeps 0.75 ns. Training does not repeat while a lane stays locked, so both drift allowances must hold for a whole recording. A relock without training blocks keeps the last trained taps, also across a reset of the word domain. Only a lock on data blocks alone before the first training uses tap 64 with no eye search, which this budget does not cover.
 
 QSPI host port
 --------------

@@ -269,7 +269,7 @@ No port accepts a transfer while the logic behind it is in reset. Every ``*_read
    * - bit and word
      - Lane training, bit slip, lane alignment, the block hold and the write side of the ingest FIFO. The bit domain has no reset of its own, and after a lost clock ECLKSYNCB and CLKDIVF are held as well.
      - The core reads the words received before the clock stopped out of the block hold and the ingest FIFO (Ingest, framer and striper, section Clock loss). ``link_locked`` then falls, the framer pads the open unit and closes the recording as closed by clock loss, and the index writes the journal.
-     - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at mid-range taps. A new recording opens on the next stream start while CONTROL bit 0 is set.
+     - The lanes train again, on training blocks if the source sends them and otherwise on the data sync words at the last trained taps, which the reset keeps (tap 64 on every lane before the first training). A new recording opens on the next stream start while CONTROL bit 0 is set.
    * - core
      - Every core unit and core register.
      - No completion is reported for the operations that were outstanding, because their owners are reset too. Each channel drops its descriptors without events and resets both dies (ONFI channel, section Resets). The slot pool, the ingest FIFO and the Ethernet FIFOs empty on both sides. A datagram in flight ends on the wire with a bad FCS.

@@ -146,7 +146,12 @@ module ingest_aligner #(
     reg  [31:0] best_length;
     reg  [27:0] best_start;
     reg  [27:0] tap_now;
-    reg  [27:0] tap_goal;
+    // Last trained taps
+    // No reset touches them, so a relock on data after a word reset uses the taps of the last
+    // training. They power up at 64 on every lane.
+    /* verilator lint_off PROCASSINIT */
+    reg  [27:0] tap_goal = {4{7'd64}};
+    /* verilator lint_on PROCASSINIT */
 
     reg  [3:0]  lane_found;
     reg  [39:0] lane_position;
@@ -364,7 +369,6 @@ module ingest_aligner #(
             rotation       <= 12'd0;
             lane_delay     <= 8'd0;
             tap_now        <= 28'd0;
-            tap_goal       <= 28'd0;
             lost_toggle    <= 1'b0;
             sync_errors    <= 8'd0;
             move_phase     <= 2'd0;
@@ -434,12 +438,12 @@ module ingest_aligner #(
                 end
 
                 S_CENTRE_LOAD: begin
-                    // Without an eye the link may already carry data, so try a relock at mid range
+                    // Without an eye the link may already carry data, so try a relock at the last trained taps
                     tap_load <= 4'hF;
                     tap_now  <= 28'd0;
-                    for (i = 0; i < 4; i = i + 1)
-                        tap_goal[7*i +: 7] <= eye_ok ? best_start[7*i +: 7] + best_length[8*i + 1 +: 7]
-                                                     : 7'd64;
+                    if (eye_ok)
+                        for (i = 0; i < 4; i = i + 1)
+                            tap_goal[7*i +: 7] <= best_start[7*i +: 7] + best_length[8*i + 1 +: 7];
                     move_phase <= 2'd0;
                     state      <= S_CENTRE_MOVE;
                 end

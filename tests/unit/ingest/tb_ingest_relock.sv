@@ -89,10 +89,13 @@ module tb_ingest_relock;
 
     initial begin
         int losses_before, starts_before;
+        logic [27:0] trained;
         check_names = '{"training_lock", "sync_like_hold", "sync_like_relock", "stream_words", "stream_order",
-                        "stream_start"};
+                        "stream_start", "dropout_data_relock"};
 
-        $display("ingest relock: training");
+        // Place every lane's data edge where tap 64 samples on it
+        $display("ingest relock: training, every lane changing 1.65 to 1.85 ns after the clock edge");
+        source.lane_offset = '{1.65, 1.85, 1.72, 1.78};
         #200;
         clkdiv_reset = 0;
         #100;
@@ -105,6 +108,7 @@ module tb_ingest_relock;
         join_any
         disable fork;
         if (words == 0) fail("training_lock", "no data words within 1 ms of lock");
+        trained = delay_taps;
 
         $display("ingest relock: one stream word in 192 equal to the data sync word");
         source.sync_like_period = 192;
@@ -124,6 +128,37 @@ module tb_ingest_relock;
         if (starts != starts_before + 1)
             fail("sync_like_relock", $sformatf("%0d start flags after the relock", starts - starts_before));
         $display("ingest relock: status %08h, %0d lock losses", status, lock_losses - losses_before);
+        source.sync_like_period = 0;
+        #100us;
+
+        $display("ingest relock: 0.99 us forwarded-clock dropout with data blocks going on, then the word reset");
+        losses_before = lock_losses;
+        starts_before = starts;
+        fork
+            source.dropout(990.0, 298);
+        join_none
+        #500;
+        rst_word = 1;
+        clkdiv_reset = 1;
+        tolerate_garbage = 1;
+        #2us;
+        clkdiv_reset = 0;
+        #5us;
+        @(posedge clk_word);
+        rst_word <= 0;
+        fork
+            wait (!link_locked);
+            #60us;
+        join_any
+        disable fork;
+        if (link_locked) fail("dropout_data_relock", "link_locked still high 60 us after the word reset");
+        wait_lock("dropout_data_relock", 1500);
+        #200us;
+        if (lock_losses != losses_before) fail("dropout_data_relock", "lock_lost pulsed for a word reset");
+        if (starts != starts_before + 1)
+            fail("dropout_data_relock", $sformatf("%0d start flags after the relock", starts - starts_before));
+        if (delay_taps != trained)
+            fail("dropout_data_relock", $sformatf("taps %07h, trained %07h", delay_taps, trained));
 
         $display("ingest relock: %0d words, %0d starts, %0d lock losses", words, starts, lock_losses);
         foreach (check_names[i]) begin

@@ -229,6 +229,7 @@ module tb_lvds_ingest;
     initial begin
         int losses_before, starts_before, gaps_before, garbage_before, sync_errors_before, words_at_down;
         time reset_at;
+        logic [27:0] trained;
         check_names = '{"training_lock", "stream_words", "stream_order", "stream_start", "overflow_gap",
                         "dropout_relock", "byte_shift_relock", "dropout_aligned", "missed_sync_start", "stream_pace", "clock_stop", "core_reset",
                         "data_only_relock", "status"};
@@ -367,8 +368,9 @@ module tb_lvds_ingest;
         if (lock_losses != losses_before) fail("clock_stop", "lock_lost pulsed for a clock stop");
         if (starts != starts_before + 1) fail("clock_stop", "stream did not restart with a start flag");
         if (!link_locked) fail("clock_stop", "lock lost after retraining");
+        trained = delay_taps;
 
-        $display("ingest: word reset alone with data blocks only, no eye found, relock at mid taps");
+        $display("ingest: word reset alone with data blocks only, no eye found, relock at the trained taps");
         losses_before = lock_losses;
         starts_before = starts;
         @(posedge clk_word);
@@ -384,7 +386,7 @@ module tb_lvds_ingest;
         #200us;
         if (lock_losses != losses_before) fail("data_only_relock", "lock_lost pulsed for a word reset");
         if (starts != starts_before + 1) fail("data_only_relock", "stream did not restart with a start flag");
-        if (dut.delay_taps != {4{7'd64}}) fail("data_only_relock", $sformatf("taps %07h, expected 64 on every lane", dut.delay_taps));
+        if (dut.delay_taps != trained) fail("data_only_relock", $sformatf("taps %07h, trained %07h", dut.delay_taps, trained));
 
         $display("ingest: %0d words, %0d starts, %0d gaps, %0d lock losses, %0d words tolerated after faults",
                  words, starts, gaps, lock_losses, garbage);
