@@ -21,7 +21,7 @@ module ingest_aligner #(
     output reg         block_discard,
     input  wire        fifo_flush,
 
-    output wire        locked,
+    output reg         locked,
     output reg         lost_toggle,
     output wire [31:0] status_word,
     output wire [27:0] delay_taps
@@ -85,6 +85,8 @@ module ingest_aligner #(
     reg  [127:0] delay_line;
     reg         line_valid;
     reg  [9:0]  line_position;
+    reg  [9:0]  sync_position;
+    reg         line_boundary;
     reg  [31:0] rotated;
 
     always @* begin : rotate
@@ -101,6 +103,7 @@ module ingest_aligner #(
         line_valid <= snapshot_valid;
         if (snapshot_valid) begin
             line_position <= snapshot_position;
+            line_boundary <= snapshot_position == sync_position;
             for (l = 0; l < 4; l = l + 1) begin
                 selected_training_sync[l] <= rotated[8*l +: 8] == TRAINING_SYNC;
                 delay_line[32*l +: 32] <= {delay_line[32*l +: 24], rotated[8*l +: 8]};
@@ -143,7 +146,12 @@ module ingest_aligner #(
     reg  [31:0] best_length;
     reg  [27:0] best_start;
     reg  [27:0] tap_now;
-    reg  [27:0] tap_goal;
+    // Last trained taps
+    // No reset touches them, so a relock on data after a word reset uses the taps of the last
+    // training. They power up at 64 on every lane.
+    /* verilator lint_off PROCASSINIT */
+    reg  [27:0] tap_goal = {4{7'd64}};
+    /* verilator lint_on PROCASSINIT */
 
     reg  [3:0]  lane_found;
     reg  [39:0] lane_position;
@@ -266,9 +274,12 @@ module ingest_aligner #(
     reg        gap_pending;
     reg [7:0]  sync_errors;
 
-    assign locked      = state == S_LOCKED;
     assign delay_taps  = tap_now;
     assign status_word = {sync_errors, lane_delay, rotation, state};
+
+    // Register the lock flag, because it crosses to the core
+    always @(posedge clk_word)
+        locked <= !rst_word && state == S_LOCKED;
 
     // Score one tap on the training pattern
     task score_word;
@@ -358,7 +369,6 @@ module ingest_aligner #(
             rotation       <= 12'd0;
             lane_delay     <= 8'd0;
             tap_now        <= 28'd0;
-            tap_goal       <= 28'd0;
             lost_toggle    <= 1'b0;
             sync_errors    <= 8'd0;
             move_phase     <= 2'd0;
@@ -428,12 +438,12 @@ module ingest_aligner #(
                 end
 
                 S_CENTRE_LOAD: begin
-                    // Without an eye the link may already carry data, so try a relock at mid range
+                    // Without an eye the link may already carry data, so try a relock at the last trained taps
                     tap_load <= 4'hF;
                     tap_now  <= 28'd0;
-                    for (i = 0; i < 4; i = i + 1)
-                        tap_goal[7*i +: 7] <= eye_ok ? best_start[7*i +: 7] + best_length[8*i + 1 +: 7]
-                                                     : 7'd64;
+                    if (eye_ok)
+                        for (i = 0; i < 4; i = i + 1)
+                            tap_goal[7*i +: 7] <= best_start[7*i +: 7] + best_length[8*i + 1 +: 7];
                     move_phase <= 2'd0;
                     state      <= S_CENTRE_MOVE;
                 end
@@ -502,6 +512,7 @@ module ingest_aligner #(
                     if (long_count == 16'd6) begin
                         for (i = 0; i < 4; i = i + 1)
                             lane_delay[2*i +: 2] <= lag[i][1:0];
+                        sync_position <= lane_position[9:0] + latest;
                         long_count <= 16'd0;
                         hit_age    <= 12'hFFF;
                         state      <= offset_ok ? S_VERIFY : S_RELOCK;
@@ -509,18 +520,21 @@ module ingest_aligner #(
                 end
 
                 S_VERIFY:
+                    // Check only the word at the next block boundary, because a stream word can equal a sync word
                     if (line_valid) begin
                         long_count <= long_count + 16'd1;
-                        if (long_count >= 16'd6 && (aligned_data_sync || aligned_training_sync)) begin
-                            word_count    <= 10'd1;
-                            data_block    <= aligned_data_sync;
-                            missed_once   <= 1'b0;
-                            start_pending <= 1'b1;
-                            gap_pending   <= 1'b0;
-                            state         <= S_LOCKED;
-                        end else if (long_count == 16'd1100) begin
-                            hit_age <= 12'hFFF;
-                            state   <= S_RELOCK;
+                        if (long_count >= 16'd6 && line_boundary) begin
+                            if (aligned_data_sync || aligned_training_sync) begin
+                                word_count    <= 10'd1;
+                                data_block    <= aligned_data_sync;
+                                missed_once   <= 1'b0;
+                                start_pending <= 1'b1;
+                                gap_pending   <= 1'b0;
+                                state         <= S_LOCKED;
+                            end else begin
+                                hit_age <= 12'hFFF;
+                                state   <= S_RELOCK;
+                            end
                         end
                     end
 

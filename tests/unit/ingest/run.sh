@@ -34,6 +34,14 @@ for top in ingest_aligner ingest_hold lvds_ingest framer; do
     fi
 done
 
+# Check that every synchronizer takes its input from a flip-flop
+echo "synchronizer inputs"
+if python3 tests/unit/ingest/sync_inputs.py; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
+
 # Build and run each testbench
 run_bench() {
     local bench=$1
@@ -88,6 +96,8 @@ run_bench tb_lvds_ingest rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v rt
     "${common[@]}" "${prims[@]}"
 run_bench tb_ingest_loss tests/unit/ingest/tb_lvds_ingest.sv rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v \
     rtl/ingest/ingest_hold.v rtl/ingest/framer.v "${common[@]}" "${prims[@]}"
+run_bench tb_ingest_relock tests/unit/ingest/tb_lvds_ingest.sv rtl/ingest/lvds_ingest.v rtl/ingest/ingest_aligner.v \
+    rtl/ingest/ingest_hold.v "${common[@]}" "${prims[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
