@@ -223,7 +223,7 @@ module host_port #(
                 last_target_reset <= to_core && target_in_reset;
                 read_ok           <= 1'b0;
                 read_data         <= 32'd0;
-                read_open         <= issue_read;
+                read_open         <= 1'b0;
                 if (to_mgmt) begin
                     mgmt_reg_valid    <= 1'b1;
                     mgmt_reg_write    <= issue_write;
@@ -244,6 +244,7 @@ module host_port #(
                     pending        <= 1'b1;
                     pending_read   <= issue_read;
                     pending_timer  <= 8'd0;
+                    read_open      <= issue_read;
                     if (issue_write && issue_address == ADDRESS_ENCRYPTION_MODE && shift_next[1])
                         required_mgmt <= 1'b1;
                 end

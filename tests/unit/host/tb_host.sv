@@ -9,17 +9,31 @@ module tb_host;
     logic clk_bit = 0;
     wire  clk_edge, clk_word;
     logic rxc_run = 1, bit_run = 1, flash_run = 1;
+    realtime rxc_half = 4.0, bit_half = 3.335;
 
     always #10.0   clk_mgmt   = ~clk_mgmt;
     always #5.5555 clk_core   = ~clk_core;
     always #6.25   clk_flash  = flash_run ? ~clk_flash : clk_flash;
     always #4.0    clk_eth_tx = ~clk_eth_tx;
-    always #4.0    clk_eth_rx = rxc_run ? ~clk_eth_rx : clk_eth_rx;
-    always #3.335  clk_bit    = bit_run ? ~clk_bit : clk_bit;
+    always #(rxc_half) clk_eth_rx = rxc_run ? ~clk_eth_rx : clk_eth_rx;
+    always #(bit_half) clk_bit    = bit_run ? ~clk_bit : clk_bit;
 
     // Edge clock and divider
+    // The primitive models restart at once, so a restart latency of the
+    // device is added here on the release of STOP.
     wire eclk_stop, clkdiv_reset;
-    ECLKSYNCB edge_sync (.ECLKI(clk_bit), .STOP(eclk_stop), .ECLKO(clk_edge));
+    logic eclk_stop_late = 1;
+    realtime restart_latency = 0;
+
+    always @(eclk_stop)
+        if (eclk_stop || restart_latency == 0) begin
+            eclk_stop_late = eclk_stop;
+        end else begin
+            #(restart_latency);
+            eclk_stop_late = eclk_stop;
+        end
+
+    ECLKSYNCB edge_sync (.ECLKI(clk_bit), .STOP(eclk_stop_late), .ECLKO(clk_edge));
     CLKDIVF #(.DIV("2.0")) divider (.CLKI(clk_edge), .RST(clkdiv_reset), .ALIGNWD(1'b0), .CDIVX(clk_word));
 
     logic board_reset_n = 0, pll_a_locked = 0, pll_b_locked = 0;
@@ -180,10 +194,12 @@ module tb_host;
         #30;
     endtask
 
+    realtime deselect_gap = 120;
+
     task automatic deselect;
         host_oe = 0;
         #30 qspi_cs_n = 1;
-        #120;
+        #(deselect_gap);
     endtask
 
     task automatic write_begin(input [15:0] address, input [31:0] data);
@@ -301,6 +317,8 @@ module tb_host;
     logic [31:0] untouched_value;
     integer      executed_count, dropped_count;
     integer      word_resets = 0;
+    logic [15:0] late_follower [3] = '{16'h0000, 16'h4000, 16'h8000};
+    logic [31:0] late_expected [3] = '{32'h52535352, 32'h0, 32'h0};
     always @(posedge rst_word) word_resets++;
 
     initial begin
@@ -511,6 +529,36 @@ module tb_host;
         check($sformatf("flash read without ack not valid (status %02h)", status), status[0] == 0);
         #2000;
         expect_read("flash port free after timeout", 16'h1008, 32'h10000002);
+
+        // Reads that miss their deadline on a 10 Mb/s link
+        $display("eth_rx reads past their deadline with RXC at 2.5 MHz");
+        rxc_half = 200.0;
+        #20000;
+        expect_read("CLOCK_STATUS shows RXC present at 2.5 MHz", 16'h4004, 32'h0000000F);
+        foreach (late_follower[i]) begin
+            integer wrong_count, answered_count;
+            wrong_count    = 0;
+            answered_count = 0;
+            for (int gap = 120; gap <= 3120; gap += 250) begin
+                deselect_gap = gap;
+                qspi_read(16'h3000, status, data);
+                deselect_gap = 120;
+                check($sformatf("eth_rx read past its deadline not valid (status %02h)", status), !status[0] && data == 0);
+                qspi_read(late_follower[i], status, data);
+                if (status[0])
+                    answered_count++;
+                if (status[7:4] != 4'hA || (status[0] ? data != late_expected[i] : data != 0)) begin
+                    wrong_count++;
+                    $display("  read of %04h %0d ns after it: status %02h, data %08h", late_follower[i], gap, status, data);
+                end
+                #10000;
+            end
+            check($sformatf("read of %04h right after a late read dropped or answered with its own data (%0d answered, %0d wrong)",
+                            late_follower[i], answered_count, wrong_count), wrong_count == 0);
+        end
+        rxc_half = 4.0;
+        #10000;
+        expect_read("eth_rx after RXC returns to 125 MHz", 16'h3018, 32'h30000006);
 
         // Flash clock stopped without its reset
         $display("flash clock stopped without its reset");
