@@ -30,6 +30,8 @@ Because a held codeword stops the decoder stream of every owner, ``playback`` te
 
 ``playback`` takes a completion only while no read data is offered and no codeword is in progress, and a completion retires its slot once every frame of the read has been sent. Frames that a failed or aborted read did not deliver are counted in ``LOST_FRAMES`` and the read in ``READ_FAILURES``. A codeword marked uncorrectable is sent as read, with bit 0 of byte 10 set in the datagram that holds it, and counted in ``UNCORRECTABLE``.
 
+A stop (``PLAYBACK_CONTROL`` 2, a stop datagram, or ``CONTROL`` bit 2 cleared) lets the reads in flight complete and discards their codewords. A whole frame waiting in its slot is dropped, but a frame that the sender has already picked or begun goes out whole, both halves back to back, with its own frame index. The request ends once every slot has retired.
+
 Frame order
 ~~~~~~~~~~~
 

@@ -643,6 +643,7 @@ module playback (
     reg [15:0] monitor_phase;
 
     wire [SLOTS:0] candidates;
+    reg  [SLOTS:0] candidate_ready;
     genvar g;
     generate
         for (g = 0; g < SLOTS; g = g + 1) begin : candidate
@@ -677,7 +678,13 @@ module playback (
         for (g = 0; g < SLOTS; g = g + 1) begin : slot
             wire sent      = send_finish && send_source == g;
             wire completes = cpl_valid && cpl_ready && completion_match[g];
-            wire drop      = (slot_discard[g] && slot_full[g]) || decrypt_dropped[g];
+            wire sending   = send_state == SEND_BUSY && send_source == g;
+
+            // Keep a discarded frame that the sender can still pick or is sending
+            // The pick comes from candidate_ready, a cycle behind the discard, so
+            // such a frame goes out whole, with its own index, and is freed as sent.
+            wire drop      = (slot_discard[g] && slot_full[g] && !candidate_ready[g] && !sending) ||
+                             decrypt_dropped[g];
             wire taken     = activate && next_slot == g;
 
             // Track the die of the slot
@@ -875,7 +882,6 @@ module playback (
     // The rotation keeps a mask of the sources after the last one sent
     // instead of a pointer, so the choice needs no modulo-17 adder. An empty
     // mask starts the rotation again at slot 0.
-    reg [SLOTS:0] candidate_ready;
     reg [SLOTS:0] later_sources;
     reg [SLOTS:0] eligible;
     reg [SLOTS:0] eligible_below;

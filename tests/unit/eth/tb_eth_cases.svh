@@ -99,6 +99,7 @@
         time pause_end;
         bit held;
         bit resumed;
+        int stop_delays[] = '{0, 1, 2, 3, 4, 5, 6, 7, 200, 1000};
 
         $display("eth: reset all domains");
         repeat (8) @(posedge clk_core);
@@ -397,6 +398,34 @@
         #200us;
         check(idle && playback_datagrams == earlier && arrivals.size() < 100, $sformatf("stop ends playback after %0d frames", arrivals.size()));
         check(header_errors == 0 && payload_errors == 0, "datagrams ahead of the stop intact, a start while busy ignored");
+
+        $display("eth: stop that meets a frame in the sender");
+        long_stalls = 0;
+        core_access(1, LINK_RATE, 0, r);
+        foreach (stop_delays[i]) begin
+            automatic int request = 16'h0060 + i;
+            playback_begin(request);
+            core_access(1, PLAYBACK_REQUEST, request, r);
+            core_access(1, PLAYBACK_RECORDING, RECORDING, r);
+            core_access(1, PLAYBACK_FIRST_FRAME, 0, r);
+            core_access(1, PLAYBACK_FRAME_COUNT, 0, r);
+            core_access(1, PLAYBACK_CONTROL, 1, r);
+            wait (arrivals.size() >= 2);
+
+            // Time the stop from the end of a frame in the sender
+            @(posedge clk_core iff player.send_finish);
+            repeat (stop_delays[i]) @(posedge clk_core);
+            core_access(1, PLAYBACK_CONTROL, 2, r);
+            wait_idle(2000, idle);
+            #60us;
+            core_access(0, PLAYBACK_STATUS, 0, r);
+            check(idle && header_errors == 0 && payload_errors == 0 && broken_pairs == 0 && !pending_valid &&
+                  duplicate_frames == 0 && r[31:8] == arrivals.size(),
+                  $sformatf("stop %0d cycles after a frame: %0d frames whole with their own index (%0d/%0d errors, %0d broken, %0d sent)",
+                            stop_delays[i], arrivals.size(), header_errors, payload_errors,
+                            broken_pairs + pending_valid, r[31:8]));
+        end
+        long_stalls = 1;
 
         $display("eth: unknown recording");
         core_access(1, PLAYBACK_RECORDING, 9, r);
