@@ -76,9 +76,9 @@ The RXC monitor is described in Recorder specification, section RXC monitor. At 
 Forwarded-clock monitor
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A 4-bit Gray counter runs on the word clock without a reset, and the mgmt domain samples it through one ``sync_bit`` per bit. The monitor applies the two tests of Recorder specification, section Clock loss. Its window limit of 93 word cycles, against 96 in a good window, allows for a count that is wrong by one at each end and about one more for 1 % of clock tolerance.
+A 4-bit Gray counter runs on the word clock without a reset, and the mgmt domain samples it through one ``sync_bit`` per bit. The monitor applies the two tests of Recorder specification, section Clock loss. A good window holds 96 word cycles. The count of a window can be short by less than one, and 1 % of clock tolerance takes one more, so a good window holds at least 95 at the nominal clock and at 1 % slow, two above the window limit of 93.
 
-On a loss the loss count (CLOCK_STATUS bits 15:8) increments. The controller then restarts the edge clock path in this order: ``eclk_stop`` (ECLKSYNCB STOP) and ``clkdiv_reset`` (CLKDIVF RST) are both asserted for 16 mgmt cycles, ``clkdiv_reset`` is released while ECLKSYNCB still holds the edge clock, and ``eclk_stop`` is released 16 cycles later so the divider starts in phase. The word domain is released as Recorder specification, section Clock loss, gives, and a short window during that check starts the sequence again without counting another loss.
+On a loss the loss count (CLOCK_STATUS bits 15:8) increments. The controller then restarts the edge clock path in this order: ``eclk_stop`` (ECLKSYNCB STOP) and ``clkdiv_reset`` (CLKDIVF RST) are both asserted for 16 mgmt cycles, ``clkdiv_reset`` is released while ECLKSYNCB still holds the edge clock, and ``eclk_stop`` is released 16 cycles later so the divider starts in phase. The first check window starts in the mgmt cycle after the first word step is seen, so the restart latency of ECLKSYNCB and CLKDIVF and the synchronizer latency are not counted. If no step is seen within 100 mgmt cycles, the sequence starts again. The word domain is released as Recorder specification, section Clock loss, gives, and a short window during that check starts the sequence again without counting another loss.
 
 Ports
 -----

@@ -130,6 +130,7 @@ module clock_reset #(
     reg  [6:0]  stop_timer;
     reg  [4:0]  restart_timer;
     reg  [2:0]  good_windows;
+    reg         window_started;
     reg  [7:0]  loss_count;
     wire        window_end   = window_timer == WINDOW_CYCLES - 1;
     wire [7:0]  window_total = window_count + {4'd0, word_step};
@@ -145,6 +146,7 @@ module clock_reset #(
             stop_timer    <= 7'd0;
             restart_timer <= 5'd0;
             good_windows  <= 3'd0;
+            window_started <= 1'b0;
             loss_count    <= 8'd0;
             word_previous <= 4'd0;
             eclk_stop     <= 1'b1;
@@ -183,15 +185,25 @@ module clock_reset #(
                     restart_timer <= restart_timer + 5'd1;
                     if (restart_timer == RESTART_CYCLES - 1) begin
                         restart_timer <= 5'd0;
-                        eclk_stop     <= 1'b0;
-                        good_windows  <= 3'd0;
-                        window_timer  <= 7'd0;
-                        window_count  <= 8'd0;
-                        monitor_state <= MONITOR_CHECK;
+                        eclk_stop      <= 1'b0;
+                        good_windows   <= 3'd0;
+                        window_started <= 1'b0;
+                        stop_timer     <= 7'd0;
+                        monitor_state  <= MONITOR_CHECK;
                     end
                 end
 
-                MONITOR_CHECK: if (window_end) begin
+                // Start the first window in the cycle after the first word step
+                // The restart of ECLKSYNCB and CLKDIVF and the Gray synchronizer
+                // would otherwise cost the first window several counts.
+                MONITOR_CHECK: if (!window_started) begin
+                    window_timer <= 7'd0;
+                    window_count <= 8'd0;
+                    if (word_step != 4'd0)
+                        window_started <= 1'b1;
+                    else if (stop_timer == STOP_CYCLES)
+                        monitor_state <= MONITOR_STOP;
+                end else if (window_end) begin
                     if (window_short) begin
                         monitor_state <= MONITOR_STOP;
                     end else if (good_windows == GOOD_WINDOWS - 1) begin

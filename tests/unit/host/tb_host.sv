@@ -148,6 +148,17 @@ module tb_host;
         .reg_write(eth_rx_reg_write), .reg_addr(eth_rx_reg_addr), .reg_wdata(eth_rx_reg_wdata),
         .reg_ack(eth_rx_reg_ack), .reg_rdata(eth_rx_reg_rdata), .extra_delay(eth_rx_delay));
 
+    // Smallest window that the monitor judges
+    integer smallest_window = 1000;
+
+    always @(posedge clk_mgmt)
+        if (clocks.window_end && clocks.monitor_state >= 2 && clocks.window_total < smallest_window)
+            smallest_window = clocks.window_total;
+
+    // Forwarded clock rates and restart latencies
+    realtime restart_half  [5] = '{3.335, 3.335, 3.3636, 3.3670, 3.3670};
+    realtime restart_delay [5] = '{0.0, 100.0, 0.0, 0.0, 100.0};
+
     // Results
     integer passed = 0, failed = 0;
 
@@ -626,6 +637,32 @@ module tb_host;
         #100;
         expect_read("loss count 2", 16'h4004, 32'h0000020F);
         check($sformatf("word reset asserted exactly twice (%0d)", word_resets), word_resets == 2);
+
+        // Restarts at the nominal rate and at 0.9 and 1 % slow
+        $display("forwarded clock restarts at nominal and slow rates");
+        foreach (restart_half[i]) begin
+            integer wait_count;
+            bit_run = 0;
+            #3000;
+            bit_half        = restart_half[i];
+            restart_latency = restart_delay[i];
+            smallest_window = 1000;
+            bit_run         = 1;
+            wait_count      = 0;
+            while (!forwarded_clock_present && wait_count < 400) begin
+                #100;
+                wait_count++;
+            end
+            check($sformatf("%0.2f MHz with a restart latency of %0.0f ns: present after %0.1f us",
+                            500.0 / restart_half[i], restart_delay[i], wait_count / 10.0),
+                  forwarded_clock_present);
+            #20000;
+            check($sformatf("%0.2f MHz: stays present, smallest window %0d against the limit of %0d",
+                            500.0 / restart_half[i], smallest_window, clocks.WORD_MINIMUM),
+                  forwarded_clock_present && smallest_window >= clocks.WORD_MINIMUM + 2);
+        end
+        bit_half        = 3.335;
+        restart_latency = 0;
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
