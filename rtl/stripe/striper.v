@@ -317,6 +317,7 @@ module striper (
             slot_grant       <= 1'b0;
             slot_grant_id    <= 4'd0;
             word_address     <= 13'd0;
+            unit             <= 24'd0;
             alloc_offer      <= 1'b0;
             sub_offer        <= 1'b0;
             submit_pending   <= 1'b0;

@@ -627,7 +627,7 @@ module tb_stripe;
                         "lowest_buffers", "release_partial", "ordering", "stale", "read_turn", "unit_done",
                         "slot_counts", "throughput", "media_full", "lent_slots", "power_fail", "cut_report",
                         "flash_reset", "flash_reset_fill", "lend_while_filling", "slot_claims",
-                        "core_reset", "registers", "tags"};
+                        "core_reset", "current_unit", "registers", "tags"};
 
         repeat (4) @(negedge clk_core);
         rst_core = 0;
@@ -995,6 +995,8 @@ module tb_stripe;
         $display("stripe: core reset alone in mid unit, register read and write port in the first cycle after");
         frame_limit += 16;
         #60us;
+        read_register(16'h0218, value, acked);
+        if (!acked || value == 0) fail("current_unit", $sformatf("no unit in fill before the core reset (%08h)", value));
         @(negedge clk_core);
         rst_core = 1;
         frame_limit = (words_sent + 511) / 512;
@@ -1016,6 +1018,8 @@ module tb_stripe;
         reg_valid = 0;
         if (!reg_ack || reg_rdata != 448) fail("core_reset", "free buffers not 448 in the first cycle after reset");
         if (free_slots != 16) fail("core_reset", "slots not free after reset");
+        read_register(16'h0218, value, acked);
+        if (!acked || value != 0) fail("current_unit", $sformatf("CURRENT_UNIT %08h after a core reset", value));
         repeat (6) @(negedge clk_flash);
         if (slot_fill_flash != 0) fail("core_reset", "fill counts survive a core reset");
         units_before = units_read;
