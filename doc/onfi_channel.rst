@@ -69,12 +69,12 @@ TRAIN reads the ONFI signature at every tap and scores all eight phases at once,
 Write protect
 -------------
 
-``write_protect`` drives WP_N low. The pin changes only between bus cycles, and no write cycle follows within tWW. A PROGRAM or ERASE that arrives while ``write_protect`` is high never reaches the bus. It is answered with one ABORTED event with status byte 60h (RDY and ARDY set, WP_N clear) and no DATA_DONE, because FAIL at a cache program's RDY would be charged to the previous program. Other ops run as usual.
+``write_protect`` drives WP_N low. The pin changes only between bus cycles, and no write cycle follows within tWW. A flash reset does not change WP_N, which follows ``write_protect`` in reset too. A PROGRAM or ERASE that arrives while ``write_protect`` is high never reaches the bus. It is answered with one ABORTED event with status byte 60h (RDY and ARDY set, WP_N clear) and no DATA_DONE, because FAIL at a cache program's RDY would be charged to the previous program. Other ops run as usual.
 
 Resets
 ------
 
-After ``rst_flash`` and on the rise of ``peer_reset`` the channel drops both descriptors without events and lets the bus cycle in flight finish. It then polls each die with 78h until ARDY, sends it FFh and polls it until RDY. The wait for ARDY, at most tPROG or tBERS, lets a cache program that has already returned its OP_DONE finish, because FFh would abort it. ``desc_ready`` stays low until both dies are ready and ``peer_reset`` is low, and the first descriptor offered is then taken in the first cycle. Trained settings and counters survive ``peer_reset`` but not ``rst_flash``. Codewords already in the read buffer still stream out, and a codeword half written to it is discarded.
+After ``rst_flash`` and on the rise of ``peer_reset`` the channel drops both descriptors without events and lets the bus cycle in flight finish. Under ``rst_flash`` both CE_N then rise one flash cycle after the last strobe, which gives 12.5 ns of tCH. It then polls each die with 78h until ARDY, sends it FFh and polls it until RDY. The wait for ARDY, at most tPROG or tBERS, lets a cache program that has already returned its OP_DONE finish, because FFh would abort it. ``desc_ready`` stays low until both dies are ready and ``peer_reset`` is low, and the first descriptor offered is then taken in the first cycle. Trained settings and counters survive ``peer_reset`` but not ``rst_flash``. Codewords already in the read buffer still stream out, and a codeword half written to it is discarded.
 
 Ports
 -----
@@ -174,9 +174,13 @@ Testing
      - every port idle during ``rst_flash`` in mid-read, FFh to both dies, no event for the read, and a descriptor offered through the reset running first
    * - reset after RDY
      - ``rst_flash`` right after a program's OP_DONE while the array is still busy, FFh held back until ARDY, and both pages programmed
+   * - reset in a write, reset in a poll
+     - ``rst_flash`` on the edge that ends a program's data byte and while RE_N is low in a status read, the cycle finished, CE_N rising at least tCH after the last strobe and WP_N high throughout
+   * - read to write
+     - WAIT_RHW 249, 250, 253, 254 and 255 with a two-codeword read and an erase, RE_N high to WE_N low at least (n + 1) × 12.5 ns
    * - reset per die
      - ``rst_flash`` while die 0's array programs and die 1 is idle, with the engine's RESETs offered at once. Die 1's RESET must complete while die 0 still programs, and each die must get one FFh. Both checks are listed misses, because the channel resets its dies together and sends its own FFh before the RESETs, and the suite fails if either passes
    * - registers
      - a written tap and phase read back and shown in STATUS
    * - bus
-     - no timing or protocol violation reported by either die model
+     - no timing or protocol violation reported by either die model, every read-to-write turn at least (n + 1) × 12.5 ns, no CE_N rise within tCH of a strobe and no WP_N change inside a bus cycle

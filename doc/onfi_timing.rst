@@ -131,9 +131,9 @@ The long waits are counted in flash cycles from the ``cfg_wait_*`` inputs. A wai
      - 100 ns min
      - ``cfg_wait_rhw``
      - 8
-     - 112.5 ns
+     - 125 ns
 
-tRHW is counted by the bus engine from every read, and tWW (100 ns from a WP_N change to the next write) is a fixed 9 cycles.
+tRHW is counted by the bus engine from every read and status read, and every setting from 0 to 255 gives at least (n + 1) × 12.5 ns from RE_N high to WE_N low (3,200 ns at 255). tWW (100 ns from a WP_N change to the next write) is a fixed 9 cycles. A flash reset loads both counts, so the first write after it also keeps tRHW and tWW.
 
 EDO read window
 ---------------

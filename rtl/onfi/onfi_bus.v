@@ -53,7 +53,7 @@ module onfi_bus (
 
     reg  [7:0] remaining;
     reg  [2:0] kind;
-    reg  [7:0] rhw_left;
+    reg  [8:0] rhw_left;
     reg  [7:0] ww_left;
 
     // Keep the counter tests in flags so that op_ready is shallow logic
@@ -68,44 +68,52 @@ module onfi_bus (
 
     assign op_ready = !reset && free && !ce_change && !write_blocked && !protect_change;
 
+    // Widen the tRHW counts so that a setting near 255 does not wrap
+    wire [8:0] rhw_read   = {1'b0, rhw_cycles} + 9'd2;
+    wire [8:0] rhw_status = {1'b0, rhw_cycles} + 9'd6;
+
     // Drive the strobes
     always @(posedge clk) begin
-        if (reset) begin
-            remaining   <= 8'd0;
-            free        <= 1'b1;
-            rhw_busy    <= 1'b0;
-            ww_busy     <= 1'b0;
-            kind        <= KIND_WAIT;
-            dq_out      <= 8'h00;
-            dq_enable   <= 1'b0;
-            cle         <= 1'b0;
-            ale         <= 1'b0;
-            we_n        <= 1'b1;
-            re_n        <= 1'b1;
-            wp_n        <= 1'b0;
-            ce_n        <= 2'b11;
-            rhw_left    <= 8'd0;
-            ww_left     <= 8'd0;
+        if (rhw_left != 9'd0)
+            rhw_left <= rhw_left - 9'd1;
+        if (ww_left != 8'd0)
+            ww_left <= ww_left - 8'd1;
+        rhw_busy <= rhw_left > 9'd1;
+        ww_busy  <= ww_left > 8'd1;
+
+        if (remaining != 8'd0) begin
+            remaining <= remaining - 8'd1;
+            free      <= remaining == 8'd1;
+
+            // End the strobe of the current cycle
+            if (remaining == 8'd1 && kind != KIND_STATUS && kind != KIND_WAIT) begin
+                we_n <= 1'b1;
+                re_n <= 1'b1;
+            end
+            if (kind == KIND_STATUS && remaining == 8'd2)
+                re_n <= 1'b1;
+        end else if (reset) begin
+            // Let a reset end the cycle in flight first, then deselect both dies, which holds CE_N for tCH
+            remaining <= 8'd0;
+            free      <= 1'b1;
+            kind      <= KIND_WAIT;
+            dq_out    <= 8'h00;
+            dq_enable <= 1'b0;
+            cle       <= 1'b0;
+            ale       <= 1'b0;
+            we_n      <= 1'b1;
+            re_n      <= 1'b1;
+            ce_n      <= 2'b11;
+
+            // Follow write_protect and hold off writes for tWW and tRHW after the reset
+            // Both are loaded in every reset cycle because the counts are unknown at power-up.
+            wp_n     <= !write_protect;
+            ww_left  <= WW_CYCLES;
+            ww_busy  <= 1'b1;
+            rhw_left <= rhw_read;
+            rhw_busy <= 1'b1;
         end else begin
-            if (rhw_left != 8'd0)
-                rhw_left <= rhw_left - 8'd1;
-            if (ww_left != 8'd0)
-                ww_left <= ww_left - 8'd1;
-            rhw_busy <= rhw_left > 8'd1;
-            ww_busy  <= ww_left > 8'd1;
-
-            if (remaining != 8'd0) begin
-                remaining <= remaining - 8'd1;
-                free      <= remaining == 8'd1;
-
-                // End the strobe of the current cycle
-                if (remaining == 8'd1 && kind != KIND_STATUS && kind != KIND_WAIT) begin
-                    we_n <= 1'b1;
-                    re_n <= 1'b1;
-                end
-                if (kind == KIND_STATUS && remaining == 8'd2)
-                    re_n <= 1'b1;
-            end else if (protect_change) begin
+            if (protect_change) begin
                 // Change WP_N only between cycles and hold writes off for tWW
                 wp_n    <= !write_protect;
                 ww_left <= WW_CYCLES;
@@ -133,7 +141,7 @@ module onfi_bus (
                         re_n      <= 1'b0;
                         remaining <= 8'd1;
                         free      <= 1'b0;
-                        rhw_left  <= rhw_cycles + 8'd2;
+                        rhw_left  <= rhw_read;
                         rhw_busy  <= 1'b1;
                     end
                     KIND_STATUS: begin
@@ -141,7 +149,7 @@ module onfi_bus (
                         re_n      <= 1'b0;
                         remaining <= 8'd5;
                         free      <= 1'b0;
-                        rhw_left  <= rhw_cycles + 8'd6;
+                        rhw_left  <= rhw_status;
                         rhw_busy  <= 1'b1;
                     end
                     default: begin

@@ -24,6 +24,7 @@ module tb_onfi_channel;
     logic rst = 1'b1;
     logic peer_reset = 1'b0;
     logic write_protect = 1'b0;
+    logic [7:0] wait_rhw = 8'd8;
     logic [1:0] preempt = 2'b00;
 
     // Descriptor and event ports
@@ -185,7 +186,7 @@ module tb_onfi_channel;
         .cw_first(cw_first), .cw_last(cw_last), .cw_info(cw_info),
         .write_protect(write_protect),
         .cfg_poll_interval(16'd64), .cfg_wait_adl(8'd6), .cfg_wait_whr(8'd7),
-        .cfg_wait_ccs(8'd16), .cfg_wait_wb(8'd8), .cfg_wait_rhw(8'd8), .cfg_train_min(8'd16),
+        .cfg_wait_ccs(8'd16), .cfg_wait_wb(8'd8), .cfg_wait_rhw(wait_rhw), .cfg_train_min(8'd16),
         .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata), .status(status),
         .nand_dq(nand_dq), .nand_cle(nand_cle), .nand_ale(nand_ale), .nand_we_n(nand_we_n),
@@ -479,6 +480,67 @@ module tb_onfi_channel;
         if (write_protect && dut.bus.wp_n == 1'b0 && nand_cle && (nand_dq == 8'h80 || nand_dq == 8'h60))
             writes_while_protected++;
 
+    // Watch the strobes at the pins once the first reset has ended
+    // tRHW must be at least (WAIT_RHW + 1) x 12.5 ns, CE_N must rise with both strobes high and at
+    // least tCH after the last one, and WP_N must change only between bus cycles.
+    localparam real T_CH = 5.0;
+    bit      watch_bus = 1'b0;
+    realtime we_rise_at = 0;
+    realtime re_rise_at = 0;
+    realtime rhw_shortest = 1.0e9;
+    real     rhw_worst_margin = 1.0e9;
+    int      rhw_short_turns = 0;
+    realtime ce_hold_shortest = 1.0e9;
+    int      ce_hold_errors = 0;
+    int      wp_errors = 0;
+    int      wp_changes = 0;
+
+    always @(posedge nand_we_n) we_rise_at = $realtime;
+    int      rhw_setting_at_read = 8;
+
+    // Judge each turn by the setting in force at its read, since a test can change it between operations
+    always @(posedge nand_re_n) begin
+        re_rise_at = $realtime;
+        rhw_setting_at_read = wait_rhw;
+    end
+
+    always @(negedge nand_we_n)
+        if (watch_bus && nand_ce_n != 2'b11 && re_rise_at > we_rise_at) begin
+            automatic realtime gap = $realtime - re_rise_at;
+            automatic real bound = (real'(rhw_setting_at_read) + 1.0) * 12.5;
+            if (gap < rhw_shortest && rhw_setting_at_read == wait_rhw) rhw_shortest = gap;
+            if (gap - bound < rhw_worst_margin) rhw_worst_margin = gap - bound;
+            if (gap < bound) begin
+                if (rhw_short_turns < 4)
+                    $display("    %0.3f us: tRHW %0.1f ns at WAIT_RHW %0d, bound %0.1f ns",
+                             $realtime / 1000.0, gap, rhw_setting_at_read, bound);
+                rhw_short_turns++;
+            end
+        end
+
+    always @(posedge nand_ce_n[0] or posedge nand_ce_n[1])
+        if (watch_bus) begin
+            automatic realtime strobe_rise = we_rise_at > re_rise_at ? we_rise_at : re_rise_at;
+            automatic realtime hold = $realtime - strobe_rise;
+            if (hold < ce_hold_shortest) ce_hold_shortest = hold;
+            if (!nand_we_n || !nand_re_n || hold < T_CH) begin
+                if (ce_hold_errors < 4)
+                    $display("    %0.3f us: CE_N %02b rose %0.1f ns after the last strobe, WE_N %b RE_N %b",
+                             $realtime / 1000.0, nand_ce_n, hold, nand_we_n, nand_re_n);
+                ce_hold_errors++;
+            end
+        end
+
+    always @(nand_wp_n)
+        if (watch_bus) begin
+            wp_changes++;
+            if (!nand_we_n || !nand_re_n || $realtime == we_rise_at || $realtime == re_rise_at) begin
+                if (wp_errors < 4)
+                    $display("    %0.3f us: WP_N changed to %b inside a bus cycle", $realtime / 1000.0, nand_wp_n);
+                wp_errors++;
+            end
+        end
+
     // Scenarios
     int status_byte, next_cw;
     bit found;
@@ -537,10 +599,13 @@ module tb_onfi_channel;
               $sformatf("%s: %0d codewords match the encoded unit, marker restored", name, count));
     endtask
 
+    int rhw_settings [] = '{249, 250, 253, 254, 255};
+
     initial begin
         int sr;
         int resets0, resets1, programs1, delivered, erases0;
         int programmed_before;
+        int hold_errors_before;
         int sent_before;
         int sr1;
         for (int s = 0; s < 16; s++) fill[s] = 7'd0;
@@ -556,6 +621,7 @@ module tb_onfi_channel;
         wait (desc_ready);
         check(die0.resets == 1 && die1.resets == 1, "reset: FFh reached both dies");
         check(nand_wp_n == 1'b1, "reset: WP_N high without write protect");
+        watch_bus = 1'b1;
 
         train(1'b0, 1);
         train(1'b1, 2);
@@ -863,6 +929,22 @@ module tb_onfi_channel;
             check_pages(1'b0, 10, 3, 1, "two programs die 0");
             check_pages(1'b1, 10, 3, 2, "two programs die 1");
 
+            // Long read-to-write waits, including the settings whose count passes 255
+            foreach (rhw_settings[i]) begin
+                automatic int setting = rhw_settings[i];
+                automatic int short_before = rhw_short_turns;
+                $display("read to write: WAIT_RHW %0d", setting);
+                wait_rhw = 8'(setting);
+                rhw_shortest = 1.0e9;
+                read_unit(1'b0, 20, 5, 0, 0, 0, 2, $sformatf("read to write %0d", setting));
+                send(`OP_ERASE, 1'b1, 5'd21, 11'd13, 9'd0, 3'd0, 6'd0, 7'd0);
+                wait_event(`EVT_OP_DONE, 1'b1, 21, 3000.0, status_byte, next_cw, found);
+                check(found && rhw_short_turns == short_before && rhw_shortest >= (setting + 1) * 12.5,
+                      $sformatf("read to write %0d: shortest RE_N high to WE_N low %0.1f ns, bound %0.1f ns",
+                                setting, rhw_shortest, (setting + 1) * 12.5));
+            end
+            wait_rhw = 8'd8;
+
             // Register write of a training setting
             $display("registers: override the die 1 setting");
             @(negedge clk);
@@ -913,6 +995,47 @@ module tb_onfi_channel;
                   $sformatf("reset per die: one FFh to each die, the RESETs taken into the recovery (%0d and %0d)",
                             die0.resets - resets0, die1.resets - resets1));
             check_pages(1'b0, 14, 0, 0, "reset per die");
+
+            // Flash reset on the edge that ends a data input cycle of a program
+            $display("reset in a write: channel reset as WE_N rises at the end of a data byte");
+            resets0 = die0.resets;
+            fill[3] = 7'd64;
+            send(`OP_PROGRAM, 1'b0, 5'd16, 11'd16, 9'd0, 3'd3, 6'd0, 7'd64);
+            programmed_before = dut.program_codewords;
+            wait (dut.program_codewords > 32'(programmed_before + 2));
+            do @(negedge clk); while (!(dut.bus.we_n == 1'b0 && dut.bus.remaining == 8'd1 && dut.bus.kind == 3'd2));
+            hold_errors_before = ce_hold_errors;
+            wp_changes = 0;
+            ce_hold_shortest = 1.0e9;
+            rst = 1'b1;
+            repeat (10) @(negedge clk);
+            check(nand_ce_n == 2'b11, "reset in a write: both dies deselected during the reset");
+            rst = 1'b0;
+            wait (desc_ready);
+            check(ce_hold_errors == hold_errors_before && ce_hold_shortest >= T_CH,
+                  $sformatf("reset in a write: CE_N held %0.1f ns after WE_N rose, tCH %0.1f ns", ce_hold_shortest, T_CH));
+            check(wp_changes == 0 && nand_wp_n == 1'b1,
+                  $sformatf("reset in a write: WP_N steady high through the reset (%0d changes)", wp_changes));
+            check(die0.resets == resets0 + 1 && !die0.page_programmed(32, 0),
+                  "reset in a write: FFh to die 0 and the cut page not programmed");
+
+            // Flash reset while RE_N is low in a status poll
+            $display("reset in a poll: channel reset in the middle of a status read");
+            resets1 = die1.resets;
+            send(`OP_ERASE, 1'b1, 5'd17, 11'd14, 9'd0, 3'd0, 6'd0, 7'd0);
+            do @(negedge clk); while (!(dut.bus.re_n == 1'b0 && dut.bus.remaining == 8'd3 && dut.bus.kind == 3'd4));
+            hold_errors_before = ce_hold_errors;
+            wp_changes = 0;
+            ce_hold_shortest = 1.0e9;
+            rst = 1'b1;
+            repeat (10) @(negedge clk);
+            rst = 1'b0;
+            wait (desc_ready);
+            check(ce_hold_errors == hold_errors_before && ce_hold_shortest >= T_CH,
+                  $sformatf("reset in a poll: CE_N held %0.1f ns after RE_N rose, tCH %0.1f ns", ce_hold_shortest, T_CH));
+            check(wp_changes == 0 && nand_wp_n == 1'b1,
+                  $sformatf("reset in a poll: WP_N steady high through the reset (%0d changes)", wp_changes));
+            check(die1.resets == resets1 + 1, "reset in a poll: FFh to die 1 after the erase");
         end
 
         // Pool turns, board nets and protocol checks of both die models
@@ -921,6 +1044,12 @@ module tb_onfi_channel;
         if (suspect_die >= 0 && suspect_die < $realtime) late_pad_changes++;
         check(late_pad_changes == 0,
               $sformatf("board: %0d pad net changes trailed their driver", late_pad_changes));
+        check(rhw_short_turns == 0,
+              $sformatf("bus: %0d read-to-write turns shorter than (WAIT_RHW + 1) x 12.5 ns, worst margin %0.1f ns",
+                        rhw_short_turns, rhw_worst_margin));
+        check(ce_hold_errors == 0 && wp_errors == 0,
+              $sformatf("bus: %0d CE_N rises inside or within tCH of a cycle, %0d WP_N changes inside one",
+                        ce_hold_errors, wp_errors));
         check(die0.protocol_errors == 0 && die1.protocol_errors == 0,
               $sformatf("bus: die models saw %0d and %0d protocol errors", die0.protocol_errors, die1.protocol_errors));
 
