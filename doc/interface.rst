@@ -473,7 +473,7 @@ Tag engine
      - LATE_LIMIT
      - RW
      - 4 (core)
-     - bits 2:0, the number of units that may be late because of reads at once, slots lent for a journal page included (Recorder specification, section Read admission, rule 5). With 0 no READ goes ahead of a due unit, and a due unit preempts a read at once.
+     - bits 2:0, the number of units that may be late because of reads at once, slots lent for a journal page included. Below 2, a journal page still gets its two lent slots while no unit is late (Recorder specification, section Read admission, rule 5). With 0 no READ goes ahead of a due unit, and a due unit preempts a read at once.
    * - ``0320h``
      - ASSUMED_TPROG
      - RW
