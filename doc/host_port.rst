@@ -8,7 +8,7 @@ The command set, the status byte and the points at which a write or a read is is
 Accesses
 --------
 
-A unit that answers within about 20 cycles of its own clock meets the read deadline of Interface, section Host protocol, at 10 MHz (LVDS and QSPI timing budgets, section QSPI host port). A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit. Its answer can still arrive during the next access, and the port gives a core answer only to the read that it passed into the core. A read that meets the late answer is therefore dropped if it needs the core (an earlier access is still in flight), and a read of a mgmt register or an unmapped address returns its own data.
+A unit that answers within about 20 cycles of its own clock meets the read deadline of Interface, section Host protocol, at 10 MHz (LVDS and QSPI timing budgets, section QSPI host port). A read that misses it returns status bit 0 clear and zero data, and it counts as dropped. You can repeat it, or lower SCK to read a slow unit. Its answer can still arrive during the next access, and the port gives a core answer only to the read that it passed into the core. A read that meets the late answer is therefore dropped if it needs the core (an earlier access is still in flight), and a read of a mgmt register or an unmapped address returns its own data. In the same way, the status byte reports a late write answer only while no later access has been taken, so a write dropped behind it shows status bit 1.
 
 Dropped accesses
 ----------------

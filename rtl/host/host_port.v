@@ -149,6 +149,8 @@ module host_port #(
     // Access tracking
     reg         pending;
     reg         pending_read;
+    reg         pending_latest;
+    wire        answer_reported = pending_latest && !issue;
     reg  [7:0]  pending_timer;
     reg         mgmt_read_pending;
     reg         read_open;
@@ -175,6 +177,7 @@ module host_port #(
             abort_reset       <= 1'b0;
             pending           <= 1'b0;
             pending_read      <= 1'b0;
+            pending_latest    <= 1'b0;
             pending_timer     <= 8'd0;
             mgmt_reg_valid    <= 1'b0;
             mgmt_reg_write    <= 1'b0;
@@ -224,6 +227,7 @@ module host_port #(
                 read_ok           <= 1'b0;
                 read_data         <= 32'd0;
                 read_open         <= 1'b0;
+                pending_latest    <= 1'b0;
                 if (to_mgmt) begin
                     mgmt_reg_valid    <= 1'b1;
                     mgmt_reg_write    <= issue_write;
@@ -245,6 +249,7 @@ module host_port #(
                     pending_read   <= issue_read;
                     pending_timer  <= 8'd0;
                     read_open      <= issue_read;
+                    pending_latest <= 1'b1;
                     if (issue_write && issue_address == ADDRESS_ENCRYPTION_MODE && shift_next[1])
                         required_mgmt <= 1'b1;
                 end
@@ -258,27 +263,31 @@ module host_port #(
             end
 
             // Collect the core response
+            // Its status goes to the status byte only while no later access has been taken.
             if (pending) begin
                 pending_timer <= pending_timer + 8'd1;
                 if (bridge_rsp_valid) begin
                     pending           <= 1'b0;
-                    last_target_reset <= bridge_rsp_data[33];
+                    if (answer_reported)
+                        last_target_reset <= bridge_rsp_data[33];
                     if (!pending_read) begin
-                        last_dropped <= bridge_rsp_data[32];
-                    end else if (read_open) begin
+                        if (answer_reported)
+                            last_dropped <= bridge_rsp_data[32];
+                    end else if (read_open && !issue) begin
                         read_ok   <= !bridge_rsp_data[32];
                         read_data <= bridge_rsp_data[31:0];
                     end
                 end else if (bridge_dropped) begin
-                    pending           <= 1'b0;
-                    last_target_reset <= 1'b1;
-                    if (!pending_read)
+                    pending <= 1'b0;
+                    if (answer_reported)
+                        last_target_reset <= 1'b1;
+                    if (answer_reported && !pending_read)
                         last_dropped <= 1'b1;
                 end else if (pending_timer == TIMEOUT_CYCLES - 1) begin
                     // Clear both ends of the bridge, so a late answer cannot reach the next access
                     pending       <= 1'b0;
                     abort_stretch <= 3'd4;
-                    if (!pending_read)
+                    if (answer_reported && !pending_read)
                         last_dropped <= 1'b1;
                 end
             end

@@ -567,6 +567,32 @@ module tb_host;
             check($sformatf("read of %04h right after a late read dropped or answered with its own data (%0d answered, %0d wrong)",
                             late_follower[i], answered_count, wrong_count), wrong_count == 0);
         end
+        begin
+            integer wrong_count;
+            wrong_count = 0;
+            for (int gap = 120; gap <= 3120; gap += 500) begin
+                rxc_half = 4.0;
+                #2000;
+                qspi_read(16'h301C, status, previous_value);
+                rxc_half = 200.0;
+                #2000;
+                qspi_write(16'h3018, 32'h30000006);
+                #(gap);
+                qspi_write(16'h301C, previous_value + 1);
+                qspi_status(write_status);
+                #10000;
+                rxc_half = 4.0;
+                #2000;
+                qspi_read(16'h301C, status, data);
+                if (write_status[1] ? data != previous_value : data != previous_value + 1) begin
+                    wrong_count++;
+                    $display("  write %0d ns after a slow write: status %02h, register %08h, before %08h",
+                             gap, write_status, data, previous_value);
+                end
+            end
+            check($sformatf("write right after a slow eth_rx write reported as it was done (%0d wrong)", wrong_count),
+                  wrong_count == 0);
+        end
         rxc_half = 4.0;
         #10000;
         expect_read("eth_rx after RXC returns to 125 MHz", 16'h3018, 32'h30000006);
