@@ -92,7 +92,7 @@ Read data
 
 The decoder stream reaches the core through the engine's own FIFO. Each codeword (one header word and 128 data words) is forwarded to the owner named in its header when the header's die has a READ open with the header's tag. Every other codeword is dropped, and so is every codeword while the engine drains after a core reset.
 
-A flash reset empties the decoder FIFO, so it can cut a codeword that an owner has begun to take. The router then pads that codeword with zero words up to its 128th data word and sets ``rd_last`` on the final one, so the owner always sees a whole codeword. A padded codeword is not counted as delivered, and its READ ends ABORTED. A codeword whose header the owner has not yet taken is dropped instead.
+A flash reset empties the decoder FIFO, so it can cut a codeword that an owner has begun to take. The router then pads that codeword with zero words up to its 128th data word and sets ``rd_last`` and ``rd_header`` on the final one, so the owner sees a codeword of full length and knows to discard it (Unit interfaces, section Owner ports). A padded codeword is not counted as delivered, and its READ ends ABORTED. A codeword whose header the owner has not yet taken is dropped instead.
 
 The channel sends OP_DONE when the last codeword has left its read buffer, which can be before the decoder has delivered it. The engine counts the codewords delivered for each open read and completes the READ only when the owner port has passed all of them on, so read data leaves the engine before the completion of its READ. A register slice behind the port can still deliver the completion first (Unit interfaces, section Register slices).
 

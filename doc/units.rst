@@ -258,6 +258,8 @@ Four owners submit operations: 0 striper, 1 playback, 2 index, 3 host diagnostic
 
 Accepting a completion retires the tag and clears its bit in the completion bitmap.
 
+A codeword whose final word has ``rd_header`` and ``rd_last`` both high was cut by a flash reset, and its READ ends ABORTED after it. Its words from the cut on are zero, and the owner must discard the codeword whole. A header never otherwise comes inside a codeword, so the pair needs no wire of its own.
+
 Channel ports
 ~~~~~~~~~~~~~
 

@@ -1826,7 +1826,7 @@ module tag_engine #(
         for (oo = 0; oo < 4; oo = oo + 1) begin : read_out
             assign rd_valid[oo]             = (route_padding || (forwarding && decoded_valid)) && route_owner == oo;
             assign rd_data[32 * oo +: 32]   = route_padding ? 32'd0 : route_word;
-            assign rd_header[oo]            = route_head && !route_padding;
+            assign rd_header[oo]            = route_padding ? route_pad_last : route_head;
             assign rd_last[oo]              = route_end;
         end
     endgenerate
@@ -1864,7 +1864,8 @@ module tag_engine #(
         endcase
 
         // Pad a codeword that its owner has begun to take up to its 128th word and rd_last
-        // The rest of it is lost with the decoder FIFO, and an owner waits in the codeword for rd_last.
+        // The rest of it is lost with the decoder FIFO, and an owner waits in the codeword for rd_last. The last
+        // padding word also carries rd_header, which tells the owner to discard the codeword.
         if (flash_reset_router) begin
             route_counted <= 1'b0;
             if (route_state != RT_FORWARD || route_words == 8'd0)

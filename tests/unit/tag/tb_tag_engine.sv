@@ -219,11 +219,13 @@ module tb_tag_engine;
 
     // Read data: header, then 128 words
     // A codeword that a flash reset meets is still owed its 128 words and rd_last, but its data is not checked.
+    // A padded codeword must end with rd_header and rd_last together, and no other codeword may.
     int         word_index[4];
     logic [31:0] header_word[4];
     bit         in_codeword[4];
     bit         codeword_cut[4];
     int         codewords_cut = 0;
+    int         codewords_marked = 0;
 
     always @(posedge clk_core) begin
         for (int o = 0; o < 4; o++) begin
@@ -231,7 +233,8 @@ module tb_tag_engine;
             if (in_codeword[o] && (rst_flash || dut.flash_reset_router)) codeword_cut[o] = 1'b1;
             if (rd_valid[o] && rd_ready[o] && !rst_core) begin
                 automatic logic [31:0] w = rd_data[32 * o +: 32];
-                if (rd_header[o]) begin
+                automatic bit marked = rd_header[o] && rd_last[o] && in_codeword[o];
+                if (rd_header[o] && !marked) begin
                     if (in_codeword[o])
                         fail($sformatf("owner %0d: header after %0d words of a codeword that had no rd_last",
                                        o, word_index[o]));
@@ -252,7 +255,15 @@ module tb_tag_engine;
                         && stamp != 0 && stamp != -1 && w != (stamp ^ (cw << 8) ^ word_index[o]))
                         fail($sformatf("read die %0d tag %0d codeword %0d word %0d: data %08h is not its program's",
                                        die, tag, cw, word_index[o], w));
-                    if (rd_last[o]) begin
+                    if (rd_last[o] && dut.route_padding && !marked)
+                        fail($sformatf("owner %0d: codeword of die %0d tag %0d cut by the flash reset ends unmarked",
+                                       o, die, tag));
+                    if (marked && !codeword_cut[o])
+                        fail($sformatf("owner %0d: codeword of die %0d tag %0d marked cut without a flash reset",
+                                       o, die, tag));
+                    if (marked) begin
+                        codewords_marked++;
+                    end else if (rd_last[o]) begin
                         if (!ops[die][tag].busy || ops[die][tag].op != `OP_READ)
                             fail($sformatf("codeword for die %0d tag %0d, which has no read", die, tag));
                         else if (ops[die][tag].seen[cw])
@@ -1016,6 +1027,7 @@ module tb_tag_engine;
     // Flash reset while a codeword passes to its owner, with the owner stalling
     task automatic test_flash_reset_codeword();
         int cut_before = codewords_cut;
+        int marked_before = codewords_marked;
         $display("tag: flash reset while codewords pass to playback and index");
         for (int round = 0; round < 4; round++) begin
             automatic int owner = 1 + round % 2;
@@ -1045,6 +1057,9 @@ module tb_tag_engine;
         end
         if (codewords_cut - cut_before != 4)
             fail($sformatf("%0d of 4 codewords cut by the flash reset ended with rd_last", codewords_cut - cut_before));
+        if (codewords_marked - marked_before != 4)
+            fail($sformatf("%0d of 4 codewords cut by the flash reset ended with rd_header and rd_last",
+                           codewords_marked - marked_before));
 
         // Check that reads after the reset deliver whole codewords with their data
         submit(0, `OP_PROGRAM, 6, 0, 3, 0, 1);
@@ -1056,7 +1071,8 @@ module tb_tag_engine;
         expect_status(6, 17, `CPL_OK);
         for (int o = 0; o < 4; o++)
             if (in_codeword[o]) fail($sformatf("owner %0d left in a codeword at the end", o));
-        $display("tag: flash_reset_codeword: %0d cut codewords ended with rd_last", codewords_cut - cut_before);
+        $display("tag: flash_reset_codeword: %0d cut codewords ended with rd_last, %0d marked", codewords_cut - cut_before,
+                 codewords_marked - marked_before);
     endtask
 
     // A submission taken in each cycle around a flash reset ends, run or aborted
