@@ -28,7 +28,7 @@ There are sixteen slots, each with a 2 KiB frame assembly buffer, and units take
 
 Because a held codeword stops the decoder stream of every owner, ``playback`` tells the engine which of its reads would be held (``read_room``, Recorder specification, section Read admission). Every header is checked in the cycle it arrives and taken at the earliest in the next, so the port holds each header for one cycle. The bit is registered one cycle behind the slot state, so a header that is held longer because its slot's frame is full shows in its die's bit from the third cycle of the hold.
 
-``playback`` takes a completion only while no read data is offered and no codeword is in progress, and a completion retires its slot once every frame of the read has been sent. Frames that a failed or aborted read did not deliver are counted in ``LOST_FRAMES`` and the read in ``READ_FAILURES``. A codeword marked uncorrectable is sent as read, with bit 0 of byte 10 set in the datagram that holds it, and counted in ``UNCORRECTABLE``.
+``playback`` takes a completion only while no read data is offered and no codeword is in progress, and a completion retires its slot once every frame of the read has been sent. Frames that a failed or aborted read did not deliver are counted in ``LOST_FRAMES`` and the read in ``READ_FAILURES``. A codeword cut by a flash reset fills no quarter of its frame, so that frame is never sent or decrypted and counts as lost. A codeword marked uncorrectable is sent as read, with bit 0 of byte 10 set in the datagram that holds it, and counted in ``UNCORRECTABLE``.
 
 A stop (``PLAYBACK_CONTROL`` 2, a stop datagram, or ``CONTROL`` bit 2 cleared) lets the reads in flight complete and discards their codewords. A whole frame waiting in its slot is dropped, but a frame that the sender has already picked or begun goes out whole, both halves back to back, with its own frame index. The request ends once every slot has retired.
 

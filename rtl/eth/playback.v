@@ -497,7 +497,9 @@ module playback (
     // Hold a codeword of the next frame until the current one has gone out
     assign rd_ready = !rst_core && (in_codeword || !rd_header || (header_checked && !header_wait_held));
 
-    wire codeword_done = in_codeword && rd_valid && rd_last;
+    // Mark no quarter received from a codeword that a flash reset cut
+    // Its last word comes with rd_header, and its READ ends ABORTED after it, so the frame counts as lost.
+    wire codeword_done = in_codeword && rd_valid && rd_last && !rd_header;
 
     reg [8:0]  send_word;
     reg        half;

@@ -427,6 +427,29 @@
         end
         long_stalls = 1;
 
+        $display("eth: codeword cut by a flash reset");
+        begin
+            automatic int base = (CUT_UNIT - FIRST_UNIT) * 16;
+            playback_begin(16'h0070);
+            cut_armed = 1;
+            core_access(1, PLAYBACK_REQUEST, 16'h0070, r);
+            core_access(1, PLAYBACK_RECORDING, RECORDING, r);
+            core_access(1, PLAYBACK_FIRST_FRAME, base, r);
+            core_access(1, PLAYBACK_FRAME_COUNT, 16, r);
+            core_access(1, PLAYBACK_CONTROL, 1, r);
+            wait_idle(2000, idle);
+            check(idle && !cut_armed, "playback of the cut read ends");
+            check(frame_seen.exists(base) && !frame_seen.exists(base + 1) && arrivals.size() == 1,
+                  $sformatf("only the frame ahead of the cut codeword sent (%0d frames, frame 1 %0s)",
+                            arrivals.size(), frame_seen.exists(base + 1) ? "sent" : "not sent"));
+            check(header_errors == 0 && payload_errors == 0,
+                  $sformatf("no padding word sent (%0d/%0d errors)", header_errors, payload_errors));
+            core_access(0, LOST_FRAMES, 0, r);
+            check(r == 15, $sformatf("LOST_FRAMES counts the cut frame and the 14 after it (%0d)", r));
+            core_access(0, 16'h0530, 0, r);
+            check(r == 1, $sformatf("READ_FAILURES counts the aborted read (%0d)", r));
+        end
+
         $display("eth: unknown recording");
         core_access(1, PLAYBACK_RECORDING, 9, r);
         core_access(1, PLAYBACK_CONTROL, 1, r);

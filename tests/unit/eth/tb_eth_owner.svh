@@ -5,9 +5,12 @@
     localparam int LAST_UNIT   = 120;
     localparam int GAP_UNIT    = 103;
     localparam int ABORT_UNIT  = 110;
+    localparam int CUT_UNIT    = 112;
+    localparam int CUT_WORD    = 40;
     localparam int MEDIA_END   = 200;
 
     bit abort_armed = 0;
+    bit cut_armed = 0;
     int owner_errors = 0;
     int long_stalls = 1;
     int read_hold_cycles = 0;
@@ -76,6 +79,7 @@
         int tag;
         int order[$];
         bit aborted;
+        bit cut;
     } read_record;
 
     read_record reads[$];
@@ -106,6 +110,7 @@
                 r.die = die;
                 r.tag = data[`SUB_TAG];
                 r.aborted = 0;
+                r.cut = 0;
                 if (data[`SUB_OP] != 3'd3 || r.tag < 8 || r.tag > 15 || count == 0 || count % 4 != 0 ||
                     first % 4 != 0) begin
                     owner_errors++;
@@ -125,6 +130,14 @@
                 if (r.unit == ABORT_UNIT && abort_armed) begin
                     abort_armed = 0;
                     r.aborted = 1;
+                    while (r.order.size() > 8)
+                        void'(r.order.pop_back());
+                end
+                // Deliver two frames, the last codeword cut by a flash reset
+                if (r.unit == CUT_UNIT && cut_armed) begin
+                    cut_armed = 0;
+                    r.aborted = 1;
+                    r.cut = 1;
                     while (r.order.size() > 8)
                         void'(r.order.pop_back());
                 end
@@ -208,8 +221,15 @@
                     header[14]    = uncorrectable(unit, cw);
                     header[12:8]  = 5'(cw % 7);
                     owner_word(header, 1, 0);
-                    for (int w = 0; w < 128; w++)
-                        owner_word(pattern(unit, cw, w), 0, w == 127);
+                    if (reads[pick].cut && reads[pick].order.size() == 0) begin
+                        // Pad with zero words, the last marked with rd_header and rd_last, as the engine does
+                        $display("  owner: unit %0d codeword %0d cut after %0d words", unit, cw, CUT_WORD);
+                        for (int w = 0; w < 128; w++)
+                            owner_word(w < CUT_WORD ? pattern(unit, cw, w) : 32'd0, w == 127, w == 127);
+                    end else begin
+                        for (int w = 0; w < 128; w++)
+                            owner_word(pattern(unit, cw, w), 0, w == 127);
+                    end
                 end
                 if (reads[pick].order.size() == 0) begin
                     completions.push_back(reads[pick].tag | (reads[pick].die << 8));
