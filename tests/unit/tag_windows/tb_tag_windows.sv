@@ -295,11 +295,12 @@ module tb_tag_windows;
     always @(posedge clk_core) begin
         for (int o = 0; o < 4; o++) begin
             if (rd_valid[o] && rd_ready[o] && !rst_core) begin
-                if (rd_header[o]) begin
+                // Count no codeword that ends with rd_header and rd_last, which a flash reset cut
+                if (rd_header[o] && !rd_last[o]) begin
                     header_word[o] = rd_data[32 * o +: 32];
                     if (header_word[o][`RDH_OWNER] != o)
                         fail($sformatf("owner %0d got a codeword of owner %0d", o, header_word[o][`RDH_OWNER]));
-                end else if (rd_last[o]) begin
+                end else if (rd_last[o] && !rd_header[o]) begin
                     automatic int die = header_word[o][`RDH_DIE];
                     automatic int tag = header_word[o][`RDH_TAG];
                     automatic int cw = header_word[o][`RDH_CW];
