@@ -64,7 +64,7 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
 Load after a cut recording
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. NEXT_UNIT therefore lies past every page that the cut recording programmed, and the next recording programs only erased pages. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
+A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. A journal page read in which a flash reset cuts a codeword counts as unreadable, and the final word of the cut codeword is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. NEXT_UNIT therefore lies past every page that the cut recording programmed, and the next recording programs only erased pages. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
 
 Units reach flash out of order, so an erased unit can lie below a programmed one. The probe ends after 128 erased units in a row (``PROBE_RUN``), at the first unit past the end of the media, or at unit FFFFFFh. At any moment at most 48 allocated units are not yet on flash: 16 in the unit slots of the pool, and two on each of the 16 dies (one in the array program that a reset cuts and one in the cache register). A core reset can leave 48 such units erased, and a flash reset just before it can leave another 48 as gaps next to them, so a run of erased units below a programmed unit is at most 96 long.
 

@@ -621,7 +621,7 @@ module recording_index #(
     wire [3:0]  cpl_offset     = next_unit[3:0] - cpl_die - 4'd1;
     wire        probing        = state == M_PROBE || state == M_PROBE_WALK || state == M_PROBE_READ;
     wire        probe_done     = probe_stop || probe_run == PROBE_RUN || next_unit == 24'hFFFFFF;
-    wire        header_hit     = probing && rd_valid && rd_header && (!rd_data[`RDH_ERASED] || rd_data[`RDH_UNCORRECTABLE]) &&
+    wire        header_hit     = probing && rd_valid && rd_header && !rd_last && (!rd_data[`RDH_ERASED] || rd_data[`RDH_UNCORRECTABLE]) &&
                                  {4'd0, header_offset} < probe_run;
     wire        cpl_hit        = probing && cpl_valid && !cpl_ready && cpl_status != `CPL_OK && {4'd0, cpl_offset} < probe_run;
     wire [7:0]  probe_run_cut  = header_hit && (!cpl_hit || header_offset < cpl_offset) ? {4'd0, header_offset} :
@@ -1750,7 +1750,10 @@ module recording_index #(
                         journal_for_power     <= 1'b0;
                     end
                 end else begin
-                    if (rd_valid && rd_header) begin
+                    // Fail the read on a codeword that a flash reset cut, whose last word comes with rd_header
+                    if (rd_valid && rd_header && rd_last) begin
+                        read_bad <= 1'b1;
+                    end else if (rd_valid && rd_header) begin
                         read_codeword <= rd_data[`RDH_CW];
                         read_word     <= 7'd0;
                         load_region   <= page_region(rd_data[`RDH_CW], 7'd0);

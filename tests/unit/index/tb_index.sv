@@ -62,6 +62,9 @@ module tb_index #(
     integer      erase_ops = 0, erase_errors = 0, program_ops = 0, marker_ops = 0, die13_reads = 0;
     integer      die13_page_reads = 0;
     bit          corrupt_die0 = 0, corrupt_die13 = 0;
+    bit          cut_die0 = 0;
+    bit          cut_ends_ok = 0;
+    int          cuts_served = 0;
     bit          erase_counting = 0;
 
     // Engine under power fail, which rejects every ERASE
@@ -231,6 +234,8 @@ module tb_index #(
                 if (die == 13 && count > 1)
                     die13_page_reads++;
                 for (int c = first; c < first + count; c++) begin
+                    // Cut codeword 5 of a whole die 0 page after 30 words, pad it and mark its end, as a flash reset does
+                    automatic bit cut = cut_die0 && die == 0 && count > 1 && c == first + 5;
                     @(posedge clk);
                     rd_valid  <= 1;
                     rd_header <= 1;
@@ -239,13 +244,21 @@ module tb_index #(
                                   !programmed.exists(key), 5'd0, 8'd0};
                     for (int w = 0; w < 128; w++) begin
                         @(posedge clk);
-                        rd_header <= 0;
+                        rd_header <= cut && w == 127;
                         rd_last   <= (w == 127);
-                        rd_data   <= programmed.exists(key) ? store[word_key(key, c * 128 + w)] : 32'hFFFFFFFF;
+                        rd_data   <= cut && w >= 30 ? 32'd0 :
+                                     programmed.exists(key) ? store[word_key(key, c * 128 + w)] : 32'hFFFFFFFF;
                     end
                     @(posedge clk);
-                    rd_valid <= 0;
-                    rd_last  <= 0;
+                    rd_valid  <= 0;
+                    rd_header <= 0;
+                    rd_last   <= 0;
+                    if (cut) begin
+                        cut_die0 = 0;
+                        cuts_served++;
+                        status = cut_ends_ok ? 3'd0 : 3'd2;
+                        break;
+                    end
                 end
             end
             default: ;
@@ -1477,6 +1490,34 @@ module tb_index #(
               finished && both_copies(0, 1) && erases_after(mark, 1, 0, 0) == 1 &&
               erases_after(mark, 1, 13, 0) == 1 && pages_held(1) == 0);
         check($sformatf("INDEX_FLAGS bit 9 cleared by the retried format erase (flags %08h)", value), !value[9]);
+
+        // Reload with a codeword of the die 0 copy cut by a flash reset, and expect the die 13 copy taken whole
+        // The second round completes the cut read OK, so that only the mark on the codeword can fail the die 0 copy.
+        for (int round = 0; round < 2; round++) begin
+            automatic logic [31:0] next_before, recording_before, sequence_before;
+            $display("load with a codeword cut by a flash reset, read completed %0s", round == 0 ? "ABORTED" : "OK");
+            read_register(16'h0400, next_before);
+            read_register(16'h0404, recording_before);
+            read_register(16'h0424, sequence_before);
+            cut_die0 = 1;
+            cut_ends_ok = round == 1;
+            cuts_served = 0;
+            die13_page_reads = 0;
+            rst = 1;
+            repeat (10) @(posedge clk);
+            rst = 0;
+            repeat (200) @(posedge clk);
+            run_command(8'd3, failed_flag);
+            read_register(16'h0400, value);
+            read_register(16'h0404, position);
+            read_register(16'h0424, expected_sequence);
+            check($sformatf("cut codeword of die 0 leaves the load unchanged (%0d cut, %0d whole-page reads of die 13, NEXT_UNIT %0d for %0d, NEXT_RECORDING %0d for %0d, sequence %0d after %0d)",
+                            cuts_served, die13_page_reads, value, next_before, position, recording_before,
+                            expected_sequence, sequence_before),
+                  !failed_flag && cuts_served == 1 && die13_page_reads > 0 && value == next_before &&
+                  position == recording_before && expected_sequence == sequence_before + 1);
+        end
+        cut_ends_ok = 0;
 
         check($sformatf("every slot granted was released (%0d, %0d)", grants, releases), grants == 2 * releases);
 
