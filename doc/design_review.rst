@@ -84,7 +84,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-14
      - A core-only reset left flash-side operations without an owner, a flash-only reset left the engine waiting for events, and a status report from before the reset could complete a new operation.
      - high
-     - Either reset ends every outstanding operation and moves every epoch on (Tag engine, sections Flash reset and Core reset).
+     - Either reset ends every outstanding operation and moves every epoch on (Tag engine, sections Flash reset and Core reset). A codeword in passage and a submission taken just before a flash reset are ended too (DR-66, DR-67).
      - ``tests/unit/onfi``, cases "peer reset" and "flash reset". ``tests/unit/tag``, cases "flash reset alone in mid-traffic", "core reset alone in mid-traffic", "stale events are dropped and counted" and ``flash_reset_chain``. ``tests/unit/stripe``, cases "flash reset alone in mid unit" and "core reset alone in mid unit". Scenarios ``reset_core`` and ``reset_flash``.
    * - DR-15
      - An eth_rx register access with RXC stopped hangs the register bus.
@@ -320,9 +320,9 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - With every recording encrypted, ``rate_maximum`` played 22.44 MB/s from the end of the first stripe round (264 frames in 24.098 ms), below the 27.11 MB/s (319 frames) of release 1.0, with no stream word lost and 166 codeword buffers free at the lowest. The rate is below the first release's as well as below the 38 MB/s of DR-46.
      - medium
      - None yet. The cause is not established, and the same RTL was not run at maximum tPROG with encryption off.
-     - Scenario ``rate_maximum``, a listed miss with DR-46 in ``tests/known_misses.tsv``, in the run record Full-rate runs with encryption.
+     - Scenario ``rate_maximum``, whose line for the floor of release 1.0 is a listed miss of its own row in ``tests/known_misses.tsv``, held at 22.30 MB/s, in the run record Full-rate runs with encryption.
    * - DR-62
-     - With the engine in the path, ``rate_hold_3600`` kept every fourth allocation from the index until 3,601 core cycles (40.0 µs) after the last word of the unit before it, at the full stream rate and maximum tPROG. Each of the 27 held allocations lost 197 to 200 stream words, and ``rate_hold_3950`` lost 343 to 347 words at each of its 27 holds of 3,951 cycles. Both losses fit a stream that tolerates about 3,125 cycles (34.7 µs), against the 43.8 µs of AES-256-XTS engine, section Rate and buffering, so an allocation that waits for one map (Recording index, section Unit map) loses words.
+     - With the engine in the path, ``rate_hold_3600`` kept every fourth allocation from the index until 3,601 core cycles (40.0 µs) after the last word of the unit before it, at the full stream rate and maximum tPROG. Each of the 27 held allocations lost 197 to 202 stream words, and ``rate_hold_3950`` lost 343 to 350 words at each of its 27 holds of 3,951 cycles (run record Release run of 2.0). Both losses fit a stream that tolerates about 3,125 cycles (34.7 µs), against the 43.8 µs of AES-256-XTS engine, section Rate and buffering, so an allocation that waits for one map (Recording index, section Unit map) loses words.
      - high
      - None yet. The cause is not established, and the holds were not run with encryption off.
      - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, listed misses in ``tests/known_misses.tsv``, in the run record Full-rate runs with encryption.
@@ -341,6 +341,96 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - low
      - The check took a module's name from the last backslash field of its RTLIL name, which for a parameterized module such as ``$paramod\fifo_bank\WIDTH=...`` is the parameter, so no ``fifo_bank`` instance was listed. It now takes the field after the first backslash and keeps each variant under its full name. The check run again on the crossing list of seed 4 of 44c196b gives 122 failures, all of them the arcs of DR-64.
      - ``tests/report/run.sh``: ``good.tsv`` holds an arc from a parameterized ``fifo_bank``'s LUT RAM into a flip-flop outside every crossing, which gave one failure before the change and none after.
+   * - DR-66
+     - A flash reset (RESET_HOLD bit 2) 100 to 300 µs into the playback of a recording, while a READ's codewords passed to playback, left PLAYBACK_STATUS at 00000201h with LOST_FRAMES and READ_FAILURES 0 for as long as watched, and every key load, zeroize and mode change was refused with cause 2 until a core reset (2 runs of 4). The engine's read router returned to its header state in the middle of a codeword, so playback never saw ``rd_last``, stayed in its codeword and never took the ABORTED completions. The index during a load or probe met the same cut.
+     - high
+     - The router pads a codeword that a flash reset cuts after its owner took the header with zero words up to the 128th, and ends it with ``rd_header`` and ``rd_last`` together, a pair that never comes otherwise. The abort sweep waits for the padding, so the ABORTED completion follows it. Every owner discards such a codeword whole: playback marks no quarter received from it, so the frame is neither sent nor decrypted and counts in LOST_FRAMES, and the index fails the journal read and takes no probe header from it (Unit interfaces, section Owner ports; Tag engine, sections Read data and Flash reset).
+     - ``tests/unit/tag``, case ``flash_reset_codeword``, with a read monitor that checks the header, 128 words and ``rd_last`` of every codeword and the mark on every cut one; it fails on 51ff1ff ("owner 1 left in a codeword after 21 words"). ``tests/unit/eth``, case "codeword cut by a flash reset", fails on the unmarked padding with a frame sent with 88 zero words. ``tests/unit/index``, ``tb_index`` case "load with a codeword cut by a flash reset", fails on it with a page taken from a cut codeword.
+   * - DR-67
+     - During the marker scan of a COMMAND 1, a flash reset left owner port 2's CHECK_MARKER on die 15, tag 6, accepted 5.7 µs before the reset's ABORTED completions, neither run nor aborted, so the format waited for ever with every die idle (1 run in 3 with one reset, 3 of 4 with twenty). The engine took the submission in its start state, but the synchronized flash reset sent the job back to idle before its table write, so the tag was not busy when the abort set was taken. A striper PROGRAM or a playback READ could be lost the same way.
+     - high
+     - A job whose submission was taken before the synchronized flash reset reached the engine runs on to its table write, and the abort sweep waits for it, so the operation is queued and then ends ABORTED like every other outstanding one, for every owner (Tag engine, section Flash reset).
+     - ``tests/unit/tag``, case ``flash_reset_submit``: a CHECK_MARKER, a PROGRAM and a READ, each with the flash reset 0 to 11 core cycles after its submission; it fails on 51ff1ff ("op 7 of owner 2 on die 0 tag 16, reset 0 cycles into its submission, has no completion") and passes with 5 OK and 31 ABORTED.
+   * - DR-68
+     - With one stream word in 192 equal to the sync word 47474747h (B8B8B8B8h does the same), a relock after two corrupted sync words or a one-bit slip found its candidate at the real sync position, but the aligner locked on the first aligned sync-like word after six words, missed the next two sync words and lost the lock again. LOCK_LOSSES reached 9 within 1 ms and no recording opened again.
+     - high
+     - The deskew step records the block boundary that the candidate implies, and the aligner locks only when the aligned word at that boundary is a sync word. Any other word there returns it to the relock search at once (Ingest, framer and striper, section LVDS ingest).
+     - ``tests/unit/ingest``, ``tb_ingest_relock`` check ``sync_like_relock``: 3 lock losses and no start flag after the relock on 51ff1ff, one lock loss and one start flag now.
+   * - DR-69
+     - With lane data changing 1.65 to 1.85 ns after each forwarded-clock edge, a 0.99 µs dropout of the forwarded clock while the source went on sending data blocks closed the recording, but the word reset had cleared the trained taps. The sweep found no eye on data and set every lane to tap 64 (DELAY_TAPS 08102040h), within about 0.1 ns of a data edge at this phase, so the relock search failed and training repeated every 32 blocks with no lock 2 ms later in 4 of 4 runs.
+     - high
+     - The last trained taps survive a word reset, tap 64 applies only before the first training, and a sweep that finds no eye moves the lanes to the last trained taps before the relock search (Ingest, framer and striper, section LVDS ingest; Recorder specification, section Resets; LVDS and QSPI timing budgets, section LVDS lanes).
+     - ``tests/unit/ingest``, ``tb_ingest_relock`` check ``dropout_data_relock``: no lock after 1,500 µs with taps 08102040h on 51ff1ff, relocked at the trained taps now.
+   * - DR-70
+     - A playback stop (PLAYBACK_CONTROL 2, a stop datagram or CONTROL bit 2 cleared) that met a frame in the sender sent the first half of frame k and then a second half labelled k + 1 with frame k's bytes, and a stop just after a frame ended sent the next frame whole under an index one too high. Dropping a discarded full frame advanced its slot's frame index while the sender still took the header from it.
+     - high
+     - A discarded full frame is dropped only when the sender can no longer pick it and is not sending it, so a frame that the sender has picked goes out whole with its own index (Ethernet playback, section Playback).
+     - ``tests/unit/eth``, case "stop that meets a frame in the sender", with the stop 0 to 7, 200 and 1,000 core cycles after a frame: 9 of 10 timings fail on 51ff1ff, all pass now.
+   * - DR-71
+     - With RXC at 2.5 MHz, a read of RX_FRAMES that missed its deadline (status A0h) followed at once by a read of ID returned status A3h and the RX_FRAMES count in place of 52535352h. The port marked every read it took as open, the dropped one too, so the late answer of the first read became the second's data. A late write answer cleared the drop of a later write in the status byte the same way.
+     - high
+     - The port marks a read open only when it passes it into the core, and a late answer reaches the status byte only while no later access has been taken and never in the cycle of a later issue (Host port and register bus, section Accesses).
+     - ``tests/unit/host``, reads of 0000h, 4000h and 8000h and a write right after a late eth_rx access, over a sweep of CS_N gaps: 3 reads and 3 writes wrong on 51ff1ff, none now.
+   * - DR-72
+     - With LATE_LIMIT 0 or 1, a COMMAND 4 after a load of blank media never ended: a lend was granted only while late units and lent slots were below the limit, and a journal page needs two lent slots. Close journals and the power-fail journal were never written either, so a power fail ran to its 9.5 ms deadline with no journal program.
+     - high
+     - Below a limit of 2 a lend is also granted while no unit is late and fewer than two slots are lent, so a journal page gets its two slots at every setting, and reads still make at most LATE_LIMIT units late (Recorder specification, section Read admission, rule 5).
+     - ``tests/unit/tag_windows``, case ``lend_low_limit``: 0 of 1 and 1 of 2 journal slots lent after 3 µs at limits 0 and 1 on 51ff1ff, both slots now, with a striper PROGRAM on a reading die still preempting at once.
+   * - DR-73
+     - A power fail during a load, while the load read its journal pages or probed units past its page, wrote no journal page (right) but gave no ``journal_done``, so WP_N fell at the 9.5 ms deadline (9,500.8 µs) in place of the 5.4 ms floor. The engine issues no READ under ``pf_quiesce``, and the index waited for those reads.
+     - medium
+     - The index abandons a load at once on a power-fail request, with a read still outstanding. The search of a format or bulk erase uses tag 1, so a read stranded in the engine never holds the journal's tag 0, and the journal drops a late read completion while it waits for its programs (Recording index, section Journal).
+     - ``tests/unit/index``, ``tb_index_crypt`` cases "power fail during the load probe" and "power fail during the journal page reads of a load", whose flash stand-in drops every READ after the power fail: no ``journal_done`` on 51ff1ff, ``journal_done`` 3 cycles after the request now.
+   * - DR-74
+     - At a forwarded clock 0.9 % slow (148.65 MHz) the clock was never present and nothing recorded, where the monitor's limit of 93 word cycles against 96 gives 1 %. The first check window began in the cycle in which ``eclk_stop`` was released and counted the restart and the synchronizer latency, so it held 92 at 0.9 % slow and 93, no count to spare, at the nominal clock.
+     - high
+     - The first window starts in the mgmt cycle after the first word step following the release, and a restart with no step within 100 mgmt cycles begins again. A window then holds at least 95 at the nominal clock and at 1 % slow, also with 100 ns of restart latency in front of the ECLKSYNCB model (Host port and register bus, section Forwarded-clock monitor).
+     - ``tests/unit/host``, restarts at 149.93, 148.65 and 148.50 MHz with 0 and 100 ns of restart latency: 9 failures on 51ff1ff, smallest window 95 in every case now.
+   * - DR-75
+     - A flash reset during a journal page's data input raised CE_N on the edge on which WE_N ended a data cycle (tCH 0 against 5 ns) and dropped WP_N while a kept cache program could still run in the array. A reset in a status read raised CE_N with RE_N.
+     - medium
+     - Under ``rst_flash`` the bus lets the cycle in flight end and deselects both dies one flash cycle later (12.5 ns), WP_N follows ``write_protect`` through the reset, and the reset loads the tWW and tRHW counts (ONFI channel, sections Resets and Write protect).
+     - ``tests/unit/onfi``, cases "reset in a write" and "reset in a poll" and the bus monitor of CE_N hold and WP_N: fail on 51ff1ff, pass now.
+   * - DR-76
+     - WAIT_RHW 250 to 255 gave 100 ns from RE_N high to WE_N low in place of up to 3,200 ns, because the setting plus 6 after a status read, and plus 2 after a data read, was counted in 8 bits.
+     - low
+     - The tRHW count is 9 bits wide, so every setting gives at least (n + 1) × 12.5 ns (ONFI bus timing budget, section Waits between phases).
+     - ``tests/unit/onfi``, case "read to write" with WAIT_RHW 249 to 255 and the bus monitor of every read-to-write turn: fail on 51ff1ff, pass now.
+   * - DR-77
+     - After a load of blank media, with ENCRYPTION_MODE bit 1 set, COMMAND 4 wrote a page with the magic RSJN and the media mark in byte 20.
+     - low
+     - A page written while the index holds no generation has zero in place of the generation, media mark and media number (Data formats, section Index journal page).
+     - ``tests/unit/index``, ``tb_index_crypt`` case "journal page without a generation under the required bit": header word 5 01000000h on 51ff1ff, zero now.
+   * - DR-78
+     - CURRENT_UNIT (0218h) kept the unit being filled through a core reset, and read a random unit after a board reset.
+     - low
+     - The striper clears its current unit with the core reset (Interface, section Striper).
+     - ``tests/unit/stripe``, check ``current_unit``: 00000478h after a core reset on 51ff1ff, 0 now.
+   * - DR-79
+     - When the ERASE of journal pair 1 failed during a COMMAND 1, the format ended failed with INDEX_FLAGS bit 9 (right), but it cleared the spare's mark on the way out, so the next COMMAND 4 wrote its page and never erased pair 1 again, and bit 9 stayed set.
+     - medium
+     - A format keeps the spare marked when its erase of pair 1 fails, and the next command's journal write erases pair 1 after its page and clears bit 9 when the erase starts (Recording index, section Journal).
+     - ``tests/unit/index``, ``tb_index`` case "failed spare erase in a format": no erase of pair 1 and flags 00000280h on 51ff1ff, one erase on each die and flags 00000080h now.
+   * - DR-80
+     - The aligner's lock reached its core synchronizer through a decode of the binary state, and two steps into the locked state can pass through it while the state bits settle, so the core could catch a one-cycle lock and open and close an empty recording. The power-fail input reached its synchronizer through an inverter, and two reset synchronizers of the ingest through an OR. The routed crossing check accepted any arc that ended in a synchronizer, so it could not see logic ahead of one.
+     - medium
+     - Every ``sync_bit`` takes its input straight from a flip-flop of the sending domain or from a pin: the lock is a word-domain register, ``power_fail_n`` is synchronized before it is inverted, and each reset of the ingest's core hold has its own ``sync_reset``. The routed check fails an arc that reaches the first flip-flop of a ``sync_bit`` through logic or from a LUT RAM, and ``flow/check_syncs.py`` applies the same rule to the synthesized netlist in the ``syncs`` stage of CI (Recorder specification, section Clock crossings). ``sync_reset`` inputs, each an OR of resets that asserts asynchronously, are not judged.
+     - ``syncs`` stage: 2 of 331 synchronizers fed through logic on 51ff1ff, none now. ``tests/report/run.sh``: the planted arcs into a synchronizer through logic and from a LUT RAM, and the planted ``syncs_bad`` module, fail. ``tests/unit/ingest``, ``sync_inputs.py``: 3 inputs through logic on 51ff1ff, none of 43 now.
+   * - DR-81
+     - The seeds part passed every failing seed, the committed one included, to the X-23 row, whose pattern accepts every clock failure and every stop at the limit, so four seeds that all stopped at the limit or all routed at 71 MHz gave a listed miss and a pass. The committed seed was also written by hand in three places.
+     - high
+     - The part fails when the committed seed does not route, exits with an error or prints no ``report: PASS``, and only the three other seeds are classified against X-23. ``flow/committed_seed`` holds the seed for ``flow/seeds.sh``, ``flow/pnr.sh`` and the Makefile (Recorder specification, section Floorplan).
+     - ``tests/misses/run.sh``, seven planted cases on a stubbed place and route: three pass on the script of 51ff1ff and fail now as they must.
+   * - DR-82
+     - Four rows of the known-miss list accepted any figure. The floor of 27.11 MB/s in ``rate_maximum`` printed a line that the row of DR-46 matched, so it could never fail a release, and a playback rate of 5 MB/s at maximum or 3.1 MB/s at random tPROG, or any loss at an allocation hold, would have passed as listed.
+     - medium
+     - A row's pattern carries a bound on the figure it records, and a check can have several rows: every failure line must match a row within its bound, and every row must meet a line, so a row leaves the list when its case passes. ``rate_maximum`` is held at 22.30 MB/s under DR-46 and under DR-61, which is now the floor's own row, ``rate_random`` at 30.00 MB/s, and the holds at 27 gaps of at most 202 and 350 words (Verification, section Running the tests).
+     - ``tests/misses/run.sh``, 13 planted figures below the bounds: 8 of them pass on the classifier and list of 51ff1ff, all fail now as they must.
+   * - DR-83
+     - Two statements did not hold for the recorder. Recording index and AES-256-XTS engine said that an open waits while any command runs, where the index answers an open during COMMAND 4 as during any journal write, and AES-256-XTS engine said that every journal page of the second release has the magic RSJ2, where a page written while no generation is held keeps RSJN.
+     - low
+     - The texts say that an open waits while a format, bulk erase or load runs (COMMAND 1 to 3), and that only a page written while the index holds a generation has the magic RSJ2 (Recording index, section Recording; AES-256-XTS engine, section Data unit numbers).
+     - The document cross-reference check (``xref`` stage). No test reads the documents' claims.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high
