@@ -39,13 +39,13 @@ The tools are Yosys 0.69, nextpnr-ecp5 0.11 with Project Trellis, Verilator 5, I
 make test
 ```
 
-It runs its stages side by side, each with its own log and verdict: synthesis of the whole design with `synth_ecp5` and packing with `nextpnr-ecp5 --pack-only`, the top-level testbench (longest scenario first), the unit testbenches followed by the striper's planted faults (`tests/unit/stripe/faults.py`), the mutation faults, the pin check, lint, the check of combinational chains through the units (`flow/unit_paths.py`), the model's unit tests, the check of the documents' cross-references (`tests/xref/run.sh`) the routed report's crossing check on planted cases (`tests/report/run.sh`) and the known-miss classifier on planted lists (`tests/misses/run.sh`). Keep `build/` as a link to a folder outside the checkout, for example `ln -s /var/cache/robin-ssr/build build`.
+It runs its stages side by side, each with its own log and verdict: synthesis of the whole design with `synth_ecp5`, then packing with `nextpnr-ecp5 --pack-only` and the check that every synchronizer takes its input straight from a flip-flop or a pin (`flow/check_syncs.py`), the top-level testbench (longest scenario first), the unit testbenches followed by the striper's planted faults (`tests/unit/stripe/faults.py`), the mutation faults, the pin check, lint, the check of combinational chains through the units (`flow/unit_paths.py`), the model's unit tests, the check of the documents' cross-references (`tests/xref/run.sh`) the routed report's crossing check on planted cases (`tests/report/run.sh`) and the known-miss classifier on planted lists (`tests/misses/run.sh`). Keep `build/` as a link to a folder outside the checkout, for example `ln -s /var/cache/robin-ssr/build build`.
 
 The full-size runs are outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr SEED=4` | place and route with the committed seed, judge every clock, hold, crossing and pin, draw the placement; the run stops at `PNR_LIMIT` seconds (4,800 unless set), `PNR_ROUTER` picks the router and `ROBIN_REGIONS` names a region table for `flow/regions.py` |
+| `make pnr` | place and route with the committed seed of `flow/committed_seed` (or `SEED=n`), judge every clock, hold, crossing and pin, draw the placement; the run stops at `PNR_LIMIT` seconds (4,800 unless set), `PNR_ROUTER` picks the router and `ROBIN_REGIONS` names a region table for `flow/regions.py` |
 | `make seeds` | the committed seed and three others side by side |
 | `make rate` | the full-rate runs, every one encrypted: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page, a power fail during playback, a flash-only reset and a loss of the forwarded clock at maximum die timings, and allocations held for 3,600 and 3,950 core cycles |
 | `make netlist` | the top-level smoke test on the synthesized netlist |
