@@ -431,6 +431,11 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - low
      - The texts say that an open waits while a format, bulk erase or load runs (COMMAND 1 to 3), and that only a page written while the index holds a generation has the magic RSJ2 (Recording index, section Recording; AES-256-XTS engine, section Data unit numbers).
      - The document cross-reference check (``xref`` stage). No test reads the documents' claims.
+   * - DR-84
+     - A frame whose first payload word lay in the block hold when the forwarded clock stopped was stamped late by the time that the clock monitor took to raise the word reset, because the hold releases nothing while the word clock stands still and the drain after the reset takes the held words from its own start. In scenario ``clock_dropout`` frames 9 and 10 of recording 1 were stamped 1.42 µs late after the 3 µs stop (a step of 149.0 ticks against at most 148.0), and frames 7 and 8 of recording 0 0.83 µs late after the 1 µs dropout (143 ticks, inside the bound), with every other frame within 0.1 µs of one latency after its first word's arrival. The lateness follows the phase of the monitor's 64-cycle check window at the stop, which the first-window change of DR-74 moved, so the scenario passed before on the window's phase alone.
+     - medium
+     - None in this layout. The cause is known, and a stamp that does not follow its word by one latency is wrong for a flight-test recorder: the hold must count the time that a stall keeps each held word and the framer take it off the stamp.
+     - Scenario ``clock_dropout``, a listed miss in ``tests/known_misses.tsv`` held at 149.0 ticks.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high
