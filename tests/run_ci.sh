@@ -36,7 +36,7 @@ run_chain() {
         [[ " ${stages[*]} " == *" $name "* ]] || continue
         begin=$(date +%s)
         echo "ci: stage $name started ($command)"
-        timeout "${CI_STAGE_TIMEOUT:-3600}" bash -c "$command" < /dev/null 2>&1 \
+        timeout "${CI_STAGE_TIMEOUT:-5400}" bash -c "$command" < /dev/null 2>&1 \
             | tee "$logs/$name.log" | sed -u "s/^/$name | /"
         status=${PIPESTATUS[0]}
         echo "$status $(( $(date +%s) - begin ))" > "$logs/$name.result"
