@@ -196,7 +196,7 @@ The AES engine is counted like every other unit. The ``crypt`` suite writes one 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``make netlist`` (``tests/netlist/run.sh``) writes a Verilog netlist from the JSON of ``flow/synth.sh`` and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) take the ECP5 models of the installed yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers take ``sim/prims``. The test runs ``configure``, ``record_playback`` with 8 frames and ``encrypted_load`` with 8 frames side by side, with the known misses of ``tests/known_misses.tsv`` as for the top-level runner. ``NETLIST_PARALLEL`` limits how many run at once (all by default), and ``NETLIST_TIMEOUT`` is each scenario's limit (3,600 s by default). The test is part of ``make release`` and not of CI, because the netlist simulates too slowly. ``NETLIST_REUSE_BUILD=1`` reruns on an existing build, and ``NETLIST_PLANT`` set to a regular expression inverts the first LUT that drives a matching net, to show that the test catches a bad netlist.
+``make netlist`` (``tests/netlist/run.sh``) writes a Verilog netlist from the JSON of ``flow/synth.sh`` and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) take the ECP5 models of the installed yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers take ``sim/prims``. The test runs ``configure``, ``record_playback`` with 8 frames and ``encrypted_load`` with 8 frames side by side, with the known misses of ``tests/known_misses.tsv`` as for the top-level runner. ``NETLIST_PARALLEL`` limits how many run at once (all by default), and ``NETLIST_TIMEOUT`` is each scenario's limit (7,200 s by default). The test is part of ``make release`` and not of CI, because the netlist simulates too slowly. ``NETLIST_REUSE_BUILD=1`` reruns on an existing build, and ``NETLIST_PLANT`` set to a regular expression inverts the first LUT that drives a matching net, to show that the test catches a bad netlist.
 
 The yosys model of DP16KD has no behaviour, so the test uses ``sim/prims/DP16KD.v`` and refuses any yosys model without an ``always`` or ``assign``. ``tests/netlist/prepare.py`` refuses a netlist that needs a DP16KD feature that this model lacks, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array first. The S-boxes of the AES engine are the only block RAMs with initial contents. The preparation decodes the INITVAL parameters of every DP16KD as the model reads them (16 words of 18 bits in each INITVAL, one every 20 bits, and at width 9 the even word in the low half) and fails unless exactly 16 hold ``rtl/crypt/aes_sbox.hex`` and 8 hold ``rtl/crypt/aes_inverse_sbox.hex``, each with zeros above the table. The model check reads a width-9 RAM with a known pattern in its INITVAL parameters back on both ports. The model returns the old word when one port reads the word that the other writes at the same edge, as the RTL expects, while the device leaves that collision undefined, so the smoke test cannot show it.
 

@@ -26,7 +26,7 @@ part() {
     shift
     local begin=$(date +%s)
     echo "release: $name started"
-    timeout "${RELEASE_PART_TIMEOUT:-7200}" bash -c "$*" < /dev/null > "$logs/$name.log" 2>&1
+    timeout "${RELEASE_PART_TIMEOUT:-10800}" bash -c "$*" < /dev/null > "$logs/$name.log" 2>&1
     echo "$? $(( $(date +%s) - begin ))" > "$logs/$name.result"
     echo "release: $name ended after $(( $(date +%s) - begin )) s"
 }

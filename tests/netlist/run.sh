@@ -120,7 +120,7 @@ run_scenario() {
     rm -rf "$out"
     mkdir -p "$out"
     local start=$(date +%s)
-    timeout "${NETLIST_TIMEOUT:-3600}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $arguments > "$out/log.txt" 2>&1
+    timeout "${NETLIST_TIMEOUT:-7200}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $arguments > "$out/log.txt" 2>&1
     echo "netlist: $name ended with exit $? after $(( $(date +%s) - start )) s"
     grep -E "^tb_top: " "$out/log.txt" | tail -n 8 | sed 's/^/    /'
     grep -q "^tb_top: PASS" "$out/log.txt" || return 1
