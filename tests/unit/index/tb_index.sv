@@ -336,6 +336,14 @@ module tb_index #(
         while (!reg_ack) @(posedge clk);
     endtask
 
+    // Pulse the core reset and let the index settle
+    task automatic reset_core;
+        rst = 1;
+        repeat (10) @(posedge clk);
+        rst = 0;
+        repeat (200) @(posedge clk);
+    endtask
+
     task automatic map_one(input [23:0] unit, output [3:0] die, output [10:0] pair, output [8:0] page,
                            output bit gap, output bit beyond);
         @(posedge clk);
@@ -779,10 +787,7 @@ module tb_index #(
 
         // Reload from the journal
         $display("load index");
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         run_command(8'd3, failed_flag);
         check("load completes", !failed_flag);
         read_register(16'h0400, value);
@@ -804,10 +809,7 @@ module tb_index #(
         // Count whole-page reads of die 13, because the load now reads codeword 0 of both dies in any case.
         corrupt_die0 = 1;
         die13_page_reads = 0;
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         run_command(8'd3, failed_flag);
         read_register(16'h0400, value);
         check($sformatf("load falls back to the die 13 copy (%0d whole-page reads)", die13_page_reads),
@@ -815,10 +817,7 @@ module tb_index #(
 
         // Fail the load on both copies, and expect recordings refused until a load succeeds
         corrupt_die13 = 1;
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         open_recording(opened);
         check("open refused straight after a reset", !opened);
         run_command(8'd3, failed_flag);
@@ -828,10 +827,7 @@ module tb_index #(
               failed_flag && value[5] && !value[7] && !opened);
         corrupt_die0 = 0;
         corrupt_die13 = 0;
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         run_command(8'd3, failed_flag);
         read_register(16'h042C, value);
         check($sformatf("load after the copies read clean (flags %08h)", value), !failed_flag && value[7] && !value[5]);
@@ -917,10 +913,7 @@ module tb_index #(
               JOURNAL_PAGES != 4 || value == 32'h00010000);
         check("full pair kept until the new pair holds a page",
               programmed.exists(page_key(0, 0, 3)) && programmed.exists(page_key(13, 0, 3)));
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         run_command(8'd3, failed_flag);
         read_register(16'h0428, value);
         check($sformatf("load of a full pair writes its page on page 0 of pair 1 (%08h)", value),
@@ -935,10 +928,7 @@ module tb_index #(
         check($sformatf("old pair erased on both dies once the new pair holds a page (%0d pages left)", count),
               JOURNAL_PAGES != 4 || (count == 0 && programmed.exists(page_key(0, 1, 0)) &&
                                      programmed.exists(page_key(13, 1, 0))));
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         run_command(8'd3, failed_flag);
         read_register(16'h0424, value);
         check($sformatf("reload finds the newest page in pair 1 and writes the next (sequence %0d)", value),
@@ -1015,10 +1005,7 @@ module tb_index #(
 
         // Reload and find the newest page
         read_register(16'h0424, expected_sequence);
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         run_command(8'd3, failed_flag);
         read_register(16'h0424, value);
         check($sformatf("reload finds the newest page and writes the next (sequence %0d, newest %0d)", value,
@@ -1069,10 +1056,7 @@ module tb_index #(
               !failed_flag && journal_erases.size() - mark == 2 && erases_after(mark, 1, 0, written) == 1 &&
               erases_after(mark, 1, 13, written) == 1 && pages_held(1) == 0);
         read_register(16'h0424, expected_sequence);
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         run_command(8'd3, failed_flag);
         read_register(16'h0424, value);
         check($sformatf("reload finds the page after the power-fail journal and writes the next (sequence %0d, newest %0d)",
@@ -1135,10 +1119,7 @@ module tb_index #(
               journal_erases.size() - mark == 4 && written > erased_at && erases_after(mark, 1, 0, written) == 1 &&
               erases_after(mark, 1, 13, written) == 1 && value == 32'h00000001 && pages_held(1) == 0);
         read_register(16'h0424, expected_sequence);
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         run_command(8'd3, failed_flag);
         read_register(16'h0424, value);
         check($sformatf("reload finds the page written after the pair filled and writes the next (sequence %0d, newest %0d)",
@@ -1243,10 +1224,7 @@ module tb_index #(
 
         // Reload, and find the recording that opened during the erase
         read_register(16'h0424, expected_sequence);
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         command_within(8'd3, 2000000, finished, failed_flag);
         read_register(16'h0424, value);
         lookup(number, found_reloaded);
@@ -1336,10 +1314,7 @@ module tb_index #(
         abort_journal_die  = 13;
         abort_journal_pair = 1;
         abort_journal_left = 1;
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         command_within(8'd3, 2000000, finished, failed_flag);
         repeat (5000) @(posedge clk);
         abort_journal_left = 0;
@@ -1415,10 +1390,7 @@ module tb_index #(
 
         // Reload, and find the page written around the aborted erases
         read_register(16'h0424, expected_sequence);
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         command_within(8'd3, 2000000, finished, failed_flag);
         read_register(16'h0424, value);
         read_register(16'h0428, position);
@@ -1455,10 +1427,7 @@ module tb_index #(
                         pages_held(0), pages_held(1)),
               both_copies(0, 0) && pages_held(0) == 2 && pages_held(1) == 0);
         read_register(16'h0424, expected_sequence);
-        rst = 1;
-        repeat (10) @(posedge clk);
-        rst = 0;
-        repeat (200) @(posedge clk);
+        reset_core;
         command_within(8'd3, 2000000, finished, failed_flag);
         read_register(16'h0424, value);
         read_register(16'h0428, position);
@@ -1503,10 +1472,7 @@ module tb_index #(
             cut_ends_ok = round == 1;
             cuts_served = 0;
             die13_page_reads = 0;
-            rst = 1;
-            repeat (10) @(posedge clk);
-            rst = 0;
-            repeat (200) @(posedge clk);
+            reset_core;
             run_command(8'd3, failed_flag);
             read_register(16'h0400, value);
             read_register(16'h0404, position);
