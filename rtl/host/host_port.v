@@ -11,7 +11,7 @@ module host_port #(
     input  wire        qspi_cs_n,
     input  wire [3:0]  qspi_io_in,
     output reg  [3:0]  qspi_io_out,
-    output reg         qspi_io_oe,
+    output wire        qspi_io_oe,
     output reg         host_irq_n,
 
     input  wire [4:0]  domain_reset,
@@ -161,6 +161,7 @@ module host_port #(
     reg         previous_dropped;
     reg  [7:0]  status_byte;
     reg  [31:0] out_shift;
+    reg         sending;
 
     always @(posedge clk_mgmt) begin
         if (rst_mgmt) begin
@@ -194,7 +195,7 @@ module host_port #(
             out_shift         <= 32'd0;
             required_mgmt     <= 1'b0;
             qspi_io_out       <= 4'd0;
-            qspi_io_oe        <= 1'b0;
+            sending           <= 1'b0;
             host_irq_n        <= 1'b1;
         end else begin
             sck_previous   <= sck_sync;
@@ -209,7 +210,7 @@ module host_port #(
             if (cs_n_sync) begin
                 nibble_count <= 5'd0;
                 command      <= 8'h00;
-                qspi_io_oe   <= 1'b0;
+                sending      <= 1'b0;
             end else if (sck_rise) begin
                 shift <= shift_next;
                 if (nibble_count != 5'd31)
@@ -294,7 +295,7 @@ module host_port #(
 
             // Send status and read data
             if (take_status) begin
-                qspi_io_oe <= 1'b1;
+                sending <= 1'b1;
                 if (is_read) begin
                     status_byte  <= {4'hA, irq_sync, last_target_reset, previous_dropped, read_ok};
                     qspi_io_out  <= 4'hA;
@@ -306,7 +307,7 @@ module host_port #(
                     qspi_io_out <= 4'hA;
                     out_shift   <= 32'd0;
                 end
-            end else if (sck_rise && qspi_io_oe) begin
+            end else if (sck_rise && sending) begin
                 if (nibble_count == (is_read ? 5'd12 : 5'd8)) begin
                     qspi_io_out <= status_byte[3:0];
                 end else begin
@@ -316,6 +317,24 @@ module host_port #(
             end
         end
     end
+
+    // Release the pad with CS_N
+    // The enable is cleared by the CS_N pin itself, so that qspi_io is free as CS_N rises and not two or
+    // three mgmt cycles later, when the next frame may already have begun. It is set only at a status
+    // phase, so it is low when CS_N falls and the release of its clear cannot upset it. The pin also gates
+    // the enable, to give the release one timed path from pad to pad.
+    reg pad_drive;
+
+    always @(posedge clk_mgmt or posedge qspi_cs_n) begin
+        if (qspi_cs_n)
+            pad_drive <= 1'b0;
+        else if (rst_mgmt)
+            pad_drive <= 1'b0;
+        else if (take_status)
+            pad_drive <= 1'b1;
+    end
+
+    assign qspi_io_oe = pad_drive && !qspi_cs_n;
 
 endmodule
 

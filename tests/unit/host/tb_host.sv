@@ -179,6 +179,21 @@ module tb_host;
             $display("  FAIL  both ends drive qspi_io at %0t", $time);
         end
 
+    // Drive after CS_N rises
+    // Watch the port's enable at every change from the rise of CS_N to the next frame's sixth dummy clock,
+    // and add up how long it drives inside that window.
+    logic    release_window = 0;
+    realtime drive_start = 0, drive_time = 0;
+
+    always @(release_window or port_io_oe) begin
+        if (release_window && port_io_oe && drive_start == 0)
+            drive_start = $realtime;
+        if ((!release_window || !port_io_oe) && drive_start != 0) begin
+            drive_time  += $realtime - drive_start;
+            drive_start  = 0;
+        end
+    end
+
     // QSPI host model, mode 0, 10 MHz
     real half_period = 50.0;
 
@@ -637,6 +652,59 @@ module tb_host;
         expect_read("CONTROL unchanged by writes elsewhere", 16'h0008, 32'h7);
         expect_read("unmapped global address", 16'h0030, 32'h0);
         qspi_write(16'h0008, previous_value);
+
+        // Pad released with CS_N
+        // End a read after the status byte, after a data nibble and after its last nibble, hold CS_N high for
+        // 50 ns and drive the next frame's first nibble from CS_N falling, at eight offsets over the mgmt clock.
+        $display("pad released with CS_N");
+        for (int cut = 0; cut < 3; cut++) begin
+            for (int offset = 0; offset < 8; offset++) begin
+                logic [3:0] nibble;
+                integer     nibbles_read;
+
+                nibbles_read = cut == 0 ? 2 : (cut == 1 ? 5 : 10);
+                @(posedge clk_mgmt);
+                #(offset * 2.5);
+                host_io = 4'h0;
+                select();
+                send_bits(32'h0B, 2);
+                send_bits(32'h0000, 4);
+                host_oe = 0;
+                for (int n = 0; n < 6; n++)
+                    send_nibble(4'h0);
+                for (int n = 0; n < nibbles_read; n++)
+                    receive_nibble(nibble);
+
+                // Raise CS_N 15 ns after the last falling SCK edge and start the next frame 50 ns later
+                #15 qspi_cs_n = 1;
+                release_window = 1;
+                drive_time     = 0;
+                #50 qspi_cs_n = 0;
+                host_oe = 1;
+                host_io = 4'h0;
+                #30;
+                send_bits(32'h0B, 2);
+                send_bits(32'h0000, 4);
+                host_oe = 0;
+                for (int n = 0; n < 5; n++)
+                    send_nibble(4'h0);
+                release_window = 0;
+                send_nibble(4'h0);
+                receive_nibble(nibble); status[7:4] = nibble;
+                receive_nibble(nibble); status[3:0] = nibble;
+                for (int n = 7; n >= 0; n--) begin
+                    receive_nibble(nibble);
+                    data[4*n +: 4] = nibble;
+                end
+                deselect();
+                check($sformatf("read cut after %0d nibbles, CS_N edge %0.1f ns into the mgmt cycle: no drive after CS_N rose (%0.1f ns seen)",
+                                nibbles_read, offset * 2.5 + 15.0, drive_time),
+                      drive_time == 0);
+                check($sformatf("read cut after %0d nibbles, offset %0d: next frame reads ID (%08h, status %02h)",
+                                nibbles_read, offset, data, status),
+                      status[7:4] == 4'hA && status[0] && data == 32'h52535352);
+            end
+        end
 
         // Forwarded clock stopped for 3 us
         $display("forwarded clock stopped for 3 us");
