@@ -436,6 +436,11 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - medium
      - None in this layout. The cause is known, and a stamp that does not follow its word by one latency is wrong for a flight-test recorder: the hold must count the time that a stall keeps each held word and the framer take it off the stamp.
      - Scenario ``clock_dropout``, a listed miss in ``tests/known_misses.tsv`` held at 149.0 ticks.
+   * - DR-85
+     - With CS_N high for the 50 ns minimum between accesses, the host port kept ``qspi_io`` driven until its CS_N synchronizer showed the rise, 40 to 57.5 ns after it, so the recorder still drove the nibble of a read cut after its status byte or a data nibble while the host drove the first nibble of the next frame.
+     - high
+     - The CS_N pin clears the pad enable asynchronously and gates it (LVDS and QSPI timing budgets, section QSPI host port).
+     - ``tests/unit/host``, case "no drive after CS_N rose", for reads cut after 2, 5 and 10 nibbles at eight CS_N phases over the mgmt clock. The routed check of CS_N to the ``qspi_io`` enables in ``flow/report.py``, with its planted cases in the ``report`` stage.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

@@ -93,11 +93,11 @@ Ports
    * - ``qspi_sck``, ``qspi_cs_n``, ``qspi_io_in``
      - in
      - 1, 1, 4
-     - QSPI pins, sampled by ``clk_mgmt``
+     - QSPI pins, sampled by ``clk_mgmt``, and ``qspi_cs_n`` also clears the pad enable directly
    * - ``qspi_io_out``, ``qspi_io_oe``
      - out
      - 4, 1
-     - output nibble and its enable, for the pad buffer
+     - output nibble and its enable, for the pad buffer, the enable low whenever ``qspi_cs_n`` is high
    * - ``host_irq_n``
      - out
      - 1

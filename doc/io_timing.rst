@@ -73,6 +73,8 @@ QSPI host port
 
 The 50 MHz mgmt clock samples SCK, CS_N and IO[3:0] through a two-flop ``sync_bit`` each, five samples in an SCK period at 10 MHz. The port sees a rising edge 40 to 60 ns after the edge at the pin, when the synchronized SCK is high and was low one cycle before, and it takes the IO nibble that passed through its synchronizers on the same mgmt edge.
 
+The pad enable of ``qspi_io`` does not wait for the synchronizers. A flip-flop set at the status phase holds it, and the CS_N pin clears that flip-flop asynchronously and also gates its output, so the enable falls through one LUT path as CS_N rises. The flip-flop is low whenever CS_N falls, so the release of its clear has no recovery hazard. ``flow/report.py`` takes that path from pad to pad out of nextpnr's timing report and fails a layout in which it exceeds 38 ns or is missing.
+
 .. list-table:: Assumed figures
    :header-rows: 1
 
@@ -90,6 +92,15 @@ The 50 MHz mgmt clock samples SCK, CS_N and IO[3:0] through a two-flop ``sync_bi
      - assumed
    * - Recorder clock-to-pad of a LVCMOS33 output, DRIVE 8
      - 3 to 8 ns
+     - assumed
+   * - Recorder LVCMOS33 input buffer, pad to fabric
+     - 2 ns maximum
+     - assumed
+   * - Recorder LVCMOS33 output disable, enable to high impedance at the pad
+     - 8 ns maximum
+     - assumed
+   * - Skew between CS_N and any IO line at the host
+     - ±2 ns
      - assumed
 
 The budget at 10 MHz:
@@ -118,6 +129,9 @@ The budget at 10 MHz:
    * - CS_N high between accesses, seen by two mgmt samples
      - 50 ns assumed minimum against 40 ns
      - 10 ns
+   * - ``qspi_io`` released after CS_N rises, before the host drives the next frame
+     - 50 − 2 (skew) − 2 (input buffer) − 8 (output disable) − routed path
+     - 38 ns less the routed path
 
 The IO hold margin shrinks as the duty cycle moves away from 50 %, which sets the limit of 45 ns for each SCK phase at 10 MHz.
 

@@ -101,7 +101,7 @@ After the release, the faults of DR-66 to DR-83 were mended on main, each with a
 | Recording index out of context | 118.26 and 111.53 MHz on seeds 1 and 2 against 120 MHz (`runs/2026-12-22-index-probe-area.md`) | the main state's open decode into `current_check` (DR-53) |
 | Striper out of context | 119.05 MHz on seed 1 against 120 MHz (`runs/2026-12-22-stripe-area.md`) | the aborted-slot compare into `release_queue` and the free-slot count into `lowest_free_slots`, both older than the area changes |
 | Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
-| Weaknesses found and not yet tested | a grown defect of a cut recording is unknown to the load, so that die's next recording can reprogram the failed pair (Recording index, section Limits); the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; with CS_N high for the 50 ns minimum of Interface, section Host protocol, the host port releases `qspi_io` only when its synchronizer sees CS_N high, 40 to 80 ns later, so both ends can drive the bus, and the QSPI timing budget does not cover that turnaround; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; a COMMAND 1 to 3 started after the power-fail journal waits for a READ that the engine never issues, until a core reset; a format whose erase of journal pair 0 fails still programs page 0 there, and nothing marks or retries that pair; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run | listed from the unit work of the second release, the mends of its faults and their runs |
+| Weaknesses found and not yet tested | a grown defect of a cut recording is unknown to the load, so that die's next recording can reprogram the failed pair (Recording index, section Limits); the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; a COMMAND 1 to 3 started after the power-fail journal waits for a READ that the engine never issues, until a core reset; a format whose erase of journal pair 0 fails still programs page 0 there, and nothing marks or retries that pair; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run | listed from the unit work of the second release, the mends of its faults and their runs |
 
 ### Release 1.0
 
