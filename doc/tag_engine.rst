@@ -295,5 +295,5 @@ The message model has two owners, one channel with two dies, and three tags on e
 
 The cycle model follows the job pipeline stage by stage, with the context and status RAMs, the queues, the busy mask, the completion bitmap, the owner ports, the read router and the flash-reset abort, at one die with one program tag and one read tag, and again with two program tags, so that a PROGRAM can arrive while a FLUSH for a read runs. It has no separate fetch stage and sets the bitmap in the commit cycle. ``make model`` runs both, and the run record Tag engine Murphi models gives their sizes and what each leaves out. Each counterexample is a directed test in ``tests/unit/tag``.
 
-The models were not run again after five later changes: the chained program that survives a flash reset, the early flush of an index program, READ_LIMIT, the TRAIN after a RESET, and the per-die RAM words with their owner lanes and reset sweep. The first four are covered only by the directed tests ``flash_reset_chain``, ``index_flush``, ``read_limit`` and ``train``, and the storage change by the whole unit suite, ``bitmap_word`` and ``flash_reset`` in particular. The message model itself aborts a PROGRAM behind an ERASE that ended ABORTED (its case M1), and it has not been run with the owner's rule that the RTL keeps instead (section Flash reset).
+The models were not run again after eight later changes: the chained program that survives a flash reset, the early flush of an index program, READ_LIMIT, the TRAIN after a RESET, the per-die RAM words with their owner lanes and reset sweep, a submission handed over before a flash reset that runs on to its settle cycle and ends ABORTED (the job pipeline and flash-reset abort of the cycle model), the read router's padding of a codeword cut by a flash reset, marked with ``rd_header`` and ``rd_last`` (the read router of the cycle model), and the journal lend granted below a LATE_LIMIT of 2 while no unit is late (the lend rule of the message model, Recorder specification, section Read admission, rule 5). The storage change is covered by the whole unit suite, ``bitmap_word`` and ``flash_reset`` in particular, and each of the others only by directed tests: ``flash_reset_chain``, ``index_flush``, ``read_limit``, ``train``, ``flash_reset_submit`` and ``flash_reset_codeword`` of ``tests/unit/tag``, and ``lend_low_limit`` of ``tests/unit/tag_windows``. The message model itself aborts a PROGRAM behind an ERASE that ended ABORTED (its case M1), and it has not been run with the owner's rule that the RTL keeps instead (section Flash reset).
 
