@@ -226,23 +226,23 @@ def check_hold(path, log_path):
     return failures
 
 
-def check_release(report):
+def check_qspi_release(report):
     # Time CS_N to the QSPI pad enables, the design's only path from pad to pad, against the fabric share
     # of the release budget in LVDS and QSPI timing budgets, section QSPI host port
     paths = [path for path in report.get("critical_paths", []) if path["from"] == "<async>" and path["to"] == "<async>"]
     if not paths or not paths[0]["path"]:
-        print("release: no pad-to-pad path in the timing report, FAIL")
+        print("qspi: no pad-to-pad path in the timing report, FAIL")
         return 1
     steps = paths[0]["path"]
     first = steps[0]["from"]["cell"]
     last = steps[-1]["to"]
     if not first.startswith("qspi_cs_n") or not last["cell"].startswith("qspi_io[") or last["port"] != "T":
-        print(f"release: pad-to-pad path runs from {first} to {last['cell']}.{last['port']}, "
+        print(f"qspi: pad-to-pad path runs from {first} to {last['cell']}.{last['port']}, "
               f"not from CS_N to a qspi_io enable, FAIL")
         return 1
     total = sum(step["delay"] for step in steps)
     verdict = "met" if total <= QSPI_RELEASE_LIMIT else "FAIL"
-    print(f"release: CS_N to {last['cell']}.T {total:.2f} ns against {QSPI_RELEASE_LIMIT:.0f} ns, {verdict}")
+    print(f"qspi: CS_N to {last['cell']}.T {total:.2f} ns against {QSPI_RELEASE_LIMIT:.0f} ns, {verdict}")
     return 0 if verdict == "met" else 1
 
 
@@ -379,7 +379,7 @@ def main():
     failures += check_crossings(os.path.join(arguments.run, "crossings.tsv"),
                                 os.path.join(arguments.synth, "hierarchy.il"))
     failures += check_hold(os.path.join(arguments.run, "hold.tsv"), os.path.join(arguments.run, "nextpnr.log"))
-    failures += check_release(report)
+    failures += check_qspi_release(report)
     failures += check_pins(os.path.join(arguments.synth, "robin_top.json"), arguments.lpf)
     failures += draw_placement(os.path.join(arguments.run, "placement.tsv"),
                                os.path.join(arguments.run, "placement.png"))

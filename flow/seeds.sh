@@ -28,7 +28,7 @@ done
 # Report all four
 for seed in "${seeds[@]}"; do
   echo "seeds: seed $seed exit ${results[$seed]}"
-  grep -E "^(pnr: FAIL|report: |clock|hold|crossings|pins)" "$out/pnr-seed$seed.out" || true
+  grep -E "^(pnr: FAIL|report: |clock|hold|crossings|qspi|pins)" "$out/pnr-seed$seed.out" || true
 done
 
 # Fail the part on any failure of the committed seed, which the known-miss list never covers

@@ -23,22 +23,22 @@ judge good 0
 judge bad 5
 
 # Judge a planted timing report's pad-to-pad path and compare the verdict with the expected one
-release() {
+qspi_release() {
     local name=$1 expected=$2 got
-    got=$(python3 -c "import sys, json; sys.path.insert(0, 'flow'); import report; print(report.check_release(json.load(open('tests/cases/release/$name.json'))))" | tee /dev/stderr | tail -n 1)
+    got=$(python3 -c "import sys, json; sys.path.insert(0, 'flow'); import report; print(report.check_qspi_release(json.load(open('tests/cases/release/$name.json'))))" | tee /dev/stderr | tail -n 1)
     if [ "$got" = "$expected" ]; then
-        echo "report: release case $name gives $got failures, as expected"
+        echo "report: QSPI release case $name gives $got failures, as expected"
         passed=$((passed + 1))
     else
-        echo "report: FAIL release case $name gives ${got:-no count of} failures, $expected expected"
+        echo "report: FAIL QSPI release case $name gives ${got:-no count of} failures, $expected expected"
         failed=$((failed + 1))
     fi
 }
 
-release good 0
-release slow 1
-release missing 1
-release other 1
+qspi_release good 0
+qspi_release slow 1
+qspi_release missing 1
+qspi_release other 1
 
 # Synthesize the planted synchronizer inputs and compare the check's verdict with the expected one
 netlist() {

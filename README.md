@@ -39,7 +39,7 @@ The tools are Yosys 0.69, nextpnr-ecp5 0.11 with Project Trellis, Verilator 5, I
 make test
 ```
 
-It runs its stages side by side, each with its own log and verdict: synthesis of the whole design with `synth_ecp5`, then packing with `nextpnr-ecp5 --pack-only` and the check that every synchronizer takes its input straight from a flip-flop or a pin (`flow/check_syncs.py`), the top-level testbench (longest scenario first), the unit testbenches followed by the striper's planted faults (`tests/unit/stripe/faults.py`), the mutation faults, the pin check, lint, the check of combinational chains through the units (`flow/unit_paths.py`), the model's unit tests, the check of the documents' cross-references (`tests/xref/run.sh`) the routed report's crossing check on planted cases (`tests/report/run.sh`) and the known-miss classifier on planted lists (`tests/misses/run.sh`). Keep `build/` as a link to a folder outside the checkout, for example `ln -s /var/cache/robin-ssr/build build`.
+It runs its stages side by side, each with its own log and verdict: synthesis of the whole design with `synth_ecp5`, then packing with `nextpnr-ecp5 --pack-only` and the check that every synchronizer takes its input straight from a flip-flop or a pin (`flow/check_syncs.py`), the top-level testbench (longest scenario first), the unit testbenches followed by the striper's planted faults (`tests/unit/stripe/faults.py`), the mutation faults, the pin check, lint, the check of combinational chains through the units (`flow/unit_paths.py`), the model's unit tests, the check of the documents' cross-references (`tests/xref/run.sh`), the routed report's crossing and QSPI release checks on planted cases (`tests/report/run.sh`) and the known-miss classifier on planted lists (`tests/misses/run.sh`). Keep `build/` as a link to a folder outside the checkout, for example `ln -s /var/cache/robin-ssr/build build`.
 
 The full-size runs are outside CI:
 
