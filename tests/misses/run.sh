@@ -68,24 +68,36 @@ expect 1 "rate_hold_3950 with a repeat of 300 words" \
 
 echo "known misses: seeds part with a stubbed place and route"
 stub=$(mktemp -d)
-mkdir -p "$stub/flow" "$stub/tests"
-cp flow/seeds.sh flow/committed_seed "$stub/flow/"
-cp tests/known_misses.py tests/known_misses.tsv "$stub/tests/"
-cp $cases/pnr_stub.sh "$stub/flow/pnr.sh"
+
+# Lay out a stub tree with the seeds part, the stand-in router and one known-miss list
+stub_tree() {
+    mkdir -p "$stub/$1/flow" "$stub/$1/tests"
+    cp flow/seeds.sh flow/committed_seed "$stub/$1/flow/"
+    cp $cases/pnr_stub.sh "$stub/$1/flow/pnr.sh"
+    cp tests/known_misses.py "$stub/$1/tests/"
+    cp "$2" "$stub/$1/tests/known_misses.tsv"
+}
+stub_tree planted $cases/closure.tsv
+stub_tree committed tests/known_misses.tsv
 
 # Run the seeds part on one planted case and keep its lines
 seeds_case() {
-    SEEDS_CASE=$1 "$stub/flow/seeds.sh" "$stub/synth" "$stub/$1" > "$stub/$1.log" 2>&1
+    SEEDS_CASE=$2 "$stub/$1/flow/seeds.sh" "$stub/$1/synth" "$stub/$1/$2" > "$stub/$1/$2.log" 2>&1
 }
-expect 1 "every seed stopped at the limit" seeds_case limit
-expect 1 "every seed at 71 MHz core" seeds_case slow
-expect 0 "the committed seed passes and the others miss as listed" seeds_case listed
-expect 1 "every seed passes while closure is listed" seeds_case closed
-expect 1 "the committed seed misses hold" seeds_case committed_hold
-expect 1 "the committed seed exits 0 with no report verdict" seeds_case committed_silent
-expect 1 "another seed fails a crossing, which the list does not give" seeds_case unlisted
-for name in limit slow listed closed committed_hold committed_silent unlisted; do
-    grep -E "^seeds: (FAIL|closure|every|committed seed [0-9]+ and)" "$stub/$name.log" | sed "s/^/    $name: /"
+expect 1 "every seed stopped at the limit" seeds_case planted limit
+expect 1 "every seed at 71 MHz core" seeds_case planted slow
+expect 0 "the committed seed passes and the others miss as a planted closure row allows" seeds_case planted listed
+expect 1 "every seed passes while closure is listed" seeds_case planted closed
+expect 1 "the committed seed misses hold" seeds_case planted committed_hold
+expect 1 "the committed seed exits 0 with no report verdict" seeds_case planted committed_silent
+expect 1 "another seed fails a crossing, which the list does not give" seeds_case planted unlisted
+expect 0 "every seed passes, with the committed list" seeds_case committed closed
+expect 1 "only the committed seed passes, with the committed list, which holds no closure row" seeds_case committed listed
+for tree in planted committed; do
+    for log in "$stub/$tree"/*.log; do
+        name=$(basename "$log" .log)
+        grep -E "^seeds: (FAIL|closure|every|committed seed [0-9]+ and)" "$log" | sed "s/^/    $tree $name: /"
+    done
 done
 rm -rf "$stub"
 
