@@ -62,7 +62,7 @@ The full-size runs are outside CI:
 
 Release 2.0 is commit 849ad29, tagged `v2.0`. `make release` passed on a clean clone of it with an empty HOME, `7 passed, 0 failed, 74 listed misses` in 7,713 s, every failure matching its row of `tests/known_misses.tsv` (`runs/2026-12-23-release-2.0`), and every figure in the two tables below comes from that run unless its row names another. The engine encrypts every frame at the full stream rate, the flash holds only ciphertext, playback decrypts, and no key bit reaches a readable register, the journal, the flash or a datagram. The encrypted full-rate runs lose no stream word outside the allocation holds and play back at 40 MB/s at typical tPROG. The committed seed meets every clock, setup and hold, but no other seed does, so the closure is a listed miss.
 
-After the release, the faults of DR-66 to DR-83 were mended on main, each with a test of the unit suites or of CI that fails on 51ff1ff and passes now, and the design was synthesized, placed and routed again at ccfbe63, whose RTL, constraints and flow are those of the commit this README describes (`runs/2026-12-24-faults-of-2.0`). Its sign-off ran the parts of `make release` side by side on 4b19511 with eight seeds (the run record gives how): the full-rate runs, the netlist test and the resources repeat the figures of 849ad29, the top-level scenario `clock_dropout` now shows a late time stamp after a stop of the forwarded clock (DR-84), and seed 7, now the committed seed, meets every clock, setup and hold, while seed 5 misses the core at 89.3 MHz and the other six seeds were still routing at the limit of 4,800 s, so the closure stays the listed X-23. A row below gives the figure of that run where its part ran again, and otherwise names 849ad29.
+After the release, the faults of DR-66 to DR-83 were mended on main, each with a test of the unit suites or of CI that fails on 51ff1ff and passes now, and the design was laid out again at ccfbe63 (`runs/2026-12-24-faults-of-2.0`). The host port then took its QSPI pad enable from the CS_N pin (DR-85), and the design was synthesized, placed and routed once more at 6491c25, whose RTL and constraints are those of the commit this README describes (`runs/2026-12-25-qspi-release`). Its sign-off ran the parts of `make release` side by side with six seeds: seeds 5 and 1 meet every clock, setup and hold, so with seed 5 now committed the closure is met, and the full-rate runs, the netlist test, coverage and the resources repeat the figures of ccfbe63. A row below gives the figure of that run where its part ran, and otherwise names 849ad29 or ccfbe63.
 
 #### Met
 
@@ -71,19 +71,20 @@ After the release, the faults of DR-66 to DR-83 were mended on main, each with a
 | AES-256-XTS on the recording path at the full rate | `xts_core` with two forward round units, their S-boxes in 16 DP16KD and their round keys in 8, takes 889 cycles a frame on average and 892 at most (207.3 MB/s of frames against 152.2 MB/s); `xts_decryptor` beside playback takes 1,764 cycles a frame (104.5 MB/s); `tests/unit/crypt` 37 passed with no listed miss (CI row); the model checks FIPS 197, IEEE Std 1619 and python3-cryptography (`model/run_tests.sh`, CI row) |
 | Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
-| Continuous integration on a clean clone | the CI part of `make release` on 849ad29 with an empty HOME: `13 passed, 0 failed` in 2,052 s, over the twenty-minute aim. On 66b24a6, `.ci/run` on a clean clone with an empty HOME ran beside the routers and full-rate runs: 13 stages passed, among them units 1,199 passed with the two listed misses of `tests/unit/onfi`, striper faults 17 of 17, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, and the top-level stage stopped at its time-out of 3,600 s with 24 of 33 scenarios done; the other nine, run at once on the same build, passed, with `clock_dropout` failing as listed (DR-84) and `reset_flash` as listed (DR-40). The stage time-out is now 5,400 s |
-| The committed seed meets every clock, setup and hold, and every crossing is listed, synchronized and bounded | seed 7 of the netlist of ccfbe63 (RTL of 4b19511), routed in 4,906 s with a limit of 7,200 s after its first run met every clock in nextpnr's figures but was stopped at 4,800 s while writing its reports: core 90.1, flash 85.7, eth_rx 184.5, eth_tx 131.3, word 88.9 and mgmt 118.4 MHz, hold met with 0.357 ns or more at the fast corner, 8,903 crossing arcs with 0 failures and no synchronizer fed through logic, 163 ports; seed 7 is now the committed seed (`flow/committed_seed`, `runs/2026-12-24-faults-of-2.0`) |
-| Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 4b19511, 2,048 frames or more each, with the figures of 849ad29: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 140 codeword buffers free against the derived 78 |
+| Continuous integration on a clean clone | `.ci/run` on a clean clone of 9decc15 with an empty HOME, beside four routers: 14 stages passed in 3,353 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,247 passed with the two listed misses of `tests/unit/onfi`, striper faults 17 of 17, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 34 (`runs/2026-12-25-qspi-release`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
+| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of 6491c25, seed 5 (committed, `flow/committed_seed`) routed in 4,419 s with core 90.5, flash 85.7, eth_rx 169.0, eth_tx 145.5, word 97.7 and mgmt 107.7 MHz, and seed 1 in 5,385 s with core 90.8, flash 86.6, eth_rx 158.3, eth_tx 154.3, word 100.7 and mgmt 100.1 MHz; both meet hold with 0.357 ns or more at the fast corner and have 8,903 crossing arcs with 0 failures and 163 ports; seeds 2 and 4 miss the core at 83.0 and 87.1 MHz, seed 3 stopped at the limit of 7,200 s, and seed 7, committed before, misses the core at 89.4 MHz; `flow/seeds.sh` itself ran with seed 7 committed, and its verdict with seed 5 is taken from the same runs (`runs/2026-12-25-qspi-release`) |
+| Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on the RTL of 6491c25, 2,048 frames or more each, 6 passed and 4 listed misses in 7,580 s with the figures of 849ad29: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 140 codeword buffers free against the derived 78 |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical`) |
-| Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` on 4b19511: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
-| A loss of the forwarded clock closes an encrypted recording with every word that reached the block hold | `rate_clock_loss` on 4b19511: both recordings close at the last word that reached the block hold, 1,051,325 and 1,135,886 |
-| Line coverage with the engine in, at least 90 % | 98.0 % (6,724 of 6,860 lines), 92.1 % from the top level and 97.4 % from the unit suites, with `rtl/crypt` counted (`make coverage` on 4b19511, whose part failed only because `clock_dropout` failed there before its row DR-84 was listed, with the line that the row now accepts) |
-| Netlist smoke test with an encrypted record and playback | `make netlist` on 4b19511: `configure` and `record_playback` pass on the netlist, and `encrypted_load`, stopped at its limit of 3,600 s on the loaded machine, passes when run again alone with a limit of 7,000 s (3,659 s); the forward and inverse S-box contents are checked in 24 DP16KD |
+| Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` on 6491c25: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
+| A loss of the forwarded clock closes an encrypted recording with every word that reached the block hold | `rate_clock_loss` on 6491c25: both recordings close at the last word that reached the block hold, 1,051,325 and 1,135,886 |
+| Line coverage with the engine in, at least 90 % | 98.0 % (6,729 of 6,867 lines), 92.0 % from the top level and 97.3 % from the unit suites, with `rtl/crypt` counted (`make coverage` on 6491c25, PASS in 8,280 s, its scenarios passing but `clock_dropout` and `reset_flash`, which fail as listed) |
+| Netlist smoke test with an encrypted record and playback | `make netlist` on the netlist of 6491c25: `configure`, `record_playback` and `encrypted_load` pass, in 4,419 s; the forward and inverse S-box contents are checked in 24 DP16KD |
 | Planted fault in the engine | M6 in `rtl/crypt/xts_core.v`, drawn by `tests/mutation/mutate.py`, caught by the `crypt` suite in the `mutation` stage of CI (CI row) |
 | Four-state run with the engine's outputs known after reset | `icarus_reset` samples 23 output groups, among them the controls and status words of `xts_engine` and `xts_decryptor`, and fails with the reset of `media_register_written` removed (`runs/2026-12-22-second-release-verification.md`, CI row) |
 | No pin, bank or I/O standard moved | the `pins` stage of CI compares the LPF and the pin table with `tests/cases/pins/release-1.0.tsv`, taken from `v1.0`, and fails on a moved pin; 163 ports (CI row) |
-| Resources beside the estimates | `make resources` on 4b19511: the engine's row 5,848 LUT equivalents and 32 DP16KD against its estimate of 10,000; the whole design 51,312 LUT4, 4,094 CCU2C, 650 TRELLIS_DPR16X4, 59,500 LUT equivalents against 54,500 (+5,000, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 66,163 of 83,640 logic cells after packing (79.1 %), against 65,857 on 849ad29 |
+| Resources beside the estimates | `make resources` on 6491c25: the engine's row 5,848 LUT equivalents and 32 DP16KD against its estimate of 10,000; the whole design 51,290 LUT4, 4,095 CCU2C, 650 TRELLIS_DPR16X4, 59,480 LUT equivalents against 54,500 (+4,980, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 66,139 of 83,640 logic cells after packing (79.1 %), against 65,857 on 849ad29 |
 | Faults of release 2.0 mended | DR-66 and DR-67 (a flash reset cut a codeword at its owner, or left a submission neither run nor aborted), DR-68 and DR-69 (relock on a sync-like stream word, and after a dropout while data flows), DR-70 (a stop labelled a frame's bytes with the next index), DR-71 (a late host read answered the next read), DR-72 (no journal page at LATE_LIMIT 0 or 1), DR-73 (no `journal_done` after a power fail in a load), DR-74 (the forwarded-clock monitor's 1 % tolerance), DR-75 and DR-76 (a flash reset cut a bus cycle, WAIT_RHW 250 to 255), DR-77 to DR-79 (media mark in an RSJN page, CURRENT_UNIT reset, a failed spare erase never repeated), DR-80 (logic ahead of synchronizers, now failed by the `syncs` stage and the routed check), DR-81 (a failing committed seed passed as listed), DR-82 (known misses held to their figures); each with a case that fails on 51ff1ff and passes now (CI row, `runs/2026-12-24-faults-of-2.0`) |
+| QSPI pad released as CS_N rises, before the next frame may begin | DR-85: `tests/unit/host` case "no drive after CS_N rose" fails on 12c2c92 with 40.0 to 57.5 ns of drive and passes now (CI row); the routed path from CS_N to the `qspi_io` enables is 6.76 ns on seed 5 against the 38 ns of LVDS and QSPI timing budgets, section QSPI host port, whose pad figures are assumed (`runs/2026-12-25-qspi-release`) |
 | Faults of release 1.0 fixed | DR-57 (bad-block table after a core reset), DR-58 (next unit after a core reset, by a probe of the units past the loaded page), DR-59 and DR-60 (the framer discards the stream while a refused open waits and while a close pads); each with a unit case that fails on 464adfa, and `encrypted_reset` and `encrypted_refused` pass (CI row) |
 | Area recovered without removing a function | tag engine 8,918 to 7,854 packed logic cells out of context (`runs/2026-12-22-tag-area-second.md`), Ethernet row 7,582 to 6,081 (`runs/2026-12-22-eth-area-second.md`), striper and pool 4,215 to 3,130 (`runs/2026-12-22-stripe-area.md`), ONFI channels 22,312 to 20,648 LUT equivalents for eight (`runs/2026-12-22-onfi-area.md`), engine 5,869 to 4,793 (`runs/2026-12-22-aes-engine-timing-keys.md`); the whole design from 72,082 to 65,818 packed logic cells (`runs/2026-12-22-second-release-closure`) |
 
@@ -91,13 +92,12 @@ After the release, the faults of DR-66 to DR-83 were mended on main, each with a
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Closure of the second release on two seeds | on the netlist after the mends seed 7 meets every clock, seed 5 routes in 4,544 s and misses the core at 89.3 MHz, and seeds 1 to 4, 6 and 8 were still routing at the limit of 4,800 s (`runs/2026-12-24-faults-of-2.0`); on 849ad29 only seed 4 met every clock (`runs/2026-12-23-release-2.0`) | X-23, a listed miss of the seeds part. Area recovery, the forward round keys in block RAM, router2, the heap placer and placement regions were tried (`runs/2026-12-22-second-release-router2`, `runs/2026-12-22-second-release-closure`), then three netlists that each cut the worst paths of the one before (`runs/2026-12-22-second-release-candidates`). Each netlist routes one seed of four that meets every clock, and the failed seeds lose their time on long wires between units that the placer put far apart, such as seed 5's core path from the power-fail sequencer into the engine's stage enables. The core of seed 7 meets 90 MHz by 0.1 MHz |
-| Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s (`rate_maximum` on 849ad29 and on 4b19511) | DR-46, a listed miss held at 22.30 MB/s |
-| Playback at maximum tPROG against release 1.0 | 22.52 MB/s against the 27.11 MB/s of release 1.0, the floor that `tests/top/check_run.py` sets (`rate_maximum` on 4b19511) | DR-61, a listed miss of its own held at 22.30 MB/s; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
-| Playback at random tPROG, encrypted | 37.05 MB/s against 38 MB/s (`rate_random` on 849ad29 and on 4b19511) | DR-63, a listed miss. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
-| Continuous integration time | 2,052 s on 849ad29, and more than 3,600 s for the top-level stage of 66b24a6 on a loaded machine, against the twenty-minute aim | the top-level stage runs 33 scenarios and sets the time of the part |
+| Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s (`rate_maximum` on 849ad29 and on 6491c25) | DR-46, a listed miss held at 22.30 MB/s |
+| Playback at maximum tPROG against release 1.0 | 22.52 MB/s against the 27.11 MB/s of release 1.0, the floor that `tests/top/check_run.py` sets (`rate_maximum` on 6491c25) | DR-61, a listed miss of its own held at 22.30 MB/s; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
+| Playback at random tPROG, encrypted | 37.05 MB/s against 38 MB/s (`rate_random` on 849ad29 and on 6491c25) | DR-63, a listed miss. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
+| Continuous integration time | 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
 | Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` (a step of 149.0 ticks against at most 148.0) | DR-84, a listed miss held at 149.0 ticks; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built |
-| Margin of an allocation held after the last word of a unit | `rate_hold_3600` loses 197 to 202 stream words at each of its 27 holds and `rate_hold_3950` 343 to 350 (`rate_hold_3600` and `rate_hold_3950` on 849ad29 and 4b19511), so the stream tolerates about 3,125 core cycles (34.7 µs) against the 43.8 µs of AES-256-XTS engine, section Rate and buffering (`runs/2026-12-22-rate-encrypted.md`) | DR-62, listed misses; cause not established, and the holds were not run in clear |
+| Margin of an allocation held after the last word of a unit | `rate_hold_3600` loses 197 to 202 stream words at each of its 27 holds and `rate_hold_3950` 343 to 350 (`rate_hold_3600` and `rate_hold_3950` on 849ad29 and 6491c25), so the stream tolerates about 3,125 core cycles (34.7 µs) against the 43.8 µs of AES-256-XTS engine, section Rate and buffering (`runs/2026-12-22-rate-encrypted.md`) | DR-62, listed misses; cause not established, and the holds were not run in clear |
 | Recording index out of context | 118.26 and 111.53 MHz on seeds 1 and 2 against 120 MHz (`runs/2026-12-22-index-probe-area.md`) | the main state's open decode into `current_check` (DR-53) |
 | Striper out of context | 119.05 MHz on seed 1 against 120 MHz (`runs/2026-12-22-stripe-area.md`) | the aborted-slot compare into `release_queue` and the free-slot count into `lowest_free_slots`, both older than the area changes |
 | Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
