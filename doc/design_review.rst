@@ -420,7 +420,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - The seeds part passed every failing seed, the committed one included, to the X-23 row, whose pattern accepts every clock failure and every stop at the limit, so four seeds that all stopped at the limit or all routed at 71 MHz gave a listed miss and a pass. The committed seed was also written by hand in three places.
      - high
      - The part fails when the committed seed does not route, exits with an error or prints no ``report: PASS``, and only the three other seeds can be classified against a listed closure row. ``flow/committed_seed`` holds the seed for ``flow/seeds.sh``, ``flow/pnr.sh`` and the Makefile (Recorder specification, section Floorplan).
-     - ``tests/misses/run.sh``, seven planted cases on a stubbed place and route: three pass on the script of 51ff1ff and fail now as they must.
+     - ``tests/misses/run.sh``, seven planted cases on a stubbed place and route with a planted closure row, three of which pass on the script of 51ff1ff and fail now as they must, and two with the committed list, which holds no closure row.
    * - DR-82
      - Four rows of the known-miss list accepted any figure. The floor of 27.11 MB/s in ``rate_maximum`` printed a line that the row of DR-46 matched, so it could never fail a release, and a playback rate of 5 MB/s at maximum or 3.1 MB/s at random tPROG, or any loss at an allocation hold, would have passed as listed.
      - medium
