@@ -72,7 +72,7 @@ After the release, the faults of DR-66 to DR-83 were mended on main, each with a
 | Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
 | Continuous integration on a clean clone | `.ci/run` on a clean clone of 9decc15 with an empty HOME, beside four routers: 14 stages passed in 3,353 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,247 passed with the two listed misses of `tests/unit/onfi`, striper faults 17 of 17, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 34 (`runs/2026-12-25-qspi-release`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
-| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of 6491c25, seed 5 (committed, `flow/committed_seed`) routed in 4,419 s with core 90.5, flash 85.7, eth_rx 169.0, eth_tx 145.5, word 97.7 and mgmt 107.7 MHz, and seed 1 in 5,385 s with core 90.8, flash 86.6, eth_rx 158.3, eth_tx 154.3, word 100.7 and mgmt 100.1 MHz; both meet hold with 0.357 ns or more at the fast corner and have 8,903 crossing arcs with 0 failures and 163 ports; seeds 2 and 4 miss the core at 83.0 and 87.1 MHz, seed 3 stopped at the limit of 7,200 s, and seed 7, committed before, misses the core at 89.4 MHz; `flow/seeds.sh` itself ran with seed 7 committed, and its verdict with seed 5 is taken from the same runs (`runs/2026-12-25-qspi-release`) |
+| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of 6491c25, seed 5 (committed, `flow/committed_seed`) routed in 4,419 s with core 90.5, flash 85.7, eth_rx 169.0, eth_tx 145.5, word 97.7 and mgmt 107.7 MHz, and seed 1 in 5,385 s with core 90.8, flash 86.6, eth_rx 158.3, eth_tx 154.3, word 100.7 and mgmt 100.1 MHz; both meet hold with 0.357 ns or more at the fast corner and have 8,903 crossing arcs with 0 failures and 163 ports; seeds 2 and 4 miss the core at 83.0 and 87.1 MHz, seed 3 stopped at the limit of 7,200 s, and seed 7, committed before, misses the core at 89.4 MHz; `flow/seeds.sh` run again with seed 5 committed gave the same reports for seeds 1, 2 and 5 and `seeds: committed seed 5 and 1 other seeds pass` in 7,202 s (`runs/2026-12-25-qspi-release`) |
 | Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on the RTL of 6491c25, 2,048 frames or more each, 6 passed and 4 listed misses in 7,580 s with the figures of 849ad29: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 140 codeword buffers free against the derived 78 |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical`) |
 | Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` on 6491c25: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |

@@ -27,7 +27,19 @@ Six seeds ran side by side with `flow/pnr.sh` and its limit of 7,200 s: seeds 1,
 
 Every seed that routed meets hold with 0.357 ns or more at the fast corner on every clock, with 0 hold violations in nextpnr's own check, and has 8,903 crossing arcs with 0 failures and 163 ports with their pins and standards. The packed design takes 66,139 of 83,640 logic cells (79.1 %).
 
-Seed 7, committed until this run, misses the core at 89.4 MHz on a path from the striper's lent-unit count through its grant into `slot_free_map`, 11.19 ns with 9.36 ns of wire, so the seeds part as run failed on its committed seed. Seed 5 meets every clock and is now the committed seed. The part's rule then takes seeds 1 to 3 as the three others, and seed 1 meets every clock, so the committed seed and one of the three others close, and the closure row X-23 left the known-miss list. That verdict follows from the runs above under the rule of `flow/seeds.sh`. The script was not run again with seed 5 committed.
+Seed 7, committed until this run, misses the core at 89.4 MHz on a path from the striper's lent-unit count through its grant into `slot_free_map`, 11.19 ns with 9.36 ns of wire, so the seeds part as run failed on its committed seed. Seed 5 meets every clock and is now the committed seed. The part's rule then takes seeds 1 to 3 as the three others, and seed 1 meets every clock, so the committed seed and one of the three others close, and the closure row X-23 left the known-miss list. `flow/seeds.sh` then ran again with seed 5 committed, on the same netlist and beside a CI run. Seeds 1, 2 and 5 gave the same reports as above, seed 3 stopped at the limit again with 29,580 arcs left, and the part passed in 7,202 s:
+
+```
+seeds: seed 1 exit 0
+report: PASS (0 failures)
+seeds: seed 2 exit 1
+report: FAIL (1 failures)
+seeds: seed 3 exit 1
+pnr: FAIL, stopped at the limit of 7200 s while routing, 29580 wires overused
+seeds: seed 5 exit 0
+report: PASS (0 failures)
+seeds: committed seed 5 and 1 other seeds pass
+```
 
 ```
 seed 5
