@@ -56,7 +56,7 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
    * - 3
      - load index
-     - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It writes no journal. It fails if neither die holds a valid page, and a failed load clears the tables (section Failed load).
+     - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It then writes its journal page (AES-256-XTS engine, section Data unit numbers), and like any journal write with no recording open, the page is followed by the erase of a spare pair that still holds pages. It fails if neither die holds a valid page, and a failed load clears the tables (section Failed load).
    * - 4
      - write journal
      - Writes the journal now.
@@ -86,7 +86,7 @@ A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``
 
 A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. If an ERASE of a journal pair fails, the spare stays marked and INDEX_FLAGS bit 9 is set (Interface, section Recording index). This includes the erase of pair 1 in a format, which writes its page 0 to pair 0 and leaves the retry to the next command. A close journal never repeats a failed erase, and only the journal write of a command (COMMAND 1 to 4) tries it again.
 
-While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, and then writes the page and switches to the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
+While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, then writes the kept page, and the next write goes to page 0 of the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
 
 An open request that arrives while the spare is being erased is answered as Interface, section When requests meet, gives, so the first frame holds no stale word and no gap flag and is stamped later than the entry's start time by the time of the wait.
 

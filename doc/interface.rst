@@ -345,7 +345,7 @@ Every register in this block is read-only, and a write is acknowledged and ignor
    * - ``011Ch``
      - RECORDINGS
      - 0 (core)
-     - recordings opened, not counting an open closed at its answer (Ingest, framer and striper, section Framer)
+     - recordings opened, not counting an open closed at its answer (Ingest, framer and striper, section Framer), and counting a recording that closes before its first stream word and is dropped from the index
    * - ``0120h``
      - SEQUENCE
      - 0 (core)
@@ -473,7 +473,7 @@ Tag engine
      - LATE_LIMIT
      - RW
      - 4 (core)
-     - bits 2:0, the number of units that may be late because of reads at once, slots lent for a journal page included. Below 2, a journal page still gets its two lent slots while no unit is late (Recorder specification, section Read admission, rule 5). With 0 no READ goes ahead of a due unit, and a due unit preempts a read at once.
+     - bits 2:0, the number of units that may be late because of reads at once, slots lent for a journal page included. Below 2, a journal page still gets its two lent slots while no unit is late (Recorder specification, section Read admission, rule 5). With 0 no READ goes ahead of a due unit, and a due unit preempts a read at once. Values above 4 are not allowed, because the buffer margin (Throughput and buffering, section Buffer pool) holds for at most four late units.
    * - ``0320h``
      - ASSUMED_TPROG
      - RW
@@ -570,7 +570,7 @@ Recording index
      - JOURNAL_POSITION
      - RO
      - 0 (core)
-     - bit 16 active journal pair, bits 8:0 next page
+     - bit 16 active journal pair, bits 8:0 next page. After page 511 it shows page 0 of the other pair, or page 511 while the power-fail journal holds the kept page.
    * - ``042Ch``
      - INDEX_FLAGS
      - RO
