@@ -58,6 +58,8 @@ module framer (
     localparam [1:0]  REASON_POWER    = 2'd1;
     localparam [1:0]  REASON_LINK     = 2'd2;
 
+    localparam [6:0]  OPEN_HOLD_CYCLES = 7'd64;
+
     localparam [2:0]  W_IDLE    = 3'd0;
     localparam [2:0]  W_OPEN    = 3'd1;
     localparam [2:0]  W_FILL    = 3'd2;
@@ -117,6 +119,7 @@ module framer (
     reg        lost_latched;
     reg        stale;
     reg        refused;
+    reg [6:0]  open_wait;
 
     // Register the ingest stream
     // The ingest FIFO's block RAM output feeds the start-of-block test, so a
@@ -158,10 +161,12 @@ module framer (
     wire want_open       = record_enable && link_locked && !stop_request;
 
     // Take stream words while filling, and drop them in every other state
-    // An open can wait for up to tBERS, a refused open for the record enable to fall and a close for
-    // up to 18 frames to leave, each longer than the ingest FIFO lasts, so a stall would only hand
-    // the next recording a stale backlog and a gap. Idle holds only the word that an open starts on.
-    wire open_hold    = write_state == W_IDLE && want_open && !(stale && !word_start);
+    // An open held by the index can wait for up to tBERS, a refused open for the record enable to fall
+    // and a close for up to 18 frames to leave, each longer than the ingest FIFO lasts, so a stall would
+    // only hand the next recording a stale backlog and a gap. The word an open is raised on stays at the
+    // head for the first 64 cycles of its wait, longer than an open that the index does not hold waits.
+    wire open_hold    = (write_state == W_IDLE && want_open && !(stale && !word_start)) ||
+                        (write_state == W_OPEN && open_wait != OPEN_HOLD_CYCLES);
     wire idle_discard = write_state != W_FILL && !open_hold;
     wire fill_accept  = write_state == W_FILL && !closing_trigger && !half_full[fill_half] && !complete;
 
@@ -209,6 +214,7 @@ module framer (
             lost_latched <= 1'b0;
             stale        <= 1'b0;
             refused      <= 1'b0;
+            open_wait    <= 7'd0;
             open_offer   <= 1'b0;
             close_offer  <= 1'b0;
             recording    <= 1'b0;
@@ -231,11 +237,15 @@ module framer (
                     if (want_open && !(stale && !(word_valid && word_start))) begin
                         open_offer  <= 1'b1;
                         open_time   <= time_now;
+                        open_wait   <= 7'd0;
                         write_state <= W_OPEN;
                     end
                 end
 
-                W_OPEN:
+                W_OPEN: begin
+                    if (open_wait != OPEN_HOLD_CYCLES)
+                        open_wait <= open_wait + 7'd1;
+
                     if (open_ready) begin
                         open_offer <= 1'b0;
                         if (open_media_full) begin
@@ -250,7 +260,8 @@ module framer (
                             recording   <= 1'b1;
 
                             // Close at once an open answered after its stop, so it leaves no fill unit
-                            if (closing_trigger) begin
+                            // Test the link whatever words are held, because they belong to the lock that ended.
+                            if (closing_trigger || !link_locked) begin
                                 close_reason <= stop_request ? REASON_POWER : record_enable ? REASON_LINK : REASON_HOST;
                                 stale        <= !link_locked || lost_latched;
                                 write_state  <= W_DRAIN;
@@ -264,6 +275,7 @@ module framer (
                         open_offer  <= 1'b0;
                         write_state <= W_STOPPED;
                     end
+                end
 
                 W_FILL:
                     if (!complete && stop_request) begin

@@ -160,8 +160,33 @@ module tb_framer;
             taken.push_back('{dut.word_data, dut.word_gap, time_now});
             if (first_word_due && arrival_time.exists(dut.word_data))
                 first_word_age = opened_at - arrival_time[dut.word_data];
+            if (first_word_due)
+                first_word = dut.word_data;
             first_word_due = 0;
         end
+
+    // Count the words dropped while an open waits, and note the start word and each recording's first word
+    // An open answered within 64 cycles must drop none, so its recording starts on the word it was raised on.
+    int          wait_cycles = 0;
+    int          wait_dropped = 0;
+    logic [31:0] start_word = 0;
+    logic [31:0] first_word = 0;
+
+    always @(posedge clk_core) begin
+        if (stream_valid && stream_ready && stream_start)
+            start_word = stream_data;
+        if (!open_valid) begin
+            wait_cycles = 0;
+            wait_dropped = 0;
+        end else begin
+            wait_cycles++;
+            if (dut.word_valid && dut.word_ready)
+                wait_dropped++;
+            if (open_ready && wait_cycles <= 64 && wait_dropped != 0)
+                fail("open_words", $sformatf("%0d words dropped in the %0d cycles before the answer",
+                                             wait_dropped, wait_cycles));
+        end
+    end
 
     // Index model
     int opens = 0, closes = 0;
@@ -348,7 +373,7 @@ module tb_framer;
         bit acked;
         int frames_before, frames_at_reset, fill_at_reset, fill_before, closes_before, gap_before, opens_before;
         check_names = '{"time_base", "header", "payload", "time_stamp", "gap_flag", "fill_padding",
-                        "open_close", "stale_words", "power_fail", "held_open", "empty_close", "withdrawn_open",
+                        "open_close", "stale_words", "start_word", "open_words", "power_fail", "held_open", "empty_close", "withdrawn_open",
                         "media_full", "refused_stream", "closing_stream", "reset", "registers"};
 
         repeat (4) @(posedge clk_core);
@@ -417,6 +442,8 @@ module tb_framer;
         next_start = 1;
         wait_open("stale_words");
         #50us;
+        if (first_word != start_word)
+            fail("start_word", $sformatf("recording starts on %08h, start word %08h", first_word, start_word));
         record_enable = 0;
         wait_close("open_close", 1000);
 
@@ -525,6 +552,27 @@ module tb_framer;
         if (frames != frames_before || fill_frames != fill_before)
             fail("empty_close", $sformatf("%0d frames (%0d fill) emitted for an open answered after the lock was lost",
                                           frames - frames_before, fill_frames - fill_before));
+        record_enable = 0;
+        link_locked = 1;
+        next_start = 1;
+        #5us;
+
+        // Lose the lock a few cycles into the wait and answer soon after, while stream words are held
+        $display("framer: open answered a few cycles after the link lost lock");
+        frames_before = frames;
+        fill_before = fill_frames;
+        hold_open = 1;
+        record_enable = 1;
+        wait (open_valid);
+        repeat (8) @(negedge clk_core);
+        link_locked = 0;
+        repeat (2) @(negedge clk_core);
+        hold_open = 0;
+        wait_close("empty_close", 200);
+        #20us;
+        if (last_close_frames != 0 || last_reason != 2 || frames != frames_before || fill_frames != fill_before)
+            fail("empty_close", $sformatf("close after an early lock loss has %0d frames and reason %0d, %0d frames emitted",
+                                          last_close_frames, last_reason, frames - frames_before));
         record_enable = 0;
         link_locked = 1;
         next_start = 1;
@@ -665,6 +713,22 @@ module tb_framer;
         record_enable = 0;
         wait_close("closing_stream", 1000);
         check_paced_recording("closing_stream", gap_before);
+
+        // Hold an open for 40 us, longer than the paced FIFO lasts, and check where its recording starts
+        $display("framer: open held by the index with the paced source");
+        paced_lost = 0;
+        gap_before = gap_frames;
+        first_word_age = -1.0e9;
+        hold_open = 1;
+        record_enable = 1;
+        #40us;
+        if (recording) fail("held_open", "recording before the open was answered");
+        hold_open = 0;
+        wait_open("held_open");
+        #40us;
+        record_enable = 0;
+        wait_close("held_open", 1000);
+        check_paced_recording("held_open", gap_before);
         paced = 0;
         paced_fifo.delete();
         #5us;
