@@ -91,7 +91,9 @@ The framer runs on the core clock. Its time base counts 100 ns ticks, one every 
 
 A recording opens when ``record_enable`` and ``link_locked`` are high, which is at the lock, on training blocks too. After a close caused by the link, the next open waits instead for the first data word of the new lock (``stream_start``). The framer raises ``open_valid`` with ``open_time`` and takes ``open_number`` and ``open_media_full`` in the cycle where ``open_ready`` is high, so the index must present its answer with ``open_ready``. A refused open (``open_media_full``) is not retried until ``record_enable`` falls.
 
-The framer takes stream words only while a recording fills. In every other state it reads and discards them: while no recording is open, while an open waits for its answer, while a refused open waits for ``record_enable`` to fall, while a closing recording pads and drains its last frames, and after a power-fail close. Each of these waits can outlast the ingest FIFO, which holds 1,020 words, or 27.2 µs of stream at 5 words in 12 core cycles. The index can hold an open for up to tBERS (Recording index, section Journal), and a close holds the framer for as long as its last frames take to leave, as derived below. A stall there would let the FIFO overflow, and a recording opened soon after would begin with words older than its open and then skip the words that the overflow lost. Note that a recording therefore holds only words that arrive after its open is answered.
+The framer takes stream words only while a recording fills. In every other state it reads and discards them: while no recording is open, while an open waits for its answer beyond 64 core cycles, while a refused open waits for ``record_enable`` to fall, while a closing recording pads and drains its last frames, and after a power-fail close. Each of these waits can outlast the ingest FIFO, which holds 1,020 words, or 27.2 µs of stream at 5 words in 12 core cycles. The index can hold an open for up to tBERS (Recording index, section Journal), and a close holds the framer for as long as its last frames take to leave, as derived below. A stall there would let the FIFO overflow, and a recording opened soon after would begin with words older than its open and then skip the words that the overflow lost.
+
+An open stops the stream at the word on which it is raised, and the framer keeps that word at the head of the stream for the first 64 core cycles (0.71 µs) of the wait. The index answers an open that nothing holds within two cycles, so the recording begins with that word, which after a close caused by the link is the start word. The index holds an open while a command runs, while the entry of the previous recording is stored, during a key change and during the erase of the spare journal pair (Recording index, section Recording, and Interface, section When requests meet). From the 64th cycle of the wait the framer discards the stream, so a recording whose open was held begins with words that reached the ingest FIFO at most about 0.7 µs before its answer. Note that a recording therefore holds every word from its open on when the open is answered within 64 cycles, and otherwise every word from shortly before its answer.
 
 The wait can outlast the reason for the open. When the answer arrives after ``record_enable`` has fallen, after the link lost lock or after ``stop_request`` rose, the framer closes the recording at once with a frame count of zero, so it emits no frame and no fill frame. A ``stop_request`` that rises while the open waits withdraws the request instead, because the index answers no open during a power fail. A recording that closes before its first stream word was taken also closes with no frame. The index stores no entry for such a recording (Recording index, section Recording), and ``RECORDINGS`` does not count an open that was closed at its answer.
 
@@ -311,7 +313,7 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``sync_inputs.py``
      - ``lvds_ingest`` elaborated by Yosys, and every ``sync_bit`` and ``sync_reset`` input driven by a flip-flop or a port of the unit
    * - ``tb_framer``
-     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell or after a lock loss and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a refused open held for 40 µs and a host close and a lock loss each padded at a slow sink with the next recording opened during the close (a source that paces words into a 1,020-word FIFO, with no word lost, no gap frame and the next recording's first word at most 1 µs older than its open), a core reset and the 0100h registers
+     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss and a recording that then begins with the start word, no word dropped before the answer of any open answered within 64 cycles, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell, after a lock loss 20 µs into its wait or after one 8 cycles into it, and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a refused open held for 40 µs, a host close and a lock loss each padded at a slow sink with the next recording opened during the close, and an open held for 40 µs (a source that paces words into a 1,020-word FIFO, with no word lost, no gap frame and the next recording's first word at most 1 µs older than its open), a core reset and the 0100h registers
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``

@@ -1068,7 +1068,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A status event and the start of a new operation on the same die
      - A poll issued before an operation started can never complete it. Its event is dropped as stale and counted in STALE_EVENTS (Tag engine, section Epochs and stale events). FAILC at the RDY of a cache program is charged to the previous program's tag.
    * - A recording open and the erase of the spare journal pair
-     - The open is answered only when the ERASE has completed on dies 0 and 13, so the recording starts up to the maximum tBERS late and none of its units waits behind the ERASE. The framer discards the stream words that arrive before the answer, and the entry's start time is the time of the request.
+     - The open is answered only when the ERASE has completed on dies 0 and 13, so the recording starts up to the maximum tBERS late and none of its units waits behind the ERASE. From the 64th core cycle of the wait the framer discards the stream words that arrive before the answer (Ingest, framer and striper, section Framer), and the entry's start time is the time of the request.
    * - A host stop or a power fail while a recording open waits for the spare journal erase
      - A CONTROL bit 0 write that clears the bit leaves the open waiting, and when the answer comes the framer closes the recording at once with no frame, so no unit is programmed and no entry is stored, and the next open gets the same recording number. A power fail withdraws the waiting open, and the index answers no open from the stop on, so the power-fail journal holds the recordings made before and nothing else (Recording index, section Recording).
    * - A register write during recording
