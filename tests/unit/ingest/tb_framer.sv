@@ -94,12 +94,14 @@ module tb_framer;
     localparam int PACED_DEPTH = 1020;
     typedef struct { logic [31:0] word; bit start; bit gap; } arrival_t;
     bit          paced = 0;
+    bit          paced_halt = 0;
     arrival_t    paced_fifo[$];
     int          paced_phase = 0;
     int          paced_lost = 0;
     bit          paced_gap = 0;
     logic [31:0] paced_count = 32'h8000_0000;
     realtime     arrival_time[logic [31:0]];
+    logic [31:0] start_word = 0;
 
     always @(posedge clk_core) begin
         if (rst_core && stream_ready) fail("reset", "stream_ready high in reset");
@@ -121,9 +123,11 @@ module tb_framer;
             end
         end
         if (paced) begin
-            paced_phase += 5;
+            // No word arrives while the link is down
+            if (!paced_halt) paced_phase += 5;
             if (paced_phase >= 12) begin
                 paced_phase -= 12;
+                if (next_start) start_word = paced_count;
                 if (paced_fifo.size() < PACED_DEPTH) begin
                     paced_fifo.push_back('{paced_count, next_start, paced_gap});
                     arrival_time[paced_count] = $realtime;
@@ -150,16 +154,25 @@ module tb_framer;
     end
 
     // Record the words the framer writes into a frame
-    // Note the age of the first word of each recording at its open, for the paced source
-    realtime opened_at = 0;
-    realtime first_word_age = 0;
-    bit      first_word_due = 0;
+    // Note the first word of each recording, its age at the open for the paced source, and every
+    // word after it that does not follow the one before
+    realtime     opened_at = 0;
+    realtime     first_word_age = 0;
+    bit          first_word_due = 0;
+    logic [31:0] first_word = 0;
+    logic [31:0] last_taken = 0;
+    int          order_breaks = 0;
 
     always @(posedge clk_core)
         if (dut.word_valid && dut.fill_accept) begin
             taken.push_back('{dut.word_data, dut.word_gap, time_now});
-            if (first_word_due && arrival_time.exists(dut.word_data))
-                first_word_age = opened_at - arrival_time[dut.word_data];
+            if (first_word_due) begin
+                first_word = dut.word_data;
+                if (arrival_time.exists(dut.word_data))
+                    first_word_age = opened_at - arrival_time[dut.word_data];
+            end else if (dut.word_data != last_taken + 32'd1)
+                order_breaks++;
+            last_taken = dut.word_data;
             first_word_due = 0;
         end
 
@@ -343,13 +356,68 @@ module tb_framer;
         $display("- %s: %0d words lost, first word %0.2f us before the open", name, paced_lost, first_word_age / 1000.0);
     endtask
 
+    // Lose the link in mid recording with the record enable kept, relock after the close has ended,
+    // and hold the answer to the next open for held_us
+    task automatic link_reopen(input string name, input bit missed_sync, input int held_us);
+        int opens_before, gap_before;
+        paced_lost = 0;
+        gap_before = gap_frames;
+        record_enable = 1;
+        wait_open(name);
+        #30us;
+
+        // Drop the link, with lock_lost for missed sync words and without it for a stopped clock
+        @(negedge clk_core);
+        lock_lost = missed_sync;
+        link_locked = 0;
+        paced_halt = 1;
+        @(negedge clk_core);
+        lock_lost = 0;
+        opens_before = opens;
+        wait_close(name, 1000);
+        if (last_reason != 2) fail(name, $sformatf("close reason %0d after the link went down", last_reason));
+
+        // Relock, and send the new lock's first word a block time later, as the block hold does
+        #20us;
+        link_locked = 1;
+        #27us;
+        if (recording || open_valid) fail(name, "open before the stream start of the new lock");
+        first_word_age = -1.0e9;
+        order_breaks = 0;
+        hold_open = held_us > 0;
+        next_start = 1;
+        paced_halt = 0;
+
+        // Answer the open at once or after the hold
+        if (held_us > 0) begin
+            wait (open_valid);
+            #(held_us * 1us);
+            if (recording) fail(name, "recording before the held open was answered");
+            hold_open = 0;
+        end
+        wait_open_after(name, opens_before);
+        #40us;
+        record_enable = 0;
+        wait_close(name, 1000);
+
+        // Check the words of the new recording
+        if (order_breaks != 0) fail(name, $sformatf("%0d breaks in the stream words of the recording", order_breaks));
+        if (held_us == 0 && first_word != start_word)
+            fail(name, $sformatf("first payload word %08h, the stream start was %08h (%0d words of the new lock lost)",
+                                 first_word, start_word, first_word - start_word));
+        check_paced_recording(name, gap_before);
+        $display("framer: %s: start word %08h, first payload word %08h, %0d words lost at the FIFO",
+                 name, start_word, first_word, paced_lost);
+    endtask
+
     initial begin
         logic [31:0] value;
         bit acked;
         int frames_before, frames_at_reset, fill_at_reset, fill_before, closes_before, gap_before, opens_before;
         check_names = '{"time_base", "header", "payload", "time_stamp", "gap_flag", "fill_padding",
                         "open_close", "stale_words", "power_fail", "held_open", "empty_close", "withdrawn_open",
-                        "media_full", "refused_stream", "closing_stream", "reset", "registers"};
+                        "media_full", "refused_stream", "closing_stream", "link_reopen", "held_reopen", "reset",
+                        "registers"};
 
         repeat (4) @(posedge clk_core);
         rst_core <= 0;
@@ -665,6 +733,16 @@ module tb_framer;
         record_enable = 0;
         wait_close("closing_stream", 1000);
         check_paced_recording("closing_stream", gap_before);
+
+        // Open again on the new lock after a close caused by missed sync words, then by a stopped clock
+        $display("framer: recording after a lock loss opened on the new lock's stream start");
+        link_reopen("link_reopen", 1, 0);
+        $display("framer: recording after a clock stop opened on the new lock's stream start");
+        link_reopen("link_reopen", 0, 0);
+
+        // Hold that open as a spare journal erase does, and expect the words before the answer discarded
+        $display("framer: open on the new lock held for 30 us, stream discarded until the answer");
+        link_reopen("held_reopen", 1, 30);
         paced = 0;
         paced_fifo.delete();
         #5us;
