@@ -291,7 +291,7 @@ What a reset of the word or core domain alone does is given in Recorder specific
 Tests
 -----
 
-You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`` and ``tests/unit/stripe/run.sh``, which build with Verilator into ``build/unit/`` and end with a count of passed and failed checks.
+You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh``, ``tests/unit/stripe/run.sh`` and ``tests/unit/stream/run.sh``, which build with Verilator into ``build/unit/`` and end with a count of passed and failed checks.
 
 .. list-table::
    :header-rows: 1
@@ -311,9 +311,11 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``sync_inputs.py``
      - ``lvds_ingest`` elaborated by Yosys, and every ``sync_bit`` and ``sync_reset`` input driven by a flip-flop or a port of the unit
    * - ``tb_framer``
-     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell or after a lock loss and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a refused open held for 40 µs and a host close and a lock loss each padded at a slow sink with the next recording opened during the close (a source that paces words into a 1,020-word FIFO, with no word lost, no gap frame and the next recording's first word at most 1 µs older than its open), a core reset and the 0100h registers
+     - time base, headers, payload order, time stamps, gap and last flags, fill padding, close reasons, stale words after a lock loss, power fail, an open held for 30 µs with the stream read and discarded meanwhile, an open answered after the record enable fell or after a lock loss and a recording closed before its first word (each closing with zero frames and no frame sent), an open withdrawn within four cycles of a power fail with nothing opened or closed, media full, a refused open held for 40 µs and a host close and a lock loss each padded at a slow sink with the next recording opened during the close (a source that paces words into a 1,020-word FIFO, with no word lost, no gap frame and the next recording's first word at most 1 µs older than its open), a recording closed by a lock loss and one closed by a clock stop with ``record_enable`` kept set, after which the next recording begins with the new lock's ``stream_start`` word and loses none of the words after it, the same open held for 30 µs with the words before its answer discarded (first word at most 1 µs older than the answer, none lost at the FIFO), a core reset and the 0100h registers
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
+   * - ``tb_stream_chain``
+     - the recording path from the ingest FIFO to the slot pool, with the FIFO modelled at 1,020 words filled at 5 words in 12 core cycles, the framer, the AES-XTS engine with keys loaded and ENCRYPTION_MODE bit 0 set (or in clear), the striper and the pool. Every third allocation is granted 3,600 or 3,950 core cycles after the pool took the last word of the unit before, and no stream word may be lost at the FIFO, no frame may carry the gap flag or break the sequence, and no frame may be dropped. The cases are ``encrypted_hold_3600``, ``encrypted_hold_3950`` and ``clear_hold_3950``
    * - ``tb_stripe``
      - submissions and tags, 40 units whose completions are held so that every die takes two or three tags in order, then freed in random order with each die starting again at tag 0, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, CURRENT_UNIT zero after a core reset in mid unit, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
 
