@@ -180,8 +180,6 @@ module tb_framer;
     // An open answered within 64 cycles must drop none, so its recording starts on the word it was raised on.
     int          wait_cycles = 0;
     int          wait_dropped = 0;
-    logic [31:0] start_word = 0;
-    logic [31:0] first_word = 0;
 
     always @(posedge clk_core) begin
         if (stream_valid && stream_ready && stream_start)
