@@ -1061,7 +1061,9 @@ module recording_index #(
             end
 
             // Recording close
-            if (close_valid && !close_ready && current_open) begin
+            // Hold it while the striper waits for a unit, because the slot can already hold the recording's last
+            // frames and the unit must be allocated, and cut after a stop, before the close takes the last unit.
+            if (close_valid && !close_ready && current_open && !alloc_valid) begin
                 close_ready    <= 1'b1;
                 current_open   <= 1'b0;
                 close_settle   <= 5'd16;

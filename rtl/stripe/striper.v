@@ -118,6 +118,8 @@ module striper (
     reg        media_full;
     reg        cut_pending;
     reg [23:0] cut_unit;
+    reg [4:0]  held_frames;
+    reg [1:0]  die_age;
 
     // Lowest free slot, registered
     // The pick is a cycle behind the map, so a claim or a grant marks it stale for one cycle.
@@ -157,9 +159,13 @@ module striper (
     wire [7:0]  die_freed   = freed_live[die] ? tag_freed[die] : 8'd0;
     wire [7:0]  die_busy    = die_claimed ^ die_freed;
 
-    // Look up the die's tags a cycle early, which is safe because a unit's die is set long before its submission
+    // Look up the die's tags a cycle early
+    // A unit whose first codeword is in before its grant submits as soon as the lookup has seen its die,
+    // which die_age counts, so the tag is never picked from the die before.
     always @(posedge clk_core)
         die_tags <= die_busy;
+
+    wire die_settled = die_age[1];
 
     // Register the lowest free tag too, because the next submission is at least a codeword away
     reg [2:0] tag_pick_next;
@@ -183,7 +189,10 @@ module striper (
     end
 
     // Frame words into the slot as the pool takes them
-    wire filling  = unit_state == U_FILL;
+    // Words are taken while the allocation waits too, up to the unit's last word, because a stall there
+    // holds the framer mid-frame. The unit's die is needed only at its submission.
+    wire filling  = unit_state == U_FILL ||
+                    (unit_state == U_ALLOC && !stop_held && word_address != 13'd8191);
     wire padding  = unit_state == U_PAD;
     wire offer    = (filling && frame_valid) || padding;
     wire write    = offer && wr_ready;
@@ -233,7 +242,8 @@ module striper (
     wire [7:0]  done_claimed   = claimed_live[completion_die] ? tag_claimed[completion_die] : 8'd0;
     wire [7:0]  done_freed     = freed_live[completion_die] ? tag_freed[completion_die] : 8'd0;
     wire [7:0]  done_busy      = done_claimed ^ done_freed;
-    wire        tag_claim      = submit_pending && !sub_offer && tag_any && !rst_core;
+    wire        submit_now     = submit_pending && !sub_offer && tag_any && die_settled;
+    wire        tag_claim      = submit_now && !rst_core;
     wire        claim_toggle   = tag_claim && !die_busy[tag_pick];
     wire        free_toggle    = take_completion &&
                                  (done_busy[completion_tag[2:0]] || (tag_claim && {die, tag_pick} == completion_index));
@@ -269,7 +279,8 @@ module striper (
     // A slot freed while its unit is still being written, as after an aborted program, is held back
     // until the unit ends, because the pool must not be written after a release.
     wire       discard = unit_state == U_ALLOC && alloc_ready && (alloc_media_full || stop_held);
-    wire [15:0] writing_slot = (unit_state == U_FILL || unit_state == U_PAD) ? (16'h0001 << slot) : 16'h0000;
+    wire [15:0] writing_slot = (unit_state == U_ALLOC || unit_state == U_FILL || unit_state == U_PAD) ?
+                               (16'h0001 << slot) : 16'h0000;
     reg [15:0] release_next;
     reg [15:0] release_ready;
     reg [3:0]  release_pick;
@@ -324,6 +335,8 @@ module striper (
             submitted        <= 1'b0;
             media_full       <= 1'b0;
             cut_pending      <= 1'b0;
+            held_frames      <= 5'd0;
+            die_age          <= 2'd3;
             slot_programmed  <= 16'h0000;
             done_pending     <= 1'b0;
             units_written    <= 32'd0;
@@ -334,6 +347,9 @@ module striper (
             pool_stale       <= 32'd0;
             waiting_for_slot <= 1'b0;
         end else begin
+            if (die_age != 2'd3)
+                die_age <= die_age + 2'd1;
+
             case (unit_state)
                 U_IDLE:
                     if (stop_held)
@@ -352,24 +368,33 @@ module striper (
                             fill_set             <= 1'b1;
                             fill_slot            <= free_pick;
                             fill_count           <= 7'd0;
+                            word_address         <= 13'd0;
+                            submitted            <= 1'b0;
+                            held_frames          <= 5'd0;
                             alloc_offer          <= 1'b1;
                             unit_state           <= U_ALLOC;
                         end
                     end
 
-                U_ALLOC:
+                U_ALLOC: begin
+                    if (write && frame_last)
+                        held_frames <= held_frames + 5'd1;
+
                     if (alloc_ready) begin
                         alloc_offer <= 1'b0;
                         if (alloc_media_full) begin
-                            media_full           <= 1'b1;
-                            word_address         <= 13'd0;
-                            unit_state           <= U_DISCARD;
+                            // Drop the words already in the slot as the start of the discarded unit
+                            media_full     <= 1'b1;
+                            frames_dropped <= frames_dropped + {27'd0, held_frames} +
+                                              {31'd0, write && frame_last};
+                            unit_state     <= U_DISCARD;
                         end else if (stop_held) begin
                             // Leave a unit granted after the stop unprogrammed and report it cut
                             media_full          <= 1'b0;
                             unit                <= alloc_unit;
                             cut_pending         <= 1'b1;
                             cut_unit            <= alloc_unit;
+                            frames_dropped      <= frames_dropped + {27'd0, held_frames};
                             unit_state          <= U_STOPPED;
                         end else begin
                             media_full   <= 1'b0;
@@ -377,11 +402,17 @@ module striper (
                             die          <= alloc_die;
                             block_pair   <= alloc_block_pair;
                             page         <= alloc_page;
-                            word_address <= 13'd0;
-                            submitted    <= 1'b0;
+                            die_age      <= 2'd0;
                             unit_state   <= U_FILL;
+
+                            // Submit at once when the first codeword went in during the wait
+                            if (word_address[12:7] != 6'd0 || codeword_done) begin
+                                submit_pending <= 1'b1;
+                                submitted      <= 1'b1;
+                            end
                         end
                     end
+                end
 
                 U_FILL:
                     // Fill the rest of the unit with zeros on stop, so its submitted program can finish
@@ -421,7 +452,7 @@ module striper (
                     fill_slot  <= slot;
                     fill_count <= {1'b0, word_address[12:7]} + 7'd1;
                 end
-                if (codeword_done && !submitted) begin
+                if (codeword_done && !submitted && unit_state != U_ALLOC) begin
                     submit_pending <= 1'b1;
                     submitted      <= 1'b1;
                 end
@@ -430,7 +461,7 @@ module striper (
             end
 
             // Submit the program once a tag is free on the die
-            if (submit_pending && !sub_offer && tag_any) begin
+            if (submit_now) begin
                 sub_offer                   <= 1'b1;
                 sub_data                    <= 64'd0;
                 sub_data[`SUB_OP]           <= PROGRAM[2:0];
@@ -467,7 +498,7 @@ module striper (
                 slot_lent_map[slot_free_id] <= 1'b0;
             slot_programmed <= (slot_programmed & ~slot_aborted
                                 & ~(slot_free_valid ? 16'h0001 << slot_free_id : 16'h0000))
-                               | (submit_pending && !sub_offer && tag_any ? 16'h0001 << slot : 16'h0000);
+                               | (submit_now ? 16'h0001 << slot : 16'h0000);
 
             // Send one release a cycle, and free the slot once the pool has taken its buffers back
             release_valid <= release_ready != 16'h0000;
