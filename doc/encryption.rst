@@ -146,8 +146,10 @@ The engine does not start a frame's tweak before the previous frame's last block
 The first release's buffers hold the stream as follows:
 
 - The framer fills one half of its two-frame buffer while the other half goes out. Sending a frame takes at most 924 cycles and filling one takes 1,211, so the framer does not wait for the engine at the stream rate, and the ingest FIFO stays nearly empty.
-- When the striper stops at an allocation after the last word of a unit, the filling half can already hold 924/1,211 of the next frame. The framer then has room for (1,211 − 924) + 1,211 = 1,498 cycles (16.6 µs) of stream, and the ingest FIFO for 27.2 µs more, so the stream can stall for 43.8 µs without losing a word. The first release had 48.4 µs, because its framer sent a frame in 512 cycles. The longest stall of normal operation is an allocation that waits for one unit map, about 40 µs (Recording index, section Unit map), which is 3.8 µs below the margin, so the framer keeps its two frame buffers.
-- After a stall the backlog drains at 199.5 − 152.2 = 47.3 MB/s, against 360 − 152.2 = 207.8 MB/s when the framer fed the striper directly. A stall of 40 µs leaves 40 µs × 152.2 MB/s = 6.1 KB behind the striper, which drains in 6.1 KB / 47.3 MB/s = 129 µs. Stall and drain end 169 µs after the allocation, before the next unit 215 µs after it.
+- A stall beyond the engine stops it in mid-frame. If the engine has sent τ cycles of a frame (τ ≤ 924), the filling half holds τ cycles of the next frame. After the stall the engine needs at most 924 − τ cycles to finish its frame, while the filling half has room for 1,211 − τ cycles, so the framer adds 1,211 − 924 = 287 cycles to a stall whatever τ is. The ingest FIFO adds 2,448 cycles (27.2 µs), and the stream can stall for 2,735 cycles (30.4 µs) without losing a word.
+- An allocation is no such stall. While the index allocates a unit, the striper writes the unit's words into the claimed slot and holds back only its last word (Ingest, framer and striper, section Striper). The unit's first 8,191 words take at least 15 frame times (202 µs) at the stream rate, so an allocation can wait 202 + 30.4 = 232 µs from the first word of its unit before a word is lost. In a continuous stream that word follows the last word of the unit before. The longest wait of normal operation is one unit map, about 3,600 cycles (40 µs, Recording index, section Unit map), and a map followed by a pair walk of 360 cycles takes about 44 µs, so at least 188 µs of the margin is left.
+- A waiting unit keeps its words in the pool instead of the framer, and its transfer starts at the grant. A wait of 44 µs leaves 44 µs × 35 MB/s = 1.5 KiB, or three buffers, more in the unit at the end of its fill than the bound of Throughput and buffering, section Buffer pool, counts, which its margin of 78 buffers covers.
+- After a stall the backlog drains at 199.5 − 152.2 = 47.3 MB/s, against 360 − 152.2 = 207.8 MB/s when the framer fed the striper directly.
 - The engine holds no codeword buffer and sends frames at no more than 199.5 MB/s, below the framer's 360 MB/s, so a unit fills no faster than before. The bound of 114 buffers and the margin of 78 in Throughput and buffering, section Buffer pool, hold unchanged.
 - The drain after a clock loss reads 5 words in 12 core cycles (150 MB/s of stream), below the engine's 2,016 bytes in 924 cycles (196 MB/s), so the framer still takes every word (Ingest, framer and striper, section Clock loss).
 
@@ -429,4 +431,4 @@ The top-level testbench gets encrypted scenarios that check the following, each 
 - Two clock dropouts within one close journal's program time, then a core reset and a load. No data unit number of the frames before the reset is used again after it.
 - A reset of each domain alone during an encrypted recording and playback, with an access in the first cycle after each reset, and a clock dropout in which each recording ends at the last word received.
 
-The full-rate runs of ``make rate`` format the media under a media number, load the keys and set ENCRYPTION_MODE bit 0 before their first recording, so every frame of the set is encrypted on flash and decrypted in playback. They are judged on the bars of the first release's rate set (Verification, section Scenarios): no stream word lost, LOWEST_FREE_BUFFERS at 78 or more, the playback rates and the power fail within 10 ms. At maximum tPROG the playback must also reach the 27.11 MB/s of release 1.0. ``rate_power_fail`` fails the power during a playback at 40 MB/s and checks the frames sent and DECRYPTION_DROPPED, and ``rate_clock_loss`` checks that each recording that a forwarded-clock loss closes ends with the last word received. ``rate_hold_3600`` and ``rate_hold_3950`` hold every fourth allocation until 3,600 and 3,950 cycles after the last word of a unit. GAPS should stay at 0 in the first, and the second is above the 43.8 µs margin by the arithmetic of section Rate and buffering. Both lose words at every hold (Design review, DR-62). Each round unit is placed and routed alone at 120 MHz, and the second release is placed and routed on four seeds. ``make resources`` sets the engine beside its estimate and the whole design beside the specification's 54,500 LUTs, and reports a listed miss while the design is above it.
+The full-rate runs of ``make rate`` format the media under a media number, load the keys and set ENCRYPTION_MODE bit 0 before their first recording, so every frame of the set is encrypted on flash and decrypted in playback. They are judged on the bars of the first release's rate set (Verification, section Scenarios): no stream word lost, LOWEST_FREE_BUFFERS at 78 or more, the playback rates and the power fail within 10 ms. At maximum tPROG the playback must also reach the 27.11 MB/s of release 1.0. ``rate_power_fail`` fails the power during a playback at 40 MB/s and checks the frames sent and DECRYPTION_DROPPED, and ``rate_clock_loss`` checks that each recording that a forwarded-clock loss closes ends with the last word received. ``rate_hold_3600`` and ``rate_hold_3950`` hold every fourth allocation until 3,600 and 3,950 cycles after the last word of a unit, both well inside the 232 µs of section Rate and buffering, so GAPS must stay at 0 in both. Each round unit is placed and routed alone at 120 MHz, and the second release is placed and routed on four seeds. ``make resources`` sets the engine beside its estimate and the whole design beside the specification's 54,500 LUTs, and reports a listed miss while the design is above it.

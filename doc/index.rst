@@ -24,7 +24,7 @@ When the framer closes the recording, the index completes its entry (last unit, 
 Closing on power fail
 ~~~~~~~~~~~~~~~~~~~~~
 
-A recording closed by power fail names only units that hold 16 frames. The striper reports the unit it pads with zeros at the stop, and a unit granted after the stop, as ABORTED within three cycles of the stop (Ingest, framer and striper, section Striper). When that report names the recording's last unit at a power-fail close, the entry's last unit is the unit before it. The report can follow the close by up to three cycles, so the index stores a closed entry no earlier than 16 cycles after the close. The frame count of a power-fail entry is capped at 16 frames for every unit named, because frames still draining from the framer at the stop are dropped by the striper. The cut unit also enters the gap list, like any ABORTED unit.
+A recording closed by power fail names only units that hold 16 frames. The striper reports the unit it pads with zeros at the stop, and a unit granted after the stop, as ABORTED within three cycles of the stop (Ingest, framer and striper, section Striper). When that report names the recording's last unit at a power-fail close, the entry's last unit is the unit before it. A close that arrives while the striper waits for a unit is answered after the grant, because the unit's slot can already hold frames of the recording. The report can therefore follow the close by up to three cycles, so the index stores a closed entry no earlier than 16 cycles after the close. The frame count of a power-fail entry is capped at 16 frames for every unit named, because frames still draining from the framer at the stop are dropped by the striper. The cut unit also enters the gap list, like any ABORTED unit.
 
 For example, a recording that starts at unit 400 and is stopped while unit 404 holds 12 frames is stored with last unit 403 and 64 frames. A stop between two units leaves every allocated unit named. A recording stopped inside its first unit names no unit, and its last unit is one below its first.
 
@@ -35,7 +35,7 @@ A whole unit has normally had its PROGRAM accepted long before the stop, and the
 Unit map
 --------
 
-Playback asks for unit ``u`` on ``map_*`` and gets the die, block pair and page, with ``map_gap`` for a unit in the gap list and ``map_beyond`` for a unit past the last good pair. The walker follows the procedure of the stripe map. It reads the bad-block table 32 pairs at a time and takes one pair per cycle. It follows the die's grown defects through the list, in which each die's entries appear in pair order because a die's cursor only moves forward. A map takes at most about 3,600 cycles (40 µs) for a unit at the far end of the media with full lists, and a playback read of one unit takes 820 µs at 40 MB/s. The striper's pair changes have priority over playback on the walker, so an allocation waits at most for one map. A waiting walk starts in the cycle in which the previous walk reports done, and the index applies the finished walk's result before it records the new walk's owner. A map that waited behind a pair change therefore gets its answer and never moves a write cursor.
+Playback asks for unit ``u`` on ``map_*`` and gets the die, block pair and page, with ``map_gap`` for a unit in the gap list and ``map_beyond`` for a unit past the last good pair. The walker follows the procedure of the stripe map. It reads the bad-block table 32 pairs at a time and takes one pair per cycle. It follows the die's grown defects through the list, in which each die's entries appear in pair order because a die's cursor only moves forward. A map takes at most about 3,600 cycles (40 µs) for a unit at the far end of the media with full lists, and a playback read of one unit takes 820 µs at 40 MB/s. The striper's pair changes have priority over playback on the walker, so an allocation waits at most for one map, and the striper goes on taking the stream into the unit's slot meanwhile (AES-256-XTS engine, section Rate and buffering, derives the margin). A waiting walk starts in the cycle in which the previous walk reports done, and the index applies the finished walk's result before it records the new walk's owner. A map that waited behind a pair change therefore gets its answer and never moves a write cursor.
 
 Commands
 --------

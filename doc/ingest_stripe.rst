@@ -122,7 +122,7 @@ A close caused by ``link_locked`` first takes the words already in the framer's 
 Close
 ~~~~~
 
-A close holds the framer from the cycle of its cause until ``close_ready``, and the index answers a close at once. At the cause, the emitter can still hold one frame, or two when the cause falls just after a frame was completed. The partial frame and the fill frames that follow make up the rest of the unit, at most 16 frames. Up to 18 frames therefore leave after the cause, each as fast as the stream beyond the framer takes it.
+A close holds the framer from the cycle of its cause until ``close_ready``. The index answers a close at once, or after the grant when the striper waits for a unit, because the unit's slot can already hold the recording's last frames. At the cause, the emitter can still hold one frame, or two when the cause falls just after a frame was completed. The partial frame and the fill frames that follow make up the rest of the unit, at most 16 frames. Up to 18 frames therefore leave after the cause, each as fast as the stream beyond the framer takes it.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ A close holds the framer from the cycle of its cause until ``close_ready``, and 
      - 924
      - 16,632 cycles (184.8 µs)
 
-An allocation that waits for a unit map adds about 40 µs to either figure. Every close with more than a few fill frames outlasts the 27.2 µs of the ingest FIFO, which is why the stream is discarded during the close. The closing recording loses nothing this way, because it has taken every word up to its cause. A recording opened after the close, because ``record_enable`` was set again during it or because the link relocked during it (about 110 µs after a lock loss), starts on fresh words. ``tb_framer`` case ``closing_stream`` shows both, and with the framer of 464adfa, which did not discard the stream there, its source lost 5,591 and 5,818 words and the next recordings began with words 117 and 108 µs older than their opens.
+The striper takes the unit's words while an allocation waits, so a wait for a unit map does not lengthen either figure. Every close with more than a few fill frames outlasts the 27.2 µs of the ingest FIFO, which is why the stream is discarded during the close. The closing recording loses nothing this way, because it has taken every word up to its cause. A recording opened after the close, because ``record_enable`` was set again during it or because the link relocked during it (about 110 µs after a lock loss), starts on fresh words. ``tb_framer`` case ``closing_stream`` shows both, and with the framer of 464adfa, which did not discard the stream there, its source lost 5,591 and 5,818 words and the next recordings began with words 117 and 108 µs older than their opens.
 
 Slot pool
 ---------
@@ -252,9 +252,9 @@ Resets
 Striper
 -------
 
-For every unit the striper claims the lowest free unit slot, sets its fill count to zero and asks the index for a unit (``alloc_valid``). A unit starts as soon as a slot is free, whatever the number of free buffers. The index must present ``alloc_unit``, ``alloc_die``, ``alloc_block_pair``, ``alloc_page`` and ``alloc_media_full`` with ``alloc_ready``. The 8,192 words of the unit's 16 frames are then written to the slot as the pool takes them, so ``frame_ready`` follows ``wr_ready``, and the fill count rises by one after every 128 words.
+For every unit the striper claims the lowest free unit slot, sets its fill count to zero and asks the index for a unit (``alloc_valid``). A unit starts as soon as a slot is free, whatever the number of free buffers. The index must present ``alloc_unit``, ``alloc_die``, ``alloc_block_pair``, ``alloc_page`` and ``alloc_media_full`` with ``alloc_ready``. The 8,192 words of the unit's 16 frames are written to the slot from the claim on as the pool takes them, so ``frame_ready`` follows ``wr_ready``, and the fill count rises by one after every 128 words. While the allocation waits, the striper holds back only the unit's last word, because a wait that held the first word would stop the engine in mid-frame (AES-256-XTS engine, section Rate and buffering, gives the margin).
 
-When the first codeword is in, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. The busy tags of each die are kept in LUT RAM as the XOR of a word that submissions toggle and a word that completions toggle, so a submission and a completion on different dies both take effect in the same cycle. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
+When the first codeword is in and the unit is granted, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. The busy tags of each die are kept in LUT RAM as the XOR of a word that submissions toggle and a word that completions toggle, so a submission and a completion on different dies both take effect in the same cycle. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
 
 The striper sends one release a cycle to the pool. Releases come from the engine (``slot_free_valid`` and ``slot_free_id``), from a unit dropped at allocation, and from ``slot_release``. A slot freed while its own unit is still being written, as after an aborted program, is released when the unit ends. The slot becomes free again on ``release_done``.
 
@@ -266,11 +266,11 @@ The index borrows two slots for each journal page through ``slot_request`` and `
    * - Event
      - Behaviour
    * - ``alloc_media_full``
-     - the slot is released, 16 frames are dropped and counted, and the next unit asks the index again
+     - the words already in the slot and the rest of the unit are dropped, its 16 frames are counted, the slot is released, and the next unit asks the index again
    * - ``stop_request`` during a unit
      - the rest of the slot is written with zeros at up to one word per cycle, so the PROGRAM already submitted can finish, then the striper stops allocating. The unit is reported on ``unit_done_valid`` as ABORTED within three cycles of the stop, so that the index leaves it out of the recording. Its own completion is reported later as usual.
    * - ``stop_request`` while a unit is being allocated
-     - the granted unit is not written or programmed, its slot is released, and it is reported as ABORTED in the same way
+     - no further word is written. The granted unit is not programmed, the frames already in its slot are counted as dropped, its slot is released, and it is reported as ABORTED in the same way
    * - ``stop_request`` between units
      - no further unit is started, and frames are dropped and counted
    * - words before a frame start
@@ -315,6 +315,6 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_framer_x``
      - the framer elaborated in Icarus, and no unknown value on its handshake outputs after ``rst_core`` (a four-state run)
    * - ``tb_stripe``
-     - submissions and tags, 40 units whose completions are held so that every die takes two or three tags in order, then freed in random order with each die starting again at tag 0, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, a flash reset and a core reset each with an access in the first cycle after, CURRENT_UNIT zero after a core reset in mid unit, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
+     - submissions and tags, 40 units whose completions are held so that every die takes two or three tags in order, then freed in random order with each die starting again at tag 0, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, allocations held 3,600 cycles under a stream of 5 words in 12 cycles with the stream taken during the wait and the PROGRAM submitted within 12 cycles of the grant, media full and a power fail at the end of such a wait with the held frames counted as dropped, a flash reset and a core reset each with an access in the first cycle after, CURRENT_UNIT zero after a core reset in mid unit, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
 
 ``tests/unit/stripe/faults.py`` plants 17 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper's tags and registers, and passes only if every fault fails its check. CI runs it after the unit suites, and ``STRIPE_FAULTS`` names a subset to plant. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, Ingest block hold, timed and counted on its own, and Ingest clock loss, drain and crossing. The ingest script routes seeds 1 and 2 side by side, and ``INGEST_OOC_SEEDS`` names others.

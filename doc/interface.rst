@@ -1071,6 +1071,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The open is answered only when the ERASE has completed on dies 0 and 13, so the recording starts up to the maximum tBERS late and none of its units waits behind the ERASE. The framer discards the stream words that arrive before the answer, and the entry's start time is the time of the request.
    * - A host stop or a power fail while a recording open waits for the spare journal erase
      - A CONTROL bit 0 write that clears the bit leaves the open waiting, and when the answer comes the framer closes the recording at once with no frame, so no unit is programmed and no entry is stored, and the next open gets the same recording number. A power fail withdraws the waiting open, and the index answers no open from the stop on, so the power-fail journal holds the recordings made before and nothing else (Recording index, section Recording).
+   * - A recording close and a unit allocation that the striper still waits for
+     - The index answers the close after the grant, because the unit's slot can already hold the recording's last frames. The granted unit is then the entry's last unit, and a unit granted after a power fail is reported ABORTED before the entry is stored (Recording index, section Recording).
    * - A register write during recording
      - CONTROL bit 0 falling closes the recording after padding the open unit. TIME_LOAD_LOW loads the time base at once, so the next frame's time stamp can jump. MONITOR_DIVIDER takes effect at the next frame, LINK_RATE in the next core cycle. COMMAND 4 writes the journal in lent slots, and COMMAND 1 to 3 are refused as the COMMAND register states. The flash bus timing registers and a channel's TRAINING registers act on the next wait or read they govern, so you should write them only while the flash is idle. The Ethernet addresses are used from the next datagram, and the receive side picks them up within a few cycles.
    * - A register write during playback

@@ -370,6 +370,47 @@ module tb_index_stop #(
                         first, last),
               found && first == 0 && last == 2);
 
+        // Raise a close in the cycle in which the striper asks for a unit, as a power fail can when the slot
+        // already holds the recording's last frames, and expect the close after the grant
+        $display("close while an allocation waits");
+        begin
+            bit early;
+            int waited_here, held_number, held_first, held_last;
+            read_register(16'h0424, sequence_before);
+            open_within(5000, answered, opened, held_number);
+            allocate(held_first);
+            early = 0;
+            waited_here = 0;
+            @(posedge clk);
+            alloc_valid  <= 1;
+            close_valid  <= 1;
+            close_reason <= 2'd0;
+            close_time   <= 48'h000300000000;
+            close_frames <= 32;
+            @(posedge clk);
+            while (!alloc_ready && waited_here < 5000) begin
+                if (close_ready) early = 1;
+                @(posedge clk);
+                waited_here++;
+            end
+            if (close_ready) early = 1;
+            held_last = alloc_unit;
+            alloc_valid <= 0;
+            while (!close_ready && waited_here < 10000) begin
+                @(posedge clk);
+                waited_here++;
+            end
+            close_valid <= 0;
+            check($sformatf("close answered after the grant of unit %0d (answered %0d, before the grant %0d)",
+                            held_last, close_ready, early),
+                  opened && close_ready && !early);
+            wait_sequence(sequence_before + 1, 200000);
+            lookup(held_number, found, first, last);
+            check($sformatf("lookup of recording %0d finds units %0d to %0d with the unit granted at the close (found %0d, %0d to %0d)",
+                            held_number, held_first, held_last, found, first, last),
+                  found && first == held_first && last == held_last);
+        end
+
         // Ask for a recording during a power fail, and expect no answer while the stop is held
         $display("open request during a power fail");
         read_view(-1, earlier);

@@ -52,6 +52,10 @@ FAULTS = [
     ("claimed_slot_kept_free", "slot_claims",
      [("striper.v", "slot_free_map[free_pick] <= 1'b0;\n                            fill_set",
        "fill_set")]),
+    ("words_refused_in_allocation", "held_allocation",
+     [("striper.v", "(unit_state == U_ALLOC && !stop_held && word_address != 13'd8191)", "1'b0")]),
+    ("held_frames_uncounted", "held_allocation",
+     [("striper.v", "frames_dropped <= frames_dropped + {27'd0, held_frames} +", "frames_dropped <= frames_dropped +")]),
 ]
 
 

@@ -189,8 +189,20 @@ module tb_stripe;
     int     frame_rate = 60;
     longint frame_limit = 0;
     int     stopped_frames = 0;
+    longint fill_base = 0;
+    int     held_words = 0, held_stalls = 0;
 
     always @(posedge clk_core) begin
+        // Note where each unit starts, since its first words can go in before the grant
+        if (frame_valid && frame_ready && dut.word_address == 0 && (dut.unit_state == 1 || dut.unit_state == 2))
+            fill_base = words_sent;
+
+        // Count the words taken and refused while an allocation waits
+        if (frame_valid && alloc_valid) begin
+            if (frame_ready) held_words++;
+            else held_stalls++;
+        end
+
         if (frame_valid && frame_ready) begin
             words_sent++;
             frame_valid <= 0;
@@ -211,11 +223,13 @@ module tb_stripe;
     // Index model
     int  next_unit = 1000;
     int  allocations = 0;
+    int  alloc_hold = 0, alloc_waited = 0;
     longint unit_base [int];
 
     always @(posedge clk_core) begin
         alloc_ready <= 0;
-        if (alloc_valid && !alloc_ready && $urandom_range(0, 2) == 0) begin
+        alloc_waited <= alloc_valid && !alloc_ready ? alloc_waited + 1 : 0;
+        if (alloc_valid && !alloc_ready && alloc_waited >= alloc_hold && $urandom_range(0, 2) == 0) begin
             alloc_ready      <= 1;
             alloc_unit       <= next_unit;
             alloc_die        <= next_unit % 16;
@@ -224,7 +238,6 @@ module tb_stripe;
         end
         if (alloc_valid && alloc_ready) begin
             if (!alloc_media_full) begin
-                unit_base[alloc_unit] = words_sent;
                 allocations++;
                 next_unit++;
             end
@@ -269,7 +282,8 @@ module tb_stripe;
             if (slot != dut.slot) fail("submission", $sformatf("slot %0d, filling %0d", slot, dut.slot));
             tag_busy[die][tag] = 1;
             tag_of_unit[unit] = tag;
-            channel_queue[die % 8].push_back('{unit, slot, unit_base[unit], -1, abort_next});
+            unit_base[unit] = fill_base;
+            channel_queue[die % 8].push_back('{unit, slot, fill_base, -1, abort_next});
             abort_next = -1;
         end
     end
@@ -627,7 +641,7 @@ module tb_stripe;
                         "lowest_buffers", "release_partial", "ordering", "stale", "read_turn", "unit_done",
                         "slot_counts", "throughput", "media_full", "lent_slots", "power_fail", "cut_report",
                         "flash_reset", "flash_reset_fill", "lend_while_filling", "slot_claims",
-                        "core_reset", "current_unit", "registers", "tags"};
+                        "core_reset", "current_unit", "registers", "tags", "held_allocation"};
 
         repeat (4) @(negedge clk_core);
         rst_core = 0;
@@ -991,6 +1005,86 @@ module tb_stripe;
         frame_limit = (words_sent + 511) / 512 + 16;
         run_until_idle(4000);
         check_idle_pool("power_fail");
+
+        // Hold every grant 3,600 cycles after the request with the stream at its full rate of 5 words in 12 cycles.
+        // The striper must take the stream meanwhile and submit at the grant, and every word must read back.
+        $display("stripe: allocations held 3,600 cycles under a full-rate stream");
+        begin
+            int units_held, stalls_before, words_before, submitted_before;
+            frame_rate = 42;
+            alloc_hold = 3600;
+            units_held = units_read;
+            frame_limit += 4 * 16;
+            for (int k = 0; k < 4; k++) begin
+                wait (alloc_valid);
+                stalls_before = held_stalls;
+                words_before = held_words;
+                submitted_before = submissions;
+                wait (alloc_valid && alloc_ready);
+                @(negedge clk_core);
+                if (held_words - words_before < 1400)
+                    fail("held_allocation", $sformatf("%0d words taken in a wait of %0d cycles",
+                                                      held_words - words_before, alloc_hold));
+                if (held_stalls - stalls_before > 40)
+                    fail("held_allocation", $sformatf("stream refused in %0d cycles of the wait",
+                                                      held_stalls - stalls_before));
+                repeat (12) @(negedge clk_core);
+                if (submissions != submitted_before + 1)
+                    fail("held_allocation", "no submission within 12 cycles of the grant");
+            end
+            run_until_idle(8000);
+            if (units_read != units_held + 4) fail("held_allocation", $sformatf("%0d of 4 held units read back",
+                                                                               units_read - units_held));
+            check_idle_pool("held_allocation");
+
+            // Refuse a held allocation for media full, which drops the words already taken with the rest
+            $display("stripe: media full at the end of a held allocation");
+            read_register(16'h0214, dropped_before, acked);
+            alloc_media_full = 1;
+            units_before = allocations;
+            frame_limit += 16;
+            #500us;
+            read_register(16'h0214, dropped_after, acked);
+            if (allocations != units_before) fail("held_allocation", "unit allocated while media full");
+            if (words_sent != frame_limit * 512) fail("held_allocation", "frames not drained while media full");
+            if (dropped_after - dropped_before != 16)
+                fail("held_allocation", $sformatf("%0d frames dropped for one refused unit", dropped_after - dropped_before));
+            alloc_media_full = 0;
+            check_idle_pool("held_allocation");
+
+            // Stop during a held allocation after a few frames went in
+            $display("stripe: power fail during a held allocation");
+            read_register(16'h0214, dropped_before, acked);
+            stopped_before = stopped_frames;
+            units_before = units_read;
+            frame_limit += 16;
+            wait (alloc_valid && dut.word_address > 1100);
+            @(negedge clk_core);
+            stop_request = 1;
+            frame_rate = 0;
+            begin
+                int held;
+                repeat (2) @(negedge clk_core);
+                held = dut.word_address / 512;
+                wait (alloc_valid && alloc_ready);
+                expected_status[next_unit] = `CPL_ABORTED;
+                expect_cut(next_unit);
+                #200us;
+                if (units_read != units_before) fail("held_allocation", "unit granted after the stop was programmed");
+                if (free_slots != 16) fail("held_allocation", "slot of the cut unit kept");
+                read_register(16'h0214, dropped_after, acked);
+                if (dropped_after - dropped_before != held + stopped_frames - stopped_before)
+                    fail("held_allocation", $sformatf("%0d frames dropped, %0d held and %0d offered while stopped",
+                                                      dropped_after - dropped_before, held,
+                                                      stopped_frames - stopped_before));
+            end
+            stop_request = 0;
+            alloc_hold = 0;
+            frame_rate = 60;
+            frame_limit = (words_sent + 511) / 512 + 16;
+            run_until_idle(6000);
+            check_idle_pool("held_allocation");
+        end
 
         $display("stripe: core reset alone in mid unit, register read and write port in the first cycle after");
         frame_limit += 16;
