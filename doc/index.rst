@@ -235,6 +235,8 @@ Verification
      - the same for a close with reason 2
    * - recording after the empty ones
      - the next recording takes the number that the two empty ones were given, is stored in the next entry and is found by a lookup of its number, as is the first recording
+   * - close while an allocation waits
+     - a close raised in the cycle of an allocation request is answered only after the grant, and a lookup of the recording ends at the granted unit
    * - open request during a power fail
      - an open request is not answered in 5,000 cycles of ``stop_request``, and once it is withdrawn no number is taken
    * - power-fail close with zero frames

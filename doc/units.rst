@@ -214,7 +214,7 @@ The framer takes the ingest stream through a ``skid_buffer`` of its own (``strea
 Striper
 ~~~~~~~
 
-``striper`` takes the frame stream, asks the index for the next unit (``alloc_valid``, ``alloc_ready``, ``alloc_unit[23:0]``, ``alloc_die[3:0]``, ``alloc_block_pair[10:0]``, ``alloc_page[8:0]``, ``alloc_media_full``), fills a free slot as the pool's ``wr_ready`` allows, and submits a PROGRAM on owner port 0 as soon as the first codeword is in. It learns of freed slots from ``slot_free_valid``, ``slot_free_id[3:0]`` and of each unit's outcome from its completions, and reports each unit to the index (``unit_done_valid``, ``unit_done_unit``, ``unit_done_status``). It lends slots to the index (``slot_grant_id[3:0]``) and releases slots to the pool on ``release_valid`` (Ingest, framer and striper, section Striper). It exports ``free_slots[4:0]`` and ``lowest_free_slots[4:0]`` for the registers, and ``lent_units[1:0]``, the slots lent now, for the tag engine's late budget.
+``striper`` takes the frame stream, asks the index for the next unit (``alloc_valid``, ``alloc_ready``, ``alloc_unit[23:0]``, ``alloc_die[3:0]``, ``alloc_block_pair[10:0]``, ``alloc_page[8:0]``, ``alloc_media_full``), fills a free slot as the pool's ``wr_ready`` allows, from the request on, and submits a PROGRAM on owner port 0 as soon as the first codeword is in and the unit is granted. It learns of freed slots from ``slot_free_valid``, ``slot_free_id[3:0]`` and of each unit's outcome from its completions, and reports each unit to the index (``unit_done_valid``, ``unit_done_unit``, ``unit_done_status``). It lends slots to the index (``slot_grant_id[3:0]``) and releases slots to the pool on ``release_valid`` (Ingest, framer and striper, section Striper). It exports ``free_slots[4:0]`` and ``lowest_free_slots[4:0]`` for the registers, and ``lent_units[1:0]``, the slots lent now, for the tag engine's late budget.
 
 Tag engine
 ----------

@@ -116,7 +116,7 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``rate_pause``, ``rate_journal``
      - the run of ``rate_maximum`` with a PAUSE of 65,535 quanta, or a journal write (COMMAND 4), in the second stripe round, judged on lost data and the buffer margin only. Rate set only
    * - ``rate_hold_3600``, ``rate_hold_3950``
-     - the run of ``rate_maximum``, in which the index does not see the striper's request for every fourth unit from the second stripe round on until 3,600 or 3,950 core cycles after the last word of the unit before it (``+allocation_hold``). The testbench forces ``alloc_valid`` low at the index for the hold and notes the cycles from that word to the grant. The run fails when no allocation was held or one was granted early, and is judged on lost data and the buffer margin only. Rate set only
+     - the run of ``rate_maximum``, in which the index does not see the striper's request for every fourth unit from the second stripe round on until 3,600 or 3,950 core cycles after the last word of the unit before it (``+allocation_hold``). The testbench forces ``alloc_valid`` low at the index for the hold and notes the cycles from that word to the grant. The run fails when no allocation was held or one was granted early, and is judged on lost data and the buffer margin only. Both holds are well inside the 232 µs that an allocation may wait by AES-256-XTS engine, section Rate and buffering. Rate set only
    * - ``rate_power_fail``
      - with the dies at maximum timings and encryption on as in ``rate_typical``, records 0.36 times the frame count plus 48 frames and starts its playback at 40 MB/s. A second recording of the full frame count runs during the playback, and ``power_fail_n`` then falls as die 0 starts a program. Besides the ``power_fail`` check, every frame sent must equal the model's plaintext and DECRYPTED_FRAMES must count the frames sent. DECRYPTION_DROPPED may count at most 16 frames, one for each playback slot, and PLAYBACK_STATUS and both counters must stay unchanged from 0.1 ms to 1.1 ms after ``power_fail_done``. Rate set only
    * - ``rate_clock_loss``
