@@ -64,11 +64,13 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
 Load after a cut recording
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. A journal page read in which a flash reset cuts a codeword counts as unreadable, and the final word of the cut codeword is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. NEXT_UNIT therefore lies past every page that the cut recording programmed, and the next recording programs only erased pages. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
+A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. A journal page read in which a flash reset cuts a codeword counts as unreadable, and the final word of the cut codeword is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
+
+A program that failed in the cut recording moved its die to page 0 of the die's next good pair, and only the lost index knew the grown defect. The probe maps the units without it, so it never reads that pair. Once the probe has ended, the load therefore walks each die to the pair of its next unit and reads page 0 of the following good pair. If that page counts as programmed, by the same rule as a probed page, the load moves the next unit to the die's first unit in that pair, probes on from there and then reads the 16 pages again. The units passed over stay unused until a bulk erase. When every die's page reads erased, NEXT_UNIT lies past every page that the cut recording programmed, and the next recording programs only erased pages. A die that had not left the failed pair fails its first program there again, and then moves to a pair whose page 0 the load read erased.
 
 Units reach flash out of order, so an erased unit can lie below a programmed one. The probe ends after 128 erased units in a row (``PROBE_RUN``), at the first unit past the end of the media, or at unit FFFFFFh. At any moment at most 48 allocated units are not yet on flash: 16 in the unit slots of the pool, and two on each of the 16 dies (one in the array program that a reset cuts and one in the cache register). A core reset can leave 48 such units erased, and a flash reset just before it can leave another 48 as gaps next to them, so a run of erased units below a programmed unit is at most 96 long.
 
-The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. NEXT_UNIT shows the unit being probed while the load runs.
+The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. The check of the next pairs takes two walks and one read for each die, one die at a time, which adds between about 1.4 and 2.1 ms. NEXT_UNIT shows the unit being probed while the load runs, and while it reads page 0 of a die's next pair, the die's first unit in that pair.
 
 Failed load
 ~~~~~~~~~~~
@@ -168,7 +170,7 @@ These cases are handled as stated and are not covered by the testbench:
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
 - A power fail during the erase of the old journal pair abandons the erase, and the pair stays marked for erasure.
-- A grown defect or gap of the cut recording is not known to the load after a core reset. The probe maps the cut recording's units without it. The next recording on that die can then program the pair that failed, which fails again, and the die moves to its next pair, whose first pages the cut recording may already hold. Such a program hits a page that is not erased, which the index cannot detect.
+- The check of the next pairs after a cut recording reads only page 0 of each pair. If a flash reset aborted the cut recording's unit on that page, the pair's later programmed pages are not found, and the next recording can program them again.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 
 Verification
@@ -268,7 +270,7 @@ Verification
    * - failed load after a load
      - a load of a page with bad pairs (2, 10) and (5, 700), then a failed load of blank media with no core reset between them. NEXT_UNIT and BAD_PAIRS read 0, and the page of the next COMMAND 4 equals the model's empty page on both copies.
    * - units past the journal after a core reset
-     - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the probe must read exactly 168 data pages (the 40 units and a run of 128), and the next recording's first unit must land on an erased page.
+     - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the load must read exactly 184 data pages (the 40 units, a run of 128 and page 0 of every die's next pair), and the next recording's first unit must land on an erased page.
    * - power fail during the load probe
      - the same cut recording, and a power-fail request after the probe's 20th read, from which on the stand-in drops every READ as the tag engine leaves them under ``pf_quiesce``. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - power fail during the journal page reads of a load

@@ -525,7 +525,7 @@ Recording index
      - NEXT_UNIT
      - RO
      - 0 (core)
-     - next unit to be allocated. While a load (COMMAND 3) probes the units past its page, it shows the unit being probed (Recording index, section Load after a cut recording).
+     - next unit to be allocated. While a load (COMMAND 3) probes the units past its page, it shows the unit being probed, and while it reads page 0 of a die's next pair, the die's first unit in that pair (Recording index, section Load after a cut recording).
    * - ``0404h``
      - NEXT_RECORDING
      - RO

@@ -184,7 +184,12 @@ module recording_index #(
         M_PROBE_READ    = 6'd38,
         M_TAG_WAIT      = 6'd39,
         M_TAG_SETTLE    = 6'd40,
-        M_TAG_READ      = 6'd41;
+        M_TAG_READ      = 6'd41,
+        M_PAIR_WALK     = 6'd48,
+        M_PAIR_NEXT     = 6'd49,
+        M_PAIR_READ     = 6'd50,
+        M_PAIR_WAIT     = 6'd51,
+        M_PAIR_DONE     = 6'd52;
 
     // Erased units after the last programmed one that end the load's probe
     localparam [7:0] PROBE_RUN = 8'd128;
@@ -258,6 +263,10 @@ module recording_index #(
     reg  [8:0]  probe_page;
     reg         probe_stop;
     reg  [15:0] probe_busy;
+    reg  [23:0] probe_end;
+    reg         pair_second;
+    reg         pair_programmed;
+    reg         pair_completed;
 
     // Current recording
     reg         current_valid;
@@ -1857,10 +1866,11 @@ module recording_index #(
                     journal_for_power     <= 1'b0;
                     state                 <= M_FINISH;
                 end else if (probe_busy == 16'd0 && probe_done) begin
-                    next_unit    <= next_unit - {16'd0, probe_run};
-                    index_loaded <= 1'b1;
-                    rebuild_die  <= 4'd0;
-                    state        <= M_REBUILD;
+                    next_unit   <= next_unit - {16'd0, probe_run};
+                    probe_end   <= next_unit - {16'd0, probe_run};
+                    rebuild_die <= 4'd0;
+                    pair_second <= 1'b0;
+                    state       <= M_PAIR_WALK;
                 end else if (!probe_done && !journal_for_power && !probe_busy[next_unit[3:0]]) begin
                     rebuild_die       <= next_unit[3:0];
                     main_walk_request <= 1'b1;
@@ -1881,6 +1891,91 @@ module recording_index #(
                     probe_busy[next_unit[3:0]] <= 1'b1;
                     next_unit <= next_unit + 24'd1;
                     state     <= M_PROBE;
+                end
+
+                // Read page 0 of every die's next pair after the pair of its next unit
+                // A program that failed in the cut recording moved its die to the next pair, which the probe never
+                // reads, because the grown defect was lost with the index. A programmed page 0 there moves the next
+                // unit to the die's first unit of that pair, and the probe goes on from it.
+                M_PAIR_WALK: if (journal_for_power) begin
+                    command_error         <= 1'b1;
+                    journal_serving_power <= 1'b1;
+                    journal_for_power     <= 1'b0;
+                    state                 <= M_FINISH;
+                end else begin
+                    main_walk_request <= 1'b1;
+                    state             <= M_PAIR_NEXT;
+                end
+
+                // Walk to the die's next unit, then to the first unit of the following pair
+                M_PAIR_NEXT: if (journal_for_power) begin
+                    command_error         <= 1'b1;
+                    journal_serving_power <= 1'b1;
+                    journal_for_power     <= 1'b0;
+                    state                 <= M_FINISH;
+                end else if (walk_done && walk_owner == OWNER_MAIN) begin
+                    probe_pair <= walk_block_pair;
+                    probe_page <= walk_page;
+                    if (walk_beyond) begin
+                        state <= M_PAIR_DONE;
+                    end else if (!pair_second) begin
+                        pair_second <= 1'b1;
+                        next_unit   <= {walk_pair_start + {10'd0, walk_capacity}, rebuild_die};
+                        state       <= M_PAIR_WALK;
+                    end else begin
+                        state <= M_PAIR_READ;
+                    end
+                end
+
+                M_PAIR_READ: if (journal_for_power) begin
+                    command_error         <= 1'b1;
+                    journal_serving_power <= 1'b1;
+                    journal_for_power     <= 1'b0;
+                    state                 <= M_FINISH;
+                end else if (!sub_valid) begin
+                    sub_valid       <= 1'b1;
+                    sub_data        <= submission(SUB_READ, rebuild_die, 3'd0, probe_pair, probe_page, 4'd0, 7'd1);
+                    pair_programmed <= 1'b0;
+                    pair_completed  <= 1'b0;
+                    state           <= M_PAIR_WAIT;
+                end
+
+                // Count an unreadable page or a failed read as programmed, as the probe does
+                M_PAIR_WAIT: if (journal_for_power) begin
+                    command_error         <= 1'b1;
+                    journal_serving_power <= 1'b1;
+                    journal_for_power     <= 1'b0;
+                    state                 <= M_FINISH;
+                end else begin
+                    if (rd_valid && rd_header && !rd_last && (!rd_data[`RDH_ERASED] || rd_data[`RDH_UNCORRECTABLE]))
+                        pair_programmed <= 1'b1;
+                    if (cpl_valid && !cpl_ready) begin
+                        cpl_ready      <= 1'b1;
+                        pair_completed <= 1'b1;
+                        if (cpl_status != `CPL_OK)
+                            pair_programmed <= 1'b1;
+                    end
+                    if (pair_completed && pair_programmed) begin
+                        probe_run   <= 8'd0;
+                        probe_stop  <= 1'b0;
+                        probe_busy  <= 16'd0;
+                        state       <= M_PROBE;
+                    end else if (pair_completed) begin
+                        state <= M_PAIR_DONE;
+                    end
+                end
+
+                // Go on with the next die from the probe's next unit, and place the cursors after the last one
+                M_PAIR_DONE: begin
+                    next_unit   <= probe_end;
+                    pair_second <= 1'b0;
+                    rebuild_die <= rebuild_die + 4'd1;
+                    state       <= M_PAIR_WALK;
+                    if (rebuild_die == 4'd15) begin
+                        index_loaded <= 1'b1;
+                        rebuild_die  <= 4'd0;
+                        state        <= M_REBUILD;
+                    end
                 end
 
                 // Place the load's own page after every programmed page of either die
