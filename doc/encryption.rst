@@ -49,7 +49,7 @@ A format or bulk erase stores the value of MEDIA_NUMBER in its journal page, whi
 
 The generation is kept in the journal page. The index holds a generation after a load, format or bulk erase that succeeded since its reset (KEY_STATUS bit 3, MEDIA_GENERATION), and these commands change it as follows:
 
-- A format or bulk erase raises the generation by one. If the index holds none, as after a core reset or a failed load, the command first searches the journal as a load does and raises the generation of the newest page.
+- A format or bulk erase raises the generation by one. If the index holds none, as after a core reset or a failed load, the command first searches the journal as a load does and raises the generation of the newest page. A bulk erase with no index loaded also reads that page whole and takes its bad-block table and grown defects, and it fails with no erase where no page can be read whole (Recording index, section Commands).
 - Where neither copy holds a valid page, as on new media, or where the generation would pass FFFFh, a format or bulk erase starts the generation again at 0. It keeps the value of MEDIA_NUMBER only if the register was written since the last core reset with a value that differs from the media number of every journal page header that the index has read since that reset, the command's own search included. Otherwise it stores media number 0, on which every encrypted open is refused with cause 10, so a host that records in clear formats new media as in the first release, and media that are to be encrypted need a format with a new media number.
 - A load (COMMAND 3) raises the generation of the page it loads by one and writes a journal page with the new generation before it finishes. A load that would raise the generation past FFFFh fails with cause 10, because a load cannot change the media number, and you then format the media under a new number.
 

@@ -6,7 +6,7 @@ The recording index (``recording_index``) runs in the core domain and knows wher
 Starting up
 -----------
 
-After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. The bad-block table is block RAM, which keeps its contents through a reset, so the index clears it in the 1,024 cycles after a core reset, and a command or journal request waits for the clear. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
+After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. The bad-block table is block RAM, which keeps its contents through a reset, so the index clears it in the 1,024 cycles after a core reset, and a command or journal request waits for the clear. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A bulk erase written while INDEX_FLAGS bit 7 is clear takes the bad-block table and the grown defects from the newest journal page, so it never erases a pair that the journal marks bad (section Commands). A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
 
 Until INDEX_FLAGS bit 7 is set (Interface, section Recording index), the index refuses every recording, because a recording from unit 0 would program pages that already hold data. A failed load sets the bit only if it read both journal copies erased on every page it tried, which is what new media show. While the bit is clear, a power-fail request is also answered without a journal, so empty tables never replace the newest page on flash.
 
@@ -53,7 +53,7 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - Clears the bad-block table and runs CHECK_MARKER on every pair of every die, with up to eight in flight per die. A pair is marked bad when the status byte has bit 0 set, the completion says MARKED_BAD, or the operation fails, and an operation that ends ABORTED is repeated. It then erases pairs 0 and 1 on dies 0 and 13, clears every table, restarts the recording numbers and the journal sequence, and writes journal page 0.
    * - 2
      - bulk erase
-     - Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
+     - While INDEX_FLAGS bit 7 is clear, first searches the journal as a load does and reads the newest page whole for its bad-block table and grown defects. It fails with no erase if neither copy holds a valid page or the page has an uncorrectable codeword on both copies, and the index is then left as a core reset leaves it. Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
    * - 3
      - load index
      - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It writes no journal. It fails if neither die holds a valid page, and a failed load clears the tables (section Failed load).
@@ -277,3 +277,19 @@ Verification
      - the stand-in drops every READ, and a power-fail request follows 200 cycles after the first READ of COMMAND 3. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - journal page without a generation under the required bit
      - a failed load of blank media with ``required`` high, then COMMAND 4. Page 0 carries the magic RSJN on both copies with bytes 16 to 31 zero, so neither the media mark nor a generation or media number appears on it.
+
+``tests/unit/index/tb_index_defects.sv`` formats media with four factory-marked pairs on a stand-in that keeps the journal pages and the programmed marks of data pages, answers CHECK_MARKER with status bit 0 on those pairs, and fails every PROGRAM on a pair marked failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - bulk erase after a core reset
+     - a recording whose unit 2 fails leaves a grown defect on die 2, pair 4, in its close journal. COMMAND 2 after a core reset erases every other good data pair once and none of the four factory-marked pairs or pair 4 of die 2, and its page marks all five bad.
+   * - bulk erase after a load refused for its generation
+     - the newest page's generation is raised to FFFFh on both copies, a load fails, and the COMMAND 2 that follows erases the same pairs
+   * - bulk erase with no journal page
+     - on blank media after a core reset, COMMAND 2 fails with no ERASE submitted and INDEX_FLAGS bits 5 and 7 clear
+   * - load after a cut recording with a failed program
+     - pair 4 of die 5 fails every PROGRAM, and the unit on its page 2 is reported FAIL, so the die's next three units go to pages 0 to 2 of pair 5. After a core reset and a load, none of the next recording's 160 units is placed on a programmed page.

@@ -2007,7 +2007,9 @@ module recording_index #(
                         number_read       <= best_number;
                         number_read_valid <= 1'b1;
                     end
-                    if (scan_for_generation) begin
+                    // Take the tables of a bulk erase with no index loaded from the newest page, so that it erases
+                    // no pair that the page marks bad
+                    if (scan_for_generation && (index_loaded || command != 8'd2)) begin
                         state     <= M_GENERATION_WAIT;
                     end else if (best_found) begin
                         load_full <= 1'b1;
@@ -2015,6 +2017,10 @@ module recording_index #(
                         scan_pair <= best_pair;
                         scan_page <= best_page;
                         state     <= M_SCAN_ISSUE;
+                    end else if (scan_for_generation) begin
+                        // Fail a bulk erase that finds no tables, because it would erase factory-marked blocks
+                        command_error <= 1'b1;
+                        state         <= M_FINISH;
                     end else begin
                         // Both copies read erased on every page tried, so the media were never formatted
                         load_failed   <= 1'b1;
@@ -2033,13 +2039,17 @@ module recording_index #(
                             load_die <= JOURNAL_DIE_B;
                             state    <= M_SCAN_ISSUE;
                         end else begin
-                            load_failed   <= 1'b1;
+                            if (!scan_for_generation)
+                                load_failed <= 1'b1;
                             command_error <= 1'b1;
                             clear_pass    <= 1'b1;
                             clear_only    <= 1'b1;
                             step          <= 13'd0;
                             state         <= M_CLEAR;
                         end
+                    end else if (scan_for_generation) begin
+                        defect_count <= loaded_defects;
+                        state        <= M_GENERATION_WAIT;
                     end else if (raised_generation[16]) begin
                         // Fail a load past generation FFFFh, because only a format or bulk erase can change the number
                         load_failed         <= 1'b1;

@@ -133,11 +133,32 @@ else
     fi
 fi
 
+# Build and run the bad-pair cases of an index that is not loaded
+echo "building bad-pair index testbench"
+defects="0 passed, 1 failed"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_index_defects +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" -I"$root/tests/unit/index" \
+        -Mdir "$build/defects" -o tb_index_defects "${sources[@]}" "$root/tests/unit/index/tb_index_defects.sv" \
+        > "$build/defects_build.log" 2>&1; then
+    grep -m 5 "%Error" "$build/defects_build.log"
+    echo "  FAIL  bad-pair testbench build, see $build/defects_build.log"
+else
+    echo "running bad-pair index testbench"
+    timeout 600 "$build/defects/tb_index_defects" +verilator+quiet | tee "$build/defects.log"
+    status=${PIPESTATUS[0]}
+    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/defects.log" | tail -1)
+    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
+        echo "  FAIL  bad-pair testbench exited with status $status"
+    else
+        defects=$counts
+    fi
+fi
+
 # Sum the counts
 passed=$(( $(echo "$summary" | awk '{print $1}') + $(echo "$directed" | awk '{print $1}') + $(echo "$stop" | awk '{print $1}') +
-           $(echo "$crypt" | awk '{print $1}') ))
+           $(echo "$crypt" | awk '{print $1}') + $(echo "$defects" | awk '{print $1}') ))
 failed=$(( $(echo "$summary" | awk '{print $3}') + $(echo "$directed" | awk '{print $3}') + $(echo "$stop" | awk '{print $3}') +
-           $(echo "$crypt" | awk '{print $3}') ))
+           $(echo "$crypt" | awk '{print $3}') + $(echo "$defects" | awk '{print $3}') ))
 # Count the failures of the encryption cases as known misses only when the list allows every one of them
 crypt_failed=$(echo "$crypt" | awk '{print $3}')
 if [ "$crypt_failed" -gt 0 ] && [ -f "$build/crypt.log" ] &&
