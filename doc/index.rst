@@ -6,7 +6,7 @@ The recording index (``recording_index``) runs in the core domain and knows wher
 Starting up
 -----------
 
-After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. The bad-block table is block RAM, which keeps its contents through a reset, so the index clears it in the 1,024 cycles after a core reset, and a command or journal request waits for the clear. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
+After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. The bad-block table is block RAM, which keeps its contents through a reset, so the index clears it in the 1,024 cycles after a core reset, and a command or journal request waits for the clear. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A bulk erase written while INDEX_FLAGS bit 7 is clear takes the bad-block table and the grown defects from the newest journal page, so it never erases a pair that the journal marks bad (section Commands). A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
 
 Until INDEX_FLAGS bit 7 is set (Interface, section Recording index), the index refuses every recording, because a recording from unit 0 would program pages that already hold data. A failed load sets the bit only if it read both journal copies erased on every page it tried, which is what new media show. While the bit is clear, a power-fail request is also answered without a journal, so empty tables never replace the newest page on flash.
 
@@ -53,7 +53,7 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - Clears the bad-block table and runs CHECK_MARKER on every pair of every die, with up to eight in flight per die. A pair is marked bad when the status byte has bit 0 set, the completion says MARKED_BAD, or the operation fails, and an operation that ends ABORTED is repeated. It then erases pairs 0 and 1 on dies 0 and 13, clears every table, restarts the recording numbers and the journal sequence, and writes journal page 0.
    * - 2
      - bulk erase
-     - Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
+     - While INDEX_FLAGS bit 7 is clear, first searches the journal as a load does and reads the newest page whole for its bad-block table and grown defects. It fails with no erase if neither copy holds a valid page or the page has an uncorrectable codeword on both copies, and the index is then left as a core reset leaves it. Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
    * - 3
      - load index
      - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It then writes its journal page (AES-256-XTS engine, section Data unit numbers), and like any journal write with no recording open, the page is followed by the erase of a spare pair that still holds pages. It fails if neither die holds a valid page, and a failed load clears the tables (section Failed load).
@@ -64,11 +64,13 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
 Load after a cut recording
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. A journal page read in which a flash reset cuts a codeword counts as unreadable, and the final word of the cut codeword is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. NEXT_UNIT therefore lies past every page that the cut recording programmed, and the next recording programs only erased pages. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
+A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. A journal page read in which a flash reset cuts a codeword counts as unreadable, and the final word of the cut codeword is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
+
+A program that failed in the cut recording moved its die to page 0 of the die's next good pair, and only the lost index knew the grown defect. The probe maps the units without it, so it never reads that pair. Once the probe has ended, the load therefore walks each die to the pair of its next unit and reads page 0 of the following good pair. If that page counts as programmed, by the same rule as a probed page, the load moves the next unit to the die's first unit in that pair, probes on from there and then reads the 16 pages again. The units passed over stay unused until a bulk erase. When every die's page reads erased, NEXT_UNIT lies past every page that the cut recording programmed, and the next recording programs only erased pages. A die that had not left the failed pair fails its first program there again, and then moves to a pair whose page 0 the load read erased.
 
 Units reach flash out of order, so an erased unit can lie below a programmed one. The probe ends after 128 erased units in a row (``PROBE_RUN``), at the first unit past the end of the media, or at unit FFFFFFh. At any moment at most 48 allocated units are not yet on flash: 16 in the unit slots of the pool, and two on each of the 16 dies (one in the array program that a reset cuts and one in the cache register). A core reset can leave 48 such units erased, and a flash reset just before it can leave another 48 as gaps next to them, so a run of erased units below a programmed unit is at most 96 long.
 
-The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. NEXT_UNIT shows the unit being probed while the load runs.
+The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. The check of the next pairs takes two walks and one read for each die, one die at a time, which adds between about 1.4 and 2.1 ms. NEXT_UNIT shows the unit being probed while the load runs, and while it reads page 0 of a die's next pair, the die's first unit in that pair.
 
 Failed load
 ~~~~~~~~~~~
@@ -168,7 +170,7 @@ These cases are handled as stated and are not covered by the testbench:
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
 - A power fail during the erase of the old journal pair abandons the erase, and the pair stays marked for erasure.
-- A grown defect or gap of the cut recording is not known to the load after a core reset. The probe maps the cut recording's units without it. The next recording on that die can then program the pair that failed, which fails again, and the die moves to its next pair, whose first pages the cut recording may already hold. Such a program hits a page that is not erased, which the index cannot detect.
+- The check of the next pairs after a cut recording reads only page 0 of each pair. If a flash reset aborted the cut recording's unit on that page, the pair's later programmed pages are not found, and the next recording can program them again.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 
 Verification
@@ -270,10 +272,26 @@ Verification
    * - failed load after a load
      - a load of a page with bad pairs (2, 10) and (5, 700), then a failed load of blank media with no core reset between them. NEXT_UNIT and BAD_PAIRS read 0, and the page of the next COMMAND 4 equals the model's empty page on both copies.
    * - units past the journal after a core reset
-     - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the probe must read exactly 168 data pages (the 40 units and a run of 128), and the next recording's first unit must land on an erased page.
+     - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the load must read exactly 184 data pages (the 40 units, a run of 128 and page 0 of every die's next pair), and the next recording's first unit must land on an erased page.
    * - power fail during the load probe
      - the same cut recording, and a power-fail request after the probe's 20th read, from which on the stand-in drops every READ as the tag engine leaves them under ``pf_quiesce``. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - power fail during the journal page reads of a load
      - the stand-in drops every READ, and a power-fail request follows 200 cycles after the first READ of COMMAND 3. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - journal page without a generation under the required bit
      - a failed load of blank media with ``required`` high, then COMMAND 4. Page 0 carries the magic RSJN on both copies with bytes 16 to 31 zero, so neither the media mark nor a generation or media number appears on it.
+
+``tests/unit/index/tb_index_defects.sv`` formats media with four factory-marked pairs on a stand-in that keeps the journal pages and the programmed marks of data pages, answers CHECK_MARKER with status bit 0 on those pairs, and fails every PROGRAM on a pair marked failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - bulk erase after a core reset
+     - a recording whose unit 2 fails leaves a grown defect on die 2, pair 4, in its close journal. COMMAND 2 after a core reset erases every other good data pair once and none of the four factory-marked pairs or pair 4 of die 2, and its page marks all five bad.
+   * - bulk erase after a load refused for its generation
+     - the newest page's generation is raised to FFFFh on both copies, a load fails, and the COMMAND 2 that follows erases the same pairs
+   * - bulk erase with no journal page
+     - on blank media after a core reset, COMMAND 2 fails with no ERASE submitted and INDEX_FLAGS bits 5 and 7 clear
+   * - load after a cut recording with a failed program
+     - pair 4 of die 5 fails every PROGRAM, and the unit on its page 2 is reported FAIL, so the die's next three units go to pages 0 to 2 of pair 5. After a core reset and a load, none of the next recording's 160 units is placed on a programmed page.
