@@ -240,6 +240,8 @@ module recording_index #(
     reg         erase_pair;
     reg         erase_failed;
     reg         format_spare_failed;
+    reg  [3:0]  journal_unerased;
+    reg         page_stored;
     reg         spare_erasing;
     reg  [3:0]  journal_erased;
     reg         current_empty;
@@ -607,6 +609,7 @@ module recording_index #(
 
     // Journal erases still to run, by pair and die
     wire [1:0]  journal_element = {loop_end == 16'd4 && completion_pair[0], completion[`CPL_DIE] == JOURNAL_DIE_B};
+    wire [1:0]  journal_block   = {loop_end == 16'd4 ? completion_pair[0] : erase_pair, completion[`CPL_DIE] == JOURNAL_DIE_B};
     wire [3:0]  journal_undone  = ~journal_erased & (loop_end == 16'd4 ? 4'b1111 : 4'b0011);
     wire        completion_marked = (bad_rdata_a & completion_mask) != 32'd0;
 
@@ -633,7 +636,8 @@ module recording_index #(
     wire [7:0]  element_row     = tag_row_used[element_die] ? tag_rows[element_die] : 8'd0;
     wire [7:0]  completion_row  = tag_row_used[cpl_die] ? tag_rows[cpl_die] : 8'd0;
     wire        loop_completion = (state == M_LOOP_TOP || state == M_DRAIN) && cpl_valid && !cpl_ready;
-    wire        loop_issue      = state == M_LOOP_TOP && !loop_completion && !(journal_for_power && !sub_valid) &&
+    wire        power_stop      = journal_for_power || stop_request;
+    wire        loop_issue      = state == M_LOOP_TOP && !loop_completion && !power_stop &&
                                   loop_loaded && !sub_valid && element_tag != 4'd8;
     wire        tag_write       = !rst_core && (loop_completion || loop_issue);
     wire [3:0]  tag_write_die   = loop_completion ? cpl_die : element_die;
@@ -752,7 +756,8 @@ module recording_index #(
     reg         load_pass;
     reg  [1:0]  load_region;
     wire        load_word        = load_pass && rd_valid && !rd_header;
-    wire        completion_marks = completion[22:20] != `CPL_ABORTED &&
+    wire        completion_cut   = completion[22:20] == `CPL_ABORTED || completion[22:20] == `CPL_REJECTED;
+    wire        completion_marks = !completion_cut &&
                                    (loop_kind == LOOP_MARKER ? completion[22:20] != `CPL_OK || completion[12]
                                                              : loop_kind == LOOP_ERASE && completion[22:20] != `CPL_OK);
 
@@ -864,6 +869,8 @@ module recording_index #(
             erase_pair          <= 1'b0;
             erase_failed        <= 1'b0;
             format_spare_failed <= 1'b0;
+            journal_unerased    <= 4'd0;
+            page_stored         <= 1'b0;
             spare_erasing       <= 1'b0;
             journal_erased      <= 4'd0;
             current_empty       <= 1'b0;
@@ -967,6 +974,14 @@ module recording_index #(
             if (command_valid) begin
                 command_pending <= 1'b1;
                 command         <= command_code;
+            end
+
+            // Refuse a command that would start under the power fail, because the engine takes no ERASE and issues
+            // no READ from then on
+            if (stop_request && (command_valid || command_pending)) begin
+                command_pending <= 1'b0;
+                command_finish  <= 1'b1;
+                command_failed  <= 1'b1;
             end
             journal_request_previous <= journal_request;
             if (journal_request && !journal_request_previous)
@@ -1223,9 +1238,10 @@ module recording_index #(
                         journal_serving_power <= journal_for_power;
                         journal_for_power     <= 1'b0;
                         state                 <= M_JOURNAL_START;
-                    end else if (command_pending) begin
+                    end else if (command_pending && !stop_request) begin
                         command_pending <= 1'b0;
                         command_error   <= 1'b0;
+                        page_stored     <= 1'b0;
                         case (command)
                             8'd1, 8'd2, 8'd3: begin
                                 tag_row_used <= 16'd0;
@@ -1355,8 +1371,10 @@ module recording_index #(
                         completion      <= cpl_data;
                         record_address_a <= {3'b100, cpl_die, cpl_tag};
                         state            <= M_TAG_WAIT;
-                    end else if (journal_for_power && !sub_valid) begin
-                        command_error <= command_running;
+                    end else if (power_stop && !sub_valid) begin
+                        // Fail a command unless its page is written and only the spare erase after it is cut
+                        if ((command_running || journal_for_command) && return_state != M_FINISH)
+                            command_error <= 1'b1;
                         loop_loaded   <= 1'b0;
                         state         <= M_DRAIN;
                     end else if (loop_loaded) begin
@@ -1428,7 +1446,7 @@ module recording_index #(
                 // repeats only its aborted erases, in a further pass once every erase of the pass has completed.
                 M_CPL_WRITE: begin
                     state <= M_LOOP_TOP;
-                    if (completion[22:20] == `CPL_ABORTED) begin
+                    if (completion_cut) begin
                         if (loop_kind != LOOP_JOURNAL) begin
                             loop_loaded <= 1'b0;
                             if (completion_index < loop_index)
@@ -1438,8 +1456,10 @@ module recording_index #(
                         if (completion[22:20] != `CPL_OK || completion[12])
                             bad_pairs <= bad_pairs + {15'd0, !completion_marked};
                     end else begin
-                        if (loop_kind == LOOP_JOURNAL)
+                        if (loop_kind == LOOP_JOURNAL) begin
                             journal_erased[journal_element] <= 1'b1;
+                            journal_unerased[journal_block] <= completion[22:20] != `CPL_OK;
+                        end
                         if (completion[22:20] != `CPL_OK && loop_kind == LOOP_ERASE) begin
                             bad_pairs <= bad_pairs + {15'd0, !completion_marked};
                         end else if (completion[22:20] != `CPL_OK) begin
@@ -1457,13 +1477,10 @@ module recording_index #(
                         cpl_ready <= 1'b1;
                     end else if (tag_row_used == 16'd0 && !sub_valid) begin
                         spare_erasing <= 1'b0;
-                        if (command_running) begin
-                            journal_serving_power <= journal_for_power;
-                            journal_for_power     <= 1'b0;
-                            state                 <= M_FINISH;
-                        end else begin
-                            state <= M_IDLE;
-                        end
+                        // End the command and leave the power-fail journal to the idle state, which writes it only
+                        // from complete tables
+                        return_state  <= M_IDLE;
+                        state         <= command_running || journal_for_command ? M_FINISH : M_IDLE;
                     end
                 end
 
@@ -1517,6 +1534,11 @@ module recording_index #(
                             next_recording   <= 16'd0;
                             base_number      <= 16'd0;
                             journal_sequence <= 32'd0;
+
+                            // Continue the sequence past every page found when a journal erase failed, because the
+                            // die that failed still holds its old pages
+                            if (erase_failed && !clear_only)
+                                journal_sequence <= best_found ? sequence_past : journal_sequence;
                             journal_pair     <= 1'b0;
                             journal_page     <= 9'd0;
                             active_full      <= 1'b0;
@@ -1557,7 +1579,8 @@ module recording_index #(
                     if (!journal_kept || (journal_serving_power && !active_full)) begin
                         slot_request <= 1'b1;
                         state        <= M_SLOT_WAIT;
-                    end else if (!journal_serving_power && !current_open && (!erase_failed || journal_for_command)) begin
+                    end else if (!journal_serving_power && !stop_request && !current_open &&
+                                 (!erase_failed || journal_for_command)) begin
                         erase_pair    <= !journal_pair;
                         erase_failed  <= 1'b0;
                         spare_erasing <= 1'b1;
@@ -1623,15 +1646,24 @@ module recording_index #(
                 end
 
                 // Program both copies at once
+                // Leave out the copy of a die whose erase of this pair failed, because its pages are not erased
                 M_PROGRAM: begin
                     if (!sub_valid) begin
-                        sub_valid <= 1'b1;
-                        sub_data  <= submission(SUB_PROGRAM, step[0] ? JOURNAL_DIE_B : JOURNAL_DIE_A, 3'd0,
-                                                {10'd0, journal_pair}, journal_page,
-                                                step[0] ? slot_id_copy : slot_id, 7'd64);
-                        step      <= step + 13'd1;
+                        step <= step + 13'd1;
                         if (step[0])
                             state <= M_PROGRAM_WAIT;
+                        if (journal_unerased[{journal_pair, step[0]}]) begin
+                            program_pending[step[0]] <= 1'b0;
+                            journal_failed <= 1'b1;
+                            copy_failed    <= 1'b1;
+                            if (!command_running || copy_failed)
+                                command_error <= 1'b1;
+                        end else begin
+                            sub_valid <= 1'b1;
+                            sub_data  <= submission(SUB_PROGRAM, step[0] ? JOURNAL_DIE_B : JOURNAL_DIE_A, 3'd0,
+                                                    {10'd0, journal_pair}, journal_page,
+                                                    step[0] ? slot_id_copy : slot_id, 7'd64);
+                        end
                     end
                 end
 
@@ -1644,6 +1676,9 @@ module recording_index #(
                             program_pending[0] <= 1'b0;
                         else if (cpl_tag == 3'd0)
                             program_pending[1] <= 1'b0;
+
+                        if (cpl_tag == 3'd0 && cpl_status == `CPL_OK)
+                            page_stored <= 1'b1;
 
                         // Fail a format, bulk erase or load only when neither copy was written
                         if (cpl_tag == 3'd0 && cpl_status != `CPL_OK) begin
@@ -1668,7 +1703,7 @@ module recording_index #(
                 // Move to the spare pair when the active one is full, then erase the old one
                 // Keep the full pair until a page is written in the new one, then erase it as the spare.
                 // Erase only with no recording open, because the units of dies 0 and 13 would wait up to tBERS behind it,
-                // and never for a power-fail journal, because the engine refuses every ERASE until power returns.
+                // and never during a power fail, because the engine refuses every ERASE until power returns.
                 // A pair filled while the spare still holds pages stays active until the spare is erased.
                 // A format leaves the spare erase that failed in its own loop to the next command.
                 M_JOURNAL_NEXT: begin
@@ -1682,7 +1717,7 @@ module recording_index #(
                         journal_pair <= !journal_pair;
                         journal_page <= 9'd0;
                         spare_dirty  <= 1'b1;
-                    end else if (spare_dirty && !current_open && !journal_serving_power &&
+                    end else if (spare_dirty && !current_open && !journal_serving_power && !stop_request &&
                                  (!erase_failed || (journal_for_command && !format_spare_failed))) begin
                         erase_pair    <= !journal_pair;
                         erase_failed  <= 1'b0;
@@ -1702,9 +1737,11 @@ module recording_index #(
                     format_spare_failed <= 1'b0;
                     step            <= 13'd0;
                     command_running <= 1'b0;
-                    generation_pending <= 1'b0;
-                    if (command_running && generation_pending)
-                        generation_held <= !command_error;
+                    // Hold the generation once a page carries it, and keep a lost one for the pages that follow
+                    if (command_running && generation_pending) begin
+                        generation_held    <= page_stored;
+                        generation_pending <= !page_stored;
+                    end
                     return_state    <= M_IDLE;
                     if (journal_serving_power) begin
                         journal_done          <= 1'b1;
@@ -1720,11 +1757,11 @@ module recording_index #(
                 // Find the newest journal page of both copies
                 // End a format or bulk erase that is still searching at a power fail, and leave its journal to
                 // the idle state, because the search has not touched the tables
-                M_SCAN_ISSUE: if (journal_for_power) begin
+                M_SCAN_ISSUE: if (power_stop) begin
                     command_error <= 1'b1;
                     state         <= M_FINISH;
                     if (!scan_for_generation) begin
-                        journal_serving_power <= 1'b1;
+                        journal_serving_power <= journal_for_power;
                         journal_for_power     <= 1'b0;
                     end
                 end else if (!sub_valid) begin
@@ -1741,12 +1778,12 @@ module recording_index #(
                 end
 
                 // Abandon the search at a power fail, because the engine issues no READ under pf_quiesce
-                M_SCAN_WAIT: if (journal_for_power) begin
+                M_SCAN_WAIT: if (power_stop) begin
                     command_error <= 1'b1;
                     load_pass     <= 1'b0;
                     state         <= M_FINISH;
                     if (!scan_for_generation) begin
-                        journal_serving_power <= 1'b1;
+                        journal_serving_power <= journal_for_power;
                         journal_for_power     <= 1'b0;
                     end
                 end else begin
@@ -1851,9 +1888,9 @@ module recording_index #(
                 // Units reach flash out of order, so the probe ends only after PROBE_RUN erased units in a row or at
                 // the media end. It keeps one read in flight on each die, and a power fail ends it at once, because
                 // the engine issues no READ under pf_quiesce.
-                M_PROBE: if (journal_for_power) begin
+                M_PROBE: if (power_stop) begin
                     command_error         <= 1'b1;
-                    journal_serving_power <= 1'b1;
+                    journal_serving_power <= journal_for_power;
                     journal_for_power     <= 1'b0;
                     state                 <= M_FINISH;
                 end else if (probe_busy == 16'd0 && probe_done) begin
