@@ -59,11 +59,11 @@ An encrypted open needs no journal page of its own, so an open after a clock los
 
 A load reads codeword 0 of every page of the journal pairs on both dies, up to each pair's first erased page, and takes the page with the highest sequence number found on either die. It reads that page whole from a die whose copy has no uncorrectable codeword, and it fails if both copies have one. A programmed page whose codeword 0 is uncorrectable on every die that holds it, and that comes after the newest valid page in the order in which the journal writes its pages, counts as newer, because it can hold a raised generation. The load raises the generation by one more for each such page. It writes its own page at the first page position after every programmed page of either die. This search replaces the die-0-first search of Recording index, section Commands, for the second release.
 
-A load, format or bulk erase whose page reaches one copy only succeeds, sets INDEX_FLAGS bit 4 as a failed copy does in the first release, and leaves the index loaded with the new generation. One whose page reaches neither copy fails and leaves no generation held, and a load that fails before its write writes no page.
+A load, format or bulk erase whose page reaches one copy only succeeds, sets INDEX_FLAGS bit 4 as a failed copy does in the first release, and leaves the index loaded with the new generation. A command that fails for a failed journal pair erase (INDEX_FLAGS bit 9) also holds the new generation when its page reached a copy. One whose page reaches neither copy fails and leaves no generation held. The pages written after it still carry the generation that it took, with the media number and the mark, so no page lists an encrypted recording without them, while every encrypted open stays refused with cause 10 until a later load, format or bulk erase stores a generation. A load that fails before its write writes no page.
 
 A format erases pairs 0 and 1 on dies 0 and 13 before it writes page 0, as in the first release (Recording index, section Commands). A power fail or a core reset between the erases and the page, or a page that reaches neither copy, leaves the media with no journal, and the next format then starts the generation again at 0. That restart keeps a media number only if it is new by the rules above, so the format keeps the order of the first release.
 
-A journal page that the second release writes while its index holds a generation has the magic ``52h 53h 4Ah 32h`` (RSJ2 in ASCII) in place of the first release's ``52h 53h 4Ah 4Eh``. Any other page, such as one written after a failed load of blank media (Recording index, section Failed load), keeps the magic RSJN and the header of Data formats, section Index journal page. The first release's load does not accept RSJ2. An image of the first release, such as the golden image after a fallback (Configuration flash and boot, section Layout), therefore finds no valid page on such media, refuses every recording, writes no journal and can take the media only with a format. The second release loads pages of both magics. A first-release page gives generation 0, media number 0 and no mark, so its load gives generation 1, and an encrypted recording on such media needs a format or bulk erase that stores a media number first.
+A journal page that the second release writes while its index holds a generation, or has taken one that no page stored, has the magic ``52h 53h 4Ah 32h`` (RSJ2 in ASCII) in place of the first release's ``52h 53h 4Ah 4Eh``. Any other page, such as one written after a failed load of blank media (Recording index, section Failed load), keeps the magic RSJN and the header of Data formats, section Index journal page. The first release's load does not accept RSJ2. An image of the first release, such as the golden image after a fallback (Configuration flash and boot, section Layout), therefore finds no valid page on such media, refuses every recording, writes no journal and can take the media only with a format. The second release loads pages of both magics. A first-release page gives generation 0, media number 0 and no mark, so its load gives generation 1, and an encrypted recording on such media needs a format or bulk erase that stores a media number first.
 
 The index marks the media as encrypted (journal header byte 20, KEY_STATUS bit 2) once an encrypted recording has opened or ENCRYPTION_MODE bit 1 has been set, and it takes the mark from the page it loads. A format or bulk erase clears the mark only while ENCRYPTION_MODE bits 0 and 1 are both clear. While the mark is set, an open in clear is refused with cause 8, so media that hold encrypted recordings take no recording in clear after a board reset has cleared bit 1 or the keys have been lost.
 

@@ -100,7 +100,7 @@ The journal page is one unit (64 codewords, 32 KiB), written to the next free pa
      - Content
    * - 0
      - 16
-     - magic ``52h 53h 4Ah 4Eh`` ("RSJN"), or ``52h 53h 4Ah 32h`` (RSJ2) on a page written while the index holds a media generation, journal sequence number (4), next unit (4), next recording number (2), entry counts: recordings (1), grown defects (1)
+     - magic ``52h 53h 4Ah 4Eh`` ("RSJN"), or ``52h 53h 4Ah 32h`` (RSJ2) on a page written while the index holds or has taken a media generation (AES-256-XTS engine, section Data unit numbers), journal sequence number (4), next unit (4), next recording number (2), entry counts: recordings (1), grown defects (1)
    * - 16
      - 16
      - gap count (2), media generation (2), media flags (1, bit 0 media marked encrypted), media number (4), reserved

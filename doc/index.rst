@@ -50,7 +50,7 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - What the index does
    * - 1
      - format
-     - Clears the bad-block table and runs CHECK_MARKER on every pair of every die, with up to eight in flight per die. A pair is marked bad when the status byte has bit 0 set, the completion says MARKED_BAD, or the operation fails, and an operation that ends ABORTED is repeated. It then erases pairs 0 and 1 on dies 0 and 13, clears every table, restarts the recording numbers and the journal sequence, and writes journal page 0.
+     - Clears the bad-block table and runs CHECK_MARKER on every pair of every die, with up to eight in flight per die. A pair is marked bad when the status byte has bit 0 set, the completion says MARKED_BAD, or the operation fails, and an operation that ends ABORTED is repeated. It then erases pairs 0 and 1 on dies 0 and 13, clears every table, restarts the recording numbers and the journal sequence (section Journal gives the exception after a failed erase), and writes journal page 0.
    * - 2
      - bulk erase
      - Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
@@ -77,14 +77,39 @@ A load that fails before it takes a page (no valid page on either die, both copi
 
 When a command is refused, and what a lookup answers while a command runs, is given in Interface, sections Global and When requests meet.
 
-A flash reset ends every outstanding CHECK_MARKER and ERASE with ABORTED, up to eight on each die, and a power fail does the same to ERASEs. ABORTED says nothing about the pair, so the index does not mark it. It moves its loop back to the aborted pair and repeats that pair and every pair issued after it, which can erase a pair twice. A pair is counted in BAD_PAIRS only once. The journal pair erases of a format, a load or a journal write are repeated differently. The index notes each journal erase that completed (OK or failed), waits until every erase of the pass has completed, and then runs a further pass with only the erases that ended ABORTED, so no journal die is erased twice and the held open of section Journal waits for one erase time, not two. Under a power fail, a format or bulk erase is abandoned at the journal request in any case.
+A flash reset ends every outstanding CHECK_MARKER and ERASE with ABORTED, up to eight on each die, and a power fail does the same to ERASEs and then rejects every new ERASE. ABORTED and REJECTED say nothing about the pair, so the index does not mark it. It moves its loop back to the aborted pair and repeats that pair and every pair issued after it, which can erase a pair twice. A pair is counted in BAD_PAIRS only once. The journal pair erases of a format, a load or a journal write are repeated differently. The index notes each journal erase that completed (OK or failed), waits until every erase of the pass has completed, and then runs a further pass with only the erases that ended ABORTED, so no journal die is erased twice and the held open of section Journal waits for one erase time, not two.
+
+Commands under a power fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the cycle in which ``stop_request`` rises, the index starts no command, because the tag engine takes no ERASE and issues no READ under ``pf_quiesce``. A command written from then on, or written before and still waiting for the index, finishes at once with the failed bit and submits no flash operation.
+
+A command that runs when ``stop_request`` rises submits no further CHECK_MARKER, ERASE or READ, and ends, done or failed, before the index serves the power-fail journal request, so its end comes before ``journal_done``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step that runs
+     - Outcome
+   * - journal search of a format, bulk erase or load, or the probe of a load
+     - fails at once
+   * - operation loop of a format or bulk erase, or a journal pair erase before the command's page
+     - fails once the operations in flight have completed. No pair is marked bad and no journal page is written for the command.
+   * - the command's journal page
+     - the page is programmed, because the engine still takes the index's PROGRAMs, and the command ends with its result
+   * - the spare pair erase after the command's page
+     - the ERASE ends ABORTED and the command ends done unless it had already failed. The spare stays marked for erasure (section Journal).
+
+A format or bulk erase that fails in its search leaves the tables as they were, so the power-fail journal is written from them. A format or bulk erase cut later, or a load cut before the end of its probe, leaves the index not loaded (INDEX_FLAGS bit 7 clear), and the power-fail request is then answered without a write.
 
 Journal
 -------
 
-A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. Each program's result arrives with the FLUSH that the tag engine issues as soon as no PROGRAM follows the page on its die (Tag engine, section Idle flush). A recording that closes while the journal waits for its results is stored in the table at once, and the next recording can open. ``slot_release`` returns only a slot that the tag engine never freed after its page transfer, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write, because an ERASE keeps dies 0 and 13 busy for up to tBERS, far longer than the margin of Throughput and buffering, section Buffer pool. A power fail during the erase aborts it (Tag engine, section Power fail).
+A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``. It sets the slot's fill count to zero, writes the 8,192 words of the page through ``slot_wr_*`` in the cycles where ``slot_wr_ready`` is high, sets the fill count to 64 and submits one PROGRAM on die 0 and one on die 13, at the same pair and page. When both complete it pulses ``slot_release`` and moves to the next page. Each program's result arrives with the FLUSH that the tag engine issues as soon as no PROGRAM follows the page on its die (Tag engine, section Idle flush). A recording that closes while the journal waits for its results is stored in the table at once, and the next recording can open. ``slot_release`` returns only a slot that the tag engine never freed after its page transfer, for example after a rejected submission. After page 511 the next write goes to page 0 of the spare pair. The full pair is kept until that write has completed, so flash always holds a valid journal. It is then erased on both dies to become the new spare, but only by a journal write that completes with no recording open (for example a close journal, or COMMAND 4 between recordings) and never by the power-fail journal, because the tag engine rejects every ERASE during a power fail. While a recording is open the erase waits for such a write, because an ERASE keeps dies 0 and 13 busy for up to tBERS, far longer than the margin of Throughput and buffering, section Buffer pool. A power fail during the erase aborts it (Tag engine, section Power fail), no journal pair erase starts under a power fail, and the pair stays marked for erasure. After the core reset, the load finds it still holding pages and the first write with no recording open erases it.
 
 A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. If an ERASE of a journal pair fails, the spare stays marked and INDEX_FLAGS bit 9 is set (Interface, section Recording index). This includes the erase of pair 1 in a format, which writes its page 0 to pair 0 and leaves the retry to the next command. A close journal never repeats a failed erase, and only the journal write of a command (COMMAND 1 to 4) tries it again.
+
+A die on which the erase of a journal pair failed still holds the old pages of that pair, so it gets no copy of a page written in the pair until an erase of the pair succeeds on it. Each such page reaches one copy and sets INDEX_FLAGS bit 4. For example, after a format whose erase of pair 0 failed on die 13, every page goes to die 0 only until the journal has moved to pair 1 and erased pair 0 as the spare. A format whose erase of a journal pair failed does not restart the journal sequence at 0. It continues after the newest page that its search found, or after the index's own sequence when it held a generation and did not search, so an old page left on the failed die never has a higher sequence than the format's pages, and a load takes the newest page from the good copy.
 
 While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, and then writes the page and switches to the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
 
@@ -92,7 +117,7 @@ An open request that arrives while the spare is being erased is answered as Inte
 
 The pair size is the parameter ``JOURNAL_PAGES`` (512), which the testbench sets to 4 to reach a pair switch.
 
-A ``journal_request`` from the power-fail sequencer is served as soon as the index is idle, and ``journal_done`` pulses when both programs have completed. If that page is the first of the spare pair, the full pair stays marked for erasure and the next journal write with no recording open erases it. A format, bulk erase or load in progress is abandoned instead, with ``journal_done`` and no write, because the tables are incomplete at that point. A load is abandoned at once, also while a read of a journal page or of the probe is outstanding, because the tag engine issues no READ under ``pf_quiesce`` and such a read never completes. The search reads use tag 1 and the journal programs tag 0, so a read left in the engine never holds the tag of a journal page that follows.
+A ``journal_request`` from the power-fail sequencer is served as soon as the index is idle, and ``journal_done`` pulses when both programs have completed. If that page is the first of the spare pair, the full pair stays marked for erasure and the next journal write with no recording open erases it. While the index is not loaded, for example after a format, bulk erase or load that the power fail cut (section Commands under a power fail), the request is answered with ``journal_done`` and no write, because the tables are incomplete. The search reads use tag 1 and the journal programs tag 0, so a read left in the engine never holds the tag of a journal page that follows.
 
 Registers
 ---------
@@ -167,7 +192,6 @@ These cases are handled as stated and are not covered by the testbench:
 - A gap or grown defect beyond the list sizes is lost and sets the matching flag, and playback then reads the lost unit.
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
-- A power fail during the erase of the old journal pair abandons the erase, and the pair stays marked for erasure.
 - A grown defect or gap of the cut recording is not known to the load after a core reset. The probe maps the cut recording's units without it. The next recording on that die can then program the pair that failed, which fails again, and the die moves to its next pair, whose first pages the cut recording may already hold. Such a program hits a page that is not erased, which the index cannot detect.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 
@@ -275,3 +299,21 @@ Verification
      - the stand-in drops every READ, and a power-fail request follows 200 cycles after the first READ of COMMAND 3. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - journal page without a generation under the required bit
      - a failed load of blank media with ``required`` high, then COMMAND 4. Page 0 carries the magic RSJN on both copies with bytes 16 to 31 zero, so neither the media mark nor a generation or media number appears on it.
+
+``tests/unit/index/tb_index_power_journal.sv`` runs with four pages to a pair against a stand-in that keeps every programmed page, fails a PROGRAM of a page that is not erased and leaves that page as it was, and can fail one journal ERASE or hold it. While ``stop_request`` is high it rejects every ERASE, issues no READ, and ends a held ERASE ABORTED after 5,000 cycles, later than the journal request, which follows ``stop_request`` by 1,800 cycles as the sequencer gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - commands under a power fail
+     - after the power-fail journal, COMMAND 1 to 4 each finish failed within 20 cycles, with no submission and BAD_PAIRS unchanged
+   * - bulk erase cut by a power fail
+     - ``stop_request`` rises 40,000 cycles into a bulk erase. The command ends failed no later than ``journal_done``, BAD_PAIRS is unchanged and no PROGRAM follows.
+   * - write journal cut in its spare erase
+     - the ERASE of pair 0 that follows a COMMAND 4 page on page 0 of pair 1 is held when the power fails. The command ends done no later than ``journal_done``, and the power-fail journal lands on page 1 of pair 1.
+   * - format with a failed erase of pair 0
+     - pages 0 to 2 and a recording in pair 0, a core reset, and a format whose ERASE of pair 0 fails on die 13. The format fails with INDEX_FLAGS bits 4 and 9, neither it nor the next COMMAND 4 programs a page that is not erased, and after a core reset the load takes die 0's newest page, which lists no recording.
+   * - load with a failed spare erase under encryption
+     - an encrypted recording under a media number, a power-fail journal on page 0 of pair 1 that leaves pair 0 whole, a core reset, and a load whose ERASE of pair 0 then fails on die 0. The load fails with INDEX_FLAGS bit 9 and holds the generation, the next COMMAND 4 writes magic RSJ2 with the media number and the mark, and a load after a core reset takes the media number, the mark and the encrypted entry.

@@ -263,7 +263,7 @@ Global
      - COMMAND
      - WO
      - (core)
-     - 1 format, 2 bulk erase, 3 load index, 4 write journal. A write starts the command and sets STATUS bit 4. A write while a command is busy is ignored and is not reported as dropped. A refused command finishes at once with COMMAND_RESULT bit 1 set and submits no flash operation: COMMAND 1 to 3 while a recording is open, COMMAND 2 also while CONTROL bit 2 is set, COMMAND 4 while INDEX_FLAGS bit 7 is clear, COMMAND 4 while a recording is open and the last journal page is kept (INDEX_FLAGS bit 8), and any other code.
+     - 1 format, 2 bulk erase, 3 load index, 4 write journal. A write starts the command and sets STATUS bit 4. A write while a command is busy is ignored and is not reported as dropped. A refused command finishes at once with COMMAND_RESULT bit 1 set and submits no flash operation: COMMAND 1 to 3 while a recording is open, COMMAND 2 also while CONTROL bit 2 is set, COMMAND 4 while INDEX_FLAGS bit 7 is clear, COMMAND 4 while a recording is open and the last journal page is kept (INDEX_FLAGS bit 8), any command while STATUS bit 3 is set, and any other code.
    * - ``0014h``
      - COMMAND_RESULT
      - RO
@@ -575,7 +575,7 @@ Recording index
      - INDEX_FLAGS
      - RO
      - 0 (core)
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when a later command (COMMAND 1 to 4) starts an erase of a journal pair. A command that fails this way holds no generation, even when its page reached both copies.
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when a later command (COMMAND 1 to 4) starts an erase of a journal pair. A command that fails this way still holds the new generation when its page reached a copy, so the pages after it keep the media number, the media mark and the encrypted entries (AES-256-XTS engine, section Data unit numbers). Until an erase of the pair succeeds on the die that failed, the pages written in that pair reach the other die only and set bit 4 (Recording index, section Journal).
    * - ``0430h``
      - BAD_PAIRS
      - RO
@@ -1071,6 +1071,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The open is answered only when the ERASE has completed on dies 0 and 13, so the recording starts up to the maximum tBERS late and none of its units waits behind the ERASE. The framer discards the stream words that arrive before the answer, and the entry's start time is the time of the request.
    * - A host stop or a power fail while a recording open waits for the spare journal erase
      - A CONTROL bit 0 write that clears the bit leaves the open waiting, and when the answer comes the framer closes the recording at once with no frame, so no unit is programmed and no entry is stored, and the next open gets the same recording number. A power fail withdraws the waiting open, and the index answers no open from the stop on, so the power-fail journal holds the recordings made before and nothing else (Recording index, section Recording).
+   * - A command and a power fail
+     - A COMMAND write while STATUS bit 3 is set, and a command written before the power fail that has not started, finish at once with COMMAND_RESULT bit 1 set and submit no flash operation. A command that runs when the power fail comes ends, done or failed, before the index answers the power-fail journal request, which the sequencer waits for before it drives WP_N unless its deadline passes (Power fail, section Sequence). A command that has finished its search, loop and erases still writes its journal page and ends with its usual result, also when the spare pair erase after that page is cut. A command cut before that fails and writes no journal page, and no ERASE that the power fail aborts or refuses marks a pair bad (Recording index, section Commands under a power fail).
    * - A register write during recording
      - CONTROL bit 0 falling closes the recording after padding the open unit. TIME_LOAD_LOW loads the time base at once, so the next frame's time stamp can jump. MONITOR_DIVIDER takes effect at the next frame, LINK_RATE in the next core cycle. COMMAND 4 writes the journal in lent slots, and COMMAND 1 to 3 are refused as the COMMAND register states. The flash bus timing registers and a channel's TRAINING registers act on the next wait or read they govern, so you should write them only while the flash is idle. The Ethernet addresses are used from the next datagram, and the receive side picks them up within a few cycles.
    * - A register write during playback
