@@ -94,6 +94,37 @@ def crypt_pages():
     }
 
 
+
+# Values that tb_index_tables drives, and the pages it places on its stand-in
+TABLES_MEDIA = 0x7AB1E500
+TABLES_FACTORY = [(11, 4), (8, 4), (7, 4), (14, 4), (2, 5), (9, 6)]
+TABLES_DEFECT = (3, 4, 12)
+TABLES_GAP = 9 * 16 + 3
+TABLES_UNITS = 200
+TABLES_OPEN, TABLES_CLOSE = 0x000000070000, 0x000000080000
+
+
+def tables_pages():
+    bad = stripe.BadBlockTable(TABLES_FACTORY)
+    recording = journal.Recording(0, journal.CLOSED, 0, TABLES_UNITS - 1, TABLES_OPEN, TABLES_CLOSE,
+                                  TABLES_UNITS * 16)
+    recorded = dict(next_unit=TABLES_UNITS, next_recording=1, recordings=[recording],
+                    grown_defects=[TABLES_DEFECT], gaps=[TABLES_GAP], holds_generation=True,
+                    media_number=TABLES_MEDIA)
+    return {
+        # Format of media with factory-marked pairs, and a recording with one grown defect after it
+        "format": journal.Journal(sequence=1, bad_blocks=bad, holds_generation=True, generation=0,
+                                  media_number=TABLES_MEDIA),
+        "recorded": journal.Journal(sequence=2, bad_blocks=stripe.BadBlockTable(TABLES_FACTORY), generation=0,
+                                    **recorded),
+        "wrap": journal.Journal(sequence=3, bad_blocks=stripe.BadBlockTable(TABLES_FACTORY), generation=0xFFFF,
+                                **recorded),
+
+        # Format of clean media, the newest page of a recording that a core reset cut
+        "clean": journal.Journal(sequence=1, holds_generation=True, generation=0, media_number=TABLES_MEDIA),
+    }
+
+
 def write_page(path, page):
     with open(path, "w") as handle:
         for offset in range(0, len(page), 4):
@@ -165,6 +196,8 @@ def main():
 
     for name, contents in crypt_pages().items():
         write_page(os.path.join(out, "crypt_%s.hex" % name), journal.build(contents))
+    for name, contents in tables_pages().items():
+        write_page(os.path.join(out, "tables_%s.hex" % name), journal.build(contents))
 
     print("scenario: %d allocations, %d outcomes, %d grown defects, %d gaps, %d erases after bulk erase"
           % (TOTAL, len(OUTCOMES), len(defects), len(gaps), erase_count))

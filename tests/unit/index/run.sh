@@ -133,11 +133,32 @@ else
     fi
 fi
 
+# Build and run the table cases, which need the second release's refusal causes
+echo "building table index testbench"
+tables="0 passed, 1 failed"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_index_tables +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" -I"$root/tests/unit/index" \
+        -Mdir "$build/tables" -o tb_index_tables "${sources[@]}" "$root/tests/unit/index/tb_index_tables.sv" \
+        > "$build/tables_build.log" 2>&1; then
+    grep -m 5 "%Error" "$build/tables_build.log"
+    echo "  FAIL  table testbench build, see $build/tables_build.log"
+else
+    echo "running table index testbench"
+    timeout 900 "$build/tables/tb_index_tables" +verilator+quiet +vectors="$build" | tee "$build/tables.log"
+    status=${PIPESTATUS[0]}
+    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/tables.log" | tail -1)
+    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
+        echo "  FAIL  table testbench exited with status $status"
+    else
+        tables=$counts
+    fi
+fi
+
 # Sum the counts
 passed=$(( $(echo "$summary" | awk '{print $1}') + $(echo "$directed" | awk '{print $1}') + $(echo "$stop" | awk '{print $1}') +
-           $(echo "$crypt" | awk '{print $1}') ))
+           $(echo "$crypt" | awk '{print $1}') + $(echo "$tables" | awk '{print $1}') ))
 failed=$(( $(echo "$summary" | awk '{print $3}') + $(echo "$directed" | awk '{print $3}') + $(echo "$stop" | awk '{print $3}') +
-           $(echo "$crypt" | awk '{print $3}') ))
+           $(echo "$crypt" | awk '{print $3}') + $(echo "$tables" | awk '{print $3}') ))
 # Count the failures of the encryption cases as known misses only when the list allows every one of them
 crypt_failed=$(echo "$crypt" | awk '{print $3}')
 if [ "$crypt_failed" -gt 0 ] && [ -f "$build/crypt.log" ] &&
