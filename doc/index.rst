@@ -275,3 +275,17 @@ Verification
      - the stand-in drops every READ, and a power-fail request follows 200 cycles after the first READ of COMMAND 3. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - journal page without a generation under the required bit
      - a failed load of blank media with ``required`` high, then COMMAND 4. Page 0 carries the magic RSJN on both copies with bytes 16 to 31 zero, so neither the media mark nor a generation or media number appears on it.
+
+``tests/unit/index/tb_index_tables.sv`` places journal pages from the reference model on a stand-in that keeps the erase state of every page, knows the pairs with a factory-marked block and answers CHECK_MARKER for them with status bit 0. It logs every ERASE, and every PROGRAM of a page that is not erased, whether the index or the testbench in place of the striper submits it. The media of the first two cases hold a format page whose bad-block table marks six factory-marked pairs, each pair 4, 5 or 6 of its die, and a newer page with a recording of 200 units, the grown defect (3, 4) and its gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - bulk erase straight after power-up
+     - COMMAND 2 with no index loaded finishes, erases every data pair except the six marked pairs and the grown defect, and writes a page whose bad-block table marks all seven on both copies. The first 16 units of the next recording then lie on the first pair of their die that is not marked bad, each on an erased page.
+   * - bulk erase after a load refused for cause 10
+     - the same media with the newer page at generation FFFFh. The load fails with cause 10 and writes no page, and the next COMMAND 2 is checked as in the case above.
+   * - recording after a load of a cut recording with a failed program
+     - units 0 to 335 of a recording that a core reset cut, which no journal page names. On die 5 the program of unit 293 failed and left its page unreadable, the pair fails every later PROGRAM, and the die's next two units went to pages 0 and 1 of pair 5. The load must place NEXT_UNIT at 336, and a recording of 128 units after it, with every unit in pair 4 of die 5 reported FAIL, must program only erased pages.
