@@ -337,3 +337,17 @@ Verification
      - pages 0 to 2 and a recording in pair 0, a core reset, and a format whose ERASE of pair 0 fails on die 13. The format fails with INDEX_FLAGS bits 4 and 9, neither it nor the next COMMAND 4 programs a page that is not erased, and after a core reset the load takes die 0's newest page, which lists no recording.
    * - load with a failed spare erase under encryption
      - an encrypted recording under a media number, a power-fail journal on page 0 of pair 1 that leaves pair 0 whole, a core reset, and a load whose ERASE of pair 0 then fails on die 0. The load fails with INDEX_FLAGS bit 9 and holds the generation, the next COMMAND 4 writes magic RSJ2 with the media number and the mark, and a load after a core reset takes the media number, the mark and the encrypted entry.
+
+``tests/unit/index/tb_index_tables.sv`` places journal pages from the reference model on a stand-in that keeps the erase state of every page, knows the pairs with a factory-marked block and answers CHECK_MARKER for them with status bit 0. It logs every ERASE, and every PROGRAM of a page that is not erased, whether the index or the testbench in place of the striper submits it. The media of the first two cases hold a format page whose bad-block table marks six factory-marked pairs, each pair 4, 5 or 6 of its die, and a newer page with a recording of 200 units, the grown defect (3, 4) and its gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - bulk erase straight after power-up
+     - COMMAND 2 with no index loaded finishes, erases every data pair except the six marked pairs and the grown defect, and writes a page whose bad-block table marks all seven on both copies. The first 16 units of the next recording then lie on the first pair of their die that is not marked bad, each on an erased page.
+   * - bulk erase after a load refused for cause 10
+     - the same media with the newer page at generation FFFFh. The load fails with cause 10 and writes no page, and the next COMMAND 2 is checked as in the case above.
+   * - recording after a load of a cut recording with a failed program
+     - units 0 to 335 of a recording that a core reset cut, which no journal page names. On die 5 the program of unit 293 failed and left its page unreadable, the pair fails every later PROGRAM, and the die's next two units went to pages 0 and 1 of pair 5. The load must place NEXT_UNIT at 336, and a recording of 128 units after it, with every unit in pair 4 of die 5 reported FAIL, must program only erased pages.
