@@ -275,3 +275,23 @@ Verification
      - the stand-in drops every READ, and a power-fail request follows 200 cycles after the first READ of COMMAND 3. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - journal page without a generation under the required bit
      - a failed load of blank media with ``required`` high, then COMMAND 4. Page 0 carries the magic RSJN on both copies with bytes 16 to 31 zero, so neither the media mark nor a generation or media number appears on it.
+
+``tests/unit/index/tb_index_power.sv`` runs with four pages to a journal pair against a stand-in that keeps every page and notes whether each PROGRAM finds its page erased. A pair whose ERASE failed counts as not erased until an ERASE succeeds. Under a power fail the stand-in acts as the tag engine does under ``pf_quiesce``: it issues no READ, rejects every new ERASE and ends a running ERASE ABORTED after the 500 µs reset time of Recorder specification, section NAND die. A command written before or during a power fail must end within 900,000 core cycles of the power fail, the 10 ms hold-up at 90 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - commands after the power-fail journal
+     - a COMMAND 3 written after ``journal_done`` ends within the bound, and a COMMAND 4 written after it is taken and ends within the bound too
+   * - bulk erase after the power-fail journal
+     - on media with one good data pair on each die, a COMMAND 2 whose ERASEs are all rejected ends within the bound and leaves BAD_PAIRS as it was. Every journal page written after it holds the recording, the next unit and the bad-block table of the power-fail journal, and a load after a core reset finds the recording, its next unit and no further bad pair.
+   * - format after the power-fail journal
+     - a COMMAND 1 written after ``journal_done``, whose ERASEs of the journal pairs are all rejected, ends within the bound and programs only erased pages
+   * - spare erase cut by a power fail
+     - a format whose ERASE of pair 1 fails on die 0, a recording, and a COMMAND 4 whose repeated ERASE is held while an open waits for it. The power fail aborts the ERASE and the power-fail journal is written. The COMMAND 4 ends within the bound, and no open is answered from the stop on.
+   * - failed erase of journal pair 0 in a format
+     - used media with pages 0 to 2 on both dies, and a format whose ERASE of pair 0 fails once on die 13, and in a second run on die 0. The format and the COMMAND 4 after it program only erased pages, and a load after a core reset takes the tables of that COMMAND 4's page.
+   * - failed journal erase with an encrypted recording
+     - pair 1 left full behind a power-fail journal on page 0 of pair 0, then a load whose ERASE of pair 1 fails once on die 0, a COMMAND 4, a core reset and a load. The last load holds the media number and the media mark and finds both recordings encrypted with their check value, and no journal page with the magic RSJN holds an entry with flag bit 3.

@@ -133,11 +133,33 @@ else
     fi
 fi
 
+# Build and run the power-fail and journal erase cases, which need the second release's ports
+echo "building power-fail index testbench"
+power="0 passed, 1 failed"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_index_power -GJOURNAL_PAGES=4 +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" \
+        -I"$root/tests/unit/index" -Mdir "$build/power" -o tb_index_power "${sources[@]}" \
+        "$root/tests/unit/index/tb_index_power.sv" \
+        > "$build/power_build.log" 2>&1; then
+    grep -m 5 "%Error" "$build/power_build.log"
+    echo "  FAIL  power-fail testbench build, see $build/power_build.log"
+else
+    echo "running power-fail index testbench"
+    timeout 900 "$build/power/tb_index_power" +verilator+quiet | tee "$build/power.log"
+    status=${PIPESTATUS[0]}
+    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/power.log" | tail -1)
+    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
+        echo "  FAIL  power-fail testbench exited with status $status"
+    else
+        power=$counts
+    fi
+fi
+
 # Sum the counts
 passed=$(( $(echo "$summary" | awk '{print $1}') + $(echo "$directed" | awk '{print $1}') + $(echo "$stop" | awk '{print $1}') +
-           $(echo "$crypt" | awk '{print $1}') ))
+           $(echo "$crypt" | awk '{print $1}') + $(echo "$power" | awk '{print $1}') ))
 failed=$(( $(echo "$summary" | awk '{print $3}') + $(echo "$directed" | awk '{print $3}') + $(echo "$stop" | awk '{print $3}') +
-           $(echo "$crypt" | awk '{print $3}') ))
+           $(echo "$crypt" | awk '{print $3}') + $(echo "$power" | awk '{print $3}') ))
 # Count the failures of the encryption cases as known misses only when the list allows every one of them
 crypt_failed=$(echo "$crypt" | awk '{print $3}')
 if [ "$crypt_failed" -gt 0 ] && [ -f "$build/crypt.log" ] &&
