@@ -474,18 +474,25 @@ module tb_index_power #(
         return programmed.exists(key) ? store[word_key(key, word)] : 32'hx;
     endfunction
 
+    // Bad-block table of a reference page, kept because a later journal write can erase its pair
+    logic [31:0] reference_bad [0:1023];
+
+    task automatic take_reference(input int die, input int pair, input int page);
+        for (int w = 0; w < 1024; w++)
+            reference_bad[w] = page_word(die, pair, page, 1032 + w);
+    endtask
+
     // Bad pairs of a page that the reference page does not mark
-    function automatic int extra_bad(input int die, input int pair, input int page, input int reference_pair,
-                                     input int reference_page);
+    function automatic int extra_bad(input int die, input int pair, input int page);
         int total = 0;
-        for (int w = 1032; w < 2056; w++)
-            total += $countones(page_word(die, pair, page, w) & ~page_word(die, reference_pair, reference_page, w));
+        for (int w = 0; w < 1024; w++)
+            total += $countones(page_word(die, pair, page, 1032 + w) & ~reference_bad[w]);
         return total;
     endfunction
 
-    // Journal pages programmed since a mark whose next unit, recording count or bad pairs differ from a reference page
-    function automatic int pages_claiming_erase(input int mark, input logic [31:0] next_unit, input int reference_pair,
-                                                input int reference_page, output int pages, output string first);
+    // Journal pages programmed since a mark whose next unit, recording count or bad pairs differ from the reference
+    function automatic int pages_claiming_erase(input int mark, input logic [31:0] next_unit, output int pages,
+                                                output string first);
         int total = 0;
         pages = 0;
         first = "none";
@@ -497,7 +504,7 @@ module tb_index_power #(
                 pair = program_log[i].pair;
                 page = program_log[i].page;
                 counts_word = page_word(die, pair, page, 3);
-                extra = extra_bad(die, pair, page, reference_pair, reference_page);
+                extra = extra_bad(die, pair, page);
                 pages++;
                 if (page_word(die, pair, page, 2) !== next_unit || counts_word[15:8] !== 8'd1 || extra != 0) begin
                     if (total == 0)
@@ -526,7 +533,7 @@ module tb_index_power #(
     // Scenario
     bit          finished, failed_flag, stored, opened, found, encrypted;
     int          mark, second_mark, start, ended, waited, unit, program_mark, erase_mark, answered_before, failure_die;
-    int          newest_pair, newest_page, plain_mark, pages, wrong;
+    int          plain_mark, pages, wrong;
     logic [31:0] value, bad_before, counts_before, next_before, check_found;
     logic [31:0] unit_expected, recording_expected, unit_loaded, recording_loaded, counts_loaded;
     string       first;
@@ -588,8 +595,8 @@ module tb_index_power #(
         power_fail(start);
         repeat (JOURNAL_DELAY_CYCLES) @(posedge clk);
         power_journal(200000, waited);
-        newest_pair = program_log[program_log.size() - 1].pair;
-        newest_page = program_log[program_log.size() - 1].page;
+        check($sformatf("power-fail journal written (journal_done after %0d cycles)", waited), waited >= 0);
+        take_reference(0, program_log[program_log.size() - 1].pair, program_log[program_log.size() - 1].page);
         program_mark = program_log.size();
         erase_mark = erase_log.size();
         write_command(8'd2, mark);
@@ -600,7 +607,7 @@ module tb_index_power #(
         read_register(16'h0430, value);
         check($sformatf("rejected erases mark no pair bad (BAD_PAIRS %0d, was %0d)", value, bad_before),
               value == bad_before);
-        wrong = pages_claiming_erase(program_mark, next_before, newest_pair, newest_page, pages, first);
+        wrong = pages_claiming_erase(program_mark, next_before, pages, first);
         check($sformatf("no journal page after the command claims an erase (%0d pages, %0d wrong, first %s)", pages, wrong,
                         first),
               wrong == 0);
@@ -613,7 +620,7 @@ module tb_index_power #(
             int extra = -1;
             for (int i = program_mark; i < program_log.size(); i++)
                 if (program_log[i].die == 0 && program_log[i].pair < 2)
-                    extra = extra_bad(0, program_log[i].pair, program_log[i].page, newest_pair, newest_page);
+                    extra = extra_bad(0, program_log[i].pair, program_log[i].page);
             check($sformatf("load after the core reset finds the recording, its next unit and the good pairs (failed %0d, NEXT_UNIT %0d, was %0d, COUNTS %08h, %0d more bad pairs in the load's page)",
                             failed_flag, value, next_before, check_found, extra),
                   finished && !failed_flag && value == next_before && check_found[6:0] == 7'd1 && extra == 0);
