@@ -351,3 +351,23 @@ Verification
      - the same media with the newer page at generation FFFFh. The load fails with cause 10 and writes no page, and the next COMMAND 2 is checked as in the case above.
    * - recording after a load of a cut recording with a failed program
      - units 0 to 335 of a recording that a core reset cut, which no journal page names. On die 5 the program of unit 293 failed and left its page unreadable, the pair fails every later PROGRAM, and the die's next two units went to pages 0 and 1 of pair 5. The load must place NEXT_UNIT at 336, and a recording of 128 units after it, with every unit in pair 4 of die 5 reported FAIL, must program only erased pages.
+
+``tests/unit/index/tb_index_power.sv`` runs with four pages to a journal pair against a stand-in that keeps every page and notes whether each PROGRAM finds its page erased. A pair whose ERASE failed counts as not erased until an ERASE succeeds. Under a power fail the stand-in acts as the tag engine does under ``pf_quiesce``: it issues no READ, rejects every new ERASE and ends a running ERASE ABORTED after the 500 µs reset time of Recorder specification, section NAND die. A command written before or during a power fail must end within 900,000 core cycles of the power fail, the 10 ms hold-up at 90 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - commands after the power-fail journal
+     - a COMMAND 3 written after ``journal_done`` ends within the bound, and a COMMAND 4 written after it is taken and ends within the bound too
+   * - bulk erase after the power-fail journal
+     - on media with one good data pair on each die, a COMMAND 2 whose ERASEs are all rejected ends within the bound and leaves BAD_PAIRS as it was. Every journal page written after it holds the recording, the next unit and the bad-block table of the power-fail journal, and a load after a core reset finds the recording, its next unit and no further bad pair.
+   * - format after the power-fail journal
+     - a COMMAND 1 written after ``journal_done``, whose ERASEs of the journal pairs are all rejected, ends within the bound and programs only erased pages
+   * - spare erase cut by a power fail
+     - a format whose ERASE of pair 1 fails on die 0, a recording, and a COMMAND 4 whose repeated ERASE is held while an open waits for it. The power fail aborts the ERASE and the power-fail journal is written. The COMMAND 4 ends within the bound, and no open is answered from the stop on.
+   * - failed erase of journal pair 0 in a format
+     - used media with pages 0 to 2 on both dies, and a format whose ERASE of pair 0 fails once on die 13, and in a second run on die 0. The format and the COMMAND 4 after it program only erased pages, and a load after a core reset takes the tables of that COMMAND 4's page.
+   * - failed journal erase with an encrypted recording
+     - pair 1 left full behind a power-fail journal on page 0 of pair 0, then a load whose ERASE of pair 1 fails once on die 0, a COMMAND 4, a core reset and a load. The last load holds the media number and the media mark and finds both recordings encrypted with their check value, and no journal page with the magic RSJN holds an entry with flag bit 3.

@@ -196,13 +196,37 @@ else
     fi
 fi
 
+# Build and run the power-fail and journal erase cases, which need the second release's ports
+echo "building power-fail command index testbench"
+commands="0 passed, 1 failed"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_index_power -GJOURNAL_PAGES=4 +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" \
+        -I"$root/tests/unit/index" -Mdir "$build/commands" -o tb_index_power "${sources[@]}" \
+        "$root/tests/unit/index/tb_index_power.sv" \
+        > "$build/commands_build.log" 2>&1; then
+    grep -m 5 "%Error" "$build/commands_build.log"
+    echo "  FAIL  power-fail testbench build, see $build/commands_build.log"
+else
+    echo "running power-fail command index testbench"
+    timeout 900 "$build/commands/tb_index_power" +verilator+quiet | tee "$build/commands.log"
+    status=${PIPESTATUS[0]}
+    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/commands.log" | tail -1)
+    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
+        echo "  FAIL  power-fail testbench exited with status $status"
+    else
+        commands=$counts
+    fi
+fi
+
 # Sum the counts
 passed=$(( $(echo "$summary" | awk '{print $1}') + $(echo "$directed" | awk '{print $1}') + $(echo "$stop" | awk '{print $1}') +
            $(echo "$power" | awk '{print $1}') + $(echo "$crypt" | awk '{print $1}') + $(echo "$defects" | awk '{print $1}') +
-           $(echo "$tables" | awk '{print $1}') ))
+           $(echo "$tables" | awk '{print $1}') +
+           $(echo "$commands" | awk '{print $1}') ))
 failed=$(( $(echo "$summary" | awk '{print $3}') + $(echo "$directed" | awk '{print $3}') + $(echo "$stop" | awk '{print $3}') +
            $(echo "$power" | awk '{print $3}') + $(echo "$crypt" | awk '{print $3}') + $(echo "$defects" | awk '{print $3}') +
-           $(echo "$tables" | awk '{print $3}') ))
+           $(echo "$tables" | awk '{print $3}') +
+           $(echo "$commands" | awk '{print $3}') ))
 # Count the failures of the encryption cases as known misses only when the list allows every one of them
 crypt_failed=$(echo "$crypt" | awk '{print $3}')
 if [ "$crypt_failed" -gt 0 ] && [ -f "$build/crypt.log" ] &&
