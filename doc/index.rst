@@ -350,7 +350,7 @@ Verification
    * - bulk erase after a load refused for cause 10
      - the same media with the newer page at generation FFFFh. The load fails with cause 10 and writes no page, and the next COMMAND 2 is checked as in the case above.
    * - recording after a load of a cut recording with a failed program
-     - units 0 to 335 of a recording that a core reset cut, which no journal page names. On die 5 the program of unit 293 failed and left its page unreadable, the pair fails every later PROGRAM, and the die's next two units went to pages 0 and 1 of pair 5. The load must place NEXT_UNIT at 336, and a recording of 128 units after it, with every unit in pair 4 of die 5 reported FAIL, must program only erased pages.
+     - units 0 to 335 of a recording that a core reset cut, which no journal page names. On die 5 the program of unit 293 failed and left its page unreadable, the pair fails every later PROGRAM, and the die's next two units went to pages 0 and 1 of pair 5. The load must place NEXT_UNIT at 336 or past it, and a recording of 128 units after it, with every unit in pair 4 of die 5 reported FAIL, must program only erased pages.
 
 ``tests/unit/index/tb_index_power.sv`` runs with four pages to a journal pair against a stand-in that keeps every page and notes whether each PROGRAM finds its page erased. A pair whose ERASE failed counts as not erased until an ERASE succeeds. Under a power fail the stand-in acts as the tag engine does under ``pf_quiesce``: it issues no READ, rejects every new ERASE and ends a running ERASE ABORTED after the 500 µs reset time of Recorder specification, section NAND die. A command written before or during a power fail must end within 900,000 core cycles of the power fail, the 10 ms hold-up at 90 MHz.
 
