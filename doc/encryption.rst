@@ -357,7 +357,7 @@ Ports
 Verification
 ------------
 
-The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset``, ``encrypted_refused`` and ``encrypted_load`` and records ``rate_short`` encrypted. ``make rate`` records every full-rate run encrypted (run record Full-rate runs with encryption), with ``rate_maximum``, ``rate_hold_3600`` and ``rate_hold_3950`` as listed misses (Design review, DR-46, DR-61 and DR-62).
+The engine, the decryptor and the index's part are built. ``tests/unit/crypt`` runs the unit suite below, ``tests/unit/index`` runs the index cases of ``tb_index_crypt``, and the CI set runs the scenarios ``encrypted``, ``encrypted_leak``, ``encrypted_reset``, ``encrypted_refused`` and ``encrypted_load`` and records ``rate_short`` encrypted. ``make rate`` records every full-rate run encrypted (run record Full-rate runs with encryption), with ``rate_maximum`` as a listed miss (Design review, DR-46 and DR-61).
 
 The release checks include the engine, as the run record Verification of the second release gives for the RTL of 464adfa. Line coverage counts ``rtl/crypt`` with the other units, and that run gave 98.8 % of its 768 lines and 97.9 % of the whole RTL. The netlist test runs ``encrypted_load`` beside ``configure`` and ``record_playback`` and first checks that 16 DP16KD of the netlist hold the forward table and 8 the inverse one. The four-state run ``icarus_reset`` samples the controls and status words of ``xts_engine`` and ``xts_decryptor``. The planted fault M6 of ``tests/mutation/table.tsv`` lies in ``rtl/crypt/xts_core.v`` and is checked by the ``crypt`` suite. A check below that names none of these suites or scenarios is planned, not yet run. Each must be seen to fail once on a copy with a planted fault, for example α without the 87h, a header left unpatched, the round-key clear left out or a decryptor that goes on after ``pf_stop``.
 
