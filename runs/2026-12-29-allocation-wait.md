@@ -42,5 +42,5 @@ In the unit suites, the `tb_stripe` case `held_allocation` failed on the striper
 
 - No hold above 3,950 cycles was run, so the 232 µs margin comes from the arithmetic only. No run held an allocation past the unit's last word.
 - The holds were not run in clear.
-- The CI set of the top-level testbench was not run on this RTL. Its power-fail scenarios are the ones that the held close can change.
+- Of the CI set of the top-level testbench only `power_fail` (183 s) and `held_open_power_fail` (340 s) were run on the same build, and both pass. The other CI scenarios, among them `rate_short`, and `rate_power_fail` of the rate set were not run.
 - The lowest free-buffer counts with playback are 3 and 17 buffers below those of ee619d8. The runs differ in more than the fix, so how much of that the words held in the pool cost was not measured.
