@@ -26,6 +26,11 @@ classify() {
     printf '%b' "$lines" | python3 tests/known_misses.py --list "$list" classify top "$check"
 }
 
+classify_index() {
+    local list=$1 check=$2 lines=$3
+    printf '%b' "$lines" | python3 tests/known_misses.py --list "$list" classify index "$check"
+}
+
 echo "known misses: planted lists"
 expect 0 "allowed failure line of a listed check" \
     classify $cases/good.tsv slow_case "check_run: ERROR rate: playback reached 27.11 MB/s\n"
@@ -58,13 +63,13 @@ expect 0 "rate_random at its lowest seeded 30.26 MB/s" \
 expect 1 "rate_random at 29.99 MB/s" classify $list rate_random "$(printf "$maximum_38" 29.99)"
 expect 1 "rate_random at 3.10 MB/s" classify $list rate_random "$(printf "$maximum_38" 3.10)"
 hold="tb_top: FAIL %s stream gaps at the framer at 912000\\ncheck_run: ERROR recording 0: stream breaks at byte 4032 (frame 2), skips %s words\\ncheck_run: ERROR rate: the recording lost stream data\\n"
-expect 0 "rate_hold_3600 with 27 gaps of 202 words" classify $list rate_hold_3600 "$(printf "$hold" 27 202)"
-expect 1 "rate_hold_3600 with a gap of 203 words" classify $list rate_hold_3600 "$(printf "$hold" 27 203)"
-expect 1 "rate_hold_3600 with 28 gaps" classify $list rate_hold_3600 "$(printf "$hold" 28 200)"
-expect 0 "rate_hold_3950 with 27 gaps of 350 words" classify $list rate_hold_3950 "$(printf "$hold" 27 350)"
-expect 1 "rate_hold_3950 with a gap of 351 words" classify $list rate_hold_3950 "$(printf "$hold" 27 351)"
-expect 1 "rate_hold_3950 with a repeat of 300 words" \
-    classify $list rate_hold_3950 "$(printf "$hold" 27 350 | sed 's/skips/repeats/')"
+expect 1 "rate_hold_3600 with one gap of one word, no longer listed" classify $list rate_hold_3600 "$(printf "$hold" 1 1)"
+expect 1 "rate_hold_3950 with one gap of one word, no longer listed" classify $list rate_hold_3950 "$(printf "$hold" 1 1)"
+erased="  FAIL  format, COMMAND 4 and the load after them program only erased pages (%s not erased, first die 13 pair 0 page 3 at cycle 3119406)\\n"
+expect 0 "journal pair erase failed before a core reset, one page" \
+    classify_index $list "journal pair erase failed before a core reset" "$(printf "$erased" 1)"
+expect 1 "journal pair erase failed before a core reset, two pages" \
+    classify_index $list "journal pair erase failed before a core reset" "$(printf "$erased" 2)"
 
 echo "known misses: seeds part with a stubbed place and route"
 stub=$(mktemp -d)

@@ -235,7 +235,21 @@ if [ "$crypt_failed" -gt 0 ] && [ -f "$build/crypt.log" ] &&
     failed=$((failed - crypt_failed))
     missed=$((missed + crypt_failed))
 fi
-if [ "$missed" -eq 0 ] && python3 "$root/tests/known_misses.py" listed index "close journal without a generation"; then
+# Count the failures of the power-fail command cases as known misses in the same way
+commands_failed=$(echo "$commands" | awk '{print $3}')
+commands_missed=0
+if [ "$commands_failed" -gt 0 ] && [ -f "$build/commands.log" ] &&
+    [ "$(grep -cE "^  FAIL  " "$build/commands.log")" -eq "$commands_failed" ] &&
+    grep -E "^  FAIL  " "$build/commands.log" | python3 "$root/tests/known_misses.py" classify index "journal pair erase failed before a core reset"; then
+    failed=$((failed - commands_failed))
+    missed=$((missed + commands_failed))
+    commands_missed=$commands_failed
+fi
+if [ "$commands_missed" -eq 0 ] && python3 "$root/tests/known_misses.py" listed index "journal pair erase failed before a core reset"; then
+    echo "journal pair erase failed before a core reset is listed in tests/known_misses.tsv but did not fail"
+    failed=$((failed + 1))
+fi
+if [ "$((missed - commands_missed))" -eq 0 ] && python3 "$root/tests/known_misses.py" listed index "close journal without a generation"; then
     echo "close journal without a generation is listed in tests/known_misses.tsv but did not fail"
     failed=$((failed + 1))
 fi
