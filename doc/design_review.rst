@@ -324,8 +324,8 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-62
      - With the engine in the path, ``rate_hold_3600`` kept every fourth allocation from the index until 3,601 core cycles (40.0 µs) after the last word of the unit before it, at the full stream rate and maximum tPROG. Each of the 27 held allocations lost 197 to 202 stream words, and ``rate_hold_3950`` lost 343 to 350 words at each of its 27 holds of 3,951 cycles (run record Release run of 2.0). Both losses fit a stream that tolerates about 3,125 cycles (34.7 µs), against the 43.8 µs of AES-256-XTS engine, section Rate and buffering, so an allocation that waits for one map (Recording index, section Unit map) loses words.
      - high
-     - None yet. The cause is not established, and the holds were not run with encryption off.
-     - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, listed misses in ``tests/known_misses.tsv``, in the run record Full-rate runs with encryption.
+     - The striper asked for a unit only when the unit's first word reached it and took no word until the grant, so the engine stood in mid-frame with the framer's emitting half full. The striper now writes the unit's words into its claimed slot from the request on and submits the PROGRAM at the grant (AES-256-XTS engine, section Rate and buffering).
+     - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, which lose no word at any of their 27 holds (run record Allocation wait with the striper taking the stream). ``tests/unit/stream`` cases ``encrypted_hold_3600``, ``encrypted_hold_3950`` and ``clear_hold_3950``. ``tests/unit/stripe`` case ``held_allocation``.
    * - DR-63
      - With every recording encrypted, ``rate_random`` played 37.05 MB/s from the end of the first stripe round (436 frames in 24.098 ms) on 44c196b, below its 38 MB/s, where the same scenario played 40.96 MB/s on 464adfa. No stream word was lost. Without a seed and with seeds 1 to 7 of the simulator's random stream, from which the die models draw their times, each RTL played below the bar in five of eight runs, from 30.26 MB/s (mean 36.65 MB/s) on 464adfa and from 30.94 MB/s (mean 36.76 MB/s) on 44c196b. In every such run but one, the read of the played recording's first unit, on die 0, left its last frames for the die's next read window 5.4 to 6.2 ms later, and because the slots are taken in turn the link idled for 1.5 to 5.6 ms.
      - medium
@@ -441,6 +441,46 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - high
      - The CS_N pin clears the pad enable asynchronously and gates it (LVDS and QSPI timing budgets, section QSPI host port).
      - ``tests/unit/host``, case "no drive after CS_N rose", for reads cut after 2, 5 and 10 nibbles at eight CS_N phases over the mgmt clock. The routed check of CS_N to the ``qspi_io`` enables in ``flow/report.py``, with its planted cases in the ``report`` stage.
+   * - DR-86
+     - A recording opened after a close caused by the link lost the stream-start word of the new lock and the word after it, because the framer held the word an open is raised on only while idle and discarded every word in the wait for the answer.
+     - medium
+     - The framer holds the stream for the first 64 core cycles of an open's wait and discards from then on, and an open answered while the link is down closes with no frame (Ingest, framer and striper, section Framer).
+     - ``tests/unit/ingest`` ``tb_framer`` cases ``link_reopen``, ``held_reopen``, ``start_word`` and ``open_words``.
+   * - DR-87
+     - A command written after the power-fail journal waited for a READ that the engine never issues under the power fail, a bulk erase then marked every pair bad for its REJECTED erases and wrote that table to the journal, and a COMMAND 4 whose spare erase the power fail cut never ended.
+     - high
+     - A command written under the power fail is refused at once, a running command stops submitting and ends before the power-fail journal is answered, and a REJECTED erase counts as aborted (Interface, section When requests meet).
+     - ``tests/unit/index`` ``tb_index_power`` and ``tb_index_power_journal``, cases of commands under a power fail.
+   * - DR-88
+     - A bulk erase with no index loaded erased factory-marked blocks and forgot the grown defects and bad pairs of the journal, because its journal search took only the generation and the journal position.
+     - high
+     - The search reads the newest page whole and takes its bad-block table and grown defects, and the command fails with no erase when no page can be read (Recording index, section Commands).
+     - ``tests/unit/index`` ``tb_index_tables`` and ``tb_index_defects``, the bulk erase cases.
+   * - DR-89
+     - After a core reset cut a recording in which a program failed, the next recording programmed page 0 of the die's next pair, which the cut recording held.
+     - high
+     - After its probe the load reads page 0 of every die's next good pair and moves the next unit past a programmed one (Recording index, section Load after a cut recording).
+     - ``tests/unit/index`` ``tb_index_tables`` and ``tb_index_defects``, the cases of a load after a cut recording with a failed program.
+   * - DR-90
+     - A format whose erase of journal pair 0 failed on one die programmed that die's pair 0 over the old journal pages, and a later load could take an old page.
+     - high
+     - A die whose erase of a journal pair failed gets no copy in that pair until an erase succeeds there, and a format whose journal erase failed continues the journal sequence (Recording index, section Journal). The knowledge of the failed die is lost at a core reset, and the load after it writes its page to that die's pair 0 (DR-93).
+     - ``tests/unit/index`` ``tb_index_power`` case "format with a failed erase of journal pair 0" and ``tb_index_power_journal`` case "format with a failed erase of pair 0".
+   * - DR-91
+     - A command whose journal erase failed ended with no generation held, so the next page was written with the magic RSJN, no media number and no mark but with the encrypted entries, and a load of it played encrypted recordings back under media number 0.
+     - high
+     - A command holds the generation when its page reached a copy, and a command whose page reached none leaves the generation pending, so every later page carries the magic RSJ2, the media number and the mark (AES-256-XTS engine, section Data unit numbers).
+     - ``tests/unit/index`` ``tb_index_power`` and ``tb_index_power_journal``, the cases of a failed journal erase with an encrypted recording.
+   * - DR-92
+     - An allocation that waited for a unit map stalled the stream from the first word of the unit, so an encrypted recording with playback maps lost stream words (DR-62).
+     - high
+     - Mended with DR-62.
+     - As DR-62.
+   * - DR-93
+     - After a format whose erase of journal pair 0 failed on one die and a core reset, the load writes its page to that die's pair 0, whose block failed its erase, because no page records the failed die.
+     - medium
+     - None yet.
+     - ``tests/unit/index`` ``tb_index_power`` case "format with a failed erase of journal pair 0", a listed miss in ``tests/known_misses.tsv``.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

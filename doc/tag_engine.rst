@@ -215,7 +215,7 @@ After each RESET that the engine issues itself (after either reset), the die get
 Power fail
 ----------
 
-While ``pf_quiesce`` is high, the engine issues no ERASE and no READ, flushes every die with a pending program result, and rejects new ERASEs and new PROGRAMs of every owner but the index. PROGRAMs accepted before ``pf_quiesce`` rose still run, because their data is already in the slots and an index PROGRAM queued behind one of them would otherwise wait for ever.
+While ``pf_quiesce`` is high, the engine issues no ERASE and no READ, flushes every die with a pending program result, and rejects every new ERASE, the index's included, and every new PROGRAM that the index did not submit. PROGRAMs accepted before ``pf_quiesce`` rose still run, because their data is already in the slots and an index PROGRAM queued behind one of them would otherwise wait for ever.
 
 It also raises ``preempt`` for every die that is reading or erasing. A read ends at its next codeword boundary, and an erase is aborted by the channel (ONFI channel, section Aborting an erase) and completes with ABORTED, so a journal die is free again within its reset time instead of tBERS. An ERASE still queued completes ABORTED without being issued, because the programs behind it, the journal page among them, would otherwise wait for it for ever (the message model found this). An owner must not program a block pair whose ERASE ended ABORTED.
 
