@@ -34,6 +34,8 @@ check_run: allocation hold: 27 units granted 3951 to 3951 core cycles after the 
 check_run: rate: lowest free buffers 165 with playback, 0 buffer waits, 0 stale returns
 ```
 
+`rate_typical` ran on the same build in 1,422 s and passes with 40.45 MB/s of playback (40.37 MB/s on the RTL of the run record Full-rate runs with encryption) and 175 buffers free at the lowest with playback.
+
 The runner printed `passed but is listed as a miss` for both, because their rows were still in `tests/known_misses.tsv`.
 
 In the unit suites, the `tb_stripe` case `held_allocation` failed on the striper of ee619d8 (0 words taken in a wait of 3,600 cycles, the stream refused in 3,604 cycles, no PROGRAM within 12 cycles of the grant) and passes now (29 passed, 0 failed). The planted faults give 19 caught, 0 missed. The `tb_index_stop` case for a close that meets an allocation failed on the index of ee619d8 (close answered before the grant, lookup ending at unit 5 instead of 6) and passes now. The index suite gives 274 passed, 0 failed. Lint and the cross-reference check pass.
