@@ -574,8 +574,8 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - X-19
      - The engine takes up to 924 of every 1,211 cycles to draw a frame, so when the striper stops at an allocation after the last word of a unit, the framer's filling half already holds 924/1,211 of a frame. The room is 16.6 µs in the framer and 27.2 µs in the ingest FIFO, 43.8 µs in all, against 48.4 µs in the first release and the 53.8 µs that the chapter implied. An allocation that waits about 44 µs, for a far-end map of about 3,600 cycles and then a pair walk of 360, loses stream words with the engine and not without it.
      - low
-     - The margin is stated as 43.8 µs, against the longest wait of an allocation for one map, 40 µs (Recording index, section Unit map), and the framer keeps two frame buffers (AES-256-XTS engine, section Rate and buffering). The case of a map followed by a long pair walk is not answered and is left to the rate runs.
-     - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, both losing stream words at every held allocation (DR-62), in the run record Full-rate runs with encryption.
+     - The striper takes a unit's words into its slot while the allocation waits (DR-62), so an allocation may wait 232 µs from the first word of its unit, which covers a far-end map followed by a pair walk (AES-256-XTS engine, section Rate and buffering).
+     - Scenarios ``rate_hold_3600`` and ``rate_hold_3950``, no word lost at any of 27 holds, in the run record Allocation wait with the striper taking the stream.
    * - X-20
      - The chapter set the engine's 4,000 to 5,000 LUTs beside its row of 10,000 but never the whole image beside the 54,500 of the requirements. By its own figures the second release comes to 60,554 to 61,554 LUT equivalents, 6,054 to 7,054 over.
      - low
