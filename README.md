@@ -64,7 +64,7 @@ Release 2.0 is commit 849ad29, tagged `v2.0`. `make release` passed on a clean c
 
 After the release, the faults of DR-66 to DR-83 were mended on main, each with a test of the unit suites or of CI that fails on 51ff1ff and passes now, and the design was laid out again at ccfbe63 (`runs/2026-12-24-faults-of-2.0`). The host port then took its QSPI pad enable from the CS_N pin (DR-85), and the design was synthesized, placed and routed once more at 6491c25, whose constraints are those of the commit this README describes (`runs/2026-12-25-qspi-release`). Its sign-off ran the parts of `make release` side by side with six seeds: seeds 5 and 1 meet every clock, setup and hold, so with seed 5 now committed the closure is met, and the full-rate runs, the netlist test, coverage and the resources repeat the figures of ccfbe63. A row below gives the figure of that run where its part ran, and otherwise names 849ad29 or ccfbe63.
 
-Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word and have left the known-miss list (DR-62). A format whose erase of journal pair 0 failed is still followed, after a core reset, by a load that writes its page to the failed die's pair 0 (DR-93, a listed miss of the index suite). The RTL of this commit therefore differs from that of 6491c25 in `rtl/ingest/framer.v`, `rtl/stripe/striper.v` and `rtl/index/recording_index.v`. The layout, the full-rate set, coverage, the netlist test and the resources below were not rerun on it, so the rows that name 6491c25 describe the earlier RTL, and the run record gives the state of the layout of the new netlist.
+Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word and have left the known-miss list (DR-62). A format whose erase of journal pair 0 failed is still followed, after a core reset, by a load that writes its page to the failed die's pair 0 (DR-93, a listed miss of the index suite). The RTL of this commit therefore differs from that of 6491c25 in `rtl/ingest/framer.v`, `rtl/stripe/striper.v` and `rtl/index/recording_index.v`. Its netlist was placed and routed on the committed seed 5, which misses the core at 79.6 MHz on the index's new check of the next pairs (DR-89), the flash clock at 65.1 MHz in a BCH decoder placed far apart and eth_tx at 118.3 MHz, so the closure is open on this RTL. Five of the full-rate runs ran on it with the figures of 6491c25 but `rate_maximum` at 22.44 MB/s against 22.52, and the netlist test passed `configure` and `record_playback` on it (run record). Coverage and the resources were not rerun, so the rows that name 6491c25 describe the earlier RTL.
 
 #### Met
 
@@ -73,8 +73,8 @@ Seven faults of release 2.0 were then mended in the framer, the striper and the 
 | AES-256-XTS on the recording path at the full rate | `xts_core` with two forward round units, their S-boxes in 16 DP16KD and their round keys in 8, takes 889 cycles a frame on average and 892 at most (207.3 MB/s of frames against 152.2 MB/s); `xts_decryptor` beside playback takes 1,764 cycles a frame (104.5 MB/s); `tests/unit/crypt` 37 passed with no listed miss (CI row); the model checks FIPS 197, IEEE Std 1619 and python3-cryptography (`model/run_tests.sh`, CI row) |
 | Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
-| Continuous integration on a clean clone | `.ci/run` on a clean clone of 9decc15 with an empty HOME, beside four routers: 14 stages passed in 3,353 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,247 passed with the two listed misses of `tests/unit/onfi`, striper faults 17 of 17, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 34 (`runs/2026-12-25-qspi-release`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
-| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of 6491c25, seed 5 (committed, `flow/committed_seed`) routed in 4,419 s with core 90.5, flash 85.7, eth_rx 169.0, eth_tx 145.5, word 97.7 and mgmt 107.7 MHz, and seed 1 in 5,385 s with core 90.8, flash 86.6, eth_rx 158.3, eth_tx 154.3, word 100.7 and mgmt 100.1 MHz; both meet hold with 0.357 ns or more at the fast corner and have 8,903 crossing arcs with 0 failures and 163 ports; seeds 2 and 4 miss the core at 83.0 and 87.1 MHz, seed 3 stopped at the limit of 7,200 s, and seed 7, committed before, misses the core at 89.4 MHz; `flow/seeds.sh` run again with seed 5 committed gave the same reports for seeds 1, 2 and 5 and `seeds: committed seed 5 and 1 other seeds pass` in 7,202 s (`runs/2026-12-25-qspi-release`) |
+| Continuous integration on a clean clone | `.ci/run` on a clean clone of 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
+| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | met on the netlist of 6491c25 only, and open on the RTL of this commit (section Open, row Closure on the RTL of the mended faults): on the netlist of 6491c25, seed 5 (committed, `flow/committed_seed`) routed in 4,419 s with core 90.5, flash 85.7, eth_rx 169.0, eth_tx 145.5, word 97.7 and mgmt 107.7 MHz, and seed 1 in 5,385 s with core 90.8, flash 86.6, eth_rx 158.3, eth_tx 154.3, word 100.7 and mgmt 100.1 MHz; both meet hold with 0.357 ns or more at the fast corner and have 8,903 crossing arcs with 0 failures and 163 ports; seeds 2 and 4 miss the core at 83.0 and 87.1 MHz, seed 3 stopped at the limit of 7,200 s, and seed 7, committed before, misses the core at 89.4 MHz; `flow/seeds.sh` run again with seed 5 committed gave the same reports for seeds 1, 2 and 5 and `seeds: committed seed 5 and 1 other seeds pass` in 7,202 s (`runs/2026-12-25-qspi-release`) |
 | Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on the RTL of 6491c25, 2,048 frames or more each, 6 passed and 4 listed misses in 7,580 s with the figures of 849ad29: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 140 codeword buffers free against the derived 78 |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical`) |
 | Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` on 6491c25: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
@@ -98,8 +98,9 @@ Seven faults of release 2.0 were then mended in the framer, the striper and the 
 | Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s (`rate_maximum` on 849ad29 and on 6491c25) | DR-46, a listed miss held at 22.30 MB/s |
 | Playback at maximum tPROG against release 1.0 | 22.52 MB/s against the 27.11 MB/s of release 1.0, the floor that `tests/top/check_run.py` sets (`rate_maximum` on 6491c25) | DR-61, a listed miss of its own held at 22.30 MB/s; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
 | Playback at random tPROG, encrypted | 37.05 MB/s against 38 MB/s (`rate_random` on 849ad29 and on 6491c25) | DR-63, a listed miss. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
-| Continuous integration time | 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
+| Continuous integration time | 3,883 s on 916ed58 beside three routers, four full-rate runs and the netlist test, 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
 | Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` (a step of 149.0 ticks against at most 148.0) | DR-84, a listed miss held at 149.0 ticks; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built |
+| Closure on the RTL of the mended faults | seed 5 of f670e71, whose RTL is that of this commit: core 79.6 MHz against 90, flash 65.1 against 80, eth_tx 118.3 against 125, hold, crossings, pins and the QSPI release met (`runs/2026-12-29-faults-of-2.0-second`) | the core path runs from the tag engine's decoded-codeword FIFO through the playback read slice into the load's check of the next pairs added for DR-89, 12.56 ns with 9.19 ns of wire; the flash path lies in a BCH decoder's locator stage with 11.35 ns of wire; seeds 1 and 2 stopped at the limit of 6,000 s with no timing report, and 4 and 7 were stopped earlier; the check must be registered and the design laid out again |
 | Journal pair erase failed before a core reset | the load after a format whose erase of journal pair 0 failed on one die, and a core reset, programs 1 page of that die's pair 0, whose block failed its erase (`tb_index_power` case "format with a failed erase of journal pair 0", on die 13 and on die 0) | DR-93, a listed miss of the index suite; no journal page records the failed die, so the load cannot know it |
 | Recording index out of context | 118.26 and 111.53 MHz on seeds 1 and 2 against 120 MHz (`runs/2026-12-22-index-probe-area.md`) | the main state's open decode into `current_check` (DR-53) |
 | Striper out of context | 119.05 MHz on seed 1 against 120 MHz (`runs/2026-12-22-stripe-area.md`) | the aborted-slot compare into `release_queue` and the free-slot count into `lowest_free_slots`, both older than the area changes |

@@ -49,6 +49,58 @@ ci: misses passed in 4 s (34 passed, 0 failed)
 
 The three failed unit checks were the two DR-93 lines above and the NEXT_UNIT check of `tb_index_tables`. The top level ran 31 scenarios with `clock_dropout` (DR-84, now a step of 148.0 ticks) and `reset_flash` (DR-40) failing as listed.
 
+## Continuous integration on this commit's tests
+
+`.ci/run` on a clean clone of 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test:
+
+```
+ci: top passed in 3883 s (31 passed, 0 failed)
+ci: units passed in 1112 s (1346 passed, 0 failed)
+ci: faults passed in 788 s (19 passed, 0 failed)
+ci: misses passed in 4 s (32 passed, 0 failed)
+ci: 3883 s in all
+14 passed, 0 failed
+```
+
+## Full-rate runs and netlist test
+
+`make rate` was run for five of its scenarios on the RTL of f670e71, which is that of this commit, with every recording encrypted:
+
+| Scenario | Result | Figures |
+|---|---|---|
+| `rate_typical` | pass | 40.45 MB/s of playback after the first stripe round, 175 codeword buffers free at the lowest with playback |
+| `rate_maximum` | listed miss (DR-46, DR-61) | 22.44 MB/s against 38 and against the 27.11 MB/s of release 1.0, no stream word lost |
+| `rate_random` | listed miss (DR-63) | 37.05 MB/s against 38, no stream word lost |
+| `rate_power_fail` | pass | 254 frames played before the power fail, none dropped |
+| `rate_clock_loss` | pass | 220 buffers free at the lowest, no frame dropped, no framer gap |
+
+`rate_pause`, `rate_journal` and `rate_reset_flash` were not run on this RTL, and `rate_hold_3600` and `rate_hold_3950` ran on c934b9b (run record Allocation wait with the striper taking the stream). The netlist test passed `configure` and `record_playback` on the netlist of f670e71, and `encrypted_load` was still running when this record was written.
+
+## Place and route
+
+The netlist of f670e71 was placed and routed with `flow/pnr.sh` on seeds 5, 1, 2, 4 and 7, with a limit of 6,000 s, beside the runs above at a load of 13 to 23 on 15 cores. Seeds 4 and 7 were stopped at 3,900 s to give the others the cores. Seed 5, the committed seed, routed in 4,948 s and misses three clocks:
+
+```
+clock clk_word: 80.8 MHz against 75 MHz, met
+clock clk_core: 79.6 MHz against 90 MHz, FAIL
+clock clk_flash: 65.1 MHz against 80 MHz, FAIL
+clock clk_eth_rx: 147.3 MHz against 125 MHz, met
+clock clk_eth_tx: 118.3 MHz against 125 MHz, FAIL
+clock clk_mgmt: 90.2 MHz against 50 MHz, met
+crossings: 8903 arcs, 0 failures
+qspi: CS_N to qspi_io[0]$tr_io.T 3.61 ns against 38 ns, met
+pins: 163 ports, 0 without pin or standard
+report: FAIL (3 failures)
+```
+
+Hold is met on every timed clock with 0.357 ns at the fast corner. The core's worst path, 12.56 ns with 9.19 ns of wire, runs from the tag engine's decoded-codeword FIFO pointer through the playback read slice into the index's new check of the next pairs (`pair_programmed`, then the `probe_stop` compare into `probe_run`), so the load's check added for DR-89 sits on a long chain that the layout of 6491c25 did not have. The flash clock's worst path, 15.34 ns with 11.35 ns of wire, lies inside a BCH decoder's locator stage, whose RTL did not change, so its miss comes from where this seed placed the decoder. The packed design uses 66,762 of 83,640 logic cells.
+
+![Placement of seed 5](placement.png)
+
+Seeds 1 and 2 stopped at the limit of 6,000 s. Seed 1 had just routed every arc and was stopped before its timing report (`pnr: FAIL, stopped at the limit of 6000 s while routing, 0 wires overused`), and seed 2 still had 5,750 arcs to route. No other seed of this netlist has a timing report.
+
+The closure is therefore open on this RTL. The next step is to register the index's next-pair check away from the playback read path and lay the design out again.
+
 ## Not run on this RTL
 
-The full-rate set but `rate_hold_3600` and `rate_hold_3950`, coverage, the netlist test, the resources and the Murphi models were not run. The place and route of the netlist of f670e71 was started on seeds 5, 1, 2, 4 and 7, and its results are not part of this record.
+Coverage, the resources, the Murphi models and `flow/seeds.sh` as a part were not run. The specification's Floorplan section and its generated table still describe seed 5 of 6491c25.
