@@ -90,168 +90,69 @@ directed=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/directed.log" | tail
 [ "$status" -eq 0 ] || fail "directed testbench exited with status $status"
 [ -n "$directed" ] || fail "no summary line from the directed testbench"
 
-# Build and run the stop-request cases
-echo "building stop-request index testbench"
-stop="0 passed, 1 failed"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_index_stop -I"$root/rtl/include" -I"$root/tests/unit/index" -Mdir "$build/stop" -o tb_index_stop \
-        "${defines[@]}" "${sources[@]}" \
-        "$root/tests/unit/index/tb_index_stop.sv" \
-        > "$build/stop_build.log" 2>&1; then
-    grep -m 5 "%Error" "$build/stop_build.log"
-    echo "  FAIL  stop-request testbench build, see $build/stop_build.log"
-else
-    echo "running stop-request index testbench"
-    timeout 600 "$build/stop/tb_index_stop" +verilator+quiet | tee "$build/stop.log"
-    status=${PIPESTATUS[0]}
-    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/stop.log" | tail -1)
-    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
-        echo "  FAIL  stop-request testbench exited with status $status"
+# Build one testbench and run it, and leave its counts, or one failure, in the variable named after its build folder
+bench() {
+    local name=$1 label=$2 limit=$3 plusarg=$4 top=$5
+    shift 5
+    local counts="0 passed, 1 failed" found status
+    echo "building $label index testbench"
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            --top-module "$top" "$@" -I"$root/rtl/include" -I"$root/tests/unit/index" \
+            -Mdir "$build/$name" -o "$top" "${sources[@]}" "$root/tests/unit/index/$top.sv" \
+            > "$build/${name}_build.log" 2>&1; then
+        grep -m 5 "%Error" "$build/${name}_build.log"
+        echo "  FAIL  $label testbench build, see $build/${name}_build.log"
     else
-        stop=$counts
+        echo "running $label index testbench"
+        timeout "$limit" "$build/$name/$top" +verilator+quiet ${plusarg:+"$plusarg"} | tee "$build/$name.log"
+        status=${PIPESTATUS[0]}
+        found=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$name.log" | tail -1)
+        if [ "$status" -ne 0 ] || [ -z "$found" ]; then
+            echo "  FAIL  $label testbench exited with status $status"
+        else
+            counts=$found
+        fi
     fi
-fi
+    printf -v "$name" '%s' "$counts"
+}
 
-# Build and run the power-fail command and failed journal erase cases, which need the second release's ports
-echo "building power-fail journal index testbench"
-power="0 passed, 1 failed"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_index_power_journal +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" -I"$root/tests/unit/index" \
-        -Mdir "$build/power" -o tb_index_power_journal "${sources[@]}" "$root/tests/unit/index/tb_index_power_journal.sv" \
-        > "$build/power_build.log" 2>&1; then
-    grep -m 5 "%Error" "$build/power_build.log"
-    echo "  FAIL  power-fail journal testbench build, see $build/power_build.log"
-else
-    echo "running power-fail journal index testbench"
-    timeout 600 "$build/power/tb_index_power_journal" +verilator+quiet | tee "$build/power.log"
-    status=${PIPESTATUS[0]}
-    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/power.log" | tail -1)
-    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
-        echo "  FAIL  power-fail journal testbench exited with status $status"
-    else
-        power=$counts
-    fi
-fi
-
-# Build and run the encryption cases, which always need the second release's ports
-echo "building encryption index testbench"
-crypt="0 passed, 1 failed"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_index_crypt +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" -I"$root/tests/unit/index" \
-        -Mdir "$build/crypt" -o tb_index_crypt "${sources[@]}" "$root/tests/unit/index/tb_index_crypt.sv" \
-        > "$build/crypt_build.log" 2>&1; then
-    grep -m 5 "%Error" "$build/crypt_build.log"
-    echo "  FAIL  encryption testbench build, see $build/crypt_build.log"
-else
-    echo "running encryption index testbench"
-    timeout 1200 "$build/crypt/tb_index_crypt" +verilator+quiet +vectors="$build" | tee "$build/crypt.log"
-    status=${PIPESTATUS[0]}
-    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/crypt.log" | tail -1)
-    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
-        echo "  FAIL  encryption testbench exited with status $status"
-    else
-        crypt=$counts
-    fi
-fi
-
-# Build and run the bad-pair cases of an index that is not loaded
-echo "building bad-pair index testbench"
-defects="0 passed, 1 failed"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_index_defects +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" -I"$root/tests/unit/index" \
-        -Mdir "$build/defects" -o tb_index_defects "${sources[@]}" "$root/tests/unit/index/tb_index_defects.sv" \
-        > "$build/defects_build.log" 2>&1; then
-    grep -m 5 "%Error" "$build/defects_build.log"
-    echo "  FAIL  bad-pair testbench build, see $build/defects_build.log"
-else
-    echo "running bad-pair index testbench"
-    timeout 600 "$build/defects/tb_index_defects" +verilator+quiet | tee "$build/defects.log"
-    status=${PIPESTATUS[0]}
-    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/defects.log" | tail -1)
-    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
-        echo "  FAIL  bad-pair testbench exited with status $status"
-    else
-        defects=$counts
-    fi
-fi
-
-# Build and run the table cases, which need the second release's refusal causes
-echo "building table index testbench"
-tables="0 passed, 1 failed"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_index_tables +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" -I"$root/tests/unit/index" \
-        -Mdir "$build/tables" -o tb_index_tables "${sources[@]}" "$root/tests/unit/index/tb_index_tables.sv" \
-        > "$build/tables_build.log" 2>&1; then
-    grep -m 5 "%Error" "$build/tables_build.log"
-    echo "  FAIL  table testbench build, see $build/tables_build.log"
-else
-    echo "running table index testbench"
-    timeout 900 "$build/tables/tb_index_tables" +verilator+quiet +vectors="$build" | tee "$build/tables.log"
-    status=${PIPESTATUS[0]}
-    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/tables.log" | tail -1)
-    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
-        echo "  FAIL  table testbench exited with status $status"
-    else
-        tables=$counts
-    fi
-fi
-
-# Build and run the power-fail and journal erase cases, which need the second release's ports
-echo "building power-fail command index testbench"
-commands="0 passed, 1 failed"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_index_power -GJOURNAL_PAGES=4 +define+INDEX_SECOND_RELEASE -I"$root/rtl/include" \
-        -I"$root/tests/unit/index" -Mdir "$build/commands" -o tb_index_power "${sources[@]}" \
-        "$root/tests/unit/index/tb_index_power.sv" \
-        > "$build/commands_build.log" 2>&1; then
-    grep -m 5 "%Error" "$build/commands_build.log"
-    echo "  FAIL  power-fail testbench build, see $build/commands_build.log"
-else
-    echo "running power-fail command index testbench"
-    timeout 900 "$build/commands/tb_index_power" +verilator+quiet | tee "$build/commands.log"
-    status=${PIPESTATUS[0]}
-    counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/commands.log" | tail -1)
-    if [ "$status" -ne 0 ] || [ -z "$counts" ]; then
-        echo "  FAIL  power-fail testbench exited with status $status"
-    else
-        commands=$counts
-    fi
-fi
+# Run the stop-request, power-fail, encryption, bad-pair, table and power-fail command cases
+bench stop "stop-request" 600 "" tb_index_stop "${defines[@]}"
+bench power "power-fail journal" 600 "" tb_index_power_journal +define+INDEX_SECOND_RELEASE
+bench crypt "encryption" 1200 "+vectors=$build" tb_index_crypt +define+INDEX_SECOND_RELEASE
+bench defects "bad-pair" 600 "" tb_index_defects +define+INDEX_SECOND_RELEASE
+bench tables "table" 900 "+vectors=$build" tb_index_tables +define+INDEX_SECOND_RELEASE
+bench commands "power-fail command" 900 "" tb_index_power -GJOURNAL_PAGES=4 +define+INDEX_SECOND_RELEASE
 
 # Sum the counts
-passed=$(( $(echo "$summary" | awk '{print $1}') + $(echo "$directed" | awk '{print $1}') + $(echo "$stop" | awk '{print $1}') +
-           $(echo "$power" | awk '{print $1}') + $(echo "$crypt" | awk '{print $1}') + $(echo "$defects" | awk '{print $1}') +
-           $(echo "$tables" | awk '{print $1}') +
-           $(echo "$commands" | awk '{print $1}') ))
-failed=$(( $(echo "$summary" | awk '{print $3}') + $(echo "$directed" | awk '{print $3}') + $(echo "$stop" | awk '{print $3}') +
-           $(echo "$power" | awk '{print $3}') + $(echo "$crypt" | awk '{print $3}') + $(echo "$defects" | awk '{print $3}') +
-           $(echo "$tables" | awk '{print $3}') +
-           $(echo "$commands" | awk '{print $3}') ))
-# Count the failures of the encryption cases as known misses only when the list allows every one of them
-crypt_failed=$(echo "$crypt" | awk '{print $3}')
-if [ "$crypt_failed" -gt 0 ] && [ -f "$build/crypt.log" ] &&
-    [ "$(grep -cE "^  FAIL  " "$build/crypt.log")" -eq "$crypt_failed" ] &&
-    grep -E "^  FAIL  " "$build/crypt.log" | python3 "$root/tests/known_misses.py" classify index "close journal without a generation"; then
-    failed=$((failed - crypt_failed))
-    missed=$((missed + crypt_failed))
-fi
-# Count the failures of the power-fail command cases as known misses in the same way
-commands_failed=$(echo "$commands" | awk '{print $3}')
-commands_missed=0
-if [ "$commands_failed" -gt 0 ] && [ -f "$build/commands.log" ] &&
-    [ "$(grep -cE "^  FAIL  " "$build/commands.log")" -eq "$commands_failed" ] &&
-    grep -E "^  FAIL  " "$build/commands.log" | python3 "$root/tests/known_misses.py" classify index "journal pair erase failed before a core reset"; then
-    failed=$((failed - commands_failed))
-    missed=$((missed + commands_failed))
-    commands_missed=$commands_failed
-fi
-if [ "$commands_missed" -eq 0 ] && python3 "$root/tests/known_misses.py" listed index "journal pair erase failed before a core reset"; then
-    echo "journal pair erase failed before a core reset is listed in tests/known_misses.tsv but did not fail"
-    failed=$((failed + 1))
-fi
-if [ "$((missed - commands_missed))" -eq 0 ] && python3 "$root/tests/known_misses.py" listed index "close journal without a generation"; then
-    echo "close journal without a generation is listed in tests/known_misses.tsv but did not fail"
-    failed=$((failed + 1))
-fi
+passed=0
+failed=0
+for counts in "$summary" "$directed" "$stop" "$power" "$crypt" "$defects" "$tables" "$commands"; do
+    passed=$((passed + $(echo "$counts" | awk '{print $1}')))
+    failed=$((failed + $(echo "$counts" | awk '{print $3}')))
+done
+
+# Count a testbench's failures as known misses only when the list allows every one of them, and fail a listed
+# check that did not fail
+listed_misses() {
+    local name=$1 check=$2 others=$3 count
+    count=$(echo "${!name}" | awk '{print $3}')
+    if [ "$count" -gt 0 ] && [ -f "$build/$name.log" ] &&
+        [ "$(grep -cE "^  FAIL  " "$build/$name.log")" -eq "$count" ] &&
+        grep -E "^  FAIL  " "$build/$name.log" | python3 "$root/tests/known_misses.py" classify index "$check"; then
+        failed=$((failed - count))
+        missed=$((missed + count))
+    else
+        count=0
+    fi
+    if [ "$((count + others))" -eq 0 ] && python3 "$root/tests/known_misses.py" listed index "$check"; then
+        echo "$check is listed in tests/known_misses.tsv but did not fail"
+        failed=$((failed + 1))
+    fi
+}
+
+# The encryption check also counts the main testbench's own known misses
+listed_misses crypt "close journal without a generation" "$missed"
+listed_misses commands "journal pair erase failed before a core reset" 0
 echo "$passed passed, $failed failed, $missed known misses"
 [ "$failed" -eq 0 ]
