@@ -464,7 +464,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-90
      - A format whose erase of journal pair 0 failed on one die programmed that die's pair 0 over the old journal pages, and a later load could take an old page.
      - high
-     - A die whose erase of a journal pair failed gets no copy in that pair until an erase succeeds there, and a format whose journal erase failed continues the journal sequence (Recording index, section Journal). The knowledge of the failed die is lost at a core reset, and the load after it writes its page to that die's pair 0 (DR-93).
+     - A die whose erase of a journal pair failed gets no copy in that pair until an erase succeeds there, and a format whose journal erase failed continues the journal sequence (Recording index, section Journal). After a core reset the load finds the failed die from its old pages (DR-93).
      - ``tests/unit/index`` ``tb_index_power`` case "format with a failed erase of journal pair 0" and ``tb_index_power_journal`` case "format with a failed erase of pair 0".
    * - DR-91
      - A command whose journal erase failed ended with no generation held, so the next page was written with the magic RSJN, no media number and no mark but with the encrypted entries, and a load of it played encrypted recordings back under media number 0.
@@ -477,10 +477,10 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - Mended with DR-62.
      - As DR-62.
    * - DR-93
-     - After a format whose erase of journal pair 0 failed on one die and a core reset, the load writes its page to that die's pair 0, whose block failed its erase, because no page records the failed die.
+     - After a format whose erase of journal pair 0 failed on one die and a core reset, the load wrote its page to that die's pair 0, whose block failed its erase, because no page records the failed die.
      - medium
-     - None yet.
-     - ``tests/unit/index`` ``tb_index_power`` case "format with a failed erase of journal pair 0", a listed miss in ``tests/known_misses.tsv``.
+     - A load, and a bulk erase that continues the journal after its own search, compares each copy's newest valid page in the pair it continues with the newest page: both copies of a page carry one sequence, so a copy whose sequence less page number differs holds pages of an earlier use of the pair, which only a failed erase leaves, and that die gets no copy until an erase of the pair succeeds (Recording index, section Journal).
+     - ``tests/unit/index`` ``tb_index_power`` case "format with a failed erase of journal pair 0", on die 13 and on die 0.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

@@ -111,7 +111,7 @@ A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``
 
 A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. If an ERASE of a journal pair fails, the spare stays marked and INDEX_FLAGS bit 9 is set (Interface, section Recording index). This includes the erase of pair 1 in a format, which writes its page 0 to pair 0 and leaves the retry to the next command. A close journal never repeats a failed erase, and only the journal write of a command (COMMAND 1 to 4) tries it again.
 
-A die on which the erase of a journal pair failed still holds the old pages of that pair, so it gets no copy of a page written in the pair until an erase of the pair succeeds on it. Each such page reaches one copy and sets INDEX_FLAGS bit 4. For example, after a format whose erase of pair 0 failed on die 13, every page goes to die 0 only until the journal has moved to pair 1 and erased pair 0 as the spare. A format whose erase of a journal pair failed does not restart the journal sequence at 0. It continues after the newest page that its search found, or after the index's own sequence when it held a generation and did not search, so an old page left on the failed die never has a higher sequence than the format's pages, and a load takes the newest page from the good copy.
+A die on which the erase of a journal pair failed still holds the old pages of that pair, so it gets no copy of a page written in the pair until an erase of the pair succeeds on it. Each such page reaches one copy and sets INDEX_FLAGS bit 4. For example, after a format whose erase of pair 0 failed on die 13, every page goes to die 0 only until the journal has moved to pair 1 and erased pair 0 as the spare. A format whose erase of a journal pair failed does not restart the journal sequence at 0. It continues after the newest page that its search found, or after the index's own sequence when it held a generation and did not search, so an old page left on the failed die never has a higher sequence than the format's pages, and a load takes the newest page from the good copy. Every page's two copies carry one sequence, so in a copy that every erase of its pair reached, each valid page's sequence less its page number equals that of the newest page. A load, and a bulk erase that continues the journal after its own search, that finds a copy of the newest page's pair whose newest valid page gives another value treats that die as one whose erase of the pair failed, because only a failed erase leaves pages of an earlier use of the pair. The die then gets no copy in that pair until an erase succeeds there, after a core reset as before it.
 
 While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, then writes the kept page, and the next write goes to page 0 of the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
 
@@ -195,6 +195,7 @@ These cases are handled as stated and are not covered by the testbench:
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
 - The check of the next pairs after a cut recording reads only page 0 of each pair. If a flash reset aborted the cut recording's unit on that page, the pair's later programmed pages are not found, and the next recording can program them again.
+- After a core reset, a die whose erase of a journal pair failed is known only by the pages of an earlier use that it still holds. A failed erase that left the die's whole copy reading erased is not found, and the load writes its page to that die.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 
 Verification

@@ -207,7 +207,7 @@ Eight streams pass through a ``skid_buffer`` in ``robin_top``, and the striper's
      - ``recording_index``
      - ``map_unit``
 
-The framer takes the ingest stream through a ``skid_buffer`` of its own (``stream_slice``), because its decision to take or drop a word reads the word's start flag, which comes straight from the ingest FIFO's block RAM. The playback's monitor sees the words that the striper takes one cycle late, from registers in ``robin_top``, so the striper's ready reaches no logic of the playback. The striper takes ``pf_stop`` through a register of its own, a cycle after the framer. The MAC registers the address, data and strobe of both of its register ports in its own clock before decoding them, so each access is acknowledged one cycle later than the MAC alone would.
+The framer takes the ingest stream through a ``skid_buffer`` of its own (``stream_slice``), because its decision to take or drop a word reads the word's start flag, which comes straight from the ingest FIFO's block RAM. The playback's monitor sees the words that the striper takes one cycle late, from registers in ``robin_top``, so the striper's ready reaches no logic of the playback. The index takes its read port (``rd_valid``, ``rd_data``, ``rd_header``, ``rd_last``) through registers of its own before any logic reads it, since its ``rd_ready`` is always high, so the read router's valid, which comes from the decoder FIFO's pointers, reaches no logic of the index in the same cycle. The striper takes ``pf_stop`` through a register of its own, a cycle after the framer. The MAC registers the address, data and strobe of both of its register ports in its own clock before decoding them, so each access is acknowledged one cycle later than the MAC alone would.
 
 ``skid_buffer #(WIDTH, GATE_READY)`` has ``clk``, ``reset``, ``in_valid``, ``in_ready``, ``in_data`` and ``out_valid``, ``out_ready``, ``out_data``. Its ready and valid each come from a flip-flop, gated low during ``reset``. The striper takes its completions through two slices in a row, so that one can be placed beside the engine and the other beside the striper, whose release pick is deep. The three completion slices next to the engine set ``GATE_READY`` to 0, so that their ``in_ready`` is the flip-flop alone and the owner's reset reaches none of the engine's lane RAMs. That ready stays high in reset, the exception of Recorder specification, section Resets. The common unit suite checks that such a word never leaves the slice. Because the engine counts a codeword as delivered when the slice takes it, a completion can reach the playback before the last words of the read, and the playback holds it back as Ethernet playback, section Playback, describes.
 

@@ -514,6 +514,22 @@ module recording_index #(
 
     assign rd_ready = 1'b1;
 
+    // Read port, registered before any logic
+    // The engine's read router drives rd_valid from its decoder FIFO pointers, so the port's registers keep that
+    // cone out of the journal read and the load's probe. Read data still comes before its READ's completion,
+    // which passes a slice of one cycle as well.
+    reg         port_rd_valid;
+    reg  [31:0] port_rd_data;
+    reg         port_rd_header;
+    reg         port_rd_last;
+
+    always @(posedge clk_core) begin
+        port_rd_valid  <= !rst_core && rd_valid;
+        port_rd_data   <= rd_data;
+        port_rd_header <= rd_header;
+        port_rd_last   <= rd_last;
+    end
+
     // Generation and media number
     // A restart at generation 0 keeps its media number only if it was written since the reset and no journal
     // page read since then holds it. The index keeps the newest page's number and the last number it wrote, and
@@ -571,7 +587,20 @@ module recording_index #(
     reg         first_grows;
     reg         second_grows;
 
+    // Sequence less page of each copy's newest valid page, by pair and die
+    // The journal writes a page's two copies with one sequence, so the pages of a copy that every erase of its pair
+    // reached all give the best page's value. A copy whose newest page gives another holds pages of an earlier use of
+    // the pair, which only a failed erase leaves, so the load writes no page to it until an erase of the pair succeeds.
+    reg  [31:0] read_base;
+    reg  [31:0] best_base;
+    reg  [31:0] copy_base [0:3];
+    reg  [3:0]  copy_seen;
+    reg  [1:0]  copy_stale;
+
     always @(posedge clk_core) begin
+        read_base     <= read_sequence - {23'd0, scan_page};
+        copy_stale[0] <= copy_seen[{best_pair, 1'b0}] && copy_base[{best_pair, 1'b0}] != best_base;
+        copy_stale[1] <= copy_seen[{best_pair, 1'b1}] && copy_base[{best_pair, 1'b1}] != best_base;
         read_valid    <= !read_erased && !read_bad && read_magic;
         read_current  <= !read_erased && !read_bad && read_magic && read_sequence == best_sequence;
         read_newest   <= !read_erased && !read_bad && read_magic && (!best_found || read_sequence >= best_sequence);
@@ -628,12 +657,12 @@ module recording_index #(
     wire [2:0]  cpl_status = cpl_data[`CPL_STATUS];
 
     // Load probe
-    wire [3:0]  header_die     = rd_data[`RDH_DIE];
+    wire [3:0]  header_die     = port_rd_data[`RDH_DIE];
     wire [3:0]  header_offset  = next_unit[3:0] - header_die - 4'd1;
     wire [3:0]  cpl_offset     = next_unit[3:0] - cpl_die - 4'd1;
     wire        probing        = state == M_PROBE || state == M_PROBE_WALK || state == M_PROBE_READ;
     wire        probe_done     = probe_stop || probe_run == PROBE_RUN || next_unit == 24'hFFFFFF;
-    wire        header_hit     = probing && rd_valid && rd_header && !rd_last && (!rd_data[`RDH_ERASED] || rd_data[`RDH_UNCORRECTABLE]) &&
+    wire        header_hit     = probing && port_rd_valid && port_rd_header && !port_rd_last && (!port_rd_data[`RDH_ERASED] || port_rd_data[`RDH_UNCORRECTABLE]) &&
                                  {4'd0, header_offset} < probe_run;
     wire        cpl_hit        = probing && cpl_valid && !cpl_ready && cpl_status != `CPL_OK && {4'd0, cpl_offset} < probe_run;
     wire [7:0]  probe_run_cut  = header_hit && (!cpl_hit || header_offset < cpl_offset) ? {4'd0, header_offset} :
@@ -764,7 +793,7 @@ module recording_index #(
     reg         fold_pending;
     reg         load_pass;
     reg  [1:0]  load_region;
-    wire        load_word        = load_pass && rd_valid && !rd_header;
+    wire        load_word        = load_pass && port_rd_valid && !port_rd_header;
     wire        completion_cut   = completion[22:20] == `CPL_ABORTED || completion[22:20] == `CPL_REJECTED;
     wire        completion_marks = !completion_cut &&
                                    (loop_kind == LOOP_MARKER ? completion[22:20] != `CPL_OK || completion[12]
@@ -772,10 +801,10 @@ module recording_index #(
 
     always @(posedge clk_core) begin
         bad_write  <= !rst_core && (clear_pass || mark_pending || fold_pending || (load_word && load_region[1]));
-        bad_wdata  <= load_pass ? rd_data : clear_pass ? 32'd0 : bad_rdata_a | completion_mask;
+        bad_wdata  <= load_pass ? port_rd_data : clear_pass ? 32'd0 : bad_rdata_a | completion_mask;
         list_write <= !rst_core && ((append_phase[0] && append_gap) || append_phase[1] || append_phase[2] ||
                                     (load_word && load_region[0]));
-        list_wdata <= load_pass       ? rd_data :
+        list_wdata <= load_pass       ? port_rd_data :
                       append_phase[0] ? {8'd0, append_entry[23:0]} :
                       append_phase[1] ? {4'd0, append_entry[3:0], 8'd0, 5'd0, append_entry[54:44]} :
                                         {12'd0, append_entry[43:24]};
@@ -1271,6 +1300,7 @@ module recording_index #(
                                     load_full           <= 1'b0;
                                     pair_used           <= 2'b00;
                                     pair_valid          <= 2'b00;
+                                    copy_seen           <= 4'd0;
                                     first_extent        <= 10'd0;
                                     second_extent       <= 10'd0;
                                     newer_count         <= 10'd0;
@@ -1799,45 +1829,45 @@ module recording_index #(
                     end
                 end else begin
                     // Fail the read on a codeword that a flash reset cut, whose last word comes with rd_header
-                    if (rd_valid && rd_header && rd_last) begin
+                    if (port_rd_valid && port_rd_header && port_rd_last) begin
                         read_bad <= 1'b1;
-                    end else if (rd_valid && rd_header) begin
-                        read_codeword <= rd_data[`RDH_CW];
+                    end else if (port_rd_valid && port_rd_header) begin
+                        read_codeword <= port_rd_data[`RDH_CW];
                         read_word     <= 7'd0;
-                        load_region   <= page_region(rd_data[`RDH_CW], 7'd0);
-                        if (rd_data[`RDH_ERASED])
+                        load_region   <= page_region(port_rd_data[`RDH_CW], 7'd0);
+                        if (port_rd_data[`RDH_ERASED])
                             read_erased <= 1'b1;
-                        if (rd_data[`RDH_UNCORRECTABLE])
+                        if (port_rd_data[`RDH_UNCORRECTABLE])
                             read_bad <= 1'b1;
-                    end else if (rd_valid) begin
+                    end else if (port_rd_valid) begin
                         read_word   <= read_word + 7'd1;
                         load_region <= page_region(read_codeword, read_word + 7'd1);
                         if (load_address == 13'd0)
-                            read_magic <= rd_data == JOURNAL_MAGIC_FIRST || rd_data == JOURNAL_MAGIC_SECOND;
+                            read_magic <= port_rd_data == JOURNAL_MAGIC_FIRST || port_rd_data == JOURNAL_MAGIC_SECOND;
                         if (load_address == 13'd1)
-                            read_sequence <= rd_data;
+                            read_sequence <= port_rd_data;
                         if (load_address == 13'd4)
-                            read_generation <= rd_data[15:0];
+                            read_generation <= port_rd_data[15:0];
                         if (load_address == 13'd5) begin
-                            read_mark          <= rd_data[24];
-                            read_number[31:8]  <= rd_data[23:0];
+                            read_mark          <= port_rd_data[24];
+                            read_number[31:8]  <= port_rd_data[23:0];
                         end
                         if (load_address == 13'd6)
-                            read_number[7:0] <= rd_data[31:24];
+                            read_number[7:0] <= port_rd_data[31:24];
                         if (load_full) begin
                             if (load_address == 13'd2)
-                                loaded_next_unit <= rd_data[23:0];
+                                loaded_next_unit <= port_rd_data[23:0];
                             if (load_address == 13'd3) begin
-                                loaded_next_recording <= rd_data[31:16];
-                                loaded_records        <= rd_data[15:8];
-                                loaded_defects        <= rd_data[7:0];
+                                loaded_next_recording <= port_rd_data[31:16];
+                                loaded_records        <= port_rd_data[15:8];
+                                loaded_defects        <= port_rd_data[7:0];
                             end
                             if (load_address == 13'd4)
-                                loaded_gaps <= rd_data[31:16];
+                                loaded_gaps <= port_rd_data[31:16];
                             if (load_record[12:9] == 4'd0) begin
                                 record_write     <= 1'b1;
                                 record_address_a <= {1'b0, load_record[8:0]};
-                                record_wdata     <= rd_data;
+                                record_wdata     <= port_rd_data;
                             end
                             if (load_record[12:9] == 4'b0001)
                                 list_address_a <= load_record[8:0];
@@ -1867,8 +1897,11 @@ module recording_index #(
                         first_extent <= scan_extent;
                     if (second_grows)
                         second_extent <= scan_extent;
-                    if (read_valid)
+                    if (read_valid) begin
                         pair_valid[scan_pair] <= 1'b1;
+                        copy_seen[{scan_pair, load_die == JOURNAL_DIE_B}] <= 1'b1;
+                        copy_base[{scan_pair, load_die == JOURNAL_DIE_B}] <= read_base;
+                    end
                     if (read_valid && read_number_match)
                         number_seen <= 1'b1;
                     if (read_newest) begin
@@ -1876,6 +1909,7 @@ module recording_index #(
                         best_pair     <= scan_pair;
                         best_page     <= scan_page;
                         best_sequence <= read_sequence;
+                        best_base     <= read_base;
                         best_generation <= read_generation;
                         best_number   <= read_number;
                         best_mark     <= read_mark;
@@ -1986,7 +2020,7 @@ module recording_index #(
                     journal_for_power     <= 1'b0;
                     state                 <= M_FINISH;
                 end else begin
-                    if (rd_valid && rd_header && !rd_last && (!rd_data[`RDH_ERASED] || rd_data[`RDH_UNCORRECTABLE]))
+                    if (port_rd_valid && port_rd_header && !port_rd_last && (!port_rd_data[`RDH_ERASED] || port_rd_data[`RDH_UNCORRECTABLE]))
                         pair_programmed <= 1'b1;
                     if (cpl_valid && !cpl_ready) begin
                         cpl_ready      <= 1'b1;
@@ -2121,6 +2155,12 @@ module recording_index #(
                         journal_pair     <= load_pair;
                         journal_page     <= load_page;
                         spare_dirty      <= load_spare_dirty;
+                        if (load_pair == best_pair && !load_erase) begin
+                            if (copy_stale[0])
+                                journal_unerased[{best_pair, 1'b0}] <= 1'b1;
+                            if (copy_stale[1])
+                                journal_unerased[{best_pair, 1'b1}] <= 1'b1;
+                        end
                         if (load_erase) begin
                             erase_pair     <= load_pair;
                             erase_failed   <= 1'b0;
@@ -2158,6 +2198,12 @@ module recording_index #(
                         journal_page     <= load_page;
                         spare_dirty      <= load_spare_dirty;
                         journal_sequence <= sequence_past;
+                        if (load_pair == best_pair && !load_erase) begin
+                            if (copy_stale[0])
+                                journal_unerased[{best_pair, 1'b0}] <= 1'b1;
+                            if (copy_stale[1])
+                                journal_unerased[{best_pair, 1'b1}] <= 1'b1;
+                        end
                     end
                 end
 

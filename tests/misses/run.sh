@@ -66,10 +66,8 @@ hold="tb_top: FAIL %s stream gaps at the framer at 912000\\ncheck_run: ERROR rec
 expect 1 "rate_hold_3600 with one gap of one word, no longer listed" classify $list rate_hold_3600 "$(printf "$hold" 1 1)"
 expect 1 "rate_hold_3950 with one gap of one word, no longer listed" classify $list rate_hold_3950 "$(printf "$hold" 1 1)"
 erased="  FAIL  format, COMMAND 4 and the load after them program only erased pages (%s not erased, first die 13 pair 0 page 3 at cycle 3119406)\\n"
-expect 0 "journal pair erase failed before a core reset, one page" \
+expect 1 "journal pair erase failed before a core reset with one page, no longer listed" \
     classify_index $list "journal pair erase failed before a core reset" "$(printf "$erased" 1)"
-expect 1 "journal pair erase failed before a core reset, two pages" \
-    classify_index $list "journal pair erase failed before a core reset" "$(printf "$erased" 2)"
 
 echo "known misses: seeds part with a stubbed place and route"
 stub=$(mktemp -d)

@@ -153,6 +153,5 @@ listed_misses() {
 
 # The encryption check also counts the main testbench's own known misses
 listed_misses crypt "close journal without a generation" "$missed"
-listed_misses commands "journal pair erase failed before a core reset" 0
 echo "$passed passed, $failed failed, $missed known misses"
 [ "$failed" -eq 0 ]
