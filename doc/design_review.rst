@@ -480,7 +480,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - After a format whose erase of journal pair 0 failed on one die and a core reset, the load wrote its page to that die's pair 0, whose block failed its erase, because no page records the failed die.
      - medium
      - A load, and a bulk erase that continues the journal after its own search, compares each copy's newest valid page in the pair it continues with the newest page: both copies of a page carry one sequence, so a copy whose sequence less page number differs holds pages of an earlier use of the pair, which only a failed erase leaves, and that die gets no copy until an erase of the pair succeeds (Recording index, section Journal).
-     - ``tests/unit/index`` ``tb_index_power`` case "format with a failed erase of journal pair 0", on die 13 and on die 0.
+     - ``tests/unit/index`` ``tb_index_power`` cases "format with a failed erase of journal pair 0" and "bulk erase after a format with a failed erase of journal pair 0", on die 13 and on die 0.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

@@ -369,6 +369,8 @@ Verification
    * - spare erase cut by a power fail
      - a format whose ERASE of pair 1 fails on die 0, a recording, and a COMMAND 4 whose repeated ERASE is held while an open waits for it. The power fail aborts the ERASE and the power-fail journal is written. The COMMAND 4 ends within the bound, and no open is answered from the stop on.
    * - failed erase of journal pair 0 in a format
-     - used media with pages 0 to 2 on both dies, and a format whose ERASE of pair 0 fails once on die 13, and in a second run on die 0. The format and the COMMAND 4 after it program only erased pages, and a load after a core reset takes the tables of that COMMAND 4's page.
+     - used media with pages 0 to 2 on both dies, and a format whose ERASE of pair 0 fails once on die 13, and in a second run on die 0. The format, the COMMAND 4 after it and a load after a core reset program only erased pages, and the load takes the tables of that COMMAND 4's page.
+   * - bulk erase after a format with a failed erase of journal pair 0
+     - the same media and format on media with one good data pair on each die, then a core reset and a COMMAND 2 with no index loaded, on die 13 and on die 0. The bulk erase ends without failure, and the format, the COMMAND 4 and the bulk erase program only erased pages.
    * - failed journal erase with an encrypted recording
      - pair 1 left full behind a power-fail journal on page 0 of pair 0, then a load whose ERASE of pair 1 fails once on die 0, a COMMAND 4, a core reset and a load. The last load holds the media number and the media mark and finds both recordings encrypted with their check value, and no journal page with the magic RSJN holds an entry with flag bit 3.

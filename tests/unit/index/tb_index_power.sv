@@ -735,6 +735,40 @@ module tb_index_power #(
                   unerased_programs(program_mark, first) == 0);
         end
 
+        // Bulk erase with no index loaded after the same format and a core reset, on media with one good data pair
+        // on each die, on die 13 and then on die 0
+        for (int variant = 0; variant < 2; variant++) begin
+            failure_die = variant == 0 ? 13 : 0;
+            $display("bulk erase after a format with a failed erase of journal pair 0 on die %0d", failure_die);
+            fit_blank_media;
+            for (int die = 0; die < 16; die++)
+                for (int pair = `FIRST_DATA_BLOCK_PAIR; pair < 2048; pair++)
+                    if (pair != `FIRST_DATA_BLOCK_PAIR + die)
+                        factory_bad[block_key(die, pair)] = 1;
+            core_reset;
+            write_media_number(MEDIA_USED);
+            run_command(8'd1, 4000000, finished, failed_flag);
+            record(1, stored);
+            run_command(8'd4, 400000, finished, failed_flag);
+            check($sformatf("used media hold pages 0 to 2 of pair 0 on both dies (stored %0d, page 2 on die 0 %0d, on die 13 %0d)",
+                            stored, programmed.exists(page_key(0, 0, 2)), programmed.exists(page_key(13, 0, 2))),
+                  stored && programmed.exists(page_key(0, 0, 2)) && programmed.exists(page_key(13, 0, 2)));
+            fail_erase_die  = failure_die;
+            fail_erase_pair = 0;
+            fail_erase_left = 1;
+            program_mark = program_log.size();
+            run_command(8'd1, 4000000, finished, failed_flag);
+            run_command(8'd4, 400000, finished, failed_flag);
+            core_reset;
+            run_command(8'd2, 4000000, finished, failed_flag);
+            check($sformatf("bulk erase with no index loaded after them ends (finished %0d, failed %0d)", finished,
+                            failed_flag),
+                  finished && !failed_flag);
+            check($sformatf("format, COMMAND 4 and the bulk erase after them program only erased pages (%0d not erased, first %s)",
+                            unerased_programs(program_mark, first), first),
+                  unerased_programs(program_mark, first) == 0);
+        end
+
         // Fail the erase of the old journal pair with an encrypted recording in the table, on die 0 and then on die 13
         for (int variant = 0; variant < 2; variant++) begin
             failure_die = variant == 0 ? 0 : 13;
