@@ -88,20 +88,13 @@ module bch_berlekamp (
         .value(power), .product(power_next));
 
     // Syndrome read port
-    function [12:0] select_syndrome;
-        input [48*13-1:0] vector;
-        input [7:0]       number;
-        integer i;
-        begin
-            select_syndrome = 13'd0;
-            for (i = 1; i < 48; i = i + 1)
-                if (number == i[7:0])
-                    select_syndrome = vector[13*i +: 13];
-        end
-    endfunction
+    // Syndromes 1 to 47 by number, and zero for number 0 and from 48 on. The table of 64 entries is read by one
+    // indexed select, which maps to a balanced multiplexer tree rather than a chain of 47 compares.
+    wire [64*13-1:0] syndrome_table = {{16*13{1'b0}}, syndrome[48*13-1:13], 13'd0};
+    wire [12:0]      syndrome_entry = syndrome_table[13*pointer[5:0] +: 13];
 
     wire        turn = (phase == PHASE_ITERATE || phase == PHASE_SCALE) && tick <= 5'd26;
-    wire [12:0] syndrome_read = select_syndrome(syndrome, pointer);
+    wire [12:0] syndrome_read = pointer[7:6] == 2'd0 ? syndrome_entry : 13'd0;
 
     // Pipeline registers
     reg         read_valid, product_valid, update_valid, term_valid;

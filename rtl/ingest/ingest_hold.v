@@ -30,13 +30,14 @@ module ingest_hold (
         to_gray = value ^ (value >> 1);
     endfunction
 
+    // Each binary bit is the parity of the Gray bits from it up, taken as its own reduction rather than from the
+    // bit above, so that no bit waits on a chain of the others
     function [11:0] from_gray;
         input [11:0] gray;
         integer i;
         begin
-            from_gray[11] = gray[11];
-            for (i = 10; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i + 1] ^ gray[i];
+            for (i = 0; i < 12; i = i + 1)
+                from_gray[i] = ^(gray >> i);
         end
     endfunction
 

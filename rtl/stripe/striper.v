@@ -283,6 +283,7 @@ module striper (
                                (16'h0001 << slot) : 16'h0000;
     reg [15:0] release_next;
     reg [15:0] release_ready;
+    reg [15:0] release_lowest;
     reg [3:0]  release_pick;
 
     // Slots whose program has not yet been read, with the program's die and tag
@@ -309,10 +310,13 @@ module striper (
             release_next[slot] = 1'b1;
 
         release_ready = release_next & ~writing_slot;
-        release_pick  = 4'd0;
-        for (i = SLOTS - 1; i >= 0; i = i - 1)
-            if (release_ready[i])
-                release_pick = i[3:0];
+
+        // Pick the lowest ready slot, isolated by the carry of an add, then encode it with an OR per bit
+        release_lowest = release_ready & (~release_ready + 16'h0001);
+        release_pick   = 4'd0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            if (release_lowest[i])
+                release_pick = release_pick | i[3:0];
     end
 
     always @(posedge clk_core) begin
@@ -503,7 +507,7 @@ module striper (
             // Send one release a cycle, and free the slot once the pool has taken its buffers back
             release_valid <= release_ready != 16'h0000;
             release_slot  <= release_pick;
-            release_queue <= release_ready != 16'h0000 ? release_next & ~(16'h0001 << release_pick) : release_next;
+            release_queue <= release_next & ~release_lowest;
             if (release_done)
                 slot_free_map[release_done_slot] <= 1'b1;
 
