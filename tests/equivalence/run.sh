@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Equivalence of three combinational rewrites made for timing, each against the form it replaced
+# Each new form must be proven equal to the old one with yosys miter and sat, and each planted wrong form must fail.
+set -u
+cd "$(dirname "$0")/../.."
+cases=tests/cases/equivalence
+passed=0
+failed=0
+
+command -v yosys > /dev/null || { echo "equivalence: yosys not found"; echo "0 passed, 1 failed"; exit 1; }
+
+# Prove one pair and return the exit status of sat -verify
+prove() {
+    local name=$1 candidate=$2
+    yosys -q -p "read_verilog $cases/${name}_old.v $candidate; proc; opt_clean;
+        miter -equiv -flatten -make_outputs ${name}_old ${name}_new miter; hierarchy -top miter; flatten; opt;
+        sat -verify -prove trigger 0 miter" > /dev/null 2>&1
+}
+
+for name in syndrome release gray; do
+    for file in "$cases/${name}_old.v" "$cases/${name}_new.v" "$cases/${name}_bad.v"; do
+        [ -f "$file" ] || { echo "  FAIL  $file missing"; failed=$((failed + 1)); continue 2; }
+    done
+    if prove "$name" "$cases/${name}_new.v"; then
+        echo "  pass  $name: new form proven equal to the old"
+        passed=$((passed + 1))
+    else
+        echo "  FAIL  $name: new form not proven equal to the old"
+        failed=$((failed + 1))
+    fi
+    if prove "$name" "$cases/${name}_bad.v"; then
+        echo "  FAIL  $name: planted wrong form proven equal"
+        failed=$((failed + 1))
+    else
+        echo "  pass  $name: planted wrong form rejected"
+        passed=$((passed + 1))
+    fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
