@@ -271,6 +271,11 @@ module striper (
     reg [31:0] units_failed;
     reg [31:0] slot_waits;
     reg [31:0] frames_dropped;
+
+    // Dropped frames with the held ones, and with the frame whose last word is taken in this cycle as well
+    // Both sums come from registers, so the stream's handshake only picks one.
+    wire [31:0] dropped_with_held      = frames_dropped + {27'd0, held_frames};
+    wire [31:0] dropped_with_held_next = frames_dropped + {27'd0, held_frames} + 32'd1;
     reg [31:0] buffer_waits;
     reg [31:0] pool_stale;
     reg        waiting_for_slot;
@@ -389,8 +394,7 @@ module striper (
                         if (alloc_media_full) begin
                             // Drop the words already in the slot as the start of the discarded unit
                             media_full     <= 1'b1;
-                            frames_dropped <= frames_dropped + {27'd0, held_frames} +
-                                              {31'd0, write && frame_last};
+                            frames_dropped <= write && frame_last ? dropped_with_held_next : dropped_with_held;
                             unit_state     <= U_DISCARD;
                         end else if (stop_held) begin
                             // Leave a unit granted after the stop unprogrammed and report it cut
@@ -398,7 +402,7 @@ module striper (
                             unit                <= alloc_unit;
                             cut_pending         <= 1'b1;
                             cut_unit            <= alloc_unit;
-                            frames_dropped      <= frames_dropped + {27'd0, held_frames};
+                            frames_dropped      <= dropped_with_held;
                             unit_state          <= U_STOPPED;
                         end else begin
                             media_full   <= 1'b0;

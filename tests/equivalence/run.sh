@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of three combinational rewrites made for timing, each against the form it replaced
+# Equivalence of four combinational rewrites made for timing, each against the form it replaced
 # Each new form must be proven equal to the old one with yosys miter and sat, and each planted wrong form must fail.
 set -u
 cd "$(dirname "$0")/../.."
@@ -17,7 +17,7 @@ prove() {
         sat -verify -prove trigger 0 miter" > /dev/null 2>&1
 }
 
-for name in syndrome release gray; do
+for name in syndrome release gray dropped; do
     for file in "$cases/${name}_old.v" "$cases/${name}_new.v" "$cases/${name}_bad.v"; do
         [ -f "$file" ] || { echo "  FAIL  $file missing"; failed=$((failed + 1)); continue 2; }
     done
