@@ -64,7 +64,7 @@ Release 2.0 is commit 849ad29, tagged `v2.0`. `make release` passed on a clean c
 
 After the release, the faults of DR-66 to DR-83 were mended on main, each with a test of the unit suites or of CI that fails on 51ff1ff and passes now, and the design was laid out again at ccfbe63 (`runs/2026-12-24-faults-of-2.0`). The host port then took its QSPI pad enable from the CS_N pin (DR-85), and the design was synthesized, placed and routed once more at 6491c25, whose constraints are those of the commit this README describes (`runs/2026-12-25-qspi-release`). Its sign-off ran the parts of `make release` side by side with six seeds: seeds 5 and 1 meet every clock, setup and hold, so with seed 5 now committed the closure is met, and the full-rate runs, the netlist test, coverage and the resources repeat the figures of ccfbe63. A row below gives the figure of that run where its part ran, and otherwise names 849ad29 or ccfbe63.
 
-Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word and have left the known-miss list (DR-62). A format whose erase of journal pair 0 failed is still followed, after a core reset, by a load that writes its page to the failed die's pair 0 (DR-93, a listed miss of the index suite). The RTL of this commit therefore differs from that of 6491c25 in `rtl/ingest/framer.v`, `rtl/stripe/striper.v` and `rtl/index/recording_index.v`. Its netlist was placed and routed on the committed seed 5, which misses the core at 79.6 MHz on the index's new check of the next pairs (DR-89), the flash clock at 65.1 MHz in a BCH decoder placed far apart and eth_tx at 118.3 MHz, so the closure is open on this RTL. Five of the full-rate runs ran on it with the figures of 6491c25 but `rate_maximum` at 22.44 MB/s against 22.52, and the netlist test passed `configure` and `record_playback` on it (run record). Coverage and the resources were not rerun, so the rows that name 6491c25 describe the earlier RTL.
+Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`), and the last, DR-93, with two cases of `tb_index_power` that fail on the RTL of f429d8f and pass now (`runs/2026-12-30-faults-of-2.0-layout`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word (DR-62). For the layout the index registers its read port, and four combinational forms on the worst paths of baf23de were rewritten, each proven equal to the form it replaced by `tests/equivalence/run.sh`. The RTL of this commit is that of 2c02147. Its netlist was placed and routed on eight seeds: the flash clock closes on every seed that routed, at 84.2 to 90.4 MHz, but no seed meets the core's 90 MHz, the committed seed 5 reaching 89.0 MHz and seed 2 89.1 MHz, so the closure is open. On 2c02147 `make rate` gave 8 passed and the listed misses of `rate_maximum` and `rate_random`, the netlist test passed its three scenarios and coverage reached 97.8 %. The resources and the models were not rerun, so their rows describe 6491c25.
 
 #### Met
 
@@ -73,7 +73,7 @@ Seven faults of release 2.0 were then mended in the framer, the striper and the 
 | AES-256-XTS on the recording path at the full rate | `xts_core` with two forward round units, their S-boxes in 16 DP16KD and their round keys in 8, takes 889 cycles a frame on average and 892 at most (207.3 MB/s of frames against 152.2 MB/s); `xts_decryptor` beside playback takes 1,764 cycles a frame (104.5 MB/s); `tests/unit/crypt` 37 passed with no listed miss (CI row); the model checks FIPS 197, IEEE Std 1619 and python3-cryptography (`model/run_tests.sh`, CI row) |
 | Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
-| Continuous integration on a clean clone | `.ci/run` on a clean clone of 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
+| Continuous integration on a clean clone | `.ci/run` on a clean clone of baf23de with an empty HOME: 14 stages passed in 3,610 s, top level 31 passed, units 1,348 passed, misses 31 (`runs/2026-12-30-faults-of-2.0-layout`); not run on a clean clone of 2c02147; on 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
 | The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | met on the netlist of 6491c25 only, and open on the RTL of this commit (section Open, row Closure on the RTL of the mended faults): on the netlist of 6491c25, seed 5 (committed, `flow/committed_seed`) routed in 4,419 s with core 90.5, flash 85.7, eth_rx 169.0, eth_tx 145.5, word 97.7 and mgmt 107.7 MHz, and seed 1 in 5,385 s with core 90.8, flash 86.6, eth_rx 158.3, eth_tx 154.3, word 100.7 and mgmt 100.1 MHz; both meet hold with 0.357 ns or more at the fast corner and have 8,903 crossing arcs with 0 failures and 163 ports; seeds 2 and 4 miss the core at 83.0 and 87.1 MHz, seed 3 stopped at the limit of 7,200 s, and seed 7, committed before, misses the core at 89.4 MHz; `flow/seeds.sh` run again with seed 5 committed gave the same reports for seeds 1, 2 and 5 and `seeds: committed seed 5 and 1 other seeds pass` in 7,202 s (`runs/2026-12-25-qspi-release`) |
 | Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on the RTL of 6491c25, 2,048 frames or more each, 6 passed and 4 listed misses in 7,580 s with the figures of 849ad29: no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash` and `rate_clock_loss`, every frame on flash equal to the model's ciphertext, at least 140 codeword buffers free against the derived 78 |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical`) |
@@ -86,7 +86,7 @@ Seven faults of release 2.0 were then mended in the framer, the striper and the 
 | No pin, bank or I/O standard moved | the `pins` stage of CI compares the LPF and the pin table with `tests/cases/pins/release-1.0.tsv`, taken from `v1.0`, and fails on a moved pin; 163 ports (CI row) |
 | Resources beside the estimates | `make resources` on 6491c25: the engine's row 5,848 LUT equivalents and 32 DP16KD against its estimate of 10,000; the whole design 51,290 LUT4, 4,095 CCU2C, 650 TRELLIS_DPR16X4, 59,480 LUT equivalents against 54,500 (+4,980, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 66,139 of 83,640 logic cells after packing (79.1 %), against 65,857 on 849ad29 |
 | Faults of release 2.0 mended | DR-66 and DR-67 (a flash reset cut a codeword at its owner, or left a submission neither run nor aborted), DR-68 and DR-69 (relock on a sync-like stream word, and after a dropout while data flows), DR-70 (a stop labelled a frame's bytes with the next index), DR-71 (a late host read answered the next read), DR-72 (no journal page at LATE_LIMIT 0 or 1), DR-73 (no `journal_done` after a power fail in a load), DR-74 (the forwarded-clock monitor's 1 % tolerance), DR-75 and DR-76 (a flash reset cut a bus cycle, WAIT_RHW 250 to 255), DR-77 to DR-79 (media mark in an RSJN page, CURRENT_UNIT reset, a failed spare erase never repeated), DR-80 (logic ahead of synchronizers, now failed by the `syncs` stage and the routed check), DR-81 (a failing committed seed passed as listed), DR-82 (known misses held to their figures); each with a case that fails on 51ff1ff and passes now (CI row, `runs/2026-12-24-faults-of-2.0`) |
-| Faults of release 2.0 mended, second set | DR-86 (a recording opened after a link close lost the new lock's first two words), DR-87 (commands that met a power fail never ended, or marked good pairs bad), DR-88 (a bulk erase with no index loaded erased factory-marked blocks), DR-89 (a load after a cut recording with a failed program let the next recording program a used page), DR-90 (a format programmed over old journal pages after a failed erase of pair 0), DR-91 (a failed journal erase dropped the media number, so encrypted recordings played back as noise), DR-92 with DR-62 (an allocation that waited for a unit map lost stream words); each with a unit case that fails on ee619d8 and passes now, `rate_hold_3600` and `rate_hold_3950` with no word lost on c934b9b, and the index suite at 363 passed, 0 failed, 2 listed misses (DR-93) (`runs/2026-12-29-faults-of-2.0-second`) |
+| Faults of release 2.0 mended, second set | DR-86 (a recording opened after a link close lost the new lock's first two words), DR-87 (commands that met a power fail never ended, or marked good pairs bad), DR-88 (a bulk erase with no index loaded erased factory-marked blocks), DR-89 (a load after a cut recording with a failed program let the next recording program a used page), DR-90 (a format programmed over old journal pages after a failed erase of pair 0), DR-91 (a failed journal erase dropped the media number, so encrypted recordings played back as noise), DR-92 with DR-62 (an allocation that waited for a unit map lost stream words); each with a unit case that fails on ee619d8 and passes now, `rate_hold_3600` and `rate_hold_3950` with no word lost on c934b9b, and DR-93 (a load after a failed journal pair erase and a core reset programmed a page of the failed block), the index suite at 371 passed, 0 failed (`runs/2026-12-29-faults-of-2.0-second`, `runs/2026-12-30-faults-of-2.0-layout`) |
 | QSPI pad released as CS_N rises, before the next frame may begin | DR-85: `tests/unit/host` case "no drive after CS_N rose" fails on 12c2c92 with 40.0 to 57.5 ns of drive and passes now (CI row); the routed path from CS_N to the `qspi_io` enables is 6.76 ns on seed 5 against the 38 ns of LVDS and QSPI timing budgets, section QSPI host port, whose pad figures are assumed (`runs/2026-12-25-qspi-release`) |
 | Faults of release 1.0 fixed | DR-57 (bad-block table after a core reset), DR-58 (next unit after a core reset, by a probe of the units past the loaded page), DR-59 and DR-60 (the framer discards the stream while a refused open waits and while a close pads); each with a unit case that fails on 464adfa, and `encrypted_reset` and `encrypted_refused` pass (CI row) |
 | Area recovered without removing a function | tag engine 8,918 to 7,854 packed logic cells out of context (`runs/2026-12-22-tag-area-second.md`), Ethernet row 7,582 to 6,081 (`runs/2026-12-22-eth-area-second.md`), striper and pool 4,215 to 3,130 (`runs/2026-12-22-stripe-area.md`), ONFI channels 22,312 to 20,648 LUT equivalents for eight (`runs/2026-12-22-onfi-area.md`), engine 5,869 to 4,793 (`runs/2026-12-22-aes-engine-timing-keys.md`); the whole design from 72,082 to 65,818 packed logic cells (`runs/2026-12-22-second-release-closure`) |
@@ -100,12 +100,11 @@ Seven faults of release 2.0 were then mended in the framer, the striper and the 
 | Playback at random tPROG, encrypted | 37.05 MB/s against 38 MB/s (`rate_random` on 849ad29 and on 6491c25) | DR-63, a listed miss. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
 | Continuous integration time | 3,883 s on 916ed58 beside three routers, four full-rate runs and the netlist test, 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
 | Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` (a step of 149.0 ticks against at most 148.0) | DR-84, a listed miss held at 149.0 ticks; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built |
-| Closure on the RTL of the mended faults | seed 5 of f670e71, whose RTL is that of this commit: core 79.6 MHz against 90, flash 65.1 against 80, eth_tx 118.3 against 125, hold, crossings, pins and the QSPI release met (`runs/2026-12-29-faults-of-2.0-second`) | the core path runs from the tag engine's decoded-codeword FIFO through the playback read slice into the load's check of the next pairs added for DR-89, 12.56 ns with 9.19 ns of wire; the flash path lies in a BCH decoder's locator stage with 11.35 ns of wire; seeds 1 and 2 stopped at the limit of 6,000 s with no timing report, and 4 and 7 were stopped earlier; the check must be registered and the design laid out again |
-| Journal pair erase failed before a core reset | the load after a format whose erase of journal pair 0 failed on one die, and a core reset, programs 1 page of that die's pair 0, whose block failed its erase (`tb_index_power` case "format with a failed erase of journal pair 0", on die 13 and on die 0) | DR-93, a listed miss of the index suite; no journal page records the failed die, so the load cannot know it |
-| Recording index out of context | 118.26 and 111.53 MHz on seeds 1 and 2 against 120 MHz (`runs/2026-12-22-index-probe-area.md`) | the main state's open decode into `current_check` (DR-53) |
+| Closure on the RTL of the mended faults | seed 5 of 2c02147, whose RTL is that of this commit: core 89.0 MHz against 90, flash 88.8, eth_tx 138.0, hold, crossings and pins met; the best other seed, 2, core 89.1 and eth_tx 121.6 MHz; seeds 1, 3, 4, 6 and 8 core 77.9 to 86.5 MHz; seed 7 stopped at 7,000 s (`runs/2026-12-30-faults-of-2.0-layout`) | the core's worst path runs from the index's registered read data through the probe's offset compare into `probe_run`, about 11.2 to 11.7 ns with 8 ns of wire; a second register for the probe header passed the index suite but was not laid out (`runs/2026-12-30-faults-of-2.0-layout/probe-header-register.patch`) |
+| Recording index out of context | 109.47 and 108.14 MHz on seeds 1 and 2 of baf23de against 120 MHz (`runs/2026-12-30-faults-of-2.0-layout`), 118.26 and 111.53 MHz before the mends (`runs/2026-12-22-index-probe-area.md`) | the main state's open decode into `current_check` (DR-53) |
 | Striper out of context | 119.05 MHz on seed 1 against 120 MHz (`runs/2026-12-22-stripe-area.md`) | the aborted-slot compare into `release_queue` and the free-slot count into `lowest_free_slots`, both older than the area changes |
 | Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
-| Weaknesses found and not yet tested | the load's check of each die's next pair after a cut recording reads only page 0, so a unit aborted there by a flash reset hides the pair's later pages (Recording index, section Limits); a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; a bulk erase after a failed load of blank media erases every data pair, factory-marked blocks included; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run | listed from the unit work of the second release, the mends of its faults and their runs |
+| Weaknesses found and not yet tested | the load's check of each die's next pair after a cut recording reads only page 0, so a unit aborted there by a flash reset hides the pair's later pages (Recording index, section Limits); a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; after a core reset the load finds such a die only by the pages of an earlier use that it still holds, so a failed erase that left the die's whole copy reading erased is not found (Recording index, section Limits); a bulk erase after a failed load of blank media erases every data pair, factory-marked blocks included; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run | listed from the unit work of the second release, the mends of its faults and their runs |
 
 ### Release 1.0
 
