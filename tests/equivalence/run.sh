@@ -17,24 +17,25 @@ prove() {
         sat -verify -prove trigger 0 miter" > /dev/null 2>&1
 }
 
+# Prove one form and count it against the outcome it must have, 0 proven or 1 not proven
+expect() {
+    local name=$1 form=$2 want=$3 good=$4 bad=$5 got=0
+    prove "$name" "$cases/${name}_${form}.v" || got=1
+    if [ "$got" -eq "$want" ]; then
+        echo "  pass  $name: $good"
+        passed=$((passed + 1))
+    else
+        echo "  FAIL  $name: $bad"
+        failed=$((failed + 1))
+    fi
+}
+
 for name in syndrome release gray dropped; do
     for file in "$cases/${name}_old.v" "$cases/${name}_new.v" "$cases/${name}_bad.v"; do
         [ -f "$file" ] || { echo "  FAIL  $file missing"; failed=$((failed + 1)); continue 2; }
     done
-    if prove "$name" "$cases/${name}_new.v"; then
-        echo "  pass  $name: new form proven equal to the old"
-        passed=$((passed + 1))
-    else
-        echo "  FAIL  $name: new form not proven equal to the old"
-        failed=$((failed + 1))
-    fi
-    if prove "$name" "$cases/${name}_bad.v"; then
-        echo "  FAIL  $name: planted wrong form proven equal"
-        failed=$((failed + 1))
-    else
-        echo "  pass  $name: planted wrong form rejected"
-        passed=$((passed + 1))
-    fi
+    expect "$name" new 0 "new form proven equal to the old" "new form not proven equal to the old"
+    expect "$name" bad 1 "planted wrong form rejected" "planted wrong form proven equal"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -64,7 +64,7 @@ Release 2.0 is commit 849ad29, tagged `v2.0`. `make release` passed on a clean c
 
 After the release, the faults of DR-66 to DR-83 were mended on main, each with a test of the unit suites or of CI that fails on 51ff1ff and passes now, and the design was laid out again at ccfbe63 (`runs/2026-12-24-faults-of-2.0`). The host port then took its QSPI pad enable from the CS_N pin (DR-85), and the design was synthesized, placed and routed once more at 6491c25, whose constraints are those of the commit this README describes (`runs/2026-12-25-qspi-release`). Its sign-off ran the parts of `make release` side by side with six seeds: seeds 5 and 1 meet every clock, setup and hold, so with seed 5 now committed the closure is met, and the full-rate runs, the netlist test, coverage and the resources repeat the figures of ccfbe63. A row below gives the figure of that run where its part ran, and otherwise names 849ad29 or ccfbe63.
 
-Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`), and the last, DR-93, with two cases of `tb_index_power` that fail on the RTL of f429d8f and pass now (`runs/2026-12-30-faults-of-2.0-layout`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word (DR-62). For the layout the index registers its read port, and four combinational forms on the worst paths of baf23de were rewritten, each proven equal to the form it replaced by `tests/equivalence/run.sh`. The RTL of this commit is that of 2c02147. Its netlist was placed and routed on eight seeds: the flash clock closes on every seed that routed, at 84.2 to 90.4 MHz, but no seed meets the core's 90 MHz, the committed seed 5 reaching 89.0 MHz and seed 2 89.1 MHz, so the closure is open. On 2c02147 `make rate` gave 8 passed and the listed misses of `rate_maximum` and `rate_random`, the netlist test passed its three scenarios and coverage reached 97.8 %. The resources and the models were not rerun, so their rows describe 6491c25.
+Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`), and the last, DR-93, with two cases of `tb_index_power` that fail on the RTL of f429d8f and pass now (`runs/2026-12-30-faults-of-2.0-layout`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word (DR-62). For the layout the index registers its read port, and four combinational forms on the worst paths of baf23de were rewritten, each proven equal to the form it replaced by `tests/equivalence/run.sh`, which proves copies of the old and new forms kept in `tests/cases/equivalence` and does not read the RTL files, so it would not see the RTL drift from its copy. The RTL of this commit is that of 2c02147. Its netlist was placed and routed on eight seeds: the flash clock closes on every seed that routed, at 84.2 to 90.4 MHz, but no seed meets the core's 90 MHz, the committed seed 5 reaching 89.0 MHz and seed 2 89.1 MHz, so the closure is open. On 2c02147 `make rate` gave 8 passed and the listed misses of `rate_maximum` and `rate_random`, the netlist test passed its three scenarios and coverage reached 97.8 %. The resources and the models were not rerun, so their rows describe 6491c25.
 
 #### Met
 

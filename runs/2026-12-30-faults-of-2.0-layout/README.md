@@ -70,4 +70,8 @@ The flash clock now closes on every seed that routed, 84.2 to 90.4 MHz against 8
 | `make coverage` | PASS, 8,727 s | 97.8 % (6,837 of 6,989 lines) |
 | `tests/equivalence/run.sh` | 8 passed, 0 failed | each rewrite proven, each planted form rejected |
 
+The BCH decoder pool of 2c02147 alone, out of context with `nextpnr-ecp5 --out-of-context` at 107 MHz on seed 1, routed at 112.54 MHz, with its worst path in the channel arbiter and none in the Berlekamp stage. A `make rate` and a netlist test started on baf23de were stopped before any scenario ran, the first by a stray kill of its Verilator build, and were run again on 2c02147 as above.
+
+`tests/equivalence/run.sh` proves copies of the old and new forms kept in `tests/cases/equivalence`; it does not read the RTL files.
+
 `.ci/run` on a clean clone of baf23de with an empty HOME passed 14 stages in 3,610 s: top level 31 passed, units 1,348 passed, faults 19, mutation 4, misses 31. CI was not run on a clean clone of 2c02147 before this record, and neither were the resources nor the Murphi models.
