@@ -55,7 +55,9 @@ FAULTS = [
     ("words_refused_in_allocation", "held_allocation",
      [("striper.v", "(unit_state == U_ALLOC && !stop_held && word_address != 13'd8191)", "1'b0")]),
     ("held_frames_uncounted", "held_allocation",
-     [("striper.v", "frames_dropped <= frames_dropped + {27'd0, held_frames} +", "frames_dropped <= frames_dropped +")]),
+     [("striper.v", "dropped_with_held      = frames_dropped + {27'd0, held_frames};", "dropped_with_held      = frames_dropped;"),
+      ("striper.v", "dropped_with_held_next = frames_dropped + {27'd0, held_frames} + 32'd1;",
+       "dropped_with_held_next = frames_dropped + 32'd1;")]),
 ]
 
 
