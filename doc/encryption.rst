@@ -271,7 +271,7 @@ At a power fail the engine acts in this order:
 1. In the first cycle of ``pf_stop`` the decryptor stops. The frame it is decrypting and the assembled frames of an encrypted recording not yet decrypted are dropped and counted in DECRYPTION_DROPPED, and no further encrypted frame is queued. Frames already queued are sent, and frames of a recording in clear go on as before.
 2. The recording engine goes on encrypting the frames that the framer still sends, which the striper drops after the stop (Recording index, section Closing on power fail). The zeros that the striper writes into the rest of its open unit hold no data.
 3. Once the framer has closed the open recording, if there is one, and the engine holds no block, the engine clears the keys, the stages, the expander's copy and KEY_CHECK, and clears the round keys in 32 cycles. KEY_STATUS bit 0 falls. A load, zeroize or change of ENCRYPTION_MODE bit 0 that was waiting is abandoned.
-4. Key writes are refused with cause 6 until a core reset.
+4. Key writes are refused with cause 6 until a core reset. A stage write whose access falls in the cycle of the stop's rise is refused with cause 6 like the rest, but its word still lands in its stage, because the stage enables take the stop from the engine's own register of it; no load can follow the stop, and step 3 clears that word with the other stages.
 
 The decryptor has to stop first, because codewords of a played frame can stay in a channel's read buffer and the decoders for about 41 µs after the stop (three codewords of 13.8 µs, Throughput and buffering, section BCH decoders). That is longer than the engine takes to drain, and a decryptor still running when the keys cleared would send such a frame under a good header. The engine holds at most 80 words at the framer's close and passes them within 3 µs, because the striper takes all words after the stop. The keys are therefore clear within about 0.51 ms of the input falling, the close taking at most 0.5 ms (Power fail, section Sequence). The journal holds the check value stored at the open and needs no key, so the timeline of Power fail, section Timeline, stays at 8.70 ms.
 

@@ -258,7 +258,7 @@ For every unit the striper claims the lowest free unit slot, sets its fill count
 
 When the first codeword is in and the unit is granted, a PROGRAM is submitted on owner port 0 with the lowest free striper tag (0 to 7) of the unit's die, codewords 0 to 63 and the claimed slot. The next unit cannot start while a submission is still waiting for a tag. The busy tags of each die are kept in LUT RAM as the XOR of a word that submissions toggle and a word that completions toggle, so a submission and a completion on different dies both take effect in the same cycle. Every completion is accepted at once, frees its tag and is reported one cycle later on ``unit_done_valid`` with the unit number and the completion status. When a stop cuts a unit short, ``cpl_ready`` is held low for up to two cycles so that the cut is reported first.
 
-The striper sends one release a cycle to the pool. Releases come from the engine (``slot_free_valid`` and ``slot_free_id``), from a unit dropped at allocation, and from ``slot_release``. A slot freed while its own unit is still being written, as after an aborted program, is released when the unit ends. The slot becomes free again on ``release_done``.
+The striper sends one release a cycle to the pool. Releases come from the engine (``slot_free_valid`` and ``slot_free_id``), from a unit dropped at allocation, and from ``slot_release``. A slot freed while its own unit is still being written, as after an aborted program, is released when the unit ends. The release of a slot whose program completed ABORTED joins the queue in the cycle after the completion, from a register, so that the completion's tag compare stays off the pick of the next release. The slot becomes free again on ``release_done``.
 
 The index borrows two slots for each journal page through ``slot_request`` and ``slot_grant`` (``slot_grant_id``, four bits), as Interface, section When requests meet, describes, and ``slot_release`` releases any borrowed slot still held.
 
@@ -319,6 +319,6 @@ You run the tests with ``tests/unit/common/run.sh``, ``tests/unit/ingest/run.sh`
    * - ``tb_stream_chain``
      - the recording path from the ingest FIFO to the slot pool, with the FIFO modelled at 1,020 words filled at 5 words in 12 core cycles, the framer, the AES-XTS engine with keys loaded and ENCRYPTION_MODE bit 0 set (or in clear), the striper and the pool. Every third allocation is granted 3,600 or 3,950 core cycles after the pool took the last word of the unit before, and no stream word may be lost at the FIFO, no frame may carry the gap flag or break the sequence, and no frame may be dropped. The cases are ``encrypted_hold_3600``, ``encrypted_hold_3950`` and ``clear_hold_3950``
    * - ``tb_stripe``
-     - submissions and tags, 40 units whose completions are held so that every die takes two or three tags in order, then freed in random order with each die starting again at tag 0, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, allocations held 3,600 cycles under a stream of 5 words in 12 cycles with the stream taken during the wait and the PROGRAM submitted within 12 cycles of the grant, media full and a power fail at the end of such a wait with the held frames counted as dropped, a flash reset and a core reset each with an access in the first cycle after, CURRENT_UNIT zero after a core reset in mid unit, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, and the 0200h registers
+     - submissions and tags, 40 units whose completions are held so that every die takes two or three tags in order, then freed in random order with each die starting again at tag 0, every word read back by channel models in their turns at six-cycle latency, fill counts against the core's own, every buffer given and returned once, every claim and lend of a slot not in use, early return of every read codeword, the pool run dry with ``wr_ready`` low, the exact lowest free-buffer count, DATA_DONE at its earliest against the last return message, releases of half-written journal slots and of a program aborted part way, stale messages and a request outside the turn counted, completions, media full, a journal page in two lent slots, a journal page lent and written while the striper fills units with both copies' counts set in the cycle of a striper count and the next, power fail in mid unit and during an allocation, allocations held 3,600 cycles under a stream of 5 words in 12 cycles with the stream taken during the wait and the PROGRAM submitted within 12 cycles of the grant, media full and a power fail at the end of such a wait with the held frames counted as dropped, a flash reset and a core reset each with an access in the first cycle after, CURRENT_UNIT zero after a core reset in mid unit, a flash reset held across the end of a unit's fill while its PROGRAM waits for the engine, the striper's last-word flag against its word address in every cycle, and the 0200h registers
 
 ``tests/unit/stripe/faults.py`` plants 17 faults in copies of the striper, the pool and the testbench, one for each check of the pool and of the striper's tags and registers, and passes only if every fault fails its check. CI runs it after the unit suites, and ``STRIPE_FAULTS`` names a subset to plant. ``tests/unit/ingest/ooc.sh`` and ``tests/unit/stripe/ooc.sh`` place and route the aligner, block hold, framer, striper and slot pool on their own, and their figures are kept in the run records Ingest, framer, striper and slot pool timed on their own, Ingest block hold, timed and counted on its own, and Ingest clock loss, drain and crossing. The ingest script routes seeds 1 and 2 side by side, and ``INGEST_OOC_SEEDS`` names others.

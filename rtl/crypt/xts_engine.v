@@ -238,8 +238,12 @@ module xts_engine (
 
     wire write_taken = (stage_write || command_write || mode_change) && write_cause == 4'd0;
 
-    // Take a stage write on the two causes that can refuse it, which keeps the full decode off the stage enables
-    wire stage_taken = stage_write && !power_failed && !pf_stop && !busy;
+    // Take a stage write on the two causes that can refuse it, which keeps the full decode off the stage enables.
+    // The power fail is judged from the engine's own register, which holds the stop of the write's access
+    // cycle, so the stop's wire from the power-fail unit stays off the 512 stage enables. A stage write in the
+    // one cycle where the stop has risen but the register not yet is refused with cause 6 and still lands in
+    // its stage; no load can follow the stop, and the power fail's clear zeroes every stage.
+    wire stage_taken = stage_write && !power_failed && !busy;
 
     // A load refused for any cause but busy still clears the stages
     wire clear_stages = (load_request && write_cause != CAUSE_BUSY) || (zeroize_request && write_taken);

@@ -241,7 +241,10 @@ module eth_tx_mac (
     wire [19:0] checksum_sum  = checksum_base + (checksum_fold ? {16'd0, checksum[19:16]} : {4'd0, checksum_word});
 
     always @(posedge clk) begin
-        checksum_at <= reset ? 7'd0 : {checksum_at[5:0], state == LOAD};
+        // LOAD lasts one cycle and follows IDLE, so its step bit is never set in the cycle of LOAD. Its own
+        // term keeps the bit apart from stage_start, which is taken from LOAD too, so that the synthesis does
+        // not share one flip-flop between the adder and the output stage at the pins.
+        checksum_at <= reset ? 7'd0 : {checksum_at[5:0], state == LOAD && !checksum_at[0]};
         if (checksum_at != 7'd0)
             checksum <= checksum_sum;
     end

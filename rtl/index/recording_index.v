@@ -657,13 +657,24 @@ module recording_index #(
     wire [2:0]  cpl_status = cpl_data[`CPL_STATUS];
 
     // Load probe
-    wire [3:0]  header_die     = port_rd_data[`RDH_DIE];
+    // Take each probe header a cycle after the port's registers, from registers beside the probe
+    // A die's read is still in flight when its header is taken, because its completion follows the codeword,
+    // so the offset from the next unit is the same count of later units one cycle on.
+    reg         probe_header_valid;
+    reg  [3:0]  probe_header_die;
+
+    always @(posedge clk_core) begin
+        probe_header_valid <= !rst_core && port_rd_valid && port_rd_header && !port_rd_last &&
+                              (!port_rd_data[`RDH_ERASED] || port_rd_data[`RDH_UNCORRECTABLE]);
+        probe_header_die   <= port_rd_data[`RDH_DIE];
+    end
+
+    wire [3:0]  header_die     = probe_header_die;
     wire [3:0]  header_offset  = next_unit[3:0] - header_die - 4'd1;
     wire [3:0]  cpl_offset     = next_unit[3:0] - cpl_die - 4'd1;
     wire        probing        = state == M_PROBE || state == M_PROBE_WALK || state == M_PROBE_READ;
     wire        probe_done     = probe_stop || probe_run == PROBE_RUN || next_unit == 24'hFFFFFF;
-    wire        header_hit     = probing && port_rd_valid && port_rd_header && !port_rd_last && (!port_rd_data[`RDH_ERASED] || port_rd_data[`RDH_UNCORRECTABLE]) &&
-                                 {4'd0, header_offset} < probe_run;
+    wire        header_hit     = probing && probe_header_valid && {4'd0, header_offset} < probe_run;
     wire        cpl_hit        = probing && cpl_valid && !cpl_ready && cpl_status != `CPL_OK && {4'd0, cpl_offset} < probe_run;
     wire [7:0]  probe_run_cut  = header_hit && (!cpl_hit || header_offset < cpl_offset) ? {4'd0, header_offset} :
                                  cpl_hit ? {4'd0, cpl_offset} : probe_run;

@@ -109,6 +109,9 @@ module striper (
     reg [15:0] release_queue;
     reg [3:0]  slot;
     reg [12:0] word_address;
+    // Set while word_address is 8191, the unit's last word, kept beside the address so that the compare
+    // stays off the write handshake. Every write of word_address writes it too, from the same next value.
+    reg        address_last;
     reg [23:0] unit;
     reg [3:0]  die;
     reg [10:0] block_pair;
@@ -192,7 +195,7 @@ module striper (
     // Words are taken while the allocation waits too, up to the unit's last word, because a stall there
     // holds the framer mid-frame. The unit's die is needed only at its submission.
     wire filling  = unit_state == U_FILL ||
-                    (unit_state == U_ALLOC && !stop_held && word_address != 13'd8191);
+                    (unit_state == U_ALLOC && !stop_held && !address_last);
     wire padding  = unit_state == U_PAD;
     wire offer    = (filling && frame_valid) || padding;
     wire write    = offer && wr_ready;
@@ -220,7 +223,7 @@ module striper (
         free_any   <= free_any_next;
         pick_fresh <= !rst_core && !claim && !grant;
     end
-    wire unit_done     = write && word_address == 13'd8191;
+    wire unit_done     = write && address_last;
 
     // Tag to unit map
     reg  [23:0] tag_unit [0:127];
@@ -297,6 +300,10 @@ module striper (
     reg [6:0]  slot_program_tag [0:15];
     reg [15:0] slot_aborted;
 
+    // An aborted slot joins the releases a cycle after its completion, from a register, so that the
+    // completion's tag compare stays off the release pick. The slot is neither free nor programmed meanwhile.
+    reg [15:0] aborted_held;
+
     always @* begin : aborted_slots
         integer i;
 
@@ -308,7 +315,7 @@ module striper (
     always @* begin : releases
         integer i;
 
-        release_next = release_queue | slot_aborted | (slot_release ? slot_lent_map : 16'h0000);
+        release_next = release_queue | aborted_held | (slot_release ? slot_lent_map : 16'h0000);
         if (slot_free_valid)
             release_next[slot_free_id] = 1'b1;
         if (discard)
@@ -333,10 +340,12 @@ module striper (
             slot_free_map    <= 16'hFFFF;
             slot_lent_map    <= 16'h0000;
             release_queue    <= 16'h0000;
+            aborted_held     <= 16'h0000;
             release_valid    <= 1'b0;
             slot_grant       <= 1'b0;
             slot_grant_id    <= 4'd0;
             word_address     <= 13'd0;
+            address_last     <= 1'b0;
             unit             <= 24'd0;
             alloc_offer      <= 1'b0;
             sub_offer        <= 1'b0;
@@ -378,6 +387,7 @@ module striper (
                             fill_slot            <= free_pick;
                             fill_count           <= 7'd0;
                             word_address         <= 13'd0;
+                            address_last         <= 1'b0;
                             submitted            <= 1'b0;
                             held_frames          <= 5'd0;
                             alloc_offer          <= 1'b1;
@@ -434,6 +444,7 @@ module striper (
                     // Drop a whole unit of frames, then ask the index again
                     if (frame_valid) begin
                         word_address <= word_address + 13'd1;
+                        address_last <= word_address == 13'd8190;
                         if (frame_last)
                             frames_dropped <= frames_dropped + 32'd1;
                         if (word_address == 13'd8191)
@@ -455,6 +466,7 @@ module striper (
             // Advance through the slot
             if (write) begin
                 word_address <= word_address + 13'd1;
+                address_last <= word_address == 13'd8190;
                 if (codeword_done) begin
                     fill_set   <= 1'b1;
                     fill_slot  <= slot;
@@ -512,6 +524,7 @@ module striper (
             release_valid <= release_ready != 16'h0000;
             release_slot  <= release_pick;
             release_queue <= release_next & ~release_lowest;
+            aborted_held  <= slot_aborted;
             if (release_done)
                 slot_free_map[release_done_slot] <= 1'b1;
 

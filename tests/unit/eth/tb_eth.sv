@@ -31,6 +31,21 @@ module tb_eth;
         end
     endtask
 
+    // The transmit MAC starts its checksum with a step bit of its own beside stage_start, both taken from
+    // LOAD; count the cycles where they differ
+    int checksum_step_cycles = 0;
+    int checksum_step_errors = 0;
+
+    always @(posedge clk_eth_tx)
+        if (!rst_eth_tx) begin
+            if (mac.transmit.stage_start) checksum_step_cycles++;
+            if (mac.transmit.checksum_at[0] !== mac.transmit.stage_start) begin
+                if (checksum_step_errors == 0)
+                    check(1'b0, $sformatf("the checksum's first step equals stage_start, first difference at %0t", $time));
+                checksum_step_errors++;
+            end
+        end
+
     // Device under test
     logic        tx_reg_valid = 0, tx_reg_write = 0;
     logic [15:0] tx_reg_addr = 0;

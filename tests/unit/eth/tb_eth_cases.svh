@@ -517,6 +517,9 @@
         #3us;
         check(peer_arp_replies == earlier + 1, "zero pause time releases the held reply");
         check(peer_udp_errors == 0, "every IPv4/UDP header well formed");
+        check(checksum_step_cycles > 0 && checksum_step_errors == 0,
+              $sformatf("the checksum's first step equals stage_start in every transmit cycle (%0d starts, %0d differ)",
+                        checksum_step_cycles, checksum_step_errors));
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -40,8 +40,8 @@ FAULTS = [
     ("free_count_kept", "core_reset",
      [("slot_pool.v", "            free_buffers       <= BUFFERS[8:0];\n", "")]),
     ("lent_kept", "lent_slots",
-     [("striper.v", "release_next = release_queue | slot_aborted | (slot_release ? slot_lent_map : 16'h0000);",
-       "release_next = release_queue | slot_aborted;")]),
+     [("striper.v", "release_next = release_queue | aborted_held | (slot_release ? slot_lent_map : 16'h0000);",
+       "release_next = release_queue | aborted_held;")]),
     ("fill_cleared_in_flash_reset", "flash_reset_fill",
      [("slot_pool.v", "if (rst_core) begin\n            fill_target", "if (rst_core || rst_flash) begin\n            fill_target")]),
     ("lent_fill_yields", "lend_while_filling",
@@ -53,11 +53,14 @@ FAULTS = [
      [("striper.v", "slot_free_map[free_pick] <= 1'b0;\n                            fill_set",
        "fill_set")]),
     ("words_refused_in_allocation", "held_allocation",
-     [("striper.v", "(unit_state == U_ALLOC && !stop_held && word_address != 13'd8191)", "1'b0")]),
+     [("striper.v", "(unit_state == U_ALLOC && !stop_held && !address_last)", "1'b0")]),
     ("held_frames_uncounted", "held_allocation",
      [("striper.v", "dropped_with_held      = frames_dropped + {27'd0, held_frames};", "dropped_with_held      = frames_dropped;"),
       ("striper.v", "dropped_with_held_next = frames_dropped + {27'd0, held_frames} + 32'd1;",
        "dropped_with_held_next = frames_dropped + 32'd1;")]),
+    ("address_last_stale", "address_last",
+     [("striper.v", "                address_last <= word_address == 13'd8190;\n                if (codeword_done)",
+       "                if (codeword_done)")]),
 ]
 
 

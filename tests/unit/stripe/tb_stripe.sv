@@ -641,7 +641,7 @@ module tb_stripe;
                         "lowest_buffers", "release_partial", "ordering", "stale", "read_turn", "unit_done",
                         "slot_counts", "throughput", "media_full", "lent_slots", "power_fail", "cut_report",
                         "flash_reset", "flash_reset_fill", "lend_while_filling", "slot_claims",
-                        "core_reset", "current_unit", "registers", "tags", "held_allocation"};
+                        "core_reset", "current_unit", "registers", "tags", "held_allocation", "address_last"};
 
         repeat (4) @(negedge clk_core);
         rst_core = 0;
@@ -1129,6 +1129,12 @@ module tb_stripe;
         report();
         $finish;
     end
+
+    // The striper keeps address_last beside word_address in place of comparing the address; it must equal
+    // that compare in every cycle
+    always @(negedge clk_core)
+        if (!rst_core && dut.address_last !== (dut.word_address == 13'd8191))
+            fail("address_last", $sformatf("address_last %b with word_address %0d", dut.address_last, dut.word_address));
 
     task automatic report();
         foreach (check_names[i]) begin
