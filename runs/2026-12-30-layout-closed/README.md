@@ -82,3 +82,5 @@ The parts of `make release` ran one by one on a clean clone of aa3a649, beside t
 The striper alone out of context (`tests/unit/stripe/ooc.sh`, seeds 1 and 2 at 120 MHz) gives 119.42 and 117.05 MHz, worst path from `slot` through the release pick into the reset input of `release_slot`; the slot pool gives 136.57 and 132.91 MHz. `flow/seeds.sh` was not run on this netlist.
 
 `.ci/run` on a clean clone of 3bb8a15 (the RTL of 2c02147 with the planted fault of the striper fixed) with an empty HOME, beside the seven routers, passed 14 stages in 3,985 s: top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,354 passed, striper faults 19 of 19, mutation 4, syncs 331, misses 31. A first CI run of 3bb8a15 was stopped when its synthesis was killed by a stop aimed at another synthesis.
+
+`.ci/run` on a clean clone of 51bdb3d, the commit that brought this record, with an empty HOME, passed 14 stages in 3,206 s: top level 31 passed, units 1,356 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31.
