@@ -454,17 +454,17 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-88
      - A bulk erase with no index loaded erased factory-marked blocks and forgot the grown defects and bad pairs of the journal, because its journal search took only the generation and the journal position.
      - high
-     - The search reads the newest page whole and takes its bad-block table and grown defects, and the command fails with no erase when no page can be read (Recording index, section Commands).
+     - The search reads the newest page whole and takes its bad-block table and grown defects, and the command fails with no erase when no page can be read (Recording index, section Commands). Every bulk erase also learns the factory marks first (DR-94).
      - ``tests/unit/index`` ``tb_index_tables`` and ``tb_index_defects``, the bulk erase cases.
    * - DR-89
      - After a core reset cut a recording in which a program failed, the next recording programmed page 0 of the die's next pair, which the cut recording held.
      - high
-     - After its probe the load reads page 0 of every die's next good pair and moves the next unit past a programmed one (Recording index, section Load after a cut recording).
+     - After its probe the load reads the first pages of every die's next good pair and moves the next unit past a programmed one (Recording index, section Load after a cut recording, and DR-95).
      - ``tests/unit/index`` ``tb_index_tables`` and ``tb_index_defects``, the cases of a load after a cut recording with a failed program.
    * - DR-90
      - A format whose erase of journal pair 0 failed on one die programmed that die's pair 0 over the old journal pages, and a later load could take an old page.
      - high
-     - A die whose erase of a journal pair failed gets no copy in that pair until an erase succeeds there, and a format whose journal erase failed continues the journal sequence (Recording index, section Journal). After a core reset the load finds the failed die from its old pages (DR-93).
+     - A die whose erase of a journal pair failed gets no copy in that pair until an erase succeeds there, and a format whose journal erase failed continues the journal sequence (Recording index, section Journal). After a core reset the load finds the failed die from its old pages (DR-93, DR-96).
      - ``tests/unit/index`` ``tb_index_power`` case "format with a failed erase of journal pair 0" and ``tb_index_power_journal`` case "format with a failed erase of pair 0".
    * - DR-91
      - A command whose journal erase failed ended with no generation held, so the next page was written with the magic RSJN, no media number and no mark but with the encrypted entries, and a load of it played encrypted recordings back under media number 0.
@@ -481,6 +481,21 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - medium
      - A load, and a bulk erase that continues the journal after its own search, compares each copy's newest valid page in the pair it continues with the newest page: both copies of a page carry one sequence, so a copy whose sequence less page number differs holds pages of an earlier use of the pair, which only a failed erase leaves, and that die gets no copy until an erase of the pair succeeds (Recording index, section Journal).
      - ``tests/unit/index`` ``tb_index_power`` cases "format with a failed erase of journal pair 0" and "bulk erase after a format with a failed erase of journal pair 0", on die 13 and on die 0.
+   * - DR-94
+     - A bulk erase after a failed load of new media erased the factory-marked blocks, because the failed load sets INDEX_FLAGS bit 7 with an empty bad-block table, and the bulk erase took the bit for tables that a load or format had filled. A page written after such a load carries the same empty table.
+     - high
+     - Every bulk erase runs CHECK_MARKER on every data pair before it folds the grown defects and erases, and marks the factory-marked pairs bad, as a format does (Recording index, section Commands).
+     - ``tests/unit/index`` ``tb_index_blocks`` cases "bulk erase after a failed load" and "bulk erase after a failed load and COMMAND 4", with six factory-marked pairs on pairs 4 to 6.
+   * - DR-95
+     - After a cut recording whose unit on page 0 of a die's next pair was aborted by a flash reset, the load read that page erased and took the pair for empty, so the next recording programmed the pair's later pages again and programmed page 0 below them.
+     - high
+     - The load reads pages 0 to 7 of every die's next pair, one page of every die at a time, and moves the next unit to the first unit of the lowest die's pair with a programmed page (Recording index, section Load after a cut recording).
+     - ``tests/unit/index`` ``tb_index_blocks`` cases "cut recording with pair 4 of die 2 failed" and "cut recording with pair 4 of die 13 failed", whose unit on page 0 of the die's next pair reads erased below programmed pages 1 and 2.
+   * - DR-96
+     - After a format whose erase of journal pair 0 failed in the pair's second block only on one die, a COMMAND 4 and a core reset, the load wrote its page to that die over the second half of an old page, because the search read codeword 0 only, which lies in the erased first block.
+     - high
+     - The search reads codeword 32 of a page whose codeword 0 reads erased, counts a page with either half programmed, and treats a copy that holds a second half alone as one whose erase of the pair failed (Recording index, section Journal).
+     - ``tests/unit/index`` ``tb_index_blocks``, four cases of a load after a format whose erase of pair 0 left the odd block's old pages 0 to 2 or 0 to 3, on die 0 and on die 13.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

@@ -53,10 +53,10 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - Clears the bad-block table and runs CHECK_MARKER on every pair of every die, with up to eight in flight per die. A pair is marked bad when the status byte has bit 0 set, the completion says MARKED_BAD, or the operation fails, and an operation that ends ABORTED is repeated. It then erases pairs 0 and 1 on dies 0 and 13, clears every table, restarts the recording numbers and the journal sequence (section Journal gives the exception after a failed erase), and writes journal page 0.
    * - 2
      - bulk erase
-     - While INDEX_FLAGS bit 7 is clear, first searches the journal as a load does and reads the newest page whole for its bad-block table and grown defects. It fails with no erase if neither copy holds a valid page or the page has an uncorrectable codeword on both copies, and the index is then left as a core reset leaves it. Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
+     - While INDEX_FLAGS bit 7 is clear, first searches the journal as a load does and reads the newest page whole for its bad-block table and grown defects. It fails with no erase if neither copy holds a valid page or the page has an uncorrectable codeword on both copies, and the index is then left as a core reset leaves it. Runs CHECK_MARKER on every data pair as a format does and marks the factory-marked pairs bad, because the tables of a failed load of new media, and of a page written after one, hold no factory mark. Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
    * - 3
      - load index
-     - Reads codeword 0 of each page of the journal pairs on die 0 until a pair's first erased page, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It then writes its journal page (AES-256-XTS engine, section Data unit numbers), and like any journal write with no recording open, the page is followed by the erase of a spare pair that still holds pages. It fails if neither die holds a valid page, and a failed load clears the tables (section Failed load).
+     - Reads codeword 0 of each page of the journal pairs on die 0, and codeword 32 of a page whose codeword 0 reads erased, until a pair's first page that reads erased in both, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It then writes its journal page (AES-256-XTS engine, section Data unit numbers), and like any journal write with no recording open, the page is followed by the erase of a spare pair that still holds pages. It fails if neither die holds a valid page, and a failed load clears the tables (section Failed load).
    * - 4
      - write journal
      - Writes the journal now.
@@ -66,11 +66,11 @@ Load after a cut recording
 
 A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. A journal page read in which a flash reset cuts a codeword counts as unreadable, and the final word of the cut codeword is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
 
-A program that failed in the cut recording moved its die to page 0 of the die's next good pair, and only the lost index knew the grown defect. The probe maps the units without it, so it never reads that pair. Once the probe has ended, the load therefore walks each die to the pair of its next unit and reads page 0 of the following good pair. If that page counts as programmed, by the same rule as a probed page, the load moves the next unit to the die's first unit in that pair, probes on from there and then reads the 16 pages again. The units passed over stay unused until a bulk erase. When every die's page reads erased, NEXT_UNIT lies past every page that the cut recording programmed, and the next recording programs only erased pages. A die that had not left the failed pair fails its first program there again, and then moves to a pair whose page 0 the load read erased.
+A program that failed in the cut recording moved its die to page 0 of the die's next good pair, and only the lost index knew the grown defect. The probe maps the units without it, so it never reads that pair. Once the probe has ended, the load therefore walks each die to the pair of its next unit and then to the following good pair, and reads pages 0 to 7 of the 16 pairs, one page of every die at a time. A flash reset can leave the die's first units there erased below programmed ones, and a run of erased units below a programmed unit is at most 96 units long, six on each die, so pages 0 to 7 hold the first programmed page if there is one. If a page counts as programmed, by the same rule as a probed page, the load moves the next unit to the first unit in that pair of the lowest such die, probes on from there and then checks the 16 pairs again. The units passed over stay unused until a bulk erase. When every die's pages read erased, NEXT_UNIT lies past every page that the cut recording programmed, and the next recording programs only erased pages. A die that had not left the failed pair fails its first program there again, and then moves to a pair whose first pages the load read erased.
 
 Units reach flash out of order, so an erased unit can lie below a programmed one. The probe ends after 128 erased units in a row (``PROBE_RUN``), at the first unit past the end of the media, or at unit FFFFFFh. At any moment at most 48 allocated units are not yet on flash: 16 in the unit slots of the pool, and two on each of the 16 dies (one in the array program that a reset cuts and one in the cache register). A core reset can leave 48 such units erased, and a flash reset just before it can leave another 48 as gaps next to them, so a run of erased units below a programmed unit is at most 96 long.
 
-The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. The check of the next pairs takes two walks and one read for each die, one die at a time, which adds between about 1.4 and 2.1 ms. NEXT_UNIT shows the unit being probed while the load runs, and while it reads page 0 of a die's next pair, the die's first unit in that pair.
+The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. The check of the next pairs takes two walks for each die, one die at a time, up to about 0.7 ms at the end of the media, and eight rounds of 16 reads of about 90 µs each, so it adds between about 0.7 and 1.5 ms. NEXT_UNIT shows the unit being probed while the load runs, and while it walks to a die's next pair, the die's first unit in that pair.
 
 Failed load
 ~~~~~~~~~~~
@@ -111,7 +111,7 @@ A journal write asks for a slot on ``slot_request`` and waits for ``slot_grant``
 
 A load that finds the newest page at the end of its pair continues in the other pair in the same way, and erases that pair first if it still holds pages. A failed copy sets the journal-failed flag and fails a command that asked for the write. If an ERASE of a journal pair fails, the spare stays marked and INDEX_FLAGS bit 9 is set (Interface, section Recording index). This includes the erase of pair 1 in a format, which writes its page 0 to pair 0 and leaves the retry to the next command. A close journal never repeats a failed erase, and only the journal write of a command (COMMAND 1 to 4) tries it again.
 
-A die on which the erase of a journal pair failed still holds the old pages of that pair, so it gets no copy of a page written in the pair until an erase of the pair succeeds on it. Each such page reaches one copy and sets INDEX_FLAGS bit 4. For example, after a format whose erase of pair 0 failed on die 13, every page goes to die 0 only until the journal has moved to pair 1 and erased pair 0 as the spare. A format whose erase of a journal pair failed does not restart the journal sequence at 0. It continues after the newest page that its search found, or after the index's own sequence when it held a generation and did not search, so an old page left on the failed die never has a higher sequence than the format's pages, and a load takes the newest page from the good copy. Every page's two copies carry one sequence, so in a copy that every erase of its pair reached, each valid page's sequence less its page number equals that of the newest page. A load, and a bulk erase that continues the journal after its own search, that finds a copy of the newest page's pair whose newest valid page gives another value treats that die as one whose erase of the pair failed, because only a failed erase leaves pages of an earlier use of the pair. The die then gets no copy in that pair until an erase succeeds there, after a core reset as before it.
+A die on which the erase of a journal pair failed still holds the old pages of that pair, so it gets no copy of a page written in the pair until an erase of the pair succeeds on it. Each such page reaches one copy and sets INDEX_FLAGS bit 4. For example, after a format whose erase of pair 0 failed on die 13, every page goes to die 0 only until the journal has moved to pair 1 and erased pair 0 as the spare. A format whose erase of a journal pair failed does not restart the journal sequence at 0. It continues after the newest page that its search found, or after the index's own sequence when it held a generation and did not search, so an old page left on the failed die never has a higher sequence than the format's pages, and a load takes the newest page from the good copy. Every page's two copies carry one sequence, so in a copy that every erase of its pair reached, each valid page's sequence less its page number equals that of the newest page. A load, and a bulk erase that continues the journal after its own search, that finds a copy of the newest page's pair whose newest valid page gives another value treats that die as one whose erase of the pair failed, because only a failed erase leaves pages of an earlier use of the pair. The search reads codeword 32 of a page whose codeword 0 reads erased, because a failed erase can erase the pair's first block and leave the second block's halves of the old pages. A page with either half programmed counts as programmed, and a copy that holds a second half alone in the pair that the load's page goes to is treated the same way. The die then gets no copy in that pair until an erase succeeds there, after a core reset as before it. A failed erase that left both blocks of the die's copy reading erased leaves nothing to find, and the page then goes to erased pages of that die.
 
 While the spare still holds pages, the last page of the active pair is kept for the power-fail journal, because that journal cannot wait for an ERASE of up to tBERS. Any other journal write that would take the kept page first erases the spare if no recording is open, then writes the kept page, and the next write goes to page 0 of the clean spare. While a recording is open it is refused instead: COMMAND 4 fails, a close journal is dropped, and INDEX_FLAGS bit 8 is set. A dropped close journal leaves the closed recording in the table, and it reaches flash with the next page, at the latest with the power-fail journal. A power-fail journal takes the kept page, and the pair then stays active with no free page until a write with no recording open has erased the spare.
 
@@ -194,8 +194,6 @@ These cases are handled as stated and are not covered by the testbench:
 - A gap or grown defect beyond the list sizes is lost and sets the matching flag, and playback then reads the lost unit.
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
-- The check of the next pairs after a cut recording reads only page 0 of each pair. If a flash reset aborted the cut recording's unit on that page, the pair's later programmed pages are not found, and the next recording can program them again.
-- After a core reset, a die whose erase of a journal pair failed is known only by the pages of an earlier use that it still holds. A failed erase that left the die's whole copy reading erased is not found, and the load writes its page to that die.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
 
 Verification
@@ -297,7 +295,7 @@ Verification
    * - failed load after a load
      - a load of a page with bad pairs (2, 10) and (5, 700), then a failed load of blank media with no core reset between them. NEXT_UNIT and BAD_PAIRS read 0, and the page of the next COMMAND 4 equals the model's empty page on both copies.
    * - units past the journal after a core reset
-     - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the load must read exactly 184 data pages (the 40 units, a run of 128 and page 0 of every die's next pair), and the next recording's first unit must land on an erased page.
+     - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the load must read exactly 296 data pages (the 40 units, a run of 128 and pages 0 to 7 of every die's next pair), and the next recording's first unit must land on an erased page.
    * - power fail during the load probe
      - the same cut recording, and a power-fail request after the probe's 20th read, from which on the stand-in drops every READ as the tag engine leaves them under ``pf_quiesce``. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - power fail during the journal page reads of a load
@@ -352,6 +350,20 @@ Verification
      - the same media with the newer page at generation FFFFh. The load fails with cause 10 and writes no page, and the next COMMAND 2 is checked as in the case above.
    * - recording after a load of a cut recording with a failed program
      - units 0 to 335 of a recording that a core reset cut, which no journal page names. On die 5 the program of unit 293 failed and left its page unreadable, the pair fails every later PROGRAM, and the die's next two units went to pages 0 and 1 of pair 5. The load must place NEXT_UNIT at 336 or past it, and a recording of 128 units after it, with every unit in pair 4 of die 5 reported FAIL, must program only erased pages.
+
+``tests/unit/index/tb_index_blocks.sv`` runs with four pages to a journal pair against a stand-in that keeps every page of each block of a pair. An ERASE can fail with the even block erased and the odd block left as it was, and a READ answers each codeword from the block that holds it, erased, unreadable after a program over a used page, or with its words. A factory-marked pair answers CHECK_MARKER with status bit 0, and every PROGRAM of it or of a failing pair fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - bulk erase after a failed load
+     - new media with six factory-marked pairs on pairs 4 to 6, a load that fails with INDEX_FLAGS bit 7 set, and COMMAND 2, once straight after the load and once after a COMMAND 4. The bulk erase ends done, erases no factory-marked pair and erases every other data pair.
+   * - cut recording with a failed program
+     - a page with next unit 256, and a cut recording in die-local units 16 to 21 of pair 4 whose program of unit 17 failed on die 2, and in a second run on die 13. That die's unit 18 is unreadable, unit 19 on page 0 of pair 5 reads erased and units 20 and 21 lie on pages 1 and 2. After a core reset and a load, a recording of 80 units must allocate only erased pages and no page below a programmed page of its pair.
+   * - load after a failed erase of the odd block
+     - used media with pages 0 to 2, and in a second run 0 to 3, and a format whose ERASE of pair 0 erases only the even block on die 0, and in other runs on die 13. After the format, a COMMAND 4, a core reset and a load, no PROGRAM finds a page that is not erased, the failed die gets no copy, and the load's page on the good die follows every programmed page of the pair.
 
 ``tests/unit/index/tb_index_power.sv`` runs with four pages to a journal pair against a stand-in that keeps every page and notes whether each PROGRAM finds its page erased. A pair whose ERASE failed counts as not erased until an ERASE succeeds. Under a power fail the stand-in acts as the tag engine does under ``pf_quiesce``: it issues no READ, rejects every new ERASE and ends a running ERASE ABORTED after the 500 µs reset time of Recorder specification, section NAND die. A command written before or during a power fail must end within 900,000 core cycles of the power fail, the 10 ms hold-up at 90 MHz.
 

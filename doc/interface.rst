@@ -263,7 +263,7 @@ Global
      - COMMAND
      - WO
      - (core)
-     - 1 format, 2 bulk erase, 3 load index, 4 write journal. A write starts the command and sets STATUS bit 4. A write while a command is busy is ignored and is not reported as dropped. A refused command finishes at once with COMMAND_RESULT bit 1 set and submits no flash operation: COMMAND 1 to 3 while a recording is open, COMMAND 2 also while CONTROL bit 2 is set, COMMAND 4 while INDEX_FLAGS bit 7 is clear, COMMAND 4 while a recording is open and the last journal page is kept (INDEX_FLAGS bit 8), any command while STATUS bit 3 is set, and any other code. COMMAND 2 while INDEX_FLAGS bit 7 is clear takes the bad-block table and the grown defects from the newest journal page, and it fails after its journal reads, with no erase submitted, if no page can be read whole (Recording index, section Commands).
+     - 1 format, 2 bulk erase, 3 load index, 4 write journal. A write starts the command and sets STATUS bit 4. A write while a command is busy is ignored and is not reported as dropped. A refused command finishes at once with COMMAND_RESULT bit 1 set and submits no flash operation: COMMAND 1 to 3 while a recording is open, COMMAND 2 also while CONTROL bit 2 is set, COMMAND 4 while INDEX_FLAGS bit 7 is clear, COMMAND 4 while a recording is open and the last journal page is kept (INDEX_FLAGS bit 8), any command while STATUS bit 3 is set, and any other code. COMMAND 2 while INDEX_FLAGS bit 7 is clear takes the bad-block table and the grown defects from the newest journal page, and it fails after its journal reads, with no erase submitted, if no page can be read whole. Every COMMAND 2 that goes on to erase first runs CHECK_MARKER on every data pair and marks the factory-marked pairs bad, so it never erases a factory-marked block, whatever tables a failed load of new media left (Recording index, section Commands).
    * - ``0014h``
      - COMMAND_RESULT
      - RO
@@ -525,7 +525,7 @@ Recording index
      - NEXT_UNIT
      - RO
      - 0 (core)
-     - next unit to be allocated. While a load (COMMAND 3) probes the units past its page, it shows the unit being probed, and while it reads page 0 of a die's next pair, the die's first unit in that pair (Recording index, section Load after a cut recording).
+     - next unit to be allocated. While a load (COMMAND 3) probes the units past its page, it shows the unit being probed, and while it walks to a die's next pair, the die's first unit in that pair (Recording index, section Load after a cut recording).
    * - ``0404h``
      - NEXT_RECORDING
      - RO

@@ -267,8 +267,9 @@ module recording_index #(
     reg  [15:0] probe_busy;
     reg  [23:0] probe_end;
     reg         pair_second;
-    reg         pair_programmed;
-    reg         pair_completed;
+    reg  [2:0]  pair_offset;
+    reg  [15:0] pair_none;
+    reg  [15:0] pair_found;
 
     // Current recording
     reg         current_valid;
@@ -488,6 +489,7 @@ module recording_index #(
     reg         load_full;
     reg         scan_pair;
     reg  [8:0]  scan_page;
+    reg         scan_half;
     reg         best_found;
     reg         best_pair;
     reg  [8:0]  best_page;
@@ -561,8 +563,8 @@ module recording_index #(
     end
 
     // Extent of each journal pair over both dies, for the pages past the newest valid one
-    // The journal writes a pair's pages in order, so every programmed page after the newest valid page is one
-    // that neither die could read, and the load counts it as newer.
+    // Every programmed page after the newest valid page counts as newer, whether neither die could read it or it is
+    // an old page on a die whose erase of the pair failed.
     reg  [9:0]  first_extent;
     reg  [9:0]  second_extent;
     reg  [1:0]  pair_valid;
@@ -597,10 +599,19 @@ module recording_index #(
     reg  [3:0]  copy_seen;
     reg  [1:0]  copy_stale;
 
+    // Copies by pair and die that hold a page programmed in the second block only
+    // A journal page programs both blocks at once, so only a failed erase of the first block's pages leaves one.
+    reg  [3:0]  copy_half;
+    reg  [1:0]  load_stale;
+
     always @(posedge clk_core) begin
         read_base     <= read_sequence - {23'd0, scan_page};
-        copy_stale[0] <= copy_seen[{best_pair, 1'b0}] && copy_base[{best_pair, 1'b0}] != best_base;
-        copy_stale[1] <= copy_seen[{best_pair, 1'b1}] && copy_base[{best_pair, 1'b1}] != best_base;
+        copy_stale[0] <= (copy_seen[{best_pair, 1'b0}] && copy_base[{best_pair, 1'b0}] != best_base) ||
+                         copy_half[{best_pair, 1'b0}];
+        copy_stale[1] <= (copy_seen[{best_pair, 1'b1}] && copy_base[{best_pair, 1'b1}] != best_base) ||
+                         copy_half[{best_pair, 1'b1}];
+        load_stale[0] <= load_pair == best_pair ? copy_stale[0] : copy_half[{load_pair, 1'b0}];
+        load_stale[1] <= load_pair == best_pair ? copy_stale[1] : copy_half[{load_pair, 1'b1}];
         read_valid    <= !read_erased && !read_bad && read_magic;
         read_current  <= !read_erased && !read_bad && read_magic && read_sequence == best_sequence;
         read_newest   <= !read_erased && !read_bad && read_magic && (!best_found || read_sequence >= best_sequence);
@@ -679,6 +690,30 @@ module recording_index #(
     wire [7:0]  probe_run_cut  = header_hit && (!cpl_hit || header_offset < cpl_offset) ? {4'd0, header_offset} :
                                  cpl_hit ? {4'd0, cpl_offset} : probe_run;
     wire        probe_issue    = state == M_PROBE_READ && !sub_valid;
+
+    // Next pair of each die after the pair of its next unit, as block pair and first die-local unit
+    reg  [10:0] pair_block_memory [0:15];
+    reg  [19:0] pair_first_memory [0:15];
+    wire        pair_reading = state == M_PAIR_READ || state == M_PAIR_WAIT;
+    wire        pair_store   = state == M_PAIR_NEXT && walk_done && walk_owner == OWNER_MAIN && pair_second;
+
+    always @(posedge clk_core) begin
+        if (pair_store) begin
+            pair_block_memory[rebuild_die] <= walk_block_pair;
+            pair_first_memory[rebuild_die] <= walk_pair_start;
+        end
+    end
+
+    function [3:0] lowest_die;
+        input [15:0] dies;
+        integer k;
+        begin
+            lowest_die = 4'd0;
+            for (k = 15; k >= 0; k = k - 1)
+                if (dies[k])
+                    lowest_die = k[3:0];
+        end
+    endfunction
 
     // Busy tags of the operation loop, one LUT RAM row per die
     // A row counts only while its used bit is set, so clearing the used bits clears every row at once.
@@ -1265,6 +1300,16 @@ module recording_index #(
             if (probing)
                 probe_run <= probe_run_cut + {7'd0, probe_issue};
 
+            // Take the next-pair reads in any order, counting a page as the probe does
+            if (pair_reading && cpl_valid && !cpl_ready) begin
+                cpl_ready           <= 1'b1;
+                probe_busy[cpl_die] <= 1'b0;
+                if (cpl_status != `CPL_OK)
+                    pair_found[cpl_die] <= 1'b1;
+            end
+            if (pair_reading && probe_header_valid)
+                pair_found[probe_header_die] <= 1'b1;
+
             case (state)
                 M_IDLE: begin
                     step <= 13'd0;
@@ -1308,10 +1353,12 @@ module recording_index #(
                                     best_found          <= 1'b0;
                                     scan_pair           <= 1'b0;
                                     scan_page           <= 9'd0;
+                                    scan_half           <= 1'b0;
                                     load_full           <= 1'b0;
                                     pair_used           <= 2'b00;
                                     pair_valid          <= 2'b00;
                                     copy_seen           <= 4'd0;
+                                    copy_half           <= 4'd0;
                                     first_extent        <= 10'd0;
                                     second_extent       <= 10'd0;
                                     newer_count         <= 10'd0;
@@ -1538,7 +1585,10 @@ module recording_index #(
 
                 M_LOOP_END: begin
                     loop_loaded <= 1'b0;
-                    if (loop_kind == LOOP_MARKER) begin
+                    if (loop_kind == LOOP_MARKER && command == 8'd2) begin
+                        step  <= 13'd0;
+                        state <= M_GROWN_READ;
+                    end else if (loop_kind == LOOP_MARKER) begin
                         erase_failed <= 1'b0;
                         format_spare_failed <= 1'b0;
                         loop_kind    <= LOOP_JOURNAL;
@@ -1821,6 +1871,7 @@ module recording_index #(
                     sub_valid      <= 1'b1;
                     sub_data       <= submission(SUB_READ, load_die, 3'd1, {10'd0, scan_pair}, scan_page, 4'd0,
                                                  load_full ? 7'd64 : 7'd1);
+                    sub_data[`SUB_CW_FIRST] <= {scan_half, 5'd0};
                     read_erased    <= 1'b0;
                     read_bad       <= 1'b0;
                     read_magic     <= 1'b0;
@@ -1925,8 +1976,16 @@ module recording_index #(
                         best_number   <= read_number;
                         best_mark     <= read_mark;
                     end
+                    if (scan_half && !read_erased)
+                        copy_half[{scan_pair, load_die == JOURNAL_DIE_B}] <= 1'b1;
+
+                    // Read codeword 32 of a page whose codeword 0 reads erased, because a failed erase can leave the
+                    // second block's half of an old page
                     // Scan both pairs of die 0, then of die 13
-                    if (read_erased || scan_page == LAST_JOURNAL_PAGE) begin
+                    scan_half <= 1'b0;
+                    if (read_erased && !read_bad && !scan_half) begin
+                        scan_half <= 1'b1;
+                    end else if (read_erased || scan_page == LAST_JOURNAL_PAGE) begin
                         scan_page <= 9'd0;
                         scan_pair <= !scan_pair;
                         if (scan_pair && load_die == JOURNAL_DIE_A)
@@ -1977,10 +2036,10 @@ module recording_index #(
                     state     <= M_PROBE;
                 end
 
-                // Read page 0 of every die's next pair after the pair of its next unit
-                // A program that failed in the cut recording moved its die to the next pair, which the probe never
-                // reads, because the grown defect was lost with the index. A programmed page 0 there moves the next
-                // unit to the die's first unit of that pair, and the probe goes on from it.
+                // Find every die's next pair after the pair of its next unit, then read its first pages
+                // A program that failed in the cut recording moved its die to the next good pair, which the probe never
+                // reads, because the grown defect was lost with the index. A programmed page there moves the next unit
+                // to the die's first unit of that pair, and the probe goes on from it.
                 M_PAIR_WALK: if (journal_for_power) begin
                     command_error         <= 1'b1;
                     journal_serving_power <= 1'b1;
@@ -1998,68 +2057,66 @@ module recording_index #(
                     journal_for_power     <= 1'b0;
                     state                 <= M_FINISH;
                 end else if (walk_done && walk_owner == OWNER_MAIN) begin
-                    probe_pair <= walk_block_pair;
-                    probe_page <= walk_page;
-                    if (walk_beyond) begin
-                        state <= M_PAIR_DONE;
-                    end else if (!pair_second) begin
+                    if (!walk_beyond && !pair_second) begin
                         pair_second <= 1'b1;
                         next_unit   <= {walk_pair_start + {10'd0, walk_capacity}, rebuild_die};
                         state       <= M_PAIR_WALK;
                     end else begin
-                        state <= M_PAIR_READ;
+                        pair_none[rebuild_die] <= walk_beyond;
+                        next_unit   <= probe_end;
+                        pair_second <= 1'b0;
+                        rebuild_die <= rebuild_die + 4'd1;
+                        pair_offset <= 3'd0;
+                        pair_found  <= 16'd0;
+                        state       <= rebuild_die == 4'd15 ? M_PAIR_READ : M_PAIR_WALK;
                     end
                 end
 
+                // Read one page of every die's next pair, pages 0 to 7 in turn, one read in flight on each die
                 M_PAIR_READ: if (journal_for_power) begin
                     command_error         <= 1'b1;
                     journal_serving_power <= 1'b1;
                     journal_for_power     <= 1'b0;
                     state                 <= M_FINISH;
                 end else if (!sub_valid) begin
-                    sub_valid       <= 1'b1;
-                    sub_data        <= submission(SUB_READ, rebuild_die, 3'd0, probe_pair, probe_page, 4'd0, 7'd1);
-                    pair_programmed <= 1'b0;
-                    pair_completed  <= 1'b0;
-                    state           <= M_PAIR_WAIT;
+                    if (!pair_none[rebuild_die] && !pair_found[rebuild_die]) begin
+                        sub_valid <= 1'b1;
+                        sub_data  <= submission(SUB_READ, rebuild_die, 3'd0, pair_block_memory[rebuild_die],
+                                                {6'd0, pair_offset}, 4'd0, 7'd1);
+                        probe_busy[rebuild_die] <= 1'b1;
+                    end
+                    rebuild_die <= rebuild_die + 4'd1;
+                    if (rebuild_die == 4'd15)
+                        state <= M_PAIR_WAIT;
                 end
 
-                // Count an unreadable page or a failed read as programmed, as the probe does
+                // Move to the lowest die with a programmed page once every read has completed
                 M_PAIR_WAIT: if (journal_for_power) begin
                     command_error         <= 1'b1;
                     journal_serving_power <= 1'b1;
                     journal_for_power     <= 1'b0;
                     state                 <= M_FINISH;
-                end else begin
-                    if (port_rd_valid && port_rd_header && !port_rd_last && (!port_rd_data[`RDH_ERASED] || port_rd_data[`RDH_UNCORRECTABLE]))
-                        pair_programmed <= 1'b1;
-                    if (cpl_valid && !cpl_ready) begin
-                        cpl_ready      <= 1'b1;
-                        pair_completed <= 1'b1;
-                        if (cpl_status != `CPL_OK)
-                            pair_programmed <= 1'b1;
-                    end
-                    if (pair_completed && pair_programmed) begin
-                        probe_run   <= 8'd0;
-                        probe_stop  <= 1'b0;
-                        probe_busy  <= 16'd0;
-                        state       <= M_PROBE;
-                    end else if (pair_completed) begin
-                        state <= M_PAIR_DONE;
-                    end
-                end
-
-                // Go on with the next die from the probe's next unit, and place the cursors after the last one
-                M_PAIR_DONE: begin
-                    next_unit   <= probe_end;
-                    pair_second <= 1'b0;
-                    rebuild_die <= rebuild_die + 4'd1;
-                    state       <= M_PAIR_WALK;
-                    if (rebuild_die == 4'd15) begin
+                end else if (probe_busy == 16'd0 && !sub_valid) begin
+                    if (pair_found != 16'd0) begin
+                        rebuild_die <= lowest_die(pair_found);
+                        state       <= M_PAIR_DONE;
+                    end else if (pair_offset == 3'd7) begin
                         index_loaded <= 1'b1;
                         rebuild_die  <= 4'd0;
                         state        <= M_REBUILD;
+                    end else begin
+                        pair_offset <= pair_offset + 3'd1;
+                        state       <= M_PAIR_READ;
                     end
+                end
+
+                // Probe on from the die's first unit of its next pair, then check every die again
+                M_PAIR_DONE: begin
+                    next_unit  <= {pair_first_memory[rebuild_die], rebuild_die};
+                    probe_run  <= 8'd0;
+                    probe_stop <= 1'b0;
+                    probe_busy <= 16'd0;
+                    state      <= M_PROBE;
                 end
 
                 // Place the load's own page after every programmed page of either die
@@ -2166,11 +2223,11 @@ module recording_index #(
                         journal_pair     <= load_pair;
                         journal_page     <= load_page;
                         spare_dirty      <= load_spare_dirty;
-                        if (load_pair == best_pair && !load_erase) begin
-                            if (copy_stale[0])
-                                journal_unerased[{best_pair, 1'b0}] <= 1'b1;
-                            if (copy_stale[1])
-                                journal_unerased[{best_pair, 1'b1}] <= 1'b1;
+                        if (!load_erase) begin
+                            if (load_stale[0])
+                                journal_unerased[{load_pair, 1'b0}] <= 1'b1;
+                            if (load_stale[1])
+                                journal_unerased[{load_pair, 1'b1}] <= 1'b1;
                         end
                         if (load_erase) begin
                             erase_pair     <= load_pair;
@@ -2201,7 +2258,17 @@ module recording_index #(
                         media_marked <= 1'b0;
                     step               <= 13'd0;
                     clear_pass         <= command == 8'd1;
-                    state              <= command == 8'd1 ? M_CLEAR : M_GROWN_READ;
+                    state              <= M_CLEAR;
+
+                    // Learn the factory marks of the data pairs before a bulk erase, because its tables may come from a
+                    // failed load of new media or from a page written after one, and an erase destroys the mark
+                    if (command != 8'd1) begin
+                        loop_kind   <= LOOP_MARKER;
+                        loop_index  <= 16'd64;
+                        loop_end    <= 16'd32768;
+                        loop_loaded <= 1'b0;
+                        state       <= M_LOOP_TOP;
+                    end
 
                     // Continue the journal after the page that a bulk erase's own search found
                     if (command == 8'd2 && !generation_held && best_found) begin
@@ -2209,11 +2276,11 @@ module recording_index #(
                         journal_page     <= load_page;
                         spare_dirty      <= load_spare_dirty;
                         journal_sequence <= sequence_past;
-                        if (load_pair == best_pair && !load_erase) begin
-                            if (copy_stale[0])
-                                journal_unerased[{best_pair, 1'b0}] <= 1'b1;
-                            if (copy_stale[1])
-                                journal_unerased[{best_pair, 1'b1}] <= 1'b1;
+                        if (!load_erase) begin
+                            if (load_stale[0])
+                                journal_unerased[{load_pair, 1'b0}] <= 1'b1;
+                            if (load_stale[1])
+                                journal_unerased[{load_pair, 1'b1}] <= 1'b1;
                         end
                     end
                 end

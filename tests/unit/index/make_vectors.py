@@ -125,6 +125,27 @@ def tables_pages():
     }
 
 
+# Values that tb_index_blocks drives, and the pages it places on its stand-in
+BLOCKS_MEDIA = 0x0B10C500
+BLOCKS_UNITS = 32
+BLOCKS_NEXT_UNIT = 256
+BLOCKS_OPEN, BLOCKS_CLOSE = 0x0000000B0000, 0x0000000C0000
+
+
+def blocks_pages():
+    recording = journal.Recording(0, journal.CLOSED, 0, BLOCKS_UNITS - 1, BLOCKS_OPEN, BLOCKS_CLOSE,
+                                  BLOCKS_UNITS * 16)
+    recorded = dict(next_unit=BLOCKS_NEXT_UNIT, next_recording=1, recordings=[recording], holds_generation=True,
+                    generation=0, media_number=BLOCKS_MEDIA)
+    return {
+        # Format of clean media, then three pages that list a recording in die-local units 0 and 1
+        "used_0": journal.Journal(sequence=1, holds_generation=True, generation=0, media_number=BLOCKS_MEDIA),
+        "used_1": journal.Journal(sequence=2, **recorded),
+        "used_2": journal.Journal(sequence=3, **recorded),
+        "used_3": journal.Journal(sequence=4, **recorded),
+    }
+
+
 def write_page(path, page):
     with open(path, "w") as handle:
         for offset in range(0, len(page), 4):
@@ -198,6 +219,8 @@ def main():
         write_page(os.path.join(out, "crypt_%s.hex" % name), journal.build(contents))
     for name, contents in tables_pages().items():
         write_page(os.path.join(out, "tables_%s.hex" % name), journal.build(contents))
+    for name, contents in blocks_pages().items():
+        write_page(os.path.join(out, "blocks_%s.hex" % name), journal.build(contents))
 
     print("scenario: %d allocations, %d outcomes, %d grown defects, %d gaps, %d erases after bulk erase"
           % (TOTAL, len(OUTCOMES), len(defects), len(gaps), erase_count))

@@ -980,9 +980,9 @@ module tb_index_crypt #(
         check($sformatf("load after the cut places NEXT_UNIT past every programmed unit (failed %0d, NEXT_UNIT %0d, expected %0d)",
                         failed_flag, value, cut_first + 40),
               finished && !failed_flag && cut_first >= 0 && value == cut_first + 40);
-        check($sformatf("probe reads the 40 units, the 128 erased units after them and page 0 of every die's next pair (%0d reads)",
+        check($sformatf("probe reads the 40 units, the 128 erased units after them and pages 0 to 7 of every die's next pair (%0d reads)",
                         data_reads - reads_before),
-              data_reads - reads_before == 184);
+              data_reads - reads_before == 296);
         page = newest_page(0);
         check($sformatf("load's page gives next unit %0d (page %0d, word 2 %0d)", cut_first + 40, page,
                         page_word(0, page, 2)),
