@@ -559,7 +559,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - X-13
      - A load raises generation g to g + 1 at journal page N, and a core reset cuts the encrypted recording opened after it. Codeword 0 of die 0's page N then read uncorrectable, and the next load took die 0's page N − 1 without looking at die 13, raised g to g + 1 again and kept the next recording number, so the next recording reused every data unit number of the cut one.
      - medium
-     - A load reads codeword 0 of every journal page on both dies and takes the highest sequence number of either copy. A programmed page whose codeword 0 is uncorrectable on every die that holds it and that comes after the newest valid page counts as newer and raises the generation by one more, and the load writes its page after every programmed page (AES-256-XTS engine, section Data unit numbers).
+     - A load reads codeword 0 of every journal page on both dies and takes the highest sequence number of either copy. Every programmed page that comes after the newest valid page in the order in which the journal writes its pages counts as newer and raises the generation by one more, an old page on a die whose erase of the pair failed included, and the load writes its page after every programmed page (AES-256-XTS engine, section Data unit numbers).
      - The stale-copy case of the index suite, and the top-level check that no data unit number repeats (*planned, not yet run*).
    * - X-14
      - Die 13's active journal block fails every PROGRAM. Every load wrote a page, lost the die-13 copy and failed, leaving no generation held, so every encrypted open was refused with cause 10, and a format failed on the same copy.

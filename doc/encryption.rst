@@ -57,7 +57,7 @@ No open is answered while a format, bulk erase or load runs (COMMAND 1 to 3, Rec
 
 An encrypted open needs no journal page of its own, so an open after a clock loss is answered as in the first release. A recording number cannot repeat within one generation, even where it wraps past FFFFh, because every open takes one of the table's 64 entries and only a format or bulk erase clears the table, and both raise the generation or restart it under a new media number.
 
-A load reads codeword 0 of every page of the journal pairs on both dies, up to each pair's first erased page, and takes the page with the highest sequence number found on either die. It reads that page whole from a die whose copy has no uncorrectable codeword, and it fails if both copies have one. A programmed page whose codeword 0 is uncorrectable on every die that holds it, and that comes after the newest valid page in the order in which the journal writes its pages, counts as newer, because it can hold a raised generation. The load raises the generation by one more for each such page. It writes its own page at the first page position after every programmed page of either die. This search replaces the die-0-first search of Recording index, section Commands, for the second release.
+A load reads codeword 0 of every page of the journal pairs on both dies, and codeword 32 of a page whose codeword 0 reads erased, up to each pair's first page that reads erased in both, and takes the page with the highest sequence number found on either die. It reads that page whole from a die whose copy has no uncorrectable codeword, and it fails if both copies have one. Every programmed page that comes after the newest valid page in the order in which the journal writes its pages counts as newer, because it can hold a raised generation, an old page on a die whose erase of the pair failed (Recording index, section Journal) included. The load raises the generation by one more for each such page. It writes its own page at the first page position after every programmed page of either die. This search replaces the die-0-first search of Recording index, section Commands, for the second release.
 
 A load, format or bulk erase whose page reaches one copy only succeeds, sets INDEX_FLAGS bit 4 as a failed copy does in the first release, and leaves the index loaded with the new generation. A command that fails for a failed journal pair erase (INDEX_FLAGS bit 9) also holds the new generation when its page reached a copy. One whose page reaches neither copy fails and leaves no generation held. The pages written after it still carry the generation that it took, with the media number and the mark, so no page lists an encrypted recording without them, while every encrypted open stays refused with cause 10 until a later load, format or bulk erase stores a generation. A load that fails before its write writes no page.
 
