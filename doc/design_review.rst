@@ -489,7 +489,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-95
      - After a cut recording whose unit on page 0 of a die's next pair was aborted by a flash reset, the load read that page erased and took the pair for empty, so the next recording programmed the pair's later pages again and programmed page 0 below them.
      - high
-     - The load reads pages 0 to 7 of every die's next pair, one page of every die at a time, and moves the next unit to the first unit of the lowest die's pair with a programmed page (Recording index, section Load after a cut recording).
+     - The load reads pages 0 to 7 of every die's next pair, with one read in flight on each die, and moves the next unit to the first unit of the lowest die's pair with a programmed page (Recording index, section Load after a cut recording).
      - ``tests/unit/index`` ``tb_index_blocks`` cases "cut recording with pair 4 of die 2 failed" and "cut recording with pair 4 of die 13 failed", whose unit on page 0 of the die's next pair reads erased below programmed pages 1 and 2.
    * - DR-96
      - After a format whose erase of journal pair 0 failed in the pair's second block only on one die, a COMMAND 4 and a core reset, the load wrote its page to that die over the second half of an old page, because the search read codeword 0 only, which lies in the erased first block.

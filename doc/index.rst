@@ -66,11 +66,11 @@ Load after a cut recording
 
 A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. A journal page read in which a flash reset cuts a codeword counts as unreadable, and the final word of the cut codeword is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
 
-A program that failed in the cut recording moved its die to page 0 of the die's next good pair, and only the lost index knew the grown defect. The probe maps the units without it, so it never reads that pair. Once the probe has ended, the load therefore walks each die to the pair of its next unit and then to the following good pair, and reads pages 0 to 7 of the 16 pairs, one page of every die at a time. A flash reset can leave the die's first units there erased below programmed ones, and a run of erased units below a programmed unit is at most 96 units long, six on each die, so pages 0 to 7 hold the first programmed page if there is one. If a page counts as programmed, by the same rule as a probed page, the load moves the next unit to the first unit in that pair of the lowest such die, probes on from there and then checks the 16 pairs again. The units passed over stay unused until a bulk erase. When every die's pages read erased, NEXT_UNIT lies past every page that the cut recording programmed, and the next recording programs only erased pages. A die that had not left the failed pair fails its first program there again, and then moves to a pair whose first pages the load read erased.
+A program that failed in the cut recording moved its die to page 0 of the die's next good pair, and only the lost index knew the grown defect. The probe maps the units without it, so it never reads that pair. Once the probe has ended, the load therefore walks each die to the pair of its next unit and then to the following good pair, and reads pages 0 to 7 of the 16 pairs, with one read in flight on each die, each die going on to its next page as soon as its last read has completed. A flash reset can leave the die's first units there erased below programmed ones, and a run of erased units below a programmed unit is at most 96 units long, six on each die, so pages 0 to 7 hold the first programmed page if there is one. If a page counts as programmed, by the same rule as a probed page, the load moves the next unit to the first unit in that pair of the lowest such die, probes on from there and then checks the 16 pairs again. The units passed over stay unused until a bulk erase. When every die's pages read erased, NEXT_UNIT lies past every page that the cut recording programmed, and the next recording programs only erased pages. A die that had not left the failed pair fails its first program there again, and then moves to a pair whose first pages the load read erased.
 
 Units reach flash out of order, so an erased unit can lie below a programmed one. The probe ends after 128 erased units in a row (``PROBE_RUN``), at the first unit past the end of the media, or at unit FFFFFFh. At any moment at most 48 allocated units are not yet on flash: 16 in the unit slots of the pool, and two on each of the 16 dies (one in the array program that a reset cuts and one in the cache register). A core reset can leave 48 such units erased, and a flash reset just before it can leave another 48 as gaps next to them, so a run of erased units below a programmed unit is at most 96 long.
 
-The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. The check of the next pairs takes two walks for each die, one die at a time, up to about 0.7 ms at the end of the media, and eight rounds of 16 reads of about 90 µs each, so it adds between about 0.7 and 1.5 ms. NEXT_UNIT shows the unit being probed while the load runs, and while it walks to a die's next pair, the die's first unit in that pair.
+The probe keeps one read in flight on each die and takes their completions in any order. It walks one unit at a time, which takes about one cycle for every block pair before the unit's pair, up to about 2,100 cycles (23 µs) at the end of the media. Sixteen reads of tR plus a codeword transfer take about 90 µs at the die timings of Recorder specification, section NAND die, so a unit costs between about 6 µs near the start of the media and 23 µs near its end. The run of 128 adds between about 0.8 and 3 ms to the load. A unit arrives every 215 µs at the full rate (Throughput and buffering, section Stripe round), so a recording cut t seconds after its last journal page adds at most about 0.11 t to the load. The check of the next pairs takes two walks for each die, one die at a time, up to about 0.7 ms at the end of the media, and 128 reads, which the two BCH decoders pass at about one every 7 µs, so it adds between about 1 and 1.7 ms. NEXT_UNIT shows the unit being probed while the load runs, and while it walks to a die's next pair, the die's first unit in that pair.
 
 Failed load
 ~~~~~~~~~~~

@@ -188,7 +188,6 @@ module recording_index #(
         M_PAIR_WALK     = 6'd48,
         M_PAIR_NEXT     = 6'd49,
         M_PAIR_READ     = 6'd50,
-        M_PAIR_WAIT     = 6'd51,
         M_PAIR_DONE     = 6'd52;
 
     // Erased units after the last programmed one that end the load's probe
@@ -267,7 +266,8 @@ module recording_index #(
     reg  [15:0] probe_busy;
     reg  [23:0] probe_end;
     reg         pair_second;
-    reg  [2:0]  pair_offset;
+    reg  [63:0] pair_pages;
+    reg  [15:0] pair_left;
     reg  [15:0] pair_none;
     reg  [15:0] pair_found;
 
@@ -694,7 +694,8 @@ module recording_index #(
     // Next pair of each die after the pair of its next unit, as block pair and first die-local unit
     reg  [10:0] pair_block_memory [0:15];
     reg  [19:0] pair_first_memory [0:15];
-    wire        pair_reading = state == M_PAIR_READ || state == M_PAIR_WAIT;
+    wire        pair_reading = state == M_PAIR_READ;
+    wire [3:0]  pair_pages_read = pair_pages[{rebuild_die, 2'b00} +: 4];
     wire        pair_store   = state == M_PAIR_NEXT && walk_done && walk_owner == OWNER_MAIN && pair_second;
 
     always @(posedge clk_core) begin
@@ -2066,47 +2067,42 @@ module recording_index #(
                         next_unit   <= probe_end;
                         pair_second <= 1'b0;
                         rebuild_die <= rebuild_die + 4'd1;
-                        pair_offset <= 3'd0;
+                        pair_pages  <= 64'd0;
+                        pair_left   <= 16'hFFFF;
                         pair_found  <= 16'd0;
                         state       <= rebuild_die == 4'd15 ? M_PAIR_READ : M_PAIR_WALK;
                     end
                 end
 
-                // Read one page of every die's next pair, pages 0 to 7 in turn, one read in flight on each die
+                // Read pages 0 to 7 of every die's next pair, with one read in flight on each die
+                // The dies take turns at the submission port, and a die reads its next page as soon as its last read
+                // has completed, so the decoders rather than tR set the pace. Once a page counts as programmed no
+                // further read is issued, and the load moves to the lowest such die when the reads in flight are done.
                 M_PAIR_READ: if (journal_for_power) begin
                     command_error         <= 1'b1;
                     journal_serving_power <= 1'b1;
                     journal_for_power     <= 1'b0;
                     state                 <= M_FINISH;
-                end else if (!sub_valid) begin
-                    if (!pair_none[rebuild_die] && !pair_found[rebuild_die]) begin
+                end else begin
+                    rebuild_die <= rebuild_die + 4'd1;
+                    if (pair_none[rebuild_die] || pair_pages_read == 4'd8) begin
+                        pair_left[rebuild_die] <= 1'b0;
+                    end else if (!sub_valid && !probe_busy[rebuild_die] && pair_found == 16'd0) begin
                         sub_valid <= 1'b1;
                         sub_data  <= submission(SUB_READ, rebuild_die, 3'd0, pair_block_memory[rebuild_die],
-                                                {6'd0, pair_offset}, 4'd0, 7'd1);
+                                                {5'd0, pair_pages_read}, 4'd0, 7'd1);
                         probe_busy[rebuild_die] <= 1'b1;
+                        pair_pages[{rebuild_die, 2'b00} +: 4] <= pair_pages_read + 4'd1;
                     end
-                    rebuild_die <= rebuild_die + 4'd1;
-                    if (rebuild_die == 4'd15)
-                        state <= M_PAIR_WAIT;
-                end
-
-                // Move to the lowest die with a programmed page once every read has completed
-                M_PAIR_WAIT: if (journal_for_power) begin
-                    command_error         <= 1'b1;
-                    journal_serving_power <= 1'b1;
-                    journal_for_power     <= 1'b0;
-                    state                 <= M_FINISH;
-                end else if (probe_busy == 16'd0 && !sub_valid) begin
-                    if (pair_found != 16'd0) begin
-                        rebuild_die <= lowest_die(pair_found);
-                        state       <= M_PAIR_DONE;
-                    end else if (pair_offset == 3'd7) begin
-                        index_loaded <= 1'b1;
-                        rebuild_die  <= 4'd0;
-                        state        <= M_REBUILD;
-                    end else begin
-                        pair_offset <= pair_offset + 3'd1;
-                        state       <= M_PAIR_READ;
+                    if (probe_busy == 16'd0 && !sub_valid && (pair_found != 16'd0 || pair_left == 16'd0)) begin
+                        if (pair_found != 16'd0) begin
+                            rebuild_die <= lowest_die(pair_found);
+                            state       <= M_PAIR_DONE;
+                        end else begin
+                            index_loaded <= 1'b1;
+                            rebuild_die  <= 4'd0;
+                            state        <= M_REBUILD;
+                        end
                     end
                 end
 

@@ -8,6 +8,11 @@ module tb_top;
     parameter int  DIE_TIMING_CORNER = 0;
     parameter int  TRAINING_BLOCKS = 4;
 
+    // Wait for a load or journal command to end
+    // A load after a recording reads the journal, probes 128 units, reads pages 0 to 7 of the 16 next pairs and
+    // writes its page, which takes about 5 ms at typical die timings, so allow twice that.
+    localparam real COMMAND_LIMIT_US = 10000.0;
+
     // Register addresses
     localparam bit [15:0] ID = 16'h0000;
     localparam bit [15:0] CONTROL = 16'h0008;
@@ -248,7 +253,7 @@ module tb_top;
         note("load index");
         reg_write(COMMAND, 3);
         #(5000.0);
-        wait_register(COMMAND_RESULT, 32'h1, 32'h1, 5000.0, "load index done");
+        wait_register(COMMAND_RESULT, 32'h1, 32'h1, COMMAND_LIMIT_US, "load index done");
         reg_read(INDEX_FLAGS, data);
         if (!data[7]) fail($sformatf("INDEX_FLAGS %08x after the load of blank dies", data));
     endtask
@@ -696,7 +701,7 @@ module tb_top;
         note({"command ", name});
         reg_write(COMMAND, code);
         #(5000.0);
-        wait_register(COMMAND_RESULT, 32'h1, 32'h1, 5000.0, {name, " done"});
+        wait_register(COMMAND_RESULT, 32'h1, 32'h1, COMMAND_LIMIT_US, {name, " done"});
         expect_read(COMMAND_RESULT, (code << 8) | 1, {name, " result"});
     endtask
 
