@@ -99,11 +99,11 @@ Seven faults of release 2.0 were then mended in the framer, the striper and the 
 | Playback at maximum tPROG against release 1.0 | 22.52 MB/s against the 27.11 MB/s of release 1.0, the floor that `tests/top/check_run.py` sets (`rate_maximum` on 6491c25) | DR-61, a listed miss of its own held at 22.30 MB/s; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
 | Playback at random tPROG, encrypted | 37.05 MB/s against 38 MB/s (`rate_random` on 849ad29 and on 6491c25) | DR-63, a listed miss. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
 | Continuous integration time | 3,883 s on 916ed58 beside three routers, four full-rate runs and the netlist test, 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
-| Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` (a step of 149.0 ticks against at most 148.0) | DR-84, a listed miss held at 149.0 ticks; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built |
+| Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` on aa1dd2b and earlier (a step of 149.0 ticks against at most 148.0) | DR-84, not mended; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built. Since 1910233 the loads before the stops take longer, no stop of `clock_dropout` falls while a frame's first word is in the block hold, the scenario passes, and its row left `tests/known_misses.tsv`, so no test reaches the fault |
 | Recording index out of context | 109.47 and 108.14 MHz on seeds 1 and 2 of baf23de against 120 MHz (`runs/2026-12-30-faults-of-2.0-layout`), 118.26 and 111.53 MHz before the mends (`runs/2026-12-22-index-probe-area.md`) | the main state's open decode into `current_check` (DR-53) |
 | Striper out of context | 119.42 and 117.05 MHz on seeds 1 and 2 of aa3a649 against 120 MHz (`tests/unit/stripe/ooc.sh`), 119.05 MHz on seed 1 before (`runs/2026-12-22-stripe-area.md`) | the current slot through the release pick into the reset input of `release_slot`; the aborted-slot compare left that path in aa3a649 |
 | Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
-| Weaknesses found and not yet tested | the load's check of each die's next pair after a cut recording reads only page 0, so a unit aborted there by a flash reset hides the pair's later pages (Recording index, section Limits); a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; after a core reset the load finds such a die only by the pages of an earlier use that it still holds, so a failed erase that left the die's whole copy reading erased is not found (Recording index, section Limits); a bulk erase after a failed load of blank media erases every data pair, factory-marked blocks included; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run; a stage write whose access falls in the cycle where the power-fail stop rises is refused with cause 6 but lands in its stage until the power fail's clear, and no test drives that cycle; on seeds 2 and 6 of aa3a649 the transmit MAC misses eth_tx from the datagram FIFO's read-side reset hold, placed far from the MAC, and the core from the index walker's defect search | listed from the unit work of the second release, the mends of its faults and their runs |
+| Weaknesses found and not yet tested | a recording after a failed load of new media allocates from a bad-block table that holds no factory mark, because only a format or a bulk erase runs CHECK_MARKER, so it can program a factory-marked block, and nothing refuses it (Recording index, section Starting up, asks for a format of new media); the check of each die's next pair after a cut recording reads pages 0 to 7, a bound taken from the probe's run of at most 96 erased units below a programmed one, and no test places a die's first programmed page there above page 2; a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run; a stage write whose access falls in the cycle where the power-fail stop rises is refused with cause 6 but lands in its stage until the power fail's clear, and no test drives that cycle; on seeds 2 and 6 of aa3a649 the transmit MAC misses eth_tx from the datagram FIFO's read-side reset hold, placed far from the MAC, and the core from the index walker's defect search | listed from the unit work of the second release, the mends of its faults and their runs |
 
 ### Release 1.0
 
