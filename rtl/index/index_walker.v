@@ -64,8 +64,9 @@ module index_walker (
 
     assign busy = state != STATE_IDLE;
 
-    wire [4:0]  bit_index  = 5'd31 - pair[4:0];
-    wire        pair_bad   = bad_bits[bit_index];
+    // The table word is held shifted so that the current pair's bit is always bit 31, with no bit select on the
+    // scan's path: the load shifts by the pair's place in the word, and every step to the next pair by one.
+    wire        pair_bad   = bad_bits[31];
     wire        pair_grown = have_defect && defect_pair == pair[10:0];
     reg  [19:0] room;
     wire [19:0] truncated  = defect_first - accumulated;
@@ -122,12 +123,13 @@ module index_walker (
                 STATE_SETTLE: state <= settle_next;
 
                 STATE_LOAD: begin
-                    bad_bits <= bad_word;
+                    bad_bits <= bad_word << pair[4:0];
                     state    <= STATE_SCAN;
                 end
 
                 // Take one pair per cycle
                 STATE_SCAN: begin
+                    bad_bits <= {bad_bits[30:0], 1'b0};
                     if (pair_bad) begin
                         pair <= pair + 12'd1;
                         if (last_bit)

@@ -696,6 +696,16 @@ module recording_index #(
     reg  [19:0] pair_first_memory [0:15];
     wire        pair_reading = state == M_PAIR_READ;
     wire [3:0]  pair_pages_read = pair_pages[{rebuild_die, 2'b00} +: 4];
+
+    // The next-pair read visits each die in two cycles: the first registers the die's count, block pair and busy
+    // bit, the second acts on them, so no die select reaches the submission. A die's count and busy bit change
+    // only in its own second cycle, and a completion that clears the busy bit between the two only defers the
+    // die's next read to its next visit.
+    reg         pair_phase;
+    reg         pair_view_skip;
+    reg         pair_view_busy;
+    reg  [3:0]  pair_view_pages;
+    reg  [10:0] pair_view_block;
     wire        pair_store   = state == M_PAIR_NEXT && walk_done && walk_owner == OWNER_MAIN && pair_second;
 
     always @(posedge clk_core) begin
@@ -1148,16 +1158,21 @@ module recording_index #(
                     current_valid   <= 1'b1;
                     current_open    <= 1'b1;
                     cut_valid       <= 1'b0;
-                    current_number  <= next_recording;
                     if (encrypt_on)
                         media_marked <= 1'b1;
-                    current_flags   <= encrypt_on ? FLAG_ENCRYPTED : 16'd0;
-                    current_check   <= encrypt_on ? check_value : 32'd0;
-                    current_first   <= next_unit;
-                    current_start   <= open_time;
-                    current_end     <= 48'd0;
-                    current_frames  <= 32'd0;
                 end
+            end
+
+            // Follow the fields of the next recording while none is current, so that the open's own cycle loads
+            // them without its judgement reaching every field. Every read of a field is gated by current_valid.
+            if (!current_valid) begin
+                current_number <= next_recording;
+                current_flags  <= encrypt_on ? FLAG_ENCRYPTED : 16'd0;
+                current_check  <= encrypt_on ? check_value : 32'd0;
+                current_first  <= next_unit;
+                current_start  <= open_time;
+                current_end    <= 48'd0;
+                current_frames <= 32'd0;
             end
 
             // Recording close
@@ -1300,6 +1315,9 @@ module recording_index #(
             end
             if (probing)
                 probe_run <= probe_run_cut + {7'd0, probe_issue};
+
+            if (!pair_reading)
+                pair_phase <= 1'b0;
 
             // Take the next-pair reads in any order, counting a page as the probe does
             if (pair_reading && cpl_valid && !cpl_ready) begin
@@ -2084,15 +2102,23 @@ module recording_index #(
                     journal_for_power     <= 1'b0;
                     state                 <= M_FINISH;
                 end else begin
-                    rebuild_die <= rebuild_die + 4'd1;
-                    if (pair_none[rebuild_die] || pair_pages_read == 4'd8) begin
-                        pair_left[rebuild_die] <= 1'b0;
-                    end else if (!sub_valid && !probe_busy[rebuild_die] && pair_found == 16'd0) begin
-                        sub_valid <= 1'b1;
-                        sub_data  <= submission(SUB_READ, rebuild_die, 3'd0, pair_block_memory[rebuild_die],
-                                                {5'd0, pair_pages_read}, 4'd0, 7'd1);
-                        probe_busy[rebuild_die] <= 1'b1;
-                        pair_pages[{rebuild_die, 2'b00} +: 4] <= pair_pages_read + 4'd1;
+                    pair_phase <= !pair_phase;
+                    if (!pair_phase) begin
+                        pair_view_skip  <= pair_none[rebuild_die] || pair_pages_read == 4'd8;
+                        pair_view_busy  <= probe_busy[rebuild_die];
+                        pair_view_pages <= pair_pages_read;
+                        pair_view_block <= pair_block_memory[rebuild_die];
+                    end else begin
+                        rebuild_die <= rebuild_die + 4'd1;
+                        if (pair_view_skip) begin
+                            pair_left[rebuild_die] <= 1'b0;
+                        end else if (!sub_valid && !pair_view_busy && pair_found == 16'd0) begin
+                            sub_valid <= 1'b1;
+                            sub_data  <= submission(SUB_READ, rebuild_die, 3'd0, pair_view_block,
+                                                    {5'd0, pair_view_pages}, 4'd0, 7'd1);
+                            probe_busy[rebuild_die] <= 1'b1;
+                            pair_pages[{rebuild_die, 2'b00} +: 4] <= pair_view_pages + 4'd1;
+                        end
                     end
                     if (probe_busy == 16'd0 && !sub_valid && (pair_found != 16'd0 || pair_left == 16'd0)) begin
                         if (pair_found != 16'd0) begin
