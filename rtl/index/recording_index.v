@@ -231,6 +231,7 @@ module recording_index #(
     // Index state
     reg  [23:0] next_unit;
     reg  [15:0] next_recording;
+    reg  [15:0] next_recording_plus;   // next_recording + 1, written wherever next_recording is, so an open needs no adder
     reg  [15:0] base_number;
     reg  [6:0]  record_count;
     reg  [7:0]  defect_count;
@@ -731,7 +732,13 @@ module recording_index #(
     wire [7:0]  element_row     = tag_row_used[element_die] ? tag_rows[element_die] : 8'd0;
     wire [7:0]  completion_row  = tag_row_used[cpl_die] ? tag_rows[cpl_die] : 8'd0;
     wire        loop_completion = (state == M_LOOP_TOP || state == M_DRAIN) && cpl_valid && !cpl_ready;
-    wire        power_stop      = journal_for_power || stop_request;
+    // The operation loop, the journal search and the probe judge the stop from a copy registered beside them,
+    // because the sequencer's stop register lies far away. A submission issued in the cycle in which the stop
+    // rises reaches the tag engine under pf_quiesce, as one issued in the cycle before it already can.
+    reg         stop_seen;
+    always @(posedge clk_core)
+        stop_seen <= stop_request && !rst_core;
+    wire        power_stop      = journal_for_power || stop_seen;
     wire        loop_issue      = state == M_LOOP_TOP && !loop_completion && !power_stop &&
                                   loop_loaded && !sub_valid && element_tag != 4'd8;
     wire        tag_write       = !rst_core && (loop_completion || loop_issue);
@@ -951,6 +958,7 @@ module recording_index #(
             step                <= 13'd0;
             next_unit           <= 24'd0;
             next_recording      <= 16'd0;
+            next_recording_plus <= 16'd1;
             base_number         <= 16'd0;
             record_count        <= 7'd0;
             defect_count        <= 8'd0;
@@ -1154,7 +1162,8 @@ module recording_index #(
                 end else begin
                     open_media_full <= 1'b0;
                     open_number     <= next_recording;
-                    next_recording  <= next_recording + 16'd1;
+                    next_recording      <= next_recording_plus;
+                    next_recording_plus <= next_recording_plus + 16'd1;
                     current_valid   <= 1'b1;
                     current_open    <= 1'b1;
                     cut_valid       <= 1'b0;
@@ -1459,8 +1468,10 @@ module recording_index #(
                         current_valid <= 1'b0;
 
                         // Give a dropped recording's number to the next open, so the table's numbers stay consecutive
-                        if (current_empty)
-                            next_recording <= next_recording - 16'd1;
+                        if (current_empty) begin
+                            next_recording      <= next_recording - 16'd1;
+                            next_recording_plus <= next_recording;
+                        end
                         close_resume  <= 1'b0;
                         state         <= close_resume ? M_PROGRAM_WAIT : M_IDLE;
                     end
@@ -1652,7 +1663,8 @@ module recording_index #(
                             media_marked <= required;
                         end
                         if (command == 8'd1 || clear_only) begin
-                            next_recording   <= 16'd0;
+                            next_recording      <= 16'd0;
+                            next_recording_plus <= 16'd1;
                             base_number      <= 16'd0;
                             journal_sequence <= 32'd0;
 
@@ -2230,7 +2242,8 @@ module recording_index #(
                         probe_run        <= 8'd0;
                         probe_stop       <= 1'b0;
                         probe_busy       <= 16'd0;
-                        next_recording   <= loaded_next_recording;
+                        next_recording      <= loaded_next_recording;
+                        next_recording_plus <= loaded_next_recording + 16'd1;
                         base_number      <= loaded_next_recording - {8'd0, loaded_records};
                         record_count     <= loaded_records[6:0];
                         defect_count     <= loaded_defects;

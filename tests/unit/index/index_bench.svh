@@ -131,6 +131,18 @@
     // Results
     integer passed = 0, failed = 0;
 
+    // The index keeps next_recording + 1 in a register of its own, written wherever next_recording is, and an
+    // open takes it in place of an adder; fail the run in the first cycle where the two disagree
+    bit plus_reported = 0;
+    always @(posedge clk) begin
+        if (!rst && !plus_reported && index.next_recording_plus !== index.next_recording + 16'd1) begin
+            plus_reported = 1;
+            failed++;
+            $display("  FAIL  next_recording_plus %04h against next_recording %04h at %0t", index.next_recording_plus,
+                     index.next_recording, $time);
+        end
+    end
+
     task automatic check(input string name, input bit ok);
         if (ok) begin
             passed++;
