@@ -184,7 +184,9 @@ The bad-block table and the lists take their write enables from flags that the m
 
 The write cursors of the 16 dies, the busy tags of the operation loop, the queue of pending list appends and the journal word queue are held in LUT RAM. The journal word queue holds only the words, and the page address is counted at its output, because the build queues the words in address order. LUT RAM has no reset and one write port, so a flag per die marks the cursor entries written since the last reset, and a capacity cut by a failed unit is kept in its own array until the die's next walk.
 
-The area and out-of-context timing of the index are kept in the run records Recording index area and Recording index probe and area.
+The fields of the current recording are loaded in every cycle in which no recording is current, so an open sets only its flags, and every read of a field waits for ``current_valid``. An open takes the next recording number from a register that holds ``next_recording + 1`` and is written wherever ``next_recording`` is. The check of the next pairs visits each die in two cycles, the first registering the die's page count, block pair and busy bit, the second acting on them. The walker holds its 32 table bits shifted so that the current pair's bit is always the top bit. The operation loop, the journal search and the probe judge the power-fail stop from a copy registered in the index, one cycle after the tag engine sees ``pf_quiesce``, so a submission issued in that cycle reaches the engine under ``pf_quiesce`` as one issued in the cycle before can. The open's gate and the commands judge the stop itself.
+
+The area and out-of-context timing of the index are kept in the run records Recording index area, Recording index probe and area, and Recording index: three remaining cases and a new layout.
 
 Limits
 ------

@@ -66,7 +66,7 @@ After the release, the faults of DR-66 to DR-83 were mended on main, each with a
 
 Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`), and the last, DR-93, with two cases of `tb_index_power` that fail on the RTL of f429d8f and pass now (`runs/2026-12-30-faults-of-2.0-layout`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word (DR-62). For the layout the index registers its read port, and four combinational forms on the worst paths of baf23de were rewritten, each proven equal to the form it replaced by `tests/equivalence/run.sh`, which proves copies of the old and new forms kept in `tests/cases/equivalence` and does not read the RTL files, so it would not see the RTL drift from its copy. Five registers or terms then took the worst paths of 2c02147 off long wires (the probe header register, the striper's aborted release and last-word flag, the engine's power-fail judgement of its stage writes, and the transmit checksum's first step), in aa3a649 (`runs/2026-12-30-layout-closed`), whose netlist met every clock on seeds 8 and 3.
 
-Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off, and the RTL of this commit is that of 1782be5 (`runs/2026-12-31-index-cases`). Its netlist was placed and routed on seeds 1 to 8: seeds 4 and 7 meet every clock, setup and hold, with the core at 97.2 and 90.9 MHz, and seed 4 is now committed. Of its three others in `flow/seeds.sh`, seed 1 misses the core at 84.2 MHz and seeds 2 and 3 did not finish routing within 7,000 s, so the closure on a second of the four seeds is open. On 1782be5 CI passed its 14 stages on a clean clone with an empty HOME, `make rate` gave 8 passed and the listed misses of `rate_maximum` and `rate_random`, the netlist test passed its three scenarios and the resources were measured again. Coverage was not measured on 1782be5, so its row gives aa3a649, whose index differs.
+Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off (1782be5). That netlist met every clock on seeds 4 and 7, but of seed 4's three others seed 1 missed the core at 84.2 MHz on a long wire from the power-fail stop into the index, and seeds 2 and 3 did not route within 7,000 s. The index now judges that stop in its loop, search and probe from a copy of its own and takes the next recording number from a register, and the RTL of this commit is that of edde2fe (`runs/2026-12-31-index-cases`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 91.0 MHz, and on seed 2, one of its three others, with the core at 90.2 MHz, so the closure is met. CI passed its 14 stages on a clean clone of 8a77237, whose RTL is that of 1782be5, and `make rate`, the netlist test and the resources ran on 1782be5; their rows name the commit they ran on. Coverage was not measured on either, so its row gives aa3a649. Coverage was not measured on 1782be5, so its row gives aa3a649, whose index differs.
 
 #### Met
 
@@ -75,8 +75,8 @@ Three cases that the mends of DR-88 to DR-90 left were then mended in the record
 | AES-256-XTS on the recording path at the full rate | `xts_core` with two forward round units, their S-boxes in 16 DP16KD and their round keys in 8, takes 889 cycles a frame on average and 892 at most (207.3 MB/s of frames against 152.2 MB/s); `xts_decryptor` beside playback takes 1,764 cycles a frame (104.5 MB/s); `tests/unit/crypt` 37 passed with no listed miss (CI row); the model checks FIPS 197, IEEE Std 1619 and python3-cryptography (`model/run_tests.sh`, CI row) |
 | Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
-| Continuous integration on a clean clone | `.ci/run` on a clean clone of 1782be5, whose RTL, tests and flow are those of this commit, with an empty HOME, beside eight routers: 14 stages passed in 3,637 s, top level 32 passed with `reset_flash` failing as listed, units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31 (`runs/2026-12-31-index-cases`); on a clean clone of 3bb8a15 with an empty HOME, beside seven routers: 14 stages passed in 3,985 s, top level 31 passed with `clock_dropout` and `reset_flash` failing as listed, units 1,354 passed, striper faults 19 of 19, mutation 4, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of 51bdb3d with an empty HOME: 14 stages passed in 3,206 s, top level 31, units 1,356, striper faults 20 of 20, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of baf23de: 14 stages passed in 3,610 s, top level 31 passed, units 1,348 passed, misses 31 (`runs/2026-12-30-faults-of-2.0-layout`); on 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
-| The committed seed meets every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of 1782be5, whose RTL is that of this commit: seed 4 (committed, `flow/committed_seed`) routed in 3,681 s with core 97.2, flash 89.1, eth_rx 163.6, eth_tx 151.8, word 106.7 and mgmt 115.4 MHz, and seed 7 in 3,682 s with core 90.9, flash 85.0, eth_rx 156.4, eth_tx 142.4, word 94.0 and mgmt 96.7 MHz; both meet hold with 0.357 ns at the fast corner and have 8,903 crossing arcs with 0 failures and 163 ports (`runs/2026-12-31-index-cases`); the other seeds are in the open row on the closure |
+| Continuous integration on a clean clone | `.ci/run` on a clean clone of 8a77237 (RTL of 1782be5) with an empty HOME, beside routers and the release parts: 14 stages passed in 3,172 s, top level 32 passed, units 1,387 passed; on a clean clone of 1782be5 with an empty HOME, beside eight routers: 14 stages passed in 3,637 s, top level 32 passed with `reset_flash` failing as listed, units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31 (`runs/2026-12-31-index-cases`); on a clean clone of 3bb8a15 with an empty HOME, beside seven routers: 14 stages passed in 3,985 s, top level 31 passed with `clock_dropout` and `reset_flash` failing as listed, units 1,354 passed, striper faults 19 of 19, mutation 4, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of 51bdb3d with an empty HOME: 14 stages passed in 3,206 s, top level 31, units 1,356, striper faults 20 of 20, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of baf23de: 14 stages passed in 3,610 s, top level 31 passed, units 1,348 passed, misses 31 (`runs/2026-12-30-faults-of-2.0-layout`); on 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
+| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of edde2fe, whose RTL is that of this commit: seed 4 (committed, `flow/committed_seed`) routed in 3,322 s with core 91.0, flash 88.0, eth_rx 158.3, eth_tx 155.7, word 104.1 and mgmt 118.7 MHz, and seed 2, one of its three others in `flow/seeds.sh`, in 3,355 s with core 90.2, flash 80.0, eth_rx 140.1, eth_tx 153.5, word 99.0 and mgmt 109.3 MHz; both meet hold with 0.357 ns at the fast corner and have 8,891 crossing arcs with 0 failures and 163 ports (`runs/2026-12-31-index-cases`); seeds 1, 3 and 7 had not finished routing when this row was written; `flow/seeds.sh` itself was not run on this netlist |
 | Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 1782be5, 2,048 frames or more each, 8 passed and the listed misses of `rate_maximum` (22.44 MB/s) and `rate_random` (30.17 MB/s) in 2,613 s for the scenarios (`runs/2026-12-31-index-cases`): no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash`, `rate_clock_loss`, `rate_hold_3600` and `rate_hold_3950`, every frame on flash equal to the model's ciphertext; 175 codeword buffers free at the lowest with playback in `rate_typical` against the derived 78 (the figures of the other scenarios were read from the run of 6491c25, at least 140) |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical` on 1782be5 and on aa3a649) |
 | Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` passes on 1782be5 and on aa3a649 with 254 frames decrypted and 0 dropped; on 6491c25: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
@@ -98,16 +98,15 @@ Three cases that the mends of DR-88 to DR-90 left were then mended in the record
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| The committed seed and at least one of three others meet every clock | on 1782be5, of seed 4's three others in `flow/seeds.sh`: seed 1 routed in 4,496 s and misses the core at 84.2 MHz (every other clock, hold, crossing and pin met), seeds 2 and 3 stopped at the limit of 7,000 s with 73,462 and 21,213 arcs still to route; of the other seeds, 7 meets every clock and 5, 6 and 8 stopped at the limit (`runs/2026-12-31-index-cases`) | seed 1's core path runs from the power-fail sequencer's `pf_quiesce`, which synthesis shares with `pf_stop`, over 4.76 ns of wire into nine levels of the recording index's command loop; seeds 2 and 3 had not finished routing at 7,000 s beside the other parts, and no change for seed 1's path was made |
 | Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s (`rate_maximum` on 849ad29 and on 6491c25) | DR-46, a listed miss held at 22.30 MB/s |
 | Playback at maximum tPROG against release 1.0 | 22.52 MB/s against the 27.11 MB/s of release 1.0, the floor that `tests/top/check_run.py` sets (`rate_maximum` on 6491c25) | DR-61, a listed miss of its own held at 22.30 MB/s; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
 | Playback at random tPROG, encrypted | 30.17 MB/s against 38 MB/s (`rate_random` on ef84605 and on 1782be5, `runs/2026-12-31-index-cases`), 37.05 MB/s on 849ad29 and on 6491c25 | DR-63, a listed miss. The figure of ef84605 and 1782be5 lies below the lowest of the seeded runs below, 30.26 MB/s, and was not studied. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
 | Continuous integration time | 3,883 s on 916ed58 beside three routers, four full-rate runs and the netlist test, 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
 | Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` on aa1dd2b and earlier (a step of 149.0 ticks against at most 148.0) | DR-84, not mended; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built. Since 1910233 the loads before the stops take longer, no stop of `clock_dropout` falls while a frame's first word is in the block hold, the scenario passes, and its row left `tests/known_misses.tsv`, so no test reaches the fault |
-| Recording index out of context | 122.64, 114.56 and 113.16 MHz on seeds 1, 2 and 3 of 1782be5 against 120 MHz, 108.92 to 109.17 MHz on ef84605 (`runs/2026-12-31-index-cases`), 109.47 and 108.14 MHz on seeds 1 and 2 of baf23de (`runs/2026-12-30-faults-of-2.0-layout`) | the open's judgement into `next_recording` (DR-53) |
+| Recording index out of context | 118.33, 112.61 and 117.56 MHz on seeds 1, 2 and 3 of edde2fe against 120 MHz, 122.64, 114.56 and 113.16 MHz on 1782be5, 108.92 to 109.17 MHz on ef84605 (`runs/2026-12-31-index-cases`), 109.47 and 108.14 MHz on seeds 1 and 2 of baf23de (`runs/2026-12-30-faults-of-2.0-layout`) | on edde2fe the main state's decode into `step` and into `probe_run` (seeds 1 and 2, 8.45 and 8.88 ns) and `next_unit` into the state's enable (seed 3, 8.51 ns); the open's judgement into `next_recording` left these paths (DR-53) |
 | Striper out of context | 119.42 and 117.05 MHz on seeds 1 and 2 of aa3a649 against 120 MHz (`tests/unit/stripe/ooc.sh`), 119.05 MHz on seed 1 before (`runs/2026-12-22-stripe-area.md`) | the current slot through the release pick into the reset input of `release_slot`; the aborted-slot compare left that path in aa3a649 |
 | Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
-| Weaknesses found and not yet tested | a recording after a failed load of new media allocates from a bad-block table that holds no factory mark, because only a format or a bulk erase runs CHECK_MARKER, so it can program a factory-marked block, and nothing refuses it (Recording index, section Starting up, asks for a format of new media); the check of each die's next pair after a cut recording reads pages 0 to 7, a bound taken from the probe's run of at most 96 erased units below a programmed one, and no test places a die's first programmed page there above page 2; a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run; a stage write whose access falls in the cycle where the power-fail stop rises is refused with cause 6 but lands in its stage until the power fail's clear, and no test drives that cycle; on seeds 2 and 6 of aa3a649 the transmit MAC misses eth_tx from the datagram FIFO's read-side reset hold, placed far from the MAC, and the core from the index walker's defect search, whose bit select 1782be5 took off that path | listed from the unit work of the second release, the mends of its faults and their runs |
+| Weaknesses found and not yet tested | a recording after a failed load of new media allocates from a bad-block table that holds no factory mark, because only a format or a bulk erase runs CHECK_MARKER, so it can program a factory-marked block, and nothing refuses it (Recording index, section Starting up, asks for a format of new media); the check of each die's next pair after a cut recording reads pages 0 to 7, a bound taken from the probe's run of at most 96 erased units below a programmed one, and no test places a die's first programmed page there above page 2; a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run; a stage write whose access falls in the cycle where the power-fail stop rises is refused with cause 6 but lands in its stage until the power fail's clear, and no test drives that cycle; on seeds 2 and 6 of aa3a649 the transmit MAC misses eth_tx from the datagram FIFO's read-side reset hold, placed far from the MAC, and the core from the index walker's defect search, whose bit select 1782be5 took off that path; since edde2fe the index's operation loop, journal search and probe see the power-fail stop one cycle after the tag engine's `pf_quiesce`, and that a submission issued in that cycle is met as one issued in the cycle before is argued from the engine's handling, with no test that places a submission in that cycle | listed from the unit work of the second release, the mends of its faults and their runs |
 
 ### Release 1.0
 

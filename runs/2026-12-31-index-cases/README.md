@@ -26,7 +26,7 @@ The layout of ef84605's netlist (synthesis of 1910233's RTL) missed the core on 
 
 Out of context the unit went from 108.92, 109.17 and 109.13 MHz to 122.64, 114.56 and 113.16 MHz on seeds 1, 2 and 3. Its worst path on seed 3 is now the open's judgement into `next_recording`, 8.84 ns. The index suite gave 402 passed, 0 failed with these changes.
 
-## Layout
+## First layout, 1782be5
 
 Synthesis of 1782be5 took 1,064 s: 52,215 LUT4, 4,177 CCU2C, 39,556 TRELLIS_FF, 674 TRELLIS_DPR16X4, 196 DP16KD. `flow/pnr.sh` placed and routed it on seeds 1 to 8 side by side with `PNR_LIMIT=7000`, beside CI and then beside the full-rate runs, the netlist test, coverage and the resources. Every routed seed packs 67,414 of 83,640 logic cells (80.6 %) and 196 of 208 DP16KD.
 
@@ -50,13 +50,44 @@ Worst paths, from the nextpnr critical path reports:
 | 7 | flash | the tag engine's core reset sync into `onfi[6]`'s `after` | 11.76 ns, 9.28 of wire |
 | 1 | core | the power-fail sequencer's `pf_quiesce`, which synthesis shares with `pf_stop` because both are loaded with the same bits, 4.76 ns of wire into the recording index, then nine levels of the command loop into `loop_index` | 11.87 ns, 9.39 of wire |
 
-The index's paths of the out-of-context runs are not among these. Seed 4 is now committed (`flow/committed_seed`), in place of seed 8, which did not route within the limit. Of its three others in `flow/seeds.sh`, seeds 1, 2 and 3, seed 1 misses the core and seeds 2 and 3 did not route within 7,000 s. The picture is seed 4. The table of the Recorder specification, section Floorplan, was generated from it with `flow/floorplan.py`.
+The index's paths of the out-of-context runs are not among these. Seed 4 was committed (`flow/committed_seed`) in place of seed 8, which did not route within the limit. Of its three others in `flow/seeds.sh`, seeds 1, 2 and 3, seed 1 misses the core and seeds 2 and 3 did not route within 7,000 s, so this netlist closes on the committed seed only. Seeds 2 and 3 were started again with a limit of 9,600 s and stopped after 3,477 and 3,611 s of routing, with 80,773 and 39,343 arcs left, once the second layout below had closed.
 
-![Placement of seed 4 of 1782be5](placement.png)
+## Changes for the second layout
+
+Two changes in the recording index take seed 1's core path and the unit's own worst path off (edde2fe):
+
+| Change | Path it was on |
+|---|---|
+| the operation loop, the journal search and the probe judge the power-fail stop from `stop_seen`, a copy of `stop_request` registered beside them; the open's gate and the commands still judge `stop_request` itself | seed 1 of 1782be5, 11.87 ns from `pf_quiesce` into `loop_index` |
+| an open takes `next_recording_plus`, kept equal to `next_recording + 1` wherever `next_recording` is written, in place of an adder | the unit out of context, seed 3 of 1782be5, 8.84 ns from the open's judgement into `next_recording` |
+
+A submission issued in the cycle in which the stop rises reaches the tag engine under `pf_quiesce`, as one issued in the cycle before it already can. The index benches fail a run in the first cycle in which `next_recording_plus` is not `next_recording + 1`; with the update at the close of an empty recording removed, that check failed (`next_recording_plus 0003 against next_recording 0001`) beside six other checks of `tb_index_stop`. The index suite gave 402 passed, 0 failed, and out of context the unit gave 118.33, 112.61 and 117.56 MHz on seeds 1, 2 and 3.
+
+## Second layout, edde2fe
+
+Synthesis of edde2fe: 52,295 LUT4, 39,573 TRELLIS_FF, 196 DP16KD. `flow/pnr.sh` placed and routed it on seeds 4, 1, 2, 3 and 7 side by side with `PNR_LIMIT=7000`, beside the first layout's two repeated seeds, coverage and then CI. Every routed seed packs 67,506 of 83,640 logic cells (80.7 %).
+
+| Seed | Routed in | core | flash | eth_tx | eth_rx | word | mgmt | Report |
+|---|---|---|---|---|---|---|---|---|
+| 4 (committed) | 3,322 s | 91.0 | 88.0 | 155.7 | 158.3 | 104.1 | 118.7 | PASS |
+| 2 | 3,355 s | 90.2 | 80.0 | 153.5 | 140.1 | 99.0 | 109.3 | PASS |
+
+Seeds 1, 3 and 7 had not finished routing when this record was written. Both routed seeds meet hold with 0.357 ns at the fast corner on every clock, and have 8,891 crossing arcs with 0 failures and 163 ports with their pins and standards. The CS_N to `qspi_io` enable path is 5.71 ns on seed 4 and 6.44 ns on seed 2, against 38 ns. Seed 2's flash clock is met by 0.01 ns (12.49 ns against 12.50 ns).
+
+| Seed | Clock | Path | Delay |
+|---|---|---|---|
+| 4 | core | the ingest hold's `read_pointer` into its buffer memory | 10.99 ns |
+| 4 | flash | the write-protect synchronizer into `onfi[5]`'s `item` | 11.36 ns, 9.89 of wire |
+| 2 | core | a core reset tree leaf into the reset input of the engine's `key1_stage` | 11.08 ns, 9.32 of wire |
+| 2 | flash | the second decoder's syndrome `nibble` into `result_zeros` | 12.49 ns, 9.96 of wire |
+
+Seed 4 stays committed, and seed 2 is one of its three others in `flow/seeds.sh`, so this netlist meets every clock, setup and hold on the committed seed and on one of the three others. The picture is seed 4 of this layout. The table of the Recorder specification, section Floorplan, was generated from it with `flow/floorplan.py`.
+
+![Placement of seed 4 of edde2fe](placement.png)
 
 ## Other parts
 
-The parts of `make release` ran one by one on a clean clone of 1782be5, beside the routers:
+The parts of `make release` ran one by one on a clean clone of 1782be5, beside the routers of the first layout:
 
 | Part | Result | Figures |
 |---|---|---|
@@ -68,4 +99,6 @@ The parts of `make release` ran one by one on a clean clone of 1782be5, beside t
 
 ## Not run
 
-`make model` was not run: rumur is not installed on this machine, and the tag-engine protocol that the models check did not change. `make seeds` was not run as one command; its four seeds (4, 1, 2 and 3) are among the runs above.
+No part of `make release` had finished on edde2fe when this record was written.
+
+`make model` was not run: rumur is not installed on this machine, and the tag-engine protocol that the models check did not change. `make seeds` was not run as one command; its four seeds (4, 1, 2 and 3) are among the runs above. Seeds 5, 6 and 8 were not routed on edde2fe.
