@@ -6,6 +6,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${TOP_BUILD:-build/top}
 jobs=${TOP_JOBS:-14}
+# Wall-time limit of a scenario of the CI set, in seconds. The longest, encrypted, took 1,212 and 1,415 s in CI
+# beside other runs and stopped at an earlier limit of 1,500 s with coverage built in, so the limit is twice that.
+export scenario_limit=3000
 mkdir -p "$build"
 
 # Scenarios of the CI set, with their plusargs
@@ -171,7 +174,7 @@ run_scenario() {
                 echo "top: the planted key leak did not build, see $plant/build.log" > "$out/log.txt"
                 return 1
             fi
-            timeout "${TOP_TIMEOUT:-1500}" stdbuf -oL "$plant/obj/tb_top" +scenario="$name" +out="$out" $args \
+            timeout "${TOP_TIMEOUT:-$scenario_limit}" stdbuf -oL "$plant/obj/tb_top" +scenario="$name" +out="$out" $args \
                 ${TOP_PLUSARGS:-} > "$out/log.txt" 2>&1 &&
             grep -q "tb_top: PASS" "$out/log.txt" || return 1
             if python3 tests/top/check_run.py "$out" > "$out/check.txt" 2>&1; then
@@ -193,7 +196,7 @@ run_scenario() {
             ;;
         *)
             [ "$build_ok" = 1 ] &&
-            timeout "${TOP_TIMEOUT:-1500}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $args \
+            timeout "${TOP_TIMEOUT:-$scenario_limit}" stdbuf -oL "$build/obj/tb_top" +scenario="$name" +out="$out" $args \
                 +verilator+coverage+file+"$out/coverage.dat" ${TOP_PLUSARGS:-} \
                 > "$out/log.txt" 2>&1 &&
             grep -q "tb_top: PASS" "$out/log.txt" &&
