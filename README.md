@@ -66,7 +66,7 @@ After the release, the faults of DR-66 to DR-83 were mended on main, each with a
 
 Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`), and the last, DR-93, with two cases of `tb_index_power` that fail on the RTL of f429d8f and pass now (`runs/2026-12-30-faults-of-2.0-layout`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word (DR-62). For the layout the index registers its read port, and four combinational forms on the worst paths of baf23de were rewritten, each proven equal to the form it replaced by `tests/equivalence/run.sh`, which proves copies of the old and new forms kept in `tests/cases/equivalence` and does not read the RTL files, so it would not see the RTL drift from its copy. Five registers or terms then took the worst paths of 2c02147 off long wires (the probe header register, the striper's aborted release and last-word flag, the engine's power-fail judgement of its stage writes, and the transmit checksum's first step), in aa3a649 (`runs/2026-12-30-layout-closed`), whose netlist met every clock on seeds 8 and 3.
 
-Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off (1782be5). That netlist met every clock on seeds 4 and 7, but of seed 4's three others seed 1 missed the core at 84.2 MHz on a long wire from the power-fail stop into the index, and seeds 2 and 3 did not route within 7,000 s. The index now judges that stop in its loop, search and probe from a copy of its own and takes the next recording number from a register, and the RTL of this commit is that of edde2fe (`runs/2026-12-31-index-cases`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 91.0 MHz, and on seed 2, one of its three others, with the core at 90.2 MHz, so the closure is met. CI passed its 14 stages on a clean clone of 8a77237, whose RTL is that of 1782be5, and `make rate`, the netlist test and the resources ran on 1782be5; their rows name the commit they ran on. Coverage was not measured on either, so its row gives aa3a649. Coverage was not measured on 1782be5, so its row gives aa3a649, whose index differs.
+Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off (1782be5). That netlist met every clock on seeds 4 and 7, but of seed 4's three others seed 1 missed the core at 84.2 MHz on a long wire from the power-fail stop into the index, and seeds 2 and 3 did not route within 7,000 s. The index now judges that stop in its loop, search and probe from a copy of its own and takes the next recording number from a register, and the RTL of this commit is that of edde2fe (`runs/2026-12-31-index-cases`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 91.0 MHz, and on seed 2, one of its three others, with the core at 90.2 MHz, so the closure is met. CI passed its 14 stages on a clean clone of 8a77237, whose RTL is that of 1782be5, and `make rate`, the netlist test and the resources ran on 1782be5; their rows name the commit they ran on. `make coverage` on 1782be5 failed because `encrypted` reached the scenario limit of 1,500 s, since raised to 3,000 s, so the coverage row gives aa3a649. Coverage was not measured on 1782be5, so its row gives aa3a649, whose index differs.
 
 #### Met
 
@@ -76,17 +76,17 @@ Three cases that the mends of DR-88 to DR-90 left were then mended in the record
 | Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
 | Continuous integration on a clean clone | `.ci/run` on a clean clone of 8a77237 (RTL of 1782be5) with an empty HOME, beside routers and the release parts: 14 stages passed in 3,172 s, top level 32 passed, units 1,387 passed; on a clean clone of 1782be5 with an empty HOME, beside eight routers: 14 stages passed in 3,637 s, top level 32 passed with `reset_flash` failing as listed, units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31 (`runs/2026-12-31-index-cases`); on a clean clone of 3bb8a15 with an empty HOME, beside seven routers: 14 stages passed in 3,985 s, top level 31 passed with `clock_dropout` and `reset_flash` failing as listed, units 1,354 passed, striper faults 19 of 19, mutation 4, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of 51bdb3d with an empty HOME: 14 stages passed in 3,206 s, top level 31, units 1,356, striper faults 20 of 20, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of baf23de: 14 stages passed in 3,610 s, top level 31 passed, units 1,348 passed, misses 31 (`runs/2026-12-30-faults-of-2.0-layout`); on 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
-| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of edde2fe, whose RTL is that of this commit: seed 4 (committed, `flow/committed_seed`) routed in 3,322 s with core 91.0, flash 88.0, eth_rx 158.3, eth_tx 155.7, word 104.1 and mgmt 118.7 MHz, and seed 2, one of its three others in `flow/seeds.sh`, in 3,355 s with core 90.2, flash 80.0, eth_rx 140.1, eth_tx 153.5, word 99.0 and mgmt 109.3 MHz; both meet hold with 0.357 ns at the fast corner and have 8,891 crossing arcs with 0 failures and 163 ports (`runs/2026-12-31-index-cases`); seeds 1, 3 and 7 had not finished routing when this row was written; `flow/seeds.sh` itself was not run on this netlist |
+| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of edde2fe, whose RTL is that of this commit: seed 4 (committed, `flow/committed_seed`) routed in 3,322 s with core 91.0, flash 88.0, eth_rx 158.3, eth_tx 155.7, word 104.1 and mgmt 118.7 MHz, and seed 2, one of its three others in `flow/seeds.sh`, in 3,355 s with core 90.2, flash 80.0, eth_rx 140.1, eth_tx 153.5, word 99.0 and mgmt 109.3 MHz; both meet hold with 0.357 ns at the fast corner and have 8,891 crossing arcs with 0 failures and 163 ports (`runs/2026-12-31-index-cases`); seed 1 misses the core at 88.8 MHz from the ingest hold's read pointer into its buffer memory, and seeds 3 and 7 had not finished routing when this row was written; `flow/seeds.sh` itself was not run on this netlist |
 | Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 1782be5, 2,048 frames or more each, 8 passed and the listed misses of `rate_maximum` (22.44 MB/s) and `rate_random` (30.17 MB/s) in 2,613 s for the scenarios (`runs/2026-12-31-index-cases`): no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash`, `rate_clock_loss`, `rate_hold_3600` and `rate_hold_3950`, every frame on flash equal to the model's ciphertext; 175 codeword buffers free at the lowest with playback in `rate_typical` against the derived 78 (the figures of the other scenarios were read from the run of 6491c25, at least 140) |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical` on 1782be5 and on aa3a649) |
 | Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` passes on 1782be5 and on aa3a649 with 254 frames decrypted and 0 dropped; on 6491c25: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
 | A loss of the forwarded clock closes an encrypted recording with every word that reached the block hold | `rate_clock_loss` on 6491c25: both recordings close at the last word that reached the block hold, 1,051,325 and 1,135,886 |
-| Line coverage with the engine in, at least 90 % | 97.8 % (6,846 of 6,998 lines), 91.5 % from the top level and 97.4 % from the unit suites, with `rtl/crypt` counted (`make coverage` on aa3a649, PASS in 8,396 s) |
+| Line coverage with the engine in, at least 90 % | 97.8 % (6,846 of 6,998 lines), 91.5 % from the top level and 97.4 % from the unit suites, with `rtl/crypt` counted (`make coverage` on aa3a649, PASS in 8,396 s); on 1782be5 the part failed because `encrypted` reached the scenario limit of 1,500 s and was left out, and the other runs covered 97.7 % (6,874 of 7,038 lines), 90.8 % from the top level (`runs/2026-12-31-index-cases`); coverage was not run on edde2fe |
 | Netlist smoke test with an encrypted record and playback | `make netlist` on the netlist of 1782be5: `configure`, `record_playback` and `encrypted_load` pass, in 4,482 s (`runs/2026-12-31-index-cases`); the forward and inverse S-box contents are checked in 24 DP16KD |
 | Planted fault in the engine | M6 in `rtl/crypt/xts_core.v`, drawn by `tests/mutation/mutate.py`, caught by the `crypt` suite in the `mutation` stage of CI (CI row) |
 | Four-state run with the engine's outputs known after reset | `icarus_reset` samples 23 output groups, among them the controls and status words of `xts_engine` and `xts_decryptor`, and fails with the reset of `media_register_written` removed (`runs/2026-12-22-second-release-verification.md`, CI row) |
 | No pin, bank or I/O standard moved | the `pins` stage of CI compares the LPF and the pin table with `tests/cases/pins/release-1.0.tsv`, taken from `v1.0`, and fails on a moved pin; 163 ports (CI row) |
-| Resources beside the estimates | `make resources` on 1782be5: the engine's row 5,848 LUT equivalents and 32 DP16KD against its estimate of 10,000; the recording index 5,712 against its 1,800; the whole design 52,215 LUT4, 4,177 CCU2C, 674 TRELLIS_DPR16X4, 60,569 LUT equivalents against 54,500 (+6,069, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 67,414 of 83,640 logic cells after placement (80.6 %) (`runs/2026-12-31-index-cases`) |
+| Resources beside the estimates | `make resources` on edde2fe: the engine's row 5,848 LUT equivalents and 32 DP16KD against its estimate of 10,000; the recording index 5,784 against its 1,800; the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (+6,163, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 67,506 of 83,640 logic cells after placement (80.7 %) (`runs/2026-12-31-index-cases`) |
 | Faults of release 2.0 mended | DR-66 and DR-67 (a flash reset cut a codeword at its owner, or left a submission neither run nor aborted), DR-68 and DR-69 (relock on a sync-like stream word, and after a dropout while data flows), DR-70 (a stop labelled a frame's bytes with the next index), DR-71 (a late host read answered the next read), DR-72 (no journal page at LATE_LIMIT 0 or 1), DR-73 (no `journal_done` after a power fail in a load), DR-74 (the forwarded-clock monitor's 1 % tolerance), DR-75 and DR-76 (a flash reset cut a bus cycle, WAIT_RHW 250 to 255), DR-77 to DR-79 (media mark in an RSJN page, CURRENT_UNIT reset, a failed spare erase never repeated), DR-80 (logic ahead of synchronizers, now failed by the `syncs` stage and the routed check), DR-81 (a failing committed seed passed as listed), DR-82 (known misses held to their figures); each with a case that fails on 51ff1ff and passes now (CI row, `runs/2026-12-24-faults-of-2.0`) |
 | Faults of release 2.0 mended, second set | DR-86 (a recording opened after a link close lost the new lock's first two words), DR-87 (commands that met a power fail never ended, or marked good pairs bad), DR-88 (a bulk erase with no index loaded erased factory-marked blocks), DR-89 (a load after a cut recording with a failed program let the next recording program a used page), DR-90 (a format programmed over old journal pages after a failed erase of pair 0), DR-91 (a failed journal erase dropped the media number, so encrypted recordings played back as noise), DR-92 with DR-62 (an allocation that waited for a unit map lost stream words); each with a unit case that fails on ee619d8 and passes now, `rate_hold_3600` and `rate_hold_3950` with no word lost on c934b9b, and DR-93 (a load after a failed journal pair erase and a core reset programmed a page of the failed block), the index suite at 371 passed, 0 failed (`runs/2026-12-29-faults-of-2.0-second`, `runs/2026-12-30-faults-of-2.0-layout`) |
 | Faults of release 2.0 mended, third set | DR-94 (a bulk erase after a failed load of new media erased factory-marked blocks; every bulk erase now runs CHECK_MARKER first), DR-95 (a load after a cut recording read only page 0 of each die's next pair, so the next recording programmed pages above an aborted page 0 again; the load now reads pages 0 to 7), DR-96 (the journal search read codeword 0 only, so a load wrote over an old second half that a failed erase of the pair's second block left; it now reads codeword 32 of a page whose codeword 0 reads erased); `tests/unit/index/tb_index_blocks.sv` gave 13 passed, 18 failed on c920783 and passes now, the index suite at 402 passed, 0 failed (CI row, `runs/2026-12-31-index-cases`) |
@@ -101,7 +101,7 @@ Three cases that the mends of DR-88 to DR-90 left were then mended in the record
 | Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s (`rate_maximum` on 849ad29 and on 6491c25) | DR-46, a listed miss held at 22.30 MB/s |
 | Playback at maximum tPROG against release 1.0 | 22.52 MB/s against the 27.11 MB/s of release 1.0, the floor that `tests/top/check_run.py` sets (`rate_maximum` on 6491c25) | DR-61, a listed miss of its own held at 22.30 MB/s; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
 | Playback at random tPROG, encrypted | 30.17 MB/s against 38 MB/s (`rate_random` on ef84605 and on 1782be5, `runs/2026-12-31-index-cases`), 37.05 MB/s on 849ad29 and on 6491c25 | DR-63, a listed miss. The figure of ef84605 and 1782be5 lies below the lowest of the seeded runs below, 30.26 MB/s, and was not studied. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
-| Continuous integration time | 3,883 s on 916ed58 beside three routers, four full-rate runs and the netlist test, 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
+| Continuous integration time | 3,637 s on 1782be5 and 3,172 s on 8a77237 beside routers and release parts, with `encrypted` taking 1,415 and 1,212 s of the top-level stage, 3,883 s on 916ed58 beside three routers, four full-rate runs and the netlist test, 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
 | Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` on aa1dd2b and earlier (a step of 149.0 ticks against at most 148.0) | DR-84, not mended; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built. Since 1910233 the loads before the stops take longer, no stop of `clock_dropout` falls while a frame's first word is in the block hold, the scenario passes, and its row left `tests/known_misses.tsv`, so no test reaches the fault |
 | Recording index out of context | 118.33, 112.61 and 117.56 MHz on seeds 1, 2 and 3 of edde2fe against 120 MHz, 122.64, 114.56 and 113.16 MHz on 1782be5, 108.92 to 109.17 MHz on ef84605 (`runs/2026-12-31-index-cases`), 109.47 and 108.14 MHz on seeds 1 and 2 of baf23de (`runs/2026-12-30-faults-of-2.0-layout`) | on edde2fe the main state's decode into `step` and into `probe_run` (seeds 1 and 2, 8.45 and 8.88 ns) and `next_unit` into the state's enable (seed 3, 8.51 ns); the open's judgement into `next_recording` left these paths (DR-53) |
 | Striper out of context | 119.42 and 117.05 MHz on seeds 1 and 2 of aa3a649 against 120 MHz (`tests/unit/stripe/ooc.sh`), 119.05 MHz on seed 1 before (`runs/2026-12-22-stripe-area.md`) | the current slot through the release pick into the reset input of `release_slot`; the aborted-slot compare left that path in aa3a649 |

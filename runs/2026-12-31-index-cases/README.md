@@ -71,8 +71,9 @@ Synthesis of edde2fe: 52,295 LUT4, 39,573 TRELLIS_FF, 196 DP16KD. `flow/pnr.sh` 
 |---|---|---|---|---|---|---|---|---|
 | 4 (committed) | 3,322 s | 91.0 | 88.0 | 155.7 | 158.3 | 104.1 | 118.7 | PASS |
 | 2 | 3,355 s | 90.2 | 80.0 | 153.5 | 140.1 | 99.0 | 109.3 | PASS |
+| 1 | 4,214 s | 88.8 | 93.0 | 140.4 | 128.6 | 98.8 | 111.9 | FAIL, core |
 
-Seeds 1, 3 and 7 had not finished routing when this record was written. Both routed seeds meet hold with 0.357 ns at the fast corner on every clock, and have 8,891 crossing arcs with 0 failures and 163 ports with their pins and standards. The CS_N to `qspi_io` enable path is 5.71 ns on seed 4 and 6.44 ns on seed 2, against 38 ns. Seed 2's flash clock is met by 0.01 ns (12.49 ns against 12.50 ns).
+Seed 1 misses the core at 88.8 MHz from the ingest hold's `read_pointer` into its buffer memory, 11.26 ns with 8.63 of wire, the last hop 3.01 ns from y 33 down to the block RAM row at y 70. Seeds 3 and 7 had not finished routing when this record was written. The routed seeds meet hold with 0.357 ns at the fast corner on every clock, and have 8,891 crossing arcs with 0 failures and 163 ports with their pins and standards. The CS_N to `qspi_io` enable path is 5.71 ns on seed 4, 6.44 ns on seed 2 and 4.91 ns on seed 1, against 38 ns. Seed 2's flash clock is met by 0.01 ns (12.49 ns against 12.50 ns).
 
 | Seed | Clock | Path | Delay |
 |---|---|---|---|
@@ -95,10 +96,11 @@ The parts of `make release` ran one by one on a clean clone of 1782be5, beside t
 | `make rate` (every recording encrypted) | 8 passed, 0 failed, 2 listed misses, 2,613 s for the scenarios | `rate_typical` 40.45 MB/s after the first stripe round, 175 buffers free at the lowest with playback; `rate_maximum` 22.44 MB/s (DR-46, DR-61); `rate_random` 30.17 MB/s (DR-63), as on ef84605; `rate_power_fail` 254 frames decrypted, 0 dropped; `rate_clock_loss` closes at stream words 1,051,325 and 1,135,886; `rate_pause`, `rate_journal`, `rate_reset_flash`, `rate_hold_3600` and `rate_hold_3950` pass |
 | `make netlist` on the netlist of the layout above | 3 passed, 0 failed, 4,482 s | `configure`, `record_playback` and `encrypted_load` |
 | `make resources` | done | whole design 52,215 LUT4, 4,177 CCU2C, 674 TRELLIS_DPR16X4, 60,569 LUT equivalents against 54,500, 196 DP16KD; sum of units 61,378; the recording index 5,712 against its 1,800 |
-| `make coverage` | not finished when this record was written | |
 
 ## Not run
 
-No part of `make release` had finished on edde2fe when this record was written.
+On edde2fe, in a clean clone, `make resources` gave the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (sum of units 61,450, the recording index 5,784 against its 1,800) and 196 DP16KD, and 67,506 logic cells after packing (80.7 %). EDDE_PARTS
+
+`make coverage` on 1782be5 failed: `encrypted` was stopped at the scenario limit of 1,500 s with 44 ms simulated and no failure line, so its coverage was left out. Without it the lines covered were 97.7 % (6,874 of 7,038), 90.8 % from the top level and 97.5 % from the unit suites. In CI the same scenario took 1,415 s on 1782be5 and 1,212 s on 8a77237, so ea107f5 raised the scenario limit of `tests/top/run.sh` to 3,000 s. Coverage was not run again.
 
 `make model` was not run: rumur is not installed on this machine, and the tag-engine protocol that the models check did not change. `make seeds` was not run as one command; its four seeds (4, 1, 2 and 3) are among the runs above. Seeds 5, 6 and 8 were not routed on edde2fe.
