@@ -99,7 +99,7 @@ The parts of `make release` ran one by one on a clean clone of 1782be5, beside t
 
 ## Not run
 
-On edde2fe, in a clean clone, `make resources` gave the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (sum of units 61,450, the recording index 5,784 against its 1,800) and 196 DP16KD, and 67,506 logic cells after packing (80.7 %). EDDE_PARTS
+On edde2fe, in a clean clone, `make resources` gave the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (sum of units 61,450, the recording index 5,784 against its 1,800) and 196 DP16KD, and 67,506 logic cells after packing (80.7 %). `make rate` and `make netlist` on edde2fe had not finished when this record was written.
 
 `make coverage` on 1782be5 failed: `encrypted` was stopped at the scenario limit of 1,500 s with 44 ms simulated and no failure line, so its coverage was left out. Without it the lines covered were 97.7 % (6,874 of 7,038), 90.8 % from the top level and 97.5 % from the unit suites. In CI the same scenario took 1,415 s on 1782be5 and 1,212 s on 8a77237, so ea107f5 raised the scenario limit of `tests/top/run.sh` to 3,000 s. Coverage was not run again.
 
