@@ -72,8 +72,9 @@ Synthesis of edde2fe: 52,295 LUT4, 39,573 TRELLIS_FF, 196 DP16KD. `flow/pnr.sh` 
 | 4 (committed) | 3,322 s | 91.0 | 88.0 | 155.7 | 158.3 | 104.1 | 118.7 | PASS |
 | 2 | 3,355 s | 90.2 | 80.0 | 153.5 | 140.1 | 99.0 | 109.3 | PASS |
 | 1 | 4,214 s | 88.8 | 93.0 | 140.4 | 128.6 | 98.8 | 111.9 | FAIL, core |
+| 7 | 6,442 s | 87.8 | 80.2 | 153.3 | 186.2 | 98.1 | 103.9 | FAIL, core |
 
-Seed 1 misses the core at 88.8 MHz from the ingest hold's `read_pointer` into its buffer memory, 11.26 ns with 8.63 of wire, the last hop 3.01 ns from y 33 down to the block RAM row at y 70. Seeds 3 and 7 had not finished routing when this record was written. The routed seeds meet hold with 0.357 ns at the fast corner on every clock, and have 8,891 crossing arcs with 0 failures and 163 ports with their pins and standards. The CS_N to `qspi_io` enable path is 5.71 ns on seed 4, 6.44 ns on seed 2 and 4.91 ns on seed 1, against 38 ns. Seed 2's flash clock is met by 0.01 ns (12.49 ns against 12.50 ns).
+Seed 1 misses the core at 88.8 MHz from the ingest hold's `read_pointer` into its buffer memory, 11.26 ns with 8.63 of wire, the last hop 3.01 ns from y 33 down to the block RAM row at y 70. Seed 7 misses the core at 87.8 MHz, 11.39 ns into the tag engine's `act_context`. Seed 3 had 49,900 arcs still to route after 5,164 s of routing and had not finished when this record was written. The routed seeds meet hold with 0.357 ns at the fast corner on every clock, and have 8,891 crossing arcs with 0 failures and 163 ports with their pins and standards. The CS_N to `qspi_io` enable path is 5.71 ns on seed 4, 6.44 ns on seed 2, 4.91 ns on seed 1 and 3.37 ns on seed 7, against 38 ns. Seed 2's flash clock is met by 0.01 ns (12.49 ns against 12.50 ns).
 
 | Seed | Clock | Path | Delay |
 |---|---|---|---|
