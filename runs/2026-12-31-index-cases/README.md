@@ -74,7 +74,7 @@ Synthesis of edde2fe: 52,295 LUT4, 39,573 TRELLIS_FF, 196 DP16KD. `flow/pnr.sh` 
 | 1 | 4,214 s | 88.8 | 93.0 | 140.4 | 128.6 | 98.8 | 111.9 | FAIL, core |
 | 7 | 6,442 s | 87.8 | 80.2 | 153.3 | 186.2 | 98.1 | 103.9 | FAIL, core |
 
-Seed 1 misses the core at 88.8 MHz from the ingest hold's `read_pointer` into its buffer memory, 11.26 ns with 8.63 of wire, the last hop 3.01 ns from y 33 down to the block RAM row at y 70. Seed 7 misses the core at 87.8 MHz, 11.39 ns into the tag engine's `act_context`. Seed 3 had 49,900 arcs still to route after 5,164 s of routing and had not finished when this record was written. The routed seeds meet hold with 0.357 ns at the fast corner on every clock, and have 8,891 crossing arcs with 0 failures and 163 ports with their pins and standards. The CS_N to `qspi_io` enable path is 5.71 ns on seed 4, 6.44 ns on seed 2, 4.91 ns on seed 1 and 3.37 ns on seed 7, against 38 ns. Seed 2's flash clock is met by 0.01 ns (12.49 ns against 12.50 ns).
+Seed 1 misses the core at 88.8 MHz from the ingest hold's `read_pointer` into its buffer memory, 11.26 ns with 8.63 of wire, the last hop 3.01 ns from y 33 down to the block RAM row at y 70. Seed 7 misses the core at 87.8 MHz, 11.39 ns into the tag engine's `act_context`. Seed 3 was stopped at 6,850 s, with 43,498 arcs still to route after 5,901 s of routing, to give its core to the last checks of this round. The routed seeds meet hold with 0.357 ns at the fast corner on every clock, and have 8,891 crossing arcs with 0 failures and 163 ports with their pins and standards. The CS_N to `qspi_io` enable path is 5.71 ns on seed 4, 6.44 ns on seed 2, 4.91 ns on seed 1 and 3.37 ns on seed 7, against 38 ns. Seed 2's flash clock is met by 0.01 ns (12.49 ns against 12.50 ns).
 
 | Seed | Clock | Path | Delay |
 |---|---|---|---|
@@ -100,7 +100,7 @@ The parts of `make release` ran one by one on a clean clone of 1782be5, beside t
 
 ## Not run
 
-On edde2fe, in a clean clone, `make resources` gave the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (sum of units 61,450, the recording index 5,784 against its 1,800) and 196 DP16KD, and 67,506 logic cells after packing (80.7 %). `make rate` and `make netlist` on edde2fe had not finished when this record was written.
+On edde2fe, in a clean clone, `make resources` gave the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (sum of units 61,450, the recording index 5,784 against its 1,800) and 196 DP16KD, and 67,506 logic cells after packing (80.7 %). `.ci/run` on a clean clone of edde2fe with an empty HOME, beside four routers and the parts on 1782be5 and edde2fe, gave 13 passed, 1 failed in 3,748 s: the top level 31 passed with `reset_flash` failing as listed, and `encrypted` was stopped at its limit of 1,500 s with 40 ms of its 47.5 ms simulated and no failure line; units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31. ea107f5 raised that limit to 3,000 s. On edde2fe `make netlist` passed `configure` and `record_playback` on the netlist of the second layout, and `make rate` was stopped while its scenarios ran, so the full-rate figures above are those of 1782be5.
 
 `make coverage` on 1782be5 failed: `encrypted` was stopped at the scenario limit of 1,500 s with 44 ms simulated and no failure line, so its coverage was left out. Without it the lines covered were 97.7 % (6,874 of 7,038), 90.8 % from the top level and 97.5 % from the unit suites. In CI the same scenario took 1,415 s on 1782be5 and 1,212 s on 8a77237, so ea107f5 raised the scenario limit of `tests/top/run.sh` to 3,000 s. Coverage was not run again.
 
