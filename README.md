@@ -66,7 +66,7 @@ After the release, the faults of DR-66 to DR-83 were mended on main, each with a
 
 Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`), and the last, DR-93, with two cases of `tb_index_power` that fail on the RTL of f429d8f and pass now (`runs/2026-12-30-faults-of-2.0-layout`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word (DR-62). For the layout the index registers its read port, and four combinational forms on the worst paths of baf23de were rewritten, each proven equal to the form it replaced by `tests/equivalence/run.sh`, which proves copies of the old and new forms kept in `tests/cases/equivalence` and does not read the RTL files, so it would not see the RTL drift from its copy. Five registers or terms then took the worst paths of 2c02147 off long wires (the probe header register, the striper's aborted release and last-word flag, the engine's power-fail judgement of its stage writes, and the transmit checksum's first step), in aa3a649 (`runs/2026-12-30-layout-closed`), whose netlist met every clock on seeds 8 and 3.
 
-Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off (1782be5). That netlist met every clock on seeds 4 and 7, but of seed 4's three others seed 1 missed the core at 84.2 MHz on a long wire from the power-fail stop into the index, and seeds 2 and 3 did not route within 7,000 s. The index now judges that stop in its loop, search and probe from a copy of its own and takes the next recording number from a register, and the RTL of this commit is that of edde2fe (`runs/2026-12-31-index-cases`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 91.0 MHz, and on seed 2, one of its three others, with the core at 90.2 MHz, so the closure is met. CI passed its 14 stages on clean clones of 1782be5 and 8a77237; on a clean clone of edde2fe it passed 13 and the top level failed `encrypted` only at its wall-time limit of 1,500 s, which is now 3,000 s. `make rate` and the netlist test ran whole on 1782be5, and the resources on edde2fe; each row names the commit it ran on. `make coverage` on 1782be5 failed because `encrypted` reached the scenario limit of 1,500 s, since raised to 3,000 s, so the coverage row gives aa3a649. Coverage was not measured on 1782be5, so its row gives aa3a649, whose index differs.
+Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off (1782be5). That netlist met every clock on seeds 4 and 7, but of seed 4's three others seed 1 missed the core at 84.2 MHz on a long wire from the power-fail stop into the index, and seeds 2 and 3 did not route within 7,000 s. The index now judges that stop in its loop, search and probe from a copy of its own and takes the next recording number from a register, and the RTL of this commit is that of edde2fe (`runs/2026-12-31-index-cases`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 91.0 MHz, and on seed 2, one of its three others, with the core at 90.2 MHz, so the closure is met. CI passed its 14 stages on clean clones of 1782be5 and 8a77237; on a clean clone of edde2fe it passed 13 and the top level failed `encrypted` only at its wall-time limit of 1,500 s, which is now 3,000 s. `make rate` and the netlist test ran whole on 1782be5, and the resources on edde2fe; each row names the commit it ran on. `make coverage` on 1782be5 failed because `encrypted` reached the scenario limit of 1,500 s, since raised to 3,000 s, so the coverage row gives aa3a649.
 
 #### Met
 
