@@ -75,7 +75,7 @@ Three cases that the mends of DR-88 to DR-90 left were then mended in the record
 | AES-256-XTS on the recording path at the full rate | `xts_core` with two forward round units, their S-boxes in 16 DP16KD and their round keys in 8, takes 889 cycles a frame on average and 892 at most (207.3 MB/s of frames against 152.2 MB/s); `xts_decryptor` beside playback takes 1,764 cycles a frame (104.5 MB/s); `tests/unit/crypt` 37 passed with no listed miss (CI row); the model checks FIPS 197, IEEE Std 1619 and python3-cryptography (`model/run_tests.sh`, CI row) |
 | Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
-| Continuous integration on a clean clone | `.ci/run` on a clean clone of edde2fe, whose RTL is that of this commit, with an empty HOME, beside four routers and the release parts: 13 passed, 1 failed in 3,748 s, `encrypted` stopped at the scenario limit of 1,500 s with 40 of its 47.5 ms simulated and no failure line, so ea107f5 raised that limit to 3,000 s, top level 31 passed, units 1,387 passed (`runs/2026-12-31-index-cases`); on a clean clone of 8a77237 (RTL of 1782be5) with an empty HOME, beside routers and the release parts: 14 stages passed in 3,172 s, top level 32 passed, units 1,387 passed; on a clean clone of 1782be5 with an empty HOME, beside eight routers: 14 stages passed in 3,637 s, top level 32 passed with `reset_flash` failing as listed, units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31 (`runs/2026-12-31-index-cases`); on a clean clone of 3bb8a15 with an empty HOME, beside seven routers: 14 stages passed in 3,985 s, top level 31 passed with `clock_dropout` and `reset_flash` failing as listed, units 1,354 passed, striper faults 19 of 19, mutation 4, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of 51bdb3d with an empty HOME: 14 stages passed in 3,206 s, top level 31, units 1,356, striper faults 20 of 20, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of baf23de: 14 stages passed in 3,610 s, top level 31 passed, units 1,348 passed, misses 31 (`runs/2026-12-30-faults-of-2.0-layout`); on 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
+| Continuous integration on a clean clone | `.ci/run` on a clean clone of edde2fe, whose RTL is that of this commit, with an empty HOME, beside four routers and the release parts: 13 passed, 1 failed in 3,748 s, `encrypted` stopped at the scenario limit of 1,500 s with 40 of its 47.5 ms simulated and no failure line, so ea107f5 raised that limit to 3,000 s, and `encrypted` alone on the same build with the runner of ea107f5 then passed in 904 s, top level 31 passed, units 1,387 passed (`runs/2026-12-31-index-cases`); on a clean clone of 8a77237 (RTL of 1782be5) with an empty HOME, beside routers and the release parts: 14 stages passed in 3,172 s, top level 32 passed, units 1,387 passed; on a clean clone of 1782be5 with an empty HOME, beside eight routers: 14 stages passed in 3,637 s, top level 32 passed with `reset_flash` failing as listed, units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31 (`runs/2026-12-31-index-cases`); on a clean clone of 3bb8a15 with an empty HOME, beside seven routers: 14 stages passed in 3,985 s, top level 31 passed with `clock_dropout` and `reset_flash` failing as listed, units 1,354 passed, striper faults 19 of 19, mutation 4, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of 51bdb3d with an empty HOME: 14 stages passed in 3,206 s, top level 31, units 1,356, striper faults 20 of 20, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of baf23de: 14 stages passed in 3,610 s, top level 31 passed, units 1,348 passed, misses 31 (`runs/2026-12-30-faults-of-2.0-layout`); on 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
 | The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of edde2fe, whose RTL is that of this commit: seed 4 (committed, `flow/committed_seed`) routed in 3,322 s with core 91.0, flash 88.0, eth_rx 158.3, eth_tx 155.7, word 104.1 and mgmt 118.7 MHz, and seed 2, one of its three others in `flow/seeds.sh`, in 3,355 s with core 90.2, flash 80.0, eth_rx 140.1, eth_tx 153.5, word 99.0 and mgmt 109.3 MHz; both meet hold with 0.357 ns at the fast corner and have 8,891 crossing arcs with 0 failures and 163 ports (`runs/2026-12-31-index-cases`); seed 1 misses the core at 88.8 MHz from the ingest hold's read pointer into its buffer memory, seed 7 the core at 87.8 MHz into the tag engine's `act_context`, and seed 3 was stopped at 6,850 s with 43,498 arcs still to route; `flow/seeds.sh` itself was not run on this netlist |
 | Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 1782be5, 2,048 frames or more each, 8 passed and the listed misses of `rate_maximum` (22.44 MB/s) and `rate_random` (30.17 MB/s) in 2,613 s for the scenarios (`runs/2026-12-31-index-cases`): no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash`, `rate_clock_loss`, `rate_hold_3600` and `rate_hold_3950`, every frame on flash equal to the model's ciphertext; 175 codeword buffers free at the lowest with playback in `rate_typical` against the derived 78 (the figures of the other scenarios were read from the run of 6491c25, at least 140) |
 | Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical` on 1782be5 and on aa3a649) |

@@ -100,7 +100,7 @@ The parts of `make release` ran one by one on a clean clone of 1782be5, beside t
 
 ## Not run
 
-On edde2fe, in a clean clone, `make resources` gave the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (sum of units 61,450, the recording index 5,784 against its 1,800) and 196 DP16KD, and 67,506 logic cells after packing (80.7 %). `.ci/run` on a clean clone of edde2fe with an empty HOME, beside four routers and the parts on 1782be5 and edde2fe, gave 13 passed, 1 failed in 3,748 s: the top level 31 passed with `reset_flash` failing as listed, and `encrypted` was stopped at its limit of 1,500 s with 40 ms of its 47.5 ms simulated and no failure line; units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31. ea107f5 raised that limit to 3,000 s. On edde2fe `make netlist` passed `configure` and `record_playback` on the netlist of the second layout, and `make rate` was stopped while its scenarios ran, so the full-rate figures above are those of 1782be5.
+On edde2fe, in a clean clone, `make resources` gave the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (sum of units 61,450, the recording index 5,784 against its 1,800) and 196 DP16KD, and 67,506 logic cells after packing (80.7 %). `.ci/run` on a clean clone of edde2fe with an empty HOME, beside four routers and the parts on 1782be5 and edde2fe, gave 13 passed, 1 failed in 3,748 s: the top level 31 passed with `reset_flash` failing as listed, and `encrypted` was stopped at its limit of 1,500 s with 40 ms of its 47.5 ms simulated and no failure line; units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31. ea107f5 raised that limit to 3,000 s, and `encrypted` alone, on the same build with the runner of ea107f5 and fewer runs beside it, passed in 904 s. On edde2fe `make netlist` passed `configure` and `record_playback` on the netlist of the second layout, and `make rate` was stopped while its scenarios ran, so the full-rate figures above are those of 1782be5.
 
 `make coverage` on 1782be5 failed: `encrypted` was stopped at the scenario limit of 1,500 s with 44 ms simulated and no failure line, so its coverage was left out. Without it the lines covered were 97.7 % (6,874 of 7,038), 90.8 % from the top level and 97.5 % from the unit suites. In CI the same scenario took 1,415 s on 1782be5 and 1,212 s on 8a77237, so ea107f5 raised the scenario limit of `tests/top/run.sh` to 3,000 s. Coverage was not run again.
 
