@@ -6,8 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${TOP_BUILD:-build/top}
 jobs=${TOP_JOBS:-14}
-# Wall-time limit of a scenario of the CI set, in seconds. The longest, encrypted, took 1,212 and 1,415 s in CI
-# beside other runs and stopped at an earlier limit of 1,500 s with coverage built in, so the limit is twice that.
+# Wall-time limit of a scenario of the CI set, in seconds: about twice the longest scenario, encrypted, in CI
+# beside other runs, so that load or coverage counters do not stop it
 export scenario_limit=3000
 mkdir -p "$build"
 
