@@ -178,6 +178,7 @@ module recording_index #(
         M_JOURNAL_START = 6'd33,
         M_GENERATION_WAIT = 6'd34,
         M_GENERATION    = 6'd35,
+        M_NUMBER_WAIT   = 6'd42,
         M_SCAN_END      = 6'd36,
         M_PROBE         = 6'd25,
         M_PROBE_WALK    = 6'd37,
@@ -258,7 +259,6 @@ module recording_index #(
     reg         journal_failed;
     reg         load_failed;
     reg         index_loaded;
-    reg         load_blank;
     reg         clear_only;
     reg  [7:0]  probe_run;
     reg  [10:0] probe_pair;
@@ -500,6 +500,7 @@ module recording_index #(
     reg         best_mark;
     reg         read_erased;
     reg         read_bad;
+    reg         read_aborted;
     reg         read_magic;
     reg  [31:0] read_sequence;
     reg  [15:0] read_generation;
@@ -508,7 +509,6 @@ module recording_index #(
     reg  [5:0]  read_codeword;
     reg  [6:0]  read_word;
     reg         read_completed;
-    reg         read_number_match;
     reg  [23:0] loaded_next_unit;
     reg  [15:0] loaded_next_recording;
     reg  [7:0]  loaded_records;
@@ -544,23 +544,35 @@ module recording_index #(
     reg         media_written;
     reg  [31:0] command_number;
     reg         command_number_written;
-    reg         number_seen;
-    reg  [31:0] number_read;
-    reg         number_read_valid;
-    reg  [31:0] number_written;
-    reg         number_written_valid;
-    reg         read_match;
-    reg         written_match;
     reg         copy_failed;
 
-    wire        restart_allowed   = command_number_written && !number_seen && !read_match && !written_match;
+    // Media numbers of every journal page read or written since the reset
+    // A restart keeps a new MEDIA_NUMBER only if no such page holds it, so the list must outlive the pages read.
+    reg         number_pending;
+    reg  [31:0] number_pending_value;
+    reg         list_start;
+    reg         list_insert;
+    reg  [31:0] list_value;
+    wire        list_busy;
+    wire        list_found;
+    wire        list_overflow;
+
+    media_number_list numbers (
+        .clk      (clk_core),
+        .rst      (rst_core),
+        .start    (list_start),
+        .insert   (list_insert),
+        .value    (list_value),
+        .busy     (list_busy),
+        .found    (list_found),
+        .overflow (list_overflow)
+    );
+
+    wire        restart_allowed   = command_number_written && !list_found && !list_overflow;
     wire        generation_raised = (generation_held || (scan_for_generation && best_found)) && !raised_generation[16];
 
     always @(posedge clk_core) begin
         raised_generation <= {1'b0, generation_held ? generation : best_generation} + 17'd1 + {7'd0, newer_count};
-        read_number_match <= read_number == command_number;
-        read_match        <= number_read_valid && number_read == command_number;
-        written_match     <= number_written_valid && number_written == command_number;
     end
 
     // Extent of each journal pair over both dies, for the pages past the newest valid one
@@ -944,6 +956,7 @@ module recording_index #(
         record_write     <= 1'b0;
         walk_start       <= 1'b0;
         index_refusal_valid <= 1'b0;
+        list_start       <= 1'b0;
 
         if (rst_core) begin
             state               <= M_CLEAR;
@@ -985,7 +998,6 @@ module recording_index #(
             journal_failed      <= 1'b0;
             load_failed         <= 1'b0;
             index_loaded        <= 1'b0;
-            load_blank          <= 1'b0;
             generation          <= 16'd0;
             generation_held     <= 1'b0;
             media_number        <= 32'd0;
@@ -996,11 +1008,8 @@ module recording_index #(
             media_written       <= 1'b0;
             command_number      <= 32'd0;
             command_number_written <= 1'b0;
-            number_seen         <= 1'b0;
-            number_read         <= 32'd0;
-            number_read_valid   <= 1'b0;
-            number_written      <= 32'd0;
-            number_written_valid <= 1'b0;
+            number_pending      <= 1'b0;
+            list_start          <= 1'b0;
             copy_failed         <= 1'b0;
             index_refusal_cause <= 4'd0;
             media_full          <= 1'b0;
@@ -1068,6 +1077,14 @@ module recording_index #(
             // Note a write of MEDIA_NUMBER since the reset
             if (media_register_written)
                 media_written <= 1'b1;
+
+            // Hand a page's media number to the list
+            if (number_pending && !list_busy && !list_start) begin
+                list_start     <= 1'b1;
+                list_insert    <= 1'b1;
+                list_value     <= number_pending_value;
+                number_pending <= 1'b0;
+            end
 
             // Mark the media once encryption is required
             if (required)
@@ -1376,7 +1393,6 @@ module recording_index #(
                                     command_failed <= 1'b1;
                                 end else begin
                                     command_running     <= 1'b1;
-                                    load_blank          <= 1'b1;
                                     load_die            <= JOURNAL_DIE_A;
                                     best_found          <= 1'b0;
                                     scan_pair           <= 1'b0;
@@ -1396,7 +1412,6 @@ module recording_index #(
                                     // Take the media number for a format or bulk erase in the cycle it starts
                                     command_number         <= media_register;
                                     command_number_written <= media_written || media_register_written;
-                                    number_seen            <= 1'b0;
 
                                     // A load holds no generation until its page is written
                                     if (command == 8'd3) begin
@@ -1732,15 +1747,15 @@ module recording_index #(
                 end
 
                 // Build the journal page in a slot
-                M_SLOT_WAIT: if (slot_grant && !slot_granted) begin
-                    slot_granted    <= 1'b1;
-                    slot_id         <= slot_grant_id;
-                end else if (slot_grant) begin
+                M_SLOT_WAIT: if (slot_grant && !slot_granted && !number_pending) begin
+                    slot_granted         <= 1'b1;
+                    slot_id              <= slot_grant_id;
+                    number_pending       <= 1'b1;
+                    number_pending_value <= media_number;
+                end else if (slot_grant && slot_granted) begin
                     slot_granted      <= 1'b0;
                     slot_request      <= 1'b0;
                     slot_id_copy      <= slot_grant_id;
-                    number_written       <= media_number;
-                    number_written_valid <= 1'b1;
                     slot_fill_set     <= 1'b1;
                     slot_fill_slot    <= slot_id;
                     slot_fill_count   <= 7'd0;
@@ -1897,7 +1912,7 @@ module recording_index #(
                         journal_serving_power <= journal_for_power;
                         journal_for_power     <= 1'b0;
                     end
-                end else if (!sub_valid) begin
+                end else if (!sub_valid && !number_pending) begin
                     // Read on tag 1, so a read left in the engine by a power fail never holds the journal's tag
                     sub_valid      <= 1'b1;
                     sub_data       <= submission(SUB_READ, load_die, 3'd1, {10'd0, scan_pair}, scan_page, 4'd0,
@@ -1905,6 +1920,7 @@ module recording_index #(
                     sub_data[`SUB_CW_FIRST] <= {scan_half, 5'd0};
                     read_erased    <= 1'b0;
                     read_bad       <= 1'b0;
+                    read_aborted   <= 1'b0;
                     read_magic     <= 1'b0;
                     read_completed <= 1'b0;
                     load_pass      <= load_full;
@@ -1921,9 +1937,10 @@ module recording_index #(
                         journal_for_power     <= 1'b0;
                     end
                 end else begin
-                    // Fail the read on a codeword that a flash reset cut, whose last word comes with rd_header
+                    // Drop a codeword that a flash reset cut, whose last word comes with rd_header
                     if (port_rd_valid && port_rd_header && port_rd_last) begin
-                        read_bad <= 1'b1;
+                        read_bad     <= 1'b1;
+                        read_aborted <= 1'b1;
                     end else if (port_rd_valid && port_rd_header) begin
                         read_codeword <= port_rd_data[`RDH_CW];
                         read_word     <= 7'd0;
@@ -1973,17 +1990,20 @@ module recording_index #(
                         read_completed <= 1'b1;
                         if (cpl_status != `CPL_OK)
                             read_bad <= 1'b1;
+                        if (cpl_status == `CPL_ABORTED || cpl_status == `CPL_REJECTED)
+                            read_aborted <= 1'b1;
                     end
+
+                    // Repeat a read that a flash reset cut or the engine rejected, because it says nothing about
+                    // the page, and an erased page counted as programmed would leave a hole in the journal
                     if (read_completed) begin
                         load_pass <= 1'b0;
-                        state     <= load_full ? M_LOAD_CHECK : M_SCAN_NEXT;
+                        state     <= read_aborted ? M_SCAN_ISSUE : load_full ? M_LOAD_CHECK : M_SCAN_NEXT;
                     end
                 end
 
                 M_SCAN_NEXT: begin
                     state <= M_SCAN_ISSUE;
-                    if (!read_erased || read_bad)
-                        load_blank <= 1'b0;
                     if (scan_page == 9'd0 && !read_erased)
                         pair_used[scan_pair] <= 1'b1;
                     if (first_grows)
@@ -1995,8 +2015,10 @@ module recording_index #(
                         copy_seen[{scan_pair, load_die == JOURNAL_DIE_B}] <= 1'b1;
                         copy_base[{scan_pair, load_die == JOURNAL_DIE_B}] <= read_base;
                     end
-                    if (read_valid && read_number_match)
-                        number_seen <= 1'b1;
+                    if (read_valid) begin
+                        number_pending       <= 1'b1;
+                        number_pending_value <= read_number;
+                    end
                     if (read_newest) begin
                         best_found    <= 1'b1;
                         best_pair     <= scan_pair;
@@ -2178,10 +2200,6 @@ module recording_index #(
                     end
 
                     // Read the newest page whole, from die 0 first
-                    if (best_found) begin
-                        number_read       <= best_number;
-                        number_read_valid <= 1'b1;
-                    end
                     // Take the tables of a bulk erase with no index loaded from the newest page, so that it erases
                     // no pair that the page marks bad
                     if (scan_for_generation && (index_loaded || command != 8'd2)) begin
@@ -2200,7 +2218,6 @@ module recording_index #(
                         // Both copies read erased on every page tried, so the media were never formatted
                         load_failed   <= 1'b1;
                         command_error <= 1'b1;
-                        index_loaded  <= load_blank;
                         clear_pass    <= 1'b1;
                         clear_only    <= 1'b1;
                         step          <= 13'd0;
@@ -2281,7 +2298,15 @@ module recording_index #(
                 // Raise the generation of a format or bulk erase, or restart it at 0
                 // A restart without a new media number stores media number 0, on which every encrypted open is
                 // refused, so a host that records in clear formats as in the first release.
-                M_GENERATION_WAIT: state <= M_GENERATION;
+                M_GENERATION_WAIT: if (!number_pending && !list_busy && !list_start) begin
+                    list_start  <= 1'b1;
+                    list_insert <= 1'b0;
+                    list_value  <= command_number;
+                    state       <= M_NUMBER_WAIT;
+                end
+
+                M_NUMBER_WAIT: if (!list_start && !list_busy)
+                    state <= M_GENERATION;
 
                 M_GENERATION: begin
                     generation         <= generation_raised ? raised_generation[15:0] : 16'd0;

@@ -14,7 +14,7 @@ command -v nextpnr-ecp5 >/dev/null || { echo "index ooc: nextpnr-ecp5 not found"
 
 # Synthesize flat, and once more with the hierarchy kept for the module counts
 echo "index ooc: synthesis"
-files="$sources/index_ram.v $sources/index_walker.v $sources/recording_index.v"
+files="$sources/index_ram.v $sources/index_walker.v $sources/recording_index.v $sources/media_number_list.v"
 yosys -q -l "$out/synth.log" -p "read_verilog -I rtl/include $files; \
     synth_ecp5 -nowidelut -top recording_index -json $out/recording_index.json; tee -o $out/stat.txt stat" \
     || { echo "index ooc: synthesis failed"; exit 1; }

@@ -20,6 +20,8 @@ command -v python3 >/dev/null || fail "python3 not found"
 # Index sources, from the checkout unless INDEX_RTL_DIR names another folder
 rtl="${INDEX_RTL_DIR:-$root/rtl/index}"
 sources=("$rtl/index_ram.v" "$rtl/index_walker.v" "$rtl/recording_index.v")
+# Add the media number list where the index has one, so an earlier index can still be built against the cases
+[ -f "$rtl/media_number_list.v" ] && sources+=("$rtl/media_number_list.v")
 for source in "${sources[@]}"; do
     [ -f "$source" ] || fail "missing $source"
 done
