@@ -300,7 +300,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - A core reset left the bad-block table of the page loaded before it, and a load that then failed on blank media did not clear it, so the next journal page carried bad pairs (2, 10) and (5, 700) of the old media (``tb_index_crypt``, words 1160 and 1161 of the close journal). The first release behaves the same.
      - low
      - The index clears the bad-block table after every core reset, and a load that fails before it takes a page clears the tables and restarts the recording numbers and the journal as a format does (Recording index, sections Starting up and Failed load).
-     - ``tests/unit/index``, ``tb_index_crypt`` cases "close journal without a generation" and "failed load after a load", which fail on 464adfa with 1 and 2 failed checks.
+     - ``tests/unit/index``, ``tb_index_crypt`` case "failed load after a load", which reads BAD_PAIRS and NEXT_UNIT 0 after the failed load. Its close-journal checks failed on 464adfa, and with DR-97 the failed load writes no page.
    * - DR-58
      - After a core reset cut a recording, the load took NEXT_UNIT from the last journal page, which lay below the units that the cut recording had programmed, so the next recording would program pages that are not erased (``encrypted_reset``: NEXT_UNIT after the load below the cut recording's units on flash). The first release behaves the same.
      - high
@@ -344,7 +344,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-66
      - A flash reset (RESET_HOLD bit 2) 100 to 300 µs into the playback of a recording, while a READ's codewords passed to playback, left PLAYBACK_STATUS at 00000201h with LOST_FRAMES and READ_FAILURES 0 for as long as watched, and every key load, zeroize and mode change was refused with cause 2 until a core reset (2 runs of 4). The engine's read router returned to its header state in the middle of a codeword, so playback never saw ``rd_last``, stayed in its codeword and never took the ABORTED completions. The index during a load or probe met the same cut.
      - high
-     - The router pads a codeword that a flash reset cuts after its owner took the header with zero words up to the 128th, and ends it with ``rd_header`` and ``rd_last`` together, a pair that never comes otherwise. The abort sweep waits for the padding, so the ABORTED completion follows it. Every owner discards such a codeword whole: playback marks no quarter received from it, so the frame is neither sent nor decrypted and counts in LOST_FRAMES, and the index fails the journal read and takes no probe header from it (Unit interfaces, section Owner ports; Tag engine, sections Read data and Flash reset).
+     - The router pads a codeword that a flash reset cuts after its owner took the header with zero words up to the 128th, and ends it with ``rd_header`` and ``rd_last`` together, a pair that never comes otherwise. The abort sweep waits for the padding, so the ABORTED completion follows it. Every owner discards such a codeword whole: playback marks no quarter received from it, so the frame is neither sent nor decrypted and counts in LOST_FRAMES, and the index reads the journal page again (DR-98) and takes no probe header from it (Unit interfaces, section Owner ports; Tag engine, sections Read data and Flash reset).
      - ``tests/unit/tag``, case ``flash_reset_codeword``, with a read monitor that checks the header, 128 words and ``rd_last`` of every codeword and the mark on every cut one; it fails on 51ff1ff ("owner 1 left in a codeword after 21 words"). ``tests/unit/eth``, case "codeword cut by a flash reset", fails on the unmarked padding with a frame sent with 88 zero words. ``tests/unit/index``, ``tb_index`` case "load with a codeword cut by a flash reset", fails on it with a page taken from a cut codeword.
    * - DR-67
      - During the marker scan of a COMMAND 1, a flash reset left owner port 2's CHECK_MARKER on die 15, tag 6, accepted 5.7 µs before the reset's ABORTED completions, neither run nor aborted, so the format waited for ever with every die idle (1 run in 3 with one reset, 3 of 4 with twenty). The engine took the submission in its start state, but the synchronized flash reset sent the job back to idle before its table write, so the tag was not busy when the abort set was taken. A striper PROGRAM or a playback READ could be lost the same way.
@@ -485,7 +485,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - A bulk erase after a failed load of new media erased the factory-marked blocks, because the failed load sets INDEX_FLAGS bit 7 with an empty bad-block table, and the bulk erase took the bit for tables that a load or format had filled. A page written after such a load carries the same empty table.
      - high
      - Every bulk erase runs CHECK_MARKER on every data pair before it folds the grown defects and erases, and marks the factory-marked pairs bad, as a format does (Recording index, section Commands).
-     - ``tests/unit/index`` ``tb_index_blocks`` cases "bulk erase after a failed load" and "bulk erase after a failed load and COMMAND 4", with six factory-marked pairs on pairs 4 to 6.
+     - ``tests/unit/index`` ``tb_index_blocks`` case "bulk erase from a first-release page", with six factory-marked pairs on pairs 4 to 6 and a page whose tables hold no factory mark. Since DR-97 a failed load leaves no such page, and the case "bulk erase after a failed load" checks that COMMAND 2 then fails with no erase.
    * - DR-95
      - After a cut recording whose unit on page 0 of a die's next pair was aborted by a flash reset, the load read that page erased and took the pair for empty, so the next recording programmed the pair's later pages again and programmed page 0 below them.
      - high

@@ -50,7 +50,7 @@ A format or bulk erase stores the value of MEDIA_NUMBER in its journal page, whi
 The generation is kept in the journal page. The index holds a generation after a load, format or bulk erase that succeeded since its reset (KEY_STATUS bit 3, MEDIA_GENERATION), and these commands change it as follows:
 
 - A format or bulk erase raises the generation by one. If the index holds none, as after a core reset or a failed load, the command first searches the journal as a load does and raises the generation of the newest page. A bulk erase with no index loaded also reads that page whole and takes its bad-block table and grown defects, and it fails with no erase where no page can be read whole (Recording index, section Commands).
-- Where neither copy holds a valid page, as on new media, or where the generation would pass FFFFh, a format or bulk erase starts the generation again at 0. It keeps the value of MEDIA_NUMBER only if the register was written since the last core reset with a value that differs from the media number of every journal page header that the index has read since that reset, the command's own search included. Otherwise it stores media number 0, on which every encrypted open is refused with cause 10, so a host that records in clear formats new media as in the first release, and media that are to be encrypted need a format with a new media number.
+- Where neither copy holds a valid page, as on new media, or where the generation would pass FFFFh, a format or bulk erase starts the generation again at 0. It keeps the value of MEDIA_NUMBER only if the register was written since the last core reset with a value that differs from the media number of every journal page header that the index has read or written since that reset, the command's own search included. Otherwise it stores media number 0, on which every encrypted open is refused with cause 10, so a host that records in clear formats new media as in the first release, and media that are to be encrypted need a format with a new media number. The index keeps these numbers in a list of 512 distinct values, and once a further value has been seen since the reset, every restart stores media number 0.
 - A load (COMMAND 3) raises the generation of the page it loads by one and writes a journal page with the new generation before it finishes. A load that would raise the generation past FFFFh fails with cause 10, because a load cannot change the media number, and you then format the media under a new number.
 
 No open is answered while a format, bulk erase or load runs (COMMAND 1 to 3, Recording index, section Recording), so every frame encrypted after a load carries a generation that is already on flash. A later load, after a core reset or a missed power-fail journal, raises it again, and no data unit number of the recordings made since the earlier load can repeat, whatever recording numbers they had. The recording numbers stay consecutive as in the first release. Advancing the recording number at a load instead would not be enough, because two recordings can open while one close journal waits for its results (Recording index, section Journal), and a core reset after them would give the second number again.
@@ -63,7 +63,7 @@ A load, format or bulk erase whose page reaches one copy only succeeds, sets IND
 
 A format erases pairs 0 and 1 on dies 0 and 13 before it writes page 0, as in the first release (Recording index, section Commands). A power fail or a core reset between the erases and the page, or a page that reaches neither copy, leaves the media with no journal, and the next format then starts the generation again at 0. That restart keeps a media number only if it is new by the rules above, so the format keeps the order of the first release.
 
-A journal page that the second release writes while its index holds a generation, or has taken one that no page stored, has the magic ``52h 53h 4Ah 32h`` (RSJ2 in ASCII) in place of the first release's ``52h 53h 4Ah 4Eh``. Any other page, such as one written after a failed load of blank media (Recording index, section Failed load), keeps the magic RSJN and the header of Data formats, section Index journal page. The first release's load does not accept RSJ2. An image of the first release, such as the golden image after a fallback (Configuration flash and boot, section Layout), therefore finds no valid page on such media, refuses every recording, writes no journal and can take the media only with a format. The second release loads pages of both magics. A first-release page gives generation 0, media number 0 and no mark, so its load gives generation 1, and an encrypted recording on such media needs a format or bulk erase that stores a media number first.
+The second release writes a journal page only while its index is loaded, and so only while it holds a generation or has taken one that no page stored. Every such page has the magic ``52h 53h 4Ah 32h`` (RSJ2 in ASCII) in place of the magic RSJN (``52h 53h 4Ah 4Eh``) and header of Data formats, section Index journal page, that the first release writes. The first release's load does not accept RSJ2. An image of the first release, such as the golden image after a fallback (Configuration flash and boot, section Layout), therefore finds no valid page on such media, refuses every recording, writes no journal and can take the media only with a format. The second release loads pages of both magics. A first-release page gives generation 0, media number 0 and no mark, so its load gives generation 1, and an encrypted recording on such media needs a format or bulk erase that stores a media number first.
 
 The index marks the media as encrypted (journal header byte 20, KEY_STATUS bit 2) once an encrypted recording has opened or ENCRYPTION_MODE bit 1 has been set, and it takes the mark from the page it loads. A format or bulk erase clears the mark only while ENCRYPTION_MODE bits 0 and 1 are both clear. While the mark is set, an open in clear is refused with cause 8, so media that hold encrypted recordings take no recording in clear after a board reset has cleared bit 1 or the keys have been lost.
 

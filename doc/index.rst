@@ -8,7 +8,7 @@ Starting up
 
 After a reset the index is empty: no pair is marked bad, the next unit is 0 and the journal goes to page 0 of pair 0. The bad-block table is block RAM, which keeps its contents through a reset, so the index clears it in the 1,024 cycles after a core reset, and a command or journal request waits for the clear. Before you record, you must either load the index from flash (COMMAND 3) or, on new media, format it (COMMAND 1). You can then write COMMAND 2 to erase the media in bulk. A bulk erase written while INDEX_FLAGS bit 7 is clear takes the bad-block table and the grown defects from the newest journal page, so it never erases a pair that the journal marks bad (section Commands). A new recording never erases anything. It starts at the next unit after the last recording, so you erase in bulk only when you want to reuse the media from the start.
 
-Until INDEX_FLAGS bit 7 is set (Interface, section Recording index), the index refuses every recording, because a recording from unit 0 would program pages that already hold data. A failed load sets the bit only if it read both journal copies erased on every page it tried, which is what new media show. While the bit is clear, a power-fail request is also answered without a journal, so empty tables never replace the newest page on flash.
+Until INDEX_FLAGS bit 7 is set (Interface, section Recording index), the index refuses every recording and every COMMAND 4, and it answers a power-fail request without a journal. Its tables then neither name the pages that hold data nor mark the factory-marked pairs, so a recording could program either, and a journal page would hand them to every later load. Only a format, bulk erase or load that succeeds sets the bit. A load of new media fails, because both journal copies read erased, and leaves the bit clear, so you format new media before the first recording.
 
 Recording
 ---------
@@ -53,10 +53,10 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
      - Clears the bad-block table and runs CHECK_MARKER on every pair of every die, with up to eight in flight per die. A pair is marked bad when the status byte has bit 0 set, the completion says MARKED_BAD, or the operation fails, and an operation that ends ABORTED is repeated. It then erases pairs 0 and 1 on dies 0 and 13, clears every table, restarts the recording numbers and the journal sequence (section Journal gives the exception after a failed erase), and writes journal page 0.
    * - 2
      - bulk erase
-     - While INDEX_FLAGS bit 7 is clear, first searches the journal as a load does and reads the newest page whole for its bad-block table and grown defects. It fails with no erase if neither copy holds a valid page or the page has an uncorrectable codeword on both copies, and the index is then left as a core reset leaves it. Runs CHECK_MARKER on every data pair as a format does and marks the factory-marked pairs bad, because the tables of a failed load of new media, and of a page written after one, hold no factory mark. Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
+     - While INDEX_FLAGS bit 7 is clear, first searches the journal as a load does and reads the newest page whole for its bad-block table and grown defects. It fails with no erase if neither copy holds a valid page or the page has an uncorrectable codeword on both copies, and the index is then left as a core reset leaves it. Runs CHECK_MARKER on every data pair as a format does and marks the factory-marked pairs bad, because a page that an image of the first release wrote after a failed load of new media holds no factory mark. Folds every grown defect into the bad-block table, then erases every data pair that is not marked bad. A failed erase marks its pair bad, and an aborted one is repeated. It clears the recording table and both lists, restarts the units at 0, keeps the recording numbering and writes a journal.
    * - 3
      - load index
-     - Reads codeword 0 of each page of the journal pairs on die 0, and codeword 32 of a page whose codeword 0 reads erased, until a pair's first page that reads erased in both, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It then writes its journal page (AES-256-XTS engine, section Data unit numbers), and like any journal write with no recording open, the page is followed by the erase of a spare pair that still holds pages. It fails if neither die holds a valid page, and a failed load clears the tables (section Failed load).
+     - Reads codeword 0 of each page of the journal pairs on die 0, and codeword 32 of a page whose codeword 0 reads erased, until a pair's first page that reads erased in both, takes the page with the highest sequence number and reads it whole. If die 0 holds no valid page or the page has an uncorrectable codeword, it does the same on die 13. It then probes the units past the page's next unit (section Load after a cut recording). It then writes its journal page (AES-256-XTS engine, section Data unit numbers), and like any journal write with no recording open, the page is followed by the erase of a spare pair that still holds pages. A search read that a flash reset cuts or the tag engine rejects says nothing about the page, and the load issues it again. It fails if neither die holds a valid page, and a failed load clears the tables and leaves the index not loaded (section Failed load).
    * - 4
      - write journal
      - Writes the journal now.
@@ -64,7 +64,7 @@ Commands arrive from the COMMAND register. COMMAND_RESULT reports the end and th
 Load after a cut recording
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. A journal page read in which a flash reset cuts a codeword counts as unreadable, and the final word of the cut codeword is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
+A core reset during a recording leaves units on flash that no journal page names, and they lie at and after the next unit of the newest page. The load therefore probes forward from that unit before it places the write cursors. For each unit it maps the unit as the unit map does and reads codeword 0 of its page. A page that reads erased counts as unprogrammed, and any other page, one with an uncorrectable codeword or a read that does not end OK included, counts as programmed, because a program cut by the reset can leave a page that is neither. The final word of a codeword that a flash reset cuts is never taken as a probe header. The next unit is placed one past the last programmed unit found, or stays at the page's value when none is found. The cut recording's units stay out of the recording table, as Recorder specification, section Resets, gives.
 
 A program that failed in the cut recording moved its die to page 0 of the die's next good pair, and only the lost index knew the grown defect. The probe maps the units without it, so it never reads that pair. Once the probe has ended, the load therefore walks each die to the pair of its next unit and then to the following good pair, and reads pages 0 to 7 of the 16 pairs, with one read in flight on each die, each die going on to its next page as soon as its last read has completed. A flash reset can leave the die's first units there erased below programmed ones, and a run of erased units below a programmed unit is at most 96 units long, six on each die, so pages 0 to 7 hold the first programmed page if there is one. If a page counts as programmed, by the same rule as a probed page, the load moves the next unit to the first unit in that pair of the lowest such die, probes on from there and then checks the 16 pairs again. The units passed over stay unused until a bulk erase. When every die's pages read erased, NEXT_UNIT lies past every page that the cut recording programmed, and the next recording programs only erased pages. A die that had not left the failed pair fails its first program there again, and then moves to a pair whose first pages the load read erased.
 
@@ -75,7 +75,7 @@ The probe keeps one read in flight on each die and takes their completions in an
 Failed load
 ~~~~~~~~~~~
 
-A load that fails before it takes a page (no valid page on either die, both copies uncorrectable, or a generation past FFFFh) leaves the index as a core reset does. It clears the bad-block table in 1,024 cycles, empties the other tables, sets the next unit to 0, restarts the recording numbers and the journal at page 0 of pair 0, and holds no generation and media number 0. A failed load of blank media then sets INDEX_FLAGS bit 7, and the next journal page lists nothing from media loaded earlier. A load whose own page reaches neither copy keeps the tables it loaded and holds no generation (AES-256-XTS engine, section Data unit numbers).
+A load that fails before it takes a page (no valid page on either die, both copies uncorrectable, or a generation past FFFFh) leaves the index as a core reset does. It clears the bad-block table in 1,024 cycles, empties the other tables, sets the next unit to 0, restarts the recording numbers and the journal at page 0 of pair 0, and holds no generation and media number 0. It leaves INDEX_FLAGS bit 7 clear, so the index refuses recordings, COMMAND 4 and the power-fail journal until a format, bulk erase or load succeeds (section Starting up). A load whose own page reaches neither copy keeps the tables it loaded and holds no generation (AES-256-XTS engine, section Data unit numbers).
 
 When a command is refused, and what a lookup answers while a command runs, is given in Interface, sections Global and When requests meet.
 
@@ -209,7 +209,7 @@ Verification
    * - Case
      - What is checked
    * - opening a recording straight after reset
-     - before any command an open is refused with INDEX_FLAGS bit 7 clear, COMMAND 4 fails and a power-fail request gets ``journal_done`` with no program. A load of blank media then fails but sets bit 7.
+     - before any command an open is refused with INDEX_FLAGS bit 7 clear, COMMAND 4 fails and a power-fail request gets ``journal_done`` with no program. A load of blank media then fails and leaves bit 7 clear.
    * - format
      - 32,768 CHECK_MARKER operations, ten factory-marked pairs found (by status bit 0 and by MARKED_BAD), journal page 0 written on both dies
    * - recording with failures
@@ -246,6 +246,8 @@ Verification
      - a second format in which the ERASE of pair 0 on die 13 ends ABORTED. Only that ERASE is submitted again, after the other three have completed, journal page 0 lands on both dies, and a reload finds it.
    * - failed spare erase in a format
      - a third format in which the ERASE of pair 1 on die 0 fails. The format writes page 0 on both dies and fails with INDEX_FLAGS bit 9 set. The next COMMAND 4 writes page 1, erases pair 1 once on each die and clears bit 9.
+   * - load with a codeword cut by a flash reset
+     - a reload in which codeword 5 of the whole-page read of the die 0 copy is cut and padded, its READ completing ABORTED in one run and OK in another. The load reads the die 0 copy whole again and not the die 13 copy, and NEXT_UNIT, NEXT_RECORDING and the journal sequence are as before.
 
 ``tests/unit/index/tb_index_reopen.sv`` formats the media, closes a recording on clock loss, holds back the results of the journal page that follows, and checks that two more recordings open within a few cycles and that a second journal page follows once the results arrive.
 
@@ -292,18 +294,18 @@ Verification
 
    * - Case
      - What is checked
-   * - close journal without a generation
-     - after a core reset and a failed load of blank media, the close journal of an empty recording equals the model's empty page on both copies, with none of the bad pairs of the page loaded before the reset
+   * - blank media without a generation
+     - after a core reset, a load of blank media fails, holds no generation, leaves INDEX_FLAGS bit 7 clear and writes no page. An encrypted open is refused with cause 10, an open in clear is refused, and COMMAND 4 fails with no PROGRAM.
    * - failed load after a load
-     - a load of a page with bad pairs (2, 10) and (5, 700), then a failed load of blank media with no core reset between them. NEXT_UNIT and BAD_PAIRS read 0, and the page of the next COMMAND 4 equals the model's empty page on both copies.
+     - a load of a page with bad pairs (2, 10) and (5, 700), then a failed load of blank media with no core reset between them. NEXT_UNIT and BAD_PAIRS read 0, INDEX_FLAGS bit 7 reads clear, and the next COMMAND 4 fails with no PROGRAM.
    * - units past the journal after a core reset
      - 40 units allocated after a load, each marked programmed on the stand-in except the 31st to 34th, then a core reset and a load. NEXT_UNIT and word 2 of the load's page must name the unit after the 40th, the load must read exactly 296 data pages (the 40 units, a run of 128 and pages 0 to 7 of every die's next pair), and the next recording's first unit must land on an erased page.
    * - power fail during the load probe
      - the same cut recording, and a power-fail request after the probe's 20th read, from which on the stand-in drops every READ as the tag engine leaves them under ``pf_quiesce``. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - power fail during the journal page reads of a load
      - the stand-in drops every READ, and a power-fail request follows 200 cycles after the first READ of COMMAND 3. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
-   * - journal page without a generation under the required bit
-     - a failed load of blank media with ``required`` high, then COMMAND 4. Page 0 carries the magic RSJN on both copies with bytes 16 to 31 zero, so neither the media mark nor a generation or media number appears on it.
+   * - journal write after a failed load under the required bit
+     - a failed load of blank media with ``required`` high, then COMMAND 4, which fails with no PROGRAM
 
 ``tests/unit/index/tb_index_defects.sv`` formats media with four factory-marked pairs on a stand-in that keeps the journal pages and the programmed marks of data pages, answers CHECK_MARKER with status bit 0 on those pairs, and fails every PROGRAM on a pair marked failing.
 
@@ -361,7 +363,9 @@ Verification
    * - Case
      - What is checked
    * - bulk erase after a failed load
-     - new media with six factory-marked pairs on pairs 4 to 6, a load that fails with INDEX_FLAGS bit 7 set, and COMMAND 2, once straight after the load and once after a COMMAND 4. The bulk erase ends done, erases no factory-marked pair and erases every other data pair.
+     - new media with six factory-marked pairs on pairs 4 to 6, a load that fails with INDEX_FLAGS bit 7 clear, a COMMAND 4 that fails with no PROGRAM, and a COMMAND 2 that fails with no ERASE
+   * - bulk erase from a first-release page
+     - the same media with a first-release page 0 whose tables hold no factory mark, as the first release writes after its failed load of new media. COMMAND 2 after a core reset ends done, erases no factory-marked pair and erases every other data pair.
    * - cut recording with a failed program
      - a page with next unit 256, and a cut recording in die-local units 16 to 21 of pair 4 whose program of unit 17 failed on die 2, and in a second run on die 13. That die's unit 18 is unreadable, unit 19 on page 0 of pair 5 reads erased and units 20 and 21 lie on pages 1 and 2. After a core reset and a load, a recording of 80 units must allocate only erased pages and no page below a programmed page of its pair.
    * - load after a failed erase of the odd block

@@ -263,7 +263,7 @@ Global
      - COMMAND
      - WO
      - (core)
-     - 1 format, 2 bulk erase, 3 load index, 4 write journal. A write starts the command and sets STATUS bit 4. A write while a command is busy is ignored and is not reported as dropped. A refused command finishes at once with COMMAND_RESULT bit 1 set and submits no flash operation: COMMAND 1 to 3 while a recording is open, COMMAND 2 also while CONTROL bit 2 is set, COMMAND 4 while INDEX_FLAGS bit 7 is clear, COMMAND 4 while a recording is open and the last journal page is kept (INDEX_FLAGS bit 8), any command while STATUS bit 3 is set, and any other code. COMMAND 2 while INDEX_FLAGS bit 7 is clear takes the bad-block table and the grown defects from the newest journal page, and it fails after its journal reads, with no erase submitted, if no page can be read whole. Every COMMAND 2 that goes on to erase first runs CHECK_MARKER on every data pair and marks the factory-marked pairs bad, so it never erases a factory-marked block, whatever tables a failed load of new media left (Recording index, section Commands).
+     - 1 format, 2 bulk erase, 3 load index, 4 write journal. A write starts the command and sets STATUS bit 4. A write while a command is busy is ignored and is not reported as dropped. A refused command finishes at once with COMMAND_RESULT bit 1 set and submits no flash operation: COMMAND 1 to 3 while a recording is open, COMMAND 2 also while CONTROL bit 2 is set, COMMAND 4 while INDEX_FLAGS bit 7 is clear, COMMAND 4 while a recording is open and the last journal page is kept (INDEX_FLAGS bit 8), any command while STATUS bit 3 is set, and any other code. COMMAND 2 while INDEX_FLAGS bit 7 is clear takes the bad-block table and the grown defects from the newest journal page, and it fails after its journal reads, with no erase submitted, if no page can be read whole. Every COMMAND 2 that goes on to erase first runs CHECK_MARKER on every data pair and marks the factory-marked pairs bad, so it never erases a factory-marked block, whatever tables the journal page it took holds (Recording index, section Commands).
    * - ``0014h``
      - COMMAND_RESULT
      - RO
@@ -575,7 +575,7 @@ Recording index
      - INDEX_FLAGS
      - RO
      - 0 (core)
-     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset, and also by a load that reads both journal copies erased. While bit 7 is clear, a recording is refused. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when a later command (COMMAND 1 to 4) starts an erase of a journal pair. A command that fails this way still holds the new generation when its page reached a copy, so the pages after it keep the media number, the media mark and the encrypted entries (AES-256-XTS engine, section Data unit numbers). Until an erase of the pair succeeds on the die that failed, the pages written in that pair reach the other die only and set bit 4 (Recording index, section Journal).
+     - bit 0 media full, bit 1 gap list full, bit 2 grown-defect list full, bit 3 recording table full, bit 4 journal copy failed, bit 5 load failed, bit 6 recording open, bit 7 index loaded, bit 8 journal held, bit 9 journal erase failed. Bit 7 is set once a format, bulk erase or load has completed since the reset. A failed load leaves it clear, also on new media, whose journal copies read erased. While bit 7 is clear, a recording and COMMAND 4 are refused and a power-fail request is answered without a journal, so new media must be formatted (COMMAND 1) before the first recording. Bit 8 is set when a journal write was refused because the last page of the active pair is kept for the power-fail journal (Recording index, section Journal), and is cleared by the next journal page written. Bit 9 is set when an ERASE of a journal pair fails, and the command that asked for the write, if any, fails with it. It is cleared when a later command (COMMAND 1 to 4) starts an erase of a journal pair. A command that fails this way still holds the new generation when its page reached a copy, so the pages after it keep the media number, the media mark and the encrypted entries (AES-256-XTS engine, section Data unit numbers). Until an erase of the pair succeeds on the die that failed, the pages written in that pair reach the other die only and set bit 4 (Recording index, section Journal).
    * - ``0430h``
      - BAD_PAIRS
      - RO
@@ -1122,7 +1122,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A format or bulk erase and the media mark
      - The command clears KEY_STATUS bit 2 only while ENCRYPTION_MODE bits 0 and 1 are both clear. Otherwise the pages it writes keep the mark.
    * - An encrypted open and the generation or media number
-     - While the index holds no generation (KEY_STATUS bit 3 clear), as after a load of blank media, or holds media number 0, as after a load of a first-release page, the open is refused with cause 10. You format or bulk erase the media under a media number first.
+     - While the index holds no generation (KEY_STATUS bit 3 clear), as after a failed load, or holds media number 0, as after a load of a first-release page, the open is refused with cause 10. You format or bulk erase the media under a media number first.
    * - An open with ENCRYPTION_MODE bit 0 clear and the media mark
      - While KEY_STATUS bit 2 is set, as after loading media that hold an encrypted recording, the open is refused with cause 8 even when bit 1 is clear.
    * - A tweak request of the decryptor and the blocks of a recording

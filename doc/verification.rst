@@ -56,7 +56,7 @@ At the end of a scenario the testbench writes ``facts.txt`` (recordings, request
 Scenarios
 ~~~~~~~~~
 
-You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`` and the recording length in frame times with ``+frames=N``. Every scenario first resets the board, checks the ID register and the PLL lock, and writes the Ethernet addresses, ports and time base.
+You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`` and the recording length in frame times with ``+frames=N``. Every scenario first resets the board, checks the ID register and the PLL lock, writes the Ethernet addresses, ports and time base, and loads the index. On new dies the load fails and leaves INDEX_FLAGS bit 7 clear, so the testbench writes MEDIA_NUMBER and formats the dies, with the die timings scaled down 1,000 times for the 32,768 marker checks.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``rate_short``
      - the run of ``rate_typical`` with 768 frames, in the CI set. The bars are those of ``rate_typical``
    * - ``encrypted``
-     - loads a key pair of distinct patterns (word ``i`` of K1 is ``6B31A510h + i`` and of K2 ``6B325A20h + i``) and then reads every address from ``0000h`` to ``FFFCh`` while the rest of the scenario runs. It writes MEDIA_NUMBER, formats the blank media, sets ENCRYPTION_MODE bit 0 and records 88 frame times with the clocks of ``drift``. It plays the recording back with 24 bit errors in every codeword of die 1, 12 on die 4 and 30 on die 3, whose frames the decryptor must drop, and two PAUSE frames
+     - loads a key pair of distinct patterns (word ``i`` of K1 is ``6B31A510h + i`` and of K2 ``6B325A20h + i``) and then reads every address from ``0000h`` to ``FFFCh`` while the rest of the scenario runs. It writes MEDIA_NUMBER, formats the media again, which raises the generation to 1, sets ENCRYPTION_MODE bit 0 and records 88 frame times with the clocks of ``drift``. It plays the recording back with 24 bit errors in every codeword of die 1, 12 on die 4 and 30 on die 3, whose frames the decryptor must drop, and two PAUSE frames
    * - ``encrypted_reset``
      - sets ENCRYPTION_MODE bits 0 and 1 after the format and key load of ``encrypted``, records 32 frame times, writes the journal (COMMAND 4) and holds the core in reset (RESET_HOLD bit 1) in a second recording once two of its units are on flash. After the load (COMMAND 3) MEDIA_GENERATION must be one higher, and an open must be refused with FRAMER_STATUS bit 3 and cause 8 before the keys are loaded again, after bit 0 was refused with cause 7, and with the keys loaded and bit 0 clear. With bit 0 set, a third recording follows, and the first and third play back whole. The cut recording's frames on flash are checked against the model and their data unit numbers collected. The scenario fails, and leaves out the third recording, when NEXT_UNIT after the load names a unit that the cut recording has programmed. The third recording's stream breaks after the refused opens (known miss, DR-59)
    * - ``encrypted_refused``

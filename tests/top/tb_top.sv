@@ -249,13 +249,19 @@ module tb_top;
         reg_read(TIME_NOW_HIGH, data);
         if (data[15:0] != 16'h0123) fail($sformatf("time base high word %08x after load", data));
 
-        // Load the index, which finds blank journal pairs on new dies and then lets a recording open
+        // Load the index, and format new dies, whose failed load leaves the index not loaded
         note("load index");
         reg_write(COMMAND, 3);
         #(5000.0);
         wait_register(COMMAND_RESULT, 32'h1, 32'h1, COMMAND_LIMIT_US, "load index done");
+        reg_read(COMMAND_RESULT, data);
+        if (data == 32'h0000_0303) begin
+            reg_read(INDEX_FLAGS, data);
+            if (data[7]) fail($sformatf("INDEX_FLAGS %08x after the failed load of blank dies", data));
+            format_media();
+        end
         reg_read(INDEX_FLAGS, data);
-        if (!data[7]) fail($sformatf("INDEX_FLAGS %08x after the load of blank dies", data));
+        if (!data[7]) fail($sformatf("INDEX_FLAGS %08x after bring-up", data));
     endtask
 
     task automatic start_link();
@@ -1684,11 +1690,14 @@ module tb_top;
         encryption_on = mode[0];
     endtask
 
-    // Format the blank media under the test media number, with the dies scaled down for the marker checks
+    // Format the media under the test media number, with the dies scaled down for the marker checks
+    // New media restart the generation at 0, and media that hold one raise it.
     task automatic format_media();
         real saved_scale = bus[0].die0.time_scale;
-        bit [31:0] data;
-        note($sformatf("format blank media as media number %08x", TEST_MEDIA_NUMBER));
+        bit [31:0] data, held, before;
+        reg_read(KEY_STATUS, held);
+        reg_read(MEDIA_GENERATION, before);
+        note($sformatf("format media as media number %08x", TEST_MEDIA_NUMBER));
         reg_write(MEDIA_NUMBER, TEST_MEDIA_NUMBER);
         expect_read(MEDIA_NUMBER, TEST_MEDIA_NUMBER, "MEDIA_NUMBER");
         set_die_time_scale(0.001);
@@ -1699,14 +1708,13 @@ module tb_top;
         expect_read(COMMAND_RESULT, 32'h0000_0101, "format result");
         reg_read(KEY_STATUS, data);
         if (!data[3]) fail($sformatf("KEY_STATUS %08x holds no generation after the format", data));
-        expect_read(MEDIA_GENERATION, 32'h0, "MEDIA_GENERATION after the format of blank media");
+        expect_read(MEDIA_GENERATION, held[3] ? before + 32'd1 : 32'h0, "MEDIA_GENERATION after the format");
         fact($sformatf("media_number %08x", TEST_MEDIA_NUMBER));
     endtask
 
     // Prepare an encrypted recording in the host's order
     task automatic prepare_encryption(bit [1:0] mode);
         fact("encrypted_only");
-        format_media();
         load_keys();
         set_encryption_mode(mode);
     endtask

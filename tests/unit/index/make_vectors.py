@@ -80,9 +80,6 @@ def crypt_pages():
         "first_newer": newer,
         "first_loaded": loaded,
 
-        # Close journal of an empty recording in clear after a failed load of blank media, with no generation
-        "no_generation": journal.Journal(sequence=1),
-
         # Format that restarts at generation 0 and stores media number 0
         "restart": journal.Journal(sequence=1, holds_generation=True, generation=0),
 
@@ -143,6 +140,9 @@ def blocks_pages():
         "used_1": journal.Journal(sequence=2, **recorded),
         "used_2": journal.Journal(sequence=3, **recorded),
         "used_3": journal.Journal(sequence=4, **recorded),
+
+        # Page of the first release after its failed load of new media, with no factory mark in its tables
+        "first_release": journal.Journal(sequence=1),
     }
 
 

@@ -61,6 +61,7 @@ module tb_index #(
     bit          factory_bad [int];
     integer      erase_ops = 0, erase_errors = 0, program_ops = 0, marker_ops = 0, die13_reads = 0;
     integer      die13_page_reads = 0;
+    integer      die0_page_reads = 0;
     bit          corrupt_die0 = 0, corrupt_die13 = 0;
     bit          cut_die0 = 0;
     bit          cut_ends_ok = 0;
@@ -233,6 +234,8 @@ module tb_index #(
                     die13_reads++;
                 if (die == 13 && count > 1)
                     die13_page_reads++;
+                if (die == 0 && count > 1)
+                    die0_page_reads++;
                 for (int c = first; c < first + count; c++) begin
                     // Cut codeword 5 of a whole die 0 page after 30 words, pad it and mark its end, as a flash reset does
                     automatic bit cut = cut_die0 && die == 0 && count > 1 && c == first + 5;
@@ -669,8 +672,8 @@ module tb_index #(
         // Load blank media, which has no journal on either copy
         run_command(8'd3, failed_flag);
         read_register(16'h042C, value);
-        check($sformatf("load of blank media fails but lets a recording open (flags %08h)", value),
-              failed_flag && value[5] && value[7]);
+        check($sformatf("load of blank media fails and leaves the index not loaded (flags %08h)", value),
+              failed_flag && value[5] && !value[7]);
         die13_reads = 0;
 
         // Format under a new media number, without which a format of blank media is refused
@@ -1460,8 +1463,8 @@ module tb_index #(
               erases_after(mark, 1, 13, 0) == 1 && pages_held(1) == 0);
         check($sformatf("INDEX_FLAGS bit 9 cleared by the retried format erase (flags %08h)", value), !value[9]);
 
-        // Reload with a codeword of the die 0 copy cut by a flash reset, and expect the die 13 copy taken whole
-        // The second round completes the cut read OK, so that only the mark on the codeword can fail the die 0 copy.
+        // Reload with a codeword of the die 0 copy cut by a flash reset, and expect the read of die 0 repeated
+        // The second round completes the cut read OK, so that only the mark on the codeword can start the repeat.
         for (int round = 0; round < 2; round++) begin
             automatic logic [31:0] next_before, recording_before, sequence_before;
             $display("load with a codeword cut by a flash reset, read completed %0s", round == 0 ? "ABORTED" : "OK");
@@ -1472,15 +1475,17 @@ module tb_index #(
             cut_ends_ok = round == 1;
             cuts_served = 0;
             die13_page_reads = 0;
+            die0_page_reads = 0;
             reset_core;
             run_command(8'd3, failed_flag);
             read_register(16'h0400, value);
             read_register(16'h0404, position);
             read_register(16'h0424, expected_sequence);
-            check($sformatf("cut codeword of die 0 leaves the load unchanged (%0d cut, %0d whole-page reads of die 13, NEXT_UNIT %0d for %0d, NEXT_RECORDING %0d for %0d, sequence %0d after %0d)",
-                            cuts_served, die13_page_reads, value, next_before, position, recording_before,
-                            expected_sequence, sequence_before),
-                  !failed_flag && cuts_served == 1 && die13_page_reads > 0 && value == next_before &&
+            check($sformatf("cut codeword of die 0 repeats the read and leaves the load unchanged (%0d cut, %0d and %0d whole-page reads of dies 0 and 13, NEXT_UNIT %0d for %0d, NEXT_RECORDING %0d for %0d, sequence %0d after %0d)",
+                            cuts_served, die0_page_reads, die13_page_reads, value, next_before, position,
+                            recording_before, expected_sequence, sequence_before),
+                  !failed_flag && cuts_served == 1 && die0_page_reads == 2 && die13_page_reads == 0 &&
+                  value == next_before &&
                   position == recording_before && expected_sequence == sequence_before + 1);
         end
         cut_ends_ok = 0;

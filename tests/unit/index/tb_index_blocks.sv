@@ -420,10 +420,9 @@ module tb_index_blocks #(
     endtask
 
     // Bulk erase of new media after a failed load, with factory-marked pairs that no table holds
-    task automatic bulk_erase_after_failed_load(input string what, input bit journal_first);
+    task automatic bulk_erase_after_failed_load(input string what);
         bit          finished, failed_flag;
-        int          marked_erased, unerased;
-        string       first_marked, first_unerased;
+        int          programs_before;
         logic [31:0] flags;
 
         fit_blank_media;
@@ -431,20 +430,39 @@ module tb_index_blocks #(
             mark_factory(FACTORY_DIE[i], FACTORY_PAIR[i]);
         core_reset;
 
-        // Load new media, which fails with INDEX_FLAGS bit 7 set
+        // Load new media, which fails and leaves the index not loaded
         command_within(8'd3, 2000000, finished, failed_flag);
         read_register(16'h042C, flags);
-        check($sformatf("%s: load of new media fails with INDEX_FLAGS bit 7 set (finished %0d, failed %0d, flags %08h)",
+        check($sformatf("%s: load of new media fails with INDEX_FLAGS bit 7 clear (finished %0d, failed %0d, flags %08h)",
                         what, finished, failed_flag, flags),
-              finished && failed_flag && flags[7]);
-        if (journal_first) begin
-            command_within(8'd4, 400000, finished, failed_flag);
-            check($sformatf("%s: COMMAND 4 writes a journal page (finished %0d, failed %0d)", what, finished,
-                            failed_flag),
-                  finished && !failed_flag);
-        end
+              finished && failed_flag && !flags[7]);
+        programs_before = program_log.size();
+        command_within(8'd4, 400000, finished, failed_flag);
+        check($sformatf("%s: COMMAND 4 is refused and writes no page (finished %0d, failed %0d, %0d programs)", what,
+                        finished, failed_flag, program_log.size() - programs_before),
+              finished && failed_flag && program_log.size() == programs_before);
 
-        // Bulk erase
+        // Bulk erase, whose search finds no page
+        erase_count.delete();
+        command_within(8'd2, 6000000, finished, failed_flag);
+        check($sformatf("%s: COMMAND 2 fails with no ERASE (finished %0d, failed %0d, %0d erases)", what, finished,
+                        failed_flag, erase_count.size()),
+              finished && failed_flag && erase_count.size() == 0);
+    endtask
+
+    // Bulk erase of media whose only page comes from the first release and holds no factory mark
+    task automatic bulk_erase_from_first_release(input string what);
+        bit          finished, failed_flag;
+        int          marked_erased, unerased;
+        string       first_marked, first_unerased;
+
+        fit_blank_media;
+        for (int i = 0; i < FACTORY_COUNT; i++)
+            mark_factory(FACTORY_DIE[i], FACTORY_PAIR[i]);
+        place_page("first_release", 0);
+        core_reset;
+
+        // Bulk erase with the tables of the page
         erase_count.delete();
         command_within(8'd2, 6000000, finished, failed_flag);
         check($sformatf("%s: COMMAND 2 ends done (finished %0d, failed %0d, %0d erases)", what, finished, failed_flag,
@@ -655,9 +673,9 @@ module tb_index_blocks #(
         repeat (1200) @(posedge clk);
 
         $display("bulk erase after a failed load of new media");
-        bulk_erase_after_failed_load("bulk erase after a failed load", 0);
-        $display("bulk erase after a failed load and a journal page");
-        bulk_erase_after_failed_load("bulk erase after a failed load and COMMAND 4", 1);
+        bulk_erase_after_failed_load("bulk erase after a failed load");
+        $display("bulk erase from a first-release page without factory marks");
+        bulk_erase_from_first_release("bulk erase from a first-release page");
 
         for (int variant = 0; variant < 2; variant++) begin
             $display("recording after a cut one with an aborted unit in the next pair of die %0d",

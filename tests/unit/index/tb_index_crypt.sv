@@ -777,35 +777,29 @@ module tb_index_crypt #(
         set_keys(1, 1, CHECK_OTHER);
         refused_open("encryption on with media number 0", CAUSE_GENERATION);
 
-        // Load blank media, which holds no generation, and record in clear
+        // Load blank media, which holds no generation and leaves the index not loaded
         $display("blank media without a generation");
         fit_blank_media;
         core_reset;
         programs_before = programs;
         command_within(8'd3, 2000000, finished, failed_flag);
         read_register(16'h042C, value);
-        check($sformatf("load of blank media fails, holds no generation and writes no page (failed %0d, held %0d, flags %08h, %0d programs)",
+        check($sformatf("load of blank media fails, holds no generation, leaves INDEX_FLAGS bit 7 clear and writes no page (failed %0d, held %0d, flags %08h, %0d programs)",
                         failed_flag, generation_held, value, programs - programs_before),
-              finished && failed_flag && generation_held === 1'b0 && value[7] && programs == programs_before);
+              finished && failed_flag && generation_held === 1'b0 && !value[7] && programs == programs_before);
         set_keys(1, 1, CHECK_OTHER);
         refused_open("encryption on with no generation held", CAUSE_GENERATION);
-        // Close the recording in clear with no frame, so that its close journal lists no entry
+
+        // Refuse an open in clear and a journal write until a format
         set_keys(0, 0, 32'd0);
-        mark = refusals.size();
-        read_register(16'h0424, sequence_before);
         open_within(OPEN_C, 5000, answered, opened, number, busy);
-        check($sformatf("open in clear answered with no refusal (taken %0d, number %0d, causes%s)", opened, number,
-                        causes_since(mark)),
-              opened && number == 0 && refusals.size() == mark);
-        lookup(16'd0, answer);
-        check($sformatf("lookup of the open recording in clear answers not encrypted and check value 0 (found %0d, encrypted %0d, %08h)",
-                        answer.found, answer.encrypted, answer.check_value),
-              answer.found && answer.encrypted === 1'b0 && answer.check_value === 32'd0);
-        close_within(2'd0, CLOSE_C, 0, 5000, answered);
-        wait_sequence(sequence_before + 1, 400000);
-        check($sformatf("close journal with no generation held keeps magic RSJN (%s)", header(0, 0)),
-              page_word(0, 0, 0) === 32'h52534A4E && page_word(13, 0, 0) === 32'h52534A4E);
-        check_page("close journal without a generation", "no_generation", 0);
+        check($sformatf("open in clear after the failed load is refused (answered %0d, taken %0d)", answered, opened),
+              answered && !opened);
+        command_within(8'd4, 400000, finished, failed_flag);
+        repeat (200) @(posedge clk);
+        check($sformatf("COMMAND 4 after the failed load is refused and writes no page (finished %0d, failed %0d, %0d programs)",
+                        finished, failed_flag, programs - programs_before),
+              finished && failed_flag && programs == programs_before);
 
         // Wrap of a held generation at a format
         $display("generation FFFFh held");
@@ -949,10 +943,14 @@ module tb_index_crypt #(
               finished && failed_flag && value == 0);
         read_register(16'h0430, value);
         check($sformatf("failed load of blank media clears BAD_PAIRS (%0d)", value), value == 0);
+        read_register(16'h042C, value);
+        check($sformatf("failed load of blank media leaves INDEX_FLAGS bit 7 clear (flags %08h)", value), !value[7]);
+        programs_before = programs;
         command_within(8'd4, 2000000, finished, failed_flag);
-        check($sformatf("COMMAND 4 after the failed load finishes (finished %0d, failed %0d)", finished, failed_flag),
-              finished && !failed_flag);
-        check_page("journal after a failed load of blank media", "no_generation", 0);
+        repeat (200) @(posedge clk);
+        check($sformatf("COMMAND 4 after the failed load is refused and writes no page (finished %0d, failed %0d, %0d programs)",
+                        finished, failed_flag, programs - programs_before),
+              finished && failed_flag && programs == programs_before);
 
         // Units that a core reset cut off after the last journal page, with four still in flight
         $display("units past the journal after a core reset");
@@ -1052,20 +1050,18 @@ module tb_index_crypt #(
         pending.delete();
 
         // Journal of blank media loaded with encryption required
-        $display("journal page without a generation under the required bit");
+        $display("journal write after a failed load under the required bit");
         fit_blank_media;
         core_reset;
         required <= 1;
         command_within(8'd3, 2000000, finished, failed_flag);
+        programs_before = programs;
         command_within(8'd4, 2000000, finished, failed_flag);
+        repeat (200) @(posedge clk);
         required <= 0;
-        check($sformatf("COMMAND 4 after a load of blank media with the required bit writes magic RSJN with bytes 18 to 31 zero (finished %0d, failed %0d, words 4 to 7 %08h %08h %08h %08h)",
-                        finished, failed_flag, page_word(0, 0, 4), page_word(0, 0, 5), page_word(0, 0, 6),
-                        page_word(0, 0, 7)),
-              finished && !failed_flag && page_word(0, 0, 0) === 32'h52534A4E && page_word(13, 0, 0) === 32'h52534A4E &&
-              page_word(0, 0, 4) === 32'd0 && page_word(0, 0, 5) === 32'd0 && page_word(0, 0, 6) === 32'd0 &&
-              page_word(0, 0, 7) === 32'd0 && page_word(13, 0, 4) === 32'd0 && page_word(13, 0, 5) === 32'd0 &&
-              page_word(13, 0, 6) === 32'd0 && page_word(13, 0, 7) === 32'd0);
+        check($sformatf("COMMAND 4 after a failed load of blank media with the required bit is refused and writes no page (finished %0d, failed %0d, %0d programs)",
+                        finished, failed_flag, programs - programs_before),
+              finished && failed_flag && programs == programs_before);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
