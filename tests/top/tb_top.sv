@@ -1694,9 +1694,9 @@ module tb_top;
     // New media restart the generation at 0, and media that hold one raise it.
     task automatic format_media();
         real saved_scale = bus[0].die0.time_scale;
-        bit [31:0] data, held, before;
+        bit [31:0] data, held, generation_before;
         reg_read(KEY_STATUS, held);
-        reg_read(MEDIA_GENERATION, before);
+        reg_read(MEDIA_GENERATION, generation_before);
         note($sformatf("format media as media number %08x", TEST_MEDIA_NUMBER));
         reg_write(MEDIA_NUMBER, TEST_MEDIA_NUMBER);
         expect_read(MEDIA_NUMBER, TEST_MEDIA_NUMBER, "MEDIA_NUMBER");
@@ -1708,7 +1708,7 @@ module tb_top;
         expect_read(COMMAND_RESULT, 32'h0000_0101, "format result");
         reg_read(KEY_STATUS, data);
         if (!data[3]) fail($sformatf("KEY_STATUS %08x holds no generation after the format", data));
-        expect_read(MEDIA_GENERATION, held[3] ? before + 32'd1 : 32'h0, "MEDIA_GENERATION after the format");
+        expect_read(MEDIA_GENERATION, held[3] ? generation_before + 32'd1 : 32'h0, "MEDIA_GENERATION after the format");
         fact($sformatf("media_number %08x", TEST_MEDIA_NUMBER));
     endtask
 
