@@ -399,8 +399,8 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - DR-77
      - After a load of blank media, with ENCRYPTION_MODE bit 1 set, COMMAND 4 wrote a page with the magic RSJN and the media mark in byte 20.
      - low
-     - A page written while the index holds no generation has zero in place of the generation, media mark and media number (Data formats, section Index journal page).
-     - ``tests/unit/index``, ``tb_index_crypt`` case "journal page without a generation under the required bit": header word 5 01000000h on 51ff1ff, zero now.
+     - A page written while the index holds no generation has zero in place of the generation, media mark and media number (Data formats, section Index journal page). Since DR-97 a failed load leaves the index not loaded, so no such page is written.
+     - ``tests/unit/index``, ``tb_index_crypt`` case "journal write after a failed load under the required bit", in which COMMAND 4 after the failed load fails with no PROGRAM. Its earlier form read header word 5 as 01000000h on 51ff1ff and zero after the mend.
    * - DR-78
      - CURRENT_UNIT (0218h) kept the unit being filled through a core reset, and read a random unit after a board reset.
      - low
@@ -496,6 +496,21 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - high
      - The search reads codeword 32 of a page whose codeword 0 reads erased, counts a page with either half programmed, and treats a copy that holds a second half alone as one whose erase of the pair failed (Recording index, section Journal).
      - ``tests/unit/index`` ``tb_index_blocks``, four cases of a load after a format whose erase of pair 0 left the odd block's old pages 0 to 2 or 0 to 3, on die 0 and on die 13.
+   * - DR-97
+     - A failed load of new media left the index loaded with a bad-block table that held no factory mark. A recording after it, or after a load of the page that a COMMAND 4 or power-fail journal then wrote, programmed factory-marked blocks 8 and 9 of the first data pair.
+     - high
+     - A failed load always leaves INDEX_FLAGS bit 7 clear, so the index refuses recordings, COMMAND 4 and the power-fail journal until a format, bulk erase or load succeeds, and new media must be formatted (Recording index, sections Starting up and Failed load).
+     - ``tests/unit/index`` ``tb_index_blocks`` case "new media with factory marks", whose 20-unit recording programs pair 4 of dies 0 to 3 on 25da17a.
+   * - DR-98
+     - A flash reset that cut a load's search read of the first erased journal page, or a read that ended ABORTED or REJECTED, counted the page as programmed. The load wrote its page one page further on, and the next load stopped at the erased page, lost every later page and programmed below them. A cut read of codeword 32 also marked the copy stale, so the pages went to one die.
+     - high
+     - A search read, or the whole-page read of the newest page, that ends ABORTED or REJECTED or delivers a cut codeword is issued again, because it says nothing about the page (Recording index, section Commands).
+     - ``tests/unit/index``, the journal search build of ``tb_index_blocks``, seven runs of a cut, aborted or rejected read of page p + 1, 16 of whose 35 checks fail on 25da17a, and ``tb_index`` case "load with a codeword cut by a flash reset".
+   * - DR-99
+     - A restart of the generation at 0 kept a MEDIA_NUMBER that an older journal page read by an earlier load held, because the index kept only the newest page's number of its last search, its last written number and a match in the command's own search.
+     - high
+     - The index keeps the media number of every journal page header read or written since the core reset in a list of 512 distinct values in one block RAM, and a restart keeps MEDIA_NUMBER only if the list lacks it and has not overflowed (AES-256-XTS engine, section Data unit numbers).
+     - ``tests/unit/index`` ``tb_index_crypt`` case "restart under the media number of an older journal page", for a bulk erase and a format, with a control that keeps a number no page holds.
    * - X-1
      - An encrypted recording that a core reset cut before its close journal left frames on flash that the journal did not show. The load after the reset gave the next recording the cut recording's number, so its frames repeated the cut recording's data unit numbers under the same keys. Advancing the recording number at each load was not enough, because two recordings can open while one close journal waits for its results, and a core reset after them gives the second number again.
      - high

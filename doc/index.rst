@@ -178,7 +178,7 @@ The allocation, outcome, open and close, map, lookup and owner ports are those o
 Resources and timing
 --------------------
 
-The three tables take six EBR. The bad-block table and the recording table are 1,024 words of 32 bits, and the lists are 512 words. The recording table takes words 0 to 511, and words 512 to 639 hold the block pair of each busy tag of the operation loop, at ``512 + 8 × die + tag``, because the two EBR hold 1,024 words in any case. A completion of the loop reads its block pair there in three cycles before it reads the bad-block table. Each table has a second read port, for the walker or for register and lookup reads, and both ports of a table share one block RAM. A read on the second port in the cycle in which the first port writes the same word returns an undefined word. Only a map, register read or lookup that races a table update can do that, and its answer is stale in any case. Every table output has two registers, because the block RAM clock-to-output alone is half a core cycle.
+The three tables take six EBR. The bad-block table and the recording table are 1,024 words of 32 bits, and the lists are 512 words. The recording table takes words 0 to 511, and words 512 to 639 hold the block pair of each busy tag of the operation loop, at ``512 + 8 × die + tag``, because the two EBR hold 1,024 words in any case. A completion of the loop reads its block pair there in three cycles before it reads the bad-block table. Each table has a second read port, for the walker or for register and lookup reads, and both ports of a table share one block RAM. A read on the second port in the cycle in which the first port writes the same word returns an undefined word. Only a map, register read or lookup that races a table update can do that, and its answer is stale in any case. Every table output has two registers, because the block RAM clock-to-output alone is half a core cycle. The list of media numbers takes a seventh EBR. It reads one entry a cycle and compares it two cycles later, so each page's number is checked and added within about 520 cycles, and the next search read waits for that.
 
 The bad-block table and the lists take their write enables from flags that the main state sets a cycle ahead, so their write port needs no decode of the state. Their write data are loaded in every cycle, because only a write cycle uses them.
 
@@ -186,7 +186,7 @@ The write cursors of the 16 dies, the busy tags of the operation loop, the queue
 
 The fields of the current recording are loaded in every cycle in which no recording is current, so an open sets only its flags, and every read of a field waits for ``current_valid``. An open takes the next recording number from a register that holds ``next_recording + 1`` and is written wherever ``next_recording`` is. The check of the next pairs visits each die in two cycles, the first registering the die's page count, block pair and busy bit, the second acting on them. The walker holds its 32 table bits shifted so that the current pair's bit is always the top bit. The operation loop, the journal search and the probe judge the power-fail stop from a copy registered in the index, one cycle after the tag engine sees ``pf_quiesce``, so a submission issued in that cycle reaches the engine under ``pf_quiesce`` as one issued in the cycle before can. The open's gate and the commands judge the stop itself.
 
-The area and out-of-context timing of the index are kept in the run records Recording index area, Recording index probe and area, and Recording index: three remaining cases and a new layout.
+The area and out-of-context timing of the index are kept in the run records Recording index area, Recording index probe and area, Recording index: three remaining cases and a new layout, and Recording index: failed load, cut search reads and media numbers.
 
 Limits
 ------
@@ -197,6 +197,8 @@ These cases are handled as stated and are not covered by the testbench:
 - The header of a journal page is built first, so a unit allocated during the build can appear as the open recording's last unit but not yet in the header's next unit.
 - If a journal write triggered by a close is in progress when power fails, the power-fail journal follows it, which needs a second program time on dies 0 and 13.
 - A power-fail journal that finds the kept page already taken is answered with ``journal_done`` and no write. Only an earlier power-fail journal takes that page, and it is never requested twice without a core reset.
+- The media numbers of the journal pages read or written since a core reset are kept in one block RAM of 512 entries. Once a further distinct number has been seen, every restart of the generation stores media number 0 (AES-256-XTS engine, section Data unit numbers).
+- A probe or next-pair read that a flash reset cuts or the tag engine rejects counts its page as programmed, which leaves units unused until a bulk erase but never programs a page twice. Only the journal search repeats such a read.
 
 Verification
 ------------
@@ -306,6 +308,8 @@ Verification
      - the stand-in drops every READ, and a power-fail request follows 200 cycles after the first READ of COMMAND 3. ``journal_done`` must follow within 20,000 cycles with no PROGRAM, and the load fails.
    * - journal write after a failed load under the required bit
      - a failed load of blank media with ``required`` high, then COMMAND 4, which fails with no PROGRAM
+   * - restart under the media number of an older journal page
+     - journal pages 0 to 4, each under its own media number, page 1 under 927A5E6Fh and page 4 the newest, at generation FFFEh under 0BE48D23h. A load holds generation FFFFh, MEDIA_NUMBER is written with 927A5E6Fh, and a COMMAND 2, and in a second run a COMMAND 1, restarts at generation 0 with media number 0 in the index and the page, and an encrypted open is refused with cause 10. With 13572468h, which no page holds, the restart keeps the number.
 
 ``tests/unit/index/tb_index_defects.sv`` formats media with four factory-marked pairs on a stand-in that keeps the journal pages and the programmed marks of data pages, answers CHECK_MARKER with status bit 0 on those pairs, and fails every PROGRAM on a pair marked failing.
 
@@ -355,7 +359,7 @@ Verification
    * - recording after a load of a cut recording with a failed program
      - units 0 to 335 of a recording that a core reset cut, which no journal page names. On die 5 the program of unit 293 failed and left its page unreadable, the pair fails every later PROGRAM, and the die's next two units went to pages 0 and 1 of pair 5. The load must place NEXT_UNIT at 336 or past it, and a recording of 128 units after it, with every unit in pair 4 of die 5 reported FAIL, must program only erased pages.
 
-``tests/unit/index/tb_index_blocks.sv`` runs with four pages to a journal pair against a stand-in that keeps every page of each block of a pair. An ERASE can fail with the even block erased and the odd block left as it was, and a READ answers each codeword from the block that holds it, erased, unreadable after a program over a used page, or with its words. A factory-marked pair answers CHECK_MARKER with status bit 0, and every PROGRAM of it or of a failing pair fails.
+``tests/unit/index/tb_index_blocks.sv`` runs with four pages to a journal pair against a stand-in that keeps every page of each block of a pair. An ERASE can fail with the even block erased and the odd block left as it was, and a READ answers each codeword from the block that holds it, erased, unreadable after a program over a used page, or with its words. A factory-marked pair answers CHECK_MARKER with status bit 0, and every PROGRAM of it or of a failing pair fails. The stand-in counts every PROGRAM and ERASE of a factory-marked pair and every PROGRAM below a programmed page of its block. A second build with eight pages to a pair runs the journal search cases, in which the stand-in cuts one search READ (padded, with ``rd_header`` and ``rd_last`` on its final word, ending ABORTED), ends one ABORTED with no codeword, or rejects one.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +370,10 @@ Verification
      - new media with six factory-marked pairs on pairs 4 to 6, a load that fails with INDEX_FLAGS bit 7 clear, a COMMAND 4 that fails with no PROGRAM, and a COMMAND 2 that fails with no ERASE
    * - bulk erase from a first-release page
      - the same media with a first-release page 0 whose tables hold no factory mark, as the first release writes after its failed load of new media. COMMAND 2 after a core reset ends done, erases no factory-marked pair and erases every other data pair.
+   * - new media with factory marks
+     - factory marks on pair 4 of dies 0 to 3, in block 8, block 9 or both, before the power-up clear ends. A load fails with INDEX_FLAGS bit 7 clear, COMMAND 4 and a power-fail journal request submit nothing, a load after a core reset fails again, an open is answered with ``open_media_full`` and a recording of 20 units at the full rate allocates none, and COMMAND 2 fails with no ERASE, so no journal page is written. A format then marks the four pairs bad, and a recording of 20 units avoids them. No PROGRAM or ERASE of a factory-marked pair is submitted in the whole sequence.
+   * - journal search reads cut, aborted or rejected
+     - journal pages 0 to p on both copies (p of 0, 2, 4 and 5) listing one to three recordings. The first READ of page p + 1 (codeword 0 or codeword 32, on die 0 or die 13) is cut, ended ABORTED with no codeword, or rejected, in seven runs. The load ends done with INDEX_FLAGS bit 4 clear and writes its page at p + 1 on both dies. After a recording of three units, its close journal, a core reset and a load, JOURNAL_SEQUENCE, COUNTS and NEXT_RECORDING are those of the close journal, and no PROGRAM lands below a programmed page of its block.
    * - cut recording with a failed program
      - a page with next unit 256, and a cut recording in die-local units 16 to 21 of pair 4 whose program of unit 17 failed on die 2, and in a second run on die 13. That die's unit 18 is unreadable, unit 19 on page 0 of pair 5 reads erased and units 20 and 21 lie on pages 1 and 2. After a core reset and a load, a recording of 80 units must allocate only erased pages and no page below a programmed page of its pair.
    * - load after a failed erase of the odd block

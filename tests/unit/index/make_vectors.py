@@ -41,6 +41,7 @@ CHECK_HELD = 0x0C0FFEE0
 OPEN_A, CLOSE_A = 0x000000010000, 0x000000020000
 OPEN_B, CLOSE_B = 0x000000030000, 0x000000040000
 ENCRYPTED_CLOSED = journal.CLOSED | journal.ENCRYPTED
+MEDIA_BY_PAGE = [0x5D1C0A37, 0x927A5E6F, 0x3C6E9B14, 0x71F0A2C8, 0x0BE48D23]
 
 
 def crypt_pages():
@@ -88,6 +89,12 @@ def crypt_pages():
                                      media_number=MEDIA_OLD),
         "wrap": journal.Journal(sequence=30, next_recording=5, holds_generation=True, generation=0xFFFF,
                                 media_number=MEDIA_OLD),
+
+        # Pages left by five bulk erases, each under a media number of its own, the newest one load away from
+        # passing generation FFFFh
+        **{"numbers_%d" % page: journal.Journal(sequence=41 + page, next_recording=5, holds_generation=True,
+                                                generation=0xFFFA + page, media_number=media)
+           for page, media in enumerate(MEDIA_BY_PAGE)},
     }
 
 
@@ -150,6 +157,23 @@ def write_page(path, page):
     with open(path, "w") as handle:
         for offset in range(0, len(page), 4):
             handle.write("%08x\n" % int.from_bytes(page[offset:offset + 4], "big"))
+
+
+# Pages 0 to 5 of the journal search cases of tb_index_blocks, each listing up to three recordings of 16 units
+SEARCH_PAGES = 6
+SEARCH_RECORDINGS = 3
+
+
+def search_pages():
+    pages = {}
+    for page in range(SEARCH_PAGES):
+        count = min(page + 1, SEARCH_RECORDINGS)
+        recordings = [journal.Recording(number, journal.CLOSED, 16 * number, 16 * number + 15, BLOCKS_OPEN,
+                                        BLOCKS_CLOSE, 256) for number in range(count)]
+        pages["search_%d" % page] = journal.Journal(
+            sequence=page + 1, next_unit=16 * count, next_recording=count, recordings=recordings,
+            holds_generation=True, generation=0, media_number=BLOCKS_MEDIA)
+    return pages
 
 
 def main():
@@ -220,6 +244,8 @@ def main():
     for name, contents in tables_pages().items():
         write_page(os.path.join(out, "tables_%s.hex" % name), journal.build(contents))
     for name, contents in blocks_pages().items():
+        write_page(os.path.join(out, "blocks_%s.hex" % name), journal.build(contents))
+    for name, contents in search_pages().items():
         write_page(os.path.join(out, "blocks_%s.hex" % name), journal.build(contents))
 
     print("scenario: %d allocations, %d outcomes, %d grown defects, %d gaps, %d erases after bulk erase"

@@ -118,7 +118,8 @@ bench() {
     printf -v "$name" '%s' "$counts"
 }
 
-# Run the stop-request, power-fail, encryption, bad-pair, table, power-fail command and per-block flash cases
+# Run the stop-request, power-fail, encryption, bad-pair, table, power-fail command, per-block flash and journal
+# search cases
 bench stop "stop-request" 600 "" tb_index_stop "${defines[@]}"
 bench power "power-fail journal" 600 "" tb_index_power_journal +define+INDEX_SECOND_RELEASE
 bench crypt "encryption" 1200 "+vectors=$build" tb_index_crypt +define+INDEX_SECOND_RELEASE
@@ -126,11 +127,13 @@ bench defects "bad-pair" 600 "" tb_index_defects +define+INDEX_SECOND_RELEASE
 bench tables "table" 900 "+vectors=$build" tb_index_tables +define+INDEX_SECOND_RELEASE
 bench commands "power-fail command" 900 "" tb_index_power -GJOURNAL_PAGES=4 +define+INDEX_SECOND_RELEASE
 bench blocks "per-block flash" 600 "+vectors=$build" tb_index_blocks -GJOURNAL_PAGES=4 +define+INDEX_SECOND_RELEASE
+bench search "journal search" 600 "+vectors=$build" tb_index_blocks -GJOURNAL_PAGES=8 -GJOURNAL_SEARCH=1 \
+    +define+INDEX_SECOND_RELEASE
 
 # Sum the counts
 passed=0
 failed=0
-for counts in "$summary" "$directed" "$stop" "$power" "$crypt" "$defects" "$tables" "$commands" "$blocks"; do
+for counts in "$summary" "$directed" "$stop" "$power" "$crypt" "$defects" "$tables" "$commands" "$blocks" "$search"; do
     passed=$((passed + $(echo "$counts" | awk '{print $1}')))
     failed=$((failed + $(echo "$counts" | awk '{print $3}')))
 done

@@ -4,7 +4,8 @@
 `include "robin_defs.vh"
 
 module tb_index_blocks #(
-    parameter JOURNAL_PAGES = 4
+    parameter JOURNAL_PAGES = 4,
+    parameter JOURNAL_SEARCH = 0
 );
 
     `include "index_bench.svh"
@@ -21,6 +22,17 @@ module tb_index_blocks #(
     // Cut recording in die-local units 16 to 21, whose first unit in the failed die's next pair was aborted
     localparam int CUT_FIRST = 16, CUT_LAST = 21, CUT_FAILED = 17, CUT_ABORTED = 19;
     localparam int RECORD_UNITS = 80;
+
+    // Factory marks on the first data pair of dies 0 to 3, in the even block (1), the odd block (2) or both (3)
+    localparam int MARKED_DIES = 4;
+    localparam int MARKED_BLOCKS [MARKED_DIES] = '{1, 2, 3, 1};
+
+    // One unit every 215 us of core clock, the full stream rate
+    localparam int UNIT_CYCLES = 19350;
+    localparam int FULL_RATE_UNITS = 20;
+
+    // Journal search pages placed from make_vectors.py, of which the newest lists at most three recordings
+    localparam int SEARCH_RECORDINGS = 3;
 
     int cycle = 0;
     always @(posedge clk) cycle <= cycle + 1;
@@ -66,6 +78,17 @@ module tb_index_blocks #(
 
     // ERASE of one pair failing with only the even block erased
     int          fail_erase_die = -1, fail_erase_pair = -1, fail_erase_left = 0;
+
+    // One search READ of a journal page cut by a flash reset, ended ABORTED with no codeword, or rejected
+    // The header of a cut codeword can be marked uncorrectable, because the owner must discard the whole codeword
+    // whatever its header says.
+    localparam int FAULT_NONE = 0, FAULT_CUT = 1, FAULT_ABORTED = 2, FAULT_REJECTED = 3;
+    int          fault_kind = FAULT_NONE, fault_die = -1, fault_page = -1, fault_codeword = -1, faults_served = 0;
+    bit          fault_uncorrectable = 0;
+
+    // Submissions, PROGRAMs and ERASEs of factory-marked pairs, and PROGRAMs below a programmed page of their block
+    int          submissions = 0, erase_submissions = 0, marked_touches = 0, below_programs = 0;
+    string       first_marked_touch = "", first_below_program = "";
 
     typedef struct {
         int    cycle;
@@ -145,6 +168,31 @@ module tb_index_blocks #(
                                         input int slot);
         program_t entry;
         bit       fails;
+        int       highest;
+        int       pages [$];
+
+        // Note a PROGRAM of a factory-marked pair, or below a page that its block already holds
+        if (factory.exists(pair_key(die, pair))) begin
+            if (marked_touches == 0)
+                first_marked_touch = $sformatf(", first PROGRAM of die %0d pair %0d page %0d at cycle %0d", die, pair,
+                                               page, cycle);
+            marked_touches++;
+        end
+        highest = -1;
+        for (int block = 0; block < 2; block++)
+            if (block_pages.exists(block_key(die, pair, block))) begin
+                pages = block_pages[block_key(die, pair, block)];
+                foreach (pages[i])
+                    if (pages[i] > highest)
+                        highest = pages[i];
+            end
+        if (highest > page) begin
+            if (below_programs == 0)
+                first_below_program = $sformatf(", first die %0d pair %0d page %0d with page %0d programmed", die, pair,
+                                                page, highest);
+            below_programs++;
+        end
+
         entry.cycle = cycle;
         entry.die   = die;
         entry.pair  = pair;
@@ -194,6 +242,7 @@ module tb_index_blocks #(
             die  = sub_data[`SUB_DIE];
             pair = sub_data[`SUB_BLOCK_PAIR];
             page = sub_data[`SUB_PAGE];
+            submissions++;
             operation.sub             = sub_data;
             operation.status          = `CPL_OK;
             operation.status_register = 8'hE0;
@@ -201,6 +250,13 @@ module tb_index_blocks #(
                 3'd7: if (factory.exists(pair_key(die, pair)))
                     operation.status_register = 8'hE1;
                 3'd4: begin
+                    erase_submissions++;
+                    if (factory.exists(pair_key(die, pair))) begin
+                        if (marked_touches == 0)
+                            first_marked_touch = $sformatf(", first ERASE of die %0d pair %0d at cycle %0d", die, pair,
+                                                           cycle);
+                        marked_touches++;
+                    end
                     erase_count[pair_key(die, pair)] = erase_count.exists(pair_key(die, pair)) ?
                                                        erase_count[pair_key(die, pair)] + 1 : 1;
                     erase_block(die, pair, 0);
@@ -242,37 +298,57 @@ module tb_index_blocks #(
         if (pending.size() != 0) begin
             operation_t  operation;
             logic [63:0] sub;
-            int          die, pair, page, state;
+            logic [2:0]  status;
+            int          die, pair, page, state, fault;
             operation = pending.pop_front();
             sub  = operation.sub;
             die  = sub[`SUB_DIE];
             pair = sub[`SUB_BLOCK_PAIR];
             page = sub[`SUB_PAGE];
+            status = operation.status;
             repeat (2) @(posedge clk);
 
+            // Take the armed fault on its journal READ
+            fault = FAULT_NONE;
+            if (sub[`SUB_OP] == 3'd3 && fault_kind != FAULT_NONE && die == fault_die && pair == 0 &&
+                    page == fault_page && sub[`SUB_CW_FIRST] == fault_codeword) begin
+                fault = fault_kind;
+                fault_kind = FAULT_NONE;
+                faults_served++;
+                status = fault == FAULT_REJECTED ? `CPL_REJECTED : `CPL_ABORTED;
+            end
+
             // Return each codeword from its block
-            if (sub[`SUB_OP] == 3'd3)
+            if (sub[`SUB_OP] == 3'd3 && (fault == FAULT_NONE || fault == FAULT_CUT))
                 for (int c = sub[`SUB_CW_FIRST]; c < sub[`SUB_CW_FIRST] + sub[`SUB_CW_COUNT]; c++) begin
                     state = page_state.exists(page_key(die, pair, c >= 32, page)) ?
                             page_state[page_key(die, pair, c >= 32, page)] : 0;
                     @(posedge clk);
                     rd_valid  <= 1;
                     rd_header <= 1;
-                    rd_data   <= {2'd2, sub[`SUB_DIE], sub[`SUB_TAG], c[5:0], state == UNREADABLE, state == 0, 13'd0};
+                    if (fault == FAULT_CUT && fault_uncorrectable)
+                        rd_data <= {2'd2, sub[`SUB_DIE], sub[`SUB_TAG], c[5:0], 1'b1, 1'b0, 13'd0};
+                    else
+                        rd_data <= {2'd2, sub[`SUB_DIE], sub[`SUB_TAG], c[5:0], state == UNREADABLE, state == 0, 13'd0};
+
+                    // Pad a cut codeword with zeros after 30 words and mark its final word, as the router does
                     for (int w = 0; w < 128; w++) begin
                         @(posedge clk);
-                        rd_header <= 0;
+                        rd_header <= fault == FAULT_CUT && w == 127;
                         rd_last   <= w == 127;
-                        rd_data   <= read_word(die, pair, page, c * 128 + w);
+                        rd_data   <= fault == FAULT_CUT && w >= 30 ? 32'd0 : read_word(die, pair, page, c * 128 + w);
                     end
                     @(posedge clk);
-                    rd_valid <= 0;
-                    rd_last  <= 0;
+                    rd_valid  <= 0;
+                    rd_header <= 0;
+                    rd_last   <= 0;
+                    if (fault == FAULT_CUT)
+                        break;
                 end
 
             @(posedge clk);
             cpl_valid <= 1;
-            cpl_data  <= {sub[`SUB_DIE], sub[`SUB_TAG], operation.status, operation.status_register, 12'd0};
+            cpl_data  <= {sub[`SUB_DIE], sub[`SUB_TAG], status, operation.status_register, 12'd0};
             @(posedge clk);
             while (!cpl_ready) @(posedge clk);
             cpl_valid <= 0;
@@ -294,12 +370,21 @@ module tb_index_blocks #(
         erase_count.delete();
         program_log.delete();
         fail_erase_left = 0;
+        fault_kind = FAULT_NONE;
+        faults_served = 0;
+        marked_touches = 0;
+        below_programs = 0;
+        first_marked_touch = "";
+        first_below_program = "";
     endtask
 
-    // Mark a pair as the manufacturer does, with 00h in the marker byte of page 0 of its even block
-    task automatic mark_factory(input int die, input int pair);
+    // Mark a pair as the manufacturer does, with 00h in the marker byte of page 0 of its even block, its odd
+    // block (blocks 2) or both (blocks 3)
+    task automatic mark_factory(input int die, input int pair, input int blocks = 1);
         factory[pair_key(die, pair)] = 1;
-        set_page(die, pair, 0, 0, UNREADABLE);
+        for (int block = 0; block < 2; block++)
+            if (blocks[block])
+                set_page(die, pair, block, 0, UNREADABLE);
     endtask
 
     // Place a journal page from the reference model on both copies
@@ -357,6 +442,8 @@ module tb_index_blocks #(
         value = reg_ack ? reg_rdata : 32'hx;
     endtask
 
+    bit open_answered;
+
     task automatic open_within(input int limit, output bit opened);
         int waited = 0;
         @(posedge clk);
@@ -368,6 +455,7 @@ module tb_index_blocks #(
             waited++;
         end
         open_valid <= 0;
+        open_answered = open_ready;
         opened = open_ready && !open_media_full;
         repeat (5) @(posedge clk);
     endtask
@@ -661,6 +749,249 @@ module tb_index_blocks #(
               load_pages != 0 && misplaced == 0);
     endtask
 
+    // Count the journal PROGRAMs logged since a mark
+    function automatic int journal_programs(input int mark);
+        int count = 0;
+        for (int i = mark; i < program_log.size(); i++)
+            count += (program_log[i].die == 0 || program_log[i].die == 13) && program_log[i].pair < 2;
+        return count;
+    endfunction
+
+    // Check that the journal PROGRAMs since a mark are one page, given, on both dies
+    function automatic bit journal_page_at(input int mark, input int pair, input int page);
+        bit copies [2];
+        int count = 0;
+        for (int i = mark; i < program_log.size(); i++)
+            if ((program_log[i].die == 0 || program_log[i].die == 13) && program_log[i].pair < 2) begin
+                count++;
+                if (program_log[i].pair == pair && program_log[i].page == page)
+                    copies[program_log[i].die == 13] = 1;
+            end
+        return count == 2 && copies[0] && copies[1];
+    endfunction
+
+    // List the journal PROGRAMs since a mark as die:pair.page
+    function automatic string journal_pages_from(input int mark);
+        string text = "";
+        for (int i = mark; i < program_log.size(); i++)
+            if ((program_log[i].die == 0 || program_log[i].die == 13) && program_log[i].pair < 2)
+                text = {text, $sformatf(" %0d:%0d.%0d", program_log[i].die, program_log[i].pair, program_log[i].page)};
+        return text == "" ? " none" : text;
+    endfunction
+
+    // Raise the power-fail stop and the journal request as the sequencer does, and wait for journal_done
+    task automatic power_journal_within(input int limit, output bit done);
+        int waited = 0;
+        @(posedge clk);
+        stop_request <= 1;
+        repeat (1800) @(posedge clk);
+        journal_request <= 1;
+        while (!journal_done && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        done = journal_done;
+        journal_request <= 0;
+        repeat (20) @(posedge clk);
+        stop_request <= 0;
+        repeat (20) @(posedge clk);
+    endtask
+
+    // Record units at the full rate, programming each one as the striper does and reporting its outcome
+    task automatic record_at_full_rate(input int units, output bit opened, output int allocated, output int marked,
+                                       output int unerased, output string first_unit);
+        int unit, start;
+        open_within(5000, opened);
+        allocated = 0;
+        marked = 0;
+        unerased = 0;
+        first_unit = "";
+        start = cycle;
+        for (int i = 0; i < units && opened; i++) begin
+            while (cycle < start + i * UNIT_CYCLES)
+                @(posedge clk);
+            allocate(unit);
+            if (unit < 0)
+                break;
+            allocated++;
+            if (first_unit == "")
+                first_unit = $sformatf(", unit %0d at die %0d pair %0d page %0d", unit, alloc_die, alloc_block_pair,
+                                       alloc_page);
+            marked += factory.exists(pair_key(alloc_die, alloc_block_pair));
+            unerased += !page_erased(alloc_die, alloc_block_pair, alloc_page);
+            if (program_page(alloc_die, alloc_block_pair, alloc_page, 0, -1))
+                report_outcome(unit, `CPL_FAIL);
+            else
+                report_outcome(unit, `CPL_OK);
+        end
+        if (opened)
+            close_within(16 * allocated, 5000);
+    endtask
+
+    // Fit new media with a factory mark on the first data pair of dies 0 to 3
+    task automatic fit_marked_media;
+        fit_blank_media;
+        for (int die = 0; die < MARKED_DIES; die++)
+            mark_factory(die, `FIRST_DATA_BLOCK_PAIR, MARKED_BLOCKS[die]);
+    endtask
+
+    // Failed loads of new media, every request that must then be refused, and a format
+    task automatic marked_media_after_failed_load;
+        string       what = "new media with factory marks";
+        string       first_unit;
+        bit          finished, failed_flag, done, opened;
+        int          mark, submitted, erases_before, allocated, marked, unerased;
+        logic [31:0] flags, bad_pairs;
+
+        // Load new media straight after the power-up clear
+        mark = program_log.size();
+        command_within(8'd3, 2000000, finished, failed_flag);
+        read_register(16'h042C, flags);
+        check($sformatf("%s: load fails with INDEX_FLAGS bit 7 clear (finished %0d, failed %0d, flags %08h)", what,
+                        finished, failed_flag, flags),
+              finished && failed_flag && !flags[7]);
+
+        // Write the journal, which must be refused with no flash operation
+        submitted = submissions;
+        command_within(8'd4, 400000, finished, failed_flag);
+        check($sformatf("%s: COMMAND 4 after the failed load is refused with no submission (finished %0d, failed %0d, %0d submissions)",
+                        what, finished, failed_flag, submissions - submitted),
+              finished && failed_flag && submissions == submitted);
+
+        // Request the power-fail journal
+        submitted = submissions;
+        power_journal_within(400000, done);
+        check($sformatf("%s: power-fail journal request after the failed load gets journal_done with no submission (done %0d, %0d submissions)",
+                        what, done, submissions - submitted),
+              done && submissions == submitted);
+
+        // Load again after a core reset
+        core_reset;
+        command_within(8'd3, 2000000, finished, failed_flag);
+        read_register(16'h042C, flags);
+        check($sformatf("%s: second load after a core reset fails with INDEX_FLAGS bit 7 clear (finished %0d, failed %0d, flags %08h)",
+                        what, finished, failed_flag, flags),
+              finished && failed_flag && !flags[7]);
+
+        // Record at the full rate
+        record_at_full_rate(FULL_RATE_UNITS, opened, allocated, marked, unerased, first_unit);
+        check($sformatf("%s: open after the failed loads answered with open_media_full (answered %0d, opened %0d, %0d units allocated, %0d on a marked pair%s)",
+                        what, open_answered, opened, allocated, marked, first_unit),
+              open_answered && !opened && allocated == 0);
+
+        // Erase in bulk with no index loaded
+        erases_before = erase_submissions;
+        command_within(8'd2, 6000000, finished, failed_flag);
+        read_register(16'h042C, flags);
+        check($sformatf("%s: COMMAND 2 after the failed loads fails with no ERASE (finished %0d, failed %0d, %0d erases, flags %08h)",
+                        what, finished, failed_flag, erase_submissions - erases_before, flags),
+              finished && failed_flag && erase_submissions == erases_before && !flags[7]);
+        check($sformatf("%s: no journal page written before the format (%0d PROGRAMs of the journal pairs, pages%s)", what,
+                        journal_programs(mark), journal_pages_from(mark)),
+              journal_programs(mark) == 0);
+
+        // Format and record again
+        command_within(8'd1, 4000000, finished, failed_flag);
+        read_register(16'h0430, bad_pairs);
+        check($sformatf("%s: format ends done and marks the %0d factory-marked pairs bad (finished %0d, failed %0d, BAD_PAIRS %0d)",
+                        what, MARKED_DIES, finished, failed_flag, bad_pairs),
+              finished && !failed_flag && bad_pairs == MARKED_DIES);
+        record_at_full_rate(FULL_RATE_UNITS, opened, allocated, marked, unerased, first_unit);
+        check($sformatf("%s: recording of %0d units after the format avoids the marked pairs (opened %0d, %0d allocated, %0d on a marked pair, %0d on a page not erased%s)",
+                        what, FULL_RATE_UNITS, opened, allocated, marked, unerased, first_unit),
+              opened && allocated == FULL_RATE_UNITS && marked == 0 && unerased == 0);
+
+        check($sformatf("%s: no PROGRAM or ERASE of a factory-marked pair in the whole sequence (%0d%s)", what,
+                        marked_touches, first_marked_touch),
+              marked_touches == 0);
+    endtask
+
+    // Read JOURNAL_SEQUENCE until it passes a value, bounded
+    task automatic wait_sequence(input logic [31:0] after, input int limit, output logic [31:0] value);
+        int waited = 0;
+        do begin
+            repeat (100) @(posedge clk);
+            waited += 100;
+            read_register(16'h0424, value);
+        end while (value <= after && waited < limit);
+        repeat (100) @(posedge clk);
+    endtask
+
+    // Name a fault for the check lines
+    function automatic string fault_name(input int kind, input bit uncorrectable);
+        case (kind)
+            FAULT_CUT: return uncorrectable ? "cut codeword with an uncorrectable header" : "cut codeword";
+            FAULT_ABORTED: return "READ ended ABORTED with no codeword";
+            FAULT_REJECTED: return "READ rejected";
+            default: return "no fault";
+        endcase
+    endfunction
+
+    // Load whose search read of the first erased page fails once, then a recording, a core reset and a load
+    task automatic search_read_fault(input int newest, input int die, input int codeword, input int kind,
+                                     input bit uncorrectable);
+        string       what, first_unit;
+        bit          finished, failed_flag, opened;
+        int          recordings, mark, allocated, marked, unerased;
+        logic [31:0] flags, sequence_loaded, sequence_closed, next_closed, counts_closed;
+        logic [31:0] sequence_reloaded, next_reloaded, counts_reloaded;
+        what = $sformatf("pages 0 to %0d, %s on codeword %0d of page %0d of die %0d", newest,
+                         fault_name(kind, uncorrectable), codeword, newest + 1, die);
+        recordings = newest + 1 < SEARCH_RECORDINGS ? newest + 1 : SEARCH_RECORDINGS;
+        $display("load of %s", what);
+
+        // Place the pages and the units of the recordings that the newest page lists
+        fit_blank_media;
+        for (int page = 0; page <= newest; page++)
+            place_page($sformatf("search_%0d", page), page);
+        for (int number = 0; number < recordings; number++)
+            for (int unit_die = 0; unit_die < 16; unit_die++)
+                place_unit(unit_die, `FIRST_DATA_BLOCK_PAIR, number, WRITTEN);
+        core_reset;
+
+        // Load with the fault armed
+        fault_kind          = kind;
+        fault_die           = die;
+        fault_page          = newest + 1;
+        fault_codeword      = codeword;
+        fault_uncorrectable = uncorrectable;
+        mark = program_log.size();
+        command_within(8'd3, 4000000, finished, failed_flag);
+        read_register(16'h042C, flags);
+        read_register(16'h0424, sequence_loaded);
+        check($sformatf("%s: load ends done with INDEX_FLAGS bit 4 clear (faults served %0d, finished %0d, failed %0d, flags %08h)",
+                        what, faults_served, finished, failed_flag, flags),
+              faults_served == 1 && finished && !failed_flag && !flags[4]);
+        check($sformatf("%s: load writes its page at page %0d on both dies (journal pages%s, JOURNAL_SEQUENCE %0d)",
+                        what, newest + 1, journal_pages_from(mark), sequence_loaded),
+              journal_page_at(mark, 0, newest + 1));
+
+        // Record and close by host
+        record_at_full_rate(3, opened, allocated, marked, unerased, first_unit);
+        wait_sequence(sequence_loaded, 400000, sequence_closed);
+        read_register(16'h0404, next_closed);
+        read_register(16'h0420, counts_closed);
+        check($sformatf("%s: recording of 3 units and its close journal (opened %0d, %0d allocated, JOURNAL_SEQUENCE %0d after %0d, %0d recordings, NEXT_RECORDING %0d)",
+                        what, opened, allocated, sequence_closed, sequence_loaded, counts_closed[6:0], next_closed),
+              opened && allocated == 3 && sequence_closed > sequence_loaded && counts_closed[6:0] == recordings + 1);
+
+        // Load after a core reset
+        core_reset;
+        mark = program_log.size();
+        command_within(8'd3, 4000000, finished, failed_flag);
+        read_register(16'h0424, sequence_reloaded);
+        read_register(16'h0404, next_reloaded);
+        read_register(16'h0420, counts_reloaded);
+        check($sformatf("%s: load after a core reset finds the close journal (finished %0d, failed %0d, JOURNAL_SEQUENCE %0d after %0d, %0d recordings for %0d, NEXT_RECORDING %0d for %0d, journal pages%s)",
+                        what, finished, failed_flag, sequence_reloaded, sequence_closed, counts_reloaded[6:0],
+                        counts_closed[6:0], next_reloaded, next_closed, journal_pages_from(mark)),
+              finished && !failed_flag && sequence_reloaded >= sequence_closed &&
+              counts_reloaded[6:0] == counts_closed[6:0] && next_reloaded == next_closed);
+        check($sformatf("%s: no PROGRAM below a programmed page of its block (%0d%s)", what, below_programs,
+                        first_below_program),
+              below_programs == 0);
+    endtask
+
     initial begin
         $display("recording index on per-block flash state");
         if (!$value$plusargs("vectors=%s", vectors)) begin
@@ -668,9 +999,29 @@ module tb_index_blocks #(
             $display("0 passed, 1 failed");
             $finish;
         end
+        // Fit the marked media while the index is still in its power-up reset
+        if (!JOURNAL_SEARCH)
+            fit_marked_media;
         repeat (10) @(posedge clk);
         rst = 0;
         repeat (1200) @(posedge clk);
+
+        // Run the journal search cases alone, because they need more than four pages to a journal pair
+        if (JOURNAL_SEARCH) begin
+            $display("search read faults on the first erased journal page");
+            search_read_fault(0, 0, 0, FAULT_CUT, 1);
+            search_read_fault(0, 13, 32, FAULT_CUT, 1);
+            search_read_fault(4, 13, 0, FAULT_CUT, 0);
+            search_read_fault(4, 0, 32, FAULT_CUT, 1);
+            search_read_fault(0, 0, 32, FAULT_CUT, 0);
+            search_read_fault(2, 0, 0, FAULT_ABORTED, 0);
+            search_read_fault(5, 13, 32, FAULT_REJECTED, 0);
+            $display("%0d passed, %0d failed", passed, failed);
+            $finish;
+        end
+
+        $display("failed loads of new media with factory marks");
+        marked_media_after_failed_load;
 
         $display("bulk erase after a failed load of new media");
         bulk_erase_after_failed_load("bulk erase after a failed load");

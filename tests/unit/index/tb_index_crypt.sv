@@ -23,6 +23,12 @@ module tb_index_crypt #(
     localparam [47:0] OPEN_B = 48'h000000030000, CLOSE_B = 48'h000000040000;
     localparam [47:0] OPEN_C = 48'h000000050000, CLOSE_C = 48'h000000060000;
 
+    // Media numbers of two of the five pages placed for a restart, and one that no page holds
+    localparam [31:0] MEDIA_OLDER  = 32'h927A5E6F;
+    localparam [31:0] MEDIA_NEWEST = 32'h0BE48D23;
+    localparam [31:0] MEDIA_UNSEEN = 32'h13572468;
+    localparam int    NUMBERED_PAGES = 5;
+
     localparam [3:0] CAUSE_NO_KEY     = 4'd7;
     localparam [3:0] CAUSE_CLEAR      = 4'd8;
     localparam [3:0] CAUSE_GENERATION = 4'd10;
@@ -528,6 +534,23 @@ module tb_index_crypt #(
         end
     endtask
 
+    // Place pages 0 to 4, each under a media number of its own, and load them to hold generation FFFFh
+    task automatic load_numbered_pages(input string what);
+        bit finished, failed_flag;
+        fit_blank_media;
+        for (int page = 0; page < NUMBERED_PAGES; page++)
+            place_page($sformatf("numbers_%0d", page), page);
+        core_reset;
+        command_within(8'd3, 2000000, finished, failed_flag);
+        check($sformatf("%s: load of page %0d holds generation FFFFh under media number %08h and writes page %0d (finished %0d, failed %0d, held %0d, generation %04h, media %08h, %s, %s)",
+                        what, NUMBERED_PAGES - 1, MEDIA_NEWEST, NUMBERED_PAGES, finished, failed_flag,
+                        generation_held, generation, media_number, header(0, NUMBERED_PAGES),
+                        header(13, NUMBERED_PAGES)),
+              finished && !failed_flag && generation_held === 1'b1 && generation === 16'hFFFF &&
+              media_number === MEDIA_NEWEST && header_is(0, NUMBERED_PAGES, 16'hFFFF, 0, MEDIA_NEWEST) &&
+              header_is(13, NUMBERED_PAGES, 16'hFFFF, 0, MEDIA_NEWEST));
+    endtask
+
     // Scenario
     bit          finished, failed_flag, answered, opened, busy, answered_early;
     int          number, unit, mark, programs_before, held_cycles;
@@ -860,6 +883,23 @@ module tb_index_crypt #(
         check($sformatf("bulk erase past FFFFh writes a sequence number above the newest page's %0d (%0d)",
                         sequence_before, page_word(0, page, 1)),
               page_word(0, page, 1) > sequence_before && page_word(13, page, 1) > sequence_before);
+
+        // Restart past FFFFh under the media number of a page older than the loaded one
+        // The load reads codeword 0 of every page, so MEDIA_OLDER has been read since the reset although no table
+        // or header of the loaded page holds it.
+        $display("restart under the media number of an older journal page");
+        load_numbered_pages("bulk erase under an older page's media number");
+        write_media_number(MEDIA_OLDER);
+        restart_command("bulk erase past FFFFh under an older page's media number", 8'd2, 32'd0, "");
+        load_numbered_pages("format under an older page's media number");
+        write_media_number(MEDIA_OLDER);
+        restart_command("format past FFFFh under an older page's media number", 8'd1, 32'd0, "restart");
+
+        // Keep a media number that no page read since the reset holds
+        $display("restart under a media number that no journal page holds");
+        load_numbered_pages("bulk erase under an unseen media number");
+        write_media_number(MEDIA_UNSEEN);
+        restart_command("bulk erase past FFFFh under a media number that no page holds", 8'd2, MEDIA_UNSEEN, "");
 
         // Fail every journal PROGRAM on die 13, on media whose newest page holds generation 0
         $display("load whose page reaches one copy");

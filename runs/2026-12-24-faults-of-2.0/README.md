@@ -19,7 +19,7 @@ The faults of DR-66 to DR-81 were mended in the RTL and the sign-off flow on one
 | DR-74 | `tests/unit/host`, restarts at 149.93, 148.65 and 148.50 MHz with 0 and 100 ns of restart latency | `148.65 MHz with a restart latency of 0 ns: present after 40.0 us`, smallest window 92, and 85 at the nominal clock with 100 ns | smallest window 95 in every case |
 | DR-75 | `tests/unit/onfi` cases "reset in a write" and "reset in a poll" | `CE_N held 0.0 ns after WE_N rose, tCH 5.0 ns`, `WP_N steady high through the reset (2 changes)` | 12.5 and 25.0 ns, no change |
 | DR-76 | `tests/unit/onfi` case "read to write" | `read to write 255: shortest RE_N high to WE_N low 100.0 ns, bound 3200.0 ns` | 3,212.5 ns |
-| DR-77 | `tests/unit/index`, `tb_index_crypt` case "journal page without a generation under the required bit" | header words 4 to 7 `00000000 01000000 00000000 00000000` | all zero |
+| DR-77 | `tests/unit/index`, the `tb_index_crypt` check of a journal page without a generation under the required bit, which the refusal of DR-97 later replaced | header words 4 to 7 `00000000 01000000 00000000 00000000` | all zero |
 | DR-78 | `tests/unit/stripe` check `current_unit` | `CURRENT_UNIT 00000478 after a core reset` | 0 |
 | DR-79 | `tests/unit/index`, `tb_index` case "failed spare erase in a format" | 0 and 0 erases of pair 1, flags 00000280h | 1 and 1 erases, flags 00000080h |
 | DR-80 | `syncs` stage of CI on the synthesized netlist | `329 passed, 2 failed` (`locked_sync` through a LUT4 of the aligner's state, `power_fail_sync` through an inverter) | `331 passed, 0 failed` |
