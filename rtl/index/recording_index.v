@@ -1722,11 +1722,14 @@ module recording_index #(
 
                 // Keep the last page of the active pair for the power-fail journal while the spare holds pages
                 // A power-fail journal cannot wait for an ERASE, so any other write erases the spare first when no
-                // recording is open, and is refused while one is open.
-                M_JOURNAL_START: begin
+                // recording is open, and is refused while one is open. The page's media number goes to the list
+                // before the slot request, because a slot grant is a pulse that the slot wait must not miss.
+                M_JOURNAL_START: if (!number_pending) begin
                     if (!journal_kept || (journal_serving_power && !active_full)) begin
-                        slot_request <= 1'b1;
-                        state        <= M_SLOT_WAIT;
+                        slot_request         <= 1'b1;
+                        number_pending       <= 1'b1;
+                        number_pending_value <= media_number;
+                        state                <= M_SLOT_WAIT;
                     end else if (!journal_serving_power && !stop_request && !current_open &&
                                  (!erase_failed || journal_for_command)) begin
                         erase_pair    <= !journal_pair;
@@ -1747,12 +1750,10 @@ module recording_index #(
                 end
 
                 // Build the journal page in a slot
-                M_SLOT_WAIT: if (slot_grant && !slot_granted && !number_pending) begin
-                    slot_granted         <= 1'b1;
-                    slot_id              <= slot_grant_id;
-                    number_pending       <= 1'b1;
-                    number_pending_value <= media_number;
-                end else if (slot_grant && slot_granted) begin
+                M_SLOT_WAIT: if (slot_grant && !slot_granted) begin
+                    slot_granted    <= 1'b1;
+                    slot_id         <= slot_grant_id;
+                end else if (slot_grant) begin
                     slot_granted      <= 1'b0;
                     slot_request      <= 1'b0;
                     slot_id_copy      <= slot_grant_id;
