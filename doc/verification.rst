@@ -56,7 +56,7 @@ At the end of a scenario the testbench writes ``facts.txt`` (recordings, request
 Scenarios
 ~~~~~~~~~
 
-You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`` and the recording length in frame times with ``+frames=N``. Every scenario first resets the board, checks the ID register and the PLL lock, writes the Ethernet addresses, ports and time base, and loads the index. On new dies the load fails and leaves INDEX_FLAGS bit 7 clear, so the testbench writes MEDIA_NUMBER and formats the dies, with the die timings scaled down 1,000 times for the 32,768 marker checks.
+You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`` and the recording length in frame times with ``+frames=N``. Every scenario first resets the board, checks the ID register and the PLL lock, writes the Ethernet addresses, ports and time base, and loads the index. On new dies the load fails and leaves INDEX_FLAGS bit 7 clear, so the testbench writes MEDIA_NUMBER and formats the dies, with the die timings scaled down 1,000 times for the 32,768 marker checks. ``encrypted_refused`` formats without writing MEDIA_NUMBER. With ``+formatted`` the testbench puts the page of such a format on dies 0 and 13 before the board reset, built by the reference model (``tests/top/journal_image.py``), and the load takes it in place of the format, which the netlist test uses.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ You select a scenario with ``+scenario=NAME``, an output folder with ``+out=DIR`
    * - ``encrypted_reset``
      - sets ENCRYPTION_MODE bits 0 and 1 after the format and key load of ``encrypted``, records 32 frame times, writes the journal (COMMAND 4) and holds the core in reset (RESET_HOLD bit 1) in a second recording once two of its units are on flash. After the load (COMMAND 3) MEDIA_GENERATION must be one higher, and an open must be refused with FRAMER_STATUS bit 3 and cause 8 before the keys are loaded again, after bit 0 was refused with cause 7, and with the keys loaded and bit 0 clear. With bit 0 set, a third recording follows, and the first and third play back whole. The cut recording's frames on flash are checked against the model and their data unit numbers collected. The scenario fails, and leaves out the third recording, when NEXT_UNIT after the load names a unit that the cut recording has programmed. The third recording's stream breaks after the refused opens (known miss, DR-59)
    * - ``encrypted_refused``
-     - loads the keys and sets ENCRYPTION_MODE bit 0 on media that hold no generation, so an open is refused with cause 10 and FRAMER_STATUS bit 3. With the record enable still set for 40 µs, it clears bit 0, then drops the enable and sets it again at once, records 40 frame times in clear with the keys loaded and plays them back as recorded. GAPS must not rise during the recording. The scenario fails while the framer leaves the stream unread during a refused open (known miss)
+     - loads the keys and sets ENCRYPTION_MODE bit 0 on media formatted without a media number, which hold media number 0, so an open is refused with cause 10 and FRAMER_STATUS bit 3. With the record enable still set for 40 µs, it clears bit 0, then drops the enable and sets it again at once, records 40 frame times in clear with the keys loaded and plays them back as recorded. GAPS must not rise during the recording. The scenario fails while the framer leaves the stream unread during a refused open (known miss)
    * - ``encrypted_leak``
      - the secrecy check on a copy of the design in ``build/top/leak``, which ``tests/cases/secrecy/key_leak.sed`` changes so that K1 word 3 reads at ``0668h`` and K2 word 5, rotated left by one byte, at ``066Ch``. It loads the keys and reads ``0600h`` to ``06FCh``, and it passes only when the checker fails with exactly the lines of ``tests/cases/secrecy/expected.txt``
    * - ``encrypted_load``
@@ -196,7 +196,7 @@ The AES engine is counted like every other unit. The ``crypt`` suite writes one 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``make netlist`` (``tests/netlist/run.sh``) writes a Verilog netlist from the JSON of ``flow/synth.sh`` and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) take the ECP5 models of the installed yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers take ``sim/prims``. The test runs ``configure``, ``record_playback`` with 8 frames and ``encrypted_load`` with 8 frames side by side, with the known misses of ``tests/known_misses.tsv`` as for the top-level runner. ``NETLIST_PARALLEL`` limits how many run at once (all by default), and ``NETLIST_TIMEOUT`` is each scenario's limit (7,200 s by default). The test is part of ``make release`` and not of CI, because the netlist simulates too slowly. ``NETLIST_REUSE_BUILD=1`` reruns on an existing build, and ``NETLIST_PLANT`` set to a regular expression inverts the first LUT that drives a matching net, to show that the test catches a bad netlist.
+``make netlist`` (``tests/netlist/run.sh``) writes a Verilog netlist from the JSON of ``flow/synth.sh`` and builds ``tb_top`` around it in Verilator. The logic cells (LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4) take the ECP5 models of the installed yosys, and the block RAMs, PLLs, clock dividers, delay and DDR cells and pad buffers take ``sim/prims``. The test runs ``configure`` and ``record_playback`` with 8 frames, both with ``+formatted``, and ``encrypted_load`` with 8 frames side by side, with the known misses of ``tests/known_misses.tsv`` as for the top-level runner. ``NETLIST_PARALLEL`` limits how many run at once (all by default), and ``NETLIST_TIMEOUT`` is each scenario's limit (7,200 s by default). The test is part of ``make release`` and not of CI, because the netlist simulates too slowly. ``NETLIST_REUSE_BUILD=1`` reruns on an existing build, and ``NETLIST_PLANT`` set to a regular expression inverts the first LUT that drives a matching net, to show that the test catches a bad netlist.
 
 The yosys model of DP16KD has no behaviour, so the test uses ``sim/prims/DP16KD.v`` and refuses any yosys model without an ``always`` or ``assign``. ``tests/netlist/prepare.py`` refuses a netlist that needs a DP16KD feature that this model lacks, and ``tests/netlist/tb_dp16kd.sv`` checks the model at every width against an array first. The S-boxes of the AES engine are the only block RAMs with initial contents. The preparation decodes the INITVAL parameters of every DP16KD as the model reads them (16 words of 18 bits in each INITVAL, one every 20 bits, and at width 9 the even word in the low half) and fails unless exactly 16 hold ``rtl/crypt/aes_sbox.hex`` and 8 hold ``rtl/crypt/aes_inverse_sbox.hex``, each with zeros above the table. The model check reads a width-9 RAM with a known pattern in its INITVAL parameters back on both ports. The model returns the old word when one port reads the word that the other writes at the same edge, as the RTL expects, while the device leaves that collision undefined, so the smoke test cannot show it.
 

@@ -128,7 +128,7 @@ run_scenario() {
 }
 
 # Run the scenarios side by side, because each takes most of an hour on the netlist
-IFS=';' read -ra scenarios <<< "${NETLIST_SCENARIOS:-configure;record_playback +frames=8;encrypted_load +frames=8}"
+IFS=';' read -ra scenarios <<< "${NETLIST_SCENARIOS:-configure +formatted;record_playback +frames=8 +formatted;encrypted_load +frames=8}"
 parallel=${NETLIST_PARALLEL:-${#scenarios[@]}}
 echo "netlist: running ${#scenarios[@]} scenarios, $parallel at a time"
 for entry in "${scenarios[@]}"; do

@@ -258,7 +258,7 @@ module tb_top;
         if (data == 32'h0000_0303) begin
             reg_read(INDEX_FLAGS, data);
             if (data[7]) fail($sformatf("INDEX_FLAGS %08x after the failed load of blank dies", data));
-            format_media();
+            format_media(scenario != "encrypted_refused");
         end
         reg_read(INDEX_FLAGS, data);
         if (!data[7]) fail($sformatf("INDEX_FLAGS %08x after bring-up", data));
@@ -1692,14 +1692,18 @@ module tb_top;
 
     // Format the media under the test media number, with the dies scaled down for the marker checks
     // New media restart the generation at 0, and media that hold one raise it.
-    task automatic format_media();
+    task automatic format_media(bit write_number = 1);
         real saved_scale = bus[0].die0.time_scale;
         bit [31:0] data, held, generation_before;
         reg_read(KEY_STATUS, held);
         reg_read(MEDIA_GENERATION, generation_before);
-        note($sformatf("format media as media number %08x", TEST_MEDIA_NUMBER));
-        reg_write(MEDIA_NUMBER, TEST_MEDIA_NUMBER);
-        expect_read(MEDIA_NUMBER, TEST_MEDIA_NUMBER, "MEDIA_NUMBER");
+        if (write_number) begin
+            note($sformatf("format media as media number %08x", TEST_MEDIA_NUMBER));
+            reg_write(MEDIA_NUMBER, TEST_MEDIA_NUMBER);
+            expect_read(MEDIA_NUMBER, TEST_MEDIA_NUMBER, "MEDIA_NUMBER");
+        end else begin
+            note("format media without a media number");
+        end
         set_die_time_scale(0.001);
         reg_write(COMMAND, 1);
         #(5000.0);
@@ -1709,7 +1713,8 @@ module tb_top;
         reg_read(KEY_STATUS, data);
         if (!data[3]) fail($sformatf("KEY_STATUS %08x holds no generation after the format", data));
         expect_read(MEDIA_GENERATION, held[3] ? generation_before + 32'd1 : 32'h0, "MEDIA_GENERATION after the format");
-        fact($sformatf("media_number %08x", TEST_MEDIA_NUMBER));
+        if (write_number)
+            fact($sformatf("media_number %08x", TEST_MEDIA_NUMBER));
     endtask
 
     // Prepare an encrypted recording in the host's order
@@ -1929,11 +1934,11 @@ module tb_top;
     // reset, so the bring-up load takes the page and an encrypted recording needs no format
     localparam int LOADED_GENERATION = 6;
 
-    task automatic preload_journal();
+    task automatic preload_journal(int generation);
         string folder = {out_dir, "/journal"};
-        note($sformatf("put a journal page of generation %0d on dies 0 and 13", LOADED_GENERATION));
+        note($sformatf("put a journal page of generation %0d on dies 0 and 13", generation));
         if ($system($sformatf("python3 tests/top/journal_image.py %s --generation %0d --media %08x", folder,
-                              LOADED_GENERATION, TEST_MEDIA_NUMBER)) != 0) begin
+                              generation, TEST_MEDIA_NUMBER)) != 0) begin
             fail("tests/top/journal_image.py wrote no journal page");
             return;
         end
@@ -1985,7 +1990,9 @@ module tb_top;
             end
         join_none
 
-        if (scenario == "encrypted_load") preload_journal();
+        // Put a format's page on the dies with +formatted, so the bring-up load takes it in place of a format
+        if (scenario == "encrypted_load") preload_journal(LOADED_GENERATION);
+        else if ($test$plusargs("formatted")) preload_journal(0);
         bring_up();
         case (scenario)
             "configure": run_configure();
