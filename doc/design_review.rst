@@ -435,7 +435,7 @@ A unit test is named by its folder and the case or check that its suite prints, 
      - A frame whose first payload word lay in the block hold when the forwarded clock stopped was stamped late by the time that the clock monitor took to raise the word reset, because the hold releases nothing while the word clock stands still and the drain after the reset takes the held words from its own start. In scenario ``clock_dropout`` frames 9 and 10 of recording 1 were stamped 1.42 µs late after the 3 µs stop (a step of 149.0 ticks against at most 148.0), and frames 7 and 8 of recording 0 0.83 µs late after the 1 µs dropout (143 ticks, inside the bound), with every other frame within 0.1 µs of one latency after its first word's arrival. The lateness follows the phase of the monitor's 64-cycle check window at the stop, which the first-window change of DR-74 moved, so the scenario passed before on the window's phase alone.
      - medium
      - None in this layout. The cause is known, and a stamp that does not follow its word by one latency is wrong for a flight-test recorder: the hold must count the time that a stall keeps each held word and the framer take it off the stamp.
-     - Scenario ``clock_dropout`` failed at 149.0 ticks as a listed miss up to the recording index of aa1dd2b. The index's codeword 32 reads and next-pair reads since then lengthen the loads before the stops, which then no longer fall while a frame's first word is in the block hold, so the scenario passes and no test reaches the fault.
+     - Scenario ``clock_dropout``, a listed miss at 149.0 ticks. From the next-pair reads of the recording index until the bring-up format of DR-97 the stops no longer fell while a frame's first word was in the block hold, and the scenario passed. With the format it fails at 149.0 ticks again, between frames 8 and 9 of recording 1.
    * - DR-85
      - With CS_N high for the 50 ns minimum between accesses, the host port kept ``qspi_io`` driven until its CS_N synchronizer showed the rise, 40 to 57.5 ns after it, so the recorder still drove the nibble of a read cut after its status byte or a data nibble while the host drove the first nibble of the next frame.
      - high
