@@ -251,7 +251,7 @@ Each unit lands where its pins and its block RAM pull it:
 
 No unit is constrained to a region. Regions for the engine, the decryptor, the decoders and the block RAM rows were tried on the second release and did not help the router (run record Closure attempts of the second release).
 
-The seeds that fail show where the routes are long. On seed 1 of the first layout of the same record (1782be5) the core missed at 84.2 MHz from the power-fail sequencer's ``pf_quiesce``, which synthesis shares with ``pf_stop`` because both are loaded with the same bits, over 4.76 ns of wire and through nine levels of the recording index's command loop into ``loop_index``. The index now judges that stop from a copy of its own. On the second layout the worst paths of seeds 4 and 2 are 10.99 ns in the core, from the ingest hold's read pointer into its buffer, and 11.08 ns from a core reset leaf into the engine's ``key1_stage``, with 9 to 10 ns of wire on each. The figures of each seed are in the run record.
+The seeds that fail show where the routes are long. On seed 1 of the same record the core misses at 87.2 MHz from the striper's current slot into the reset input of ``release_slot``, 11.46 ns with 7.91 ns of wire, and on seed 3 at 89.2 MHz from a core reset leaf into the enable of the engine's ``copy_complete``, 11.21 ns with 9.02 ns of wire. The worst core path of seed 4 is the striper's, 10.56 ns with 7.23 ns of wire, and its worst flash path runs from the write-protect synchronizer into channel 4, 11.18 ns with 9.53 ns of wire. The figures of each seed are in the run record.
 
 Resets
 ------
