@@ -624,5 +624,5 @@ A unit test is named by its folder and the case or check that its suite prints, 
    * - X-23
      - The second release did not route. On 464adfa it packed into 72,082 of 83,640 logic cells (86.2 %), and neither router1 nor router2 finished on any seed. With the area of seven units recovered it packs into 65,818 cells (78.7 %) on f9807a7, router2 still diverged after its tenth iteration on every placement tried, and router1 routed seed 4 of 44c196b in 2,063 s at 85.1 MHz core, while seeds 1 to 3 stopped at the limit. The rows of block RAM at y 22 and 46 hold the slot pool, so the placer puts the engine's 24 DP16KD and the decryptor's 8 in the bottom row at y 82, and the engine's S-box, MixColumns and round logic lands beside the BCH decoders' Galois-field logic, where router2's heatmaps put 60 % of the overuse (run records Second release with router2, and where it congests, on 464adfa, and Closure attempts of the second release).
      - high
-     - Area recovered in the tag engine, index, Ethernet row, striper and pool, ONFI channels and engine, the forward round keys moved into block RAM, router2, the heap placer and placement regions for the engine, the decryptor, the decoders and the block RAM rows tried. None routed. The worst paths of the seeds that routed were then cut one netlist at a time (DR-64, ``cipher_slice``, the eth_rx counter copy, and on a third netlist the tag engine's register reads and the decoders' reset copies), and each netlist routed three of its four seeds within the limit. Seed 3 of 94e839d and seed 4 of debc182 meet every clock, no netlist has two seeds that do, and every failed seed loses its time on long wires between units that the placer put far apart (run record Closure candidates of the second release). Seed 4 was committed. On the netlist after the mends of DR-66 to DR-81 seed 7 meets every clock, the core by 0.1 MHz, seed 5 misses the core at 89.3 MHz, and the other six seeds were still routing at 4,800 s, so seed 7 was committed and the closure stayed a listed miss (run record Faults of release 2.0 mended and laid out again). On the netlist of 6491c25, with the QSPI release of DR-85, seeds 5 and 1 meet every clock, and seed 7 misses the core at 89.4 MHz. Seed 5 is committed, so seed 1 is one of its three others and the closure is met (run record QSPI pad released with CS_N and laid out again). After the mends of DR-86 to DR-93 no seed of 2c02147 met the core; with five registers or terms added on its worst paths, seeds 8 and 3 of aa3a649 meet every clock, the core at 94.4 MHz on both, and seed 8 is committed (run record Layout of the mended faults closed).
+     - Area recovered in the tag engine, index, Ethernet row, striper and pool, ONFI channels and engine, the forward round keys moved into block RAM, router2, the heap placer and placement regions for the engine, the decryptor, the decoders and the block RAM rows tried. None routed. The worst paths of the seeds that routed were then cut one netlist at a time (DR-64, ``cipher_slice``, the eth_rx counter copy, and on a third netlist the tag engine's register reads and the decoders' reset copies), and each netlist routed three of its four seeds within the limit. Seed 3 of 94e839d and seed 4 of debc182 meet every clock, no netlist has two seeds that do, and every failed seed loses its time on long wires between units that the placer put far apart (run record Closure candidates of the second release). Seed 4 was committed. On the netlist after the mends of DR-66 to DR-81 seed 7 meets every clock, the core by 0.1 MHz, seed 5 misses the core at 89.3 MHz, and the other six seeds were still routing at 4,800 s, so seed 7 was committed and the closure stayed a listed miss (run record Faults of release 2.0 mended and laid out again). On the netlist of 6491c25, with the QSPI release of DR-85, seeds 5 and 1 meet every clock, and seed 7 misses the core at 89.4 MHz. Seed 5 is committed, so seed 1 is one of its three others and the closure is met (run record QSPI pad released with CS_N and laid out again). After the mends of DR-86 to DR-93 no seed of 2c02147 met the core; with five registers or terms added on its worst paths, seeds 8 and 3 of aa3a649 meet every clock, the core at 94.4 MHz on both, and seed 8 is committed (run record Layout of the mended faults closed). After the mends of DR-97 to DR-99 seeds 4 and 2 of b076ac9 meet every clock, the core at 94.7 and 93.5 MHz, and seed 4 stays committed (run record Recording index: failed load, cut search reads and media numbers).
      - ``make seeds``, which fails when the committed seed misses a check and when no other seed meets every clock, since ``tests/known_misses.tsv`` no longer lists the closure.

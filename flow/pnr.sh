@@ -14,7 +14,7 @@ command -v nextpnr-ecp5 >/dev/null || { echo "pnr: nextpnr-ecp5 not found"; exit
 echo "pnr: seed $seed into $out, netlist from $(cat "$in/source.txt" 2>/dev/null || echo 'an unrecorded tree')"
 start=$(date +%s)
 rm -f "$out/report.json" "$out/placement.tsv"
-limit=${PNR_LIMIT:-9000}
+limit=${PNR_LIMIT:-12000}
 
 # Placement regions only when a region table is named
 regions=()

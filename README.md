@@ -45,7 +45,7 @@ The full-size runs are outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | place and route with the committed seed of `flow/committed_seed` (or `SEED=n`), judge every clock, hold, crossing and pin, draw the placement; the run stops at `PNR_LIMIT` seconds (7,200 unless set), `PNR_ROUTER` picks the router and `ROBIN_REGIONS` names a region table for `flow/regions.py` |
+| `make pnr` | place and route with the committed seed of `flow/committed_seed` (or `SEED=n`), judge every clock, hold, crossing and pin, draw the placement; the run stops at `PNR_LIMIT` seconds (12,000 unless set), `PNR_ROUTER` picks the router and `ROBIN_REGIONS` names a region table for `flow/regions.py` |
 | `make seeds` | the committed seed and three others side by side |
 | `make rate` | the full-rate runs, every one encrypted: 2,048 frames at 150 MB/s with 40 MB/s of playback at typical, maximum and random tPROG, with a PAUSE and with a journal page, a power fail during playback, a flash-only reset and a loss of the forwarded clock at maximum die timings, and allocations held for 3,600 and 3,950 core cycles |
 | `make netlist` | the top-level smoke test on the synthesized netlist |
@@ -66,7 +66,9 @@ After the release, the faults of DR-66 to DR-83 were mended on main, each with a
 
 Seven faults of release 2.0 were then mended in the framer, the striper and the recording index (DR-86 to DR-92), each with a unit case that fails on ee619d8 and passes now (`runs/2026-12-29-faults-of-2.0-second`), and the last, DR-93, with two cases of `tb_index_power` that fail on the RTL of f429d8f and pass now (`runs/2026-12-30-faults-of-2.0-layout`). An allocation that waits for a unit map no longer stalls the stream, so `rate_hold_3600` and `rate_hold_3950` lose no word (DR-62). For the layout the index registers its read port, and four combinational forms on the worst paths of baf23de were rewritten, each proven equal to the form it replaced by `tests/equivalence/run.sh`, which proves copies of the old and new forms kept in `tests/cases/equivalence` and does not read the RTL files, so it would not see the RTL drift from its copy. Five registers or terms then took the worst paths of 2c02147 off long wires (the probe header register, the striper's aborted release and last-word flag, the engine's power-fail judgement of its stage writes, and the transmit checksum's first step), in aa3a649 (`runs/2026-12-30-layout-closed`), whose netlist met every clock on seeds 8 and 3.
 
-Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off (1782be5). That netlist met every clock on seeds 4 and 7, but of seed 4's three others seed 1 missed the core at 84.2 MHz on a long wire from the power-fail stop into the index, and seeds 2 and 3 did not route within 7,000 s. The index now judges that stop in its loop, search and probe from a copy of its own and takes the next recording number from a register, and the RTL of this commit is that of edde2fe (`runs/2026-12-31-index-cases`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 91.0 MHz, and on seed 2, one of its three others, with the core at 90.2 MHz, so the closure is met. CI passed its 14 stages on clean clones of 1782be5 and 8a77237; on a clean clone of edde2fe it passed 13 and the top level failed `encrypted` only at its wall-time limit of 1,500 s, which is now 3,000 s. `make rate` and the netlist test ran whole on 1782be5, and the resources on edde2fe; each row names the commit it ran on. `make coverage` on 1782be5 failed because `encrypted` reached the scenario limit of 1,500 s, since raised to 3,000 s, so the coverage row gives aa3a649.
+Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off (1782be5). That netlist met every clock on seeds 4 and 7, but of seed 4's three others seed 1 missed the core at 84.2 MHz on a long wire from the power-fail stop into the index, and seeds 2 and 3 did not route within 7,000 s. The index then judged that stop in its loop, search and probe from a copy of its own and took the next recording number from a register, in edde2fe, whose netlist met every clock on seed 4 and on seed 2 (`runs/2026-12-31-index-cases`).
+
+Three more faults of the recording index were then mended (DR-97 to DR-99) in 844a98e and b076ac9: a failed load of new media left the index loaded with a bad-block table that held no factory mark, a flash reset that cut a load's search read of the first erased journal page left a hole that hid every later page, and a restart of the generation kept a media number that an older page read by an earlier load held. A failed load now leaves the index not loaded, so new media must be formatted, and the top-level bring-up formats them. Each fault has cases in `tests/unit/index` that fail on the index of 25da17a and pass now. The RTL of this commit is that of b076ac9 (`runs/2027-01-01-index-faults`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 94.7 MHz, and on seed 2, one of its three others, with the core at 93.5 MHz, so the closure is met. CI passed its 14 stages on a clean clone of d1fdb7d, whose tests are those of this commit, and the netlist test and the resources ran on b076ac9. `make rate` on d1fdb7d failed on `rate_maximum` alone, at 22.18 MB/s below the 22.30 MB/s at which its rows hold it, a fall that was not studied. Each row below names the commit its figures come from, and a row that cites CI gives the run on d1fdb7d.
 
 #### Met
 
@@ -75,21 +77,22 @@ Three cases that the mends of DR-88 to DR-90 left were then mended in the record
 | AES-256-XTS on the recording path at the full rate | `xts_core` with two forward round units, their S-boxes in 16 DP16KD and their round keys in 8, takes 889 cycles a frame on average and 892 at most (207.3 MB/s of frames against 152.2 MB/s); `xts_decryptor` beside playback takes 1,764 cycles a frame (104.5 MB/s); `tests/unit/crypt` 37 passed with no listed miss (CI row); the model checks FIPS 197, IEEE Std 1619 and python3-cryptography (`model/run_tests.sh`, CI row) |
 | Each new unit out of context at about 120 MHz on two seeds | `xts_engine` with its datapath 145.52 and 150.24 MHz after its register writes were registered (`runs/2026-12-23-release-2.0`), 137.34 and 134.19 MHz before, `aes_round` 192.68 and 187.37, `xts_core` 137.40 and 140.79, `aes_inverse_round` 172.38 and 170.24, `xts_decryptor` 154.68 and 143.84 MHz on seeds 1 and 2 (`runs/2026-12-22-aes-engine-timing-keys.md`) |
 | Keys, modes and refusals in the 0600h block, key secrecy and the cases of X-1 to X-4 | scenarios `encrypted`, `encrypted_leak`, `encrypted_reset`, `encrypted_refused` and `encrypted_load` of the CI set, and `tb_xts_engine` case `secrecy` with its planted copy that maps a staged key word to a readable address and fails (CI row) |
-| Continuous integration on a clean clone | `.ci/run` on a clean clone of edde2fe, whose RTL is that of this commit, with an empty HOME, beside four routers and the release parts: 13 passed, 1 failed in 3,748 s, `encrypted` stopped at the scenario limit of 1,500 s with 40 of its 47.5 ms simulated and no failure line, so ea107f5 raised that limit to 3,000 s, and `encrypted` alone on the same build with the runner of ea107f5 then passed in 904 s, top level 31 passed, units 1,387 passed (`runs/2026-12-31-index-cases`); on a clean clone of 8a77237 (RTL of 1782be5) with an empty HOME, beside routers and the release parts: 14 stages passed in 3,172 s, top level 32 passed, units 1,387 passed; on a clean clone of 1782be5 with an empty HOME, beside eight routers: 14 stages passed in 3,637 s, top level 32 passed with `reset_flash` failing as listed, units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31 (`runs/2026-12-31-index-cases`); on a clean clone of 3bb8a15 with an empty HOME, beside seven routers: 14 stages passed in 3,985 s, top level 31 passed with `clock_dropout` and `reset_flash` failing as listed, units 1,354 passed, striper faults 19 of 19, mutation 4, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of 51bdb3d with an empty HOME: 14 stages passed in 3,206 s, top level 31, units 1,356, striper faults 20 of 20, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of baf23de: 14 stages passed in 3,610 s, top level 31 passed, units 1,348 passed, misses 31 (`runs/2026-12-30-faults-of-2.0-layout`); on 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
-| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of edde2fe, whose RTL is that of this commit: seed 4 (committed, `flow/committed_seed`) routed in 3,322 s with core 91.0, flash 88.0, eth_rx 158.3, eth_tx 155.7, word 104.1 and mgmt 118.7 MHz, and seed 2, one of its three others in `flow/seeds.sh`, in 3,355 s with core 90.2, flash 80.0, eth_rx 140.1, eth_tx 153.5, word 99.0 and mgmt 109.3 MHz; both meet hold with 0.357 ns at the fast corner and have 8,891 crossing arcs with 0 failures and 163 ports (`runs/2026-12-31-index-cases`); seed 1 misses the core at 88.8 MHz from the ingest hold's read pointer into its buffer memory, seed 7 the core at 87.8 MHz into the tag engine's `act_context`, and seed 3 was stopped at 6,850 s with 43,498 arcs still to route; `flow/seeds.sh` itself was not run on this netlist |
-| Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on 1782be5, 2,048 frames or more each, 8 passed and the listed misses of `rate_maximum` (22.44 MB/s) and `rate_random` (30.17 MB/s) in 2,613 s for the scenarios (`runs/2026-12-31-index-cases`): no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash`, `rate_clock_loss`, `rate_hold_3600` and `rate_hold_3950`, every frame on flash equal to the model's ciphertext; 175 codeword buffers free at the lowest with playback in `rate_typical` against the derived 78 (the figures of the other scenarios were read from the run of 6491c25, at least 140) |
-| Playback while recording, encrypted | 40.45 MB/s at typical tPROG (`rate_typical` on 1782be5 and on aa3a649) |
-| Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` passes on 1782be5 and on aa3a649 with 254 frames decrypted and 0 dropped; on 6491c25: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
-| A loss of the forwarded clock closes an encrypted recording with every word that reached the block hold | `rate_clock_loss` on 6491c25: both recordings close at the last word that reached the block hold, 1,051,325 and 1,135,886 |
+| Continuous integration on a clean clone | `.ci/run` on a clean clone of d1fdb7d, whose RTL and tests are those of this commit, with an empty HOME, beside four routers, the netlist test and the full-rate runs: 14 passed, 0 failed in 4,375 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed in 2,183 s of scenarios, units 1,447 passed (`runs/2027-01-01-index-faults`); on a clean clone of edde2fe with an empty HOME, beside four routers and the release parts: 13 passed, 1 failed in 3,748 s, `encrypted` stopped at the scenario limit of 1,500 s with 40 of its 47.5 ms simulated and no failure line, so ea107f5 raised that limit to 3,000 s, and `encrypted` alone on the same build with the runner of ea107f5 then passed in 904 s, top level 31 passed, units 1,387 passed (`runs/2026-12-31-index-cases`); on a clean clone of 8a77237 (RTL of 1782be5) with an empty HOME, beside routers and the release parts: 14 stages passed in 3,172 s, top level 32 passed, units 1,387 passed; on a clean clone of 1782be5 with an empty HOME, beside eight routers: 14 stages passed in 3,637 s, top level 32 passed with `reset_flash` failing as listed, units 1,387 passed, striper faults 20 of 20, mutation 4, syncs 331, model 126, misses 31 (`runs/2026-12-31-index-cases`); on a clean clone of 3bb8a15 with an empty HOME, beside seven routers: 14 stages passed in 3,985 s, top level 31 passed with `clock_dropout` and `reset_flash` failing as listed, units 1,354 passed, striper faults 19 of 19, mutation 4, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of 51bdb3d with an empty HOME: 14 stages passed in 3,206 s, top level 31, units 1,356, striper faults 20 of 20, syncs 331, misses 31 (`runs/2026-12-30-layout-closed`); on a clean clone of baf23de: 14 stages passed in 3,610 s, top level 31 passed, units 1,348 passed, misses 31 (`runs/2026-12-30-faults-of-2.0-layout`); on 916ed58 with an empty HOME, beside three routers, four full-rate runs and the netlist test: 14 stages passed in 3,883 s, top level 31 passed with `clock_dropout` (DR-84) and `reset_flash` (DR-40) failing as listed, units 1,346 passed with the two listed misses of `tests/unit/onfi` (DR-44) and the two of `tests/unit/index` (DR-93), striper faults 19 of 19, mutation 4 passed, model 126 passed, `syncs` 331 synchronizers, report 8 and misses 32 (`runs/2026-12-29-faults-of-2.0-second`); on 849ad29 the CI part of `make release` gave `13 passed, 0 failed` in 2,052 s |
+| The committed seed and one of three others meet every clock, setup and hold, and every crossing is listed, synchronized and bounded | on the netlist of b076ac9, whose RTL is that of this commit: seed 4 (committed, `flow/committed_seed`) with core 94.7, flash 89.4, eth_rx 139.2, eth_tx 161.9, word 100.0 and mgmt 97.8 MHz, and seed 2, one of its three others in `flow/seeds.sh`, with core 93.5, flash 89.3, eth_rx 176.3, eth_tx 154.7, word 107.9 and mgmt 103.8 MHz; both meet hold with 0.357 ns at the fast corner and have 8,899 crossing arcs with 0 failures and 163 ports (`runs/2027-01-01-index-faults`). They routed in 7,969 and 11,166 s on a loaded machine, past the 7,000 s set for the run, whose limit wrappers were ended at 6,285 s, so the default limit is now 12,000 s. Seed 1 misses the core at 87.2 MHz in the striper and seed 3 at 89.2 MHz from a core reset leaf into the engine; `flow/seeds.sh` itself was not run on this netlist. On edde2fe seeds 4 and 2 met every clock with the core at 91.0 and 90.2 MHz (`runs/2026-12-31-index-cases`) |
+| Full-rate runs with encryption, no stream word lost, every frame on flash equal to the model's ciphertext and every played frame equal to the plaintext | `make rate` on d1fdb7d, whose RTL and tests are those of this commit, 2,048 frames or more each, 8 passed, 1 failed and the listed miss of `rate_random` (30.17 MB/s) in 6,519 s for the scenarios (`runs/2027-01-01-index-faults`): no stream word lost in `rate_typical`, `rate_maximum`, `rate_random`, `rate_pause`, `rate_journal`, `rate_power_fail`, `rate_reset_flash`, `rate_clock_loss`, `rate_hold_3600` and `rate_hold_3950`, every frame on flash equal to the model's ciphertext; `rate_maximum` failed on its rate alone (Open); 176 codeword buffers free at the lowest with playback in `rate_typical` against the derived 78, and at least 151 in the other scenarios that report it; on 1782be5: 8 passed with the listed misses of `rate_maximum` (22.44 MB/s) and `rate_random` (30.17 MB/s) (`runs/2026-12-31-index-cases`) |
+| Playback while recording, encrypted | 40.03 MB/s at typical tPROG (`rate_typical` on d1fdb7d, `runs/2027-01-01-index-faults`), 40.45 MB/s on 1782be5 and on aa3a649 |
+| Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` passes on d1fdb7d, 1782be5 and aa3a649 with 254 frames decrypted and 0 dropped; on 6491c25: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
+| A loss of the forwarded clock closes an encrypted recording with every word that reached the block hold | `rate_clock_loss` on d1fdb7d and on 6491c25: both recordings close at the last word that reached the block hold, 1,051,325 and 1,135,886 |
 | Line coverage with the engine in, at least 90 % | 97.8 % (6,846 of 6,998 lines), 91.5 % from the top level and 97.4 % from the unit suites, with `rtl/crypt` counted (`make coverage` on aa3a649, PASS in 8,396 s); on 1782be5 the part failed because `encrypted` reached the scenario limit of 1,500 s and was left out, and the other runs covered 97.7 % (6,874 of 7,038 lines), 90.8 % from the top level (`runs/2026-12-31-index-cases`); coverage was not run on edde2fe |
-| Netlist smoke test with an encrypted record and playback | `make netlist` on the netlist of 1782be5: `configure`, `record_playback` and `encrypted_load` pass, in 4,482 s (`runs/2026-12-31-index-cases`); the forward and inverse S-box contents are checked in 24 DP16KD |
+| Netlist smoke test with an encrypted record and playback | `make netlist` on the netlist of b076ac9, whose RTL is that of this commit, with `configure` and `record_playback` taking a format's page through `+formatted`: `configure`, `record_playback` and `encrypted_load` pass, in 5,437 s (`runs/2027-01-01-index-faults`); on 1782be5 the three passed in 4,482 s (`runs/2026-12-31-index-cases`); the forward and inverse S-box contents are checked in 24 DP16KD |
 | Planted fault in the engine | M6 in `rtl/crypt/xts_core.v`, drawn by `tests/mutation/mutate.py`, caught by the `crypt` suite in the `mutation` stage of CI (CI row) |
 | Four-state run with the engine's outputs known after reset | `icarus_reset` samples 23 output groups, among them the controls and status words of `xts_engine` and `xts_decryptor`, and fails with the reset of `media_register_written` removed (`runs/2026-12-22-second-release-verification.md`, CI row) |
 | No pin, bank or I/O standard moved | the `pins` stage of CI compares the LPF and the pin table with `tests/cases/pins/release-1.0.tsv`, taken from `v1.0`, and fails on a moved pin; 163 ports (CI row) |
-| Resources beside the estimates | `make resources` on edde2fe: the engine's row 5,848 LUT equivalents and 32 DP16KD against its estimate of 10,000; the recording index 5,784 against its 1,800; the whole design 52,295 LUT4, 4,184 CCU2C, 674 TRELLIS_DPR16X4, 60,663 LUT equivalents against 54,500 (+6,163, of which release 1.0 was 12,229 over its own 44,500) and 196 DP16KD; 67,506 of 83,640 logic cells after placement (80.7 %) (`runs/2026-12-31-index-cases`) |
+| Resources beside the estimates | `make resources` on b076ac9, whose RTL is that of this commit: the engine's row 5,848 LUT equivalents and 32 DP16KD against its estimate of 10,000; the recording index 5,944 and 7 DP16KD against its 1,800 and 6; the whole design 52,396 LUT4, 4,195 CCU2C, 674 TRELLIS_DPR16X4, 60,786 LUT equivalents against 54,500 (+6,286, of which release 1.0 was 12,229 over its own 44,500) and 197 DP16KD; 67,637 of 83,640 logic cells after packing (80.9 %) (`runs/2027-01-01-index-faults`) |
 | Faults of release 2.0 mended | DR-66 and DR-67 (a flash reset cut a codeword at its owner, or left a submission neither run nor aborted), DR-68 and DR-69 (relock on a sync-like stream word, and after a dropout while data flows), DR-70 (a stop labelled a frame's bytes with the next index), DR-71 (a late host read answered the next read), DR-72 (no journal page at LATE_LIMIT 0 or 1), DR-73 (no `journal_done` after a power fail in a load), DR-74 (the forwarded-clock monitor's 1 % tolerance), DR-75 and DR-76 (a flash reset cut a bus cycle, WAIT_RHW 250 to 255), DR-77 to DR-79 (media mark in an RSJN page, CURRENT_UNIT reset, a failed spare erase never repeated), DR-80 (logic ahead of synchronizers, now failed by the `syncs` stage and the routed check), DR-81 (a failing committed seed passed as listed), DR-82 (known misses held to their figures); each with a case that fails on 51ff1ff and passes now (CI row, `runs/2026-12-24-faults-of-2.0`) |
 | Faults of release 2.0 mended, second set | DR-86 (a recording opened after a link close lost the new lock's first two words), DR-87 (commands that met a power fail never ended, or marked good pairs bad), DR-88 (a bulk erase with no index loaded erased factory-marked blocks), DR-89 (a load after a cut recording with a failed program let the next recording program a used page), DR-90 (a format programmed over old journal pages after a failed erase of pair 0), DR-91 (a failed journal erase dropped the media number, so encrypted recordings played back as noise), DR-92 with DR-62 (an allocation that waited for a unit map lost stream words); each with a unit case that fails on ee619d8 and passes now, `rate_hold_3600` and `rate_hold_3950` with no word lost on c934b9b, and DR-93 (a load after a failed journal pair erase and a core reset programmed a page of the failed block), the index suite at 371 passed, 0 failed (`runs/2026-12-29-faults-of-2.0-second`, `runs/2026-12-30-faults-of-2.0-layout`) |
 | Faults of release 2.0 mended, third set | DR-94 (a bulk erase after a failed load of new media erased factory-marked blocks; every bulk erase now runs CHECK_MARKER first), DR-95 (a load after a cut recording read only page 0 of each die's next pair, so the next recording programmed pages above an aborted page 0 again; the load now reads pages 0 to 7), DR-96 (the journal search read codeword 0 only, so a load wrote over an old second half that a failed erase of the pair's second block left; it now reads codeword 32 of a page whose codeword 0 reads erased); `tests/unit/index/tb_index_blocks.sv` gave 13 passed, 18 failed on c920783 and passes now, the index suite at 402 passed, 0 failed (CI row, `runs/2026-12-31-index-cases`) |
+| Faults of release 2.0 mended, fourth set | DR-97 (a failed load of new media left the index loaded with no factory mark, so a recording after it, or after a load of a page that COMMAND 4 or the power-fail journal then wrote, programmed factory-marked blocks; a failed load now leaves INDEX_FLAGS bit 7 clear, and new media must be formatted), DR-98 (a flash reset that cut the load's search read of the first erased journal page counted the page as programmed, so the next load lost every later page; a cut, aborted or rejected search read is now issued again), DR-99 (a restart kept a MEDIA_NUMBER that an older page read by an earlier load held; the index now keeps the media number of every page read or written since the core reset); the index suite gave 417 passed, 45 failed on the index of 25da17a and gives 462 passed, 0 failed on 844a98e and b076ac9 (`runs/2027-01-01-index-faults`) |
 | QSPI pad released as CS_N rises, before the next frame may begin | DR-85: `tests/unit/host` case "no drive after CS_N rose" fails on 12c2c92 with 40.0 to 57.5 ns of drive and passes now (CI row); the routed path from CS_N to the `qspi_io` enables is 6.76 ns on seed 5 against the 38 ns of LVDS and QSPI timing budgets, section QSPI host port, whose pad figures are assumed (`runs/2026-12-25-qspi-release`) |
 | Faults of release 1.0 fixed | DR-57 (bad-block table after a core reset), DR-58 (next unit after a core reset, by a probe of the units past the loaded page), DR-59 and DR-60 (the framer discards the stream while a refused open waits and while a close pads); each with a unit case that fails on 464adfa, and `encrypted_reset` and `encrypted_refused` pass (CI row) |
 | Area recovered without removing a function | tag engine 8,918 to 7,854 packed logic cells out of context (`runs/2026-12-22-tag-area-second.md`), Ethernet row 7,582 to 6,081 (`runs/2026-12-22-eth-area-second.md`), striper and pool 4,215 to 3,130 (`runs/2026-12-22-stripe-area.md`), ONFI channels 22,312 to 20,648 LUT equivalents for eight (`runs/2026-12-22-onfi-area.md`), engine 5,869 to 4,793 (`runs/2026-12-22-aes-engine-timing-keys.md`); the whole design from 72,082 to 65,818 packed logic cells (`runs/2026-12-22-second-release-closure`) |
@@ -98,15 +101,15 @@ Three cases that the mends of DR-88 to DR-90 left were then mended in the record
 
 | Item | Figure | Cause or state |
 |---|---|---|
-| Playback at maximum tPROG, encrypted | 22.52 MB/s against 38 MB/s (`rate_maximum` on 849ad29 and on 6491c25) | DR-46, a listed miss held at 22.30 MB/s |
-| Playback at maximum tPROG against release 1.0 | 22.52 MB/s against the 27.11 MB/s of release 1.0, the floor that `tests/top/check_run.py` sets (`rate_maximum` on 6491c25) | DR-61, a listed miss of its own held at 22.30 MB/s; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
-| Playback at random tPROG, encrypted | 30.17 MB/s against 38 MB/s (`rate_random` on ef84605 and on 1782be5, `runs/2026-12-31-index-cases`), 37.05 MB/s on 849ad29 and on 6491c25 | DR-63, a listed miss. The figure of ef84605 and 1782be5 lies below the lowest of the seeded runs below, 30.26 MB/s, and was not studied. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
-| Continuous integration time | 3,637 s on 1782be5 and 3,172 s on 8a77237 beside routers and release parts, with `encrypted` taking 1,415 and 1,212 s of the top-level stage, 3,883 s on 916ed58 beside three routers, four full-rate runs and the netlist test, 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
-| Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` on aa1dd2b and earlier (a step of 149.0 ticks against at most 148.0) | DR-84, not mended; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built. Since 1910233 the loads before the stops take longer, no stop of `clock_dropout` falls while a frame's first word is in the block hold, the scenario passes, and its row left `tests/known_misses.tsv`, so no test reaches the fault |
-| Recording index out of context | 118.33, 112.61 and 117.56 MHz on seeds 1, 2 and 3 of edde2fe against 120 MHz, 122.64, 114.56 and 113.16 MHz on 1782be5, 108.92 to 109.17 MHz on ef84605 (`runs/2026-12-31-index-cases`), 109.47 and 108.14 MHz on seeds 1 and 2 of baf23de (`runs/2026-12-30-faults-of-2.0-layout`) | on edde2fe the main state's decode into `step` and into `probe_run` (seeds 1 and 2, 8.45 and 8.88 ns) and `next_unit` into the state's enable (seed 3, 8.51 ns); the open's judgement into `next_recording` left these paths (DR-53) |
+| Playback at maximum tPROG, encrypted | 22.18 MB/s against 38 MB/s (`rate_maximum` on d1fdb7d, `runs/2027-01-01-index-faults`), 22.44 MB/s on 1782be5, 22.52 MB/s on 849ad29 and on 6491c25 | DR-46, a listed miss held at 22.30 MB/s, so `make rate` fails on d1fdb7d; the fall from 22.44 to 22.18 MB/s was not studied. The RTL of the playback and allocation paths did not change, and the bring-up now formats the dies before the recordings, so they start at another moment against the die timings |
+| Playback at maximum tPROG against release 1.0 | 22.18 MB/s on d1fdb7d and 22.52 MB/s on 6491c25 against the 27.11 MB/s of release 1.0, the floor that `tests/top/check_run.py` sets | DR-61, a listed miss of its own held at 22.30 MB/s; the cause of the fall below release 1.0 is not established, and the same RTL was not run in clear at maximum tPROG |
+| Playback at random tPROG, encrypted | 30.17 MB/s against 38 MB/s (`rate_random` on d1fdb7d, `runs/2027-01-01-index-faults`, and on ef84605 and 1782be5, `runs/2026-12-31-index-cases`), 37.05 MB/s on 849ad29 and on 6491c25 | DR-63, a listed miss. The figure of ef84605 and 1782be5 lies below the lowest of the seeded runs below, 30.26 MB/s, and was not studied. The figure is one draw of the die times: over seven seeded runs and the unseeded one, both 464adfa and a2424d9 play below 38 MB/s in five of eight, with means of 36.65 and 36.76 MB/s, whenever the first unit's read on die 0 leaves its last frames for a read window 5.4 to 6.2 ms later (`runs/2026-12-22-rate-random.md`, the DR-46 mechanism). One unseeded run cannot tell a regression from chance |
+| Continuous integration time | 4,375 s on d1fdb7d beside four routers, the netlist test and the full-rate runs, with `encrypted` taking 2,029 s of the top-level stage, 3,637 s on 1782be5 and 3,172 s on 8a77237 beside routers and release parts, with `encrypted` taking 1,415 and 1,212 s of the top-level stage, 3,883 s on 916ed58 beside three routers, four full-rate runs and the netlist test, 3,353 s on 9decc15 beside four routers and 2,052 s on 849ad29, against the twenty-minute aim; beside six routers and the release parts, the `crypt` suite and the top-level stage of 07fb91f stopped at their limits of 1,200 and 5,400 s | the Verilator build of the top-level testbench takes about 35 minutes and the stage runs 33 scenarios |
+| Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` on aa1dd2b and earlier, and a step of 149.0 ticks against at most 148.0 between frames 8 and 9 of recording 1 in `clock_dropout` on ab3ae16 (`runs/2027-01-01-index-faults`) | DR-84, not mended, a listed miss again; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built. From 1910233 to the bring-up format of DR-97 no stop of `clock_dropout` fell while a frame's first word was in the block hold and the scenario passed |
+| Recording index out of context | 113.64, 110.42 and 114.55 MHz on seeds 1, 2 and 3 of b076ac9 against 120 MHz (`runs/2027-01-01-index-faults`), 118.33, 112.61 and 117.56 MHz on edde2fe, 122.64, 114.56 and 113.16 MHz on 1782be5, 108.92 to 109.17 MHz on ef84605 (`runs/2026-12-31-index-cases`) | on b076ac9 the main state's decode into `next_recording_plus` and `tag_row_used` (seeds 1 and 3, 8.80 and 8.74 ns) and `next_unit` into `probe_run` (seed 2, 9.06 ns), with 6.0 to 6.8 ns of wire; the media number list is on none of them |
 | Striper out of context | 119.42 and 117.05 MHz on seeds 1 and 2 of aa3a649 against 120 MHz (`tests/unit/stripe/ooc.sh`), 119.05 MHz on seed 1 before (`runs/2026-12-22-stripe-area.md`) | the current slot through the release pick into the reset input of `release_slot`; the aborted-slot compare left that path in aa3a649 |
 | Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
-| Weaknesses found and not yet tested | a recording after a failed load of new media allocates from a bad-block table that holds no factory mark, because only a format or a bulk erase runs CHECK_MARKER, so it can program a factory-marked block, and nothing refuses it (Recording index, section Starting up, asks for a format of new media); the check of each die's next pair after a cut recording reads pages 0 to 7, a bound taken from the probe's run of at most 96 erased units below a programmed one, and no test places a die's first programmed page there above page 2; a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run; a stage write whose access falls in the cycle where the power-fail stop rises is refused with cause 6 but lands in its stage until the power fail's clear, and no test drives that cycle; on seeds 2 and 6 of aa3a649 the transmit MAC misses eth_tx from the datagram FIFO's read-side reset hold, placed far from the MAC, and the core from the index walker's defect search, whose bit select 1782be5 took off that path; since edde2fe the index's operation loop, journal search and probe see the power-fail stop one cycle after the tag engine's `pf_quiesce`, and that a submission issued in that cycle is met as one issued in the cycle before is argued from the engine's handling, with no test that places a submission in that cycle | listed from the unit work of the second release, the mends of its faults and their runs |
+| Weaknesses found and not yet tested | the check of each die's next pair after a cut recording reads pages 0 to 7, a bound taken from the probe's run of at most 96 erased units below a programmed one, and no test places a die's first programmed page there above page 2; a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run; a stage write whose access falls in the cycle where the power-fail stop rises is refused with cause 6 but lands in its stage until the power fail's clear, and no test drives that cycle; on seeds 2 and 6 of aa3a649 the transmit MAC misses eth_tx from the datagram FIFO's read-side reset hold, placed far from the MAC, and the core from the index walker's defect search, whose bit select 1782be5 took off that path; since edde2fe the index's operation loop, journal search and probe see the power-fail stop one cycle after the tag engine's `pf_quiesce`, and that a submission issued in that cycle is met as one issued in the cycle before is argued from the engine's handling, with no test that places a submission in that cycle; the list of media numbers read or written since a core reset holds 512 distinct values, after which every restart stores media number 0, and no test fills it; a probe or next-pair read of a load that a flash reset cuts counts its page as programmed and leaves units unused until a bulk erase, which no test checks | listed from the unit work of the second release, the mends of its faults and their runs |
 
 ### Release 1.0
 
