@@ -108,7 +108,7 @@ Three more faults of the recording index were then mended (DR-97 to DR-99) in 84
 | Time stamps after a stop of the forwarded clock | frames whose first word lay in the block hold at the stop are stamped late by the monitor's detection time, 1.42 µs in `clock_dropout` on aa1dd2b and earlier, and a step of 149.0 ticks against at most 148.0 between frames 8 and 9 of recording 1 in `clock_dropout` on ab3ae16 (`runs/2027-01-01-index-faults`) | DR-84, not mended, a listed miss again; the hold releases nothing while the word clock stands still, so the stamp of a held word must be corrected by the time of the stall, which is not built. From 1910233 to the bring-up format of DR-97 no stop of `clock_dropout` fell while a frame's first word was in the block hold and the scenario passed |
 | Recording index out of context | 113.64, 110.42 and 114.55 MHz on seeds 1, 2 and 3 of b076ac9 against 120 MHz (`runs/2027-01-01-index-faults`), 118.33, 112.61 and 117.56 MHz on edde2fe, 122.64, 114.56 and 113.16 MHz on 1782be5, 108.92 to 109.17 MHz on ef84605 (`runs/2026-12-31-index-cases`) | on b076ac9 the main state's decode into `next_recording_plus` and `tag_row_used` (seeds 1 and 3, 8.80 and 8.74 ns) and `next_unit` into `probe_run` (seed 2, 9.06 ns), with 6.0 to 6.8 ns of wire; the media number list is on none of them |
 | Striper out of context | 119.42 and 117.05 MHz on seeds 1 and 2 of aa3a649 against 120 MHz (`tests/unit/stripe/ooc.sh`), 119.05 MHz on seed 1 before (`runs/2026-12-22-stripe-area.md`) | the current slot through the release pick into the reset input of `release_slot`; the aborted-slot compare left that path in aa3a649 |
-| Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 196 of 208 in the whole design | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
+| Block RAM of the engine's row | 32 DP16KD (16 forward S-box, 8 forward round keys, 8 inverse S-box) against the 24 of the plan, and 197 of 208 in the whole design on b076ac9, with the seventh of the recording index | the forward round keys moved from LUT RAM into block RAM to save 1,124 logic cells; the decryptor's key copy is still 32 TRELLIS_DPR16X4 |
 | Weaknesses found and not yet tested | the check of each die's next pair after a cut recording reads pages 0 to 7, a bound taken from the probe's run of at most 96 erased units below a programmed one, and no test places a die's first programmed page there above page 2; a relock whose stream-start word arrives while the recording before it still pads its close, up to about 185 µs encrypted against about 110 µs for a relock, loses the words up to the end of the close, and no test reaches that order; the framer's 64-cycle hold of an open's first word rests on answers of about 2 to 27 cycles read from the index RTL, not measured, and an open delayed past it loses the words of its wait; a format whose erase of journal pair 0 fails on a die writes the pages of pair 0 to the other die only, and nothing retries that erase before the journal moves to pair 1; a format or bulk erase that passes into its generation step in the few cycles after the power-fail stop rises leaves the index unloaded, so no power-fail journal is written, and the load's erase before its page and a COMMAND 4 cut in that erase under a power fail have no test; the margin of 232 µs from the first word of a unit (AES-256-XTS engine, section Rate and buffering) is arithmetic, and no hold above 3,950 cycles and no hold in clear was run at the top level; the load probe costs about 6 to 23 µs a unit after a long cut recording and no test reaches its bound of 128 erased units; `tests/unit/tag` case `random` passes or fails with one core cycle of descriptor timing, because a READ can wait behind its window with `window_flush_ok` low, and whether that wait is bounded is not settled; `fifo_bank`, the tag engine's shared descriptor store, is a new clock crossing that no separate review has read; the engine's registered data-result flag and the pause of the key read during writes rest on the frame and load tests, with no assertion of their own; the Ethernet receive counters can be read four or five eth_rx cycles after a frame, and no test reads them that early; synthesis merges registers that two units load with the same bits in every cycle into one, which joined the tag engine's and the engine's register offsets on a trial netlist (`runs/2026-12-22-second-release-candidates`), and no check looks for such merges; `aes_table` reads its tables by a path relative to the working folder, so a simulation started elsewhere runs with empty S-boxes after a warning; a short `rate_clock_loss` run once failed a time-stamp check by 0.05 ticks and did not repeat, probably the mechanism of DR-84; the die model checks neither tCH nor a WAIT_RHW above 100 ns, so only the ONFI testbench's monitors see DR-75 and DR-76; after a flash reset the bus finishes a wait of up to 3.2 µs before it deselects, and holds every write for a whole tRHW; the ONFI strobes and CE_N are low from configuration until the first flash clock edge in reset; the index's probe and the decryptor path have no test of a codeword cut by a flash reset, and the probe of a format or bulk erase cut by a power fail none either; the mend of DR-67 assumes a flash reset of at least about five core cycles, which two RESET_HOLD writes always give; a first-release image, such as the golden image after a fallback, on media with RSJN pages from a failed load and RSJ2 pages after a bulk erase loads the newest RSJN page; a frame's first stamp includes the wait for its open's answer, about 0.2 µs; the synchronizer checks judge `sync_bit` inputs only, and the 51 `sync_reset` inputs that are an OR of resets are not judged; four planted faults of `tests/unit/tag_windows/faults.sh`, which CI does not run, no longer apply or are not caught; the forwarded-clock monitor's restart assumes an ECLKSYNCB and CLKDIVF restart latency under 2 µs, and the tests model 100 ns; `flow/pnr.sh` reports the router's count of arcs still to route as wires overused when it stops a run; a stage write whose access falls in the cycle where the power-fail stop rises is refused with cause 6 but lands in its stage until the power fail's clear, and no test drives that cycle; on seeds 2 and 6 of aa3a649 the transmit MAC misses eth_tx from the datagram FIFO's read-side reset hold, placed far from the MAC, and the core from the index walker's defect search, whose bit select 1782be5 took off that path; since edde2fe the index's operation loop, journal search and probe see the power-fail stop one cycle after the tag engine's `pf_quiesce`, and that a submission issued in that cycle is met as one issued in the cycle before is argued from the engine's handling, with no test that places a submission in that cycle; the list of media numbers read or written since a core reset holds 512 distinct values, after which every restart stores media number 0, and no test fills it; a probe or next-pair read of a load that a flash reset cuts counts its page as programmed and leaves units unused until a bulk erase, which no test checks | listed from the unit work of the second release, the mends of its faults and their runs |
 
 ### Release 1.0
