@@ -68,7 +68,7 @@ Seven faults of release 2.0 were then mended in the framer, the striper and the 
 
 Three cases that the mends of DR-88 to DR-90 left were then mended in the recording index (DR-94 to DR-96): a bulk erase after a failed load of new media erased factory-marked blocks, a load after a cut recording missed programmed pages above an aborted page 0 in a die's next pair, and a load wrote its journal page over an old second half that a failed erase left. Each has cases in `tests/unit/index/tb_index_blocks.sv` that fail on c920783 and pass now. Three registers or forms then took the index's worst paths of its own timing run off (1782be5). That netlist met every clock on seeds 4 and 7, but of seed 4's three others seed 1 missed the core at 84.2 MHz on a long wire from the power-fail stop into the index, and seeds 2 and 3 did not route within 7,000 s. The index then judged that stop in its loop, search and probe from a copy of its own and took the next recording number from a register, in edde2fe, whose netlist met every clock on seed 4 and on seed 2 (`runs/2026-12-31-index-cases`).
 
-Three more faults of the recording index were then mended (DR-97 to DR-99) in 844a98e and b076ac9: a failed load of new media left the index loaded with a bad-block table that held no factory mark, a flash reset that cut a load's search read of the first erased journal page left a hole that hid every later page, and a restart of the generation kept a media number that an older page read by an earlier load held. A failed load now leaves the index not loaded, so new media must be formatted, and the top-level bring-up formats them. Each fault has cases in `tests/unit/index` that fail on the index of 25da17a and pass now. The RTL of this commit is that of b076ac9 (`runs/2027-01-01-index-faults`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 94.7 MHz, and on seed 2, one of its three others, with the core at 93.5 MHz, so the closure is met. CI passed its 14 stages on a clean clone of d1fdb7d, whose tests are those of this commit, and the netlist test and the resources ran on b076ac9. `make rate` on d1fdb7d failed on `rate_maximum` alone, at 22.18 MB/s below the 22.30 MB/s at which its rows hold it, a fall that was not studied. Each row below names the commit its figures come from, and a row that cites CI gives the run on d1fdb7d.
+Three more faults of the recording index were then mended (DR-97 to DR-99) in 844a98e and b076ac9: a failed load of new media left the index loaded with a bad-block table that held no factory mark, a flash reset that cut a load's search read of the first erased journal page left a hole that hid every later page, and a restart of the generation kept a media number that an older page read by an earlier load held. A failed load now leaves the index not loaded, so new media must be formatted, and the top-level bring-up formats them. Each fault has cases in `tests/unit/index` that fail on the index of 25da17a and pass now. The RTL of this commit is that of b076ac9 (`runs/2027-01-01-index-faults`). Its netlist meets every clock, setup and hold on seed 4, committed, with the core at 94.7 MHz, and on seed 2, one of its three others, with the core at 93.5 MHz, so the closure is met. CI passed its 14 stages on a clean clone of d1fdb7d, whose tests are those of this commit, the netlist test and the resources ran on b076ac9, and `make coverage` passed on d1fdb7d at 97.9 %. `make rate` on d1fdb7d failed on `rate_maximum` alone, at 22.18 MB/s below the 22.30 MB/s at which its rows hold it, a fall that was not studied. Each row below names the commit its figures come from, and a row that cites CI gives the run on d1fdb7d.
 
 #### Met
 
@@ -83,7 +83,7 @@ Three more faults of the recording index were then mended (DR-97 to DR-99) in 84
 | Playback while recording, encrypted | 40.03 MB/s at typical tPROG (`rate_typical` on d1fdb7d, `runs/2027-01-01-index-faults`), 40.45 MB/s on 1782be5 and on aa3a649 |
 | Power fail with playback at 40 MB/s stops within 10 ms | `rate_power_fail` passes on d1fdb7d, 1782be5 and aa3a649 with 254 frames decrypted and 0 dropped; on 6491c25: done 6,142.5 µs after the input fell, with 254 frames played and decrypted before it and none dropped |
 | A loss of the forwarded clock closes an encrypted recording with every word that reached the block hold | `rate_clock_loss` on d1fdb7d and on 6491c25: both recordings close at the last word that reached the block hold, 1,051,325 and 1,135,886 |
-| Line coverage with the engine in, at least 90 % | 97.8 % (6,846 of 6,998 lines), 91.5 % from the top level and 97.4 % from the unit suites, with `rtl/crypt` counted (`make coverage` on aa3a649, PASS in 8,396 s); on 1782be5 the part failed because `encrypted` reached the scenario limit of 1,500 s and was left out, and the other runs covered 97.7 % (6,874 of 7,038 lines), 90.8 % from the top level (`runs/2026-12-31-index-cases`); coverage was not run on edde2fe |
+| Line coverage with the engine in, at least 90 % | 97.9 % (6,943 of 7,092 lines), 91.5 % from the top level and 97.5 % from the unit suites, with `rtl/crypt` counted and `clock_dropout` and `reset_flash`, which fail as listed, left out (`make coverage` on d1fdb7d, PASS in 8,086 s, `runs/2027-01-01-index-faults`); 97.8 % on aa3a649 (6,846 of 6,998 lines) |
 | Netlist smoke test with an encrypted record and playback | `make netlist` on the netlist of b076ac9, whose RTL is that of this commit, with `configure` and `record_playback` taking a format's page through `+formatted`: `configure`, `record_playback` and `encrypted_load` pass, in 5,437 s (`runs/2027-01-01-index-faults`); on 1782be5 the three passed in 4,482 s (`runs/2026-12-31-index-cases`); the forward and inverse S-box contents are checked in 24 DP16KD |
 | Planted fault in the engine | M6 in `rtl/crypt/xts_core.v`, drawn by `tests/mutation/mutate.py`, caught by the `crypt` suite in the `mutation` stage of CI (CI row) |
 | Four-state run with the engine's outputs known after reset | `icarus_reset` samples 23 output groups, among them the controls and status words of `xts_engine` and `xts_decryptor`, and fails with the reset of `media_register_written` removed (`runs/2026-12-22-second-release-verification.md`, CI row) |

@@ -62,6 +62,7 @@ Synthesis of b076ac9 took 1,462 s beside the index suite and its timing run: 52,
 | `make netlist` | netlist of b076ac9, tests of c077b15 | 3 passed, 0 failed in 5,437 s: `configure` (2,518 s) and `record_playback` (4,487 s) with `+formatted`, `encrypted_load` (4,591 s) |
 | `make resources` | b076ac9 | 52,396 LUT4, 4,195 CCU2C, 60,786 LUT equivalents against 54,500, the index 5,944 against 1,800 with 7 DP16KD, 197 DP16KD, 67,637 logic cells after packing (80.9 %) |
 | `make rate` | d1fdb7d | 8 passed, 1 failed, 1 listed miss in 6,519 s of scenarios, below |
+| `make coverage` | d1fdb7d | PASS in 8,086 s: 97.9 % of 7,092 RTL lines, 91.5 % from the top level and 97.5 % from the unit suites; `clock_dropout` and `reset_flash`, which fail as listed, are left out; `media_number_list.v` 97.8 % and `recording_index.v` 96.2 % |
 
 `make rate` ran on d1fdb7d with four scenarios at a time, beside the routers and coverage, and its scenarios were stopped for 13 minutes while CI's top level ran. Simulated time is not affected by that.
 
@@ -116,4 +117,4 @@ The committed seed and seed 2, one of its three others, meet every clock, so the
 
 ## Not run
 
-`make model` was not run: rumur is not installed, and the tag-engine protocol did not change. `make seeds` itself was not run; its four seeds were run one by one as above.
+`make model` was not run: rumur is not installed, and the tag-engine protocol did not change. `make seeds` itself was not run; its four seeds were run one by one as above. No full `make release` was run.
