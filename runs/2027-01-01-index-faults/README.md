@@ -117,4 +117,4 @@ The committed seed and seed 2, one of its three others, meet every clock, so the
 
 ## Not run
 
-`make model` was not run: rumur is not installed, and the tag-engine protocol did not change. `make seeds` itself was not run; its four seeds were run one by one as above. No full `make release` was run.
+`make model` was not run: rumur is not installed, and the tag-engine protocol did not change. `make seeds` itself was not run; its four seeds were run one by one as above. No full `make release` was run. Two runs were stopped before they decided anything: the layout of 844a98e's netlist (seeds 4, 1, 2 and 3, stopped early in routing when b076ac9 changed the journal start), and a CI run on c077b15, stopped after 13 minutes once `clock_dropout` was seen to need its row again.
